@@ -1,0 +1,662 @@
+Interface
+=========
+
+This note fixes everything that can be seen at the pins and registers of the
+normalizer image. A testbench written from it alone must be able to drive the
+device and check every output. Bit 0 is the least significant bit of a field,
+and byte 0 of a word is its most significant byte (the first byte on the wire).
+
+Pin groups
+----------
+
+The ball-level plan is in the pin plan note. For a differential pair only the
+true side appears as a top-level port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Standard
+     - Bank
+     - Use
+   * - ``rx_clk``
+     - in
+     - LVDS
+     - 6
+     - forwarded 250 MHz DDR clock of the ingress link, on PCLKT6_0
+   * - ``rx_frame``, ``rx_data[15:0]``
+     - in
+     - LVDS
+     - 6
+     - ingress frame and data, 500 Mb/s per pair
+   * - ``crd_clk``, ``crd_cell``, ``crd_win``, ``rx_ready``
+     - out
+     - LVCMOS25
+     - 6
+     - credit port
+   * - ``qspi_sck``, ``qspi_cs_n``
+     - in
+     - LVCMOS25
+     - 6
+     - register port clock and select
+   * - ``qspi_io[3:0]``
+     - inout
+     - LVCMOS25
+     - 6
+     - register port data
+   * - ``tx0_clk``, ``tx0_frame``, ``tx0_data[7:0]``
+     - out
+     - LVDS
+     - 2, 3
+     - egress link 0, 600 Mb/s per pair
+   * - ``tx1_clk``, ``tx1_frame``, ``tx1_data[7:0]``
+     - out
+     - LVDS
+     - 3
+     - egress link 1
+   * - ``eng_status[1:0]``
+     - in
+     - LVDS
+     - 3
+     - engine receiver status, one pair per link
+   * - ``ref_clk``
+     - in
+     - LVCMOS25
+     - 3
+     - 25 MHz reference on LRC_GPLL0T_IN
+   * - ``reset_n``
+     - in
+     - LVCMOS25
+     - 3
+     - board reset, asserted low
+   * - ``irq_n``
+     - out
+     - LVCMOS25
+     - 3
+     - interrupt, asserted low
+   * - ``sramt_*``
+     - mixed
+     - LVCMOS33
+     - 0, 1
+     - SRAM T: ``addr[20:0]``, ``dq[35:0]``, ``clk``, ``ce_n``, ``we_n``, ``adv``
+   * - ``sramb_*``
+     - mixed
+     - LVCMOS33
+     - 0, 4, 7, 8
+     - SRAM B, same signals
+
+Ingress link
+------------
+
+Word format
+~~~~~~~~~~~
+
+The host sends one 64-bit word per 8 ns on 16 data pairs and a frame pair,
+four unit intervals (UI) of 2 ns per word. In UI ``t`` of a word (``t`` = 0 is
+first) data pair ``p`` carries bit ``16 * (3 - t) + p`` of the word, so the
+first UI carries bits 63 to 48 (bytes 0 and 1). The frame pair carries four
+bits per word, one per UI.
+
+The forwarded clock ``rx_clk`` is a 250 MHz clock with an edge at every bit
+boundary. The board keeps the skew between any pair and ``rx_clk`` within
+plus or minus one UI at the pins. The device trains a delay per pair, so the
+phase of ``rx_clk`` relative to the data is free.
+
+Framing
+~~~~~~~
+
+A cell is eight consecutive words. Its first word has frame bits 1111 and the
+other seven have frame bits 0000. Between cells the host sends idle words
+(frame 0000, data all zero), so cells may follow each other with no gap or any
+number of idle words. A word with frame bits other than 1111 or 0000, or a
+frame 1111 word inside a cell, is a framing error. The cell in progress is
+dropped and counted, and the receiver waits for the next frame 1111 word.
+
+Training
+~~~~~~~~
+
+While ``rx_ready`` is low the host sends the training pattern on every data
+pair and the frame pair: words of 1111 and 0000 in turn. The device trains the
+delay of each pair, aligns words on the frame pair and raises ``rx_ready`` only
+when every other condition in Credit port is met. After it sees ``rx_ready``
+high the host sends at least eight idle words before its first cell. The
+receiver accepts cells only after eight consecutive idle words.
+
+Cell
+~~~~
+
+Word 0 of a cell is the header. Words 1 to 7 carry payload bytes 0 to 55, byte
+0 in bits 63 to 56 of word 1.
+
+.. list-table:: Cell header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:47
+     - ``FLOW``
+     - flow number, 0 to 131,071
+   * - 46:41
+     - ``CHANNEL``
+     - packet channel, 0 to 63
+   * - 40
+     - ``SOP``
+     - first cell of a packet
+   * - 39
+     - ``EOP``
+     - last cell of a packet
+   * - 38
+     - ``ABORT``
+     - the host abandons the packet open on this channel. The cell carries no
+       payload and closes no window.
+   * - 37:32
+     - ``VALID``
+     - valid payload bytes in this cell, 1 to 56. Exactly 56 unless ``EOP``.
+   * - 31:16
+     - ``UNITS``
+     - host's running count of window units spent, modulo 65,536, including
+       the charge of this cell if it closes a window
+   * - 15:8
+     - ``SEQ``
+     - per-channel cell sequence, modulo 256. It increases by one for every
+       cell the host sends on the channel, across packets.
+   * - 7:1
+     - ``PPAR``
+     - ``PPAR[k]`` makes the parity of payload word ``k + 1`` and itself even
+   * - 0
+     - ``HPAR``
+     - makes the parity of the 64 header bits even
+
+Valid bytes are the first ``VALID`` bytes of the payload. The rest are
+ignored but are still covered by ``PPAR``. A packet is one ``SOP`` cell
+followed by cells of the same channel up to and including an ``EOP`` cell (a
+one-cell packet has both). ``FLOW`` is the same on every cell of a packet.
+
+Window rules
+~~~~~~~~~~~~
+
+A window collects the valid bytes of consecutive cells of one packet. It
+closes at the cell with ``EOP`` or at its 36th cell, whichever comes first, so
+a packet longer than 2,016 bytes is split into windows of 36 cells and a last
+shorter one. The host and the device count cells of a window the same way.
+The cell that closes a window is its closing cell.
+
+Cell outcomes
+~~~~~~~~~~~~~
+
+The device checks each cell in the order below and takes the first outcome
+that applies. Every outcome except the last returns the cell's credit at once.
+Each error outcome is counted in its statistics register, and the outcomes
+marked with an event also write an error event (see Event log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - framing error inside a cell
+     - cell dropped, its credit returned. A word with bad frame bits outside
+       a cell is counted and returns nothing.
+   * - no free slot was credited to the host
+     - cell dropped as a protocol error, no credit returned
+   * - ``HPAR`` wrong
+     - cell dropped. The channel is unknown, so nothing else changes.
+   * - ``SEQ`` is not the channel's expected value
+     - the channel's open window (if any) is discarded with an event of cause
+       ``SEQ_GAP``. The cell is then handled as if ``SEQ`` were right, and
+       the expected value becomes ``SEQ + 1``.
+   * - ``ABORT``
+     - the open window is discarded with an event of cause ``ABORT``, and the
+       channel drops cells until its next ``SOP``
+   * - ``SOP`` on a channel with an open window
+     - the open window is discarded with an event of cause ``SOP_OPEN``, and
+       the cell starts a new packet
+   * - not ``SOP`` on a channel with no open window
+     - cell dropped. If the channel is not already dropping until ``SOP``,
+       this is a protocol error with an event of cause ``NO_SOP``.
+   * - a ``PPAR`` bit wrong
+     - the open window, including this cell, is discarded with an event of
+       cause ``PAYLOAD_PARITY``, and the channel drops cells until its next
+       ``SOP``
+   * - ``VALID`` out of range, or less than 56 without ``EOP``
+     - handled as a ``PPAR`` error, with cause ``BAD_LENGTH``
+   * - otherwise
+     - the cell is stored and appended to its window. Its credit returns when
+       its lane has read the slot.
+
+A discarded window never produces output. Its flow's tail is invalidated in
+order with the flow's windows (see Flow context), so the flow's next window
+carries no tail and the ``DISC`` flag. Windows of the same packet that closed
+before the error go out as normal. After a ``SEQ`` gap with no open window
+the flow of the lost cells is unknown, so the event carries no flow and no
+tail is invalidated.
+
+Window units
+~~~~~~~~~~~~
+
+The device keeps its own count ``D`` of units, modulo 65,536. It adds the
+charge of every window it closes, computed from the window's payload by the
+formula in Credit port. After handling each cell with a good ``HPAR`` it
+compares ``UNITS`` with ``D``. A difference ``UNITS - D`` (modulo 65,536)
+from 1 to 32,767 is the charge of windows that will never be sent, so the
+device returns that many units at once and adds them to ``D``. A difference of
+32,768 or more is a protocol error. The device then sets ``D`` to ``UNITS``
+and writes an event of cause ``UNITS``.
+
+Credit port
+-----------
+
+``crd_clk`` is a free-running 45 MHz clock. ``crd_cell`` and ``crd_win`` change
+on its falling edge and are sampled by the host on its rising edge. Each rising
+edge with ``crd_cell`` high returns one cell credit, and each with ``crd_win``
+high returns one window unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``rx_ready``
+     - high while the ingress is trained, the flow-state clear after reset is
+       done, and no domain on the ingress path (clk_rx, clk_core, clk_sram) is
+       in reset. When it falls the host voids all credits and clears its
+       counts, ``UNITS`` and every channel's ``SEQ``.
+   * - ``crd_cell``
+     - one cell credit (one pool slot) per pulse
+   * - ``crd_win``
+     - one window unit (64 egress bytes) per pulse
+
+The charge of a window with ``P`` payload bytes is
+``max(4, ceil((16 + 64 + P + 4) / 64))`` units. For example 4 units for 44
+bytes, 10 for 512, 25 for 1,500 and 33 for 2,016. The host spends the charge
+when it sends the closing cell and must not send a closing cell without it.
+A closing cell that waits for units must not hold back cells of other channels.
+
+The host sends a cell only with a cell credit in hand. The pool has 2,340
+slots and the window credit pool E is 80 units.
+
+Return rules:
+
+* A cell credit returns for every accepted cell when its lane has read its
+  slot, and for every dropped cell at once, except as listed in Cell outcomes.
+* For each window the device returns one unit for every 64 bytes that leave
+  the link and the rest of the charge when the window's last byte leaves, so
+  it returns exactly the charge whatever the real tail length was. A window
+  that is discarded (on an error or a flush, or from the FIFO of a lost link)
+  returns the rest of its charge at once.
+* Units found by the ``UNITS`` compare return at once.
+
+When ``rx_ready`` rises, the device grants only what is free at that moment:
+one ``crd_cell`` pulse for every free slot and ``crd_win`` pulses for E minus
+the units still outstanding. Returns for older windows then follow as normal,
+so no credit is granted twice. No pulse is sent while ``rx_ready`` is low.
+Returns that fall due while ``rx_ready`` is low are dropped, because the grant
+at the next rise already counts them.
+
+Egress links
+------------
+
+Word format and framing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link sends one 32-bit word per 6.67 ns on 8 data pairs and a frame pair,
+four UI of 1.67 ns per word. In UI ``t`` data pair ``p`` carries bit
+``8 * (3 - t) + p``, so the first UI carries byte 0 of the word. ``txN_clk``
+is a 300 MHz clock with an edge at every bit boundary, launched from the same
+edge clock as the data.
+
+Every word of a window has frame bits 1111. The window's bytes fill the words
+in order and the last word is padded with zero bytes. At least one idle word
+(frame 0000, data zero) separates two windows. While the link is out of
+service it sends the training pattern, words of 1111 and 0000 in turn on every
+data pair and the frame pair.
+
+Window
+~~~~~~
+
+A window is a 16-byte header, the tail, the new payload and a CRC-32.
+
+.. list-table:: Window header
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - ``FLAGS``
+     - bit 0 ``DISC`` (the flow's tail was invalidated before this window),
+       bit 1 ``BYPASS`` (reserved, zero in this release), bit 2 ``CONT``
+       (the window continues a packet split in an earlier window), bit 3
+       ``END`` (the packet ends in this window), bits 7 to 4 zero
+   * - 1
+     - ``CHANNEL``
+     - ingress channel of the packet
+   * - 2, 3
+     - ``PAYLOAD_LEN``
+     - new payload bytes, 1 to 2,016
+   * - 4 to 7
+     - ``FLOW``
+     - flow number, zero-extended
+   * - 8 to 11
+     - ``WSEQ``
+     - per-flow window sequence. It starts at 0 for a cleared flow and
+       increases by one for every window of the flow, including discarded
+       ones that reached their lane.
+   * - 12
+     - ``TAIL_LEN``
+     - tail bytes, 0 to 64
+   * - 13
+     - reserved
+     - zero
+   * - 14, 15
+     - ``LSEQ``
+     - per-link window count modulo 65,536, from 0 when the link enters
+       service
+
+The CRC is CRC-32 as used by Ethernet (polynomial 0x04C11DB7, reflected,
+initial value and final XOR 0xFFFFFFFF) over the header, the tail and the
+payload. It is sent least significant byte first. A window is therefore
+``16 + TAIL_LEN + PAYLOAD_LEN + 4`` bytes long, at most 2,100.
+
+Multi-byte header fields are big-endian.
+
+Engine status
+~~~~~~~~~~~~~
+
+Each engine drives its status pair with a square wave of about 1 MHz while its
+receiver is locked, and holds it at either level otherwise. The device takes a
+link out of service when it sees no edge for 2 us. It puts a link in service
+once the status has had an edge at least every 2 us for 20 us in a row. A link
+sends the training pattern after reset and for as long as it is out of service,
+so an engine that restarts can always lock.
+
+Order between windows
+~~~~~~~~~~~~~~~~~~~~~
+
+Windows of one flow start on the links in ``WSEQ`` order. Either link can carry
+any window, and the order between flows is free.
+
+Flow context
+------------
+
+Every flow has a context of 32 bytes of state and a tail of up to 64 bytes. A
+cleared flow has no tail, ``WSEQ`` 0 and no pending ``DISC``. The flow's
+windows are processed in the order in which their closing cells arrived, with
+each invalidation at the point where its cause arrived:
+
+* A window carries the flow's tail if it is valid, otherwise no tail. It
+  carries ``DISC`` if an invalidation came since the flow's previous window.
+* The new tail is the last ``min(64, tail + payload)`` bytes of the tail
+  followed by the payload, so a window shorter than the tail keeps part of the
+  old tail. The new tail is valid, ``DISC`` is cleared and ``WSEQ`` increases.
+* An invalidation makes the tail invalid and sets ``DISC`` for the next window.
+  Its position in the order is the cell that caused it (ingress errors), the
+  register write that requested it (host commands), or the loss event (link and
+  ingress losses).
+* A tail whose bytes in use fail their SRAM parity check is dropped. The window
+  goes out without it and with ``DISC``, and an event of cause
+  ``TAIL_PARITY`` is written.
+
+Lane assignment
+~~~~~~~~~~~~~~~
+
+Flow ``f`` is handled by lane ``(f ^ f >> 2 ^ f >> 4 ^ ... ^ f >> 16) & 3``,
+the exclusive OR of the flow's nine two-bit groups.
+
+Loss and recovery
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What is seen
+   * - ingress clock lost for 1 us
+     - ``rx_ready`` falls, open windows are discarded and their flows
+       invalidated, windows already closed go out. After the clock returns
+       and the host sends training, ``rx_ready`` rises within 50 us.
+   * - engine status without an edge for 2 us
+     - the link goes out of service and sends training. Its queued windows
+       are discarded and their flows invalidated, as are the flows of every
+       window it sent in the last 4 us. All open windows are discarded and
+       their flows invalidated, and each such channel drops cells until its
+       next ``SOP``. ``rx_ready`` stays high.
+
+The full sequences are in the specification, section Loss and recovery.
+
+Register port
+-------------
+
+QSPI protocol
+~~~~~~~~~~~~~
+
+The port is a QSPI slave in mode 0 with all phases on four lines, ``qspi_io[0]``
+the least significant bit of each nibble, most significant nibble first. SCK
+may run at up to 12.5 MHz and is sampled by the device's 50 MHz register clock.
+``qspi_cs_n`` must be high for at least 100 ns between transactions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Nibbles
+     - Content
+   * - command
+     - 2
+     - 0x02 write, 0x0B read
+   * - address
+     - 4
+     - 16-bit register address
+   * - turnaround (read only)
+     - 4
+     - the host releases ``qspi_io``
+   * - data
+     - 8
+     - 32-bit value, most significant nibble first
+
+The host drives nibbles that change on the falling edge of SCK, and the device
+samples them on its rising edge. In the data phase of a read the device drives
+``qspi_io`` from the first rising edge after the turnaround, and changes each
+nibble after the rising edge at which the host sampled the previous one. The
+output is valid at most 70 ns after that rising edge, so the host has at least
+10 ns of setup at 12.5 MHz. Any other command or a transaction cut short is
+ignored. A write that ends before its 8th data nibble is not applied.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are of 32-bit registers. Unlisted addresses read as zero and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4E524D31
+   * - 0x0001
+     - ``VERSION``
+     - RO
+     - release number
+   * - 0x0002
+     - ``CONTROL``
+     - RW
+     - bit 0 reset clk_rx, bit 1 reset clk_core, bit 2 reset clk_sram,
+       bit 3 reset clk_tx, bit 8 link 0 enable, bit 9 link 1 enable (both
+       1 after reset). A reset bit holds its domain in reset until it is
+       written back to 0.
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - bit 0 ingress trained, bit 1 ``rx_ready``, bit 2 flow-state clear
+       done, bit 4 link 0 in service, bit 5 link 1 in service, bits 11:8
+       PLL lock (core, sram, egress, spare zero)
+   * - 0x0004
+     - ``IRQ_STATUS``
+     - RW1C
+     - bit 0 event log not empty, bit 1 event log overflow, bit 2 ingress
+       loss, bit 3 link 0 loss, bit 4 link 1 loss, bit 5 ingress recovered,
+       bit 6 link 0 recovered, bit 7 link 1 recovered
+   * - 0x0005
+     - ``IRQ_ENABLE``
+     - RW
+     - same bits. ``irq_n`` is low while any enabled status bit is set.
+   * - 0x0010
+     - ``FLOW_CMD``
+     - WO
+     - bits 16:0 flow, bits 19:18 command (1 invalidate tail, 2 set mode
+       normal, 3 set mode bypass). Mode values other than normal are
+       reserved in this release. Such a write is ignored and counted.
+   * - 0x0011
+     - ``FLOW_CMD_STATUS``
+     - RO
+     - bit 0 busy. A write to ``FLOW_CMD`` while busy is ignored and
+       counted.
+   * - 0x0020
+     - ``EVENT_COUNT``
+     - RO
+     - entries in the event log, 0 to 512
+   * - 0x0021
+     - ``EVENT_POP``
+     - RO
+     - oldest event, removed by the read. Zero if the log is empty.
+   * - 0x0022
+     - ``EVENT_LOST``
+     - RC
+     - events lost because the log was full
+   * - 0x0100 to 0x011F
+     - statistics
+     - RO
+     - 32-bit wrapping counters, see below
+
+Event log
+~~~~~~~~~
+
+An event is one 32-bit word: bit 31 valid, bits 30:27 cause, bits 26:21
+channel, bit 20 flow known, bits 19:17 zero, bits 16:0 flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Name
+     - Meaning
+   * - 1
+     - ``PAYLOAD_PARITY``
+     - a ``PPAR`` bit was wrong
+   * - 2
+     - ``SEQ_GAP``
+     - a cell of the channel was lost
+   * - 3
+     - ``ABORT``
+     - an abort cell discarded an open window
+   * - 4
+     - ``SOP_OPEN``
+     - a ``SOP`` arrived on a channel with an open window
+   * - 5
+     - ``NO_SOP``
+     - a cell without ``SOP`` on a channel with no open window
+   * - 6
+     - ``BAD_LENGTH``
+     - ``VALID`` out of range
+   * - 7
+     - ``UNITS``
+     - ``UNITS`` ran behind the device's count
+   * - 8
+     - ``TAIL_PARITY``
+     - a tail in use failed its SRAM parity
+   * - 9
+     - ``STATE_PARITY``
+     - the flow state failed its SRAM parity and was cleared
+   * - 10
+     - ``FLUSH``
+     - an open window was discarded by a loss flush
+   * - 11
+     - ``LINK_LOG``
+     - a flow was invalidated because a lost link may have missed it
+
+Statistics
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+   * - 0x0100
+     - cells accepted
+   * - 0x0101
+     - framing errors
+   * - 0x0102
+     - cells without credit
+   * - 0x0103
+     - header parity errors
+   * - 0x0104
+     - sequence gaps
+   * - 0x0105
+     - aborts
+   * - 0x0106
+     - ``SOP`` on an open channel
+   * - 0x0107
+     - cells dropped without ``SOP``
+   * - 0x0108
+     - payload parity and length errors
+   * - 0x0109
+     - windows closed
+   * - 0x010A
+     - windows discarded
+   * - 0x010B, 0x010C
+     - windows sent on link 0, link 1
+   * - 0x010D, 0x010E
+     - bytes sent on link 0, link 1, divided by 64
+   * - 0x010F
+     - invalidations applied
+   * - 0x0110
+     - ``UNITS`` returns
+   * - 0x0111
+     - tail and state parity errors
+   * - 0x0112
+     - ingress losses
+   * - 0x0113, 0x0114
+     - link 0 losses, link 1 losses
+   * - 0x0115
+     - ignored ``FLOW_CMD`` writes
+   * - 0x0116
+     - largest latency seen, in clk_core cycles from closing cell to first
+       header word leaving the link FIFO (cleared by reading)
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - invalidation and a write-back of the same flow
+     - The invalidation takes effect at its place in the flow's order. A
+       write-back of a window that came before it cannot undo it, and a
+       window after it carries no tail.
+   * - mode write and a window of the same flow in flight
+     - The mode write takes effect at its place in the order, after every
+       window whose closing cell arrived before the register write completed.
+       Every mode change also invalidates the tail.
+   * - two lanes reading one pool pair
+     - cannot happen. Each cycle every group of eight pairs belongs to exactly
+       one lane.
+   * - a credit return and ``rx_ready`` falling
+     - Returns stop with the fall. The grant at the next rise counts every slot
+       and unit that is free then.
+   * - a ``FLOW_CMD`` write and an ingress error on the same flow
+     - Both are invalidations. The order between them is free, and the result
+       is the same.
+   * - two windows ready for one free link
+     - the older in completion order goes first. The order between flows is
+       otherwise free.

@@ -1,0 +1,558 @@
+Specification
+=============
+
+The normalizer takes 64-byte cells from the host network processor on a
+16-pair LVDS link, reassembles up to 64 interleaved packets in an on-chip page
+pool, and hands every finished window to one of four rotator-merger lanes. The
+lane fetches the flow's state and 64-byte carry-over tail from external SRAM,
+sends header, tail and new payload as one contiguous window, and writes the new
+tail back. Two egress links carry the windows to the pattern engines. The
+device is the LFE5U-85F, speed grade 8, in the CABGA554 package.
+
+Everything seen at the pins and registers (cell and window formats, credits,
+framing, register map) is in the interface note. This note describes how the
+design produces it, derives the sizes and margins, and states the rules that
+the interface note leaves to the implementation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUT budget
+     - DP16KD
+     - Clock
+   * - Ingress receiver, deskew, cell parser
+     - 1
+     - 3,500
+     - 8
+     - clk_rx, clk_core
+   * - Page pool
+     - 1
+     - 6,000
+     - 64
+     - clk_rx write, clk_core read
+   * - Rotator-merger lane with context swap
+     - 4
+     - 24,000 in all
+     - 4 each
+     - clk_core
+   * - Flow-state engine and cache
+     - 1
+     - 5,000
+     - 16
+     - clk_core, clk_sram
+   * - SRAM controller T and B
+     - 2
+     - 2,400 in all
+     - 0
+     - clk_sram
+   * - Egress scheduler and link transmitter
+     - 2
+     - 5,000 in all
+     - 4 each
+     - clk_core, clk_tx
+   * - Registers, QSPI port, statistics
+     - 1
+     - 2,500
+     - 8
+     - clk_reg
+   * - Clocks, resets, link monitors
+     - 1
+     - 800
+     - 0
+     - all
+
+The LUT figures are the requirements' budget, about 49,000 in all, and the
+RAM figures add up to 120 of the 208 DP16KD of the device. The unit table is a
+budget, not a measurement. Measured figures are in the run records.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Width and rate
+     - Capacity
+   * - Ingress
+     - 64 bits at 125 MHz (IDDRX2F, 4:1)
+     - 8 Gb/s raw, 7 Gb/s payload
+   * - Pool write
+     - one 64-bit word per clk_rx cycle
+     - 8 Gb/s
+   * - Pool read
+     - 32 pairs of 64 bits at 90 MHz
+     - 184 Gb/s, at least 14 B per cycle to each lane
+   * - Lane
+     - 256 bits at 90 MHz
+     - 23 Gb/s per lane
+   * - Egress
+     - 32 bits at 150 MHz per link (ODDRX2F, 4:1)
+     - 4.8 Gb/s per link, 9.6 Gb/s in all
+
+Ingress
+~~~~~~~
+
+The receiver in clk_rx deserializes the 16 data pairs and the frame pair with
+IDDRX2F cells, each behind its own DELAYF. Training sets each delay to the
+middle of the pair's eye and finds the bit slip (0 to 3) and the word delay
+(0 or 1) that line the pair up with the frame pair, using the training pattern
+of the interface note. The parser checks framing and ``HPAR`` and writes the
+seven payload words of every good cell straight into a slot that clk_core
+handed to it earlier. It then sends one descriptor per cell to clk_core
+(header fields, slot number, payload parity result).
+
+Everything that must survive a loss of the forwarded clock lives in clk_core:
+the per-channel open-window table (state, flow, expected ``SEQ``, cell count,
+payload length, head and tail of the slot chain), the free-slot list and the
+slot chains. clk_core keeps a small FIFO of free slots filled for clk_rx, so
+it always knows which slots clk_rx holds. The cell outcomes of the interface
+note are decided in clk_core from the descriptor.
+
+Page pool
+~~~~~~~~~
+
+The pool is 64 DP16KD, used as 32 pairs of 512 words of 72 bits (64 data bits
+and 8 bits of byte parity). A cell's 56 payload bytes are seven 64-bit words.
+Word ``w`` of the pool (``w = 7 s + k`` for word ``k`` of slot ``s``) sits in
+pair ``w mod 32`` at address ``w div 32``, which gives 16,384 / 7 = 2,340
+slots. Writes come from clk_rx, one word per cycle.
+
+Reads need no arbiter. The 32 pairs form four groups of eight, and in clk_core
+cycle ``c`` lane ``l`` owns group ``(l + c) mod 4``. A lane reads, in the group
+it owns, the words of any cell in its look-ahead of the next few cells of its
+current window.
+
+Slots are allocated in order, so with 64 channels in round robin every cell
+of a channel can fall on the same seven pairs (7 x 64 = 448 is a multiple of
+32). A lane then gets one cell per rotation of four cycles, 56 / 4 = 14 B per
+cycle or 10 Gb/s. This is the rate the budgets use. It exceeds both links
+together (9.6 Gb/s), so the pool read is never the limit of a single window.
+
+Lanes
+~~~~~
+
+A finished window goes to lane ``hash(flow)`` as defined in the interface
+note, so one flow always uses one lane and that lane is the only place where
+the flow's context changes. Each lane has a queue of window descriptors and
+invalidation markers, two prefetch slots, the window being streamed and the
+write-back register. The lane prefetches the context (32 bytes of state and
+the 64-byte tail) of up to two queued windows while it streams the current
+one.
+
+A window whose flow matches any window ahead of it in the lane (queued, being
+fetched, streaming, or waiting for its write-back) never takes a fetched
+context. It takes the result of the latest such window instead, because that
+result does not exist yet when a fetch would be issued. For the very next
+window this is the loop from one swap to the next, and its byte rotation
+depends on the tail length just produced. The exact tables, compares and
+messages are in Lane protocol.
+
+Streaming builds the window on the 256-bit path: the 16-byte header, the tail
+rotated to follow it, and the payload rotated by ``(16 + tail length) mod 32``
+bytes. The CRC-32 is computed on the fly and appended. The new tail is taken
+from the last 64 bytes of tail and payload together, so a window shorter than
+64 bytes keeps the end of the old tail. The lane writes the window into its
+output buffer (four DP16KD, 8 KB) and the window becomes ready for the links
+as soon as its header is written. Streaming runs ahead of the links, so a
+window never waits for its own end before it starts on a link.
+
+Flow-state engine
+~~~~~~~~~~~~~~~~~
+
+The engine serves fetches and write-backs for the four lanes. Flow state lives
+in SRAM T at word ``8 f``, tails in SRAM B at word ``16 f``. Each SRAM word is
+32 data bits and 4 bits of even byte parity, so a cleared word has good
+parity. A fetch reads the eight state words and all 16 tail words in parallel,
+and parity is checked only on the tail bytes in use.
+
+.. list-table:: Flow state words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - ``WSEQ`` of the flow's next window
+   * - 1
+     - bits 6:0 tail length, bit 8 tail valid, bit 9 ``DISC`` pending, bits
+       13:12 mode
+   * - 2
+     - windows sent
+   * - 3
+     - payload bytes sent, divided by 64
+   * - 4 to 7
+     - zero
+
+Tail byte ``i`` is in word ``16 f + i div 4``, byte ``i mod 4`` of the word.
+
+The engine keeps a pending-write table of every write still in flight to
+either SRAM bank. It compares every fetch against the table and answers from
+the newest pending write of that flow, and it issues the writes of one flow in
+order. The 16 DP16KD hold the context cache, the pending-write data and the
+invalidation queue.
+
+SRAM T is cleared at start-up and after every reset of clk_core or clk_sram
+(1,048,576 words at 133.33 MHz, 7.9 ms). ``rx_ready`` stays low until the
+clear is done. SRAM B is never cleared, because a tail is used only when the
+state marks it valid.
+
+SRAM controllers
+~~~~~~~~~~~~~~~~
+
+Each controller drives a pipelined (ZBT-style) 2M x 36 SRAM at 133.33 MHz. An
+address and its command are issued in cycle ``n`` and the data moves in cycle
+``n + 2`` in either direction, so reads and writes mix without idle cycles.
+SRAM B spans banks 0, 4, 7 and 8 on three edges, so every SRAM B output and
+input has a register stage next to its own bank, and each DQ group has its
+own capture phase and timing budget (see the clocks note). Requests and
+answers cross between clk_core and clk_sram in LUT-RAM FIFOs.
+
+Egress
+~~~~~~
+
+The scheduler numbers windows in the order in which they become ready at the
+heads of the lanes, and gives each free link the oldest ready window at the
+head of any lane. Windows of one flow therefore start in order, either engine
+can take any window, and the order between flows is free. Each link has a
+clk_core to clk_tx window FIFO of four DP16KD, the framing, the CRC check
+word and the training pattern. A window in a link FIFO cannot move to the
+other link.
+
+Each link keeps a log of the flows of the last 128 windows it started. At
+600 B/us a link starts at most 4 us x 600 / 21 = 114 windows in 4 us (the
+shortest window is 21 bytes), so 128 entries hold every flow sent in the last
+4 us.
+
+Unit interfaces
+---------------
+
+Shared sizes and the records passed between units are in the package
+``normalizer_pkg``. Every transfer between units is a valid and ready
+handshake. Valid never waits for ready, and the data holds while valid is high
+and ready is low. Resets are synchronous and active high, one per domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Content
+   * - ingress_rx
+     - ingress_core
+     - one ``cell_desc_t`` per cell through an asynchronous FIFO, and free
+       slots back through another
+   * - ingress_rx
+     - page_pool
+     - one pool word (64 data and 8 parity bits) per clk_rx cycle
+   * - ingress_core
+     - lane
+     - queue entries (``lane_entry_t``: window, invalidation or mode write),
+       and the slot numbers of each window in cell order on a separate stream.
+       ingress_core is the only writer of every lane queue, so invalidations
+       from errors, flushes, ``FLOW_CMD`` and link logs are queued in the
+       order of their causes.
+   * - lane
+     - ingress_core
+     - each slot number once all seven of its words are read, which returns
+       its cell credit
+   * - page_pool
+     - lane
+     - eight 72-bit words of the owned group per cycle, two cycles after the
+       read addresses. The pool drives the rotation phase.
+   * - lane
+     - egress_sched
+     - the head window (``ready_window_t``) and, after a grant, its bytes as
+       128-bit beats, header first and CRC last
+   * - flow_state_engine
+     - sram_ctrl
+     - ``sram_cmd_t`` commands, write data and read data as pairs of 36-bit
+       SRAM words, in command order, through FIFOs between clk_core and
+       clk_sram
+   * - egress
+     - credit_port
+     - units returned as bytes leave the links, and the rest of each charge
+   * - ingress_core
+     - credit_port
+     - cell credits returned, units found by the ``UNITS`` compare, the
+       charge of every closed window and the number of free slots
+   * - egress
+     - ingress_core
+     - the flush request of a link loss and the flows of its log
+   * - reg_block
+     - all
+     - ``FLOW_CMD`` into clk_core, events into the event log, statistics
+       pulses from clk_core, clk_rx and clk_tx, reset and enable bits, status
+
+Window rules
+------------
+
+The interface note defines the windows byte for byte. The rules that follow
+from it:
+
+* A window closes at the end of its packet or at its 36th cell (2,016
+  bytes), so windows end on a cell boundary and a longer packet is split.
+* Errors never produce a window. A discarded window returns its cell credits
+  as its cells are dropped and its units through the ``UNITS`` compare.
+* An invalidation from an ingress error travels through the owning lane's
+  queue in order with that flow's windows. It clears only the tail carried
+  from the windows before it to the windows after it. Windows of the same
+  packet that closed before the error go out as normal.
+* A host invalidation or mode write enters the owning lane's queue at the
+  tail. Every mode change also invalidates the tail.
+* A ``SEQ`` gap inside a packet is handled like a payload parity error,
+  because the lost cell would otherwise leave a silent hole in the window and
+  move its boundary away from the host's count.
+
+Lane protocol
+-------------
+
+This section is completed from the Murphi models of the lane pipeline and the
+message protocol, which are run by ``make model``.
+
+Credits and the latency bound
+-----------------------------
+
+The host spends two kinds of credit, returned as pulses on ``crd_cell`` and
+``crd_win`` at 45 MHz. The rules are in the interface note, section Credit
+port.
+
+* Cell credits are pool slots, 2,340 in all. Every credited cell returns
+  exactly one credit, when its lane has read it or when it is dropped.
+* Window credits are units of 64 egress bytes. A window costs
+  ``max(4, ceil((16 + 64 + P + 4) / 64))`` units for ``P`` payload bytes,
+  spent with its closing cell. One unit returns for every 64 bytes that leave
+  the link and the rest at the window's end.
+* The pool E is 80 units (5,120 bytes).
+
+Open windows never need window credit. With at most 35 open cells per channel,
+the 64 channels hold at most 2,240 slots, fewer than 2,340, so the host can
+always send a closing cell and the pool cannot deadlock.
+
+Latency bound
+~~~~~~~~~~~~~
+
+The limit is 10 us from the last cell of a window at the pins to the window's
+first header byte at the pins. No window waits behind more than E minus its
+own charge of window units, and two resources drain them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst case
+     - Drain
+     - Bound with 1 us pipeline
+   * - large windows, one link left
+     - (5,120 - 256) bytes at 600 B/us, 8.1 us
+     - 9.1 us
+   * - small windows, SRAM B at 70 % efficiency
+     - 20 windows x 32 words at 93.3 M words/s, 6.9 us
+     - 7.9 us
+
+The minimum charge of four units exists for the second row. The tail bank,
+not the link, sets the pace of short windows, and without the minimum 44-byte
+packets would cost 2 units each, so E would admit 40 windows and 13.7 us of
+SRAM B work.
+
+The 1 us pipeline from the closing cell at the pins to the first header byte
+is a budget that the implementation must show.
+
+.. list-table:: Pipeline budget
+   :header-rows: 1
+
+   * - Step
+     - Budget
+   * - deserializer, parser, descriptor crossing to clk_core
+     - 120 ns
+   * - window close, lane queue entry
+     - 60 ns
+   * - context fetch (engine, SRAM B read of 16 words, crossing back)
+     - 400 ns
+   * - header and first words into the lane output buffer
+     - 60 ns
+   * - link FIFO crossing, framing, serializer
+     - 160 ns
+   * - margin
+     - 200 ns
+
+A prefetch normally hides the context fetch behind the previous window, so the
+400 ns is paid in full only by a window that reaches an idle lane.
+
+Pool read rate
+~~~~~~~~~~~~~~
+
+At 14 B per cycle a lane reads a 2,016-byte window in 144 cycles (1.6 us),
+while a link needs 3.5 us to send it. The lane's output buffer therefore fills
+faster than it drains, and the pool read adds nothing to the latency of any
+window but the first words of each.
+
+SRAM bandwidth
+~~~~~~~~~~~~~~
+
+At 7 Gb/s and 512-byte windows the device handles 7e9 / 8 / 512 = 1.71 M
+windows/s. Every window reads and writes 16 tail words in SRAM B and 8 state
+words in SRAM T.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Words per window
+     - Words/s at 1.71 M windows/s
+     - Share of 133.33 M words/s
+   * - SRAM B
+     - 32
+     - 54.7 M
+     - 41 %
+   * - SRAM T
+     - 16
+     - 27.3 M
+     - 21 %
+
+Both are within the 70 % efficiency that the requirements assume. Below 512
+bytes per window the banks limit the rate, the tail bank carries 128 bytes per
+window, and the credits throttle the host without loss.
+
+Credit-loop model
+~~~~~~~~~~~~~~~~~
+
+The credit-loop model (``model/creditloop.py``) simulates the host, the
+ingress, the lanes, SRAM B and both links with the figures above. Its results
+are added here when it has run.
+
+Loss and recovery
+-----------------
+
+Ingress clock loss
+~~~~~~~~~~~~~~~~~~
+
+clk_core watches the forwarded clock through a toggle crossing. One
+microsecond without a toggle is a loss.
+
+1. clk_rx is held in reset and ``rx_ready`` falls.
+2. clk_core frees the slots of every open window and every slot handed to
+   clk_rx but not reported. This is safe only because clk_rx is held in
+   reset. It discards those windows and puts an invalidation for each of
+   their flows into the owning lanes.
+3. Windows already closed go out as normal.
+4. When the clock has toggled at the expected rate (within 2 %) for 10 us,
+   clk_rx leaves reset and trains all pairs at once. Training walks 40
+   delay steps (32 coarse and 8 fine) of 16 words each on all pairs in
+   parallel, 5.1 us, then locks words. We budget 24 us for it, to leave room
+   for a retry.
+5. ``rx_ready`` rises, and the device grants the free slots and units.
+
+Recovery takes at most 10 + 24 + 2 = 36 us of the 50 us budget from the
+return of the clock to ``rx_ready``, so traffic flows again well inside the
+requirements' 100 us.
+
+Engine link loss
+~~~~~~~~~~~~~~~~
+
+1. Two microseconds without a status edge take the link out of service. It
+   sends the training pattern from then on.
+2. The windows in the link's FIFO are discarded, the rest of their charges
+   returned, and their flows invalidated, as are the flows in the link's log
+   of the last 128 windows.
+3. Every open window is discarded with an event of cause ``FLUSH``. Its slots
+   are freed, their cell credits returned, and its flow invalidated. Slots
+   held by clk_rx are left alone, because ingress keeps running. Each flushed
+   channel drops cells until its next ``SOP``, since the host does not know
+   of the flush and continues the packet. The host's charge for a dropped
+   closing cell is found by the ``UNITS`` compare.
+4. The other link carries all traffic while the credits throttle the host.
+5. The link goes back in service once its status has had an edge at least
+   every 2 us for 20 us in a row.
+
+An engine that restarts sees the training pattern at once, because the link
+sends it for as long as it is out of service. With an assumed engine lock time
+of 20 us, the link is back in service 40 us after the engine restarts.
+
+An invalidation clears the flow's tail, so its next window carries no tail and
+the ``DISC`` flag. A window that already took the lost tail and has left the
+lane cannot be recalled. The engines see the gap in ``WSEQ``.
+
+After a loss
+~~~~~~~~~~~~
+
+When ``rx_ready`` rises after any loss or reset, the host has cleared its
+credit counts, and the device grants only what is free at that moment: the
+free slots and E minus the window units still outstanding.
+
+Resets
+------
+
+Each domain has its own reset synchronizer and a reset bit in ``CONTROL``.
+``reset_n`` and a PLL losing lock reset every domain. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Effect
+   * - clk_rx
+     - same as an ingress clock loss. ``rx_ready`` falls, the open windows
+       are flushed, and the receiver retrains when the reset ends.
+   * - clk_core
+     - every data-path domain but clk_reg is reset with it. ``rx_ready``
+       falls, both links are taken out of service and send training, pending
+       write-backs are lost, so SRAM T is cleared again (7.9 ms) before
+       ``rx_ready`` rises. Every flow starts again from a cleared context.
+   * - clk_sram
+     - also resets clk_core, because a half-written tail or a lost write-back
+       would otherwise leave a stale tail that looks valid
+   * - clk_tx
+     - both links go out of service and send training when it ends. This is
+       an engine link loss on both links.
+   * - clk_reg
+     - registers return to their reset values, statistics and the event log
+       are cleared, and the QSPI port ignores ``qspi_cs_n`` until the reset
+       has ended. The data path is not affected. A ``FLOW_CMD`` already passed
+       to a lane is applied.
+
+The requirements' 100 us limit for resuming covers clock and link losses. A
+reset of clk_core or clk_sram clears the flow state and takes 7.9 ms.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behaviour while the logic behind it is in reset
+   * - ingress
+     - ``rx_ready`` low. Cells are ignored and not counted.
+   * - credit port
+     - no pulses. ``crd_clk`` keeps running.
+   * - egress links
+     - training pattern
+   * - engine status
+     - ignored
+   * - SRAM
+     - ``ce_n`` high, DQ not driven
+   * - QSPI
+     - ``qspi_io`` not driven, transactions ignored
+
+Verification
+------------
+
+* The reference model (``model/``) turns a cell stream with error, abort, loss
+  and reset events into the expected windows, byte for byte, with the credit
+  returns and error events. It is written from this note and the interface
+  note alone.
+* The top-level testbench drives the real top level at its pins with bit-level
+  LVDS, per-pair skew and drifting clocks, and checks every window against the
+  model, per flow in order. It tests each domain reset alone, in mid-traffic,
+  and an access in the first cycle after each reset ends.
+* The Murphi models check the lane protocol before its RTL is written.
+* Each unit is timed alone with ``--out-of-context`` against a clock a third
+  faster than its own. The image is placed with a floorplan: lanes in the
+  middle of the die, the pool in the EBR rows next to them, SRAM controller T
+  under the top edge and controller B by bank 7, ingress by bank 6 and egress
+  by banks 2 and 3.

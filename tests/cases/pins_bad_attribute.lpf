@@ -1,0 +1,2 @@
+# expect: syntax
+IOBUF PORT "crd_clk" IO_STANDARD=LVCMOS25;

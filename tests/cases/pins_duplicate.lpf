@@ -1,0 +1,2 @@
+# expect: duplicate
+LOCATE COMP "rx_frame" SITE "H3";

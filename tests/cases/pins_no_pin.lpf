@@ -1,0 +1,2 @@
+# expect: no-pin frozen-missing
+# drop: LOCATE sramt_addr[4]

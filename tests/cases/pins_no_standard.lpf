@@ -1,0 +1,2 @@
+# expect: no-standard
+# drop: IOBUF reset_n

@@ -1,0 +1,3 @@
+# expect: shared-ball frozen-changed
+# drop: LOCATE crd_win
+LOCATE COMP "crd_win" SITE "P2";

@@ -1,0 +1,2 @@
+# expect: syntax
+LOCAT COMP "rx_frame" SITE "H3";

@@ -1,0 +1,2 @@
+# expect: unknown-port
+FREQUENCY PORT "core_clk" 90 MHZ;

@@ -1,0 +1,3 @@
+# expect: bank-vccio frozen-changed
+# drop: LOCATE sramt_clk
+LOCATE COMP "sramt_clk" SITE "W2";
