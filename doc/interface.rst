@@ -272,7 +272,10 @@ The charge of a window with ``P`` payload bytes is
 ``max(4, ceil((16 + 64 + P + 4) / 64))`` units. For example 4 units for 44
 bytes, 10 for 512, 25 for 1,500 and 33 for 2,016. The host spends the charge
 when it sends the closing cell and must not send a closing cell without it.
-A closing cell that waits for units must not hold back cells of other channels.
+A closing cell that waits for units must not hold back cells of other
+channels, including another channel's closing cell that fits. Waiting closing
+cells go oldest first, but a younger one goes when it fits and the oldest does
+not.
 
 The host sends a cell only with a cell credit in hand. The pool has 2,340
 slots and the window credit pool E is 80 units.

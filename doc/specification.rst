@@ -190,8 +190,10 @@ and parity is checked only on the tail bytes in use.
 
 Tail byte ``i`` is in word ``16 f + i div 4``, byte ``i mod 4`` of the word.
 
-The engine keeps a pending-write table of every write still in flight to
-either SRAM bank. It compares every fetch against the table and answers from
+Fetches from the four lanes are served oldest window first, in the order of
+their closing cells, because a window in a busy lane must not be overtaken by
+later windows of other lanes (see Credit-loop model). The engine keeps a
+pending-write table of every write still in flight to either SRAM bank. It compares every fetch against the table and answers from
 the newest pending write of that flow, and it issues the writes of one flow in
 order. The 16 DP16KD hold the context cache, the pending-write data and the
 invalidation queue.
@@ -393,8 +395,8 @@ window but the first words of each.
 SRAM bandwidth
 ~~~~~~~~~~~~~~
 
-At 7 Gb/s and 512-byte windows the device handles 7e9 / 8 / 512 = 1.71 M
-windows/s. Every window reads and writes 16 tail words in SRAM B and 8 state
+At 7 Gb/s of cell payload and windows averaging 512 bytes the device handles
+at most 1.71 M windows/s (see Credit-loop model). Every window reads and writes 16 tail words in SRAM B and 8 state
 words in SRAM T.
 
 .. list-table::
@@ -420,9 +422,109 @@ window, and the credits throttle the host without loss.
 Credit-loop model
 ~~~~~~~~~~~~~~~~~
 
-The credit-loop model (``model/creditloop.py``) simulates the host, the
-ingress, the lanes, SRAM B and both links with the figures above. Its results
-are added here when it has run.
+The credit loop was checked with a discrete-event model of the whole path
+(``make creditloop``) before the credit logic was written. The model steps the
+host once per 64 ns cell slot and follows each window to its first byte on a
+link.
+
+* The host interleaves 64 channels, spends one cell credit per cell and the
+  window charge with the closing cell. A returned credit can be used 0.5 us
+  after its pulse. This host reaction time is assumed.
+* A closed window reaches its lane 0.557 us after its closing cell starts at
+  the pins. Its context takes 32 words of SRAM B at 93.3 M words/s (343 ns).
+  A lane holds three contexts.
+* A free link takes the oldest fetched window at the head of any lane, and
+  the first header byte leaves 0.1 us later (assumed). Each link sends 600
+  bytes per us.
+* Returns follow the interface note and go out as queued 45 MHz pulses.
+* Every flow starts with a 64-byte tail. A run lasts 20 ms, of which the first
+  1 ms is not measured, and ends with all 80 units and 2,340 slots back at the
+  host.
+
+Rates are counted in cell payload (56 bytes per cell), which is the
+requirements' 7 Gb/s. Latency runs from the closing cell at the pins to the
+first header byte, and hold from the moment the host had the closing cell
+ready, so hold includes the host's wait for units. The figures below are from
+the run in the run record "Credit-loop model run, E = 80 units".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Links
+     - Cell payload Gb/s
+     - Worst latency us
+     - Hold p99.9 us
+   * - 512-byte windows
+     - 2 / 1
+     - 7.00 / 4.51
+     - 4.21 / 6.45
+     - 6.0 / 69.4
+   * - 2,016-byte windows
+     - 2 / 1
+     - 7.00 / 4.61
+     - 2.60 / 4.46
+     - 14.7 / 226
+   * - 112 and 2,016 bytes, mean 512
+     - 2 / 1
+     - 7.00 / 4.13
+     - 5.34 / 7.55
+     - 25.3 / 333
+   * - 64 channels, aligned window ends
+     - 2 / 1
+     - 6.99 / 4.61
+     - 2.60 / 4.47
+     - 209 / 6,871
+   * - 44-byte packets
+     - 2 / 1
+     - 1.31 / 1.31
+     - 6.08 / 6.08
+     - 28.0 / 28.0
+   * - 504-byte windows
+     - 2 / 1
+     - 7.00 / 4.11
+     - 4.17 / 6.35
+     - 6.4 / 68.5
+
+We keep E at 80 units and the pipeline budget at 1 us. E = 72 is the smallest
+pool that still carries the mix at 7 Gb/s, and at E = 80 the loop tolerates a
+1 us host reaction or a 1.5 us pipeline, but not both. Two ordering rules are
+needed for these figures:
+
+* A closing cell waiting for units never holds back another channel's cell,
+  including another closing cell that fits. Waiting closing cells go oldest
+  first, but a younger one goes when it fits and the oldest does not. With
+  strict oldest-first order the mix falls to 6.98 Gb/s, because all 64
+  channels end up waiting behind one 33-unit charge.
+* The flow-state engine serves SRAM B fetches oldest window first, across
+  lanes. In request order, 44-byte packets wait up to 13.9 us, because a
+  window in a busy lane is overtaken by later windows of other lanes.
+
+A 512-byte packet fills 10 cells, so at the full cell rate it carries 6.40
+Gb/s of packet bytes and 1.56 M windows/s. The most windows per second at an
+average of at least 512 bytes is 15.625 M cells/s / (512 / 56) = 1.71 M
+windows/s, the figure used for the SRAM budget. Nine-cell windows of 504
+bytes (1.74 M windows/s, 42 % of SRAM B) fall just outside the requirement
+and still meet both targets.
+
+Aligned window ends
+~~~~~~~~~~~~~~~~~~~
+
+When all 64 channels end their 2,016-byte windows in one round, 64 closing
+cells are ready within 4.1 us. They ask for 2,112 units against a pool of 80,
+and the 134,400 bytes need 112 us on two links. In any 10 us two links carry
+only 12,000 bytes, so no credit scheme can start all 64 windows within 10 us
+of the host having them ready. The credits keep the limit at the pins (2.60 us
+worst on two links), because a closing cell is sent only when its window can
+leave, and the wait moves into the host.
+
+With the host rule above, a channel's other cells are never blocked, but a
+channel cannot start its next packet before its own closing cell has gone. A
+round takes 147.5 us at line rate, longer than the 112 us drain, so two links
+sustain 7 Gb/s (6.99 over the run, 7.00 once settled), and the host holds a
+closing cell for 100 to 210 us. With one link the drain (224 us) is longer
+than a round and the rate is capped at 4.61 Gb/s. No value of E within the
+10 us bound changes this.
 
 Loss and recovery
 -----------------

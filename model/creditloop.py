@@ -1,0 +1,675 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import heapq
+import math
+import pathlib
+import random
+import sys
+
+# ARCHITECTURE FIGURES
+CELL_NS = 64.0
+CELL_PAYLOAD = 56
+WINDOW_CELLS = 36
+HEADER_BYTES = 16
+TAIL_BYTES = 64
+CRC_BYTES = 4
+UNIT_BYTES = 64
+MIN_CHARGE = 4
+DEFAULT_UNITS = 80
+POOL_SLOTS = 2340
+CHANNELS = 64
+FLOWS = 131072
+LANES = 4
+CONTEXTS_PER_LANE = 3                      # streaming window plus two prefetched
+CORE_NS = 1000.0 / 90.0
+LANE_BYTES_PER_CYCLE = 14
+PULSE_NS = 1000.0 / 45.0
+SRAM_WORDS_PER_WINDOW = 32
+SRAM_WORD_NS = 1000.0 / (400.0 / 3.0 * 0.7)
+LINK_NS_PER_BYTE = 1000.0 / 600.0
+LATENCY_LIMIT_NS = 10000.0
+
+# ASSUMED FIGURES
+DEFAULT_REACTION_NS = 500.0
+DEFAULT_EGRESS_NS = 100.0                  # share of the pipeline after a link takes the window
+
+
+class BalanceError(Exception):
+    pass
+
+
+def charge(payload):
+    return max(MIN_CHARGE, -(-(HEADER_BYTES + TAIL_BYTES + payload + CRC_BYTES) // UNIT_BYTES))
+
+
+def sram_service_ns():
+    return SRAM_WORDS_PER_WINDOW * SRAM_WORD_NS
+
+
+def link_drain_bound_ns(units, pipeline_ns):
+    return (units * UNIT_BYTES - MIN_CHARGE * UNIT_BYTES) * LINK_NS_PER_BYTE + pipeline_ns
+
+
+def sram_drain_bound_ns(units, pipeline_ns):
+    return (units // MIN_CHARGE) * sram_service_ns() + pipeline_ns
+
+
+def lane_hash(flow):
+    lane = 0
+    while flow:
+        lane ^= flow & 3
+        flow >>= 2
+    return lane
+
+
+def percentile(sorted_values, fraction):
+    if not sorted_values:
+        return float("nan")
+    index = max(0, math.ceil(fraction * len(sorted_values)) - 1)
+    return sorted_values[index]
+
+
+# SCENARIOS
+class Scenario:
+    def __init__(self, number, name, sizes, interleave):
+        self.number = number
+        self.name = name
+        self.sizes = sizes                 # list of (payload bytes, weight)
+        self.interleave = interleave       # "random" or "aligned"
+
+    def mean_payload(self):
+        total = sum(weight for _, weight in self.sizes)
+        return sum(size * weight for size, weight in self.sizes) / total
+
+    def describe(self):
+        if len(self.sizes) == 1:
+            return "%d B" % self.sizes[0][0]
+        total = sum(weight for _, weight in self.sizes)
+        parts = ["%d B x %d/%d" % (size, weight, total) for size, weight in self.sizes]
+        return "%s (mean %.0f B)" % (" + ".join(parts), self.mean_payload())
+
+
+SCENARIOS = {
+    1: Scenario(1, "512-byte windows", [(512, 1)], "random"),
+    2: Scenario(2, "2,016-byte windows", [(2016, 1)], "random"),
+    3: Scenario(3, "mix 112 / 2,016", [(112, 94), (2016, 25)], "random"),
+    4: Scenario(4, "64 channels aligned", [(2016, 1)], "aligned"),
+    5: Scenario(5, "44-byte packets", [(44, 1)], "random"),
+    6: Scenario(6, "504-byte windows", [(504, 1)], "random"),
+}
+RATE_SCENARIOS = (1, 2, 3, 6)
+
+
+class Config:
+    def __init__(self, **settings):
+        self.units = DEFAULT_UNITS
+        self.pipeline_ns = 1000.0
+        self.reaction_ns = DEFAULT_REACTION_NS
+        self.egress_ns = DEFAULT_EGRESS_NS
+        self.run_ns = 20000000.0
+        self.warmup_ns = 1000000.0
+        self.links = 2
+        self.seed = 1
+        self.channels = CHANNELS
+        self.warm_tails = True
+        self.closer_order = "fit"          # "fit" or "oldest"
+        self.leak_units = 0                # fault injection for the balance check
+        self.leak_cells = 0
+        for key, value in settings.items():
+            if not hasattr(self, key):
+                raise ValueError("unknown setting %s" % key)
+            setattr(self, key, value)
+        self.ingress_ns = self.pipeline_ns - sram_service_ns() - self.egress_ns
+        if self.ingress_ns < 0:
+            raise ValueError("pipeline budget %.0f ns is below the context fetch and egress share (%.0f ns)"
+                             % (self.pipeline_ns, sram_service_ns() + self.egress_ns))
+        if self.warmup_ns >= self.run_ns:
+            raise ValueError("warm-up must end before the run does")
+        if self.closer_order not in ("fit", "oldest"):
+            raise ValueError("closer order must be fit or oldest")
+        if not 1 <= self.channels <= CHANNELS:
+            raise ValueError("channels must be 1 to %d" % CHANNELS)
+
+
+# CREDIT RETURN PULSES
+class PulseLine:
+    def __init__(self, reaction_ns):
+        self.reaction_ns = reaction_ns
+        self.requests = []
+        self.head = None
+        self.last = -math.inf
+        self.requested = 0
+        self.delivered = 0
+
+    def request(self, time_ns):
+        heapq.heappush(self.requests, time_ns)
+        self.requested += 1
+
+    def collect(self, now_ns):
+        # A request is taken off the heap only once it is older than the reaction time, so
+        # every request that could be delivered by now has already been pushed.
+        count = 0
+        while True:
+            if self.head is None:
+                if not self.requests or self.requests[0] > now_ns - self.reaction_ns:
+                    break
+                request = heapq.heappop(self.requests)
+                edge = math.ceil(request / PULSE_NS - 1e-9) * PULSE_NS
+                self.head = max(edge, self.last + PULSE_NS)
+            if self.head + self.reaction_ns > now_ns:
+                break
+            self.last = self.head
+            self.head = None
+            count += 1
+        self.delivered += count
+        return count
+
+
+class Window:
+    __slots__ = ("channel", "flow", "payload", "cells", "sent", "charge", "lane", "tail",
+                 "sequence", "ready_ns", "closed_ns", "first_byte_ns", "returned", "fetched")
+
+    def __init__(self, channel, flow, payload):
+        self.channel = channel
+        self.flow = flow
+        self.payload = payload
+        self.cells = -(-payload // CELL_PAYLOAD)
+        self.sent = 0
+        self.charge = charge(payload)
+        self.lane = lane_hash(flow)
+        self.tail = 0
+        self.sequence = -1
+        self.ready_ns = None
+        self.closed_ns = None
+        self.first_byte_ns = None
+        self.returned = 0
+        self.fetched = False
+
+    def link_bytes(self):
+        return HEADER_BYTES + self.tail + self.payload + CRC_BYTES
+
+
+class Lane:
+    def __init__(self):
+        self.queue = collections.deque()
+        self.unfetched = collections.deque()
+        self.contexts = 0
+        self.busy = False
+
+
+class Link:
+    def __init__(self):
+        self.free = True
+        self.end_ns = 0.0
+
+
+# MODEL
+class Model:
+    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE = range(4)
+
+    def __init__(self, scenario, config):
+        self.scenario = scenario
+        self.config = config
+        self.rng = random.Random(config.seed * 1000 + scenario.number)
+        self.tails = [TAIL_BYTES if config.warm_tails else 0] * FLOWS
+        weights = [weight for _, weight in scenario.sizes]
+        self.size_choices = [size for size, _ in scenario.sizes]
+        self.size_weights = [sum(weights[:i + 1]) for i in range(len(weights))]
+
+        # host state
+        self.host_cells = POOL_SLOTS
+        self.host_units = config.units
+        self.cell_line = PulseLine(config.reaction_ns)
+        self.unit_line = PulseLine(config.reaction_ns)
+        self.channels = [None] * config.channels
+        self.blocked = collections.deque()
+        self.blocked_least = math.inf
+        self.ready = []
+        self.ready_heap = []
+        self.rounds = [0] * config.channels
+        self.draining = False
+
+        # device state
+        self.events = []
+        self.event_order = 0
+        self.lanes = [Lane() for _ in range(LANES)]
+        self.links = [Link() for _ in range(config.links)]
+        self.sram_queue = []
+        self.sram_busy = False
+        self.pool_used = 0
+        self.pool_releases = []
+        self.pool_peak = 0
+        self.next_sequence = 0
+        self.closed = []
+        self.units_spent = 0
+        self.units_returned = 0
+        self.leak_units_left = config.leak_units
+        self.leak_cells_left = config.leak_cells
+
+        # statistics
+        self.cells_measured = 0
+        self.bytes_measured = 0
+        self.outstanding_sum = 0
+        self.outstanding_samples = 0
+        self.idle_slots = 0
+        self.slots_measured = 0
+
+        for channel in range(config.channels):
+            self.start_window(channel)
+
+    # TRAFFIC
+    def draw_payload(self):
+        if len(self.size_choices) == 1:
+            return self.size_choices[0]
+        pick = self.rng.random() * self.size_weights[-1]
+        for size, limit in zip(self.size_choices, self.size_weights):
+            if pick < limit:
+                return size
+        return self.size_choices[-1]
+
+    def cell_available(self, channel, window):
+        # Aligned channels send cell k of round r at the slot a line-rate round robin would use.
+        count = self.config.channels
+        return (self.rounds[channel] * WINDOW_CELLS + window.sent) * count * CELL_NS + channel * CELL_NS
+
+    def start_window(self, channel):
+        if self.draining:
+            self.channels[channel] = None
+            return
+        window = Window(channel, self.rng.randrange(FLOWS), self.draw_payload())
+        self.channels[channel] = window
+        if self.scenario.interleave == "aligned":
+            if window.cells != WINDOW_CELLS:
+                raise ValueError("aligned traffic needs full 36-cell windows")
+            heapq.heappush(self.ready_heap, (self.cell_available(channel, window), channel))
+        else:
+            self.ready.append(channel)
+
+    # HOST
+    def host_slot(self, now_ns, measuring):
+        self.host_cells += self.cell_line.collect(now_ns)
+        self.host_units += self.unit_line.collect(now_ns)
+        if measuring:
+            self.outstanding_sum += self.config.units - self.host_units
+            self.outstanding_samples += 1
+            self.slots_measured += 1
+
+        sent = self.host_choose(now_ns)
+        if sent is None:
+            if measuring:
+                self.idle_slots += 1
+            return
+        window, closing = sent
+        self.host_cells -= 1
+        window.sent += 1
+        if closing:
+            self.host_units -= window.charge
+            self.units_spent += window.charge
+        self.cell_at_pins(window, closing, now_ns, measuring)
+        if closing:
+            self.start_window(window.channel)
+        elif self.scenario.interleave == "aligned":
+            heapq.heappush(self.ready_heap, (self.cell_available(window.channel, window), window.channel))
+
+    def host_choose(self, now_ns):
+        if self.host_cells <= 0:
+            return None
+        if self.blocked:
+            least = self.blocked_least if self.config.closer_order == "fit" else self.blocked[0].charge
+            if self.host_units >= least:
+                return self.unblock(), True
+        if self.scenario.interleave == "aligned":
+            return self.host_choose_aligned(now_ns)
+        return self.host_choose_random(now_ns)
+
+    def host_choose_random(self, now_ns):
+        while self.ready:
+            index = self.rng.randrange(len(self.ready))
+            channel = self.ready[index]
+            window = self.channels[channel]
+            closing = window.sent + 1 == window.cells
+            if not closing:
+                return window, False
+            self.ready[index] = self.ready[-1]
+            self.ready.pop()
+            window.ready_ns = now_ns
+            if self.may_close(window):
+                return window, True
+            self.block(window)
+        return None
+
+    def host_choose_aligned(self, now_ns):
+        while self.ready_heap and self.ready_heap[0][0] <= now_ns:
+            available, channel = heapq.heappop(self.ready_heap)
+            window = self.channels[channel]
+            closing = window.sent + 1 == window.cells
+            if not closing:
+                return window, False
+            window.ready_ns = available
+            self.rounds[channel] += 1
+            if self.may_close(window):
+                return window, True
+            self.block(window)
+        return None
+
+    def may_close(self, window):
+        if self.host_units < window.charge:
+            return False
+        return not self.blocked or self.config.closer_order == "fit"
+
+    def block(self, window):
+        self.blocked.append(window)
+        self.blocked_least = min(self.blocked_least, window.charge)
+
+    def unblock(self):
+        # Oldest waiting closing cell first. Under the fit order a younger one goes when the
+        # oldest does not fit, so no closing cell holds back another channel.
+        if self.config.closer_order == "fit":
+            for index, window in enumerate(self.blocked):
+                if window.charge <= self.host_units:
+                    break
+            del self.blocked[index]
+        else:
+            window = self.blocked.popleft()
+        self.blocked_least = min((w.charge for w in self.blocked), default=math.inf)
+        return window
+
+    def host_idle(self):
+        return all(window is None for window in self.channels) and not self.blocked
+
+    # INGRESS AND POOL
+    def cell_at_pins(self, window, closing, now_ns, measuring):
+        while self.pool_releases and self.pool_releases[0] <= now_ns:
+            heapq.heappop(self.pool_releases)
+            self.pool_used -= 1
+        if self.pool_used >= POOL_SLOTS:
+            raise BalanceError("cell at %.0f ns finds all %d pool slots in use" % (now_ns, POOL_SLOTS))
+        self.pool_used += 1
+        self.pool_peak = max(self.pool_peak, self.pool_used)
+        if measuring:
+            self.cells_measured += 1
+            self.bytes_measured += CELL_PAYLOAD if not closing else \
+                window.payload - CELL_PAYLOAD * (window.cells - 1)
+        if closing:
+            window.closed_ns = now_ns
+            window.sequence = self.next_sequence
+            self.next_sequence += 1
+            window.tail = self.tails[window.flow]
+            self.tails[window.flow] = min(TAIL_BYTES, window.tail + window.payload)
+            self.closed.append(window)
+            self.schedule(now_ns + self.config.ingress_ns, self.LANE_ENTER, window)
+
+    # DEVICE EVENTS
+    def schedule(self, time_ns, kind, item):
+        self.event_order += 1
+        heapq.heappush(self.events, (time_ns, self.event_order, kind, item))
+
+    def run_events(self, until_ns):
+        while self.events and self.events[0][0] <= until_ns:
+            time_ns, _, kind, item = heapq.heappop(self.events)
+            if kind == self.LANE_ENTER:
+                lane = self.lanes[item.lane]
+                lane.queue.append(item)
+                lane.unfetched.append(item)
+                self.issue_fetches(lane, time_ns)
+            elif kind == self.FETCH_DONE:
+                item.fetched = True
+                self.sram_busy = False
+                self.start_sram(time_ns)
+            elif kind == self.LANE_FREE:
+                item.busy = False
+                item.contexts -= 1
+                self.issue_fetches(item, time_ns)
+            elif kind == self.LINK_FREE:
+                item.free = True
+            self.dispatch(time_ns)
+
+    def issue_fetches(self, lane, now_ns):
+        while lane.unfetched and lane.contexts < CONTEXTS_PER_LANE:
+            lane.contexts += 1
+            window = lane.unfetched.popleft()
+            heapq.heappush(self.sram_queue, (window.sequence, window))
+        self.start_sram(now_ns)
+
+    def start_sram(self, now_ns):
+        # Read and write-back words of a window are booked as one job, so the fetch ends
+        # after all 32 words. That overstates the fetch by 16 words.
+        if self.sram_busy or not self.sram_queue:
+            return
+        self.sram_busy = True
+        _, window = heapq.heappop(self.sram_queue)
+        self.schedule(now_ns + sram_service_ns(), self.FETCH_DONE, window)
+
+    def dispatch(self, now_ns):
+        for link in self.links:
+            if not link.free:
+                continue
+            best = None
+            for lane in self.lanes:
+                if lane.busy or not lane.queue or not lane.queue[0].fetched:
+                    continue
+                if best is None or lane.queue[0].sequence < best.queue[0].sequence:
+                    best = lane
+            if best is None:
+                return
+            self.send(best, link, now_ns)
+
+    def send(self, lane, link, now_ns):
+        window = lane.queue.popleft()
+        size = window.link_bytes()
+        lane_cycles = -(-(size - CRC_BYTES) // LANE_BYTES_PER_CYCLE)
+        lane.busy = True
+        self.schedule(now_ns + lane_cycles * CORE_NS, self.LANE_FREE, lane)
+
+        first = max(now_ns + self.config.egress_ns, link.end_ns)
+        window.first_byte_ns = first
+        link.end_ns = first + size * LINK_NS_PER_BYTE
+        link.free = False
+        self.schedule(max(now_ns, link.end_ns - self.config.egress_ns), self.LINK_FREE, link)
+
+        # window units, one per 64 bytes on the link and the rest at the end
+        whole = size // UNIT_BYTES
+        if whole > window.charge:
+            raise BalanceError("window of %d bytes exceeds its charge of %d units" % (size, window.charge))
+        for unit in range(1, whole + 1):
+            self.unit_line.request(first + unit * UNIT_BYTES * LINK_NS_PER_BYTE)
+        rest = window.charge - whole
+        if self.leak_units_left:
+            rest -= self.leak_units_left
+            self.leak_units_left = 0
+        for _ in range(rest):
+            self.unit_line.request(link.end_ns)
+        window.returned = whole + rest
+        self.units_returned += whole + rest
+
+        # cell slots, each freed when the lane has read it
+        offset = HEADER_BYTES + window.tail
+        for _ in range(window.cells):
+            offset += CELL_PAYLOAD
+            if self.leak_cells_left:
+                self.leak_cells_left -= 1
+                continue
+            read_ns = now_ns + -(-offset // LANE_BYTES_PER_CYCLE) * CORE_NS
+            heapq.heappush(self.pool_releases, read_ns)
+            self.cell_line.request(read_ns)
+
+    # RUN
+    def run(self):
+        config = self.config
+        slot = 0
+        while True:
+            now_ns = slot * CELL_NS
+            if now_ns >= config.run_ns and not self.draining:
+                self.draining = True
+                for channel, window in enumerate(self.channels):
+                    if window is not None and window.sent == 0:
+                        self.channels[channel] = None
+                self.ready = [c for c in self.ready if self.channels[c] is not None]
+                self.ready_heap = [(t, c) for t, c in self.ready_heap if self.channels[c] is not None]
+                heapq.heapify(self.ready_heap)
+            if self.draining and self.host_idle():
+                break
+            self.run_events(now_ns)
+            measuring = config.warmup_ns <= now_ns < config.run_ns
+            self.host_slot(now_ns, measuring)
+            slot += 1
+            if now_ns > config.run_ns + 1e8:
+                raise BalanceError("host did not finish its open windows after the run")
+
+        self.run_events(math.inf)
+        self.host_cells += self.cell_line.collect(math.inf)
+        self.host_units += self.unit_line.collect(math.inf)
+        self.check_balance()
+        return self.results()
+
+    def check_balance(self):
+        faults = []
+        unsent = [w for w in self.closed if w.first_byte_ns is None]
+        if unsent:
+            faults.append("%d closed windows never left a link" % len(unsent))
+        wrong = [w for w in self.closed if w.returned != w.charge]
+        if wrong:
+            faults.append("%d windows returned other than their charge (first: %d of %d)"
+                          % (len(wrong), wrong[0].returned, wrong[0].charge))
+        if self.units_returned != self.units_spent:
+            faults.append("window units spent %d, returned %d" % (self.units_spent, self.units_returned))
+        if self.host_units != self.config.units:
+            faults.append("host holds %d window units at idle, expected %d" % (self.host_units, self.config.units))
+        while self.pool_releases:
+            heapq.heappop(self.pool_releases)
+            self.pool_used -= 1
+        if self.pool_used != 0:
+            faults.append("%d pool slots still in use at idle" % self.pool_used)
+        if self.host_cells != POOL_SLOTS:
+            faults.append("host holds %d cell credits at idle, expected %d" % (self.host_cells, POOL_SLOTS))
+        if faults:
+            raise BalanceError("; ".join(faults))
+
+    def results(self):
+        config = self.config
+        span = config.run_ns - config.warmup_ns
+        measured = [w for w in self.closed if config.warmup_ns <= w.closed_ns < config.run_ns]
+        latency = sorted(w.first_byte_ns - w.closed_ns for w in measured)
+        hold = sorted(w.first_byte_ns - w.ready_ns for w in measured)
+        wait = sorted(w.closed_ns - w.ready_ns for w in measured)
+        return {
+            "scenario": self.scenario.number,
+            "links": config.links,
+            "windows": len(measured),
+            "cell_gbps": self.cells_measured * CELL_PAYLOAD * 8 / span,
+            "payload_gbps": self.bytes_measured * 8 / span,
+            "worst_ns": latency[-1] if latency else float("nan"),
+            "p999_ns": percentile(latency, 0.999),
+            "units_mean": self.outstanding_sum / max(1, self.outstanding_samples),
+            "hold_worst_ns": hold[-1] if hold else float("nan"),
+            "hold_p999_ns": percentile(hold, 0.999),
+            "wait_mean_ns": sum(wait) / max(1, len(wait)),
+            "idle_fraction": self.idle_slots / max(1, self.slots_measured),
+            "pool_peak": self.pool_peak,
+        }
+
+
+def simulate(number, **settings):
+    return Model(SCENARIOS[number], Config(**settings)).run()
+
+
+# REPORT
+def verdict(result):
+    misses = []
+    if result["scenario"] in RATE_SCENARIOS and result["links"] == 2 and result["cell_gbps"] < 7.0 - 1e-6:
+        misses.append("rate")
+    if not result["worst_ns"] <= LATENCY_LIMIT_NS:
+        misses.append("latency")
+    return "miss " + " and ".join(misses) if misses else "met"
+
+
+def table(results):
+    rows = [("#", "traffic", "links", "cell", "payload", "worst", "p99.9", "units", "hold p99.9", "hold worst", "targets"),
+            ("", "", "", "Gb/s", "Gb/s", "us", "us", "mean", "us", "us", "")]
+    for result in results:
+        rows.append((str(result["scenario"]), SCENARIOS[result["scenario"]].name, str(result["links"]),
+                     "%.2f" % result["cell_gbps"], "%.2f" % result["payload_gbps"],
+                     "%.2f" % (result["worst_ns"] / 1000), "%.2f" % (result["p999_ns"] / 1000),
+                     "%.1f" % result["units_mean"], "%.1f" % (result["hold_p999_ns"] / 1000),
+                     "%.1f" % (result["hold_worst_ns"] / 1000), verdict(result)))
+    widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
+    lines = []
+    for row in rows:
+        cells = [row[0].ljust(widths[0]), row[1].ljust(widths[1])]
+        cells += [row[i].rjust(widths[i]) for i in range(2, len(row) - 1)]
+        cells.append(row[-1])
+        lines.append("  ".join(cells).rstrip())
+    return lines
+
+
+def preamble(config):
+    burst_bytes = CHANNELS * (HEADER_BYTES + TAIL_BYTES + 2016 + CRC_BYTES)
+    round_ns = CHANNELS * WINDOW_CELLS * CELL_NS
+    return [
+        "window credit E %d units, pipeline budget %.2f us, host reaction %.2f us (assumed)"
+        % (config.units, config.pipeline_ns / 1000, config.reaction_ns / 1000),
+        "pipeline: pins to lane %.3f us, SRAM B service %.3f us, link start to first byte %.3f us (assumed)"
+        % (config.ingress_ns / 1000, sram_service_ns() / 1000, config.egress_ns / 1000),
+        "host: %d channels, waiting closing cells in %s order, tails %s"
+        % (config.channels, config.closer_order,
+           "warm (64 B for every flow)" if config.warm_tails else "cold (no flow has a tail)"),
+        "run %.1f ms measured after %.1f ms warm-up, seed %d"
+        % ((config.run_ns - config.warmup_ns) / 1e6, config.warmup_ns / 1e6, config.seed),
+        "bounds: one link %.2f us, SRAM B %.2f us, limit %.2f us"
+        % (link_drain_bound_ns(config.units, config.pipeline_ns) / 1000,
+           sram_drain_bound_ns(config.units, config.pipeline_ns) / 1000, LATENCY_LIMIT_NS / 1000),
+        "aligned burst: %d B, %.1f us on two links, %.1f us on one, line-rate round %.1f us"
+        % (burst_bytes, burst_bytes * LINK_NS_PER_BYTE / 2000, burst_bytes * LINK_NS_PER_BYTE / 1000,
+           round_ns / 1000),
+        "payload per window: " + ", ".join("%d: %s" % (n, s.describe()) for n, s in SCENARIOS.items()),
+        "",
+    ]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Credit-loop model of the stream normalizer path.")
+    parser.add_argument("--scenario", type=int, action="append", choices=sorted(SCENARIOS),
+                        help="scenario to run, repeatable (default all)")
+    parser.add_argument("--links", choices=("1", "2", "both"), default="both")
+    parser.add_argument("--units", type=int, default=DEFAULT_UNITS, help="window credit pool E in 64-byte units")
+    parser.add_argument("--pipeline", type=float, default=1.0, help="pipeline budget in us")
+    parser.add_argument("--reaction", type=float, default=DEFAULT_REACTION_NS / 1000,
+                        help="host reaction time in us")
+    parser.add_argument("--egress", type=float, default=DEFAULT_EGRESS_NS / 1000,
+                        help="part of the pipeline budget after a link takes a window, in us")
+    parser.add_argument("--run", type=float, default=20.0, help="run length in ms, warm-up included")
+    parser.add_argument("--warmup", type=float, default=1.0, help="warm-up in ms")
+    parser.add_argument("--channels", type=int, default=CHANNELS)
+    parser.add_argument("--closer-order", choices=("fit", "oldest"), default="fit",
+                        help="fit lets a closing cell that fits pass an older one waiting for credit")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cold", action="store_true", help="start every flow without a tail")
+    parser.add_argument("--out", type=pathlib.Path, help="results file")
+    args = parser.parse_args(argv)
+
+    numbers = args.scenario or sorted(SCENARIOS)
+    link_counts = (2, 1) if args.links == "both" else (int(args.links),)
+    settings = dict(units=args.units, pipeline_ns=args.pipeline * 1000, reaction_ns=args.reaction * 1000,
+                    egress_ns=args.egress * 1000, run_ns=args.run * 1e6, warmup_ns=args.warmup * 1e6,
+                    channels=args.channels, closer_order=args.closer_order, seed=args.seed,
+                    warm_tails=not args.cold)
+    try:
+        config = Config(**settings)
+        results = [simulate(number, links=links, **settings) for number in numbers for links in link_counts]
+    except (ValueError, BalanceError) as error:
+        print("creditloop: %s" % error, file=sys.stderr)
+        return 1
+
+    notes = ["", "latency runs from the closing cell at the ingress pins to the first header byte on a link",
+             "hold runs from the moment the host has the closing cell ready, including its wait for window credit"]
+    text = "\n".join(preamble(config) + table(results) + notes) + "\n"
+    sys.stdout.write(text)
+    if args.out:
+        args.out.parent.mkdir(parents=True, exist_ok=True)
+        args.out.write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
