@@ -205,8 +205,9 @@ marked with an event also write an error event (see Event log).
      - cell dropped. The channel is unknown, so nothing else changes.
    * - ``SEQ`` is not the channel's expected value
      - the channel's open window (if any) is discarded with an event of cause
-       ``SEQ_GAP``. The cell is then handled as if ``SEQ`` were right, and
-       the expected value becomes ``SEQ + 1``.
+       ``SEQ_GAP``, the channel drops cells until its next ``SOP``, and the
+       expected value becomes ``SEQ + 1``. The cell then goes on through the
+       rows below, so a ``SOP`` cell starts a new packet.
    * - ``ABORT``
      - the open window is discarded with an event of cause ``ABORT``, and the
        channel drops cells until its next ``SOP``
@@ -232,6 +233,45 @@ carries no tail and the ``DISC`` flag. Windows of the same packet that closed
 before the error go out as normal. After a ``SEQ`` gap with no open window
 the flow of the lost cells is unknown, so the event carries no flow and no
 tail is invalidated.
+
+Further rules
+~~~~~~~~~~~~~
+
+The rules below complete the cell outcomes, the losses and the statistics.
+
+* An open window exists from a ``SOP`` cell to its ``EOP`` cell. After a
+  window closes at its 36th cell the next, still empty, window of the packet
+  is open, so an abort, a ``SOP`` or a flush then discards it with an event.
+* Every ``SEQ`` gap puts the channel in the drop-until-``SOP`` state before
+  the cell is handled further, so the rest of a broken packet writes no
+  ``NO_SOP`` events.
+* A ``NO_SOP`` cell also puts the channel in the drop-until-``SOP`` state, so
+  a broken packet writes one ``NO_SOP`` event. The event carries the cell's
+  flow.
+* A ``SOP`` that discards an open window then goes on through the payload
+  checks as the first cell of its packet.
+* An abort cell on a channel with no open window writes no event but is
+  counted.
+* The window's flow is the flow of its ``SOP`` cell.
+* The ``UNITS`` compare runs on every cell that passes the framing, credit
+  and ``HPAR`` checks. A ``UNITS`` event carries the cell's channel and no
+  flow. Counter 0x0110 counts units returned.
+* When ``rx_ready`` falls the device clears ``D`` and every channel's
+  expected ``SEQ``.
+* An ingress loss and a ``clk_rx`` reset write a ``FLUSH`` event for every
+  open window, as an engine link loss does, and each flushed channel drops
+  cells until its next ``SOP``.
+* A link loss and a ``clk_tx`` reset write one ``LINK_LOG`` event (channel 0)
+  and apply one invalidation for every window dropped from the link FIFO and
+  every entry of the link's log, with no merging of entries of one flow.
+  Counter 0x010A counts windows dropped from a FIFO as discarded.
+* A ``clk_core``, ``clk_sram`` or ``reset_n`` reset writes no event and
+  changes no counter for what it discards, and leaves every channel idle.
+* Counters 0x0112 to 0x0114 count losses found by the monitors, not resets.
+* A ``FLOW_CMD`` mode write of normal is not a mode change and keeps the
+  tail. Commands 0 and 3 are ignored and counted in 0x0115.
+* An invalidation of a flow that has never sent a window gives its first
+  window ``DISC``.
 
 Window units
 ~~~~~~~~~~~~
@@ -287,8 +327,9 @@ Return rules:
 * For each window the device returns one unit for every 64 bytes that leave
   the link and the rest of the charge when the window's last byte leaves, so
   it returns exactly the charge whatever the real tail length was. A window
-  that is discarded (on an error or a flush, or from the FIFO of a lost link)
-  returns the rest of its charge at once.
+  discarded from the FIFO of a lost link returns the rest of its charge at
+  once. A window discarded before it closed was never charged by the device,
+  and the host's charge for it comes back through the ``UNITS`` compare.
 * Units found by the ``UNITS`` compare return at once.
 
 When ``rx_ready`` rises, the device grants only what is free at that moment:
@@ -618,7 +659,8 @@ Statistics
    * - 0x010B, 0x010C
      - windows sent on link 0, link 1
    * - 0x010D, 0x010E
-     - bytes sent on link 0, link 1, divided by 64
+     - units returned as bytes left link 0, link 1 (``floor(bytes / 64)``
+       per window)
    * - 0x010F
      - invalidations applied
    * - 0x0110

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through
+it and recomputing its budgets. Rows 1 to 11 come from the review of the first
+plan and rows 12 to 17 from a second one. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+A row says "not yet covered" until its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane holds windows of flows f, g, f. The second f window prefetches
+       while the first still streams, takes the tail from before it, repeats
+       its ``WSEQ`` and overwrites its state.
+     - critical
+     - A window whose flow matches any window ahead of it in the lane takes
+       that predecessor's result, never a fetched context.
+     - LANE_COVER
+   * - 2
+     - Credits leak on errors. A closing cell dropped on a header error keeps
+       its units forever, and a payload error drops cells whose credits never
+       return, until the host deadlocks.
+     - critical
+     - Errors produce no window, every credited cell returns one credit, and
+       the ``UNITS`` field lets the device return unpaid charges.
+     - reference model tests ``test_ref_errors.py`` (credits back at idle
+       after every error case). Top-level error cases: not yet covered.
+   * - 3
+     - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
+       needs 13.7 us to serve them.
+     - critical
+     - Minimum charge of 4 units, so at most 20 windows are outstanding
+       (7.9 us).
+     - credit-loop model, 44-byte scenario (6.08 us worst). Full-length
+       run with short packets: not yet covered.
+   * - 4
+     - With credit returned only at window end, 1,500 and 2,016-byte windows
+       reach only 5.4 to 6.2 Gb/s.
+     - critical
+     - Units return as bytes leave the link, and E is 80 units.
+     - credit-loop model, 2,016-byte and mixed scenarios (7.00 Gb/s).
+       Full-length runs: not yet covered.
+   * - 5
+     - A new flow's window carries no tail, so the device returned less than
+       the host's charge and credit drained.
+     - major
+     - The device returns exactly the charge by the same formula.
+     - credit-loop model test of a cold flow's return. Testbench idle
+       balance check: not yet covered.
+   * - 6
+     - With both links down, an ingress loss and recovery grants all slots
+       and all of E while some are still held, so slots are overwritten.
+     - critical
+     - After any loss or reset the device grants only what is free. A
+       clk_core reset also runs the ingress flush.
+     - not yet covered
+   * - 7
+     - The ingress clock stops and with it the logic holding the open-window
+       table, so no one can free the slots or invalidate the flows.
+     - major
+     - The open-window table, free list and slot chains live in clk_core.
+     - not yet covered
+   * - 8
+     - An engine loses lock just after a status edge. Windows sent in the
+       2 us before detection keep their tails valid although no engine saw
+       them, and open channels are not flushed.
+     - critical
+     - Both losses run the flush, and a 128-entry log per link invalidates
+       the flows sent in the last 4 us.
+     - reference model flush tests. Top-level link loss test: not yet
+       covered.
+   * - 9
+     - An invalidation lands in SRAM and a later write-back of an earlier
+       window overwrites it. A mode write is lost the same way.
+     - major
+     - Invalidations and mode writes go through the owning lane in order with
+       the flow's windows. Every mode change invalidates the tail.
+     - PROTO_COVER
+   * - 10
+     - SRAM B's 36 DQ do not fit bank 7, so its 61 signals span three edges.
+     - major
+     - DQ[31:0] on bank 7, the rest on banks 0, 4 and 8, a register stage by
+       each bank, and a capture phase and budget per DQ group.
+     - pin plan check (``make pins-check``) and nextpnr legality run
+       (``make pins-legal``). SRAM timing budget and routed clk_sram timing:
+       not yet covered.
+   * - 11
+     - Slots allocated in order put every cell of a channel on the same seven
+       pairs, so a lane gets 14 B per cycle, not 16.
+     - minor
+     - The budgets use 14 B per cycle (10 Gb/s per lane).
+     - specification, Pool read rate. Full-length run with 32 channels in
+       round robin: not yet covered.
+   * - 12
+     - The middle cell of a three-cell packet is dropped for bad header
+       parity. Cell 3 is appended to cell 1, the window goes out 56 bytes
+       short with a good CRC, and in a long packet the window boundary moves
+       away from the host's count.
+     - critical
+     - A per-channel ``SEQ`` field in the cell header. A gap inside a packet
+       is handled like a payload parity error.
+     - reference model test of the middle-cell case. Top-level case: not yet
+       covered.
+   * - 13
+     - An engine restarts and waits for training, while the device sends
+       training only once the status toggles again, which needs a locked
+       receiver. The link never comes back.
+     - critical
+     - The link sends training after reset and whenever it is out of
+       service, and goes back in service after 20 us of steady status.
+     - not yet covered
+   * - 14
+     - An invalidation from a payload error reaches the lane while an earlier
+       or later window of the flow is in progress, so which window loses its
+       tail depends on queue timing.
+     - critical
+     - Ingress-error invalidations travel through the lane queue in order
+       with the flow's windows.
+     - reference model test of W1, W3, W4. PROTO_COVER
+   * - 15
+     - Channels whose 2,016-byte windows end together stall a host that sends
+       in order, and the rate falls to about 4 Gb/s.
+     - major
+     - A closing cell waiting for units never holds back other channels'
+       cells, including a younger closing cell that fits. Two links then
+       sustain 7 Gb/s. The 10 us limit holds at the pins, and the wait moves
+       into the host, which holds closing cells for up to 210 us.
+     - credit-loop model, aligned scenario. Top-level case: not yet covered.
+   * - 16
+     - An engine loss frees the slots that clk_rx holds while ingress keeps
+       running, so a slot is written twice, and a flushed channel's next cell
+       starts a window that no longer matches the host's count.
+     - critical
+     - An engine loss frees only open windows' slots, and each flushed channel
+       drops cells until its next ``SOP``.
+     - reference model test of the engine-loss flush. Top-level case: not yet
+       covered.
+   * - 17
+     - A clk_core reset loses a pending write-back, and the flow's next
+       window takes the older tail from SRAM with good parity.
+     - major
+     - A clk_sram reset also resets clk_core, and after either reset SRAM T
+       is cleared again before ``rx_ready`` rises.
+     - reference model test of the clk_core reset. Top-level reset case: not
+       yet covered.

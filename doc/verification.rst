@@ -1,0 +1,311 @@
+Verification
+============
+
+Every window that the device sends is checked against a bit-exact reference
+model. The model (``model/normalizer_ref``) is a transaction-level Python
+program written from the specification and the interface note alone, apart
+from the RTL. It reads the cell stream that the host sent, with the
+register commands, losses and resets at their places in the stream, and
+writes every window byte for byte, the error events, the statistics it can
+know and the credit balances that must hold when the device is idle. The
+top-level testbench drives the same stream into the device, logs what it sees
+in the same format, and the compare tool checks the two per flow.
+
+The model uses only the Python standard library (``zlib`` for the CRC).
+
+Running the model
+-----------------
+
+From the top of the checkout:
+
+.. code-block:: sh
+
+   make model-test
+   PYTHONPATH=model python3 -m normalizer_ref tests/cases/ref_directed.stim -o build/model/ref_directed.exp
+   PYTHONPATH=model python3 -m normalizer_ref.compare build/model/ref_directed.exp observed.obs --all
+   python3 model/gen_cases.py --seed 25 --packets 40 --flows 6 --error-rate 0.06 -o case.stim
+
+``make model-test`` writes the expected output of every stimulus in
+``tests/cases/`` but ``ref_bad.stim`` into ``build/model/`` and runs the
+model's own tests (``model/tests/test_ref_*.py``). It is one of the CI
+targets.
+The model exits with status 2 on any line it cannot parse, on a stimulus with
+no events, and on an event that cannot happen at its place (a ``DROP`` of a
+window that was never closed, a recovery without a loss). The output file is
+then not written.
+
+What the model predicts
+-----------------------
+
+The model processes the stream in order. For each cell it applies the cell
+outcomes in their order (Interface, Cell outcomes), closes windows at ``EOP``
+or at the 36th cell, updates the flow context (tail, ``DISC``, ``WSEQ``) in
+closing order with every invalidation at the place of its cause (Interface,
+Flow context), and runs the ``UNITS`` compare. Losses and resets apply their
+flush at their line (Specification, Loss and recovery and Resets).
+
+Some results depend on timing or on which link carried a window, and the model
+does not predict them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Not predicted
+     - Reason and what the testbench does instead
+   * - ``LSEQ`` (header bytes 14 and 15)
+     - depends on the link. The expected file holds zero there and the compare
+       takes the observed value and computes the CRC again. The testbench
+       checks that ``LSEQ`` counts up by one per link from 0 after each entry
+       into service.
+   * - link of each window, per-link counters (0x010B to 0x010E)
+     - only the sum of windows sent on both links is given. Bytes per link
+       are not given.
+   * - order between flows
+     - free. Windows are compared per flow in ``WSEQ`` order.
+   * - largest latency (0x0116)
+     - measured by the testbench.
+   * - ``TAIL_PARITY`` and ``STATE_PARITY``
+     - the stream carries no SRAM faults, so counter 0x0111 is always 0.
+   * - event log overflow, ``EVENT_LOST``, ``FLOW_CMD`` busy
+     - the testbench keeps the log below 512 entries and waits for
+       ``FLOW_CMD_STATUS`` to be clear before each write.
+   * - credit pulse totals across a fall of ``rx_ready``
+     - returns that fall due while ``rx_ready`` is low are dropped, so only
+       the balance at idle is given.
+   * - windows and log entries lost in a link loss or a reset
+     - taken from the stimulus (``DROP`` and ``LOGGED``), see below.
+
+Stimulus format
+---------------
+
+A stimulus is a text file with one event per line. Fields are separated by
+spaces. Blank lines and lines whose first character is ``#`` are ignored, and
+there are no comments after a record. Numbers are decimal. Every line starts
+with its keyword, so an SV testbench can read it with ``$fgets`` and
+``$sscanf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keyword
+     - Fields
+     - Meaning
+   * - ``CELL``
+     - flow channel sop eop abort valid units seq fault payload
+     - one cell as the host sends it (see below)
+   * - ``FLOW_CMD``
+     - flow command
+     - a completed write of ``FLOW_CMD``, command 0 to 3 as in bits 19:18
+   * - ``RX_LOSS``
+     -
+     - the ingress clock stops. ``rx_ready`` is low until ``RX_RECOVER``.
+   * - ``RX_RECOVER``
+     -
+     - the clock is back and ``rx_ready`` has risen
+   * - ``LINK_LOSS``
+     - link
+     - link 0 or 1 is taken out of service
+   * - ``LINK_RECOVER``
+     - link
+     - the link is back in service
+   * - ``RESET``
+     - domain
+     - ``clk_rx``, ``clk_core``, ``clk_sram``, ``clk_tx``, ``clk_reg`` or
+       ``all`` (``reset_n``), asserted and released at this point. Cells
+       that follow are sent after ``rx_ready`` has risen again.
+   * - ``DROP``
+     - flow wseq
+     - a window closed earlier that never left the device
+   * - ``LOGGED``
+     - flow
+     - one entry of the lost link's log of the last 128 windows
+   * - ``IDLE``
+     - words
+     - idle words on the ingress link. The model ignores it.
+   * - ``DRAIN``
+     -
+     - the testbench waits until the device is idle and checks the balance
+
+.. list-table:: ``CELL`` fields
+   :header-rows: 1
+
+   * - Field
+     - Range
+     - Meaning
+   * - flow
+     - 0 to 131071
+     - ``FLOW``
+   * - channel
+     - 0 to 63
+     - ``CHANNEL``
+   * - sop, eop, abort
+     - 0 or 1
+     - ``SOP``, ``EOP``, ``ABORT``
+   * - valid
+     - 0 to 63
+     - ``VALID`` as sent, out-of-range values included
+   * - units
+     - 0 to 65535
+     - ``UNITS`` as sent
+   * - seq
+     - 0 to 255
+     - ``SEQ`` as sent
+   * - fault
+     - see below
+     - how the cell is spoiled on the way
+   * - payload
+     - 112 hex digits
+     - the 56 payload bytes, byte 0 first, including bytes past ``VALID``
+
+The testbench computes ``PPAR`` and ``HPAR`` from the fields and then applies
+the fault.
+
+.. list-table:: Faults
+   :header-rows: 1
+
+   * - Fault
+     - What the testbench sends
+   * - ``-``
+     - the cell as it is
+   * - ``FRAME``
+     - the cell with frame bits other than 0000 and 1111 on one of words 1 to 7
+   * - ``NOCREDIT``
+     - the cell while its cell credit count is zero. The cell is not counted
+       against the host's credits.
+   * - ``HPAR``
+     - ``HPAR`` inverted
+   * - ``PPAR0`` to ``PPAR6``
+     - ``PPAR[k]`` inverted
+
+``DROP`` lines may follow ``LINK_LOSS`` and ``RESET`` of ``clk_tx``,
+``clk_core``, ``clk_sram`` or ``all``. ``LOGGED`` lines may follow
+``LINK_LOSS`` and ``RESET clk_tx``. They belong to the loss or reset line
+just above them. A window is named by its flow and ``WSEQ``. A window cut off
+in the middle by the loss counts as dropped and its flow is logged.
+
+Which windows were lost and where in the stream a loss took effect depend on
+timing, so a stimulus written in advance gives the plan only (a loss without
+lists). The testbench writes the stream as it ran into an as-run file, with
+each loss at the cell where clk_core acted on it and with its ``DROP`` and
+``LOGGED`` lines, and the model is run on that file. A cell that clk_rx was
+receiving when an engine link flush ran goes after the ``LINK_LOSS`` line. A
+cell cut off by an ingress loss is left out. Cells between ``RX_LOSS`` and
+``RX_RECOVER`` are ignored, as the device ignores them.
+
+Expected-output format
+----------------------
+
+The model writes one record per line in the same style. The testbench writes
+its observed file in this format too, with at least the ``WINDOW`` records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keyword
+     - Fields
+     - Meaning
+   * - ``WINDOW``
+     - flow wseq flags tail_length payload_length bytes
+     - one window as sent, all ``16 + tail + payload + 4`` bytes in hex,
+       ``LSEQ`` zero in the expected file
+   * - ``LOST``
+     - flow wseq reason
+     - a window that took its ``WSEQ`` but never left (reason ``link0``,
+       ``link1`` or the reset domain)
+   * - ``CLOSE``
+     - order flow wseq channel lane line
+     - global closing order, for information, with the stimulus line of the
+       closing cell
+   * - ``EVENT``
+     - word cause channel flow_known flow
+     - one event log entry, word in hex
+   * - ``EVENT_CLEAR``
+     -
+     - the event log was cleared by a ``clk_reg`` reset
+   * - ``STAT``
+     - address value name
+     - a statistics counter at the end of the stream
+   * - ``BALANCE``
+     - point cells units
+     - the host's credit counts when the device is idle, at each ``DRAIN``
+       (``drain1``, ``drain2``, ...) and at the end (``end``)
+
+``WINDOW`` and ``LOST`` records are grouped by flow in ``WSEQ`` order. The
+sum of counters 0x010B and 0x010C is written with the address
+``0x010B+0x010C``. Statistics count from the start or from the last
+``clk_reg`` reset, which assumes that the testbench resets ``clk_reg`` only
+when the device is idle.
+
+A balance is 2,340 cells and 80 units when nothing is held back. It is lower
+by the cells held in windows still open and by the units that the host spent on windows
+that the device has not yet found with the ``UNITS`` compare.
+
+Compare
+-------
+
+``python3 -m normalizer_ref.compare EXPECTED OBSERVED`` groups the windows of
+both files by flow and compares each flow's list in order. For each window it
+takes ``LSEQ`` from the observed window, computes the expected CRC again, and
+compares every byte. It reports the first difference in each flow, naming the
+header field, tail byte, payload byte or CRC, or the missing or extra window.
+An observed window whose CRC does not match its own bytes is a mismatch.
+
+Options add the other sections. ``--events`` compares the event log as a
+multiset between clears, because the order of the events of one loss is
+free, and accepts events missing before an ``EVENT_CLEAR`` since the
+testbench may not have read them. ``--statistics`` compares every counter
+of the expected file, and ``--balances`` every balance point. ``--all``
+selects all three. A section that is not selected is reported as not
+compared.
+
+.. list-table:: Exit status
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - every compared section matches
+   * - 1
+     - at least one mismatch
+   * - 2
+     - a file is missing, has a line that cannot be parsed, has no records,
+       or there was nothing to compare
+
+Test cases
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ref_directed.stim``
+     - tails, a payload parity error, a host invalidation, a link loss with
+       one dropped window and one logged flow
+   * - ``ref_directed_good.obs``
+     - observed output for it in arrival order with ``LSEQ`` set. It must pass.
+   * - ``ref_directed_bad.obs``
+     - the same with one payload byte changed. It must fail on that byte.
+   * - ``ref_empty.obs``, ``ref_unparsed.obs``, ``ref_bad.stim``
+     - inputs that the tools must refuse
+   * - ``ref_gen_*.stim``
+     - generated by ``model/gen_cases.py``, each with its command line in the
+       first line: any flows (``clean``), three flows on one lane (``lane``),
+       packets of several windows (``split``), packets shorter than the tail
+       (``short``), errors at 6 % of cells (``errors``), and losses
+       (``losses``)
+
+The generator draws random flows (or a few, optionally from one lane), packet
+sizes from one byte to several windows, and interleaves the channels. At the
+given rate a cell gets a fault, an abort, a bad length, a new ``SOP``, a
+stray cell without ``SOP`` or a ``FLOW_CMD`` after it. With ``--losses`` it
+adds ingress and link losses without lists. It writes the stream as the host
+sends it and does not hold back for credits.
+
+The model's tests check every tail length from 0 to 64, packets shorter than
+the tail, packets of 36, 37, 72 and 73 cells, flows that share a lane
+(f, g, f and a return two windows later), an invalidation between two windows
+of a flow, every cell outcome including parity errors on the closing and the
+middle cell, each loss and each domain reset, the charge formula, the CRC
+against ``zlib`` and a bitwise CRC, and the credit balance at idle after
+every error case.
