@@ -1,0 +1,303 @@
+// Network processor model: sends planned cells within both credit kinds.
+module host_model (
+  input  logic        crd_clk,
+  input  logic        crd_cell,
+  input  logic        crd_win,
+  input  logic        rx_ready,
+
+  input  logic        word_tick,
+  output logic [3:0]  next_frame,
+  output logic [63:0] next_data
+);
+  import tb_pkg::*;
+
+  localparam int LOOKAHEAD = 256;
+
+  typedef struct {
+    cell_t       item;
+    bit          closes;
+    int unsigned window_bytes;
+    int unsigned charge;
+  } planned_t;
+
+  // PLAN, IN STIMULUS ORDER
+  planned_t    pending [$];
+  int unsigned plan_cells [64];
+  int unsigned plan_bytes [64];
+  int unsigned plan_seq [64];
+  int unsigned plan_units = 0;
+
+  // CREDITS
+  int          granted_cells = 0;
+  int          granted_units = 0;
+  int          spent_cells = 0;
+  int          spent_units = 0;
+  int unsigned units_sent = 0;        // UNITS field, modulo 65,536
+  int unsigned seq_sent [64];
+  bit          ready_seen = 0;
+  bit          expect_ready_low = 0;   // set by the sequencer around losses and resets
+
+  // WORD STATE
+  bit [63:0]   cell_words [8];
+  bit [3:0]    cell_frames [8];
+  int          word_index = 8;         // 8 when no cell is in progress
+  int          idle_after_ready = 0;
+  int          idle_requested = 0;
+  int          stall_words = 0;
+  bit          training_phase = 0;
+  bit          stamp_pending = 0;
+  close_stamp_t stamp;
+  int unsigned stamp_flow;
+  bit          closing_cell = 0;
+  bit          stall_done = 0;
+  real         pin_delay = 0.0;        // word latch to its last bit at the pins, set by the testbench
+
+  // STALL SETTINGS
+  int unsigned stall_percent = 0;
+  int unsigned stall_max = 16;
+  int unsigned stall_state = 7;
+
+  // COUNTS FOR THE REPORT
+  longint unsigned cells_sent = 0;
+  longint unsigned busy_words = 0;
+  longint unsigned credit_waits = 0;
+  realtime         first_cell_time = 0.0;
+  realtime         last_cell_time = 0.0;
+
+  initial begin
+    automatic int unsigned seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall_percent=%d", stall_percent));
+    void'($value$plusargs("stall_max=%d", stall_max));
+    stall_state = seed * 747796405 + 2891336453;
+    if (stall_state == 0) stall_state = 7;
+    foreach (seq_sent[c]) seq_sent[c] = 0;
+    clear_plan();
+    next_frame = 4'b0000;
+    next_data  = '0;
+  end
+
+  function automatic int unsigned next_random();
+    stall_state ^= stall_state << 13;
+    stall_state ^= stall_state >> 17;
+    stall_state ^= stall_state << 5;
+    return stall_state;
+  endfunction
+
+  // PLANNING
+  // The host counts the cells of each window in stimulus order, exactly as the
+  // device does, so a cell's charge is known when it is queued.
+  // SEQ and UNITS in the stimulus that differ from the host's own count in
+  // stimulus order are overrides and go out as written. The others are filled
+  // in when the cell is sent, because the host may send cells out of order.
+  function automatic void clear_plan();
+    foreach (plan_cells[c]) begin
+      plan_cells[c] = 0;
+      plan_bytes[c] = 0;
+      plan_seq[c] = 0;
+    end
+    plan_units = 0;
+  endfunction
+
+  function automatic void push_cell(cell_t item);
+    planned_t entry;
+    entry.item = item;
+    entry.closes = 0;
+    entry.window_bytes = 0;
+    entry.charge = 0;
+    if (item.abort_cell) begin
+      plan_cells[item.channel] = 0;
+      plan_bytes[item.channel] = 0;
+    end else begin
+      if (item.sop) begin
+        plan_cells[item.channel] = 0;
+        plan_bytes[item.channel] = 0;
+      end
+      plan_cells[item.channel]++;
+      plan_bytes[item.channel] += item.valid;
+      if (item.eop || plan_cells[item.channel] == MAX_CELLS) begin
+        entry.closes = 1;
+        entry.window_bytes = plan_bytes[item.channel];
+        entry.charge = charge_of(plan_bytes[item.channel]);
+        plan_cells[item.channel] = 0;
+        plan_bytes[item.channel] = 0;
+        plan_units = (plan_units + entry.charge) & 16'hFFFF;
+      end
+    end
+
+    if (item.seq == int'(plan_seq[item.channel])) entry.item.seq = -1;
+    plan_seq[item.channel] = (item.seq + 1) & 8'hFF;
+    if (item.units == int'(plan_units)) entry.item.units = -1;
+    pending.push_back(entry);
+  endfunction
+
+  function automatic bit busy();
+    return pending.size() != 0 || word_index != 8 || idle_requested != 0;
+  endfunction
+
+  function automatic int cell_credits();
+    return granted_cells - spent_cells;
+  endfunction
+
+  function automatic int unit_credits();
+    return granted_units - spent_units;
+  endfunction
+
+  task automatic send_idle(int words);
+    idle_requested = words;
+    wait (idle_requested == 0);
+  endtask
+
+  // CREDIT RETURNS
+  always @(posedge crd_clk) begin
+    if (crd_cell || crd_win) begin
+      if (!rx_ready)
+        fail("credit pulse while rx_ready is low");
+      else begin
+        if (crd_cell) granted_cells++;
+        if (crd_win)  granted_units++;
+        if (cell_credits() > SLOTS)
+          fail($sformatf("host holds %0d cell credits, more than the %0d slots", cell_credits(), SLOTS));
+        if (unit_credits() > E_UNITS)
+          fail($sformatf("host holds %0d window units, more than E = %0d", unit_credits(), E_UNITS));
+      end
+    end
+  end
+
+  // CELL CHOICE
+  // The first sendable cell in stimulus order goes, so a closing cell that
+  // waits for units never holds back cells of other channels.
+  // A NOCREDIT cell waits until the host holds no cell credit at all.
+  function automatic int choose();
+    bit [63:0] seen_channels = '0;
+    for (int i = 0; i < pending.size() && i < LOOKAHEAD; i++) begin
+      int unsigned channel = pending[i].item.channel;
+      if (!seen_channels[channel]) begin
+        seen_channels[channel] = 1'b1;
+        if (pending[i].item.fault == "NOCREDIT") begin
+          if (cell_credits() == 0)
+            return i;
+        end else if (cell_credits() > 0
+                     && (!pending[i].closes || unit_credits() >= int'(pending[i].charge)))
+          return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string payload_hex(cell_t item);
+    string text = "";
+    for (int b = 0; b < CELL_BYTES; b++)
+      text = {text, $sformatf("%02x", item.payload[b])};
+    return text;
+  endfunction
+
+  function automatic void start_cell(int index);
+    planned_t    entry = pending[index];
+    cell_t       item = entry.item;
+    int unsigned seq;
+    int unsigned units;
+    pending.delete(index);
+
+    if (item.fault != "NOCREDIT")
+      spent_cells++;
+    if (entry.closes) begin
+      spent_units += entry.charge;
+      units_sent = (units_sent + entry.charge) & 16'hFFFF;
+    end
+    seq = (item.seq >= 0) ? item.seq : seq_sent[item.channel];
+    seq_sent[item.channel] = (seq + 1) & 8'hFF;
+    units = (item.units >= 0) ? item.units : units_sent;
+
+    cell_words[0]  = header_word(item, seq, units);
+    cell_frames[0] = 4'b1111;
+    for (int k = 1; k < 8; k++) begin
+      cell_words[k]  = payload_word(item, k - 1);
+      cell_frames[k] = 4'b0000;
+    end
+    if (item.fault == "FRAME")
+      cell_frames[7] = 4'b0110;
+    word_index = 0;
+
+    sent_line($sformatf("CELL %0d %0d %0d %0d %0d %0d %0d %0d %s %s", item.flow, item.channel,
+                        item.sop, item.eop, item.abort_cell, item.valid, units, seq, item.fault,
+                        payload_hex(item)));
+    if (cells_sent == 0) first_cell_time = $realtime;
+    cells_sent++;
+
+    if (entry.closes) begin
+      stamp.channel = item.channel;
+      stamp.payload = entry.window_bytes;
+      stamp_flow    = item.flow;
+    end
+    closing_cell = entry.closes;
+  endfunction
+
+  // WORD STREAM
+  // Runs when the serializer has latched a word and prepares the one after it.
+  always @(word_tick) begin
+    if (stamp_pending) begin
+      stamp.at = $realtime + pin_delay;
+      stamp.epoch = disturbance_epoch;
+      closes[stamp_flow].push_back(stamp);
+      stamp_pending = 0;
+      last_cell_time = $realtime;
+    end
+
+    if (!rx_ready) begin
+      if (ready_seen) begin
+        if (!expect_ready_low)
+          fail("rx_ready fell with no loss or reset under way");
+        if (word_index != 8)
+          fail("rx_ready fell in the middle of a cell");
+        granted_cells = 0;
+        granted_units = 0;
+        spent_cells = 0;
+        spent_units = 0;
+        units_sent = 0;
+        foreach (seq_sent[c]) seq_sent[c] = 0;
+        ready_seen = 0;
+      end
+      word_index = 8;
+      idle_after_ready = 0;
+      training_phase = ~training_phase;
+      next_frame = training_phase ? 4'b1111 : 4'b0000;
+      next_data  = training_phase ? '1 : '0;
+    end else begin
+      ready_seen = 1;
+      next_frame = 4'b0000;
+      next_data  = '0;
+
+      if (word_index == 8) begin
+        if (idle_after_ready < 8)
+          idle_after_ready++;
+        else if (idle_requested > 0)
+          idle_requested--;
+        else if (stall_words > 0)
+          stall_words--;
+        else if (pending.size() != 0) begin
+          automatic int index = choose();
+          if (index < 0)
+            credit_waits++;
+          else if (stall_percent != 0 && !stall_done && next_random() % 100 < stall_percent) begin
+            stall_words = 1 + next_random() % stall_max;
+            stall_done = 1;
+          end else begin
+            stall_done = 0;
+            start_cell(index);
+          end
+        end
+      end
+
+      if (word_index != 8) begin
+        next_frame = cell_frames[word_index];
+        next_data  = cell_words[word_index];
+        busy_words++;
+        if (word_index == 7 && closing_cell)
+          stamp_pending = 1;
+        word_index = (word_index == 7) ? 8 : word_index + 1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+"""Writes the directed top-level stimulus files tests/cases/tb_*.stim."""
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from normalizer_ref.formats import CELL_PAYLOAD, FLOWS, WINDOW_CELLS, lane_of  # noqa: E402
+from normalizer_ref.host import Host  # noqa: E402
+
+WINDOW_BYTES = WINDOW_CELLS * CELL_PAYLOAD
+
+
+def data(rng, length):
+    return bytes(rng.getrandbits(8) for _ in range(length))
+
+
+def flows_on_lane(rng, lane, count):
+    flows = []
+    while len(flows) < count:
+        flow = rng.randrange(FLOWS)
+        if lane_of(flow) == lane and flow not in flows:
+            flows.append(flow)
+    return flows
+
+
+def header(host, text):
+    host.lines.append(f"# {text}, written by tb/top/make_cases.py")
+
+
+# CLEAN TRAFFIC
+def smoke(rng):
+    host = Host()
+    header(host, "packets of 1 byte to two windows on eight channels")
+    sizes = [1, 20, 56, 57, 100, 500, 1000, WINDOW_BYTES, WINDOW_BYTES + 1, 3000]
+    for round_number in range(2):
+        packets = [host.packet_cells(rng.randrange(FLOWS), channel,
+                                     data(rng, sizes[(channel * 3 + round_number) % len(sizes)]))
+                   for channel in range(8)]
+        host.interleave(*packets)
+    host.drain()
+    return host
+
+
+def interleave(rng):
+    host = Host()
+    header(host, "64 channels interleaved, random flows and sizes up to three windows")
+    for _ in range(2):
+        packets = [host.packet_cells(rng.randrange(FLOWS), channel, data(rng, rng.choice(
+            [rng.randint(1, 63), rng.randint(64, 600), rng.randint(600, 3 * WINDOW_BYTES)])))
+            for channel in range(64)]
+        host.interleave(*packets)
+    host.drain()
+    return host
+
+
+def short_packets(rng):
+    host = Host()
+    header(host, "packets shorter than the tail on four flows")
+    flows = [rng.randrange(FLOWS) for _ in range(4)]
+    for round_number in range(12):
+        packets = [host.packet_cells(flows[(channel + round_number) % 4], channel,
+                                     data(rng, rng.randint(1, 63 if round_number % 3 else 130)))
+                   for channel in range(8)]
+        host.interleave(*packets)
+    host.drain()
+    return host
+
+
+def split(rng):
+    host = Host()
+    header(host, "packets of 36, 37, 72 and 73 cells, split across windows")
+    flows = [rng.randrange(FLOWS) for _ in range(2)]
+    for cells, tail in ((36, 0), (37, 5), (72, 0), (73, 1)):
+        length = (cells - 1) * CELL_PAYLOAD + (tail or CELL_PAYLOAD)
+        host.interleave(host.packet_cells(flows[0], 3, data(rng, length)),
+                        host.packet_cells(flows[1], 40, data(rng, length - 17)))
+    host.drain()
+    return host
+
+
+def lane_order(rng):
+    host = Host()
+    header(host, "flows f, g and h on one lane: f g f, then f g h f")
+    f, g, h = flows_on_lane(rng, rng.randrange(4), 3)
+    for length in (200, 30, 1200):
+        for flow in (f, g, f):
+            host.packet(flow, 5, data(rng, length))
+        for flow in (f, g, h, f):
+            host.packet(flow, 6, data(rng, length))
+    host.drain()
+    return host
+
+
+def flow_commands(rng):
+    host = Host()
+    header(host, "host invalidation between windows of a flow, and mode writes")
+    f, g = rng.randrange(FLOWS), rng.randrange(FLOWS)
+    host.packet(f, 1, data(rng, 300))
+    host.packet(g, 2, data(rng, 40))
+    host.flow_command(f, 1)
+    host.packet(f, 1, data(rng, 20))
+    host.packet(f, 1, data(rng, 20))
+    host.flow_command(g, 2)
+    host.packet(g, 2, data(rng, 90))
+    host.flow_command(g, 3)
+    host.packet(g, 2, data(rng, 90))
+    host.drain()
+    return host
+
+
+# ERRORS
+def background(host, rng, channels, flows=None):
+    packets = [host.packet_cells(rng.choice(flows) if flows else rng.randrange(FLOWS), channel,
+                                 data(rng, rng.randint(1, 400))) for channel in channels]
+    host.interleave(*packets)
+
+
+def error_case(rng, text, fault_cells):
+    host = Host()
+    header(host, text)
+    flow = rng.randrange(FLOWS)
+    host.packet(flow, 9, data(rng, 150))
+    background(host, rng, range(10, 20))
+    fault_cells(host, flow)
+    background(host, rng, range(20, 30))
+    host.packet(flow, 9, data(rng, 100))
+    host.packet(flow, 9, data(rng, 10))
+    host.drain()
+    return host
+
+
+def hpar_closing(host, flow):
+    for index, cell in enumerate(host.packet_cells(flow, 9, bytes(range(160)))):
+        host.cell(**cell, fault="HPAR" if index == 2 else "-")
+
+
+def hpar_middle(host, flow):
+    for index, cell in enumerate(host.packet_cells(flow, 9, bytes(range(250)))):
+        host.cell(**cell, fault="HPAR" if index == 2 else "-")
+
+
+def ppar_middle(host, flow):
+    for index, cell in enumerate(host.packet_cells(flow, 9, bytes(range(250)))):
+        host.cell(**cell, fault="PPAR3" if index == 2 else "-")
+
+
+def sop_open(host, flow):
+    cells = host.packet_cells(flow, 9, bytes(range(250)))
+    for cell in cells[:3]:
+        host.cell(**cell)
+    host.packet(flow, 9, bytes(range(70)))
+
+
+def abort(host, flow):
+    cells = host.packet_cells(flow, 9, bytes(range(250)))
+    for cell in cells[:3]:
+        host.cell(**cell)
+    host.cell(flow, 9, abort=True, valid=CELL_PAYLOAD)
+
+
+# RESETS AND LOSSES
+def disturbed(rng, text, event):
+    host = Host()
+    header(host, text)
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(300, 1500)))
+              for channel in range(30, 42)]
+    for cells in opened:
+        for cell in cells[:len(cells) // 2]:
+            host.cell(**cell)
+    for _ in range(3):
+        host.packet(rng.choice(flows), 50, data(rng, WINDOW_BYTES))
+    event(host)
+    background(host, rng, range(30, 50), flows)
+    background(host, rng, range(0, 10), flows)
+    host.drain()
+    return host
+
+
+def reset(domain):
+    return lambda host: host.reset(domain)
+
+
+def rx_loss(host):
+    host.rx_loss()
+    host.rx_recover()
+
+
+def link_loss(host):
+    host.link_loss(0)
+    host.packet(5, 7, bytes(range(200)))
+    host.link_recover(0)
+
+
+CASES = {
+    "tb_smoke": smoke,
+    "tb_interleave": interleave,
+    "tb_short": short_packets,
+    "tb_split": split,
+    "tb_lane": lane_order,
+    "tb_flow_cmd": flow_commands,
+    "tb_err_hpar_closing": lambda rng: error_case(rng, "header parity error on a closing cell", hpar_closing),
+    "tb_err_hpar_middle": lambda rng: error_case(rng, "header parity error on a middle cell", hpar_middle),
+    "tb_err_ppar": lambda rng: error_case(rng, "payload parity error on a middle cell", ppar_middle),
+    "tb_err_sop_open": lambda rng: error_case(rng, "SOP on a channel with an open window", sop_open),
+    "tb_err_abort": lambda rng: error_case(rng, "abort in the middle of a packet", abort),
+    "tb_reset_rx": lambda rng: disturbed(rng, "clk_rx reset in mid-traffic", reset("clk_rx")),
+    "tb_reset_core": lambda rng: disturbed(rng, "clk_core reset in mid-traffic", reset("clk_core")),
+    "tb_reset_sram": lambda rng: disturbed(rng, "clk_sram reset in mid-traffic", reset("clk_sram")),
+    "tb_reset_tx": lambda rng: disturbed(rng, "clk_tx reset in mid-traffic", reset("clk_tx")),
+    "tb_reset_all": lambda rng: disturbed(rng, "reset_n in mid-traffic", reset("all")),
+    "tb_rx_loss": lambda rng: disturbed(rng, "ingress clock loss in mid-traffic", rx_loss),
+    "tb_link_loss": lambda rng: disturbed(rng, "engine link 0 loss in mid-traffic", link_loss),
+}
+
+# Random streams come from the reference model's generator.
+GENERATED = {
+    "tb_random": ["--seed", "31", "--packets", "80", "--channels", "64", "--max-bytes", "4200"],
+    "tb_random_lane": ["--seed", "32", "--packets", "60", "--flows", "3", "--lane", "1", "--channels", "12",
+                       "--max-bytes", "900"],
+}
+
+
+# LOOPBACK SELF-TEST
+def loopback(rng):
+    host = Host()
+    header(host, "loopback of the testbench's own link models")
+    packets = [host.packet_cells(rng.randrange(FLOWS), channel, data(rng, rng.randint(1, 300)))
+               for channel in range(12)]
+    host.interleave(*packets)
+    host.drain()
+    return host
+
+
+def loopback_hpar(rng):
+    host = loopback(rng)
+    host.lines.insert(-1, host.lines.pop(-2).replace(" - ", " HPAR ", 1))
+    return host
+
+
+SELFTEST = {"tb_loop": loopback, "tb_loop_hpar": loopback_hpar}
+
+
+# FULL LENGTH
+def long_stream(path, windows, payload, seed, channels=16):
+    """Packets start on free channels and their cells interleave at random."""
+    rng = random.Random(seed)
+    host = Host()
+    header(host, f"{windows} windows of {payload} bytes in random flow order on {channels} channels")
+    started = 0
+    active = {}
+    with open(path, "w") as stream:
+        while started < windows or active:
+            for channel in range(channels):
+                if channel not in active and started < windows:
+                    active[channel] = host.packet_cells(rng.randrange(FLOWS), channel, data(rng, payload))
+                    started += 1
+            channel = rng.choice(sorted(active))
+            host.cell(**active[channel].pop(0))
+            if not active[channel]:
+                del active[channel]
+            if len(host.lines) >= 4096:
+                stream.write("\n".join(host.lines) + "\n")
+                host.lines.clear()
+        host.drain()
+        stream.write("\n".join(host.lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--long", metavar="FILE", help="write the full-length stream to FILE instead")
+    parser.add_argument("--windows", type=int, default=100000)
+    parser.add_argument("--payload", type=int, default=512)
+    arguments = parser.parse_args()
+
+    if arguments.long:
+        long_stream(arguments.long, arguments.windows, arguments.payload, 41)
+        return 0
+
+    for seed, (name, build) in enumerate(sorted({**CASES, **SELFTEST}.items()), start=100):
+        with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
+            stream.write(build(random.Random(seed)).text())
+    for name, options in GENERATED.items():
+        subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), *options,
+                        "-o", os.path.join(arguments.out, name + ".stim")], check=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+"""Runs top-level testbench cases and checks them against the reference model."""
+import argparse
+import collections
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from normalizer_ref.formats import CAUSES, STATISTICS, WINDOWS_SENT_SUM, cell_words  # noqa: E402
+
+MODEL_ENV = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"), PYTHONDONTWRITEBYTECODE="1")
+
+# Losses and resets after which windows can be lost, and those that log flows.
+DROPPING = re.compile(r"^(LINK_LOSS \d|RESET (clk_tx|clk_core|clk_sram|all))$")
+LOGGING = re.compile(r"^(LINK_LOSS \d|RESET clk_tx)$")
+CONTEXT_CLEARING = re.compile(r"^RESET (clk_core|clk_sram|all)$")
+LINK_LOG = 11
+LOG_SPAN_PS = 2_000_000           # windows this close to an engine's loss must be logged
+
+
+class Case:
+    def __init__(self, name, stimulus, binary="top", plusargs=(), expect=None, sections=("--all",)):
+        self.name = name
+        self.stimulus = stimulus if os.path.isabs(stimulus) else os.path.join(CASES, stimulus + ".stim")
+        self.binary = binary
+        self.plusargs = list(plusargs)
+        self.expect = expect              # text a failing run must print, None for a pass
+        self.sections = list(sections)
+
+
+LOOP = ("--balances",)
+
+SELFTEST = [
+    Case("loop", "tb_loop", "loop", sections=LOOP),
+    Case("loop_bad_crc", "tb_loop", "loop", ["+bad_crc=3"], expect="CRC", sections=LOOP),
+    Case("loop_bad_byte", "tb_loop", "loop", ["+wrong_byte=2"], expect="payload byte", sections=LOOP),
+    Case("loop_bad_credit", "tb_loop", "loop", ["+withhold_credit=7"], expect="idle credit balance",
+         sections=LOOP),
+    Case("loop_bad_parity", "tb_loop_hpar", "loop", expect="header parity", sections=LOOP),
+    Case("loop_bad_pairs", "tb_loop", "loop", ["+swap_pairs"], expect="received as", sections=LOOP),
+    Case("standin_smoke", "tb_smoke", "standin", sections=LOOP),
+    Case("standin_stall", "tb_lane", "standin", ["+stall_percent=30"], sections=LOOP),
+]
+
+INGRESS = [
+    Case("ingress_smoke", "tb_smoke", "ingress"),
+    Case("ingress_interleave", "tb_interleave", "ingress"),
+    Case("ingress_stall", "tb_interleave", "ingress", ["+stall_percent=40"]),
+    Case("ingress_bad_hpar", "tb_loop_hpar", "ingress", expect="descriptor"),
+]
+
+EGRESS = [
+    Case("egress_smoke", "tb_smoke", "egress", sections=()),
+    Case("egress_interleave", "tb_interleave", "egress", sections=()),
+    Case("egress_bad_entry", "tb_smoke", "egress", ["+flip_entry=40"], expect="CRC", sections=()),
+]
+
+SHORT = [
+    Case("smoke", "tb_smoke"),
+    Case("interleave", "tb_interleave"),
+    Case("short", "tb_short"),
+    Case("split", "tb_split"),
+    Case("stall", "tb_interleave", plusargs=["+stall_percent=40", "+stall_max=24"]),
+    Case("lane", "tb_lane"),
+    Case("flow_cmd", "tb_flow_cmd"),
+    Case("random", "tb_random"),
+    Case("random_lane", "tb_random_lane", plusargs=["+stall_percent=20"]),
+    Case("err_hpar_closing", "tb_err_hpar_closing"),
+    Case("err_hpar_middle", "tb_err_hpar_middle"),
+    Case("err_ppar", "tb_err_ppar"),
+    Case("err_sop_open", "tb_err_sop_open"),
+    Case("err_abort", "tb_err_abort"),
+    Case("reset_rx", "tb_reset_rx"),
+    Case("reset_core", "tb_reset_core"),
+    Case("reset_sram", "tb_reset_sram"),
+    Case("reset_tx", "tb_reset_tx"),
+    Case("reset_all", "tb_reset_all"),
+    Case("rx_loss", "tb_rx_loss"),
+    Case("link_loss", "tb_link_loss"),
+]
+
+
+def run(command, log, env=None, timeout=None):
+    with open(log, "w") as stream:
+        try:
+            return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            stream.write(f"\ntime-out after {timeout} s\n")
+            return 124
+
+
+# OBSERVED FILE
+def read_raw(path):
+    windows, rest, marks = [], [], []
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "W":
+                link, start, finish, latency = (int(float(text)) for text in fields[1:5])
+                data = bytes.fromhex(fields[5])
+                windows.append(dict(link=link, start=start, finish=finish, data=data,
+                                    flow=int.from_bytes(data[4:8], "big"),
+                                    wseq=int.from_bytes(data[8:12], "big")))
+            elif fields[0] == "#":
+                marks.append((int(fields[2]), " ".join(fields[4:])))
+            else:
+                rest.append(fields)
+    windows.sort(key=lambda window: window["start"])
+    return windows, rest, marks
+
+
+def write_observed(path, windows, rest):
+    lines = []
+    for window in windows:
+        data = window["data"]
+        lines.append(f"WINDOW {window['flow']} {window['wseq']} {data[0]} {data[12]} "
+                     f"{int.from_bytes(data[2:4], 'big')} {data.hex()}")
+    statistics = {}
+    for fields in rest:
+        if fields[0] == "EVENT":
+            word = int(fields[1], 16)
+            cause = (word >> 27) & 0xF
+            known = (word >> 20) & 1
+            lines.append(f"EVENT {word:08x} {CAUSES.get(cause, f'cause{cause}')} {(word >> 21) & 0x3F} "
+                         f"{known} {word & 0x1FFFF if known else 0}")
+        elif fields[0] == "EVENT_CLEAR":
+            lines.append("EVENT_CLEAR")
+        elif fields[0] == "STAT":
+            statistics[int(fields[1], 16)] = int(fields[2])
+        elif fields[0] == "BALANCE":
+            lines.append(" ".join(fields))
+    for address, name in sorted(STATISTICS.items()):
+        if address in statistics:
+            lines.append(f"STAT 0x{address:04X} {statistics[address]} {name}")
+    if 0x010B in statistics and 0x010C in statistics:
+        lines.append(f"STAT {WINDOWS_SENT_SUM} {(statistics[0x010B] + statistics[0x010C]) & 0xFFFFFFFF} "
+                     "windows_sent")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+# AS-RUN STIMULUS
+def read_expected_closes(path):
+    """Closing line of every window the model expects, keyed by flow and WSEQ."""
+    closes = []
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields and fields[0] == "CLOSE":
+                closes.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[6])))
+    return closes
+
+
+def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
+    """Adds DROP and LOGGED lines for what the losses and resets took with them."""
+    with open(sent_path) as stream:
+        lines = stream.read().splitlines()
+    points = []                       # (line number, text, time in ps)
+    time_ps = 0
+    for number, line in enumerate(lines, start=1):
+        if line.startswith("# at "):
+            time_ps = int(line.split()[2])
+        elif line and not line.startswith("#"):
+            points.append((number, line, time_ps))
+
+    events = []
+    for fields in rest:
+        if fields[0] == "EVENT":
+            events.append((int(fields[2]) if len(fields) > 2 else 0, int(fields[1], 16)))
+
+    # Observed windows are keyed by flow, WSEQ and the count of context
+    # clears before them, because a clk_core reset starts every WSEQ again.
+    clears = [time_ps for _, line, time_ps in points if CONTEXT_CLEARING.match(line)]
+    clear_lines = [number for number, line, _ in points if CONTEXT_CLEARING.match(line)]
+    seen = set()
+    for window in windows:
+        era = sum(1 for time_ps in clears if time_ps <= window["start"])
+        seen.add((window["flow"], window["wseq"], era))
+
+    closes = read_expected_closes(expected_path)
+    dropped = set()
+    additions = {}
+    disturbances = [(number, line, time_ps) for number, line, time_ps in points if DROPPING.match(line)]
+    for index, (number, line, time_ps) in enumerate(disturbances):
+        drops = []
+        for _, flow, wseq, close_line in closes:
+            era = sum(1 for clear in clear_lines if clear < close_line)
+            key = (flow, wseq, era)
+            if close_line < number and key not in seen and key not in dropped:
+                dropped.add(key)
+                drops.append((flow, wseq))
+        logged = []
+        if LOGGING.match(line):
+            following = [point[2] for point in points if point[2] > time_ps and point[0] > number]
+            until = following[0] if following else float("inf")
+            log_flows = collections.Counter(word & 0x1FFFF for at, word in events
+                                            if time_ps <= at <= until and (word >> 27) & 0xF == LINK_LOG)
+            log_flows.subtract(collections.Counter(flow for flow, _ in drops))
+            logged = sorted((+log_flows).elements())
+            links = [int(line.split()[1])] if line.startswith("LINK_LOSS") else [0, 1]
+            for window in windows:
+                if window["link"] in links and abs(window["start"] - time_ps) <= LOG_SPAN_PS \
+                        and window["start"] <= time_ps + LOG_SPAN_PS and window["flow"] not in logged:
+                    notes.append(f"flow {window['flow']} started on link {window['link']} "
+                                 f"{(window['start'] - time_ps) / 1000:.0f} ns from '{line}' but was not logged")
+        additions[number] = [f"DROP {flow} {wseq}" for flow, wseq in drops] + [f"LOGGED {flow}" for flow in logged]
+        if drops or logged:
+            notes.append(f"'{line}' at {time_ps / 1e6:.1f} us: {len(drops)} windows dropped, "
+                         f"{len(logged)} flows logged")
+
+    with open(run_path, "w") as stream:
+        for number, line in enumerate(lines, start=1):
+            stream.write(line + "\n")
+            for extra in additions.get(number, []):
+                stream.write(extra + "\n")
+
+
+# LOOPBACK CELLS
+def check_cells(sent_path, cells_path):
+    """Words the loopback receiver saw, against the model's own cell layout."""
+    wanted = []
+    with open(sent_path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields and fields[0] == "CELL":
+                flow, channel, sop, eop, abort, valid, units, seq = (int(text) for text in fields[1:9])
+                words = cell_words(flow, channel, sop, eop, abort, valid, units, seq, bytes.fromhex(fields[10]))
+                if fields[9] == "HPAR":
+                    words[0] ^= 1
+                elif fields[9].startswith("PPAR"):
+                    words[0] ^= 2 << int(fields[9][4:])
+                wanted.append(words)
+    with open(cells_path) as stream:
+        seen = [[int(text, 16) for text in line.split()] for line in stream if line.strip()]
+    if len(seen) != len(wanted):
+        return [f"loopback: {len(wanted)} cells sent, {len(seen)} received"]
+    return [f"loopback: cell {index} received as {' '.join(f'{word:016x}' for word in got)}"
+            for index, (want, got) in enumerate(zip(wanted, seen)) if want != got][:3]
+
+
+# INGRESS RECEIVER ALONE
+def check_descriptors(sent_path, raw_path):
+    """Descriptors and pool words of the receiver, against the cells sent."""
+    with open(sent_path) as stream:
+        sent = [line.split() for line in stream if line.startswith("CELL")]
+    with open(raw_path) as stream:
+        seen = [line.split() for line in stream if line.startswith("D ")]
+    problems = [] if len(sent) == len(seen) else [f"ingress: {len(sent)} cells sent, {len(seen)} descriptors"]
+    for index, (cell, descriptor) in enumerate(zip(sent, seen)):
+        flow, channel, sop, eop, abort, valid, units, seq = (int(text) for text in cell[1:9])
+        payload = bytes.fromhex(cell[10])
+        words = [int.from_bytes(payload[8 * k:8 * k + 8], "big") for k in range(7)]
+        wanted = (0, flow, channel, sop, eop, abort, valid, units, seq, 1)
+        fields = tuple(int(descriptor[i]) for i in (1, 3, 4, 5, 6, 7, 8, 9, 10, 11))
+        if fields != wanted or [int(text, 16) for text in descriptor[12:19]] != words:
+            problems.append(f"ingress: cell {index} sent as {wanted}, descriptor {fields}")
+    return problems[:4]
+
+
+# ONE CASE
+def binary_of(case, arguments):
+    return {"loop": arguments.loop_binary, "ingress": arguments.ingress_binary, "egress": arguments.egress_binary,
+            "standin": arguments.standin_binary}.get(case.binary, arguments.binary)
+
+
+def run_case(case, arguments):
+    folder = os.path.join(arguments.build, case.name)
+    os.makedirs(folder, exist_ok=True)
+    path = lambda name: os.path.join(folder, name)  # noqa: E731
+    notes = []
+
+    # plan: expected window count from the stimulus as written
+    status = run([sys.executable, "-m", "normalizer_ref", case.stimulus, "-o", path("plan.exp")],
+                 path("plan.log"), MODEL_ENV)
+    if status != 0:
+        return False, "the model refused the stimulus", notes
+    with open(path("plan.exp")) as stream:
+        planned = sum(1 for line in stream if line.startswith("WINDOW"))
+
+    binary = binary_of(case, arguments)
+    command = [binary, f"+stim={case.stimulus}", f"+sent={path('sent.stim')}", f"+raw={path('raw.txt')}",
+               f"+seed={arguments.seed + sum(map(ord, case.name))}", f"+expect_windows={planned}",
+               *case.plusargs, *arguments.plusargs]
+    if case.binary == "loop":
+        command += [f"+windows={path('plan.exp')}", f"+cells_out={path('cells.txt')}"]
+    if case.binary in ("top", "standin"):
+        command.append(f"+windows={path('plan.exp')}")   # read only by the stand-in for the design
+    if case.binary == "egress":
+        command = [binary, f"+windows={path('plan.exp')}", f"+raw={path('raw.txt')}", *case.plusargs]
+    started = time.time()
+    simulation = run(command, path("sim.log"), timeout=arguments.timeout)
+    elapsed = time.time() - started
+    with open(path("sim.log")) as stream:
+        log = stream.read()
+    failures = [line for line in log.splitlines() if " FAIL " in line or "%Fatal" in line or "%Error" in line]
+    summary = [line for line in log.splitlines() if line.startswith(("tb:", "loopback:", "statistics:"))]
+    notes.extend(summary)
+
+    compare_status, compare_text = None, ""
+    if case.binary == "ingress":
+        problems = check_descriptors(path("sent.stim"), path("raw.txt")) if simulation == 0 else failures
+        good = simulation == 0 and not problems
+        detail = f"sim exit {simulation}, {elapsed:.0f} s" + "".join("\n      " + line for line in problems)
+        if case.expect is None:
+            return good, detail, notes
+        caught = not good and any(case.expect in line for line in problems + [log])
+        return caught, f"failed as it must ({case.expect})" if caught else f"expected a failure, {detail}", notes
+    if case.binary == "egress" and os.path.exists(path("raw.txt")):
+        windows, rest, _ = read_raw(path("raw.txt"))
+        write_observed(path("observed.obs"), windows, rest)
+        compare_status = run([sys.executable, "-m", "normalizer_ref.compare", path("plan.exp"),
+                              path("observed.obs"), *case.sections], path("compare.log"), MODEL_ENV)
+        with open(path("compare.log")) as stream:
+            compare_text = stream.read()
+    elif os.path.exists(path("raw.txt")) and os.path.exists(path("sent.stim")):
+        windows, rest, _ = read_raw(path("raw.txt"))
+        write_observed(path("observed.obs"), windows, rest)
+        status = run([sys.executable, "-m", "normalizer_ref", path("sent.stim"), "-o", path("sent.exp")],
+                     path("model.log"), MODEL_ENV)
+        if status == 0:
+            complete_as_run(path("sent.stim"), path("as_run.stim"), path("sent.exp"), windows, rest, notes)
+            status = run([sys.executable, "-m", "normalizer_ref", path("as_run.stim"), "-o",
+                          path("expected.exp")], path("model.log"), MODEL_ENV)
+        if status != 0:
+            compare_status, compare_text = 2, "the model refused the as-run stimulus"
+        else:
+            compare_status = run([sys.executable, "-m", "normalizer_ref.compare", path("expected.exp"),
+                                  path("observed.obs"), *case.sections], path("compare.log"), MODEL_ENV)
+            with open(path("compare.log")) as stream:
+                compare_text = stream.read()
+
+    good = simulation == 0 and compare_status == 0
+    if case.binary == "loop" and os.path.exists(path("cells.txt")):
+        failures += check_cells(path("sent.stim"), path("cells.txt"))
+        good = good and not any(line.startswith("loopback: cell") for line in failures)
+    unchecked = [note for note in notes if "was not logged" in note]
+    good = good and not unchecked
+    problems = failures[:6] + [line for line in compare_text.splitlines()
+                               if line.startswith(("flow", "events:", "statistics:", "balance"))
+                               and ("expected" in line and "observed" in line and " 0 flows" not in line
+                                    or "not observed" in line or "differs" in line or "missing" in line
+                                    or "unexpected" in line)][:8]
+    detail = f"sim exit {simulation}, compare exit {compare_status}, {elapsed:.0f} s"
+
+    if case.expect is None:
+        return good, detail + ("" if good else "\n      " + "\n      ".join(problems + unchecked)), notes
+    caught = not good and any(case.expect in text for text in (log, compare_text, *failures))
+    return caught, (f"failed as it must ({case.expect})" if caught
+                    else f"expected a failure naming '{case.expect}', {detail}"), notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--binary", help="top-level testbench executable")
+    parser.add_argument("--loop-binary", help="loopback self-test executable")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--ingress-binary", help="ingress receiver bench executable")
+    parser.add_argument("--egress-binary", help="link transmitter bench executable")
+    parser.add_argument("--standin-binary", help="testbench built on the behavioural stand-in for the design")
+    parser.add_argument("--set", choices=["selftest", "ingress", "egress", "short", "long"], action="append",
+                        required=True)
+    parser.add_argument("--long-stimulus", help="full-length stream for the long set")
+    parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1500, help="wall-clock seconds per case")
+    parser.add_argument("--plusarg", dest="plusargs", action="append", default=[])
+    parser.add_argument("names", nargs="*", help="run only these cases")
+    arguments = parser.parse_args()
+
+    cases = [case for name, group in (("selftest", SELFTEST), ("ingress", INGRESS), ("egress", EGRESS),
+                                      ("short", SHORT))
+             if name in arguments.set for case in group]
+    if "long" in arguments.set:
+        if not arguments.long_stimulus or not os.path.exists(arguments.long_stimulus):
+            print(f"long: stimulus {arguments.long_stimulus} is missing")
+            print("0 passed, 1 failed")
+            return 1
+        arguments.timeout = None
+        cases.append(Case("long", os.path.abspath(arguments.long_stimulus),
+                          plusargs=["+timeout_us=400000", "+long", "+ready_timeout_us=12000"]))
+    if arguments.names:
+        cases = [case for case in cases if case.name in arguments.names]
+    if not cases:
+        print("no case selected")
+        print("0 passed, 1 failed")
+        return 1
+    for case in cases:
+        needed = binary_of(case, arguments)
+        if not needed or not os.path.exists(needed):
+            print(f"{case.name}: testbench executable {needed} is missing")
+            print(f"0 passed, {len(cases)} failed")
+            return 1
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        futures = {pool.submit(run_case, case, arguments): case for case in cases}
+        for future in concurrent.futures.as_completed(futures):
+            case = futures[future]
+            try:
+                good, detail, notes = future.result()
+            except Exception as error:          # a crash of the runner is a failure of the case
+                good, detail, notes = False, f"runner error: {error!r}", []
+            print(f"{'PASS' if good else 'FAIL'} {case.name}: {detail}")
+            for note in notes:
+                print(f"      {note}")
+            sys.stdout.flush()
+            passed += good
+            failed += not good
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

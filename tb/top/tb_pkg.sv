@@ -1,0 +1,198 @@
+// Shared figures and helpers of the top-level testbench.
+package tb_pkg;
+
+  // SIZES
+  localparam int SLOTS        = 2340;
+  localparam int E_UNITS      = 80;
+  localparam int MAX_CELLS    = 36;
+  localparam int CELL_BYTES   = 56;
+  localparam int TAIL_BYTES   = 64;
+  localparam int HEADER_BYTES = 16;
+  localparam int MAX_WINDOW   = 2100;
+
+  // CELL AS THE HOST PLANS IT
+  typedef struct {
+    int unsigned     flow;
+    int unsigned     channel;
+    bit              sop;
+    bit              eop;
+    bit              abort_cell;
+    int unsigned     valid;          // 1 to 56 as sent, may be out of range
+    int              seq;            // -1 for the host's own count
+    int              units;          // -1 for the host's own count
+    string           fault;          // "-", FRAME, HPAR or PPARk as the stimulus names it
+    bit [7:0]        payload [56];
+  } cell_t;
+
+  // CHECK RESULTS
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0.0f ps FAIL %s", $realtime * 1000.0, message);
+  endfunction
+
+  // CLOSING CELLS AT THE PINS
+  typedef struct {
+    int unsigned channel;
+    int unsigned payload;
+    realtime     at;
+    int unsigned epoch;
+  } close_stamp_t;
+
+  // Loss and reset epochs, so a window held up by one is kept out of the latency limit.
+  int unsigned disturbance_epoch = 0;
+  bit          disturbed = 0;
+
+  close_stamp_t closes [int unsigned][$];
+
+  // WINDOWS SEEN AT THE ENGINES
+  typedef struct {
+    int          link;
+    realtime     start;
+    realtime     finish;
+    int unsigned flow;
+    int unsigned wseq;
+    int unsigned flags;
+    int unsigned channel;
+    int unsigned tail;
+    int unsigned payload;
+    int unsigned lseq;
+    string       hex;
+  } seen_t;
+
+  // SCOREBOARD
+  int          raw_file = 0;
+  real         latency_limit = 10000.0;
+  real         latency_max = 0.0;
+  real         latency_sum = 0.0;
+  int unsigned latency_count = 0;
+  int unsigned latency_exempt = 0;
+  int unsigned unmatched = 0;
+  int unsigned skipped_closes = 0;
+  realtime     first_window_start = 0.0;
+  realtime     last_window_end = 0.0;
+  longint unsigned window_count = 0;
+  longint unsigned payload_total = 0;
+
+  function automatic void window_seen(seen_t record);
+    real latency = -1.0;
+    bit  found = 0;
+
+    while (closes.exists(record.flow) && closes[record.flow].size() != 0 && !found) begin
+      close_stamp_t stamp = closes[record.flow].pop_front();
+      if (stamp.channel == record.channel && stamp.payload == record.payload) begin
+        found = 1;
+        latency = record.start - stamp.at;
+        if (stamp.epoch != disturbance_epoch || disturbed)
+          latency_exempt++;
+        else begin
+          latency_count++;
+          latency_sum += latency;
+          if (latency > latency_max) latency_max = latency;
+          if (latency > latency_limit)
+            fail($sformatf("flow %0d WSEQ %0d: %0.0f ns from closing cell to first header bit",
+                           record.flow, record.wseq, latency));
+        end
+      end else
+        skipped_closes++;
+    end
+    if (!found) unmatched++;
+
+    if (window_count == 0) first_window_start = record.start;
+    window_count++;
+    payload_total += record.payload;
+    if (record.finish > last_window_end) last_window_end = record.finish;
+    if (raw_file != 0)
+      $fdisplay(raw_file, "W %0d %0.0f %0.0f %0.0f %s", record.link, record.start * 1000.0,
+                record.finish * 1000.0, latency * 1000.0, record.hex);
+  endfunction
+
+  // STIMULUS AS SENT
+  int sent_file = 0;
+
+  function automatic void sent_line(string text);
+    if (sent_file != 0)
+      $fdisplay(sent_file, "%s", text);
+  endfunction
+
+  // STIMULUS LINES
+  function automatic string first_word(string line);
+    string word = "";
+    void'($sscanf(line, "%s", word));
+    return word;
+  endfunction
+
+  function automatic bit parse_cell(string line, output cell_t item);
+    int    flow, channel, sop, eop, abort_cell, valid, units, seq;
+    string keyword, fault, hex;
+    if ($sscanf(line, "%s %d %d %d %d %d %d %d %d %s %s", keyword, flow, channel, sop, eop,
+                abort_cell, valid, units, seq, fault, hex) != 11 || hex.len() != 2 * CELL_BYTES)
+      return 0;
+    item.flow       = flow;
+    item.channel    = channel;
+    item.sop        = sop[0];
+    item.eop        = eop[0];
+    item.abort_cell = abort_cell[0];
+    item.valid      = valid;
+    item.units      = units;
+    item.seq        = seq;
+    item.fault      = fault;
+    for (int b = 0; b < CELL_BYTES; b++)
+      item.payload[b] = 8'(hex.substr(2 * b, 2 * b + 1).atohex());
+    return 1;
+  endfunction
+
+  // WINDOW CHARGE
+  function automatic int unsigned charge_of(int unsigned payload_len);
+    int unsigned units;
+    units = (HEADER_BYTES + TAIL_BYTES + payload_len + 4 + 63) / 64;
+    return (units < 4) ? 4 : units;
+  endfunction
+
+  // LANE HASH
+  function automatic int unsigned lane_of(int unsigned flow);
+    int unsigned h = 0;
+    for (int i = 0; i < 17; i += 2)
+      h ^= (flow >> i) & 3;
+    return h;
+  endfunction
+
+  // CRC-32, REFLECTED
+  function automatic bit [31:0] crc32_step(bit [31:0] crc, bit [7:0] data);
+    crc ^= {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+    return crc;
+  endfunction
+
+  // CELL HEADER
+  function automatic bit [63:0] header_word(cell_t item, int unsigned seq, int unsigned units);
+    bit [63:0] header;
+    header[63:47] = 17'(item.flow);
+    header[46:41] = 6'(item.channel);
+    header[40]    = item.sop;
+    header[39]    = item.eop;
+    header[38]    = item.abort_cell;
+    header[37:32] = 6'(item.valid);
+    header[31:16] = 16'(units);
+    header[15:8]  = 8'(seq);
+    for (int k = 0; k < 7; k++) begin
+      bit parity = 0;
+      for (int b = 0; b < 8; b++)
+        parity ^= ^item.payload[8 * k + b];
+      header[1 + k] = parity ^ (item.fault == $sformatf("PPAR%0d", k));
+    end
+    header[0] = 1'b0;
+    header[0] = (^header) ^ (item.fault == "HPAR");
+    return header;
+  endfunction
+
+  function automatic bit [63:0] payload_word(cell_t item, int k);
+    bit [63:0] word;
+    for (int b = 0; b < 8; b++)
+      word[63 - 8 * b -: 8] = item.payload[8 * k + b];
+    return word;
+  endfunction
+
+endpackage
