@@ -353,7 +353,8 @@ edge clock as the data.
 
 Every word of a window has frame bits 1111. The window's bytes fill the words
 in order and the last word is padded with zero bytes. At least one idle word
-(frame 0000, data zero) separates two windows. While the link is out of
+(frame 0000, data zero) separates two windows, and the training pattern from
+the first window after it. While the link is out of
 service it sends the training pattern, words of 1111 and 0000 in turn on every
 data pair and the frame pair.
 
@@ -501,9 +502,11 @@ may run at up to 12.5 MHz and is sampled by the device's 50 MHz register clock.
      - 32-bit value, most significant nibble first
 
 The host drives nibbles that change on the falling edge of SCK, and the device
-samples them on its rising edge. In the data phase of a read the device drives
-``qspi_io`` from the first rising edge after the turnaround, and changes each
-nibble after the rising edge at which the host sampled the previous one. The
+samples them on its rising edge. Rising edges 1 to 10 of a read carry the
+command, the address and the turnaround. The device drives ``qspi_io`` after
+edge 10, the host samples the data nibbles on edges 11 to 18, and the device
+changes each nibble after the edge at which the host sampled the previous
+one. The
 output is valid at most 70 ns after that rising edge, so the host has at least
 10 ns of setup at 12.5 MHz. Any other command or a transaction cut short is
 ignored. A write that ends before its 8th data nibble is not applied.
