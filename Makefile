@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 

@@ -1,0 +1,161 @@
+EGRESS_BUILD := $(BUILD)/egress
+EGRESS_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv \
+  rtl/sram_clear.sv rtl/sram_phy.sv rtl/sram_ctrl.sv rtl/egress_sched.sv rtl/link_tx.sv \
+  rtl/link_phy.sv rtl/link_monitor.sv rtl/credit_port.sv
+EGRESS_PRIMITIVES := rtl/sim/BB.sv rtl/sim/ODDRX1F.sv rtl/sim/ODDRX2F.sv rtl/sim/DELAYF.sv
+EGRESS_IVERILOG := iverilog -g2012
+EGRESS_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: egress-lint egress-test egress-synth egress-timing egress-dp16kd-check-fails \
+  egress-test-sram egress-test-sram-clear egress-test-sram-fault \
+  egress-test-links egress-test-links-fault egress-test-monitor egress-test-monitor-fault \
+  egress-test-credit egress-test-credit-fault
+
+# LINT
+# The package holds sizes that one unit alone does not use, and the
+# simulation models of the I/O primitives are linted by their owner; the
+# DELAYF model's run-time delay is the only ZERODLY source.
+egress-lint:
+	@mkdir -p $(EGRESS_BUILD)
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*normalizer_pkg.sv"\nlint_off -file "*rtl/sim/*"\n' \
+	  > $(EGRESS_BUILD)/lint.vlt
+	for top in sram_ctrl egress_sched link_tx link_phy link_monitor credit_port; do \
+	  verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps --top-module $$top \
+	    $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES) || exit 1; \
+	done
+	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps --top-module sram_ctrl -GCLEAR=1 \
+	  $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES)
+	@echo "egress-lint: 7 configurations lint-clean"
+
+# UNIT TESTBENCHES
+$(EGRESS_BUILD)/sram_ctrl_tb.vvp: $(EGRESS_RTL) $(EGRESS_PRIMITIVES) rtl/sim/zbt_sram.sv \
+  tb/unit/sram_pins_tb.sv tb/unit/sram_ctrl_tb.sv
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -s sram_ctrl_tb -o $@ $^
+
+$(EGRESS_BUILD)/egress_links_tb.vvp: $(EGRESS_RTL) rtl/sim/ODDRX2F.sv tb/unit/egress_links_tb.sv
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -s egress_links_tb -o $@ $^
+
+$(EGRESS_BUILD)/link_monitor_tb.vvp: rtl/cdc_sync.sv rtl/link_monitor.sv tb/unit/link_monitor_tb.sv
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -s link_monitor_tb -o $@ $^
+
+$(EGRESS_BUILD)/credit_port_tb.vvp: rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/credit_port.sv \
+  tb/unit/credit_port_tb.sv
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -s credit_port_tb -o $@ $^
+
+# The traffic runs jump the 7.9 ms clear to its last words; the clear run
+# does the whole clear and stops.
+egress-test-sram: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
+	vvp -n $< +short_clear | tee $(EGRESS_BUILD)/sram_ctrl_tb.log | tail -4
+
+egress-test-sram-clear: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
+	vvp -n $< +clear_only | tee $(EGRESS_BUILD)/sram_ctrl_clear.log | tail -3
+
+egress-test-links: $(EGRESS_BUILD)/egress_links_tb.vvp
+	vvp -n $< | tee $(EGRESS_BUILD)/egress_links_tb.log | tail -5
+
+egress-test-monitor: $(EGRESS_BUILD)/link_monitor_tb.vvp
+	vvp -n $< | tee $(EGRESS_BUILD)/link_monitor_tb.log | tail -2
+
+egress-test-credit: $(EGRESS_BUILD)/credit_port_tb.vvp
+	vvp -n $< | tee $(EGRESS_BUILD)/credit_port_tb.log | tail -3
+
+# Each fault run must end with failed checks and a non-zero exit.
+define egress_expect_failure
+	if vvp -n $(1) $(2) > $(3) 2>&1; then echo "$(3): fault not caught"; exit 1; fi
+	grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(3) || { echo "$(3): no failed checks"; exit 1; }
+	@echo "$(3): fault caught"
+endef
+
+egress-test-sram-fault: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
+	$(call egress_expect_failure,$<,+short_clear +fault,$(EGRESS_BUILD)/sram_ctrl_fault.log)
+
+egress-test-links-fault: $(EGRESS_BUILD)/egress_links_tb.vvp
+	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/egress_links_fault.log)
+
+egress-test-monitor-fault: $(EGRESS_BUILD)/link_monitor_tb.vvp
+	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/link_monitor_fault.log)
+
+egress-test-credit-fault: $(EGRESS_BUILD)/credit_port_tb.vvp
+	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/credit_port_fault.log)
+
+egress-test: egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-links \
+  egress-test-links-fault egress-test-monitor egress-test-monitor-fault egress-test-credit \
+  egress-test-credit-fault
+
+# SYNTHESIS COUNTS
+# Each unit alone; the link FIFO must map to exactly four DP16KD per link
+# and every other unit to none.
+EGRESS_SYNTH_UNITS := sram_ctrl sram_ctrl_t egress_sched link_tx link_phy link_monitor credit_port
+egress_top = $(if $(filter sram_ctrl_t,$(1)),sram_ctrl -G CLEAR=1,$(1))
+
+define egress_check_dp16kd
+	awk -v want=$(2) '/DP16KD/ { found += $$1 } END { if (found + 0 != want) { \
+	  printf "%s: %d DP16KD, expected %d\n", FILENAME, found, want; exit 1 } }' $(1)
+endef
+
+$(EGRESS_BUILD)/synth/%.stat: $(EGRESS_RTL)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(EGRESS_BUILD)/synth/$*.log \
+	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
+	  -p "read_slang -v $(EGRESS_CELLS) $(EGRESS_RTL) --top $(call egress_top,$*)" \
+	  -p "synth_ecp5 -top $(firstword $(call egress_top,$*)) -nowidelut" \
+	  -p "tee -o $@ stat"
+
+egress-synth: $(foreach unit,$(EGRESS_SYNTH_UNITS),$(EGRESS_BUILD)/synth/$(unit).stat) egress-dp16kd-check-fails
+	for unit in $(EGRESS_SYNTH_UNITS); do \
+	  want=0; test $$unit = link_tx && want=4; \
+	  $(call egress_check_dp16kd,$(EGRESS_BUILD)/synth/$$unit.stat,$$want) || exit 1; \
+	done
+	@for unit in $(EGRESS_SYNTH_UNITS); do \
+	  awk -v unit=$$unit '/LUT4$$/ { lut = $$1 } /TRELLIS_FF$$/ { ff = $$1 } /CCU2C$$/ { carry = $$1 } \
+	    /TRELLIS_DPR16X4$$/ { ram = $$1 } /DP16KD$$/ { ebr = $$1 } \
+	    END { printf "%-13s %6d LUT4 %5d CCU2C %5d DPR16X4 %5d FF %2d DP16KD\n", unit, lut, carry, ram, ff, ebr }' \
+	    $(EGRESS_BUILD)/synth/$$unit.stat; \
+	done
+
+# The count check must reject a netlist with a DP16KD too few.
+egress-dp16kd-check-fails:
+	if $(call egress_check_dp16kd,tests/cases/egress_dp16kd_bad.stat,4); then \
+	  echo "egress-dp16kd-check-fails: bad count accepted"; exit 1; fi
+	@echo "egress-dp16kd-check-fails: bad count rejected"
+
+# OUT-OF-CONTEXT TIMING
+# Clocks a third faster than their own. The I/O cells cannot be placed out
+# of context, so the pin registers are timed as fabric registers and the
+# primitives are removed; the pin timing is in the SRAM timing budget.
+EGRESS_TIMING_UNITS := sram_ctrl_t egress_sched link_tx link_monitor credit_port
+egress_clocks = $(if $(filter sram_ctrl_t,$(1)),clk_core:120 clk_sram:178,$(if $(filter link_tx,$(1)),clk_core:120 clk_tx:200,clk_core:120))
+
+$(EGRESS_BUILD)/ooc/%.json: $(EGRESS_RTL)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(EGRESS_BUILD)/ooc/$*.yosys.log \
+	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
+	  -p "read_slang -v $(EGRESS_CELLS) $(EGRESS_RTL) --top $(call egress_top,$*)" \
+	  -p "synth_ecp5 -top $(firstword $(call egress_top,$*)) -nowidelut" \
+	  -p "setattr -unset syn_useioff; delete t:TRELLIS_IO t:ODDRX1F t:ODDRX2F t:DELAYF; opt_clean" \
+	  -p "write_json $@"
+
+$(EGRESS_BUILD)/ooc/%.log: $(EGRESS_BUILD)/ooc/%.json
+	printf '' > $(EGRESS_BUILD)/ooc/$*.clocks.py
+	for clock in $(call egress_clocks,$*); do \
+	  printf 'ctx.addClock("%s", %s)\n' $${clock%%:*} $${clock##*:} >> $(EGRESS_BUILD)/ooc/$*.clocks.py; \
+	done
+	-nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static \
+	  --pre-pack $(EGRESS_BUILD)/ooc/$*.clocks.py --json $< \
+	  --report $(EGRESS_BUILD)/ooc/$*.report.json --log $@ > /dev/null 2>&1
+
+# The routed figures are the last line per clock of each log.
+egress-timing: $(foreach unit,$(EGRESS_TIMING_UNITS),$(EGRESS_BUILD)/ooc/$(unit).log)
+	@failed=0; for unit in $(EGRESS_TIMING_UNITS); do \
+	  clocks=$$(grep -c addClock $(EGRESS_BUILD)/ooc/$$unit.clocks.py); \
+	  grep 'Max frequency for clock' $(EGRESS_BUILD)/ooc/$$unit.log | tail -n $$clocks > $(EGRESS_BUILD)/ooc/$$unit.fmax; \
+	  test -s $(EGRESS_BUILD)/ooc/$$unit.fmax || { echo "$$unit: no timing result"; failed=1; }; \
+	  sed "s/^/$$unit: /" $(EGRESS_BUILD)/ooc/$$unit.fmax; \
+	  if grep -q 'FAIL at' $(EGRESS_BUILD)/ooc/$$unit.fmax; then failed=1; fi; \
+	done; test $$failed -eq 0
+
+CI_TARGETS += egress-lint egress-test egress-synth

@@ -1,0 +1,50 @@
+FLOW_BUILD = $(BUILD)/flow
+FLOW_TOP = normalizer_top
+FLOW_LPF = constraints/normalizer.lpf
+RTL_FILES = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+NEXTPNR_DEVICE = --85k --package CABGA554 --speed 8
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+.PHONY: lint synth pack pnr pnr-seeds bitstream
+
+# LINT
+lint:
+	@mkdir -p $(FLOW_BUILD)
+	verilator --lint-only -Wall --timing --top-module $(FLOW_TOP) $(RTL_FILES) $(sort $(wildcard rtl/sim/*.sv)) 2>&1 | tee $(FLOW_BUILD)/lint.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# SYNTHESIS
+$(FLOW_BUILD)/$(FLOW_TOP).json: $(RTL_FILES)
+	@mkdir -p $(FLOW_BUILD)
+	yosys -q -l $(FLOW_BUILD)/synth.log \
+	  -p "read_slang -v $(ECP5_CELLS) $(RTL_FILES) --top $(FLOW_TOP)" \
+	  -p "synth_ecp5 -top $(FLOW_TOP) -nowidelut -json $@" \
+	  -p "tee -o $(FLOW_BUILD)/synth_stat.txt stat"
+
+synth: $(FLOW_BUILD)/$(FLOW_TOP).json
+
+# PACKING
+pack: $(FLOW_BUILD)/$(FLOW_TOP).json
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< --pack-only \
+	  --log $(FLOW_BUILD)/pack.log
+	$(PYTHON) scripts/flow/utilization.py $(FLOW_BUILD)/pack.log
+
+# FULL PLACE AND ROUTE
+$(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) scripts/flow/floorplan.py
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
+	  --placer static --seed $(SEED) --pre-place scripts/flow/floorplan.py \
+	  --report $(dir $@)report.json --write $(dir $@)routed.json \
+	  --textcfg $@ --log $(dir $@)nextpnr.log
+
+pnr: $(FLOW_BUILD)/seed$(SEED)/routed.config
+	$(PYTHON) scripts/flow/timing_summary.py $(FLOW_BUILD)/seed$(SEED)
+
+pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
+	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW_BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
+	$(PYTHON) scripts/flow/timing_summary.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))
+
+bitstream: $(FLOW_BUILD)/seed$(SEED)/routed.config
+	ecppack --compress $< $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit

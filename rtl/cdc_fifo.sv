@@ -1,0 +1,139 @@
+// Asynchronous FIFO with gray-coded pointers in LUT RAM.
+module cdc_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wr_clk,
+  // Each reset also sets its side's request flop asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic             wr_rst,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+
+  input  logic             rd_clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic             rd_rst,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_valid,
+  input  logic             rd_ready
+);
+
+  localparam int DEPTH = 2 ** DEPTH_LOG2;
+  localparam int PW    = DEPTH_LOG2 + 1;
+  localparam logic [PW-1:0] FULL_AT = PW'(1) << DEPTH_LOG2;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] gray);
+    logic [PW-1:0] binary;
+    binary[PW-1] = gray[PW-1];
+    for (int i = PW - 2; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] memory [DEPTH];
+  logic [PW-1:0]    wr_binary, wr_gray, rd_gray_seen, rd_seen;
+  logic [PW-1:0]    rd_binary, rd_gray, wr_gray_seen, wr_seen;
+  logic             full, write, empty, read;
+
+  // RESET HANDSHAKE
+  // A reset of either side empties the FIFO. Each side raises a request that
+  // the other side acknowledges with its pointers at zero, and both ports
+  // stay closed until both requests and acknowledges have fallen, so neither
+  // side ever compares against a pointer of the other from before the reset.
+  // The request is set asynchronously so that the partner learns of the
+  // reset even while this side's clock is stopped.
+  logic wr_request, wr_ack, wr_ack_seen, rd_request_seen, wr_closed;
+  logic rd_request, rd_ack, rd_ack_seen, wr_request_seen, rd_closed;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst)
+      wr_request <= 1'b1;
+    else if (rd_ack_seen)
+      wr_request <= 1'b0;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst)
+      rd_request <= 1'b1;
+    else if (wr_ack_seen)
+      rd_request <= 1'b0;
+  end
+
+  cdc_sync wr_request_sync (.clk(rd_clk), .d(wr_request), .q(wr_request_seen));
+  cdc_sync rd_request_sync (.clk(wr_clk), .d(rd_request), .q(rd_request_seen));
+  cdc_sync rd_ack_sync     (.clk(wr_clk), .d(rd_ack),     .q(rd_ack_seen));
+  cdc_sync wr_ack_sync     (.clk(rd_clk), .d(wr_ack),     .q(wr_ack_seen));
+
+  cdc_sync #(.WIDTH(PW)) rd_gray_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_seen));
+  cdc_sync #(.WIDTH(PW)) wr_gray_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_seen));
+
+  always_ff @(posedge wr_clk)
+    wr_ack <= rd_request_seen;
+
+  always_ff @(posedge rd_clk)
+    rd_ack <= wr_request_seen;
+
+  // The closed flags are registered, and the reset of a side closes its own
+  // port at once.
+  always_ff @(posedge wr_clk)
+    wr_closed <= wr_rst || wr_request || rd_ack_seen || rd_request_seen || wr_ack;
+
+  always_ff @(posedge rd_clk)
+    rd_closed <= rd_rst || rd_request || wr_ack_seen || wr_request_seen || rd_ack;
+
+  // POINTERS
+  // Each side sends its gray pointer a cycle after its binary one and takes
+  // the other side's pointer a cycle after its synchronizer, as binary. Both
+  // delays only make the FIFO look fuller or emptier than it is, and they
+  // keep the full and empty compares down to registers and one multiplexer.
+
+  // WRITE SIDE
+  assign wr_ready = !full && !wr_closed && !wr_rst;
+  assign write    = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_closed) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+      rd_seen   <= '0;
+      full      <= 1'b0;
+    end else begin
+      wr_binary <= wr_binary + PW'(write);
+      wr_gray   <= to_gray(wr_binary);
+      rd_seen   <= from_gray(rd_gray_seen);
+      full      <= write ? (wr_binary + PW'(1)) == (rd_seen ^ FULL_AT) : wr_binary == (rd_seen ^ FULL_AT);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write)
+      memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  // READ SIDE
+  assign rd_valid = !empty && !rd_closed && !rd_rst;
+  assign read     = rd_valid && rd_ready;
+  assign rd_data  = memory[rd_binary[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_closed) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+      wr_seen   <= '0;
+      empty     <= 1'b1;
+    end else begin
+      rd_binary <= rd_binary + PW'(read);
+      rd_gray   <= to_gray(rd_binary);
+      wr_seen   <= from_gray(wr_gray_seen);
+      empty     <= read ? (rd_binary + PW'(1)) == wr_seen : rd_binary == wr_seen;
+    end
+  end
+
+endmodule

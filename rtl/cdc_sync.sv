@@ -1,0 +1,23 @@
+// Multi-flop synchronizer for levels and gray-coded values.
+module cdc_sync #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Bits are synchronized independently, so a multi-bit d must change in at
+  // most one bit at a time (gray code) or be stable while it is sampled.
+  (* async_reg = "true" *) logic [WIDTH-1:0] chain [STAGES];
+
+  always_ff @(posedge clk) begin
+    chain[0] <= d;
+    for (int i = 1; i < STAGES; i++)
+      chain[i] <= chain[i-1];
+  end
+
+  assign q = chain[STAGES-1];
+
+endmodule

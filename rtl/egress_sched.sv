@@ -1,0 +1,478 @@
+// Egress scheduler: lane heads to link FIFOs, unit returns and link-loss cleanup.
+module egress_sched
+  import normalizer_pkg::*;
+#(
+  parameter int GRANT_LIMIT = 128      // FIFO entries queued on a link that still take a grant
+) (
+  input  logic                 clk_core,
+  input  logic                 rst_core,
+
+  // LANES
+  // The scheduler numbers heads itself and takes each window's end from its
+  // beats, so head.order and head.bytes are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  ready_window_t        head [LANES],
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 head_valid [LANES],
+  output logic                 grant [LANES],
+  input  logic [127:0]         beat_data [LANES],
+  input  logic                 beat_valid [LANES],
+  input  logic                 beat_last [LANES],
+  input  logic [3:0]           beat_bytes_m1 [LANES],
+  output logic                 beat_ready [LANES],
+
+  // LINKS
+  input  logic                 in_service [LINKS],
+  input  logic                 loss [LINKS],
+  output logic [127:0]         fifo_data [LINKS],
+  output logic                 fifo_last [LINKS],
+  output logic [3:0]           fifo_bytes_m1 [LINKS],
+  output logic                 fifo_write [LINKS],
+  input  logic                 fifo_ready [LINKS],
+  input  logic [9:0]           fifo_wr_ptr [LINKS],
+  input  logic [9:0]           fifo_done_ptr [LINKS],
+
+  // CREDITS
+  output logic [1:0]           unit_return_count,
+
+  // INGRESS
+  output logic                 flush_req,
+  output logic                 log_inval_valid,
+  output logic [FLOW_W-1:0]    log_inval_flow,
+  input  logic                 log_inval_ready
+);
+
+  localparam int PTR_W    = 10;
+  localparam int REC_LOG2 = 5;          // 32 windows queued per link
+  localparam int LOG_LOG2 = 7;          // 128 flows logged per link
+  localparam int LANE_W   = $clog2(LANES);
+
+  // LANE STATE
+  // A lane's head is numbered when it first appears; the age matrix keeps
+  // the numbering order, older[i][j] meaning lane i's head came first.
+  logic [LANES-1:0] numbered, busy, fresh, candidate;
+  logic             older [LANES][LANES];
+  logic             last_link [LANES];       // link of the lane's latest grant
+  logic [PTR_W-1:0] last_start [LANES];      // its first FIFO entry
+  logic             last_pending [LANES];
+  logic [LANES-1:0] started;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_fresh
+    assign fresh[l]     = head_valid[l] && !numbered[l] && !busy[l];
+    assign candidate[l] = head_valid[l] && numbered[l];
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < LANES; i++)
+      for (int j = 0; j < LANES; j++)
+        if (fresh[i] && fresh[j])
+          older[i][j] <= i < j;
+        else if (fresh[i])
+          older[i][j] <= 1'b0;
+        else if (fresh[j])
+          older[i][j] <= 1'b1;
+  end
+
+  // LINK STATE
+  logic             copying [LINKS];
+  logic             dropping [LINKS];
+  logic             drop_now [LINKS];       // beats of the window in copy are discarded
+  logic [LANE_W-1:0] source [LINKS];
+  logic [7:0]       copied [LINKS];         // entries written of the window in copy
+  logic [PTR_W-1:0] used [LINKS];
+  logic             link_free [LINKS];
+  logic [REC_LOG2:0] rec_count [LINKS];
+  logic             inval_pending [LINKS];
+  logic             inval_active;
+  logic             inval_link;
+
+  // Lanes whose latest window has started on its link, or left it, may send
+  // their next window on either link; otherwise only behind it on the same
+  // link. Every flow uses one lane, so a flow's windows start in order.
+  // started is a cycle late, which only delays a grant: a lane just granted
+  // is busy until its window has been copied.
+  for (genvar l = 0; l < LANES; l++) begin : g_started
+    logic [PTR_W-1:0] sent;
+    logic             link;
+
+    assign link = last_link[l];
+    assign sent = fifo_done_ptr[link] - last_start[l];
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core)
+        started[l] <= 1'b1;
+      else
+        started[l] <= !last_pending[l] || !in_service[link] || (sent != '0 && !sent[PTR_W-1]);
+    end
+  end
+
+  // The room terms are a cycle late too; a link takes no second grant until
+  // its copy is over, so they never admit one window too many.
+  logic room [LINKS];
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_free
+    assign used[k] = fifo_wr_ptr[k] - fifo_done_ptr[k];
+
+    always_ff @(posedge clk_core)
+      room[k] <= rec_count[k] < (REC_LOG2+1)'(2**REC_LOG2 - 1)
+                 && !used[k][PTR_W-1] && used[k] < PTR_W'(GRANT_LIMIT);
+
+    assign link_free[k] = in_service[k] && !copying[k] && !inval_pending[k]
+                          && !(inval_active && inval_link == 1'(k)) && room[k];
+  end
+
+  // GRANT
+  // One grant per cycle: the emptier free link takes the oldest head that
+  // may go to it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  ready_window_t     granted_head;          // flow and charge are taken from it
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES-1:0]  allowed [LINKS];
+  logic [LANES-1:0]  oldest [LINKS];
+  logic              any_oldest [LINKS];
+  logic [LANE_W-1:0] oldest_lane [LINKS];
+  logic              prefer_one, grant_valid, grant_link;
+  logic [LANE_W-1:0] grant_lane;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++) begin
+      for (int l = 0; l < LANES; l++)
+        allowed[k][l] = candidate[l] && (started[l] || last_link[l] == 1'(k));
+      any_oldest[k]  = 1'b0;
+      oldest_lane[k] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        oldest[k][i] = allowed[k][i];
+        for (int j = 0; j < LANES; j++)
+          if (j != i && allowed[k][j] && !older[i][j])
+            oldest[k][i] = 1'b0;
+        if (oldest[k][i] && !any_oldest[k]) begin
+          any_oldest[k]  = 1'b1;
+          oldest_lane[k] = LANE_W'(i);
+        end
+      end
+    end
+  end
+
+  // The emptier link is judged a cycle late, which only affects the choice
+  // between two free links.
+  logic emptier_one;
+
+  always_ff @(posedge clk_core)
+    emptier_one <= used[1] < used[0];
+
+  assign prefer_one = link_free[1] && (!link_free[0] || emptier_one);
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_link  = 1'b0;
+    grant_lane  = '0;
+    if (prefer_one && any_oldest[1]) begin
+      grant_valid = 1'b1;
+      grant_link  = 1'b1;
+      grant_lane  = oldest_lane[1];
+    end else if (link_free[0] && any_oldest[0]) begin
+      grant_valid = 1'b1;
+      grant_lane  = oldest_lane[0];
+    end else if (link_free[1] && any_oldest[1]) begin
+      grant_valid = 1'b1;
+      grant_link  = 1'b1;
+      grant_lane  = oldest_lane[1];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_grant
+    assign grant[l] = grant_valid && grant_lane == LANE_W'(l);
+  end
+
+  assign granted_head = head[grant_lane];
+
+  // COPY
+  logic lane_done [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_beat
+    always_comb begin
+      beat_ready[l] = 1'b0;
+      lane_done[l]  = 1'b0;
+      for (int k = 0; k < LINKS; k++)
+        if (copying[k] && source[k] == LANE_W'(l)) begin
+          beat_ready[l] = drop_now[k] || fifo_ready[k];
+          lane_done[l]  = beat_valid[l] && beat_last[l] && beat_ready[l];
+        end
+    end
+  end
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_copy
+    assign drop_now[k]      = dropping[k] || !in_service[k];
+    assign fifo_data[k]     = beat_data[source[k]];
+    assign fifo_last[k]     = beat_last[source[k]];
+    assign fifo_bytes_m1[k] = beat_bytes_m1[source[k]];
+    assign fifo_write[k]    = copying[k] && !drop_now[k] && fifo_ready[k] && beat_valid[source[k]];
+  end
+
+  // The lane is numbered again one cycle after its last beat, so a head
+  // that the lane updates a cycle late is never taken for a new window.
+  logic [LANES-1:0] settle;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      numbered <= '0;
+      busy     <= '0;
+      settle   <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        last_pending[l] <= 1'b0;
+        last_link[l]    <= 1'b0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[l]) begin
+          numbered[l]     <= 1'b0;
+          busy[l]         <= 1'b1;
+          last_pending[l] <= 1'b1;
+          last_link[l]    <= grant_link;
+          last_start[l]   <= fifo_wr_ptr[grant_link];
+        end else if (fresh[l]) begin
+          numbered[l] <= 1'b1;
+        end
+        if (lane_done[l])
+          settle[l] <= 1'b1;
+        if (settle[l]) begin
+          settle[l] <= 1'b0;
+          busy[l]   <= 1'b0;
+        end
+        if (last_pending[l] && started[l] && !grant[l] && !busy[l])
+          last_pending[l] <= 1'b0;
+      end
+    end
+  end
+
+  // PER-LINK WINDOW RECORDS, UNITS AND LOG
+  logic [6:0]         unit_add [LINKS];
+  logic [FLOW_W-1:0]  log_read [LINKS];
+  logic [LOG_LOG2:0]  log_count [LINKS];
+  logic [LOG_LOG2-1:0] log_next [LINKS];
+  logic [LOG_LOG2-1:0] inval_index;
+  logic               inval_take;
+  logic               inval_done [LINKS];
+
+  // Records and log entries of a grant are written in the next cycle.
+  logic              recorded_valid, recorded_link;
+  logic [FLOW_W-1:0] recorded_flow;
+  logic [5:0]        recorded_charge;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      recorded_valid <= 1'b0;
+    else
+      recorded_valid <= grant_valid;
+    recorded_link   <= grant_link;
+    recorded_flow   <= granted_head.flow;
+    recorded_charge <= granted_head.charge;
+  end
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_link
+    logic               granted, recorded;
+    logic               copy_end;
+
+    assign granted  = grant_valid && grant_link == 1'(k);
+    assign recorded = recorded_valid && recorded_link == 1'(k);
+    assign copy_end = copying[k] && beat_valid[source[k]] && beat_last[source[k]]
+                      && (drop_now[k] || fifo_ready[k]);
+
+    // Copy control
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        copying[k]  <= 1'b0;
+        dropping[k] <= 1'b0;
+        source[k]   <= '0;
+        copied[k]   <= '0;
+      end else begin
+        if (granted) begin
+          copying[k]  <= 1'b1;
+          dropping[k] <= !in_service[k];
+          source[k]   <= grant_lane;
+          copied[k]   <= '0;
+        end else if (copy_end) begin
+          copying[k]  <= 1'b0;
+          dropping[k] <= 1'b0;
+        end else begin
+          if (copying[k] && drop_now[k])
+            dropping[k] <= 1'b1;
+          if (fifo_write[k])
+            copied[k] <= copied[k] + 1'b1;
+        end
+      end
+    end
+
+    // Window records, oldest first. The head record is copied into
+    // registers, so a record leaves at most every second cycle.
+    logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
+    logic [5:0]          rec_charge [2**REC_LOG2];
+    logic [7:0]          rec_entries [2**REC_LOG2];
+    logic [REC_LOG2-1:0] rec_head, rec_tail, rec_newest;
+    logic                head_loaded;
+    logic [PTR_W-1:0]    head_start, consumed, written;
+    logic [5:0]          head_charge, returned;
+    logic [7:0]          head_entries, chunks, copy_entries;
+    logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
+
+    assign rec_newest   = rec_tail - 1'b1;
+    assign copy_entries = copied[k] + 8'(!drop_now[k]);
+
+    always_ff @(posedge clk_core) begin
+      if (recorded) begin
+        rec_start[rec_tail]  <= fifo_wr_ptr[k];
+        rec_charge[rec_tail] <= recorded_charge;
+      end
+      if (copy_end)
+        rec_entries[rec_newest] <= copy_entries;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        head_loaded <= 1'b0;
+      end else if (pop) begin
+        head_loaded <= 1'b0;
+      end else if (!head_loaded && rec_count[k] != '0) begin
+        head_loaded <= 1'b1;
+        head_start  <= rec_start[rec_head];
+        head_charge <= rec_charge[rec_head];
+      end
+      if (copy_end && rec_head == rec_newest)
+        head_entries <= copy_entries;
+      else if (!head_loaded)
+        head_entries <= rec_entries[rec_head];
+    end
+
+    assign head_complete = !(copying[k] && rec_head == rec_newest);
+    assign consumed      = fifo_done_ptr[k] - head_start;
+    assign written       = fifo_wr_ptr[k] - head_start;
+    assign progress_ok   = consumed <= written;
+    assign chunks        = consumed[9:2] > 8'd63 ? 8'd63 : consumed[9:2];
+    assign head_end      = head_complete && progress_ok && consumed >= PTR_W'(head_entries);
+    assign head_unit     = progress_ok && chunks > 8'(returned) && returned < head_charge;
+    assign discard       = !in_service[k];
+    assign pop           = head_loaded && (discard || head_end);
+
+    // A discarded or finished window returns the rest of its charge.
+    always_ff @(posedge clk_core) begin
+      if (rst_core)
+        unit_add[k] <= '0;
+      else if (pop)
+        unit_add[k] <= 7'(head_charge - returned);
+      else if (head_loaded && head_unit)
+        unit_add[k] <= 7'd1;
+      else
+        unit_add[k] <= '0;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        rec_head     <= '0;
+        rec_tail     <= '0;
+        rec_count[k] <= '0;
+        returned     <= '0;
+      end else begin
+        rec_tail     <= rec_tail + REC_LOG2'(recorded);
+        rec_head     <= rec_head + REC_LOG2'(pop);
+        rec_count[k] <= rec_count[k] + (REC_LOG2+1)'(recorded) - (REC_LOG2+1)'(pop);
+        if (pop)
+          returned <= '0;
+        else if (head_loaded && head_unit)
+          returned <= returned + 1'b1;
+      end
+    end
+
+    // Flows of the last 128 windows granted to the link
+    (* ram_style = "distributed" *)
+    logic [FLOW_W-1:0] log_flow [2**LOG_LOG2];
+
+    always_ff @(posedge clk_core) begin
+      if (recorded)
+        log_flow[log_next[k]] <= recorded_flow;
+    end
+
+    assign log_read[k] = log_flow[inval_index];
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        log_next[k]      <= '0;
+        log_count[k]     <= '0;
+        inval_pending[k] <= 1'b0;
+      end else begin
+        if (recorded) begin
+          log_next[k] <= log_next[k] + 1'b1;
+          if (!log_count[k][LOG_LOG2])
+            log_count[k] <= log_count[k] + 1'b1;
+        end
+        if (loss[k])
+          inval_pending[k] <= 1'b1;
+        if (inval_done[k]) begin
+          inval_pending[k] <= 1'b0;
+          log_count[k]     <= '0;
+        end
+      end
+    end
+  end
+
+  // UNIT RETURNS
+  logic [11:0] owed, owed_sum;
+
+  assign owed_sum = owed + 12'(unit_add[0]) + 12'(unit_add[1]);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      owed              <= '0;
+      unit_return_count <= '0;
+    end else begin
+      unit_return_count <= (owed_sum > 12'd3) ? 2'd3 : owed_sum[1:0];
+      owed              <= (owed_sum > 12'd3) ? owed_sum - 12'd3 : 12'd0;
+    end
+  end
+
+  // LOSS CLEANUP
+  // A loss raises a flush request, then sends every logged flow of the link
+  // for invalidation; the windows in its FIFO were granted last, so they
+  // are among them.
+  logic [LOG_LOG2:0] inval_left;
+
+  assign inval_take = !log_inval_valid || log_inval_ready;
+
+  always_comb begin
+    for (int k = 0; k < LINKS; k++)
+      inval_done[k] = inval_active && inval_link == 1'(k) && inval_left == '0 && inval_take;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      inval_active    <= 1'b0;
+      inval_link      <= 1'b0;
+      inval_index     <= '0;
+      inval_left      <= '0;
+      flush_req       <= 1'b0;
+      log_inval_valid <= 1'b0;
+    end else begin
+      flush_req <= 1'b0;
+      if (!inval_active) begin
+        if (inval_pending[0] || inval_pending[1]) begin
+          inval_active <= 1'b1;
+          inval_link   <= !inval_pending[0];
+          inval_index  <= inval_pending[0] ? log_next[0] - LOG_LOG2'(log_count[0])
+                                           : log_next[1] - LOG_LOG2'(log_count[1]);
+          inval_left   <= inval_pending[0] ? log_count[0] : log_count[1];
+          flush_req    <= 1'b1;
+        end
+      end else if (inval_take) begin
+        if (inval_left != '0) begin
+          log_inval_valid <= 1'b1;
+          log_inval_flow  <= log_read[inval_link];
+          inval_index     <= inval_index + 1'b1;
+          inval_left      <= inval_left - 1'b1;
+        end else begin
+          log_inval_valid <= 1'b0;
+          inval_active    <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

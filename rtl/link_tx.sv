@@ -1,0 +1,501 @@
+// Egress link transmitter with its clk_core to clk_tx window FIFO.
+module link_tx #(
+  parameter int START_ENTRIES = 2      // entries of a window held before it starts, at most 2
+) (
+  // CORE SIDE
+  input  logic         clk_core,
+  input  logic         rst_core,
+  input  logic [127:0] fifo_data,       // 16 window bytes, byte 0 in [127:120]
+  input  logic         fifo_last,       // last entry of a window
+  input  logic [3:0]   fifo_bytes_m1,   // valid bytes - 1 in the last entry
+  input  logic         fifo_write,
+  output logic         fifo_ready,
+  output logic [9:0]   fifo_wr_ptr,     // entries written
+  output logic [9:0]   fifo_done_ptr,   // entries sent or dropped, seen in clk_core
+  input  logic         in_service,
+  output logic         tx_ready,        // clk_tx out of reset, seen in clk_core
+  output logic         tx_restart,      // pulse: clk_tx has just left a reset
+
+  // LINK SIDE
+  input  logic         clk_tx,
+  input  logic         rst_tx,
+  output logic [31:0]  tx_word,         // byte 0 of the word in [31:24]
+  output logic         tx_frame,
+  output logic         stat_window,     // pulse per window sent
+  output logic         stat_unit        // pulse per 64 bytes sent
+);
+
+  localparam int DEPTH_LOG2 = 9;
+  localparam int PTR_W      = DEPTH_LOG2 + 1;
+  localparam int DELAY      = 6;        // words between selection and the CRC patch
+
+  function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] value);
+    logic [PTR_W-1:0] binary;
+    binary[PTR_W-1] = value[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--)
+      binary[i] = binary[i+1] ^ value[i];
+    return binary;
+  endfunction
+
+  // Reflected CRC-32 register advanced over zero bytes.
+  function automatic logic [31:0] crc_zero_bytes(input logic [31:0] state, input int bytes);
+    logic [31:0] next;
+    next = state;
+    for (int i = 0; i < 8 * bytes; i++)
+      next = (next >> 1) ^ (next[0] ? 32'hEDB88320 : 32'h0);
+    return next;
+  endfunction
+
+  // Columns of the zero-byte advances, one mask of state bits per output
+  // bit, so each output is a single XOR tree. Mask i is bits 32i+31:32i
+  // (16i+15:16i for the 16-bit inputs).
+  function automatic logic [1023:0] quad_masks();
+    logic [1023:0] masks;
+    logic [31:0]   column;
+    masks = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = crc_zero_bytes(32'd1 << j, 4);
+      for (int i = 0; i < 32; i++)
+        masks[32 * i + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [511:0] single_masks(input int bytes);
+    logic [511:0] masks;
+    logic [31:0]  column;
+    masks = '0;
+    for (int j = 0; j < 16; j++) begin
+      column = crc_zero_bytes(32'd1 << j, bytes);
+      for (int i = 0; i < 32; i++)
+        masks[16 * i + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [1023:0] QUAD     = quad_masks();
+  localparam logic [511:0]  SINGLE_1 = single_masks(1);
+  localparam logic [511:0]  SINGLE_2 = single_masks(2);
+  localparam logic [511:0]  SINGLE_3 = single_masks(3);
+
+  function automatic logic [31:0] crc_quad(input logic [31:0] state);
+    for (int i = 0; i < 32; i++)
+      crc_quad[i] = ^(state & QUAD[32 * i +: 32]);
+  endfunction
+
+  // WINDOW MEMORY
+  // 512 entries of 16 bytes in four DP16KD; the spare bits carry the window
+  // end marker, so the CRC check word carries the protection of the data.
+  logic [143:0] memory [2**DEPTH_LOG2];
+  logic [143:0] memory_q, memory_q2;
+
+  // WRITE SIDE, clk_core
+  logic [PTR_W-1:0] wr_ptr, wr_ptr_next, wr_gray, done_gray_seen, done_core;
+  logic [PTR_W-1:0] done_gray;         // read side, below
+
+  assign wr_ptr_next = wr_ptr + PTR_W'(fifo_write);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      wr_ptr     <= '0;
+      wr_gray    <= '0;
+      fifo_ready <= 1'b0;
+    end else begin
+      wr_ptr     <= wr_ptr_next;
+      wr_gray    <= to_gray(wr_ptr_next);
+      fifo_ready <= PTR_W'(wr_ptr_next - done_core) < PTR_W'(2**DEPTH_LOG2);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (fifo_write)
+      memory[wr_ptr[DEPTH_LOG2-1:0]] <= {11'd0, fifo_last, fifo_bytes_m1, fifo_data};
+  end
+
+  cdc_sync #(.WIDTH(PTR_W)) done_sync (.clk(clk_core), .d(done_gray), .q(done_gray_seen));
+
+  always_ff @(posedge clk_core)
+    done_core <= from_gray(done_gray_seen);
+
+  assign fifo_wr_ptr   = wr_ptr;
+  assign fifo_done_ptr = done_core;
+
+  // SERVICE AND RESET STATUS
+  // After its own reset the link waits until it has seen the link out of
+  // service, because clk_core may not yet have learned of the reset.
+  logic in_service_tx, armed, serving, tx_alive, tx_alive_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic restart_busy;                  // one pulse per reset, never early enough to merge
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  cdc_sync service_sync (.clk(clk_tx), .d(in_service), .q(in_service_tx));
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      armed         <= 1'b0;
+      serving       <= 1'b0;
+      tx_alive      <= 1'b0;
+      tx_alive_last <= 1'b0;
+    end else begin
+      if (!in_service_tx)
+        armed <= 1'b1;
+      serving       <= armed && in_service_tx;
+      tx_alive      <= 1'b1;
+      tx_alive_last <= tx_alive;
+    end
+  end
+
+  cdc_sync alive_sync (.clk(clk_core), .d(tx_alive), .q(tx_ready));
+
+  cdc_pulse restart_pulse (
+    .src_clk  (clk_tx),
+    .src_rst  (rst_tx),
+    .src_pulse(tx_alive && !tx_alive_last),
+    .src_busy (restart_busy),
+    .dst_clk  (clk_core),
+    .dst_rst  (rst_core),
+    .dst_pulse(tx_restart)
+  );
+
+  // READ SIDE, clk_tx
+  logic [PTR_W-1:0] wr_gray_seen, wr_tx, rd_ptr, rd_next, done_ptr, available;
+  logic             fetch, fetched, fetched2;
+
+  cdc_sync #(.WIDTH(PTR_W)) wr_sync (.clk(clk_tx), .d(wr_gray), .q(wr_gray_seen));
+
+  always_ff @(posedge clk_tx)
+    wr_tx <= from_gray(wr_gray_seen);
+
+  assign available = wr_tx - done_ptr;
+
+  // The read data is registered twice, the second time beside the memory,
+  // because the memory's own clock to output takes most of a clk_tx cycle.
+  always_ff @(posedge clk_tx) begin
+    if (fetch)
+      memory_q <= memory[rd_ptr[DEPTH_LOG2-1:0]];
+    memory_q2 <= memory_q;
+  end
+
+  // ENTRY BUFFERS
+  // Two slots used in turn hold the entries ahead of the word selection, so
+  // taking an entry only moves the read slot. A read is decided a cycle
+  // before it is issued, so held counts the full slots, the two entries on
+  // their way out of the memory and the one about to be read.
+  (* ram_style = "logic" *)
+  logic [143:0] slot [2];
+  logic [1:0]   slot_full;
+  logic         read_slot, write_slot;
+  logic         head_valid;
+  logic [1:0]   word;                  // word of the head entry to send next
+  logic         pop;
+  logic [1:0]   held;
+  logic         held_low, held_two, more;
+  logic [PTR_W-1:0] done_plus, unread;
+
+  assign head_valid = slot_full[read_slot];
+  assign held       = 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(fetched) + 2'(fetched2) + 2'(fetch);
+  assign held_low   = held < 2'd2;
+  assign held_two   = held == 2'd2;
+  assign done_plus  = done_ptr + 1'b1;
+  assign rd_next    = rd_ptr + PTR_W'(fetch);
+  assign more       = fetch ? unread > PTR_W'(1) : unread != '0;
+
+  // Entries written and not yet read, as of the last cycle's write pointer
+  always_ff @(posedge clk_tx)
+    unread <= wr_tx - rd_next;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx || !serving) begin
+      slot_full  <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+      fetched    <= 1'b0;
+      fetched2   <= 1'b0;
+      fetch      <= 1'b0;
+    end else begin
+      fetched  <= fetch;
+      fetched2 <= fetched;
+      fetch   <= (held_low || (held_two && pop)) && more;
+      if (pop) begin
+        slot_full[read_slot] <= 1'b0;
+        read_slot            <= !read_slot;
+      end
+      if (fetched2) begin
+        slot_full[write_slot] <= 1'b1;
+        write_slot            <= !write_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (fetched2)
+      slot[write_slot] <= memory_q2;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      rd_ptr    <= '0;
+      done_ptr  <= '0;
+      done_gray <= '0;
+    end else begin
+      if (!serving) begin
+        // Out of service every entry is dropped as it arrives.
+        rd_ptr   <= wr_tx;
+        done_ptr <= wr_tx;
+      end else begin
+        rd_ptr   <= rd_next;
+        done_ptr <= pop ? done_plus : done_ptr;
+      end
+      done_gray <= to_gray(done_ptr);
+    end
+  end
+
+  // WORD SELECTION
+  logic [127:0] head_data;
+  logic         head_last;
+  logic [3:0]   head_bytes_m1;
+  logic [31:0]  head_word;
+  logic         end_word;             // last word of the window in the head entry
+  logic         in_window, gap_done, start_ok;
+  logic [11:0]  word_index;
+  logic [15:0]  lseq;
+
+  assign head_data     = slot[read_slot][127:0];
+  assign head_bytes_m1 = slot[read_slot][131:128];
+  assign head_last     = slot[read_slot][132];
+  assign head_word     = head_data[127 - 32 * word -: 32];
+  assign end_word      = head_last && word == head_bytes_m1[3:2];
+
+  // A window starts once START_ENTRIES of it are in the FIFO, since the
+  // FIFO fills at least twice as fast as the link drains it. Every window
+  // has at least two entries (21 bytes), so none waits for more than it has.
+  logic changed, settled;
+
+  assign changed = pop || (fetched2 && !head_valid);
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx || !serving) begin
+      settled  <= 1'b0;
+      start_ok <= 1'b0;
+    end else begin
+      settled  <= head_valid && !changed;
+      start_ok <= settled && !changed && !in_window && available >= PTR_W'(START_ENTRIES);
+    end
+  end
+
+  // SELECTED WORD
+  logic [31:0] sel_word;
+  logic        sel_frame, sel_window, sel_end;
+  logic [11:0] sel_index;
+  logic [1:0]  sel_last_bytes;        // valid bytes - 1 in the window's last word
+
+  always_comb begin
+    sel_word       = 32'd0;
+    sel_frame      = 1'b0;
+    sel_window     = 1'b0;
+    sel_end        = 1'b0;
+    sel_index      = word_index;
+    sel_last_bytes = head_bytes_m1[1:0];
+    pop            = 1'b0;
+    if (serving && head_valid && (in_window || (gap_done && start_ok))) begin
+      sel_word   = head_word;
+      sel_frame  = 1'b1;
+      sel_window = 1'b1;
+      sel_end    = end_word;
+      sel_index  = in_window ? word_index : 12'd0;
+      if (sel_index == 12'd3)
+        sel_word[15:0] = lseq;
+      if (end_word) begin
+        case (head_bytes_m1[1:0])
+          2'd0:    sel_word[23:0] = 24'd0;
+          2'd1:    sel_word[15:0] = 16'd0;
+          2'd2:    sel_word[7:0]  = 8'd0;
+          default: ;
+        endcase
+      end
+      pop = end_word || word == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx || !serving) begin
+      in_window  <= 1'b0;
+      gap_done   <= 1'b0;
+      word       <= '0;
+      word_index <= '0;
+      lseq       <= '0;
+    end else begin
+      gap_done <= !sel_window;
+      if (sel_window) begin
+        in_window  <= !sel_end;
+        word       <= pop ? 2'd0 : word + 1'b1;
+        word_index <= sel_index + 1'b1;
+        if (sel_end)
+          lseq <= lseq + 1'b1;
+      end
+    end
+  end
+
+  // CRC CHECK WORD
+  // The lane's CRC covers the header as the lane wrote it, so the sent CRC
+  // is corrected by the CRC of the change made to LSEQ: that difference in
+  // bytes 14 and 15 advanced over the TAIL_LEN + PAYLOAD_LEN bytes behind
+  // them. A window damaged in the FIFO still arrives with a bad CRC.
+  logic [10:0] payload_len;           // 1 to 2016
+  logic [1:0]  single_bytes;          // TAIL_LEN + PAYLOAD_LEN + 2, modulo 4
+  logic [15:0] lseq_change;           // the lane's LSEQ field against the link's
+  logic [7:0]  tail_len;
+  logic        load_delta;
+  logic [31:0] crc_state;
+  logic [63:0] patch;                 // the CRC change at its byte offset
+  logic [9:0]  quad_left;
+  logic        running;
+  logic [11:0] crc_at;                // byte index of the first CRC byte
+  logic [11:0] crc_word;
+  logic [9:0]  quad_bytes;
+
+  assign quad_bytes = 10'((12'(tail_len) + 12'(payload_len) + 12'd2) >> 2);
+
+  always_ff @(posedge clk_tx) begin
+    if (sel_window && sel_index == 12'd0)
+      payload_len <= sel_word[10:0];
+    if (sel_window && sel_index == 12'd3) begin
+      tail_len     <= head_word[31:24];
+      lseq_change  <= head_word[15:0] ^ lseq;
+      single_bytes <= head_word[25:24] + payload_len[1:0] + 2'd2;
+    end
+  end
+
+  // The zero bytes are taken as one to three single bytes, applied to the
+  // difference before it is loaded, and groups of four, one per cycle.
+  logic [31:0] start_state;
+  logic [15:0] change_le;             // byte 14 of the change in the low byte
+
+  assign change_le = {lseq_change[7:0], lseq_change[15:8]};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      case (single_bytes)
+        2'd1:    start_state[i] = ^(change_le & SINGLE_1[16 * i +: 16]);
+        2'd2:    start_state[i] = ^(change_le & SINGLE_2[16 * i +: 16]);
+        2'd3:    start_state[i] = ^(change_le & SINGLE_3[16 * i +: 16]);
+        default: start_state[i] = (i < 16) ? change_le[i % 16] : 1'b0;
+      endcase
+  end
+
+  logic        load_state;
+  logic [31:0] start_q;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      load_delta <= 1'b0;
+      load_state <= 1'b0;
+      running    <= 1'b0;
+    end else begin
+      load_delta <= serving && sel_window && sel_index == 12'd3;
+      load_state <= load_delta;
+      if (load_delta) begin
+        start_q   <= start_state;
+        quad_left <= quad_bytes;
+        crc_at    <= 12'd16 + 12'(tail_len) + 12'(payload_len);
+      end
+      if (load_state) begin
+        crc_state <= start_q;
+        running   <= 1'b1;
+      end else if (running) begin
+        if (quad_left != 10'd0) begin
+          crc_state <= crc_quad(crc_state);
+          quad_left <= quad_left - 1'b1;
+        end else begin
+          patch   <= {crc_state[7:0], crc_state[15:8], crc_state[23:16], crc_state[31:24], 32'd0}
+                     >> (8 * crc_at[1:0]);
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // DELAY LINE
+  // The CRC words are marked as they leave the first stage, once crc_at
+  // of their window is known.
+  typedef struct packed {
+    logic [31:0] word;
+    logic        frame;
+    logic        window;
+    logic        last;
+    logic [1:0]  last_bytes;
+    logic        crc_first;           // holds the first CRC byte
+    logic        crc_second;          // holds the rest of a CRC that straddles
+  } stage_t;
+
+  stage_t      stage [DELAY];
+  stage_t      first, marked;
+  logic [11:0] first_index;           // window word index of stage[0]
+
+  assign crc_word = {2'd0, crc_at[11:2]};
+  assign first    = stage[0];
+
+  always_comb begin
+    marked            = first;
+    marked.crc_first  = first.window && first_index == crc_word;
+    marked.crc_second = first.window && first_index == crc_word + 12'd1;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    stage[0]    <= {sel_word, sel_frame, sel_window, sel_end, sel_last_bytes, 2'b00};
+    first_index <= sel_index;
+    stage[1]    <= marked;
+    for (int i = 2; i < DELAY; i++)
+      stage[i] <= stage[i-1];
+  end
+
+  // CRC PATCH AND OUTPUT
+  stage_t      out_stage;
+  logic [31:0] patched;
+  logic        training;
+
+  assign out_stage = stage[DELAY-1];
+
+  always_comb begin
+    patched = out_stage.word;
+    if (out_stage.crc_first)
+      patched = out_stage.word ^ patch[63:32];
+    else if (out_stage.crc_second)
+      patched = out_stage.word ^ patch[31:0];
+  end
+
+  logic [5:0] byte_count;
+  logic [6:0] byte_sum;
+
+  assign byte_sum = 7'(byte_count) + ((out_stage.window && out_stage.last) ? 7'(out_stage.last_bytes) + 7'd1
+                                      : out_stage.window ? 7'd4 : 7'd0);
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      training    <= 1'b0;
+      tx_word     <= 32'd0;
+      tx_frame    <= 1'b0;
+      stat_window <= 1'b0;
+      stat_unit   <= 1'b0;
+      byte_count  <= '0;
+    end else if (!serving) begin
+      // Words of 1111 and 0000 in turn on every pair.
+      training    <= !training;
+      tx_word     <= {32{!training}};
+      tx_frame    <= !training;
+      stat_window <= 1'b0;
+      stat_unit   <= 1'b0;
+    end else begin
+      tx_word     <= patched;
+      tx_frame    <= out_stage.frame;
+      stat_window <= out_stage.window && out_stage.last;
+      stat_unit   <= byte_sum[6];
+      byte_count  <= byte_sum[5:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+// Pipelined ZBT SRAM controller with its clock-crossing FIFOs.
+module sram_ctrl
+  import normalizer_pkg::*;
+#(
+  parameter bit CLEAR        = 1'b0,   // clear the flow-state words after reset
+  parameter int READ_LATENCY = 4,      // address at the pins to retimed read data, clk_sram cycles
+  parameter int DATA_TAPS    = 106,    // capture delay of DQ[31:0], DELAYF taps
+  parameter int PARITY_TAPS  = 106     // capture delay of DQ[35:32]
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core,
+  input  logic                   clk_sram,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                   rst_sram,       // also sets the pin registers without a clock
+  /* verilator lint_on SYNCASYNCNET */
+
+  // ENGINE SIDE, clk_core
+  input  sram_cmd_t              cmd,
+  input  logic                   cmd_valid,
+  output logic                   cmd_ready,
+  input  logic [71:0]            wdata,
+  input  logic                   wdata_valid,
+  output logic                   wdata_ready,
+  output logic [71:0]            rdata,
+  output logic                   rdata_valid,
+  output logic                   clear_done,
+
+  // PINS
+  output logic                   sram_clk,
+  output logic                   sram_ce_n,
+  output logic                   sram_we_n,
+  output logic                   sram_adv,
+  output logic [SRAM_ADDR_W-1:0] sram_addr,
+  inout  wire  [35:0]            sram_dq
+);
+
+  localparam int CMD_W = $bits(sram_cmd_t);
+
+  // CLOCK CROSSINGS
+  sram_cmd_t   cmd_s;
+  logic        cmd_s_valid, cmd_s_ready;
+  logic [71:0] wdata_s;
+  logic        wdata_s_valid, wdata_s_ready;
+  logic [71:0] rdata_s;
+  logic        rdata_s_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        rdata_s_ready;            // the engine side always reads, see below
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        clear_done_s;
+
+  cdc_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(4)) cmd_fifo (
+    .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(cmd), .wr_valid(cmd_valid), .wr_ready(cmd_ready),
+    .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_data(cmd_s), .rd_valid(cmd_s_valid), .rd_ready(cmd_s_ready)
+  );
+
+  cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) wdata_fifo (
+    .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(wdata), .wr_valid(wdata_valid), .wr_ready(wdata_ready),
+    .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_data(wdata_s), .rd_valid(wdata_s_valid), .rd_ready(wdata_s_ready)
+  );
+
+  // The engine side drains a pair every clk_core cycle and the SRAM fills at
+  // most one every two clk_sram cycles, so this FIFO never fills.
+  cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) rdata_fifo (
+    .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_data(rdata_s), .wr_valid(rdata_s_valid), .wr_ready(rdata_s_ready),
+    .rd_clk(clk_core), .rd_rst(rst_core), .rd_data(rdata), .rd_valid(rdata_valid), .rd_ready(1'b1)
+  );
+
+  cdc_sync clear_done_sync (.clk(clk_core), .d(clear_done_s), .q(clear_done));
+
+  // CLEAR ENGINE
+  logic        clear_active;
+  logic [19:0] clear_addr;
+
+  if (CLEAR) begin : g_clear
+    logic done;
+
+    sram_clear clear (
+      .clk_sram(clk_sram),
+      .rst_sram(rst_sram),
+      .advance (1'b1),
+      .active  (clear_active),
+      .addr    (clear_addr),
+      .done    (done)
+    );
+
+    // Done is reported once the last clear write has left the pipeline.
+    logic [3:0] drained;
+
+    always_ff @(posedge clk_sram) begin
+      if (rst_sram)
+        drained <= '0;
+      else
+        drained <= {drained[2:0], done};
+    end
+
+    assign clear_done_s = drained[3];
+  end else begin : g_no_clear
+    logic out_of_reset;
+
+    always_ff @(posedge clk_sram)
+      out_of_reset <= !rst_sram;
+
+    assign clear_active = 1'b0;
+    assign clear_addr   = '0;
+    assign clear_done_s = out_of_reset;
+  end
+
+  // COMMAND IN PROGRESS
+  logic                   act_valid;
+  logic                   act_write;
+  logic [SRAM_ADDR_W-1:0] act_addr;
+  logic [4:0]             act_left;      // words still to issue
+  logic                   pair_half;     // second word of a write pair is held
+  logic [35:0]            pair_low;
+  logic                   issue, act_last;
+
+  assign issue       = !clear_active && act_valid && (!act_write || pair_half || wdata_s_valid);
+  assign act_last    = act_left == 5'd1;
+  assign cmd_s_ready = !clear_active && (!act_valid || (issue && act_last));
+  assign wdata_s_ready = issue && act_write && !pair_half;
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_sram) begin
+      act_valid <= 1'b0;
+      pair_half <= 1'b0;
+    end else begin
+      if (cmd_s_ready && cmd_s_valid) begin
+        act_valid <= cmd_s.pairs != 4'd0;
+        act_write <= cmd_s.write;
+        act_addr  <= cmd_s.addr;
+        act_left  <= {cmd_s.pairs, 1'b0};
+      end else if (issue) begin
+        act_addr <= act_addr + 1'b1;
+        act_left <= act_left - 1'b1;
+        if (act_last)
+          act_valid <= 1'b0;
+      end
+
+      if (issue && act_write)
+        pair_half <= !pair_half;
+    end
+
+    if (wdata_s_ready && wdata_s_valid)
+      pair_low <= wdata_s[35:0];
+  end
+
+  // ISSUE STAGE
+  // An access leaves these registers for the pin registers in the next
+  // cycle; its write data reaches the pins two cycles after it.
+  logic                   op_access;
+  logic                   op_write;
+  logic [SRAM_ADDR_W-1:0] op_addr;
+  logic [35:0]            op_word;
+  logic [35:0]            word_1, word_2;
+  logic                   drive_1, drive_2;
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_sram) begin
+      op_access <= 1'b0;
+      op_write  <= 1'b0;
+      drive_1   <= 1'b0;
+      drive_2   <= 1'b0;
+    end else begin
+      op_access <= clear_active || issue;
+      op_write  <= clear_active || act_write;
+      drive_1   <= op_access && op_write;
+      drive_2   <= drive_1;
+    end
+
+    op_addr <= clear_active ? {1'b0, clear_addr} : act_addr;
+    op_word <= clear_active ? 36'd0 : (pair_half ? pair_low : wdata_s[71:36]);
+    word_1  <= op_word;
+    word_2  <= word_1;
+  end
+
+  // PINS
+  // Interface words are {data, parity}; the pins carry data on DQ[31:0] and
+  // byte parity on DQ[35:32].
+  logic [35:0] pin_rdata;
+
+  sram_phy #(
+    .DATA_TAPS  (DATA_TAPS),
+    .PARITY_TAPS(PARITY_TAPS)
+  ) phy (
+    .clk_sram    (clk_sram),
+    .rst_sram    (rst_sram),
+    .access      (op_access),
+    .write       (op_write),
+    .addr        (op_addr),
+    .wdata       ({word_2[3:0], word_2[35:4]}),
+    .wdrive      (drive_2),
+    .rdata       (pin_rdata),
+    .sram_clk    (sram_clk),
+    .sram_ce_n   (sram_ce_n),
+    .sram_we_n   (sram_we_n),
+    .sram_adv    (sram_adv),
+    .sram_addr   (sram_addr),
+    .sram_dq     (sram_dq)
+  );
+
+  // READ RETURN
+  // read_due[i] marks an access that left the pin registers i cycles ago.
+  logic [READ_LATENCY:0] read_due;
+  logic                  read_half;
+  logic [35:0]           read_high;
+  logic [35:0]           read_word;
+
+  assign read_word = {pin_rdata[31:0], pin_rdata[35:32]};
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_sram) begin
+      read_due  <= '0;
+      read_half <= 1'b0;
+    end else begin
+      read_due <= {read_due[READ_LATENCY-1:0], op_access && !op_write};
+      if (read_due[READ_LATENCY])
+        read_half <= !read_half;
+    end
+
+    if (read_due[READ_LATENCY] && !read_half)
+      read_high <= read_word;
+  end
+
+  assign rdata_s       = {read_high, read_word};
+  assign rdata_s_valid = read_due[READ_LATENCY] && read_half;
+
+endmodule

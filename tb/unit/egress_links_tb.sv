@@ -1,0 +1,587 @@
+// Unit testbench of egress_sched with both link_tx, link monitors and the link 0 serializers.
+`timescale 1ps/1ps
+module egress_links_tb;
+  import normalizer_pkg::*;
+
+  // CLOCKS
+  localparam int CORE_HALF = 5556;      // 90 MHz
+  localparam int ECLK_HALF = 1667;      // 300 MHz, clk_tx is half of it
+  localparam int UI        = 1667;
+
+  logic clk_core = 1'b0, eclk_tx = 1'b0, clk_tx = 1'b0;
+  logic rst_core, rst_tx;
+
+  initial begin
+    rst_core = 1'b1;
+    rst_tx   = 1'b1;
+  end
+
+  always #(CORE_HALF) clk_core = !clk_core;
+  always #(ECLK_HALF) eclk_tx = !eclk_tx;
+  always @(posedge eclk_tx) clk_tx <= !clk_tx;
+
+  // WINDOWS
+  // Every window a lane stand-in will offer, byte for byte.
+  localparam int PER_LANE  = 90;
+  localparam int WINDOWS   = LANES * PER_LANE;
+  localparam int MAX_BYTES = 2100;
+  localparam int FLOWS_PER_LANE = 5;
+
+  logic [7:0]        win_byte [WINDOWS][MAX_BYTES];
+  int                win_len [WINDOWS];
+  logic [FLOW_W-1:0] win_flow [WINDOWS];
+  int                win_wseq [WINDOWS];
+  int                win_charge [WINDOWS];
+  int                win_link [WINDOWS];      // -1 until granted
+  realtime           win_granted_at [WINDOWS];
+  bit                win_idle_grant [WINDOWS];  // granted to a link with an empty FIFO
+  realtime           latency_max = 0;
+  bit                win_received [WINDOWS];
+  int                wseq_next [LANES][FLOWS_PER_LANE];
+  logic [FLOW_W-1:0] lane_flow [LANES][FLOWS_PER_LANE];
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] next;
+    next = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      next = (next >> 1) ^ (next[0] ? 32'hEDB88320 : 32'h0);
+    return next;
+  endfunction
+
+  function automatic int pick_payload();
+    int r;
+    r = $urandom % 100;
+    if (r < 45) return 1 + $urandom % 100;
+    if (r < 90) return 100 + $urandom % 600;
+    return 700 + $urandom % 1317;
+  endfunction
+
+  task automatic make_window(input int id, input int lane);
+    int          f, tail, payload, length;
+    logic [31:0] crc;
+    f       = $urandom % FLOWS_PER_LANE;
+    tail    = ($urandom % 4 == 0) ? 0 : int'($urandom % 65);
+    payload = pick_payload();
+    if (id % 9 == 0) begin
+      // Shortest windows, several in a row on some lanes
+      tail    = 0;
+      payload = 1 + id % 4;
+    end
+    length  = 16 + tail + payload + 4;
+    win_flow[id]   = lane_flow[lane][f];
+    win_wseq[id]   = wseq_next[lane][f];
+    wseq_next[lane][f]++;
+    win_len[id]    = length;
+    win_charge[id] = int'(charge_of(11'(payload)));
+    win_link[id]   = -1;
+    win_received[id] = 1'b0;
+    win_byte[id][0]  = 8'($urandom % 16);
+    win_byte[id][1]  = 8'($urandom % 64);
+    win_byte[id][2]  = 8'(payload >> 8);
+    win_byte[id][3]  = 8'(payload);
+    win_byte[id][4]  = 8'(32'(win_flow[id]) >> 24);
+    win_byte[id][5]  = 8'(32'(win_flow[id]) >> 16);
+    win_byte[id][6]  = 8'(32'(win_flow[id]) >> 8);
+    win_byte[id][7]  = 8'(win_flow[id]);
+    win_byte[id][8]  = 8'(win_wseq[id] >> 24);
+    win_byte[id][9]  = 8'(win_wseq[id] >> 16);
+    win_byte[id][10] = 8'(win_wseq[id] >> 8);
+    win_byte[id][11] = 8'(win_wseq[id]);
+    win_byte[id][12] = 8'(tail);
+    win_byte[id][13] = 8'd0;
+    win_byte[id][14] = 8'($urandom);            // the lane's LSEQ field, replaced by the link
+    win_byte[id][15] = 8'($urandom);
+    for (int i = 16; i < length - 4; i++)
+      win_byte[id][i] = 8'($urandom);
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < length - 4; i++)
+      crc = crc_byte(crc, win_byte[id][i]);
+    crc = ~crc;
+    for (int i = 0; i < 4; i++)
+      win_byte[id][length - 4 + i] = crc[8*i +: 8];
+  endtask
+
+  // DEVICE UNDER TEST
+  ready_window_t     head [LANES];
+  logic              head_valid [LANES];
+  logic              grant [LANES];
+  logic [127:0]      beat_data [LANES];
+  logic              beat_valid [LANES];
+  logic              beat_last [LANES];
+  logic [3:0]        beat_bytes_m1 [LANES];
+  logic              beat_ready [LANES];
+  logic              in_service [LINKS];
+  logic              loss [LINKS];
+  logic              recovery [LINKS];
+  logic [127:0]      fifo_data [LINKS];
+  logic              fifo_last [LINKS];
+  logic [3:0]        fifo_bytes_m1 [LINKS];
+  logic              fifo_write [LINKS];
+  logic              fifo_ready [LINKS];
+  logic [9:0]        fifo_wr_ptr [LINKS];
+  logic [9:0]        fifo_done_ptr [LINKS];
+  logic              tx_ready [LINKS];
+  logic              tx_restart [LINKS];
+  logic [31:0]       tx_word [LINKS];
+  logic              tx_frame [LINKS];
+  logic              stat_window [LINKS];
+  logic              stat_unit [LINKS];
+  logic [1:0]        unit_return_count;
+  logic              flush_req;
+  logic              log_inval_valid;
+  logic [FLOW_W-1:0] log_inval_flow;
+  logic              log_inval_ready = 1'b1;
+  logic              status [LINKS];
+  logic              pad_clk, pad_frame;
+  logic [7:0]        pad_data;
+
+  egress_sched dut (
+    .clk_core(clk_core), .rst_core(rst_core),
+    .head(head), .head_valid(head_valid), .grant(grant),
+    .beat_data(beat_data), .beat_valid(beat_valid), .beat_last(beat_last),
+    .beat_bytes_m1(beat_bytes_m1), .beat_ready(beat_ready),
+    .in_service(in_service), .loss(loss),
+    .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
+    .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
+    .fifo_done_ptr(fifo_done_ptr),
+    .unit_return_count(unit_return_count),
+    .flush_req(flush_req), .log_inval_valid(log_inval_valid), .log_inval_flow(log_inval_flow),
+    .log_inval_ready(log_inval_ready)
+  );
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_link
+    link_tx link (
+      .clk_core(clk_core), .rst_core(rst_core),
+      .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
+      .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]), .fifo_wr_ptr(fifo_wr_ptr[k]),
+      .fifo_done_ptr(fifo_done_ptr[k]), .in_service(in_service[k]),
+      .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
+      .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
+      .stat_window(stat_window[k]), .stat_unit(stat_unit[k])
+    );
+
+    link_monitor monitor (
+      .clk_core(clk_core), .rst_core(rst_core), .status(status[k]), .enable(1'b1),
+      .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
+      .in_service(in_service[k]), .loss(loss[k]), .recovery(recovery[k])
+    );
+  end
+
+  link_phy phy (
+    .clk_tx(clk_tx), .eclk_tx(eclk_tx), .rst_phy(rst_tx), .tx_word(tx_word[0]), .tx_frame(tx_frame[0]),
+    .pad_clk(pad_clk), .pad_frame(pad_frame), .pad_data(pad_data)
+  );
+
+  // CHECKS
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      if (errors < 40)
+        $display("%0t FAIL %s", $time, what);
+    end
+  endtask
+
+  // ENGINE STATUS
+  bit status_on [LINKS];
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_status
+    initial begin
+      status[k]    = 1'b0;
+      status_on[k] = 1'b0;
+      forever begin
+        #(487_000 + 26_000 * k);
+        if (status_on[k])
+          status[k] = !status[k];
+      end
+    end
+  end
+
+  // LANE STAND-INS
+  bit fault = $test$plusargs("fault");
+  int lane_next [LANES];                 // next window of the lane to offer
+  int lane_current [LANES];              // window being streamed, -1 if none
+  int windows_granted = 0;
+  int charges_granted = 0;
+  int link_grants [LINKS];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    int beat;
+    int id;
+    int gap;
+
+    initial begin
+      head_valid[l]   = 1'b0;
+      beat_valid[l]   = 1'b0;
+      beat_last[l]    = 1'b0;
+      lane_next[l]    = 0;
+      lane_current[l] = -1;
+      @(negedge rst_core);
+      forever begin
+        @(posedge clk_core);
+        if (lane_current[l] < 0 && !head_valid[l] && lane_next[l] < PER_LANE) begin
+          id = l * PER_LANE + lane_next[l];
+          head[l]        <= {win_flow[id], 12'(win_len[id]), 6'(win_charge[id]), 16'd0};
+          head_valid[l]  <= 1'b1;
+        end
+        if (grant[l]) begin
+          check(head_valid[l] === 1'b1, $sformatf("grant to lane %0d with a head", l));
+          id = l * PER_LANE + lane_next[l];
+          lane_current[l] = id;
+          lane_next[l]++;
+          win_link[id] = dut.grant_link;
+          win_granted_at[id] = $realtime;
+          win_idle_grant[id] = dut.used[dut.grant_link] == 10'd0;
+          link_grants[dut.grant_link]++;
+          windows_granted++;
+          charges_granted += win_charge[id];
+          head_valid[l] <= 1'b0;
+          beat = 0;
+        end
+      end
+    end
+
+    // Beats of the granted window, with random gaps
+    always @(posedge clk_core) begin
+      if (beat_valid[l] && beat_ready[l]) begin
+        beat++;
+        if (beat_last[l]) begin
+          lane_current[l] = -1;
+          beat_valid[l] <= 1'b0;
+          beat_last[l]  <= 1'b0;
+        end
+      end
+      if (lane_current[l] >= 0 && !(beat_valid[l] && beat_ready[l] && beat_last[l])) begin
+        if (!beat_valid[l] || beat_ready[l]) begin
+          int b;
+          b = (beat_valid[l] && beat_ready[l]) ? beat : beat;
+          if ($urandom % 8 != 0 && 16 * b < win_len[lane_current[l]]) begin
+            for (int i = 0; i < 16; i++)
+              beat_data[l][127 - 8 * i -: 8] <= (16 * b + i < win_len[lane_current[l]])
+                                                ? win_byte[lane_current[l]][16 * b + i] : 8'($urandom);
+            // Fault test: one byte of one window is damaged on its way in
+            if (fault && lane_current[l] == 5 && b == 1)
+              beat_data[l][127 - 8 * 4 -: 8] <= ~win_byte[5][20];
+            beat_valid[l]    <= 1'b1;
+            beat_last[l]     <= 16 * (b + 1) >= win_len[lane_current[l]];
+            beat_bytes_m1[l] <= 4'((win_len[lane_current[l]] - 16 * b - 1 > 15) ? 15
+                                   : win_len[lane_current[l]] - 16 * b - 1);
+          end else begin
+            beat_valid[l] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // The FIFO must never run dry inside a window.
+  int underruns = 0;
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_underrun
+    always @(posedge clk_tx)
+      if (g_link[k].link.serving && g_link[k].link.in_window && !g_link[k].link.head_valid)
+        underruns++;
+  end
+
+  // UNITS
+  int units_returned = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core)
+      units_returned += unit_return_count;
+    check(units_returned <= charges_granted, "units never returned ahead of their charges");
+  end
+
+  // FLUSH AND INVALIDATIONS
+  int flushes = 0;
+  logic [FLOW_W-1:0] invalidated [$];
+
+  always @(posedge clk_core) begin
+    if (flush_req)
+      flushes++;
+    if (log_inval_valid && log_inval_ready)
+      invalidated.push_back(log_inval_flow);
+    log_inval_ready <= ($urandom % 3 != 0);
+  end
+
+  // LINK RECEIVERS
+  // Each link's words are deframed and every window is checked against the
+  // window its lane offered: bytes, CRC, LSEQ and per-flow order.
+  int received [LINKS];
+  int lseq_expected [LINKS];
+  int stat_windows [LINKS];
+  int stat_units [LINKS];
+  longint bytes_sent [LINKS];
+  int flow_last_started [2 ** FLOW_W];  // -1 before a flow's first start
+
+  initial
+    for (int f = 0; f < 2 ** FLOW_W; f++)
+      flow_last_started[f] = -1;
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_rx
+    logic [7:0] bytes [$];
+    bit         collecting;
+    bit         serving_last;
+    bit         training_phase;
+    realtime    window_start;
+
+    initial begin
+      received[k]      = 0;
+      lseq_expected[k] = 0;
+      stat_windows[k]  = 0;
+      stat_units[k]    = 0;
+      bytes_sent[k]    = 0;
+      collecting       = 1'b0;
+      serving_last     = 1'b0;
+      training_phase   = 1'b0;
+    end
+
+    always @(posedge clk_tx) begin
+      if (stat_window[k] === 1'b1) stat_windows[k]++;
+      if (stat_unit[k] === 1'b1)   stat_units[k]++;
+    end
+
+    // The word on tx_word left the link's logic one cycle earlier, so it is
+    // read against the service state of that cycle.
+    bit serving_word = 1'b0;
+
+    always @(posedge clk_tx) begin
+      bit serving;
+      serving      = serving_word;
+      serving_word = g_link[k].link.serving;
+      if (serving && !serving_last)
+        lseq_expected[k] = 0;
+      if (serving && !serving_last)
+        collecting = 1'b0;
+      serving_last = serving;
+
+      if (!serving) begin
+        // Training pattern: all ones and all zeros in turn, frame with them
+        if (!rst_tx && $time > 1_000_000) begin
+          check(tx_word[k] === {32{tx_frame[k]}}, "training word matches its frame");
+          check(tx_frame[k] !== training_phase, "training words alternate");
+        end
+        training_phase = tx_frame[k];
+        collecting = 1'b0;
+        bytes.delete();
+      end else if (tx_frame[k] === 1'b1) begin
+        if (!collecting) begin
+          collecting   = 1'b1;
+          window_start = $realtime;
+          bytes.delete();
+        end
+        for (int i = 0; i < 4; i++)
+          bytes.push_back(tx_word[k][31 - 8 * i -: 8]);
+        bytes_sent[k] += 4;
+      end else if (collecting) begin
+        collecting = 1'b0;
+        check_window(k);
+      end else begin
+        check(tx_word[k] === 32'd0, "idle word is zero");
+      end
+    end
+
+    // Windows of one flow start in order. A start is the header word
+    // leaving the link FIFO.
+    always @(posedge clk_tx) begin
+      if (g_link[k].link.serving && g_link[k].link.sel_window && g_link[k].link.sel_index == 12'd0) begin
+        logic [FLOW_W-1:0] flow;
+        int wseq;
+        flow = FLOW_W'(g_link[k].link.head_data[95:64]);
+        wseq = int'(g_link[k].link.head_data[63:32]);
+        if (flow_last_started[flow] >= 0)
+          check(wseq > flow_last_started[flow],
+                $sformatf("flow %0d starts wseq %0d after %0d", flow, wseq, flow_last_started[flow]));
+        flow_last_started[flow] = wseq;
+      end
+    end
+
+    task automatic check_window(input int link);
+      int          length, tail, payload, id, wseq;
+      logic [FLOW_W-1:0] flow;
+      logic [31:0] crc, sent_crc;
+      payload = {bytes[2], bytes[3]};
+      tail    = bytes[12];
+      flow    = FLOW_W'({bytes[4], bytes[5], bytes[6], bytes[7]});
+      wseq    = {bytes[8], bytes[9], bytes[10], bytes[11]};
+      length  = 16 + tail + payload + 4;
+      check(bytes.size() == ((length + 3) / 4) * 4,
+            $sformatf("link %0d window of %0d bytes in %0d words", link, length, bytes.size() / 4));
+      for (int i = length; i < bytes.size(); i++)
+        check(bytes[i] == 8'd0, "padding bytes are zero");
+      check({bytes[14], bytes[15]} == 16'(lseq_expected[link]),
+            $sformatf("link %0d LSEQ %0d, expected %0d", link, {bytes[14], bytes[15]}, lseq_expected[link]));
+      lseq_expected[link]++;
+      crc = 32'hFFFFFFFF;
+      for (int i = 0; i < length - 4; i++)
+        crc = crc_byte(crc, bytes[i]);
+      crc = ~crc;
+      sent_crc = {bytes[length - 1], bytes[length - 2], bytes[length - 3], bytes[length - 4]};
+      check(sent_crc == crc, $sformatf("link %0d CRC of flow %0d window %0d", link, flow, wseq));
+
+      // Find the offered window
+      id = -1;
+      for (int w = 0; w < WINDOWS; w++)
+        if (win_flow[w] == flow && win_wseq[w] == wseq && win_len[w] == length)
+          id = w;
+      check(id >= 0, $sformatf("link %0d window of flow %0d wseq %0d was offered", link, flow, wseq));
+      if (id >= 0) begin
+        int bad;
+        bad = 0;
+        for (int i = 0; i < length - 4; i++)
+          if (i != 14 && i != 15 && bytes[i] != win_byte[id][i])
+            bad++;
+        check(bad == 0, $sformatf("link %0d flow %0d wseq %0d: %0d bytes differ", link, flow, wseq, bad));
+        check(win_link[id] == link, "window arrives on the link it was granted to");
+        check(!win_received[id], "window received once");
+        win_received[id] = 1'b1;
+        if (win_idle_grant[id] && window_start - win_granted_at[id] > latency_max)
+          latency_max = window_start - win_granted_at[id];
+      end
+      received[link]++;
+      bytes_sent[link] -= bytes.size() - length;
+    endtask
+  end
+
+  // SERIALIZER CHECK
+  // Link 0's pads are sampled in the middle of every UI; regrouped in fours
+  // at the right phase and delay they must repeat the word stream.
+  logic [7:0]  ui_data [$];
+  logic [31:0] word_log [$];
+  bit          phy_capture = 1'b0;
+  int          clock_bad = 0;
+  logic        clock_last;
+
+  always @(posedge clk_tx)
+    if (phy_capture)
+      word_log.push_back(tx_word[0]);
+
+  initial forever begin
+    @(posedge eclk_tx or negedge eclk_tx);
+    #(UI / 2);
+    if (phy_capture) begin
+      ui_data.push_back(pad_data);
+      if (ui_data.size() > 1 && pad_clk === clock_last)
+        clock_bad++;
+      clock_last = pad_clk;
+    end
+  end
+
+  task automatic check_serializer();
+    int first, found;
+    first = 0;
+    while (first < word_log.size() && word_log[first] == 32'd0)
+      first++;
+    found = 0;
+    for (int phase = 0; phase < 4 && !found; phase++)
+      for (int delay = 0; delay < 12 && !found; delay++) begin
+        int match;
+        match = 1;
+        for (int i = 0; i < 300 && match; i++) begin
+          logic [31:0] word;
+          logic [7:0]  ui;
+          for (int t = 0; t < 4; t++) begin
+            ui = ui_data[phase + 4 * (first + i + delay) + t];
+            word[8 * (3 - t) +: 8] = ui;
+          end
+          if (word !== word_log[first + i])
+            match = 0;
+        end
+        found = match;
+      end
+    check(first < word_log.size() && found, "serialized pads repeat the link 0 word stream");
+    check(clock_bad == 0, $sformatf("forwarded clock toggles every UI (%0d misses)", clock_bad));
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int discarded;
+    bit found;
+
+    // Flows: a few per lane, each hashing to its lane
+    for (int l = 0; l < LANES; l++)
+      for (int f = 0; f < FLOWS_PER_LANE; f++) begin
+        logic [FLOW_W-1:0] flow;
+        flow = FLOW_W'($urandom);
+        flow[1:0] = flow[1:0] ^ lane_of(flow) ^ 2'(l);
+        lane_flow[l][f] = flow;
+        wseq_next[l][f] = 0;
+      end
+    for (int l = 0; l < LANES; l++)
+      for (int n = 0; n < PER_LANE; n++)
+        make_window(l * PER_LANE + n, l);
+    for (int k = 0; k < LINKS; k++)
+      link_grants[k] = 0;
+
+    repeat (20) @(posedge clk_core);
+    rst_core = 1'b0;
+    rst_tx   = 1'b0;
+
+    // Both engines lock; the links enter service 20 us later
+    status_on[0] = 1'b1;
+    status_on[1] = 1'b1;
+    wait (in_service[0] === 1'b1 && in_service[1] === 1'b1);
+    phy_capture = 1'b1;
+
+    // Traffic on both links, then link 1 is lost in mid-traffic
+    wait (windows_granted > WINDOWS / 3);
+    status_on[1] = 1'b0;
+    wait (in_service[1] === 1'b0);
+    $display("%0t link 1 lost after %0d windows", $time, windows_granted);
+    repeat (400) @(posedge clk_core);
+    check(flushes == 1, "one flush request per loss");
+
+    // Back after 20 us of status edges
+    status_on[1] = 1'b1;
+    wait (in_service[1] === 1'b1);
+    $display("%0t link 1 back", $time);
+
+    // Everything offered leaves or is discarded; units settle
+    wait (windows_granted == WINDOWS);
+    #(40_000_000);
+    check_serializer();
+
+    discarded = 0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (!win_received[w]) begin
+        discarded++;
+        check(win_link[w] == 1, $sformatf("window %0d lost only on the lost link", w));
+        found = 0;
+        foreach (invalidated[i])
+          if (invalidated[i] == win_flow[w])
+            found = 1;
+        check(found, $sformatf("flow %0d of discarded window %0d invalidated", win_flow[w], w));
+      end
+    end
+    check(invalidated.size() <= 128, "at most 128 flows invalidated");
+    check(underruns == 0, $sformatf("%0d cycles with a window waiting for its FIFO", underruns));
+    check(units_returned == charges_granted,
+          $sformatf("units returned %0d, charges %0d", units_returned, charges_granted));
+    for (int k = 0; k < LINKS; k++) begin
+      check(stat_windows[k] == received[k], $sformatf("link %0d window count %0d", k, stat_windows[k]));
+      check(stat_units[k] == int'(bytes_sent[k] / 64),
+            $sformatf("link %0d byte count %0d, expected %0d", k, stat_units[k], bytes_sent[k] / 64));
+    end
+
+    $display("windows: %0d offered, %0d on link 0, %0d on link 1, %0d discarded, %0d flows invalidated",
+             WINDOWS, received[0], received[1], discarded, invalidated.size());
+    $display("units: %0d charged, %0d returned", charges_granted, units_returned);
+    $display("largest time from a grant to an idle link to its first word at the serializer: %0.1f ns",
+             latency_max / 1000.0);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0)
+      $fatal(1, "egress_links_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #(64'd2_000_000_000);
+    $display("FAIL time-out with %0d of %0d windows granted", windows_granted, WINDOWS);
+    $display("%0d passed, %0d failed", checks - errors, errors + 1);
+    $fatal(1, "egress_links_tb timed out");
+  end
+
+endmodule
