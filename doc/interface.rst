@@ -325,8 +325,10 @@ Return rules:
 * A cell credit returns for every accepted cell when its lane has read its
   slot, and for every dropped cell at once, except as listed in Cell outcomes.
 * For each window the device returns one unit for every 64 bytes that leave
-  the link and the rest of the charge when the window's last byte leaves, so
-  it returns exactly the charge whatever the real tail length was. A window
+  the link FIFO and the rest of the charge when the window's last byte leaves
+  it, so
+  it returns exactly the charge whatever the real tail length was. A unit can
+  therefore come back up to 50 ns before its bytes reach the pins. A window
   discarded from the FIFO of a lost link returns the rest of its charge at
   once. A window discarded before it closed was never charged by the device,
   and the host's charge for it comes back through the ``UNITS`` compare.

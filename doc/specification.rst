@@ -210,9 +210,59 @@ Each controller drives a pipelined (ZBT-style) 2M x 36 SRAM at 133.33 MHz. An
 address and its command are issued in cycle ``n`` and the data moves in cycle
 ``n + 2`` in either direction, so reads and writes mix without idle cycles.
 SRAM B spans banks 0, 4, 7 and 8 on three edges, so every SRAM B output and
-input has a register stage next to its own bank, and each DQ group has its
-own capture phase and timing budget (see the clocks note). Requests and
-answers cross between clk_core and clk_sram in LUT-RAM FIFOs.
+input has its register in the I/O cell of its own pin. An ECP5 I/O cell has
+one clock for all its registers, so read data cannot be captured on a
+separate phase-shifted clock. Instead each DQ group is captured on the
+falling edge of clk_sram behind a fixed DELAYF, with its own tap count
+(parameters, 106 taps or 2.65 ns at first), and then retimed to the rising
+edge. The SRAM clock is forwarded inverted through an ODDRX1F, so the SRAM
+samples half a cycle after the pin registers change. Requests and answers
+cross between clk_core and clk_sram in LUT-RAM FIFOs.
+
+SRAM timing budget
+~~~~~~~~~~~~~~~~~~
+
+The cycle is 7.5 ns. Every device and board figure below is assumed, because
+the board's SRAM part and trace lengths are not in the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed figure
+     - Value
+   * - FPGA pin register clock to pad
+     - 3.0 to 4.5 ns
+   * - FPGA input setup and hold at the pad
+     - 0.5 and 0.5 ns
+   * - DELAYF tap
+     - 25 ps
+   * - board flight, each direction
+     - 0.8 to 1.2 ns, matched within 0.2 ns inside SRAM T
+   * - SRAM clock to data valid, data hold
+     - 4.2 ns max, 1.5 ns min
+   * - SRAM output turn-on, turn-off
+     - 1.5 ns min, 3.0 ns max
+   * - SRAM input setup and hold
+     - 1.5 and 0.5 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Margin
+   * - address, control and write data at the SRAM
+     - 1.55 ns setup, 2.55 ns hold
+   * - read data captured on the falling edge behind 2.65 ns of delay
+     - 0.75 ns each side (about 0.25 ns for SRAM B across three edges)
+   * - read followed by write, FPGA turn-on against SRAM turn-off
+     - 0.05 ns
+   * - write followed by read, FPGA turn-off against SRAM turn-on
+     - none. The FPGA releases DQ 3.75 ns after the SRAM edge, while the
+       SRAM may drive from 1.5 ns, so two drivers can overlap for up to
+       2.25 ns. This is an open problem.
+
+The read latency is four clk_sram cycles from address to captured data. The
+tap counts of the DQ groups are set once the board's flight times are known.
 
 Egress
 ~~~~~~

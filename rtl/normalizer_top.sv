@@ -47,4 +47,273 @@ module normalizer_top (
   inout  wire  [35:0] sramb_dq
 );
 
+  import normalizer_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
+  logic       rst_rx, rst_core, rst_sram, rst_tx, rst_reg;
+  logic [2:0] pll_lock;
+  logic [3:0] soft_reset;
+  logic       rx_hold;
+
+  clock_reset clocks (
+    .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset,
+    .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
+    .rst_rx, .rst_core, .rst_sram, .rst_tx, .rst_reg, .pll_lock
+  );
+
+  // INGRESS RECEIVER
+  cell_desc_t        desc;
+  logic              desc_valid, desc_ready;
+  logic [SLOT_W-1:0] hand_slot;
+  logic              hand_valid, hand_ready, rx_fifo_rst;
+  logic              rx_trained, rx_toggle;
+  logic [31:0]       stat_rx;
+  logic              pool_wr_en;
+  logic [13:0]       pool_wr_word;
+  logic [71:0]       pool_wr_data;
+
+  ingress_rx receiver (
+    .rx_clk, .rx_frame, .rx_data,
+    .clk_rx, .rst_rx, .rx_trained, .rx_toggle, .stat_rx, .pool_wr_en, .pool_wr_word, .pool_wr_data,
+    .clk_core, .core_fifo_rst(rx_fifo_rst), .desc, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready
+  );
+
+  // INGRESS CORE
+  lane_entry_t       entry           [LANES];
+  logic              entry_valid     [LANES];
+  logic              entry_ready     [LANES];
+  logic [SLOT_W-1:0] slot            [LANES];
+  logic              slot_valid      [LANES];
+  logic              slot_ready      [LANES];
+  logic              slot_free_valid [LANES];
+  logic [SLOT_W-1:0] slot_free       [LANES];
+  logic              slot_free_ready [LANES];
+  logic [1:0]        cell_return_count, unit_return_count;
+  logic [5:0]        unit_orphan_count, charge;
+  logic              charge_valid, rx_ready_core;
+  logic [11:0]       free_slots;
+  logic              flush_req, log_inval_valid, log_inval_ready;
+  logic [FLOW_W-1:0] log_inval_flow;
+  logic              flow_cmd_valid, flow_cmd_ready;
+  logic [FLOW_W-1:0] flow_cmd_flow;
+  logic [1:0]        flow_cmd_op;
+  logic              event_valid [2];
+  logic [31:0]       event_word  [2];
+  logic [31:0]       stat_ingress;
+  logic              irq_rx_loss, irq_rx_recovered;
+
+  ingress_core ingress (
+    .clk_core, .rst_core,
+    .desc, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
+    .rx_toggle, .rx_trained, .rx_hold,
+    .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
+    .slot_free_valid, .slot_free, .slot_free_ready,
+    .cell_return_count, .unit_orphan_count, .charge_valid, .charge, .free_slots, .rx_ready_core,
+    .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready,
+    .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
+    .event_valid(event_valid[0]), .event_word(event_word[0]), .stat_core(stat_ingress),
+    .irq_rx_loss, .irq_rx_recovered
+  );
+
+  // PAGE POOL
+  logic [1:0]             pool_phase;
+  logic [7:0]             rd_en    [LANES];
+  logic [POOL_ADDR_W-1:0] rd_addr  [LANES][PAIRS_PER_GROUP];
+  logic [71:0]            rd_data  [LANES][PAIRS_PER_GROUP];
+  logic [7:0]             rd_valid [LANES];
+
+  page_pool pool (
+    .clk_rx, .wr_en(pool_wr_en), .wr_word(pool_wr_word), .wr_data(pool_wr_data),
+    .clk_core, .rst_core, .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
+  );
+
+  // LANES
+  // The lanes reach the flow-state engine through per-lane request, write
+  // back and response ports, all in clk_core.
+  ready_window_t     head           [LANES];
+  logic              head_valid     [LANES];
+  logic              grant          [LANES];
+  logic [127:0]      beat_data      [LANES];
+  logic              beat_valid     [LANES];
+  logic              beat_last      [LANES];
+  logic [3:0]        beat_bytes_m1  [LANES];
+  logic              beat_ready     [LANES];
+  logic [15:0]       stamp_now;
+  logic              request_valid  [LANES];
+  logic              request_ready  [LANES];
+  logic              request_write  [LANES];
+  logic [FLOW_W-1:0] request_flow   [LANES];
+  logic [15:0]       request_stamp  [LANES];
+  logic [1:0]        request_tag    [LANES];
+  logic [127:0]      request_state  [LANES];
+  logic              wb_data_valid  [LANES];
+  logic [127:0]      wb_data        [LANES];
+  logic              response_valid [LANES];
+  logic [1:0]        response_tag   [LANES];
+  logic [1:0]        response_beat  [LANES];
+  logic [127:0]      response_data  [LANES];
+  logic [127:0]      response_state [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : lanes
+    lane #(.LANE(l)) merger (
+      .clk_core, .rst_core,
+      .entry(entry[l]), .entry_valid(entry_valid[l]), .entry_ready(entry_ready[l]),
+      .slot(slot[l]), .slot_valid(slot_valid[l]), .slot_ready(slot_ready[l]),
+      .slot_free_valid(slot_free_valid[l]), .slot_free(slot_free[l]), .slot_free_ready(slot_free_ready[l]),
+      .pool_phase, .rd_en(rd_en[l]), .rd_addr(rd_addr[l]), .rd_data(rd_data[l]), .rd_valid(rd_valid[l]),
+      .head(head[l]), .head_valid(head_valid[l]), .grant(grant[l]),
+      .beat_data(beat_data[l]), .beat_valid(beat_valid[l]), .beat_last(beat_last[l]),
+      .beat_bytes_m1(beat_bytes_m1[l]), .beat_ready(beat_ready[l]),
+      .stamp_now, .request_valid(request_valid[l]), .request_ready(request_ready[l]),
+      .request_write(request_write[l]), .request_flow(request_flow[l]), .request_stamp(request_stamp[l]),
+      .request_tag(request_tag[l]), .request_state(request_state[l]),
+      .wb_data_valid(wb_data_valid[l]), .wb_data(wb_data[l]),
+      .response_valid(response_valid[l]), .response_tag(response_tag[l]), .response_beat(response_beat[l]),
+      .response_data(response_data[l]), .response_state(response_state[l])
+    );
+  end
+
+  // FLOW-STATE ENGINE AND SRAM CONTROLLERS
+  // SRAM T holds the flow state and is cleared after reset, SRAM B the tails.
+  sram_cmd_t   t_cmd, b_cmd;
+  logic        t_cmd_valid, t_cmd_ready, b_cmd_valid, b_cmd_ready;
+  logic [71:0] t_wdata, b_wdata, t_rdata, b_rdata;
+  logic        t_wdata_valid, t_wdata_ready, b_wdata_valid, b_wdata_ready;
+  logic        t_rdata_valid, b_rdata_valid;
+  logic        clear_done;
+
+  flow_state_engine engine (
+    .clk_core, .rst_core,
+    .stamp_now, .request_valid, .request_ready, .request_write, .request_flow, .request_stamp,
+    .request_tag, .request_state, .wb_data_valid, .wb_data,
+    .response_valid, .response_tag, .response_beat, .response_data, .response_state,
+    .event_valid(event_valid[1]), .event_word(event_word[1]),
+    .t_cmd, .t_cmd_valid, .t_cmd_ready, .t_wdata, .t_wdata_valid, .t_wdata_ready, .t_rdata, .t_rdata_valid,
+    .b_cmd, .b_cmd_valid, .b_cmd_ready, .b_wdata, .b_wdata_valid, .b_wdata_ready, .b_rdata, .b_rdata_valid
+  );
+
+  sram_ctrl #(.CLEAR(1'b1)) sram_t (
+    .clk_core, .rst_core, .clk_sram, .rst_sram,
+    .cmd(t_cmd), .cmd_valid(t_cmd_valid), .cmd_ready(t_cmd_ready),
+    .wdata(t_wdata), .wdata_valid(t_wdata_valid), .wdata_ready(t_wdata_ready),
+    .rdata(t_rdata), .rdata_valid(t_rdata_valid), .clear_done,
+    .sram_clk(sramt_clk), .sram_ce_n(sramt_ce_n), .sram_we_n(sramt_we_n), .sram_adv(sramt_adv),
+    .sram_addr(sramt_addr), .sram_dq(sramt_dq)
+  );
+
+  // SRAM B is never cleared, so its clear_done only follows its reset.
+  /* verilator lint_off PINCONNECTEMPTY */
+  sram_ctrl #(.CLEAR(1'b0)) sram_b (
+    .clk_core, .rst_core, .clk_sram, .rst_sram,
+    .cmd(b_cmd), .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready),
+    .wdata(b_wdata), .wdata_valid(b_wdata_valid), .wdata_ready(b_wdata_ready),
+    .rdata(b_rdata), .rdata_valid(b_rdata_valid), .clear_done(),
+    .sram_clk(sramb_clk), .sram_ce_n(sramb_ce_n), .sram_we_n(sramb_we_n), .sram_adv(sramb_adv),
+    .sram_addr(sramb_addr), .sram_dq(sramb_dq)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // EGRESS
+  logic         in_service    [LINKS];
+  logic         link_loss     [LINKS];
+  logic         link_recovery [LINKS];
+  logic [127:0] fifo_data     [LINKS];
+  logic         fifo_last     [LINKS];
+  logic [3:0]   fifo_bytes_m1 [LINKS];
+  logic         fifo_write    [LINKS];
+  logic         fifo_ready    [LINKS];
+  logic [9:0]   fifo_wr_ptr   [LINKS];
+  logic [9:0]   fifo_done_ptr [LINKS];
+  logic         stat_window   [LINKS];
+  logic         stat_unit     [LINKS];
+  logic [1:0]   link_enable;
+
+  egress_sched scheduler (
+    .clk_core, .rst_core,
+    .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
+    .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
+    .fifo_wr_ptr, .fifo_done_ptr,
+    .unit_return_count, .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
+  );
+
+  logic [31:0] tx_word  [LINKS];
+  logic        tx_frame [LINKS];
+  logic        pad_clk  [LINKS];
+  logic        pad_frame[LINKS];
+  logic [7:0]  pad_data [LINKS];
+
+  for (genvar k = 0; k < LINKS; k++) begin : links
+    logic tx_ready, tx_restart;
+
+    link_tx transmitter (
+      .clk_core, .rst_core,
+      .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
+      .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
+      .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]),
+      .in_service(in_service[k]), .tx_ready, .tx_restart,
+      .clk_tx, .rst_tx, .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
+      .stat_window(stat_window[k]), .stat_unit(stat_unit[k])
+    );
+
+    link_phy serializer (
+      .clk_tx, .eclk_tx, .rst_phy(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
+      .pad_clk(pad_clk[k]), .pad_frame(pad_frame[k]), .pad_data(pad_data[k])
+    );
+
+    link_monitor monitor (
+      .clk_core, .rst_core, .status(eng_status[k]), .enable(link_enable[k]),
+      .tx_ready, .tx_restart,
+      .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
+    );
+  end
+
+  assign tx0_clk   = pad_clk[0];
+  assign tx0_frame = pad_frame[0];
+  assign tx0_data  = pad_data[0];
+  assign tx1_clk   = pad_clk[1];
+  assign tx1_frame = pad_frame[1];
+  assign tx1_data  = pad_data[1];
+
+  // CREDIT PORT
+  logic rx_ready_status;
+
+  credit_port credits (
+    .clk_core, .rst_core, .rst_rx,
+    .unit_return_count, .cell_return_count, .unit_orphan_count, .charge_valid, .charge,
+    .free_slots, .rx_ready_core, .clear_done,
+    .crd_clk, .crd_cell, .crd_win, .rx_ready, .ready(rx_ready_status)
+  );
+
+  // STATISTICS
+  // Every producer in a domain drives its own bits of the domain's vector:
+  // link losses are 0x0113 and 0x0114, windows sent 0x010B and 0x010C,
+  // bytes sent 0x010D and 0x010E.
+  logic [31:0] stat_core, stat_tx;
+
+  assign stat_core = stat_ingress | (32'(link_loss[0]) << 'h13) | (32'(link_loss[1]) << 'h14);
+  assign stat_tx   = (32'(stat_window[0]) << 'h0B) | (32'(stat_window[1]) << 'h0C)
+                   | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E);
+
+  // REGISTERS
+  logic [3:0] qspi_io_in, qspi_io_out;
+  logic       qspi_io_enable;
+
+  reg_block registers (
+    .clk_reg, .rst_reg, .clk_core, .rst_core, .clk_rx, .clk_tx,
+    .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_enable, .irq_n,
+    .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
+    .event_valid, .event_word,
+    .stat_core, .stat_rx, .stat_tx,
+    .latency_valid(1'b0), .latency(16'd0),
+    .soft_reset, .link_enable,
+    .rx_trained, .rx_ready(rx_ready_status), .clear_done,
+    .link_in_service({in_service[1], in_service[0]}), .pll_lock,
+    .irq_cause({link_recovery[1], link_recovery[0], irq_rx_recovered, link_loss[1], link_loss[0], irq_rx_loss})
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : qspi_pads
+    BB pad (.I(qspi_io_out[i]), .T(!qspi_io_enable), .O(qspi_io_in[i]), .B(qspi_io[i]));
+  end
+
 endmodule
