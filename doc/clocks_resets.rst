@@ -1,0 +1,350 @@
+Clocks and resets
+=================
+
+The image runs in five clock domains. Four come from three PLLs fed by the
+25 MHz reference on ``ref_clk``, and the fifth is the forwarded ingress clock
+divided in bank 6. Each domain has one synchronous, active-high reset,
+``rst_<domain>``, produced by its own synchronizer in the clock and reset
+unit. Every signal that passes between domains goes through one of three
+named synchronizers (``cdc_sync``, ``cdc_pulse``, ``cdc_fifo``) or a protocol
+built on them, listed below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Settings
+   * - ``clk_core``
+     - 90 MHz
+     - core PLL, CLKOP
+     - CLKI_DIV 5, CLKFB_DIV 18, CLKOP_DIV 5: 5 MHz phase detector, 450 MHz VCO
+   * - ``clk_sram``
+     - 133.33 MHz
+     - SRAM PLL, CLKOP
+     - CLKI_DIV 3, CLKFB_DIV 16, CLKOP_DIV 3: 8.33 MHz phase detector, 400 MHz VCO
+   * - ``eclk_tx``
+     - 300 MHz
+     - egress PLL, CLKOP, through ECLKBRIDGECS and ECLKSYNCB
+     - CLKI_DIV 1, CLKFB_DIV 12, CLKOP_DIV 2: 25 MHz phase detector, 600 MHz VCO
+   * - ``clk_tx``
+     - 150 MHz
+     - CLKDIVF of ``eclk_tx``
+     - DIV 2.0
+   * - ``clk_reg``
+     - 50 MHz
+     - egress PLL, CLKOS
+     - CLKOS_DIV 12 of the same 600 MHz VCO
+   * - ``clk_rx``
+     - 125 MHz
+     - ``rx_clk`` (250 MHz, PCLKT6_0) through ECLKSYNCB and CLKDIVF in bank 6
+     - DIV 2.0, in the ingress receiver
+
+Every PLL uses CLKOP as its feedback path. The 400 MHz VCO of the SRAM PLL
+sits at the bottom of the device's VCO range (400 to 800 MHz). Should its
+lock prove marginal, a 666.67 MHz VCO with CLKOP_DIV 5 gives the same
+133.33 MHz and changes nothing else in the design.
+
+``ref_clk`` also clocks the start sequence of the egress edge clock. The
+credit port drives ``crd_clk`` at 45 MHz from ``clk_core`` in fabric, so it
+is a pin of the credit port and not a clock domain.
+
+The SRAM controllers capture read data on the falling edge of ``clk_sram``
+behind a fixed input delay, so the SRAM PLL has no phase-shifted output.
+
+Egress edge clock
+~~~~~~~~~~~~~~~~~
+
+Egress link 0 spans banks 2 and 3, so both links share one 300 MHz edge
+clock and one divided clock. The PLL output goes through ECLKBRIDGECS to one
+ECLKSYNCB, and nextpnr promotes ``eclk_tx`` to ECLK0 of both banks (its log
+reads ``Promoted 'eclk_tx' to bank 2 ECLK0`` and ``to bank 3 ECLK0``). One
+CLKDIVF makes ``clk_tx`` from the same edge clock, so every ODDRX2F of both
+links sees the same pair of clocks.
+
+After the egress PLL locks, the start sequence in ``ref_clk`` holds CLKDIVF
+in reset for 4 reference cycles and the edge clock stopped for 8, and lets
+the reset of ``clk_tx`` go 16 cycles after lock. The divider therefore
+leaves reset while the edge clock stands still, and the divided clock starts
+in a fixed phase to it.
+
+Placement
+~~~~~~~~~
+
+``ref_clk`` enters on LRC_GPLL0T_IN, the dedicated input of the lower right
+PLL. In a trial place and route of the top level, made while the lanes and
+the flow-state engine were still empty stand-ins, nextpnr put the core PLL in
+the lower left corner, the SRAM PLL in the lower right and the egress PLL in
+the upper right. The PLLs away from the reference pin take it from the
+primary clock network. The floorplan may fix the egress PLL in the lower
+right corner, nearest bank 3.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints file gives ``ref_clk`` (25 MHz) and ``rx_clk`` (250 MHz) as
+port frequencies, and ``clk_rx``, ``clk_core``, ``clk_sram``, ``eclk_tx``,
+``clk_tx`` and ``clk_reg`` as net frequencies. nextpnr derives the same PLL and
+divider outputs from the two ports, and the net lines state them once more
+in case a net is renamed.
+
+Resets
+------
+
+Every reset synchronizer asserts its reset at once, whether or not its clock
+runs, and releases it on the third rising edge of its clock after the request
+falls. Its flip-flops power up asserted, as the device's global reset leaves
+them, so every domain starts in reset. The requests follow the
+specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Requested by
+   * - ``rst_reg``
+     - ``reset_n`` low, any PLL out of lock
+   * - ``rst_core``, ``rst_sram``
+     - as ``rst_reg``, and ``CONTROL`` bit 1 (clk_core) or bit 2 (clk_sram)
+   * - ``rst_tx``
+     - as ``rst_core``, ``CONTROL`` bit 3, and the edge clock start sequence
+       until it is done
+   * - ``rst_rx``
+     - as ``rst_core``, ``CONTROL`` bit 0, and ``rx_hold`` from the ingress
+       clock monitor
+
+A reset of ``clk_core`` or ``clk_sram`` therefore resets every data-path
+domain, and neither touches ``clk_reg``. ``rst_rx`` stays asserted while the
+forwarded clock is stopped and is released on its third edge once the clock
+and ``rx_hold`` allow.
+
+The register side keeps its own reset in the other domains where it owns
+state there. The clk_core side of the event log, of the latency crossing and
+of the interrupt pulses, and the source side of the statistics in
+``clk_core``, ``clk_rx`` and ``clk_tx``, follow ``rst_reg`` through their own
+synchronizers. A reset of a data-path domain therefore loses no count and no
+logged event, and a ``clk_reg`` reset clears them all. The clk_core side of
+the ``FLOW_CMD`` handshake follows ``rst_core``, so a command is not offered to
+the ingress while it is in reset.
+
+``cdc_fifo`` empties itself when either side is reset. The side in reset
+raises a request, set asynchronously so that it is seen even while its own
+clock is stopped, and the other side answers with its pointers at zero. Both
+ports stay closed until requests and answers have fallen, and a side in reset
+never transfers.
+
+Register port timing
+--------------------
+
+The QSPI port samples ``qspi_sck``, ``qspi_cs_n`` and ``qspi_io`` in
+``clk_reg`` through one two-flop synchronizer, so a nibble is taken in the
+cycle that first sees SCK high, together with the data lines that the host
+changed 40 ns earlier. In a read, the device must change its output at most
+70 ns after the rising edge at which the host took the previous nibble
+(interface note, section QSPI protocol). Counted from that edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - input buffer, assumed
+     - 1 ns
+   * - first synchronizer stage, an edge that is missed by a marginal sample
+       is taken one clk_reg period later
+     - at most 20 ns
+   * - second synchronizer stage
+     - 20 ns
+   * - output register
+     - 20 ns
+   * - register to pin, LVCMOS25, assumed
+     - 6 ns
+   * - total
+     - 67 ns
+
+The unit testbench measures the part inside the design as 60 ns at the most,
+with SCK at random phases against ``clk_reg``, and checks that every nibble
+stands for 10 ns before the host samples it.
+
+Clock-domain crossings
+----------------------
+
+``cdc_sync`` is a chain of two flip-flops per bit. ``cdc_pulse`` is a
+four-phase handshake that merges source pulses closer than one round trip
+(about three cycles of each clock) into one. ``cdc_fifo`` is an asynchronous
+FIFO in LUT RAM with gray-coded pointers, two-flop synchronizers and the
+reset handshake above. A crossing whose data stands still until a
+synchronized flag announces it is bounded by that flag: the data must arrive
+within the flag's synchronizer, two destination periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Unit
+     - Method
+     - Bound
+   * - ``clk_rx``
+     - ``clk_core``
+     - cell descriptors
+     - ingress receiver
+     - ``cdc_fifo``, 32 entries
+     - gray pointers
+   * - ``clk_core``
+     - ``clk_rx``
+     - free slots
+     - ingress receiver
+     - ``cdc_fifo``, 16 entries
+     - gray pointers
+   * - ``clk_rx``
+     - ``clk_core``
+     - pool words
+     - page pool
+     - dual-clock DP16KD
+     - a slot is read only after its descriptor has crossed
+   * - ``clk_rx``
+     - ``clk_core``
+     - ``rx_trained``, clock monitor toggle
+     - ingress core
+     - ``cdc_sync``
+     - levels; the toggle changes every 16 ``clk_rx`` cycles
+   * - ``clk_rx``
+     - ``clk_core``
+     - ``rst_rx``
+     - credit port
+     - ``cdc_sync``
+     - level
+   * - ``clk_core``
+     - ``clk_sram``
+     - SRAM commands, write data
+     - SRAM controller
+     - ``cdc_fifo``, 16 entries each
+     - gray pointers
+   * - ``clk_sram``
+     - ``clk_core``
+     - read data, ``clear_done``
+     - SRAM controller
+     - ``cdc_fifo``, 16 entries; ``cdc_sync``
+     - gray pointers; level
+   * - ``clk_core``
+     - ``clk_tx``
+     - window FIFO
+     - link transmitter
+     - dual-clock RAM, gray write pointer through ``cdc_sync``
+     - an entry is read only after the pointer that covers it has crossed
+   * - ``clk_tx``
+     - ``clk_core``
+     - done pointer, ``tx_ready``, restart
+     - link transmitter
+     - gray pointer through ``cdc_sync``; ``cdc_sync``; ``cdc_pulse``
+     - one restart pulse per reset
+   * - ``clk_core``
+     - ``clk_tx``
+     - ``in_service``
+     - link transmitter
+     - ``cdc_sync``
+     - level
+   * - pins
+     - ``clk_core``
+     - ``eng_status``
+     - link monitor
+     - ``cdc_sync``
+     - 1 MHz square wave
+   * - pins
+     - ``clk_reg``
+     - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io``
+     - QSPI port
+     - one ``cdc_sync`` for all six lines
+     - SCK at most 12.5 MHz, so every level lasts two samples
+   * - ``clk_reg``
+     - ``clk_core``
+     - link enables
+     - register block
+     - ``cdc_sync``
+     - levels
+   * - ``clk_reg``
+     - ``clk_core``
+     - ``FLOW_CMD``
+     - register block
+     - four-phase handshake, command copied in ``clk_core``
+     - command stands still while the request is high
+   * - ``clk_core``
+     - ``clk_reg``
+     - events
+     - event log
+     - gray-pointer FIFO of 512 entries in one DP16KD
+     - gray pointers; an entry is read two cycles after the pointer covers it
+   * - ``clk_core``, ``clk_rx``, ``clk_tx``
+     - ``clk_reg``
+     - statistics pulse vectors
+     - statistics
+     - free-running 7-bit accumulators, snapshot to hold registers, toggle
+       handshake
+     - at most 91 pulses between snapshots at 150 MHz, fewer than 128
+   * - ``clk_core``
+     - ``clk_reg``
+     - latency samples
+     - register block
+     - ``cdc_fifo``, 4 entries, largest sample kept while it is full
+     - gray pointers
+   * - ``clk_core``
+     - ``clk_reg``
+     - interrupt causes, event loss
+     - register block
+     - ``cdc_pulse`` each
+     - causes close together merge into one interrupt
+   * - any
+     - every domain
+     - reset requests
+     - clock and reset unit
+     - ``reset_sync``
+     - asynchronous assertion, release on the third edge
+   * - egress PLL
+     - ``ref_clk``
+     - lock
+     - clock and reset unit
+     - ``cdc_sync``
+     - level
+
+nextpnr times paths inside one clock only and lists each pair of clocks with
+its largest delay. A gray pointer needs its bits to arrive within one
+destination period of each other, which the largest delay bounds from above.
+The register block, placed alone with every clock a third faster than its
+own, gives these figures for its crossings, each below one destination
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Largest delay
+     - One destination period
+   * - ``clk_core``
+     - ``clk_reg``
+     - 4.5 ns
+     - 14.9 ns
+   * - ``clk_rx``
+     - ``clk_reg``
+     - 4.1 ns
+     - 14.9 ns
+   * - ``clk_tx``
+     - ``clk_reg``
+     - 4.2 ns
+     - 14.9 ns
+   * - ``clk_reg``
+     - ``clk_core``
+     - 1.4 ns
+     - 8.3 ns
+   * - ``clk_reg``
+     - ``clk_rx``, ``clk_tx``
+     - 1.0 ns
+     - 5.0 ns
+
+The figures of the whole image come from its own place and route.

@@ -1,0 +1,150 @@
+// PLLs, egress edge clock and the reset tree of every clock domain.
+module clock_reset (
+  input  logic       ref_clk,        // 25 MHz
+  input  logic       reset_n,        // board reset, asynchronous
+  input  logic       clk_rx,         // from the ingress receiver
+  input  logic       rx_hold,        // clk_core, ingress clock monitor
+  input  logic [3:0] soft_reset,     // clk_reg, CONTROL bits: rx, core, sram, tx
+
+  output logic       clk_core,
+  output logic       clk_sram,
+  output logic       clk_reg,
+  output logic       clk_tx,
+  output logic       eclk_tx,
+
+  output logic       rst_rx,
+  output logic       rst_core,
+  output logic       rst_sram,
+  output logic       rst_tx,
+  output logic       rst_reg,
+  output logic [2:0] pll_lock        // core, sram, egress; asynchronous levels
+);
+
+  logic core_lock, sram_lock, egress_lock;
+
+  // Unused primitive outputs are left open on purpose.
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // CORE PLL
+  // 25 MHz / 5 x 18 x 5 gives a 450 MHz VCO and 90 MHz on CLKOP.
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV     (5),
+    .CLKFB_DIV    (18),
+    .CLKOP_DIV    (5),
+    .CLKOP_CPHASE (2),
+    .CLKOP_FPHASE (0),
+    .FEEDBK_PATH  ("CLKOP")
+  ) core_pll (
+    .CLKI(ref_clk), .CLKFB(clk_core), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_core), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(core_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // SRAM PLL
+  // 25 MHz / 3 x 16 x 3 gives a 400 MHz VCO and 133.33 MHz on CLKOP. The
+  // SRAM controllers capture read data on the falling edge of clk_sram
+  // behind their input delays, so no phase-shifted output is used.
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333333",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV     (3),
+    .CLKFB_DIV    (16),
+    .CLKOP_DIV    (3),
+    .CLKOP_CPHASE (1),
+    .CLKOP_FPHASE (0),
+    .FEEDBK_PATH  ("CLKOP")
+  ) sram_pll (
+    .CLKI(ref_clk), .CLKFB(clk_sram), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_sram), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(sram_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // EGRESS PLL
+  // 25 MHz x 12 x 2 gives a 600 MHz VCO, 300 MHz on CLKOP for the edge clock
+  // and 50 MHz on CLKOS for clk_reg.
+  logic egress_fast;
+
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "300", FREQUENCY_PIN_CLKOS = "50",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV     (1),
+    .CLKFB_DIV    (12),
+    .CLKOP_DIV    (2),
+    .CLKOP_CPHASE (1),
+    .CLKOP_FPHASE (0),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_DIV    (12),
+    .CLKOS_CPHASE (1),
+    .CLKOS_FPHASE (0),
+    .FEEDBK_PATH  ("CLKOP")
+  ) egress_pll (
+    .CLKI(ref_clk), .CLKFB(egress_fast), .RST(1'b0), .STDBY(1'b0),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(egress_fast), .CLKOS(clk_reg), .CLKOS2(), .CLKOS3(),
+    .LOCK(egress_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign pll_lock = {egress_lock, sram_lock, core_lock};
+
+  // EGRESS EDGE CLOCK
+  // Link 0 spans banks 2 and 3, so the 300 MHz clock goes through the bridge
+  // to the edge clocks of both banks, and one CLKDIVF gives clk_tx.
+  logic bridged, edge_stop, divider_reset;
+
+  // CLK1 is left open, because nextpnr cannot route a constant to it.
+  /* verilator lint_off PINMISSING */
+  ECLKBRIDGECS egress_bridge (.CLK0(egress_fast), .SEL(1'b0), .ECSOUT(bridged));
+  /* verilator lint_on PINMISSING */
+  ECLKSYNCB    egress_sync   (.ECLKI(bridged), .STOP(edge_stop), .ECLKO(eclk_tx));
+  CLKDIVF #(.DIV("2.0")) egress_divider (.CLKI(eclk_tx), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_tx));
+
+  // EDGE CLOCK START
+  // After the egress PLL locks, the divider leaves reset while the edge clock
+  // is stopped, and the edge clock starts afterwards, so clk_tx and every
+  // gearbox on eclk_tx start in the same phase. This runs on the reference
+  // clock because the clocks it controls are not running yet.
+  logic       egress_lock_ref;
+  logic [4:0] start_count;
+  logic       tx_clocks_ready;
+
+  cdc_sync egress_lock_sync (.clk(ref_clk), .d(egress_lock), .q(egress_lock_ref));
+
+  always_ff @(posedge ref_clk) begin
+    if (!egress_lock_ref)
+      start_count <= '0;
+    else if (!start_count[4])
+      start_count <= start_count + 5'd1;
+  end
+
+  assign divider_reset   = !egress_lock_ref || start_count < 5'd4;
+  assign edge_stop       = !egress_lock_ref || start_count < 5'd8;
+  assign tx_clocks_ready = start_count[4];
+
+  // RESET REQUESTS
+  // The board reset or any PLL out of lock resets every domain. clk_sram and
+  // clk_core reset each other and every data-path domain, the ingress clock
+  // monitor holds clk_rx, and clk_reg follows the board reset and locks only.
+  logic any_unlocked, core_request, rx_request, tx_request;
+
+  assign any_unlocked = !(core_lock && sram_lock && egress_lock);
+  assign core_request = !reset_n || any_unlocked || soft_reset[1] || soft_reset[2];
+  assign rx_request   = core_request || soft_reset[0] || rx_hold;
+  assign tx_request   = core_request || soft_reset[3] || !tx_clocks_ready;
+
+  // SYNCHRONIZERS
+  reset_sync reg_reset  (.clk(clk_reg),  .arst(!reset_n || any_unlocked), .rst(rst_reg));
+  reset_sync core_reset (.clk(clk_core), .arst(core_request),             .rst(rst_core));
+  reset_sync sram_reset (.clk(clk_sram), .arst(core_request),             .rst(rst_sram));
+  reset_sync tx_reset   (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx));
+  reset_sync rx_reset   (.clk(clk_rx),   .arst(rx_request),               .rst(rst_rx));
+
+endmodule

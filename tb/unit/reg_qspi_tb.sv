@@ -1,0 +1,497 @@
+// Testbench of the QSPI port and register block, driven by a QSPI host model.
+module reg_qspi_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int EVENT_SOURCES = 2;
+
+  // CLOCKS
+  logic clk_reg = 0, clk_core = 0, clk_rx = 0, clk_tx = 0;
+  always #10.0   clk_reg  = !clk_reg;
+  always #5.5556 clk_core = !clk_core;
+  always #4.0    clk_rx   = !clk_rx;
+  always #3.3333 clk_tx   = !clk_tx;
+
+  // DUT
+  logic        rst_reg = 1, rst_core = 1;
+  logic        qspi_sck = 0, qspi_cs_n = 1;
+  logic [3:0]  qspi_io_in, qspi_io_out;
+  logic        qspi_io_enable, irq_n;
+  logic        flow_cmd_valid, flow_cmd_ready = 0;
+  logic [16:0] flow_cmd_flow;
+  logic [1:0]  flow_cmd_op;
+  logic        event_valid [EVENT_SOURCES];
+  logic [31:0] event_word [EVENT_SOURCES];
+  logic [31:0] stat_core = 0, stat_rx = 0, stat_tx = 0;
+  logic        latency_valid = 0;
+  logic [15:0] latency = 0;
+  logic [3:0]  soft_reset;
+  logic [1:0]  link_enable;
+  logic        rx_trained = 0, rx_ready = 0, clear_done = 0;
+  logic [1:0]  link_in_service = 0;
+  logic [2:0]  pll_lock = 3'b111;
+  logic [5:0]  irq_cause = 0;
+
+  task automatic pulse_causes(input logic [5:0] causes);
+    @(negedge clk_core) irq_cause = causes;
+    @(negedge clk_core) irq_cause = 0;
+  endtask
+
+  reg_block #(.EVENT_SOURCES(EVENT_SOURCES), .RELEASE(32'h0000_0102)) dut (.*);
+
+  // PAD
+  // The bus is resolved here, and both ends driving at once is an error.
+  logic [3:0] host_io;
+  logic       host_drive = 0;
+  int         contention = 0;
+
+  assign qspi_io_in = host_drive ? host_io : (qspi_io_enable ? qspi_io_out : 4'hF);
+
+  always @(posedge clk_reg)
+    if (host_drive && qspi_io_enable)
+      contention++;
+
+  // RESULTS
+  int  passed = 0, failed = 0;
+  bit  fault_mode;
+
+  task automatic check(input bit condition, input string name);
+    if (condition)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %s at %t", name, $realtime);
+    end
+  endtask
+
+  // QSPI HOST
+  // Mode 0 at 12.5 MHz by default. The host changes its nibbles on the
+  // falling edge and samples on the rising edge. During the data phase of a
+  // read it checks that the device changed the lines at most 70 ns after the
+  // rising edge that took the previous nibble.
+  real     sck_half = 40.0;
+  realtime last_change = 0, last_rise = 0, slowest = 0;
+  int      late_changes = 0;
+
+  always @(qspi_io_out or qspi_io_enable) begin
+    last_change = $realtime;
+    if (qspi_io_enable && $realtime - last_rise > slowest)
+      slowest = $realtime - last_rise;
+  end
+
+  always @(posedge qspi_sck)
+    last_rise = $realtime;
+
+  task automatic sck_cycle();
+    #(sck_half) qspi_sck = 1;
+    #(sck_half) qspi_sck = 0;
+  endtask
+
+  task automatic send_nibbles(input logic [31:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--) begin
+      host_io = value[4 * i +: 4];
+      sck_cycle();
+    end
+  endtask
+
+  task automatic begin_transaction();
+    // CS# high for at least 100 ns, started at a random phase of clk_reg.
+    #(120.0 + real'($urandom_range(0, 1999)) / 100.0);
+    qspi_cs_n  = 0;
+    host_drive = 1;
+  endtask
+
+  task automatic end_transaction();
+    #(sck_half);
+    host_drive = 0;
+    qspi_cs_n  = 1;
+  endtask
+
+  task automatic qspi_write(input logic [15:0] address, input logic [31:0] value, input int stop_after = 14);
+    begin_transaction();
+    send_nibbles({24'd0, 8'h02}, stop_after < 2 ? stop_after : 2);
+    if (stop_after > 2)
+      send_nibbles({16'd0, address}, stop_after < 6 ? stop_after - 2 : 4);
+    if (stop_after > 6)
+      send_nibbles(value >> (4 * (14 - (stop_after < 14 ? stop_after : 14))), (stop_after < 14 ? stop_after : 14) - 6);
+    end_transaction();
+  endtask
+
+  task automatic qspi_read(input logic [15:0] address, output logic [31:0] value, input int stop_after = 8);
+    begin_transaction();
+    send_nibbles({24'd0, 8'h0B}, 2);
+    send_nibbles({16'd0, address}, 4);
+    host_drive = 0;
+    repeat (4) sck_cycle();
+    value = '0;
+    for (int i = 0; i < stop_after; i++) begin
+      #(sck_half);
+      if (!qspi_io_enable || $realtime - last_change < 10.0)
+        late_changes++;
+      value   = {value[27:0], qspi_io_in};
+      qspi_sck = 1;
+      #(sck_half) qspi_sck = 0;
+    end
+    end_transaction();
+  endtask
+
+  // A read that must return an exact value.
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    qspi_read(address, value);
+    check(value === expected, $sformatf("%s: read %h, expected %h", name, value, expected));
+  endtask
+
+  // FLOW COMMAND SINK
+  // ingress_core accepts after a random delay and the commands are logged.
+  int unsigned accepted_flows [$];
+  int unsigned accepted_ops [$];
+  int          ready_delay = 3;
+
+  always @(posedge clk_core) begin
+    if (flow_cmd_valid && flow_cmd_ready) begin
+      accepted_flows.push_back(32'(flow_cmd_flow));
+      accepted_ops.push_back(32'(flow_cmd_op));
+    end
+  end
+
+  initial forever begin
+    @(posedge clk_core);
+    if (flow_cmd_valid && !flow_cmd_ready) begin
+      repeat (ready_delay) @(posedge clk_core);
+      #0.5 flow_cmd_ready = 1;
+      @(posedge clk_core);
+      #0.5 flow_cmd_ready = 0;
+    end
+  end
+
+  // STATISTICS STIMULUS
+  // Each domain pulses bits 0 to 21 at random with a set density; 100 puts
+  // a pulse on every bit in every cycle. The counts are kept here.
+  int unsigned expected_count [22];
+  int          density [3] = '{0, 0, 0};
+
+  task automatic count_pulses(input logic [31:0] pulses);
+    for (int i = 0; i < 22; i++)
+      if (pulses[i])
+        expected_count[i]++;
+  endtask
+
+  function automatic logic [31:0] random_pulses(input int percent);
+    logic [31:0] value;
+    for (int i = 0; i < 32; i++)
+      value[i] = $urandom_range(99) < percent;
+    return value;
+  endfunction
+
+  always @(posedge clk_core) begin
+    stat_core <= random_pulses(density[0]);
+    count_pulses(stat_core);
+  end
+  always @(posedge clk_rx) begin
+    stat_rx <= random_pulses(density[1]);
+    count_pulses(stat_rx);
+  end
+  always @(posedge clk_tx) begin
+    stat_tx <= random_pulses(density[2]);
+    count_pulses(stat_tx);
+  end
+
+  task automatic stop_pulses_and_settle();
+    density = '{0, 0, 0};
+    #6000;
+  endtask
+
+  task automatic check_counters(input string name);
+    int bad;
+    bad = 0;
+    for (int i = 0; i < 22; i++) begin
+      logic [31:0] value;
+      qspi_read(16'h0100 + 16'(i), value);
+      if (value != expected_count[i]) begin
+        bad++;
+        $display("counter 0x%h read %0d, expected %0d", 16'h0100 + 16'(i), value, expected_count[i]);
+      end
+    end
+    check(bad == 0, name);
+  endtask
+
+  // EVENTS
+  int unsigned event_sent [EVENT_SOURCES];
+
+  initial
+    for (int s = 0; s < EVENT_SOURCES; s++) begin
+      event_valid[s] = 0;
+      event_word[s]  = 0;
+    end
+
+  // Sends count events on source s, one every gap cycles.
+  task automatic send_events(input int s, input int count, input int gap);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk_core);
+      event_valid[s] = 1;
+      event_word[s]  = {1'b1, 4'(s + 1), 27'(event_sent[s])};
+      event_sent[s]++;
+      @(negedge clk_core);
+      event_valid[s] = 0;
+      repeat (gap - 1) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic reset_register_domain();
+    @(negedge clk_reg) rst_reg = 1;
+    repeat (5) @(negedge clk_reg);
+    rst_reg = 0;
+    for (int i = 0; i < 22; i++)
+      expected_count[i] = 0;
+    for (int s = 0; s < EVENT_SOURCES; s++)
+      event_sent[s] = 0;
+  endtask
+
+  // FAULT INJECTION
+  // Holds one data line of the device low during one read.
+  task automatic inject_fault();
+    force dut.qspi_io_out[1] = 1'b0;
+  endtask
+
+  initial begin
+    logic [31:0] value;
+
+    fault_mode = $test$plusargs("fault");
+
+    // RESET
+    // A transaction that starts while clk_reg is in reset is ignored, also
+    // after the reset ends.
+    #100;
+    fork
+      qspi_write(16'h0005, 32'hFF);
+      begin
+        #300;
+        @(negedge clk_reg) rst_reg = 0;
+      end
+    join
+    @(negedge clk_core) rst_core = 0;
+    #2000;
+    expect_read(16'h0005, 32'h0, "write begun in reset is ignored");
+
+    // IDENTIFICATION AND CONTROL
+    expect_read(16'h0000, 32'h4E52_4D31, "ID");
+    if (fault_mode) begin
+      inject_fault();
+      expect_read(16'h0000, 32'h4E52_4D31, "ID with a stuck data line");
+      release dut.qspi_io_out[1];
+    end
+    expect_read(16'h0001, 32'h0000_0102, "VERSION");
+    expect_read(16'h0002, 32'h0000_0300, "CONTROL after reset");
+    expect_read(16'h0007, 32'h0, "unlisted address reads zero");
+    expect_read(16'h0117, 32'h0, "statistics address without counter reads zero");
+    qspi_write(16'h0002, 32'h0000_0105);
+    expect_read(16'h0002, 32'h0000_0105, "CONTROL written");
+    check(soft_reset == 4'b0101, "soft reset bits reach their port");
+    #200;
+    check(link_enable == 2'b01, "link enable reaches clk_core");
+    qspi_write(16'h0002, 32'h0000_0300);
+    check(soft_reset == 4'b0000, "soft reset bits written back to zero");
+
+    // SHORT TRANSACTIONS
+    for (int stop = 1; stop < 14; stop++)
+      qspi_write(16'h0005, 32'h0000_00AA, stop);
+    expect_read(16'h0005, 32'h0, "writes cut short are not applied");
+    qspi_write(16'h0005, 32'h0000_00A5);
+    expect_read(16'h0005, 32'h0000_00A5, "IRQ_ENABLE written");
+    begin
+      logic [31:0] partial;
+      qspi_read(16'h0005, partial, 3);
+      check(partial == 32'h0, "read cut short returns its first nibbles");
+    end
+    begin_transaction();
+    send_nibbles(32'h0000_0003, 2);
+    send_nibbles(32'h0000_0005, 4);
+    send_nibbles(32'h0, 8);
+    end_transaction();
+    expect_read(16'h0005, 32'h0000_00A5, "unknown command is ignored");
+    qspi_write(16'h0005, 32'h0);
+
+    // SCK ASYNCHRONOUS TO clk_reg, FROM 12.5 MHz DOWN
+    for (int i = 0; i < 20; i++) begin
+      sck_half = 40.0 + real'($urandom_range(0, 3000)) / 100.0;
+      qspi_write(16'h0005, 32'(i * 7 + 1));
+      expect_read(16'h0005, 32'(i * 7 + 1), $sformatf("write and read with SCK half period %0.2f ns", sck_half));
+    end
+    sck_half = 40.0;
+    qspi_write(16'h0005, 32'h0);
+
+    // STATUS
+    rx_trained = 1; rx_ready = 1; clear_done = 1; link_in_service = 2'b11; pll_lock = 3'b101;
+    #200;
+    expect_read(16'h0003, 32'h0000_0537, "STATUS");
+    pll_lock = 3'b111;
+
+    // INTERRUPTS
+    pulse_causes(6'b111000);
+    #300;
+    expect_read(16'h0004, 32'h0000_00E0, "recoveries set IRQ_STATUS");
+    check(irq_n, "irq_n high while nothing is enabled");
+    qspi_write(16'h0005, 32'h0000_00FF);
+    #100;
+    check(!irq_n, "irq_n low for an enabled cause");
+    qspi_write(16'h0004, 32'h0000_00E0);
+    #100;
+    expect_read(16'h0004, 32'h0, "IRQ_STATUS cleared by writing ones");
+    check(irq_n, "irq_n released");
+    pulse_causes(6'b000101);
+    #300;
+    expect_read(16'h0004, 32'h0000_0014, "ingress loss and link 1 loss");
+    pulse_causes(6'b000010);
+    pulse_causes(6'b000010);
+    #300;
+    expect_read(16'h0004, 32'h0000_001C, "link 0 loss, pulses in a row");
+    qspi_write(16'h0004, 32'h0000_00FF);
+    qspi_write(16'h0005, 32'h0);
+
+    // FLOW COMMANDS
+    ready_delay = 3;
+    qspi_write(16'h0010, 32'h0004_1234);      // invalidate flow 0x1234
+    qspi_write(16'h0010, 32'h0008_0003);      // mode normal, flow 3
+    #1000;
+    ready_delay = 400;
+    qspi_write(16'h0010, 32'h0005_FFFF);      // invalidate flow 0x1FFFF, slow accept
+    qspi_write(16'h0010, 32'h0004_0001);      // while busy: ignored
+    expect_read(16'h0011, 32'h1, "FLOW_CMD_STATUS busy");
+    #6000;
+    expect_read(16'h0011, 32'h0, "FLOW_CMD_STATUS idle");
+    ready_delay = 1;
+    qspi_write(16'h0010, 32'h000C_0007);      // bypass, reserved: ignored
+    qspi_write(16'h0010, 32'h0000_0007);      // no command: ignored
+    #500;
+    check(accepted_flows.size() == 3 && accepted_flows[0] == 'h1234 && accepted_ops[0] == 1
+          && accepted_flows[1] == 3 && accepted_ops[1] == 2 && accepted_flows[2] == 'h1FFFF,
+          $sformatf("flow commands delivered in order (%0d)", accepted_flows.size()));
+    expected_count[21] += 3;
+    expect_read(16'h0115, 32'd3, "ignored FLOW_CMD writes counted");
+    expected_count[21] -= 3;
+
+    // STATISTICS
+    reset_register_domain();
+    #2000;
+    check_counters("counters clear after a clk_reg reset");
+    density = '{20, 35, 50};
+    #20000;
+    stop_pulses_and_settle();
+    check_counters("counters at random densities");
+    density = '{100, 100, 100};
+    #20000;
+    stop_pulses_and_settle();
+    check_counters("counters with every bit pulsing every cycle");
+    density = '{100, 100, 100};
+    fork
+      for (int i = 0; i < 6; i++) begin
+        qspi_read(16'h0100 + 16'(i), value);
+      end
+      #30000;
+    join
+    stop_pulses_and_settle();
+    check_counters("counters with host reads during full-rate pulses");
+
+    // LATENCY MAXIMUM
+    begin
+      int largest;
+      largest = 0;
+      for (int i = 0; i < 50; i++) begin
+        @(negedge clk_core);
+        latency_valid = 1;
+        latency       = 16'($urandom_range(100, 4000));
+        if (int'(latency) > largest)
+          largest = int'(latency);
+        @(negedge clk_core);
+        latency_valid = 0;
+      end
+      #1000;
+      expect_read(16'h0116, 32'(largest), "latency maximum");
+      expect_read(16'h0116, 32'h0, "latency maximum cleared by the read");
+      @(negedge clk_core);
+      latency_valid = 1;
+      latency       = 16'd77;
+      @(negedge clk_core);
+      latency_valid = 0;
+      #1000;
+      qspi_read(16'h0116, value, 5);
+      expect_read(16'h0116, 32'd77, "latency read cut short does not clear");
+    end
+
+    // EVENT LOG
+    reset_register_domain();
+    #2000;
+    expect_read(16'h0020, 32'd0, "event log empty after reset");
+    send_events(0, 5, 1);
+    send_events(1, 4, 3);
+    #500;
+    expect_read(16'h0020, 32'd9, "EVENT_COUNT");
+    expect_read(16'h0004, 32'h1, "log not empty raises IRQ bit 0");
+    qspi_read(16'h0021, value, 6);
+    expect_read(16'h0020, 32'd9, "EVENT_POP cut short does not pop");
+    for (int i = 0; i < 5; i++)
+      expect_read(16'h0021, {1'b1, 4'd1, 27'(i)}, $sformatf("event %0d of source 0", i));
+    for (int i = 0; i < 4; i++)
+      expect_read(16'h0021, {1'b1, 4'd2, 27'(i)}, $sformatf("event %0d of source 1", i));
+    expect_read(16'h0021, 32'h0, "EVENT_POP of an empty log");
+    qspi_write(16'h0004, 32'hFF);
+    expect_read(16'h0004, 32'h0, "IRQ bit 0 clears once the log is empty");
+
+    // OVERFLOW
+    send_events(0, 600, 1);
+    #6000;
+    expect_read(16'h0020, 32'd512, "log holds 512 entries");
+    expect_read(16'h0022, 32'd88, "EVENT_LOST counts the rest");
+    expect_read(16'h0022, 32'd0, "EVENT_LOST cleared by the read");
+    expect_read(16'h0004, 32'h3, "overflow raises IRQ bit 1");
+    for (int i = 0; i < 512; i++) begin
+      qspi_read(16'h0021, value);
+      if (value != {1'b1, 4'd1, 27'(5 + i)}) begin
+        check(0, $sformatf("overflowed log entry %0d reads %h", i, value));
+        break;
+      end
+    end
+    expect_read(16'h0020, 32'd0, "overflowed log drained in order");
+
+    // BOTH SOURCES AT FULL RATE
+    fork
+      send_events(0, 300, 1);
+      send_events(1, 300, 1);
+    join
+    #6000;
+    begin
+      logic [31:0] stored, lost;
+      int          next [EVENT_SOURCES];
+      int          disorder;
+      qspi_read(16'h0020, stored);
+      qspi_read(16'h0022, lost);
+      check(stored + lost == 600, $sformatf("stored %0d and lost %0d add up", stored, lost));
+      next = '{605, 4};
+      disorder = 0;
+      for (int i = 0; i < int'(stored); i++) begin
+        int s;
+        qspi_read(16'h0021, value);
+        s = int'(value[30:27]) - 1;
+        if (s < 0 || s >= EVENT_SOURCES || int'(value[26:0]) < next[s])
+          disorder++;
+        else
+          next[s] = int'(value[26:0]) + 1;
+      end
+      check(disorder == 0, "events of each source stay in order");
+    end
+
+    check(contention == 0, $sformatf("no bus contention (%0d cycles)", contention));
+    check(late_changes == 0, $sformatf("read data valid 10 ns before every sample (%0d late)", late_changes));
+    // Three clk_reg periods after the edge at the pin, before any I/O delay.
+    $display("slowest change of read data after its SCK edge: %0.1f ns", slowest);
+    check(slowest <= 61.0, $sformatf("read data changes at most 61 ns after the edge (%0.1f ns)", slowest));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "reg_qspi_tb failed");
+    $finish;
+  end
+
+endmodule

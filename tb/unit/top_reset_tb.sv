@@ -1,0 +1,161 @@
+// Testbench of the clock and reset unit: frequencies, reset tree and sequencing.
+module top_reset_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic       ref_clk = 0, ref_run = 1, reset_n = 0, clk_rx = 0, rx_run = 0, rx_hold = 0;
+  logic [3:0] soft_reset = 0;
+  logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
+  logic [2:0] pll_lock;
+  logic       rst_rx, rst_core, rst_sram, rst_tx, rst_reg;
+  bit         fault_mode;
+
+  clock_reset dut (.*);
+
+  always #20 if (ref_run) ref_clk = !ref_clk;
+  always #4  if (rx_run) clk_rx = !clk_rx;
+
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %s at %t", name, $realtime);
+    end
+  endtask
+
+  function automatic bit near(input real value, input real target, input real tolerance);
+    return value > target - tolerance && value < target + tolerance;
+  endfunction
+
+  task automatic period_of(ref logic clock, output real period);
+    realtime first;
+    @(posedge clock) first = $realtime;
+    repeat (40) @(posedge clock);
+    period = ($realtime - first) / 40;
+  endtask
+
+  // SYNCHRONOUS RELEASE
+  // Every reset must fall just after a rising edge of its own clock.
+  realtime edge_core, edge_sram, edge_reg, edge_tx, edge_rx;
+  int      async_releases = 0;
+
+  always @(posedge clk_core) edge_core = $realtime;
+  always @(posedge clk_sram) edge_sram = $realtime;
+  always @(posedge clk_reg)  edge_reg  = $realtime;
+  always @(posedge clk_tx)   edge_tx   = $realtime;
+  always @(posedge clk_rx)   edge_rx   = $realtime;
+
+  always @(negedge rst_core) if ($realtime != edge_core) async_releases++;
+  always @(negedge rst_sram) if ($realtime != edge_sram) async_releases++;
+  always @(negedge rst_reg)  if ($realtime != edge_reg)  async_releases++;
+  always @(negedge rst_tx)   if ($realtime != edge_tx)   async_releases++;
+  always @(negedge rst_rx)   if ($realtime != edge_rx)   async_releases++;
+
+  // RESET STATE
+  // Expected pattern of {rx, core, sram, tx, reg} in reset.
+  task automatic expect_resets(input logic [4:0] pattern, input string name);
+    logic [4:0] seen;
+    #2000;
+    if (fault_mode && name == "tx alone")
+      seen = {rst_rx, rst_core, rst_sram, 1'b0, rst_reg};
+    else
+      seen = {rst_rx, rst_core, rst_sram, rst_tx, rst_reg};
+    check(seen == pattern, $sformatf("%s: resets %b, expected %b", name, seen, pattern));
+  endtask
+
+  task automatic release_all();
+    soft_reset = 0;
+    rx_hold    = 0;
+    #3000;
+  endtask
+
+  initial begin
+    real period;
+
+    fault_mode = $test$plusargs("fault");
+
+    // POWER-UP
+    #500;
+    check(rst_rx && rst_core && rst_sram && rst_tx && rst_reg, "every domain in reset while reset_n is low");
+    reset_n = 1;
+    wait (pll_lock == 3'b111);
+    #2000;
+    check(rst_rx && !rst_core && !rst_sram && !rst_tx && !rst_reg,
+          "every domain leaves reset after lock, clk_rx waits for its clock");
+    rx_run = 1;
+    #200;
+    check(!rst_rx, "clk_rx leaves reset once its clock runs");
+
+    // FREQUENCIES AND PHASES
+    period_of(clk_core, period);
+    check(near(period, 1000.0 / 90.0, 0.01), $sformatf("clk_core at 90 MHz (%0.4f ns)", period));
+    period_of(clk_sram, period);
+    check(near(period, 7.5, 0.01), $sformatf("clk_sram at 133.33 MHz (%0.4f ns)", period));
+    period_of(clk_reg, period);
+    check(near(period, 20.0, 0.01), $sformatf("clk_reg at 50 MHz (%0.4f ns)", period));
+    period_of(clk_tx, period);
+    check(near(period, 1000.0 / 150.0, 0.01), $sformatf("clk_tx at 150 MHz (%0.4f ns)", period));
+    period_of(eclk_tx, period);
+    check(near(period, 1000.0 / 300.0, 0.01), $sformatf("eclk_tx at 300 MHz (%0.4f ns)", period));
+    @(posedge clk_tx);
+    check(eclk_tx, "clk_tx rises with eclk_tx");
+
+    // EACH RESET ALONE
+    soft_reset = 4'b0001;
+    expect_resets(5'b10000, "rx alone");
+    release_all();
+    soft_reset = 4'b0010;
+    expect_resets(5'b11110, "core resets every data-path domain");
+    release_all();
+    soft_reset = 4'b0100;
+    expect_resets(5'b11110, "sram resets core and every data-path domain");
+    release_all();
+    soft_reset = 4'b1000;
+    expect_resets(5'b00010, "tx alone");
+    release_all();
+    rx_hold = 1;
+    expect_resets(5'b10000, "rx_hold holds clk_rx");
+    release_all();
+    expect_resets(5'b00000, "all released");
+
+    // CLOCK LOSS OF THE INGRESS
+    rx_hold = 1;
+    #100;
+    rx_run = 0;
+    #2000;
+    check(rst_rx, "clk_rx held while its clock is stopped");
+    rx_hold = 0;
+    #2000;
+    check(rst_rx, "clk_rx stays in reset until its clock returns");
+    rx_run = 1;
+    #200;
+    check(!rst_rx, "clk_rx released when its clock returns");
+
+    // BOARD RESET AND LOCK LOSS
+    reset_n = 0;
+    #100;
+    check(rst_rx && rst_core && rst_sram && rst_tx && rst_reg, "reset_n resets every domain at once");
+    reset_n = 1;
+    #3000;
+    expect_resets(5'b00000, "released after reset_n");
+    ref_run = 0;
+    #2000;
+    check(pll_lock == 3'b000 && rst_core && rst_sram && rst_reg, "lock loss resets every domain");
+    ref_run = 1;
+    wait (pll_lock == 3'b111);
+    #3000;
+    expect_resets(5'b00000, "released after relock");
+
+    check(async_releases == 0, $sformatf("every reset released on its own clock (%0d not)", async_releases));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "top_reset_tb failed");
+    $finish;
+  end
+
+endmodule
