@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 BUILD ?= build
 PYTHON ?= python3
 
