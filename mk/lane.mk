@@ -1,0 +1,71 @@
+LANE_BUILD = $(BUILD)/lane
+LANE_RTL = rtl/normalizer_pkg.sv $(sort $(wildcard rtl/lane*.sv)) $(sort $(wildcard rtl/fse_*.sv)) \
+  $(wildcard rtl/flow_state_engine.sv)
+LANE_TOPS = $(notdir $(basename $(wildcard rtl/lane.sv rtl/flow_state_engine.sv)))
+LANE_UNIT_TBS = $(notdir $(basename $(sort $(wildcard tb/unit/lane_*_tb.sv tb/unit/fse_*_tb.sv))))
+LANE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -j 4
+NEXTPNR_OOC = nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static
+
+.PHONY: lane-lint lane-test lane-synth lane-ooc
+
+# LINT
+# The package holds the sizes of every unit, and each unit uses only some,
+# so unused package parameters are waived.
+$(LANE_BUILD)/lint.vlt:
+	@mkdir -p $(LANE_BUILD)
+	printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*normalizer_pkg.sv"\n' > $@
+
+lane-lint: $(LANE_BUILD)/lint.vlt
+	test -n "$(LANE_TOPS)"
+	for top in $(LANE_TOPS) $(notdir $(basename $(wildcard rtl/lane_*.sv rtl/fse_*.sv))); do \
+	  verilator --lint-only -Wall --top-module $$top $(LANE_BUILD)/lint.vlt $(LANE_RTL) rtl/page_pool.sv || exit 1; \
+	done
+
+# UNIT TESTBENCHES
+# Every bench runs once as it is and once with +fault=1, where it must fail.
+$(LANE_BUILD)/%_tb: tb/unit/%_tb.sv $(LANE_RTL) rtl/page_pool.sv
+	@mkdir -p $(LANE_BUILD)/obj_$*
+	$(LANE_VERILATOR) --top-module $*_tb -Mdir $(LANE_BUILD)/obj_$* -o ../$*_tb \
+	  $(LANE_RTL) rtl/page_pool.sv $< > $(LANE_BUILD)/$*_build.log 2>&1 \
+	  || (tail -30 $(LANE_BUILD)/$*_build.log; exit 1)
+
+lane-test: $(addprefix $(LANE_BUILD)/,$(LANE_UNIT_TBS))
+	@for tb in $(LANE_UNIT_TBS); do \
+	  echo "== $$tb"; \
+	  timeout 900 $(LANE_BUILD)/$$tb > $(LANE_BUILD)/$$tb.log 2>&1; status=$$?; \
+	  tail -1 $(LANE_BUILD)/$$tb.log | grep -v '^-' ; grep -E '^[0-9]+ passed, [0-9]+ failed' $(LANE_BUILD)/$$tb.log; \
+	  if [ $$status -ne 0 ]; then echo "$$tb failed"; exit 1; fi; \
+	  timeout 900 $(LANE_BUILD)/$$tb +fault=1 > $(LANE_BUILD)/$$tb.fault.log 2>&1 \
+	    && { echo "$$tb: the planted fault was not caught"; exit 1; }; \
+	  echo "$$tb: planted fault caught"; \
+	done
+
+# OUT-OF-CONTEXT SYNTHESIS AND TIMING
+# Each unit alone against clk_core a third above its 90 MHz.
+$(LANE_BUILD)/ooc/clocks.py:
+	@mkdir -p $(dir $@)
+	echo 'ctx.addClock("clk_core", 120)' > $@
+
+$(LANE_BUILD)/ooc/%.json: $(LANE_RTL)
+	@mkdir -p $(LANE_BUILD)/ooc
+	yosys -q -l $(LANE_BUILD)/ooc/$*_yosys.log \
+	  -p "read_slang $(LANE_RTL) --top $*" \
+	  -p "synth_ecp5 -top $* -nowidelut -json $@" \
+	  -p "tee -o $(LANE_BUILD)/ooc/$*_stat.txt stat"
+
+lane-synth: $(addprefix $(LANE_BUILD)/ooc/,$(addsuffix .json,$(LANE_TOPS)))
+
+$(LANE_BUILD)/ooc/%.log: $(LANE_BUILD)/ooc/%.json $(LANE_BUILD)/ooc/clocks.py
+	$(NEXTPNR_OOC) --pre-pack $(LANE_BUILD)/ooc/clocks.py --json $< \
+	  --report $(LANE_BUILD)/ooc/$*_report.json --log $@.tmp > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Max frequency' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+lane-ooc: $(addprefix $(LANE_BUILD)/ooc/,$(addsuffix .log,$(LANE_TOPS)))
+	@for top in $(LANE_TOPS); do \
+	  echo "== $$top"; \
+	  grep -E 'Max frequency' $(LANE_BUILD)/ooc/$$top.log | tail -1; \
+	  grep -E 'TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:' $(LANE_BUILD)/ooc/$$top.log; \
+	done
+
+CI_TARGETS += lane-lint lane-test

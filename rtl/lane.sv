@@ -1,0 +1,693 @@
+// Rotator-merger lane: queue, context prefetch and forwarding, window merge and output buffer.
+module lane
+  import normalizer_pkg::*;
+#(
+  parameter int LANE              = 0,
+  parameter int POOL_READ_LATENCY = 2
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core,
+
+  // QUEUE AND SLOTS FROM INGRESS
+  input  lane_entry_t            entry,
+  input  logic                   entry_valid,
+  output logic                   entry_ready,
+  input  logic [SLOT_W-1:0]      slot,
+  input  logic                   slot_valid,
+  output logic                   slot_ready,
+  output logic                   slot_free_valid,
+  output logic [SLOT_W-1:0]      slot_free,
+  input  logic                   slot_free_ready,
+
+  // POOL READ
+  input  logic [1:0]             pool_phase,
+  output logic [7:0]             rd_en,
+  output logic [POOL_ADDR_W-1:0] rd_addr [PAIRS_PER_GROUP],
+  input  logic [71:0]            rd_data [PAIRS_PER_GROUP],
+  input  logic [7:0]             rd_valid,
+
+  // EGRESS
+  output ready_window_t          head,
+  output logic                   head_valid,
+  input  logic                   grant,
+  output logic [127:0]           beat_data,
+  output logic                   beat_valid,
+  output logic                   beat_last,
+  output logic [3:0]             beat_bytes_m1,
+  input  logic                   beat_ready,
+
+  // FLOW-STATE ENGINE
+  input  logic [15:0]            stamp_now,          // common free-running cycle count
+  output logic                   request_valid,
+  input  logic                   request_ready,
+  output logic                   request_write,      // write-back, else fetch
+  output logic [FLOW_W-1:0]      request_flow,
+  output logic [15:0]            request_stamp,
+  output logic [1:0]             request_tag,        // fetch: context slot to answer into
+  output logic [127:0]           request_state,      // write-back: state words 0 to 3
+  output logic                   wb_data_valid,      // four tail beats after a write-back
+  output logic [127:0]           wb_data,
+  input  logic                   response_valid,     // four tail beats, state with the last
+  input  logic [1:0]             response_tag,
+  input  logic [1:0]             response_beat,
+  input  logic [127:0]           response_data,
+  input  logic [127:0]           response_state
+);
+
+  // CONTEXT
+  typedef struct packed {
+    logic [31:0] wseq;
+    logic [6:0]  tail_len;
+    logic        tail_valid;
+    logic        disc;
+    logic [1:0]  mode;
+    logic [31:0] windows;
+    logic [31:0] bytes64;       // payload bytes sent, in units of 64
+  } context_t;
+
+  function automatic context_t from_words(input logic [127:0] words);
+    context_t     c;
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_word1_t w1;                       // the zero fields are not read
+    /* verilator lint_on UNUSEDSIGNAL */
+    w1           = words[95:64];
+    c.wseq       = words[127:96];
+    c.tail_len   = w1.tail_len;
+    c.tail_valid = w1.tail_valid;
+    c.disc       = w1.disc;
+    c.mode       = w1.mode;
+    c.windows    = words[63:32];
+    c.bytes64    = words[31:0];
+    return c;
+  endfunction
+
+  function automatic logic [127:0] to_words(input context_t c);
+    state_word1_t w1;
+    w1            = '0;
+    w1.tail_len   = c.tail_len;
+    w1.tail_valid = c.tail_valid;
+    w1.disc       = c.disc;
+    w1.mode       = c.mode;
+    return {c.wseq, w1, c.windows, c.bytes64};
+  endfunction
+
+  typedef enum logic [1:0] {
+    SOURCE_NONE     = 2'd0,
+    SOURCE_FETCHING = 2'd1,
+    SOURCE_FETCHED  = 2'd2
+  } source_t;
+
+  // Positions in age order; relation bits of a queued item are indexed by
+  // the position of the older item they compare with.
+  localparam int POS_W  = 0;          // write-back register
+  localparam int POS_C  = 1;          // item in progress
+  localparam int POS_Q0 = 2;
+  localparam int POS_Q1 = 3;
+  localparam int POS_R  = 4;          // youngest queued item, not yet in the prefetch window
+  localparam int POSITIONS = 5;
+
+  typedef struct packed {
+    lane_entry_t entry;
+    logic [15:0] stamp;
+  } queued_t;
+
+  // ENTRY FIFO
+  localparam int FIFO_LOG2 = 4;
+
+  logic [FIFO_LOG2:0]   length_in, length_out;
+  queued_t              fifo [2**FIFO_LOG2];
+  logic [FIFO_LOG2:0]   fifo_in, fifo_out;
+  logic                 fifo_pop, fifo_empty;
+  queued_t              fifo_head;
+
+  // The window sizes wait in a FIFO of their own until the pool reader
+  // takes them, which can be after the entries have left theirs.
+  assign entry_ready = (fifo_in - fifo_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
+                       && (length_in - length_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2) && !rst_core;
+  assign fifo_empty  = fifo_in == fifo_out;
+  assign fifo_head   = fifo[fifo_out[FIFO_LOG2-1:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (entry_valid && entry_ready)
+      fifo[fifo_in[FIFO_LOG2-1:0]] <= '{entry: entry, stamp: stamp_now};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      fifo_in  <= '0;
+      fifo_out <= '0;
+    end else begin
+      if (entry_valid && entry_ready)
+        fifo_in <= fifo_in + 1'b1;
+      if (fifo_pop)
+        fifo_out <= fifo_out + 1'b1;
+    end
+  end
+
+  // Window sizes for the pool reader, in queue order
+  logic [10:0]          length_fifo [2**FIFO_LOG2];
+  logic                 length_take;
+
+  always_ff @(posedge clk_core) begin
+    if (entry_valid && entry_ready && entry.kind == ENTRY_WINDOW)
+      length_fifo[length_in[FIFO_LOG2-1:0]] <= entry.payload_len;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      length_in  <= '0;
+      length_out <= '0;
+    end else begin
+      if (entry_valid && entry_ready && entry.kind == ENTRY_WINDOW)
+        length_in <= length_in + 1'b1;
+      if (length_take && length_in != length_out)
+        length_out <= length_out + 1'b1;
+    end
+  end
+
+  // QUEUE, ITEM IN PROGRESS AND WRITE-BACK REGISTER
+  logic                 q_valid  [POS_Q0:POS_R];
+  queued_t              q_item   [POS_Q0:POS_R];
+  source_t              q_source [POS_Q0:POS_R];
+  logic [1:0]           q_tag    [POS_Q0:POS_R];
+  context_t             q_context[POS_Q0:POS_R];
+  logic [POSITIONS-1:0] q_match  [POS_Q0:POS_R];   // same flow as the older item at that position
+
+  logic                 c_valid, c_done, c_has_tail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_entry_t          c_entry;                   // window fields went to the merger at start
+  /* verilator lint_on UNUSEDSIGNAL */
+  context_t             c_context, c_result;
+  logic [2:0]           c_tail_slot, c_new_slot;
+  logic                 c_keeps_tail;              // a mode write that changes nothing
+
+  logic                 w_valid, w_request, w_has_tail;
+  logic [FLOW_W-1:0]    w_flow;
+  context_t             w_context;
+  logic [2:0]           w_tail_slot;
+
+  // EVENTS OF THE CYCLE
+  logic send, finish, start, start_forward, prefetch_q0, prefetch_q1, push_fetch;
+  logic move_q1, move_r, load_r;
+  logic request_room, merge_ready, new_slot_free, fetch_slot_free;
+  logic [1:0] new_slot_pick, fetch_slot_pick;
+
+  // Write-back leaves the register: as a request, or silently when it
+  // changed nothing.
+  assign send   = w_valid && (!w_request || request_room);
+  assign finish = c_valid && c_done && (!w_valid || send);
+
+  assign start_forward = w_valid && q_match[POS_Q0][POS_W];
+  assign start = q_valid[POS_Q0] && !c_valid
+                 && (start_forward || q_source[POS_Q0] == SOURCE_FETCHED)
+                 && (q_item[POS_Q0].entry.kind != ENTRY_WINDOW || (merge_ready && new_slot_free));
+
+  // Prefetch of the two oldest queued items with no older item of their
+  // flow in the lane; one request enters the request queue per cycle.
+  assign prefetch_q0 = q_valid[POS_Q0] && q_source[POS_Q0] == SOURCE_NONE
+                       && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C];
+  assign prefetch_q1 = q_valid[POS_Q1] && q_source[POS_Q1] == SOURCE_NONE
+                       && !q_match[POS_Q1][POS_W] && !q_match[POS_Q1][POS_C] && !q_match[POS_Q1][POS_Q0];
+  assign push_fetch  = (prefetch_q0 || prefetch_q1) && request_room && fetch_slot_free
+                       && !(send && w_request);
+
+  // Queue moves: an item moves up when the place ahead is free or freed.
+  assign move_q1 = q_valid[POS_Q1] && (!q_valid[POS_Q0] || start);
+  assign move_r  = q_valid[POS_R] && (!q_valid[POS_Q1] || move_q1);
+  assign load_r  = !fifo_empty && (!q_valid[POS_R] || move_r);
+  assign fifo_pop = load_r;
+
+  // Destination of the item at each position after this cycle
+  logic [POSITIONS-1:0] dest [POSITIONS];
+  logic [POSITIONS-1:0] alive;
+
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++)
+      dest[p] = '0;
+    dest[POS_W][POS_W]    = !send;
+    dest[POS_C][POS_W]    = finish;
+    dest[POS_C][POS_C]    = !finish;
+    dest[POS_Q0][POS_C]   = start;
+    dest[POS_Q0][POS_Q0]  = !start;
+    dest[POS_Q1][POS_Q0]  = move_q1;
+    dest[POS_Q1][POS_Q1]  = !move_q1;
+    dest[POS_R][POS_Q1]   = move_r;
+    dest[POS_R][POS_R]    = !move_r;
+  end
+
+  // Relations follow both items to their new positions.
+  function automatic logic [POSITIONS-1:0] remap(input logic [POSITIONS-1:0] match,
+                                                input logic [POSITIONS-1:0] to [POSITIONS]);
+    logic [POSITIONS-1:0] r;
+    r = '0;
+    for (int p = 0; p < POSITIONS; p++)
+      if (match[p])
+        r = r | to[p];
+    return r;
+  endfunction
+
+  // Relations of the item entering R, from compares with registered flows
+  logic [POSITIONS-1:0] head_match;
+
+  always_comb begin
+    head_match          = '0;
+    head_match[POS_W]   = w_valid && w_flow == fifo_head.entry.flow;
+    head_match[POS_C]   = c_valid && c_entry.flow == fifo_head.entry.flow;
+    head_match[POS_Q0]  = q_valid[POS_Q0] && q_item[POS_Q0].entry.flow == fifo_head.entry.flow;
+    head_match[POS_Q1]  = q_valid[POS_Q1] && q_item[POS_Q1].entry.flow == fifo_head.entry.flow;
+    head_match[POS_R]   = q_valid[POS_R] && q_item[POS_R].entry.flow == fifo_head.entry.flow;
+  end
+
+  assign alive = {q_valid[POS_R], q_valid[POS_Q1], q_valid[POS_Q0], c_valid, w_valid};
+
+  // FETCH RESPONSES
+  // A response fills the fetched context RAM; the state comes with the
+  // last beat and marks the item that fetched into that slot.
+  logic response_last;
+
+  assign response_last = response_valid && response_beat == 2'd3;
+
+  // QUEUE REGISTERS
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      for (int p = POS_Q0; p <= POS_R; p++)
+        q_valid[p] <= 1'b0;
+    end else begin
+      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start);
+      q_valid[POS_Q1] <= move_r || (q_valid[POS_Q1] && !move_q1);
+      q_valid[POS_R]  <= load_r || (q_valid[POS_R] && !move_r);
+    end
+
+    // Items
+    if (move_q1) begin
+      q_item[POS_Q0]    <= q_item[POS_Q1];
+      q_source[POS_Q0]  <= q_source[POS_Q1];
+      q_tag[POS_Q0]     <= q_tag[POS_Q1];
+      q_context[POS_Q0] <= q_context[POS_Q1];
+      q_match[POS_Q0]   <= remap(q_match[POS_Q1], dest) & alive_next();
+    end else begin
+      q_match[POS_Q0]   <= remap(q_match[POS_Q0], dest) & alive_next();
+    end
+    if (move_r) begin
+      q_item[POS_Q1]    <= q_item[POS_R];
+      q_source[POS_Q1]  <= SOURCE_NONE;
+      q_match[POS_Q1]   <= remap(q_match[POS_R], dest) & alive_next();
+    end else begin
+      q_match[POS_Q1]   <= remap(q_match[POS_Q1], dest) & alive_next();
+    end
+    if (load_r) begin
+      q_item[POS_R]  <= fifo_head;
+      q_match[POS_R] <= remap(head_match, dest) & alive_next();
+    end else begin
+      q_match[POS_R] <= remap(q_match[POS_R], dest) & alive_next();
+    end
+
+    // Prefetch: the older of the two goes first. An item that fetches has
+    // no context yet, so Q0 cannot start in the same cycle.
+    if (push_fetch) begin
+      if (prefetch_q0) begin
+        q_source[POS_Q0] <= SOURCE_FETCHING;
+        q_tag[POS_Q0]    <= fetch_slot_pick;
+      end else if (move_q1) begin
+        q_source[POS_Q0] <= SOURCE_FETCHING;
+        q_tag[POS_Q0]    <= fetch_slot_pick;
+      end else begin
+        q_source[POS_Q1] <= SOURCE_FETCHING;
+        q_tag[POS_Q1]    <= fetch_slot_pick;
+      end
+    end
+
+    // Responses land wherever the item is now
+    if (response_last) begin
+      for (int p = POS_Q0; p <= POS_Q1; p++) begin
+        if (q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == response_tag) begin
+          if (p == POS_Q1 && move_q1) begin
+            q_source[POS_Q0]  <= SOURCE_FETCHED;
+            q_context[POS_Q0] <= from_words(response_state);
+          end else if (!(p == POS_Q0 && start)) begin
+            q_source[p]  <= SOURCE_FETCHED;
+            q_context[p] <= from_words(response_state);
+          end
+        end
+      end
+    end
+  end
+
+  // Positions that hold an item after this cycle
+  function automatic logic [POSITIONS-1:0] alive_next();
+    logic [POSITIONS-1:0] a;
+    a = '0;
+    for (int p = 0; p < POSITIONS; p++)
+      if (alive[p])
+        a = a | dest[p];
+    return a;
+  endfunction
+
+  // ITEM IN PROGRESS
+  logic [6:0]  start_tail_len;
+  context_t    start_context;
+  logic [2:0]  start_tail_slot;
+  logic [11:0] joined;
+
+  assign start_context   = start_forward ? w_context : q_context[POS_Q0];
+  assign start_tail_slot = start_forward ? w_tail_slot : {1'b0, q_tag[POS_Q0]};
+  assign start_tail_len  = start_context.tail_valid ? start_context.tail_len : 7'd0;
+
+  // New context of the item, ready before it finishes
+  always_comb begin
+    c_result = c_context;
+    joined   = 12'(c_context.tail_valid ? c_context.tail_len : 7'd0) + 12'(c_entry.payload_len);
+    case (c_entry.kind)
+      ENTRY_WINDOW: begin
+        c_result.wseq       = c_context.wseq + 32'd1;
+        c_result.tail_len   = joined > 12'd64 ? 7'd64 : 7'(joined);
+        c_result.tail_valid = 1'b1;
+        c_result.disc       = 1'b0;
+        c_result.windows    = c_context.windows + 32'd1;
+        c_result.bytes64    = c_context.bytes64 + 32'(c_entry.payload_len[10:6]);
+      end
+      ENTRY_INVALIDATE: begin
+        c_result.tail_len   = '0;
+        c_result.tail_valid = 1'b0;
+        c_result.disc       = 1'b1;
+      end
+      default: begin
+        if (c_entry.mode != c_context.mode) begin
+          c_result.mode       = c_entry.mode;
+          c_result.tail_len   = '0;
+          c_result.tail_valid = 1'b0;
+          c_result.disc       = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  assign c_keeps_tail = c_entry.kind == ENTRY_MODE && c_entry.mode == c_context.mode;
+
+  logic merge_tail_done;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      c_valid <= 1'b0;
+      c_done  <= 1'b0;
+    end else begin
+      if (finish)
+        c_valid <= 1'b0;
+      if (start) begin
+        c_valid <= 1'b1;
+        c_done  <= q_item[POS_Q0].entry.kind != ENTRY_WINDOW;
+      end else if (merge_tail_done) begin
+        c_done <= 1'b1;
+      end
+    end
+    if (start) begin
+      c_entry     <= q_item[POS_Q0].entry;
+      c_context   <= start_context;
+      c_tail_slot <= start_tail_slot;
+      c_new_slot  <= {1'b1, new_slot_pick};
+      c_has_tail  <= start_context.tail_valid;
+    end
+  end
+
+  // WRITE-BACK REGISTER
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      w_valid <= 1'b0;
+    end else begin
+      if (send)
+        w_valid <= 1'b0;
+      if (finish)
+        w_valid <= 1'b1;
+    end
+    if (finish) begin
+      w_flow      <= c_entry.flow;
+      w_context   <= c_result;
+      w_request   <= !c_keeps_tail;
+      w_has_tail  <= c_entry.kind == ENTRY_WINDOW || (c_keeps_tail && c_context.tail_valid);
+      w_tail_slot <= c_entry.kind == ENTRY_WINDOW ? c_new_slot : c_tail_slot;
+    end
+  end
+
+  // REQUEST QUEUE
+  // Fetches and write-backs leave in the order they were made, so a fetch
+  // never passes a write-back of the lane.
+  typedef struct packed {
+    logic              write;
+    logic [FLOW_W-1:0] flow;
+    logic [15:0]       stamp;
+    logic [1:0]        tag;
+    logic [127:0]      state;
+    logic              has_tail;
+    logic [1:0]        tail_slot;         // new-tail slot of a write-back
+  } request_t;
+
+  request_t   requests [2];
+  logic [1:0] request_in, request_out;
+  logic       request_push, request_pop, transferring;
+  request_t   request_new;
+  logic [2:0] transfer_beat;
+  logic [1:0] transfer_slot;
+  logic       transfer_zero;
+
+  assign request_room = (request_in - request_out) != 2'd2;
+  assign request_push = (send && w_request) || push_fetch;
+
+  always_comb begin
+    request_new = '0;
+    if (send && w_request) begin
+      request_new.write     = 1'b1;
+      request_new.flow      = w_flow;
+      request_new.state     = to_words(w_context);
+      request_new.has_tail  = w_has_tail && w_context.tail_valid;
+      request_new.tail_slot = w_tail_slot[1:0];
+    end else begin
+      request_new.flow  = prefetch_q0 ? q_item[POS_Q0].entry.flow : q_item[POS_Q1].entry.flow;
+      request_new.stamp = prefetch_q0 ? q_item[POS_Q0].stamp : q_item[POS_Q1].stamp;
+      request_new.tag   = fetch_slot_pick;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (request_push)
+      requests[request_in[0]] <= request_new;
+  end
+
+  assign request_valid = request_in != request_out && !transferring;
+  assign request_write = requests[request_out[0]].write;
+  assign request_flow  = requests[request_out[0]].flow;
+  assign request_stamp = requests[request_out[0]].stamp;
+  assign request_tag   = requests[request_out[0]].tag;
+  assign request_state = requests[request_out[0]].state;
+  assign request_pop   = request_valid && request_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      request_in    <= '0;
+      request_out   <= '0;
+      transferring  <= 1'b0;
+      transfer_beat <= '0;
+    end else begin
+      if (request_push)
+        request_in <= request_in + 1'b1;
+      if (request_pop)
+        request_out <= request_out + 1'b1;
+      if (request_pop && request_write) begin
+        transferring  <= 1'b1;
+        transfer_beat <= '0;
+      end else if (transferring) begin
+        transfer_beat <= transfer_beat + 3'd1;
+        if (transfer_beat == 3'd3)
+          transferring <= 1'b0;
+      end
+    end
+    if (request_pop && request_write) begin
+      transfer_slot <= requests[request_out[0]].tail_slot;
+      transfer_zero <= !requests[request_out[0]].has_tail;
+    end
+  end
+
+  // TAIL RAMS
+  // Slots 0 to 3 hold fetched tails, slots 4 to 7 new tails. The new tails
+  // are kept twice, for the merger and for the write-back beats.
+  logic [127:0] fetched_tails [16];
+  logic [127:0] new_tails     [16];
+  logic [127:0] new_tails_out [16];
+  logic [4:0]   tail_read_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]   new_tail_addr;                   // always in the new-tail half
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [127:0] tail_read_data, new_tail_data;
+  logic         new_tail_write;
+
+  always_ff @(posedge clk_core) begin
+    if (response_valid)
+      fetched_tails[{response_tag, response_beat}] <= response_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (new_tail_write) begin
+      new_tails[new_tail_addr[3:0]]     <= new_tail_data;
+      new_tails_out[new_tail_addr[3:0]] <= new_tail_data;
+    end
+  end
+
+  assign tail_read_data = tail_read_addr[4] ? new_tails[tail_read_addr[3:0]]
+                                            : fetched_tails[tail_read_addr[3:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      wb_data_valid <= 1'b0;
+    else
+      wb_data_valid <= transferring;
+    wb_data <= transfer_zero ? 128'd0 : new_tails_out[{transfer_slot, transfer_beat[1:0]}];
+  end
+
+  // SLOT ALLOCATION
+  // A slot is free when no item, register or request refers to it.
+  logic [3:0] fetch_used, new_used;
+
+  always_comb begin
+    fetch_used = '0;
+    new_used   = '0;
+    for (int p = POS_Q0; p <= POS_Q1; p++)
+      if (q_valid[p] && q_source[p] != SOURCE_NONE)
+        fetch_used[q_tag[p]] = 1'b1;
+    if (c_valid && c_has_tail) begin
+      if (c_tail_slot[2])
+        new_used[c_tail_slot[1:0]] = 1'b1;
+      else
+        fetch_used[c_tail_slot[1:0]] = 1'b1;
+    end
+    if (c_valid && c_entry.kind == ENTRY_WINDOW)
+      new_used[c_new_slot[1:0]] = 1'b1;
+    if (w_valid && w_has_tail) begin
+      if (w_tail_slot[2])
+        new_used[w_tail_slot[1:0]] = 1'b1;
+      else
+        fetch_used[w_tail_slot[1:0]] = 1'b1;
+    end
+    for (int i = 0; i < 2; i++)
+      if ((request_in - request_out == 2'd2 || (request_in != request_out && request_out[0] == 1'(i)))
+          && requests[i].write && requests[i].has_tail)
+        new_used[requests[i].tail_slot] = 1'b1;
+    if (transferring && !transfer_zero)
+      new_used[transfer_slot] = 1'b1;
+  end
+
+  always_comb begin
+    fetch_slot_free = 1'b0;
+    fetch_slot_pick = '0;
+    new_slot_free   = 1'b0;
+    new_slot_pick   = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (!fetch_used[s]) begin
+        fetch_slot_free = 1'b1;
+        fetch_slot_pick = 2'(s);
+      end
+      if (!new_used[s]) begin
+        new_slot_free = 1'b1;
+        new_slot_pick = 2'(s);
+      end
+    end
+  end
+
+  // POOL READER
+  logic [127:0] payload_data;
+  logic         payload_valid, payload_ready;
+
+  logic reader_slot_ready;
+
+  assign slot_ready = reader_slot_ready && !rst_core;
+
+  lane_pool_reader #(
+    .LANE             (LANE),
+    .POOL_READ_LATENCY(POOL_READ_LATENCY)
+  ) reader (
+    .clk_core          (clk_core),
+    .rst_core          (rst_core),
+    .slot              (slot),
+    .slot_valid        (slot_valid),
+    .slot_ready        (reader_slot_ready),
+    .slot_free_valid   (slot_free_valid),
+    .slot_free         (slot_free),
+    .slot_free_ready   (slot_free_ready),
+    .pool_phase        (pool_phase),
+    .rd_en             (rd_en),
+    .rd_addr           (rd_addr),
+    .rd_data           (rd_data),
+    .rd_valid          (rd_valid),
+    .window_valid      (length_in != length_out),
+    .window_ready      (length_take),
+    .window_payload_len(length_fifo[length_out[FIFO_LOG2-1:0]]),
+    .payload_data      (payload_data),
+    .payload_valid     (payload_valid),
+    .payload_ready     (payload_ready)
+  );
+
+  // MERGER
+  logic          out_space, out_reserve, out_window_space, out_window;
+  ready_window_t out_record;
+  logic          out_write, out_header;
+  logic [127:0]  out_data;
+  logic          start_window;
+
+  assign start_window = start && q_item[POS_Q0].entry.kind == ENTRY_WINDOW;
+
+  lane_merge #(.CONTEXT_W(3)) merge (
+    .clk_core         (clk_core),
+    .rst_core         (rst_core),
+    .start_valid      (start_window),
+    .start_ready      (merge_ready),
+    .start_flow       (q_item[POS_Q0].entry.flow),
+    .start_channel    (q_item[POS_Q0].entry.channel),
+    .start_cont       (q_item[POS_Q0].entry.cont),
+    .start_last       (q_item[POS_Q0].entry.last),
+    .start_disc       (start_context.disc),
+    .start_payload_len(q_item[POS_Q0].entry.payload_len),
+    .start_charge     (q_item[POS_Q0].entry.charge),
+    .start_wseq       (start_context.wseq),
+    .start_tail_len   (start_tail_len),
+    .start_tail_slot  (start_tail_slot),
+    .start_new_slot   ({1'b1, new_slot_pick}),
+    .payload_data     (payload_data),
+    .payload_valid    (payload_valid),
+    .payload_ready    (payload_ready),
+    .tail_read_addr   (tail_read_addr),
+    .tail_read_data   (tail_read_data),
+    .new_tail_write   (new_tail_write),
+    .new_tail_addr    (new_tail_addr),
+    .new_tail_data    (new_tail_data),
+    .new_tail_done    (merge_tail_done),
+    .out_space        (out_space),
+    .out_reserve      (out_reserve),
+    .out_window_space (out_window_space),
+    .out_window       (out_window),
+    .out_record       (out_record),
+    .out_write        (out_write),
+    .out_data         (out_data),
+    .out_header       (out_header)
+  );
+
+  // OUTPUT BUFFER
+  lane_out_buffer buffer (
+    .clk_core     (clk_core),
+    .rst_core     (rst_core),
+    .space        (out_space),
+    .reserve      (out_reserve),
+    .window_space (out_window_space),
+    .window_push  (out_window),
+    .window_record(out_record),
+    .write        (out_write),
+    .write_data   (out_data),
+    .write_header (out_header),
+    .head         (head),
+    .head_valid   (head_valid),
+    .grant        (grant),
+    .beat_data    (beat_data),
+    .beat_valid   (beat_valid),
+    .beat_last    (beat_last),
+    .beat_bytes_m1(beat_bytes_m1),
+    .beat_ready   (beat_ready)
+  );
+
+endmodule
