@@ -89,8 +89,8 @@ Data path
      - 32 pairs of 64 bits at 90 MHz
      - 184 Gb/s, at least 14 B per cycle to each lane
    * - Lane
-     - 256 bits at 90 MHz
-     - 23 Gb/s per lane
+     - 128 bits at 90 MHz
+     - 11.5 Gb/s per lane
    * - Egress
      - 32 bits at 150 MHz per link (ODDRX2F, 4:1)
      - 4.8 Gb/s per link, 9.6 Gb/s in all
@@ -153,9 +153,16 @@ window this is the loop from one swap to the next, and its byte rotation
 depends on the tail length just produced. The exact tables, compares and
 messages are in Lane protocol.
 
-Streaming builds the window on the 256-bit path: the 16-byte header, the tail
-rotated to follow it, and the payload rotated by ``(16 + tail length) mod 32``
-bytes. The CRC-32 is computed on the fly and appended. The new tail is taken
+Streaming builds the window on a 128-bit path: the 16-byte header, the tail
+rotated to follow it, and the payload rotated by ``tail length mod 16`` bytes.
+The CRC-32 is computed on the fly over 16-byte beats and appended.
+
+The architecture planned a 256-bit lane at 23 Gb/s. We build it 128 bits
+wide because nothing around the lane can use more. A lane reads at most 14 B
+per cycle from the pool (10 Gb/s), and its output buffer of four DP16KD has a
+write port of at most 144 bits, so a 256-bit path would stand idle every
+other cycle. At 16 B per cycle (11.5 Gb/s) the lane still runs faster than its
+pool reads and faster than both links together (9.6 Gb/s). The new tail is taken
 from the last 64 bytes of tail and payload together, so a window shorter than
 64 bytes keeps the end of the old tail. The lane writes the window into its
 output buffer (four DP16KD, 8 KB) and the window becomes ready for the links
