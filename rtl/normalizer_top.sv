@@ -1,5 +1,11 @@
 // Stream normalizer image top level.
-module normalizer_top (
+module normalizer_top #(
+  // Words of SRAM T cleared after reset. Only simulation shortens it, and
+  // the design then starts with a flow state only for the flows it cleared.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CLEAR_WORDS_LOG2 = 20   // not yet taken by the SRAM T controller
+  /* verilator lint_on UNUSEDPARAM */
+) (
   // INGRESS LINK
   input  logic        rx_clk,         // forwarded 250 MHz DDR clock
   input  logic        rx_frame,
@@ -243,8 +249,10 @@ module normalizer_top (
   logic        pad_frame[LINKS];
   logic [7:0]  pad_data [LINKS];
 
+  logic monitor_loss [LINKS];
+
   for (genvar k = 0; k < LINKS; k++) begin : links
-    logic tx_ready, tx_restart;
+    logic tx_ready, tx_restart, held;
 
     link_tx transmitter (
       .clk_core, .rst_core,
@@ -266,6 +274,13 @@ module normalizer_top (
       .tx_ready, .tx_restart,
       .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
     );
+
+    // The monitor also takes the link out of service for a clk_tx reset or
+    // a cleared enable bit. Only a silent status pair counts as a loss.
+    always_ff @(posedge clk_core)
+      held <= !link_enable[k] || !tx_ready || tx_restart;
+
+    assign monitor_loss[k] = link_loss[k] && !held;
   end
 
   assign tx0_clk   = pad_clk[0];
@@ -287,11 +302,28 @@ module normalizer_top (
 
   // STATISTICS
   // Every producer in a domain drives its own bits of the domain's vector:
-  // link losses are 0x0113 and 0x0114, windows sent 0x010B and 0x010C,
-  // bytes sent 0x010D and 0x010E.
+  // invalidations are 0x010F, parity errors 0x0111, link losses 0x0113 and
+  // 0x0114, windows sent 0x010B and 0x010C, bytes sent 0x010D and 0x010E.
+  // Every engine event is a tail or state parity error.
   logic [31:0] stat_core, stat_tx;
+  logic        entry_held [LANES];
+  logic        invalidation;
 
-  assign stat_core = stat_ingress | (32'(link_loss[0]) << 'h13) | (32'(link_loss[1]) << 'h14);
+  // An invalidation is counted as it enters its lane register. ingress_core
+  // loads one lane register per cycle, so one bit covers all four lanes.
+  always_ff @(posedge clk_core)
+    for (int l = 0; l < LANES; l++)
+      entry_held[l] <= entry_valid[l] && !entry_ready[l] && !rst_core;
+
+  always_comb begin
+    invalidation = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (entry_valid[l] && !entry_held[l] && entry[l].kind == ENTRY_INVALIDATE)
+        invalidation = 1'b1;
+  end
+
+  assign stat_core = stat_ingress | (32'(invalidation) << 'h0F) | (32'(event_valid[1]) << 'h11)
+                   | (32'(monitor_loss[0]) << 'h13) | (32'(monitor_loss[1]) << 'h14);
   assign stat_tx   = (32'(stat_window[0]) << 'h0B) | (32'(stat_window[1]) << 'h0C)
                    | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E);
 

@@ -1,0 +1,867 @@
+// Ingress cell outcomes, open-window table, lane queue writer and loss flushes in clk_core.
+module ingress_core
+  import normalizer_pkg::*;
+#(
+  parameter int CORE_KHZ   = 90000,
+  parameter int RX_KHZ     = 125000,
+  parameter int HAND_DEPTH = 16
+) (
+  input  logic              clk_core,
+  input  logic              rst_core,
+
+  // RECEIVER, clk_core SIDE OF THE CROSSING FIFOS
+  input  cell_desc_t        desc,
+  input  logic              desc_valid,
+  output logic              desc_ready,
+  output logic [SLOT_W-1:0] hand_slot,
+  output logic              hand_valid,
+  input  logic              hand_ready,
+  output logic              rx_fifo_rst,
+
+  // RECEIVER STATUS, clk_rx LEVELS
+  input  logic              rx_toggle,
+  input  logic              rx_trained,
+  output logic              rx_hold,
+
+  // LANE QUEUES
+  output lane_entry_t       entry      [LANES],
+  output logic              entry_valid[LANES],
+  input  logic              entry_ready[LANES],
+  output logic [SLOT_W-1:0] slot       [LANES],
+  output logic              slot_valid [LANES],
+  input  logic              slot_ready [LANES],
+  input  logic              slot_free_valid[LANES],
+  input  logic [SLOT_W-1:0] slot_free      [LANES],
+  output logic              slot_free_ready[LANES],
+
+  // CREDIT PORT
+  output logic [1:0]        cell_return_count,
+  output logic [5:0]        unit_orphan_count,
+  output logic              charge_valid,
+  output logic [5:0]        charge,
+  output logic [11:0]       free_slots,
+  output logic              rx_ready_core,
+
+  // EGRESS
+  input  logic              flush_req,
+  input  logic              log_inval_valid,
+  input  logic [FLOW_W-1:0] log_inval_flow,
+  output logic              log_inval_ready,
+
+  // REGISTERS
+  input  logic              flow_cmd_valid,
+  output logic              flow_cmd_ready,
+  input  logic [FLOW_W-1:0] flow_cmd_flow,
+  input  logic [1:0]        flow_cmd_op,
+  output logic              event_valid,
+  output logic [31:0]       event_word,
+  output logic [31:0]       stat_core,
+  output logic              irq_rx_loss,
+  output logic              irq_rx_recovered
+);
+
+  localparam logic [1:0] OP_APPEND = 2'd0;
+  localparam logic [1:0] OP_PUSH   = 2'd1;
+  localparam logic [1:0] OP_SPLICE = 2'd2;
+
+  localparam logic [SLOT_W-1:0] NO_SLOT = '1;
+
+  // EVENT CAUSES
+  localparam logic [3:0] EV_PAYLOAD_PARITY = 4'd1;
+  localparam logic [3:0] EV_SEQ_GAP        = 4'd2;
+  localparam logic [3:0] EV_ABORT          = 4'd3;
+  localparam logic [3:0] EV_SOP_OPEN       = 4'd4;
+  localparam logic [3:0] EV_NO_SOP         = 4'd5;
+  localparam logic [3:0] EV_BAD_LENGTH     = 4'd6;
+  localparam logic [3:0] EV_UNITS          = 4'd7;
+  localparam logic [3:0] EV_FLUSH          = 4'd10;
+  localparam logic [3:0] EV_LINK_LOG       = 4'd11;
+
+  // STATISTICS BITS
+  localparam int ST_ACCEPTED  = 0;
+  localparam int ST_SEQ_GAP   = 4;
+  localparam int ST_ABORT     = 5;
+  localparam int ST_SOP_OPEN  = 6;
+  localparam int ST_NO_SOP    = 7;
+  localparam int ST_PAYLOAD   = 8;
+  localparam int ST_CLOSED    = 9;
+  localparam int ST_DISCARDED = 10;
+  localparam int ST_UNITS     = 16;
+  localparam int ST_RX_LOSS   = 18;
+
+  // OPEN-WINDOW TABLE ENTRY
+  typedef struct packed {
+    logic              open;     // a packet is open
+    logic              drop;     // dropping cells until SOP
+    logic [FLOW_W-1:0] flow;
+    logic [7:0]        seq;      // expected SEQ
+    logic [5:0]        cells;    // cells in the window, 0 to 35
+    logic [10:0]       length;   // payload bytes in the window
+    logic [SLOT_W-1:0] head;
+    logic [SLOT_W-1:0] tail;
+    logic              cont;     // window continues a split packet
+  } channel_t;
+
+  typedef enum logic [1:0] {
+    CELL_DROP,
+    CELL_ERROR,
+    CELL_ACCEPT
+  } cell_action_t;
+
+  typedef enum logic [3:0] {
+    S_CLEAR,
+    S_IDLE,
+    S_LOAD,
+    S_EVAL,
+    S_OLD,
+    S_CELL,
+    S_DISCARD,
+    S_COMMAND,
+    S_FLUSH_WAIT,
+    S_FLUSH_RUN,
+    S_FLUSH_END
+  } state_t;
+
+  state_t state;
+
+  function automatic logic [31:0] event_of(input logic [3:0] cause, input logic [CHANNEL_W-1:0] channel,
+                                           input logic known, input logic [FLOW_W-1:0] flow);
+    return {1'b1, cause, channel, known, 3'b000, known ? flow : 17'd0};
+  endfunction
+
+  function automatic lane_entry_t invalidation_of(input logic [FLOW_W-1:0] flow,
+                                                  input logic [CHANNEL_W-1:0] channel);
+    lane_entry_t value;
+    value         = '0;
+    value.kind    = ENTRY_INVALIDATE;
+    value.flow    = flow;
+    value.channel = channel;
+    return value;
+  endfunction
+
+  // CLOCK MONITOR AND RECEIVER STATUS
+  logic clock_lost, clock_good, trained, trained_last;
+
+  ingress_monitor #(.CORE_KHZ(CORE_KHZ), .RX_KHZ(RX_KHZ)) monitor (
+    .clk    (clk_core),
+    .rst    (rst_core),
+    .toggle (rx_toggle),
+    .lost   (clock_lost),
+    .good   (clock_good)
+  );
+
+  cdc_sync trained_cross (.clk(clk_core), .d(rx_trained), .q(trained));
+
+  always_ff @(posedge clk_core)
+    trained_last <= trained;
+
+  // SLOT MANAGER
+  logic              op_valid;
+  logic [1:0]        op_kind;
+  logic [SLOT_W-1:0] op_first, op_last;
+  logic [5:0]        op_count;
+  logic              report, unhand, hand_enable, init_done;
+  logic [SLOT_W-1:0] oldest_handed;
+  logic [4:0]        handed;
+  logic [11:0]       free_count;
+  logic [5:0]        credit_add;
+  logic              job_valid, job_ready;
+  logic [SLOT_W-1:0] job_head;
+  logic [5:0]        job_count;
+  logic [1:0]        job_lane;
+
+  ingress_slots #(.HAND_DEPTH(HAND_DEPTH)) slots (
+    .clk             (clk_core),
+    .rst             (rst_core),
+    .init_done       (init_done),
+    .op_valid        (op_valid),
+    .op_kind         (op_kind),
+    .op_first        (op_first),
+    .op_last         (op_last),
+    .op_count        (op_count),
+    .report          (report),
+    .unhand          (unhand),
+    .hand_enable     (hand_enable),
+    .hand_slot       (hand_slot),
+    .hand_valid      (hand_valid),
+    .hand_ready      (hand_ready),
+    .oldest_handed   (oldest_handed),
+    .handed          (handed),
+    .free_count      (free_count),
+    .credit_add      (credit_add),
+    .slot_free_valid (slot_free_valid),
+    .slot_free       (slot_free),
+    .slot_free_ready (slot_free_ready),
+    .job_valid       (job_valid),
+    .job_ready       (job_ready),
+    .job_head        (job_head),
+    .job_count       (job_count),
+    .job_lane        (job_lane),
+    .slot            (slot),
+    .slot_valid      (slot_valid),
+    .slot_ready      (slot_ready)
+  );
+
+  assign free_slots = free_count;
+
+  // RECEIVER STATE
+  // Down: clk_rx held in reset until its clock has been good for 10 us.
+  // Train: released, slots handed over once trained. Up: rx_ready_core.
+  // Loss: held again while the cell path flushes.
+  typedef enum logic [1:0] {RX_DOWN, RX_TRAIN, RX_UP, RX_LOSS} rx_state_t;
+
+  rx_state_t rx_state;
+  logic      rx_flush_request, rx_flush_done, was_lost, loss_seen, trained_fell, rx_loss_event;
+  logic      hand_primed;
+  logic [11:0] credit_pending;
+  logic [16:0] orphan_pending;
+
+  assign trained_fell  = trained_last && !trained;
+  assign loss_seen     = clock_lost || trained_fell;
+  assign rx_loss_event = rx_state == RX_UP && clock_lost;
+  assign hand_primed   = handed == 5'(HAND_DEPTH) || free_count == 12'(handed);
+
+  // A clk_rx reset alone shows as rx_trained falling. It is flushed like a
+  // loss of the clock but is not counted as one.
+  always_ff @(posedge clk_core) begin
+    irq_rx_loss      <= 1'b0;
+    irq_rx_recovered <= 1'b0;
+    if (rst_core) begin
+      rx_state         <= RX_DOWN;
+      rx_flush_request <= 1'b0;
+      was_lost         <= 1'b0;
+    end else begin
+      case (rx_state)
+        RX_DOWN: begin
+          if (clock_good && init_done)
+            rx_state <= RX_TRAIN;
+        end
+        RX_TRAIN, RX_UP: begin
+          if (loss_seen) begin
+            rx_state         <= RX_LOSS;
+            rx_flush_request <= 1'b1;
+            if (rx_loss_event) begin
+              was_lost    <= 1'b1;
+              irq_rx_loss <= 1'b1;
+            end
+          end else if (rx_state == RX_TRAIN && trained && hand_primed && credit_pending == '0
+                       && orphan_pending == '0) begin
+            rx_state         <= RX_UP;
+            irq_rx_recovered <= was_lost;
+            was_lost         <= 1'b0;
+          end
+        end
+        RX_LOSS: begin
+          if (rx_flush_done) begin
+            rx_flush_request <= 1'b0;
+            rx_state         <= RX_DOWN;
+          end
+        end
+        default: rx_state <= RX_DOWN;
+      endcase
+    end
+  end
+
+  assign rx_hold       = rx_state == RX_DOWN || rx_state == RX_LOSS;
+  assign rx_fifo_rst   = rst_core || rx_hold;
+  assign rx_ready_core = rx_state == RX_UP;
+  assign hand_enable   = (rx_state == RX_TRAIN || rx_state == RX_UP) && trained && !loss_seen;
+
+  // CHANNEL TABLE
+  // One entry per channel in block RAM, cleared after reset by S_CLEAR.
+  channel_t             table_ram [CHANNELS];
+  channel_t             table_q, table_write_data;
+  logic                 table_read, table_write;
+  logic [CHANNEL_W-1:0] table_read_address, table_write_address;
+
+  always_ff @(posedge clk_core) begin
+    if (table_write)
+      table_ram[table_write_address] <= table_write_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (table_read)
+      table_q <= table_ram[table_read_address];
+  end
+
+  // The RAM output is registered once more before the cell path uses it;
+  // it holds until the next read, so the copy stays valid as well.
+  channel_t table_r;
+
+  always_ff @(posedge clk_core)
+    table_r <= table_q;
+
+  // REQUEST LATCHES
+  logic flush_pending, command_is_log;
+  logic [FLOW_W-1:0] command_flow;
+  logic [1:0]        command_op;
+
+  // LANE ENTRY REGISTERS
+  logic        entry_load;
+  logic [1:0]  entry_lane;
+  lane_entry_t entry_data;
+  logic        lane_free[LANES];
+
+  // A lane takes a new entry once its register is empty, and an entry staged
+  // in entry_data reaches the register one cycle later, so the lane counts
+  // as busy until then. Leaving entry_ready out costs a cycle per entry and
+  // keeps the lane's handshake off the sequencer's paths.
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      lane_free[l] = !entry_valid[l] && !(entry_load && entry_lane == 2'(l));
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst_core) begin
+        entry_valid[l] <= 1'b0;
+        entry[l]       <= '0;
+      end else if (entry_load && entry_lane == 2'(l)) begin
+        entry_valid[l] <= 1'b1;
+        entry[l]       <= entry_data;
+      end else if (entry_ready[l]) begin
+        entry_valid[l] <= 1'b0;
+      end
+    end
+  end
+
+  // UNITS PIPELINE
+  // D becomes UNITS after every cell with a good header. The difference is
+  // checked two cycles later, off the cell path.
+  logic [15:0] device_units, units_ahead, units_diff;
+  logic        units_stage1, units_stage2, units_event_now;
+  logic [5:0]  units_charge;
+  logic [CHANNEL_W-1:0] units_channel;
+
+  assign units_event_now = units_stage2 && units_diff[15];
+
+  // DESCRIPTOR REGISTERS
+  cell_desc_t   cell_q;
+  logic         gap, old_discard, nosop_event, starting, closes, error_is_length;
+  logic [3:0]   old_cause;
+  cell_action_t action;
+  logic [5:0]   new_cells, base_cells;
+  logic [10:0]  new_length;
+  logic [1:0]   old_lane, new_lane;
+  logic [FLOW_W-1:0] new_flow;
+  logic         has_slot;
+
+  // FLUSH PIPELINE
+  // A flush reads every channel in turn, one per cycle: pick, RAM, act.
+  // The act stage stalls the pipe while the lane it needs is busy.
+  logic                 flush_is_rx, flush_pick, flush_stall, flush_act, flush_picking;
+  logic [1:0]           flush_wait;
+  logic [CHANNEL_W-1:0] flush_pick_channel, flush_read_channel, flush_act_channel;
+  logic                 flush_read_valid, flush_act_valid;
+  channel_t             flush_entry;
+  logic [1:0]           flush_lane;
+
+  assign flush_act   = flush_act_valid && (!flush_entry.open || (lane_free[flush_lane] && !units_event_now));
+  assign flush_stall = flush_act_valid && !flush_act;
+  assign flush_pick  = state == S_FLUSH_RUN && flush_picking && !flush_stall;
+
+  // ARBITRATION
+  logic take_desc, take_command, take_log, take_flush, command_turn;
+
+  always_comb begin
+    take_flush   = 1'b0;
+    take_desc    = 1'b0;
+    take_command = 1'b0;
+    take_log     = 1'b0;
+    if (state == S_IDLE && init_done) begin
+      if (rx_flush_request && !rx_flush_done || flush_pending)
+        take_flush = 1'b1;
+      else if (log_inval_valid && (command_turn || !desc_valid))
+        take_log = 1'b1;
+      else if (flow_cmd_valid && (command_turn || !desc_valid))
+        take_command = 1'b1;
+      else if (desc_valid)
+        take_desc = 1'b1;
+    end
+  end
+
+  assign desc_ready      = take_desc;
+  assign flow_cmd_ready  = take_command;
+  assign log_inval_ready = take_log;
+  assign has_slot        = desc.kind != CELL_NOSLOT && desc.slot != NO_SLOT;
+  assign report          = take_desc && has_slot;
+
+  // TABLE READ PORT
+  always_comb begin
+    table_read         = take_desc || flush_pick;
+    table_read_address = take_desc ? desc.channel : flush_pick_channel;
+  end
+
+  // CELL PATH DECISIONS
+  logic [7:0]  expected_seq;
+  logic        error_now, length_bad, continuing;
+  logic [5:0]  cells_before;
+  logic [10:0] length_before;
+
+  always_comb begin
+    expected_seq  = table_r.seq;
+    gap           = cell_q.seq != expected_seq;
+    continuing    = table_r.open && !(gap || cell_q.abort_cell || cell_q.sop);
+    cells_before  = cell_q.sop ? 6'd0 : table_r.cells;
+    length_before = cell_q.sop ? 11'd0 : table_r.length;
+    length_bad    = cell_q.valid == 6'd0 || cell_q.valid > 6'd56 || (cell_q.valid != 6'd56 && !cell_q.eop);
+    error_now     = !cell_q.ppar_ok || length_bad;
+  end
+
+  // ACTION PLAN
+  // Each state below completes when every resource it needs is free: the
+  // target lane's entry register, the walker's job queue, and the event
+  // register, which belongs to the UNITS compare in the cycles it reports.
+  logic        fire, event_load, table_write_fire, nosop_now;
+  logic [31:0] event_next, stat_next;
+  logic [1:0]  command_lane;
+  lane_entry_t window_entry, command_entry;
+
+  assign nosop_now    = action == CELL_DROP && !cell_q.abort_cell && nosop_event;
+
+  always_comb begin
+    window_entry             = '0;
+    window_entry.kind        = ENTRY_WINDOW;
+    window_entry.flow        = new_flow;
+    window_entry.channel     = cell_q.channel;
+    window_entry.cells       = new_cells;
+    window_entry.payload_len = new_length;
+    window_entry.cont        = !starting && table_r.cont;
+    window_entry.last        = cell_q.eop;
+    window_entry.charge      = charge_of(new_length);
+
+    command_entry = invalidation_of(command_flow, '0);
+    if (command_op == 2'd2) begin
+      command_entry.kind = ENTRY_MODE;
+      command_entry.mode = 2'd0;
+    end
+  end
+
+  always_comb begin
+    fire             = 1'b0;
+    event_load       = 1'b0;
+    event_next       = '0;
+    stat_next        = '0;
+    table_write_fire = 1'b0;
+
+    case (state)
+      S_EVAL: begin
+        stat_next[ST_SEQ_GAP] = cell_q.seq != expected_seq;
+      end
+
+      S_OLD: begin
+        fire       = !units_event_now && (!old_discard || lane_free[old_lane]);
+        event_load = fire;
+        event_next = old_discard ? event_of(old_cause, cell_q.channel, 1'b1, table_r.flow)
+                                 : event_of(EV_SEQ_GAP, cell_q.channel, 1'b0, '0);
+        stat_next[ST_DISCARDED] = fire && old_discard;
+        stat_next[ST_SOP_OPEN]  = fire && old_discard && old_cause == EV_SOP_OPEN;
+      end
+
+      S_CELL: begin
+        case (action)
+          CELL_DROP:   fire = !nosop_now || !units_event_now;
+          CELL_ERROR:  fire = base_cells != '0 || (lane_free[new_lane] && !units_event_now);
+          default:     fire = !closes || (lane_free[new_lane] && job_ready);
+        endcase
+        table_write_fire = fire;
+        if (action == CELL_DROP) begin
+          stat_next[ST_ABORT]  = fire && cell_q.abort_cell;
+          stat_next[ST_NO_SOP] = fire && !cell_q.abort_cell;
+          event_load = fire && nosop_now;
+          event_next = event_of(EV_NO_SOP, cell_q.channel, 1'b1, cell_q.flow);
+        end else if (action == CELL_ERROR) begin
+          event_load = fire && base_cells == '0;
+          event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
+                                cell_q.channel, 1'b1, new_flow);
+          stat_next[ST_PAYLOAD]   = event_load;
+          stat_next[ST_DISCARDED] = event_load;
+        end else begin
+          stat_next[ST_ACCEPTED] = fire;
+          stat_next[ST_CLOSED]   = fire && closes;
+        end
+      end
+
+      S_DISCARD: begin
+        fire       = lane_free[new_lane] && !units_event_now;
+        event_load = fire;
+        event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
+                              cell_q.channel, 1'b1, new_flow);
+        stat_next[ST_PAYLOAD]   = fire;
+        stat_next[ST_DISCARDED] = fire;
+      end
+
+      S_COMMAND: begin
+        if (command_op == 2'd1 || command_op == 2'd2)
+          fire = lane_free[command_lane] && !units_event_now;
+        else
+          fire = 1'b1;
+        event_load = fire && command_is_log;
+        event_next = event_of(EV_LINK_LOG, '0, 1'b1, command_flow);
+      end
+
+      S_FLUSH_RUN: begin
+        event_load = flush_act && flush_entry.open;
+        event_next = event_of(EV_FLUSH, flush_act_channel, 1'b1, flush_entry.flow);
+        stat_next[ST_DISCARDED] = flush_act && flush_entry.open;
+      end
+
+      default: ;
+    endcase
+
+    stat_next[ST_UNITS]   = orphan_pending != '0;
+    stat_next[ST_RX_LOSS] = rx_loss_event;
+  end
+
+  // TABLE WRITE PORT
+  // The cell path writes in the cycle its cell completes, so the next
+  // descriptor's read (one cycle later at the earliest) sees it. A flush
+  // writes each channel it visits, and S_CLEAR empties the table.
+  logic [CHANNEL_W-1:0] clear_channel;
+
+  always_comb begin
+    table_write         = table_write_fire;
+    table_write_address = cell_q.channel;
+    table_write_data        = table_r;
+    table_write_data.flow   = new_flow;
+    table_write_data.seq    = cell_q.seq + 8'd1;
+    table_write_data.cells  = (action != CELL_ACCEPT || closes) ? 6'd0 : new_cells;
+    table_write_data.length = (action != CELL_ACCEPT || closes) ? 11'd0 : new_length;
+    table_write_data.head   = base_cells == '0 ? cell_q.slot : table_r.head;
+    table_write_data.tail   = cell_q.slot;
+    table_write_data.cont   = (action == CELL_ACCEPT && closes) ? !cell_q.eop
+                            : (!starting && table_r.cont);
+    table_write_data.open   = action == CELL_ACCEPT && !(closes && cell_q.eop);
+    table_write_data.drop   = action != CELL_ACCEPT;
+
+    if (state == S_FLUSH_RUN) begin
+      table_write         = flush_act && (flush_entry.open || flush_is_rx);
+      table_write_address = flush_act_channel;
+      table_write_data    = flush_entry;
+      table_write_data.open = 1'b0;
+      table_write_data.drop = flush_entry.drop || flush_entry.open;
+      if (flush_is_rx)
+        table_write_data.seq = '0;
+    end else if (state == S_CLEAR) begin
+      table_write         = 1'b1;
+      table_write_address = clear_channel;
+      table_write_data    = '0;
+    end
+  end
+
+  // SEQUENCER
+  always_ff @(posedge clk_core) begin
+    op_valid     <= 1'b0;
+    entry_load   <= 1'b0;
+    job_valid    <= 1'b0;
+    charge_valid <= 1'b0;
+    unhand       <= 1'b0;
+    units_stage1 <= 1'b0;
+
+    if (rst_core) begin
+      state            <= S_CLEAR;
+      clear_channel    <= '0;
+      flush_pending    <= 1'b0;
+      command_turn     <= 1'b0;
+      device_units     <= '0;
+      rx_flush_done    <= 1'b0;
+      flush_is_rx      <= 1'b0;
+      flush_read_valid <= 1'b0;
+      flush_act_valid  <= 1'b0;
+      charge           <= '0;
+    end else begin
+      if (flush_req)
+        flush_pending <= 1'b1;
+      if (!rx_flush_request)
+        rx_flush_done <= 1'b0;
+
+      case (state)
+
+        S_CLEAR: begin
+          clear_channel <= clear_channel + 1'b1;
+          if (clear_channel == CHANNEL_W'(CHANNELS - 1))
+            state <= S_IDLE;
+        end
+
+        // REQUEST SELECTION
+        S_IDLE: begin
+          if (take_flush) begin
+            flush_is_rx <= rx_flush_request && !rx_flush_done;
+            if (!(rx_flush_request && !rx_flush_done))
+              flush_pending <= 1'b0;
+            flush_wait <= 2'd2;
+            state      <= S_FLUSH_WAIT;
+          end else if (take_log || take_command) begin
+            command_is_log <= take_log;
+            command_flow   <= take_log ? log_inval_flow : flow_cmd_flow;
+            command_lane   <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
+            command_op     <= take_log ? 2'd1 : flow_cmd_op;
+            command_turn   <= 1'b0;
+            state          <= S_COMMAND;
+          end else if (take_desc) begin
+            cell_q       <= desc;
+            command_turn <= 1'b1;
+            if (desc.kind == CELL_GOOD) begin
+              state <= S_LOAD;
+            end else if (has_slot) begin
+              // Header parity or framing error: the slot goes straight back
+              op_valid <= 1'b1;
+              op_kind  <= OP_PUSH;
+              op_first <= desc.slot;
+            end
+          end
+        end
+
+        // TABLE READ
+        S_LOAD: state <= S_EVAL;
+
+        // OUTCOME
+        S_EVAL: begin
+          old_discard     <= table_r.open && (gap || cell_q.abort_cell || cell_q.sop);
+          old_cause       <= gap ? EV_SEQ_GAP : cell_q.abort_cell ? EV_ABORT : EV_SOP_OPEN;
+          old_lane        <= lane_of(table_r.flow);
+          starting        <= cell_q.sop;
+          new_flow        <= cell_q.sop ? cell_q.flow : table_r.flow;
+          new_lane        <= lane_of(cell_q.sop ? cell_q.flow : table_r.flow);
+          base_cells      <= cells_before;
+          new_cells       <= cells_before + 6'd1;
+          new_length      <= length_before + 11'(cell_q.valid);
+          closes          <= cell_q.eop || cells_before == 6'(MAX_CELLS - 1);
+          nosop_event     <= !(table_r.drop || gap);
+          error_is_length <= cell_q.ppar_ok;
+          units_ahead     <= cell_q.units - device_units;
+          if (cell_q.abort_cell || (!cell_q.sop && !continuing))
+            action <= CELL_DROP;
+          else if (error_now)
+            action <= CELL_ERROR;
+          else
+            action <= CELL_ACCEPT;
+          state <= gap || (table_r.open && (cell_q.abort_cell || cell_q.sop)) ? S_OLD : S_CELL;
+        end
+
+        // WINDOW BEFORE THE CELL
+        // A SEQ gap, an abort or a SOP ends the open window. A gap with no
+        // open window still writes its event, without a flow.
+        S_OLD: begin
+          if (fire) begin
+            if (old_discard) begin
+              if (table_r.cells != '0) begin
+                op_valid <= 1'b1;
+                op_kind  <= OP_SPLICE;
+                op_first <= table_r.head;
+                op_last  <= table_r.tail;
+                op_count <= table_r.cells;
+              end
+              entry_load <= 1'b1;
+              entry_lane <= old_lane;
+              entry_data <= invalidation_of(table_r.flow, cell_q.channel);
+            end
+            state <= S_CELL;
+          end
+        end
+
+        // THE CELL
+        S_CELL: begin
+          if (fire) begin
+            device_units  <= cell_q.units;
+            units_charge  <= '0;
+            units_channel <= cell_q.channel;
+            units_stage1  <= 1'b1;
+            state         <= S_IDLE;
+
+            case (action)
+              CELL_DROP: begin
+                op_valid <= 1'b1;
+                op_kind  <= OP_PUSH;
+                op_first <= cell_q.slot;
+              end
+
+              CELL_ERROR: begin
+                if (base_cells != '0) begin
+                  // Link the cell to its window, then drop the whole chain
+                  op_valid     <= 1'b1;
+                  op_kind      <= OP_APPEND;
+                  op_first     <= table_r.tail;
+                  op_last      <= cell_q.slot;
+                  units_stage1 <= 1'b0;
+                  state        <= S_DISCARD;
+                end else begin
+                  op_valid   <= 1'b1;
+                  op_kind    <= OP_PUSH;
+                  op_first   <= cell_q.slot;
+                  entry_load <= 1'b1;
+                  entry_lane <= new_lane;
+                  entry_data <= invalidation_of(new_flow, cell_q.channel);
+                end
+              end
+
+              default: begin
+                if (base_cells != '0) begin
+                  op_valid <= 1'b1;
+                  op_kind  <= OP_APPEND;
+                  op_first <= table_r.tail;
+                  op_last  <= cell_q.slot;
+                end
+                if (closes) begin
+                  entry_load   <= 1'b1;
+                  entry_lane   <= new_lane;
+                  entry_data   <= window_entry;
+                  job_valid    <= 1'b1;
+                  job_head     <= base_cells == '0 ? cell_q.slot : table_r.head;
+                  job_count    <= new_cells;
+                  job_lane     <= new_lane;
+                  charge_valid <= 1'b1;
+                  charge       <= window_entry.charge;
+                  units_charge <= window_entry.charge;
+                end
+              end
+            endcase
+          end
+        end
+
+        // WINDOW WITH A BAD CELL
+        S_DISCARD: begin
+          if (fire) begin
+            op_valid     <= 1'b1;
+            op_kind      <= OP_SPLICE;
+            op_first     <= table_r.head;
+            op_last      <= cell_q.slot;
+            op_count     <= new_cells;
+            entry_load   <= 1'b1;
+            entry_lane   <= new_lane;
+            entry_data   <= invalidation_of(new_flow, cell_q.channel);
+            units_stage1 <= 1'b1;
+            state        <= S_IDLE;
+          end
+        end
+
+        // HOST COMMANDS AND LINK-LOG INVALIDATIONS
+        // Commands other than invalidate and set-normal are dropped here.
+        S_COMMAND: begin
+          if (fire) begin
+            entry_load <= command_op == 2'd1 || command_op == 2'd2;
+            entry_lane <= command_lane;
+            entry_data <= command_entry;
+            state      <= S_IDLE;
+          end
+        end
+
+        // FLUSH
+        // The hand-over has been stopped for two cycles before the slots
+        // held by the receiver are returned.
+        S_FLUSH_WAIT: begin
+          flush_wait         <= flush_wait - 2'd1;
+          flush_pick_channel <= '0;
+          flush_picking      <= 1'b1;
+          if (flush_wait == 2'd0) begin
+            unhand <= flush_is_rx;
+            state  <= S_FLUSH_RUN;
+          end
+        end
+
+        S_FLUSH_RUN: begin
+          if (!flush_stall) begin
+            flush_read_valid   <= flush_pick;
+            flush_read_channel <= flush_pick_channel;
+            flush_act_valid    <= flush_read_valid;
+            flush_act_channel  <= flush_read_channel;
+            if (flush_read_valid) begin
+              flush_entry <= table_q;
+              flush_lane  <= lane_of(table_q.flow);
+            end
+            if (flush_pick) begin
+              flush_pick_channel <= flush_pick_channel + 1'b1;
+              if (flush_pick_channel == CHANNEL_W'(CHANNELS - 1))
+                flush_picking <= 1'b0;
+            end
+          end
+          if (flush_act && flush_entry.open) begin
+            if (flush_entry.cells != '0) begin
+              op_valid <= 1'b1;
+              op_kind  <= OP_SPLICE;
+              op_first <= flush_entry.head;
+              op_last  <= flush_entry.tail;
+              op_count <= flush_entry.cells;
+            end
+            entry_load <= 1'b1;
+            entry_lane <= flush_lane;
+            entry_data <= invalidation_of(flush_entry.flow, flush_act_channel);
+          end
+          if (!flush_picking && !flush_read_valid && !flush_stall)
+            state <= S_FLUSH_END;
+        end
+
+        S_FLUSH_END: begin
+          flush_act_valid <= 1'b0;
+          if (flush_is_rx) begin
+            // The host clears UNITS and every SEQ when rx_ready falls
+            device_units  <= '0;
+            rx_flush_done <= 1'b1;
+          end
+          state <= S_IDLE;
+        end
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // EVENTS AND STATISTICS
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      stat_core   <= '0;
+      event_valid <= 1'b0;
+      event_word  <= '0;
+    end else begin
+      stat_core   <= stat_next;
+      event_valid <= event_load || units_event_now;
+      if (event_load)
+        event_word <= event_next;
+      else if (units_event_now)
+        event_word <= event_of(EV_UNITS, units_channel, 1'b0, '0);
+    end
+  end
+
+  // UNITS COMPARE AND RETURNS
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      units_stage2   <= 1'b0;
+      units_diff     <= '0;
+      orphan_pending <= '0;
+    end else begin
+      units_stage2 <= units_stage1;
+      units_diff   <= units_ahead - 16'(units_charge);
+      orphan_pending <= orphan_pending
+                        + ((units_stage2 && !units_diff[15]) ? 17'(units_diff) : 17'd0)
+                        - 17'(orphan_pending != '0);
+    end
+  end
+
+  assign unit_orphan_count = 6'(orphan_pending != '0);
+
+  // CELL CREDITS
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      credit_pending <= '0;
+    else
+      credit_pending <= credit_pending + 12'(credit_add) - 12'(cell_return_count);
+  end
+
+  assign cell_return_count = credit_pending > 12'd3 ? 2'd3 : credit_pending[1:0];
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core) begin
+      assert (!(report && desc.slot != oldest_handed))
+        else $error("ingress_core: descriptor slot %0d is not the oldest handed slot %0d",
+                    desc.slot, oldest_handed);
+      assert (!(state == S_EVAL && cell_q.kind != CELL_GOOD))
+        else $error("ingress_core: bad descriptor kind in the cell path");
+      assert (!(event_load && units_event_now))
+        else $error("ingress_core: two events in one cycle");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,135 @@
+// Ingress receiver in clk_rx: primitives, training, parser, and the crossings to clk_core.
+module ingress_rx
+  import normalizer_pkg::*;
+#(
+  parameter logic DELAY_UP = 1'b0
+) (
+  // INGRESS LINK PADS
+  input  logic              rx_clk,
+  input  logic              rx_frame,
+  input  logic [15:0]       rx_data,
+
+  // clk_rx DOMAIN
+  output logic              clk_rx,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic              rst_rx,   // the crossing FIFOs take it asynchronously by design
+  /* verilator lint_on SYNCASYNCNET */
+  output logic              rx_trained,
+  output logic              rx_toggle,
+  output logic [31:0]       stat_rx,
+  output logic              pool_wr_en,
+  output logic [13:0]       pool_wr_word,
+  output logic [71:0]       pool_wr_data,
+
+  // clk_core SIDE OF THE CROSSINGS
+  input  logic              clk_core,
+  input  logic              core_fifo_rst,
+  output cell_desc_t        desc,
+  output logic              desc_valid,
+  input  logic              desc_ready,
+  input  logic [SLOT_W-1:0] hand_slot,
+  input  logic              hand_valid,
+  output logic              hand_ready
+);
+
+  localparam int PAIRS = 17;
+
+  // PRIMITIVES
+  logic [3:0]       nibble[PAIRS];
+  logic [PAIRS-1:0] delay_load_n, delay_move, delay_direction;
+
+  ingress_phy #(.PAIRS(PAIRS)) phy (
+    .rx_clk          (rx_clk),
+    .pad             ({rx_frame, rx_data}),
+    .clk_rx          (clk_rx),
+    .nibble          (nibble),
+    .delay_load_n    (delay_load_n),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction)
+  );
+
+  // TRAINING
+  logic [63:0] word;
+  logic [3:0]  frame;
+
+  ingress_align #(.PAIRS(PAIRS), .DELAY_UP(DELAY_UP)) align (
+    .clk             (clk_rx),
+    .rst             (rst_rx),
+    .nibble          (nibble),
+    .delay_load_n    (delay_load_n),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .word            (word),
+    .frame           (frame),
+    .trained         (rx_trained)
+  );
+
+  // PARSER
+  cell_desc_t        cell_desc;
+  logic              cell_desc_valid, cell_desc_room;
+  logic [SLOT_W-1:0] free_slot;
+  logic              free_valid, free_take;
+
+  ingress_parser parser (
+    .clk          (clk_rx),
+    .rst          (rst_rx),
+    .trained      (rx_trained),
+    .word         (word),
+    .frame        (frame),
+    .free_slot    (free_slot),
+    .free_valid   (free_valid),
+    .free_take    (free_take),
+    .desc         (cell_desc),
+    .desc_valid   (cell_desc_valid),
+    .desc_room    (cell_desc_room),
+    .pool_wr_en   (pool_wr_en),
+    .pool_wr_word (pool_wr_word),
+    .pool_wr_data (pool_wr_data),
+    .stat_rx      (stat_rx)
+  );
+
+  // CROSSINGS
+  // Either side's reset empties both FIFOs, so clk_core resets its side
+  // whenever it holds clk_rx in reset.
+  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5)) desc_fifo (
+    .wr_clk   (clk_rx),
+    .wr_rst   (rst_rx),
+    .wr_data  (cell_desc),
+    .wr_valid (cell_desc_valid),
+    .wr_ready (cell_desc_room),
+    .rd_clk   (clk_core),
+    .rd_rst   (core_fifo_rst),
+    .rd_data  (desc),
+    .rd_valid (desc_valid),
+    .rd_ready (desc_ready)
+  );
+
+  cdc_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(4)) free_fifo (
+    .wr_clk   (clk_core),
+    .wr_rst   (core_fifo_rst),
+    .wr_data  (hand_slot),
+    .wr_valid (hand_valid),
+    .wr_ready (hand_ready),
+    .rd_clk   (clk_rx),
+    .rd_rst   (rst_rx),
+    .rd_data  (free_slot),
+    .rd_valid (free_valid),
+    .rd_ready (free_take)
+  );
+
+  // CLOCK MONITOR TOGGLE
+  // Not reset: clk_core must see it run while it holds clk_rx in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] toggle_count = '0;   // power-up values stand in for a reset
+  logic       toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_rx) begin
+    toggle_count <= toggle_count + 4'd1;
+    if (toggle_count == 4'd15)
+      toggle <= !toggle;
+  end
+
+  assign rx_toggle = toggle;
+
+endmodule

@@ -1,0 +1,370 @@
+// Slot chains, free-slot list, hand-over of free slots to the receiver and the window slot walker.
+module ingress_slots
+  import normalizer_pkg::*;
+#(
+  parameter int HAND_DEPTH     = 16,
+  parameter int JOB_DEPTH_LOG2 = 4
+) (
+  input  logic              clk,
+  input  logic              rst,
+  output logic              init_done,
+
+  // CHAIN OPERATIONS FROM THE CELL PATH
+  // Append links op_last behind op_first. Push returns slot op_first to the
+  // free list. Splice returns the chain op_first..op_last of op_count slots.
+  input  logic              op_valid,
+  input  logic [1:0]        op_kind,
+  input  logic [SLOT_W-1:0] op_first,
+  input  logic [SLOT_W-1:0] op_last,
+  input  logic [5:0]        op_count,
+
+  // HAND-OVER TO THE RECEIVER
+  input  logic              report,        // the receiver used its oldest slot
+  input  logic              unhand,        // slots held by the receiver become free again
+  input  logic              hand_enable,
+  output logic [SLOT_W-1:0] hand_slot,
+  output logic              hand_valid,
+  input  logic              hand_ready,
+  output logic [SLOT_W-1:0] oldest_handed,
+  output logic [4:0]        handed,
+  output logic [11:0]       free_count,
+  output logic [5:0]        credit_add,    // slots returned to the list this cycle
+
+  // LANE FREES
+  input  logic              slot_free_valid[LANES],
+  input  logic [SLOT_W-1:0] slot_free      [LANES],
+  output logic              slot_free_ready[LANES],
+
+  // WINDOW SLOT STREAMS
+  input  logic              job_valid,
+  output logic              job_ready,
+  input  logic [SLOT_W-1:0] job_head,
+  input  logic [5:0]        job_count,
+  input  logic [1:0]        job_lane,
+  output logic [SLOT_W-1:0] slot      [LANES],
+  output logic              slot_valid[LANES],
+  input  logic              slot_ready[LANES]
+);
+
+  localparam logic [1:0] OP_APPEND = 2'd0;
+  localparam logic [1:0] OP_PUSH   = 2'd1;
+  localparam logic [1:0] OP_SPLICE = 2'd2;
+
+  // CHAIN RAM
+  // One entry per slot: the next slot of its window chain or of the free
+  // list. Writes use one port, the walker and the hand-over share the
+  // other on alternate cycles, so each has a two-cycle loop from read to
+  // next address.
+  logic [SLOT_W-1:0] chain [SLOTS];
+  logic              write_enable, read_enable;
+  logic [SLOT_W-1:0] write_address, write_data, read_address, read_data;
+
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      chain[write_address] <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable)
+      read_data <= chain[read_address];
+  end
+
+  logic read_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_phase <= 1'b0;
+    else
+      read_phase <= !read_phase;
+  end
+
+  // INITIALISATION
+  // Every slot is linked to the next in order, so the list starts full.
+  logic [SLOT_W-1:0] init_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_index <= '0;
+      init_done  <= 1'b0;
+    end else if (!init_done) begin
+      init_index <= init_index + 1'b1;
+      if (init_index == SLOT_W'(SLOTS - 2))
+        init_done <= 1'b1;
+    end
+  end
+
+  // LANE FREE ARBITER
+  // Lanes use the write port only in cycles that the cell path leaves free.
+  logic [1:0] lane_turn, lane_grant;
+  logic       lane_granted;
+
+  always_comb begin
+    lane_granted = 1'b0;
+    lane_grant   = lane_turn;
+    for (int i = 0; i < LANES; i++) begin
+      if (!lane_granted && slot_free_valid[2'(lane_turn + 2'(i))]) begin
+        lane_granted = 1'b1;
+        lane_grant   = 2'(lane_turn + 2'(i));
+      end
+    end
+    lane_granted = lane_granted && init_done && !op_valid;
+    for (int l = 0; l < LANES; l++)
+      slot_free_ready[l] = lane_granted && lane_grant == 2'(l);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lane_turn <= '0;
+    else if (lane_granted)
+      lane_turn <= lane_grant + 2'd1;
+  end
+
+  // FREE LIST
+  // The free list is a chain from the oldest slot handed to the receiver
+  // through hand_pointer (the next slot to hand over) to free_tail. Slots
+  // handed over stay linked until reported, so a loss returns them at once
+  // by moving hand_pointer back to the oldest of them.
+  logic [SLOT_W-1:0] free_tail, hand_pointer;
+  logic              hand_pointer_ok, hand_wait;
+  logic [11:0]       unhanded;
+  logic              add, add_link, hand_load;
+  logic [SLOT_W-1:0] add_first, add_last;
+  logic [5:0]        add_count;
+
+
+  always_comb begin
+    add       = 1'b0;
+    add_first = op_first;
+    add_last  = op_first;
+    add_count = 6'd1;
+    if (op_valid && op_kind == OP_PUSH) begin
+      add = 1'b1;
+    end else if (op_valid && op_kind == OP_SPLICE) begin
+      add       = 1'b1;
+      add_last  = op_last;
+      add_count = op_count;
+    end else if (lane_granted) begin
+      add       = 1'b1;
+      add_first = slot_free[lane_grant];
+      add_last  = slot_free[lane_grant];
+    end
+    add_link   = add && free_count != '0;
+    credit_add = add ? add_count : 6'd0;
+  end
+
+  always_comb begin
+    write_enable  = 1'b0;
+    write_address = free_tail;
+    write_data    = add_first;
+    if (!init_done) begin
+      write_enable  = 1'b1;
+      write_address = init_index;
+      write_data    = init_index + 1'b1;
+    end else if (op_valid && op_kind == OP_APPEND) begin
+      write_enable  = 1'b1;
+      write_address = op_first;
+      write_data    = op_last;
+    end else if (add_link) begin
+      write_enable = 1'b1;
+    end
+  end
+
+  // HAND-OVER
+  logic hand_stage_free;
+
+  assign hand_stage_free = !hand_valid || hand_ready;
+  assign hand_load = hand_enable && init_done && read_phase && hand_pointer_ok && unhanded != '0
+                  && 5'(handed) < 5'(HAND_DEPTH) && hand_stage_free && !unhand;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count      <= '0;
+      free_tail       <= '0;
+      handed          <= '0;
+      hand_pointer    <= '0;
+      hand_pointer_ok <= 1'b0;
+      hand_wait       <= 1'b0;
+      hand_valid      <= 1'b0;
+      hand_slot       <= '0;
+      unhanded        <= '0;
+    end else if (!init_done) begin
+      if (init_index == SLOT_W'(SLOTS - 2)) begin
+        free_count      <= 12'(SLOTS);
+        unhanded        <= 12'(SLOTS);
+        free_tail       <= SLOT_W'(SLOTS - 1);
+        hand_pointer    <= '0;
+        hand_pointer_ok <= 1'b1;
+      end
+    end else if (unhand) begin
+      free_count <= free_count + 12'(credit_add);
+      unhanded   <= free_count + 12'(credit_add);
+      if (add)
+        free_tail <= add_last;
+      handed     <= '0;
+      hand_valid <= 1'b0;
+      if (handed != '0) begin
+        hand_pointer    <= oldest_handed;
+        hand_pointer_ok <= 1'b1;
+      end else if (unhanded == '0 && add) begin
+        hand_pointer    <= add_first;
+        hand_pointer_ok <= 1'b1;
+      end
+    end else begin
+      free_count <= free_count + 12'(credit_add) - 12'(report);
+      unhanded   <= unhanded + 12'(credit_add) - 12'(hand_load);
+      handed     <= handed + 5'(hand_load) - 5'(report);
+      if (add)
+        free_tail <= add_last;
+
+      if (hand_load) begin
+        hand_slot  <= hand_pointer;
+        hand_valid <= 1'b1;
+      end else if (hand_ready) begin
+        hand_valid <= 1'b0;
+      end
+
+      // Next slot to hand over
+      if (hand_wait) begin
+        hand_pointer    <= read_data;
+        hand_pointer_ok <= 1'b1;
+        hand_wait       <= 1'b0;
+      end else if (hand_load && unhanded > 12'd1) begin
+        hand_pointer_ok <= 1'b0;
+        hand_wait       <= 1'b1;
+      end else if ((unhanded == '0 || (hand_load && unhanded == 12'd1)) && add) begin
+        hand_pointer    <= add_first;
+        hand_pointer_ok <= 1'b1;
+      end else if (hand_load) begin
+        hand_pointer_ok <= 1'b0;
+      end
+    end
+  end
+
+  // Slots held by the receiver, oldest first
+  logic [4:0] shadow_count;
+  logic       shadow_ready, shadow_valid;
+
+  ingress_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(4)) shadow (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (unhand),
+    .wr_data  (hand_pointer),
+    .wr_valid (hand_load),
+    .wr_ready (shadow_ready),
+    .rd_data  (oldest_handed),
+    .rd_valid (shadow_valid),
+    .rd_ready (report),
+    .count    (shadow_count)
+  );
+
+  // WALKER
+  // A closed window's slots go to its lane in chain order, one every other
+  // cycle.
+  logic [SLOT_W-1:0] job_head_q;
+  logic [5:0]        job_count_q;
+  logic [1:0]        job_lane_q;
+  logic              job_pending, job_take;
+  logic [JOB_DEPTH_LOG2:0] job_fill;
+  logic              walking, walk_ok, walk_wait, walk_emit;
+  logic [SLOT_W-1:0] walk_slot;
+  logic [5:0]        walk_left;
+  logic [1:0]        walk_lane;
+  logic              lane_out_free[LANES];
+
+  ingress_fifo #(.WIDTH(SLOT_W + 8), .DEPTH_LOG2(JOB_DEPTH_LOG2)) jobs (
+    .clk      (clk),
+    .rst      (rst),
+    .clear    (1'b0),
+    .wr_data  ({job_head, job_count, job_lane}),
+    .wr_valid (job_valid),
+    .wr_ready (job_ready),
+    .rd_data  ({job_head_q, job_count_q, job_lane_q}),
+    .rd_valid (job_pending),
+    .rd_ready (job_take),
+    .count    (job_fill)
+  );
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      lane_out_free[l] = !slot_valid[l] || slot_ready[l];
+  end
+
+  assign job_take    = job_pending && !walking;
+  assign walk_emit   = walking && walk_ok && !read_phase && lane_out_free[walk_lane];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walking   <= 1'b0;
+      walk_ok   <= 1'b0;
+      walk_wait <= 1'b0;
+      walk_slot <= '0;
+      walk_left <= '0;
+      walk_lane <= '0;
+    end else begin
+      if (job_take) begin
+        walking   <= 1'b1;
+        walk_ok   <= 1'b1;
+        walk_slot <= job_head_q;
+        walk_left <= job_count_q;
+        walk_lane <= job_lane_q;
+      end else if (walk_emit) begin
+        walk_left <= walk_left - 6'd1;
+        if (walk_left > 6'd1) begin
+          walk_ok   <= 1'b0;
+          walk_wait <= 1'b1;
+        end else begin
+          walking <= 1'b0;
+        end
+      end else if (walk_wait) begin
+        walk_slot <= read_data;
+        walk_ok   <= 1'b1;
+        walk_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        slot_valid[l] <= 1'b0;
+        slot[l]       <= '0;
+      end else if (walk_emit && walk_lane == 2'(l)) begin
+        slot_valid[l] <= 1'b1;
+        slot[l]       <= walk_slot;
+      end else if (slot_ready[l]) begin
+        slot_valid[l] <= 1'b0;
+      end
+    end
+  end
+
+  // READ PORT
+  // Even cycles belong to the walker, odd cycles to the hand-over. The port
+  // reads in every cycle, and its data is used only after a read whose
+  // address no write can hit in the same cycle (a slot of a closed chain,
+  // or a free slot with a successor).
+  assign read_enable  = 1'b1;
+  assign read_address = read_phase ? hand_pointer : walk_slot;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst && init_done) begin
+      assert (!(report && handed == '0))
+        else $error("ingress_slots: report with no slot handed over");
+      assert (!(unhand && (hand_enable || hand_wait)))
+        else $error("ingress_slots: unhand while the hand-over runs");
+      assert (unhanded == free_count - 12'(handed))
+        else $error("ingress_slots: free count out of step");
+      assert (5'(shadow_count) == handed && shadow_valid == (handed != '0))
+        else $error("ingress_slots: shadow list out of step");
+      assert (!(hand_load && !shadow_ready))
+        else $error("ingress_slots: shadow list overflow");
+      assert (job_fill <= (JOB_DEPTH_LOG2 + 1)'(2 ** JOB_DEPTH_LOG2))
+        else $error("ingress_slots: job queue overflow");
+      assert (!(op_valid && op_kind == OP_SPLICE && op_count == '0))
+        else $error("ingress_slots: empty splice");
+    end
+  end
+`endif
+
+endmodule
