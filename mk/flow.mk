@@ -16,10 +16,16 @@ lint:
 	  test $${PIPESTATUS[0]} -eq 0
 
 # SYNTHESIS
-$(FLOW_BUILD)/$(FLOW_TOP).json: $(RTL_FILES)
+# BB is known to Yosys only as a mapping rule of synth_ecp5, so the front end
+# reads it as a black box.
+$(FLOW_BUILD)/bb_blackbox.v:
+	@mkdir -p $(FLOW_BUILD)
+	echo '(* blackbox *) module BB(input I, input T, output O, inout B); endmodule' > $@
+
+$(FLOW_BUILD)/$(FLOW_TOP).json: $(RTL_FILES) $(FLOW_BUILD)/bb_blackbox.v
 	@mkdir -p $(FLOW_BUILD)
 	yosys -q -l $(FLOW_BUILD)/synth.log \
-	  -p "read_slang -v $(ECP5_CELLS) $(RTL_FILES) --top $(FLOW_TOP)" \
+	  -p "read_slang -v $(ECP5_CELLS) -v $(FLOW_BUILD)/bb_blackbox.v $(RTL_FILES) --top $(FLOW_TOP)" \
 	  -p "synth_ecp5 -top $(FLOW_TOP) -nowidelut -json $@" \
 	  -p "tee -o $(FLOW_BUILD)/synth_stat.txt stat"
 
