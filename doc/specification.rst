@@ -370,8 +370,97 @@ from it:
 Lane protocol
 -------------
 
-This section is completed from the Murphi models of the lane pipeline and the
-message protocol, which are run by ``make model``.
+The protocol was settled with two Murphi models, run outside CI by
+``make model``: a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
+and a message model of the lanes, the engine and both SRAM banks
+(``formal/protocol.m``).
+
+Lane tables
+~~~~~~~~~~~
+
+Each lane has a queue of entries (window, invalidation or mode write, each
+with its flow). Behind the queue are two prefetch slots, the streaming
+register and one write-back register. A prefetch slot holds an entry, its
+flow, a state (fetching, waiting, fetched or forwarded) and a context. Entries
+move in order, from the queue head to the first free slot, from slot 0 to
+streaming, and from streaming to the write-back register. At most one entry
+enters the slots per cycle.
+
+Forwarding
+~~~~~~~~~~
+
+When the queue head enters a slot, its flow is compared with every entry ahead
+of it: both slots, the streaming window, and the write-back register until the
+engine has taken it. The latest match wins, in the order nearer slot,
+streaming window, write-back register.
+
+* A match in a slot ahead, or in the streaming window before it ends, leaves
+  the slot waiting. A streaming window that ends hands its result to every
+  slot waiting on it in the same cycle.
+* A match in the write-back register copies that register's context into the
+  slot at once, because the engine may take the write-back before the entry
+  starts.
+* Only an entry with no match issues a fetch. A waiting slot compares again
+  every cycle with the same priority.
+
+Slot 0 starts when the streaming register is free or its window ends in that
+cycle, and slot 0 is ready or takes the ending window's result in that cycle.
+That result-to-start path is the swap-to-swap loop. An engine answer is
+registered before use. A window ends whenever its data is done and the
+write-back register is free or being taken. It must never wait for the next
+window's context, or two windows of one flow deadlock.
+
+Write-back
+~~~~~~~~~~
+
+There is no separate acceptance message. The write-back port is a valid and
+ready handshake, and the engine drops ready while its pending-write table is
+full. The lane then holds the window's end and keeps prefetching. Because a
+fetch is issued only when nothing of its flow is ahead, the engine never takes
+a write-back of a flow while a fetch of that flow is in flight, and a lane
+never has two write-backs of one flow waiting.
+
+Invalidations and mode writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An invalidation or mode write is a queue entry that the lane treats as a
+window without payload. It fetches or forwards its context like a window,
+takes one streaming cycle with no output, and produces a new context with the
+same ``WSEQ``, no tail, ``DISC`` set and, for a mode change, the new mode. It
+is written back through the write-back register like a window, and it must be
+written back although it sends nothing. A marker therefore cannot overtake the
+lane's earlier writes, because it has no other path to the engine. It costs
+one fetch and one write-back.
+
+Model results
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Result
+   * - lane cycle model, as specified
+     - 2 flows on one lane, 2 queue entries behind the two slots, engine
+       answer 1 to 3 cycles, 454,370 states
+     - no error, no deadlock, the lane drains, all 8 cover points reached, in
+       about 63 s
+   * - lane cycle model, six broken variants
+     - as above
+     - each caught: compare with the entry ahead only, write-back register
+       left out of the compare, oldest match taken, invalidation applied in
+       the engine, marker not written back, window end waiting for the next
+       context (deadlock)
+
+The lane cycle model leaves out mode writes (they take the invalidation path,
+and with them the state space passed 13 M states), a third flow (every match
+pattern over the four positions ahead of an entry can be built with two
+flows, which is an argument and not a check), real queue depths and fetch
+latencies, window bytes and resets. Its sequence numbers wrap at 3, so a
+context wrong by exactly three windows of its flow would pass the data check.
+Each counterexample of a broken variant is kept as a directed case in
+``tests/cases/formal_lane_*.txt``.
 
 Credits and the latency bound
 -----------------------------
