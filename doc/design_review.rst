@@ -23,7 +23,10 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - A window whose flow matches any window ahead of it in the lane takes
        that predecessor's result, never a fetched context.
-     - LANE_COVER
+     - lane cycle model (``make model-lane``, counterexample
+       ``formal_lane_fgf_nearest_compare``); lane unit testbench
+       ``lane_engine_tb`` (f, g, f, f, f, f and a flow returning two windows
+       later). Top-level directed test: not yet covered.
    * - 2
      - Credits leak on errors. A closing cell dropped on a header error keeps
        its units forever, and a payload error drops cells whose credits never
@@ -31,8 +34,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - Errors produce no window, every credited cell returns one credit, and
        the ``UNITS`` field lets the device return unpaid charges.
-     - reference model tests ``test_ref_errors.py`` (credits back at idle
-       after every error case). Top-level error cases: not yet covered.
+     - reference model tests ``test_credits_back_at_idle`` (every error
+       case). Top-level error cases ``tb_err_*``: not yet passing.
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.
@@ -75,15 +78,19 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - Both losses run the flush, and a 128-entry log per link invalidates
        the flows sent in the last 4 us.
-     - reference model flush tests. Top-level link loss test: not yet
-       covered.
+     - reference model test ``test_link_loss_with_cells_still_arriving``.
+       Top-level case ``tb_link_loss``: not yet passing.
    * - 9
      - An invalidation lands in SRAM and a later write-back of an earlier
        window overwrites it. A mode write is lost the same way.
      - major
      - Invalidations and mode writes go through the owning lane in order with
        the flow's windows. Every mode change invalidates the tail.
-     - PROTO_COVER
+     - lane cycle model variants 4 and 5 (invalidation applied in the
+       engine, marker not written back); lane unit testbench
+       ``lane_engine_tb`` (invalidation and mode write between windows). The
+       message model of lanes, engine and SRAM has not yet passed. Directed
+       top-level test: not yet covered.
    * - 10
      - SRAM B's 36 DQ do not fit bank 7, so its 61 signals span three edges.
      - major
@@ -107,8 +114,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - A per-channel ``SEQ`` field in the cell header. A gap inside a packet
        is handled like a payload parity error.
-     - reference model test of the middle-cell case. Top-level case: not yet
-       covered.
+     - reference model test ``test_hpar_on_middle_cell_of_three``. Top-level
+       case ``tb_err_hpar_middle``: not yet passing.
    * - 13
      - An engine restarts and waits for training, while the device sends
        training only once the status toggles again, which needs a locked
@@ -124,7 +131,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - Ingress-error invalidations travel through the lane queue in order
        with the flow's windows.
-     - reference model test of W1, W3, W4. PROTO_COVER
+     - reference model test ``test_invalidation_between_w1_and_w3``; lane
+       cycle model variant 4. Top-level case: not yet covered.
    * - 15
      - Channels whose 2,016-byte windows end together stall a host that sends
        in order, and the rate falls to about 4 Gb/s.
@@ -141,13 +149,13 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - An engine loss frees only open windows' slots, and each flushed channel
        drops cells until its next ``SOP``.
-     - reference model test of the engine-loss flush. Top-level case: not yet
-       covered.
+     - reference model test ``test_link_loss_with_cells_still_arriving``.
+       Top-level case ``tb_link_loss``: not yet passing.
    * - 17
      - A clk_core reset loses a pending write-back, and the flow's next
        window takes the older tail from SRAM with good parity.
      - major
      - A clk_sram reset also resets clk_core, and after either reset SRAM T
        is cleared again before ``rx_ready`` rises.
-     - reference model test of the clk_core reset. Top-level reset case: not
-       yet covered.
+     - reference model test ``test_core_reset_clears_every_context``.
+       Top-level case ``tb_reset_all``: not yet passing.
