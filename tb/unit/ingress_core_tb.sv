@@ -1,0 +1,901 @@
+// Unit testbench of ingress_core against a model of the cell outcome table.
+`timescale 1ns / 1ps
+
+module ingress_core_tb;
+  import normalizer_pkg::*;
+
+  localparam int HAND_DEPTH = 16;
+  localparam logic [SLOT_W-1:0] NO_SLOT = '1;
+
+  // CLOCKS
+  logic clk_core = 1'b0;
+  logic rst_core = 1'b1;
+  logic rx_toggle = 1'b0;
+  bit   rx_clock_running = 1'b1;
+
+  always #5.555 clk_core = !clk_core;
+
+  // clk_rx divided by 16, one edge every 128 ns at the nominal rate
+  realtime toggle_period = 128.0;
+
+  always begin
+    #(toggle_period);
+    if (rx_clock_running)
+      rx_toggle = !rx_toggle;
+  end
+
+  // DUT
+  cell_desc_t        desc;
+  logic              desc_valid = 1'b0, desc_ready;
+  logic [SLOT_W-1:0] hand_slot;
+  logic              hand_valid, hand_ready, rx_fifo_rst;
+  logic              rx_trained = 1'b0, rx_hold;
+  lane_entry_t       entry[LANES];
+  logic              entry_valid[LANES], entry_ready[LANES];
+  logic [SLOT_W-1:0] slot[LANES];
+  logic              slot_valid[LANES], slot_ready[LANES];
+  logic              slot_free_valid[LANES], slot_free_ready[LANES];
+  logic [SLOT_W-1:0] slot_free[LANES];
+  logic [1:0]        cell_return_count;
+  logic [5:0]        unit_orphan_count, charge;
+  logic              charge_valid, rx_ready_core;
+  logic [11:0]       free_slots;
+  logic              flush_req = 1'b0;
+  logic              log_inval_valid = 1'b0, log_inval_ready;
+  logic [FLOW_W-1:0] log_inval_flow = '0;
+  logic              flow_cmd_valid = 1'b0, flow_cmd_ready;
+  logic [FLOW_W-1:0] flow_cmd_flow = '0;
+  logic [1:0]        flow_cmd_op = '0;
+  logic              event_valid;
+  logic [31:0]       event_word, stat_core;
+  logic              irq_rx_loss, irq_rx_recovered;
+
+  ingress_core #(.HAND_DEPTH(HAND_DEPTH)) dut (.*);
+
+  // RUN OPTIONS
+  // +fault=N plants a wrong expectation so that the checker can be seen to
+  // fail: 1 swaps an expected event cause, 2 drops one expected credit.
+  int fault = 0;
+  int seed  = 1;
+  bit debug = 1'b0;
+
+  // RESULTS
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // SLOT STATES
+  typedef enum int {SL_FREE, SL_HANDED, SL_USED, SL_LANE} slot_state_t;
+  slot_state_t slot_state[SLOTS];
+
+  // RECEIVER STAND-IN
+  // Slots handed over queue up as in the crossing FIFO. Descriptors wait
+  // in a queue and go to the DUT one at a time.
+  int          handed_q[$];
+  cell_desc_t  desc_q[$];
+  int          integrity_errors = 0;
+
+  bit hand_stall = 1'b0;
+
+  assign hand_ready = !rx_fifo_rst && handed_q.size() < HAND_DEPTH && !hand_stall;
+
+  always @(posedge clk_core)
+    hand_stall <= $urandom_range(0, 9) == 0;
+
+  always @(posedge clk_core) begin
+    if (rx_fifo_rst) begin
+      handed_q.delete();
+      desc_q.delete();
+    end else if (hand_valid && hand_ready) begin
+      if (slot_state[hand_slot] != SL_FREE) begin
+        integrity_errors++;
+        $display("FAIL %0t: slot %0d handed over while in state %0d", $time, hand_slot,
+                 slot_state[hand_slot]);
+      end
+      slot_state[hand_slot] = SL_HANDED;
+      handed_q.push_back(int'(hand_slot));
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (desc_valid && desc_ready)
+      void'(desc_q.pop_front());
+    desc_valid <= desc_q.size() != 0 && !rx_fifo_rst;
+    if (desc_q.size() != 0)
+      desc <= desc_q[0];
+  end
+
+  // Receiver trains 60 cycles after it leaves reset
+  int trained_delay = 0;
+  bit force_untrained = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rx_hold || force_untrained) begin
+      trained_delay = 0;
+      rx_trained <= 1'b0;
+    end else if (trained_delay < 60) begin
+      trained_delay++;
+    end else begin
+      rx_trained <= 1'b1;
+    end
+  end
+
+  // LANE STAND-INS
+  int lane_ready_percent = 90;
+  int free_q[LANES][$];
+
+  always @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      entry_ready[l] <= $urandom_range(0, 99) < lane_ready_percent;
+      slot_ready[l]  <= $urandom_range(0, 99) < lane_ready_percent;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (slot_free_valid[l] && slot_free_ready[l]) begin
+        slot_state[slot_free[l]] = SL_FREE;
+        expect_credits++;
+        void'(free_q[l].pop_front());
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      slot_free_valid[l] <= free_q[l].size() != 0 && $urandom_range(0, 3) == 0;
+      if (free_q[l].size() != 0)
+        slot_free[l] <= SLOT_W'(free_q[l][0]);
+    end
+  end
+
+  // MODEL
+  // Channel state of the outcome table, kept from the descriptors the DUT
+  // accepts, in the order it accepts them.
+  class channel_model;
+    bit open, drop;
+    int seq, flow, cells, length;
+    bit cont;
+    int slots[$];
+  endclass
+
+  channel_model model_channel[CHANNELS];
+  lane_entry_t  expect_entry[LANES][$];
+  int           expect_slot[LANES][$];
+  logic [31:0]  expect_event[$];
+  int           expect_stat[32];
+  int           expect_credits = 0, expect_orphans = 0, expect_charge = 0;
+  int           device_units = 0;
+
+  function automatic logic [31:0] event_of(int cause, int channel, bit known, int flow);
+    return {1'b1, 4'(cause), 6'(channel), known, 3'b000, known ? 17'(flow) : 17'd0};
+  endfunction
+
+  function automatic lane_entry_t invalidation_of(int flow, int channel);
+    lane_entry_t value = '0;
+    value.kind    = ENTRY_INVALIDATE;
+    value.flow    = FLOW_W'(flow);
+    value.channel = CHANNEL_W'(channel);
+    return value;
+  endfunction
+
+  function automatic string entry_text(lane_entry_t e);
+    return $sformatf("{kind %0d flow %0d channel %0d cells %0d length %0d cont %0d last %0d charge %0d mode %0d}",
+                     e.kind, e.flow, e.channel, e.cells, e.payload_len, e.cont, e.last, e.charge, e.mode);
+  endfunction
+
+  function automatic void model_release(int slot_number);
+    slot_state[slot_number] = SL_FREE;
+    expect_credits++;
+  endfunction
+
+  function automatic void model_discard(int c, int cause);
+    channel_model m = model_channel[c];
+    expect_event.push_back(event_of(cause, c, 1'b1, m.flow));
+    expect_entry[lane_of(FLOW_W'(m.flow))].push_back(invalidation_of(m.flow, c));
+    expect_stat[10]++;
+    foreach (m.slots[i])
+      model_release(m.slots[i]);
+    m.slots.delete();
+    m.open   = 1'b0;
+    m.cells  = 0;
+    m.length = 0;
+  endfunction
+
+  function automatic void model_cell(cell_desc_t d);
+    channel_model m;
+    int           c, charge_now, difference;
+    bit           error;
+
+    if (d.kind != CELL_NOSLOT && d.slot != NO_SLOT)
+      slot_state[d.slot] = SL_USED;
+    if (d.kind == CELL_NOSLOT)
+      return;
+    if (d.kind != CELL_GOOD) begin
+      if (d.slot != NO_SLOT)
+        model_release(int'(d.slot));
+      return;
+    end
+
+    c = int'(d.channel);
+    m = model_channel[c];
+
+    // SEQ gap
+    if (int'(d.seq) != m.seq) begin
+      expect_stat[4]++;
+      if (m.open)
+        model_discard(c, 2);
+      else
+        expect_event.push_back(event_of(2, c, 1'b0, 0));
+      m.drop = 1'b1;
+    end
+    m.seq = (int'(d.seq) + 1) % 256;
+
+    charge_now = 0;
+    if (d.abort_cell) begin
+      expect_stat[5]++;
+      if (m.open)
+        model_discard(c, 3);
+      m.drop = 1'b1;
+      model_release(int'(d.slot));
+    end else if (!d.sop && !m.open) begin
+      expect_stat[7]++;
+      if (!m.drop)
+        expect_event.push_back(event_of(5, c, 1'b1, int'(d.flow)));
+      m.drop = 1'b1;
+      model_release(int'(d.slot));
+    end else begin
+      if (d.sop && m.open) begin
+        expect_stat[6]++;
+        model_discard(c, 4);
+      end
+      if (d.sop) begin
+        m.open   = 1'b1;
+        m.drop   = 1'b0;
+        m.flow   = int'(d.flow);
+        m.cells  = 0;
+        m.length = 0;
+        m.cont   = 1'b0;
+      end
+      error = !d.ppar_ok || d.valid == 0 || d.valid > 56 || (d.valid != 56 && !d.eop);
+      m.slots.push_back(int'(d.slot));
+      if (error) begin
+        expect_stat[8]++;
+        model_discard(c, d.ppar_ok ? 6 : 1);
+        m.drop = 1'b1;
+      end else begin
+        expect_stat[0]++;
+        m.cells++;
+        m.length += int'(d.valid);
+        if (d.eop || m.cells == MAX_CELLS) begin
+          lane_entry_t e = '0;
+          int lane = lane_of(FLOW_W'(m.flow));
+          e.kind        = ENTRY_WINDOW;
+          e.flow        = FLOW_W'(m.flow);
+          e.channel     = CHANNEL_W'(c);
+          e.cells       = 6'(m.cells);
+          e.payload_len = 11'(m.length);
+          e.cont        = m.cont;
+          e.last        = d.eop;
+          e.charge      = charge_of(11'(m.length));
+          expect_entry[lane].push_back(e);
+          foreach (m.slots[i])
+            expect_slot[lane].push_back(m.slots[i]);
+          m.slots.delete();
+          charge_now = int'(e.charge);
+          expect_charge += charge_now;
+          device_units = (device_units + charge_now) % 65536;
+          expect_stat[9]++;
+          m.cells  = 0;
+          m.length = 0;
+          if (d.eop)
+            m.open = 1'b0;
+          else
+            m.cont = 1'b1;
+        end
+      end
+    end
+
+    // UNITS compare
+    difference = (int'(d.units) - device_units + 65536) % 65536;
+    if (difference != 0 && difference < 32768) begin
+      expect_orphans += difference;
+      expect_stat[16] += difference;
+    end else if (difference != 0) begin
+      expect_event.push_back(event_of(7, c, 1'b0, 0));
+    end
+    device_units = int'(d.units);
+  endfunction
+
+  function automatic void model_flush(bit rx);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (model_channel[c].open) begin
+        model_discard(c, 10);
+        model_channel[c].drop = 1'b1;
+      end
+    end
+    if (rx) begin
+      foreach (handed_q[i])
+        slot_state[handed_q[i]] = SL_FREE;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_state[s] == SL_HANDED)
+          slot_state[s] = SL_FREE;
+      end
+      for (int c = 0; c < CHANNELS; c++)
+        model_channel[c].seq = 0;
+      device_units = 0;
+    end
+  endfunction
+
+  function automatic void model_command(int flow, int op, bit from_log);
+    if (op == 1) begin
+      expect_entry[lane_of(FLOW_W'(flow))].push_back(invalidation_of(flow, 0));
+    end else if (op == 2) begin
+      lane_entry_t e = invalidation_of(flow, 0);
+      e.kind = ENTRY_MODE;
+      expect_entry[lane_of(FLOW_W'(flow))].push_back(e);
+    end
+    if (from_log)
+      expect_event.push_back(event_of(11, 0, 1'b1, flow));
+  endfunction
+
+  // Model updates follow the DUT's acceptance order
+  always @(posedge clk_core) begin
+    if (!rst_core) begin
+      if (dut.take_flush)
+        model_flush(dut.rx_flush_request && !dut.rx_flush_done);
+      if (desc_valid && desc_ready)
+        model_cell(desc);
+      if (flow_cmd_valid && flow_cmd_ready)
+        model_command(int'(flow_cmd_flow), int'(flow_cmd_op), 1'b0);
+      if (log_inval_valid && log_inval_ready)
+        model_command(int'(log_inval_flow), 1, 1'b1);
+    end
+  end
+
+  // OUTPUT CHECKS
+  int seen_credits = 0, seen_orphans = 0, seen_charge = 0;
+  int seen_stat[32];
+  int entry_errors = 0, slot_errors = 0, event_errors = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (entry_valid[l] && entry_ready[l]) begin
+          if (expect_entry[l].size() == 0) begin
+            entry_errors++;
+            $display("FAIL %0t: lane %0d unexpected entry %s", $time, l, entry_text(entry[l]));
+          end else begin
+            lane_entry_t e;
+            e = expect_entry[l].pop_front();
+            if (e !== entry[l]) begin
+              entry_errors++;
+              $display("FAIL %0t: lane %0d entry %s, expected %s", $time, l, entry_text(entry[l]),
+                     entry_text(e));
+            end
+          end
+        end
+        if (slot_valid[l] && slot_ready[l]) begin
+          if (expect_slot[l].size() == 0 || expect_slot[l][0] != int'(slot[l])) begin
+            slot_errors++;
+            $display("FAIL %0t: lane %0d slot %0d, expected %0d", $time, l, slot[l],
+                     expect_slot[l].size() != 0 ? expect_slot[l][0] : -1);
+          end
+          if (expect_slot[l].size() != 0)
+            void'(expect_slot[l].pop_front());
+          slot_state[slot[l]] = SL_LANE;
+          free_q[l].push_back(int'(slot[l]));
+        end
+      end
+      if (event_valid) begin
+        logic [31:0] e;
+        e = expect_event.size() != 0 ? expect_event.pop_front() : 32'hDEAD_DEAD;
+        if (fault == 1 && e[30:27] == 4'd2)
+          e[30:27] = 4'd3;
+        if (e !== event_word) begin
+          event_errors++;
+          $display("FAIL %0t: event %08h, expected %08h", $time, event_word, e);
+        end
+      end
+      seen_credits += int'(cell_return_count);
+      seen_orphans += int'(unit_orphan_count);
+      if (charge_valid)
+        seen_charge += int'(charge);
+      for (int i = 0; i < 32; i++)
+        seen_stat[i] += int'(stat_core[i]);
+    end
+  end
+
+  // HOST
+  // Each channel keeps its SEQ, and the host keeps its UNITS count from the
+  // cells it sends, as the interface note asks of it.
+  int host_seq[CHANNELS];
+  int host_cells[CHANNELS];
+  int host_length[CHANNELS];
+  int host_units = 0;
+
+  typedef enum int {F_NONE, F_FRAMING, F_NOSLOT, F_HPAR, F_PPAR, F_GAP, F_UNITS_BEHIND} fault_t;
+
+  task automatic send(input int channel, input int flow, input bit sop, input bit eop,
+                      input int valid = 56, input bit abort_cell = 1'b0, input fault_t kind = F_NONE);
+    cell_desc_t d = '0;
+    bit closes;
+
+    // A gap loses the previous SEQ value
+    if (kind == F_GAP)
+      host_seq[channel] = (host_seq[channel] + 1) % 256;
+
+    if (sop) begin
+      host_cells[channel]  = 0;
+      host_length[channel] = 0;
+    end
+    closes = 1'b0;
+    if (!abort_cell) begin
+      host_cells[channel]++;
+      host_length[channel] += valid;
+      closes = eop || host_cells[channel] == MAX_CELLS;
+      if (closes) begin
+        host_units = (host_units + int'(charge_of(11'(host_length[channel])))) % 65536;
+        host_cells[channel]  = 0;
+        host_length[channel] = 0;
+      end
+    end
+
+    d.kind       = CELL_GOOD;
+    d.flow       = FLOW_W'(flow);
+    d.channel    = CHANNEL_W'(channel);
+    d.sop        = sop;
+    d.eop        = eop;
+    d.abort_cell = abort_cell;
+    d.valid      = 6'(valid);
+    d.units      = kind == F_UNITS_BEHIND ? 16'(host_units - 5) : 16'(host_units);
+    d.seq        = 8'(host_seq[channel]);
+    d.ppar_ok    = kind != F_PPAR;
+    host_seq[channel] = (host_seq[channel] + 1) % 256;
+
+    // The receiver takes a slot at the header
+    while (kind != F_NOSLOT && handed_q.size() == 0)
+      @(posedge clk_core);
+    if (kind == F_NOSLOT) begin
+      d.kind = CELL_NOSLOT;
+      d.slot = NO_SLOT;
+    end else begin
+      d.slot = SLOT_W'(handed_q.pop_front());
+    end
+    if (kind == F_FRAMING)
+      d.kind = CELL_FRAMING;
+    if (kind == F_HPAR)
+      d.kind = CELL_HPAR;
+    desc_q.push_back(d);
+    repeat ($urandom_range(3, 7)) @(posedge clk_core);
+  endtask
+
+  task automatic wait_quiet();
+    int quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      if (desc_q.size() == 0 && !desc_valid && dut.state == dut.S_IDLE && !flow_cmd_valid
+          && !log_inval_valid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  task automatic wait_idle(input string point);
+    int timeout = 0;
+    wait_quiet();
+    while ((free_slots != 12'(SLOTS) || dut.credit_pending != 0 || dut.orphan_pending != 0
+            || free_q[0].size() + free_q[1].size() + free_q[2].size() + free_q[3].size() != 0)
+           && timeout < 20000) begin
+      @(posedge clk_core);
+      timeout++;
+    end
+    repeat (20) @(posedge clk_core);
+    check(free_slots == 12'(SLOTS), $sformatf("%s: %0d slots free at idle", point, free_slots));
+    if (free_slots != 12'(SLOTS)) begin
+      int states[4] = '{0, 0, 0, 0};
+      foreach (slot_state[i])
+        states[slot_state[i]]++;
+      $display("  handed %0d, model states free %0d handed %0d used %0d lane %0d, handed queue %0d",
+               dut.handed, states[0], states[1], states[2], states[3], handed_q.size());
+      foreach (slot_state[i])
+        if (slot_state[i] != SL_FREE && slot_state[i] != SL_HANDED)
+          $display("  slot %0d state %0d", i, slot_state[i]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      check(expect_entry[l].size() == 0, $sformatf("%s: lane %0d %0d entries missing", point, l,
+                                                   expect_entry[l].size()));
+      check(expect_slot[l].size() == 0, $sformatf("%s: lane %0d %0d slots missing", point, l,
+                                                  expect_slot[l].size()));
+    end
+    check(expect_event.size() == 0, $sformatf("%s: %0d events missing", point, expect_event.size()));
+    check(seen_credits == expect_credits - (fault == 2 ? 1 : 0),
+          $sformatf("%s: %0d cell credits, expected %0d", point, seen_credits, expect_credits));
+    check(seen_orphans == expect_orphans,
+          $sformatf("%s: %0d orphan units, expected %0d", point, seen_orphans, expect_orphans));
+    check(seen_charge == expect_charge,
+          $sformatf("%s: charges %0d, expected %0d", point, seen_charge, expect_charge));
+    check(entry_errors == 0 && slot_errors == 0 && event_errors == 0 && integrity_errors == 0,
+          $sformatf("%s: %0d entry, %0d slot, %0d event, %0d integrity errors", point,
+                    entry_errors, slot_errors, event_errors, integrity_errors));
+    foreach (expect_stat[i])
+      check(seen_stat[i] == expect_stat[i], $sformatf("%s: statistic %0d is %0d, expected %0d",
+                                                       point, i, seen_stat[i], expect_stat[i]));
+    entry_errors = 0;
+    slot_errors = 0;
+    event_errors = 0;
+    integrity_errors = 0;
+  endtask
+
+  task automatic wait_ready(input string point);
+    int timeout = 0;
+    while (!rx_ready_core && timeout < 40000) begin
+      @(posedge clk_core);
+      timeout++;
+      if (debug && timeout % 2000 == 0)
+        $display("%0t rx_state %0d good %0d lost %0d init %0d trained %0d handed %0d free %0d credits %0d",
+                 $time, dut.rx_state, dut.clock_good, dut.clock_lost, dut.init_done, dut.trained,
+                 dut.handed, free_slots, dut.credit_pending);
+    end
+    check(rx_ready_core, $sformatf("%s: rx_ready_core rises", point));
+    repeat (10) @(posedge clk_core);
+  endtask
+
+  task automatic host_restart();
+    for (int c = 0; c < CHANNELS; c++) begin
+      host_seq[c]    = 0;
+      host_cells[c]  = 0;
+      host_length[c] = 0;
+    end
+    host_units = 0;
+  endtask
+
+  // TESTS
+  task automatic test_windows();
+    // One-cell packets of every length class
+    send(0, 100, 1, 1, 56);
+    send(1, 101, 1, 1, 1);
+    send(2, 102, 1, 1, 44);
+    // Interleaved packets of several cells
+    send(3, 200, 1, 0);
+    send(4, 201, 1, 0);
+    send(3, 200, 0, 0);
+    send(4, 201, 0, 1, 30);
+    send(3, 200, 0, 1, 12);
+    // A packet of 80 cells: two windows of 36 and one of 8
+    send(5, 300, 1, 0);
+    for (int i = 1; i < 79; i++)
+      send(5, 300, 0, 0);
+    send(5, 300, 0, 1, 20);
+    // A packet of exactly 36 cells closes once, at its EOP
+    send(6, 301, 1, 0);
+    for (int i = 1; i < 35; i++)
+      send(6, 301, 0, 0);
+    send(6, 301, 0, 1, 56);
+    wait_idle("windows");
+  endtask
+
+  task automatic test_receiver_outcomes();
+    // Framing error with a slot, without one, and a cell without credit
+    send(7, 400, 1, 0, 56, 1'b0, F_FRAMING);
+    send(7, 400, 1, 1, 56);
+    begin
+      cell_desc_t d = '0;
+      d.kind = CELL_FRAMING;
+      d.slot = NO_SLOT;
+      desc_q.push_back(d);
+    end
+    send(8, 401, 1, 1, 56, 1'b0, F_NOSLOT);
+    // Header parity error on a closing cell leaves the host's charge behind,
+    // found by the UNITS compare of the next cell
+    send(9, 402, 1, 0);
+    send(9, 402, 0, 1, 56, 1'b0, F_HPAR);
+    send(9, 403, 1, 1, 56);
+    wait_idle("receiver outcomes");
+  endtask
+
+  task automatic test_channel_outcomes();
+    // SEQ gap with an open window, then silent drops until SOP
+    send(10, 500, 1, 0);
+    send(10, 500, 0, 0, 56, 1'b0, F_GAP);
+    send(10, 500, 0, 1, 56);
+    send(10, 501, 1, 1, 56);
+    // SEQ gap with no open window
+    send(11, 502, 1, 1, 56, 1'b0, F_GAP);
+    // SEQ gap on a SOP cell closes the old window and opens a new one
+    send(12, 503, 1, 0);
+    send(12, 504, 1, 1, 20, 1'b0, F_GAP);
+    // Abort with and without an open window
+    send(13, 505, 1, 0);
+    send(13, 505, 0, 0, 56, 1'b1);
+    send(13, 505, 0, 1, 56);
+    send(14, 506, 0, 0, 56, 1'b1);
+    send(14, 507, 1, 1, 56);
+    // SOP on an open channel
+    send(15, 508, 1, 0);
+    send(15, 508, 0, 0);
+    send(15, 509, 1, 1, 10);
+    // Cells without SOP: one event, then silence
+    send(16, 510, 0, 0);
+    send(16, 510, 0, 0);
+    send(16, 510, 0, 1, 3);
+    // Payload parity in mid-window, on a SOP cell, and after a split
+    send(17, 511, 1, 0);
+    send(17, 511, 0, 0, 56, 1'b0, F_PPAR);
+    send(17, 511, 0, 1, 56);
+    send(18, 512, 1, 0, 56, 1'b0, F_PPAR);
+    send(19, 513, 1, 0);
+    for (int i = 1; i < 36; i++)
+      send(19, 513, 0, 0);
+    send(19, 513, 0, 0, 56, 1'b0, F_PPAR);
+    // Bad lengths
+    send(20, 514, 1, 1, 0);
+    send(21, 515, 1, 1, 57);
+    send(22, 516, 1, 0, 40);
+    send(23, 517, 1, 0);
+    send(23, 517, 0, 0, 55);
+    // SOP after a PPAR error starts cleanly
+    send(18, 518, 1, 1, 7);
+    // SOP_OPEN whose new cell then fails parity
+    send(24, 519, 1, 0);
+    send(24, 520, 1, 0, 56, 1'b0, F_PPAR);
+    wait_idle("channel outcomes");
+  endtask
+
+  task automatic test_units();
+    // UNITS behind the device's count is a protocol error
+    send(25, 600, 1, 1, 56, 1'b0, F_UNITS_BEHIND);
+    // Charges lost with discarded windows come back with the next cell
+    send(26, 601, 1, 0);
+    send(26, 601, 0, 1, 56, 1'b0, F_PPAR);
+    send(27, 602, 1, 1, 5);
+    wait_idle("units");
+  endtask
+
+  task automatic test_commands();
+    fork
+      // Requests change and ready is looked at between clock edges, so the
+      // handshake seen here is the one the DUT takes at the next edge.
+      begin
+        for (int i = 0; i < 12; i++) begin
+          @(negedge clk_core);
+          flow_cmd_valid = 1'b1;
+          flow_cmd_flow  = FLOW_W'(700 + i * 977);
+          flow_cmd_op    = 2'(i % 4);
+          while (!flow_cmd_ready)
+            @(negedge clk_core);
+          @(negedge clk_core);
+          flow_cmd_valid = 1'b0;
+          repeat ($urandom_range(0, 6)) @(negedge clk_core);
+        end
+      end
+      begin
+        for (int i = 0; i < 10; i++) begin
+          @(negedge clk_core);
+          log_inval_valid = 1'b1;
+          log_inval_flow  = FLOW_W'(900 + i * 1311);
+          while (!log_inval_ready)
+            @(negedge clk_core);
+          @(negedge clk_core);
+          log_inval_valid = 1'b0;
+          repeat ($urandom_range(0, 4)) @(negedge clk_core);
+        end
+      end
+      begin
+        for (int i = 0; i < 12; i++)
+          send(28 + i % 4, 800 + i, 1, 1, 56);
+      end
+    join
+    wait_idle("commands");
+  endtask
+
+  task automatic test_engine_flush();
+    // Open windows on many channels, one empty after a split
+    for (int c = 30; c < 62; c++)
+      send(c, 1000 + c, 1, 0);
+    send(40, 1040, 0, 0);
+    send(62, 1062, 1, 0);
+    for (int i = 1; i < 36; i++)
+      send(62, 1062, 0, 0);
+    wait_quiet();
+    @(posedge clk_core);
+    flush_req <= 1'b1;
+    @(posedge clk_core);
+    flush_req <= 1'b0;
+    // Cells continue: dropped until SOP, SEQ continues
+    send(30, 1030, 0, 1, 56);
+    send(31, 1131, 1, 1, 56);
+    send(62, 1062, 0, 1, 56);
+    wait_idle("engine flush");
+  endtask
+
+  task automatic test_ingress_loss(input bit by_reset);
+    for (int c = 0; c < 8; c++)
+      send(c, 2000 + c, 1, 0);
+    send(0, 2000, 0, 0);
+    wait_quiet();
+    if (by_reset) begin
+      force_untrained = 1'b1;
+      repeat (200) @(posedge clk_core);
+      force_untrained = 1'b0;
+    end else begin
+      rx_clock_running = 1'b0;
+      expect_stat[18]++;
+      repeat (300) @(posedge clk_core);
+      check(rx_hold && !rx_ready_core, "loss holds the receiver");
+      rx_clock_running = 1'b1;
+    end
+    wait_ready(by_reset ? "receiver reset" : "ingress loss");
+    host_restart();
+    wait_idle(by_reset ? "receiver reset flush" : "ingress loss flush");
+    // Traffic restarts with SEQ and UNITS from zero
+    send(0, 2100, 1, 1, 56);
+    send(1, 2101, 1, 0);
+    send(1, 2101, 0, 1, 9);
+    wait_idle(by_reset ? "after receiver reset" : "after ingress loss");
+  endtask
+
+  // After a loss the clock counts as back only at its rate within 2 %: 3.5 %
+  // slow keeps the receiver held, 1 % fast lets it train.
+  task automatic test_clock_rate();
+    rx_clock_running = 1'b0;
+    expect_stat[18]++;
+    repeat (300) @(posedge clk_core);
+    toggle_period = 128.0 * 1.035;
+    rx_clock_running = 1'b1;
+    repeat (4000) @(posedge clk_core);
+    check(rx_hold && !rx_ready_core, "clock 3.5 % slow is not taken back");
+    toggle_period = 128.0 / 1.01;
+    wait_ready("clock 1 % fast");
+    toggle_period = 128.0;
+    host_restart();
+    send(3, 2200, 1, 1, 56);
+    wait_idle("clock rate");
+  endtask
+
+  // Back-to-back one-cell windows, the heaviest load per cell, must be taken
+  // faster than the link delivers cells: 64 ns, 5.76 cycles at 90 MHz.
+  int rate_accepts = 0, rate_first = 0, rate_last = 0, core_cycle = 0;
+  bit rate_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (rate_on && desc_valid && desc_ready) begin
+      if (rate_accepts == 0)
+        rate_first = core_cycle;
+      rate_last = core_cycle;
+      rate_accepts++;
+    end
+  end
+
+  task automatic test_rate();
+    int first, last, taken;
+    lane_ready_percent = 100;
+    rate_on = 1'b1;
+    repeat (200) begin
+      cell_desc_t d = '0;
+      int c = $urandom_range(0, CHANNELS - 1);
+      while (handed_q.size() == 0)
+        @(posedge clk_core);
+      d.kind    = CELL_GOOD;
+      d.flow    = FLOW_W'($urandom_range(0, FLOWS - 1));
+      d.channel = CHANNEL_W'(c);
+      d.sop     = 1'b1;
+      d.eop     = 1'b1;
+      d.valid   = 6'd56;
+      d.seq     = 8'(host_seq[c]);
+      host_seq[c] = (host_seq[c] + 1) % 256;
+      host_units  = (host_units + int'(charge_of(11'd56))) % 65536;
+      d.units   = 16'(host_units);
+      d.ppar_ok = 1'b1;
+      d.slot    = SLOT_W'(handed_q.pop_front());
+      desc_q.push_back(d);
+    end
+    wait_quiet();
+    taken = rate_accepts;
+    first = rate_first;
+    last  = rate_last;
+    rate_on = 1'b0;
+    $display("rate: %0d cells in %0d cycles", taken, last - first);
+    check(taken == 200 && (last - first) * 100 <= 199 * 500,
+          $sformatf("rate: %0d cycles for 199 cells, at most 5 each", last - first));
+    lane_ready_percent = 90;
+    wait_idle("rate");
+  endtask
+
+  task automatic test_random(input int cells);
+    int flows[CHANNELS];
+    int left[CHANNELS];
+    lane_ready_percent = 60;
+    for (int c = 0; c < CHANNELS; c++) begin
+      flows[c] = $urandom_range(0, FLOWS - 1);
+      left[c]  = 0;
+    end
+    for (int i = 0; i < cells; i++) begin
+      int c = $urandom_range(0, CHANNELS - 1);
+      int r = $urandom_range(0, 99);
+      fault_t kind = F_NONE;
+      if (r < 2) kind = F_PPAR;
+      else if (r < 3) kind = F_GAP;
+      else if (r < 4) kind = F_HPAR;
+      else if (r < 5) kind = F_FRAMING;
+      if (left[c] == 0) begin
+        flows[c] = $urandom_range(0, FLOWS - 1);
+        left[c]  = $urandom_range(1, 90);
+        send(c, flows[c], 1, left[c] == 1, left[c] == 1 ? $urandom_range(1, 56) : 56, 1'b0, kind);
+      end else begin
+        bit last = left[c] == 1;
+        send(c, flows[c], 0, last, last ? $urandom_range(1, 56) : 56, r == 99, kind);
+      end
+      left[c]--;
+      if (i % 400 == 399) begin
+        flush_req <= 1'b1;
+        @(posedge clk_core);
+        flush_req <= 1'b0;
+      end
+    end
+    // Finish every packet, then flush what errors left open
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (left[c] > 0) begin
+        send(c, flows[c], 0, left[c] == 1, left[c] == 1 ? 33 : 56);
+        left[c]--;
+      end
+    end
+    wait_quiet();
+    flush_req <= 1'b1;
+    @(posedge clk_core);
+    flush_req <= 1'b0;
+    lane_ready_percent = 90;
+    wait_idle("random");
+  endtask
+
+  initial begin
+    void'($value$plusargs("fault=%d", fault));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($urandom(seed));
+    for (int c = 0; c < CHANNELS; c++) begin
+      model_channel[c] = new();
+      host_seq[c] = 0;
+    end
+    foreach (slot_state[s])
+      slot_state[s] = SL_FREE;
+    for (int l = 0; l < LANES; l++)
+      slot_free_valid[l] = 1'b0;
+
+    repeat (20) @(posedge clk_core);
+    rst_core <= 1'b0;
+    wait_ready("start");
+    check(free_slots == 12'(SLOTS), "all slots free after reset");
+
+    test_windows();
+    test_receiver_outcomes();
+    test_channel_outcomes();
+    test_units();
+    test_commands();
+    test_engine_flush();
+    test_ingress_loss(1'b0);
+    test_ingress_loss(1'b1);
+    test_clock_rate();
+    test_rate();
+    test_random(3000);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "ingress_core_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "ingress_core_tb timed out");
+  end
+
+endmodule
