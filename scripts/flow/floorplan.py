@@ -4,7 +4,7 @@ REGIONS = {
     "sram_b": (1, 4, 30, 48),
     "ingress": (1, 40, 45, 94),
     "egress": (88, 8, 125, 94),
-    "lanes": (28, 18, 98, 80),
+    "lanes": (16, 10, 110, 90),
 }
 
 # Top-level instances and the region each one is placed in
