@@ -46,16 +46,20 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 # FULL PLACE AND ROUTE
 $(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) scripts/flow/floorplan.py
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
-	  --placer static --seed $(SEED) --pre-place scripts/flow/floorplan.py \
+	PLACEMENT_DUMP=$(dir $@)placement.json nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
+	  --placer static --seed $(SEED) --pre-place scripts/flow/floorplan.py --pre-route scripts/flow/dump_placement.py \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
 	  --textcfg $@ --log $(dir $@)nextpnr.log
 
 pnr: $(FLOW_BUILD)/seed$(SEED)/routed.config
+	$(PYTHON) scripts/flow/placement_png.py $(FLOW_BUILD)/seed$(SEED)/placement.json $(FLOW_BUILD)/seed$(SEED)/placement.png
 	$(PYTHON) scripts/flow/timing_summary.py $(FLOW_BUILD)/seed$(SEED)
 
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
-	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW_BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
+	for seed in $(SEEDS); do $(MAKE) --no-print-directory $(FLOW_BUILD)/seed$$seed/routed.config SEED=$$seed \
+	  > $(FLOW_BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
+	for seed in $(SEEDS); do $(PYTHON) scripts/flow/placement_png.py $(FLOW_BUILD)/seed$$seed/placement.json \
+	  $(FLOW_BUILD)/seed$$seed/placement.png; done
 	$(PYTHON) scripts/flow/timing_summary.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))
 
 bitstream: $(FLOW_BUILD)/seed$(SEED)/routed.config
