@@ -75,11 +75,13 @@ module flow_state_engine
   logic [3:0]        pend_readers[PENDING];
   logic [FLOW_W-1:0] pend_flow   [PENDING];
   logic [127:0]      pend_state  [PENDING];
-  logic [PENDING-1:0] pend_free;
+  logic [PENDING-1:0] pend_free, pend_listed_vector;
 
   always_comb begin
-    for (int h = 0; h < PENDING; h++)
-      pend_free[h] = !pend_listed[h] && pend_readers[h] == '0;
+    for (int h = 0; h < PENDING; h++) begin
+      pend_free[h]          = !pend_listed[h] && pend_readers[h] == '0;
+      pend_listed_vector[h] = pend_listed[h];
+    end
   end
 
   // REQUEST SELECTION
@@ -92,44 +94,53 @@ module flow_state_engine
   } write_state_t;
 
   write_state_t       write_state;
-  logic [LANES-1:0]   wb_eligible, fetch_eligible, flow_listed;
+  logic [LANES-1:0]   wb_eligible, fetch_eligible;
   logic               fetch_room;
   logic               take_wb, take_fetch;
-  logic [LANE_W-1:0]  wb_lane_pick, fetch_lane_pick, wb_priority;
-  logic [PENDING_LOG2-1:0] free_pick;
-  logic               free_any;
+  logic [LANE_W-1:0]  fetch_lane_pick, wb_priority;
+  logic [LANES-1:0]   fetch_pick;
 
-  always_comb begin
-    free_any  = 1'b0;
-    free_pick = '0;
-    for (int h = PENDING - 1; h >= 0; h--)
-      if (pend_free[h]) begin
-        free_any  = 1'b1;
-        free_pick = PENDING_LOG2'(h);
-      end
+  // Free table entry, registered. An entry is taken only by a write-back,
+  // after which the write path is busy for several cycles, so the
+  // registered view is never behind on a taken entry.
+  logic [PENDING_LOG2-1:0] free_pick;
+  logic                    free_any;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      free_any  <= 1'b0;
+      free_pick <= '0;
+    end else begin
+      free_any  <= pend_free != '0;
+      for (int h = PENDING - 1; h >= 0; h--)
+        if (pend_free[h])
+          free_pick <= PENDING_LOG2'(h);
+    end
   end
 
   // The table compare and the stamp order are registered. A request is
   // taken only once it has been at the head of its lane for a cycle, so no
   // decision rests on the compare of the request before it; a new table
   // entry blocks every write-back anyway until the write path is idle.
-  logic [LANES-1:0] steady, listed_q;
-  logic             older_q [LANES][LANES];
+  logic [LANES-1:0]   steady, listed_q;
+  logic [PENDING-1:0] match_q [LANES];
+  logic               older_q [LANES][LANES];
 
   always_ff @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
-      logic listed;
-      listed = 1'b0;
       for (int h = 0; h < PENDING; h++)
-        if (pend_listed[h] && pend_flow[h] == request_flow[l])
-          listed = 1'b1;
-      listed_q[l] <= listed;
+        match_q[l][h] <= pend_listed[h] && pend_flow[h] == request_flow[l];
       for (int j = 0; j < LANES; j++) begin
         logic [15:0] age;
         age = request_stamp[j] - request_stamp[l];
         older_q[j][l] <= age[15] || (age == '0 && j < l);
       end
     end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      listed_q[l] = match_q[l] != '0;
   end
 
   always_ff @(posedge clk_core) begin
@@ -141,34 +152,52 @@ module flow_state_engine
     end
   end
 
+  // Write-backs rotate over the lanes. The lane is picked a cycle ahead
+  // and taken in the next cycle, so the table write and the lane select
+  // start from registers. A picked request stays at its lane head, since
+  // only its own take moves it.
+  logic [LANES-1:0]  wb_pick;
+  logic [LANE_W-1:0] wb_lane;
+  logic              wb_picked;
+
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      flow_listed[l]    = listed_q[l];
-      wb_eligible[l]    = request_valid[l] && steady[l] && request_write[l] && write_state == WRITE_IDLE
-                          && free_any && !flow_listed[l];
-      fetch_eligible[l] = request_valid[l] && steady[l] && !request_write[l] && fetch_room;
-    end
+    for (int l = 0; l < LANES; l++)
+      wb_eligible[l] = request_valid[l] && steady[l] && request_write[l] && !listed_q[l];
   end
 
-  // Write-backs rotate over the lanes
-  always_comb begin
-    take_wb      = 1'b0;
-    wb_lane_pick = '0;
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      wb_picked <= 1'b0;
+    end else begin
+      wb_picked <= 1'b0;
+      if (write_state == WRITE_IDLE && !take_wb && free_any)
+        for (int i = LANES - 1; i >= 0; i--)
+          if (wb_eligible[LANE_W'(wb_priority + LANE_W'(i))])
+            wb_picked <= 1'b1;
+    end
     for (int i = LANES - 1; i >= 0; i--) begin
       logic [LANE_W-1:0] l;
       l = wb_priority + LANE_W'(i);
       if (wb_eligible[l]) begin
-        take_wb      = 1'b1;
-        wb_lane_pick = l;
+        wb_lane <= l;
+        wb_pick <= LANES'(1) << l;
       end
     end
   end
 
+  assign take_wb = wb_picked && write_state == WRITE_IDLE;
+
   // Oldest stamp first; the stamps are close together, so the sign of the
   // difference orders them across the wrap.
   always_comb begin
+    for (int l = 0; l < LANES; l++)
+      fetch_eligible[l] = request_valid[l] && steady[l] && !request_write[l] && fetch_room;
+  end
+
+  always_comb begin
     take_fetch      = 1'b0;
     fetch_lane_pick = '0;
+    fetch_pick      = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
       logic oldest;
       oldest = fetch_eligible[i];
@@ -178,21 +207,42 @@ module flow_state_engine
       if (oldest) begin
         take_fetch      = !take_wb;
         fetch_lane_pick = LANE_W'(i);
+        fetch_pick      = LANES'(1) << i;
       end
     end
   end
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      request_ready[l] = (take_wb && wb_lane_pick == LANE_W'(l))
-                         || (take_fetch && fetch_lane_pick == LANE_W'(l));
+      request_ready[l] = (take_wb && wb_pick[l]) || (take_fetch && fetch_pick[l]);
   end
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       wb_priority <= '0;
     else if (take_wb)
-      wb_priority <= wb_lane_pick + 1'b1;
+      wb_priority <= wb_lane + 1'b1;
+  end
+
+  // Selected request fields, one-hot selects
+  logic [FLOW_W-1:0] wb_flow, fetch_flow;
+  logic [127:0]      wb_state;
+  logic [1:0]        fetch_tag;
+  logic [PENDING-1:0] fetch_match;
+
+  always_comb begin
+    wb_flow     = '0;
+    wb_state    = '0;
+    fetch_flow  = '0;
+    fetch_tag   = '0;
+    fetch_match = '0;
+    for (int l = 0; l < LANES; l++) begin
+      wb_flow     = wb_flow | (wb_pick[l] ? request_flow[l] : '0);
+      wb_state    = wb_state | (wb_pick[l] ? request_state[l] : '0);
+      fetch_flow  = fetch_flow | (fetch_pick[l] ? request_flow[l] : '0);
+      fetch_tag   = fetch_tag | (fetch_pick[l] ? request_tag[l] : '0);
+      fetch_match = fetch_match | (fetch_pick[l] ? match_q[l] : '0);
+    end
   end
 
   // WRITE PATH
@@ -251,14 +301,14 @@ module flow_state_engine
 
     if (write_state == WRITE_IDLE && take_wb) begin
       write_entry            <= free_pick;
-      write_lane             <= wb_lane_pick;
+      write_lane             <= wb_lane;
       write_beat             <= '0;
       t_write_sent           <= 1'b0;
       b_write_sent           <= 1'b0;
       t_write_end            <= 1'b0;
       b_write_end            <= 1'b0;
-      pend_flow[free_pick]   <= request_flow[wb_lane_pick];
-      pend_state[free_pick]  <= request_state[wb_lane_pick];
+      pend_flow[free_pick]   <= wb_flow;
+      pend_state[free_pick]  <= wb_state;
     end
     if (write_state == WRITE_COLLECT && wb_data_valid[write_lane]) begin
       write_beat <= write_beat + 2'd1;
@@ -293,6 +343,7 @@ module flow_state_engine
   logic [FLOW_W-1:0] f1_flow;
   logic              f1_hit;
   logic [PENDING_LOG2-1:0] f1_entry;
+  logic [PENDING-1:0] f1_match, f1_hits;
 
   job_t                 jobs [2**JOBS_LOG2];
   logic [JOBS_LOG2:0]   job_in, job_out;
@@ -301,17 +352,27 @@ module flow_state_engine
   logic                 hit_release;
   logic [PENDING_LOG2-1:0] release_entry;
 
-  assign fetch_room = (job_in - job_out) < (JOBS_LOG2+1)'(2**JOBS_LOG2 - 1)
-                      && (ring_in - ring_out) < (RING_LOG2+1)'(RING - 1);
+  // Room for one more fetch, registered. The fetch in the first stage is
+  // counted as a bank read even when it turns out a table hit.
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      fetch_room <= 1'b0;
+    else
+      fetch_room <= (job_in + (JOBS_LOG2+1)'(f1_valid) - job_out) < (JOBS_LOG2+1)'(2**JOBS_LOG2 - 1)
+                    && (ring_in + (RING_LOG2+1)'(f1_valid) - ring_out) < (RING_LOG2+1)'(RING - 1);
+  end
 
+  // The table compare was made for the lane head before the take. An entry
+  // that left the table since then is dropped here; no entry of the flow
+  // can have joined, because the lane's own write-backs are behind the
+  // fetch and a write-back takes a table entry only at its take.
   always_comb begin
-    f1_hit   = 1'b0;
+    f1_hits  = f1_match & pend_listed_vector;
+    f1_hit   = f1_hits != '0;
     f1_entry = '0;
     for (int h = 0; h < PENDING; h++)
-      if (pend_listed[h] && pend_flow[h] == f1_flow) begin
-        f1_hit   = 1'b1;
+      if (f1_hits[h])
         f1_entry = PENDING_LOG2'(h);
-      end
   end
 
   always_ff @(posedge clk_core) begin
@@ -330,13 +391,14 @@ module flow_state_engine
       end
       for (int h = 0; h < PENDING; h++)
         pend_readers[h] <= pend_readers[h]
-                           + 4'(f1_valid && f1_hit && f1_entry == PENDING_LOG2'(h))
+                           + 4'(f1_valid && f1_hits[h])
                            - 4'(hit_release && release_entry == PENDING_LOG2'(h));
     end
     if (take_fetch) begin
       f1_lane <= fetch_lane_pick;
-      f1_tag  <= request_tag[fetch_lane_pick];
-      f1_flow <= request_flow[fetch_lane_pick];
+      f1_tag   <= fetch_tag;
+      f1_flow  <= fetch_flow;
+      f1_match <= fetch_match;
     end
     if (f1_valid) begin
       jobs[job_in[JOBS_LOG2-1:0]] <= '{hit: f1_hit, entry: f1_entry, lane: f1_lane, tag: f1_tag, flow: f1_flow};
@@ -396,17 +458,32 @@ module flow_state_engine
   logic [RING_LOG2+2:0]   b_pair;
   logic [RING_LOG2+1:0]   t_read_addr;
   logic [RING_LOG2+2:0]   b_read_addr;
-  logic [71:0]            t_ram_data, b_ram_data, t_read_data, b_read_data;
+  logic [71:0]            t_ram_data, b_ram_data;
+  logic [63:0]            t_read_data, b_read_data;              // data bits of the pair
+  logic [7:0]             t_read_errors, b_read_errors;   // bytes with bad parity
+
+  // A pair is two words {data, parity}; byte b of a word's data (b = 0 the
+  // least significant) has parity bit b. Bit 7 is the first byte of the
+  // pair, bit 0 the last.
+  function automatic logic [7:0] pair_errors(input logic [71:0] pair);
+    logic [7:0] e;
+    for (int h = 0; h < 2; h++)
+      for (int b = 0; b < 4; b++)
+        e[4 * (1 - h) + b] = ^{pair[(h == 0 ? 40 : 4) + 8*b +: 8], pair[(h == 0 ? 36 : 0) + b]};
+    return e;
+  endfunction
 
   always_ff @(posedge clk_core) begin
     if (t_rdata_valid)
       t_buffer[t_pair] <= t_rdata;
     if (b_rdata_valid)
       b_buffer[b_pair] <= b_rdata;
-    t_ram_data  <= t_buffer[t_read_addr];
-    b_ram_data  <= b_buffer[b_read_addr];
-    t_read_data <= t_ram_data;
-    b_read_data <= b_ram_data;
+    t_ram_data    <= t_buffer[t_read_addr];
+    b_ram_data    <= b_buffer[b_read_addr];
+    t_read_data   <= {t_ram_data[71:40], t_ram_data[35:4]};
+    b_read_data   <= {b_ram_data[71:40], b_ram_data[35:4]};
+    t_read_errors <= pair_errors(t_ram_data);
+    b_read_errors <= pair_errors(b_ram_data);
   end
 
   always_ff @(posedge clk_core) begin
@@ -463,17 +540,15 @@ module flow_state_engine
 
   assign job = jobs[job_out[JOBS_LOG2-1:0]];
 
-  // A pair is two words {data, parity}; byte b of a word's data (b = 0 the
-  // least significant) has parity bit b. Mask bit 7 is the first byte of
-  // the pair, bit 0 the last.
-  function automatic logic pair_bad(input logic [71:0] pair, input logic [7:0] use_mask);
-    logic bad;
-    bad = 1'b0;
-    for (int h = 0; h < 2; h++)
-      for (int b = 0; b < 4; b++)
-        if (use_mask[4 * (1 - h) + b] && ^{pair[(h == 0 ? 40 : 4) + 8*b +: 8], pair[(h == 0 ? 36 : 0) + b]})
-          bad = 1'b1;
-    return bad;
+  // State of a table answer, read ahead; the job does not change while it
+  // is answered, and its entry is held by its reader count.
+  logic [127:0] table_state;
+
+  always_ff @(posedge clk_core)
+    table_state <= pend_state[job.entry];
+
+  function automatic logic pair_bad(input logic [7:0] errors, input logic [7:0] use_mask);
+    return (errors & use_mask) != '0;
   endfunction
 
   // Tail bytes in use, for tail pair q: byte 8 q + i
@@ -500,7 +575,7 @@ module flow_state_engine
 
   always_comb begin
     fixed_word1 = state_words[95:64];
-    if (tail_bad || (data_due && pair_bad(b_read_data, tail_use))) begin
+    if (tail_bad || (data_due && pair_bad(b_read_errors, tail_use))) begin
       fixed_word1.tail_valid = 1'b0;
       fixed_word1.disc       = 1'b1;
     end
@@ -537,7 +612,7 @@ module flow_state_engine
             out_valid <= 1'b1;
             out_beat  <= data_step[1:0];
             out_data  <= pend_tail_data;
-            out_state <= pend_state[job.entry];
+            out_state <= table_state;
             if (data_step[1:0] == 2'd3) begin
               answer_state <= ANSWER_IDLE;
               job_out      <= job_out + 1'b1;
@@ -552,13 +627,13 @@ module flow_state_engine
           if (data_due) begin
             // Pairs 0 and 1 hold words 0 to 3; every pair is checked.
             if (data_step[1:0] == 2'd0) begin
-              state_words[127:64] <= {t_read_data[71:40], t_read_data[35:4]};
-              state_bad           <= pair_bad(t_read_data, 8'hFF);
+              state_words[127:64] <= t_read_data;
+              state_bad           <= pair_bad(t_read_errors, 8'hFF);
               tail_bad            <= 1'b0;
             end else begin
               if (data_step[1:0] == 2'd1)
-                state_words[63:0] <= {t_read_data[71:40], t_read_data[35:4]};
-              if (pair_bad(t_read_data, 8'hFF))
+                state_words[63:0] <= t_read_data;
+              if (pair_bad(t_read_errors, 8'hFF))
                 state_bad <= 1'b1;
             end
             if (data_step[1:0] == 2'd3) begin
@@ -573,21 +648,21 @@ module flow_state_engine
             issued   <= 1'b1;
           end
           if (data_due) begin
-            if (pair_bad(b_read_data, tail_use))
+            if (pair_bad(b_read_errors, tail_use))
               tail_bad <= 1'b1;
             if (!data_step[0]) begin
-              tail_even <= {b_read_data[71:40], b_read_data[35:4]};
+              tail_even <= b_read_data;
             end else begin
               out_valid <= 1'b1;
               out_beat  <= data_step[2:1];
-              out_data  <= {tail_even, b_read_data[71:40], b_read_data[35:4]};
+              out_data  <= {tail_even, b_read_data};
               out_state <= state_bad ? 128'd0 : {state_words[127:96], fixed_word1, state_words[63:0]};
             end
             if (data_step[2:0] == 3'd7) begin
               answer_state <= ANSWER_IDLE;
               job_out      <= job_out + 1'b1;
               ring_out     <= ring_out + 1'b1;
-              out_event    <= state_bad || tail_bad || pair_bad(b_read_data, tail_use);
+              out_event    <= state_bad || tail_bad || pair_bad(b_read_errors, tail_use);
             end
           end
         end

@@ -119,16 +119,32 @@ module lane
   logic [FIFO_LOG2:0]   fifo_in, fifo_out;
   logic                 fifo_pop, fifo_empty;
   queued_t              fifo_head;
+  logic                 length_take;
 
-  // The window sizes wait in a FIFO of their own until the pool reader
-  // takes them, which can be after the entries have left theirs.
-  assign entry_ready = (fifo_in - fifo_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
-                       && (length_in - length_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2) && !rst_core;
+  // Room for an entry, registered. A push of this cycle is counted, a pop
+  // only in the next cycle. The window sizes wait in a FIFO of their own
+  // until the pool reader takes them, which can be after the entries have
+  // left theirs.
+  logic [FIFO_LOG2:0] fifo_in_next, length_in_next;
+  logic               entry_push;
+
+  assign entry_push     = entry_valid && entry_ready;
+  assign fifo_in_next   = fifo_in + (FIFO_LOG2+1)'(entry_push);
+  assign length_in_next = length_in + (FIFO_LOG2+1)'(entry_push && entry.kind == ENTRY_WINDOW);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      entry_ready <= 1'b0;
+    else
+      entry_ready <= (fifo_in_next - fifo_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
+                     && (length_in_next - length_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2);
+  end
+
   assign fifo_empty  = fifo_in == fifo_out;
   assign fifo_head   = fifo[fifo_out[FIFO_LOG2-1:0]];
 
   always_ff @(posedge clk_core) begin
-    if (entry_valid && entry_ready)
+    if (entry_push)
       fifo[fifo_in[FIFO_LOG2-1:0]] <= '{entry: entry, stamp: stamp_now};
   end
 
@@ -137,8 +153,7 @@ module lane
       fifo_in  <= '0;
       fifo_out <= '0;
     end else begin
-      if (entry_valid && entry_ready)
-        fifo_in <= fifo_in + 1'b1;
+      fifo_in <= fifo_in_next;
       if (fifo_pop)
         fifo_out <= fifo_out + 1'b1;
     end
@@ -146,10 +161,9 @@ module lane
 
   // Window sizes for the pool reader, in queue order
   logic [10:0]          length_fifo [2**FIFO_LOG2];
-  logic                 length_take;
 
   always_ff @(posedge clk_core) begin
-    if (entry_valid && entry_ready && entry.kind == ENTRY_WINDOW)
+    if (entry_push && entry.kind == ENTRY_WINDOW)
       length_fifo[length_in[FIFO_LOG2-1:0]] <= entry.payload_len;
   end
 
@@ -158,20 +172,20 @@ module lane
       length_in  <= '0;
       length_out <= '0;
     end else begin
-      if (entry_valid && entry_ready && entry.kind == ENTRY_WINDOW)
-        length_in <= length_in + 1'b1;
+      length_in <= length_in_next;
       if (length_take && length_in != length_out)
         length_out <= length_out + 1'b1;
     end
   end
 
   // QUEUE, ITEM IN PROGRESS AND WRITE-BACK REGISTER
-  logic                 q_valid  [POS_Q0:POS_R];
-  queued_t              q_item   [POS_Q0:POS_R];
-  source_t              q_source [POS_Q0:POS_R];
-  logic [1:0]           q_tag    [POS_Q0:POS_R];
-  context_t             q_context[POS_Q0:POS_R];
-  logic [POSITIONS-1:0] q_match  [POS_Q0:POS_R];   // same flow as the older item at that position
+  // Packed arrays, so the queue stays in registers
+  logic    [POS_R:POS_Q0]                  q_valid;
+  queued_t [POS_R:POS_Q0]                  q_item;
+  source_t [POS_Q1:POS_Q0]                 q_source;
+  logic    [POS_Q1:POS_Q0][1:0]            q_tag;
+  context_t [POS_Q1:POS_Q0]                q_context;
+  logic    [POS_R:POS_Q0][POSITIONS-1:0]   q_match;   // same flow as the older item at that position
 
   logic                 c_valid, c_done, c_has_tail;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -187,7 +201,7 @@ module lane
   logic [2:0]           w_tail_slot;
 
   // EVENTS OF THE CYCLE
-  logic send, finish, start, start_forward, prefetch_q0, prefetch_q1, push_fetch;
+  logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch;
   logic move_q1, move_r, load_r;
   logic request_room, merge_ready, new_slot_free, fetch_slot_free;
   logic [1:0] new_slot_pick, fetch_slot_pick;
@@ -211,10 +225,12 @@ module lane
   assign push_fetch  = (prefetch_q0 || prefetch_q1) && request_room && fetch_slot_free
                        && !(send && w_request);
 
-  // Queue moves: an item moves up when the place ahead is free or freed.
-  assign move_q1 = q_valid[POS_Q1] && (!q_valid[POS_Q0] || start);
-  assign move_r  = q_valid[POS_R] && (!q_valid[POS_Q1] || move_q1);
-  assign load_r  = !fifo_empty && (!q_valid[POS_R] || move_r);
+  // Queue moves: an item moves up when the place ahead was free at the
+  // start of the cycle. Moving into a place freed in the same cycle would
+  // chain the start decision through every position.
+  assign move_q1 = q_valid[POS_Q1] && !q_valid[POS_Q0];
+  assign move_r  = q_valid[POS_R] && !q_valid[POS_Q1];
+  assign load_r  = !fifo_empty && !q_valid[POS_R];
   assign fifo_pop = load_r;
 
   // Destination of the item at each position after this cycle
@@ -574,19 +590,24 @@ module lane
       new_used[transfer_slot] = 1'b1;
   end
 
-  always_comb begin
-    fetch_slot_free = 1'b0;
-    fetch_slot_pick = '0;
-    new_slot_free   = 1'b0;
-    new_slot_pick   = '0;
-    for (int s = 3; s >= 0; s--) begin
-      if (!fetch_used[s]) begin
-        fetch_slot_free = 1'b1;
-        fetch_slot_pick = 2'(s);
-      end
-      if (!new_used[s]) begin
-        new_slot_free = 1'b1;
-        new_slot_pick = 2'(s);
+  // The free slots are picked from the use of the cycle before. A slot can
+  // only be late to come free. A new-tail slot is taken only by a start,
+  // which keeps the next start away for the length of a window, and a
+  // fetch slot is never taken in two cycles in a row.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      fetch_slot_free <= 1'b0;
+      fetch_slot_pick <= '0;
+      new_slot_free   <= 1'b0;
+      new_slot_pick   <= '0;
+    end else begin
+      fetch_slot_free <= fetch_used != 4'hF && !push_fetch;
+      new_slot_free   <= new_used != 4'hF;
+      for (int s = 3; s >= 0; s--) begin
+        if (!fetch_used[s])
+          fetch_slot_pick <= 2'(s);
+        if (!new_used[s])
+          new_slot_pick <= 2'(s);
       end
     end
   end
@@ -629,7 +650,6 @@ module lane
   ready_window_t out_record;
   logic          out_write, out_header;
   logic [127:0]  out_data;
-  logic          start_window;
 
   assign start_window = start && q_item[POS_Q0].entry.kind == ENTRY_WINDOW;
 

@@ -86,16 +86,15 @@ module lane_crc (
   localparam logic [32*128-1:0] DATA_MATRIX  = data_matrix();
   localparam logic [16*32-1:0]  FIRST_STATE  = first_table();
 
-  // DATA PARTIALS
-  // Four partial products, one per 32-bit quarter of the beat.
-  logic [31:0] partial[4];
+  // DATA PRODUCT
+  // The whole beat's share is summed here, so the state loop only adds it.
+  logic [31:0] partial;
   logic [31:0] first_value;
   logic        part_valid, part_first, part_last;
 
   always_ff @(posedge clk_core) begin
-    for (int q = 0; q < 4; q++)
-      for (int j = 0; j < 32; j++)
-        partial[q][j] <= ^(DATA_MATRIX[128*j + 32*q +: 32] & beat_data[32*q +: 32]);
+    for (int j = 0; j < 32; j++)
+      partial[j] <= ^(DATA_MATRIX[128*j +: 128] & beat_data);
     first_value <= FIRST_STATE[32*beat_pad +: 32];
     part_first  <= beat_first;
     part_last   <= beat_last;
@@ -114,8 +113,7 @@ module lane_crc (
   always_comb begin
     for (int j = 0; j < 32; j++)
       carried[j] = ^(STATE_MATRIX[32*j +: 32] & state);
-    state_next = (part_first ? first_value : carried)
-                 ^ partial[0] ^ partial[1] ^ partial[2] ^ partial[3];
+    state_next = (part_first ? first_value : carried) ^ partial;
   end
 
   always_ff @(posedge clk_core) begin

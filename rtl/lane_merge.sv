@@ -261,13 +261,15 @@ module lane_merge
     end
   end
 
-  // Payload rotation by the tail length, two bits per stage
+  // Payload rotation by the tail length, two bits per stage, each bit its
+  // own 2:1 rank because that takes fewer LUT4s than a 4:1 rank. The head
+  // beat is latched in every cycle to keep the issue decision off 128
+  // enables; a beat that took no payload never selects these bytes.
   always_ff @(posedge clk_core) begin
-    if (payload_ready)
-      payload_1 <= payload_data;
+    payload_1 <= payload_data;
     header_1  <= win_header;
-    payload_2 <= rotate_bytes(payload_1, 4 * int'(s1.rotate[3:2]));
-    payload_3 <= rotate_bytes(payload_2, int'(s2.rotate[1:0]));
+    payload_2 <= rotate_bytes(rotate_bytes(payload_1, 8 * int'(s1.rotate[3])), 4 * int'(s1.rotate[2]));
+    payload_3 <= rotate_bytes(rotate_bytes(payload_2, 2 * int'(s2.rotate[1])), int'(s2.rotate[0]));
   end
 
   // Tail beats, with the header riding in the tail path
@@ -301,8 +303,8 @@ module lane_merge
   // Regrid so that the window ends on a beat boundary, for the CRC and the
   // new tail; the pad bytes ahead of the header are zero.
   always_ff @(posedge clk_core) begin
-    regrid_5  <= rotate_bytes(natural_4, 4 * int'(s4.pad[3:2]));
-    regrid_6  <= rotate_bytes(regrid_5, int'(s5.pad[1:0]));
+    regrid_5  <= rotate_bytes(rotate_bytes(natural_4, 8 * int'(s4.pad[3])), 4 * int'(s4.pad[2]));
+    regrid_6  <= rotate_bytes(rotate_bytes(regrid_5, 2 * int'(s5.pad[1])), int'(s5.pad[0]));
     natural_5 <= natural_4;
     natural_6 <= natural_5;
   end

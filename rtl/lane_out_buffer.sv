@@ -69,7 +69,21 @@ module lane_out_buffer
   logic [RECORDS_LOG2:0]   record_in, record_out;
   logic [RECORDS_LOG2:0]   headers;          // windows whose header is written, not yet granted
 
-  assign window_space = (record_in - record_out) != (RECORDS_LOG2+1)'(RECORDS);
+  // Room for a record, registered. Both outcomes of this cycle's push are
+  // worked out ahead, so the push only selects; a grant counts a cycle late.
+  logic [RECORDS_LOG2:0] records_held;
+  logic                  room_after_push, room_without_push;
+
+  assign records_held      = record_in - record_out;
+  assign room_after_push   = records_held < (RECORDS_LOG2+1)'(RECORDS - 1);
+  assign room_without_push = records_held != (RECORDS_LOG2+1)'(RECORDS);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      window_space <= 1'b0;
+    else
+      window_space <= window_push ? room_after_push : room_without_push;
+  end
 
   always_ff @(posedge clk_core) begin
     if (window_push)
