@@ -25,7 +25,9 @@ egress-lint:
 	done
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps --top-module sram_ctrl -GCLEAR=1 \
 	  $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES)
-	@echo "egress-lint: 7 configurations lint-clean"
+	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps --top-module sram_ctrl -GCLEAR=1 \
+	  -GCLEAR_WORDS_LOG2=12 $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES)
+	@echo "egress-lint: 8 configurations lint-clean"
 
 # UNIT TESTBENCHES
 $(EGRESS_BUILD)/sram_ctrl_tb.vvp: $(EGRESS_RTL) $(EGRESS_PRIMITIVES) rtl/sim/zbt_sram.sv \

@@ -1,7 +1,9 @@
 TB_BUILD = $(BUILD)/tb
 TB_DIR = tb/top
 TB_MODELS = $(TB_DIR)/tb_pkg.sv $(TB_DIR)/ingress_lvds.sv $(TB_DIR)/host_model.sv $(TB_DIR)/engine_rx.sv
-TB_TOP_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/tb_top.sv
+# The SRAM pin checker sets its own time scale, so it comes last.
+TB_BOARD_FILES = $(TB_DIR)/transport_delay.sv $(TB_DIR)/sram_board.sv tb/unit/sram_pins_tb.sv
+TB_TOP_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/sram_tap.sv $(TB_DIR)/tb_top.sv $(TB_BOARD_FILES)
 TB_LOOP_FILES = $(TB_MODELS) $(TB_DIR)/selftest/loop_pkg.sv $(TB_DIR)/selftest/ingress_deser.sv \
   $(TB_DIR)/selftest/toy_device.sv $(TB_DIR)/selftest/egress_ser.sv $(TB_DIR)/selftest/tb_loop.sv
 TB_RTL = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -15,12 +17,11 @@ TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -W
   -Wwarn-IMPLICITSTATIC -Werror-IMPLICITSTATIC -j $(TB_JOBS)
 
 # The CI cases shorten the SRAM T clear after reset, which otherwise takes
-# 7.9 ms of simulated time. The full-length build keeps the real clear. The
-# override is applied only once the top level has the parameter, because
-# Verilator refuses an unknown one.
-TB_CLEAR_PARAMETER ?= CLEAR_WORDS_LOG2
+# 7.9 ms of simulated time, to 4096 words (flows 0 to 511). The cases with a
+# clk_core, clk_sram or reset_n reset use only those flows. The full-length
+# build keeps the real clear.
 TB_CLEAR_VALUE ?= 12
-TB_SHORT_PARAMETERS ?= $(if $(shell grep -s -w $(TB_CLEAR_PARAMETER) rtl/normalizer_top.sv),-G$(TB_CLEAR_PARAMETER)=$(TB_CLEAR_VALUE))
+TB_SHORT_PARAMETERS ?= -GCLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)
 
 .PHONY: tb-build tb-selftest tb-ingress tb-egress tb-partial tb-short tb-long
 
@@ -62,7 +63,8 @@ $(TB_BUILD)/partial/tb_egress: $(TB_EGRESS_FILES) $(TB_EGRESS_RTL)
 
 TB_STANDIN_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/selftest/loop_pkg.sv \
   $(TB_DIR)/selftest/ingress_deser.sv $(TB_DIR)/selftest/toy_device.sv $(TB_DIR)/selftest/egress_ser.sv \
-  $(TB_DIR)/selftest/standin_top.sv rtl/sim/zbt_sram.sv $(TB_DIR)/tb_top.sv
+  $(TB_DIR)/selftest/standin_top.sv $(TB_DIR)/selftest/standin_tap.sv rtl/sim/zbt_sram.sv $(TB_DIR)/tb_top.sv \
+  $(TB_BOARD_FILES)
 
 $(TB_BUILD)/standin/tb_top: $(TB_STANDIN_FILES)
 	@mkdir -p $(TB_BUILD)/standin
@@ -93,7 +95,7 @@ tb-partial: $(TB_BUILD)/partial/tb_ingress $(TB_BUILD)/partial/tb_egress
 
 # CI CASES
 tb-short: $(TB_BUILD)/loop/tb_loop $(TB_BUILD)/standin/tb_top $(TB_BUILD)/short/tb_top
-	@echo "tb-short: $(if $(TB_SHORT_PARAMETERS),SRAM T clear shortened for simulation ($(TB_SHORT_PARAMETERS)),top level has no $(TB_CLEAR_PARAMETER): SRAM T clear at full length)"
+	@echo "tb-short: SRAM T clear shortened for simulation ($(TB_SHORT_PARAMETERS))"
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set selftest --set short --loop-binary $(TB_BUILD)/loop/tb_loop \
 	  --standin-binary $(TB_BUILD)/standin/tb_top --binary $(TB_BUILD)/short/tb_top --build $(TB_BUILD)/cases $(TB_CASES)
 
@@ -111,4 +113,4 @@ tb-long: $(TB_BUILD)/long/tb_top $(TB_LONG_STREAM)
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_BUILD)/long/tb_top \
 	  --long-stimulus $(TB_LONG_STREAM) --build $(TB_BUILD)/long/run_$(TB_LONG_PAYLOAD)
 
-CI_TARGETS += tb-selftest
+CI_TARGETS += tb-selftest tb-short

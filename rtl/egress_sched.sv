@@ -32,8 +32,9 @@ module egress_sched
   input  logic [9:0]           fifo_wr_ptr [LINKS],
   input  logic [9:0]           fifo_done_ptr [LINKS],
 
-  // CREDITS
+  // CREDITS AND STATISTICS
   output logic [1:0]           unit_return_count,
+  output logic                 stat_discard [LINKS],   // pulse per window discarded from a link FIFO
 
   // INGRESS
   output logic                 flush_req,
@@ -314,6 +315,8 @@ module egress_sched
     logic [5:0]          head_charge, returned;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
+    logic [PTR_W-1:0]    sent_ptr, head_sent;
+    logic                head_whole;
 
     assign rec_newest   = rec_tail - 1'b1;
     assign copy_entries = copied[k] + 8'(!drop_now[k]);
@@ -352,6 +355,24 @@ module egress_sched
     assign head_unit     = progress_ok && chunks > 8'(returned) && returned < head_charge;
     assign discard       = !in_service[k];
     assign pop           = head_loaded && (discard || head_end);
+
+    // Out of service the link reports every entry done as it drops it, so a
+    // discarded window is judged against the entries done when the link left
+    // service. A window that ends in the few clk_tx cycles before the link
+    // itself stops is counted as discarded although it was sent.
+    always_ff @(posedge clk_core)
+      if (in_service[k])
+        sent_ptr <= fifo_done_ptr[k];
+
+    assign head_sent  = sent_ptr - head_start;
+    assign head_whole = head_complete && head_sent <= written && head_sent >= PTR_W'(head_entries);
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core)
+        stat_discard[k] <= 1'b0;
+      else
+        stat_discard[k] <= pop && discard && !head_whole;
+    end
 
     // A discarded or finished window returns the rest of its charge.
     always_ff @(posedge clk_core) begin

@@ -22,7 +22,8 @@ module link_tx #(
   output logic [31:0]  tx_word,         // byte 0 of the word in [31:24]
   output logic         tx_frame,
   output logic         stat_window,     // pulse per window sent
-  output logic         stat_unit        // pulse per 64 bytes sent
+  output logic         stat_unit,       // pulse per 64 bytes sent
+  output logic         stat_underrun    // pulse per gap inside a window
 );
 
   localparam int DEPTH_LOG2 = 9;
@@ -337,6 +338,24 @@ module link_tx #(
         if (sel_end)
           lseq <= lseq + 1'b1;
       end
+    end
+  end
+
+  // UNDERRUN
+  // The link allows no gap inside a window, yet a window whose next entry
+  // is late still drops its frame until the entry arrives. Each such gap is
+  // counted, because the engine sees a broken window.
+  logic dry, dry_last;
+
+  assign dry = serving && in_window && !head_valid;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      dry_last      <= 1'b0;
+      stat_underrun <= 1'b0;
+    end else begin
+      dry_last      <= dry;
+      stat_underrun <= dry && !dry_last;
     end
   end
 

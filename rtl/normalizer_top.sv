@@ -2,9 +2,7 @@
 module normalizer_top #(
   // Words of SRAM T cleared after reset. Only simulation shortens it, and
   // the design then starts with a flow state only for the flows it cleared.
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int CLEAR_WORDS_LOG2 = 20   // not yet taken by the SRAM T controller
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int CLEAR_WORDS_LOG2 = 20
 ) (
   // INGRESS LINK
   input  logic        rx_clk,         // forwarded 250 MHz DDR clock
@@ -199,7 +197,7 @@ module normalizer_top #(
     .b_cmd, .b_cmd_valid, .b_cmd_ready, .b_wdata, .b_wdata_valid, .b_wdata_ready, .b_rdata, .b_rdata_valid
   );
 
-  sram_ctrl #(.CLEAR(1'b1)) sram_t (
+  sram_ctrl #(.CLEAR(1'b1), .CLEAR_WORDS_LOG2(CLEAR_WORDS_LOG2)) sram_t (
     .clk_core, .rst_core, .clk_sram, .rst_sram,
     .cmd(t_cmd), .cmd_valid(t_cmd_valid), .cmd_ready(t_cmd_ready),
     .wdata(t_wdata), .wdata_valid(t_wdata_valid), .wdata_ready(t_wdata_ready),
@@ -233,6 +231,8 @@ module normalizer_top #(
   logic [9:0]   fifo_done_ptr [LINKS];
   logic         stat_window   [LINKS];
   logic         stat_unit     [LINKS];
+  logic         stat_underrun [LINKS];
+  logic         stat_discard  [LINKS];
   logic [1:0]   link_enable;
 
   egress_sched scheduler (
@@ -240,7 +240,7 @@ module normalizer_top #(
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr,
-    .unit_return_count, .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
+    .unit_return_count, .stat_discard, .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
 
   logic [31:0] tx_word  [LINKS];
@@ -261,7 +261,7 @@ module normalizer_top #(
       .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]),
       .in_service(in_service[k]), .tx_ready, .tx_restart,
       .clk_tx, .rst_tx, .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
-      .stat_window(stat_window[k]), .stat_unit(stat_unit[k])
+      .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])
     );
 
     link_phy serializer (
@@ -322,10 +322,28 @@ module normalizer_top #(
         invalidation = 1'b1;
   end
 
-  assign stat_core = stat_ingress | (32'(invalidation) << 'h0F) | (32'(event_valid[1]) << 'h11)
+  // Windows discarded come from ingress_core and from both link FIFOs, up
+  // to three in a cycle, so they are queued and counted one per cycle. At
+  // most 64 open windows and 2 x 32 FIFO windows are discarded in a burst.
+  logic [7:0] discards_waiting, discards_sum;
+
+  assign discards_sum = discards_waiting + 8'(stat_ingress['h0A]) + 8'(stat_discard[0]) + 8'(stat_discard[1]);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      discards_waiting <= '0;
+    else
+      discards_waiting <= discards_sum - 8'(discards_sum != '0);
+  end
+
+  // Gaps inside a window go on spare tx bits 0x17 and 0x18, which have no
+  // counter yet.
+  assign stat_core = (stat_ingress & ~(32'd1 << 'h0A)) | (32'(discards_sum != '0) << 'h0A)
+                   | (32'(invalidation) << 'h0F) | (32'(event_valid[1]) << 'h11)
                    | (32'(monitor_loss[0]) << 'h13) | (32'(monitor_loss[1]) << 'h14);
   assign stat_tx   = (32'(stat_window[0]) << 'h0B) | (32'(stat_window[1]) << 'h0C)
-                   | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E);
+                   | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E)
+                   | (32'(stat_underrun[0]) << 'h17) | (32'(stat_underrun[1]) << 'h18);
 
   // REGISTERS
   logic [3:0] qspi_io_in, qspi_io_out;

@@ -3,6 +3,7 @@ module sram_ctrl
   import normalizer_pkg::*;
 #(
   parameter bit CLEAR        = 1'b0,   // clear the flow-state words after reset
+  parameter int CLEAR_WORDS_LOG2 = 20, // words cleared, shortened only in simulation
   parameter int READ_LATENCY = 4,      // address at the pins to retimed read data, clk_sram cycles
   parameter int DATA_TAPS    = 106,    // capture delay of DQ[31:0], DELAYF taps
   parameter int PARITY_TAPS  = 106     // capture delay of DQ[35:32]
@@ -72,14 +73,17 @@ module sram_ctrl
   logic [19:0] clear_addr;
 
   if (CLEAR) begin : g_clear
-    logic done;
+    logic                        done;
+    logic [CLEAR_WORDS_LOG2-1:0] clear_word;
 
-    sram_clear clear (
+    assign clear_addr = 20'(clear_word);
+
+    sram_clear #(.WORDS_LOG2(CLEAR_WORDS_LOG2)) clear (
       .clk_sram(clk_sram),
       .rst_sram(rst_sram),
       .advance (1'b1),
       .active  (clear_active),
-      .addr    (clear_addr),
+      .addr    (clear_word),
       .done    (done)
     );
 

@@ -14,6 +14,11 @@ from normalizer_ref.host import Host  # noqa: E402
 
 WINDOW_BYTES = WINDOW_CELLS * CELL_PAYLOAD
 
+# The CI build clears only the first 4096 state words of SRAM T after a
+# reset (CLEAR_WORDS_LOG2 of 12), so a case that resets the clear keeps to
+# the flows below this.
+CLEARED_FLOWS = 4096 // 8
+
 
 def data(rng, length):
     return bytes(rng.getrandbits(8) for _ in range(length))
@@ -164,10 +169,10 @@ def abort(host, flow):
 
 
 # RESETS AND LOSSES
-def disturbed(rng, text, event):
+def disturbed(rng, text, event, flow_limit=FLOWS):
     host = Host()
     header(host, text)
-    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    flows = [rng.randrange(flow_limit) for _ in range(12)]
     background(host, rng, range(0, 24), flows)
     opened = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(300, 1500)))
               for channel in range(30, 42)]
@@ -211,10 +216,10 @@ CASES = {
     "tb_err_sop_open": lambda rng: error_case(rng, "SOP on a channel with an open window", sop_open),
     "tb_err_abort": lambda rng: error_case(rng, "abort in the middle of a packet", abort),
     "tb_reset_rx": lambda rng: disturbed(rng, "clk_rx reset in mid-traffic", reset("clk_rx")),
-    "tb_reset_core": lambda rng: disturbed(rng, "clk_core reset in mid-traffic", reset("clk_core")),
-    "tb_reset_sram": lambda rng: disturbed(rng, "clk_sram reset in mid-traffic", reset("clk_sram")),
+    "tb_reset_core": lambda rng: disturbed(rng, "clk_core reset in mid-traffic", reset("clk_core"), CLEARED_FLOWS),
+    "tb_reset_sram": lambda rng: disturbed(rng, "clk_sram reset in mid-traffic", reset("clk_sram"), CLEARED_FLOWS),
     "tb_reset_tx": lambda rng: disturbed(rng, "clk_tx reset in mid-traffic", reset("clk_tx")),
-    "tb_reset_all": lambda rng: disturbed(rng, "reset_n in mid-traffic", reset("all")),
+    "tb_reset_all": lambda rng: disturbed(rng, "reset_n in mid-traffic", reset("all"), CLEARED_FLOWS),
     "tb_rx_loss": lambda rng: disturbed(rng, "ingress clock loss in mid-traffic", rx_loss),
     "tb_link_loss": lambda rng: disturbed(rng, "engine link 0 loss in mid-traffic", link_loss),
 }

@@ -1,10 +1,15 @@
 // Top-level testbench: drives the normalizer at its pins from a stimulus file.
-module tb_top;
+module tb_top #(
+  parameter int CLEAR_WORDS_LOG2 = 20   // SRAM T words cleared after reset
+);
   import tb_pkg::*;
 
   // BOARD DELAYS, ASSUMED
-  localparam real SRAMT_TRACE = 0.8;
-  localparam real SRAMB_TRACE = 1.2;
+  // Middle of the SRAM timing budget's range for the pin, and the two ends
+  // of the flight time range for the two banks.
+  localparam real SRAM_TCO     = 3.75;
+  localparam real SRAMT_FLIGHT = 0.8;
+  localparam real SRAMB_FLIGHT = 1.2;
 
   // REGISTERS
   localparam logic [15:0] REG_ID          = 16'h0000;
@@ -41,7 +46,7 @@ module tb_top;
   logic        clock_hold = 0;
 
   // DESIGN
-  normalizer_top dut (.*);
+  normalizer_top #(.CLEAR_WORDS_LOG2(CLEAR_WORDS_LOG2)) dut (.*);
 
   // INGRESS HOST
   ingress_lvds ingress (
@@ -59,27 +64,32 @@ module tb_top;
   // REGISTER PORT
   qspi_host qspi (.qspi_sck, .qspi_cs_n, .qspi_io);
 
-  // SRAM DEVICES
-  // The trace delay is applied to the clock, and folded into the device's
-  // input and output timing, so the data bus needs no bidirectional delay.
-  wire sramt_clk_board, sramb_clk_board;
-  assign #(SRAMT_TRACE) sramt_clk_board = sramt_clk;
-  assign #(SRAMB_TRACE) sramb_clk_board = sramb_clk;
+  // SRAM BOARDS
+  // A shortened clear leaves SRAM T beyond it as it was, so SRAM T then
+  // starts at zero instead of random.
+  logic        sramt_drive, sramb_drive, sramt_checks, sramb_checks;
+  logic [35:0] sramt_value, sramb_value, sramt_pad, sramb_pad;
 
-  zbt_sram #(
-    .T_CO(4.2 + 2.0 * SRAMT_TRACE), .T_DOH(1.5 + 2.0 * SRAMT_TRACE), .T_CLZ(1.5 + 2.0 * SRAMT_TRACE),
-    .T_CHZ(3.0 + 2.0 * SRAMT_TRACE), .T_HOLD(0.5 + SRAMT_TRACE), .RANDOM_INIT(1'b1), .SEED(11)
-  ) sramt (
-    .clk(sramt_clk_board), .ce_n(sramt_ce_n), .we_n(sramt_we_n), .adv(sramt_adv),
-    .addr(sramt_addr), .dq(sramt_dq)
+  sram_tap #(.BANK_B(1'b0)) sramt_tap (
+    .fpga_enable(sramt_drive), .fpga_value(sramt_value), .checks_on(sramt_checks), .pad(sramt_pad)
   );
 
-  zbt_sram #(
-    .T_CO(4.2 + 2.0 * SRAMB_TRACE), .T_DOH(1.5 + 2.0 * SRAMB_TRACE), .T_CLZ(1.5 + 2.0 * SRAMB_TRACE),
-    .T_CHZ(3.0 + 2.0 * SRAMB_TRACE), .T_HOLD(0.5 + SRAMB_TRACE), .RANDOM_INIT(1'b1), .SEED(23)
-  ) sramb (
-    .clk(sramb_clk_board), .ce_n(sramb_ce_n), .we_n(sramb_we_n), .adv(sramb_adv),
-    .addr(sramb_addr), .dq(sramb_dq)
+  sram_tap #(.BANK_B(1'b1)) sramb_tap (
+    .fpga_enable(sramb_drive), .fpga_value(sramb_value), .checks_on(sramb_checks), .pad(sramb_pad)
+  );
+
+  sram_board #(
+    .TCO(SRAM_TCO), .FLIGHT(SRAMT_FLIGHT), .RANDOM_INIT(CLEAR_WORDS_LOG2 >= 20), .SEED(11)
+  ) sramt (
+    .pin_clk(sramt_clk), .pin_ce_n(sramt_ce_n), .pin_we_n(sramt_we_n), .pin_adv(sramt_adv),
+    .pin_addr(sramt_addr), .fpga_enable(sramt_drive), .fpga_value(sramt_value), .checks_on(sramt_checks),
+    .pad(sramt_pad)
+  );
+
+  sram_board #(.TCO(SRAM_TCO), .FLIGHT(SRAMB_FLIGHT), .RANDOM_INIT(1'b1), .SEED(23)) sramb (
+    .pin_clk(sramb_clk), .pin_ce_n(sramb_ce_n), .pin_we_n(sramb_we_n), .pin_adv(sramb_adv),
+    .pin_addr(sramb_addr), .fpga_enable(sramb_drive), .fpga_value(sramb_value), .checks_on(sramb_checks),
+    .pad(sramb_pad)
   );
 
   // REFERENCE CLOCK
@@ -247,8 +257,6 @@ module tb_top;
       reset_n = 1;
       mark("RESET all");
       $fdisplay(raw_file, "EVENT_CLEAR");
-      read_register(REG_ID, value);
-      if (value != 32'h4E52_4D31) fail($sformatf("ID reads %08x after reset_n", value));
     end else begin
       qspi.write(REG_CONTROL, LINKS_ENABLED | (32'd1 << control_bit));
       #1000.0;
@@ -262,6 +270,13 @@ module tb_top;
       host.clear_plan();
       wait_ready(ready_timeout, $sformatf("%s reset", domain));
       host.expect_ready_low = 0;
+    end
+
+    // The register port is in reset until the PLLs lock again, so ID is read
+    // once rx_ready is back.
+    if (domain == "all") begin
+      read_register(REG_ID, value);
+      if (value != 32'h4E52_4D31) fail($sformatf("ID reads %08x after reset_n", value));
     end
     wait_status(4, 1'b1, 80000.0, $sformatf("link 0 after the %s reset", domain));
     wait_status(5, 1'b1, 80000.0, $sformatf("link 1 after the %s reset", domain));
@@ -376,6 +391,11 @@ module tb_top;
       fail($sformatf("%0d cells in the stimulus, %0d sent", cells_read, host.cells_sent));
     read_events();
     read_statistics();
+    if (sramt.pins.errors != 0 || sramb.pins.errors != 0)
+      fail($sformatf("timing errors at the SRAM device pins: %0d on SRAM T, %0d on SRAM B",
+                     sramt.pins.errors, sramb.pins.errors));
+    $display("tb: SRAM driver overlap at the device %0.2f ns (T) and %0.2f ns (B), at the FPGA pads %0.2f ns and %0.2f ns",
+             sramt.dev_overlap_max, sramb.dev_overlap_max, sramt.pad_overlap_max, sramb.pad_overlap_max);
     report();
 
     $fclose(sent_file);

@@ -126,6 +126,8 @@ module egress_links_tb;
   logic              tx_frame [LINKS];
   logic              stat_window [LINKS];
   logic              stat_unit [LINKS];
+  logic              stat_underrun [LINKS];
+  logic              stat_discard [LINKS];
   logic [1:0]        unit_return_count;
   logic              flush_req;
   logic              log_inval_valid;
@@ -144,7 +146,7 @@ module egress_links_tb;
     .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
     .fifo_done_ptr(fifo_done_ptr),
-    .unit_return_count(unit_return_count),
+    .unit_return_count(unit_return_count), .stat_discard(stat_discard),
     .flush_req(flush_req), .log_inval_valid(log_inval_valid), .log_inval_flow(log_inval_flow),
     .log_inval_ready(log_inval_ready)
   );
@@ -157,7 +159,7 @@ module egress_links_tb;
       .fifo_done_ptr(fifo_done_ptr[k]), .in_service(in_service[k]),
       .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
-      .stat_window(stat_window[k]), .stat_unit(stat_unit[k])
+      .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])
     );
 
     link_monitor monitor (
@@ -279,11 +281,20 @@ module egress_links_tb;
 
   // The FIFO must never run dry inside a window.
   int underruns = 0;
+  int underrun_pulses = 0;
+  int discard_pulses = 0;
 
   for (genvar k = 0; k < LINKS; k++) begin : g_underrun
-    always @(posedge clk_tx)
+    always @(posedge clk_tx) begin
       if (g_link[k].link.serving && g_link[k].link.in_window && !g_link[k].link.head_valid)
         underruns++;
+      if (stat_underrun[k] === 1'b1)
+        underrun_pulses++;
+    end
+
+    always @(posedge clk_core)
+      if (stat_discard[k] === 1'b1)
+        discard_pulses++;
   end
 
   // UNITS
@@ -558,6 +569,8 @@ module egress_links_tb;
     end
     check(invalidated.size() <= 128, "at most 128 flows invalidated");
     check(underruns == 0, $sformatf("%0d cycles with a window waiting for its FIFO", underruns));
+    check(underrun_pulses == 0, $sformatf("%0d underrun pulses", underrun_pulses));
+    check(discard_pulses == discarded, $sformatf("%0d discard pulses, %0d windows discarded", discard_pulses, discarded));
     check(units_returned == charges_granted,
           $sformatf("units returned %0d, charges %0d", units_returned, charges_granted));
     for (int k = 0; k < LINKS; k++) begin

@@ -20,13 +20,21 @@ module sram_pins_tb #(
   realtime data_change    = 0;
   realtime last_edge      = -1.0e9;
 
+  // These blocks can run under Verilator without a change of their inputs, so a
+  // change is found by comparing with the last value seen.
+  logic [23:0] control_seen = 'x;
+  logic [35:0] data_seen    = 'x;
+
   // ADDRESS AND CONTROL
   always @(ce_n or we_n or adv or addr) begin
-    control_change = $realtime;
-    if (enable && $realtime - last_edge < T_H && $realtime > T_H) begin
-      errors++;
-      $display("%0t SRAM pins: address or control changed %0t ps after the clock", $time,
-               $realtime - last_edge);
+    if ({ce_n, we_n, adv, addr} !== control_seen) begin
+      control_seen   = {ce_n, we_n, adv, addr};
+      control_change = $realtime;
+      if (enable && $realtime - last_edge < T_H && $realtime > T_H) begin
+        errors++;
+        $display("%0t SRAM pins: address or control changed %0t ps after the clock", $time,
+                 $realtime - last_edge);
+      end
     end
   end
 
@@ -36,10 +44,13 @@ module sram_pins_tb #(
   logic [35:0] written;
 
   always @(dq) begin
-    data_change = $realtime;
-    if (enable && hold_check && $realtime - last_edge < T_H) begin
-      errors++;
-      $display("%0t SRAM pins: write data changed %0t ps after the clock", $time, $realtime - last_edge);
+    if (dq !== data_seen) begin
+      data_seen   = dq;
+      data_change = $realtime;
+      if (enable && hold_check && $realtime - last_edge < T_H) begin
+        errors++;
+        $display("%0t SRAM pins: write data changed %0t ps after the clock", $time, $realtime - last_edge);
+      end
     end
   end
 

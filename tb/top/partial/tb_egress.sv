@@ -10,7 +10,7 @@ module tb_egress;
   logic [9:0]   fifo_wr_ptr, fifo_done_ptr;
   logic         in_service = 0, tx_ready, tx_restart;
   logic [31:0]  tx_word;
-  logic         tx_frame, stat_window, stat_unit;
+  logic         tx_frame, stat_window, stat_unit, stat_underrun;
   logic         tx0_clk, tx0_frame;
   logic [7:0]   tx0_data;
   logic         status;
@@ -18,7 +18,7 @@ module tb_egress;
   link_tx dut (
     .clk_core, .rst_core, .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr, .in_service, .tx_ready, .tx_restart, .clk_tx, .rst_tx,
-    .tx_word, .tx_frame, .stat_window, .stat_unit
+    .tx_word, .tx_frame, .stat_window, .stat_unit, .stat_underrun
   );
 
   link_phy phy (

@@ -1,5 +1,9 @@
 // Behavioural stand-in for the normalizer pins, used to run the testbench without the design.
-module normalizer_top (
+module normalizer_top #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CLEAR_WORDS_LOG2 = 20
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic        rx_clk,
   input  logic        rx_frame,
   input  logic [15:0] rx_data,

@@ -30,7 +30,8 @@ waits 2 us, so every earlier cell has reached clk_core when the event takes
 effect. The egress links are still busy and channels still hold open windows
 at that point. A domain reset is a write of its `CONTROL` bit and a write
 back to 0, and `STATUS` is read in the next transaction. `RESET all` pulses
-`reset_n` and reads `ID` straight after. A `clk_reg` reset alone has no pin or
+`reset_n` and reads `ID` once `rx_ready` is back, because no port answers
+while its logic is in reset. A `clk_reg` reset alone has no pin or
 register control, so a stimulus that asks for one fails.
 
 The windows that a loss or reset took with it are found after the run. A
