@@ -4,10 +4,11 @@ REGIONS = {
     "sram_b": (1, 4, 30, 48),
     "ingress": (1, 40, 45, 94),
     "egress": (88, 8, 125, 94),
-    "lanes": (16, 10, 110, 90),
 }
 
-# Top-level instances and the region each one is placed in
+# Top-level instances and the region each one is placed in. The lanes are
+# left free: a region holding all four (57,000 cells) kept the static
+# placer's strict legaliser busy for over 45 minutes without result.
 PLACEMENT = {
     "sram_t.": "sram_t",
     "sram_b.": "sram_b",
@@ -16,10 +17,6 @@ PLACEMENT = {
     "scheduler.": "egress",
     "links[0].": "egress",
     "links[1].": "egress",
-    "lanes[0].": "lanes",
-    "lanes[1].": "lanes",
-    "lanes[2].": "lanes",
-    "lanes[3].": "lanes",
 }
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
