@@ -78,16 +78,17 @@ module ingress_core
   localparam logic [3:0] EV_LINK_LOG       = 4'd11;
 
   // STATISTICS BITS
-  localparam int ST_ACCEPTED  = 0;
-  localparam int ST_SEQ_GAP   = 4;
-  localparam int ST_ABORT     = 5;
-  localparam int ST_SOP_OPEN  = 6;
-  localparam int ST_NO_SOP    = 7;
-  localparam int ST_PAYLOAD   = 8;
-  localparam int ST_CLOSED    = 9;
-  localparam int ST_DISCARDED = 10;
-  localparam int ST_UNITS     = 16;
-  localparam int ST_RX_LOSS   = 18;
+  localparam int ST_ACCEPTED   = 0;
+  localparam int ST_SEQ_GAP    = 4;
+  localparam int ST_ABORT      = 5;
+  localparam int ST_SOP_OPEN   = 6;
+  localparam int ST_NO_SOP     = 7;
+  localparam int ST_PAYLOAD    = 8;
+  localparam int ST_CLOSED     = 9;
+  localparam int ST_DISCARDED  = 10;
+  localparam int ST_INVALIDATE = 15;
+  localparam int ST_UNITS      = 16;
+  localparam int ST_RX_LOSS    = 18;
 
   // OPEN-WINDOW TABLE ENTRY
   typedef struct packed {
@@ -165,7 +166,8 @@ module ingress_core
   logic [4:0]        handed;
   logic [11:0]       free_count;
   logic [5:0]        credit_add;
-  logic              job_valid, job_ready;
+  logic              job_valid;
+  logic              job_ready[LANES];
   logic [SLOT_W-1:0] job_head;
   logic [5:0]        job_count;
   logic [1:0]        job_lane;
@@ -340,9 +342,10 @@ module ingress_core
   logic         gap, old_discard, nosop_event, starting, closes, error_is_length;
   logic [3:0]   old_cause;
   cell_action_t action;
-  logic [5:0]   new_cells, base_cells;
+  logic [5:0]   new_cells;
+  logic         joining;       // the window already holds cells
   logic [10:0]  new_length;
-  logic [1:0]   old_lane, new_lane;
+  logic [1:0]   old_lane, new_lane, target_lane;
   logic [FLOW_W-1:0] new_flow;
   logic         has_slot;
 
@@ -408,6 +411,26 @@ module ingress_core
     error_now     = !cell_q.ppar_ok || length_bad;
   end
 
+  // LANE OF THE STATE
+  // One register holds the lane that the current state loads its entry into,
+  // so the lane's readiness is a single selection. Flushes keep their own.
+  logic target_free;
+
+  assign target_free = lane_free[target_lane];
+
+  // JOB ROOM OF THE CELL'S LANE
+  // Taken from the lane's registered job room a cycle ahead, to keep the
+  // walker's queues off the cell path. The value is two cycles old and still
+  // counts the job of the previous closing cell, because closing cells fire
+  // at least four cycles apart.
+  logic [1:0] eval_lane;
+  logic       new_job_ready;
+
+  assign eval_lane = lane_of(cell_q.sop ? cell_q.flow : table_r.flow);
+
+  always_ff @(posedge clk_core)
+    new_job_ready <= job_ready[state == S_EVAL ? eval_lane : new_lane];
+
   // ACTION PLAN
   // Each state below completes when every resource it needs is free: the
   // target lane's entry register, the walker's job queue, and the event
@@ -450,7 +473,7 @@ module ingress_core
       end
 
       S_OLD: begin
-        fire       = !units_event_now && (!old_discard || lane_free[old_lane]);
+        fire       = !units_event_now && (!old_discard || target_free);
         event_load = fire;
         event_next = old_discard ? event_of(old_cause, cell_q.channel, 1'b1, table_r.flow)
                                  : event_of(EV_SEQ_GAP, cell_q.channel, 1'b0, '0);
@@ -461,8 +484,8 @@ module ingress_core
       S_CELL: begin
         case (action)
           CELL_DROP:   fire = !nosop_now || !units_event_now;
-          CELL_ERROR:  fire = base_cells != '0 || (lane_free[new_lane] && !units_event_now);
-          default:     fire = !closes || (lane_free[new_lane] && job_ready);
+          CELL_ERROR:  fire = joining || (target_free && !units_event_now);
+          default:     fire = !closes || (target_free && new_job_ready);
         endcase
         table_write_fire = fire;
         if (action == CELL_DROP) begin
@@ -471,7 +494,7 @@ module ingress_core
           event_load = fire && nosop_now;
           event_next = event_of(EV_NO_SOP, cell_q.channel, 1'b1, cell_q.flow);
         end else if (action == CELL_ERROR) begin
-          event_load = fire && base_cells == '0;
+          event_load = fire && !joining;
           event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
                                 cell_q.channel, 1'b1, new_flow);
           stat_next[ST_PAYLOAD]   = event_load;
@@ -483,7 +506,7 @@ module ingress_core
       end
 
       S_DISCARD: begin
-        fire       = lane_free[new_lane] && !units_event_now;
+        fire       = target_free && !units_event_now;
         event_load = fire;
         event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
                               cell_q.channel, 1'b1, new_flow);
@@ -493,7 +516,7 @@ module ingress_core
 
       S_COMMAND: begin
         if (command_op == 2'd1 || command_op == 2'd2)
-          fire = lane_free[command_lane] && !units_event_now;
+          fire = target_free && !units_event_now;
         else
           fire = 1'b1;
         event_load = fire && command_is_log;
@@ -509,8 +532,9 @@ module ingress_core
       default: ;
     endcase
 
-    stat_next[ST_UNITS]   = orphan_pending != '0;
-    stat_next[ST_RX_LOSS] = rx_loss_event;
+    stat_next[ST_UNITS]      = orphan_pending != '0;
+    stat_next[ST_RX_LOSS]    = rx_loss_event;
+    stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE;
   end
 
   // TABLE WRITE PORT
@@ -527,7 +551,7 @@ module ingress_core
     table_write_data.seq    = cell_q.seq + 8'd1;
     table_write_data.cells  = (action != CELL_ACCEPT || closes) ? 6'd0 : new_cells;
     table_write_data.length = (action != CELL_ACCEPT || closes) ? 11'd0 : new_length;
-    table_write_data.head   = base_cells == '0 ? cell_q.slot : table_r.head;
+    table_write_data.head   = joining ? table_r.head : cell_q.slot;
     table_write_data.tail   = cell_q.slot;
     table_write_data.cont   = (action == CELL_ACCEPT && closes) ? !cell_q.eop
                             : (!starting && table_r.cont);
@@ -595,6 +619,7 @@ module ingress_core
             command_is_log <= take_log;
             command_flow   <= take_log ? log_inval_flow : flow_cmd_flow;
             command_lane   <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
+            target_lane    <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
             command_op     <= take_log ? 2'd1 : flow_cmd_op;
             command_turn   <= 1'b0;
             state          <= S_COMMAND;
@@ -622,8 +647,8 @@ module ingress_core
           old_lane        <= lane_of(table_r.flow);
           starting        <= cell_q.sop;
           new_flow        <= cell_q.sop ? cell_q.flow : table_r.flow;
-          new_lane        <= lane_of(cell_q.sop ? cell_q.flow : table_r.flow);
-          base_cells      <= cells_before;
+          new_lane        <= eval_lane;
+          joining         <= cells_before != '0;
           new_cells       <= cells_before + 6'd1;
           new_length      <= length_before + 11'(cell_q.valid);
           closes          <= cell_q.eop || cells_before == 6'(MAX_CELLS - 1);
@@ -636,32 +661,60 @@ module ingress_core
             action <= CELL_ERROR;
           else
             action <= CELL_ACCEPT;
-          state <= gap || (table_r.open && (cell_q.abort_cell || cell_q.sop)) ? S_OLD : S_CELL;
+          if (gap || (table_r.open && (cell_q.abort_cell || cell_q.sop))) begin
+            state       <= S_OLD;
+            target_lane <= lane_of(table_r.flow);
+          end else begin
+            state       <= S_CELL;
+            target_lane <= eval_lane;
+          end
         end
 
         // WINDOW BEFORE THE CELL
         // A SEQ gap, an abort or a SOP ends the open window. A gap with no
         // open window still writes its event, without a flow.
         S_OLD: begin
+          op_kind    <= OP_SPLICE;
+          op_first   <= table_r.head;
+          op_last    <= table_r.tail;
+          op_count   <= table_r.cells;
+          entry_lane <= old_lane;
+          entry_data <= invalidation_of(table_r.flow, cell_q.channel);
           if (fire) begin
-            if (old_discard) begin
-              if (table_r.cells != '0) begin
-                op_valid <= 1'b1;
-                op_kind  <= OP_SPLICE;
-                op_first <= table_r.head;
-                op_last  <= table_r.tail;
-                op_count <= table_r.cells;
-              end
-              entry_load <= 1'b1;
-              entry_lane <= old_lane;
-              entry_data <= invalidation_of(table_r.flow, cell_q.channel);
-            end
-            state <= S_CELL;
+            op_valid    <= old_discard && table_r.cells != '0;
+            entry_load  <= old_discard;
+            target_lane <= new_lane;
+            state       <= S_CELL;
           end
         end
 
         // THE CELL
         S_CELL: begin
+          case (action)
+            CELL_DROP: begin
+              op_kind  <= OP_PUSH;
+              op_first <= cell_q.slot;
+            end
+            CELL_ERROR: begin
+              op_kind    <= joining ? OP_APPEND : OP_PUSH;
+              op_first   <= joining ? table_r.tail : cell_q.slot;
+              op_last    <= cell_q.slot;
+              entry_lane <= new_lane;
+              entry_data <= invalidation_of(new_flow, cell_q.channel);
+            end
+            default: begin
+              op_kind    <= OP_APPEND;
+              op_first   <= table_r.tail;
+              op_last    <= cell_q.slot;
+              entry_lane <= new_lane;
+              entry_data <= window_entry;
+              job_head   <= joining ? table_r.head : cell_q.slot;
+              job_count  <= new_cells;
+              job_lane   <= new_lane;
+              charge     <= window_entry.charge;
+            end
+          endcase
+
           if (fire) begin
             device_units  <= cell_q.units;
             units_charge  <= '0;
@@ -670,50 +723,26 @@ module ingress_core
             state         <= S_IDLE;
 
             case (action)
-              CELL_DROP: begin
-                op_valid <= 1'b1;
-                op_kind  <= OP_PUSH;
-                op_first <= cell_q.slot;
-              end
+              CELL_DROP: op_valid <= 1'b1;
 
+              // With a window open, the cell is linked to it and the whole
+              // chain dropped in S_DISCARD.
               CELL_ERROR: begin
-                if (base_cells != '0) begin
-                  // Link the cell to its window, then drop the whole chain
-                  op_valid     <= 1'b1;
-                  op_kind      <= OP_APPEND;
-                  op_first     <= table_r.tail;
-                  op_last      <= cell_q.slot;
+                op_valid   <= 1'b1;
+                entry_load <= !joining;
+                if (joining) begin
                   units_stage1 <= 1'b0;
                   state        <= S_DISCARD;
-                end else begin
-                  op_valid   <= 1'b1;
-                  op_kind    <= OP_PUSH;
-                  op_first   <= cell_q.slot;
-                  entry_load <= 1'b1;
-                  entry_lane <= new_lane;
-                  entry_data <= invalidation_of(new_flow, cell_q.channel);
                 end
               end
 
               default: begin
-                if (base_cells != '0) begin
-                  op_valid <= 1'b1;
-                  op_kind  <= OP_APPEND;
-                  op_first <= table_r.tail;
-                  op_last  <= cell_q.slot;
-                end
-                if (closes) begin
-                  entry_load   <= 1'b1;
-                  entry_lane   <= new_lane;
-                  entry_data   <= window_entry;
-                  job_valid    <= 1'b1;
-                  job_head     <= base_cells == '0 ? cell_q.slot : table_r.head;
-                  job_count    <= new_cells;
-                  job_lane     <= new_lane;
-                  charge_valid <= 1'b1;
-                  charge       <= window_entry.charge;
+                op_valid     <= joining;
+                entry_load   <= closes;
+                job_valid    <= closes;
+                charge_valid <= closes;
+                if (closes)
                   units_charge <= window_entry.charge;
-                end
               end
             endcase
           end
@@ -721,15 +750,15 @@ module ingress_core
 
         // WINDOW WITH A BAD CELL
         S_DISCARD: begin
+          op_kind    <= OP_SPLICE;
+          op_first   <= table_r.head;
+          op_last    <= cell_q.slot;
+          op_count   <= new_cells;
+          entry_lane <= new_lane;
+          entry_data <= invalidation_of(new_flow, cell_q.channel);
           if (fire) begin
             op_valid     <= 1'b1;
-            op_kind      <= OP_SPLICE;
-            op_first     <= table_r.head;
-            op_last      <= cell_q.slot;
-            op_count     <= new_cells;
             entry_load   <= 1'b1;
-            entry_lane   <= new_lane;
-            entry_data   <= invalidation_of(new_flow, cell_q.channel);
             units_stage1 <= 1'b1;
             state        <= S_IDLE;
           end
@@ -738,10 +767,10 @@ module ingress_core
         // HOST COMMANDS AND LINK-LOG INVALIDATIONS
         // Commands other than invalidate and set-normal are dropped here.
         S_COMMAND: begin
+          entry_lane <= command_lane;
+          entry_data <= command_entry;
           if (fire) begin
             entry_load <= command_op == 2'd1 || command_op == 2'd2;
-            entry_lane <= command_lane;
-            entry_data <= command_entry;
             state      <= S_IDLE;
           end
         end
@@ -775,17 +804,15 @@ module ingress_core
                 flush_picking <= 1'b0;
             end
           end
+          op_kind    <= OP_SPLICE;
+          op_first   <= flush_entry.head;
+          op_last    <= flush_entry.tail;
+          op_count   <= flush_entry.cells;
+          entry_lane <= flush_lane;
+          entry_data <= invalidation_of(flush_entry.flow, flush_act_channel);
           if (flush_act && flush_entry.open) begin
-            if (flush_entry.cells != '0) begin
-              op_valid <= 1'b1;
-              op_kind  <= OP_SPLICE;
-              op_first <= flush_entry.head;
-              op_last  <= flush_entry.tail;
-              op_count <= flush_entry.cells;
-            end
+            op_valid   <= flush_entry.cells != '0;
             entry_load <= 1'b1;
-            entry_lane <= flush_lane;
-            entry_data <= invalidation_of(flush_entry.flow, flush_act_channel);
           end
           if (!flush_picking && !flush_read_valid && !flush_stall)
             state <= S_FLUSH_END;
@@ -815,10 +842,7 @@ module ingress_core
     end else begin
       stat_core   <= stat_next;
       event_valid <= event_load || units_event_now;
-      if (event_load)
-        event_word <= event_next;
-      else if (units_event_now)
-        event_word <= event_of(EV_UNITS, units_channel, 1'b0, '0);
+      event_word  <= units_event_now ? event_of(EV_UNITS, units_channel, 1'b0, '0) : event_next;
     end
   end
 

@@ -37,7 +37,7 @@ module ingress_slots
 
   // WINDOW SLOT STREAMS
   input  logic              job_valid,
-  output logic              job_ready,
+  output logic              job_ready[LANES],
   input  logic [SLOT_W-1:0] job_head,
   input  logic [5:0]        job_count,
   input  logic [1:0]        job_lane,
@@ -52,9 +52,8 @@ module ingress_slots
 
   // CHAIN RAM
   // One entry per slot: the next slot of its window chain or of the free
-  // list. Writes use one port, the walker and the hand-over share the
-  // other on alternate cycles, so each has a two-cycle loop from read to
-  // next address.
+  // list. Writes use one port, and the walker and the hand-over share the
+  // other. Every chain has a two-cycle loop from read to next address.
   logic [SLOT_W-1:0] chain [SLOTS];
   logic              write_enable, read_enable;
   logic [SLOT_W-1:0] write_address, write_data, read_address, read_data;
@@ -95,18 +94,23 @@ module ingress_slots
 
   // LANE FREE ARBITER
   // Lanes use the write port only in cycles that the cell path leaves free.
+  // Whether a lane is granted does not depend on which one, so the turn
+  // stays off the free count's adders.
   logic [1:0] lane_turn, lane_grant;
-  logic       lane_granted;
+  logic       lane_found, lane_granted;
 
   always_comb begin
-    lane_granted = 1'b0;
-    lane_grant   = lane_turn;
+    lane_found = 1'b0;
+    lane_grant = lane_turn;
     for (int i = 0; i < LANES; i++) begin
-      if (!lane_granted && slot_free_valid[2'(lane_turn + 2'(i))]) begin
-        lane_granted = 1'b1;
-        lane_grant   = 2'(lane_turn + 2'(i));
+      if (!lane_found && slot_free_valid[2'(lane_turn + 2'(i))]) begin
+        lane_found = 1'b1;
+        lane_grant = 2'(lane_turn + 2'(i));
       end
     end
+    lane_granted = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      lane_granted |= slot_free_valid[l];
     lane_granted = lane_granted && init_done && !op_valid;
     for (int l = 0; l < LANES; l++)
       slot_free_ready[l] = lane_granted && lane_grant == 2'(l);
@@ -170,11 +174,14 @@ module ingress_slots
   end
 
   // HAND-OVER
-  logic hand_stage_free;
+  // The hand-over takes the read port in the odd cycles it may load in,
+  // decided from registers, so its late conditions stay off the port.
+  logic hand_stage_free, hand_port;
 
   assign hand_stage_free = !hand_valid || hand_ready;
-  assign hand_load = hand_enable && init_done && read_phase && hand_pointer_ok && unhanded != '0
-                  && 5'(handed) < 5'(HAND_DEPTH) && hand_stage_free && !unhand;
+  assign hand_port = hand_enable && init_done && read_phase && hand_pointer_ok
+                  && 5'(handed) < 5'(HAND_DEPTH);
+  assign hand_load = hand_port && unhanded != '0 && hand_stage_free && !unhand;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,92 +265,149 @@ module ingress_slots
   );
 
   // WALKER
-  // A closed window's slots go to its lane in chain order, one every other
-  // cycle.
-  logic [SLOT_W-1:0] job_head_q;
-  logic [5:0]        job_count_q;
-  logic [1:0]        job_lane_q;
-  logic              job_pending, job_take;
-  logic [JOB_DEPTH_LOG2:0] job_fill;
-  logic              walking, walk_ok, walk_wait, walk_emit;
-  logic [SLOT_W-1:0] walk_slot;
-  logic [5:0]        walk_left;
-  logic [1:0]        walk_lane;
-  logic              lane_out_free[LANES];
+  // Each lane has its own job queue and walk state, so a lane whose slot
+  // stream is backed up never holds back another lane. The walker serves the
+  // lanes that have a slot ready and room for it in round robin, one lane per
+  // read of the chain RAM. A lane's next slot is known one cycle after its
+  // read, so each lane gets at most one slot every two cycles and two busy
+  // lanes can interleave.
+  logic [SLOT_W-1:0] job_head_q [LANES];
+  logic [5:0]        job_count_q[LANES];
+  logic              job_pending[LANES], job_take[LANES], job_room[LANES];
+  logic [JOB_DEPTH_LOG2:0] job_fill[LANES];
+  logic              walking[LANES], walk_ok[LANES], walk_wait[LANES];
+  logic [SLOT_W-1:0] walk_slot[LANES];
+  logic [5:0]        walk_left[LANES];
+  logic [1:0]        walk_turn, walk_lane;
+  logic              walk_any, walk_emit, emit_to[LANES];
+  logic              walk_ready[LANES], walk_grant[LANES];
+  logic [SLOT_W-1:0] walk_address;
+  logic              spare_valid[LANES], slot_taken[LANES];
+  logic [SLOT_W-1:0] spare_slot [LANES];
 
-  ingress_fifo #(.WIDTH(SLOT_W + 8), .DEPTH_LOG2(JOB_DEPTH_LOG2)) jobs (
-    .clk      (clk),
-    .rst      (rst),
-    .clear    (1'b0),
-    .wr_data  ({job_head, job_count, job_lane}),
-    .wr_valid (job_valid),
-    .wr_ready (job_ready),
-    .rd_data  ({job_head_q, job_count_q, job_lane_q}),
-    .rd_valid (job_pending),
-    .rd_ready (job_take),
-    .count    (job_fill)
-  );
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      lane_out_free[l] = !slot_valid[l] || slot_ready[l];
+  for (genvar l = 0; l < LANES; l++) begin : lane_jobs
+    ingress_fifo #(.WIDTH(SLOT_W + 6), .DEPTH_LOG2(JOB_DEPTH_LOG2)) jobs (
+      .clk      (clk),
+      .rst      (rst),
+      .clear    (1'b0),
+      .wr_data  ({job_head, job_count}),
+      .wr_valid (job_valid && job_lane == 2'(l)),
+      .wr_ready (job_room[l]),
+      .rd_data  ({job_head_q[l], job_count_q[l]}),
+      .rd_valid (job_pending[l]),
+      .rd_ready (job_take[l]),
+      .count    (job_fill[l])
+    );
   end
 
-  assign job_take    = job_pending && !walking;
-  assign walk_emit   = walking && walk_ok && !read_phase && lane_out_free[walk_lane];
+  // Job room is registered to keep it off the cell path. It leaves room for
+  // one job more than the count shows, which covers a job on its way in.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst)
+        job_ready[l] <= 1'b0;
+      else
+        job_ready[l] <= job_fill[l] < (JOB_DEPTH_LOG2 + 1)'(2 ** JOB_DEPTH_LOG2 - 1);
+    end
+  end
+
+  // Lane pick, one-hot and from registers only. A lane yields to every
+  // ready lane closer after the turn, and the walker yields the port to the
+  // hand-over.
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      walk_ready[l] = walking[l] && walk_ok[l] && !spare_valid[l];
+    walk_any     = 1'b0;
+    walk_lane    = '0;
+    walk_address = '0;
+    for (int l = 0; l < LANES; l++) begin
+      walk_grant[l] = walk_ready[l];
+      for (int j = 1; j < LANES; j++)
+        if (walk_ready[2'(l - j)] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
+          walk_grant[l] = 1'b0;
+      walk_any     |= walk_grant[l];
+      walk_lane    |= walk_grant[l] ? 2'(l) : 2'd0;
+      walk_address |= walk_grant[l] ? walk_slot[l] : '0;
+    end
+    walk_emit = walk_any && !hand_port;
+    for (int l = 0; l < LANES; l++) begin
+      emit_to[l]  = walk_grant[l] && !hand_port;
+      job_take[l] = job_pending[l] && !walking[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      walking   <= 1'b0;
-      walk_ok   <= 1'b0;
-      walk_wait <= 1'b0;
-      walk_slot <= '0;
-      walk_left <= '0;
-      walk_lane <= '0;
-    end else begin
-      if (job_take) begin
-        walking   <= 1'b1;
-        walk_ok   <= 1'b1;
-        walk_slot <= job_head_q;
-        walk_left <= job_count_q;
-        walk_lane <= job_lane_q;
-      end else if (walk_emit) begin
-        walk_left <= walk_left - 6'd1;
-        if (walk_left > 6'd1) begin
-          walk_ok   <= 1'b0;
-          walk_wait <= 1'b1;
-        end else begin
-          walking <= 1'b0;
+    if (rst)
+      walk_turn <= '0;
+    else if (walk_emit)
+      walk_turn <= walk_lane + 2'd1;
+  end
+
+  // A lane takes its next job in the cycle after its last slot, which is no
+  // later than its next slot could have gone anyway.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        walking[l]   <= 1'b0;
+        walk_ok[l]   <= 1'b0;
+        walk_wait[l] <= 1'b0;
+        walk_slot[l] <= '0;
+        walk_left[l] <= '0;
+      end else begin
+        walk_wait[l] <= emit_to[l] && walk_left[l] != 6'd1;
+        if (job_take[l]) begin
+          walking[l]   <= 1'b1;
+          walk_ok[l]   <= 1'b1;
+          walk_slot[l] <= job_head_q[l];
+          walk_left[l] <= job_count_q[l];
+        end else if (emit_to[l]) begin
+          walk_left[l] <= walk_left[l] - 6'd1;
+          walk_ok[l]   <= 1'b0;
+          if (walk_left[l] == 6'd1)
+            walking[l] <= 1'b0;
+        end else if (walk_wait[l]) begin
+          walk_slot[l] <= read_data;
+          walk_ok[l]   <= 1'b1;
         end
-      end else if (walk_wait) begin
-        walk_slot <= read_data;
-        walk_ok   <= 1'b1;
-        walk_wait <= 1'b0;
       end
     end
+  end
+
+  // Output register and a spare behind it per lane. The walker emits only
+  // into a lane whose spare is empty, so slot_ready never reaches the pick.
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      slot_taken[l] = slot_valid[l] && slot_ready[l];
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (rst) begin
-        slot_valid[l] <= 1'b0;
-        slot[l]       <= '0;
-      end else if (walk_emit && walk_lane == 2'(l)) begin
+        slot_valid[l]  <= 1'b0;
+        slot[l]        <= '0;
+        spare_valid[l] <= 1'b0;
+        spare_slot[l]  <= '0;
+      end else if (emit_to[l] && slot_valid[l] && !slot_taken[l]) begin
+        spare_valid[l] <= 1'b1;
+        spare_slot[l]  <= walk_slot[l];
+      end else if (emit_to[l]) begin
         slot_valid[l] <= 1'b1;
-        slot[l]       <= walk_slot;
-      end else if (slot_ready[l]) begin
-        slot_valid[l] <= 1'b0;
+        slot[l]       <= walk_slot[l];
+      end else if (slot_taken[l]) begin
+        slot_valid[l]  <= spare_valid[l];
+        slot[l]        <= spare_slot[l];
+        spare_valid[l] <= 1'b0;
       end
     end
   end
 
   // READ PORT
-  // Even cycles belong to the walker, odd cycles to the hand-over. The port
-  // reads in every cycle, and its data is used only after a read whose
-  // address no write can hit in the same cycle (a slot of a closed chain,
-  // or a free slot with a successor).
+  // The hand-over reads in the odd cycles it may load in, the walker in all
+  // other cycles. The port reads in every cycle, and its data is used only
+  // after a read whose address no write can hit in the same cycle (a slot
+  // of a closed chain, or a free slot with a successor).
   assign read_enable  = 1'b1;
-  assign read_address = read_phase ? hand_pointer : walk_slot;
+  assign read_address = hand_port ? hand_pointer : walk_address;
 
 `ifndef SYNTHESIS
   // CHECKS
@@ -359,8 +423,11 @@ module ingress_slots
         else $error("ingress_slots: shadow list out of step");
       assert (!(hand_load && !shadow_ready))
         else $error("ingress_slots: shadow list overflow");
-      assert (job_fill <= (JOB_DEPTH_LOG2 + 1)'(2 ** JOB_DEPTH_LOG2))
-        else $error("ingress_slots: job queue overflow");
+      for (int l = 0; l < LANES; l++)
+        assert (!(job_valid && job_lane == 2'(l) && !job_room[l]))
+          else $error("ingress_slots: lane %0d job queue overflow", l);
+      assert (!(walk_emit && walk_left[walk_lane] == '0))
+        else $error("ingress_slots: walk past the end of a window");
       assert (!(op_valid && op_kind == OP_SPLICE && op_count == '0))
         else $error("ingress_slots: empty splice");
     end

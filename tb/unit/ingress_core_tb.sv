@@ -53,8 +53,9 @@ module ingress_core_tb;
   ingress_core #(.HAND_DEPTH(HAND_DEPTH)) dut (.*);
 
   // RUN OPTIONS
-  // +fault=N plants a wrong expectation so that the checker can be seen to
-  // fail: 1 swaps an expected event cause, 2 drops one expected credit.
+  // +fault=N plants a fault so that the checker can be seen to fail: 1 swaps
+  // an expected event cause, 2 drops one expected credit, 3 holds a second
+  // lane's slot stream in the starvation test.
   int fault = 0;
   int seed  = 1;
   bit debug = 1'b0;
@@ -130,11 +131,12 @@ module ingress_core_tb;
   // LANE STAND-INS
   int lane_ready_percent = 90;
   int free_q[LANES][$];
+  bit slot_hold[LANES] = '{default: 1'b0};
 
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
       entry_ready[l] <= $urandom_range(0, 99) < lane_ready_percent;
-      slot_ready[l]  <= $urandom_range(0, 99) < lane_ready_percent;
+      slot_ready[l]  <= !slot_hold[l] && $urandom_range(0, 99) < lane_ready_percent;
     end
   end
 
@@ -198,6 +200,7 @@ module ingress_core_tb;
     expect_event.push_back(event_of(cause, c, 1'b1, m.flow));
     expect_entry[lane_of(FLOW_W'(m.flow))].push_back(invalidation_of(m.flow, c));
     expect_stat[10]++;
+    expect_stat[15]++;
     foreach (m.slots[i])
       model_release(m.slots[i]);
     m.slots.delete();
@@ -334,6 +337,7 @@ module ingress_core_tb;
   function automatic void model_command(int flow, int op, bit from_log);
     if (op == 1) begin
       expect_entry[lane_of(FLOW_W'(flow))].push_back(invalidation_of(flow, 0));
+      expect_stat[15]++;
     end else if (op == 2) begin
       lane_entry_t e = invalidation_of(flow, 0);
       e.kind = ENTRY_MODE;
@@ -808,6 +812,109 @@ module ingress_core_tb;
     wait_idle("rate");
   endtask
 
+  // SLOT STREAMS
+  // First and last delivery of each lane's slots while a measurement runs
+  int  slot_first[LANES], slot_last[LANES], slot_seen[LANES];
+  bit  slot_timing = 1'b0;
+  int  spare_cycles = 0;
+
+  always @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (dut.slots.spare_valid[l])
+        spare_cycles++;
+      if (slot_timing && slot_valid[l] && slot_ready[l]) begin
+        if (slot_seen[l] == 0)
+          slot_first[l] = core_cycle;
+        slot_last[l] = core_cycle;
+        slot_seen[l]++;
+      end
+    end
+  end
+
+  function automatic int flow_on_lane(input int lane, input int from);
+    int flow = from;
+    while (int'(lane_of(FLOW_W'(flow))) != lane)
+      flow++;
+    return flow;
+  endfunction
+
+  task automatic send_window(input int channel, input int flow, input int cells);
+    for (int i = 0; i < cells; i++)
+      send(channel, flow, i == 0, i == cells - 1, i == cells - 1 ? 21 : 56);
+  endtask
+
+  // A lane whose slot stream is held for a long time must not hold back the
+  // slots of the other lanes' windows.
+  task automatic test_slot_starvation();
+    int held = 2;
+    int waited = 0;
+    bit others_done = 1'b0;
+    lane_ready_percent = 100;
+    slot_hold[held] = 1'b1;
+    slot_hold[0]    = fault == 3;
+    for (int w = 0; w < 3; w++)
+      send_window(40 + w, flow_on_lane(held, 3000 + 100 * w), 4);
+    for (int w = 0; w < 2; w++)
+      for (int l = 0; l < LANES; l++)
+        if (l != held)
+          send_window(44 + l, flow_on_lane(l, 4000 + 100 * w + 10 * l), 6);
+    wait_quiet();
+    while (!others_done && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+      others_done = 1'b1;
+      for (int l = 0; l < LANES; l++)
+        if (l != held && expect_slot[l].size() != 0)
+          others_done = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++)
+      if (l != held)
+        check(expect_slot[l].size() == 0,
+              $sformatf("starvation: lane %0d has %0d slots left while lane %0d is held", l,
+                        expect_slot[l].size(), held));
+    check(expect_slot[held].size() >= 10,
+          $sformatf("starvation: lane %0d holds %0d slots back", held, expect_slot[held].size()));
+    // More windows than the held lane's job queue takes: the cell path
+    // waits for job room, and no job is lost.
+    for (int w = 0; w < 16; w++)
+      send(48 + w % 2, flow_on_lane(held, 3500 + 10 * w), 1, 1, 56);
+    repeat (300) @(posedge clk_core);
+    check(desc_q.size() != 0 && !dut.job_ready[held],
+          $sformatf("starvation: %0d cells wait for lane %0d's job room", desc_q.size(), held));
+    slot_hold[held] = 1'b0;
+    slot_hold[0]    = 1'b0;
+    lane_ready_percent = 90;
+    wait_idle("slot starvation");
+  endtask
+
+  // Two 35-cell windows of two lanes close a few cycles apart. Both lanes
+  // must get their slots at one every two cycles at the same time. The margin
+  // covers the gap between the closing cells and reads taken by the hand-over.
+  task automatic test_slot_rate();
+    int flow_a = flow_on_lane(0, 5000), flow_b = flow_on_lane(1, 5000);
+    int span;
+    lane_ready_percent = 100;
+    wait_idle("slot rate start");
+    for (int l = 0; l < LANES; l++)
+      slot_seen[l] = 0;
+    slot_timing = 1'b1;
+    for (int i = 0; i < 35; i++) begin
+      send(50, flow_a, i == 0, i == 34, i == 34 ? 9 : 56);
+      send(51, flow_b, i == 0, i == 34, i == 34 ? 9 : 56);
+    end
+    wait_quiet();
+    for (int waited = 0; waited < 1000 && expect_slot[0].size() + expect_slot[1].size() != 0; waited++)
+      @(posedge clk_core);
+    slot_timing = 1'b0;
+    span = (slot_last[0] > slot_last[1] ? slot_last[0] : slot_last[1])
+         - (slot_first[0] < slot_first[1] ? slot_first[0] : slot_first[1]);
+    $display("slot rate: lanes 0 and 1, %0d and %0d slots in %0d cycles", slot_seen[0], slot_seen[1], span);
+    check(slot_seen[0] == 35 && slot_seen[1] == 35 && span <= 2 * 34 + 16,
+          $sformatf("slot rate: %0d cycles for %0d and %0d slots", span, slot_seen[0], slot_seen[1]));
+    lane_ready_percent = 90;
+    wait_idle("slot rate");
+  endtask
+
   task automatic test_random(input int cells);
     int flows[CHANNELS];
     int left[CHANNELS];
@@ -852,6 +959,7 @@ module ingress_core_tb;
     flush_req <= 1'b0;
     lane_ready_percent = 90;
     wait_idle("random");
+    check(spare_cycles != 0, "random: a lane's spare slot register was used");
   endtask
 
   initial begin
@@ -883,6 +991,8 @@ module ingress_core_tb;
     test_ingress_loss(1'b1);
     test_clock_rate();
     test_rate();
+    test_slot_starvation();
+    test_slot_rate();
     test_random(3000);
 
     $display("%0d passed, %0d failed", passed, failed);
