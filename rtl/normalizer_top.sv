@@ -302,25 +302,10 @@ module normalizer_top #(
 
   // STATISTICS
   // Every producer in a domain drives its own bits of the domain's vector:
-  // invalidations are 0x010F, parity errors 0x0111, link losses 0x0113 and
-  // 0x0114, windows sent 0x010B and 0x010C, bytes sent 0x010D and 0x010E.
+  // parity errors 0x0111, link losses 0x0113 and 0x0114, windows sent 0x010B
+  // and 0x010C, bytes sent 0x010D and 0x010E. ingress_core counts 0x010F.
   // Every engine event is a tail or state parity error.
   logic [31:0] stat_core, stat_tx;
-  logic        entry_held [LANES];
-  logic        invalidation;
-
-  // An invalidation is counted as it enters its lane register. ingress_core
-  // loads one lane register per cycle, so one bit covers all four lanes.
-  always_ff @(posedge clk_core)
-    for (int l = 0; l < LANES; l++)
-      entry_held[l] <= entry_valid[l] && !entry_ready[l] && !rst_core;
-
-  always_comb begin
-    invalidation = 1'b0;
-    for (int l = 0; l < LANES; l++)
-      if (entry_valid[l] && !entry_held[l] && entry[l].kind == ENTRY_INVALIDATE)
-        invalidation = 1'b1;
-  end
 
   // Windows discarded come from ingress_core and from both link FIFOs, up
   // to three in a cycle, so they are queued and counted one per cycle. At
@@ -339,7 +324,7 @@ module normalizer_top #(
   // Gaps inside a window go on spare tx bits 0x17 and 0x18, which have no
   // counter yet.
   assign stat_core = (stat_ingress & ~(32'd1 << 'h0A)) | (32'(discards_sum != '0) << 'h0A)
-                   | (32'(invalidation) << 'h0F) | (32'(event_valid[1]) << 'h11)
+                   | (32'(event_valid[1]) << 'h11)
                    | (32'(monitor_loss[0]) << 'h13) | (32'(monitor_loss[1]) << 'h14);
   assign stat_tx   = (32'(stat_window[0]) << 'h0B) | (32'(stat_window[1]) << 'h0C)
                    | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E)
