@@ -5,6 +5,9 @@ RTL_FILES = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wi
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 NEXTPNR_DEVICE = --85k --package CABGA554 --speed 8
 SEED ?= 1
+# Region constraints stalled the static placer's strict legaliser (see the
+# run records), so the floorplan is applied only when asked for.
+FLOORPLAN ?=
 SEEDS ?= 1 2 3 4
 
 .PHONY: lint synth pack pnr pnr-seeds bitstream
@@ -44,10 +47,10 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 	$(PYTHON) scripts/flow/utilization.py $(FLOW_BUILD)/pack.log
 
 # FULL PLACE AND ROUTE
-$(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) scripts/flow/floorplan.py
+$(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
 	PLACEMENT_DUMP=$(dir $@)placement.json nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
-	  --placer static --seed $(SEED) --pre-place scripts/flow/floorplan.py --pre-route scripts/flow/dump_placement.py \
+	  --placer static --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route scripts/flow/dump_placement.py \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
 	  --textcfg $@ --log $(dir $@)nextpnr.log
 
