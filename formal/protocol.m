@@ -1,0 +1,626 @@
+-- SIZES
+const
+  LANES: 2;
+  FLOWS: 3;                 -- flows 0 and 1 on lane 0, flow 2 on lane 1
+  MARKER_FLOWS: 1;          -- flows below this also get markers
+  QUEUE_DEPTH: 2;           -- lane 0
+  OTHER_QUEUE_DEPTH: 1;     -- lane 1
+  PENDING_SIZE: 2;
+  WRITE_SLOTS: 3;           -- SRAM writes in flight per bank
+  SEQ_RANGE: 2;
+
+-- Run selection. The make rules rewrite these lines for each run.
+-- Without DATA every context stays at zero. Control never depends on the
+-- data, so that run has the same control states and is small enough for
+-- the liveness check.
+const
+  MODE_WRITES: false;       -- markers are mode writes, else invalidations
+  DATA: true;
+  FAULT: 0;                 -- 0 for the design as specified
+
+-- TYPES
+type
+  lane_t: 0 .. LANES - 1;
+  flow_t: 0 .. FLOWS - 1;
+  seq_t: 0 .. SEQ_RANGE - 1;
+  mode_t: 0 .. 1;
+  queue_index_t: 0 .. QUEUE_DEPTH - 1;
+  queue_count_t: 0 .. QUEUE_DEPTH;
+  pending_index_t: 0 .. PENDING_SIZE - 1;
+  pending_count_t: 0 .. PENDING_SIZE;
+  write_index_t: 0 .. WRITE_SLOTS - 1;
+  write_count_t: 0 .. WRITE_SLOTS;
+
+  bank_t: enum { BANK_T, BANK_B };
+
+  -- The first four fields live in SRAM T. The tail in SRAM B is reduced to
+  -- the sequence number of the window that left it.
+  context_t: record
+    seq: seq_t;
+    tail_valid: boolean;
+    mode: mode_t;
+    discontinuity: boolean;
+    tail: seq_t;
+  end;
+
+  kind_t: enum { WINDOW, INVALIDATE, MODE_WRITE };
+  source_t: enum { NO_CONTEXT, FETCHING, FETCHED };
+
+  item_t: record
+    kind: kind_t;
+    flow: flow_t;
+    source: source_t;
+  end;
+
+  pending_t: record
+    flow: flow_t;
+    t_done: boolean;
+    b_done: boolean;
+  end;
+
+  read_t: record
+    valid: boolean;
+    lane: lane_t;
+  end;
+
+-- STATE
+var
+  -- lanes
+  queue: array [lane_t] of array [queue_index_t] of item_t;
+  fetched: array [lane_t] of array [queue_index_t] of context_t;
+  queue_count: array [lane_t] of queue_count_t;
+  busy: array [lane_t] of boolean;
+  current: array [lane_t] of item_t;
+  current_context: array [lane_t] of context_t;
+  writeback_valid: array [lane_t] of boolean;
+  writeback_flow: array [lane_t] of flow_t;
+  writeback_context: array [lane_t] of context_t;
+
+  -- engine
+  pending: array [pending_index_t] of pending_t;
+  pending_context: array [pending_index_t] of context_t;
+  pending_count: pending_count_t;
+
+  -- SRAM messages in flight and both banks
+  sram_read: array [flow_t] of read_t;
+  write_flow: array [bank_t] of array [write_index_t] of flow_t;
+  write_data: array [bank_t] of array [write_index_t] of context_t;
+  write_count: array [bank_t] of write_count_t;
+  memory: array [flow_t] of context_t;
+
+  -- checking only
+  reference: array [flow_t] of context_t;   -- the next item of the flow must start with this
+  written: array [flow_t] of context_t;     -- last write-back taken by the engine
+
+-- CONTEXT RULES
+function owner(f: flow_t): lane_t;
+begin
+  if f = FLOWS - 1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- A mode write flips the mode bit. A write of the value already set acts
+-- as an invalidation, which the model has as its own item.
+function advance(c: context_t; kind: kind_t): context_t;
+var n: context_t;
+begin
+  n := c;
+  if !DATA then
+    return n;
+  end;
+  switch kind
+  case WINDOW:
+    n.seq := (c.seq + 1) % SEQ_RANGE;
+    n.discontinuity := false;
+    if c.mode = 0 then
+      n.tail_valid := true;
+      n.tail := c.seq;
+    else
+      n.tail_valid := false;
+      n.tail := 0;
+    end;
+  case INVALIDATE:
+    n.tail_valid := false;
+    n.discontinuity := true;
+    n.tail := 0;
+  case MODE_WRITE:
+    n.mode := 1 - c.mode;
+    n.tail_valid := false;
+    n.discontinuity := true;
+    n.tail := 0;
+  end;
+  return n;
+end;
+
+function same_state(a: context_t; b: context_t): boolean;
+begin
+  return a.seq = b.seq & a.tail_valid = b.tail_valid & a.mode = b.mode
+       & a.discontinuity = b.discontinuity;
+end;
+
+-- the tail bytes count only while the tail is valid
+function same_context(a: context_t; b: context_t): boolean;
+begin
+  return same_state(a, b) & (!a.tail_valid | a.tail = b.tail);
+end;
+
+-- broken: the engine applies a marker at once and the marker only holds
+-- its place in the lane queue
+function bypassed(e: item_t): boolean;
+begin
+  return FAULT = 6 & e.kind != WINDOW;
+end;
+
+-- ENGINE
+-- A fetch is answered from the newest pending write of its flow.
+function pending_newest(f: flow_t): 0 .. PENDING_SIZE;
+var found: 0 .. PENDING_SIZE;
+begin
+  found := PENDING_SIZE;
+  for i: pending_index_t do
+    if i < pending_count then
+      if pending[i].flow = f then
+        found := i;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- FETCH_DATA: the answer is written into the slot of the queued window
+-- that fetched.
+procedure answer_fetch(l: lane_t; f: flow_t; c: context_t);
+var matched: boolean;
+begin
+  assert "fetch returned data older than the last write-back of its flow"
+    same_context(c, written[f]);
+  matched := false;
+  for i: queue_index_t do
+    if !matched & i < queue_count[l] then
+      if queue[l][i].flow = f & !bypassed(queue[l][i]) then
+        switch queue[l][i].source
+        case FETCHING:
+          queue[l][i].source := FETCHED;
+          fetched[l][i] := c;
+          matched := true;
+        else
+          error "fetch data for a window that did not fetch";
+        end;
+      end;
+    end;
+  end;
+  if !matched then
+    error "fetch data for a flow with no queued window";
+  end;
+end;
+
+-- FETCH: the engine compares the request against its pending writes as it
+-- takes it, and reads SRAM only on a miss.
+procedure engine_take_fetch(l: lane_t; f: flow_t);
+var hit: 0 .. PENDING_SIZE;
+begin
+  if sram_read[f].valid then
+    error "fetch of a flow that is already being read";
+  end;
+  hit := pending_newest(f);
+  if FAULT = 1 then
+    hit := PENDING_SIZE;
+  end;
+  if hit < PENDING_SIZE then
+    cover "a fetch is answered from a pending write" true;
+    answer_fetch(l, f, pending_context[hit]);
+  else
+    sram_read[f].valid := true;
+    sram_read[f].lane := l;
+  end;
+end;
+
+procedure pending_remove(n: pending_index_t);
+begin
+  for i: pending_index_t do
+    if i >= n & i < pending_count - 1 then
+      pending[i] := pending[i + 1];
+      pending_context[i] := pending_context[i + 1];
+    end;
+  end;
+  undefine pending[pending_count - 1];
+  undefine pending_context[pending_count - 1];
+  pending_count := pending_count - 1;
+end;
+
+-- SRAM_WRITE: writes in flight are kept sorted so that one set of writes
+-- is one state.
+function write_key(b: bank_t; f: flow_t; c: context_t): 0 .. 255;
+begin
+  if b = BANK_T then
+    return ((f * SEQ_RANGE + c.seq) * 2 + c.mode) * 4
+      + (c.tail_valid ? 2 : 0) + (c.discontinuity ? 1 : 0);
+  end;
+  return f * SEQ_RANGE + c.tail;
+end;
+
+procedure issue_write(b: bank_t; f: flow_t; c: context_t);
+var d: context_t;
+var i: write_count_t;
+begin
+  d := c;
+  if b = BANK_T then
+    undefine d.tail;
+  else
+    undefine d.seq;
+    undefine d.tail_valid;
+    undefine d.mode;
+    undefine d.discontinuity;
+  end;
+  assert "too many SRAM writes in flight" write_count[b] < WRITE_SLOTS;
+  i := write_count[b];
+  while i > 0 do
+    if write_key(b, write_flow[b][i - 1], write_data[b][i - 1]) <= write_key(b, f, d) then
+      write_flow[b][i] := f;
+      write_data[b][i] := d;
+      write_count[b] := write_count[b] + 1;
+      return;
+    end;
+    write_flow[b][i] := write_flow[b][i - 1];
+    write_data[b][i] := write_data[b][i - 1];
+    i := i - 1;
+  end;
+  write_flow[b][0] := f;
+  write_data[b][0] := d;
+  write_count[b] := write_count[b] + 1;
+end;
+
+function write_in_flight(b: bank_t; f: flow_t): boolean;
+begin
+  return exists i: write_index_t do
+    i < write_count[b] & write_flow[b][i] = f
+  end;
+end;
+
+-- LANE
+procedure pop_head(l: lane_t);
+begin
+  for i: queue_index_t do
+    if i < queue_count[l] - 1 then
+      queue[l][i] := queue[l][i + 1];
+      fetched[l][i] := fetched[l][i + 1];
+    end;
+  end;
+  undefine queue[l][queue_count[l] - 1];
+  undefine fetched[l][queue_count[l] - 1];
+  queue_count[l] := queue_count[l] - 1;
+end;
+
+-- Compare against every window ahead of queue position p: the queue
+-- entries before it, the streaming window and the write-back register
+-- until the engine has taken it.
+function has_predecessor(l: lane_t; p: queue_index_t): boolean;
+var f: flow_t;
+begin
+  f := queue[l][p].flow;
+  for i: queue_index_t do
+    if i < p then
+      if queue[l][i].flow = f & !bypassed(queue[l][i]) then
+        if FAULT != 4 | i = p - 1 then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  if busy[l] & current[l].flow = f then
+    if FAULT != 4 | p = 0 then
+      return true;
+    end;
+  end;
+  if writeback_valid[l] & writeback_flow[l] = f & FAULT != 5 then
+    if FAULT != 4 | (p = 0 & !busy[l]) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- HOST AND INGRESS
+function marker_kind(): kind_t;
+begin
+  if MODE_WRITES then
+    return MODE_WRITE;
+  end;
+  return INVALIDATE;
+end;
+
+function queue_limit(l: lane_t): queue_count_t;
+begin
+  if l = 0 then
+    return QUEUE_DEPTH;
+  end;
+  return OTHER_QUEUE_DEPTH;
+end;
+
+-- broken: every marker is placed in lane 0 whatever its flow
+function target_lane(f: flow_t; kind: kind_t): lane_t;
+begin
+  if FAULT = 7 & kind != WINDOW then
+    return 0;
+  end;
+  return owner(f);
+end;
+
+startstate "reset"
+var zero: context_t;
+begin
+  zero.seq := 0;
+  zero.tail_valid := false;
+  zero.mode := 0;
+  zero.discontinuity := false;
+  zero.tail := 0;
+
+  undefine queue;
+  undefine fetched;
+  undefine current;
+  undefine current_context;
+  undefine writeback_flow;
+  undefine writeback_context;
+  for l: lane_t do
+    queue_count[l] := 0;
+    busy[l] := false;
+    writeback_valid[l] := false;
+  end;
+
+  undefine pending;
+  undefine pending_context;
+  pending_count := 0;
+
+  undefine sram_read;
+  undefine write_flow;
+  undefine write_data;
+  for b: bank_t do
+    write_count[b] := 0;
+  end;
+  for f: flow_t do
+    sram_read[f].valid := false;
+    memory[f] := zero;
+    reference[f] := zero;
+    written[f] := zero;
+  end;
+end;
+
+-- A window, an ingress invalidation or a host mode write for flow f.
+-- Each enters the owning lane's queue behind the flow's earlier items.
+ruleset f: flow_t; kind: kind_t do
+  rule "issue"
+    (kind = WINDOW | (kind = marker_kind() & (f < MARKER_FLOWS | (FAULT = 7 & f = FLOWS - 1))))
+  & queue_count[target_lane(f, kind)] < queue_limit(target_lane(f, kind))
+  ==>
+  var l: lane_t;
+  var c: context_t;
+  begin
+    l := target_lane(f, kind);
+    queue[l][queue_count[l]].kind := kind;
+    queue[l][queue_count[l]].flow := f;
+    queue[l][queue_count[l]].source := NO_CONTEXT;
+    queue_count[l] := queue_count[l] + 1;
+
+    -- broken: the engine applies the marker to SRAM T at once
+    if FAULT = 6 & kind != WINDOW then
+      c := advance(memory[f], kind);
+      memory[f].seq := c.seq;
+      memory[f].tail_valid := c.tail_valid;
+      memory[f].mode := c.mode;
+      memory[f].discontinuity := c.discontinuity;
+      written[f] := advance(written[f], kind);
+    end;
+  end;
+end;
+
+ruleset l: lane_t do
+
+  -- PREFETCH
+  -- Both queue entries may hold a prefetch, and only a window with no
+  -- window of its flow ahead of it may fetch.
+  ruleset p: queue_index_t do
+    rule "prefetch"
+      p < queue_count[l]
+    & queue[l][p].source = NO_CONTEXT
+    & !bypassed(queue[l][p])
+    & !has_predecessor(l, p)
+    ==>
+    begin
+      queue[l][p].source := FETCHING;
+      engine_take_fetch(l, queue[l][p].flow);
+    end;
+  end;
+
+  -- START
+  -- The head takes the result held in the write-back register when that
+  -- holds its flow, and its fetched context otherwise.
+  rule "start"
+    queue_count[l] > 0
+  & !busy[l]
+  & !bypassed(queue[l][0])
+  & ((writeback_valid[l] & writeback_flow[l] = queue[l][0].flow & FAULT != 5)
+     | queue[l][0].source = FETCHED)
+  ==>
+  var c: context_t;
+  var f: flow_t;
+  begin
+    f := queue[l][0].flow;
+    if has_predecessor(l, 0) then
+      c := writeback_context[l];
+    else
+      c := fetched[l][0];
+    end;
+    assert "window context differs from the sequential reference"
+      same_context(c, reference[f]);
+    reference[f] := advance(reference[f], queue[l][0].kind);
+
+    current[l] := queue[l][0];
+    current[l].source := NO_CONTEXT;
+    current_context[l] := c;
+    busy[l] := true;
+    pop_head(l);
+  end;
+
+  rule "drop bypassed marker"
+    queue_count[l] > 0
+  & bypassed(queue[l][0])
+  ==>
+  begin
+    reference[queue[l][0].flow] := advance(reference[queue[l][0].flow], queue[l][0].kind);
+    pop_head(l);
+  end;
+
+  -- FINISH
+  rule "finish"
+    busy[l]
+  & !writeback_valid[l]
+  ==>
+  begin
+    writeback_valid[l] := true;
+    writeback_flow[l] := current[l].flow;
+    writeback_context[l] := advance(current_context[l], current[l].kind);
+    busy[l] := false;
+    undefine current[l];
+    undefine current_context[l];
+  end;
+
+  -- WRITEBACK
+  -- The engine takes the write-back register when the pending table has
+  -- room and holds no write of the same flow.
+  rule "take write-back"
+    writeback_valid[l]
+  & pending_count < PENDING_SIZE
+  & (FAULT = 3 | pending_newest(writeback_flow[l]) = PENDING_SIZE)
+  ==>
+  var f: flow_t;
+  begin
+    f := writeback_flow[l];
+    pending[pending_count].flow := f;
+    pending[pending_count].t_done := false;
+    pending[pending_count].b_done := false;
+    pending_context[pending_count] := writeback_context[l];
+    pending_count := pending_count + 1;
+    written[f] := writeback_context[l];
+    issue_write(BANK_T, f, writeback_context[l]);
+    issue_write(BANK_B, f, writeback_context[l]);
+
+    writeback_valid[l] := false;
+    undefine writeback_flow[l];
+    undefine writeback_context[l];
+  end;
+
+end;
+
+-- SRAM
+-- A read of the state and all tail words samples both banks when it
+-- completes, so it can pass writes that are still in flight.
+ruleset f: flow_t do
+  rule "SRAM read completes"
+    sram_read[f].valid
+  ==>
+  begin
+    cover "a read completes while a write is in flight"
+      write_count[BANK_T] + write_count[BANK_B] > 0;
+    answer_fetch(sram_read[f].lane, f, memory[f]);
+    undefine sram_read[f];
+    sram_read[f].valid := false;
+  end;
+end;
+
+-- A write lands and reports its completion in one step. Writes complete in
+-- any order, also two writes of one flow.
+ruleset b: bank_t; w: write_index_t do
+  rule "SRAM write completes"
+    w < write_count[b]
+  ==>
+  var f: flow_t;
+  var d: context_t;
+  var found: 0 .. PENDING_SIZE;
+  begin
+    f := write_flow[b][w];
+    d := write_data[b][w];
+    for i: write_index_t do
+      if i >= w & i < write_count[b] - 1 then
+        write_flow[b][i] := write_flow[b][i + 1];
+        write_data[b][i] := write_data[b][i + 1];
+      end;
+    end;
+    undefine write_flow[b][write_count[b] - 1];
+    undefine write_data[b][write_count[b] - 1];
+    write_count[b] := write_count[b] - 1;
+
+    found := PENDING_SIZE;
+    for i: pending_index_t do
+      if found = PENDING_SIZE & i < pending_count then
+        if pending[i].flow = f & !(b = BANK_T ? pending[i].t_done : pending[i].b_done) then
+          found := i;
+        end;
+      end;
+    end;
+
+    switch b
+    case BANK_T:
+      memory[f].seq := d.seq;
+      memory[f].tail_valid := d.tail_valid;
+      memory[f].mode := d.mode;
+      memory[f].discontinuity := d.discontinuity;
+      if found < PENDING_SIZE then
+        pending[found].t_done := true;
+      end;
+    case BANK_B:
+      memory[f].tail := d.tail;
+      -- broken: bank B loses a completion that meets a read
+      if found < PENDING_SIZE & !(FAULT = 8 & exists g: flow_t do sram_read[g].valid end) then
+        pending[found].b_done := true;
+      end;
+    end;
+
+    if found = PENDING_SIZE then
+      -- the entry has already gone when it retires early
+      if FAULT != 2 then
+        error "write completion with no pending write";
+      end;
+    elsif (pending[found].t_done & pending[found].b_done)
+        | (FAULT = 2 & (pending[found].t_done | pending[found].b_done)) then
+      pending_remove(found);
+    end;
+
+    if !write_in_flight(b, f) then
+      assert "SRAM holds an older write-back after the last write of its flow landed"
+        (b = BANK_T & same_state(memory[f], written[f]))
+      | (b = BANK_B & memory[f].tail = written[f].tail);
+    end;
+  end;
+end;
+
+-- PROPERTIES
+cover "a write-back waits for a free pending entry"
+  exists l: lane_t do writeback_valid[l] end & pending_count = PENDING_SIZE;
+
+cover "a write-back waits for the pending write of its flow"
+  exists l: lane_t do
+    writeback_valid[l] & pending_newest(writeback_flow[l]) < PENDING_SIZE
+  end
+& pending_count < PENDING_SIZE;
+
+cover "a marker waits for the window ahead of it"
+  busy[0] & queue_count[0] > 0 & queue[0][0].kind != WINDOW & queue[0][0].flow = current[0].flow;
+
+cover "both queued windows of a lane hold a prefetch"
+  queue_count[0] >= 2 & queue[0][0].source != NO_CONTEXT & queue[0][1].source != NO_CONTEXT;
+
+invariant "only the owning lane holds a flow's items"
+  forall l: lane_t do
+    forall i: queue_index_t do
+      i < queue_count[l] -> owner(queue[l][i].flow) = l
+    end
+  end;
+
+liveness "every lane and the engine can drain"
+  DATA
+| (pending_count = 0
+   & forall l: lane_t do
+       queue_count[l] = 0 & !busy[l] & !writeback_valid[l]
+     end);

@@ -1,0 +1,46 @@
+FORMAL_BUILD = $(BUILD)/formal
+FORMAL_CASES = $(sort $(wildcard tests/cases/formal_protocol_*.txt))
+FORMAL_SUDO = $(if $(filter 0,$(shell id -u)),,sudo)
+
+# The protocol model is checked in three runs. The data runs split the two
+# kinds of marker, because together they pass five minutes. The control
+# run drops the context data, which never steers control, and checks
+# liveness with deeper lane queues.
+FORMAL_PROTOCOL_RUNS = \
+  protocol_invalidate: \
+  protocol_mode_write:MODE_WRITES=true \
+  protocol_control:DATA=false,QUEUE_DEPTH=3,OTHER_QUEUE_DEPTH=2
+
+.PHONY: model model-deps model-tools model-protocol
+
+model-deps:
+	@command -v rumur > /dev/null || { $(FORMAL_SUDO) apt-get update && $(FORMAL_SUDO) apt-get install -y rumur; }
+	@command -v cc > /dev/null || { $(FORMAL_SUDO) apt-get update && $(FORMAL_SUDO) apt-get install -y gcc; }
+
+model-tools:
+	@command -v rumur > /dev/null || { echo "model: rumur not found, run make model-deps"; exit 1; }
+	@command -v cc > /dev/null || { echo "model: cc not found, run make model-deps"; exit 1; }
+
+# Both models run one after another, so that each recorded check time has
+# the whole machine.
+model: model-tools
+	$(MAKE) --no-print-directory model-lane
+	$(MAKE) --no-print-directory model-protocol
+
+# Every run is tried, and the target fails at the end if any run failed.
+model-protocol: model-tools
+	@mkdir -p $(FORMAL_BUILD)
+	@[ -n "$(FORMAL_CASES)" ] || { echo "model-protocol: no tests/cases/formal_protocol_*.txt"; exit 1; }
+	@rm -f $(FORMAL_BUILD)/protocol_summary.log; \
+	failed=0; \
+	for run in $(FORMAL_PROTOCOL_RUNS); do \
+	  name=$${run%%:*}; settings=$$(echo $${run#*:} | tr ',' ' '); \
+	  out=$$(sh formal/run.sh clean protocol $$name $(FORMAL_BUILD) $$settings 2>&1) || failed=1; \
+	  echo "$$out" >> $(FORMAL_BUILD)/protocol_summary.log; echo "$$out"; \
+	done; \
+	for case in $(FORMAL_CASES); do \
+	  out=$$(sh formal/run.sh case $$case $(FORMAL_BUILD) 2>&1) || failed=1; \
+	  echo "$$out" >> $(FORMAL_BUILD)/protocol_summary.log; echo "$$out"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "model-protocol: FAILED, see $(FORMAL_BUILD)/protocol_summary.log"; exit 1; fi; \
+	echo "model-protocol: every run as required"
