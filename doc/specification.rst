@@ -371,7 +371,7 @@ Lane protocol
 -------------
 
 The protocol was settled with two Murphi models, run outside CI by
-``make model``: a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
+``make model`` (about 8 minutes): a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
 and a message model of the lanes, the engine and both SRAM banks
 (``formal/protocol.m``).
 
@@ -432,6 +432,25 @@ written back although it sends nothing. A marker therefore cannot overtake the
 lane's earlier writes, because it has no other path to the engine. It costs
 one fetch and one write-back.
 
+Engine rules
+~~~~~~~~~~~~
+
+The lanes send FETCH (lane, flow) and WRITEBACK (lane, flow, 32-byte state,
+64-byte tail) to the engine, which answers FETCH_DATA (lane, flow, context).
+The engine reads the eight state words and all 16 tail words for a fetch and
+writes each bank once for a write-back. Invalidations and mode writes never
+reach the engine as messages.
+
+* Every fetch is compared with the pending-write table when the engine takes
+  it. A hit is answered from the newest entry of the flow, and a miss reads
+  both banks.
+* A write-back enters the table when it is taken and leaves only when both
+  bank writes are handed to their in-order controllers, so no later read can
+  pass them.
+* The engine holds ready low while the table is full or already holds a write
+  of the same flow, so there is at most one pending write per flow and the
+  writes of one flow reach SRAM in order.
+
 Model results
 ~~~~~~~~~~~~~
 
@@ -452,6 +471,44 @@ Model results
        left out of the compare, oldest match taken, invalidation applied in
        the engine, marker not written back, window end waiting for the next
        context (deadlock)
+
+The message model (``formal/protocol.m``) has two lanes, flows f and g on
+lane 0 and h on lane 1, queues of two and one entries, a two-entry
+pending-write table and both banks with writes completing late. It checks
+that no fetch returns data older than the flow's last accepted write-back,
+that every window and marker starts from the context of the sequential
+reference, that SRAM never ends with an older write, that only the owning
+lane holds a flow's items, deadlock, and that every lane and the engine can
+drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Result
+   * - invalidations
+     - 13,457,484
+     - no error, no deadlock, all covers, 55 s
+   * - mode writes
+     - 23,923,548
+     - no error, no deadlock, all covers, 103 s
+   * - control only (no context data), queues of three and two
+     - 875,296
+     - drain liveness proved, 31 s
+   * - ten broken variants
+     - up to a few million
+     - each caught with its own violation
+
+The two marker kinds run separately because together they passed five
+minutes. The message model leaves out fetch timing beyond the SRAM read, the
+lane's single in-order request port, the engine's oldest-first order, window
+bytes, parity, resets and any marker on flows other than f. Its sequence
+numbers wrap at 2. It treats a mode write of the mode already set as an
+invalidation, which covers more than the interface rule that such a write
+keeps the tail. The lane cycle model was also run once with three flows (14.8
+M states, no error, no deadlock), but its liveness check did not finish in 13
+minutes, so the three-flow run is not part of ``make model``.
 
 The lane cycle model leaves out mode writes (they take the invalidation path,
 and with them the state space passed 13 M states), a third flow (every match
