@@ -91,6 +91,8 @@ Figures name the commit and run that made them.
 - A link that leaves service moves its done pointer by many entries at once,
   so the Gray-coded crossing of that pointer can be sampled mid-change in
   hardware. Simulation cannot show this.
+- The egress scheduler and link transmitter were not timed alone again after
+  the discard and underrun pulses were added (commit 34ab6a9).
 - The pin-level cases shorten the SRAM T clear to 4,096 words, so the reset
   cases use flows 0 to 511 only.
 - Region constraints stalled the static placer's legaliser, so the floorplan
