@@ -26,7 +26,7 @@ A row says "not yet covered" until its test or run exists and passes.
      - lane cycle model (``make model-lane``, counterexample
        ``formal_lane_fgf_nearest_compare``); lane unit testbench
        ``lane_engine_tb`` (f, g, f, f, f, f and a flow returning two windows
-       later). Top-level directed test: not yet covered.
+       later); pin-level cases ``tb_lane`` and ``tb_random_lane``.
    * - 2
      - Credits leak on errors. A closing cell dropped on a header error keeps
        its units forever, and a payload error drops cells whose credits never
@@ -35,7 +35,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - Errors produce no window, every credited cell returns one credit, and
        the ``UNITS`` field lets the device return unpaid charges.
      - reference model tests ``test_credits_back_at_idle`` (every error
-       case). Top-level error cases ``tb_err_*``: not yet passing.
+       case); pin-level cases ``tb_err_*``, each ending with every credit
+       back.
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.
@@ -56,21 +57,25 @@ A row says "not yet covered" until its test or run exists and passes.
        the host's charge and credit drained.
      - major
      - The device returns exactly the charge by the same formula.
-     - credit-loop model test of a cold flow's return. Testbench idle
-       balance check: not yet covered.
+     - credit-loop model test of a cold flow's return; the pin-level
+       testbench checks both credit counts at idle in every case.
    * - 6
      - With both links down, an ingress loss and recovery grants all slots
        and all of E while some are still held, so slots are overwritten.
      - critical
      - After any loss or reset the device grants only what is free. A
        clk_core reset also runs the ingress flush.
-     - not yet covered
+     - pin-level cases ``tb_rx_loss`` and ``tb_reset_*`` (each domain reset
+       alone in mid-traffic, credit balance at idle). Ingress loss while both
+       links are down: not yet covered.
    * - 7
      - The ingress clock stops and with it the logic holding the open-window
        table, so no one can free the slots or invalidate the flows.
      - major
      - The open-window table, free list and slot chains live in clk_core.
-     - not yet covered
+     - ingress unit testbench ``ingress_path_tb`` (forwarded clock loss) and
+       pin-level case ``tb_rx_loss``. Loss in mid-cell and recovery time
+       against 100 us: not yet covered.
    * - 8
      - An engine loses lock just after a status edge. Windows sent in the
        2 us before detection keep their tails valid although no engine saw
@@ -79,7 +84,7 @@ A row says "not yet covered" until its test or run exists and passes.
      - Both losses run the flush, and a 128-entry log per link invalidates
        the flows sent in the last 4 us.
      - reference model test ``test_link_loss_with_cells_still_arriving``.
-       Top-level case ``tb_link_loss``: not yet passing.
+       Pin-level case ``tb_link_loss``.
    * - 9
      - An invalidation lands in SRAM and a later write-back of an earlier
        window overwrites it. A mode write is lost the same way.
@@ -88,17 +93,20 @@ A row says "not yet covered" until its test or run exists and passes.
        the flow's windows. Every mode change invalidates the tail.
      - lane cycle model variants 4 and 5 (invalidation applied in the
        engine, marker not written back); lane unit testbench
-       ``lane_engine_tb`` (invalidation and mode write between windows). The
-       message model of lanes, engine and SRAM has not yet passed. Directed
-       top-level test: not yet covered.
+       ``lane_engine_tb`` (invalidation and mode write between windows);
+       message model (``make model``) with its counterexamples
+       ``formal_protocol_invalidate_in_engine`` and
+       ``formal_protocol_mode_write_in_engine``; pin-level case
+       ``tb_flow_cmd``.
    * - 10
      - SRAM B's 36 DQ do not fit bank 7, so its 61 signals span three edges.
      - major
      - DQ[31:0] on bank 7, the rest on banks 0, 4 and 8, a register stage by
        each bank, and a capture phase and budget per DQ group.
      - pin plan check (``make pins-check``) and nextpnr legality run
-       (``make pins-legal``). SRAM timing budget and routed clk_sram timing:
-       not yet covered.
+       (``make pins-legal``); SRAM timing budget in the specification, which
+       leaves the write-to-read turnaround open. Routed clk_sram timing: not
+       yet covered (after placement clk_sram reached about 54 MHz).
    * - 11
      - Slots allocated in order put every cell of a channel on the same seven
        pairs, so a lane gets 14 B per cycle, not 16.
@@ -114,8 +122,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - A per-channel ``SEQ`` field in the cell header. A gap inside a packet
        is handled like a payload parity error.
-     - reference model test ``test_hpar_on_middle_cell_of_three``. Top-level
-       case ``tb_err_hpar_middle``: not yet passing.
+     - reference model test ``test_hpar_on_middle_cell_of_three`` and
+       pin-level case ``tb_err_hpar_middle``.
    * - 13
      - An engine restarts and waits for training, while the device sends
        training only once the status toggles again, which needs a locked
@@ -123,7 +131,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - The link sends training after reset and whenever it is out of
        service, and goes back in service after 20 us of steady status.
-     - not yet covered
+     - pin-level case ``tb_link_loss``, whose engine model drops lock and
+       relocks only after it has seen the training pattern.
    * - 14
      - An invalidation from a payload error reaches the lane while an earlier
        or later window of the flow is in progress, so which window loses its
@@ -132,7 +141,7 @@ A row says "not yet covered" until its test or run exists and passes.
      - Ingress-error invalidations travel through the lane queue in order
        with the flow's windows.
      - reference model test ``test_invalidation_between_w1_and_w3``; lane
-       cycle model variant 4. Top-level case: not yet covered.
+       cycle model variant 4; pin-level case ``tb_err_ppar``.
    * - 15
      - Channels whose 2,016-byte windows end together stall a host that sends
        in order, and the rate falls to about 4 Gb/s.
@@ -141,7 +150,8 @@ A row says "not yet covered" until its test or run exists and passes.
        cells, including a younger closing cell that fits. Two links then
        sustain 7 Gb/s. The 10 us limit holds at the pins, and the wait moves
        into the host, which holds closing cells for up to 210 us.
-     - credit-loop model, aligned scenario. Top-level case: not yet covered.
+     - credit-loop model, aligned scenario. Full-length pin-level rate run
+       with aligned ends: not yet covered.
    * - 16
      - An engine loss frees the slots that clk_rx holds while ingress keeps
        running, so a slot is written twice, and a flushed channel's next cell
@@ -150,7 +160,7 @@ A row says "not yet covered" until its test or run exists and passes.
      - An engine loss frees only open windows' slots, and each flushed channel
        drops cells until its next ``SOP``.
      - reference model test ``test_link_loss_with_cells_still_arriving``.
-       Top-level case ``tb_link_loss``: not yet passing.
+       Pin-level case ``tb_link_loss``.
    * - 17
      - A clk_core reset loses a pending write-back, and the flow's next
        window takes the older tail from SRAM with good parity.
@@ -158,4 +168,5 @@ A row says "not yet covered" until its test or run exists and passes.
      - A clk_sram reset also resets clk_core, and after either reset SRAM T
        is cleared again before ``rx_ready`` rises.
      - reference model test ``test_core_reset_clears_every_context``.
-       Top-level case ``tb_reset_all``: not yet passing.
+       Pin-level cases ``tb_reset_core``, ``tb_reset_sram`` and
+       ``tb_reset_all``, with the SRAM T clear shortened to flows 0 to 511.
