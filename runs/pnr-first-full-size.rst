@@ -40,6 +40,11 @@ Runs
      - no floorplan
      - placed in 8 to 10 minutes. Routing had not converged when the session
        ended and was stopped.
+   * - E, seed 5
+     - commit 68e1801
+     - no floorplan, ``--no-route``, to get a path report
+     - placed. nextpnr wrote no critical paths to its report without
+       routing, so none were read.
 
 Utilization
 -----------
@@ -115,10 +120,16 @@ Clocks after placement
      - 85.5 / 87.9 / 86.5 / 92.1
      - 91.4
 
+Run E gave clk_core 59.9, clk_sram 57.7, clk_rx 128.3, clk_tx 163.1 and
+clk_reg 88.4 MHz.
+
 Hold was not reported, because no run reached the end of routing.
 
 Cause
 -----
+
+No routed critical-path report exists yet, so the causes below are inferred
+from the placement picture and the units' own timing, not read from paths.
 
 The placement picture of run D, seed 1 (``pnr-first-full-size-seed1.png``
 beside this record, drawn by ``scripts/flow/placement_png.py`` from the
