@@ -8,15 +8,17 @@ on two LVDS links to the pattern engines.
 
 ## Documents
 
+The notes in `doc/` are the design's reference, and `runs/` keeps the records
+of the runs that decided something.
+
 | Document | Content |
 | --- | --- |
-| `doc/specification.rst` | units, data path, lane protocol, credits and the latency bound, losses, resets |
-| `doc/interface.rst` | everything seen at the pins and registers |
-| `doc/pin_plan.rst` | the frozen ball-level pin plan |
-| `doc/clocks_resets.rst` | clocks, crossings and the reset tree |
-| `doc/design_review.rst` | review findings and the test or run that covers each |
-| `doc/verification.rst` | reference model, file formats and test cases |
-| `runs/` | records of the runs that decided something |
+| Specification | units, data path, lane protocol, credits and the latency bound, losses, resets |
+| Interface | everything seen at the pins and registers |
+| Pin plan | the frozen ball-level pin plan |
+| Clocks and resets | clocks, crossings and the reset tree |
+| Design review | review findings and the test or run that covers each |
+| Verification | reference model, file formats and test cases |
 
 ## Test command
 
