@@ -321,8 +321,9 @@ and ready is low. Resets are synchronous and active high, one per domain.
        its cell credit
    * - page_pool
      - lane
-     - eight 72-bit words of the owned group per cycle, two cycles after the
-       read addresses. The pool drives the rotation phase.
+     - eight 72-bit words of the owned group per cycle, four cycles after the
+       read addresses (address register, RAM, data register, rotation
+       register). The pool drives the rotation phase.
    * - lane
      - egress_sched
      - the head window (``ready_window_t``) and, after a grant, its bytes as

@@ -3,7 +3,7 @@ module lane_pool_reader
   import normalizer_pkg::*;
 #(
   parameter int LANE              = 0,
-  parameter int POOL_READ_LATENCY = 2
+  parameter int POOL_READ_LATENCY = 4
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core,

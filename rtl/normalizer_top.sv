@@ -55,7 +55,7 @@ module normalizer_top #(
 
   // CLOCKS AND RESETS
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
-  logic       rst_rx, rst_core, rst_sram, rst_tx, rst_reg;
+  logic       rst_rx, rst_core_sync, rst_sram, rst_tx, rst_reg;
   logic [2:0] pll_lock;
   logic [3:0] soft_reset;
   logic       rx_hold;
@@ -63,8 +63,31 @@ module normalizer_top #(
   clock_reset clocks (
     .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset,
     .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
-    .rst_rx, .rst_core, .rst_sram, .rst_tx, .rst_reg, .pll_lock
+    .rst_rx, .rst_core(rst_core_sync), .rst_sram, .rst_tx, .rst_reg, .pll_lock
   );
+
+  // CORE RESET DISTRIBUTION
+  // Each clk_core unit takes its reset from a register of its own, kept
+  // apart, because one reset net to every unit crossed the die with about
+  // 2,700 loads. All copies are one cycle behind the synchronizer, so every
+  // unit leaves reset in the same cycle.
+  localparam int RESET_INGRESS   = 0;
+  localparam int RESET_POOL      = 1;
+  localparam int RESET_LANE      = 2;               // one per lane
+  localparam int RESET_ENGINE    = RESET_LANE + LANES;
+  localparam int RESET_SRAM_T    = RESET_ENGINE + 1;
+  localparam int RESET_SRAM_B    = RESET_ENGINE + 2;
+  localparam int RESET_SCHEDULER = RESET_ENGINE + 3;
+  localparam int RESET_LINK      = RESET_ENGINE + 4; // one per link
+  localparam int RESET_CREDITS   = RESET_LINK + LINKS;
+  localparam int RESET_REGISTERS = RESET_CREDITS + 1;
+  localparam int RESET_TOP       = RESET_CREDITS + 2;
+  localparam int CORE_RESETS     = RESET_CREDITS + 3;
+
+  (* keep *) logic [CORE_RESETS-1:0] rst_core;
+
+  always_ff @(posedge clk_core)
+    rst_core <= {CORE_RESETS{rst_core_sync}};
 
   // INGRESS RECEIVER
   cell_desc_t        desc;
@@ -108,7 +131,7 @@ module normalizer_top #(
   logic              irq_rx_loss, irq_rx_recovered;
 
   ingress_core ingress (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core[RESET_INGRESS]),
     .desc, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
     .rx_toggle, .rx_trained, .rx_hold,
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
@@ -129,7 +152,7 @@ module normalizer_top #(
 
   page_pool pool (
     .clk_rx, .wr_en(pool_wr_en), .wr_word(pool_wr_word), .wr_data(pool_wr_data),
-    .clk_core, .rst_core, .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
+    .clk_core, .rst_core(rst_core[RESET_POOL]), .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
   );
 
   // LANES
@@ -161,7 +184,7 @@ module normalizer_top #(
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
     lane #(.LANE(l)) merger (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_core[RESET_LANE + l]),
       .entry(entry[l]), .entry_valid(entry_valid[l]), .entry_ready(entry_ready[l]),
       .slot(slot[l]), .slot_valid(slot_valid[l]), .slot_ready(slot_ready[l]),
       .slot_free_valid(slot_free_valid[l]), .slot_free(slot_free[l]), .slot_free_ready(slot_free_ready[l]),
@@ -188,7 +211,7 @@ module normalizer_top #(
   logic        clear_done;
 
   flow_state_engine engine (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core[RESET_ENGINE]),
     .stamp_now, .request_valid, .request_ready, .request_write, .request_flow, .request_stamp,
     .request_tag, .request_state, .wb_data_valid, .wb_data,
     .response_valid, .response_tag, .response_beat, .response_data, .response_state,
@@ -198,7 +221,7 @@ module normalizer_top #(
   );
 
   sram_ctrl #(.CLEAR(1'b1), .CLEAR_WORDS_LOG2(CLEAR_WORDS_LOG2)) sram_t (
-    .clk_core, .rst_core, .clk_sram, .rst_sram,
+    .clk_core, .rst_core(rst_core[RESET_SRAM_T]), .clk_sram, .rst_sram,
     .cmd(t_cmd), .cmd_valid(t_cmd_valid), .cmd_ready(t_cmd_ready),
     .wdata(t_wdata), .wdata_valid(t_wdata_valid), .wdata_ready(t_wdata_ready),
     .rdata(t_rdata), .rdata_valid(t_rdata_valid), .clear_done,
@@ -209,7 +232,7 @@ module normalizer_top #(
   // SRAM B is never cleared, so its clear_done only follows its reset.
   /* verilator lint_off PINCONNECTEMPTY */
   sram_ctrl #(.CLEAR(1'b0)) sram_b (
-    .clk_core, .rst_core, .clk_sram, .rst_sram,
+    .clk_core, .rst_core(rst_core[RESET_SRAM_B]), .clk_sram, .rst_sram,
     .cmd(b_cmd), .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready),
     .wdata(b_wdata), .wdata_valid(b_wdata_valid), .wdata_ready(b_wdata_ready),
     .rdata(b_rdata), .rdata_valid(b_rdata_valid), .clear_done(),
@@ -236,7 +259,7 @@ module normalizer_top #(
   logic [1:0]   link_enable;
 
   egress_sched scheduler (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core[RESET_SCHEDULER]),
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr,
@@ -255,7 +278,7 @@ module normalizer_top #(
     logic tx_ready, tx_restart, held;
 
     link_tx transmitter (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_core[RESET_LINK + k]),
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
       .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]),
@@ -270,7 +293,7 @@ module normalizer_top #(
     );
 
     link_monitor monitor (
-      .clk_core, .rst_core, .status(eng_status[k]), .enable(link_enable[k]),
+      .clk_core, .rst_core(rst_core[RESET_LINK + k]), .status(eng_status[k]), .enable(link_enable[k]),
       .tx_ready, .tx_restart,
       .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
     );
@@ -294,7 +317,7 @@ module normalizer_top #(
   logic rx_ready_status;
 
   credit_port credits (
-    .clk_core, .rst_core, .rst_rx,
+    .clk_core, .rst_core(rst_core[RESET_CREDITS]), .rst_rx,
     .unit_return_count, .cell_return_count, .unit_orphan_count, .charge_valid, .charge,
     .free_slots, .rx_ready_core, .clear_done,
     .crd_clk, .crd_cell, .crd_win, .rx_ready, .ready(rx_ready_status)
@@ -315,7 +338,7 @@ module normalizer_top #(
   assign discards_sum = discards_waiting + 8'(stat_ingress['h0A]) + 8'(stat_discard[0]) + 8'(stat_discard[1]);
 
   always_ff @(posedge clk_core) begin
-    if (rst_core)
+    if (rst_core[RESET_TOP])
       discards_waiting <= '0;
     else
       discards_waiting <= discards_sum - 8'(discards_sum != '0);
@@ -335,7 +358,7 @@ module normalizer_top #(
   logic       qspi_io_enable;
 
   reg_block registers (
-    .clk_reg, .rst_reg, .clk_core, .rst_core, .clk_rx, .clk_tx,
+    .clk_reg, .rst_reg, .clk_core, .rst_core(rst_core[RESET_REGISTERS]), .clk_rx, .clk_tx,
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_enable, .irq_n,
     .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
     .event_valid, .event_word,

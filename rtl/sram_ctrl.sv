@@ -5,6 +5,8 @@ module sram_ctrl
   parameter bit CLEAR        = 1'b0,   // clear the flow-state words after reset
   parameter int CLEAR_WORDS_LOG2 = 20, // words cleared, shortened only in simulation
   parameter int READ_LATENCY = 4,      // address at the pins to retimed read data, clk_sram cycles
+  parameter int PIN_STAGES   = 2,      // registers between the issue stage and the pin registers
+  parameter int RETURN_STAGES = 2,     // registers between the retimed read data and the controller
   parameter int DATA_TAPS    = 106,    // capture delay of DQ[31:0], DELAYF taps
   parameter int PARITY_TAPS  = 106     // capture delay of DQ[35:32]
 ) (
@@ -88,16 +90,16 @@ module sram_ctrl
     );
 
     // Done is reported once the last clear write has left the pipeline.
-    logic [3:0] drained;
+    logic [3+PIN_STAGES:0] drained;
 
     always_ff @(posedge clk_sram) begin
       if (rst_sram)
         drained <= '0;
       else
-        drained <= {drained[2:0], done};
+        drained <= {drained[2+PIN_STAGES:0], done};
     end
 
-    assign clear_done_s = drained[3];
+    assign clear_done_s = drained[3+PIN_STAGES];
   end else begin : g_no_clear
     logic out_of_reset;
 
@@ -177,6 +179,65 @@ module sram_ctrl
     word_2  <= word_1;
   end
 
+  // PIN STAGES
+  // SRAM B's pins lie on three edges of the die, so every access passes
+  // PIN_STAGES registers on its way from the issue stage to the pin
+  // registers, and the read data passes RETURN_STAGES on its way back. The
+  // placer spreads them along the way. Everything bound for the pins moves
+  // through the same number of stages, so the order of accesses and the
+  // distance between an address and its write data are those of the issue
+  // stage. The drive enable is one register per pin in every stage, kept
+  // apart, so that no register drives pins on several edges.
+  logic                   pin_access, pin_write;
+  logic [SRAM_ADDR_W-1:0] pin_addr;
+  logic [35:0]            pin_word;
+  logic [35:0]            pin_drive;
+
+  if (PIN_STAGES == 0) begin : g_no_pin_stages
+    assign pin_access = op_access;
+    assign pin_write  = op_write;
+    assign pin_addr   = op_addr;
+    assign pin_word   = word_2;
+    assign pin_drive  = {36{drive_2}};
+  end else begin : g_pin_stages
+    logic                   access_q [PIN_STAGES];
+    logic                   write_q  [PIN_STAGES];
+    logic [SRAM_ADDR_W-1:0] addr_q   [PIN_STAGES];
+    logic [35:0]            word_q   [PIN_STAGES];
+    (* keep *) logic [35:0] drive_q  [PIN_STAGES];
+
+    always_ff @(posedge clk_sram) begin
+      if (rst_sram) begin
+        for (int s = 0; s < PIN_STAGES; s++) begin
+          access_q[s] <= 1'b0;
+          write_q[s]  <= 1'b0;
+          drive_q[s]  <= '0;
+        end
+      end else begin
+        access_q[0] <= op_access;
+        write_q[0]  <= op_write;
+        drive_q[0]  <= {36{drive_2}};
+        for (int s = 1; s < PIN_STAGES; s++) begin
+          access_q[s] <= access_q[s-1];
+          write_q[s]  <= write_q[s-1];
+          drive_q[s]  <= drive_q[s-1];
+        end
+      end
+      addr_q[0] <= op_addr;
+      word_q[0] <= word_2;
+      for (int s = 1; s < PIN_STAGES; s++) begin
+        addr_q[s] <= addr_q[s-1];
+        word_q[s] <= word_q[s-1];
+      end
+    end
+
+    assign pin_access = access_q[PIN_STAGES-1];
+    assign pin_write  = write_q[PIN_STAGES-1];
+    assign pin_addr   = addr_q[PIN_STAGES-1];
+    assign pin_word   = word_q[PIN_STAGES-1];
+    assign pin_drive  = drive_q[PIN_STAGES-1];
+  end
+
   // PINS
   // Interface words are {data, parity}; the pins carry data on DQ[31:0] and
   // byte parity on DQ[35:32].
@@ -188,11 +249,11 @@ module sram_ctrl
   ) phy (
     .clk_sram    (clk_sram),
     .rst_sram    (rst_sram),
-    .access      (op_access),
-    .write       (op_write),
-    .addr        (op_addr),
-    .wdata       ({word_2[3:0], word_2[35:4]}),
-    .wdrive      (drive_2),
+    .access      (pin_access),
+    .write       (pin_write),
+    .addr        (pin_addr),
+    .wdata       ({pin_word[3:0], pin_word[35:4]}),
+    .wdrive      ({pin_drive[3:0], pin_drive[35:4]}),
     .rdata       (pin_rdata),
     .sram_clk    (sram_clk),
     .sram_ce_n   (sram_ce_n),
@@ -202,30 +263,48 @@ module sram_ctrl
     .sram_dq     (sram_dq)
   );
 
+  // RETURN STAGES
+  logic [35:0] return_rdata;
+
+  if (RETURN_STAGES == 0) begin : g_no_return_stages
+    assign return_rdata = pin_rdata;
+  end else begin : g_return_stages
+    logic [35:0] rdata_q [RETURN_STAGES];
+
+    always_ff @(posedge clk_sram) begin
+      rdata_q[0] <= pin_rdata;
+      for (int s = 1; s < RETURN_STAGES; s++)
+        rdata_q[s] <= rdata_q[s-1];
+    end
+
+    assign return_rdata = rdata_q[RETURN_STAGES-1];
+  end
+
   // READ RETURN
-  // read_due[i] marks an access that left the pin registers i cycles ago.
-  logic [READ_LATENCY:0] read_due;
+  // read_due[i] marks a read that left the issue stage i cycles ago.
+  localparam int DUE = READ_LATENCY + PIN_STAGES + RETURN_STAGES;
+  logic [DUE:0] read_due;
   logic                  read_half;
   logic [35:0]           read_high;
   logic [35:0]           read_word;
 
-  assign read_word = {pin_rdata[31:0], pin_rdata[35:32]};
+  assign read_word = {return_rdata[31:0], return_rdata[35:32]};
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
       read_due  <= '0;
       read_half <= 1'b0;
     end else begin
-      read_due <= {read_due[READ_LATENCY-1:0], op_access && !op_write};
-      if (read_due[READ_LATENCY])
+      read_due <= {read_due[DUE-1:0], op_access && !op_write};
+      if (read_due[DUE])
         read_half <= !read_half;
     end
 
-    if (read_due[READ_LATENCY] && !read_half)
+    if (read_due[DUE] && !read_half)
       read_high <= read_word;
   end
 
   assign rdata_s       = {read_high, read_word};
-  assign rdata_s_valid = read_due[READ_LATENCY] && read_half;
+  assign rdata_s_valid = read_due[DUE] && read_half;
 
 endmodule

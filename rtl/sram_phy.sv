@@ -13,7 +13,7 @@ module sram_phy #(
   input  logic        write,
   input  logic [20:0] addr,
   input  logic [35:0] wdata,         // pin order, two cycles after its command
-  input  logic        wdrive,
+  input  logic [35:0] wdrive,        // one enable per pin, pin order
   output logic [35:0] rdata,         // pin order, retimed to the rising edge
 
   // PINS
@@ -84,7 +84,7 @@ module sram_phy #(
         hold_n <= 1'b1;
         drive  <= 1'b0;
       end else begin
-        hold_n <= !wdrive;
+        hold_n <= !wdrive[i];
         drive  <= wdata[i];
       end
     end

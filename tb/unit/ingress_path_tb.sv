@@ -233,7 +233,9 @@ module ingress_path_tb;
     bit  valid;
   } ask_t;
 
-  ask_t asks[3][LANES][PAIRS_PER_GROUP];
+  localparam int POOL_LATENCY = 4;
+
+  ask_t asks[POOL_LATENCY + 1][LANES][PAIRS_PER_GROUP];
 
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
@@ -253,17 +255,17 @@ module ingress_path_tb;
     end
   end
 
-  // Reads: data of a read driven after edge t is sampled at edge t + 3
+  // Reads: data of a read driven after edge t is sampled at edge t + POOL_LATENCY + 1
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
       for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
-        if (asks[2][l][j].valid) begin
+        if (asks[POOL_LATENCY][l][j].valid) begin
           for (int i = 0; i < lane_reads[l].size(); i++) begin
-            if (lane_reads[l][i].slot == asks[2][l][j].lane_read) begin
+            if (lane_reads[l][i].slot == asks[POOL_LATENCY][l][j].lane_read) begin
               read_t r;
               r = lane_reads[l][i];
-              r.word[asks[2][l][j].word] = rd_data[l][j][63:0];
-              r.have[asks[2][l][j].word] = 1'b1;
+              r.word[asks[POOL_LATENCY][l][j].word] = rd_data[l][j][63:0];
+              r.have[asks[POOL_LATENCY][l][j].word] = 1'b1;
               lane_reads[l][i] = r;
               check(rd_valid[l][j], "pool read valid");
               for (int b = 0; b < 8; b++)
@@ -273,8 +275,8 @@ module ingress_path_tb;
         end
       end
     end
-    asks[2] = asks[1];
-    asks[1] = asks[0];
+    for (int a = POOL_LATENCY; a > 0; a--)
+      asks[a] = asks[a - 1];
     for (int l = 0; l < LANES; l++) begin
       int group;
       group = (l + int'(phase) + 1) % POOL_GROUPS;
@@ -412,7 +414,7 @@ module ingress_path_tb;
     skew_ready = 1'b1;
     for (int c = 0; c < CHANNELS; c++)
       host_seq[c] = 0;
-    for (int a = 0; a < 3; a++)
+    for (int a = 0; a <= POOL_LATENCY; a++)
       for (int l = 0; l < LANES; l++)
         for (int j = 0; j < PAIRS_PER_GROUP; j++)
           asks[a][l][j].valid = 1'b0;

@@ -4,7 +4,7 @@
 module page_pool_tb;
   import normalizer_pkg::*;
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 4;
 
   // RUN OPTIONS
   // +fault=1 checks each read one cycle early, so the checker can be seen
