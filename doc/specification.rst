@@ -226,6 +226,15 @@ edge. The SRAM clock is forwarded inverted through an ODDRX1F, so the SRAM
 samples half a cycle after the pin registers change. Requests and answers
 cross between clk_core and clk_sram in LUT-RAM FIFOs.
 
+Between the controller's issue stage and the pin registers every access
+passes two more register stages, and read data passes two on its way back,
+because SRAM B's pins lie on three edges and a path from one controller to
+all of them crosses the die. Address, control, write data and the per-pin
+drive enables move through the same stages, so the order of accesses and
+the two-cycle distance between an address and its write data are kept. The
+controller's read latency is therefore 4 + 2 + 2 = 8 clk_sram cycles from
+its issue stage.
+
 SRAM timing budget
 ~~~~~~~~~~~~~~~~~~
 
