@@ -9,6 +9,10 @@ SEED ?= 1
 # run records), so the floorplan is applied only when asked for.
 FLOORPLAN ?=
 SEEDS ?= 1 2 3 4
+# router1 stalled on this netlist with congestion left (see the run
+# records); router2 resolves it and runs on several threads.
+ROUTER ?= router2
+ROUTER_THREADS ?= 4
 
 .PHONY: lint synth pack pnr pnr-seeds bitstream
 
@@ -50,7 +54,8 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 $(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
 	PLACEMENT_DUMP=$(dir $@)placement.json nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
-	  --placer static --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route scripts/flow/dump_placement.py \
+	  --placer static --router $(ROUTER) --threads $(ROUTER_THREADS) --seed $(SEED) \
+	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route scripts/flow/dump_placement.py \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
 	  --textcfg $@ --log $(dir $@)nextpnr.log
 

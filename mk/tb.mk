@@ -111,6 +111,6 @@ $(TB_LONG_STREAM): $(TB_DIR)/make_cases.py
 
 tb-long: $(TB_BUILD)/long/tb_top $(TB_LONG_STREAM)
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_BUILD)/long/tb_top \
-	  --long-stimulus $(TB_LONG_STREAM) --build $(TB_BUILD)/long/run_$(TB_LONG_PAYLOAD)
+	  --long-stimulus $(TB_LONG_STREAM) --build $(TB_BUILD)/long/run_$(TB_LONG_WINDOWS)_$(TB_LONG_PAYLOAD)
 
 CI_TARGETS += tb-selftest tb-short
