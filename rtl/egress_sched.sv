@@ -43,10 +43,13 @@ module egress_sched
   input  logic                 log_inval_ready
 );
 
-  localparam int PTR_W    = 10;
-  localparam int REC_LOG2 = 5;          // 32 windows queued per link
-  localparam int LOG_LOG2 = 7;          // 128 flows logged per link
-  localparam int LANE_W   = $clog2(LANES);
+  localparam int PTR_W     = 10;
+  localparam int REC_LOG2  = 5;         // 32 windows queued per link
+  localparam int LOG_LOG2  = 7;         // 128 flows logged per link
+  localparam int LANE_W    = $clog2(LANES);
+  localparam int GROUPS    = 4;         // copies of the data select
+  localparam int GROUP_W   = 128 / GROUPS;
+  localparam int IN_FLIGHT = 2;         // beats taken and not yet counted by the FIFO
 
   // LANE STATE
   // A lane's head is numbered when it first appears; the age matrix keeps
@@ -79,6 +82,9 @@ module egress_sched
   logic             dropping [LINKS];
   logic             drop_now [LINKS];       // beats of the window in copy are discarded
   logic [LANE_W-1:0] source [LINKS];
+  logic [LANES-1:0] active [LINKS];         // source as one bit per lane, while copying
+  logic             take [LINKS];           // a beat may be taken this cycle
+  logic             staged [LINKS];         // a beat is on its way into the FIFO
   logic [7:0]       copied [LINKS];         // entries written of the window in copy
   logic [PTR_W-1:0] used [LINKS];
   logic             link_free [LINKS];
@@ -108,7 +114,8 @@ module egress_sched
   end
 
   // The room terms are a cycle late too; a link takes no second grant until
-  // its copy is over, so they never admit one window too many.
+  // its copy is over and its last beat written, so they never admit one
+  // window too many.
   logic room [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : g_free
@@ -118,7 +125,7 @@ module egress_sched
       room[k] <= rec_count[k] < (REC_LOG2+1)'(2**REC_LOG2 - 1)
                  && !used[k][PTR_W-1] && used[k] < PTR_W'(GRANT_LIMIT);
 
-    assign link_free[k] = in_service[k] && !copying[k] && !inval_pending[k]
+    assign link_free[k] = in_service[k] && !copying[k] && !staged[k] && !inval_pending[k]
                           && !(inval_active && inval_link == 1'(k)) && room[k];
   end
 
@@ -188,26 +195,71 @@ module egress_sched
   assign granted_head = head[grant_lane];
 
   // COPY
-  logic lane_done [LANES];
+  // Beats are registered on their way into the link FIFO, and a lane's
+  // ready is made from registers only, because the lanes and the links sit
+  // far apart. take is therefore decided a cycle ahead, and it leaves room
+  // in the FIFO for the beat being staged and the beat about to be taken.
+  logic             lane_done [LANES];
+  logic             taken [LINKS];
+  logic [LANES-1:0] valid_bits, last_bits;
 
   for (genvar l = 0; l < LANES; l++) begin : g_beat
-    always_comb begin
-      beat_ready[l] = 1'b0;
-      lane_done[l]  = 1'b0;
-      for (int k = 0; k < LINKS; k++)
-        if (copying[k] && source[k] == LANE_W'(l)) begin
-          beat_ready[l] = drop_now[k] || fifo_ready[k];
-          lane_done[l]  = beat_valid[l] && beat_last[l] && beat_ready[l];
-        end
-    end
+    assign valid_bits[l] = beat_valid[l];
+    assign last_bits[l]  = beat_last[l];
+    assign beat_ready[l] = (active[0][l] && take[0]) || (active[1][l] && take[1]);
+    assign lane_done[l]  = beat_valid[l] && beat_last[l] && beat_ready[l];
   end
 
   for (genvar k = 0; k < LINKS; k++) begin : g_copy
-    assign drop_now[k]      = dropping[k] || !in_service[k];
-    assign fifo_data[k]     = beat_data[source[k]];
-    assign fifo_last[k]     = beat_last[source[k]];
-    assign fifo_bytes_m1[k] = beat_bytes_m1[source[k]];
-    assign fifo_write[k]    = copying[k] && !drop_now[k] && fifo_ready[k] && beat_valid[source[k]];
+    logic         space;
+    logic [127:0] data;
+
+    assign drop_now[k] = dropping[k] || !in_service[k];
+    assign taken[k]    = take[k] && (active[k] & valid_bits) != '0;
+    assign space       = used[k] < PTR_W'(2**(PTR_W-1) - IN_FLIGHT);
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        take[k]   <= 1'b0;
+        staged[k] <= 1'b0;
+      end else begin
+        take[k]   <= dropping[k] || (fifo_ready[k] && space);
+        staged[k] <= taken[k] && !drop_now[k];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      fifo_last[k]     <= beat_last[source[k]];
+      fifo_bytes_m1[k] <= beat_bytes_m1[source[k]];
+    end
+
+    // One copy of the select per group of data bits. keep stops synthesis
+    // from merging the copies back into one register of high fanout.
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [LANE_W-1:0]  select;
+      logic [GROUP_W-1:0] part;
+
+      (* keep *)
+      always_ff @(posedge clk_core)
+        if (grant_valid && grant_link == 1'(k))
+          select <= grant_lane;
+
+      always_ff @(posedge clk_core)
+        part <= beat_data[select][GROUP_W*g +: GROUP_W];
+
+      assign data[GROUP_W*g +: GROUP_W] = part;
+    end
+
+    assign fifo_data[k]  = data;
+    assign fifo_write[k] = staged[k];
+
+`ifndef SYNTHESIS
+    // CHECKS
+    always @(posedge clk_core)
+      if (!rst_core)
+        assert (!(fifo_write[k] && !fifo_ready[k]))
+          else $error("egress_sched: link %0d FIFO written while full", k);
+`endif
   end
 
   // The lane is numbered again one cycle after its last beat, so a head
@@ -276,8 +328,7 @@ module egress_sched
 
     assign granted  = grant_valid && grant_link == 1'(k);
     assign recorded = recorded_valid && recorded_link == 1'(k);
-    assign copy_end = copying[k] && beat_valid[source[k]] && beat_last[source[k]]
-                      && (drop_now[k] || fifo_ready[k]);
+    assign copy_end = taken[k] && (active[k] & last_bits) != '0;
 
     // Copy control
     always_ff @(posedge clk_core) begin
@@ -285,20 +336,23 @@ module egress_sched
         copying[k]  <= 1'b0;
         dropping[k] <= 1'b0;
         source[k]   <= '0;
+        active[k]   <= '0;
         copied[k]   <= '0;
       end else begin
         if (granted) begin
           copying[k]  <= 1'b1;
           dropping[k] <= !in_service[k];
           source[k]   <= grant_lane;
+          active[k]   <= LANES'(1) << grant_lane;
           copied[k]   <= '0;
         end else if (copy_end) begin
           copying[k]  <= 1'b0;
           dropping[k] <= 1'b0;
+          active[k]   <= '0;
         end else begin
           if (copying[k] && drop_now[k])
             dropping[k] <= 1'b1;
-          if (fifo_write[k])
+          if (taken[k] && !drop_now[k])
             copied[k] <= copied[k] + 1'b1;
         end
       end
@@ -395,7 +449,11 @@ module egress_sched
       end else begin
         rec_tail     <= rec_tail + REC_LOG2'(recorded);
         rec_head     <= rec_head + REC_LOG2'(pop);
-        rec_count[k] <= rec_count[k] + (REC_LOG2+1)'(recorded) - (REC_LOG2+1)'(pop);
+        // pop only selects the step, which keeps it off the carry chain
+        if (recorded && !pop)
+          rec_count[k] <= rec_count[k] + 1'b1;
+        else if (pop && !recorded)
+          rec_count[k] <= rec_count[k] - 1'b1;
         if (pop)
           returned <= '0;
         else if (head_loaded && head_unit)

@@ -129,6 +129,7 @@ module link_tx #(
   // After its own reset the link waits until it has seen the link out of
   // service, because clk_core may not yet have learned of the reset.
   logic in_service_tx, armed, serving, tx_alive, tx_alive_last;
+  logic caught_up;                     // every written entry sent or dropped
   /* verilator lint_off UNUSEDSIGNAL */
   logic restart_busy;                  // one pulse per reset, never early enough to merge
   /* verilator lint_on UNUSEDSIGNAL */
@@ -144,7 +145,7 @@ module link_tx #(
     end else begin
       if (!in_service_tx)
         armed <= 1'b1;
-      serving       <= armed && in_service_tx;
+      serving       <= armed && in_service_tx && (serving || caught_up);
       tx_alive      <= 1'b1;
       tx_alive_last <= tx_alive;
     end
@@ -172,6 +173,7 @@ module link_tx #(
     wr_tx <= from_gray(wr_gray_seen);
 
   assign available = wr_tx - done_ptr;
+  assign caught_up = done_ptr == wr_tx;
 
   // The read data is registered twice, the second time beside the memory,
   // because the memory's own clock to output takes most of a clk_tx cycle.
@@ -244,9 +246,12 @@ module link_tx #(
       done_gray <= '0;
     end else begin
       if (!serving) begin
-        // Out of service every entry is dropped as it arrives.
-        rd_ptr   <= wr_tx;
-        done_ptr <= wr_tx;
+        // Out of service every entry is dropped, one per cycle, so the Gray
+        // code of the done pointer changes one bit at a time on its way to
+        // clk_core. The link starts serving again only once it has caught
+        // up.
+        rd_ptr   <= caught_up ? done_ptr : done_plus;
+        done_ptr <= caught_up ? done_ptr : done_plus;
       end else begin
         rd_ptr   <= rd_next;
         done_ptr <= pop ? done_plus : done_ptr;

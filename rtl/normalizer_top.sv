@@ -67,27 +67,12 @@ module normalizer_top #(
   );
 
   // CORE RESET DISTRIBUTION
-  // Each clk_core unit takes its reset from a register of its own, kept
-  // apart, because one reset net to every unit crossed the die with about
-  // 2,700 loads. All copies are one cycle behind the synchronizer, so every
-  // unit leaves reset in the same cycle.
-  localparam int RESET_INGRESS   = 0;
-  localparam int RESET_POOL      = 1;
-  localparam int RESET_LANE      = 2;               // one per lane
-  localparam int RESET_ENGINE    = RESET_LANE + LANES;
-  localparam int RESET_SRAM_T    = RESET_ENGINE + 1;
-  localparam int RESET_SRAM_B    = RESET_ENGINE + 2;
-  localparam int RESET_SCHEDULER = RESET_ENGINE + 3;
-  localparam int RESET_LINK      = RESET_ENGINE + 4; // one per link
-  localparam int RESET_CREDITS   = RESET_LINK + LINKS;
-  localparam int RESET_REGISTERS = RESET_CREDITS + 1;
-  localparam int RESET_TOP       = RESET_CREDITS + 2;
-  localparam int CORE_RESETS     = RESET_CREDITS + 3;
+  // The clk_core reset reaches about 2,700 registers in every unit, so it
+  // leaves its synchronizer through a DCCA onto a global line instead of
+  // fabric routing across the die.
+  logic rst_core;
 
-  (* keep *) logic [CORE_RESETS-1:0] rst_core;
-
-  always_ff @(posedge clk_core)
-    rst_core <= {CORE_RESETS{rst_core_sync}};
+  DCCA core_reset_buffer (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
 
   // INGRESS RECEIVER
   cell_desc_t        desc;
@@ -131,7 +116,7 @@ module normalizer_top #(
   logic              irq_rx_loss, irq_rx_recovered;
 
   ingress_core ingress (
-    .clk_core, .rst_core(rst_core[RESET_INGRESS]),
+    .clk_core, .rst_core,
     .desc, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
     .rx_toggle, .rx_trained, .rx_hold,
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
@@ -152,7 +137,7 @@ module normalizer_top #(
 
   page_pool pool (
     .clk_rx, .wr_en(pool_wr_en), .wr_word(pool_wr_word), .wr_data(pool_wr_data),
-    .clk_core, .rst_core(rst_core[RESET_POOL]), .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
+    .clk_core, .rst_core, .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
   );
 
   // LANES
@@ -184,7 +169,7 @@ module normalizer_top #(
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
     lane #(.LANE(l)) merger (
-      .clk_core, .rst_core(rst_core[RESET_LANE + l]),
+      .clk_core, .rst_core,
       .entry(entry[l]), .entry_valid(entry_valid[l]), .entry_ready(entry_ready[l]),
       .slot(slot[l]), .slot_valid(slot_valid[l]), .slot_ready(slot_ready[l]),
       .slot_free_valid(slot_free_valid[l]), .slot_free(slot_free[l]), .slot_free_ready(slot_free_ready[l]),
@@ -211,7 +196,7 @@ module normalizer_top #(
   logic        clear_done;
 
   flow_state_engine engine (
-    .clk_core, .rst_core(rst_core[RESET_ENGINE]),
+    .clk_core, .rst_core,
     .stamp_now, .request_valid, .request_ready, .request_write, .request_flow, .request_stamp,
     .request_tag, .request_state, .wb_data_valid, .wb_data,
     .response_valid, .response_tag, .response_beat, .response_data, .response_state,
@@ -221,7 +206,7 @@ module normalizer_top #(
   );
 
   sram_ctrl #(.CLEAR(1'b1), .CLEAR_WORDS_LOG2(CLEAR_WORDS_LOG2)) sram_t (
-    .clk_core, .rst_core(rst_core[RESET_SRAM_T]), .clk_sram, .rst_sram,
+    .clk_core, .rst_core, .clk_sram, .rst_sram,
     .cmd(t_cmd), .cmd_valid(t_cmd_valid), .cmd_ready(t_cmd_ready),
     .wdata(t_wdata), .wdata_valid(t_wdata_valid), .wdata_ready(t_wdata_ready),
     .rdata(t_rdata), .rdata_valid(t_rdata_valid), .clear_done,
@@ -232,7 +217,7 @@ module normalizer_top #(
   // SRAM B is never cleared, so its clear_done only follows its reset.
   /* verilator lint_off PINCONNECTEMPTY */
   sram_ctrl #(.CLEAR(1'b0)) sram_b (
-    .clk_core, .rst_core(rst_core[RESET_SRAM_B]), .clk_sram, .rst_sram,
+    .clk_core, .rst_core, .clk_sram, .rst_sram,
     .cmd(b_cmd), .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready),
     .wdata(b_wdata), .wdata_valid(b_wdata_valid), .wdata_ready(b_wdata_ready),
     .rdata(b_rdata), .rdata_valid(b_rdata_valid), .clear_done(),
@@ -259,7 +244,7 @@ module normalizer_top #(
   logic [1:0]   link_enable;
 
   egress_sched scheduler (
-    .clk_core, .rst_core(rst_core[RESET_SCHEDULER]),
+    .clk_core, .rst_core,
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr,
@@ -278,7 +263,7 @@ module normalizer_top #(
     logic tx_ready, tx_restart, held;
 
     link_tx transmitter (
-      .clk_core, .rst_core(rst_core[RESET_LINK + k]),
+      .clk_core, .rst_core,
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
       .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]),
@@ -293,7 +278,7 @@ module normalizer_top #(
     );
 
     link_monitor monitor (
-      .clk_core, .rst_core(rst_core[RESET_LINK + k]), .status(eng_status[k]), .enable(link_enable[k]),
+      .clk_core, .rst_core, .status(eng_status[k]), .enable(link_enable[k]),
       .tx_ready, .tx_restart,
       .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
     );
@@ -317,7 +302,7 @@ module normalizer_top #(
   logic rx_ready_status;
 
   credit_port credits (
-    .clk_core, .rst_core(rst_core[RESET_CREDITS]), .rst_rx,
+    .clk_core, .rst_core, .rst_rx,
     .unit_return_count, .cell_return_count, .unit_orphan_count, .charge_valid, .charge,
     .free_slots, .rx_ready_core, .clear_done,
     .crd_clk, .crd_cell, .crd_win, .rx_ready, .ready(rx_ready_status)
@@ -338,7 +323,7 @@ module normalizer_top #(
   assign discards_sum = discards_waiting + 8'(stat_ingress['h0A]) + 8'(stat_discard[0]) + 8'(stat_discard[1]);
 
   always_ff @(posedge clk_core) begin
-    if (rst_core[RESET_TOP])
+    if (rst_core)
       discards_waiting <= '0;
     else
       discards_waiting <= discards_sum - 8'(discards_sum != '0);
@@ -358,7 +343,7 @@ module normalizer_top #(
   logic       qspi_io_enable;
 
   reg_block registers (
-    .clk_reg, .rst_reg, .clk_core, .rst_core(rst_core[RESET_REGISTERS]), .clk_rx, .clk_tx,
+    .clk_reg, .rst_reg, .clk_core, .rst_core, .clk_rx, .clk_tx,
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_enable, .irq_n,
     .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
     .event_valid, .event_word,

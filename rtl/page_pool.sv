@@ -21,9 +21,9 @@ module page_pool
 );
 
   // The read path below is built for exactly four cycles: the rotated
-  // address is registered next to the RAM, the RAM reads, its data is
-  // registered next to the RAM, and the data rotation feeds the output
-  // register. The 64 RAMs spread over the block RAM rows of the whole die
+  // address is registered next to the RAM, the RAM reads, the first half of
+  // the data rotation is registered next to the RAMs, and the second half
+  // feeds the output register. The 64 RAMs spread over the block RAM rows of the whole die
   // and every lane reaches all of them, so each way crosses the die between
   // two registers with at most one 4:1 rotation on it.
   if (POOL_READ_LATENCY != 4) begin : g_latency_check
@@ -31,15 +31,21 @@ module page_pool
   end
 
   // WRITE PIPELINE
-  // One register stage, so the write bus is not timed from the parser.
-  logic        write_q;
-  logic [13:0] word_q;
-  logic [71:0] data_q;
+  // One register stage, so the write bus is not timed from the parser. Each
+  // group of eight RAM pairs has its own copy, kept apart, because a single
+  // register fanned out to all 64 RAMs across the die and its bits were
+  // among the most congested nets when the whole image was first routed.
+  logic [POOL_GROUPS-1:0]       write_q;
+  logic [POOL_GROUPS-1:0][13:0] word_q;
+  logic [POOL_GROUPS-1:0][71:0] data_q;
 
-  always_ff @(posedge clk_rx) begin
-    write_q <= wr_en;
-    word_q  <= wr_word;
-    data_q  <= wr_data;
+  for (genvar g = 0; g < POOL_GROUPS; g++) begin : g_write
+    (* keep *)
+    always_ff @(posedge clk_rx) begin
+      write_q[g] <= wr_en;
+      word_q[g]  <= wr_word;
+      data_q[g]  <= wr_data;
+    end
   end
 
   // PHASE
@@ -52,11 +58,11 @@ module page_pool
 
   // ROTATION
   // In phase p, group g belongs to lane (g - p) mod 4. Every RAM pair and
-  // every lane's share of the data rotation counts the phase in its own
-  // register, kept apart, because a single phase register drove more than
+  // every register of the data rotation counts the phase in a register of
+  // its own, kept apart, because a single phase register drove more than
   // 2,000 muxes spread over the die and was the most congested net when the
   // whole image was first routed. All copies leave reset together and count
-  // alike.
+  // alike, each offset by its distance from the address.
   logic [71:0] pair_data[POOL_GROUPS][PAIRS_PER_GROUP];
 
   for (genvar p = 0; p < POOL_PAIRS; p++) begin : g_pair
@@ -66,7 +72,7 @@ module page_pool
     (* keep *) logic [1:0]   pair_phase;
     logic [71:0]            memory [512];
     logic [POOL_ADDR_W-1:0] read_addr;
-    logic [71:0]            read_data, read_q;
+    logic [71:0]            read_data;
 
     always_ff @(posedge clk_core) begin
       if (rst_core)
@@ -76,33 +82,50 @@ module page_pool
     end
 
     always_ff @(posedge clk_rx) begin
-      if (write_q && word_q[4:0] == 5'(p))
-        memory[word_q[13:5]] <= data_q;
+      if (write_q[G] && word_q[G][4:0] == 5'(p))
+        memory[word_q[G][13:5]] <= data_q[G];
     end
 
     always_ff @(posedge clk_core) begin
       read_addr <= rd_addr[2'(G) - pair_phase][J];
       read_data <= memory[read_addr];
-      read_q    <= read_data;
     end
 
-    assign pair_data[G][J] = read_q;
+    assign pair_data[G][J] = read_data;
   end
 
   // DATA ROTATION
-  // Data of a read issued in phase p leaves the RAM's data register when the
-  // phase is p + 3, and lane l takes group (l + p) mod 4. The copies of the
-  // read phase start three behind, at 1.
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
+  // Data of a read issued in phase p leaves the RAM in phase p + 2 and lane
+  // l takes group (l + p) mod 4, in two steps of 2:1 muxes. The first step
+  // is registered next to the RAMs and selects by bit 0 of the issue
+  // phase, the second feeds the output register and selects by bit 1, so
+  // each half-rotated word serves two lanes.
+  logic [71:0] half_data[POOL_GROUPS][PAIRS_PER_GROUP];
+
+  for (genvar h = 0; h < POOL_GROUPS; h++) begin : g_half
     for (genvar j = 0; j < PAIRS_PER_GROUP; j++) begin : g_word
-      (* keep *) logic [1:0] read_phase;
+      (* keep *) logic [1:0] half_phase;
 
       always_ff @(posedge clk_core) begin
         if (rst_core)
-          read_phase <= 2'd1;
+          half_phase <= 2'd2;
         else
-          read_phase <= read_phase + 2'd1;
-        rd_data[l][j] <= pair_data[2'(l) + read_phase][j];
+          half_phase <= half_phase + 2'd1;
+        half_data[h][j] <= half_phase[0] ? pair_data[(h + 1) % 4][j] : pair_data[h][j];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar j = 0; j < PAIRS_PER_GROUP; j++) begin : g_word
+      (* keep *) logic [1:0] lane_phase;
+
+      always_ff @(posedge clk_core) begin
+        if (rst_core)
+          lane_phase <= 2'd1;
+        else
+          lane_phase <= lane_phase + 2'd1;
+        rd_data[l][j] <= lane_phase[1] ? half_data[(l + 2) % 4][j] : half_data[l][j];
       end
     end
   end

@@ -186,8 +186,7 @@ module sram_ctrl
   // placer spreads them along the way. Everything bound for the pins moves
   // through the same number of stages, so the order of accesses and the
   // distance between an address and its write data are those of the issue
-  // stage. The drive enable is one register per pin in every stage, kept
-  // apart, so that no register drives pins on several edges.
+  // stage.
   logic                   pin_access, pin_write;
   logic [SRAM_ADDR_W-1:0] pin_addr;
   logic [35:0]            pin_word;
@@ -204,19 +203,19 @@ module sram_ctrl
     logic                   write_q  [PIN_STAGES];
     logic [SRAM_ADDR_W-1:0] addr_q   [PIN_STAGES];
     logic [35:0]            word_q   [PIN_STAGES];
-    (* keep *) logic [35:0] drive_q  [PIN_STAGES];
+    logic                   drive_q  [PIN_STAGES];
 
     always_ff @(posedge clk_sram) begin
       if (rst_sram) begin
         for (int s = 0; s < PIN_STAGES; s++) begin
           access_q[s] <= 1'b0;
           write_q[s]  <= 1'b0;
-          drive_q[s]  <= '0;
+          drive_q[s]  <= 1'b0;
         end
       end else begin
         access_q[0] <= op_access;
         write_q[0]  <= op_write;
-        drive_q[0]  <= {36{drive_2}};
+        drive_q[0]  <= drive_2;
         for (int s = 1; s < PIN_STAGES; s++) begin
           access_q[s] <= access_q[s-1];
           write_q[s]  <= write_q[s-1];
@@ -235,7 +234,7 @@ module sram_ctrl
     assign pin_write  = write_q[PIN_STAGES-1];
     assign pin_addr   = addr_q[PIN_STAGES-1];
     assign pin_word   = word_q[PIN_STAGES-1];
-    assign pin_drive  = drive_q[PIN_STAGES-1];
+    assign pin_drive  = {36{drive_q[PIN_STAGES-1]}};
   end
 
   // PINS
