@@ -6,7 +6,7 @@ LANE_UNIT_TBS = $(notdir $(basename $(sort $(wildcard tb/unit/lane_*_tb.sv tb/un
 LANE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -j 4
 NEXTPNR_OOC = nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static
 
-.PHONY: lane-lint lane-test lane-synth lane-ooc
+.PHONY: lane-lint lane-test lane-synth lane-ooc lane-crc-check
 
 # LINT
 # The package holds the sizes of every unit, and each unit uses only some,
@@ -20,6 +20,19 @@ lane-lint: $(LANE_BUILD)/lint.vlt
 	for top in $(LANE_TOPS) $(notdir $(basename $(wildcard rtl/lane_*.sv rtl/fse_*.sv))); do \
 	  verilator --lint-only -Wall --top-module $$top $(LANE_BUILD)/lint.vlt $(LANE_RTL) rtl/page_pool.sv || exit 1; \
 	done
+
+# CRC PAIR LIST
+# The bad case must fail on its changed pair, not on some other fault of the file.
+LANE_CRC_BAD = tests/cases/lane_crc_pair_changed.sv
+
+lane-crc-check:
+	@mkdir -p $(LANE_BUILD)
+	$(PYTHON) scripts/lane/crc_pairs.py --check rtl/lane_crc.sv
+	if $(PYTHON) scripts/lane/crc_pairs.py --check $(LANE_CRC_BAD) > $(LANE_BUILD)/crc_bad.log 2>&1; then \
+	  echo "lane-crc-check: the changed pair in $(LANE_CRC_BAD) was accepted"; exit 1; fi
+	grep -q 'first pair 90 is 173, 181 ' $(LANE_BUILD)/crc_bad.log || \
+	  { cat $(LANE_BUILD)/crc_bad.log; echo "lane-crc-check: $(LANE_CRC_BAD) failed for another reason"; exit 1; }
+	@echo "lane-crc-check: changed pair rejected"
 
 # UNIT TESTBENCHES
 # Every bench runs once as it is and once with +fault=1, where it must fail.
@@ -68,4 +81,4 @@ lane-ooc: $(addprefix $(LANE_BUILD)/ooc/,$(addsuffix .log,$(LANE_TOPS)))
 	  grep -E 'TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:|DP16KD:' $(LANE_BUILD)/ooc/$$top.log; \
 	done
 
-CI_TARGETS += lane-lint lane-test
+CI_TARGETS += lane-lint lane-crc-check lane-test

@@ -54,11 +54,9 @@ module lane_merge
     return (data >> (8 * bytes)) | (data << (128 - 8 * bytes));
   endfunction
 
+  // Bytes 0 to count - 1, for a count of 0 to 16
   function automatic logic [15:0] below(input logic [4:0] count);
-    logic [15:0] m;
-    for (int t = 0; t < 16; t++)
-      m[t] = 5'(t) < count;
-    return m;
+    return ~(16'hFFFF << count);
   endfunction
 
   // BEAT RECORD
@@ -86,10 +84,11 @@ module lane_merge
   // WINDOW REGISTERS
   logic                  active;
   logic [7:0]            beat;
+  logic [7:0]            data_left;     // beats to the last data beat, all ones in the spill beat
   logic [FLOW_W-1:0]     win_flow;
   logic [127:0]          win_header;
   logic [3:0]            win_rotate, win_pad;
-  logic [7:0]            win_q1, win_last_data, win_last, win_tail_from;
+  logic [2:0]            win_q1;        // first beat with payload
   logic                  win_spill, win_big;
   logic [15:0]           win_rotate_mask, win_end_mask;
   logic [4:0]            win_crc_at;
@@ -103,25 +102,26 @@ module lane_merge
   logic        preparing;
   logic [6:0]  raw_tail_len;
   logic [10:0] raw_payload_len;
-  logic [11:0] tp, data_len;
-  logic [7:0]  last_data_beat, last_beat;
+  logic [11:0] tp;
+  logic [4:0]  end_bytes;                // data bytes in the last data beat, 1 to 16
 
-  assign tp             = 12'(raw_tail_len) + 12'(raw_payload_len);
-  assign data_len       = tp + 12'd16;
-  assign last_data_beat = 8'((data_len - 12'd1) >> 4);
-  assign last_beat      = 8'((data_len + 12'd3) >> 4);
+  assign tp        = 12'(raw_tail_len) + 12'(raw_payload_len);
+  assign end_bytes = {tp[3:0] == 4'd0, tp[3:0]};
 
   // BEAT ISSUE
   beat_t issue_beat;
-  logic  need_payload, issue;
+  logic  need_payload, issue, before_q1, at_q1;
+
+  assign before_q1 = beat[7:3] == '0 && beat[2:0] < win_q1;
+  assign at_q1     = beat == 8'(win_q1);
 
   always_comb begin
     issue_beat             = '0;
     issue_beat.valid       = 1'b1;
     issue_beat.header      = beat == 8'd0;
-    issue_beat.spill       = win_spill && beat == win_last;
-    issue_beat.last_data   = beat == win_last_data;
-    issue_beat.last        = beat == win_last;
+    issue_beat.spill       = win_spill && data_left == 8'hFF;
+    issue_beat.last_data   = data_left == 8'd0;
+    issue_beat.last        = win_spill ? issue_beat.spill : issue_beat.last_data;
     issue_beat.rotate      = win_rotate;
     issue_beat.pad         = win_pad;
     issue_beat.new_slot    = win_new_slot;
@@ -129,11 +129,11 @@ module lane_merge
     issue_beat.read_beat   = 2'(beat - 8'd1);
     issue_beat.read_slot   = win_tail_slot;
 
-    if (issue_beat.header || beat < win_q1)
+    if (before_q1)
       issue_beat.use_tail = '1;
-    else if (beat == win_q1)
+    else if (at_q1)
       issue_beat.use_tail = win_rotate_mask;
-    if (beat > win_q1)
+    else
       issue_beat.use_prev = win_rotate_mask;
 
     if (issue_beat.spill)
@@ -143,15 +143,16 @@ module lane_merge
     else
       issue_beat.keep = '1;
 
-    need_payload = beat >= win_q1 && payload_left != 8'd0 && !issue_beat.spill;
+    need_payload = !before_q1 && payload_left != 8'd0 && !issue_beat.spill;
     issue_beat.has_payload = need_payload;
 
+    // A big window keeps its last four data beats, the others all of theirs
     if (win_big) begin
-      issue_beat.tail_write  = beat >= win_tail_from && beat <= win_last_data;
+      issue_beat.tail_write  = data_left[7:2] == '0;
       issue_beat.tail_regrid = 1'b1;
-      issue_beat.tail_beat   = 2'(beat - win_tail_from);
+      issue_beat.tail_beat   = ~data_left[1:0];
     end else begin
-      issue_beat.tail_write  = !issue_beat.header && beat <= win_last_data;
+      issue_beat.tail_write  = !issue_beat.header && !issue_beat.spill;
       issue_beat.tail_beat   = 2'(beat - 8'd1);
     end
   end
@@ -161,7 +162,7 @@ module lane_merge
 
   assign payload_ready = issue && need_payload;
   assign out_reserve   = issue;
-  assign out_window    = issue && beat == 8'd0;
+  assign out_window    = issue && issue_beat.header;
   assign start_ready   = !active;
 
   always_comb begin
@@ -179,7 +180,7 @@ module lane_merge
       preparing <= start_valid && start_ready;
       if (start_valid && start_ready)
         active <= 1'b1;
-      else if (issue && beat == win_last)
+      else if (issue && issue_beat.last)
         active <= 1'b0;
     end
   end
@@ -202,21 +203,20 @@ module lane_merge
       win_new_slot    <= start_new_slot;
       win_charge      <= start_charge;
     end else if (preparing) begin
+      data_left       <= 8'(tp[11:4]) + 8'(tp[3:0] != 4'd0);
       win_rotate      <= raw_tail_len[3:0];
       win_rotate_mask <= below({1'b0, raw_tail_len[3:0]});
-      win_q1          <= 8'(raw_tail_len[6:4]) + 8'd1;
+      win_q1          <= raw_tail_len[6:4] + 3'd1;
       win_pad         <= 4'(5'd16 - {1'b0, tp[3:0]});
-      win_last_data   <= last_data_beat;
-      win_last        <= last_beat;
-      win_spill       <= last_beat != last_data_beat;
-      win_crc_at      <= 5'(data_len - {last_data_beat, 4'd0});
-      win_end_mask    <= below(5'(data_len - {last_data_beat, 4'd0}));
-      win_big         <= tp >= 12'd64;
-      win_tail_from   <= last_data_beat - 8'd3;
-      payload_left    <= 8'((12'(raw_payload_len) + 12'd15) >> 4);
-      win_bytes       <= data_len + 12'd4;
+      win_spill       <= end_bytes > 5'd12;
+      win_crc_at      <= end_bytes;
+      win_end_mask    <= below(end_bytes);
+      win_big         <= tp[11:6] != '0;
+      payload_left    <= 8'(raw_payload_len[10:4]) + 8'(raw_payload_len[3:0] != 4'd0);
+      win_bytes       <= tp + 12'd20;
     end else if (issue) begin
-      beat <= beat + 8'd1;
+      beat      <= beat + 8'd1;
+      data_left <= data_left - 8'd1;
       if (need_payload)
         payload_left <= payload_left - 8'd1;
     end
@@ -309,9 +309,13 @@ module lane_merge
     natural_6 <= natural_5;
   end
 
+  logic [15:0] regrid_keep;              // bytes at or past the pad
+
+  assign regrid_keep = 16'hFFFF << s6.pad;
+
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      if (4'(t) >= s6.pad)
+      if (regrid_keep[t])
         regridded[127 - 8*t -: 8] = regrid_6[127 - 8*t -: 8];
       else if (s6.header)
         regridded[127 - 8*t -: 8] = 8'd0;
@@ -350,17 +354,33 @@ module lane_merge
 
   // CRC patch
   // The CRC takes window bytes D to D+3; crc_at is D mod 16 counted from 1,
-  // so the bytes past the last data beat land in the spill beat.
+  // so the bytes past the last data beat land in the spill beat. Byte t can
+  // only take CRC byte (t - crc_at) mod 4, and the bytes the CRC lands on are
+  // zero in natural_9, so the CRC turned by crc_at mod 4 is ORed in.
+  logic [15:0] crc_bytes_9;              // bytes of the beat that take the CRC
+  logic [19:0] crc_span;                 // CRC bytes, from byte 0 of the last data beat
+  logic [31:0] crc_turned;               // CRC byte i in byte (crc_at + i) mod 4
+
+  assign crc_span = 20'hF << s8.crc_at;
+
+  always_ff @(posedge clk_core) begin
+    for (int t = 0; t < 16; t++)
+      crc_bytes_9[t] <= (s8.last_data && crc_span[t]) || (s8.spill && t < 4 && crc_span[16 + t % 4]);
+  end
+
   always_comb begin
-    patched = natural_9;
-    for (int t = 0; t < 16; t++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (s9.last_data && 5'(t) == s9.crc_at + 5'(i))
-          patched[127 - 8*t -: 8] = crc[8*i +: 8];
-        if (s9.spill && 6'(t) + 6'd16 == {1'b0, s9.crc_at} + 6'(i))
-          patched[127 - 8*t -: 8] = crc[8*i +: 8];
-      end
-    end
+    case (s9.crc_at[1:0])
+      2'd0:    crc_turned = crc;
+      2'd1:    crc_turned = {crc[23:0], crc[31:24]};
+      2'd2:    crc_turned = {crc[15:0], crc[31:16]};
+      default: crc_turned = {crc[7:0], crc[31:8]};
+    endcase
+  end
+
+  always_comb begin
+    for (int t = 0; t < 16; t++)
+      patched[127 - 8*t -: 8] = natural_9[127 - 8*t -: 8]
+                                | (crc_bytes_9[t] ? crc_turned[8*(t % 4) +: 8] : 8'd0);
   end
 
   always_ff @(posedge clk_core)

@@ -98,17 +98,21 @@ module lane_pool_reader
   endfunction
 
   // LOOK-AHEAD FILL
-  // Two register stages turn a ring entry into its pair masks before it
-  // joins the look-ahead.
+  // Two register stages turn a ring entry into its pair mask before it
+  // joins the look-ahead. A cell whose first word is in pair 26 or above
+  // runs past pair 31, and its words in group 0 are one address higher.
   logic        prep_valid, mask_valid, mask_take, prep_move;
   index_t      prep_index, mask_index;
   logic [13:0] prep_word;
   logic [4:0]  prep_base;
-  logic [31:0] mask_pending, mask_wrap;
+  logic [31:0] mask_pending;
+  logic        mask_wraps;
   logic [8:0]  mask_high, mask_high_next;
+  logic [63:0] span;                      // pairs base to base + 6, those past 31 in the upper half
 
   assign prep_move = !mask_valid || mask_take;
   assign prep_base = prep_word[4:0] - {group + 2'd1, 3'd0};
+  assign span      = 64'h7F << prep_base;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -135,13 +139,10 @@ module lane_pool_reader
       mask_index     <= prep_index;
       mask_high      <= prep_word[13:5];
       mask_high_next <= prep_word[13:5] + 9'd1;
-      for (int p = 0; p < POOL_PAIRS; p++) begin
-        mask_pending[p] <= 5'(5'(p) - prep_base) < 5'd7;
-        mask_wrap[p]    <= 5'(5'(p) + {group + 2'd1, 3'd0}) < prep_word[4:0];
-      end
+      mask_wraps     <= prep_word[4:0] > 5'(POOL_PAIRS - 7);
+      mask_pending   <= span[31:0] | span[63:32];
     end else begin
       mask_pending <= next_group(mask_pending);
-      mask_wrap    <= next_group(mask_wrap);
     end
   end
 
@@ -149,17 +150,23 @@ module lane_pool_reader
   logic        ahead_valid     [AHEAD];
   index_t      ahead_index     [AHEAD];
   logic [31:0] ahead_pending   [AHEAD];
-  logic [31:0] ahead_wrap      [AHEAD];
+  logic        ahead_wraps     [AHEAD];
   logic [8:0]  ahead_high      [AHEAD];
   logic [8:0]  ahead_high_next [AHEAD];
 
   logic [31:0] pending_after [AHEAD];
+  logic [8:0]  ahead_addr    [AHEAD];    // address of the cell's words in this cycle's group
   logic [7:0]  issue_en;
   logic [8:0]  issue_addr  [PAIRS_PER_GROUP];
   index_t      issue_index [PAIRS_PER_GROUP];
   logic [RING-1:0] issued_done;
   logic        shift, taken;
   logic [2:0]  count, count_after;
+
+  always_comb begin
+    for (int i = 0; i < AHEAD; i++)
+      ahead_addr[i] = ahead_wraps[i] && group == 2'd0 ? ahead_high_next[i] : ahead_high[i];
+  end
 
   // The oldest cell with a word in a pair reads it.
   always_comb begin
@@ -174,7 +181,7 @@ module lane_pool_reader
       for (int i = 0; i < AHEAD; i++) begin
         if (!taken && ahead_valid[i] && ahead_pending[i][j]) begin
           issue_en[j]         = 1'b1;
-          issue_addr[j]       = ahead_wrap[i][j] ? ahead_high_next[i] : ahead_high[i];
+          issue_addr[j]       = ahead_addr[i];
           issue_index[j]      = ahead_index[i];
           pending_after[i][j] = 1'b0;
           taken               = 1'b1;
@@ -217,17 +224,16 @@ module lane_pool_reader
       if (shift && i < AHEAD - 1) begin
         ahead_index[i]     <= ahead_index[i + 1];
         ahead_pending[i]   <= next_group(pending_after[i + 1]);
-        ahead_wrap[i]      <= next_group(ahead_wrap[i + 1]);
+        ahead_wraps[i]     <= ahead_wraps[i + 1];
         ahead_high[i]      <= ahead_high[i + 1];
         ahead_high_next[i] <= ahead_high_next[i + 1];
       end else begin
         ahead_pending[i] <= next_group(pending_after[i]);
-        ahead_wrap[i]    <= next_group(ahead_wrap[i]);
       end
       if (mask_take && count_after == 3'(i)) begin
         ahead_index[i]     <= mask_index;
         ahead_pending[i]   <= next_group(mask_pending);
-        ahead_wrap[i]      <= next_group(mask_wrap);
+        ahead_wraps[i]     <= mask_wraps;
         ahead_high[i]      <= mask_high;
         ahead_high_next[i] <= mask_high_next;
       end
@@ -368,7 +374,7 @@ module lane_pool_reader
   // BANKS
   // Stage B holds the banks of the beat's words, with the read address of
   // every bank and one-hot word selects ready in registers. Two words in
-  // one bank are read in two cycles.
+  // one bank are read in two cycles, the high word first.
   logic       b_valid, b_two, b_half, b_take, b_done;
   ptr_t       b_cell_a, b_cell_b;
   logic [2:0] b_bank_b;
@@ -406,13 +412,12 @@ module lane_pool_reader
       b_conflict <= a_left >= 8'd2 && bank_a == bank_b;
       for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
         b_select_a[j] <= bank_a == 3'(j);
-        b_select_b[j] <= bank_b == 3'(j);
+        b_select_b[j] <= a_left >= 8'd2 && bank_b == 3'(j);
         bank_addr[j]  <= bank_a == 3'(j) ? a_cell[RING_LOG2-1:0] : a_cell_b[RING_LOG2-1:0];
       end
     end else if (b_take && b_conflict && !b_half) begin
       // Second cycle of a split beat: the shared bank moves to the second cell
-      b_select_a             <= b_select_b;
-      bank_addr[b_bank_b]    <= b_cell_b[RING_LOG2-1:0];
+      bank_addr[b_bank_b] <= b_cell_b[RING_LOG2-1:0];
     end
   end
 
@@ -421,19 +426,21 @@ module lane_pool_reader
 
   // READ
   logic        ready_a, ready_b, out_free;
-  logic [63:0] word_a, word_b, held_word;
+  logic [63:0] word_a, word_b;
 
   assign ready_a  = b_cell_a != alloc_ptr && arrived[b_cell_a[RING_LOG2-1:0]];
   assign ready_b  = !b_two || b_cell_b == b_cell_a
                     || (ptr_t'(alloc_ptr - b_cell_a) >= ptr_t'(2) && arrived[b_cell_b[RING_LOG2-1:0]]);
+
   // Beats leave through a two-entry queue, so the merger's ready does not
-  // reach back into the read plan.
-  logic [127:0] beat_queue [2];
-  logic [1:0]   beat_count;
-  logic         beat_in, beat_out;
+  // reach back into the read plan. The halves are written on their own, so
+  // a split beat needs no holding register.
+  logic [1:0][63:0] queue_high, queue_low;
+  logic [1:0]       beat_count;
+  logic             beat_in, beat_out;
 
   assign out_free = beat_count != 2'd2;
-  assign b_take   = b_valid && ready_a && ready_b && ((b_conflict && !b_half) || out_free);
+  assign b_take   = b_valid && ready_a && ready_b && out_free;
   assign b_done   = b_take && !(b_conflict && !b_half);
 
   always_comb begin
@@ -446,7 +453,7 @@ module lane_pool_reader
   end
 
   assign payload_valid = beat_count != 2'd0;
-  assign payload_data  = beat_queue[beat_out];
+  assign payload_data  = {queue_high[beat_out], queue_low[beat_out]};
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -460,10 +467,10 @@ module lane_pool_reader
       if (payload_valid && payload_ready)
         beat_out <= !beat_out;
     end
-    if (b_take && b_conflict && !b_half)
-      held_word <= word_a;
+    if (b_take && !b_half)
+      queue_high[beat_in] <= word_a;
     if (b_done)
-      beat_queue[beat_in] <= b_half ? {held_word, word_a} : {word_a, b_two ? word_b : 64'd0};
+      queue_low[beat_in] <= word_b;
   end
 
 endmodule
