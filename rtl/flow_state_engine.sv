@@ -143,14 +143,30 @@ module flow_state_engine
       listed_q[l] = match_q[l] != '0;
   end
 
+  // A request that was waiting in the last cycle is still there, because
+  // valid holds until ready, so the picks below start from registers only
+  // and nothing runs from a lane through the picks back to the lanes in
+  // one cycle. The lanes sit apart on the die.
+  logic [LANES-1:0] steady_write;
+
   always_ff @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
       if (rst_core)
         steady[l] <= 1'b0;
       else
         steady[l] <= request_valid[l] && !request_ready[l];
+      steady_write[l] <= request_write[l];
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_core)
+    if (!rst_core)
+      for (int l = 0; l < LANES; l++)
+        if (steady[l] && !(request_valid[l] && request_write[l] == steady_write[l]))
+          $fatal(1, "flow_state_engine: lane %0d dropped or changed a waiting request", l);
+`endif
 
   // Write-backs rotate over the lanes. The lane is picked a cycle ahead
   // and taken in the next cycle, so the table write and the lane select
@@ -162,7 +178,7 @@ module flow_state_engine
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      wb_eligible[l] = request_valid[l] && steady[l] && request_write[l] && !listed_q[l];
+      wb_eligible[l] = steady[l] && steady_write[l] && !listed_q[l];
   end
 
   always_ff @(posedge clk_core) begin
@@ -191,7 +207,7 @@ module flow_state_engine
   // difference orders them across the wrap.
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      fetch_eligible[l] = request_valid[l] && steady[l] && !request_write[l] && fetch_room;
+      fetch_eligible[l] = steady[l] && !steady_write[l] && fetch_room;
   end
 
   always_comb begin
