@@ -388,47 +388,96 @@ and a message model of the lanes, the engine and both SRAM banks
 Lane tables
 ~~~~~~~~~~~
 
-Each lane has a queue of entries (window, invalidation or mode write, each
-with its flow). Behind the queue are two prefetch slots, the streaming
-register and one write-back register. A prefetch slot holds an entry, its
-flow, a state (fetching, waiting, fetched or forwarded) and a context. Entries
-move in order, from the queue head to the first free slot, from slot 0 to
-streaming, and from streaming to the write-back register. At most one entry
-enters the slots per cycle.
+A lane keeps its items (windows, invalidations and mode writes, each with
+its flow) in five positions, in age order. A 16-entry FIFO feeds R.
+
+.. list-table:: Lane positions
+   :header-rows: 1
+
+   * - Position
+     - Holds
+     - Per item
+   * - W
+     - result of the last item to end, until its write-back is sent
+     - flow, new context, tail slot
+   * - C
+     - item in progress
+     - start context, tail slot, new-tail slot
+   * - Q0, Q1
+     - the two prefetch places
+     - match bits, source (none, fetching, fetched), fetch slot, fetched
+       context
+   * - R
+     - youngest queued item, not prefetched
+     - match bits
+
+A match bit of a queued item says that the older item at that position has
+the same flow. The bits are set when the item enters R, from compares of
+its flow with the registered flows of all positions, and every cycle they
+follow both items to their new positions. A bit is dropped when its older
+item leaves, which for W means that W's write-back was sent.
+
+An item moves up (FIFO to R, R to Q1, Q1 to Q0) only into a position that
+was free at the start of the cycle, so Q0 stays empty for one cycle after a
+start. Moving into a position freed in the same cycle would chain the start
+decision through every position.
+
+The request queue to the engine has two entries and is shared by fetches
+and write-backs. One request enters per cycle, and requests leave in the
+order they entered, so a fetch never passes a write-back of its lane. The
+four fetch slots hold fetched tails. A slot is picked from the use of the
+cycle before, and no fetch is issued in two cycles in a row, so a slot can
+only be late to come free.
 
 Forwarding
 ~~~~~~~~~~
 
-When the queue head enters a slot, its flow is compared with every entry ahead
-of it: both slots, the streaming window, and the write-back register until the
-engine has taken it. The latest match wins, in the order nearer slot,
-streaming window, write-back register.
+Q0 fetches its context when it has no match bit to W or C, and Q1 when it
+has none to W, C or Q0, so that no older item of their flow is in the lane.
+The older of the two goes first. A fetch needs room in the request queue and
+a free fetch slot, and it waits in any cycle in which W's write-back is
+sent. An engine answer is registered before use and lands wherever its item
+is now, also on an item moving from Q1 to Q0.
 
-* A match in a slot ahead, or in the streaming window before it ends, leaves
-  the slot waiting. A streaming window that ends hands its result to every
-  slot waiting on it in the same cycle.
-* A match in the write-back register copies that register's context into the
-  slot at once, because the engine may take the write-back before the entry
-  starts.
-* Only an entry with no match issues a fetch. A waiting slot compares again
-  every cycle with the same priority.
+Q0 starts when C is empty and either its context is fetched or it has a
+match bit to W (``start_forward``), in which case it takes W's context. A
+window also needs the merger ready and a free new-tail slot. A start never
+happens in the cycle in which C ends. The next item of the flow starts one
+cycle later from W, which then holds the result just produced. That path
+(result into W, W into C) is the swap-to-swap loop.
 
-Slot 0 starts when the streaming register is free or its window ends in that
-cycle, and slot 0 is ready or takes the ending window's result in that cycle.
-That result-to-start path is the swap-to-swap loop. An engine answer is
-registered before use. A window ends whenever its data is done and the
-write-back register is free or being taken. It must never wait for the next
-window's context, or two windows of one flow deadlock.
+If W's write-back is sent before Q0 starts (C busy with another flow, or
+the merger not ready), the match bit to W is dropped and the item fetches
+again. Its fetch enters the request queue behind the write-back, and the
+engine answers it from its pending-write table, or from SRAM once both bank
+writes are with the in-order controllers.
+
+The match bit to W in the prefetch condition is not needed for correctness.
+While W holds an item, its write-back takes the request queue in every
+cycle with room, so no fetch can enter. Two runs of the model found no
+error, one without this match bit and one with the fetch ahead of the
+write-back. Broken variant 2 makes both changes.
+
+C ends when its data is done (a marker in the cycle after its start) and W
+is free or its write-back is sent in the same cycle. It must never wait for
+the next item's context, or two items of one flow deadlock.
 
 Write-back
 ~~~~~~~~~~
 
-There is no separate acceptance message. The write-back port is a valid and
-ready handshake, and the engine drops ready while its pending-write table is
-full. The lane then holds the window's end and keeps prefetching. Because a
-fetch is issued only when nothing of its flow is ahead, the engine never takes
-a write-back of a flow while a fetch of that flow is in flight, and a lane
-never has two write-backs of one flow waiting.
+There is no separate acceptance message. W's write-back enters the request
+queue whenever it has room, and the engine takes it when its pending-write
+table has room and holds no write of that flow. While the queue is full the
+end of the item in C is held. A mode write that changes nothing leaves W
+without a request, because its result is the context it started from,
+which the engine already holds or has queued.
+
+Because a fetch is issued only when nothing of its flow is in W, C or a
+position ahead, and a fetch after a write-back of its flow queues behind
+it, the engine never takes a write-back of a flow while it has a fetch of
+that flow unanswered. The request queue can hold two write-backs of one
+flow (for example of two markers back to back). The engine takes the
+second only when the first has left its table.
 
 Invalidations and mode writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,23 +513,95 @@ reach the engine as messages.
 Model results
 ~~~~~~~~~~~~~
 
+The lane cycle model (``formal/lane_cycle.m``) follows the lane's
+positions, match bits, prefetch and start conditions, request queue and
+fetch slots cycle by cycle, with only the stalls the lane has. The engine
+is reduced to SRAM, a pending-write table and the fetches it has taken,
+answered in order. The free choices of a cycle are the FIFO head entering
+R, the end of a window's data, a window start held by the merger or the
+new-tail slots, the engine taking the request at the queue head, the engine
+answering its oldest fetch, and a pending write leaving the table. The
+model checks:
+
+* every match bit against the flows of the two positions it relates,
+* that no item in Q0 or Q1 fetches, or holds a fetched context, while an
+  older item of its flow is in the lane,
+* that every window and marker starts with the context of the sequential
+  reference, which also checks the order of a flow's items,
+* that, when the lane holds nothing of a flow, the newest copy of its
+  context (queued write-back, pending write or SRAM) equals the reference,
+* that no fetch slot is picked while in use, that every answer finds its
+  item, and that the engine never takes a write-back of a flow while a
+  fetch of that flow is unanswered,
+* deadlock, and that the lane can always drain.
+
+Context data is kept for one flow only. The lane compares flows only for
+equality, so the other flow's data would be checked in the same way. With
+data on both flows and a one-entry FIFO ahead of R the model took 11.7 M
+states and more than seven minutes. The drain check does not finish in
+time with data, so it runs without.
+
 .. list-table::
    :header-rows: 1
 
-   * - Model
-     - Size
+   * - Run
+     - States
      - Result
-   * - lane cycle model, as specified
-     - 2 flows on one lane, 2 queue entries behind the two slots, engine
-       answer 1 to 3 cycles, 454,370 states
-     - no error, no deadlock, the lane drains, all 8 cover points reached, in
-       about 63 s
-   * - lane cycle model, six broken variants
-     - as above
-     - each caught: compare with the entry ahead only, write-back register
-       left out of the compare, oldest match taken, invalidation applied in
-       the engine, marker not written back, window end waiting for the next
-       context (deadlock)
+   * - lane as built, data of one flow
+     - 3,477,727
+     - no error, no deadlock, all 11 cover points reached, 96 s
+   * - lane as built, no context data
+     - 222,789
+     - no error, no deadlock, the lane drains, all cover points reached,
+       55 s
+   * - eight broken variants, data of one flow
+     - 111 to 120,057
+     - each caught with the violation below, 13 s at most
+
+The cover points include a re-fetch answered from the pending-write table,
+a re-fetch answered from SRAM after its write-back left the table, a start
+from W, a fetch held while a write-back is sent and an answer landing on an
+item moving from Q1 to Q0. The runs are on 15 threads (broken variants on
+one), and ``make model-lane`` takes about 4 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Stops with
+   * - 1
+     - FIFO head compared only with the nearest item ahead
+     - match bit differs from the flows of its two positions
+   * - 2
+     - match bit to W ignored by the prefetch, and a fetch put ahead of W's
+       write-back
+     - fetched context held while an item of its flow is ahead
+   * - 3
+     - start in the cycle in which C ends, forwarding from W
+     - window context differs from the sequential reference
+   * - 4
+     - invalidation applied in the engine when it enters the lane
+     - window context differs from the sequential reference
+   * - 5
+     - marker's write-back leaves W without a request
+     - engine context differs from the reference while the lane holds
+       nothing of the flow
+   * - 6
+     - C ends only when Q0 has its context
+     - deadlock
+   * - 7
+     - fetch answered from SRAM without the table compare
+     - window context differs from the sequential reference
+   * - 8
+     - engine takes a fetch ahead of an older write-back of the lane
+     - write-back accepted while a fetch of its flow is in flight
+
+Each half of variant 2 was also run alone, outside ``make model``. With the
+prefetch ignoring the match bit to W the model found no error (3,477,727
+states). With the fetch ahead of the write-back it found no error in
+5,476,887 states, and only the cover of a fetch held by a write-back was
+not reached.
 
 The message model (``formal/protocol.m``) has two lanes, flows f and g on
 lane 0 and h on lane 1, queues of two and one entries, a two-entry
@@ -516,17 +637,20 @@ lane's single in-order request port, the engine's oldest-first order, window
 bytes, parity, resets and any marker on flows other than f. Its sequence
 numbers wrap at 2. It treats a mode write of the mode already set as an
 invalidation, which covers more than the interface rule that such a write
-keeps the tail. The lane cycle model was also run once with three flows (14.8
-M states, no error, no deadlock), but its liveness check did not finish in 13
-minutes, so the three-flow run is not part of ``make model``.
+keeps the tail.
 
-The lane cycle model leaves out mode writes (they take the invalidation path,
-and with them the state space passed 13 M states), a third flow (every match
-pattern over the four positions ahead of an entry can be built with two
-flows, which is an argument and not a check), real queue depths and fetch
-latencies, window bytes and resets. Its sequence numbers wrap at 3, so a
-context wrong by exactly three windows of its flow would pass the data check.
-Each counterexample of a broken variant is kept as a directed case in
+The lane cycle model leaves out the FIFO depth (its head may enter R in any
+cycle in which R is free), mode writes (including the write-back that leaves
+W without a request), window bytes and tails, the new-tail slots (one free
+choice holds a window's start), the four tail beats that follow a write-back
+request (the engine may take the next request in any later cycle), engine
+latency beyond answer order, the other lanes and resets. It allows a pending
+write of each flow at once, where the engine lists one write at a time,
+which only adds behaviour. It has two flows (every match pattern over the
+four positions ahead of an item can be built with two, which is an argument
+and not a check). Its sequence numbers wrap at 3, so a context wrong by
+exactly three windows of its flow would pass the data check. Each
+counterexample of a broken variant is kept as a directed case in
 ``tests/cases/formal_lane_*.txt``.
 
 Credits and the latency bound

@@ -1,34 +1,42 @@
 -- SIZES
 const
   FLOWS: 2;
-  QUEUE_DEPTH: 2;           -- entries behind the two prefetch slots
-  SLOTS: 2;
   SEQ_RANGE: 3;
-  LATENCY_MIN: 1;           -- engine answer, cycles after the fetch is issued
-  LATENCY_MAX: 3;
+  DATA: true;               -- false drops the context data, for the drain check
+  OBSERVED: 0;              -- the flow whose context data is kept
 
--- Fault selection, 0 for the design as specified. The make rules rewrite
--- this line to build each broken variant.
+-- Fault selection, 0 for the lane as built. The make rules rewrite this
+-- line to build each broken variant.
 const
   FAULT: 0;
 
--- Encoding of the entry ahead that a slot takes its context from
+-- Positions in age order, numbered as in the lane
 const
-  AHEAD_CURRENT: SLOTS;
-  AHEAD_WRITEBACK: SLOTS + 1;
-  AHEAD_NONE: SLOTS + 2;
+  POS_W: 0;                 -- write-back register
+  POS_C: 1;                 -- item in progress
+  POS_Q0: 2;
+  POS_Q1: 3;
+  POS_R: 4;                 -- youngest queued item
+  POSITIONS: 5;
+  GONE: POSITIONS;          -- destination of an item that leaves the positions
+  FETCH_SLOTS: 4;
+  REQUESTS: 2;
+  IN_FLIGHT: 2;             -- fetches taken by the engine and not answered yet
 
 -- TYPES
 type
-  flow_t: scalarset(FLOWS);
+  flow_t: 0 .. FLOWS - 1;
   seq_t: 0 .. SEQ_RANGE - 1;
-  queue_index_t: 0 .. QUEUE_DEPTH - 1;
-  queue_count_t: 0 .. QUEUE_DEPTH;
-  slot_t: 0 .. SLOTS - 1;
-  slot_count_t: 0 .. SLOTS;
-  age_t: 1 .. LATENCY_MAX;
-  ahead_t: 0 .. AHEAD_NONE;
-  answer_mask_t: 0 .. 3;    -- one bit per slot
+  position_t: 0 .. POSITIONS - 1;
+  destination_t: 0 .. POSITIONS;
+  queued_t: POS_Q0 .. POS_R;
+  prefetch_t: POS_Q0 .. POS_Q1;
+  tag_t: 0 .. FETCH_SLOTS - 1;
+  request_index_t: 0 .. REQUESTS - 1;
+  request_count_t: 0 .. REQUESTS;
+  take_t: 0 .. REQUESTS;    -- request queue entry taken by the engine, plus one
+  flight_index_t: 0 .. IN_FLIGHT - 1;
+  flight_count_t: 0 .. IN_FLIGHT;
 
   -- The tail is reduced to the sequence number of the window that wrote it.
   context_t: record
@@ -44,33 +52,52 @@ type
     kind: kind_t;
     flow: flow_t;
     bypassed: boolean;      -- marker already applied in the engine (broken variant only)
+    refetch: boolean;       -- lost its match with the write-back register, for the covers
   end;
 
-  -- FETCHING and WAITING hold no context yet. FETCHED came from the engine,
-  -- FORWARDED from an entry ahead in the lane.
-  slot_status_t: enum { FETCHING, WAITING, FETCHED, FORWARDED };
+  match_t: array [position_t] of boolean;
 
-  slot_entry_t: record
-    item: item_t;
-    status: slot_status_t;
-    age: age_t;             -- FETCHING only
-    context: context_t;     -- FETCHED and FORWARDED only
+  source_t: enum { NONE, FETCHING, FETCHED };
+
+  request_t: record
+    write: boolean;
+    flow: flow_t;
+    tag: tag_t;             -- fetch only
+    refetch: boolean;       -- fetch only
+    context: context_t;     -- write-back only
+  end;
+
+  answer_t: record
+    tag: tag_t;
+    context: context_t;
   end;
 
 -- STATE
 var
-  queue: array [queue_index_t] of item_t;
-  queue_count: queue_count_t;
-  slot: array [slot_t] of slot_entry_t;
-  slot_count: slot_count_t;
-  current_valid: boolean;
-  current: item_t;
-  current_context: context_t;
-  writeback_valid: boolean;
-  writeback_flow: flow_t;
-  writeback_context: context_t;
-  engine: array [flow_t] of context_t;     -- what a fetch of the flow returns
-  reference: array [flow_t] of context_t;  -- the next item of the flow must start with this
+  valid: array [position_t] of boolean;
+  item: array [position_t] of item_t;
+  context: array [position_t] of context_t;  -- W result, C start context, Q0 and Q1 fetched
+  match: array [queued_t] of match_t;        -- same flow as the older item at that position
+  source: array [prefetch_t] of source_t;
+  tag: array [prefetch_t] of tag_t;
+  c_done: boolean;
+  c_fetch_tail: boolean;                     -- C reads its tail from a fetch slot
+  c_tail_tag: tag_t;
+
+  requests: array [request_index_t] of request_t;
+  request_count: request_count_t;
+  fetch_slot_free: boolean;
+  fetch_slot_pick: tag_t;
+
+  -- Engine: SRAM, the pending-write table with at most one write per flow,
+  -- and the fetches it has taken, answered in order
+  memory: array [flow_t] of context_t;
+  pending_valid: array [flow_t] of boolean;
+  pending: array [flow_t] of context_t;
+  flights: array [flight_index_t] of answer_t;
+  flight_count: flight_count_t;
+
+  reference: array [flow_t] of context_t;    -- the next item of the flow must start with this
 
 -- CONTEXT RULES
 function zero_context(): context_t;
@@ -83,11 +110,16 @@ begin
   return c;
 end;
 
-function advance(c: context_t; kind: kind_t): context_t;
+-- Only the observed flow carries data. The lane compares flows only for
+-- equality, so the other flow's data would be checked the same way.
+function advance(c: context_t; i: item_t): context_t;
 var n: context_t;
 begin
   n := c;
-  if kind = WINDOW then
+  if !DATA | i.flow != OBSERVED then
+    return n;
+  end;
+  if i.kind = WINDOW then
     n.seq := (c.seq + 1) % SEQ_RANGE;
     n.tail_valid := true;
     n.discontinuity := false;
@@ -106,344 +138,566 @@ begin
        & (!a.tail_valid | a.tail = b.tail);
 end;
 
--- FORWARDING COMPARE
--- The latest entry of flow f ahead of slot position p, where p = SLOTS is
--- the queue head about to enter a slot. Entries ahead are the slots below
--- p, the streaming window and the write-back register until the engine
--- takes it.
-function latest_ahead(f: flow_t; p: slot_count_t): ahead_t;
-var nearest: ahead_t;
+-- TABLE HELPERS
+-- A placeholder of the broken variant 4 is never compared.
+function compared(p: position_t): boolean;
 begin
-  -- broken: compare only against the nearest entry ahead
-  if FAULT = 1 then
-    nearest := AHEAD_NONE;
-    if p > 0 then
-      nearest := p - 1;
-    elsif current_valid then
-      nearest := AHEAD_CURRENT;
-    elsif writeback_valid then
-      nearest := AHEAD_WRITEBACK;
-    end;
-    switch nearest
-    case AHEAD_CURRENT:
-      if current.flow = f then return AHEAD_CURRENT; end;
-    case AHEAD_WRITEBACK:
-      if writeback_flow = f then return AHEAD_WRITEBACK; end;
-    case AHEAD_NONE:
-    else
-      if !slot[nearest].item.bypassed & slot[nearest].item.flow = f then
-        return nearest;
-      end;
-    end;
-    return AHEAD_NONE;
-  end;
-
-  -- broken: take the oldest match instead of the latest
-  if FAULT = 3 then
-    if writeback_valid & writeback_flow = f then return AHEAD_WRITEBACK; end;
-    if current_valid & current.flow = f then return AHEAD_CURRENT; end;
-    for i: slot_t do
-      if i < p & !slot[i].item.bypassed & slot[i].item.flow = f then return i; end;
-    end;
-    return AHEAD_NONE;
-  end;
-
-  for i := SLOTS - 1 to 0 by -1 do
-    if i < p & !slot[i].item.bypassed & slot[i].item.flow = f then
-      return i;
-    end;
-  end;
-  if current_valid & current.flow = f then
-    return AHEAD_CURRENT;
-  end;
-  -- broken: the write-back register is left out of the compare
-  if FAULT != 2 & writeback_valid & writeback_flow = f then
-    return AHEAD_WRITEBACK;
-  end;
-  return AHEAD_NONE;
+  return valid[p] & !item[p].bypassed;
 end;
 
-function has_bit(mask: answer_mask_t; s: slot_t): boolean;
+function same_flow(p: position_t; f: flow_t): boolean;
 begin
-  if s = 0 then
-    return mask % 2 = 1;
+  return valid[p] & !item[p].bypassed & item[p].flow = f;
+end;
+
+function fetch_used(t: tag_t): boolean;
+begin
+  return (valid[POS_Q0] & source[POS_Q0] != NONE & tag[POS_Q0] = t)
+       | (valid[POS_Q1] & source[POS_Q1] != NONE & tag[POS_Q1] = t)
+       | (valid[POS_C] & c_fetch_tail & c_tail_tag = t);
+end;
+
+-- What a fetch of the flow returns once every queued write-back is taken
+function engine_current(f: flow_t): boolean;
+begin
+  for i := REQUESTS - 1 to 0 by -1 do
+    if i < request_count & requests[i].write & requests[i].flow = f then
+      return same_context(requests[i].context, reference[f]);
+    end;
   end;
-  return mask / 2 = 1;
+  if pending_valid[f] then
+    return same_context(pending[f], reference[f]);
+  end;
+  return same_context(memory[f], reference[f]);
 end;
 
 function lane_holds(f: flow_t): boolean;
 begin
-  return (exists i: queue_index_t do i < queue_count & queue[i].flow = f end)
-       | (exists s: slot_t do s < slot_count & slot[s].item.flow = f end)
-       | (current_valid & current.flow = f)
-       | (writeback_valid & writeback_flow = f);
+  return exists p: position_t do valid[p] & item[p].flow = f end;
+end;
+
+function fetch_in_flight(f: flow_t): boolean;
+begin
+  return exists p: prefetch_t do
+    valid[p] & source[p] = FETCHING & item[p].flow = f
+    & exists i: flight_index_t do i < flight_count & flights[i].tag = tag[p] end
+  end;
+end;
+
+-- EVENTS OF THE CYCLE
+-- They depend on the registers only, so that the choices of a cycle can
+-- be checked against them first.
+function silent(): boolean;
+begin
+  -- broken: a marker sends nothing, so its write-back leaves silently
+  return FAULT = 5 & valid[POS_W] & item[POS_W].kind = INVALIDATE;
+end;
+
+function prefetch_q0(): boolean;
+begin
+  -- broken: the prefetch ignores the match with the write-back register
+  return compared(POS_Q0) & source[POS_Q0] = NONE
+       & (FAULT = 2 | !match[POS_Q0][POS_W]) & !match[POS_Q0][POS_C];
+end;
+
+function prefetch_q1(): boolean;
+begin
+  return compared(POS_Q1) & source[POS_Q1] = NONE
+       & (FAULT = 2 | !match[POS_Q1][POS_W]) & !match[POS_Q1][POS_C]
+       & !match[POS_Q1][POS_Q0];
+end;
+
+function send(): boolean;
+begin
+  -- broken: a fetch enters the request queue ahead of the write-back
+  if FAULT = 2 & (prefetch_q0() | prefetch_q1()) & fetch_slot_free then
+    return false;
+  end;
+  return valid[POS_W] & (silent() | request_count < REQUESTS);
+end;
+
+function start_forward(): boolean;
+begin
+  return valid[POS_W] & compared(POS_Q0) & match[POS_Q0][POS_W];
+end;
+
+function finish(): boolean;
+var ending: boolean;
+begin
+  ending := valid[POS_C] & c_done & (!valid[POS_W] | send());
+  -- broken: an item ends only when the next one has its context, to avoid
+  -- a bubble between windows
+  if FAULT = 6 & compared(POS_Q0) then
+    ending := ending & (source[POS_Q0] = FETCHED | start_forward());
+  end;
+  return ending;
+end;
+
+-- Start without the merger and new-tail slot conditions
+function start_ready(): boolean;
+begin
+  if !compared(POS_Q0) then
+    return false;
+  end;
+  if !(start_forward() | source[POS_Q0] = FETCHED) then
+    return false;
+  end;
+  -- broken: start in the cycle in which the item in progress ends, still
+  -- forwarding from the write-back register
+  if FAULT = 3 then
+    return !valid[POS_C] | finish();
+  end;
+  return !valid[POS_C];
 end;
 
 -- ONE CLOCK CYCLE
 -- Every next value is computed from the registers as they stand before the
 -- edge, then all registers are written together.
-procedure clock(arriving: boolean; arrival: item_t; finish: boolean; take: boolean;
-                answers: answer_mask_t);
-var taken: boolean;
-var finishing: boolean;
-var starting: boolean;
-var result: context_t;
-var source: ahead_t;
-var entry: slot_entry_t;
-var next_slot: array [slot_t] of slot_entry_t;
-var next_count: slot_count_t;
-var ready_now: boolean;
-var started: slot_entry_t;
+procedure clock(entering: boolean; entry: item_t; done: boolean; hold: boolean;
+                take: take_t; answer: boolean);
+var sending, writing, finishing, forward, starting, dropping: boolean;
+var fetch_q0, fetch_q1, push_fetch, move_q1, move_r: boolean;
+var destination: array [position_t] of destination_t;
+var alive_next: match_t;
+var head_match: match_t;
+var arriving: array [queued_t] of match_t;
+var start_context: context_t;
+var request: request_t;
+var taken: request_t;
+var landed: boolean;
+var nearest: position_t;
+var next_valid: array [position_t] of boolean;
+var next_item: array [position_t] of item_t;
+var next_context: array [position_t] of context_t;
+var next_match: array [queued_t] of match_t;
+var next_source: array [prefetch_t] of source_t;
+var next_tag: array [prefetch_t] of tag_t;
+var next_flights: array [flight_index_t] of answer_t;
+var next_flight_count: flight_count_t;
+var next_requests: array [request_index_t] of request_t;
+var next_request_count: request_count_t;
+var next_free: boolean;
+var next_pick: tag_t;
 begin
-  undefine next_slot;
-  undefine result;
-  undefine started;
+  undefine start_context;
+  undefine request;
+  undefine taken;
+  undefine next_match;
+  undefine next_source;
+  undefine next_tag;
 
-  -- WRITE-BACK PORT
-  -- The engine may refuse the write-back for any number of cycles while
-  -- its pending-write table is full.
-  taken := writeback_valid & take;
-  cover "stream end held by a full write-back register"
-    current_valid & finish & writeback_valid & !taken;
-  cover "swap waits for a fetch answer"
-    !current_valid & slot_count > 0 & slot[0].status = FETCHING;
+  -- EVENTS
+  sending := send();
+  writing := sending & !silent();
+  finishing := finish();
+  forward := start_forward();
+  starting := start_ready() & !hold;
+  dropping := valid[POS_Q0] & item[POS_Q0].bypassed & !valid[POS_C];
+  fetch_q0 := prefetch_q0();
+  fetch_q1 := prefetch_q1();
+  push_fetch := (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & !writing;
 
-  -- STREAM END
-  -- The window ends only when the write-back register is free or frees in
-  -- this cycle.
-  finishing := current_valid & finish & (!writeback_valid | taken);
+  -- An item moves up only into a place that was free at the start of the
+  -- cycle.
+  move_q1 := valid[POS_Q1] & !valid[POS_Q0];
+  move_r := valid[POS_R] & !valid[POS_Q1];
 
-  -- broken: a window ends only when the next one has its context, to avoid
-  -- a bubble between windows
-  if FAULT = 6 & slot_count > 0 then
-    finishing := finishing & (slot[0].status = FETCHED | slot[0].status = FORWARDED);
+  cover "item end held by a full request queue"
+    valid[POS_C] & c_done & valid[POS_W] & !sending;
+  cover "start waits for a fetch answer"
+    compared(POS_Q0) & !valid[POS_C] & source[POS_Q0] = FETCHING;
+  cover "fetch held while a write-back is sent"
+    (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & writing;
+  cover "fetch held for a fetch slot"
+    (fetch_q0 | fetch_q1) & request_count < REQUESTS & !fetch_slot_free & !writing;
+  cover "match with the write-back register dropped before the start"
+    sending & forward & !starting;
+
+  -- FETCH SLOT PICK
+  -- Made from this cycle's use for the next cycle, lowest free slot first
+  next_free := !push_fetch & exists t: tag_t do !fetch_used(t) end;
+  next_pick := fetch_slot_pick;
+  for t := FETCH_SLOTS - 1 to 0 by -1 do
+    if !fetch_used(t) then next_pick := t; end;
   end;
-  if finishing then
-    result := advance(current_context, current.kind);
+
+  -- DESTINATIONS
+  destination[POS_W] := sending ? GONE : POS_W;
+  destination[POS_C] := finishing ? POS_W : POS_C;
+  destination[POS_Q0] := starting ? POS_C : (dropping ? GONE : POS_Q0);
+  destination[POS_Q1] := move_q1 ? POS_Q0 : POS_Q1;
+  destination[POS_R] := move_r ? POS_Q1 : POS_R;
+  for x: position_t do
+    alive_next[x] := exists p: position_t do valid[p] & destination[p] = x end;
   end;
 
-  -- SLOT UPDATE
-  next_count := 0;
-  starting := false;
-  for s: slot_t do
-    if s < slot_count then
-      entry := slot[s];
-      ready_now := entry.status = FETCHED | entry.status = FORWARDED;
-      switch entry.status
-      case FETCHING:
-        if has_bit(answers, s) then
-          cover "fetch answered at the latency bound" entry.age = LATENCY_MAX;
-          entry.status := FETCHED;
-          entry.context := engine[entry.item.flow];
-          undefine entry.age;
-        else
-          entry.age := entry.age + 1;
-        end;
-      case WAITING:
-        source := latest_ahead(entry.item.flow, s);
-        cover "window waits on the slot ahead of it" source < SLOTS;
-        cover "next window of a flow starts on the result just produced"
-          s = 0 & source = AHEAD_CURRENT & finishing;
-        if source = AHEAD_CURRENT & finishing then
-          entry.status := FORWARDED;
-          entry.context := result;
-          ready_now := true;
-        elsif source = AHEAD_WRITEBACK then
-          entry.status := FORWARDED;
-          entry.context := writeback_context;
-          ready_now := true;
-        elsif source = AHEAD_NONE then
-          error "waiting slot has no entry ahead to take its context from";
-        end;
-      else
+  -- MATCHES OF THE ENTRY FIFO HEAD
+  -- Compared with the registered flows, then moved like every other match.
+  for p: position_t do
+    head_match[p] := false;
+  end;
+  if entering & !entry.bypassed then
+    if FAULT = 1 then
+      -- broken: compare only with the nearest item ahead
+      nearest := POS_W;
+      for p: position_t do
+        if valid[p] then nearest := p; end;
       end;
-
-      -- An answer that arrives in this cycle is registered first, so only a
-      -- context that was ready before the edge or forwarded in this cycle
-      -- can start.
-      if s = 0 & entry.item.bypassed then
-        reference[entry.item.flow] := advance(reference[entry.item.flow], entry.item.kind);
-      elsif s = 0 & ready_now & (!current_valid | finishing) then
-        starting := true;
-        cover "window starts on the result of an invalidation"
-          entry.item.kind = WINDOW & entry.status = FORWARDED & entry.context.discontinuity;
-        assert "window context differs from the sequential reference"
-          same_context(entry.context, reference[entry.item.flow]);
-        reference[entry.item.flow] := advance(reference[entry.item.flow], entry.item.kind);
-        started := entry;
-      else
-        next_slot[next_count] := entry;
-        next_count := next_count + 1;
-      end;
-    end;
-  end;
-
-  -- QUEUE HEAD INTO A SLOT
-  if queue_count > 0 & next_count < SLOTS then
-    entry.item := queue[0];
-    undefine entry.age;
-    undefine entry.context;
-    if entry.item.bypassed then
-      entry.status := FORWARDED;
+      head_match[nearest] := same_flow(nearest, entry.flow);
     else
-      source := latest_ahead(entry.item.flow, slot_count);
-      cover "window forwarded past a window of another flow"
-        source = AHEAD_CURRENT & slot_count > 0;
-      cover "window takes the context in the write-back register"
-        source = AHEAD_WRITEBACK;
-      if source = AHEAD_NONE then
-        entry.status := FETCHING;
-        entry.age := 1;
-      elsif source = AHEAD_CURRENT & finishing then
-        entry.status := FORWARDED;
-        entry.context := result;
-      elsif source = AHEAD_WRITEBACK then
-        entry.status := FORWARDED;
-        entry.context := writeback_context;
-      else
-        entry.status := WAITING;
+      for p: position_t do
+        head_match[p] := same_flow(p, entry.flow);
       end;
     end;
-    next_slot[next_count] := entry;
-    next_count := next_count + 1;
-
-    for i: queue_index_t do
-      if i < queue_count - 1 then
-        queue[i] := queue[i + 1];
-      end;
-    end;
-    undefine queue[queue_count - 1];
-    queue_count := queue_count - 1;
   end;
 
-  -- ENGINE
-  if taken then
-    assert "write-back accepted while a fetch of its flow is in flight"
-      !exists s: slot_t do
-        s < slot_count & slot[s].status = FETCHING & slot[s].item.flow = writeback_flow
+  -- QUEUE
+  next_valid := valid;
+  next_item := item;
+  next_context := context;
+  for p: prefetch_t do
+    if valid[p] then
+      next_source[p] := source[p];
+      if source[p] != NONE then next_tag[p] := tag[p]; end;
+    end;
+  end;
+  next_valid[POS_Q0] := move_q1 | (valid[POS_Q0] & !starting & !dropping);
+  next_valid[POS_Q1] := move_r | (valid[POS_Q1] & !move_q1);
+  next_valid[POS_R] := entering | (valid[POS_R] & !move_r);
+
+  arriving := match;
+  if move_q1 then
+    arriving[POS_Q0] := match[POS_Q1];
+    next_item[POS_Q0] := item[POS_Q1];
+    next_context[POS_Q0] := context[POS_Q1];
+    next_source[POS_Q0] := source[POS_Q1];
+    if source[POS_Q1] != NONE then
+      next_tag[POS_Q0] := tag[POS_Q1];
+    end;
+  end;
+  if move_r then
+    arriving[POS_Q1] := match[POS_R];
+    next_item[POS_Q1] := item[POS_R];
+    next_source[POS_Q1] := NONE;
+  end;
+  if entering then
+    arriving[POS_R] := head_match;
+    next_item[POS_R] := entry;
+  end;
+
+  -- Matches follow both items to their new positions.
+  for p: queued_t do
+    if next_valid[p] then
+      if arriving[p][POS_W] & sending & !(p = POS_R & entering) then
+        next_item[p].refetch := true;
       end;
-    engine[writeback_flow] := writeback_context;
+      for x: position_t do
+        next_match[p][x] := alive_next[x]
+                          & exists o: position_t do arriving[p][o] & destination[o] = x end;
+      end;
+    end;
+  end;
+
+  -- PREFETCH
+  -- The older of the two goes first.
+  if push_fetch then
+    assert "fetch slot taken while in use" !fetch_used(fetch_slot_pick);
+    cover "fetch issued behind a write-back of its flow"
+      exists i: request_index_t do
+        i < request_count & requests[i].write
+        & requests[i].flow = (fetch_q0 ? item[POS_Q0].flow : item[POS_Q1].flow)
+      end;
+    if fetch_q0 | move_q1 then
+      next_item[POS_Q0].refetch := false;
+      next_source[POS_Q0] := FETCHING;
+      next_tag[POS_Q0] := fetch_slot_pick;
+    else
+      next_item[POS_Q1].refetch := false;
+      next_source[POS_Q1] := FETCHING;
+      next_tag[POS_Q1] := fetch_slot_pick;
+    end;
+  end;
+
+  -- FETCH ANSWER
+  -- It lands wherever the fetching item is now.
+  if answer then
+    landed := false;
+    for p: prefetch_t do
+      if valid[p] & source[p] = FETCHING & tag[p] = flights[0].tag then
+        landed := true;
+        if p = POS_Q1 & move_q1 then
+          cover "fetch answer lands on an item moving up" true;
+          next_source[POS_Q0] := FETCHED;
+          next_context[POS_Q0] := flights[0].context;
+        elsif !(p = POS_Q0 & starting) then
+          next_source[p] := FETCHED;
+          next_context[p] := flights[0].context;
+        end;
+      end;
+    end;
+    assert "fetch answer for no fetching item" landed;
+  end;
+
+  -- START
+  if starting then
+    if forward then
+      start_context := context[POS_W];
+    else
+      start_context := context[POS_Q0];
+    end;
+    cover "item starts from the write-back register" forward;
+    cover "window starts from the write-back register of an invalidation"
+      forward & item[POS_Q0].kind = WINDOW & item[POS_W].kind = INVALIDATE;
+    assert "window context differs from the sequential reference"
+      same_context(start_context, reference[item[POS_Q0].flow]);
+    reference[item[POS_Q0].flow] := advance(reference[item[POS_Q0].flow], item[POS_Q0]);
+
+    next_valid[POS_C] := true;
+    next_item[POS_C] := item[POS_Q0];
+    next_item[POS_C].refetch := false;
+    next_context[POS_C] := start_context;
+    c_done := item[POS_Q0].kind != WINDOW;
+    c_fetch_tail := !forward & start_context.tail_valid;
+    if c_fetch_tail then
+      c_tail_tag := tag[POS_Q0];
+    else
+      undefine c_tail_tag;
+    end;
+  elsif finishing then
+    next_valid[POS_C] := false;
+    undefine c_done;
+    undefine c_fetch_tail;
+    undefine c_tail_tag;
+  elsif done then
+    c_done := true;
+  end;
+  if dropping then
+    reference[item[POS_Q0].flow] := advance(reference[item[POS_Q0].flow], item[POS_Q0]);
   end;
 
   -- WRITE-BACK REGISTER
-  -- broken: a marker produces no output, so its new context is forwarded
-  -- but never written back
-  if finishing & !(FAULT = 5 & current.kind != WINDOW) then
-    writeback_valid := true;
-    writeback_flow := current.flow;
-    writeback_context := result;
-  elsif taken then
-    writeback_valid := false;
-    undefine writeback_flow;
-    undefine writeback_context;
+  if finishing then
+    next_valid[POS_W] := true;
+    next_item[POS_W] := item[POS_C];
+    next_context[POS_W] := advance(context[POS_C], item[POS_C]);
+  elsif sending then
+    next_valid[POS_W] := false;
   end;
 
-  -- STREAMING WINDOW
-  if !starting & finishing then
-    current_valid := false;
-    undefine current;
-    undefine current_context;
-  elsif starting then
-    current_valid := true;
-    current := started.item;
-    current_context := started.context;
-  end;
-
-  slot := next_slot;
-  slot_count := next_count;
-
-  -- ARRIVAL
-  if arriving then
-    -- broken: an invalidation is applied in the engine at once and only a
-    -- placeholder keeps its place in the lane
-    if FAULT = 4 & arrival.kind = INVALIDATE then
-      engine[arrival.flow] := advance(engine[arrival.flow], INVALIDATE);
-      queue[queue_count] := arrival;
-      queue[queue_count].bypassed := true;
-    else
-      queue[queue_count] := arrival;
+  -- ENGINE
+  next_flights := flights;
+  next_flight_count := flight_count;
+  if answer then
+    for i: flight_index_t do
+      if i + 1 < flight_count then
+        next_flights[i] := flights[i + 1];
+      end;
     end;
-    queue_count := queue_count + 1;
+    next_flight_count := flight_count - 1;
+    undefine next_flights[next_flight_count];
   end;
+  next_requests := requests;
+  next_request_count := request_count;
+  if take > 0 then
+    taken := requests[take - 1];
+    for i: request_index_t do
+      if i >= take - 1 & i + 1 < request_count then
+        next_requests[i] := requests[i + 1];
+      end;
+    end;
+    next_request_count := request_count - 1;
+    undefine next_requests[next_request_count];
+    if taken.write then
+      assert "write-back accepted while a fetch of its flow is in flight"
+        !fetch_in_flight(taken.flow);
+      pending_valid[taken.flow] := true;
+      pending[taken.flow] := taken.context;
+    else
+      cover "re-fetch answered from the pending-write table"
+        taken.refetch & pending_valid[taken.flow];
+      cover "re-fetch answered from SRAM after its write-back left the table"
+        taken.refetch & !pending_valid[taken.flow];
+      next_flights[next_flight_count].tag := taken.tag;
+      -- broken: the fetch reads SRAM without the table compare
+      if pending_valid[taken.flow] & FAULT != 7 then
+        next_flights[next_flight_count].context := pending[taken.flow];
+      else
+        next_flights[next_flight_count].context := memory[taken.flow];
+      end;
+      next_flight_count := next_flight_count + 1;
+    end;
+  end;
+
+  -- REQUEST QUEUE
+  -- One request enters per cycle, a write-back before a fetch.
+  if writing then
+    request.write := true;
+    request.flow := item[POS_W].flow;
+    request.context := context[POS_W];
+  elsif push_fetch then
+    request.write := false;
+    request.flow := fetch_q0 ? item[POS_Q0].flow : item[POS_Q1].flow;
+    request.tag := fetch_slot_pick;
+    request.refetch := fetch_q0 ? item[POS_Q0].refetch : item[POS_Q1].refetch;
+  end;
+  if writing | push_fetch then
+    next_requests[next_request_count] := request;
+    next_request_count := next_request_count + 1;
+  end;
+
+  -- REGISTER WRITE
+  -- Fields that mean nothing are undefined, so that they do not split states.
+  for p: position_t do
+    if !next_valid[p] then
+      undefine next_item[p];
+    end;
+    if !next_valid[p] | p = POS_R then
+      undefine next_context[p];
+    end;
+  end;
+  for p: prefetch_t do
+    if !next_valid[p] then
+      undefine next_source[p];
+    end;
+    if !next_valid[p] | next_source[p] = NONE then
+      undefine next_tag[p];
+    end;
+    if !next_valid[p] | next_source[p] != FETCHED then
+      undefine next_context[p];
+    end;
+  end;
+  valid := next_valid;
+  item := next_item;
+  context := next_context;
+  match := next_match;
+  source := next_source;
+  tag := next_tag;
+  flights := next_flights;
+  flight_count := next_flight_count;
+  requests := next_requests;
+  request_count := next_request_count;
+  fetch_slot_free := next_free;
+  fetch_slot_pick := next_pick;
 end;
 
-function cycle_allowed(finish: boolean; take: boolean; answers: answer_mask_t): boolean;
+-- A choice that would change nothing is allowed only as false, so that
+-- no cycle is explored twice.
+function cycle_allowed(done: boolean; hold: boolean; take: take_t; answer: boolean): boolean;
 begin
-  if finish & !current_valid then return false; end;
-  if take & !writeback_valid then return false; end;
-  for s: slot_t do
-    if s < slot_count & slot[s].status = FETCHING then
-      if has_bit(answers, s) & slot[s].age < LATENCY_MIN then return false; end;
-      if !has_bit(answers, s) & slot[s].age = LATENCY_MAX then return false; end;
-    elsif has_bit(answers, s) then
-      return false;
-    end;
+  if done & !(valid[POS_C] & !c_done) then return false; end;
+  if hold & !(start_ready() & item[POS_Q0].kind = WINDOW) then return false; end;
+  if answer & flight_count = 0 then return false; end;
+  if take > 0 then
+    if take > request_count then return false; end;
+    if requests[take - 1].write & pending_valid[requests[take - 1].flow] then return false; end;
+    -- broken: a fetch leaves ahead of a write-back queued before it
+    if take > 1 & !(FAULT = 8 & requests[0].write & !requests[1].write) then return false; end;
   end;
   return true;
 end;
 
 startstate "reset"
 begin
-  undefine queue;
-  queue_count := 0;
-  undefine slot;
-  slot_count := 0;
-  current_valid := false;
-  undefine current;
-  undefine current_context;
-  writeback_valid := false;
-  undefine writeback_flow;
-  undefine writeback_context;
+  for p: position_t do
+    valid[p] := false;
+  end;
+  undefine item;
+  undefine context;
+  undefine match;
+  undefine source;
+  undefine tag;
+  undefine c_done;
+  undefine c_fetch_tail;
+  undefine c_tail_tag;
+  undefine requests;
+  request_count := 0;
+  fetch_slot_free := false;
+  fetch_slot_pick := 0;
+  undefine flights;
+  flight_count := 0;
   for f: flow_t do
-    engine[f] := zero_context();
+    memory[f] := zero_context();
+    pending_valid[f] := false;
     reference[f] := zero_context();
   end;
+  undefine pending;
 end;
 
 -- CYCLES
--- Each rule is one clock edge. The choices are the ingress entry, the end
--- of the streaming window, the engine taking the write-back and the engine
--- answers.
-ruleset finish: boolean; take: boolean; answers: answer_mask_t do
+-- Each rule is one clock edge. The choices are the entry FIFO head moving
+-- into R, the end of the window data, a start held by the merger or the
+-- new-tail slots, the engine taking a request and the engine answering a
+-- fetch.
+ruleset done: boolean; hold: boolean; take: take_t; answer: boolean do
 
   rule "cycle"
-    cycle_allowed(finish, take, answers)
+    cycle_allowed(done, hold, take, answer)
   ==>
   var none: item_t;
   begin
     undefine none;
-    clock(false, none, finish, take, answers);
+    clock(false, none, done, hold, take, answer);
   end;
 
   ruleset f: flow_t; kind: kind_t do
-    rule "cycle with ingress entry"
-      queue_count < QUEUE_DEPTH
-    & cycle_allowed(finish, take, answers)
+    rule "cycle with the entry FIFO head"
+      !valid[POS_R]
+    & cycle_allowed(done, hold, take, answer)
     ==>
-    var arrival: item_t;
+    var entry: item_t;
     begin
-      arrival.kind := kind;
-      arrival.flow := f;
-      arrival.bypassed := false;
-      clock(true, arrival, finish, take, answers);
+      entry.kind := kind;
+      entry.flow := f;
+      -- broken: an invalidation is applied in the engine at once and only
+      -- a placeholder keeps its place in the lane
+      entry.bypassed := FAULT = 4 & kind = INVALIDATE;
+      entry.refetch := false;
+      if entry.bypassed then
+        if pending_valid[f] then
+          pending[f] := advance(pending[f], entry);
+        else
+          memory[f] := advance(memory[f], entry);
+        end;
+      end;
+      clock(true, entry, done, hold, take, answer);
     end;
   end;
 
 end;
 
+-- The engine hands both bank writes to the in-order controllers, and the
+-- write leaves the table, at any time between lane cycles.
+ruleset f: flow_t do
+  rule "pending write handed to the controllers"
+    pending_valid[f]
+  ==>
+  begin
+    memory[f] := pending[f];
+    pending_valid[f] := false;
+    undefine pending[f];
+  end;
+end;
+
 -- PROPERTIES
-invariant "fetched context held while an entry of its flow is ahead"
-  forall s: slot_t do
-    (s < slot_count & (slot[s].status = FETCHING | slot[s].status = FETCHED))
-    -> (!(exists i: slot_t do i < s & !slot[i].item.bypassed & slot[i].item.flow = slot[s].item.flow end)
-        & !(current_valid & current.flow = slot[s].item.flow)
-        & !(writeback_valid & writeback_flow = slot[s].item.flow))
+invariant "match bit differs from the flows of its two positions"
+  forall p: queued_t do
+    compared(p) -> forall o: position_t do
+      match[p][o] = (o < p & same_flow(o, item[p].flow))
+    end
+  end;
+
+invariant "fetched context held while an item of its flow is ahead"
+  forall p: prefetch_t do
+    (compared(p) & source[p] != NONE)
+    -> !exists o: position_t do o < p & same_flow(o, item[p].flow) end
   end;
 
 invariant "engine context differs from the reference while the lane holds nothing of the flow"
   forall f: flow_t do
-    !lane_holds(f) -> same_context(engine[f], reference[f])
+    !lane_holds(f) -> engine_current(f)
   end;
 
+-- Checked only in the run without data, where it finishes in time
 liveness "lane drains"
-  queue_count = 0 & slot_count = 0 & !current_valid & !writeback_valid;
+  DATA | (!valid[POS_W] & !valid[POS_C] & !valid[POS_Q0] & !valid[POS_Q1] & !valid[POS_R]
+          & request_count = 0 & flight_count = 0);
