@@ -22,7 +22,8 @@ A row says "not yet covered" until its test or run exists and passes.
        its ``WSEQ`` and overwrites its state.
      - critical
      - A window whose flow matches any window ahead of it in the lane takes
-       that predecessor's result, never a fetched context.
+       that predecessor's result, and fetches only after the result has
+       gone to the engine, which answers from its pending-write table.
      - lane cycle model (``make model-lane``, counterexample
        ``formal_lane_fgf_nearest_compare``); lane unit testbench
        ``lane_engine_tb`` (f, g, f, f, f, f and a flow returning two windows
@@ -44,14 +45,22 @@ A row says "not yet covered" until its test or run exists and passes.
      - Minimum charge of 4 units, so at most 20 windows are outstanding
        (7.9 us).
      - credit-loop model, 44-byte scenario (6.08 us worst). Full-length
-       run with short packets: not yet covered.
+       run with 44-byte packets in random flow order
+       (``make tb-long-short44``): not yet covered. A 300-window run of
+       that stream at commit 8981a4c took up to 10.68 us from closing cell
+       to first header bit on 6 windows, a miss of the 10 us limit.
    * - 4
      - With credit returned only at window end, 1,500 and 2,016-byte windows
        reach only 5.4 to 6.2 Gb/s.
      - critical
      - Units return as bytes leave the link, and E is 80 units.
      - credit-loop model, 2,016-byte and mixed scenarios (7.00 Gb/s).
-       Full-length runs: not yet covered.
+       Full-length runs at 2,016-byte windows (``make tb-long-2016``) and
+       at 112 and 2,016-byte windows averaging 512 bytes
+       (``make tb-long-bimodal``): not yet covered. 300-window runs at
+       commit 8981a4c reached 6.99 Gb/s (2,016 bytes) and 6.42 Gb/s (the
+       mix) over their middle 80 % of windows against 7.00 Gb/s offered, so
+       the mix falls short.
    * - 5
      - A new flow's window carries no tail, so the device returned less than
        the host's charge and credit drained.
@@ -113,7 +122,9 @@ A row says "not yet covered" until its test or run exists and passes.
      - minor
      - The budgets use 14 B per cycle (10 Gb/s per lane).
      - specification, Pool read rate. Full-length run with 32 channels in
-       round robin: not yet covered.
+       round robin at 512-byte windows (``make tb-long-rr32``): not yet
+       covered. A 300-window run at commit 8981a4c reached 6.31 Gb/s over
+       its middle 80 % of windows against 6.40 Gb/s offered.
    * - 12
      - The middle cell of a three-cell packet is dropped for bad header
        parity. Cell 3 is appended to cell 1, the window goes out 56 bytes

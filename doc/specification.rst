@@ -140,18 +140,20 @@ Lanes
 A finished window goes to lane ``hash(flow)`` as defined in the interface
 note, so one flow always uses one lane and that lane is the only place where
 the flow's context changes. Each lane has a queue of window descriptors and
-invalidation markers, two prefetch slots, the window being streamed and the
+invalidation markers, two prefetch places, the window being streamed and the
 write-back register. The lane prefetches the context (32 bytes of state and
 the 64-byte tail) of up to two queued windows while it streams the current
 one.
 
 A window whose flow matches any window ahead of it in the lane (queued, being
-fetched, streaming, or waiting for its write-back) never takes a fetched
-context. It takes the result of the latest such window instead, because that
-result does not exist yet when a fetch would be issued. For the very next
-window this is the loop from one swap to the next, and its byte rotation
-depends on the tail length just produced. The exact tables, compares and
-messages are in Lane protocol.
+fetched, streaming, or waiting for its write-back) never fetches while that
+window is there. It takes the result of the latest such window instead,
+because that result does not exist yet when a fetch would be issued. Only
+once that result has been sent to the engine does it fetch, and the engine
+then answers from its pending-write table. For the very next window this is
+the loop from one swap to the next, and its byte rotation depends on the
+tail length just produced. The exact tables, compares and messages are in
+Lane protocol.
 
 Streaming builds the window on a 128-bit path: the 16-byte header, the tail
 rotated to follow it, and the payload rotated by ``tail length mod 16`` bytes.

@@ -309,3 +309,53 @@ of a flow, every cell outcome including parity errors on the closing and the
 middle cell, each loss and each domain reset, the charge formula, the CRC
 against ``zlib`` and a bitwise CRC, and the credit balance at idle after
 every error case.
+
+Full-length runs
+----------------
+
+The full-length runs drive the pin-level testbench on a build that keeps the
+real SRAM T clear, so every run starts with 7.9 ms of simulated clear before
+the first cell. They run outside CI. ``tb/top/make_cases.py --long`` writes
+the stream, and each target keeps its stream and its run folder in
+``build/tb/long/`` under the kind and the window count.
+
+Every window is compared with the reference model, and the testbench fails a
+window whose first header bit leaves more than 10 us after its closing cell.
+The rate check (achieved rate at least 98 % of the rate the cells offer) is
+applied only when the windows of the stream average at least 512 bytes of
+payload, because below that the credits may throttle the host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stream
+     - Windows
+     - Rate checked
+   * - ``make tb-long``
+     - 512-byte windows, random flows, 16 channels interleaved at random
+     - 100,000
+     - yes
+   * - ``make tb-long-short44``
+     - 44-byte packets, random flows, 16 channels
+     - 100,000
+     - no
+   * - ``make tb-long-2016``
+     - 2,016-byte windows of 1,024 random flows, 16 channels
+     - 22,000
+     - yes
+   * - ``make tb-long-bimodal``
+     - 112 and 2,016-byte windows in random order, mean at least 512 bytes,
+       1,024 random flows, 16 channels
+     - 86,000
+     - yes
+   * - ``make tb-long-rr32``
+     - 512-byte windows of 1,024 random flows, 32 channels in round robin
+     - 80,000
+     - yes
+
+The window counts give at least 50 ms of traffic at the offered rate, or
+100,000 windows where that is fewer. The rate runs draw from 1,024 flows, so
+nearly every window carries a 64-byte tail as in the egress budget. A smaller
+count can be set for a quick check, for example
+``make tb-long-2016 TB_LONG_2016_WINDOWS=300``.

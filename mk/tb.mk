@@ -113,4 +113,46 @@ tb-long: $(TB_BUILD)/long/tb_top $(TB_LONG_STREAM)
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_BUILD)/long/tb_top \
 	  --long-stimulus $(TB_LONG_STREAM) --build $(TB_BUILD)/long/run_$(TB_LONG_WINDOWS)_$(TB_LONG_PAYLOAD)
 
+# FULL LENGTH KINDS
+# Each run covers 50 ms of traffic at the offered rate (one cell per 64 ns) or
+# 100,000 windows, whichever is fewer windows. A 2,016-byte window is 36 cells,
+# so 22,000 windows take 50.7 ms. The mix of 112 and 2,016 bytes averages 9.14
+# cells, so 86,000 windows take 50.3 ms. A 512-byte window is 10 cells, so
+# 80,000 windows take 51.2 ms. A 44-byte packet is one cell, so 100,000 windows
+# is the smaller count (6.4 ms at the offered rate, more once credits throttle).
+TB_LONG_SHORT44_WINDOWS ?= 100000
+TB_LONG_2016_WINDOWS ?= 22000
+TB_LONG_BIMODAL_WINDOWS ?= 86000
+TB_LONG_RR32_WINDOWS ?= 80000
+
+# The rate runs draw from 1,024 flows so that nearly every window carries a
+# 64-byte tail, as the egress budget assumes. The 44-byte run draws from all
+# flows so that every window fetches its context from SRAM. run_cases.py
+# checks the rate only where windows average at least 512 bytes, so the
+# 44-byte run checks latency and losses alone.
+TB_LONG_FLOWS ?= 1024
+
+# The bimodal mix is the credit-loop model's, with the mean held at 512 bytes.
+TB_LONG_BIMODAL_SIZES = 112,2016
+
+# Stream and run of one kind: target, folder name, window count, stream options
+define TB_LONG_KIND
+$(TB_BUILD)/long/stream_$(2)_$(3).stim: $(TB_DIR)/make_cases.py mk/tb.mk
+	@mkdir -p $(TB_BUILD)/long
+	$(TB_PYTHON) $(TB_DIR)/make_cases.py --long $$@ --windows $(3) $(4)
+
+$(1): $(TB_BUILD)/long/tb_top $(TB_BUILD)/long/stream_$(2)_$(3).stim
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_BUILD)/long/tb_top \
+	  --long-stimulus $(TB_BUILD)/long/stream_$(2)_$(3).stim --build $(TB_BUILD)/long/run_$(2)_$(3)
+endef
+
+$(eval $(call TB_LONG_KIND,tb-long-short44,short44,$(TB_LONG_SHORT44_WINDOWS),--payload 44))
+$(eval $(call TB_LONG_KIND,tb-long-2016,win2016,$(TB_LONG_2016_WINDOWS),--payload 2016 --flows $(TB_LONG_FLOWS)))
+$(eval $(call TB_LONG_KIND,tb-long-bimodal,bimodal,$(TB_LONG_BIMODAL_WINDOWS),--kind bimodal \
+  --sizes $(TB_LONG_BIMODAL_SIZES) --payload 512 --flows $(TB_LONG_FLOWS)))
+$(eval $(call TB_LONG_KIND,tb-long-rr32,rr32,$(TB_LONG_RR32_WINDOWS),--kind roundrobin --channels 32 \
+  --payload 512 --flows $(TB_LONG_FLOWS)))
+
+.PHONY: tb-long-short44 tb-long-2016 tb-long-bimodal tb-long-rr32
+
 CI_TARGETS += tb-selftest tb-short

@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from normalizer_ref.formats import CELL_PAYLOAD, FLOWS, WINDOW_CELLS, lane_of  # noqa: E402
+from normalizer_ref.formats import CELL_PAYLOAD, CHANNELS, FLOWS, WINDOW_CELLS, lane_of  # noqa: E402
 from normalizer_ref.host import Host  # noqa: E402
 
 WINDOW_BYTES = WINDOW_CELLS * CELL_PAYLOAD
@@ -253,20 +253,58 @@ SELFTEST = {"tb_loop": loopback, "tb_loop_hpar": loopback_hpar}
 
 
 # FULL LENGTH
-def long_stream(path, windows, payload, seed, channels=16):
-    """Packets start on free channels and their cells interleave at random."""
+def window_sizes(rng, kind, windows, payload, sizes):
+    """Payload of every window, or None when all are the same."""
+    if kind != "bimodal":
+        return None
+
+    # Enough large windows are drawn to bring the mean to at least the payload,
+    # because the full rate is due only from that mean upwards.
+    small, large = sizes
+    large_count = -(-windows * (payload - small) // (large - small))
+    order = [small] * (windows - large_count) + [large] * large_count
+    rng.shuffle(order)
+    return order
+
+
+def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=None, flows=None):
+    """Packets start on free channels and their cells interleave at random.
+
+    A round robin stream sends one cell of every open channel in channel order.
+    """
     rng = random.Random(seed)
     host = Host()
-    header(host, f"{windows} windows of {payload} bytes in random flow order on {channels} channels")
+    order = window_sizes(rng, kind, windows, payload, sizes)
+    population = sorted(rng.sample(range(FLOWS), flows)) if flows else None
+    flow_text = f" of {flows} flows" if flows else ""
+    if kind == "bimodal":
+        mean = sum(order) / windows if windows else 0.0
+        header(host, f"{windows} windows of {sizes[0]} and {sizes[1]} bytes ({order.count(sizes[1])} large, "
+                     f"mean {mean:.1f}) in random flow order{flow_text} on {channels} channels")
+    elif kind == "roundrobin":
+        header(host, f"{windows} windows of {payload} bytes in random flow order{flow_text} on {channels} "
+                     "channels in round robin")
+    else:
+        header(host, f"{windows} windows of {payload} bytes in random flow order{flow_text} on {channels} channels")
+
     started = 0
+    turn = 0
     active = {}
     with open(path, "w") as stream:
         while started < windows or active:
             for channel in range(channels):
                 if channel not in active and started < windows:
-                    active[channel] = host.packet_cells(rng.randrange(FLOWS), channel, data(rng, payload))
+                    flow = rng.choice(population) if population else rng.randrange(FLOWS)
+                    length = order[started] if order else payload
+                    active[channel] = host.packet_cells(flow, channel, data(rng, length))
                     started += 1
-            channel = rng.choice(sorted(active))
+            if kind == "roundrobin":
+                channel = turn % channels
+                turn += 1
+                if channel not in active:
+                    continue
+            else:
+                channel = rng.choice(sorted(active))
             host.cell(**active[channel].pop(0))
             if not active[channel]:
                 del active[channel]
@@ -282,11 +320,32 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--long", metavar="FILE", help="write the full-length stream to FILE instead")
     parser.add_argument("--windows", type=int, default=100000)
-    parser.add_argument("--payload", type=int, default=512)
+    parser.add_argument("--payload", type=int, default=512, help="window payload, the mean for bimodal")
+    parser.add_argument("--kind", choices=["fixed", "bimodal", "roundrobin"], default="fixed")
+    parser.add_argument("--channels", type=int, default=16)
+    parser.add_argument("--sizes", metavar="SMALL,LARGE", help="the two window payloads of a bimodal stream")
+    parser.add_argument("--flows", type=int, help="draw from this many random flows instead of all")
     arguments = parser.parse_args()
 
     if arguments.long:
-        long_stream(arguments.long, arguments.windows, arguments.payload, 41)
+        sizes = None
+        if arguments.kind == "bimodal":
+            try:
+                sizes = tuple(int(text) for text in (arguments.sizes or "").split(","))
+            except ValueError:
+                sizes = ()
+            if len(sizes) != 2 or not sizes[0] <= arguments.payload <= sizes[1] or sizes[0] == sizes[1]:
+                parser.error("a bimodal stream needs --sizes SMALL,LARGE with SMALL <= --payload <= LARGE")
+        elif arguments.sizes:
+            parser.error("--sizes is for a bimodal stream only")
+        if not all(1 <= size <= WINDOW_BYTES for size in sizes or (arguments.payload,)):
+            parser.error(f"window payloads must be 1 to {WINDOW_BYTES} bytes")
+        if not 1 <= arguments.channels <= CHANNELS:
+            parser.error(f"--channels must be 1 to {CHANNELS}")
+        if arguments.flows is not None and not 1 <= arguments.flows <= FLOWS:
+            parser.error(f"--flows must be 1 to {FLOWS}")
+        long_stream(arguments.long, arguments.windows, arguments.payload, 41, arguments.channels,
+                    arguments.kind, sizes, arguments.flows)
         return 0
 
     for seed, (name, build) in enumerate(sorted({**CASES, **SELFTEST}.items()), start=100):

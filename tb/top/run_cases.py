@@ -23,16 +23,19 @@ LOGGING = re.compile(r"^(LINK_LOSS \d|RESET clk_tx)$")
 CONTEXT_CLEARING = re.compile(r"^RESET (clk_core|clk_sram|all)$")
 LINK_LOG = 11
 LOG_SPAN_PS = 2_000_000           # windows this close to an engine's loss must be logged
+FULL_RATE_MEAN = 512              # mean window payload from which the full rate is due
 
 
 class Case:
-    def __init__(self, name, stimulus, binary="top", plusargs=(), expect=None, sections=("--all",)):
+    def __init__(self, name, stimulus, binary="top", plusargs=(), expect=None, sections=("--all",),
+                 rate_rule=False):
         self.name = name
         self.stimulus = stimulus if os.path.isabs(stimulus) else os.path.join(CASES, stimulus + ".stim")
         self.binary = binary
         self.plusargs = list(plusargs)
         self.expect = expect              # text a failing run must print, None for a pass
         self.sections = list(sections)
+        self.rate_rule = rate_rule        # check the rate only where the full rate is due
 
 
 LOOP = ("--balances",)
@@ -284,13 +287,30 @@ def run_case(case, arguments):
                  path("plan.log"), MODEL_ENV)
     if status != 0:
         return False, "the model refused the stimulus", notes
+    planned = planned_payload = 0
     with open(path("plan.exp")) as stream:
-        planned = sum(1 for line in stream if line.startswith("WINDOW"))
+        for line in stream:
+            if line.startswith("WINDOW"):
+                planned += 1
+                planned_payload += int(line.split(maxsplit=6)[5])
+
+    # The testbench checks the sustained rate with +long. Windows that average
+    # less than FULL_RATE_MEAN may be throttled by credits, so a run of them
+    # checks only latency and losses.
+    plusargs = list(case.plusargs)
+    if case.rate_rule:
+        mean = planned_payload / planned if planned else 0.0
+        if mean >= FULL_RATE_MEAN:
+            plusargs.append("+long")
+            notes.append(f"rate checked: windows average {mean:.1f} payload bytes")
+        else:
+            notes.append(f"rate not checked: windows average {mean:.1f} payload bytes, "
+                         f"the full rate is due from {FULL_RATE_MEAN}")
 
     binary = binary_of(case, arguments)
     command = [binary, f"+stim={case.stimulus}", f"+sent={path('sent.stim')}", f"+raw={path('raw.txt')}",
                f"+seed={arguments.seed + sum(map(ord, case.name))}", f"+expect_windows={planned}",
-               *case.plusargs, *arguments.plusargs]
+               *plusargs, *arguments.plusargs]
     if case.binary == "loop":
         command += [f"+windows={path('plan.exp')}", f"+cells_out={path('cells.txt')}"]
     if case.binary in ("top", "standin"):
@@ -387,7 +407,7 @@ def main():
             return 1
         arguments.timeout = None
         cases.append(Case("long", os.path.abspath(arguments.long_stimulus),
-                          plusargs=["+timeout_us=400000", "+long", "+ready_timeout_us=12000"]))
+                          plusargs=["+timeout_us=400000", "+ready_timeout_us=12000"], rate_rule=True))
     if arguments.names:
         cases = [case for case in cases if case.name in arguments.names]
     if not cases:
