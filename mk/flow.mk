@@ -13,6 +13,8 @@ SEEDS ?= 1 2 3 4
 # records); router2 resolves it and runs on several threads.
 ROUTER ?= router2
 ROUTER_THREADS ?= 4
+PLACER ?= static
+PLACER_OPTIONS ?=
 
 .PHONY: lint synth pack pnr pnr-seeds bitstream
 
@@ -54,7 +56,7 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 $(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
 	PLACEMENT_DUMP=$(dir $@)placement.json nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
-	  --placer static --router $(ROUTER) --threads $(ROUTER_THREADS) --seed $(SEED) \
+	  --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --threads $(ROUTER_THREADS) --seed $(SEED) \
 	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route scripts/flow/dump_placement.py \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
 	  --textcfg $@ --log $(dir $@)nextpnr.log

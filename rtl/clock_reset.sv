@@ -14,7 +14,9 @@ module clock_reset (
 
   output logic       rst_rx,
   output logic       rst_core,
-  output logic       rst_sram,
+  output logic       rst_sram,       // SRAM T controller
+  output logic       rst_sram_b,     // SRAM B controller
+  output logic       sram_pin_reset, // asynchronous, SRAM pin registers
   output logic       rst_tx,
   output logic       rst_reg,
   output logic [2:0] pll_lock        // core, sram, egress; asynchronous levels
@@ -141,9 +143,18 @@ module clock_reset (
   assign tx_request   = core_request || soft_reset[3] || !tx_clocks_ready;
 
   // SYNCHRONIZERS
+  // clk_sram has a synchronizer per SRAM controller, so that each sits next
+  // to its own controller; SRAM B's pins lie on three edges. The SRAM pin
+  // registers take the request itself, which sets them at once and is not
+  // timed against clk_sram. Their controller leaves reset three cycles after
+  // the request falls, so the pin registers already hold their reset values
+  // when the request releases them.
+  assign sram_pin_reset = core_request;
+
   reset_sync reg_reset  (.clk(clk_reg),  .arst(!reset_n || any_unlocked), .rst(rst_reg));
   reset_sync core_reset (.clk(clk_core), .arst(core_request),             .rst(rst_core));
   reset_sync sram_reset (.clk(clk_sram), .arst(core_request),             .rst(rst_sram));
+  reset_sync sram_b_reset (.clk(clk_sram), .arst(core_request),           .rst(rst_sram_b));
   reset_sync tx_reset   (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx));
   reset_sync rx_reset   (.clk(clk_rx),   .arst(rx_request),               .rst(rst_rx));
 

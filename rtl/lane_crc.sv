@@ -19,8 +19,8 @@ module lane_crc (
   function automatic logic [31:0] step_bits(input logic [31:0] state, input logic [127:0] data);
     logic [31:0] s;
     s = state;
-    for (int t = 0; t < 16; t++) begin
-      s[7:0] = s[7:0] ^ data[127 - 8*t -: 8];
+    for (int k = 0; k < 16; k++) begin
+      s[7:0] = s[7:0] ^ data[127 - 8*k -: 8];
       for (int b = 0; b < 8; b++)
         s = s[0] ? (s >> 1) ^ POLY : (s >> 1);
     end

@@ -164,7 +164,10 @@ module link_tx #(
   );
 
   // READ SIDE, clk_tx
-  logic [PTR_W-1:0] wr_gray_seen, wr_tx, rd_ptr, rd_next, done_ptr, available;
+  logic [PTR_W-1:0] wr_gray_seen, wr_tx, rd_ptr, rd_next, done_ptr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PTR_W-1:0] available;         // low bits unused when START_ENTRIES is 2
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             fetch, fetched, fetched2;
 
   cdc_sync #(.WIDTH(PTR_W)) wr_sync (.clk(clk_tx), .d(wr_gray), .q(wr_gray_seen));
@@ -279,6 +282,11 @@ module link_tx #(
   // A window starts once START_ENTRIES of it are in the FIFO, since the
   // FIFO fills at least twice as fast as the link drains it. Every window
   // has at least two entries (21 bytes), so none waits for more than it has.
+  // The count is tested by its high bits, which holds for 1 and 2 only.
+  if (START_ENTRIES < 1 || START_ENTRIES > 2) begin : g_start_check
+    $error("link_tx supports START_ENTRIES of 1 or 2 only");
+  end
+
   logic changed, settled;
 
   assign changed = pop || (fetched2 && !head_valid);
@@ -289,7 +297,8 @@ module link_tx #(
       start_ok <= 1'b0;
     end else begin
       settled  <= head_valid && !changed;
-      start_ok <= settled && !changed && !in_window && available >= PTR_W'(START_ENTRIES);
+      start_ok <= settled && !changed && !in_window
+                  && available[PTR_W-1:$clog2(START_ENTRIES)] != '0;
     end
   end
 

@@ -55,7 +55,7 @@ module normalizer_top #(
 
   // CLOCKS AND RESETS
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
-  logic       rst_rx, rst_core_sync, rst_sram, rst_tx, rst_reg;
+  logic       rst_rx, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
   logic [2:0] pll_lock;
   logic [3:0] soft_reset;
   logic       rx_hold;
@@ -63,7 +63,7 @@ module normalizer_top #(
   clock_reset clocks (
     .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset,
     .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
-    .rst_rx, .rst_core(rst_core_sync), .rst_sram, .rst_tx, .rst_reg, .pll_lock
+    .rst_rx, .rst_core(rst_core_sync), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx, .rst_reg, .pll_lock
   );
 
   // CORE RESET DISTRIBUTION
@@ -206,7 +206,7 @@ module normalizer_top #(
   );
 
   sram_ctrl #(.CLEAR(1'b1), .CLEAR_WORDS_LOG2(CLEAR_WORDS_LOG2)) sram_t (
-    .clk_core, .rst_core, .clk_sram, .rst_sram,
+    .clk_core, .rst_core, .clk_sram, .rst_sram, .rst_pins(sram_pin_reset),
     .cmd(t_cmd), .cmd_valid(t_cmd_valid), .cmd_ready(t_cmd_ready),
     .wdata(t_wdata), .wdata_valid(t_wdata_valid), .wdata_ready(t_wdata_ready),
     .rdata(t_rdata), .rdata_valid(t_rdata_valid), .clear_done,
@@ -217,7 +217,7 @@ module normalizer_top #(
   // SRAM B is never cleared, so its clear_done only follows its reset.
   /* verilator lint_off PINCONNECTEMPTY */
   sram_ctrl #(.CLEAR(1'b0)) sram_b (
-    .clk_core, .rst_core, .clk_sram, .rst_sram,
+    .clk_core, .rst_core, .clk_sram, .rst_sram(rst_sram_b), .rst_pins(sram_pin_reset),
     .cmd(b_cmd), .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready),
     .wdata(b_wdata), .wdata_valid(b_wdata_valid), .wdata_ready(b_wdata_ready),
     .rdata(b_rdata), .rdata_valid(b_rdata_valid), .clear_done(),

@@ -31,20 +31,32 @@ module page_pool
   end
 
   // WRITE PIPELINE
-  // One register stage, so the write bus is not timed from the parser. Each
-  // group of eight RAM pairs has its own copy, kept apart, because a single
+  // Two register stages, so the write bus is not timed from the parser and
+  // each stage crosses at most half the die. Each group of eight RAM pairs
+  // has its own copy of the second stage, kept apart, because a single
   // register fanned out to all 64 RAMs across the die and its bits were
   // among the most congested nets when the whole image was first routed.
+  // The descriptor of a cell reaches clk_core through a clock-crossing FIFO
+  // after its last word has been written, so the extra cycle is not seen.
+  logic                         write_a;
+  logic [13:0]                  word_a;
+  logic [71:0]                  data_a;
   logic [POOL_GROUPS-1:0]       write_q;
   logic [POOL_GROUPS-1:0][13:0] word_q;
   logic [POOL_GROUPS-1:0][71:0] data_q;
 
+  always_ff @(posedge clk_rx) begin
+    write_a <= wr_en;
+    word_a  <= wr_word;
+    data_a  <= wr_data;
+  end
+
   for (genvar g = 0; g < POOL_GROUPS; g++) begin : g_write
     (* keep *)
     always_ff @(posedge clk_rx) begin
-      write_q[g] <= wr_en;
-      word_q[g]  <= wr_word;
-      data_q[g]  <= wr_data;
+      write_q[g] <= write_a;
+      word_q[g]  <= word_a;
+      data_q[g]  <= data_a;
     end
   end
 

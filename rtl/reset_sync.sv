@@ -13,6 +13,9 @@ module reset_sync #(
   (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
   /* verilator lint_on PROCASSINIT */
 
+  // Kept, so that synchronizers of one clock from one request stay apart
+  // and each can sit next to the logic it resets.
+  (* keep *)
   always_ff @(posedge clk or posedge arst) begin
     if (arst)
       chain <= '1;

@@ -13,9 +13,8 @@ module sram_ctrl
   input  logic                   clk_core,
   input  logic                   rst_core,
   input  logic                   clk_sram,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic                   rst_sram,       // also sets the pin registers without a clock
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic                   rst_sram,
+  input  logic                   rst_pins,       // sets the pin registers without a clock
 
   // ENGINE SIDE, clk_core
   input  sram_cmd_t              cmd,
@@ -247,7 +246,7 @@ module sram_ctrl
     .PARITY_TAPS(PARITY_TAPS)
   ) phy (
     .clk_sram    (clk_sram),
-    .rst_sram    (rst_sram),
+    .rst_pins    (rst_pins),
     .access      (pin_access),
     .write       (pin_write),
     .addr        (pin_addr),

@@ -4,9 +4,7 @@ module sram_phy #(
   parameter int PARITY_TAPS = 106    // input delay of DQ[35:32]
 ) (
   input  logic        clk_sram,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic        rst_sram,      // sets the pin registers without a clock
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic        rst_pins,      // sets the pin registers without a clock
 
   // CONTROLLER SIDE, clk_sram
   input  logic        access,        // select the SRAM in the next cycle
@@ -44,8 +42,8 @@ module sram_phy #(
   (* syn_useioff *) logic [20:0] addr_q;
 
   (* keep *)
-  always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) begin
+  always_ff @(posedge clk_sram or posedge rst_pins) begin
+    if (rst_pins) begin
       ce_n_q <= 1'b1;
       we_n_q <= 1'b1;
     end else begin
@@ -79,8 +77,8 @@ module sram_phy #(
     (* syn_useioff *) logic sample;
 
     (* keep *)
-    always_ff @(posedge clk_sram or posedge rst_sram) begin
-      if (rst_sram) begin
+    always_ff @(posedge clk_sram or posedge rst_pins) begin
+      if (rst_pins) begin
         hold_n <= 1'b1;
         drive  <= 1'b0;
       end else begin
@@ -89,13 +87,10 @@ module sram_phy #(
       end
     end
 
+    // The capture register needs no reset.
     (* keep *)
-    always_ff @(negedge clk_sram or posedge rst_sram) begin
-      if (rst_sram)
-        sample <= 1'b0;
-      else
-        sample <= delayed[i];
-    end
+    always_ff @(negedge clk_sram)
+      sample <= delayed[i];
 
     BB pad (
       .I(drive),

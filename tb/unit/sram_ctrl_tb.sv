@@ -34,7 +34,7 @@ module sram_ctrl_tb;
   wire  [35:0] pin_dq;
 
   sram_ctrl #(.CLEAR(1'b1)) dut (
-    .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram),
+    .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram), .rst_pins(rst_sram),
     .cmd(cmd), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .wdata(wdata), .wdata_valid(wdata_valid), .wdata_ready(wdata_ready),
     .rdata(rdata), .rdata_valid(rdata_valid), .clear_done(clear_done),
