@@ -122,6 +122,19 @@ domain, and neither touches ``clk_reg``. ``rst_rx`` stays asserted while the
 forwarded clock is stopped and is released on its third edge once the clock
 and ``rx_hold`` allow.
 
+Three resets are distributed differently, because their loads lie far
+apart on the die.
+
+* ``rst_core`` reaches about 2,700 registers in every unit. It leaves its
+  synchronizer through a DCCA onto a global line.
+* ``clk_sram`` has two synchronizers from the same request, one next to each
+  SRAM controller, so both controllers leave reset in the same cycle.
+  Synthesis keeps every synchronizer apart.
+* The SRAM pin registers are set by the request itself, which sets them at
+  once and is not timed against ``clk_sram``. Their controllers leave reset
+  three cycles after the request falls, so the pin registers already hold
+  their reset values (SRAM deselected, DQ released) when they are released.
+
 The register side keeps its own reset in the other domains where it owns
 state there. The clk_core side of the event log, of the latency crossing and
 of the interrupt pulses, and the source side of the statistics in
