@@ -87,10 +87,15 @@ module sram_phy #(
       end
     end
 
-    // The capture register needs no reset.
+    // The capture register shares its I/O cell's reset with the drive
+    // registers, because the cell has one reset input.
     (* keep *)
-    always_ff @(negedge clk_sram)
-      sample <= delayed[i];
+    always_ff @(negedge clk_sram or posedge rst_pins) begin
+      if (rst_pins)
+        sample <= 1'b0;
+      else
+        sample <= delayed[i];
+    end
 
     BB pad (
       .I(drive),

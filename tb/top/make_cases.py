@@ -325,6 +325,7 @@ def main():
     parser.add_argument("--channels", type=int, default=16)
     parser.add_argument("--sizes", metavar="SMALL,LARGE", help="the two window payloads of a bimodal stream")
     parser.add_argument("--flows", type=int, help="draw from this many random flows instead of all")
+    parser.add_argument("--seed", type=int, default=41, help="random seed of the full-length stream")
     arguments = parser.parse_args()
 
     if arguments.long:
@@ -344,7 +345,7 @@ def main():
             parser.error(f"--channels must be 1 to {CHANNELS}")
         if arguments.flows is not None and not 1 <= arguments.flows <= FLOWS:
             parser.error(f"--flows must be 1 to {FLOWS}")
-        long_stream(arguments.long, arguments.windows, arguments.payload, 41, arguments.channels,
+        long_stream(arguments.long, arguments.windows, arguments.payload, arguments.seed, arguments.channels,
                     arguments.kind, sizes, arguments.flows)
         return 0
 
