@@ -57,6 +57,7 @@ $(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_L
 	@mkdir -p $(dir $@)
 	PLACEMENT_DUMP=$(dir $@)placement.json nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
 	  --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --threads $(ROUTER_THREADS) --seed $(SEED) \
+	  $(if $(filter router2,$(ROUTER)),--router2-heatmap $(dir $@)heat) \
 	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route scripts/flow/dump_placement.py \
 	  --report $(dir $@)report.json --write $(dir $@)routed.json \
 	  --textcfg $@ --log $(dir $@)nextpnr.log

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with gray-coded pointers in LUT RAM.
 module cdc_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter int SPARE      = 0        // entries a writer may still send after wr_ready falls
 ) (
   input  logic             wr_clk,
   // Each reset also sets its side's request flop asynchronously.
@@ -95,8 +96,36 @@ module cdc_fifo #(
   // keep the full and empty compares down to registers and one multiplexer.
 
   // WRITE SIDE
-  assign wr_ready = !full && !wr_closed && !wr_rst;
-  assign write    = wr_valid && wr_ready;
+  // With SPARE set, wr_ready falls while fewer than SPARE + 1 entries are
+  // free, and a write is still taken until the FIFO is full. A writer whose
+  // ready reaches it through registers sends at most SPARE entries after
+  // ready falls.
+  logic low;
+
+  assign wr_ready = !low && !wr_closed && !wr_rst;
+  assign write    = wr_valid && !full && !wr_closed && !wr_rst;
+
+  if (SPARE == 0) begin : g_no_spare
+    assign low = full;
+  end else begin : g_spare
+    logic [PW-1:0] used_next;
+
+    assign used_next = wr_binary + PW'(write) - rd_seen;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_closed)
+        low <= 1'b0;
+      else
+        low <= used_next >= PW'(DEPTH - SPARE);
+    end
+
+`ifndef SYNTHESIS
+    // CHECKS
+    always @(posedge wr_clk)
+      if (wr_valid && full && !wr_closed && !wr_rst)
+        $fatal(1, "cdc_fifo: write to a full FIFO, more than SPARE entries sent after ready fell");
+`endif
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_closed) begin

@@ -6,6 +6,7 @@ module sram_ctrl
   parameter int CLEAR_WORDS_LOG2 = 20, // words cleared, shortened only in simulation
   parameter int READ_LATENCY = 4,      // address at the pins to retimed read data, clk_sram cycles
   parameter int PIN_STAGES   = 2,      // registers between the issue stage and the pin registers
+  parameter int CORE_STAGES  = 2,      // clk_core registers each way between the engine and the FIFOs
   parameter int RETURN_STAGES = 2,     // registers between the retimed read data and the controller
   parameter int DATA_TAPS    = 106,    // capture delay of DQ[31:0], DELAYF taps
   parameter int PARITY_TAPS  = 106     // capture delay of DQ[35:32]
@@ -50,13 +51,92 @@ module sram_ctrl
   /* verilator lint_on UNUSEDSIGNAL */
   logic        clear_done_s;
 
-  cdc_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(4)) cmd_fifo (
-    .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(cmd), .wr_valid(cmd_valid), .wr_ready(cmd_ready),
+  // ENGINE SIDE STAGES
+  // The engine sits with the lanes and SRAM B's controller by its pins, so
+  // commands, write data and read data pass CORE_STAGES registers each way
+  // in clk_core, and the engine's ready comes through as many registers.
+  // A write FIFO reports no room while fewer than SPARE + 1 entries are
+  // free. After room runs out, at most 2 CORE_STAGES + 1 entries still
+  // arrive: those in the stages, those the engine sends while the ready
+  // registers catch up, and one for the FIFO's own register.
+  localparam int SPARE = 2 * CORE_STAGES + 1;
+
+  sram_cmd_t   cmd_f;
+  logic        cmd_f_valid, cmd_f_room;
+  logic [71:0] wdata_f;
+  logic        wdata_f_valid, wdata_f_room;
+  logic [71:0] rdata_f;
+  logic        rdata_f_valid;
+
+  if (CORE_STAGES == 0) begin : g_no_core_stages
+    assign cmd_f         = cmd;
+    assign cmd_f_valid   = cmd_valid;
+    assign cmd_ready     = cmd_f_room;
+    assign wdata_f       = wdata;
+    assign wdata_f_valid = wdata_valid;
+    assign wdata_ready   = wdata_f_room;
+    assign rdata         = rdata_f;
+    assign rdata_valid   = rdata_f_valid;
+  end else begin : g_core_stages
+    sram_cmd_t   cmd_q       [CORE_STAGES];
+    logic [71:0] wdata_q     [CORE_STAGES];
+    logic [71:0] rdata_q     [CORE_STAGES];
+    logic        cmd_valid_q [CORE_STAGES];
+    logic        wdata_valid_q [CORE_STAGES];
+    logic        rdata_valid_q [CORE_STAGES];
+    logic        cmd_room_q  [CORE_STAGES];
+    logic        wdata_room_q [CORE_STAGES];
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        for (int s = 0; s < CORE_STAGES; s++) begin
+          cmd_valid_q[s]   <= 1'b0;
+          wdata_valid_q[s] <= 1'b0;
+          rdata_valid_q[s] <= 1'b0;
+          cmd_room_q[s]    <= 1'b0;
+          wdata_room_q[s]  <= 1'b0;
+        end
+      end else begin
+        cmd_valid_q[0]   <= cmd_valid && cmd_ready;
+        wdata_valid_q[0] <= wdata_valid && wdata_ready;
+        rdata_valid_q[0] <= rdata_f_valid;
+        cmd_room_q[0]    <= cmd_f_room;
+        wdata_room_q[0]  <= wdata_f_room;
+        for (int s = 1; s < CORE_STAGES; s++) begin
+          cmd_valid_q[s]   <= cmd_valid_q[s-1];
+          wdata_valid_q[s] <= wdata_valid_q[s-1];
+          rdata_valid_q[s] <= rdata_valid_q[s-1];
+          cmd_room_q[s]    <= cmd_room_q[s-1];
+          wdata_room_q[s]  <= wdata_room_q[s-1];
+        end
+      end
+      cmd_q[0]   <= cmd;
+      wdata_q[0] <= wdata;
+      rdata_q[0] <= rdata_f;
+      for (int s = 1; s < CORE_STAGES; s++) begin
+        cmd_q[s]   <= cmd_q[s-1];
+        wdata_q[s] <= wdata_q[s-1];
+        rdata_q[s] <= rdata_q[s-1];
+      end
+    end
+
+    assign cmd_f         = cmd_q[CORE_STAGES-1];
+    assign cmd_f_valid   = cmd_valid_q[CORE_STAGES-1];
+    assign cmd_ready     = cmd_room_q[CORE_STAGES-1];
+    assign wdata_f       = wdata_q[CORE_STAGES-1];
+    assign wdata_f_valid = wdata_valid_q[CORE_STAGES-1];
+    assign wdata_ready   = wdata_room_q[CORE_STAGES-1];
+    assign rdata         = rdata_q[CORE_STAGES-1];
+    assign rdata_valid   = rdata_valid_q[CORE_STAGES-1];
+  end
+
+  cdc_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(4), .SPARE(CORE_STAGES == 0 ? 0 : SPARE)) cmd_fifo (
+    .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(cmd_f), .wr_valid(cmd_f_valid), .wr_ready(cmd_f_room),
     .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_data(cmd_s), .rd_valid(cmd_s_valid), .rd_ready(cmd_s_ready)
   );
 
-  cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) wdata_fifo (
-    .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(wdata), .wr_valid(wdata_valid), .wr_ready(wdata_ready),
+  cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4), .SPARE(CORE_STAGES == 0 ? 0 : SPARE)) wdata_fifo (
+    .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(wdata_f), .wr_valid(wdata_f_valid), .wr_ready(wdata_f_room),
     .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_data(wdata_s), .rd_valid(wdata_s_valid), .rd_ready(wdata_s_ready)
   );
 
@@ -64,7 +144,7 @@ module sram_ctrl
   // most one every two clk_sram cycles, so this FIFO never fills.
   cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) rdata_fifo (
     .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_data(rdata_s), .wr_valid(rdata_s_valid), .wr_ready(rdata_s_ready),
-    .rd_clk(clk_core), .rd_rst(rst_core), .rd_data(rdata), .rd_valid(rdata_valid), .rd_ready(1'b1)
+    .rd_clk(clk_core), .rd_rst(rst_core), .rd_data(rdata_f), .rd_valid(rdata_f_valid), .rd_ready(1'b1)
   );
 
   cdc_sync clear_done_sync (.clk(clk_core), .d(clear_done_s), .q(clear_done));

@@ -40,12 +40,17 @@ Other targets, run outside CI:
 
 | Target | What it does |
 | --- | --- |
-| `make model-lane` | Murphi model of one lane, cycle by cycle, and its six broken variants (rumur) |
+| `make model-lane` | Murphi model of one lane, cycle by cycle, and its eight broken variants (rumur) |
 | `make creditloop` | credit-loop model, full results table |
 | `make synth`, `make pack` | synthesis and packing of the whole image |
-| `make pnr`, `make pnr-seeds` | full place and route, one seed or several side by side, with a placement picture per seed |
-| `make tb-long` | full-length pin-level run |
+| `make pnr`, `make pnr-seeds` | full place and route (static placer, router2 with congestion heatmaps by default; `PLACER`, `PLACER_OPTIONS`, `ROUTER` and `FLOORPLAN` change them), one seed or several side by side, with a placement picture per seed |
+| `make tb-long` | full-length pin-level run, 100,000 windows of 512 bytes |
+| `make tb-long-short44`, `tb-long-2016`, `tb-long-bimodal`, `tb-long-rr32` | the full-length runs of the design review table |
 | `make lane-ooc`, `make ingress-timing`, `make egress-timing`, `make top-ooc` | each unit timed alone, a third above its clock |
+
+`scripts/flow/far_paths.py` lists, for one clock, the register pairs that a
+placement puts far apart, with the LUT levels between them. nextpnr writes
+no path report before routing has finished.
 
 `rumur` comes from Debian (`apt-get install rumur`). The Murphi models
 compile their C with `-O2 -mcx16`.
