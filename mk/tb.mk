@@ -13,7 +13,7 @@ TB_JOBS ?= 14
 
 # Static variables in procedural blocks are an error here, because a
 # declaration with an initializer would then run only once.
-TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style \
+TB_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style \
   -Wwarn-IMPLICITSTATIC -Werror-IMPLICITSTATIC -j $(TB_JOBS)
 
 # The CI cases shorten the SRAM T clear after reset, which otherwise takes

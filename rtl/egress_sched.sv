@@ -258,7 +258,7 @@ module egress_sched
     always @(posedge clk_core)
       if (!rst_core)
         assert (!(fifo_write[k] && !fifo_ready[k]))
-          else $error("egress_sched: link %0d FIFO written while full", k);
+          else $fatal(1, "egress_sched: link %0d FIFO written while full", k);
 `endif
   end
 
