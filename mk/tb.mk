@@ -23,7 +23,7 @@ TB_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O3 -Wno
 TB_CLEAR_VALUE ?= 12
 TB_SHORT_PARAMETERS ?= -GCLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)
 
-.PHONY: tb-build tb-selftest tb-ingress tb-egress tb-partial tb-short tb-long
+.PHONY: tb-build tb-selftest tb-ingress tb-egress tb-partial tb-short tb-long tb-long-parts
 
 # BUILDS
 $(TB_BUILD)/loop/tb_loop: $(TB_LOOP_FILES)
@@ -103,15 +103,36 @@ tb-short: $(TB_BUILD)/loop/tb_loop $(TB_BUILD)/standin/tb_top $(TB_BUILD)/short/
 TB_LONG_WINDOWS ?= 100000
 TB_LONG_PAYLOAD ?= 512
 
-TB_LONG_STREAM = $(TB_BUILD)/long/stream_$(TB_LONG_WINDOWS)_$(TB_LONG_PAYLOAD).stim
+# A run can be split into parts with seeds of their own, which run side by
+# side, for example four parts of 25,000 windows with TB_LONG_SEED 101 to
+# 104. The default stream is the one-piece run of seed 41.
+TB_LONG_SEED ?= 41
+TB_LONG_NAME = $(TB_LONG_WINDOWS)_$(TB_LONG_PAYLOAD)$(if $(filter-out 41,$(TB_LONG_SEED)),_seed$(TB_LONG_SEED))
+
+TB_LONG_STREAM = $(TB_BUILD)/long/stream_$(TB_LONG_NAME).stim
 
 $(TB_LONG_STREAM): $(TB_DIR)/make_cases.py
 	@mkdir -p $(TB_BUILD)/long
-	$(TB_PYTHON) $(TB_DIR)/make_cases.py --long $@ --windows $(TB_LONG_WINDOWS) --payload $(TB_LONG_PAYLOAD)
+	$(TB_PYTHON) $(TB_DIR)/make_cases.py --long $@ --windows $(TB_LONG_WINDOWS) --payload $(TB_LONG_PAYLOAD) \
+	  --seed $(TB_LONG_SEED)
 
 tb-long: $(TB_BUILD)/long/tb_top $(TB_LONG_STREAM)
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_BUILD)/long/tb_top \
-	  --long-stimulus $(TB_LONG_STREAM) --build $(TB_BUILD)/long/run_$(TB_LONG_WINDOWS)_$(TB_LONG_PAYLOAD)
+	  --long-stimulus $(TB_LONG_STREAM) --build $(TB_BUILD)/long/run_$(TB_LONG_NAME)
+
+# The 100,000 windows as four parts of 25,000 side by side, each with its own
+# start-up and SRAM clear
+TB_LONG_PARTS ?= 101 102 103 104
+
+tb-long-parts: $(TB_BUILD)/long/tb_top
+	for seed in $(TB_LONG_PARTS); do \
+	  $(MAKE) --no-print-directory tb-long TB_LONG_WINDOWS=25000 TB_LONG_SEED=$$seed \
+	    > $(TB_BUILD)/long/part_$$seed.out 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(TB_LONG_PARTS); do \
+	  grep -E 'tb: (full length|latency)' $(TB_BUILD)/long/part_$$seed.out | sed "s/^ */part $$seed: /"; \
+	  grep -q '^1 passed, 0 failed$$' $(TB_BUILD)/long/part_$$seed.out || { echo "part $$seed failed"; failed=1; }; \
+	done; exit $$failed
 
 # FULL LENGTH KINDS
 # Each run covers 50 ms of traffic at the offered rate (one cell per 64 ns) or
