@@ -114,8 +114,10 @@ A row says "not yet covered" until its test or run exists and passes.
        each bank, and a capture phase and budget per DQ group.
      - pin plan check (``make pins-check``) and nextpnr legality run
        (``make pins-legal``); SRAM timing budget in the specification, which
-       leaves the write-to-read turnaround open. Routed clk_sram timing: not
-       yet covered (after placement clk_sram reached about 54 MHz).
+       leaves the write-to-read turnaround open. Each SRAM controller has
+       two register stages to its pins and two back, and a reset
+       synchronizer of its own. Routed clk_sram timing: not yet covered
+       (after placement clk_sram reached 62 to 64 MHz at commit 21457be).
    * - 11
      - Slots allocated in order put every cell of a channel on the same seven
        pairs, so a lane gets 14 B per cycle, not 16.

@@ -723,6 +723,12 @@ is a budget that the implementation must show.
 A prefetch normally hides the context fetch behind the previous window, so the
 400 ns is paid in full only by a window that reaches an idle lane.
 
+The register stages that carry the SRAM controllers across the die add 4
+clk_core cycles (44 ns) and 8 clk_sram cycles (60 ns) to every fetch, which
+still fits the 400 ns step but has not been measured. A 300-window
+pin-level run of 44-byte packets reached 10.68 us, so the second row of the
+bound above is not met by the implementation (design review table, row 3).
+
 Pool read rate
 ~~~~~~~~~~~~~~
 
