@@ -65,42 +65,47 @@ Figures name the commit and run that made them.
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; worst latency 6.08 us (44-byte packets), 7.55 us on one link | run record "Credit-loop model run, E = 80 units", commit ce74088 |
-| Lane protocol | lane cycle model: 454,370 states, no error or deadlock, six broken variants caught; message model: 13.5 M and 23.9 M states, no error or deadlock, liveness proved on the control run, ten broken variants caught | `make model`, commits c1f4bc7 and fca881a |
-| Pin-level testbench against the reference model | 21 short cases pass (random flows, 64 channels, split packets, f, g, f, errors, every domain reset, ingress and link loss) | `make tb-short` in a clean CI run, commit 8c09659 |
-| Each unit alone at a clock a third faster | ingress core 132 MHz, receiver 180 MHz, pool 136 and 200 MHz, lane 121 MHz, engine 136 MHz, SRAM controller 229 MHz, scheduler 121 MHz, registers 87 MHz (targets 120, 167, 178, 200, 67) | unit `*-ooc` and `*-timing` targets, commits 298dec0 to 8c09659 |
+| Lane protocol | lane cycle model on the lane's own tables: 3,477,727 states (data) and 222,789 states (control, drain proved), no error or deadlock, all 11 covers, eight broken variants caught; message model: 13.5 M and 23.9 M states, no error or deadlock, liveness proved on the control run, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
+| Pin-level testbench against the reference model | 21 short cases pass (random flows, 64 channels, split packets, f, g, f, errors, every domain reset, ingress and link loss) | `make tb-short`, commit 21457be |
+| Full-length run, first 2,000 windows | 2,000 windows of 512 bytes byte-exact against the model, 6.377 Gb/s of payload achieved against 6.400 Gb/s offered (7 Gb/s of cell payload, ingress busy 100 %), latency from closing cell to first header bit at most 3.89 us | `make tb-long TB_LONG_WINDOWS=2000`, commit 8faf7b5 |
+| LONG_ROW
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| Full-size place and route | routing did not finish; after placement clk_core about 50 MHz, clk_sram about 54 MHz, clk_rx 87 to 119 MHz against 90, 133.33 and 125 | run record "First full-size place and route", commit 68e1801 |
-| LUT budget | 56,291 TRELLIS_COMB against 49,200; lanes 27,441 LUTs against 24,000 | same run |
-| Link transmitter alone | 189.2 MHz on clk_tx against 200 MHz (a third above 150) | DP16KD read without its output register, `make egress-timing` |
+| Full-size place and route | routing has not converged in any run; after placement clk_core 65.9 and 71.4 MHz, clk_sram 62.1 and 63.8 MHz, clk_rx 104.3 and 108.5 MHz against 90, 133.33 and 125; clk_tx 172.0 and 164.9 MHz and clk_reg 91.4 and 88.4 MHz pass | run record "Full-size routing: congestion and long paths", run K, commit 21457be |
+| LUT budget | 51,497 TRELLIS_COMB against 49,200 | same run |
+| Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing`, working tree of commit b65639f |
+| Full-length run of 100,000 windows | LONG_FULL | LONG_REASON |
+| Design review rows 3, 4 and 11 | 300-window runs: the 44-byte stream reached 10.68 us from closing cell to first header bit (limit 10 us); the 112 and 2,016-byte mix reached 6.42 Gb/s over its middle 80 % against 7.00 | design review table, commit 8981a4c |
 | SRAM write then read | up to 2.25 ns of two drivers on DQ | specification, SRAM timing budget |
-| Full-length Verilator run at 7 Gb/s, coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items, the image does not route yet |
+| Coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items, the image does not route yet |
 
 ### Known issues
 
-- The lane's protocol logic was written from the message model before both
-  Murphi models had passed, against the order the specification sets. Its
-  pipeline differs from the lane cycle model in one place: a window whose
-  predecessor's write-back was already taken by the engine fetches again and
-  is answered from the pending-write table, where the model copies the
-  write-back register's context. The message model covers that path; the
-  cycle model has not been rerun on the RTL's exact tables.
+- Routing stalls with about 2,500 to 9,000 overused wires in the middle of
+  the die, where the lanes' pool readers (bank selects) and the pool's data
+  rotation meet. The run record lists the congested nets and what each run
+  changed.
+- SRAM B's address pins lie at the top left and the bottom right. The
+  static placer put the two pin stages of some address bits at opposite
+  corners (160 tiles between them), so the pin stages alone do not bring
+  clk_sram to 133.33 MHz.
+- The 44-byte stream misses the 10 us limit and the bimodal mix falls short
+  of 7 Gb/s in 300-window runs. The register stages added for timing make
+  each fetch about 8 clk_sram and 4 clk_core cycles longer, which the
+  latency bound in the specification does not count yet.
 - A lane starts its next window only after the previous one has written its
-  new tail, about eight idle cycles between windows. Short windows need the
-  lane's throughput, and this has not been measured at full rate.
+  new tail, about eight idle cycles between windows.
 - With four busy lanes the ingress slot walker gives each lane one slot every
   four cycles, at worst every eight, because the chain RAM has one read port.
 - The link underrun pulses (stat_tx bits 0x17 and 0x18) have no register.
-  Register 0x0116 (largest latency) has no producer.
-- A link that leaves service moves its done pointer by many entries at once,
-  so the Gray-coded crossing of that pointer can be sampled mid-change in
-  hardware. Simulation cannot show this.
-- The egress scheduler and link transmitter were not timed alone again after
-  the discard and underrun pulses were added (commit 34ab6a9).
+  Register 0x0116 (largest latency) has no producer, so it reads 0.
+- The unit testbench builds run without `--assert`, so the `assert` checks
+  inside the RTL are live only in the pin-level builds.
 - The pin-level cases shorten the SRAM T clear to 4,096 words, so the reset
   cases use flows 0 to 511 only.
-- Region constraints stalled the static placer's legaliser, so the floorplan
-  is applied only with `make pnr FLOORPLAN=scripts/flow/floorplan.py`.
+- Region constraints stalled the static placer's legaliser, and the heap
+  placer found no legal place for a carry chain with the regions of
+  `scripts/flow/floorplan.py`, so the floorplan is off by default.
