@@ -354,6 +354,12 @@ payload, because below that the credits may throttle the host.
      - 80,000
      - yes
 
+``make tb-long-parts`` runs the 100,000 windows of 512 bytes as four parts
+of 25,000 windows with seeds of their own, side by side, because one part
+takes about an hour and the whole run about five hours at roughly 4.6 us of
+simulated time per second. Each part has its own start-up and SRAM clear,
+and its rate and latency are reported on their own.
+
 The window counts give at least 50 ms of traffic at the offered rate, or
 100,000 windows where that is fewer. The rate runs draw from 1,024 flows, so
 nearly every window carries a 64-byte tail as in the egress budget. A smaller
