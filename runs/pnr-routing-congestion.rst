@@ -49,7 +49,8 @@ Runs
    * - L
      - commit 21457be (placement of run K, seed 1)
      - static, router1
-     - RUN_L
+     - first pass over all 380,000 arcs took about 40 minutes; the
+       result of its rip-up passes is below
    * - M
      - commit 21457be
      - heap with the region floorplan of ``scripts/flow/floorplan.py``,
@@ -59,7 +60,7 @@ Runs
    * - N, seeds 1 and 2
      - commit 3916061 (word selects of the pool readers kept four times)
      - static, router2 with heatmaps
-     - RUN_N
+     - placed; routing result below
 
 Two further runs of commits 32a90a2 and a6e637a with ``--no-route --debug``
 were made to get a path report after placement. nextpnr printed none, so
