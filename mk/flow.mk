@@ -9,9 +9,10 @@ SEED ?= 1
 # run records), so the floorplan is applied only when asked for.
 FLOORPLAN ?=
 SEEDS ?= 1 2 3 4
-# router1 stalled on this netlist with congestion left (see the run
-# records); router2 resolves it and runs on several threads.
-ROUTER ?= router2
+# router2 stalled with congestion left on every run of this image, and
+# router1 finished routing in about an hour (run record "Full-size routing:
+# congestion and long paths"). ROUTER_THREADS is used by router2 only.
+ROUTER ?= router1
 ROUTER_THREADS ?= 4
 PLACER ?= static
 PLACER_OPTIONS ?=

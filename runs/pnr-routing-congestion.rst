@@ -3,11 +3,12 @@ Full-size routing: congestion and long paths
 
 This records the second series of whole-image runs through nextpnr-ecp5
 (``--85k --package CABGA554 --speed 8``, every clock constrained, no
-allow-fail or allow-unconstrained option). As in the first series, no run
-finished routing, so no clock is shown met and every Fmax below is nextpnr's
-estimate after placement. The runs were used to find out why routing does
-not converge and which paths set the clock estimates, and each fix below
-went into the next run.
+allow-fail or allow-unconstrained option). Router2 stalled on every run.
+Router1 finished routing the image of commit 21457be in 56 minutes (run L),
+the first routed full-size image of the project: clk_rx, clk_tx and clk_reg
+meet their targets, clk_core reaches 85.29 MHz against 90 and clk_sram
+92.88 MHz against 133.33. Figures of the other runs are nextpnr's estimates
+after placement. Each fix below went into the next run.
 
 Runs
 ----
@@ -48,9 +49,10 @@ Runs
        stopped
    * - L
      - commit 21457be (placement of run K, seed 1)
-     - static, router1
-     - first pass over all 380,000 arcs took about 40 minutes; the
-       result of its rip-up passes is below
+     - static, router1, same placement as run K seed 1
+     - routing complete after 3,381 s. clk_core 85.29 MHz (fail), clk_sram
+       92.88 MHz (fail), clk_rx 149.95, clk_tx 167.53 and clk_reg 85.35 MHz
+       (pass). nextpnr printed no hold count.
    * - M
      - commit 21457be
      - heap with the region floorplan of ``scripts/flow/floorplan.py``,
@@ -163,6 +165,33 @@ Clocks after placement
      - 89.3
      - 91.4 / 88.4
 
+Routed paths
+------------
+
+Run L is the only routed run, so its report (``report.json`` and the log's
+critical path sections) is the first with real paths. The worst path of
+each failing clock:
+
+::
+
+   clk_core 11.72 ns (5.08 logic, 6.64 routing), 11 LUT levels:
+     lanes[2].merger.buffer.headers -> buffer.sending -> scheduler.room[0]
+     -> scheduler.grant_valid -> g_link[0].granted -> scheduler.grant_lane
+     -> lanes[2].merger.buffer.grant -> scheduler.last_pending[2] (LSR)
+
+   clk_sram 10.77 ns (1.85 logic, 8.91 routing):
+     sram_b.act_write (102,50) -> 3.67 ns -> sram_b.issue (13,50)
+     -> 3.65 ns -> sram_b.cmd_fifo.read (103,53) -> rd_binary carry chain
+
+The clk_core path lies in one corner of the die (tiles 90 to 99): the
+scheduler's grant is decided, sent to a lane and taken back in one cycle,
+over eleven LUT levels. The scheduler alone reached 119 MHz out of context,
+so in the image it is short by the lanes' own output-buffer logic on both
+ends. The clk_sram path crosses the die twice: SRAM B's issue logic sits by
+the write-data FIFO at the left edge, its command FIFO and command register
+by the engine at the right. The clk_rx path (6.67 ns against 8 ns) runs
+from ``rst_rx`` across the parser, and clk_tx has 1.8 ns of slack.
+
 Cause
 -----
 
@@ -242,6 +271,13 @@ the die and the static placer does not spread a register chain evenly.
 Next
 ----
 
+* clk_core: register the scheduler's grant, so the choice of lane and the
+  lane's grant are decided in different cycles, and time the scheduler
+  again with the lanes' output buffers attached.
+* clk_sram: put SRAM B's command and write-data FIFOs and the issue logic
+  side by side, with a registered FIFO head so the read pointers and the
+  issue decision are local, and leave the distance to the pin stages.
+* Hold: nextpnr-ecp5 printed no hold count, so hold is not shown met.
 * Routing: the pool readers' 8:1 read muxes concentrate about 1,000 select
   loads and 512 bank bits per lane in the middle of the die. The next step
   is to register the bank words before the mux or to split each lane's
@@ -256,5 +292,8 @@ Next
 * The region floorplan needs a larger ingress region before the heap placer
   can legalise it.
 
-What was not run: routing to completion, the hold check, the bitstream and
-the routed clock-crossing delays.
+What was not run: a hold check, the bitstream, a second seed routed with
+router1 and the routed clock-crossing delays against their bounds. Run L
+wrote no routed netlist (no ``--write`` or ``--textcfg`` was given), so its
+result can be repeated with ``make pnr SEED=1``, whose placement matched
+run K seed 1 and run L in every post-placement figure.

@@ -31,11 +31,14 @@ def summarise(folder):
     for name, (fmax, verdict, target) in clocks.items():
         if verdict != "PASS":
             faults.append(f"{folder}: {name} {fmax:.2f} MHz, target {target:.2f} MHz")
-    if hold and hold[-1]:
+    # A run whose log has no hold count has not shown hold met
+    if not hold:
+        faults.append(f"{folder}: no hold report in the log")
+    elif hold[-1]:
         faults.append(f"{folder}: {hold[-1]} hold violations")
     if "ERROR" in text:
         faults.append(f"{folder}: nextpnr reported an error")
-    return (clocks, hold[-1] if hold else 0), faults
+    return (clocks, hold[-1] if hold else None), faults
 
 
 def main(folders):
@@ -47,7 +50,7 @@ def main(folders):
             clocks, hold = result
             for name, (fmax, verdict, target) in sorted(clocks.items()):
                 print(f"  {name:40} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
-            print(f"  hold violations: {hold}")
+            print(f"  hold violations: {'not reported' if hold is None else hold}")
         for fault in faults:
             print(f"  FAIL {fault}")
         failed |= bool(faults)

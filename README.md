@@ -68,26 +68,27 @@ Figures name the commit and run that made them.
 | Lane protocol | lane cycle model on the lane's own tables: 3,477,727 states (data) and 222,789 states (control, drain proved), no error or deadlock, all 11 covers, eight broken variants caught; message model: 13.5 M and 23.9 M states, no error or deadlock, liveness proved on the control run, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
 | Pin-level testbench against the reference model | 21 short cases pass (random flows, 64 channels, split packets, f, g, f, errors, every domain reset, ingress and link loss) | `make tb-short`, commit 21457be |
 | Full-length run, first 2,000 windows | 2,000 windows of 512 bytes byte-exact against the model, 6.377 Gb/s of payload achieved against 6.400 Gb/s offered (7 Gb/s of cell payload, ingress busy 100 %), latency from closing cell to first header bit at most 3.89 us | `make tb-long TB_LONG_WINDOWS=2000`, commit 8faf7b5 |
+| Full-size place and route completes | routed with router1 in 56 minutes; clk_rx 149.95 MHz, clk_tx 167.53 MHz and clk_reg 85.35 MHz meet 125, 150 and 50 | run record "Full-size routing: congestion and long paths", run L, commit 21457be |
 | LONG_ROW
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| Full-size place and route | routing has not converged in any run; after placement clk_core 65.9 and 71.4 MHz, clk_sram 62.1 and 63.8 MHz, clk_rx 104.3 and 108.5 MHz against 90, 133.33 and 125; clk_tx 172.0 and 164.9 MHz and clk_reg 91.4 and 88.4 MHz pass | run record "Full-size routing: congestion and long paths", run K, commit 21457be |
-| LUT budget | 51,497 TRELLIS_COMB against 49,200 | same run |
+| clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
+| LUT budget | 51,497 TRELLIS_COMB against 49,200 | run K |
 | Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing`, working tree of commit b65639f |
 | Full-length run of 100,000 windows | LONG_FULL | LONG_REASON |
 | Design review rows 3, 4 and 11 | 300-window runs: the 44-byte stream reached 10.68 us from closing cell to first header bit (limit 10 us); the 112 and 2,016-byte mix reached 6.42 Gb/s over its middle 80 % against 7.00 | design review table, commit 8981a4c |
 | SRAM write then read | up to 2.25 ns of two drivers on DQ | specification, SRAM timing budget |
-| Coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items, the image does not route yet |
+| Coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items; the routed run wrote no configuration |
 
 ### Known issues
 
-- Routing stalls with about 2,500 to 9,000 overused wires in the middle of
+- Router2 stalls with about 2,500 to 12,000 overused wires in the middle of
   the die, where the lanes' pool readers (bank selects) and the pool's data
-  rotation meet. The run record lists the congested nets and what each run
-  changed.
+  rotation meet; router1 routes the same placement. The run record lists
+  the congested nets and what each run changed.
 - SRAM B's address pins lie at the top left and the bottom right. The
   static placer put the two pin stages of some address bits at opposite
   corners (160 tiles between them), so the pin stages alone do not bring
