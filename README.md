@@ -69,7 +69,7 @@ Figures name the commit and run that made them.
 | Pin-level testbench against the reference model | 21 short cases pass (random flows, 64 channels, split packets, f, g, f, errors, every domain reset, ingress and link loss) | `make tb-short`, commit 21457be |
 | Full-length run, first 2,000 windows | 2,000 windows of 512 bytes byte-exact against the model, 6.377 Gb/s of payload achieved against 6.400 Gb/s offered (7 Gb/s of cell payload, ingress busy 100 %), latency from closing cell to first header bit at most 3.89 us | `make tb-long TB_LONG_WINDOWS=2000`, commit 8faf7b5 |
 | Full-size place and route completes | routed with router1 in 56 minutes; clk_rx 149.95 MHz, clk_tx 167.53 MHz and clk_reg 85.35 MHz meet 125, 150 and 50 | run record "Full-size routing: congestion and long paths", run L, commit 21457be |
-| LONG_ROW
+| Full-length run, 100,000 windows in four parts | 4 x 25,000 windows of 512 bytes, random flows, byte-exact against the model, 6.398 Gb/s achieved against 6.400 Gb/s offered in every part (7 Gb/s of cell payload), latency from closing cell to first header bit at most 5.57 us, mean 1.41 to 1.42 us | run record "Full-length pin-level runs at 512-byte windows", run B, `make tb-long-parts`, commit aaf15a9 |
 
 ### Open
 
@@ -78,7 +78,7 @@ Figures name the commit and run that made them.
 | clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
 | LUT budget | 51,497 TRELLIS_COMB against 49,200 | run K |
 | Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing`, working tree of commit b65639f |
-| Full-length run of 100,000 windows | LONG_FULL | LONG_REASON |
+| Full-length run of 100,000 windows in one piece | about 57,000 windows written after 3 h 20 min, not finished | one run takes about five hours; same run record, run C |
 | Design review rows 3, 4 and 11 | 300-window runs: the 44-byte stream reached 10.68 us from closing cell to first header bit (limit 10 us); the 112 and 2,016-byte mix reached 6.42 Gb/s over its middle 80 % against 7.00 | design review table, commit 8981a4c |
 | SRAM write then read | up to 2.25 ns of two drivers on DQ | specification, SRAM timing budget |
 | Coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items; the routed run wrote no configuration |
