@@ -77,7 +77,7 @@ Figures name the commit and run that made them.
 | --- | --- | --- |
 | clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
 | LUT budget | 51,497 TRELLIS_COMB against 49,200 | run K |
-| Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing`, working tree of commit b65639f |
+| Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing` on the scheduler of commit b65639f, before the link transmitter's start test of commit 3b439a6 |
 | Full-length run of 100,000 windows in one piece | about 57,000 windows written after 3 h 20 min, not finished | one run takes about five hours; same run record, run C |
 | Design review rows 3, 4 and 11 | 300-window runs: the 44-byte stream reached 10.68 us from closing cell to first header bit (limit 10 us); the 112 and 2,016-byte mix reached 6.42 Gb/s over its middle 80 % against 7.00 | design review table, commit 8981a4c |
 | SRAM write then read | up to 2.25 ns of two drivers on DQ | specification, SRAM timing budget |
@@ -94,9 +94,9 @@ Figures name the commit and run that made them.
   corners (160 tiles between them), so the pin stages alone do not bring
   clk_sram to 133.33 MHz.
 - The 44-byte stream misses the 10 us limit and the bimodal mix falls short
-  of 7 Gb/s in 300-window runs. The register stages added for timing make
-  each fetch about 8 clk_sram and 4 clk_core cycles longer, which the
-  latency bound in the specification does not count yet.
+  of 7 Gb/s in 300-window runs (commit 8981a4c). The register stages added
+  for timing since then make each fetch about 104 ns longer; neither stream
+  has been run again.
 - A lane starts its next window only after the previous one has written its
   new tail, about eight idle cycles between windows.
 - With four busy lanes the ingress slot walker gives each lane one slot every
