@@ -37,9 +37,9 @@ Runs
    * - C, ``make tb-long``
      - commit 8faf7b5
      - 100,000
-     - started, not finished: after about 3 h 20 min of simulation it had
-       written about 57,000 windows when the session that ran it had to
-       stop
+     - started, not finished: stopped after 3 h 51 min of wall time with
+       about 60,000 windows written, because the session that ran it had to
+       end; the run takes about five hours
 
 Run A took 2,617 s of wall time, 7.87 ms of it (simulated) in the SRAM T
 clear before ``rx_ready`` rose, at about 4.6 us of simulated time per

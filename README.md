@@ -78,7 +78,7 @@ Figures name the commit and run that made them.
 | clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
 | LUT budget | 51,497 TRELLIS_COMB against 49,200 | run K |
 | Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing` on the scheduler of commit b65639f, before the link transmitter's start test of commit 3b439a6 |
-| Full-length run of 100,000 windows in one piece | about 57,000 windows written after 3 h 20 min, not finished | one run takes about five hours; same run record, run C |
+| Full-length run of 100,000 windows in one piece | about 60,000 windows written after 3 h 51 min, then stopped | one run takes about five hours; same run record, run C |
 | Design review rows 3, 4 and 11 | 300-window runs: the 44-byte stream reached 10.68 us from closing cell to first header bit (limit 10 us); the 112 and 2,016-byte mix reached 6.42 Gb/s over its middle 80 % against 7.00 | design review table, commit 8981a4c |
 | SRAM write then read | up to 2.25 ns of two drivers on DQ | specification, SRAM timing budget |
 | Coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items; the routed run wrote no configuration |
