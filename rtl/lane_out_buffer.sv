@@ -96,9 +96,15 @@ module lane_out_buffer
   end
 
   // WRITE SIDE
-  logic sending;
+  // head_valid is registered from the next values of headers and sending,
+  // so the scheduler's grant logic starts from a register; it equals
+  // headers != 0 && !sending in every cycle.
+  logic                  sending, sending_next;
+  logic [RECORDS_LOG2:0] headers_next;
 
-  assign head_valid = headers != '0 && !sending;
+  assign headers_next = headers + (RECORDS_LOG2+1)'(write && write_header)
+                                - (RECORDS_LOG2+1)'(grant && head_valid);
+  assign sending_next = (beat_taken && beat_last) ? 1'b0 : (grant && head_valid) ? 1'b1 : sending;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -106,6 +112,7 @@ module lane_out_buffer
       record_in  <= '0;
       record_out <= '0;
       headers    <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (write)
         write_addr <= write_addr + 1'b1;
@@ -113,10 +120,17 @@ module lane_out_buffer
         record_in <= record_in + 1'b1;
       if (grant && head_valid)
         record_out <= record_out + 1'b1;
-      headers <= headers + (RECORDS_LOG2+1)'(write && write_header)
-                         - (RECORDS_LOG2+1)'(grant && head_valid);
+      headers    <= headers_next;
+      head_valid <= headers_next != '0 && !sending_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_core)
+    if (!rst_core && head_valid != (headers != '0 && !sending))
+      $fatal(1, "lane_out_buffer: registered head_valid out of step");
+`endif
 
   // READ SIDE
   // Reads run ahead into a four-entry queue, so a beat per cycle can leave
