@@ -271,9 +271,10 @@ the die and the static placer does not spread a register chain evenly.
 Next
 ----
 
-* clk_core: register the scheduler's grant, so the choice of lane and the
-  lane's grant are decided in different cycles, and time the scheduler
-  again with the lanes' output buffers attached.
+* clk_core: commit 08de10c registers each lane's head_valid, which takes
+  the lane's header count and sending flag off the front of the path. If
+  that is not enough, register the scheduler's grant, so the choice of lane
+  and the lane's grant are decided in different cycles.
 * clk_sram: put SRAM B's command and write-data FIFOs and the issue logic
   side by side, with a registered FIFO head so the read pointers and the
   issue decision are local, and leave the distance to the pin stages.

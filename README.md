@@ -75,7 +75,7 @@ Figures name the commit and run that made them.
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
+| clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels; commit 08de10c registers the lanes' head_valid on that path and has not been routed), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
 | LUT budget | 51,497 TRELLIS_COMB against 49,200 | run K |
 | Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing` on the scheduler of commit b65639f, before the link transmitter's start test of commit 3b439a6 |
 | Full-length run of 100,000 windows in one piece | about 60,000 windows written after 3 h 51 min, then stopped | one run takes about five hours; same run record, run C |
