@@ -61,8 +61,12 @@ Runs
        attempts
    * - N, seeds 1 and 2
      - commit 3916061 (word selects of the pool readers kept four times)
-     - static, router2 with heatmaps
-     - placed; routing result below
+     - static, router2 with heatmaps; then router1 on seed 1
+     - worse than run K: seed 2 stood at 12,079 overused wires at iteration
+       10 (seed 1 at 21,415 at iteration 5) and both were stopped. Router1
+       on the same netlist had routed 96,000 of about 380,000 arcs after 35
+       minutes, against 116,000 after 4 minutes in run L, and was stopped.
+       The select copies are kept in the RTL but did not help routing.
 
 Two further runs of commits 32a90a2 and a6e637a with ``--no-route --debug``
 were made to get a path report after placement. nextpnr printed none, so
