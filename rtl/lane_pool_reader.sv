@@ -375,15 +375,10 @@ module lane_pool_reader
   // Stage B holds the banks of the beat's words, with the read address of
   // every bank and one-hot word selects ready in registers. Two words in
   // one bank are read in two cycles, the high word first.
-  // The word selects are kept four times, one copy per 16 bits of the
-  // words, because as single registers they were among the most congested
-  // nets of the routed image.
-  localparam int SELECT_COPIES = 4;
-
   logic       b_valid, b_two, b_half, b_take, b_done;
   ptr_t       b_cell_a, b_cell_b;
   logic [2:0] b_bank_b;
-  logic [SELECT_COPIES-1:0][7:0] b_select_a, b_select_b;
+  logic [7:0] b_select_a, b_select_b;
   logic       b_conflict;
   logic [2:0] bank_a, bank_b;
 
@@ -415,23 +410,14 @@ module lane_pool_reader
       b_bank_b   <= bank_b;
       b_two      <= a_left >= 8'd2;
       b_conflict <= a_left >= 8'd2 && bank_a == bank_b;
-      for (int j = 0; j < PAIRS_PER_GROUP; j++)
-        bank_addr[j] <= bank_a == 3'(j) ? a_cell[RING_LOG2-1:0] : a_cell_b[RING_LOG2-1:0];
+      for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
+        b_select_a[j] <= bank_a == 3'(j);
+        b_select_b[j] <= a_left >= 8'd2 && bank_b == 3'(j);
+        bank_addr[j]  <= bank_a == 3'(j) ? a_cell[RING_LOG2-1:0] : a_cell_b[RING_LOG2-1:0];
+      end
     end else if (b_take && b_conflict && !b_half) begin
       // Second cycle of a split beat: the shared bank moves to the second cell
       bank_addr[b_bank_b] <= b_cell_b[RING_LOG2-1:0];
-    end
-  end
-
-  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_select
-    (* keep *)
-    always_ff @(posedge clk_core) begin
-      if (a_take) begin
-        for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
-          b_select_a[g][j] <= bank_a == 3'(j);
-          b_select_b[g][j] <= a_left >= 8'd2 && bank_b == 3'(j);
-        end
-      end
     end
   end
 
@@ -460,11 +446,9 @@ module lane_pool_reader
   always_comb begin
     word_a = '0;
     word_b = '0;
-    for (int g = 0; g < SELECT_COPIES; g++) begin
-      for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
-        word_a[16*g +: 16] = word_a[16*g +: 16] | (b_select_a[g][j] ? bank_word[j][16*g +: 16] : 16'd0);
-        word_b[16*g +: 16] = word_b[16*g +: 16] | (b_select_b[g][j] ? bank_word[j][16*g +: 16] : 16'd0);
-      end
+    for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
+      word_a = word_a | (b_select_a[j] ? bank_word[j] : 64'd0);
+      word_b = word_b | (b_select_b[j] ? bank_word[j] : 64'd0);
     end
   end
 
