@@ -66,7 +66,8 @@ Runs
        10 (seed 1 at 21,415 at iteration 5) and both were stopped. Router1
        on the same netlist had routed 96,000 of about 380,000 arcs after 35
        minutes, against 116,000 after 4 minutes in run L, and was stopped.
-       The select copies are kept in the RTL but did not help routing.
+       The select copies made routing worse and were taken out again
+       (commit 3bcad8c).
 
 Two further runs of commits 32a90a2 and a6e637a with ``--no-route --debug``
 were made to get a path report after placement. nextpnr printed none, so
@@ -261,7 +262,8 @@ In run K the congestion sat in the same place (tiles x 66 to 76, y 23 to
    lanes[2].merger.reader.b_select_a[0],46
 
 Each select drives the 64-bit 8:1 read mux of a lane's reorder banks. Run N
-keeps every select four times, one copy per 16 bits. The listing of run K
+kept every select four times, one copy per 16 bits, which made congestion
+worse, so the copies were removed again. The listing of run K
 for clk_sram shows the next limit after the reset fixes: two pin stages of
 one SRAM B address bit placed 160 tiles apart,
 
