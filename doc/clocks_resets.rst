@@ -130,10 +130,19 @@ apart on the die.
 * ``clk_sram`` has two synchronizers from the same request, one next to each
   SRAM controller, so both controllers leave reset in the same cycle.
   Synthesis keeps every synchronizer apart.
-* The SRAM pin registers are set by the request itself, which sets them at
-  once and is not timed against ``clk_sram``. Their controllers leave reset
-  three cycles after the request falls, so the pin registers already hold
-  their reset values (SRAM deselected, DQ released) when they are released.
+* The SRAM pin registers are grouped by the edge of the die that their pins
+  sit on (SRAM B: DQ[31:0] on the left, DQ[35:32] at the top left, the
+  control pins at the bottom left; SRAM T: one group). Each group has its own
+  three-stage synchronizer on ``clk_sram``, placed among its pins. The
+  request sets the chain, and through it the pin registers, at once and
+  without a clock, so the SRAM is deselected and DQ released even while
+  ``clk_sram`` is stopped. The release leaves the chain on a clock edge and
+  is a short timed path. The controller leaves reset on a synchronizer of
+  the same length and needs three more cycles (issue stage and two pin
+  stages) before an access reaches a pin register, so no access arrives
+  while a group is held. An assertion in the SRAM pin block checks this in
+  simulation; with the pin stages removed it fires at the first clear
+  write.
 
 The register side keeps its own reset in the other domains where it owns
 state there. The clk_core side of the event log, of the latency crossing and

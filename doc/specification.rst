@@ -234,8 +234,21 @@ because SRAM B's pins lie on three edges and a path from one controller to
 all of them crosses the die. Address, control, write data and the per-pin
 drive enables move through the same stages, so the order of accesses and
 the two-cycle distance between an address and its write data are kept. The
-controller's read latency is therefore 4 + 2 + 2 = 8 clk_sram cycles from
-its issue stage.
+stages carry the pin levels (active-low select and write, one hold flag
+for the DQ pins), so every pin register is fed by a stage register with no logic
+between them. The controller's read latency is therefore 4 + 2 + 2 = 8
+clk_sram cycles from its issue stage.
+
+The floorplan puts each controller's issue logic and FIFOs in a small
+region by the pins of its data (SRAM B at the left edge, tiles x 2 to 17,
+y 20 to 39; SRAM T under the top edge, x 58 to 78, y 2 to 12) and fixes
+every pin-stage register on the straight line from that region to its own
+pin, at one third and two thirds of the way. The longest chain runs from
+SRAM B's region to its address pins at the bottom right, about 170 tiles
+in three hops of under 60 tiles each. The retime and return registers of
+the read data are fixed in the same way, the retime register next to its
+pin. The clk_core stages toward the flow-state engine are left to the
+placer.
 
 SRAM timing budget
 ~~~~~~~~~~~~~~~~~~

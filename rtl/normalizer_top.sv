@@ -214,9 +214,15 @@ module normalizer_top #(
     .sram_addr(sramt_addr), .sram_dq(sramt_dq)
   );
 
-  // SRAM B is never cleared, so its clear_done only follows its reset.
+  // SRAM B is never cleared, so its clear_done only follows its reset. Its
+  // pins reach three edges: DQ[31:0] on the left, DQ[35:32] at the top left
+  // and the control pins at the bottom left, each with its own pin reset.
   /* verilator lint_off PINCONNECTEMPTY */
-  sram_ctrl #(.CLEAR(1'b0)) sram_b (
+  sram_ctrl #(
+    .CLEAR        (1'b0),
+    .DQ_GROUP     ({8'b01010101, 64'd0}),
+    .CONTROL_GROUP(2'd2)
+  ) sram_b (
     .clk_core, .rst_core, .clk_sram, .rst_sram(rst_sram_b), .rst_pins(sram_pin_reset),
     .cmd(b_cmd), .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready),
     .wdata(b_wdata), .wdata_valid(b_wdata_valid), .wdata_ready(b_wdata_ready),

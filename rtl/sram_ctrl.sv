@@ -9,7 +9,9 @@ module sram_ctrl
   parameter int CORE_STAGES  = 2,      // clk_core registers each way between the engine and the FIFOs
   parameter int RETURN_STAGES = 2,     // registers between the retimed read data and the controller
   parameter int DATA_TAPS    = 106,    // capture delay of DQ[31:0], DELAYF taps
-  parameter int PARITY_TAPS  = 106     // capture delay of DQ[35:32]
+  parameter int PARITY_TAPS  = 106,    // capture delay of DQ[35:32]
+  parameter logic [71:0] DQ_GROUP = '0, // pin reset group of each DQ pin, two bits per pin
+  parameter logic [1:0] CONTROL_GROUP = '0
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core,
@@ -262,43 +264,45 @@ module sram_ctrl
   // SRAM B's pins lie on three edges of the die, so every access passes
   // PIN_STAGES registers on its way from the issue stage to the pin
   // registers, and the read data passes RETURN_STAGES on its way back. The
-  // placer spreads them along the way. Everything bound for the pins moves
+  // floorplan spreads them along the way. Everything bound for the pins moves
   // through the same number of stages, so the order of accesses and the
   // distance between an address and its write data are those of the issue
-  // stage.
-  logic                   pin_access, pin_write;
+  // stage. The stages carry the pin levels themselves (active-low select and
+  // write, and a hold flag for the DQ pins), so that every pin register is
+  // fed by a stage register alone.
+  logic                   pin_select_n, pin_write_n;
   logic [SRAM_ADDR_W-1:0] pin_addr;
   logic [35:0]            pin_word;
-  logic [35:0]            pin_drive;
+  logic [35:0]            pin_hold;
 
   if (PIN_STAGES == 0) begin : g_no_pin_stages
-    assign pin_access = op_access;
-    assign pin_write  = op_write;
-    assign pin_addr   = op_addr;
-    assign pin_word   = word_2;
-    assign pin_drive  = {36{drive_2}};
+    assign pin_select_n = !op_access;
+    assign pin_write_n  = !(op_access && op_write);
+    assign pin_addr     = op_addr;
+    assign pin_word     = word_2;
+    assign pin_hold     = {36{!drive_2}};
   end else begin : g_pin_stages
-    logic                   access_q [PIN_STAGES];
-    logic                   write_q  [PIN_STAGES];
-    logic [SRAM_ADDR_W-1:0] addr_q   [PIN_STAGES];
-    logic [35:0]            word_q   [PIN_STAGES];
-    logic                   drive_q  [PIN_STAGES];
+    logic                   select_n_q [PIN_STAGES];
+    logic                   write_n_q  [PIN_STAGES];
+    logic                   hold_q     [PIN_STAGES];
+    logic [SRAM_ADDR_W-1:0] addr_q     [PIN_STAGES];
+    logic [35:0]            word_q     [PIN_STAGES];
 
     always_ff @(posedge clk_sram) begin
       if (rst_sram) begin
         for (int s = 0; s < PIN_STAGES; s++) begin
-          access_q[s] <= 1'b0;
-          write_q[s]  <= 1'b0;
-          drive_q[s]  <= 1'b0;
+          select_n_q[s] <= 1'b1;
+          write_n_q[s]  <= 1'b1;
+          hold_q[s]     <= 1'b1;
         end
       end else begin
-        access_q[0] <= op_access;
-        write_q[0]  <= op_write;
-        drive_q[0]  <= drive_2;
+        select_n_q[0] <= !op_access;
+        write_n_q[0]  <= !(op_access && op_write);
+        hold_q[0]     <= !drive_2;
         for (int s = 1; s < PIN_STAGES; s++) begin
-          access_q[s] <= access_q[s-1];
-          write_q[s]  <= write_q[s-1];
-          drive_q[s]  <= drive_q[s-1];
+          select_n_q[s] <= select_n_q[s-1];
+          write_n_q[s]  <= write_n_q[s-1];
+          hold_q[s]     <= hold_q[s-1];
         end
       end
       addr_q[0] <= op_addr;
@@ -309,11 +313,11 @@ module sram_ctrl
       end
     end
 
-    assign pin_access = access_q[PIN_STAGES-1];
-    assign pin_write  = write_q[PIN_STAGES-1];
-    assign pin_addr   = addr_q[PIN_STAGES-1];
-    assign pin_word   = word_q[PIN_STAGES-1];
-    assign pin_drive  = {36{drive_q[PIN_STAGES-1]}};
+    assign pin_select_n = select_n_q[PIN_STAGES-1];
+    assign pin_write_n  = write_n_q[PIN_STAGES-1];
+    assign pin_addr     = addr_q[PIN_STAGES-1];
+    assign pin_word     = word_q[PIN_STAGES-1];
+    assign pin_hold     = {36{hold_q[PIN_STAGES-1]}};
   end
 
   // PINS
@@ -323,15 +327,17 @@ module sram_ctrl
 
   sram_phy #(
     .DATA_TAPS  (DATA_TAPS),
-    .PARITY_TAPS(PARITY_TAPS)
+    .PARITY_TAPS  (PARITY_TAPS),
+    .DQ_GROUP     (DQ_GROUP),
+    .CONTROL_GROUP(CONTROL_GROUP)
   ) phy (
     .clk_sram    (clk_sram),
     .rst_pins    (rst_pins),
-    .access      (pin_access),
-    .write       (pin_write),
+    .select_n    (pin_select_n),
+    .write_n     (pin_write_n),
     .addr        (pin_addr),
     .wdata       ({pin_word[3:0], pin_word[35:4]}),
-    .wdrive      ({pin_drive[3:0], pin_drive[35:4]}),
+    .hold        ({pin_hold[3:0], pin_hold[35:4]}),
     .rdata       (pin_rdata),
     .sram_clk    (sram_clk),
     .sram_ce_n   (sram_ce_n),

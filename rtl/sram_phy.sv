@@ -1,17 +1,22 @@
 // Pin registers and I/O cells of one ZBT SRAM bank.
 module sram_phy #(
   parameter int DATA_TAPS   = 106,   // input delay of DQ[31:0], DELAYF taps
-  parameter int PARITY_TAPS = 106    // input delay of DQ[35:32]
+  parameter int PARITY_TAPS = 106,   // input delay of DQ[35:32]
+  // Pin groups, two bits per pin, one group per edge of the die that the
+  // bank's pins reach. Each group has its own reset synchronizer. The
+  // address registers have no reset.
+  parameter logic [71:0] DQ_GROUP      = '0,
+  parameter logic [1:0]  CONTROL_GROUP = '0
 ) (
   input  logic        clk_sram,
-  input  logic        rst_pins,      // sets the pin registers without a clock
+  input  logic        rst_pins,      // request, sets the pin registers at once
 
   // CONTROLLER SIDE, clk_sram
-  input  logic        access,        // select the SRAM in the next cycle
-  input  logic        write,
+  input  logic        select_n,      // pin levels of the next cycle
+  input  logic        write_n,
   input  logic [20:0] addr,
   input  logic [35:0] wdata,         // pin order, two cycles after its command
-  input  logic [35:0] wdrive,        // one enable per pin, pin order
+  input  logic [35:0] hold,          // pin not driven, pin order
   output logic [35:0] rdata,         // pin order, retimed to the rising edge
 
   // PINS
@@ -34,21 +39,52 @@ module sram_phy #(
     .Q   (sram_clk)
   );
 
+  // PIN RESETS
+  // The request sets the pin registers at once through each group's
+  // synchronizer, and the group leaves reset on clk_sram, so the release is a
+  // short timed path from a synchronizer placed by its own pins. The
+  // controller behind these registers leaves reset on a synchronizer of the
+  // same length and then needs PIN_STAGES + 1 cycles to bring an access here,
+  // so no access arrives while a group is still held; the release check below
+  // asserts this. The chains take their power-up value from the device's
+  // global set, not from an initial value, so that simulation sees the
+  // request's first edge.
+  logic [3:0] group_reset;
+  logic [3:0] group_leaving;          // request gone, group still held
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    (* async_reg = "true" *) logic [2:0] release_chain;
+
+    (* keep *)
+    always_ff @(posedge clk_sram or posedge rst_pins) begin
+      if (rst_pins)
+        release_chain <= '1;
+      else
+        release_chain <= {release_chain[1:0], 1'b0};
+    end
+
+    assign group_reset[g]   = release_chain[2];
+    assign group_leaving[g] = release_chain[2] && !release_chain[0];
+  end
+
   // ADDRESS AND CONTROL
   // Select and write enable are set at once by the reset, without a clock
   // edge, so the SRAM is never selected while this bank is in reset.
   (* syn_useioff *) logic        ce_n_q;
   (* syn_useioff *) logic        we_n_q;
   (* syn_useioff *) logic [20:0] addr_q;
+  logic                          control_reset;
+
+  assign control_reset = group_reset[CONTROL_GROUP];
 
   (* keep *)
-  always_ff @(posedge clk_sram or posedge rst_pins) begin
-    if (rst_pins) begin
+  always_ff @(posedge clk_sram or posedge control_reset) begin
+    if (control_reset) begin
       ce_n_q <= 1'b1;
       we_n_q <= 1'b1;
     end else begin
-      ce_n_q <= !access;
-      we_n_q <= !(access && write);
+      ce_n_q <= select_n;
+      we_n_q <= write_n;
     end
   end
 
@@ -75,14 +111,17 @@ module sram_phy #(
     (* syn_useioff *) logic hold_n;     // high: pin not driven
     (* syn_useioff *) logic drive;
     (* syn_useioff *) logic sample;
+    logic                   pin_reset;
+
+    assign pin_reset = group_reset[DQ_GROUP[2*i +: 2]];
 
     (* keep *)
-    always_ff @(posedge clk_sram or posedge rst_pins) begin
-      if (rst_pins) begin
+    always_ff @(posedge clk_sram or posedge pin_reset) begin
+      if (pin_reset) begin
         hold_n <= 1'b1;
         drive  <= 1'b0;
       end else begin
-        hold_n <= !wdrive[i];
+        hold_n <= hold[i];
         drive  <= wdata[i];
       end
     end
@@ -90,8 +129,8 @@ module sram_phy #(
     // The capture register shares its I/O cell's reset with the drive
     // registers, because the cell has one reset input.
     (* keep *)
-    always_ff @(negedge clk_sram or posedge rst_pins) begin
-      if (rst_pins)
+    always_ff @(negedge clk_sram or posedge pin_reset) begin
+      if (pin_reset)
         sample <= 1'b0;
       else
         sample <= delayed[i];
@@ -122,5 +161,18 @@ module sram_phy #(
   // RETIME
   always_ff @(posedge clk_sram)
     rdata <= capture;
+
+`ifndef SYNTHESIS
+  // RELEASE CHECK
+  // Once the request has fallen and until its group is released, every pin
+  // register must be offered its reset value.
+  always_ff @(posedge clk_sram) begin
+    if (group_leaving[CONTROL_GROUP])
+      assert (select_n && write_n) else $error("sram_phy: access offered while the control pins are held");
+    for (int i = 0; i < 36; i++)
+      if (group_leaving[DQ_GROUP[2*i +: 2]])
+        assert (hold[i]) else $error("sram_phy: DQ[%0d] driven while its pin is held", i);
+  end
+`endif
 
 endmodule

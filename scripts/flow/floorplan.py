@@ -1,37 +1,211 @@
-# Regions in tile columns (x, 0 to 125 from the left) and rows (y, 0 to 95 from the top)
-REGIONS = {
-    "sram_t": (30, 1, 100, 16),
-    "sram_b": (1, 4, 30, 48),
-    "ingress": (1, 40, 45, 94),
-    "egress": (88, 8, 125, 94),
+# Pre-placement floorplan of the SRAM controllers, run by nextpnr-ecp5
+# through --pre-place. Tile columns x run 0 to 126 from the left, rows y 0 to
+# 95 from the top.
+
+# Controller cores: the issue logic, the clock-crossing FIFOs and the read
+# return of each bank, next to the pins that carry its data
+CORES = {
+    "sram_b": (2, 20, 15, 36),
+    "sram_t": (58, 1, 79, 8),
 }
+# Slack left around a stage register when its ideal tile is taken
+SEARCH = 12
+STAGE_PREFIXES = (".g_pin_stages.", ".g_return_stages.", ".phy.rdata")
 
-# Top-level instances and the region each one is placed in. The lanes are
-# left free: a region holding all four (57,000 cells) kept the static
-# placer's strict legaliser busy for over 45 minutes without result.
-PLACEMENT = {
-    "sram_t.": "sram_t",
-    "sram_b.": "sram_b",
-    "receiver.": "ingress",
-    "ingress.": "ingress",
-    "scheduler.": "egress",
-    "links[0].": "egress",
-    "links[1].": "egress",
-}
 
-for name, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+# The maps of the Python interface can be walked by a plain for loop only,
+# not by a comprehension, so the cells are copied into a list once.
+CELLS = []
+for cell_name, cell_info in ctx.cells:
+    CELLS.append((cell_name, cell_info))
 
-placed = {region: 0 for region in REGIONS}
-for cell_name, cell in ctx.cells:
-    # I/O, clock and I/O-logic cells stay where their pins put them
-    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "DP16KD"):
-        continue
-    for prefix, region in PLACEMENT.items():
-        if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            placed[region] += 1
+
+def attribute(cell, key):
+    try:
+        return str(cell.attrs[key])
+    except (IndexError, KeyError, RuntimeError):
+        return None
+
+
+def location(cell):
+    bel = cell.bel if cell.bel is not None else attribute(cell, "BEL")
+    if not bel:
+        return None
+    place = ctx.getBelLocation(bel)
+    return place.x, place.y
+
+
+# The port maps of the Python interface cannot be iterated, so ports are
+# looked up by name.
+FF_INPUTS = ("M", "DI")
+IOLOGIC_PORTS = ("TXDATA0", "TXDATA1", "TSDATA0", "TSDATA1", "DI", "INFF", "RXDATA0", "RXDATA1", "LSR", "CLK")
+
+
+def net_of(cell, port):
+    return cell.ports[port].net if port in cell.ports else None
+
+
+def driver(cell, port):
+    net = net_of(cell, port)
+    return net.driver.cell if net is not None and net.driver.cell is not None else None
+
+
+def users(cell, port):
+    net = net_of(cell, port)
+    found = []
+    if net is not None:
+        for user in net.users:
+            found.append(user.cell)
+    return found
+
+
+def data_driver(cell):
+    for port in FF_INPUTS:
+        source = driver(cell, port)
+        if source is not None:
+            return source
+    return None
+
+
+def clustered(cell):
+    # A flip-flop fed through DI belongs to its LUT's cluster and moves with
+    # it, so only the cluster root could be fixed.
+    return net_of(cell, "DI") is not None
+
+
+def is_stage(cell, bank):
+    return (cell.type == "TRELLIS_FF" and not clustered(cell)
+            and any(cell.name.startswith(bank + prefix) for prefix in STAGE_PREFIXES))
+
+
+# FREE SLICES
+# A stage register takes the first flip-flop of an empty slice, so that the
+# placer can still fill the slice with cells of the same clock.
+taken = set()
+
+
+def bind_near(cell, x, y):
+    for radius in range(SEARCH + 1):
+        for dx in range(-radius, radius + 1):
+            for dy in range(-radius, radius + 1):
+                if max(abs(dx), abs(dy)) != radius:
+                    continue
+                tile = (round(x) + dx, round(y) + dy)
+                for slice_letter in "ABCD":
+                    if (tile, slice_letter) in taken:
+                        continue
+                    name = f"X{tile[0]}/Y{tile[1]}/SLICE{slice_letter}.FF0"
+                    try:
+                        free = ctx.checkBelAvail(name)
+                    except (AssertionError, IndexError, RuntimeError):
+                        continue                  # no such tile: I/O, EBR or DSP row
+                    if not free:
+                        continue
+                    ctx.bindBel(name, cell, STRENGTH_USER)
+                    taken.add((tile, slice_letter))
+                    return tile
+    raise SystemExit(f"floorplan: no free slice near ({x:.0f}, {y:.0f}) for {cell.name}")
+
+
+# STAGE CHAINS
+# Each chain of stage registers between a controller core and one pin cell
+# is spread evenly along the straight line between them, so that no hop is
+# longer than its share of the distance.
+def chains(bank):
+    pins = [cell for _, cell in CELLS if cell.type in ("IOLOGIC", "SIOLOGIC") and location(cell)]
+    found = []
+    for pin in pins:
+        for port in IOLOGIC_PORTS:
+            source = driver(pin, port)
+            chain = []
+            while source is not None and is_stage(source, bank) and source not in chain:
+                chain.append(source)
+                source = data_driver(source)
+            if chain:
+                found.append((pin, list(reversed(chain)), "out"))
+        # read data leaves the capture register through the retime register
+        # and the return stages
+        for port in IOLOGIC_PORTS:
+            chain = []
+            targets = [user for user in users(pin, port) if is_stage(user, bank)]
+            while len(targets) == 1 and targets[0] not in chain:
+                chain.append(targets[0])
+                targets = [user for user in users(targets[0], "Q") if is_stage(user, bank)]
+            if chain:
+                found.append((pin, chain, "in"))
+    return found
+
+
+summary = {}
+for bank, (x0, y0, x1, y1) in CORES.items():
+    centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+    wanted = {}
+    for pin, chain, direction in chains(bank):
+        pin_x, pin_y = location(pin)
+        count = len(chain)
+        for index, cell in enumerate(chain):
+            # outbound: index 0 leaves the core; inbound: index 0 sits at the pin
+            share = (index + 1) / (count + 1) if direction == "out" else 1 - (index + 0.5) / (count + 1)
+            wanted.setdefault(cell.name, (cell, []))[1].append(
+                (centre[0] + share * (pin_x - centre[0]), centre[1] + share * (pin_y - centre[1])))
+
+    # Each pin reset synchronizer sits among the pins that it releases. Its
+    # last stage drives their reset, the others feed it.
+    groups = {}
+    for _, pin in CELLS:
+        source = driver(pin, "LSR") if pin.type in ("IOLOGIC", "SIOLOGIC") else None
+        if source is not None and source.type == "TRELLIS_FF" and source.name.startswith(bank + ".phy.") \
+                and location(pin):
+            groups.setdefault(source.name, (source, []))[1].append(location(pin))
+    for last, targets in groups.values():
+        spot = (sum(x for x, _ in targets) / len(targets), sum(y for _, y in targets) / len(targets))
+        stage = last
+        while stage is not None and stage.type == "TRELLIS_FF" and stage.name.startswith(bank + ".phy."):
+            wanted.setdefault(stage.name, (stage, []))[1].append(spot)
+            stage = data_driver(stage)
+
+    placed = 0
+    for cell, spots in wanted.values():
+        if cell.bel is None and not clustered(cell):
+            bind_near(cell, sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+            placed += 1
+
+    # The static placer's strict legaliser stalls on region constraints, so
+    # the core is held by its flip-flops instead, one to a slice, in name
+    # order so that the bits of one register sit together. The placer pulls
+    # the logic between them into the same tiles. The clk_core stages
+    # toward the engine stay free.
+    core_cells = []
+    for name, cell in CELLS:
+        if (name.startswith(bank + ".") and cell.type == "TRELLIS_FF" and cell.bel is None
+                and ".g_core_stages." not in name and not clustered(cell)):
+            core_cells.append((name, cell))
+    slots = []
+    for y in range(y0, y1 + 1):
+        for x in range(x0, x1 + 1):
+            for slice_letter in "ABCD":
+                slots.append((x, y, slice_letter))
+    core = 0
+    for name, cell in sorted(core_cells, key=lambda item: item[0]):
+        while slots:
+            x, y, slice_letter = slots.pop(0)
+            if ((x, y), slice_letter) in taken:
+                continue
+            bel = f"X{x}/Y{y}/SLICE{slice_letter}.FF0"
+            try:
+                if not ctx.checkBelAvail(bel):
+                    continue
+            except (AssertionError, IndexError, RuntimeError):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            taken.add(((x, y), slice_letter))
+            core += 1
             break
+        else:
+            raise SystemExit(f"floorplan: core area of {bank} is full at {name}")
+    summary[bank] = (placed, core)
 
-for region, count in placed.items():
-    print(f"floorplan: {count} cells in region {region}")
+for bank, (placed, core) in summary.items():
+    print(f"floorplan: {bank} {placed} stage registers and {core} core registers bound")
+if not all(placed for placed, _ in summary.values()):
+    raise SystemExit("floorplan: a bank has no stage register bound")
