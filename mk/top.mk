@@ -8,8 +8,9 @@ TOP_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 TOP_REG_RTL := rtl/normalizer_pkg.sv rtl/reg_block.sv rtl/qspi_slave.sv rtl/stat_counters.sv \
   rtl/event_log.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv rtl/reset_sync.sv
 TOP_CLOCK_RTL := rtl/clock_reset.sv rtl/reset_sync.sv rtl/cdc_sync.sv
+TOP_LATENCY_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/egress_sched.sv rtl/link_tx.sv
 
-.PHONY: top-lint top-unit top-run-models top-run-xcheck top-synth top-image top-ooc
+.PHONY: top-lint top-unit top-run-models top-run-xcheck top-run-latency top-run-plants top-synth top-image top-ooc
 
 # The synthesis flow needs BB as a black box, because Yosys knows it only as
 # a mapping rule. The line is written here.
@@ -90,6 +91,11 @@ $(TOP_BUILD)/sim/reg_qspi/tb: tb/unit/reg_qspi_tb.sv $(TOP_REG_RTL)
 	$(TOP_SIM) --top-module reg_qspi_tb -Mdir $(dir $@)obj -o ../tb $(TOP_REG_RTL) $< \
 	  > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
+$(TOP_BUILD)/sim/latency/tb: tb/unit/reg_latency_tb.sv $(TOP_LATENCY_RTL)
+	@mkdir -p $(dir $@)
+	$(TOP_SIM) --top-module reg_latency_tb -Mdir $(dir $@)obj -o ../tb $(TOP_LATENCY_RTL) $< \
+	  > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
 $(TOP_BUILD)/sim/models/tb.vvp: tb/unit/top_models_tb.sv $(TOP_MODELS)
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -o $@ $(TOP_MODELS) $<
@@ -101,7 +107,7 @@ $(TOP_BUILD)/sim/xcheck/tb.vvp: tb/unit/reg_xcheck_tb.sv $(TOP_REG_RTL) $(TOP_CL
 
 TOP_BENCHES := cdc_fifo_2 cdc_fifo_3 cdc_fifo_5 cdc_pulse primitives reset reg_qspi
 
-top-unit: $(addprefix top-run-,$(TOP_BENCHES)) top-run-models top-run-xcheck
+top-unit: $(addprefix top-run-,$(TOP_BENCHES)) top-run-models top-run-xcheck top-run-latency top-run-plants
 
 top-run-%: $(TOP_BUILD)/sim/%/tb
 	$(call TOP_RUN,$<,$(TOP_BUILD)/sim/$*/run)
@@ -111,6 +117,25 @@ top-run-models: $(TOP_BUILD)/sim/models/tb.vvp
 
 top-run-xcheck: $(TOP_BUILD)/sim/xcheck/tb.vvp
 	$(call TOP_RUN,vvp -n $<,$(TOP_BUILD)/sim/xcheck/run)
+
+# The latency bench's fault moves every expected value by one step, so
+# every one of its checks must fail.
+top-run-latency: $(TOP_BUILD)/sim/latency/tb
+	$(call TOP_RUN,$<,$(TOP_BUILD)/sim/latency/run)
+	grep -qE '^0 passed, [1-9][0-9]* failed$$' $(TOP_BUILD)/sim/latency/run.fault.log \
+	  || { grep -E 'passed|FAIL' $(TOP_BUILD)/sim/latency/run.fault.log | tail -5; exit 1; }
+	@echo "latency: every check fails under the fault"
+
+# Each planted expected value in the register bench must fail its own check.
+top-run-plants: $(TOP_BUILD)/sim/reg_qspi/tb
+	for plant in underrun latency lost; do \
+	  case $$plant in underrun) name='link underruns 0x0117';; latency) name='latency maximum of both links';; \
+	    lost) name='0x0116 reads no lost events';; esac; \
+	  if $< +bad=$$plant > $(TOP_BUILD)/sim/reg_qspi/plant_$$plant.log 2>&1; then \
+	    echo "reg_qspi: planted $$plant value not caught"; exit 1; fi; \
+	  grep -q "^FAIL .*$$name" $(TOP_BUILD)/sim/reg_qspi/plant_$$plant.log \
+	    || { echo "reg_qspi: planted $$plant value failed another check"; exit 1; }; \
+	  echo "reg_qspi: planted $$plant value caught by its check"; done
 
 # SYNTHESIS
 # The register block must map its counters and event log to exactly three

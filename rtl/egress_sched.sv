@@ -9,7 +9,7 @@ module egress_sched
 
   // LANES
   // The scheduler numbers heads itself and takes each window's end from its
-  // beats, so head.order and head.bytes are not used.
+  // beats, so head.bytes is not used.
   /* verilator lint_off UNUSEDSIGNAL */
   input  ready_window_t        head [LANES],
   /* verilator lint_on UNUSEDSIGNAL */
@@ -35,6 +35,9 @@ module egress_sched
   // CREDITS AND STATISTICS
   output logic [1:0]           unit_return_count,
   output logic                 stat_discard [LINKS],   // pulse per window discarded from a link FIFO
+  input  logic [15:0]          stamp_now,
+  output logic                 latency_valid [LINKS],  // pulse when a window's first entry has left
+  output logic [15:0]          latency [LINKS],        // stamp_now less the window's stamp
 
   // INGRESS
   output logic                 flush_req,
@@ -322,6 +325,28 @@ module egress_sched
     recorded_charge <= granted_head.charge;
   end
 
+  // STAMPS
+  // Each head's stamp is registered, so the record takes it a cycle after
+  // the grant through the link's source register, away from the grant
+  // logic. The stamp counter is copied here because the flow-state engine
+  // that counts it sits far from the links.
+  logic [15:0] head_stamp_q [LANES];
+  logic [15:0] stamp_local;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_stamp
+    /* verilator lint_off UNUSEDSIGNAL */
+    ready_window_t window;               // the stamp only
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign window = head[l];
+
+    always_ff @(posedge clk_core)
+      head_stamp_q[l] <= window.stamp;
+  end
+
+  always_ff @(posedge clk_core)
+    stamp_local <= stamp_now;
+
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     logic               granted, recorded;
     logic               copy_end;
@@ -362,11 +387,14 @@ module egress_sched
     // registers, so a record leaves at most every second cycle.
     logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
     logic [5:0]          rec_charge [2**REC_LOG2];
+    logic [15:0]         rec_stamp [2**REC_LOG2];
     logic [7:0]          rec_entries [2**REC_LOG2];
     logic [REC_LOG2-1:0] rec_head, rec_tail, rec_newest;
     logic                head_loaded;
     logic [PTR_W-1:0]    head_start, consumed, written;
     logic [5:0]          head_charge, returned;
+    logic [15:0]         head_stamp;
+    logic                head_seen, first_left;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
     logic [PTR_W-1:0]    sent_ptr, head_sent;
@@ -379,6 +407,7 @@ module egress_sched
       if (recorded) begin
         rec_start[rec_tail]  <= fifo_wr_ptr[k];
         rec_charge[rec_tail] <= recorded_charge;
+        rec_stamp[rec_tail]  <= head_stamp_q[source[k]];
       end
       if (copy_end)
         rec_entries[rec_newest] <= copy_entries;
@@ -393,6 +422,7 @@ module egress_sched
         head_loaded <= 1'b1;
         head_start  <= rec_start[rec_head];
         head_charge <= rec_charge[rec_head];
+        head_stamp  <= rec_stamp[rec_head];
       end
       if (copy_end && rec_head == rec_newest)
         head_entries <= copy_entries;
@@ -426,6 +456,26 @@ module egress_sched
         stat_discard[k] <= 1'b0;
       else
         stat_discard[k] <= pop && discard && !head_whole;
+    end
+
+    // LATENCY
+    // A window's first entry has left once the done pointer passes its
+    // start. Windows that the link drops out of service give no sample.
+    assign first_left = head_loaded && !head_seen && consumed != '0 && progress_ok && in_service[k];
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core || pop || !head_loaded)
+        head_seen <= 1'b0;
+      else if (first_left)
+        head_seen <= 1'b1;
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core)
+        latency_valid[k] <= 1'b0;
+      else
+        latency_valid[k] <= first_left;
+      latency[k] <= stamp_local - head_stamp;
     end
 
     // A discarded or finished window returns the rest of its charge.

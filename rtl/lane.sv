@@ -193,6 +193,7 @@ module lane
   /* verilator lint_on UNUSEDSIGNAL */
   context_t             c_context, c_result;
   logic [2:0]           c_tail_slot, c_new_slot;
+  logic [15:0]          c_stamp;                   // queue entry stamp of the window in the merger
   logic                 c_keeps_tail;              // a mode write that changes nothing
 
   logic                 w_valid, w_request, w_has_tail;
@@ -423,6 +424,8 @@ module lane
       c_new_slot  <= {1'b1, new_slot_pick};
       c_has_tail  <= start_context.tail_valid;
     end
+    if (start_window)
+      c_stamp <= q_item[POS_Q0].stamp;
   end
 
   // WRITE-BACK REGISTER
@@ -689,6 +692,16 @@ module lane
   );
 
   // OUTPUT BUFFER
+  // The window record takes the stamp of its queue entry, so egress can
+  // measure the window's latency. The merger takes no new window before
+  // the header of the last one is out, so c_stamp still holds it.
+  ready_window_t out_stamped;
+
+  always_comb begin
+    out_stamped       = out_record;
+    out_stamped.stamp = c_stamp;
+  end
+
   lane_out_buffer buffer (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
@@ -696,7 +709,7 @@ module lane
     .reserve      (out_reserve),
     .window_space (out_window_space),
     .window_push  (out_window),
-    .window_record(out_record),
+    .window_record(out_stamped),
     .write        (out_write),
     .write_data   (out_data),
     .write_header (out_header),

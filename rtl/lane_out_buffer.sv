@@ -90,10 +90,7 @@ module lane_out_buffer
       records[record_in[RECORDS_LOG2-1:0]] <= window_record;
   end
 
-  always_comb begin
-    head       = records[record_out[RECORDS_LOG2-1:0]];
-    head.order = '0;
-  end
+  assign head = records[record_out[RECORDS_LOG2-1:0]];
 
   // WRITE SIDE
   // head_valid is registered from the next values of headers and sending,

@@ -81,7 +81,7 @@ package normalizer_pkg;
     logic [FLOW_W-1:0]     flow;
     logic [11:0]           bytes;        // 16 + tail + payload + 4, at most 2100
     logic [5:0]            charge;
-    logic [15:0]           order;        // completion number
+    logic [15:0]           stamp;        // stamp_now when the window entered its lane queue
   } ready_window_t;
 
   // SRAM COMMAND, clk_core TO clk_sram

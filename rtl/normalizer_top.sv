@@ -241,6 +241,8 @@ module normalizer_top #(
   logic         stat_unit     [LINKS];
   logic         stat_underrun [LINKS];
   logic         stat_discard  [LINKS];
+  logic         latency_valid [LINKS];
+  logic [15:0]  latency       [LINKS];
   logic [1:0]   link_enable;
 
   egress_sched scheduler (
@@ -248,7 +250,8 @@ module normalizer_top #(
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr,
-    .unit_return_count, .stat_discard, .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
+    .unit_return_count, .stat_discard, .stamp_now, .latency_valid, .latency,
+    .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
 
   logic [31:0] tx_word  [LINKS];
@@ -311,8 +314,9 @@ module normalizer_top #(
   // STATISTICS
   // Every producer in a domain drives its own bits of the domain's vector:
   // parity errors 0x0111, link losses 0x0113 and 0x0114, windows sent 0x010B
-  // and 0x010C, bytes sent 0x010D and 0x010E. ingress_core counts 0x010F.
-  // Every engine event is a tail or state parity error.
+  // and 0x010C, bytes sent 0x010D and 0x010E, link underruns 0x0117 and
+  // 0x0118. ingress_core counts 0x010F. Every engine event is a tail or
+  // state parity error.
   logic [31:0] stat_core, stat_tx;
 
   // Windows discarded come from ingress_core and from both link FIFOs, up
@@ -329,8 +333,6 @@ module normalizer_top #(
       discards_waiting <= discards_sum - 8'(discards_sum != '0);
   end
 
-  // Gaps inside a window go on spare tx bits 0x17 and 0x18, which have no
-  // counter yet.
   assign stat_core = (stat_ingress & ~(32'd1 << 'h0A)) | (32'(discards_sum != '0) << 'h0A)
                    | (32'(event_valid[1]) << 'h11)
                    | (32'(monitor_loss[0]) << 'h13) | (32'(monitor_loss[1]) << 'h14);
@@ -348,7 +350,7 @@ module normalizer_top #(
     .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
     .event_valid, .event_word,
     .stat_core, .stat_rx, .stat_tx,
-    .latency_valid(1'b0), .latency(16'd0),
+    .latency_valid, .latency,
     .soft_reset, .link_enable,
     .rx_trained, .rx_ready(rx_ready_status), .clear_done,
     .link_in_service({in_service[1], in_service[0]}), .pll_lock,

@@ -33,14 +33,14 @@ module reg_block #(
   input  logic [31:0] event_word [EVENT_SOURCES],
 
   // STATISTICS
-  // Bits from 22 up have no counter in the register map.
+  // Bits without a counter in the register map are not used.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] stat_core,          // clk_core
   input  logic [31:0] stat_rx,            // clk_rx
   input  logic [31:0] stat_tx,            // clk_tx
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        latency_valid,      // clk_core
-  input  logic [15:0] latency,
+  input  logic        latency_valid [2],  // clk_core, one sample per link
+  input  logic [15:0] latency [2],
 
   // CONTROL
   output logic [3:0]  soft_reset,         // clk_reg: rx, core, sram, tx
@@ -77,8 +77,8 @@ module reg_block #(
 
   localparam logic [31:0] ID_VALUE        = 32'h4E52_4D31;
   localparam int          IGNORED_CMD     = 'h15;       // statistics index
-  localparam int          COUNTERS        = 22;         // 0x0100 to 0x0115
-  localparam int          LOST_INDEX      = COUNTERS;   // hidden statistics word
+  localparam int          COUNTERS        = 'h19;       // RAM words for 0x0100 to 0x0118
+  localparam int          LOST_INDEX      = 'h16;       // hidden word under LATENCY_MAX
 
   // QSPI PORT
   // The port stays in reset until the statistics are cleared.
@@ -162,22 +162,22 @@ module reg_block #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // STATISTICS
-  // The word after the last counter counts lost events. EVENT_LOST reads it
-  // less the count at the last completed read, so a read clears it without
-  // a write to the RAM. Vector bits from 22 up have no counter (0x0116 is
-  // the latency maximum, and the rest read as zero).
-  logic [COUNTERS:0] source_pulse [3];
-  logic [COUNTERS:0] local_pulse;
-  logic              stat_read, ignored;
-  logic [4:0]        stat_index;
-  logic [31:0]       stat_data;
+  // Register 0x0116 reads the latency maximum, so its RAM word counts lost
+  // events instead. EVENT_LOST reads that word less the count at the last
+  // completed read, so a read clears it without a write to the RAM. Vector
+  // bits 0x16 and from 0x19 up have no counter.
+  logic [COUNTERS-1:0] source_pulse [3];
+  logic [COUNTERS-1:0] local_pulse;
+  logic                stat_read, ignored;
+  logic [4:0]          stat_index;
+  logic [31:0]         stat_data;
 
-  assign source_pulse[0] = {event_lost, stat_core[COUNTERS-1:0]};
-  assign source_pulse[1] = {1'b0, stat_rx[COUNTERS-1:0]};
-  assign source_pulse[2] = {1'b0, stat_tx[COUNTERS-1:0]};
-  assign local_pulse     = (COUNTERS+1)'(ignored) << IGNORED_CMD;
+  assign source_pulse[0] = {2'b00, event_lost, stat_core[LOST_INDEX-1:0]};
+  assign source_pulse[1] = {3'b000, stat_rx[LOST_INDEX-1:0]};
+  assign source_pulse[2] = {stat_tx[COUNTERS-1:LOST_INDEX+1], 1'b0, stat_tx[LOST_INDEX-1:0]};
+  assign local_pulse     = COUNTERS'(ignored) << IGNORED_CMD;
 
-  stat_counters #(.SOURCES(3), .COUNTERS(COUNTERS + 1), .WIDTH(7)) statistics (
+  stat_counters #(.SOURCES(3), .COUNTERS(COUNTERS), .WIDTH(7)) statistics (
     .clk(clk_reg), .rst(rst_reg),
     .source_clk({clk_tx, clk_rx, clk_core}), .source_pulse, .local_pulse,
     .read_enable(stat_read), .read_index(stat_index), .read_data(stat_data),
@@ -185,24 +185,36 @@ module reg_block #(
   );
 
   // LATENCY MAXIMUM
-  // clk_core keeps the largest sample not yet sent and sends it when the
-  // crossing has room. clk_reg keeps the largest seen and, for a read in
-  // progress, the largest seen since that read began, which becomes the
-  // value once the read completes.
-  logic [15:0] pending_max, crossed, latency_max, since_read;
-  logic        pending, push, crossed_valid, latency_ready;
+  // The larger of the two links' samples is registered first. clk_core
+  // keeps the largest sample not yet sent and sends it when the crossing
+  // has room. clk_reg keeps the largest seen and, for a read in progress,
+  // the largest seen since that read began, which becomes the value once
+  // the read completes.
+  logic [15:0] sample_core, pending_max, crossed, latency_max, since_read;
+  logic        sample_valid, pending, push, crossed_valid, latency_ready;
 
   assign push = pending;
 
   always_ff @(posedge clk_core) begin
     if (rst_reg_core)
+      sample_valid <= 1'b0;
+    else
+      sample_valid <= latency_valid[0] || latency_valid[1];
+    if (latency_valid[0] && (!latency_valid[1] || latency[0] > latency[1]))
+      sample_core <= latency[0];
+    else
+      sample_core <= latency[1];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_reg_core)
       pending <= 1'b0;
     else if (push && latency_ready) begin
-      pending     <= latency_valid;
-      pending_max <= latency;
-    end else if (latency_valid) begin
+      pending     <= sample_valid;
+      pending_max <= sample_core;
+    end else if (sample_valid) begin
       pending     <= 1'b1;
-      pending_max <= (pending && pending_max > latency) ? pending_max : latency;
+      pending_max <= (pending && pending_max > sample_core) ? pending_max : sample_core;
     end
   end
 
@@ -292,8 +304,8 @@ module reg_block #(
   logic [1:0]  read_stage;
   logic        from_statistics, pop_armed;
 
-  assign stat_read  = read_start && ((address[15:5] == STATISTICS[15:5] && 32'(address[4:0]) < COUNTERS)
-                                     || address == EVENT_LOST);
+  assign stat_read  = read_start && ((address[15:5] == STATISTICS[15:5] && 32'(address[4:0]) < COUNTERS
+                                      && address != LATENCY_MAX) || address == EVENT_LOST);
   assign stat_index = address == EVENT_LOST ? 5'(LOST_INDEX) : address[4:0];
 
   always_comb begin

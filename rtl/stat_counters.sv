@@ -1,7 +1,7 @@
 // Statistics counters in block RAM, fed by pulse vectors from other domains.
 module stat_counters #(
   parameter int SOURCES  = 3,
-  parameter int COUNTERS = 23,
+  parameter int COUNTERS = 25,
   parameter int WIDTH    = 7,          // accumulator bits in a source domain
   parameter int INDEX_W  = $clog2(COUNTERS)
 ) (
@@ -32,9 +32,9 @@ module stat_counters #(
   // difference to the value it saw last time, which the RAM keeps next to
   // the counter, and toggles the acknowledge once it has visited every
   // counter. A snapshot is therefore taken at most 2 + 1 + COUNTERS + 4
-  // clk_reg cycles and 3 source cycles after the one before, 0.6 us for 23
+  // clk_reg cycles and 3 source cycles after the one before, 0.64 us for 25
   // counters, plus one cycle for each host read in between. Host reads come
-  // at most once per QSPI transaction (1.4 us), so at 150 MHz at most 91
+  // at most once per QSPI transaction (1.4 us), so at 150 MHz at most 102
   // pulses fall between two snapshots, fewer than the 128 that a WIDTH of 7
   // tells apart.
   logic [SOURCES-1:0] request, ack, request_seen;

@@ -24,8 +24,8 @@ module reg_qspi_tb;
   logic        event_valid [EVENT_SOURCES];
   logic [31:0] event_word [EVENT_SOURCES];
   logic [31:0] stat_core = 0, stat_rx = 0, stat_tx = 0;
-  logic        latency_valid = 0;
-  logic [15:0] latency = 0;
+  logic        latency_valid [2] = '{0, 0};
+  logic [15:0] latency [2] = '{0, 0};
   logic [3:0]  soft_reset;
   logic [1:0]  link_enable;
   logic        rx_trained = 0, rx_ready = 0, clear_done = 0;
@@ -53,8 +53,11 @@ module reg_qspi_tb;
       contention++;
 
   // RESULTS
-  int  passed = 0, failed = 0;
-  bit  fault_mode;
+  // +fault holds a data line low during one read. +bad=NAME gives the
+  // named check a wrong expected value, so that check alone must fail.
+  int    passed = 0, failed = 0;
+  bit    fault_mode;
+  string bad = "";
 
   task automatic check(input bit condition, input string name);
     if (condition)
@@ -167,14 +170,21 @@ module reg_qspi_tb;
   end
 
   // STATISTICS STIMULUS
-  // Each domain pulses bits 0 to 21 at random with a set density; 100 puts
-  // a pulse on every bit in every cycle. The counts are kept here.
-  int unsigned expected_count [22];
+  // Each domain pulses every bit at random with a set density; 100 puts a
+  // pulse on every bit in every cycle. Only the bits with a counter are
+  // counted here: 0 to 21 from every domain, and the link underruns 0x17
+  // and 0x18 from clk_tx. Word 0x16 holds the lost events and is read
+  // through EVENT_LOST.
+  localparam int COUNTERS = 'h19;
+  localparam logic [31:0] COUNTED_CORE = 32'h003F_FFFF;
+  localparam logic [31:0] COUNTED_TX   = 32'h01BF_FFFF;
+
+  int unsigned expected_count [COUNTERS];
   int          density [3] = '{0, 0, 0};
 
-  task automatic count_pulses(input logic [31:0] pulses);
-    for (int i = 0; i < 22; i++)
-      if (pulses[i])
+  task automatic count_pulses(input logic [31:0] pulses, input logic [31:0] counted);
+    for (int i = 0; i < COUNTERS; i++)
+      if (pulses[i] && counted[i])
         expected_count[i]++;
   endtask
 
@@ -187,15 +197,15 @@ module reg_qspi_tb;
 
   always @(posedge clk_core) begin
     stat_core <= random_pulses(density[0]);
-    count_pulses(stat_core);
+    count_pulses(stat_core, COUNTED_CORE);
   end
   always @(posedge clk_rx) begin
     stat_rx <= random_pulses(density[1]);
-    count_pulses(stat_rx);
+    count_pulses(stat_rx, COUNTED_CORE);
   end
   always @(posedge clk_tx) begin
     stat_tx <= random_pulses(density[2]);
-    count_pulses(stat_tx);
+    count_pulses(stat_tx, COUNTED_TX);
   end
 
   task automatic stop_pulses_and_settle();
@@ -203,18 +213,30 @@ module reg_qspi_tb;
     #6000;
   endtask
 
+  // The underrun counters are checked apart, so a planted error in their
+  // expected values fails that check alone.
   task automatic check_counters(input string name);
-    int bad;
-    bad = 0;
-    for (int i = 0; i < 22; i++) begin
-      logic [31:0] value;
+    int wrong, wrong_underruns;
+    wrong = 0;
+    wrong_underruns = 0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [31:0] value, expected;
+      if (i == 'h16)
+        continue;
+      expected = expected_count[i];
+      if (i >= 'h17 && bad == "underrun")
+        expected++;
       qspi_read(16'h0100 + 16'(i), value);
-      if (value != expected_count[i]) begin
-        bad++;
-        $display("counter 0x%h read %0d, expected %0d", 16'h0100 + 16'(i), value, expected_count[i]);
+      if (value != expected) begin
+        if (i >= 'h17)
+          wrong_underruns++;
+        else
+          wrong++;
+        $display("counter 0x%h read %0d, expected %0d", 16'h0100 + 16'(i), value, expected);
       end
     end
-    check(bad == 0, name);
+    check(wrong == 0, name);
+    check(wrong_underruns == 0, {name, ", link underruns 0x0117 and 0x0118"});
   endtask
 
   // EVENTS
@@ -243,7 +265,7 @@ module reg_qspi_tb;
     @(negedge clk_reg) rst_reg = 1;
     repeat (5) @(negedge clk_reg);
     rst_reg = 0;
-    for (int i = 0; i < 22; i++)
+    for (int i = 0; i < COUNTERS; i++)
       expected_count[i] = 0;
     for (int s = 0; s < EVENT_SOURCES; s++)
       event_sent[s] = 0;
@@ -259,6 +281,7 @@ module reg_qspi_tb;
     logic [31:0] value;
 
     fault_mode = $test$plusargs("fault");
+    void'($value$plusargs("bad=%s", bad));
 
     // RESET
     // A transaction that starts while clk_reg is in reset is ignored, also
@@ -285,7 +308,8 @@ module reg_qspi_tb;
     expect_read(16'h0001, 32'h0000_0102, "VERSION");
     expect_read(16'h0002, 32'h0000_0300, "CONTROL after reset");
     expect_read(16'h0007, 32'h0, "unlisted address reads zero");
-    expect_read(16'h0117, 32'h0, "statistics address without counter reads zero");
+    expect_read(16'h0119, 32'h0, "statistics address without counter reads zero");
+    expect_read(16'h011F, 32'h0, "last statistics address reads zero");
     qspi_write(16'h0002, 32'h0000_0105);
     expect_read(16'h0002, 32'h0000_0105, "CONTROL written");
     check(soft_reset == 4'b0101, "soft reset bits reach their port");
@@ -395,29 +419,50 @@ module reg_qspi_tb;
     check_counters("counters with host reads during full-rate pulses");
 
     // LATENCY MAXIMUM
+    // Samples come from both links, often in the same cycle.
     begin
-      int largest;
+      int largest, largest_link0;
       largest = 0;
-      for (int i = 0; i < 50; i++) begin
+      largest_link0 = 0;
+      for (int i = 0; i < 60; i++) begin
         @(negedge clk_core);
-        latency_valid = 1;
-        latency       = 16'($urandom_range(100, 4000));
-        if (int'(latency) > largest)
-          largest = int'(latency);
+        for (int k = 0; k < 2; k++) begin
+          latency_valid[k] = $urandom_range(0, 2) != 0;
+          latency[k]       = 16'($urandom_range(100, 4000));
+          if (latency_valid[k] && int'(latency[k]) > largest)
+            largest = int'(latency[k]);
+          if (k == 0 && latency_valid[k] && int'(latency[k]) > largest_link0)
+            largest_link0 = int'(latency[k]);
+        end
         @(negedge clk_core);
-        latency_valid = 0;
+        latency_valid = '{0, 0};
+        if (i == 30) begin
+          latency_valid = '{1, 1};
+          latency       = '{16'd4080, 16'd4090};
+          largest       = 4090;
+          largest_link0 = largest_link0 > 4080 ? largest_link0 : 4080;
+          @(negedge clk_core);
+          latency_valid = '{0, 0};
+        end
       end
       #1000;
-      expect_read(16'h0116, 32'(largest), "latency maximum");
+      expect_read(16'h0116, 32'(bad == "latency" ? largest_link0 : largest), "latency maximum of both links");
       expect_read(16'h0116, 32'h0, "latency maximum cleared by the read");
       @(negedge clk_core);
-      latency_valid = 1;
-      latency       = 16'd77;
+      latency_valid = '{1, 1};
+      latency       = '{16'd60, 16'd77};
       @(negedge clk_core);
-      latency_valid = 0;
+      latency_valid = '{0, 0};
       #1000;
       qspi_read(16'h0116, value, 5);
       expect_read(16'h0116, 32'd77, "latency read cut short does not clear");
+      @(negedge clk_core);
+      latency_valid = '{1, 0};
+      latency       = '{16'hFFFF, 16'd5};
+      @(negedge clk_core);
+      latency_valid = '{0, 0};
+      #1000;
+      expect_read(16'h0116, 32'h0000_FFFF, "latency maximum at full scale");
     end
 
     // EVENT LOG
@@ -443,6 +488,7 @@ module reg_qspi_tb;
     send_events(0, 600, 1);
     #6000;
     expect_read(16'h0020, 32'd512, "log holds 512 entries");
+    expect_read(16'h0116, bad == "lost" ? 32'd88 : 32'd0, "0x0116 reads no lost events");
     expect_read(16'h0022, 32'd88, "EVENT_LOST counts the rest");
     expect_read(16'h0022, 32'd0, "EVENT_LOST cleared by the read");
     expect_read(16'h0004, 32'h3, "overflow raises IRQ bit 1");

@@ -24,11 +24,15 @@ module reg_xcheck_tb;
   logic [1:0]  flow_cmd_op, link_enable;
   logic        event_valid [2];
   logic [31:0] event_word [2];
+  logic        latency_valid [2];
+  logic [15:0] latency [2];
 
   initial
     for (int s = 0; s < 2; s++) begin
-      event_valid[s] = 1'b0;
-      event_word[s]  = 32'd0;
+      event_valid[s]   = 1'b0;
+      event_word[s]    = 32'd0;
+      latency_valid[s] = 1'b0;
+      latency[s]       = 16'd0;
     end
 
   reg_block registers (
@@ -36,7 +40,7 @@ module reg_xcheck_tb;
     .qspi_sck(1'b0), .qspi_cs_n(1'b1), .qspi_io_in(4'hF), .qspi_io_out, .qspi_io_enable, .irq_n,
     .flow_cmd_valid, .flow_cmd_ready(1'b0), .flow_cmd_flow, .flow_cmd_op,
     .event_valid, .event_word, .stat_core(32'd0), .stat_rx(32'd0), .stat_tx(32'd0),
-    .latency_valid(1'b0), .latency(16'd0), .soft_reset, .link_enable,
+    .latency_valid, .latency, .soft_reset, .link_enable,
     .rx_trained(1'b0), .rx_ready(1'b0), .clear_done(1'b0), .link_in_service(2'b00), .pll_lock,
     .irq_cause(6'd0)
   );
