@@ -583,7 +583,11 @@ writes.
    * - 0x0100 to 0x011F
      - statistics
      - RO
-     - 32-bit wrapping counters, see below
+     - 32-bit wrapping counters, see Statistics
+   * - 0x0116
+     - ``LATENCY_MAX``
+     - RC
+     - largest window latency, see Latency register
 
 Event log
 ~~~~~~~~~
@@ -679,8 +683,87 @@ Statistics
    * - 0x0115
      - ignored ``FLOW_CMD`` writes
    * - 0x0116
-     - largest latency seen, in clk_core cycles from closing cell to first
-       header word leaving the link FIFO (cleared by reading)
+     - not a counter, see Latency register
+   * - 0x0117, 0x0118
+     - underruns on link 0, link 1 (see Link underruns)
+
+Addresses 0x0119 to 0x011F read as zero. Only a clk_reg reset (``reset_n``
+low, or a PLL out of lock) clears the counters, and a domain reset through
+``CONTROL`` leaves them. A counter includes an event at most 2 us after it
+occurred.
+
+Link underruns
+~~~~~~~~~~~~~~
+
+A link starts a window once the window's first two 16-byte entries are in its
+link FIFO. If the FIFO runs dry later in the window, the link sends idle words
+(frame 0000, data zero) until the next entry arrives and then goes on with the
+window, so the engine sees the window broken by a gap. Every such run of idle
+words inside one window is one underrun. The window's bytes, CRC and ``LSEQ``
+are those it would have had without the gap, and it counts as sent in 0x010B
+or 0x010C. A link out of service counts no underruns.
+
+Latency register
+~~~~~~~~~~~~~~~~
+
+``LATENCY_MAX`` holds the largest latency of the windows sent since it was
+last read. Bits 15:0 give it in clk_core cycles (90 MHz, 11.111 ns), and bits
+31:16 read as zero. It reads zero after ``reset_n`` and when no window was
+sent since the last read.
+
+The device measures every window that starts on a link in service. A
+free-running clk_core cycle count is recorded when the window enters its
+lane's queue, which follows the closing cell's arrival in clk_core. The count
+stops when the egress scheduler sees, through the link FIFO's count of entries
+sent, that the window's first FIFO entry (header bytes 0 to 15) has left the
+FIFO for the link. The latency is the difference, modulo 65,536.
+
+We measured the relation to the pins with the 21 short pin-level cases at
+commit ab519dc, with a display of every sample added to the scheduler. ``L``
+is a window's latency at the pins, from the start of the closing cell's last
+bit on the latest pair to the first header bit at the link pins, and ``R`` is
+the window's sample.
+
+* The count starts 169 to 182 ns after the start of the closing cell's last
+  bit at the pins (deserializer, word alignment, parser, descriptor crossing,
+  ingress core, lane entry register).
+* It stops between 1 ns before and 9 ns after the first header bit at the
+  pins, because the crossing of the entry count into clk_core takes about as
+  long as the link's output stages and serializer.
+* ``L - R x 11.111 ns`` lay between 161.6 and 181.5 ns for 1,124 of the
+  1,126 windows. A testbench should expect 155 to 190 ns.
+* Two windows of the case of short packets on four flows gave 301.7 and
+  408.3 ns. While a lane's entry FIFO (16 entries) is full, the ingress core
+  holds the next closing cells, and that wait comes before the count starts.
+  The register can therefore read low by the time a closing cell waits for
+  a full lane queue, never high.
+
+When every window's offset lies in that range, the largest ``R`` over an
+interval and the largest ``L`` over the same windows obey the same bounds. A
+testbench can therefore compare a read of ``LATENCY_MAX`` with its own largest
+``L`` since the previous read.
+
+A read returns the largest latency of the windows whose samples reached the
+register clock before the read's address phase ended, and clears it. Samples
+that arrive later are kept for the next read, so every window is reported by
+exactly one completed read. A read cut short does not clear. A read whose
+address phase ends 1 us or more after a window's first header bit left the
+pins includes that window.
+
+Windows around losses and resets are handled as follows.
+
+* A window dropped from the FIFO of a link that went out of service gives no
+  sample. A window whose first header bit left the pins less than 100 ns
+  before the link stopped sending may give none either.
+* A window held up by a loss or a domain reset is measured like any other,
+  including the time it waited.
+* A window cut off by a loss or a ``clk_tx`` reset after its header left
+  gives a sample, although the engine did not receive it whole.
+* A window that waited 65,536 cycles (728 us) or more reads modulo 65,536.
+  We know of no cause for such a wait other than both links out of service,
+  or a domain reset held, for that long.
+* A ``clk_core`` reset restarts the cycle count together with the lanes and
+  the scheduler, so the windows that it drops give no sample.
 
 Requests that meet
 ------------------

@@ -126,16 +126,20 @@ top-run-latency: $(TOP_BUILD)/sim/latency/tb
 	  || { grep -E 'passed|FAIL' $(TOP_BUILD)/sim/latency/run.fault.log | tail -5; exit 1; }
 	@echo "latency: every check fails under the fault"
 
-# Each planted expected value in the register bench must fail its own check.
+# Each planted expected value in the register bench must fail its own check:
+# tag, then words from the name of the check.
+TOP_PLANTS := underrun:link%underruns%0x0117 latency:latency%maximum%of%both clear:latency%maximum%cleared \
+  cut:latency%read%cut full:latency%maximum%at%full lost:0x0116%reads%no unlisted:statistics%address%after \
+  last:last%statistics%address
+
 top-run-plants: $(TOP_BUILD)/sim/reg_qspi/tb
-	for plant in underrun latency lost; do \
-	  case $$plant in underrun) name='link underruns 0x0117';; latency) name='latency maximum of both links';; \
-	    lost) name='0x0116 reads no lost events';; esac; \
-	  if $< +bad=$$plant > $(TOP_BUILD)/sim/reg_qspi/plant_$$plant.log 2>&1; then \
-	    echo "reg_qspi: planted $$plant value not caught"; exit 1; fi; \
-	  grep -q "^FAIL .*$$name" $(TOP_BUILD)/sim/reg_qspi/plant_$$plant.log \
-	    || { echo "reg_qspi: planted $$plant value failed another check"; exit 1; }; \
-	  echo "reg_qspi: planted $$plant value caught by its check"; done
+	for plant in $(TOP_PLANTS); do \
+	  tag=$${plant%%:*}; name=$$(echo $${plant#*:} | tr % ' '); \
+	  if $< +bad=$$tag > $(TOP_BUILD)/sim/reg_qspi/plant_$$tag.log 2>&1; then \
+	    echo "reg_qspi: planted $$tag value not caught"; exit 1; fi; \
+	  grep -q "^FAIL .*$$name" $(TOP_BUILD)/sim/reg_qspi/plant_$$tag.log \
+	    || { echo "reg_qspi: planted $$tag value did not fail '$$name'"; exit 1; }; \
+	  echo "reg_qspi: planted $$tag value fails '$$name'"; done
 
 # SYNTHESIS
 # The register block must map its counters and event log to exactly three

@@ -4,7 +4,8 @@ module reg_latency_tb;
   import normalizer_pkg::*;
 
   // CLOCKS
-  // The halves share no factor, so the clk_tx edges sweep every phase of clk_core.
+  // The clk_tx offset is no multiple of 6 ps, the periods' common divisor,
+  // so no two edges meet and the phases between the clocks sweep.
   localparam int CORE_HALF = 5556;      // 90 MHz
   localparam int TX_HALF   = 3333;      // 150 MHz
   localparam real CORE_NS  = 2 * CORE_HALF / 1000.0;
@@ -20,9 +21,9 @@ module reg_latency_tb;
   end
 
   // STAMP
-  // Counted as the flow-state engine counts it. entered_at[s] is the time
-  // of the clk_core edge after which stamp_now reads s, so a window whose
-  // queue entry is written at that edge carries stamp s - 1.
+  // Counted as the flow-state engine counts it. edge_at[s] is the time of
+  // the clk_core edge after which stamp_now reads s, so a window whose queue
+  // entry is written at that edge carries stamp s - 1.
   logic [15:0] stamp_now;
   realtime     edge_at [65536];
 
@@ -260,7 +261,12 @@ module reg_latency_tb;
       end
     end
 
-    // Each sample belongs to the oldest started window of its link.
+    // Each sample belongs to the oldest started window of its link. The
+    // header word's entry leaves the FIFO three clk_tx cycles before the
+    // word is seen here, and its done pointer reaches the scheduler two to
+    // three clk_core cycles after that, so the sample exceeds the time from
+    // queue entry to this point by 2 to 3 clk_core periods less 3 clk_tx
+    // periods.
     always @(posedge clk_core) begin
       if (!rst_core && latency_valid[k] === 1'b1) begin
         samples[k]++;

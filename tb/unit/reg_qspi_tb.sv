@@ -139,9 +139,13 @@ module reg_qspi_tb;
     end_transaction();
   endtask
 
-  // A read that must return an exact value.
-  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string name);
+  // A read that must return an exact value. A check with a tag expects a
+  // wrong value when +bad names that tag.
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string name,
+                             input string tag = "");
     logic [31:0] value;
+    if (tag != "" && bad == tag)
+      expected ^= 32'd1;
     qspi_read(address, value);
     check(value === expected, $sformatf("%s: read %h, expected %h", name, value, expected));
   endtask
@@ -308,8 +312,8 @@ module reg_qspi_tb;
     expect_read(16'h0001, 32'h0000_0102, "VERSION");
     expect_read(16'h0002, 32'h0000_0300, "CONTROL after reset");
     expect_read(16'h0007, 32'h0, "unlisted address reads zero");
-    expect_read(16'h0119, 32'h0, "statistics address without counter reads zero");
-    expect_read(16'h011F, 32'h0, "last statistics address reads zero");
+    expect_read(16'h0119, 32'h0, "statistics address after the underrun counters reads zero", "unlisted");
+    expect_read(16'h011F, 32'h0, "last statistics address reads zero", "last");
     qspi_write(16'h0002, 32'h0000_0105);
     expect_read(16'h0002, 32'h0000_0105, "CONTROL written");
     check(soft_reset == 4'b0101, "soft reset bits reach their port");
@@ -447,7 +451,7 @@ module reg_qspi_tb;
       end
       #1000;
       expect_read(16'h0116, 32'(bad == "latency" ? largest_link0 : largest), "latency maximum of both links");
-      expect_read(16'h0116, 32'h0, "latency maximum cleared by the read");
+      expect_read(16'h0116, 32'h0, "latency maximum cleared by the read", "clear");
       @(negedge clk_core);
       latency_valid = '{1, 1};
       latency       = '{16'd60, 16'd77};
@@ -455,14 +459,16 @@ module reg_qspi_tb;
       latency_valid = '{0, 0};
       #1000;
       qspi_read(16'h0116, value, 5);
-      expect_read(16'h0116, 32'd77, "latency read cut short does not clear");
+      expect_read(16'h0116, 32'd77, "latency read cut short does not clear", "cut");
+      // The read starts 400 ns after the sample, so its address phase ends
+      // about 1 us after it.
       @(negedge clk_core);
       latency_valid = '{1, 0};
       latency       = '{16'hFFFF, 16'd5};
       @(negedge clk_core);
       latency_valid = '{0, 0};
-      #1000;
-      expect_read(16'h0116, 32'h0000_FFFF, "latency maximum at full scale");
+      #400;
+      expect_read(16'h0116, 32'h0000_FFFF, "latency maximum at full scale, read 1 us after the sample", "full");
     end
 
     // EVENT LOG
@@ -488,7 +494,7 @@ module reg_qspi_tb;
     send_events(0, 600, 1);
     #6000;
     expect_read(16'h0020, 32'd512, "log holds 512 entries");
-    expect_read(16'h0116, bad == "lost" ? 32'd88 : 32'd0, "0x0116 reads no lost events");
+    expect_read(16'h0116, 32'd0, "0x0116 reads no lost events", "lost");
     expect_read(16'h0022, 32'd88, "EVENT_LOST counts the rest");
     expect_read(16'h0022, 32'd0, "EVENT_LOST cleared by the read");
     expect_read(16'h0004, 32'h3, "overflow raises IRQ bit 1");
