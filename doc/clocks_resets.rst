@@ -299,7 +299,7 @@ within the flag's synchronizer, two destination periods.
      - statistics
      - free-running 7-bit accumulators, snapshot to hold registers, toggle
        handshake
-     - at most 91 pulses between snapshots at 150 MHz, fewer than 128
+     - at most 102 pulses between snapshots at 150 MHz, fewer than 128
    * - ``clk_core``
      - ``clk_reg``
      - latency samples

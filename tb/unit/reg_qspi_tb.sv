@@ -212,9 +212,11 @@ module reg_qspi_tb;
     count_pulses(stat_tx, COUNTED_TX);
   end
 
+  // The first counter read takes its value about 2 us after the last pulse,
+  // the time within which the interface note has a counter count an event.
   task automatic stop_pulses_and_settle();
     density = '{0, 0, 0};
-    #6000;
+    #1400;
   endtask
 
   // The underrun counters are checked apart, so a planted error in their
