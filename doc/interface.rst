@@ -741,7 +741,10 @@ the window's sample.
 When every window's offset lies in that range, the largest ``R`` over an
 interval and the largest ``L`` over the same windows obey the same bounds. A
 testbench can therefore compare a read of ``LATENCY_MAX`` with its own largest
-``L`` since the previous read.
+``L`` since the previous read. In ``make tb-short`` at commit f2df56b, which
+reads the register once at the end of each case, the testbench's largest
+``L`` exceeded the register value times 11.111 ns by 162.9 to 181.3 ns in
+each of the 21 cases.
 
 A read returns the largest latency of the windows whose samples reached the
 register clock before the read's address phase ended, and clears it. Samples
