@@ -180,8 +180,8 @@ module reg_qspi_tb;
   // and 0x18 from clk_tx. Word 0x16 holds the lost events and is read
   // through EVENT_LOST.
   localparam int COUNTERS = 'h19;
-  localparam logic [31:0] COUNTED_CORE = 32'h003F_FFFF;
-  localparam logic [31:0] COUNTED_TX   = 32'h01BF_FFFF;
+  localparam logic [31:0] COUNTED_COMMON = 32'h003F_FFFF;
+  localparam logic [31:0] COUNTED_TX     = 32'h01BF_FFFF;
 
   int unsigned expected_count [COUNTERS];
   int          density [3] = '{0, 0, 0};
@@ -201,11 +201,11 @@ module reg_qspi_tb;
 
   always @(posedge clk_core) begin
     stat_core <= random_pulses(density[0]);
-    count_pulses(stat_core, COUNTED_CORE);
+    count_pulses(stat_core, COUNTED_COMMON);
   end
   always @(posedge clk_rx) begin
     stat_rx <= random_pulses(density[1]);
-    count_pulses(stat_rx, COUNTED_CORE);
+    count_pulses(stat_rx, COUNTED_COMMON);
   end
   always @(posedge clk_tx) begin
     stat_tx <= random_pulses(density[2]);
@@ -213,7 +213,7 @@ module reg_qspi_tb;
   end
 
   // The first counter read takes its value about 2 us after the last pulse,
-  // the time within which the interface note has a counter count an event.
+  // the bound that the interface note gives for a counter to show an event.
   task automatic stop_pulses_and_settle();
     density = '{0, 0, 0};
     #1400;
