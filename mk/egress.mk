@@ -7,7 +7,7 @@ EGRESS_IVERILOG := iverilog -g2012
 EGRESS_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: egress-lint egress-test egress-synth egress-timing egress-dp16kd-check-fails \
-  egress-test-sram egress-test-sram-clear egress-test-sram-fault \
+  egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
   egress-test-links egress-test-links-fault egress-test-monitor egress-test-monitor-fault \
   egress-test-credit egress-test-credit-fault
 
@@ -27,13 +27,22 @@ egress-lint:
 	  $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES)
 	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps --top-module sram_ctrl -GCLEAR=1 \
 	  -GCLEAR_WORDS_LOG2=12 $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES)
-	@echo "egress-lint: 8 configurations lint-clean"
+	verilator --lint-only -Wall -Wno-ZERODLY --timescale 1ns/1ps --top-module sram_ctrl -GCLEAR=1 \
+	  -GWRITE_READ_IDLE=0 -GREAD_WRITE_IDLE=2 $(EGRESS_BUILD)/lint.vlt $(EGRESS_RTL) $(EGRESS_PRIMITIVES)
+	@echo "egress-lint: 9 configurations lint-clean"
 
 # UNIT TESTBENCHES
 $(EGRESS_BUILD)/sram_ctrl_tb.vvp: $(EGRESS_RTL) $(EGRESS_PRIMITIVES) rtl/sim/zbt_sram.sv \
   tb/unit/sram_pins_tb.sv tb/unit/sram_ctrl_tb.sv
 	@mkdir -p $(EGRESS_BUILD)
 	$(EGRESS_IVERILOG) -s sram_ctrl_tb -o $@ $^
+
+# The controller without one of its turnaround cycles, as it was before
+# they were added
+$(EGRESS_BUILD)/sram_ctrl_tb_%_0.vvp: $(EGRESS_RTL) $(EGRESS_PRIMITIVES) rtl/sim/zbt_sram.sv \
+  tb/unit/sram_pins_tb.sv tb/unit/sram_ctrl_tb.sv
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -s sram_ctrl_tb -Psram_ctrl_tb.$*=0 -o $@ $^
 
 $(EGRESS_BUILD)/egress_links_tb.vvp: $(EGRESS_RTL) rtl/sim/ODDRX2F.sv tb/unit/egress_links_tb.sv
 	@mkdir -p $(EGRESS_BUILD)
@@ -51,7 +60,7 @@ $(EGRESS_BUILD)/credit_port_tb.vvp: rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cr
 # The traffic runs jump the 7.9 ms clear to its last words; the clear run
 # does the whole clear and stops.
 egress-test-sram: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
-	vvp -n $< +short_clear | tee $(EGRESS_BUILD)/sram_ctrl_tb.log | tail -4
+	vvp -n $< +short_clear | tee $(EGRESS_BUILD)/sram_ctrl_tb.log | tail -6
 
 egress-test-sram-clear: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
 	vvp -n $< +clear_only | tee $(EGRESS_BUILD)/sram_ctrl_clear.log | tail -3
@@ -75,6 +84,18 @@ endef
 egress-test-sram-fault: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
 	$(call egress_expect_failure,$<,+short_clear +fault,$(EGRESS_BUILD)/sram_ctrl_fault.log)
 
+# Without the idle cycle after a write, the SRAM turns on while the write
+# data still arrives; without the one after a read, the FPGA turns on while
+# the read data still arrives. The hand-over check must say so.
+egress-test-sram-turnaround-fault: $(EGRESS_BUILD)/sram_ctrl_tb_WRITE_READ_IDLE_0.vvp \
+  $(EGRESS_BUILD)/sram_ctrl_tb_READ_WRITE_IDLE_0.vvp
+	$(call egress_expect_failure,$(word 1,$^),+short_clear +transactions=300,$(EGRESS_BUILD)/sram_ctrl_write_read.log)
+	grep -q 'drivers overlap at the SRAM pins, SRAM turned on' $(EGRESS_BUILD)/sram_ctrl_write_read.log \
+	  || { echo "sram_ctrl_write_read.log: overlap at the SRAM not reported"; exit 1; }
+	$(call egress_expect_failure,$(word 2,$^),+short_clear +transactions=300,$(EGRESS_BUILD)/sram_ctrl_read_write.log)
+	grep -q 'drivers overlap at the FPGA pads, FPGA turned on' $(EGRESS_BUILD)/sram_ctrl_read_write.log \
+	  || { echo "sram_ctrl_read_write.log: overlap at the FPGA not reported"; exit 1; }
+
 egress-test-links-fault: $(EGRESS_BUILD)/egress_links_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/egress_links_fault.log)
 
@@ -84,7 +105,8 @@ egress-test-monitor-fault: $(EGRESS_BUILD)/link_monitor_tb.vvp
 egress-test-credit-fault: $(EGRESS_BUILD)/credit_port_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/credit_port_fault.log)
 
-egress-test: egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-links \
+egress-test: egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
+  egress-test-links \
   egress-test-links-fault egress-test-monitor egress-test-monitor-fault egress-test-credit \
   egress-test-credit-fault
 

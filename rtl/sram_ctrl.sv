@@ -8,6 +8,8 @@ module sram_ctrl
   parameter int PIN_STAGES   = 2,      // registers between the issue stage and the pin registers
   parameter int CORE_STAGES  = 2,      // clk_core registers each way between the engine and the FIFOs
   parameter int RETURN_STAGES = 2,     // registers between the retimed read data and the controller
+  parameter int WRITE_READ_IDLE = 1,   // idle cycles from a write to a following read
+  parameter int READ_WRITE_IDLE = 1,   // idle cycles from a read to a following write
   parameter int DATA_TAPS    = 106,    // capture delay of DQ[31:0], DELAYF taps
   parameter int PARITY_TAPS  = 106     // capture delay of DQ[35:32]
 ) (
@@ -199,7 +201,9 @@ module sram_ctrl
   logic [35:0]            pair_low;
   logic                   issue, act_last;
 
-  assign issue       = !clear_active && act_valid && (!act_write || pair_half || wdata_s_valid);
+  logic                   turn_ready;
+
+  assign issue       = !clear_active && act_valid && turn_ready && (!act_write || pair_half || wdata_s_valid);
   assign act_last    = act_left == 5'd1;
   assign cmd_s_ready = !clear_active && (!act_valid || (issue && act_last));
   assign wdata_s_ready = issue && act_write && !pair_half;
@@ -227,6 +231,38 @@ module sram_ctrl
 
     if (wdata_s_ready && wdata_s_valid)
       pair_low <= wdata_s[35:0];
+  end
+
+  // BUS TURNAROUND
+  // A read waits WRITE_READ_IDLE cycles after a write, and a write waits
+  // READ_WRITE_IDLE cycles after a read, with the SRAM deselected in
+  // between. Without these cycles the FPGA and the SRAM drive DQ at once,
+  // for up to 2.25 ns at the SRAM after a write and up to 1.65 ns at the
+  // FPGA pads after a read. The gap is made here because every later stage
+  // keeps the spacing of the issue stage.
+  localparam int TURN_MAX = WRITE_READ_IDLE > READ_WRITE_IDLE ? WRITE_READ_IDLE : READ_WRITE_IDLE;
+  localparam int TURN_W   = TURN_MAX > 1 ? $clog2(TURN_MAX + 1) : 1;
+
+  logic [TURN_W-1:0] read_wait;          // cycles before a read may issue
+  logic [TURN_W-1:0] write_wait;         // cycles before a write may issue
+
+  assign turn_ready = act_write ? write_wait == '0 : read_wait == '0;
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_sram) begin
+      read_wait  <= '0;
+      write_wait <= '0;
+    end else begin
+      if (clear_active || (issue && act_write))
+        read_wait <= TURN_W'(WRITE_READ_IDLE);
+      else if (read_wait != '0)
+        read_wait <= read_wait - 1'b1;
+
+      if (issue && !act_write)
+        write_wait <= TURN_W'(READ_WRITE_IDLE);
+      else if (write_wait != '0)
+        write_wait <= write_wait - 1'b1;
+    end
   end
 
   // ISSUE STAGE

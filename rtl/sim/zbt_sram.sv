@@ -81,7 +81,9 @@ module zbt_sram #(
 
   // DATA
   // A read of the word written by the command just before it returns the
-  // data being written, as the device does.
+  // data being written, as the device does. The output turns on at the
+  // earliest (T_CLZ) and off at the latest (T_CHZ), so the board checks of
+  // the DQ hand-over see the device at its worst. They read driving.
   logic [35:0] out_data;
   logic        driving;
   logic [35:0] read_value;

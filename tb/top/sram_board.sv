@@ -1,7 +1,7 @@
 // Board between the SRAM pins of one bank and its ZBT device.
 module sram_board #(
-  parameter real TCO         = 3.75,   // FPGA pin register clock to pad, ns
-  parameter real FLIGHT      = 1.0,    // pad to pad, each way, ns
+  parameter real TCO         = 3.75,   // FPGA pin register clock to pad, ns, assumed
+  parameter real FLIGHT      = 1.0,    // pad to pad, each way, ns, assumed
   parameter bit  RANDOM_INIT = 1'b1,
   parameter int  SEED        = 1
 ) (
@@ -68,36 +68,13 @@ module sram_board #(
   );
 
   // DEVICE PIN CHECKS
+  // Each driver is checked at both ends of the trace: the SRAM against the
+  // FPGA drive as it arrives, and the FPGA against the SRAM drive as it
+  // arrives.
   sram_pins_tb pins (
     .clk(dev_clk), .ce_n(dev_ce_n), .we_n(dev_we_n), .adv(dev_adv), .addr(dev_addr), .dq(dev_dq),
-    .enable(checks_on)
+    .device_drive(device.driving), .fpga_at_device(fpga_en_dev), .fpga_drive(fpga_en_pad),
+    .device_at_fpga(dev_en_pad), .enable(checks_on)
   );
-
-  // Overlaps of the two drivers are measured, not failed, because their
-  // residue is part of the timing budget. Verilator may run these blocks
-  // without a change of their inputs, so each keeps the level it saw last.
-  realtime dev_overlap_start = 0, dev_overlap_max = 0;
-  realtime pad_overlap_start = 0, pad_overlap_max = 0;
-  logic    dev_both, pad_both;
-  logic    dev_both_seen = 1'b0, pad_both_seen = 1'b0;
-
-  assign dev_both = device.driving && fpga_en_dev;
-  assign pad_both = dev_en_pad && fpga_en_pad;
-
-  always @(dev_both) begin
-    if (dev_both && !dev_both_seen)
-      dev_overlap_start = $realtime;
-    else if (!dev_both && dev_both_seen && $realtime - dev_overlap_start > dev_overlap_max)
-      dev_overlap_max = $realtime - dev_overlap_start;
-    dev_both_seen = dev_both;
-  end
-
-  always @(pad_both) begin
-    if (pad_both && !pad_both_seen)
-      pad_overlap_start = $realtime;
-    else if (!pad_both && pad_both_seen && $realtime - pad_overlap_start > pad_overlap_max)
-      pad_overlap_max = $realtime - pad_overlap_start;
-    pad_both_seen = pad_both;
-  end
 
 endmodule

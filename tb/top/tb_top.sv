@@ -394,8 +394,9 @@ module tb_top #(
     if (sramt.pins.errors != 0 || sramb.pins.errors != 0)
       fail($sformatf("timing errors at the SRAM device pins: %0d on SRAM T, %0d on SRAM B",
                      sramt.pins.errors, sramb.pins.errors));
-    $display("tb: SRAM driver overlap at the device %0.2f ns (T) and %0.2f ns (B), at the FPGA pads %0.2f ns and %0.2f ns",
-             sramt.dev_overlap_max, sramb.dev_overlap_max, sramt.pad_overlap_max, sramb.pad_overlap_max);
+    $display("tb: SRAM driver hand-overs %0d (T) and %0d (B), smallest gap at the device %s and %s, at the FPGA pads %s and %s",
+             sramt.pins.handovers, sramb.pins.handovers, gap_text(sramt.pins.gap_min[0]),
+             gap_text(sramb.pins.gap_min[0]), gap_text(sramt.pins.gap_min[1]), gap_text(sramb.pins.gap_min[1]));
     report();
 
     $fclose(sent_file);
@@ -416,6 +417,11 @@ module tb_top #(
   end
 
   // REPORT
+  // The pin checker keeps its gaps in ps, 1e9 until a first hand-over
+  function automatic string gap_text(realtime gap);
+    return gap >= 1.0e9 ? "none" : $sformatf("%0.2f ns", gap / 1000.0);
+  endfunction
+
   function automatic void report();
     real span = last_window_end - host.first_cell_time;
     real sending = host.last_cell_time - host.first_cell_time + 8.0;

@@ -1,6 +1,9 @@
-// Unit testbench of sram_ctrl: the clear, random traffic and a reset in mid-traffic.
+// Unit testbench of sram_ctrl: the clear, bus turnarounds, random traffic and a reset in mid-traffic.
 `timescale 1ps/1ps
-module sram_ctrl_tb;
+module sram_ctrl_tb #(
+  parameter int WRITE_READ_IDLE = 1,
+  parameter int READ_WRITE_IDLE = 1
+);
   import normalizer_pkg::*;
 
   // CLOCKS
@@ -33,7 +36,7 @@ module sram_ctrl_tb;
   logic [20:0] pin_addr;
   wire  [35:0] pin_dq;
 
-  sram_ctrl #(.CLEAR(1'b1)) dut (
+  sram_ctrl #(.CLEAR(1'b1), .WRITE_READ_IDLE(WRITE_READ_IDLE), .READ_WRITE_IDLE(READ_WRITE_IDLE)) dut (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram), .rst_pins(rst_sram),
     .cmd(cmd), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .wdata(wdata), .wdata_valid(wdata_valid), .wdata_ready(wdata_ready),
@@ -113,7 +116,8 @@ module sram_ctrl_tb;
 
   sram_pins_tb pins (
     .clk(dev_clk), .ce_n(dev_ce_n), .we_n(dev_we_n), .adv(dev_adv), .addr(dev_addr), .dq(dev_dq),
-    .enable(!rst_sram)
+    .device_drive(device.driving), .fpga_at_device(fpga_en_dev), .fpga_drive(fpga_en_pad),
+    .device_at_fpga(dev_en_pad), .enable(!rst_sram)
   );
 
   // CHECKS
@@ -128,27 +132,35 @@ module sram_ctrl_tb;
     end
   endtask
 
-  // The overlap of the two drivers is reported, not failed: its residue is
-  // part of the timing budget.
-  realtime dev_overlap_start = 0, dev_overlap_max = 0;
-  realtime pad_overlap_start = 0, pad_overlap_max = 0;
-  logic    dev_both, pad_both;
+  // TURNAROUNDS AT THE SRAM
+  // Idle cycles between a write and the next read, and between a read and
+  // the next write, as the SRAM takes the commands. The smallest of each is
+  // kept.
+  int write_read_min = 1000, read_write_min = 1000;
+  int write_reads = 0, read_writes = 0;
+  int idle_run = 0;
+  bit last_write = 1'b0, last_known = 1'b0;
 
-  assign dev_both = device.driving && fpga_en_dev;
-  assign pad_both = dev_en_pad && fpga_en_pad;
-
-  always @(dev_both) begin
-    if (dev_both)
-      dev_overlap_start = $realtime;
-    else if ($realtime - dev_overlap_start > dev_overlap_max)
-      dev_overlap_max = $realtime - dev_overlap_start;
-  end
-
-  always @(pad_both) begin
-    if (pad_both)
-      pad_overlap_start = $realtime;
-    else if ($realtime - pad_overlap_start > pad_overlap_max)
-      pad_overlap_max = $realtime - pad_overlap_start;
+  always @(posedge dev_clk) begin
+    if (rst_sram) begin
+      last_known = 1'b0;
+    end else if (dev_ce_n == 1'b1) begin
+      idle_run++;
+    end else begin
+      if (last_known && last_write && dev_we_n == 1'b1) begin
+        write_reads++;
+        if (idle_run < write_read_min)
+          write_read_min = idle_run;
+      end
+      if (last_known && !last_write && dev_we_n == 1'b0) begin
+        read_writes++;
+        if (idle_run < read_write_min)
+          read_write_min = idle_run;
+      end
+      last_write = dev_we_n == 1'b0;
+      last_known = 1'b1;
+      idle_run   = 0;
+    end
   end
 
   // Pins in reset: select high and DQ released, on every SRAM edge
@@ -160,7 +172,7 @@ module sram_ctrl_tb;
   end
 
   // ENGINE STAND-IN
-  localparam int TRANSACTIONS = 3000;
+  int transactions = 3000;
 
   logic [35:0] shadow [2 ** 21];         // expected contents by word address
   logic [71:0] expect_q [$];
@@ -257,6 +269,31 @@ module sram_ctrl_tb;
     wait (reads_seen == reads_expected);
   endtask
 
+  // Read right after a write of the same words, a write right after that
+  // read and a read again, each command sent as soon as the last is taken
+  task automatic turnarounds(input int address);
+    sram_cmd_t next;
+    next.pairs = 4'd8;
+    next.addr  = SRAM_ADDR_W'(address);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        logic [35:0] high, low;
+        high = word_of($urandom);
+        low  = word_of($urandom);
+        shadow[address + 2 * p]     = high;
+        shadow[address + 2 * p + 1] = low;
+        wdata_q.push_back({high, low});
+        expect_q.push_back({high, low});
+        reads_expected++;
+      end
+      next.write = 1'b1;
+      send_command(next);
+      next.write = 1'b0;
+      send_command(next);
+    end
+    wait (reads_seen == reads_expected && wdata_q.size() == 0);
+  endtask
+
   // SEQUENCE
   bit short_clear = $test$plusargs("short_clear");
   bit traffic     = !$test$plusargs("clear_only");
@@ -310,8 +347,18 @@ module sram_ctrl_tb;
       $finish;
     end
 
+    // Turnarounds, each with exactly its idle cycles
+    turnarounds((1 << 20) + 2048);
+    check(write_reads == 2 && read_writes == 1,
+          $sformatf("%0d writes and %0d reads followed by the other kind, expected 2 and 1", write_reads, read_writes));
+    check(write_read_min == WRITE_READ_IDLE,
+          $sformatf("%0d idle cycles from a write to a read, expected %0d", write_read_min, WRITE_READ_IDLE));
+    check(read_write_min == READ_WRITE_IDLE,
+          $sformatf("%0d idle cycles from a read to a write, expected %0d", read_write_min, READ_WRITE_IDLE));
+
     // Random reads and writes
-    commands(TRANSACTIONS);
+    void'($value$plusargs("transactions=%d", transactions));
+    commands(transactions);
     wait (reads_seen == reads_expected && wdata_q.size() == 0);
     repeat (20) @(posedge clk_core);
     read_back(1 << 20, $test$plusargs("fault"));
@@ -341,8 +388,11 @@ module sram_ctrl_tb;
     check(device.peek(21'd999) == 36'd0 && clear_done == 1'b0, "clear restarts after reset");
 
     check(pins.errors == 0, $sformatf("%0d errors at the SRAM pins", pins.errors));
-    $display("%0d words written, largest overlap of the two drivers %0.2f ns at the SRAM, %0.2f ns at the FPGA",
-             pins.writes, dev_overlap_max / 1000.0, pad_overlap_max / 1000.0);
+    $display("%0d words written, %0d writes and %0d reads followed by the other kind, at least %0d and %0d idle cycles",
+             pins.writes, write_reads, read_writes, write_read_min, read_write_min);
+    $display("%0d driver hand-overs, smallest gap %0.2f ns at the SRAM and %0.2f ns at the FPGA, largest overlap %0.2f and %0.2f ns",
+             pins.handovers, pins.gap_min[0] / 1000.0, pins.gap_min[1] / 1000.0, pins.overlap_max[0] / 1000.0,
+             pins.overlap_max[1] / 1000.0);
     $display("%0d pairs read and compared", reads_seen);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
