@@ -291,7 +291,10 @@ module sram_ctrl_tb #(
       next.write = 1'b0;
       send_command(next);
     end
-    wait (reads_seen == reads_expected && wdata_q.size() == 0);
+
+    // Icarus does not wake a wait on the size of a queue, so the end of
+    // the traffic is polled.
+    while (reads_seen != reads_expected || wdata_q.size() != 0) @(posedge clk_core);
   endtask
 
   // SEQUENCE
@@ -359,7 +362,7 @@ module sram_ctrl_tb #(
     // Random reads and writes
     void'($value$plusargs("transactions=%d", transactions));
     commands(transactions);
-    wait (reads_seen == reads_expected && wdata_q.size() == 0);
+    while (reads_seen != reads_expected || wdata_q.size() != 0) @(posedge clk_core);
     repeat (20) @(posedge clk_core);
     read_back(1 << 20, $test$plusargs("fault"));
 
