@@ -113,11 +113,17 @@ A row says "not yet covered" until its test or run exists and passes.
      - DQ[31:0] on bank 7, the rest on banks 0, 4 and 8, a register stage by
        each bank, and a capture phase and budget per DQ group.
      - pin plan check (``make pins-check``) and nextpnr legality run
-       (``make pins-legal``); SRAM timing budget in the specification, which
-       leaves the write-to-read turnaround open. Each SRAM controller has
-       two register stages to its pins and two back, and a reset
-       synchronizer of its own. Routed clk_sram timing: not yet covered
-       (after placement clk_sram reached 62 to 64 MHz at commit 21457be).
+       (``make pins-legal``); SRAM timing budget in the specification. The
+       controllers leave one idle cycle at each change of DQ direction. The
+       hand-over check at both ends of the DQ trace covers it in the
+       controller's unit testbench ``sram_ctrl_tb`` (``make
+       egress-test-sram``, a read right after a write and a write right
+       after a read), which fails without either idle cycle (``make
+       egress-test-sram-turnaround-fault``), and in every pin-level case
+       (``make tb-short``). Each SRAM controller has two register stages to
+       its pins and two back, and a reset synchronizer of its own. Routed
+       clk_sram timing: not yet covered (after placement clk_sram reached 62
+       to 64 MHz at commit 21457be).
    * - 11
      - Slots allocated in order put every cell of a channel on the same seven
        pairs, so a lane gets 14 B per cycle, not 16.

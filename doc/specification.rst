@@ -217,7 +217,10 @@ SRAM controllers
 
 Each controller drives a pipelined (ZBT-style) 2M x 36 SRAM at 133.33 MHz. An
 address and its command are issued in cycle ``n`` and the data moves in cycle
-``n + 2`` in either direction, so reads and writes mix without idle cycles.
+``n + 2`` in either direction. Accesses of one direction follow each other
+without idle cycles. Where the direction changes, the controller leaves one
+idle cycle with the SRAM deselected, so the FPGA and the SRAM never drive DQ
+at once (see SRAM timing budget).
 SRAM B spans banks 0, 4, 7 and 8 on three edges, so every SRAM B output and
 input has its register in the I/O cell of its own pin. An ECP5 I/O cell has
 one clock for all its registers, so read data cannot be captured on a
@@ -262,6 +265,8 @@ the board's SRAM part and trace lengths are not in the requirements.
      - 1.5 ns min, 3.0 ns max
    * - SRAM input setup and hold
      - 1.5 and 0.5 ns
+   * - skew of any SRAM pin against the forwarded clock, at either end
+     - 0.7 ns
 
 .. list-table::
    :header-rows: 1
@@ -272,15 +277,76 @@ the board's SRAM part and trace lengths are not in the requirements.
      - 1.55 ns setup, 2.55 ns hold
    * - read data captured on the falling edge behind 2.65 ns of delay
      - 0.75 ns each side (about 0.25 ns for SRAM B across three edges)
-   * - read followed by write, FPGA turn-on against SRAM turn-off
-     - 0.05 ns
-   * - write followed by read, FPGA turn-off against SRAM turn-on
-     - none. The FPGA releases DQ 3.75 ns after the SRAM edge, while the
-       SRAM may drive from 1.5 ns, so two drivers can overlap for up to
-       2.25 ns. This is an open problem.
+   * - write, one idle cycle, read: FPGA turn-off against SRAM turn-on
+     - 4.55 ns at the SRAM, 6.15 ns at the FPGA pads
+   * - read, one idle cycle, write: SRAM turn-off against FPGA turn-on
+     - 7.55 ns at the SRAM, 5.15 ns at the FPGA pads
 
 The read latency is four clk_sram cycles from address to captured data. The
 tap counts of the DQ groups are set once the board's flight times are known.
+
+Where DQ changes direction, each driver meets the other's signal one flight
+time after that signal leaves its pin, so both ends of the trace are checked.
+Times below are taken from the SRAM edge ``E`` at which the data of the
+first access is due, and every margin keeps the 0.7 ns of skew.
+
+* Write, then read. The FPGA drives the write data at the SRAM until
+  E + 3.75 ns, because the SRAM clock is forwarded inverted, and it lets go
+  at its own pads one flight time earlier. A read in the next cycle is driven
+  by the SRAM from E + 1.5 ns, so the two drivers meet for 2.25 ns at the
+  SRAM (2.95 ns with the skew), and at the FPGA pads for
+  2.25 - 2 x 0.8 = 0.65 ns on the shortest trace. With one idle cycle the
+  SRAM drives from E + 7.5 + 1.5 = E + 9.0 ns. That leaves
+  9.0 - 3.75 - 0.7 = 4.55 ns at the SRAM and 4.55 + 2 x 0.8 = 6.15 ns at the
+  FPGA pads.
+* Read, then write. The SRAM drives the read data until E + 3.0 ns, and
+  that signal reaches the FPGA pads until E + 3.0 ns plus the flight time. A
+  write in the next cycle is driven by the FPGA from E + 3.75 ns at the
+  SRAM, which leaves 3.75 - 3.0 - 0.7 = 0.05 ns there. At its own pads the
+  FPGA turns on one flight time earlier, 2 x 1.2 - 0.75 = 1.65 ns before the
+  last read data has arrived on the longest trace. With one idle cycle the
+  FPGA drives from E + 11.25 ns. That leaves 11.25 - 3.0 - 0.7 = 7.55 ns at
+  the SRAM and 7.55 - 2 x 1.2 = 5.15 ns at the FPGA pads.
+
+The controller therefore leaves one idle cycle at every change of direction.
+Half a cycle would be enough after a write, but the drive enables leave pin
+registers clocked on the rising edge of clk_sram, and letting go a whole
+cycle earlier would take the write data away before the SRAM latches it. The
+cost in bandwidth is given in SRAM bandwidth.
+
+The testbenches check every hand-over at both ends against the skew, at
+nominal delays (3.75 ns from clock to pad, and flights of 0.8 ns on SRAM T,
+1.2 ns on SRAM B and 1.0 ns in the unit testbench). A gap of less than
+0.7 ns, or both drivers at once, fails the run. The smallest gaps they
+measure are the margins above plus the skew, at the flight time of each
+bank.
+
+.. list-table:: Smallest hand-over gaps, or largest overlaps, commit c274204
+   :header-rows: 1
+
+   * - Run
+     - At the SRAM
+     - At the FPGA pads
+   * - 21 pin-level cases (``make tb-short``), SRAM T and B
+     - 5.25 and 5.25 ns
+     - 6.65 and 5.85 ns
+   * - controller unit testbench (``make egress-test-sram``)
+     - 5.25 ns
+     - 6.25 ns
+   * - unit testbench without the idle cycle after a write
+     - overlap of 2.25 ns
+     - overlap of 0.25 ns
+   * - unit testbench without the idle cycle after a read
+     - 0.75 ns
+     - overlap of 1.25 ns
+   * - pin-level cases ``smoke`` and ``random`` without either idle cycle
+     - 12 overlaps after a write
+     - 10 overlaps after a read, and 12 gaps of 0.15 ns after a write on
+       SRAM B
+
+The runs without idle cycles fail, as they must. The last row comes from a
+build of the pin-level testbench with both idle-cycle parameters of the
+controller set to 0, which is not a make target.
 
 Egress
 ~~~~~~
@@ -691,12 +757,12 @@ own charge of window units, and two resources drain them.
      - (5,120 - 256) bytes at 600 B/us, 8.1 us
      - 9.1 us
    * - small windows, SRAM B at 70 % efficiency
-     - 20 windows x 32 words at 93.3 M words/s, 6.9 us
-     - 7.9 us
+     - 20 windows x 34 cycles (32 words and two turnarounds) at 93.3 M/s, 7.3 us
+     - 8.3 us
 
 The minimum charge of four units exists for the second row. The tail bank,
 not the link, sets the pace of short windows, and without the minimum 44-byte
-packets would cost 2 units each, so E would admit 40 windows and 13.7 us of
+packets would cost 2 units each, so E would admit 40 windows and 14.6 us of
 SRAM B work.
 
 The 1 us pipeline from the closing cell at the pins to the first header byte
@@ -724,10 +790,12 @@ A prefetch normally hides the context fetch behind the previous window, so the
 400 ns is paid in full only by a window that reaches an idle lane.
 
 The register stages that carry the SRAM controllers across the die add 4
-clk_core cycles (44 ns) and 8 clk_sram cycles (60 ns) to every fetch, which
-still fits the 400 ns step but has not been measured. A 300-window
-pin-level run of 44-byte packets reached 10.68 us, so the second row of the
-bound above is not met by the implementation (design review table, row 3).
+clk_core cycles (44 ns) and 8 clk_sram cycles (60 ns) to every fetch, and a
+fetch that follows a write-back on its bank waits one turnaround cycle
+(7.5 ns) more. That still fits the 400 ns step but has not been measured. A
+300-window pin-level run of 44-byte packets reached 10.68 us before the
+turnaround cycles were added, so the second row of the bound above is not
+met by the implementation (design review table, row 3).
 
 Pool read rate
 ~~~~~~~~~~~~~~
@@ -744,25 +812,47 @@ At 7 Gb/s of cell payload and windows averaging 512 bytes the device handles
 at most 1.71 M windows/s (see Credit-loop model). Every window reads and writes 16 tail words in SRAM B and 8 state
 words in SRAM T.
 
+The engine sends each fetch and each write-back to a bank as one command (8
+pairs on SRAM B, 4 on SRAM T), and a bank changes direction only between
+commands. A window therefore adds at most two idle turnaround cycles to each
+bank: one where its fetch follows a write-back and one where its write-back
+follows a fetch. Two is the usual count at a steady rate, where fetches and
+write-backs alternate, and there are fewer where two fetches or two
+write-backs follow each other.
+
 .. list-table::
    :header-rows: 1
 
    * - Bank
      - Words per window
-     - Words/s at 1.71 M windows/s
-     - Share of 133.33 M words/s
+     - Turnaround cycles per window
+     - Cycles per window
+     - Cycles/s at 1.71 M windows/s
+     - Share of 133.33 M cycles/s, words alone
+     - Share with turnarounds
    * - SRAM B
      - 32
-     - 54.7 M
-     - 41 %
+     - 2
+     - 34
+     - 58.1 M
+     - 41.0 %
+     - 43.6 %
    * - SRAM T
      - 16
-     - 27.3 M
-     - 21 %
+     - 2
+     - 18
+     - 30.8 M
+     - 20.5 %
+     - 23.1 %
 
-Both are within the 70 % efficiency that the requirements assume. Below 512
-bytes per window the banks limit the rate, the tail bank carries 128 bytes per
-window, and the credits throttle the host without loss.
+Both stay within the 70 % efficiency that the requirements assume, with 26
+and 47 points to spare. Below 512 bytes per window the banks limit the rate,
+the tail bank carries 128 bytes per window, and the credits throttle the host
+without loss.
+
+The credit-loop model gives a context 32 words of SRAM B (343 ns at
+93.3 M words/s). With its turnarounds a context takes 34 cycles (364 ns), and
+the model has not been run again with that figure.
 
 Credit-loop model
 ~~~~~~~~~~~~~~~~~
@@ -849,8 +939,8 @@ A 512-byte packet fills 10 cells, so at the full cell rate it carries 6.40
 Gb/s of packet bytes and 1.56 M windows/s. The most windows per second at an
 average of at least 512 bytes is 15.625 M cells/s / (512 / 56) = 1.71 M
 windows/s, the figure used for the SRAM budget. Nine-cell windows of 504
-bytes (1.74 M windows/s, 42 % of SRAM B) fall just outside the requirement
-and still meet both targets.
+bytes (1.74 M windows/s, 42 % of SRAM B, 44 % with turnarounds) fall just
+outside the requirement and still meet both targets.
 
 Aligned window ends
 ~~~~~~~~~~~~~~~~~~~
