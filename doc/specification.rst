@@ -321,7 +321,7 @@ nominal delays (3.75 ns from clock to pad, and flights of 0.8 ns on SRAM T,
 measure are the margins above plus the skew, at the flight time of each
 bank.
 
-.. list-table:: Smallest hand-over gaps, or largest overlaps, commit c274204
+.. list-table:: Smallest hand-over gaps, or largest overlaps, commits c274204 (pin-level) and a920621 (unit testbench)
    :header-rows: 1
 
    * - Run
