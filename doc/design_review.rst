@@ -43,7 +43,7 @@ A row says "not yet covered" until its test or run exists and passes.
        needs 13.7 us to serve them.
      - critical
      - Minimum charge of 4 units, so at most 20 windows are outstanding
-       (7.9 us).
+       (8.3 us with two SRAM B turnaround cycles per window).
      - credit-loop model, 44-byte scenario (6.08 us worst). Full-length
        run with 44-byte packets in random flow order
        (``make tb-long-short44``): not yet covered. A 300-window run of
