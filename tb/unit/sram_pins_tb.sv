@@ -126,8 +126,8 @@ module sram_pins_tb #(
           gap_min[e] = gap;
         if (enable && gap < SKEW) begin
           errors++;
-          $display("%0t SRAM pins: drivers overlap at the %s, %s turned on %0t ps after the other let go", $time,
-                   e == 0 ? "SRAM pins" : "FPGA pads", fpga ? "FPGA" : "SRAM", gap);
+          $display("%0t SRAM pins: hand-over gap under the skew at the %s, %s turned on %0t ps after the other let go",
+                   $time, e == 0 ? "SRAM pins" : "FPGA pads", fpga ? "FPGA" : "SRAM", gap);
         end
       end
     endtask
