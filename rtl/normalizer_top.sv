@@ -346,6 +346,31 @@ module normalizer_top #(
                    | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E)
                    | (32'(stat_underrun[0]) << 'h17) | (32'(stat_underrun[1]) << 'h18);
 
+  // STATISTICS STAGE
+  // Counts and events reach the register block one cycle late through
+  // registers here, because their sources lie across the die from it. The
+  // registers have no reset and power up cleared, so a domain reset loses
+  // no pulse that is already on its way.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] stat_core_q = '0;
+  logic [31:0] stat_tx_q = '0;
+  logic        event_valid_q [2] = '{1'b0, 1'b0};
+  logic        latency_valid_q [LINKS] = '{1'b0, 1'b0};
+  /* verilator lint_on PROCASSINIT */
+  logic [31:0] event_word_q [2];
+  logic [15:0] latency_q [LINKS];
+
+  always_ff @(posedge clk_core) begin
+    stat_core_q     <= stat_core;
+    event_valid_q   <= event_valid;
+    event_word_q    <= event_word;
+    latency_valid_q <= latency_valid;
+    latency_q       <= latency;
+  end
+
+  always_ff @(posedge clk_tx)
+    stat_tx_q <= stat_tx;
+
   // REGISTERS
   logic [3:0] qspi_io_in, qspi_io_out;
   logic       qspi_io_enable;
@@ -354,9 +379,9 @@ module normalizer_top #(
     .clk_reg, .rst_reg, .clk_core, .rst_core, .clk_rx, .clk_tx,
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_enable, .irq_n,
     .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
-    .event_valid, .event_word,
-    .stat_core, .stat_rx, .stat_tx,
-    .latency_valid, .latency,
+    .event_valid(event_valid_q), .event_word(event_word_q),
+    .stat_core(stat_core_q), .stat_rx, .stat_tx(stat_tx_q),
+    .latency_valid(latency_valid_q), .latency(latency_q),
     .soft_reset, .link_enable,
     .rx_trained, .rx_ready(rx_ready_status), .clear_done,
     .link_in_service({in_service[1], in_service[0]}), .pll_lock,

@@ -211,8 +211,12 @@ module sram_ctrl
   assign wdata_s_ready = issue && act_write && !pair_half;
 
   always_ff @(posedge clk_sram) begin
+    // The address is cleared too, so the address pins are known from the
+    // reset on rather than from the first access.
     if (rst_sram) begin
       act_valid <= 1'b0;
+      act_write <= 1'b0;
+      act_addr  <= '0;
       pair_half <= 1'b0;
     end else begin
       if (cmd_s_ready && cmd_s_valid) begin

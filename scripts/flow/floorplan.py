@@ -9,7 +9,7 @@ CORES = {
     "sram_t": (58, 1, 79, 8),
 }
 # Slack left around a stage register when its ideal tile is taken
-SEARCH = 12
+SEARCH = 20
 STAGE_PREFIXES = (".g_pin_stages.", ".g_return_stages.", ".phy.rdata")
 
 
@@ -209,3 +209,58 @@ for bank, (placed, core) in summary.items():
     print(f"floorplan: {bank} {placed} stage registers and {core} core registers bound")
 if not all(placed for placed, _ in summary.values()):
     raise SystemExit("floorplan: a bank has no stage register bound")
+
+# LANE STRIPS
+# Given the placement of a first pass (PLACEMENT_FILE, the JSON that
+# dump_placement.py writes), each lane is squeezed into a vertical strip of
+# its own. Lanes keep the left-to-right order that the first pass gave them,
+# and every LANE_ANCHOR_EVERY-th routing-fed flip-flop of a lane is fixed at
+# the spot that its rank in x and in y maps to inside the strip, so the lane
+# keeps the shape the placer found, at a third of its spread.
+import json
+import os
+
+STRIPS_X = (6, 105)
+STRIPS_Y = (10, 80)
+LANE_ANCHOR_EVERY = int(os.environ.get("LANE_ANCHOR_EVERY", "1"))
+
+if os.environ.get("PLACEMENT_FILE"):
+    with open(os.environ["PLACEMENT_FILE"]) as handle:
+        first = json.load(handle)
+    lanes = {}
+    for name, cell in CELLS:
+        if name.startswith("lanes[") and cell.type == "TRELLIS_FF" and cell.bel is None \
+                and not clustered(cell) and name in first:
+            lanes.setdefault(name.split(".")[0], []).append((name, cell))
+    order = sorted(lanes, key=lambda lane: sum(first[n][0] for n, _ in lanes[lane]) / len(lanes[lane]))
+    width = (STRIPS_X[1] - STRIPS_X[0] + 1) / len(order)
+    for index, lane in enumerate(order):
+        left = STRIPS_X[0] + index * width
+        members = lanes[lane]
+        by_x = sorted(members, key=lambda item: first[item[0]][0])
+        by_y = sorted(members, key=lambda item: first[item[0]][1])
+        rank_x = {name: rank for rank, (name, _) in enumerate(by_x)}
+        rank_y = {name: rank for rank, (name, _) in enumerate(by_y)}
+        anchored = 0
+        for position, (name, cell) in enumerate(by_x):
+            if position % LANE_ANCHOR_EVERY:
+                continue
+            x = left + (rank_x[name] + 0.5) / len(members) * (width - 1)
+            y = STRIPS_Y[0] + (rank_y[name] + 0.5) / len(members) * (STRIPS_Y[1] - STRIPS_Y[0])
+            bind_near(cell, x, y)
+            anchored += 1
+        print(f"floorplan: {lane} in x {left:.0f} to {left + width - 1:.0f}, {anchored} flip-flops fixed")
+
+# UNIT SPOTS
+# The egress scheduler hands windows out to all four lanes and takes them
+# back in the next cycles, so it sits at the middle of the lane strips
+# rather than by the links.
+SPOTS = {"scheduler.": (56, 45)}
+
+for prefix, (spot_x, spot_y) in SPOTS.items():
+    fixed = 0
+    for name, cell in sorted(CELLS, key=lambda item: item[0]):
+        if name.startswith(prefix) and cell.type == "TRELLIS_FF" and cell.bel is None and not clustered(cell):
+            bind_near(cell, spot_x, spot_y)
+            fixed += 1
+    print(f"floorplan: {fixed} flip-flops of {prefix.rstrip('.')} fixed around ({spot_x}, {spot_y})")
