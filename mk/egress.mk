@@ -3,7 +3,7 @@ EGRESS_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fif
   rtl/sram_clear.sv rtl/sram_phy.sv rtl/sram_ctrl.sv rtl/egress_sched.sv rtl/link_tx.sv \
   rtl/link_phy.sv rtl/link_monitor.sv rtl/credit_port.sv
 EGRESS_PRIMITIVES := rtl/sim/BB.sv rtl/sim/ODDRX1F.sv rtl/sim/ODDRX2F.sv rtl/sim/DELAYF.sv
-EGRESS_IVERILOG := iverilog -g2012
+EGRESS_IVERILOG := iverilog -g2012 -gassertions
 EGRESS_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: egress-lint egress-test egress-synth egress-timing egress-dp16kd-check-fails \

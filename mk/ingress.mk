@@ -10,7 +10,7 @@ INGRESS_JOBS ?= 8
 
 # Static variables in procedural blocks are an error, because a declaration
 # with an initializer would then run only once.
-INGRESS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+INGRESS_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
   -Werror-IMPLICITSTATIC --build-jobs $(INGRESS_JOBS)
 
 INGRESS_PATH_RTL := rtl/normalizer_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv \

@@ -3,7 +3,7 @@ LANE_RTL = rtl/normalizer_pkg.sv $(sort $(wildcard rtl/lane*.sv)) $(sort $(wildc
   $(wildcard rtl/flow_state_engine.sv)
 LANE_TOPS = $(notdir $(basename $(wildcard rtl/lane.sv rtl/flow_state_engine.sv)))
 LANE_UNIT_TBS = $(notdir $(basename $(sort $(wildcard tb/unit/lane_*_tb.sv tb/unit/fse_*_tb.sv))))
-LANE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -j 4
+LANE_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -j 4
 NEXTPNR_OOC = nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static
 
 .PHONY: lane-lint lane-test lane-synth lane-ooc lane-crc-check

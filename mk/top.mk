@@ -4,7 +4,7 @@ TOP_OWNED := rtl/normalizer_top.sv rtl/clock_reset.sv rtl/reset_sync.sv rtl/cdc_
 TOP_MODELS := $(sort $(wildcard rtl/sim/*.sv))
 TOP_RTL := rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
-TOP_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+TOP_SIM := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 TOP_REG_RTL := rtl/normalizer_pkg.sv rtl/reg_block.sv rtl/qspi_slave.sv rtl/stat_counters.sv \
   rtl/event_log.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv rtl/reset_sync.sv
 TOP_CLOCK_RTL := rtl/clock_reset.sv rtl/reset_sync.sv rtl/cdc_sync.sv
@@ -92,11 +92,11 @@ $(TOP_BUILD)/sim/reg_qspi/tb: tb/unit/reg_qspi_tb.sv $(TOP_REG_RTL)
 
 $(TOP_BUILD)/sim/models/tb.vvp: tb/unit/top_models_tb.sv $(TOP_MODELS)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ $(TOP_MODELS) $<
+	iverilog -g2012 -gassertions -o $@ $(TOP_MODELS) $<
 
 $(TOP_BUILD)/sim/xcheck/tb.vvp: tb/unit/reg_xcheck_tb.sv $(TOP_REG_RTL) $(TOP_CLOCK_RTL) $(TOP_MODELS)
 	@mkdir -p $(dir $@)
-	iverilog -g2012 -o $@ $(sort $(TOP_REG_RTL) $(TOP_CLOCK_RTL)) $(TOP_MODELS) $< 2> $(dir $@)build.log \
+	iverilog -g2012 -gassertions -o $@ $(sort $(TOP_REG_RTL) $(TOP_CLOCK_RTL)) $(TOP_MODELS) $< 2> $(dir $@)build.log \
 	  || { cat $(dir $@)build.log; exit 1; }
 
 TOP_BENCHES := cdc_fifo_2 cdc_fifo_3 cdc_fifo_5 cdc_pulse primitives reset reg_qspi
