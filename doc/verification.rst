@@ -365,3 +365,49 @@ The window counts give at least 50 ms of traffic at the offered rate, or
 nearly every window carries a 64-byte tail as in the egress budget. A smaller
 count can be set for a quick check, for example
 ``make tb-long-2016 TB_LONG_2016_WINDOWS=300``.
+
+Assertions in the unit testbenches
+----------------------------------
+
+The RTL carries immediate assertions on its own invariants, for example the
+ingress slot list and the hand-over order, and the link FIFO write. Every
+unit testbench build runs them: the Verilator builds of the ingress, lane
+and top-level benches name ``--assert`` and the Icarus builds of the egress
+and top-level benches name ``-gassertions``. Verilator 5.046 and Icarus 13
+both run immediate assertions by default, so the flags change no result
+today and keep the checks on if a later release changes its default. A
+Verilator build with ``--no-assert`` is the only way they go silent.
+
+``make verif-assert-bad`` shows one of them stopping a run. It builds
+``ingress_core`` with the flags of the ingress benches and sends one cell
+whose slot is the second slot handed over instead of the first, which the
+receiver never does. The run must stop on the RTL's assertion:
+
+::
+
+   %Error: ingress_core.sv:881: Assertion failed in verif_assert_core.dut:
+   ingress_core: descriptor slot 1 is not the oldest handed slot 0
+
+The target is in CI. The same bench built with ``--no-assert`` runs to its
+end.
+
+Line coverage of the pin-level cases
+------------------------------------
+
+``make verif-coverage`` builds the pin-level testbench as CI builds it, with
+Verilator's ``--coverage-line``, and runs the 21 cases of ``make tb-short``
+four at a time (``VERIF_JOBS``). Each case writes its own counts, and
+``verilator_coverage`` merges them. ``scripts/verif/coverage_report.py``
+then gives the lines and hits per file of ``rtl/`` and, apart, per
+simulation model of ``rtl/sim/``, lists every RTL line that no case
+reached, and fails when the RTL as a whole is below 90 %
+(``VERIF_COVERAGE_MINIMUM``). The report and an annotated copy of every
+source are left in ``build/verif/coverage/``. The target runs outside CI.
+``make verif-coverage-check-fails`` runs the report on counts that cover
+44 % and must fail. It is in CI.
+
+A line counts as covered when any instance of its module reaches it.
+Verilator counts statements in procedural blocks and functions, not
+continuous assignments or instances, so a file made only of those
+(``ingress_phy``, ``link_phy``, the package) has no counted line. Toggle
+coverage was not collected.

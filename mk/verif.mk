@@ -60,4 +60,84 @@ verif-assert-bad: $(VERIF_BUILD)/assert/verif_assert_core
 	@grep 'Assertion failed' $(VERIF_BUILD)/assert/run.log
 	@echo "verif-assert-bad: the RTL assertion fired on the bad input"
 
+# WRITTEN RTL
+# BB is known to Yosys only as a mapping rule, so it is read as a black box.
+$(VERIF_BUILD)/bb_blackbox.v:
+	@mkdir -p $(dir $@)
+	echo '(* blackbox *) module BB(input I, input T, output O, inout B); endmodule' > $@
+
+# FOUR-STATE RUN
+# Icarus 13 cannot parse the RTL as it is (named members in assignment
+# patterns, a bit select of a function call, an unpacked array parameter),
+# so Yosys elaborates it with the shortened SRAM T clear of the CI cases and
+# writes it back as plain Verilog before any synthesis. The I/O and clock
+# primitives stay instances of the simulation models.
+$(VERIF_BUILD)/xstate/normalizer_top_rtl.v: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o /dev/null -s normalizer_top $(VERIF_RTL) $(VERIF_MODELS) > $(dir $@)parse.log 2>&1 \
+	  && echo "verif-xstate: Icarus parses the RTL as it is" \
+	  || echo "verif-xstate: Icarus stops on the RTL as it is, see $(dir $@)parse.log"
+	yosys -q -l $(dir $@)yosys.log \
+	  -p "read_slang -v $(VERIF_CELLS)/cells_bb.v -v $(VERIF_BUILD)/bb_blackbox.v $(VERIF_RTL) --top normalizer_top \
+	      -G CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)" \
+	  -p "proc; bwmuxmap; opt_clean" \
+	  -p "write_verilog -noattr $@"
+
+# The wrapper comes first, because its time scale is the one for the files
+# after it that set none.
+$(VERIF_BUILD)/xstate/xstate.vvp: tb/verif/xstate_top.sv $(VERIF_BUILD)/xstate/normalizer_top_rtl.v $(TB_DIR)/qspi_host.sv \
+  $(VERIF_MODELS)
+	iverilog -g2012 -gassertions -o $@ -s xstate_top $^ > $(dir $@)build.log 2>&1 || { cat $(dir $@)build.log; exit 1; }
+
+verif-xstate: $(VERIF_BUILD)/xstate/xstate.vvp
+	vvp -n $< > $(VERIF_BUILD)/xstate/run.log 2>&1 || { cat $(VERIF_BUILD)/xstate/run.log; exit 1; }
+	grep -q '^1 passed, 0 failed$$' $(VERIF_BUILD)/xstate/run.log || { cat $(VERIF_BUILD)/xstate/run.log; exit 1; }
+	grep '^xstate:' $(VERIF_BUILD)/xstate/run.log
+
+# An output forced to an unknown value must fail the run.
+verif-xstate-check-fails: $(VERIF_BUILD)/xstate/xstate.vvp
+	if vvp -n $< +force_x=20000 > $(VERIF_BUILD)/xstate/force.log 2>&1; then \
+	  echo "verif-xstate-check-fails: the forced unknown was not caught"; exit 1; fi
+	grep -q 'FAIL irq_n unknown in' $(VERIF_BUILD)/xstate/force.log || { cat $(VERIF_BUILD)/xstate/force.log; exit 1; }
+	@grep 'FAIL irq_n unknown' $(VERIF_BUILD)/xstate/force.log
+	@echo "verif-xstate-check-fails: the forced unknown was caught"
+
+# NETLIST SMOKE TEST
+# The synthesized image, with the SRAM T clear of the CI cases, in place of
+# the RTL under the pin-level testbench. Yosys's ECP5 cell models are read
+# from its share folder. Verilator cannot compile their I/O cell (a test of
+# T against z), so synthesis maps the bidirectional cells onto tristate
+# buffers of the same behaviour before the netlist is written.
+VERIF_NETLIST_CASE ?= smoke
+VERIF_NETLIST_TIMEOUT ?= 36000
+
+$(VERIF_BUILD)/netlist/normalizer_top.json: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v
+	@mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)synth.log \
+	  -p "read_slang -v $(VERIF_CELLS)/cells_bb.v -v $(VERIF_BUILD)/bb_blackbox.v $(VERIF_RTL) --top normalizer_top \
+	      -G CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)" \
+	  -p "synth_ecp5 -nowidelut -top normalizer_top -json $@" \
+	  -p "tee -q -o $(dir $@)stat.txt stat"
+
+$(VERIF_BUILD)/netlist/netlist.v: $(VERIF_BUILD)/netlist/normalizer_top.json scripts/verif/trellis_io_sim.v
+	yosys -q -l $(dir $@)write.log -p "read_json $<" -p "techmap -map scripts/verif/trellis_io_sim.v t:TRELLIS_IO" \
+	  -p "rename normalizer_top normalizer_top_netlist" -p "write_verilog -noattr $@"
+	! grep -q 'TRELLIS_IO' $@
+
+$(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $< $@
+
+VERIF_NETLIST_TB = $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES))
+
+$(VERIF_BUILD)/netlist/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) $(VERIF_MODELS)
+	$(TB_VERILATOR) --top-module tb_top $(TB_SHORT_PARAMETERS) +define+NETLIST_CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE) \
+	  -I$(VERIF_CELLS) -Mdir $(dir $@)obj -o ../tb_top $(VERIF_CELLS)/cells_sim.v \
+	  $(filter-out rtl/sim/BB.sv,$(VERIF_MODELS)) $< tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) \
+	  > $(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+verif-netlist: $(VERIF_BUILD)/netlist/tb_top
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set short --binary $< --build $(VERIF_BUILD)/netlist/cases \
+	  --timeout $(VERIF_NETLIST_TIMEOUT) $(VERIF_NETLIST_CASE)
+
 CI_TARGETS += verif-assert-bad verif-coverage-check-fails
