@@ -411,3 +411,62 @@ Verilator counts statements in procedural blocks and functions, not
 continuous assignments or instances, so a file made only of those
 (``ingress_phy``, ``link_phy``, the package) has no counted line. Toggle
 coverage was not collected.
+
+The target passed on the 21 cases with 95.6 % of the RTL's lines (2,995 of
+3,134) on the RTL of commit 60e1209 with the target of commit bf3c214, see
+the run record "Release verification checks: assertions,
+coverage, four-state run, netlist", which lists every line not reached
+with its reason. The lines of constant functions (the CRC tables of
+``lane_crc`` and ``link_tx``) count as not reached, because they run only
+at elaboration.
+
+Four-state run
+--------------
+
+Icarus 13 does not parse the RTL as it is: it rejects struct assignment
+patterns that name their members, a bit select of a function call, and in
+``lane_crc`` an unpacked array parameter and a constant function that
+returns an unpacked array for a parameter. ``make verif-xstate`` therefore
+has Yosys elaborate the RTL (``read_slang``, ``proc``) with the shortened
+SRAM T clear of the CI cases and write it back as plain Verilog before any
+synthesis, and simulates that in Icarus with the models of ``rtl/sim/``.
+Every register and memory starts unknown unless the source gives it an
+initial value. ``proc`` turns an ``if`` into a multiplexer, so an unknown
+condition gives an unknown result where the branches differ, which is
+more pessimistic than the source. The target also tries the RTL as it is
+in Icarus and says whether it parses.
+
+The wrapper (``tb/verif/xstate_top.sv``) holds ``reset_n`` low for 1 us,
+runs the reference clock, the forwarded ingress clock with every pair low,
+both engines' status pairs and both SRAM models, pulls the QSPI lines up,
+and reads ``ID`` and ``STATUS``. From 5 us after the release of
+``reset_n`` to 60 us after it, the outputs below are looked at 1 ps after
+each change and on every reference clock edge, and any unknown bit fails
+the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outputs
+   * - credit port
+     - ``crd_clk``, ``crd_cell``, ``crd_win``, ``rx_ready``
+   * - engine links
+     - ``tx0_clk``, ``tx0_frame``, ``tx0_data``, ``tx1_clk``, ``tx1_frame``,
+       ``tx1_data``
+   * - SRAM control and address
+     - ``sramt_clk``, ``sramt_ce_n``, ``sramt_we_n``, ``sramt_adv``,
+       ``sramt_addr``, and the same of SRAM B
+   * - interrupt and register port
+     - ``irq_n``, ``qspi_io`` (an unknown output enable shows as an unknown
+       line against the pull-up)
+
+The run fails today on the SRAM address pins: ``sramt_addr`` is unknown
+from the end of the clear and ``sramb_addr`` from power-up until the first
+access, because the SRAM controller's access address register has no reset.
+Every other group is known in every sample. The run record "Release
+verification checks: assertions, coverage, four-state run, netlist" gives
+the cause and the one-line fix that made the run pass in a scratch copy.
+``make verif-xstate-check-fails`` forces ``irq_n`` unknown and must fail
+naming it. Building takes about 9 min and a run 4 min or more, so both run
+outside CI.

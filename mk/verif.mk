@@ -106,10 +106,17 @@ verif-xstate-check-fails: $(VERIF_BUILD)/xstate/xstate.vvp
 # The synthesized image, with the SRAM T clear of the CI cases, in place of
 # the RTL under the pin-level testbench. Yosys's ECP5 cell models are read
 # from its share folder. Verilator cannot compile their I/O cell (a test of
-# T against z), so synthesis maps the bidirectional cells onto tristate
-# buffers of the same behaviour before the netlist is written.
+# T against z), so the bidirectional cells are mapped onto tristate buffers
+# of the same behaviour before the netlist is written. The merge of aliases
+# after the map puts each buffer on its pin, because an alias written as an
+# assignment would not carry the testbench's drive into the design.
 VERIF_NETLIST_CASE ?= smoke
 VERIF_NETLIST_TIMEOUT ?= 36000
+
+# The C++ of the flat netlist is compiled without optimization. At -Os three
+# of its source groups were still compiling after more than an hour, while
+# -O0 builds them in minutes.
+VERIF_NETLIST_OPT ?= -O0
 
 $(VERIF_BUILD)/netlist/normalizer_top.json: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v
 	@mkdir -p $(dir $@)
@@ -121,7 +128,7 @@ $(VERIF_BUILD)/netlist/normalizer_top.json: $(VERIF_RTL) $(VERIF_BUILD)/bb_black
 
 $(VERIF_BUILD)/netlist/netlist.v: $(VERIF_BUILD)/netlist/normalizer_top.json scripts/verif/trellis_io_sim.v
 	yosys -q -l $(dir $@)write.log -p "read_json $<" -p "techmap -map scripts/verif/trellis_io_sim.v t:TRELLIS_IO" \
-	  -p "rename normalizer_top normalizer_top_netlist" -p "write_verilog -noattr $@"
+	  -p "opt_clean" -p "rename normalizer_top normalizer_top_netlist" -p "write_verilog -noattr $@"
 	! grep -q 'TRELLIS_IO' $@
 
 $(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
@@ -130,9 +137,14 @@ $(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
 
 VERIF_NETLIST_TB = $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES))
 
-$(VERIF_BUILD)/netlist/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) $(VERIF_MODELS)
+# Yosys ships DP16KD only as a black box, so the block RAMs take the model
+# in tb/verif, and the cell file is read as a library, whose modules yield
+# to a model of the same name.
+$(VERIF_BUILD)/netlist/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv tb/verif/dp16kd_model.sv \
+  $(VERIF_NETLIST_TB) $(VERIF_MODELS)
 	$(TB_VERILATOR) --top-module tb_top $(TB_SHORT_PARAMETERS) +define+NETLIST_CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE) \
-	  -I$(VERIF_CELLS) -Mdir $(dir $@)obj -o ../tb_top $(VERIF_CELLS)/cells_sim.v \
+	  -MAKEFLAGS OPT_FAST=$(VERIF_NETLIST_OPT) -I$(VERIF_CELLS) -Mdir $(dir $@)obj -o ../tb_top \
+	  tb/verif/dp16kd_model.sv -v $(VERIF_CELLS)/cells_sim.v \
 	  $(filter-out rtl/sim/BB.sv,$(VERIF_MODELS)) $< tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) \
 	  > $(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
 
