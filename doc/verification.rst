@@ -470,3 +470,33 @@ the cause and the one-line fix that made the run pass in a scratch copy.
 ``make verif-xstate-check-fails`` forces ``irq_n`` unknown and must fail
 naming it. Building takes about 9 min and a run 4 min or more, so both run
 outside CI.
+
+Netlist smoke test
+------------------
+
+``make verif-netlist`` synthesizes the whole image as the flow does
+(``synth_ecp5 -nowidelut``), with the shortened SRAM T clear of the CI
+cases, writes the result with ``write_verilog``, and runs the pin-level
+testbench on it in place of the RTL (``tb/verif/netlist_top.sv``, which
+stops if the testbench asks for another clear length). The cells are
+simulated with the models that Yosys ships (``cells_sim.v``, read in place
+from ``yosys-config --datdir``), the clock and DDR primitives with the
+models of ``rtl/sim/``. Two cells need help:
+
+- Yosys's I/O cell model tests its enable against ``z``, which Verilator
+  rejects, so the bidirectional cells are mapped onto a tristate buffer on
+  the pin and a LUT that reads the pin back
+  (``scripts/verif/trellis_io_sim.v``). The SRAM pin tap of the testbench
+  is written for the flat names of the netlist by
+  ``scripts/verif/netlist_tap.py``.
+- Yosys ships DP16KD as a black box only. ``tb/verif/dp16kd_model.sv``
+  models the two modes the image uses (512 x 36 with nine-bit byte enables,
+  and 4,096 x 4 read before write) and stops on any other setting.
+
+The smoke case is ``smoke`` (``VERIF_NETLIST_CASE``), the shortest random
+case of ``make tb-short``. It passed on the netlist with the same windows,
+rate and latencies as on the RTL, see the run record "Release
+verification checks: assertions, coverage, four-state run, netlist". The
+whole target takes about 35 minutes, so it runs outside CI. The C++ of the
+netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``), because at ``-Os``
+it did not finish in an hour.

@@ -113,8 +113,8 @@ verif-xstate-check-fails: $(VERIF_BUILD)/xstate/xstate.vvp
 VERIF_NETLIST_CASE ?= smoke
 VERIF_NETLIST_TIMEOUT ?= 36000
 
-# The C++ of the flat netlist is compiled without optimization. At -Os three
-# of its source groups were still compiling after more than an hour, while
+# The C++ of the flat netlist is compiled without optimization. At -Os its
+# largest source groups were still compiling after more than an hour, while
 # -O0 builds them in minutes.
 VERIF_NETLIST_OPT ?= -O0
 

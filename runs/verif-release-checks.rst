@@ -1,0 +1,423 @@
+Release verification checks: assertions, coverage, four-state run, netlist
+=========================================================================
+
+These runs cover the verification items of the release on the RTL of
+commit 60e1209, which the commits of this record do not change. Builds and
+runs shared the machine with place-and-route and long simulations of other
+work (load average 25 to 58 on 15 cores), so wall times are long.
+
+Assertions in the unit builds
+-----------------------------
+
+Every unit build now names ``--assert`` (Verilator) or ``-gassertions``
+(Icarus), commit bf3c214. Verilator 5.046 turned out to run immediate
+assertions without the flag as well: the bad-input bench below stops on the
+RTL's assertion when built without ``--assert`` and runs to its end only
+with ``--no-assert``. So the unit benches had the RTL's assertions live
+before this change, and no unit result changed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result with the flags
+   * - ``make ingress-test``
+     - pass: core (751 checks per seed, two seeds), receiver (1,550, 1,550
+       and 1,581), pool (108,419), path (93,977), six planted faults caught
+   * - ``make top-unit``
+     - pass: cdc_fifo at three depths, cdc_pulse, primitives, reset,
+       reg_qspi (78 checks), models, xcheck, each with its planted fault
+   * - ``make egress-test``
+     - pass: SRAM controller traffic (7,100 checks) and full clear (61), links
+       (53,140), link monitor (40,504), credit port (11,045), four planted
+       faults caught
+   * - ``make lane-test``
+     - pass: fse_bank (335 checks), lane datapath (1,140), lane engine (461),
+       each with its planted fault
+
+``make plant-bugs`` still catches its four planted bugs with the new
+flags. No RTL assertion fired in any of these runs. ``make verif-assert-bad`` sends
+``ingress_core`` a cell on the second slot handed over while the first is
+still outstanding:
+
+::
+
+   verif_assert_core: cell on slot 1 while slot 0 was handed first
+   [27269000] %Error: ingress_core.sv:881: Assertion failed in verif_assert_core.dut:
+   ingress_core: descriptor slot 1 is not the oldest handed slot 0
+   %Error: rtl/ingress_core.sv:881: Verilog $stop
+
+Line coverage
+-------------
+
+``make verif-coverage VERIF_JOBS=2 TB_JOBS=4`` (target of commit bf3c214)
+built the CI pin-level testbench with ``--coverage-line`` and ran the 21
+cases of ``make tb-short``: all 21 passed against the reference model, in
+25 min 30 s of wall time two at a time. The merged counts give 95.6 % of
+the RTL's lines, so the target passes. No longer case was needed.
+
+::
+
+   coverage: RTL line coverage 95.6% (2995 of 3134 lines), at least 90% required: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Reached
+     - Cover
+   * - ``cdc_fifo``, ``cdc_sync``, ``clock_reset``, ``credit_port``,
+       ``fse_bank``, ``ingress_fifo``, ``ingress_rx``, ``lane_merge``,
+       ``lane_out_buffer``, ``lane_pool_reader``, ``link_monitor``,
+       ``normalizer_top``, ``page_pool``, ``reset_sync``, ``sram_clear``,
+       ``sram_ctrl``, ``sram_phy``, ``stat_counters``
+     - 910
+     - 910
+     - 100 %
+   * - ``egress_sched``
+     - 230
+     - 229
+     - 99.6 %
+   * - ``flow_state_engine``
+     - 313
+     - 311
+     - 99.4 %
+   * - ``ingress_core``
+     - 400
+     - 396
+     - 99.0 %
+   * - ``lane``
+     - 267
+     - 263
+     - 98.5 %
+   * - ``qspi_slave``
+     - 44
+     - 43
+     - 97.7 %
+   * - ``ingress_slots``
+     - 195
+     - 187
+     - 95.9 %
+   * - ``cdc_pulse``
+     - 15
+     - 14
+     - 93.3 %
+   * - ``ingress_align``
+     - 180
+     - 166
+     - 92.2 %
+   * - ``ingress_monitor``
+     - 31
+     - 28
+     - 90.3 %
+   * - ``link_tx``
+     - 230
+     - 206
+     - 89.6 %
+   * - ``ingress_parser``
+     - 75
+     - 66
+     - 88.0 %
+   * - ``event_log``
+     - 74
+     - 65
+     - 87.8 %
+   * - ``reg_block``
+     - 105
+     - 92
+     - 87.6 %
+   * - ``lane_crc``
+     - 65
+     - 19
+     - 29.2 %
+   * - RTL total
+     - 3,134
+     - 2,995
+     - 95.6 %
+
+``ingress_phy``, ``link_phy`` and the package hold no procedural line.
+The simulation models, reported apart, reach 163 of 228 lines (71.5 %).
+Their misses include the PLL model's divider and phase look-ups (the same
+``return``-in-case artifact) and loss of lock, the DDR models' reset and
+word-slip paths, the SRAM model's burst and its test access functions, and
+the delay model's step at the end of its range.
+
+Of the 139 lines not reached, 70 are in constant functions and 5 are a
+counting artifact, so the cases miss 64 lines of running logic. The list
+below gives every line by unit with its reason, and names a directed
+pin-level case where one would reach it cheaply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, lines
+     - Not reached because
+     - Cheap directed case
+   * - ``lane_crc`` 19 to 50, 112 to 139 (46 lines); ``link_tx`` 46 to 78
+       (24 lines)
+     - constant functions that build the CRC tables, evaluated once at
+       elaboration and never at run time
+     - none, nothing to reach
+   * - ``ingress_align`` 70 to 74
+     - counting artifact: ``return`` in the case items of ``code_of``. The
+       function is entered 381,801 times and must leave through one of them
+     - none, reached
+   * - ``ingress_parser`` 113, 138 to 143
+     - a frame pair other than 0000 or 1111 between or inside cells
+     - yes: a ``CELL`` with fault ``FRAME``, once outside and once inside a
+       cell
+   * - ``ingress_parser`` 130, 131; ``ingress_slots`` 215 to 217, 241 to 245
+     - a cell sent with no cell credit, and a free list that runs empty
+       while slots are handed over
+     - yes for the parser: a ``CELL`` with fault ``NOCREDIT``. The empty free
+       list needs every slot in use at once, which the host's credits allow
+       only if the engines stall for long; a stall case with all 2,340
+       credits spent may reach it
+   * - ``ingress_core`` 479
+     - a ``SEQ`` gap on a channel with no open window (event without flow)
+     - yes: a first cell of a packet whose ``SEQ`` skips, as an override in
+       the stimulus
+   * - ``ingress_core`` 521
+     - a ``FLOW_CMD`` of command 0 or 3 (ignored and counted in 0x0115)
+     - yes: ``FLOW_CMD`` lines with commands 0 and 3
+   * - ``egress_sched`` 354
+     - a link that leaves service while a window is being copied into its
+       FIFO. The link-loss case takes the link out between copies
+     - likely: a ``LINK_LOSS`` while 2,016-byte windows are queued for that
+       link
+   * - ``cdc_pulse`` 35
+     - an interrupt cause, the log overflow or the link restart arriving
+       again while its previous handshake (a few ``clk_reg`` cycles) is in
+       flight
+     - no; the pin-level stream cannot place two causes that close
+   * - ``event_log`` 73 to 77, 92, 93, 98 to 101
+     - two event sources in the same ``clk_core`` cycle, and events lost
+       to a full log. The testbench keeps the log below 512 entries, and the
+       model does not predict overflow
+     - no; the same-cycle case depends on timing inside the core
+   * - ``flow_state_engine`` 653, 668
+     - a parity error in an SRAM T state word or an SRAM B tail word. The
+       stream carries no SRAM faults
+     - no stimulus; it needs a bit flip in the testbench's SRAM board model
+   * - ``ingress_align`` 195, 324 to 327
+     - word delays of zero and two nibbles, which pairs skewed by more than
+       one UI from the frame pair need. The pin-level link model skews
+       within one UI; the receiver's unit bench covers them (``+skew_ui=2``)
+     - no stimulus; it needs a wider skew in the link model
+   * - ``ingress_align`` 287, 339 to 343
+     - a pair with no clean eye, and a pair or the frame pair that fails
+       word lock. The link model trains cleanly every time
+     - no stimulus; it needs noise on a pair during training
+   * - ``ingress_monitor`` 74, 75, 80
+     - a forwarded clock too slow or too fast for the monitor. The link
+       model drifts by at most 100 ppm; the core's unit bench covers a clock
+       3.5 % slow
+     - no stimulus; it needs a clock-rate option in the link model
+   * - ``ingress_slots`` 209
+     - a slot freed in the cycle in which a receiver loss or reset takes the
+       handed slots back
+     - no; a one-cycle coincidence
+   * - ``lane`` 392 to 395
+     - a mode change. Modes other than normal are reserved in this release
+       (Interface, Register map), and the core always sends mode normal, so
+       the branch cannot be reached in this release
+     - none
+   * - ``qspi_slave`` 84
+     - a command byte other than read and write. The testbench's register
+       port issues only those two
+     - no stimulus; it needs a register-port step in the testbench
+   * - ``reg_block`` 200 to 205, 354, 358
+     - the largest-latency path: the top level ties ``latency_valid`` low,
+       because register 0x0116 has no producer yet
+     - none until a producer exists
+   * - ``reg_block`` 281, 302, 306, 307, 329, 342
+     - writes of ``IRQ_ENABLE`` and reads of ``VERSION``, ``IRQ_STATUS``,
+       ``IRQ_ENABLE`` and ``EVENT_LOST``. The testbench reads only ``ID``,
+       ``STATUS``, the flow command status, the event log and the counters
+     - no stimulus keyword; cheap as a testbench step after start-up
+   * - ``ingress_core`` 262, 831; ``ingress_align`` 353; ``ingress_parser``
+       147
+     - ``default`` arms of state machines whose states are all listed
+     - none
+
+Toggle coverage was not collected: it needs its own build and another run
+of the 21 cases, about half an hour at this load.
+
+Four-state run
+--------------
+
+Icarus 13 does not parse the RTL as it is. ``iverilog -g2012`` on every
+file of ``rtl/`` and ``rtl/sim/`` stops with:
+
+::
+
+   rtl/flow_state_engine.sv:420: syntax error
+   rtl/ingress_align.sv:81: syntax error
+   rtl/ingress_align.sv:82: syntax error
+   rtl/lane.sv:148: syntax error
+   rtl/lane_crc.sv:70: sorry: unpacked array parameters are not supported yet.
+
+Lines 420 and 148 assign a struct with a pattern that names its members
+(``'{hit: f1_hit, ...}``), and lines 81 and 82 take a bit select of a
+function call (``code_of(raw[p])[2]``). Both have plain rewrites. We tried
+them in a scratch copy, and Icarus then stops in ``lane_crc`` with 3,620
+elaboration errors: besides the unpacked array parameter ``PAIR_LIST``, a
+constant function returns an unpacked array for the parameter ``ROWS``, and
+the pair list's elements decide generate branches. The pair list is written
+by ``scripts/lane/crc_pairs.py`` and compared by ``make lane-crc-check``, so
+a rewrite there would not be a small change. The four-state run therefore
+simulates the RTL as Yosys elaborates it (``read_slang``, ``proc``) and
+writes it back as plain Verilog before any synthesis, with the shortened
+SRAM T clear of the CI cases. Every register and memory stays a variable
+that starts unknown unless the source gives it an initial value. The I/O
+and clock primitives stay instances of the models in ``rtl/sim/``. Note that ``proc`` turns an ``if`` on an unknown
+condition into a multiplexer, which gives an unknown where the two
+branches differ, whereas the source's ``if`` would take the ``else``
+branch. The written RTL is the more pessimistic of the two.
+
+``tb/verif/xstate_top.sv`` holds ``reset_n`` low for 1 us from power-up and
+runs 60 us after its release. The reference clock runs, the forwarded
+ingress clock runs with every pair low (no training, so ``rx_ready`` stays
+low by design), both engines toggle their status pairs, both SRAM devices
+are the ``zbt_sram`` model, and the QSPI lines have pull-ups. From 5 us
+after the release, every control output is looked at 1 ps after each of
+its changes and on every reference clock edge, and the testbench reads
+``ID`` and ``STATUS`` twice over QSPI.
+
+``make verif-xstate`` (commit be5e39c) failed:
+
+::
+
+   xstate: FAIL sramb_addr is 000000000000000xxxxxxxxxxxxxxxxxxxxx at 6000.0 ns
+   xstate: STATUS 00000700 at 9200.0 ns
+   xstate: FAIL sramt_addr is 000000000000000xxxxxxxxxxxxxxxxxxxxx at 33345.0 ns
+   xstate: STATUS 00000734 at 62600.0 ns
+   xstate: 48676 samples of 22 output groups from 6000.0 ns to 62600.0 ns
+   xstate: FAIL sramt_addr unknown in 25159 samples, first at 33345.0 ns
+   xstate: FAIL sramb_addr unknown in 48676 samples, first at 6000.0 ns
+   0 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Result
+   * - ``crd_clk``, ``crd_cell``, ``crd_win``, ``rx_ready``
+     - known in every sample, and from 2.62 us after power-up (the PLL
+       model locks after 64 reference periods)
+   * - ``tx0_clk``, ``tx0_frame``, ``tx0_data``, ``tx1_clk``, ``tx1_frame``,
+       ``tx1_data``
+     - known in every sample. Both links came into service (``STATUS``
+       0x734 at the end)
+   * - ``sramt_clk``, ``sramt_ce_n``, ``sramt_we_n``, ``sramt_adv``,
+       ``sramb_clk``, ``sramb_ce_n``, ``sramb_we_n``, ``sramb_adv``
+     - known in every sample
+   * - ``sramt_addr``
+     - **unknown** from 33.3 us, when the shortened clear ends, to the end
+   * - ``sramb_addr``
+     - **unknown** in every sample
+   * - ``irq_n``, ``qspi_io`` (with it the QSPI output enable)
+     - known in every sample. ``ID`` read 0x4E524D31
+
+The cause is in the SRAM controller. Its access address register
+(``act_addr`` in ``sram_ctrl``) has no reset and is loaded only by the first
+command, and whenever no access is issued the pin address follows it. SRAM B
+has no clear, so its address pins are unknown from power-up to the first
+access. SRAM T's pins follow the clear address during the clear and fall
+back to the unloaded register when it ends. In the device the flip-flops
+start at zero after configuration and ``ce_n`` is high while no access is
+issued, so the SRAM ignores the pins and nothing goes wrong, but the pins
+depend on the configuration state rather than on the reset. A reset of
+``act_addr`` in the ``rst_sram`` branch would remove it. We ran that change
+in a scratch copy of the RTL, not committed: every one of the 22 groups was
+known in every sample (48,676) and the run passed. We left the RTL as it
+is, because the choice between that reset and holding the pin address at
+zero while idle belongs to the SRAM controller's design.
+
+``make verif-xstate-check-fails`` forces ``irq_n`` unknown 20 us after the
+release of ``reset_n`` and must fail naming it:
+
+::
+
+   xstate: forcing irq_n unknown at 21000.0 ns
+   xstate: FAIL irq_n is 00000000000000000000000000000000000x at 21000.0 ns
+   xstate: FAIL irq_n unknown in 35776 samples, first at 21000.0 ns
+   verif-xstate-check-fails: the forced unknown was caught
+
+The first run of the check looked at the outputs in the same time step as
+each change, and it also reported ``qspi_io`` unknown once, at 6,800 ns,
+where the QSPI slave turns its drivers on, a value that lasted no
+simulated time. The check now looks 1 ps after each change, and that report
+is gone. Building took 9 min of wall time (2.5 min of CPU) and a run
+4 to 18 min, so the targets run outside CI.
+
+Netlist smoke test
+------------------
+
+``make verif-netlist TB_JOBS=4`` (commit a8930fc) synthesizes the whole
+image with ``synth_ecp5 -nowidelut`` and the shortened SRAM T clear of the
+CI cases (78,659 cells: 37,090 LUT4, 37,913 TRELLIS_FF, 1,765 CCU2C, 1,576
+TRELLIS_DPR16X4, 98 DP16KD), writes the netlist with ``write_verilog``,
+and puts it under the pin-level testbench in place of ``normalizer_top``
+(``tb/verif/netlist_top.sv``). The cells are simulated with Yosys's
+``cells_sim.v``, read in place from ``yosys-config --datdir``, and the
+clock and DDR primitives with the models of ``rtl/sim/``. The smoke case
+is ``smoke`` (``tests/cases/tb_smoke.stim``), the shortest random case of
+``make tb-short``.
+
+The smoke case passed on the netlist, with the figures of the RTL run:
+
+::
+
+   PASS smoke: sim exit 0, compare exit 0, 185 s
+         tb: 238 cells sent, 19 windows received (11 on link 0, 8 on link 1)
+         tb: payload rate 5.067 Gb/s over 20.4 us, ingress busy 97.8 % while sending
+         tb: latency closing cell to first header bit: max 4554 ns, mean 1987 ns over 19 windows, 0 exempt, 0 unmatched
+         tb: all testbench checks passed
+   windows: 16 flows, 19 expected, 19 observed, mismatches in 0 flows
+
+Synthesis took about 14 min, the Verilator build 8 min 12 s (3.5 GB), and
+the case 162 us of simulated time in 185 s, about 1.0 us per second. The
+C++ is compiled with ``-O0``: with Verilator's usual ``-Os`` the largest
+source groups of the netlist were still compiling after 70 minutes, when we
+stopped them, while ``-O0`` builds them in about 4 minutes.
+
+Three things had to change before the netlist ran, and each was seen
+failing first:
+
+- Yosys's ``TRELLIS_IO`` model tests ``T === 1'bz``, which Verilator
+  rejects ("Unsupported: tristate in top-level IO"). The 76 bidirectional
+  cells (SRAM DQ and QSPI) are mapped onto a tristate buffer and a LUT that
+  reads the pin back (``scripts/verif/trellis_io_sim.v``). Every other pin
+  of the synthesized image has no I/O cell before placement.
+- Written as it came from the map, each pin was an alias assignment of the
+  buffer's net, which carries no drive from the outside into the design.
+  The QSPI host's commands never arrived: ``ID`` read 00000000 and
+  ``STATUS`` never showed a link in service. ``opt_clean`` after the map
+  puts the buffer on the pin itself.
+- ``cells_sim.v`` declares ``DP16KD`` as a black box, so every block RAM
+  read zero. The netlist then took every cell as a ``SEQ`` gap: 0 cells
+  accepted, 94 sequence gaps, 0 of 19 windows, 222 log entries reading 0.
+  ``tb/verif/dp16kd_model.sv`` models the two modes the netlist uses
+  (95 blocks of 512 x 36 written with nine-bit byte enables, 3 of 4,096 x 4
+  read before write) and stops on any other setting or on initial contents.
+  ``cells_sim.v`` is read as a library, so its black box yields to the
+  model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist build
+     - Smoke case
+   * - I/O cells as aliases of their pins, DP16KD black box
+     - fail: ``ID`` reads 00000000, no link in service, 0 of 19 windows
+   * - buffers on the pins, DP16KD black box
+     - fail: 0 cells accepted, 94 sequence gaps, 0 of 19 windows
+   * - buffers on the pins, DP16KD model (``make verif-netlist``)
+     - pass: 19 of 19 windows byte-exact, balances and counters as expected
+
+Only the smoke case was run on the netlist. The model of DP16KD is the
+project's own reading of the block RAM's modes, not a vendor model, so
+the smoke test checks the synthesized logic around the RAMs, not the
+mapping of the RAM primitive to silicon.
