@@ -409,13 +409,12 @@ source are left in ``build/verif/coverage/``. The target runs outside CI.
 A line counts as covered when any instance of its module reaches it.
 Verilator counts statements in procedural blocks and functions, not
 continuous assignments or instances, so a file made only of those
-(``ingress_phy``, ``link_phy``, the package) has no counted line. Toggle
-coverage was not collected.
+(``ingress_phy``, ``link_phy``, the package) has no counted line.
 
 The target passed on the 21 cases with 95.6 % of the RTL's lines (2,995 of
 3,134) on the RTL of commit 60e1209 with the target of commit bf3c214, see
-the run record "Release verification checks: assertions,
-coverage, four-state run, netlist", which lists every line not reached
+the run record "Release verification checks: assertions, coverage,
+four-state run, netlist", which lists every line not reached
 with its reason. The lines of constant functions (the CRC tables of
 ``lane_crc`` and ``link_tx``) count as not reached, because they run only
 at elaboration.
@@ -461,7 +460,7 @@ the run.
      - ``irq_n``, ``qspi_io`` (an unknown output enable shows as an unknown
        line against the pull-up)
 
-The run fails today on the SRAM address pins: ``sramt_addr`` is unknown
+At commit be5e39c the run fails on the SRAM address pins: ``sramt_addr`` is unknown
 from the end of the clear and ``sramb_addr`` from power-up until the first
 access, because the SRAM controller's access address register has no reset.
 Every other group is known in every sample. The run record "Release
@@ -481,7 +480,7 @@ testbench on it in place of the RTL (``tb/verif/netlist_top.sv``, which
 stops if the testbench asks for another clear length). The cells are
 simulated with the models that Yosys ships (``cells_sim.v``, read in place
 from ``yosys-config --datdir``), the clock and DDR primitives with the
-models of ``rtl/sim/``. Two cells need help:
+models of ``rtl/sim/``. Two cells need a substitute:
 
 - Yosys's I/O cell model tests its enable against ``z``, which Verilator
   rejects, so the bidirectional cells are mapped onto a tristate buffer on
@@ -493,9 +492,10 @@ models of ``rtl/sim/``. Two cells need help:
   models the two modes the image uses (512 x 36 with nine-bit byte enables,
   and 4,096 x 4 read before write) and stops on any other setting.
 
-The smoke case is ``smoke`` (``VERIF_NETLIST_CASE``), the shortest random
-case of ``make tb-short``. It passed on the netlist with the same windows,
-rate and latencies as on the RTL, see the run record "Release
+The smoke case is ``smoke`` (``VERIF_NETLIST_CASE``): 238 cells of
+packets from 1 byte to two windows, random flows on eight channels. At
+commit a8930fc it passed on the netlist with the same windows, rate and
+latencies as on the RTL, see the run record "Release
 verification checks: assertions, coverage, four-state run, netlist". The
 whole target takes about 35 minutes, so it runs outside CI. The C++ of the
 netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``), because at ``-Os``

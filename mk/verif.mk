@@ -4,7 +4,7 @@ VERIF_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 VERIF_RTL = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VERIF_MODELS = $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: verif-coverage verif-coverage-check-fails verif-assert-bad verif-xstate verif-xstate-check-fails verif-netlist
+.PHONY: verif-coverage verif-coverage-toggle verif-coverage-check-fails verif-assert-bad verif-xstate verif-xstate-check-fails verif-netlist
 
 # LINE COVERAGE
 # The pin-level testbench as CI builds it, with line coverage, over the CI
@@ -34,6 +34,33 @@ verif-coverage: $(VERIF_BUILD)/coverage/tb_top
 	  --minimum $(VERIF_COVERAGE_MINIMUM) > $(VERIF_BUILD)/coverage/report.txt; status=$$?; \
 	  sed -n '/^RTL of the image/,/^$$/p;/^Simulation models/,/^$$/p;$$p' $(VERIF_BUILD)/coverage/report.txt; \
 	  echo "verif-coverage: uncovered lines in $(VERIF_BUILD)/coverage/report.txt"; exit $$status
+
+# Toggle coverage from a build with line and toggle points, over the same
+# cases. It is reported per file without a minimum, with the line figure of
+# the same build beside it. Line coverage is made of Verilator's line and
+# branch points, and the type filter takes one type at a time.
+$(VERIF_BUILD)/toggle/tb_top: $(TB_TOP_FILES) $(TB_RTL)
+	@mkdir -p $(dir $@)
+	$(TB_VERILATOR) --coverage-line --coverage-toggle --top-module tb_top $(TB_SHORT_PARAMETERS) -Mdir $(dir $@)obj \
+	  -o ../tb_top $(TB_RTL) $(TB_TOP_FILES) > $(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
+
+verif-coverage-toggle: $(VERIF_BUILD)/toggle/tb_top
+	rm -rf $(VERIF_BUILD)/toggle/cases
+	COVERAGE_BINARY=$(abspath $<) $(TB_PYTHON) $(TB_DIR)/run_cases.py --set short --jobs $(VERIF_JOBS) \
+	  --binary scripts/verif/coverage_run.sh --build $(VERIF_BUILD)/toggle/cases | tee $(VERIF_BUILD)/toggle/cases.log
+	cases=$$(grep -cE '^(PASS|FAIL) ' $(VERIF_BUILD)/toggle/cases.log); \
+	  counts=$$(ls $(VERIF_BUILD)/toggle/cases/*/coverage.dat | wc -l); \
+	  test $$cases -gt 0 && test $$counts -eq $$cases || { echo "verif-coverage-toggle: $$counts counts for $$cases cases"; exit 1; }
+	verilator_coverage --write $(VERIF_BUILD)/toggle/merged.dat $(VERIF_BUILD)/toggle/cases/*/coverage.dat
+	verilator_coverage --filter-type toggle --write-info $(VERIF_BUILD)/toggle/toggle.info $(VERIF_BUILD)/toggle/merged.dat
+	verilator_coverage --filter-type line --write-info $(VERIF_BUILD)/toggle/line.info $(VERIF_BUILD)/toggle/merged.dat
+	verilator_coverage --filter-type branch --write-info $(VERIF_BUILD)/toggle/branch.info $(VERIF_BUILD)/toggle/merged.dat
+	cat $(VERIF_BUILD)/toggle/branch.info >> $(VERIF_BUILD)/toggle/line.info
+	$(PYTHON) scripts/verif/coverage_report.py --toggle $(VERIF_BUILD)/toggle/toggle.info > $(VERIF_BUILD)/toggle/report.txt
+	$(PYTHON) scripts/verif/coverage_report.py --minimum $(VERIF_COVERAGE_MINIMUM) $(VERIF_BUILD)/toggle/line.info \
+	  > $(VERIF_BUILD)/toggle/line_report.txt; test $$? -le 1
+	cat $(VERIF_BUILD)/toggle/report.txt
+	tail -1 $(VERIF_BUILD)/toggle/line_report.txt
 
 # The report must fail on counts that cover too little of the RTL.
 verif-coverage-check-fails:

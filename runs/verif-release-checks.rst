@@ -363,8 +363,9 @@ and puts it under the pin-level testbench in place of ``normalizer_top``
 (``tb/verif/netlist_top.sv``). The cells are simulated with Yosys's
 ``cells_sim.v``, read in place from ``yosys-config --datdir``, and the
 clock and DDR primitives with the models of ``rtl/sim/``. The smoke case
-is ``smoke`` (``tests/cases/tb_smoke.stim``), the shortest random case of
-``make tb-short``.
+is ``smoke`` (``tests/cases/tb_smoke.stim``): 238 cells of packets from
+1 byte to two windows, random flows on eight channels, drawn by
+``tb/top/make_cases.py``.
 
 The smoke case passed on the netlist, with the figures of the RTL run:
 

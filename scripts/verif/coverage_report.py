@@ -7,27 +7,31 @@ import os
 import sys
 
 
-def read_info(path):
-    """Hit count per line of every source file; a line counts once, at its largest point."""
+def read_info(path, points=False):
+    """Hit count per line of every source file, a line counting once at its
+    largest point, or with points set, the count of every point."""
     lines = collections.OrderedDict()
     current = None
     with open(path) as stream:
         for number, text in enumerate(stream, start=1):
             text = text.strip()
-            if not text or text.startswith(("TN:", "BRDA:", "BRF:", "BRH:", "LF:", "LH:", "FN", "end_of_record")):
+            if not text or text.startswith(("TN:", "BRF:", "BRH:", "LF:", "LH:", "FN", "end_of_record")):
                 continue
             if text.startswith("SF:"):
                 current = os.path.normpath(text[3:])
                 lines.setdefault(current, {})
-            elif text.startswith("DA:") and current is not None:
-                fields = text[3:].split(",")
-                try:
-                    line, count = int(fields[0]), int(fields[1])
-                except (IndexError, ValueError):
-                    sys.exit(f"coverage: {path} line {number} cannot be parsed: {text}")
-                lines[current][line] = max(lines[current].get(line, 0), count)
-            else:
+                continue
+            if current is None or not text.startswith(("DA:", "BRDA:")):
                 sys.exit(f"coverage: {path} line {number} cannot be parsed: {text}")
+            fields = text.split(":", 1)[1].split(",")
+            try:
+                line, count = int(fields[0]), int(fields[-1])
+            except (IndexError, ValueError):
+                sys.exit(f"coverage: {path} line {number} cannot be parsed: {text}")
+            if points and text.startswith("BRDA:"):
+                lines[current][(line, ",".join(fields[1:-1]))] = count
+            elif not points and text.startswith("DA:"):
+                lines[current][line] = max(lines[current].get(line, 0), count)
     return lines
 
 
@@ -41,7 +45,7 @@ def kind_of(name):
 
 def table(title, names, lines):
     print(title)
-    print(f"  {'file':32s} {'lines':>6s} {'hit':>6s} {'cover':>7s}")
+    print(f"  {'file':32s} {'count':>6s} {'hit':>6s} {'cover':>7s}")
     total = hit = 0
     for name in names:
         counts = lines.get(name, {})
@@ -60,17 +64,28 @@ def main():
     parser.add_argument("info", help="merged coverage in lcov info format (verilator_coverage --write-info)")
     parser.add_argument("--rtl", default="rtl", help="folder of the image's RTL")
     parser.add_argument("--minimum", type=float, default=90.0, help="least line coverage of the RTL, percent")
+    parser.add_argument("--toggle", action="store_true",
+                        help="the file holds toggle points: report points per file, with no minimum")
     arguments = parser.parse_args()
 
     if not os.path.exists(arguments.info):
         print(f"coverage: {arguments.info} is missing")
         return 2
-    lines = read_info(arguments.info)
+    lines = read_info(arguments.info, points=arguments.toggle)
     rtl = sorted(os.path.normpath(name) for name in glob.glob(os.path.join(arguments.rtl, "*.sv")))
     models = sorted(os.path.normpath(name) for name in glob.glob(os.path.join(arguments.rtl, "sim", "*.sv")))
-    if not rtl or not any(name in lines for name in rtl):
-        print(f"coverage: no line of {arguments.rtl}/*.sv in {arguments.info}")
+    if not rtl or not any(lines.get(name) for name in rtl):
+        print(f"coverage: no point of {arguments.rtl}/*.sv in {arguments.info}")
         return 2
+
+    # Each point is one direction of one bit, so a bit counts twice.
+    if arguments.toggle:
+        total, hit, share = table("Toggle points of the RTL of the image", rtl, lines)
+        print()
+        table("Toggle points of the simulation models (not part of the image)", models, lines)
+        print()
+        print(f"coverage: RTL toggle coverage {share:.1f}% ({hit} of {total} points)")
+        return 0
 
     # Files without a point hold only declarations, continuous assignments
     # and instances, which line coverage does not count.
