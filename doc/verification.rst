@@ -419,6 +419,11 @@ with its reason. The lines of constant functions (the CRC tables of
 ``lane_crc`` and ``link_tx``) count as not reached, because they run only
 at elaboration.
 
+``make verif-coverage-toggle`` builds the same testbench with line and
+toggle points, runs the same cases and reports the toggle points per RTL
+file, every bit of every instance in each direction, with no minimum. It
+prints the line figure of that build beside it. It runs outside CI.
+
 Four-state run
 --------------
 

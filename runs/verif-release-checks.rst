@@ -241,8 +241,17 @@ pin-level case where one would reach it cheaply.
      - ``default`` arms of state machines whose states are all listed
      - none
 
-Toggle coverage was not collected: it needs its own build and another run
-of the 21 cases, about half an hour at this load.
+``make verif-coverage-toggle VERIF_JOBS=4 TB_JOBS=4`` (commit TOGGLE_COMMIT)
+built the testbench with line and toggle points and ran the same 21 cases,
+all passing, in about 8 min four at a time (each case about 2.2 times
+slower than in the line build). Every bit of every instance counts in each
+direction. The RTL reaches 81.6 % of its toggle points (81,763 of 100,158);
+the line figure of the same build is the 95.6 % above. The lowest are the
+units with wide counters and tables whose upper bits a short case never
+moves: ``stat_counters`` 23.0 %, ``fse_bank`` 35.4 %, ``reg_block``
+47.0 %, ``event_log`` 55.4 %, ``lane`` 70.3 %, ``credit_port`` 71.7 % and
+``flow_state_engine`` 73.6 %. Every other unit is at 75 % or more. No
+minimum is set for toggle coverage.
 
 Four-state run
 --------------
@@ -418,7 +427,14 @@ failing first:
    * - buffers on the pins, DP16KD model (``make verif-netlist``)
      - pass: 19 of 19 windows byte-exact, balances and counters as expected
 
-Only the smoke case was run on the netlist. The model of DP16KD is the
+The same build then ran ``random_lane`` (``make verif-netlist
+VERIF_NETLIST_CASE=random_lane``: 629 cells from the reference model's
+generator, three flows of one lane, engines stalling 20 % of the time),
+which passed in 343 s with the RTL run's figures to the last digit: 60
+windows, 4.715 Gb/s over 55.9 us, latency at most 3,236 ns and 1,691 ns on
+average over 46 windows.
+
+No other case was run on the netlist. The model of DP16KD is the
 project's own reading of the block RAM's modes, not a vendor model, so
 the smoke test checks the synthesized logic around the RAMs, not the
 mapping of the RAM primitive to silicon.
