@@ -241,7 +241,7 @@ pin-level case where one would reach it cheaply.
      - ``default`` arms of state machines whose states are all listed
      - none
 
-``make verif-coverage-toggle VERIF_JOBS=4 TB_JOBS=4`` (commit TOGGLE_COMMIT)
+``make verif-coverage-toggle VERIF_JOBS=4 TB_JOBS=4`` (commit 51e995e)
 built the testbench with line and toggle points and ran the same 21 cases,
 all passing, in about 8 min four at a time (each case about 2.2 times
 slower than in the line build). Every bit of every instance counts in each
