@@ -502,6 +502,6 @@ packets from 1 byte to two windows, random flows on eight channels. At
 commit a8930fc it passed on the netlist with the same windows, rate and
 latencies as on the RTL, see the run record "Release
 verification checks: assertions, coverage, four-state run, netlist". The
-whole target takes about 35 minutes, so it runs outside CI. The C++ of the
+whole target takes about half an hour, so it runs outside CI. The C++ of the
 netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``), because at ``-Os``
 it did not finish in an hour.
