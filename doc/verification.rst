@@ -365,3 +365,143 @@ The window counts give at least 50 ms of traffic at the offered rate, or
 nearly every window carries a 64-byte tail as in the egress budget. A smaller
 count can be set for a quick check, for example
 ``make tb-long-2016 TB_LONG_2016_WINDOWS=300``.
+
+Assertions in the unit testbenches
+----------------------------------
+
+The RTL carries immediate assertions on its own invariants, for example the
+ingress slot list and the hand-over order, and the link FIFO write. Every
+unit testbench build runs them: the Verilator builds of the ingress, lane
+and top-level benches name ``--assert`` and the Icarus builds of the egress
+and top-level benches name ``-gassertions``. Verilator 5.046 and Icarus 13
+both run immediate assertions by default, so the flags change no result
+today and keep the checks on if a later release changes its default. A
+Verilator build with ``--no-assert`` is the only way they go silent.
+
+``make verif-assert-bad`` shows one of them stopping a run. It builds
+``ingress_core`` with the flags of the ingress benches and sends one cell
+whose slot is the second slot handed over instead of the first, which the
+receiver never does. The run must stop on the RTL's assertion:
+
+::
+
+   %Error: ingress_core.sv:881: Assertion failed in verif_assert_core.dut:
+   ingress_core: descriptor slot 1 is not the oldest handed slot 0
+
+The target is in CI. The same bench built with ``--no-assert`` runs to its
+end.
+
+Line coverage of the pin-level cases
+------------------------------------
+
+``make verif-coverage`` builds the pin-level testbench as CI builds it, with
+Verilator's ``--coverage-line``, and runs the 21 cases of ``make tb-short``
+four at a time (``VERIF_JOBS``). Each case writes its own counts, and
+``verilator_coverage`` merges them. ``scripts/verif/coverage_report.py``
+then gives the lines and hits per file of ``rtl/`` and, apart, per
+simulation model of ``rtl/sim/``, lists every RTL line that no case
+reached, and fails when the RTL as a whole is below 90 %
+(``VERIF_COVERAGE_MINIMUM``). The report and an annotated copy of every
+source are left in ``build/verif/coverage/``. The target runs outside CI.
+``make verif-coverage-check-fails`` runs the report on counts that cover
+44 % and must fail. It is in CI.
+
+A line counts as covered when any instance of its module reaches it.
+Verilator counts statements in procedural blocks and functions, not
+continuous assignments or instances, so a file made only of those
+(``ingress_phy``, ``link_phy``, the package) has no counted line.
+
+The target passed on the 21 cases with 95.6 % of the RTL's lines (2,995 of
+3,134) on the RTL of commit 60e1209 with the target of commit bf3c214, see
+the run record "Release verification checks: assertions, coverage,
+four-state run, netlist", which lists every line not reached
+with its reason. The lines of constant functions (the CRC tables of
+``lane_crc`` and ``link_tx``) count as not reached, because they run only
+at elaboration.
+
+``make verif-coverage-toggle`` builds the same testbench with line and
+toggle points, runs the same cases and reports the toggle points per RTL
+file, every bit of every instance in each direction, with no minimum. It
+prints the line figure of that build beside it. It runs outside CI.
+
+Four-state run
+--------------
+
+Icarus 13 does not parse the RTL as it is: it rejects struct assignment
+patterns that name their members, a bit select of a function call, and in
+``lane_crc`` an unpacked array parameter and a constant function that
+returns an unpacked array for a parameter. ``make verif-xstate`` therefore
+has Yosys elaborate the RTL (``read_slang``, ``proc``) with the shortened
+SRAM T clear of the CI cases and write it back as plain Verilog before any
+synthesis, and simulates that in Icarus with the models of ``rtl/sim/``.
+Every register and memory starts unknown unless the source gives it an
+initial value. ``proc`` turns an ``if`` into a multiplexer, so an unknown
+condition gives an unknown result where the branches differ, which is
+more pessimistic than the source. The target also tries the RTL as it is
+in Icarus and says whether it parses.
+
+The wrapper (``tb/verif/xstate_top.sv``) holds ``reset_n`` low for 1 us,
+runs the reference clock, the forwarded ingress clock with every pair low,
+both engines' status pairs and both SRAM models, pulls the QSPI lines up,
+and reads ``ID`` and ``STATUS``. From 5 us after the release of
+``reset_n`` to 60 us after it, the outputs below are looked at 1 ps after
+each change and on every reference clock edge, and any unknown bit fails
+the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outputs
+   * - credit port
+     - ``crd_clk``, ``crd_cell``, ``crd_win``, ``rx_ready``
+   * - engine links
+     - ``tx0_clk``, ``tx0_frame``, ``tx0_data``, ``tx1_clk``, ``tx1_frame``,
+       ``tx1_data``
+   * - SRAM control and address
+     - ``sramt_clk``, ``sramt_ce_n``, ``sramt_we_n``, ``sramt_adv``,
+       ``sramt_addr``, and the same of SRAM B
+   * - interrupt and register port
+     - ``irq_n``, ``qspi_io`` (an unknown output enable shows as an unknown
+       line against the pull-up)
+
+At commit be5e39c the run fails on the SRAM address pins: ``sramt_addr`` is unknown
+from the end of the clear and ``sramb_addr`` from power-up until the first
+access, because the SRAM controller's access address register has no reset.
+Every other group is known in every sample. The run record "Release
+verification checks: assertions, coverage, four-state run, netlist" gives
+the cause and the one-line fix that made the run pass in a scratch copy.
+``make verif-xstate-check-fails`` forces ``irq_n`` unknown and must fail
+naming it. Building takes about 9 min and a run 4 min or more, so both run
+outside CI.
+
+Netlist smoke test
+------------------
+
+``make verif-netlist`` synthesizes the whole image as the flow does
+(``synth_ecp5 -nowidelut``), with the shortened SRAM T clear of the CI
+cases, writes the result with ``write_verilog``, and runs the pin-level
+testbench on it in place of the RTL (``tb/verif/netlist_top.sv``, which
+stops if the testbench asks for another clear length). The cells are
+simulated with the models that Yosys ships (``cells_sim.v``, read in place
+from ``yosys-config --datdir``), the clock and DDR primitives with the
+models of ``rtl/sim/``. Two cells need a substitute:
+
+- Yosys's I/O cell model tests its enable against ``z``, which Verilator
+  rejects, so the bidirectional cells are mapped onto a tristate buffer on
+  the pin and a LUT that reads the pin back
+  (``scripts/verif/trellis_io_sim.v``). The SRAM pin tap of the testbench
+  is written for the flat names of the netlist by
+  ``scripts/verif/netlist_tap.py``.
+- Yosys ships DP16KD as a black box only. ``tb/verif/dp16kd_model.sv``
+  models the two modes the image uses (512 x 36 with nine-bit byte enables,
+  and 4,096 x 4 read before write) and stops on any other setting.
+
+The smoke case is ``smoke`` (``VERIF_NETLIST_CASE``): 238 cells of
+packets from 1 byte to two windows, random flows on eight channels. At
+commit a8930fc it passed on the netlist with the same windows, rate and
+latencies as on the RTL, see the run record "Release
+verification checks: assertions, coverage, four-state run, netlist". The
+whole target takes about half an hour, so it runs outside CI. The C++ of the
+netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``), because at ``-Os``
+it did not finish in an hour.
