@@ -23,7 +23,7 @@ TB_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O3 -Wno
 TB_CLEAR_VALUE ?= 12
 TB_SHORT_PARAMETERS ?= -GCLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)
 
-.PHONY: tb-build tb-selftest tb-ingress tb-egress tb-partial tb-short tb-long tb-long-parts
+.PHONY: tb-build tb-selftest tb-ingress tb-egress tb-partial tb-short tb-open tb-reset-full tb-long tb-long-parts
 
 # BUILDS
 $(TB_BUILD)/loop/tb_loop: $(TB_LOOP_FILES)
@@ -98,6 +98,19 @@ tb-short: $(TB_BUILD)/loop/tb_loop $(TB_BUILD)/standin/tb_top $(TB_BUILD)/short/
 	@echo "tb-short: SRAM T clear shortened for simulation ($(TB_SHORT_PARAMETERS))"
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set selftest --set short --loop-binary $(TB_BUILD)/loop/tb_loop \
 	  --standin-binary $(TB_BUILD)/standin/tb_top --binary $(TB_BUILD)/short/tb_top --build $(TB_BUILD)/cases $(TB_CASES)
+
+# LISTED MISSES
+# Cases that fail on the present design. Each stays here until the design
+# passes it and it moves to the CI set.
+tb-open: $(TB_BUILD)/short/tb_top
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set open --binary $(TB_BUILD)/short/tb_top --build $(TB_BUILD)/open $(TB_CASES)
+
+# RESET WITH THE FULL CLEAR
+# A clk_core reset in mid-traffic on the full-length build, which clears all
+# of SRAM T at start-up and again after the reset (2 x 7.9 ms simulated).
+tb-reset-full: $(TB_BUILD)/long/tb_top
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set reset-full --binary $(TB_BUILD)/long/tb_top \
+	  --build $(TB_BUILD)/reset_full --timeout 14400
 
 # FULL LENGTH
 TB_LONG_WINDOWS ?= 100000

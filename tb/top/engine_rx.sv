@@ -42,6 +42,8 @@ module engine_rx #(
   int unsigned training_seen = 0;
   longint unsigned payload_bytes = 0;
   realtime     last_window_end = 0.0;
+  realtime     last_window_start = 0.0;
+  realtime     last_training = 0.0;      // end of the latest training word
   realtime     unlock_time = 0.0;
 
   // CLOCK EDGES
@@ -152,6 +154,7 @@ module engine_rx #(
     if (run_words.size() == 1 && run_words[0] == 32'hFFFF_FFFF) begin
       training_words++;
       training_seen++;
+      last_training = $realtime;
       lseq_known = 1;
       expected_lseq = 0;
       if (!engine_locked && !restarting && training_words >= LOCK_WORDS) begin
@@ -246,6 +249,7 @@ module engine_rx #(
 
     windows++;
     payload_bytes += payload;
+    last_window_start = run_start;
     last_window_end = $realtime;
   endfunction
 

@@ -36,6 +36,7 @@ module host_model (
   int unsigned seq_sent [64];
   bit          ready_seen = 0;
   bit          expect_ready_low = 0;   // set by the sequencer around losses and resets
+  bit          cut_expected = 0;       // the sequencer stops the clock inside a cell
 
   // WORD STATE
   bit [63:0]   cell_words [8];
@@ -50,6 +51,11 @@ module host_model (
   int unsigned stamp_flow;
   bit          closing_cell = 0;
   bit          stall_done = 0;
+  string       cell_line;              // written once the last word is on the pins
+  bit          line_pending = 0;
+  bit          line_starts = 0;        // a SOP cell that no channel state refuses
+  int          idle_run = 0;           // idle words since the last cell
+  int          cell_idle_before = 0;   // idle words ahead of the cell in progress
   real         pin_delay = 0.0;        // word latch to its last bit at the pins, set by the testbench
 
   // STALL SETTINGS
@@ -59,6 +65,11 @@ module host_model (
 
   // COUNTS FOR THE REPORT
   longint unsigned cells_sent = 0;
+  longint unsigned cells_done = 0;     // cells whose last word has been sent
+  realtime         cell_done_time = 0.0;
+  longint unsigned starts_done = 0;    // of them SOP cells without a fault, which every state accepts
+  realtime         start_done_time = 0.0;
+  int unsigned     last_flow = 0;
   longint unsigned busy_words = 0;
   longint unsigned credit_waits = 0;
   realtime         first_cell_time = 0.0;
@@ -149,13 +160,15 @@ module host_model (
   endtask
 
   // CREDIT RETURNS
+  // The lines are taken as they stood just before the rising edge, as a
+  // register of the host takes them.
   always @(posedge crd_clk) begin
-    if (crd_cell || crd_win) begin
-      if (!rx_ready)
+    if ($sampled(crd_cell) || $sampled(crd_win)) begin
+      if (!$sampled(rx_ready))
         fail("credit pulse while rx_ready is low");
       else begin
-        if (crd_cell) granted_cells++;
-        if (crd_win)  granted_units++;
+        if ($sampled(crd_cell)) granted_cells++;
+        if ($sampled(crd_win))  granted_units++;
         if (cell_credits() > SLOTS)
           fail($sformatf("host holds %0d cell credits, more than the %0d slots", cell_credits(), SLOTS));
         if (unit_credits() > E_UNITS)
@@ -219,9 +232,17 @@ module host_model (
       cell_frames[7] = 4'b0110;
     word_index = 0;
 
-    sent_line($sformatf("CELL %0d %0d %0d %0d %0d %0d %0d %0d %s %s", item.flow, item.channel,
-                        item.sop, item.eop, item.abort_cell, item.valid, units, seq, item.fault,
-                        payload_hex(item)));
+    // The line is written when the last word goes out, so that a cell cut
+    // short by a clock loss never reaches the stream as it ran.
+    cell_line = $sformatf("CELL %0d %0d %0d %0d %0d %0d %0d %0d %s %s", item.flow, item.channel,
+                          item.sop, item.eop, item.abort_cell, item.valid, units, seq, item.fault,
+                          payload_hex(item));
+    line_pending = 1;
+    line_starts = item.sop && !item.abort_cell && item.fault == "-" && item.seq < 0 && item.units < 0
+                  && (item.eop ? item.valid >= 1 && item.valid <= CELL_BYTES : item.valid == CELL_BYTES);
+    cell_idle_before = idle_run;
+    idle_run = 0;
+    last_flow = item.flow;
     if (cells_sent == 0) first_cell_time = $realtime;
     cells_sent++;
 
@@ -243,13 +264,28 @@ module host_model (
       stamp_pending = 0;
       last_cell_time = $realtime;
     end
+    if (line_pending && word_index == 8 && (rx_ready || !ready_seen)) begin
+      sent_line(cell_line);
+      line_pending = 0;
+      cells_done++;
+      cell_done_time = $realtime + pin_delay;
+      if (line_starts) begin
+        starts_done++;
+        start_done_time = cell_done_time;
+      end
+    end
 
     if (!rx_ready) begin
       if (ready_seen) begin
         if (!expect_ready_low)
           fail("rx_ready fell with no loss or reset under way");
-        if (word_index != 8)
+        if (line_pending && !cut_expected)
           fail("rx_ready fell in the middle of a cell");
+        if (line_pending) begin
+          sent_line({"# cut by the clock loss: ", cell_line});
+          line_pending = 0;
+        end
+        cut_expected = 0;
         granted_cells = 0;
         granted_units = 0;
         spent_cells = 0;
@@ -269,6 +305,7 @@ module host_model (
       next_data  = '0;
 
       if (word_index == 8) begin
+        idle_run++;
         if (idle_after_ready < 8)
           idle_after_ready++;
         else if (idle_requested > 0)

@@ -203,6 +203,131 @@ def link_loss(host):
     host.link_recover(0)
 
 
+# LOSS AND RECOVERY TIMES
+def opened_channels(host, rng, flows):
+    """Open windows on channels 30 to 41 and three long windows on channel 50."""
+    opened = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(300, 1500)))
+              for channel in range(30, 42)]
+    for cells in opened:
+        for cell in cells[:len(cells) // 2]:
+            host.cell(**cell)
+    for _ in range(3):
+        host.packet(rng.choice(flows), 50, data(rng, WINDOW_BYTES))
+
+
+def rx_loss_mid_cell(rng):
+    host = Host()
+    header(host, "ingress clock lost inside a cell, with open windows and busy links")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened_channels(host, rng, flows)
+
+    # The testbench stops the clock inside the first cell after the idle
+    # words, so the rest of that packet reaches a channel with no open window.
+    host.idle(32)
+    host.packet(rng.choice(flows), 60, data(rng, 200))
+    host.rx_loss()
+    host.rx_recover()
+    background(host, rng, range(30, 50), flows)
+    background(host, rng, range(0, 10), flows)
+    host.drain()
+    return host
+
+
+def link_recovery(rng):
+    host = Host()
+    header(host, "engine link 0 lost and back while cells keep arriving")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened_channels(host, rng, flows)
+    host.link_loss(0)
+
+    # About 120 us of cells, so traffic is still flowing when the link is back
+    for _ in range(2):
+        packets = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(600, 1500)))
+                   for channel in range(0, 50)]
+        host.interleave(*packets)
+    host.link_recover(0)
+    background(host, rng, range(30, 50), flows)
+    host.drain()
+    return host
+
+
+def double_loss(rng):
+    host = Host()
+    header(host, "both links down with an ingress loss, windows held in the lanes across the recovery")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened_channels(host, rng, flows)
+    host.drain()
+    host.link_loss(0)
+    host.link_loss(1)
+
+    # Two windows of 18 units wait for a link while the ingress is lost, so
+    # the grant at the recovery must leave out their slots and units.
+    host.packet(rng.choice(flows), 20, data(rng, 1000))
+    host.packet(rng.choice(flows), 21, data(rng, 1000))
+    half = host.packet_cells(rng.choice(flows), 22, data(rng, 1500))
+    for cell in half[:10]:
+        host.cell(**cell)
+    host.rx_loss()
+    host.rx_recover()
+
+    # More windows than the units left, so the host waits for the links
+    packets = [host.packet_cells(rng.choice(flows), channel, data(rng, 500)) for channel in range(0, 8)]
+    host.interleave(*packets)
+    host.link_recover(0)
+    host.link_recover(1)
+    background(host, rng, range(30, 50), flows)
+    background(host, rng, range(0, 10), flows)
+    host.drain()
+    return host
+
+
+# REGISTERS IN MID-TRAFFIC
+def error_packets(host, rng, flow, channel):
+    """One packet each with SOP on an open window, an abort, PPAR and HPAR."""
+    cells = host.packet_cells(flow, channel, data(rng, 250))
+    for cell in cells[:2]:
+        host.cell(**cell)
+    host.packet(flow, channel, data(rng, 70))
+    cells = host.packet_cells(flow, channel, data(rng, 250))
+    for cell in cells[:3]:
+        host.cell(**cell)
+    host.cell(flow, channel, abort=True, valid=CELL_PAYLOAD)
+    host.packet(flow, channel, data(rng, 250), faults={2: "PPAR4"})
+    host.packet(flow, channel, data(rng, 160), faults={1: "HPAR"})
+
+
+def register_traffic(rng):
+    host = Host()
+    header(host, "errors and 64 channels of traffic while every register is read or written")
+    flows = [rng.randrange(FLOWS) for _ in range(40)]
+    error_packets(host, rng, flows[0], 9)
+    for round_number in range(4):
+        packets = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(40, 1000)))
+                   for channel in range(64) if channel != 9]
+        host.interleave(*packets)
+        error_packets(host, rng, flows[round_number + 1], 9)
+        if round_number == 2:
+            host.flow_command(flows[1], 1)
+    host.drain()
+    return host
+
+
+def event_overflow(rng):
+    host = Host()
+    header(host, "530 SOP_OPEN events on one channel among other traffic, more than the event log holds")
+    flows = [rng.randrange(FLOWS) for _ in range(16)]
+    opens = [dict(flow=flows[0], channel=9, sop=True, data=data(rng, CELL_PAYLOAD)) for _ in range(531)]
+    others = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(100, 600)))
+              for channel in range(16, 48)]
+    host.interleave(opens, *others)
+    host.packet(flows[0], 9, data(rng, 90))
+    host.drain()
+    return host
+
+
 CASES = {
     "tb_smoke": smoke,
     "tb_interleave": interleave,
@@ -222,6 +347,19 @@ CASES = {
     "tb_reset_all": lambda rng: disturbed(rng, "reset_n in mid-traffic", reset("all"), CLEARED_FLOWS),
     "tb_rx_loss": lambda rng: disturbed(rng, "ingress clock loss in mid-traffic", rx_loss),
     "tb_link_loss": lambda rng: disturbed(rng, "engine link 0 loss in mid-traffic", link_loss),
+}
+
+# Recovery, register and reset cases take seeds of their own, so that a new
+# case changes none of the stimuli above.
+PORT_CASES = {
+    "tb_rx_loss_cell": rx_loss_mid_cell,
+    "tb_link_recovery": link_recovery,
+    "tb_double_loss": double_loss,
+    "tb_reg_traffic": register_traffic,
+    "tb_reg_overflow": event_overflow,
+    "tb_reset_reg": lambda rng: disturbed(rng, "clk_reg reset in mid-traffic", reset("clk_reg")),
+    "tb_reset_core_full": lambda rng: disturbed(rng, "clk_core reset in mid-traffic, every flow cleared",
+                                                reset("clk_core")),
 }
 
 # Random streams come from the reference model's generator.
@@ -349,9 +487,10 @@ def main():
                     arguments.kind, sizes, arguments.flows)
         return 0
 
-    for seed, (name, build) in enumerate(sorted({**CASES, **SELFTEST}.items()), start=100):
-        with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
-            stream.write(build(random.Random(seed)).text())
+    for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES)):
+        for seed, (name, build) in enumerate(sorted(group.items()), start=first_seed):
+            with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
+                stream.write(build(random.Random(seed)).text())
     for name, options in GENERATED.items():
         subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), *options,
                         "-o", os.path.join(arguments.out, name + ".stim")], check=True)

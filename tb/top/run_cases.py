@@ -28,7 +28,7 @@ FULL_RATE_MEAN = 512              # mean window payload from which the full rate
 
 class Case:
     def __init__(self, name, stimulus, binary="top", plusargs=(), expect=None, sections=("--all",),
-                 rate_rule=False):
+                 rate_rule=False, uncounted=(), event_limit=None, need_disc=False):
         self.name = name
         self.stimulus = stimulus if os.path.isabs(stimulus) else os.path.join(CASES, stimulus + ".stim")
         self.binary = binary
@@ -36,6 +36,9 @@ class Case:
         self.expect = expect              # text a failing run must print, None for a pass
         self.sections = list(sections)
         self.rate_rule = rate_rule        # check the rate only where the full rate is due
+        self.uncounted = list(uncounted)  # statistics that the model cannot predict for this case
+        self.event_limit = event_limit    # the event log keeps only this many of the model's events
+        self.need_disc = need_disc        # a window with DISC must follow the first loss
 
 
 LOOP = ("--balances",)
@@ -87,6 +90,45 @@ SHORT = [
     Case("reset_all", "tb_reset_all"),
     Case("rx_loss", "tb_rx_loss"),
     Case("link_loss", "tb_link_loss"),
+
+    # Loss and recovery times at the pins
+    Case("rx_loss_cell", "tb_rx_loss_cell", plusargs=["+rx_loss_mid_cell", "+irq_checks"], need_disc=True),
+    Case("rx_loss_cell_limit", "tb_rx_loss_cell", plusargs=["+rx_loss_mid_cell", "+recovery_limit_us=20"],
+         expect="recovery of the ingress clock: no"),
+    Case("link_recovery", "tb_link_recovery", plusargs=["+irq_checks"], need_disc=True),
+    Case("double_loss", "tb_double_loss", plusargs=["+irq_checks"], need_disc=True),
+
+    # Registers in mid-traffic
+    Case("reg_traffic", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150"]),
+
+    # A clk_reg reset lets windows closed before it be counted as sent after it.
+    Case("reset_reg", "tb_reset_reg", uncounted=[WINDOWS_SENT_SUM]),
+
+    # A transfer forced at each port during the start-up reset
+    *[Case(f"plant_{port}", "tb_loop", plusargs=[f"+plant_reset={port}"], expect=text) for port, text in (
+        ("ingress", "pool word written while clk_rx is in reset"),
+        ("descriptor", "descriptor taken while clk_core is in reset"),
+        ("credit", "credit port: pulse while rx_ready is low"),
+        ("qspi", "qspi_io driven while clk_reg is in reset"),
+        ("register", "register write taken while clk_reg is in reset"),
+        ("flow_cmd", "FLOW_CMD: command taken while clk_core is in reset"),
+        ("sram_command", "SRAM controller: command taken while clk_core is in reset"),
+        ("sram", "SRAM T: command or DQ driven while clk_sram is in reset"),
+        ("sram_b", "SRAM B: command or DQ driven while clk_sram is in reset"),
+        ("link", "window word sent while clk_tx is in reset"),
+        ("status", "link in service while clk_core is in reset"))],
+]
+
+# Cases that fail on the present design and are kept as listed misses
+OPEN = [
+    Case("reg_overflow", "tb_reg_overflow", event_limit=512),
+    Case("reg_latency", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150", "+latency_register"]),
+    Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
+]
+
+# The full SRAM T clear after a clk_core reset, on the full-length build
+RESET_FULL = [
+    Case("reset_core_full", "tb_reset_core_full", plusargs=["+timeout_us=20000", "+ready_timeout_us=12000"]),
 ]
 
 
@@ -228,6 +270,38 @@ def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
                 stream.write(extra + "\n")
 
 
+def adjust_expected(path, case, notes):
+    """Leaves out what the design cannot show for this case: statistics the
+    model cannot time, and events beyond the capacity of the event log."""
+    if not case.uncounted and case.event_limit is None:
+        return
+    kept, events = [], 0
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields and fields[0] == "STAT" and fields[1] in case.uncounted:
+                notes.append(f"statistics {fields[1]} not compared: {' '.join(fields[2:])} expected")
+                continue
+            if fields and fields[0] == "EVENT" and case.event_limit is not None:
+                events += 1
+                if events > case.event_limit:
+                    continue
+            kept.append(line)
+    with open(path, "w") as stream:
+        stream.writelines(kept)
+
+
+def disc_after_loss(windows, marks):
+    """A loss case must show at least one window with DISC after its first loss."""
+    losses = [time_ps for time_ps, text in marks if text.startswith(("RX_LOSS", "LINK_LOSS", "RESET"))]
+    if not losses:
+        return ["no loss mark in the run, so no window with DISC could follow one"]
+    flagged = [window for window in windows if window["start"] > losses[0] and window["data"][0] & 1]
+    if not flagged:
+        return ["no window with DISC after the first loss"]
+    return [f"{len(flagged)} windows with DISC after the first loss"]
+
+
 # LOOPBACK CELLS
 def check_cells(sent_path, cells_path):
     """Words the loopback receiver saw, against the model's own cell layout."""
@@ -298,6 +372,12 @@ def run_case(case, arguments):
     # less than FULL_RATE_MEAN may be throttled by credits, so a run of them
     # checks only latency and losses.
     plusargs = list(case.plusargs)
+    if case.event_limit is not None:
+        with open(path("plan.exp")) as stream:
+            events = sum(1 for line in stream if line.startswith("EVENT "))
+        plusargs.append(f"+events_lost={max(0, events - case.event_limit)}")
+        notes.append(f"event log: {events} events planned, {max(0, events - case.event_limit)} beyond its "
+                     f"{case.event_limit} entries")
     if case.rate_rule:
         mean = planned_payload / planned if planned else 0.0
         if mean >= FULL_RATE_MEAN:
@@ -354,6 +434,9 @@ def run_case(case, arguments):
         if status != 0:
             compare_status, compare_text = 2, "the model refused the as-run stimulus"
         else:
+            adjust_expected(path("expected.exp"), case, notes)
+            if case.need_disc:
+                notes.extend(disc_after_loss(windows, read_raw(path("raw.txt"))[2]))
             compare_status = run([sys.executable, "-m", "normalizer_ref.compare", path("expected.exp"),
                                   path("observed.obs"), *case.sections], path("compare.log"), MODEL_ENV)
             with open(path("compare.log")) as stream:
@@ -363,7 +446,7 @@ def run_case(case, arguments):
     if case.binary == "loop" and os.path.exists(path("cells.txt")):
         failures += check_cells(path("sent.stim"), path("cells.txt"))
         good = good and not any(line.startswith("loopback: cell") for line in failures)
-    unchecked = [note for note in notes if "was not logged" in note]
+    unchecked = [note for note in notes if "was not logged" in note or "no window with DISC" in note]
     good = good and not unchecked
     problems = failures[:6] + [line for line in compare_text.splitlines()
                                if line.startswith(("flow", "events:", "statistics:", "balance"))
@@ -387,7 +470,8 @@ def main():
     parser.add_argument("--ingress-binary", help="ingress receiver bench executable")
     parser.add_argument("--egress-binary", help="link transmitter bench executable")
     parser.add_argument("--standin-binary", help="testbench built on the behavioural stand-in for the design")
-    parser.add_argument("--set", choices=["selftest", "ingress", "egress", "short", "long"], action="append",
+    parser.add_argument("--set", choices=["selftest", "ingress", "egress", "short", "open", "reset-full", "long"],
+                        action="append",
                         required=True)
     parser.add_argument("--long-stimulus", help="full-length stream for the long set")
     parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 1))
@@ -398,7 +482,7 @@ def main():
     arguments = parser.parse_args()
 
     cases = [case for name, group in (("selftest", SELFTEST), ("ingress", INGRESS), ("egress", EGRESS),
-                                      ("short", SHORT))
+                                      ("short", SHORT), ("open", OPEN), ("reset-full", RESET_FULL))
              if name in arguments.set for case in group]
     if "long" in arguments.set:
         if not arguments.long_stimulus or not os.path.exists(arguments.long_stimulus):

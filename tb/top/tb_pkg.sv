@@ -75,6 +75,14 @@ package tb_pkg;
   longint unsigned window_count = 0;
   longint unsigned payload_total = 0;
 
+  // Start and latency of every matched window, for the latency register
+  typedef struct {
+    realtime start;
+    real     latency;
+  } timed_t;
+
+  timed_t      window_times [$];
+
   function automatic void window_seen(seen_t record);
     real latency = -1.0;
     bit  found = 0;
@@ -98,6 +106,7 @@ package tb_pkg;
         skipped_closes++;
     end
     if (!found) unmatched++;
+    else window_times.push_back('{record.start, latency});
 
     if (window_count == 0) first_window_start = record.start;
     window_count++;

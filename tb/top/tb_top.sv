@@ -13,13 +13,23 @@ module tb_top #(
 
   // REGISTERS
   localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_VERSION     = 16'h0001;
   localparam logic [15:0] REG_CONTROL     = 16'h0002;
   localparam logic [15:0] REG_STATUS      = 16'h0003;
+  localparam logic [15:0] REG_IRQ_STATUS  = 16'h0004;
+  localparam logic [15:0] REG_IRQ_ENABLE  = 16'h0005;
   localparam logic [15:0] REG_FLOW_CMD    = 16'h0010;
   localparam logic [15:0] REG_FLOW_BUSY   = 16'h0011;
   localparam logic [15:0] REG_EVENT_COUNT = 16'h0020;
   localparam logic [15:0] REG_EVENT_POP   = 16'h0021;
+  localparam logic [15:0] REG_EVENT_LOST  = 16'h0022;
+  localparam logic [15:0] REG_CELLS       = 16'h0100;
+  localparam logic [15:0] REG_LATENCY     = 16'h0116;
+  localparam logic [31:0] ID_VALUE        = 32'h4E52_4D31;
   localparam logic [31:0] LINKS_ENABLED   = 32'h0000_0300;
+  localparam logic [31:0] STATUS_RUNNING  = 32'h0000_0737;   // trained, ready, clear done, links, PLLs
+  localparam int          EVENT_LOG_SIZE  = 512;
+  localparam real         CORE_PERIOD     = 1000.0 / 90.0;
 
   // PINS
   logic        rx_clk, rx_frame;
@@ -95,6 +105,7 @@ module tb_top #(
   // REFERENCE CLOCK
   always #20.0 ref_clk = ~ref_clk;
 
+
   // RUN STATE
   int          expect_windows = 0;
   int          balance_points = 0;
@@ -102,6 +113,20 @@ module tb_top #(
   real         run_timeout = 0.0;
   bit          full_at_end = 1;
   bit          full_length = 0;
+  real         recovery_limit = 100000.0;  // the requirements' limit for resuming, ns
+  bit          mid_cell_loss = 0;
+  bit          irq_checks = 0;
+  bit          qspi_first_cycle = 0;
+  bit          latency_register = 0;
+  bit          register_tour_on = 0;
+  int          tour_after = 100;
+  bit          tour_done = 1;
+  int          events_lost = -1;
+  int          recovering = 0;             // background recoveries under way
+  bit          register_port_back = 1;     // first transaction after a clk_reg reset done
+  semaphore    qspi_lock = new(1);
+  semaphore    command_lock = new(1);
+  semaphore    event_lock = new(1);
 
   function automatic void mark(string text);
     sent_line($sformatf("# at %0.0f ps", $realtime * 1000.0));
@@ -109,18 +134,44 @@ module tb_top #(
     if (raw_file != 0) $fdisplay(raw_file, "# at %0.0f ps %s", $realtime * 1000.0, text);
   endfunction
 
+  // Losses and resets can overlap, so a window is held to the latency limit
+  // only once every one of them has recovered.
+  int outages = 0;
+
   task automatic disturb(bit on);
     disturbance_epoch++;
-    disturbed = on;
+    outages += on ? 1 : -1;
+    disturbed = outages > 0;
   endtask
 
+  function automatic real us(realtime span);
+    return span / 1000.0;
+  endfunction
+
   // REGISTER ACCESS
+  // Background checks share the port, so every transaction takes the lock.
   task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    qspi_lock.get();
     qspi.read(address, value);
+    qspi_lock.put();
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value);
+    qspi_lock.get();
+    qspi.write(address, value);
+    qspi_lock.put();
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] wanted, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== wanted)
+      fail($sformatf("%s: register %04x reads %08x, expected %08x", what, address, value, wanted));
   endtask
 
   task automatic read_events();
     logic [31:0] count, word;
+    event_lock.get();
     read_register(REG_EVENT_COUNT, count);
     for (int i = 0; i < int'(count); i++) begin
       read_register(REG_EVENT_POP, word);
@@ -130,16 +181,68 @@ module tb_top #(
       end
       $fdisplay(raw_file, "EVENT %08x %0.0f", word, $realtime * 1000.0);
     end
+    event_lock.put();
   endtask
+
+  // STATISTICS
+  // Values read in mid-traffic are kept, and every counter must read at least
+  // as much at the end unless a clk_reg reset cleared it in between.
+  logic [31:0] statistics_mid [int];
+  realtime     latency_read_time = 0.0;
 
   task automatic read_statistics();
     logic [31:0] value;
-    for (int address = 16'h0100; address <= 16'h0116; address++) begin
+    realtime     read_time;
+    for (int address = 16'h0100; address <= 16'h011F; address++) begin
+      read_time = $realtime;
       read_register(16'(address), value);
-      $fdisplay(raw_file, "STAT %04x %0d", address, value);
-      if (address == 16'h0116)
-        $display("statistics: largest latency %0d clk_core cycles, %0.0f ns", value, real'(value) * 1000.0 / 90.0);
+      if (address <= 16'h0116)
+        $fdisplay(raw_file, "STAT %04x %0d", address, value);
+      if (address < 16'h0116 && statistics_mid.exists(address) && value < statistics_mid[address])
+        fail($sformatf("statistics %04x reads %0d at the end, %0d in mid-traffic", address, value,
+                       statistics_mid[address]));
+      if (address == 16'h0116) begin
+        $display("statistics: largest latency %0d clk_core cycles, %0.0f ns", value, real'(value) * CORE_PERIOD);
+        if (latency_register) check_latency(value, read_time);
+      end
+
+      // 0x0117 to 0x011F are not listed in the interface, so they read zero. A
+      // link underrun counter placed there would read zero as well, because no
+      // window may have a gap at the pins.
+      if (address > 16'h0116 && value != 0)
+        fail($sformatf("statistics %04x reads %0d, an unlisted address or an underrun count", address, value));
     end
+  endtask
+
+  // The register counts from the closing cell in clk_core to the header word
+  // leaving the link FIFO, so it lies below the latency at the pins by at
+  // most the deserializer and serializer steps of the pipeline budget and its
+  // margin (120 + 160 + 200 ns).
+  localparam real PIN_STEPS = 480.0;
+
+  task automatic check_latency(logic [31:0] value, realtime read_time);
+    real value_ns = real'(value) * CORE_PERIOD;
+    real upper = 0.0;
+    real lower = 0.0;
+    int  counted = 0;
+    foreach (window_times[i]) begin
+      realtime start = window_times[i].start;
+      if (start > latency_read_time - 500.0 && start < read_time + 500.0 && window_times[i].latency > upper)
+        upper = window_times[i].latency;
+      if (start > latency_read_time + 500.0 && start < read_time - 500.0) begin
+        counted++;
+        if (window_times[i].latency > lower) lower = window_times[i].latency;
+      end
+    end
+    $display("%0.0f ps largest latency register %0d cycles (%0.0f ns), %0d windows since the previous read, at the pins at most %0.0f ns",
+             $realtime * 1000.0, value, value_ns, counted, upper);
+    if (counted != 0 && value == 0)
+      fail($sformatf("largest latency register reads 0 after %0d windows, at the pins up to %0.0f ns", counted, upper));
+    else if (value_ns > upper + CORE_PERIOD)
+      fail($sformatf("largest latency register reads %0.0f ns, more than the %0.0f ns seen at the pins", value_ns, upper));
+    else if (counted != 0 && value_ns < lower - PIN_STEPS)
+      fail($sformatf("largest latency register reads %0.0f ns, the pins saw %0.0f ns", value_ns, lower));
+    latency_read_time = read_time;
   endtask
 
   task automatic wait_status(int bit_index, bit level, real timeout, string what);
@@ -152,23 +255,27 @@ module tb_top #(
       fail($sformatf("%s: STATUS bit %0d still %0d after %0.0f us", what, bit_index, !level, timeout / 1000.0));
   endtask
 
+  // Waits are polled, because a disabled fork would also end the background
+  // checks started by the sequence.
   task automatic wait_ready(real timeout, string what);
     realtime start = $realtime;
-    fork
-      wait (rx_ready);
-      #(timeout);
-    join_any
-    disable fork;
+    realtime deadline = start + timeout;
+    while (!rx_ready && $realtime < deadline) #20.0;
     if (!rx_ready)
       fail($sformatf("%s: rx_ready still low after %0.0f us", what, timeout / 1000.0));
     else
-      $display("%0.0f ps %s: rx_ready rose after %0.1f us", $realtime * 1000.0, what, ($realtime - start) / 1000.0);
+      $display("%0.0f ps %s: rx_ready rose after %0.1f us", $realtime * 1000.0, what, us($realtime - start));
+  endtask
+
+  task automatic wait_host_idle();
+    while (host.busy()) #20.0;
   endtask
 
   // Waits until the host has sent everything and no credit has moved for 10 us.
   task automatic settle();
     int last_cells, last_units;
-    wait (!host.busy());
+    wait (recovering == 0 && tour_done);
+    wait_host_idle();
     do begin
       last_cells = host.cell_credits();
       last_units = host.unit_credits();
@@ -177,40 +284,149 @@ module tb_top #(
   endtask
 
   task automatic quiet();
-    wait (!host.busy());
+    wait (recovering == 0);
+    wait_host_idle();
     #2000.0;
   endtask
 
   // CONTROL LINES
-  task automatic flow_command(int flow, int command);
+  // A FLOW_CMD write waits until the command before it has been taken, so
+  // that it is never ignored as busy.
+  task automatic send_flow_command(int flow, int command);
     logic [31:0] busy;
-    quiet();
+    command_lock.get();
     do read_register(REG_FLOW_BUSY, busy); while (busy[0]);
-    qspi.write(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+    write_register(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
     mark($sformatf("FLOW_CMD %0d %0d", flow, command));
+    command_lock.put();
   endtask
 
-  task automatic rx_loss();
+  task automatic flow_command(int flow, int command);
     quiet();
+    send_flow_command(flow, command);
+  endtask
+
+  // INTERRUPTS
+  // With the loss and recovery bits enabled, irq_n must fall after each of
+  // them, and a write of 1 must clear the bit again.
+  localparam logic [31:0] IRQ_LOSSES = 32'h0000_00FC;
+
+  task automatic irq_check(int status_bit, string what);
+    logic [31:0] value;
+    realtime     deadline = $realtime + 5000.0;
+    if (!irq_checks) return;
+    while (irq_n && $realtime < deadline) #50.0;
+    if (irq_n) fail($sformatf("irq_n still high 5 us after %s", what));
+    read_register(REG_IRQ_STATUS, value);
+    if (!value[status_bit]) fail($sformatf("IRQ_STATUS %08x after %s, bit %0d clear", value, what, status_bit));
+    write_register(REG_IRQ_STATUS, 32'd1 << status_bit);
+    read_register(REG_IRQ_STATUS, value);
+    if (value[status_bit]) fail($sformatf("IRQ_STATUS bit %0d still set after writing 1 (%s)", status_bit, what));
+    #200.0;
+    if ((value & IRQ_LOSSES) == 0 && !irq_n) fail($sformatf("irq_n low with no enabled bit set after %s", what));
+  endtask
+
+  // RECOVERY TIMES
+  // Measured from the moment the lost side is back (the forwarded clock
+  // running again, or the engine's status pair toggling again) to the end of
+  // the first cell accepted afterwards and to the start of the first window
+  // after it, on the recovered link for an engine loss. The first accepted
+  // cell is taken as the first SOP cell without a fault, which the device
+  // takes in any channel state. A first window is held to the limit only
+  // when a link was in service to take it. The caller counts the check in
+  // recovering.
+  task automatic measure_recovery(string what, realtime back, int link, bit window_due);
+    longint unsigned starts_before = host.starts_done;
+    int unsigned     counted_windows [2];
+    int unsigned     at_back [2] = '{engine0.windows, engine1.windows};
+    realtime         deadline = back + recovery_limit;
+    realtime         cell_at = -1.0;
+    realtime         window_at = -1.0;
+    realtime         training_end = 0.0;
+    string           text;
+
+    while (host.starts_done == starts_before && $realtime < deadline) #20.0;
+    if (host.starts_done != starts_before) cell_at = host.start_done_time;
+
+    // After an engine loss the first window is the first on that link, which
+    // may be one held while it was out. After an ingress loss it is the first
+    // window on either link after the first new cell.
+    if (link < 0) begin
+      counted_windows[0] = engine0.windows;
+      counted_windows[1] = engine1.windows;
+    end else begin
+      counted_windows[0] = link == 0 ? at_back[0] : 32'hFFFF_FFFF;
+      counted_windows[1] = link == 1 ? at_back[1] : 32'hFFFF_FFFF;
+    end
+    if (!window_due) deadline = back + 4.0 * recovery_limit;
+    while (engine0.windows <= counted_windows[0] && engine1.windows <= counted_windows[1] && $realtime < deadline) #20.0;
+    if (engine0.windows > counted_windows[0]) begin
+      window_at = engine0.last_window_start;
+      training_end = engine0.last_training;
+    end else if (engine1.windows > counted_windows[1]) begin
+      window_at = engine1.last_window_start;
+      training_end = engine1.last_training;
+    end
+
+    text = $sformatf("tb: recovery of %s: first accepted cell %s, first window %s", what,
+                     cell_at < 0.0 ? "none" : $sformatf("%0.2f us", us(cell_at - back)),
+                     window_at < 0.0 ? "none" : $sformatf("%0.2f us", us(window_at - back)));
+    if (link >= 0 && window_at >= 0.0)
+      text = {text, $sformatf(", training ended %0.2f us", us(training_end - back))};
+    $display("%s after it was back at %0.0f ps%s", text, back * 1000.0, window_due ? "" : " (no link in service then)");
+
+    if (cell_at < 0.0 || cell_at - back > recovery_limit)
+      fail($sformatf("recovery of %s: no cell accepted within %0.0f us", what, us(recovery_limit)));
+    if (window_due && (window_at < 0.0 || window_at - back > recovery_limit))
+      fail($sformatf("recovery of %s: no window within %0.0f us", what, us(recovery_limit)));
+    recovering--;
+  endtask
+
+  task automatic irq_check_later(int status_bit, string what);
+    if (!irq_checks) return;
+    recovering++;
+    fork
+      begin
+        irq_check(status_bit, what);
+        recovering--;
+      end
+    join_none
+  endtask
+
+  // LOSSES
+  // A mid-cell loss stops the clock inside a cell that follows at least 16
+  // idle words, so every earlier cell has left the deserializer by then.
+  task automatic rx_loss();
+    realtime deadline;
+    if (mid_cell_loss) begin
+      wait (recovering == 0);
+      wait (host.word_index == 4 && host.cell_idle_before >= 16);
+      host.cut_expected = 1;
+    end else
+      quiet();
     disturb(1);
     host.expect_ready_low = 1;
     clock_hold = 1;
     mark("RX_LOSS");
     host.clear_plan();
-    fork
-      wait (!rx_ready);
-      #5000.0;
-    join_any
-    disable fork;
+    deadline = $realtime + 5000.0;
+    while (rx_ready && $realtime < deadline) #20.0;
     if (rx_ready) fail("rx_ready still high 5 us after the ingress clock stopped");
+    irq_check(2, "the ingress loss");
   endtask
 
   task automatic rx_recover();
+    realtime back = $realtime;
+    bit      links_up = engine0.engine_locked && engine1.engine_locked && !engine0.restarting && !engine1.restarting;
     clock_hold = 0;
     wait_ready(50000.0, "ingress recovery");
     host.expect_ready_low = 0;
     mark("RX_RECOVER");
     disturb(0);
+    $display("tb: recovery of the ingress clock: rx_ready %0.2f us after the clock was back", us($realtime - back));
+    recovering++;
+    fork measure_recovery("the ingress clock", back, -1, links_up); join_none
+    irq_check_later(5, "the ingress recovery");
   endtask
 
   task automatic link_loss(int link);
@@ -221,20 +437,37 @@ module tb_top #(
     wait_status(4 + link, 1'b0, 10000.0, $sformatf("link %0d loss", link));
     #2000.0;
     read_events();
+    irq_check(3 + link, $sformatf("the link %0d loss", link));
   endtask
 
+  // The engine relocks on the training pattern, a time of the engine model,
+  // and the recovery counts from its first status edge after that.
   task automatic link_recover(int link);
+    realtime released = $realtime;
+    realtime deadline = released + 60000.0;
+    logic    level = eng_status[link];
     if (link == 0) engine0.release_hold(); else engine1.release_hold();
+    while (eng_status[link] == level && $realtime < deadline) #20.0;
+    if (eng_status[link] == level) fail($sformatf("link %0d: engine status still after release", link));
+    $display("tb: engine %0d status toggles %0.2f us after its release (engine model)", link, us($realtime - released));
+    recovering++;
+    fork measure_recovery($sformatf("link %0d", link), $realtime, link, 1'b1); join_none
     wait_status(4 + link, 1'b1, 60000.0, $sformatf("link %0d recovery", link));
     mark($sformatf("LINK_RECOVER %0d", link));
     disturb(0);
+    irq_check_later(6 + link, $sformatf("the link %0d recovery", link));
   endtask
 
-  // A domain reset goes through CONTROL, except reset_n for all of them. The
-  // register port is read in the first transaction after the reset ends.
+  // RESETS
+  // A domain reset goes through CONTROL, except reset_n for all of them and a
+  // testbench force for clk_reg. The cells after it in the stimulus wait in
+  // the host, so the first goes out at the first moment the link allows, and
+  // the recovery is followed in the background.
   task automatic domain_reset(string domain);
     logic [31:0] value;
     int          control_bit = -1;
+    bit          ingress_path = domain == "clk_rx" || domain == "clk_core" || domain == "clk_sram" || domain == "all";
+    realtime     deadline;
     quiet();
     disturb(1);
     case (domain)
@@ -242,47 +475,370 @@ module tb_top #(
       "clk_core": control_bit = 1;
       "clk_sram": control_bit = 2;
       "clk_tx":   control_bit = 3;
-      "all":      control_bit = -1;
+      "clk_reg", "all": ;
       default: begin
         fail($sformatf("RESET %s cannot be driven from the pins or registers", domain));
         return;
       end
     endcase
-    if (domain != "clk_tx") host.expect_ready_low = 1;
+    if (ingress_path) host.expect_ready_low = 1;
+    if (domain == "all" || domain == "clk_reg") begin
+      read_events();
+      statistics_mid.delete();
+      register_port_back = 0;
+    end
+    recovering++;
+    fork first_transfers(domain); join_none
+    #0;
 
     if (domain == "all") begin
-      read_events();
       reset_n = 0;
       #1000.0;
       reset_n = 1;
       mark("RESET all");
       $fdisplay(raw_file, "EVENT_CLEAR");
+    end else if (domain == "clk_reg") begin
+      register_reset();
+      mark("RESET clk_reg");
+      $fdisplay(raw_file, "EVENT_CLEAR");
     end else begin
-      qspi.write(REG_CONTROL, LINKS_ENABLED | (32'd1 << control_bit));
+      write_register(REG_CONTROL, LINKS_ENABLED | (32'd1 << control_bit));
       #1000.0;
-      qspi.write(REG_CONTROL, LINKS_ENABLED);
+      write_register(REG_CONTROL, LINKS_ENABLED);
       mark($sformatf("RESET %s", domain));
       read_register(REG_STATUS, value);
       $display("%0.0f ps STATUS %08x after the %s reset", $realtime * 1000.0, value, domain);
     end
 
-    if (domain != "clk_tx") begin
+    if (ingress_path) begin
+      deadline = $realtime + 5000.0;
+      while (rx_ready && $realtime < deadline) #20.0;
+      if (rx_ready) fail($sformatf("rx_ready still high after the %s reset", domain));
       host.clear_plan();
-      wait_ready(ready_timeout, $sformatf("%s reset", domain));
-      host.expect_ready_low = 0;
     end
+    recovering++;
+    fork after_reset(domain); join_none
+    #0;
+  endtask
 
-    // The register port is in reset until the PLLs lock again, so ID is read
-    // once rx_ready is back.
+  // clk_reg has no reset of its own at the pins or in CONTROL. The testbench
+  // therefore forces the request of its reset synchronizer, which otherwise
+  // only reset_n and the PLL locks drive. A write and a read are offered while
+  // it is held: the write must be ignored (it would take both links out of
+  // service) and the port must leave qspi_io alone.
+  task automatic register_reset();
+    logic [31:0] value;
+    force dut.clocks.reg_reset.arst = 1'b1;
+    #200.0;
+    qspi_lock.get();
+    qspi.write(REG_CONTROL, 32'd0);
+    qspi.read(REG_ID, value);
+    qspi_lock.put();
+    #200.0;
+    release dut.clocks.reg_reset.arst;
+  endtask
+
+  // First transfers offered at each port when the reset behind it ends. Only
+  // the end of the reset is taken from inside the design.
+  task automatic first_transfers(string domain);
+    logic [31:0] value;
+    realtime     ended;
+    realtime     deadline;
+    int unsigned training_before;
+    fork
+      if (domain == "all" || domain == "clk_reg") begin
+        wait (dut.rst_reg);
+        wait (!dut.rst_reg);
+        ended = $realtime;
+        if (!qspi_first_cycle) #1000.0;
+        read_register(REG_ID, value);
+        $display("%0.0f ps reset %s: first QSPI transaction %0.0f ns after the clk_reg reset ended, ID reads %08x",
+                 $realtime * 1000.0, domain, qspi_first_cycle ? 0.0 : 1000.0, value);
+        if (value != ID_VALUE)
+          fail($sformatf("reset %s: ID reads %08x in the first transaction after the clk_reg reset", domain, value));
+        expect_register(REG_CONTROL, LINKS_ENABLED, $sformatf("CONTROL after the %s reset", domain));
+        register_port_back = 1;
+      end
+      if (domain == "all" || domain == "clk_core" || domain == "clk_sram") begin
+        wait (dut.rst_sram);
+        wait (!dut.rst_sram);
+        ended = $realtime;
+        deadline = ended + 10000.0;
+        do @(posedge sramt_clk); while (sramt_ce_n && $realtime < deadline);
+        $display("%0.0f ps reset %s: first SRAM T command %0.0f ns after the clk_sram reset ended, %s",
+                 $realtime * 1000.0, domain, $realtime - ended, sramt_ce_n ? "none" : sramt_we_n ? "a read" : "a write");
+        if (sramt_ce_n || sramt_we_n)
+          fail($sformatf("reset %s: the SRAM T clear did not start with a write within 10 us", domain));
+      end
+      if (domain != "clk_rx" && domain != "clk_reg") begin
+        wait (dut.rst_tx);
+        wait (!dut.rst_tx);
+        ended = $realtime;
+        training_before = engine0.training_seen;
+        deadline = ended + 2000.0;
+        while (engine0.training_seen == training_before && $realtime < deadline) #10.0;
+        $display("%0.0f ps reset %s: link 0 training %0.0f ns after the clk_tx reset ended",
+                 $realtime * 1000.0, domain, $realtime - ended);
+        if (engine0.training_seen == training_before)
+          fail($sformatf("reset %s: no training word on link 0 within 2 us of the clk_tx reset", domain));
+      end
+    join
+    recovering--;
+  endtask
+
+  task automatic after_reset(string domain);
+    logic [31:0]     value;
+    bit              ingress_path = domain == "clk_rx" || domain == "clk_core" || domain == "clk_sram" || domain == "all";
+    realtime         rose, credit_at, deadline;
+    longint unsigned cells_before;
+    int              waiting;
+    if (ingress_path) begin
+      wait_ready(ready_timeout, $sformatf("%s reset", domain));
+      rose = $realtime;
+      host.expect_ready_low = 0;
+      cells_before = host.cells_done;
+      waiting = host.pending.size();
+      deadline = rose + 5000.0;
+      credit_at = -1.0;
+      while (credit_at < 0.0 && $realtime < deadline) begin
+        @(posedge crd_clk);
+        if (crd_cell) credit_at = $realtime;
+      end
+      while (waiting != 0 && host.cells_done == cells_before && $realtime < deadline) #10.0;
+      $display("%0.0f ps reset %s: first credit pulse %0.0f ns and first cell %s after rx_ready rose", $realtime * 1000.0,
+               domain, credit_at - rose,
+               waiting == 0 ? "(none waiting)" : $sformatf("%0.0f ns", host.cell_done_time - rose));
+      if (credit_at < 0.0) fail($sformatf("reset %s: no credit pulse within 5 us of rx_ready", domain));
+      if (waiting != 0 && host.cells_done == cells_before)
+        fail($sformatf("reset %s: no cell sent within 5 us of rx_ready", domain));
+    end
     if (domain == "all") begin
       read_register(REG_ID, value);
-      if (value != 32'h4E52_4D31) fail($sformatf("ID reads %08x after reset_n", value));
+      if (value != ID_VALUE) fail($sformatf("ID reads %08x after reset_n", value));
+    end
+    if (domain == "clk_reg") begin
+      wait (register_port_back);
+      read_register(REG_STATUS, value);
+      if (value != STATUS_RUNNING) fail($sformatf("STATUS %08x after the clk_reg reset, the data path must run on", value));
     end
     wait_status(4, 1'b1, 80000.0, $sformatf("link 0 after the %s reset", domain));
     wait_status(5, 1'b1, 80000.0, $sformatf("link 1 after the %s reset", domain));
     if (domain == "clk_tx") read_events();
     disturb(0);
+    recovering--;
   endtask
+
+  // REGISTER TOUR
+  logic [15:0] unlisted [] = '{16'h0006, 16'h0012, 16'h0023, 16'h00FF, 16'h0117, 16'h0118, 16'h011F, 16'h0120,
+                               16'h8000, 16'hFFFF};
+
+  // Every register of the interface, read or written while cells flow. The
+  // mode writes go to the flow of the latest cell, and their place among the
+  // windows does not matter: normal keeps the tail, 3 and 0 are ignored.
+  task automatic register_tour();
+    logic [31:0] value, version;
+    int unsigned flow;
+    wait (host.cells_done >= longint'(tour_after));
+    $display("%0.0f ps register tour starts after %0d cells", $realtime * 1000.0, host.cells_done);
+
+    expect_register(REG_ID, ID_VALUE, "tour");
+    read_register(REG_VERSION, version);
+    expect_register(REG_VERSION, version, "tour, VERSION read twice");
+    $display("tb: VERSION reads %08x", version);
+    expect_register(REG_CONTROL, LINKS_ENABLED, "tour");
+    write_register(REG_CONTROL, LINKS_ENABLED);
+    expect_register(REG_CONTROL, LINKS_ENABLED, "tour, CONTROL written back");
+    expect_register(REG_STATUS, STATUS_RUNNING, "tour");
+
+    // interrupt from the event log, read before the log is emptied
+    write_register(REG_IRQ_ENABLE, 32'h0000_0001);
+    expect_register(REG_IRQ_ENABLE, 32'h0000_0001, "tour");
+    read_register(REG_IRQ_STATUS, value);
+    #200.0;
+    if (value[0] && irq_n) fail($sformatf("IRQ_STATUS %08x with bit 0 enabled, irq_n high", value));
+    if (!value[0]) fail("tour: IRQ_STATUS bit 0 clear, the case must have logged events by now");
+    write_register(REG_IRQ_ENABLE, 32'd0);
+    #200.0;
+    if (!irq_n) fail("irq_n low with IRQ_ENABLE cleared");
+
+    flow = host.last_flow;
+    send_flow_command(flow, 2);
+    send_flow_command(flow, 3);
+    send_flow_command(flow, 0);
+    read_register(REG_FLOW_BUSY, value);
+    $display("%0.0f ps FLOW_CMD_STATUS %08x after mode writes to flow %0d", $realtime * 1000.0, value, flow);
+
+    read_register(REG_EVENT_COUNT, value);
+    $display("%0.0f ps EVENT_COUNT %0d in mid-traffic", $realtime * 1000.0, value);
+    if (value > EVENT_LOG_SIZE) fail($sformatf("EVENT_COUNT %0d, the log holds %0d", value, EVENT_LOG_SIZE));
+    if (events_lost < 0) expect_register(REG_EVENT_LOST, 32'd0, "tour");
+    read_events();
+
+    for (int address = 16'h0100; address <= 16'h0115; address++) begin
+      read_register(16'(address), value);
+      statistics_mid[address] = value;
+    end
+    if (statistics_mid[REG_CELLS] == 0) fail("cells accepted reads 0 in mid-traffic");
+    if (latency_register) begin
+      realtime read_time = $realtime;
+      read_register(REG_LATENCY, value);
+      check_latency(value, read_time);
+    end
+
+    write_register(16'h0006, 32'hFFFF_FFFF);
+    foreach (unlisted[i]) expect_register(unlisted[i], 32'd0, "unlisted address");
+    $display("%0.0f ps register tour done", $realtime * 1000.0);
+    tour_done = 1;
+  endtask
+
+  // EVENT LOG OVERFLOW
+  task automatic check_overflow();
+    logic [31:0] value;
+    expect_register(REG_EVENT_COUNT, EVENT_LOG_SIZE, "full event log");
+    read_register(REG_IRQ_STATUS, value);
+    if (!value[1]) fail($sformatf("IRQ_STATUS %08x with the event log overflowed", value));
+    expect_register(REG_EVENT_LOST, 32'(events_lost), "EVENT_LOST");
+    expect_register(REG_EVENT_LOST, 32'd0, "EVENT_LOST read again");
+  endtask
+
+  // PORTS IN RESET
+  // No port may take a transfer while the logic behind it is in reset. The
+  // resets and handshakes are inside the design, so the checks reach them by
+  // hierarchical reference. A reset is asserted at once but taken by the
+  // registers on the next edge, so a check applies from the second edge that
+  // sees it.
+  assert property (@(posedge dut.clk_rx) dut.rst_rx && $past(dut.rst_rx) |-> !dut.pool_wr_en)
+    else fail("ingress: pool word written while clk_rx is in reset");
+  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core) |-> !(dut.desc_valid && dut.desc_ready))
+    else fail("ingress: cell descriptor taken while clk_core is in reset");
+  assert property (@(posedge crd_clk) (!rx_ready || dut.rst_core && $past(dut.rst_core)) |-> !(crd_cell || crd_win))
+    else fail("credit port: pulse while rx_ready is low or clk_core is in reset");
+  assert property (@(posedge dut.clk_reg) dut.rst_reg && $past(dut.rst_reg) |-> !dut.qspi_io_enable)
+    else fail("QSPI: qspi_io driven while clk_reg is in reset");
+  assert property (@(posedge dut.clk_reg) dut.rst_reg && $past(dut.rst_reg) |-> !dut.registers.write_valid)
+    else fail("QSPI: register write taken while clk_reg is in reset");
+  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core) |-> !(dut.flow_cmd_valid && dut.flow_cmd_ready))
+    else fail("FLOW_CMD: command taken while clk_core is in reset");
+  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core)
+                   |-> !(dut.t_cmd_valid && dut.t_cmd_ready) && !(dut.b_cmd_valid && dut.b_cmd_ready))
+    else fail("SRAM controller: command taken while clk_core is in reset");
+  assert property (@(posedge dut.clk_sram) dut.rst_sram && $past(dut.rst_sram) |-> sramt_ce_n && !sramt_drive)
+    else fail("SRAM T: command or DQ driven while clk_sram is in reset");
+  assert property (@(posedge dut.clk_sram) dut.rst_sram_b && $past(dut.rst_sram_b) |-> sramb_ce_n && !sramb_drive)
+    else fail("SRAM B: command or DQ driven while clk_sram is in reset");
+  assert property (@(posedge dut.clk_tx) dut.rst_tx && $past(dut.rst_tx)
+                   |-> (!dut.links[0].transmitter.tx_frame || dut.links[0].transmitter.tx_word == '1)
+                    && (!dut.links[1].transmitter.tx_frame || dut.links[1].transmitter.tx_word == '1))
+    else fail("egress: window word sent while clk_tx is in reset");
+  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core)
+                   |-> !dut.links[0].monitor.in_service && !dut.links[1].monitor.in_service)
+    else fail("engine status: link in service while clk_core is in reset");
+
+  // CREDIT PORT EDGES
+  // crd_cell and crd_win change on the falling edge of crd_clk, so the host
+  // may sample them and rx_ready on the rising edge. With +credit_edge_check
+  // a change of any of the three at a rising edge fails.
+  bit   credit_edge_check = 0;
+  logic [2:0] credit_lines_at_fall;
+
+  always @(negedge crd_clk) begin
+    #1.0 credit_lines_at_fall = {crd_cell, crd_win, rx_ready};
+  end
+
+  always @(posedge crd_clk) begin
+    #1.0 if (credit_edge_check && {crd_cell, crd_win, rx_ready} != credit_lines_at_fall)
+      fail($sformatf("credit port: crd_cell, crd_win, rx_ready changed from %03b to %03b at a rising crd_clk edge",
+                     credit_lines_at_fall, {crd_cell, crd_win, rx_ready}));
+  end
+
+  // PLANTED TRANSFERS
+  // +plant_reset=PORT forces one transfer at a port during the start-up reset,
+  // so that each check above is seen to fail once. The run stops soon after.
+  initial begin
+    string plant;
+    if ($value$plusargs("plant_reset=%s", plant)) begin
+      case (plant)
+        "ingress": begin
+          @(posedge dut.clk_rx iff dut.rst_rx);
+          force dut.pool_wr_en = 1'b1;
+          @(posedge dut.clk_rx);
+          #1.0 release dut.pool_wr_en;
+        end
+        "descriptor": begin
+          @(posedge dut.clk_core iff dut.rst_core);
+          force dut.desc_valid = 1'b1;
+          force dut.desc_ready = 1'b1;
+          @(posedge dut.clk_core);
+          #1.0 release dut.desc_valid;
+          release dut.desc_ready;
+        end
+        "credit": begin
+          @(negedge crd_clk iff !rx_ready);
+          force dut.crd_cell = 1'b1;
+          @(negedge crd_clk);
+          release dut.crd_cell;
+        end
+        "qspi": begin
+          @(posedge dut.clk_reg iff dut.rst_reg);
+          force dut.qspi_io_enable = 1'b1;
+          @(posedge dut.clk_reg);
+          #1.0 release dut.qspi_io_enable;
+        end
+        "register": begin
+          @(posedge dut.clk_reg iff dut.rst_reg);
+          force dut.registers.write_valid = 1'b1;
+          @(posedge dut.clk_reg);
+          #1.0 release dut.registers.write_valid;
+        end
+        "flow_cmd": begin
+          @(posedge dut.clk_core iff dut.rst_core);
+          force dut.flow_cmd_valid = 1'b1;
+          force dut.flow_cmd_ready = 1'b1;
+          @(posedge dut.clk_core);
+          #1.0 release dut.flow_cmd_valid;
+          release dut.flow_cmd_ready;
+        end
+        "sram_command": begin
+          @(posedge dut.clk_core iff dut.rst_core);
+          force dut.t_cmd_valid = 1'b1;
+          force dut.t_cmd_ready = 1'b1;
+          @(posedge dut.clk_core);
+          #1.0 release dut.t_cmd_valid;
+          release dut.t_cmd_ready;
+        end
+        "sram": begin
+          @(posedge dut.clk_sram iff dut.rst_sram);
+          force dut.sramt_ce_n = 1'b0;
+          @(posedge dut.clk_sram);
+          #1.0 release dut.sramt_ce_n;
+        end
+        "sram_b": begin
+          @(posedge dut.clk_sram iff dut.rst_sram_b);
+          force dut.sramb_ce_n = 1'b0;
+          @(posedge dut.clk_sram);
+          #1.0 release dut.sramb_ce_n;
+        end
+        "link": begin
+          @(posedge dut.clk_tx iff dut.rst_tx);
+          force dut.links[1].transmitter.tx_frame = 1'b1;
+          force dut.links[1].transmitter.tx_word = 32'h1234_5678;
+          @(posedge dut.clk_tx);
+          #1.0 release dut.links[1].transmitter.tx_frame;
+          release dut.links[1].transmitter.tx_word;
+        end
+        "status": begin
+          @(posedge dut.clk_core iff dut.rst_core);
+          force dut.links[0].monitor.in_service = 1'b1;
+          @(posedge dut.clk_core);
+          #1.0 release dut.links[0].monitor.in_service;
+        end
+        default: $fatal(1, "tb: no planted transfer named %s", plant);
+      endcase
+      #2000.0;
+      $display("tb: transfer planted at the %s port in reset", plant);
+      $fatal(1, "tb: planted transfer, %0d checks failed", errors);
+    end
+  end
 
   // SEQUENCE
   initial begin
@@ -298,6 +854,15 @@ module tb_top #(
     if ($test$plusargs("open_at_end")) full_at_end = 0;
     full_length = $test$plusargs("long");
     if ($value$plusargs("ready_timeout_us=%f", ready_timeout)) ready_timeout *= 1000.0;
+    if ($value$plusargs("recovery_limit_us=%f", recovery_limit)) recovery_limit *= 1000.0;
+    mid_cell_loss = $test$plusargs("rx_loss_mid_cell");
+    irq_checks = $test$plusargs("irq_checks");
+    qspi_first_cycle = $test$plusargs("qspi_first_cycle");
+    latency_register = $test$plusargs("latency_register");
+    credit_edge_check = $test$plusargs("credit_edge_check");
+    register_tour_on = $test$plusargs("register_tour");
+    void'($value$plusargs("tour_after_cells=%d", tour_after));
+    void'($value$plusargs("events_lost=%d", events_lost));
     if ($value$plusargs("sent=%s", path)) sent_file = $fopen(path, "w");
     if ($value$plusargs("raw=%s", path)) raw_file = $fopen(path, "w");
     if (sent_file == 0 || raw_file == 0) $fatal(1, "tb: +sent and +raw files are needed");
@@ -314,10 +879,15 @@ module tb_top #(
       $fatal(1, "tb: the design never raised rx_ready");
     end
     read_register(REG_ID, value);
-    if (value != 32'h4E52_4D31) fail($sformatf("ID reads %08x", value));
+    if (value != ID_VALUE) fail($sformatf("ID reads %08x", value));
     wait_status(4, 1'b1, 80000.0, "link 0 at start-up");
     wait_status(5, 1'b1, 80000.0, "link 1 at start-up");
     $display("%0.0f ps both links in service", $realtime * 1000.0);
+    if (irq_checks) write_register(REG_IRQ_ENABLE, IRQ_LOSSES);
+    if (register_tour_on) begin
+      tour_done = 0;
+      fork register_tour(); join_none
+    end
 
     // STIMULUS
     while ($fgets(line, file) > 0) begin
@@ -336,7 +906,7 @@ module tb_top #(
         "IDLE": begin
           int words;
           void'($sscanf(line, "IDLE %d", words));
-          wait (!host.busy());
+          wait_host_idle();
           mark($sformatf("IDLE %0d", words));
           host.send_idle(words);
         end
@@ -375,7 +945,8 @@ module tb_top #(
     $fclose(file);
 
     // END OF STREAM
-    wait (!host.busy());
+    wait (recovering == 0 && tour_done);
+    wait_host_idle();
     // A loss or reset can take windows with it, so the wait also ends after
     // 30 us with no window on either link.
     deadline = $realtime + 400000.0;
@@ -389,8 +960,14 @@ module tb_top #(
                      host.cell_credits(), host.unit_credits(), SLOTS, E_UNITS));
     if (host.cells_sent != cells_read)
       fail($sformatf("%0d cells in the stimulus, %0d sent", cells_read, host.cells_sent));
+    if (events_lost >= 0) check_overflow();
     read_events();
     read_statistics();
+    if (latency_register) begin
+      read_register(REG_LATENCY, value);
+      $display("%0.0f ps largest latency register read again: %0d", $realtime * 1000.0, value);
+      if (value != 0) fail($sformatf("largest latency register reads %0d again with no window in between", value));
+    end
     if (sramt.pins.errors != 0 || sramb.pins.errors != 0)
       fail($sformatf("timing errors at the SRAM device pins: %0d on SRAM T, %0d on SRAM B",
                      sramt.pins.errors, sramb.pins.errors));
