@@ -317,9 +317,25 @@ def register_traffic(rng):
 
 def event_overflow(rng):
     host = Host()
-    header(host, "530 SOP_OPEN events on one channel among other traffic, more than the event log holds")
+    header(host, "530 sequence gaps on an idle channel among other traffic, more than the event log holds")
     flows = [rng.randrange(FLOWS) for _ in range(16)]
-    opens = [dict(flow=flows[0], channel=9, sop=True, data=data(rng, CELL_PAYLOAD)) for _ in range(531)]
+
+    # Every cell skips one SEQ value on a channel with no open window, so each
+    # writes a SEQ_GAP event without a flow and is dropped at once.
+    gaps = [dict(flow=flows[0], channel=9, data=data(rng, CELL_PAYLOAD), seq=(2 * k + 1) & 0xFF)
+            for k in range(530)]
+    others = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(100, 600)))
+              for channel in range(16, 48)]
+    host.interleave(gaps, *others)
+    host.drain()
+    return host
+
+
+def sop_open_storm(rng):
+    host = Host()
+    header(host, "a SOP_OPEN on every 33rd cell, 530 in all, among other traffic")
+    flows = [rng.randrange(FLOWS) for _ in range(16)]
+    opens = [dict(flow=rng.choice(flows), channel=9, sop=True, data=data(rng, CELL_PAYLOAD)) for _ in range(531)]
     others = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(100, 600)))
               for channel in range(16, 48)]
     host.interleave(opens, *others)
@@ -357,6 +373,7 @@ PORT_CASES = {
     "tb_double_loss": double_loss,
     "tb_reg_traffic": register_traffic,
     "tb_reg_overflow": event_overflow,
+    "tb_err_sop_open_storm": sop_open_storm,
     "tb_reset_reg": lambda rng: disturbed(rng, "clk_reg reset in mid-traffic", reset("clk_reg")),
     "tb_reset_core_full": lambda rng: disturbed(rng, "clk_core reset in mid-traffic, every flow cleared",
                                                 reset("clk_core")),

@@ -100,6 +100,7 @@ SHORT = [
 
     # Registers in mid-traffic
     Case("reg_traffic", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150"]),
+    Case("reg_overflow", "tb_reg_overflow", event_limit=512),
 
     # A clk_reg reset lets windows closed before it be counted as sent after it.
     Case("reset_reg", "tb_reset_reg", uncounted=[WINDOWS_SENT_SUM]),
@@ -121,9 +122,10 @@ SHORT = [
 
 # Cases that fail on the present design and are kept as listed misses
 OPEN = [
-    Case("reg_overflow", "tb_reg_overflow", event_limit=512),
+    Case("err_sop_open_storm", "tb_err_sop_open_storm", event_limit=512),
     Case("reg_latency", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150", "+latency_register"]),
     Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
+    Case("reset_sram_credit", "tb_reset_sram", plusargs=["+credit_edge_check"]),
 ]
 
 # The full SRAM T clear after a clk_core reset, on the full-length build

@@ -28,11 +28,26 @@ order is an override and goes out as written.
 Before a loss, a reset or a `FLOW_CMD` write the host finishes its cells and
 waits 2 us, so every earlier cell has reached clk_core when the event takes
 effect. The egress links are still busy and channels still hold open windows
-at that point. A domain reset is a write of its `CONTROL` bit and a write
-back to 0, and `STATUS` is read in the next transaction. `RESET all` pulses
-`reset_n` and reads `ID` once `rx_ready` is back, because no port answers
-while its logic is in reset. A `clk_reg` reset alone has no pin or
-register control, so a stimulus that asks for one fails.
+at that point. With `+rx_loss_mid_cell` an ingress loss instead stops the
+clock inside the first cell that follows at least 16 idle words, and that
+cell is left out of the stream as it ran (it appears there as a comment).
+
+A domain reset is a write of its `CONTROL` bit and a write back to 0, and
+`STATUS` is read in the next transaction. `RESET all` pulses `reset_n`.
+`clk_reg` has no reset of its own at the pins or in `CONTROL`, so `RESET
+clk_reg` forces the request of its reset synchronizer
+(`dut.clocks.reg_reset.arst`) for about 3.3 us, a testbench force that
+stands in for a control the device does not have. While it is held, a write of 0 to `CONTROL` and a read of
+`ID` are offered, and the write must be ignored.
+
+The cells after a reset in the stimulus wait in the host, so the first goes
+out as soon as the link allows it (eight idle words after `rx_ready` rises).
+At each reset end the testbench also offers or watches the first transfer at
+the other ports: a QSPI read of `ID` (1 us after the clk_reg reset ends, or in
+its first cycle with `+qspi_first_cycle`), the first SRAM T command (it must
+be a write of the clear), the first training word on link 0 and the first
+credit pulse. The recovery after a reset runs in the background, and every
+register access takes a lock, so the sequence goes on meanwhile.
 
 The windows that a loss or reset took with it are found after the run. A
 window that the model closed before the event and that was never observed is
@@ -40,6 +55,62 @@ written as `DROP` after the event line. For an engine loss or a `clk_tx`
 reset, the flows of the `LINK_LOG` events read after it, less the dropped
 ones, are written as `LOGGED`. A window that started on the lost link within
 2 us of the loss and whose flow is not logged fails the case.
+
+## Ports in reset
+
+`tb_top.sv` holds one assertion per port that nothing is taken while the
+logic behind it is in reset: pool writes (clk_rx), descriptors, `FLOW_CMD`,
+SRAM commands and the in-service state (clk_core), credit pulses (`rx_ready`
+low or clk_core in reset), `qspi_io` drive and register writes (clk_reg),
+SRAM T and B pins (`ce_n` high, DQ released) and window words on either link
+(clk_tx). The resets are internal, so the assertions reach them by
+hierarchical reference, and each applies from the second edge that sees its
+reset. `+plant_reset=PORT` forces one transfer at that port during the
+start-up reset and stops the run, so that each assertion is seen to fail.
+
+With `+credit_edge_check`, a change of `crd_cell`, `crd_win` or `rx_ready` at
+a rising `crd_clk` edge fails. The host model takes the three lines as they
+stood just before the rising edge.
+
+## Recovery times
+
+After an ingress loss the time runs from the clock's return, after an engine
+loss from the engine's first status edge once it has relocked. The engine
+model relocks after 64 training words, about 1 us after its release, which is
+the model's figure and not an engine's. From that point the testbench reports
+`rx_ready`, the first accepted cell (the first fault-free `SOP` cell, which
+the device takes in any channel state) and the first window (after an
+ingress loss the first on either link after that cell, after an engine loss
+the first on that link). Each must come within `+recovery_limit_us`, 100 by
+default. The first window after an ingress loss is held to the limit only if
+both links were in service when the clock returned.
+
+With `+irq_checks`, `IRQ_ENABLE` holds every loss and recovery bit, and
+after each loss and recovery `irq_n` must fall, the `IRQ_STATUS` bit must be
+set, and a write of 1 must clear it.
+
+## Registers
+
+`+register_tour` reads or writes every register of the interface while the
+cells flow, after `+tour_after_cells` cells: `ID`, `VERSION` twice,
+`CONTROL` read and written back, `STATUS`, `IRQ_ENABLE` with `irq_n` against
+the event-log bit, three `FLOW_CMD` mode writes (normal, bypass and command
+0) to the flow of the latest cell, `FLOW_CMD_STATUS`, `EVENT_COUNT`,
+`EVENT_LOST`, the event log, every counter, and unlisted addresses, which
+must read 0 after a write of all ones. Every counter must read at least as
+much at the end as in mid-traffic. Counters 0x0117 to 0x011F must read 0,
+which also holds for a link underrun counter placed there, because no window
+may have a gap at the pins.
+
+`+latency_register` checks register 0x0116 after the tour and at the end
+against the latencies at the pins since its previous read: it must not be
+0 when windows were sent, may not exceed the largest latency at the pins, and
+may fall below it by at most 480 ns (the deserializer and serializer steps of
+the pipeline budget and its margin). A second read must give 0.
+
+A case with `event_limit` compares only the first 512 of the model's events
+and passes `+events_lost` to the testbench, which checks `EVENT_COUNT`,
+`IRQ_STATUS` bit 1 and `EVENT_LOST` (read twice, the second read 0).
 
 ## Measurements
 
@@ -56,6 +127,8 @@ last window.
 | `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
+| `make tb-open` | the cases that fail on the present design, kept as listed misses |
+| `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear at start-up and after the reset |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
 
 `tb/top/make_cases.py` writes the directed stimuli `tests/cases/tb_*.stim`.
