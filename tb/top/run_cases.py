@@ -100,7 +100,8 @@ SHORT = [
 
     # Registers in mid-traffic
     Case("reg_traffic", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150"]),
-    Case("reg_overflow", "tb_reg_overflow", event_limit=512),
+    Case("reg_overflow", "tb_reg_overflow", plusargs=["+leave_events"], event_limit=512,
+         sections=("--statistics", "--balances")),
 
     # A clk_reg reset lets windows closed before it be counted as sent after it.
     Case("reset_reg", "tb_reset_reg", uncounted=[WINDOWS_SENT_SUM]),

@@ -386,8 +386,10 @@ module tb_top #(
     if (!irq_checks) return;
     recovering++;
     fork
+      automatic int    bit_now = status_bit;
+      automatic string what_now = what;
       begin
-        irq_check(status_bit, what);
+        irq_check(bit_now, what_now);
         recovering--;
       end
     join_none
@@ -425,7 +427,11 @@ module tb_top #(
     disturb(0);
     $display("tb: recovery of the ingress clock: rx_ready %0.2f us after the clock was back", us($realtime - back));
     recovering++;
-    fork measure_recovery("the ingress clock", back, -1, links_up); join_none
+    fork
+      automatic realtime back_now = back;
+      automatic bit      due_now = links_up;
+      measure_recovery("the ingress clock", back_now, -1, due_now);
+    join_none
     irq_check_later(5, "the ingress recovery");
   endtask
 
@@ -450,8 +456,15 @@ module tb_top #(
     while (eng_status[link] == level && $realtime < deadline) #20.0;
     if (eng_status[link] == level) fail($sformatf("link %0d: engine status still after release", link));
     $display("tb: engine %0d status toggles %0.2f us after its release (engine model)", link, us($realtime - released));
+    // The values are copied as the process is forked, because the sequence
+    // reuses its variables before the measurement ends.
     recovering++;
-    fork measure_recovery($sformatf("link %0d", link), $realtime, link, 1'b1); join_none
+    fork
+      automatic string   what_now = $sformatf("link %0d", link);
+      automatic realtime back_now = $realtime;
+      automatic int      link_now = link;
+      measure_recovery(what_now, back_now, link_now, 1'b1);
+    join_none
     wait_status(4 + link, 1'b1, 60000.0, $sformatf("link %0d recovery", link));
     mark($sformatf("LINK_RECOVER %0d", link));
     disturb(0);
@@ -488,7 +501,10 @@ module tb_top #(
       register_port_back = 0;
     end
     recovering++;
-    fork first_transfers(domain); join_none
+    fork
+      automatic string domain_now = domain;
+      first_transfers(domain_now);
+    join_none
     #0;
 
     if (domain == "all") begin
@@ -517,7 +533,10 @@ module tb_top #(
       host.clear_plan();
     end
     recovering++;
-    fork after_reset(domain); join_none
+    fork
+      automatic string domain_now = domain;
+      after_reset(domain_now);
+    join_none
     #0;
   endtask
 
@@ -961,7 +980,10 @@ module tb_top #(
     if (host.cells_sent != cells_read)
       fail($sformatf("%0d cells in the stimulus, %0d sent", cells_read, host.cells_sent));
     if (events_lost >= 0) check_overflow();
-    read_events();
+
+    // Emptying a full log takes 512 transactions (0.8 ms), which a case may
+    // leave out when its events are compared elsewhere.
+    if (!$test$plusargs("leave_events")) read_events();
     read_statistics();
     if (latency_register) begin
       read_register(REG_LATENCY, value);

@@ -76,3 +76,26 @@ def test_observed_file_reads_back(tmp_path):
     assert results.statistics["0x0100"][0] == 12
     assert results.statistics["0x010B+0x010C"][0] == 5
     assert results.balances["end"] == (2340, 80)
+
+
+def test_disc_after_loss_needs_a_flagged_window():
+    marks = [(LOSS_PS, "RX_LOSS")]
+    clean = observed(7, 1, 0, LOSS_PS + 1000)
+    flagged = dict(clean, data=window_bytes(9, 1, 7, 2, b"", bytes(range(100))))
+    early = dict(flagged, start=LOSS_PS - 1000)
+    assert run_cases.disc_after_loss([clean, early], marks) == ["no window with DISC after the first loss"]
+    assert run_cases.disc_after_loss([clean, flagged], marks) == ["1 windows with DISC after the first loss"]
+
+
+def test_expected_file_keeps_what_the_design_can_show(tmp_path):
+    path = tmp_path / "expected.exp"
+    path.write_text("EVENT a1000000 SEQ_GAP 0 0 0\n" * 3 + "STAT 0x0100 5 cells_accepted\n"
+                    "STAT 0x010B+0x010C 2 windows_sent\n")
+    notes = []
+    case = run_cases.Case("x", "tb_smoke", uncounted=["0x010B+0x010C"], event_limit=2)
+    run_cases.adjust_expected(str(path), case, notes)
+    lines = path.read_text().splitlines()
+    assert sum(line.startswith("EVENT") for line in lines) == 2
+    assert "STAT 0x0100 5 cells_accepted" in lines
+    assert not any("0x010B+0x010C" in line for line in lines)
+    assert notes == ["statistics 0x010B+0x010C not compared: 2 windows_sent expected"]
