@@ -37,7 +37,11 @@ A row says "not yet covered" until its test or run exists and passes.
        the ``UNITS`` field lets the device return unpaid charges.
      - reference model tests ``test_credits_back_at_idle`` (every error
        case); pin-level cases ``tb_err_*``, each ending with every credit
-       back.
+       back. An error on every 33rd cell at line rate
+       (``tb_err_sop_open_storm``, ``make tb-open``): not yet covered. The
+       cell path falls behind, the receiver drops credited cells and loses
+       one descriptor with its slot (run record "Pin-level loss, recovery,
+       register and reset cases").
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.
@@ -75,16 +79,21 @@ A row says "not yet covered" until its test or run exists and passes.
      - After any loss or reset the device grants only what is free. A
        clk_core reset also runs the ingress flush.
      - pin-level cases ``tb_rx_loss`` and ``tb_reset_*`` (each domain reset
-       alone in mid-traffic, credit balance at idle). Ingress loss while both
-       links are down: not yet covered.
+       alone in mid-traffic, credit balance at idle) and ``tb_double_loss``
+       (both links down, an ingress loss and its recovery while two closed
+       windows hold 36 units, then both links back; the host never holds
+       more than the slots or E, and every credit is back at idle).
    * - 7
      - The ingress clock stops and with it the logic holding the open-window
        table, so no one can free the slots or invalidate the flows.
      - major
      - The open-window table, free list and slot chains live in clk_core.
      - ingress unit testbench ``ingress_path_tb`` (forwarded clock loss) and
-       pin-level case ``tb_rx_loss``. Loss in mid-cell and recovery time
-       against 100 us: not yet covered.
+       pin-level cases ``tb_rx_loss`` and ``tb_rx_loss_cell``. In the latter
+       the clock stops inside a cell, and from its return ``rx_ready`` rises
+       after 25.2 us, the first cell is accepted after 25.5 us and the first
+       window starts after 26.9 us, against the requirements' 100 us (run
+       record "Pin-level loss, recovery, register and reset cases").
    * - 8
      - An engine loses lock just after a status edge. Windows sent in the
        2 us before detection keep their tails valid although no engine saw
@@ -93,7 +102,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - Both losses run the flush, and a 128-entry log per link invalidates
        the flows sent in the last 4 us.
      - reference model test ``test_link_loss_with_cells_still_arriving``.
-       Pin-level case ``tb_link_loss``.
+       Pin-level cases ``tb_link_loss`` and ``tb_link_recovery`` (cells keep
+       arriving through the loss and the recovery).
    * - 9
      - An invalidation lands in SRAM and a later write-back of an earlier
        window overwrites it. A mode write is lost the same way.
@@ -144,8 +154,10 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - The link sends training after reset and whenever it is out of
        service, and goes back in service after 20 us of steady status.
-     - pin-level case ``tb_link_loss``, whose engine model drops lock and
-       relocks only after it has seen the training pattern.
+     - pin-level cases ``tb_link_loss``, ``tb_link_recovery`` and
+       ``tb_double_loss``, whose engine model drops lock and relocks only
+       after it has seen the training pattern. The first window on the
+       recovered link starts 20.2 us after the engine's first status edge.
    * - 14
      - An invalidation from a payload error reaches the lane while an earlier
        or later window of the flow is in progress, so which window loses its
@@ -182,4 +194,6 @@ A row says "not yet covered" until its test or run exists and passes.
        is cleared again before ``rx_ready`` rises.
      - reference model test ``test_core_reset_clears_every_context``.
        Pin-level cases ``tb_reset_core``, ``tb_reset_sram`` and
-       ``tb_reset_all``, with the SRAM T clear shortened to flows 0 to 511.
+       ``tb_reset_all``, with the SRAM T clear shortened to flows 0 to 511,
+       and ``tb_reset_core_full`` with the full clear (``make
+       tb-reset-full``).

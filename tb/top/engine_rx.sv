@@ -43,6 +43,7 @@ module engine_rx #(
   longint unsigned payload_bytes = 0;
   realtime     last_window_end = 0.0;
   realtime     last_window_start = 0.0;
+  realtime     window_starts [$];
   realtime     last_training = 0.0;      // end of the latest training word
   realtime     unlock_time = 0.0;
 
@@ -250,7 +251,14 @@ module engine_rx #(
     windows++;
     payload_bytes += payload;
     last_window_start = run_start;
+    window_starts.push_back(run_start);
     last_window_end = $realtime;
+  endfunction
+
+  function automatic realtime first_start_after(realtime moment);
+    foreach (window_starts[i])
+      if (window_starts[i] > moment) return window_starts[i];
+    return -1.0;
   endfunction
 
   // STATUS PAIR

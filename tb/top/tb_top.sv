@@ -311,7 +311,8 @@ module tb_top #(
   // them, and a write of 1 must clear the bit again.
   localparam logic [31:0] IRQ_LOSSES = 32'h0000_00FC;
 
-  task automatic irq_check(int status_bit, string what);
+  task automatic irq_check(int status_bit, string what_in);
+    string       what = what_in;
     logic [31:0] value;
     realtime     deadline = $realtime + 5000.0;
     if (!irq_checks) return;
@@ -336,39 +337,46 @@ module tb_top #(
   // when a link was in service to take it. The caller counts the check in
   // recovering.
   task automatic measure_recovery(string what, realtime back, int link, bit window_due);
+    // Strings reach a forked task by reference in this simulator, so the
+    // name is copied before the first wait.
+    string           name = what;
     longint unsigned starts_before = host.starts_done;
-    int unsigned     counted_windows [2];
-    int unsigned     at_back [2] = '{engine0.windows, engine1.windows};
+    longint unsigned cells_before = host.cells_done;
     realtime         deadline = back + recovery_limit;
     realtime         cell_at = -1.0;
     realtime         window_at = -1.0;
     realtime         training_end = 0.0;
+    realtime         after;
     string           text;
 
-    while (host.starts_done == starts_before && $realtime < deadline) #20.0;
-    if (host.starts_done != starts_before) cell_at = host.start_done_time;
-
-    // After an engine loss the first window is the first on that link, which
-    // may be one held while it was out. After an ingress loss it is the first
-    // window on either link after the first new cell.
+    // After an engine loss the ingress never stopped, so any cell counts.
     if (link < 0) begin
-      counted_windows[0] = engine0.windows;
-      counted_windows[1] = engine1.windows;
+      while (host.starts_done == starts_before && $realtime < deadline) #20.0;
+      if (host.starts_done != starts_before) cell_at = host.start_done_time;
     end else begin
-      counted_windows[0] = link == 0 ? at_back[0] : 32'hFFFF_FFFF;
-      counted_windows[1] = link == 1 ? at_back[1] : 32'hFFFF_FFFF;
-    end
-    if (!window_due) deadline = back + 4.0 * recovery_limit;
-    while (engine0.windows <= counted_windows[0] && engine1.windows <= counted_windows[1] && $realtime < deadline) #20.0;
-    if (engine0.windows > counted_windows[0]) begin
-      window_at = engine0.last_window_start;
-      training_end = engine0.last_training;
-    end else if (engine1.windows > counted_windows[1]) begin
-      window_at = engine1.last_window_start;
-      training_end = engine1.last_training;
+      while (host.cells_done == cells_before && $realtime < deadline) #20.0;
+      if (host.cells_done != cells_before) cell_at = host.cell_done_time;
     end
 
-    text = $sformatf("tb: recovery of %s: first accepted cell %s, first window %s", what,
+    // The first window on the recovered link after its return, or after an
+    // ingress loss the first on either link after the first new cell
+    after = link < 0 && cell_at >= 0.0 ? cell_at : back;
+    if (!window_due) deadline = back + 4.0 * recovery_limit;
+    while ($realtime < deadline) begin
+      realtime first0 = link != 1 ? engine0.first_start_after(after) : -1.0;
+      realtime first1 = link != 0 ? engine1.first_start_after(after) : -1.0;
+      if (first0 >= 0.0 && (first1 < 0.0 || first0 <= first1)) begin
+        window_at = first0;
+        training_end = engine0.last_training;
+      end else if (first1 >= 0.0) begin
+        window_at = first1;
+        training_end = engine1.last_training;
+      end
+      if (window_at >= 0.0) break;
+      #20.0;
+    end
+
+    text = $sformatf("tb: recovery of %s: first %s cell %s, first window %s", name, link < 0 ? "accepted" : "sent",
                      cell_at < 0.0 ? "none" : $sformatf("%0.2f us", us(cell_at - back)),
                      window_at < 0.0 ? "none" : $sformatf("%0.2f us", us(window_at - back)));
     if (link >= 0 && window_at >= 0.0)
@@ -376,9 +384,9 @@ module tb_top #(
     $display("%s after it was back at %0.0f ps%s", text, back * 1000.0, window_due ? "" : " (no link in service then)");
 
     if (cell_at < 0.0 || cell_at - back > recovery_limit)
-      fail($sformatf("recovery of %s: no cell accepted within %0.0f us", what, us(recovery_limit)));
+      fail($sformatf("recovery of %s: no cell accepted within %0.0f us", name, us(recovery_limit)));
     if (window_due && (window_at < 0.0 || window_at - back > recovery_limit))
-      fail($sformatf("recovery of %s: no window within %0.0f us", what, us(recovery_limit)));
+      fail($sformatf("recovery of %s: no window within %0.0f us", name, us(recovery_limit)));
     recovering--;
   endtask
 
@@ -559,7 +567,8 @@ module tb_top #(
 
   // First transfers offered at each port when the reset behind it ends. Only
   // the end of the reset is taken from inside the design.
-  task automatic first_transfers(string domain);
+  task automatic first_transfers(string domain_in);
+    string       domain = domain_in;
     logic [31:0] value;
     realtime     ended;
     realtime     deadline;
@@ -605,7 +614,8 @@ module tb_top #(
     recovering--;
   endtask
 
-  task automatic after_reset(string domain);
+  task automatic after_reset(string domain_in);
+    string           domain = domain_in;
     logic [31:0]     value;
     bit              ingress_path = domain == "clk_rx" || domain == "clk_core" || domain == "clk_sram" || domain == "all";
     realtime         rose, credit_at, deadline;
