@@ -3,7 +3,8 @@ TB_DIR = tb/top
 TB_MODELS = $(TB_DIR)/tb_pkg.sv $(TB_DIR)/ingress_lvds.sv $(TB_DIR)/host_model.sv $(TB_DIR)/engine_rx.sv
 # The SRAM pin checker sets its own time scale, so it comes last.
 TB_BOARD_FILES = $(TB_DIR)/transport_delay.sv $(TB_DIR)/sram_board.sv tb/unit/sram_pins_tb.sv
-TB_TOP_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/sram_tap.sv $(TB_DIR)/tb_top.sv $(TB_BOARD_FILES)
+TB_TOP_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/sram_tap.sv $(TB_DIR)/design_taps.sv $(TB_DIR)/tb_top.sv \
+  $(TB_BOARD_FILES)
 TB_LOOP_FILES = $(TB_MODELS) $(TB_DIR)/selftest/loop_pkg.sv $(TB_DIR)/selftest/ingress_deser.sv \
   $(TB_DIR)/selftest/toy_device.sv $(TB_DIR)/selftest/egress_ser.sv $(TB_DIR)/selftest/tb_loop.sv
 TB_RTL = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -63,7 +64,8 @@ $(TB_BUILD)/partial/tb_egress: $(TB_EGRESS_FILES) $(TB_EGRESS_RTL)
 
 TB_STANDIN_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/selftest/loop_pkg.sv \
   $(TB_DIR)/selftest/ingress_deser.sv $(TB_DIR)/selftest/toy_device.sv $(TB_DIR)/selftest/egress_ser.sv \
-  $(TB_DIR)/selftest/standin_top.sv $(TB_DIR)/selftest/standin_tap.sv rtl/sim/zbt_sram.sv $(TB_DIR)/tb_top.sv \
+  $(TB_DIR)/selftest/standin_top.sv $(TB_DIR)/selftest/standin_tap.sv $(TB_DIR)/selftest/standin_taps.sv \
+  rtl/sim/zbt_sram.sv $(TB_DIR)/tb_top.sv \
   $(TB_BOARD_FILES)
 
 $(TB_BUILD)/standin/tb_top: $(TB_STANDIN_FILES)

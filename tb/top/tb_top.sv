@@ -74,6 +74,11 @@ module tb_top #(
   // REGISTER PORT
   qspi_host qspi (.qspi_sck, .qspi_cs_n, .qspi_io);
 
+  // DESIGN TAPS
+  // Resets inside the design, the checks of the ports in reset and the
+  // planted transfers that show them failing
+  design_taps taps ();
+
   // SRAM BOARDS
   // A shortened clear leaves SRAM T beyond it as it was, so SRAM T then
   // starts at zero instead of random.
@@ -555,14 +560,14 @@ module tb_top #(
   // service) and the port must leave qspi_io alone.
   task automatic register_reset();
     logic [31:0] value;
-    force dut.clocks.reg_reset.arst = 1'b1;
+    taps.hold_register_reset(1'b1);
     #200.0;
     qspi_lock.get();
     qspi.write(REG_CONTROL, 32'd0);
     qspi.read(REG_ID, value);
     qspi_lock.put();
     #200.0;
-    release dut.clocks.reg_reset.arst;
+    taps.hold_register_reset(1'b0);
   endtask
 
   // First transfers offered at each port when the reset behind it ends. Only
@@ -575,8 +580,8 @@ module tb_top #(
     int unsigned training_before;
     fork
       if (domain == "all" || domain == "clk_reg") begin
-        wait (dut.rst_reg);
-        wait (!dut.rst_reg);
+        wait (taps.rst_reg);
+        wait (!taps.rst_reg);
         ended = $realtime;
         if (!qspi_first_cycle) #1000.0;
         read_register(REG_ID, value);
@@ -588,8 +593,8 @@ module tb_top #(
         register_port_back = 1;
       end
       if (domain == "all" || domain == "clk_core" || domain == "clk_sram") begin
-        wait (dut.rst_sram);
-        wait (!dut.rst_sram);
+        wait (taps.rst_sram);
+        wait (!taps.rst_sram);
         ended = $realtime;
         deadline = ended + 10000.0;
         do @(posedge sramt_clk); while (sramt_ce_n && $realtime < deadline);
@@ -599,8 +604,8 @@ module tb_top #(
           fail($sformatf("reset %s: the SRAM T clear did not start with a write within 10 us", domain));
       end
       if (domain != "clk_rx" && domain != "clk_reg") begin
-        wait (dut.rst_tx);
-        wait (!dut.rst_tx);
+        wait (taps.rst_tx);
+        wait (!taps.rst_tx);
         ended = $realtime;
         training_before = engine0.training_seen;
         deadline = ended + 2000.0;
@@ -730,39 +735,6 @@ module tb_top #(
     expect_register(REG_EVENT_LOST, 32'd0, "EVENT_LOST read again");
   endtask
 
-  // PORTS IN RESET
-  // No port may take a transfer while the logic behind it is in reset. The
-  // resets and handshakes are inside the design, so the checks reach them by
-  // hierarchical reference. A reset is asserted at once but taken by the
-  // registers on the next edge, so a check applies from the second edge that
-  // sees it.
-  assert property (@(posedge dut.clk_rx) dut.rst_rx && $past(dut.rst_rx) |-> !dut.pool_wr_en)
-    else fail("ingress: pool word written while clk_rx is in reset");
-  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core) |-> !(dut.desc_valid && dut.desc_ready))
-    else fail("ingress: cell descriptor taken while clk_core is in reset");
-  assert property (@(posedge crd_clk) (!rx_ready || dut.rst_core && $past(dut.rst_core)) |-> !(crd_cell || crd_win))
-    else fail("credit port: pulse while rx_ready is low or clk_core is in reset");
-  assert property (@(posedge dut.clk_reg) dut.rst_reg && $past(dut.rst_reg) |-> !dut.qspi_io_enable)
-    else fail("QSPI: qspi_io driven while clk_reg is in reset");
-  assert property (@(posedge dut.clk_reg) dut.rst_reg && $past(dut.rst_reg) |-> !dut.registers.write_valid)
-    else fail("QSPI: register write taken while clk_reg is in reset");
-  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core) |-> !(dut.flow_cmd_valid && dut.flow_cmd_ready))
-    else fail("FLOW_CMD: command taken while clk_core is in reset");
-  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core)
-                   |-> !(dut.t_cmd_valid && dut.t_cmd_ready) && !(dut.b_cmd_valid && dut.b_cmd_ready))
-    else fail("SRAM controller: command taken while clk_core is in reset");
-  assert property (@(posedge dut.clk_sram) dut.rst_sram && $past(dut.rst_sram) |-> sramt_ce_n && !sramt_drive)
-    else fail("SRAM T: command or DQ driven while clk_sram is in reset");
-  assert property (@(posedge dut.clk_sram) dut.rst_sram_b && $past(dut.rst_sram_b) |-> sramb_ce_n && !sramb_drive)
-    else fail("SRAM B: command or DQ driven while clk_sram is in reset");
-  assert property (@(posedge dut.clk_tx) dut.rst_tx && $past(dut.rst_tx)
-                   |-> (!dut.links[0].transmitter.tx_frame || dut.links[0].transmitter.tx_word == '1)
-                    && (!dut.links[1].transmitter.tx_frame || dut.links[1].transmitter.tx_word == '1))
-    else fail("egress: window word sent while clk_tx is in reset");
-  assert property (@(posedge dut.clk_core) dut.rst_core && $past(dut.rst_core)
-                   |-> !dut.links[0].monitor.in_service && !dut.links[1].monitor.in_service)
-    else fail("engine status: link in service while clk_core is in reset");
-
   // CREDIT PORT EDGES
   // crd_cell and crd_win change on the falling edge of crd_clk, so the host
   // may sample them and rx_ready on the rising edge. With +credit_edge_check
@@ -778,95 +750,6 @@ module tb_top #(
     #1.0 if (credit_edge_check && {crd_cell, crd_win, rx_ready} != credit_lines_at_fall)
       fail($sformatf("credit port: crd_cell, crd_win, rx_ready changed from %03b to %03b at a rising crd_clk edge",
                      credit_lines_at_fall, {crd_cell, crd_win, rx_ready}));
-  end
-
-  // PLANTED TRANSFERS
-  // +plant_reset=PORT forces one transfer at a port during the start-up reset,
-  // so that each check above is seen to fail once. The run stops soon after.
-  initial begin
-    string plant;
-    if ($value$plusargs("plant_reset=%s", plant)) begin
-      case (plant)
-        "ingress": begin
-          @(posedge dut.clk_rx iff dut.rst_rx);
-          force dut.pool_wr_en = 1'b1;
-          @(posedge dut.clk_rx);
-          #1.0 release dut.pool_wr_en;
-        end
-        "descriptor": begin
-          @(posedge dut.clk_core iff dut.rst_core);
-          force dut.desc_valid = 1'b1;
-          force dut.desc_ready = 1'b1;
-          @(posedge dut.clk_core);
-          #1.0 release dut.desc_valid;
-          release dut.desc_ready;
-        end
-        "credit": begin
-          @(negedge crd_clk iff !rx_ready);
-          force dut.crd_cell = 1'b1;
-          @(negedge crd_clk);
-          release dut.crd_cell;
-        end
-        "qspi": begin
-          @(posedge dut.clk_reg iff dut.rst_reg);
-          force dut.qspi_io_enable = 1'b1;
-          @(posedge dut.clk_reg);
-          #1.0 release dut.qspi_io_enable;
-        end
-        "register": begin
-          @(posedge dut.clk_reg iff dut.rst_reg);
-          force dut.registers.write_valid = 1'b1;
-          @(posedge dut.clk_reg);
-          #1.0 release dut.registers.write_valid;
-        end
-        "flow_cmd": begin
-          @(posedge dut.clk_core iff dut.rst_core);
-          force dut.flow_cmd_valid = 1'b1;
-          force dut.flow_cmd_ready = 1'b1;
-          @(posedge dut.clk_core);
-          #1.0 release dut.flow_cmd_valid;
-          release dut.flow_cmd_ready;
-        end
-        "sram_command": begin
-          @(posedge dut.clk_core iff dut.rst_core);
-          force dut.t_cmd_valid = 1'b1;
-          force dut.t_cmd_ready = 1'b1;
-          @(posedge dut.clk_core);
-          #1.0 release dut.t_cmd_valid;
-          release dut.t_cmd_ready;
-        end
-        "sram": begin
-          @(posedge dut.clk_sram iff dut.rst_sram);
-          force dut.sramt_ce_n = 1'b0;
-          @(posedge dut.clk_sram);
-          #1.0 release dut.sramt_ce_n;
-        end
-        "sram_b": begin
-          @(posedge dut.clk_sram iff dut.rst_sram_b);
-          force dut.sramb_ce_n = 1'b0;
-          @(posedge dut.clk_sram);
-          #1.0 release dut.sramb_ce_n;
-        end
-        "link": begin
-          @(posedge dut.clk_tx iff dut.rst_tx);
-          force dut.links[1].transmitter.tx_frame = 1'b1;
-          force dut.links[1].transmitter.tx_word = 32'h1234_5678;
-          @(posedge dut.clk_tx);
-          #1.0 release dut.links[1].transmitter.tx_frame;
-          release dut.links[1].transmitter.tx_word;
-        end
-        "status": begin
-          @(posedge dut.clk_core iff dut.rst_core);
-          force dut.links[0].monitor.in_service = 1'b1;
-          @(posedge dut.clk_core);
-          #1.0 release dut.links[0].monitor.in_service;
-        end
-        default: $fatal(1, "tb: no planted transfer named %s", plant);
-      endcase
-      #2000.0;
-      $display("tb: transfer planted at the %s port in reset", plant);
-      $fatal(1, "tb: planted transfer, %0d checks failed", errors);
-    end
   end
 
   // SEQUENCE
