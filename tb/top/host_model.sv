@@ -142,8 +142,9 @@ module host_model (
     pending.push_back(entry);
   endfunction
 
+  // A cell counts until its line is written, one word after its last word.
   function automatic bit busy();
-    return pending.size() != 0 || word_index != 8 || idle_requested != 0;
+    return pending.size() != 0 || word_index != 8 || idle_requested != 0 || line_pending;
   endfunction
 
   function automatic int cell_credits();
