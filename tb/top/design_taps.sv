@@ -34,7 +34,6 @@ module design_taps;
 
   wire pool_write      = tb_top.dut.pool_wr_en;
   wire descriptor_take = tb_top.dut.desc_valid && tb_top.dut.desc_ready;
-  wire credit_pulse    = tb_top.crd_cell || tb_top.crd_win;
   wire qspi_drive      = tb_top.dut.qspi_io_enable;
   wire register_write  = tb_top.dut.registers.write_valid;
   wire command_take    = tb_top.dut.flow_cmd_valid && tb_top.dut.flow_cmd_ready;
@@ -49,8 +48,24 @@ module design_taps;
     else tb_pkg::fail("ingress: pool word written while clk_rx is in reset");
   assert property (@(posedge clk_core) rst_core && $past(rst_core) |-> !descriptor_take)
     else tb_pkg::fail("ingress: cell descriptor taken while clk_core is in reset");
-  assert property (@(posedge tb_top.crd_clk) !tb_top.rx_ready || rst_core && $past(rst_core) |-> !credit_pulse)
-    else tb_pkg::fail("credit port: pulse while rx_ready is low or clk_core is in reset");
+
+  // The credit lines are taken as launched at the falling edge of crd_clk,
+  // because at a reset they may also change at the rising edge (see the
+  // edge check of tb_top), where a sampled value would race.
+  logic [2:0] launched = '0;             // crd_cell, crd_win, rx_ready
+  logic       core_held = 0, core_seen = 0;
+
+  always @(negedge tb_top.crd_clk) begin
+    #1.0;
+    core_held = rst_core && core_seen;
+    core_seen = rst_core;
+    launched  = {tb_top.crd_cell, tb_top.crd_win, tb_top.rx_ready};
+  end
+
+  always @(posedge tb_top.crd_clk)
+    assert (!(launched[2:1] != 0 && (!launched[0] || core_held)))
+      else tb_pkg::fail("credit port: pulse while rx_ready is low or clk_core is in reset");
+
   assert property (@(posedge clk_reg) rst_reg && $past(rst_reg) |-> !qspi_drive)
     else tb_pkg::fail("QSPI: qspi_io driven while clk_reg is in reset");
   assert property (@(posedge clk_reg) rst_reg && $past(rst_reg) |-> !register_write)
