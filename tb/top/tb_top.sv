@@ -381,12 +381,18 @@ module tb_top #(
       #20.0;
     end
 
-    text = $sformatf("tb: recovery of %s: first %s cell %s, first window %s", name, link < 0 ? "accepted" : "sent",
-                     cell_at < 0.0 ? "none" : $sformatf("%0.2f us", us(cell_at - back)),
-                     window_at < 0.0 ? "none" : $sformatf("%0.2f us", us(window_at - back)));
+    // Strings are built step by step, because a conditional between two
+    // literals pads the shorter one with spaces.
+    text = $sformatf("tb: recovery of %s: first", name);
+    if (link < 0) text = {text, " accepted cell "}; else text = {text, " sent cell "};
+    if (cell_at < 0.0) text = {text, "none"}; else text = {text, $sformatf("%0.2f us", us(cell_at - back))};
+    if (window_at < 0.0) text = {text, ", first window none"};
+    else text = {text, $sformatf(", first window %0.2f us", us(window_at - back))};
     if (link >= 0 && window_at >= 0.0)
       text = {text, $sformatf(", training ended %0.2f us", us(training_end - back))};
-    $display("%s after it was back at %0.0f ps%s", text, back * 1000.0, window_due ? "" : " (no link in service then)");
+    text = {text, $sformatf(" after it was back at %0.0f ps", back * 1000.0)};
+    if (!window_due) text = {text, " (no link in service then)"};
+    $display("%s", text);
 
     if (cell_at < 0.0 || cell_at - back > recovery_limit)
       fail($sformatf("recovery of %s: no cell accepted within %0.0f us", name, us(recovery_limit)));
@@ -574,6 +580,7 @@ module tb_top #(
   // the end of the reset is taken from inside the design.
   task automatic first_transfers(string domain_in);
     string       domain = domain_in;
+    string       kind;
     logic [31:0] value;
     realtime     ended;
     realtime     deadline;
@@ -598,8 +605,9 @@ module tb_top #(
         ended = $realtime;
         deadline = ended + 10000.0;
         do @(posedge sramt_clk); while (sramt_ce_n && $realtime < deadline);
+        if (sramt_ce_n) kind = "none"; else if (sramt_we_n) kind = "a read"; else kind = "a write";
         $display("%0.0f ps reset %s: first SRAM T command %0.0f ns after the clk_sram reset ended, %s",
-                 $realtime * 1000.0, domain, $realtime - ended, sramt_ce_n ? "none" : sramt_we_n ? "a read" : "a write");
+                 $realtime * 1000.0, domain, $realtime - ended, kind);
         if (sramt_ce_n || sramt_we_n)
           fail($sformatf("reset %s: the SRAM T clear did not start with a write within 10 us", domain));
       end
