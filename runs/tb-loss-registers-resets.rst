@@ -1,0 +1,307 @@
+Pin-level loss, recovery, register and reset cases
+==================================================
+
+These cases drive the top level at its pins in Verilator, on the build with
+the SRAM T clear shortened to flows 0 to 511, and compare every window, event,
+counter and credit balance with the reference model as the other pin-level
+cases do. They measure how long traffic takes to resume after a loss, read or
+write every register while cells flow, reset each clock domain alone in
+mid-traffic and offer a transfer at each port as its reset ends. Each port
+also has an assertion that it takes nothing while the logic behind it is in
+reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Commit
+     - Result
+   * - A
+     - ``run_cases.py --set selftest --set short --jobs 3`` (the cases of ``make tb-short``)
+     - f95efd7
+     - 47 passed, 0 failed, 9 min 28 s
+   * - B
+     - ``run_cases.py --set open --jobs 3`` (``make tb-open``)
+     - f95efd7
+     - 4 failed, as listed below
+   * - C
+     - ``make tb-reset-full``
+     - testbench of c9c15c5, stimulus of c47df6b
+     - not finished when this record was written
+
+The machine was shared with place-and-route and other long runs, with a load
+of 30 to 55 on 15 cores, so wall times are about twice those of an idle
+machine. Runs A and B ran three cases side by side.
+
+Recovery times
+--------------
+
+The time runs from the moment the lost side is back, which is the return of
+the forwarded clock after an ingress loss and the engine's first status edge
+after it has relocked after an engine loss. The engine's training time is an
+assumed figure. The engine model locks after 64 training words, about 1 us
+after its release, while the specification assumes 20 us for an engine. The
+engine figures below leave the lock out, so counted from an engine's restart
+with a 20 us lock the first window on the recovered link would come about
+39 us later. Every figure is checked against the requirements' 100 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Loss
+     - ``rx_ready``
+     - First accepted cell
+     - First window
+   * - ``tb_rx_loss_cell``
+     - ingress clock stopped inside a cell
+     - 25.16 us
+     - 25.48 us
+     - 26.88 us
+   * - ``tb_link_recovery``
+     - engine link 0, cells arriving throughout
+     - stays high
+     - 0.05 us (the ingress never stopped)
+     - 20.21 us on link 0, training ended at 20.07 us
+   * - ``tb_double_loss``, ingress
+     - both links down, then the ingress clock
+     - 25.04 us
+     - 25.18 us
+     - 46.19 us, once link 0 was back (not held to the limit)
+   * - ``tb_double_loss``, link 0
+     - released after the ingress recovery
+     - stays high
+     - 0.03 us
+     - 20.21 us on link 0
+   * - ``tb_double_loss``, link 1
+     - released after link 0 is back
+     - stays high
+     - 22.50 us
+     - 24.02 us on link 1
+
+The first accepted cell after an ingress loss is the first ``SOP`` cell
+without a fault, which the device takes in any channel state. The cells left
+of a cut packet come earlier and are dropped as they must be. After an
+engine loss the ingress keeps running, so any cell counts and the figure
+only shows when the host sent next. For link 1 of ``tb_double_loss`` the
+next cells were read from the stimulus once the link was back in service.
+
+In every case the open channels were flushed (``FLUSH`` events as the model
+predicts), the flows of the flushed windows sent their next window without a
+tail and with ``DISC`` (8, 9 and 12 windows with
+``DISC`` after the first loss), nothing else was lost, and every credit was
+back at idle. In ``tb_double_loss`` two closed windows held 36 units while
+both links were down and the ingress recovered. The host never held more
+than 2,340 cell credits or 80 units, which it checks on every pulse, so the
+grant at the recovery left out what was still held (design review row 6).
+
+``tb_rx_loss_cell`` was also run with ``+recovery_limit_us=20``
+(``rx_loss_cell_limit``), and the check failed as it must:
+
+::
+
+   tb: recovery of the ingress clock: rx_ready 25.14 us after the clock was back
+   tb: recovery of the ingress clock: first accepted cell none, first window none after it was back at 68785117 ps
+   93925000 ps FAIL recovery of the ingress clock: no cell accepted within 20 us
+   93925000 ps FAIL recovery of the ingress clock: no window within 20 us
+
+Registers in mid-traffic
+------------------------
+
+``tb_reg_traffic`` sends 64 channels of packets with an ``SOP`` on an open
+window, an abort, a payload parity error and a header parity error in every
+round, and a host invalidation in the middle. After 150 cells the testbench
+reads or writes, while the cells flow: ``ID``, ``VERSION`` (twice, reads
+1), ``CONTROL`` (read, written back, read), ``STATUS`` (0x737),
+``IRQ_ENABLE`` and ``IRQ_STATUS`` with ``irq_n``, three ``FLOW_CMD`` mode
+writes to a flow in flight (normal, bypass and command 0),
+``FLOW_CMD_STATUS``, ``EVENT_COUNT``, ``EVENT_LOST``, the event log, every
+counter from 0x0100 to 0x0115, and ten unlisted addresses after a write of
+all ones to one of them. The windows, the 20 events and 19 counters match
+the model, so the mode write of normal kept the tail, and the bypass and
+command 0 writes were each counted once in 0x0115. Every counter read at
+least as much at the end as in mid-traffic, and 0x0117 to 0x011F read 0.
+
+The loss cases check ``IRQ_STATUS`` and ``irq_n`` with every loss and
+recovery bit enabled: ``irq_n`` falls after each ingress and link loss and
+recovery, the bit is set, and a write of 1 clears it.
+
+``tb_reg_overflow`` writes 530 ``SEQ_GAP`` events (a sequence gap on an idle
+channel every 33rd cell) among 32 channels of packets. ``EVENT_COUNT`` then
+reads 512, ``IRQ_STATUS`` bit 1 is set, ``EVENT_LOST`` reads 18 and then 0,
+and the counters match the model. The full log is not emptied in this case,
+because 512 reads take 0.8 ms of simulated time; the event words are
+compared in every other case.
+
+Register 0x0116 (largest latency) reads 0 in ``reg_latency`` (the register
+tour with ``+latency_register``), so that case fails and is listed below.
+The interface lists no address for the link underrun counts, so they are
+checked only as far as 0x0117 to 0x011F reading 0, which any underrun counter
+placed there must do as well, because no window may have a gap at the pins.
+
+Resets
+------
+
+Every domain is reset alone in mid-traffic: open windows on twelve channels,
+three long windows just closed, both links busy. The cells after the reset
+wait in the host, so the first goes out as soon as the ingress allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reset by
+     - First transfers after the reset ends
+   * - ``tb_reset_rx``
+     - ``CONTROL`` bit 0
+     - ``rx_ready`` back 13.0 us after the reset, first credit pulse 16 ns and first cell 126 ns after it (the cell starts after the eight idle words)
+   * - ``tb_reset_core``
+     - ``CONTROL`` bit 1
+     - first SRAM T command 34 ns after the clk_sram reset ends (a write of the clear), link 0 training 47 ns after the clk_tx reset ends, ``rx_ready`` back after the clear, first credit pulse 16 ns and first cell 126 ns after it
+   * - ``tb_reset_sram``
+     - ``CONTROL`` bit 2
+     - first SRAM T command 34 ns after the reset ends (a write), link 0 training 49 ns after it, first credit pulse 22 ns and first cell 132 ns after ``rx_ready``
+   * - ``tb_reset_tx``
+     - ``CONTROL`` bit 3
+     - link 0 training 50 ns after the reset ends, 26 flows logged and one window dropped, links back in service
+   * - ``tb_reset_reg``
+     - testbench force of the clk_reg synchronizer's request
+     - QSPI read of ``ID`` 1 us after the reset ends, correct. In its first cycle it reads 0 (``reset_reg_first``, listed below)
+   * - ``tb_reset_all``
+     - ``reset_n``
+     - first SRAM T command 14 ns after the clk_sram reset ends, link 0 training 27 ns after clk_tx, QSPI ``ID`` correct 1 us after clk_reg, first credit pulse 24 ns and first cell 131 ns after ``rx_ready``
+
+clk_reg has no reset of its own: ``CONTROL`` holds bits for clk_rx,
+clk_core, clk_sram and clk_tx only, and the clocks and resets note requests
+``rst_reg`` from ``reset_n`` and the PLL locks. The specification's Resets
+section gives every domain a ``CONTROL`` bit, so the two documents disagree
+here. ``tb_reset_reg`` therefore forces the request of the clk_reg reset
+synchronizer (``dut.clocks.reg_reset.arst``) for about 3.3 us. A write of 0
+to ``CONTROL`` offered during it was ignored (both links stayed in service),
+and the port left ``qspi_io`` alone. The data path ran on, the statistics
+and the event log started again from zero as the model predicts, and only the
+sum of windows sent (0x010B plus 0x010C) is left out of the compare, because
+windows closed before the reset and sent after it are counted by the design
+and not by the model.
+
+``tb_reset_core_full`` resets clk_core in mid-traffic on the full-length
+build, with the full SRAM T clear at start-up and after the reset
+(``make tb-reset-full``). This run had not finished when the record was
+written.
+
+Ports in reset
+--------------
+
+Eleven assertions check that nothing is taken while the logic behind a port
+is in reset: pool writes, descriptors, ``FLOW_CMD`` commands, SRAM commands,
+the in-service state, credit pulses, ``qspi_io`` drive, register writes,
+SRAM T and B pins, and window words on either link. None fired in any case
+above. Each was seen failing once on a transfer forced during the start-up
+reset (``plant_*`` cases), for example:
+
+::
+
+   9000 ps FAIL ingress: pool word written while clk_rx is in reset
+   tb: transfer planted at the ingress port in reset
+
+Listed misses
+-------------
+
+These cases fail on the present design and run with ``make tb-open``. They
+stay there until the design passes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - ``err_sop_open_storm``
+     - fails: ``descriptor slot 345 is not the oldest handed slot 344`` at 79,169 ns, and one window 10,665 ns from its closing cell to its first header bit
+   * - ``reg_latency``
+     - fails: 0x0116 reads 0 after 105 windows (up to 6,366 ns at the pins) in mid-traffic and after 150 more at the end
+   * - ``reset_reg_first``
+     - fails: ``ID`` reads 0 in a read started in the first clk_reg cycle after the reset
+   * - ``reset_sram_credit``
+     - fails: ``crd_cell``, ``crd_win``, ``rx_ready`` change from 101 to 000 at a rising ``crd_clk`` edge at 70,058 ns
+
+**Lost descriptor and dropped credited cells.** In ``tb_err_sop_open_storm``
+every 33rd cell is an ``SOP`` on an open window, 530 in all. From about
+20 us into the traffic clk_core takes a descriptor only every 0.05 to 0.55 us
+(one arrives every 64 ns), the receiver uses up the 16 slots it holds, and
+cells that arrive with no slot are written as ``CELL_NOSLOT``: dropped,
+counted as cells without credit, and their credit never returned, although
+the host held one for each. Which wait holds the clk_core sequencer was not
+traced. Once the descriptor FIFO is nearly full a second fault appears. The
+parser decides at a cell's header word whether it takes a slot, from
+``desc_room`` (the FIFO's ``wr_ready``), but the descriptor of the cell
+before is pushed in that same cycle when the cells follow each other with no
+gap. With one entry left, both count on it: the new cell takes a slot and
+writes it, and its own descriptor, pushed eight words later, meets a full
+FIFO and is dropped by ``cdc_fifo``. The slot stays handed to clk_rx for
+good, and ``ingress_core`` stops the run when the next descriptor arrives.
+In a trace of an earlier version of the stimulus (all 531 ``SOP`` cells of
+one flow), slot 274 was taken at 67,738 ns in the cycle of the previous
+cell's push, its descriptor was dropped at 67,802 ns, and the check fired at
+72,524 ns (``descriptor slot 275 is not the oldest handed slot 274``). The
+parser's header check must leave room for a push under way, for example
+with the FIFO's ``SPARE`` set to 1, and clk_core must take a descriptor
+every 64 ns whatever the cell does.
+
+**Largest latency.** ``normalizer_top`` ties ``latency_valid`` of the
+register block to 0, so 0x0116 has no producer and reads 0.
+
+**QSPI in the first cycle after a clk_reg reset.** The register block holds
+the QSPI port in reset with ``port_rst = rst_reg || stat_clearing``, and the
+statistics clear runs for 22 clk_reg cycles (440 ns) after ``rst_reg``
+falls. A read of ``ID`` started in the first clk_reg cycle after the reset
+ends reads 0. The clocks and resets note and the specification say that the
+port ignores ``qspi_cs_n`` until the reset has ended. Either the documents
+give the 440 ns, or the port answers as soon as ``rst_reg`` falls.
+
+**Credit lines at the rising edge.** ``credit_port`` clears ``ready_level``,
+``cell_level`` and ``win_level`` on ``rst_core`` in whatever clk_core cycle
+the reset arrives, and the pin registers follow one cycle later. When that
+cycle ends on a rising ``crd_clk`` edge, ``crd_cell``, ``crd_win`` and
+``rx_ready`` change at the edge at which the host samples them, against the
+interface's rule that they change on the falling edge. In ``tb_reset_sram``
+the clk_sram reset does this at 70,058 ns: ``crd_cell`` and ``rx_ready``
+fall together at a rising edge while a pulse is under way. A host that
+registers both can count the pulse and see ``rx_ready`` low in the same
+cycle. The levels should be cleared only where ``crd_clk`` falls, as
+``rx_ready`` already is after an ingress loss. The host model now samples the
+lines as they stood before the edge, so this shows only with
+``+credit_edge_check``.
+
+CI time
+-------
+
+The self-test and the 40 short cases of run A took 9 min 28 s with three
+cases side by side. The 26 cases that CI ran before took 1,094 s in all,
+the longest 132 s (``stall``). The 18 new CI cases took about 560 s: 479 s
+for the seven with a compare (the longest ``reg_traffic``, 127 s), about
+50 s for ``rx_loss_cell_limit`` and a few seconds for each of the eleven
+planted transfers, which stop 2 us into the start-up reset. On 14 jobs the
+run is bound by its longest case, which the new cases do not exceed, and the
+added work is about 40 s per job, so ``make tb-short`` should grow by well
+under the 4 minutes allowed. It was not run on 14 jobs, because the machine
+is shared and at most four simulations ran side by side.
+
+What was not run or not checked
+-------------------------------
+
+- A ``FLOW_CMD`` write while the previous command is busy (ignored and
+  counted) was not provoked. ``FLOW_CMD_STATUS`` read 0 after each write.
+- The link enable bits of ``CONTROL`` were only written back as 1.
+- The mid-cell ingress loss stops the clock inside a cell that follows at
+  least 16 idle words, so that every earlier cell has left the deserializer.
+  A cut right behind another cell was not run.
+- The first accepted cell is taken from the host's side as the first fault-free
+  ``SOP`` cell. Its acceptance is shown by the compare with the model, not at
+  the moment it is accepted.
+- A transfer offered at the SRAM port in the first cycle after its reset is
+  the clear's first write, watched at the pins. The testbench cannot offer
+  an SRAM command itself.
