@@ -78,10 +78,11 @@ After an ingress loss the time runs from the clock's return, after an engine
 loss from the engine's first status edge once it has relocked. The engine
 model relocks after 64 training words, about 1 us after its release, which is
 the model's figure and not an engine's. From that point the testbench reports
-`rx_ready`, the first accepted cell (the first fault-free `SOP` cell, which
-the device takes in any channel state) and the first window (after an
-ingress loss the first on either link after that cell, after an engine loss
-the first on that link). Each must come within `+recovery_limit_us`, 100 by
+`rx_ready`, the first cell and the first window. After an ingress loss the
+first cell is the first fault-free `SOP` cell, which the device takes in any
+channel state, and the first window the first on either link after it. After
+an engine loss the ingress never stopped, so any cell counts, and the first
+window is the first on that link. Each must come within `+recovery_limit_us`, 100 by
 default. The first window after an ingress loss is held to the limit only if
 both links were in service when the clock returned.
 
