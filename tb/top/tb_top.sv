@@ -110,7 +110,6 @@ module tb_top #(
   // REFERENCE CLOCK
   always #20.0 ref_clk = ~ref_clk;
 
-
   // RUN STATE
   int          expect_windows = 0;
   int          balance_points = 0;
