@@ -196,4 +196,6 @@ A row says "not yet covered" until its test or run exists and passes.
        Pin-level cases ``tb_reset_core``, ``tb_reset_sram`` and
        ``tb_reset_all``, with the SRAM T clear shortened to flows 0 to 511,
        and ``tb_reset_core_full`` with the full clear (``make
-       tb-reset-full``).
+       tb-reset-full``), where ``rx_ready`` returns 7,863 us after the reset
+       and every window matches the model (run record "Pin-level loss,
+       recovery, register and reset cases").

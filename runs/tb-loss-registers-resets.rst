@@ -31,7 +31,7 @@ Runs
    * - C
      - ``make tb-reset-full``
      - testbench of c9c15c5, stimulus of c47df6b
-     - not finished when this record was written
+     - passed, 5,728 s of wall time for 15.9 ms simulated
 
 The machine was shared with place-and-route and other long runs, with a load
 of 30 to 55 on 15 cores, so wall times are about twice those of an idle
@@ -190,8 +190,24 @@ and not by the model.
 
 ``tb_reset_core_full`` resets clk_core in mid-traffic on the full-length
 build, with the full SRAM T clear at start-up and after the reset
-(``make tb-reset-full``). This run had not finished when the record was
-written.
+(``make tb-reset-full``). It passed. ``rx_ready`` first rose 7,866 us after
+start-up, and again 7,862.7 us after the reset, with every flow starting
+from a cleared context. The first SRAM T command came 34 ns after the
+clk_sram reset ended (a write of the clear), the first credit pulse 13 ns
+and the first cell 124 ns after ``rx_ready`` rose, and all 56 windows of 11
+flows matched the model, one of them dropped by the reset as the model
+allows. From its log:
+
+::
+
+   7895793000 ps reset clk_core: first SRAM T command 34 ns after the clk_sram reset ended, a write
+   15760200000 ps clk_core reset: rx_ready rose after 7862.7 us
+   15760323000 ps reset clk_core: first credit pulse 13 ns and first cell 124 ns after rx_ready rose
+   windows: 11 flows, 56 expected, 56 observed, mismatches in 0 flows
+
+The run used the testbench of commit c9c15c5, before the later fixes to the
+recovery measurements and the credit check, which a run with one reset and
+no loss does not use.
 
 Ports in reset
 --------------
