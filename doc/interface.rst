@@ -288,8 +288,10 @@ and writes an event of cause ``UNITS``.
 Credit port
 -----------
 
-``crd_clk`` is a free-running 45 MHz clock. ``crd_cell`` and ``crd_win`` change
-on its falling edge and are sampled by the host on its rising edge. Each rising
+``crd_clk`` is a free-running 45 MHz clock. ``crd_cell``, ``crd_win`` and
+``rx_ready`` change on its falling edge only, a reset included, and are sampled
+by the host on its rising edge. A clk_core reset therefore takes them low at
+the next falling edge of ``crd_clk``. Each rising
 edge with ``crd_cell`` high returns one cell credit, and each with ``crd_win``
 high returns one window unit.
 

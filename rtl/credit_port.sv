@@ -90,14 +90,19 @@ module credit_port
   assign cell_added = cell_sum[CELL_W] ? '1 : cell_sum[CELL_W-1:0];
   assign win_added  = win_sum[WIN_W] ? '1 : win_sum[WIN_W-1:0];
 
+  // A reset drops the levels where crd_clk falls, like every other change
+  // of these pins, so that rx_ready and a pulse never change at the edge on
+  // which the host samples them.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      ready_level  <= 1'b0;
       granting     <= 1'b0;
-      cell_level   <= 1'b0;
-      win_level    <= 1'b0;
       cell_pending <= '0;
       win_pending  <= '0;
+      if (falling) begin
+        ready_level <= 1'b0;
+        cell_level  <= 1'b0;
+        win_level   <= 1'b0;
+      end
     end else if (!ready_level) begin
       // Returns that fall due while rx_ready is low are dropped.
       cell_pending <= '0;

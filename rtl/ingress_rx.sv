@@ -90,8 +90,11 @@ module ingress_rx
 
   // CROSSINGS
   // Either side's reset empties both FIFOs, so clk_core resets its side
-  // whenever it holds clk_rx in reset.
-  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5)) desc_fifo (
+  // whenever it holds clk_rx in reset. The parser checks for room at a
+  // cell's header word, which can be the cycle in which the previous cell's
+  // descriptor is written, so the descriptor FIFO keeps one spare entry for
+  // that cell.
+  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5), .SPARE(1)) desc_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rst_rx),
     .wr_data  (cell_desc),

@@ -195,7 +195,9 @@ module credit_port_tb;
     quiet(30);
     rst_core = 1'b1;
     edges = clock_edges;
-    repeat (3) @(posedge clk_core);
+    // The levels drop at the next falling edge of crd_clk and reach the pins
+    // one cycle later.
+    repeat (4) @(posedge clk_core);
     check(rx_ready === 1'b0 && crd_cell === 1'b0 && crd_win === 1'b0, "quiet in a clk_core reset");
     repeat (40) @(posedge clk_core);
     check(clock_edges - edges >= 18, "crd_clk runs in a clk_core reset");
