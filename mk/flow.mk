@@ -5,9 +5,10 @@ RTL_FILES = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wi
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 NEXTPNR_DEVICE = --85k --package CABGA554 --speed 8
 SEED ?= 1
-# Region constraints stalled the static placer's strict legaliser (see the
-# run records), so the floorplan is applied only when asked for.
-FLOORPLAN ?=
+# The floorplan fixes the SRAM controllers and their pin stages by binding
+# flip-flops, because region constraints stalled the static placer's strict
+# legaliser (see the run records). FLOORPLAN= places without it.
+FLOORPLAN ?= scripts/flow/floorplan.py
 SEEDS ?= 1 2 3 4
 # router2 stalled with congestion left on every run of this image, and
 # router1 finished routing in about an hour (run record "Full-size routing:
@@ -17,7 +18,7 @@ ROUTER_THREADS ?= 4
 PLACER ?= static
 PLACER_OPTIONS ?=
 
-.PHONY: lint synth pack pnr pnr-seeds bitstream
+.PHONY: lint synth pack pnr pnr-seeds bitstream release-pnr
 
 # LINT
 # The package holds sizes that no single unit uses, so unused parameters are
@@ -53,9 +54,25 @@ pack: $(FLOW_BUILD)/$(FLOW_TOP).json
 	  --log $(FLOW_BUILD)/pack.log
 	$(PYTHON) scripts/flow/utilization.py $(FLOW_BUILD)/pack.log
 
-# FULL PLACE AND ROUTE
-$(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) $(FLOORPLAN)
+# FIRST PASS
+# With LANE_STRIPS=1 the floorplan also squeezes each lane into a strip of
+# its own, in the order and shape that a first placement without strips
+# gave it. The first pass is placed once, with seed 1, and serves every seed.
+LANE_STRIPS ?=
+LANE_ANCHOR_EVERY ?= 4
+FIRST_PASS = $(FLOW_BUILD)/first/locations.json
+
+$(FIRST_PASS): $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< --placer $(PLACER) $(PLACER_OPTIONS) --seed 1 \
+	  --pre-place $(FLOORPLAN) --no-route --write $(dir $@)placed.json --log $(dir $@)nextpnr.log
+	$(PYTHON) scripts/flow/bel_locations.py $(dir $@)placed.json $@
+
+# FULL PLACE AND ROUTE
+$(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) $(FLOORPLAN) \
+  $(if $(LANE_STRIPS),$(FIRST_PASS))
+	@mkdir -p $(dir $@)
+	$(if $(LANE_STRIPS),PLACEMENT_FILE=$(FIRST_PASS) LANE_ANCHOR_EVERY=$(LANE_ANCHOR_EVERY)) \
 	PLACEMENT_DUMP=$(dir $@)placement.json nextpnr-ecp5 $(NEXTPNR_DEVICE) --lpf $(FLOW_LPF) --json $< \
 	  --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --threads $(ROUTER_THREADS) --seed $(SEED) \
 	  $(if $(filter router2,$(ROUTER)),--router2-heatmap $(dir $@)heat) \
@@ -76,5 +93,11 @@ pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 
 bitstream: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	ecppack --compress $< $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit
+
+# RELEASE IMAGE
+# The committed seed and three others, routed side by side and all reported,
+# and the bitstream of the committed seed.
+release-pnr: pnr-seeds
+	ecppack --compress $(FLOW_BUILD)/seed$(SEED)/routed.config $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit
 
 CI_TARGETS += lint pack
