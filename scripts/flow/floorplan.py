@@ -252,10 +252,10 @@ if os.environ.get("PLACEMENT_FILE"):
         print(f"floorplan: {lane} in x {left:.0f} to {left + width - 1:.0f}, {anchored} flip-flops fixed")
 
 # UNIT SPOTS
-# The egress scheduler hands windows out to all four lanes and takes them
-# back in the next cycles, so it sits at the middle of the lane strips
-# rather than by the links.
-SPOTS = {"scheduler.": (56, 45)}
+# With the lanes in strips, the egress scheduler, which hands windows out to
+# all four lanes and takes them back in the next cycles, sits at the middle
+# of the strips rather than by the links.
+SPOTS = {"scheduler.": (56, 45)} if os.environ.get("PLACEMENT_FILE") else {}
 
 for prefix, (spot_x, spot_y) in SPOTS.items():
     fixed = 0
