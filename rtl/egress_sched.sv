@@ -60,10 +60,15 @@ module egress_sched
   logic [PTR_W-1:0] last_start [LANES];      // its first FIFO entry
   logic             last_pending [LANES];
   logic [LANES-1:0] started;
+  logic             grant_valid, grant_link;  // registered grant, with grant
+  logic [LANE_W-1:0] grant_lane;
 
+  // A lane holds head_valid until its grant, so a numbered lane has a head
+  // and the grant choice starts from the scheduler's own registers. The
+  // lane granted this cycle still reads as numbered and is left out.
   for (genvar l = 0; l < LANES; l++) begin : g_fresh
     assign fresh[l]     = head_valid[l] && !numbered[l] && !busy[l];
-    assign candidate[l] = head_valid[l] && numbered[l];
+    assign candidate[l] = numbered[l] && !grant[l];
   end
 
   always_ff @(posedge clk_core) begin
@@ -125,38 +130,39 @@ module egress_sched
       room[k] <= rec_count[k] < (REC_LOG2+1)'(2**REC_LOG2 - 1)
                  && !used[k][PTR_W-1] && used[k] < PTR_W'(GRANT_LIMIT);
 
-    assign link_free[k] = in_service[k] && !copying[k] && !staged[k] && !inval_pending[k]
-                          && !(inval_active && inval_link == 1'(k)) && room[k];
+    // The grant is registered, so a link may be chosen while the last beat
+    // of its window is still staged; it is granted a cycle later, once that
+    // beat is written. The link granted this cycle is not free.
+    assign link_free[k] = in_service[k] && !copying[k] && !inval_pending[k]
+                          && !(inval_active && inval_link == 1'(k)) && room[k]
+                          && !(grant_valid && grant_link == 1'(k));
   end
 
   // GRANT
   // One grant per cycle: the emptier free link takes the oldest head that
-  // may go to it.
+  // may go to it. The choice is made from registers and registered, so the
+  // lane choice and the lane's grant fall in different cycles and no path
+  // runs from a lane through the choice back to a lane.
   /* verilator lint_off UNUSEDSIGNAL */
   ready_window_t     granted_head;          // flow and charge are taken from it
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0]  allowed [LINKS];
-  logic [LANES-1:0]  oldest [LINKS];
-  logic              any_oldest [LINKS];
-  logic [LANE_W-1:0] oldest_lane [LINKS];
-  logic              prefer_one, grant_valid, grant_link;
-  logic [LANE_W-1:0] grant_lane;
+  logic [LANES-1:0]  oldest [LINKS];        // one bit at most, the oldest allowed head
+  logic              any_allowed [LINKS];
+  logic              pick [LINKS];
+  logic [LANES-1:0]  choice;
+  logic              choice_link;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       for (int l = 0; l < LANES; l++)
         allowed[k][l] = candidate[l] && (started[l] || last_link[l] == 1'(k));
-      any_oldest[k]  = 1'b0;
-      oldest_lane[k] = '0;
+      any_allowed[k] = allowed[k] != '0;
       for (int i = 0; i < LANES; i++) begin
         oldest[k][i] = allowed[k][i];
         for (int j = 0; j < LANES; j++)
           if (j != i && allowed[k][j] && !older[i][j])
             oldest[k][i] = 1'b0;
-        if (oldest[k][i] && !any_oldest[k]) begin
-          any_oldest[k]  = 1'b1;
-          oldest_lane[k] = LANE_W'(i);
-        end
       end
     end
   end
@@ -168,31 +174,39 @@ module egress_sched
   always_ff @(posedge clk_core)
     emptier_one <= used[1] < used[0];
 
-  assign prefer_one = link_free[1] && (!link_free[0] || emptier_one);
+  assign pick[1]     = link_free[1] && any_allowed[1]
+                       && (!link_free[0] || !any_allowed[0] || emptier_one);
+  assign pick[0]     = link_free[0] && any_allowed[0] && !pick[1];
+  assign choice      = (pick[0] ? oldest[0] : '0) | (pick[1] ? oldest[1] : '0);
+  assign choice_link = pick[1];
 
-  always_comb begin
-    grant_valid = 1'b0;
-    grant_link  = 1'b0;
-    grant_lane  = '0;
-    if (prefer_one && any_oldest[1]) begin
-      grant_valid = 1'b1;
-      grant_link  = 1'b1;
-      grant_lane  = oldest_lane[1];
-    end else if (link_free[0] && any_oldest[0]) begin
-      grant_valid = 1'b1;
-      grant_lane  = oldest_lane[0];
-    end else if (link_free[1] && any_oldest[1]) begin
-      grant_valid = 1'b1;
-      grant_link  = 1'b1;
-      grant_lane  = oldest_lane[1];
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      grant_valid <= 1'b0;
+      for (int l = 0; l < LANES; l++)
+        grant[l] <= 1'b0;
+    end else begin
+      grant_valid <= pick[0] || pick[1];
+      for (int l = 0; l < LANES; l++)
+        grant[l] <= choice[l];
     end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_grant
-    assign grant[l] = grant_valid && grant_lane == LANE_W'(l);
+    grant_link <= choice_link;
+    grant_lane <= '0;
+    for (int l = 0; l < LANES; l++)
+      if (choice[l])
+        grant_lane <= LANE_W'(l);
   end
 
   assign granted_head = head[grant_lane];
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_core)
+    if (!rst_core)
+      for (int l = 0; l < LANES; l++)
+        assert (!numbered[l] || head_valid[l])
+          else $fatal(1, "egress_sched: lane %0d dropped head_valid before its grant", l);
+`endif
 
   // COPY
   // Beats are registered on their way into the link FIFO, and a lane's
@@ -262,15 +276,12 @@ module egress_sched
 `endif
   end
 
-  // The lane is numbered again one cycle after its last beat, so a head
-  // that the lane updates a cycle late is never taken for a new window.
-  logic [LANES-1:0] settle;
-
+  // The lane takes the end of its window in the cycle of its last beat, so
+  // its head_valid of the next cycle already belongs to the next window.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       numbered <= '0;
       busy     <= '0;
-      settle   <= '0;
       for (int l = 0; l < LANES; l++) begin
         last_pending[l] <= 1'b0;
         last_link[l]    <= 1'b0;
@@ -287,11 +298,7 @@ module egress_sched
           numbered[l] <= 1'b1;
         end
         if (lane_done[l])
-          settle[l] <= 1'b1;
-        if (settle[l]) begin
-          settle[l] <= 1'b0;
-          busy[l]   <= 1'b0;
-        end
+          busy[l] <= 1'b0;
         if (last_pending[l] && started[l] && !grant[l] && !busy[l])
           last_pending[l] <= 1'b0;
       end
@@ -359,7 +366,8 @@ module egress_sched
     end
 
     // Window records, oldest first. The head record is copied into
-    // registers, so a record leaves at most every second cycle.
+    // registers and its end is registered as pop_q, which does the work of
+    // the pop, so a record leaves at most every third cycle.
     logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
     logic [5:0]          rec_charge [2**REC_LOG2];
     logic [7:0]          rec_entries [2**REC_LOG2];
@@ -369,6 +377,7 @@ module egress_sched
     logic [5:0]          head_charge, returned;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
+    logic                pop_q, discarded_q;
     logic [PTR_W-1:0]    sent_ptr, head_sent;
     logic                head_whole;
 
@@ -387,7 +396,7 @@ module egress_sched
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
         head_loaded <= 1'b0;
-      end else if (pop) begin
+      end else if (pop_q) begin
         head_loaded <= 1'b0;
       end else if (!head_loaded && rec_count[k] != '0) begin
         head_loaded <= 1'b1;
@@ -408,7 +417,7 @@ module egress_sched
     assign head_end      = head_complete && progress_ok && consumed >= PTR_W'(head_entries);
     assign head_unit     = progress_ok && chunks > 8'(returned) && returned < head_charge;
     assign discard       = !in_service[k];
-    assign pop           = head_loaded && (discard || head_end);
+    assign pop           = head_loaded && !pop_q && (discard || head_end);
 
     // Out of service the link reports every entry done as it drops it, so a
     // discarded window is judged against the entries done when the link left
@@ -422,17 +431,21 @@ module egress_sched
     assign head_whole = head_complete && head_sent <= written && head_sent >= PTR_W'(head_entries);
 
     always_ff @(posedge clk_core) begin
-      if (rst_core)
+      if (rst_core) begin
+        pop_q           <= 1'b0;
         stat_discard[k] <= 1'b0;
-      else
-        stat_discard[k] <= pop && discard && !head_whole;
+      end else begin
+        pop_q           <= pop;
+        stat_discard[k] <= pop_q && discarded_q;
+      end
+      discarded_q <= discard && !head_whole;
     end
 
     // A discarded or finished window returns the rest of its charge.
     always_ff @(posedge clk_core) begin
       if (rst_core)
         unit_add[k] <= '0;
-      else if (pop)
+      else if (pop_q)
         unit_add[k] <= 7'(head_charge - returned);
       else if (head_loaded && head_unit)
         unit_add[k] <= 7'd1;
@@ -448,13 +461,13 @@ module egress_sched
         returned     <= '0;
       end else begin
         rec_tail     <= rec_tail + REC_LOG2'(recorded);
-        rec_head     <= rec_head + REC_LOG2'(pop);
-        // pop only selects the step, which keeps it off the carry chain
-        if (recorded && !pop)
+        rec_head     <= rec_head + REC_LOG2'(pop_q);
+        // pop_q only selects the step, which keeps it off the carry chain
+        if (recorded && !pop_q)
           rec_count[k] <= rec_count[k] + 1'b1;
-        else if (pop && !recorded)
+        else if (pop_q && !recorded)
           rec_count[k] <= rec_count[k] - 1'b1;
-        if (pop)
+        if (pop_q)
           returned <= '0;
         else if (head_loaded && head_unit)
           returned <= returned + 1'b1;
@@ -531,8 +544,10 @@ module egress_sched
       log_inval_valid <= 1'b0;
     end else begin
       flush_req <= 1'b0;
+      // A grant made as its link left service is logged a cycle after the
+      // loss is seen, so the log is read only once no record is pending.
       if (!inval_active) begin
-        if (inval_pending[0] || inval_pending[1]) begin
+        if ((inval_pending[0] || inval_pending[1]) && !recorded_valid) begin
           inval_active <= 1'b1;
           inval_link   <= !inval_pending[0];
           inval_index  <= inval_pending[0] ? log_next[0] - LOG_LOG2'(log_count[0])
