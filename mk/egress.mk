@@ -90,12 +90,13 @@ egress-test: egress-test-sram egress-test-sram-clear egress-test-sram-fault egre
 
 # SYNTHESIS COUNTS
 # Each unit alone; the link FIFO must map to exactly four DP16KD per link
-# and every other unit to none.
+# and every other unit to none. The link FIFO is instantiated as PDPW16KD,
+# which nextpnr places as a DP16KD.
 EGRESS_SYNTH_UNITS := sram_ctrl sram_ctrl_t egress_sched link_tx link_phy link_monitor credit_port
 egress_top = $(if $(filter sram_ctrl_t,$(1)),sram_ctrl -G CLEAR=1,$(1))
 
 define egress_check_dp16kd
-	awk -v want=$(2) '/DP16KD/ { found += $$1 } END { if (found + 0 != want) { \
+	awk -v want=$(2) '/(DP16KD|PDPW16KD)$$/ { found += $$1 } END { if (found + 0 != want) { \
 	  printf "%s: %d DP16KD, expected %d\n", FILENAME, found, want; exit 1 } }' $(1)
 endef
 
@@ -114,7 +115,7 @@ egress-synth: $(foreach unit,$(EGRESS_SYNTH_UNITS),$(EGRESS_BUILD)/synth/$(unit)
 	done
 	@for unit in $(EGRESS_SYNTH_UNITS); do \
 	  awk -v unit=$$unit '/LUT4$$/ { lut = $$1 } /TRELLIS_FF$$/ { ff = $$1 } /CCU2C$$/ { carry = $$1 } \
-	    /TRELLIS_DPR16X4$$/ { ram = $$1 } /DP16KD$$/ { ebr = $$1 } \
+	    /TRELLIS_DPR16X4$$/ { ram = $$1 } /(DP16KD|PDPW16KD)$$/ { ebr += $$1 } \
 	    END { printf "%-13s %6d LUT4 %5d CCU2C %5d DPR16X4 %5d FF %2d DP16KD\n", unit, lut, carry, ram, ff, ebr }' \
 	    $(EGRESS_BUILD)/synth/$$unit.stat; \
 	done

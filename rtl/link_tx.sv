@@ -91,8 +91,7 @@ module link_tx #(
   // WINDOW MEMORY
   // 512 entries of 16 bytes in four DP16KD; the spare bits carry the window
   // end marker, so the CRC check word carries the protection of the data.
-  logic [143:0] memory [2**DEPTH_LOG2];
-  logic [143:0] memory_q, memory_q2;
+  logic [143:0] memory_q2;
 
   // WRITE SIDE, clk_core
   logic [PTR_W-1:0] wr_ptr, wr_ptr_next, wr_gray, done_gray_seen, done_core;
@@ -112,10 +111,6 @@ module link_tx #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (fifo_write)
-      memory[wr_ptr[DEPTH_LOG2-1:0]] <= {11'd0, fifo_last, fifo_bytes_m1, fifo_data};
-  end
 
   cdc_sync #(.WIDTH(PTR_W)) done_sync (.clk(clk_core), .d(done_gray), .q(done_gray_seen));
 
@@ -178,26 +173,80 @@ module link_tx #(
   assign available = wr_tx - done_ptr;
   assign caught_up = done_ptr == wr_tx;
 
-  // The read data is registered twice, the second time beside the memory,
-  // because the memory's own clock to output takes most of a clk_tx cycle.
+  // The read data is registered twice. Synthesis cannot place the second
+  // register in the block RAM, whose clock to output without it (4.3 ns)
+  // takes most of a clk_tx cycle, so the RAM is instantiated there with its
+  // output register (0.7 ns) and the inferred form is kept for simulation.
+  logic [143:0] write_word;
+
+  assign write_word = {11'd0, fifo_last, fifo_bytes_m1, fifo_data};
+
+`ifdef SYNTHESIS
+  for (genvar b = 0; b < 4; b++) begin : g_ram
+    logic [35:0] in, out;
+
+    assign in                   = write_word[36*b +: 36];
+    assign memory_q2[36*b +: 36] = out;
+
+    PDPW16KD #(
+      .DATA_WIDTH_W(36),
+      .DATA_WIDTH_R(36),
+      .REGMODE     ("OUTREG"),
+      .RESETMODE   ("SYNC")
+    ) ram (
+      .CLKW(clk_core), .CEW(fifo_write), .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
+      .BE0(1'b1), .BE1(1'b1), .BE2(1'b1), .BE3(1'b1),
+      .ADW0(wr_ptr[0]), .ADW1(wr_ptr[1]), .ADW2(wr_ptr[2]), .ADW3(wr_ptr[3]), .ADW4(wr_ptr[4]),
+      .ADW5(wr_ptr[5]), .ADW6(wr_ptr[6]), .ADW7(wr_ptr[7]), .ADW8(wr_ptr[8]),
+      .DI0(in[0]), .DI1(in[1]), .DI2(in[2]), .DI3(in[3]), .DI4(in[4]), .DI5(in[5]),
+      .DI6(in[6]), .DI7(in[7]), .DI8(in[8]), .DI9(in[9]), .DI10(in[10]), .DI11(in[11]),
+      .DI12(in[12]), .DI13(in[13]), .DI14(in[14]), .DI15(in[15]), .DI16(in[16]), .DI17(in[17]),
+      .DI18(in[18]), .DI19(in[19]), .DI20(in[20]), .DI21(in[21]), .DI22(in[22]), .DI23(in[23]),
+      .DI24(in[24]), .DI25(in[25]), .DI26(in[26]), .DI27(in[27]), .DI28(in[28]), .DI29(in[29]),
+      .DI30(in[30]), .DI31(in[31]), .DI32(in[32]), .DI33(in[33]), .DI34(in[34]), .DI35(in[35]),
+      .CLKR(clk_tx), .CER(fetch), .OCER(1'b1), .RST(1'b0), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
+      .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0),
+      .ADR5(rd_ptr[0]), .ADR6(rd_ptr[1]), .ADR7(rd_ptr[2]), .ADR8(rd_ptr[3]), .ADR9(rd_ptr[4]),
+      .ADR10(rd_ptr[5]), .ADR11(rd_ptr[6]), .ADR12(rd_ptr[7]), .ADR13(rd_ptr[8]),
+      .DO0(out[0]), .DO1(out[1]), .DO2(out[2]), .DO3(out[3]), .DO4(out[4]), .DO5(out[5]),
+      .DO6(out[6]), .DO7(out[7]), .DO8(out[8]), .DO9(out[9]), .DO10(out[10]), .DO11(out[11]),
+      .DO12(out[12]), .DO13(out[13]), .DO14(out[14]), .DO15(out[15]), .DO16(out[16]), .DO17(out[17]),
+      .DO18(out[18]), .DO19(out[19]), .DO20(out[20]), .DO21(out[21]), .DO22(out[22]), .DO23(out[23]),
+      .DO24(out[24]), .DO25(out[25]), .DO26(out[26]), .DO27(out[27]), .DO28(out[28]), .DO29(out[29]),
+      .DO30(out[30]), .DO31(out[31]), .DO32(out[32]), .DO33(out[33]), .DO34(out[34]), .DO35(out[35])
+    );
+  end
+`else
+  logic [143:0] memory [2**DEPTH_LOG2];
+  logic [143:0] memory_q;
+
+  always_ff @(posedge clk_core) begin
+    if (fifo_write)
+      memory[wr_ptr[DEPTH_LOG2-1:0]] <= write_word;
+  end
+
   always_ff @(posedge clk_tx) begin
     if (fetch)
       memory_q <= memory[rd_ptr[DEPTH_LOG2-1:0]];
     memory_q2 <= memory_q;
   end
+`endif
 
   // ENTRY BUFFERS
   // Two slots used in turn hold the entries ahead of the word selection, so
   // taking an entry only moves the read slot. A read is decided a cycle
   // before it is issued, so held counts the full slots, the two entries on
-  // their way out of the memory and the one about to be read.
+  // their way out of the memory and the one about to be read. The read
+  // looks ahead only to the pop of a full entry (full_pop), which leaves
+  // the window's end test off its path; the short last entry of a window
+  // is followed by the gap between windows.
   (* ram_style = "logic" *)
   logic [143:0] slot [2];
   logic [1:0]   slot_full;
   logic         read_slot, write_slot;
   logic         head_valid;
   logic [1:0]   word;                  // word of the head entry to send next
-  logic         pop;
+  logic         pop, full_pop;
   logic [1:0]   held;
   logic         held_low, held_two, more;
   logic [PTR_W-1:0] done_plus, unread;
@@ -225,7 +274,7 @@ module link_tx #(
     end else begin
       fetched  <= fetch;
       fetched2 <= fetched;
-      fetch   <= (held_low || (held_two && pop)) && more;
+      fetch   <= (held_low || (held_two && full_pop)) && more;
       if (pop) begin
         slot_full[read_slot] <= 1'b0;
         read_slot            <= !read_slot;
@@ -242,22 +291,35 @@ module link_tx #(
       slot[write_slot] <= memory_q2;
   end
 
+  // Out of service every entry is dropped, one every second cycle, so the
+  // Gray code of the done pointer changes one bit at a time on its way to
+  // clk_core. The pointer test is registered in the first cycle and used in
+  // the second, which keeps it off the pointer's own carry chain; the write
+  // pointer only grows in between, so no entry is dropped that was not
+  // written. The link starts serving again only once it has caught up.
+  logic drop_phase, behind;
+
   always_ff @(posedge clk_tx) begin
     if (rst_tx) begin
-      rd_ptr    <= '0;
-      done_ptr  <= '0;
-      done_gray <= '0;
+      rd_ptr     <= '0;
+      done_ptr   <= '0;
+      done_gray  <= '0;
+      drop_phase <= 1'b0;
+      behind     <= 1'b0;
     end else begin
       if (!serving) begin
-        // Out of service every entry is dropped, one per cycle, so the Gray
-        // code of the done pointer changes one bit at a time on its way to
-        // clk_core. The link starts serving again only once it has caught
-        // up.
-        rd_ptr   <= caught_up ? done_ptr : done_plus;
-        done_ptr <= caught_up ? done_ptr : done_plus;
+        drop_phase <= !drop_phase;
+        if (!drop_phase) begin
+          rd_ptr <= done_ptr;
+          behind <= !caught_up;
+        end else if (behind) begin
+          rd_ptr   <= done_plus;
+          done_ptr <= done_plus;
+        end
       end else begin
-        rd_ptr   <= rd_next;
-        done_ptr <= pop ? done_plus : done_ptr;
+        drop_phase <= 1'b0;
+        rd_ptr     <= rd_next;
+        done_ptr   <= pop ? done_plus : done_ptr;
       end
       done_gray <= to_gray(done_ptr);
     end
@@ -303,36 +365,31 @@ module link_tx #(
   end
 
   // SELECTED WORD
+  // The word index is used only with sel_window, so it does not wait for
+  // the selection. LSEQ and the zero bytes past a window's end go into the
+  // word on its way from the first delay stage to the second.
   logic [31:0] sel_word;
   logic        sel_frame, sel_window, sel_end;
   logic [11:0] sel_index;
   logic [1:0]  sel_last_bytes;        // valid bytes - 1 in the window's last word
+
+  assign sel_index = in_window ? word_index : 12'd0;
 
   always_comb begin
     sel_word       = 32'd0;
     sel_frame      = 1'b0;
     sel_window     = 1'b0;
     sel_end        = 1'b0;
-    sel_index      = word_index;
     sel_last_bytes = head_bytes_m1[1:0];
     pop            = 1'b0;
+    full_pop       = 1'b0;
     if (serving && head_valid && (in_window || (gap_done && start_ok))) begin
       sel_word   = head_word;
       sel_frame  = 1'b1;
       sel_window = 1'b1;
       sel_end    = end_word;
-      sel_index  = in_window ? word_index : 12'd0;
-      if (sel_index == 12'd3)
-        sel_word[15:0] = lseq;
-      if (end_word) begin
-        case (head_bytes_m1[1:0])
-          2'd0:    sel_word[23:0] = 24'd0;
-          2'd1:    sel_word[15:0] = 16'd0;
-          2'd2:    sel_word[7:0]  = 8'd0;
-          default: ;
-        endcase
-      end
-      pop = end_word || word == 2'd3;
+      pop        = end_word || word == 2'd3;
+      full_pop   = word == 2'd3;
     end
   end
 
@@ -422,6 +479,13 @@ module link_tx #(
 
   logic        load_state;
   logic [31:0] start_q;
+  logic        quad_more;              // quad_left != 0, registered
+  logic        advance;
+
+  // The state register is enabled rather than fed back through a mux, and
+  // the count test is registered, so each state bit is its XOR tree and
+  // one load select.
+  assign advance = running && quad_more;
 
   always_ff @(posedge clk_tx) begin
     if (rst_tx) begin
@@ -434,15 +498,15 @@ module link_tx #(
       if (load_delta) begin
         start_q   <= start_state;
         quad_left <= quad_bytes;
+        quad_more <= tail_len != 8'd0 || payload_len[10:1] != 10'd0;   // quad_bytes != 0
         crc_at    <= 12'd16 + 12'(tail_len) + 12'(payload_len);
       end
       if (load_state) begin
-        crc_state <= start_q;
-        running   <= 1'b1;
+        running <= 1'b1;
       end else if (running) begin
-        if (quad_left != 10'd0) begin
-          crc_state <= crc_quad(crc_state);
+        if (quad_more) begin
           quad_left <= quad_left - 1'b1;
+          quad_more <= quad_left != 10'd1;
         end else begin
           patch   <= {crc_state[7:0], crc_state[15:8], crc_state[23:16], crc_state[31:24], 32'd0}
                      >> (8 * crc_at[1:0]);
@@ -451,6 +515,10 @@ module link_tx #(
       end
     end
   end
+
+  always_ff @(posedge clk_tx)
+    if (load_state || advance)
+      crc_state <= load_state ? start_q : crc_quad(crc_state);
 
   // DELAY LINE
   // The CRC words are marked as they leave the first stage, once crc_at
@@ -476,6 +544,18 @@ module link_tx #(
     marked            = first;
     marked.crc_first  = first.window && first_index == crc_word;
     marked.crc_second = first.window && first_index == crc_word + 12'd1;
+    // A window ends at its sixth word at the earliest, so LSEQ has not yet
+    // moved on since its fourth word was selected.
+    if (first.window && first_index == 12'd3)
+      marked.word[15:0] = lseq;
+    if (first.window && first.last) begin
+      case (first.last_bytes)
+        2'd0:    marked.word[23:0] = 24'd0;
+        2'd1:    marked.word[15:0] = 16'd0;
+        2'd2:    marked.word[7:0]  = 8'd0;
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge clk_tx) begin
