@@ -293,6 +293,34 @@ clk_core to clk_tx window FIFO of four DP16KD, the framing, the CRC check
 word and the training pattern. A window in a link FIFO cannot move to the
 other link.
 
+The choice of link and lane is made from the scheduler's own registers and
+is itself registered, so a lane sees its grant in the cycle after the
+choice and no path runs from a lane through the choice back to a lane. The
+cycles of one window are:
+
+* A head is numbered in the cycle after it first shows ``head_valid``. A
+  lane holds ``head_valid`` until its grant, so a numbered lane counts as
+  ready without it.
+* In each cycle at most one link and one lane are chosen. The link and the
+  lane of the grant that is under way in that cycle are left out, because
+  the scheduler's state still shows them free.
+* A link can be chosen in the cycle in which the last beat of its previous
+  window is written into its FIFO, and it is granted in the next cycle.
+  A lane is numbered again in the cycle after the last beat of its window
+  is taken.
+
+The grant register therefore costs one cycle only to a window that reaches
+an idle scheduler. A busy link or a lane sending one window after another
+is granted in the same cycle as it would be with the choice and the grant
+in one cycle, so neither the rate of one link nor that of one lane changes.
+
+The link FIFO's RAM uses its output register as the second of its two read
+stages, because its clock to output without it (4.3 ns) leaves too little
+of a clk_tx cycle for the route. A link out of service drops the entries
+left in its FIFO one every second clk_tx cycle, 512 entries in 6.8 us, and
+enters service again only once they are gone. That is well inside the 20 us
+of status edges that a link needs before it is back in service.
+
 Each link keeps a log of the flows of the last 128 windows it started. At
 600 B/us a link starts at most 4 us x 600 / 21 = 114 windows in 4 us (the
 shortest window is 21 bytes), so 128 entries hold every flow sent in the last

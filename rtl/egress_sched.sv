@@ -335,7 +335,13 @@ module egress_sched
 
     assign granted  = grant_valid && grant_link == 1'(k);
     assign recorded = recorded_valid && recorded_link == 1'(k);
-    assign copy_end = taken[k] && (active[k] & last_bits) != '0;
+    // One term per lane, kept so that synthesis does not fold the lanes'
+    // beat flags into deeper shared logic: active is one bit at most, so
+    // the last beat of the window in copy is taken when one term is set.
+    (* keep *) logic [LANES-1:0] ending;
+
+    assign ending   = active[k] & valid_bits & last_bits;
+    assign copy_end = take[k] && ending != '0;
 
     // Copy control
     always_ff @(posedge clk_core) begin

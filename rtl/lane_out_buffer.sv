@@ -139,9 +139,10 @@ module lane_out_buffer
   logic [3:0]   last_bytes;
   logic         read_pending, read_last;
   logic [127:0] queue_data [4];
-  logic         queue_last [4];
+  logic [3:0]   queue_last;                 // a vector, so that beat_last stays the register after its mux
   logic [1:0]   queue_in, queue_out;
-  logic [2:0]   queue_count;
+  logic [2:0]   queue_count, queue_count_next;
+  logic [1:0]   queue_out_next;
   logic         pending_last;
 
   assign read_issue = sending && fetch_left != 8'd0 && read_addr != write_addr
@@ -175,7 +176,7 @@ module lane_out_buffer
         queue_in <= queue_in + 1'b1;
       if (beat_taken)
         queue_out <= queue_out + 1'b1;
-      queue_count <= queue_count + 3'(read_pending) - 3'(beat_taken);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -189,9 +190,31 @@ module lane_out_buffer
     end
   end
 
-  assign beat_valid    = queue_count != '0;
+  // beat_valid and beat_last are registered from the queue's next state, so
+  // the scheduler's copy control starts from registers; they equal
+  // queue_count != 0 and queue_last[queue_out] in every cycle. The entry
+  // written in this cycle is the next head when the queue is left empty.
+  assign queue_count_next = queue_count + 3'(read_pending) - 3'(beat_taken);
+  assign queue_out_next   = queue_out + 2'(beat_taken);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= queue_count_next != '0;
+    if (read_pending && queue_in == queue_out_next)
+      beat_last <= pending_last;
+    else
+      beat_last <= queue_last[queue_out_next];
+  end
+
   assign beat_data     = queue_data[queue_out];
-  assign beat_last     = queue_last[queue_out];
   assign beat_bytes_m1 = last_bytes;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && (beat_valid != (queue_count != '0) || (beat_valid && beat_last != queue_last[queue_out])))
+      $fatal(1, "lane_out_buffer: registered beat_valid or beat_last out of step");
+`endif
 
 endmodule
