@@ -106,12 +106,14 @@ units-ooc:
 
 # LUT levels of the grant path
 # The deepest register paths of the lanes' output buffers with the
-# scheduler, those that end in a lane after passing the scheduler's logic,
-# and those that start in a lane and end in the scheduler. A register that
-# synthesis names after a port net is listed with its RTL file.
+# scheduler, then those from the scheduler into a lane and those from a
+# lane into the scheduler. A register that synthesis names after a port net
+# is listed with its RTL file. The scheduler drives a lane only from its
+# grant register and from beat_ready, made of its own registers, so no path
+# runs from a lane through the scheduler back to a lane.
 grant-levels: $(UNITS_BUILD)/egress_grant_path.json
 	$(PYTHON) scripts/flow/lut_levels.py $< --top egress_grant_path --count 3
-	$(PYTHON) scripts/flow/lut_levels.py $< --top egress_grant_path --count 3 --to lane_buffer \
-	  --through scheduler --skip-file rtl/egress_sched.sv
-	$(PYTHON) scripts/flow/lut_levels.py $< --top egress_grant_path --count 3 --to scheduler \
-	  --skip-file rtl/lane_out_buffer.sv
+	$(PYTHON) scripts/flow/lut_levels.py $< --top egress_grant_path --count 3 --from scheduler \
+	  --to lane_buffer --skip-file rtl/egress_sched.sv
+	$(PYTHON) scripts/flow/lut_levels.py $< --top egress_grant_path --count 3 --from lane_buffer \
+	  --to scheduler --skip-file rtl/lane_out_buffer.sv

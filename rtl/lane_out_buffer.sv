@@ -142,7 +142,6 @@ module lane_out_buffer
   logic [3:0]   queue_last;                 // a vector, so that beat_last stays the register after its mux
   logic [1:0]   queue_in, queue_out;
   logic [2:0]   queue_count, queue_count_next;
-  logic [1:0]   queue_out_next;
   logic         pending_last;
 
   assign read_issue = sending && fetch_left != 8'd0 && read_addr != write_addr
@@ -194,18 +193,24 @@ module lane_out_buffer
   // the scheduler's copy control starts from registers; they equal
   // queue_count != 0 and queue_last[queue_out] in every cycle. The entry
   // written in this cycle is the next head when the queue is left empty.
+  // Both outcomes of a take are worked out ahead from the lane's own
+  // registers, so beat_ready from the scheduler only selects.
+  logic       valid_if_taken, valid_if_kept, last_if_taken, last_if_kept;
+  logic [1:0] after_out;
+
   assign queue_count_next = queue_count + 3'(read_pending) - 3'(beat_taken);
-  assign queue_out_next   = queue_out + 2'(beat_taken);
+  assign after_out        = queue_out + 2'd1;
+  assign valid_if_taken   = queue_count > 3'd1 || read_pending;
+  assign valid_if_kept    = queue_count != '0 || read_pending;
+  assign last_if_taken    = (read_pending && queue_in == after_out) ? pending_last : queue_last[after_out];
+  assign last_if_kept     = (read_pending && queue_in == queue_out) ? pending_last : queue_last[queue_out];
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       beat_valid <= 1'b0;
     else
-      beat_valid <= queue_count_next != '0;
-    if (read_pending && queue_in == queue_out_next)
-      beat_last <= pending_last;
-    else
-      beat_last <= queue_last[queue_out_next];
+      beat_valid <= beat_taken ? valid_if_taken : valid_if_kept;
+    beat_last <= beat_taken ? last_if_taken : last_if_kept;
   end
 
   assign beat_data     = queue_data[queue_out];

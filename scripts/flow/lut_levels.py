@@ -33,8 +33,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--to", default="", help="only endpoints whose name starts with this")
-    parser.add_argument("--through", default="", help="only paths with a cell whose name starts with this")
     parser.add_argument("--skip-file", default="", help="no endpoint whose process is in this RTL file")
+    parser.add_argument("--from", dest="source", default="", help="only paths from registers whose name starts with this")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as stream:
@@ -61,15 +61,16 @@ def main():
             if current in depth:
                 stack.pop()
                 continue
+            # Starts that --from leaves out have no depth
             if current not in driver:
-                depth[current] = (0, None, None)
+                depth[current] = (None if arguments.source else 0, None, None)
                 stack.pop()
                 continue
             name, port = driver[current]
             cell = cells[name]
             kind = cell["type"]
             if kind not in LUT_INPUTS or (kind == "TRELLIS_DPR16X4" and not port.startswith("DO")):
-                depth[current] = (0, None, name)
+                depth[current] = (0 if name.startswith(arguments.source) else None, None, name)
                 stack.pop()
                 continue
             inputs = [(b, 1) for b in bits_of(cell, LUT_INPUTS[kind])]
@@ -78,9 +79,9 @@ def main():
             if pending:
                 stack.extend(pending)
                 continue
-            best = (0, None, name)
+            best = (None, None, name)
             for b, step in inputs:
-                if depth[b][0] + step >= best[0]:
+                if depth[b][0] is not None and (best[0] is None or depth[b][0] + step >= best[0]):
                     best = (depth[b][0] + step, b, name)
             depth[current] = best
             stack.pop()
@@ -102,8 +103,7 @@ def main():
             continue
         for bit in bits_of(cell, ENDPOINTS[cell["type"]]):
             levels = level(bit)[0]
-            if levels and (not arguments.through
-                           or any(cell_name.startswith(arguments.through) for cell_name in start_of(bit)[1])):
+            if levels:
                 paths.append((levels, name, bit))
     if not paths:
         sys.exit(f"lut_levels: no register path in {arguments.netlist}")
