@@ -64,8 +64,8 @@ module egress_sched
   logic [LANE_W-1:0] grant_lane;
 
   // A lane holds head_valid until its grant, so a numbered lane has a head
-  // and the grant choice starts from the scheduler's own registers. The
-  // lane granted this cycle still reads as numbered and is left out.
+  // without it. The lane granted this cycle still reads as numbered and is
+  // left out.
   for (genvar l = 0; l < LANES; l++) begin : g_fresh
     assign fresh[l]     = head_valid[l] && !numbered[l] && !busy[l];
     assign candidate[l] = numbered[l] && !grant[l];
@@ -140,14 +140,20 @@ module egress_sched
 
   // GRANT
   // One grant per cycle: the emptier free link takes the oldest head that
-  // may go to it. The choice is made from registers and registered, so the
-  // lane choice and the lane's grant fall in different cycles and no path
-  // runs from a lane through the choice back to a lane.
+  // may go to it. The choice is registered, so the lane choice and the
+  // lane's grant fall in different cycles and no path runs from a lane
+  // through the choice back to a lane. A head that appears in this cycle is
+  // younger than every numbered head and is chosen only when none may go to
+  // the link; between new heads the lower lane counts as older, as in the
+  // numbering. So a head that finds the scheduler idle is granted in the
+  // next cycle.
   /* verilator lint_off UNUSEDSIGNAL */
   ready_window_t     granted_head;          // flow and charge are taken from it
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES-1:0]  allowed [LINKS];
+  logic [LANES-1:0]  allowed [LINKS];       // numbered heads
+  logic [LANES-1:0]  allowed_new [LINKS];   // heads that appear in this cycle
   logic [LANES-1:0]  oldest [LINKS];        // one bit at most, the oldest allowed head
+  logic [LANES-1:0]  first_new [LINKS];
   logic              any_allowed [LINKS];
   logic              pick [LINKS];
   logic [LANES-1:0]  choice;
@@ -155,15 +161,20 @@ module egress_sched
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      for (int l = 0; l < LANES; l++)
-        allowed[k][l] = candidate[l] && (started[l] || last_link[l] == 1'(k));
-      any_allowed[k] = allowed[k] != '0;
+      for (int l = 0; l < LANES; l++) begin
+        allowed[k][l]     = candidate[l] && (started[l] || last_link[l] == 1'(k));
+        allowed_new[k][l] = fresh[l] && (started[l] || last_link[l] == 1'(k));
+      end
+      any_allowed[k] = allowed[k] != '0 || allowed_new[k] != '0;
       for (int i = 0; i < LANES; i++) begin
         oldest[k][i] = allowed[k][i];
         for (int j = 0; j < LANES; j++)
           if (j != i && allowed[k][j] && !older[i][j])
             oldest[k][i] = 1'b0;
       end
+      first_new[k] = allowed_new[k] & ~(allowed_new[k] - 1'b1);
+      if (allowed[k] == '0)
+        oldest[k] = first_new[k];
     end
   end
 
@@ -372,8 +383,10 @@ module egress_sched
     end
 
     // Window records, oldest first. The head record is copied into
-    // registers and its end is registered as pop_q, which does the work of
-    // the pop, so a record leaves at most every third cycle.
+    // registers. A window's end returns the rest of its charge at once, and
+    // the record leaves a cycle later (pop_q), which keeps the pointer
+    // compares off the record count, so a record leaves at most every third
+    // cycle.
     logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
     logic [5:0]          rec_charge [2**REC_LOG2];
     logic [7:0]          rec_entries [2**REC_LOG2];
@@ -383,7 +396,7 @@ module egress_sched
     logic [5:0]          head_charge, returned;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
-    logic                pop_q, discarded_q;
+    logic                pop_q;
     logic [PTR_W-1:0]    sent_ptr, head_sent;
     logic                head_whole;
 
@@ -442,18 +455,17 @@ module egress_sched
         stat_discard[k] <= 1'b0;
       end else begin
         pop_q           <= pop;
-        stat_discard[k] <= pop_q && discarded_q;
+        stat_discard[k] <= pop && discard && !head_whole;
       end
-      discarded_q <= discard && !head_whole;
     end
 
     // A discarded or finished window returns the rest of its charge.
     always_ff @(posedge clk_core) begin
       if (rst_core)
         unit_add[k] <= '0;
-      else if (pop_q)
+      else if (pop)
         unit_add[k] <= 7'(head_charge - returned);
-      else if (head_loaded && head_unit)
+      else if (head_loaded && head_unit && !pop_q)
         unit_add[k] <= 7'd1;
       else
         unit_add[k] <= '0;
@@ -475,7 +487,7 @@ module egress_sched
           rec_count[k] <= rec_count[k] - 1'b1;
         if (pop_q)
           returned <= '0;
-        else if (head_loaded && head_unit)
+        else if (head_loaded && head_unit && !pop)
           returned <= returned + 1'b1;
       end
     end
