@@ -31,6 +31,7 @@ module egress_sched
   input  logic                 fifo_ready [LINKS],
   input  logic [9:0]           fifo_wr_ptr [LINKS],
   input  logic [9:0]           fifo_done_ptr [LINKS],
+  input  logic [9:0]           fifo_done_next [LINKS],  // fifo_done_ptr of the next cycle
 
   // CREDITS AND STATISTICS
   output logic [1:0]           unit_return_count,
@@ -101,14 +102,18 @@ module egress_sched
   // Lanes whose latest window has started on its link, or left it, may send
   // their next window on either link; otherwise only behind it on the same
   // link. Every flow uses one lane, so a flow's windows start in order.
-  // started is a cycle late, which only delays a grant: a lane just granted
-  // is busy until its window has been copied.
+  // started is registered from the done pointer that the link shows in the
+  // next cycle, so it is up to date when the choice is made. Its other
+  // terms are a cycle late, which only matters just after a grant, while
+  // the lane is busy until its window has been copied, and as its link
+  // leaves or enters service, when a window out of service has left its
+  // link.
   for (genvar l = 0; l < LANES; l++) begin : g_started
     logic [PTR_W-1:0] sent;
     logic             link;
 
     assign link = last_link[l];
-    assign sent = fifo_done_ptr[link] - last_start[l];
+    assign sent = fifo_done_next[link] - last_start[l];
 
     always_ff @(posedge clk_core) begin
       if (rst_core)
@@ -118,17 +123,11 @@ module egress_sched
     end
   end
 
-  // The room terms are a cycle late too; a link takes no second grant until
-  // its copy is over and its last beat written, so they never admit one
-  // window too many.
+  // Room for a window is registered with the window records below.
   logic room [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : g_free
     assign used[k] = fifo_wr_ptr[k] - fifo_done_ptr[k];
-
-    always_ff @(posedge clk_core)
-      room[k] <= rec_count[k] < (REC_LOG2+1)'(2**REC_LOG2 - 1)
-                 && !used[k][PTR_W-1] && used[k] < PTR_W'(GRANT_LIMIT);
 
     // The grant is registered, so a link may be chosen while the last beat
     // of its window is still staged; it is granted a cycle later, once that
@@ -448,6 +447,21 @@ module egress_sched
 
     assign head_sent  = sent_ptr - head_start;
     assign head_whole = head_complete && head_sent <= written && head_sent >= PTR_W'(head_entries);
+
+    // Room is registered, and the choice comes a cycle ahead of the grant,
+    // so room is judged on the counts of the next cycle: the records after
+    // this cycle's record and pop, and the FIFO with the staged beat written
+    // and one entry more sent. The last can admit one entry over
+    // GRANT_LIMIT, a soft limit below the FIFO's space. A link takes no
+    // second grant until its copy is over, so room never admits one window
+    // too many.
+    logic [REC_LOG2+1:0] records_next;
+
+    assign records_next = (REC_LOG2+2)'(rec_count[k]) + (REC_LOG2+2)'(recorded) - (REC_LOG2+2)'(pop_q);
+
+    always_ff @(posedge clk_core)
+      room[k] <= records_next < (REC_LOG2+2)'(2**REC_LOG2 - 1)
+                 && !used[k][PTR_W-1] && used[k] + PTR_W'(staged[k]) <= PTR_W'(GRANT_LIMIT);
 
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
