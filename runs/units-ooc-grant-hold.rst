@@ -1,0 +1,300 @@
+Units alone, the clk_core grant path and the hold check
+=======================================================
+
+Every unit was placed and routed alone with nextpnr-ecp5 0.11.1
+(``--out-of-context --85k --package CABGA554 --speed 8 --placer static``),
+each clock a third above its own: clk_core 120, clk_sram 177.8, clk_rx
+166.7, clk_tx 200 and clk_reg 66.7 MHz. ``make units-ooc`` runs them four at
+a time and judges each log with ``scripts/flow/timing_summary.py``. The RTL
+is that of commit 788b209. The full image was not routed again.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax against target, MHz
+     - Hold violations
+   * - Ingress receiver (``ingress_rx``)
+     - clk_core 246.97 / 120.00, clk_rx 180.34 / 166.72
+     - 0
+   * - Ingress core (``ingress_core``)
+     - clk_core 132.31 / 120.00
+     - 0
+   * - Page pool (``page_pool``)
+     - clk_core 126.34 / 120.00, clk_rx 187.02 / 166.72
+     - 0
+   * - Lane (``lane``)
+     - clk_core 135.12 / 120.00
+     - 0
+   * - Flow-state engine (``flow_state_engine``)
+     - clk_core 136.28 / 120.00
+     - 0
+   * - SRAM B controller (``sram_ctrl``)
+     - clk_core 150.97 / 120.00, clk_sram 210.61 / 177.81
+     - 0
+   * - SRAM T controller with the clear (``sram_ctrl``, ``CLEAR=1``)
+     - clk_core 150.63 / 120.00, clk_sram 181.06 / 177.81
+     - 0
+   * - Egress scheduler (``egress_sched``)
+     - clk_core 126.74 / 120.00
+     - 0
+   * - Link transmitter (``link_tx``)
+     - clk_core 239.69 / 120.00, clk_tx 198.18 / 200.00 (miss)
+     - 0
+   * - Link monitor (``link_monitor``)
+     - clk_core 278.40 / 120.00
+     - 0
+   * - Credit port (``credit_port``)
+     - clk_core 140.96 / 120.00
+     - 0
+   * - Register block (``reg_block``)
+     - clk_core 143.76 / 120.00, clk_reg 81.30 / 66.70, clk_rx 340.37 / 166.72, clk_tx 315.36 / 200.00
+     - 0
+   * - Clocks and resets (``clock_reset``)
+     - clk_core 1406.47 / 120.03, clk_reg 1282.05 / 66.68, clk_rx 1416.43 / 166.72, clk_sram 1270.65 / 177.84, clk_tx 1406.47 / 200.08, ref_clk 362.45 / 33.34
+     - 0
+   * - Lanes' output buffers with the scheduler (``egress_grant_path``)
+     - clk_core 127.89 / 120.00
+     - 0
+
+The link transmitter misses clk_tx by 1 %, so ``make units-ooc`` fails at
+this commit. Its worst path runs from the
+word index through the test for a window's fourth word into the enable of
+the LSEQ and tail registers, four LUT levels, most of it routing:
+
+::
+
+   word_index[4] -> sel_index[4] -> (sel_index == 3) -> lseq_change (CE)
+   5.05 ns (1.12 logic, 3.93 routing)
+
+At commit a3cc4ff the same unit reached 201.53 MHz. The port that gives
+the scheduler the next done pointer (commit 788b209, see the grant path)
+moved its placement, and the paths of its word selection all lie within
+about 0.3 ns of each other. Registering the fourth-word test, then also
+taking the service test out of the selection, then also registering the
+CRC word indexes each moved the worst path elsewhere (198.33, 196.97 and
+173.31 MHz, the last because synthesis then shared the CRC adders), so
+none was kept.
+
+The clock unit keeps its PLLs and clock cells and is driven by ref_clk at
+33.34 MHz, so its PLL outputs land at or just above a third over their own
+clocks. The link PHY holds only ODDRX2F and clock cells (no LUT and no
+register in ``make egress-synth``), so it has nothing to time out of
+context. ``egress_grant_path`` is the four lanes' output buffers with the
+scheduler (``tests/cases/egress_grant_path.sv``), where the routed clk_core
+path below met.
+
+The page pool's router1 run took 57 minutes, most of it with about 21,000
+arcs left to route. A router2 run of the same netlist finished in 9.5
+minutes with worse figures (clk_core 97.33 MHz, clk_rx 131.39 MHz), its
+worst clk_core path being a RAM output at 4.26 ns plus 5.83 ns of routing
+to the half-word register. Only the router1 figures are in the table.
+
+Scheduler and link transmitter, before and after
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, clock at its target
+     - Commit 60e1209
+     - Commit 788b209
+   * - scheduler, clk_core at 120 MHz
+     - 119.02 MHz, fail
+     - 126.74 MHz, pass (145.03 MHz at commit d655a2e)
+   * - link transmitter, clk_tx at 200 MHz
+     - 188.61 MHz, fail
+     - 198.18 MHz, fail (201.53 MHz, pass, at commit a3cc4ff)
+
+The scheduler's worst path at commit 60e1209 was its own grant, from the
+lanes' state through the choice to the grant and into the copy state, nine
+LUT levels:
+
+::
+
+   started[2] -> ... -> grant_lane -> grant -> grant_valid -> last_start[0] (CE)
+   8.40 ns (2.02 logic, 6.39 routing)
+
+In the full image (run L of the run record "Full-size routing: congestion
+and long paths") the same choice ran from a lane's output buffer through the
+scheduler back to the lane in eleven LUT levels, 85.29 MHz against 90. The
+choice of link and lane is now registered (commit 235d060), so a lane's
+grant is a register output. A numbered lane counts as ready without its
+``head_valid``, which a lane holds until its grant (a simulation check stops
+the run if it does not). The next paths were the records' pointer compares
+into the record count, now behind a registered pop, and the lanes' beat
+flags into the copy state, now registers in the lane (commits aa9d460 and
+d655a2e). The scheduler's worst path is now the sum of the units returned
+by both links.
+
+The link transmitter's FIFO RAM had no output register: 4.26 ns from clock
+to output plus the route to the fabric register left nothing of the 5 ns
+clk_tx cycle:
+
+::
+
+   memory.0.2.DOB14 -> memory_q2[104]   5.30 ns (4.26 logic, 1.04 routing)
+
+The FIFO is now instantiated for synthesis as PDPW16KD with its output
+register (0.72 ns) in place of the fabric register, and the CRC state, the
+drop of entries out of service, the word selection and the read ahead were
+taken off one another's paths (commit 0ef4b70).
+
+Grant path
+----------
+
+``make grant-levels`` counts the LUT levels of the synthesized lanes'
+buffers with the scheduler. A carry cell counts one level where a path
+enters it and none along its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Deepest
+     - Endpoints at 6 levels or more
+   * - every register path of the lanes' buffers and the scheduler
+     - 8 levels, inside the scheduler (a record's start pointer to the
+       units returned)
+     - 154
+   * - from a scheduler register into a lane register
+     - 4 levels (``active`` through ``beat_ready`` to a lane's
+       ``beat_last``, ``head_valid`` and ``held``)
+     - 0
+   * - from a lane register into a scheduler register
+     - 7 levels (a lane's ``head_valid`` to the grant, a lane's
+       ``beat_valid`` to the copy state ``dropping``)
+     - 58
+
+::
+
+   7 levels: lane_buffer[2].buffer.beat_valid_TRELLIS_FF_Q (rtl/lane_out_buffer.sv) -> scheduler.dropping[0]_TRELLIS_FF_Q
+       lane_buffer[2].buffer.beat_valid_LUT4_D_Z_LUT4_Z
+       scheduler.g_link[0].ending_LUT4_Z_1
+       scheduler.staged[0]_TRELLIS_FF_Q_DI_LUT4_D_C_LUT4_Z
+       scheduler.staged[0]_TRELLIS_FF_Q_DI_LUT4_D_C_LUT4_D
+       scheduler.drop_now_LUT4_A_Z_LUT4_Z_C_LUT4_Z
+       scheduler.drop_now_LUT4_A_Z_LUT4_Z
+       scheduler.dropping[0]_TRELLIS_FF_Q_CE_LUT4_Z
+
+The grant register is named after the lane's port net by synthesis, so
+the listing shows its RTL file; the lane-to-scheduler count includes its
+paths to ``grant_lane``, which lie inside the scheduler.
+
+The scheduler drives a lane only from its grant register and from
+``beat_ready``, which is made of its own registers, so no path runs from a
+lane's output buffer through the scheduler back to a lane. The deepest
+paths that cross between them start at a lane's registered ``head_valid``
+or ``beat_valid`` and end in the scheduler's grant or copy state. Out of
+context the lanes' buffers and the scheduler together reach 127.89 MHz
+at 120 MHz.
+
+The registered choice costs no cycle of a window. A head that finds the
+scheduler idle is chosen in the cycle it appears and granted in the next,
+as before; a link is chosen while the last beat of its previous window is
+still staged; a lane can be chosen again one cycle after its last beat, a
+cycle sooner than before. The choice is made a cycle ahead of its grant,
+so it must see the state the grant used to see. With ``started`` still
+registered from the current done pointer, a lane's next window was held to
+the link of its previous one a cycle longer, and the 44-byte case fell
+from 1.418 to 1.401 Gb/s; the scheduler of commit 60e1209 in the same build
+gave the old figures back, which located it. ``started`` is now registered
+from the done pointer of the next cycle, which the link transmitter gives
+(commit 788b209).
+
+The pin-level short cases, same stimuli, four simulations at a time
+(``make tb-short TB_JOBS=4 TB_CASES="--jobs 4"``), payload rate and latency
+from closing cell to first header bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Commit 60e1209
+     - Commit a3cc4ff
+     - Commit 788b209
+   * - short (44-byte packets)
+     - 1.418 Gb/s, mean 3,741 ns, max 9,614 ns
+     - 1.401 Gb/s, mean 3,761 ns, max 9,614 ns
+     - 1.418 Gb/s, mean 3,741 ns, max 9,614 ns
+   * - lane
+     - 5.204 Gb/s, mean 1,696 ns, max 3,200 ns
+     - 5.204 Gb/s, mean 1,712 ns, max 3,234 ns
+     - 5.204 Gb/s, mean 1,696 ns, max 3,200 ns
+   * - random
+     - 5.410 Gb/s, mean 1,508 ns, max 3,589 ns
+     - 5.410 Gb/s, mean 1,508 ns, max 3,589 ns
+     - 5.410 Gb/s, mean 1,508 ns, max 3,589 ns
+   * - interleave
+     - 5.914 Gb/s, mean 1,679 ns, max 3,534 ns
+     - 5.914 Gb/s, mean 1,679 ns, max 3,534 ns
+     - 5.914 Gb/s, mean 1,679 ns, max 3,534 ns
+
+All 29 cases pass at each commit. At commit 788b209 each of the 23 cases
+that report a rate gives the same rate and the same latencies as at commit
+60e1209. At commit a3cc4ff the other cases were within 1 ns of mean
+latency of commit 60e1209.
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 prints ``N Hold/min time violations (showing 10 worst
+paths)`` and one error per path only when it finds a violation, so a clean
+routed log has no hold line at all, and the summary used to fail every run
+for want of one (run L). ``make hold-planted`` routes
+``tests/cases/hold_lag.sv``, whose launch register runs on a LUT copy of the
+clock on fabric wires while the capture register takes the clock through
+the global network, 4.7 ns later. nextpnr fails the run:
+
+::
+
+   Info: 1 Hold/min time violations (showing 10 worst paths):
+
+   ERROR: Hold/min time violation for path 'posedge clk_copy' -> 'posedge clk$TRELLIS_IO_IN':
+   Info: clk-to-clk -0.18 -0.18 Net  (2,88) -> (2,87)
+   Info:   clk-skew -4.53 -4.71 Net  (2,88) -> (2,87)
+   Info:   clk-to-q  0.33 -4.38 Source launch_TRELLIS_FF_Q.Q
+   Info:    routing  0.54 -3.84 Net launch (2,88) -> (2,87)
+   Info:       hold -0.23 -4.07 Source q_TRELLIS_FF_Q.M
+
+and the summary fails on it:
+
+::
+
+   == build/timing/hold
+     hold violations: 1
+     FAIL 1 hold violations
+     FAIL hold violation 'posedge clk_copy' -> 'posedge clk$TRELLIS_IO_IN'
+     FAIL nextpnr reported an error
+
+The summary now reports hold 0 only when the log has its final timing
+report: the routing completion line, then the Fmax lines of the clocks
+asked for, then nextpnr's last line. ``make timing-summary-test`` (in CI)
+runs it on log tails from real runs in ``tests/cases``: a clean unit log
+passes with hold 0, and the planted hold log, a log cut before its Fmax
+line, a log without its last line, an unrouted log, a setup failure and a
+unit log held to the image's five domains all fail (11 tests). Every unit
+of the table reports hold 0, which out of context means no violation with
+the clock routed on fabric wires.
+
+Not run or not checked
+----------------------
+
+* The full image was not routed, so the clk_core grant path and hold of the
+  image are not measured. The whole image was synthesized and packed once
+  during the work, before the last scheduler and lane changes: 98 DP16KD,
+  51,642 TRELLIS_COMB against 49,200.
+* The link FIFO is instantiated as PDPW16KD for synthesis only; the
+  simulations use the inferred memory and both registers. Yosys has no
+  simulation model of the block RAM, so the instance is checked by
+  synthesis and packing only. nextpnr's lowering of PDPW16KD reads the low
+  half of the word from the DOB pins, while Yosys's own mapping of every
+  other 36-bit RAM of the image reads it from DOA; one of the two does not
+  match the silicon, and this was not settled.
+* nextpnr times the DOA half of a 36-bit RAM's read word from the write
+  clock, so half of each link FIFO's read path is reported as a crossing
+  from clk_core to clk_tx, not checked against clk_tx.
+* The full-length runs were not repeated.
