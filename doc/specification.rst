@@ -316,7 +316,10 @@ after it appears, a busy link in the second cycle after the last beat of
 its previous window is taken, and a lane with a further window ready in the
 second cycle after its last beat. None of these is later than with the
 choice and the grant in one cycle, so neither the rate of a link nor that
-of a lane drops. The rest of a window's charge is returned in the cycle in
+of a lane drops. The choice is made on the state of the grant's cycle: each
+link gives the scheduler the count of entries it will have sent in the next
+cycle, from which a lane's previous window is known to have started, and
+room in a link is judged on the next cycle's records and FIFO fill. The rest of a window's charge is returned in the cycle in
 which the window is found sent or discarded, and its record leaves a cycle
 later.
 

@@ -61,7 +61,7 @@ module egress_sched
   logic [PTR_W-1:0] last_start [LANES];      // its first FIFO entry
   logic             last_pending [LANES];
   logic [LANES-1:0] started;
-  logic             grant_valid, grant_link;  // registered grant, with grant
+  logic             grant_valid, grant_link;  // registered together with grant
   logic [LANE_W-1:0] grant_lane;
 
   // A lane holds head_valid until its grant, so a numbered lane has a head
