@@ -284,9 +284,9 @@ Not run or not checked
 ----------------------
 
 * The full image was not routed, so the clk_core grant path and hold of the
-  image are not measured. The whole image was synthesized and packed once
-  during the work, before the last scheduler and lane changes: 98 DP16KD,
-  51,642 TRELLIS_COMB against 49,200.
+  image are not measured. ``make pack`` at commit 81ef6d5 synthesizes and
+  packs it: 98 DP16KD (8 of them the link FIFOs' PDPW16KD), 51,813
+  TRELLIS_COMB against 49,200 (51,497 in run K), 37,409 TRELLIS_FF.
 * The link FIFO is instantiated as PDPW16KD for synthesis only; the
   simulations use the inferred memory and both registers. Yosys has no
   simulation model of the block RAM, so the instance is checked by
