@@ -372,6 +372,13 @@ clk_core to clk_tx window FIFO of four DP16KD, the framing, the CRC check
 word and the training pattern. A window in a link FIFO cannot move to the
 other link.
 
+The link FIFO's RAM uses its output register as the second of its two read
+stages, because its clock to output without it (4.3 ns) leaves too little
+of a clk_tx cycle for the route. A link out of service drops the entries
+left in its FIFO one every second clk_tx cycle, 512 entries in 6.8 us, and
+enters service again only once they are gone. That is well inside the 20 us
+of status edges that a link needs before it is back in service.
+
 Each link keeps a log of the flows of the last 128 windows it started. At
 600 B/us a link starts at most 4 us x 600 / 21 = 114 windows in 4 us (the
 shortest window is 21 bytes), so 128 entries hold every flow sent in the last
