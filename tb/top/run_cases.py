@@ -85,7 +85,7 @@ SHORT = [
     Case("err_abort", "tb_err_abort"),
     Case("reset_rx", "tb_reset_rx"),
     Case("reset_core", "tb_reset_core"),
-    Case("reset_sram", "tb_reset_sram"),
+    Case("reset_sram", "tb_reset_sram", plusargs=["+credit_edge_check"]),
     Case("reset_tx", "tb_reset_tx"),
     Case("reset_all", "tb_reset_all"),
     Case("rx_loss", "tb_rx_loss"),
@@ -99,7 +99,7 @@ SHORT = [
     Case("double_loss", "tb_double_loss", plusargs=["+irq_checks"], need_disc=True),
 
     # Registers in mid-traffic
-    Case("reg_traffic", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150"]),
+    Case("reg_traffic", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150", "+latency_register"]),
     Case("reg_overflow", "tb_reg_overflow", plusargs=["+leave_events"], event_limit=512,
          sections=("--statistics", "--balances")),
 
@@ -124,9 +124,7 @@ SHORT = [
 # Cases that fail on the present design and are kept as listed misses
 OPEN = [
     Case("err_sop_open_storm", "tb_err_sop_open_storm", event_limit=512),
-    Case("reg_latency", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150", "+latency_register"]),
     Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
-    Case("reset_sram_credit", "tb_reset_sram", plusargs=["+credit_edge_check"]),
 ]
 
 # The full SRAM T clear after a clk_core reset, on the full-length build
