@@ -292,6 +292,28 @@ cycle. The levels should be cleared only where ``crd_clk`` falls, as
 lines as they stood before the edge, so this shows only with
 ``+credit_edge_check``.
 
+After the fixes
+---------------
+
+``make tb-open`` was run again at commit c7a509a, after the largest-latency
+producer, the credit port fix (levels dropped only where ``crd_clk`` falls)
+and a spare entry in the descriptor FIFO had been merged:
+
+::
+
+   FAIL reset_reg_first: sim exit 1, compare exit 0, 53 s
+   PASS reset_sram_credit: sim exit 0, compare exit 0, 74 s
+   FAIL err_sop_open_storm: sim exit 1, compare exit 1, 109 s
+   PASS reg_latency: sim exit 0, compare exit 0, 130 s
+
+The two that pass moved into the CI cases as checks of their own cases
+(``reg_traffic`` with ``+latency_register``, ``reset_sram`` with
+``+credit_edge_check``). ``err_sop_open_storm`` no longer loses a
+descriptor, but clk_core still falls behind the storm: three windows took
+10.0 to 15.1 us from closing cell to first header bit, 302 cell credits were
+missing at idle, and the event log did not fill as the model expects.
+``reset_reg_first`` is unchanged. Both stay listed.
+
 CI time
 -------
 
