@@ -6,6 +6,10 @@ TB_BOARD_FILES = $(TB_DIR)/transport_delay.sv $(TB_DIR)/sram_board.sv tb/unit/sr
 TB_TOP_FILES = $(TB_MODELS) $(TB_DIR)/qspi_host.sv $(TB_DIR)/sram_tap.sv $(TB_DIR)/tb_top.sv $(TB_BOARD_FILES)
 TB_LOOP_FILES = $(TB_MODELS) $(TB_DIR)/selftest/loop_pkg.sv $(TB_DIR)/selftest/ingress_deser.sv \
   $(TB_DIR)/selftest/toy_device.sv $(TB_DIR)/selftest/egress_ser.sv $(TB_DIR)/selftest/tb_loop.sv
+# The lane probe reaches into the design, so only the builds of the real top
+# level take it.
+TB_PROBE = +define+LANE_PROBE $(TB_DIR)/lane_probe.sv
+
 TB_RTL = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard rtl/sim/*.sv))
 TB_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
@@ -31,15 +35,15 @@ $(TB_BUILD)/loop/tb_loop: $(TB_LOOP_FILES)
 	$(TB_VERILATOR) --top-module tb_loop -Mdir $(TB_BUILD)/loop/obj -o ../tb_loop $(TB_LOOP_FILES) \
 	  > $(TB_BUILD)/loop/build.log 2>&1 || (tail -30 $(TB_BUILD)/loop/build.log; exit 1)
 
-$(TB_BUILD)/short/tb_top: $(TB_TOP_FILES) $(TB_RTL)
+$(TB_BUILD)/short/tb_top: $(TB_TOP_FILES) $(TB_RTL) $(TB_DIR)/lane_probe.sv
 	@mkdir -p $(TB_BUILD)/short
 	$(TB_VERILATOR) --top-module tb_top $(TB_SHORT_PARAMETERS) -Mdir $(TB_BUILD)/short/obj -o ../tb_top \
-	  $(TB_RTL) $(TB_TOP_FILES) > $(TB_BUILD)/short/build.log 2>&1 || (tail -30 $(TB_BUILD)/short/build.log; exit 1)
+	  $(TB_RTL) $(TB_PROBE) $(TB_TOP_FILES) > $(TB_BUILD)/short/build.log 2>&1 || (tail -30 $(TB_BUILD)/short/build.log; exit 1)
 
-$(TB_BUILD)/long/tb_top: $(TB_TOP_FILES) $(TB_RTL)
+$(TB_BUILD)/long/tb_top: $(TB_TOP_FILES) $(TB_RTL) $(TB_DIR)/lane_probe.sv
 	@mkdir -p $(TB_BUILD)/long
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/long/obj -o ../tb_top \
-	  $(TB_RTL) $(TB_TOP_FILES) > $(TB_BUILD)/long/build.log 2>&1 || (tail -30 $(TB_BUILD)/long/build.log; exit 1)
+	  $(TB_RTL) $(TB_PROBE) $(TB_TOP_FILES) > $(TB_BUILD)/long/build.log 2>&1 || (tail -30 $(TB_BUILD)/long/build.log; exit 1)
 
 TB_INGRESS_RTL = rtl/normalizer_pkg.sv rtl/cdc_fifo.sv rtl/cdc_sync.sv rtl/ingress_rx.sv rtl/ingress_phy.sv \
   rtl/ingress_align.sv rtl/ingress_parser.sv $(sort $(wildcard rtl/sim/*.sv))
@@ -135,45 +139,107 @@ tb-long-parts: $(TB_BUILD)/long/tb_top
 	done; exit $$failed
 
 # FULL LENGTH KINDS
-# Each run covers 50 ms of traffic at the offered rate (one cell per 64 ns) or
-# 100,000 windows, whichever is fewer windows. A 2,016-byte window is 36 cells,
-# so 22,000 windows take 50.7 ms. The mix of 112 and 2,016 bytes averages 9.14
-# cells, so 86,000 windows take 50.3 ms. A 512-byte window is 10 cells, so
-# 80,000 windows take 51.2 ms. A 44-byte packet is one cell, so 100,000 windows
-# is the smaller count (6.4 ms at the offered rate, more once credits throttle).
-TB_LONG_SHORT44_WINDOWS ?= 100000
-TB_LONG_2016_WINDOWS ?= 22000
-TB_LONG_BIMODAL_WINDOWS ?= 86000
-TB_LONG_RR32_WINDOWS ?= 80000
+# The kinds of the design review table run on the CI build, whose SRAM T
+# starts at zero, which is what the full clear leaves, so the 7.9 ms clear
+# is not simulated again for every part. Flows come from a set drawn over the
+# whole flow space, about a twelfth of the windows of a part, so that more
+# than 90 % of the windows find a tail. A kind can run as parts with seeds of
+# their own, side by side, each part reported on its own.
+# Kind: window count per part, seeds, flows per part, stream options
+TB_LONG_512_WINDOWS      ?= 20000
+TB_LONG_512_SEEDS        ?= 101 102 103 104 105
+TB_LONG_512_FLOWS        ?= 1536
+TB_LONG_2016_WINDOWS     ?= 5000
+TB_LONG_2016_SEEDS       ?= 201 202 203 204
+TB_LONG_2016_FLOWS       ?= 384
+TB_LONG_BIMODAL_WINDOWS  ?= 20000
+TB_LONG_BIMODAL_SEEDS    ?= 301
+TB_LONG_BIMODAL_FLOWS    ?= 1536
+TB_LONG_RR32_WINDOWS     ?= 20000
+TB_LONG_RR32_SEEDS       ?= 401
+TB_LONG_RR32_FLOWS       ?= 1536
+TB_LONG_ALIGNED_WINDOWS  ?= 5000
+TB_LONG_ALIGNED_SEEDS    ?= 501 502 503 504
+TB_LONG_ALIGNED_FLOWS    ?= 384
+TB_LONG_SHORT44_WINDOWS  ?= 20000
+TB_LONG_SHORT44_SEEDS    ?= 601
+TB_LONG_SHORT44_FLOWS    ?= 1536
+TB_LONG_MIXED_WINDOWS    ?= 20000
+TB_LONG_MIXED_SEEDS      ?= 701
+TB_LONG_MIXED_FLOWS      ?= 1536
 
-# The rate runs draw from 1,024 flows so that nearly every window carries a
-# 64-byte tail, as the egress budget assumes. The 44-byte run draws from all
-# flows so that every window fetches its context from SRAM. run_cases.py
-# checks the rate only where windows average at least 512 bytes, so the
-# 44-byte run checks latency and losses alone.
-TB_LONG_FLOWS ?= 1024
+TB_LONG_512_OPTIONS     = --payload 512
+TB_LONG_2016_OPTIONS    = --payload 2016
+TB_LONG_BIMODAL_OPTIONS = --kind bimodal --sizes 112,2016 --payload 512
+TB_LONG_RR32_OPTIONS    = --kind roundrobin --channels 32 --payload 512
+TB_LONG_ALIGNED_OPTIONS = --kind roundrobin --channels 64 --payload 2016
+TB_LONG_SHORT44_OPTIONS = --payload 44
+TB_LONG_MIXED_OPTIONS   = --kind mixed --sizes 44,2016 --payload 512
 
-# The bimodal mix is the credit-loop model's, with the mean held at 512 bytes.
-TB_LONG_BIMODAL_SIZES = 112,2016
+TB_LONG_KINDS = SHORT44 BIMODAL RR32 MIXED 2016 ALIGNED 512
+TB_LONG_JOBS ?= 6
+TB_KIND_DIR = $(TB_BUILD)/long
 
-# Stream and run of one kind: target, folder name, window count, stream options
-define TB_LONG_KIND
-$(TB_BUILD)/long/stream_$(2)_$(3).stim: $(TB_DIR)/make_cases.py mk/tb.mk
-	@mkdir -p $(TB_BUILD)/long
-	$(TB_PYTHON) $(TB_DIR)/make_cases.py --long $$@ --windows $(3) $(4)
+# The kinds build differs from the CI build only in the C++ optimisation of
+# the model, which makes the long runs about a quarter faster.
+TB_KIND_BINARY = $(TB_BUILD)/kinds/tb_top
 
-$(1): $(TB_BUILD)/long/tb_top $(TB_BUILD)/long/stream_$(2)_$(3).stim
-	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_BUILD)/long/tb_top \
-	  --long-stimulus $(TB_BUILD)/long/stream_$(2)_$(3).stim --build $(TB_BUILD)/long/run_$(2)_$(3)
+$(TB_KIND_BINARY): $(TB_TOP_FILES) $(TB_RTL) $(TB_DIR)/lane_probe.sv
+	@mkdir -p $(TB_BUILD)/kinds
+	$(TB_VERILATOR) -MAKEFLAGS OPT_FAST=-O2 --top-module tb_top $(TB_SHORT_PARAMETERS) -Mdir $(TB_BUILD)/kinds/obj \
+	  -o ../tb_top $(TB_RTL) $(TB_PROBE) $(TB_TOP_FILES) > $(TB_BUILD)/kinds/build.log 2>&1 \
+	  || (tail -30 $(TB_BUILD)/kinds/build.log; exit 1)
+
+# Part rules: stream, then run. A part records its runner's exit status and
+# never stops the others; the kind's summary fails on any part that failed
+# or left no status.
+define TB_LONG_PART
+$(TB_KIND_DIR)/stream_$(1)_$(2).stim: $(TB_DIR)/make_cases.py mk/tb.mk
+	@mkdir -p $(TB_KIND_DIR)
+	$(TB_PYTHON) $(TB_DIR)/make_cases.py --long $$@ --windows $(TB_LONG_$(1)_WINDOWS) --seed $(2) \
+	  --flows $(TB_LONG_$(1)_FLOWS) $(TB_LONG_$(1)_OPTIONS)
+
+tb-long-part-$(1)-$(2): $(TB_KIND_BINARY) $(TB_KIND_DIR)/stream_$(1)_$(2).stim
+	@rm -f $(TB_KIND_DIR)/part_$(1)_$(2).status
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_KIND_BINARY) \
+	  --long-stimulus $(TB_KIND_DIR)/stream_$(1)_$(2).stim --build $(TB_KIND_DIR)/run_$(1)_$(2) \
+	  > $(TB_KIND_DIR)/part_$(1)_$(2).out 2>&1; echo $$$$? > $(TB_KIND_DIR)/part_$(1)_$(2).status
 endef
 
-$(eval $(call TB_LONG_KIND,tb-long-short44,short44,$(TB_LONG_SHORT44_WINDOWS),--payload 44))
-$(eval $(call TB_LONG_KIND,tb-long-2016,win2016,$(TB_LONG_2016_WINDOWS),--payload 2016 --flows $(TB_LONG_FLOWS)))
-$(eval $(call TB_LONG_KIND,tb-long-bimodal,bimodal,$(TB_LONG_BIMODAL_WINDOWS),--kind bimodal \
-  --sizes $(TB_LONG_BIMODAL_SIZES) --payload 512 --flows $(TB_LONG_FLOWS)))
-$(eval $(call TB_LONG_KIND,tb-long-rr32,rr32,$(TB_LONG_RR32_WINDOWS),--kind roundrobin --channels 32 \
-  --payload 512 --flows $(TB_LONG_FLOWS)))
+$(foreach kind,$(TB_LONG_KINDS),$(foreach seed,$(TB_LONG_$(kind)_SEEDS),$(eval $(call TB_LONG_PART,$(kind),$(seed)))))
 
-.PHONY: tb-long-short44 tb-long-2016 tb-long-bimodal tb-long-rr32
+TB_LONG_PARTS_OF = $(foreach seed,$(TB_LONG_$(1)_SEEDS),$(1)_$(seed))
+
+tb-long-summary-%:
+	@failed=0; for part in $(PARTS); do \
+	  echo "part $$part:"; \
+	  grep -E '^(PASS|FAIL) |^      (tb: (full length|latency|first)|cell payload|middle|latency|tails|stage)' \
+	    $(TB_KIND_DIR)/part_$$part.out 2>/dev/null || echo "      no output"; \
+	  status=$$(cat $(TB_KIND_DIR)/part_$$part.status 2>/dev/null); \
+	  [ "$$status" = 0 ] || { echo "part $$part failed (status '$$status')"; failed=1; }; \
+	done; exit $$failed
+
+# One kind: make tb-long-kind-BIMODAL, for example. All kinds side by side,
+# TB_LONG_JOBS parts at a time: make tb-long-all.
+tb-long-kind-%: $(TB_KIND_BINARY)
+	$(MAKE) --no-print-directory -j$(TB_LONG_JOBS) $(foreach seed,$(TB_LONG_$*_SEEDS),tb-long-part-$*-$(seed))
+	$(MAKE) --no-print-directory tb-long-summary-$* PARTS="$(call TB_LONG_PARTS_OF,$*)"
+
+tb-long-short44: tb-long-kind-SHORT44
+tb-long-2016: tb-long-kind-2016
+tb-long-bimodal: tb-long-kind-BIMODAL
+tb-long-rr32: tb-long-kind-RR32
+tb-long-aligned: tb-long-kind-ALIGNED
+tb-long-mixed: tb-long-kind-MIXED
+tb-long-512: tb-long-kind-512
+
+tb-long-all: $(TB_KIND_BINARY)
+	$(MAKE) --no-print-directory -j$(TB_LONG_JOBS) \
+	  $(foreach kind,$(TB_LONG_KINDS),$(foreach seed,$(TB_LONG_$(kind)_SEEDS),tb-long-part-$(kind)-$(seed)))
+	$(MAKE) --no-print-directory tb-long-summary-all \
+	  PARTS="$(foreach kind,$(TB_LONG_KINDS),$(call TB_LONG_PARTS_OF,$(kind)))"
+
+.PHONY: tb-long-short44 tb-long-2016 tb-long-bimodal tb-long-rr32 tb-long-aligned tb-long-mixed tb-long-512 \
+  tb-long-all
 
 CI_TARGETS += tb-selftest tb-short

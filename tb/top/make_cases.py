@@ -255,22 +255,35 @@ SELFTEST = {"tb_loop": loopback, "tb_loop_hpar": loopback_hpar}
 # FULL LENGTH
 def window_sizes(rng, kind, windows, payload, sizes):
     """Payload of every window, or None when all are the same."""
-    if kind != "bimodal":
-        return None
-
-    # Enough large windows are drawn to bring the mean to at least the payload,
-    # because the full rate is due only from that mean upwards.
-    small, large = sizes
-    large_count = -(-windows * (payload - small) // (large - small))
-    order = [small] * (windows - large_count) + [large] * large_count
-    rng.shuffle(order)
-    return order
+    if kind == "bimodal":
+        # Enough large windows are drawn to bring the mean to at least the
+        # payload, because the full rate is due only from that mean upwards.
+        small, large = sizes
+        large_count = -(-windows * (payload - small) // (large - small))
+        order = [small] * (windows - large_count) + [large] * large_count
+        rng.shuffle(order)
+        return order
+    if kind == "mixed":
+        # Sizes spread evenly on a log scale between the two bounds, whose mean
+        # is close to 512 bytes; the smallest are raised to the largest size
+        # until the mean reaches the payload.
+        small, large = sizes
+        order = [min(large, max(small, round(small * (large / small) ** rng.random()))) for _ in range(windows)]
+        shortfall = payload * windows - sum(order)
+        for index in sorted(range(windows), key=lambda i: order[i]):
+            if shortfall <= 0:
+                break
+            shortfall -= large - order[index]
+            order[index] = large
+        return order
+    return None
 
 
 def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=None, flows=None):
     """Packets start on free channels and their cells interleave at random.
 
-    A round robin stream sends one cell of every open channel in channel order.
+    A round robin stream sends one cell of every open channel in channel order,
+    so with windows of one size on every channel all windows end together.
     """
     rng = random.Random(seed)
     host = Host()
@@ -281,6 +294,10 @@ def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=N
         mean = sum(order) / windows if windows else 0.0
         header(host, f"{windows} windows of {sizes[0]} and {sizes[1]} bytes ({order.count(sizes[1])} large, "
                      f"mean {mean:.1f}) in random flow order{flow_text} on {channels} channels")
+    elif kind == "mixed":
+        mean = sum(order) / windows if windows else 0.0
+        header(host, f"{windows} windows of {sizes[0]} to {sizes[1]} bytes (mean {mean:.1f}) in random flow "
+                     f"order{flow_text} on {channels} channels")
     elif kind == "roundrobin":
         header(host, f"{windows} windows of {payload} bytes in random flow order{flow_text} on {channels} "
                      "channels in round robin")
@@ -321,24 +338,25 @@ def main():
     parser.add_argument("--long", metavar="FILE", help="write the full-length stream to FILE instead")
     parser.add_argument("--windows", type=int, default=100000)
     parser.add_argument("--payload", type=int, default=512, help="window payload, the mean for bimodal")
-    parser.add_argument("--kind", choices=["fixed", "bimodal", "roundrobin"], default="fixed")
+    parser.add_argument("--kind", choices=["fixed", "bimodal", "mixed", "roundrobin"], default="fixed")
     parser.add_argument("--channels", type=int, default=16)
-    parser.add_argument("--sizes", metavar="SMALL,LARGE", help="the two window payloads of a bimodal stream")
+    parser.add_argument("--sizes", metavar="SMALL,LARGE",
+                        help="the two window payloads of a bimodal stream, the bounds of a mixed one")
     parser.add_argument("--flows", type=int, help="draw from this many random flows instead of all")
     parser.add_argument("--seed", type=int, default=41, help="random seed of the full-length stream")
     arguments = parser.parse_args()
 
     if arguments.long:
         sizes = None
-        if arguments.kind == "bimodal":
+        if arguments.kind in ("bimodal", "mixed"):
             try:
                 sizes = tuple(int(text) for text in (arguments.sizes or "").split(","))
             except ValueError:
                 sizes = ()
             if len(sizes) != 2 or not sizes[0] <= arguments.payload <= sizes[1] or sizes[0] == sizes[1]:
-                parser.error("a bimodal stream needs --sizes SMALL,LARGE with SMALL <= --payload <= LARGE")
+                parser.error(f"a {arguments.kind} stream needs --sizes SMALL,LARGE with SMALL <= --payload <= LARGE")
         elif arguments.sizes:
-            parser.error("--sizes is for a bimodal stream only")
+            parser.error("--sizes is for a bimodal or mixed stream only")
         if not all(1 <= size <= WINDOW_BYTES for size in sizes or (arguments.payload,)):
             parser.error(f"window payloads must be 1 to {WINDOW_BYTES} bytes")
         if not 1 <= arguments.channels <= CHANNELS:

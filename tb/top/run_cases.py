@@ -3,6 +3,7 @@
 import argparse
 import collections
 import concurrent.futures
+import math
 import os
 import re
 import subprocess
@@ -111,7 +112,7 @@ def read_raw(path):
             if fields[0] == "W":
                 link, start, finish, latency = (int(float(text)) for text in fields[1:5])
                 data = bytes.fromhex(fields[5])
-                windows.append(dict(link=link, start=start, finish=finish, data=data,
+                windows.append(dict(link=link, start=start, finish=finish, latency=latency, data=data,
                                     flow=int.from_bytes(data[4:8], "big"),
                                     wseq=int.from_bytes(data[8:12], "big")))
             elif fields[0] == "#":
@@ -270,6 +271,126 @@ def check_descriptors(sent_path, raw_path):
     return problems[:4]
 
 
+# FULL-LENGTH BREAKDOWN
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[max(0, math.ceil(len(ordered) * fraction) - 1)] if ordered else 0.0
+
+
+def read_probe(path):
+    """Lane events in lane order, keyed by lane and kind."""
+    events = collections.defaultdict(lambda: collections.defaultdict(list))
+    with open(path) as stream:
+        for line in stream:
+            lane, kind, flow, at, extra = line.split()
+            events[int(lane)][kind].append((int(flow), int(float(at)), int(extra)))
+    return events
+
+
+def breakdown(windows, probe_path):
+    """Splits every window's latency into the stages that the lane probe sees.
+
+    ingress: closing cell at the pins to the lane queue; prefetch: queue to the
+    context fetch; fetch: fetch to its answer; lane: context ready to the
+    merger's start; merge: start to the header in the output buffer; egress
+    wait: header to the grant; egress: grant to the first header bit at the
+    pins. A forwarded window has no fetch, so its wait for the window ahead
+    counts as lane.
+    """
+    events = read_probe(probe_path)
+    records = collections.defaultdict(collections.deque)      # flow: stage times in lane order
+    for lane, kinds in events.items():
+        entries, starts, headers, grants = (kinds[name] for name in ("entry", "start", "header", "grant"))
+        if not len(entries) >= len(starts) >= len(headers) >= len(grants):
+            return None, [f"probe: lane {lane} events out of step"]
+        fetches = {}                                           # flow: (issue, tag)
+        answers = collections.defaultdict(collections.deque)   # tag: answer times
+        for _, at, tag in kinds["answer"]:
+            answers[tag].append(at)
+        fetch_list = sorted(kinds["fetch"], key=lambda item: item[1])
+        fetch_index = 0
+        fetched = {}
+        for index, (flow, grant_at, _) in enumerate(grants):
+            entry_flow, entry_at, _ = entries[index]
+            start_flow, start_at, forwarded = starts[index]
+            if not entry_flow == start_flow == flow:
+                return None, [f"probe: lane {lane} window {index} seen as flows {entry_flow}, {start_flow}, {flow}"]
+            while fetch_index < len(fetch_list) and fetch_list[fetch_index][1] <= start_at:
+                fetch_flow, issue_at, tag = fetch_list[fetch_index]
+                answer_at = next((at for at in answers[tag] if at > issue_at), None)
+                fetched.setdefault(fetch_flow, collections.deque()).append((issue_at, answer_at))
+                fetch_index += 1
+            issue_at = answer_at = None
+            if not forwarded and fetched.get(flow):
+                issue_at, answer_at = fetched[flow].popleft()
+            records[flow].append(dict(entry=entry_at, issue=issue_at, answer=answer_at, start=start_at,
+                                      header=headers[index][1], grant=grant_at))
+    stages = collections.defaultdict(list)
+    rows = []
+    for window in windows:
+        if not records[window["flow"]]:
+            continue
+        record = records[window["flow"]].popleft()
+        if window["latency"] < 0:
+            continue
+        close = window["start"] - window["latency"]
+        ready = record["answer"] if record["answer"] is not None else record["entry"]
+        split = dict(ingress=record["entry"] - close,
+                     prefetch=(record["issue"] - record["entry"]) if record["issue"] is not None else 0,
+                     fetch=(record["answer"] - record["issue"]) if record["issue"] is not None else 0,
+                     lane=record["start"] - max(ready, record["entry"]),
+                     merge=record["header"] - record["start"],
+                     egress_wait=record["grant"] - record["header"],
+                     egress=window["start"] - record["grant"])
+        for name, value in split.items():
+            stages[name].append(value / 1000.0)
+        rows.append((window["latency"] / 1000.0, window["flow"], split))
+    lines = [f"stage {name}: mean {sum(values) / len(values):.0f} ns, p99.9 {percentile(values, 0.999):.0f} ns, "
+             f"max {max(values):.0f} ns" for name, values in stages.items() if values]
+    rows.sort(key=lambda row: -row[0])
+    worst = [f"window of flow {flow}, {latency:.0f} ns: " + ", ".join(f"{name} {value / 1000.0:.0f}"
+             for name, value in split.items()) for latency, flow, split in rows[:5]]
+    return rows, lines + worst
+
+
+def long_figures(raw_path, sim_log):
+    """Rate, busy share, latency spread and tail share of a full-length run."""
+    windows, rest, _ = read_raw(raw_path)
+    lines = []
+    latencies = [window["latency"] / 1000.0 for window in windows if window.get("latency", -1) >= 0]
+    tails = sum(1 for window in windows if window["data"][12] != 0)
+    cells = first_cell = None
+    with open(sim_log) as stream:
+        for line in stream:
+            match = re.match(r"tb: (\d+) cells sent", line)
+            if match:
+                cells = int(match.group(1))
+            match = re.match(r"tb: first cell at (\d+) ps", line)
+            if match:
+                first_cell = int(match.group(1))
+    if windows and cells and first_cell is not None:
+        span = max(window["finish"] for window in windows) - first_cell
+        lines.append(f"cell payload: offered 7.000 Gb/s, achieved {cells * 56 * 8 * 1000.0 / span:.3f} Gb/s "
+                     f"over {span / 1e6:.1f} us")
+
+    # The middle 80 % of windows by start leave out the filling and the
+    # draining of the pipeline at the two ends of the run.
+    if len(windows) >= 10:
+        first, last = len(windows) // 10, len(windows) - len(windows) // 10
+        middle = windows[first:last]
+        span = windows[last]["start"] - windows[first]["start"]
+        payload = sum(int.from_bytes(window["data"][2:4], "big") for window in middle)
+        cell_count = sum(-(-int.from_bytes(window["data"][2:4], "big") // 56) for window in middle)
+        lines.append(f"middle 80 %: payload {payload * 8 * 1000.0 / span:.3f} Gb/s, cell payload "
+                     f"{cell_count * 56 * 8 * 1000.0 / span:.3f} Gb/s over {span / 1e6:.1f} us")
+    if latencies:
+        lines.append(f"latency: max {max(latencies):.0f} ns, mean {sum(latencies) / len(latencies):.0f} ns, "
+                     f"p99.9 {percentile(latencies, 0.999):.0f} ns over {len(latencies)} windows")
+    if windows:
+        lines.append(f"tails: {tails} of {len(windows)} windows carry a tail ({100.0 * tails / len(windows):.1f} %)")
+    return windows, lines
+
+
 # ONE CASE
 def binary_of(case, arguments):
     return {"loop": arguments.loop_binary, "ingress": arguments.ingress_binary, "egress": arguments.egress_binary,
@@ -315,6 +436,8 @@ def run_case(case, arguments):
         command += [f"+windows={path('plan.exp')}", f"+cells_out={path('cells.txt')}"]
     if case.binary in ("top", "standin"):
         command.append(f"+windows={path('plan.exp')}")   # read only by the stand-in for the design
+    if case.rate_rule:
+        command.append(f"+probe={path('probe.txt')}")
     if case.binary == "egress":
         command = [binary, f"+windows={path('plan.exp')}", f"+raw={path('raw.txt')}", *case.plusargs]
     started = time.time()
@@ -359,7 +482,20 @@ def run_case(case, arguments):
             with open(path("compare.log")) as stream:
                 compare_text = stream.read()
 
-    good = simulation == 0 and compare_status == 0
+    probe_problems = []
+    if case.rate_rule and os.path.exists(path("raw.txt")):
+        windows, figures = long_figures(path("raw.txt"), path("sim.log"))
+        notes.extend(figures)
+        if os.path.exists(path("probe.txt")):
+            rows, lines = breakdown(windows, path("probe.txt"))
+            notes.extend(lines)
+            if rows is None:
+                probe_problems = lines
+        else:
+            probe_problems = ["probe: no lane events written"]
+    failures += probe_problems
+
+    good = simulation == 0 and compare_status == 0 and not probe_problems
     if case.binary == "loop" and os.path.exists(path("cells.txt")):
         failures += check_cells(path("sent.stim"), path("cells.txt"))
         good = good and not any(line.startswith("loopback: cell") for line in failures)

@@ -61,6 +61,11 @@ module tb_top #(
   engine_rx #(.LINK(0)) engine0 (.tx_clk(tx0_clk), .tx_frame(tx0_frame), .tx_data(tx0_data), .status(eng_status[0]));
   engine_rx #(.LINK(1)) engine1 (.tx_clk(tx1_clk), .tx_frame(tx1_frame), .tx_data(tx1_data), .status(eng_status[1]));
 
+  // LANE EVENTS, FULL-LENGTH BREAKDOWN
+`ifdef LANE_PROBE
+  lane_probe probe ();
+`endif
+
   // REGISTER PORT
   qspi_host qspi (.qspi_sck, .qspi_cs_n, .qspi_io);
 
@@ -422,6 +427,7 @@ module tb_top #(
     real busy = 100.0 * real'(host.busy_words) * 8.0 / sending;
     $display("tb: %0d cells sent, %0d windows received (%0d on link 0, %0d on link 1)",
              host.cells_sent, window_count, engine0.windows, engine1.windows);
+    $display("tb: first cell at %0.0f ps", host.first_cell_time * 1000.0);
     if (span > 0.0)
       $display("tb: payload rate %0.3f Gb/s over %0.1f us, ingress busy %0.1f %% while sending",
                8.0 * real'(payload_total) / span, span / 1000.0, busy);
