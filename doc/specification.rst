@@ -201,7 +201,12 @@ Tail byte ``i`` is in word ``16 f + i div 4``, byte ``i mod 4`` of the word.
 
 Fetches from the four lanes are served oldest window first, in the order of
 their closing cells, because a window in a busy lane must not be overtaken by
-later windows of other lanes (see Credit-loop model). The engine keeps a
+later windows of other lanes (see Credit-loop model). Write-backs are taken
+in the same order, by the lane entry stamp that each window carries into its
+write-back. When SRAM B is the limit (short windows), a lane is held by its
+own write-back, so with write-backs taken in turn over the lanes a lane that
+holds most of the queued windows gets only a quarter of them and its windows
+waited up to 13.6 us (run record "Rate and latency at full length"). The engine keeps a
 pending-write table of every write still in flight to either SRAM bank. It compares every fetch against the table and answers from
 the newest pending write of that flow, and it issues the writes of one flow in
 order. The 16 DP16KD hold the context cache, the pending-write data and the

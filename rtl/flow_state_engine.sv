@@ -97,7 +97,7 @@ module flow_state_engine
   logic [LANES-1:0]   wb_eligible, fetch_eligible;
   logic               fetch_room;
   logic               take_wb, take_fetch;
-  logic [LANE_W-1:0]  fetch_lane_pick, wb_priority;
+  logic [LANE_W-1:0]  fetch_lane_pick;
   logic [LANES-1:0]   fetch_pick;
 
   // Free table entry, registered. An entry is taken only by a write-back,
@@ -168,10 +168,12 @@ module flow_state_engine
           $fatal(1, "flow_state_engine: lane %0d dropped or changed a waiting request", l);
 `endif
 
-  // Write-backs rotate over the lanes. The lane is picked a cycle ahead
-  // and taken in the next cycle, so the table write and the lane select
-  // start from registers. A picked request stays at its lane head, since
-  // only its own take moves it.
+  // Write-backs go oldest window first, like fetches, because a lane whose
+  // write-back waits cannot end its item; taken in turn, a lane holding most
+  // of the short windows fell behind. The lane is picked a cycle ahead and
+  // taken in the next cycle, so the table write and the lane select start
+  // from registers. A picked request stays at its lane head, since only its
+  // own take moves it.
   logic [LANES-1:0]  wb_pick;
   logic [LANE_W-1:0] wb_lane;
   logic              wb_picked;
@@ -186,16 +188,17 @@ module flow_state_engine
       wb_picked <= 1'b0;
     end else begin
       wb_picked <= 1'b0;
-      if (write_state == WRITE_IDLE && !take_wb && free_any)
-        for (int i = LANES - 1; i >= 0; i--)
-          if (wb_eligible[LANE_W'(wb_priority + LANE_W'(i))])
-            wb_picked <= 1'b1;
+      if (write_state == WRITE_IDLE && !take_wb && free_any && wb_eligible != '0)
+        wb_picked <= 1'b1;
     end
-    for (int i = LANES - 1; i >= 0; i--) begin
-      logic [LANE_W-1:0] l;
-      l = wb_priority + LANE_W'(i);
-      if (wb_eligible[l]) begin
-        wb_lane <= l;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      logic oldest;
+      oldest = wb_eligible[l];
+      for (int j = 0; j < LANES; j++)
+        if (j != l && wb_eligible[j] && older_q[j][l])
+          oldest = 1'b0;
+      if (oldest) begin
+        wb_lane <= LANE_W'(l);
         wb_pick <= LANES'(1) << l;
       end
     end
@@ -231,13 +234,6 @@ module flow_state_engine
   always_comb begin
     for (int l = 0; l < LANES; l++)
       request_ready[l] = (take_wb && wb_pick[l]) || (take_fetch && fetch_pick[l]);
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      wb_priority <= '0;
-    else if (take_wb)
-      wb_priority <= wb_lane + 1'b1;
   end
 
   // Selected request fields, one-hot selects

@@ -195,6 +195,7 @@ module lane
   logic [2:0]           c_tail_slot, c_new_slot;
   logic                 c_keeps_tail;              // a mode write that changes nothing
 
+  logic [15:0]          c_stamp, w_stamp;              // lane entry cycle of the window
   logic                 w_valid, w_request, w_has_tail;
   logic [FLOW_W-1:0]    w_flow;
   context_t             w_context;
@@ -418,6 +419,7 @@ module lane
     end
     if (start) begin
       c_entry     <= q_item[POS_Q0].entry;
+      c_stamp     <= q_item[POS_Q0].stamp;
       c_context   <= start_context;
       c_tail_slot <= start_tail_slot;
       c_new_slot  <= {1'b1, new_slot_pick};
@@ -437,6 +439,7 @@ module lane
     end
     if (finish) begin
       w_flow      <= c_entry.flow;
+      w_stamp     <= c_stamp;
       w_context   <= c_result;
       w_request   <= !c_keeps_tail;
       w_has_tail  <= c_entry.kind == ENTRY_WINDOW || (c_keeps_tail && c_context.tail_valid);
@@ -473,6 +476,7 @@ module lane
     if (send && w_request) begin
       request_new.write     = 1'b1;
       request_new.flow      = w_flow;
+      request_new.stamp     = w_stamp;
       request_new.state     = to_words(w_context);
       request_new.has_tail  = w_has_tail && w_context.tail_valid;
       request_new.tail_slot = w_tail_slot[1:0];
