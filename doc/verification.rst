@@ -313,55 +313,82 @@ every error case.
 Full-length runs
 ----------------
 
-The full-length runs drive the pin-level testbench on a build that keeps the
-real SRAM T clear, so every run starts with 7.9 ms of simulated clear before
-the first cell. They run outside CI. ``tb/top/make_cases.py --long`` writes
-the stream, and each target keeps its stream and its run folder in
-``build/tb/long/`` under the kind and the window count.
+The full-length runs drive the pin-level testbench outside CI. ``make
+tb-long`` and ``make tb-long-parts`` run 512-byte windows of random flows on
+the build that keeps the real SRAM T clear, so every run starts with 7.9 ms
+of simulated clear. The kinds of the design review table run on a build
+whose SRAM T starts at zero, the state the clear leaves, with the clear
+shortened as in CI, so they skip that 7.9 ms. ``tb/top/make_cases.py --long``
+writes each stream, and each part keeps its stream and run folder in
+``build/tb/long/`` under its kind, window count and seed.
 
-Every window is compared with the reference model, and the testbench fails a
-window whose first header bit leaves more than 10 us after its closing cell.
-The rate check (achieved rate at least 98 % of the rate the cells offer) is
-applied only when the windows of the stream average at least 512 bytes of
-payload, because below that the credits may throttle the host.
+Every window is compared with the reference model, the testbench fails a
+window whose first header bit leaves more than 10 us after its closing cell,
+and every run must end with all credits back at the host. The rate check
+(achieved rate at least 98 % of the rate the cells offer) is applied only
+when the windows of the stream average at least 512 bytes of payload,
+because below that the credits may throttle the host.
+
+Each stream draws its flows from a set spread over the whole flow space, a
+twelfth as many flows as the part has windows, so that more than 90 % of
+the windows carry a tail as in steady state. A simulation-only probe
+(``tb/top/lane_probe.sv``) writes every lane's window events, and
+``run_cases.py`` reports for each part:
+
+* the cell-payload rate over the run and over the middle 80 % of windows,
+  against the 7.00 Gb/s that a busy ingress carries, and the ingress busy
+  share,
+* latency from closing cell to first header bit, its mean, 99.9th
+  percentile and maximum,
+* the share of windows with a tail,
+* each window's latency split into ingress (pins to lane queue), prefetch
+  wait, fetch, lane wait, merge (start to header in the output buffer),
+  egress wait (header to grant) and egress (grant to the pins), with the
+  five slowest windows.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Stream
-     - Windows
+     - Windows per part, parts
      - Rate checked
-   * - ``make tb-long``
-     - 512-byte windows, random flows, 16 channels interleaved at random
-     - 100,000
-     - yes
    * - ``make tb-long-short44``
-     - 44-byte packets, random flows, 16 channels
-     - 100,000
+     - 44-byte packets, 16 channels
+     - 20,000, 1
      - no
    * - ``make tb-long-2016``
-     - 2,016-byte windows of 1,024 random flows, 16 channels
-     - 22,000
+     - 2,016-byte windows, 16 channels
+     - 5,000, 4
      - yes
    * - ``make tb-long-bimodal``
-     - 112 and 2,016-byte windows in random order, mean at least 512 bytes,
-       1,024 random flows, 16 channels
-     - 86,000
+     - 112 and 2,016-byte windows in random order, mean at least 512
+       bytes, 16 channels
+     - 20,000, 1
      - yes
    * - ``make tb-long-rr32``
-     - 512-byte windows of 1,024 random flows, 32 channels in round robin
-     - 80,000
+     - 512-byte windows, 32 channels in round robin
+     - 20,000, 1
+     - yes
+   * - ``make tb-long-aligned``
+     - 2,016-byte windows on 64 channels in round robin, so that all
+       windows of a round end together
+     - 5,000, 4
+     - yes
+   * - ``make tb-long-mixed``
+     - 44 to 2,016 bytes, evenly spread on a log scale, mean at least 512
+       bytes, 16 channels
+     - 20,000, 1
+     - yes
+   * - ``make tb-long-512``
+     - 512-byte windows, 16 channels
+     - 20,000, 5
      - yes
 
-``make tb-long-parts`` runs the 100,000 windows of 512 bytes as four parts
-of 25,000 windows with seeds of their own, side by side, because one part
-takes about an hour and the whole run about five hours at roughly 4.6 us of
-simulated time per second. Each part has its own start-up and SRAM clear,
-and its rate and latency are reported on their own.
+``make tb-long-all`` starts every part of every kind, six at a time
+(``TB_LONG_JOBS``), and ends with a summary of each part. A part that failed
+or left no status fails the target. The window counts, seeds and flow sets
+are make variables (``TB_LONG_BIMODAL_WINDOWS`` and so on), so a shorter
+check can be run, for example
+``make tb-long-2016 TB_LONG_2016_WINDOWS=300 TB_LONG_2016_FLOWS=25``.
 
-The window counts give at least 50 ms of traffic at the offered rate, or
-100,000 windows where that is fewer. The rate runs draw from 1,024 flows, so
-nearly every window carries a 64-byte tail as in the egress budget. A smaller
-count can be set for a quick check, for example
-``make tb-long-2016 TB_LONG_2016_WINDOWS=300``.

@@ -194,16 +194,17 @@ $(TB_KIND_BINARY): $(TB_TOP_FILES) $(TB_RTL) $(TB_DIR)/lane_probe.sv
 # never stops the others; the kind's summary fails on any part that failed
 # or left no status.
 define TB_LONG_PART
-$(TB_KIND_DIR)/stream_$(1)_$(2).stim: $(TB_DIR)/make_cases.py mk/tb.mk
+$(TB_KIND_DIR)/stream_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2).stim: $(TB_DIR)/make_cases.py mk/tb.mk
 	@mkdir -p $(TB_KIND_DIR)
 	$(TB_PYTHON) $(TB_DIR)/make_cases.py --long $$@ --windows $(TB_LONG_$(1)_WINDOWS) --seed $(2) \
 	  --flows $(TB_LONG_$(1)_FLOWS) $(TB_LONG_$(1)_OPTIONS)
 
-tb-long-part-$(1)-$(2): $(TB_KIND_BINARY) $(TB_KIND_DIR)/stream_$(1)_$(2).stim
+tb-long-part-$(1)-$(2): $(TB_KIND_BINARY) $(TB_KIND_DIR)/stream_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2).stim
 	@rm -f $(TB_KIND_DIR)/part_$(1)_$(2).status
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_KIND_BINARY) \
-	  --long-stimulus $(TB_KIND_DIR)/stream_$(1)_$(2).stim --build $(TB_KIND_DIR)/run_$(1)_$(2) \
-	  > $(TB_KIND_DIR)/part_$(1)_$(2).out 2>&1; echo $$$$? > $(TB_KIND_DIR)/part_$(1)_$(2).status
+	  --long-stimulus $(TB_KIND_DIR)/stream_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2).stim \
+	  --build $(TB_KIND_DIR)/run_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2) > $(TB_KIND_DIR)/part_$(1)_$(2).out 2>&1; \
+	  echo $$$$? > $(TB_KIND_DIR)/part_$(1)_$(2).status
 endef
 
 $(foreach kind,$(TB_LONG_KINDS),$(foreach seed,$(TB_LONG_$(kind)_SEEDS),$(eval $(call TB_LONG_PART,$(kind),$(seed)))))

@@ -26,7 +26,12 @@ CORE_NS = 1000.0 / 90.0
 LANE_BYTES_PER_CYCLE = 14
 PULSE_NS = 1000.0 / 45.0
 SRAM_WORDS_PER_WINDOW = 32
-SRAM_WORD_NS = 1000.0 / (400.0 / 3.0 * 0.7)
+SRAM_WORDS_PER_JOB = 16                    # a fetch or a write-back alone
+WRITE_TABLE = 4                            # write-backs the engine holds until SRAM B takes them
+LANE_WRITES = 2                            # write-backs a lane holds (W and its request queue)
+SRAM_WORDS_PER_US = 400.0 / 3.0
+SRAM_EFFICIENCY = 0.7
+SRAM_WORD_NS = 1000.0 / (SRAM_WORDS_PER_US * SRAM_EFFICIENCY)
 LINK_NS_PER_BYTE = 1000.0 / 600.0
 LATENCY_LIMIT_NS = 10000.0
 
@@ -43,8 +48,8 @@ def charge(payload):
     return max(MIN_CHARGE, -(-(HEADER_BYTES + TAIL_BYTES + payload + CRC_BYTES) // UNIT_BYTES))
 
 
-def sram_service_ns():
-    return SRAM_WORDS_PER_WINDOW * SRAM_WORD_NS
+def sram_service_ns(efficiency=SRAM_EFFICIENCY):
+    return SRAM_WORDS_PER_WINDOW * 1000.0 / (SRAM_WORDS_PER_US * efficiency)
 
 
 def link_drain_bound_ns(units, pipeline_ns):
@@ -107,6 +112,11 @@ class Config:
         self.pipeline_ns = 1000.0
         self.reaction_ns = DEFAULT_REACTION_NS
         self.egress_ns = DEFAULT_EGRESS_NS
+        self.ingress_ns = None             # pins to lane, the rest of the budget when not given
+        self.sram_efficiency = SRAM_EFFICIENCY
+        self.grant_bytes = 0               # bytes a link may still hold when it takes a window
+        self.split_jobs = False            # fetch and write-back as SRAM jobs of their own
+        self.fetch_ns = 0.0                # fixed part of a fetch beyond its SRAM words
         self.run_ns = 20000000.0
         self.warmup_ns = 1000000.0
         self.links = 2
@@ -120,10 +130,15 @@ class Config:
             if not hasattr(self, key):
                 raise ValueError("unknown setting %s" % key)
             setattr(self, key, value)
-        self.ingress_ns = self.pipeline_ns - sram_service_ns() - self.egress_ns
+        if not 0.0 < self.sram_efficiency <= 1.0:
+            raise ValueError("SRAM efficiency must be above 0 and at most 1")
+        if self.grant_bytes < 0:
+            raise ValueError("grant bytes must not be negative")
+        if self.ingress_ns is None:
+            self.ingress_ns = self.pipeline_ns - sram_service_ns(self.sram_efficiency) - self.egress_ns
         if self.ingress_ns < 0:
             raise ValueError("pipeline budget %.0f ns is below the context fetch and egress share (%.0f ns)"
-                             % (self.pipeline_ns, sram_service_ns() + self.egress_ns))
+                             % (self.pipeline_ns, sram_service_ns(self.sram_efficiency) + self.egress_ns))
         if self.warmup_ns >= self.run_ns:
             raise ValueError("warm-up must end before the run does")
         if self.closer_order not in ("fit", "oldest"):
@@ -196,6 +211,8 @@ class Lane:
         self.unfetched = collections.deque()
         self.contexts = 0
         self.busy = False
+        self.writes = collections.deque()  # write-backs not yet taken by the engine
+        self.held = None                   # window whose end waits for room for its write-back
 
 
 class Link:
@@ -206,7 +223,7 @@ class Link:
 
 # MODEL
 class Model:
-    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE = range(4)
+    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE, WRITE_DONE, JOB_DONE = range(6)
 
     def __init__(self, scenario, config):
         self.scenario = scenario
@@ -237,6 +254,8 @@ class Model:
         self.links = [Link() for _ in range(config.links)]
         self.sram_queue = []
         self.sram_busy = False
+        self.write_queue = []
+        self.table = 0
         self.pool_used = 0
         self.pool_releases = []
         self.pool_peak = 0
@@ -415,17 +434,58 @@ class Model:
                 self.issue_fetches(lane, time_ns)
             elif kind == self.FETCH_DONE:
                 item.fetched = True
+            elif kind == self.JOB_DONE:
                 self.sram_busy = False
                 self.start_sram(time_ns)
+            elif kind == self.WRITE_DONE:
+                self.sram_busy = False
+                self.table -= 1
+                self.take_writes(time_ns)
+                self.start_sram(time_ns)
             elif kind == self.LANE_FREE:
-                item.busy = False
-                item.contexts -= 1
-                self.issue_fetches(item, time_ns)
+                lane, window = item
+                if not self.config.split_jobs:
+                    lane.busy = False
+                    lane.contexts -= 1
+                    self.issue_fetches(lane, time_ns)
+                elif len(lane.writes) < LANE_WRITES:
+                    self.end_window(lane, window, time_ns)
+                else:
+                    lane.held = window
             elif kind == self.LINK_FREE:
                 item.free = True
             self.dispatch(time_ns)
 
+    # WRITE-BACKS
+    # In the RTL a window ends only when its write-back has room in the
+    # lane, a fetch queues behind the lane's write-backs, and SRAM B takes
+    # write-backs before fetches, both oldest window first.
+    def end_window(self, lane, window, now_ns):
+        lane.busy = False
+        lane.contexts -= 1
+        lane.writes.append(window)
+        self.take_writes(now_ns)
+        self.issue_fetches(lane, now_ns)
+
+    def take_writes(self, now_ns):
+        while self.table < WRITE_TABLE:
+            heads = [lane for lane in self.lanes if lane.writes]
+            if not heads:
+                break
+            lane = min(heads, key=lambda item: item.writes[0].sequence)
+            window = lane.writes.popleft()
+            self.table += 1
+            heapq.heappush(self.write_queue, (window.sequence, window))
+            if lane.held is not None:
+                held, lane.held = lane.held, None
+                self.end_window(lane, held, now_ns)
+            self.issue_fetches(lane, now_ns)
+        self.start_sram(now_ns)
+
     def issue_fetches(self, lane, now_ns):
+        if self.config.split_jobs and lane.writes:
+            self.start_sram(now_ns)
+            return
         while lane.unfetched and lane.contexts < CONTEXTS_PER_LANE:
             lane.contexts += 1
             window = lane.unfetched.popleft()
@@ -433,16 +493,33 @@ class Model:
         self.start_sram(now_ns)
 
     def start_sram(self, now_ns):
-        # Read and write-back words of a window are booked as one job, so the fetch ends
-        # after all 32 words. That overstates the fetch by 16 words.
-        if self.sram_busy or not self.sram_queue:
+        # Without split jobs the read and write-back words of a window are booked as
+        # one job, so the fetch ends after all 32 words, 16 words late.
+        if self.sram_busy:
+            return
+        if self.config.split_jobs:
+            job_ns = sram_service_ns(self.config.sram_efficiency) * SRAM_WORDS_PER_JOB / SRAM_WORDS_PER_WINDOW
+            if self.write_queue:
+                self.sram_busy = True
+                _, window = heapq.heappop(self.write_queue)
+                self.schedule(now_ns + job_ns, self.WRITE_DONE, window)
+            elif self.sram_queue:
+                self.sram_busy = True
+                _, window = heapq.heappop(self.sram_queue)
+                self.schedule(now_ns + job_ns, self.JOB_DONE, None)
+                self.schedule(now_ns + job_ns + self.config.fetch_ns, self.FETCH_DONE, window)
+            return
+        if not self.sram_queue:
             return
         self.sram_busy = True
         _, window = heapq.heappop(self.sram_queue)
-        self.schedule(now_ns + sram_service_ns(), self.FETCH_DONE, window)
+        job_ns = sram_service_ns(self.config.sram_efficiency)
+        self.schedule(now_ns + job_ns, self.JOB_DONE, None)
+        self.schedule(now_ns + job_ns + self.config.fetch_ns, self.FETCH_DONE, window)
 
     def dispatch(self, now_ns):
-        for link in self.links:
+        # The emptier free link takes the window first.
+        for link in sorted(self.links, key=lambda item: item.end_ns):
             if not link.free:
                 continue
             best = None
@@ -460,13 +537,16 @@ class Model:
         size = window.link_bytes()
         lane_cycles = -(-(size - CRC_BYTES) // LANE_BYTES_PER_CYCLE)
         lane.busy = True
-        self.schedule(now_ns + lane_cycles * CORE_NS, self.LANE_FREE, lane)
+        self.schedule(now_ns + lane_cycles * CORE_NS, self.LANE_FREE, (lane, window))
 
         first = max(now_ns + self.config.egress_ns, link.end_ns)
         window.first_byte_ns = first
         link.end_ns = first + size * LINK_NS_PER_BYTE
         link.free = False
-        self.schedule(max(now_ns, link.end_ns - self.config.egress_ns), self.LINK_FREE, link)
+        # A link takes its next window once it holds at most grant_bytes, so
+        # with grant_bytes above 0 a window can wait behind another on its link.
+        queued_ns = self.config.grant_bytes * LINK_NS_PER_BYTE
+        self.schedule(max(now_ns, link.end_ns - self.config.egress_ns - queued_ns), self.LINK_FREE, link)
 
         # window units, one per 64 bytes on the link and the rest at the end
         whole = size // UNIT_BYTES
@@ -610,7 +690,11 @@ def preamble(config):
         "window credit E %d units, pipeline budget %.2f us, host reaction %.2f us (assumed)"
         % (config.units, config.pipeline_ns / 1000, config.reaction_ns / 1000),
         "pipeline: pins to lane %.3f us, SRAM B service %.3f us, link start to first byte %.3f us (assumed)"
-        % (config.ingress_ns / 1000, sram_service_ns() / 1000, config.egress_ns / 1000),
+        % (config.ingress_ns / 1000, sram_service_ns(config.sram_efficiency) / 1000, config.egress_ns / 1000),
+        "SRAM B at %.0f %% of its word rate, %s, a link takes a window while it holds at most %d bytes"
+        % (config.sram_efficiency * 100,
+           "fetch and write-back as jobs of their own" if config.split_jobs else "one job per window",
+           config.grant_bytes),
         "host: %d channels, waiting closing cells in %s order, tails %s"
         % (config.channels, config.closer_order,
            "warm (64 B for every flow)" if config.warm_tails else "cold (no flow has a tail)"),
@@ -638,6 +722,15 @@ def main(argv=None):
                         help="host reaction time in us")
     parser.add_argument("--egress", type=float, default=DEFAULT_EGRESS_NS / 1000,
                         help="part of the pipeline budget after a link takes a window, in us")
+    parser.add_argument("--ingress", type=float, help="pins to lane in us, else the rest of the pipeline budget")
+    parser.add_argument("--sram-efficiency", type=float, default=SRAM_EFFICIENCY,
+                        help="share of SRAM B's word rate that fetches get")
+    parser.add_argument("--grant-bytes", type=int, default=0,
+                        help="bytes a link may still hold when it takes the next window")
+    parser.add_argument("--fetch", type=float, default=0.0,
+                        help="fixed part of a fetch in us, beyond its SRAM words (request and answer paths)")
+    parser.add_argument("--split-jobs", action="store_true",
+                        help="fetch and write-back as SRAM B jobs of their own, as the RTL issues them")
     parser.add_argument("--run", type=float, default=20.0, help="run length in ms, warm-up included")
     parser.add_argument("--warmup", type=float, default=1.0, help="warm-up in ms")
     parser.add_argument("--channels", type=int, default=CHANNELS)
@@ -653,7 +746,9 @@ def main(argv=None):
     settings = dict(units=args.units, pipeline_ns=args.pipeline * 1000, reaction_ns=args.reaction * 1000,
                     egress_ns=args.egress * 1000, run_ns=args.run * 1e6, warmup_ns=args.warmup * 1e6,
                     channels=args.channels, closer_order=args.closer_order, seed=args.seed,
-                    warm_tails=not args.cold)
+                    warm_tails=not args.cold, sram_efficiency=args.sram_efficiency, grant_bytes=args.grant_bytes,
+                    ingress_ns=None if args.ingress is None else args.ingress * 1000,
+                    split_jobs=args.split_jobs, fetch_ns=args.fetch * 1000)
     try:
         config = Config(**settings)
         results = [simulate(number, links=links, **settings) for number in numbers for links in link_counts]

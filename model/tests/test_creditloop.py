@@ -118,3 +118,29 @@ def test_command_line_writes_results(tmp_path):
     assert status == 0
     assert "host reaction 0.50 us (assumed)" in text
     assert any(line.startswith("5 ") and line.endswith("met") for line in text.splitlines())
+
+
+# FIGURES OF THE RTL
+RTL = dict(ingress_ns=180.0, fetch_ns=480.0, egress_ns=320.0, sram_efficiency=1.0, grant_bytes=2048,
+           reaction_ns=0.0, split_jobs=True, channels=16)
+
+
+@pytest.mark.parametrize("number", [1, 3, 5])
+def test_rtl_figures_return_every_credit(number):
+    model = short_model(number, **RTL)
+    model.run()
+    assert model.host_units == model.config.units
+    assert model.host_cells == creditloop.POOL_SLOTS
+    assert model.table == 0 and not model.write_queue
+
+
+def test_split_jobs_hold_a_lane_behind_its_write_backs():
+    model = short_model(5, **RTL)
+    model.run()
+    assert all(not lane.writes and lane.held is None for lane in model.lanes)
+
+
+@pytest.mark.parametrize("setting", [dict(sram_efficiency=0.0), dict(sram_efficiency=1.2), dict(grant_bytes=-1)])
+def test_bad_rtl_settings_are_refused(setting):
+    with pytest.raises(ValueError):
+        creditloop.Config(**setting)
