@@ -474,7 +474,9 @@ Write-back
 
 There is no separate acceptance message. W's write-back enters the request
 queue whenever it has room, and the engine takes it when its pending-write
-table has room and holds no write of that flow. While the queue is full the
+table has room and holds no write of that flow. Among the lanes it takes
+the write-back of the oldest window first, by the entry stamp that W carries
+from the item's place in the queue. While the queue is full the
 end of the item in C is held. A mode write that changes nothing leaves W
 without a request, because its result is the context it started from,
 which the engine already holds or has queued.
@@ -856,6 +858,53 @@ average of at least 512 bytes is 15.625 M cells/s / (512 / 56) = 1.71 M
 windows/s, the figure used for the SRAM budget. Nine-cell windows of 504
 bytes (1.74 M windows/s, 42 % of SRAM B) fall just outside the requirement
 and still meet both targets.
+
+The model with the RTL's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin-level runs measure a pipeline that differs from the budget above in
+its parts, so ``make creditloop-rtl`` runs the same model with the RTL's own
+figures. A closed window reaches its lane 0.18 us after its closing cell, a
+fetch takes 0.48 us beyond its 16 SRAM B words, and the first header bit
+leaves 0.32 us after the merger starts. SRAM B runs at its full word rate,
+as the testbench's devices give it, and serves fetches and write-backs as
+separate jobs, write-backs first, both oldest window first. A lane holds at
+most two write-backs (W and its request queue), ends no item while both are
+taken, and issues no fetch while one waits. A link takes its next window
+while it still holds up to 2,048 bytes, as the scheduler grants. The host
+spends a returned credit at once and interleaves 16 channels (64 for aligned
+ends), as the testbench's host does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Cell payload Gb/s
+     - Worst latency us
+     - p99.9 us
+   * - 512-byte windows
+     - 7.00
+     - 3.74
+     - 3.25
+   * - 2,016-byte windows
+     - 7.00
+     - 2.70
+     - 2.70
+   * - 112 and 2,016 bytes, mean 512
+     - 7.00
+     - 5.36
+     - 4.71
+   * - 64 channels, aligned window ends
+     - 6.99
+     - 2.70
+     - 2.70
+   * - 44-byte packets
+     - 1.87
+     - 6.51
+     - 5.48
+
+The run record "Rate and latency at full length" sets these against the
+pin-level runs.
 
 Aligned window ends
 ~~~~~~~~~~~~~~~~~~~
