@@ -11,17 +11,20 @@ module host_model (
 );
   import tb_pkg::*;
 
-  localparam int LOOKAHEAD = 256;
-
   typedef struct {
-    cell_t       item;
-    bit          closes;
-    int unsigned window_bytes;
-    int unsigned charge;
+    cell_t           item;
+    bit              closes;
+    int unsigned     window_bytes;
+    int unsigned     charge;
+    longint unsigned order;          // place in the stimulus
   } planned_t;
 
   // PLAN, IN STIMULUS ORDER
-  planned_t    pending [$];
+  // Each channel keeps its own queue, so the first sendable cell is found
+  // however far behind the heads of blocked channels it lies.
+  planned_t        queued [64][$];
+  int              planned = 0;
+  longint unsigned next_order = 0;
   int unsigned plan_cells [64];
   int unsigned plan_bytes [64];
   int unsigned plan_seq [64];
@@ -128,11 +131,13 @@ module host_model (
     if (item.seq == int'(plan_seq[item.channel])) entry.item.seq = -1;
     plan_seq[item.channel] = (item.seq + 1) & 8'hFF;
     if (item.units == int'(plan_units)) entry.item.units = -1;
-    pending.push_back(entry);
+    entry.order = next_order++;
+    queued[item.channel].push_back(entry);
+    planned++;
   endfunction
 
   function automatic bit busy();
-    return pending.size() != 0 || word_index != 8 || idle_requested != 0;
+    return planned != 0 || word_index != 8 || idle_requested != 0;
   endfunction
 
   function automatic int cell_credits();
@@ -166,23 +171,27 @@ module host_model (
 
   // CELL CHOICE
   // The first sendable cell in stimulus order goes, so a closing cell that
-  // waits for units never holds back cells of other channels.
+  // waits for units never holds back cells of other channels. Returns its
+  // channel, or -1.
   // A NOCREDIT cell waits until the host holds no cell credit at all.
   function automatic int choose();
-    bit [63:0] seen_channels = '0;
-    for (int i = 0; i < pending.size() && i < LOOKAHEAD; i++) begin
-      int unsigned channel = pending[i].item.channel;
-      if (!seen_channels[channel]) begin
-        seen_channels[channel] = 1'b1;
-        if (pending[i].item.fault == "NOCREDIT") begin
-          if (cell_credits() == 0)
-            return i;
-        end else if (cell_credits() > 0
-                     && (!pending[i].closes || unit_credits() >= int'(pending[i].charge)))
-          return i;
+    int              pick = -1;
+    longint unsigned first = 0;
+    for (int c = 0; c < 64; c++) begin
+      if (queued[c].size() != 0) begin
+        bit sendable;
+        if (queued[c][0].item.fault == "NOCREDIT")
+          sendable = cell_credits() == 0;
+        else
+          sendable = cell_credits() > 0
+                     && (!queued[c][0].closes || unit_credits() >= int'(queued[c][0].charge));
+        if (sendable && (pick < 0 || queued[c][0].order < first)) begin
+          pick  = c;
+          first = queued[c][0].order;
+        end
       end
     end
-    return -1;
+    return pick;
   endfunction
 
   function automatic string payload_hex(cell_t item);
@@ -192,12 +201,12 @@ module host_model (
     return text;
   endfunction
 
-  function automatic void start_cell(int index);
-    planned_t    entry = pending[index];
+  function automatic void start_cell(int channel);
+    planned_t    entry = queued[channel].pop_front();
     cell_t       item = entry.item;
     int unsigned seq;
     int unsigned units;
-    pending.delete(index);
+    planned--;
 
     if (item.fault != "NOCREDIT")
       spent_cells++;
@@ -275,7 +284,7 @@ module host_model (
           idle_requested--;
         else if (stall_words > 0)
           stall_words--;
-        else if (pending.size() != 0) begin
+        else if (planned != 0) begin
           automatic int index = choose();
           if (index < 0)
             credit_waits++;

@@ -10,6 +10,12 @@ package tb_pkg;
   localparam int HEADER_BYTES = 16;
   localparam int MAX_WINDOW   = 2100;
 
+  // The host model plans this many cells ahead of sending. A host holds the
+  // packets of all its channels, and with 64 aligned window ends the cells
+  // of the channels that may send lie thousands of cells behind the closing
+  // cells that wait for units.
+  localparam int READ_AHEAD   = 65536;
+
   // CELL AS THE HOST PLANS IT
   typedef struct {
     int unsigned     flow;

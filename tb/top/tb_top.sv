@@ -336,7 +336,7 @@ module tb_top #(
           if (!parse_cell(line, item)) $fatal(1, "%s line %0d: not a CELL record", stimulus_path, line_number);
           host.push_cell(item);
           cells_read++;
-          wait (host.pending.size() < 1024);
+          wait (host.planned < READ_AHEAD);
         end
         "IDLE": begin
           int words;

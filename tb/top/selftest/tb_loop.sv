@@ -84,7 +84,7 @@ module tb_loop;
       if (keyword == "CELL") begin
         if (!parse_cell(line, item)) $fatal(1, "bad line: %s", line);
         host.push_cell(item);
-        wait (host.pending.size() < 1024);
+        wait (host.planned < READ_AHEAD);
       end else if (keyword == "IDLE") begin
         int words;
         void'($sscanf(line, "IDLE %d", words));

@@ -19,7 +19,10 @@ the stream as it ran and the model's compare on the observed file.
 | `tb_pkg.sv` | cell layout, charge, CRC, and the scoreboard that matches each window to its closing cell for the latency |
 
 The host sends the first sendable cell in stimulus order, so a closing cell
-that waits for window units never holds back other channels. A stimulus
+that waits for window units never holds back other channels. It keeps a
+queue per channel and plans up to 65,536 cells ahead, because with 64
+aligned window ends the cells that may go lie far behind the waiting
+closing cells. A stimulus
 value of `SEQ` or `UNITS` that differs from the host's own count in stimulus
 order is an override and goes out as written.
 
@@ -57,6 +60,7 @@ last window.
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
+| `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv` |
 
 `tb/top/make_cases.py` writes the directed stimuli `tests/cases/tb_*.stim`.
 The two random ones come from the reference model's generator.
