@@ -85,9 +85,12 @@ package tb_pkg;
     real latency = -1.0;
     bit  found = 0;
 
-    while (closes.exists(record.flow) && closes[record.flow].size() != 0 && !found) begin
-      close_stamp_t stamp = closes[record.flow].pop_front();
+    // Windows of a flow start in order but can end out of order on the two
+    // links, so the stamp is searched for, and those ahead of it stay.
+    for (int i = 0; closes.exists(record.flow) && i < closes[record.flow].size() && !found; i++) begin
+      close_stamp_t stamp = closes[record.flow][i];
       if (stamp.channel == record.channel && stamp.payload == record.payload) begin
+        closes[record.flow].delete(i);
         found = 1;
         latency = record.start - stamp.at;
         if (stamp.epoch != disturbance_epoch || disturbed)
