@@ -131,3 +131,149 @@ change, but after synthesis of the whole lane this path has seven LUT
 levels against six before, and both runs still pass 120 MHz.
 The engine's critical path (SRAM B read-error count, four levels) is the
 same before and after.
+
+Full-length runs
+----------------
+
+The parts below ran on the kinds build (CI parameters, C++ at ``-O2``)
+with RTL of commit 587f06c. The first parts ran with the testbench of that
+commit, whose host looked only 256 cells ahead in stimulus order. The later
+parts (marked h) ran with the host of commit 9cf2156, which keeps a queue
+per channel (see Aligned window ends below). Every part draws its flows
+from a set a twelfth its window count, spread over the flow space, and
+every part passed: every window byte-exact against the model, no window
+later than 10 us, the rate check where it applies, and 2,340 cell credits
+and 80 units back at the host at the end (``BALANCE end 2340 80``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Windows, flows
+     - Cell payload Gb/s, run / middle 80 %
+     - Ingress busy
+     - Latency max / p99.9 / mean us
+     - Tails
+   * - 44 bytes, seed 601
+     - 20,000, 1,536
+     - 1.833 / 1.834 (throttled)
+     - 26.2 %
+     - 7.91 / 7.18 / 4.51
+     - 92.3 %
+   * - 2,016 bytes, seed 201
+     - 3,000, 250
+     - 6.982 / 6.998
+     - 99.8 %
+     - 2.61 / 2.58 / 1.36
+     - 91.7 %
+   * - 112 and 2,016 bytes, mean 512.2, seed 301
+     - 12,000, 1,000
+     - 6.982 / 6.999
+     - 99.8 %
+     - 6.62 / 5.74 / 2.16
+     - 91.7 %
+   * - 512 bytes, 32 channels in round robin, seed 401
+     - 12,000, 1,000
+     - 6.985 / 7.000
+     - 99.8 %
+     - 8.06 / 7.16 / 3.05
+     - 91.7 %
+   * - 44 to 2,016 bytes, mean 518.5, seed 701
+     - 12,000, 1,000
+     - 6.991 / 6.998
+     - 99.9 %
+     - 7.80 / 6.58 / 2.10
+     - 91.7 %
+   * - 512 bytes, seed 101
+     - 8,000, 667
+     - 6.991 / 7.002
+     - 100.0 %
+     - 5.21 / 4.37 / 1.59
+     - 91.7 %
+
+In the rate runs the largest stages are at egress. A window's header waits
+in its lane's output buffer for a link with room (egress wait, up to 3.7 us
+in the round robin part), and a granted window waits in the link FIFO
+behind up to 2,048 bytes of earlier windows (egress, up to 3.4 us). From
+the compare log of the round robin part:
+
+::
+
+   stage egress_wait: mean 113 ns, p99.9 2800 ns, max 3678 ns
+   stage egress: mean 1831 ns, p99.9 3419 ns, max 3431 ns
+   window of flow 34911, 8057 ns: ingress 177, prefetch 34, fetch 600, lane 22, merge 133, egress_wait 3678, egress 3414
+
+Aligned window ends
+-------------------
+
+The first aligned part (2,016-byte windows on 64 channels in round robin,
+3,000 windows, seed 501) was stopped after 1,535 windows, because the
+host model of commit 587f06c broke the host rule. Its look-ahead of 256
+cells filled with the cells of channels whose closing cells waited for
+units, and it idled although other channels could send. Over those
+windows it carried 5.47 Gb/s of cell payload over the middle 80 %, at most
+2.69 us. With the host of commit 9cf2156 (a queue per channel, 65,536 cells
+planned ahead) a 640-window aligned stream (run H1, seed 21, 64 flows)
+carried 7.00 Gb/s over its middle 80 %, at most 2.80 us. Over the whole
+run it carried 6.51 Gb/s and failed the 98 % check, because a run this
+short is mostly the filling and the draining of the aligned rounds.
+
+The aligned part was then run again with that host (part 501h, 2,500
+windows, 208 flows). It passed: 6.870 Gb/s of cell payload over the run
+(98.1 % of 7.00, just above the check) and 6.960 over its middle 80 %,
+ingress busy 98.2 %, at most 2.68 us (p99.9 2.66 us, mean 1.45 us), every
+window byte-exact and every credit back. The host held closing cells for
+13,025 words (104 us) in all, as the specification's section on aligned
+window ends expects, and the limit held at the pins.
+
+Credit-loop model against the RTL
+---------------------------------
+
+The model of run record "Credit-loop model run, E = 80 units" budgets the
+pipeline rather than measuring it, and it was wrong about the RTL in four
+places: the pins-to-lane time (0.557 us budgeted, 0.18 us measured), a fixed
+fetch latency beyond the SRAM words (none against 0.48 us), SRAM B booked
+as one 32-word job per window at 70 % (the RTL issues a 16-word fetch and a
+16-word write-back, write-backs first, and the testbench's devices run at
+the full word rate), and a free link taking a window only when idle (the
+scheduler grants while the link still holds up to 2,048 bytes). The
+testbench's host also spends a returned credit at once, where the model
+assumes 0.5 us. ``make creditloop-rtl`` (commit c28e6cc) runs the model
+with these figures, 20 ms per scenario.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Pin level, cell payload Gb/s (middle 80 %)
+     - Model, cell payload Gb/s
+     - Pin level, worst latency us
+     - Model, worst latency us
+   * - 512-byte windows
+     - 7.00
+     - 7.00
+     - 5.21
+     - 3.74
+   * - 2,016-byte windows
+     - 7.00
+     - 7.00
+     - 2.61
+     - 2.70
+   * - 112 and 2,016 bytes, mean 512
+     - 7.00
+     - 7.00
+     - 6.62
+     - 5.36
+   * - 44-byte packets
+     - 1.83
+     - 1.87
+     - 7.91
+     - 6.51
+
+The rates agree within 2 %. The model's worst latency is 1.2 to 1.5 us
+lower for 512-byte, mixed and 44-byte windows. For the first two the
+difference sits in the egress wait. The scheduler gives a link no new
+window until the copy of its last one from the lane buffer has ended (up to
+1.5 us for a 2,016-byte window), and the model does not have that copy.
+For 44-byte packets the difference lies in the order of fetches and
+write-backs inside the engine, which the model reduces to two queues.
