@@ -190,18 +190,57 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 100.0 %
      - 5.21 / 4.37 / 1.59
      - 91.7 %
+   * - 112 and 2,016 bytes, mean 512.1, seed 302 h
+     - 8,000, 667
+     - 6.978 / 7.003
+     - 99.8 %
+     - 5.85 / 5.51 / 2.21
+     - 91.7 %
+   * - 512 bytes, 32 channels in round robin, seed 402 h
+     - 8,000, 667
+     - 6.977 / 7.000
+     - 99.8 %
+     - 9.08 / 7.02 / 3.04
+     - 91.7 %
+   * - 44 to 2,016 bytes, mean 521.4, seed 702 h
+     - 8,000, 667
+     - 6.987 / 6.996
+     - 99.9 %
+     - 7.55 / 6.35 / 2.16
+     - 91.7 %
+   * - 512 bytes, seed 102 h
+     - 8,000, 667
+     - 6.991 / 6.999
+     - 100.0 %
+     - 4.98 / 4.52 / 1.59
+     - 91.7 %
+   * - 2,016 bytes on 64 channels in round robin (aligned ends), seed 501 h
+     - 2,500, 208
+     - 6.870 / 6.960
+     - 98.2 %
+     - 2.68 / 2.66 / 1.45
+     - 91.7 %
+
+Together the parts give 20,000 windows of the bimodal mix, of 32 channels
+in round robin and of mixed sizes, and 16,000 windows of 512 bytes. In the
+mixed and bimodal parts 2, 4, 2 and 8 windows (parts 301, 701, 702 and 302)
+were not matched to their closing stamp, so their latency was not measured.
+The scoreboard dropped the stamp of a 2,016-byte window when the next,
+shorter window of its flow ended first on the other link. Commit 684ec5d
+fixes that, after these runs.
 
 In the rate runs the largest stages are at egress. A window's header waits
-in its lane's output buffer for a link with room (egress wait, up to 3.7 us
-in the round robin part), and a granted window waits in the link FIFO
-behind up to 2,048 bytes of earlier windows (egress, up to 3.4 us). From
-the compare log of the round robin part:
+in its lane's output buffer for a link with room (egress wait, up to 4.6 us
+in the round robin parts), and a granted window waits in the link FIFO
+behind up to 2,048 bytes of earlier windows (egress, up to 3.4 us). The
+round robin part 402 came within 0.92 us of the limit that way. From its
+compare log:
 
 ::
 
-   stage egress_wait: mean 113 ns, p99.9 2800 ns, max 3678 ns
-   stage egress: mean 1831 ns, p99.9 3419 ns, max 3431 ns
-   window of flow 34911, 8057 ns: ingress 177, prefetch 34, fetch 600, lane 22, merge 133, egress_wait 3678, egress 3414
+   stage egress_wait: mean 109 ns, p99.9 2667 ns, max 4566 ns
+   stage egress: mean 1829 ns, p99.9 3419 ns, max 3429 ns
+   window of flow 94505, 9080 ns: ingress 180, prefetch 33, fetch 744, lane 11, merge 134, egress_wait 4566, egress 3412
 
 Aligned window ends
 -------------------
@@ -218,13 +257,14 @@ carried 7.00 Gb/s over its middle 80 %, at most 2.80 us. Over the whole
 run it carried 6.51 Gb/s and failed the 98 % check, because a run this
 short is mostly the filling and the draining of the aligned rounds.
 
-The aligned part was then run again with that host (part 501h, 2,500
+The aligned part was then run again with that host (part 501 h, 2,500
 windows, 208 flows). It passed: 6.870 Gb/s of cell payload over the run
 (98.1 % of 7.00, just above the check) and 6.960 over its middle 80 %,
 ingress busy 98.2 %, at most 2.68 us (p99.9 2.66 us, mean 1.45 us), every
-window byte-exact and every credit back. The host held closing cells for
-13,025 words (104 us) in all, as the specification's section on aligned
-window ends expects, and the limit held at the pins.
+window byte-exact and every credit back. The host found no cell it could
+send for 13,025 words (104 us) in all, while its closing cells waited for
+units as the specification's section on aligned window ends expects, and
+the limit held at the pins.
 
 Credit-loop model against the RTL
 ---------------------------------
