@@ -62,11 +62,12 @@ A row says "not yet covered" until its test or run exists and passes.
        full length"): 2,016-byte windows (``make tb-long-2016``), 3,000
        windows, 6.98 Gb/s of cell payload over the run and 7.00 over its
        middle 80 %, at most 2.61 us; 112 and 2,016-byte windows averaging
-       512 bytes (``make tb-long-bimodal``), 12,000 windows, 6.98 and
-       7.00 Gb/s, at most 6.62 us. The earlier 300-window shortfall of the
-       mix (6.42 Gb/s) was the end of the stream, where the last large
-       windows of a few channels wait for units with nothing else to send.
-       Both runs are shorter than the 20,000 windows set for them.
+       512 bytes (``make tb-long-bimodal``), 20,000 windows in two parts,
+       6.98 Gb/s over each run and 7.00 over its middle 80 %, at most
+       6.62 us. The earlier 300-window shortfall of the mix (6.42 Gb/s) was
+       the end of the stream, where the last large windows of a few
+       channels wait for units with nothing else to send. The 2,016-byte
+       run is shorter than the 20,000 windows set for it.
    * - 5
      - A new flow's window carries no tail, so the device returned less than
        the host's charge and credit drained.
@@ -130,13 +131,13 @@ A row says "not yet covered" until its test or run exists and passes.
      - minor
      - The budgets use 14 B per cycle (10 Gb/s per lane).
      - specification, Pool read rate. Pin-level run with 32 channels in
-       round robin at 512-byte windows (``make tb-long-rr32``), 12,000
-       windows at commit 587f06c: 6.99 Gb/s of cell payload over the run
-       and 7.00 over its middle 80 % (6.40 Gb/s of payload), at most
-       8.06 us, a 2,016-byte window merging in 1.50 to 1.67 us in every
+       round robin at 512-byte windows (``make tb-long-rr32``), 20,000
+       windows in two parts at commit 587f06c: 6.98 to 6.99 Gb/s of cell
+       payload over each run and 7.00 over its middle 80 % (6.40 Gb/s of
+       payload), at most 9.08 us, of which 8.0 us waiting for and in the
+       link FIFO. A 2,016-byte window merged in 1.50 to 1.67 us in every
        run, so the slot walker never starved a lane (run record "Rate and
-       latency at full length"). Shorter than the 20,000 windows set for
-       it.
+       latency at full length").
    * - 12
      - The middle cell of a three-cell packet is dropped for bad header
        parity. Cell 3 is appended to cell 1, the window goes out 56 bytes
