@@ -317,3 +317,26 @@ window until the copy of its last one from the lane buffer has ended (up to
 1.5 us for a 2,016-byte window), and the model does not have that copy.
 For 44-byte packets the difference lies in the order of fetches and
 write-backs inside the engine, which the model reduces to two queues.
+
+What failed or was not run
+--------------------------
+
+* The machine was shared with other long jobs, and a part simulated 0.5 to
+  3 us per second of wall time. We therefore ran the 2,016-byte and aligned
+  kinds, and the 512-byte windows, below the counts that their targets set
+  (20,000 windows each, 100,000 for 512 bytes). The make targets keep those
+  counts. The runs of this record set smaller counts and flow sets on the
+  command line, for example ``TB_LONG_BIMODAL_WINDOWS=12000
+  TB_LONG_BIMODAL_FLOWS=1000``, and the h parts were started by the same
+  commands as the part rules, on a build of commit 9cf2156.
+* ``make tb-long`` and ``make tb-long-parts`` (full SRAM T clear) were not
+  rerun at commit 587f06c. The kinds build starts SRAM T at zero and does
+  not simulate the clear.
+* The lane protocol did not change, so ``make model-lane`` and ``make
+  model`` were not rerun.
+* The first aligned part (old host) was stopped, see above. Run H1 failed
+  the whole-run rate check, as a run of 640 aligned windows must.
+* The statistics register of the largest latency still reads 0, so the
+  figures above come from the testbench alone.
+* After commit 587f06c the lane's out-of-context Fmax fell from 144.24 to
+  131.35 MHz on an unchanged pool-reader path, see Cause and fix.
