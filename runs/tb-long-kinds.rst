@@ -7,6 +7,28 @@ and compare the figures with the credit-loop model. A window's latency runs
 from the last bit of its closing cell at the ingress pins to the first
 header bit at the link pins.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Before (300 windows, commit 8981a4c)
+     - After (commit 587f06c, parts below)
+   * - 44-byte packets, worst latency
+     - 10.68 us
+     - 7.91 us over 20,000 windows
+   * - 112 and 2,016 bytes, cell payload over the middle 80 %
+     - 6.42 Gb/s
+     - 6.999 and 7.003 Gb/s over 20,000 windows
+   * - 512 bytes, 32 channels in round robin, payload over the middle 80 %
+     - 6.31 Gb/s of 6.40
+     - 6.400 Gb/s of 6.40 over 20,000 windows
+   * - 2,016 bytes, cell payload over the middle 80 %
+     - 6.99 Gb/s
+     - 6.998 Gb/s over 3,000 windows
+   * - 64 channels, aligned 2,016-byte ends
+     - not run
+     - 6.960 Gb/s, at most 2.68 us over 2,500 windows
+
 Where the time goes
 -------------------
 
