@@ -65,7 +65,7 @@ D5, on the CI build).
      - 2.45 / 1.36 us
      - 7.01 Gb/s
 
-From the compare log of D1, the five slowest windows (ns):
+From the report of D1:
 
 ::
 
@@ -87,8 +87,10 @@ For the other streams no stage of the lane shows such a wait.
 
 * The idle cycles between windows cost about 10 clk_core cycles (0.11 us)
   per window, and only where windows wait behind each other in one lane.
-  D3 and D5 merge a 2,016-byte window in 1.50 to 1.62 us, about one beat
-  per cycle, so the slot walker did not starve a lane in these runs.
+* D3 and D5 merge a 2,016-byte window in 1.50 to 1.62 us, about one beat
+  per cycle, so the slot walker did not starve a lane. In the full-length
+  parts below, the aligned one with 64 channels included, the merge took
+  1.50 to 1.67 us.
 * An unloaded fetch takes 0.60 us from the lane's request to the last
   answer beat (D5, 589 to 756 ns), of which 16 SRAM B words are 0.12 us.
 * In D3 and D4 the largest stage is egress, the time from the grant to the
@@ -101,7 +103,8 @@ Cause and fix
 The flow-state engine now takes write-backs oldest window first, by the
 lane entry stamp that the lane carries into each write-back, as it already
 did for fetches (commit 587f06c). The lane protocol is unchanged, so the
-lane cycle model was not rerun.
+lane cycle model was not rerun. Runs E1 and E2 are the streams of D1 and
+D2 on commit 587f06c.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +259,7 @@ in its lane's output buffer for a link with room (egress wait, up to 4.6 us
 in the round robin parts), and a granted window waits in the link FIFO
 behind up to 2,048 bytes of earlier windows (egress, up to 3.4 us). The
 round robin part 402 came within 0.92 us of the limit that way. From its
-compare log:
+report:
 
 ::
 
