@@ -869,8 +869,8 @@ fetch takes 0.48 us beyond its 16 SRAM B words, and the first header bit
 leaves 0.32 us after the merger starts. SRAM B runs at its full word rate,
 as the testbench's devices give it, and serves fetches and write-backs as
 separate jobs, write-backs first, both oldest window first. A lane holds at
-most two write-backs (W and its request queue), ends no item while both are
-taken, and issues no fetch while one waits. A link takes its next window
+most two write-backs (W and its request queue), ends no item while it holds
+two, and issues no fetch while one waits. A link takes its next window
 while it still holds up to 2,048 bytes, as the scheduler grants. The host
 spends a returned credit at once and interleaves 16 channels (64 for aligned
 ends), as the testbench's host does.

@@ -363,5 +363,10 @@ What failed or was not run
   the whole-run rate check, as a run of 640 aligned windows must.
 * The statistics register of the largest latency still reads 0, so the
   figures above come from the testbench alone.
+* The new checks were each seen to fail once: the breakdown refuses the
+  probe file of part 201 with one start event taken out ("probe: lane 0
+  events out of step"), the summary fails on a part that left no status,
+  and the model tests fail when a finished write-back does not leave the
+  engine's table (4 of 42).
 * After commit 587f06c the lane's out-of-context Fmax fell from 144.24 to
   131.35 MHz on an unchanged pool-reader path, see Cause and fix.
