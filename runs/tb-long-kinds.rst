@@ -24,7 +24,7 @@ header bit at the link pins.
      - 6.400 Gb/s of 6.40 over 20,000 windows
    * - 2,016 bytes, cell payload over the middle 80 %
      - 6.99 Gb/s
-     - 6.998 Gb/s over 3,000 windows
+     - 6.998 and 7.001 Gb/s over 6,000 windows
    * - 64 channels, aligned 2,016-byte ends
      - not run
      - 6.960 Gb/s, at most 2.68 us over 2,500 windows
@@ -239,6 +239,12 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 100.0 %
      - 4.98 / 4.52 / 1.59
      - 91.7 %
+   * - 2,016 bytes, seed 202 h
+     - 3,000, 250
+     - 6.984 / 7.001
+     - 99.8 %
+     - 2.70 / 2.61 / 1.37
+     - 91.7 %
    * - 2,016 bytes on 64 channels in round robin (aligned ends), seed 501 h
      - 2,500, 208
      - 6.870 / 6.960
@@ -247,7 +253,8 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 91.7 %
 
 Together the parts give 20,000 windows of the bimodal mix, of 32 channels
-in round robin and of mixed sizes, and 16,000 windows of 512 bytes. In the
+in round robin and of mixed sizes, 16,000 windows of 512 bytes and 6,000 of
+2,016 bytes. In the
 mixed and bimodal parts 2, 4, 2 and 8 windows (parts 301, 701, 702 and 302)
 were not matched to their closing stamp, so their latency was not measured.
 The scoreboard dropped the stamp of a 2,016-byte window when the next,
@@ -322,7 +329,7 @@ with these figures, 20 ms per scenario.
    * - 2,016-byte windows
      - 7.00
      - 7.00
-     - 2.61
+     - 2.70
      - 2.70
    * - 112 and 2,016 bytes, mean 512
      - 7.00
