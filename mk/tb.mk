@@ -139,9 +139,9 @@ tb-long-parts: $(TB_BUILD)/long/tb_top
 	done; exit $$failed
 
 # FULL LENGTH KINDS
-# The kinds of the design review table run on the CI build, whose SRAM T
-# starts at zero, which is what the full clear leaves, so the 7.9 ms clear
-# is not simulated again for every part. Flows come from a set drawn over the
+# The kinds of the design review table run with the CI build's parameters.
+# Its SRAM T starts at zero, which is what the full clear leaves, so the
+# 7.9 ms clear is not simulated again for every part. Flows come from a set drawn over the
 # whole flow space, about a twelfth of the windows of a part, so that more
 # than 90 % of the windows find a tail. A kind can run as parts with seeds of
 # their own, side by side, each part reported on its own.
@@ -191,8 +191,8 @@ $(TB_KIND_BINARY): $(TB_TOP_FILES) $(TB_RTL) $(TB_DIR)/lane_probe.sv
 	  || (tail -30 $(TB_BUILD)/kinds/build.log; exit 1)
 
 # Part rules: stream, then run. A part records its runner's exit status and
-# never stops the others; the kind's summary fails on any part that failed
-# or left no status.
+# never stops the others. The summary fails on any part that failed or left
+# no status.
 define TB_LONG_PART
 $(TB_KIND_DIR)/stream_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2).stim: $(TB_DIR)/make_cases.py mk/tb.mk
 	@mkdir -p $(TB_KIND_DIR)
