@@ -176,9 +176,9 @@ A row says "not yet covered" until its test or run exists and passes.
        into the host, which holds closing cells for up to 210 us.
      - credit-loop model, aligned scenario. Pin-level run with 64 channels
        whose 2,016-byte windows end together (``make tb-long-aligned``),
-       2,500 windows at commit 587f06c with the host of commit 9cf2156:
-       6.87 Gb/s of cell payload over the run and 6.96 over its middle
-       80 %, at most 2.68 us at the pins, every window byte-exact and every
+       5,000 windows in two parts at commit 587f06c with the host of
+       commit 9cf2156: 6.87 Gb/s of cell payload over each run and 6.96
+       over its middle 80 %, at most 2.79 us at the pins, every window byte-exact and every
        credit back (run record "Rate and latency at full length"). With
        the host's earlier 256-cell look-ahead the same stream reached only
        5.47 Gb/s. Shorter than the 20,000 windows set for it.
