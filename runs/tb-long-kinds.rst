@@ -342,13 +342,19 @@ with these figures, 20 ms per scenario.
      - 7.00
      - 6.62
      - 5.36
+   * - 64 channels, aligned window ends
+     - 6.96
+     - 6.99
+     - 2.79
+     - 2.70
    * - 44-byte packets
      - 1.83
      - 1.87
      - 7.91
      - 6.51
 
-The rates agree within 2 %. The model's worst latency is 1.2 to 1.5 us
+The rates agree within 2 %, and the worst latencies of 2,016-byte and
+aligned windows within 0.1 us. The model's worst latency is 1.2 to 1.5 us
 lower for 512-byte, mixed and 44-byte windows. For the first two the
 difference sits in the egress wait. The scheduler gives a link no new
 window until the copy of its last one from the lane buffer has ended (up to
