@@ -61,8 +61,9 @@ A row says "not yet covered" until its test or run exists and passes.
        Pin-level runs at commit 587f06c (run record "Rate and latency at
        full length"): 2,016-byte windows (``make tb-long-2016``), 6,000
        windows in two parts, 6.98 Gb/s of cell payload over each run and
-       7.00 over its middle 80 %, at most 2.70 us; 112 and 2,016-byte windows averaging
-       512 bytes (``make tb-long-bimodal``), 20,000 windows in two parts,
+       7.00 over its middle 80 %, at most 2.70 us; 112 and 2,016-byte
+       windows averaging 512 bytes (``make tb-long-bimodal``), 20,000
+       windows in two parts,
        6.98 Gb/s over each run and 7.00 over its middle 80 %, at most
        6.62 us. The earlier 300-window shortfall of the mix (6.42 Gb/s) was
        the end of the stream, where the last large windows of a few
@@ -178,8 +179,9 @@ A row says "not yet covered" until its test or run exists and passes.
        whose 2,016-byte windows end together (``make tb-long-aligned``),
        5,000 windows in two parts at commit 587f06c with the host of
        commit 9cf2156: 6.87 Gb/s of cell payload over each run and 6.96
-       over its middle 80 %, at most 2.79 us at the pins, every window byte-exact and every
-       credit back (run record "Rate and latency at full length"). With
+       over its middle 80 %, at most 2.79 us at the pins, every window
+       byte-exact and every credit back (run record "Rate and latency at
+       full length"). With
        the host's earlier 256-cell look-ahead the same stream reached only
        5.47 Gb/s. Shorter than the 20,000 windows set for it.
    * - 16
