@@ -59,8 +59,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - Units return as bytes leave the link, and E is 80 units.
      - credit-loop model, 2,016-byte and mixed scenarios (7.00 Gb/s).
        Pin-level runs at commit 587f06c (run record "Rate and latency at
-       full length"): 2,016-byte windows (``make tb-long-2016``), 6,000
-       windows in two parts, 6.98 Gb/s of cell payload over each run and
+       full length"): 2,016-byte windows (``make tb-long-2016``), 9,000
+       windows in three parts, 6.98 Gb/s of cell payload over each run and
        7.00 over its middle 80 %, at most 2.70 us; 112 and 2,016-byte
        windows averaging 512 bytes (``make tb-long-bimodal``), 20,000
        windows in two parts,

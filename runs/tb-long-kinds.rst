@@ -24,7 +24,7 @@ header bit at the link pins.
      - 6.400 Gb/s of 6.40 over 20,000 windows
    * - 2,016 bytes, cell payload over the middle 80 %
      - 6.99 Gb/s
-     - 6.998 and 7.001 Gb/s over 6,000 windows
+     - 6.998 to 7.001 Gb/s over 9,000 windows
    * - 64 channels, aligned 2,016-byte ends
      - not run
      - 6.958 and 6.960 Gb/s, at most 2.79 us over 5,000 windows
@@ -251,6 +251,12 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 99.8 %
      - 2.70 / 2.61 / 1.37
      - 91.7 %
+   * - 2,016 bytes, seed 203 h
+     - 3,000, 250
+     - 6.986 / 6.998
+     - 99.9 %
+     - 2.64 / 2.61 / 1.37
+     - 91.7 %
    * - 2,016 bytes on 64 channels in round robin (aligned ends), seed 501 h
      - 2,500, 208
      - 6.870 / 6.960
@@ -265,7 +271,7 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 91.7 %
 
 Together the parts give 20,000 windows of the bimodal mix, of 32 channels
-in round robin and of mixed sizes, 24,000 windows of 512 bytes, 6,000 of
+in round robin and of mixed sizes, 24,000 windows of 512 bytes, 9,000 of
 2,016 bytes and 5,000 with aligned ends. In the
 mixed and bimodal parts 2, 4, 2 and 8 windows (parts 301, 701, 702 and 302)
 were not matched to their closing stamp, so their latency was not measured.
