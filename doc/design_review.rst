@@ -177,7 +177,7 @@ A row says "not yet covered" until its test or run exists and passes.
        into the host, which holds closing cells for up to 210 us.
      - credit-loop model, aligned scenario. Pin-level run with 64 channels
        whose 2,016-byte windows end together (``make tb-long-aligned``),
-       5,000 windows in two parts at commit 587f06c with the host of
+       7,500 windows in three parts at commit 587f06c with the host of
        commit 9cf2156: 6.87 Gb/s of cell payload over each run and 6.96
        over its middle 80 %, at most 2.79 us at the pins, every window
        byte-exact and every credit back (run record "Rate and latency at

@@ -27,7 +27,7 @@ header bit at the link pins.
      - 6.998 to 7.001 Gb/s over 9,000 windows
    * - 64 channels, aligned 2,016-byte ends
      - not run
-     - 6.958 and 6.960 Gb/s, at most 2.79 us over 5,000 windows
+     - 6.958 to 6.960 Gb/s, at most 2.79 us over 7,500 windows
 
 Where the time goes
 -------------------
@@ -269,10 +269,16 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 98.2 %
      - 2.79 / 2.68 / 1.45
      - 91.7 %
+   * - the same, seed 503 h
+     - 2,500, 208
+     - 6.870 / 6.960
+     - 98.2 %
+     - 2.71 / 2.67 / 1.45
+     - 91.7 %
 
 Together the parts give 20,000 windows of the bimodal mix, of 32 channels
 in round robin and of mixed sizes, 24,000 windows of 512 bytes, 9,000 of
-2,016 bytes and 5,000 with aligned ends. In the
+2,016 bytes and 7,500 with aligned ends. In the
 mixed and bimodal parts 2, 4, 2 and 8 windows (parts 301, 701, 702 and 302)
 were not matched to their closing stamp, so their latency was not measured.
 The scoreboard dropped the stamp of a 2,016-byte window when the next,
@@ -307,8 +313,8 @@ carried 7.00 Gb/s over its middle 80 %, at most 2.80 us. Over the whole
 run it carried 6.51 Gb/s and failed the 98 % check, because a run this
 short is mostly the filling and the draining of the aligned rounds.
 
-The aligned kind was then run again with that host (parts 501 h and 502 h,
-2,500 windows and 208 flows each). Both passed: 6.870 Gb/s of cell payload
+The aligned kind was then run again with that host (parts 501 h to 503 h,
+2,500 windows and 208 flows each). All three passed: 6.870 Gb/s of cell payload
 over the run (98.1 % of 7.00, just above the check) and 6.958 to 6.960 over
 the middle 80 %, ingress busy 98.2 %, at most 2.79 us, every window
 byte-exact and every credit back. In part 501 h the host found no cell it could
