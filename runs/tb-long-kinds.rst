@@ -245,6 +245,12 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 100.0 %
      - 5.22 / 4.61 / 1.59
      - 91.7 %
+   * - 512 bytes, seed 104 h
+     - 8,000, 667
+     - 6.994 / 7.000
+     - 100.0 %
+     - 5.18 / 4.59 / 1.61
+     - 91.7 %
    * - 2,016 bytes, seed 202 h
      - 3,000, 250
      - 6.984 / 7.001
@@ -277,7 +283,7 @@ and 80 units back at the host at the end (``BALANCE end 2340 80``).
      - 91.7 %
 
 Together the parts give 20,000 windows of the bimodal mix, of 32 channels
-in round robin and of mixed sizes, 24,000 windows of 512 bytes, 9,000 of
+in round robin and of mixed sizes, 32,000 windows of 512 bytes, 9,000 of
 2,016 bytes and 7,500 with aligned ends. In the
 mixed and bimodal parts 2, 4, 2 and 8 windows (parts 301, 701, 702 and 302)
 were not matched to their closing stamp, so their latency was not measured.
