@@ -390,9 +390,10 @@ What failed or was not run
 --------------------------
 
 * The machine was shared with other long jobs, and a part simulated 0.5 to
-  3 us per second of wall time. We therefore ran the 2,016-byte and aligned
-  kinds, and the 512-byte windows, below the counts that their targets set
-  (20,000 windows each, 100,000 for 512 bytes). The make targets keep those
+  3 us per second of wall time. We therefore ran the 2,016-byte kind
+  (9,000 windows), the aligned kind (7,500) and the 512-byte windows
+  (32,000) below the counts that their targets set (20,000 windows each,
+  100,000 for 512 bytes). The make targets keep those
   counts. The runs of this record set smaller counts and flow sets on the
   command line, for example ``TB_LONG_BIMODAL_WINDOWS=12000
   TB_LONG_BIMODAL_FLOWS=1000``, and the h parts were started by the same
