@@ -201,7 +201,12 @@ Tail byte ``i`` is in word ``16 f + i div 4``, byte ``i mod 4`` of the word.
 
 Fetches from the four lanes are served oldest window first, in the order of
 their closing cells, because a window in a busy lane must not be overtaken by
-later windows of other lanes (see Credit-loop model). The engine keeps a
+later windows of other lanes (see Credit-loop model). Write-backs are taken
+in the same order, by the lane entry stamp that each window carries into its
+write-back. When SRAM B is the limit (short windows), a lane is held by its
+own write-back, so with write-backs taken in turn over the lanes a lane that
+holds most of the queued windows gets only a quarter of them and its windows
+waited up to 13.6 us (run record "Rate and latency at full length"). The engine keeps a
 pending-write table of every write still in flight to either SRAM bank. It compares every fetch against the table and answers from
 the newest pending write of that flow, and it issues the writes of one flow in
 order. The 16 DP16KD hold the context cache, the pending-write data and the
@@ -555,7 +560,9 @@ Write-back
 
 There is no separate acceptance message. W's write-back enters the request
 queue whenever it has room, and the engine takes it when its pending-write
-table has room and holds no write of that flow. While the queue is full the
+table has room and holds no write of that flow. Among the lanes it takes
+the write-back of the oldest window first, by the entry stamp that W carries
+from the item's place in the queue. While the queue is full the
 end of the item in C is held. A mode write that changes nothing leaves W
 without a request, because its result is the context it started from,
 which the engine already holds or has queued.
@@ -961,6 +968,53 @@ average of at least 512 bytes is 15.625 M cells/s / (512 / 56) = 1.71 M
 windows/s, the figure used for the SRAM budget. Nine-cell windows of 504
 bytes (1.74 M windows/s, 42 % of SRAM B, 44 % with turnarounds) fall just
 outside the requirement and still meet both targets.
+
+The model with the RTL's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin-level runs measure a pipeline that differs from the budget above in
+its parts, so ``make creditloop-rtl`` runs the same model with the RTL's own
+figures. A closed window reaches its lane 0.18 us after its closing cell, a
+fetch takes 0.48 us beyond its 16 SRAM B words, and the first header bit
+leaves 0.32 us after the merger starts. SRAM B runs at its full word rate,
+as the testbench's devices give it, and serves fetches and write-backs as
+separate jobs, write-backs first, both oldest window first. A lane holds at
+most two write-backs (W and its request queue), ends no item while it holds
+two, and issues no fetch while one waits. A link takes its next window
+while it still holds up to 2,048 bytes, as the scheduler grants. The host
+spends a returned credit at once and interleaves 16 channels (64 for aligned
+ends), as the testbench's host does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Cell payload Gb/s
+     - Worst latency us
+     - p99.9 us
+   * - 512-byte windows
+     - 7.00
+     - 3.74
+     - 3.25
+   * - 2,016-byte windows
+     - 7.00
+     - 2.70
+     - 2.70
+   * - 112 and 2,016 bytes, mean 512
+     - 7.00
+     - 5.36
+     - 4.71
+   * - 64 channels, aligned window ends
+     - 6.99
+     - 2.70
+     - 2.70
+   * - 44-byte packets
+     - 1.87
+     - 6.51
+     - 5.48
+
+The run record "Rate and latency at full length" sets these against the
+pin-level runs.
 
 Aligned window ends
 ~~~~~~~~~~~~~~~~~~~

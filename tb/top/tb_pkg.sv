@@ -10,6 +10,12 @@ package tb_pkg;
   localparam int HEADER_BYTES = 16;
   localparam int MAX_WINDOW   = 2100;
 
+  // The host model plans this many cells ahead of sending. A host holds the
+  // packets of all its channels, and with 64 aligned window ends the cells
+  // of the channels that may send lie thousands of cells behind the closing
+  // cells that wait for units.
+  localparam int READ_AHEAD   = 65536;
+
   // CELL AS THE HOST PLANS IT
   typedef struct {
     int unsigned     flow;
@@ -87,9 +93,12 @@ package tb_pkg;
     real latency = -1.0;
     bit  found = 0;
 
-    while (closes.exists(record.flow) && closes[record.flow].size() != 0 && !found) begin
-      close_stamp_t stamp = closes[record.flow].pop_front();
+    // Windows of a flow start in order but can end out of order on the two
+    // links, so the stamp is searched for, and those ahead of it stay.
+    for (int i = 0; closes.exists(record.flow) && i < closes[record.flow].size() && !found; i++) begin
+      close_stamp_t stamp = closes[record.flow][i];
       if (stamp.channel == record.channel && stamp.payload == record.payload) begin
+        closes[record.flow].delete(i);
         found = 1;
         latency = record.start - stamp.at;
         if (stamp.epoch != disturbance_epoch || disturbed)
