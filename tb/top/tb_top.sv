@@ -643,7 +643,7 @@ module tb_top #(
       rose = $realtime;
       host.expect_ready_low = 0;
       cells_before = host.cells_done;
-      waiting = host.pending.size();
+      waiting = host.planned;
       deadline = rose + 5000.0;
       credit_at = -1.0;
       while (credit_at < 0.0 && $realtime < deadline) begin
