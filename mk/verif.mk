@@ -112,8 +112,10 @@ $(VERIF_BUILD)/xstate/normalizer_top_rtl.v: $(VERIF_RTL) $(VERIF_BUILD)/bb_black
 
 # The wrapper comes first, because its time scale is the one for the files
 # after it that set none.
+# The link FIFO RAMs are PDPW16KD instances in the written RTL and take the
+# model in tb/verif.
 $(VERIF_BUILD)/xstate/xstate.vvp: tb/verif/xstate_top.sv $(VERIF_BUILD)/xstate/normalizer_top_rtl.v $(TB_DIR)/qspi_host.sv \
-  $(VERIF_MODELS)
+  tb/verif/pdpw16kd_model.sv $(VERIF_MODELS)
 	iverilog -g2012 -gassertions -o $@ -s xstate_top $^ > $(dir $@)build.log 2>&1 || { cat $(dir $@)build.log; exit 1; }
 
 verif-xstate: $(VERIF_BUILD)/xstate/xstate.vvp
@@ -164,14 +166,14 @@ $(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
 
 VERIF_NETLIST_TB = $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES))
 
-# Yosys ships DP16KD only as a black box, so the block RAMs take the model
-# in tb/verif, and the cell file is read as a library, whose modules yield
+# Yosys ships DP16KD and PDPW16KD only as black boxes, so the block RAMs
+# take the models in tb/verif, and the cell file is read as a library, whose modules yield
 # to a model of the same name.
 $(VERIF_BUILD)/netlist/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv tb/verif/dp16kd_model.sv \
-  $(VERIF_NETLIST_TB) $(VERIF_MODELS)
+  tb/verif/pdpw16kd_model.sv $(VERIF_NETLIST_TB) $(VERIF_MODELS)
 	$(TB_VERILATOR) --top-module tb_top $(TB_SHORT_PARAMETERS) +define+NETLIST_CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE) \
 	  -MAKEFLAGS OPT_FAST=$(VERIF_NETLIST_OPT) -I$(VERIF_CELLS) -Mdir $(dir $@)obj -o ../tb_top \
-	  tb/verif/dp16kd_model.sv -v $(VERIF_CELLS)/cells_sim.v \
+	  tb/verif/dp16kd_model.sv tb/verif/pdpw16kd_model.sv -v $(VERIF_CELLS)/cells_sim.v \
 	  $(filter-out rtl/sim/BB.sv,$(VERIF_MODELS)) $< tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) \
 	  > $(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
 

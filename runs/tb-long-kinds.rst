@@ -414,3 +414,59 @@ What failed or was not run
   engine's table (4 of 42).
 * After commit 587f06c the lane's out-of-context Fmax fell from 144.24 to
   131.35 MHz on an unchanged pool-reader path, see Cause and fix.
+
+Short parts at the release RTL
+------------------------------
+
+The parts above ran on commit 587f06c. The release RTL (commit 88c3df6)
+adds the SRAM turnaround, the largest-latency producer, the link
+transmitter's FIFO output register, the credit port and descriptor FIFO
+fixes and the register stage in front of the register block, so one short
+part of every kind was run on it with ``make tb-long-all`` and reduced
+window counts and flow sets (a twelfth of the window count, as above), five
+parts side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, windows
+     - Cell payload, run / middle 80 % (Gb/s)
+     - Latency max / p99.9 / mean (us)
+     - Result
+   * - 44 bytes, 3,000
+     - 1.777 / 1.776 (throttled)
+     - 7.30 / 7.14 / 4.65
+     - pass
+   * - 112 and 2,016 bytes, 2,000
+     - 6.919 / 6.991
+     - 6.18 / 5.36 / 2.15
+     - pass
+   * - 32 channels in round robin, 2,000
+     - 6.916 / 7.000
+     - 7.02 / 6.90 / 3.05
+     - pass
+   * - 44 to 2,016 bytes, 2,000
+     - 6.956 / 7.019
+     - 6.43 / 6.02 / 2.08
+     - pass
+   * - 2,016 bytes, 1,000
+     - 6.954 / 6.981
+     - 2.69 / 2.66 / 1.37
+     - pass
+   * - 64 channels, aligned ends, 1,000
+     - 6.738 / 6.932
+     - 2.79 / 2.64 / 1.45
+     - fail: the run's rate check (98 % of 7.00 Gb/s over the whole run)
+   * - 512 bytes, 3,000
+     - 6.979 / 6.996
+     - 4.73 / 4.29 / 1.59
+     - pass
+
+Every window was byte-exact against the model and every credit back at
+idle, 91.6 to 91.7 % of the windows carried a tail. The aligned part of
+1,000 windows is 15 rounds of 64 channels, and its rate over the whole run
+includes the first round, in which no window closes until every channel
+has sent 36 cells, and the last, in which the links drain with nothing
+arriving. The 2,500-window parts of commit 587f06c passed the same check
+at 6.87 Gb/s. Whether the release RTL passes it over the full 5,000-window
+parts was not run, so this part stays a failed run.
