@@ -39,9 +39,10 @@ A row says "not yet covered" until its test or run exists and passes.
        case); pin-level cases ``tb_err_*``, each ending with every credit
        back. An error on every 33rd cell at line rate
        (``tb_err_sop_open_storm``, ``make tb-open``): not yet covered. The
-       cell path falls behind, the receiver drops credited cells and loses
-       one descriptor with its slot (run record "Pin-level loss, recovery,
-       register and reset cases").
+       cell path falls behind and the receiver drops credited cells, so 302
+       cell credits are missing at idle. The descriptor it also lost is no
+       longer lost since the descriptor FIFO keeps a spare entry (run record
+       "Pin-level loss, recovery, register and reset cases").
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.

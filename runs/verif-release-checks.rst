@@ -344,6 +344,19 @@ known in every sample (48,676) and the run passed. We left the RTL as it
 is, because the choice between that reset and holding the pin address at
 zero while idle belongs to the SRAM controller's design.
 
+The SRAM controller now clears ``act_addr`` in reset (commit ac037b6). At
+commit 88c3df6, with the link FIFO RAMs on the PDPW16KD model that the
+written RTL now needs (commit 522b4b0), ``make
+verif-xstate`` passes with every one of the 22 groups known in each of
+48,676 samples:
+
+::
+
+   xstate: sramt_addr known in every sample
+   xstate: sramb_addr known in every sample
+   xstate: irq_n known in every sample
+   1 passed, 0 failed
+
 ``make verif-xstate-check-fails`` forces ``irq_n`` unknown 20 us after the
 release of ``reset_n`` and must fail naming it:
 
