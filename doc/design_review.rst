@@ -140,9 +140,12 @@ A row says "not yet covered" until its test or run exists and passes.
        after a read), which fails without either idle cycle (``make
        egress-test-sram-turnaround-fault``), and in every pin-level case
        (``make tb-short``). Each SRAM controller has two register stages to
-       its pins and two back, and a reset synchronizer of its own. Routed
-       clk_sram timing: not yet covered (after placement clk_sram reached 62
-       to 64 MHz at commit 21457be).
+       its pins and two back, and a reset synchronizer of its own. The
+       floorplan fixes every pin stage on the line to its pin. Routed
+       clk_sram: 147.58 MHz at the release RTL (run E seed 2) and 161.24 MHz
+       in run C, against 133.33, with no hold violation (run record
+       "Full-size routing with the SRAM floorplan"); one seed only, so the
+       release criterion of two seeds is not yet covered.
    * - 11
      - Slots allocated in order put every cell of a channel on the same seven
        pairs, so a lane gets 14 B per cycle, not 16.

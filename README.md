@@ -32,21 +32,32 @@ checkout. It runs every target that the fragments in `mk/` add to
 
 CI runs the pin plan check and the nextpnr legality run of the pins, the
 reference model and credit-loop tests, whole-image lint, every unit
-testbench with its planted-fault run, the pin-level testbench's loopback
-self-test and its 21 short cases against the reference model, synthesis and
-packing of the whole image, and the planted-bug table.
+testbench with its planted-fault run, an RTL assertion shown firing on a bad
+input, the coverage report's failing case, the pin-level testbench's
+loopback self-test and its short cases against the reference model (with a
+planted transfer at every port in reset), synthesis and packing of the whole
+image, the planted hold case and the timing summary's tests, and the
+planted-bug table.
 
 Other targets, run outside CI:
 
 | Target | What it does |
 | --- | --- |
-| `make model-lane` | Murphi model of one lane, cycle by cycle, and its eight broken variants (rumur) |
-| `make creditloop` | credit-loop model, full results table |
+| `make release` | every release result below from the committed files |
+| `make model`, `make model-lane` | Murphi models of the lane protocol: messages, and one lane cycle by cycle, each with its broken variants (rumur) |
+| `make creditloop`, `make creditloop-rtl` | credit-loop model, full results table, and with the RTL's measured figures |
 | `make synth`, `make pack` | synthesis and packing of the whole image |
-| `make pnr`, `make pnr-seeds` | full place and route (static placer, router2 with congestion heatmaps by default; `PLACER`, `PLACER_OPTIONS`, `ROUTER` and `FLOORPLAN` change them), one seed or several side by side, with a placement picture per seed |
-| `make tb-long` | full-length pin-level run, 100,000 windows of 512 bytes |
-| `make tb-long-short44`, `tb-long-2016`, `tb-long-bimodal`, `tb-long-rr32` | the full-length runs of the design review table |
-| `make lane-ooc`, `make ingress-timing`, `make egress-timing`, `make top-ooc` | each unit timed alone, a third above its clock |
+| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes seeds 1 to 4 and packs the committed one |
+| `make bitstream` | packs the routed image with ecppack |
+| `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
+| `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
+| `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
+| `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
+| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses |
+| `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear |
+| `make verif-coverage`, `make verif-coverage-toggle` | line coverage of the RTL by the CI cases, per file, failing below 90 %; toggle coverage |
+| `make verif-xstate`, `make verif-xstate-check-fails` | four-state run in Icarus of the RTL as Yosys writes it back, no unknown control output after reset |
+| `make verif-netlist` | smoke case on the synthesized netlist |
 
 `scripts/flow/far_paths.py` lists, for one clock, the register pairs that a
 placement puts far apart, with the LUT levels between them. nextpnr writes
@@ -57,56 +68,68 @@ compile their C with `-O2 -mcx16`.
 
 ## Status
 
-Figures name the commit and run that made them.
+Figures name the commit and run that made them. The release RTL is that of
+commit 88c3df6; later commits change the flow, the testbench and the
+documents.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; worst latency 6.08 us (44-byte packets), 7.55 us on one link | run record "Credit-loop model run, E = 80 units", commit ce74088 |
-| Lane protocol | lane cycle model on the lane's own tables: 3,477,727 states (data) and 222,789 states (control, drain proved), no error or deadlock, all 11 covers, eight broken variants caught; message model: 13.5 M and 23.9 M states, no error or deadlock, liveness proved on the control run, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
-| Pin-level testbench against the reference model | 21 short cases pass (random flows, 64 channels, split packets, f, g, f, errors, every domain reset, ingress and link loss) | `make tb-short`, commit 21457be |
-| Full-length run, first 2,000 windows | 2,000 windows of 512 bytes byte-exact against the model, 6.377 Gb/s of payload achieved against 6.400 Gb/s offered (7 Gb/s of cell payload, ingress busy 100 %), latency from closing cell to first header bit at most 3.89 us | `make tb-long TB_LONG_WINDOWS=2000`, commit 8faf7b5 |
-| Full-size place and route completes | routed with router1 in 56 minutes; clk_rx 149.95 MHz, clk_tx 167.53 MHz and clk_reg 85.35 MHz meet 125, 150 and 50 | run record "Full-size routing: congestion and long paths", run L, commit 21457be |
-| Full-length run, 100,000 windows in four parts | 4 x 25,000 windows of 512 bytes, random flows, byte-exact against the model, 6.398 Gb/s achieved against 6.400 Gb/s offered in every part (7 Gb/s of cell payload), latency from closing cell to first header bit at most 5.57 us, mean 1.41 to 1.42 us | run record "Full-length pin-level runs at 512-byte windows", run B, `make tb-long-parts`, commit aaf15a9 |
+| Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
+| Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
+| Pin-level testbench against the reference model | 47 CI cases pass: random flows, 64 channels, split packets, f, g, f, every error, every domain reset alone in mid-traffic (clk_reg by a marked force), ingress and link loss and recovery, the register tour with the largest-latency check, a transfer planted at each of eleven ports in reset | `make tb-short`, commit 36ef1a8 |
+| Rate and latency at full length (design review rows 3, 4, 11, 15) | at commit 587f06c: 44-byte packets at most 7.91 us over 20,000 windows; the mix, round robin, mixed sizes and 2,016-byte windows at 7.00 Gb/s of cell payload over the middle 80 %; aligned ends 6.96 Gb/s, at most 2.79 us; 512-byte windows 7.00 Gb/s, at most 5.22 us | run record "Rate and latency at full length" |
+| Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
+| Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
+| SRAM DQ turnaround | one idle cycle at each change of direction; smallest hand-over gaps 5.25 ns at both SRAMs and 6.65 / 5.85 ns at the FPGA pads (0.7 ns required); fails without either cycle | run record "SRAM bus turnaround", commit 6afa2e4 |
+| SRAM pin reset release | each pin group released on clk_sram by a synchronizer among its pins; an assertion that no access reaches a held pin register fires when the pin stages are removed | `make egress-test-sram`, commit 8c587d6 |
+| Line coverage of the RTL by the CI cases | 95.6 % (toggle 81.6 %) at the RTL of commit 60e1209 | run record "Release verification checks: assertions, coverage, four-state run, netlist", commits bf3c214 and 51e995e |
+| Four-state run | no unknown value on any of 22 control output groups in 48,676 samples after reset | `make verif-xstate`, same record, RTL of commit 88c3df6 |
+| Netlist smoke test | `smoke` and `random_lane` pass on the synthesized image with the RTL's windows, rate and latencies, at the RTL of commit 60e1209 | same record, commit a8930fc |
+| Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
+| clk_sram after routing, with the SRAM floorplan | 147.58 MHz against 133.33 at the release RTL (seed 2), 161.24 MHz in run C; clk_rx 154.75, clk_tx 171.61, clk_reg 82.95 MHz; no hold violation | run record "Full-size routing with the SRAM floorplan", run E seed 2, commits 88c3df6 and 35f0eb0 |
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| clk_core and clk_sram after routing | clk_core 85.29 MHz against 90 (scheduler grant, eleven LUT levels; commit 08de10c registers the lanes' head_valid on that path and has not been routed), clk_sram 92.88 MHz against 133.33 (SRAM B's issue logic split across the die); hold not reported by nextpnr; one seed routed; router2 stalls with 8,700 to 12,000 overused wires | run record "Full-size routing: congestion and long paths", runs K, L and N, commit 21457be |
-| LUT budget | 51,497 TRELLIS_COMB against 49,200 | run K |
-| Units alone at a clock a third faster | scheduler 119.0 MHz against 120, link transmitter 189.3 MHz against 200 on clk_tx | `make egress-timing` on the scheduler of commit b65639f, before the link transmitter's start test of commit 3b439a6 |
-| Full-length run of 100,000 windows in one piece | about 60,000 windows written after 3 h 51 min, then stopped | one run takes about five hours; same run record, run C |
-| Design review rows 3, 4 and 11 | 300-window runs: the 44-byte stream reached 10.68 us from closing cell to first header bit (limit 10 us); the 112 and 2,016-byte mix reached 6.42 Gb/s over its middle 80 % against 7.00 | design review table, commit 8981a4c |
-| SRAM write then read | up to 2.25 ns of two drivers on DQ | specification, SRAM timing budget |
-| Coverage, netlist smoke test, four-state run, bitstream of the image | not run | release items; the routed run wrote no configuration |
+| clk_core after routing | 88.30 MHz against 90 at the release RTL (seed 2): a lane's pool reader hands a slot request to the ingress slot walker across the die; 81.04 MHz in run C on the scheduler's grant, which the registered grant of commit 788b209 cuts but which is not in the release RTL | run record "Full-size routing with the SRAM floorplan", runs C and E |
+| Release place and route on four seeds | seed 2 routed (clk_core fails); seed 3 failed nextpnr's post-placement validity check in SRAM T's fixed area; seeds 1 and 4 had not finished routing after two hours; no bitstream packed | same run record |
+| LUT budget | 52,314 TRELLIS_COMB against 49,200 | run E of the run record "Full-size routing with the SRAM floorplan" |
+| Units alone at a clock a third faster | scheduler 119.82 MHz against 120 at commit ab519dc, which is the release scheduler; the registered grant of commit 788b209 reaches 126.74 MHz but is not in the release RTL, because no image with it has been routed | run record "Units alone, the clk_core grant path and the hold check" |
+| Full-length runs at the release RTL | one short part of every kind passes except the aligned ends at 1,000 windows (6.738 Gb/s over the whole run against the 6.86 Gb/s check, 6.932 over the middle 80 %); the full counts were run at commit 587f06c only, and there the 2,016-byte, aligned and 512-byte kinds ran 9,000, 7,500 and 32,000 windows against 20,000, 20,000 and 100,000 | run record "Rate and latency at full length" |
+| Error storm at line rate (design review row 2) | `err_sop_open_storm`: clk_core falls behind, three windows took 10.0 to 15.1 us and 302 cell credits were missing at idle | `make tb-open`, commit c7a509a |
+| QSPI in the first cycle after a clk_reg reset | `reset_reg_first`: the port stays in reset 440 ns longer while the statistics are cleared | `make tb-open`, commit c7a509a |
 
 ### Known issues
 
-- Router2 stalls with about 2,500 to 12,000 overused wires in the middle of
-  the die, where the lanes' pool readers (bank selects) and the pool's data
-  rotation meet; router1 routes the same placement. The run record lists
-  the congested nets and what each run changed.
-- SRAM B's address pins lie at the top left and the bottom right. The
-  static placer put the two pin stages of some address bits at opposite
-  corners (160 tiles between them), so the pin stages alone do not bring
-  clk_sram to 133.33 MHz.
-- The 44-byte stream misses the 10 us limit and the bimodal mix falls short
-  of 7 Gb/s in 300-window runs (commit 8981a4c). The register stages added
-  for timing since then make each fetch about 104 ns longer; neither stream
-  has been run again.
-- A lane starts its next window only after the previous one has written its
-  new tail, about eight idle cycles between windows.
-- With four busy lanes the ingress slot walker gives each lane one slot every
-  four cycles, at worst every eight, because the chain RAM has one read port.
-- The link underrun pulses (stat_tx bits 0x17 and 0x18) have no register.
-  Register 0x0116 (largest latency) has no producer, so it reads 0.
-- The unit testbench builds run without `--assert`, so the `assert` checks
-  inside the RTL are live only in the pin-level builds.
-- The pin-level cases shorten the SRAM T clear to 4,096 words, so the reset
-  cases use flows 0 to 511 only.
-- Region constraints stalled the static placer's legaliser, and the heap
-  placer found no legal place for a carry chain with the regions of
-  `scripts/flow/floorplan.py`, so the floorplan is off by default.
+- A clk_reg reset alone has no pin or register control, while the
+  specification's Resets section gives every domain a `CONTROL` bit. The
+  pin-level case forces the synchronizer's input and says so.
+- Register 0x0116 leaves out the time a closing cell waits in front of a full
+  lane queue, so it can read low by that wait (2 of 1,126 windows in the short
+  cases, by about 120 and 230 ns), and it counts modulo 65,536 cycles (728 us).
+- The link FIFO is a PDPW16KD instance for synthesis; the simulations use the
+  inferred memory or a behavioural model of the instance. nextpnr's lowering
+  of PDPW16KD reads the low half-word from DOB, while Yosys maps the other
+  36-bit RAMs of the image to DOA, so one of the two does not match the
+  silicon, and this was not settled. nextpnr times the DOA half of that read
+  from the write clock, so half of each link FIFO's read path is reported as
+  a clk_core to clk_tx crossing.
+- The credit-loop model gives a context 32 words of SRAM B; with its
+  turnarounds it takes 34 cycles, and the model has not been run again.
+- In the round-robin runs a window waits up to 4.6 us for a link with room
+  and up to 3.4 us more behind earlier windows in that link's FIFO (9.08 us
+  worst at commit 587f06c, 0.92 us from the limit).
+- The pin-level CI cases shorten the SRAM T clear to 4,096 words, so the
+  reset cases use flows 0 to 511 only; `make tb-reset-full` runs the full
+  clear.
+- Region constraints stall the static placer's strict legaliser, and fixing
+  a flip-flop that belongs to a LUT's cluster crashes its refinement, so the
+  floorplan fixes routing-fed flip-flops only. One seed of four failed
+  nextpnr's post-placement validity check in a slice of SRAM T's fixed area.
+- Router1 took two to three and a half hours per seed on the full image here,
+  on a machine shared with simulations, and router2 did not converge in the
+  runs tried, so a release run of four seeds takes most of a working day.
