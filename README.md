@@ -100,6 +100,7 @@ documents.
 | LUT budget | 52,314 TRELLIS_COMB against 49,200 | run E of the run record "Full-size routing with the SRAM floorplan" |
 | Units alone at a clock a third faster | scheduler 119.82 MHz against 120 at commit ab519dc, which is the release scheduler; the registered grant of commit 788b209 reaches 126.74 MHz but is not in the release RTL, because no image with it has been routed | run record "Units alone, the clk_core grant path and the hold check" |
 | Full-length runs at the release RTL | one short part of every kind passes except the aligned ends at 1,000 windows (6.738 Gb/s over the whole run against the 6.86 Gb/s check, 6.932 over the middle 80 %); the full counts were run at commit 587f06c only, and there the 2,016-byte, aligned and 512-byte kinds ran 9,000, 7,500 and 32,000 windows against 20,000, 20,000 and 100,000 | run record "Rate and latency at full length" |
+| Coverage and netlist smoke test at the release RTL | not rerun; both figures above are at the RTL of commit 60e1209, and the release RTL's link FIFO (a PDPW16KD instance) has only a behavioural model for the netlist run | machine time went to place and route |
 | Error storm at line rate (design review row 2) | `err_sop_open_storm`: clk_core falls behind, three windows took 10.0 to 15.1 us and 302 cell credits were missing at idle | `make tb-open`, commit c7a509a |
 | QSPI in the first cycle after a clk_reg reset | `reset_reg_first`: the port stays in reset 440 ns longer while the statistics are cleared | `make tb-open`, commit c7a509a |
 
