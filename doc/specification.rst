@@ -377,6 +377,36 @@ clk_core to clk_tx window FIFO of four DP16KD, the framing, the CRC check
 word and the training pattern. A window in a link FIFO cannot move to the
 other link.
 
+The choice of link and lane is made from the scheduler's own registers and
+the lanes' ``head_valid``, and it is registered, so a lane sees its grant in
+the cycle after the choice and no path runs from a lane through the choice
+back to a lane. The cycles of one window are:
+
+* A head is numbered in the cycle after it first shows ``head_valid``. A
+  lane holds ``head_valid`` until its grant, so a numbered lane counts as
+  ready without it. A head that appears in the current cycle can be chosen
+  as well, after every numbered head, and between two such heads the lower
+  lane counts as older, as in the numbering.
+* In each cycle at most one link and one lane are chosen. The link and the
+  lane of the grant that is under way in that cycle are left out, because
+  the scheduler's state still shows them free.
+* A link can be chosen in the cycle in which the last beat of its previous
+  window is written into its FIFO, and it is granted in the next cycle.
+  A lane can be chosen again in the cycle after the last beat of its window
+  is taken.
+
+A head that finds the scheduler idle is therefore granted in the cycle
+after it appears, a busy link in the second cycle after the last beat of
+its previous window is taken, and a lane with a further window ready in the
+second cycle after its last beat. None of these is later than with the
+choice and the grant in one cycle, so neither the rate of a link nor that
+of a lane drops. The choice is made on the state of the grant's cycle: each
+link gives the scheduler the count of entries it will have sent in the next
+cycle, from which a lane's previous window is known to have started, and
+room in a link is judged on the next cycle's records and FIFO fill. The
+rest of a window's charge is returned in the cycle in which the window is
+found sent or discarded, and its record leaves a cycle later.
+
 The link FIFO's RAM uses its output register as the second of its two read
 stages, because its clock to output without it (4.3 ns) leaves too little
 of a clk_tx cycle for the route. A link out of service drops the entries

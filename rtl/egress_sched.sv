@@ -31,6 +31,7 @@ module egress_sched
   input  logic                 fifo_ready [LINKS],
   input  logic [9:0]           fifo_wr_ptr [LINKS],
   input  logic [9:0]           fifo_done_ptr [LINKS],
+  input  logic [9:0]           fifo_done_next [LINKS],  // fifo_done_ptr of the next cycle
 
   // CREDITS AND STATISTICS
   output logic [1:0]           unit_return_count,
@@ -63,10 +64,15 @@ module egress_sched
   logic [PTR_W-1:0] last_start [LANES];      // its first FIFO entry
   logic             last_pending [LANES];
   logic [LANES-1:0] started;
+  logic             grant_valid, grant_link;  // registered together with grant
+  logic [LANE_W-1:0] grant_lane;
 
+  // A lane holds head_valid until its grant, so a numbered lane has a head
+  // without it. The lane granted this cycle still reads as numbered and is
+  // left out.
   for (genvar l = 0; l < LANES; l++) begin : g_fresh
     assign fresh[l]     = head_valid[l] && !numbered[l] && !busy[l];
-    assign candidate[l] = head_valid[l] && numbered[l];
+    assign candidate[l] = numbered[l] && !grant[l];
   end
 
   always_ff @(posedge clk_core) begin
@@ -99,14 +105,18 @@ module egress_sched
   // Lanes whose latest window has started on its link, or left it, may send
   // their next window on either link; otherwise only behind it on the same
   // link. Every flow uses one lane, so a flow's windows start in order.
-  // started is a cycle late, which only delays a grant: a lane just granted
-  // is busy until its window has been copied.
+  // started is registered from the done pointer that the link shows in the
+  // next cycle, so it is up to date when the choice is made. Its other
+  // terms are a cycle late, which only matters just after a grant, while
+  // the lane is busy until its window has been copied, and as its link
+  // leaves or enters service, when a window out of service has left its
+  // link.
   for (genvar l = 0; l < LANES; l++) begin : g_started
     logic [PTR_W-1:0] sent;
     logic             link;
 
     assign link = last_link[l];
-    assign sent = fifo_done_ptr[link] - last_start[l];
+    assign sent = fifo_done_next[link] - last_start[l];
 
     always_ff @(posedge clk_core) begin
       if (rst_core)
@@ -116,51 +126,57 @@ module egress_sched
     end
   end
 
-  // The room terms are a cycle late too; a link takes no second grant until
-  // its copy is over and its last beat written, so they never admit one
-  // window too many.
+  // Room for a window is registered with the window records below.
   logic room [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : g_free
     assign used[k] = fifo_wr_ptr[k] - fifo_done_ptr[k];
 
-    always_ff @(posedge clk_core)
-      room[k] <= rec_count[k] < (REC_LOG2+1)'(2**REC_LOG2 - 1)
-                 && !used[k][PTR_W-1] && used[k] < PTR_W'(GRANT_LIMIT);
-
-    assign link_free[k] = in_service[k] && !copying[k] && !staged[k] && !inval_pending[k]
-                          && !(inval_active && inval_link == 1'(k)) && room[k];
+    // The grant is registered, so a link may be chosen while the last beat
+    // of its window is still staged; it is granted a cycle later, once that
+    // beat is written. The link granted this cycle is not free.
+    assign link_free[k] = in_service[k] && !copying[k] && !inval_pending[k]
+                          && !(inval_active && inval_link == 1'(k)) && room[k]
+                          && !(grant_valid && grant_link == 1'(k));
   end
 
   // GRANT
   // One grant per cycle: the emptier free link takes the oldest head that
-  // may go to it.
+  // may go to it. The choice is registered, so the lane choice and the
+  // lane's grant fall in different cycles and no path runs from a lane
+  // through the choice back to a lane. A head that appears in this cycle is
+  // younger than every numbered head and is chosen only when none may go to
+  // the link; between new heads the lower lane counts as older, as in the
+  // numbering. So a head that finds the scheduler idle is granted in the
+  // next cycle.
   /* verilator lint_off UNUSEDSIGNAL */
-  ready_window_t     granted_head;          // flow and charge are taken from it
+  ready_window_t     granted_head;          // flow, charge and stamp are taken from it
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES-1:0]  allowed [LINKS];
-  logic [LANES-1:0]  oldest [LINKS];
-  logic              any_oldest [LINKS];
-  logic [LANE_W-1:0] oldest_lane [LINKS];
-  logic              prefer_one, grant_valid, grant_link;
-  logic [LANE_W-1:0] grant_lane;
+  logic [LANES-1:0]  allowed [LINKS];       // numbered heads
+  logic [LANES-1:0]  allowed_new [LINKS];   // heads that appear in this cycle
+  logic [LANES-1:0]  oldest [LINKS];        // one bit at most, the oldest allowed head
+  logic [LANES-1:0]  first_new [LINKS];
+  logic              any_allowed [LINKS];
+  logic              pick [LINKS];
+  logic [LANES-1:0]  choice;
+  logic              choice_link;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
-      for (int l = 0; l < LANES; l++)
-        allowed[k][l] = candidate[l] && (started[l] || last_link[l] == 1'(k));
-      any_oldest[k]  = 1'b0;
-      oldest_lane[k] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        allowed[k][l]     = candidate[l] && (started[l] || last_link[l] == 1'(k));
+        allowed_new[k][l] = fresh[l] && (started[l] || last_link[l] == 1'(k));
+      end
+      any_allowed[k] = allowed[k] != '0 || allowed_new[k] != '0;
       for (int i = 0; i < LANES; i++) begin
         oldest[k][i] = allowed[k][i];
         for (int j = 0; j < LANES; j++)
           if (j != i && allowed[k][j] && !older[i][j])
             oldest[k][i] = 1'b0;
-        if (oldest[k][i] && !any_oldest[k]) begin
-          any_oldest[k]  = 1'b1;
-          oldest_lane[k] = LANE_W'(i);
-        end
       end
+      first_new[k] = allowed_new[k] & ~(allowed_new[k] - 1'b1);
+      if (allowed[k] == '0)
+        oldest[k] = first_new[k];
     end
   end
 
@@ -171,31 +187,39 @@ module egress_sched
   always_ff @(posedge clk_core)
     emptier_one <= used[1] < used[0];
 
-  assign prefer_one = link_free[1] && (!link_free[0] || emptier_one);
+  assign pick[1]     = link_free[1] && any_allowed[1]
+                       && (!link_free[0] || !any_allowed[0] || emptier_one);
+  assign pick[0]     = link_free[0] && any_allowed[0] && !pick[1];
+  assign choice      = (pick[0] ? oldest[0] : '0) | (pick[1] ? oldest[1] : '0);
+  assign choice_link = pick[1];
 
-  always_comb begin
-    grant_valid = 1'b0;
-    grant_link  = 1'b0;
-    grant_lane  = '0;
-    if (prefer_one && any_oldest[1]) begin
-      grant_valid = 1'b1;
-      grant_link  = 1'b1;
-      grant_lane  = oldest_lane[1];
-    end else if (link_free[0] && any_oldest[0]) begin
-      grant_valid = 1'b1;
-      grant_lane  = oldest_lane[0];
-    end else if (link_free[1] && any_oldest[1]) begin
-      grant_valid = 1'b1;
-      grant_link  = 1'b1;
-      grant_lane  = oldest_lane[1];
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      grant_valid <= 1'b0;
+      for (int l = 0; l < LANES; l++)
+        grant[l] <= 1'b0;
+    end else begin
+      grant_valid <= pick[0] || pick[1];
+      for (int l = 0; l < LANES; l++)
+        grant[l] <= choice[l];
     end
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_grant
-    assign grant[l] = grant_valid && grant_lane == LANE_W'(l);
+    grant_link <= choice_link;
+    grant_lane <= '0;
+    for (int l = 0; l < LANES; l++)
+      if (choice[l])
+        grant_lane <= LANE_W'(l);
   end
 
   assign granted_head = head[grant_lane];
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_core)
+    if (!rst_core)
+      for (int l = 0; l < LANES; l++)
+        assert (!numbered[l] || head_valid[l])
+          else $fatal(1, "egress_sched: lane %0d dropped head_valid before its grant", l);
+`endif
 
   // COPY
   // Beats are registered on their way into the link FIFO, and a lane's
@@ -265,15 +289,12 @@ module egress_sched
 `endif
   end
 
-  // The lane is numbered again one cycle after its last beat, so a head
-  // that the lane updates a cycle late is never taken for a new window.
-  logic [LANES-1:0] settle;
-
+  // The lane takes the end of its window in the cycle of its last beat, so
+  // its head_valid of the next cycle already belongs to the next window.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       numbered <= '0;
       busy     <= '0;
-      settle   <= '0;
       for (int l = 0; l < LANES; l++) begin
         last_pending[l] <= 1'b0;
         last_link[l]    <= 1'b0;
@@ -290,11 +311,7 @@ module egress_sched
           numbered[l] <= 1'b1;
         end
         if (lane_done[l])
-          settle[l] <= 1'b1;
-        if (settle[l]) begin
-          settle[l] <= 1'b0;
-          busy[l]   <= 1'b0;
-        end
+          busy[l] <= 1'b0;
         if (last_pending[l] && started[l] && !grant[l] && !busy[l])
           last_pending[l] <= 1'b0;
       end
@@ -326,23 +343,13 @@ module egress_sched
   end
 
   // STAMPS
-  // Each head's stamp is registered, so the record takes it a cycle after
-  // the grant through the link's source register, away from the grant
-  // logic. The stamp counter is copied here because the flow-state engine
-  // that counts it sits far from the links.
-  logic [15:0] head_stamp_q [LANES];
+  // The stamp counter is copied here because the flow-state engine that
+  // counts it sits far from the links.
+  logic [15:0] recorded_stamp;
   logic [15:0] stamp_local;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_stamp
-    /* verilator lint_off UNUSEDSIGNAL */
-    ready_window_t window;               // the stamp only
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign window = head[l];
-
-    always_ff @(posedge clk_core)
-      head_stamp_q[l] <= window.stamp;
-  end
+  always_ff @(posedge clk_core)
+    recorded_stamp <= granted_head.stamp;
 
   always_ff @(posedge clk_core)
     stamp_local <= stamp_now;
@@ -353,7 +360,13 @@ module egress_sched
 
     assign granted  = grant_valid && grant_link == 1'(k);
     assign recorded = recorded_valid && recorded_link == 1'(k);
-    assign copy_end = taken[k] && (active[k] & last_bits) != '0;
+    // One term per lane, kept so that synthesis does not fold the lanes'
+    // beat flags into deeper shared logic: active is one bit at most, so
+    // the last beat of the window in copy is taken when one term is set.
+    (* keep *) logic [LANES-1:0] ending;
+
+    assign ending   = active[k] & valid_bits & last_bits;
+    assign copy_end = take[k] && ending != '0;
 
     // Copy control
     always_ff @(posedge clk_core) begin
@@ -384,7 +397,10 @@ module egress_sched
     end
 
     // Window records, oldest first. The head record is copied into
-    // registers, so a record leaves at most every second cycle.
+    // registers. A window's end returns the rest of its charge at once, and
+    // the record leaves a cycle later (pop_q), which keeps the pointer
+    // compares off the record count, so a record leaves at most every third
+    // cycle.
     logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
     logic [5:0]          rec_charge [2**REC_LOG2];
     logic [15:0]         rec_stamp [2**REC_LOG2];
@@ -397,6 +413,7 @@ module egress_sched
     logic                head_seen, first_left;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
+    logic                pop_q;
     logic [PTR_W-1:0]    sent_ptr, head_sent;
     logic                head_whole;
 
@@ -407,7 +424,7 @@ module egress_sched
       if (recorded) begin
         rec_start[rec_tail]  <= fifo_wr_ptr[k];
         rec_charge[rec_tail] <= recorded_charge;
-        rec_stamp[rec_tail]  <= head_stamp_q[source[k]];
+        rec_stamp[rec_tail]  <= recorded_stamp;
       end
       if (copy_end)
         rec_entries[rec_newest] <= copy_entries;
@@ -416,7 +433,7 @@ module egress_sched
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
         head_loaded <= 1'b0;
-      end else if (pop) begin
+      end else if (pop_q) begin
         head_loaded <= 1'b0;
       end else if (!head_loaded && rec_count[k] != '0) begin
         head_loaded <= 1'b1;
@@ -438,7 +455,7 @@ module egress_sched
     assign head_end      = head_complete && progress_ok && consumed >= PTR_W'(head_entries);
     assign head_unit     = progress_ok && chunks > 8'(returned) && returned < head_charge;
     assign discard       = !in_service[k];
-    assign pop           = head_loaded && (discard || head_end);
+    assign pop           = head_loaded && !pop_q && (discard || head_end);
 
     // Out of service the link reports every entry done as it drops it, so a
     // discarded window is judged against the entries done when the link left
@@ -451,11 +468,29 @@ module egress_sched
     assign head_sent  = sent_ptr - head_start;
     assign head_whole = head_complete && head_sent <= written && head_sent >= PTR_W'(head_entries);
 
+    // Room is registered, and the choice comes a cycle ahead of the grant,
+    // so room is judged on the counts of the next cycle: the records after
+    // this cycle's record and pop, and the FIFO with the staged beat written
+    // and one entry more sent. The last can admit one entry over
+    // GRANT_LIMIT, a soft limit below the FIFO's space. A link takes no
+    // second grant until its copy is over, so room never admits one window
+    // too many.
+    logic [REC_LOG2+1:0] records_next;
+
+    assign records_next = (REC_LOG2+2)'(rec_count[k]) + (REC_LOG2+2)'(recorded) - (REC_LOG2+2)'(pop_q);
+
+    always_ff @(posedge clk_core)
+      room[k] <= records_next < (REC_LOG2+2)'(2**REC_LOG2 - 1)
+                 && !used[k][PTR_W-1] && used[k] + PTR_W'(staged[k]) <= PTR_W'(GRANT_LIMIT);
+
     always_ff @(posedge clk_core) begin
-      if (rst_core)
+      if (rst_core) begin
+        pop_q           <= 1'b0;
         stat_discard[k] <= 1'b0;
-      else
+      end else begin
+        pop_q           <= pop;
         stat_discard[k] <= pop && discard && !head_whole;
+      end
     end
 
     // LATENCY
@@ -464,7 +499,7 @@ module egress_sched
     assign first_left = head_loaded && !head_seen && consumed != '0 && progress_ok && in_service[k];
 
     always_ff @(posedge clk_core) begin
-      if (rst_core || pop || !head_loaded)
+      if (rst_core || pop_q || !head_loaded)
         head_seen <= 1'b0;
       else if (first_left)
         head_seen <= 1'b1;
@@ -484,7 +519,7 @@ module egress_sched
         unit_add[k] <= '0;
       else if (pop)
         unit_add[k] <= 7'(head_charge - returned);
-      else if (head_loaded && head_unit)
+      else if (head_loaded && head_unit && !pop_q)
         unit_add[k] <= 7'd1;
       else
         unit_add[k] <= '0;
@@ -498,15 +533,15 @@ module egress_sched
         returned     <= '0;
       end else begin
         rec_tail     <= rec_tail + REC_LOG2'(recorded);
-        rec_head     <= rec_head + REC_LOG2'(pop);
-        // pop only selects the step, which keeps it off the carry chain
-        if (recorded && !pop)
+        rec_head     <= rec_head + REC_LOG2'(pop_q);
+        // pop_q only selects the step, which keeps it off the carry chain
+        if (recorded && !pop_q)
           rec_count[k] <= rec_count[k] + 1'b1;
-        else if (pop && !recorded)
+        else if (pop_q && !recorded)
           rec_count[k] <= rec_count[k] - 1'b1;
-        if (pop)
+        if (pop_q)
           returned <= '0;
-        else if (head_loaded && head_unit)
+        else if (head_loaded && head_unit && !pop)
           returned <= returned + 1'b1;
       end
     end
@@ -581,8 +616,10 @@ module egress_sched
       log_inval_valid <= 1'b0;
     end else begin
       flush_req <= 1'b0;
+      // A grant made as its link left service is logged a cycle after the
+      // loss is seen, so the log is read only once no record is pending.
       if (!inval_active) begin
-        if (inval_pending[0] || inval_pending[1]) begin
+        if ((inval_pending[0] || inval_pending[1]) && !recorded_valid) begin
           inval_active <= 1'b1;
           inval_link   <= !inval_pending[0];
           inval_index  <= inval_pending[0] ? log_next[0] - LOG_LOG2'(log_count[0])

@@ -136,9 +136,9 @@ module lane_out_buffer
   logic [3:0]   last_bytes;
   logic         read_pending, read_last;
   logic [127:0] queue_data [4];
-  logic         queue_last [4];
+  logic [3:0]   queue_last;                 // a vector, so that beat_last stays the register after its mux
   logic [1:0]   queue_in, queue_out;
-  logic [2:0]   queue_count;
+  logic [2:0]   queue_count, queue_count_next;
   logic         pending_last;
 
   assign read_issue = sending && fetch_left != 8'd0 && read_addr != write_addr
@@ -172,7 +172,7 @@ module lane_out_buffer
         queue_in <= queue_in + 1'b1;
       if (beat_taken)
         queue_out <= queue_out + 1'b1;
-      queue_count <= queue_count + 3'(read_pending) - 3'(beat_taken);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -186,9 +186,37 @@ module lane_out_buffer
     end
   end
 
-  assign beat_valid    = queue_count != '0;
+  // beat_valid and beat_last are registered from the queue's next state, so
+  // the scheduler's copy control starts from registers; they equal
+  // queue_count != 0 and queue_last[queue_out] in every cycle. The entry
+  // written in this cycle is the next head when the queue is left empty.
+  // Both outcomes of a take are worked out ahead from the lane's own
+  // registers, so beat_ready from the scheduler only selects.
+  logic       valid_if_taken, valid_if_kept, last_if_taken, last_if_kept;
+  logic [1:0] after_out;
+
+  assign queue_count_next = queue_count + 3'(read_pending) - 3'(beat_taken);
+  assign after_out        = queue_out + 2'd1;
+  assign valid_if_taken   = queue_count > 3'd1 || read_pending;
+  assign valid_if_kept    = queue_count != '0 || read_pending;
+  assign last_if_taken    = (read_pending && queue_in == after_out) ? pending_last : queue_last[after_out];
+  assign last_if_kept     = (read_pending && queue_in == queue_out) ? pending_last : queue_last[queue_out];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= beat_taken ? valid_if_taken : valid_if_kept;
+    beat_last <= beat_taken ? last_if_taken : last_if_kept;
+  end
+
   assign beat_data     = queue_data[queue_out];
-  assign beat_last     = queue_last[queue_out];
   assign beat_bytes_m1 = last_bytes;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && (beat_valid != (queue_count != '0) || (beat_valid && beat_last != queue_last[queue_out])))
+      $fatal(1, "lane_out_buffer: registered beat_valid or beat_last out of step");
+`endif
 
 endmodule

@@ -12,6 +12,7 @@ module link_tx #(
   output logic         fifo_ready,
   output logic [9:0]   fifo_wr_ptr,     // entries written
   output logic [9:0]   fifo_done_ptr,   // entries sent or dropped, seen in clk_core
+  output logic [9:0]   fifo_done_next,  // fifo_done_ptr of the next cycle
   input  logic         in_service,
   output logic         tx_ready,        // clk_tx out of reset, seen in clk_core
   output logic         tx_restart,      // pulse: clk_tx has just left a reset
@@ -114,8 +115,10 @@ module link_tx #(
 
   cdc_sync #(.WIDTH(PTR_W)) done_sync (.clk(clk_core), .d(done_gray), .q(done_gray_seen));
 
+  assign fifo_done_next = from_gray(done_gray_seen);
+
   always_ff @(posedge clk_core)
-    done_core <= from_gray(done_gray_seen);
+    done_core <= fifo_done_next;
 
   assign fifo_wr_ptr   = wr_ptr;
   assign fifo_done_ptr = done_core;

@@ -243,6 +243,7 @@ module normalizer_top #(
   logic         fifo_ready    [LINKS];
   logic [9:0]   fifo_wr_ptr   [LINKS];
   logic [9:0]   fifo_done_ptr [LINKS];
+  logic [9:0]   fifo_done_next [LINKS];
   logic         stat_window   [LINKS];
   logic         stat_unit     [LINKS];
   logic         stat_underrun [LINKS];
@@ -255,7 +256,7 @@ module normalizer_top #(
     .clk_core, .rst_core,
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
-    .fifo_wr_ptr, .fifo_done_ptr,
+    .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next,
     .unit_return_count, .stat_discard, .stamp_now, .latency_valid, .latency,
     .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
@@ -275,7 +276,7 @@ module normalizer_top #(
       .clk_core, .rst_core,
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
-      .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]),
+      .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]),
       .in_service(in_service[k]), .tx_ready, .tx_restart,
       .clk_tx, .rst_tx, .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])

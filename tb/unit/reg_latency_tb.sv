@@ -66,6 +66,7 @@ module reg_latency_tb;
   logic              fifo_ready [LINKS];
   logic [9:0]        fifo_wr_ptr [LINKS];
   logic [9:0]        fifo_done_ptr [LINKS];
+  logic [9:0]        fifo_done_next [LINKS];
   logic              tx_ready [LINKS];
   logic              tx_restart [LINKS];
   logic [31:0]       tx_word [LINKS];
@@ -89,7 +90,7 @@ module reg_latency_tb;
     .in_service(in_service), .loss(loss),
     .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
-    .fifo_done_ptr(fifo_done_ptr),
+    .fifo_done_ptr(fifo_done_ptr), .fifo_done_next(fifo_done_next),
     .unit_return_count(unit_return_count), .stat_discard(stat_discard),
     .stamp_now(stamp_now), .latency_valid(latency_valid), .latency(latency),
     .flush_req(flush_req), .log_inval_valid(log_inval_valid), .log_inval_flow(log_inval_flow),
@@ -101,7 +102,7 @@ module reg_latency_tb;
       .clk_core(clk_core), .rst_core(rst_core),
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]), .fifo_wr_ptr(fifo_wr_ptr[k]),
-      .fifo_done_ptr(fifo_done_ptr[k]), .in_service(in_service[k]),
+      .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]), .in_service(in_service[k]),
       .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])

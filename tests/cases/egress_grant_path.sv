@@ -25,6 +25,7 @@ module egress_grant_path
   input  logic          fifo_ready [LINKS],
   input  logic [9:0]    fifo_wr_ptr [LINKS],
   input  logic [9:0]    fifo_done_ptr [LINKS],
+  input  logic [9:0]    fifo_done_next [LINKS],
 
   // CREDITS, STATISTICS, INGRESS
   output logic [1:0]    unit_return_count,
@@ -63,7 +64,7 @@ module egress_grant_path
     .clk_core, .rst_core,
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .loss, .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
-    .fifo_wr_ptr, .fifo_done_ptr, .unit_return_count, .stat_discard, .stamp_now, .latency_valid,
+    .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next, .unit_return_count, .stat_discard, .stamp_now, .latency_valid,
     .latency, .flush_req,
     .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
