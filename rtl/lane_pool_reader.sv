@@ -54,15 +54,23 @@ module lane_pool_reader
   ptr_t              alloc_ptr, issue_ptr, free_ptr, cons_ptr;
   logic              slot_take;
 
-  assign slot_ready = ptr_t'(alloc_ptr - free_ptr) != ptr_t'(RING)
-                      && ptr_t'(alloc_ptr - cons_ptr) != ptr_t'(RING);
+  // slot_ready is a register, because the slot walker sits across the die.
+  // It is worked out on the ring's state after this cycle's take, leaving
+  // out this cycle's frees, which it sees a cycle later.
+  ptr_t alloc_next;
+
   assign slot_take  = slot_valid && slot_ready;
+  assign alloc_next = alloc_ptr + ptr_t'(slot_take);
 
   always_ff @(posedge clk_core) begin
-    if (rst_core)
-      alloc_ptr <= '0;
-    else if (slot_take)
-      alloc_ptr <= alloc_ptr + 1'b1;
+    if (rst_core) begin
+      alloc_ptr  <= '0;
+      slot_ready <= 1'b0;
+    end else begin
+      alloc_ptr  <= alloc_next;
+      slot_ready <= ptr_t'(alloc_next - free_ptr) != ptr_t'(RING)
+                    && ptr_t'(alloc_next - cons_ptr) != ptr_t'(RING);
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -84,6 +92,11 @@ module lane_pool_reader
     group <= 2'(LANE) + pool_phase + 2'd2;
 
 `ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && slot_take && (ptr_t'(alloc_ptr - free_ptr) == ptr_t'(RING)
+                                   || ptr_t'(alloc_ptr - cons_ptr) == ptr_t'(RING)))
+      $fatal(1, "lane_pool_reader: slot taken into a full ring");
+
   logic settled;
 
   always_ff @(posedge clk_core) begin
