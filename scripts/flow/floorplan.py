@@ -83,6 +83,48 @@ def is_stage(cell, bank):
 # placer can still fill the slice with cells of the same clock.
 taken = set()
 
+# The slices of a tile share some of their clock and set/reset controls.
+# nextpnr checks them only for the cells that it places itself, so every
+# binding here is checked against the whole tile and taken back when the
+# tile is no longer valid.
+def parameter(cell, key):
+    try:
+        return str(cell.params[key])
+    except (IndexError, KeyError, RuntimeError):
+        return ""
+
+
+def control_set(cell):
+    signals = []
+    for port in ("CLK", "LSR"):
+        net = net_of(cell, port)
+        signals.append(net.name if net is not None else "")
+    return tuple(signals) + tuple(parameter(cell, key) for key in ("CLKMUX", "LSRMUX", "SRMODE"))
+
+
+def tile_valid(tile):
+    for slice_letter in "ABCD":
+        if not ctx.isBelLocationValid(f"X{tile[0]}/Y{tile[1]}/SLICE{slice_letter}.FF0", False):
+            return False
+    return True
+
+
+def try_bind(cell, tile, slice_letter):
+    if (tile, slice_letter) in taken:
+        return False
+    name = f"X{tile[0]}/Y{tile[1]}/SLICE{slice_letter}.FF0"
+    try:
+        if not ctx.checkBelAvail(name):
+            return False
+    except (AssertionError, IndexError, RuntimeError):
+        return False                              # no such tile: I/O, EBR or DSP row
+    ctx.bindBel(name, cell, STRENGTH_USER)
+    if not tile_valid(tile):
+        ctx.unbindBel(name)
+        return False
+    taken.add((tile, slice_letter))
+    return True
+
 
 def bind_near(cell, x, y):
     for radius in range(SEARCH + 1):
@@ -92,18 +134,8 @@ def bind_near(cell, x, y):
                     continue
                 tile = (round(x) + dx, round(y) + dy)
                 for slice_letter in "ABCD":
-                    if (tile, slice_letter) in taken:
-                        continue
-                    name = f"X{tile[0]}/Y{tile[1]}/SLICE{slice_letter}.FF0"
-                    try:
-                        free = ctx.checkBelAvail(name)
-                    except (AssertionError, IndexError, RuntimeError):
-                        continue                  # no such tile: I/O, EBR or DSP row
-                    if not free:
-                        continue
-                    ctx.bindBel(name, cell, STRENGTH_USER)
-                    taken.add((tile, slice_letter))
-                    return tile
+                    if try_bind(cell, tile, slice_letter):
+                        return tile
     raise SystemExit(f"floorplan: no free slice near ({x:.0f}, {y:.0f}) for {cell.name}")
 
 
@@ -180,33 +212,29 @@ for bank, (x0, y0, x1, y1) in CORES.items():
         if (name.startswith(bank + ".") and cell.type == "TRELLIS_FF" and cell.bel is None
                 and ".g_core_stages." not in name and not clustered(cell)):
             core_cells.append((name, cell))
+    # The registers of one control set are taken together, so that few pairs
+    # are left half used.
     slots = []
     for y in range(y0, y1 + 1):
         for x in range(x0, x1 + 1):
             for slice_letter in "ABCD":
-                slots.append((x, y, slice_letter))
+                slots.append(((x, y), slice_letter))
     core = 0
-    for name, cell in sorted(core_cells, key=lambda item: item[0]):
-        while slots:
-            x, y, slice_letter = slots.pop(0)
-            if ((x, y), slice_letter) in taken:
-                continue
-            bel = f"X{x}/Y{y}/SLICE{slice_letter}.FF0"
-            try:
-                if not ctx.checkBelAvail(bel):
-                    continue
-            except (AssertionError, IndexError, RuntimeError):
-                continue
-            ctx.bindBel(bel, cell, STRENGTH_USER)
-            taken.add(((x, y), slice_letter))
-            core += 1
-            break
+    for name, cell in sorted(core_cells, key=lambda item: (control_set(item[1]), item[0])):
+        for index, (tile, slice_letter) in enumerate(slots):
+            if try_bind(cell, tile, slice_letter):
+                del slots[index]
+                core += 1
+                break
         else:
             raise SystemExit(f"floorplan: core area of {bank} is full at {name}")
     summary[bank] = (placed, core)
 
 for bank, (placed, core) in summary.items():
     print(f"floorplan: {bank} {placed} stage registers and {core} core registers bound")
+invalid = sorted(tile for tile, _ in taken if not tile_valid(tile))
+if invalid:
+    raise SystemExit(f"floorplan: {len(invalid)} tiles left invalid, first X{invalid[0][0]}/Y{invalid[0][1]}")
 if not all(placed for placed, _ in summary.values()):
     raise SystemExit("floorplan: a bank has no stage register bound")
 
