@@ -446,7 +446,8 @@ and ready is low. Resets are synchronous and active high, one per domain.
        and the slot numbers of each window in cell order on a separate stream.
        ingress_core is the only writer of every lane queue, so invalidations
        from errors, flushes, ``FLOW_CMD`` and link logs are queued in the
-       order of their causes.
+       order of their causes. The lane's ready on the slot stream is a
+       register, because the slot walker and the lanes sit far apart.
    * - lane
      - ingress_core
      - each slot number once all seven of its words are read, which returns
