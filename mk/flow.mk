@@ -83,6 +83,7 @@ $(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_L
 pnr: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	$(PYTHON) scripts/flow/placement_png.py $(FLOW_BUILD)/seed$(SEED)/placement.json $(FLOW_BUILD)/seed$(SEED)/placement.png
 	$(PYTHON) scripts/flow/timing_summary.py $(FLOW_BUILD)/seed$(SEED)
+	$(PYTHON) scripts/flow/crossings.py $(FLOW_BUILD)/seed$(SEED)/nextpnr.log
 
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory $(FLOW_BUILD)/seed$$seed/routed.config SEED=$$seed \
@@ -90,6 +91,7 @@ pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	for seed in $(SEEDS); do $(PYTHON) scripts/flow/placement_png.py $(FLOW_BUILD)/seed$$seed/placement.json \
 	  $(FLOW_BUILD)/seed$$seed/placement.png; done
 	$(PYTHON) scripts/flow/timing_summary.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))
+	$(PYTHON) scripts/flow/crossings.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.log)
 
 bitstream: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	ecppack --compress $< $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit

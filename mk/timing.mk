@@ -26,6 +26,7 @@ hold-planted:
 # SUMMARY TESTS
 timing-summary-test:
 	@mkdir -p $(TIMING_BUILD)
-	$(TIMING_PYTHON) -m pytest -q -p no:cacheprovider --junitxml=$(TIMING_BUILD)/pytest.xml tests/test_timing_summary.py
+	$(TIMING_PYTHON) -m pytest -q -p no:cacheprovider --junitxml=$(TIMING_BUILD)/pytest.xml tests/test_timing_summary.py \
+	  tests/test_crossings.py
 
 CI_TARGETS += hold-planted timing-summary-test
