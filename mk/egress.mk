@@ -1,5 +1,5 @@
 EGRESS_BUILD := $(BUILD)/egress
-EGRESS_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv \
+EGRESS_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv \
   rtl/sram_clear.sv rtl/reset_sync.sv rtl/sram_phy.sv rtl/sram_ctrl.sv rtl/egress_sched.sv rtl/link_tx.sv \
   rtl/link_phy.sv rtl/link_monitor.sv rtl/credit_port.sv
 EGRESS_PRIMITIVES := rtl/sim/BB.sv rtl/sim/ODDRX1F.sv rtl/sim/ODDRX2F.sv rtl/sim/DELAYF.sv

@@ -1,7 +1,7 @@
 INGRESS_BUILD := $(BUILD)/ingress
 INGRESS_CORE_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/ingress_fifo.sv rtl/ingress_slots.sv \
   rtl/ingress_monitor.sv rtl/ingress_core.sv
-INGRESS_RX_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/ingress_phy.sv \
+INGRESS_RX_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/ingress_phy.sv \
   rtl/ingress_align.sv rtl/ingress_parser.sv rtl/ingress_rx.sv
 INGRESS_POOL_RTL := rtl/normalizer_pkg.sv rtl/page_pool.sv
 INGRESS_PRIMITIVES := rtl/sim/DELAYF.sv rtl/sim/IDDRX2F.sv rtl/sim/CLKDIVF.sv rtl/sim/ECLKSYNCB.sv
@@ -13,7 +13,7 @@ INGRESS_JOBS ?= 8
 INGRESS_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
   -Werror-IMPLICITSTATIC --build-jobs $(INGRESS_JOBS)
 
-INGRESS_PATH_RTL := rtl/normalizer_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv \
+INGRESS_PATH_RTL := rtl/normalizer_pkg.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv \
   rtl/ingress_fifo.sv rtl/ingress_slots.sv rtl/ingress_monitor.sv rtl/ingress_core.sv rtl/ingress_phy.sv \
   rtl/ingress_align.sv rtl/ingress_parser.sv rtl/ingress_rx.sv rtl/page_pool.sv
 

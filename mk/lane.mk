@@ -1,5 +1,5 @@
 LANE_BUILD = $(BUILD)/lane
-LANE_RTL = rtl/normalizer_pkg.sv $(sort $(wildcard rtl/lane*.sv)) $(sort $(wildcard rtl/fse_*.sv)) \
+LANE_RTL = rtl/normalizer_pkg.sv rtl/skid_buffer.sv $(sort $(wildcard rtl/lane*.sv)) $(sort $(wildcard rtl/fse_*.sv)) \
   $(wildcard rtl/flow_state_engine.sv)
 LANE_TOPS = $(notdir $(basename $(wildcard rtl/lane.sv rtl/flow_state_engine.sv)))
 LANE_UNIT_TBS = $(notdir $(basename $(sort $(wildcard tb/unit/lane_*_tb.sv tb/unit/fse_*_tb.sv))))

@@ -46,7 +46,7 @@ $(TB_BUILD)/long/tb_top: $(TB_TOP_FILES) $(TB_RTL) $(TB_DIR)/lane_probe.sv
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/long/obj -o ../tb_top \
 	  $(TB_RTL) $(TB_PROBE) $(TB_TOP_FILES) > $(TB_BUILD)/long/build.log 2>&1 || (tail -30 $(TB_BUILD)/long/build.log; exit 1)
 
-TB_INGRESS_RTL = rtl/normalizer_pkg.sv rtl/cdc_fifo.sv rtl/cdc_sync.sv rtl/ingress_rx.sv rtl/ingress_phy.sv \
+TB_INGRESS_RTL = rtl/normalizer_pkg.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/cdc_sync.sv rtl/ingress_rx.sv rtl/ingress_phy.sv \
   rtl/ingress_align.sv rtl/ingress_parser.sv $(sort $(wildcard rtl/sim/*.sv))
 TB_INGRESS_FILES = $(TB_MODELS) $(TB_DIR)/partial/tb_ingress.sv
 

@@ -1,12 +1,12 @@
 TOP_BUILD := $(BUILD)/top
 TOP_OWNED := rtl/normalizer_top.sv rtl/clock_reset.sv rtl/reset_sync.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv \
-  rtl/cdc_fifo.sv rtl/reg_block.sv rtl/qspi_slave.sv rtl/stat_counters.sv rtl/event_log.sv
+  rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/reg_block.sv rtl/qspi_slave.sv rtl/stat_counters.sv rtl/event_log.sv
 TOP_MODELS := $(sort $(wildcard rtl/sim/*.sv))
 TOP_RTL := rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 TOP_SIM := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 TOP_REG_RTL := rtl/normalizer_pkg.sv rtl/reg_block.sv rtl/qspi_slave.sv rtl/stat_counters.sv \
-  rtl/event_log.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv rtl/reset_sync.sv
+  rtl/event_log.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/reset_sync.sv
 TOP_CLOCK_RTL := rtl/clock_reset.sv rtl/reset_sync.sv rtl/cdc_sync.sv
 TOP_LATENCY_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_pulse.sv rtl/egress_sched.sv rtl/link_tx.sv
 
@@ -66,10 +66,10 @@ define TOP_RUN
 	@echo "$(notdir $(patsubst %/,%,$(dir $(2)))): injected fault caught"
 endef
 
-$(TOP_BUILD)/sim/cdc_fifo_%/tb: tb/unit/top_cdc_fifo_tb.sv rtl/cdc_fifo.sv rtl/cdc_sync.sv
+$(TOP_BUILD)/sim/cdc_fifo_%/tb: tb/unit/top_cdc_fifo_tb.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/cdc_sync.sv
 	@mkdir -p $(dir $@)
 	$(TOP_SIM) --no-sched-zero-delay -GDEPTH_LOG2=$* --top-module top_cdc_fifo_tb -Mdir $(dir $@)obj -o ../tb \
-	  rtl/cdc_sync.sv rtl/cdc_fifo.sv $< > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+	  rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv $< > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
 $(TOP_BUILD)/sim/cdc_pulse/tb: tb/unit/top_cdc_pulse_tb.sv rtl/cdc_pulse.sv rtl/cdc_sync.sv
 	@mkdir -p $(dir $@)
@@ -155,7 +155,7 @@ top-synth:
 	@mkdir -p $(TOP_BUILD)/synth
 	$(call TOP_SYNTH,reg_block,$(TOP_REG_RTL))
 	$(call TOP_SYNTH,clock_reset,$(TOP_CLOCK_RTL))
-	$(call TOP_SYNTH,cdc_fifo,rtl/cdc_fifo.sv rtl/cdc_sync.sv)
+	$(call TOP_SYNTH,cdc_fifo,rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/cdc_sync.sv)
 	test "$$($(call TOP_COUNT,reg_block,DP16KD))" -eq 3
 	test "$$($(call TOP_COUNT,clock_reset,EHXPLLL))" -eq 3
 	test "$$($(call TOP_COUNT,clock_reset,ECLKSYNCB))" -eq 1

@@ -2,7 +2,8 @@
 module cdc_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
-  parameter int SPARE      = 0        // entries a writer may still send after wr_ready falls
+  parameter int SPARE      = 0,       // entries a writer may still send after wr_ready falls
+  parameter bit OUT_STAGE  = 1'b0     // read data, valid and ready through a skid buffer
 ) (
   input  logic             wr_clk,
   // Each reset also sets its side's request flop asynchronously.
@@ -147,9 +148,36 @@ module cdc_fifo #(
   end
 
   // READ SIDE
-  assign rd_valid = !empty && !rd_closed && !rd_rst;
-  assign read     = rd_valid && rd_ready;
-  assign rd_data  = memory[rd_binary[DEPTH_LOG2-1:0]];
+  // The output stage leaves the memory read off the reader's paths. It
+  // empties with the FIFO, so no entry from before a reset of either side
+  // is delivered after it.
+  logic             fifo_valid, fifo_ready;
+  logic [WIDTH-1:0] fifo_data;
+
+  assign fifo_valid = !empty && !rd_closed && !rd_rst;
+  assign read       = fifo_valid && fifo_ready;
+  assign fifo_data  = memory[rd_binary[DEPTH_LOG2-1:0]];
+
+  if (OUT_STAGE) begin : g_out_stage
+    logic stage_valid;
+
+    skid_buffer #(.WIDTH(WIDTH)) stage (
+      .clk       (rd_clk),
+      .clear     (rd_closed || rd_rst),
+      .in_data   (fifo_data),
+      .in_valid  (fifo_valid),
+      .in_ready  (fifo_ready),
+      .out_data  (rd_data),
+      .out_valid (stage_valid),
+      .out_ready (rd_ready)
+    );
+
+    assign rd_valid = stage_valid && !rd_closed && !rd_rst;
+  end else begin : g_direct
+    assign rd_valid   = fifo_valid;
+    assign rd_data    = fifo_data;
+    assign fifo_ready = rd_ready;
+  end
 
   always_ff @(posedge rd_clk) begin
     if (rd_closed) begin

@@ -93,8 +93,9 @@ module ingress_rx
   // whenever it holds clk_rx in reset. The parser checks for room at a
   // cell's header word, which can be the cycle in which the previous cell's
   // descriptor is written, so the descriptor FIFO keeps one spare entry for
-  // that cell.
-  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5), .SPARE(1)) desc_fifo (
+  // that cell. Its output stage keeps the LUT RAM read out of the
+  // descriptor decode in clk_core.
+  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5), .SPARE(1), .OUT_STAGE(1'b1)) desc_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rst_rx),
     .wr_data  (cell_desc),

@@ -178,6 +178,22 @@ module lane
     end
   end
 
+  // The reader takes the next size from registers, so its end-of-window
+  // decision does not reach back into this FIFO.
+  logic        window_valid, window_ready;
+  logic [10:0] window_payload_len;
+
+  skid_buffer #(.WIDTH(11)) length_stage (
+    .clk       (clk_core),
+    .clear     (rst_core),
+    .in_data   (length_fifo[length_out[FIFO_LOG2-1:0]]),
+    .in_valid  (length_in != length_out),
+    .in_ready  (length_take),
+    .out_data  (window_payload_len),
+    .out_valid (window_valid),
+    .out_ready (window_ready)
+  );
+
   // QUEUE, ITEM IN PROGRESS AND WRITE-BACK REGISTER
   // Packed arrays, so the queue stays in registers
   logic    [POS_R:POS_Q0]                  q_valid;
@@ -644,9 +660,9 @@ module lane
     .rd_addr           (rd_addr),
     .rd_data           (rd_data),
     .rd_valid          (rd_valid),
-    .window_valid      (length_in != length_out),
-    .window_ready      (length_take),
-    .window_payload_len(length_fifo[length_out[FIFO_LOG2-1:0]]),
+    .window_valid      (window_valid),
+    .window_ready      (window_ready),
+    .window_payload_len(window_payload_len),
     .payload_data      (payload_data),
     .payload_valid     (payload_valid),
     .payload_ready     (payload_ready)

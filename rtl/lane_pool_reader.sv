@@ -346,11 +346,12 @@ module lane_pool_reader
   logic       a_take;
   ptr_t       a_cell_b;
   logic [2:0] a_word_b;
-  logic       a_end;
+  logic       a_end, a_two, a_one;       // a_left at most 2, at least 2, exactly 1
+  logic [7:0] load_left;
 
   assign a_cell_b = a_word == 3'd6 ? a_cell + 1'b1 : a_cell;
   assign a_word_b = a_word == 3'd6 ? 3'd0 : a_word + 3'd1;
-  assign a_end    = a_left <= 8'd2;
+  assign load_left = 8'((12'(window_payload_len) + 12'd7) >> 3);
 
   assign window_ready = !a_window || (a_take && a_end);
 
@@ -360,13 +361,21 @@ module lane_pool_reader
       a_cell   <= '0;
       a_word   <= '0;
       a_left   <= '0;
+      a_end    <= 1'b0;
+      a_two    <= 1'b0;
+      a_one    <= 1'b0;
     end else begin
+      // The flags of the next count are taken from the present one, so
+      // no compare follows the take decision.
       if (a_take) begin
         a_left <= a_left - 8'd2;
+        a_end  <= a_left <= 8'd4;
+        a_two  <= a_left >= 8'd4;
+        a_one  <= a_left == 8'd3;
         if (a_end) begin
           a_window <= 1'b0;
           a_word   <= 3'd0;
-          if (a_left == 8'd1)
+          if (a_one)
             a_cell <= a_cell + 1'b1;
           else
             a_cell <= a_cell_b + 1'b1;
@@ -379,7 +388,10 @@ module lane_pool_reader
       end
       if (window_valid && window_ready) begin
         a_window <= 1'b1;
-        a_left   <= 8'((12'(window_payload_len) + 12'd7) >> 3);
+        a_left   <= load_left;
+        a_end    <= load_left <= 8'd2;
+        a_two    <= load_left >= 8'd2;
+        a_one    <= load_left == 8'd1;
       end
     end
   end
@@ -400,7 +412,7 @@ module lane_pool_reader
   logic a_allocated;
 
   assign a_allocated = a_cell != alloc_ptr
-                       && (a_cell_b == a_cell || a_left < 8'd2 || ptr_t'(alloc_ptr - a_cell) >= ptr_t'(2));
+                       && (a_cell_b == a_cell || !a_two || ptr_t'(alloc_ptr - a_cell) >= ptr_t'(2));
   assign a_take      = a_window && a_allocated && (!b_valid || b_done);
   assign bank_a     = ring_bank[a_cell[RING_LOG2-1:0]] + a_word;
   assign bank_b     = ring_bank[a_cell_b[RING_LOG2-1:0]] + a_word_b;
@@ -421,11 +433,11 @@ module lane_pool_reader
       b_cell_a   <= a_cell;
       b_cell_b   <= a_cell_b;
       b_bank_b   <= bank_b;
-      b_two      <= a_left >= 8'd2;
-      b_conflict <= a_left >= 8'd2 && bank_a == bank_b;
+      b_two      <= a_two;
+      b_conflict <= a_two && bank_a == bank_b;
       for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
         b_select_a[j] <= bank_a == 3'(j);
-        b_select_b[j] <= a_left >= 8'd2 && bank_b == 3'(j);
+        b_select_b[j] <= a_two && bank_b == 3'(j);
         bank_addr[j]  <= bank_a == 3'(j) ? a_cell[RING_LOG2-1:0] : a_cell_b[RING_LOG2-1:0];
       end
     end else if (b_take && b_conflict && !b_half) begin

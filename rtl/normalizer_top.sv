@@ -348,25 +348,34 @@ module normalizer_top #(
                    | (32'(stat_underrun[0]) << 'h17) | (32'(stat_underrun[1]) << 'h18);
 
   // STATISTICS STAGE
-  // Counts and events reach the register block one cycle late through
-  // registers here, because their sources lie across the die from it. The
-  // registers have no reset and power up cleared, so a domain reset loses
-  // no pulse that is already on its way.
+  // Counts and events of clk_core reach the register block two cycles late
+  // through two registers, and those of clk_tx one cycle late, because
+  // their sources lie across the die from it. The registers have no reset
+  // and power up cleared, so a domain reset loses no pulse that is already
+  // on its way.
   /* verilator lint_off PROCASSINIT */
-  logic [31:0] stat_core_q = '0;
+  logic [31:0] stat_core_p = '0, stat_core_q = '0;
   logic [31:0] stat_tx_q = '0;
+  logic        event_valid_p [2] = '{1'b0, 1'b0};
   logic        event_valid_q [2] = '{1'b0, 1'b0};
+  logic        latency_valid_p [LINKS] = '{1'b0, 1'b0};
   logic        latency_valid_q [LINKS] = '{1'b0, 1'b0};
   /* verilator lint_on PROCASSINIT */
-  logic [31:0] event_word_q [2];
-  logic [15:0] latency_q [LINKS];
+  logic [31:0] event_word_p [2], event_word_q [2];
+  logic [15:0] latency_p [LINKS], latency_q [LINKS];
 
   always_ff @(posedge clk_core) begin
-    stat_core_q     <= stat_core;
-    event_valid_q   <= event_valid;
-    event_word_q    <= event_word;
-    latency_valid_q <= latency_valid;
-    latency_q       <= latency;
+    stat_core_p     <= stat_core;
+    event_valid_p   <= event_valid;
+    event_word_p    <= event_word;
+    latency_valid_p <= latency_valid;
+    latency_p       <= latency;
+
+    stat_core_q     <= stat_core_p;
+    event_valid_q   <= event_valid_p;
+    event_word_q    <= event_word_p;
+    latency_valid_q <= latency_valid_p;
+    latency_q       <= latency_p;
   end
 
   always_ff @(posedge clk_tx)
