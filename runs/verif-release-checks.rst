@@ -1,6 +1,219 @@
 Release verification checks: assertions, coverage, four-state run, netlist
 =========================================================================
 
+Release RTL
+-----------
+
+The checks were run again on the release RTL of commit 4d5007f, whose
+``rtl/`` is the same as that of commit 1dcc31d (registered egress grant,
+registered slot-stream ready of the lane pool reader). The machine was
+shared with a four-seed place and route and long simulations. Each result
+below was read from its own log under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result at 4d5007f
+     - Wall time
+   * - ``make verif-coverage VERIF_JOBS=2 TB_JOBS=3``
+     - **fail** in the harness: all 39 cases of the short set pass, but the
+       12 cases that must fail (``rx_loss_cell_limit`` and the eleven
+       ``plant_*`` cases) stop before Verilator writes its counts, and the
+       target stops on ``verif-coverage: 27 counts for 39 cases``. Merged by
+       hand with the target's own commands, the 27 counts give 96.2 % of
+       the RTL's lines (3,100 of 3,221)
+     - 9 min (build 1.5 min)
+   * - ``make verif-xstate``
+     - pass: 22 output groups known in each of 48,676 samples
+     - build 43 s, run 57 s
+   * - ``make verif-xstate-check-fails``
+     - pass: the forced ``irq_n`` is caught
+     - 54 s
+   * - ``make verif-netlist TB_JOBS=3``
+     - **fail**, did not run: synthesis passed, the Verilator build of the
+       testbench stopped on ``tb/top/design_taps.sv``
+     - 4.7 min to the failure
+
+Line coverage
+~~~~~~~~~~~~~
+
+The short set has grown from 21 to 39 cases since the run at commit
+60e1209. A case that ends on an expected error leaves no
+``coverage.dat``, and the target requires one count file per case, so the
+target fails although no case failed. This is a fault of the target, not
+of the RTL. It was not fixed here, and the target still fails as
+committed. The figure below is from the merge of the 27 count files that
+the run wrote (``verilator_coverage --write``, ``--write-info`` and
+``scripts/verif/coverage_report.py --minimum 90``):
+
+::
+
+   coverage: RTL line coverage 96.2% (3100 of 3221 lines), at least 90% required: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Reached at 60e1209
+     - Reached at 4d5007f
+   * - ``egress_sched``
+     - 246
+     - 229 of 230 (99.6 %)
+     - 245 (99.6 %)
+   * - ``event_log``
+     - 74
+     - 65 (87.8 %)
+     - 68 (91.9 %)
+   * - ``flow_state_engine``
+     - 309
+     - 311 of 313 (99.4 %)
+     - 307 (99.4 %)
+   * - ``ingress_align``
+     - 180
+     - 166 (92.2 %)
+     - 166 (92.2 %)
+   * - ``ingress_core``
+     - 400
+     - 396 (99.0 %)
+     - 397 (99.2 %)
+   * - ``ingress_monitor``
+     - 31
+     - 28 (90.3 %)
+     - 28 (90.3 %)
+   * - ``ingress_parser``
+     - 75
+     - 66 (88.0 %)
+     - 66 (88.0 %)
+   * - ``ingress_slots``
+     - 195
+     - 187 (95.9 %)
+     - 187 (95.9 %)
+   * - ``lane``
+     - 275
+     - 263 of 267 (98.5 %)
+     - 271 (98.5 %)
+   * - ``lane_crc``
+     - 65
+     - 19 (29.2 %)
+     - 19 (29.2 %)
+   * - ``link_tx``
+     - 242
+     - 206 of 230 (89.6 %)
+     - 218 (90.1 %)
+   * - ``qspi_slave``
+     - 44
+     - 43 (97.7 %)
+     - 43 (97.7 %)
+   * - ``cdc_pulse``
+     - 15
+     - 14 (93.3 %)
+     - 15 (100 %)
+   * - ``reg_block``
+     - 112
+     - 92 of 105 (87.6 %)
+     - 112 (100 %)
+   * - every other unit
+     - 1,028
+     - all
+     - all
+   * - RTL total
+     - 3,221
+     - 2,995 of 3,134 (95.6 %)
+     - 3,100 (96.2 %)
+
+The simulation models reach 163 of 228 lines (71.5 %). The 121 lines not
+reached, by unit:
+
+- ``lane_crc`` 19 to 50 and 112 to 139 (46 lines), ``link_tx`` 47 to 79
+  (24 lines): constant functions of the CRC tables, as before.
+- ``ingress_align`` 70 to 74: the ``return`` counting artifact of
+  ``code_of``. 195, 324, 325, 327: word delays of zero and two nibbles.
+  287, 339, 341, 343: a pair with no clean eye or failing word lock. 353:
+  ``default`` arm.
+- ``ingress_parser`` 113, 138, 140 to 143: a bad frame pair. 130, 131: a
+  cell with no credit. 147: ``default`` arm.
+- ``ingress_slots`` 209, 215 to 217, 241 to 243, 245: a free list that
+  runs empty, and a slot freed as the handed slots are taken back.
+- ``ingress_core`` 521: a ``FLOW_CMD`` of command 0 or 3. 262, 831:
+  ``default`` arms. Line 479 (``SEQ`` gap with no open window) is now
+  reached.
+- ``ingress_monitor`` 74, 75, 80: a forwarded clock out of range.
+- ``event_log`` 74, 75, 92, 93: two event sources in one cycle. 98, 99:
+  a log backlog above 256.
+- ``flow_state_engine`` 649, 664: parity errors in SRAM T state and SRAM B
+  tail words.
+- ``egress_sched`` 392: a link that leaves service while a window is
+  being copied into its FIFO.
+- ``lane`` 394 to 397: a mode change, reserved in this release.
+- ``qspi_slave`` 84: a command byte other than read and write.
+
+``reg_block`` and ``cdc_pulse`` are now reached in full by the register
+and reset cases added since commit 60e1209. The reasons and the cheap
+directed cases in the table of the run at commit 60e1209 below still
+apply to every line listed here.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus still stops on the RTL as it is (``flow_state_engine.sv`` line
+416, ``ingress_align.sv`` 81 and 82, ``lane.sv`` 148), so the run uses the
+RTL written by Yosys, as described below.
+
+::
+
+   xstate: 48676 samples of 22 output groups from 6000.0 ns to 62600.0 ns
+   xstate: sramt_addr known in every sample
+   xstate: sramb_addr known in every sample
+   xstate: irq_n known in every sample
+   xstate: qspi_io known in every sample
+
+   xstate: FAIL irq_n unknown in 35776 samples, first at 21000.0 ns
+   verif-xstate-check-fails: the forced unknown was caught
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of the image passed (37,527 LUT4, 38,224 TRELLIS_FF, 1,840
+CCU2C, 1,612 TRELLIS_DPR16X4, 90 DP16KD and 8 PDPW16KD). The build of the
+testbench then failed with 50 errors, every one in ``tb/top/design_taps.sv``:
+
+::
+
+   %Error: tb/top/design_taps.sv:115:28: Can't find definition of 'qspi_io_enable' in dotted variable/method: 'tb_top.dut.qspi_io_enable'
+   %Error: tb/top/design_taps.sv:121:28: Can't find definition of 'registers' in dotted scope/variable: 'tb_top.dut.registers'
+           ... Known scopes under 'tb_top.dut': netlist
+
+The module of design signals, port checks and planted transfers (commit
+1c324e3) reaches into the RTL's hierarchy (``clk_core``, ``clocks``,
+``desc_valid``, ``registers`` and others), which the flat netlist does not
+have. The netlist target takes every testbench file of the RTL run, so it
+has not built since that commit. This is a fault of the harness. It was not
+fixed here, so no case ran on the netlist at the release RTL, and the
+netlist smoke test is not met at 4d5007f.
+
+Had it run, the result would still need this reading: the link FIFO RAMs
+are PDPW16KD instances, and Yosys gives PDPW16KD, like DP16KD, only as a
+black box. The netlist run takes both from the project's own behavioural
+models in ``tb/verif``. A pass therefore shows that the synthesized logic
+around those RAMs matches the RTL, not that the RAM primitives behave so
+in silicon, and the open question of which half of the PDPW16KD word
+comes from DOA or DOB is not touched by it.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make verif-coverage-toggle`` was not run.
+- No netlist case ran, as above.
+- Neither harness fault was fixed, because the time set aside for these
+  runs had ended.
+
+Earlier runs
+------------
+
+The sections below are the runs at the RTL of commits 60e1209 and 88c3df6.
+
 These runs cover the verification items of the release on the RTL of
 commit 60e1209, which the commits of this record do not change. Builds and
 runs shared the machine with place-and-route and long simulations of other
