@@ -115,7 +115,7 @@ the run wrote (``verilator_coverage --write``, ``--write-info`` and
      - 92 of 105 (87.6 %)
      - 112 (100 %)
    * - every other unit
-     - 1,028
+     - 958
      - all
      - all
    * - RTL total
