@@ -1,6 +1,101 @@
 Units alone, the clk_core grant path and the hold check
 =======================================================
 
+Release RTL
+-----------
+
+``make units-ooc UNITS_JOBS=3`` was run again on the release RTL of commit
+4d5007f (the same ``rtl/`` as commit 1dcc31d), with the registered egress
+grant and the registered slot-stream ready of the lane pool reader. All 14
+units were synthesized, placed and routed in 11 min of wall time, three at
+a time, on a machine shared with a four-seed place and route. The target
+fails: two units miss a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fmax against target at 4d5007f, MHz
+     - At 788b209, MHz
+   * - ``ingress_rx``
+     - clk_core 246.00 / 120.00, clk_rx 178.70 / 166.72
+     - 246.97, 180.34
+   * - ``ingress_core``
+     - clk_core 132.31 / 120.00
+     - 132.31
+   * - ``page_pool``
+     - clk_core 126.34 / 120.00, clk_rx 187.02 / 166.72
+     - 126.34, 187.02
+   * - ``lane``
+     - clk_core 138.35 / 120.00
+     - 135.12
+   * - ``flow_state_engine``
+     - clk_core 134.55 / 120.00
+     - 136.28
+   * - ``sram_ctrl`` (SRAM B)
+     - clk_core 154.27 / 120.00, **clk_sram 167.14 / 177.81 (miss)**
+     - 150.97, 210.61
+   * - ``sram_ctrl`` with ``CLEAR=1`` (SRAM T)
+     - clk_core 155.88 / 120.00, clk_sram 203.38 / 177.81
+     - 150.63, 181.06
+   * - ``egress_sched``
+     - clk_core 134.99 / 120.00
+     - 126.74
+   * - ``link_tx``
+     - clk_core 239.69 / 120.00, **clk_tx 198.18 / 200.00 (miss)**
+     - 239.69, 198.18
+   * - ``link_monitor``
+     - clk_core 278.40 / 120.00
+     - 278.40
+   * - ``credit_port``
+     - clk_core 140.65 / 120.00
+     - 140.96
+   * - ``reg_block``
+     - clk_core 146.24, clk_reg 84.35, clk_rx 279.88, clk_tx 302.57
+     - 143.76, 81.30, 340.37, 315.36
+   * - ``clock_reset``
+     - every clock as at 788b209 (clk_core 1406.47 / 120.03, ref_clk 362.45 / 33.34)
+     - same
+   * - ``egress_grant_path``
+     - clk_core 129.43 / 120.00
+     - 127.89
+
+Every unit reports hold 0. The page pool routed in minutes this time, where
+router1 took 57 minutes before, with the same figures to the last digit.
+
+The link transmitter misses clk_tx by 0.9 %, with the same figure and the
+same worst path as at commit 788b209, from the word index through the
+fourth-word test into the enable of the LSEQ registers:
+
+::
+
+   ERROR: Max frequency for clock   'clk_tx': 198.18 MHz (FAIL at 200.00 MHz)
+   word_index[4] -> sel_index[4] -> payload_len CE logic -> lseq_change (CE)
+   5.05 ns (1.12 logic, 3.93 routing)
+
+SRAM B's controller misses clk_sram by 6.0 %. It met with 210.61 MHz at
+commit 788b209, and SRAM T's controller of the same RTL meets, so the
+difference lies in the placement of this run rather than in a change of
+logic. The worst path runs from the write-data FIFO's closed flag through
+the issue decision into the command FIFO's read pointer, six LUT levels
+and a carry chain, 5.98 ns (2.21 logic, 3.77 routing):
+
+::
+
+   ERROR: Max frequency for clock 'clk_sram': 167.14 MHz (FAIL at 177.81 MHz)
+   wdata_fifo.rd_closed -> write_wait -> issue -> cmd_fifo.read -> cmd_fifo.rd_binary (CCU2C) -> cmd_fifo.rd_binary
+
+nextpnr's estimate after placement gave clk_sram 172.12 MHz, already short
+of the target. Only one run was made, so it is not known whether another
+seed meets. The scheduler now reaches 134.99 MHz, so the open item of the
+scheduler at commit ab519dc (119.82 MHz) is closed at the release RTL.
+
+Earlier runs
+------------
+
+The sections below are the runs at the RTL of commits 788b209, a3cc4ff
+and 60e1209.
+
 Every unit was placed and routed alone with nextpnr-ecp5 0.11.1
 (``--out-of-context --85k --package CABGA554 --speed 8 --placer static``),
 each clock a third above its own: clk_core 120, clk_sram 177.8, clk_rx
