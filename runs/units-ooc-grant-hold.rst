@@ -74,9 +74,12 @@ fourth-word test into the enable of the LSEQ registers:
    5.05 ns (1.12 logic, 3.93 routing)
 
 SRAM B's controller misses clk_sram by 6.0 %. It met with 210.61 MHz at
-commit 788b209, and SRAM T's controller of the same RTL meets, so the
-difference lies in the placement of this run rather than in a change of
-logic. The worst path runs from the write-data FIFO's closed flag through
+commit 788b209. Since then the controller has gained the idle cycle at
+each change of DQ direction (commit c274204), the pin resets released per
+edge group (commit 8c587d6) and the reset of its command address (commit
+ac037b6). SRAM T's controller, of the same RTL with the clear, meets in
+this run. No run separates the effect of those changes from that of the
+placement. The worst path runs from the write-data FIFO's closed flag through
 the issue decision into the command FIFO's read pointer, six LUT levels
 and a carry chain, 5.98 ns (2.21 logic, 3.77 routing):
 
