@@ -85,9 +85,8 @@ documents.
 | Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
 | SRAM DQ turnaround | one idle cycle at each change of direction; smallest hand-over gaps 5.25 ns at both SRAMs and 6.65 / 5.85 ns at the FPGA pads (0.7 ns required); fails without either cycle | run record "SRAM bus turnaround", commit 6afa2e4 |
 | SRAM pin reset release | each pin group released on clk_sram by a synchronizer among its pins; an assertion that no access reaches a held pin register fires when the pin stages are removed | `make egress-test-sram`, commit 8c587d6 |
-| Line coverage of the RTL by the CI cases | 95.6 % (toggle 81.6 %) at the RTL of commit 60e1209 | run record "Release verification checks: assertions, coverage, four-state run, netlist", commits bf3c214 and 51e995e |
-| Four-state run | no unknown value on any of 22 control output groups in 48,676 samples after reset | `make verif-xstate`, same record, RTL of commit 88c3df6 |
-| Netlist smoke test | `smoke` and `random_lane` pass on the synthesized image with the RTL's windows, rate and latencies, at the RTL of commit 60e1209 | same record, commit a8930fc |
+| Line coverage of the RTL by the CI cases | 96.2 % at the release RTL (commit 4d5007f), merged from the 27 of 39 short cases that write counts (toggle 81.6 % at commit 60e1209) | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release RTL |
+| Four-state run | no unknown value on any of 22 control output groups in 48,676 samples after reset; a forced unknown on `irq_n` is caught | `make verif-xstate verif-xstate-check-fails`, same record, RTL of commit 4d5007f |
 | Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
 | clk_sram after routing, with the SRAM floorplan | 147.58 MHz against 133.33 at the release RTL (seed 2), 161.24 MHz in run C; clk_rx 154.75, clk_tx 171.61, clk_reg 82.95 MHz; no hold violation | run record "Full-size routing with the SRAM floorplan", run E seed 2, commits 88c3df6 and 35f0eb0 |
 
@@ -98,9 +97,9 @@ documents.
 | clk_core after routing | 88.30 MHz against 90 at the release RTL (seed 2): a lane's pool reader hands a slot request to the ingress slot walker across the die; 81.04 MHz in run C on the scheduler's grant, which the registered grant of commit 788b209 cuts but which is not in the release RTL | run record "Full-size routing with the SRAM floorplan", runs C and E |
 | Release place and route on four seeds | seed 2 routed (clk_core fails); seed 3 failed nextpnr's post-placement validity check in SRAM T's fixed area; seeds 1 and 4 had not finished routing after two hours; no bitstream packed | same run record |
 | LUT budget | 52,314 TRELLIS_COMB against 49,200 | run E of the run record "Full-size routing with the SRAM floorplan" |
-| Units alone at a clock a third faster | scheduler 119.82 MHz against 120 at commit ab519dc, which is the release scheduler; the registered grant of commit 788b209 reaches 126.74 MHz but is not in the release RTL, because no image with it has been routed | run record "Units alone, the clk_core grant path and the hold check" |
+| Units alone at a clock a third faster | at the release RTL (commit 4d5007f) SRAM B's controller reaches clk_sram 167.14 MHz against 177.81 and the link transmitter clk_tx 198.18 MHz against 200; every other unit meets, the scheduler at 134.99 MHz | run record "Units alone, the clk_core grant path and the hold check", section Release RTL |
 | Full-length runs at the release RTL | one short part of every kind passes except the aligned ends at 1,000 windows (6.738 Gb/s over the whole run against the 6.86 Gb/s check, 6.932 over the middle 80 %); the full counts were run at commit 587f06c only, and there the 2,016-byte, aligned and 512-byte kinds ran 9,000, 7,500 and 32,000 windows against 20,000, 20,000 and 100,000 | run record "Rate and latency at full length" |
-| Coverage and netlist smoke test at the release RTL | not rerun; both figures above are at the RTL of commit 60e1209, and the release RTL's link FIFO (a PDPW16KD instance) has only a behavioural model for the netlist run | machine time went to place and route |
+| Coverage and netlist smoke test at the release RTL | `make verif-coverage` fails in its own check because the 12 cases that must fail write no counts (the RTL figure is met); `make verif-netlist` does not build, because the testbench's design taps reach into the RTL hierarchy, so no case ran on the netlist. The link FIFO's PDPW16KD has only the project's behavioural model in netlist runs | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release RTL |
 | Error storm at line rate (design review row 2) | `err_sop_open_storm`: clk_core falls behind, three windows took 10.0 to 15.1 us and 302 cell credits were missing at idle | `make tb-open`, commit c7a509a |
 | QSPI in the first cycle after a clk_reg reset | `reset_reg_first`: the port stays in reset 440 ns longer while the statistics are cleared | `make tb-open`, commit c7a509a |
 
