@@ -100,7 +100,7 @@ but it has not been placed, routed or run at full length.
 | Release place and route on four seeds | run F: seeds 1, 3 and 4 routed, seed 2 stopped unrouted after 4 h 50 min; no seed met every clock, no bitstream packed | same run record |
 | LUT budget | 52,314 TRELLIS_COMB against 49,200 | run E of the run record "Full-size routing with the SRAM floorplan" |
 | Units alone at a clock a third faster | at the release RTL (commit 4d5007f) SRAM B's controller reaches clk_sram 167.14 MHz against 177.81 and the link transmitter clk_tx 198.18 MHz against 200; every other unit meets, the scheduler at 134.99 MHz | run record "Units alone, the clk_core grant path and the hold check", section Release RTL |
-| Full-length runs at the release RTL (updated) | all 17 parts of `make tb-long-all` passed at the RTL of 4d5007f at full counts with 92.3 % of windows carrying a tail: 512-byte 6.40 Gb/s of payload (7.00 cell payload) at most 6.05 us; 2,016-byte 6.99 Gb/s at most 2.70 us; aligned ends 6.936 Gb/s at most 2.79 us; 44-byte at most 8.17 us; bimodal at most 9.07 us; round robin at most 7.40 us; mixed at most 6.99 us. Not yet written into the run record "Rate and latency at full length" | session time ran out |
+| Full-length runs at the release RTL (updated) | all 17 parts of `make tb-long-all` passed at the RTL of 4d5007f at full counts with 92.3 % of windows carrying a tail: 512-byte 6.40 Gb/s of payload (7.00 cell payload) at most 6.05 us; 2,016-byte 6.99 Gb/s at most 2.70 us; aligned ends 6.936 Gb/s at most 2.79 us; 44-byte at most 8.17 us; bimodal 112/2,016 at most 6.99 us; 32-channel round robin at most 9.07 us; mixed sizes at most 7.40 us. Not yet written into the run record "Rate and latency at full length" | session time ran out |
 | Full-length runs at the earlier release RTL | one short part of every kind passes except the aligned ends at 1,000 windows (6.738 Gb/s over the whole run against the 6.86 Gb/s check, 6.932 over the middle 80 %); the full counts were run at commit 587f06c only, and there the 2,016-byte, aligned and 512-byte kinds ran 9,000, 7,500 and 32,000 windows against 20,000, 20,000 and 100,000 | run record "Rate and latency at full length" |
 | Coverage and netlist smoke test at the release RTL | `make verif-coverage` fails in its own check because the 12 cases that must fail write no counts (the RTL figure is met); `make verif-netlist` does not build, because the testbench's design taps reach into the RTL hierarchy, so no case ran on the netlist. The link FIFO's PDPW16KD has only the project's behavioural model in netlist runs | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release RTL |
 | Error storm at line rate (design review row 2) | `err_sop_open_storm`: clk_core falls behind, three windows took 10.0 to 15.1 us and 302 cell credits were missing at idle | `make tb-open`, commit c7a509a |
