@@ -8,9 +8,10 @@ VERIF_MODELS = $(sort $(wildcard rtl/sim/*.sv))
 
 # LINE COVERAGE
 # The pin-level testbench as CI builds it, with line coverage, over the CI
-# cases. Every case writes its own counts, which are merged and reported per
-# RTL file. The target fails below VERIF_COVERAGE_MINIMUM percent of the RTL
-# lines, the simulation models counted apart.
+# cases. Every case meant to pass writes its own counts, which are merged and
+# reported per RTL file. The target fails below VERIF_COVERAGE_MINIMUM percent
+# of the RTL lines, the simulation models counted apart.
+VERIF_COUNTS = $(TB_PYTHON) scripts/verif/coverage_counts.py
 VERIF_COVERAGE_MINIMUM ?= 90
 
 $(VERIF_BUILD)/coverage/tb_top: $(TB_TOP_FILES) $(TB_RTL)
@@ -22,10 +23,8 @@ verif-coverage: $(VERIF_BUILD)/coverage/tb_top
 	rm -rf $(VERIF_BUILD)/coverage/cases
 	COVERAGE_BINARY=$(abspath $<) $(TB_PYTHON) $(TB_DIR)/run_cases.py --set short --jobs $(VERIF_JOBS) \
 	  --binary scripts/verif/coverage_run.sh --build $(VERIF_BUILD)/coverage/cases | tee $(VERIF_BUILD)/coverage/cases.log
-	cases=$$(grep -cE '^(PASS|FAIL) ' $(VERIF_BUILD)/coverage/cases.log); \
-	  counts=$$(ls $(VERIF_BUILD)/coverage/cases/*/coverage.dat | wc -l); \
-	  test $$cases -gt 0 && test $$counts -eq $$cases || { echo "verif-coverage: $$counts counts for $$cases cases"; exit 1; }
-	verilator_coverage --write $(VERIF_BUILD)/coverage/merged.dat $(VERIF_BUILD)/coverage/cases/*/coverage.dat
+	$(VERIF_COUNTS) $(VERIF_BUILD)/coverage/cases --output $(VERIF_BUILD)/coverage/counts.txt
+	verilator_coverage --write $(VERIF_BUILD)/coverage/merged.dat $$(cat $(VERIF_BUILD)/coverage/counts.txt)
 	verilator_coverage --write-info $(VERIF_BUILD)/coverage/merged.info $(VERIF_BUILD)/coverage/merged.dat
 	rm -rf $(VERIF_BUILD)/coverage/annotated
 	verilator_coverage --annotate $(VERIF_BUILD)/coverage/annotated --annotate-min 1 \
@@ -48,10 +47,8 @@ verif-coverage-toggle: $(VERIF_BUILD)/toggle/tb_top
 	rm -rf $(VERIF_BUILD)/toggle/cases
 	COVERAGE_BINARY=$(abspath $<) $(TB_PYTHON) $(TB_DIR)/run_cases.py --set short --jobs $(VERIF_JOBS) \
 	  --binary scripts/verif/coverage_run.sh --build $(VERIF_BUILD)/toggle/cases | tee $(VERIF_BUILD)/toggle/cases.log
-	cases=$$(grep -cE '^(PASS|FAIL) ' $(VERIF_BUILD)/toggle/cases.log); \
-	  counts=$$(ls $(VERIF_BUILD)/toggle/cases/*/coverage.dat | wc -l); \
-	  test $$cases -gt 0 && test $$counts -eq $$cases || { echo "verif-coverage-toggle: $$counts counts for $$cases cases"; exit 1; }
-	verilator_coverage --write $(VERIF_BUILD)/toggle/merged.dat $(VERIF_BUILD)/toggle/cases/*/coverage.dat
+	$(VERIF_COUNTS) $(VERIF_BUILD)/toggle/cases --output $(VERIF_BUILD)/toggle/counts.txt
+	verilator_coverage --write $(VERIF_BUILD)/toggle/merged.dat $$(cat $(VERIF_BUILD)/toggle/counts.txt)
 	verilator_coverage --filter-type toggle --write-info $(VERIF_BUILD)/toggle/toggle.info $(VERIF_BUILD)/toggle/merged.dat
 	verilator_coverage --filter-type line --write-info $(VERIF_BUILD)/toggle/line.info $(VERIF_BUILD)/toggle/merged.dat
 	verilator_coverage --filter-type branch --write-info $(VERIF_BUILD)/toggle/branch.info $(VERIF_BUILD)/toggle/merged.dat
@@ -62,7 +59,11 @@ verif-coverage-toggle: $(VERIF_BUILD)/toggle/tb_top
 	cat $(VERIF_BUILD)/toggle/report.txt
 	tail -1 $(VERIF_BUILD)/toggle/line_report.txt
 
-# The report must fail on counts that cover too little of the RTL.
+# The report must fail on counts that cover too little of the RTL, and the
+# merge on case folders where one case meant to pass has no counts and
+# another has an empty file.
+VERIF_MISSING = $(VERIF_BUILD)/coverage/missing
+
 verif-coverage-check-fails:
 	@mkdir -p $(VERIF_BUILD)/coverage
 	if $(PYTHON) scripts/verif/coverage_report.py tests/cases/verif_coverage_low.info \
@@ -70,6 +71,17 @@ verif-coverage-check-fails:
 	  echo "verif-coverage-check-fails: low coverage accepted"; exit 1; fi
 	tail -1 $(VERIF_BUILD)/coverage/low.txt | grep -q 'FAIL$$' || { cat $(VERIF_BUILD)/coverage/low.txt; exit 1; }
 	@echo "verif-coverage-check-fails: low coverage rejected"
+	rm -rf $(VERIF_MISSING)
+	names=$$($(VERIF_COUNTS) --names) || exit 1; \
+	  for name in $$names; do mkdir -p $(VERIF_MISSING)/$$name; echo counts > $(VERIF_MISSING)/$$name/coverage.dat; done
+	rm $(VERIF_MISSING)/smoke/coverage.dat
+	: > $(VERIF_MISSING)/reset_reg/coverage.dat
+	if $(VERIF_COUNTS) $(VERIF_MISSING) > $(VERIF_MISSING).txt 2>&1; then \
+	  echo "verif-coverage-check-fails: missing counts accepted"; exit 1; fi
+	grep -q 'FAIL no counts from smoke$$' $(VERIF_MISSING).txt && grep -q 'FAIL no counts from reset_reg$$' $(VERIF_MISSING).txt \
+	  || { cat $(VERIF_MISSING).txt; exit 1; }
+	@cat $(VERIF_MISSING).txt
+	@echo "verif-coverage-check-fails: missing counts rejected"
 
 # ASSERTION ON A BAD INPUT
 # A cell that names a slot out of hand-over order, built with the unit flags
