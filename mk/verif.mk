@@ -176,7 +176,10 @@ $(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) $< $@
 
-VERIF_NETLIST_TB = $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES))
+# The design taps of the RTL build reach into its hierarchy, which the flat
+# netlist does not have, so the netlist build takes taps of its own.
+VERIF_NETLIST_TB = $(subst $(TB_DIR)/design_taps.sv,tb/verif/netlist_taps.sv,\
+  $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES)))
 
 # Yosys ships DP16KD and PDPW16KD only as black boxes, so the block RAMs
 # take the models in tb/verif, and the cell file is read as a library, whose modules yield
