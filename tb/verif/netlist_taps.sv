@@ -10,11 +10,19 @@ module design_taps;
   assign rst_sram = tb_top.dut.netlist.rst_sram;
   assign rst_tx   = tb_top.dut.netlist.rst_tx;
 
+  // The request net of the clk_reg synchronizer also feeds the requests of
+  // every other domain in the netlist, so the reset is held at the set
+  // inputs of its three flip-flops instead.
   task automatic hold_register_reset(bit on);
-    if (on)
-      force tb_top.dut.netlist.\clocks.reg_reset.arst  = 1'b1;
-    else
-      release tb_top.dut.netlist.\clocks.reg_reset.arst ;
+    if (on) begin
+      force tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q .muxlsr = 1'b1;
+      force tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q_1 .muxlsr = 1'b1;
+      force tb_top.dut.netlist.\clocks.reg_reset.rst_TRELLIS_FF_Q .muxlsr = 1'b1;
+    end else begin
+      release tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q .muxlsr;
+      release tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q_1 .muxlsr;
+      release tb_top.dut.netlist.\clocks.reg_reset.rst_TRELLIS_FF_Q .muxlsr;
+    end
   endtask
 
   // PORTS IN RESET
