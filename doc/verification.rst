@@ -421,34 +421,43 @@ Line coverage of the pin-level cases
 ------------------------------------
 
 ``make verif-coverage`` builds the pin-level testbench as CI builds it, with
-Verilator's ``--coverage-line``, and runs the 21 cases of ``make tb-short``
-four at a time (``VERIF_JOBS``). Each case writes its own counts, and
-``verilator_coverage`` merges them. ``scripts/verif/coverage_report.py``
+Verilator's ``--coverage-line``, and runs the 39 cases of ``make tb-short``
+four at a time (``VERIF_JOBS``). A case writes its counts only when the
+simulation ends normally, so the 12 cases that must fail
+(``rx_loss_cell_limit`` and the ``plant_*`` cases) write none and are not
+counted. ``scripts/verif/coverage_counts.py`` takes the 27 cases meant to
+pass from the case list of ``tb/top/run_cases.py``, fails naming every one
+of them that has no count file or an empty one, and hands exactly their
+files to ``verilator_coverage`` to merge. ``scripts/verif/coverage_report.py``
 then gives the lines and hits per file of ``rtl/`` and, apart, per
 simulation model of ``rtl/sim/``, lists every RTL line that no case
 reached, and fails when the RTL as a whole is below 90 %
 (``VERIF_COVERAGE_MINIMUM``). The report and an annotated copy of every
 source are left in ``build/verif/coverage/``. The target runs outside CI.
+
 ``make verif-coverage-check-fails`` runs the report on counts that cover
-44 % and must fail. It is in CI.
+44 %, which must fail. It then runs the count check on case folders in
+which ``smoke`` has no count file and ``reset_reg`` an empty one, which
+must fail naming both. It is in CI.
 
 A line counts as covered when any instance of its module reaches it.
 Verilator counts statements in procedural blocks and functions, not
 continuous assignments or instances, so a file made only of those
 (``ingress_phy``, ``link_phy``, the package) has no counted line.
 
-The target passed on the 21 cases with 95.6 % of the RTL's lines (2,995 of
-3,134) on the RTL of commit 60e1209 with the target of commit bf3c214, see
-the run record "Release verification checks: assertions, coverage,
-four-state run, netlist", which lists every line not reached
-with its reason. The lines of constant functions (the CRC tables of
-``lane_crc`` and ``link_tx``) count as not reached, because they run only
-at elaboration.
+The target passed with 96.3 % of the RTL's lines (3,130 of 3,251) on the
+RTL of commit 1006a38 with the target of commit 877e631, see the run
+record "Release verification checks: assertions, coverage, four-state run,
+netlist", which lists every line not reached with its reason. The lines of
+constant functions (the CRC tables of ``lane_crc`` and ``link_tx``) count
+as not reached, because they run only at elaboration.
 
 ``make verif-coverage-toggle`` builds the same testbench with line and
 toggle points, runs the same cases and reports the toggle points per RTL
 file, every bit of every instance in each direction, with no minimum. It
-prints the line figure of that build beside it. It runs outside CI.
+prints the line figure of that build beside it. It runs outside CI. On the
+same RTL and target it gave 83.4 % of the RTL's toggle points (87,707 of
+105,124).
 
 Four-state run
 --------------
@@ -511,7 +520,7 @@ testbench on it in place of the RTL (``tb/verif/netlist_top.sv``, which
 stops if the testbench asks for another clear length). The cells are
 simulated with the models that Yosys ships (``cells_sim.v``, read in place
 from ``yosys-config --datdir``), the clock and DDR primitives with the
-models of ``rtl/sim/``. Two cells need a substitute:
+models of ``rtl/sim/``. Three cells need a substitute:
 
 - Yosys's I/O cell model tests its enable against ``z``, which Verilator
   rejects, so the bidirectional cells are mapped onto a tristate buffer on
@@ -522,12 +531,35 @@ models of ``rtl/sim/``. Two cells need a substitute:
 - Yosys ships DP16KD as a black box only. ``tb/verif/dp16kd_model.sv``
   models the two modes the image uses (512 x 36 with nine-bit byte enables,
   and 4,096 x 4 read before write) and stops on any other setting.
+- PDPW16KD, the RAM of the link FIFOs, is a black box too and takes the
+  model in ``tb/verif/pdpw16kd_model.sv``. Both RAM models are our own
+  reading of the primitives, so a netlist run checks the logic around the
+  RAMs, not the RAMs.
+
+The design taps of the RTL build (``tb/top/design_taps.sv``) reach into
+the RTL hierarchy, which the flat netlist does not have. The netlist build
+takes ``tb/verif/netlist_taps.sv`` in their place. It reads the reset nets
+of the top level, which synthesis keeps under their RTL names. The clk_reg
+reset is held at the set inputs of its synchronizer's three flip-flops,
+because in the netlist the request net of that synchronizer also feeds the
+requests of every other domain. Of the port checks in reset it
+keeps those made at the pins (credit port, SRAM T and SRAM B) with their
+planted transfers, so ``plant_credit``, ``plant_sram`` and ``plant_sram_b``
+run on the netlist too. Every other planted transfer forces a net of the
+RTL hierarchy, and a case that asks for one stops at once and fails.
 
 The smoke case is ``smoke`` (``VERIF_NETLIST_CASE``): 238 cells of
-packets from 1 byte to two windows, random flows on eight channels. At
-commit a8930fc it passed on the netlist with the same windows, rate and
-latencies as on the RTL, see the run record "Release
-verification checks: assertions, coverage, four-state run, netlist". The
-whole target takes about half an hour, so it runs outside CI. The C++ of the
-netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``), because at ``-Os``
-it did not finish in an hour.
+packets from 1 byte to two windows, random flows on eight channels. On the
+RTL of commit 1006a38 with the netlist taps of commit b3f06ba it passed on
+the netlist with the same windows, rate and latencies as on the RTL. The
+whole target took about 13 minutes on a shared machine, so it runs outside
+CI. The C++ of the netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``),
+because at ``-Os`` it did not finish in an hour.
+
+Other short cases can be run on the netlist with ``VERIF_NETLIST_CASE``.
+At the same commits ``short``, ``lane`` and ``random_lane`` pass, but
+``interleave`` and every reset and loss case that was tried fail on the
+netlist alone: whole cells in some windows carry the payload of another
+cell. The cause has not been found. The run record "Release verification
+checks: assertions, coverage, four-state run, netlist" gives the cases and
+what was looked at.

@@ -1,5 +1,254 @@
 Release verification checks: assertions, coverage, four-state run, netlist
-=========================================================================
+==========================================================================
+
+RTL with registered core stages
+-------------------------------
+
+The coverage and netlist targets were fixed and run again on branch base
+8b8f851, whose ``rtl/`` is the same as that of commit 1006a38 (register
+stages on four clk_core paths). Since the run at 4d5007f the RTL has 30
+more counted lines (3,251 against 3,221), all in units that the cases
+reach in full. The section Release RTL below is the run at 4d5007f. The
+machine was shared with other runs, and at most four jobs were used. Each
+result was read from its own log under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - At 4d5007f
+     - At 1006a38, harness of this section
+   * - ``make verif-coverage``
+     - fail in the harness, 27 counts for 39 cases
+     - pass: 39 of 39 cases as expected, counts from 27 of 27 cases meant
+       to pass, 96.3 % of the RTL's lines (3,130 of 3,251)
+   * - ``make verif-coverage-check-fails``
+     - pass (low coverage only)
+     - pass: low coverage rejected, missing and empty count files rejected
+   * - ``make verif-coverage-toggle``
+     - not run
+     - pass: 39 of 39 cases, 83.4 % of the RTL's toggle points (87,707 of
+       105,124), line figure of the same build 96.3 %
+   * - ``make verif-netlist``
+     - fail, the testbench did not build
+     - pass: ``smoke`` 19 of 19 windows byte-exact
+
+Coverage counts
+~~~~~~~~~~~~~~~
+
+The old check asked for one count file per case run. A case writes its
+counts only when the simulation ends normally, and the 12 cases that must
+fail (``rx_loss_cell_limit`` and the eleven ``plant_*`` cases) end on
+their expected error, so the check could never pass. Commit 877e631 adds
+``scripts/verif/coverage_counts.py``. It takes the cases meant to pass from
+the case list of ``tb/top/run_cases.py`` (those with no expected failure),
+fails naming each of them that has no count file or an empty one, and
+writes the list of files that ``verilator_coverage`` merges, so a missing
+file is never merged as nothing. A case that must fail but writes counts
+is named and left out. Both coverage targets use it.
+
+The check was seen to fail twice. ``make verif-coverage-check-fails`` (in
+CI) builds case folders with ``smoke``'s count file removed and
+``reset_reg``'s emptied. A copy of the real run's folders with
+``reg_traffic``'s count file removed was checked by hand:
+
+::
+
+   coverage counts: FAIL no counts from smoke
+   coverage counts: FAIL no counts from reset_reg
+   coverage counts: 25 of 27 cases meant to pass, 12 cases that must fail not counted
+   verif-coverage-check-fails: missing counts rejected
+
+   coverage counts: FAIL no counts from reg_traffic
+   coverage counts: 26 of 27 cases meant to pass, 12 cases that must fail not counted
+
+``make verif-coverage VERIF_JOBS=2 TB_JOBS=2`` took 1.5 min to build and
+7 min to run the cases:
+
+::
+
+   39 passed, 0 failed
+   coverage counts: 27 of 27 cases meant to pass, 12 cases that must fail not counted
+   coverage: RTL line coverage 96.3% (3130 of 3251 lines), at least 90% required: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Reached at 4d5007f
+     - Reached at 1006a38
+   * - ``egress_sched``
+     - 246
+     - 245
+     - 245 (99.6 %)
+   * - ``event_log``
+     - 74
+     - 68
+     - 68 (91.9 %)
+   * - ``flow_state_engine``
+     - 309
+     - 307
+     - 307 (99.4 %)
+   * - ``ingress_align``
+     - 180
+     - 166
+     - 166 (92.2 %)
+   * - ``ingress_core``
+     - 400
+     - 397
+     - 397 (99.2 %)
+   * - ``ingress_monitor``
+     - 31
+     - 28
+     - 28 (90.3 %)
+   * - ``ingress_parser``
+     - 75
+     - 66
+     - 66 (88.0 %)
+   * - ``ingress_slots``
+     - 195
+     - 187
+     - 187 (95.9 %)
+   * - ``lane``
+     - 275
+     - 271
+     - 271 (98.5 %)
+   * - ``lane_crc``
+     - 65
+     - 19
+     - 19 (29.2 %)
+   * - ``link_tx``
+     - 242
+     - 218
+     - 218 (90.1 %)
+   * - ``qspi_slave``
+     - 44
+     - 43
+     - 43 (97.7 %)
+   * - every other unit
+     - 1,115
+     - all of 1,085
+     - all
+   * - RTL total
+     - 3,251
+     - 3,100 of 3,221 (96.2 %)
+     - 3,130 (96.3 %)
+
+The 121 lines not reached are those listed at 4d5007f below, with the
+same reasons. Only the mode-change lines of ``lane`` have moved, to 410
+to 413. By unit:
+
+- ``lane_crc`` 19 to 50 and 112 to 139 (46 lines), ``link_tx`` 47 to 79
+  (24 lines): constant functions of the CRC tables.
+- ``ingress_align`` 14 lines: 70 to 74, 195, 287, 324, 325, 327, 339,
+  341, 343, 353.
+- ``ingress_parser`` 9 lines: 113, 130, 131, 138, 140 to 143, 147.
+- ``ingress_slots`` 8 lines: 209, 215 to 217, 241 to 243, 245.
+- ``event_log`` 6 lines: 74, 75, 92, 93, 98, 99.
+- ``lane`` 4 lines: 410 to 413.
+- ``ingress_core`` 262, 521, 831; ``ingress_monitor`` 74, 75, 80.
+- ``flow_state_engine`` 649, 664; ``egress_sched`` 392; ``qspi_slave``
+  84.
+
+The simulation models reach 163 of 228 lines (71.5 %).
+
+``make verif-coverage-toggle VERIF_JOBS=3 TB_JOBS=3`` ran the same 39
+cases in about 7.5 min. Against the run at 60e1209 (21 cases, 81.6 %,
+81,763 of 100,158) the RTL's toggle figure rose to 83.4 % (87,707 of
+105,124). The lowest units are ``stat_counters`` 26.5 %, ``fse_bank``
+35.9 %, ``event_log`` 62.0 %, ``reg_block`` 65.1 %, ``credit_port``
+71.7 %, ``lane`` 73.0 % and ``flow_state_engine`` 73.5 %, the same units
+as before.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+The design taps of the RTL build reach into the RTL hierarchy. The netlist
+build now takes ``tb/verif/netlist_taps.sv`` in their place (commits
+2803e26 and b3f06ba). It reads ``rst_reg``, ``rst_sram``, ``rst_tx``,
+``rst_core`` and ``rst_sram_b`` from the netlist's top level, where
+synthesis keeps those names, and keeps the port checks in reset made at
+the pins, with their planted transfers. The first version forced the
+clk_reg reset request on its flat net. In the netlist that net is the
+shared term of every domain's request (``!reset_n`` and the PLL locks), so
+``reset_reg`` on the netlist saw ``rx_ready`` fall and both links leave
+service (``STATUS`` 0x700). The taps now force the set inputs of the three
+synchronizer flip-flops, and every testbench check of ``reset_reg`` then
+passes on the netlist.
+
+Synthesis (``synth_ecp5 -nowidelut``, shortened SRAM T clear) gave 80,063
+cells: 37,700 LUT4, 38,572 TRELLIS_FF, 1,864 CCU2C, 1,612
+TRELLIS_DPR16X4, 90 DP16KD and 8 PDPW16KD. It took about 5 min, the
+Verilator build of the testbench 5.8 min on two threads (3.5 GB), and the
+smoke case under 2 min. ``make verif-netlist`` at b3f06ba:
+
+::
+
+   PASS smoke: sim exit 0, compare exit 0, 108 s
+         tb: 238 cells sent, 19 windows received (11 on link 0, 8 on link 1)
+         tb: payload rate 5.064 Gb/s over 20.4 us, ingress busy 97.6 % while sending
+         tb: latency closing cell to first header bit: max 4566 ns, mean 1993 ns over 19 windows, 0 exempt, 0 unmatched
+         tb: all testbench checks passed
+   windows: 16 flows, 19 expected, 19 observed, mismatches in 0 flows
+
+Rate and latencies are those of the RTL's ``smoke`` in the coverage run.
+The link FIFOs' PDPW16KD, like DP16KD, is simulated with the project's own
+behavioural model, so the pass checks the synthesized logic around the
+RAMs, not the RAM primitives, and the question of which half of the
+PDPW16KD word comes out on DOA or DOB is not touched by it.
+
+More cases were run on the netlist by hand, with ``tb/top/run_cases.py``
+and the netlist testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Result on the netlist
+   * - ``plant_credit``, ``plant_sram``, ``plant_sram_b``
+     - fail as they must, each naming its port check
+   * - ``plant_qspi``
+     - stops at once, as every plant of an inner net must
+       (``no planted transfer at the qspi port on the netlist``), so the
+       case fails
+   * - ``short``, ``lane``, ``random_lane``
+     - pass, byte-exact
+   * - ``interleave``
+     - **fail**: 175 windows, mismatches in 61 flows
+   * - ``reset_rx``, ``reset_core``, ``reset_sram``, ``reset_tx``,
+       ``reset_all``, ``reset_reg``, ``rx_loss``, ``link_loss``
+     - **fail**: whole cells wrong in 3 to 11 flows each, every
+       testbench check passing
+
+Every one of these cases passes on the RTL. The failures are not caused
+by the resets or losses: in ``reset_tx`` the first wrong window started at
+55.2 us, before its reset at 71.8 us. A wrong window carries, at a cell
+boundary, the payload of another cell of the stream, often one sent later
+on another channel, and one such cell can turn up in two windows. So a
+window's slot chain on the netlist reaches a slot that another cell has
+since taken. ``smoke``, ``short`` and ``random_lane`` send on 8 to 12
+channels, ``interleave`` on 64 and ``reset_reg`` on 45. We looked at the
+chain RAM of ``ingress_slots``. Yosys maps it onto three DP16KD of
+4,096 x 4 in read-before-write mode and emulates its read-first behaviour
+by delaying the write one cycle with a bypass, and the RAM's reset and
+enable pins are tied off. No fault was found there, so the cause is open. It may lie
+in the netlist, in the synthesis of an RTL construct, or in the project's
+RAM models, and the RTL run does not tell these apart.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The netlist failures above are not explained. They are not fixed, and
+  they stay as listed misses.
+- ``plant_ingress``, ``plant_descriptor``, ``plant_qspi``,
+  ``plant_register``, ``plant_flow_cmd``, ``plant_sram_command``,
+  ``plant_link`` and ``plant_status`` cannot run on the netlist, and the
+  port checks they show are not made there.
+- ``rx_loss_cell``, ``link_recovery``, ``double_loss``, ``reg_traffic``,
+  ``reg_overflow``, ``flow_cmd``, ``random``, ``stall`` and the ``err_*``
+  cases were not run on the netlist.
+- The four-state run was not repeated at this RTL.
 
 Release RTL
 -----------
