@@ -171,6 +171,21 @@ output buffer (four DP16KD, 8 KB) and the window becomes ready for the links
 as soon as its header is written. Streaming runs ahead of the links, so a
 window never waits for its own end before it starts on a link.
 
+The lane's pool reader turns the cells of a window into payload beats in two
+stages. Stage A walks the window's payload words, two per beat, and works
+out the reorder bank of each word, the word selects and whether both words
+sit in one bank. Stage B holds that plan and reads the banks once the beat's
+cells have arrived, taking a second cycle when both words share a bank.
+Beats then leave through a two-entry queue to the merger.
+
+A plan that stage B cannot take yet waits in a spare register, and stage A
+stops while the spare is full. Stage A's take decision therefore depends on
+its own registers only and never on the arrival check of stage B. A plan
+still goes straight into stage B whenever stage B is empty or finishing its
+beat, so the spare adds no cycle of latency. With every cell of a window in
+the reader's ring, the merger must find a payload beat ready in every cycle
+in which it asks for one, which the lane data path bench checks.
+
 Flow-state engine
 ~~~~~~~~~~~~~~~~~
 

@@ -400,12 +400,22 @@ module lane_pool_reader
   // Stage B holds the banks of the beat's words, with the read address of
   // every bank and one-hot word selects ready in registers. Two words in
   // one bank are read in two cycles, the high word first.
-  logic       b_valid, b_two, b_half, b_take, b_done;
+  typedef struct packed {
+    ptr_t                              cell_a, cell_b;
+    logic [2:0]                        bank_b;
+    logic                              two, conflict;
+    logic [PAIRS_PER_GROUP-1:0]        select_a, select_b;
+    index_t [PAIRS_PER_GROUP-1:0]      address;         // read address of every bank
+  } plan_t;
+
+  logic       b_valid, b_two, b_half, b_take, b_done, b_move;
   ptr_t       b_cell_a, b_cell_b;
   logic [2:0] b_bank_b;
   logic [7:0] b_select_a, b_select_b;
   logic       b_conflict;
   logic [2:0] bank_a, bank_b;
+  plan_t      a_plan, spare_plan, b_plan;
+  logic       spare_valid;
 
   // The banks come from the ring, so the cells of the beat must be
   // allocated before the plan moves on.
@@ -413,40 +423,71 @@ module lane_pool_reader
 
   assign a_allocated = a_cell != alloc_ptr
                        && (a_cell_b == a_cell || !a_two || ptr_t'(alloc_ptr - a_cell) >= ptr_t'(2));
-  assign a_take      = a_window && a_allocated && (!b_valid || b_done);
-  assign bank_a     = ring_bank[a_cell[RING_LOG2-1:0]] + a_word;
-  assign bank_b     = ring_bank[a_cell_b[RING_LOG2-1:0]] + a_word_b;
+  assign bank_a      = ring_bank[a_cell[RING_LOG2-1:0]] + a_word;
+  assign bank_b      = ring_bank[a_cell_b[RING_LOG2-1:0]] + a_word_b;
+
+  always_comb begin
+    a_plan.cell_a   = a_cell;
+    a_plan.cell_b   = a_cell_b;
+    a_plan.bank_b   = bank_b;
+    a_plan.two      = a_two;
+    a_plan.conflict = a_two && bank_a == bank_b;
+    for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
+      a_plan.select_a[j] = bank_a == 3'(j);
+      a_plan.select_b[j] = a_two && bank_b == 3'(j);
+      a_plan.address[j]  = bank_a == 3'(j) ? a_cell[RING_LOG2-1:0] : a_cell_b[RING_LOG2-1:0];
+    end
+  end
+
+  // A plan that stage B cannot take waits in the spare register, and stage
+  // A stops while the spare is full. The take decision then sees only
+  // registers of its own side, not the read of stage B, and a plan still
+  // goes straight into stage B whenever it is free or done.
+  assign a_take = a_window && a_allocated && !spare_valid;
+  assign b_move = !b_valid || b_done;
+  assign b_plan = spare_valid ? spare_plan : a_plan;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      b_valid <= 1'b0;
-      b_half  <= 1'b0;
+      b_valid     <= 1'b0;
+      b_half      <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (b_done)
-        b_valid <= 1'b0;
-      if (a_take)
-        b_valid <= 1'b1;
+      if (b_move)
+        b_valid <= spare_valid || a_take;
+      if (b_move)
+        spare_valid <= 1'b0;
+      else if (a_take)
+        spare_valid <= 1'b1;
       if (b_take)
         b_half <= b_conflict && !b_half;
     end
-    if (a_take) begin
-      b_cell_a   <= a_cell;
-      b_cell_b   <= a_cell_b;
-      b_bank_b   <= bank_b;
-      b_two      <= a_two;
-      b_conflict <= a_two && bank_a == bank_b;
-      for (int j = 0; j < PAIRS_PER_GROUP; j++) begin
-        b_select_a[j] <= bank_a == 3'(j);
-        b_select_b[j] <= a_two && bank_b == 3'(j);
-        bank_addr[j]  <= bank_a == 3'(j) ? a_cell[RING_LOG2-1:0] : a_cell_b[RING_LOG2-1:0];
-      end
+    if (!spare_valid)
+      spare_plan <= a_plan;
+    if (b_move) begin
+      b_cell_a   <= b_plan.cell_a;
+      b_cell_b   <= b_plan.cell_b;
+      b_bank_b   <= b_plan.bank_b;
+      b_two      <= b_plan.two;
+      b_conflict <= b_plan.conflict;
+      b_select_a <= b_plan.select_a;
+      b_select_b <= b_plan.select_b;
+      for (int j = 0; j < PAIRS_PER_GROUP; j++)
+        bank_addr[j] <= b_plan.address[j];
     end else if (b_take && b_conflict && !b_half) begin
       // Second cycle of a split beat: the shared bank moves to the second cell
       bank_addr[b_bank_b] <= b_cell_b[RING_LOG2-1:0];
     end
   end
 
-  // The oldest cell still needed by the reader
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && spare_valid && !b_valid)
+      $fatal(1, "lane_pool_reader: spare plan held while stage B is empty");
+`endif
+
+  // The oldest cell still needed by the reader. A plan in the spare is
+  // younger than the one in stage B.
   assign cons_ptr = b_valid ? b_cell_a : a_cell;
 
   // READ

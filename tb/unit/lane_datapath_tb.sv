@@ -157,16 +157,15 @@ module lane_datapath_tb;
   window_t expected[$];     // started, waiting for egress
   int      slot_owner[SLOTS];
   int      slots_in_use = 0;
-  int      stride_mode = 0;
+  int      slot_stride = 0;     // 0: random slots
   int      next_stride_slot = 0;
 
   function automatic int pick_slot();
     int s;
-    if (stride_mode != 0) begin
-      // Every cell on the same seven pairs: slots 32 apart
+    if (slot_stride != 0) begin
       for (int tries = 0; tries < SLOTS; tries++) begin
         s = next_stride_slot;
-        next_stride_slot = (next_stride_slot + 32) % 2336;
+        next_stride_slot = (next_stride_slot + slot_stride) % 2336;
         if (slot_owner[s] == 0)
           return s;
       end
@@ -401,6 +400,19 @@ module lane_datapath_tb;
     end
   end
 
+  // MERGER WAITS
+  bit     watching = 1'b0;
+  longint payload_waits, payload_beats;
+
+  always @(posedge clk) begin
+    if (watching) begin
+      if (merge.active && !merge.preparing && merge.need_payload && !payload_valid)
+        payload_waits++;
+      if (payload_valid && payload_ready)
+        payload_beats++;
+    end
+  end
+
   // STIMULUS
   task automatic make_window(output window_t w, input int tail_len, input int payload_len);
     static int wseq_next = 0;
@@ -481,7 +493,7 @@ module lane_datapath_tb;
     // Pool read rate with every cell on the same seven pairs (slots 32
     // apart, 73 of them): two 36-cell windows are written first and then
     // read back to back.
-    stride_mode = 1;
+    slot_stride = 32;
     for (int i = 0; i < 2; i++) begin
       window_t w;
       make_window(w, 64, 2016);
@@ -500,7 +512,33 @@ module lane_datapath_tb;
     $display("same seven pairs: %0d words in %0d busy cycles, %0.2f B per cycle",
              words_read, busy_cycles, 8.0 * real'(words_read) / real'(busy_cycles));
     check(8.0 * real'(words_read) / real'(busy_cycles) >= 14.0, "pool read rate of at least 14 B per cycle");
-    stride_mode = 0;
+    slot_stride = 0;
+
+    // Merger rate with every cell of a window in the ring: 392 bytes in
+    // seven slots in a row, whose beats never need two words of one bank.
+    // The window starts once the cells are read, and the merger must then
+    // find a payload beat ready in every cycle that it asks for one.
+    slot_stride = 1;
+    begin
+      window_t w;
+      int      seen;
+      make_window(w, 0, 392);
+      write_cells(w);
+      repeat (100) @(posedge clk);
+      payload_waits = 0;
+      payload_beats = 0;
+      watching      = 1'b1;
+      seen          = windows_seen;
+      start_box.put(w);
+      while (windows_seen == seen)
+        @(posedge clk);
+      watching = 1'b0;
+      drain();
+    end
+    $display("cells in the ring: %0d payload beats, %0d cycles of the merger waiting for one",
+             payload_beats, payload_waits);
+    check(payload_beats == 25 && payload_waits == 0, "one payload beat per cycle with every cell in the ring");
+    slot_stride = 0;
 
     check(freed > 0 && slots_in_use == 0, "every slot freed");
     $display("%0d windows, %0d bytes", windows_seen, bytes_out);
