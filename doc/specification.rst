@@ -186,6 +186,17 @@ beat, so the spare adds no cycle of latency. With every cell of a window in
 the reader's ring, the merger must find a payload beat ready in every cycle
 in which it asks for one, which the lane data path bench checks.
 
+The merger pushes a window's record into the output buffer one cycle after
+it issues the header beat, because the buffer is placed far from the issue
+logic. The record's fields hold until the next window starts, and the next
+header issues four cycles later at the earliest (a last beat, the start and
+the preparing cycle come between). The buffer's registered record space has
+therefore counted the push before the next header needs it. An assertion in
+the merger stops a simulation that issues a header while a push is pending
+or while a window starts. The window becomes ready for the links when its
+header beat is written, ten cycles after issue, so the record is in place
+long before the scheduler can read it.
+
 Flow-state engine
 ~~~~~~~~~~~~~~~~~
 

@@ -713,8 +713,9 @@ module lane
 
   // OUTPUT BUFFER
   // The window record takes the stamp of its queue entry, so egress can
-  // measure the window's latency. The merger takes no new window before
-  // the header of the last one is out, so c_stamp still holds it.
+  // measure the window's latency. The merger pushes the record a cycle
+  // after the header issues and takes no new window before then, so
+  // c_stamp still holds it.
   ready_window_t out_stamped;
 
   always_comb begin

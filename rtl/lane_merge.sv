@@ -162,8 +162,20 @@ module lane_merge
 
   assign payload_ready = issue && need_payload;
   assign out_reserve   = issue;
-  assign out_window    = issue && issue_beat.header;
   assign start_ready   = !active;
+
+  // The window record is pushed in the cycle after the header issues,
+  // because the output buffer sits far from the issue logic. Its fields are
+  // window registers that hold until the next start, and the next header
+  // issues four cycles later at the earliest (after a last beat, the start
+  // and the preparing cycle), so the buffer's record space has counted the
+  // push by then.
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      out_window <= 1'b0;
+    else
+      out_window <= issue && issue_beat.header;
+  end
 
   always_comb begin
     out_record        = '0;
@@ -400,6 +412,12 @@ module lane_merge
   always_ff @(posedge clk_core)
     if (!rst_core && !crc_in_time)
       $error("lane_merge: CRC not ready for the last data beat");
+
+  // The record space seen by a header must count the last push, and the
+  // record must not change between its header and its push.
+  always_ff @(posedge clk_core)
+    if (!rst_core && issue && issue_beat.header && (out_window || (start_valid && start_ready)))
+      $error("lane_merge: header issued while a window record push is pending or a window starts");
 `endif
 
 endmodule
