@@ -171,6 +171,32 @@ output buffer (four DP16KD, 8 KB) and the window becomes ready for the links
 as soon as its header is written. Streaming runs ahead of the links, so a
 window never waits for its own end before it starts on a link.
 
+The lane's pool reader turns the cells of a window into payload beats in two
+stages. Stage A walks the window's payload words, two per beat, and works
+out the reorder bank of each word, the word selects and whether both words
+sit in one bank. Stage B holds that plan and reads the banks once the beat's
+cells have arrived, taking a second cycle when both words share a bank.
+Beats then leave through a two-entry queue to the merger.
+
+A plan that stage B cannot take yet waits in a spare register, and stage A
+stops while the spare is full. Stage A's take decision therefore depends on
+its own registers only and never on the arrival check of stage B. A plan
+still goes straight into stage B whenever stage B is empty or finishing its
+beat, so the spare adds no cycle of latency. With every cell of a window in
+the reader's ring, the merger must find a payload beat ready in every cycle
+in which it asks for one, which the lane data path bench checks.
+
+The merger pushes a window's record into the output buffer one cycle after
+it issues the header beat, because the buffer is placed far from the issue
+logic. The record's fields hold until the next window starts, and the next
+header issues four cycles later at the earliest (a last beat, the start and
+the preparing cycle come between). The buffer's registered record space has
+therefore counted the push before the next header needs it. An assertion in
+the merger stops a simulation that issues a header while a push is pending
+or while a window starts. The window becomes ready for the links when its
+header beat is written, ten cycles after issue, so the record is in place
+long before the scheduler can read it.
+
 Flow-state engine
 ~~~~~~~~~~~~~~~~~
 
