@@ -307,10 +307,26 @@ module ingress_core
   // A lane takes a new entry once its register is empty, and an entry staged
   // in entry_data reaches the register one cycle later, so the lane counts
   // as busy until then. Leaving entry_ready out costs a cycle per entry and
-  // keeps the lane's handshake off the sequencer's paths.
+  // keeps the lane's handshake off the sequencer's paths. lane_free is
+  // registered from the next values of entry_load, entry_lane and
+  // entry_valid, so the sequencer's fire starts from a register; a check
+  // below compares it with the direct form in every cycle.
+  logic       load_next;
+  logic [1:0] load_lane;
+  logic       entry_valid_next[LANES];
+
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      lane_free[l] = !entry_valid[l] && !(entry_load && entry_lane == 2'(l));
+      entry_valid_next[l] = (entry_load && entry_lane == 2'(l)) || (entry_valid[l] && !entry_ready[l]);
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst_core)
+        lane_free[l] <= 1'b1;
+      else
+        lane_free[l] <= !entry_valid_next[l] && !(load_next && load_lane == 2'(l));
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -535,6 +551,21 @@ module ingress_core
     stat_next[ST_UNITS]      = orphan_pending != '0;
     stat_next[ST_RX_LOSS]    = rx_loss_event;
     stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE;
+  end
+
+  // Entry load of this cycle, as the sequencer below stages it. Outside a
+  // flush every state loads into its target lane.
+  always_comb begin
+    load_next = 1'b0;
+    load_lane = state == S_FLUSH_RUN ? flush_lane : target_lane;
+    case (state)
+      S_OLD:       load_next = fire && old_discard;
+      S_CELL:      load_next = fire && (action == CELL_ERROR ? !joining : action != CELL_DROP && closes);
+      S_DISCARD:   load_next = fire;
+      S_COMMAND:   load_next = fire && (command_op == 2'd1 || command_op == 2'd2);
+      S_FLUSH_RUN: load_next = flush_act && flush_entry.open;
+      default: ;
+    endcase
   end
 
   // TABLE WRITE PORT
@@ -875,6 +906,14 @@ module ingress_core
 
 `ifndef SYNTHESIS
   // CHECKS
+  logic       load_next_last;
+  logic [1:0] load_lane_last;
+
+  always_ff @(posedge clk_core) begin
+    load_next_last <= load_next && !rst_core;
+    load_lane_last <= load_lane;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core) begin
       assert (!(report && desc.slot != oldest_handed))
@@ -884,6 +923,13 @@ module ingress_core
         else $error("ingress_core: bad descriptor kind in the cell path");
       assert (!(event_load && units_event_now))
         else $error("ingress_core: two events in one cycle");
+      for (int l = 0; l < LANES; l++)
+        assert (lane_free[l] == (!entry_valid[l] && !(entry_load && entry_lane == 2'(l))))
+          else $error("ingress_core: lane %0d free flag out of step", l);
+      assert (!(entry_load && entry_lane != load_lane_last))
+        else $error("ingress_core: entry loaded into lane %0d, staged for lane %0d", entry_lane, load_lane_last);
+      assert (entry_load == load_next_last)
+        else $error("ingress_core: entry load not staged");
     end
   end
 `endif
