@@ -92,6 +92,7 @@ ingress-test-faults: $(INGRESS_BUILD)/core_tb/ingress_core_tb $(INGRESS_BUILD)/r
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=1,$(INGRESS_BUILD)/core_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=2,$(INGRESS_BUILD)/core_fault2.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=3,$(INGRESS_BUILD)/core_fault3.log)
+	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=4,$(INGRESS_BUILD)/core_fault4.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/rx_tb/ingress_rx_tb,+fault=1,$(INGRESS_BUILD)/rx_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/pool_tb/page_pool_tb,+fault=1,$(INGRESS_BUILD)/pool_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/path_tb/ingress_path_tb,+fault=1,$(INGRESS_BUILD)/path_fault1.log)

@@ -14,6 +14,7 @@ TB_PROBE = +define+LANE_PROBE $(TB_DIR)/lane_probe.sv
 TB_RTL = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard rtl/sim/*.sv))
 TB_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+# Verilator build jobs, and cases run side by side
 TB_JOBS ?= 14
 
 # Static variables in procedural blocks are an error here, because a
@@ -82,7 +83,7 @@ tb-build: $(TB_BUILD)/loop/tb_loop $(TB_BUILD)/standin/tb_top $(TB_BUILD)/short/
 # LOOPBACK SELF-TEST
 tb-selftest: $(TB_BUILD)/loop/tb_loop $(TB_BUILD)/standin/tb_top
 	PYTHONPATH=model $(TB_PYTHON) -m pytest -q -p no:cacheprovider $(TB_DIR)/test_run_cases.py
-	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set selftest --loop-binary $(TB_BUILD)/loop/tb_loop \
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set selftest --jobs $(TB_JOBS) --loop-binary $(TB_BUILD)/loop/tb_loop \
 	  --standin-binary $(TB_BUILD)/standin/tb_top --build $(TB_BUILD)/selftest
 
 # INGRESS RECEIVER ALONE
@@ -102,14 +103,15 @@ tb-partial: $(TB_BUILD)/partial/tb_ingress $(TB_BUILD)/partial/tb_egress
 # CI CASES
 tb-short: $(TB_BUILD)/loop/tb_loop $(TB_BUILD)/standin/tb_top $(TB_BUILD)/short/tb_top
 	@echo "tb-short: SRAM T clear shortened for simulation ($(TB_SHORT_PARAMETERS))"
-	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set selftest --set short --loop-binary $(TB_BUILD)/loop/tb_loop \
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set selftest --set short --jobs $(TB_JOBS) --loop-binary $(TB_BUILD)/loop/tb_loop \
 	  --standin-binary $(TB_BUILD)/standin/tb_top --binary $(TB_BUILD)/short/tb_top --build $(TB_BUILD)/cases $(TB_CASES)
 
 # LISTED MISSES
 # Cases that fail on the present design. Each stays here until the design
 # passes it and it moves to the CI set.
 tb-open: $(TB_BUILD)/short/tb_top
-	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set open --binary $(TB_BUILD)/short/tb_top --build $(TB_BUILD)/open $(TB_CASES)
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set open --jobs $(TB_JOBS) --binary $(TB_BUILD)/short/tb_top --build $(TB_BUILD)/open \
+	  $(TB_CASES)
 
 # RESET WITH THE FULL CLEAR
 # A clk_core reset in mid-traffic on the full-length build, which clears all

@@ -431,6 +431,74 @@ module ingress_core
   always_ff @(posedge clk_core)
     new_job_ready <= job_ready[state == S_EVAL ? eval_lane : new_lane];
 
+  // RECENT INVALIDATIONS
+  // Flows whose latest lane entry is an invalidation. A second one changes
+  // nothing in the flow's context, so an error of such a flow is counted and
+  // loads no entry. A lane applies each invalidation with a context fetch and
+  // a write-back, about three cell times, so an error on every cell would
+  // otherwise fill its queue and hold the cell path. Any other entry of the
+  // flow takes it out of the list. Updates follow entry_load by two cycles
+  // and the list is read in S_EVAL, at least three cycles after any earlier
+  // entry was decided.
+  localparam int RECENT   = 16;
+  localparam int RECENT_W = $clog2(RECENT);
+
+  logic                      recent_valid[RECENT];
+  logic [FLOW_W-1:0]         recent_flow [RECENT];
+  logic [RECENT-1:0]         recent_hit;
+  logic [RECENT_W-1:0]       recent_next, recent_place;
+  logic                      recent_update, recent_remove, recent_space;
+  logic [FLOW_W-1:0]         recent_update_flow;
+  logic                      table_recent, cell_recent, old_recent, new_recent;
+  logic                      merge_now, merged;
+
+  always_comb begin
+    table_recent = 1'b0;
+    cell_recent  = 1'b0;
+    recent_space = 1'b0;
+    recent_place = recent_next;
+    for (int r = 0; r < RECENT; r++) begin
+      table_recent |= recent_valid[r] && recent_flow[r] == table_r.flow;
+      cell_recent  |= recent_valid[r] && recent_flow[r] == cell_q.flow;
+      recent_hit[r] = recent_valid[r] && recent_flow[r] == recent_update_flow;
+    end
+    for (int r = RECENT - 1; r >= 0; r--) begin
+      if (!recent_valid[r]) begin
+        recent_space = 1'b1;
+        recent_place = RECENT_W'(r);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    recent_remove      <= entry_data.kind != ENTRY_INVALIDATE;
+    recent_update_flow <= entry_data.flow;
+    if (state == S_EVAL) begin
+      old_recent <= table_recent;
+      new_recent <= cell_q.sop ? cell_recent : table_recent;
+    end
+    if (rst_core) begin
+      recent_update <= 1'b0;
+      recent_next   <= '0;
+      merged        <= 1'b0;
+      for (int r = 0; r < RECENT; r++)
+        recent_valid[r] <= 1'b0;
+    end else begin
+      recent_update <= entry_load;
+      merged        <= merge_now;
+      if (recent_update && recent_remove) begin
+        for (int r = 0; r < RECENT; r++)
+          if (recent_hit[r])
+            recent_valid[r] <= 1'b0;
+      end else if (recent_update && recent_hit == '0) begin
+        recent_valid[recent_place] <= 1'b1;
+        recent_flow[recent_place]  <= recent_update_flow;
+        if (!recent_space)
+          recent_next <= recent_next + 1'b1;
+      end
+    end
+  end
+
   // ACTION PLAN
   // Each state below completes when every resource it needs is free: the
   // target lane's entry register, the walker's job queue, and the event
@@ -462,6 +530,7 @@ module ingress_core
 
   always_comb begin
     fire             = 1'b0;
+    merge_now        = 1'b0;
     event_load       = 1'b0;
     event_next       = '0;
     stat_next        = '0;
@@ -473,7 +542,8 @@ module ingress_core
       end
 
       S_OLD: begin
-        fire       = !units_event_now && (!old_discard || target_free);
+        fire       = !units_event_now && (!old_discard || old_recent || target_free);
+        merge_now  = fire && old_discard && old_recent;
         event_load = fire;
         event_next = old_discard ? event_of(old_cause, cell_q.channel, 1'b1, table_r.flow)
                                  : event_of(EV_SEQ_GAP, cell_q.channel, 1'b0, '0);
@@ -484,7 +554,7 @@ module ingress_core
       S_CELL: begin
         case (action)
           CELL_DROP:   fire = !nosop_now || !units_event_now;
-          CELL_ERROR:  fire = joining || (target_free && !units_event_now);
+          CELL_ERROR:  fire = joining || ((new_recent || target_free) && !units_event_now);
           default:     fire = !closes || (target_free && new_job_ready);
         endcase
         table_write_fire = fire;
@@ -494,6 +564,7 @@ module ingress_core
           event_load = fire && nosop_now;
           event_next = event_of(EV_NO_SOP, cell_q.channel, 1'b1, cell_q.flow);
         end else if (action == CELL_ERROR) begin
+          merge_now  = fire && !joining && new_recent;
           event_load = fire && !joining;
           event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
                                 cell_q.channel, 1'b1, new_flow);
@@ -506,7 +577,8 @@ module ingress_core
       end
 
       S_DISCARD: begin
-        fire       = target_free && !units_event_now;
+        fire       = (new_recent || target_free) && !units_event_now;
+        merge_now  = fire && new_recent;
         event_load = fire;
         event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
                               cell_q.channel, 1'b1, new_flow);
@@ -534,7 +606,7 @@ module ingress_core
 
     stat_next[ST_UNITS]      = orphan_pending != '0;
     stat_next[ST_RX_LOSS]    = rx_loss_event;
-    stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE;
+    stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE || merged;
   end
 
   // TABLE WRITE PORT
@@ -682,7 +754,7 @@ module ingress_core
           entry_data <= invalidation_of(table_r.flow, cell_q.channel);
           if (fire) begin
             op_valid    <= old_discard && table_r.cells != '0;
-            entry_load  <= old_discard;
+            entry_load  <= old_discard && !old_recent;
             target_lane <= new_lane;
             state       <= S_CELL;
           end
@@ -729,7 +801,7 @@ module ingress_core
               // chain dropped in S_DISCARD.
               CELL_ERROR: begin
                 op_valid   <= 1'b1;
-                entry_load <= !joining;
+                entry_load <= !joining && !new_recent;
                 if (joining) begin
                   units_stage1 <= 1'b0;
                   state        <= S_DISCARD;
@@ -758,7 +830,7 @@ module ingress_core
           entry_data <= invalidation_of(new_flow, cell_q.channel);
           if (fire) begin
             op_valid     <= 1'b1;
-            entry_load   <= 1'b1;
+            entry_load   <= !new_recent;
             units_stage1 <= 1'b1;
             state        <= S_IDLE;
           end
@@ -884,6 +956,10 @@ module ingress_core
         else $error("ingress_core: bad descriptor kind in the cell path");
       assert (!(event_load && units_event_now))
         else $error("ingress_core: two events in one cycle");
+      assert (!(state == S_EVAL && (entry_load || recent_update)))
+        else $error("ingress_core: recent invalidations read while an entry is on its way in");
+      assert (!(merged && entry_load && entry_data.kind == ENTRY_INVALIDATE))
+        else $error("ingress_core: two invalidations counted in one cycle");
     end
   end
 `endif

@@ -333,9 +333,25 @@ def event_overflow(rng):
 
 def sop_open_storm(rng):
     host = Host()
-    header(host, "a SOP_OPEN on every 33rd cell, 530 in all, among other traffic")
+    header(host, "a SOP_OPEN on every 33rd cell while 32 channels carry packets, then on every cell, 530 in all, "
+                 "on 16 flows")
     flows = [rng.randrange(FLOWS) for _ in range(16)]
     opens = [dict(flow=rng.choice(flows), channel=9, sop=True, data=data(rng, CELL_PAYLOAD)) for _ in range(531)]
+    others = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(100, 600)))
+              for channel in range(16, 48)]
+    host.interleave(opens, *others)
+    host.packet(flows[0], 9, data(rng, 90))
+    host.drain()
+    return host
+
+
+def sop_open_new_flows(rng):
+    host = Host()
+    header(host, "a SOP_OPEN on every 33rd cell while 32 channels carry packets, then on every cell, 530 in all, "
+                 "each SOP with a flow of its own")
+    flows = [rng.randrange(FLOWS) for _ in range(16)]
+    opens = [dict(flow=flow, channel=9, sop=True, data=data(rng, CELL_PAYLOAD))
+             for flow in rng.sample(range(FLOWS), 531)]
     others = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(100, 600)))
               for channel in range(16, 48)]
     host.interleave(opens, *others)
@@ -366,7 +382,8 @@ CASES = {
 }
 
 # Recovery, register and reset cases take seeds of their own, so that a new
-# case changes none of the stimuli above.
+# case changes none of the stimuli above. Seeds follow the sorted names, so a
+# new case here needs a name that sorts after all the others.
 PORT_CASES = {
     "tb_rx_loss_cell": rx_loss_mid_cell,
     "tb_link_recovery": link_recovery,
@@ -377,6 +394,7 @@ PORT_CASES = {
     "tb_reset_reg": lambda rng: disturbed(rng, "clk_reg reset in mid-traffic", reset("clk_reg")),
     "tb_reset_core_full": lambda rng: disturbed(rng, "clk_core reset in mid-traffic, every flow cleared",
                                                 reset("clk_core")),
+    "tb_storm_new_flows": sop_open_new_flows,
 }
 
 # Random streams come from the reference model's generator.

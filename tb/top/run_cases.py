@@ -84,6 +84,7 @@ SHORT = [
     Case("err_ppar", "tb_err_ppar"),
     Case("err_sop_open", "tb_err_sop_open"),
     Case("err_abort", "tb_err_abort"),
+    Case("err_sop_open_storm", "tb_err_sop_open_storm", event_limit=512),
     Case("reset_rx", "tb_reset_rx"),
     Case("reset_core", "tb_reset_core"),
     Case("reset_sram", "tb_reset_sram", plusargs=["+credit_edge_check"]),
@@ -124,7 +125,7 @@ SHORT = [
 
 # Cases that fail on the present design and are kept as listed misses
 OPEN = [
-    Case("err_sop_open_storm", "tb_err_sop_open_storm", event_limit=512),
+    Case("err_sop_open_new_flows", "tb_storm_new_flows", event_limit=512),
     Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
 ]
 

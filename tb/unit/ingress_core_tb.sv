@@ -55,7 +55,8 @@ module ingress_core_tb;
   // RUN OPTIONS
   // +fault=N plants a fault so that the checker can be seen to fail: 1 swaps
   // an expected event cause, 2 drops one expected credit, 3 holds a second
-  // lane's slot stream in the starvation test.
+  // lane's slot stream in the starvation test, 4 expects every invalidation
+  // that the DUT may leave out.
   int fault = 0;
   int seed  = 1;
   bit debug = 1'b0;
@@ -167,6 +168,9 @@ module ingress_core_tb;
 
   channel_model model_channel[CHANNELS];
   lane_entry_t  expect_entry[LANES][$];
+  bit           expect_optional[LANES][$];
+  bit           invalidated[int];           // the flow's latest entry is an invalidation
+  int           merged_entries = 0;
   int           expect_slot[LANES][$];
   logic [31:0]  expect_event[$];
   int           expect_stat[32];
@@ -190,6 +194,16 @@ module ingress_core_tb;
                      e.kind, e.flow, e.channel, e.cells, e.payload_len, e.cont, e.last, e.charge, e.mode);
   endfunction
 
+  // A cell-path invalidation of a flow whose latest entry is already one
+  // changes nothing, so the DUT may leave it out.
+  function automatic void expect_push(lane_entry_t e, bit may_merge);
+    int  flow = int'(e.flow);
+    bit  redundant = e.kind == ENTRY_INVALIDATE && invalidated.exists(flow) && invalidated[flow];
+    expect_entry[lane_of(e.flow)].push_back(e);
+    expect_optional[lane_of(e.flow)].push_back(may_merge && redundant && fault != 4);
+    invalidated[flow] = e.kind == ENTRY_INVALIDATE;
+  endfunction
+
   function automatic void model_release(int slot_number);
     slot_state[slot_number] = SL_FREE;
     expect_credits++;
@@ -198,7 +212,7 @@ module ingress_core_tb;
   function automatic void model_discard(int c, int cause);
     channel_model m = model_channel[c];
     expect_event.push_back(event_of(cause, c, 1'b1, m.flow));
-    expect_entry[lane_of(FLOW_W'(m.flow))].push_back(invalidation_of(m.flow, c));
+    expect_push(invalidation_of(m.flow, c), cause != 10);
     expect_stat[10]++;
     expect_stat[15]++;
     foreach (m.slots[i])
@@ -285,7 +299,7 @@ module ingress_core_tb;
           e.cont        = m.cont;
           e.last        = d.eop;
           e.charge      = charge_of(11'(m.length));
-          expect_entry[lane].push_back(e);
+          expect_push(e, 1'b0);
           foreach (m.slots[i])
             expect_slot[lane].push_back(m.slots[i]);
           m.slots.delete();
@@ -336,12 +350,12 @@ module ingress_core_tb;
 
   function automatic void model_command(int flow, int op, bit from_log);
     if (op == 1) begin
-      expect_entry[lane_of(FLOW_W'(flow))].push_back(invalidation_of(flow, 0));
+      expect_push(invalidation_of(flow, 0), 1'b0);
       expect_stat[15]++;
     end else if (op == 2) begin
       lane_entry_t e = invalidation_of(flow, 0);
       e.kind = ENTRY_MODE;
-      expect_entry[lane_of(FLOW_W'(flow))].push_back(e);
+      expect_push(e, 1'b0);
     end
     if (from_log)
       expect_event.push_back(event_of(11, 0, 1'b1, flow));
@@ -370,12 +384,18 @@ module ingress_core_tb;
     if (!rst_core) begin
       for (int l = 0; l < LANES; l++) begin
         if (entry_valid[l] && entry_ready[l]) begin
+          while (expect_optional[l].size() != 0 && expect_optional[l][0] && expect_entry[l][0] !== entry[l]) begin
+            void'(expect_entry[l].pop_front());
+            void'(expect_optional[l].pop_front());
+            merged_entries++;
+          end
           if (expect_entry[l].size() == 0) begin
             entry_errors++;
             $display("FAIL %0t: lane %0d unexpected entry %s", $time, l, entry_text(entry[l]));
           end else begin
             lane_entry_t e;
             e = expect_entry[l].pop_front();
+            void'(expect_optional[l].pop_front());
             if (e !== entry[l]) begin
               entry_errors++;
               $display("FAIL %0t: lane %0d entry %s, expected %s", $time, l, entry_text(entry[l]),
@@ -512,6 +532,11 @@ module ingress_core_tb;
           $display("  slot %0d state %0d", i, slot_state[i]);
     end
     for (int l = 0; l < LANES; l++) begin
+      while (expect_optional[l].size() != 0 && expect_optional[l][$]) begin
+        void'(expect_entry[l].pop_back());
+        void'(expect_optional[l].pop_back());
+        merged_entries++;
+      end
       check(expect_entry[l].size() == 0, $sformatf("%s: lane %0d %0d entries missing", point, l,
                                                    expect_entry[l].size()));
       check(expect_slot[l].size() == 0, $sformatf("%s: lane %0d %0d slots missing", point, l,
@@ -812,6 +837,71 @@ module ingress_core_tb;
     wait_idle("rate");
   endtask
 
+  // An SOP on an open window on every cell, over one flow per lane, while
+  // no lane takes an entry. Each lane's entry register holds the first
+  // invalidation of its flow, and every later one changes nothing, so the
+  // cells must still be taken at the rate of test_rate. The lanes open again
+  // after 2,000 cycles, so that a cell path that waits for them ends late.
+  // Errors that follow a window of their flow must reach the lane again.
+  int lanes_closed_for = 0;
+
+  always @(posedge clk_core) begin
+    if (lanes_closed_for == 1)
+      lane_ready_percent = 100;
+    if (lanes_closed_for != 0)
+      lanes_closed_for--;
+  end
+
+  task automatic test_error_storm();
+    int taken, span, merged_before;
+    int flows[LANES];
+    int channel = 60;
+    for (int l = 0; l < LANES; l++)
+      flows[l] = flow_on_lane(l, 6000 + 50 * l);
+    wait_idle("error storm start");
+    merged_before = merged_entries;
+    lane_ready_percent = 0;
+    lanes_closed_for = 2000;
+    rate_accepts = 0;
+    rate_on = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      cell_desc_t d = '0;
+      while (handed_q.size() == 0)
+        @(posedge clk_core);
+      d.kind    = CELL_GOOD;
+      d.flow    = FLOW_W'(flows[$urandom_range(0, LANES - 1)]);
+      d.channel = CHANNEL_W'(channel);
+      d.sop     = 1'b1;
+      d.valid   = 6'd56;
+      d.seq     = 8'(host_seq[channel]);
+      d.units   = 16'(host_units);
+      d.ppar_ok = 1'b1;
+      d.slot    = SLOT_W'(handed_q.pop_front());
+      host_seq[channel] = (host_seq[channel] + 1) % 256;
+      desc_q.push_back(d);
+    end
+    wait_quiet();
+    taken = rate_accepts;
+    span  = rate_last - rate_first;
+    rate_on = 1'b0;
+    $display("error storm: %0d cells in %0d cycles with the lanes closed", taken, span);
+    check(taken == 200 && span * 100 <= 199 * 500,
+          $sformatf("error storm: %0d cycles for 199 cells, at most 5 each", span));
+    while (lanes_closed_for != 0)
+      @(posedge clk_core);
+    lane_ready_percent = 90;
+
+    // A window of the flow between two errors makes the second count again
+    send(channel, flows[0], 1, 1, 56);
+    send(channel, flows[0], 1, 0, 56);
+    send(channel, flows[1], 1, 1, 56);
+    send(channel, flows[1], 1, 0, 56);
+    send(channel, flows[1], 1, 1, 56);
+    wait_idle("error storm");
+    check(merged_entries - merged_before >= 190,
+          $sformatf("error storm: %0d invalidations left out", merged_entries - merged_before));
+  endtask
+
   // SLOT STREAMS
   // First and last delivery of each lane's slots while a measurement runs
   int  slot_first[LANES], slot_last[LANES], slot_seen[LANES];
@@ -991,6 +1081,7 @@ module ingress_core_tb;
     test_ingress_loss(1'b1);
     test_clock_rate();
     test_rate();
+    test_error_storm();
     test_slot_starvation();
     test_slot_rate();
     test_random(3000);
