@@ -434,33 +434,32 @@ module ingress_core
   // RECENT INVALIDATIONS
   // Flows whose latest lane entry is an invalidation. A second one changes
   // nothing in the flow's context, so an error of such a flow is counted and
-  // loads no entry. A lane applies each invalidation with a context fetch and
-  // a write-back, about three cell times, so an error on every cell would
-  // otherwise fill its queue and hold the cell path. Any other entry of the
-  // flow takes it out of the list. Updates follow entry_load by two cycles
-  // and the list is read in S_EVAL, at least three cycles after any earlier
-  // entry was decided.
+  // loads no entry. A lane applies every invalidation with a context fetch
+  // and a write-back, so errors on every cell would fill its queue and hold
+  // the cell path. Any other entry of the flow takes it out of the list.
+  // One compare serves the entry being loaded, the cell's flow in S_LOAD and
+  // the open window's flow in S_EVAL. No entry is loaded in those two states,
+  // so every entry is on the list by the next S_LOAD.
   localparam int RECENT   = 16;
   localparam int RECENT_W = $clog2(RECENT);
 
-  logic                      recent_valid[RECENT];
-  logic [FLOW_W-1:0]         recent_flow [RECENT];
-  logic [RECENT-1:0]         recent_hit;
-  logic [RECENT_W-1:0]       recent_next, recent_place;
-  logic                      recent_update, recent_remove, recent_space;
-  logic [FLOW_W-1:0]         recent_update_flow;
-  logic                      table_recent, cell_recent, old_recent, new_recent;
-  logic                      merge_now, merged;
+  logic                recent_valid[RECENT];
+  logic [FLOW_W-1:0]   recent_flow [RECENT];
+  logic [RECENT-1:0]   recent_hit;
+  logic [RECENT_W-1:0] recent_next, recent_place;
+  logic                recent_space, recent_any;
+  logic [FLOW_W-1:0]   recent_key;
+  logic                cell_recent, old_recent, new_recent;
+  logic                merge_now, merged;
 
   always_comb begin
-    table_recent = 1'b0;
-    cell_recent  = 1'b0;
+    recent_key   = entry_load ? entry_data.flow : state == S_LOAD ? cell_q.flow : table_r.flow;
+    recent_any   = 1'b0;
     recent_space = 1'b0;
     recent_place = recent_next;
     for (int r = 0; r < RECENT; r++) begin
-      table_recent |= recent_valid[r] && recent_flow[r] == table_r.flow;
-      cell_recent  |= recent_valid[r] && recent_flow[r] == cell_q.flow;
-      recent_hit[r] = recent_valid[r] && recent_flow[r] == recent_update_flow;
+      recent_hit[r] = recent_valid[r] && recent_flow[r] == recent_key;
+      recent_any    = recent_any || recent_hit[r];
     end
     for (int r = RECENT - 1; r >= 0; r--) begin
       if (!recent_valid[r]) begin
@@ -470,29 +469,29 @@ module ingress_core
     end
   end
 
+  // An invalidation is listed even if its flow is, so the list can hold a
+  // flow twice. Removal takes every copy.
   always_ff @(posedge clk_core) begin
-    recent_remove      <= entry_data.kind != ENTRY_INVALIDATE;
-    recent_update_flow <= entry_data.flow;
+    if (state == S_LOAD)
+      cell_recent <= recent_any;
     if (state == S_EVAL) begin
-      old_recent <= table_recent;
-      new_recent <= cell_q.sop ? cell_recent : table_recent;
+      old_recent <= recent_any;
+      new_recent <= cell_q.sop ? cell_recent : recent_any;
     end
     if (rst_core) begin
-      recent_update <= 1'b0;
-      recent_next   <= '0;
-      merged        <= 1'b0;
+      recent_next <= '0;
+      merged      <= 1'b0;
       for (int r = 0; r < RECENT; r++)
         recent_valid[r] <= 1'b0;
     end else begin
-      recent_update <= entry_load;
-      merged        <= merge_now;
-      if (recent_update && recent_remove) begin
+      merged <= merge_now;
+      if (entry_load && entry_data.kind != ENTRY_INVALIDATE) begin
         for (int r = 0; r < RECENT; r++)
           if (recent_hit[r])
             recent_valid[r] <= 1'b0;
-      end else if (recent_update && recent_hit == '0) begin
+      end else if (entry_load) begin
         recent_valid[recent_place] <= 1'b1;
-        recent_flow[recent_place]  <= recent_update_flow;
+        recent_flow[recent_place]  <= recent_key;
         if (!recent_space)
           recent_next <= recent_next + 1'b1;
       end
@@ -956,8 +955,8 @@ module ingress_core
         else $error("ingress_core: bad descriptor kind in the cell path");
       assert (!(event_load && units_event_now))
         else $error("ingress_core: two events in one cycle");
-      assert (!(state == S_EVAL && (entry_load || recent_update)))
-        else $error("ingress_core: recent invalidations read while an entry is on its way in");
+      assert (!((state == S_LOAD || state == S_EVAL) && entry_load))
+        else $error("ingress_core: recent invalidations read while an entry is loaded");
       assert (!(merged && entry_load && entry_data.kind == ENTRY_INVALIDATE))
         else $error("ingress_core: two invalidations counted in one cycle");
     end
