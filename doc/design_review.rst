@@ -34,15 +34,19 @@ A row says "not yet covered" until its test or run exists and passes.
        return, until the host deadlocks.
      - critical
      - Errors produce no window, every credited cell returns one credit, and
-       the ``UNITS`` field lets the device return unpaid charges.
+       the ``UNITS`` field lets the device return unpaid charges. An error of
+       a flow whose latest lane entry is already an invalidation queues no
+       second one, so the cell path does not wait for the lanes.
      - reference model tests ``test_credits_back_at_idle`` (every error
        case); pin-level cases ``tb_err_*``, each ending with every credit
-       back. An error on every 33rd cell at line rate
-       (``tb_err_sop_open_storm``, ``make tb-open``): not yet covered. The
-       cell path falls behind and the receiver drops credited cells, so 302
-       cell credits are missing at idle. The descriptor it also lost is no
-       longer lost since the descriptor FIFO keeps a spare entry (run record
-       "Pin-level loss, recovery, register and reset cases").
+       back, among them an ``SOP`` on an open window on about 500 cells in a
+       row over 16 flows (``err_sop_open_storm``, ``make tb-short``). The
+       same storm with a new flow on every ``SOP``
+       (``err_sop_open_new_flows``, ``make tb-open``): not yet covered. The
+       lanes apply one invalidation per 260 ns, the cell path falls behind
+       and the receiver drops credited cells, so 317 cell credits are
+       missing at idle (run record "Pin-level loss, recovery, register and
+       reset cases").
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.

@@ -495,6 +495,14 @@ from it:
   queue in order with that flow's windows. It clears only the tail carried
   from the windows before it to the windows after it. Windows of the same
   packet that closed before the error go out as normal.
+* ingress_core keeps a list of 16 flows whose latest lane entry is an
+  invalidation. An ingress error of a listed flow queues no second
+  invalidation, because it would change nothing in the context, and counter
+  0x010F still counts it. Any other entry of the flow takes it off the list.
+  A lane applies each invalidation with a context fetch and a write-back,
+  which takes longer than a cell, so without the list an error on every cell
+  fills the lane queues and holds the cell path. Errors on every cell spread
+  over more flows than the list holds still do.
 * A host invalidation or mode write enters the owning lane's queue at the
   tail. Every mode change also invalidates the tail.
 * A ``SEQ`` gap inside a packet is handled like a payload parity error,

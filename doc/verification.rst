@@ -411,7 +411,7 @@ receiver never does. The run must stop on the RTL's assertion:
 
 ::
 
-   %Error: ingress_core.sv:881: Assertion failed in verif_assert_core.dut:
+   %Error: ingress_core.sv:952: Assertion failed in verif_assert_core.dut:
    ingress_core: descriptor slot 1 is not the oldest handed slot 0
 
 The target is in CI. The same bench built with ``--no-assert`` runs to its

@@ -314,6 +314,125 @@ descriptor, but clk_core still falls behind the storm: three windows took
 missing at idle, and the event log did not fill as the model expects.
 ``reset_reg_first`` is unchanged. Both stay listed.
 
+SOP storm: the lane queue held the cell path
+--------------------------------------------
+
+We traced ``err_sop_open_storm`` at commit 8b8f851 with a local build of
+the testbench that logged every descriptor ingress_core took, every lane
+entry it loaded and, in each cycle in which a descriptor waited, the
+sequencer state and the resource that state was waiting for. The stimulus
+has an ``SOP`` on an open window on every 33rd cell only while channels 16
+to 47 carry packets, up to cell 237 of 759. The other SOP cells, about 500
+on channel 9 with 16 flows, come back to back, so a window is discarded
+every 64 ns.
+
+Every discarded window queues an invalidation in the lane of its flow, and
+``S_OLD`` waits until that lane's entry register is free. A lane applies an
+invalidation like a window without payload, with a context fetch and a
+write-back through the flow-state engine, and in the storm the four lanes
+together took one entry per 207 ns (140 entries from 70 to 99 us). Their
+16-entry queues filled. From 67 us on, 35 of 293 descriptors were taken
+more than six cycles after the one before, the longest after 341 cycles
+(3.8 us) with ``S_OLD`` waiting for lane 0. While a descriptor waits no slot
+is reported, so the receiver keeps its 16 slots and the cells the host sent
+on its credits arrive with none. No wait was on the slot walker, the chain
+RAM, the free list, the page pool or the event register.
+
+A second invalidation of a flow changes nothing in its context (tail
+invalid, ``DISC`` set, ``WSEQ`` unchanged). ingress_core now keeps a list of
+16 flows whose latest lane entry is an invalidation. An ``SOP_OPEN``,
+``ABORT``, ``SEQ`` gap or payload error of a listed flow writes its event,
+counts in every counter including 0x010F and returns its slots as before,
+but loads no entry and does not wait for the lane. A window or mode entry
+of the flow takes it off the list. One 16-way compare serves the entry being
+loaded, the cell's flow in ``S_LOAD`` and the open window's flow in
+``S_EVAL``, so the list is up to date when it is read. Flushes, ``FLOW_CMD``
+and link-log invalidations are queued as before. An assertion checks that
+no entry is loaded in ``S_LOAD`` or ``S_EVAL``.
+
+Runs at the fix, commit 1260c6f (``make tb-open``, ``make tb-short
+TB_JOBS=3`` and ``make ingress-test``), against the same cases at 8b8f851:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``err_sop_open_storm``
+     - Commit 8b8f851
+     - With the list
+   * - result
+     - fails
+     - passes, 75 s with three cases side by side
+   * - windows
+     - 32 of 33, flow 17590 window 1 missing
+     - 33 of 33, byte for byte
+   * - latency at the pins
+     - 14,866 ns largest, 10,054 ns second, mean 3,013 ns
+     - 5,517 ns largest, mean 2,136 ns
+   * - credits at idle
+     - 2,041 cells and 76 units of 2,340 and 80
+     - all back
+   * - event log
+     - 234 entries, ``EVENT_LOST`` 0
+     - 512 entries, ``EVENT_LOST`` 19, as the model expects
+   * - lane entries loaded
+     - 266
+     - 58
+   * - descriptor spacing in the storm
+     - up to 341 cycles
+     - 5 or 6 cycles
+   * - cells dropped without a slot (0x0102)
+     - 298, and 30 ``SEQ`` gaps that they caused
+     - 0
+
+The testbench log of the run at the fix:
+
+::
+
+   PASS err_sop_open_storm: sim exit 0, compare exit 0, 75 s
+         event log: 531 events planned, 19 beyond its 512 entries
+         tb: 759 cells sent, 33 windows received (17 on link 0, 16 on link 1)
+         tb: latency closing cell to first header bit: max 5517 ns, mean 2136 ns over 33 windows, 0 exempt, 0 unmatched
+         tb: credit waits 0 words, errors 0
+
+``err_sop_open_storm`` moved into the CI cases. ``make tb-short TB_JOBS=3``
+passed 48 of 48 in 5 min 43 s, and the storm was its longest case (75 s,
+then ``stall`` with 64 s). ``TB_JOBS`` now also sets how many cases run side
+by side, which was the number of cores less one whatever it said.
+
+``make ingress-test`` passed. Its ``ingress_core`` bench has a new test
+with an ``SOP`` on an open window on 200 cells in a row over one flow per
+lane while no lane takes an entry: 994 cycles for 199 cells at the fix,
+2,967 cycles and a failed check on the RTL of 8b8f851. The bench now allows
+a cell-path invalidation to be left out only where the flow's latest entry
+is already one. Its fault 4 expects every invalidation and fails on the
+fixed RTL, and a local copy of the RTL that never takes a flow off the list
+also failed it. With a list of 8 flows ``err_sop_open_storm`` still failed
+(245 lane entries, 2,226 cells at idle).
+
+The list costs 519 LUT4 and 296 flip-flops in ``ingress_core`` (``make
+ingress-synth``: 2,091 LUT4 and 1,640 FF, from 1,572 and 1,344), and its
+clk_core Fmax alone fell from 132.31 to 123.53 MHz against the 120 MHz unit
+target (the unit's out-of-context run of ``mk/ingress.mk``). The whole image
+packs to 53,131 TRELLIS_COMB and 38,610 TRELLIS_FF (``make pack``), from
+52,670 and 38,314 at 8b8f851, against a budget of 49,200 that was already
+exceeded.
+
+A storm over more flows than the list holds still loses credits.
+``err_sop_open_new_flows`` (``make tb-open``) has the same shape with a new
+flow on every ``SOP`` and fails alike before and after the fix: the lanes
+took one entry per 258 ns, one window took 21,866 ns, 317 cell credits were
+missing at idle and the event log held 214 entries. Taking such a storm at
+line rate needs an invalidation that costs less than a cell time in the
+engine, for example a write of state word 1 queued behind the lane's own
+writes of the flow. That changes the lane protocol and its Murphi models and
+was not attempted. ``make tb-open`` now lists ``err_sop_open_new_flows``
+and ``reset_reg_first``.
+
+Not run for this change: place and route of the whole image, line coverage,
+the four-state run, the full-length runs and ``make model``. The reference
+model was not changed. It predicts every window and event of both storms,
+and we found no case where it disagrees with the specification.
+
 CI time
 -------
 
