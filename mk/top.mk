@@ -130,7 +130,7 @@ top-run-latency: $(TOP_BUILD)/sim/latency/tb
 # tag, then words from the name of the check.
 TOP_PLANTS := underrun:link%underruns%0x0117 latency:latency%maximum%of%both clear:latency%maximum%cleared \
   cut:latency%read%cut full:latency%maximum%at%full lost:0x0116%reads%no unlisted:statistics%address%after \
-  last:last%statistics%address
+  last:last%statistics%address first:ID%in%the%first%cycle blank:counter%read%during%the%clear
 
 top-run-plants: $(TOP_BUILD)/sim/reg_qspi/tb
 	for plant in $(TOP_PLANTS); do \

@@ -5,6 +5,7 @@ module clock_reset (
   input  logic       clk_rx,         // from the ingress receiver
   input  logic       rx_hold,        // clk_core, ingress clock monitor
   input  logic [3:0] soft_reset,     // clk_reg, CONTROL bits: rx, core, sram, tx
+  input  logic       register_reset, // clk_reg, CONTROL bit 4
 
   output logic       clk_core,
   output logic       clk_sram,
@@ -131,13 +132,41 @@ module clock_reset (
   assign edge_stop       = !egress_lock_ref || start_count < 5'd8;
   assign tx_clocks_ready = start_count[4];
 
+  // REGISTER RESET
+  // The clk_reg request is cleared by the reset it causes, so its rising
+  // edge starts a hold of REGISTER_HOLD ref_clk cycles here. The hold is a
+  // register, so the asynchronous request of rst_reg does not glitch.
+  localparam int REGISTER_HOLD = 128;    // 5.12 us
+
+  logic                             register_request_ref, register_request_before, register_hold;
+  logic [$clog2(REGISTER_HOLD)-1:0] register_count;
+
+  cdc_sync register_request_sync (.clk(ref_clk), .d(register_reset), .q(register_request_ref));
+
+  always_ff @(posedge ref_clk) begin
+    register_request_before <= register_request_ref;
+    if (!egress_lock_ref) begin
+      register_count <= '0;
+      register_hold  <= 1'b0;
+    end else if (register_request_ref && !register_request_before) begin
+      register_count <= '1;
+      register_hold  <= 1'b1;
+    end else begin
+      if (register_count != '0)
+        register_count <= register_count - 1'b1;
+      register_hold <= register_count != '0;
+    end
+  end
+
   // RESET REQUESTS
   // The board reset or any PLL out of lock resets every domain. clk_sram and
   // clk_core reset each other and every data-path domain, the ingress clock
-  // monitor holds clk_rx, and clk_reg follows the board reset and locks only.
-  logic any_unlocked, core_request, rx_request, tx_request;
+  // monitor holds clk_rx, and clk_reg follows the board reset, the locks and
+  // its own stretched request.
+  logic any_unlocked, reg_request, core_request, rx_request, tx_request;
 
   assign any_unlocked = !(core_lock && sram_lock && egress_lock);
+  assign reg_request  = !reset_n || any_unlocked || register_hold;
   assign core_request = !reset_n || any_unlocked || soft_reset[1] || soft_reset[2];
   assign rx_request   = core_request || soft_reset[0] || rx_hold;
   assign tx_request   = core_request || soft_reset[3] || !tx_clocks_ready;
@@ -151,7 +180,7 @@ module clock_reset (
   // when the request releases them.
   assign sram_pin_reset = core_request;
 
-  reset_sync reg_reset  (.clk(clk_reg),  .arst(!reset_n || any_unlocked), .rst(rst_reg));
+  reset_sync reg_reset  (.clk(clk_reg),  .arst(reg_request),              .rst(rst_reg));
   reset_sync core_reset (.clk(clk_core), .arst(core_request),             .rst(rst_core));
   reset_sync sram_reset (.clk(clk_sram), .arst(core_request),             .rst(rst_sram));
   reset_sync sram_b_reset (.clk(clk_sram), .arst(core_request),           .rst(rst_sram_b));

@@ -58,10 +58,10 @@ module normalizer_top #(
   logic       rst_rx, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
   logic [2:0] pll_lock;
   logic [3:0] soft_reset;
-  logic       rx_hold;
+  logic       register_reset, rx_hold;
 
   clock_reset clocks (
-    .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset,
+    .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset, .register_reset,
     .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
     .rst_rx, .rst_core(rst_core_sync), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx, .rst_reg, .pll_lock
   );
@@ -392,7 +392,7 @@ module normalizer_top #(
     .event_valid(event_valid_q), .event_word(event_word_q),
     .stat_core(stat_core_q), .stat_rx, .stat_tx(stat_tx_q),
     .latency_valid(latency_valid_q), .latency(latency_q),
-    .soft_reset, .link_enable,
+    .soft_reset, .register_reset, .link_enable,
     .rx_trained, .rx_ready(rx_ready_status), .clear_done,
     .link_in_service({in_service[1], in_service[0]}), .pll_lock,
     .irq_cause({link_recovery[1], link_recovery[0], irq_rx_recovered, link_loss[1], link_loss[0], irq_rx_loss})

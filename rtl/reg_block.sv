@@ -44,6 +44,7 @@ module reg_block #(
 
   // CONTROL
   output logic [3:0]  soft_reset,         // clk_reg: rx, core, sram, tx
+  output logic        register_reset,     // clk_reg, cleared by the reset it requests
   output logic [1:0]  link_enable,        // clk_core
 
   // STATUS
@@ -81,8 +82,6 @@ module reg_block #(
   localparam int          LOST_INDEX      = 'h16;       // hidden word under LATENCY_MAX
 
   // QSPI PORT
-  // The port stays in reset until the statistics are cleared.
-  logic        port_rst, stat_clearing;
   logic [15:0] address;
   logic        write_valid, read_start, read_commit, read_data_valid;
   logic [31:0] read_data;
@@ -91,10 +90,8 @@ module reg_block #(
   logic [31:0] write_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign port_rst = rst_reg || stat_clearing;
-
   qspi_slave port (
-    .clk(clk_reg), .rst(port_rst),
+    .clk(clk_reg), .rst(rst_reg),
     .sck(qspi_sck), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out(qspi_io_out), .io_enable(qspi_io_enable),
     .address, .write_valid, .write_data, .read_start, .read_data_valid, .read_data, .read_commit
   );
@@ -111,15 +108,24 @@ module reg_block #(
   );
 
   // CONTROL
+  // A write with bit 4 set requests a clk_reg reset and changes nothing else,
+  // because the reset returns every field to its reset value a few cycles
+  // later. The clock and reset unit stretches the request, which this reset
+  // clears again.
   logic [1:0] link_enable_reg;
 
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
       soft_reset      <= '0;
+      register_reset  <= 1'b0;
       link_enable_reg <= 2'b11;
     end else if (write_valid && address == CONTROL) begin
-      soft_reset      <= write_data[3:0];
-      link_enable_reg <= write_data[9:8];
+      if (write_data[4])
+        register_reset <= 1'b1;
+      else begin
+        soft_reset      <= write_data[3:0];
+        link_enable_reg <= write_data[9:8];
+      end
     end
   end
 
@@ -180,8 +186,7 @@ module reg_block #(
   stat_counters #(.SOURCES(3), .COUNTERS(COUNTERS), .WIDTH(7)) statistics (
     .clk(clk_reg), .rst(rst_reg),
     .source_clk({clk_tx, clk_rx, clk_core}), .source_pulse, .local_pulse,
-    .read_enable(stat_read), .read_index(stat_index), .read_data(stat_data),
-    .clearing(stat_clearing)
+    .read_enable(stat_read), .read_index(stat_index), .read_data(stat_data)
   );
 
   // LATENCY MAXIMUM
@@ -312,7 +317,7 @@ module reg_block #(
     case (address)
       ID:              register_value = ID_VALUE;
       VERSION:         register_value = RELEASE;
-      CONTROL:         register_value = {22'd0, link_enable_reg, 4'd0, soft_reset};
+      CONTROL:         register_value = {22'd0, link_enable_reg, 3'd0, register_reset, soft_reset};
       STATUS:          register_value = {20'd0, 1'b0, lock_seen, 2'd0, in_service_seen, 1'b0,
                                          clear_done_seen, rx_ready_seen, rx_trained_seen};
       IRQ_STATUS:      register_value = {24'd0, irq_status};

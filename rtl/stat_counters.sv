@@ -18,9 +18,7 @@ module stat_counters #(
 
   input  logic                read_enable,
   input  logic [INDEX_W-1:0]  read_index,
-  output logic [31:0]         read_data,      // two cycles after read_enable
-
-  output logic                clearing
+  output logic [31:0]         read_data       // two cycles after read_enable
 );
 
   localparam int SLOTS = SOURCES + 1;       // the last one is the local count
@@ -97,7 +95,7 @@ module stat_counters #(
   logic [INDEX_W-1:0] index, write_index, issued_index;
   logic [SOURCES-1:0] active, enter, leave, members, issued_members;
   logic [INDEX_W-1:0] start [SOURCES];
-  logic               host_read, issue, issued, write;
+  logic               clearing, host_read, issue, issued, write;
   logic [31:0]        write_count;
   logic [WIDTH-1:0]   write_last [SLOTS];
 
@@ -208,6 +206,16 @@ module stat_counters #(
     end
   end
 
-  assign read_data = collide ? collide_value : ram_word[31:0];
+  // The clear after a reset keeps the RAM port for COUNTERS cycles, while
+  // the register port already runs. A read in that time returns 0, which
+  // every counter holds once the clear has passed it, because no count
+  // enters the RAM before the clear ends.
+  logic blank;
+
+  always_ff @(posedge clk)
+    if (read_enable)
+      blank <= clearing;
+
+  assign read_data = blank ? '0 : collide ? collide_value : ram_word[31:0];
 
 endmodule

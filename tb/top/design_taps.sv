@@ -8,14 +8,10 @@ module design_taps;
   assign rst_sram = tb_top.dut.rst_sram;
   assign rst_tx   = tb_top.dut.rst_tx;
 
-  // clk_reg has no reset control of its own at the pins or in CONTROL, so the
-  // testbench forces the request of its reset synchronizer instead.
-  task automatic hold_register_reset(bit on);
-    if (on)
-      force tb_top.dut.clocks.reg_reset.arst = 1'b1;
-    else
-      release tb_top.dut.clocks.reg_reset.arst;
-  endtask
+  realtime reg_reset_began = 0, reg_reset_ended = 0;
+
+  always @(posedge rst_reg) reg_reset_began = $realtime;
+  always @(negedge rst_reg) reg_reset_ended = $realtime;
 
   // PORTS IN RESET
   // No port may take a transfer while the logic behind it is in reset. The

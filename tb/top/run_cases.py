@@ -106,6 +106,7 @@ SHORT = [
 
     # A clk_reg reset lets windows closed before it be counted as sent after it.
     Case("reset_reg", "tb_reset_reg", uncounted=[WINDOWS_SENT_SUM]),
+    Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
 
     # A transfer forced at each port during the start-up reset
     *[Case(f"plant_{port}", "tb_loop", plusargs=[f"+plant_reset={port}"], expect=text) for port, text in (
@@ -125,7 +126,6 @@ SHORT = [
 # Cases that fail on the present design and are kept as listed misses
 OPEN = [
     Case("err_sop_open_storm", "tb_err_sop_open_storm", event_limit=512),
-    Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
 ]
 
 # The full SRAM T clear after a clk_core reset, on the full-length build

@@ -27,6 +27,7 @@ module tb_top #(
   localparam logic [15:0] REG_LATENCY     = 16'h0116;
   localparam logic [31:0] ID_VALUE        = 32'h4E52_4D31;
   localparam logic [31:0] LINKS_ENABLED   = 32'h0000_0300;
+  localparam logic [31:0] RESET_REGISTERS = 32'h0000_0010;   // CONTROL bit 4
   localparam logic [31:0] STATUS_RUNNING  = 32'h0000_0737;   // trained, ready, clear done, links, PLLs
   localparam int          EVENT_LOG_SIZE  = 512;
   localparam real         CORE_PERIOD     = 1000.0 / 90.0;
@@ -495,10 +496,10 @@ module tb_top #(
   endtask
 
   // RESETS
-  // A domain reset goes through CONTROL, except reset_n for all of them and a
-  // testbench force for clk_reg. The cells after it in the stimulus wait in
-  // the host, so the first goes out at the first moment the link allows, and
-  // the recovery is followed in the background.
+  // A domain reset goes through CONTROL, except reset_n for all of them. The
+  // cells after it in the stimulus wait in the host, so the first goes out at
+  // the first moment the link allows, and the recovery is followed in the
+  // background.
   task automatic domain_reset(string domain);
     logic [31:0] value;
     int          control_bit = -1;
@@ -563,21 +564,29 @@ module tb_top #(
     #0;
   endtask
 
-  // clk_reg has no reset of its own at the pins or in CONTROL. The testbench
-  // therefore forces the request of its reset synchronizer, which otherwise
-  // only reset_n and the PLL locks drive. A write and a read are offered while
-  // it is held: the write must be ignored (it would take both links out of
-  // service) and the port must leave qspi_io alone.
+  // CONTROL bit 4 resets clk_reg, and the device holds that reset for
+  // 5.12 us. A write and a read are offered while it lasts: the write must be
+  // ignored (it would take both links out of service) and the port must
+  // leave qspi_io alone. The lock is given back before the reset ends, so
+  // that the first transfer after it can start at once.
   task automatic register_reset();
     logic [31:0] value;
-    taps.hold_register_reset(1'b1);
-    #200.0;
+    realtime     deadline, began;
     qspi_lock.get();
+    qspi.write(REG_CONTROL, LINKS_ENABLED | RESET_REGISTERS);
+    deadline = $realtime + 1000.0;
+    while (!taps.rst_reg && $realtime < deadline) #10.0;
+    if (!taps.rst_reg) fail("CONTROL bit 4: no clk_reg reset within 1 us of the write");
+    began = taps.reg_reset_began;
     qspi.write(REG_CONTROL, 32'd0);
     qspi.read(REG_ID, value);
+    if (!taps.rst_reg) fail("CONTROL bit 4: the clk_reg reset ended before the transfers offered during it");
     qspi_lock.put();
-    #200.0;
-    taps.hold_register_reset(1'b0);
+    deadline = $realtime + 10000.0;
+    while (taps.rst_reg && $realtime < deadline) #10.0;
+    if (taps.rst_reg) fail("CONTROL bit 4: the clk_reg reset still held 10 us after the write");
+    $display("%0.0f ps CONTROL bit 4: clk_reg reset held %0.3f us", $realtime * 1000.0,
+             us(taps.reg_reset_ended - began));
   endtask
 
   // First transfers offered at each port when the reset behind it ends. Only

@@ -27,6 +27,7 @@ module reg_qspi_tb;
   logic        latency_valid [2] = '{0, 0};
   logic [15:0] latency [2] = '{0, 0};
   logic [3:0]  soft_reset;
+  logic        register_reset;
   logic [1:0]  link_enable;
   logic        rx_trained = 0, rx_ready = 0, clear_done = 0;
   logic [1:0]  link_in_service = 0;
@@ -98,9 +99,14 @@ module reg_qspi_tb;
     end
   endtask
 
+  // CS# high for at least 100 ns, started at a random phase of clk_reg. With
+  // at_once the transaction starts without the gap.
+  bit at_once = 0;
+
   task automatic begin_transaction();
-    // CS# high for at least 100 ns, started at a random phase of clk_reg.
-    #(120.0 + real'($urandom_range(0, 1999)) / 100.0);
+    if (!at_once)
+      #(120.0 + real'($urandom_range(0, 1999)) / 100.0);
+    at_once    = 0;
     qspi_cs_n  = 0;
     host_drive = 1;
   endtask
@@ -271,6 +277,10 @@ module reg_qspi_tb;
     @(negedge clk_reg) rst_reg = 1;
     repeat (5) @(negedge clk_reg);
     rst_reg = 0;
+    clear_counts();
+  endtask
+
+  task automatic clear_counts();
     for (int i = 0; i < COUNTERS; i++)
       expected_count[i] = 0;
     for (int s = 0; s < EVENT_SOURCES; s++)
@@ -323,6 +333,50 @@ module reg_qspi_tb;
     check(link_enable == 2'b01, "link enable reaches clk_core");
     qspi_write(16'h0002, 32'h0000_0300);
     check(soft_reset == 4'b0000, "soft reset bits written back to zero");
+
+    // REGISTER RESET
+    // Bit 4 raises the request and leaves the other fields alone. The clock
+    // and reset unit is stood in for by a reset that starts 100 ns after the
+    // request and lasts 40 cycles.
+    qspi_write(16'h0002, 32'h0000_0115);
+    check(register_reset && soft_reset == 4'b0000 && link_enable == 2'b11,
+          "CONTROL bit 4 requests a clk_reg reset and changes nothing else");
+    #100;
+    @(negedge clk_reg) rst_reg = 1;
+    @(negedge clk_reg);
+    check(!register_reset, "the clk_reg reset clears its own request");
+    repeat (39) @(negedge clk_reg);
+    rst_reg = 0;
+    clear_counts();
+    at_once = 1;
+    expect_read(16'h0000, 32'h4E52_4D31, "ID in the first cycle after a clk_reg reset", "first");
+    expect_read(16'h0002, 32'h0000_0300, "CONTROL after the register reset");
+
+    // A transaction whose CS# falls in the last clk_reg cycle of a reset
+    // passes the synchronizer after it, and its address phase then ends
+    // while the statistics are still being cleared. Every counter holds a
+    // count before the reset, so a read of the RAM would not return zero.
+    density = '{100, 100, 100};
+    #2000;
+    stop_pulses_and_settle();
+    @(negedge clk_reg) rst_reg = 1;
+    repeat (4) @(negedge clk_reg);
+    #5;
+    clear_counts();
+    at_once = 1;
+    fork
+      @(negedge clk_reg) rst_reg = 0;
+      expect_read(16'h0100, 32'h0, "counter read during the clear after a reset returns zero", "blank");
+      begin
+        realtime deadline;
+        deadline = $realtime + 2000.0;
+        while (!dut.read_start && $realtime < deadline)
+          @(negedge clk_reg);
+        check(dut.read_start && dut.statistics.clearing, "counter read started during the clear");
+      end
+    join
+    #2000;
+    check_counters("counters clear after a clk_reg reset with a read during the clear");
 
     // SHORT TRANSACTIONS
     for (int stop = 1; stop < 14; stop++)

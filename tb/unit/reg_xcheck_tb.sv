@@ -7,6 +7,7 @@ module reg_xcheck_tb;
   // CLOCK AND RESET UNIT
   logic       ref_clk = 0, reset_n = 0, clk_rx = 0, rx_hold = 0;
   logic [3:0] soft_reset;
+  logic       register_reset;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic       rst_rx, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
   logic [2:0] pll_lock;
@@ -40,7 +41,7 @@ module reg_xcheck_tb;
     .qspi_sck(1'b0), .qspi_cs_n(1'b1), .qspi_io_in(4'hF), .qspi_io_out, .qspi_io_enable, .irq_n,
     .flow_cmd_valid, .flow_cmd_ready(1'b0), .flow_cmd_flow, .flow_cmd_op,
     .event_valid, .event_word, .stat_core(32'd0), .stat_rx(32'd0), .stat_tx(32'd0),
-    .latency_valid, .latency, .soft_reset, .link_enable,
+    .latency_valid, .latency, .soft_reset, .register_reset, .link_enable,
     .rx_trained(1'b0), .rx_ready(1'b0), .clear_done(1'b0), .link_in_service(2'b00), .pll_lock,
     .irq_cause(6'd0)
   );
@@ -70,7 +71,7 @@ module reg_xcheck_tb;
     wait (pll_lock === 3'b111);
     #4000;
     check({rst_rx, rst_core, rst_sram, rst_tx, rst_reg} === 5'b00000, "every reset released and known");
-    check(soft_reset === 4'b0000 && link_enable === 2'b11, "control outputs known");
+    check(soft_reset === 4'b0000 && register_reset === 1'b0 && link_enable === 2'b11, "control outputs known");
     check(irq_n === 1'b1 && qspi_io_enable === 1'b0, "interrupt and QSPI outputs known");
     check(flow_cmd_valid === 1'b0, "flow command valid known");
     check(known(clk_core) && known(clk_sram) && known(clk_reg) && known(clk_tx) && known(eclk_tx), "clocks known");

@@ -6,6 +6,7 @@ module top_reset_tb;
 
   logic       ref_clk = 0, ref_run = 1, reset_n = 0, clk_rx = 0, rx_run = 0, rx_hold = 0;
   logic [3:0] soft_reset = 0;
+  logic       register_reset = 0;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic [2:0] pll_lock;
   logic       rst_rx, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
@@ -121,6 +122,29 @@ module top_reset_tb;
     expect_resets(5'b10000, "rx_hold holds clk_rx");
     release_all();
     expect_resets(5'b00000, "all released");
+
+    // REGISTER RESET
+    // The request is dropped by the reset it causes, as in the register
+    // block, and the reset must outlast it by the fixed hold.
+    begin
+      realtime requested, began;
+      @(posedge clk_reg) register_reset <= 1;
+      requested = $realtime;
+      @(posedge rst_reg);
+      began = $realtime;
+      @(posedge clk_reg) register_reset <= 0;
+      check(began - requested < 200.0, $sformatf("CONTROL bit 4 resets clk_reg %0.0f ns after the request",
+                                                   began - requested));
+      #2000;
+      check({rst_rx, rst_core, rst_sram, rst_tx, rst_reg} == 5'b00001, "CONTROL bit 4 resets clk_reg alone");
+      @(negedge rst_reg);
+      $display("CONTROL bit 4: clk_reg reset %0.0f ns after the request, held %0.0f ns", began - requested,
+               $realtime - began);
+      check(near($realtime - began, 5120.0, 80.0),
+            $sformatf("clk_reg reset held %0.0f ns", $realtime - began));
+      #2000;
+      check(!rst_reg, "clk_reg reset not requested again");
+    end
 
     // CLOCK LOSS OF THE INGRESS
     rx_hold = 1;

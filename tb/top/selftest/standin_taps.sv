@@ -7,8 +7,6 @@ module design_taps;
   assign rst_sram = 1'b0;
   assign rst_tx   = 1'b0;
 
-  task automatic hold_register_reset(bit on);
-    if (on) $fatal(1, "tb: the stand-in has no clk_reg reset");
-  endtask
+  realtime reg_reset_began = 0, reg_reset_ended = 0;
 
 endmodule

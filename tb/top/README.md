@@ -37,11 +37,10 @@ cell is left out of the stream as it ran (it appears there as a comment).
 
 A domain reset is a write of its `CONTROL` bit and a write back to 0, and
 `STATUS` is read in the next transaction. `RESET all` pulses `reset_n`.
-`clk_reg` has no reset of its own at the pins or in `CONTROL`, so `RESET
-clk_reg` forces the request of its reset synchronizer
-(`dut.clocks.reg_reset.arst`) for about 3.3 us, a testbench force that
-stands in for a control the device does not have. While it is held, a write of 0 to `CONTROL` and a read of
-`ID` are offered, and the write must be ignored.
+`RESET clk_reg` is a single write of `CONTROL` bit 4, after which the device
+holds the clk_reg reset for 5.12 us on its own. While it lasts, a write of 0
+to `CONTROL` and a read of `ID` are offered, and the write must be ignored.
+The reset must begin within 1 us of the write and end within 10 us.
 
 The cells after a reset in the stimulus wait in the host, so the first goes
 out as soon as the link allows it (eight idle words after `rx_ready` rises).
