@@ -49,7 +49,8 @@ sits at the bottom of the device's VCO range (400 to 800 MHz). Should its
 lock prove marginal, a 666.67 MHz VCO with CLKOP_DIV 5 gives the same
 133.33 MHz and changes nothing else in the design.
 
-``ref_clk`` also clocks the start sequence of the egress edge clock. The
+``ref_clk`` also clocks the start sequence of the egress edge clock and the
+hold of the clk_reg reset requested through ``CONTROL`` bit 4. The
 credit port drives ``crd_clk`` at 45 MHz from ``clk_core`` in fabric, so it
 is a pin of the credit port and not a clock domain.
 
@@ -107,7 +108,8 @@ specification, section Resets.
    * - Reset
      - Requested by
    * - ``rst_reg``
-     - ``reset_n`` low, any PLL out of lock
+     - ``reset_n`` low, any PLL out of lock, and ``CONTROL`` bit 4 through
+       a hold of 128 ``ref_clk`` cycles
    * - ``rst_core``, ``rst_sram``
      - as ``rst_reg``, and ``CONTROL`` bit 1 (clk_core) or bit 2 (clk_sram)
    * - ``rst_tx``
@@ -118,7 +120,12 @@ specification, section Resets.
        clock monitor
 
 A reset of ``clk_core`` or ``clk_sram`` therefore resets every data-path
-domain, and neither touches ``clk_reg``. ``rst_rx`` stays asserted while the
+domain, and neither touches ``clk_reg``. ``CONTROL`` bit 4 is cleared by the
+reset that it requests, so ``ref_clk`` synchronizes it, and its rising edge
+loads a counter whose registered output requests ``rst_reg`` for 128 cycles
+(5.12 us). The request is a register, so the asynchronous input of the
+synchronizer sees no glitch. The specification, section Resets, gives the
+reason for the bit. ``rst_rx`` stays asserted while the
 forwarded clock is stopped and is released on its third edge once the clock
 and ``rx_hold`` allow.
 
@@ -333,6 +340,12 @@ within the flag's synchronizer, two destination periods.
      - clock and reset unit
      - ``cdc_sync``
      - level
+   * - ``clk_reg``
+     - ``ref_clk``
+     - ``CONTROL`` bit 4
+     - clock and reset unit
+     - ``cdc_sync``, rising edge starts the hold
+     - level, held until the reset it causes clears it
 
 nextpnr times paths inside one clock only and lists each pair of clocks with
 its largest delay. A gray pointer needs its bits to arrive within one

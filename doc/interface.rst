@@ -515,6 +515,15 @@ output is valid at most 70 ns after that rising edge, so the host has at least
 10 ns of setup at 12.5 MHz. Any other command or a transaction cut short is
 ignored. A write that ends before its 8th data nibble is not applied.
 
+Register reset
+~~~~~~~~~~~~~~
+
+A clk_reg reset begins at most 0.25 us after the rising SCK edge that
+carries the last data nibble of a write with ``CONTROL`` bit 4 set, and ends
+at most 5.4 us after that edge. The port ignores transactions begun during
+the reset and answers from the first clk_reg cycle after it, so the host
+waits 5.4 us before its next transaction. The data path runs on.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -540,9 +549,11 @@ writes.
      - ``CONTROL``
      - RW
      - bit 0 reset clk_rx, bit 1 reset clk_core, bit 2 reset clk_sram,
-       bit 3 reset clk_tx, bit 8 link 0 enable, bit 9 link 1 enable (both
-       1 after reset). A reset bit holds its domain in reset until it is
-       written back to 0.
+       bit 3 reset clk_tx, bit 4 reset clk_reg, bit 8 link 0 enable, bit 9
+       link 1 enable (both 1 after reset). Bits 0 to 3 hold their domain in
+       reset until written back to 0. A write with bit 4 set changes no
+       other bit and starts a clk_reg reset of 5.12 us, after which every
+       register holds its reset value, bit 4 included. See Register reset.
    * - 0x0003
      - ``STATUS``
      - RO
@@ -690,9 +701,10 @@ Statistics
      - underruns on link 0, link 1 (see Link underruns)
 
 Addresses 0x0119 to 0x011F read as zero. Only a clk_reg reset (``reset_n``
-low, or a PLL out of lock) clears the counters, and a domain reset through
-``CONTROL`` leaves them. A counter includes an event at most 2 us after it
-occurred.
+low, a PLL out of lock or ``CONTROL`` bit 4) clears the counters, and a reset
+of another domain through ``CONTROL`` leaves them. The clear takes 0.5 us
+after the reset ends, and a counter read in that time returns zero. A
+counter includes an event at most 2 us after it occurred.
 
 Link underruns
 ~~~~~~~~~~~~~~

@@ -1154,11 +1154,59 @@ transfer while the logic behind it is in reset.
    * - clk_reg
      - registers return to their reset values, statistics and the event log
        are cleared, and the QSPI port ignores ``qspi_cs_n`` until the reset
-       has ended. The data path is not affected. A ``FLOW_CMD`` already passed
-       to a lane is applied.
+       has ended. The port answers from the first clk_reg cycle after it.
+       The data path is not affected. A ``FLOW_CMD`` already passed to a lane
+       is applied.
 
 The requirements' 100 us limit for resuming covers clock and link losses. A
 reset of clk_core or clk_sram clears the flow state and takes 7.9 ms.
+
+Register reset
+~~~~~~~~~~~~~~
+
+``CONTROL`` bit 4 resets clk_reg. We give clk_reg a bit of its own, as every
+other domain has, so that the host can clear the register side (event log,
+statistics, interrupt state) without ``reset_n``, which would also reset the
+data path and clear the flow state for 7.9 ms.
+
+The bit cannot work like bits 0 to 3, which hold their domain in reset until
+the host writes them back to 0. The reset clears the bit that requests it, and
+no write can reach the port while it lasts. The request is therefore a level
+in clk_reg that the clock and reset unit takes into ``ref_clk``, which runs from
+the board oscillator whatever ``CONTROL`` holds. Its rising edge starts a
+hold of 128 ``ref_clk`` cycles (5.12 us) that requests ``rst_reg`` through the
+clk_reg reset synchronizer, and ``rst_reg`` then clears the request. A hold
+needs only to outlast the reset handshakes of the register block's crossings,
+a few cycles of each clock. The 128 cycles give a 7-bit counter and leave room
+for a whole QSPI transaction (1.44 us) inside the reset, so the testbench
+can show that the port ignores it.
+
+From the SCK edge that carries the last data nibble, the request takes at
+most 80 ns in clk_reg (pad synchronizer, write strobe, request register) and
+120 ns more to cross into ``ref_clk`` and load the hold. The reset therefore
+begins within 0.2 us, and it ends on the third clk_reg edge after the hold,
+at most 0.2 + 5.12 + 0.06 = 5.38 us after that SCK edge. The interface note
+rounds these to 0.25 us and 5.4 us. The pin-level case ``reset_reg``
+measured 5.18 us from the start of the reset to its end (``make tb-short``
+at commit fe11a3c).
+
+A write with bit 4 set changes no other bit of ``CONTROL``, because the reset
+would return them to their reset values a few cycles later. The reset also
+releases any domain held by bits 0 to 3.
+
+Statistics clear after a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counters live in one block RAM, which the statistics unit clears word by
+word in the 25 clk_reg cycles (0.5 us) after ``rst_reg`` falls. The QSPI port
+runs during the clear. A counter read whose address phase ends during the
+clear returns 0 without using the RAM, which is the value every counter
+holds once the clear has passed it. No count enters the RAM before the clear
+ends, and pulses that arrive meanwhile are added by the next walk. At
+12.5 MHz a read that starts after the reset reaches the statistics in the
+first cycle after the clear at the earliest. Only a read whose ``qspi_cs_n``
+fell in the last two cycles of the reset, and which the synchronizer shows
+to the port after it, can meet the clear.
 
 Ports in reset
 ~~~~~~~~~~~~~~

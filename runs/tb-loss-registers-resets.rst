@@ -314,6 +314,105 @@ descriptor, but clk_core still falls behind the storm: three windows took
 missing at idle, and the event log did not fill as the model expects.
 ``reset_reg_first`` is unchanged. Both stay listed.
 
+Register reset
+--------------
+
+**Cause.** The register block held the QSPI port in reset with
+``port_rst = rst_reg || stat_clearing``. The statistics unit clears its RAM
+one word per cycle from the first clk_reg edge after ``rst_reg`` falls, 25
+words in 25 cycles (500 ns, not the 440 ns given above). A read
+of ``ID`` whose ``qspi_cs_n`` fell as the reset ended was therefore ignored,
+and the host read the undriven bus as 0. At 12.5 MHz a read that starts after
+the reset reaches the statistics RAM in the first cycle after the clear at
+the earliest, so holding the whole port for the clear bought nothing.
+
+**Fix.** The port now follows ``rst_reg`` alone. A counter read that meets
+the clear returns 0 without using the RAM, which only a read whose
+``qspi_cs_n`` fell in the last two cycles of the reset can do. No count
+enters the RAM before the clear ends, so 0 is the value every counter holds
+once the clear has passed it. The rule is in the specification, section
+Resets, and in the interface note's statistics text.
+
+``CONTROL`` bit 4 now resets clk_reg, so the known issue of a clk_reg reset
+without a control is closed by implementing the bit that the specification's
+Resets section already promised. The bit is cleared by the reset it causes,
+so the clock and reset unit synchronizes it into ``ref_clk`` and its rising
+edge starts a registered hold of 128 ``ref_clk`` cycles (5.12 us) on the
+request of the clk_reg reset synchronizer. A write with bit 4 set changes no
+other bit. ``tb_reset_reg`` writes the bit instead of forcing
+``dut.clocks.reg_reset.arst``, and still offers a write of 0 to
+``CONTROL`` and a read of ``ID`` inside the reset.
+
+Both changes are in commit fe11a3c. Files changed: ``rtl/stat_counters.sv``
+(``clearing`` no longer a port, ``blank`` flag on the read data),
+``rtl/reg_block.sv`` (port reset, ``CONTROL`` bit 4, ``register_reset``
+output), ``rtl/clock_reset.sv`` (``register_reset`` input, hold in
+``ref_clk``), ``rtl/normalizer_top.sv`` (one signal between the two), the
+unit benches of the register block, the clock and reset unit and the
+four-state check, and the pin-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (8b8f851)
+     - After (fe11a3c)
+   * - ``reset_reg_first``, ``make tb-open``
+     - fails: ``ID reads 00000000 in the first transaction after the clk_reg reset``
+     - passes, ``ID`` reads 4E524D31 in a read begun as ``rst_reg`` falls
+   * - ``reset_reg``
+     - passes with the testbench force (3.3 us)
+     - passes with ``CONTROL`` bit 4, reset held 5.180 us
+   * - ``make tb-short TB_JOBS=3 TB_CASES="--jobs 3"``
+     - 47 passed (run A, f95efd7)
+     - 48 passed, 0 failed, with ``reset_reg_first`` among them
+   * - ``reg_block`` out of context (``make top-ooc``), clk_reg, clk_core
+     - 80.55 MHz, 135.52 MHz
+     - 82.79 MHz, 123.09 MHz (targets 67 and 120 MHz)
+   * - ``clock_reset`` out of context, ``ref_clk``
+     - 362.45 MHz
+     - 356.25 MHz (target 33.3 MHz)
+   * - ``make top-synth``, ``reg_block``
+     - 1,376 LUT4, 2,004 FF, 3 DP16KD
+     - 1,392 LUT4, 2,006 FF, 3 DP16KD
+   * - ``make top-synth``, ``clock_reset``
+     - 11 LUT4, 3 CCU2C, 25 FF
+     - 22 LUT4, 7 CCU2C, 36 FF
+
+No clk_core logic of the register block changed, so the lower clk_core
+figure out of context is placement of the static placer, not a new path.
+From the pin-level logs:
+
+::
+
+   75820000 ps FAIL reset clk_reg: ID reads 00000000 in the first transaction after the clk_reg reset    (before)
+   77330000 ps CONTROL bit 4: clk_reg reset held 5.180 us
+   78920000 ps reset clk_reg: first QSPI transaction 0 ns after the clk_reg reset ended, ID reads 4e524d31
+
+The register bench (``make top-unit``, 93 checks) reads ``ID`` as the reset
+ends, reads counter 0x0100 with ``qspi_cs_n`` falling 15 ns before the end of
+the reset (its address phase ends during the clear, which the bench checks),
+and checks every counter 2 us later. The clock and reset bench measures the
+hold at 5,180 ns, 100 ns after the request, with every other domain out of
+reset. Each new check of the register bench has a planted expected value in
+``make top-unit`` that fails it. Two copies of the RTL were run once by hand
+against the new register bench, outside any make target:
+
+* the port held in reset during the clear again: ``ID in the first cycle
+  after a clk_reg reset`` reads FFFFFFFF, and the counter read is ignored.
+* the ``blank`` flag removed: the counter read during the clear returns
+  0x12C, the count held before the reset.
+
+``make tb-open`` now holds ``err_sop_open_storm`` alone, which still fails
+as described above (two windows at 10.05 and 14.87 us, 2,041 of 2,340 cell
+credits at idle). ``make lint`` is clean.
+
+Not run: the placed and routed image, so the new ``clk_reg`` to ``ref_clk``
+crossing (a level, no bound) does not yet appear in a routed crossing
+report; ``make tb-reset-full``; coverage and the netlist smoke test. The
+pin-level cases do not read a counter during the clear, because at
+12.5 MHz a read begun after the reset cannot reach it.
+
 CI time
 -------
 
