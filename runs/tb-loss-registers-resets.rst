@@ -402,10 +402,15 @@ against the new register bench, outside any make target:
   after a clk_reg reset`` reads FFFFFFFF, and the counter read is ignored.
 * the ``blank`` flag removed: the counter read during the clear returns
   0x12C, the count held before the reset.
+* the hold left out of the clk_reg reset request: the pin-level
+  ``reset_reg`` fails with ``CONTROL bit 4: no clk_reg reset within 1 us of
+  the write`` and then runs into its 5,000 us limit.
 
 ``make tb-open`` now holds ``err_sop_open_storm`` alone, which still fails
 as described above (two windows at 10.05 and 14.87 us, 2,041 of 2,340 cell
-credits at idle). ``make lint`` is clean.
+credits at idle). ``make lint`` is clean, ``make pack`` packs the image
+(52,759 TRELLIS_COMB, 98 DP16KD), and row 4 of the planted bugs (in
+``qspi_slave``) is still caught by the register bench.
 
 Not run: the placed and routed image, so the new ``clk_reg`` to ``ref_clk``
 crossing (a level, no bound) does not yet appear in a routed crossing

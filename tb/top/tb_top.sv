@@ -584,7 +584,7 @@ module tb_top #(
     qspi_lock.put();
     deadline = $realtime + 10000.0;
     while (taps.rst_reg && $realtime < deadline) #10.0;
-    if (taps.rst_reg) fail("CONTROL bit 4: the clk_reg reset still held 10 us after the write");
+    if (taps.rst_reg) fail("CONTROL bit 4: the clk_reg reset still held 10 us after the transfers offered during it");
     $display("%0.0f ps CONTROL bit 4: clk_reg reset held %0.3f us", $realtime * 1000.0,
              us(taps.reg_reset_ended - began));
   endtask

@@ -40,7 +40,8 @@ A domain reset is a write of its `CONTROL` bit and a write back to 0, and
 `RESET clk_reg` is a single write of `CONTROL` bit 4, after which the device
 holds the clk_reg reset for 5.12 us on its own. While it lasts, a write of 0
 to `CONTROL` and a read of `ID` are offered, and the write must be ignored.
-The reset must begin within 1 us of the write and end within 10 us.
+The reset must begin within 1 us of the write and end within 10 us of the
+transfers offered during it.
 
 The cells after a reset in the stimulus wait in the host, so the first goes
 out as soon as the link allows it (eight idle words after `rx_ready` rises).
