@@ -42,7 +42,7 @@ module cdc_fifo #(
   logic [WIDTH-1:0] memory [DEPTH];
   logic [PW-1:0]    wr_binary, wr_gray, rd_gray_seen, rd_seen;
   logic [PW-1:0]    rd_binary, rd_gray, wr_gray_seen, wr_seen;
-  logic             full, write, empty, read;
+  logic             full, write, read;
 
   // RESET HANDSHAKE
   // A reset of either side empties the FIFO. Each side raises a request that
@@ -87,8 +87,12 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk)
     wr_closed <= wr_rst || wr_request || rd_ack_seen || rd_request_seen || wr_ack;
 
+  logic rd_closing;
+
+  assign rd_closing = rd_rst || rd_request || wr_ack_seen || wr_request_seen || rd_ack;
+
   always_ff @(posedge rd_clk)
-    rd_closed <= rd_rst || rd_request || wr_ack_seen || wr_request_seen || rd_ack;
+    rd_closed <= rd_closing;
 
   // POINTERS
   // Each side sends its gray pointer a cycle after its binary one and takes
@@ -135,7 +139,8 @@ module cdc_fifo #(
       rd_seen   <= '0;
       full      <= 1'b0;
     end else begin
-      wr_binary <= wr_binary + PW'(write);
+      if (write)
+        wr_binary <= wr_binary + 1'b1;
       wr_gray   <= to_gray(wr_binary);
       rd_seen   <= from_gray(rd_gray_seen);
       full      <= write ? (wr_binary + PW'(1)) == (rd_seen ^ FULL_AT) : wr_binary == (rd_seen ^ FULL_AT);
@@ -150,11 +155,13 @@ module cdc_fifo #(
   // READ SIDE
   // The output stage leaves the memory read off the reader's paths. It
   // empties with the FIFO, so no entry from before a reset of either side
-  // is delivered after it.
-  logic             fifo_valid, fifo_ready;
+  // is delivered after it. The pointers advance by their enable rather than
+  // by a carry input, and filled is the registered open and not-empty state,
+  // so the reader's valid is one gate from registers.
+  logic             fifo_valid, fifo_ready, filled, empty_next;
   logic [WIDTH-1:0] fifo_data;
 
-  assign fifo_valid = !empty && !rd_closed && !rd_rst;
+  assign fifo_valid = filled && !rd_rst;
   assign read       = fifo_valid && fifo_ready;
   assign fifo_data  = memory[rd_binary[DEPTH_LOG2-1:0]];
 
@@ -179,17 +186,20 @@ module cdc_fifo #(
     assign fifo_ready = rd_ready;
   end
 
+  assign empty_next = read ? (rd_binary + PW'(1)) == wr_seen : rd_binary == wr_seen;
+
   always_ff @(posedge rd_clk) begin
     if (rd_closed) begin
       rd_binary <= '0;
       rd_gray   <= '0;
       wr_seen   <= '0;
-      empty     <= 1'b1;
+      filled    <= 1'b0;
     end else begin
-      rd_binary <= rd_binary + PW'(read);
+      if (read)
+        rd_binary <= rd_binary + 1'b1;
       rd_gray   <= to_gray(rd_binary);
       wr_seen   <= from_gray(wr_gray_seen);
-      empty     <= read ? (rd_binary + PW'(1)) == wr_seen : rd_binary == wr_seen;
+      filled    <= !empty_next && !rd_closing;
     end
   end
 

@@ -195,49 +195,74 @@ module sram_ctrl
   end
 
   // COMMAND IN PROGRESS
-  logic                   act_valid;
-  logic                   act_write;
+  // What the issue decision needs of the command in progress is registered
+  // from its next state (issue_ready, last_ready and wants_data), so issue
+  // and the command FIFO's ready are one gate from registers and the
+  // write-data FIFO's valid. The clear is left out of issue because it never
+  // overlaps a command. No command is taken while the clear runs, and only
+  // a reset, which also ends the command, starts the clear again.
+  logic                   act_valid, act_valid_next;
+  logic                   act_write, act_write_next;
   logic [SRAM_ADDR_W-1:0] act_addr;
   logic [4:0]             act_left;      // words still to issue
-  logic                   pair_half;     // second word of a write pair is held
+  logic                   act_last, act_last_next;  // act_left is 1
+  logic                   pair_half, pair_half_next;  // second word of a write pair is held
   logic [35:0]            pair_low;
-  logic                   issue, act_last;
+  logic                   issue_ready;   // act_valid and the turnaround done
+  logic                   last_ready;    // issue_ready and act_last
+  logic                   wants_data;    // act_write and no word held
+  logic                   issue, take;
+  logic                   turn_ready_next;
 
-  logic                   turn_ready;
+  assign issue         = issue_ready && (!wants_data || wdata_s_valid);
+  assign cmd_s_ready   = !clear_active && (!act_valid || (last_ready && (!wants_data || wdata_s_valid)));
+  assign take          = cmd_s_ready && cmd_s_valid;
+  assign wdata_s_ready = issue && wants_data;
 
-  assign issue       = !clear_active && act_valid && turn_ready && (!act_write || pair_half || wdata_s_valid);
-  assign act_last    = act_left == 5'd1;
-  assign cmd_s_ready = !clear_active && (!act_valid || (issue && act_last));
-  assign wdata_s_ready = issue && act_write && !pair_half;
+  assign act_valid_next = take ? cmd_s.pairs != 4'd0 : act_valid && !(issue && act_last);
+  assign act_write_next = take ? cmd_s.write : act_write;
+  assign pair_half_next = pair_half ^ (issue && act_write);
+  assign act_last_next  = take ? 1'b0 : issue ? act_left == 5'd2 : act_last;
 
   always_ff @(posedge clk_sram) begin
     // The address is cleared too, so the address pins are known from the
     // reset on rather than from the first access.
     if (rst_sram) begin
-      act_valid <= 1'b0;
-      act_write <= 1'b0;
-      act_addr  <= '0;
-      pair_half <= 1'b0;
+      act_valid   <= 1'b0;
+      act_write   <= 1'b0;
+      act_addr    <= '0;
+      pair_half   <= 1'b0;
+      issue_ready <= 1'b0;
+      last_ready  <= 1'b0;
+      wants_data  <= 1'b0;
     end else begin
-      if (cmd_s_ready && cmd_s_valid) begin
-        act_valid <= cmd_s.pairs != 4'd0;
-        act_write <= cmd_s.write;
-        act_addr  <= cmd_s.addr;
-        act_left  <= {cmd_s.pairs, 1'b0};
+      act_valid   <= act_valid_next;
+      act_write   <= act_write_next;
+      pair_half   <= pair_half_next;
+      issue_ready <= act_valid_next && turn_ready_next;
+      last_ready  <= act_valid_next && turn_ready_next && act_last_next;
+      wants_data  <= act_write_next && !pair_half_next;
+
+      if (take) begin
+        act_addr <= cmd_s.addr;
+        act_left <= {cmd_s.pairs, 1'b0};
       end else if (issue) begin
         act_addr <= act_addr + 1'b1;
         act_left <= act_left - 1'b1;
-        if (act_last)
-          act_valid <= 1'b0;
       end
-
-      if (issue && act_write)
-        pair_half <= !pair_half;
+      act_last <= act_last_next;
     end
 
     if (wdata_s_ready && wdata_s_valid)
       pair_low <= wdata_s[35:0];
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_sram)
+    if (!rst_sram && act_valid && clear_active)
+      $fatal(1, "sram_ctrl: a command is in progress while the clear runs");
+`endif
 
   // BUS TURNAROUND
   // A read waits WRITE_READ_IDLE cycles after a write, and a write waits
@@ -249,25 +274,27 @@ module sram_ctrl
   localparam int TURN_MAX = WRITE_READ_IDLE > READ_WRITE_IDLE ? WRITE_READ_IDLE : READ_WRITE_IDLE;
   localparam int TURN_W   = TURN_MAX > 1 ? $clog2(TURN_MAX + 1) : 1;
 
-  logic [TURN_W-1:0] read_wait;          // cycles before a read may issue
-  logic [TURN_W-1:0] write_wait;         // cycles before a write may issue
+  logic [TURN_W-1:0] read_wait, read_wait_next;    // cycles before a read may issue
+  logic [TURN_W-1:0] write_wait, write_wait_next;  // cycles before a write may issue
 
-  assign turn_ready = act_write ? write_wait == '0 : read_wait == '0;
+  always_comb begin
+    read_wait_next  = read_wait == '0 ? '0 : read_wait - 1'b1;
+    write_wait_next = write_wait == '0 ? '0 : write_wait - 1'b1;
+    if (clear_active || (issue && act_write))
+      read_wait_next = TURN_W'(WRITE_READ_IDLE);
+    if (issue && !act_write)
+      write_wait_next = TURN_W'(READ_WRITE_IDLE);
+  end
+
+  assign turn_ready_next = act_write_next ? write_wait_next == '0 : read_wait_next == '0;
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
       read_wait  <= '0;
       write_wait <= '0;
     end else begin
-      if (clear_active || (issue && act_write))
-        read_wait <= TURN_W'(WRITE_READ_IDLE);
-      else if (read_wait != '0)
-        read_wait <= read_wait - 1'b1;
-
-      if (issue && !act_write)
-        write_wait <= TURN_W'(READ_WRITE_IDLE);
-      else if (write_wait != '0)
-        write_wait <= write_wait - 1'b1;
+      read_wait  <= read_wait_next;
+      write_wait <= write_wait_next;
     end
   end
 
