@@ -212,7 +212,7 @@ module sram_ctrl
   logic                   last_ready;    // issue_ready and act_last
   logic                   wants_data;    // act_write and no word held
   logic                   issue, take;
-  logic                   turn_ready_next;
+  logic                   turn_ready_kept, turn_ready_next;
 
   assign issue         = issue_ready && (!wants_data || wdata_s_valid);
   assign cmd_s_ready   = !clear_active && (!act_valid || (last_ready && (!wants_data || wdata_s_valid)));
@@ -240,7 +240,7 @@ module sram_ctrl
       act_write   <= act_write_next;
       pair_half   <= pair_half_next;
       issue_ready <= act_valid_next && turn_ready_next;
-      last_ready  <= act_valid_next && turn_ready_next && act_last_next;
+      last_ready  <= !take && act_valid && !(issue && act_last) && turn_ready_kept && act_last_next;
       wants_data  <= act_write_next && !pair_half_next;
 
       if (take) begin
@@ -256,13 +256,6 @@ module sram_ctrl
     if (wdata_s_ready && wdata_s_valid)
       pair_low <= wdata_s[35:0];
   end
-
-`ifndef SYNTHESIS
-  // CHECKS
-  always @(posedge clk_sram)
-    if (!rst_sram && act_valid && clear_active)
-      $fatal(1, "sram_ctrl: a command is in progress while the clear runs");
-`endif
 
   // BUS TURNAROUND
   // A read waits WRITE_READ_IDLE cycles after a write, and a write waits
@@ -286,7 +279,10 @@ module sram_ctrl
       write_wait_next = TURN_W'(READ_WRITE_IDLE);
   end
 
-  assign turn_ready_next = act_write_next ? write_wait_next == '0 : read_wait_next == '0;
+  // A command just taken has two words or more to go, so last_ready is made
+  // without the command FIFO's data.
+  assign turn_ready_kept = act_write ? write_wait_next == '0 : read_wait_next == '0;
+  assign turn_ready_next = take ? (cmd_s.write ? write_wait_next == '0 : read_wait_next == '0) : turn_ready_kept;
 
   always_ff @(posedge clk_sram) begin
     if (rst_sram) begin
@@ -297,6 +293,19 @@ module sram_ctrl
       write_wait <= write_wait_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_sram)
+    if (!rst_sram) begin
+      if (act_valid && clear_active)
+        $fatal(1, "sram_ctrl: a command is in progress while the clear runs");
+      if (issue_ready != (act_valid && (act_write ? write_wait == '0 : read_wait == '0))
+          || wants_data != (act_write && !pair_half) || last_ready != (issue_ready && act_last)
+          || (act_valid && act_last != (act_left == 5'd1)))
+        $fatal(1, "sram_ctrl: registered issue inputs out of step with the command");
+    end
+`endif
 
   // ISSUE STAGE
   // An access leaves these registers for the pin registers in the next
