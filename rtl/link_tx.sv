@@ -242,20 +242,19 @@ module link_tx #(
   // their way out of the memory and the one about to be read. The read
   // looks ahead only to the pop of a full entry (full_pop), which leaves
   // the window's end test off its path; the short last entry of a window
-  // is followed by the gap between windows.
+  // is followed by the gap between windows. The slots are tracked as the
+  // head and the one behind it, so the head's state is a register.
   (* ram_style = "logic" *)
   logic [143:0] slot [2];
-  logic [1:0]   slot_full;
   logic         read_slot, write_slot;
-  logic         head_valid;
+  logic         head_valid, behind_valid; // the head slot and the slot after it are full
   logic [1:0]   word;                  // word of the head entry to send next
   logic         pop, full_pop;
   logic [1:0]   held;
   logic         held_low, held_two, more;
   logic [PTR_W-1:0] done_plus, unread;
 
-  assign head_valid = slot_full[read_slot];
-  assign held       = 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(fetched) + 2'(fetched2) + 2'(fetch);
+  assign held       = 2'(head_valid) + 2'(behind_valid) + 2'(fetched) + 2'(fetched2) + 2'(fetch);
   assign held_low   = held < 2'd2;
   assign held_two   = held == 2'd2;
   assign done_plus  = done_ptr + 1'b1;
@@ -268,24 +267,26 @@ module link_tx #(
 
   always_ff @(posedge clk_tx) begin
     if (rst_tx || !serving) begin
-      slot_full  <= '0;
-      read_slot  <= 1'b0;
-      write_slot <= 1'b0;
-      fetched    <= 1'b0;
-      fetched2   <= 1'b0;
-      fetch      <= 1'b0;
+      head_valid   <= 1'b0;
+      behind_valid <= 1'b0;
+      read_slot    <= 1'b0;
+      write_slot   <= 1'b0;
+      fetched      <= 1'b0;
+      fetched2     <= 1'b0;
+      fetch        <= 1'b0;
     end else begin
       fetched  <= fetch;
       fetched2 <= fetched;
       fetch   <= (held_low || (held_two && full_pop)) && more;
-      if (pop) begin
-        slot_full[read_slot] <= 1'b0;
-        read_slot            <= !read_slot;
-      end
-      if (fetched2) begin
-        slot_full[write_slot] <= 1'b1;
-        write_slot            <= !write_slot;
-      end
+
+      // An entry from the memory fills the head slot when it is empty and
+      // the slot behind it otherwise.
+      head_valid   <= fetched2 || (pop ? behind_valid : head_valid);
+      behind_valid <= pop ? fetched2 && behind_valid : behind_valid || (fetched2 && head_valid);
+      if (pop)
+        read_slot <= !read_slot;
+      if (fetched2)
+        write_slot <= !write_slot;
     end
   end
 
@@ -334,7 +335,8 @@ module link_tx #(
   logic [3:0]   head_bytes_m1;
   logic [31:0]  head_word;
   logic         end_word;             // last word of the window in the head entry
-  logic         in_window, gap_done, start_ok;
+  logic         in_window, may_start;
+  logic         sel_window, sel_end;
   logic [11:0]  word_index;
   logic [15:0]  lseq;
 
@@ -348,6 +350,8 @@ module link_tx #(
   // FIFO fills at least twice as fast as the link drains it. Every window
   // has at least two entries (21 bytes), so none waits for more than it has.
   // The count is tested by its high bits, which holds for 1 and 2 only.
+  // The gap after the previous window and the start test are kept in one
+  // register (may_start), so the selection is one gate from registers.
   if (START_ENTRIES < 1 || START_ENTRIES > 2) begin : g_start_check
     $error("link_tx supports START_ENTRIES of 1 or 2 only");
   end
@@ -358,57 +362,52 @@ module link_tx #(
 
   always_ff @(posedge clk_tx) begin
     if (rst_tx || !serving) begin
-      settled  <= 1'b0;
-      start_ok <= 1'b0;
+      settled   <= 1'b0;
+      may_start <= 1'b0;
     end else begin
-      settled  <= head_valid && !changed;
-      start_ok <= settled && !changed && !in_window
-                  && available[PTR_W-1:$clog2(START_ENTRIES)] != '0;
+      settled   <= head_valid && !changed;
+      may_start <= !sel_window && settled && !changed && !in_window
+                   && available[PTR_W-1:$clog2(START_ENTRIES)] != '0;
     end
   end
 
   // SELECTED WORD
   // The word index is used only with sel_window, so it does not wait for
-  // the selection. LSEQ and the zero bytes past a window's end go into the
-  // word on its way from the first delay stage to the second.
-  logic [31:0] sel_word;
-  logic        sel_frame, sel_window, sel_end;
+  // the selection. The head word enters the delay line whether selected or
+  // not. LSEQ, the zero bytes past a window's end and the zero words
+  // between windows go into it on its way from the first delay stage to the
+  // second. The index tests that pick the header fields are registers
+  // (at_first for index 0, at_fourth for index 3), moved on with the index.
   logic [11:0] sel_index;
   logic [1:0]  sel_last_bytes;        // valid bytes - 1 in the window's last word
+  logic        at_first, at_second, at_third, at_fourth;
 
-  assign sel_index = in_window ? word_index : 12'd0;
-
-  always_comb begin
-    sel_word       = 32'd0;
-    sel_frame      = 1'b0;
-    sel_window     = 1'b0;
-    sel_end        = 1'b0;
-    sel_last_bytes = head_bytes_m1[1:0];
-    pop            = 1'b0;
-    full_pop       = 1'b0;
-    if (serving && head_valid && (in_window || (gap_done && start_ok))) begin
-      sel_word   = head_word;
-      sel_frame  = 1'b1;
-      sel_window = 1'b1;
-      sel_end    = end_word;
-      pop        = end_word || word == 2'd3;
-      full_pop   = word == 2'd3;
-    end
-  end
+  assign sel_index      = in_window ? word_index : 12'd0;
+  assign sel_window     = serving && head_valid && (in_window || may_start);
+  assign sel_end        = sel_window && end_word;
+  assign sel_last_bytes = head_bytes_m1[1:0];
+  assign pop            = sel_window && (end_word || word == 2'd3);
+  assign full_pop       = sel_window && word == 2'd3;
 
   always_ff @(posedge clk_tx) begin
     if (rst_tx || !serving) begin
       in_window  <= 1'b0;
-      gap_done   <= 1'b0;
       word       <= '0;
       word_index <= '0;
       lseq       <= '0;
+      at_first   <= 1'b1;
+      at_second  <= 1'b0;
+      at_third   <= 1'b0;
+      at_fourth  <= 1'b0;
     end else begin
-      gap_done <= !sel_window;
       if (sel_window) begin
         in_window  <= !sel_end;
         word       <= pop ? 2'd0 : word + 1'b1;
         word_index <= sel_index + 1'b1;
+        at_first   <= sel_end || sel_index == 12'hfff;
+        at_second  <= !sel_end && at_first;
+        at_third   <= !sel_end && at_second;
+        at_fourth  <= !sel_end && at_third;
         if (sel_end)
           lseq <= lseq + 1'b1;
       end
@@ -448,15 +447,15 @@ module link_tx #(
   logic [9:0]  quad_left;
   logic        running;
   logic [11:0] crc_at;                // byte index of the first CRC byte
-  logic [11:0] crc_word;
+  logic [11:0] crc_word, crc_after;   // the CRC's first word and the word after it
   logic [9:0]  quad_bytes;
 
   assign quad_bytes = 10'((12'(tail_len) + 12'(payload_len) + 12'd2) >> 2);
 
   always_ff @(posedge clk_tx) begin
-    if (sel_window && sel_index == 12'd0)
-      payload_len <= sel_word[10:0];
-    if (sel_window && sel_index == 12'd3) begin
+    if (sel_window && at_first)
+      payload_len <= head_word[10:0];
+    if (sel_window && at_fourth) begin
       tail_len     <= head_word[31:24];
       lseq_change  <= head_word[15:0] ^ lseq;
       single_bytes <= head_word[25:24] + payload_len[1:0] + 2'd2;
@@ -496,7 +495,7 @@ module link_tx #(
       load_state <= 1'b0;
       running    <= 1'b0;
     end else begin
-      load_delta <= serving && sel_window && sel_index == 12'd3;
+      load_delta <= serving && sel_window && at_fourth;
       load_state <= load_delta;
       if (load_delta) begin
         start_q   <= start_state;
@@ -505,7 +504,8 @@ module link_tx #(
         crc_at    <= 12'd16 + 12'(tail_len) + 12'(payload_len);
       end
       if (load_state) begin
-        running <= 1'b1;
+        running   <= 1'b1;
+        crc_after <= crc_word + 12'd1;
       end else if (running) begin
         if (quad_more) begin
           quad_left <= quad_left - 1'b1;
@@ -525,7 +525,8 @@ module link_tx #(
 
   // DELAY LINE
   // The CRC words are marked as they leave the first stage, once crc_at
-  // of their window is known.
+  // of their window is known. crc_after is loaded a cycle after crc_at and
+  // is still in time, because the word it marks is word 5 at the earliest.
   typedef struct packed {
     logic [31:0] word;
     logic        frame;
@@ -539,6 +540,7 @@ module link_tx #(
   stage_t      stage [DELAY];
   stage_t      first, marked;
   logic [11:0] first_index;           // window word index of stage[0]
+  logic        first_fourth;          // first_index is 3
 
   assign crc_word = {2'd0, crc_at[11:2]};
   assign first    = stage[0];
@@ -546,10 +548,10 @@ module link_tx #(
   always_comb begin
     marked            = first;
     marked.crc_first  = first.window && first_index == crc_word;
-    marked.crc_second = first.window && first_index == crc_word + 12'd1;
+    marked.crc_second = first.window && first_index == crc_after;
     // A window ends at its sixth word at the earliest, so LSEQ has not yet
     // moved on since its fourth word was selected.
-    if (first.window && first_index == 12'd3)
+    if (first.window && first_fourth)
       marked.word[15:0] = lseq;
     if (first.window && first.last) begin
       case (first.last_bytes)
@@ -559,15 +561,30 @@ module link_tx #(
         default: ;
       endcase
     end
+    if (!first.window)
+      marked.word = 32'd0;
   end
 
   always_ff @(posedge clk_tx) begin
-    stage[0]    <= {sel_word, sel_frame, sel_window, sel_end, sel_last_bytes, 2'b00};
-    first_index <= sel_index;
-    stage[1]    <= marked;
+    stage[0]     <= {head_word, sel_window, sel_window, sel_end, sel_last_bytes, 2'b00};
+    first_index  <= sel_index;
+    first_fourth <= at_fourth;
+    stage[1]     <= marked;
     for (int i = 2; i < DELAY; i++)
       stage[i] <= stage[i-1];
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_tx)
+    if (!rst_tx) begin
+      if (at_first != (sel_index == 12'd0) || at_fourth != (sel_index == 12'd3)
+          || first_fourth != (first_index == 12'd3))
+        $fatal(1, "link_tx: index flags out of step with the word index");
+      if (first.window && (first_index == crc_after) != (first_index == crc_word + 12'd1))
+        $fatal(1, "link_tx: CRC word after the first marked from a stale index");
+    end
+`endif
 
   // CRC PATCH AND OUTPUT
   stage_t      out_stage;
