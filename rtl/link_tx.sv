@@ -581,7 +581,11 @@ module link_tx #(
       if (at_first != (sel_index == 12'd0) || at_fourth != (sel_index == 12'd3)
           || first_fourth != (first_index == 12'd3))
         $fatal(1, "link_tx: index flags out of step with the word index");
-      if (first.window && (first_index == crc_after) != (first_index == crc_word + 12'd1))
+      // Until the first CRC is loaded, crc_at and crc_after may mark words 0
+      // to 3 differently. The patch is still zero then, so neither changes a
+      // word, and the check starts at word 4.
+      if (first.window && first_index >= 12'd4
+          && (first_index == crc_after) != (first_index == crc_word + 12'd1))
         $fatal(1, "link_tx: CRC word after the first marked from a stale index");
     end
 `endif
