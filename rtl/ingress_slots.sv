@@ -54,6 +54,10 @@ module ingress_slots
   // One entry per slot: the next slot of its window chain or of the free
   // list. Writes use one port, and the walker and the hand-over share the
   // other. Every chain has a two-cycle loop from read to next address.
+  // Synthesis keeps the read-first order of the two ports by delaying the
+  // write a cycle and bypassing a read of the entry it holds, which also puts
+  // registers in front of the write port. Do not mark the RAM no_rw_check,
+  // because the lane-free arbiter would then run straight into the write port.
   logic [SLOT_W-1:0] chain [SLOTS];
   logic              write_enable, read_enable;
   logic [SLOT_W-1:0] write_address, write_data, read_address, read_data;
@@ -174,14 +178,26 @@ module ingress_slots
   end
 
   // HAND-OVER
-  // The hand-over takes the read port in the odd cycles it may load in,
-  // decided from registers, so its late conditions stay off the port.
-  logic hand_stage_free, hand_port;
+  // The hand-over claims the read port a cycle ahead, from registers only,
+  // for the odd cycles it may load in. hand_enable is registered first, so a
+  // load can still start in the cycle after a loss. It is finished two cycles
+  // later, before unhand, which comes five or more cycles after the loss.
+  logic hand_enable_q, hand_claim, hand_port, hand_stage_free;
 
+  assign hand_claim = !read_phase && hand_enable_q && init_done && (hand_pointer_ok || hand_wait)
+                   && 5'(handed) < 5'(HAND_DEPTH);
   assign hand_stage_free = !hand_valid || hand_ready;
-  assign hand_port = hand_enable && init_done && read_phase && hand_pointer_ok
-                  && 5'(handed) < 5'(HAND_DEPTH);
   assign hand_load = hand_port && unhanded != '0 && hand_stage_free && !unhand;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hand_enable_q <= 1'b0;
+      hand_port     <= 1'b0;
+    end else begin
+      hand_enable_q <= hand_enable;
+      hand_port     <= hand_claim;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,10 +294,10 @@ module ingress_slots
   logic              walking[LANES], walk_ok[LANES], walk_wait[LANES];
   logic [SLOT_W-1:0] walk_slot[LANES];
   logic [5:0]        walk_left[LANES];
-  logic [1:0]        walk_turn, walk_lane;
-  logic              walk_any, walk_emit, emit_to[LANES];
-  logic              walk_ready[LANES], walk_grant[LANES];
-  logic [SLOT_W-1:0] walk_address;
+  logic [1:0]        walk_turn, walk_lane, pick_lane;
+  logic              walk_emit, emit_to[LANES], walk_grant[LANES];
+  logic              walk_next[LANES], pick[LANES], pick_any, pick_wait;
+  logic [SLOT_W-1:0] pick_slot;
   logic              spare_valid[LANES], slot_taken[LANES];
   logic [SLOT_W-1:0] spare_slot [LANES];
 
@@ -311,36 +327,47 @@ module ingress_slots
     end
   end
 
-  // Lane pick, one-hot and from registers only. A lane yields to every
-  // ready lane closer after the turn, and the walker yields the port to the
-  // hand-over.
+  // Lane pick for the next cycle, one-hot, from the walk state this cycle
+  // leaves behind. A lane yields to every ready lane closer after the turn,
+  // and the walker yields the port to the hand-over's claim. A spare that
+  // empties in this cycle still counts as full, so slot_ready stays off the
+  // pick.
   always_comb begin
-    for (int l = 0; l < LANES; l++)
-      walk_ready[l] = walking[l] && walk_ok[l] && !spare_valid[l];
-    walk_any     = 1'b0;
-    walk_lane    = '0;
-    walk_address = '0;
     for (int l = 0; l < LANES; l++) begin
-      walk_grant[l] = walk_ready[l];
-      for (int j = 1; j < LANES; j++)
-        if (walk_ready[2'(l - j)] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
-          walk_grant[l] = 1'b0;
-      walk_any     |= walk_grant[l];
-      walk_lane    |= walk_grant[l] ? 2'(l) : 2'd0;
-      walk_address |= walk_grant[l] ? walk_slot[l] : '0;
+      job_take[l]  = job_pending[l] && !walking[l];
+      emit_to[l]   = walk_grant[l];
+      walk_next[l] = !spare_valid[l] && (job_take[l] || (!emit_to[l] && (walk_ok[l] || walk_wait[l])));
     end
-    walk_emit = walk_any && !hand_port;
+    pick_any  = 1'b0;
+    pick_lane = '0;
+    pick_wait = 1'b0;
+    pick_slot = '0;
     for (int l = 0; l < LANES; l++) begin
-      emit_to[l]  = walk_grant[l] && !hand_port;
-      job_take[l] = job_pending[l] && !walking[l];
+      pick[l] = walk_next[l] && !hand_claim;
+      for (int j = 1; j < LANES; j++)
+        if (walk_next[2'(l - j)] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
+          pick[l] = 1'b0;
+      pick_any  |= pick[l];
+      pick_lane |= pick[l] ? 2'(l) : 2'd0;
+      pick_wait |= pick[l] && walk_wait[l];
+      pick_slot |= pick[l] ? (job_take[l] ? job_head_q[l] : walk_slot[l]) : '0;
+    end
+    walk_emit = 1'b0;
+    walk_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      walk_emit |= walk_grant[l];
+      walk_lane |= walk_grant[l] ? 2'(l) : 2'd0;
     end
   end
 
+  // The turn moves when the pick is made, which is final.
   always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++)
+      walk_grant[l] <= !rst && pick[l];
     if (rst)
       walk_turn <= '0;
-    else if (walk_emit)
-      walk_turn <= walk_lane + 2'd1;
+    else if (pick_any)
+      walk_turn <= pick_lane + 2'd1;
   end
 
   // A lane takes its next job in the cycle after its last slot, which is no
@@ -402,21 +429,49 @@ module ingress_slots
   end
 
   // READ PORT
-  // The hand-over reads in the odd cycles it may load in, the walker in all
-  // other cycles. The port reads in every cycle, and its data is used only
-  // after a read whose address no write can hit in the same cycle (a slot
-  // of a closed chain, or a free slot with a successor).
-  assign read_enable  = 1'b1;
-  assign read_address = hand_port ? hand_pointer : walk_address;
+  // The hand-over reads in the odd cycles it claims, the walker in all other
+  // cycles. The port reads in every cycle, and its data is used only after a
+  // read whose address no write can hit in the same cycle (a slot of a closed
+  // chain, or a free slot with a successor). The address is a register set
+  // from the claim and the pick. A pointer that the read now under way
+  // returns is taken from read_data, which keeps each loop at two cycles.
+  assign read_enable = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (hand_claim ? hand_wait : pick_wait)
+      read_address <= read_data;
+    else if (hand_claim)
+      read_address <= hand_pointer;
+    else
+      read_address <= pick_slot;
+  end
 
 `ifndef SYNTHESIS
   // CHECKS
+  logic read_hit, read_used;
+
+  always_ff @(posedge clk)
+    read_hit <= write_enable && write_address == read_address;
+
+  always_comb begin
+    read_used = hand_wait;
+    for (int l = 0; l < LANES; l++)
+      read_used |= walk_wait[l];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && init_done) begin
       assert (!(report && handed == '0))
         else $error("ingress_slots: report with no slot handed over");
-      assert (!(unhand && (hand_enable || hand_wait)))
+      assert (!(unhand && (hand_enable || hand_enable_q || hand_port || hand_wait)))
         else $error("ingress_slots: unhand while the hand-over runs");
+      assert (!(hand_port && (walk_emit || read_address != hand_pointer)))
+        else $error("ingress_slots: hand-over read at a stale address");
+      for (int l = 0; l < LANES; l++)
+        assert (!(emit_to[l] && !(walking[l] && walk_ok[l] && !spare_valid[l] && read_address == walk_slot[l])))
+          else $error("ingress_slots: lane %0d picked without a slot ready", l);
+      assert (!(read_hit && read_used))
+        else $error("ingress_slots: chain read data used after a write to the same entry");
       assert (unhanded == free_count - 12'(handed))
         else $error("ingress_slots: free count out of step");
       assert (5'(shadow_count) == handed && shadow_valid == (handed != '0))
