@@ -114,6 +114,20 @@ slot chains. clk_core keeps a small FIFO of free slots filled for clk_rx, so
 it always knows which slots clk_rx holds. The cell outcomes of the interface
 note are decided in clk_core from the descriptor.
 
+The slot chains and the free-slot list share one block RAM that holds the
+next slot of every slot. Appends and frees use its write port. The hand-over
+of free slots to clk_rx and the slot walker, which sends each closed window's
+slots to its lane, share the read port. The hand-over may read in odd cycles
+only, and the walker reads in all other cycles. The walker serves the lanes
+that have a slot ready in round robin. A lane's next slot is known one cycle
+after its read, so a lane gets at most one slot every two cycles (28 B per
+cycle, twice what it reads from the pool) and two busy lanes interleave. The
+hand-over moves at most one slot every two cycles, against one cell every
+5.76 cycles at the link's full rate. Both pick their read for the next cycle
+from registers, so the read address is itself a register. A read whose data
+is used never meets a write to the same entry, which would return the old
+link. The unit's assertions check this on every such read.
+
 Page pool
 ~~~~~~~~~
 
