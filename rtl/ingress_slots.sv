@@ -182,21 +182,18 @@ module ingress_slots
   // for the odd cycles it may load in. hand_enable is registered first, so a
   // load can still start in the cycle after a loss. It is finished two cycles
   // later, before unhand, which comes five or more cycles after the loss.
-  logic hand_enable_q, hand_claim, hand_port, hand_stage_free;
+  logic hand_enable_q, hand_armed, hand_claim, hand_port, hand_stage_free;
 
-  assign hand_claim = !read_phase && hand_enable_q && init_done && (hand_pointer_ok || hand_wait)
-                   && 5'(handed) < 5'(HAND_DEPTH);
+  assign hand_armed = !read_phase && hand_enable_q && init_done && (hand_pointer_ok || hand_wait);
+  assign hand_claim = hand_armed && 5'(handed) < 5'(HAND_DEPTH);
   assign hand_stage_free = !hand_valid || hand_ready;
   assign hand_load = hand_port && unhanded != '0 && hand_stage_free && !unhand;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       hand_enable_q <= 1'b0;
-      hand_port     <= 1'b0;
-    end else begin
+    else
       hand_enable_q <= hand_enable;
-      hand_port     <= hand_claim;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -432,18 +429,27 @@ module ingress_slots
   // The hand-over reads in the odd cycles it claims, the walker in all other
   // cycles. The port reads in every cycle, and its data is used only after a
   // read whose address no write can hit in the same cycle (a slot of a closed
-  // chain, or a free slot with a successor). The address is a register set
-  // from the claim and the pick. A pointer that the read now under way
-  // returns is taken from read_data, which keeps each loop at two cycles.
+  // chain, or a free slot with a successor). The address is a register,
+  // loaded with the walker's pick or else with the hand-over's pointer. A
+  // pointer that the read now under way returns is taken from read_data,
+  // which keeps each loop at two cycles.
   assign read_enable = 1'b1;
 
   always_ff @(posedge clk) begin
-    if (hand_claim ? hand_wait : pick_wait)
-      read_address <= read_data;
-    else if (hand_claim)
-      read_address <= hand_pointer;
+    if (pick_any)
+      read_address <= pick_wait ? read_data : pick_slot;
     else
-      read_address <= pick_slot;
+      read_address <= hand_wait ? read_data : hand_pointer;
+  end
+
+  // A report in the claiming cycle makes room for one more slot. It still
+  // lets the hand-over in when the walker has not picked, which keeps report
+  // off the pick and the hand-over quick while the receiver runs out of slots.
+  always_ff @(posedge clk) begin
+    if (rst)
+      hand_port <= 1'b0;
+    else
+      hand_port <= hand_claim || (hand_armed && report && !pick_any);
   end
 
 `ifndef SYNTHESIS
