@@ -313,7 +313,9 @@ module ingress_slots
 
   // Lane pick, one-hot and from registers only. A lane yields to every
   // ready lane closer after the turn, and the walker yields the port to the
-  // hand-over.
+  // hand-over. The index of the other lane is kept non-negative, because a
+  // size cast of a signed int stays signed: synthesis reads 2'(l - j) of 2
+  // or 3 as -2 or -1, out of range, while Verilator takes the bits.
   always_comb begin
     for (int l = 0; l < LANES; l++)
       walk_ready[l] = walking[l] && walk_ok[l] && !spare_valid[l];
@@ -323,7 +325,7 @@ module ingress_slots
     for (int l = 0; l < LANES; l++) begin
       walk_grant[l] = walk_ready[l];
       for (int j = 1; j < LANES; j++)
-        if (walk_ready[2'(l - j)] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
+        if (walk_ready[(l + LANES - j) % LANES] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
           walk_grant[l] = 1'b0;
       walk_any     |= walk_grant[l];
       walk_lane    |= walk_grant[l] ? 2'(l) : 2'd0;
