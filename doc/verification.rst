@@ -557,9 +557,19 @@ CI. The C++ of the netlist is compiled at ``-O0`` (``VERIF_NETLIST_OPT``),
 because at ``-Os`` it did not finish in an hour.
 
 Other short cases can be run on the netlist with ``VERIF_NETLIST_CASE``.
-At the same commits ``short``, ``lane`` and ``random_lane`` pass, but
-``interleave`` and every reset and loss case that was tried fail on the
-netlist alone: whole cells in some windows carry the payload of another
-cell. The cause has not been found. The run record "Release verification
-checks: assertions, coverage, four-state run, netlist" gives the cases and
-what was looked at.
+At the same commits ``short``, ``lane`` and ``random_lane`` passed, but
+``interleave`` and every reset and loss case that was tried failed on the
+netlist alone, with whole cells in some windows carrying the payload of
+another cell. The cause was the slot walker's lane pick. It indexed the
+lanes with ``2'(l - j)``, a size cast of an ``int``, which keeps the sign.
+slang therefore read the indices 2 and 3 as -2 and -1 and out of range, and
+the synthesized pick could grant two lanes at once and read the chain RAM
+at the OR of their slots. Verilator reads the two bits unsigned, so the
+RTL runs never showed it. Since commit 8393cac the index is
+``(l + LANES - j) % LANES``, and ``smoke``, ``interleave`` and the eight
+reset and loss cases pass on the netlist with the figures of the RTL.
+
+A construct that Verilator and slang read differently is seen only here,
+so a size cast of a signed value must not be used as an index. The run
+record "Release verification checks: assertions, coverage, four-state
+run, netlist" gives the trace comparison and the results.

@@ -1,6 +1,119 @@
 Release verification checks: assertions, coverage, four-state run, netlist
 ==========================================================================
 
+Lane pick of the slot walker
+----------------------------
+
+The netlist failures of the section below were traced to one line of
+``rtl/ingress_slots.sv``. Commit 8393cac fixes it, and every case that
+failed on the netlist now passes there with the same figures as on the RTL.
+
+Cause
+~~~~~
+
+We ran ``interleave`` on the RTL and on the netlist of the same RTL, each
+with a monitor that writes the slot manager's ports, walk state, chain RAM
+addresses and channel table ports on every falling edge of clk_core, and
+compared the two traces. They agree up to 63.34 us. In that cycle lanes 2
+and 3 are both ready to walk. The RTL reads the chain RAM at lane 3's slot
+(0x0c2), but the netlist reads it at 0x0d2, which is 0x0c2 OR 0x052 (lane
+2's slot). The synthesized lane pick granted both lanes, so the walk
+address was the OR of two slots, and both lanes took the successor of a
+third slot as their next one. From there both chains run through slots of
+other cells, which gives the wrong windows and the cells seen twice.
+
+A lane yields to the ready lanes ahead of it after the turn, and it found
+them with ``walk_ready[2'(l - j)]``. A size cast keeps the signedness of
+its operand (IEEE 1800, section 6.24.1 "Size casting"). ``l`` and ``j``
+are ``int``, so ``2'(l - j)`` is signed, and its values 2 and 3 are -2 and
+-1. slang reads those indices as out of range, so a lane never yielded to
+lane 2 or lane 3. Verilator uses the two bits as they stand and gives the
+intended pick. The logic was cut out into a small module and checked over
+all 64 values of the turn and the ready lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Patterns that grant more than one lane or the wrong lane
+   * - Verilator on the RTL
+     - 0 of 64
+   * - Icarus 13 on the RTL
+     - 22 of 64, the same as Yosys
+   * - Yosys (``read_slang``, ``proc``, ``opt``) written back and run in
+       Verilator
+     - 22 of 64, for example turn 0 with lanes 2 and 3 ready grants both
+
+The synthesized image is therefore the faulty one, and silicon would fail
+the same way. Two walks must be under way at once in the right lanes for
+the fault to show, which is why the cases on 8 to 12 channels mostly
+passed. We found no fault in the memories (the chain RAM and channel table
+emulate read-first with a delayed write and a bypass, as the RTL needs),
+and no fault in the RAM models. The other size casts used as an index
+(``slot_free_valid[2'(lane_turn + 2'(i))]`` and
+``rd_addr[2'(G) - pair_phase]``) have an unsigned operand, so they are
+unsigned and read the same in both tools.
+
+Fix
+~~~
+
+The index is now ``(l + LANES - j) % LANES``, which is never negative. The
+lane pick gives the intended grant in all 64 patterns in Verilator, Icarus
+and the Yosys output. Synthesis grew by 4 LUT4 (37,704 against 37,700);
+the other cell counts did not change.
+
+Results
+~~~~~~~
+
+``make verif-netlist`` at 8393cac (``smoke``) and the nine other cases run
+with ``tb/top/run_cases.py --set short --jobs 3`` on the same netlist
+testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - On the netlist at b3f06ba
+     - On the netlist at 8393cac
+   * - ``smoke``
+     - pass, 19 windows
+     - pass, 19 of 19 windows byte-exact
+   * - ``interleave``
+     - fail, mismatches in 61 of 128 flows
+     - pass, 175 of 175 windows, 0 mismatches
+   * - ``reset_rx``, ``reset_core``, ``reset_sram``, ``reset_tx``,
+       ``reset_all``, ``reset_reg``, ``rx_loss``, ``link_loss``
+     - fail, whole cells wrong in 3 to 11 flows each
+     - pass, 56 or 57 windows each, 0 mismatches
+
+::
+
+   PASS interleave: sim exit 0, compare exit 0, 296 s
+         tb: SRAM driver hand-overs 636 (T) and 600 (B), ...
+         tb: latency closing cell to first header bit: max 6247 ns, mean 1833 ns over 175 windows, 0 exempt, 0 unmatched
+   windows: 128 flows, 175 expected, 175 observed, mismatches in 0 flows
+   9 passed, 0 failed
+
+Hand-overs and latencies of ``interleave`` on the netlist are now those of
+the RTL (600 SRAM B hand-overs and a mean of 1833 ns, against 598 and
+1840 ns on the old netlist). ``make tb-short TB_JOBS=3`` on the RTL at
+8393cac gives 47 passed, 0 failed. Its case runner does not take
+``TB_JOBS`` and ran up to 14 cases at once.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The other short cases (``rx_loss_cell``, ``link_recovery``,
+  ``double_loss``, ``reg_traffic``, ``reg_overflow``, ``flow_cmd``,
+  ``random``, ``stall``, the ``err_*`` cases) were still not run on the
+  netlist. The ``plant_*`` cases were not run again.
+- Coverage and the four-state run were not repeated at 8393cac. The
+  change leaves the RTL's behaviour in Verilator the same.
+- No check stops a signed size cast from being used as an index again.
+  The RTL testbench cannot see this fault, because Verilator reads the
+  construct the other way. Only a netlist run with two lanes walking at
+  once can see it.
+
 RTL with registered core stages
 -------------------------------
 
@@ -232,15 +345,15 @@ channels, ``interleave`` on 64 and ``reset_reg`` on 45. We looked at the
 chain RAM of ``ingress_slots``. Yosys maps it onto three DP16KD of
 4,096 x 4 in read-before-write mode and emulates its read-first behaviour
 by delaying the write one cycle with a bypass, and the RAM's reset and
-enable pins are tied off. No fault was found there, so the cause is open. It may lie
-in the netlist, in the synthesis of an RTL construct, or in the project's
-RAM models, and the RTL run does not tell these apart.
+enable pins are tied off. No fault was found there, so the cause was
+left open here. The section Lane pick of the slot walker above gives the
+cause (the slot walker's lane pick) and the fix.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The netlist failures above are not explained. They are not fixed, and
-  they stay as listed misses.
+- The netlist failures above were not explained in this run. The
+  section Lane pick of the slot walker explains and fixes them.
 - ``plant_ingress``, ``plant_descriptor``, ``plant_qspi``,
   ``plant_register``, ``plant_flow_cmd``, ``plant_sram_command``,
   ``plant_link`` and ``plant_status`` cannot run on the netlist, and the
