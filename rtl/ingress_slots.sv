@@ -341,8 +341,11 @@ module ingress_slots
     pick_slot = '0;
     for (int l = 0; l < LANES; l++) begin
       pick[l] = walk_next[l] && !hand_claim;
+      // The other lane's index is kept non-negative, because a size cast of
+      // a signed int stays signed: synthesis reads 2'(l - j) of 2 or 3 as -2
+      // or -1, out of range, while Verilator takes the bits.
       for (int j = 1; j < LANES; j++)
-        if (walk_next[2'(l - j)] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
+        if (walk_next[(l + LANES - j) % LANES] && 2'(l - j - walk_turn) < 2'(l - walk_turn))
           pick[l] = 1'b0;
       pick_any  |= pick[l];
       pick_lane |= pick[l] ? 2'(l) : 2'd0;
