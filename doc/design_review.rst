@@ -55,11 +55,12 @@ A row says "not yet covered" until its test or run exists and passes.
        (8.3 us with two SRAM B turnaround cycles per window).
      - credit-loop model, 44-byte scenario (6.08 us worst). Full-length
        run with 44-byte packets in random flow order
-       (``make tb-long-short44``): 20,000 windows at commit 587f06c, at
-       most 7.91 us from closing cell to first header bit (p99.9 7.18 us,
-       mean 4.51 us), 1.83 Gb/s of cell payload as the credits throttle,
-       every window byte-exact and every credit back (run record "Rate and
-       latency at full length"). Before the engine took write-backs oldest
+       (``make tb-long-short44``): 20,000 windows at the RTL of commit
+       1006a38, at most 8.19 us from closing cell to first header bit
+       (p99.9 7.42 us, mean 4.71 us), 1.76 Gb/s of cell payload as the
+       credits throttle, every window byte-exact and every credit back
+       (run record "Rate and latency at full length", section Full counts
+       at the registered-stage RTL). Before the engine took write-backs oldest
        window first, 3,000-window runs reached 13.0 to 13.6 us.
    * - 4
      - With credit returned only at window end, 1,500 and 2,016-byte windows
@@ -67,17 +68,16 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - Units return as bytes leave the link, and E is 80 units.
      - credit-loop model, 2,016-byte and mixed scenarios (7.00 Gb/s).
-       Pin-level runs at commit 587f06c (run record "Rate and latency at
-       full length"): 2,016-byte windows (``make tb-long-2016``), 9,000
-       windows in three parts, 6.98 Gb/s of cell payload over each run and
-       7.00 over its middle 80 %, at most 2.70 us; 112 and 2,016-byte
+       Pin-level runs at the RTL of commit 1006a38 (run record "Rate and
+       latency at full length", section Full counts at the registered-stage
+       RTL): 2,016-byte windows (``make tb-long-2016``), 20,000 windows in
+       four parts, 6.99 Gb/s of cell payload over each run and 6.99 to
+       7.00 over its middle 80 %, at most 2.71 us; 112 and 2,016-byte
        windows averaging 512 bytes (``make tb-long-bimodal``), 20,000
-       windows in two parts,
-       6.98 Gb/s over each run and 7.00 over its middle 80 %, at most
-       6.62 us. The earlier 300-window shortfall of the mix (6.42 Gb/s) was
-       the end of the stream, where the last large windows of a few
-       channels wait for units with nothing else to send. The 2,016-byte
-       run is shorter than the 20,000 windows set for it.
+       windows, 6.99 Gb/s over the run and 7.00 over its middle 80 %, at
+       most 6.97 us. The earlier 300-window shortfall of the mix (6.42 Gb/s)
+       was the end of the stream, where the last large windows of a few
+       channels wait for units with nothing else to send.
    * - 5
      - A new flow's window carries no tail, so the device returned less than
        the host's charge and credit drained.
@@ -148,8 +148,10 @@ A row says "not yet covered" until its test or run exists and passes.
        floorplan fixes every pin stage on the line to its pin. Routed
        clk_sram: 147.58 MHz at the release RTL (run E seed 2) and 161.24 MHz
        in run C, against 133.33, with no hold violation (run record
-       "Full-size routing with the SRAM floorplan"); one seed only, so the
-       release criterion of two seeds is not yet covered.
+       "Full-size routing with the SRAM floorplan"); 149.81 and 147.67 MHz
+       in run F seeds 3 and 1, 140.55 and 133.55 MHz in run G seeds 3 and 2
+       (run records "Full-size routing with the registered grant" and
+       "Full-size routing with the registered core stages").
    * - 11
      - Slots allocated in order put every cell of a channel on the same seven
        pairs, so a lane gets 14 B per cycle, not 16.
@@ -157,12 +159,13 @@ A row says "not yet covered" until its test or run exists and passes.
      - The budgets use 14 B per cycle (10 Gb/s per lane).
      - specification, Pool read rate. Pin-level run with 32 channels in
        round robin at 512-byte windows (``make tb-long-rr32``), 20,000
-       windows in two parts at commit 587f06c: 6.98 to 6.99 Gb/s of cell
-       payload over each run and 7.00 over its middle 80 % (6.40 Gb/s of
-       payload), at most 9.08 us, of which 8.0 us waiting for and in the
-       link FIFO. A 2,016-byte window merged in 1.50 to 1.67 us in every
-       run, so the slot walker never starved a lane (run record "Rate and
-       latency at full length").
+       windows at the RTL of commit 1006a38: 6.99 Gb/s of cell payload over
+       the run and 7.00 over its middle 80 % (6.40 Gb/s of payload), at
+       most 8.05 us, of which up to 3.66 us waiting for a link and 3.43 us
+       in the link FIFO (run record "Rate and latency at full length",
+       section Full counts at the registered-stage RTL). At commit 587f06c
+       a 2,016-byte window merged in 1.50 to 1.67 us in every run, so the
+       slot walker never starved a lane.
    * - 12
      - The middle cell of a three-cell packet is dropped for bad header
        parity. Cell 3 is appended to cell 1, the window goes out 56 bytes
@@ -203,13 +206,12 @@ A row says "not yet covered" until its test or run exists and passes.
        into the host, which holds closing cells for up to 210 us.
      - credit-loop model, aligned scenario. Pin-level run with 64 channels
        whose 2,016-byte windows end together (``make tb-long-aligned``),
-       7,500 windows in three parts at commit 587f06c with the host of
-       commit 9cf2156: 6.87 Gb/s of cell payload over each run and 6.96
-       over its middle 80 %, at most 2.79 us at the pins, every window
-       byte-exact and every credit back (run record "Rate and latency at
-       full length"). With
-       the host's earlier 256-cell look-ahead the same stream reached only
-       5.47 Gb/s. Shorter than the 20,000 windows set for it.
+       20,000 windows in four parts at the RTL of commit 1006a38: 6.94 Gb/s
+       of cell payload over each run and 6.99 over its middle 80 %, at most
+       2.79 us at the pins, every window byte-exact and every credit back
+       (run record "Rate and latency at full length", section Full counts
+       at the registered-stage RTL). With the host's earlier 256-cell
+       look-ahead the same stream reached only 5.47 Gb/s.
    * - 16
      - An engine loss frees the slots that clk_rx holds while ingress keeps
        running, so a slot is written twice, and a flushed channel's next cell

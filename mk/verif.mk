@@ -151,7 +151,9 @@ verif-xstate-check-fails: $(VERIF_BUILD)/xstate/xstate.vvp
 # of the same behaviour before the netlist is written. The merge of aliases
 # after the map puts each buffer on its pin, because an alias written as an
 # assignment would not carry the testbench's drive into the design.
-VERIF_NETLIST_CASE ?= smoke
+# interleave keeps four lanes walking slot chains at once, which is where
+# the slot walker's lane pick once differed between synthesis and Verilator.
+VERIF_NETLIST_CASE ?= smoke interleave
 VERIF_NETLIST_TIMEOUT ?= 36000
 
 # The C++ of the flat netlist is compiled without optimization. At -Os its

@@ -470,3 +470,76 @@ has sent 36 cells, and the last, in which the links drain with nothing
 arriving. The 2,500-window parts of commit 587f06c passed the same check
 at 6.87 Gb/s. Whether the release RTL passes it over the full 5,000-window
 parts was not run, so this part stays a failed run.
+
+Full counts at the registered-stage RTL
+---------------------------------------
+
+``make tb-long-all TB_LONG_JOBS=7`` ran every part at the counts of the
+make target on the RTL of commit 1006a38 (checkout 8b8f851), 17 parts side
+by side on the kinds build. Every part passed: every window byte-exact
+against the model, no window later than 10 us, every window's closing stamp
+matched (0 unmatched), the rate check where it applies, and the idle credit
+balance at the end. Every part drew its flows from a set a thirteenth of its
+window count, and 92.3 % of the windows carried a tail in every part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, parts
+     - Windows
+     - Cell payload Gb/s, run / middle 80 %
+     - Ingress busy
+     - Latency max / p99.9 / mean us
+   * - 44 bytes, seed 601
+     - 20,000
+     - 1.760 / 1.761 (throttled)
+     - 25.2 %
+     - 8.19 / 7.42 / 4.71
+   * - 2,016 bytes, seeds 201 to 204
+     - 4 x 5,000
+     - 6.989 to 6.991 / 6.993 to 7.004
+     - 99.9 %
+     - 2.70 to 2.71 / 2.62 to 2.67 / 1.37
+   * - 112 and 2,016 bytes, seed 301
+     - 20,000
+     - 6.992 / 7.000
+     - 99.9 %
+     - 6.97 / 5.74 / 2.21
+   * - 512 bytes, 32 channels in round robin, seed 401
+     - 20,000
+     - 6.991 / 6.999
+     - 99.9 %
+     - 8.05 / 7.04 / 3.06
+   * - 2,016 bytes on 64 channels, aligned ends, seeds 501 to 504
+     - 4 x 5,000
+     - 6.936 / 6.986 to 6.987
+     - 99.1 %
+     - 2.70 to 2.79 / 2.68 to 2.70 / 1.45
+   * - 44 to 2,016 bytes, seed 701
+     - 20,000
+     - 6.995 / 7.000
+     - 100.0 %
+     - 7.38 / 6.49 / 2.16
+   * - 512 bytes, seeds 101 to 105
+     - 5 x 20,000
+     - 6.996 to 6.997 / 6.999 to 7.001
+     - 100.0 %
+     - 5.38 to 6.08 / 4.44 to 5.01 / 1.60 to 1.61
+
+This closes the counts that the earlier parts left short: 100,000 windows of
+512 bytes, 20,000 of 2,016 bytes and 20,000 with aligned ends. The aligned
+parts of 5,000 windows pass the whole-run rate check at 6.936 Gb/s, which
+the 1,000-window part at the release RTL did not. The worst window of all
+is 8.19 us, in the 44-byte stream, 1.81 us under the limit. The round robin
+part's worst window (8.05 us) again spent most of its time at egress, as
+its stage report shows:
+
+::
+
+   stage egress_wait: mean 115 ns, p99.9 2644 ns, max 3656 ns
+   stage egress: mean 1829 ns, p99.9 3434 ns, max 3434 ns
+
+The RTL has changed since this run (the lane's window push and read plan,
+the slot walker's read port, the sequencer's lane-free flags, the
+error-storm list and the register reset). The same target is being run on
+that RTL, and its results are not in this record yet.

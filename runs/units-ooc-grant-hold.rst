@@ -1,6 +1,109 @@
 Units alone, the clk_core grant path and the hold check
 =======================================================
 
+Present RTL
+-----------
+
+``make units-ooc UNITS_JOBS=2`` on commit acd0d29 meets every clock of
+every unit, with hold 0 in each. The two misses of the release RTL are
+closed. SRAM B's controller now takes its issue decision from registers
+worked out a cycle ahead, and the FIFO reader's valid comes from one
+register, so its deepest clk_sram path fell from 8 LUT levels to 4. The
+link transmitter selects its words from registers and tests the header
+word indexes as flags, so the 12-bit index compare left its clock enables.
+The first figure column is a run of the same target at commit 8b8f851.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - 8b8f851, MHz
+     - acd0d29, MHz
+     - Target, MHz
+   * - ``ingress_rx``
+     - clk_core, clk_rx
+     - 213.40, 178.19
+     - 234.47, 185.32
+     - 120.00, 166.72
+   * - ``ingress_core``
+     - clk_core
+     - 132.31
+     - 125.83
+     - 120.00
+   * - ``page_pool``
+     - clk_core, clk_rx
+     - 126.34, 187.02
+     - 126.34, 187.02
+     - 120.00, 166.72
+   * - ``lane``
+     - clk_core
+     - 122.82
+     - 136.44
+     - 120.00
+   * - ``flow_state_engine``
+     - clk_core
+     - 134.55
+     - 134.55
+     - 120.00
+   * - ``sram_ctrl`` (SRAM B)
+     - clk_core, clk_sram
+     - 157.06, 163.40 (fail)
+     - 191.13, 230.10
+     - 120.00, 177.81
+   * - ``sram_ctrl_t``
+     - clk_core, clk_sram
+     - 162.60, 179.18
+     - 184.67, 227.79
+     - 120.00, 177.81
+   * - ``egress_sched``
+     - clk_core
+     - 134.99
+     - 134.99
+     - 120.00
+   * - ``link_tx``
+     - clk_core, clk_tx
+     - 239.69, 198.18 (fail)
+     - 240.04, 221.58
+     - 120.00, 200.00
+   * - ``link_monitor``
+     - clk_core
+     - 278.40
+     - 278.40
+     - 120.00
+   * - ``credit_port``
+     - clk_core
+     - 140.65
+     - 140.65
+     - 120.00
+   * - ``reg_block``
+     - clk_core, clk_reg
+     - 140.55, 83.17
+     - 143.45, 80.55
+     - 120.00, 66.70
+   * - ``clock_reset``
+     - ref_clk
+     - 362.45
+     - 356.25
+     - 33.34
+   * - ``egress_grant_path``
+     - clk_core
+     - 129.43
+     - 129.43
+     - 120.00
+
+The ingress core lost 6.5 MHz to the list of recent invalidations that the
+error-storm fix added, and the lane gained from the merger's delayed record
+push and the pool reader's plan register. The ingress core (4.9 % above
+its target) and the page pool (5.3 %) are the nearest to it.
+
+After this run the link transmitter's gray-to-binary conversion of the
+write pointer was rewritten as one reduction per bit, because synthesis had
+kept it as a ripple of nine LUTs into ``wr_tx`` and routed clk_tx missed by
+0.2 % on that path (run H of the run record "Full-size routing with the
+registered core stages"). ``make units-ooc UNITS=link_tx`` then gave clk_tx
+218.48 MHz, and the deepest register path of the unit is 5 LUT levels.
+
 Release RTL
 -----------
 

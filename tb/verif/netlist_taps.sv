@@ -10,20 +10,10 @@ module design_taps;
   assign rst_sram = tb_top.dut.netlist.rst_sram;
   assign rst_tx   = tb_top.dut.netlist.rst_tx;
 
-  // The request net of the clk_reg synchronizer also feeds the requests of
-  // every other domain in the netlist, so the reset is held at the set
-  // inputs of its three flip-flops instead.
-  task automatic hold_register_reset(bit on);
-    if (on) begin
-      force tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q .muxlsr = 1'b1;
-      force tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q_1 .muxlsr = 1'b1;
-      force tb_top.dut.netlist.\clocks.reg_reset.rst_TRELLIS_FF_Q .muxlsr = 1'b1;
-    end else begin
-      release tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q .muxlsr;
-      release tb_top.dut.netlist.\clocks.reg_reset.chain_TRELLIS_FF_Q_1 .muxlsr;
-      release tb_top.dut.netlist.\clocks.reg_reset.rst_TRELLIS_FF_Q .muxlsr;
-    end
-  endtask
+  realtime reg_reset_began = 0, reg_reset_ended = 0;
+
+  always @(posedge rst_reg) reg_reset_began = $realtime;
+  always @(negedge rst_reg) reg_reset_ended = $realtime;
 
   // PORTS IN RESET
   // Only the checks made at the pins are kept. The handshakes inside the

@@ -1,0 +1,139 @@
+Full-size routing with the registered core stages
+=================================================
+
+Run G places and routes the whole image at the RTL of commit 1006a38 (the
+register stages on the four clk_core paths that run F found: the skid
+buffer at the descriptor FIFO output, the skid buffer in front of each
+lane's pool reader, the reader's registered end flags and the second
+statistics register). The checkout was commit 8b8f851, whose RTL equals
+1006a38. The flow is that of run F: nextpnr-ecp5 0.11.1, ``--85k --package
+CABGA554 --speed 8``, static placer, router1, the SRAM floorplan, seeds 1 to
+4 side by side (``make pnr-seeds``). Every clock is constrained and no
+allow-fail or allow-unconstrained option is used.
+
+Clocks
+------
+
+Routed Fmax in MHz from ``scripts/flow/timing_summary.py``. "Hold" is 0
+when the log reached the end of routing and nextpnr printed no hold
+section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Run F best (seed 3)
+     - G seed 2
+     - G seed 3
+   * - clk_core
+     - 90
+     - 88.93 (fail)
+     - 90.31
+     - 88.76 (fail)
+   * - clk_sram
+     - 133.33
+     - 149.81
+     - 133.55
+     - 140.55
+   * - clk_rx
+     - 125
+     - 159.57
+     - 154.49
+     - 154.61
+   * - clk_tx
+     - 150
+     - 156.79
+     - 169.00
+     - 159.59
+   * - clk_reg
+     - 50
+     - 88.46
+     - 82.28
+     - 82.95
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+
+Seed 2 meets every clock with no hold violation. Its routing took 1 h 42 min
+(``Router1 time 6100.07s``), and the routed image packs: ``ecppack
+--compress`` on its text configuration wrote a bitstream of 1,409,142 bytes
+in 2.3 s (the command of ``make bitstream``, run by hand). The bitstream
+is not committed.
+Seed 3 misses clk_core by 1.4 %. Seeds 1 and 4 still had about 108,000 and
+111,000 overused wires after 1 h 55 min of routing and were stopped, to free
+their cores for the next run, so they have no routed figure.
+
+Seed 2 meets clk_sram by 0.2 %. Its worst clk_sram path starts at SRAM B's
+reset register (``rst_sram_b``, 2.16 ns of routing from X5/Y59 to X5/Y19)
+and runs through ``write_wait`` and ``issue`` into the clock enable of
+``act_left``. The issue logic of SRAM B's controller was reworked after this
+run (see below).
+
+Device utilisation of seed 2: 52,670 TRELLIS_COMB of 83,640 (62 %), 38,314
+TRELLIS_FF, 1,612 TRELLIS_RAMW, 98 DP16KD, 175 of 365 I/O.
+
+Worst clk_core paths
+--------------------
+
+::
+
+   seed 2 (11.07 ns): lanes[2].merger.merge.beat (23,38) -> before_q1 -> issue
+     -> buffer reserve (49,38) -> 1.90 ns -> (23,45) -> 3.42 ns -> out_window (93,37)
+     -> 1.17 ns -> lanes[2].merger.buffer.records (WRE)
+   seed 3 (11.27 ns): ingress.entry_load (35,72) -> 1.95 ns -> lane free (45,59)
+     -> 1.70 ns -> target_lane (29,59) -> 1.24 ns -> ... -> fire
+     -> ingress.units_charge (LSR)
+
+Both are paths that the register stages of commit 1006a38 did not touch.
+In seed 2 the lane's merger and its output buffer were placed 70 tiles
+apart, so a window record's push crossed the die. In seed 3 the
+sequencer's ``fire`` waited for a lane-free flag made from
+``entry_load`` and the entry register that sit by the lanes. A placement
+estimate (``scripts/flow/path_estimate.py``) on seeds 1 and 3 put the pool
+reader's take decision (``a_two`` through ``b_done`` into ``a_end``,
+``a_left`` and the window-size skid buffer, 7 LUT levels, up to 12.3 ns)
+at the top as well.
+
+Fixes after this run
+--------------------
+
+These changes were made after run G and are routed in the next run:
+
+* The sequencer's lane-free flags are registered from the next values of
+  ``entry_load``, ``entry_lane`` and the entry registers, with an
+  assertion that compares them with the direct form in every cycle (seen to
+  fail on a planted copy that leaves out the staged load).
+* The lane merger pushes a window's record a cycle after its header
+  issues; the lane pool reader plans a beat ahead with a spare register,
+  so its take no longer waits for stage B's arrival check.
+* The slot walker's chain RAM read address comes from a register picked a
+  cycle ahead, and the hand-over's enable is registered in the slot unit.
+* SRAM B's controller takes its issue decision from registers computed a
+  cycle ahead, and the link transmitter's word selection from registers
+  (units alone: 230.10 and 221.58 MHz against 177.81 and 200).
+
+Crossings
+---------
+
+``scripts/flow/crossings.py`` on seeds 2 and 3: every bounded crossing
+passes. The largest bounded delays are 5.95 ns of ``FLOW_CMD`` into
+clk_core (bound 22.22 ns) and 3.59 ns of the clk_tx statistics snapshot
+into clk_reg (bound 40 ns).
+
+Placement
+---------
+
+``pnr-core-stages-seed2.png`` is the placement of seed 2, one colour per
+unit.
+
+Not run or not checked
+----------------------
+
+* Seeds 1 and 4 did not finish routing, so the release criterion of two
+  seeds meeting every clock is not shown by this run.
+* The RTL of this run lacks the fixes listed above and the functional
+  changes that landed with them (the error-storm fix and the register
+  reset), so seed 2's bitstream is not the release image.

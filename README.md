@@ -68,49 +68,47 @@ compile their C with `-O2 -mcx16`.
 
 ## Status
 
-Figures name the commit and run that made them. The routed RTL is that of
-commit 4d5007f (run F of the run record "Full-size routing with the
-registered grant"). Commit 1006a38 adds register stages on the clk_core
-paths that run F found and has passed the unit tests and `make tb-short`,
-but it has not been placed, routed or run at full length.
+Figures name the commit and run that made them. The last routed RTL is that
+of commit 1006a38 (run G of the run record "Full-size routing with the
+registered core stages"), where seed 2 met every clock. Since then the RTL
+has gained the register stages that run G's other seed and the placement
+estimates called for, the error-storm fix, the register reset of
+`CONTROL` bit 4 and the faster SRAM B controller and link transmitter
+(commit 8989dbf). That RTL passes the unit tests and `make tb-short`
+(49 cases) but has not yet been placed, routed or run at full length.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
+| Every clock after routing at full size, hold included | seed 2: clk_core 90.31 MHz (target 90), clk_sram 133.55 (133.33), clk_rx 154.49 (125), clk_tx 169.00 (150), clk_reg 82.28 (50), no hold violation; the routed image packs with ecppack (1,409,142 bytes, not committed) | run G, run record "Full-size routing with the registered core stages", RTL of commit 1006a38 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
-| Pin-level testbench against the reference model | 47 CI cases pass: random flows, 64 channels, split packets, f, g, f, every error, every domain reset alone in mid-traffic (clk_reg by a marked force), ingress and link loss and recovery, the register tour with the largest-latency check, a transfer planted at each of eleven ports in reset | `make tb-short`, commit 36ef1a8 |
-| Rate and latency at full length (design review rows 3, 4, 11, 15) | at commit 587f06c: 44-byte packets at most 7.91 us over 20,000 windows; the mix, round robin, mixed sizes and 2,016-byte windows at 7.00 Gb/s of cell payload over the middle 80 %; aligned ends 6.96 Gb/s, at most 2.79 us; 512-byte windows 7.00 Gb/s, at most 5.22 us | run record "Rate and latency at full length" |
+| Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 8989dbf |
+| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.08 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.79 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 6.97, 7.38 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", section Full counts at the registered-stage RTL, RTL of commit 1006a38 |
 | Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
 | Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
+| Resets | every domain reset alone in mid-traffic, clk_reg by `CONTROL` bit 4 (held 5.18 us); the QSPI port answers from the first clk_reg cycle after its reset | `make tb-short`, run record "Pin-level loss, recovery, register and reset cases", section Register reset, commit fe11a3c |
 | SRAM DQ turnaround | one idle cycle at each change of direction; smallest hand-over gaps 5.25 ns at both SRAMs and 6.65 / 5.85 ns at the FPGA pads (0.7 ns required); fails without either cycle | run record "SRAM bus turnaround", commit 6afa2e4 |
 | SRAM pin reset release | each pin group released on clk_sram by a synchronizer among its pins; an assertion that no access reaches a held pin register fires when the pin stages are removed | `make egress-test-sram`, commit 8c587d6 |
-| Line coverage of the RTL by the CI cases | 96.2 % at the release RTL (commit 4d5007f), merged from the 27 of 39 short cases that write counts (toggle 81.6 % at commit 60e1209) | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release RTL |
+| Units alone at a clock a third faster | every unit meets its clocks at commit 8989dbf; table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
+| Line coverage of the RTL by the CI cases | 96.3 % (3,130 of 3,251 lines) from the 27 cases meant to pass, each of which must write counts; toggle 83.4 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section RTL with registered core stages, RTL of commit 1006a38 |
+| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, every window byte-exact; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `interleave`, `rx_loss`, `link_loss` and six reset cases passed on the netlist after its fix | `make verif-netlist`, commit acd0d29 with the netlist taps of the following commit; run record "Release verification checks: assertions, coverage, four-state run, netlist", section Lane pick of the slot walker |
 | Four-state run | no unknown value on any of 22 control output groups in 48,676 samples after reset; a forced unknown on `irq_n` is caught | `make verif-xstate verif-xstate-check-fails`, same record, RTL of commit 4d5007f |
 | Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
-| clk_sram after routing, with the SRAM floorplan | 147.58 MHz against 133.33 at the release RTL (seed 2), 161.24 MHz in run C; clk_rx 154.75, clk_tx 171.61, clk_reg 82.95 MHz; no hold violation | run record "Full-size routing with the SRAM floorplan", run E seed 2, commits 88c3df6 and 35f0eb0 |
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| clk_core after routing | 88.93, 88.10 and 83.12 MHz against 90 in run F seeds 3, 1 and 4 (RTL of 4d5007f), every other clock met on seeds 1 and 3, hold 0; worst paths: descriptor FIFO read, slot walker, statistics to the event log | run record "Full-size routing with the registered grant"; the stages of commit 1006a38 are not routed |
-| Release place and route on four seeds | run F: seeds 1, 3 and 4 routed, seed 2 stopped unrouted after 4 h 50 min; no seed met every clock, no bitstream packed | same run record |
-| LUT budget | 52,314 TRELLIS_COMB against 49,200 | run E of the run record "Full-size routing with the SRAM floorplan" |
-| Units alone at a clock a third faster | at the release RTL (commit 4d5007f) SRAM B's controller reaches clk_sram 167.14 MHz against 177.81 and the link transmitter clk_tx 198.18 MHz against 200; every other unit meets, the scheduler at 134.99 MHz | run record "Units alone, the clk_core grant path and the hold check", section Release RTL |
-| Full-length runs at the release RTL (updated) | all 17 parts of `make tb-long-all` passed at the RTL of 4d5007f at full counts with 92.3 % of windows carrying a tail: 512-byte 6.40 Gb/s of payload (7.00 cell payload) at most 6.05 us; 2,016-byte 6.99 Gb/s at most 2.70 us; aligned ends 6.936 Gb/s at most 2.79 us; 44-byte at most 8.17 us; bimodal 112/2,016 at most 6.99 us; 32-channel round robin at most 9.07 us; mixed sizes at most 7.40 us. Not yet written into the run record "Rate and latency at full length" | session time ran out |
-| Full-length runs at the earlier release RTL | one short part of every kind passes except the aligned ends at 1,000 windows (6.738 Gb/s over the whole run against the 6.86 Gb/s check, 6.932 over the middle 80 %); the full counts were run at commit 587f06c only, and there the 2,016-byte, aligned and 512-byte kinds ran 9,000, 7,500 and 32,000 windows against 20,000, 20,000 and 100,000 | run record "Rate and latency at full length" |
-| Coverage and netlist smoke test at the release RTL | `make verif-coverage` fails in its own check because the 12 cases that must fail write no counts (the RTL figure is met); `make verif-netlist` does not build, because the testbench's design taps reach into the RTL hierarchy, so no case ran on the netlist. The link FIFO's PDPW16KD has only the project's behavioural model in netlist runs | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release RTL |
-| Error storm at line rate (design review row 2) | `err_sop_open_storm`: clk_core falls behind, three windows took 10.0 to 15.1 us and 302 cell credits were missing at idle | `make tb-open`, commit c7a509a |
-| QSPI in the first cycle after a clk_reg reset | `reset_reg_first`: the port stays in reset 440 ns longer while the statistics are cleared | `make tb-open`, commit c7a509a |
+| Place and route of the present RTL | not yet routed; run G's seed 3 missed clk_core (88.76 MHz), seeds 1 and 4 were stopped unrouted | run record "Full-size routing with the registered core stages" |
+| Release place and route on four seeds | the release criterion of the committed seed and one other meeting every clock is not shown: one seed of run G met every clock | same run record |
+| LUT budget | 52,670 TRELLIS_COMB against 49,200 in run G; the error-storm list adds about 500 | run G; the image is neither padded nor cut to meet the estimate |
+| Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
 
-- A clk_reg reset alone has no pin or register control, while the
-  specification's Resets section gives every domain a `CONTROL` bit. The
-  pin-level case forces the synchronizer's input and says so.
 - Register 0x0116 leaves out the time a closing cell waits in front of a full
   lane queue, so it can read low by that wait (2 of 1,126 windows in the short
   cases, by about 120 and 230 ns), and it counts modulo 65,536 cycles (728 us).
@@ -123,16 +121,19 @@ but it has not been placed, routed or run at full length.
   a clk_core to clk_tx crossing.
 - The credit-loop model gives a context 32 words of SRAM B; with its
   turnarounds it takes 34 cycles, and the model has not been run again.
-- In the round-robin runs a window waits up to 4.6 us for a link with room
-  and up to 3.4 us more behind earlier windows in that link's FIFO (9.08 us
-  worst at commit 587f06c, 0.92 us from the limit).
+- In the round-robin runs a window waits up to 3.7 us for a link with room
+  and up to 3.4 us more behind earlier windows in that link's FIFO (8.05 us
+  worst at the RTL of commit 1006a38, 1.95 us from the limit).
 - The pin-level CI cases shorten the SRAM T clear to 4,096 words, so the
   reset cases use flows 0 to 511 only; `make tb-reset-full` runs the full
   clear.
 - Region constraints stall the static placer's strict legaliser, and fixing
   a flip-flop that belongs to a LUT's cluster crashes its refinement, so the
-  floorplan fixes routing-fed flip-flops only. One seed of four failed
-  nextpnr's post-placement validity check in a slice of SRAM T's fixed area.
-- Router1 took two to three and a half hours per seed on the full image here,
-  on a machine shared with simulations, and router2 did not converge in the
-  runs tried, so a release run of four seeds takes most of a working day.
+  floorplan fixes routing-fed flip-flops only.
+- Router1 takes one and a half to six hours per seed on the full image here,
+  and some seeds stay congested for hours (run G seeds 1 and 4), so a
+  release run of four seeds takes most of a working day.
+- Yosys keeps read-before-write order between the two ports of the slot
+  chain RAM and the channel table with a delayed write and an address
+  compare of its own; the `no_rw_check` attribute was tried on the chain
+  RAM and made the ingress core slower, so it is not set.
