@@ -9,7 +9,10 @@ statistics register). The checkout was commit 8b8f851, whose RTL equals
 1006a38. The flow is that of run F: nextpnr-ecp5 0.11.1, ``--85k --package
 CABGA554 --speed 8``, static placer, router1, the SRAM floorplan, seeds 1 to
 4 side by side (``make pnr-seeds``). Every clock is constrained and no
-allow-fail or allow-unconstrained option is used.
+allow-fail or allow-unconstrained option is used. Runs H and I, below,
+route the fixes that run G pointed to. Run I, at the RTL of commit acd0d29,
+meets every clock with no hold violation on the committed seed and on one
+other, and both images pack.
 
 Clocks
 ------
@@ -115,18 +118,117 @@ These changes were made after run G and are routed in the next run:
   cycle ahead, and the link transmitter's word selection from registers
   (units alone: 230.10 and 221.58 MHz against 177.81 and 200).
 
+Runs H and I
+------------
+
+Run H routed the RTL of commit 8989dbf, which holds the fixes above, on
+seeds 1 to 5. The netlist check of the same day then found that synthesis
+read the slot walker's lane pick differently from Verilator (run record
+"Release verification checks: assertions, coverage, four-state run,
+netlist", section Lane pick of the slot walker), so that RTL could grant
+two lanes one chain RAM read. Seeds 3 to 5 of run H were stopped, seeds 1
+and 2 were kept for their timing, and run I routed the fixed RTL of commit
+acd0d29 on seeds 1 to 4. Run H's figures therefore describe timing only and
+its images are not candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - H seed 1
+     - H seed 2
+     - I seed 1
+     - I seed 4
+   * - clk_core
+     - 90
+     - 88.91 (fail)
+     - 95.16
+     - 92.16
+     - 96.90
+   * - clk_sram
+     - 133.33
+     - 167.62
+     - 174.13
+     - 189.04
+     - 173.31
+   * - clk_rx
+     - 125
+     - 141.98
+     - 133.21
+     - 161.52
+     - 135.19
+   * - clk_tx
+     - 150
+     - 169.55
+     - 149.77 (fail)
+     - 161.03
+     - 162.55
+   * - clk_reg
+     - 50
+     - 82.37
+     - 87.27
+     - 83.20
+     - 84.38
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+
+Run I seeds 1 and 4 meet every clock with no hold violation, so the
+committed seed (1, the default of ``SEED``) and one other meet, which is the
+release criterion. They routed in 46 and 40 min (``Router1 time 2764.25s``
+and ``2405.58s``), and ``ecppack --compress`` packed their text
+configurations into bitstreams of 1,410,298 and 1,415,050 bytes (the
+command of ``make bitstream``, run by hand; not committed). Seeds 2 and 3
+were still routing when this record was written. Device utilisation: 53,340
+TRELLIS_COMB of 83,640 (63 %), 38,902 TRELLIS_FF, 1,612 TRELLIS_RAMW, 98
+DP16KD, 175 I/O. The clk_core gain over run G (96.90 against 90.31 MHz) is
+the registered lane-free flags, the merger's delayed push and the slot
+walker's registered read address together.
+
+Worst paths:
+
+::
+
+   I seed 1 clk_core (10.85 ns): lanes[0].merger.merge.beat -> issue
+     -> buffer reserve (23,40) -> 1.46 ns -> (55,40) -> 1.99 ns -> (21,44)
+     -> out_reserve 3.35 ns -> (83,56) -> lanes[0].merger.buffer.held
+   I seed 1 clk_tx (6.21 ns): links[0].transmitter.wr_sync -> gray to binary
+     -> links[0].transmitter.wr_tx
+   I seed 4 clk_core (10.32 ns): links[1].transmitter.wr_ptr (107,55) -> 1.59 ns
+     -> scheduler room adders (117,62) -> ... -> scheduler grant
+   I seed 4 clk_tx (6.15 ns): links[1].transmitter.wr_sync -> gray to binary,
+     9 LUT levels -> links[1].transmitter.wr_tx
+   H seed 2 clk_tx (6.68 ns): the same path in link 0
+   H seed 1 clk_core (11.25 ns): clocks.core_reset.rst -> rst_core_sync 1.86 ns
+     -> rx_fifo_rst 1.71 ns -> registers.command_ack 1.26 ns -> ingress.unhand
+     1.29 ns -> ingress.slots.shadow.count
+
+The link transmitter's gray-to-binary conversion of the write pointer was
+kept by synthesis as a ripple of nine LUTs, and it set clk_tx in both runs.
+Written as one reduction per bit, it is two LUTs deep (``make units-ooc
+UNITS=link_tx``: clk_tx 218.48 MHz, deepest register path of the unit 5
+LUT levels). That change passed ``make egress-test`` and ``make
+tb-short`` but is not in the RTL of runs G to I.
+
 Crossings
 ---------
 
-``scripts/flow/crossings.py`` on seeds 2 and 3: every bounded crossing
-passes. The largest bounded delays are 5.95 ns of ``FLOW_CMD`` into
-clk_core (bound 22.22 ns) and 3.59 ns of the clk_tx statistics snapshot
-into clk_reg (bound 40 ns).
+``scripts/flow/crossings.py`` on run I seeds 1 and 4: every bounded
+crossing passes. The largest bounded delays of seed 1 are 6.69 ns of
+``FLOW_CMD`` into clk_core (bound 22.22 ns) and 4.09 ns of events and
+latency samples into clk_reg (bound 20 ns). On run G seeds 2 and 3 every
+bounded crossing passes as well, the largest being 5.95 ns of
+``FLOW_CMD`` (seed 2).
 
 Placement
 ---------
 
-``pnr-core-stages-seed2.png`` is the placement of seed 2, one colour per
+``pnr-core-stages-seed2.png`` is the placement of run G seed 2 and
+``pnr-core-stages-run-i-seed4.png`` that of run I seed 4, one colour per
 unit.
 
 Not run or not checked
@@ -134,6 +236,8 @@ Not run or not checked
 
 * Seeds 1 and 4 did not finish routing, so the release criterion of two
   seeds meeting every clock is not shown by this run.
-* The RTL of this run lacks the fixes listed above and the functional
-  changes that landed with them (the error-storm fix and the register
-  reset), so seed 2's bitstream is not the release image.
+* The RTL of run G lacks the fixes listed above and the functional
+  changes that landed with them (the error-storm fix, the register reset
+  and the lane-pick fix), so its seed 2 bitstream is not the release image.
+* Run H seeds 3 to 5 were stopped at the start of routing, because their
+  RTL had the lane-pick fault.

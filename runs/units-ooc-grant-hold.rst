@@ -97,13 +97,6 @@ error-storm fix added, and the lane gained from the merger's delayed record
 push and the pool reader's plan register. The ingress core (4.9 % above
 its target) and the page pool (5.3 %) are the nearest to it.
 
-After this run the link transmitter's gray-to-binary conversion of the
-write pointer was rewritten as one reduction per bit, because synthesis had
-kept it as a ripple of nine LUTs into ``wr_tx`` and routed clk_tx missed by
-0.2 % on that path (run H of the run record "Full-size routing with the
-registered core stages"). ``make units-ooc UNITS=link_tx`` then gave clk_tx
-218.48 MHz, and the deepest register path of the unit is 5 LUT levels.
-
 Release RTL
 -----------
 

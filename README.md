@@ -68,21 +68,19 @@ compile their C with `-O2 -mcx16`.
 
 ## Status
 
-Figures name the commit and run that made them. The last routed RTL is that
-of commit 1006a38 (run G of the run record "Full-size routing with the
-registered core stages"), where seed 2 met every clock. Since then the RTL
-has gained the register stages that run G's other seed and the placement
-estimates called for, the error-storm fix, the register reset of
-`CONTROL` bit 4 and the faster SRAM B controller and link transmitter
-(commit 8989dbf). That RTL passes the unit tests and `make tb-short`
-(49 cases) but has not yet been placed, routed or run at full length.
+Figures name the commit and run that made them. The RTL of commit acd0d29
+is placed and routed at full size with every clock met and no hold
+violation on seeds 1 (the committed seed) and 4, and both images pack
+(run I of the run record "Full-size routing with the registered core
+stages"). The full-length runs were made at the RTL of commit 1006a38 and
+are being repeated on the present RTL.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | seed 2: clk_core 90.31 MHz (target 90), clk_sram 133.55 (133.33), clk_rx 154.49 (125), clk_tx 169.00 (150), clk_reg 82.28 (50), no hold violation; the routed image packs with ecppack (1,409,142 bytes, not committed) | run G, run record "Full-size routing with the registered core stages", RTL of commit 1006a38 |
+| Every clock after routing at full size, hold included | seed 1: clk_core 92.16 MHz (target 90), clk_sram 189.04 (133.33), clk_rx 161.52 (125), clk_tx 161.03 (150), clk_reg 83.20 (50); seed 4: 96.90, 173.31, 135.19, 162.55, 84.38; no hold violation on either; both routed images pack with ecppack (not committed) | run I, run record "Full-size routing with the registered core stages", RTL of commit acd0d29 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
 | Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 8989dbf |
@@ -102,9 +100,8 @@ estimates called for, the error-storm fix, the register reset of
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| Place and route of the present RTL | not yet routed; run G's seed 3 missed clk_core (88.76 MHz), seeds 1 and 4 were stopped unrouted | run record "Full-size routing with the registered core stages" |
-| Release place and route on four seeds | the release criterion of the committed seed and one other meeting every clock is not shown: one seed of run G met every clock | same run record |
-| LUT budget | 52,670 TRELLIS_COMB against 49,200 in run G; the error-storm list adds about 500 | run G; the image is neither padded nor cut to meet the estimate |
+| LUT budget | 53,340 TRELLIS_COMB against 49,200 | run I, RTL of commit acd0d29; the image is neither padded nor cut to meet the estimate |
+| Full-length runs at the present RTL | the figures in Met are from the RTL of commit 1006a38; the lane, slot walker, sequencer, error-storm and register-reset changes since then have passed `make tb-short` but not the full-length runs | run in progress when this status was written |
 | Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
@@ -137,3 +134,10 @@ estimates called for, the error-storm fix, the register reset of
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
+- Nothing checks the RTL for a size cast of a signed value used as an
+  index, which synthesis and Verilator read differently. The slot walker's
+  lane pick had one, and only a netlist run with several lanes walking
+  (`interleave` in `make verif-netlist`) showed it.
+- The routed clk_tx paths of runs H and I end in the link transmitter's
+  gray-to-binary conversion, which synthesis keeps as a ripple of nine
+  LUTs; clk_tx still meets with 7 % of margin on the release seeds.
