@@ -59,6 +59,7 @@ section.
      - 0
      - 0
      - 0
+     - 0
 
 Seed 2 meets every clock with no hold violation. Its routing took 1 h 42 min
 (``Router1 time 6100.07s``), and the routed image packs: ``ecppack
@@ -139,36 +140,42 @@ its images are not candidates.
      - H seed 1
      - H seed 2
      - I seed 1
+     - I seed 3
      - I seed 4
    * - clk_core
      - 90
      - 88.91 (fail)
      - 95.16
      - 92.16
+     - 95.95
      - 96.90
    * - clk_sram
      - 133.33
      - 167.62
      - 174.13
      - 189.04
+     - 191.94
      - 173.31
    * - clk_rx
      - 125
      - 141.98
      - 133.21
      - 161.52
+     - 130.23
      - 135.19
    * - clk_tx
      - 150
      - 169.55
      - 149.77 (fail)
      - 161.03
+     - 172.92
      - 162.55
    * - clk_reg
      - 50
      - 82.37
      - 87.27
      - 83.20
+     - 86.31
      - 84.38
    * - hold violations
      -
@@ -176,14 +183,18 @@ its images are not candidates.
      - 0
      - 0
      - 0
+     - 0
 
-Run I seeds 1 and 4 meet every clock with no hold violation, so the
-committed seed (1, the default of ``SEED``) and one other meet, which is the
-release criterion. They routed in 46 and 40 min (``Router1 time 2764.25s``
+Run I seeds 1, 3 and 4 meet every clock with no hold violation, so the
+committed seed (1, the default of ``SEED``) and others meet, which is the
+release criterion. Seeds 1 and 4 routed in 46 and 40 min (``Router1 time 2764.25s``
 and ``2405.58s``), and ``ecppack --compress`` packed their text
 configurations into bitstreams of 1,410,298 and 1,415,050 bytes (the
-command of ``make bitstream``, run by hand; not committed). Seeds 2 and 3
-were still routing when this record was written. Device utilisation: 53,340
+command of ``make bitstream``, run by hand; not committed). Seed 3 routed
+in 1 h 25 min. Seed 2 still had about 65,000 overused wires after 1 h 20 min
+of routing and was stopped to free its core for the next run.
+
+Device utilisation of seed 1: 53,340
 TRELLIS_COMB of 83,640 (63 %), 38,902 TRELLIS_FF, 1,612 TRELLIS_RAMW, 98
 DP16KD, 175 I/O. The clk_core gain over run G (96.90 against 90.31 MHz) is
 the registered lane-free flags, the merger's delayed push and the slot

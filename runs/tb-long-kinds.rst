@@ -539,7 +539,52 @@ its stage report shows:
    stage egress_wait: mean 115 ns, p99.9 2644 ns, max 3656 ns
    stage egress: mean 1829 ns, p99.9 3434 ns, max 3434 ns
 
-The RTL has changed since this run (the lane's window push and read plan,
-the slot walker's read port, the sequencer's lane-free flags, the
-error-storm list and the register reset). The same target is being run on
-that RTL, and its results are not in this record yet.
+Full counts at the present RTL
+------------------------------
+
+The same target was run again on commit 8989dbf, which adds the lane's
+delayed window push and read plan, the slot walker's registered read port,
+the sequencer's registered lane-free flags, the error-storm list and the
+register reset. Commit acd0d29 changes one index expression of the slot
+walker that Verilator already evaluated as intended, so these Verilator
+runs stand for it as well. All 17 parts passed with the same checks as
+above, 92.3 % of the windows with a tail and no window unmatched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, parts
+     - Cell payload Gb/s, run / middle 80 %
+     - Ingress busy
+     - Latency max / p99.9 / mean us
+   * - 44 bytes, seed 601
+     - 1.760 / 1.761 (throttled)
+     - 25.2 %
+     - 8.19 / 7.42 / 4.71
+   * - 2,016 bytes, seeds 201 to 204
+     - 6.989 to 6.991 / 6.993 to 7.004
+     - 99.9 %
+     - 2.68 to 2.71 / 2.62 to 2.68 / 1.37
+   * - 112 and 2,016 bytes, seed 301
+     - 6.992 / 7.000
+     - 99.9 %
+     - 7.01 / 5.79 / 2.22
+   * - 512 bytes, 32 channels in round robin, seed 401
+     - 6.991 / 6.999
+     - 99.9 %
+     - 8.05 / 7.03 / 3.06
+   * - 2,016 bytes on 64 channels, aligned ends, seeds 501 to 504
+     - 6.936 / 6.986 to 6.987
+     - 99.1 %
+     - 2.71 to 2.80 / 2.68 to 2.69 / 1.45
+   * - 44 to 2,016 bytes, seed 701
+     - 6.995 / 7.000
+     - 100.0 %
+     - 7.39 / 6.59 / 2.16
+   * - 512 bytes, seeds 101 to 105
+     - 6.996 to 6.997 / 6.999 to 7.001
+     - 100.0 %
+     - 5.31 to 6.09 / 4.43 to 5.03 / 1.60 to 1.61
+
+The worst window of each part moved by at most 70 ns between the two RTLs,
+and the worst window of all is still the 44-byte stream's 8.19 us.

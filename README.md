@@ -70,21 +70,20 @@ compile their C with `-O2 -mcx16`.
 
 Figures name the commit and run that made them. The RTL of commit acd0d29
 is placed and routed at full size with every clock met and no hold
-violation on seeds 1 (the committed seed) and 4, and both images pack
-(run I of the run record "Full-size routing with the registered core
-stages"). The full-length runs were made at the RTL of commit 1006a38 and
-are being repeated on the present RTL.
+violation on seeds 1 (the committed seed), 3 and 4, and the images of
+seeds 1 and 4 pack (run I of the run record "Full-size routing with the
+registered core stages"). Every full-length kind passes on it.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | seed 1: clk_core 92.16 MHz (target 90), clk_sram 189.04 (133.33), clk_rx 161.52 (125), clk_tx 161.03 (150), clk_reg 83.20 (50); seed 4: 96.90, 173.31, 135.19, 162.55, 84.38; no hold violation on either; both routed images pack with ecppack (not committed) | run I, run record "Full-size routing with the registered core stages", RTL of commit acd0d29 |
+| Every clock after routing at full size, hold included | seed 1: clk_core 92.16 MHz (target 90), clk_sram 189.04 (133.33), clk_rx 161.52 (125), clk_tx 161.03 (150), clk_reg 83.20 (50); seed 3: 95.95, 191.94, 130.23, 172.92, 86.31; seed 4: 96.90, 173.31, 135.19, 162.55, 84.38; no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed); seed 2 stopped unrouted | run I, run record "Full-size routing with the registered core stages", RTL of commit acd0d29 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
 | Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 8989dbf |
-| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.08 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.79 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 6.97, 7.38 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", section Full counts at the registered-stage RTL, RTL of commit 1006a38 |
+| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", section Full counts at the present RTL, RTL of commit 8989dbf (Verilator runs; acd0d29 differs only in an index that Verilator already read as intended) |
 | Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
 | Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
 | Resets | every domain reset alone in mid-traffic, clk_reg by `CONTROL` bit 4 (held 5.18 us); the QSPI port answers from the first clk_reg cycle after its reset | `make tb-short`, run record "Pin-level loss, recovery, register and reset cases", section Register reset, commit fe11a3c |
@@ -101,7 +100,6 @@ are being repeated on the present RTL.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 53,340 TRELLIS_COMB against 49,200 | run I, RTL of commit acd0d29; the image is neither padded nor cut to meet the estimate |
-| Full-length runs at the present RTL | the figures in Met are from the RTL of commit 1006a38; the lane, slot walker, sequencer, error-storm and register-reset changes since then have passed `make tb-short` but not the full-length runs | run in progress when this status was written |
 | Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
