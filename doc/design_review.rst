@@ -149,9 +149,11 @@ A row says "not yet covered" until its test or run exists and passes.
        clk_sram: 147.58 MHz at the release RTL (run E seed 2) and 161.24 MHz
        in run C, against 133.33, with no hold violation (run record
        "Full-size routing with the SRAM floorplan"); 149.81 and 147.67 MHz
-       in run F seeds 3 and 1, 140.55 and 133.55 MHz in run G seeds 3 and 2
-       (run records "Full-size routing with the registered grant" and
-       "Full-size routing with the registered core stages").
+       in run F seeds 3 and 1, 140.55 and 133.55 MHz in run G seeds 3 and 2,
+       189.04, 191.94 and 173.31 MHz in run I seeds 1, 3 and 4 at the RTL
+       of commit acd0d29, where every clock is met (run records
+       "Full-size routing with the registered grant" and "Full-size
+       routing with the registered core stages").
    * - 11
      - Slots allocated in order put every cell of a channel on the same seven
        pairs, so a lane gets 14 B per cycle, not 16.

@@ -1,6 +1,51 @@
 Release verification checks: assertions, coverage, four-state run, netlist
 ==========================================================================
 
+Four-state run at the routed RTL
+--------------------------------
+
+``make verif-xstate`` fails on commit acd0d29, the RTL of the routed
+image: SRAM B's ``ce_n``, ``we_n`` and ``addr`` are unknown in all 48,676
+samples from 6.0 us on, and SRAM T's from 33.35 us on (221,487 unknown
+values in all). Every other output group is known in every sample. The run
+passed at commit 4d5007f.
+
+A dump of SRAM B's controller shows the unknown in the clock-crossing
+FIFOs. Their reset handshake (requests, acknowledges and the closed flags)
+passes through unknown values for a few cycles after the resets end,
+because the synchronizers behind it start unknown. From there both pointers
+of each FIFO, and with them its valid, stay unknown. We ran the check on
+three variants of the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``make verif-xstate``
+   * - acd0d29 as it is
+     - fails, 221,487 unknown values
+   * - ``cdc_fifo`` of commit 8b8f851, the rest as acd0d29
+     - passes
+   * - ``act_last`` of SRAM controller reset as well
+     - fails, unchanged
+   * - synchronizer chains declared with an initial value of zero
+     - fails, unchanged
+   * - FIFO pointers adding their strobe (``wr_binary + write``) instead
+       of loading under an enable, the ``filled`` register kept
+     - passes
+
+The cause is therefore the FIFO pointers that load under an enable, which
+the SRAM controller's timing work brought in. In silicon every flip-flop
+leaves configuration at zero, so the handshake has no unknown state to pass
+on, but the four-state run cannot show that, and its target is not met at
+the routed RTL. The add form costs the receiver's descriptor FIFO its
+margin: ``make units-ooc`` gives ``ingress_rx`` clk_rx 157.90 MHz against
+the unit target of 166.72 (185.32 with the enable), because ``write`` goes
+back into the pointer's carry chain. SRAM B's controller keeps 208.03 MHz
+against 177.81. The add form, with the link transmitter's gray conversion,
+was routed as run K (run record "Full-size routing with the registered
+core stages") and is not the RTL of the release.
+
 Lane pick of the slot walker
 ----------------------------
 

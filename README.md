@@ -92,7 +92,6 @@ registered core stages"). Every full-length kind passes on it.
 | Units alone at a clock a third faster | every unit meets its clocks at commit 8989dbf; table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
 | Line coverage of the RTL by the CI cases | 96.3 % (3,130 of 3,251 lines) from the 27 cases meant to pass, each of which must write counts; toggle 83.4 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section RTL with registered core stages, RTL of commit 1006a38 |
 | Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, every window byte-exact; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `interleave`, `rx_loss`, `link_loss` and six reset cases passed on the netlist after its fix | `make verif-netlist`, commit acd0d29 with the netlist taps of the following commit; run record "Release verification checks: assertions, coverage, four-state run, netlist", section Lane pick of the slot walker |
-| Four-state run | no unknown value on any of 22 control output groups in 48,676 samples after reset; a forced unknown on `irq_n` is caught | `make verif-xstate verif-xstate-check-fails`, same record, RTL of commit 4d5007f |
 | Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
 
 ### Open
@@ -100,6 +99,7 @@ registered core stages"). Every full-length kind passes on it.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 53,340 TRELLIS_COMB against 49,200 | run I, RTL of commit acd0d29; the image is neither padded nor cut to meet the estimate |
+| Four-state run at the routed RTL | `make verif-xstate` fails on commit acd0d29: SRAM B's and SRAM T's `ce_n`, `we_n` and `addr` unknown after reset (221,487 unknown values), every other group known; it passed at commit 4d5007f. The FIFO pointers that load under an enable carry the reset handshake's unknown; with the pointers adding their strobe the run passes, but the receiver alone then misses its unit target (clk_rx 157.90 MHz against 166.72), and that form is not routed to a met image | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Four-state run at the routed RTL |
 | Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
