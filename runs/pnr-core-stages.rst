@@ -225,6 +225,72 @@ UNITS=link_tx``: clk_tx 218.48 MHz, deepest register path of the unit 5
 LUT levels). That change passed ``make egress-test`` and ``make
 tb-short`` but is not in the RTL of runs G to I.
 
+Run K
+-----
+
+Run K routes the RTL of run I with two changes: the link transmitter's
+gray conversion as one reduction per bit, and the clock-crossing FIFOs'
+pointers adding their strobe instead of loading under an enable, which the
+four-state run needs (run record "Release verification checks:
+assertions, coverage, four-state run, netlist", section Four-state run at
+the routed RTL). Seeds 1 to 6 ran side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - K seed 2
+     - K seed 3
+     - K seed 5
+   * - clk_core
+     - 90
+     - 94.14
+     - 91.27
+     - 87.17 (fail)
+   * - clk_sram
+     - 133.33
+     - 170.18
+     - 155.67
+     - 173.16
+   * - clk_rx
+     - 125
+     - 123.47 (fail)
+     - 126.25
+     - 160.21
+   * - clk_tx
+     - 150
+     - 190.11
+     - 199.60
+     - 174.40
+   * - clk_reg
+     - 50
+     - 81.95
+     - 84.93
+     - 83.24
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+
+Seed 3 meets every clock, routed in 44 min and packs (1,417,877 bytes);
+seed 2 misses clk_rx and seed 5 misses clk_core. clk_tx rose to 174 to 200 MHz with the new gray
+conversion. clk_rx kept only 1 % on seed 3, and its worst path is the one
+that the add form lengthens: ``rst_rx`` (2.38 ns of routing) into the
+descriptor FIFO's ``full`` and through the pointer's carry into its fill
+flag ``low``. Seed 2's worst clk_rx path (8.10 ns) runs from the parser's
+``frame_q`` into the reset of its statistics strobe. Seed 5's worst clk_core path starts at the clk_core reset
+synchronizer and runs through ``rx_fifo_rst`` and the link-log
+invalidation handshake into the scheduler's log count (9.46 ns of its
+11.47 ns is routing), like run H seed 1's. The remaining seeds had not
+finished when this record was written. Device utilisation of seed 3:
+53,455 TRELLIS_COMB, 38,902 TRELLIS_FF.
+
+With one seed of three finished meeting every clock, and a clk_rx miss on
+another, run K does not meet the release criterion, so the release RTL
+stays that of run I and its four-state miss stays listed.
+
 Crossings
 ---------
 
