@@ -242,40 +242,47 @@ the routed RTL). Seeds 1 to 6 ran side by side.
      - Target
      - K seed 2
      - K seed 3
+     - K seed 4
      - K seed 5
    * - clk_core
      - 90
      - 94.14
      - 91.27
+     - 96.48
      - 87.17 (fail)
    * - clk_sram
      - 133.33
      - 170.18
      - 155.67
+     - 183.32
      - 173.16
    * - clk_rx
      - 125
      - 123.47 (fail)
      - 126.25
+     - 138.73
      - 160.21
    * - clk_tx
      - 150
      - 190.11
      - 199.60
+     - 195.73
      - 174.40
    * - clk_reg
      - 50
      - 81.95
      - 84.93
+     - 83.79
      - 83.24
    * - hold violations
      -
      - 0
      - 0
      - 0
+     - 0
 
-Seed 3 meets every clock, routed in 44 min and packs (1,417,877 bytes);
-seed 2 misses clk_rx and seed 5 misses clk_core. clk_tx rose to 174 to 200 MHz with the new gray
+Seeds 3 and 4 meet every clock; seed 3 routed in 44 min and packs
+(1,417,877 bytes). Seed 2 misses clk_rx and seed 5 misses clk_core. clk_tx rose to 174 to 200 MHz with the new gray
 conversion. clk_rx kept only 1 % on seed 3, and its worst path is the one
 that the add form lengthens: ``rst_rx`` (2.38 ns of routing) into the
 descriptor FIFO's ``full`` and through the pointer's carry into its fill
@@ -287,9 +294,11 @@ invalidation handshake into the scheduler's log count (9.46 ns of its
 finished when this record was written. Device utilisation of seed 3:
 53,455 TRELLIS_COMB, 38,902 TRELLIS_FF.
 
-With one seed of three finished meeting every clock, and a clk_rx miss on
-another, run K does not meet the release criterion, so the release RTL
-stays that of run I and its four-state miss stays listed.
+Two of the four seeds that finished meet every clock, but not the
+committed seed 1, which was still routing, and the add form costs clk_rx
+margin on every seed (126.25 to 160.21 MHz, one miss). The release RTL
+therefore stays that of run I, whose committed seed meets, and the
+four-state miss stays listed.
 
 Crossings
 ---------

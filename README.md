@@ -99,7 +99,7 @@ registered core stages"). Every full-length kind passes on it.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 53,340 TRELLIS_COMB against 49,200 | run I, RTL of commit acd0d29; the image is neither padded nor cut to meet the estimate |
-| Four-state run at the routed RTL | `make verif-xstate` fails on commit acd0d29: SRAM B's and SRAM T's `ce_n`, `we_n` and `addr` unknown after reset (221,487 unknown values), every other group known; it passed at commit 4d5007f. The FIFO pointers that load under an enable carry the reset handshake's unknown; with the pointers adding their strobe the run passes, but the receiver alone then misses its unit target (clk_rx 157.90 MHz against 166.72), and of run K's seeds with that form one met every clock and one missed clk_rx (123.47 MHz), so it is not the release RTL | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Four-state run at the routed RTL; run K in the run record "Full-size routing with the registered core stages" |
+| Four-state run at the routed RTL | `make verif-xstate` fails on commit acd0d29: SRAM B's and SRAM T's `ce_n`, `we_n` and `addr` unknown after reset (221,487 unknown values), every other group known; it passed at commit 4d5007f. The FIFO pointers that load under an enable carry the reset handshake's unknown; with the pointers adding their strobe the run passes, but the receiver alone then misses its unit target (clk_rx 157.90 MHz against 166.72), and of run K's seeds with that form two met every clock, one missed clk_rx (123.47 MHz) and one clk_core, while the committed seed had not finished, so it is not the release RTL | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Four-state run at the routed RTL; run K in the run record "Full-size routing with the registered core stages" |
 | Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
