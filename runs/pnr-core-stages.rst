@@ -295,8 +295,8 @@ finished when this record was written. Device utilisation of seed 3:
 53,455 TRELLIS_COMB, 38,902 TRELLIS_FF.
 
 Two of the four seeds that finished meet every clock, but not the
-committed seed 1, which was still routing, and the add form costs clk_rx
-margin on every seed (126.25 to 160.21 MHz, one miss). The release RTL
+committed seed 1, which was still routing, and clk_rx ranges from 123.47
+to 160.21 MHz against 130.23 to 161.52 MHz in run I. The release RTL
 therefore stays that of run I, whose committed seed meets, and the
 four-state miss stays listed.
 
