@@ -162,7 +162,7 @@ Not run or not checked
 RTL with registered core stages
 -------------------------------
 
-The coverage and netlist targets were fixed and run again on branch base
+The coverage and netlist targets were fixed and run again on commit
 8b8f851, whose ``rtl/`` is the same as that of commit 1006a38 (register
 stages on four clk_core paths). Since the run at 4d5007f the RTL has 30
 more counted lines (3,251 against 3,221), all in units that the cases
