@@ -35,11 +35,12 @@ module link_tx #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is a reduction of its own. Written as a running XOR, synthesis
+  // kept the ripple, nine LUTs deep into wr_tx on clk_tx.
   function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] value);
     logic [PTR_W-1:0] binary;
-    binary[PTR_W-1] = value[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--)
-      binary[i] = binary[i+1] ^ value[i];
+    for (int i = 0; i < PTR_W; i++)
+      binary[i] = ^(value >> i);
     return binary;
   endfunction
 
