@@ -51,8 +51,16 @@ module cdc_fifo #(
   // side ever compares against a pointer of the other from before the reset.
   // The request is set asynchronously so that the partner learns of the
   // reset even while this side's clock is stopped.
-  logic wr_request, wr_ack, wr_ack_seen, rd_request_seen, wr_closed;
-  logic rd_request, rd_ack, rd_ack_seen, wr_request_seen, rd_closed;
+  logic wr_ack_seen, rd_request_seen, wr_closed;
+  logic rd_ack_seen, wr_request_seen, rd_closed;
+
+  // Start values as the device's configuration leaves them, a request set
+  // and an acknowledge clear. Without them a simulation that begins in
+  // reset carries an unknown around the handshake into the pointers.
+  /* verilator lint_off PROCASSINIT */
+  logic wr_request = 1'b1, rd_request = 1'b1;
+  logic wr_ack = 1'b0, rd_ack = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst)

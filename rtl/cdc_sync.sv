@@ -10,7 +10,12 @@ module cdc_sync #(
 
   // Bits are synchronized independently, so a multi-bit d must change in at
   // most one bit at a time (gray code) or be stable while it is sampled.
-  (* async_reg = "true" *) logic [WIDTH-1:0] chain [STAGES];
+  // The chain starts at zero, as the device's flip-flops leave configuration,
+  // so a level behind it is known from the first clock edge and a request
+  // flag that it clears never holds an unknown in simulation.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [STAGES-1:0][WIDTH-1:0] chain = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     chain[0] <= d;
