@@ -539,10 +539,8 @@ from it:
   invalidation. An ingress error of a listed flow queues no second
   invalidation, because it would change nothing in the context, and counter
   0x010F still counts it. Any other entry of the flow takes it off the list.
-  A lane applies each invalidation with a context fetch and a write-back,
-  which takes longer than a cell, so without the list an error on every cell
-  fills the lane queues and holds the cell path. Errors on every cell spread
-  over more flows than the list holds still do.
+  The list keeps the lane queues free of repeated entries in a storm of
+  errors over a few flows.
 * A host invalidation or mode write enters the owning lane's queue at the
   tail. Every mode change also invalidates the tail.
 * A ``SEQ`` gap inside a packet is handled like a payload parity error,
@@ -656,14 +654,56 @@ second only when the first has left its table.
 Invalidations and mode writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An invalidation or mode write is a queue entry that the lane treats as a
-window without payload. It fetches or forwards its context like a window,
-takes one streaming cycle with no output, and produces a new context with the
-same ``WSEQ``, no tail, ``DISC`` set and, for a mode change, the new mode. It
-is written back through the write-back register like a window, and it must be
-written back although it sends nothing. A marker therefore cannot overtake the
-lane's earlier writes, because it has no other path to the engine. It costs
-one fetch and one write-back.
+A mode write is a queue entry that the lane treats as a window without
+payload. It fetches or forwards its context like a window, takes one
+streaming cycle with no output, and produces a new context with the same
+``WSEQ`` and the new mode. A mode change also clears the tail and sets
+``DISC``. The result is written back through the write-back register like a
+window's, so a mode write cannot overtake the lane's earlier writes. It
+costs one fetch and one write-back.
+
+An invalidation never fetches. It waits for Q0 and is handled there in one
+of two ways.
+
+* While it has a match bit to W or C, an older item of its flow is still in
+  the lane. It then starts like a mode write from W's result
+  (``start_forward``), produces a context with no tail and ``DISC`` set, and
+  is written back.
+* In a cycle in which it has no match bit to W or C, the lane sets the
+  flow's invalidation bit and the invalidation leaves Q0 without starting.
+  It needs neither C, a fetch nor a write-back. This also happens when W's
+  write-back was sent before the invalidation could start from it.
+
+Each lane has one invalidation bit for every flow it owns, 32,768 bits in
+two DP16KD of 16,384 x 1, addressed by flow bits 16 to 2 (``hash(flow)`` and
+those bits give the flow back). Every fetch, of a window or a mode write,
+reads the bit of its flow and clears it in the same cycle, and the item
+keeps what it read until it starts. A repeated fetch of the same item
+(match bit to W dropped before the start) ORs its bit into the one it kept.
+At the start, a kept bit takes the tail off the fetched context
+(``tail_valid`` and tail length 0) and sets ``DISC``, exactly as if the
+invalidation had been written back. A mode write that started with a kept
+bit is written back even if its mode is unchanged, because its result is
+no longer the context that the engine holds. An item that starts from W's
+context reads no bit. W's item is an older item of the same flow, which
+fetched after any bit of the flow was set and so took it into its result.
+
+The bit is set only while no older item of the flow is in W, C or Q0. A
+younger item of the flow (Q1, R or the FIFO) has a match bit to the
+invalidation and cannot fetch before the invalidation leaves Q0, so its
+fetch comes at least one cycle after the bit was written and reads it.
+Neither bank is written for such an invalidation, so SRAM keeps a valid
+tail for the flow that no window will take. The bit lasts until the next
+fetch of the flow or a clk_core reset. After a clk_core reset the bits are
+cleared while SRAM T is cleared (16,384 cycles, well within the 7.9 ms of
+the clear), and ``rx_ready`` stays low until both are done.
+
+Before the bits, every invalidation was a fetch and a write-back, 16 tail
+words read and 16 written in SRAM B with two turnaround cycles (34 clk_sram
+cycles, 255 ns), four times a cell time (64 ns at 8 Gb/s), so errors on
+every cell spread over many flows held the cell path and lost cells and
+their credits. An invalidation through the bit leaves its lane in a few
+clk_core cycles, well within a cell time (5.8 clk_core cycles).
 
 Engine rules
 ~~~~~~~~~~~~
