@@ -678,15 +678,19 @@ Each lane has one invalidation bit for every flow it owns, 32,768 bits in
 two DP16KD of 16,384 x 1, addressed by flow bits 16 to 2 (``hash(flow)`` and
 those bits give the flow back). Every fetch, of a window or a mode write,
 reads the bit of its flow and clears it in the same cycle, and the item
-keeps what it read until it starts. A repeated fetch of the same item
-(match bit to W dropped before the start) ORs its bit into the one it kept.
-At the start, a kept bit takes the tail off the fetched context
+keeps what it read until it starts. At the start, a kept bit takes the tail off the fetched context
 (``tail_valid`` and tail length 0) and sets ``DISC``, exactly as if the
 invalidation had been written back. A mode write that started with a kept
 bit is written back even if its mode is unchanged, because its result is
 no longer the context that the engine holds. An item that starts from W's
 context reads no bit. W's item is an older item of the same flow, which
 fetched after any bit of the flow was set and so took it into its result.
+
+An item fetches at most once. An item whose match bit to W is dropped
+before its start has not fetched before, because the match bit kept it from
+fetching, so its fetch is its first and reads the bit like any other. The
+lane still ORs a read bit into the kept one, and the lane cycle model
+checks that the kept bit is clear at every fetch.
 
 The bit is set only while no older item of the flow is in W, C or Q0. A
 younger item of the flow (Q1, R or the FIFO) has a match bit to the
@@ -728,8 +732,9 @@ Model results
 ~~~~~~~~~~~~~
 
 The lane cycle model (``formal/lane_cycle.m``) follows the lane's
-positions, match bits, prefetch and start conditions, request queue and
-fetch slots cycle by cycle, with only the stalls the lane has. The engine
+positions, match bits, prefetch and start conditions, request queue, fetch
+slots and invalidation bits cycle by cycle, with only the stalls the lane
+has. The engine
 is reduced to SRAM, a pending-write table and the fetches it has taken,
 answered in order. The free choices of a cycle are the FIFO head entering
 R, the end of a window's data, a window start held by the merger or the
@@ -743,7 +748,12 @@ model checks:
 * that every window and marker starts with the context of the sequential
   reference, which also checks the order of a flow's items,
 * that, when the lane holds nothing of a flow, the newest copy of its
-  context (queued write-back, pending write or SRAM) equals the reference,
+  context (queued write-back, pending write or SRAM), with the flow's
+  invalidation bit applied, equals the reference,
+* that an invalidation bit is set only while its flow has no item in W or
+  C and no item that has fetched, that an invalidation starts only from W,
+  that no bit is set and read in the same cycle, and that an item's kept
+  bit is clear at each of its fetches,
 * that no fetch slot is picked while in use, that every answer finds its
   item, and that the engine never takes a write-back of a flow while a
   fetch of that flow is unanswered,
@@ -755,6 +765,13 @@ data on both flows and a one-entry FIFO ahead of R the model took 11.7 M
 states and more than seven minutes. The drain check does not finish in
 time with data, so it runs without.
 
+Mode writes have a run of their own. In it only the observed flow sends
+invalidations and mode writes, and the other flow sends windows only. With
+every kind of entry on both flows the model passed 19.9 M states and did
+not finish in 15 minutes on three threads. The model's mode write leaves
+the mode as it is, because that is the only mode write whose write-back
+depends on the kept bit. A mode change is written back like a window.
+
 .. list-table::
    :header-rows: 1
 
@@ -762,21 +779,28 @@ time with data, so it runs without.
      - States
      - Result
    * - lane as built, data of one flow
-     - 3,477,727
-     - no error, no deadlock, all 11 cover points reached, 96 s
+     - 4,290,643
+     - no error, no deadlock, all 17 cover points reached, 179 s
+   * - lane as built, data of one flow, with mode writes
+     - 3,898,009
+     - no error, no deadlock, all cover points reached, 165 s
    * - lane as built, no context data
-     - 222,789
+     - 302,193
      - no error, no deadlock, the lane drains, all cover points reached,
-       55 s
-   * - eight broken variants, data of one flow
-     - 111 to 120,057
-     - each caught with the violation below, 13 s at most
+       66 s
+   * - eleven broken variants, data of one flow
+     - 93 to 85,268
+     - each caught with the violation below, 8 s at most
 
 The cover points include a re-fetch answered from the pending-write table,
 a re-fetch answered from SRAM after its write-back left the table, a start
-from W, a fetch held while a write-back is sent and an answer landing on an
-item moving from Q1 to Q0. The runs are on 15 threads (broken variants on
-one), and ``make model-lane`` takes about 4 minutes.
+from W, a fetch held while a write-back is sent, an answer landing on an
+item moving from Q1 to Q0, an invalidation setting its bit while C holds
+another flow, a fetch after a dropped match bit to W reading a set bit, and
+a mode write starting with a kept bit. These runs were made on three
+threads of a shared machine (broken variants on one), and ``make
+model-lane FORMAL_LANE_THREADS=3`` took about 7 minutes. Without the
+setting the runs take every hardware thread.
 
 .. list-table::
    :header-rows: 1
@@ -810,9 +834,19 @@ one), and ``make model-lane`` takes about 4 minutes.
    * - 8
      - engine takes a fetch ahead of an older write-back of the lane
      - write-back accepted while a fetch of its flow is in flight
+   * - 9
+     - mode write that started with a kept bit leaves W without a request
+     - engine context differs from the reference while the lane holds
+       nothing of the flow
+   * - 10
+     - invalidation takes the bit path while it has a match bit to C
+     - invalidation bit set while its flow has an item in W or C or a fetch
+   * - 11
+     - mode write's fetch neither reads nor clears the bit
+     - invalidation bit set while its flow has an item in W or C or a fetch
 
-Each half of variant 2 was also run alone, outside ``make model``. With the
-prefetch ignoring the match bit to W the model found no error (3,477,727
+Each half of variant 2 was also run alone, outside ``make model``, on the
+model as it was before the invalidation bits. With the prefetch ignoring the match bit to W the model found no error (3,477,727
 states). With the fetch ahead of the write-back it found no error in
 5,476,887 states, and only the cover of a fetch held by a write-back was
 not reached.
@@ -851,19 +885,27 @@ lane's single in-order request port, the engine's oldest-first order, window
 bytes, parity, resets and any marker on flows other than f. Its sequence
 numbers wrap at 2. It treats a mode write of the mode already set as an
 invalidation, which covers more than the interface rule that such a write
-keeps the tail.
+keeps the tail. It also treats every invalidation as a fetch and a
+write-back, as the lanes did before the invalidation bits, so the bit path
+is checked by the lane cycle model alone.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
-cycle in which R is free), mode writes (including the write-back that leaves
-W without a request), window bytes and tails, the new-tail slots (one free
+cycle in which R is free), mode changes, mode writes of the flow whose data
+is not kept, window bytes and tails, the new-tail slots (one free
 choice holds a window's start), the four tail beats that follow a write-back
 request (the engine may take the next request in any later cycle), engine
 latency beyond answer order, the other lanes and resets. It allows a pending
 write of each flow at once, where the engine lists one write at a time,
 which only adds behaviour. It has two flows (every match pattern over the
 four positions ahead of an item can be built with two, which is an argument
-and not a check). Its sequence numbers wrap at 3, so a context wrong by
-exactly three windows of its flow would pass the data check. Each
+and not a check). A fetch held in a cycle in which an invalidation sets
+its bit needs a third flow (an item of it in Q1 free to fetch while the
+invalidation of another flow waits in Q0), so the model never reaches
+that stall. The model reads a fetch's bit in the fetch cycle, where the
+lane gets it a cycle later, and the lane's assertions check that the bit
+finds its item still waiting for its answer. Its sequence numbers wrap at
+3, so a context wrong by exactly three windows of its flow would pass the
+data check. Each
 counterexample of a broken variant is kept as a directed case in
 ``tests/cases/formal_lane_*.txt``.
 

@@ -3,6 +3,7 @@ const
   FLOWS: 2;
   SEQ_RANGE: 3;
   DATA: true;               -- false drops the context data, for the drain check
+  MODES: false;             -- true lets mode writes of the observed flow enter
   OBSERVED: 0;              -- the flow whose context data is kept
 
 -- Fault selection, 0 for the lane as built. The make rules rewrite this
@@ -46,13 +47,16 @@ type
     tail: seq_t;
   end;
 
-  kind_t: enum { WINDOW, INVALIDATE };
+  -- A mode write leaves the mode as it is, so it changes the context only
+  -- through a kept invalidation bit.
+  kind_t: enum { WINDOW, INVALIDATE, MODE };
 
   item_t: record
     kind: kind_t;
     flow: flow_t;
     bypassed: boolean;      -- marker already applied in the engine (broken variant only)
     refetch: boolean;       -- lost its match with the write-back register, for the covers
+    kept: boolean;          -- invalidation bit read by its fetches
   end;
 
   match_t: array [position_t] of boolean;
@@ -97,6 +101,7 @@ var
   flights: array [flight_index_t] of answer_t;
   flight_count: flight_count_t;
 
+  bits: array [flow_t] of boolean;           -- invalidation bits
   reference: array [flow_t] of context_t;    -- the next item of the flow must start with this
 
 -- CONTEXT RULES
@@ -124,12 +129,22 @@ begin
     n.tail_valid := true;
     n.discontinuity := false;
     n.tail := c.seq;
-  else
+  elsif i.kind = INVALIDATE then
     n.tail_valid := false;
     n.discontinuity := true;
     n.tail := 0;
   end;
   return n;
+end;
+
+-- A kept invalidation bit applied to a fetched context
+function invalidated(c: context_t; f: flow_t): context_t;
+var i: item_t;
+begin
+  undefine i;
+  i.kind := INVALIDATE;
+  i.flow := f;
+  return advance(c, i);
 end;
 
 function same_context(a: context_t; b: context_t): boolean;
@@ -157,18 +172,26 @@ begin
        | (valid[POS_C] & c_fetch_tail & c_tail_tag = t);
 end;
 
--- What a fetch of the flow returns once every queued write-back is taken
+-- What a fetch of the flow returns once every queued write-back is taken,
+-- with the flow's invalidation bit applied
 function engine_current(f: flow_t): boolean;
+var newest: context_t;
+var found: boolean;
 begin
+  found := false;
   for i := REQUESTS - 1 to 0 by -1 do
-    if i < request_count & requests[i].write & requests[i].flow = f then
-      return same_context(requests[i].context, reference[f]);
+    if !found & i < request_count & requests[i].write & requests[i].flow = f then
+      newest := requests[i].context;
+      found := true;
     end;
   end;
-  if pending_valid[f] then
-    return same_context(pending[f], reference[f]);
+  if !found then
+    newest := pending_valid[f] ? pending[f] : memory[f];
   end;
-  return same_context(memory[f], reference[f]);
+  if bits[f] then
+    newest := invalidated(newest, f);
+  end;
+  return same_context(newest, reference[f]);
 end;
 
 function lane_holds(f: flow_t): boolean;
@@ -189,22 +212,41 @@ end;
 -- be checked against them first.
 function silent(): boolean;
 begin
+  if !valid[POS_W] then
+    return false;
+  end;
   -- broken: a marker sends nothing, so its write-back leaves silently
-  return FAULT = 5 & valid[POS_W] & item[POS_W].kind = INVALIDATE;
+  if FAULT = 5 & item[POS_W].kind = INVALIDATE then
+    return true;
+  end;
+  -- broken: a mode write leaves silently although it started with a kept bit
+  if FAULT = 9 & item[POS_W].kind = MODE then
+    return true;
+  end;
+  return item[POS_W].kind = MODE & !item[POS_W].kept;
 end;
 
 function prefetch_q0(): boolean;
 begin
   -- broken: the prefetch ignores the match with the write-back register
-  return compared(POS_Q0) & source[POS_Q0] = NONE
+  return compared(POS_Q0) & item[POS_Q0].kind != INVALIDATE & source[POS_Q0] = NONE
        & (FAULT = 2 | !match[POS_Q0][POS_W]) & !match[POS_Q0][POS_C];
 end;
 
 function prefetch_q1(): boolean;
 begin
-  return compared(POS_Q1) & source[POS_Q1] = NONE
+  return compared(POS_Q1) & item[POS_Q1].kind != INVALIDATE & source[POS_Q1] = NONE
        & (FAULT = 2 | !match[POS_Q1][POS_W]) & !match[POS_Q1][POS_C]
        & !match[POS_Q1][POS_Q0];
+end;
+
+-- An invalidation with no older item of its flow in the lane sets the
+-- flow's bit and leaves Q0.
+function mark(): boolean;
+begin
+  -- broken: the bit path is taken while an older item of the flow is in C
+  return compared(POS_Q0) & item[POS_Q0].kind = INVALIDATE
+       & !match[POS_Q0][POS_W] & (FAULT = 10 | !match[POS_Q0][POS_C]);
 end;
 
 function send(): boolean;
@@ -255,8 +297,11 @@ end;
 -- edge, then all registers are written together.
 procedure clock(entering: boolean; entry: item_t; done: boolean; hold: boolean;
                 take: take_t; answer: boolean);
-var sending, writing, finishing, forward, starting, dropping: boolean;
+var sending, writing, finishing, forward, starting, dropping, marking: boolean;
 var fetch_q0, fetch_q1, push_fetch, move_q1, move_r: boolean;
+var fetch_flow: flow_t;
+var fetch_place: prefetch_t;
+var next_bits: array [flow_t] of boolean;
 var destination: array [position_t] of destination_t;
 var alive_next: match_t;
 var head_match: match_t;
@@ -280,6 +325,8 @@ var next_free: boolean;
 var next_pick: tag_t;
 begin
   undefine start_context;
+  undefine fetch_flow;
+  undefine fetch_place;
   undefine request;
   undefine taken;
   undefine next_match;
@@ -293,9 +340,10 @@ begin
   forward := start_forward();
   starting := start_ready() & !hold;
   dropping := valid[POS_Q0] & item[POS_Q0].bypassed & !valid[POS_C];
+  marking := mark();
   fetch_q0 := prefetch_q0();
   fetch_q1 := prefetch_q1();
-  push_fetch := (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & !writing;
+  push_fetch := (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & !writing & !marking;
 
   -- An item moves up only into a place that was free at the start of the
   -- cycle.
@@ -312,6 +360,12 @@ begin
     (fetch_q0 | fetch_q1) & request_count < REQUESTS & !fetch_slot_free & !writing;
   cover "match with the write-back register dropped before the start"
     sending & forward & !starting;
+  cover "invalidation starts from the write-back register"
+    starting & item[POS_Q0].kind = INVALIDATE;
+  cover "invalidation sets its bit while C holds another flow"
+    marking & valid[POS_C];
+  cover "invalidation sets its bit after its match with W was dropped"
+    marking & item[POS_Q0].refetch;
 
   -- FETCH SLOT PICK
   -- Made from this cycle's use for the next cycle, lowest free slot first
@@ -324,7 +378,7 @@ begin
   -- DESTINATIONS
   destination[POS_W] := sending ? GONE : POS_W;
   destination[POS_C] := finishing ? POS_W : POS_C;
-  destination[POS_Q0] := starting ? POS_C : (dropping ? GONE : POS_Q0);
+  destination[POS_Q0] := starting ? POS_C : ((dropping | marking) ? GONE : POS_Q0);
   destination[POS_Q1] := move_q1 ? POS_Q0 : POS_Q1;
   destination[POS_R] := move_r ? POS_Q1 : POS_R;
   for x: position_t do
@@ -361,7 +415,7 @@ begin
       if source[p] != NONE then next_tag[p] := tag[p]; end;
     end;
   end;
-  next_valid[POS_Q0] := move_q1 | (valid[POS_Q0] & !starting & !dropping);
+  next_valid[POS_Q0] := move_q1 | (valid[POS_Q0] & !starting & !dropping & !marking);
   next_valid[POS_Q1] := move_r | (valid[POS_Q1] & !move_q1);
   next_valid[POS_R] := entering | (valid[POS_R] & !move_r);
 
@@ -408,14 +462,39 @@ begin
         & requests[i].flow = (fetch_q0 ? item[POS_Q0].flow : item[POS_Q1].flow)
       end;
     if fetch_q0 | move_q1 then
-      next_item[POS_Q0].refetch := false;
-      next_source[POS_Q0] := FETCHING;
-      next_tag[POS_Q0] := fetch_slot_pick;
+      fetch_place := POS_Q0;
     else
-      next_item[POS_Q1].refetch := false;
-      next_source[POS_Q1] := FETCHING;
-      next_tag[POS_Q1] := fetch_slot_pick;
+      fetch_place := POS_Q1;
     end;
+    next_item[fetch_place].refetch := false;
+    next_source[fetch_place] := FETCHING;
+    next_tag[fetch_place] := fetch_slot_pick;
+  end;
+
+  -- INVALIDATION BITS
+  -- A fetch reads its flow's bit and clears it, and the item keeps what it
+  -- read. An invalidation on the bit path sets it.
+  next_bits := bits;
+  if push_fetch then
+    fetch_flow := fetch_q0 ? item[POS_Q0].flow : item[POS_Q1].flow;
+    cover "fetch reads a set invalidation bit" bits[fetch_flow];
+    cover "re-fetch reads a set invalidation bit"
+      bits[fetch_flow] & item[fetch_q0 ? POS_Q0 : POS_Q1].refetch;
+    -- The OR below would matter only for an item that fetches twice.
+    assert "fetch of an item that already keeps a bit"
+      !item[fetch_q0 ? POS_Q0 : POS_Q1].kept;
+    -- broken: a mode write's fetch neither reads nor clears the bit
+    if !(FAULT = 11 & item[fetch_q0 ? POS_Q0 : POS_Q1].kind = MODE) then
+      next_item[fetch_place].kept := next_item[fetch_place].kept | bits[fetch_flow];
+      next_bits[fetch_flow] := false;
+    end;
+  end;
+  if marking then
+    if push_fetch then
+      assert "invalidation bit set and read in the same cycle" fetch_flow != item[POS_Q0].flow;
+    end;
+    next_bits[item[POS_Q0].flow] := true;
+    reference[item[POS_Q0].flow] := advance(reference[item[POS_Q0].flow], item[POS_Q0]);
   end;
 
   -- FETCH ANSWER
@@ -442,10 +521,16 @@ begin
   if starting then
     if forward then
       start_context := context[POS_W];
+    elsif item[POS_Q0].kept then
+      start_context := invalidated(context[POS_Q0], item[POS_Q0].flow);
     else
       start_context := context[POS_Q0];
     end;
+    assert "invalidation starts without an older item of its flow in W"
+      item[POS_Q0].kind != INVALIDATE | forward;
     cover "item starts from the write-back register" forward;
+    cover "mode write starts with a kept bit, in the run with mode writes"
+      !MODES | (item[POS_Q0].kind = MODE & !forward & item[POS_Q0].kept);
     cover "window starts from the write-back register of an invalidation"
       forward & item[POS_Q0].kind = WINDOW & item[POS_W].kind = INVALIDATE;
     assert "window context differs from the sequential reference"
@@ -455,6 +540,7 @@ begin
     next_valid[POS_C] := true;
     next_item[POS_C] := item[POS_Q0];
     next_item[POS_C].refetch := false;
+    next_item[POS_C].kept := !forward & item[POS_Q0].kept;
     next_context[POS_C] := start_context;
     c_done := item[POS_Q0].kind != WINDOW;
     c_fetch_tail := !forward & start_context.tail_valid;
@@ -578,6 +664,7 @@ begin
   request_count := next_request_count;
   fetch_slot_free := next_free;
   fetch_slot_pick := next_pick;
+  bits := next_bits;
 end;
 
 -- A choice that would change nothing is allowed only as false, so that
@@ -618,6 +705,7 @@ begin
   for f: flow_t do
     memory[f] := zero_context();
     pending_valid[f] := false;
+    bits[f] := false;
     reference[f] := zero_context();
   end;
   undefine pending;
@@ -642,6 +730,8 @@ ruleset done: boolean; hold: boolean; take: take_t; answer: boolean do
   ruleset f: flow_t; kind: kind_t do
     rule "cycle with the entry FIFO head"
       !valid[POS_R]
+    & (kind != MODE | (MODES & f = OBSERVED))
+    & (!MODES | kind = WINDOW | f = OBSERVED)
     & cycle_allowed(done, hold, take, answer)
     ==>
     var entry: item_t;
@@ -652,6 +742,7 @@ ruleset done: boolean; hold: boolean; take: take_t; answer: boolean do
       -- a placeholder keeps its place in the lane
       entry.bypassed := FAULT = 4 & kind = INVALIDATE;
       entry.refetch := false;
+      entry.kept := false;
       if entry.bypassed then
         if pending_valid[f] then
           pending[f] := advance(pending[f], entry);
@@ -695,6 +786,13 @@ invariant "fetched context held while an item of its flow is ahead"
 invariant "engine context differs from the reference while the lane holds nothing of the flow"
   forall f: flow_t do
     !lane_holds(f) -> engine_current(f)
+  end;
+
+invariant "invalidation bit set while its flow has an item in W or C or a fetch"
+  forall f: flow_t do
+    bits[f] -> !exists p: position_t do
+      same_flow(p, f) & (p <= POS_C | (p <= POS_Q1 & source[p] != NONE))
+    end
   end;
 
 -- Checked only in the run without data, where it finishes in time
