@@ -185,6 +185,10 @@ output buffer (four DP16KD, 8 KB) and the window becomes ready for the links
 as soon as its header is written. Streaming runs ahead of the links, so a
 window never waits for its own end before it starts on a link.
 
+A lane has six DP16KD, the four of its output buffer and the two that hold
+its invalidation bits (see Invalidations and mode writes). That is two more
+per lane than the unit table's budget, eight more for the four lanes.
+
 The lane's pool reader turns the cells of a window into payload beats in two
 stages. Stage A walks the window's payload words, two per beat, and works
 out the reorder bank of each word, the word selects and whether both words
@@ -640,9 +644,10 @@ queue whenever it has room, and the engine takes it when its pending-write
 table has room and holds no write of that flow. Among the lanes it takes
 the write-back of the oldest window first, by the entry stamp that W carries
 from the item's place in the queue. While the queue is full the
-end of the item in C is held. A mode write that changes nothing leaves W
-without a request, because its result is the context it started from,
-which the engine already holds or has queued.
+end of the item in C is held. A mode write that changes nothing, and did
+not start with a kept invalidation bit, leaves W without a request, because
+its result is the context it started from, which the engine already holds
+or has queued.
 
 Because a fetch is issued only when nothing of its flow is in W, C or a
 position ahead, and a fetch after a write-back of its flow queues behind
@@ -676,9 +681,10 @@ of two ways.
 
 Each lane has one invalidation bit for every flow it owns, 32,768 bits in
 two DP16KD of 16,384 x 1, addressed by flow bits 16 to 2 (``hash(flow)`` and
-those bits give the flow back). Every fetch, of a window or a mode write,
-reads the bit of its flow and clears it in the same cycle, and the item
-keeps what it read until it starts. At the start, a kept bit takes the tail off the fetched context
+those bits give the flow back). Flow bit 16 picks the RAM and bits 15 to 2
+address it. Every fetch, of a window or a mode write, reads the bit of its
+flow and clears it in the same cycle, and the item keeps what it read until
+it starts. At the start, a kept bit takes the tail off the fetched context
 (``tail_valid`` and tail length 0) and sets ``DISC``, exactly as if the
 invalidation had been written back. A mode write that started with a kept
 bit is written back even if its mode is unchanged, because its result is
@@ -692,15 +698,27 @@ fetching, so its fetch is its first and reads the bit like any other. The
 lane still ORs a read bit into the kept one, and the lane cycle model
 checks that the kept bit is clear at every fetch.
 
+Each RAM is used through one port, with the read before the write. A fetch
+writes 0 and an invalidation on the bit path writes 1, so a fetch waits in
+a cycle in which an invalidation sets its bit. The bit read by a fetch
+arrives in the next cycle, while its item still waits for its answer, and
+the lane finds the item by its fetch slot. The kept bit is applied to the
+context where the answer is registered, so the start decision and the path
+from W into C gain no logic.
+
 The bit is set only while no older item of the flow is in W, C or Q0. A
 younger item of the flow (Q1, R or the FIFO) has a match bit to the
 invalidation and cannot fetch before the invalidation leaves Q0, so its
 fetch comes at least one cycle after the bit was written and reads it.
 Neither bank is written for such an invalidation, so SRAM keeps a valid
 tail for the flow that no window will take. The bit lasts until the next
-fetch of the flow or a clk_core reset. After a clk_core reset the bits are
-cleared while SRAM T is cleared (16,384 cycles, well within the 7.9 ms of
-the clear), and ``rx_ready`` stays low until both are done.
+fetch of the flow or a clk_core reset. After a clk_core reset both RAMs are
+cleared at once, one address of each per cycle, while SRAM T is cleared
+(16,384 cycles or 182 us, well within the 7.9 ms of the clear). A lane
+takes no queue entry until its bits are clear. ``rx_ready`` and the
+flow-state clear bit of ``STATUS`` stay low until SRAM T and the bits of
+every lane are clear. The CI cases shorten the SRAM T clear to 4,096
+words, so there the bits take longer than SRAM T.
 
 Before the bits, every invalidation was a fetch and a write-back, 16 tail
 words read and 16 written in SRAM B with two turnaround cycles (34 clk_sram

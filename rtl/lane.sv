@@ -7,6 +7,7 @@ module lane
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core,
+  output logic                   clear_done,         // invalidation bits cleared after reset
 
   // QUEUE AND SLOTS FROM INGRESS
   input  lane_entry_t            entry,
@@ -81,6 +82,16 @@ module lane
     return c;
   endfunction
 
+  // A kept invalidation bit takes the tail off a fetched context.
+  function automatic context_t invalidated(input context_t c);
+    context_t r;
+    r            = c;
+    r.tail_len   = '0;
+    r.tail_valid = 1'b0;
+    r.disc       = 1'b1;
+    return r;
+  endfunction
+
   function automatic logic [127:0] to_words(input context_t c);
     state_word1_t w1;
     w1            = '0;
@@ -132,12 +143,15 @@ module lane
   assign fifo_in_next   = fifo_in + (FIFO_LOG2+1)'(entry_push);
   assign length_in_next = length_in + (FIFO_LOG2+1)'(entry_push && entry.kind == ENTRY_WINDOW);
 
+  logic clearing;
+
   always_ff @(posedge clk_core) begin
     if (rst_core)
       entry_ready <= 1'b0;
     else
       entry_ready <= (fifo_in_next - fifo_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
-                     && (length_in_next - length_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2);
+                     && (length_in_next - length_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
+                     && !clearing;
   end
 
   assign fifo_empty  = fifo_in == fifo_out;
@@ -202,6 +216,7 @@ module lane
   logic    [POS_Q1:POS_Q0][1:0]            q_tag;
   context_t [POS_Q1:POS_Q0]                q_context;
   logic    [POS_R:POS_Q0][POSITIONS-1:0]   q_match;   // same flow as the older item at that position
+  logic    [POS_Q1:POS_Q0]                 q_kept;    // invalidation bit read by the item's fetch
 
   logic                 c_valid, c_done, c_has_tail;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -211,6 +226,7 @@ module lane
   logic [2:0]           c_tail_slot, c_new_slot;
   logic [15:0]          c_stamp;                   // queue entry stamp of the window in the merger
   logic                 c_keeps_tail;              // a mode write that changes nothing
+  logic                 c_kept;                    // started from a fetch that read a set bit
 
   logic [15:0]          c_entry_stamp, w_stamp;        // lane entry cycle of any entry
   logic                 w_valid, w_request, w_has_tail;
@@ -219,7 +235,7 @@ module lane
   logic [2:0]           w_tail_slot;
 
   // EVENTS OF THE CYCLE
-  logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch;
+  logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch, mark;
   logic move_q1, move_r, load_r;
   logic request_room, merge_ready, new_slot_free, fetch_slot_free;
   logic [1:0] new_slot_pick, fetch_slot_pick;
@@ -235,13 +251,23 @@ module lane
                  && (q_item[POS_Q0].entry.kind != ENTRY_WINDOW || (merge_ready && new_slot_free));
 
   // Prefetch of the two oldest queued items with no older item of their
-  // flow in the lane; one request enters the request queue per cycle.
-  assign prefetch_q0 = q_valid[POS_Q0] && q_source[POS_Q0] == SOURCE_NONE
+  // flow in the lane; one request enters the request queue per cycle. An
+  // invalidation never fetches.
+  assign prefetch_q0 = q_valid[POS_Q0] && q_item[POS_Q0].entry.kind != ENTRY_INVALIDATE
+                       && q_source[POS_Q0] == SOURCE_NONE
                        && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C];
-  assign prefetch_q1 = q_valid[POS_Q1] && q_source[POS_Q1] == SOURCE_NONE
+  assign prefetch_q1 = q_valid[POS_Q1] && q_item[POS_Q1].entry.kind != ENTRY_INVALIDATE
+                       && q_source[POS_Q1] == SOURCE_NONE
                        && !q_match[POS_Q1][POS_W] && !q_match[POS_Q1][POS_C] && !q_match[POS_Q1][POS_Q0];
+
+  // An invalidation with no older item of its flow in W or C sets the
+  // flow's bit and leaves Q0. The bit RAMs have one port, so a fetch waits
+  // in that cycle.
+  assign mark = q_valid[POS_Q0] && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE
+                && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C];
+
   assign push_fetch  = (prefetch_q0 || prefetch_q1) && request_room && fetch_slot_free
-                       && !(send && w_request);
+                       && !(send && w_request) && !mark;
 
   // Queue moves: an item moves up when the place ahead was free at the
   // start of the cycle. Moving into a place freed in the same cycle would
@@ -262,7 +288,7 @@ module lane
     dest[POS_C][POS_W]    = finish;
     dest[POS_C][POS_C]    = !finish;
     dest[POS_Q0][POS_C]   = start;
-    dest[POS_Q0][POS_Q0]  = !start;
+    dest[POS_Q0][POS_Q0]  = !start && !mark;
     dest[POS_Q1][POS_Q0]  = move_q1;
     dest[POS_Q1][POS_Q1]  = !move_q1;
     dest[POS_R][POS_Q1]   = move_r;
@@ -297,9 +323,112 @@ module lane
   // FETCH RESPONSES
   // A response fills the fetched context RAM; the state comes with the
   // last beat and marks the item that fetched into that slot.
-  logic response_last;
+  logic                   response_last;
+  logic [POS_Q1:POS_Q0]   bit_hit;
+  context_t [POS_Q1:POS_Q0] response_context;
 
   assign response_last = response_valid && response_beat == 2'd3;
+
+  always_comb
+    for (int p = POS_Q0; p <= POS_Q1; p++)
+      response_context[p] = q_kept[p] || bit_hit[p] ? invalidated(from_words(response_state))
+                                                     : from_words(response_state);
+
+  // INVALIDATION BITS
+  // One bit per owned flow in two RAMs of 16,384 x 1, split by flow bit 16
+  // and addressed by flow bits 15:2. A fetch reads its flow's bit and
+  // clears it, and an invalidation on the bit path sets it, both through
+  // the RAM's one port with the read before the write.
+  localparam int BIT_ADDR_W = FLOW_W - 3;
+
+  logic [FLOW_W-1:0]     fetch_flow, bit_flow;
+  logic [BIT_ADDR_W-1:0] clear_count;
+  logic [1:0]            bit_read;
+  logic                  bit_arrive, bit_high;
+  logic [1:0]            bit_tag;
+
+  assign fetch_flow = prefetch_q0 ? q_item[POS_Q0].entry.flow : q_item[POS_Q1].entry.flow;
+  assign bit_flow   = mark ? q_item[POS_Q0].entry.flow : fetch_flow;
+
+  for (genvar h = 0; h < 2; h++) begin : bit_rams
+    logic                  bits [2**BIT_ADDR_W];
+    logic                  enable;
+    logic [BIT_ADDR_W-1:0] address;
+
+    assign enable  = clearing || ((mark || push_fetch) && bit_flow[FLOW_W-1] == 1'(h));
+    assign address = clearing ? clear_count : bit_flow[FLOW_W-2:2];
+
+    always_ff @(posedge clk_core) begin
+      if (enable) begin
+        bit_read[h]   <= bits[address];
+        bits[address] <= mark;
+      end
+    end
+  end
+
+  // Both RAMs are cleared at once after reset, 16,384 cycles.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      clearing    <= 1'b1;
+      clear_count <= '0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      if (&clear_count)
+        clearing <= 1'b0;
+    end
+  end
+
+  assign clear_done = !clearing;
+
+  // The bit read by a fetch comes a cycle later and is kept by the item
+  // that fetched into that slot, which cannot start before its answer.
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      bit_arrive <= 1'b0;
+    else
+      bit_arrive <= push_fetch;
+    if (push_fetch) begin
+      bit_tag  <= fetch_slot_pick;
+      bit_high <= fetch_flow[FLOW_W-1];
+    end
+  end
+
+  always_comb
+    for (int p = POS_Q0; p <= POS_Q1; p++)
+      bit_hit[p] = bit_arrive && bit_read[bit_high] && q_valid[p] && q_source[p] == SOURCE_FETCHING
+                   && q_tag[p] == bit_tag;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  logic [POS_Q1:POS_Q0] bit_owner;
+  logic [FLOW_W-1:0]    mark_flow;
+
+  always_comb begin
+    mark_flow = q_item[POS_Q0].entry.flow;
+    for (int p = POS_Q0; p <= POS_Q1; p++)
+      bit_owner[p] = q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == bit_tag;
+  end
+
+  always @(posedge clk_core)
+    if (!rst_core) begin
+      if (push_fetch && q_item[prefetch_q0 ? POS_Q0 : POS_Q1].entry.kind == ENTRY_INVALIDATE)
+        $fatal(1, "lane %0d: an invalidation of flow %0d issued a fetch", LANE, fetch_flow);
+      if (push_fetch && q_kept[prefetch_q0 ? POS_Q0 : POS_Q1])
+        $fatal(1, "lane %0d: flow %0d fetched for an item that already keeps a bit", LANE, fetch_flow);
+      if (mark && ((w_valid && w_flow == mark_flow) || (c_valid && c_entry.flow == mark_flow)))
+        $fatal(1, "lane %0d: bit of flow %0d set while an item of the flow is in W or C", LANE, mark_flow);
+      if (mark && push_fetch)
+        $fatal(1, "lane %0d: bit set and read in one cycle", LANE);
+      if (clearing && (mark || push_fetch || q_valid != '0))
+        $fatal(1, "lane %0d: queue in use while the bits are cleared", LANE);
+      if (bit_arrive && bit_owner != 2'b01 && bit_owner != 2'b10)
+        $fatal(1, "lane %0d: bit read for fetch slot %0d found no single fetching item", LANE, bit_tag);
+      if (start && start_forward && q_kept[POS_Q0])
+        $fatal(1, "lane %0d: item with a kept bit started from W", LANE);
+      if (start && !start_forward && q_kept[POS_Q0] && q_context[POS_Q0].tail_valid)
+        $fatal(1, "lane %0d: item with a kept bit started with a tail", LANE);
+    end
+`endif
 
   // QUEUE REGISTERS
   always_ff @(posedge clk_core) begin
@@ -307,7 +436,7 @@ module lane
       for (int p = POS_Q0; p <= POS_R; p++)
         q_valid[p] <= 1'b0;
     end else begin
-      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start);
+      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start && !mark);
       q_valid[POS_Q1] <= move_r || (q_valid[POS_Q1] && !move_q1);
       q_valid[POS_R]  <= load_r || (q_valid[POS_R] && !move_r);
     end
@@ -351,16 +480,26 @@ module lane
       end
     end
 
-    // Responses land wherever the item is now
+    // Kept bits move with their items
+    if (move_q1)
+      q_kept[POS_Q0] <= q_kept[POS_Q1] || bit_hit[POS_Q1];
+    else if (bit_hit[POS_Q0])
+      q_kept[POS_Q0] <= 1'b1;
+    if (move_r)
+      q_kept[POS_Q1] <= 1'b0;
+    else if (bit_hit[POS_Q1])
+      q_kept[POS_Q1] <= 1'b1;
+
+    // Responses land wherever the item is now, with a kept bit applied
     if (response_last) begin
       for (int p = POS_Q0; p <= POS_Q1; p++) begin
         if (q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == response_tag) begin
           if (p == POS_Q1 && move_q1) begin
             q_source[POS_Q0]  <= SOURCE_FETCHED;
-            q_context[POS_Q0] <= from_words(response_state);
+            q_context[POS_Q0] <= response_context[p];
           end else if (!(p == POS_Q0 && start)) begin
             q_source[p]  <= SOURCE_FETCHED;
-            q_context[p] <= from_words(response_state);
+            q_context[p] <= response_context[p];
           end
         end
       end
@@ -416,7 +555,9 @@ module lane
     endcase
   end
 
-  assign c_keeps_tail = c_entry.kind == ENTRY_MODE && c_entry.mode == c_context.mode;
+  // A mode write with a kept bit is written back, because the engine's
+  // context still has the tail.
+  assign c_keeps_tail = c_entry.kind == ENTRY_MODE && c_entry.mode == c_context.mode && !c_kept;
 
   logic merge_tail_done;
 
@@ -441,6 +582,7 @@ module lane
       c_tail_slot <= start_tail_slot;
       c_new_slot  <= {1'b1, new_slot_pick};
       c_has_tail  <= start_context.tail_valid;
+      c_kept      <= !start_forward && q_kept[POS_Q0];
     end
     if (start_window)
       c_stamp <= q_item[POS_Q0].stamp;
@@ -500,7 +642,7 @@ module lane
       request_new.has_tail  = w_has_tail && w_context.tail_valid;
       request_new.tail_slot = w_tail_slot[1:0];
     end else begin
-      request_new.flow  = prefetch_q0 ? q_item[POS_Q0].entry.flow : q_item[POS_Q1].entry.flow;
+      request_new.flow  = fetch_flow;
       request_new.stamp = prefetch_q0 ? q_item[POS_Q0].stamp : q_item[POS_Q1].stamp;
       request_new.tag   = fetch_slot_pick;
     end

@@ -166,10 +166,11 @@ module normalizer_top #(
   logic [1:0]        response_beat  [LANES];
   logic [127:0]      response_data  [LANES];
   logic [127:0]      response_state [LANES];
+  logic [LANES-1:0]  bits_cleared;
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
     lane #(.LANE(l)) merger (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core, .clear_done(bits_cleared[l]),
       .entry(entry[l]), .entry_valid(entry_valid[l]), .entry_ready(entry_ready[l]),
       .slot(slot[l]), .slot_valid(slot_valid[l]), .slot_ready(slot_ready[l]),
       .slot_free_valid(slot_free_valid[l]), .slot_free(slot_free[l]), .slot_free_ready(slot_free_ready[l]),
@@ -213,6 +214,12 @@ module normalizer_top #(
     .sram_clk(sramt_clk), .sram_ce_n(sramt_ce_n), .sram_we_n(sramt_we_n), .sram_adv(sramt_adv),
     .sram_addr(sramt_addr), .sram_dq(sramt_dq)
   );
+
+  // The flow state is cleared once SRAM T and the lanes' invalidation bits
+  // are. rx_ready waits for both.
+  logic flow_clear_done;
+
+  assign flow_clear_done = clear_done && &bits_cleared;
 
   // SRAM B is never cleared, so its clear_done only follows its reset. Its
   // pins reach three edges: DQ[31:0] on the left, DQ[35:32] at the top left
@@ -314,7 +321,7 @@ module normalizer_top #(
   credit_port credits (
     .clk_core, .rst_core, .rst_rx,
     .unit_return_count, .cell_return_count, .unit_orphan_count, .charge_valid, .charge,
-    .free_slots, .rx_ready_core, .clear_done,
+    .free_slots, .rx_ready_core, .clear_done(flow_clear_done),
     .crd_clk, .crd_cell, .crd_win, .rx_ready, .ready(rx_ready_status)
   );
 
@@ -393,7 +400,7 @@ module normalizer_top #(
     .stat_core(stat_core_q), .stat_rx, .stat_tx(stat_tx_q),
     .latency_valid(latency_valid_q), .latency(latency_q),
     .soft_reset, .register_reset, .link_enable,
-    .rx_trained, .rx_ready(rx_ready_status), .clear_done,
+    .rx_trained, .rx_ready(rx_ready_status), .clear_done(flow_clear_done),
     .link_in_service({in_service[1], in_service[0]}), .pll_lock,
     .irq_cause({link_recovery[1], link_recovery[0], irq_rx_recovered, link_loss[1], link_loss[0], irq_rx_loss})
   );
