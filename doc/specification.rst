@@ -258,7 +258,7 @@ invalidation queue.
 
 SRAM T is cleared at start-up and after every reset of clk_core or clk_sram
 (1,048,576 words at 133.33 MHz, 7.9 ms). ``rx_ready`` stays low until the
-clear is done. SRAM B is never cleared, because a tail is used only when the
+clear is done, and until the lanes have cleared their invalidation bits. SRAM B is never cleared, because a tail is used only when the
 state marks it valid.
 
 SRAM controllers
@@ -683,10 +683,10 @@ Each lane has one invalidation bit for every flow it owns, 32,768 bits in
 two DP16KD of 16,384 x 1, addressed by flow bits 16 to 2 (``hash(flow)`` and
 those bits give the flow back). Flow bit 16 picks the RAM and bits 15 to 2
 address it. Every fetch, of a window or a mode write, reads the bit of its
-flow and clears it in the same cycle, and the item keeps what it read until
-it starts. At the start, a kept bit takes the tail off the fetched context
-(``tail_valid`` and tail length 0) and sets ``DISC``, exactly as if the
-invalidation had been written back. A mode write that started with a kept
+flow and clears it before any later fetch can read it, and the item keeps
+what it read until it starts. At the start, a kept bit takes the tail off
+the fetched context (``tail_valid`` and tail length 0) and sets ``DISC``,
+exactly as if the invalidation had been written back. A mode write that started with a kept
 bit is written back even if its mode is unchanged, because its result is
 no longer the context that the engine holds. An item that starts from W's
 context reads no bit. W's item is an older item of the same flow, which
@@ -698,13 +698,21 @@ fetching, so its fetch is its first and reads the bit like any other. The
 lane still ORs a read bit into the kept one, and the lane cycle model
 checks that the kept bit is clear at every fetch.
 
-Each RAM is used through one port, with the read before the write. A fetch
-writes 0 and an invalidation on the bit path writes 1, so a fetch waits in
-a cycle in which an invalidation sets its bit. The bit read by a fetch
-arrives in the next cycle, while its item still waits for its answer, and
-the lane finds the item by its fetch slot. The kept bit is applied to the
-context where the answer is registered, so the start decision and the path
-from W into C gain no logic.
+Fetches and invalidations share port A of each RAM, in its 1-bit
+configuration. A fetch reads the bit in its own cycle and clears it in the
+next, in which no other fetch can be issued, so no later fetch can read the
+bit before it is clear. An invalidation on the bit path writes 1. A fetch
+waits in a cycle in which an invalidation sets its bit, and an invalidation
+waits in the cycle in which a fetched bit is cleared. Port A never reads
+and writes in one cycle, and port B is used only by the clear after reset,
+so the two ports never meet on one address. The bit read by a fetch leaves
+the RAM in the next cycle and is registered once more, because the RAM's
+clock to output (4.1 ns) left too little of a cycle for the logic behind
+it (110 MHz out of context). It reaches its item two cycles after the
+fetch, while the item still waits for its answer, and the lane finds the
+item by its fetch slot. The kept bit is applied to the context where the
+answer is registered, so the start decision and the path from W into C
+gain no logic.
 
 The bit is set only while no older item of the flow is in W, C or Q0. A
 younger item of the flow (Q1, R or the FIFO) has a match bit to the
@@ -713,12 +721,14 @@ fetch comes at least one cycle after the bit was written and reads it.
 Neither bank is written for such an invalidation, so SRAM keeps a valid
 tail for the flow that no window will take. The bit lasts until the next
 fetch of the flow or a clk_core reset. After a clk_core reset both RAMs are
-cleared at once, one address of each per cycle, while SRAM T is cleared
-(16,384 cycles or 182 us, well within the 7.9 ms of the clear). A lane
-takes no queue entry until its bits are clear. ``rx_ready`` and the
-flow-state clear bit of ``STATUS`` stay low until SRAM T and the bits of
-every lane are clear. The CI cases shorten the SRAM T clear to 4,096
-words, so there the bits take longer than SRAM T.
+cleared at once through port B in its 18-bit configuration, 16 bits per
+cycle, in 1,024 cycles (11.4 us), while SRAM T is cleared. A lane takes no
+queue entry until its bits are clear. ``rx_ready`` and the flow-state clear
+bit of ``STATUS`` stay low until SRAM T and the bits of every lane are
+clear. The clear is wide because the CI cases shorten the SRAM T clear to
+4,096 words (31 us). A clear of one bit per cycle (16,384 cycles,
+182 us) would then hold every case for 150 us more, and it doubled the run
+time of the shortest cases (``smoke`` 32 s against 14 s).
 
 Before the bits, every invalidation was a fetch and a write-back, 16 tail
 words read and 16 written in SRAM B with two turnaround cycles (34 clk_sram
@@ -798,26 +808,27 @@ depends on the kept bit. A mode change is written back like a window.
      - Result
    * - lane as built, data of one flow
      - 4,290,643
-     - no error, no deadlock, all 17 cover points reached, 179 s
+     - no error, no deadlock, all 17 cover points reached, 295 s
    * - lane as built, data of one flow, with mode writes
      - 3,898,009
-     - no error, no deadlock, all cover points reached, 165 s
+     - no error, no deadlock, all cover points reached, 259 s
    * - lane as built, no context data
      - 302,193
      - no error, no deadlock, the lane drains, all cover points reached,
-       66 s
+       72 s
    * - eleven broken variants, data of one flow
      - 93 to 85,268
-     - each caught with the violation below, 8 s at most
+     - each caught with the violation below, 9 s at most
 
 The cover points include a re-fetch answered from the pending-write table,
 a re-fetch answered from SRAM after its write-back left the table, a start
 from W, a fetch held while a write-back is sent, an answer landing on an
 item moving from Q1 to Q0, an invalidation setting its bit while C holds
 another flow, a fetch after a dropped match bit to W reading a set bit, and
-a mode write starting with a kept bit. These runs were made on three
-threads of a shared machine (broken variants on one), and ``make
-model-lane FORMAL_LANE_THREADS=3`` took about 7 minutes. Without the
+a mode write starting with a kept bit. The figures are from ``make
+model-lane FORMAL_LANE_THREADS=2`` on a shared machine, which took 12
+minutes (broken variants on one thread). The data run came within 5 s of
+the five-minute limit there, and took 179 s on three threads. Without the
 setting the runs take every hardware thread.
 
 .. list-table::
@@ -916,12 +927,14 @@ latency beyond answer order, the other lanes and resets. It allows a pending
 write of each flow at once, where the engine lists one write at a time,
 which only adds behaviour. It has two flows (every match pattern over the
 four positions ahead of an item can be built with two, which is an argument
-and not a check). A fetch held in a cycle in which an invalidation sets
-its bit needs a third flow (an item of it in Q1 free to fetch while the
-invalidation of another flow waits in Q0), so the model never reaches
-that stall. The model reads a fetch's bit in the fetch cycle, where the
-lane gets it a cycle later, and the lane's assertions check that the bit
-finds its item still waiting for its answer. Its sequence numbers wrap at
+and not a check). The two stalls between fetches and invalidations on the
+bit RAM port (a fetch held while an invalidation sets its bit, and an
+invalidation held while a fetched bit is cleared) need a third flow, an
+item of it free to fetch while the invalidation of another flow waits in
+Q0, so the model has them but never reaches them. The model reads and
+clears a fetch's bit in the fetch cycle, where the lane clears it a cycle
+later and gets it two cycles later, and the lane's assertions check that
+the bit finds its item still waiting for its answer. Its sequence numbers wrap at
 3, so a context wrong by exactly three windows of its flow would pass the
 data check. Each
 counterexample of a broken variant is kept as a directed case in

@@ -102,6 +102,7 @@ var
   flight_count: flight_count_t;
 
   bits: array [flow_t] of boolean;           -- invalidation bits
+  fetched: boolean;                          -- a fetch in the cycle before, whose bit is cleared now
   reference: array [flow_t] of context_t;    -- the next item of the flow must start with this
 
 -- CONTEXT RULES
@@ -241,12 +242,18 @@ begin
 end;
 
 -- An invalidation with no older item of its flow in the lane sets the
--- flow's bit and leaves Q0.
-function mark(): boolean;
+-- flow's bit and leaves Q0. The bit RAM port is taken in the cycle after a
+-- fetch, which clears the fetched bit.
+function mark_ready(): boolean;
 begin
   -- broken: the bit path is taken while an older item of the flow is in C
   return compared(POS_Q0) & item[POS_Q0].kind = INVALIDATE
        & !match[POS_Q0][POS_W] & (FAULT = 10 | !match[POS_Q0][POS_C]);
+end;
+
+function mark(): boolean;
+begin
+  return mark_ready() & !fetched;
 end;
 
 function send(): boolean;
@@ -665,6 +672,7 @@ begin
   fetch_slot_free := next_free;
   fetch_slot_pick := next_pick;
   bits := next_bits;
+  fetched := push_fetch;
 end;
 
 -- A choice that would change nothing is allowed only as false, so that
@@ -700,6 +708,7 @@ begin
   request_count := 0;
   fetch_slot_free := false;
   fetch_slot_pick := 0;
+  fetched := false;
   undefine flights;
   flight_count := 0;
   for f: flow_t do

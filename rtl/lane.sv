@@ -236,7 +236,7 @@ module lane
 
   // EVENTS OF THE CYCLE
   logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch, mark;
-  logic move_q1, move_r, load_r;
+  logic move_q1, move_r, load_r, bit_arrive;
   logic request_room, merge_ready, new_slot_free, fetch_slot_free;
   logic [1:0] new_slot_pick, fetch_slot_pick;
 
@@ -261,10 +261,11 @@ module lane
                        && !q_match[POS_Q1][POS_W] && !q_match[POS_Q1][POS_C] && !q_match[POS_Q1][POS_Q0];
 
   // An invalidation with no older item of its flow in W or C sets the
-  // flow's bit and leaves Q0. The bit RAMs have one port, so a fetch waits
-  // in that cycle.
+  // flow's bit and leaves Q0. Fetches and invalidations share one port of
+  // the bit RAMs, so a fetch waits in that cycle, and an invalidation waits
+  // in the cycle after a fetch, in which the fetched bit is cleared.
   assign mark = q_valid[POS_Q0] && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE
-                && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C];
+                && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C] && !bit_arrive;
 
   assign push_fetch  = (prefetch_q0 || prefetch_q1) && request_room && fetch_slot_free
                        && !(send && w_request) && !mark;
@@ -336,37 +337,49 @@ module lane
 
   // INVALIDATION BITS
   // One bit per owned flow in two RAMs of 16,384 x 1, split by flow bit 16
-  // and addressed by flow bits 15:2. A fetch reads its flow's bit and
-  // clears it, and an invalidation on the bit path sets it, both through
-  // the RAM's one port with the read before the write.
-  localparam int BIT_ADDR_W = FLOW_W - 3;
+  // and addressed by flow bits 15:2. Port A reads the bit of a fetch, then
+  // clears it in the next cycle, in which no fetch can be issued, and sets
+  // the bit of an invalidation. Port B only clears, 16 bits at a time.
+  localparam int BIT_ADDR_W   = FLOW_W - 3;
+  localparam int CLEAR_ADDR_W = BIT_ADDR_W - 4;
 
-  logic [FLOW_W-1:0]     fetch_flow, bit_flow;
-  logic [BIT_ADDR_W-1:0] clear_count;
-  logic [1:0]            bit_read;
-  logic                  bit_arrive, bit_high;
-  logic [1:0]            bit_tag;
+  logic [FLOW_W-1:0]       fetch_flow, bit_flow;
+  logic [BIT_ADDR_W-1:0]   bit_address;             // of the last fetch, cleared a cycle later
+  logic [CLEAR_ADDR_W-1:0] clear_count;
+  logic [1:0]              bit_read, bit_value;
+  logic                    bit_high, bit_high_late, bit_late;
+  logic [1:0]              bit_tag, bit_tag_late;
 
   assign fetch_flow = prefetch_q0 ? q_item[POS_Q0].entry.flow : q_item[POS_Q1].entry.flow;
   assign bit_flow   = mark ? q_item[POS_Q0].entry.flow : fetch_flow;
 
   for (genvar h = 0; h < 2; h++) begin : bit_rams
+    // The ports never meet on one address, and port A never reads and
+    // writes in one cycle, so collisions are left undefined. That lets
+    // port B take the 18-bit configuration.
+    (* no_rw_check *)
     logic                  bits [2**BIT_ADDR_W];
-    logic                  enable;
+    logic                  read, write;
     logic [BIT_ADDR_W-1:0] address;
 
-    assign enable  = clearing || ((mark || push_fetch) && bit_flow[FLOW_W-1] == 1'(h));
-    assign address = clearing ? clear_count : bit_flow[FLOW_W-2:2];
+    assign read    = push_fetch && fetch_flow[FLOW_W-1] == 1'(h);
+    assign write   = (mark && bit_flow[FLOW_W-1] == 1'(h)) || (bit_arrive && bit_high == 1'(h));
+    assign address = bit_arrive ? bit_address : bit_flow[FLOW_W-2:2];
 
     always_ff @(posedge clk_core) begin
-      if (enable) begin
-        bit_read[h]   <= bits[address];
+      if (read)
+        bit_read[h] <= bits[address];
+      if (write)
         bits[address] <= mark;
-      end
     end
+
+    always_ff @(posedge clk_core)
+      if (clearing)
+        for (int i = 0; i < 16; i++)
+          bits[{clear_count, 4'(i)}] <= 1'b0;
   end
 
-  // Both RAMs are cleared at once after reset, 16,384 cycles.
+  // Both RAMs are cleared at once after reset, 1,024 cycles.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       clearing    <= 1'b1;
@@ -380,23 +393,32 @@ module lane
 
   assign clear_done = !clearing;
 
-  // The bit read by a fetch comes a cycle later and is kept by the item
-  // that fetched into that slot, which cannot start before its answer.
+  // The bit read by a fetch leaves the RAM a cycle later and is registered
+  // once more, because the RAM's clock to output leaves too little of the
+  // cycle. It is kept two cycles after the fetch by the item that fetched
+  // into that slot, which cannot have its answer yet.
   always_ff @(posedge clk_core) begin
-    if (rst_core)
+    if (rst_core) begin
       bit_arrive <= 1'b0;
-    else
+      bit_late   <= 1'b0;
+    end else begin
       bit_arrive <= push_fetch;
-    if (push_fetch) begin
-      bit_tag  <= fetch_slot_pick;
-      bit_high <= fetch_flow[FLOW_W-1];
+      bit_late   <= bit_arrive;
     end
+    if (push_fetch) begin
+      bit_tag     <= fetch_slot_pick;
+      bit_high    <= fetch_flow[FLOW_W-1];
+      bit_address <= fetch_flow[FLOW_W-2:2];
+    end
+    bit_value     <= bit_read;
+    bit_tag_late  <= bit_tag;
+    bit_high_late <= bit_high;
   end
 
   always_comb
     for (int p = POS_Q0; p <= POS_Q1; p++)
-      bit_hit[p] = bit_arrive && bit_read[bit_high] && q_valid[p] && q_source[p] == SOURCE_FETCHING
-                   && q_tag[p] == bit_tag;
+      bit_hit[p] = bit_late && bit_value[bit_high_late] && q_valid[p] && q_source[p] == SOURCE_FETCHING
+                   && q_tag[p] == bit_tag_late;
 
 `ifndef SYNTHESIS
   // CHECKS
@@ -406,7 +428,7 @@ module lane
   always_comb begin
     mark_flow = q_item[POS_Q0].entry.flow;
     for (int p = POS_Q0; p <= POS_Q1; p++)
-      bit_owner[p] = q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == bit_tag;
+      bit_owner[p] = q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == bit_tag_late;
   end
 
   always @(posedge clk_core)
@@ -419,10 +441,12 @@ module lane
         $fatal(1, "lane %0d: bit of flow %0d set while an item of the flow is in W or C", LANE, mark_flow);
       if (mark && push_fetch)
         $fatal(1, "lane %0d: bit set and read in one cycle", LANE);
+      if (bit_arrive && (mark || push_fetch))
+        $fatal(1, "lane %0d: bit RAM port used while a fetched bit is cleared", LANE);
       if (clearing && (mark || push_fetch || q_valid != '0))
         $fatal(1, "lane %0d: queue in use while the bits are cleared", LANE);
-      if (bit_arrive && bit_owner != 2'b01 && bit_owner != 2'b10)
-        $fatal(1, "lane %0d: bit read for fetch slot %0d found no single fetching item", LANE, bit_tag);
+      if (bit_late && bit_owner != 2'b01 && bit_owner != 2'b10)
+        $fatal(1, "lane %0d: bit read for fetch slot %0d found no single fetching item", LANE, bit_tag_late);
       if (start && start_forward && q_kept[POS_Q0])
         $fatal(1, "lane %0d: item with a kept bit started from W", LANE);
       if (start && !start_forward && q_kept[POS_Q0] && q_context[POS_Q0].tail_valid)
