@@ -40,13 +40,13 @@ A row says "not yet covered" until its test or run exists and passes.
      - reference model tests ``test_credits_back_at_idle`` (every error
        case); pin-level cases ``tb_err_*``, each ending with every credit
        back, among them an ``SOP`` on an open window on about 500 cells in a
-       row over 16 flows (``err_sop_open_storm``, ``make tb-short``). The
-       same storm with a new flow on every ``SOP``
-       (``err_sop_open_new_flows``, ``make tb-open``): not yet covered. The
-       lanes apply one invalidation per 260 ns, the cell path falls behind
-       and the receiver drops credited cells, so 317 cell credits are
-       missing at idle (run record "Pin-level loss, recovery, register and
-       reset cases").
+       row over 16 flows (``err_sop_open_storm``, ``make tb-short``), and
+       the same storm with a new flow on every ``SOP``
+       (``err_sop_open_new_flows``, ``make tb-short``). Before the lanes'
+       invalidation bits, each invalidation cost a fetch and a write-back
+       (255 ns), the cell path fell behind and the receiver dropped
+       credited cells, so 317 cell credits were missing at idle (run record
+       "Pin-level loss, recovery, register and reset cases").
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.

@@ -85,6 +85,7 @@ SHORT = [
     Case("err_sop_open", "tb_err_sop_open"),
     Case("err_abort", "tb_err_abort"),
     Case("err_sop_open_storm", "tb_err_sop_open_storm", event_limit=512),
+    Case("err_sop_open_new_flows", "tb_storm_new_flows", event_limit=512),
     Case("reset_rx", "tb_reset_rx"),
     Case("reset_core", "tb_reset_core"),
     Case("reset_sram", "tb_reset_sram", plusargs=["+credit_edge_check"]),
@@ -125,9 +126,7 @@ SHORT = [
 ]
 
 # Cases that fail on the present design and are kept as listed misses
-OPEN = [
-    Case("err_sop_open_new_flows", "tb_storm_new_flows", event_limit=512),
-]
+OPEN = []
 
 # The full SRAM T clear after a clk_core reset, on the full-length build
 RESET_FULL = [
