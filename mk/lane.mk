@@ -3,6 +3,7 @@ LANE_RTL = rtl/normalizer_pkg.sv rtl/skid_buffer.sv $(sort $(wildcard rtl/lane*.
   $(wildcard rtl/flow_state_engine.sv)
 LANE_TOPS = $(notdir $(basename $(wildcard rtl/lane.sv rtl/flow_state_engine.sv)))
 LANE_UNIT_TBS = $(notdir $(basename $(sort $(wildcard tb/unit/lane_*_tb.sv tb/unit/fse_*_tb.sv))))
+LANE_TB_MODELS = tb/unit/lane_sram_model.sv
 LANE_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style -j 4
 NEXTPNR_OOC = nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static
 
@@ -36,10 +37,10 @@ lane-crc-check:
 
 # UNIT TESTBENCHES
 # Every bench runs once as it is and once with +fault=1, where it must fail.
-$(LANE_BUILD)/%_tb: tb/unit/%_tb.sv $(LANE_RTL) rtl/page_pool.sv
+$(LANE_BUILD)/%_tb: tb/unit/%_tb.sv $(LANE_RTL) rtl/page_pool.sv $(LANE_TB_MODELS)
 	@mkdir -p $(LANE_BUILD)/obj_$*
 	$(LANE_VERILATOR) --top-module $*_tb -Mdir $(LANE_BUILD)/obj_$* -o ../$*_tb \
-	  $(LANE_RTL) rtl/page_pool.sv $< > $(LANE_BUILD)/$*_build.log 2>&1 \
+	  $(LANE_RTL) rtl/page_pool.sv $(LANE_TB_MODELS) $< > $(LANE_BUILD)/$*_build.log 2>&1 \
 	  || (tail -30 $(LANE_BUILD)/$*_build.log; exit 1)
 
 lane-test: $(addprefix $(LANE_BUILD)/,$(LANE_UNIT_TBS))
