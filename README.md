@@ -136,12 +136,6 @@ registered core stages"). Every full-length kind passes on it.
   index, which synthesis and Verilator read differently. The slot walker's
   lane pick had one, and only a netlist run with several lanes walking
   (`interleave` in `make verif-netlist`) showed it.
-- `make lane-test` fails in `lane_invalidate_tb`, whose rate case needs the
-  lane invalidation bits of the specification (section Invalidations and
-  mode writes), which are not yet in the RTL. The lane still fetches and
-  writes back every invalidation, so 200 invalidations of idle flows take
-  about 7,500 clk_core cycles there against the 800 allowed. The bench's
-  other cases pass.
 - The routed clk_tx paths of runs H and I end in the link transmitter's
   gray-to-binary conversion, which synthesis keeps as a ripple of nine
   LUTs; clk_tx still meets with 7 % of margin on the release seeds.
