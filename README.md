@@ -53,7 +53,7 @@ Other targets, run outside CI:
 | `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
 | `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
-| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses |
+| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses; the set is empty at present, and the target then stops with "no case selected" |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear |
 | `make verif-coverage`, `make verif-coverage-toggle` | line coverage of the RTL by the CI cases, per file, failing below 90 %; toggle coverage |
 | `make verif-xstate`, `make verif-xstate-check-fails` | four-state run in Icarus of the RTL as Yosys writes it back, no unknown control output after reset |

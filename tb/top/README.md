@@ -131,7 +131,7 @@ last window.
 | `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
-| `make tb-open` | the cases that fail on the present design, kept as listed misses |
+| `make tb-open` | the cases that fail on the present design, kept as listed misses (none at present; the target then stops with "no case selected") |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear at start-up and after the reset |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv` |
