@@ -1,6 +1,7 @@
 UNITS_BUILD = $(BUILD)/units
 UNITS_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 UNITS_JOBS ?= 4
+UNITS_TIMEOUT ?= 1800
 
 .PHONY: units-ooc grant-levels
 
@@ -28,8 +29,13 @@ UNIT_CLOCKS_ingress_core = clk_core:120
 UNIT_RTL_page_pool = $(INGRESS_POOL_RTL)
 UNIT_CLOCKS_page_pool = clk_rx:166.7 clk_core:120
 
+# With the two invalidation-bit RAMs in, the static placer stays at 16.7 %
+# RAM overlap on the lane alone and had not finished after 18 minutes, so
+# the lane alone is placed by the heap placer. The whole image still places
+# statically.
 UNIT_RTL_lane = $(LANE_RTL)
 UNIT_CLOCKS_lane = clk_core:120
+UNIT_PLACER_lane = heap
 
 UNIT_RTL_flow_state_engine = $(LANE_RTL)
 UNIT_CLOCKS_flow_state_engine = clk_core:120
@@ -80,10 +86,12 @@ $(UNITS_BUILD)/$(1).json: $$(UNIT_RTL_$(1))
 	  -p "tee -q -o $(UNITS_BUILD)/$(1).stat stat" \
 	  -p "write_json $$@"
 
-# A failed run is judged from its log, so that every unit is tried.
+# A failed run is judged from its log, so that every unit is tried. A run
+# past UNITS_TIMEOUT seconds is stopped and has no result.
 $(UNITS_BUILD)/$(1).log: $(UNITS_BUILD)/$(1).json
 	printf 'ctx.addClock("%s", %s)\n' $(subst :, ,$(UNIT_CLOCKS_$(1))) > $(UNITS_BUILD)/$(1).clocks.py
-	-nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static \
+	-timeout $(UNITS_TIMEOUT) nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 \
+	  --placer $(or $(UNIT_PLACER_$(1)),static) \
 	  --pre-pack $(UNITS_BUILD)/$(1).clocks.py --json $$< --report $(UNITS_BUILD)/$(1).report.json \
 	  --log $$@ > /dev/null 2>&1
 endef
