@@ -42,8 +42,9 @@ A row says "not yet covered" until its test or run exists and passes.
        back, among them an ``SOP`` on an open window on about 500 cells in a
        row over 16 flows (``err_sop_open_storm``, ``make tb-short``), and
        the same storm with a new flow on every ``SOP``
-       (``err_sop_open_new_flows``, ``make tb-short``). Before the lanes'
-       invalidation bits, each invalidation cost a fetch and a write-back
+       (``err_sop_open_new_flows``, ``make tb-short``), which passes with
+       every credit back since the lanes' invalidation bits (row 19).
+       Before them, each invalidation cost a fetch and a write-back
        (255 ns), the cell path fell behind and the receiver dropped
        credited cells, so 317 cell credits were missing at idle (run record
        "Pin-level loss, recovery, register and reset cases").
@@ -236,3 +237,18 @@ A row says "not yet covered" until its test or run exists and passes.
        tb-reset-full``), where ``rx_ready`` returns 7,863 us after the reset
        and every window matches the model (run record "Pin-level loss,
        recovery, register and reset cases").
+   * - 19
+     - An invalidation of flow f sets f's bit, and a mode write of f that
+       keeps the mode follows it. The mode write fetches the context with
+       its tail, and since its result equals that context it sends no
+       write-back. A window of f that follows it starts from W, takes the
+       mode write's result and carries the old tail, so the invalidation
+       is lost.
+     - major
+     - Every fetch, of a window or a mode write, reads and clears the bit,
+       and a mode write that started with a set bit is written back even
+       when its mode is unchanged. An invalidation itself never fetches.
+     - lane cycle model (``make model-lane``), broken variants 9 (no
+       write-back after a kept bit) and 11 (a mode write's fetch ignores
+       the bit); lane unit testbench ``lane_invalidate_tb``, test 3
+       (invalidation, mode write keeping the mode, window).

@@ -534,6 +534,50 @@ report; ``make tb-reset-full``; coverage and the netlist smoke test. The
 pin-level cases do not read a counter during the clear, because at
 12.5 MHz a read begun after the reset cannot reach it.
 
+Error storm over new flows: lane invalidation bits
+--------------------------------------------------
+
+``err_sop_open_new_flows`` failed because every invalidation was a lane
+item that fetched its flow's context and wrote it back, 16 tail words read
+and 16 written in SRAM B with two turnaround cycles (34 clk_sram cycles,
+255 ns) against a cell time of 64 ns. With a new flow on every ``SOP`` the
+list of recent invalidations could not merge them, the lane queues filled,
+the cell path stopped, and the receiver dropped credited cells when the
+descriptor FIFO was full. At commit 9df117c the case still failed that way:
+2,017 cell credits and 76 units at idle of 2,340 and 80, one window
+missing, and 210 event log entries where the model expects 512.
+
+Each lane now keeps one invalidation bit per flow it owns, in two DP16KD
+(specification, Lane protocol, section Invalidations and mode writes). An
+invalidation with no older item of its flow in the lane sets the bit and
+leaves, with no fetch and no write-back, and the flow's next fetch takes
+the bit and drops the tail. The lane cycle model was extended first and
+found three new broken variants, and the lane unit testbench
+``lane_invalidate_tb`` was written from the specification alone. Its rate
+case took 200 invalidations of idle flows in 370 clk_core cycles with no
+fetch and no write-back, where the lane before the change took about 7,500
+cycles with 200 of each.
+
+At commit fe7e0a5 the case passes and moved into the CI cases:
+
+::
+
+   PASS err_sop_open_new_flows: sim exit 0, compare exit 0, 84 s
+         event log: 531 events planned, 19 beyond its 512 entries
+         tb: 732 cells sent, 33 windows received (18 on link 0, 15 on link 1)
+         tb: latency closing cell to first header bit: max 3739 ns, mean 1816 ns over 33 windows, 0 exempt, 0 unmatched
+         tb: credit waits 0 words, errors 0
+
+Every credit is back at idle and every window and event matches the model.
+``make tb-short TB_JOBS=3`` passed 50 of 50 in 5 min 3 s on the same RTL.
+
+The bits add two DP16KD to each lane, eight in all (106 in the image). The
+lane alone places with the heap placer only: with the static placer it
+stayed at 16.7 % RAM overlap and had not finished after 18 minutes, so
+``make units-ooc`` places the lane by the heap placer. The message model
+of the lanes and the engine (``formal/protocol.m``) still treats every
+invalidation as a fetch and a write-back, and was not changed.
+
 CI time
 -------
 
