@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Rows 1 to 11 come from the review of the first
-plan and rows 12 to 17 from a second one. Each row gives the failing case, its
+plan, rows 12 to 17 from a second one, and row 18 from a review of the
+register reset (``CONTROL`` bit 4) after it was added. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 A row says "not yet covered" until its test or run exists and passes.
 
@@ -236,3 +237,22 @@ A row says "not yet covered" until its test or run exists and passes.
        tb-reset-full``), where ``rx_ready`` returns 7,863 us after the reset
        and every window matches the model (run record "Pin-level loss,
        recovery, register and reset cases").
+   * - 18
+     - The host disables link 1 through ``CONTROL`` bits 9:8 and later writes
+       bit 4 to clear the statistics. The register reset returns
+       ``CONTROL`` to its reset value, so link 1 is enabled again, and a
+       domain held in reset by bits 0 to 3 is released, although the
+       specification said that the data path is not affected. A
+       ``FLOW_CMD`` written just before bit 4 was also checked: its request
+       is high for at least one whole write transaction (1.2 us) before the
+       reset begins, and clk_core needs two of its cycles to see it, so it
+       is always applied.
+     - minor
+     - The specification and the interface note state that ``CONTROL``
+       returns to its reset value and that the host writes it again after
+       a register reset. The logic is unchanged, because a register reset
+       that left ``CONTROL`` alone would need a second reset of that one
+       register.
+     - pin-level case ``reset_reg`` reads ``CONTROL`` at its reset value
+       after the reset (``make tb-short``). No case disables a link or
+       holds a domain in reset before a register reset.

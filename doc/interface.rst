@@ -522,7 +522,11 @@ A clk_reg reset begins at most 0.25 us after the rising SCK edge that
 carries the last data nibble of a write with ``CONTROL`` bit 4 set, and ends
 at most 5.4 us after that edge. The port ignores transactions begun during
 the reset and answers from the first clk_reg cycle after it, so the host
-waits 5.4 us before its next transaction. The data path runs on.
+waits 5.4 us before its next transaction. The data path runs on, but
+``CONTROL`` returns to its reset value with the other registers. A domain
+that the host held in reset through bits 0 to 3 is released, and a link it
+had disabled is enabled again, so a host that uses those bits writes
+``CONTROL`` again after the reset.
 
 Register map
 ~~~~~~~~~~~~

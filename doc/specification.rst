@@ -1203,8 +1203,11 @@ transfer while the logic behind it is in reset.
      - registers return to their reset values, statistics and the event log
        are cleared, and the QSPI port ignores ``qspi_cs_n`` until the reset
        has ended. The port answers from the first clk_reg cycle after it.
-       The data path is not affected. A ``FLOW_CMD`` already passed to a lane
-       is applied.
+       The data path runs on, but ``CONTROL`` returns to its reset value
+       too, so a domain held in reset by bits 0 to 3 is released and a
+       disabled link is enabled again. A host that uses those bits writes
+       ``CONTROL`` again after the reset. A ``FLOW_CMD`` written before
+       the reset is applied.
 
 The requirements' 100 us limit for resuming covers clock and link losses. A
 reset of clk_core or clk_sram clears the flow state and takes 7.9 ms.

@@ -1,21 +1,55 @@
 Release verification checks: assertions, coverage, four-state run, netlist
 ==========================================================================
 
-Four-state run at the routed RTL
---------------------------------
+Four-state run: start values of the FIFO handshake
+--------------------------------------------------
 
-``make verif-xstate`` fails on commit acd0d29, the RTL of the routed
-image: SRAM B's ``ce_n``, ``we_n`` and ``addr`` are unknown in all 48,676
-samples from 6.0 us on, and SRAM T's from 33.35 us on (221,487 unknown
-values in all). Every other output group is known in every sample. The run
-passed at commit 4d5007f.
+``make verif-xstate`` passes on commit 9df117c: every output group is known
+in every sample from 5 us after ``reset_n`` rises to the end of the run
+(60 us). It failed on commit acd0d29, the RTL of run I, with SRAM B's
+``ce_n``, ``we_n`` and ``addr`` unknown in all 48,676 samples from 6.0 us on
+and SRAM T's from 33.35 us on (221,487 unknown values in all).
 
-A dump of SRAM B's controller shows the unknown in the clock-crossing
-FIFOs. Their reset handshake (requests, acknowledges and the closed flags)
-passes through unknown values for a few cycles after the resets end,
-because the synchronizers behind it start unknown. From there both pointers
-of each FIFO, and with them its valid, stay unknown. We ran the check on
-three variants of the same RTL:
+Cause
+~~~~~
+
+We dumped SRAM B's controller in the four-state run of acd0d29 and followed
+its command FIFO. Every register starts unknown in Icarus. The reset is
+asserted from time zero, but as a level that never rises, so the request
+flags, which the reset sets asynchronously, stay unknown until the first
+clock edge. On that edge the other side's synchronizer takes the unknown
+request. The request flag is cleared through a multiplexer on the
+acknowledge, and the written RTL models that multiplexer with AND and OR
+gates, so an unknown acknowledge turns the held request unknown again. The
+unknown then circulates through requests, acknowledges and synchronizers
+for about 70 ns after the resets end. Both closed flags pass through it,
+and a pointer whose increment is selected by an unknown closed flag keeps
+the unknown after the flag settles at 0, because nothing clears a pointer
+but the closed flag. From there the FIFO's valid, the controller's command
+and the SRAM pins stay unknown.
+
+::
+
+   2595000 ps  rst_sram falls
+   2602222 ps  rst_core falls
+   2613333 ps  cmd_fifo.wr_request x   (rd_ack_seen still unknown)
+   2655000 ps  cmd_fifo.rd_closed  x
+   2662500 ps  cmd_fifo.rd_binary  x
+   2677500 ps  cmd_fifo.rd_closed  0   (rd_binary stays x)
+
+In the device every flip-flop leaves configuration at its initial value, a
+flip-flop with an asynchronous set at 1 and every other at 0, so none of
+this happens there.
+
+Fix
+~~~
+
+The handshake registers of ``cdc_fifo`` are declared with the values that
+configuration gives them (requests 1, acknowledges 0), and every
+``cdc_sync`` chain starts at 0. Synthesis takes these as the flip-flops'
+initial values, which are the device's own, and no logic is added. The
+pointers keep loading under an enable, so the receiver keeps its margin
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +58,25 @@ three variants of the same RTL:
      - ``make verif-xstate``
    * - acd0d29 as it is
      - fails, 221,487 unknown values
-   * - ``cdc_fifo`` of commit 8b8f851, the rest as acd0d29
+   * - ``cdc_sync`` chains starting at 0, the rest as acd0d29
+     - fails, 221,487 unknown values (the unknown request flags of the
+       first edge still enter the chains)
+   * - chains at 0 and handshake registers at their configuration values
+       (commit 9df117c)
      - passes
-   * - ``act_last`` of SRAM controller reset as well
-     - fails, unchanged
-   * - synchronizer chains declared with an initial value of zero
-     - fails, unchanged
-   * - FIFO pointers adding their strobe (``wr_binary + write``) instead
-       of loading under an enable, the ``filled`` register kept
-     - passes
+   * - FIFO pointers adding their strobe instead of loading under an enable
+       (run K's RTL)
+     - passes, but the receiver alone misses its unit target (clk_rx
+       157.90 MHz against 166.72)
 
-The cause is therefore the FIFO pointers that load under an enable, which
-the SRAM controller's timing work brought in. In silicon every flip-flop
-leaves configuration at zero, so the handshake has no unknown state to pass
-on, but the four-state run cannot show that, and its target is not met at
-the routed RTL. The add form costs the receiver's descriptor FIFO its
-margin: ``make units-ooc`` gives ``ingress_rx`` clk_rx 157.90 MHz against
-the unit target of 166.72 (185.32 with the enable), because ``write`` goes
-back into the pointer's carry chain. SRAM B's controller keeps 208.03 MHz
-against 177.81. The add form, with the link transmitter's gray conversion,
-was routed as run K (run record "Full-size routing with the registered
-core stages") and is not the RTL of the release.
+An earlier attempt that declared the synchronizer chains with an initial
+value of zero was recorded as failing unchanged. Its chain was an
+unpacked array, and we did not check that the written RTL kept the value.
+The chain is now a packed array, and the written RTL shows
+``reg [1:0] ...chain = 2'h0``.
+
+``make verif-xstate-check-fails`` still fails the run when ``irq_n`` is
+forced unknown.
 
 Lane pick of the slot walker
 ----------------------------
