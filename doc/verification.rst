@@ -570,6 +570,8 @@ RTL runs never showed it. Since commit 8393cac the index is
 reset and loss cases pass on the netlist with the figures of the RTL.
 
 A construct that Verilator and slang read differently is seen only here,
-so a size cast of a signed value must not be used as an index. The run
+so a size cast of a signed value must not be used as an index. CI checks
+for it with ``make lint-casts``, which takes the type of every index in
+``rtl/`` from slang and fails on a signed cast. The run
 record "Release verification checks: assertions, coverage, four-state
 run, netlist" gives the trace comparison and the results.

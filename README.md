@@ -31,7 +31,8 @@ checkout. It runs every target that the fragments in `mk/` add to
 `CI_TARGETS`.
 
 CI runs the pin plan check and the nextpnr legality run of the pins, the
-reference model and credit-loop tests, whole-image lint, every unit
+reference model and credit-loop tests, whole-image lint, the check for
+signed casts used as indices with its planted cases, every unit
 testbench with its planted-fault run, an RTL assertion shown firing on a bad
 input, the coverage report's failing case, the pin-level testbench's
 loopback self-test and its short cases against the reference model (with a
@@ -51,6 +52,7 @@ Other targets, run outside CI:
 | `make bitstream` | packs the routed image with ecppack |
 | `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
 | `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
+| `make lint-casts`, `make lint-casts-check-fails` | array and bit-select indices in `rtl/` that slang types as signed casts, such as `2'(l - j)` of two `int`s, which synthesis and Verilator read differently (an `unsigned'(...)` or `$unsigned` around the cast or its operand passes), and planted cases that must be reported or must stop the check |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
 | `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
 | `make tb-open` | pin-level cases that fail on the present design, kept as listed misses |
@@ -132,10 +134,6 @@ registered core stages"). Every full-length kind passes on it.
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
-- Nothing checks the RTL for a size cast of a signed value used as an
-  index, which synthesis and Verilator read differently. The slot walker's
-  lane pick had one, and only a netlist run with several lanes walking
-  (`interleave` in `make verif-netlist`) showed it.
 - The routed clk_tx paths of runs H and I end in the link transmitter's
   gray-to-binary conversion, which synthesis keeps as a ripple of nine
   LUTs; clk_tx still meets with 7 % of margin on the release seeds.
