@@ -300,6 +300,76 @@ to 160.21 MHz against 130.23 to 161.52 MHz in run I. The release RTL
 therefore stays that of run I, whose committed seed meets, and the
 four-state miss stays listed.
 
+Run L
+-----
+
+Run L routes the RTL of commit 9df117c, which is run I's RTL with two
+changes. The link transmitter's gray conversion is one reduction per bit,
+as in run K. The clock-crossing FIFOs keep their pointers loading under an
+enable, and their reset handshake and synchronizers start at the values
+that configuration gives them, which makes the four-state run pass (run
+record "Release verification checks: assertions, coverage, four-state run,
+netlist", section Four-state run: start values of the FIFO handshake).
+Seeds 1 to 6 ran side by side from a clean worktree of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - L seed 1
+     - L seed 4
+   * - clk_core
+     - 90
+     - 94.10
+     - 92.40
+   * - clk_sram
+     - 133.33
+     - 178.38
+     - 187.06
+   * - clk_rx
+     - 125
+     - 148.48
+     - 159.46
+   * - clk_tx
+     - 150
+     - 191.17
+     - 194.40
+   * - clk_reg
+     - 50
+     - 85.76
+     - 91.17
+   * - hold violations
+     -
+     - 0
+     - 0
+
+Seeds 1 (the committed seed) and 4 meet every clock with no hold
+violation. They routed in 39 and 32 min (``Router1 time 2322.31s`` and
+``1923.65s``), and ``ecppack --compress`` packed them into bitstreams of
+1,412,051 and 1,414,277 bytes (not committed). clk_tx rose from 161 to
+191 MHz on seed 1 with the gray conversion, and clk_rx stays at 148 to
+159 MHz, against 123 to 160 MHz with the pointers in add form (run K).
+
+Device utilisation of seed 1: 53,376 TRELLIS_COMB of 83,640 (63 %),
+38,902 TRELLIS_FF, 1,612 TRELLIS_RAMW, 98 DP16KD of 208, 175 I/O. Worst
+paths:
+
+::
+
+   L seed 1 clk_core (10.62 ns, 2.73 ns logic): ingress.slots.lane_jobs[3].jobs.count
+     -> walking[3] -> walk_ok[3] -> walk_turn, six LUTs -> jobs memory
+     -> chain RAM address
+   L seed 4 clk_core (10.82 ns): lanes[2].merger.reader.a_word -> ...
+   L seed 1 clk_rx (6.73 ns): receiver.align.slipped[0] -> ...
+   L seed 1 clk_tx (5.23 ns): links[1].transmitter.done_ptr -> ...
+   L seed 1 clk_sram (5.61 ns): clocks.rst_sram -> ...
+
+The slot walker's lane pick is now the longest clk_core path on the
+committed seed, twelve LUT levels from the job counts through the turn to
+the chain RAM address, most of it routing inside the ingress core. It is
+the next path to register if clk_core margin is needed.
+
 Crossings
 ---------
 

@@ -1,6 +1,55 @@
 Release verification checks: assertions, coverage, four-state run, netlist
 ==========================================================================
 
+Release checks at commit 9df117c
+--------------------------------
+
+The RTL of commit 9df117c is that of run L (run record "Full-size routing
+with the registered core stages"). Every check below ran on that RTL, in
+checkouts of commits 9df117c to 1cd0477, which change only documents and
+the cast check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make verif-xstate``
+     - passes, 48,676 samples of 22 output groups from 6.0 to 62.6 us, each
+       known in every sample; SRAM control and address known from 2.62 us
+   * - ``make verif-xstate-check-fails``
+     - ``irq_n`` forced unknown is caught
+   * - ``make verif-coverage``
+     - 96.4 % of the RTL's lines (3,271 of 3,392) from the CI cases meant
+       to pass, at least 90 % required
+   * - ``make verif-coverage-toggle``
+     - 83.7 % of the RTL's toggle points (89,312 of 106,642)
+   * - ``make verif-netlist``
+     - ``smoke`` (114 s, 19 windows, at most 4,564 ns) and ``interleave``
+       (327 s, 175 windows, at most 6,243 ns) pass on the synthesized
+       netlist, every window byte-exact
+   * - ``make tb-short``
+     - 49 of 49 cases pass
+   * - ``make units-ooc``
+     - every unit meets its clocks a third above target (run record "Units
+       alone, the clk_core grant path and the hold check")
+
+The 121 lines not reached, from the merged counts
+(``build/verif/coverage/merged.info``), are the same as at commit 1006a38
+below, with ``ingress_slots`` and ``ingress_core`` lines renumbered:
+
+- ``lane_crc`` 19 to 50 and 112 to 139 (46 lines), ``link_tx`` 48 to 80
+  (24 lines): constant functions of the CRC tables.
+- ``ingress_align`` 14 lines: 70 to 74, 195, 287, 324, 325, 327, 339,
+  341, 343, 353.
+- ``ingress_parser`` 9 lines: 113, 130, 131, 138, 140 to 143, 147.
+- ``ingress_slots`` 8 lines: 222, 228 to 230, 254 to 256, 258.
+- ``event_log`` 6 lines: 74, 75, 92, 93, 98, 99.
+- ``lane`` 4 lines: 410 to 413.
+- ``ingress_core`` 262, 608, 933; ``ingress_monitor`` 74, 75, 80.
+- ``flow_state_engine`` 649, 664; ``egress_sched`` 392; ``qspi_slave``
+  84.
+
 Four-state run: start values of the FIFO handshake
 --------------------------------------------------
 
