@@ -12,6 +12,11 @@ register, so its deepest clk_sram path fell from 8 LUT levels to 4. The
 link transmitter selects its words from registers and tests the header
 word indexes as flags, so the 12-bit index compare left its clock enables.
 The first figure column is a run of the same target at commit 8b8f851.
+The last, at commit 9df117c (the RTL of run L, run record "Full-size
+routing with the registered core stages"), also meets every clock. Its
+link transmitter converts the gray pointer with one reduction per bit
+(clk_tx 233.59 MHz), and its clock-crossing FIFOs keep the enable form of
+their pointers, so the receiver keeps 193.57 MHz on clk_rx.
 
 .. list-table::
    :header-rows: 1
@@ -20,19 +25,23 @@ The first figure column is a run of the same target at commit 8b8f851.
      - Clock
      - 8b8f851, MHz
      - acd0d29, MHz
+     - 9df117c, MHz
      - Target, MHz
    * - ``ingress_rx``
      - clk_core, clk_rx
      - 213.40, 178.19
      - 234.47, 185.32
+     - 231.86, 193.57
      - 120.00, 166.72
    * - ``ingress_core``
      - clk_core
      - 132.31
      - 125.83
+     - 125.20
      - 120.00
    * - ``page_pool``
      - clk_core, clk_rx
+     - 126.34, 187.02
      - 126.34, 187.02
      - 126.34, 187.02
      - 120.00, 166.72
@@ -40,9 +49,11 @@ The first figure column is a run of the same target at commit 8b8f851.
      - clk_core
      - 122.82
      - 136.44
+     - 136.44
      - 120.00
    * - ``flow_state_engine``
      - clk_core
+     - 134.55
      - 134.55
      - 134.55
      - 120.00
@@ -50,14 +61,17 @@ The first figure column is a run of the same target at commit 8b8f851.
      - clk_core, clk_sram
      - 157.06, 163.40 (fail)
      - 191.13, 230.10
+     - 183.62, 231.75
      - 120.00, 177.81
    * - ``sram_ctrl_t``
      - clk_core, clk_sram
      - 162.60, 179.18
      - 184.67, 227.79
+     - 173.76, 242.42
      - 120.00, 177.81
    * - ``egress_sched``
      - clk_core
+     - 134.99
      - 134.99
      - 134.99
      - 120.00
@@ -65,29 +79,35 @@ The first figure column is a run of the same target at commit 8b8f851.
      - clk_core, clk_tx
      - 239.69, 198.18 (fail)
      - 240.04, 221.58
+     - 236.80, 233.59
      - 120.00, 200.00
    * - ``link_monitor``
      - clk_core
      - 278.40
      - 278.40
+     - 266.88
      - 120.00
    * - ``credit_port``
      - clk_core
      - 140.65
      - 140.65
+     - 152.74
      - 120.00
    * - ``reg_block``
      - clk_core, clk_reg
      - 140.55, 83.17
      - 143.45, 80.55
+     - 130.87, 80.86
      - 120.00, 66.70
    * - ``clock_reset``
      - ref_clk
      - 362.45
      - 356.25
+     - 339.90
      - 33.34
    * - ``egress_grant_path``
      - clk_core
+     - 129.43
      - 129.43
      - 129.43
      - 120.00
