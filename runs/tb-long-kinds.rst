@@ -588,3 +588,18 @@ above, 92.3 % of the windows with a tail and no window unmatched.
 
 The worst window of each part moved by at most 70 ns between the two RTLs,
 and the worst window of all is still the 44-byte stream's 8.19 us.
+
+Full counts at the RTL of run L
+-------------------------------
+
+``make tb-long-all TB_LONG_JOBS=6`` ran again on commit 9df117c, the RTL
+of run L (the FIFO handshake's start values and the link transmitter's
+gray conversion), from a clean worktree, in 1 h 40 min beside the place
+and route of run L. All 17 parts passed with 92.3 % of the windows with a
+tail and no window unmatched. Every figure of the table above was repeated:
+the largest latencies per kind are 8.19 us (44 bytes), 7.01 us (112 and
+2,016 bytes), 8.05 us (round robin), 7.39 us (mixed), 2.68 to 2.71 us
+(2,016 bytes), 2.71 to 2.80 us (aligned ends) and 5.31 to 6.09 us (512
+bytes), and the cell payload over the middle 80 % is 6.986 to 7.004 Gb/s
+in every part that is not throttled. Neither change acts on the data path
+after reset, so the same figures were expected.
