@@ -320,36 +320,42 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
      - L seed 1
      - L seed 3
      - L seed 4
+     - L seed 5
      - L seed 6
    * - clk_core
      - 90
      - 94.10
      - 89.57 (fail)
      - 92.40
+     - 90.04
      - 92.43
    * - clk_sram
      - 133.33
      - 178.38
      - 169.38
      - 187.06
+     - 173.22
      - 170.33
    * - clk_rx
      - 125
      - 148.48
      - 156.10
      - 159.46
+     - 144.82
      - 148.17
    * - clk_tx
      - 150
      - 191.17
      - 166.42
      - 194.40
+     - 174.73
      - 179.44
    * - clk_reg
      - 50
      - 85.76
      - 86.66
      - 91.17
+     - 84.66
      - 87.37
    * - hold violations
      -
@@ -357,13 +363,14 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
      - 0
      - 0
      - 0
+     - 0
 
-Seeds 1 (the committed seed), 4 and 6 meet every clock with no hold
-violation. Seed 3 misses clk_core by 0.05 ns (89.57 MHz) on the engine's
+Seeds 1 (the committed seed), 4, 5 and 6 meet every clock with no hold
+violation, seed 5 with only 0.04 MHz to spare on clk_core. Seed 3 misses clk_core by 0.05 ns (89.57 MHz) on the engine's
 tail parity check, from ``engine.state_words`` through the tail-length
 compare's carry chain into ``engine.out_state``. Seeds 1 and 4 routed in
 39 and 32 min (``Router1 time 2322.31s`` and ``1923.65s``), seed 6 in 66
-min and seed 3 in 75 min. ``ecppack --compress`` packed seeds 1 and 4 into
+min, seed 3 in 75 min and seed 5 in 91 min. ``ecppack --compress`` packed seeds 1 and 4 into
 bitstreams of 1,412,051 and 1,414,277 bytes (not committed). clk_tx rose from 161 to
 191 MHz on seed 1 with the gray conversion, and clk_rx stays at 148 to
 159 MHz, against 123 to 160 MHz with the pointers in add form (run K).

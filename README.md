@@ -70,38 +70,39 @@ compile their C with `-O2 -mcx16`.
 
 ## Status
 
-Figures name the commit and run that made them. The RTL of commit acd0d29
+Figures name the commit and run that made them. The RTL of commit 9df117c
 is placed and routed at full size with every clock met and no hold
-violation on seeds 1 (the committed seed), 3 and 4, and the images of
-seeds 1 and 4 pack (run I of the run record "Full-size routing with the
-registered core stages"). Every full-length kind passes on it.
+violation on seeds 1 (the committed seed), 4 and 6 of six, and the images
+of seeds 1 and 4 pack (run L of the run record "Full-size routing with the
+registered core stages"). Every full-length kind, the four-state run, the
+netlist smoke test and line coverage pass on it.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | seed 1: clk_core 92.16 MHz (target 90), clk_sram 189.04 (133.33), clk_rx 161.52 (125), clk_tx 161.03 (150), clk_reg 83.20 (50); seed 3: 95.95, 191.94, 130.23, 172.92, 86.31; seed 4: 96.90, 173.31, 135.19, 162.55, 84.38; no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed); seed 2 stopped unrouted | run I, run record "Full-size routing with the registered core stages", RTL of commit acd0d29 |
+| Every clock after routing at full size, hold included | seed 1: clk_core 94.10 MHz (target 90), clk_sram 178.38 (133.33), clk_rx 148.48 (125), clk_tx 191.17 (150), clk_reg 85.76 (50); seed 4: 92.40, 187.06, 159.46, 194.40, 91.17; seed 6: 92.43, 170.33, 148.17, 179.44, 87.37; seed 5: 90.04, 173.22, 144.82, 174.73, 84.66; seed 3 misses clk_core (89.57); no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed) | run L, run record "Full-size routing with the registered core stages", RTL of commit 9df117c |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
-| Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 8989dbf |
-| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", section Full counts at the present RTL, RTL of commit 8989dbf (Verilator runs; acd0d29 differs only in an index that Verilator already read as intended) |
+| Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 9df117c |
+| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", sections Full counts at the present RTL (commit 8989dbf) and Full counts at the RTL of run L (commit 9df117c, the same figures) |
 | Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
 | Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
 | Resets | every domain reset alone in mid-traffic, clk_reg by `CONTROL` bit 4 (held 5.18 us); the QSPI port answers from the first clk_reg cycle after its reset | `make tb-short`, run record "Pin-level loss, recovery, register and reset cases", section Register reset, commit fe11a3c |
 | SRAM DQ turnaround | one idle cycle at each change of direction; smallest hand-over gaps 5.25 ns at both SRAMs and 6.65 / 5.85 ns at the FPGA pads (0.7 ns required); fails without either cycle | run record "SRAM bus turnaround", commit 6afa2e4 |
 | SRAM pin reset release | each pin group released on clk_sram by a synchronizer among its pins; an assertion that no access reaches a held pin register fires when the pin stages are removed | `make egress-test-sram`, commit 8c587d6 |
-| Units alone at a clock a third faster | every unit meets its clocks at commit 8989dbf; table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
-| Line coverage of the RTL by the CI cases | 96.3 % (3,130 of 3,251 lines) from the 27 cases meant to pass, each of which must write counts; toggle 83.4 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section RTL with registered core stages, RTL of commit 1006a38 |
-| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, every window byte-exact; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `interleave`, `rx_loss`, `link_loss` and six reset cases passed on the netlist after its fix | `make verif-netlist`, commit acd0d29 with the netlist taps of the following commit; run record "Release verification checks: assertions, coverage, four-state run, netlist", section Lane pick of the slot walker |
+| Units alone at a clock a third faster | every unit meets its clocks at commit 9df117c (ingress core 125.20 MHz against 120 is the nearest); table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
+| Line coverage of the RTL by the CI cases | 96.4 % (3,271 of 3,392 lines) from the cases meant to pass, each of which must write counts; toggle 83.7 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release checks at commit 9df117c |
+| Four-state run after reset | every control output known in every sample from 6 us after `reset_n` rises to 62.6 us; an output forced unknown fails the run | `make verif-xstate verif-xstate-check-fails`, same record, sections Release checks at commit 9df117c and Four-state run: start values of the FIFO handshake |
+| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist of commit 9df117c, every window byte-exact; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `make lint-casts` now fails on any such index | `make verif-netlist`, run record "Release verification checks: assertions, coverage, four-state run, netlist", sections Release checks at commit 9df117c and Lane pick of the slot walker |
 | Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| LUT budget | 53,340 TRELLIS_COMB against 49,200 | run I, RTL of commit acd0d29; the image is neither padded nor cut to meet the estimate |
-| Four-state run at the routed RTL | `make verif-xstate` fails on commit acd0d29: SRAM B's and SRAM T's `ce_n`, `we_n` and `addr` unknown after reset (221,487 unknown values), every other group known; it passed at commit 4d5007f. The FIFO pointers that load under an enable carry the reset handshake's unknown; with the pointers adding their strobe the run passes, but the receiver alone then misses its unit target (clk_rx 157.90 MHz against 166.72), and of run K's seeds with that form two met every clock, one missed clk_rx (123.47 MHz) and one clk_core, while the committed seed had not finished, so it is not the release RTL | run record "Release verification checks: assertions, coverage, four-state run, netlist", section Four-state run at the routed RTL; run K in the run record "Full-size routing with the registered core stages" |
+| LUT budget | 53,376 TRELLIS_COMB against 49,200 | run L seed 1, RTL of commit 9df117c; the image is neither padded nor cut to meet the estimate |
 | Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
@@ -134,6 +135,7 @@ registered core stages"). Every full-length kind passes on it.
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
-- The routed clk_tx paths of runs H and I end in the link transmitter's
-  gray-to-binary conversion, which synthesis keeps as a ripple of nine
-  LUTs; clk_tx still meets with 7 % of margin on the release seeds.
+- clk_core has 0.04 to 4.1 MHz of margin on the seeds that meet, and seed
+  3 of run L misses by 0.05 ns on the engine's tail parity check. The
+  longest path of the committed seed is the slot walker's lane pick (12
+  LUT levels), the next one to register.
