@@ -318,6 +318,7 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
    * - Clock
      - Target
      - L seed 1
+     - L seed 2
      - L seed 3
      - L seed 4
      - L seed 5
@@ -325,6 +326,7 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
    * - clk_core
      - 90
      - 94.10
+     - 89.94 (fail)
      - 89.57 (fail)
      - 92.40
      - 90.04
@@ -332,6 +334,7 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
    * - clk_sram
      - 133.33
      - 178.38
+     - 166.42
      - 169.38
      - 187.06
      - 173.22
@@ -339,6 +342,7 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
    * - clk_rx
      - 125
      - 148.48
+     - 146.84
      - 156.10
      - 159.46
      - 144.82
@@ -346,6 +350,7 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
    * - clk_tx
      - 150
      - 191.17
+     - 194.74
      - 166.42
      - 194.40
      - 174.73
@@ -353,6 +358,7 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
    * - clk_reg
      - 50
      - 85.76
+     - 84.52
      - 86.66
      - 91.17
      - 84.66
@@ -364,13 +370,17 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
      - 0
      - 0
      - 0
+     - 0
 
 Seeds 1 (the committed seed), 4, 5 and 6 meet every clock with no hold
-violation, seed 5 with only 0.04 MHz to spare on clk_core. Seed 3 misses clk_core by 0.05 ns (89.57 MHz) on the engine's
-tail parity check, from ``engine.state_words`` through the tail-length
-compare's carry chain into ``engine.out_state``. Seeds 1 and 4 routed in
+violation, seed 5 with only 0.04 MHz to spare on clk_core. Seeds 2 and 3
+miss clk_core by 0.01 and 0.05 ns. Seed 2's path runs from link 0's
+``done_core`` pointer through the scheduler's unit compare into the reset
+of its ``unit_add`` register, and seed 3's from ``engine.state_words``
+through the tail-length compare's carry chain into ``engine.out_state``
+(the engine's tail parity check). Seeds 1 and 4 routed in
 39 and 32 min (``Router1 time 2322.31s`` and ``1923.65s``), seed 6 in 66
-min, seed 3 in 75 min and seed 5 in 91 min. ``ecppack --compress`` packed seeds 1 and 4 into
+min, seed 3 in 75 min, seed 5 in 91 min and seed 2 in 108 min. ``ecppack --compress`` packed seeds 1 and 4 into
 bitstreams of 1,412,051 and 1,414,277 bytes (not committed). clk_tx rose from 161 to
 191 MHz on seed 1 with the gray conversion, and clk_rx stays at 148 to
 159 MHz, against 123 to 160 MHz with the pointers in add form (run K).
@@ -389,8 +399,12 @@ paths:
    L seed 1 clk_tx (5.23 ns): links[1].transmitter.done_ptr -> ...
    L seed 1 clk_sram (5.61 ns): clocks.rst_sram -> ...
 
-The slot walker's lane pick is now the longest clk_core path on the
-committed seed, twelve LUT levels from the job counts through the turn to
+Seed 5's worst clk_core path ends in the ingress core's list of recent
+invalidations, and seed 6's starts at the clk_core reset and runs through
+the descriptor FIFO's reset (``rx_fifo_rst``) and the scheduler's log
+invalidation into the slot handler, a reset net used as logic that runs
+H and K also showed. The slot walker's lane pick is now the longest
+clk_core path on the committed seed, twelve LUT levels from the job counts through the turn to
 the chain RAM address, most of it routing inside the ingress core. It is
 the next path to register if clk_core margin is needed.
 

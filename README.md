@@ -72,7 +72,7 @@ compile their C with `-O2 -mcx16`.
 
 Figures name the commit and run that made them. The RTL of commit 9df117c
 is placed and routed at full size with every clock met and no hold
-violation on seeds 1 (the committed seed), 4 and 6 of six, and the images
+violation on seeds 1 (the committed seed), 4, 5 and 6 of six, and the images
 of seeds 1 and 4 pack (run L of the run record "Full-size routing with the
 registered core stages"). Every full-length kind, the four-state run, the
 netlist smoke test and line coverage pass on it.
@@ -82,7 +82,7 @@ netlist smoke test and line coverage pass on it.
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | seed 1: clk_core 94.10 MHz (target 90), clk_sram 178.38 (133.33), clk_rx 148.48 (125), clk_tx 191.17 (150), clk_reg 85.76 (50); seed 4: 92.40, 187.06, 159.46, 194.40, 91.17; seed 6: 92.43, 170.33, 148.17, 179.44, 87.37; seed 5: 90.04, 173.22, 144.82, 174.73, 84.66; seed 3 misses clk_core (89.57); no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed) | run L, run record "Full-size routing with the registered core stages", RTL of commit 9df117c |
+| Every clock after routing at full size, hold included | seed 1: clk_core 94.10 MHz (target 90), clk_sram 178.38 (133.33), clk_rx 148.48 (125), clk_tx 191.17 (150), clk_reg 85.76 (50); seed 4: 92.40, 187.06, 159.46, 194.40, 91.17; seed 6: 92.43, 170.33, 148.17, 179.44, 87.37; seed 5: 90.04, 173.22, 144.82, 174.73, 84.66; seeds 2 and 3 miss clk_core (89.94 and 89.57); no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed) | run L, run record "Full-size routing with the registered core stages", RTL of commit 9df117c |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
 | Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 9df117c |
@@ -135,7 +135,10 @@ netlist smoke test and line coverage pass on it.
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
-- clk_core has 0.04 to 4.1 MHz of margin on the seeds that meet, and seed
-  3 of run L misses by 0.05 ns on the engine's tail parity check. The
-  longest path of the committed seed is the slot walker's lane pick (12
-  LUT levels), the next one to register.
+- clk_core has 0.04 to 4.1 MHz of margin on the seeds of run L that meet,
+  and seeds 2 and 3 miss by 0.01 and 0.05 ns (the scheduler's unit compare
+  into a register reset, and the engine's tail parity check). The longest
+  path of the committed seed is the slot walker's lane pick (12 LUT
+  levels), and seed 6's starts at the clk_core reset and passes through
+  the descriptor FIFO's reset into the slot handler. These are the next
+  paths to register.
