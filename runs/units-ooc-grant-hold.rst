@@ -16,7 +16,13 @@ The last, at commit 9df117c (the RTL of run L, run record "Full-size
 routing with the registered core stages"), also meets every clock. Its
 link transmitter converts the gray pointer with one reduction per bit
 (clk_tx 233.59 MHz), and its clock-crossing FIFOs keep the enable form of
-their pointers, so the receiver keeps 193.57 MHz on clk_rx.
+their pointers, so the receiver keeps 193.57 MHz on clk_rx. At commit
+fe7e0a5, which adds the lanes' invalidation bits, every unit gives the
+same figure as at 9df117c except the lane, 134.28 MHz against 120 with the
+heap placer. The static placer did not finish on the lane alone with its
+two new RAMs (16.7 % RAM overlap after 18 minutes), so ``make units-ooc``
+places the lane by the heap placer and stops any unit after
+``UNITS_TIMEOUT`` seconds.
 
 .. list-table::
    :header-rows: 1
