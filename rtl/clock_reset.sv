@@ -14,6 +14,7 @@ module clock_reset (
   output logic       eclk_tx,
 
   output logic       rst_rx,
+  output logic       rst_rx_credit,  // clk_rx reset for the credit port alone
   output logic       rst_core,
   output logic       rst_sram,       // SRAM T controller
   output logic       rst_sram_b,     // SRAM B controller
@@ -186,5 +187,11 @@ module clock_reset (
   reset_sync sram_b_reset (.clk(clk_sram), .arst(core_request),           .rst(rst_sram_b));
   reset_sync tx_reset   (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx));
   reset_sync rx_reset   (.clk(clk_rx),   .arst(rx_request),               .rst(rst_rx));
+
+  // The credit port sits by the ingress core, across the die from the
+  // receiver, so it takes the clk_rx reset from a synchronizer of its own.
+  // Shared, the synchronizer was placed by the credit port and rst_rx took
+  // 4.1 ns of routing into the receiver.
+  reset_sync rx_credit_reset (.clk(clk_rx), .arst(rx_request), .rst(rst_rx_credit));
 
 endmodule

@@ -55,7 +55,7 @@ module normalizer_top #(
 
   // CLOCKS AND RESETS
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
-  logic       rst_rx, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
   logic [2:0] pll_lock;
   logic [3:0] soft_reset;
   logic       register_reset, rx_hold;
@@ -63,7 +63,8 @@ module normalizer_top #(
   clock_reset clocks (
     .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset, .register_reset,
     .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
-    .rst_rx, .rst_core(rst_core_sync), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx, .rst_reg, .pll_lock
+    .rst_rx, .rst_rx_credit, .rst_core(rst_core_sync), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx, .rst_reg,
+    .pll_lock
   );
 
   // CORE RESET DISTRIBUTION
@@ -216,10 +217,13 @@ module normalizer_top #(
   );
 
   // The flow state is cleared once SRAM T and the lanes' invalidation bits
-  // are. rx_ready waits for both.
+  // are. rx_ready waits for both. The flag is registered because the lanes
+  // sit across the die from the credit port, and a cycle more before
+  // rx_ready rises changes nothing.
   logic flow_clear_done;
 
-  assign flow_clear_done = clear_done && &bits_cleared;
+  always_ff @(posedge clk_core)
+    flow_clear_done <= clear_done && &bits_cleared;
 
   // SRAM B is never cleared, so its clear_done only follows its reset. Its
   // pins reach three edges: DQ[31:0] on the left, DQ[35:32] at the top left
@@ -319,7 +323,7 @@ module normalizer_top #(
   logic rx_ready_status;
 
   credit_port credits (
-    .clk_core, .rst_core, .rst_rx,
+    .clk_core, .rst_core, .rst_rx(rst_rx_credit),
     .unit_return_count, .cell_return_count, .unit_orphan_count, .charge_valid, .charge,
     .free_slots, .rx_ready_core, .clear_done(flow_clear_done),
     .crd_clk, .crd_cell, .crd_win, .rx_ready, .ready(rx_ready_status)

@@ -9,7 +9,7 @@ module reg_xcheck_tb;
   logic [3:0] soft_reset;
   logic       register_reset;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
-  logic       rst_rx, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
   logic [2:0] pll_lock;
 
   always #20 ref_clk = !ref_clk;

@@ -9,7 +9,7 @@ module top_reset_tb;
   logic       register_reset = 0;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic [2:0] pll_lock;
-  logic       rst_rx, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
   bit         fault_mode;
 
   clock_reset dut (.*);

@@ -85,7 +85,7 @@ netlist smoke test and line coverage pass on it.
 | Every clock after routing at full size, hold included | seed 1: clk_core 94.10 MHz (target 90), clk_sram 178.38 (133.33), clk_rx 148.48 (125), clk_tx 191.17 (150), clk_reg 85.76 (50); seed 4: 92.40, 187.06, 159.46, 194.40, 91.17; seed 6: 92.43, 170.33, 148.17, 179.44, 87.37; seed 5: 90.04, 173.22, 144.82, 174.73, 84.66; seeds 2 and 3 miss clk_core (89.94 and 89.57); no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed) | run L, run record "Full-size routing with the registered core stages", RTL of commit 9df117c |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
-| Pin-level testbench against the reference model | 49 CI cases pass, among them the error storm on 16 flows (`err_sop_open_storm`) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit 9df117c |
+| Pin-level testbench against the reference model | 50 CI cases pass, among them the error storms on 16 flows (`err_sop_open_storm`) and with a new flow on every `SOP` (`err_sop_open_new_flows`, every credit back, at most 3.74 us) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit fe7e0a5; run record "Pin-level loss, recovery, register and reset cases", section Error storm over new flows |
 | Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", sections Full counts at the present RTL (commit 8989dbf) and Full counts at the RTL of run L (commit 9df117c, the same figures) |
 | Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
 | Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
@@ -103,7 +103,6 @@ netlist smoke test and line coverage pass on it.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 53,376 TRELLIS_COMB against 49,200 | run L seed 1, RTL of commit 9df117c; the image is neither padded nor cut to meet the estimate |
-| Error storm with a new flow on every SOP | `err_sop_open_new_flows`: 317 cell credits missing at idle, one window 21.9 us; the lanes apply one invalidation per 260 ns | `make tb-open`, run record "Pin-level loss, recovery, register and reset cases" |
 
 ### Known issues
 
