@@ -408,6 +408,90 @@ clk_core path on the committed seed, twelve LUT levels from the job counts throu
 the chain RAM address, most of it routing inside the ingress core. It is
 the next path to register if clk_core margin is needed.
 
+Run M
+-----
+
+Run M routes the RTL of commit fe7e0a5, run L's RTL with the lanes'
+invalidation bits (two DP16KD per lane, run record "Pin-level loss,
+recovery, register and reset cases", section Error storm over new flows).
+The image grows to 106 DP16KD, 53,724 TRELLIS_COMB and 39,054 TRELLIS_FF
+(seed 3). Seeds 1 to 6 ran side by side, and seed 6 was stopped after
+68 min with 129,000 overused wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - M seed 1
+     - M seed 2
+     - M seed 3
+     - M seed 4
+     - M seed 5
+   * - clk_core
+     - 90
+     - 74.10 (fail)
+     - 80.23 (fail)
+     - 92.93
+     - 93.68
+     - 77.04 (fail)
+   * - clk_sram
+     - 133.33
+     - 176.99
+     - 179.05
+     - 165.92
+     - 189.07
+     - 204.79
+   * - clk_rx
+     - 125
+     - 144.72
+     - 139.33
+     - 130.26
+     - 119.01 (fail)
+     - 126.71
+   * - clk_tx
+     - 150
+     - 192.83
+     - 202.39
+     - 200.20
+     - 183.42
+     - 189.57
+   * - clk_reg
+     - 50
+     - 83.60
+     - 86.13
+     - 81.20
+     - 86.13
+     - 83.48
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Only seed 3 meets every clock. The misses have three causes, none of them
+in the lanes' new logic:
+
+* Seeds 1 and 2: the ingress core's list of recent invalidations. The
+  placer put part of its 16 flow registers at the left edge (x 22 to 24)
+  while the core sits at x 80 to 96, so the compare key took 3.30 ns to
+  reach them and the hit 2.75 ns to come back (13.49 ns on seed 1).
+* Seed 5: the lanes' clear flag, ANDed with SRAM T's and taken without a
+  register across the die into the credit port's take logic (12.98 ns,
+  5.12 ns of it one net).
+* Seed 4, clk_rx: ``rst_rx`` from its synchronizer, which the placer put by
+  the credit port at (98, 87), into the receiver's alignment logic at
+  (7, 80), 4.14 ns of routing. The synchronizer fed both.
+
+Commit 5256020 registers the clear flag and gives the credit port a clk_rx
+reset synchronizer of its own, and run N routes it. The recent list was
+left as it is. With the invalidation bits it no longer carries the error
+storms (a repeated invalidation now costs its lane two cycles), but the
+ingress core's unit testbench requires it, so removing it is a change of
+the specification and its test that was not made here.
+
 Crossings
 ---------
 

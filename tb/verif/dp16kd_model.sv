@@ -63,8 +63,11 @@ module DP16KD #(
      INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
      INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F} == '0;
 
+  localparam bit MIXED = DATA_WIDTH_A != DATA_WIDTH_B;
+
   initial begin
-    if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH inside {1, 2, 4, 9, 18, 36}))
+    if (MIXED ? !(DATA_WIDTH_A inside {1, 2, 4, 9, 18}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18})
+              : !(WIDTH inside {1, 2, 4, 9, 18, 36}))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
       $fatal(1, "DP16KD %m: output registers are not modelled");
@@ -135,6 +138,89 @@ module DP16KD #(
         else if (CEB && chip_b)
           {dob, doa} <= memory[adb[13:5]];
     end
+
+  end else if (MIXED) begin : g_mixed
+    // Ports of two widths share 16,384 data bits and 2,048 ninth bits. At
+    // widths 1, 2 and 4 a port sees only the data bits. At widths 9 and 18
+    // each byte is eight data bits and its ninth bit, and bit 8 or 17 of
+    // the port is the ninth bit, the way synthesis connects DI and DO.
+    logic data_bits [16384];
+    logic ninth_bits [2048];
+
+    initial begin
+      for (int i = 0; i < 16384; i++)
+        data_bits[i] = 1'b0;
+      for (int i = 0; i < 2048; i++)
+        ninth_bits[i] = 1'b0;
+    end
+
+    function automatic int shift_of(int width);
+      return width == 18 ? 4 : width == 9 ? 3 : width == 4 ? 2 : width == 2 ? 1 : 0;
+    endfunction
+
+    function automatic logic [17:0] read_word(int width, logic [13:0] address);
+      logic [17:0] word;
+      int          index;
+      word  = '0;
+      index = int'(address >> shift_of(width));
+      if (width >= 9) begin
+        for (int b = 0; b < width / 9; b++) begin
+          for (int j = 0; j < 8; j++)
+            word[9 * b + j] = data_bits[(width / 9) * 8 * index + 8 * b + j];
+          word[9 * b + 8] = ninth_bits[(width / 9) * index + b];
+        end
+      end else
+        for (int j = 0; j < width; j++)
+          word[j] = data_bits[width * index + j];
+      return word;
+    endfunction
+
+    // At width 18 address bits 1 and 0 enable the two bytes.
+    task automatic write_word(int width, logic [13:0] address, logic [17:0] word);
+      int index;
+      index = int'(address >> shift_of(width));
+      if (width >= 9) begin
+        for (int b = 0; b < width / 9; b++)
+          if (width == 9 || address[b]) begin
+            for (int j = 0; j < 8; j++)
+              data_bits[(width / 9) * 8 * index + 8 * b + j] = word[9 * b + j];
+            ninth_bits[(width / 9) * index + b] = word[9 * b + 8];
+          end
+      end else
+        for (int j = 0; j < width; j++)
+          data_bits[width * index + j] = word[j];
+    endtask
+
+    wire reset_a = RESETMODE == "ASYNC" ? RSTA : 1'b0;   // asynchronous reset only
+    wire reset_b = RESETMODE == "ASYNC" ? RSTB : 1'b0;
+
+    always @(posedge clka or posedge reset_a)
+      if (RSTA)
+        doa <= '0;
+      else if (CEA && chip_a) begin
+        if (WEA) begin
+          if (WRITEMODE_A == "READBEFOREWRITE")
+            doa <= read_word(DATA_WIDTH_A, ada);
+          write_word(DATA_WIDTH_A, ada, dia);
+          if (WRITEMODE_A == "WRITETHROUGH")
+            doa <= read_word(DATA_WIDTH_A, ada);
+        end else
+          doa <= read_word(DATA_WIDTH_A, ada);
+      end
+
+    always @(posedge clkb or posedge reset_b)
+      if (RSTB)
+        dob <= '0;
+      else if (CEB && chip_b) begin
+        if (WEB) begin
+          if (WRITEMODE_B == "READBEFOREWRITE")
+            dob <= read_word(DATA_WIDTH_B, adb);
+          write_word(DATA_WIDTH_B, adb, dib);
+          if (WRITEMODE_B == "WRITETHROUGH")
+            dob <= read_word(DATA_WIDTH_B, adb);
+        end else
+          dob <= read_word(DATA_WIDTH_B, adb);
+      end
 
   end else begin : g_true
     // One process per port; a write and a read of one address on the two
