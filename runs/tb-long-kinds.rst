@@ -603,3 +603,20 @@ the largest latencies per kind are 8.19 us (44 bytes), 7.01 us (112 and
 bytes), and the cell payload over the middle 80 % is 6.986 to 7.004 Gb/s
 in every part that is not throttled. Neither change acts on the data path
 after reset, so the same figures were expected.
+
+Full counts with the lanes' invalidation bits
+---------------------------------------------
+
+``make tb-long-all TB_LONG_JOBS=6`` ran on commit 4919e56, whose RTL is
+that of commit fe7e0a5 (run L's RTL with the lanes' invalidation bits),
+from a clean worktree. All 17 parts passed with 92.3 % of the windows with
+a tail, no window unmatched and every credit back at idle, and every
+figure of the run at 9df117c was repeated to the nanosecond: at most
+8.19 us (44 bytes), 8.05 us (round robin), 7.39 us (mixed), 7.01 us (112
+and 2,016 bytes), 6.09 us (512 bytes), 2.80 us (aligned ends) and 2.71 us
+(2,016 bytes), and 6.986 to 7.004 Gb/s of cell payload over the middle
+80 % in every part that is not throttled. These streams carry no error,
+so no invalidation enters a lane. Commit 5256020, the RTL of run N,
+registers the flag that the lanes' clear is done and gives the credit port
+its own clk_rx reset synchronizer. Neither acts after the start-up reset,
+and these parts were not run again on it.
