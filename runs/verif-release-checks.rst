@@ -1,6 +1,49 @@
 Release verification checks: assertions, coverage, four-state run, netlist
 ==========================================================================
 
+Release checks at commit 5256020
+--------------------------------
+
+The RTL of commit 5256020 is that of run N (run record "Full-size routing
+with the registered core stages"): run L's RTL with the lanes'
+invalidation bits, the registered clear flag and the credit port's own
+clk_rx reset synchronizer. The checks ran in a checkout of commit 4419b59,
+whose RTL is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make verif-xstate``
+     - passes, 48,676 samples of 22 output groups from 6.0 to 62.6 us, each
+       known in every sample; SRAM control and address known from 2.62 us
+   * - ``make verif-xstate-check-fails``
+     - ``irq_n`` forced unknown is caught
+   * - ``make verif-coverage``
+     - 96.5 % of the RTL's lines (3,347 of 3,468)
+   * - ``make verif-coverage-toggle``
+     - 83.0 % of the RTL's toggle points (90,780 of 109,400)
+   * - ``make verif-netlist``
+     - ``smoke`` (85 s, at most 4,564 ns) and ``interleave`` (269 s, at
+       most 6,243 ns) pass on the synthesized netlist, every window
+       byte-exact
+   * - ``make tb-short TB_JOBS=3``
+     - 50 of 50 cases pass, among them ``err_sop_open_new_flows``
+
+The 121 lines not reached are the same as at 9df117c below. The lane's
+four lines are its mode-change lines, now 573 to 576. The new bit logic is
+covered in full.
+
+The netlist run first stopped in the DP16KD model, which knew only ports
+of one width, on the bit RAMs, whose port A is 1 bit wide and port B 18.
+The model now keeps the block's 16,384 data bits and 2,048 ninth bits and
+maps each port onto them. The synthesized netlist ties DIB8 and DIB17
+(the ninth bits) to no value and drives DIB7 to DIB0 and DIB16 to DIB9
+with the clear's zeros, so the model places the data bits of an 18-bit
+word beside those ninth bits. That is how synthesis reads the block; it
+was not checked against the device.
+
 Release checks at commit 9df117c
 --------------------------------
 
