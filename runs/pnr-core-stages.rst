@@ -492,11 +492,99 @@ storms (a repeated invalidation now costs its lane two cycles), but the
 ingress core's unit testbench requires it, so removing it is a change of
 the specification and its test that was not made here.
 
+Run N
+-----
+
+Run N routes the RTL of commit 5256020: run M's RTL with the lanes' clear
+flag registered and a clk_rx reset synchronizer of the credit port's own.
+Seeds 1 to 6 ran side by side from a clean worktree of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - N seed 1
+     - N seed 2
+     - N seed 4
+     - N seed 5
+   * - clk_core
+     - 90
+     - 84.33 (fail)
+     - 80.95 (fail)
+     - 91.21
+     - 91.33
+   * - clk_sram
+     - 133.33
+     - 196.54
+     - 195.43
+     - 190.55
+     - 187.41
+   * - clk_rx
+     - 125
+     - 153.44
+     - 132.47
+     - 127.13
+     - 136.05
+   * - clk_tx
+     - 150
+     - 138.91 (fail)
+     - 173.55
+     - 177.97
+     - 184.91
+   * - clk_reg
+     - 50
+     - 80.35
+     - 84.52
+     - 80.70
+     - 82.05
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+
+Seeds 4 and 5 meet every clock with no hold violation. They routed in 45
+and 53 min (``Router1 time 2680.22s`` and ``3183.41s``) and pack into
+bitstreams of 1,441,529 and 1,444,593 bytes (``ecppack --compress``, not
+committed). Seeds 3 and 6 had not finished when this record was written
+(6 still had 22,000 overused wires after 68 min of routing). Device
+utilisation of seed 4: 53,717 TRELLIS_COMB of 83,640 (64 %), 39,058
+TRELLIS_FF, 106 DP16KD of 208, 175 I/O.
+
+Seed 1, until now the committed seed, misses two clocks:
+
+* clk_core 84.33 MHz: a lane's ``entry_valid`` from the ingress core at
+  (42, 74) to lane 1's entry FIFO at (117, 33), 3.36 and 2.47 ns on two
+  nets, into the FIFO's fill compare.
+* clk_tx 138.91 MHz: ``rst_tx`` from its synchronizer at (51, 87) to link
+  0's transmitter at (122, 42), 5.21 ns of routing into a clock enable.
+
+Seed 2 misses clk_core on the ingress core's list of recent invalidations,
+placed at the left edge as in run M. The worst clk_core path of seed 4
+starts in lane 1's pool reader, and of seed 5 at the clk_core reset, and
+clk_rx on both is now ``rst_rx`` into the receiver (6.73 ns with 1.40 ns of
+logic on seed 4), which meets.
+
+The misses of runs M and N are placement spread on nets that a placer can
+pull across the die: a shared reset synchronizer (``rst_tx`` here,
+``rst_rx`` in run M), the ingress core's recent list, and the lane entry
+hand-over. Run L's RTL met on four seeds of six, the invalidation bits'
+RTL on two of five in run N. We make seed 4 the committed seed from this
+run on (``SEED`` in ``mk/flow.mk``), because it meets every clock, and we
+report seed 1 with it. The next changes are a reset synchronizer for each
+link transmitter, as SRAM B has, and registers on both sides of the lane
+entry hand-over.
+
 Crossings
 ---------
 
-``scripts/flow/crossings.py`` on run I seeds 1 and 4: every bounded
-crossing passes. The largest bounded delays of seed 1 are 6.69 ns of
+``scripts/flow/crossings.py`` on run N seeds 4 and 5 and on run L seeds 1
+and 4: every bounded crossing passes. The largest bounded delay of run N is
+7.79 ns of ``FLOW_CMD`` into clk_core (bound 22.22 ns), and of run L seed 1
+6.42 ns of the same crossing. On run I seeds 1 and 4 every bounded
+crossing passes as well. The largest bounded delays of seed 1 are 6.69 ns of
 ``FLOW_CMD`` into clk_core (bound 22.22 ns) and 4.09 ns of events and
 latency samples into clk_reg (bound 20 ns). On run G seeds 2 and 3 every
 bounded crossing passes as well, the largest being 5.95 ns of
@@ -505,8 +593,10 @@ bounded crossing passes as well, the largest being 5.95 ns of
 Placement
 ---------
 
-``pnr-core-stages-seed2.png`` is the placement of run G seed 2 and
-``pnr-core-stages-run-i-seed4.png`` that of run I seed 4, one colour per
+``pnr-core-stages-seed2.png`` is the placement of run G seed 2,
+``pnr-core-stages-run-i-seed4.png`` that of run I seed 4,
+``pnr-core-stages-run-l-seed1.png`` that of run L seed 1 and
+``pnr-core-stages-run-n-seed4.png`` that of run N seed 4, one colour per
 unit.
 
 Not run or not checked

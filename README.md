@@ -48,7 +48,7 @@ Other targets, run outside CI:
 | `make model`, `make model-lane` | Murphi models of the lane protocol: messages, and one lane cycle by cycle, each with its broken variants (rumur) |
 | `make creditloop`, `make creditloop-rtl` | credit-loop model, full results table, and with the RTL's measured figures |
 | `make synth`, `make pack` | synthesis and packing of the whole image |
-| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes seeds 1 to 4 and packs the committed one |
+| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes the committed seed 4 and seeds 1, 2 and 5 and packs the committed one |
 | `make bitstream` | packs the routed image with ecppack |
 | `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
 | `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
@@ -70,39 +70,45 @@ compile their C with `-O2 -mcx16`.
 
 ## Status
 
-Figures name the commit and run that made them. The RTL of commit 9df117c
-is placed and routed at full size with every clock met and no hold
-violation on seeds 1 (the committed seed), 4, 5 and 6 of six, and the images
-of seeds 1 and 4 pack (run L of the run record "Full-size routing with the
-registered core stages"). Every full-length kind, the four-state run, the
-netlist smoke test and line coverage pass on it.
+Figures name the commit and run that made them. The RTL of commit 5256020,
+which adds the lanes' invalidation bits (every error storm now passes), is
+placed and routed at full size with every clock met and no hold violation
+on seeds 4 (the committed seed) and 5, and both images pack (run N of the
+run record "Full-size routing with the registered core stages"). Seeds 1
+and 2 miss clk_core, seed 1 also clk_tx, and seeds 3 and 6 had not
+finished. The previous RTL, commit 9df117c, met on four seeds of six (run
+L). The four-state run, the netlist smoke test, line coverage, the short
+cases and the lane model pass on commit 5256020, and every full-length
+kind passes on commit fe7e0a5, which differs from it only in two reset
+and clear registers.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | seed 1: clk_core 94.10 MHz (target 90), clk_sram 178.38 (133.33), clk_rx 148.48 (125), clk_tx 191.17 (150), clk_reg 85.76 (50); seed 4: 92.40, 187.06, 159.46, 194.40, 91.17; seed 6: 92.43, 170.33, 148.17, 179.44, 87.37; seed 5: 90.04, 173.22, 144.82, 174.73, 84.66; seeds 2 and 3 miss clk_core (89.94 and 89.57); no hold violation on any; the images of seeds 1 and 4 pack with ecppack (not committed) | run L, run record "Full-size routing with the registered core stages", RTL of commit 9df117c |
+| Every clock after routing at full size, hold included | committed seed 4: clk_core 91.21 MHz (target 90), clk_sram 190.55 (133.33), clk_rx 127.13 (125), clk_tx 177.97 (150), clk_reg 80.70 (50); seed 5: 91.33, 187.41, 136.05, 184.91, 82.05; no hold violation; both images pack with ecppack (not committed); seed 1 misses clk_core (84.33) and clk_tx (138.91), seed 2 clk_core (80.95), seeds 3 and 6 unfinished | run N, run record "Full-size routing with the registered core stages", RTL of commit 5256020 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
-| Lane protocol | lane cycle model: 3,477,727 states (data) and 222,789 (control, drain proved), eight broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught | `make model`, commits 1ecc604 and fca881a |
+| Lane protocol | lane cycle model with the invalidation bits: 4,290,643 states (data), 3,898,009 (mode writes) and 302,193 (control, drain proved), eleven broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught (it does not model the bits) | `make model-lane`, commit e39d848; `make model`, commits 1ecc604 and fca881a |
 | Pin-level testbench against the reference model | 50 CI cases pass, among them the error storms on 16 flows (`err_sop_open_storm`) and with a new flow on every `SOP` (`err_sop_open_new_flows`, every credit back, at most 3.74 us) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit fe7e0a5; run record "Pin-level loss, recovery, register and reset cases", section Error storm over new flows |
-| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", sections Full counts at the present RTL (commit 8989dbf) and Full counts at the RTL of run L (commit 9df117c, the same figures) |
+| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", sections Full counts at the present RTL (commit 8989dbf), Full counts at the RTL of run L (commit 9df117c) and Full counts with the lanes' invalidation bits (commit fe7e0a5), each with the same figures |
 | Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
 | Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
 | Resets | every domain reset alone in mid-traffic, clk_reg by `CONTROL` bit 4 (held 5.18 us); the QSPI port answers from the first clk_reg cycle after its reset | `make tb-short`, run record "Pin-level loss, recovery, register and reset cases", section Register reset, commit fe11a3c |
 | SRAM DQ turnaround | one idle cycle at each change of direction; smallest hand-over gaps 5.25 ns at both SRAMs and 6.65 / 5.85 ns at the FPGA pads (0.7 ns required); fails without either cycle | run record "SRAM bus turnaround", commit 6afa2e4 |
 | SRAM pin reset release | each pin group released on clk_sram by a synchronizer among its pins; an assertion that no access reaches a held pin register fires when the pin stages are removed | `make egress-test-sram`, commit 8c587d6 |
-| Units alone at a clock a third faster | every unit meets its clocks at commit 9df117c (ingress core 125.20 MHz against 120 is the nearest); table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
-| Line coverage of the RTL by the CI cases | 96.4 % (3,271 of 3,392 lines) from the cases meant to pass, each of which must write counts; toggle 83.7 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release checks at commit 9df117c |
-| Four-state run after reset | every control output known in every sample from 6 us after `reset_n` rises to 62.6 us; an output forced unknown fails the run | `make verif-xstate verif-xstate-check-fails`, same record, sections Release checks at commit 9df117c and Four-state run: start values of the FIFO handshake |
-| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist of commit 9df117c, every window byte-exact; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `make lint-casts` now fails on any such index | `make verif-netlist`, run record "Release verification checks: assertions, coverage, four-state run, netlist", sections Release checks at commit 9df117c and Lane pick of the slot walker |
+| Units alone at a clock a third faster | every unit meets its clocks at commit fe7e0a5 (ingress core 125.20 MHz against 120 is the nearest; the lane 134.28 MHz by the heap placer, on which the static placer did not finish); commit 5256020 adds one reset synchronizer to the clock unit and was not run alone; table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
+| Line coverage of the RTL by the CI cases | 96.5 % (3,347 of 3,468 lines) from the cases meant to pass, each of which must write counts; toggle 83.0 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release checks at commit 5256020 |
+| Four-state run after reset | every control output known in every sample from 6 us after `reset_n` rises to 62.6 us; an output forced unknown fails the run | `make verif-xstate verif-xstate-check-fails`, same record, sections Release checks at commit 5256020 and Four-state run: start values of the FIFO handshake |
+| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist of commit 5256020, every window byte-exact, with a DP16KD model that now takes ports of two widths; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `make lint-casts` now fails on any such index | `make verif-netlist`, run record "Release verification checks: assertions, coverage, four-state run, netlist", sections Release checks at commit 5256020 and Lane pick of the slot walker |
 | Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| LUT budget | 53,376 TRELLIS_COMB against 49,200 | run L seed 1, RTL of commit 9df117c; the image is neither padded nor cut to meet the estimate |
+| LUT budget | 53,717 TRELLIS_COMB against 49,200; 106 DP16KD against 120 in all, the lanes 24 against 16 | run N seed 4, RTL of commit 5256020; the image is neither padded nor cut to meet the estimate |
+| Seed robustness | two of the four seeds of run N that finished meet every clock (four of six in run L); the misses are placement spread on a shared reset synchronizer (`rst_tx`), the ingress core's list of recent invalidations and the lane entry hand-over | run N; next steps in the run record |
 
 ### Known issues
 
@@ -134,10 +140,21 @@ netlist smoke test and line coverage pass on it.
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
-- clk_core has 0.04 to 4.1 MHz of margin on the seeds of run L that meet,
-  and seeds 2 and 3 miss by 0.01 and 0.05 ns (the scheduler's unit compare
-  into a register reset, and the engine's tail parity check). The longest
-  path of the committed seed is the slot walker's lane pick (12 LUT
-  levels), and seed 6's starts at the clk_core reset and passes through
-  the descriptor FIFO's reset into the slot handler. These are the next
-  paths to register.
+- clk_core has 1.2 to 1.3 MHz of margin on the seeds of run N that meet
+  (0.04 to 4.1 MHz in run L). Seeds that miss lose the time in routing on a
+  few nets that the placer stretches across the die: the ingress core's
+  list of recent invalidations (placed at the left edge in runs M and N),
+  the lane entry hand-over, the slot walker's lane pick and the clk_core
+  reset through the descriptor FIFO's reset. The list no longer carries
+  the error storms now that the lanes keep invalidation bits, but the
+  ingress core's unit testbench requires it, so it was kept.
+- `rst_tx` and `rst_rx` each come from one synchronizer shared across the
+  die (run N seed 1 missed clk_tx by 5.21 ns of `rst_tx` routing). SRAM B
+  and the credit port have synchronizers of their own; the link
+  transmitters do not yet.
+- The lane alone places only with the heap placer since its two
+  invalidation-bit RAMs were added; the whole image still places with the
+  static placer.
+- The DP16KD model of the netlist run places an 18-bit word's data bits
+  beside its ninth bits as synthesis connects them; that mapping was not
+  checked against the device.
