@@ -155,7 +155,8 @@ A row says "not yet covered" until its test or run exists and passes.
        "Full-size routing with the SRAM floorplan"); 149.81 and 147.67 MHz
        in run F seeds 3 and 1, 140.55 and 133.55 MHz in run G seeds 3 and 2,
        189.04, 191.94 and 173.31 MHz in run I seeds 1, 3 and 4 at the RTL
-       of commit acd0d29, where every clock is met (run records
+       of commit acd0d29, and 190.55 and 187.41 MHz in run N seeds 4 and 5
+       at the RTL of commit 5256020, where every clock is met (run records
        "Full-size routing with the registered grant" and "Full-size
        routing with the registered core stages").
    * - 11
