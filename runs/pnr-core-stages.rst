@@ -508,38 +508,45 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
      - N seed 2
      - N seed 4
      - N seed 5
+     - N seed 6
    * - clk_core
      - 90
      - 84.33 (fail)
      - 80.95 (fail)
      - 91.21
      - 91.33
+     - 92.89
    * - clk_sram
      - 133.33
      - 196.54
      - 195.43
      - 190.55
      - 187.41
+     - 185.63
    * - clk_rx
      - 125
      - 153.44
      - 132.47
      - 127.13
      - 136.05
+     - 150.08
    * - clk_tx
      - 150
      - 138.91 (fail)
      - 173.55
      - 177.97
      - 184.91
+     - 185.08
    * - clk_reg
      - 50
      - 80.35
      - 84.52
      - 80.70
      - 82.05
+     - 78.73
    * - hold violations
      -
+     - 0
      - 0
      - 0
      - 0
@@ -548,8 +555,9 @@ Seeds 1 to 6 ran side by side from a clean worktree of that commit.
 Seeds 4 and 5 meet every clock with no hold violation. They routed in 45
 and 53 min (``Router1 time 2680.22s`` and ``3183.41s``) and pack into
 bitstreams of 1,441,529 and 1,444,593 bytes (``ecppack --compress``, not
-committed). Seeds 3 and 6 had not finished when this record was written
-(6 still had 22,000 overused wires after 68 min of routing). Device
+committed). Seed 6 also meets every clock (clk_core 92.89 MHz) after
+87 min of routing (``Router1 time 5221.76s``); it was not packed. Seed 3
+had not finished when this record was written. Device
 utilisation of seed 4: 53,717 TRELLIS_COMB of 83,640 (64 %), 39,058
 TRELLIS_FF, 106 DP16KD of 208, 175 I/O.
 

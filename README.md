@@ -73,10 +73,10 @@ compile their C with `-O2 -mcx16`.
 Figures name the commit and run that made them. The RTL of commit 5256020,
 which adds the lanes' invalidation bits (every error storm now passes), is
 placed and routed at full size with every clock met and no hold violation
-on seeds 4 (the committed seed) and 5, and both images pack (run N of the
-run record "Full-size routing with the registered core stages"). Seeds 1
-and 2 miss clk_core, seed 1 also clk_tx, and seeds 3 and 6 had not
-finished. The previous RTL, commit 9df117c, met on four seeds of six (run
+on seeds 4 (the committed seed), 5 and 6, and the images of seeds 4 and 5
+pack (run N of the run record "Full-size routing with the registered core
+stages"). Seeds 1 and 2 miss clk_core, seed 1 also clk_tx, and seed 3 had
+not finished. The previous RTL, commit 9df117c, met on four seeds of six (run
 L). The four-state run, the netlist smoke test, line coverage, the short
 cases and the lane model pass on commit 5256020, and every full-length
 kind passes on commit fe7e0a5, which differs from it only in two reset
@@ -87,7 +87,7 @@ and clear registers.
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | committed seed 4: clk_core 91.21 MHz (target 90), clk_sram 190.55 (133.33), clk_rx 127.13 (125), clk_tx 177.97 (150), clk_reg 80.70 (50); seed 5: 91.33, 187.41, 136.05, 184.91, 82.05; no hold violation; both images pack with ecppack (not committed); seed 1 misses clk_core (84.33) and clk_tx (138.91), seed 2 clk_core (80.95), seeds 3 and 6 unfinished | run N, run record "Full-size routing with the registered core stages", RTL of commit 5256020 |
+| Every clock after routing at full size, hold included | committed seed 4: clk_core 91.21 MHz (target 90), clk_sram 190.55 (133.33), clk_rx 127.13 (125), clk_tx 177.97 (150), clk_reg 80.70 (50); seed 5: 91.33, 187.41, 136.05, 184.91, 82.05; seed 6: 92.89, 185.63, 150.08, 185.08, 78.73; no hold violation; the images of seeds 4 and 5 pack with ecppack (not committed); seed 1 misses clk_core (84.33) and clk_tx (138.91), seed 2 clk_core (80.95), seed 3 unfinished | run N, run record "Full-size routing with the registered core stages", RTL of commit 5256020 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links; with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model run, E = 80 units" (commit ce74088) and "Rate and latency at full length" (`make creditloop-rtl`, commit c28e6cc) |
 | Lane protocol | lane cycle model with the invalidation bits: 4,290,643 states (data), 3,898,009 (mode writes) and 302,193 (control, drain proved), eleven broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught (it does not model the bits) | `make model-lane`, commit e39d848; `make model`, commits 1ecc604 and fca881a |
 | Pin-level testbench against the reference model | 50 CI cases pass, among them the error storms on 16 flows (`err_sop_open_storm`) and with a new flow on every `SOP` (`err_sop_open_new_flows`, every credit back, at most 3.74 us) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit fe7e0a5; run record "Pin-level loss, recovery, register and reset cases", section Error storm over new flows |
@@ -108,7 +108,7 @@ and clear registers.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 53,717 TRELLIS_COMB against 49,200; 106 DP16KD against 120 in all, the lanes 24 against 16 | run N seed 4, RTL of commit 5256020; the image is neither padded nor cut to meet the estimate |
-| Seed robustness | two of the four seeds of run N that finished meet every clock (four of six in run L); the misses are placement spread on a shared reset synchronizer (`rst_tx`), the ingress core's list of recent invalidations and the lane entry hand-over | run N; next steps in the run record |
+| Seed robustness | three of the five seeds of run N that finished meet every clock (four of six in run L); the misses are placement spread on a shared reset synchronizer (`rst_tx`), the ingress core's list of recent invalidations and the lane entry hand-over | run N; next steps in the run record |
 
 ### Known issues
 
@@ -140,7 +140,7 @@ and clear registers.
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
-- clk_core has 1.2 to 1.3 MHz of margin on the seeds of run N that meet
+- clk_core has 1.2 to 2.9 MHz of margin on the seeds of run N that meet
   (0.04 to 4.1 MHz in run L). Seeds that miss lose the time in routing on a
   few nets that the placer stretches across the die: the ingress core's
   list of recent invalidations (placed at the left edge in runs M and N),
