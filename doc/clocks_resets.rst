@@ -129,11 +129,15 @@ reason for the bit. ``rst_rx`` stays asserted while the
 forwarded clock is stopped and is released on its third edge once the clock
 and ``rx_hold`` allow.
 
-Three resets are distributed differently, because their loads lie far
+Four resets are distributed differently, because their loads lie far
 apart on the die.
 
 * ``rst_core`` reaches about 2,700 registers in every unit. It leaves its
   synchronizer through a DCCA onto a global line.
+* ``rst_tx`` has one synchronizer for each link, from the same request, so
+  that each sits among its own transmitter's registers. Both links leave
+  reset in the same clk_tx cycle. A shared synchronizer cost 5.2 ns of
+  routing to the far link (run N, seed 1).
 * ``clk_sram`` has two synchronizers from the same request, one next to each
   SRAM controller, so both controllers leave reset in the same cycle.
   Synthesis keeps every synchronizer apart.

@@ -421,6 +421,20 @@ once the status has had an edge at least every 2 us for 20 us in a row. A link
 sends the training pattern after reset and for as long as it is out of service,
 so an engine that restarts can always lock.
 
+Link enable
+~~~~~~~~~~~
+
+A link whose ``CONTROL`` enable bit is 0 takes no new window. The window it
+is sending and the windows already in its link FIFO go out whole, their
+units return as their bytes leave, and the link then sends idle words
+(frame 0000). Clearing the bit discards nothing, invalidates no flow, writes
+no event and raises no interrupt, and the other link carries every window
+while the credits throttle the host. When the bit is set again, the link
+takes windows from the next scheduling decision on, if it is in service. The
+bit does not affect the training pattern, the status monitor or a loss,
+which are handled as on an enabled link. With both bits 0, windows wait in
+the lanes and the credits stop the host.
+
 Order between windows
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -548,13 +562,14 @@ writes.
    * - 0x0001
      - ``VERSION``
      - RO
-     - release number
+     - release number, bits 15:8 major and bits 7:0 minor, bits 31:16 zero
+       (release 1.0 reads 0x00000100)
    * - 0x0002
      - ``CONTROL``
      - RW
      - bit 0 reset clk_rx, bit 1 reset clk_core, bit 2 reset clk_sram,
        bit 3 reset clk_tx, bit 4 reset clk_reg, bit 8 link 0 enable, bit 9
-       link 1 enable (both 1 after reset). Bits 0 to 3 hold their domain in
+       link 1 enable (both 1 after reset; see Link enable). Bits 0 to 3 hold their domain in
        reset until written back to 0. A write with bit 4 set changes no
        other bit and starts a clk_reg reset of 5.12 us, after which every
        register holds its reset value, bit 4 included. See Register reset.
@@ -729,40 +744,33 @@ last read. Bits 15:0 give it in clk_core cycles (90 MHz, 11.111 ns), and bits
 31:16 read as zero. It reads zero after ``reset_n`` and when no window was
 sent since the last read.
 
-The device measures every window that starts on a link in service. A
-free-running clk_core cycle count is recorded when the window enters its
-lane's queue, which follows the closing cell's arrival in clk_core. The count
-stops when the egress scheduler sees, through the link FIFO's count of entries
-sent, that the window's first FIFO entry (header bytes 0 to 15) has left the
-FIFO for the link. The latency is the difference, modulo 65,536.
+The device measures every window that starts on a link in service. The
+ingress core records a free-running 32-bit clk_core cycle count when it
+takes the closing cell's descriptor from the crossing, and the count travels
+with the window's lane entry. Any time the closing cell then waits, in front
+of a full lane queue, in the lane or for a link, is therefore part of the
+latency. The count stops when the egress scheduler sees, through the link
+FIFO's count of entries sent, that the window's first FIFO entry (header
+bytes 0 to 15) has left the FIFO for the link. The latency is the
+difference. A latency of 65,535 cycles (728 us) or more reads 0xFFFF, which
+holds for every wait shorter than 2^32 cycles (47 s).
 
-We measured the relation to the pins with the 21 short pin-level cases at
-commit ab519dc, with a display of every sample added to the scheduler. ``L``
-is a window's latency at the pins, from the start of the closing cell's last
-bit on the latest pair to the first header bit at the link pins, and ``R`` is
-the window's sample.
-
-* The count starts 169 to 182 ns after the start of the closing cell's last
-  bit at the pins (deserializer, word alignment, parser, descriptor crossing,
-  ingress core, lane entry register).
-* It stops between 1 ns before and 9 ns after the first header bit at the
-  pins, because the crossing of the entry count into clk_core takes about as
-  long as the link's output stages and serializer.
-* ``L - R x 11.111 ns`` lay between 161.6 and 181.5 ns for 1,124 of the
-  1,126 windows. A testbench should expect 155 to 190 ns.
-* Two windows of the case of short packets on four flows gave 301.7 and
-  408.3 ns. While a lane's entry FIFO (16 entries) is full, the ingress core
-  holds the next closing cells, and that wait comes before the count starts.
-  The register can therefore read low by the time a closing cell waits for
-  a full lane queue, never high.
+``L`` is a window's latency at the pins, from the start of the closing
+cell's last bit on the latest pair to the first header bit at the link pins,
+and ``R`` is the window's sample. The count starts after the deserializer,
+word alignment, the parser and the descriptor crossing, and stops between
+1 ns before and 9 ns after the first header bit at the pins, because the
+crossing of the entry count into clk_core takes about as long as the link's
+output stages and serializer. A testbench should expect ``L - R x 11.111 ns``
+between 60 and 190 ns for every window, whatever the window waited, so the
+register never reads high. The run record "Pin-level loss, recovery,
+register and reset cases" gives the measured range.
 
 When every window's offset lies in that range, the largest ``R`` over an
 interval and the largest ``L`` over the same windows obey the same bounds. A
 testbench can therefore compare a read of ``LATENCY_MAX`` with its own largest
-``L`` since the previous read. In ``make tb-short`` at commit f2df56b, which
-reads the register once at the end of each case, the testbench's largest
-``L`` exceeded the register value times 11.111 ns by 162.9 to 181.3 ns in
-each of the 21 cases.
+``L`` since the previous read, except where the largest ``L`` is 728 us or
+more, when the register reads 0xFFFF.
 
 A read returns the largest latency of the windows whose samples reached the
 register clock before the read's address phase ended, and clears it. Samples
@@ -780,9 +788,9 @@ Windows around losses and resets are handled as follows.
   including the time it waited.
 * A window cut off by a loss or a ``clk_tx`` reset after its header left
   gives a sample, although the engine did not receive it whole.
-* A window that waited 65,536 cycles (728 us) or more reads modulo 65,536.
-  We know of no cause for such a wait other than both links out of service,
-  or a domain reset held, for that long.
+* A window that waited 65,535 cycles (728 us) or more reads 0xFFFF. We
+  know of no cause for such a wait other than both links out of service, or
+  a domain reset held, for that long.
 * A ``clk_core`` reset restarts the cycle count together with the lanes and
   the scheduler, so the windows that it drops give no sample.
 
@@ -814,3 +822,25 @@ Requests that meet
    * - two windows ready for one free link
      - the older in completion order goes first. The order between flows is
        otherwise free.
+   * - a ``FLOW_CMD`` write while the previous command is busy
+     - The write is ignored and counted in 0x0115. The previous command is
+       applied as written. The host reads ``FLOW_CMD_STATUS`` bit 0 before
+       it writes.
+   * - a ``FLOW_CMD`` command and a flush of the open channels
+     - Both are applied, one after the other, in an order that is free. Both
+       leave the flow without a tail, so the result is the same.
+   * - a link enable bit cleared while the link sends a window
+     - The window and the windows already in the link's FIFO go out whole
+       and return their units. The link then takes no new window until the
+       bit is set again, and the other link takes every window.
+   * - a link enable bit cleared and an engine loss on that link
+     - The loss is handled as on an enabled link (see Losses), and the link
+       returns to service after its status has toggled for 20 us. It takes
+       windows only once its bit is set again.
+   * - a ``CONTROL`` write while a domain reset of the same bit is held
+     - The domain stays in reset while its bit is 1 and leaves it once the
+       bit is written 0, as for any reset request. Writing 1 again to a bit
+       that is already 1 changes nothing.
+   * - a register transaction during a clk_reg reset
+     - ignored, including a second write of ``CONTROL`` bit 4. The reset ends
+       at the time that the first write set.

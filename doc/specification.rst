@@ -124,7 +124,10 @@ after its read, so a lane gets at most one slot every two cycles (28 B per
 cycle, twice what it reads from the pool) and two busy lanes interleave. The
 hand-over moves at most one slot every two cycles, against one cell every
 5.76 cycles at the link's full rate. Both pick their read for the next cycle
-from registers, so the read address is itself a register. A read whose data
+from registers, so the read address is itself a register. Each lane's job
+queue ends in a two-entry output register, so the pick sees the next job's
+head slot and count in flip-flops and not through the queue's LUT RAM and
+fill count. A read whose data
 is used never meets a write to the same entry, which would return the old
 link. The unit's assertions check this on every such read.
 
@@ -491,7 +494,11 @@ and ready is low. Resets are synchronous and active high, one per domain.
        ingress_core is the only writer of every lane queue, so invalidations
        from errors, flushes, ``FLOW_CMD`` and link logs are queued in the
        order of their causes. The lane's ready on the slot stream is a
-       register, because the slot walker and the lanes sit far apart.
+       register, because the slot walker and the lanes sit far apart. The
+       queue entries cross the die through two skid buffers, one placed by
+       the ingress core and one by the lane, so valid, data and ready are
+       registers at both ends of the long route. An entry reaches the lane
+       two cycles after the ingress core loads it.
    * - lane
      - ingress_core
      - each slot number once all seven of its words are read, which returns
@@ -539,12 +546,15 @@ from it:
   queue in order with that flow's windows. It clears only the tail carried
   from the windows before it to the windows after it. Windows of the same
   packet that closed before the error go out as normal.
-* ingress_core keeps a list of 16 flows whose latest lane entry is an
-  invalidation. An ingress error of a listed flow queues no second
-  invalidation, because it would change nothing in the context, and counter
-  0x010F still counts it. Any other entry of the flow takes it off the list.
-  The list keeps the lane queues free of repeated entries in a storm of
-  errors over a few flows.
+* Every ingress error of an open window loads one invalidation into the
+  owning lane's queue, and counter 0x010F counts each. A lane applies an
+  invalidation of a flow that it holds nothing of by setting the flow's
+  invalidation bit, without a fetch or a write-back (see Invalidations and
+  mode writes), so a storm of errors, one on every cell and each on a new
+  flow, keeps up with the cell rate. The ingress core therefore keeps no
+  list of flows already invalidated. While a lane queue is full, the cell
+  path waits for it, and the cells behind wait in the descriptor FIFO and
+  the pool, as the cells of windows do.
 * A host invalidation or mode write enters the owning lane's queue at the
   tail. Every mode change also invalidates the tail.
 * A ``SEQ`` gap inside a packet is handled like a payload parity error,

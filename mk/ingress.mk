@@ -1,5 +1,5 @@
 INGRESS_BUILD := $(BUILD)/ingress
-INGRESS_CORE_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/ingress_fifo.sv rtl/ingress_slots.sv \
+INGRESS_CORE_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/skid_buffer.sv rtl/ingress_fifo.sv rtl/ingress_slots.sv \
   rtl/ingress_monitor.sv rtl/ingress_core.sv
 INGRESS_RX_RTL := rtl/normalizer_pkg.sv rtl/cdc_sync.sv rtl/cdc_fifo.sv rtl/skid_buffer.sv rtl/ingress_phy.sv \
   rtl/ingress_align.sv rtl/ingress_parser.sv rtl/ingress_rx.sv

@@ -3,7 +3,9 @@ module cdc_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
   parameter int SPARE      = 0,       // entries a writer may still send after wr_ready falls
-  parameter bit OUT_STAGE  = 1'b0     // read data, valid and ready through a skid buffer
+  parameter bit OUT_STAGE  = 1'b0,    // read data, valid and ready through a skid buffer
+  parameter bit STAMPED    = 1'b0,    // rd_stamp in use
+  parameter int STAMP_W    = 1
 ) (
   input  logic             wr_clk,
   // Each reset also sets its side's request flop asynchronously.
@@ -20,7 +22,11 @@ module cdc_fifo #(
   /* verilator lint_on SYNCASYNCNET */
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
-  input  logic             rd_ready
+  input  logic             rd_ready,
+
+  // ARRIVAL STAMPS, rd_clk
+  input  logic [STAMP_W-1:0] rd_stamp_now,
+  output logic [STAMP_W-1:0] rd_stamp     // rd_stamp_now when the entry became visible
 );
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
@@ -168,21 +174,37 @@ module cdc_fifo #(
   // so the reader's valid is one gate from registers.
   logic             fifo_valid, fifo_ready, filled, empty_next;
   logic [WIDTH-1:0] fifo_data;
+  logic [PW-1:0]    wr_seen_next;
 
-  assign fifo_valid = filled && !rd_rst;
-  assign read       = fifo_valid && fifo_ready;
-  assign fifo_data  = memory[rd_binary[DEPTH_LOG2-1:0]];
+  assign fifo_valid   = filled && !rd_rst;
+  assign read         = fifo_valid && fifo_ready;
+  assign fifo_data    = memory[rd_binary[DEPTH_LOG2-1:0]];
+  assign wr_seen_next = from_gray(wr_gray_seen);
+
+  // An entry's stamp is written in the cycle in which the read side first
+  // sees it, which is no later than the cycle before it can be read. The
+  // writer adds at most one entry per read cycle, which the check below
+  // covers.
+  logic [STAMP_W-1:0] stamp_memory [DEPTH];
+  logic [STAMP_W-1:0] fifo_stamp;
+
+  always_ff @(posedge rd_clk) begin
+    if (STAMPED && !rd_closed && wr_seen_next != wr_seen)
+      stamp_memory[wr_seen[DEPTH_LOG2-1:0]] <= rd_stamp_now;
+  end
+
+  assign fifo_stamp = stamp_memory[rd_binary[DEPTH_LOG2-1:0]];
 
   if (OUT_STAGE) begin : g_out_stage
     logic stage_valid;
 
-    skid_buffer #(.WIDTH(WIDTH)) stage (
+    skid_buffer #(.WIDTH(WIDTH + STAMP_W)) stage (
       .clk       (rd_clk),
       .clear     (rd_closed || rd_rst),
-      .in_data   (fifo_data),
+      .in_data   ({fifo_stamp, fifo_data}),
       .in_valid  (fifo_valid),
       .in_ready  (fifo_ready),
-      .out_data  (rd_data),
+      .out_data  ({rd_stamp, rd_data}),
       .out_valid (stage_valid),
       .out_ready (rd_ready)
     );
@@ -191,6 +213,7 @@ module cdc_fifo #(
   end else begin : g_direct
     assign rd_valid   = fifo_valid;
     assign rd_data    = fifo_data;
+    assign rd_stamp   = fifo_stamp;
     assign fifo_ready = rd_ready;
   end
 
@@ -206,9 +229,19 @@ module cdc_fifo #(
       if (read)
         rd_binary <= rd_binary + 1'b1;
       rd_gray   <= to_gray(rd_binary);
-      wr_seen   <= from_gray(wr_gray_seen);
+      wr_seen   <= wr_seen_next;
       filled    <= !empty_next && !rd_closing;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge rd_clk) begin
+    if (STAMPED && !rd_closed)
+      assert (PW'(wr_seen_next - wr_seen) <= PW'(1))
+        else $error("cdc_fifo: %0d entries seen in one read cycle, one stamp written",
+                    PW'(wr_seen_next - wr_seen));
+  end
+`endif
 
 endmodule

@@ -19,7 +19,7 @@ module clock_reset (
   output logic       rst_sram,       // SRAM T controller
   output logic       rst_sram_b,     // SRAM B controller
   output logic       sram_pin_reset, // asynchronous, SRAM pin registers
-  output logic       rst_tx,
+  output logic [1:0] rst_tx,              // one per link
   output logic       rst_reg,
   output logic [2:0] pll_lock        // core, sram, egress; asynchronous levels
 );
@@ -185,7 +185,10 @@ module clock_reset (
   reset_sync core_reset (.clk(clk_core), .arst(core_request),             .rst(rst_core));
   reset_sync sram_reset (.clk(clk_sram), .arst(core_request),             .rst(rst_sram));
   reset_sync sram_b_reset (.clk(clk_sram), .arst(core_request),           .rst(rst_sram_b));
-  reset_sync tx_reset   (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx));
+  // Each link transmitter has its own clk_tx synchronizer among its
+  // registers. Shared, it cost 5.2 ns of routing to the far link.
+  reset_sync tx_reset_0 (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx[0]));
+  reset_sync tx_reset_1 (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx[1]));
   reset_sync rx_reset   (.clk(clk_rx),   .arst(rx_request),               .rst(rst_rx));
 
   // The credit port sits by the ingress core, across the die from the

@@ -23,6 +23,7 @@ module egress_sched
 
   // LINKS
   input  logic                 in_service [LINKS],
+  input  logic                 link_enable [LINKS],    // takes new windows
   input  logic                 loss [LINKS],
   output logic [127:0]         fifo_data [LINKS],
   output logic                 fifo_last [LINKS],
@@ -36,9 +37,9 @@ module egress_sched
   // CREDITS AND STATISTICS
   output logic [1:0]           unit_return_count,
   output logic                 stat_discard [LINKS],   // pulse per window discarded from a link FIFO
-  input  logic [15:0]          stamp_now,
+  input  logic [31:0]          stamp_now,
   output logic                 latency_valid [LINKS],  // pulse when a window's first entry has left
-  output logic [15:0]          latency [LINKS],        // stamp_now less the window's stamp
+  output logic [15:0]          latency [LINKS],        // stamp_now less the window's stamp, saturated
 
   // INGRESS
   output logic                 flush_req,
@@ -135,7 +136,7 @@ module egress_sched
     // The grant is registered, so a link may be chosen while the last beat
     // of its window is still staged; it is granted a cycle later, once that
     // beat is written. The link granted this cycle is not free.
-    assign link_free[k] = in_service[k] && !copying[k] && !inval_pending[k]
+    assign link_free[k] = in_service[k] && link_enable[k] && !copying[k] && !inval_pending[k]
                           && !(inval_active && inval_link == 1'(k)) && room[k]
                           && !(grant_valid && grant_link == 1'(k));
   end
@@ -345,8 +346,8 @@ module egress_sched
   // STAMPS
   // The stamp counter is copied here because the flow-state engine that
   // counts it sits far from the links.
-  logic [15:0] recorded_stamp;
-  logic [15:0] stamp_local;
+  logic [31:0] recorded_stamp;
+  logic [31:0] stamp_local;
 
   always_ff @(posedge clk_core)
     recorded_stamp <= granted_head.stamp;
@@ -403,13 +404,13 @@ module egress_sched
     // cycle.
     logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
     logic [5:0]          rec_charge [2**REC_LOG2];
-    logic [15:0]         rec_stamp [2**REC_LOG2];
+    logic [31:0]         rec_stamp [2**REC_LOG2];
     logic [7:0]          rec_entries [2**REC_LOG2];
     logic [REC_LOG2-1:0] rec_head, rec_tail, rec_newest;
     logic                head_loaded;
     logic [PTR_W-1:0]    head_start, consumed, written;
     logic [5:0]          head_charge, returned;
-    logic [15:0]         head_stamp;
+    logic [31:0]         head_stamp;
     logic                head_seen, first_left;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
@@ -505,12 +506,20 @@ module egress_sched
         head_seen <= 1'b1;
     end
 
+    // The age is registered before it saturates at 16 bits.
+    logic [31:0] age;
+    logic        age_valid;
+
     always_ff @(posedge clk_core) begin
-      if (rst_core)
+      if (rst_core) begin
+        age_valid        <= 1'b0;
         latency_valid[k] <= 1'b0;
-      else
-        latency_valid[k] <= first_left;
-      latency[k] <= stamp_local - head_stamp;
+      end else begin
+        age_valid        <= first_left;
+        latency_valid[k] <= age_valid;
+      end
+      age        <= stamp_local - head_stamp;
+      latency[k] <= age[31:16] != '0 ? 16'hFFFF : age[15:0];
     end
 
     // A discarded or finished window returns the rest of its charge.

@@ -11,6 +11,7 @@ module ingress_core
 
   // RECEIVER, clk_core SIDE OF THE CROSSING FIFOS
   input  cell_desc_t        desc,
+  input  logic [31:0]       desc_arrival,
   input  logic              desc_valid,
   output logic              desc_ready,
   output logic [SLOT_W-1:0] hand_slot,
@@ -355,6 +356,7 @@ module ingress_core
 
   // DESCRIPTOR REGISTERS
   cell_desc_t   cell_q;
+  logic [31:0]  cell_arrival;
   logic         gap, old_discard, nosop_event, starting, closes, error_is_length;
   logic [3:0]   old_cause;
   cell_action_t action;
@@ -447,73 +449,6 @@ module ingress_core
   always_ff @(posedge clk_core)
     new_job_ready <= job_ready[state == S_EVAL ? eval_lane : new_lane];
 
-  // RECENT INVALIDATIONS
-  // Flows whose latest lane entry is an invalidation. A second one changes
-  // nothing in the flow's context, so an error of such a flow is counted and
-  // loads no entry. A lane applies every invalidation with a context fetch
-  // and a write-back, so errors on every cell would fill its queue and hold
-  // the cell path. Any other entry of the flow takes it out of the list.
-  // One compare serves the entry being loaded, the cell's flow in S_LOAD and
-  // the open window's flow in S_EVAL. No entry is loaded in those two states,
-  // so every entry is on the list by the next S_LOAD.
-  localparam int RECENT   = 16;
-  localparam int RECENT_W = $clog2(RECENT);
-
-  logic                recent_valid[RECENT];
-  logic [FLOW_W-1:0]   recent_flow [RECENT];
-  logic [RECENT-1:0]   recent_hit;
-  logic [RECENT_W-1:0] recent_next, recent_place;
-  logic                recent_space, recent_any;
-  logic [FLOW_W-1:0]   recent_key;
-  logic                cell_recent, old_recent, new_recent;
-  logic                merge_now, merged;
-
-  always_comb begin
-    recent_key   = entry_load ? entry_data.flow : state == S_LOAD ? cell_q.flow : table_r.flow;
-    recent_any   = 1'b0;
-    recent_space = 1'b0;
-    recent_place = recent_next;
-    for (int r = 0; r < RECENT; r++) begin
-      recent_hit[r] = recent_valid[r] && recent_flow[r] == recent_key;
-      recent_any    = recent_any || recent_hit[r];
-    end
-    for (int r = RECENT - 1; r >= 0; r--) begin
-      if (!recent_valid[r]) begin
-        recent_space = 1'b1;
-        recent_place = RECENT_W'(r);
-      end
-    end
-  end
-
-  // An invalidation is listed even if its flow is, so the list can hold a
-  // flow twice. Removal takes every copy.
-  always_ff @(posedge clk_core) begin
-    if (state == S_LOAD)
-      cell_recent <= recent_any;
-    if (state == S_EVAL) begin
-      old_recent <= recent_any;
-      new_recent <= cell_q.sop ? cell_recent : recent_any;
-    end
-    if (rst_core) begin
-      recent_next <= '0;
-      merged      <= 1'b0;
-      for (int r = 0; r < RECENT; r++)
-        recent_valid[r] <= 1'b0;
-    end else begin
-      merged <= merge_now;
-      if (entry_load && entry_data.kind != ENTRY_INVALIDATE) begin
-        for (int r = 0; r < RECENT; r++)
-          if (recent_hit[r])
-            recent_valid[r] <= 1'b0;
-      end else if (entry_load) begin
-        recent_valid[recent_place] <= 1'b1;
-        recent_flow[recent_place]  <= recent_key;
-        if (!recent_space)
-          recent_next <= recent_next + 1'b1;
-      end
-    end
-  end
-
   // ACTION PLAN
   // Each state below completes when every resource it needs is free: the
   // target lane's entry register, the walker's job queue, and the event
@@ -535,6 +470,7 @@ module ingress_core
     window_entry.cont        = !starting && table_r.cont;
     window_entry.last        = cell_q.eop;
     window_entry.charge      = charge_of(new_length);
+    window_entry.arrival     = cell_arrival;
 
     command_entry = invalidation_of(command_flow, '0);
     if (command_op == 2'd2) begin
@@ -545,7 +481,6 @@ module ingress_core
 
   always_comb begin
     fire             = 1'b0;
-    merge_now        = 1'b0;
     event_load       = 1'b0;
     event_next       = '0;
     stat_next        = '0;
@@ -557,8 +492,7 @@ module ingress_core
       end
 
       S_OLD: begin
-        fire       = !units_event_now && (!old_discard || old_recent || target_free);
-        merge_now  = fire && old_discard && old_recent;
+        fire       = !units_event_now && (!old_discard || target_free);
         event_load = fire;
         event_next = old_discard ? event_of(old_cause, cell_q.channel, 1'b1, table_r.flow)
                                  : event_of(EV_SEQ_GAP, cell_q.channel, 1'b0, '0);
@@ -569,7 +503,7 @@ module ingress_core
       S_CELL: begin
         case (action)
           CELL_DROP:   fire = !nosop_now || !units_event_now;
-          CELL_ERROR:  fire = joining || ((new_recent || target_free) && !units_event_now);
+          CELL_ERROR:  fire = joining || (target_free && !units_event_now);
           default:     fire = !closes || (target_free && new_job_ready);
         endcase
         table_write_fire = fire;
@@ -579,7 +513,6 @@ module ingress_core
           event_load = fire && nosop_now;
           event_next = event_of(EV_NO_SOP, cell_q.channel, 1'b1, cell_q.flow);
         end else if (action == CELL_ERROR) begin
-          merge_now  = fire && !joining && new_recent;
           event_load = fire && !joining;
           event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
                                 cell_q.channel, 1'b1, new_flow);
@@ -592,8 +525,7 @@ module ingress_core
       end
 
       S_DISCARD: begin
-        fire       = (new_recent || target_free) && !units_event_now;
-        merge_now  = fire && new_recent;
+        fire       = target_free && !units_event_now;
         event_load = fire;
         event_next = event_of(error_is_length ? EV_BAD_LENGTH : EV_PAYLOAD_PARITY,
                               cell_q.channel, 1'b1, new_flow);
@@ -621,7 +553,7 @@ module ingress_core
 
     stat_next[ST_UNITS]      = orphan_pending != '0;
     stat_next[ST_RX_LOSS]    = rx_loss_event;
-    stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE || merged;
+    stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE;
   end
 
   // Entry load of this cycle, as the sequencer below stages it. Outside a
@@ -630,9 +562,9 @@ module ingress_core
     load_next = 1'b0;
     load_lane = state == S_FLUSH_RUN ? flush_lane : target_lane;
     case (state)
-      S_OLD:       load_next = fire && old_discard && !old_recent;
-      S_CELL:      load_next = fire && (action == CELL_ERROR ? !joining && !new_recent : action != CELL_DROP && closes);
-      S_DISCARD:   load_next = fire && !new_recent;
+      S_OLD:       load_next = fire && old_discard;
+      S_CELL:      load_next = fire && (action == CELL_ERROR ? !joining : action != CELL_DROP && closes);
+      S_DISCARD:   load_next = fire;
       S_COMMAND:   load_next = fire && (command_op == 2'd1 || command_op == 2'd2);
       S_FLUSH_RUN: load_next = flush_act && flush_entry.open;
       default: ;
@@ -727,6 +659,7 @@ module ingress_core
             state          <= S_COMMAND;
           end else if (take_desc) begin
             cell_q       <= desc;
+            cell_arrival <= desc_arrival;
             command_turn <= 1'b1;
             if (desc.kind == CELL_GOOD) begin
               state <= S_LOAD;
@@ -784,7 +717,7 @@ module ingress_core
           entry_data <= invalidation_of(table_r.flow, cell_q.channel);
           if (fire) begin
             op_valid    <= old_discard && table_r.cells != '0;
-            entry_load  <= old_discard && !old_recent;
+            entry_load  <= old_discard;
             target_lane <= new_lane;
             state       <= S_CELL;
           end
@@ -831,7 +764,7 @@ module ingress_core
               // chain dropped in S_DISCARD.
               CELL_ERROR: begin
                 op_valid   <= 1'b1;
-                entry_load <= !joining && !new_recent;
+                entry_load <= !joining;
                 if (joining) begin
                   units_stage1 <= 1'b0;
                   state        <= S_DISCARD;
@@ -860,7 +793,7 @@ module ingress_core
           entry_data <= invalidation_of(new_flow, cell_q.channel);
           if (fire) begin
             op_valid     <= 1'b1;
-            entry_load   <= !new_recent;
+            entry_load   <= 1'b1;
             units_stage1 <= 1'b1;
             state        <= S_IDLE;
           end
@@ -1001,10 +934,6 @@ module ingress_core
         else $error("ingress_core: entry loaded into lane %0d, staged for lane %0d", entry_lane, load_lane_last);
       assert (entry_load == load_next_last)
         else $error("ingress_core: entry load not staged");
-      assert (!((state == S_LOAD || state == S_EVAL) && entry_load))
-        else $error("ingress_core: recent invalidations read while an entry is loaded");
-      assert (!(merged && entry_load && entry_data.kind == ENTRY_INVALIDATE))
-        else $error("ingress_core: two invalidations counted in one cycle");
     end
   end
 `endif

@@ -24,7 +24,9 @@ module ingress_rx
   // clk_core SIDE OF THE CROSSINGS
   input  logic              clk_core,
   input  logic              core_fifo_rst,
+  input  logic [31:0]       cycle_count,
   output cell_desc_t        desc,
+  output logic [31:0]       desc_arrival,  // cycle_count when the descriptor reached clk_core
   output logic              desc_valid,
   input  logic              desc_ready,
   input  logic [SLOT_W-1:0] hand_slot,
@@ -95,7 +97,8 @@ module ingress_rx
   // descriptor is written, so the descriptor FIFO keeps one spare entry for
   // that cell. Its output stage keeps the LUT RAM read out of the
   // descriptor decode in clk_core.
-  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5), .SPARE(1), .OUT_STAGE(1'b1)) desc_fifo (
+  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5), .SPARE(1), .OUT_STAGE(1'b1),
+             .STAMPED(1'b1), .STAMP_W(32)) desc_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rst_rx),
     .wr_data  (cell_desc),
@@ -105,9 +108,12 @@ module ingress_rx
     .rd_rst   (core_fifo_rst),
     .rd_data  (desc),
     .rd_valid (desc_valid),
-    .rd_ready (desc_ready)
+    .rd_ready (desc_ready),
+    .rd_stamp_now (cycle_count),
+    .rd_stamp     (desc_arrival)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(4)) free_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (core_fifo_rst),
@@ -118,8 +124,11 @@ module ingress_rx
     .rd_rst   (rst_rx),
     .rd_data  (free_slot),
     .rd_valid (free_valid),
-    .rd_ready (free_take)
+    .rd_ready (free_take),
+    .rd_stamp_now (1'b0),
+    .rd_stamp     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // CLOCK MONITOR TOGGLE
   // Not reset: clk_core must see it run while it holds clk_rx in reset.

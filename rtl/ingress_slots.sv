@@ -298,7 +298,13 @@ module ingress_slots
   logic              spare_valid[LANES], slot_taken[LANES];
   logic [SLOT_W-1:0] spare_slot [LANES];
 
+  // Each queue ends in a skid buffer, so the pick below starts from the
+  // head job's registers and not from the queue's LUT RAM and count. The
+  // buffer's two entries add to the queue's room.
   for (genvar l = 0; l < LANES; l++) begin : lane_jobs
+    logic [SLOT_W+5:0] queued_job;
+    logic              queued_valid, queued_ready;
+
     ingress_fifo #(.WIDTH(SLOT_W + 6), .DEPTH_LOG2(JOB_DEPTH_LOG2)) jobs (
       .clk      (clk),
       .rst      (rst),
@@ -306,10 +312,21 @@ module ingress_slots
       .wr_data  ({job_head, job_count}),
       .wr_valid (job_valid && job_lane == 2'(l)),
       .wr_ready (job_room[l]),
-      .rd_data  ({job_head_q[l], job_count_q[l]}),
-      .rd_valid (job_pending[l]),
-      .rd_ready (job_take[l]),
+      .rd_data  (queued_job),
+      .rd_valid (queued_valid),
+      .rd_ready (queued_ready),
       .count    (job_fill[l])
+    );
+
+    skid_buffer #(.WIDTH(SLOT_W + 6)) job_stage (
+      .clk       (clk),
+      .clear     (rst),
+      .in_data   (queued_job),
+      .in_valid  (queued_valid),
+      .in_ready  (queued_ready),
+      .out_data  ({job_head_q[l], job_count_q[l]}),
+      .out_valid (job_pending[l]),
+      .out_ready (job_take[l])
     );
   end
 

@@ -224,7 +224,7 @@ module lane
   /* verilator lint_on UNUSEDSIGNAL */
   context_t             c_context, c_result;
   logic [2:0]           c_tail_slot, c_new_slot;
-  logic [15:0]          c_stamp;                   // queue entry stamp of the window in the merger
+  logic [31:0]          c_stamp;                   // closing cell's arrival of the window in the merger
   logic                 c_keeps_tail;              // a mode write that changes nothing
   logic                 c_kept;                    // started from a fetch that read a set bit
 
@@ -609,7 +609,7 @@ module lane
       c_kept      <= !start_forward && q_kept[POS_Q0];
     end
     if (start_window)
-      c_stamp <= q_item[POS_Q0].stamp;
+      c_stamp <= q_item[POS_Q0].entry.arrival;
   end
 
   // WRITE-BACK REGISTER
@@ -878,8 +878,8 @@ module lane
   );
 
   // OUTPUT BUFFER
-  // The window record takes the stamp of its queue entry, so egress can
-  // measure the window's latency. The merger pushes the record a cycle
+  // The window record takes the closing cell's arrival count, so egress
+  // can measure the window's latency. The merger pushes the record a cycle
   // after the header issues and takes no new window before then, so
   // c_stamp still holds it.
   ready_window_t out_stamped;

@@ -6,7 +6,6 @@ module link_monitor #(
   input  logic clk_core,
   input  logic rst_core,
   input  logic status,           // engine status pair, asynchronous
-  input  logic enable,           // CONTROL link enable
   input  logic tx_ready,         // clk_tx out of reset, seen in clk_core
   input  logic tx_restart,       // pulse: clk_tx has just left a reset
   output logic in_service,
@@ -49,7 +48,7 @@ module link_monitor #(
   logic [RUN_W-1:0] run;
   logic             run_live, qualified, held, drop;
 
-  assign held      = !enable || !tx_ready || tx_restart;
+  assign held      = !tx_ready || tx_restart;
   assign qualified = run == RUN_W'(QUALIFY_CYCLES);
   assign drop      = (silent && !status_edge) || held;
 

@@ -63,6 +63,7 @@ package normalizer_pkg;
     logic                  last;         // packet ends in this window
     logic [5:0]            charge;       // window units spent by the host
     logic [1:0]            mode;         // ENTRY_MODE only
+    logic [31:0]           arrival;      // cycle count at the closing cell, ENTRY_WINDOW only
   } lane_entry_t;
 
   // FLOW STATE WORD 1
@@ -81,7 +82,7 @@ package normalizer_pkg;
     logic [FLOW_W-1:0]     flow;
     logic [11:0]           bytes;        // 16 + tail + payload + 4, at most 2100
     logic [5:0]            charge;
-    logic [15:0]           stamp;        // stamp_now when the window entered its lane queue
+    logic [31:0]           stamp;        // cycle count at the closing cell's arrival
   } ready_window_t;
 
   // SRAM COMMAND, clk_core TO clk_sram

@@ -55,7 +55,8 @@ module normalizer_top #(
 
   // CLOCKS AND RESETS
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
-  logic       rst_rx, rst_rx_credit, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_reg;
+  logic [1:0] rst_tx;                    // one per link
   logic [2:0] pll_lock;
   logic [3:0] soft_reset;
   logic       register_reset, rx_hold;
@@ -75,8 +76,21 @@ module normalizer_top #(
 
   DCCA core_reset_buffer (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
 
+  // CYCLE COUNT
+  // Window latency runs from the closing cell's arrival in clk_core, so the
+  // count is wide enough never to wrap within a wait that matters.
+  logic [31:0] cycle_count;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      cycle_count <= '0;
+    else
+      cycle_count <= cycle_count + 32'd1;
+  end
+
   // INGRESS RECEIVER
   cell_desc_t        desc;
+  logic [31:0]       desc_arrival;
   logic              desc_valid, desc_ready;
   logic [SLOT_W-1:0] hand_slot;
   logic              hand_valid, hand_ready, rx_fifo_rst;
@@ -89,7 +103,8 @@ module normalizer_top #(
   ingress_rx receiver (
     .rx_clk, .rx_frame, .rx_data,
     .clk_rx, .rst_rx, .rx_trained, .rx_toggle, .stat_rx, .pool_wr_en, .pool_wr_word, .pool_wr_data,
-    .clk_core, .core_fifo_rst(rx_fifo_rst), .desc, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready
+    .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count, .desc, .desc_arrival, .desc_valid, .desc_ready,
+    .hand_slot, .hand_valid, .hand_ready
   );
 
   // INGRESS CORE
@@ -118,7 +133,7 @@ module normalizer_top #(
 
   ingress_core ingress (
     .clk_core, .rst_core,
-    .desc, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
+    .desc, .desc_arrival, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
     .rx_toggle, .rx_trained, .rx_hold,
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
     .slot_free_valid, .slot_free, .slot_free_ready,
@@ -170,9 +185,26 @@ module normalizer_top #(
   logic [LANES-1:0]  bits_cleared;
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
+    // Queue entries cross the die through a skid buffer at each end, so
+    // valid, data and ready leave and arrive in registers.
+    lane_entry_t entry_near, entry_far;
+    logic        entry_near_valid, entry_near_ready, entry_far_valid, entry_far_ready;
+
+    skid_buffer #(.WIDTH($bits(lane_entry_t))) entry_out (
+      .clk(clk_core), .clear(rst_core),
+      .in_data(entry[l]), .in_valid(entry_valid[l]), .in_ready(entry_ready[l]),
+      .out_data(entry_near), .out_valid(entry_near_valid), .out_ready(entry_near_ready)
+    );
+
+    skid_buffer #(.WIDTH($bits(lane_entry_t))) entry_in (
+      .clk(clk_core), .clear(rst_core),
+      .in_data(entry_near), .in_valid(entry_near_valid), .in_ready(entry_near_ready),
+      .out_data(entry_far), .out_valid(entry_far_valid), .out_ready(entry_far_ready)
+    );
+
     lane #(.LANE(l)) merger (
       .clk_core, .rst_core, .clear_done(bits_cleared[l]),
-      .entry(entry[l]), .entry_valid(entry_valid[l]), .entry_ready(entry_ready[l]),
+      .entry(entry_far), .entry_valid(entry_far_valid), .entry_ready(entry_far_ready),
       .slot(slot[l]), .slot_valid(slot_valid[l]), .slot_ready(slot_ready[l]),
       .slot_free_valid(slot_free_valid[l]), .slot_free(slot_free[l]), .slot_free_ready(slot_free_ready[l]),
       .pool_phase, .rd_en(rd_en[l]), .rd_addr(rd_addr[l]), .rd_data(rd_data[l]), .rd_valid(rd_valid[l]),
@@ -262,13 +294,17 @@ module normalizer_top #(
   logic         latency_valid [LINKS];
   logic [15:0]  latency       [LINKS];
   logic [1:0]   link_enable;
+  logic         link_enable_core [LINKS];
+
+  assign link_enable_core[0] = link_enable[0];
+  assign link_enable_core[1] = link_enable[1];
 
   egress_sched scheduler (
     .clk_core, .rst_core,
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
-    .in_service, .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
-    .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next,
-    .unit_return_count, .stat_discard, .stamp_now, .latency_valid, .latency,
+    .in_service, .link_enable(link_enable_core), .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1,
+    .fifo_write, .fifo_ready, .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next,
+    .unit_return_count, .stat_discard, .stamp_now(cycle_count), .latency_valid, .latency,
     .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
 
@@ -289,25 +325,26 @@ module normalizer_top #(
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
       .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]),
       .in_service(in_service[k]), .tx_ready, .tx_restart,
-      .clk_tx, .rst_tx, .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
+      .clk_tx, .rst_tx(rst_tx[k]), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])
     );
 
     link_phy serializer (
-      .clk_tx, .eclk_tx, .rst_phy(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
+      .clk_tx, .eclk_tx, .rst_phy(rst_tx[k]), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .pad_clk(pad_clk[k]), .pad_frame(pad_frame[k]), .pad_data(pad_data[k])
     );
 
     link_monitor monitor (
-      .clk_core, .rst_core, .status(eng_status[k]), .enable(link_enable[k]),
+      .clk_core, .rst_core, .status(eng_status[k]),
       .tx_ready, .tx_restart,
       .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
     );
 
-    // The monitor also takes the link out of service for a clk_tx reset or
-    // a cleared enable bit. Only a silent status pair counts as a loss.
+    // The monitor also takes the link out of service for a clk_tx reset.
+    // Only a silent status pair counts as a loss. The enable bit only stops
+    // new windows, in the scheduler.
     always_ff @(posedge clk_core)
-      held <= !link_enable[k] || !tx_ready || tx_restart;
+      held <= !tx_ready || tx_restart;
 
     assign monitor_loss[k] = link_loss[k] && !held;
   end

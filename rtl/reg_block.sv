@@ -1,7 +1,7 @@
 // Register file behind the QSPI port, with statistics, event log and interrupt.
 module reg_block #(
   parameter int          EVENT_SOURCES = 2,      // ingress_core, flow-state engine
-  parameter logic [31:0] RELEASE       = 32'd1
+  parameter logic [31:0] RELEASE       = 32'h0000_0100
 ) (
   input  logic        clk_reg,
   // rst_reg also requests the resets of the statistics and event log sides
@@ -223,10 +223,13 @@ module reg_block #(
     end
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) latency_fifo (
     .wr_clk(clk_core), .wr_rst(rst_reg_core), .wr_data(pending_max), .wr_valid(push), .wr_ready(latency_ready),
-    .rd_clk(clk_reg), .rd_rst(rst_reg), .rd_data(crossed), .rd_valid(crossed_valid), .rd_ready(1'b1)
+    .rd_clk(clk_reg), .rd_rst(rst_reg), .rd_data(crossed), .rd_valid(crossed_valid), .rd_ready(1'b1),
+    .rd_stamp_now(1'b0), .rd_stamp()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // FLOW COMMAND CROSSING
   // Four-phase handshake. clk_core copies the command, which stands still

@@ -143,7 +143,7 @@ module egress_links_tb;
     .head(head), .head_valid(head_valid), .grant(grant),
     .beat_data(beat_data), .beat_valid(beat_valid), .beat_last(beat_last),
     .beat_bytes_m1(beat_bytes_m1), .beat_ready(beat_ready),
-    .in_service(in_service), .loss(loss),
+    .in_service(in_service), .link_enable('{1'b1, 1'b1}), .loss(loss),
     .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
     .fifo_done_ptr(fifo_done_ptr), .fifo_done_next(fifo_done_next),
@@ -164,7 +164,7 @@ module egress_links_tb;
     );
 
     link_monitor monitor (
-      .clk_core(clk_core), .rst_core(rst_core), .status(status[k]), .enable(1'b1),
+      .clk_core(clk_core), .rst_core(rst_core), .status(status[k]),
       .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
       .in_service(in_service[k]), .loss(loss[k]), .recovery(recovery[k])
     );

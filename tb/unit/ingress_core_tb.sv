@@ -49,6 +49,7 @@ module ingress_core_tb;
   logic              event_valid;
   logic [31:0]       event_word, stat_core;
   logic              irq_rx_loss, irq_rx_recovered;
+  logic [31:0]       desc_arrival = '0;
 
   ingress_core #(.HAND_DEPTH(HAND_DEPTH)) dut (.*);
 

@@ -7,14 +7,14 @@ module link_monitor_tb;
 
   logic clk_core = 1'b0;
   logic rst_core;
-  logic status = 1'b0, enable = 1'b1, tx_ready = 1'b1, tx_restart = 1'b0;
+  logic status = 1'b0, tx_ready = 1'b1, tx_restart = 1'b0;
   logic in_service, loss, recovery;
 
   initial rst_core = 1'b1;
   always #(CORE_HALF) clk_core = !clk_core;
 
   link_monitor dut (
-    .clk_core(clk_core), .rst_core(rst_core), .status(status), .enable(enable),
+    .clk_core(clk_core), .rst_core(rst_core), .status(status),
     .tx_ready(tx_ready), .tx_restart(tx_restart),
     .in_service(in_service), .loss(loss), .recovery(recovery)
   );
@@ -114,19 +114,6 @@ module link_monitor_tb;
     check($realtime - start >= 20_000_000 && $realtime - start <= 21_200_000,
           $sformatf("in service %0.2f us after the run restarted", ($realtime - start) / 1.0e6));
 
-    // Link disabled: out at once, back only after a full run once enabled
-    #(3_000_000);
-    enable = 1'b0;
-    repeat (3) @(posedge clk_core);
-    expect_level(1'b0, "out of service when disabled");
-    #(30_000_000);
-    expect_level(1'b0, "stays out while disabled");
-    start  = $realtime;
-    enable = 1'b1;
-    wait (in_service === 1'b1);
-    check($realtime - start >= 19_000_000 && $realtime - start <= 21_200_000,
-          $sformatf("in service %0.2f us after enable", ($realtime - start) / 1.0e6));
-
     // clk_tx reset: a restart pulse alone takes the link out of service
     #(3_000_000);
     @(posedge clk_core);
@@ -160,7 +147,7 @@ module link_monitor_tb;
     end
 
     repeat (2) @(posedge clk_core);
-    check(losses == 4 && recoveries == 5, $sformatf("%0d losses, %0d recoveries", losses, recoveries));
+    check(losses == 3 && recoveries == 4, $sformatf("%0d losses, %0d recoveries", losses, recoveries));
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $fatal(1, "link_monitor_tb failed");

@@ -87,7 +87,7 @@ module reg_latency_tb;
     .head(head), .head_valid(head_valid), .grant(grant),
     .beat_data(beat_data), .beat_valid(beat_valid), .beat_last(beat_last),
     .beat_bytes_m1(beat_bytes_m1), .beat_ready(beat_ready),
-    .in_service(in_service), .loss(loss),
+    .in_service(in_service), .link_enable('{1'b1, 1'b1}), .loss(loss),
     .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
     .fifo_done_ptr(fifo_done_ptr), .fifo_done_next(fifo_done_next),

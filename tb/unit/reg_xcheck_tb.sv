@@ -9,7 +9,8 @@ module reg_xcheck_tb;
   logic [3:0] soft_reset;
   logic       register_reset;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
-  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_reg;
+  logic [1:0] rst_tx;                    // one per link
   logic [2:0] pll_lock;
 
   always #20 ref_clk = !ref_clk;
@@ -65,12 +66,12 @@ module reg_xcheck_tb;
     if ($test$plusargs("fault"))
       force registers.irq_n = 1'bx;
     #300;
-    check(rst_core === 1'b1 && rst_reg === 1'b1 && rst_tx === 1'b1 && rst_sram === 1'b1,
+    check(rst_core === 1'b1 && rst_reg === 1'b1 && rst_tx === 2'b11 && rst_sram === 1'b1,
           "every reset asserted while reset_n is low");
     reset_n = 1;
     wait (pll_lock === 3'b111);
     #4000;
-    check({rst_rx, rst_core, rst_sram, rst_tx, rst_reg} === 5'b00000, "every reset released and known");
+    check({rst_rx, rst_core, rst_sram, |rst_tx, rst_reg} === 5'b00000, "every reset released and known");
     check(soft_reset === 4'b0000 && register_reset === 1'b0 && link_enable === 2'b11, "control outputs known");
     check(irq_n === 1'b1 && qspi_io_enable === 1'b0, "interrupt and QSPI outputs known");
     check(flow_cmd_valid === 1'b0, "flow command valid known");

@@ -24,6 +24,7 @@ module top_cdc_fifo_tb #(
   logic [WIDTH-1:0] wr_data, rd_data;
   logic             wr_valid = 0, wr_ready, rd_valid, rd_ready = 0;
   logic             fault_mode;
+  logic             rd_stamp_now = 1'b0, rd_stamp;
 
   cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
 

@@ -9,7 +9,8 @@ module top_reset_tb;
   logic       register_reset = 0;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic [2:0] pll_lock;
-  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_tx, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_reg;
+  logic [1:0] rst_tx;                    // one per link
   bit         fault_mode;
 
   clock_reset dut (.*);
@@ -53,7 +54,7 @@ module top_reset_tb;
   always @(negedge rst_core) if ($realtime != edge_core) async_releases++;
   always @(negedge rst_sram) if ($realtime != edge_sram) async_releases++;
   always @(negedge rst_reg)  if ($realtime != edge_reg)  async_releases++;
-  always @(negedge rst_tx)   if ($realtime != edge_tx)   async_releases++;
+  always @(negedge rst_tx[0]) if ($realtime != edge_tx)   async_releases++;
   always @(negedge rst_rx)   if ($realtime != edge_rx)   async_releases++;
 
   // RESET STATE
@@ -64,7 +65,7 @@ module top_reset_tb;
     if (fault_mode && name == "tx alone")
       seen = {rst_rx, rst_core, rst_sram, 1'b0, rst_reg};
     else
-      seen = {rst_rx, rst_core, rst_sram, rst_tx, rst_reg};
+      seen = {rst_rx, rst_core, rst_sram, |rst_tx, rst_reg};
     check(seen == pattern, $sformatf("%s: resets %b, expected %b", name, seen, pattern));
   endtask
 
@@ -81,11 +82,11 @@ module top_reset_tb;
 
     // POWER-UP
     #500;
-    check(rst_rx && rst_core && rst_sram && rst_tx && rst_reg, "every domain in reset while reset_n is low");
+    check(rst_rx && rst_core && rst_sram && &rst_tx && rst_reg, "every domain in reset while reset_n is low");
     reset_n = 1;
     wait (pll_lock == 3'b111);
     #2000;
-    check(rst_rx && !rst_core && !rst_sram && !rst_tx && !rst_reg,
+    check(rst_rx && !rst_core && !rst_sram && !(|rst_tx) && !rst_reg,
           "every domain leaves reset after lock, clk_rx waits for its clock");
     rx_run = 1;
     #200;
@@ -136,7 +137,7 @@ module top_reset_tb;
       check(began - requested < 200.0, $sformatf("CONTROL bit 4 resets clk_reg %0.0f ns after the request",
                                                    began - requested));
       #2000;
-      check({rst_rx, rst_core, rst_sram, rst_tx, rst_reg} == 5'b00001, "CONTROL bit 4 resets clk_reg alone");
+      check({rst_rx, rst_core, rst_sram, |rst_tx, rst_reg} == 5'b00001, "CONTROL bit 4 resets clk_reg alone");
       @(negedge rst_reg);
       $display("CONTROL bit 4: clk_reg reset %0.0f ns after the request, held %0.0f ns", began - requested,
                $realtime - began);
@@ -162,7 +163,7 @@ module top_reset_tb;
     // BOARD RESET AND LOCK LOSS
     reset_n = 0;
     #100;
-    check(rst_rx && rst_core && rst_sram && rst_tx && rst_reg, "reset_n resets every domain at once");
+    check(rst_rx && rst_core && rst_sram && &rst_tx && rst_reg, "reset_n resets every domain at once");
     reset_n = 1;
     #3000;
     expect_resets(5'b00000, "released after reset_n");

@@ -8,7 +8,7 @@ module design_taps;
 
   assign rst_reg  = tb_top.dut.netlist.rst_reg;
   assign rst_sram = tb_top.dut.netlist.rst_sram;
-  assign rst_tx   = tb_top.dut.netlist.rst_tx;
+  assign rst_tx   = |tb_top.dut.netlist.rst_tx;
 
   realtime reg_reset_began = 0, reg_reset_ended = 0;
 

@@ -39,6 +39,7 @@ module verif_assert_core;
   logic              event_valid;
   logic [31:0]       event_word, stat_core;
   logic              irq_rx_loss, irq_rx_recovered;
+  logic [31:0]       desc_arrival = '0;
 
   ingress_core dut (.*);
 
