@@ -1,7 +1,7 @@
 TIMING_BUILD = $(BUILD)/timing
 TIMING_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 
-.PHONY: hold-planted timing-summary-test
+.PHONY: hold-planted timing-summary-test io-budget
 
 # PLANTED HOLD VIOLATION
 # nextpnr prints a hold count only when it finds a violation, so the
@@ -27,6 +27,17 @@ hold-planted:
 timing-summary-test:
 	@mkdir -p $(TIMING_BUILD)
 	$(TIMING_PYTHON) -m pytest -q -p no:cacheprovider --junitxml=$(TIMING_BUILD)/pytest.xml tests/test_timing_summary.py \
-	  tests/test_crossings.py
+	  tests/test_crossings.py tests/test_io_budget.py
+
+# I/O TIMING BUDGET
+# Device figures and margins of the specification's interface timing budgets,
+# read from a routed image. IO_ROUTED can name the routed json of any run.
+IO_ROUTED ?= $(FLOW_BUILD)/seed$(SEED)/routed.json
+
+io-budget:
+	@mkdir -p $(TIMING_BUILD)
+	IO_PATHS=$(TIMING_BUILD)/io_paths.txt nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(IO_ROUTED) \
+	  --run scripts/flow/io_paths.py --log $(TIMING_BUILD)/io_paths.log
+	$(PYTHON) scripts/flow/io_budget.py $(TIMING_BUILD)/io_paths.txt
 
 CI_TARGETS += hold-planted timing-summary-test
