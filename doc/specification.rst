@@ -463,6 +463,296 @@ Each link keeps a log of the flows of the last 128 windows it started. At
 shortest window is 21 bytes), so 128 entries hold every flow sent in the last
 4 us.
 
+Interface timing budgets
+------------------------
+
+The SRAM buses are budgeted in SRAM timing budget and the QSPI port in the
+interface note, section QSPI protocol. This section budgets the other
+interfaces. Every device figure comes from the routed image of run N seed 4
+(commit 5256020) or from the Trellis timing database for speed grade 8, both
+read by ``make io-budget`` (``scripts/flow/io_paths.py`` under nextpnr, then
+``scripts/flow/io_budget.py``). The target prints each figure and margin
+below from the routed image named by ``IO_ROUTED`` and fails on a negative
+margin, a missing pin, a pair on the wrong clock or a credit register outside
+the I/O logic, so the figures can be refreshed from the release run. Every
+board and far-end figure is assumed, because the board's traces and the host
+and engine parts are not in the requirements.
+
+Note that nextpnr models the edge clocks and the primary clock network as
+ideal. The routed image gives 0.000 ns from an edge clock buffer or a DCCA to
+every I/O logic cell, and fixed figures of 0.05 to 0.25 ns for the arcs ahead
+of them. Skew across one bank's edge clock, across the edge clock bridge and
+across the clk_core leaves is therefore an assumed figure below, not a routed
+one.
+
+.. list-table:: Device figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - LVDS input, pad to PADDI
+     - 0.437 ns
+     - Trellis
+   * - PADDI to the I/O logic, every ingress pair
+     - 0.050 ns
+     - run N
+   * - ``rx_clk`` pad to ECLK of every ingress I/O logic
+     - 0.350 ns
+     - run N
+   * - IDDRX2F setup and hold of DI at ECLK
+     - 0.284 and 0.098 ns
+     - Trellis
+   * - IDDRX2F clock to RXDATA
+     - 0.353 ns
+     - Trellis
+   * - RXDATA to the first fabric register, largest of 68
+     - 2.013 ns
+     - run N
+   * - ODDRX2F ECLK to IOLDO
+     - 0.973 to 0.977 ns
+     - Trellis
+   * - IOLDO to the PIO, every output
+     - 0.100 ns
+     - run N
+   * - LVDS output, PADDO to pad
+     - 0.957 to 0.959 ns
+     - Trellis
+   * - fabric to ODDRX2F TXDATA, largest of 72
+     - 2.423 ns
+     - run N
+   * - ODDRX2F setup of TXDATA at SCLK
+     - 0.092 ns
+     - Trellis
+   * - output register (OREG) clock to IOLDO
+     - 1.018 ns
+     - Trellis
+   * - LVCMOS25 output, PADDO to pad
+     - 1.736 to 1.766 ns
+     - Trellis
+   * - fabric to a credit output register, largest of 4
+     - 2.530 ns
+     - run N
+   * - slice clock to Q, largest
+     - 0.395 ns
+     - Trellis
+
+Ingress timing budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The host launches every pair on both edges of ``rx_clk`` (250 MHz), so the
+UI is 2.000 ns and each pair lies within one UI of ``rx_clk`` at the pins.
+Each pair is captured by an IDDRX2F on the bank 6 edge clock (``rx_clk``
+through ECLKSYNCB) behind its own DELAYF. CLKDIVF of the same edge clock makes
+clk_rx.
+
+Training works in steps of four taps. At each of 32 steps it samples 16 words
+of the training pattern on all pairs, and a step is clean on a pair when every
+word is the complement of the one before and shows the same rotation. The
+delay of each pair goes to the middle tap of its longest run of clean steps
+with one rotation, which must be at least three steps long. Bit slips (0 to 3)
+and word delays (0 to 2 nibbles) then line each pair up with the frame pair,
+which resolves an offset from three bits one way to four bits the other.
+Because the pattern repeats every eight bits, a larger offset would be taken
+for a smaller one and would pass the word lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed figure
+     - Value
+   * - DELAYF step and range
+     - 25 ps, steps 0 to 127 (3.175 ns)
+   * - host jitter and duty-cycle distortion, data against ``rx_clk``
+     - 0.30 ns peak to peak
+   * - board ISI and crosstalk
+     - 0.15 ns peak to peak
+   * - skew of the bank 6 edge clock across its pins
+     - 0.10 ns
+   * - drift of a trained sample point after training
+     - 0.15 ns
+
+The static delays of the table of device figures are the same on every pair,
+and training takes up whatever static skew remains. What is left is dynamic:
+
+* The eye that training sees is 2.000 - 0.30 - 0.15 - 0.382 = 1.168 ns. The
+  DELAYF range exceeds one UI plus this eye (3.168 ns), so a whole eye always
+  lies inside it.
+* The middle of a run of clean steps is within half a step (50 ps) of the
+  middle of the eye. Training runs only after a reset or a loss of the
+  clock, so the drift stays in the budget.
+* The offset between a data pair and the frame pair is at most 2 UI from the
+  board, 3.175 ns from the two delays, 0.10 ns from the edge clock and
+  0.10 ns from two centring errors, 7.375 ns or 3.69 UI in all. The sample
+  points of two pairs lie a whole number of bits apart, so the offset is at
+  most three bits, and four would be needed to alias.
+
+.. list-table:: Ingress margins
+   :header-rows: 1
+
+   * - End
+     - Check
+     - Margin
+   * - device pins to IDDRX2F
+     - sample point to either edge of the eye, 1.168 / 2 - 0.05 - 0.15
+     - 0.384 ns
+   * - word alignment
+     - 4 UI less the largest pair-to-frame offset
+     - 0.625 ns
+   * - IDDRX2F to fabric
+     - clk_rx setup, 8.000 - 0.353 - 2.013
+     - 5.634 ns
+   * - host
+     - the host's jitter and the one-UI skew rule above are what it must meet
+     - assumed
+
+Egress timing budget
+~~~~~~~~~~~~~~~~~~~~
+
+Every data, frame and clock pair of a link is launched by an ODDRX2F on
+``eclk_tx`` (300 MHz, UI 1.667 ns) with clk_tx as its SCLK. The clock pair
+sends 1010, so its edges fall on the data's bit boundaries. The engine
+captures each pair with a trained delay of its own, which we assume works
+like the ingress receiver. In run N ``eclk_tx`` leaves one ECLKSYNCB next to
+the bridge (BRGECLKSYNC0 of tile X126/Y46) for the edge clock buffers of
+banks 2 and 3. Link 1 sits wholly in bank 3. Link 0 has its clock, its frame
+and data pairs 0 to 5 in bank 2, and data pairs 6 and 7 in bank 3.
+
+Every pair reaches its pad 0.977 + 0.100 + 0.959 = 2.036 ns after its edge
+clock at most, so the skew at the pins comes from the edge clocks and the
+output buffers alone. The data sheet allows 0.16 ns either way between data
+and clock of one edge clock (tDIA and tDIB of a GDDRX2 aligned transmitter, as
+quoted in the ECP5 and ECP5-5G High-Speed I/O Interface technical note).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed figure
+     - Value
+   * - skew of one bank's edge clock across its pins
+     - 0.10 ns
+   * - bank 3 edge clock against bank 2 through ECLKBRIDGECS
+     - 0.35 ns
+   * - transmit jitter, data against its forwarded clock
+     - 0.15 ns peak to peak
+   * - board ISI and crosstalk
+     - 0.15 ns peak to peak
+   * - skew of any pair against its link clock on the board
+     - one UI either way, as on the ingress link
+   * - engine setup plus hold, training step, drift after training
+     - 0.40, 0.10 and 0.15 ns
+
+At the FPGA pins a pair is within 0.16 + 0.10 = 0.26 ns of its link clock,
+and data pairs 6 and 7 of link 0 within 0.26 + 0.35 = 0.61 ns. With the
+board's UI the engine's training must therefore absorb 1.37 UI either way on
+link 0 and 1.16 UI on link 1. A data pair of link 0 can be 2.52 UI off the
+frame pair before the engine's own delays, so its word alignment must resolve
+at least three bits either way plus the spread of its delays, as ours does.
+
+.. list-table:: Egress margins
+   :header-rows: 1
+
+   * - End
+     - Check
+     - Margin
+   * - fabric to ODDRX2F
+     - clk_tx setup, 6.667 - 0.395 - 2.423 - 0.092
+     - 3.757 ns
+   * - engine pins to its sampler
+     - sample point to either edge of the eye after training and drift,
+       (1.667 - 0.15 - 0.15 - 0.40) / 2 - 0.05 - 0.15
+     - 0.283 ns
+   * - clk_tx against ``eclk_tx`` inside the bank 3 ODDRX2F
+     - not modelled (both clocks arrive with 0.000 ns in the routed image)
+     - unchecked
+
+Credit port timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four credit pins are driven by output registers in the I/O logic of one
+PIO group in bank 6 (tile X0/Y86: ``crd_clk`` on A, ``crd_cell`` on B,
+``crd_win`` on C and ``rx_ready`` on D), all clocked by clk_core. The
+register of ``crd_clk`` toggles in every cycle and the other three load only
+in the cycle in which ``crd_clk`` falls, so all four pins change on the same
+clk_core edge. The host samples at the rising edge of ``crd_clk`` one clk_core
+period (11.111 ns) later, and the pins next change one period after that.
+
+In run N all four registers sit in the I/O logic (mode OREG, flip-flop), as
+their ``syn_useioff`` attribute asks. nextpnr places them there while packing,
+before placement, and stops with "Failed to pack flipflop ... with
+'syn_useioff' set into IOLOGIC" when it cannot, as a small design whose
+register also feeds logic showed. The pin timing therefore does not depend on
+placement, and ``make io-budget`` fails on a routed image where one of the
+registers is missing from the I/O logic.
+
+Each pin changes 1.018 + 0.100 + 1.736 to 1.766 ns after clk_core, so the
+pins differ by the 0.030 ns spread of the LVCMOS25 buffer and the assumed
+0.05 ns skew of the clk_core leaves, 0.08 ns in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed figure
+     - Value
+   * - skew of ``crd_clk`` against a data trace on the board
+     - 0.50 ns
+   * - rise against fall of ``crd_clk`` at the host
+     - 0.30 ns
+   * - clk_core period jitter
+     - 0.10 ns
+   * - skew of the clk_core leaves at tile X0/Y86
+     - 0.05 ns
+   * - host setup and hold at the rising edge of ``crd_clk``
+     - 2.00 and 1.00 ns
+
+.. list-table:: Credit port margins
+   :header-rows: 1
+
+   * - End
+     - Check
+     - Margin
+   * - fabric to the I/O registers
+     - clk_core setup, 11.111 - 0.395 - 2.530 - 0.113
+     - 8.073 ns
+   * - host setup
+     - 11.111 - 0.08 - 0.50 - 0.30 - 0.10 - 2.00
+     - 8.131 ns
+   * - host hold
+     - 11.111 - 0.08 - 0.50 - 0.30 - 0.10 - 1.00
+     - 9.131 ns
+
+Asynchronous inputs and the reference clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These inputs have no timing relation to any clock of the design. The routed
+image of run N shows each as a plain input without an I/O register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - What the design assumes
+   * - ``reset_n``
+     - Asserted low at any time. A low level asserts the reset of every domain
+       at once through the asynchronous input of each ``reset_sync``, and each
+       domain leaves reset on the third edge of its own clock after the level
+       rises. Any glitch resets the image, so the board must drive a clean
+       level (assumed: a supervisor output). The PLLs are not reset by it.
+   * - ``eng_status[1:0]``
+     - A square wave of about 1 MHz from each engine, sampled by a
+       ``cdc_sync`` in clk_core. A level that lasts longer than one clk_core
+       period (11.1 ns) is always seen, against about 500 ns, and a link goes
+       out of service after 2 us without an edge.
+   * - ``ref_clk``
+     - 25 MHz on LRC_GPLL0T_IN. In run N it reaches the primary network
+       through a DCCA (2.345 ns routed) and from there the three PLLs and the
+       start-sequence logic. The PLLs accept 8 to 400 MHz. Assumed: within
+       100 ppm, a duty cycle of 40 to 60 % and under 0.1 ns of cycle-to-cycle
+       jitter, so that the PLLs lock and the 50 MHz and 90 MHz clocks keep
+       their periods.
+   * - ``irq_n``
+     - an output level with no timing relation to the host
+
 Unit interfaces
 ---------------
 

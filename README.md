@@ -37,8 +37,8 @@ testbench with its planted-fault run, an RTL assertion shown firing on a bad
 input, the coverage report's failing case, the pin-level testbench's
 loopback self-test and its short cases against the reference model (with a
 planted transfer at every port in reset), synthesis and packing of the whole
-image, the planted hold case and the timing summary's tests, and the
-planted-bug table.
+image, the planted hold case, the tests of the timing summary and of the
+I/O budget script, and the planted-bug table.
 
 Other targets, run outside CI:
 
@@ -51,6 +51,7 @@ Other targets, run outside CI:
 | `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes the committed seed 4 and seeds 1, 2 and 5 and packs the committed one |
 | `make bitstream` | packs the routed image with ecppack |
 | `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
+| `make io-budget` | device figures and margins of the specification's interface timing budgets, read from a routed image (`IO_ROUTED`, the committed seed's by default); fails on a negative margin, a missing pin, a pair on the wrong clock or a credit register outside the I/O logic |
 | `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
 | `make lint-casts`, `make lint-casts-check-fails` | array and bit-select indices in `rtl/` that slang types as signed casts, such as `2'(l - j)` of two `int`s, which synthesis and Verilator read differently (an `unsigned'(...)` or `$unsigned` around the cast or its operand passes), and planted cases that must be reported or must stop the check |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
@@ -101,6 +102,7 @@ and clear registers.
 | Line coverage of the RTL by the CI cases | 96.5 % (3,347 of 3,468 lines) from the cases meant to pass, each of which must write counts; toggle 83.0 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release checks at commit 5256020 |
 | Four-state run after reset | every control output known in every sample from 6 us after `reset_n` rises to 62.6 us; an output forced unknown fails the run | `make verif-xstate verif-xstate-check-fails`, same record, sections Release checks at commit 5256020 and Four-state run: start values of the FIFO handshake |
 | Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist of commit 5256020, every window byte-exact, with a DP16KD model that now takes ports of two widths; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `make lint-casts` now fails on any such index | `make verif-netlist`, run record "Release verification checks: assertions, coverage, four-state run, netlist", sections Release checks at commit 5256020 and Lane pick of the slot walker |
+| Interface timing budgets | ingress 0.384 ns each side of the trained sample point and 0.625 ns before a word could alias; egress 0.283 ns each side at the engine (all engine figures assumed), which must train over 1.37 UI on link 0 and 1.16 UI on link 1; credit port 8.13 ns setup and 9.13 ns hold at the host, its four registers in the I/O logic; every board and far-end figure assumed; clk_tx against `eclk_tx` in bank 3 not modelled | `make io-budget` on run N seed 4 (commit 5256020), specification section Interface timing budgets |
 | Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
 
 ### Open
