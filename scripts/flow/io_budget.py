@@ -141,11 +141,11 @@ def clock_chain(image, sink, port):
             return chain, delay
 
 
-def show(name, value, limit=None):
+def show(name, value, limit=None, unit="ns"):
     verdict = ""
     if limit is not None:
         verdict = "  PASS" if value >= limit else "  FAIL"
-    print(f"  {name:58s} {value:7.3f} ns{verdict}")
+    print(f"  {name:58s} {value:7.3f} {unit}{verdict}")
     return limit is None or value >= limit
 
 
@@ -234,7 +234,7 @@ def egress(image, figures):
                        + image.into(logic, "TXDATA2") + image.into(logic, "TXDATA3")]
         print(f"  link {link}: {crossing} of {len(ports)} data and frame pairs on the other bank's edge clock")
         show(f"link {link} data against clock at the FPGA pins, either way", worst)
-        show(f"link {link} offset the engine must train over, either way (UI)", (ui + worst) / ui)
+        show(f"link {link} offset the engine must train over, either way", (ui + worst) / ui, unit="UI")
     if not fabric:
         image.fail("egress: no routed pair")
         return False
