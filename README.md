@@ -110,6 +110,7 @@ and clear registers.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 53,717 TRELLIS_COMB against 49,200; 106 DP16KD against 120 in all, the lanes 24 against 16 | run N seed 4, RTL of commit 5256020; the image is neither padded nor cut to meet the estimate |
+| Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 (clk_tx comes from bank 2's divider) is unchecked | specification section Interface timing budgets, run N seed 4 |
 | Seed robustness | three of the five seeds of run N that finished meet every clock (four of six in run L); the misses are placement spread on a shared reset synchronizer (`rst_tx`), the ingress core's list of recent invalidations and the lane entry hand-over | run N; next steps in the run record |
 
 ### Known issues
