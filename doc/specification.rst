@@ -672,9 +672,9 @@ Credit port timing budget
 The four credit pins are driven by output registers in the I/O logic of one
 PIO group in bank 6 (tile X0/Y86: ``crd_clk`` on A, ``crd_cell`` on B,
 ``crd_win`` on C and ``rx_ready`` on D), all clocked by clk_core. The
-register of ``crd_clk`` toggles in every cycle and the other three load only
-in the cycle in which ``crd_clk`` falls, so all four pins change on the same
-clk_core edge. The host samples at the rising edge of ``crd_clk`` one clk_core
+register of ``crd_clk`` toggles in every cycle and the other three copy
+levels that change only in the cycle before ``crd_clk`` falls, so all four
+pins change on the same clk_core edge. The host samples at the rising edge of ``crd_clk`` one clk_core
 period (11.111 ns) later, and the pins next change one period after that.
 
 In run N all four registers sit in the I/O logic (mode OREG, flip-flop), as
