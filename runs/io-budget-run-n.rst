@@ -60,7 +60,9 @@ Lines from ``make io-budget`` on run N seed 4::
 
 Not checked: the relation of clk_tx to ``eclk_tx`` inside the ODDRX2F of
 bank 3, since both arrive with 0.000 ns in the model; any board or far-end
-figure, all of them assumed; seeds other than 4. The seven cases of
+figure, all of them assumed; seeds other than 4. The eight cases of
 ``tests/test_io_budget.py`` (run N passes, a credit register in fabric, a late
-fabric path, a pair off the edge clock, a missing pin, an unparsed line and a
-missing Trellis database fail) run in CI.
+fabric path, a pair off the edge clock, a missing pin, an unrouted net, an
+unparsed line and a missing Trellis database fail) run in CI. On a small
+design that was placed but not routed, ``io_paths.py`` marks every net
+unrouted, so a placed image cannot pass for a routed one.

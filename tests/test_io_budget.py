@@ -68,6 +68,12 @@ def test_missing_port_fails(tmp_path):
     assert "FAIL tx1_data[2]: no I/O cell" in result.stdout
 
 
+def test_unrouted_net_fails(tmp_path):
+    result = run(edited(tmp_path, ROUTED.read_text() + "unrouted\tcredits.falling\n"))
+    assert result.returncode == 1
+    assert "FAIL net credits.falling is not routed" in result.stdout
+
+
 def test_unparsed_line_fails(tmp_path):
     result = run(edited(tmp_path, ROUTED.read_text() + "Info: routing complete\n"))
     assert result.returncode == 1

@@ -70,6 +70,8 @@ def read_paths(path):
                 image.arcs.append(tuple(fields[1:6]) + (float(fields[6]),))
             except ValueError:
                 image.fail(f"line {number}: delay is not a number: {line}")
+        elif fields[0] == "unrouted" and len(fields) == 2:
+            image.fail(f"net {fields[1]} is not routed")
         else:
             image.fail(f"line {number}: unparsed: {line}")
     return image

@@ -25,6 +25,9 @@ def arc(lines, net, sink_cell, sink_port):
     user = users_of(net).get((sink_cell, sink_port))
     if user is None or net.driver.cell is None:
         return
+    if len(net.wires) == 0:
+        lines.append(f"unrouted\t{net.name}")
+        return
     delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
     lines.append(f"arc\t{net.name}\t{net.driver.cell.name}\t{net.driver.port}\t{sink_cell}\t{sink_port}\t{delay:.3f}")
 
