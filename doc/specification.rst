@@ -621,8 +621,8 @@ and data pairs 0 to 5 in bank 2, and data pairs 6 and 7 in bank 3.
 Every pair reaches its pad 0.977 + 0.100 + 0.959 = 2.036 ns after its edge
 clock at most, so the skew at the pins comes from the edge clocks and the
 output buffers alone. The data sheet allows 0.16 ns either way between data
-and clock of one edge clock (tDIA and tDIB of a GDDRX2 aligned transmitter, as
-quoted in the ECP5 and ECP5-5G High-Speed I/O Interface technical note).
+and clock of one edge clock (tDIA and tDIB of a GDDRX2 aligned transmitter at 400 MHz, as quoted in the
+ECP5 and ECP5-5G High-Speed I/O Interface technical note).
 
 .. list-table::
    :header-rows: 1
@@ -663,7 +663,8 @@ at least three bits either way plus the spread of its delays, as ours does.
        (1.667 - 0.15 - 0.15 - 0.40) / 2 - 0.05 - 0.15
      - 0.283 ns
    * - clk_tx against ``eclk_tx`` inside the bank 3 ODDRX2F
-     - not modelled (both clocks arrive with 0.000 ns in the routed image)
+     - not modelled, because the routed image treats both clock networks as
+       ideal
      - unchecked
 
 Credit port timing budget
