@@ -137,8 +137,6 @@ def clock_chain(image, sink, port):
             sink, port = driver, "CLK0"
         elif kind == "DCCA":
             sink, port = driver, "CLKI"
-        elif kind == "TRELLIS_IO" or kind == "EHXPLLL":
-            return chain, delay
         else:
             return chain, delay
 

@@ -1,8 +1,5 @@
 import os
 
-# Run by nextpnr-ecp5 --run on a routed json. It writes, for every I/O cell,
-# its I/O logic and every cell of the clock paths that reach them, the routed
-# delay of each connection into an input pin and out of an I/O logic output.
 CLOCK_TYPES = ("ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF", "CLKDIVF", "DCCA", "EHXPLLL")
 LOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
 PARAMETERS = ("MODE", "OUTREG.OUTREGMODE", "INREG.INREGMODE", "DELAY.DEL_VALUE")
@@ -32,6 +29,10 @@ def arc(lines, net, sink_cell, sink_port):
     lines.append(f"arc\t{net.name}\t{net.driver.cell.name}\t{net.driver.port}\t{sink_cell}\t{sink_port}\t{delay:.3f}")
 
 
+# ROUTED ARCS
+# nextpnr-ecp5 --run gives ctx with the routed json loaded. Every arc into
+# an input pin of an I/O, I/O logic or clock cell is written, and every arc
+# out of an I/O logic cell.
 lines = []
 for cell_name, cell in ctx.cells:
     kind = cell.type
