@@ -1544,10 +1544,14 @@ microsecond without a toggle is a loss.
    their flows into the owning lanes.
 3. Windows already closed go out as normal.
 4. When the clock has toggled at the expected rate (within 2 %) for 10 us,
-   clk_rx leaves reset and trains all pairs at once. Training walks 40
-   delay steps (32 coarse and 8 fine) of 16 words each on all pairs in
-   parallel, 5.1 us, then locks words. We budget 24 us for it, to leave room
-   for a retry.
+   clk_rx leaves reset and trains all pairs at once. Training walks 32
+   coarse delay steps of four taps each, which cover all 128 taps, and
+   compares 16 words at each step on all pairs in parallel. It then sets
+   each pair's delay to the middle of its longest clean run and locks words.
+   We budget 24 us for it, to leave room for a retry. In the pin-level case
+   of a clock lost in mid-cell, ``rx_ready`` rose 25.2 us after the clock
+   returned, 10 us of it the clock check (run record "Pin-level loss,
+   recovery, register and reset cases").
 5. ``rx_ready`` rises, and the device grants the free slots and units.
 
 Recovery takes at most 10 + 24 + 2 = 36 us of the 50 us budget from the
