@@ -19,6 +19,8 @@ of the runs that decided something.
 | Clocks and resets | clocks, crossings and the reset tree |
 | Design review | review findings and the test or run that covers each |
 | Verification | reference model, file formats and test cases |
+| Integration and bring-up | board provisions, power-up order, training, the driver's credit rules, losses, errors and resets, for the board and host driver |
+| Floorplan | what is fixed where on the die, and what is left to the placer |
 
 ## Test command
 
