@@ -96,8 +96,8 @@ runs by itself in this order.
 
 Because a PLL out of lock holds clk_reg in reset, the register port answers
 only while all three PLLs are locked. A port that never answers after
-configuration therefore points at ``ref_clk`` or a PLL, not at the data
-path. The SRAM T clear sets the time to traffic. After a clk_core reset in
+configuration therefore points at ``ref_clk``, a PLL or ``reset_n``, not at
+the data path. The SRAM T clear sets the time to traffic. After a clk_core reset in
 mid-traffic with the full clear, ``rx_ready`` came back 7,863 us after the
 reset (run record "Pin-level loss, recovery, register and reset cases",
 run C).
@@ -105,7 +105,7 @@ run C).
 Ingress until rx_ready rises
 ----------------------------
 
-While ``rx_ready`` is low the host sees the following.
+While ``rx_ready`` is low the two sides behave as follows.
 
 * ``crd_clk`` runs at 45 MHz once clk_core runs. ``crd_cell`` and ``crd_win``
   stay low and no credit is granted (Specification, Ports in reset, and
@@ -122,7 +122,7 @@ it high, the host sends at least eight idle words before its first cell,
 because the receiver accepts cells only after eight idle words in a row
 (Interface, Training). The grant follows at once. It is one ``crd_cell``
 pulse for every free slot and ``crd_win`` pulses for E minus the units
-still outstanding, so 2,340 slots and 80 units after a reset (Interface,
+still outstanding, so 2,340 slots and 80 units at start-up (Interface,
 Credit port). A pin returns one credit per rising edge of ``crd_clk`` at
 most, so a full grant of cell credits takes about 52 us. The host can
 send as soon as it holds the credits that its next cell needs. After a
@@ -225,10 +225,10 @@ Credits for dropped cells and discarded windows return by themselves. A
 dropped cell returns its cell credit at once, and the charge of a window
 that will never be sent comes back through the ``UNITS`` compare on the next
 good cell (Interface, Cell outcomes and Window units). The driver does
-not reconcile its counts after an error. When the device is idle and no
-window is open, the host holds 2,340 cell credits and 80 units
-(Verification, Expected-output format), which is a useful check for a
-driver.
+not reconcile its counts after an error. When the device is idle, no
+window is open and a good cell has followed the last discarded window, the
+host holds 2,340 cell credits and 80 units (Verification, Expected-output
+format), which is a useful check for a driver.
 
 The credit-loop model assumes that the host can spend a returned credit
 0.5 us after its pulse. At E = 80 the loop tolerates a 1 us host reaction or
@@ -329,7 +329,8 @@ as normal.
    * - ``SEQ`` gap
      - 2 ``SEQ_GAP``
      - 0x0104
-     - a cell lost between host and device, or a ``SEQ`` fault in the driver
+     - a cell lost on the link (counted in 0x0101 or 0x0103), or a ``SEQ``
+       fault in the driver
    * - abort cell
      - 3 ``ABORT``
      - 0x0105
@@ -341,7 +342,8 @@ as normal.
    * - cell without ``SOP`` on an idle channel
      - 5 ``NO_SOP``
      - 0x0107
-     - a packet continued after a flush or a reset, or a lost ``SOP`` cell
+     - a driver fault, or a packet continued after a clk_core, clk_sram or
+       ``reset_n`` reset
    * - ``PPAR`` wrong, ``VALID`` out of range
      - 1 ``PAYLOAD_PARITY``, 6 ``BAD_LENGTH``
      - 0x0108
