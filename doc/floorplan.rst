@@ -110,9 +110,10 @@ these cells with their pins before the placer starts.
        DQ pin its output, drive-enable and falling-edge capture registers
        behind a fixed DELAYF. The forwarded clock leaves through an
        ODDRX1F. ``adv`` is tied low and has no register.
-     - an I/O cell has one clock for all its registers, so the read data is
-       captured on the falling edge rather than on a clock of its own phase
-       (Specification, SRAM controllers)
+     - SRAM B's pins lie on three edges, so every SRAM register sits in the
+       I/O cell of its own pin. An I/O cell has one clock for all its
+       registers, so read data is captured on the falling edge rather than
+       on a clock of its own phase (Specification, SRAM controllers).
 
 In run N that is 73 of 224 IOLOGIC and 88 of 141 SIOLOGIC cells, 161 in all
 (17 ingress, 20 egress, 4 credit and 60 for each SRAM). ``ref_clk``,
@@ -188,9 +189,10 @@ Each stage takes the first flip-flop of an empty slice within 20 tiles of
 its spot, so the placer can fill the rest of the slice with logic of the
 same clock. The longest chains run from SRAM B's area to its address pins
 at the bottom right, 165 to 180 tiles in three hops of up to 60. In run N
-the two stages of one of these address bits sat at (44, 50) and (78, 73). The script bound 234 stage registers for SRAM B and 228 for
-SRAM T. A stage whose flip-flop the packer clustered with a LUT is placed by
-the placer instead.
+the two stages of one of these address bits sat at (44, 50) and (78, 73).
+The script bound 234 stage registers for SRAM B and 228 for SRAM T. A stage
+whose flip-flop the packer clustered with a LUT is placed by the placer
+instead.
 
 Pin reset groups
 ~~~~~~~~~~~~~~~~
