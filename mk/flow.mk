@@ -21,7 +21,7 @@ ROUTER_THREADS ?= 4
 PLACER ?= static
 PLACER_OPTIONS ?=
 
-.PHONY: lint synth pack pnr pnr-seeds bitstream release-pnr
+.PHONY: lint synth pack pnr pnr-seeds bitstream release-pnr unit-utilization
 
 # LINT
 # The package holds sizes that no single unit uses, so unused parameters are
@@ -98,6 +98,17 @@ pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 
 bitstream: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	ecppack --compress $< $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit
+
+# UNIT UTILIZATION
+# Cells of each unit in a routed image, the committed seed's by default.
+# The totals must equal nextpnr's device utilisation in the run's log.
+ROUTED ?= $(FLOW_BUILD)/seed$(SEED)/routed.json
+ROUTED_LOG ?= $(dir $(ROUTED))nextpnr.log
+
+unit-utilization:
+	@mkdir -p $(FLOW_BUILD)
+	$(PYTHON) scripts/flow/unit_utilization.py $(ROUTED) --log $(ROUTED_LOG) --csv $(FLOW_BUILD)/unit_utilization.csv \
+	  | tee $(FLOW_BUILD)/unit_utilization.txt
 
 # RELEASE IMAGE
 # The committed seed and three others, routed side by side and all reported,
