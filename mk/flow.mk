@@ -114,6 +114,6 @@ unit-utilization:
 # The committed seed and three others, routed side by side and all reported,
 # and the bitstream of the committed seed.
 release-pnr: pnr-seeds
-	ecppack --compress $(FLOW_BUILD)/seed$(SEED)/routed.config $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit
+	$(MAKE) --no-print-directory bitstream
 
 CI_TARGETS += lint pack

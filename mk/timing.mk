@@ -27,7 +27,7 @@ hold-planted:
 timing-summary-test:
 	@mkdir -p $(TIMING_BUILD)
 	$(TIMING_PYTHON) -m pytest -q -p no:cacheprovider --junitxml=$(TIMING_BUILD)/pytest.xml tests/test_timing_summary.py \
-	  tests/test_crossings.py tests/test_io_budget.py tests/test_unit_utilization.py
+	  tests/test_crossings.py tests/test_io_budget.py tests/test_unit_utilization.py tests/test_release_record.py
 
 # I/O TIMING BUDGET
 # Device figures and margins of the specification's interface timing budgets,

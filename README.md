@@ -37,19 +37,22 @@ testbench with its planted-fault run, an RTL assertion shown firing on a bad
 input, the coverage report's failing case, the pin-level testbench's
 loopback self-test and its short cases against the reference model (with a
 planted transfer at every port in reset), synthesis and packing of the whole
-image, the planted hold case, the tests of the timing summary and of the
-I/O budget script, and the planted-bug table.
+image, the planted hold case, the tests of the timing summary, of the
+I/O budget script and of the unit utilization script, and the planted-bug
+table.
 
 Other targets, run outside CI:
 
 | Target | What it does |
 | --- | --- |
-| `make release` | every release result below from the committed files |
+| `make release` | every release result from the committed files, in two timed streams side by side (the image and the checks), every part run even after a failure; `build/release/record.rst` gives each part's wall time and result, the bitstream's size and SHA-256 and the tool versions |
+| `make release-repro` | packs the committed seed from two fresh clones of HEAD in build folders of their own and fails unless the two bitstreams have the same SHA-256 (`build/repro/compare.txt`) |
 | `make model`, `make model-lane` | Murphi models of the lane protocol: messages, and one lane cycle by cycle, each with its broken variants (rumur) |
 | `make creditloop`, `make creditloop-rtl` | credit-loop model, full results table, and with the RTL's measured figures |
 | `make synth`, `make pack` | synthesis and packing of the whole image |
 | `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes the committed seed 4 and seeds 1, 2 and 5 and packs the committed one |
 | `make bitstream` | packs the routed image with ecppack |
+| `make unit-utilization` | cells of each unit and each lane in a routed image (`ROUTED`, the committed seed's by default) beside the unit table, also as CSV; fails when the totals differ from nextpnr's device utilisation or more than 8 cells have no unit |
 | `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
 | `make io-budget` | device figures and margins of the specification's interface timing budgets, read from a routed image (`IO_ROUTED`, the committed seed's by default); fails on a negative margin, a missing pin, a pair on the wrong clock or a credit register outside the I/O logic |
 | `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
