@@ -40,7 +40,8 @@ release-repro:
 	$(MAKE) --no-print-directory -j2 release-repro-first release-repro-second
 	@cd $(REPRO_BUILD) && rm -f compare.txt && status=0 && \
 	for file in flow/$(FLOW_TOP).json flow/seed$(SEED)/routed.config flow/seed$(SEED)/$(FLOW_TOP).bit; do \
-	  first=$$(sha256sum < first/build/$$file | cut -d' ' -f1) && second=$$(sha256sum < second/build/$$file | cut -d' ' -f1) \
+	  first=$$(sha256sum < first/build/$$file | cut -d' ' -f1) && \
+	  second=$$(sha256sum < second/build/$$file | cut -d' ' -f1) \
 	    || { echo "missing $$file" >> compare.txt; status=1; continue; }; \
 	  if [ "$$first" = "$$second" ]; then echo "same $$file $$first" >> compare.txt; \
 	  else echo "differ $$file $$first $$second" >> compare.txt; \

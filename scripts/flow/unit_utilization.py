@@ -300,8 +300,8 @@ def main():
     if failed:
         return 1
     checked = "totals equal the log's device utilisation" if used is not None else "no log to compare"
-    print(f"unit_utilization: {len(unassigned)} cells without a unit (at most {UNASSIGNED_LIMIT}){': ' if shown else ''}"
-          f"{shown}, {checked}")
+    listed = f": {shown}" if shown else ""
+    print(f"unit_utilization: {len(unassigned)} cells without a unit (at most {UNASSIGNED_LIMIT}){listed}, {checked}")
     return 0
 
 
