@@ -1,11 +1,14 @@
 # RELEASE
 # Two streams run side by side, the image and the checks, and each part is
-# timed. make model runs as its two parts, model-lane and model-protocol.
+# timed. The full SRAM T clear takes about 1.5 h, so tb-reset-full follows
+# the image, which leaves both streams about three hours long by the
+# earlier run records. make model runs as its two parts, model-lane and
+# model-protocol.
 # Every part runs even after an earlier one failed, and the record is
 # written in any case, so that one run shows every result.
 RELEASE_BUILD = $(BUILD)/release
-RELEASE_IMAGE = synth pnr-seeds bitstream io-budget unit-utilization
-RELEASE_CHECKS = tb-long-all tb-reset-full model-lane model-protocol creditloop \
+RELEASE_IMAGE = synth pnr-seeds bitstream io-budget unit-utilization tb-reset-full
+RELEASE_CHECKS = tb-long-all model-lane model-protocol creditloop \
   verif-coverage verif-xstate verif-netlist units-ooc
 
 .PHONY: release release-repro
