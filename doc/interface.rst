@@ -256,14 +256,15 @@ The rules below complete the cell outcomes, the losses and the statistics.
 * The ``UNITS`` compare runs on every cell that passes the framing, credit
   and ``HPAR`` checks. A ``UNITS`` event carries the cell's channel and no
   flow. Counter 0x0110 counts units returned.
-* When ``rx_ready`` falls the device clears ``D`` and every channel's
-  expected ``SEQ``.
+* At reset and whenever ``rx_ready`` falls the device clears ``D`` and
+  every channel's expected ``SEQ``.
 * An ingress loss and a ``clk_rx`` reset write a ``FLUSH`` event for every
   open window, as an engine link loss does, and each flushed channel drops
   cells until its next ``SOP``.
-* A link loss and a ``clk_tx`` reset write one ``LINK_LOG`` event (channel 0)
-  and apply one invalidation for every window dropped from the link FIFO and
-  every entry of the link's log, with no merging of entries of one flow.
+* A link loss and a ``clk_tx`` reset apply one invalidation, and write one
+  ``LINK_LOG`` event (channel 0, with its flow), for every window dropped
+  from the link FIFO and every entry of the link's log, with no merging of
+  entries of one flow.
   Counter 0x010A counts windows dropped from a FIFO as discarded.
 * A ``clk_core``, ``clk_sram`` or ``reset_n`` reset writes no event and
   changes no counter for what it discards, and leaves every channel idle.
@@ -546,7 +547,11 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are of 32-bit registers. Unlisted addresses read as zero and ignore
-writes.
+writes. Every RW and RW1C register resets to zero except ``CONTROL`` bits 8
+and 9, which reset to 1. The port answers only while all three PLLs are
+locked, because a PLL out of lock resets clk_reg, so ``STATUS`` bits 11:8
+read 0x7 in every answered read. Interrupt causes close together set their
+bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
 
 .. list-table::
    :header-rows: 1
@@ -834,13 +839,41 @@ Requests that meet
        and return their units. The link then takes no new window until the
        bit is set again, and the other link takes every window.
    * - a link enable bit cleared and an engine loss on that link
-     - The loss is handled as on an enabled link (see Losses), and the link
+     - The loss is handled as on an enabled link (see Loss and recovery), and the link
        returns to service after its status has toggled for 20 us. It takes
        windows only once its bit is set again.
    * - a ``CONTROL`` write while a domain reset of the same bit is held
      - The domain stays in reset while its bit is 1 and leaves it once the
        bit is written 0, as for any reset request. Writing 1 again to a bit
        that is already 1 changes nothing.
+   * - an ``IRQ_STATUS`` write of 1 in the cycle in which its cause sets
+       the bit again
+     - The bit stays set. Bit 0 follows the event log and is set again at
+       once while the log holds an event.
+   * - an ``EVENT_POP`` read while an event enters the log
+     - The read returns the oldest event held when its address phase ended,
+       or zero if the log was empty then. A later event stays for the next
+       read.
+   * - an ``EVENT_LOST`` read while events are being lost
+     - The read returns the count when its address phase ended and clears
+       it. Later losses count towards the next read.
+   * - a read of ``EVENT_POP``, ``EVENT_LOST`` or ``LATENCY_MAX`` cut short
+     - changes nothing. The value stays for the next complete read.
+   * - a read of a counter while it increments
+     - All 32 bits are one snapshot, taken when the address phase ends.
+   * - a ``FLOW_CMD`` write while clk_core is held in reset or SRAM T is
+       being cleared
+     - ``FLOW_CMD_STATUS`` reads busy and the command is applied once
+       clk_core runs, so the flow's next window carries ``DISC``.
+   * - a cell and a flush of the open channels
+     - The cell is handled wholly before or wholly after the flush, in an
+       order that is free.
+   * - a credit return as ``rx_ready`` rises
+     - The grant at the rise counts every slot and unit that is free in the
+       cycle after the rise, and returns after that cycle follow as pulses,
+       so no credit is granted twice or lost.
+   * - a link enable bit set while the link is out of service
+     - The link takes windows once it is back in service.
    * - a register transaction during a clk_reg reset
      - ignored, including a second write of ``CONTROL`` bit 4. The reset ends
        at the time that the first write set.
