@@ -417,7 +417,7 @@ The scheduler numbers windows in the order in which they become ready at the
 heads of the lanes, and gives each free link the oldest ready window at the
 head of any lane. Windows of one flow therefore start in order, either engine
 can take any window, and the order between flows is free. Each link has a
-clk_core to clk_tx window FIFO of four DP16KD, the framing, the CRC check
+clk_core to clk_tx window FIFO of eight DP16KD, the framing, the CRC check
 word and the training pattern. A window in a link FIFO cannot move to the
 other link.
 

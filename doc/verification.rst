@@ -520,7 +520,7 @@ testbench on it in place of the RTL (``tb/verif/netlist_top.sv``, which
 stops if the testbench asks for another clear length). The cells are
 simulated with the models that Yosys ships (``cells_sim.v``, read in place
 from ``yosys-config --datdir``), the clock and DDR primitives with the
-models of ``rtl/sim/``. Three cells need a substitute:
+models of ``rtl/sim/``. Two cells need a substitute:
 
 - Yosys's I/O cell model tests its enable against ``z``, which Verilator
   rejects, so the bidirectional cells are mapped onto a tristate buffer on
@@ -529,12 +529,11 @@ models of ``rtl/sim/``. Three cells need a substitute:
   is written for the flat names of the netlist by
   ``scripts/verif/netlist_tap.py``.
 - Yosys ships DP16KD as a black box only. ``tb/verif/dp16kd_model.sv``
-  models the two modes the image uses (512 x 36 with nine-bit byte enables,
-  and 4,096 x 4 read before write) and stops on any other setting.
-- PDPW16KD, the RAM of the link FIFOs, is a black box too and takes the
-  model in ``tb/verif/pdpw16kd_model.sv``. Both RAM models are our own
-  reading of the primitives, so a netlist run checks the logic around the
-  RAMs, not the RAMs.
+  models the modes the image uses (512 x 36 with nine-bit byte enables,
+  4,096 x 4 read before write, ports of two widths, and the link FIFOs'
+  1,024 x 18 ports with the output register on the read port) and stops on
+  any other setting. The model is our own reading of the primitive, so a
+  netlist run checks the logic around the RAMs, not the RAMs.
 
 The design taps of the RTL build (``tb/top/design_taps.sv``) reach into
 the RTL hierarchy, which the flat netlist does not have. The netlist build

@@ -8,7 +8,8 @@ EGRESS_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: egress-lint egress-test egress-synth egress-timing egress-dp16kd-check-fails \
   egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
-  egress-test-links egress-test-links-fault egress-test-monitor egress-test-monitor-fault \
+  egress-test-links egress-test-links-fault egress-test-links-ram egress-test-links-ram-fault \
+  egress-test-monitor egress-test-monitor-fault \
   egress-test-credit egress-test-credit-fault
 
 # LINT
@@ -48,6 +49,20 @@ $(EGRESS_BUILD)/egress_links_tb.vvp: $(EGRESS_RTL) rtl/sim/ODDRX2F.sv tb/unit/eg
 	@mkdir -p $(EGRESS_BUILD)
 	$(EGRESS_IVERILOG) -s egress_links_tb -o $@ $^
 
+# The same bench with the link FIFOs built from DP16KD instances, as
+# synthesis sees them, on the block RAM model of the netlist run. The fault
+# build reads one RAM of link 0 through a 9-bit port.
+EGRESS_RAM_FILES = $(EGRESS_RTL) rtl/sim/ODDRX2F.sv tb/verif/dp16kd_model.sv tb/unit/egress_links_tb.sv
+
+$(EGRESS_BUILD)/egress_links_ram_tb.vvp: $(EGRESS_RAM_FILES)
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -DSYNTHESIS -s egress_links_tb -o $@ $^ 2> $(EGRESS_BUILD)/egress_links_ram_tb.build.log
+
+$(EGRESS_BUILD)/egress_links_ram_narrow.vvp: $(EGRESS_RAM_FILES) tests/cases/egress_ram_narrow.sv
+	@mkdir -p $(EGRESS_BUILD)
+	$(EGRESS_IVERILOG) -DSYNTHESIS -s egress_links_tb -s egress_ram_narrow -o $@ $^ \
+	  2> $(EGRESS_BUILD)/egress_links_ram_narrow.build.log
+
 $(EGRESS_BUILD)/link_monitor_tb.vvp: rtl/cdc_sync.sv rtl/link_monitor.sv tb/unit/link_monitor_tb.sv
 	@mkdir -p $(EGRESS_BUILD)
 	$(EGRESS_IVERILOG) -s link_monitor_tb -o $@ $^
@@ -67,6 +82,9 @@ egress-test-sram-clear: $(EGRESS_BUILD)/sram_ctrl_tb.vvp
 
 egress-test-links: $(EGRESS_BUILD)/egress_links_tb.vvp
 	vvp -n $< | tee $(EGRESS_BUILD)/egress_links_tb.log | tail -5
+
+egress-test-links-ram: $(EGRESS_BUILD)/egress_links_ram_tb.vvp
+	vvp -n $< | tee $(EGRESS_BUILD)/egress_links_ram.log | tail -5
 
 egress-test-monitor: $(EGRESS_BUILD)/link_monitor_tb.vvp
 	vvp -n $< | tee $(EGRESS_BUILD)/link_monitor_tb.log | tail -2
@@ -99,6 +117,9 @@ egress-test-sram-turnaround-fault: $(EGRESS_BUILD)/sram_ctrl_tb_WRITE_READ_IDLE_
 egress-test-links-fault: $(EGRESS_BUILD)/egress_links_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/egress_links_fault.log)
 
+egress-test-links-ram-fault: $(EGRESS_BUILD)/egress_links_ram_narrow.vvp
+	$(call egress_expect_failure,$<,,$(EGRESS_BUILD)/egress_links_ram_narrow.log)
+
 egress-test-monitor-fault: $(EGRESS_BUILD)/link_monitor_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/link_monitor_fault.log)
 
@@ -106,14 +127,13 @@ egress-test-credit-fault: $(EGRESS_BUILD)/credit_port_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/credit_port_fault.log)
 
 egress-test: egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
-  egress-test-links \
+  egress-test-links egress-test-links-ram egress-test-links-ram-fault \
   egress-test-links-fault egress-test-monitor egress-test-monitor-fault egress-test-credit \
   egress-test-credit-fault
 
 # SYNTHESIS COUNTS
-# Each unit alone; the link FIFO must map to exactly four DP16KD per link
-# and every other unit to none. The link FIFO is instantiated as PDPW16KD,
-# which nextpnr places as a DP16KD.
+# Each unit alone; the link FIFO must map to exactly eight DP16KD per link
+# and every other unit to none.
 EGRESS_SYNTH_UNITS := sram_ctrl sram_ctrl_t egress_sched link_tx link_phy link_monitor credit_port
 egress_top = $(if $(filter sram_ctrl_t,$(1)),sram_ctrl -G CLEAR=1,$(1))
 
@@ -122,17 +142,17 @@ define egress_check_dp16kd
 	  printf "%s: %d DP16KD, expected %d\n", FILENAME, found, want; exit 1 } }' $(1)
 endef
 
-$(EGRESS_BUILD)/synth/%.stat: $(EGRESS_RTL)
+$(EGRESS_BUILD)/synth/%.stat: $(EGRESS_RTL) $(DP16KD_BLACKBOX)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(EGRESS_BUILD)/synth/$*.log \
 	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
-	  -p "read_slang -v $(EGRESS_CELLS) $(EGRESS_RTL) --top $(call egress_top,$*)" \
+	  -p "read_slang -v $(EGRESS_CELLS) -v $(DP16KD_BLACKBOX) $(EGRESS_RTL) --top $(call egress_top,$*)" \
 	  -p "synth_ecp5 -top $(firstword $(call egress_top,$*)) -nowidelut" \
 	  -p "tee -o $@ stat"
 
 egress-synth: $(foreach unit,$(EGRESS_SYNTH_UNITS),$(EGRESS_BUILD)/synth/$(unit).stat) egress-dp16kd-check-fails
 	for unit in $(EGRESS_SYNTH_UNITS); do \
-	  want=0; test $$unit = link_tx && want=4; \
+	  want=0; test $$unit = link_tx && want=8; \
 	  $(call egress_check_dp16kd,$(EGRESS_BUILD)/synth/$$unit.stat,$$want) || exit 1; \
 	done
 	@for unit in $(EGRESS_SYNTH_UNITS); do \
@@ -144,7 +164,7 @@ egress-synth: $(foreach unit,$(EGRESS_SYNTH_UNITS),$(EGRESS_BUILD)/synth/$(unit)
 
 # The count check must reject a netlist with a DP16KD too few.
 egress-dp16kd-check-fails:
-	if $(call egress_check_dp16kd,tests/cases/egress_dp16kd_bad.stat,4); then \
+	if $(call egress_check_dp16kd,tests/cases/egress_dp16kd_bad.stat,8); then \
 	  echo "egress-dp16kd-check-fails: bad count accepted"; exit 1; fi
 	@echo "egress-dp16kd-check-fails: bad count rejected"
 
@@ -155,11 +175,11 @@ egress-dp16kd-check-fails:
 EGRESS_TIMING_UNITS := sram_ctrl_t egress_sched link_tx link_monitor credit_port
 egress_clocks = $(if $(filter sram_ctrl_t,$(1)),clk_core:120 clk_sram:178,$(if $(filter link_tx,$(1)),clk_core:120 clk_tx:200,clk_core:120))
 
-$(EGRESS_BUILD)/ooc/%.json: $(EGRESS_RTL)
+$(EGRESS_BUILD)/ooc/%.json: $(EGRESS_RTL) $(DP16KD_BLACKBOX)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(EGRESS_BUILD)/ooc/$*.yosys.log \
 	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
-	  -p "read_slang -v $(EGRESS_CELLS) $(EGRESS_RTL) --top $(call egress_top,$*)" \
+	  -p "read_slang -v $(EGRESS_CELLS) -v $(DP16KD_BLACKBOX) $(EGRESS_RTL) --top $(call egress_top,$*)" \
 	  -p "synth_ecp5 -top $(firstword $(call egress_top,$*)) -nowidelut" \
 	  -p "setattr -unset syn_useioff; delete t:TRELLIS_IO t:ODDRX1F t:ODDRX2F t:DELAYF; opt_clean" \
 	  -p "write_json $@"

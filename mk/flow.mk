@@ -42,10 +42,10 @@ $(FLOW_BUILD)/bb_blackbox.v:
 	@mkdir -p $(FLOW_BUILD)
 	echo '(* blackbox *) module BB(input I, input T, output O, inout B); endmodule' > $@
 
-$(FLOW_BUILD)/$(FLOW_TOP).json: $(RTL_FILES) $(FLOW_BUILD)/bb_blackbox.v
+$(FLOW_BUILD)/$(FLOW_TOP).json: $(RTL_FILES) $(FLOW_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
 	@mkdir -p $(FLOW_BUILD)
 	yosys -q -l $(FLOW_BUILD)/synth.log \
-	  -p "read_slang -v $(ECP5_CELLS) -v $(FLOW_BUILD)/bb_blackbox.v $(RTL_FILES) --top $(FLOW_TOP)" \
+	  -p "read_slang -v $(ECP5_CELLS) -v $(DP16KD_BLACKBOX) -v $(FLOW_BUILD)/bb_blackbox.v $(RTL_FILES) --top $(FLOW_TOP)" \
 	  -p "synth_ecp5 -top $(FLOW_TOP) -nowidelut -json $@" \
 	  -p "tee -o $(FLOW_BUILD)/synth_stat.txt stat"
 

@@ -24,10 +24,10 @@ $(INTEG_BUILD)/bb_blackbox.v:
 	@mkdir -p $(dir $@)
 	echo '(* blackbox *) module BB(input I, input T, output O, inout B); endmodule' > $@
 
-$(INTEG_BUILD)/flow/normalizer_top.json: $(INTEG_RTL) $(INTEG_BUILD)/bb_blackbox.v
+$(INTEG_BUILD)/flow/normalizer_top.json: $(INTEG_RTL) $(INTEG_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(INTEG_BUILD)/flow/synth.log \
-	  -p "read_slang -v $(INTEG_CELLS) -v $(INTEG_BUILD)/bb_blackbox.v $(INTEG_RTL) --top normalizer_top" \
+	  -p "read_slang -v $(INTEG_CELLS) -v $(DP16KD_BLACKBOX) -v $(INTEG_BUILD)/bb_blackbox.v $(INTEG_RTL) --top normalizer_top" \
 	  -p "synth_ecp5 -nowidelut -top normalizer_top -json $@" \
 	  -p "tee -q -o $(INTEG_BUILD)/flow/synth_stat.txt stat"
 
@@ -37,10 +37,10 @@ integ-synth: $(INTEG_BUILD)/flow/normalizer_top.json
 # A second synthesis keeps the hierarchy, so that every unit instance has
 # its own count. Optimization across unit boundaries is lost, so the sum is
 # a little above the flat image.
-$(INTEG_BUILD)/units/normalizer_top.json: $(INTEG_RTL) $(INTEG_BUILD)/bb_blackbox.v
+$(INTEG_BUILD)/units/normalizer_top.json: $(INTEG_RTL) $(INTEG_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(INTEG_BUILD)/units/synth.log \
-	  -p "read_slang --best-effort-hierarchy -v $(INTEG_CELLS) -v $(INTEG_BUILD)/bb_blackbox.v $(INTEG_RTL) --top normalizer_top" \
+	  -p "read_slang --best-effort-hierarchy -v $(INTEG_CELLS) -v $(DP16KD_BLACKBOX) -v $(INTEG_BUILD)/bb_blackbox.v $(INTEG_RTL) --top normalizer_top" \
 	  -p "synth_ecp5 -nowidelut -noflatten -top normalizer_top -json $@" \
 	  -p "tee -q -o $(INTEG_BUILD)/units/stat.txt stat" \
 	  -p "tee -q -o $(INTEG_BUILD)/units/stat.json stat -json"

@@ -7,8 +7,8 @@ CASTS_CASES = tests/cases/casts
 # SIGNED CAST INDICES
 # The cell black boxes are read as in synthesis, so that slang elaborates
 # the same design.
-lint-casts: $(FLOW_BUILD)/bb_blackbox.v
-	$(CASTS_CHECK) --work $(CASTS_BUILD)/rtl --library $(ECP5_CELLS) --library $< $(RTL_FILES)
+lint-casts: $(FLOW_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
+	$(CASTS_CHECK) --work $(CASTS_BUILD)/rtl --library $(ECP5_CELLS) --library $(DP16KD_BLACKBOX) --library $< $(RTL_FILES)
 
 # PLANTED CASES
 # The bad file's lines that end in the comment "signed" must be reported,

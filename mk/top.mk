@@ -173,10 +173,10 @@ top-synth:
 # Elaborates and synthesizes the top level with every unit, and packs it
 # with the constraints, which checks every port's pin and the clock cells.
 # Run outside CI; the release flow has its own synthesis.
-top-image: $(TOP_BUILD)/bb_blackbox.v
+top-image: $(TOP_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
 	@mkdir -p $(TOP_BUILD)/image
 	yosys -q -l $(TOP_BUILD)/image/yosys.log \
-	  -p "read_slang -v $(TOP_CELLS) -v $(TOP_BUILD)/bb_blackbox.v $(TOP_RTL) --top normalizer_top" \
+	  -p "read_slang -v $(TOP_CELLS) -v $(DP16KD_BLACKBOX) -v $(TOP_BUILD)/bb_blackbox.v $(TOP_RTL) --top normalizer_top" \
 	  -p "synth_ecp5 -nowidelut -top normalizer_top -json $(TOP_BUILD)/image/normalizer_top.json" \
 	  -p "tee -q -o $(TOP_BUILD)/image/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/normalizer.lpf \

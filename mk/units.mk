@@ -76,11 +76,11 @@ UNIT_CLOCKS_egress_grant_path = clk_core:120
 
 # Synthesis and place and route of one unit: name
 define UNIT_RULES
-$(UNITS_BUILD)/$(1).json: $$(UNIT_RTL_$(1))
+$(UNITS_BUILD)/$(1).json: $$(UNIT_RTL_$(1)) $(DP16KD_BLACKBOX)
 	@mkdir -p $(UNITS_BUILD)
 	yosys -q -l $(UNITS_BUILD)/$(1).yosys.log \
 	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
-	  -p "read_slang -v $(UNITS_CELLS) $$(UNIT_RTL_$(1)) --top $(or $(UNIT_TOP_$(1)),$(1)) $(UNIT_PARAMETERS_$(1))" \
+	  -p "read_slang -v $(UNITS_CELLS) -v $(DP16KD_BLACKBOX) $$(UNIT_RTL_$(1)) --top $(or $(UNIT_TOP_$(1)),$(1)) $(UNIT_PARAMETERS_$(1))" \
 	  -p "synth_ecp5 -top $(or $(UNIT_TOP_$(1)),$(1)) -nowidelut" \
 	  -p "setattr -unset syn_useioff; delete $(or $(UNIT_REMOVE_$(1)),$(UNITS_IO_CELLS)); $(UNIT_EXTRA_$(1)) opt_clean" \
 	  -p "tee -q -o $(UNITS_BUILD)/$(1).stat stat" \

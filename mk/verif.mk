@@ -111,23 +111,23 @@ $(VERIF_BUILD)/bb_blackbox.v:
 # so Yosys elaborates it with the shortened SRAM T clear of the CI cases and
 # writes it back as plain Verilog before any synthesis. The I/O and clock
 # primitives stay instances of the simulation models.
-$(VERIF_BUILD)/xstate/normalizer_top_rtl.v: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v
+$(VERIF_BUILD)/xstate/normalizer_top_rtl.v: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -o /dev/null -s normalizer_top $(VERIF_RTL) $(VERIF_MODELS) > $(dir $@)parse.log 2>&1 \
 	  && echo "verif-xstate: Icarus parses the RTL as it is" \
 	  || echo "verif-xstate: Icarus stops on the RTL as it is, see $(dir $@)parse.log"
 	yosys -q -l $(dir $@)yosys.log \
-	  -p "read_slang -v $(VERIF_CELLS)/cells_bb.v -v $(VERIF_BUILD)/bb_blackbox.v $(VERIF_RTL) --top normalizer_top \
+	  -p "read_slang -v $(VERIF_CELLS)/cells_bb.v -v $(DP16KD_BLACKBOX) -v $(VERIF_BUILD)/bb_blackbox.v $(VERIF_RTL) --top normalizer_top \
 	      -G CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)" \
 	  -p "proc; bwmuxmap; opt_clean" \
 	  -p "write_verilog -noattr $@"
 
 # The wrapper comes first, because its time scale is the one for the files
 # after it that set none.
-# The link FIFO RAMs are PDPW16KD instances in the written RTL and take the
+# The link FIFO RAMs are DP16KD instances in the written RTL and take the
 # model in tb/verif.
 $(VERIF_BUILD)/xstate/xstate.vvp: tb/verif/xstate_top.sv $(VERIF_BUILD)/xstate/normalizer_top_rtl.v $(TB_DIR)/qspi_host.sv \
-  tb/verif/pdpw16kd_model.sv $(VERIF_MODELS)
+  tb/verif/dp16kd_model.sv $(VERIF_MODELS)
 	iverilog -g2012 -gassertions -o $@ -s xstate_top $^ > $(dir $@)build.log 2>&1 || { cat $(dir $@)build.log; exit 1; }
 
 verif-xstate: $(VERIF_BUILD)/xstate/xstate.vvp
@@ -161,10 +161,10 @@ VERIF_NETLIST_TIMEOUT ?= 36000
 # -O0 builds them in minutes.
 VERIF_NETLIST_OPT ?= -O0
 
-$(VERIF_BUILD)/netlist/normalizer_top.json: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v
+$(VERIF_BUILD)/netlist/normalizer_top.json: $(VERIF_RTL) $(VERIF_BUILD)/bb_blackbox.v $(DP16KD_BLACKBOX)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(dir $@)synth.log \
-	  -p "read_slang -v $(VERIF_CELLS)/cells_bb.v -v $(VERIF_BUILD)/bb_blackbox.v $(VERIF_RTL) --top normalizer_top \
+	  -p "read_slang -v $(VERIF_CELLS)/cells_bb.v -v $(DP16KD_BLACKBOX) -v $(VERIF_BUILD)/bb_blackbox.v $(VERIF_RTL) --top normalizer_top \
 	      -G CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE)" \
 	  -p "synth_ecp5 -nowidelut -top normalizer_top -json $@" \
 	  -p "tee -q -o $(dir $@)stat.txt stat"
@@ -183,14 +183,14 @@ $(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
 VERIF_NETLIST_TB = $(subst $(TB_DIR)/design_taps.sv,tb/verif/netlist_taps.sv,\
   $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES)))
 
-# Yosys ships DP16KD and PDPW16KD only as black boxes, so the block RAMs
-# take the models in tb/verif, and the cell file is read as a library, whose modules yield
+# Yosys ships DP16KD only as a black box, so the block RAMs take the model
+# in tb/verif, and the cell file is read as a library, whose modules yield
 # to a model of the same name.
 $(VERIF_BUILD)/netlist/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv tb/verif/dp16kd_model.sv \
-  tb/verif/pdpw16kd_model.sv $(VERIF_NETLIST_TB) $(VERIF_MODELS)
+  $(VERIF_NETLIST_TB) $(VERIF_MODELS)
 	$(TB_VERILATOR) --top-module tb_top $(TB_SHORT_PARAMETERS) +define+NETLIST_CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE) \
 	  -MAKEFLAGS OPT_FAST=$(VERIF_NETLIST_OPT) -I$(VERIF_CELLS) -Mdir $(dir $@)obj -o ../tb_top \
-	  tb/verif/dp16kd_model.sv tb/verif/pdpw16kd_model.sv -v $(VERIF_CELLS)/cells_sim.v \
+	  tb/verif/dp16kd_model.sv -v $(VERIF_CELLS)/cells_sim.v \
 	  $(filter-out rtl/sim/BB.sv,$(VERIF_MODELS)) $< tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) \
 	  > $(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
 

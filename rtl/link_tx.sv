@@ -91,8 +91,12 @@ module link_tx #(
   endfunction
 
   // WINDOW MEMORY
-  // 512 entries of 16 bytes in four DP16KD; the spare bits carry the window
-  // end marker, so the CRC check word carries the protection of the data.
+  // 512 entries of 16 bytes in eight DP16KD of 1,024 x 18, half of each
+  // used; the spare bits carry the window end marker, so the CRC check word
+  // carries the protection of the data. Both ports are 18 bits wide because
+  // in the 36-bit mode Yosys and nextpnr's PDPW16KD lowering put the low
+  // half-word on different output pins. Port B alone returns the word, on
+  // DOB, and is timed wholly on clk_tx.
   logic [143:0] memory_q2;
 
   // WRITE SIDE, clk_core
@@ -186,38 +190,42 @@ module link_tx #(
   assign write_word = {11'd0, fifo_last, fifo_bytes_m1, fifo_data};
 
 `ifdef SYNTHESIS
-  for (genvar b = 0; b < 4; b++) begin : g_ram
-    logic [35:0] in, out;
+  for (genvar b = 0; b < 8; b++) begin : g_ram
+    logic [17:0] in, out;
 
-    assign in                   = write_word[36*b +: 36];
-    assign memory_q2[36*b +: 36] = out;
+    assign in                    = write_word[18*b +: 18];
+    assign memory_q2[18*b +: 18] = out;
 
-    PDPW16KD #(
-      .DATA_WIDTH_W(36),
-      .DATA_WIDTH_R(36),
-      .REGMODE     ("OUTREG"),
-      .RESETMODE   ("SYNC")
+    DP16KD #(
+      .DATA_WIDTH_A(18),
+      .DATA_WIDTH_B(18),
+      .REGMODE_A   ("NOREG"),
+      .REGMODE_B   ("OUTREG"),
+      .RESETMODE   ("SYNC"),
+      .WRITEMODE_A ("NORMAL"),
+      .WRITEMODE_B ("NORMAL")
     ) ram (
-      .CLKW(clk_core), .CEW(fifo_write), .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
-      .BE0(1'b1), .BE1(1'b1), .BE2(1'b1), .BE3(1'b1),
-      .ADW0(wr_ptr[0]), .ADW1(wr_ptr[1]), .ADW2(wr_ptr[2]), .ADW3(wr_ptr[3]), .ADW4(wr_ptr[4]),
-      .ADW5(wr_ptr[5]), .ADW6(wr_ptr[6]), .ADW7(wr_ptr[7]), .ADW8(wr_ptr[8]),
-      .DI0(in[0]), .DI1(in[1]), .DI2(in[2]), .DI3(in[3]), .DI4(in[4]), .DI5(in[5]),
-      .DI6(in[6]), .DI7(in[7]), .DI8(in[8]), .DI9(in[9]), .DI10(in[10]), .DI11(in[11]),
-      .DI12(in[12]), .DI13(in[13]), .DI14(in[14]), .DI15(in[15]), .DI16(in[16]), .DI17(in[17]),
-      .DI18(in[18]), .DI19(in[19]), .DI20(in[20]), .DI21(in[21]), .DI22(in[22]), .DI23(in[23]),
-      .DI24(in[24]), .DI25(in[25]), .DI26(in[26]), .DI27(in[27]), .DI28(in[28]), .DI29(in[29]),
-      .DI30(in[30]), .DI31(in[31]), .DI32(in[32]), .DI33(in[33]), .DI34(in[34]), .DI35(in[35]),
-      .CLKR(clk_tx), .CER(fetch), .OCER(1'b1), .RST(1'b0), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
-      .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0),
-      .ADR5(rd_ptr[0]), .ADR6(rd_ptr[1]), .ADR7(rd_ptr[2]), .ADR8(rd_ptr[3]), .ADR9(rd_ptr[4]),
-      .ADR10(rd_ptr[5]), .ADR11(rd_ptr[6]), .ADR12(rd_ptr[7]), .ADR13(rd_ptr[8]),
-      .DO0(out[0]), .DO1(out[1]), .DO2(out[2]), .DO3(out[3]), .DO4(out[4]), .DO5(out[5]),
-      .DO6(out[6]), .DO7(out[7]), .DO8(out[8]), .DO9(out[9]), .DO10(out[10]), .DO11(out[11]),
-      .DO12(out[12]), .DO13(out[13]), .DO14(out[14]), .DO15(out[15]), .DO16(out[16]), .DO17(out[17]),
-      .DO18(out[18]), .DO19(out[19]), .DO20(out[20]), .DO21(out[21]), .DO22(out[22]), .DO23(out[23]),
-      .DO24(out[24]), .DO25(out[25]), .DO26(out[26]), .DO27(out[27]), .DO28(out[28]), .DO29(out[29]),
-      .DO30(out[30]), .DO31(out[31]), .DO32(out[32]), .DO33(out[33]), .DO34(out[34]), .DO35(out[35])
+      .CLKA(clk_core), .CEA(fifo_write), .WEA(1'b1), .OCEA(1'b1), .RSTA(1'b0),
+      .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+      .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b0), .ADA3(1'b0),
+      .ADA4(wr_ptr[0]), .ADA5(wr_ptr[1]), .ADA6(wr_ptr[2]), .ADA7(wr_ptr[3]), .ADA8(wr_ptr[4]),
+      .ADA9(wr_ptr[5]), .ADA10(wr_ptr[6]), .ADA11(wr_ptr[7]), .ADA12(wr_ptr[8]), .ADA13(1'b0),
+      .DIA0(in[0]), .DIA1(in[1]), .DIA2(in[2]), .DIA3(in[3]), .DIA4(in[4]), .DIA5(in[5]),
+      .DIA6(in[6]), .DIA7(in[7]), .DIA8(in[8]), .DIA9(in[9]), .DIA10(in[10]), .DIA11(in[11]),
+      .DIA12(in[12]), .DIA13(in[13]), .DIA14(in[14]), .DIA15(in[15]), .DIA16(in[16]), .DIA17(in[17]),
+      .DOA0(), .DOA1(), .DOA2(), .DOA3(), .DOA4(), .DOA5(), .DOA6(), .DOA7(), .DOA8(),
+      .DOA9(), .DOA10(), .DOA11(), .DOA12(), .DOA13(), .DOA14(), .DOA15(), .DOA16(), .DOA17(),
+      .CLKB(clk_tx), .CEB(fetch), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
+      .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+      .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0),
+      .ADB4(rd_ptr[0]), .ADB5(rd_ptr[1]), .ADB6(rd_ptr[2]), .ADB7(rd_ptr[3]), .ADB8(rd_ptr[4]),
+      .ADB9(rd_ptr[5]), .ADB10(rd_ptr[6]), .ADB11(rd_ptr[7]), .ADB12(rd_ptr[8]), .ADB13(1'b0),
+      .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0),
+      .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0),
+      .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+      .DOB0(out[0]), .DOB1(out[1]), .DOB2(out[2]), .DOB3(out[3]), .DOB4(out[4]), .DOB5(out[5]),
+      .DOB6(out[6]), .DOB7(out[7]), .DOB8(out[8]), .DOB9(out[9]), .DOB10(out[10]), .DOB11(out[11]),
+      .DOB12(out[12]), .DOB13(out[13]), .DOB14(out[14]), .DOB15(out[15]), .DOB16(out[16]), .DOB17(out[17])
     );
   end
 `else

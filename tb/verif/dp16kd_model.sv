@@ -1,18 +1,20 @@
 // Behavioural model of the ECP5 DP16KD block RAM in the modes the image's netlist uses.
 module DP16KD #(
-  parameter int    DATA_WIDTH_A        = 18,
-  parameter int    DATA_WIDTH_B        = 18,
-  parameter string REGMODE_A           = "NOREG",
-  parameter string REGMODE_B           = "NOREG",
-  parameter string RESETMODE           = "SYNC",
-  parameter string ASYNC_RESET_RELEASE = "SYNC",
-  parameter string CSDECODE_A          = "0b000",
-  parameter string CSDECODE_B          = "0b000",
-  parameter string WRITEMODE_A         = "NORMAL",
-  parameter string WRITEMODE_B         = "NORMAL",
-  parameter string CLKAMUX             = "CLKA",
-  parameter string CLKBMUX             = "CLKB",
-  parameter string GSR                 = "ENABLED",
+  parameter int DATA_WIDTH_A        = 18,
+  parameter int DATA_WIDTH_B        = 18,
+  // The modes are untyped, because Icarus 13 aborts on a compare of string
+  // parameters of two lengths.
+  parameter     REGMODE_A           = "NOREG",
+  parameter     REGMODE_B           = "NOREG",
+  parameter     RESETMODE           = "SYNC",
+  parameter     ASYNC_RESET_RELEASE = "SYNC",
+  parameter     CSDECODE_A          = "0b000",
+  parameter     CSDECODE_B          = "0b000",
+  parameter     WRITEMODE_A         = "NORMAL",
+  parameter     WRITEMODE_B         = "NORMAL",
+  parameter     CLKAMUX             = "CLKA",
+  parameter     CLKBMUX             = "CLKB",
+  parameter     GSR                 = "ENABLED",
   parameter        INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0,
   parameter        INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0,
   parameter        INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0,
@@ -65,12 +67,18 @@ module DP16KD #(
 
   localparam bit MIXED = DATA_WIDTH_A != DATA_WIDTH_B;
 
+  // Written without inside, which Icarus does not take
+  function automatic bit port_width(int width);
+    return width == 1 || width == 2 || width == 4 || width == 9 || width == 18;
+  endfunction
+
   initial begin
-    if (MIXED ? !(DATA_WIDTH_A inside {1, 2, 4, 9, 18}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18})
-              : !(WIDTH inside {1, 2, 4, 9, 18, 36}))
+    if (MIXED ? !port_width(DATA_WIDTH_A) || !port_width(DATA_WIDTH_B) : !port_width(WIDTH) && WIDTH != 36)
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG" || REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
+      $fatal(1, "DP16KD %m: output register mode %s, %s is not modelled", REGMODE_A, REGMODE_B);
+    if (WIDTH == 36 && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+      $fatal(1, "DP16KD %m: the output register of the 36-bit mode is not modelled");
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD %m: chip-select decoding is not modelled");
     if (!INIT_ZERO)
@@ -89,12 +97,31 @@ module DP16KD #(
   wire        chip_a = {CSA2, CSA1, CSA0} == 3'b000;
   wire        chip_b = {CSB2, CSB1, CSB0} == 3'b000;
 
-  logic [17:0] doa = '0, dob = '0;
+  logic [17:0] doa = '0, dob = '0;                 // read latches
+  logic [17:0] doa_register = '0, dob_register = '0;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? doa_register : doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? dob_register : dob;
+
+  // OUTPUT REGISTERS
+  // Each takes its read latch on every edge of its port's clock with OCE
+  // high, and the port's reset clears it as it clears the latch.
+  wire output_reset_a = RESETMODE == "ASYNC" ? RSTA : 1'b0;
+  wire output_reset_b = RESETMODE == "ASYNC" ? RSTB : 1'b0;
+
+  always @(posedge clka or posedge output_reset_a)
+    if (RSTA)
+      doa_register <= '0;
+    else if (OCEA)
+      doa_register <= doa;
+
+  always @(posedge clkb or posedge output_reset_b)
+    if (RSTB)
+      dob_register <= '0;
+    else if (OCEB)
+      dob_register <= dob;
 
   // ARRAY
   logic [WIDTH-1:0] memory [WORDS];

@@ -1,0 +1,10 @@
+# DP16KD BLACK BOX
+# Yosys declares DP16KD only in its simulation cell file, as a black box
+# beside models that the front end cannot read, so the declaration is taken
+# from that file as it is installed.
+DP16KD_BLACKBOX = $(BUILD)/cells/dp16kd_blackbox.v
+
+$(DP16KD_BLACKBOX):
+	@mkdir -p $(dir $@)
+	{ echo '(* blackbox *)'; sed -n '/^module DP16KD(/,/^endmodule/p' $$(yosys-config --datdir)/ecp5/cells_sim.v; } > $@
+	grep -q 'parameter REGMODE_B' $@ && grep -q '^endmodule' $@ || { rm -f $@; echo "$@: no DP16KD in cells_sim.v"; exit 1; }
