@@ -7,6 +7,7 @@ EGRESS_IVERILOG := iverilog -g2012 -gassertions
 EGRESS_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: egress-lint egress-test egress-synth egress-timing egress-dp16kd-check-fails \
+  egress-fifo-read-clock fifo-read-clock-check-fails \
   egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
   egress-test-links egress-test-links-fault egress-test-links-ram egress-test-links-ram-fault \
   egress-test-monitor egress-test-monitor-fault \
@@ -191,7 +192,7 @@ $(EGRESS_BUILD)/ooc/%.log: $(EGRESS_BUILD)/ooc/%.json
 	done
 	-nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static \
 	  --pre-pack $(EGRESS_BUILD)/ooc/$*.clocks.py --json $< \
-	  --report $(EGRESS_BUILD)/ooc/$*.report.json --log $@ > /dev/null 2>&1
+	  --report $(EGRESS_BUILD)/ooc/$*.report.json --detailed-timing-report --log $@ > /dev/null 2>&1
 
 # The routed figures are the last line per clock of each log.
 egress-timing: $(foreach unit,$(EGRESS_TIMING_UNITS),$(EGRESS_BUILD)/ooc/$(unit).log)
@@ -203,4 +204,28 @@ egress-timing: $(foreach unit,$(EGRESS_TIMING_UNITS),$(EGRESS_BUILD)/ooc/$(unit)
 	  if grep -q 'FAIL at' $(EGRESS_BUILD)/ooc/$$unit.fmax; then failed=1; fi; \
 	done; test $$failed -eq 0
 
-CI_TARGETS += egress-lint egress-test egress-synth
+# LINK FIFO READ CLOCK
+# Every register or RAM that the link FIFO RAMs' outputs reach must be
+# reached from clk_tx alone in the routed unit. The planted case reads a RAM
+# through the port that runs on the write clock and must fail.
+FIFO_READ_CLOCK = $(PYTHON) scripts/flow/fifo_read_clock.py
+
+egress-fifo-read-clock: $(EGRESS_BUILD)/ooc/link_tx.log $(EGRESS_BUILD)/ooc/link_tx.json
+	$(FIFO_READ_CLOCK) $(EGRESS_BUILD)/ooc/link_tx.report.json $(EGRESS_BUILD)/ooc/link_tx.json --log $<
+
+$(EGRESS_BUILD)/fifo_read_doa/routed.log: tests/cases/link_fifo_read_doa.sv $(DP16KD_BLACKBOX)
+	@mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)yosys.log -p "read_slang -v $(DP16KD_BLACKBOX) $< --top link_fifo_read_doa" \
+	  -p "synth_ecp5 -top link_fifo_read_doa -nowidelut -json $(dir $@)netlist.json"
+	printf 'ctx.addClock("clk_core", 120)\nctx.addClock("clk_tx", 200)\n' > $(dir $@)clocks.py
+	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --pre-pack $(dir $@)clocks.py \
+	  --json $(dir $@)netlist.json --report $(dir $@)report.json --detailed-timing-report --log $@ > /dev/null 2>&1
+
+fifo-read-clock-check-fails: $(EGRESS_BUILD)/fifo_read_doa/routed.log
+	if $(FIFO_READ_CLOCK) $(dir $<)report.json $(dir $<)netlist.json --log $< > $(dir $<)check.txt; then \
+	  cat $(dir $<)check.txt; echo "fifo-read-clock-check-fails: a read from the write port was accepted"; exit 1; fi
+	grep -q 'launched by clk_core, captured by clk_tx' $(dir $<)check.txt || { cat $(dir $<)check.txt; exit 1; }
+	@grep -v 'FAIL out' $(dir $<)check.txt
+	@echo "fifo-read-clock-check-fails: the read from the write port was rejected"
+
+CI_TARGETS += egress-lint egress-test egress-synth egress-fifo-read-clock fifo-read-clock-check-fails

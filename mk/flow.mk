@@ -21,7 +21,7 @@ ROUTER_THREADS ?= 4
 PLACER ?= static
 PLACER_OPTIONS ?=
 
-.PHONY: lint synth pack pnr pnr-seeds bitstream release-pnr
+.PHONY: lint synth pack pnr pnr-seeds bitstream release-pnr fifo-read-clock
 
 # LINT
 # The package holds sizes that no single unit uses, so unused parameters are
@@ -80,13 +80,14 @@ $(FLOW_BUILD)/seed$(SEED)/routed.config: $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_L
 	  --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) --threads $(ROUTER_THREADS) --seed $(SEED) \
 	  $(if $(filter router2,$(ROUTER)),--router2-heatmap $(dir $@)heat) \
 	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route scripts/flow/dump_placement.py \
-	  --report $(dir $@)report.json --write $(dir $@)routed.json \
+	  --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json \
 	  --textcfg $@ --log $(dir $@)nextpnr.log
 
 pnr: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	$(PYTHON) scripts/flow/placement_png.py $(FLOW_BUILD)/seed$(SEED)/placement.json $(FLOW_BUILD)/seed$(SEED)/placement.png
 	$(PYTHON) scripts/flow/timing_summary.py $(FLOW_BUILD)/seed$(SEED)
 	$(PYTHON) scripts/flow/crossings.py $(FLOW_BUILD)/seed$(SEED)/nextpnr.log
+	$(MAKE) --no-print-directory fifo-read-clock SEEDS=$(SEED)
 
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory $(FLOW_BUILD)/seed$$seed/routed.config SEED=$$seed \
@@ -95,6 +96,17 @@ pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
 	  $(FLOW_BUILD)/seed$$seed/placement.png; done
 	$(PYTHON) scripts/flow/timing_summary.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))
 	$(PYTHON) scripts/flow/crossings.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.log)
+	$(MAKE) --no-print-directory fifo-read-clock
+
+# LINK FIFO READ CLOCK
+# Every register or RAM behind the link FIFO RAMs' outputs must be reached
+# from clk_tx alone on each routed seed, from the detailed net timings of
+# the run's report and the cross-domain paths of its log.
+fifo-read-clock:
+	status=0; for seed in $(SEEDS); do \
+	  $(PYTHON) scripts/flow/fifo_read_clock.py $(FLOW_BUILD)/seed$$seed/report.json $(FLOW_BUILD)/$(FLOW_TOP).json \
+	    --log $(FLOW_BUILD)/seed$$seed/nextpnr.log || status=1; \
+	done; exit $$status
 
 bitstream: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	ecppack --compress $< $(FLOW_BUILD)/seed$(SEED)/$(FLOW_TOP).bit
