@@ -535,6 +535,14 @@ models of ``rtl/sim/``. Two cells need a substitute:
   any other setting. The model is our own reading of the primitive, so a
   netlist run checks the logic around the RAMs, not the RAMs.
 
+``VERIF_NETLIST_RAM`` picks the DP16KD model: ``project`` (the default) or
+``yosys``, the DP16KD of Yosys's cell file read in place, which
+``make verif-netlist-yosys-ram`` selects. Each builds in a folder of its
+own. The installed Yosys 0.69 declares DP16KD there as a black box, with
+ports and parameters but no array, read or write, so the ``yosys`` build
+stops with a failure before Verilator runs. Its RAMs would return nothing,
+and every case would run to its time-out.
+
 The design taps of the RTL build (``tb/top/design_taps.sv``) reach into
 the RTL hierarchy, which the flat netlist does not have. The netlist build
 takes ``tb/verif/netlist_taps.sv`` in their place. It reads the reset nets

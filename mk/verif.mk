@@ -4,7 +4,8 @@ VERIF_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 VERIF_RTL = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VERIF_MODELS = $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: verif-coverage verif-coverage-toggle verif-coverage-check-fails verif-assert-bad verif-xstate verif-xstate-check-fails verif-netlist
+.PHONY: verif-coverage verif-coverage-toggle verif-coverage-check-fails verif-assert-bad verif-xstate verif-xstate-check-fails verif-netlist \
+  verif-netlist-yosys-ram
 
 # LINE COVERAGE
 # The pin-level testbench as CI builds it, with line coverage, over the CI
@@ -183,19 +184,34 @@ $(VERIF_BUILD)/netlist/sram_tap.sv: scripts/verif/netlist_tap.py
 VERIF_NETLIST_TB = $(subst $(TB_DIR)/design_taps.sv,tb/verif/netlist_taps.sv,\
   $(subst $(TB_DIR)/sram_tap.sv,$(VERIF_BUILD)/netlist/sram_tap.sv,$(TB_TOP_FILES)))
 
-# Yosys ships DP16KD only as a black box, so the block RAMs take the model
-# in tb/verif, and the cell file is read as a library, whose modules yield
-# to a model of the same name.
-$(VERIF_BUILD)/netlist/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv tb/verif/dp16kd_model.sv \
+# The block RAMs take one of two DP16KD models: our own in tb/verif
+# (VERIF_NETLIST_RAM=project) or the one in Yosys's cell file as installed
+# (VERIF_NETLIST_RAM=yosys). The cell file is read as a library, whose
+# modules yield to a model of the same name. A model that is only a black
+# box stops the build, because the RAMs would read nothing and every case
+# would run to its time-out.
+VERIF_NETLIST_RAM ?= project
+VERIF_NETLIST_RAM_MODEL = $(if $(filter project,$(VERIF_NETLIST_RAM)),tb/verif/dp16kd_model.sv)
+VERIF_NETLIST_DIR = $(VERIF_BUILD)/netlist/$(VERIF_NETLIST_RAM)
+
+$(VERIF_NETLIST_DIR)/tb_top: $(VERIF_BUILD)/netlist/netlist.v tb/verif/netlist_top.sv $(VERIF_NETLIST_RAM_MODEL) \
   $(VERIF_NETLIST_TB) $(VERIF_MODELS)
+	@mkdir -p $(dir $@)
+	@case "$(VERIF_NETLIST_RAM)" in project) ;; yosys) \
+	  sed -n '/^module DP16KD(/,/^endmodule/p' $(VERIF_CELLS)/cells_sim.v | grep -Eq '^[[:space:]]*(always|assign)\b' \
+	    || { echo "verif-netlist: FAIL the DP16KD of $(VERIF_CELLS)/cells_sim.v is a black box with no read or write"; exit 1; };; \
+	  *) echo "verif-netlist: FAIL VERIF_NETLIST_RAM must be project or yosys"; exit 1;; esac
 	$(TB_VERILATOR) --top-module tb_top $(TB_SHORT_PARAMETERS) +define+NETLIST_CLEAR_WORDS_LOG2=$(TB_CLEAR_VALUE) \
 	  -MAKEFLAGS OPT_FAST=$(VERIF_NETLIST_OPT) -I$(VERIF_CELLS) -Mdir $(dir $@)obj -o ../tb_top \
-	  tb/verif/dp16kd_model.sv -v $(VERIF_CELLS)/cells_sim.v \
+	  $(VERIF_NETLIST_RAM_MODEL) -v $(VERIF_CELLS)/cells_sim.v \
 	  $(filter-out rtl/sim/BB.sv,$(VERIF_MODELS)) $< tb/verif/netlist_top.sv $(VERIF_NETLIST_TB) \
 	  > $(dir $@)build.log 2>&1 || (tail -30 $(dir $@)build.log; exit 1)
 
-verif-netlist: $(VERIF_BUILD)/netlist/tb_top
-	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set short --binary $< --build $(VERIF_BUILD)/netlist/cases \
+verif-netlist: $(VERIF_NETLIST_DIR)/tb_top
+	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set short --binary $< --build $(VERIF_NETLIST_DIR)/cases \
 	  --timeout $(VERIF_NETLIST_TIMEOUT) $(VERIF_NETLIST_CASE)
+
+verif-netlist-yosys-ram:
+	$(MAKE) --no-print-directory verif-netlist VERIF_NETLIST_RAM=yosys
 
 CI_TARGETS += verif-assert-bad verif-coverage-check-fails
