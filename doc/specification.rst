@@ -463,6 +463,87 @@ Each link keeps a log of the flows of the last 128 windows it started. At
 shortest window is 21 bytes), so 128 entries hold every flow sent in the last
 4 us.
 
+Block RAM layout
+~~~~~~~~~~~~~~~~
+
+Every block RAM of the image is a DP16KD. Synthesis infers all of them
+except the link FIFOs, which are instantiated so that their read port can
+use its output register. The synthesized image has 114:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - DP16KD
+     - Port widths (A / B)
+     - Content
+   * - Page pool
+     - 64
+     - 36 / 36
+     - slot words
+   * - Lanes
+     - 4 x 4
+     - 36 / 36
+     - output buffer
+   * - Lanes
+     - 4 x 2
+     - 1 / 18
+     - invalidation bits
+   * - Flow-state engine
+     - 2
+     - 36 / 36
+     - SRAM B read data
+   * - Ingress core
+     - 2 + 3
+     - 36 / 36, 4 / 4
+     - channel table, slot chains
+   * - Register block
+     - 3
+     - 36 / 36
+     - event log, statistics counters
+   * - Link FIFOs
+     - 2 x 8
+     - 18 / 18
+     - window entries
+
+In the 36-bit mode a DP16KD is one 512 x 36 write port and one read port.
+The word is written through DIA (bits 17 to 0) and DIB (bits 35 to 18), and
+Yosys and nextpnr agree on that. They disagree on which output pins return
+the two halves:
+
+- Yosys 0.69 maps a 36-bit read (its ``$__PDPW16KD_`` RAM in the Lattice
+  block RAM library) to bits 17 to 0 on DOA and 35 to 18 on DOB. All 87
+  inferred 36-bit RAMs above use this order.
+- nextpnr's ECP5 packer turns the PDPW16KD primitive into a DP16KD with
+  ``DO`` bits 17 to 0 on DOB and 35 to 18 on DOA (public nextpnr source,
+  conversion of PDPW16KD in the packer). The installed nextpnr-0.11.1 is a
+  binary only, so its own copy of this code was not read.
+- A port of 18 bits or fewer returns its word on its own DO pins in both
+  tools, and nextpnr places a DP16KD with the connections Yosys gave it.
+
+The Trellis database (EBR tiles) has a PDPW16KD mode of the block and the
+two sets of output wires, but nothing that ties a half of the word to
+either set, and the vendor's memory usage guide was not available to us.
+So the order of the 36-bit read on the device is not settled here. A board
+test that writes a known word and reads both output sets would settle it.
+
+We keep the link FIFOs out of that question. Each is eight DP16KD with
+18-bit ports: port A is written on clk_core and port B is read on clk_tx
+through its output register (``REGMODE_B`` OUTREG), on DOB only. The link
+FIFOs take 16 DP16KD instead of 8, which is 8 over the egress line of the
+unit table, and the image 114 of its 120. The 87 inferred 36-bit RAMs still
+rely on Yosys's order, and the netlist run cannot test it, because our
+DP16KD model follows the same order.
+
+nextpnr's timing model (public source, DP16KD clocking in PDP mode) times
+every output of a 36-bit DP16KD from CLKB, and the installed binary does
+the same (run record "Block RAM layout of the link FIFOs"). The earlier
+PDPW16KD form of the link FIFO was therefore timed on clk_tx as well,
+while an 18-bit RAM read through port A on the write clock has a
+clk_core to clk_tx path from each DOA pin. ``make egress-fifo-read-clock``
+checks the unit alone and ``make fifo-read-clock`` each routed seed of the
+image.
+
 Unit interfaces
 ---------------
 
