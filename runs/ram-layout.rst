@@ -97,6 +97,9 @@ also run by hand. Image figures come from ``make synth`` and ``make pack``.
    * - LUT4 of the image after synthesis
      - 38,819
      - 38,816
+   * - TRELLIS_COMB of the image after packing
+     - 53,717 (run N seed 4)
+     - 53,714
    * - link_tx alone, clk_tx against 200 MHz, seeds 1, 2, 3, 4
      - 233.59, 228.68, 219.11, 224.37 MHz
      - 219.64, 226.65, 236.07, 218.15 MHz
@@ -121,7 +124,8 @@ also run by hand. Image figures come from ``make synth`` and ``make pack``.
 The clk_tx spread of the unit alone is placement, not the RAM. The worst
 clk_tx path of seed 1 starts at ``lseq_change`` in the new form and at
 ``payload_len`` in the old, neither at a RAM. ``make test`` passes at
-commit a663c22 (27 targets).
+commit 20e043d from an empty build folder (29 targets, 9 min with four
+jobs).
 
 Netlist run with the two DP16KD models
 --------------------------------------
