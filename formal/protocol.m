@@ -14,7 +14,10 @@ const
 -- data, so that run has the same control states and is small enough for
 -- the liveness check.
 const
-  MODE_WRITES: false;       -- markers are mode writes, else invalidations
+  INVALIDATIONS: true;      -- flow f gets invalidations
+  MODE_CHANGES: false;      -- flow f gets mode writes of the other mode
+  MODE_KEEPS: false;        -- flow f gets mode writes of the mode already set
+  OTHER_LANE_WINDOWS: true; -- flow h on lane 1 sends windows
   DATA: true;
   FAULT: 0;                 -- 0 for the design as specified
 
@@ -43,13 +46,14 @@ type
     tail: seq_t;
   end;
 
-  kind_t: enum { WINDOW, INVALIDATE, MODE_WRITE };
+  kind_t: enum { WINDOW, INVALIDATE, MODE_WRITE, MODE_KEEP };
   source_t: enum { NO_CONTEXT, FETCHING, FETCHED };
 
   item_t: record
     kind: kind_t;
     flow: flow_t;
     source: source_t;
+    kept: boolean;          -- invalidation bit read by the item's fetch
   end;
 
   pending_t: record
@@ -75,6 +79,8 @@ var
   writeback_valid: array [lane_t] of boolean;
   writeback_flow: array [lane_t] of flow_t;
   writeback_context: array [lane_t] of context_t;
+  writeback_silent: array [lane_t] of boolean;  -- leaves without a request
+  bits: array [lane_t] of array [flow_t] of boolean;  -- invalidation bits
 
   -- engine
   pending: array [pending_index_t] of pending_t;
@@ -101,8 +107,8 @@ begin
   return 0;
 end;
 
--- A mode write flips the mode bit. A write of the value already set acts
--- as an invalidation, which the model has as its own item.
+-- MODE_WRITE is a write of the other mode, MODE_KEEP one of the mode
+-- already set, which changes nothing.
 function advance(c: context_t; kind: kind_t): context_t;
 var n: context_t;
 begin
@@ -130,8 +136,15 @@ begin
     n.tail_valid := false;
     n.discontinuity := true;
     n.tail := 0;
+  case MODE_KEEP:
   end;
   return n;
+end;
+
+-- A kept invalidation bit applied to a fetched context
+function invalidated(c: context_t): context_t;
+begin
+  return advance(c, INVALIDATE);
 end;
 
 function same_state(a: context_t; b: context_t): boolean;
@@ -169,9 +182,9 @@ begin
   return found;
 end;
 
--- FETCH_DATA: the answer is written into the slot of the queued window
--- that fetched.
-procedure answer_fetch(l: lane_t; f: flow_t; c: context_t);
+-- FETCH_DATA: the answer is written into the slot of the queued item
+-- that fetched, with the item's kept bit applied.
+procedure answer_fetch(l: lane_t; f: flow_t; c: context_t; from_table: boolean);
 var matched: boolean;
 begin
   assert "fetch returned data older than the last write-back of its flow"
@@ -183,7 +196,16 @@ begin
         switch queue[l][i].source
         case FETCHING:
           queue[l][i].source := FETCHED;
-          fetched[l][i] := c;
+          -- broken: an answer from the pending-write table ignores the bit
+          if queue[l][i].kept & !(FAULT = 9 & from_table) then
+            fetched[l][i] := invalidated(c);
+          else
+            fetched[l][i] := c;
+          end;
+          -- only a mode write of the mode already set needs the bit later
+          if queue[l][i].kind != MODE_KEEP then
+            queue[l][i].kept := false;
+          end;
           matched := true;
         else
           error "fetch data for a window that did not fetch";
@@ -210,7 +232,7 @@ begin
   end;
   if hit < PENDING_SIZE then
     cover "a fetch is answered from a pending write" true;
-    answer_fetch(l, f, pending_context[hit]);
+    answer_fetch(l, f, pending_context[hit], true);
   else
     sram_read[f].valid := true;
     sram_read[f].lane := l;
@@ -322,13 +344,49 @@ begin
   return false;
 end;
 
--- HOST AND INGRESS
-function marker_kind(): kind_t;
+-- An invalidation at the head with no older item of its flow in the
+-- streaming window or the write-back register sets the flow's bit.
+function takes_bit_path(l: lane_t): boolean;
 begin
-  if MODE_WRITES then
-    return MODE_WRITE;
+  -- broken: the write-back register is left out of this compare
+  if FAULT = 11 then
+    return !(busy[l] & current[l].flow = queue[l][0].flow);
   end;
-  return INVALIDATE;
+  return !has_predecessor(l, 0);
+end;
+
+function lane_holds(f: flow_t): boolean;
+begin
+  return exists l: lane_t do
+    (busy[l] & current[l].flow = f)
+  | (writeback_valid[l] & writeback_flow[l] = f)
+  | exists i: queue_index_t do i < queue_count[l] & queue[l][i].flow = f end
+  end;
+end;
+
+-- What the next fetch of the flow returns once the lane holds nothing of it
+function engine_current(f: flow_t): boolean;
+var c: context_t;
+begin
+  c := written[f];
+  if bits[owner(f)][f] then
+    c := invalidated(c);
+  end;
+  return same_context(c, reference[f]);
+end;
+
+-- HOST AND INGRESS
+function marker_allowed(kind: kind_t): boolean;
+begin
+  switch kind
+  case INVALIDATE:
+    return INVALIDATIONS;
+  case MODE_WRITE:
+    return MODE_CHANGES;
+  case MODE_KEEP:
+    return MODE_KEEPS;
+  end;
+  return false;
 end;
 
 function queue_limit(l: lane_t): queue_count_t;
@@ -363,10 +421,14 @@ begin
   undefine current_context;
   undefine writeback_flow;
   undefine writeback_context;
+  undefine writeback_silent;
   for l: lane_t do
     queue_count[l] := 0;
     busy[l] := false;
     writeback_valid[l] := false;
+    for f: flow_t do
+      bits[l][f] := false;
+    end;
   end;
 
   undefine pending;
@@ -391,7 +453,8 @@ end;
 -- Each enters the owning lane's queue behind the flow's earlier items.
 ruleset f: flow_t; kind: kind_t do
   rule "issue"
-    (kind = WINDOW | (kind = marker_kind() & (f < MARKER_FLOWS | (FAULT = 7 & f = FLOWS - 1))))
+    (kind = WINDOW & (OTHER_LANE_WINDOWS | owner(f) = 0)
+     | (marker_allowed(kind) & (f < MARKER_FLOWS | (FAULT = 7 & f = FLOWS - 1))))
   & queue_count[target_lane(f, kind)] < queue_limit(target_lane(f, kind))
   ==>
   var l: lane_t;
@@ -401,6 +464,7 @@ ruleset f: flow_t; kind: kind_t do
     queue[l][queue_count[l]].kind := kind;
     queue[l][queue_count[l]].flow := f;
     queue[l][queue_count[l]].source := NO_CONTEXT;
+    queue[l][queue_count[l]].kept := false;
     queue_count[l] := queue_count[l] + 1;
 
     -- broken: the engine applies the marker to SRAM T at once
@@ -418,18 +482,30 @@ end;
 ruleset l: lane_t do
 
   -- PREFETCH
-  -- Both queue entries may hold a prefetch, and only a window with no
-  -- window of its flow ahead of it may fetch.
+  -- Both queue entries may hold a prefetch, and only an item with no item
+  -- of its flow ahead of it may fetch. An invalidation never fetches. The
+  -- fetch reads the flow's invalidation bit and clears it.
   ruleset p: queue_index_t do
     rule "prefetch"
       p < queue_count[l]
+    & queue[l][p].kind != INVALIDATE
     & queue[l][p].source = NO_CONTEXT
     & !bypassed(queue[l][p])
     & !has_predecessor(l, p)
     ==>
+    var f: flow_t;
     begin
+      f := queue[l][p].flow;
+      cover "a fetch reads a set invalidation bit" bits[l][f];
+      cover "a fetch that reads a set bit is answered from a pending write"
+        bits[l][f] & pending_newest(f) < PENDING_SIZE;
       queue[l][p].source := FETCHING;
-      engine_take_fetch(l, queue[l][p].flow);
+      queue[l][p].kept := bits[l][f];
+      -- broken: the fetch leaves the bit set
+      if FAULT != 10 then
+        bits[l][f] := false;
+      end;
+      engine_take_fetch(l, f);
     end;
   end;
 
@@ -456,10 +532,33 @@ ruleset l: lane_t do
       same_context(c, reference[f]);
     reference[f] := advance(reference[f], queue[l][0].kind);
 
+    cover "an invalidation starts from the write-back register"
+      queue[l][0].kind = INVALIDATE;
+    cover "a mode write of the mode already set starts with a kept bit"
+      !MODE_KEEPS | (queue[l][0].kind = MODE_KEEP & queue[l][0].kept);
+
     current[l] := queue[l][0];
     current[l].source := NO_CONTEXT;
     current_context[l] := c;
     busy[l] := true;
+    pop_head(l);
+  end;
+
+  -- INVALIDATION BIT
+  rule "set invalidation bit"
+    queue_count[l] > 0
+  & queue[l][0].kind = INVALIDATE
+  & !bypassed(queue[l][0])
+  & takes_bit_path(l)
+  ==>
+  var f: flow_t;
+  begin
+    f := queue[l][0].flow;
+    cover "an invalidation sets its bit while its lane streams another flow" busy[l];
+    cover "an invalidation sets its bit while its flow has a pending write"
+      pending_newest(f) < PENDING_SIZE;
+    bits[l][f] := true;
+    reference[f] := advance(reference[f], INVALIDATE);
     pop_head(l);
   end;
 
@@ -481,6 +580,8 @@ ruleset l: lane_t do
     writeback_valid[l] := true;
     writeback_flow[l] := current[l].flow;
     writeback_context[l] := advance(current_context[l], current[l].kind);
+    -- broken: a mode write of the mode already set always leaves silently
+    writeback_silent[l] := current[l].kind = MODE_KEEP & (!current[l].kept | FAULT = 12);
     busy[l] := false;
     undefine current[l];
     undefine current_context[l];
@@ -491,6 +592,7 @@ ruleset l: lane_t do
   -- room and holds no write of the same flow.
   rule "take write-back"
     writeback_valid[l]
+  & !writeback_silent[l]
   & pending_count < PENDING_SIZE
   & (FAULT = 3 | pending_newest(writeback_flow[l]) = PENDING_SIZE)
   ==>
@@ -509,6 +611,20 @@ ruleset l: lane_t do
     writeback_valid[l] := false;
     undefine writeback_flow[l];
     undefine writeback_context[l];
+    undefine writeback_silent[l];
+  end;
+
+  -- A mode write that changed nothing leaves without a request, because
+  -- the engine already holds or has queued its context.
+  rule "silent write-back leaves"
+    writeback_valid[l]
+  & writeback_silent[l]
+  ==>
+  begin
+    writeback_valid[l] := false;
+    undefine writeback_flow[l];
+    undefine writeback_context[l];
+    undefine writeback_silent[l];
   end;
 
 end;
@@ -523,7 +639,7 @@ ruleset f: flow_t do
   begin
     cover "a read completes while a write is in flight"
       write_count[BANK_T] + write_count[BANK_B] > 0;
-    answer_fetch(sram_read[f].lane, f, memory[f]);
+    answer_fetch(sram_read[f].lane, f, memory[f], false);
     undefine sram_read[f];
     sram_read[f].valid := false;
   end;
@@ -610,6 +726,24 @@ cover "a marker waits for the window ahead of it"
 
 cover "both queued windows of a lane hold a prefetch"
   queue_count[0] >= 2 & queue[0][0].source != NO_CONTEXT & queue[0][1].source != NO_CONTEXT;
+
+invariant "invalidation bit set while its flow is in the lane or has fetched"
+  forall l: lane_t do
+    forall f: flow_t do
+      bits[l][f] ->
+        !(busy[l] & current[l].flow = f)
+      & !(writeback_valid[l] & writeback_flow[l] = f)
+      & forall i: queue_index_t do
+          i < queue_count[l] -> !(queue[l][i].flow = f & queue[l][i].source != NO_CONTEXT)
+        end
+    end
+  end;
+
+invariant "engine context with the bit applied differs from the reference while no lane holds the flow"
+  forall f: flow_t do
+    !lane_holds(f)
+    -> engine_current(f)
+  end;
 
 invariant "only the owning lane holds a flow's items"
   forall l: lane_t do

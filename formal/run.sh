@@ -25,7 +25,8 @@ clean)
     outdir=$3
     shift 3
     settings="$*"
-    options=""
+    # Every hardware thread unless FORMAL_THREADS is set
+    options="${FORMAL_THREADS:+--threads $FORMAL_THREADS}"
     expect=""
     ;;
 case)

@@ -2,14 +2,19 @@ FORMAL_BUILD = $(BUILD)/formal
 FORMAL_CASES = $(sort $(wildcard tests/cases/formal_protocol_*.txt))
 FORMAL_SUDO = $(if $(filter 0,$(shell id -u)),,sudo)
 
-# The protocol model is checked in three runs. The data runs split the two
-# kinds of marker, because together they pass five minutes. The control
-# run drops the context data, which never steers control, and checks
-# liveness with deeper lane queues.
+# The protocol model is checked in three runs. The invalidation run has
+# windows of every flow. The marker run adds both kinds of mode write and
+# drops the windows of lane 1, because with them it passed five minutes.
+# The control run drops the context data, which never steers control, and
+# checks liveness with deeper lane queues.
 FORMAL_PROTOCOL_RUNS = \
   protocol_invalidate: \
-  protocol_mode_write:MODE_WRITES=true \
-  protocol_control:DATA=false,QUEUE_DEPTH=3,OTHER_QUEUE_DEPTH=2
+  protocol_markers:MODE_CHANGES=true,MODE_KEEPS=true,OTHER_LANE_WINDOWS=false \
+  protocol_control:DATA=false,QUEUE_DEPTH=3,OTHER_QUEUE_DEPTH=2,MODE_KEEPS=true
+
+# Threads of the runs of the model as specified, every hardware thread when
+# empty. The broken variants run on one thread.
+FORMAL_THREADS ?=
 
 .PHONY: model model-deps model-tools model-protocol
 
@@ -35,7 +40,7 @@ model-protocol: model-tools
 	failed=0; \
 	for run in $(FORMAL_PROTOCOL_RUNS); do \
 	  name=$${run%%:*}; settings=$$(echo $${run#*:} | tr ',' ' '); \
-	  out=$$(sh formal/run.sh clean protocol $$name $(FORMAL_BUILD) $$settings 2>&1) || failed=1; \
+	  out=$$(FORMAL_THREADS=$(FORMAL_THREADS) sh formal/run.sh clean protocol $$name $(FORMAL_BUILD) $$settings 2>&1) || failed=1; \
 	  echo "$$out" >> $(FORMAL_BUILD)/protocol_summary.log; echo "$$out"; \
 	done; \
 	for case in $(FORMAL_CASES); do \
