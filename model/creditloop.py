@@ -25,13 +25,14 @@ CONTEXTS_PER_LANE = 3                      # streaming window plus two prefetche
 CORE_NS = 1000.0 / 90.0
 LANE_BYTES_PER_CYCLE = 14
 PULSE_NS = 1000.0 / 45.0
-SRAM_WORDS_PER_WINDOW = 32
 SRAM_WORDS_PER_JOB = 16                    # a fetch or a write-back alone
+SRAM_JOBS_PER_WINDOW = 2                   # tail fetch and tail write-back
+SRAM_TURNAROUND_CYCLES = 1                 # idle cycle where DQ changes direction
+SRAM_CYCLES_PER_WINDOW = SRAM_JOBS_PER_WINDOW * (SRAM_WORDS_PER_JOB + SRAM_TURNAROUND_CYCLES)
 WRITE_TABLE = 4                            # write-backs the engine holds until SRAM B takes them
 LANE_WRITES = 2                            # write-backs a lane holds (W and its request queue)
-SRAM_WORDS_PER_US = 400.0 / 3.0
+SRAM_CYCLES_PER_US = 400.0 / 3.0
 SRAM_EFFICIENCY = 0.7
-SRAM_WORD_NS = 1000.0 / (SRAM_WORDS_PER_US * SRAM_EFFICIENCY)
 LINK_NS_PER_BYTE = 1000.0 / 600.0
 LATENCY_LIMIT_NS = 10000.0
 
@@ -48,8 +49,14 @@ def charge(payload):
     return max(MIN_CHARGE, -(-(HEADER_BYTES + TAIL_BYTES + payload + CRC_BYTES) // UNIT_BYTES))
 
 
+def sram_cycle_ns(efficiency=SRAM_EFFICIENCY):
+    return 1000.0 / (SRAM_CYCLES_PER_US * efficiency)
+
+
+# At a steady rate fetches and write-backs alternate, so every job of a
+# window pays one turnaround.
 def sram_service_ns(efficiency=SRAM_EFFICIENCY):
-    return SRAM_WORDS_PER_WINDOW * 1000.0 / (SRAM_WORDS_PER_US * efficiency)
+    return SRAM_CYCLES_PER_WINDOW * sram_cycle_ns(efficiency)
 
 
 def link_drain_bound_ns(units, pipeline_ns):
@@ -254,6 +261,8 @@ class Model:
         self.links = [Link() for _ in range(config.links)]
         self.sram_queue = []
         self.sram_busy = False
+        self.sram_writing = None           # direction of the last split job
+        self.sram_end_ns = 0.0
         self.write_queue = []
         self.table = 0
         self.pool_used = 0
@@ -492,20 +501,32 @@ class Model:
             heapq.heappush(self.sram_queue, (window.sequence, window))
         self.start_sram(now_ns)
 
+    # A job that changes the bus direction waits for the turnaround, less
+    # the time the bus has already been idle.
+    def sram_job_ns(self, writing, now_ns):
+        cycle_ns = sram_cycle_ns(self.config.sram_efficiency)
+        job_ns = SRAM_WORDS_PER_JOB * cycle_ns
+        if self.sram_writing is not None and self.sram_writing != writing:
+            job_ns += max(0.0, SRAM_TURNAROUND_CYCLES * cycle_ns - (now_ns - self.sram_end_ns))
+        self.sram_writing = writing
+        self.sram_end_ns = now_ns + job_ns
+        return job_ns
+
     def start_sram(self, now_ns):
-        # Without split jobs the read and write-back words of a window are booked as
-        # one job, so the fetch ends after all 32 words, 16 words late.
+        # Without split jobs the read and write-back words of a window and both
+        # turnarounds are booked as one job, so the fetch ends 17 cycles late.
         if self.sram_busy:
             return
         if self.config.split_jobs:
-            job_ns = sram_service_ns(self.config.sram_efficiency) * SRAM_WORDS_PER_JOB / SRAM_WORDS_PER_WINDOW
             if self.write_queue:
                 self.sram_busy = True
                 _, window = heapq.heappop(self.write_queue)
+                job_ns = self.sram_job_ns(True, now_ns)
                 self.schedule(now_ns + job_ns, self.WRITE_DONE, window)
             elif self.sram_queue:
                 self.sram_busy = True
                 _, window = heapq.heappop(self.sram_queue)
+                job_ns = self.sram_job_ns(False, now_ns)
                 self.schedule(now_ns + job_ns, self.JOB_DONE, None)
                 self.schedule(now_ns + job_ns + self.config.fetch_ns, self.FETCH_DONE, window)
             return
@@ -691,6 +712,9 @@ def preamble(config):
         % (config.units, config.pipeline_ns / 1000, config.reaction_ns / 1000),
         "pipeline: pins to lane %.3f us, SRAM B service %.3f us, link start to first byte %.3f us (assumed)"
         % (config.ingress_ns / 1000, sram_service_ns(config.sram_efficiency) / 1000, config.egress_ns / 1000),
+        "SRAM B context: %d cycles, %d jobs of %d words, each with %d turnaround cycle%s"
+        % (SRAM_CYCLES_PER_WINDOW, SRAM_JOBS_PER_WINDOW, SRAM_WORDS_PER_JOB, SRAM_TURNAROUND_CYCLES,
+           "" if SRAM_TURNAROUND_CYCLES == 1 else "s"),
         "SRAM B at %.0f %% of its word rate, %s, a link takes a window while it holds at most %d bytes"
         % (config.sram_efficiency * 100,
            "fetch and write-back as jobs of their own" if config.split_jobs else "one job per window",

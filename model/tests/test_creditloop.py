@@ -25,11 +25,23 @@ def test_charge_covers_largest_window():
 
 
 def test_sram_service_and_bounds():
-    assert creditloop.sram_service_ns() == pytest.approx(342.857, abs=0.001)
+    assert creditloop.SRAM_CYCLES_PER_WINDOW == 34
+    assert creditloop.sram_service_ns() == pytest.approx(364.286, abs=0.001)
+    assert creditloop.sram_service_ns(1.0) == pytest.approx(255.0)
     assert creditloop.link_drain_bound_ns(80, 1000.0) == pytest.approx(9106.67, abs=0.01)
-    assert creditloop.sram_drain_bound_ns(80, 1000.0) == pytest.approx(7857.14, abs=0.01)
+    assert creditloop.sram_drain_bound_ns(80, 1000.0) == pytest.approx(8285.71, abs=0.01)
     assert creditloop.link_drain_bound_ns(88, 1000.0) <= creditloop.LATENCY_LIMIT_NS
     assert creditloop.link_drain_bound_ns(89, 1000.0) > creditloop.LATENCY_LIMIT_NS
+
+
+def test_split_jobs_pay_a_turnaround_only_where_the_direction_changes():
+    model = short_model(1, split_jobs=True, sram_efficiency=1.0)
+    cycle = creditloop.sram_cycle_ns(1.0)
+    assert model.sram_job_ns(False, 0.0) == pytest.approx(16 * cycle)
+    assert model.sram_job_ns(False, 16 * cycle) == pytest.approx(16 * cycle)
+    assert model.sram_job_ns(True, 32 * cycle) == pytest.approx(17 * cycle)
+    assert model.sram_job_ns(False, 49 * cycle) == pytest.approx(17 * cycle)
+    assert model.sram_job_ns(True, 67 * cycle) == pytest.approx(16 * cycle)
 
 
 def test_pulses_are_spaced_and_delayed():
