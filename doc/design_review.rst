@@ -57,7 +57,9 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - Minimum charge of 4 units, so at most 20 windows are outstanding
        (8.3 us with two SRAM B turnaround cycles per window).
-     - credit-loop model, 44-byte scenario (6.08 us worst). Full-length
+     - credit-loop model, 44-byte scenario (6.52 us worst with 34 SRAM B
+       cycles per context, run record "Credit-loop model with 34 SRAM B
+       cycles per context"). Full-length
        run with 44-byte packets in random flow order
        (``make tb-long-short44``): 20,000 windows at the RTL of commit
        1006a38, at most 8.19 us from closing cell to first header bit

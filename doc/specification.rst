@@ -1069,10 +1069,6 @@ and 47 points to spare. Below 512 bytes per window the banks limit the rate,
 the tail bank carries 128 bytes per window, and the credits throttle the host
 without loss.
 
-The credit-loop model gives a context 32 words of SRAM B (343 ns at
-93.3 M words/s). With its turnarounds a context takes 34 cycles (364 ns), and
-the model has not been run again with that figure.
-
 Credit-loop model
 ~~~~~~~~~~~~~~~~~
 
@@ -1084,9 +1080,11 @@ link.
 * The host interleaves 64 channels, spends one cell credit per cell and the
   window charge with the closing cell. A returned credit can be used 0.5 us
   after its pulse. This host reaction time is assumed.
-* A closed window reaches its lane 0.557 us after its closing cell starts at
-  the pins. Its context takes 32 words of SRAM B at 93.3 M words/s (343 ns).
-  A lane holds three contexts.
+* A closed window reaches its lane 0.536 us after its closing cell starts at
+  the pins. Its context takes 34 cycles of SRAM B, the 16-word fetch and the
+  16-word write-back with one turnaround cycle each, at 93.3 M cycles/s
+  (364 ns). The three parts fill the 1 us pipeline budget. A lane holds
+  three contexts.
 * A free link takes the oldest fetched window at the head of any lane, and
   the first header byte leaves 0.1 us later (assumed). Each link sends 600
   bytes per us.
@@ -1099,7 +1097,9 @@ Rates are counted in cell payload (56 bytes per cell), which is the
 requirements' 7 Gb/s. Latency runs from the closing cell at the pins to the
 first header byte, and hold from the moment the host had the closing cell
 ready, so hold includes the host's wait for units. The figures below are from
-the run in the run record "Credit-loop model run, E = 80 units".
+the run in the run record "Credit-loop model with 34 SRAM B cycles per
+context" (commit b00c6b5). The record also gives the figures of the model
+with 32 words per context.
 
 .. list-table::
    :header-rows: 1
@@ -1112,8 +1112,8 @@ the run in the run record "Credit-loop model run, E = 80 units".
    * - 512-byte windows
      - 2 / 1
      - 7.00 / 4.51
-     - 4.21 / 6.45
-     - 6.0 / 69.4
+     - 4.19 / 6.45
+     - 5.2 / 69.4
    * - 2,016-byte windows
      - 2 / 1
      - 7.00 / 4.61
@@ -1122,8 +1122,8 @@ the run in the run record "Credit-loop model run, E = 80 units".
    * - 112 and 2,016 bytes, mean 512
      - 2 / 1
      - 7.00 / 4.13
-     - 5.34 / 7.55
-     - 25.3 / 333
+     - 5.04 / 7.54
+     - 32.8 / 333
    * - 64 channels, aligned window ends
      - 2 / 1
      - 6.99 / 4.61
@@ -1131,19 +1131,24 @@ the run in the run record "Credit-loop model run, E = 80 units".
      - 209 / 6,871
    * - 44-byte packets
      - 2 / 1
-     - 1.31 / 1.31
-     - 6.08 / 6.08
-     - 28.0 / 28.0
+     - 1.23 / 1.23
+     - 6.52 / 6.52
+     - 29.8 / 29.8
    * - 504-byte windows
      - 2 / 1
      - 7.00 / 4.11
-     - 4.17 / 6.35
-     - 6.4 / 68.5
+     - 4.15 / 6.35
+     - 6.3 / 68.5
 
-We keep E at 80 units and the pipeline budget at 1 us. E = 72 is the smallest
-pool that still carries the mix at 7 Gb/s, and at E = 80 the loop tolerates a
-1 us host reaction or a 1.5 us pipeline, but not both. Two ordering rules are
-needed for these figures:
+Every target is met with two links. The 44-byte packets, which SRAM B paces,
+carry 6 % less than with 32 words per context, as the credits throttle the
+host, and wait at most 6.52 us.
+
+We keep E at 80 units and the pipeline budget at 1 us. On seed 1, E = 68 is
+the smallest pool that still carries the mix at 7 Gb/s on two links (6.89
+Gb/s at E = 67), and at E = 80 the loop tolerates a 1 us host reaction or a
+1.5 us pipeline, but not both (the mix then falls to 6.54 Gb/s). Two ordering
+rules are needed for these figures:
 
 * A closing cell waiting for units never holds back another channel's cell,
   including another closing cell that fits. Waiting closing cells go oldest
@@ -1170,7 +1175,9 @@ figures. A closed window reaches its lane 0.18 us after its closing cell, a
 fetch takes 0.48 us beyond its 16 SRAM B words, and the first header bit
 leaves 0.32 us after the merger starts. SRAM B runs at its full word rate,
 as the testbench's devices give it, and serves fetches and write-backs as
-separate jobs, write-backs first, both oldest window first. A lane holds at
+separate jobs, write-backs first, both oldest window first. A job that
+changes the bus direction waits one turnaround cycle, less any time the bus
+was already idle. A lane holds at
 most two write-backs (W and its request queue), ends no item while it holds
 two, and issues no fetch while one waits. A link takes its next window
 while it still holds up to 2,048 bytes, as the scheduler grants. The host
@@ -1186,27 +1193,30 @@ ends), as the testbench's host does.
      - p99.9 us
    * - 512-byte windows
      - 7.00
-     - 3.74
+     - 3.75
      - 3.25
    * - 2,016-byte windows
      - 7.00
      - 2.70
-     - 2.70
+     - 2.64
    * - 112 and 2,016 bytes, mean 512
      - 7.00
-     - 5.36
-     - 4.71
+     - 5.26
+     - 4.79
    * - 64 channels, aligned window ends
      - 6.99
      - 2.70
      - 2.70
    * - 44-byte packets
-     - 1.87
-     - 6.51
-     - 5.48
+     - 1.85
+     - 6.65
+     - 5.52
 
-The run record "Rate and latency at full length" sets these against the
-pin-level runs.
+These are from commit b00c6b5. The run record "Rate and latency at full
+length" sets the figures of the model without turnaround cycles (commit
+c28e6cc) against the pin-level runs. The 0.48 us of a fetch was measured
+before the turnaround cycles and the register stages across the die were
+added, and it was not measured again.
 
 Aligned window ends
 ~~~~~~~~~~~~~~~~~~~
