@@ -275,5 +275,7 @@ A row says "not yet covered" until its test or run exists and passes.
        when its mode is unchanged. An invalidation itself never fetches.
      - lane cycle model (``make model-lane``), broken variants 9 (no
        write-back after a kept bit) and 11 (a mode write's fetch ignores
-       the bit); lane unit testbench ``lane_invalidate_tb``, test 3
-       (invalidation, mode write keeping the mode, window).
+       the bit); message model (``make model``), broken variant 12 and its
+       counterexample ``formal_protocol_mode_keep_silent``; lane unit
+       testbench ``lane_invalidate_tb``, test 3 (invalidation, mode write
+       keeping the mode, window).

@@ -882,12 +882,56 @@ not reached.
 
 The message model (``formal/protocol.m``) has two lanes, flows f and g on
 lane 0 and h on lane 1, queues of two and one entries, a two-entry
-pending-write table and both banks with writes completing late. It checks
-that no fetch returns data older than the flow's last accepted write-back,
-that every window and marker starts from the context of the sequential
-reference, that SRAM never ends with an older write, that only the owning
-lane holds a flow's items, deadlock, and that every lane and the engine can
-drain.
+pending-write table and both banks with writes completing late. Each lane
+keeps an invalidation bit for every flow. An invalidation at the head of
+its queue with nothing of its flow in the streaming window or the
+write-back register sets the bit and leaves, and otherwise starts from the
+write-back register. Every fetch of a window or a mode write reads and
+clears the bit, and its answer lands with the kept bit applied, whether it
+comes from the pending-write table or from SRAM. A mode write of the mode
+already set leaves the write-back register without a request unless it
+started with a kept bit. The model checks:
+
+* that no fetch returns data older than the flow's last accepted
+  write-back,
+* that every window and marker starts from the context of the sequential
+  reference,
+* that SRAM never ends with an older write,
+* that a bit is set only while its flow has no item in the streaming
+  window or the write-back register and no item that has fetched,
+* that, while no lane holds a flow, the engine's newest context of it with
+  the flow's bit applied equals the reference,
+* that only the owning lane holds a flow's items,
+* deadlock, and that every lane and the engine can drain.
+
+In writing the model we had to decide the following.
+
+* The bit is applied to every answer as it lands, table hits and SRAM
+  reads alike, because the lane applies it where the answer is registered
+  and the engine never sees it. Variant 9 leaves it off the table hits.
+* The bit is read and cleared in the step in which the item fetches, and
+  the engine takes the fetch in that step. The request queue, the two
+  cycles from the bit read to the item and the stalls on the bit RAM port
+  are left to the lane cycle model.
+* A mode write is one of two items, a write of the other mode or a write of
+  the mode already set, chosen when the host issues it. Which one a host
+  write is depends on the mode when it takes effect, and in a correct
+  design that is the reference's mode, so the choice at issue covers both.
+  The earlier model treated a write of the mode already set as an
+  invalidation, which no longer holds because such a write fetches and
+  reads the bit.
+* A mode write that leaves without a request still holds the write-back
+  register for a step, as in the lane, so a younger item of its flow can
+  start from it.
+* An item keeps its read bit past its answer only if it is a mode write of
+  the mode already set, the only item whose write-back depends on it.
+  Other items drop it once it is applied, to keep the states down.
+* The engine's context is compared with the reference only while no lane
+  holds the flow, because until then the newest context is in the lane.
+
+The runs are from ``make model-protocol FORMAL_THREADS=3`` at commit
+01c91a8 on a shared machine, the broken variants on one thread. The whole
+target took 9 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -895,28 +939,118 @@ drain.
    * - Run
      - States
      - Result
-   * - invalidations
-     - 13,457,484
-     - no error, no deadlock, all covers, 55 s
-   * - mode writes
-     - 23,923,548
-     - no error, no deadlock, all covers, 103 s
-   * - control only (no context data), queues of three and two
-     - 875,296
-     - drain liveness proved, 31 s
-   * - ten broken variants
-     - up to a few million
-     - each caught with its own violation
+   * - invalidations, windows of all three flows
+     - 13,780,224
+     - no error, no deadlock, all covers, 180 s
+   * - invalidations and both kinds of mode write on f, no windows of h
+     - 2,640,921
+     - no error, no deadlock, all covers, 30 s
+   * - control only (no context data), queues of three and two,
+       invalidations and mode writes of the mode already set
+     - 3,370,994
+     - drain liveness proved, 133 s
+   * - fourteen cases of twelve broken variants
+     - 5 to 2,367,048
+     - each caught with the violation below, 74 s at most
 
-The two marker kinds run separately because together they passed five
-minutes. The message model leaves out fetch timing beyond the SRAM read, the
-lane's single in-order request port, the engine's oldest-first order, window
-bytes, parity, resets and any marker on flows other than f. Its sequence
-numbers wrap at 2. It treats a mode write of the mode already set as an
-invalidation, which covers more than the interface rule that such a write
-keeps the tail. It also treats every invalidation as a fetch and a
-write-back, as the lanes did before the invalidation bits, so the bit path
-is checked by the lane cycle model alone.
+The marker run leaves out the windows of h, because with them it passes
+five minutes. With h's windows, invalidations and mode writes of the mode
+already set took 38,740,068 states and 573 s on three threads (no error),
+all three marker kinds passed 66 M states in 15 minutes without finishing,
+and mode writes of the other mode alone, the earlier mode write run, took
+23,923,548 states and 315 s (no error, and the covers of the bit not
+reached, since nothing sets one). These runs were made once outside ``make
+model``. The windows of h reach the engine only as table entries and SRAM
+writes of another flow, which g on lane 0 also gives the marker run. The
+control run leaves out mode writes of the other mode, which in control are
+the same as windows. With them it took 6,886,400 states and 310 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Stops with
+     - Case
+   * - 1
+     - fetch answered from SRAM without the table compare
+     - fetch returned data older than the last write-back of its flow
+     - ``no_table_compare``
+   * - 2
+     - table entry leaves when the first of its bank writes completes
+     - fetch returned data older than the last write-back of its flow
+     - ``early_retire``
+   * - 3
+     - write-back taken while the table holds a write of its flow
+     - SRAM holds an older write-back after the last write of its flow
+       landed
+     - ``second_write_of_flow``
+   * - 4
+     - queued item compared only with the item just ahead
+     - fetch returned data older than the last write-back of its flow
+     - ``nearest_compare``
+   * - 5
+     - write-back register left out of the compare (windows only)
+     - fetch returned data older than the last write-back of its flow
+     - ``writeback_not_compared``
+   * - 6
+     - marker applied in the engine when it enters the lane
+     - window context differs from the sequential reference
+     - ``invalidate_in_engine``, ``mode_write_in_engine``
+   * - 7
+     - every marker placed in lane 0
+     - only the owning lane holds a flow's items
+     - ``marker_wrong_lane``
+   * - 8
+     - SRAM B loses a completion that meets a read
+     - deadlock, and in the control run the drain property
+     - ``lost_completion``, ``lost_completion_liveness``
+   * - 9
+     - table answer lands without the kept bit
+     - window context differs from the sequential reference
+     - ``table_answer_ignores_bit``
+   * - 10
+     - fetch reads the bit and leaves it set
+     - invalidation bit set while its flow is in the lane or has fetched
+     - ``bit_not_cleared``
+   * - 11
+     - invalidation takes the bit path while the write-back register holds
+       its flow
+     - invalidation bit set while its flow is in the lane or has fetched
+     - ``bit_with_writeback``
+   * - 12
+     - mode write of the mode already set leaves silently after a kept bit
+     - engine context with the bit applied differs from the reference while
+       no lane holds the flow
+     - ``mode_keep_silent``
+
+Each case is kept as ``tests/cases/formal_protocol_<case>.txt`` with its
+counterexample and a directed test. With invalidations, variant 5 stops
+earlier on the bit check, because the invalidation then takes the bit path
+beside the write-back register, so its case sends windows only. With the
+bit check taken out, variants 10 and 11 stop on the engine context and on
+the window context. The counterexamples of the bit variants map to tests as
+follows.
+
+* Variant 9 is not yet a test. It needs a window, an invalidation and a
+  window of one flow, where the invalidation takes the bit path after the
+  first window's write-back has reached the engine and while its entry is
+  still in the pending-write table. The lane invalidation testbench does
+  not reach it: a probe on a scratch copy counted 11 table answers over all
+  its tests, none of them for an item with a set bit.
+* Variant 10 is covered by test 1 of the lane invalidation testbench
+  (``lane_invalidate_tb``), whose last window after the invalidation must
+  keep the tail of the window before it.
+* Variant 11 is covered by tests 2 and 5 of that testbench, in which an
+  invalidation that meets a window of its flow must be written back.
+* Variant 12 is covered by test 3 of that testbench (an invalidation, then
+  apart a mode write of the same mode, then a window), and by variant 9 of
+  the lane cycle model.
+
+The message model leaves out fetch timing beyond the SRAM read, the lane's
+single in-order request port, the engine's oldest-first order, window
+bytes, parity, resets and the clear of the bits after a reset, and any
+marker on flows other than f. Its sequence numbers wrap at 2.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
 cycle in which R is free), mode changes, mode writes of the flow whose data

@@ -89,7 +89,7 @@ and clear registers.
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
 | Every clock after routing at full size, hold included | committed seed 4: clk_core 91.21 MHz (target 90), clk_sram 190.55 (133.33), clk_rx 127.13 (125), clk_tx 177.97 (150), clk_reg 80.70 (50); seed 5: 91.33, 187.41, 136.05, 184.91, 82.05; seed 6: 92.89, 185.63, 150.08, 185.08, 78.73; no hold violation; the images of seeds 4 and 5 pack with ecppack (not committed); seed 1 misses clk_core (84.33) and clk_tx (138.91), seed 2 clk_core (80.95), seed 3 unfinished | run N, run record "Full-size routing with the registered core stages", RTL of commit 5256020 |
 | Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links, every window within 6.52 us, with an SRAM B context of 34 cycles (two 16-word jobs and their turnarounds); with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model with 34 SRAM B cycles per context" (`make creditloop creditloop-rtl`, commit b00c6b5) and "Rate and latency at full length" (commit c28e6cc) |
-| Lane protocol | lane cycle model with the invalidation bits: 4,290,643 states (data), 3,898,009 (mode writes) and 302,193 (control, drain proved), eleven broken variants caught; message model: 13.5 M and 23.9 M states, liveness proved, ten broken variants caught (it does not model the bits) | `make model-lane`, commit e39d848; `make model`, commits 1ecc604 and fca881a |
+| Lane protocol | lane cycle model with the invalidation bits: 4,290,643 states (data), 3,898,009 (mode writes) and 302,193 (control, drain proved), eleven broken variants caught; message model with the invalidation bits: 13.8 M states (invalidations), 2.6 M (every marker kind, no windows on lane 1) and 3.4 M (control, drain proved), twelve broken variants caught in fourteen cases | `make model-lane`, commit e39d848; `make model-protocol FORMAL_THREADS=3`, commit 01c91a8 |
 | Pin-level testbench against the reference model | 50 CI cases pass, among them the error storms on 16 flows (`err_sop_open_storm`) and with a new flow on every `SOP` (`err_sop_open_new_flows`, every credit back, at most 3.74 us) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit fe7e0a5; run record "Pin-level loss, recovery, register and reset cases", section Error storm over new flows |
 | Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", sections Full counts at the present RTL (commit 8989dbf), Full counts at the RTL of run L (commit 9df117c) and Full counts with the lanes' invalidation bits (commit fe7e0a5), each with the same figures |
 | Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
@@ -122,6 +122,10 @@ and clear registers.
   silicon, and this was not settled. nextpnr times the DOA half of that read
   from the write clock, so half of each link FIFO's read path is reported as
   a clk_core to clk_tx crossing.
+- The message model's counterexample of a fetch answered from the
+  pending-write table without its kept invalidation bit
+  (`formal_protocol_table_answer_ignores_bit`) has no test yet. The lane
+  invalidation testbench gives no table answer to an item with a set bit.
 - In the round-robin runs a window waits up to 3.7 us for a link with room
   and up to 3.4 us more behind earlier windows in that link's FIFO (8.05 us
   worst at the RTL of commit 1006a38, 1.95 us from the limit).
