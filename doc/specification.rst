@@ -555,9 +555,10 @@ Lane protocol
 -------------
 
 The protocol was settled with two Murphi models, run outside CI by
-``make model`` (about 8 minutes): a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
+``make model``: a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
 and a message model of the lanes, the engine and both SRAM banks
-(``formal/protocol.m``).
+(``formal/protocol.m``). On three threads of a shared machine the lane
+model took 8 minutes and the message model 9.
 
 Lane tables
 ~~~~~~~~~~~
@@ -829,7 +830,9 @@ a mode write starting with a kept bit. The figures are from ``make
 model-lane FORMAL_LANE_THREADS=2`` on a shared machine, which took 12
 minutes (broken variants on one thread). The data run came within 5 s of
 the five-minute limit there, and took 179 s on three threads. Without the
-setting the runs take every hardware thread.
+setting the runs take every hardware thread. At commit d996a97, with
+``FORMAL_LANE_THREADS=3``, the same runs gave the same state counts in
+183 s (data), 162 s (mode writes) and 69 s (control).
 
 .. list-table::
    :header-rows: 1
