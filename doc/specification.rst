@@ -937,9 +937,10 @@ Lane protocol
 -------------
 
 The protocol was settled with two Murphi models, run outside CI by
-``make model`` (about 8 minutes): a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
+``make model``: a cycle-by-cycle model of one lane (``formal/lane_cycle.m``)
 and a message model of the lanes, the engine and both SRAM banks
-(``formal/protocol.m``).
+(``formal/protocol.m``). On three threads of a shared machine the lane
+model took 8 minutes and the message model 9.
 
 Lane tables
 ~~~~~~~~~~~
@@ -1211,7 +1212,9 @@ a mode write starting with a kept bit. The figures are from ``make
 model-lane FORMAL_LANE_THREADS=2`` on a shared machine, which took 12
 minutes (broken variants on one thread). The data run came within 5 s of
 the five-minute limit there, and took 179 s on three threads. Without the
-setting the runs take every hardware thread.
+setting the runs take every hardware thread. At commit d996a97, with
+``FORMAL_LANE_THREADS=3``, the same runs gave the same state counts in
+183 s (data), 162 s (mode writes) and 69 s (control).
 
 .. list-table::
    :header-rows: 1
@@ -1264,12 +1267,56 @@ not reached.
 
 The message model (``formal/protocol.m``) has two lanes, flows f and g on
 lane 0 and h on lane 1, queues of two and one entries, a two-entry
-pending-write table and both banks with writes completing late. It checks
-that no fetch returns data older than the flow's last accepted write-back,
-that every window and marker starts from the context of the sequential
-reference, that SRAM never ends with an older write, that only the owning
-lane holds a flow's items, deadlock, and that every lane and the engine can
-drain.
+pending-write table and both banks with writes completing late. Each lane
+keeps an invalidation bit for every flow. An invalidation at the head of
+its queue with nothing of its flow in the streaming window or the
+write-back register sets the bit and leaves, and otherwise starts from the
+write-back register. Every fetch of a window or a mode write reads and
+clears the bit, and its answer lands with the kept bit applied, whether it
+comes from the pending-write table or from SRAM. A mode write of the mode
+already set leaves the write-back register without a request unless it
+started with a kept bit. The model checks:
+
+* that no fetch returns data older than the flow's last accepted
+  write-back,
+* that every window and marker starts from the context of the sequential
+  reference,
+* that SRAM never ends with an older write,
+* that a bit is set only while its flow has no item in the streaming
+  window or the write-back register and no item that has fetched,
+* that, while no lane holds a flow, the engine's newest context of it with
+  the flow's bit applied equals the reference,
+* that only the owning lane holds a flow's items,
+* deadlock, and that every lane and the engine can drain.
+
+In writing the model we had to decide the following.
+
+* The bit is applied to every answer as it lands, table hits and SRAM
+  reads alike, because the lane applies it where the answer is registered
+  and the engine never sees it. Variant 9 leaves it off the table hits.
+* The bit is read and cleared in the step in which the item fetches, and
+  the engine takes the fetch in that step. The request queue, the two
+  cycles from the bit read to the item and the stalls on the bit RAM port
+  are left to the lane cycle model.
+* A mode write is one of two items, a write of the other mode or a write of
+  the mode already set, chosen when the host issues it. Which one a host
+  write is depends on the mode when it takes effect, and in a correct
+  design that is the reference's mode, so the choice at issue covers both.
+  The earlier model treated a write of the mode already set as an
+  invalidation, which no longer holds because such a write fetches and
+  reads the bit.
+* A mode write that leaves without a request still holds the write-back
+  register for a step, as in the lane, so a younger item of its flow can
+  start from it.
+* An item keeps its read bit past its answer only if it is a mode write of
+  the mode already set, the only item whose write-back depends on it.
+  Other items drop it once it is applied, to keep the states down.
+* The engine's context is compared with the reference only while no lane
+  holds the flow, because until then the newest context is in the lane.
+
+The runs are from ``make model-protocol FORMAL_THREADS=3`` at commit
+01c91a8 on a shared machine, the broken variants on one thread. The whole
+target took 9 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1277,28 +1324,118 @@ drain.
    * - Run
      - States
      - Result
-   * - invalidations
-     - 13,457,484
-     - no error, no deadlock, all covers, 55 s
-   * - mode writes
-     - 23,923,548
-     - no error, no deadlock, all covers, 103 s
-   * - control only (no context data), queues of three and two
-     - 875,296
-     - drain liveness proved, 31 s
-   * - ten broken variants
-     - up to a few million
-     - each caught with its own violation
+   * - invalidations, windows of all three flows
+     - 13,780,224
+     - no error, no deadlock, all covers, 180 s
+   * - invalidations and both kinds of mode write on f, no windows of h
+     - 2,640,921
+     - no error, no deadlock, all covers, 30 s
+   * - control only (no context data), queues of three and two,
+       invalidations and mode writes of the mode already set
+     - 3,370,994
+     - drain liveness proved, 133 s
+   * - fourteen cases of twelve broken variants
+     - 5 to 2,367,048
+     - each caught with the violation below, 74 s at most
 
-The two marker kinds run separately because together they passed five
-minutes. The message model leaves out fetch timing beyond the SRAM read, the
-lane's single in-order request port, the engine's oldest-first order, window
-bytes, parity, resets and any marker on flows other than f. Its sequence
-numbers wrap at 2. It treats a mode write of the mode already set as an
-invalidation, which covers more than the interface rule that such a write
-keeps the tail. It also treats every invalidation as a fetch and a
-write-back, as the lanes did before the invalidation bits, so the bit path
-is checked by the lane cycle model alone.
+The marker run leaves out the windows of h, because with them it passes
+five minutes. With h's windows, invalidations and mode writes of the mode
+already set took 38,740,068 states and 573 s on three threads (no error),
+all three marker kinds passed 66 M states in 15 minutes without finishing,
+and mode writes of the other mode alone, the earlier mode write run, took
+23,923,548 states and 315 s (no error, and the covers of the bit not
+reached, since nothing sets one). These runs were made once outside ``make
+model``. The windows of h reach the engine only as table entries and SRAM
+writes of another flow, which g on lane 0 also gives the marker run. The
+control run leaves out mode writes of the other mode, which in control are
+the same as windows. With them it took 6,886,400 states and 310 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Stops with
+     - Case
+   * - 1
+     - fetch answered from SRAM without the table compare
+     - fetch returned data older than the last write-back of its flow
+     - ``no_table_compare``
+   * - 2
+     - table entry leaves when the first of its bank writes completes
+     - fetch returned data older than the last write-back of its flow
+     - ``early_retire``
+   * - 3
+     - write-back taken while the table holds a write of its flow
+     - SRAM holds an older write-back after the last write of its flow
+       landed
+     - ``second_write_of_flow``
+   * - 4
+     - queued item compared only with the item just ahead
+     - fetch returned data older than the last write-back of its flow
+     - ``nearest_compare``
+   * - 5
+     - write-back register left out of the compare (windows only)
+     - fetch returned data older than the last write-back of its flow
+     - ``writeback_not_compared``
+   * - 6
+     - marker applied in the engine when it enters the lane
+     - window context differs from the sequential reference
+     - ``invalidate_in_engine``, ``mode_write_in_engine``
+   * - 7
+     - every marker placed in lane 0
+     - only the owning lane holds a flow's items
+     - ``marker_wrong_lane``
+   * - 8
+     - SRAM B loses a completion that meets a read
+     - deadlock, and in the control run the drain property
+     - ``lost_completion``, ``lost_completion_liveness``
+   * - 9
+     - table answer lands without the kept bit
+     - window context differs from the sequential reference
+     - ``table_answer_ignores_bit``
+   * - 10
+     - fetch reads the bit and leaves it set
+     - invalidation bit set while its flow is in the lane or has fetched
+     - ``bit_not_cleared``
+   * - 11
+     - invalidation takes the bit path while the write-back register holds
+       its flow
+     - invalidation bit set while its flow is in the lane or has fetched
+     - ``bit_with_writeback``
+   * - 12
+     - mode write of the mode already set leaves silently after a kept bit
+     - engine context with the bit applied differs from the reference while
+       no lane holds the flow
+     - ``mode_keep_silent``
+
+Each case is kept as ``tests/cases/formal_protocol_<case>.txt`` with its
+counterexample and a directed test. With invalidations, variant 5 stops
+earlier on the bit check, because the invalidation then takes the bit path
+beside the write-back register, so its case sends windows only. With the
+bit check taken out, variants 10 and 11 stop on the engine context and on
+the window context. The counterexamples of the bit variants map to tests as
+follows.
+
+* Variant 9 is not yet a test. It needs a window, an invalidation and a
+  window of one flow, where the invalidation takes the bit path after the
+  first window's write-back has reached the engine and while its entry is
+  still in the pending-write table. The lane invalidation testbench does
+  not reach it: a probe on a scratch copy counted 11 table answers over all
+  its tests, none of them for an item with a set bit.
+* Variant 10 is covered by test 1 of the lane invalidation testbench
+  (``lane_invalidate_tb``), whose last window after the invalidation must
+  keep the tail of the window before it.
+* Variant 11 is covered by tests 2 and 5 of that testbench, in which an
+  invalidation that meets a window of its flow must be written back.
+* Variant 12 is covered by test 3 of that testbench (an invalidation, then
+  apart a mode write of the same mode, then a window), and by variant 9 of
+  the lane cycle model.
+
+The message model leaves out fetch timing beyond the SRAM read, the lane's
+single in-order request port, the engine's oldest-first order, window
+bytes, parity, resets and the clear of the bits after a reset, and any
+marker on flows other than f. Its sequence numbers wrap at 2.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
 cycle in which R is free), mode changes, mode writes of the flow whose data
@@ -1451,10 +1588,6 @@ and 47 points to spare. Below 512 bytes per window the banks limit the rate,
 the tail bank carries 128 bytes per window, and the credits throttle the host
 without loss.
 
-The credit-loop model gives a context 32 words of SRAM B (343 ns at
-93.3 M words/s). With its turnarounds a context takes 34 cycles (364 ns), and
-the model has not been run again with that figure.
-
 Credit-loop model
 ~~~~~~~~~~~~~~~~~
 
@@ -1466,9 +1599,11 @@ link.
 * The host interleaves 64 channels, spends one cell credit per cell and the
   window charge with the closing cell. A returned credit can be used 0.5 us
   after its pulse. This host reaction time is assumed.
-* A closed window reaches its lane 0.557 us after its closing cell starts at
-  the pins. Its context takes 32 words of SRAM B at 93.3 M words/s (343 ns).
-  A lane holds three contexts.
+* A closed window reaches its lane 0.536 us after its closing cell starts at
+  the pins. Its context takes 34 cycles of SRAM B, the 16-word fetch and the
+  16-word write-back with one turnaround cycle each, at 93.3 M cycles/s
+  (364 ns). The three parts fill the 1 us pipeline budget. A lane holds
+  three contexts.
 * A free link takes the oldest fetched window at the head of any lane, and
   the first header byte leaves 0.1 us later (assumed). Each link sends 600
   bytes per us.
@@ -1481,7 +1616,9 @@ Rates are counted in cell payload (56 bytes per cell), which is the
 requirements' 7 Gb/s. Latency runs from the closing cell at the pins to the
 first header byte, and hold from the moment the host had the closing cell
 ready, so hold includes the host's wait for units. The figures below are from
-the run in the run record "Credit-loop model run, E = 80 units".
+the run in the run record "Credit-loop model with 34 SRAM B cycles per
+context" (commit b00c6b5). The record also gives the figures of the model
+with 32 words per context.
 
 .. list-table::
    :header-rows: 1
@@ -1494,8 +1631,8 @@ the run in the run record "Credit-loop model run, E = 80 units".
    * - 512-byte windows
      - 2 / 1
      - 7.00 / 4.51
-     - 4.21 / 6.45
-     - 6.0 / 69.4
+     - 4.19 / 6.45
+     - 5.2 / 69.4
    * - 2,016-byte windows
      - 2 / 1
      - 7.00 / 4.61
@@ -1504,8 +1641,8 @@ the run in the run record "Credit-loop model run, E = 80 units".
    * - 112 and 2,016 bytes, mean 512
      - 2 / 1
      - 7.00 / 4.13
-     - 5.34 / 7.55
-     - 25.3 / 333
+     - 5.04 / 7.54
+     - 32.8 / 333
    * - 64 channels, aligned window ends
      - 2 / 1
      - 6.99 / 4.61
@@ -1513,19 +1650,24 @@ the run in the run record "Credit-loop model run, E = 80 units".
      - 209 / 6,871
    * - 44-byte packets
      - 2 / 1
-     - 1.31 / 1.31
-     - 6.08 / 6.08
-     - 28.0 / 28.0
+     - 1.23 / 1.23
+     - 6.52 / 6.52
+     - 29.8 / 29.8
    * - 504-byte windows
      - 2 / 1
      - 7.00 / 4.11
-     - 4.17 / 6.35
-     - 6.4 / 68.5
+     - 4.15 / 6.35
+     - 6.3 / 68.5
 
-We keep E at 80 units and the pipeline budget at 1 us. E = 72 is the smallest
-pool that still carries the mix at 7 Gb/s, and at E = 80 the loop tolerates a
-1 us host reaction or a 1.5 us pipeline, but not both. Two ordering rules are
-needed for these figures:
+Every target is met with two links. The 44-byte packets, which SRAM B paces,
+carry 6 % less than with 32 words per context, as the credits throttle the
+host, and wait at most 6.52 us.
+
+We keep E at 80 units and the pipeline budget at 1 us. On seed 1, E = 68 is
+the smallest pool that still carries the mix at 7 Gb/s on two links (6.89
+Gb/s at E = 67), and at E = 80 the loop tolerates a 1 us host reaction or a
+1.5 us pipeline, but not both (the mix then falls to 6.54 Gb/s). Two ordering
+rules are needed for these figures:
 
 * A closing cell waiting for units never holds back another channel's cell,
   including another closing cell that fits. Waiting closing cells go oldest
@@ -1552,7 +1694,9 @@ figures. A closed window reaches its lane 0.18 us after its closing cell, a
 fetch takes 0.48 us beyond its 16 SRAM B words, and the first header bit
 leaves 0.32 us after the merger starts. SRAM B runs at its full word rate,
 as the testbench's devices give it, and serves fetches and write-backs as
-separate jobs, write-backs first, both oldest window first. A lane holds at
+separate jobs, write-backs first, both oldest window first. A job that
+changes the bus direction waits one turnaround cycle, less any time the bus
+was already idle. A lane holds at
 most two write-backs (W and its request queue), ends no item while it holds
 two, and issues no fetch while one waits. A link takes its next window
 while it still holds up to 2,048 bytes, as the scheduler grants. The host
@@ -1568,27 +1712,30 @@ ends), as the testbench's host does.
      - p99.9 us
    * - 512-byte windows
      - 7.00
-     - 3.74
+     - 3.75
      - 3.25
    * - 2,016-byte windows
      - 7.00
      - 2.70
-     - 2.70
+     - 2.64
    * - 112 and 2,016 bytes, mean 512
      - 7.00
-     - 5.36
-     - 4.71
+     - 5.26
+     - 4.79
    * - 64 channels, aligned window ends
      - 6.99
      - 2.70
      - 2.70
    * - 44-byte packets
-     - 1.87
-     - 6.51
-     - 5.48
+     - 1.85
+     - 6.65
+     - 5.52
 
-The run record "Rate and latency at full length" sets these against the
-pin-level runs.
+These are from commit b00c6b5. The run record "Rate and latency at full
+length" sets the figures of the model without turnaround cycles (commit
+c28e6cc) against the pin-level runs. The 0.48 us of a fetch was measured
+before the turnaround cycles and the register stages across the die were
+added, and it was not measured again.
 
 Aligned window ends
 ~~~~~~~~~~~~~~~~~~~
