@@ -56,8 +56,9 @@ module ingress_core_tb;
   // RUN OPTIONS
   // +fault=N plants a fault so that the checker can be seen to fail: 1 swaps
   // an expected event cause, 2 drops one expected credit, 3 holds a second
-  // lane's slot stream in the starvation test, 4 expects every invalidation
-  // that the DUT may leave out.
+  // lane's slot stream in the starvation test, 4 leaves out every expected
+  // invalidation that repeats its flow's latest entry, as a list of recent
+  // invalidations once did.
   int fault = 0;
   int seed  = 1;
   bit debug = 1'b0;
@@ -169,13 +170,12 @@ module ingress_core_tb;
 
   channel_model model_channel[CHANNELS];
   lane_entry_t  expect_entry[LANES][$];
-  bit           expect_optional[LANES][$];
   bit           invalidated[int];           // the flow's latest entry is an invalidation
-  int           merged_entries = 0;
   int           expect_slot[LANES][$];
   logic [31:0]  expect_event[$];
   int           expect_stat[32];
   int           expect_credits = 0, expect_orphans = 0, expect_charge = 0;
+  int           windows_closed[LANES] = '{default: 0};
   int           device_units = 0;
 
   function automatic logic [31:0] event_of(int cause, int channel, bit known, int flow);
@@ -195,13 +195,13 @@ module ingress_core_tb;
                      e.kind, e.flow, e.channel, e.cells, e.payload_len, e.cont, e.last, e.charge, e.mode);
   endfunction
 
-  // A cell-path invalidation of a flow whose latest entry is already one
-  // changes nothing, so the DUT may leave it out.
-  function automatic void expect_push(lane_entry_t e, bit may_merge);
+  // Every ingress error of an open window loads its own invalidation, even
+  // one that repeats the flow's latest entry.
+  function automatic void expect_push(lane_entry_t e, bit from_cell);
     int  flow = int'(e.flow);
-    bit  redundant = e.kind == ENTRY_INVALIDATE && invalidated.exists(flow) && invalidated[flow];
-    expect_entry[lane_of(e.flow)].push_back(e);
-    expect_optional[lane_of(e.flow)].push_back(may_merge && redundant && fault != 4);
+    bit  repeated = e.kind == ENTRY_INVALIDATE && invalidated.exists(flow) && invalidated[flow];
+    if (!(fault == 4 && from_cell && repeated))
+      expect_entry[lane_of(e.flow)].push_back(e);
     invalidated[flow] = e.kind == ENTRY_INVALIDATE;
   endfunction
 
@@ -301,6 +301,7 @@ module ingress_core_tb;
           e.last        = d.eop;
           e.charge      = charge_of(11'(m.length));
           expect_push(e, 1'b0);
+          windows_closed[lane]++;
           foreach (m.slots[i])
             expect_slot[lane].push_back(m.slots[i]);
           m.slots.delete();
@@ -380,23 +381,20 @@ module ingress_core_tb;
   int seen_credits = 0, seen_orphans = 0, seen_charge = 0;
   int seen_stat[32];
   int entry_errors = 0, slot_errors = 0, event_errors = 0;
+  int invalidations_seen = 0;
 
   always @(posedge clk_core) begin
     if (!rst_core) begin
       for (int l = 0; l < LANES; l++) begin
         if (entry_valid[l] && entry_ready[l]) begin
-          while (expect_optional[l].size() != 0 && expect_optional[l][0] && expect_entry[l][0] !== entry[l]) begin
-            void'(expect_entry[l].pop_front());
-            void'(expect_optional[l].pop_front());
-            merged_entries++;
-          end
+          if (entry[l].kind == ENTRY_INVALIDATE)
+            invalidations_seen++;
           if (expect_entry[l].size() == 0) begin
             entry_errors++;
             $display("FAIL %0t: lane %0d unexpected entry %s", $time, l, entry_text(entry[l]));
           end else begin
             lane_entry_t e;
             e = expect_entry[l].pop_front();
-            void'(expect_optional[l].pop_front());
             if (e !== entry[l]) begin
               entry_errors++;
               $display("FAIL %0t: lane %0d entry %s, expected %s", $time, l, entry_text(entry[l]),
@@ -533,11 +531,6 @@ module ingress_core_tb;
           $display("  slot %0d state %0d", i, slot_state[i]);
     end
     for (int l = 0; l < LANES; l++) begin
-      while (expect_optional[l].size() != 0 && expect_optional[l][$]) begin
-        void'(expect_entry[l].pop_back());
-        void'(expect_optional[l].pop_back());
-        merged_entries++;
-      end
       check(expect_entry[l].size() == 0, $sformatf("%s: lane %0d %0d entries missing", point, l,
                                                    expect_entry[l].size()));
       check(expect_slot[l].size() == 0, $sformatf("%s: lane %0d %0d slots missing", point, l,
@@ -838,39 +831,33 @@ module ingress_core_tb;
     wait_idle("rate");
   endtask
 
-  // An SOP on an open window on every cell, over one flow per lane, while
-  // no lane takes an entry. Each lane's entry register holds the first
-  // invalidation of its flow, and every later one changes nothing, so the
-  // cells must still be taken at the rate of test_rate. The lanes open again
-  // after 2,000 cycles, so that a cell path that waits for them ends late.
-  // Errors that follow a window of their flow must reach the lane again.
+  // ERROR STORMS
+  // An SOP on an open window on every cell of one channel. Each one loads
+  // an invalidation into its lane's queue, in order, also when the flow's
+  // latest entry is already one. With every lane closed for 2,000 cycles
+  // the cell path must wait for the queues, lose no cell and leave out no
+  // invalidation. With the lanes open and a new flow on every cell it must
+  // keep up with the link's full cell rate, one cell every 5.76 cycles.
   int lanes_closed_for = 0;
+  int cells_taken = 0;
 
   always @(posedge clk_core) begin
     if (lanes_closed_for == 1)
       lane_ready_percent = 100;
     if (lanes_closed_for != 0)
       lanes_closed_for--;
+    if (desc_valid && desc_ready)
+      cells_taken++;
   end
 
-  task automatic test_error_storm();
-    int taken, span, merged_before;
-    int flows[LANES];
-    int channel = 60;
-    for (int l = 0; l < LANES; l++)
-      flows[l] = flow_on_lane(l, 6000 + 50 * l);
-    wait_idle("error storm start");
-    merged_before = merged_entries;
-    lane_ready_percent = 0;
-    lanes_closed_for = 2000;
-    rate_accepts = 0;
-    rate_on = 1'b1;
-    for (int i = 0; i < 200; i++) begin
+  task automatic storm_cells(input int channel, input int count, input int flows[]);
+    for (int i = 0; i < count; i++) begin
       cell_desc_t d = '0;
       while (handed_q.size() == 0)
         @(posedge clk_core);
       d.kind    = CELL_GOOD;
-      d.flow    = FLOW_W'(flows[$urandom_range(0, LANES - 1)]);
+      d.flow    = FLOW_W'(flows.size() != 0 ? flows[$urandom_range(0, flows.size() - 1)]
+                                            : $urandom_range(0, FLOWS - 1));
       d.channel = CHANNEL_W'(channel);
       d.sop     = 1'b1;
       d.valid   = 6'd56;
@@ -881,26 +868,67 @@ module ingress_core_tb;
       host_seq[channel] = (host_seq[channel] + 1) % 256;
       desc_q.push_back(d);
     end
+  endtask
+
+  task automatic test_error_storm();
+    int span, taken_closed, taken_before, seen_before, counted_before, waiting;
+    int flows[] = new[LANES];
+    int no_flows[];
+    int channel = 60;
+    for (int l = 0; l < LANES; l++)
+      flows[l] = flow_on_lane(l, 6000 + 50 * l);
+
+    // Lanes closed
+    wait_idle("error storm start");
+    seen_before    = invalidations_seen;
+    counted_before = expect_stat[15];
+    taken_before   = cells_taken;
+    lane_ready_percent = 0;
+    lanes_closed_for = 2000;
+    fork
+      storm_cells(channel, 200, flows);
+      begin
+        while (lanes_closed_for > 1)
+          @(posedge clk_core);
+        taken_closed = cells_taken - taken_before;
+        waiting = desc_q.size();
+      end
+    join
+    $display("error storm, lanes closed: %0d of 200 cells taken in 2,000 cycles, %0d waiting", taken_closed,
+             waiting);
+    check(taken_closed < 200 && waiting != 0,
+          $sformatf("error storm: %0d of 200 cells taken while every lane was closed", taken_closed));
     wait_quiet();
-    taken = rate_accepts;
-    span  = rate_last - rate_first;
-    rate_on = 1'b0;
-    $display("error storm: %0d cells in %0d cycles with the lanes closed", taken, span);
-    check(taken == 200 && span * 100 <= 199 * 500,
-          $sformatf("error storm: %0d cycles for 199 cells, at most 5 each", span));
-    while (lanes_closed_for != 0)
-      @(posedge clk_core);
+    check(cells_taken - taken_before == 200,
+          $sformatf("error storm: %0d of 200 cells taken after the lanes opened", cells_taken - taken_before));
+    check(invalidations_seen - seen_before == 199 && expect_stat[15] - counted_before == 199,
+          $sformatf("error storm: %0d invalidations loaded and %0d expected for 199 discarded windows",
+                    invalidations_seen - seen_before, expect_stat[15] - counted_before));
     lane_ready_percent = 90;
 
-    // A window of the flow between two errors makes the second count again
+    // Lanes open, a new flow on every cell
+    lane_ready_percent = 100;
+    seen_before = invalidations_seen;
+    rate_accepts = 0;
+    rate_on = 1'b1;
+    storm_cells(channel, 200, no_flows);
+    wait_quiet();
+    span = rate_last - rate_first;
+    rate_on = 1'b0;
+    $display("error storm, lanes open: %0d cells in %0d cycles", rate_accepts, span);
+    check(rate_accepts == 200 && span * 100 <= 199 * 576,
+          $sformatf("error storm: %0d cycles for 199 cells with the lanes open, at most 5.76 each", span));
+    check(invalidations_seen - seen_before == 200,
+          $sformatf("error storm: %0d invalidations loaded for 200 discarded windows", invalidations_seen - seen_before));
+    lane_ready_percent = 90;
+
+    // A window of the flow between two errors
     send(channel, flows[0], 1, 1, 56);
     send(channel, flows[0], 1, 0, 56);
     send(channel, flows[1], 1, 1, 56);
     send(channel, flows[1], 1, 0, 56);
     send(channel, flows[1], 1, 1, 56);
     wait_idle("error storm");
-    check(merged_entries - merged_before >= 190,
-          $sformatf("error storm: %0d invalidations left out", merged_entries - merged_before));
   endtask
 
   // SLOT STREAMS
@@ -939,6 +967,9 @@ module ingress_core_tb;
   task automatic test_slot_starvation();
     int held = 2;
     int waited = 0;
+    int job_room = (1 << dut.slots.JOB_DEPTH_LOG2) + 2;
+    int windows_before = windows_closed[held];
+    int taken;
     bit others_done = 1'b0;
     lane_ready_percent = 100;
     slot_hold[held] = 1'b1;
@@ -965,13 +996,18 @@ module ingress_core_tb;
                         expect_slot[l].size(), held));
     check(expect_slot[held].size() >= 10,
           $sformatf("starvation: lane %0d holds %0d slots back", held, expect_slot[held].size()));
-    // More windows than the held lane's job queue takes: the cell path
-    // waits for job room, and no job is lost.
-    for (int w = 0; w < 16; w++)
+    // More windows than the held lane's job queue takes, its FIFO and its
+    // two-entry output register: the cell path waits for job room, and no
+    // job is lost.
+    for (int w = 0; w < job_room + 6; w++)
       send(48 + w % 2, flow_on_lane(held, 3500 + 10 * w), 1, 1, 56);
     repeat (300) @(posedge clk_core);
-    check(desc_q.size() != 0 && !dut.job_ready[held],
-          $sformatf("starvation: %0d cells wait for lane %0d's job room", desc_q.size(), held));
+    taken = windows_closed[held] - windows_before;
+    $display("starvation: lane %0d took %0d windows with its slot stream held, job room %0d", held, taken,
+             job_room);
+    check(taken >= job_room && desc_q.size() != 0 && !dut.job_ready[held],
+          $sformatf("starvation: lane %0d took %0d windows of %0d sent, job room %0d, %0d cells wait", held,
+                    taken, job_room + 9, job_room, desc_q.size()));
     slot_hold[held] = 1'b0;
     slot_hold[0]    = 1'b0;
     lane_ready_percent = 90;
