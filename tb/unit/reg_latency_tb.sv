@@ -21,29 +21,45 @@ module reg_latency_tb;
   end
 
   // STAMP
-  // Counted as the flow-state engine counts it. edge_at[s] is the time of
-  // the clk_core edge after which stamp_now reads s, so a window whose queue
-  // entry is written at that edge carries stamp s - 1.
-  logic [15:0] stamp_now;
-  realtime     edge_at [65536];
+  // A free-running 32-bit count, as the top level counts it. It starts
+  // close enough to 2^32 that the windows of the run are stamped on both
+  // sides of its wrap. edge_at[s] is the time of the clk_core edge after
+  // which stamp_now reads s (kept modulo 2^20, far more than any wait
+  // here), so a window whose closing cell arrives at that edge carries
+  // stamp s - 1.
+  localparam int          EDGE_RING   = 1 << 20;
+  localparam int          LEAD        = 260_000;      // cycles counted before the first window
+  localparam logic [31:0] STAMP_START = 32'hFFFF_FFFF - 32'(LEAD) - 32'd5_000;
+
+  logic [31:0] stamp_now;
+  realtime     edge_at [EDGE_RING];
 
   always @(posedge clk_core) begin
     if (rst_core)
-      stamp_now <= '0;
+      stamp_now <= STAMP_START;
     else
-      stamp_now <= stamp_now + 16'd1;
+      stamp_now <= stamp_now + 32'd1;
   end
 
   always @(stamp_now)
-    edge_at[stamp_now] = $realtime;
+    edge_at[stamp_now % EDGE_RING] = $realtime;
+
+  function automatic realtime edge_of(logic [31:0] stamp);
+    return edge_at[stamp % EDGE_RING];
+  endfunction
 
   // WINDOWS
   localparam int PER_LANE = 60;
   localparam int WINDOWS  = LANES * PER_LANE;
 
+  // Long waits, two per lane: one below the saturation, one just past it
+  // where a 16-bit count would wrap to about 100, the others far past it
+  localparam int OLD_WAITS [2 * LANES] = '{64_000, 65_636, 66_000, 70_000, 100_000, 131_172, 200_000, 250_000};
+
   int          win_len [WINDOWS];
   int          win_charge [WINDOWS];
-  logic [15:0] win_stamp [WINDOWS];
+  logic [31:0] win_stamp [WINDOWS];
+  int          win_wait [WINDOWS];        // cycles between the stamp and the head's offer
   bit          win_starve [WINDOWS];      // the lane stops after two beats until the link runs dry
   bit          win_seen [WINDOWS];
   int          starved = 0;
@@ -125,9 +141,12 @@ module reg_latency_tb;
   endtask
 
   // LANE STAND-INS
-  // A window is stamped when it is offered, less a random wait that stands
-  // for its time in the lane queue. Window bytes are zero except the
-  // header's lengths, which the receiver uses to find each window's end.
+  // A window is stamped when it is offered, less a wait that stands for its
+  // time from the closing cell to the lane head: random up to 3,000 cycles,
+  // or for two windows of each lane one of the long waits below, some past
+  // the 65,535 cycles at which the latency saturates. Window bytes are zero
+  // except the header's lengths, which the receiver uses to find each
+  // window's end.
   int lane_next [LANES];
   int lane_current [LANES];
   int windows_granted = 0;
@@ -147,7 +166,7 @@ module reg_latency_tb;
     always @(posedge clk_core) begin
       if (!rst_core && lane_current[l] < 0 && !head_valid[l] && lane_next[l] < PER_LANE && in_service[0]) begin
         id = l * PER_LANE + lane_next[l];
-        win_stamp[id] = stamp_now - 16'($urandom % 3000);
+        win_stamp[id] = stamp_now - 32'(win_wait[id]);
         head[l]       <= {FLOW_W'(id), 12'(win_len[id]), 6'(win_charge[id]), win_stamp[id]};
         head_valid[l] <= 1'b1;
       end
@@ -211,6 +230,7 @@ module reg_latency_tb;
   always @(posedge clk_core)
     discards += int'(stat_discard[0] === 1'b1) + int'(stat_discard[1] === 1'b1);
   real     worst_low = 1.0e9, worst_high = -1.0e9;
+  int      saturated = 0, saturated_due = 0, wrapped = 0;
 
   for (genvar k = 0; k < LINKS; k++) begin : g_rx
     int      left, words;
@@ -266,8 +286,8 @@ module reg_latency_tb;
     // header word's entry leaves the FIFO three clk_tx cycles before the
     // word is seen here, and its done pointer reaches the scheduler two to
     // three clk_core cycles after that, so the sample exceeds the time from
-    // queue entry to this point by 2 to 3 clk_core periods less 3 clk_tx
-    // periods.
+    // the stamp to this point by 2 to 3 clk_core periods less 3 clk_tx
+    // periods. A count of 65,535 or more reads 0xFFFF.
     always @(posedge clk_core) begin
       if (!rst_core && latency_valid[k] === 1'b1) begin
         samples[k]++;
@@ -278,20 +298,38 @@ module reg_latency_tb;
             check(0, $sformatf("link %0d: sample %0d without a window start", k, latency[k]));
         end else begin
           realtime word_at, entry_at;
-          real     delta, low, high;
+          real     span, low, high, least, most, delta;
           int      id;
+          bit      in_window;
           word_at  = started.pop_front();
           id       = started_id.pop_front();
           waiting[k]--;
-          entry_at = edge_at[win_stamp[id] + 16'd1];
-          delta    = real'(latency[k]) * CORE_NS - (word_at - entry_at) / 1000.0;
+          entry_at = edge_of(win_stamp[id] + 32'd1);
+          span     = (word_at - entry_at) / 1000.0;
           low      = 2.0 * CORE_NS - 3.0 * TX_NS + (fault ? CORE_NS : 0.0);
           high     = 3.0 * CORE_NS - 3.0 * TX_NS + (fault ? CORE_NS : 0.0);
-          if (delta < worst_low) worst_low = delta;
-          if (delta > worst_high) worst_high = delta;
-          check(delta > low - 0.01 && delta <= high + 0.01,
-                $sformatf("link %0d: latency %0d cycles is %0.2f ns over the word's time, window (%0.2f, %0.2f]",
-                          k, latency[k], delta, low, high));
+          least    = (span + low) / CORE_NS;
+          most     = (span + high) / CORE_NS;
+          if (stamp_now < win_stamp[id])
+            wrapped++;
+          if (latency[k] == 16'hFFFF)
+            saturated++;
+          in_window = real'(latency[k]) > least - 0.001 && real'(latency[k]) <= most + 0.001;
+          if (least > 65534.999) begin
+            saturated_due++;
+            check(latency[k] == (fault ? 16'hFFFE : 16'hFFFF),
+                  $sformatf("link %0d: latency %0d cycles for a window %0.0f to %0.0f cycles old, 0xFFFF due",
+                            k, latency[k], least, most));
+          end else if (most < 65535.0) begin
+            delta = real'(latency[k]) * CORE_NS - span;
+            if (delta < worst_low) worst_low = delta;
+            if (delta > worst_high) worst_high = delta;
+            check(in_window, $sformatf("link %0d: latency %0d cycles is %0.2f ns over the word's time, window (%0.2f, %0.2f]",
+                                       k, latency[k], delta, low, high));
+          end else
+            check(in_window || latency[k] == (fault ? 16'hFFFE : 16'hFFFF),
+                  $sformatf("link %0d: latency %0d cycles for a window %0.0f to %0.0f cycles old", k, latency[k],
+                            least, most));
         end
       end
     end
@@ -305,7 +343,12 @@ module reg_latency_tb;
       win_len[w]    = 16 + payload + 4;
       win_charge[w] = int'(charge_of(11'(payload)));
       win_starve[w] = w % 17 == 5 && win_len[w] > 48;
+      win_wait[w]   = $urandom % 3000;
       starved      += int'(win_starve[w]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      win_wait[l * PER_LANE + 4] = OLD_WAITS[2 * l];
+      win_wait[l * PER_LANE + 8] = OLD_WAITS[2 * l + 1];
     end
     for (int k = 0; k < LINKS; k++) begin
       in_service[k] = 1'b0;
@@ -315,8 +358,8 @@ module reg_latency_tb;
     repeat (20) @(posedge clk_core);
     rst_core = 1'b0;
     rst_tx   = 1'b0;
-    // Stamps run ahead of the longest queue wait before traffic starts.
-    wait (stamp_now == 16'd3100);
+    // Stamps run ahead of the longest wait before traffic starts.
+    wait (stamp_now == STAMP_START + 32'(LEAD));
     in_service[0] <= 1'b1;
     in_service[1] <= 1'b1;
 
@@ -353,9 +396,15 @@ module reg_latency_tb;
             $sformatf("%0d windows never started, %0d dropped out of service", unseen, discards));
     end
 
+    check(saturated == saturated_due + int'(fault) && saturated_due >= 6,
+          $sformatf("%0d samples read 0xFFFF, %0d windows 65,535 cycles old or more", saturated, saturated_due));
+    check((wrapped != 0) != fault, $sformatf("%0d samples taken across the wrap of the 32-bit count", wrapped));
+
     $display("windows %0d, samples %0d and %0d, dropped %0d, gaps %0d and %0d, starts around the loss %0d",
              WINDOWS, samples[0], samples[1], discards, gaps[0], gaps[1], starts_exempt[1]);
-    $display("latency less the time from queue entry to the first word on tx_word: %0.2f to %0.2f ns",
+    $display("samples of 0xFFFF %0d, windows 65,535 cycles old or more %0d, samples across the 32-bit wrap %0d",
+             saturated, saturated_due, wrapped);
+    $display("latency less the time from the stamp to the first word on tx_word: %0.2f to %0.2f ns",
              worst_low, worst_high);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
@@ -364,7 +413,7 @@ module reg_latency_tb;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd5_000_000_000);
     $display("FAIL time-out with %0d of %0d windows granted", windows_granted, WINDOWS);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "reg_latency_tb timed out");
