@@ -79,6 +79,142 @@ module design_taps;
   assert property (@(posedge clk_core) rst_core && $past(rst_core) |-> !in_service)
     else tb_pkg::fail("engine status: link in service while clk_core is in reset");
 
+  // LATENCY SAMPLES
+  // With +latency_samples each link's samples, taken in order where the
+  // scheduler hands them to the register block, are paired with the windows
+  // that the engine model saw start on that link, and every pair is held to
+  // the interface's bound: L - R x 11.111 ns from 60 to 190 ns, or L of at
+  // least 65,535 cycles plus 60 ns where R reads 0xFFFF.
+  // +plant_latency_offset=NS moves the bound by NS, so that the check is
+  // seen to fail. Pairing in order holds only where no link loses windows.
+  localparam real CORE_PERIOD = 1000.0 / 90.0;
+  localparam real OFFSET_LOW  = 60.0;
+  localparam real OFFSET_HIGH = 190.0;
+
+  bit          samples_on = 0;
+  real         offset_plant = 0.0;
+  int unsigned samples [2][$];
+  real         offset_min = 1.0e9, offset_max = -1.0e9;
+  int unsigned pairs = 0, saturated_pairs = 0, unpaired_windows = 0;
+
+  initial begin
+    samples_on = $test$plusargs("latency_samples");
+    void'($value$plusargs("plant_latency_offset=%f", offset_plant));
+  end
+
+  function automatic void pair_sample(int link);
+    int unsigned value = samples[link].pop_front();
+    real         latency = tb_pkg::link_latencies[link].pop_front();
+    real         offset = latency - real'(value) * CORE_PERIOD;
+    pairs++;
+    if (latency < 0.0) begin
+      unpaired_windows++;
+      return;
+    end
+    if (value == 16'hFFFF) begin
+      saturated_pairs++;
+      if (latency < 65535.0 * CORE_PERIOD + OFFSET_LOW + offset_plant)
+        tb_pkg::fail($sformatf("latency sample of link %0d reads 0xFFFF, the window took %0.0f ns at the pins",
+                               link, latency));
+      return;
+    end
+    if (offset < offset_min) offset_min = offset;
+    if (offset > offset_max) offset_max = offset;
+    if (offset < OFFSET_LOW + offset_plant || offset > OFFSET_HIGH + offset_plant)
+      tb_pkg::fail($sformatf("latency sample of link %0d: %0d cycles for %0.0f ns at the pins, L - R x 11.111 ns = %0.1f ns, outside %0.0f to %0.0f",
+                             link, value, latency, offset, OFFSET_LOW + offset_plant, OFFSET_HIGH + offset_plant));
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (samples_on && !rst_core) begin
+      for (int k = 0; k < 2; k++)
+        if (tb_top.dut.latency_valid[k]) samples[k].push_back(tb_top.dut.latency[k]);
+    end
+    for (int k = 0; k < 2; k++)
+      while (samples_on && samples[k].size() != 0 && tb_pkg::link_latencies[k].size() != 0)
+        pair_sample(k);
+  end
+
+  // CELL PATH WAITS
+  // Cycles in which a descriptor waits for the ingress core, a lane queue
+  // is full at the ingress core's output, and a lane's job queue is full.
+  longint unsigned cell_wait_cycles = 0;
+  longint unsigned lane_full_cycles [4] = '{0, 0, 0, 0};
+  longint unsigned job_full_cycles [4] = '{0, 0, 0, 0};
+  bit              lane_full_now = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core) begin
+      if (tb_top.dut.desc_valid && !tb_top.dut.desc_ready) cell_wait_cycles++;
+      lane_full_now = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (tb_top.dut.entry_valid[l] && !tb_top.dut.entry_ready[l]) begin
+          lane_full_cycles[l]++;
+          lane_full_now = 1;
+        end
+        if (!tb_top.dut.ingress.job_ready[l]) job_full_cycles[l]++;
+      end
+    end
+  end
+
+  // LANE ENTRIES ACROSS THE DIE
+  // Every queue entry that the ingress core hands over must reach its lane
+  // unchanged and in order through the two skid buffers.
+  int unsigned entries_handed [4] = '{0, 0, 0, 0};
+  int unsigned entries_in_flight [4] = '{0, 0, 0, 0};
+
+  for (genvar l = 0; l < 4; l++) begin : entry_check
+    normalizer_pkg::lane_entry_t flight [$];
+
+    always @(posedge clk_core) begin
+      if (rst_core)
+        flight.delete();
+      else begin
+        if (tb_top.dut.entry_valid[l] && tb_top.dut.entry_ready[l]) begin
+          flight.push_back(tb_top.dut.entry[l]);
+          entries_handed[l]++;
+        end
+        if (tb_top.dut.lanes[l].entry_far_valid && tb_top.dut.lanes[l].entry_far_ready) begin
+          if (flight.size() == 0)
+            tb_pkg::fail($sformatf("lane %0d: queue entry of flow %0d reached the lane, none was handed over", l,
+                                   tb_top.dut.lanes[l].entry_far.flow));
+          else if (flight[0] !== tb_top.dut.lanes[l].entry_far)
+            tb_pkg::fail($sformatf("lane %0d: queue entry of kind %0d flow %0d reached the lane, kind %0d flow %0d was handed over",
+                                   l, tb_top.dut.lanes[l].entry_far.kind, tb_top.dut.lanes[l].entry_far.flow,
+                                   flight[0].kind, flight[0].flow));
+          if (flight.size() != 0) void'(flight.pop_front());
+        end
+      end
+      entries_in_flight[l] = flight.size();
+    end
+  end
+
+  // End-of-run report of the groups above. +expect_lane_full fails a run
+  // in which no lane's queue or job queue was ever full.
+  function automatic void report();
+    longint unsigned full = 0;
+    $display("tb: cell path waited %0d clk_core cycles; lane queues full %0d, %0d, %0d, %0d cycles; job queues full %0d, %0d, %0d, %0d cycles",
+             cell_wait_cycles, lane_full_cycles[0], lane_full_cycles[1], lane_full_cycles[2], lane_full_cycles[3],
+             job_full_cycles[0], job_full_cycles[1], job_full_cycles[2], job_full_cycles[3]);
+    $display("tb: lane queue entries handed over %0d, %0d, %0d, %0d; still on their way at the end %0d, %0d, %0d, %0d",
+             entries_handed[0], entries_handed[1], entries_handed[2], entries_handed[3], entries_in_flight[0],
+             entries_in_flight[1], entries_in_flight[2], entries_in_flight[3]);
+    for (int l = 0; l < 4; l++) full += lane_full_cycles[l] + job_full_cycles[l];
+    if ($test$plusargs("expect_lane_full") && full == 0)
+      tb_pkg::fail("no lane queue or job queue was ever full");
+    if (!samples_on) return;
+    if (offset_max < offset_min)
+      $display("tb: latency samples: %0d windows paired, %0d at 0xFFFF, no offset measured", pairs, saturated_pairs);
+    else
+      $display("tb: latency samples: %0d windows paired, L - R x 11.111 ns from %0.1f to %0.1f ns, %0d at 0xFFFF, %0d without a closing cell",
+               pairs, offset_min, offset_max, saturated_pairs, unpaired_windows);
+    for (int k = 0; k < 2; k++)
+      if (samples[k].size() != 0 || tb_pkg::link_latencies[k].size() != 0)
+        tb_pkg::fail($sformatf("latency samples of link %0d: %0d samples and %0d windows left unpaired", k,
+                               samples[k].size(), tb_pkg::link_latencies[k].size()));
+    if (pairs == 0) tb_pkg::fail("latency samples: no window paired with a sample");
+  endfunction
+
   // PLANTED TRANSFERS
   // +plant_reset=PORT forces one transfer at a port during the start-up reset,
   // so that each check above is seen to fail once. The run stops soon after.

@@ -59,6 +59,8 @@ module host_model (
   bit          line_starts = 0;        // a SOP cell that no channel state refuses
   int          idle_run = 0;           // idle words since the last cell
   int          cell_idle_before = 0;   // idle words ahead of the cell in progress
+  int          run_cells = 0;          // cells sent back to back, the cell in progress included
+  int          run_idle_before = 0;    // idle words ahead of the first of them
   real         pin_delay = 0.0;        // word latch to its last bit at the pins, set by the testbench
 
   // STALL SETTINGS
@@ -250,7 +252,14 @@ module host_model (
     line_pending = 1;
     line_starts = item.sop && !item.abort_cell && item.fault == "-" && item.seq < 0 && item.units < 0
                   && (item.eop ? item.valid >= 1 && item.valid <= CELL_BYTES : item.valid == CELL_BYTES);
+    // The tick that starts a cell has counted itself as idle, so a cell
+    // right behind another finds idle_run at 1.
     cell_idle_before = idle_run;
+    if (idle_run > 1) begin
+      run_cells = 0;
+      run_idle_before = idle_run;
+    end
+    run_cells++;
     idle_run = 0;
     last_flow = item.flow;
     if (cells_sent == 0) first_cell_time = $realtime;

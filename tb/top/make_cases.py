@@ -360,6 +360,94 @@ def sop_open_new_flows(rng):
     return host
 
 
+# LANE QUEUES, LINK ENABLE, FLOW_CMD WHILE BUSY
+def lane_windows(rng, errors=0):
+    """One-cell windows of four flows of one lane on 16 channels, and with
+    errors that many SOP cells on channel 20, each discarding the window that
+    the one before opened, on the same four flows."""
+    host = Host()
+    text = "600 one-cell windows of four flows on one lane, interleaved on 16 channels"
+    if errors:
+        text += f", with a SOP_OPEN of those flows on channel 20 after every third window, {errors} in all"
+    header(host, text)
+    flows = flows_on_lane(rng, rng.randrange(4), 4)
+    packets = [[] for _ in range(16)]
+    for index in range(600):
+        channel = index % 16
+        packets[channel].extend(host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(1, 56))))
+    if errors:
+        packets.append([dict(flow=rng.choice(flows), channel=20, sop=True, data=data(rng, CELL_PAYLOAD))
+                        for _ in range(errors)])
+    host.interleave(*packets)
+
+    # The flows' next windows show whether their tails were kept
+    for channel, flow in enumerate(flows):
+        host.packet(flow, channel, data(rng, 100))
+    host.drain()
+    return host
+
+
+def link_traffic(rng, rounds, text):
+    """Packets of 40 to 1,500 bytes on 24 channels and 32 flows, in rounds."""
+    host = Host()
+    header(host, text)
+    flows = [rng.randrange(FLOWS) for _ in range(32)]
+    for _ in range(rounds):
+        packets = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(40, 1500)))
+                   for channel in range(24)]
+        host.interleave(*packets)
+    host.drain()
+    return host
+
+
+def busy_command(rng):
+    """Two flows with tails, traffic on their lane while FLOW_CMD is written
+    twice, then one window each. The testbench names the flows, the first
+    and the last of the stream."""
+    host = Host()
+    header(host, "two flows with tails, windows and SOP_OPEN errors on their lane, then a window of each")
+    lane = rng.randrange(4)
+    first, second, *others = flows_on_lane(rng, lane, 6)
+    host.packet(first, 1, data(rng, 300))
+    host.packet(second, 2, data(rng, 300))
+    host.drain()
+    packets = [[] for _ in range(16)]
+    for index in range(400):
+        channel = 16 + index % 16
+        packets[index % 16].extend(host.packet_cells(rng.choice(others), channel, data(rng, rng.randint(1, 56))))
+    packets.append([dict(flow=rng.choice(others), channel=40, sop=True, data=data(rng, CELL_PAYLOAD))
+                    for _ in range(130)])
+    host.interleave(*packets)
+    host.drain()
+    host.packet(first, 1, data(rng, 30))
+    host.packet(second, 2, data(rng, 30))
+    host.drain()
+    return host
+
+
+def rx_loss_back_to_back(rng):
+    host = Host()
+    header(host, "ingress clock lost inside the second of two back-to-back cells, the first closing a window")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened_channels(host, rng, flows)
+
+    # After the idle words a one-cell window and a packet follow back to
+    # back. The testbench stops the clock inside the packet's first cell.
+    closing, cut = rng.sample(flows, 2)
+    host.idle(32)
+    host.packet(closing, 60, data(rng, 40))
+    host.packet(cut, 61, data(rng, 200))
+    host.rx_loss()
+    host.rx_recover()
+    background(host, rng, range(30, 50), flows)
+    host.packet(closing, 60, data(rng, 80))
+    host.packet(cut, 61, data(rng, 80))
+    background(host, rng, range(0, 10), flows)
+    host.drain()
+    return host
+
+
 CASES = {
     "tb_smoke": smoke,
     "tb_interleave": interleave,
@@ -395,6 +483,19 @@ PORT_CASES = {
     "tb_reset_core_full": lambda rng: disturbed(rng, "clk_core reset in mid-traffic, every flow cleared",
                                                 reset("clk_core")),
     "tb_storm_new_flows": sop_open_new_flows,
+}
+
+# Cases of the lane queues, link enable, FLOW_CMD while busy and a loss
+# behind a cell, with seeds of their own from 300 on
+CONTROL_CASES = {
+    "tb_lane_windows": lane_windows,
+    "tb_lane_fill": lambda rng: lane_windows(rng, 200),
+    "tb_links_stopped": lambda rng: link_traffic(rng, 6, "packets of 40 to 1,500 bytes on 24 channels, both link "
+                                                 "enable bits cleared by the testbench in the middle for 760 us"),
+    "tb_link_enable": lambda rng: link_traffic(rng, 10, "packets of 40 to 1,500 bytes on 24 channels, link 0's "
+                                               "enable bit cleared by the testbench in the middle"),
+    "tb_flow_cmd_busy": busy_command,
+    "tb_rx_loss_back_to_back": rx_loss_back_to_back,
 }
 
 # Random streams come from the reference model's generator.
@@ -540,7 +641,7 @@ def main():
                     arguments.kind, sizes, arguments.flows)
         return 0
 
-    for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES)):
+    for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES), (300, CONTROL_CASES)):
         for seed, (name, build) in enumerate(sorted(group.items()), start=first_seed):
             with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
                 stream.write(build(random.Random(seed)).text())

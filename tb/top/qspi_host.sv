@@ -10,6 +10,7 @@ module qspi_host (
 
   logic [3:0] drive;
   logic       drive_enable;
+  realtime    address_end = 0.0;      // rising SCK edge that carried the last address nibble
 
   assign qspi_io = drive_enable ? drive : 4'bzzzz;
 
@@ -34,8 +35,10 @@ module qspi_host (
     drive_enable = 1'b1;
     for (int n = 1; n >= 0; n--)
       put_nibble(command[4 * n +: 4]);
-    for (int n = 3; n >= 0; n--)
+    for (int n = 3; n >= 0; n--) begin
+      if (n == 0) address_end = $realtime + HALF;
       put_nibble(address[4 * n +: 4]);
+    end
   endtask
 
   task automatic finish();

@@ -44,6 +44,13 @@ class Case:
 
 LOOP = ("--balances",)
 
+# Every latency sample paired with its window at the pins, and the register
+# read at the end of the tour and of the run
+LATENCY_CHECKS = ["+latency_register", "+latency_samples"]
+
+# Link 0 disabled for 60 us in mid-traffic
+LINK_ENABLE = ["+link_off_mask=1", "+link_off_after_cells=1200", "+link_off_us=60"]
+
 SELFTEST = [
     Case("loop", "tb_loop", "loop", sections=LOOP),
     Case("loop_bad_crc", "tb_loop", "loop", ["+bad_crc=3"], expect="CRC", sections=LOOP),
@@ -110,6 +117,19 @@ SHORT = [
     Case("reset_reg", "tb_reset_reg", uncounted=[WINDOWS_SENT_SUM]),
     Case("reset_reg_first", "tb_reset_reg", plusargs=["+qspi_first_cycle"], uncounted=[WINDOWS_SENT_SUM]),
 
+    # Latency samples and the register against the pins, link enable, a loss
+    # behind a cell, and the checks seen failing on planted expectations
+    Case("lane_windows", "tb_lane_windows", plusargs=LATENCY_CHECKS + ["+latency_poll_us=10"]),
+    Case("link_enable", "tb_link_enable", plusargs=LINK_ENABLE + LATENCY_CHECKS + ["+latency_poll_us=20"]),
+    Case("links_stopped", "tb_links_stopped",
+         plusargs=["+link_off_mask=3", "+link_off_after_cells=800", "+link_off_us=760", "+latency_poll_us=50",
+                   "+expect_saturated"] + LATENCY_CHECKS),
+    Case("plant_latency_offset", "tb_smoke", plusargs=LATENCY_CHECKS + ["+plant_latency_offset=150"],
+         expect="latency sample of link"),
+    Case("plant_link_enable", "tb_link_enable", plusargs=LINK_ENABLE + ["+plant_link_checked=2"],
+         expect="link 1: window started"),
+    Case("plant_version", "tb_loop", plusargs=["+plant_version"], expect="VERSION reads"),
+
     # A transfer forced at each port during the start-up reset
     *[Case(f"plant_{port}", "tb_loop", plusargs=[f"+plant_reset={port}"], expect=text) for port, text in (
         ("ingress", "pool word written while clk_rx is in reset"),
@@ -126,7 +146,18 @@ SHORT = [
 ]
 
 # Cases that fail on the present design and are kept as listed misses
-OPEN = []
+OPEN = [
+    # Windows are lost once a lane queue is full, and the latency checks
+    # then match later windows to the lost windows' closing cells.
+    Case("lane_fill", "tb_lane_fill", plusargs=LATENCY_CHECKS + ["+latency_poll_us=10", "+expect_lane_full"]),
+    # The second FLOW_CMD write never finds the first busy, and the lane
+    # loses windows as in lane_fill.
+    Case("flow_cmd_busy", "tb_flow_cmd_busy", plusargs=["+busy_command_after_cells=200"], uncounted=["0x0115"]),
+    # The first of two back-to-back cells is lost when the clock stops inside
+    # the second, and its flow's next window carries DISC.
+    Case("rx_loss_back_to_back", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_back_to_back=2", "+irq_checks"],
+         need_disc=True),
+]
 
 # The full SRAM T clear after a clk_core reset, on the full-length build
 RESET_FULL = [

@@ -89,6 +89,10 @@ package tb_pkg;
 
   timed_t      window_times [$];
 
+  // Every window of each link in start order, -1 where no closing cell
+  // matched, for the per-window latency samples
+  real         link_latencies [2][$];
+
   function automatic void window_seen(seen_t record);
     real latency = -1.0;
     bit  found = 0;
@@ -116,6 +120,7 @@ package tb_pkg;
     end
     if (!found) unmatched++;
     else window_times.push_back('{record.start, latency});
+    link_latencies[record.link].push_back(latency);
 
     if (window_count == 0) first_window_start = record.start;
     window_count++;

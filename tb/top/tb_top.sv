@@ -26,9 +26,11 @@ module tb_top #(
   localparam logic [15:0] REG_CELLS       = 16'h0100;
   localparam logic [15:0] REG_LATENCY     = 16'h0116;
   localparam logic [31:0] ID_VALUE        = 32'h4E52_4D31;
+  localparam logic [31:0] VERSION_VALUE   = 32'h0000_0100;   // release 1.0
   localparam logic [31:0] LINKS_ENABLED   = 32'h0000_0300;
   localparam logic [31:0] RESET_REGISTERS = 32'h0000_0010;   // CONTROL bit 4
   localparam logic [31:0] STATUS_RUNNING  = 32'h0000_0737;   // trained, ready, clear done, links, PLLs
+  localparam logic [31:0] IRQ_LOSSES      = 32'h0000_00FC;   // loss and recovery bits of IRQ_STATUS
   localparam int          EVENT_LOG_SIZE  = 512;
   localparam real         CORE_PERIOD     = 1000.0 / 90.0;
 
@@ -125,6 +127,7 @@ module tb_top #(
   bit          full_length = 0;
   real         recovery_limit = 100000.0;  // the requirements' limit for resuming, ns
   bit          mid_cell_loss = 0;
+  int          back_to_back_words = 0;
   bit          irq_checks = 0;
   bit          qspi_first_cycle = 0;
   bit          latency_register = 0;
@@ -166,6 +169,14 @@ module tb_top #(
     qspi_lock.put();
   endtask
 
+  // The same, with the time at which the address phase ended
+  task automatic read_register_timed(logic [15:0] address, output logic [31:0] value, output realtime address_end);
+    qspi_lock.get();
+    qspi.read(address, value);
+    address_end = qspi.address_end;
+    qspi_lock.put();
+  endtask
+
   task automatic write_register(logic [15:0] address, logic [31:0] value);
     qspi_lock.get();
     qspi.write(address, value);
@@ -198,14 +209,12 @@ module tb_top #(
   // Values read in mid-traffic are kept, and every counter must read at least
   // as much at the end unless a clk_reg reset cleared it in between.
   logic [31:0] statistics_mid [int];
-  realtime     latency_read_time = 0.0;
 
   task automatic read_statistics();
     logic [31:0] value;
     realtime     read_time;
     for (int address = 16'h0100; address <= 16'h011F; address++) begin
-      read_time = $realtime;
-      read_register(16'(address), value);
+      read_register_timed(16'(address), value, read_time);
       if (address <= 16'h0116)
         $fdisplay(raw_file, "STAT %04x %0d", address, value);
       if (address < 16'h0116 && statistics_mid.exists(address) && value < statistics_mid[address])
@@ -224,35 +233,163 @@ module tb_top #(
     end
   endtask
 
-  // The register counts from the closing cell in clk_core to the header word
-  // leaving the link FIFO, so it lies below the latency at the pins by at
-  // most the deserializer and serializer steps of the pipeline budget and its
-  // margin (120 + 160 + 200 ns).
-  localparam real PIN_STEPS = 480.0;
+  // LATENCY REGISTER
+  // A read of 0x0116 reports the windows whose first header bit left the
+  // pins before its address phase ended, less those that an earlier read
+  // reported, and it must report every window that left 1 us or more
+  // before that. So a read may report the windows that started after the
+  // previous read's address phase less 1 us, and must report those that
+  // started after the previous read's address phase and 1 us or more
+  // before its own. The interface bounds L - R x 11.111 ns to 60 to 190 ns
+  // for every window, and for the largest of a set, and a latency of
+  // 65,535 cycles or more reads 0xFFFF. +plant_latency_offset=NS moves the
+  // bounds by NS, so that the check is seen to fail.
+  localparam real OFFSET_LOW  = 60.0;
+  localparam real OFFSET_HIGH = 190.0;
+  localparam real SATURATED   = 65535.0 * CORE_PERIOD;
 
-  task automatic check_latency(logic [31:0] value, realtime read_time);
+  realtime latency_read_end = 0.0;
+  int      latency_reads = 0;
+  int      saturated_reads = 0;
+  real     offset_plant = 0.0;
+
+  task automatic check_latency(logic [31:0] value, realtime address_end);
     real value_ns = real'(value) * CORE_PERIOD;
-    real upper = 0.0;
-    real lower = 0.0;
-    int  counted = 0;
+    real low = OFFSET_LOW + offset_plant;
+    real high = OFFSET_HIGH + offset_plant;
+    real largest_may = -1.0;
+    real largest_must = -1.0;
+    int  may = 0;
+    int  must = 0;
     foreach (window_times[i]) begin
       realtime start = window_times[i].start;
-      if (start > latency_read_time - 500.0 && start < read_time + 500.0 && window_times[i].latency > upper)
-        upper = window_times[i].latency;
-      if (start > latency_read_time + 500.0 && start < read_time - 500.0) begin
-        counted++;
-        if (window_times[i].latency > lower) lower = window_times[i].latency;
+      real     latency = window_times[i].latency;
+      if (start > latency_read_end - 1000.0 && start < address_end) begin
+        may++;
+        if (latency > largest_may) largest_may = latency;
+      end
+      if (start >= latency_read_end && start <= address_end - 1000.0) begin
+        must++;
+        if (latency > largest_must) largest_must = latency;
       end
     end
-    $display("%0.0f ps largest latency register %0d cycles (%0.0f ns), %0d windows since the previous read, at the pins at most %0.0f ns",
-             $realtime * 1000.0, value, value_ns, counted, upper);
-    if (counted != 0 && value == 0)
-      fail($sformatf("largest latency register reads 0 after %0d windows, at the pins up to %0.0f ns", counted, upper));
-    else if (value_ns > upper + CORE_PERIOD)
-      fail($sformatf("largest latency register reads %0.0f ns, more than the %0.0f ns seen at the pins", value_ns, upper));
-    else if (counted != 0 && value_ns < lower - PIN_STEPS)
-      fail($sformatf("largest latency register reads %0.0f ns, the pins saw %0.0f ns", value_ns, lower));
-    latency_read_time = read_time;
+    latency_reads++;
+    if (value == 32'h0000_FFFF) saturated_reads++;
+    $display("%0.0f ps largest latency register %0d cycles (%0.0f ns): %0d windows to report, largest %0.0f ns, %0d that may be, largest %0.0f ns",
+             $realtime * 1000.0, value, value_ns, must, largest_must, may, largest_may);
+    if (value[31:16] != 0)
+      fail($sformatf("largest latency register reads %08x, bits 31:16 set", value));
+    else if (may == 0 && value != 0)
+      fail($sformatf("largest latency register reads %0d with no window sent since the previous read", value));
+    else if (must != 0 && value == 0)
+      fail($sformatf("largest latency register reads 0 after %0d windows, at the pins up to %0.0f ns", must, largest_must));
+    else if (value == 32'h0000_FFFF && largest_may < SATURATED + low)
+      fail($sformatf("largest latency register reads 0xFFFF, the pins saw at most %0.0f ns", largest_may));
+    else if (value != 32'h0000_FFFF && may != 0 && value_ns > largest_may - low)
+      fail($sformatf("largest latency register reads %0.0f ns, more than %0.0f ns at the pins less %0.0f",
+                     value_ns, largest_may, low));
+    else if (value != 32'h0000_FFFF && must != 0 && largest_must >= SATURATED + high)
+      fail($sformatf("largest latency register reads %0d, the pins saw %0.0f ns, so 0xFFFF is due", value, largest_must));
+    else if (value != 32'h0000_FFFF && must != 0 && value_ns < largest_must - high)
+      fail($sformatf("largest latency register reads %0.0f ns, less than %0.0f ns at the pins less %0.0f",
+                     value_ns, largest_must, high));
+    latency_read_end = address_end;
+  endtask
+
+  // +latency_poll_us=T reads 0x0116 every T us while the stream runs.
+  bit latency_polling = 0;
+
+  task automatic poll_latency(real period);
+    logic [31:0] value;
+    realtime     address_end;
+    while (latency_polling) begin
+      #(period);
+      if (!latency_polling) break;
+      read_register_timed(REG_LATENCY, value, address_end);
+      check_latency(value, address_end);
+    end
+  endtask
+
+  // LINK ENABLE
+  // +link_off_mask=M clears the CONTROL enable bits of the links in M once
+  // +link_off_after_cells cells have been sent, and sets them again after
+  // +link_off_us. A disabled link finishes the windows already in its link
+  // FIFO (8 KB, 13.7 us at 600 B/us) and must then start no window until its
+  // bit is set again. It stays in service, nothing raises an interrupt, a
+  // link left enabled goes on, and each disabled link must take windows
+  // again afterwards. With both bits clear no link can take a window, so the
+  // windows that wait are kept out of the latency limit.
+  // +plant_link_checked=M checks the links in M as disabled instead, so that
+  // the check is seen to fail on a link that was left enabled.
+  localparam real FIFO_DRAIN = 14000.0;
+
+  int      link_checked_mask = 0;
+
+  int      link_off_mask = 0;
+  int      link_off_after = 0;
+  real     link_off_span = 0.0;
+  realtime link_on_at = -1.0;
+
+  task automatic link_enable_off();
+    logic [31:0] value, irq_before;
+    realtime     off_at;
+    int unsigned other_before;
+    int          other = link_off_mask == 1 ? 1 : 0;
+    wait (host.cells_done >= longint'(link_off_after));
+    recovering++;
+    read_register(REG_IRQ_STATUS, irq_before);
+    write_register(REG_CONTROL, LINKS_ENABLED & ~(32'(link_off_mask) << 8));
+    off_at = $realtime;
+    if (link_off_mask == 3) disturb(1);
+    sent_line($sformatf("# link enable bits %02b cleared at %0.0f ps", link_off_mask[1:0], off_at * 1000.0));
+    other_before = other == 0 ? engine0.windows : engine1.windows;
+    $display("%0.0f ps CONTROL: link enable mask %02b cleared", $realtime * 1000.0, link_off_mask[1:0]);
+    expect_register(REG_CONTROL, LINKS_ENABLED & ~(32'(link_off_mask) << 8), "CONTROL with links disabled");
+    #(link_off_span);
+
+    for (int link = 0; link < 2; link++) begin
+      realtime late = -1.0;
+      int      drained = 0;
+      realtime starts [$];
+      if (!link_checked_mask[link]) continue;
+      if (link == 0) starts = engine0.window_starts; else starts = engine1.window_starts;
+      foreach (starts[i]) begin
+        if (starts[i] > off_at) drained++;
+        if (starts[i] > off_at + FIFO_DRAIN && late < 0.0) late = starts[i];
+      end
+      $display("%0.0f ps link %0d disabled for %0.1f us: %0d windows started after the write", $realtime * 1000.0,
+               link, us($realtime - off_at), drained);
+      if (late >= 0.0)
+        fail($sformatf("link %0d: window started %0.1f us after its enable bit was cleared", link, us(late - off_at)));
+    end
+    if (link_off_mask != 3 && (other == 0 ? engine0.windows : engine1.windows) == other_before)
+      fail($sformatf("link %0d took no window while link %0d was disabled", other, 1 - other));
+    read_register(REG_STATUS, value);
+    if (value[5:4] != 2'b11) fail($sformatf("STATUS %08x with links disabled, both must stay in service", value));
+    read_register(REG_IRQ_STATUS, value);
+    if ((value & ~irq_before & IRQ_LOSSES) != 0)
+      fail($sformatf("IRQ_STATUS %08x after a link enable bit was cleared, %08x before", value, irq_before));
+
+    write_register(REG_CONTROL, LINKS_ENABLED);
+    link_on_at = $realtime;
+    if (link_off_mask == 3) disturb(0);
+    sent_line($sformatf("# link enable bits set again at %0.0f ps", link_on_at * 1000.0));
+    $display("%0.0f ps CONTROL: both links enabled again", $realtime * 1000.0);
+    recovering--;
+  endtask
+
+  // Each disabled link must have started a window after its bit was set again.
+  task automatic link_enable_back();
+    if (link_on_at < 0.0) fail("the link enable bits were never cleared: fewer cells sent than +link_off_after_cells");
+    for (int link = 0; link < 2; link++)
+      if (link_off_mask[link]) begin
+        realtime first = link == 0 ? engine0.first_start_after(link_on_at) : engine1.first_start_after(link_on_at);
+        if (link_on_at < 0.0 || first < 0.0)
+          fail($sformatf("link %0d took no window after its enable bit was set again", link));
+        else
+          $display("tb: link %0d: first window %0.2f us after its enable bit was set again", link,
+                   us(first - link_on_at));
+      end
   endtask
 
   task automatic wait_status(int bit_index, bit level, real timeout, string what);
@@ -316,10 +453,54 @@ module tb_top #(
     send_flow_command(flow, command);
   endtask
 
+  // FLOW_CMD WHILE BUSY
+  // +busy_command_after_cells=N writes an invalidation of the stream's
+  // first flow once N cells are sent and a lane queue is full, and at once
+  // a second one of its second flow. Both flows must be of that lane. The second must find the first busy, be
+  // ignored and be counted in 0x0115, and the first must be applied. The
+  // stream as it ran holds the first only, so the model's windows of both
+  // flows show whether each write was applied.
+  localparam logic [15:0] REG_IGNORED = 16'h0115;
+
+  int unsigned stream_flows [$];
+  int          busy_after = -1;
+  bit          busy_done = 0;
+
+  task automatic busy_command();
+    logic [31:0] busy, ignored_before, ignored_after;
+    realtime     deadline;
+    wait (host.cells_done >= longint'(busy_after));
+    recovering++;
+    busy_done = 1;
+    command_lock.get();
+    read_register(REG_IGNORED, ignored_before);
+    do read_register(REG_FLOW_BUSY, busy); while (busy[0]);
+
+    // The command waits while its lane's queue is full, so the first write
+    // goes once a lane queue is seen full, within 100 us.
+    deadline = $realtime + 100000.0;
+    while (!taps.lane_full_now && $realtime < deadline) #10.0;
+    write_register(REG_FLOW_CMD, {12'd0, 2'd1, 1'b0, 17'(stream_flows[0])});
+    mark($sformatf("FLOW_CMD %0d 1", stream_flows[0]));
+    write_register(REG_FLOW_CMD, {12'd0, 2'd1, 1'b0, 17'(stream_flows[1])});
+    sent_line($sformatf("# FLOW_CMD %0d 1 written while busy", stream_flows[1]));
+    read_register(REG_FLOW_BUSY, busy);
+    deadline = $realtime + 200000.0;
+    while (busy[0] && $realtime < deadline) read_register(REG_FLOW_BUSY, busy);
+    if (busy[0]) fail("FLOW_CMD_STATUS still busy 200 us after two writes");
+    read_register(REG_IGNORED, ignored_after);
+    $display("%0.0f ps FLOW_CMD written for flows %0d and %0d back to back, 0x0115 went from %0d to %0d",
+             $realtime * 1000.0, stream_flows[0], stream_flows[1], ignored_before, ignored_after);
+    if (ignored_after != ignored_before + 1)
+      fail($sformatf("FLOW_CMD written while busy: 0x0115 went from %0d to %0d, so the first command was not busy or the second was taken",
+                     ignored_before, ignored_after));
+    command_lock.put();
+    recovering--;
+  endtask
+
   // INTERRUPTS
   // With the loss and recovery bits enabled, irq_n must fall after each of
   // them, and a write of 1 must clear the bit again.
-  localparam logic [31:0] IRQ_LOSSES = 32'h0000_00FC;
 
   task automatic irq_check(int status_bit, string what_in);
     string       what = what_in;
@@ -422,11 +603,17 @@ module tb_top #(
   // LOSSES
   // A mid-cell loss stops the clock inside a cell that follows at least 16
   // idle words, so every earlier cell has left the deserializer by then.
+  // With +rx_loss_back_to_back=W it stops the clock once W words of the
+  // second of two back-to-back cells are out, which leaves the first cell
+  // in the deserializer and the parser.
   task automatic rx_loss();
     realtime deadline;
     if (mid_cell_loss) begin
       wait (recovering == 0);
-      wait (host.word_index == 4 && host.cell_idle_before >= 16);
+      if (back_to_back_words > 0)
+        wait (host.word_index == back_to_back_words && host.run_cells == 2 && host.run_idle_before >= 16);
+      else
+        wait (host.word_index == 4 && host.cell_idle_before >= 16);
       host.cut_expected = 1;
     end else
       quiet();
@@ -698,6 +885,7 @@ module tb_top #(
 
     expect_register(REG_ID, ID_VALUE, "tour");
     read_register(REG_VERSION, version);
+    if (version != VERSION_VALUE) fail($sformatf("tour: VERSION reads %08x, release 1.0 is %08x", version, VERSION_VALUE));
     expect_register(REG_VERSION, version, "tour, VERSION read twice");
     $display("tb: VERSION reads %08x", version);
     expect_register(REG_CONTROL, LINKS_ENABLED, "tour");
@@ -735,9 +923,9 @@ module tb_top #(
     end
     if (statistics_mid[REG_CELLS] == 0) fail("cells accepted reads 0 in mid-traffic");
     if (latency_register) begin
-      realtime read_time = $realtime;
-      read_register(REG_LATENCY, value);
-      check_latency(value, read_time);
+      realtime address_end;
+      read_register_timed(REG_LATENCY, value, address_end);
+      check_latency(value, address_end);
     end
 
     write_register(16'h0006, 32'hFFFF_FFFF);
@@ -781,6 +969,7 @@ module tb_top #(
     automatic int cells_read = 0;
     logic [31:0] value;
     realtime     deadline;
+    real         poll_period;
 
     host.pin_delay = ingress.last_bit_delay;
     void'($value$plusargs("expect_windows=%d", expect_windows));
@@ -789,6 +978,7 @@ module tb_top #(
     if ($value$plusargs("ready_timeout_us=%f", ready_timeout)) ready_timeout *= 1000.0;
     if ($value$plusargs("recovery_limit_us=%f", recovery_limit)) recovery_limit *= 1000.0;
     mid_cell_loss = $test$plusargs("rx_loss_mid_cell");
+    if ($value$plusargs("rx_loss_back_to_back=%d", back_to_back_words)) mid_cell_loss = 1;
     irq_checks = $test$plusargs("irq_checks");
     qspi_first_cycle = $test$plusargs("qspi_first_cycle");
     latency_register = $test$plusargs("latency_register");
@@ -796,6 +986,13 @@ module tb_top #(
     register_tour_on = $test$plusargs("register_tour");
     void'($value$plusargs("tour_after_cells=%d", tour_after));
     void'($value$plusargs("events_lost=%d", events_lost));
+    void'($value$plusargs("plant_latency_offset=%f", offset_plant));
+    void'($value$plusargs("link_off_mask=%d", link_off_mask));
+    void'($value$plusargs("busy_command_after_cells=%d", busy_after));
+    void'($value$plusargs("link_off_after_cells=%d", link_off_after));
+    if ($value$plusargs("link_off_us=%f", link_off_span)) link_off_span *= 1000.0;
+    link_checked_mask = link_off_mask;
+    void'($value$plusargs("plant_link_checked=%d", link_checked_mask));
     if ($value$plusargs("sent=%s", path)) sent_file = $fopen(path, "w");
     if ($value$plusargs("raw=%s", path)) raw_file = $fopen(path, "w");
     if (sent_file == 0 || raw_file == 0) $fatal(1, "tb: +sent and +raw files are needed");
@@ -813,6 +1010,14 @@ module tb_top #(
     end
     read_register(REG_ID, value);
     if (value != ID_VALUE) fail($sformatf("ID reads %08x", value));
+
+    // +plant_version expects another release, so that the check is seen to
+    // fail, and stops the run.
+    read_register(REG_VERSION, value);
+    $display("tb: VERSION reads %08x", value);
+    if (value != ($test$plusargs("plant_version") ? VERSION_VALUE + 1 : VERSION_VALUE))
+      fail($sformatf("VERSION reads %08x, release 1.0 is %08x", value, VERSION_VALUE));
+    if ($test$plusargs("plant_version")) $fatal(1, "tb: planted VERSION value, %0d checks failed", errors);
     wait_status(4, 1'b1, 80000.0, "link 0 at start-up");
     wait_status(5, 1'b1, 80000.0, "link 1 at start-up");
     $display("%0.0f ps both links in service", $realtime * 1000.0);
@@ -820,6 +1025,12 @@ module tb_top #(
     if (register_tour_on) begin
       tour_done = 0;
       fork register_tour(); join_none
+    end
+    if (link_off_mask != 0)
+      fork link_enable_off(); join_none
+    if ($value$plusargs("latency_poll_us=%f", poll_period)) begin
+      latency_polling = 1;
+      fork poll_latency(poll_period * 1000.0); join_none
     end
 
     // STIMULUS
@@ -832,6 +1043,10 @@ module tb_top #(
       case (keyword)
         "CELL": begin
           if (!parse_cell(line, item)) $fatal(1, "%s line %0d: not a CELL record", stimulus_path, line_number);
+          if (busy_after >= 0 && stream_flows.size() < 2 && !(item.flow inside {stream_flows})) begin
+            stream_flows.push_back(item.flow);
+            if (stream_flows.size() == 2) fork busy_command(); join_none
+          end
           host.push_cell(item);
           cells_read++;
           wait (host.planned < READ_AHEAD);
@@ -880,6 +1095,7 @@ module tb_top #(
     // END OF STREAM
     wait (recovering == 0 && tour_done);
     wait_host_idle();
+    latency_polling = 0;
     // A loss or reset can take windows with it, so the wait also ends after
     // 30 us with no window on either link.
     deadline = $realtime + 400000.0;
@@ -903,7 +1119,13 @@ module tb_top #(
       read_register(REG_LATENCY, value);
       $display("%0.0f ps largest latency register read again: %0d", $realtime * 1000.0, value);
       if (value != 0) fail($sformatf("largest latency register reads %0d again with no window in between", value));
+      $display("tb: largest latency register read %0d times, %0d reads of 0xFFFF", latency_reads, saturated_reads);
+      if ($test$plusargs("expect_saturated") && saturated_reads == 0)
+        fail("largest latency register never read 0xFFFF, though windows waited for a link");
     end
+    if (link_off_mask != 0) link_enable_back();
+    if (busy_after >= 0 && !busy_done) fail("FLOW_CMD was never written twice: fewer cells sent than +busy_command_after_cells");
+    taps.report();
     if (sramt.pins.errors != 0 || sramb.pins.errors != 0)
       fail($sformatf("timing errors at the SRAM device pins: %0d on SRAM T, %0d on SRAM B",
                      sramt.pins.errors, sramb.pins.errors));

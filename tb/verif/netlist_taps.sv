@@ -45,6 +45,16 @@ module design_taps;
   assert property (@(posedge clk_sram) rst_sram_b && $past(rst_sram_b) |-> sramb_quiet)
     else tb_pkg::fail("SRAM B: command or DQ driven while clk_sram is in reset");
 
+  // SAMPLES AND WAITS
+  // The latency samples and the cell path's waits are nets of the RTL
+  // hierarchy, so a case that asks for their checks fails here.
+  bit lane_full_now = 0;
+
+  function automatic void report();
+    if ($test$plusargs("latency_samples") || $test$plusargs("expect_lane_full"))
+      tb_pkg::fail("latency samples and lane queue waits cannot be seen on the netlist");
+  endfunction
+
   // PLANTED TRANSFERS
   // Only the transfers forced at the pins of the image can be planted here.
   // The others force nets of the RTL hierarchy, so a case that asks for one

@@ -9,4 +9,11 @@ module design_taps;
 
   realtime reg_reset_began = 0, reg_reset_ended = 0;
 
+  bit lane_full_now = 0;
+
+  function automatic void report();
+    if ($test$plusargs("latency_samples") || $test$plusargs("expect_lane_full"))
+      tb_pkg::fail("the stand-in has no latency samples or lane queues");
+  endfunction
+
 endmodule
