@@ -310,6 +310,95 @@ middle cell, each loss and each domain reset, the charge formula, the CRC
 against ``zlib`` and a bitwise CRC, and the credit balance at idle after
 every error case.
 
+Latency samples, lane queues and link enable
+--------------------------------------------
+
+These pin-level cases check the latency register against the pins, the
+lane queues when they fill, the link enable bits and a FLOW_CMD written
+while busy. Their stimuli come from ``tb/top/make_cases.py`` and the link
+enable and FLOW_CMD writes from plusargs of the testbench, because the
+reference model needs neither: clearing an enable bit changes no window,
+and an ignored write leaves no line in the stream as it ran.
+
+The testbench takes each link's latency samples ``R`` where the scheduler
+hands them to the register block (``tb/top/design_taps.sv``) and pairs them
+in order with the windows that the engine model saw start on that link. We
+hold every pair to the interface note's bound (``L - R x 11.111 ns`` from 60
+to 190 ns, or ``L`` of at least 65,535 cycles plus 60 ns for 0xFFFF). Every
+read of 0x0116 is held to the largest ``L`` of the windows it may report
+(started after the previous read's address phase less 1 us) and of those
+it must report (started after the previous read's address phase and 1 us
+or more before its own), by the same bound. The taps also check that every
+lane queue entry crosses the two skid buffers unchanged and in order, and
+count the cycles in which a lane queue or job queue is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Set
+   * - ``lane_windows``
+     - 600 one-cell windows of four flows of one lane on 16 channels.
+       Every sample paired, 0x0116 read every 10 us.
+     - CI
+   * - ``link_enable``
+     - link 0's enable bit cleared for 60 us in mid-traffic. No window
+       starts on it later than 14 us after the write (its FIFO drained),
+       link 1 goes on, both stay in service, no loss or recovery bit is
+       set, link 0 takes windows after the bit is set again, and every
+       window and credit comes back.
+     - CI
+   * - ``links_stopped``
+     - both enable bits cleared for 760 us. Windows wait in the lanes
+       (kept out of the 10 us limit), their samples and a read of 0x0116
+       must give 0xFFFF, and reads during the stop must give 0.
+     - CI
+   * - ``plant_latency_offset``, ``plant_link_enable``, ``plant_version``
+     - the bound moved by 150 ns, link 1 checked as if disabled, and a
+       ``VERSION`` of 0x00000101 expected. Each must fail.
+     - CI
+   * - ``lane_fill``
+     - ``lane_windows`` with 200 ``SOP_OPEN`` errors of the same flows on
+       channel 20, so that the lane queue fills.
+     - open
+   * - ``flow_cmd_busy``
+     - windows and errors on one lane, and two ``FLOW_CMD`` writes back to
+       back once a lane queue is full. The second must be ignored and
+       counted in 0x0115, and the first applied.
+     - open
+   * - ``rx_loss_back_to_back``
+     - a one-cell window and the first cell of a packet back to back, and
+       the forwarded clock stopped two words into the second cell.
+     - open
+
+``VERSION`` is read at start-up in every case and must be 0x00000100.
+
+The open cases fail on the RTL of commit 97c299f. In ``lane_fill`` the
+lane queue is full for 1,444 cycles, every entry reaches its lane, and
+still 35 of the 604 windows never leave, and 151 cell credits never
+return. Windows of the four flows come out with ``WSEQ`` one to two lower
+than the model's, and the latency checks then pair later windows with the
+lost windows' closing cells. ``flow_cmd_busy`` loses 23 of 404 windows in
+the same way, and its second write never found the first busy (0x0115
+stayed at 0). In ``rx_loss_back_to_back`` the first cell, which ended at the pins
+before the clock stopped, is not accepted (448 cells against 449), and its
+flow's next window carries ``DISC``. Stopping the clock four or seven
+words into the second cell gives the same result, while ``rx_loss_cell``,
+whose cut cell follows 16 idle words, passes.
+
+The unit testbench of the ingress core now expects one invalidation for
+every ingress error, in order, also where the flow's latest entry is
+already one. With every lane closed for 2,000 cycles, 6 of 200 error cells
+are taken and the rest wait, and none is lost. With the lanes open and a
+new flow on every cell, 200 cells take 995 cycles (at most 5.76 each
+allowed). Its starvation test sends more windows than a lane's job room
+of 18 (a 16-entry FIFO and the two-entry output register). Fault 4 leaves
+out the repeated invalidations, as the list of recent invalidations did,
+and must fail. The latency unit testbench starts its 32-bit count 5,000
+cycles before the wrap, and two windows per lane wait 64,000 to 250,000
+cycles. The seven older than 65,535 cycles must read 0xFFFF.
+
 Full-length runs
 ----------------
 

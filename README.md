@@ -55,7 +55,7 @@ Other targets, run outside CI:
 | `make lint-casts`, `make lint-casts-check-fails` | array and bit-select indices in `rtl/` that slang types as signed casts, such as `2'(l - j)` of two `int`s, which synthesis and Verilator read differently (an `unsigned'(...)` or `$unsigned` around the cast or its operand passes), and planted cases that must be reported or must stop the check |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
 | `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
-| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses; the set is empty at present, and the target then stops with "no case selected" |
+| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses: `lane_fill`, `flow_cmd_busy` and `rx_loss_back_to_back` (see Known issues) |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear |
 | `make verif-coverage`, `make verif-coverage-toggle` | line coverage of the RTL by the CI cases, per file, failing below 90 %; toggle coverage |
 | `make verif-xstate`, `make verif-xstate-check-fails` | four-state run in Icarus of the RTL as Yosys writes it back, no unknown control output after reset |
@@ -112,9 +112,19 @@ and clear registers.
 
 ### Known issues
 
-- Register 0x0116 leaves out the time a closing cell waits in front of a full
-  lane queue, so it can read low by that wait (2 of 1,126 windows in the short
-  cases, by about 120 and 230 ns), and it counts modulo 65,536 cycles (728 us).
+- Windows are lost when one-cell windows and `SOP_OPEN` invalidations fill
+  a lane's queue (without the errors the queue never fills and nothing is
+  lost). In the pin-level case
+  `lane_fill` (one-cell windows and `SOP_OPEN` errors of four flows of one
+  lane) 35 of 604 windows never leave and 151 cell credits never return,
+  although every queue entry reaches its lane. `flow_cmd_busy` loses 23 of
+  404 windows in the same way, and its second `FLOW_CMD` write never found
+  the first busy. Both run in `make tb-open` (RTL of commit 97c299f).
+- An ingress clock loss inside the second of two back-to-back cells loses
+  the first cell, which had ended at the pins, and that flow's next window
+  carries `DISC` (`rx_loss_back_to_back` in `make tb-open`, with the clock
+  stopped two, four or seven words into the second cell). The interface note
+  does not say how long before a loss a cell must end to be taken.
 - The link FIFO is a PDPW16KD instance for synthesis; the simulations use the
   inferred memory or a behavioural model of the instance. nextpnr's lowering
   of PDPW16KD reads the low half-word from DOB, while Yosys maps the other
@@ -145,9 +155,9 @@ and clear registers.
   few nets that the placer stretches across the die: the ingress core's
   list of recent invalidations (placed at the left edge in runs M and N),
   the lane entry hand-over, the slot walker's lane pick and the clk_core
-  reset through the descriptor FIFO's reset. The list no longer carries
-  the error storms now that the lanes keep invalidation bits, but the
-  ingress core's unit testbench requires it, so it was kept.
+  reset through the descriptor FIFO's reset. The list was removed at commit
+  97c299f, and the ingress core's unit testbench now expects an
+  invalidation for every ingress error.
 - `rst_tx` and `rst_rx` each come from one synchronizer shared across the
   die (run N seed 1 missed clk_tx by 5.21 ns of `rst_tx` routing). SRAM B
   and the credit port have synchronizers of their own; the link

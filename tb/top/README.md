@@ -34,6 +34,9 @@ effect. The egress links are still busy and channels still hold open windows
 at that point. With `+rx_loss_mid_cell` an ingress loss instead stops the
 clock inside the first cell that follows at least 16 idle words, and that
 cell is left out of the stream as it ran (it appears there as a comment).
+`+rx_loss_back_to_back=W` stops the clock once W words of the second of two
+back-to-back cells are out, the first of them following at least 16 idle
+words.
 
 A domain reset is a write of its `CONTROL` bit and a write back to 0, and
 `STATUS` is read in the next transaction. `RESET all` pulses `reset_n`.
@@ -106,11 +109,45 @@ much at the end as in mid-traffic. Counters 0x0117 to 0x011F must read 0,
 which also holds for a link underrun counter placed there, because no window
 may have a gap at the pins.
 
-`+latency_register` checks register 0x0116 after the tour and at the end
-against the latencies at the pins since its previous read: it must not be
-0 when windows were sent, may not exceed the largest latency at the pins, and
-may fall below it by at most 480 ns (the deserializer and serializer steps of
-the pipeline budget and its margin). A second read must give 0.
+`+latency_register` checks register 0x0116 after the tour and at the end,
+and `+latency_poll_us=T` reads it every T us as well. A read may report the
+windows that started after the previous read's address phase less 1 us and
+must report those that started after the previous read's address phase and
+1 us or more before its own. Its value times 11.111 ns must lie 60 to 190 ns
+below the largest latency at the pins of those windows, as the interface
+note bounds it, 0xFFFF stands for 728 us or more, and a read with no window
+must give 0. A second read at the end must give 0. `+expect_saturated`
+fails a run in which no read gave 0xFFFF.
+
+`+latency_samples` pairs every latency sample, taken where the scheduler
+hands it to the register block, with the window that started on its link,
+in order, and holds each pair to the same bound. The run prints the range
+of `L - R x 11.111 ns`. `+plant_latency_offset=NS` moves both bounds by NS,
+so that both checks are seen to fail. The pairing assumes that no link loses
+windows. The taps also check that every lane queue entry reaches its lane
+unchanged and in order, and report the cycles in which the cell path waited
+and a lane queue or job queue was full. `+expect_lane_full` fails a run in
+which no queue was ever full.
+
+`VERSION` is read at start-up and must be 0x00000100. `+plant_version`
+expects another value and stops the run.
+
+## Link enable and FLOW_CMD while busy
+
+`+link_off_mask=M` clears the `CONTROL` enable bits of the links in M once
+`+link_off_after_cells` cells have been sent and sets them again after
+`+link_off_us`. A disabled link may start windows from its FIFO for 14 us
+(8 KB at 600 B/us) and none after that, both links stay in service, no loss
+or recovery bit of `IRQ_STATUS` is set, a link left enabled takes windows
+meanwhile, and every disabled link must take a window after its bit is set
+again. With both bits clear the windows that wait are kept out of the 10 us
+limit. `+plant_link_checked=M` checks the links in M as disabled instead.
+
+`+busy_command_after_cells=N` writes an invalidation of the stream's first
+flow once N cells are sent and a lane queue is full, and at once another of
+its second flow. 0x0115 must then count one ignored write, the stream as it
+ran holds the first command only, and the model's windows of both flows show
+whether each was applied.
 
 A case with `event_limit` compares only the first 512 of the model's events
 and passes `+events_lost` to the testbench, which checks `EVENT_COUNT`,
@@ -131,7 +168,7 @@ last window.
 | `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
-| `make tb-open` | the cases that fail on the present design, kept as listed misses (none at present; the target then stops with "no case selected") |
+| `make tb-open` | the cases that fail on the present design, kept as listed misses (`lane_fill`, `flow_cmd_busy` and `rx_loss_back_to_back`, see the verification note) |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear at start-up and after the reset |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv` |
