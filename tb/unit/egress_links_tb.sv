@@ -227,7 +227,7 @@ module egress_links_tb;
         @(posedge clk_core);
         if (lane_current[l] < 0 && !head_valid[l] && lane_next[l] < PER_LANE) begin
           id = l * PER_LANE + lane_next[l];
-          head[l]        <= {win_flow[id], 12'(win_len[id]), 6'(win_charge[id]), 16'd0};
+          head[l]        <= {win_flow[id], 12'(win_len[id]), 6'(win_charge[id]), 32'd0};
           head_valid[l]  <= 1'b1;
         end
         if (grant[l]) begin
