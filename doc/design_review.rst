@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Rows 1 to 11 come from the review of the first
 plan, rows 12 to 17 from a second one, row 18 from a review of the
-register reset (``CONTROL`` bit 4) after it was added, and row 19 from a
-review of the lanes' invalidation bits before their RTL was written. Each
+register reset (``CONTROL`` bit 4) after it was added, row 19 from a
+review of the lanes' invalidation bits before their RTL was written, and
+rows 20 to 26 from the closure review of the release image. Each
 row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 A row says "not yet covered" until its test or run exists and passes.
@@ -279,3 +280,106 @@ A row says "not yet covered" until its test or run exists and passes.
        counterexample ``formal_protocol_mode_keep_silent``; lane unit
        testbench ``lane_invalidate_tb``, test 3 (invalidation, mode write
        keeping the mode, window).
+   * - 20
+     - The link FIFO was four PDPW16KD. Yosys returns bits 17 to 0 of a
+       36-bit read on DOA, while nextpnr's lowering of PDPW16KD takes them
+       from DOB, so one of the two disagrees with the device, and a link
+       would send every window with its half-words swapped.
+     - major
+     - Each link FIFO is eight DP16KD with 18-bit ports, written on port A
+       in clk_core and read on port B in clk_tx through its output
+       register, on DOB only, which both tools read alike (specification,
+       section Block RAM layout). The image has 114 DP16KD. The order of a
+       36-bit read on the device is not settled, and the 87 inferred 36-bit
+       RAMs still rely on Yosys's order (known issue).
+     - ``make egress-test-links-ram`` (the links bench on the DP16KD
+       instances, and a RAM read through a 9-bit port must fail),
+       ``make egress-fifo-read-clock`` and ``fifo-read-clock-check-fails``
+       (no path into the FIFO read data from any clock but clk_tx), run
+       record "Block RAM layout of the link FIFOs", and run O of the run
+       record "Full-size routing with the registered core stages".
+   * - 21
+     - Only the SRAM buses and the QSPI port had timing budgets. The
+       ingress and egress links, the credit port and the asynchronous
+       inputs had none, so a negative margin there, or credit outputs whose
+       skew depends on placement, would not have been seen.
+     - major
+     - Budgets for every interface in the specification, section Interface
+       timing budgets, with the device figures read from the routed image
+       and every board and far-end figure marked assumed. The four credit
+       registers are in the I/O logic, and nextpnr stops if a
+       ``syn_useioff`` register cannot go there.
+     - ``make io-budget`` (fails on a negative margin, a missing pin, a
+       credit register outside the I/O logic or an unrouted net) on run N
+       seed 4 and on the committed seed of run O; run record "Interface
+       timing budgets from run N".
+   * - 22
+     - Seeds 1 and 2 of run N missed clk_core and clk_tx on nets that the
+       placer stretched across the die: one ``rst_tx`` synchronizer for
+       both links (5.2 ns of routing), the lane entry hand-over, the slot
+       walker's lane pick (twelve LUT levels) and the ingress core's list
+       of recent invalidations.
+     - major
+     - One clk_tx reset synchronizer per link; a skid buffer at each end of
+       every lane entry hand-over; a two-entry output register on each job
+       queue of the slot walker; the list of recent invalidations removed,
+       because the lanes' invalidation bits take an invalidation without a
+       fetch.
+     - run O of the run record "Full-size routing with the registered core
+       stages", six seeds side by side.
+   * - 23
+     - ``LATENCY_MAX`` started its count when a window entered its lane
+       queue, so a closing cell that waited in front of a full queue read
+       low, and it counted modulo 65,536 cycles, so a 0.8 ms latency read
+       as 70 us.
+     - minor
+     - The count starts when the closing cell's descriptor reaches clk_core
+       (a 32-bit stamp written beside the descriptor in its crossing FIFO)
+       and saturates at 0xFFFF.
+     - ``make top-run-latency`` (32-bit stamps across their wrap, seven
+       windows older than 65,535 cycles read 0xFFFF); pin-level cases
+       ``lane_windows`` (every sample within 83.6 to 103.6 ns of the pins)
+       and ``links_stopped`` (0xFFFF after 760 us), and
+       ``plant_latency_offset``, which must fail.
+   * - 24
+     - A ``CONTROL`` link enable bit written 0 took the link out of service
+       as a loss does: it discarded the windows in the link's FIFO,
+       invalidated their flows and flushed every open channel, so a host
+       that only wanted to stop a link lost windows.
+     - major
+     - The bit only stops new windows on its link. The windows in flight go
+       out whole and return their units, and nothing is discarded
+       (interface note, section Link enable).
+     - pin-level cases ``link_enable`` (link 0 off for 60 us in
+       mid-traffic) and ``links_stopped`` (both off for 760 us), and
+       ``plant_link_enable``, which must fail.
+   * - 25
+     - One-cell windows of four flows of one lane with ``SOP_OPEN`` errors
+       of the same flows. The lane queue stays full for 1,346 to 1,444
+       cycles, the cell path waits, clk_rx uses up the 16 slots handed to
+       it, and credited cells arrive with no slot (71 such descriptors in
+       one run) and are dropped: 35 of 604 windows never leave, and 10 of
+       604 with the list of recent invalidations put back. Our reading is
+       that most of these invalidations find an older item of their flow
+       in W or C, so each starts from W's result and takes a write-back of
+       its own, and the errors, which the credits do not pay for, arrive
+       faster than the lane takes them.
+     - critical
+     - None yet. Error invalidations are not paid for by the host's
+       credits, so their rate is not bounded. Candidate fixes are an
+       invalidation that marks the older item of its flow in W or C
+       instead of taking a write-back of its own (a change of the lane
+       protocol, to be model-checked first), or a bound on invalidations
+       per lane that the credits enforce.
+     - pin-level cases ``lane_fill`` and ``flow_cmd_busy`` in ``make
+       tb-open``, failing (known issue).
+   * - 26
+     - The forwarded clock stops two to seven words into the second of two
+       back-to-back cells. The first cell had ended at the pins but was
+       still in the receiver's pipeline, so it is lost, and the interface
+       note says nothing of how long before a loss a cell must end.
+     - minor
+     - None yet. The interface note must state the time a cell needs after
+       its last word to be taken, and the reference model must follow it.
+     - pin-level case ``rx_loss_back_to_back`` in ``make tb-open``, failing
+       (known issue).
