@@ -132,10 +132,11 @@ module lane
   queued_t              fifo_head;
   logic                 length_take;
 
-  // Room for an entry, registered. A push of this cycle is counted, a pop
-  // only in the next cycle. The window sizes wait in a FIFO of their own
-  // until the pool reader takes them, which can be after the entries have
-  // left theirs.
+  // Room for an entry, registered from the counts alone and one entry short
+  // of full, so that a push of this cycle, whose valid arrives from across
+  // the die, stays off the path. A pop counts only in the next cycle. The
+  // window sizes wait in a FIFO of their own until the pool reader takes
+  // them, which can be after the entries have left theirs.
   logic [FIFO_LOG2:0] fifo_in_next, length_in_next;
   logic               entry_push;
 
@@ -149,8 +150,8 @@ module lane
     if (rst_core)
       entry_ready <= 1'b0;
     else
-      entry_ready <= (fifo_in_next - fifo_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
-                     && (length_in_next - length_out) != (FIFO_LOG2+1)'(2**FIFO_LOG2)
+      entry_ready <= (fifo_in - fifo_out) < (FIFO_LOG2+1)'(2**FIFO_LOG2 - 1)
+                     && (length_in - length_out) < (FIFO_LOG2+1)'(2**FIFO_LOG2 - 1)
                      && !clearing;
   end
 
