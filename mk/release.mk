@@ -1,14 +1,15 @@
 # RELEASE
-# Two streams run side by side, the image and the checks, and each part is
-# timed. The full SRAM T clear takes about 1.5 h, so tb-reset-full follows
-# the image, which leaves both streams about three hours long by the
-# earlier run records. make model runs as its two parts, model-lane and
-# model-protocol.
+# Three streams run side by side, the image, the full-length kinds and the
+# other checks, and each part is timed. The full SRAM T clear takes about
+# 1.5 h, so tb-reset-full starts the third stream, which leaves each stream
+# about two to three hours long by the earlier run records. make model runs
+# as its two parts, model-lane and model-protocol.
 # Every part runs even after an earlier one failed, and the record is
 # written in any case, so that one run shows every result.
 RELEASE_BUILD = $(BUILD)/release
-RELEASE_IMAGE = synth pnr-seeds bitstream io-budget unit-utilization tb-reset-full
-RELEASE_CHECKS = tb-long-all model-lane model-protocol creditloop \
+RELEASE_IMAGE = synth pnr-seeds bitstream io-budget unit-utilization
+RELEASE_LONG = tb-long-all
+RELEASE_CHECKS = tb-reset-full model-lane model-protocol creditloop \
   verif-coverage verif-xstate verif-netlist units-ooc
 
 .PHONY: release release-repro
@@ -17,7 +18,7 @@ release:
 	@mkdir -p $(RELEASE_BUILD)
 	status=0; \
 	$(PYTHON) scripts/flow/release_parts.py --folder $(RELEASE_BUILD) --make "$(MAKE)" \
-	  --stream "$(RELEASE_IMAGE)" --stream "$(RELEASE_CHECKS)" || status=1; \
+	  --stream "$(RELEASE_IMAGE)" --stream "$(RELEASE_LONG)" --stream "$(RELEASE_CHECKS)" || status=1; \
 	$(PYTHON) scripts/flow/release_record.py --parts $(RELEASE_BUILD)/parts.tsv --flow $(FLOW_BUILD) \
 	  --seed $(SEED) --seeds "$(SEEDS)" --top $(FLOW_TOP) --output $(RELEASE_BUILD)/record.rst || status=1; \
 	exit $$status
