@@ -604,7 +604,11 @@ bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
      - ``FLOW_CMD_STATUS``
      - RO
      - bit 0 busy. A write to ``FLOW_CMD`` while busy is ignored and
-       counted.
+       counted. Busy is set by an accepted write and cleared once clk_core
+       has taken the command into the order of the flow's lane queue, which
+       waits only while the ingress core is busy with a cell or a flush. A
+       taken command then waits for room in its lane queue like any entry,
+       and a later command is taken behind it.
    * - 0x0020
      - ``EVENT_COUNT``
      - RO
