@@ -617,3 +617,95 @@ Not run or not checked
   and the lane-pick fix), so its seed 2 bitstream is not the release image.
 * Run H seeds 3 to 5 were stopped at the start of routing, because their
   RTL had the lane-pick fault.
+
+Run O
+-----
+
+Run O routes the RTL of commit 596be8e, which answers run N's misses: one
+clk_tx reset synchronizer per link, a skid buffer at each end of every lane
+entry hand-over, a two-entry output register on each job queue of the slot
+walker, no list of recent invalidations, and the link FIFOs in DP16KD with
+18-bit ports. It also carries the latency register's arrival stamp and the
+new link enable. Seeds 1 to 6 ran side by side from a clean clone under
+``make release``. The image grows to 54,779 TRELLIS_COMB, 41,152 TRELLIS_FF
+and 114 DP16KD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - O seed 1
+     - O seed 2
+     - O seed 3
+     - O seed 5
+     - O seed 6
+   * - clk_core
+     - 90
+     - 93.50
+     - 91.47
+     - 85.06 (fail)
+     - 89.25 (fail)
+     - 90.98
+   * - clk_sram
+     - 133.33
+     - 177.62
+     - 174.19
+     - 181.85
+     - 164.02
+     - 179.40
+   * - clk_rx
+     - 125
+     - 132.33
+     - 139.47
+     - 127.52
+     - 151.68
+     - 145.94
+   * - clk_tx
+     - 150
+     - 186.53
+     - 178.83
+     - 178.67
+     - 179.31
+     - 175.84
+   * - clk_reg
+     - 50
+     - 79.87
+     - 82.80
+     - 80.82
+     - 79.28
+     - 84.49
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Seeds 1 and 2, which missed in run N, now meet every clock, and so does
+seed 6. Seed 4, the committed seed, still had 133,882 overused wires after
+45 min of routing when the run was stopped for run P, so it is unfinished,
+not met. Every bounded crossing passes on the five seeds that finished
+(``scripts/flow/crossings.py``, 50 lines).
+
+Seeds 3 and 5 miss clk_core on one loop inside the lanes, and it is also
+the worst clk_core path of seed 6::
+
+  lanes[2].merger.entry_ready -> entry_push (85,60) -> (110,13) 3.78 ns
+    -> fifo_in_next carry -> fill compare -> (109,12) -> (85,60) 3.49 ns
+    -> entry_ready                      11.76 ns, 2.45 ns logic (seed 3)
+
+The lane's ready was computed from the FIFO count including the push of the
+same cycle, and the push comes from the far skid buffer, so the route ran
+from the lane's input to the FIFO counters and back again in one cycle. Run
+N's seed 1 had missed on the same compare. Commit e7c875e computes ready
+from the registered counts alone, one entry short of full. The worst
+clk_core paths of seeds 1 and 2 are the clk_core reset into the slot
+handler's ``handed`` register and a link's done pointer into the
+scheduler's unit return, both meeting.
+
+The checks stream of this run was also stopped. Before it was, 13 of the 17
+parts of ``make tb-long-all`` (2,016-byte, aligned, bimodal, mixed,
+round-robin and 44-byte parts, one 512-byte part) had passed on commit
+596be8e.
