@@ -353,14 +353,18 @@ Placement
      - flow-state engine
    * - blue, navy
      - SRAM controllers T and B
+   * - black
+     - clocks, resets and the loss monitors
    * - purple, magenta
-     - ingress receiver and ingress core
+     - ingress receiver, and ingress core with the credit port
    * - olive, brown
      - egress scheduler and link transmitters
    * - grey
      - register block
    * - light grey
-     - cells of no unit above, such as the clock unit and the credit port
+     - cells named after top-level signals
+
+The picture carries the same legend beside the die.
 
 Checks
 ------
