@@ -417,6 +417,7 @@ module egress_sched
     logic                pop_q;
     logic [PTR_W-1:0]    sent_ptr, head_sent;
     logic                head_whole;
+    logic [PTR_W-1:0]    wr_seen;          // the transmitter's write pointer, a cycle old
 
     assign rec_newest   = rec_tail - 1'b1;
     assign copy_entries = copied[k] + 8'(!drop_now[k]);
@@ -450,7 +451,7 @@ module egress_sched
 
     assign head_complete = !(copying[k] && rec_head == rec_newest);
     assign consumed      = fifo_done_ptr[k] - head_start;
-    assign written       = fifo_wr_ptr[k] - head_start;
+    assign written       = wr_seen - head_start;
     assign progress_ok   = consumed <= written;
     assign chunks        = consumed[9:2] > 8'd63 ? 8'd63 : consumed[9:2];
     assign head_end      = head_complete && progress_ok && consumed >= PTR_W'(head_entries);
@@ -465,6 +466,13 @@ module egress_sched
     always_ff @(posedge clk_core)
       if (in_service[k])
         sent_ptr <= fifo_done_ptr[k];
+
+    // The write pointer comes from the transmitter across the die and is
+    // registered here first. Being a cycle old does not matter, because the
+    // done pointer trails every write by the two crossings of the link FIFO,
+    // and a record's start is taken in the same cycle as the copy.
+    always_ff @(posedge clk_core)
+      wr_seen <= fifo_wr_ptr[k];
 
     assign head_sent  = sent_ptr - head_start;
     assign head_whole = head_complete && head_sent <= written && head_sent >= PTR_W'(head_entries);
