@@ -17,6 +17,7 @@ module egress_grant_path
 
   // LINKS
   input  logic          in_service [LINKS],
+  input  logic          link_enable [LINKS],
   input  logic          loss [LINKS],
   output logic [127:0]  fifo_data [LINKS],
   output logic          fifo_last [LINKS],
@@ -30,7 +31,7 @@ module egress_grant_path
   // CREDITS, STATISTICS, INGRESS
   output logic [1:0]    unit_return_count,
   output logic          stat_discard [LINKS],
-  input  logic [15:0]   stamp_now,
+  input  logic [31:0]   stamp_now,
   output logic          latency_valid [LINKS],
   output logic [15:0]   latency [LINKS],
   output logic          flush_req,
@@ -63,7 +64,7 @@ module egress_grant_path
   egress_sched scheduler (
     .clk_core, .rst_core,
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
-    .in_service, .loss, .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
+    .in_service, .link_enable, .loss, .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next, .unit_return_count, .stat_discard, .stamp_now, .latency_valid,
     .latency, .flush_req,
     .log_inval_valid, .log_inval_flow, .log_inval_ready
