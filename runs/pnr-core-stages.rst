@@ -709,3 +709,91 @@ The checks stream of this run was also stopped. Before it was, 13 of the 17
 parts of ``make tb-long-all`` (2,016-byte, aligned, bimodal, mixed,
 round-robin and 44-byte parts, one 512-byte part) had passed on commit
 596be8e.
+
+Run P
+-----
+
+Run P routes commit 2c47002, run O's RTL with the lane's ready taken from
+its registered counts (commit e7c875e), under ``make release`` from a clean
+clone, seeds 1 to 6 side by side beside the full-length kinds and the other
+release checks. The image has 54,826 TRELLIS_COMB, 41,152 TRELLIS_FF, 1,692
+TRELLIS_RAMW and 114 DP16KD (seed 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - P seed 1
+     - P seed 4
+     - P seed 5
+     - P seed 6
+   * - clk_core
+     - 90
+     - 90.51
+     - 89.48 (fail)
+     - 94.95
+     - 97.10
+   * - clk_sram
+     - 133.33
+     - 182.25
+     - 191.79
+     - 174.28
+     - 160.28
+   * - clk_rx
+     - 125
+     - 130.29
+     - 145.41
+     - 155.18
+     - 170.82
+   * - clk_tx
+     - 150
+     - 194.29
+     - 183.89
+     - 176.68
+     - 163.21
+   * - clk_reg
+     - 50
+     - 85.92
+     - 84.41
+     - 83.78
+     - 87.31
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+
+Seeds 1 and 5 meet every clock, routed in 46 and 39 min. Seed 4 misses
+clk_core by 0.06 ns. Seeds 2 and 3 were stopped after 62 min of routing
+with 111,255 and 136,930 overused wires, to free cores for run Q, so they
+are unfinished. Seed 6 meets every clock after 80 min of routing
+(clk_core 97.10, clk_sram 160.28, clk_rx 170.82, clk_tx 163.21, clk_reg
+87.31 MHz, no hold violation). Three seeds of six meet, and the committed
+seed does not, so run P does not meet the release bar. Every bounded
+crossing passes on the four seeds that finished (40 lines), and the link
+FIFO read check passes on each of them: on seed 4, 532 cells behind the 16
+FIFO RAMs are reached from clk_tx alone, and none of the four clk_tx
+crossing reports starts at a FIFO RAM output.
+
+The lane's entry loop is gone from the worst paths. The worst clk_core
+path of seeds 4 and 1 now starts at link 0's write pointer in the
+transmitter and ends in the scheduler's unit return::
+
+  links[0].transmitter.wr_ptr (117,36) -> fifo_wr_ptr[10] (121,64) 2.53 ns
+    -> written = wr_ptr - head_start, progress compare, twelve LUT levels
+    -> pop -> unit_add[0]              11.18 ns, 3.02 ns logic (seed 4)
+
+and of seed 5 at the ingress core's statistics pulses into the event log's
+backlog enable. The scheduler's compares need the write pointer only to
+know that the done pointer has not passed it, and the done pointer trails
+every write by the two crossings of the link FIFO, so commit 48e4634
+registers the pointer in the scheduler first.
+
+Seed 4 of run P was also built from a second clean clone of commit 2c47002
+(synthesis, place and route of seed 4, ``ecppack --compress``). The
+synthesized netlist, the routed configuration and the bitstream are
+identical in both (SHA-256 ``b805af30...`` of the netlist, ``b896d1c8...``
+of the routed configuration, ``10d6442a...`` of the 1,475,928-byte
+bitstream), so the flow reproduces an image from committed files.

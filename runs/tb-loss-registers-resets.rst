@@ -607,3 +607,64 @@ What was not run or not checked
 - A transfer offered at the SRAM port in the first cycle after its reset is
   the clear's first write, watched at the pins. The testbench cannot offer
   an SRAM command itself.
+
+Latency register, link enable and the closure cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases were written from the interface note for the RTL of commit
+97c299f (arrival-stamped latency, link enable that only stops new windows,
+``VERSION`` 1.0) by someone other than the RTL's author, and run at commit
+343fa11. Each new check was seen to fail on a planted wrong expectation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Set
+     - Time
+     - Result
+   * - ``lane_windows`` (600 one-cell windows of four flows of one lane)
+     - CI
+     - 32 s
+     - pass, 604 latency samples paired with the pins
+   * - ``link_enable`` (link 0 off for 60 us in mid-traffic)
+     - CI
+     - 64 s
+     - pass. No window started on link 0 more than 14 us after the write,
+       link 1 carried on, both links stayed in service, no loss or
+       recovery bit was set, and link 0 took a window 0.07 us after its bit
+       was set again. Every window and credit came back.
+   * - ``links_stopped`` (both links off for 760 us)
+     - CI
+     - 102 s
+     - pass, 8 samples and 2 register reads at 0xFFFF
+   * - ``plant_latency_offset``, ``plant_link_enable``, ``plant_version``
+     - CI
+     - 15 to 60 s
+     - fail as they must
+   * - ``lane_fill`` (``lane_windows`` with 200 ``SOP_OPEN`` errors)
+     - open
+     - 42 s
+     - fails: 35 of 604 windows lost (design review row 25)
+   * - ``flow_cmd_busy``
+     - open
+     - 35 s
+     - fails: 23 of 404 windows lost as in ``lane_fill``, and the second
+       write did not meet the first busy
+   * - ``rx_loss_back_to_back``
+     - open
+     - 26 s
+     - fails: the cell before the cut one is lost (design review row 26)
+
+Over every window sample of the CI cases, ``L - R x 11.111 ns`` lay
+between 83.6 and 103.6 ns, inside the interface note's 60 to 190 ns. The
+per-window check pairs each link's latency sample, through a design tap,
+with the windows seen at the pins in order. The taps also check that every
+lane queue entry crosses the two skid buffers unchanged and in order.
+
+A debug run of ``lane_fill`` with a display of every lane entry and
+descriptor (not committed) showed 71 descriptors of kind ``CELL_NOSLOT``,
+cells that the host sent with credit while clk_rx held no slot, and the
+lane queue full for 1,444 cycles. With the list of recent invalidations
+put back into the ingress core, 10 of 604 windows were still lost.
+

@@ -1,6 +1,82 @@
 Units alone, the clk_core grant path and the hold check
 =======================================================
 
+Release 1.0 RTL
+---------------
+
+``make units-ooc`` from a clean clone of commit 0522c72 (the RTL of commit
+48e4634, the release RTL) meets every clock of every unit with hold 0 in
+each. The lane now has the skid buffer stage of its entry and the arrival
+stamp, and it meets at 124.73 MHz against 120 by the heap placer (134.28
+at commit fe7e0a5). The ingress core without its list of recent
+invalidations gains 3.8 MHz. Run P's ``make release`` stopped at the grant
+path's stand-in, which still had the 16-bit cycle count, and commit 0522c72
+gave it the 32-bit count and the link enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - MHz
+     - Target
+   * - ingress_rx
+     - clk_core / clk_rx
+     - 202.47 / 186.43
+     - 120 / 166.72
+   * - ingress_core
+     - clk_core
+     - 128.98
+     - 120
+   * - page_pool
+     - clk_core / clk_rx
+     - 126.34 / 187.02
+     - 120 / 166.72
+   * - lane
+     - clk_core
+     - 124.73
+     - 120
+   * - flow_state_engine
+     - clk_core
+     - 134.55
+     - 120
+   * - sram_ctrl (B)
+     - clk_core / clk_sram
+     - 189.75 / 241.49
+     - 120 / 177.81
+   * - sram_ctrl_t
+     - clk_core / clk_sram
+     - 178.09 / 232.77
+     - 120 / 177.81
+   * - egress_sched
+     - clk_core
+     - 135.80
+     - 120
+   * - link_tx
+     - clk_core / clk_tx
+     - 228.83 / 219.64
+     - 120 / 200
+   * - link_monitor
+     - clk_core
+     - 284.17
+     - 120
+   * - credit_port
+     - clk_core
+     - 152.74
+     - 120
+   * - reg_block
+     - clk_core / clk_reg / clk_rx / clk_tx
+     - 128.92 / 82.03 / 291.55 / 350.63
+     - 120 / 66.70 / 166.72 / 200
+   * - clock_reset
+     - every clock
+     - 357.27 (ref_clk) and above
+     - 33.34 and others
+   * - egress_grant_path
+     - clk_core
+     - 127.78
+     - 120
+
 Present RTL
 -----------
 
