@@ -296,8 +296,9 @@ A row says "not yet covered" until its test or run exists and passes.
        instances, and a RAM read through a 9-bit port must fail),
        ``make egress-fifo-read-clock`` and ``fifo-read-clock-check-fails``
        (no path into the FIFO read data from any clock but clk_tx), run
-       record "Block RAM layout of the link FIFOs", and run O of the run
-       record "Full-size routing with the registered core stages".
+       record "Block RAM layout of the link FIFOs", and runs P and Q of the
+       run record "Full-size routing with the registered core stages" (532
+       cells behind the 16 FIFO RAMs reached from clk_tx alone).
    * - 21
      - Only the SRAM buses and the QSPI port had timing budgets. The
        ingress and egress links, the credit port and the asynchronous
@@ -311,8 +312,8 @@ A row says "not yet covered" until its test or run exists and passes.
        ``syn_useioff`` register cannot go there.
      - ``make io-budget`` (fails on a negative margin, a missing pin, a
        credit register outside the I/O logic or an unrouted net) on run N
-       seed 4 and on the committed seed of run O; run record "Interface
-       timing budgets from run N".
+       seed 4 and on the committed seed of runs P and Q; run record
+       "Interface timing budgets from run N".
    * - 22
      - Seeds 1 and 2 of run N missed clk_core and clk_tx on nets that the
        placer stretched across the die: one ``rst_tx`` synchronizer for
@@ -325,8 +326,11 @@ A row says "not yet covered" until its test or run exists and passes.
        queue of the slot walker; the list of recent invalidations removed,
        because the lanes' invalidation bits take an invalidation without a
        fetch.
-     - run O of the run record "Full-size routing with the registered core
-       stages", six seeds side by side.
+     - runs O, P and Q of the run record "Full-size routing with the
+       registered core stages", six seeds side by side each. Run O showed
+       the lane's entry ready loop and run P the link's write pointer into
+       the scheduler, both registered since. In run Q the committed seed 4
+       and seeds 2, 3 and 6 meet every clock.
    * - 23
      - ``LATENCY_MAX`` started its count when a window entered its lane
        queue, so a closing cell that waited in front of a full queue read

@@ -297,7 +297,7 @@ are placed by the placer, and the RTL gives the far-flung loads their own
 
 A shared ``rst_tx`` cost run N seed 1 5.21 ns of routing to the far link
 transmitter and clk_tx (138.91 MHz). The per-link synchronizers answer that
-miss, and the release run will show where the placer puts them.
+miss, and in run Q every seed that finished meets clk_tx.
 
 Left to the placer
 ------------------
@@ -334,9 +334,9 @@ floorplan").
 Placement
 ---------
 
-.. figure:: ../runs/pnr-core-stages-run-n-seed4.png
+.. figure:: ../runs/pnr-core-stages-run-q-seed4.png
 
-   Placement of run N seed 4, one colour per unit, drawn by
+   Placement of run Q seed 4, one colour per unit, drawn by
    ``scripts/flow/placement_png.py`` from the placement dumped before
    routing. Each tile shows the unit with the most cells in it.
 
@@ -375,5 +375,6 @@ left invalid, or when a bank has no stage register bound. It prints the
 counts of bound registers, which the figures above come from. Nothing
 checks that the units left to the placer end up where the specification
 asks. The figures of this note were read from the log and the placement of
-run N seed 4. The RTL of commit 97c299f, with the per-link ``rst_tx``
-synchronizers, has not been placed.
+run N seed 4. The release RTL of commit 48e4634, with the per-link
+``rst_tx`` synchronizers, is placed in run Q, whose seed 4 gives the
+picture above.

@@ -12,7 +12,7 @@ SEED ?= 4
 # flip-flops, because region constraints stalled the static placer's strict
 # legaliser (see the run records). FLOORPLAN= places without it.
 FLOORPLAN ?= scripts/flow/floorplan.py
-SEEDS ?= 4 1 2 5
+SEEDS ?= 4 1 2 3 5 6
 # router2 stalled with congestion left on every run of this image, and
 # router1 finished routing in about an hour (run record "Full-size routing:
 # congestion and long paths"). ROUTER_THREADS is used by router2 only.

@@ -797,3 +797,85 @@ synthesized netlist, the routed configuration and the bitstream are
 identical in both (SHA-256 ``b805af30...`` of the netlist, ``b896d1c8...``
 of the routed configuration, ``10d6442a...`` of the 1,475,928-byte
 bitstream), so the flow reproduces an image from committed files.
+
+Run Q
+-----
+
+Run Q routes the release RTL of commit 48e4634, run P's RTL with the
+scheduler's register on the link's write pointer, with ``make pnr-seeds``
+from a clean clone, seeds 1 to 6 side by side. Seed 4 is the committed
+seed. The image has 54,842 TRELLIS_COMB, 41,172 TRELLIS_FF, 1,692
+TRELLIS_RAMW and 114 DP16KD (seed 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Q seed 2
+     - Q seed 3
+     - Q seed 4 (committed)
+     - Q seed 6
+   * - clk_core
+     - 90
+     - 92.03
+     - 93.56
+     - 98.10
+     - 98.06
+   * - clk_sram
+     - 133.33
+     - 178.95
+     - 191.94
+     - 191.86
+     - 188.82
+   * - clk_rx
+     - 125
+     - 144.51
+     - 144.49
+     - 147.67
+     - 153.02
+   * - clk_tx
+     - 150
+     - 178.79
+     - 187.51
+     - 171.94
+     - 171.85
+   * - clk_reg
+     - 50
+     - 82.75
+     - 81.45
+     - 84.27
+     - 84.43
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Router1
+     -
+     - 51 min
+     - 36 min
+     - 78 min
+     - 36 min
+
+The committed seed and seeds 2, 3 and 6 meet every clock with no hold
+violation, so the release bar (the committed seed and at least four of six)
+is met. Seeds 1 and 5 were still routing after 87 min (95,825 and 91,203 overused
+wires) when this record was written; they are unfinished, not met. Every bounded crossing passes on the four finished seeds (40
+lines), and the link FIFO read check passes on each: on seed 4, 532 cells
+behind the 16 FIFO RAMs are reached from clk_tx alone.
+
+The worst clk_core paths are now, on seed 4, lane 0's queue read pointer
+into the match bits of an item entering R (10.20 ns with 8.36 ns of
+routing), and on seeds 2 and 3 link 0's done pointer into the scheduler's
+unit return (10.87 and 10.69 ns). Both meet. The done pointer is the next
+one to register if clk_core margin is needed.
+
+Seed 4 packs into a bitstream of 1,486,824 bytes (``ecppack --compress``,
+SHA-256 ``194c99241724237a5e0861df606315e48230a6c325ad37652588317427775974``,
+not committed). ``make io-budget`` on seed 4 finds every margin positive,
+and ``make unit-utilization`` gives the per-unit baseline of the run record
+"Release 1.0". The placement of seed 4, with a legend of the units:
+
+.. image:: pnr-core-stages-run-q-seed4.png

@@ -620,3 +620,55 @@ so no invalidation enters a lane. Commit 5256020, the RTL of run N,
 registers the flag that the lanes' clear is done and gives the credit port
 its own clk_rx reset synchronizer. Neither acts after the start-up reset,
 and these parts were not run again on it.
+
+Full counts at the closure RTL
+------------------------------
+
+``make tb-long-all`` ran under ``make release`` from a clean clone of
+commit 2c47002 (run P), with the arrival-stamped latency register, the
+lane entry skid buffers, the job queue output registers, no list of recent
+invalidations and the lane's ready one entry short of full. All 17 parts
+pass, side by side with place and route, in 1 h 40 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Windows
+     - Cell payload, middle 80 %
+     - Largest latency
+   * - 512 bytes, five parts
+     - 100,000
+     - 6.999 to 7.001 Gb/s
+     - 5.33 to 6.11 us
+   * - 2,016 bytes, four parts
+     - 20,000
+     - 6.993 to 7.004 Gb/s
+     - 2.70 to 2.72 us
+   * - aligned window ends, four parts
+     - 20,000
+     - 6.936 Gb/s over each run
+     - 2.73 to 2.81 us
+   * - bimodal
+     - 20,000
+     - 6.999 Gb/s
+     - 6.96 us
+   * - mixed
+     - 20,000
+     - 7.000 Gb/s
+     - 7.41 us
+   * - 32-channel round robin
+     - 20,000
+     - 6.999 Gb/s
+     - 8.02 us
+   * - 44 bytes
+     - 20,000
+     - 1.761 Gb/s (throttled)
+     - 8.19 us
+
+Every part carries a tail in 92.3 % of its windows, as before, and the
+figures are those of the earlier runs within a few nanoseconds. The release
+RTL of commit 48e4634 adds one register on the scheduler's view of the
+link's write pointer; ``make tb-long-all`` at commit 0522c72, which has
+that RTL, ran again from a clean clone with eight parts at a time (1 h 04
+min), and all 17 parts pass with the same figures to the nanosecond.

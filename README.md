@@ -30,7 +30,18 @@ make test
 
 `.ci/run` installs what the checks need and runs this command on a clean
 checkout. It runs every target that the fragments in `mk/` add to
-`CI_TARGETS`.
+`CI_TARGETS`, 29 targets in 12 min on a clean clone of this machine while
+it carried place and route runs (under 5 min when idle).
+
+The release results come from
+
+```
+make release
+```
+
+on a clean checkout, which took about 1 h 40 min at commit 2c47002 (run
+P), set by place and route of six seeds and the full-length kinds side by
+side (run record "Release 1.0").
 
 CI runs the pin plan check and the nextpnr legality run of the pins, the
 reference model and credit-loop tests, whole-image lint, the check for
@@ -47,12 +58,12 @@ Other targets, run outside CI:
 
 | Target | What it does |
 | --- | --- |
-| `make release` | every release result from the committed files, in two timed streams side by side (the image and the checks), every part run even after a failure; `build/release/record.rst` gives each part's wall time and result, the bitstream's size and SHA-256 and the tool versions |
+| `make release` | every release result from the committed files, in three timed streams side by side (the image, the full-length kinds, and the reset case with the other checks), every part run even after a failure; `build/release/record.rst` gives each part's wall time and result, the bitstream's size and SHA-256 and the tool versions |
 | `make release-repro` | packs the committed seed from two fresh clones of HEAD in build folders of their own and fails unless the two bitstreams have the same SHA-256 (`build/repro/compare.txt`) |
 | `make model`, `make model-lane` | Murphi models of the lane protocol: messages, and one lane cycle by cycle, each with its broken variants (rumur) |
 | `make creditloop`, `make creditloop-rtl` | credit-loop model, full results table, and with the RTL's measured figures |
 | `make synth`, `make pack` | synthesis and packing of the whole image |
-| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes the committed seed 4 and seeds 1, 2 and 5 and packs the committed one |
+| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes the committed seed 4 and seeds 1, 2, 3, 5 and 6 and packs the committed one |
 | `make bitstream` | packs the routed image with ecppack |
 | `make unit-utilization` | cells of each unit and each lane in a routed image (`ROUTED`, the committed seed's by default) beside the unit table, also as CSV; fails when the totals differ from nextpnr's device utilisation or more than 8 cells have no unit |
 | `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
@@ -76,74 +87,97 @@ compile their C with `-O2 -mcx16`.
 
 ## Status
 
-Figures name the commit and run that made them. The RTL of commit 5256020,
-which adds the lanes' invalidation bits (every error storm now passes), is
-placed and routed at full size with every clock met and no hold violation
-on seeds 4 (the committed seed), 5 and 6, and the images of seeds 4 and 5
-pack (run N of the run record "Full-size routing with the registered core
-stages"). Seeds 1 and 2 miss clk_core, seed 1 also clk_tx, and seed 3 had
-not finished. The previous RTL, commit 9df117c, met on four seeds of six (run
-L). The four-state run, the netlist smoke test, line coverage, the short
-cases and the lane model pass on commit 5256020, and every full-length
-kind passes on commit fe7e0a5, which differs from it only in two reset
-and clear registers.
+Release 1.0. Figures name the commit and run that made them. The release
+RTL is commit 48e4634. Run Q places and routes it at full size from a clean
+clone on six seeds side by side: the committed seed 4 and seeds 2, 3 and 6
+meet every clock with no hold violation (clk_core 98.10, 92.03, 93.56 and
+98.06 MHz), and seeds 1 and 5 had not finished routing after 87 min. The
+release bar of the committed seed and at least four of six is met. The other release results come
+from `make release` on a clean clone of commit 2c47002 (run P), whose RTL
+differs from the release RTL only in one register of the egress scheduler,
+except where a row names the release commit. The figures of the met table
+are in the release notes (doc/release_notes.rst) with the same runs.
 
 ### Met
 
 | Item | Figure | From |
 | --- | --- | --- |
 | Pin plan | 175 ports on 215 of 259 balls, checked against the package and the frozen table, accepted by nextpnr-ecp5 and ecppack | `make pins-check pins-legal`, commit 9503c50 |
-| Every clock after routing at full size, hold included | committed seed 4: clk_core 91.21 MHz (target 90), clk_sram 190.55 (133.33), clk_rx 127.13 (125), clk_tx 177.97 (150), clk_reg 80.70 (50); seed 5: 91.33, 187.41, 136.05, 184.91, 82.05; seed 6: 92.89, 185.63, 150.08, 185.08, 78.73; no hold violation; the images of seeds 4 and 5 pack with ecppack (not committed); seed 1 misses clk_core (84.33) and clk_tx (138.91), seed 2 clk_core (80.95), seed 3 unfinished | run N, run record "Full-size routing with the registered core stages", RTL of commit 5256020 |
-| Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links, every window within 6.52 us, with an SRAM B context of 34 cycles (two 16-word jobs and their turnarounds); with the RTL's measured figures the rates agree with the pin-level runs within 2 % | run records "Credit-loop model with 34 SRAM B cycles per context" (`make creditloop creditloop-rtl`, commit b00c6b5) and "Rate and latency at full length" (commit c28e6cc) |
-| Lane protocol | lane cycle model with the invalidation bits: 4,290,643 states (data), 3,898,009 (mode writes) and 302,193 (control, drain proved), eleven broken variants caught; message model with the invalidation bits: 13.8 M states (invalidations), 2.6 M (every marker kind, no windows on lane 1) and 3.4 M (control, drain proved), twelve broken variants caught in fourteen cases | `make model-lane`, commit e39d848; `make model-protocol FORMAL_THREADS=3`, commit 01c91a8 |
-| Pin-level testbench against the reference model | 50 CI cases pass, among them the error storms on 16 flows (`err_sop_open_storm`) and with a new flow on every `SOP` (`err_sop_open_new_flows`, every credit back, at most 3.74 us) and a QSPI read in the first cycle after a clk_reg reset (`reset_reg_first`) | `make tb-short`, commit fe7e0a5; run record "Pin-level loss, recovery, register and reset cases", section Error storm over new flows |
-| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` at full counts, 92.3 % of windows with a tail: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.09 us; 2,016 bytes (20,000) 6.99 to 7.00 Gb/s, at most 2.71 us; aligned ends (20,000) 6.94 Gb/s over each run, at most 2.80 us; bimodal, mixed and 32-channel round robin (20,000 each) 7.00 Gb/s over the middle 80 %, at most 7.01, 7.39 and 8.05 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run record "Rate and latency at full length", sections Full counts at the present RTL (commit 8989dbf), Full counts at the RTL of run L (commit 9df117c) and Full counts with the lanes' invalidation bits (commit fe7e0a5), each with the same figures |
-| Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first accepted cell 25.5 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
-| Largest-latency register and link underrun counters | register within 155 to 190 ns of the pin latency in the short cases; underruns 0x0117 and 0x0118 | `make top-unit tb-short`, commit f2df56b |
-| Resets | every domain reset alone in mid-traffic, clk_reg by `CONTROL` bit 4 (held 5.18 us); the QSPI port answers from the first clk_reg cycle after its reset | `make tb-short`, run record "Pin-level loss, recovery, register and reset cases", section Register reset, commit fe11a3c |
-| SRAM DQ turnaround | one idle cycle at each change of direction; smallest hand-over gaps 5.25 ns at both SRAMs and 6.65 / 5.85 ns at the FPGA pads (0.7 ns required); fails without either cycle | run record "SRAM bus turnaround", commit 6afa2e4 |
-| SRAM pin reset release | each pin group released on clk_sram by a synchronizer among its pins; an assertion that no access reaches a held pin register fires when the pin stages are removed | `make egress-test-sram`, commit 8c587d6 |
-| Units alone at a clock a third faster | every unit meets its clocks at commit fe7e0a5 (ingress core 125.20 MHz against 120 is the nearest; the lane 134.28 MHz by the heap placer, on which the static placer did not finish); commit 5256020 adds one reset synchronizer to the clock unit and was not run alone; table in the run record | `make units-ooc`, run record "Units alone, the clk_core grant path and the hold check", section Present RTL |
-| Line coverage of the RTL by the CI cases | 96.5 % (3,347 of 3,468 lines) from the cases meant to pass, each of which must write counts; toggle 83.0 % | `make verif-coverage verif-coverage-toggle`, run record "Release verification checks: assertions, coverage, four-state run, netlist", section Release checks at commit 5256020 |
-| Four-state run after reset | every control output known in every sample from 6 us after `reset_n` rises to 62.6 us; an output forced unknown fails the run | `make verif-xstate verif-xstate-check-fails`, same record, sections Release checks at commit 5256020 and Four-state run: start values of the FIFO handshake |
-| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist of commit 5256020, every window byte-exact, with a DP16KD model that now takes ports of two widths; the slot walker's lane pick, which synthesis read differently from Verilator (a signed size cast as an index), was the cause of the earlier netlist failures, and `make lint-casts` now fails on any such index | `make verif-netlist`, run record "Release verification checks: assertions, coverage, four-state run, netlist", sections Release checks at commit 5256020 and Lane pick of the slot walker |
-| Interface timing budgets | ingress 0.384 ns each side of the trained sample point and 0.625 ns before a word could alias; egress 0.283 ns each side at the engine (all engine figures assumed), which must train over 1.37 UI on link 0 and 1.16 UI on link 1; credit port 8.13 ns setup and 9.13 ns hold at the host, its four registers in the I/O logic; every board and far-end figure assumed; clk_tx against `eclk_tx` in bank 3 not modelled | `make io-budget` on run N seed 4 (commit 5256020), specification section Interface timing budgets |
-| Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing; a planted lagging clock fails both | `make hold-planted timing-summary-test`, commit a00b8cb |
+| Every clock after routing at full size, hold included | committed seed 4: clk_core 98.10 MHz (target 90), clk_sram 191.86 (133.33), clk_rx 147.67 (125), clk_tx 171.94 (150), clk_reg 84.27 (50); seeds 2, 3 and 6 also meet every clock (clk_core 92.03, 93.56, 98.06); no hold violation on any; seeds 1 and 5 unfinished | run Q, run record "Full-size routing with the registered core stages", RTL of commit 48e4634 |
+| Bitstream | seed 4 of run Q packs into 1,486,824 bytes (SHA-256 `194c9924...`, not committed), and a second build from a separate clean clone of commit 48e4634 gave the same netlist, routed configuration and bitstream; run P's seed 4 built twice from two clean clones of commit 2c47002 gave the same netlist, routed configuration and bitstream (1,475,928 bytes, SHA-256 `10d6442a...`) | run Q; run record "Release 1.0"; run P |
+| Every clock crossing synchronized and bounded in the routed delays | every bounded crossing passes on every finished seed of runs O, P and Q; no clk_core to clk_tx path ends in link FIFO read data (532 cells behind the 16 FIFO RAMs reached from clk_tx alone) | `scripts/flow/crossings.py`, `make fifo-read-clock`, runs P and Q |
+| Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links, every window within 6.52 us, with an SRAM B context of 34 cycles | run record "Credit-loop model with 34 SRAM B cycles per context" (commit b00c6b5); `make creditloop` passes in run P |
+| Lane protocol | lane cycle model: 4,290,643, 3,898,009 and 302,193 states, eleven broken variants caught; message model with the invalidation bits: 13.8 M, 2.6 M and 3.4 M states (drain proved), twelve broken variants caught in fourteen cases | `make model-lane model-protocol` in run P (11.5 and 6.8 min) |
+| Pin-level testbench against the reference model | 56 CI cases pass, among them the latency register against every window sample (83.6 to 103.6 ns from the pins), link enable cleared in mid-traffic and on both links for 760 us, and `VERSION` 0x00000100 | `make tb-short`, commits 343fa11 and 48e4634 |
+| Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` pass: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.11 us; 2,016 bytes 6.99 to 7.00 Gb/s, at most 2.72 us; aligned ends 6.94 Gb/s, at most 2.81 us; bimodal, mixed and 32-channel round robin 7.00 Gb/s, at most 6.96, 7.41 and 8.02 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run P, commit 2c47002, run record "Rate and latency at full length", section Full counts at the closure RTL |
+| Loss and recovery at the pins | ingress clock lost in mid-cell: `rx_ready` 25.2 us, first window 26.9 us after the clock returns; first window on a recovered link 20.2 us after the engine's status returns (engine lock time assumed) | run record "Pin-level loss, recovery, register and reset cases", commit f95efd7 |
+| Resets | every domain reset alone in mid-traffic; clk_core reset with the full SRAM T clear passes (39 min), every window matching the model | `make tb-short`; `make tb-reset-full` in run P |
+| Largest-latency register | measured from the closing cell's arrival, within 60 to 190 ns of the pin latency (83.6 to 103.6 ns measured), 0xFFFF after 728 us | `make top-run-latency tb-short`, commit 343fa11 |
+| SRAM DQ turnaround, SRAM pin reset release | unchanged from commits 6afa2e4 and 8c587d6 | run record "SRAM bus turnaround"; `make egress-test-sram` |
+| Units alone at a clock a third faster | every unit meets, the lane 124.73 MHz against 120 (heap placer), the nearest | `make units-ooc`, commit 0522c72 (release RTL), run record "Units alone, the clk_core grant path and the hold check", section Release 1.0 RTL |
+| Line coverage of the RTL by the CI cases | 96.5 % (3,325 of 3,445 lines) | `make verif-coverage` in run P |
+| Four-state run after reset | every control output known in every sample from 6 us to 62.6 us after `reset_n` | `make verif-xstate` in run P |
+| Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, with the link FIFOs in DP16KD of 18-bit ports | `make verif-netlist` in run P |
+| Interface timing budgets | every margin positive: ingress 0.384 ns each side of the trained sample point, egress 0.283 ns each side at the engine (engine figures assumed), credit port 8.13 ns setup and 9.13 ns hold at the host, its four registers in the I/O logic | `make io-budget` on run P seed 4; specification section Interface timing budgets |
+| Per-unit baseline for the bypass mode | TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW and DP16KD of every unit and lane from the routed committed seed | `make unit-utilization` on run Q seed 4, run record "Release 1.0", `runs/unit-utilization-release.csv` |
+| Hold check of the flow | the timing summary fails on nextpnr's hold count and reports 0 only for a log that reached the end of routing | `make hold-planted timing-summary-test` |
 
 ### Open
 
 | Item | Figure | Reason |
 | --- | --- | --- |
-| LUT budget | 53,717 TRELLIS_COMB against 49,200; 106 DP16KD against 120 in all, the lanes 24 against 16 | run N seed 4, RTL of commit 5256020; the image is neither padded nor cut to meet the estimate |
-| Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 (clk_tx comes from bank 2's divider) is unchecked | specification section Interface timing budgets, run N seed 4 |
-| Seed robustness | three of the five seeds of run N that finished meet every clock (four of six in run L); the misses are placement spread on a shared reset synchronizer (`rst_tx`), the ingress core's list of recent invalidations and the lane entry hand-over | run N; next steps in the run record |
+| LUT budget | 54,842 TRELLIS_COMB against 49,200; 114 DP16KD against 120 in all, the lanes 24 against 16 and the link FIFOs 16 against 8 | the image is neither padded nor cut to meet the estimate |
+| No loss under an error storm on one lane | `lane_fill` loses 35 of 604 windows, `flow_cmd_busy` 23 of 404 | design review row 25, known issues |
+| A cell that ends just before an ingress clock loss | lost (`rx_loss_back_to_back`) | design review row 26, known issues |
+| Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
+| Seed robustness | four of six seeds of run Q meet every clock, seeds 1 and 5 unfinished; clk_core is the tightest clock (92.03 MHz on seed 2), its worst paths a lane's queue read pointer into the match bits and link 0's done pointer into the scheduler | run Q; run record "Full-size routing with the registered core stages" |
 
 ### Known issues
 
-- Windows are lost when one-cell windows and `SOP_OPEN` invalidations fill
-  a lane's queue (without the errors the queue never fills and nothing is
-  lost). In the pin-level case
-  `lane_fill` (one-cell windows and `SOP_OPEN` errors of four flows of one
-  lane) 35 of 604 windows never leave and 151 cell credits never return,
-  although every queue entry reaches its lane. `flow_cmd_busy` loses 23 of
-  404 windows in the same way, and its second `FLOW_CMD` write never found
-  the first busy. Both run in `make tb-open` (RTL of commit 97c299f).
+- An error storm on the flows of one lane loses credited cells (design
+  review row 25). In the pin-level case `lane_fill`, one-cell windows of
+  four flows of one lane and `SOP_OPEN` errors of the same flows keep that
+  lane's queue full for about 1,400 cycles. The cell path waits, clk_rx
+  uses up the 16 slots handed to it, and cells that the host sent with
+  credit arrive with no slot and are dropped: 35 of 604 windows never
+  leave, and 10 of 604 with the list of recent invalidations put back (a
+  debug run at commit 97c299f), so the list did not prevent it. Error
+  invalidations are not paid for by credits, and by our reading most of
+  them take a write-back in the lane because an older item of their flow is
+  in W or C. `flow_cmd_busy` loses windows the same way. Both are in `make
+  tb-open`. A host that sends `SOP` on channels with an open window, or
+  abort cells, at a high rate on flows of one lane can trigger it.
+- `flow_cmd_busy` also expects its second `FLOW_CMD` write to meet the
+  first one busy. The interface note now says that busy lasts until
+  clk_core takes the command into its lane's order, so the case would need
+  the ingress core held before it takes the command; the case was not
+  reworked.
 - An ingress clock loss inside the second of two back-to-back cells loses
-  the first cell, which had ended at the pins, and that flow's next window
-  carries `DISC` (`rx_loss_back_to_back` in `make tb-open`, with the clock
-  stopped two, four or seven words into the second cell). The interface note
-  does not say how long before a loss a cell must end to be taken.
-- The link FIFO is a PDPW16KD instance for synthesis; the simulations use the
-  inferred memory or a behavioural model of the instance. nextpnr's lowering
-  of PDPW16KD reads the low half-word from DOB, while Yosys maps the other
-  36-bit RAMs of the image to DOA, so one of the two does not match the
-  silicon, and this was not settled. nextpnr times the DOA half of that read
-  from the write clock, so half of each link FIFO's read path is reported as
-  a clk_core to clk_tx crossing.
+  the first cell, which had ended at the pins but was still in the
+  receiver's pipeline, and that flow's next window carries `DISC`
+  (`rx_loss_back_to_back` in `make tb-open`, design review row 26). The
+  interface note does not yet say how long before a loss a cell must end
+  to be taken.
+- The order of the two half-words of a 36-bit block RAM read on the device
+  is not settled (specification, section Block RAM layout). The link FIFOs
+  use 18-bit ports and do not depend on it, but the 87 inferred 36-bit RAMs
+  rely on Yosys's order, and the netlist run cannot test it because our
+  DP16KD model follows the same order. A board test would settle it.
+  Yosys's installed DP16KD simulation model is a black box, so `make
+  verif-netlist-yosys-ram` stops with a failure.
 - The message model's counterexample of a fetch answered from the
   pending-write table without its kept invalidation bit
   (`formal_protocol_table_answer_ignores_bit`) has no test yet. The lane
   invalidation testbench gives no table answer to an item with a set bit.
+- The link FIFOs take 16 DP16KD against the 8 of the egress line of the
+  unit table, because of their 18-bit ports.
+- The lane queue admits 15 entries of its 16, because its ready is taken
+  from the registered counts one entry short of full.
+- `make creditloop-rtl` still uses the 0.48 us fetch figure measured before
+  the SRAM turnaround cycles and the register stages across the die were
+  added, so its fetch can read up to about 0.1 us low.
+- Nothing on this machine records the Trellis database's version, so the
+  release record gives a SHA-256 digest of its ECP5 files instead.
 - In the round-robin runs a window waits up to 3.7 us for a link with room
   and up to 3.4 us more behind earlier windows in that link's FIFO (8.05 us
   worst at the RTL of commit 1006a38, 1.95 us from the limit).
@@ -153,25 +187,13 @@ and clear registers.
 - Region constraints stall the static placer's strict legaliser, and fixing
   a flip-flop that belongs to a LUT's cluster crashes its refinement, so the
   floorplan fixes routing-fed flip-flops only.
-- Router1 takes one and a half to six hours per seed on the full image here,
-  and some seeds stay congested for hours (run G seeds 1 and 4), so a
-  release run of four seeds takes most of a working day.
+- Router1 takes 35 to 90 minutes per seed on the full image here, and some
+  seeds stay congested for hours (run G seeds 1 and 4, run O seed 4), so a
+  release run of six seeds takes about two hours.
 - Yosys keeps read-before-write order between the two ports of the slot
   chain RAM and the channel table with a delayed write and an address
   compare of its own; the `no_rw_check` attribute was tried on the chain
   RAM and made the ingress core slower, so it is not set.
-- clk_core has 1.2 to 2.9 MHz of margin on the seeds of run N that meet
-  (0.04 to 4.1 MHz in run L). Seeds that miss lose the time in routing on a
-  few nets that the placer stretches across the die: the ingress core's
-  list of recent invalidations (placed at the left edge in runs M and N),
-  the lane entry hand-over, the slot walker's lane pick and the clk_core
-  reset through the descriptor FIFO's reset. The list was removed at commit
-  97c299f, and the ingress core's unit testbench now expects an
-  invalidation for every ingress error.
-- `rst_tx` and `rst_rx` each come from one synchronizer shared across the
-  die (run N seed 1 missed clk_tx by 5.21 ns of `rst_tx` routing). SRAM B
-  and the credit port have synchronizers of their own; the link
-  transmitters do not yet.
 - The lane alone places only with the heap placer since its two
   invalidation-bit RAMs were added; the whole image still places with the
   static placer.
