@@ -21,6 +21,7 @@ of the runs that decided something.
 | Verification | reference model, file formats and test cases |
 | Integration and bring-up | board provisions, power-up order, training, the driver's credit rules, losses, errors and resets, for the board and host driver |
 | Floorplan | what is fixed where on the die, and what is left to the placer |
+| Release notes | what release 1.0 does, its measured figures, what is open and the known issues |
 
 ## Test command
 
@@ -96,7 +97,7 @@ release bar of the committed seed and at least four of six is met. The other rel
 from `make release` on a clean clone of commit 2c47002 (run P), whose RTL
 differs from the release RTL only in one register of the egress scheduler,
 except where a row names the release commit. The figures of the met table
-are in the release notes (doc/release_notes.rst) with the same runs.
+are in the release notes with the same runs.
 
 ### Met
 
