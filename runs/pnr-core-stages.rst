@@ -872,6 +872,36 @@ routing), and on seeds 2 and 3 link 0's done pointer into the scheduler's
 unit return (10.87 and 10.69 ns). Both meet. The done pointer is the next
 one to register if clk_core margin is needed.
 
+The worst path of each clock on the committed seed 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - From
+     - To
+     - Delay
+   * - clk_core
+     - lane 0's queue read pointer
+     - lane 0's match bits
+     - 10.20 ns (1.84 logic, 8.36 routing)
+   * - clk_sram
+     - SRAM T command FIFO read pointer
+     - its ``filled`` flag
+     - 5.21 ns (1.64, 3.57)
+   * - clk_rx
+     - the parser's frame register
+     - its statistics pulse reset
+     - 6.77 ns (1.40, 5.37)
+   * - clk_tx
+     - link 0's write pointer seen in clk_tx
+     - its ``serving`` flag
+     - 5.81 ns (1.65, 4.16)
+   * - clk_reg
+     - the statistics reader's select
+     - its collision value
+     - 11.87 ns (5.10, 6.77)
+
 Seed 4 packs into a bitstream of 1,486,824 bytes (``ecppack --compress``,
 SHA-256 ``194c99241724237a5e0861df606315e48230a6c325ad37652588317427775974``,
 not committed). ``make io-budget`` on seed 4 finds every margin positive,
