@@ -876,6 +876,12 @@ Requests that meet
      - The grant at the rise counts every slot and unit that is free in the
        cycle after the rise, and returns after that cycle follow as pulses,
        so no credit is granted twice or lost.
+   * - a link loss or a clk_tx reset while a window is on the wire
+     - The engine receives the window cut short. The device counts it as
+       discarded in 0x010A, not as sent in 0x010B or 0x010C, returns the
+       rest of its charge, and invalidates its flow with the link's log. It
+       gives a latency sample if its header had left (see Latency
+       register).
    * - a link enable bit set while the link is out of service
      - The link takes windows once it is back in service.
    * - a register transaction during a clk_reg reset

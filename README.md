@@ -31,8 +31,8 @@ make test
 
 `.ci/run` installs what the checks need and runs this command on a clean
 checkout. It runs every target that the fragments in `mk/` add to
-`CI_TARGETS`, 29 targets in 12 min on a clean clone of this machine while
-it carried place and route runs (under 5 min when idle).
+`CI_TARGETS`, 29 targets in 5 min on a clean clone of this machine with
+two place and route runs beside it (12 min beside six).
 
 The release results come from
 
