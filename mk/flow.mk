@@ -89,9 +89,13 @@ pnr: $(FLOW_BUILD)/seed$(SEED)/routed.config
 	$(PYTHON) scripts/flow/crossings.py $(FLOW_BUILD)/seed$(SEED)/nextpnr.log
 	$(MAKE) --no-print-directory fifo-read-clock SEEDS=$(SEED)
 
+# A seed still routing after PNR_LIMIT is stopped, and the summary reports
+# it as unfinished, so that one congested seed cannot hold up a release.
+PNR_LIMIT ?= 150m
+
 pnr-seeds: $(FLOW_BUILD)/$(FLOW_TOP).json
-	for seed in $(SEEDS); do $(MAKE) --no-print-directory $(FLOW_BUILD)/seed$$seed/routed.config SEED=$$seed \
-	  > $(FLOW_BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
+	for seed in $(SEEDS); do timeout $(PNR_LIMIT) $(MAKE) --no-print-directory $(FLOW_BUILD)/seed$$seed/routed.config \
+	  SEED=$$seed > $(FLOW_BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
 	for seed in $(SEEDS); do $(PYTHON) scripts/flow/placement_png.py $(FLOW_BUILD)/seed$$seed/placement.json \
 	  $(FLOW_BUILD)/seed$$seed/placement.png; done
 	$(PYTHON) scripts/flow/timing_summary.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/seed$(seed))

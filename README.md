@@ -64,7 +64,7 @@ Other targets, run outside CI:
 | `make model`, `make model-lane` | Murphi models of the lane protocol: messages, and one lane cycle by cycle, each with its broken variants (rumur) |
 | `make creditloop`, `make creditloop-rtl` | credit-loop model, full results table, and with the RTL's measured figures |
 | `make synth`, `make pack` | synthesis and packing of the whole image |
-| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each; `release-pnr` routes the committed seed 4 and seeds 1, 2, 3, 5 and 6 and packs the committed one |
+| `make pnr`, `make pnr-seeds`, `make release-pnr` | full place and route with the SRAM floorplan (`scripts/flow/floorplan.py`), static placer and router1 by default (`PLACER`, `ROUTER`, `FLOORPLAN`, `LANE_STRIPS=1`), one seed or several side by side with a placement picture each, a seed still running after `PNR_LIMIT` (150 min) stopped and reported unfinished; `release-pnr` routes the committed seed 4 and seeds 1, 2, 3, 5 and 6 and packs the committed one |
 | `make bitstream` | packs the routed image with ecppack |
 | `make unit-utilization` | cells of each unit and each lane in a routed image (`ROUTED`, the committed seed's by default) beside the unit table, also as CSV; fails when the totals differ from nextpnr's device utilisation or more than 8 cells have no unit |
 | `make units-ooc`, `make grant-levels` | every unit alone, a third above its clock, in one table; LUT levels of the lanes' output buffers with the scheduler |
