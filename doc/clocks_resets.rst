@@ -227,13 +227,13 @@ within the flag's synchronizer, two destination periods.
      - ``clk_core``
      - cell descriptors
      - ingress receiver
-     - ``cdc_fifo``, 32 entries
+     - ``cdc_fifo``, 64 entries
      - gray pointers
    * - ``clk_core``
      - ``clk_rx``
      - free slots
      - ingress receiver
-     - ``cdc_fifo``, 16 entries
+     - ``cdc_fifo``, 32 entries
      - gray pointers
    * - ``clk_rx``
      - ``clk_core``

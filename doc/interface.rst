@@ -187,7 +187,8 @@ Cell outcomes
 ~~~~~~~~~~~~~
 
 The device checks each cell in the order below and takes the first outcome
-that applies. Every outcome except the last returns the cell's credit at once.
+that applies. A cell that found a slot returns its credit whatever its
+outcome, as Credit port gives, and only a cell that found none returns nothing.
 Each error outcome is counted in its statistics register, and the outcomes
 marked with an event also write an error event (see Event log).
 
@@ -197,8 +198,8 @@ marked with an event also write an error event (see Event log).
    * - Condition
      - Outcome
    * - framing error inside a cell
-     - cell dropped, its credit returned. A word with bad frame bits outside
-       a cell is counted and returns nothing.
+     - cell dropped. A word with bad frame bits outside a cell is counted
+       and returns nothing.
    * - no free slot was credited to the host
      - cell dropped as a protocol error, no credit returned
    * - ``HPAR`` wrong
@@ -224,8 +225,7 @@ marked with an event also write an error event (see Event log).
    * - ``VALID`` out of range, or less than 56 without ``EOP``
      - handled as a ``PPAR`` error, with cause ``BAD_LENGTH``
    * - otherwise
-     - the cell is stored and appended to its window. Its credit returns when
-       its lane has read the slot.
+     - the cell is stored and appended to its window
 
 A discarded window never produces output. Its flow's tail is invalidated in
 order with the flow's windows (see Flow context), so the flow's next window
@@ -307,7 +307,7 @@ high returns one window unit.
        in reset. When it falls the host voids all credits and clears its
        counts, ``UNITS`` and every channel's ``SEQ``.
    * - ``crd_cell``
-     - one cell credit (one pool slot) per pulse
+     - one cell credit (one free slot handed to the receiver) per pulse
    * - ``crd_win``
      - one window unit (64 egress bytes) per pulse
 
@@ -320,13 +320,18 @@ channels, including another channel's closing cell that fits. Waiting closing
 cells go oldest first, but a younger one goes when it fits and the oldest does
 not.
 
-The host sends a cell only with a cell credit in hand. The pool has 2,340
-slots and the window credit pool E is 80 units.
+The host sends a cell only with a cell credit in hand. A cell credit stands
+for a free slot that the receiver already holds, and the receiver holds at
+most 32, so the host never holds more than 32 cell credits. The pool has
+2,340 slots, and the window credit pool E is 80 units.
 
 Return rules:
 
-* A cell credit returns for every accepted cell when its lane has read its
-  slot, and for every dropped cell at once, except as listed in Cell outcomes.
+* A cell credit returns for every cell that took a slot, whatever its
+  outcome, once the device has taken in the cell and handed the receiver a
+  free slot in its place. While the device waits to take cells in (behind a
+  full lane queue, for example) or every slot is in use, the returns wait as
+  well, so the host stops before the receiver runs out of slots.
 * For each window the device returns one unit for every 64 bytes that leave
   the link FIFO and the rest of the charge when the window's last byte leaves
   it, so
@@ -338,8 +343,9 @@ Return rules:
 * Units found by the ``UNITS`` compare return at once.
 
 When ``rx_ready`` rises, the device grants only what is free at that moment:
-one ``crd_cell`` pulse for every free slot and ``crd_win`` pulses for E minus
-the units still outstanding. Returns for older windows then follow as normal,
+one ``crd_cell`` pulse for every slot that the receiver holds (32 unless the
+pool has fewer free) and ``crd_win`` pulses for E minus the units still
+outstanding. Returns for older windows then follow as normal,
 so no credit is granted twice. No pulse is sent while ``rx_ready`` is low.
 Returns that fall due while ``rx_ready`` is low are dropped, because the grant
 at the next rise already counts them.
@@ -824,7 +830,7 @@ Requests that meet
        one lane.
    * - a credit return and ``rx_ready`` falling
      - Returns stop with the fall. The grant at the next rise counts every slot
-       and unit that is free then.
+       that the receiver holds and every unit that is free then.
    * - a ``FLOW_CMD`` write and an ingress error on the same flow
      - Both are invalidations. The order between them is free, and the result
        is the same.
@@ -873,8 +879,8 @@ Requests that meet
      - The cell is handled wholly before or wholly after the flush, in an
        order that is free.
    * - a credit return as ``rx_ready`` rises
-     - The grant at the rise counts every slot and unit that is free in the
-       cycle after the rise, and returns after that cycle follow as pulses,
+     - The grant at the rise counts every slot that the receiver holds and
+       every unit that is free in the cycle after the rise, and returns after that cycle follow as pulses,
        so no credit is granted twice or lost.
    * - a link loss or a clk_tx reset while a window is on the wire
      - The engine receives the window cut short. The device counts it as

@@ -111,7 +111,9 @@ Everything that must survive a loss of the forwarded clock lives in clk_core:
 the per-channel open-window table (state, flow, expected ``SEQ``, cell count,
 payload length, head and tail of the slot chain), the free-slot list and the
 slot chains. clk_core keeps a small FIFO of free slots filled for clk_rx, so
-it always knows which slots clk_rx holds. The cell outcomes of the interface
+it always knows which slots clk_rx holds. clk_rx holds at most 32, and each
+slot handed over is one cell credit for the host (see Credits and the latency
+bound). The cell outcomes of the interface
 note are decided in clk_core from the descriptor.
 
 The slot chains and the free-slot list share one block RAM that holds the
@@ -925,8 +927,9 @@ from it:
   mode writes), so a storm of errors, one on every cell and each on a new
   flow, keeps up with the cell rate. The ingress core therefore keeps no
   list of flows already invalidated. While a lane queue is full, the cell
-  path waits for it, and the cells behind wait in the descriptor FIFO and
-  the pool, as the cells of windows do.
+  path waits for it. The cells behind wait in the descriptor FIFO, and no
+  slot is handed to clk_rx, so no cell credit returns and the host stops
+  once the 32 slots that clk_rx holds are used.
 * A host invalidation or mode write enters the owning lane's queue at the
   tail. Every mode change also invalidates the tail.
 * A ``SEQ`` gap inside a packet is handled like a payload parity error,
@@ -1466,17 +1469,56 @@ The host spends two kinds of credit, returned as pulses on ``crd_cell`` and
 ``crd_win`` at 45 MHz. The rules are in the interface note, section Credit
 port.
 
-* Cell credits are pool slots, 2,340 in all. Every credited cell returns
-  exactly one credit, when its lane has read it or when it is dropped.
+* Cell credits are the free slots handed to clk_rx, at most 32
+  (``HAND_DEPTH``). Each slot handed over returns one credit. A slot is
+  handed over once the cell path has taken in a descriptor, whatever the
+  cell's outcome, and only while the free list holds a slot that clk_rx does
+  not.
 * Window credits are units of 64 egress bytes. A window costs
   ``max(4, ceil((16 + 64 + P + 4) / 64))`` units for ``P`` payload bytes,
   spent with its closing cell. One unit returns for every 64 bytes that leave
   the link and the rest at the window's end.
 * The pool E is 80 units (5,120 bytes).
 
+The host can therefore never have more cells on their way than clk_rx holds
+slots for, however long the cell path waits. Until release 1.0 the cell
+credits were the 2,340 pool slots while clk_rx held 16, so a cell path that
+waited longer than 16 cell times (1.0 us at the link's full rate) for a lane
+queue left credited cells without a slot (design review, row 25).
+
+The depth of 32 comes from the loop of one cell credit at the link's full
+rate of one cell every 64 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - slot handed over to the pulse on ``crd_cell``, four clk_core cycles
+     - 44 ns
+   * - host samples the pulse at the next rising edge of ``crd_clk``
+     - 11 ns
+   * - host reaction (assumed, as in the credit-loop model)
+     - 500 ns
+   * - cell on the link
+     - 64 ns
+   * - receiver pipeline, descriptor crossing and cell path (estimate)
+     - 300 ns
+   * - hand-over read in an odd cycle
+     - 22 ns
+   * - total
+     - 941 ns, 15 cells
+
+With 32 slots the loop carries the full rate up to a host reaction of about
+1.6 us. The descriptor FIFO has 64 entries, so it holds the descriptors of
+all 32 slots with its spare entry to spare. A cell that meets no slot is a
+protocol error of the host and returns no credit.
+
 Open windows never need window credit. With at most 35 open cells per channel,
-the 64 channels hold at most 2,240 slots, fewer than 2,340, so the host can
-always send a closing cell and the pool cannot deadlock.
+the 64 channels hold at most 2,240 slots. With the 32 that clk_rx holds, at
+least 68 are left for closed windows, which the lanes free without any help
+from the ingress. A slot is therefore always handed over again in the end, the
+host can always send a closing cell, and the pool cannot deadlock.
 
 Latency bound
 ~~~~~~~~~~~~~
@@ -1780,7 +1822,8 @@ microsecond without a toggle is a loss.
    of a clock lost in mid-cell, ``rx_ready`` rose 25.2 us after the clock
    returned, 10 us of it the clock check (run record "Pin-level loss,
    recovery, register and reset cases").
-5. ``rx_ready`` rises, and the device grants the free slots and units.
+5. ``rx_ready`` rises, and the device grants the slots that clk_rx holds and
+   the free units.
 
 Recovery takes at most 10 + 24 + 2 = 36 us of the 50 us budget from the
 return of the clock to ``rx_ready``, so traffic flows again well inside the
@@ -1795,7 +1838,7 @@ Engine link loss
    returned, and their flows invalidated, as are the flows in the link's log
    of the last 128 windows.
 3. Every open window is discarded with an event of cause ``FLUSH``. Its slots
-   are freed, their cell credits returned, and its flow invalidated. Slots
+   are freed and its flow invalidated. Slots
    held by clk_rx are left alone, because ingress keeps running. Each flushed
    channel drops cells until its next ``SOP``, since the host does not know
    of the flush and continues the packet. The host's charge for a dropped
