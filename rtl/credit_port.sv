@@ -12,7 +12,7 @@ module credit_port
   input  logic [5:0]  unit_orphan_count,   // UNITS compare
   input  logic        charge_valid,
   input  logic [5:0]  charge,
-  input  logic [11:0] free_slots,          // not yet counting this cycle's cell returns
+  input  logic [11:0] free_slots,          // held by the receiver, less credits still queued
   input  logic        rx_ready_core,
   input  logic        clear_done,
 

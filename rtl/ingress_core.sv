@@ -4,7 +4,7 @@ module ingress_core
 #(
   parameter int CORE_KHZ   = 90000,
   parameter int RX_KHZ     = 125000,
-  parameter int HAND_DEPTH = 16
+  parameter int HAND_DEPTH = HAND_SLOTS
 ) (
   input  logic              clk_core,
   input  logic              rst_core,
@@ -164,9 +164,9 @@ module ingress_core
   logic [5:0]        op_count;
   logic              report, unhand, hand_enable, init_done;
   logic [SLOT_W-1:0] oldest_handed;
-  logic [4:0]        handed;
+  logic [6:0]        handed;
   logic [11:0]       free_count;
-  logic [5:0]        credit_add;
+  logic              credit_add;
   logic              job_valid;
   logic              job_ready[LANES];
   logic [SLOT_W-1:0] job_head;
@@ -205,8 +205,6 @@ module ingress_core
     .slot_ready      (slot_ready)
   );
 
-  assign free_slots = free_count;
-
   // RECEIVER STATE
   // Down: clk_rx held in reset until its clock has been good for 10 us.
   // Train: released, slots handed over once trained. Up: rx_ready_core.
@@ -222,7 +220,7 @@ module ingress_core
   assign trained_fell  = trained_last && !trained;
   assign loss_seen     = clock_lost || trained_fell;
   assign rx_loss_event = rx_state == RX_UP && clock_lost;
-  assign hand_primed   = handed == 5'(HAND_DEPTH) || free_count == 12'(handed);
+  assign hand_primed   = handed == 7'(HAND_DEPTH) || free_count == 12'(handed);
 
   // A clk_rx reset alone shows as rx_trained falling. It is flushed like a
   // loss of the clock but is not counted as one.
@@ -899,6 +897,10 @@ module ingress_core
   assign unit_orphan_count = 6'(orphan_pending != '0);
 
   // CELL CREDITS
+  // The grant at the rise of rx_ready counts the slots clk_rx holds less
+  // the credits still queued here, which go out as returns of their own.
+  assign free_slots = 12'(handed) > credit_pending ? 12'(handed) - credit_pending : '0;
+
   always_ff @(posedge clk_core) begin
     if (rst_core)
       credit_pending <= '0;

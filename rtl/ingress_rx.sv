@@ -95,9 +95,10 @@ module ingress_rx
   // whenever it holds clk_rx in reset. The parser checks for room at a
   // cell's header word, which can be the cycle in which the previous cell's
   // descriptor is written, so the descriptor FIFO keeps one spare entry for
-  // that cell. Its output stage keeps the LUT RAM read out of the
-  // descriptor decode in clk_core.
-  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2(5), .SPARE(1), .OUT_STAGE(1'b1),
+  // that cell. It holds twice the slots handed to clk_rx, so a cell sent
+  // with credit always finds room. Its output stage keeps the LUT RAM read
+  // out of the descriptor decode in clk_core.
+  cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2($clog2(HAND_SLOTS) + 1), .SPARE(1), .OUT_STAGE(1'b1),
              .STAMPED(1'b1), .STAMP_W(32)) desc_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rst_rx),
@@ -114,7 +115,7 @@ module ingress_rx
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(4)) free_fifo (
+  cdc_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2($clog2(HAND_SLOTS))) free_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (core_fifo_rst),
     .wr_data  (hand_slot),

@@ -2,7 +2,7 @@
 module ingress_slots
   import normalizer_pkg::*;
 #(
-  parameter int HAND_DEPTH     = 16,
+  parameter int HAND_DEPTH     = HAND_SLOTS,
   parameter int JOB_DEPTH_LOG2 = 4
 ) (
   input  logic              clk,
@@ -26,9 +26,9 @@ module ingress_slots
   output logic              hand_valid,
   input  logic              hand_ready,
   output logic [SLOT_W-1:0] oldest_handed,
-  output logic [4:0]        handed,
+  output logic [6:0]        handed,
   output logic [11:0]       free_count,
-  output logic [5:0]        credit_add,    // slots returned to the list this cycle
+  output logic              credit_add,    // one cell credit, for the slot handed over this cycle
 
   // LANE FREES
   input  logic              slot_free_valid[LANES],
@@ -137,7 +137,7 @@ module ingress_slots
   logic [11:0]       unhanded;
   logic              add, add_link, hand_load;
   logic [SLOT_W-1:0] add_first, add_last;
-  logic [5:0]        add_count;
+  logic [5:0]        add_count, add_amount;
 
 
   always_comb begin
@@ -157,7 +157,7 @@ module ingress_slots
       add_last  = slot_free[lane_grant];
     end
     add_link   = add && free_count != '0;
-    credit_add = add ? add_count : 6'd0;
+    add_amount = add ? add_count : 6'd0;
   end
 
   always_comb begin
@@ -185,9 +185,10 @@ module ingress_slots
   logic hand_enable_q, hand_armed, hand_claim, hand_port, hand_stage_free;
 
   assign hand_armed = !read_phase && hand_enable_q && init_done && (hand_pointer_ok || hand_wait);
-  assign hand_claim = hand_armed && 5'(handed) < 5'(HAND_DEPTH);
+  assign hand_claim = hand_armed && handed < 7'(HAND_DEPTH);
   assign hand_stage_free = !hand_valid || hand_ready;
   assign hand_load = hand_port && unhanded != '0 && hand_stage_free && !unhand;
+  assign credit_add = hand_load;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -216,8 +217,8 @@ module ingress_slots
         hand_pointer_ok <= 1'b1;
       end
     end else if (unhand) begin
-      free_count <= free_count + 12'(credit_add);
-      unhanded   <= free_count + 12'(credit_add);
+      free_count <= free_count + 12'(add_amount);
+      unhanded   <= free_count + 12'(add_amount);
       if (add)
         free_tail <= add_last;
       handed     <= '0;
@@ -230,9 +231,9 @@ module ingress_slots
         hand_pointer_ok <= 1'b1;
       end
     end else begin
-      free_count <= free_count + 12'(credit_add) - 12'(report);
-      unhanded   <= unhanded + 12'(credit_add) - 12'(hand_load);
-      handed     <= handed + 5'(hand_load) - 5'(report);
+      free_count <= free_count + 12'(add_amount) - 12'(report);
+      unhanded   <= unhanded + 12'(add_amount) - 12'(hand_load);
+      handed     <= handed + 7'(hand_load) - 7'(report);
       if (add)
         free_tail <= add_last;
 
@@ -261,10 +262,10 @@ module ingress_slots
   end
 
   // Slots held by the receiver, oldest first
-  logic [4:0] shadow_count;
-  logic       shadow_ready, shadow_valid;
+  logic [$clog2(HAND_DEPTH):0] shadow_count;
+  logic                        shadow_ready, shadow_valid;
 
-  ingress_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(4)) shadow (
+  ingress_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2($clog2(HAND_DEPTH))) shadow (
     .clk      (clk),
     .rst      (rst),
     .clear    (unhand),
@@ -500,7 +501,7 @@ module ingress_slots
         else $error("ingress_slots: chain read data used after a write to the same entry");
       assert (unhanded == free_count - 12'(handed))
         else $error("ingress_slots: free count out of step");
-      assert (5'(shadow_count) == handed && shadow_valid == (handed != '0))
+      assert (7'(shadow_count) == handed && shadow_valid == (handed != '0))
         else $error("ingress_slots: shadow list out of step");
       assert (!(hand_load && !shadow_ready))
         else $error("ingress_slots: shadow list overflow");

@@ -9,6 +9,7 @@ package normalizer_pkg;
   localparam int LANES        = 4;
   localparam int SLOTS        = 2340;
   localparam int SLOT_W       = 12;
+  localparam int HAND_SLOTS   = 32;             // slots the receiver holds, one cell credit each
   localparam int WORDS_PER_SLOT = 7;
   localparam int POOL_PAIRS   = 32;
   localparam int POOL_GROUPS  = 4;
