@@ -121,11 +121,11 @@ The host samples ``rx_ready`` at the rising edge of ``crd_clk``. Once it sees
 it high, the host sends at least eight idle words before its first cell,
 because the receiver accepts cells only after eight idle words in a row
 (Interface, Training). The grant follows at once. It is one ``crd_cell``
-pulse for every free slot and ``crd_win`` pulses for E minus the units
-still outstanding, so 2,340 slots and 80 units at start-up (Interface,
-Credit port). A pin returns one credit per rising edge of ``crd_clk`` at
-most, so a full grant of cell credits takes about 52 us. The host can
-send as soon as it holds the credits that its next cell needs. After a
+pulse for every slot that the receiver holds and ``crd_win`` pulses for E
+minus the units still outstanding, so 32 cell credits and 80 units at
+start-up (Interface, Credit port). A pin returns one credit per rising edge
+of ``crd_clk`` at most, so the grant of units takes about 1.8 us. The host
+can send as soon as it holds the credits that its next cell needs. After a
 clk_rx reset in mid-traffic the first credit pulse came 16 ns and the first
 cell 126 ns after ``rx_ready`` (run record "Pin-level loss, recovery,
 register and reset cases", section Resets).
@@ -221,14 +221,18 @@ Window units.
   closing cells go oldest first, but a younger one goes when it fits and
   the oldest does not.
 
-Credits for dropped cells and discarded windows return by themselves. A
-dropped cell returns its cell credit at once, and the charge of a window
-that will never be sent comes back through the ``UNITS`` compare on the next
-good cell (Interface, Cell outcomes and Window units). The driver does
-not reconcile its counts after an error. When the device is idle, no
-window is open and a good cell has followed the last discarded window, the
-host holds 2,340 cell credits and 80 units (Verification, Expected-output
-format), which is a useful check for a driver.
+A cell credit stands for a slot that the receiver already holds, so the
+host never holds more than 32. Every cell that found a slot returns its
+credit, whatever its outcome, once the device has taken the cell in and
+handed the receiver a new slot. While the device cannot take cells in (a
+lane queue full behind an error storm, for example) the returns stop, and
+the host waits with nothing lost. The charge of a window that will never be
+sent comes back through the ``UNITS`` compare on the next good cell
+(Interface, Cell outcomes and Window units). The driver does not reconcile
+its counts after an error. When the device is idle and a good cell has
+followed the last discarded window, the host holds 32 cell credits and 80
+units (Verification, Expected-output format), which is a useful check for a
+driver.
 
 The credit-loop model assumes that the host can spend a returned credit
 0.5 us after its pulse. At E = 80 the loop tolerates a 1 us host reaction or
