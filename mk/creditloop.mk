@@ -13,9 +13,11 @@ creditloop:
 # devices give it, fetch and write-back as jobs of their own, a link taking
 # its next window while it still holds up to 2,048 bytes as the scheduler
 # grants, and the testbench's host, which spends a returned credit at once
-# and interleaves 16 channels (64 for aligned window ends).
+# and interleaves 16 channels (64 for aligned window ends). The take-in of a
+# cell is not measured, so it is set to the latest that the 0.18 us lane entry
+# allows, 0.116 us after the 64 ns cell.
 CREDITLOOP_RTL = --ingress 0.18 --fetch 0.48 --egress 0.32 --sram-efficiency 1.0 --grant-bytes 2048 \
-  --reaction 0 --split-jobs --links 2
+  --reaction 0 --split-jobs --links 2 --take-in 0.116
 
 creditloop-rtl:
 	@mkdir -p $(CREDITLOOP_BUILD)

@@ -36,9 +36,18 @@ SRAM_EFFICIENCY = 0.7
 LINK_NS_PER_BYTE = 1000.0 / 600.0
 LATENCY_LIMIT_NS = 10000.0
 
+# CELL CREDIT LOOP
+DEFAULT_HAND_DEPTH = 32                    # free slots clk_rx holds, one cell credit each
+DESCRIPTOR_ENTRIES = 64
+LANE_QUEUE_WINDOWS = 18                    # entry FIFO one short of its 16, then R, Q1 and Q0
+HAND_TO_PULSE_NS = 4 * CORE_NS
+HOST_SAMPLE_NS = PULSE_NS / 2              # pulse set on the falling edge of crd_clk, sampled on the rising
+HAND_OVER_NS = 2 * CORE_NS                 # hand-over reads in odd cycles only
+
 # ASSUMED FIGURES
 DEFAULT_REACTION_NS = 500.0
 DEFAULT_EGRESS_NS = 100.0                  # share of the pipeline after a link takes the window
+DEFAULT_TAKE_IN_NS = 300.0                 # receiver pipeline, descriptor crossing and cell path
 
 
 class BalanceError(Exception):
@@ -65,6 +74,16 @@ def link_drain_bound_ns(units, pipeline_ns):
 
 def sram_drain_bound_ns(units, pipeline_ns):
     return (units // MIN_CHARGE) * sram_service_ns() + pipeline_ns
+
+
+def cell_loop_ns(reaction_ns, take_in_ns=DEFAULT_TAKE_IN_NS):
+    return HAND_TO_PULSE_NS + HOST_SAMPLE_NS + reaction_ns + CELL_NS + take_in_ns + HAND_OVER_NS
+
+
+# The longest host reaction at which the handed slots still cover one cell
+# per cell time around the loop.
+def full_rate_reaction_ns(hand_depth, take_in_ns=DEFAULT_TAKE_IN_NS):
+    return hand_depth * CELL_NS - cell_loop_ns(0.0, take_in_ns)
 
 
 def lane_hash(flow):
@@ -131,8 +150,15 @@ class Config:
         self.channels = CHANNELS
         self.warm_tails = True
         self.closer_order = "fit"          # "fit" or "oldest"
+        self.hand_depth = DEFAULT_HAND_DEPTH
+        self.take_in_ns = DEFAULT_TAKE_IN_NS
+        self.pool_slots = POOL_SLOTS
+        self.lane_queue_windows = LANE_QUEUE_WINDOWS
+        self.stalls = ()                   # (start, length) in ns where the cell path takes nothing in
         self.leak_units = 0                # fault injection for the balance check
-        self.leak_cells = 0
+        self.leak_cells = 0                # hand-overs whose credit pulse is never sent
+        self.early_credit = False          # credit returned as the cell reaches clk_rx, before its take-in
+        self.ignore_cell_credits = False   # host sends without a cell credit
         for key, value in settings.items():
             if not hasattr(self, key):
                 raise ValueError("unknown setting %s" % key)
@@ -152,12 +178,24 @@ class Config:
             raise ValueError("closer order must be fit or oldest")
         if not 1 <= self.channels <= CHANNELS:
             raise ValueError("channels must be 1 to %d" % CHANNELS)
+        if not 1 <= self.hand_depth <= self.pool_slots:
+            raise ValueError("hand depth must be 1 to the %d pool slots" % self.pool_slots)
+        if self.lane_queue_windows < 1:
+            raise ValueError("a lane queue must hold at least one window")
+        if self.take_in_ns < 0:
+            raise ValueError("take-in time must not be negative")
+        # A window enters its lane only after the cell path has taken its closing cell in.
+        if CELL_NS + self.take_in_ns > self.ingress_ns + 1e-6:
+            raise ValueError("take-in %.0f ns after the cell ends is later than the lane entry, %.0f ns after it starts"
+                             % (self.take_in_ns, self.ingress_ns))
+        if any(length < 0 for _, length in self.stalls):
+            raise ValueError("a cell path stall must not have a negative length")
 
 
 # CREDIT RETURN PULSES
 class PulseLine:
     def __init__(self, reaction_ns):
-        self.reaction_ns = reaction_ns
+        self.reaction_ns = reaction_ns     # from the pulse edge to the host's first use
         self.requests = []
         self.head = None
         self.last = -math.inf
@@ -220,6 +258,7 @@ class Lane:
         self.busy = False
         self.writes = collections.deque()  # write-backs not yet taken by the engine
         self.held = None                   # window whose end waits for room for its write-back
+        self.inbound = 0                   # taken in by the cell path, not yet in the queue
 
 
 class Link:
@@ -230,7 +269,7 @@ class Link:
 
 # MODEL
 class Model:
-    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE, WRITE_DONE, JOB_DONE = range(6)
+    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE, WRITE_DONE, JOB_DONE, TAKE_IN, HAND_OVER = range(8)
 
     def __init__(self, scenario, config):
         self.scenario = scenario
@@ -241,10 +280,13 @@ class Model:
         self.size_choices = [size for size, _ in scenario.sizes]
         self.size_weights = [sum(weights[:i + 1]) for i in range(len(weights))]
 
-        # host state
-        self.host_cells = POOL_SLOTS
+        # host state, granted the slots clk_rx holds and all of E
+        self.host_cells = config.hand_depth
         self.host_units = config.units
-        self.cell_line = PulseLine(config.reaction_ns)
+        # A cell credit's pulse also waits for the next falling edge of crd_clk
+        # after its four cycles, so the loop runs up to 22 ns longer than the
+        # sum of its named parts.
+        self.cell_line = PulseLine(HOST_SAMPLE_NS + config.reaction_ns)
         self.unit_line = PulseLine(config.reaction_ns)
         self.channels = [None] * config.channels
         self.blocked = collections.deque()
@@ -265,9 +307,18 @@ class Model:
         self.sram_end_ns = 0.0
         self.write_queue = []
         self.table = 0
-        self.pool_used = 0
+        self.pool_used = 0                 # slots holding a cell, not counting those handed
         self.pool_releases = []
         self.pool_peak = 0
+        self.handed = config.hand_depth    # free slots clk_rx holds
+        self.hands_owed = 0
+        self.hand_scheduled = False
+        self.hand_starved = False
+        self.hand_blocked = False
+        self.last_hand_ns = -math.inf
+        self.descriptors = collections.deque()
+        self.waiting_lane = None
+        self.wait_start_ns = None
         self.next_sequence = 0
         self.closed = []
         self.units_spent = 0
@@ -281,7 +332,13 @@ class Model:
         self.outstanding_sum = 0
         self.outstanding_samples = 0
         self.idle_slots = 0
+        self.credit_idle_slots = 0
         self.slots_measured = 0
+        self.handed_least = config.hand_depth
+        self.descriptor_peak = 0
+        self.path_waits = 0
+        self.path_wait_worst_ns = 0.0
+        self.hand_waits = 0
 
         for channel in range(config.channels):
             self.start_window(channel)
@@ -327,6 +384,7 @@ class Model:
         if sent is None:
             if measuring:
                 self.idle_slots += 1
+                self.credit_idle_slots += self.host_cells <= 0
             return
         window, closing = sent
         self.host_cells -= 1
@@ -341,7 +399,7 @@ class Model:
             heapq.heappush(self.ready_heap, (self.cell_available(window.channel, window), window.channel))
 
     def host_choose(self, now_ns):
-        if self.host_cells <= 0:
+        if self.host_cells <= 0 and not self.config.ignore_cell_credits:
             return None
         if self.blocked:
             least = self.blocked_least if self.config.closer_order == "fit" else self.blocked[0].charge
@@ -407,14 +465,26 @@ class Model:
         return all(window is None for window in self.channels) and not self.blocked
 
     # INGRESS AND POOL
-    def cell_at_pins(self, window, closing, now_ns, measuring):
+    def release_slots(self, now_ns):
         while self.pool_releases and self.pool_releases[0] <= now_ns:
             heapq.heappop(self.pool_releases)
             self.pool_used -= 1
-        if self.pool_used >= POOL_SLOTS:
-            raise BalanceError("cell at %.0f ns finds all %d pool slots in use" % (now_ns, POOL_SLOTS))
+
+    def cell_at_pins(self, window, closing, now_ns, measuring):
+        self.release_slots(now_ns)
+        if self.handed <= 0:
+            raise BalanceError("cell at %.0f ns finds none of the %d slots handed to clk_rx"
+                               % (now_ns, self.config.hand_depth))
+        if measuring:
+            self.handed_least = min(self.handed_least, self.handed)
+        self.handed -= 1
         self.pool_used += 1
         self.pool_peak = max(self.pool_peak, self.pool_used)
+        due_ns = now_ns + CELL_NS + self.config.take_in_ns
+        self.descriptors.append((due_ns, window, closing))
+        self.schedule(due_ns, self.TAKE_IN, None)
+        if self.config.early_credit:
+            self.cell_line.request(now_ns + CELL_NS + HAND_TO_PULSE_NS)
         if measuring:
             self.cells_measured += 1
             self.bytes_measured += CELL_PAYLOAD if not closing else \
@@ -426,7 +496,85 @@ class Model:
             window.tail = self.tails[window.flow]
             self.tails[window.flow] = min(TAIL_BYTES, window.tail + window.payload)
             self.closed.append(window)
-            self.schedule(now_ns + self.config.ingress_ns, self.LANE_ENTER, window)
+
+    # CELL PATH AND HAND-OVER
+    def stall_end(self, now_ns):
+        for start_ns, length_ns in self.config.stalls:
+            if start_ns <= now_ns < start_ns + length_ns:
+                return start_ns + length_ns
+        return None
+
+    def note_wait(self, now_ns):
+        if self.wait_start_ns is None:
+            self.wait_start_ns = now_ns
+            self.path_waits += 1
+        waiting = sum(1 for due_ns, _, _ in self.descriptors if due_ns <= now_ns)
+        self.descriptor_peak = max(self.descriptor_peak, waiting)
+        if waiting > DESCRIPTOR_ENTRIES:
+            raise BalanceError("%d descriptors wait at %.0f ns, more than the FIFO's %d entries"
+                               % (waiting, now_ns, DESCRIPTOR_ENTRIES))
+
+    # The cell path takes descriptors in order. A closing cell whose lane
+    # queue is full holds every descriptor behind it, and so every hand-over.
+    def take_in(self, now_ns):
+        if self.waiting_lane is not None:
+            self.note_wait(now_ns)
+            return
+        while self.descriptors and self.descriptors[0][0] <= now_ns:
+            resume_ns = self.stall_end(now_ns)
+            if resume_ns is not None:
+                self.note_wait(now_ns)
+                self.schedule(resume_ns, self.TAKE_IN, None)
+                return
+            due_ns, window, closing = self.descriptors[0]
+            if closing:
+                lane = self.lanes[window.lane]
+                if len(lane.queue) + lane.inbound >= self.config.lane_queue_windows:
+                    self.waiting_lane = lane
+                    self.note_wait(now_ns)
+                    return
+                lane.inbound += 1
+                late_ns = now_ns - due_ns
+                self.schedule(window.closed_ns + self.config.ingress_ns + late_ns, self.LANE_ENTER, window)
+            self.descriptors.popleft()
+            if self.wait_start_ns is not None:
+                self.path_wait_worst_ns = max(self.path_wait_worst_ns, now_ns - self.wait_start_ns)
+                self.wait_start_ns = None
+            self.hands_owed += 1
+            self.next_hand(now_ns)
+
+    def next_hand(self, now_ns):
+        if self.hand_scheduled or self.hand_starved or self.hands_owed <= 0:
+            return
+        self.hand_scheduled = True
+        self.schedule(max(now_ns, self.last_hand_ns) + HAND_OVER_NS, self.HAND_OVER, None)
+
+    # A slot is handed only while the free list holds one that clk_rx does not.
+    def hand_over(self, now_ns):
+        self.hand_scheduled = False
+        self.release_slots(now_ns)
+        if self.pool_used + self.handed >= self.config.pool_slots:
+            self.hand_waits += not self.hand_blocked
+            self.hand_blocked = True
+            if self.pool_releases:
+                self.wake_hand()
+            else:
+                self.hand_starved = True
+            return
+        self.hand_blocked = False
+        self.handed += 1
+        self.hands_owed -= 1
+        self.last_hand_ns = now_ns
+        if self.leak_cells_left:
+            self.leak_cells_left -= 1
+        elif not self.config.early_credit:
+            self.cell_line.request(now_ns + HAND_TO_PULSE_NS)
+        self.next_hand(now_ns)
+
+    def wake_hand(self):
+        self.hand_starved = False
+        self.hand_scheduled = True
+        self.schedule(max(self.pool_releases[0], self.last_hand_ns + HAND_OVER_NS), self.HAND_OVER, None)
 
     # DEVICE EVENTS
     def schedule(self, time_ns, kind, item):
@@ -438,6 +586,7 @@ class Model:
             time_ns, _, kind, item = heapq.heappop(self.events)
             if kind == self.LANE_ENTER:
                 lane = self.lanes[item.lane]
+                lane.inbound -= 1
                 lane.queue.append(item)
                 lane.unfetched.append(item)
                 self.issue_fetches(lane, time_ns)
@@ -463,6 +612,10 @@ class Model:
                     lane.held = window
             elif kind == self.LINK_FREE:
                 item.free = True
+            elif kind == self.TAKE_IN:
+                self.take_in(time_ns)
+            elif kind == self.HAND_OVER:
+                self.hand_over(time_ns)
             self.dispatch(time_ns)
 
     # WRITE-BACKS
@@ -555,6 +708,9 @@ class Model:
 
     def send(self, lane, link, now_ns):
         window = lane.queue.popleft()
+        if self.waiting_lane is lane:
+            self.waiting_lane = None
+            self.take_in(now_ns)
         size = window.link_bytes()
         lane_cycles = -(-(size - CRC_BYTES) // LANE_BYTES_PER_CYCLE)
         lane.busy = True
@@ -588,12 +744,10 @@ class Model:
         offset = HEADER_BYTES + window.tail
         for _ in range(window.cells):
             offset += CELL_PAYLOAD
-            if self.leak_cells_left:
-                self.leak_cells_left -= 1
-                continue
             read_ns = now_ns + -(-offset // LANE_BYTES_PER_CYCLE) * CORE_NS
             heapq.heappush(self.pool_releases, read_ns)
-            self.cell_line.request(read_ns)
+        if self.hand_starved:
+            self.wake_hand()
 
     # RUN
     def run(self):
@@ -637,13 +791,16 @@ class Model:
             faults.append("window units spent %d, returned %d" % (self.units_spent, self.units_returned))
         if self.host_units != self.config.units:
             faults.append("host holds %d window units at idle, expected %d" % (self.host_units, self.config.units))
-        while self.pool_releases:
-            heapq.heappop(self.pool_releases)
-            self.pool_used -= 1
+        self.release_slots(math.inf)
         if self.pool_used != 0:
             faults.append("%d pool slots still in use at idle" % self.pool_used)
-        if self.host_cells != POOL_SLOTS:
-            faults.append("host holds %d cell credits at idle, expected %d" % (self.host_cells, POOL_SLOTS))
+        if self.descriptors or self.hands_owed:
+            faults.append("%d descriptors not taken in and %d hand-overs owed at idle"
+                          % (len(self.descriptors), self.hands_owed))
+        if self.handed != self.config.hand_depth:
+            faults.append("clk_rx holds %d slots at idle, expected %d" % (self.handed, self.config.hand_depth))
+        if self.host_cells != self.config.hand_depth:
+            faults.append("host holds %d cell credits at idle, expected %d" % (self.host_cells, self.config.hand_depth))
         if faults:
             raise BalanceError("; ".join(faults))
 
@@ -667,7 +824,13 @@ class Model:
             "hold_p999_ns": percentile(hold, 0.999),
             "wait_mean_ns": sum(wait) / max(1, len(wait)),
             "idle_fraction": self.idle_slots / max(1, self.slots_measured),
+            "credit_idle_fraction": self.credit_idle_slots / max(1, self.slots_measured),
             "pool_peak": self.pool_peak,
+            "handed_least": self.handed_least,
+            "descriptor_peak": self.descriptor_peak,
+            "path_waits": self.path_waits,
+            "path_wait_worst_ns": self.path_wait_worst_ns,
+            "hand_waits": self.hand_waits,
         }
 
 
@@ -686,14 +849,16 @@ def verdict(result):
 
 
 def table(results):
-    rows = [("#", "traffic", "links", "cell", "payload", "worst", "p99.9", "units", "hold p99.9", "hold worst", "targets"),
-            ("", "", "", "Gb/s", "Gb/s", "us", "us", "mean", "us", "us", "")]
+    rows = [("#", "traffic", "links", "cell", "payload", "worst", "p99.9", "units", "hold p99.9", "hold worst",
+             "slots", "no cell", "targets"),
+            ("", "", "", "Gb/s", "Gb/s", "us", "us", "mean", "us", "us", "least", "credit %", "")]
     for result in results:
         rows.append((str(result["scenario"]), SCENARIOS[result["scenario"]].name, str(result["links"]),
                      "%.2f" % result["cell_gbps"], "%.2f" % result["payload_gbps"],
                      "%.2f" % (result["worst_ns"] / 1000), "%.2f" % (result["p999_ns"] / 1000),
                      "%.1f" % result["units_mean"], "%.1f" % (result["hold_p999_ns"] / 1000),
-                     "%.1f" % (result["hold_worst_ns"] / 1000), verdict(result)))
+                     "%.1f" % (result["hold_worst_ns"] / 1000), str(result["handed_least"]),
+                     "%.2f" % (100 * result["credit_idle_fraction"]), verdict(result)))
     widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
     lines = []
     for row in rows:
@@ -722,6 +887,16 @@ def preamble(config):
         "host: %d channels, waiting closing cells in %s order, tails %s"
         % (config.channels, config.closer_order,
            "warm (64 B for every flow)" if config.warm_tails else "cold (no flow has a tail)"),
+        "cell credits: HAND_DEPTH %d of %d slots; hand-over to pulse %.3f us, host sample %.3f us, "
+        "reaction %.3f us (assumed), cell %.3f us, take-in %.3f us (estimate), hand-over %.3f us"
+        % (config.hand_depth, config.pool_slots, HAND_TO_PULSE_NS / 1000, HOST_SAMPLE_NS / 1000,
+           config.reaction_ns / 1000, CELL_NS / 1000, config.take_in_ns / 1000, HAND_OVER_NS / 1000),
+        "cell credit loop %.3f us (%.1f cells) before the pulse grid, full rate up to a reaction of %.3f us"
+        % (cell_loop_ns(config.reaction_ns, config.take_in_ns) / 1000,
+           cell_loop_ns(config.reaction_ns, config.take_in_ns) / CELL_NS,
+           full_rate_reaction_ns(config.hand_depth, config.take_in_ns) / 1000),
+        "cell path stalls: %s" % (", ".join("%.1f us from %.1f us" % (length / 1000, start / 1000)
+                                            for start, length in config.stalls) or "none"),
         "run %.1f ms measured after %.1f ms warm-up, seed %d"
         % ((config.run_ns - config.warmup_ns) / 1e6, config.warmup_ns / 1e6, config.seed),
         "bounds: one link %.2f us, SRAM B %.2f us, limit %.2f us"
@@ -760,10 +935,24 @@ def main(argv=None):
     parser.add_argument("--channels", type=int, default=CHANNELS)
     parser.add_argument("--closer-order", choices=("fit", "oldest"), default="fit",
                         help="fit lets a closing cell that fits pass an older one waiting for credit")
+    parser.add_argument("--hand-depth", type=int, default=DEFAULT_HAND_DEPTH,
+                        help="free slots handed to clk_rx, one cell credit each (HAND_DEPTH)")
+    parser.add_argument("--take-in", type=float, default=DEFAULT_TAKE_IN_NS / 1000,
+                        help="end of a cell at the pins to its take-in by the cell path, in us")
+    parser.add_argument("--stall", action="append", default=[], metavar="START:LENGTH",
+                        help="cell path takes nothing in for LENGTH us from START us, repeatable")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cold", action="store_true", help="start every flow without a tail")
     parser.add_argument("--out", type=pathlib.Path, help="results file")
     args = parser.parse_args(argv)
+
+    stalls = []
+    for text in args.stall:
+        try:
+            start, length = (float(part) * 1000 for part in text.split(":"))
+        except ValueError:
+            parser.error("--stall takes START:LENGTH in us, not %s" % text)
+        stalls.append((start, length))
 
     numbers = args.scenario or sorted(SCENARIOS)
     link_counts = (2, 1) if args.links == "both" else (int(args.links),)
@@ -772,7 +961,8 @@ def main(argv=None):
                     channels=args.channels, closer_order=args.closer_order, seed=args.seed,
                     warm_tails=not args.cold, sram_efficiency=args.sram_efficiency, grant_bytes=args.grant_bytes,
                     ingress_ns=None if args.ingress is None else args.ingress * 1000,
-                    split_jobs=args.split_jobs, fetch_ns=args.fetch * 1000)
+                    split_jobs=args.split_jobs, fetch_ns=args.fetch * 1000, hand_depth=args.hand_depth,
+                    take_in_ns=args.take_in * 1000, stalls=tuple(stalls))
     try:
         config = Config(**settings)
         results = [simulate(number, links=links, **settings) for number in numbers for links in link_counts]
@@ -781,7 +971,9 @@ def main(argv=None):
         return 1
 
     notes = ["", "latency runs from the closing cell at the ingress pins to the first header byte on a link",
-             "hold runs from the moment the host has the closing cell ready, including its wait for window credit"]
+             "hold runs from the moment the host has the closing cell ready, including its wait for window credit",
+             "slots least is the fewest slots clk_rx held as a cell arrived, no cell credit the share of cell times",
+             "the host spent idle without one"]
     text = "\n".join(preamble(config) + table(results) + notes) + "\n"
     sys.stdout.write(text)
     if args.out:

@@ -65,8 +65,9 @@ def test_every_credit_returns_at_idle(number, links):
     assert all(window.returned == window.charge for window in model.closed)
     assert model.units_spent == model.units_returned == sum(window.charge for window in model.closed)
     assert model.host_units == model.config.units
-    assert model.host_cells == creditloop.POOL_SLOTS
+    assert model.host_cells == model.handed == creditloop.DEFAULT_HAND_DEPTH
     assert model.pool_used == 0
+    assert model.cell_line.delivered == model.cell_line.requested == sum(window.cells for window in model.closed)
 
 
 def test_new_flows_return_exactly_the_charge():
@@ -91,6 +92,99 @@ def test_extra_unit_return_is_caught():
 def test_leaking_cell_credit_is_caught():
     with pytest.raises(creditloop.BalanceError, match="cell credits"):
         short_model(2, leak_cells=1).run()
+
+
+# CELL CREDIT LOOP
+def test_cell_loop_figures():
+    assert creditloop.HAND_TO_PULSE_NS == pytest.approx(44.4, abs=0.1)
+    assert creditloop.HOST_SAMPLE_NS == pytest.approx(11.1, abs=0.1)
+    assert creditloop.HAND_OVER_NS == pytest.approx(22.2, abs=0.1)
+    assert creditloop.cell_loop_ns(500.0) == pytest.approx(941.8, abs=0.1)
+    assert creditloop.full_rate_reaction_ns(32) == pytest.approx(1606.2, abs=0.1)
+    assert creditloop.full_rate_reaction_ns(16) == pytest.approx(582.2, abs=0.1)
+
+
+def steps(model, until_ns):
+    for slot in range(int(until_ns // creditloop.CELL_NS)):
+        now_ns = slot * creditloop.CELL_NS
+        model.run_events(now_ns)
+        yield now_ns
+        model.host_slot(now_ns, True)
+
+
+def test_host_starts_with_the_handed_slots():
+    for depth in (16, 32, 64):
+        model = short_model(1, hand_depth=depth)
+        assert model.host_cells == model.handed == depth
+
+
+def test_slot_is_handed_and_credited_only_after_the_take_in():
+    model = short_model(2, channels=1)
+    model.host_slot(0.0, False)
+    assert model.handed == 31 and model.host_cells == 31
+    hand_ns = creditloop.CELL_NS + creditloop.DEFAULT_TAKE_IN_NS + creditloop.HAND_OVER_NS
+    model.run_events(hand_ns - 0.1)
+    assert model.handed == 31 and model.cell_line.requested == 0
+    model.run_events(hand_ns + 0.1)
+    assert model.handed == 32
+    assert model.cell_line.requests == [pytest.approx(hand_ns + creditloop.HAND_TO_PULSE_NS)]
+
+
+def test_stalled_cell_path_stops_hand_overs_and_the_host():
+    stall = (51200.0, 20480.0)
+    model = short_model(1, stalls=(stall,))
+    counts = {}
+    for now_ns in steps(model, 80000.0):
+        counts[now_ns] = (model.cell_line.requested, model.host_cells)
+    # descriptors taken in just before the stall are still handed over
+    settled = stall[0] + 1024.0
+    last = stall[0] + stall[1] - creditloop.CELL_NS
+    assert counts[settled][0] == counts[last][0]
+    assert counts[last][1] == 0
+    assert counts[79936.0][0] > counts[last][0]
+
+
+def test_stalled_run_balances_without_a_cell_lacking_a_slot():
+    model = short_model(1, stalls=((150000.0, 20000.0),))
+    result = model.run()
+    assert result["handed_least"] == 1
+    assert result["credit_idle_fraction"] > 0.0
+    assert result["path_wait_worst_ns"] == pytest.approx(20000.0, abs=400.0)
+    assert model.host_cells == model.handed == creditloop.DEFAULT_HAND_DEPTH
+
+
+def test_host_ignoring_cell_credits_is_caught():
+    with pytest.raises(creditloop.BalanceError, match="finds none of the 32 slots"):
+        short_model(1, ignore_cell_credits=True, stalls=((150000.0, 20000.0),)).run()
+
+
+def test_credit_before_the_take_in_is_caught():
+    with pytest.raises(creditloop.BalanceError, match="finds none of the 32 slots"):
+        short_model(1, early_credit=True, stalls=((150000.0, 20000.0),)).run()
+
+
+def test_full_lane_queue_makes_the_cell_path_wait():
+    model = short_model(5, lane_queue_windows=1)
+    result = model.run()
+    assert result["path_waits"] > 0
+    assert all(lane.inbound == 0 for lane in model.lanes)
+    assert model.host_cells == model.handed == creditloop.DEFAULT_HAND_DEPTH
+
+
+def test_hand_over_waits_for_a_slot_not_handed():
+    model = short_model(2, channels=1, pool_slots=40)
+    result = model.run()
+    assert result["hand_waits"] > 0
+    assert model.pool_peak + creditloop.DEFAULT_HAND_DEPTH > 40
+    assert model.host_cells == model.handed == creditloop.DEFAULT_HAND_DEPTH
+
+
+def test_descriptor_fifo_holds_sixty_four_and_no_more():
+    stall = ((150000.0, 20000.0),)
+    result = short_model(1, hand_depth=64, stalls=stall).run()
+    assert result["descriptor_peak"] == creditloop.DESCRIPTOR_ENTRIES
+    with pytest.raises(creditloop.BalanceError, match="descriptors wait"):
+        short_model(1, hand_depth=65, stalls=stall).run()
 
 
 # RATE AND LATENCY
@@ -134,7 +228,7 @@ def test_command_line_writes_results(tmp_path):
 
 # FIGURES OF THE RTL
 RTL = dict(ingress_ns=180.0, fetch_ns=480.0, egress_ns=320.0, sram_efficiency=1.0, grant_bytes=2048,
-           reaction_ns=0.0, split_jobs=True, channels=16)
+           reaction_ns=0.0, split_jobs=True, channels=16, take_in_ns=116.0)
 
 
 @pytest.mark.parametrize("number", [1, 3, 5])
@@ -142,7 +236,7 @@ def test_rtl_figures_return_every_credit(number):
     model = short_model(number, **RTL)
     model.run()
     assert model.host_units == model.config.units
-    assert model.host_cells == creditloop.POOL_SLOTS
+    assert model.host_cells == creditloop.DEFAULT_HAND_DEPTH
     assert model.table == 0 and not model.write_queue
 
 
@@ -156,3 +250,27 @@ def test_split_jobs_hold_a_lane_behind_its_write_backs():
 def test_bad_rtl_settings_are_refused(setting):
     with pytest.raises(ValueError):
         creditloop.Config(**setting)
+
+
+@pytest.mark.parametrize("setting, message", [
+    (dict(hand_depth=0), "hand depth"),
+    (dict(hand_depth=41, pool_slots=40), "hand depth"),
+    (dict(ingress_ns=180.0), "later than the lane entry"),
+    (dict(take_in_ns=-1.0), "take-in"),
+    (dict(stalls=((0.0, -1.0),)), "stall"),
+])
+def test_bad_credit_loop_settings_are_refused(setting, message):
+    with pytest.raises(ValueError, match=message):
+        creditloop.Config(**setting)
+
+
+def test_command_line_takes_hand_depth_and_stalls(tmp_path):
+    out = tmp_path / "results.txt"
+    status = creditloop.main(["--scenario", "1", "--links", "2", "--run", "0.4", "--warmup", "0.1",
+                              "--hand-depth", "16", "--stall", "200:5", "--out", str(out)])
+    text = out.read_text()
+    assert status == 0
+    assert "HAND_DEPTH 16 of 2340 slots" in text
+    assert "5.0 us from 200.0 us" in text
+    with pytest.raises(SystemExit):
+        creditloop.main(["--stall", "5"])
