@@ -1650,17 +1650,26 @@ link.
   the first header byte leaves 0.1 us later (assumed). Each link sends 600
   bytes per us.
 * Returns follow the interface note and go out as queued 45 MHz pulses.
+* The host starts with one cell credit for each of the 32 slots that clk_rx
+  holds, and each cell takes one of them. The cell path takes descriptors in
+  order, with the delays of the loop table in Credits and the latency bound,
+  and waits behind a closing cell whose lane queue holds 18 windows. Each
+  descriptor taken in hands one slot over, with its credit, while the pool
+  has a slot that is neither in use nor handed. A cell that finds no handed
+  slot fails the run, and so do more than 64 descriptors waiting.
 * Every flow starts with a 64-byte tail. A run lasts 20 ms, of which the first
-  1 ms is not measured, and ends with all 80 units and 2,340 slots back at the
-  host.
+  1 ms is not measured, and ends with all 80 units and 32 cell credits back at
+  the host and 32 slots in clk_rx.
 
 Rates are counted in cell payload (56 bytes per cell), which is the
 requirements' 7 Gb/s. Latency runs from the closing cell at the pins to the
 first header byte, and hold from the moment the host had the closing cell
-ready, so hold includes the host's wait for units. The figures below are from
-the run in the run record "Credit-loop model with 34 SRAM B cycles per
-context" (commit b00c6b5). The record also gives the figures of the model
-with 32 words per context.
+ready, so hold includes the host's wait for units. Fewest slots is the
+smallest number that clk_rx held as a cell arrived. The figures below are
+from the run in the run record "Credit-loop model with cell credits as handed
+slots" (commit 6124980). The record also gives the figures of the model with
+the 2,340 pool slots as cell credits, which are the same, and those at 16 and
+64 slots and at host reactions of 1.0 and 1.5 us.
 
 .. list-table::
    :header-rows: 1
@@ -1670,40 +1679,51 @@ with 32 words per context.
      - Cell payload Gb/s
      - Worst latency us
      - Hold p99.9 us
+     - Fewest slots
    * - 512-byte windows
      - 2 / 1
      - 7.00 / 4.51
      - 4.19 / 6.45
      - 5.2 / 69.4
+     - 26 / 26
    * - 2,016-byte windows
      - 2 / 1
      - 7.00 / 4.61
      - 2.60 / 4.46
      - 14.7 / 226
+     - 26 / 26
    * - 112 and 2,016 bytes, mean 512
      - 2 / 1
      - 7.00 / 4.13
      - 5.04 / 7.54
      - 32.8 / 333
+     - 26 / 26
    * - 64 channels, aligned window ends
      - 2 / 1
      - 6.99 / 4.61
      - 2.60 / 4.47
      - 209 / 6,871
+     - 26 / 26
    * - 44-byte packets
      - 2 / 1
      - 1.23 / 1.23
      - 6.52 / 6.52
      - 29.8 / 29.8
+     - 31 / 31
    * - 504-byte windows
      - 2 / 1
      - 7.00 / 4.11
      - 4.15 / 6.35
      - 6.3 / 68.5
+     - 26 / 26
 
 Every target is met with two links. The 44-byte packets, which SRAM B paces,
-carry 6 % less than with 32 words per context, as the credits throttle the
-host, and wait at most 6.52 us.
+carry 1.23 Gb/s as the credits throttle the host, and wait at most 6.52 us.
+The host was never without a cell credit, and the cell path never waited.
+On their own the 32 slots carry the full rate up to a host reaction of
+1.584 us, 22 ns short of the loop table because each pulse waits for a
+falling edge of ``crd_clk``. The window credits limit the rate well before
+that.
 
 We keep E at 80 units and the pipeline budget at 1 us. On seed 1, E = 68 is
 the smallest pool that still carries the mix at 7 Gb/s on two links (6.89
