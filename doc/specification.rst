@@ -1793,8 +1793,9 @@ ends), as the testbench's host does.
      - 6.65
      - 5.52
 
-These are from commit b00c6b5. The run record "Rate and latency at full
-length" sets the figures of the model without turnaround cycles (commit
+These are from commit b00c6b5, and the model with 32 handed slots gives the
+same figures (run record "Credit-loop model with cell credits as handed
+slots", commit 6124980). The run record "Rate and latency at full length" sets the figures of the model without turnaround cycles (commit
 c28e6cc) against the pin-level runs. The 0.48 us of a fetch was measured
 before the turnaround cycles and the register stages across the die were
 added, and it was not measured again.

@@ -107,7 +107,7 @@ are in the release notes with the same runs.
 | Every clock after routing at full size, hold included | committed seed 4: clk_core 98.10 MHz (target 90), clk_sram 191.86 (133.33), clk_rx 147.67 (125), clk_tx 171.94 (150), clk_reg 84.27 (50); seeds 2, 3 and 6 also meet every clock (clk_core 92.03, 93.56, 98.06); no hold violation on any; seeds 1 and 5 unfinished | run Q, run record "Full-size routing with the registered core stages", RTL of commit 48e4634 |
 | Bitstream | seed 4 of run Q packs into 1,486,824 bytes (SHA-256 `194c9924...`, not committed), and a second build from a separate clean clone of commit 48e4634 gave the same netlist, routed configuration and bitstream; run P's seed 4 built twice from two clean clones of commit 2c47002 gave the same netlist, routed configuration and bitstream (1,475,928 bytes, SHA-256 `10d6442a...`) | run Q; run record "Release 1.0"; run P |
 | Every clock crossing synchronized and bounded in the routed delays | every bounded crossing passes on every finished seed of runs O, P and Q; no clk_core to clk_tx path ends in link FIFO read data (532 cells behind the 16 FIFO RAMs reached from clk_tx alone) | `scripts/flow/crossings.py`, `make fifo-read-clock`, runs P and Q |
-| Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links, every window within 6.52 us, with an SRAM B context of 34 cycles | run record "Credit-loop model with 34 SRAM B cycles per context" (commit b00c6b5); `make creditloop` passes in run P |
+| Credit loop at E = 80, 1 us pipeline | 7.00 Gb/s of cell payload at 512 B, 2,016 B and a mix averaging 512 B on two links, every window within 6.52 us, with an SRAM B context of 34 cycles | run record "Credit-loop model with 34 SRAM B cycles per context" (commit b00c6b5); the same figures with cell credits as 32 handed slots, run record "Credit-loop model with cell credits as handed slots" (commit 6124980) |
 | Lane protocol | lane cycle model: 4,290,643, 3,898,009 and 302,193 states, eleven broken variants caught; message model with the invalidation bits: 13.8 M, 2.6 M and 3.4 M states (drain proved), twelve broken variants caught in fourteen cases | `make model-lane model-protocol` in run P (11.5 and 6.8 min) |
 | Pin-level testbench against the reference model | 56 CI cases pass, among them the latency register against every window sample (83.6 to 103.6 ns from the pins), link enable cleared in mid-traffic and on both links for 760 us, and `VERSION` 0x00000100 | `make tb-short`, commits 343fa11 and 48e4634 |
 | Rate and latency at full length (design review rows 3, 4, 11, 15) | all 17 parts of `make tb-long-all` pass: 512 bytes (100,000 windows) 7.00 Gb/s of cell payload over the middle 80 %, at most 6.11 us; 2,016 bytes 6.99 to 7.00 Gb/s, at most 2.72 us; aligned ends 6.94 Gb/s, at most 2.81 us; bimodal, mixed and 32-channel round robin 7.00 Gb/s, at most 6.96, 7.41 and 8.02 us; 44 bytes throttled to 1.76 Gb/s, at most 8.19 us | run P, commit 2c47002, run record "Rate and latency at full length", section Full counts at the closure RTL |
