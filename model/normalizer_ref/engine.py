@@ -97,6 +97,7 @@ class Normalizer:
         self.ignored_cells = 0
         self.rx_ready = True
         self.links_up = [True, True]
+        self.held_resets = set()        # domains held in reset until their RESET_END
         self.device_units = 0           # D of the interface note
         self._start_credit_epoch()
 
@@ -312,10 +313,16 @@ class Normalizer:
         if not self.links_up[item.link]:
             raise ModelError(item.line, f"link {item.link} is already out of service")
         self.links_up[item.link] = False
-        self._count(f"link{item.link}_losses")
+
+        # A clk_tx reset has already taken the link out of service and
+        # cleaned it up, so a loss found while it is held is neither counted
+        # nor flushed again.
+        if "clk_tx" not in self.held_resets:
+            self._count(f"link{item.link}_losses")
         self._drop_windows(item.drops, f"link{item.link}", log_events=True)
         self._invalidate_logged(item.logged)
-        self._flush_open_windows(item.line)
+        if "clk_tx" not in self.held_resets:
+            self._flush_open_windows(item.line)
 
     def link_recover(self, item):
         if self.links_up[item.link]:
@@ -346,6 +353,11 @@ class Normalizer:
             self.statistics = dict.fromkeys(self.statistics, 0)
             self.statistics_from = len(self.windows)
             self.events.append(EVENT_LOG_CLEARED)
+        if item.held:
+            self.held_resets.add(item.domain)
+
+    def reset_end(self, item):
+        self.held_resets.discard(item.domain)
 
     def drain(self, item):
         if not self.rx_ready:
@@ -363,6 +375,7 @@ class Normalizer:
             stimulus.LinkLoss: self.link_loss,
             stimulus.LinkRecover: self.link_recover,
             stimulus.Reset: self.reset,
+            stimulus.ResetEnd: self.reset_end,
             stimulus.Idle: lambda item: None,
             stimulus.Drain: self.drain,
         }

@@ -79,6 +79,9 @@ class Host:
         if domain in ("clk_rx", "clk_core", "clk_sram", "all"):
             self._clear_counts()
 
+    def reset_end(self, domain):
+        self.lines.append(f"RESET_END {domain}")
+
     def _lists(self, drops, logged):
         self.lines.extend(f"DROP {flow} {wseq}" for flow, wseq in drops)
         self.lines.extend(f"LOGGED {flow}" for flow in logged)

@@ -11,6 +11,9 @@ DOMAINS = ("clk_rx", "clk_core", "clk_sram", "clk_tx", "clk_reg", "all")
 DOMAINS_WITH_DROPS = ("clk_core", "clk_sram", "clk_tx", "all")
 DOMAINS_WITH_LOGS = ("clk_tx",)
 
+# Domains that a stimulus can hold in reset across other events
+DOMAINS_HELD = ("clk_tx",)
+
 HEX_PAYLOAD = re.compile(r"[0-9a-fA-F]{%d}" % (2 * CELL_PAYLOAD))
 
 
@@ -72,6 +75,13 @@ class Reset:
     domain: str
     drops: list = field(default_factory=list)
     logged: list = field(default_factory=list)
+    held: bool = False             # released at a later RESET_END, not at once
+
+
+@dataclass
+class ResetEnd:
+    line: int
+    domain: str
 
 
 @dataclass
@@ -156,6 +166,15 @@ def parse(text):
             if fields[0] not in DOMAINS:
                 raise StimulusError(line, f"unknown domain '{fields[0]}'")
             items.append(Reset(line, fields[0]))
+        elif keyword == "RESET_END":
+            _expect(fields, 1, keyword, line)
+            if fields[0] not in DOMAINS_HELD:
+                raise StimulusError(line, f"RESET_END takes {', '.join(DOMAINS_HELD)}, found '{fields[0]}'")
+            resets = [item for item in items if isinstance(item, Reset) and item.domain == fields[0]]
+            if not resets or resets[-1].held:
+                raise StimulusError(line, f"RESET_END {fields[0]} without a RESET {fields[0]} before it")
+            resets[-1].held = True
+            items.append(ResetEnd(line, fields[0]))
         elif keyword == "DROP":
             _expect(fields, 2, keyword, line)
             owner = items[-1] if items else None

@@ -5,7 +5,7 @@ import pytest
 from normalizer_ref import Host, run_text
 from normalizer_ref.engine import EVENT_LOG_CLEARED, ModelError
 from normalizer_ref.formats import CAUSES, FLAG_DISC, FLAG_END
-from normalizer_ref.stimulus import format_cell
+from normalizer_ref.stimulus import StimulusError, format_cell
 
 
 def data(length, seed):
@@ -237,3 +237,52 @@ def test_clk_reg_reset_clears_statistics_and_event_log_only():
     assert result.statistics[0x0108] == 0
     assert result.windows_sent == 1
     assert [entry.point for entry in result.balances] == ["drain1", "end"]
+
+
+# LOSS AND CLK_TX RESET TOGETHER
+def test_loss_while_clk_tx_is_held_is_not_counted_or_flushed():
+    def loss(host):
+        host.reset("clk_tx", drops=[(71, 0)], logged=[70])
+        host.link_loss(0)
+        host.reset_end("clk_tx")
+        host.link_recover(0)
+
+    result = link_loss_case(loss)
+    assert events(result) == [("LINK_LOG", 0, 71), ("LINK_LOG", 0, 70), ("FLUSH", 2, 72), ("NO_SOP", 4, 73)]
+    assert result.statistics[0x0113] == 0 and result.statistics[0x0114] == 0
+    assert result.statistics[0x010A] == 2
+    assert balance(result) == (2340, 80)
+
+
+def test_held_clk_tx_reset_after_a_loss_cleans_up_once():
+    def loss(host):
+        host.link_loss(0, drops=[(71, 0)], logged=[70])
+        host.reset("clk_tx", logged=[70])
+        host.reset_end("clk_tx")
+        host.link_recover(0)
+
+    result = link_loss_case(loss)
+    assert events(result) == [("LINK_LOG", 0, 71), ("LINK_LOG", 0, 70), ("FLUSH", 2, 72), ("LINK_LOG", 0, 70),
+                              ("NO_SOP", 4, 73)]
+    assert result.statistics[0x0113] == 1 and result.statistics[0x0114] == 0
+    assert balance(result) == (2340, 80)
+
+
+def test_loss_after_the_held_reset_ends_is_counted():
+    host = Host()
+    host.packet(70, 0, data(80, 1))
+    host.reset("clk_tx")
+    host.reset_end("clk_tx")
+    host.link_loss(1)
+    result = run_text(host.text())
+    assert result.statistics[0x0114] == 1
+
+
+@pytest.mark.parametrize("text, message", [
+    ("RESET_END clk_tx\n", "without a RESET clk_tx"),
+    ("RESET clk_tx\nRESET_END clk_tx\nRESET_END clk_tx\n", "without a RESET clk_tx"),
+    ("RESET clk_rx\nRESET_END clk_rx\n", "RESET_END takes clk_tx"),
+])
+def test_reset_end_errors(text, message):
+    with pytest.raises(StimulusError, match=message):
+        run_text(text)
