@@ -651,5 +651,67 @@ def main():
     return 0
 
 
+# ENGINE LOSS AND CLK_TX RESET TOGETHER
+def half_open(host, rng, flows, channels):
+    """Opens a window on every channel and keeps the rest of its packet."""
+    rests = []
+    for channel in channels:
+        cells = host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(300, 900)))
+        for cell in cells[:len(cells) // 2]:
+            host.cell(**cell)
+        rests.append(cells[len(cells) // 2:])
+    return rests
+
+
+def loss_then_reset(rng):
+    host = Host()
+    header(host, "engine link 0 lost, then a clk_tx reset held while it is out of service and released "
+                 "before its status returns")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened_channels(host, rng, flows)
+    host.link_loss(0)
+
+    # Link 1 alone carries these, and the reset takes the windows still in
+    # its FIFO and the windows left open on channels 42 to 47.
+    background(host, rng, range(0, 16), flows)
+    half_open(host, rng, flows, range(42, 48))
+    host.reset("clk_tx")
+    host.reset_end("clk_tx")
+    host.link_recover(0)
+    background(host, rng, range(30, 50), flows)
+    background(host, rng, range(0, 10), flows)
+    host.drain()
+    return host
+
+
+def reset_then_loss(rng):
+    host = Host()
+    header(host, "clk_tx reset held, engine link 0 lost while it is held, the reset released, then the "
+                 "status back")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    background(host, rng, range(0, 24), flows)
+    opened_channels(host, rng, flows)
+    host.reset("clk_tx")
+
+    # Both links are out of service, so these windows wait in the lanes. The
+    # windows opened on channels 42 to 47 must stay open across the loss.
+    background(host, rng, range(0, 6), flows)
+    rests = half_open(host, rng, flows, range(42, 48))
+    host.link_loss(0)
+    host.reset_end("clk_tx")
+    host.link_recover(0)
+    host.interleave(*rests)
+    background(host, rng, range(30, 50), flows)
+    background(host, rng, range(0, 10), flows)
+    host.drain()
+    return host
+
+
+PORT_CASES.update({
+    "tb_tx_loss_then_reset": loss_then_reset,
+    "tb_tx_reset_then_loss": reset_then_loss,
+})
+
 if __name__ == "__main__":
     sys.exit(main())

@@ -51,6 +51,22 @@ LATENCY_CHECKS = ["+latency_register", "+latency_samples"]
 # Link 0 disabled for 60 us in mid-traffic
 LINK_ENABLE = ["+link_off_mask=1", "+link_off_after_cells=1200", "+link_off_us=60"]
 
+# An engine loss and a clk_tx reset of the same link in either order
+QUALIFY_PS = 20_000_000           # status edges needed before a link is back in service
+LOG_WINDOWS = 128                 # a link's log of windows granted since its last cleanup
+
+
+class OverlapCase(Case):
+    """A case that also checks each cleanup's LINK_LOG events against the
+    windows that the links leaving service had carried, and each engine's
+    return to service. plant_second_log expects the first cleanup's events
+    again at the second, plant_qualify_us a longer qualification."""
+
+    def __init__(self, name, stimulus, plant_second_log=False, plant_qualify_us=None, **options):
+        super().__init__(name, stimulus, **options)
+        self.plant_second_log = plant_second_log
+        self.qualify_ps = QUALIFY_PS if plant_qualify_us is None else int(plant_qualify_us * 1_000_000)
+
 SELFTEST = [
     Case("loop", "tb_loop", "loop", sections=LOOP),
     Case("loop_bad_crc", "tb_loop", "loop", ["+bad_crc=3"], expect="CRC", sections=LOOP),
@@ -143,6 +159,17 @@ SHORT = [
         ("sram_b", "SRAM B: command or DQ driven while clk_sram is in reset"),
         ("link", "window word sent while clk_tx is in reset"),
         ("status", "link in service while clk_core is in reset"))],
+
+    # An engine loss and a clk_tx reset of link 0 in both orders, and the
+    # cleanup and return checks seen failing on planted expectations
+    OverlapCase("tx_loss_then_reset", "tb_tx_loss_then_reset"),
+    OverlapCase("tx_reset_then_loss", "tb_tx_reset_then_loss"),
+    OverlapCase("plant_tx_loss_then_reset", "tb_tx_loss_then_reset", plant_second_log=True,
+                expect="LINK_LOG events, expected"),
+    OverlapCase("plant_tx_reset_then_loss", "tb_tx_reset_then_loss", plant_second_log=True,
+                expect="LINK_LOG events, expected"),
+    OverlapCase("plant_tx_qualify", "tb_tx_reset_then_loss", plant_qualify_us=30,
+                expect="back in service"),
 ]
 
 # Cases that fail on the present design and are kept as listed misses
@@ -497,6 +524,92 @@ def long_figures(raw_path, sim_log):
     return windows, lines
 
 
+# LOSS AND RESET TOGETHER
+def check_overlap(case, windows, rest, run_path, sim_log):
+    """Every cleanup writes one LINK_LOG event per window dropped and per
+    window that a link leaving service carried since its last cleanup, and a
+    loss or reset that finds a link already out of service writes none for
+    it. A lost engine's link carries no window until its status has toggled
+    for the qualification time."""
+    points, drops = [], collections.defaultdict(list)
+    time_ps = 0
+    with open(run_path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line.startswith("# at "):
+                time_ps = int(line.split()[2])
+            elif line.startswith("DROP ") and points:
+                drops[len(points) - 1].append(int(line.split()[1]))
+            elif line and not line.startswith(("#", "CELL", "LOGGED")):
+                points.append((line, time_ps))
+    link_log = [(int(fields[2]), int(fields[1], 16) & 0x1FFFF) for fields in rest
+                if fields[0] == "EVENT" and len(fields) > 2 and (int(fields[1], 16) >> 27) & 0xF == LINK_LOG]
+
+    notes, problems = [], []
+    lost, held = [False, False], False
+    logged_until = [-1, -1]
+    first_set = None
+    for index, (line, at) in enumerate(points):
+        until = points[index + 1][1] if index + 1 < len(points) else float("inf")
+        if line.startswith("LINK_RECOVER"):
+            lost[int(line.split()[1])] = False
+        elif line == "RESET_END clk_tx":
+            held = False
+        if not LOGGING.match(line):
+            continue
+
+        # Links that leave service here
+        if line.startswith("LINK_LOSS"):
+            link = int(line.split()[1])
+            leaving = [] if lost[link] or held else [link]
+            lost[link] = True
+        else:
+            leaving = [link for link in range(2) if not lost[link] and not held]
+            later = [text for text, _ in points[index + 1:] if text in ("RESET clk_tx", "RESET_END clk_tx")]
+            held = bool(later) and later[0] == "RESET_END clk_tx"
+
+        expected = collections.Counter(drops[index])
+        for link in leaving:
+            carried = [window["flow"] for window in windows
+                       if window["link"] == link and logged_until[link] < window["start"] <= at + QUALIFY_PS]
+            if len(carried) + len(drops[index]) > LOG_WINDOWS:
+                problems.append(f"cleanup of '{line}': link {link} carried {len(carried)} windows, more than its "
+                                f"log holds, so its LINK_LOG events are not checked")
+            expected.update(carried)
+            logged_until[link] = at + QUALIFY_PS
+        observed = collections.Counter(flow for event_at, flow in link_log if at <= event_at <= until)
+        if first_set is None:
+            first_set = observed
+        elif case.plant_second_log:
+            expected.update(first_set)
+        text = (f"cleanup of '{line}' at {at / 1e6:.1f} us: {sum(observed.values())} LINK_LOG events, expected "
+                f"{sum(expected.values())} ({len(drops[index])} windows dropped, links leaving service "
+                f"{leaving or 'none'})")
+        if observed == expected:
+            notes.append(text)
+        else:
+            problems.append(text + f", {sum((observed - expected).values())} unexpected, "
+                                   f"{sum((expected - observed).values())} missing")
+
+    # Return of each lost engine's link
+    with open(sim_log) as stream:
+        returns = re.findall(r"tb: recovery of link (\d): .* after it was back at (\d+) ps", stream.read())
+    if not returns:
+        problems.append("no engine link returned to service")
+    for link, back in returns:
+        link, back = int(link), int(back)
+        first = next((window["start"] for window in windows if window["link"] == link and window["start"] > back),
+                     None)
+        if first is None:
+            problems.append(f"link {link} carried no window after its status was back")
+        elif first - back < case.qualify_ps:
+            problems.append(f"link {link} back in service with a window {(first - back) / 1e6:.2f} us after its "
+                            f"status, less than {case.qualify_ps / 1e6:.0f} us")
+        else:
+            notes.append(f"link {link}: first window {(first - back) / 1e6:.2f} us after its status was back")
+    return notes, problems
+
+
 # ONE CASE
 def binary_of(case, arguments):
     return {"loop": arguments.loop_binary, "ingress": arguments.ingress_binary, "egress": arguments.egress_binary,
@@ -508,6 +621,7 @@ def run_case(case, arguments):
     os.makedirs(folder, exist_ok=True)
     path = lambda name: os.path.join(folder, name)  # noqa: E731
     notes = []
+    overlap_problems = []
 
     # plan: expected window count from the stimulus as written
     status = run([sys.executable, "-m", "normalizer_ref", case.stimulus, "-o", path("plan.exp")],
@@ -592,6 +706,10 @@ def run_case(case, arguments):
             adjust_expected(path("expected.exp"), case, notes)
             if case.need_disc:
                 notes.extend(disc_after_loss(windows, read_raw(path("raw.txt"))[2]))
+            if isinstance(case, OverlapCase):
+                overlap_notes, overlap_problems = check_overlap(case, windows, rest, path("as_run.stim"),
+                                                                path("sim.log"))
+                notes.extend(overlap_notes)
             compare_status = run([sys.executable, "-m", "normalizer_ref.compare", path("expected.exp"),
                                   path("observed.obs"), *case.sections], path("compare.log"), MODEL_ENV)
             with open(path("compare.log")) as stream:
@@ -609,8 +727,10 @@ def run_case(case, arguments):
         else:
             probe_problems = ["probe: no lane events written"]
     failures += probe_problems
+    failures += overlap_problems
 
     good = simulation == 0 and compare_status == 0 and not probe_problems
+    good = good and not overlap_problems
     if case.binary == "loop" and os.path.exists(path("cells.txt")):
         failures += check_cells(path("sent.stim"), path("cells.txt"))
         good = good and not any(line.startswith("loopback: cell") for line in failures)

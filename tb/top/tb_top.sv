@@ -870,6 +870,63 @@ module tb_top #(
     recovering--;
   endtask
 
+  // HELD CLK_TX RESET
+  // A RESET clk_tx line that a later RESET_END clk_tx line releases holds
+  // CONTROL bit 3 until then, so that an engine loss can fall inside the
+  // reset. The event log is read while the reset is still held, so that
+  // its LINK_LOG events come before the next line of the as-run file.
+  bit held_reset_lines [int];
+
+  task automatic find_held_resets(string stimulus_path);
+    string line, keyword, domain;
+    int    file = $fopen(stimulus_path, "r");
+    int    number = 0;
+    int    last_reset = 0;
+    while ($fgets(line, file) > 0) begin
+      number++;
+      keyword = "";
+      domain = "";
+      void'($sscanf(line, "%s %s", keyword, domain));
+      if (keyword == "RESET" && domain == "clk_tx") last_reset = number;
+      if (keyword == "RESET_END" && domain == "clk_tx" && last_reset != 0) begin
+        held_reset_lines[last_reset] = 1;
+        last_reset = 0;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic held_reset_begin();
+    quiet();
+    disturb(1);
+    write_register(REG_CONTROL, LINKS_ENABLED | (32'd1 << 3));
+    mark("RESET clk_tx");
+    wait_status(4, 1'b0, 10000.0, "link 0 in the held clk_tx reset");
+    wait_status(5, 1'b0, 10000.0, "link 1 in the held clk_tx reset");
+    #2000.0;
+    read_events();
+  endtask
+
+  task automatic held_reset_end();
+    logic [31:0] value;
+    recovering++;
+    fork
+      automatic string domain_now = "clk_tx";
+      first_transfers(domain_now);
+    join_none
+    #0;
+    write_register(REG_CONTROL, LINKS_ENABLED);
+    mark("RESET_END clk_tx");
+    read_register(REG_STATUS, value);
+    $display("%0.0f ps STATUS %08x after the held clk_tx reset", $realtime * 1000.0, value);
+    recovering++;
+    fork
+      automatic string domain_now = "clk_tx";
+      after_reset(domain_now);
+    join_none
+    #0;
+  endtask
+
   // REGISTER TOUR
   logic [15:0] unlisted [] = '{16'h0006, 16'h0012, 16'h0023, 16'h00FF, 16'h0117, 16'h0118, 16'h011F, 16'h0120,
                                16'h8000, 16'hFFFF};
@@ -999,6 +1056,7 @@ module tb_top #(
     if (!$value$plusargs("stim=%s", stimulus_path)) $fatal(1, "tb: no +stim file");
     file = $fopen(stimulus_path, "r");
     if (file == 0) $fatal(1, "tb: cannot open %s", stimulus_path);
+    find_held_resets(stimulus_path);
 
     // START-UP
     #1000.0;
@@ -1084,8 +1142,10 @@ module tb_top #(
         "RESET": begin
           string keyword_text, domain;
           void'($sscanf(line, "%s %s", keyword_text, domain));
-          domain_reset(domain);
+          if (domain == "clk_tx" && held_reset_lines.exists(line_number)) held_reset_begin();
+          else domain_reset(domain);
         end
+        "RESET_END": held_reset_end();
         "DROP", "LOGGED": ;
         default: $fatal(1, "%s line %0d: unknown keyword %s", stimulus_path, line_number, keyword);
       endcase

@@ -46,6 +46,11 @@ to `CONTROL` and a read of `ID` are offered, and the write must be ignored.
 The reset must begin within 1 us of the write and end within 10 us of the
 transfers offered during it.
 
+A `RESET clk_tx` that a later `RESET_END clk_tx` line releases is held. The
+testbench sets `CONTROL` bit 3, waits until both links are out of service,
+reads the event log 2 us later and goes on with the stimulus, so an engine
+loss can fall inside the reset. `RESET_END` writes the bit back to 0.
+
 The cells after a reset in the stimulus wait in the host, so the first goes
 out as soon as the link allows it (eight idle words after `rx_ready` rises).
 At each reset end the testbench also offers or watches the first transfer at
@@ -61,6 +66,15 @@ written as `DROP` after the event line. For an engine loss or a `clk_tx`
 reset, the flows of the `LINK_LOG` events read after it, less the dropped
 ones, are written as `LOGGED`. A window that started on the lost link within
 2 us of the loss and whose flow is not logged fails the case.
+
+The cases of an engine loss and a clk_tx reset together also check each
+cleanup alone. Its `LINK_LOG` events must name exactly the windows dropped
+and the windows that every link leaving service carried since its previous
+cleanup, and a loss or reset that finds a link already out of service writes
+none for that link. The lost engine's link must carry no window until its
+status has toggled for 20 us. `plant_second_log` expects the first cleanup's
+events again at the second, and `plant_qualify_us` a longer qualification,
+so that both checks are seen to fail.
 
 ## Ports in reset
 
