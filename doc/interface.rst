@@ -852,6 +852,16 @@ Requests that meet
      - The loss is handled as on an enabled link (see Loss and recovery), and the link
        returns to service after its status has toggled for 20 us. It takes
        windows only once its bit is set again.
+   * - an engine loss and a clk_tx reset of the same link, in either order
+     - The link leaves service once, at the first of the two. Its FIFO and
+       log are cleaned up then, with one ``LINK_LOG`` event and one
+       invalidation for every window dropped and every log entry, and none
+       for that link at the second. Counter 0x0113 or 0x0114 counts the loss
+       only if the status pair fell silent while no clk_tx reset was held. A
+       loss found during the reset writes no event and flushes no channel. A
+       reset during the loss still takes the other link out of service and
+       cleans it up as a reset alone does. The link returns to service once
+       the reset has ended and its status has toggled for 20 us.
    * - a ``CONTROL`` write while a domain reset of the same bit is held
      - The domain stays in reset while its bit is 1 and leaves it once the
        bit is written 0, as for any reset request. Writing 1 again to a bit

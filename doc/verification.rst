@@ -358,6 +358,23 @@ count the cycles in which a lane queue or job queue is full.
      - the bound moved by 150 ns, link 1 checked as if disabled, and a
        ``VERSION`` of 0x00000101 expected. Each must fail.
      - CI
+   * - ``tx_loss_then_reset``
+     - link 0's status silent in mid-traffic, then a clk_tx reset held
+       while it is out of service and released before the status returns.
+       Each cleanup's ``LINK_LOG`` events name exactly the windows dropped
+       and those carried by the links leaving service, and link 0 takes a
+       window again only after 20 us of status edges.
+     - CI
+   * - ``tx_reset_then_loss``
+     - a clk_tx reset held, link 0's status silent during it, the reset
+       released, then the status back. The loss adds no event, flush or
+       count, with the same checks.
+     - CI
+   * - ``plant_tx_loss_then_reset``, ``plant_tx_reset_then_loss``,
+       ``plant_tx_qualify``
+     - the first cleanup's ``LINK_LOG`` events expected again at the second,
+       in both orders, and 30 us of status edges expected. Each must fail.
+     - CI
    * - ``lane_fill``
      - ``lane_windows`` with 200 ``SOP_OPEN`` errors of the same flows on
        channel 20, so that the lane queue fills.
