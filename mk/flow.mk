@@ -4,15 +4,15 @@ FLOW_LPF = constraints/normalizer.lpf
 RTL_FILES = rtl/normalizer_pkg.sv $(filter-out rtl/normalizer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 NEXTPNR_DEVICE = --85k --package CABGA554 --speed 8
-# The committed seed. Seed 1 missed clk_core and clk_tx at the RTL with the
-# lanes' invalidation bits, and seed 4 met every clock (run N of the run
-# record "Full-size routing with the registered core stages").
-SEED ?= 4
+# The committed seed. With cell credits as handed slots, seed 4 was still
+# congested after an hour of routing and seed 5 met every clock (run R of the
+# run record "Full-size routing with the registered core stages").
+SEED ?= 5
 # The floorplan fixes the SRAM controllers and their pin stages by binding
 # flip-flops, because region constraints stalled the static placer's strict
 # legaliser (see the run records). FLOORPLAN= places without it.
 FLOORPLAN ?= scripts/flow/floorplan.py
-SEEDS ?= 4 1 2 3 5 6
+SEEDS ?= 5 1 2 3 4 6
 # router2 stalled with congestion left on every run of this image, and
 # router1 finished routing in about an hour (run record "Full-size routing:
 # congestion and long paths"). ROUTER_THREADS is used by router2 only.
