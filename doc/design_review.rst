@@ -6,7 +6,8 @@ it and recomputing its budgets. Rows 1 to 11 come from the review of the first
 plan, rows 12 to 17 from a second one, row 18 from a review of the
 register reset (``CONTROL`` bit 4) after it was added, row 19 from a
 review of the lanes' invalidation bits before their RTL was written, and
-rows 20 to 26 from the closure review of the release image. Each
+rows 20 to 26 from the closure review of the release image, and row 27
+from the review of cell credits as handed slots. Each
 row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 A row says "not yet covered" until its test or run exists and passes.
@@ -363,20 +364,20 @@ A row says "not yet covered" until its test or run exists and passes.
        cycles, the cell path waits, clk_rx uses up the 16 slots handed to
        it, and credited cells arrive with no slot (71 such descriptors in
        one run) and are dropped: 35 of 604 windows never leave, and 10 of
-       604 with the list of recent invalidations put back. Our reading is
-       that most of these invalidations find an older item of their flow
-       in W or C, so each starts from W's result and takes a write-back of
-       its own, and the errors, which the credits do not pay for, arrive
-       faster than the lane takes them.
+       604 with the list of recent invalidations put back.
      - critical
-     - None yet. Error invalidations are not paid for by the host's
-       credits, so their rate is not bounded. Candidate fixes are an
-       invalidation that marks the older item of its flow in W or C
-       instead of taking a write-back of its own (a change of the lane
-       protocol, to be model-checked first), or a bound on invalidations
-       per lane that the credits enforce.
-     - pin-level cases ``lane_fill`` and ``flow_cmd_busy`` in ``make
-       tb-open``, failing (known issue).
+     - A cell credit is a free slot handed to the receiver, 32 at most,
+       and is returned only once the cell path has taken a descriptor in
+       (specification, section Cell credits). A waiting cell path stops
+       the host, which never holds a credit without a slot behind it.
+     - credit-loop model with handed slots (a 16 us stall of the cell
+       path stops the host, no cell lacks a slot; run record "Credit-loop
+       model with cell credits as handed slots"); unit testbenches
+       ``credit_port_tb``, ``ingress_core_tb`` and ``ingress_path_tb``;
+       the host model fails on a 33rd cell credit
+       (``loop_extra_credit``, which must fail); pin-level case
+       ``lane_fill`` loses no window of 604. The latency of the windows
+       behind the storm is row 27.
    * - 26
      - The forwarded clock stops two to seven words into the second of two
        back-to-back cells. The first cell had ended at the pins but was
@@ -387,3 +388,20 @@ A row says "not yet covered" until its test or run exists and passes.
        its last word to be taken, and the reference model must follow it.
      - pin-level case ``rx_loss_back_to_back`` in ``make tb-open``, failing
        (known issue).
+   * - 27
+     - The same storm with cell credits as handed slots. No cell is lost,
+       but while the lane queue stays full the host waits for credits, and
+       windows of other flows queued behind the storm leave late: 96 of
+       604 windows of ``lane_fill`` take more than the 10 us of the
+       latency bound, at most 13.3 us. By our reading most of the
+       invalidations find an older item of their flow in W or C, so each
+       takes a write-back of its own, and errors, which no credit pays
+       for, arrive faster than the lane takes them.
+     - major
+     - None yet. The candidate is an invalidation that marks the older
+       item of its flow in W or C instead of taking a write-back of its
+       own, a change of the lane protocol that must be model-checked
+       first. A bound on invalidations per lane enforced by the credits is
+       the other.
+     - pin-level case ``lane_fill`` in ``make tb-open``, failing on
+       latency (known issue).

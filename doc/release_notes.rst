@@ -111,9 +111,9 @@ What is open
 * The LUT figure is 5,642 above the requirements' estimate of about
   49,000. The lanes take 32,837 against 24,000. The image is neither padded
   nor cut to meet the estimate, and the device is 65 % full.
-* A storm of errors on flows of one lane can lose credited cells (see the
-  first known issue). The requirement that nothing is lost below the full
-  rate holds for a host that does not send such storms.
+* A storm of errors on flows of one lane loses nothing, but windows
+  behind it can take longer than 10 us (see the first known issue). The
+  latency requirement holds for a host that does not send such storms.
 * Seeds 1 and 5 of run Q had not finished routing when the release was
   made, so four of six seeds are known to meet.
 
@@ -123,13 +123,14 @@ Known issues
 * **Error storm on one lane.** When a host sends ``SOP`` on channels that
   still have an open window, or abort cells, at a high rate on flows of one
   lane while that lane carries their windows, the lane's queue stays full
-  for over 15 us, the ingress runs out of the 16 slots it hands to the
-  receiver, and cells that the host sent with credit are dropped. The host
-  sees windows missing (a gap in ``WSEQ``) and cell credits that never
-  return. The pin-level case ``lane_fill`` loses 35 of 604 windows this
-  way. ``SOP_OPEN`` and ``ABORT`` events (event log, causes 4 and 3) mark
-  such a storm, and a driver that sees many of them should stop their
-  source. Candidate fixes are in the design review, row 25.
+  for over 15 us. The ingress then stops returning cell credits, so the
+  host waits and no cell is lost, but windows queued behind the storm
+  leave late. In the pin-level case ``lane_fill`` no window of 604 is lost
+  and 96 of them take more than 10 us from the closing cell to the first
+  egress byte, at most 13.3 us. ``SOP_OPEN`` and ``ABORT`` events (event
+  log, causes 4 and 3) mark such a storm, and a driver that sees many of
+  them should stop their source. The candidate fix is in the design
+  review, row 27.
 * **A cell just before an ingress clock loss.** A cell that has fully left
   the host but is still in the receiver when the forwarded clock stops is
   lost with the open windows, and its flow's next window carries ``DISC``.

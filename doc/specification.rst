@@ -1572,10 +1572,19 @@ A prefetch normally hides the context fetch behind the previous window, so the
 The register stages that carry the SRAM controllers across the die add 4
 clk_core cycles (44 ns) and 8 clk_sram cycles (60 ns) to every fetch, and a
 fetch that follows a write-back on its bank waits one turnaround cycle
-(7.5 ns) more. That still fits the 400 ns step but has not been measured. A
-300-window pin-level run of 44-byte packets reached 10.68 us before the
-turnaround cycles were added, so the second row of the bound above is not
-met by the implementation (design review table, row 3).
+(7.5 ns) more. That still fits the 400 ns step but has not been measured
+alone. With them, the full-length run of 44-byte packets in random flow
+order took at most 8.19 us from closing cell to first header bit (run
+record "Rate and latency at full length"), within the second row of the
+bound.
+
+The bound holds while every lane keeps up with its invalidations, which no
+credit pays for. An error on a flow that has an older item in a lane's W or
+C stage takes a write-back of its own, so a storm of errors on the flows of
+one lane can keep that lane's queue full. The host then waits for cell
+credits and loses nothing, but windows queued behind the storm can exceed
+the bound: the pin-level case ``lane_fill`` reached 13.3 us (design review
+table, row 27).
 
 Pool read rate
 ~~~~~~~~~~~~~~
