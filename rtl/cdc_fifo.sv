@@ -236,8 +236,11 @@ module cdc_fifo #(
 
 `ifndef SYNTHESIS
   // CHECKS
+  // A reset of the write side can reach the read side as a pointer jump in
+  // the cycle in which rd_closing is already high. The read side closes in
+  // the next cycle and drops what it saw, so that cycle is left out.
   always_ff @(posedge rd_clk) begin
-    if (STAMPED && !rd_closed)
+    if (STAMPED && !rd_closed && !rd_closing)
       assert (PW'(wr_seen_next - wr_seen) <= PW'(1))
         else $error("cdc_fifo: %0d entries seen in one read cycle, one stamp written",
                     PW'(wr_seen_next - wr_seen));
