@@ -101,7 +101,7 @@ ingress-test: ingress-test-core ingress-test-rx ingress-test-pool ingress-test-p
 
 # SYNTHESIS COUNTS
 # The core maps its chain RAM to three DP16KD and its channel table to two,
-# the receiver maps none, and the pool exactly 64.
+# the receiver one for its 64-entry descriptor FIFO, and the pool exactly 64.
 define ingress_check_dp16kd
 	awk -v want=$(2) '/DP16KD$$/ { found += $$1 } END { if (found + 0 != want) { \
 	  printf "%s: %d DP16KD, expected %d\n", FILENAME, found, want; exit 1 } }' $(1)
@@ -133,7 +133,7 @@ INGRESS_SYNTH_UNITS := ingress_core ingress_rx page_pool
 
 ingress-synth: $(foreach unit,$(INGRESS_SYNTH_UNITS),$(INGRESS_BUILD)/synth/$(unit).stat) ingress-dp16kd-check-fails
 	$(call ingress_check_dp16kd,$(INGRESS_BUILD)/synth/ingress_core.stat,5)
-	$(call ingress_check_dp16kd,$(INGRESS_BUILD)/synth/ingress_rx.stat,0)
+	$(call ingress_check_dp16kd,$(INGRESS_BUILD)/synth/ingress_rx.stat,1)
 	$(call ingress_check_dp16kd,$(INGRESS_BUILD)/synth/page_pool.stat,64)
 	@for unit in $(INGRESS_SYNTH_UNITS); do \
 	  awk -v unit=$$unit '/LUT4$$/ { lut = $$1 } /TRELLIS_FF$$/ { ff = $$1 } /CCU2C$$/ { carry = $$1 } \
