@@ -236,9 +236,13 @@ sum of counters 0x010B and 0x010C is written with the address
 ``clk_reg`` reset, which assumes that the testbench resets ``clk_reg`` only
 when the device is idle.
 
-A balance is 2,340 cells and 80 units when nothing is held back. It is lower
-by the cells held in windows still open and by the units that the host spent on windows
-that the device has not yet found with the ``UNITS`` compare.
+A cell credit stands for a free slot that the receiver holds, so the cell
+figure of a balance is the number of slots the receiver holds when the device
+is idle, min(32, 2,340 minus the cells held in windows still open). The 64
+channels hold at most 2,240 open cells, so the figure is 32 in every case
+that the model can reach. The unit figure is 80 when nothing is held back
+and is lower by the units that the host spent on windows that the device has
+not yet found with the ``UNITS`` compare.
 
 Compare
 -------
@@ -307,8 +311,8 @@ the tail, packets of 36, 37, 72 and 73 cells, flows that share a lane
 (f, g, f and a return two windows later), an invalidation between two windows
 of a flow, every cell outcome including parity errors on the closing and the
 middle cell, each loss and each domain reset, the charge formula, the CRC
-against ``zlib`` and a bitwise CRC, and the credit balance at idle after
-every error case.
+against ``zlib`` and a bitwise CRC, the credit balance at idle after every
+error case, and the cell figure with every channel holding an open window.
 
 Latency samples, lane queues and link enable
 --------------------------------------------

@@ -1,9 +1,9 @@
 from dataclasses import dataclass, field
 
 from . import stimulus
-from .formats import (CAUSE_CODES, CHANNELS, FLAG_CONT, FLAG_DISC, FLAG_END, SLOTS, STATISTIC_ADDRESSES,
+from .formats import (CAUSE_CODES, CHANNELS, FLAG_CONT, FLAG_DISC, FLAG_END, STATISTIC_ADDRESSES,
                       TAIL_MAX, UNIT_POOL, WINDOW_CELLS, COMMAND_INVALIDATE, COMMAND_MODE_NORMAL,
-                      event_word, lane_of, window_bytes, window_charge)
+                      event_word, idle_cell_credits, lane_of, window_bytes, window_charge)
 
 IDLE, OPEN, DROPPING = range(3)
 
@@ -110,7 +110,7 @@ class Normalizer:
         owed = (self.host_units - self.units_returned) & 0xFFFF
         if owed >= 0x8000:
             owed -= 0x10000
-        self.balances.append(Balance(point, SLOTS - open_cells, UNIT_POOL - owed))
+        self.balances.append(Balance(point, idle_cell_credits(open_cells), UNIT_POOL - owed))
 
     def _count(self, name, amount=1):
         address = STATISTIC_ADDRESSES[name]

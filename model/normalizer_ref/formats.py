@@ -9,6 +9,7 @@ TAIL_MAX = 64
 HEADER_BYTES = 16
 CRC_BYTES = 4
 SLOTS = 2340
+HAND_SLOTS = 32                         # free slots the receiver holds, one cell credit each
 UNIT_POOL = 80
 UNIT_BYTES = 64
 LINKS = 2
@@ -70,6 +71,10 @@ WINDOWS_SENT_SUM = "0x010B+0x010C"
 
 def window_charge(payload_length):
     return max(4, -(-(HEADER_BYTES + TAIL_MAX + payload_length + CRC_BYTES) // UNIT_BYTES))
+
+
+def idle_cell_credits(open_cells):
+    return min(HAND_SLOTS, SLOTS - open_cells)
 
 
 def lane_of(flow):

@@ -3,7 +3,7 @@ import random
 import pytest
 
 from normalizer_ref import Host, run_text
-from normalizer_ref.formats import CAUSES, FLAG_DISC, FLAG_END, window_charge
+from normalizer_ref.formats import CAUSES, FLAG_DISC, FLAG_END, idle_cell_credits, window_charge
 
 
 def data(length, seed):
@@ -26,7 +26,7 @@ def test_hpar_on_closing_cell_leaves_window_open():
     result = run_text(host.text())
     assert result.windows == [] and events(result) == []
     assert result.statistics[0x0103] == 1 and result.statistics[0x0100] == 2
-    assert balance(result) == (2340 - 2, 80 - window_charge(150))
+    assert balance(result) == (32, 80 - window_charge(150))
 
 
 def test_hpar_on_closing_cell_then_next_packet():
@@ -39,7 +39,7 @@ def test_hpar_on_closing_cell_then_next_packet():
     assert (window.wseq, window.flags, window.tail) == (0, FLAG_DISC | FLAG_END, b"")
     assert result.statistics[0x0104] == 1 and result.statistics[0x010A] == 1
     assert result.statistics[0x0110] == window_charge(150)
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_hpar_on_middle_cell_of_three():
@@ -50,7 +50,7 @@ def test_hpar_on_middle_cell_of_three():
     assert events(result) == [("SEQ_GAP", 3, 20)]
     assert result.statistics[0x0107] == 1
     assert [(window.flags, window.tail) for window in result.windows] == [(FLAG_DISC | FLAG_END, b"")]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_hpar_outranks_abort_and_payload_checks():
@@ -76,7 +76,7 @@ def test_ppar_on_each_cell_of_three(index):
     assert result.statistics[0x0108] == 1
     assert result.statistics[0x0107] == 2 - index
     assert [(window.flags, window.tail) for window in result.windows] == [(FLAG_DISC | FLAG_END, b"")]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_ppar_in_second_window_of_split_packet():
@@ -89,7 +89,7 @@ def test_ppar_in_second_window_of_split_packet():
     assert result.windows[1].flags == FLAG_DISC | FLAG_END and result.windows[1].tail == b""
     assert result.windows[1].wseq == 1
     assert events(result) == [("PAYLOAD_PARITY", 9, 21)]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 @pytest.mark.parametrize("valid, eop", [(0, True), (57, True), (63, True), (20, False), (0, False)])
@@ -101,7 +101,7 @@ def test_bad_length(valid, eop):
     assert events(result) == [("BAD_LENGTH", 7, 22)]
     assert result.statistics[0x0108] == 1
     assert result.windows[0].flags == FLAG_DISC | FLAG_END
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_payload_parity_outranks_bad_length():
@@ -123,7 +123,7 @@ def test_sop_on_open_channel():
     assert result.statistics[0x0106] == 1
     assert [(window.flow, window.flags) for window in result.windows] == [
         (31, FLAG_END), (30, FLAG_DISC | FLAG_END)]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_sop_on_open_channel_with_bad_parity_gives_two_events():
@@ -146,7 +146,7 @@ def test_abort_discards_and_drops_until_sop():
     assert events(result) == [("ABORT", 8, 32)]
     assert result.statistics[0x0105] == 1 and result.statistics[0x0107] == 1
     assert [(window.wseq, window.flags) for window in result.windows] == [(0, FLAG_DISC | FLAG_END)]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_abort_on_idle_channel_writes_no_event():
@@ -181,7 +181,7 @@ def test_no_sop_writes_one_event_per_broken_packet():
     assert events(result) == [("NO_SOP", 10, 35)]
     assert result.statistics[0x0107] == 2
     assert [window.flags for window in result.windows] == [FLAG_END]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 # SEQUENCE GAPS
@@ -194,7 +194,7 @@ def test_seq_gap_without_open_window_carries_no_flow():
     assert events(result) == [("SEQ_GAP", 11, None)]
     assert result.statistics[0x010F] == 0
     assert [(window.flags, len(window.tail)) for window in result.windows] == [(FLAG_END, 0), (FLAG_END, 64)]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_seq_gap_in_packet_drops_until_sop():
@@ -228,7 +228,7 @@ def test_framing_error_returns_the_cell_credit():
     result = run_text(host.text())
     assert result.statistics[0x0101] == 1
     assert events(result) == [("SEQ_GAP", 14, None)]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_cell_without_credit():
@@ -239,7 +239,7 @@ def test_cell_without_credit():
     assert result.statistics[0x0102] == 1
     assert events(result) == [("SEQ_GAP", 15, None)]
     assert len(result.windows) == 1
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 # UNITS COMPARE
@@ -282,7 +282,7 @@ def test_credits_back_at_idle(fault, index):
     host.drain()
     host.packet(50, 20, data(40, 3))
     result = run_text(host.text())
-    assert [(entry.point, entry.cells, entry.units) for entry in result.balances][-1] == ("end", 2340, 80)
+    assert [(entry.point, entry.cells, entry.units) for entry in result.balances][-1] == ("end", 32, 80)
 
 
 def test_credits_back_after_abort_sop_open_and_bad_length():
@@ -297,4 +297,19 @@ def test_credits_back_after_abort_sop_open_and_bad_length():
     host.drain()
     result = run_text(host.text())
     assert [cause for cause, _, _ in events(result)] == ["ABORT", "SOP_OPEN", "BAD_LENGTH"]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
+
+
+def test_open_cells_leave_the_receiver_a_full_set_of_slots():
+    host = Host()
+    for channel in range(64):
+        host.packet(600 + channel, channel, data(35 * 56, channel), faults={34: "HPAR"})
+    host.drain()
+    result = run_text(host.text())
+    assert result.windows == [] and result.statistics[0x0100] == 64 * 34
+    assert (result.balances[0].point, result.balances[0].cells) == ("drain1", 32)
+
+
+@pytest.mark.parametrize("open_cells, credits", [(0, 32), (2, 32), (2240, 32), (2308, 32), (2320, 20), (2340, 0)])
+def test_idle_cell_credits_are_the_slots_the_receiver_holds(open_cells, credits):
+    assert idle_cell_credits(open_cells) == credits

@@ -58,7 +58,7 @@ def test_model_writes_every_section(directed):
     assert results.events == [[0x88B00008, 0xD8100007, 0xD8100008]]
     assert results.statistics["0x0100"] == (8, "cells_accepted")
     assert results.statistics["0x010B+0x010C"] == (5, "windows_sent")
-    assert results.balances == {"drain1": (2340, 80), "end": (2340, 80)}
+    assert results.balances == {"drain1": (32, 80), "end": (32, 80)}
 
 
 def test_model_refuses_bad_stimulus(tmp_path):
@@ -161,11 +161,11 @@ def test_compare_statistics_and_balances(directed, tmp_path):
     assert compare(directed, directed, "--all").returncode == 0
     observed = tmp_path / "obs"
     observed.write_text(directed.read_text().replace("STAT 0x0107 1 ", "STAT 0x0107 2 ")
-                        .replace("BALANCE end 2340 80", "BALANCE end 2339 80"))
+                        .replace("BALANCE end 32 80", "BALANCE end 31 80"))
     run = compare(directed, observed, "--all")
     assert run.returncode == 1
     assert "0x0107 cells_dropped_without_sop expected 1, observed 2" in run.stdout
-    assert "balance end: expected cells 2340 units 80" in run.stdout
+    assert "balance end: expected cells 32 units 80" in run.stdout
 
 
 def test_compare_refuses_nothing_to_compare(tmp_path):
@@ -207,7 +207,7 @@ def test_generated_cases_are_reproducible(stimulus, tmp_path):
                                   "ref_gen_short.stim"])
 def test_clean_generated_cases_end_with_every_credit_back(name, tmp_path):
     results = read_results(model(CASES / name, tmp_path / "case.exp").read_text())
-    assert results.balances["end"] == (2340, 80)
+    assert results.balances["end"] == (32, 80)
     assert results.events == [[]]
 
 
@@ -225,4 +225,4 @@ def test_error_case_returns_the_credit_of_every_framing_error(tmp_path):
     results = read_results(model(CASES / "ref_gen_errors.stim", tmp_path / "case.exp").read_text())
     framing_errors = results.statistics["0x0101"][0]
     assert framing_errors > 0
-    assert results.balances["end"] == (2340, 80)
+    assert results.balances["end"] == (32, 80)

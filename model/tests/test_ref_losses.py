@@ -59,7 +59,7 @@ def test_ingress_loss_flushes_open_windows():
     assert result.statistics[0x0112] == 1
     assert result.statistics[0x0107] == 1
     assert result.statistics[0x010A] == 2
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_clk_rx_reset_is_an_ingress_loss():
@@ -67,7 +67,7 @@ def test_clk_rx_reset_is_an_ingress_loss():
     assert events(result) == [("FLUSH", 1, 60), ("FLUSH", 2, 61)]
     assert result.statistics[0x0112] == 0
     assert len(result.windows) == 3
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_counts_restart_after_rx_ready_rises():
@@ -80,7 +80,7 @@ def test_counts_restart_after_rx_ready_rises():
     assert "CELL 63 0 1 0 0 56 0 0 " in text
     result = run_text(text)
     assert events(result) == []
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_unfound_units_are_forgiven_by_the_grant():
@@ -91,7 +91,7 @@ def test_unfound_units_are_forgiven_by_the_grant():
     host.rx_recover()
     host.drain()
     after = run_text(host.text())
-    assert balance(before) == (2340, 76)
+    assert balance(before) == (32, 76)
     assert after.balances[0].units == 80
 
 
@@ -108,7 +108,7 @@ def test_ingress_loss_while_both_links_are_down():
     result = run_text(host.text())
     assert events(result) == [("FLUSH", 3, 65)]
     assert result.statistics[0x0113] == 1 and result.statistics[0x0114] == 1
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 # ENGINE LINK LOSS
@@ -149,7 +149,7 @@ def test_link_loss_with_cells_still_arriving():
     assert result.statistics[0x010F] == 4
     assert result.statistics[0x0107] == 3
     assert result.windows_sent == 5
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_clk_tx_reset_is_a_loss_of_both_links():
@@ -160,7 +160,7 @@ def test_clk_tx_reset_is_a_loss_of_both_links():
     assert events(result) == [("LINK_LOG", 0, 71), ("LINK_LOG", 0, 70), ("FLUSH", 2, 72), ("NO_SOP", 4, 73)]
     assert result.statistics[0x0113] == 0 and result.statistics[0x0114] == 0
     assert [window.lost for window in result.windows if window.lost] == ["clk_tx"]
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_link_loss_needs_a_closed_window_to_drop():
@@ -220,7 +220,7 @@ def test_core_reset_clears_every_context(domain):
         assert events(result) == no_sop
         assert result.statistics[0x0100] == before[0x0100] + 3
         assert result.statistics[0x010A] == 0
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_clk_reg_reset_clears_statistics_and_event_log_only():

@@ -102,7 +102,7 @@ def test_split_packet(cells):
     assert windows[0].tail == b""
     for previous, window in zip(windows, windows[1:]):
         assert window.tail == previous.payload[-64:]
-    assert result.balances[-1].cells == 2340 and result.balances[-1].units == 80
+    assert result.balances[-1].cells == 32 and result.balances[-1].units == 80
 
 
 def test_split_packet_with_short_last_cell():
