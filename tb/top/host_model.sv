@@ -177,8 +177,9 @@ module host_model (
       else begin
         if ($sampled(crd_cell)) granted_cells++;
         if ($sampled(crd_win))  granted_units++;
-        if (cell_credits() > SLOTS)
-          fail($sformatf("host holds %0d cell credits, more than the %0d slots", cell_credits(), SLOTS));
+        if (cell_credits() > HOST_CELL_CREDITS)
+          fail($sformatf("host holds %0d cell credits, more than the %0d slots the receiver holds",
+                         cell_credits(), HOST_CELL_CREDITS));
         if (unit_credits() > E_UNITS)
           fail($sformatf("host holds %0d window units, more than E = %0d", unit_credits(), E_UNITS));
       end

@@ -264,7 +264,7 @@ def double_loss(rng):
     host.link_loss(1)
 
     # Two windows of 18 units wait for a link while the ingress is lost, so
-    # the grant at the recovery must leave out their slots and units.
+    # the grant at the recovery must leave out their units.
     host.packet(rng.choice(flows), 20, data(rng, 1000))
     host.packet(rng.choice(flows), 21, data(rng, 1000))
     half = host.packet_cells(rng.choice(flows), 22, data(rng, 1500))

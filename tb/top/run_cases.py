@@ -57,6 +57,8 @@ SELFTEST = [
     Case("loop_bad_byte", "tb_loop", "loop", ["+wrong_byte=2"], expect="payload byte", sections=LOOP),
     Case("loop_bad_credit", "tb_loop", "loop", ["+withhold_credit=7"], expect="idle credit balance",
          sections=LOOP),
+    Case("loop_extra_credit", "tb_loop", "loop", ["+extra_cell_credits=1"],
+         expect="host holds 33 cell credits, more than the 32 slots", sections=LOOP),
     Case("loop_bad_parity", "tb_loop_hpar", "loop", expect="header parity", sections=LOOP),
     Case("loop_bad_pairs", "tb_loop", "loop", ["+swap_pairs"], expect="received as", sections=LOOP),
     Case("standin_smoke", "tb_smoke", "standin", sections=LOOP),
@@ -515,11 +517,15 @@ def run_case(case, arguments):
     if status != 0:
         return False, "the model refused the stimulus", notes
     planned = planned_payload = 0
+    idle_balance = []
     with open(path("plan.exp")) as stream:
         for line in stream:
             if line.startswith("WINDOW"):
                 planned += 1
                 planned_payload += int(line.split(maxsplit=6)[5])
+            elif line.startswith("BALANCE end "):
+                cells, units = line.split()[2:4]
+                idle_balance = [f"+end_cells={cells}", f"+end_units={units}"]
 
     # The testbench checks the sustained rate with +long. Windows that average
     # less than FULL_RATE_MEAN may be throttled by credits, so a run of them
@@ -543,7 +549,7 @@ def run_case(case, arguments):
     binary = binary_of(case, arguments)
     command = [binary, f"+stim={case.stimulus}", f"+sent={path('sent.stim')}", f"+raw={path('raw.txt')}",
                f"+seed={arguments.seed + sum(map(ord, case.name))}", f"+expect_windows={planned}",
-               *plusargs, *arguments.plusargs]
+               *idle_balance, *plusargs, *arguments.plusargs]
     if case.binary == "loop":
         command += [f"+windows={path('plan.exp')}", f"+cells_out={path('cells.txt')}"]
     if case.binary in ("top", "standin"):

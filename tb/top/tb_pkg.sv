@@ -2,7 +2,7 @@
 package tb_pkg;
 
   // SIZES
-  localparam int SLOTS        = 2340;
+  localparam int HOST_CELL_CREDITS = 32;   // slots the receiver holds, one cell credit each
   localparam int E_UNITS      = 80;
   localparam int MAX_CELLS    = 36;
   localparam int CELL_BYTES   = 56;

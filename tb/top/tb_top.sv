@@ -124,6 +124,8 @@ module tb_top #(
   real         ready_timeout = 2000000.0;
   real         run_timeout = 0.0;
   bit          full_at_end = 1;
+  int          end_cells = -1;             // idle balance at the end, from the model
+  int          end_units = -1;
   bit          full_length = 0;
   real         recovery_limit = 100000.0;  // the requirements' limit for resuming, ns
   bit          mid_cell_loss = 0;
@@ -974,6 +976,8 @@ module tb_top #(
     host.pin_delay = ingress.last_bit_delay;
     void'($value$plusargs("expect_windows=%d", expect_windows));
     if ($test$plusargs("open_at_end")) full_at_end = 0;
+    void'($value$plusargs("end_cells=%d", end_cells));
+    void'($value$plusargs("end_units=%d", end_units));
     full_length = $test$plusargs("long");
     if ($value$plusargs("ready_timeout_us=%f", ready_timeout)) ready_timeout *= 1000.0;
     if ($value$plusargs("recovery_limit_us=%f", recovery_limit)) recovery_limit *= 1000.0;
@@ -1104,9 +1108,11 @@ module tb_top #(
       #2000.0;
     settle();
     $fdisplay(raw_file, "BALANCE end %0d %0d", host.cell_credits(), host.unit_credits());
-    if (full_at_end && (host.cell_credits() != SLOTS || host.unit_credits() != E_UNITS))
-      fail($sformatf("idle credit balance %0d cells, %0d units, full is %0d and %0d",
-                     host.cell_credits(), host.unit_credits(), SLOTS, E_UNITS));
+    if (full_at_end && (end_cells < 0 || end_units < 0))
+      fail("idle credit balance not checked, the model gave none (+end_cells, +end_units)");
+    else if (full_at_end && (host.cell_credits() != end_cells || host.unit_credits() != end_units))
+      fail($sformatf("idle credit balance %0d cells, %0d units, the model gives %0d and %0d",
+                     host.cell_credits(), host.unit_credits(), end_cells, end_units));
     if (host.cells_sent != cells_read)
       fail($sformatf("%0d cells in the stimulus, %0d sent", cells_read, host.cells_sent));
     if (events_lost >= 0) check_overflow();

@@ -69,13 +69,13 @@ def test_logged_flow_becomes_a_logged_line(tmp_path):
 def test_observed_file_reads_back(tmp_path):
     path = tmp_path / "observed.obs"
     rest = [["EVENT", f"{link_log(7):08x}", "0"], ["STAT", "0100", "12"], ["STAT", "010b", "2"],
-            ["STAT", "010c", "3"], ["BALANCE", "end", "2340", "80"]]
+            ["STAT", "010c", "3"], ["BALANCE", "end", "32", "80"]]
     run_cases.write_observed(str(path), [observed(7, 0, 0, 10)], rest)
     results = read_results(path.read_text())
     assert results.window_count == 1
     assert results.statistics["0x0100"][0] == 12
     assert results.statistics["0x010B+0x010C"][0] == 5
-    assert results.balances["end"] == (2340, 80)
+    assert results.balances["end"] == (32, 80)
 
 
 def test_disc_after_loss_needs_a_flagged_window():

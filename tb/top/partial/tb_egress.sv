@@ -109,7 +109,6 @@ module tb_egress;
     $display("egress: %0d windows written, %0d received, %0d training words", expected, window_count,
              engine.training_seen);
     if (window_count != expected) fail("windows written and received differ");
-    $fdisplay(raw_file, "BALANCE end 2340 80");
     $fclose(raw_file);
     if (errors != 0) $fatal(1, "egress: %0d checks failed", errors);
     $finish;

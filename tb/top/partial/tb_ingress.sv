@@ -76,7 +76,7 @@ module tb_ingress;
     wait (rx_trained);
     #2000.0;
     rx_ready = 1;
-    cells_due = SLOTS;
+    cells_due = HOST_CELL_CREDITS;
     units_due = E_UNITS;
   end
 

@@ -49,10 +49,14 @@ module tb_loop;
     string line;
     automatic int    expected_windows = 0;
     automatic int    balance_points = 0;
+    automatic int    end_cells = -1;
+    automatic int    end_units = -1;
     realtime deadline;
 
     host.pin_delay = ingress.last_bit_delay;
     void'($value$plusargs("wrong_byte=%d", wrong_byte_window));
+    void'($value$plusargs("end_cells=%d", end_cells));
+    void'($value$plusargs("end_units=%d", end_units));
     void'($value$plusargs("bad_crc=%d", bad_crc_window));
     if ($value$plusargs("sent=%s", path)) sent_file = $fopen(path, "w");
     if ($value$plusargs("raw=%s", path)) raw_file = $fopen(path, "w");
@@ -109,9 +113,11 @@ module tb_loop;
       fail($sformatf("%0d windows sent, %0d received", expected_windows, window_count));
     settle();
     $fdisplay(raw_file, "BALANCE end %0d %0d", host.cell_credits(), host.unit_credits());
-    if (host.cell_credits() != SLOTS || host.unit_credits() != E_UNITS)
-      fail($sformatf("idle credit balance %0d cells, %0d units, full is %0d and %0d",
-                     host.cell_credits(), host.unit_credits(), SLOTS, E_UNITS));
+    if (end_cells < 0 || end_units < 0)
+      fail("idle credit balance not checked, the model gave none (+end_cells, +end_units)");
+    else if (host.cell_credits() != end_cells || host.unit_credits() != end_units)
+      fail($sformatf("idle credit balance %0d cells, %0d units, the model gives %0d and %0d",
+                     host.cell_credits(), host.unit_credits(), end_cells, end_units));
 
     $display("loopback: %0d cells sent, %0d received; %0d windows received, %0d training words seen",
              host.cells_sent, device.cells_seen, window_count, engine0.training_seen + engine1.training_seen);

@@ -27,6 +27,7 @@ module toy_device (
   int unsigned cells_seen = 0;
   int unsigned windows_closed = 0;
   int unsigned withhold = 0;          // the cell whose credit is never returned, 0 for none
+  int unsigned extra_credits = 0;     // cell credits granted beyond the receiver's slots
   int          cell_file = 0;
   string       cell_path;
 
@@ -41,12 +42,13 @@ module toy_device (
       window_bytes[c] = 0;
     end
     void'($value$plusargs("withhold_credit=%d", withhold));
+    void'($value$plusargs("extra_cell_credits=%d", extra_credits));
     if ($value$plusargs("cells_out=%s", cell_path))
       cell_file = $fopen(cell_path, "w");
     wait (trained);
     #1000.0;
     rx_ready = 1;
-    for (int i = 0; i < SLOTS; i++) cell_due.push_back($realtime);
+    for (int i = 0; i < HOST_CELL_CREDITS + extra_credits; i++) cell_due.push_back($realtime);
     for (int i = 0; i < E_UNITS; i++) unit_due.push_back($realtime);
   end
 
