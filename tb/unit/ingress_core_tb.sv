@@ -4,7 +4,7 @@
 module ingress_core_tb;
   import normalizer_pkg::*;
 
-  localparam int HAND_DEPTH = 16;
+  localparam int HAND_DEPTH = HAND_SLOTS;
   localparam logic [SLOT_W-1:0] NO_SLOT = '1;
 
   // CLOCKS
@@ -58,7 +58,11 @@ module ingress_core_tb;
   // an expected event cause, 2 drops one expected credit, 3 holds a second
   // lane's slot stream in the starvation test, 4 leaves out every expected
   // invalidation that repeats its flow's latest entry, as a list of recent
-  // invalidations once did.
+  // invalidations once did, 5 expects a credit for every slot a lane frees,
+  // 6 lets the host send 8 cells beyond its credits while the cell path
+  // waits, 7 opens the lane queues for 300 cycles of that wait, 8
+  // expects one slot more than the receiver holds at the rise of
+  // rx_ready_core, and 9 takes the grant as every free slot of the pool.
   int fault = 0;
   int seed  = 1;
   bit debug = 1'b0;
@@ -85,6 +89,7 @@ module ingress_core_tb;
   int          handed_q[$];
   cell_desc_t  desc_q[$];
   int          integrity_errors = 0;
+  int          hand_overs = 0;
 
   bit hand_stall = 1'b0;
 
@@ -105,8 +110,19 @@ module ingress_core_tb;
       end
       slot_state[hand_slot] = SL_HANDED;
       handed_q.push_back(int'(hand_slot));
+      hand_overs++;
+      expect_credits++;
     end
   end
+
+  // Slots that the receiver holds, those of cells not yet taken included
+  function automatic int receiver_holds();
+    int held = handed_q.size();
+    foreach (desc_q[i])
+      if (desc_q[i].kind != CELL_NOSLOT && desc_q[i].slot != NO_SLOT)
+        held++;
+    return held;
+  endfunction
 
   always @(posedge clk_core) begin
     if (desc_valid && desc_ready)
@@ -135,6 +151,8 @@ module ingress_core_tb;
   int lane_ready_percent = 90;
   int free_q[LANES][$];
   bit slot_hold[LANES] = '{default: 1'b0};
+  bit free_hold = 1'b0;                     // lanes keep the slots they have read
+  int lane_frees = 0;
 
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
@@ -147,12 +165,14 @@ module ingress_core_tb;
     for (int l = 0; l < LANES; l++) begin
       if (slot_free_valid[l] && slot_free_ready[l]) begin
         slot_state[slot_free[l]] = SL_FREE;
-        expect_credits++;
+        lane_frees++;
+        if (fault == 5)
+          expect_credits++;
         void'(free_q[l].pop_front());
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      slot_free_valid[l] <= free_q[l].size() != 0 && $urandom_range(0, 3) == 0;
+      slot_free_valid[l] <= free_q[l].size() != 0 && !free_hold && $urandom_range(0, 3) == 0;
       if (free_q[l].size() != 0)
         slot_free[l] <= SLOT_W'(free_q[l][0]);
     end
@@ -207,7 +227,6 @@ module ingress_core_tb;
 
   function automatic void model_release(int slot_number);
     slot_state[slot_number] = SL_FREE;
-    expect_credits++;
   endfunction
 
   function automatic void model_discard(int c, int cause);
@@ -433,6 +452,31 @@ module ingress_core_tb;
     end
   end
 
+  // HOST CREDITS
+  // The grant is free_slots in the cycle that rx_ready_core rises, and the
+  // returns from that cycle on add to it, as the credit port counts them.
+  int host_credits = 0, host_credits_most = 0;
+  bit ready_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core || !rx_ready_core) begin
+      host_credits = 0;
+    end else begin
+      if (!ready_last)
+        host_credits = fault == 9 ? int'(dut.free_count) : int'(free_slots);
+      host_credits += int'(cell_return_count);
+      if (host_credits > host_credits_most)
+        host_credits_most = host_credits;
+    end
+    ready_last = rx_ready_core && !rst_core;
+  end
+
+  // A cell sent takes the receiver's oldest slot and spends one credit
+  function automatic logic [SLOT_W-1:0] take_slot();
+    host_credits--;
+    return SLOT_W'(handed_q.pop_front());
+  endfunction
+
   // HOST
   // Each channel keeps its SEQ, and the host keeps its UNITS count from the
   // cells it sends, as the interface note asks of it.
@@ -487,7 +531,7 @@ module ingress_core_tb;
       d.kind = CELL_NOSLOT;
       d.slot = NO_SLOT;
     end else begin
-      d.slot = SLOT_W'(handed_q.pop_front());
+      d.slot = take_slot();
     end
     if (kind == F_FRAMING)
       d.kind = CELL_FRAMING;
@@ -501,7 +545,7 @@ module ingress_core_tb;
     int quiet = 0;
     while (quiet < 40) begin
       @(posedge clk_core);
-      if (desc_q.size() == 0 && !desc_valid && dut.state == dut.S_IDLE && !flow_cmd_valid
+      if (desc_q.size() == 0 && !desc_valid && dut.state.name() == "S_IDLE" && !flow_cmd_valid
           && !log_inval_valid)
         quiet++;
       else
@@ -512,15 +556,22 @@ module ingress_core_tb;
   task automatic wait_idle(input string point);
     int timeout = 0;
     wait_quiet();
-    while ((free_slots != 12'(SLOTS) || dut.credit_pending != 0 || dut.orphan_pending != 0
+    while ((dut.free_count != 12'(SLOTS) || free_slots != 12'(HAND_SLOTS) || dut.credit_pending != 0
+            || dut.orphan_pending != 0
             || free_q[0].size() + free_q[1].size() + free_q[2].size() + free_q[3].size() != 0)
            && timeout < 20000) begin
       @(posedge clk_core);
       timeout++;
     end
     repeat (20) @(posedge clk_core);
-    check(free_slots == 12'(SLOTS), $sformatf("%s: %0d slots free at idle", point, free_slots));
-    if (free_slots != 12'(SLOTS)) begin
+    check(dut.free_count == 12'(SLOTS), $sformatf("%s: %0d slots free at idle", point, dut.free_count));
+    check(free_slots == 12'(HAND_SLOTS) && handed_q.size() == HAND_SLOTS,
+          $sformatf("%s: %0d slots held by the receiver at idle, %0d counted for the grant", point,
+                    handed_q.size(), free_slots));
+    check(!rx_ready_core || host_credits == held_expected(),
+          $sformatf("%s: host holds %0d cell credits at idle, the receiver %0d slots", point, host_credits,
+                    held_expected()));
+    if (dut.free_count != 12'(SLOTS)) begin
       int states[4] = '{0, 0, 0, 0};
       foreach (slot_state[i])
         states[slot_state[i]]++;
@@ -538,7 +589,11 @@ module ingress_core_tb;
     end
     check(expect_event.size() == 0, $sformatf("%s: %0d events missing", point, expect_event.size()));
     check(seen_credits == expect_credits - (fault == 2 ? 1 : 0),
-          $sformatf("%s: %0d cell credits, expected %0d", point, seen_credits, expect_credits));
+          $sformatf("%s: %0d cell credits, expected %0d", point, seen_credits,
+                    expect_credits - (fault == 2 ? 1 : 0)));
+    check(host_credits_most <= HAND_SLOTS,
+          $sformatf("%s: host held %0d cell credits, more than the %0d slots of the receiver", point,
+                    host_credits_most, HAND_SLOTS));
     check(seen_orphans == expect_orphans,
           $sformatf("%s: %0d orphan units, expected %0d", point, seen_orphans, expect_orphans));
     check(seen_charge == expect_charge,
@@ -566,7 +621,21 @@ module ingress_core_tb;
                  dut.handed, free_slots, dut.credit_pending);
     end
     check(rx_ready_core, $sformatf("%s: rx_ready_core rises", point));
-    repeat (10) @(posedge clk_core);
+    repeat (40) @(posedge clk_core);
+    check_grant(point);
+  endtask
+
+  // With no cell sent since the rise, the host holds exactly the slots that
+  // the receiver holds.
+  function automatic int held_expected();
+    return handed_q.size() + (fault == 8 ? 1 : 0);
+  endfunction
+
+  task automatic check_grant(input string point);
+    int held = held_expected();
+    check(host_credits == held && desc_q.size() == 0,
+          $sformatf("%s: grant at the rise of rx_ready_core %0d credits, the receiver holds %0d", point,
+                    host_credits, held));
   endtask
 
   task automatic host_restart();
@@ -816,7 +885,7 @@ module ingress_core_tb;
       host_units  = (host_units + int'(charge_of(11'd56))) % 65536;
       d.units   = 16'(host_units);
       d.ppar_ok = 1'b1;
-      d.slot    = SLOT_W'(handed_q.pop_front());
+      d.slot    = take_slot();
       desc_q.push_back(d);
     end
     wait_quiet();
@@ -864,7 +933,7 @@ module ingress_core_tb;
       d.seq     = 8'(host_seq[channel]);
       d.units   = 16'(host_units);
       d.ppar_ok = 1'b1;
-      d.slot    = SLOT_W'(handed_q.pop_front());
+      d.slot    = take_slot();
       host_seq[channel] = (host_seq[channel] + 1) % 256;
       desc_q.push_back(d);
     end
@@ -1042,6 +1111,135 @@ module ingress_core_tb;
     wait_idle("slot rate");
   endtask
 
+  // CELL CREDITS
+  // One credit returns per slot handed to the receiver, and none for the
+  // slots that the lanes free afterwards while the receiver is full.
+  task automatic test_credit_per_hand_over();
+    int credits_before, hand_overs_before, frees_before, expected;
+    lane_ready_percent = 100;
+    wait_idle("credit per hand-over start");
+    free_hold = 1'b1;
+    credits_before    = seen_credits;
+    hand_overs_before = hand_overs;
+    for (int i = 0; i < 40; i++)
+      send(i % 8, flow_on_lane(i % LANES, 7000 + 40 * i), 1, 1, 56);
+    wait_quiet();
+    repeat (50) @(posedge clk_core);
+    check(hand_overs - hand_overs_before == 40 && seen_credits - credits_before == 40,
+          $sformatf("credit per hand-over: %0d hand-overs and %0d credits for 40 cells taken",
+                    hand_overs - hand_overs_before, seen_credits - credits_before));
+
+    credits_before    = seen_credits;
+    hand_overs_before = hand_overs;
+    frees_before      = lane_frees;
+    free_hold = 1'b0;
+    for (int waited = 0; waited < 2000 && free_q[0].size() + free_q[1].size() + free_q[2].size()
+         + free_q[3].size() != 0; waited++)
+      @(posedge clk_core);
+    repeat (50) @(posedge clk_core);
+    expected = hand_overs - hand_overs_before + (fault == 5 ? lane_frees - frees_before : 0);
+    check(lane_frees - frees_before == 40 && seen_credits - credits_before == expected,
+          $sformatf("credit per hand-over: %0d credits returned, %0d expected, for %0d slots freed by the lanes",
+                    seen_credits - credits_before, expected, lane_frees - frees_before));
+    lane_ready_percent = 90;
+    wait_idle("credit per hand-over");
+  endtask
+
+  // Every lane queue held full: the cell path waits, no credit returns, and
+  // the host stops with the receiver's slots used and no cell without one.
+  task automatic test_credit_wait();
+    int sent = 0, taken_before, no_slot = 0, idle_cycles = 0, waiting, credits_before, extra = 0;
+    lane_ready_percent = 100;
+    wait_idle("credit wait start");
+    taken_before = cells_taken;
+    lane_ready_percent = 0;
+    while (idle_cycles < 500) begin
+      if (host_credits > 0 || (fault == 6 && idle_cycles > 100 && extra < 8)) begin
+        int c = sent % 16;
+        cell_desc_t d = '0;
+        if (host_credits <= 0)
+          extra++;
+        d.kind    = CELL_GOOD;
+        d.flow    = FLOW_W'(flow_on_lane(1, 8000 + 64 * sent));
+        d.channel = CHANNEL_W'(c);
+        d.sop     = 1'b1;
+        d.eop     = 1'b1;
+        d.valid   = 6'd56;
+        d.seq     = 8'(host_seq[c]);
+        host_seq[c] = (host_seq[c] + 1) % 256;
+        host_units  = (host_units + int'(charge_of(11'd56))) % 65536;
+        d.units   = 16'(host_units);
+        d.ppar_ok = 1'b1;
+        if (handed_q.size() == 0) begin
+          no_slot++;
+          host_credits--;
+          d.kind = CELL_NOSLOT;
+          d.slot = NO_SLOT;
+        end else begin
+          d.slot = take_slot();
+        end
+        desc_q.push_back(d);
+        sent++;
+        idle_cycles = 0;
+        repeat (6) @(posedge clk_core);
+      end else begin
+        idle_cycles++;
+        @(posedge clk_core);
+      end
+    end
+
+    // The wait itself
+    credits_before = seen_credits;
+    for (int n = 0; n < 2000; n++) begin
+      if (fault == 7)
+        lane_ready_percent = (n >= 1000 && n < 1300) ? 100 : 0;
+      @(posedge clk_core);
+    end
+    waiting = sent - (cells_taken - taken_before);
+    $display("credit wait: %0d cells sent, %0d taken, %0d wait, %0d found no slot, %0d credits in 2,000 cycles",
+             sent, cells_taken - taken_before, waiting, no_slot, seen_credits - credits_before);
+    check(seen_credits - credits_before == 0,
+          $sformatf("credit wait: %0d credits returned while the cell path waits", seen_credits - credits_before));
+    check(no_slot == 0 && host_credits == 0 && waiting == HAND_SLOTS && receiver_holds() == HAND_SLOTS,
+          $sformatf("credit wait: %0d cells found no slot, host stopped with %0d credits and %0d cells waiting",
+                    no_slot, host_credits, waiting));
+
+    lane_ready_percent = 90;
+    wait_quiet();
+    check(cells_taken - taken_before == sent,
+          $sformatf("credit wait: %0d of %0d cells taken after the lanes opened", cells_taken - taken_before, sent));
+    wait_idle("credit wait");
+  endtask
+
+  // Lanes keep the slots of closed windows until the pool has fewer free
+  // than the receiver can hold. A receiver reset then shows that the grant
+  // at the rise is the slots handed over, fewer than HAND_SLOTS.
+  task automatic test_grant_short_pool();
+    int windows = SLOTS - 20;
+    lane_ready_percent = 100;
+    wait_idle("short pool start");
+    free_hold = 1'b1;
+    for (int i = 0; i < windows; i++)
+      send(i % 32, flow_on_lane(i % LANES, 9000 + 8 * i), 1, 1, 56);
+    wait_quiet();
+    repeat (100) @(posedge clk_core);
+    check(handed_q.size() == 20, $sformatf("short pool: the receiver holds %0d slots, 20 are free",
+                                           handed_q.size()));
+    check(host_credits == 20, $sformatf("short pool: host holds %0d cell credits before the reset, 20 slots free",
+                                        host_credits));
+    force_untrained = 1'b1;
+    repeat (200) @(posedge clk_core);
+    force_untrained = 1'b0;
+    wait_ready("short pool");
+    $display("short pool: grant of %0d credits at the rise, the receiver holds %0d slots", host_credits,
+             handed_q.size());
+    check(host_credits == 20, $sformatf("short pool: grant of %0d credits with 20 slots free", host_credits));
+    host_restart();
+    free_hold = 1'b0;
+    lane_ready_percent = 90;
+    wait_idle("short pool");
+  endtask
+
   task automatic test_random(input int cells);
     int flows[CHANNELS];
     int left[CHANNELS];
@@ -1106,7 +1304,8 @@ module ingress_core_tb;
     repeat (20) @(posedge clk_core);
     rst_core <= 1'b0;
     wait_ready("start");
-    check(free_slots == 12'(SLOTS), "all slots free after reset");
+    check(dut.free_count == 12'(SLOTS) && free_slots == 12'(HAND_SLOTS),
+          $sformatf("after reset: %0d slots free, %0d counted for the grant", dut.free_count, free_slots));
 
     test_windows();
     test_receiver_outcomes();
@@ -1121,6 +1320,9 @@ module ingress_core_tb;
     test_error_storm();
     test_slot_starvation();
     test_slot_rate();
+    test_credit_per_hand_over();
+    test_credit_wait();
+    test_grant_short_pool();
     test_random(3000);
 
     $display("%0d passed, %0d failed", passed, failed);
