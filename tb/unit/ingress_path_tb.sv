@@ -11,7 +11,8 @@ module ingress_path_tb;
 
   // RUN OPTIONS
   // +fault=1 expects the first payload byte of every window one higher, so
-  // the checker can be seen to fail.
+  // the checker can be seen to fail. 2 lets the host send without a cell
+  // credit, and 3 takes the grant as every free slot of the pool.
   int fault = 0;
   int seed  = 1;
 
@@ -167,6 +168,26 @@ module ingress_path_tb;
   int      host_seq[CHANNELS];
   int      host_units = 0;
 
+  // HOST CREDITS
+  // The grant is free_slots in the first cycle of rx_ready_core, and each
+  // return from then on adds to it, as the credit port counts them.
+  int host_credits = 0, host_credits_most = 0, credits_returned = 0, cells_sent = 0;
+  bit ready_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core || !rx_ready_core) begin
+      host_credits = 0;
+    end else begin
+      if (!ready_last)
+        host_credits = fault == 3 ? int'(core.free_count) : int'(free_slots);
+      host_credits += int'(cell_return_count);
+      credits_returned += int'(cell_return_count);
+      if (host_credits > host_credits_most)
+        host_credits_most = host_credits;
+    end
+    ready_last = rx_ready_core && !rst_core;
+  end
+
   task automatic send_packet(input int channel, input int flow, input int bytes);
     int      cells, cell_count = 0, sent = 0;
     window_t window;
@@ -179,6 +200,11 @@ module ingress_path_tb;
       logic [63:0] header, payload[7];
       int          valid;
       bit          eop;
+
+      while (fault != 2 && host_credits <= 0)
+        @(posedge clk_core);
+      host_credits--;
+      cells_sent++;
       valid = (bytes - sent > CELL_BYTES) ? CELL_BYTES : bytes - sent;
       eop = c == cells - 1;
       for (int k = 0; k < 7; k++)
@@ -222,6 +248,7 @@ module ingress_path_tb;
     bit          asked[7];
   } read_t;
 
+  bit          lanes_held = 1'b0;            // every lane queue full
   lane_entry_t lane_entries[LANES][$];
   read_t       lane_reads[LANES][$];
   int          lane_free_q[LANES][$];
@@ -240,7 +267,7 @@ module ingress_path_tb;
 
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
-      entry_ready[l] <= 1'b1;
+      entry_ready[l] <= !lanes_held;
       slot_ready[l]  <= 1'b1;
       if (entry_valid[l] && entry_ready[l])
         lane_entries[l].push_back(entry[l]);
@@ -387,11 +414,17 @@ module ingress_path_tb;
 
   task automatic drain(input string point);
     realtime start = $realtime;
-    while ((link_q.size() != 0 || expect_q.size() != 0 || free_slots != 12'(SLOTS))
-           && $realtime - start < 400000.0)
+    while ((link_q.size() != 0 || expect_q.size() != 0 || core.free_count != 12'(SLOTS)
+            || host_credits != HAND_SLOTS) && $realtime - start < 400000.0)
       @(posedge clk_core);
     check(expect_q.size() == 0, $sformatf("%s: %0d windows missing", point, expect_q.size()));
-    check(free_slots == 12'(SLOTS), $sformatf("%s: %0d slots free", point, free_slots));
+    check(core.free_count == 12'(SLOTS), $sformatf("%s: %0d slots free", point, core.free_count));
+    check(free_slots == 12'(HAND_SLOTS) && host_credits == HAND_SLOTS,
+          $sformatf("%s: host holds %0d cell credits at idle, %0d slots counted for the grant", point,
+                    host_credits, free_slots));
+    check(host_credits_most <= HAND_SLOTS,
+          $sformatf("%s: host held %0d cell credits, more than the %0d slots of the receiver", point,
+                    host_credits_most, HAND_SLOTS));
   endtask
 
   task automatic host_restart();
@@ -401,6 +434,7 @@ module ingress_path_tb;
   endtask
 
   int events = 0;
+  int held_from = 0;
 
   always @(posedge clk_core)
     if (event_valid)
@@ -450,6 +484,28 @@ module ingress_path_tb;
     wait_ready("after receiver reset");
     traffic(20);
     drain("after receiver reset");
+
+    // Lane queues full for 40 us in mid-traffic. The host must stop once the
+    // receiver's slots are used, and every cell it sent must arrive.
+    lanes_held = 1'b1;
+    held_from = cells_sent;
+    fork
+      traffic(20);
+    join_none
+    #20000;
+    begin
+      automatic int returned = credits_returned;
+      automatic int sent = cells_sent;
+      #20000;
+      check(credits_returned == returned && cells_sent == sent && host_credits <= 0,
+            $sformatf("lanes held: %0d credits returned and %0d cells sent in the last 20 us, host holds %0d",
+                      credits_returned - returned, cells_sent - sent, host_credits));
+      $display("lanes held: %0d cells sent, host stopped with %0d credits", cells_sent - held_from,
+               host_credits);
+    end
+    lanes_held = 1'b0;
+    wait fork;
+    drain("after the lanes were held");
 
     check(events == 0, $sformatf("%0d error events in clean traffic", events));
     $display("%0d windows compared", windows_seen);
