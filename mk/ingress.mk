@@ -101,6 +101,8 @@ ingress-test-faults: $(INGRESS_BUILD)/core_tb/ingress_core_tb $(INGRESS_BUILD)/r
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/rx_tb/ingress_rx_tb,+fault=1,$(INGRESS_BUILD)/rx_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/pool_tb/page_pool_tb,+fault=1,$(INGRESS_BUILD)/pool_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/path_tb/ingress_path_tb,+fault=1,$(INGRESS_BUILD)/path_fault1.log)
+	$(call ingress_expect_failure,$(INGRESS_BUILD)/path_tb/ingress_path_tb,+fault=2,$(INGRESS_BUILD)/path_fault2.log)
+	$(call ingress_expect_failure,$(INGRESS_BUILD)/path_tb/ingress_path_tb,+fault=3,$(INGRESS_BUILD)/path_fault3.log)
 
 ingress-test: ingress-test-core ingress-test-rx ingress-test-pool ingress-test-path ingress-test-faults
 
