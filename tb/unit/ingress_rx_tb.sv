@@ -138,7 +138,8 @@ module ingress_rx_tb;
   end
 
   // SLOT HAND-OVER
-  // Slots 0, 1, 2, ... are handed over in order, at most 16 at a time.
+  // Slots 0, 1, 2, ... are handed over in order, as many as the free-slot
+  // FIFO takes (HAND_SLOTS).
   int  handed_q[$];
   int  next_slot = 0;
   bit  handing = 1'b1;
@@ -390,7 +391,7 @@ module ingress_rx_tb;
     // The hand-over stops, the receiver runs out of slots, then resumes
     handing = 1'b0;
     repeat (4) @(posedge clk_core);
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < HAND_SLOTS + 8; i++)
       send_cell(C_GOOD, 1'b1);
     wait_link_empty();
     handing = 1'b1;
