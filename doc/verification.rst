@@ -403,6 +403,38 @@ and must fail. The latency unit testbench starts its 32-bit count 5,000
 cycles before the wrap, and two windows per lane wait 64,000 to 250,000
 cycles. The seven older than 65,535 cycles must read 0xFFFF.
 
+The ingress benches check cell credits as slots handed to the receiver.
+
+* The core bench counts one credit for every slot handed over and none for
+  a slot that a lane frees while the receiver already holds 32. With every
+  lane queue closed for 2,000 cycles no credit returns, the host stops with
+  32 cells waiting and none without a slot, and every cell is taken once the
+  queues open. With 2,320 slots held by the lanes the receiver holds 20, the
+  host holds 20 credits, and the grant after a receiver reset is 20. At every
+  idle point the host must hold exactly the slots that the receiver holds and
+  must never have held more than 32.
+* The path bench sends a cell only with a credit in hand, from the grant at
+  the rise of ``rx_ready_core`` and the returns after it. Every lane queue is
+  held full for 40 us in mid-traffic, and in the last 20 us no credit may
+  return and no cell may be sent. The drain after it must find every window.
+* The receiver bench stops the hand-over and sends 40 cells, so that at
+  least 8 find no slot.
+
+Faults 5 to 9 of the core bench expect a credit for every lane free, let
+the host send 8 cells beyond its credits, open the lane queues during the
+wait, expect a grant one slot larger, and take the grant as every free slot
+of the pool. Faults 2 and 3 of the path bench send without credit and take
+the grant as the pool. Each must fail in ``ingress-test-faults``.
+
+The path bench with seed 1 does not pass. Its receiver reset comes while
+descriptors are in flight, and 33 ns later the descriptor FIFO's stamp
+assertion in ``rtl/cdc_fifo.sv`` stops the run (21 entries seen in one read
+cycle). The write pointer returns to zero and reaches the read side in the
+cycle before ``rd_closed`` rises. In that cycle ``rd_closing`` is already
+high, so ``filled`` stays low and no entry is read, and the assertion is
+stricter than the FIFO needs. Seed 3 passes, and faults 1 and 3 stop on the
+same assertion.
+
 Full-length runs
 ----------------
 
