@@ -165,7 +165,7 @@ last window.
 
 | Target | Content |
 |---|---|
-| `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
+| `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, a cell credit beyond the 32 slots of the receiver, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
 | `make tb-open` | the cases that fail on the present design, kept as listed misses (`lane_fill`, `flow_cmd_busy` and `rx_loss_back_to_back`, see the verification note) |
