@@ -391,6 +391,11 @@ flow's next window carries ``DISC``. Stopping the clock four or seven
 words into the second cell gives the same result, while ``rx_loss_cell``,
 whose cut cell follows 16 idle words, passes.
 
+With the cell credits of commit bc20255 ``lane_fill`` loses no window. All
+604 windows and 199 events match the model and the idle balance is full, but
+96 windows leave more than 10 us after their closing cell (13,279 ns at
+most, 6,745 ns on average), so the case stays open for latency.
+
 The unit testbench of the ingress core now expects one invalidation for
 every ingress error, in order, also where the flow's latest entry is
 already one. With every lane closed for 2,000 cycles, 6 of 200 error cells
