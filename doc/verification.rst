@@ -236,9 +236,13 @@ sum of counters 0x010B and 0x010C is written with the address
 ``clk_reg`` reset, which assumes that the testbench resets ``clk_reg`` only
 when the device is idle.
 
-A balance is 2,340 cells and 80 units when nothing is held back. It is lower
-by the cells held in windows still open and by the units that the host spent on windows
-that the device has not yet found with the ``UNITS`` compare.
+A cell credit stands for a free slot that the receiver holds, so the cell
+figure of a balance is the number of slots the receiver holds when the device
+is idle, min(32, 2,340 minus the cells held in windows still open). The 64
+channels hold at most 2,240 open cells, so the figure is 32 in every case
+that the model can reach. The unit figure is 80 when nothing is held back
+and is lower by the units that the host spent on windows that the device has
+not yet found with the ``UNITS`` compare.
 
 Compare
 -------
@@ -307,8 +311,8 @@ the tail, packets of 36, 37, 72 and 73 cells, flows that share a lane
 (f, g, f and a return two windows later), an invalidation between two windows
 of a flow, every cell outcome including parity errors on the closing and the
 middle cell, each loss and each domain reset, the charge formula, the CRC
-against ``zlib`` and a bitwise CRC, and the credit balance at idle after
-every error case.
+against ``zlib`` and a bitwise CRC, the credit balance at idle after every
+error case, and the cell figure with every channel holding an open window.
 
 Latency samples, lane queues and link enable
 --------------------------------------------
@@ -404,6 +408,11 @@ flow's next window carries ``DISC``. Stopping the clock four or seven
 words into the second cell gives the same result, while ``rx_loss_cell``,
 whose cut cell follows 16 idle words, passes.
 
+With the cell credits of commit bc20255 ``lane_fill`` loses no window. All
+604 windows and 199 events match the model and the idle balance is full, but
+96 windows leave more than 10 us after their closing cell (13,279 ns at
+most, 6,745 ns on average), so the case stays open for latency.
+
 The unit testbench of the ingress core now expects one invalidation for
 every ingress error, in order, also where the flow's latest entry is
 already one. With every lane closed for 2,000 cycles, 6 of 200 error cells
@@ -415,6 +424,38 @@ out the repeated invalidations, as the list of recent invalidations did,
 and must fail. The latency unit testbench starts its 32-bit count 5,000
 cycles before the wrap, and two windows per lane wait 64,000 to 250,000
 cycles. The seven older than 65,535 cycles must read 0xFFFF.
+
+The ingress benches check cell credits as slots handed to the receiver.
+
+* The core bench counts one credit for every slot handed over and none for
+  a slot that a lane frees while the receiver already holds 32. With every
+  lane queue closed for 2,000 cycles no credit returns, the host stops with
+  32 cells waiting and none without a slot, and every cell is taken once the
+  queues open. With 2,320 slots held by the lanes the receiver holds 20, the
+  host holds 20 credits, and the grant after a receiver reset is 20. At every
+  idle point the host must hold exactly the slots that the receiver holds and
+  must never have held more than 32.
+* The path bench sends a cell only with a credit in hand, from the grant at
+  the rise of ``rx_ready_core`` and the returns after it. Every lane queue is
+  held full for 40 us in mid-traffic, and in the last 20 us no credit may
+  return and no cell may be sent. The drain after it must find every window.
+* The receiver bench stops the hand-over and sends 40 cells, so that at
+  least 8 find no slot.
+
+Faults 5 to 9 of the core bench expect a credit for every lane free, let
+the host send 8 cells beyond its credits, open the lane queues during the
+wait, expect a grant one slot larger, and take the grant as every free slot
+of the pool. Faults 2 and 3 of the path bench send without credit and take
+the grant as the pool. Each must fail in ``ingress-test-faults``.
+
+The path bench with seed 1 does not pass. Its receiver reset comes while
+descriptors are in flight, and 33 ns later the descriptor FIFO's stamp
+assertion in ``rtl/cdc_fifo.sv`` stops the run (21 entries seen in one read
+cycle). The write pointer returns to zero and reaches the read side in the
+cycle before ``rd_closed`` rises. In that cycle ``rd_closing`` is already
+high, so ``filled`` stays low and no entry is read, and the assertion is
+stricter than the FIFO needs. Seed 3 passes, and faults 1 and 3 stop on the
+same assertion.
 
 Full-length runs
 ----------------
