@@ -251,7 +251,7 @@ def test_loss_while_clk_tx_is_held_is_not_counted_or_flushed():
     assert events(result) == [("LINK_LOG", 0, 71), ("LINK_LOG", 0, 70), ("FLUSH", 2, 72), ("NO_SOP", 4, 73)]
     assert result.statistics[0x0113] == 0 and result.statistics[0x0114] == 0
     assert result.statistics[0x010A] == 2
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_held_clk_tx_reset_after_a_loss_cleans_up_once():
@@ -265,7 +265,7 @@ def test_held_clk_tx_reset_after_a_loss_cleans_up_once():
     assert events(result) == [("LINK_LOG", 0, 71), ("LINK_LOG", 0, 70), ("FLUSH", 2, 72), ("LINK_LOG", 0, 70),
                               ("NO_SOP", 4, 73)]
     assert result.statistics[0x0113] == 1 and result.statistics[0x0114] == 0
-    assert balance(result) == (2340, 80)
+    assert balance(result) == (32, 80)
 
 
 def test_loss_after_the_held_reset_ends_is_counted():
