@@ -448,14 +448,15 @@ wait, expect a grant one slot larger, and take the grant as every free slot
 of the pool. Faults 2 and 3 of the path bench send without credit and take
 the grant as the pool. Each must fail in ``ingress-test-faults``.
 
-The path bench with seed 1 does not pass. Its receiver reset comes while
-descriptors are in flight, and 33 ns later the descriptor FIFO's stamp
-assertion in ``rtl/cdc_fifo.sv`` stops the run (21 entries seen in one read
-cycle). The write pointer returns to zero and reaches the read side in the
-cycle before ``rd_closed`` rises. In that cycle ``rd_closing`` is already
-high, so ``filled`` stays low and no entry is read, and the assertion is
-stricter than the FIFO needs. Seed 3 passes, and faults 1 and 3 stop on the
-same assertion.
+The path bench with seed 1 first stopped on the descriptor FIFO's stamp
+assertion in ``rtl/cdc_fifo.sv``, 33 ns into a receiver reset with
+descriptors in flight (21 entries seen in one read cycle). The write
+pointer returns to zero and reaches the read side in the cycle before
+``rd_closed`` rises, while ``rd_closing`` is already high, so nothing seen
+in that cycle is kept. The assertion now leaves that cycle out. At commit
+a7ff4ba seed 1 passes (132,526 checks), and faults 1, 2 and 3 fail on
+their own checks (payload bytes, and 903 and 2,340 cell credits held at
+idle).
 
 Full-length runs
 ----------------

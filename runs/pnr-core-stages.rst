@@ -909,3 +909,118 @@ and ``make unit-utilization`` gives the per-unit baseline of the run record
 "Release 1.0". The placement of seed 4, with a legend of the units:
 
 .. image:: pnr-core-stages-run-q-seed4.png
+
+Run R
+-----
+
+Run R routes the RTL of commit d88d310, run Q's RTL with cell credits as
+handed slots (32 slots handed to the receiver, a 64-entry descriptor FIFO
+and a 32-entry free-slot FIFO), with ``make release-pnr`` from a clean
+clone, seeds 4, 1, 2, 3, 5 and 6 side by side with a limit of 150 min each.
+The descriptor FIFO takes one more DP16KD. The image has 55,129
+TRELLIS_COMB, 41,193 TRELLIS_FF, 1,718 TRELLIS_RAMW and 115 DP16KD
+(seed 5). Yosys wrote the same netlist at commit a7ff4ba (same SHA-256),
+whose RTL differs only in a simulation assertion, so these figures hold
+for the release RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - R seed 1
+     - R seed 2
+     - R seed 5
+     - R seed 6
+   * - clk_core
+     - 90
+     - 87.15
+     - 93.70
+     - 99.10
+     - 95.83
+   * - clk_sram
+     - 133.33
+     - 170.56
+     - 192.49
+     - 198.10
+     - 185.94
+   * - clk_rx
+     - 125
+     - 169.52
+     - 136.43
+     - 141.86
+     - 142.29
+   * - clk_tx
+     - 150
+     - 137.38
+     - 174.67
+     - 180.18
+     - 167.64
+   * - clk_reg
+     - 50
+     - 84.75
+     - 83.98
+     - 82.82
+     - 84.33
+   * - hold violations
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Router1
+     -
+     - 27 min
+     - 16 min
+     - 43 min
+     - 31 min
+
+Seeds 2, 5 and 6 meet every clock with no hold violation. Seed 1 misses
+clk_core and clk_tx, both on reset nets: the core reset into the enable of
+the scheduler's event count (11.48 ns, 9.46 ns of it routing) and link 0's
+clk_tx reset into a transmitter register's set/reset input (7.28 ns, 6.24
+ns routing). Seeds 3 and 4 were stopped at the 150 min limit, still
+congested (18,317 and 105,306 overused wires after about 143 min of
+routing), so they are reported unfinished. Seed 4, the committed seed since
+run N, is replaced by seed 5 (``SEED`` in ``mk/flow.mk``), which has the
+most clk_core margin of the finished seeds.
+
+Every bounded crossing passes on the four finished seeds (40 lines), and
+the link FIFO read check passes on each: on seed 5, 532 cells behind the 16
+FIFO RAMs are reached from clk_tx alone.
+
+The worst path of each clock on seed 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - From
+     - To
+     - Delay
+   * - clk_core
+     - the core reset
+     - the count of slots handed to the receiver
+     - 10.10 ns (2.60 logic, 7.50 routing)
+   * - clk_sram
+     - SRAM B command FIFO read pointer
+     - its ``filled`` flag
+     - 5.04 ns (1.58, 3.46)
+   * - clk_rx
+     - the receiver reset
+     - the descriptor FIFO's ``low`` flag
+     - 7.05 ns (2.36, 4.69)
+   * - clk_tx
+     - link 0's sequence change flag
+     - its start register
+     - 5.55 ns (1.48, 4.07)
+   * - clk_reg
+     - the statistics reader's select
+     - its collision value
+     - 12.08 ns (5.10, 6.98)
+
+Reset nets now lead on clk_core in seeds 1 and 5. A registered copy of the
+core reset per unit is the next step if clk_core margin is needed; it was
+not tried. The placement of seed 5:
+
+.. image:: pnr-core-stages-run-r-seed5.png
