@@ -395,23 +395,30 @@ count the cycles in which a lane queue or job queue is full.
 
 ``VERSION`` is read at start-up in every case and must be 0x00000100.
 
-The open cases fail on the RTL of commit 97c299f. In ``lane_fill`` the
-lane queue is full for 1,444 cycles, every entry reaches its lane, and
-still 35 of the 604 windows never leave, and 151 cell credits never
-return. Windows of the four flows come out with ``WSEQ`` one to two lower
-than the model's, and the latency checks then pair later windows with the
-lost windows' closing cells. ``flow_cmd_busy`` loses 23 of 404 windows in
-the same way, and its second write never found the first busy (0x0115
-stayed at 0). In ``rx_loss_back_to_back`` the first cell, which ended at the pins
-before the clock stopped, is not accepted (448 cells against 449), and its
-flow's next window carries ``DISC``. Stopping the clock four or seven
-words into the second cell gives the same result, while ``rx_loss_cell``,
-whose cut cell follows 16 idle words, passes.
+The open cases were run at commit 1790dde (``make tb-open``), whose RTL
+is the release RTL, and all three fail.
 
-With the cell credits of commit bc20255 ``lane_fill`` loses no window. All
-604 windows and 199 events match the model and the idle balance is full, but
-96 windows leave more than 10 us after their closing cell (13,279 ns at
-most, 6,745 ns on average), so the case stays open for latency.
+* ``lane_fill`` loses no window. All 604 windows and 199 events match the
+  model and the idle balance is the model's, but 96 windows leave more
+  than 10 us after their closing cell (13,279 ns at most, 6,745 ns on
+  average), so the case stays open for latency (design review, row 27).
+* ``flow_cmd_busy`` loses no window either (404 windows), and its windows
+  reach 13,200 ns. Its second ``FLOW_CMD`` write still never finds the
+  first busy, because busy lasts only until clk_core takes the command in
+  (interface note, section Register map), so the write is applied instead
+  of ignored: one more invalidation than the model (131 against 130) and
+  ``DISC`` on the next window of its flow. The case was not reworked to
+  hold the ingress core before it takes the command.
+* In ``rx_loss_back_to_back`` the first cell, which ended at the pins
+  before the clock stopped, is not accepted (448 cells against 449), and
+  six windows carry ``DISC`` after the loss (design review, row 26).
+  Stopping the clock four or seven words into the second cell gave the
+  same result at commit 97c299f, while ``rx_loss_cell``, whose cut cell
+  follows 16 idle words, passes.
+
+At commit 97c299f, before cell credits became handed slots, ``lane_fill``
+lost 35 of its 604 windows and ``flow_cmd_busy`` 23 of 404, because
+credited cells arrived with no slot while the lane queue was full.
 
 The unit testbench of the ingress core now expects one invalidation for
 every ingress error, in order, also where the flow's latest entry is
