@@ -297,7 +297,10 @@ are placed by the placer, and the RTL gives the far-flung loads their own
 
 A shared ``rst_tx`` cost run N seed 1 5.21 ns of routing to the far link
 transmitter and clk_tx (138.91 MHz). The per-link synchronizers answer that
-miss, and in run Q every seed that finished meets clk_tx.
+miss, and in run Q every seed that finished meets clk_tx. In run R seed 1
+missed clk_tx again on link 0's own reset into a transmitter register
+(7.28 ns, 6.24 ns of it routing), so the per-link reset can still land far
+from its link on a poor seed.
 
 Left to the placer
 ------------------
@@ -334,11 +337,11 @@ floorplan").
 Placement
 ---------
 
-.. figure:: ../runs/pnr-core-stages-run-q-seed4.png
+.. figure:: ../runs/pnr-core-stages-run-r-seed5.png
 
-   Placement of run Q seed 4, one colour per unit, drawn by
-   ``scripts/flow/placement_png.py`` from the placement dumped before
-   routing. Each tile shows the unit with the most cells in it.
+   Placement of run R seed 5, the committed seed of release 1.0, one colour
+   per unit, drawn by ``scripts/flow/placement_png.py`` from the routed
+   image. Each tile shows the unit with the most cells in it.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +378,7 @@ left invalid, or when a bank has no stage register bound. It prints the
 counts of bound registers, which the figures above come from. Nothing
 checks that the units left to the placer end up where the specification
 asks. The figures of this note were read from the log and the placement of
-run N seed 4. The release RTL of commit 48e4634, with the per-link
-``rst_tx`` synchronizers, is placed in run Q, whose seed 4 gives the
-picture above.
+run N seed 4. The release RTL, with the per-link ``rst_tx``
+synchronizers and cell credits as handed slots, is placed in run R (RTL of
+commit d88d310, the same netlist as the release commit), whose seed 5 gives
+the picture above.

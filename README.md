@@ -135,24 +135,26 @@ are in the release notes with the same runs.
 
 ### Known issues
 
-- An error storm on the flows of one lane loses credited cells (design
-  review row 25). In the pin-level case `lane_fill`, one-cell windows of
-  four flows of one lane and `SOP_OPEN` errors of the same flows keep that
-  lane's queue full for about 1,400 cycles. The cell path waits, clk_rx
-  uses up the 16 slots handed to it, and cells that the host sent with
-  credit arrive with no slot and are dropped: 35 of 604 windows never
-  leave, and 10 of 604 with the list of recent invalidations put back (a
-  debug run at commit 97c299f), so the list did not prevent it. Error
+- An error storm on the flows of one lane delays the windows behind it
+  beyond the 10 us bound (design review row 27). In the pin-level case
+  `lane_fill`, one-cell windows of four flows of one lane and `SOP_OPEN`
+  errors of the same flows keep that lane's queue full. The cell path
+  waits and the host waits for cell credits, so nothing is lost (604 of
+  604 windows), but 96 windows leave more than 10 us after their closing
+  cell, at most 13.3 us (`make tb-open` at commit 1790dde). Error
   invalidations are not paid for by credits, and by our reading most of
   them take a write-back in the lane because an older item of their flow is
-  in W or C. `flow_cmd_busy` loses windows the same way. Both are in `make
-  tb-open`. A host that sends `SOP` on channels with an open window, or
-  abort cells, at a high rate on flows of one lane can trigger it.
+  in W or C. `flow_cmd_busy` reaches 13.2 us the same way. A host that
+  sends `SOP` on channels with an open window, or abort cells, at a high
+  rate on flows of one lane can trigger it. Before cell credits became the
+  32 slots handed to the receiver (design review row 25), the same case
+  lost 35 of 604 windows.
 - `flow_cmd_busy` also expects its second `FLOW_CMD` write to meet the
   first one busy. The interface note now says that busy lasts until
-  clk_core takes the command into its lane's order, so the case would need
-  the ingress core held before it takes the command; the case was not
-  reworked.
+  clk_core takes the command into its lane's order, so the second write is
+  applied (one invalidation more than the model and `DISC` on that flow's
+  next window). The case would need the ingress core held before it takes
+  the command, and it was not reworked.
 - An ingress clock loss inside the second of two back-to-back cells loses
   the first cell, which had ended at the pins but was still in the
   receiver's pipeline, and that flow's next window carries `DISC`
