@@ -47,7 +47,7 @@ module verif_assert_core;
   int handed[$];
   int trained_delay = 0;
 
-  assign hand_ready = !rx_fifo_rst && handed.size() < 16;
+  assign hand_ready = !rx_fifo_rst && handed.size() < HAND_SLOTS;
 
   always @(posedge clk_core) begin
     if (hand_valid && hand_ready)
