@@ -1,8 +1,8 @@
 from dataclasses import dataclass, field
 
 from . import stimulus
-from .formats import (CAUSE_CODES, CHANNELS, FLAG_CONT, FLAG_DISC, FLAG_END, STATISTIC_ADDRESSES,
-                      TAIL_MAX, UNIT_POOL, WINDOW_CELLS, COMMAND_INVALIDATE, COMMAND_MODE_NORMAL,
+from .formats import (CAUSE_CODES, CHANNELS, FLAG_CONT, FLAG_DISC, FLAG_END, LOSS_LOST_BELOW, LOSS_TAKEN_WORDS,
+                      STATISTIC_ADDRESSES, TAIL_MAX, UNIT_POOL, WINDOW_CELLS, COMMAND_INVALIDATE, COMMAND_MODE_NORMAL,
                       event_word, idle_cell_credits, lane_of, window_bytes, window_charge)
 
 IDLE, OPEN, DROPPING = range(3)
@@ -366,6 +366,30 @@ class Normalizer:
         self._balance(f"drain{self.drains}")
 
     # RUN
+    @staticmethod
+    def _cut_by_losses(items):
+        """Cells followed at the pins by too few words before an ingress
+        loss. The receiver stops with the forwarded clock, so such a cell is
+        lost as a cell cut short at the pins is."""
+        cut = set()
+        for index, item in enumerate(items):
+            if not isinstance(item, stimulus.RxLoss):
+                continue
+            words = iter(item.words)
+            for earlier in reversed(items[:index]):
+                if isinstance(earlier, (stimulus.RxLoss, stimulus.RxRecover, stimulus.Reset)):
+                    break
+                if isinstance(earlier, stimulus.Cell):
+                    after = next(words, None)
+                    if after is None:
+                        break
+                    if after < LOSS_LOST_BELOW:
+                        cut.add(id(earlier))
+                    elif after < LOSS_TAKEN_WORDS:
+                        raise ModelError(item.line, f"a cell followed by {after} words before the loss may be "
+                                                    "taken or lost, so its outcome cannot be modelled")
+        return cut
+
     def run(self, items):
         handlers = {
             stimulus.Cell: self.cell,
@@ -379,8 +403,10 @@ class Normalizer:
             stimulus.Idle: lambda item: None,
             stimulus.Drain: self.drain,
         }
+        cut = self._cut_by_losses(items)
         for item in items:
-            handlers[type(item)](item)
+            if id(item) not in cut:
+                handlers[type(item)](item)
         if self.rx_ready:
             self._balance("end")
 

@@ -13,6 +13,11 @@ HAND_SLOTS = 32                         # free slots the receiver holds, one cel
 UNIT_POOL = 80
 UNIT_BYTES = 64
 LINKS = 2
+# Words that follow a cell's last word at the pins before the ingress clock
+# stops: from the first figure on the cell is always taken, below the second
+# it is always lost, and in between the receiver's divider phase decides.
+LOSS_TAKEN_WORDS = 10
+LOSS_LOST_BELOW = 9
 
 # WINDOW FLAGS
 FLAG_DISC = 0x1

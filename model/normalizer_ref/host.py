@@ -59,8 +59,8 @@ class Host:
     def flow_command(self, flow, command):
         self.lines.append(f"FLOW_CMD {flow} {command}")
 
-    def rx_loss(self):
-        self.lines.append("RX_LOSS")
+    def rx_loss(self, *words):
+        self.lines.append(" ".join(["RX_LOSS", *map(str, words)]))
         self._clear_counts()
 
     def rx_recover(self):

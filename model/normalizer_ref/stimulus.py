@@ -48,6 +48,7 @@ class FlowCommand:
 @dataclass
 class RxLoss:
     line: int
+    words: tuple = ()              # whole words on the pins after each of the last whole cells, newest first
 
 
 @dataclass
@@ -150,8 +151,10 @@ def parse(text):
             items.append(FlowCommand(line, _number(fields[0], line, "flow", 0, FLOWS - 1),
                                      _number(fields[1], line, "command", 0, 3)))
         elif keyword == "RX_LOSS":
-            _expect(fields, 0, keyword, line)
-            items.append(RxLoss(line))
+            if len(fields) > 2:
+                raise StimulusError(line, f"RX_LOSS takes 0 to 2 fields, found {len(fields)}")
+            words = tuple(_number(text, line, "words", 0, 1 << 31) for text in fields)
+            items.append(RxLoss(line, words))
         elif keyword == "RX_RECOVER":
             _expect(fields, 0, keyword, line)
             items.append(RxRecover(line))

@@ -95,6 +95,80 @@ def test_unfound_units_are_forgiven_by_the_grant():
     assert after.balances[0].units == 80
 
 
+# A closing cell on channel 4 and the first cell of a packet on channel 5,
+# the loss naming the words that followed each at the pins
+def cells_before_loss(*words):
+    host = Host()
+    host.packet(66, 4, data(40, 1))
+    host.cell(**host.packet_cells(67, 5, data(200, 2))[0])
+    host.rx_loss(*reversed(words))
+    host.rx_recover()
+    host.packet(66, 4, data(30, 3))
+    host.packet(67, 5, data(30, 4))
+    host.drain()
+    return run_text(host.text())
+
+
+def test_cells_far_enough_ahead_of_a_loss_are_taken():
+    result = cells_before_loss(18, 10)
+    assert [(window.wseq, window.flags) for window in sent(result, 66)] == [(0, FLAG_END), (1, FLAG_END)]
+    assert events(result) == [("FLUSH", 5, 67)]
+    assert result.statistics[0x0100] == 4
+    assert balance(result) == (32, 80)
+
+
+# The old model took every cell whose last word had reached the pins.
+def test_cell_too_close_to_a_loss_is_cut():
+    result = cells_before_loss(16, 8)
+    assert [(window.wseq, window.flags) for window in sent(result, 66)] == [(0, FLAG_END), (1, FLAG_END)]
+    assert events(result) == []
+    assert result.statistics[0x0100] == 3
+    assert result.statistics[0x010A] == 0
+    assert balance(result) == (32, 80)
+
+
+def test_both_cells_too_close_to_a_loss_are_cut():
+    result = cells_before_loss(8, 0)
+    assert [(window.wseq, window.flags) for window in sent(result, 66)] == [(0, FLAG_END)]
+    assert [(window.wseq, window.flags) for window in sent(result, 67)] == [(0, FLAG_END)]
+    assert events(result) == []
+    assert result.statistics[0x0100] == 2
+    assert result.statistics[0x0109] == 2
+    assert balance(result) == (32, 80)
+
+
+# Nine words behind a cell leave the outcome to the receiver's divider phase
+def test_cell_inside_the_band_cannot_be_modelled():
+    with pytest.raises(ModelError, match="followed by 9 words"):
+        cells_before_loss(17, 9)
+
+
+def test_loss_without_words_takes_every_cell():
+    result = cells_before_loss()
+    assert result.statistics[0x0100] == 4
+    assert events(result) == [("FLUSH", 5, 67)]
+
+
+def test_words_of_a_loss_stop_at_the_last_recovery():
+    host = Host()
+    host.packet(68, 6, data(20, 1))
+    host.rx_loss(300, 308)
+    host.rx_recover()
+    host.rx_loss(2, 10)
+    host.rx_recover()
+    result = run_text(host.text())
+    assert len(sent(result, 68)) == 1
+
+
+@pytest.mark.parametrize("text, message", [
+    ("RX_LOSS 1 9 17\n", "RX_LOSS takes 0 to 2 fields"),
+    ("RX_LOSS x\n", "is not a decimal number"),
+])
+def test_rx_loss_field_errors(text, message):
+    with pytest.raises(StimulusError, match=message):
+        run_text(text)
+
+
 def test_ingress_loss_while_both_links_are_down():
     host = Host()
     host.cell(**host.packet_cells(65, 3, data(100, 1))[0])

@@ -42,6 +42,8 @@ module host_model (
   bit          cut_expected = 0;       // the sequencer stops the clock inside a cell
 
   // WORD STATE
+  localparam int WORDS_LONG_AGO = 1_000_000;   // counts of words stop here
+
   bit [63:0]   cell_words [8];
   bit [3:0]    cell_frames [8];
   int          word_index = 8;         // 8 when no cell is in progress
@@ -59,8 +61,11 @@ module host_model (
   bit          line_starts = 0;        // a SOP cell that no channel state refuses
   int          idle_run = 0;           // idle words since the last cell
   int          cell_idle_before = 0;   // idle words ahead of the cell in progress
-  int          run_cells = 0;          // cells sent back to back, the cell in progress included
-  int          run_idle_before = 0;    // idle words ahead of the first of them
+  int          words_after_cell = WORDS_LONG_AGO;  // whole words on the pins since the last word of a cell
+  int          words_after_previous = WORDS_LONG_AGO;  // the same for the cell before that one
+  int          words_after_lead = -1;  // the same since a cell that followed at least 16 idle words
+  bit          lead_cell = 0;          // the cell in progress followed at least 16 idle words
+  bit          last_word_out = 0;      // the word latched next is the last of a cell
   real         pin_delay = 0.0;        // word latch to its last bit at the pins, set by the testbench
 
   // STALL SETTINGS
@@ -256,11 +261,7 @@ module host_model (
     // The tick that starts a cell has counted itself as idle, so a cell
     // right behind another finds idle_run at 1.
     cell_idle_before = idle_run;
-    if (idle_run > 1) begin
-      run_cells = 0;
-      run_idle_before = idle_run;
-    end
-    run_cells++;
+    lead_cell = idle_run >= 16;
     idle_run = 0;
     last_flow = item.flow;
     if (cells_sent == 0) first_cell_time = $realtime;
@@ -277,6 +278,17 @@ module host_model (
   // WORD STREAM
   // Runs when the serializer has latched a word and prepares the one after it.
   always @(word_tick) begin
+    // WORDS SINCE A CELL ENDED
+    if (words_after_cell < WORDS_LONG_AGO) words_after_cell++;
+    if (words_after_previous < WORDS_LONG_AGO) words_after_previous++;
+    if (words_after_lead >= 0 && words_after_lead < WORDS_LONG_AGO) words_after_lead++;
+    if (last_word_out) begin
+      words_after_previous = words_after_cell;
+      words_after_cell = 0;
+      if (lead_cell) words_after_lead = 0;
+    end
+    last_word_out = 0;
+
     if (stamp_pending) begin
       stamp.at = $realtime + pin_delay;
       stamp.epoch = disturbance_epoch;
@@ -352,6 +364,7 @@ module host_model (
         busy_words++;
         if (word_index == 7 && closing_cell)
           stamp_pending = 1;
+        last_word_out = word_index == 7;
         word_index = (word_index == 7) ? 8 : word_index + 1;
       end
     end

@@ -101,6 +101,15 @@ module ingress_lvds (
     rx_clk    = 1'b0;
     word_tick = 1'b0;
     #1;
+
+    // With +rx_divider_phase one clock period runs before the first word, so
+    // the receiver's divider takes the other of its two phases to the words.
+    if ($test$plusargs("rx_divider_phase")) begin
+      rx_clk = 1'b1;
+      #(UI);
+      rx_clk = 1'b0;
+      #(UI);
+    end
     edge_time = $realtime;
 
     forever begin

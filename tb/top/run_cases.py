@@ -126,6 +126,18 @@ SHORT = [
     Case("link_recovery", "tb_link_recovery", plusargs=["+irq_checks"], need_disc=True),
     Case("double_loss", "tb_double_loss", plusargs=["+irq_checks"], need_disc=True),
 
+    # A cell needs 10 words of forwarded clock behind it at the pins to be
+    # taken, and is lost with 8 or fewer at either phase of the receiver's
+    # divider. The plant claims 8 more words at the loss, so that the model
+    # takes the cell that the design lost.
+    Case("rx_loss_back_to_back", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=2", "+irq_checks"],
+         need_disc=True),
+    Case("rx_loss_after_ten", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=10"], need_disc=True),
+    Case("rx_loss_after_eight", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=8", "+rx_divider_phase"],
+         need_disc=True),
+    Case("plant_rx_loss_words", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=2", "+plant_loss_words=8"],
+         expect="cells_accepted"),
+
     # Registers in mid-traffic
     Case("reg_traffic", "tb_reg_traffic", plusargs=["+register_tour", "+tour_after_cells=150", "+latency_register"]),
     Case("reg_overflow", "tb_reg_overflow", plusargs=["+leave_events"], event_limit=512,
@@ -182,10 +194,6 @@ OPEN = [
     # The second FLOW_CMD write never finds the first busy, and the lane
     # loses windows as in lane_fill.
     Case("flow_cmd_busy", "tb_flow_cmd_busy", plusargs=["+busy_command_after_cells=200"], uncounted=["0x0115"]),
-    # The first of two back-to-back cells is lost when the clock stops inside
-    # the second, and its flow's next window carries DISC.
-    Case("rx_loss_back_to_back", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_back_to_back=2", "+irq_checks"],
-         need_disc=True),
 ]
 
 # The full SRAM T clear after a clk_core reset, on the full-length build

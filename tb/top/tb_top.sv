@@ -129,7 +129,8 @@ module tb_top #(
   bit          full_length = 0;
   real         recovery_limit = 100000.0;  // the requirements' limit for resuming, ns
   bit          mid_cell_loss = 0;
-  int          back_to_back_words = 0;
+  int          after_cell_words = -1;
+  int          loss_words_plant = 0;       // added to the word counts of a loss line
   bit          irq_checks = 0;
   bit          qspi_first_cycle = 0;
   bit          latency_register = 0;
@@ -605,16 +606,18 @@ module tb_top #(
   // LOSSES
   // A mid-cell loss stops the clock inside a cell that follows at least 16
   // idle words, so every earlier cell has left the deserializer by then.
-  // With +rx_loss_back_to_back=W it stops the clock once W words of the
-  // second of two back-to-back cells are out, which leaves the first cell
-  // in the deserializer and the parser.
+  // With +rx_loss_after_cell=K the clock stops once K whole words have
+  // followed the last word of such a cell at the pins, whatever they carry.
+  // The loss line gives the words that followed each of the last two whole
+  // cells, because a cell needs more than one cell's words behind it.
   task automatic rx_loss();
     realtime deadline;
     if (mid_cell_loss) begin
       wait (recovering == 0);
-      if (back_to_back_words > 0)
-        wait (host.word_index == back_to_back_words && host.run_cells == 2 && host.run_idle_before >= 16);
-      else
+      if (after_cell_words >= 0) begin
+        host.words_after_lead = -1;
+        wait (host.words_after_lead == after_cell_words);
+      end else
         wait (host.word_index == 4 && host.cell_idle_before >= 16);
       host.cut_expected = 1;
     end else
@@ -622,7 +625,8 @@ module tb_top #(
     disturb(1);
     host.expect_ready_low = 1;
     clock_hold = 1;
-    mark("RX_LOSS");
+    mark($sformatf("RX_LOSS %0d %0d", host.words_after_cell + loss_words_plant,
+                   host.words_after_previous + loss_words_plant));
     host.clear_plan();
     deadline = $realtime + 5000.0;
     while (rx_ready && $realtime < deadline) #20.0;
@@ -1039,7 +1043,8 @@ module tb_top #(
     if ($value$plusargs("ready_timeout_us=%f", ready_timeout)) ready_timeout *= 1000.0;
     if ($value$plusargs("recovery_limit_us=%f", recovery_limit)) recovery_limit *= 1000.0;
     mid_cell_loss = $test$plusargs("rx_loss_mid_cell");
-    if ($value$plusargs("rx_loss_back_to_back=%d", back_to_back_words)) mid_cell_loss = 1;
+    if ($value$plusargs("rx_loss_after_cell=%d", after_cell_words)) mid_cell_loss = 1;
+    void'($value$plusargs("plant_loss_words=%d", loss_words_plant));
     irq_checks = $test$plusargs("irq_checks");
     qspi_first_cycle = $test$plusargs("qspi_first_cycle");
     latency_register = $test$plusargs("latency_register");

@@ -34,9 +34,13 @@ effect. The egress links are still busy and channels still hold open windows
 at that point. With `+rx_loss_mid_cell` an ingress loss instead stops the
 clock inside the first cell that follows at least 16 idle words, and that
 cell is left out of the stream as it ran (it appears there as a comment).
-`+rx_loss_back_to_back=W` stops the clock once W words of the second of two
-back-to-back cells are out, the first of them following at least 16 idle
-words.
+`+rx_loss_after_cell=K` stops the clock once K whole words have followed, at
+the pins, the last word of a cell that came after at least 16 idle words. The
+loss line of the stream as it ran gives the words that followed each of the
+last two whole cells (`RX_LOSS 2 10`), from which the model decides which of
+them were taken. `+rx_divider_phase` runs one clock period before the first
+word, so the receiver's divider takes its other phase to the words, and
+`+plant_loss_words=W` adds W to both counts of the loss line.
 
 A domain reset is a write of its `CONTROL` bit and a write back to 0, and
 `STATUS` is read in the next transaction. `RESET all` pulses `reset_n`.
@@ -182,7 +186,7 @@ last window.
 | `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, a cell credit beyond the 32 slots of the receiver, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
-| `make tb-open` | the cases that fail on the present design, kept as listed misses (`lane_fill`, `flow_cmd_busy` and `rx_loss_back_to_back`, see the verification note) |
+| `make tb-open` | the cases that fail on the present design, kept as listed misses (`lane_fill` and `flow_cmd_busy`, see the verification note) |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear at start-up and after the reset |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv` |
