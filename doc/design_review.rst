@@ -384,10 +384,18 @@ A row says "not yet covered" until its test or run exists and passes.
        still in the receiver's pipeline, so it is lost, and the interface
        note says nothing of how long before a loss a cell must end.
      - minor
-     - None yet. The interface note must state the time a cell needs after
-       its last word to be taken, and the reference model must follow it.
-     - pin-level case ``rx_loss_back_to_back`` in ``make tb-open``, failing
-       (known issue).
+     - No RTL change. The interface note (section Loss and recovery) makes
+       it a rule for the host: a cell with 10 or more words of forwarded
+       clock behind its last word at the pins is taken, with 8 or fewer it
+       is lost as a cut cell, and with 9 the receiver's divider phase
+       decides. Its credits are voided with the others when ``rx_ready``
+       falls. The model cuts such cells and rejects a count of 9.
+     - pin-level cases ``rx_loss_back_to_back`` (two words, both cells
+       lost), ``rx_loss_after_ten`` (taken) and ``rx_loss_after_eight``
+       (lost at the other divider phase) in CI, with
+       ``plant_rx_loss_words``, which must fail; model tests in
+       ``test_ref_losses.py``; the sweep in the verification note, section
+       Cell before an ingress loss.
    * - 27
      - The same storm with cell credits as handed slots. No cell is lost,
        but while the lane queue stays full the host waits for credits, and

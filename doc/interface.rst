@@ -494,6 +494,36 @@ Loss and recovery
        their flows invalidated, and each such channel drops cells until its
        next ``SOP``. ``rx_ready`` stays high.
 
+A cell is taken only if the forwarded clock runs on long enough to carry it
+through the receiver, whose deserializer, aligner and parser stop with
+``rx_clk``. We count the whole words (8 ns each) that follow the cell's last
+word at the pins up to the last edge of ``rx_clk``, whatever those words
+carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words after the cell's last word
+     - Outcome
+   * - 10 or more (80 ns)
+     - the cell is taken
+   * - 9
+     - taken or lost, depending on the phase of the receiver's clock divider
+       to the words, which the interface leaves free
+   * - 8 or fewer
+     - the cell is lost
+
+A lost cell is handled as a cell cut by the loss. It writes no event and
+changes no counter, and its channel's open window is flushed with the others.
+A closing cell that is lost closes nothing, so its flow's next window carries
+``DISC`` only if another of its windows was flushed. The cell credit and the
+window units that the host spent on it are voided with all other credits when
+``rx_ready`` falls. The device never charged the window, and it hands the
+receiver's slots back at the loss, so the grant at the next rise of
+``rx_ready`` counts them again and nothing is owed. A host that must have a
+cell taken sends 10 words after it, idle words included, before it may stop
+the clock.
+
 The full sequences are in the specification, section Loss and recovery.
 
 Register port
@@ -885,6 +915,11 @@ Requests that meet
        being cleared
      - ``FLOW_CMD_STATUS`` reads busy and the command is applied once
        clk_core runs, so the flow's next window carries ``DISC``.
+   * - a cell and an ingress clock loss
+     - The cell is taken if 10 or more words follow its last word at the
+       pins before the last edge of ``rx_clk``, and lost as a cell cut by
+       the loss with 8 or fewer. With 9 either can happen (see Loss and
+       recovery).
    * - a cell and a flush of the open channels
      - The cell is handled wholly before or wholly after the flush, in an
        order that is free.

@@ -97,8 +97,12 @@ with its keyword, so an SV testbench can read it with ``$fgets`` and
      - flow command
      - a completed write of ``FLOW_CMD``, command 0 to 3 as in bits 19:18
    * - ``RX_LOSS``
-     -
+     - [words [words]]
      - the ingress clock stops. ``rx_ready`` is low until ``RX_RECOVER``.
+       The optional fields give the whole words that followed the last
+       whole cell and the cell before it at the pins, and the model applies
+       the rule of the interface note, section Loss and recovery, to those
+       cells. A count of 9 is a model error.
    * - ``RX_RECOVER``
      -
      - the clock is back and ``rx_ready`` has risen
@@ -379,6 +383,24 @@ count the cycles in which a lane queue or job queue is full.
      - the first cleanup's ``LINK_LOG`` events expected again at the second,
        in both orders, and 30 us of status edges expected. Each must fail.
      - CI
+   * - ``rx_loss_back_to_back``
+     - a one-cell window and a packet back to back after 32 idle words, and
+       the forwarded clock stopped two words after the window's cell. Both
+       cells are lost.
+     - CI
+   * - ``rx_loss_after_ten``
+     - the same stream with the clock stopped ten words after the window's
+       cell, which is taken, while the packet's first cell is lost.
+     - CI
+   * - ``rx_loss_after_eight``
+     - the same stream at the other phase of the receiver's divider, the
+       clock stopped eight words after the window's cell. Both cells are
+       lost.
+     - CI
+   * - ``plant_rx_loss_words``
+     - ``rx_loss_back_to_back`` with eight words added to the counts of the
+       loss line, so the model takes the window's cell. It must fail.
+     - CI
    * - ``lane_fill``
      - ``lane_windows`` with 200 ``SOP_OPEN`` errors of the same flows on
        channel 20, so that the lane queue fills.
@@ -388,15 +410,11 @@ count the cycles in which a lane queue or job queue is full.
        back once a lane queue is full. The second must be ignored and
        counted in 0x0115, and the first applied.
      - open
-   * - ``rx_loss_back_to_back``
-     - a one-cell window and the first cell of a packet back to back, and
-       the forwarded clock stopped two words into the second cell.
-     - open
 
 ``VERSION`` is read at start-up in every case and must be 0x00000100.
 
 The open cases were run at commit 1790dde (``make tb-open``), whose RTL
-is the release RTL, and all three fail.
+is the release RTL, and both fail.
 
 * ``lane_fill`` loses no window. All 604 windows and 199 events match the
   model and the idle balance is the model's, but 96 windows leave more
@@ -409,13 +427,6 @@ is the release RTL, and all three fail.
   of ignored: one more invalidation than the model (131 against 130) and
   ``DISC`` on the next window of its flow. The case was not reworked to
   hold the ingress core before it takes the command.
-* In ``rx_loss_back_to_back`` the first cell, which ended at the pins
-  before the clock stopped, is not accepted (448 cells against 449), and
-  six windows carry ``DISC`` after the loss (design review, row 26).
-  Stopping the clock four or seven words into the second cell gave the
-  same result at commit 97c299f, while ``rx_loss_cell``, whose cut cell
-  follows 16 idle words, passes.
-
 At commit 97c299f, before cell credits became handed slots, ``lane_fill``
 lost 35 of its 604 windows and ``flow_cmd_busy`` 23 of 404, because
 credited cells arrived with no slot while the lane queue was full.
@@ -464,6 +475,64 @@ in that cycle is kept. The assertion now leaves that cycle out. At commit
 a7ff4ba seed 1 passes (132,526 checks), and faults 1, 2 and 3 fail on
 their own checks (payload bytes, and 903 and 2,340 cell credits held at
 idle).
+
+Cell before an ingress loss
+---------------------------
+
+We found the rule of the interface note (section Loss and recovery) with
+``rx_loss_back_to_back``'s stream, stopping the clock K words after the
+last word of the one-cell window (``+rx_loss_after_cell=K``). The packet
+behind it starts at once, so for K of 8 or more its first cell is whole and
+ended K minus 8 words before the loss. Cells lost were read from counter
+0x0100 against a model that took every whole cell. The RTL is the release
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Divider phase
+     - Seeds
+     - K
+     - Window's cell
+     - Packet's first cell
+   * - default
+     - 1 to 4
+     - 0 to 9, 10 to 14
+     - lost, taken
+     - lost from K 8 to 14
+   * - default
+     - 5 to 12, and 1 with no skew
+     - 9, 10
+     - lost, taken
+     - lost
+   * - default
+     - 1
+     - 17, 18
+     - taken
+     - lost at 17 (9 words), taken at 18 (10 words)
+   * - other (``+rx_divider_phase``)
+     - 1
+     - 8, 9, 10, 11
+     - lost at 8, taken from 9
+     - lost
+   * - other
+     - 1
+     - 17, 18
+     - taken
+     - taken at both (9 and 10 words)
+   * - other
+     - 5
+     - 9, 10
+     - taken
+     - lost
+
+So a cell is taken with 10 words behind it and lost with 8 at both phases,
+and with 9 the phase decides. The stages between the pins and clk_core
+agree roughly with this: the deserializer, the aligner's capture, slip,
+word delay and word registers, the parser's two stages and the descriptor
+FIFO's write and gray pointer. We did not count them cycle by cycle. The
+sweep covers 13 seeds at the default phase and two at the other, not every
+skew and delay tap that training can choose.
 
 Full-length runs
 ----------------

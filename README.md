@@ -73,7 +73,7 @@ Other targets, run outside CI:
 | `make lint-casts`, `make lint-casts-check-fails` | array and bit-select indices in `rtl/` that slang types as signed casts, such as `2'(l - j)` of two `int`s, which synthesis and Verilator read differently (an `unsigned'(...)` or `$unsigned` around the cast or its operand passes), and planted cases that must be reported or must stop the check |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
 | `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
-| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses: `lane_fill`, `flow_cmd_busy` and `rx_loss_back_to_back` (see Known issues) |
+| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses: `lane_fill` and `flow_cmd_busy` (see Known issues) |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear |
 | `make verif-coverage`, `make verif-coverage-toggle` | line coverage of the RTL by the CI cases, per file, failing below 90 %; toggle coverage |
 | `make verif-xstate`, `make verif-xstate-check-fails` | four-state run in Icarus of the RTL as Yosys writes it back, no unknown control output after reset |
@@ -129,7 +129,6 @@ are in the release notes with the same runs.
 | --- | --- | --- |
 | LUT budget | 54,842 TRELLIS_COMB against 49,200; 114 DP16KD against 120 in all, the lanes 24 against 16 and the link FIFOs 16 against 8 | the image is neither padded nor cut to meet the estimate |
 | No loss under an error storm on one lane | `lane_fill` loses 35 of 604 windows, `flow_cmd_busy` 23 of 404 | design review row 25, known issues |
-| A cell that ends just before an ingress clock loss | lost (`rx_loss_back_to_back`) | design review row 26, known issues |
 | Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
 | Seed robustness | four of six seeds of run Q meet every clock, seeds 1 and 5 unfinished; clk_core is the tightest clock (92.03 MHz on seed 2), its worst paths a lane's queue read pointer into the match bits and link 0's done pointer into the scheduler | run Q; run record "Full-size routing with the registered core stages" |
 
@@ -155,12 +154,14 @@ are in the release notes with the same runs.
   applied (one invalidation more than the model and `DISC` on that flow's
   next window). The case would need the ingress core held before it takes
   the command, and it was not reworked.
-- An ingress clock loss inside the second of two back-to-back cells loses
-  the first cell, which had ended at the pins but was still in the
-  receiver's pipeline, and that flow's next window carries `DISC`
-  (`rx_loss_back_to_back` in `make tb-open`, design review row 26). The
-  interface note does not yet say how long before a loss a cell must end
-  to be taken.
+- A cell needs 10 words (80 ns) of forwarded clock behind its last word at
+  the pins to be taken before an ingress clock loss, because the receiver's
+  pipeline stops with that clock. With 8 or fewer it is lost like a cell
+  cut by the loss, and with exactly 9 the divider phase of the receiver
+  decides (interface note, section Loss and recovery; design review row
+  26). This is a rule for the host, not a fix: the RTL is unchanged, and
+  the model and the CI cases `rx_loss_back_to_back`, `rx_loss_after_ten`
+  and `rx_loss_after_eight` follow it.
 - The order of the two half-words of a 36-bit block RAM read on the device
   is not settled (specification, section Block RAM layout). The link FIFOs
   use 18-bit ports and do not depend on it, but the 87 inferred 36-bit RAMs
