@@ -1470,7 +1470,7 @@ The host spends two kinds of credit, returned as pulses on ``crd_cell`` and
 port.
 
 * Cell credits are the free slots handed to clk_rx, at most 32
-  (``HAND_DEPTH``). Each slot handed over returns one credit. A slot is
+  (``HAND_SLOTS``). Each slot handed over returns one credit. A slot is
   handed over once the cell path has taken in a descriptor, whatever the
   cell's outcome, and only while the free list holds a slot that clk_rx does
   not.
