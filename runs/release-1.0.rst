@@ -1,115 +1,159 @@
 Release 1.0
 ===========
 
-Release 1.0 is the RTL of commit 48e4634, routed on the committed seed 4 of
-run Q (run record "Full-size routing with the registered core stages").
-This record gives the release's figures, the time each part took, the
-bitstream and the tool versions, and freezes the per-unit figures against
-which the per-flow bypass mode of the next release is measured.
+Release 1.0 is commit a7ff4ba, routed on the committed seed 5. This record
+gives the release's figures, the time each part took, the bitstream and the
+tool versions, and freezes the per-unit figures against which the per-flow
+bypass mode of the next release is measured. It replaces the record of the
+earlier release candidate (RTL of commit 48e4634, run Q), whose cell
+credits were one per pool slot.
 
 How the results were made
 -------------------------
 
-``make release`` ran once from a clean clone of commit 2c47002 (run P),
-all parts in three streams side by side. Two parts failed there: place and
-route, because the committed seed missed clk_core by 0.06 ns (fixed in
-48e4634), and ``units-ooc``, because the grant path's stand-in had not
-followed the scheduler's ports (fixed in 0522c72). The parts whose result
-depends on the RTL then ran again, each from a clean clone of the release
-RTL: place and route of six seeds (run Q, commit 48e4634), and
-``tb-long-all``, ``tb-reset-full`` and ``units-ooc`` (commit 0522c72, the
-same RTL). So ``make release`` as one target has not run at the release
-commit, and its record (``build/release/record.rst``) exists for commit
-2c47002 only.
+``make release TB_JOBS=6 FORMAL_LANE_THREADS=4 PNR_LIMIT=90m`` ran once
+from a clean clone of commit a7ff4ba, every part in three streams side by
+side, and took 1 h 34 min (13:25 to 14:59 UTC). ``PNR_LIMIT`` was lowered
+from 150 to 90 min because run R had shown seeds 3 and 4 still congested
+after 143 min of routing on the same netlist. The table is the target's own
+record (``build/release/record.rst``), shortened.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Commit
+     - Stream
      - Wall time
      - Result
    * - synthesis
-     - 2c47002
-     - 4.1 min
+     - 1
+     - 2.8 min
      - pass
    * - place and route, six seeds side by side
-     - 48e4634 (run Q)
-     - 1 h 33 min to the committed seed's end
-     - committed seed 4 and seeds 2, 3 and 6 meet every clock, hold 0;
-       seeds 1 and 5 unfinished after 87 min of routing
+     - 1
+     - 1 h 30 min
+     - fail: committed seed 5 and seeds 2 and 6 meet every clock, hold 0;
+       seed 1 misses clk_core and clk_tx; seeds 3 and 4 unfinished at 90 min
    * - bitstream of the committed seed (``ecppack --compress``)
-     - 48e4634
+     - 1
      - seconds
-     - 1,486,824 bytes
+     - 1,492,082 bytes
    * - interface budgets (``make io-budget``)
-     - 48e4634, seed 4
-     - 0.7 min
+     - 1
+     - 0.6 min
      - every margin positive
    * - cells per unit (``make unit-utilization``)
-     - 48e4634, seed 4
+     - 1
      - 0.1 min
      - totals equal nextpnr's
-   * - full-length kinds (``make tb-long-all``, 17 parts)
-     - 0522c72
-     - 1 h 04 min with 8 parts at a time (1 h 40 min with 6 in run P)
-     - all pass, the same figures as at 2c47002
+   * - full-length kinds (``make tb-long-all``, 17 parts, 6 at a time)
+     - 2
+     - 1 h 28 min
+     - all pass
    * - clk_core reset with the full SRAM T clear (``make tb-reset-full``)
-     - 0522c72
-     - 39 min
+     - 3
+     - 35.0 min
      - pass
-   * - units alone (``make units-ooc``)
-     - 0522c72
-     - 8 min
-     - every unit meets
-   * - lane cycle model (``make model-lane``)
-     - 2c47002
-     - 11.5 min
-     - pass, eleven broken variants caught
+   * - lane cycle model (``make model-lane``, 4 threads)
+     - 3
+     - 6.9 min
+     - pass, 4,290,643, 3,898,009 and 302,193 states, eleven broken
+       variants caught
    * - message model (``make model-protocol``)
-     - 2c47002
-     - 6.8 min
-     - pass, twelve broken variants caught in fourteen cases
+     - 3
+     - 6.0 min
+     - pass, 13.8 M, 2.6 M and 3.4 M states, twelve broken variants caught
+       in fourteen cases
    * - credit-loop model (``make creditloop``)
-     - 2c47002
-     - 0.4 min
+     - 3
+     - 0.5 min
      - pass
    * - line coverage (``make verif-coverage``)
-     - 2c47002
-     - 6.7 min
-     - 96.5 %
+     - 3
+     - 6.0 min
+     - 96.5 % (3,327 of 3,448 lines)
    * - four-state run (``make verif-xstate``)
-     - 2c47002
-     - 1.3 min
-     - pass
+     - 3
+     - 0.9 min
+     - pass, every control output known from 6 us to 62.6 us
    * - netlist smoke test (``make verif-netlist``)
-     - 2c47002
-     - 14.6 min
+     - 3
+     - 11.7 min
      - pass
+   * - units alone (``make units-ooc``)
+     - 3
+     - 6.3 min
+     - fail: ``ingress_core`` 119.88 MHz against 120.00, every other unit
+       meets
 
-The models do not read the RTL. Coverage, the four-state run and the
-netlist run were not repeated at the release RTL, which differs from
-2c47002 in the one scheduler register.
+The place and route part fails by its own rule, which asks every seed to
+meet. The release bar of the requirements, the committed seed and at least
+one of three others meeting every clock with all reported, is met.
+
+``ingress_core`` alone misses its clock a third above clk_core by 0.01 ns.
+Its worst path runs from a channel table DP16KD output (4.10 ns
+clock-to-output) into the flush lane selection, 8.34 ns against 8.33 ns.
+In the full image seed 5 meets clk_core at 99.10 MHz. The next step is an
+output register on the channel table read; it was not tried for this
+release.
+
+An earlier ``make release`` at commit 37d698e was stopped by hand after
+synthesis (pass, 171 s), ``tb-reset-full`` (pass, 35 min), the message
+model (pass, 6.9 min), the credit-loop model (pass) and the lane cycle
+model, whose data part gave no verdict within its 300 s limit with 2
+threads on a loaded machine (fail). That RTL still had one cell credit per
+pool slot, and its results are not used.
+
+Full-length kinds
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell payload, middle 80 %
+     - Latency, closing cell to first header bit, worst
+   * - 512 bytes, five parts of 20,000 windows
+     - 6.999 to 7.001 Gb/s
+     - 6.11 us
+   * - 2,016 bytes, four parts of 5,000
+     - 6.993 to 7.004 Gb/s
+     - 2.73 us
+   * - aligned window ends, four parts of 5,000
+     - 6.986 to 6.987 Gb/s
+     - 2.81 us
+   * - bimodal, 20,000
+     - 7.000 Gb/s
+     - 6.70 us
+   * - mixed, 20,000
+     - 7.000 Gb/s
+     - 7.66 us
+   * - 32 channels in round robin, 20,000
+     - 6.999 Gb/s
+     - 8.06 us
+   * - 44 bytes, 20,000
+     - 1.761 Gb/s (throttled by the credits)
+     - 8.19 us
+
+Every window of every part is byte-exact against the reference model, with
+every credit back at the end.
 
 Bitstream and reproduction
 --------------------------
 
-The committed seed's bitstream is 1,486,824 bytes, SHA-256
-``194c99241724237a5e0861df606315e48230a6c325ad37652588317427775974``. It is
+The committed seed's bitstream is 1,492,082 bytes, SHA-256
+``5e6d509b279830ab3430f2c74007968a9d8f7a2e53628a5b15961a4bbb90cd72``. It is
 not committed.
 
-Seed 4 of the release RTL was built a second time from a separate clean
-clone of commit 48e4634 (synthesis, place and route of seed 4,
-``ecppack --compress``). The synthesized netlist (SHA-256
-``c190fc4aca331d2d...``), the routed configuration (``e9c993ef8c2b25c6...``)
-and the bitstream (``194c99241724237a...``) are identical to run Q's, and
-the router's progress lines match iteration for iteration, so the image is
-reproduced from committed files.
-
-Run P's seed 4 was built the same way from two clean clones of commit
-2c47002, and the synthesized netlist (``b805af30...``), the routed
-configuration (``b896d1c8...``) and the bitstream (1,475,928 bytes,
-``10d6442a...``) were identical.
+The same image was built a second time from another clean clone, of commit
+d88d310 (run R), whose RTL, constraints and flow scripts are the same as
+the release commit's except a simulation-only assertion and the default
+seed, which run R set on the command line. The synthesized netlist
+(SHA-256 ``bc773dff59114fa2...``), seed 5's routed configuration
+(``34e13841d22da9f0...``) and the bitstream (``5e6d509b279830ab...``) are
+identical in the two builds, as are the routed configurations of seeds 1, 2
+and 6. ``make release-repro``, which builds from two clones of one commit,
+was not run for this release.
 
 Tools
 -----
@@ -138,7 +182,7 @@ Tools
 Clocks of every seed
 --------------------
 
-.. list-table:: Run Q, MHz
+.. list-table:: Release run, MHz
    :header-rows: 1
 
    * - Seed
@@ -148,56 +192,58 @@ Clocks of every seed
      - clk_tx (150)
      - clk_reg (50)
      - hold
-   * - 4 (committed)
-     - 98.10
-     - 191.86
-     - 147.67
-     - 171.94
-     - 84.27
+   * - 5 (committed)
+     - 99.10
+     - 198.10
+     - 141.86
+     - 180.18
+     - 82.82
      - 0
    * - 2
-     - 92.03
-     - 178.95
-     - 144.51
-     - 178.79
-     - 82.75
-     - 0
-   * - 3
-     - 93.56
-     - 191.94
-     - 144.49
-     - 187.51
-     - 81.45
+     - 93.70
+     - 192.49
+     - 136.43
+     - 174.67
+     - 83.98
      - 0
    * - 6
-     - 98.06
-     - 188.82
-     - 153.02
-     - 171.85
-     - 84.43
+     - 95.83
+     - 185.94
+     - 142.29
+     - 167.64
+     - 84.33
      - 0
    * - 1
+     - 87.15 (miss)
+     - 170.56
+     - 169.52
+     - 137.38 (miss)
+     - 84.75
+     - 0
+   * - 3
      - unfinished
-     - 
-     - 
-     - 
-     - 
-     - 
-   * - 5
+     -
+     -
+     -
+     -
+     -
+   * - 4
      - unfinished
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
 
-Seeds 1 and 5 were still routing after 87 min (95,825 and 91,203 overused
-wires), so they are reported as unfinished, not met.
+Seeds 3 and 4 were stopped at the 90 min limit. In run R, on the same
+netlist, they were still congested after 143 min of routing (18,317 and
+105,306 overused wires). Seed 1's misses are on reset nets (run record
+"Full-size routing with the registered core stages", run R).
 
 Per-unit baseline
 -----------------
 
-``make unit-utilization ROUTED=<run Q>/seed4/routed.json`` (the CSV is
+``make unit-utilization`` on the committed seed 5 of the release run (the CSV is
 ``runs/unit-utilization-release.csv``, copied unchanged from the target's
 output). TRELLIS_RAMW counts one per TRELLIS_DPR16X4, and each of those
 takes 6 TRELLIS_COMB, which the COMB column includes. The last column
@@ -216,13 +262,13 @@ their neighbours.
      - RAM estimate
      - by net
    * - Ingress receiver, deskew, cell parser
-     - 4,395
+     - 4,708
      - 3,500
-     - 3,542
-     - 78
-     - 5
+     - 3,563
+     - 104
+     - 6
      - 8
-     - 288
+     - 300
    * - Reassembly page pool
      - 5,210
      - 6,000
@@ -232,7 +278,7 @@ their neighbours.
      - 64
      - 0
    * - Rotator-merger lanes (4)
-     - 32,837
+     - 32,861
      - 24,000
      - 23,242
      - 1,240
@@ -240,7 +286,7 @@ their neighbours.
      - 16
      - 592
    * - Lane 0 / 1 / 2 / 3
-     - 7,866 / 8,281 / 8,274 / 8,416
+     - 8,307 / 8,517 / 8,118 / 7,919
      - 6,000 each
      - 5,810 / 5,811 / 5,811 / 5,810
      - 310 each
@@ -248,15 +294,15 @@ their neighbours.
      - 4 each
      - 148 each
    * - Flow-state engine and cache
-     - 3,937
+     - 3,891
      - 5,000
      - 2,631
      - 144
      - 2
      - 16
-     - 96
+     - 94
    * - SRAM controllers (2)
-     - 1,319
+     - 1,324
      - 2,400
      - 2,056
      - 86
@@ -264,7 +310,7 @@ their neighbours.
      - 0
      - 102
    * - Egress scheduler and link transmitters (2)
-     - 5,063
+     - 5,058
      - 5,000
      - 2,743
      - 140
@@ -272,7 +318,7 @@ their neighbours.
      - 8
      - 363
    * - Registers, QSPI port, statistics
-     - 1,907
+     - 1,903
      - 2,500
      - 1,694
      - 4
@@ -287,28 +333,36 @@ their neighbours.
      - 0
      - 0
      - 29
+   * - No unit (the packer's constant drivers)
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - Total (nextpnr's device utilisation)
-     - 54,842
+     - 55,129
      - 49,200
-     - 41,172
-     - 1,692
-     - 114
+     - 41,193
+     - 1,718
+     - 115
      - 120
-     - 1,663
+     - 1,673
 
-A tenth above these figures, the bypass mode may take at most 4,330
-TRELLIS_COMB and 2,894 TRELLIS_FF in the flow-state engine and 36,120
-TRELLIS_COMB and 25,566 TRELLIS_FF in the four lanes (9,257 and 6,392 in
-the largest lane).
+A tenth above these figures, the bypass mode may take at most 4,280
+TRELLIS_COMB and 2,894 TRELLIS_FF in the flow-state engine and 36,147
+TRELLIS_COMB and 25,566 TRELLIS_FF in the four lanes (9,368 and 6,392 in
+the largest lane, lane 1).
 
 What failed or was not run
 --------------------------
 
-* ``make release`` did not run as one target at the release commit (see
-  above).
-* Seeds 1 and 5 of run Q had not finished routing (87 min).
-* Coverage, the four-state run and the netlist smoke test ran at commit
-  2c47002, not at the release RTL.
-* The pin-level cases ``lane_fill``, ``flow_cmd_busy`` and
-  ``rx_loss_back_to_back`` fail and are listed misses (design review rows
-  25 and 26).
+* Place and route: seed 1 misses clk_core and clk_tx, and seeds 3 and 4
+  did not finish within 90 min.
+* ``make units-ooc``: ``ingress_core`` alone misses by 0.01 ns.
+* ``make release-repro`` was not run; the second build came from a clean
+  clone of commit d88d310 (see above).
+* The pin-level cases ``lane_fill`` and ``flow_cmd_busy`` fail and are
+  listed misses (design review row 27 and the FLOW_CMD busy known issue).
+  They are not part of ``make release``.
