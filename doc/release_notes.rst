@@ -9,8 +9,8 @@ carry-over tail from SRAM B and the flow's state from SRAM T, and sends the
 windows to two pattern engines on two LVDS links. ``VERSION`` (0x0001) reads
 0x00000100.
 
-The image is built from the repository at commit 48e4634 (``make
-bitstream`` for the committed seed 4, ``make release`` for every result).
+The image is built from the repository at commit a7ff4ba (``make
+bitstream`` for the committed seed 5, ``make release`` for every result).
 The run record "Release 1.0" gives the bitstream's size and SHA-256, the
 tool versions, the time of every part and which commit each part ran on,
 and the other run records named below give the figures.
@@ -54,22 +54,24 @@ Measured figures
      - Figure
      - Run
    * - every clock met after routing, hold included
-     - committed seed 4: clk_core 98.10 MHz (90), clk_sram 191.86
-       (133.33), clk_rx 147.67 (125), clk_tx 171.94 (150), clk_reg 84.27
-       (50), no hold violation; seeds 2, 3 and 6 also meet every clock
-     - run Q, commit 48e4634
+     - committed seed 5: clk_core 99.10 MHz (90), clk_sram 198.10
+       (133.33), clk_rx 141.86 (125), clk_tx 180.18 (150), clk_reg 82.82
+       (50), no hold violation; seeds 2 and 6 also meet every clock, seed 1
+       misses, seeds 3 and 4 unfinished
+     - release run, commit a7ff4ba
    * - 7 Gb/s of cell payload with windows of 512 bytes on average
      - 7.00 Gb/s over the middle 80 % at 512 bytes, 2,016 bytes, a bimodal
-       mix, a mixed set and 32 channels in round robin; 6.94 Gb/s with
+       mix, a mixed set and 32 channels in round robin; 6.99 Gb/s with
        aligned window ends
-     - ``make tb-long-all``, commit 0522c72
+     - ``make tb-long-all`` in the release run, commit a7ff4ba
    * - below 512 bytes the host is throttled and nothing is lost
      - 44-byte packets throttled to 1.76 Gb/s, every window byte-exact,
        every credit back
      - same
    * - at most 10 us from the closing cell to the first egress byte
-     - 8.19 us worst (44 bytes), 8.02 us (round robin), 7.41 us (mixed),
-       6.11 us (512 bytes), 2.81 us (2,016 bytes)
+     - 8.19 us worst (44 bytes), 8.06 us (round robin), 7.66 us (mixed),
+       6.11 us (512 bytes), 2.81 us (aligned ends); beyond 10 us only under
+       an error storm on one lane (known issues)
      - same
    * - resume within 100 us of the recovery of a lost clock or link
      - ``rx_ready`` 25.2 us and the first window 26.9 us after the ingress
@@ -84,38 +86,41 @@ Measured figures
    * - every clock crossing synchronized and bounded
      - every bounded crossing passes in the routed delays of every finished
        seed; no path into the link FIFO read data from any clock but clk_tx
-     - runs P and Q
+     - run R (the release netlist)
    * - a timing budget for each external interface
      - every margin positive; board, host and engine figures assumed
-     - ``make io-budget`` on run Q seed 4
+     - ``make io-budget`` on the release run's seed 5
    * - 90 % of the RTL's lines covered by the testbench
-     - 96.5 % (3,325 of 3,445 lines)
-     - ``make verif-coverage``, commit 2c47002
+     - 96.5 % (3,327 of 3,448 lines)
+     - ``make verif-coverage``, commit a7ff4ba
    * - no unknown control output after reset
      - every control output known from 6 us to 62.6 us after ``reset_n``
-     - ``make verif-xstate``, commit 2c47002
+     - ``make verif-xstate``, commit a7ff4ba
    * - smoke test on the synthesized netlist
      - ``smoke`` and ``interleave`` pass
-     - ``make verif-netlist``, commit 2c47002
+     - ``make verif-netlist``, commit a7ff4ba
    * - the bitstream packs
-     - 1,486,824 bytes; the same netlist, routed configuration and
-       bitstream from two clean clones (shown for run P's seed 4)
-     - run Q; run record "Release 1.0"
+     - 1,492,082 bytes; the same netlist, routed configuration and
+       bitstream from two clean clones (commits a7ff4ba and d88d310, same
+       RTL and flow)
+     - release run and run R; run record "Release 1.0"
    * - about 49,000 LUTs and 120 block RAMs (estimates)
-     - 54,842 TRELLIS_COMB and 114 DP16KD
-     - run Q seed 4
+     - 55,129 TRELLIS_COMB and 115 DP16KD
+     - release run, seed 5
 
 What is open
 ------------
 
-* The LUT figure is 5,642 above the requirements' estimate of about
-  49,000. The lanes take 32,837 against 24,000. The image is neither padded
+* The LUT figure is 6,129 above the requirements' estimate of about
+  49,000. The lanes take 32,861 against 24,000. The image is neither padded
   nor cut to meet the estimate, and the device is 65 % full.
 * A storm of errors on flows of one lane loses nothing, but windows
   behind it can take longer than 10 us (see the first known issue). The
   latency requirement holds for a host that does not send such storms.
-* Seeds 1 and 5 of run Q had not finished routing when the release was
-  made, so four of six seeds are known to meet.
+* Three of six seeds meet every clock. Seed 1 misses clk_core and clk_tx
+  on reset nets, and seeds 3 and 4 did not finish routing.
+* The ingress core alone misses its clock a third above clk_core by
+  0.01 ns. The full image meets clk_core.
 
 Known issues
 ------------
@@ -131,12 +136,13 @@ Known issues
   log, causes 4 and 3) mark such a storm, and a driver that sees many of
   them should stop their source. The candidate fix is in the design
   review, row 27.
-* **A cell just before an ingress clock loss.** A cell that has fully left
-  the host but is still in the receiver when the forwarded clock stops is
-  lost with the open windows, and its flow's next window carries ``DISC``.
-  By the receiver's pipeline this concerns cells that ended less than about
-  200 ns before the clock stopped; the bound was not measured. The host
-  already voids its credits when ``rx_ready`` falls.
+* **A cell just before an ingress clock loss.** A cell is taken only when
+  at least 10 words (80 ns) of forwarded clock follow its last word at the
+  pins, and it is lost with the open windows with 8 or fewer; with exactly
+  9 the outcome depends on the receiver's clock divider phase (interface
+  note, section Loss and recovery). A lost cell's flow carries ``DISC`` on
+  its next window. The host already voids its credits when ``rx_ready``
+  falls.
 * **FLOW_CMD busy.** ``FLOW_CMD_STATUS`` bit 0 clears once the command has
   entered its lane's order, not when the lane applies it. A second command
   is queued behind the first, so a driver need not wait longer.
@@ -152,7 +158,7 @@ Known issues
 * **Latency register range.** ``LATENCY_MAX`` reads 60 to 190 ns below the
   latency at the pins and 0xFFFF from 728 us.
 * **Round-robin latency.** With 32 channels in round robin, a window can
-  wait up to 8.02 us, 1.98 us inside the 10 us limit.
+  wait up to 8.06 us, 1.94 us inside the 10 us limit.
 
 Hand-off documents
 ------------------
