@@ -373,7 +373,9 @@ A row says "not yet covered" until its test or run exists and passes.
      - credit-loop model with handed slots (a 16 us stall of the cell
        path stops the host, no cell lacks a slot; run record "Credit-loop
        model with cell credits as handed slots"); unit testbenches
-       ``credit_port_tb``, ``ingress_core_tb`` and ``ingress_path_tb``;
+       ``ingress_core_tb`` and ``ingress_path_tb`` (a host that never holds
+       more than 32, and every lane queue held full for 40 us stops it
+       with no cell lost), each with planted faults that must fail;
        the host model fails on a 33rd cell credit
        (``loop_extra_credit``, which must fail); pin-level case
        ``lane_fill`` loses no window of 604. The latency of the windows

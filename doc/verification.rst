@@ -645,12 +645,13 @@ Line coverage of the pin-level cases
 ------------------------------------
 
 ``make verif-coverage`` builds the pin-level testbench as CI builds it, with
-Verilator's ``--coverage-line``, and runs the 39 cases of ``make tb-short``
-four at a time (``VERIF_JOBS``). A case writes its counts only when the
-simulation ends normally, so the 12 cases that must fail
-(``rx_loss_cell_limit`` and the ``plant_*`` cases) write none and are not
-counted. ``scripts/verif/coverage_counts.py`` takes the 27 cases meant to
-pass from the case list of ``tb/top/run_cases.py``, fails naming every one
+Verilator's ``--coverage-line``, and runs the cases of ``make tb-short``
+four at a time (``VERIF_JOBS``), 53 of them in the release run at commit
+a7ff4ba. A case writes its counts only when the simulation ends normally,
+and the counts of the 18 cases that must fail (``rx_loss_cell_limit`` and
+the ``plant_*`` cases) are left out even where one wrote them
+(``plant_tx_qualify``, which fails in its compare).
+``scripts/verif/coverage_counts.py`` takes the 35 cases meant to pass from the case list of ``tb/top/run_cases.py``, fails naming every one
 of them that has no count file or an empty one, and hands exactly their
 files to ``verilator_coverage`` to merge. ``scripts/verif/coverage_report.py``
 then gives the lines and hits per file of ``rtl/`` and, apart, per
