@@ -31,8 +31,9 @@ make test
 
 `.ci/run` installs what the checks need and runs this command on a clean
 checkout. It runs every target that the fragments in `mk/` add to
-`CI_TARGETS`, 29 targets in 5 min on a clean clone of this machine with
-two place and route runs beside it (12 min beside six).
+`CI_TARGETS`, 29 targets in 6 min on a clean clone of commit e85cf8f on
+this machine with a second CI run beside it (12 min beside six place and
+route runs in an earlier session).
 
 The release results come from
 
