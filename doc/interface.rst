@@ -269,8 +269,8 @@ The rules below complete the cell outcomes, the losses and the statistics.
 * A ``clk_core``, ``clk_sram`` or ``reset_n`` reset writes no event and
   changes no counter for what it discards, and leaves every channel idle.
 * Counters 0x0112 to 0x0114 count losses found by the monitors, not resets.
-* A ``FLOW_CMD`` mode write of normal is not a mode change and keeps the
-  tail. Commands 0 and 3 are ignored and counted in 0x0115.
+* A ``FLOW_CMD`` mode write of the mode the flow already has is not a mode
+  change and keeps the tail.
 * An invalidation of a flow that has never sent a window gives its first
   window ``DISC``.
 
@@ -383,7 +383,8 @@ A window is a 16-byte header, the tail, the new payload and a CRC-32.
    * - 0
      - ``FLAGS``
      - bit 0 ``DISC`` (the flow's tail was invalidated before this window),
-       bit 1 ``BYPASS`` (reserved, zero in this release), bit 2 ``CONT``
+       bit 1 ``BYPASS`` (the flow is in bypass mode, see Flow modes),
+       bit 2 ``CONT``
        (the window continues a packet split in an earlier window), bit 3
        ``END`` (the packet ends in this window), bits 7 to 4 zero
    * - 1
@@ -604,7 +605,7 @@ bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
      - ``VERSION``
      - RO
      - release number, bits 15:8 major and bits 7:0 minor, bits 31:16 zero
-       (release 1.0 reads 0x00000100)
+       (release 1.1 reads 0x00000101)
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -633,18 +634,35 @@ bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
    * - 0x0010
      - ``FLOW_CMD``
      - WO
-     - bits 16:0 flow, bits 19:18 command (1 invalidate tail, 2 set mode
-       normal, 3 set mode bypass). Mode values other than normal are
-       reserved in this release. Such a write is ignored and counted.
+     - bits 16:0 flow, bits 19:18 command (0 read flow state, 1 invalidate
+       tail, 2 set mode normal, 3 set mode bypass), other bits ignored
    * - 0x0011
      - ``FLOW_CMD_STATUS``
      - RO
-     - bit 0 busy. A write to ``FLOW_CMD`` while busy is ignored and
-       counted. Busy is set by an accepted write and cleared once clk_core
-       has taken the command into the order of the flow's lane queue, which
-       waits only while the ingress core is busy with a cell or a flush. A
-       taken command then waits for room in its lane queue like any entry,
-       and a later command is taken behind it.
+     - bit 0 busy, bit 1 read done, bit 2 read aborted, bits 7:4 tag of the
+       last read accepted. See Flow commands.
+   * - 0x0012
+     - ``FLOW_READ_FLOW``
+     - RO
+     - answer of the last read: bits 16:0 flow, bits 23:20 tag
+   * - 0x0013
+     - ``FLOW_READ_STATE``
+     - RO
+     - bits 6:0 tail length, bit 8 tail valid, bit 9 ``DISC`` pending, bits
+       13:12 mode, as in state word 1
+   * - 0x0014
+     - ``FLOW_READ_WSEQ``
+     - RO
+     - ``WSEQ`` of the flow's next window
+   * - 0x0015
+     - ``FLOW_READ_WINDOWS``
+     - RO
+     - windows sent by the flow, state word 2
+   * - 0x0016, 0x0017
+     - ``FLOW_READ_BYTES``
+     - RO
+     - payload bytes sent by the flow, bits 31:0 and 63:32 (state words 3
+       and 4)
    * - 0x0020
      - ``EVENT_COUNT``
      - RO
@@ -763,8 +781,16 @@ Statistics
      - not a counter, see Latency register
    * - 0x0117, 0x0118
      - underruns on link 0, link 1 (see Link underruns)
+   * - 0x0119
+     - bypass windows sent on either link
+   * - 0x011A
+     - payload bytes of bypass windows sent on either link
+   * - 0x011B
+     - mode writes applied
+   * - 0x011C
+     - windows and mode writes that found a reserved mode
 
-Addresses 0x0119 to 0x011F read as zero. Only a clk_reg reset (``reset_n``
+Addresses 0x011D to 0x011F read as zero. Only a clk_reg reset (``reset_n``
 low, a PLL out of lock or ``CONTROL`` bit 4) clears the counters, and a reset
 of another domain through ``CONTROL`` leaves them. The clear takes 0.5 us
 after the reset ends, and a counter read in that time returns zero. A
@@ -839,6 +865,78 @@ Windows around losses and resets are handled as follows.
 * A ``clk_core`` reset restarts the cycle count together with the lanes and
   the scheduler, so the windows that it drops give no sample.
 
+Flow commands
+~~~~~~~~~~~~~
+
+The host changes or reads one flow with a write to ``FLOW_CMD``. A write
+while ``FLOW_CMD_STATUS`` bit 0 (busy) is set is ignored and counted in
+0x0115. Otherwise the write is accepted, busy is set, and the command takes
+its place in the order of the flow's windows: after every window whose
+closing cell reached the device before the write's last data nibble, and
+before every window whose closing cell arrived 2 us or more after it.
+
+* An invalidation (command 1) and a mode write (commands 2 and 3) are
+  finished for the port once clk_core has taken them into the order of the
+  flow's lane, and busy then clears. The lane applies them later, in that
+  order. The command is taken only between cells and flushes, so busy lasts
+  at most a few microseconds while cells arrive at the full rate. A taken
+  command then waits for room in its lane queue like any entry, and the
+  next command is taken behind it.
+* A read (command 0) is finished once the answer registers 0x0012 to 0x0017
+  hold its answer, and busy lasts until then. The answer is the flow's
+  state at the read's place in the order: every window, invalidation and
+  mode write before it is included and nothing after it. Accepting a read
+  clears bit 1 (read done) and bit 2 (read aborted) and gives it the next
+  tag, a 4-bit count shown in bits 7:4. When the answer arrives, bit 1 is
+  set and busy clears in the same clk_reg cycle. A read answer takes at
+  most 10 us under any traffic that obeys the credits.
+
+A read does not change the flow, except that it writes back, state only,
+when it meets an invalidation not yet written to the flow's state (see
+the specification, section Bypass mode and flow reads). Every field of
+the answer is as the flow's next window would find it: ``WSEQ`` is the
+sequence number of that window, tail valid and ``DISC`` pending say whether
+it would carry a tail and the ``DISC`` flag.
+
+A ``clk_core`` reset that begins while a read is outstanding ends the read:
+bits 1 and 2 are set, busy clears, ``FLOW_READ_FLOW`` holds the read's flow
+and tag and the other answer registers read zero. The reset also clears
+every flow's state (SRAM T clear), so a read accepted during the reset or
+the clear waits, busy, and is answered once clk_core runs, with the cleared
+state. The tag count is cleared only by ``reset_n`` and a PLL out of lock,
+which reset clk_core as well, and a ``CONTROL`` reset of clk_reg or
+clk_core leaves it. The register block files an answer only if its tag is
+the tag of the read in progress, so an answer that was on its way when a
+clk_reg reset began is dropped and never filed under a later read.
+
+Flow modes
+~~~~~~~~~~
+
+Every flow has a mode, normal or bypass, kept in its state and set with
+``FLOW_CMD`` commands 2 and 3. A window of a flow in bypass mode carries no
+tail (``TAIL_LEN`` 0) and the header flag ``BYPASS``, and the device keeps
+no tail for the flow. Everything else is as for a normal window: its
+``WSEQ``, its counts, its charge (the host spends the same charge, and the
+device returns all of it) and its ``DISC`` flag after an invalidation.
+
+* Every mode change clears the flow's tail, so the flow's next window
+  carries ``DISC``. A write of the mode the flow already has changes
+  nothing.
+* The mode survives invalidations, flushes, link losses and resets of
+  clk_rx, clk_tx and clk_reg. A reset of clk_core or clk_sram clears the
+  flow state, which returns every flow to normal. The host sets the modes
+  again after ``rx_ready`` rises.
+* Mode values 2 and 3 are reserved. A window or a mode write that finds one
+  in the flow's state counts it in 0x011C and treats the flow as normal,
+  and its write-back stores the mode it leaves (normal for a window). A
+  read reports the value found.
+
+Every flow counts in its state, in both modes, the windows sent (state
+word 2) and the exact number of payload bytes sent as a 64-bit count (state
+words 3 and 4). A window counts when it leaves its lane, so a window lost
+with a link afterwards is counted. Both counts wrap and start at zero for a
+cleared flow.
+
 Requests that meet
 ------------------
 
@@ -867,11 +965,40 @@ Requests that meet
    * - two windows ready for one free link
      - the older in completion order goes first. The order between flows is
        otherwise free.
+   * - a flow read and a window, an invalidation or a mode write of the
+       same flow
+     - The read answers with the flow's state at its place in the order,
+       which is defined as for any ``FLOW_CMD`` command (see Flow
+       commands). Later windows and commands do not change the answer.
+   * - a mode write and an invalidation of the same flow
+     - Both take effect in their order, and either order leaves the flow
+       without a tail and with ``DISC`` pending. The mode is the mode write's.
+   * - a mode write and a window of the same flow split across windows
+     - The windows of the packet before the mode write are sent in the old
+       mode and those after it in the new one, the first of them with
+       ``DISC``. A bypass window after a normal one carries no tail, and a
+       normal window after a bypass one starts without a tail.
+   * - a flow read or a mode write and a flush of the open channels or a
+       link loss
+     - The flush's invalidations and the command take effect in their
+       order, which is free. The mode is kept. A read answers with or
+       without the invalidation, and the flow's next window carries
+       ``DISC`` in both cases.
+   * - a flow read and a ``clk_core`` reset
+     - The read ends as aborted (see Flow commands). A read accepted during
+       the reset is answered after it.
+   * - a flow read and a ``clk_reg`` reset
+     - The reset clears the read in progress, and its answer is dropped
+       when it arrives. A read accepted in the first cycle after the reset
+       gets the next tag and its own answer.
+   * - a flow read or a mode write and a reset of clk_rx or clk_tx, an
+       ingress loss or an engine loss
+     - The command is applied in its order. The mode of every flow is kept.
    * - a ``FLOW_CMD`` write while the previous command is busy
      - The write is ignored and counted in 0x0115. The previous command is
        applied as written. The host reads ``FLOW_CMD_STATUS`` bit 0 before
        it writes.
-   * - a ``FLOW_CMD`` command and a flush of the open channels
+   * - a ``FLOW_CMD`` invalidation and a flush of the open channels
      - Both are applied, one after the other, in an order that is free. Both
        leave the flow without a tail, so the result is the same.
    * - a link enable bit cleared while the link sends a window
@@ -914,7 +1041,9 @@ Requests that meet
    * - a ``FLOW_CMD`` write while clk_core is held in reset or SRAM T is
        being cleared
      - ``FLOW_CMD_STATUS`` reads busy and the command is applied once
-       clk_core runs, so the flow's next window carries ``DISC``.
+       clk_core runs, to the cleared state. An invalidation or a write of
+       bypass mode then gives the flow's next window ``DISC``, and a read
+       answers with the cleared state.
    * - a cell and an ingress clock loss
      - The cell is taken if 10 or more words follow its last word at the
        pins before the last edge of ``rx_clk``, and lost as a cell cut by

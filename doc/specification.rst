@@ -241,10 +241,13 @@ and parity is checked only on the tail bytes in use.
        13:12 mode
    * - 2
      - windows sent
-   * - 3
-     - payload bytes sent, divided by 64
-   * - 4 to 7
+   * - 3, 4
+     - payload bytes sent, a 64-bit count, bits 31:0 in word 3
+   * - 5 to 7
      - zero
+
+The lanes and the engine carry words 0 to 4 (160 bits) and write words 5
+to 7 as zero. Mode 0 is normal, 1 bypass, and 2 and 3 are reserved.
 
 Tail byte ``i`` is in word ``16 f + i div 4``, byte ``i mod 4`` of the word.
 
@@ -922,10 +925,10 @@ from it:
   packet that closed before the error go out as normal.
 * Every ingress error of an open window loads one invalidation into the
   owning lane's queue, and counter 0x010F counts each. A lane applies an
-  invalidation of a flow that it holds nothing of by setting the flow's
-  invalidation bit, without a fetch or a write-back (see Invalidations and
-  mode writes), so a storm of errors, one on every cell and each on a new
-  flow, keeps up with the cell rate. The ingress core therefore keeps no
+  invalidation without a fetch or a write-back of its own, by setting the
+  flow's invalidation bit or by marking the older item of its flow that it
+  holds (see Invalidations and mode writes, and Marks), so a storm of
+  errors, one on every cell, keeps up with the cell rate. The ingress core therefore keeps no
   list of flows already invalidated. While a lane queue is full, the cell
   path waits for it. The cells behind wait in the descriptor FIFO, and no
   slot is handed to clk_rx, so no cell credit returns and the host stops
@@ -1030,10 +1033,11 @@ queue whenever it has room, and the engine takes it when its pending-write
 table has room and holds no write of that flow. Among the lanes it takes
 the write-back of the oldest window first, by the entry stamp that W carries
 from the item's place in the queue. While the queue is full the
-end of the item in C is held. A mode write that changes nothing, and did
-not start with a kept invalidation bit, leaves W without a request, because
-its result is the context it started from, which the engine already holds
-or has queued.
+end of the item in C is held. A read or a mode write that changes nothing,
+and holds neither a kept invalidation bit nor a mark, leaves W without a
+request, because its result is the context it started from, which the
+engine already holds or has queued. Which write-backs carry a tail is in
+Bypass mode and flow reads.
 
 Because a fetch is issued only when nothing of its flow is in W, C or a
 position ahead, and a fetch after a write-back of its flow queues behind
@@ -1053,17 +1057,17 @@ streaming cycle with no output, and produces a new context with the same
 window's, so a mode write cannot overtake the lane's earlier writes. It
 costs one fetch and one write-back.
 
-An invalidation never fetches. It waits for Q0 and is handled there in one
-of two ways.
+An invalidation never fetches, never starts and is never written back. It
+waits for Q0 and leaves it in one of two ways.
 
-* While it has a match bit to W or C, an older item of its flow is still in
-  the lane. It then starts like a mode write from W's result
-  (``start_forward``), produces a context with no tail and ``DISC`` set, and
-  is written back.
+* While it has a match bit to C or W, an older item of its flow is still in
+  the lane. The invalidation marks the newest of them, C's item if it has a
+  match bit to C and W's otherwise, and leaves Q0. A marked item's result
+  carries no tail and ``DISC`` pending, both where it is written back and
+  where the next item of the flow starts from it (see Marks).
 * In a cycle in which it has no match bit to W or C, the lane sets the
-  flow's invalidation bit and the invalidation leaves Q0 without starting.
-  It needs neither C, a fetch nor a write-back. This also happens when W's
-  write-back was sent before the invalidation could start from it.
+  flow's invalidation bit and the invalidation leaves Q0. This also happens
+  when W's write-back was sent before the invalidation could mark it.
 
 Each lane has one invalidation bit for every flow it owns, 32,768 bits in
 two DP16KD of 16,384 x 1, addressed by flow bits 16 to 2 (``hash(flow)`` and
@@ -1116,6 +1120,91 @@ clear. The clear is wide because the CI cases shorten the SRAM T clear to
 182 us) would then hold every case for 150 us more, and it doubled the run
 time of the shortest cases (``smoke`` 32 s against 14 s).
 
+Marks
+~~~~~
+
+Until release 1.1 an invalidation with a match bit to W or C started from
+W's result and was written back like a window, which cost a fetch slot of
+the request queue, a write-back of 16 tail words in SRAM B and the start of
+the next item. No credit pays for an invalidation, so a storm of errors on
+the flows of one lane kept that lane's queue full (design review table, row
+27). A mark costs nothing beyond the invalidation's cycle in Q0.
+
+* A mark on C's item is a bit of C, which moves with the item's result into
+  W. If C ends in the cycle in which it is marked, the mark goes straight to
+  the result entering W.
+* A mark on W's item changes W's context in place to no tail and ``DISC``
+  pending, and W then writes back (state only) whatever its kind.
+* The mark on W is made only in a cycle in which W's write-back is not sent.
+  In a cycle in which it is sent, the invalidation stays in Q0, its match
+  bit to W is dropped with the write-back, and in the next cycle it takes
+  the bit path. A mark made as the write-back leaves would be lost, and the
+  flow's next window would fetch the old tail.
+* A read's answer is taken from its result before any mark, because the
+  invalidation comes after the read in the flow's order.
+
+An invalidation therefore spends at most three cycles in Q0: one in which
+it may wait for W's write-back, one in which it may wait for a fetched bit
+to be cleared on the bit RAM port, and the one in which it leaves. The
+next item moves into Q0 one cycle later, so at most four clk_core cycles
+(44 ns) pass per invalidation, less than a cell time (64 ns). The lane's
+assertions stop a simulation in which an invalidation holds Q0 for more
+than three cycles.
+
+Bypass mode and flow reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note, sections Flow commands and Flow modes, defines what the
+host sees. In the lane a read is a queue entry handled like a mode write
+that changes nothing. It fetches or forwards its context, takes one cycle
+in C, and produces the context it started from, with a kept bit applied.
+When it leaves C the lane sends its answer (``read_answer_t``) to the
+register block. At most one read is outstanding in the whole device, so
+the four lanes' answers meet in one register without arbitration.
+
+A mode write sets the mode of its result. If the mode changes, the result
+also has no tail and ``DISC`` pending. A window or mode write that starts
+from a context with mode 2 or 3 pulses the reserved-mode statistic and
+treats the mode as normal.
+
+A window of a flow in bypass mode is fetched like any window, because its
+mode is known only from its context. It starts with no tail by the
+invariant below, so the merger sends it with ``TAIL_LEN`` 0 exactly as a
+normal window without a tail, and the header flag ``BYPASS`` comes from the
+context's mode. Its result has ``WSEQ``, windows and bytes advanced, tail
+valid 0, tail length 0 and ``DISC`` clear.
+
+Two rules hold for every item.
+
+* SRAM B is written only for a result with a valid tail, which is the result
+  of a normal window. Every other write-back (bypass windows, mode writes,
+  reads and marked items) is a state-only write to SRAM T.
+* An item that holds a kept invalidation bit or a mark always writes back,
+  state only, with no tail and ``DISC`` pending, even a read or a mode write
+  that changes nothing. Otherwise the invalidation would leave with an
+  item that writes nothing, and the flow's next window would fetch the old
+  tail (design review table, rows B1 and B2).
+
+Reads and mode writes fetch SRAM T alone (a state fetch), because neither
+needs the tail. So a host that writes ``FLOW_CMD`` at the register port's
+full rate costs SRAM B nothing (row B5). The result of a state fetch holds
+no tail words. Where its tail is valid (a read or a mode write that changes
+nothing and has neither bit nor mark), W leaves without a request and is
+never a forwarding source: an item of the flow behind it waits for W to
+leave, its match bit to W is dropped, and it fetches. W's flag
+``has_tail`` tells whether W's tail slot holds the tail that its context
+names, and ``start_forward`` needs it or a result without a valid tail.
+
+The invariant of the bypass mode is that a flow in bypass mode never has
+tail valid set: not in SRAM T, a pending write, a forwarded result or a
+kept context. Every path that makes a context in bypass mode (a bypass
+window, a mode write to bypass, a read or a mark of a bypass flow) clears
+tail valid, and the SRAM T clear returns every flow to normal. The byte
+rotation and the merge select therefore keep their release 1.0 logic (tail
+length when valid, else 0), and the loop from one swap to the next gains no
+term. The invariant is an assertion on C's context in the lane and an
+invariant of both lane protocol models.
+
 Before the bits, every invalidation was a fetch and a write-back, 16 tail
 words read and 16 written in SRAM B with two turnaround cycles (34 clk_sram
 cycles, 255 ns), four times a cell time (64 ns at 8 Gb/s), so errors on
@@ -1126,11 +1215,14 @@ clk_core cycles, well within a cell time (5.8 clk_core cycles).
 Engine rules
 ~~~~~~~~~~~~
 
-The lanes send FETCH (lane, flow) and WRITEBACK (lane, flow, 32-byte state,
-64-byte tail) to the engine, which answers FETCH_DATA (lane, flow, context).
-The engine reads the eight state words and all 16 tail words for a fetch and
-writes each bank once for a write-back. Invalidations and mode writes never
-reach the engine as messages.
+The lanes send FETCH (lane, flow, state only) and WRITEBACK (lane, flow,
+state only, state words 0 to 4, 64-byte tail) to the engine, which answers
+FETCH_DATA (lane, flow, context). For a fetch the engine reads the eight
+state words and, unless the fetch is a state fetch, all 16 tail words. A
+write-back writes SRAM T and, unless it is state only, SRAM B. A state
+fetch is answered with four tail beats of zero, so the lane's answer path
+is the same for both. Invalidations, mode writes and reads never reach the
+engine as messages of their own.
 
 * Every fetch is compared with the pending-write table when the engine takes
   it. A hit is answered from the newest entry of the flow, and a miss reads
@@ -1141,6 +1233,10 @@ reach the engine as messages.
 * The engine holds ready low while the table is full or already holds a write
   of the same flow, so there is at most one pending write per flow and the
   writes of one flow reach SRAM in order.
+* A table entry of a state-only write leaves once its SRAM T write is handed
+  to the controller. A fetch that hits it is answered with the entry's
+  state and tail valid 0, so an answer never pairs tail words with a newer
+  state than the one they were written with.
 
 Model results
 ~~~~~~~~~~~~~
@@ -1578,13 +1674,78 @@ order took at most 8.19 us from closing cell to first header bit (run
 record "Rate and latency at full length"), within the second row of the
 bound.
 
-The bound holds while every lane keeps up with its invalidations, which no
-credit pays for. An error on a flow that has an older item in a lane's W or
-C stage takes a write-back of its own, so a storm of errors on the flows of
-one lane can keep that lane's queue full. The host then waits for cell
-credits and loses nothing, but windows queued behind the storm can exceed
-the bound: the pin-level case ``lane_fill`` reached 13.3 us (design review
-table, row 27).
+Error storms and flow commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Credits pay for windows, not for invalidations or ``FLOW_CMD`` commands, so
+the bound holds only if the work of every uncredited lane entry, in the lane
+and on each SRAM bank, stays below the rate at which such entries can
+arrive. The worst case is a host that makes every cell an error (a ``SOP``
+on an open channel, an abort or a payload parity error, one invalidation
+per cell), puts all of them on flows of one lane, and writes ``FLOW_CMD``
+at the register port's full rate, one command per 1.22 us, while windows
+use all of E.
+
+.. list-table:: Work per uncredited entry
+   :header-rows: 1
+
+   * - Entry
+     - Arrives at most
+     - Lane
+     - SRAM B
+     - SRAM T
+   * - error invalidation
+     - one per cell, 64 ns (5.76 clk_core cycles)
+     - at most 4 cycles in Q0, no fetch, no write-back
+     - none
+     - none
+   * - ``FLOW_CMD`` invalidation
+     - one per 1.22 us
+     - as above
+     - none
+     - none
+   * - ``FLOW_CMD`` read or mode write
+     - one per 1.22 us
+     - one state fetch, one cycle in C, at most one write-back
+     - none
+     - 8 words read, 8 written, 2 turnarounds, 18 cycles (0.19 us at 70 %)
+
+An invalidation leaves its lane faster than cells arrive, so invalidations
+never queue behind each other, and none of them costs SRAM work. Commands
+take at most 16 % of SRAM T (0.19 us in 1.22 us) and nothing of SRAM B.
+
+Row 2 of the bound is unchanged with ``FLOW_CMD`` at the full rate. In the
+8.3 us of row 2 at most seven commands arrive, so SRAM T carries 20 windows
+x 18 cycles and 7 commands x 18 cycles, 486 cycles or 5.2 us at 93.3 M/s,
+less than SRAM B's 7.3 us. A bypass window costs SRAM B 17 cycles (its 16
+tail words read and one turnaround) instead of 34, so a mix of modes only
+shortens row 2.
+
+In the lane, an invalidation uses Q0 and nothing else, and Q0 is free of it
+while C streams a window or a fetch of a younger window runs from Q1. At the
+pace that SRAM B sets for the windows of row 2 (one per 364 ns), at most 5.7
+cells arrive per window, and their invalidations take at most 5.7 x 44 ns =
+250 ns of Q0 time, less than the window's own 364 ns. The lane therefore
+keeps pace with the bank, and the bound of row 2 holds behind a storm. This
+overlap is an argument from the lane's structure, not a derivation of every
+cycle, so the storm cases at full length measure it.
+
+The fix was chosen between two candidates.
+
+* An invalidation marks the newest older item of its flow in W or C
+  instead of taking a write-back of its own (section Marks). This is the
+  fix built. It removes the SRAM work of every invalidation, changes nothing
+  that the host sees, and keeps the credits as they are.
+* A bound on uncredited entries per lane, enforced through the cell
+  credits, would hold back cell credits while a lane holds too many
+  invalidations. It throttles a host that sends errors, but every
+  invalidation still costs 34 SRAM B cycles, so the bound of row 2 would
+  need the extra work added, and it couples the credit port to the lane
+  queues.
+
+Release 1.0 took a write-back for every invalidation that met an older item
+of its flow in W or C, and the pin-level case ``lane_fill`` reached 13.3 us
+(design review table, row 27).
 
 Pool read rate
 ~~~~~~~~~~~~~~

@@ -50,8 +50,21 @@ package normalizer_pkg;
   typedef enum logic [1:0] {
     ENTRY_WINDOW     = 2'd0,
     ENTRY_INVALIDATE = 2'd1,
-    ENTRY_MODE       = 2'd2
+    ENTRY_MODE       = 2'd2,
+    ENTRY_READ       = 2'd3    // FLOW_CMD read flow state
   } entry_kind_t;
+
+  localparam int READ_TAG_W = 4;
+
+  // FLOW_CMD COMMANDS
+  localparam logic [1:0] CMD_READ       = 2'd0;
+  localparam logic [1:0] CMD_INVALIDATE = 2'd1;
+  localparam logic [1:0] CMD_NORMAL     = 2'd2;
+  localparam logic [1:0] CMD_BYPASS     = 2'd3;
+
+  // FLOW MODES, STATE WORD 1 BITS 13:12
+  localparam logic [1:0] MODE_NORMAL = 2'd0;
+  localparam logic [1:0] MODE_BYPASS = 2'd1;
 
   // A window's slots follow its entry on the lane's slot stream, in order.
   typedef struct packed {
@@ -64,6 +77,7 @@ package normalizer_pkg;
     logic                  last;         // packet ends in this window
     logic [5:0]            charge;       // window units spent by the host
     logic [1:0]            mode;         // ENTRY_MODE only
+    logic [READ_TAG_W-1:0] tag;          // ENTRY_READ only
     logic [31:0]           arrival;      // cycle count at the closing cell, ENTRY_WINDOW only
   } lane_entry_t;
 
@@ -78,12 +92,30 @@ package normalizer_pkg;
     logic [6:0]  tail_len;
   } state_word1_t;
 
+  // FLOW STATE WORDS 0 TO 4 AS CARRIED BETWEEN LANES AND ENGINE
+  // Word 0 is in bits 159:128. Words 5 to 7 are zero and are not carried.
+  localparam int STATE_W = 160;
+
+  // FLOW READ ANSWER, LANE TO REGISTER BLOCK
+  typedef struct packed {
+    logic [FLOW_W-1:0]     flow;
+    logic [READ_TAG_W-1:0] tag;
+    logic [1:0]            mode;
+    logic                  tail_valid;
+    logic [6:0]            tail_len;
+    logic                  disc;
+    logic [31:0]           wseq;
+    logic [31:0]           windows;
+    logic [63:0]           bytes;
+  } read_answer_t;
+
   // WINDOW READY AT A LANE HEAD, LANE TO EGRESS
   typedef struct packed {
     logic [FLOW_W-1:0]     flow;
     logic [11:0]           bytes;        // 16 + tail + payload + 4, at most 2100
     logic [5:0]            charge;
     logic [31:0]           stamp;        // cycle count at the closing cell's arrival
+    logic                  bypass;       // header flag BYPASS
   } ready_window_t;
 
   // SRAM COMMAND, clk_core TO clk_sram
