@@ -54,6 +54,7 @@ module ingress_core
   output logic              flow_cmd_ready,
   input  logic [FLOW_W-1:0] flow_cmd_flow,
   input  logic [1:0]        flow_cmd_op,
+  input  logic [READ_TAG_W-1:0] flow_cmd_tag,
   output logic              event_valid,
   output logic [31:0]       event_word,
   output logic [31:0]       stat_core,
@@ -285,17 +286,22 @@ module ingress_core
       table_q <= table_ram[table_read_address];
   end
 
-  // The RAM output is registered once more before the cell path uses it;
-  // it holds until the next read, so the copy stays valid as well.
+  // The cell path and the flush both take the entry from this copy, because
+  // the RAM's clock to output (4.1 ns) leaves too little of the cycle for
+  // the lane hash behind it. The copy holds while a flush stalls.
   channel_t table_r;
+  logic     flush_stall;
 
-  always_ff @(posedge clk_core)
-    table_r <= table_q;
+  always_ff @(posedge clk_core) begin
+    if (!flush_stall)
+      table_r <= table_q;
+  end
 
   // REQUEST LATCHES
   logic flush_pending, command_is_log;
-  logic [FLOW_W-1:0] command_flow;
-  logic [1:0]        command_op;
+  logic [FLOW_W-1:0]     command_flow;
+  logic [1:0]            command_op;
+  logic [READ_TAG_W-1:0] command_tag;
 
   // LANE ENTRY REGISTERS
   logic        entry_load;
@@ -366,12 +372,12 @@ module ingress_core
   logic         has_slot;
 
   // FLUSH PIPELINE
-  // A flush reads every channel in turn, one per cycle: pick, RAM, act.
-  // The act stage stalls the pipe while the lane it needs is busy.
-  logic                 flush_is_rx, flush_pick, flush_stall, flush_act, flush_picking;
+  // A flush reads every channel in turn, one per cycle: pick, RAM, copy,
+  // act. The act stage stalls the pipe while the lane it needs is busy.
+  logic                 flush_is_rx, flush_pick, flush_act, flush_picking;
   logic [1:0]           flush_wait;
-  logic [CHANNEL_W-1:0] flush_pick_channel, flush_read_channel, flush_act_channel;
-  logic                 flush_read_valid, flush_act_valid;
+  logic [CHANNEL_W-1:0] flush_pick_channel, flush_read_channel, flush_copy_channel, flush_act_channel;
+  logic                 flush_read_valid, flush_copy_valid, flush_act_valid;
   channel_t             flush_entry;
   logic [1:0]           flush_lane;
 
@@ -471,10 +477,21 @@ module ingress_core
     window_entry.arrival     = cell_arrival;
 
     command_entry = invalidation_of(command_flow, '0);
-    if (command_op == 2'd2) begin
-      command_entry.kind = ENTRY_MODE;
-      command_entry.mode = 2'd0;
-    end
+    case (command_op)
+      CMD_READ: begin
+        command_entry.kind = ENTRY_READ;
+        command_entry.tag  = command_tag;
+      end
+      CMD_NORMAL: begin
+        command_entry.kind = ENTRY_MODE;
+        command_entry.mode = MODE_NORMAL;
+      end
+      CMD_BYPASS: begin
+        command_entry.kind = ENTRY_MODE;
+        command_entry.mode = MODE_BYPASS;
+      end
+      default: ;
+    endcase
   end
 
   always_comb begin
@@ -532,10 +549,7 @@ module ingress_core
       end
 
       S_COMMAND: begin
-        if (command_op == 2'd1 || command_op == 2'd2)
-          fire = target_free && !units_event_now;
-        else
-          fire = 1'b1;
+        fire       = target_free && !units_event_now;
         event_load = fire && command_is_log;
         event_next = event_of(EV_LINK_LOG, '0, 1'b1, command_flow);
       end
@@ -563,7 +577,7 @@ module ingress_core
       S_OLD:       load_next = fire && old_discard;
       S_CELL:      load_next = fire && (action == CELL_ERROR ? !joining : action != CELL_DROP && closes);
       S_DISCARD:   load_next = fire;
-      S_COMMAND:   load_next = fire && (command_op == 2'd1 || command_op == 2'd2);
+      S_COMMAND:   load_next = fire;
       S_FLUSH_RUN: load_next = flush_act && flush_entry.open;
       default: ;
     endcase
@@ -623,6 +637,7 @@ module ingress_core
       rx_flush_done    <= 1'b0;
       flush_is_rx      <= 1'b0;
       flush_read_valid <= 1'b0;
+      flush_copy_valid <= 1'b0;
       flush_act_valid  <= 1'b0;
       charge           <= '0;
     end else begin
@@ -652,7 +667,8 @@ module ingress_core
             command_flow   <= take_log ? log_inval_flow : flow_cmd_flow;
             command_lane   <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
             target_lane    <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
-            command_op     <= take_log ? 2'd1 : flow_cmd_op;
+            command_op     <= take_log ? CMD_INVALIDATE : flow_cmd_op;
+            command_tag    <= take_log ? '0 : flow_cmd_tag;
             command_turn   <= 1'b0;
             state          <= S_COMMAND;
           end else if (take_desc) begin
@@ -798,12 +814,11 @@ module ingress_core
         end
 
         // HOST COMMANDS AND LINK-LOG INVALIDATIONS
-        // Commands other than invalidate and set-normal are dropped here.
         S_COMMAND: begin
           entry_lane <= command_lane;
           entry_data <= command_entry;
           if (fire) begin
-            entry_load <= command_op == 2'd1 || command_op == 2'd2;
+            entry_load <= 1'b1;
             state      <= S_IDLE;
           end
         end
@@ -825,11 +840,13 @@ module ingress_core
           if (!flush_stall) begin
             flush_read_valid   <= flush_pick;
             flush_read_channel <= flush_pick_channel;
-            flush_act_valid    <= flush_read_valid;
-            flush_act_channel  <= flush_read_channel;
-            if (flush_read_valid) begin
-              flush_entry <= table_q;
-              flush_lane  <= lane_of(table_q.flow);
+            flush_copy_valid   <= flush_read_valid;
+            flush_copy_channel <= flush_read_channel;
+            flush_act_valid    <= flush_copy_valid;
+            flush_act_channel  <= flush_copy_channel;
+            if (flush_copy_valid) begin
+              flush_entry <= table_r;
+              flush_lane  <= lane_of(table_r.flow);
             end
             if (flush_pick) begin
               flush_pick_channel <= flush_pick_channel + 1'b1;
@@ -847,7 +864,7 @@ module ingress_core
             op_valid   <= flush_entry.cells != '0;
             entry_load <= 1'b1;
           end
-          if (!flush_picking && !flush_read_valid && !flush_stall)
+          if (!flush_picking && !flush_read_valid && !flush_copy_valid && !flush_stall)
             state <= S_FLUSH_END;
         end
 

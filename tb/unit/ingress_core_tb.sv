@@ -46,6 +46,7 @@ module ingress_core_tb;
   logic              flow_cmd_valid = 1'b0, flow_cmd_ready;
   logic [FLOW_W-1:0] flow_cmd_flow = '0;
   logic [1:0]        flow_cmd_op = '0;
+  logic [READ_TAG_W-1:0] flow_cmd_tag = '0;
   logic              event_valid;
   logic [31:0]       event_word, stat_core;
   logic              irq_rx_loss, irq_rx_recovered;
@@ -62,7 +63,9 @@ module ingress_core_tb;
   // 6 lets the host send 8 cells beyond its credits while the cell path
   // waits, 7 opens the lane queues for 300 cycles of that wait, 8
   // expects one slot more than the receiver holds at the rise of
-  // rx_ready_core, and 9 takes the grant as every free slot of the pool.
+  // rx_ready_core, 9 takes the grant as every free slot of the pool, 10
+  // expects commands 0 and 3 to be dropped as in release 1.0, and 11
+  // expects each read one tag further on.
   int fault = 0;
   int seed  = 1;
   bit debug = 1'b0;
@@ -211,8 +214,8 @@ module ingress_core_tb;
   endfunction
 
   function automatic string entry_text(lane_entry_t e);
-    return $sformatf("{kind %0d flow %0d channel %0d cells %0d length %0d cont %0d last %0d charge %0d mode %0d}",
-                     e.kind, e.flow, e.channel, e.cells, e.payload_len, e.cont, e.last, e.charge, e.mode);
+    return $sformatf("{kind %0d flow %0d channel %0d cells %0d length %0d cont %0d last %0d charge %0d mode %0d tag %0d}",
+                     e.kind, e.flow, e.channel, e.cells, e.payload_len, e.cont, e.last, e.charge, e.mode, e.tag);
   endfunction
 
   // Every ingress error of an open window loads its own invalidation, even
@@ -369,15 +372,26 @@ module ingress_core_tb;
     end
   endfunction
 
-  function automatic void model_command(int flow, int op, bit from_log);
-    if (op == 1) begin
-      expect_push(invalidation_of(flow, 0), 1'b0);
-      expect_stat[15]++;
-    end else if (op == 2) begin
-      lane_entry_t e = invalidation_of(flow, 0);
-      e.kind = ENTRY_MODE;
+  // Every command loads one entry, and only its kind's fields are set
+  function automatic void model_command(int flow, int op, int tag, bit from_log);
+    lane_entry_t e = invalidation_of(flow, 0);
+    case (2'(op))
+      CMD_READ: begin
+        e.kind = ENTRY_READ;
+        e.tag  = READ_TAG_W'(fault == 11 ? tag + 1 : tag);
+      end
+      CMD_NORMAL: begin
+        e.kind = ENTRY_MODE;
+        e.mode = MODE_NORMAL;
+      end
+      CMD_BYPASS: begin
+        e.kind = ENTRY_MODE;
+        e.mode = MODE_BYPASS;
+      end
+      default: expect_stat[15]++;
+    endcase
+    if (!(fault == 10 && (2'(op) == CMD_READ || 2'(op) == CMD_BYPASS)))
       expect_push(e, 1'b0);
-    end
     if (from_log)
       expect_event.push_back(event_of(11, 0, 1'b1, flow));
   endfunction
@@ -390,9 +404,9 @@ module ingress_core_tb;
       if (desc_valid && desc_ready)
         model_cell(desc);
       if (flow_cmd_valid && flow_cmd_ready)
-        model_command(int'(flow_cmd_flow), int'(flow_cmd_op), 1'b0);
+        model_command(int'(flow_cmd_flow), int'(flow_cmd_op), int'(flow_cmd_tag), 1'b0);
       if (log_inval_valid && log_inval_ready)
-        model_command(int'(log_inval_flow), 1, 1'b1);
+        model_command(int'(log_inval_flow), 1, 0, 1'b1);
     end
   end
 
@@ -759,6 +773,7 @@ module ingress_core_tb;
           flow_cmd_valid = 1'b1;
           flow_cmd_flow  = FLOW_W'(700 + i * 977);
           flow_cmd_op    = 2'(i % 4);
+          flow_cmd_tag   = READ_TAG_W'(i + 3);
           while (!flow_cmd_ready)
             @(negedge clk_core);
           @(negedge clk_core);
@@ -784,6 +799,128 @@ module ingress_core_tb;
       end
     join
     wait_idle("commands");
+  endtask
+
+  // FLOW COMMANDS IN A FLOW'S ORDER
+  // Reads and mode writes of one flow, between its windows, reach its lane
+  // queue in the order they were taken, with their kind, mode and tag. A
+  // command waits for its lane's entry register like an invalidation, and
+  // the next command is not taken before it.
+  int          order_flow = -1;
+  lane_entry_t order_seen[$];
+  int          commands_taken = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core) begin
+      for (int l = 0; l < LANES; l++)
+        if (entry_valid[l] && entry_ready[l] && int'(entry[l].flow) == order_flow)
+          order_seen.push_back(entry[l]);
+      if (flow_cmd_valid && flow_cmd_ready)
+        commands_taken++;
+    end
+  end
+
+  // Ready is looked at 1 ns after the request changes, once it has settled,
+  // so that each command is taken exactly once.
+  task automatic flow_command(input int flow, input logic [1:0] op, input int tag);
+    @(negedge clk_core);
+    flow_cmd_valid = 1'b1;
+    flow_cmd_flow  = FLOW_W'(flow);
+    flow_cmd_op    = op;
+    flow_cmd_tag   = READ_TAG_W'(tag);
+    #1;
+    while (!flow_cmd_ready) begin
+      @(negedge clk_core);
+      #1;
+    end
+    @(negedge clk_core);
+    flow_cmd_valid = 1'b0;
+  endtask
+
+  function automatic lane_entry_t command_expected(input int flow, input logic [1:0] op, input int tag);
+    lane_entry_t e = '0;
+    e.flow = FLOW_W'(flow);
+    case (op)
+      CMD_READ:   begin e.kind = ENTRY_READ; e.tag = READ_TAG_W'(tag); end
+      CMD_NORMAL: begin e.kind = ENTRY_MODE; e.mode = MODE_NORMAL; end
+      CMD_BYPASS: begin e.kind = ENTRY_MODE; e.mode = MODE_BYPASS; end
+      default:    e.kind = ENTRY_INVALIDATE;
+    endcase
+    return e;
+  endfunction
+
+  task automatic test_flow_commands();
+    int          flow = flow_on_lane(2, 12000);
+    int          channel = 33;
+    int          invalidations_before, taken_before, taken_closed;
+    lane_entry_t expected[$];
+    lane_entry_t window = '0;
+    window.kind = ENTRY_WINDOW;
+
+    wait_idle("flow commands start");
+    order_flow = flow;
+    order_seen.delete();
+    invalidations_before = seen_stat[15];
+
+    send_window(channel, flow, 2);
+    wait_quiet();
+    expected.push_back(window);
+    flow_command(flow, CMD_READ, 5);
+    expected.push_back(command_expected(flow, CMD_READ, 5));
+    flow_command(flow, CMD_BYPASS, 7);
+    expected.push_back(command_expected(flow, CMD_BYPASS, 7));
+    send_window(channel, flow, 1);
+    wait_quiet();
+    expected.push_back(window);
+    flow_command(flow, CMD_READ, 9);
+    expected.push_back(command_expected(flow, CMD_READ, 9));
+    flow_command(flow, CMD_NORMAL, 12);
+    expected.push_back(command_expected(flow, CMD_NORMAL, 12));
+    flow_command(flow, CMD_INVALIDATE, 14);
+    expected.push_back(command_expected(flow, CMD_INVALIDATE, 14));
+
+    // Lanes closed behind a window: the read is taken and waits, the mode
+    // write behind it is not taken until the lane opens
+    wait_quiet();
+    lane_ready_percent = 0;
+    send_window(channel, flow, 1);
+    wait_quiet();
+    expected.push_back(window);
+    taken_before = commands_taken;
+    fork
+      begin
+        flow_command(flow, CMD_READ, 15);
+        flow_command(flow, CMD_BYPASS, 2);
+      end
+      begin
+        repeat (300) @(posedge clk_core);
+        taken_closed = commands_taken - taken_before;
+        check(taken_closed == 1 && dut.state.name() == "S_COMMAND",
+              $sformatf("flow commands: %0d commands taken while the lane was closed, state %s", taken_closed,
+                        dut.state.name()));
+        lane_ready_percent = 90;
+      end
+    join
+    expected.push_back(command_expected(flow, CMD_READ, 15));
+    expected.push_back(command_expected(flow, CMD_BYPASS, 2));
+    send(channel, flow, 1, 1, 40);
+    expected.push_back(window);
+    wait_idle("flow commands");
+
+    check(order_seen.size() == expected.size(),
+          $sformatf("flow commands: %0d entries of flow %0d, expected %0d", order_seen.size(), flow,
+                    expected.size()));
+    foreach (expected[i]) begin
+      if (i < order_seen.size()) begin
+        bit same = expected[i].kind == ENTRY_WINDOW ? order_seen[i].kind == ENTRY_WINDOW
+                                                    : order_seen[i] === expected[i];
+        check(same, $sformatf("flow commands: entry %0d is %s, expected %s", i, entry_text(order_seen[i]),
+                              entry_text(expected[i])));
+      end
+    end
+    check(seen_stat[15] - invalidations_before == 1,
+          $sformatf("flow commands: %0d invalidations counted for one", seen_stat[15] - invalidations_before));
+    order_flow = -1;
   endtask
 
   task automatic test_engine_flush();
@@ -1312,6 +1449,7 @@ module ingress_core_tb;
     test_channel_outcomes();
     test_units();
     test_commands();
+    test_flow_commands();
     test_engine_flush();
     test_ingress_loss(1'b0);
     test_ingress_loss(1'b1);

@@ -36,6 +36,7 @@ module verif_assert_core;
   logic              flow_cmd_valid = 1'b0, flow_cmd_ready;
   logic [FLOW_W-1:0] flow_cmd_flow = '0;
   logic [1:0]        flow_cmd_op = '0;
+  logic [READ_TAG_W-1:0] flow_cmd_tag = '0;
   logic              event_valid;
   logic [31:0]       event_word, stat_core;
   logic              irq_rx_loss, irq_rx_recovered;
