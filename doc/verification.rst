@@ -44,6 +44,36 @@ closing order with every invalidation at the place of its cause (Interface,
 Flow context), and runs the ``UNITS`` compare. Losses and resets apply their
 flush at their line (Specification, Loss and recovery and Resets).
 
+Each flow also keeps its mode and its counts as in state words 1 to 4
+(Interface, Flow modes):
+
+* A mode write takes effect at its line. A change of mode clears the tail
+  and sets ``DISC``, and a write of the mode already set changes nothing.
+* A window of a flow in bypass mode goes out with ``TAIL_LEN`` 0 and the
+  flag ``BYPASS``, and leaves the flow with no tail and ``DISC`` clear.
+* Every window adds one to the flow's windows sent and its payload length
+  to the 64-bit byte count when it closes, so a window that a link loss
+  drops later is counted.
+* A window or a mode write that finds mode 2 or 3 counts it in 0x011C and
+  treats the flow as normal. A window then leaves the flow normal.
+* A flow read answers with the flow's state at its line, the raw mode
+  included.
+* A ``RESET`` of clk_core, clk_sram or ``all`` clears every flow's state,
+  so every flow is normal again. The mode and the counts survive every
+  other loss and reset.
+
+Counters 0x0119 and 0x011A count the bypass windows that were not dropped,
+as the sum of 0x010B and 0x010C does. Counter 0x011B counts every mode
+write and 0x0115 stays 0, because a ``FLOW_CMD`` line is a write that the
+device accepted.
+
+The specification leaves one case open. A write of normal mode to a flow
+whose state holds mode 2 or 3 finds the flow normal, so the lane takes it
+as a write that changes nothing and writes nothing back, yet the result
+that a younger item of the flow may take from it holds mode 0. Whether the
+next window finds mode 0 or the reserved value, and counts it in 0x011C,
+then depends on timing, so the model refuses such a line.
+
 Some results depend on timing or on which link carried a window, and the model
 does not predict them.
 
@@ -74,6 +104,9 @@ does not predict them.
        the balance at idle is given.
    * - windows and log entries lost in a link loss or a reset
      - taken from the stimulus (``DROP`` and ``LOGGED``), see below.
+   * - whether a read was still outstanding when clk_core or clk_reg was
+       reset
+     - taken from the as-run file (``READ_END``), see below.
 
 Stimulus format
 ---------------
@@ -95,7 +128,13 @@ with its keyword, so an SV testbench can read it with ``$fgets`` and
      - one cell as the host sends it (see below)
    * - ``FLOW_CMD``
      - flow command
-     - a completed write of ``FLOW_CMD``, command 0 to 3 as in bits 19:18
+     - a completed write of ``FLOW_CMD``, command 0 to 3 as in bits 19:18.
+       Command 0 is a flow read.
+   * - ``STATE``
+     - flow word value
+     - the testbench writes state word ``word`` (0 to 4) of ``flow`` into
+       SRAM T with good parity while the device is idle. ``value`` is 0 to
+       4294967295.
    * - ``RX_LOSS``
      - [words [words]]
      - the ingress clock stops. ``rx_ready`` is low until ``RX_RECOVER``.
@@ -123,6 +162,10 @@ with its keyword, so an SV testbench can read it with ``$fgets`` and
    * - ``LOGGED``
      - flow
      - one entry of the lost link's log of the last 128 windows
+   * - ``READ_END``
+     - tag status
+     - the read of that tag ended at the reset just above, ``aborted`` or
+       ``dropped`` (as-run files only)
    * - ``IDLE``
      - words
      - idle words on the ingress link. The model ignores it.
@@ -196,6 +239,45 @@ receiving when an engine link flush ran goes after the ``LINK_LOSS`` line. A
 cell cut off by an ingress loss is left out. Cells between ``RX_LOSS`` and
 ``RX_RECOVER`` are ignored, as the device ignores them.
 
+Reads take the tags 1, 2, and so on, modulo 16, in stream order, so the
+16th read has tag 0. ``RESET all`` starts the count again and no other
+reset changes it. A read is answered unless a ``READ_END`` line names it.
+The testbench writes that line into the as-run file when a read was still
+outstanding as a reset began, directly after the reset line and its
+``DROP`` lines. Its tag must be that of the last read before the reset.
+
+.. list-table:: ``READ_END`` status
+   :header-rows: 1
+
+   * - Status
+     - After a reset of
+     - What the host saw
+   * - ``aborted``
+     - clk_core, clk_sram
+     - ``FLOW_CMD_STATUS`` bits 1 and 2 set, ``FLOW_READ_FLOW`` holding the
+       read's flow and tag, the other answer registers zero
+   * - ``dropped``
+     - clk_reg, ``all``
+     - no answer filed
+
+A ``STATE`` line sets words 0, 2, 3 and 4 to any value, so a case can bring
+``WSEQ`` or a count close to its wrap. Word 3 holds bits 31:0 of the byte
+count and word 4 bits 63:32. Word 1 can only take values that the model can
+follow, and any other value is a model error:
+
+* bits other than 13:12 (mode), 9 (``DISC``), 8 (tail valid) and 6:0 (tail
+  length) must be zero,
+* tail valid may be set only with the length of the tail that the flow
+  already has and never with mode 1, because SRAM B still holds the tail of
+  the flow's last normal window and nothing else,
+* after an invalidation of the flow with no window, mode write or read of
+  the flow since, the value must have tail valid 0, tail length 0 and
+  ``DISC`` 1. The lane may still hold that invalidation in its bit and
+  would apply it over the planted word.
+
+A tail length planted with tail valid 0 is read back as it is until the
+flow's next window, invalidation or change of mode.
+
 Expected-output format
 ----------------------
 
@@ -220,6 +302,9 @@ its observed file in this format too, with at least the ``WINDOW`` records.
      - order flow wseq channel lane line
      - global closing order, for information, with the stimulus line of the
        closing cell
+   * - ``FLOW_READ``
+     - tag flow status mode tail_valid tail_len disc wseq windows bytes
+     - the answer of one flow read (see below)
    * - ``EVENT``
      - word cause channel flow_known flow
      - one event log entry, word in hex
@@ -239,6 +324,49 @@ sum of counters 0x010B and 0x010C is written with the address
 ``0x010B+0x010C``. Statistics count from the start or from the last
 ``clk_reg`` reset, which assumes that the testbench resets ``clk_reg`` only
 when the device is idle.
+
+``FLOW_READ`` records are in the order of the reads, which is the order of
+their tags. The fields after ``status`` are those of the answer registers
+0x0013 to 0x0017, all in decimal.
+
+.. list-table:: ``FLOW_READ`` fields
+   :header-rows: 1
+
+   * - Field
+     - Range
+     - Meaning
+   * - tag
+     - 0 to 15
+     - the read's tag
+   * - flow
+     - 0 to 131071
+     - the flow that the read named
+   * - status
+     - ``done``, ``aborted``, ``dropped``
+     - ``done`` for an answer, otherwise as in ``READ_END``
+   * - mode
+     - 0 to 3
+     - state word 1 bits 13:12 as stored
+   * - tail_valid
+     - 0 or 1
+     - state word 1 bit 8
+   * - tail_len
+     - 0 to 127
+     - state word 1 bits 6:0
+   * - disc
+     - 0 or 1
+     - state word 1 bit 9, ``DISC`` pending
+   * - wseq
+     - 0 to 4294967295
+     - ``WSEQ`` of the flow's next window
+   * - windows
+     - 0 to 4294967295
+     - windows sent, state word 2
+   * - bytes
+     - 0 to 18446744073709551615
+     - payload bytes sent, state words 3 and 4
+
+For an ``aborted`` or a ``dropped`` read every field after ``status`` is 0.
 
 A cell credit stands for a free slot that the receiver holds, so the cell
 figure of a balance is the number of slots the receiver holds when the device
@@ -262,9 +390,12 @@ Options add the other sections. ``--events`` compares the event log as a
 multiset between clears, because the order of the events of one loss is
 free, and accepts events missing before an ``EVENT_CLEAR`` since the
 testbench may not have read them. ``--statistics`` compares every counter
-of the expected file, and ``--balances`` every balance point. ``--all``
-selects all three. A section that is not selected is reported as not
-compared.
+of the expected file, and ``--balances`` every balance point. ``--reads``
+compares the ``FLOW_READ`` records in order, each expected read with the
+observed read in the same place. For every read that differs it reports
+the first field that differs, in the order of the record, or the read that
+is missing or extra. ``--all`` selects all four. A section that is not
+selected is reported as not compared.
 
 .. list-table:: Exit status
    :header-rows: 1
@@ -296,12 +427,24 @@ Test cases
      - the same with one payload byte changed. It must fail on that byte.
    * - ``ref_empty.obs``, ``ref_unparsed.obs``, ``ref_bad.stim``
      - inputs that the tools must refuse
+   * - ``ref_bypass.stim``
+     - a flow in bypass mode and back, six reads, one of them dropped by a
+       clk_reg reset, a byte count planted 10 below the carry into word 4,
+       and mode 3 planted on a flow with a tail
+   * - ``ref_bypass_good.obs``
+     - observed output for it with ``LSEQ`` set, the reads, the counters
+       and the balances. It must pass with ``--all``.
+   * - ``ref_bypass_bad.obs``
+     - the same with the carry lost in the third read. It must fail on its
+       bytes field.
    * - ``ref_gen_*.stim``
      - generated by ``model/gen_cases.py``, each with its command line in the
        first line: any flows (``clean``), three flows on one lane (``lane``),
        packets of several windows (``split``), packets shorter than the tail
-       (``short``), errors at 6 % of cells (``errors``), and losses
-       (``losses``)
+       (``short``), errors at 6 % of cells (``errors``), losses
+       (``losses``), half of six flows in bypass with mode writes and reads
+       in mid-traffic (``bypass``), and the same on four flows of one lane
+       with errors and losses (``bypass_errors``)
 
 The generator draws random flows (or a few, optionally from one lane), packet
 sizes from one byte to several windows, and interleaves the channels. At the
@@ -310,6 +453,15 @@ stray cell without ``SOP`` or a ``FLOW_CMD`` after it. With ``--losses`` it
 adds ingress and link losses without lists. It writes the stream as the host
 sends it and does not hold back for credits.
 
+Three options add flow commands. ``--bypass-share`` sets that share of the
+flows to bypass mode before the first cell, or, with any flows, each new
+flow with that chance before its first packet. ``--mode-rate`` writes a
+mode after a cell with that chance, the other mode three times in four and
+the flow's own mode otherwise, and ``--read-rate`` adds a read. They draw
+from a random generator of their own, so the cells are those of the same
+seed without them, and with all three at 0 the output is the same byte for
+byte as before they existed.
+
 The model's tests check every tail length from 0 to 64, packets shorter than
 the tail, packets of 36, 37, 72 and 73 cells, flows that share a lane
 (f, g, f and a return two windows later), an invalidation between two windows
@@ -317,6 +469,28 @@ of a flow, every cell outcome including parity errors on the closing and the
 middle cell, each loss and each domain reset, the charge formula, the CRC
 against ``zlib`` and a bitwise CRC, the credit balance at idle after every
 error case, and the cell figure with every channel holding an open window.
+
+For the bypass mode and the flow reads they check:
+
+* bypass traffic beside a normal flow, byte for byte, with its counters,
+* a mode change in both directions between two windows of a packet split
+  across windows, and writes of the mode already set,
+* a mode write before and after an invalidation and a flush,
+* an error, then a read, then a window (design review table, row B1), and an
+  error behind a read and behind a mode write that changes nothing,
+* a read after windows of 44, 100 and 2,016 bytes in both modes, 1,000
+  bypass windows of 44 bytes, and counts planted near the carry into word 4
+  and the wrap (row B3),
+* a reserved mode planted with ``STATE`` and read back, then a window that
+  counts it and leaves the flow normal, and a write of bypass over it,
+* a bypass flow through an ingress loss and an engine loss with a dropped
+  window and a logged flow,
+* reads across clk_core, clk_reg and ``reset_n`` resets, the tags after
+  them and their wrap after 15 (row B4),
+* every flow normal again after a reset of clk_core, clk_sram or ``all``,
+  and the mode and counts kept through resets of clk_rx, clk_tx and
+  clk_reg,
+* every ``STATE`` and ``READ_END`` line that the model must refuse.
 
 Latency samples, lane queues and link enable
 --------------------------------------------

@@ -6,9 +6,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from normalizer_ref.formats import CELL_PAYLOAD, FLOWS, WINDOW_CELLS, lane_of  # noqa: E402
+from normalizer_ref.formats import (CELL_PAYLOAD, COMMAND_MODE_BYPASS, COMMAND_MODE_NORMAL, FLOWS,  # noqa: E402
+                                    MODE_BYPASS, MODE_NORMAL, WINDOW_CELLS, lane_of)
 from normalizer_ref.host import Host  # noqa: E402
 
+MODE_COMMANDS = (COMMAND_MODE_NORMAL, COMMAND_MODE_BYPASS)   # by mode
 ERROR_KINDS = ("HPAR", "PPAR", "FRAME", "NOCREDIT", "ABORT", "BAD_LENGTH", "SOP_OPEN", "NO_SOP", "FLOW_CMD")
 
 
@@ -44,9 +46,27 @@ def generate(arguments):
     started = 0
     links_down = []
 
+    # Mode writes and reads draw from a generator of their own, so the cells
+    # are those of the same seed without them.
+    commands = random.Random(f"{arguments.seed}/commands")
+    modes = {}
+    seen = set()
+
+    def mode_write(flow, mode):
+        host.flow_command(flow, MODE_COMMANDS[mode])
+        modes[flow] = mode
+
+    if flows and arguments.bypass_share:
+        for flow in commands.sample(flows, round(arguments.bypass_share * len(flows))):
+            mode_write(flow, MODE_BYPASS)
+
     def new_packet(channel):
         nonlocal started
         flow = rng.choice(flows) if flows else rng.randrange(FLOWS)
+        if not flows and arguments.bypass_share and flow not in seen:
+            seen.add(flow)
+            if commands.random() < arguments.bypass_share:
+                mode_write(flow, MODE_BYPASS)
         data = bytes(rng.getrandbits(8) for _ in range(packet_length(rng, arguments.max_bytes)))
         active[channel] = host.packet_cells(flow, channel, data)
         started += 1
@@ -84,9 +104,21 @@ def generate(arguments):
                     host.cell(cell["flow"], stray, eop=True, data=bytes(rng.getrandbits(8) for _ in range(9)))
         elif kind == "FLOW_CMD":
             host.cell(**cell)
-            host.flow_command(rng.choice(flows) if flows else cell["flow"], rng.choice([1, 1, 1, 2, 3, 0]))
+            flow = rng.choice(flows) if flows else cell["flow"]
+            command = rng.choice([1, 1, 1, 2, 3, 0])
+            host.flow_command(flow, command)
+            if command in MODE_COMMANDS:
+                modes[flow] = MODE_COMMANDS.index(command)
         else:
             host.cell(**cell)
+
+        # A quarter of the mode writes repeat the mode the flow has.
+        if arguments.mode_rate and commands.random() < arguments.mode_rate:
+            flow = commands.choice(flows) if flows else cell["flow"]
+            mode = modes.get(flow, MODE_NORMAL)
+            mode_write(flow, mode if commands.random() < 0.25 else 1 - mode)
+        if arguments.read_rate and commands.random() < arguments.read_rate:
+            host.flow_read(commands.choice(flows) if flows else cell["flow"])
 
         if arguments.losses and rng.random() < arguments.loss_rate:
             event = rng.choice(["rx", "link", "recover"])
@@ -115,6 +147,12 @@ def command_line(arguments):
         words.append(f"--lane {arguments.lane}")
     if arguments.losses:
         words.append(f"--losses --loss-rate {arguments.loss_rate}")
+    if arguments.bypass_share:
+        words.append(f"--bypass-share {arguments.bypass_share}")
+    if arguments.mode_rate:
+        words.append(f"--mode-rate {arguments.mode_rate}")
+    if arguments.read_rate:
+        words.append(f"--read-rate {arguments.read_rate}")
     return " ".join(words)
 
 
@@ -129,6 +167,10 @@ def parser():
     result.add_argument("--error-rate", type=float, default=0.0, help="chance of an error per cell")
     result.add_argument("--losses", action="store_true", help="add ingress and link losses")
     result.add_argument("--loss-rate", type=float, default=0.01, help="chance of a loss event per cell")
+    result.add_argument("--bypass-share", type=float, default=0.0,
+                        help="share of flows set to bypass mode before their first packet")
+    result.add_argument("--mode-rate", type=float, default=0.0, help="chance of a mode write per cell")
+    result.add_argument("--read-rate", type=float, default=0.0, help="chance of a flow read per cell")
     result.add_argument("-o", "--output", help="stimulus file, standard output if absent")
     return result
 

@@ -32,7 +32,7 @@ def main(argv=None):
         write_expected(result, handle, source=arguments.stimulus)
     lost = sum(1 for window in result.windows if window.lost)
     print(f"{arguments.stimulus}: {len(result.windows) - lost} windows, {lost} lost, "
-          f"{sum(1 for event in result.events if not isinstance(event, str))} events"
+          f"{sum(1 for event in result.events if not isinstance(event, str))} events, {len(result.reads)} reads"
           + (f", {result.ignored_cells} cells ignored while rx_ready was low" if result.ignored_cells else ""))
     return 0
 

@@ -3,7 +3,7 @@ import sys
 from collections import Counter
 
 from .formats import CRC_BYTES, HEADER_BYTES, window_crc
-from .results import ResultsError, read_results
+from .results import READ_FIELDS, ResultsError, read_results
 
 HEADER_FIELDS = [(0, 1, "FLAGS"), (1, 2, "CHANNEL"), (2, 4, "PAYLOAD_LEN"), (4, 8, "FLOW"),
                  (8, 12, "WSEQ"), (12, 13, "TAIL_LEN"), (13, 14, "reserved byte"), (14, 16, "LSEQ")]
@@ -113,6 +113,38 @@ def compare_balances(expected, observed, say):
     return good
 
 
+def read_mismatch(expected, observed):
+    wanted = (("tag", expected.tag), ("flow", expected.flow), ("status", expected.status),
+              *zip((name for name, _ in READ_FIELDS), expected.values))
+    seen = (observed.tag, observed.flow, observed.status, *observed.values)
+    for (name, value), other in zip(wanted, seen):
+        if value != other:
+            return f"{name} differs, expected {value}, observed {other}"
+    return ""
+
+
+def compare_reads(expected, observed, say):
+    mismatched = 0
+    for index in range(max(len(expected.reads), len(observed.reads))):
+        if index >= len(expected.reads):
+            seen = observed.reads[index]
+            problem = f"unexpected read {index} (tag {seen.tag}, flow {seen.flow}, observed line {seen.line})"
+        elif index >= len(observed.reads):
+            wanted = expected.reads[index]
+            problem = f"missing read {index} (tag {wanted.tag}, flow {wanted.flow}, expected line {wanted.line})"
+        else:
+            wanted, seen = expected.reads[index], observed.reads[index]
+            problem = read_mismatch(wanted, seen)
+            if problem:
+                problem = (f"read {index} (tag {wanted.tag}, flow {wanted.flow}, expected line {wanted.line}, "
+                           f"observed line {seen.line}): {problem}")
+        if problem:
+            say(f"reads: {problem}")
+            mismatched += 1
+    say(f"reads: {len(expected.reads)} expected, {len(observed.reads)} observed, {mismatched} mismatched")
+    return mismatched == 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m normalizer_ref.compare",
                                      description="Compare observed windows with the reference model.")
@@ -121,6 +153,7 @@ def main(argv=None):
     parser.add_argument("--events", action="store_true", help="also compare the event log")
     parser.add_argument("--statistics", action="store_true", help="also compare the statistics counters")
     parser.add_argument("--balances", action="store_true", help="also compare the idle credit balances")
+    parser.add_argument("--reads", action="store_true", help="also compare the flow read answers")
     parser.add_argument("--all", action="store_true", help="compare every section")
     arguments = parser.parse_args(argv)
 
@@ -142,7 +175,7 @@ def main(argv=None):
 
     expected, observed = files["expected"], files["observed"]
     sections = [("events", compare_events), ("statistics", compare_statistics),
-                ("balances", compare_balances)]
+                ("balances", compare_balances), ("reads", compare_reads)]
     chosen = [(name, check) for name, check in sections if arguments.all or getattr(arguments, name)]
     if expected.window_count == 0 and observed.window_count == 0 and not chosen:
         print("no windows in either file and no other section chosen, nothing compared", file=sys.stderr)

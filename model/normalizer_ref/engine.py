@@ -1,9 +1,11 @@
 from dataclasses import dataclass, field
 
 from . import stimulus
-from .formats import (CAUSE_CODES, CHANNELS, FLAG_CONT, FLAG_DISC, FLAG_END, LOSS_LOST_BELOW, LOSS_TAKEN_WORDS,
-                      STATISTIC_ADDRESSES, TAIL_MAX, UNIT_POOL, WINDOW_CELLS, COMMAND_INVALIDATE, COMMAND_MODE_NORMAL,
-                      event_word, idle_cell_credits, lane_of, window_bytes, window_charge)
+from .formats import (CAUSE_CODES, CHANNELS, COMMAND_INVALIDATE, COMMAND_MODE_BYPASS, COMMAND_READ, FLAG_BYPASS,
+                      FLAG_CONT, FLAG_DISC, FLAG_END, LOSS_LOST_BELOW, LOSS_TAKEN_WORDS, MODE_BYPASS, MODE_NORMAL,
+                      MODE_SHIFT, MODES_RESERVED, READ_TAGS, STATISTIC_ADDRESSES, TAIL_MAX, UNIT_POOL, WINDOW_CELLS,
+                      WORD1_DISC, WORD1_TAIL_LENGTH, WORD1_TAIL_VALID, WORD1_USED, event_word, idle_cell_credits,
+                      lane_of, window_bytes, window_charge)
 
 IDLE, OPEN, DROPPING = range(3)
 
@@ -57,10 +59,41 @@ class ModelError(Exception):
 
 
 @dataclass
+class FlowRead:
+    tag: int
+    flow: int
+    line: int
+    status: str = "done"
+    mode: int = 0
+    tail_valid: int = 0
+    tail_length: int = 0
+    disc: int = 0
+    wseq: int = 0
+    windows: int = 0
+    payload_bytes: int = 0
+
+
+@dataclass
 class FlowContext:
     wseq: int = 0
     tail: bytes | None = None           # None while invalid
     disc: bool = False
+    mode: int = MODE_NORMAL             # as stored, reserved values included
+    windows: int = 0
+    payload_bytes: int = 0
+    stale_length: int = 0               # tail length field while the tail is invalid
+    # An invalidation after the flow's last item may still sit in the lane's
+    # invalidation bit, which the next fetch applies over SRAM T.
+    unwritten: bool = False
+
+    @property
+    def tail_length(self):
+        return len(self.tail) if self.tail is not None else self.stale_length
+
+    def clear_tail(self):
+        self.tail = None
+        self.stale_length = 0
+        self.disc = True
 
 
 @dataclass
@@ -82,6 +115,7 @@ class Result:
     balances: list
     ignored_cells: int
     rx_ready: bool
+    reads: list = field(default_factory=list)
 
 
 class Normalizer:
@@ -99,6 +133,8 @@ class Normalizer:
         self.links_up = [True, True]
         self.held_resets = set()        # domains held in reset until their RESET_END
         self.device_units = 0           # D of the interface note
+        self.reads = []
+        self.reads_accepted = 0         # tag count, cleared by reset_n only
         self._start_credit_epoch()
 
     # CREDIT ACCOUNTING
@@ -126,23 +162,40 @@ class Normalizer:
 
     def _invalidate(self, flow):
         context = self._context(flow)
-        context.tail = None
-        context.disc = True
+        context.clear_tail()
+        context.unwritten = True
         self._count("invalidations_applied")
+
+    def _found_mode(self, context):
+        if context.mode in MODES_RESERVED:
+            self._count("reserved_modes_found")
+            return MODE_NORMAL
+        return context.mode
 
     def _close_window(self, channel_number, end, line):
         channel = self.channels[channel_number]
         context = self._context(channel.flow)
+        mode = self._found_mode(context)
+        bypass = mode == MODE_BYPASS
         tail = context.tail if context.tail is not None else b""
         payload = bytes(channel.payload)
 
-        flags = (FLAG_DISC if context.disc else 0) | (FLAG_CONT if channel.cont else 0) | (FLAG_END if end else 0)
+        flags = ((FLAG_DISC if context.disc else 0) | (FLAG_BYPASS if bypass else 0)
+                 | (FLAG_CONT if channel.cont else 0) | (FLAG_END if end else 0))
         self.windows.append(Window(len(self.windows), channel.flow, channel_number, context.wseq,
                                    flags, tail, payload, line))
 
-        context.tail = (tail + payload)[-TAIL_MAX:]
+        if bypass:
+            context.tail = None
+            context.stale_length = 0
+        else:
+            context.tail = (tail + payload)[-TAIL_MAX:]
         context.disc = False
+        context.mode = mode
+        context.unwritten = False
         context.wseq = (context.wseq + 1) & 0xFFFFFFFF
+        context.windows = (context.windows + 1) & 0xFFFFFFFF
+        context.payload_bytes = (context.payload_bytes + len(payload)) & 0xFFFFFFFFFFFFFFFF
 
         self.device_units = (self.device_units + window_charge(len(payload))) & 0xFFFF
         self.units_returned = (self.units_returned + window_charge(len(payload))) & 0xFFFF
@@ -253,13 +306,73 @@ class Normalizer:
 
     # HOST COMMANDS
     def flow_command(self, command):
-        if command.command == COMMAND_INVALIDATE:
+        if command.command == COMMAND_READ:
+            self._read(command)
+        elif command.command == COMMAND_INVALIDATE:
             self._invalidate(command.flow)
-        elif command.command == COMMAND_MODE_NORMAL:
-            # Normal is the only legal mode, so the write never changes the mode.
-            pass
         else:
-            self._count("ignored_flow_cmd_writes")
+            self._mode_write(command)
+
+    def _read(self, command):
+        self.reads_accepted += 1
+        context = self._context(command.flow)
+        self.reads.append(FlowRead(self.reads_accepted % READ_TAGS, command.flow, command.line, "done",
+                                   context.mode, int(context.tail is not None), context.tail_length,
+                                   int(context.disc), context.wseq, context.windows, context.payload_bytes))
+        context.unwritten = False
+
+    def _mode_write(self, command):
+        context = self._context(command.flow)
+        wanted = MODE_BYPASS if command.command == COMMAND_MODE_BYPASS else MODE_NORMAL
+        # The lane would take the write of normal as unchanged and leave no
+        # write-back, yet give its result mode 0, so whether a later item
+        # finds mode 0 or the reserved value depends on forwarding.
+        if context.mode in MODES_RESERVED and wanted == MODE_NORMAL:
+            raise ModelError(command.line, f"mode write of normal on flow {command.flow}, which holds reserved "
+                                           f"mode {context.mode}: the mode stored after it is not defined")
+        self._count("mode_writes_applied")
+        if self._found_mode(context) != wanted:
+            context.mode = wanted
+            context.clear_tail()
+        context.unwritten = False
+
+    def state(self, item):
+        context = self._context(item.flow)
+        if item.word == 0:
+            context.wseq = item.value
+        elif item.word == 1:
+            self._state_word1(context, item)
+        elif item.word == 2:
+            context.windows = item.value
+        elif item.word == 3:
+            context.payload_bytes = context.payload_bytes & ~0xFFFFFFFF | item.value
+        else:
+            context.payload_bytes = context.payload_bytes & 0xFFFFFFFF | item.value << 32
+
+    def _state_word1(self, context, item):
+        value, line, flow = item.value, item.line, item.flow
+        length, valid = value & WORD1_TAIL_LENGTH, bool(value & WORD1_TAIL_VALID)
+        disc, mode = bool(value & WORD1_DISC), value >> MODE_SHIFT & 3
+        if value & ~WORD1_USED:
+            raise ModelError(line, f"state word 1 value 0x{value:08x} sets bits outside 13:12, 9, 8 and 6:0")
+
+        # SRAM B keeps the tail of the flow's last normal window, so a plant
+        # can only keep that tail valid, never make up another.
+        if valid and mode == MODE_BYPASS:
+            raise ModelError(line, f"state word 1 of flow {flow} sets tail valid in bypass mode")
+        if valid and (context.tail is None or len(context.tail) != length):
+            held = "no tail" if context.tail is None else f"a tail of {len(context.tail)} bytes"
+            raise ModelError(line, f"state word 1 of flow {flow} sets tail valid with length {length}, "
+                                   f"but the flow holds {held}")
+        if context.unwritten and (valid or length or not disc):
+            raise ModelError(line, f"state word 1 of flow {flow} after an invalidation that its lane may still "
+                                   "hold must have tail valid 0, tail length 0 and DISC 1")
+
+        if not valid:
+            context.tail = None
+            context.stale_length = length
+        context.disc = disc
+        context.mode = mode
 
     # LOSSES AND RESETS
     def _flush_open_windows(self, line):
@@ -332,6 +445,10 @@ class Normalizer:
     def reset(self, item):
         if item.domain in ("clk_rx", "clk_core", "clk_sram", "all") and not self.rx_ready:
             raise ModelError(item.line, f"RESET {item.domain} while rx_ready is low")
+        if item.read_end:
+            self._end_read(*item.read_end)
+        if item.domain == "all":
+            self.reads_accepted = 0
 
         if item.domain == "clk_rx":
             self._flush_open_windows(item.line)
@@ -355,6 +472,14 @@ class Normalizer:
             self.events.append(EVENT_LOG_CLEARED)
         if item.held:
             self.held_resets.add(item.domain)
+
+    def _end_read(self, tag, status, line):
+        last = self.reads[-1] if self.reads else None
+        if last is None or last.tag != tag or last.status != "done":
+            raise ModelError(line, f"READ_END {tag}: the last read before the reset "
+                                   + ("was ended already" if last and last.tag == tag else
+                                      f"has tag {last.tag}" if last else "does not exist"))
+        self.reads[-1] = FlowRead(tag, last.flow, last.line, status)
 
     def reset_end(self, item):
         self.held_resets.discard(item.domain)
@@ -394,6 +519,7 @@ class Normalizer:
         handlers = {
             stimulus.Cell: self.cell,
             stimulus.FlowCommand: self.flow_command,
+            stimulus.State: self.state,
             stimulus.RxLoss: self.rx_loss,
             stimulus.RxRecover: self.rx_recover,
             stimulus.LinkLoss: self.link_loss,
@@ -410,9 +536,12 @@ class Normalizer:
         if self.rx_ready:
             self._balance("end")
 
-        sent = sum(1 for window in self.windows[self.statistics_from:] if not window.lost)
-        return Result(self.windows, self.events, dict(self.statistics), sent & 0xFFFFFFFF,
-                      self.balances, self.ignored_cells, self.rx_ready)
+        sent = [window for window in self.windows[self.statistics_from:] if not window.lost]
+        bypass = [window for window in sent if window.flags & FLAG_BYPASS]
+        self._count("bypass_windows_sent", len(bypass))
+        self._count("bypass_payload_bytes_sent", sum(len(window.payload) for window in bypass))
+        return Result(self.windows, self.events, dict(self.statistics), len(sent) & 0xFFFFFFFF,
+                      self.balances, self.ignored_cells, self.rx_ready, self.reads)
 
 
 def run_text(text):

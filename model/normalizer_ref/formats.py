@@ -26,9 +26,22 @@ FLAG_CONT = 0x4
 FLAG_END = 0x8
 
 # FLOW_CMD COMMANDS
+COMMAND_READ = 0
 COMMAND_INVALIDATE = 1
 COMMAND_MODE_NORMAL = 2
 COMMAND_MODE_BYPASS = 3
+
+# FLOW STATE
+STATE_WORDS = 5                         # words 0 to 4, word 1 as below
+MODE_NORMAL = 0
+MODE_BYPASS = 1
+MODES_RESERVED = (2, 3)
+WORD1_TAIL_LENGTH = 0x7F
+WORD1_TAIL_VALID = 1 << 8
+WORD1_DISC = 1 << 9
+MODE_SHIFT = 12
+WORD1_USED = WORD1_TAIL_LENGTH | WORD1_TAIL_VALID | WORD1_DISC | 3 << MODE_SHIFT
+READ_TAGS = 16
 
 # EVENT CAUSES
 CAUSES = {
@@ -66,6 +79,10 @@ STATISTICS = {
     0x0113: "link0_losses",
     0x0114: "link1_losses",
     0x0115: "ignored_flow_cmd_writes",
+    0x0119: "bypass_windows_sent",
+    0x011A: "bypass_payload_bytes_sent",
+    0x011B: "mode_writes_applied",
+    0x011C: "reserved_modes_found",
 }
 STATISTIC_ADDRESSES = {name: address for address, name in STATISTICS.items()}
 

@@ -59,6 +59,15 @@ class Host:
     def flow_command(self, flow, command):
         self.lines.append(f"FLOW_CMD {flow} {command}")
 
+    def flow_read(self, flow):
+        self.flow_command(flow, 0)
+
+    def state(self, flow, word, value):
+        self.lines.append(f"STATE {flow} {word} {value}")
+
+    def read_end(self, tag, status):
+        self.lines.append(f"READ_END {tag} {status}")
+
     def rx_loss(self, *words):
         self.lines.append(" ".join(["RX_LOSS", *map(str, words)]))
         self._clear_counts()

@@ -31,6 +31,10 @@ def write_expected(result, stream, source=""):
         stream.write(f"CLOSE {window.order} {window.flow} {window.wseq} {window.channel} "
                      f"{window.lane} {window.line}\n")
 
+    for read in result.reads:
+        stream.write(f"FLOW_READ {read.tag} {read.flow} {read.status} {read.mode} {read.tail_valid} "
+                     f"{read.tail_length} {read.disc} {read.wseq} {read.windows} {read.payload_bytes}\n")
+
     for event in result.events:
         if isinstance(event, str):
             stream.write("EVENT_CLEAR\n")
@@ -63,6 +67,22 @@ class WindowRecord:
         return window_crc(self.data[:-CRC_BYTES]) == self.data[-CRC_BYTES:]
 
 
+READ_STATUSES = ("done", "aborted", "dropped")
+
+# Fields of a FLOW_READ record after its status, with the largest value of each
+READ_FIELDS = (("mode", 3), ("tail_valid", 1), ("tail_len", 127), ("disc", 1), ("wseq", 0xFFFFFFFF),
+               ("windows", 0xFFFFFFFF), ("bytes", 0xFFFFFFFFFFFFFFFF))
+
+
+@dataclass
+class ReadRecord:
+    line: int
+    tag: int
+    flow: int
+    status: str
+    values: tuple                       # in the order of READ_FIELDS
+
+
 @dataclass
 class Results:
     windows: dict = field(default_factory=lambda: defaultdict(list))
@@ -70,6 +90,7 @@ class Results:
     events: list = field(default_factory=lambda: [[]])     # one list per log lifetime
     statistics: dict = field(default_factory=dict)
     balances: dict = field(default_factory=dict)
+    reads: list = field(default_factory=list)
     records: int = 0
 
     @property
@@ -115,6 +136,21 @@ def _event(fields, line):
     return word
 
 
+def _read(fields, line):
+    if len(fields) != 3 + len(READ_FIELDS):
+        raise ResultsError(line, f"FLOW_READ takes {3 + len(READ_FIELDS)} fields, found {len(fields)}")
+    tag, flow, status = _integer(fields[0], line), _integer(fields[1], line), fields[2]
+    if not 0 <= tag <= 15 or not 0 <= flow <= 0x1FFFF:
+        raise ResultsError(line, f"tag {tag} or flow {flow} out of range")
+    if status not in READ_STATUSES:
+        raise ResultsError(line, f"unknown read status '{status}'")
+    values = tuple(_integer(text, line) for text in fields[3:])
+    for (name, largest), value in zip(READ_FIELDS, values):
+        if not 0 <= value <= largest:
+            raise ResultsError(line, f"{name} {value} outside 0 to {largest}")
+    return ReadRecord(line, tag, flow, status, values)
+
+
 def read_results(text):
     results = Results()
     for line, raw in enumerate(text.splitlines(), start=1):
@@ -136,6 +172,8 @@ def read_results(text):
                 raise ResultsError(line, f"CLOSE takes 6 fields, found {len(fields)}")
             for text in fields:
                 _integer(text, line)
+        elif keyword == "FLOW_READ":
+            results.reads.append(_read(fields, line))
         elif keyword == "EVENT":
             results.events[-1].append(_event(fields, line))
         elif keyword == "EVENT_CLEAR":

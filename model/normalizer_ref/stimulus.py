@@ -1,7 +1,7 @@
 import re
 from dataclasses import dataclass, field
 
-from .formats import CELL_PAYLOAD, CHANNELS, FLOWS, LINKS
+from .formats import CELL_PAYLOAD, CHANNELS, FLOWS, LINKS, READ_TAGS, STATE_WORDS
 
 FAULTS = ("-", "FRAME", "NOCREDIT", "HPAR") + tuple(f"PPAR{k}" for k in range(7))
 DOMAINS = ("clk_rx", "clk_core", "clk_sram", "clk_tx", "clk_reg", "all")
@@ -13,6 +13,9 @@ DOMAINS_WITH_LOGS = ("clk_tx",)
 
 # Domains that a stimulus can hold in reset across other events
 DOMAINS_HELD = ("clk_tx",)
+
+# How a read outstanding at a reset ends, by the domains that end it that way
+READ_ENDS = {"aborted": ("clk_core", "clk_sram"), "dropped": ("clk_reg", "all")}
 
 HEX_PAYLOAD = re.compile(r"[0-9a-fA-F]{%d}" % (2 * CELL_PAYLOAD))
 
@@ -43,6 +46,14 @@ class FlowCommand:
     line: int
     flow: int
     command: int
+
+
+@dataclass
+class State:
+    line: int
+    flow: int
+    word: int
+    value: int
 
 
 @dataclass
@@ -77,6 +88,7 @@ class Reset:
     drops: list = field(default_factory=list)
     logged: list = field(default_factory=list)
     held: bool = False             # released at a later RESET_END, not at once
+    read_end: tuple = ()           # (tag, status, line) of the read that the reset ended
 
 
 @dataclass
@@ -150,6 +162,11 @@ def parse(text):
             _expect(fields, 2, keyword, line)
             items.append(FlowCommand(line, _number(fields[0], line, "flow", 0, FLOWS - 1),
                                      _number(fields[1], line, "command", 0, 3)))
+        elif keyword == "STATE":
+            _expect(fields, 3, keyword, line)
+            items.append(State(line, _number(fields[0], line, "flow", 0, FLOWS - 1),
+                               _number(fields[1], line, "word", 0, STATE_WORDS - 1),
+                               _number(fields[2], line, "value", 0, 0xFFFFFFFF)))
         elif keyword == "RX_LOSS":
             if len(fields) > 2:
                 raise StimulusError(line, f"RX_LOSS takes 0 to 2 fields, found {len(fields)}")
@@ -195,6 +212,19 @@ def parse(text):
                 raise StimulusError(line, "LOGGED must follow LINK_LOSS, RESET clk_tx, "
                                           "or another DROP or LOGGED line")
             owner.logged.append((_number(fields[0], line, "flow", 0, FLOWS - 1), line))
+        elif keyword == "READ_END":
+            _expect(fields, 2, keyword, line)
+            tag = _number(fields[0], line, "tag", 0, READ_TAGS - 1)
+            if fields[1] not in READ_ENDS:
+                raise StimulusError(line, f"unknown read status '{fields[1]}'")
+            owner = items[-1] if items else None
+            domains = READ_ENDS[fields[1]]
+            if not (isinstance(owner, Reset) and owner.domain in domains):
+                raise StimulusError(line, f"READ_END {fields[1]} must follow RESET {' or '.join(domains)} "
+                                          "or its DROP lines")
+            if owner.read_end:
+                raise StimulusError(line, "a reset ends at most one read")
+            owner.read_end = (tag, fields[1], line)
         elif keyword == "IDLE":
             _expect(fields, 1, keyword, line)
             items.append(Idle(line, _number(fields[0], line, "words", 0, 1 << 31)))

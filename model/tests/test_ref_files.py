@@ -38,6 +38,11 @@ def directed(tmp_path):
     return model(CASES / "ref_directed.stim", tmp_path / "ref_directed.exp")
 
 
+@pytest.fixture
+def bypass(tmp_path):
+    return model(CASES / "ref_bypass.stim", tmp_path / "ref_bypass.exp")
+
+
 def edit_window(path, target, flow, wseq, change):
     lines = []
     for line in path.read_text().splitlines():
@@ -59,6 +64,20 @@ def test_model_writes_every_section(directed):
     assert results.statistics["0x0100"] == (8, "cells_accepted")
     assert results.statistics["0x010B+0x010C"] == (5, "windows_sent")
     assert results.balances == {"drain1": (32, 80), "end": (32, 80)}
+
+
+def test_model_writes_flow_reads_and_bypass_counters(bypass):
+    results = read_results(bypass.read_text())
+    assert [(read.tag, read.flow, read.status, read.values) for read in results.reads] == [
+        (1, 20, "done", (1, 0, 0, 0, 2, 2, 144)), (2, 20, "dropped", (0,) * 7),
+        (3, 20, "done", (1, 0, 0, 0, 3, 3, 4294967316)), (4, 20, "done", (0, 1, 20, 0, 4, 4, 4294967336)),
+        (5, 21, "done", (3, 1, 56, 0, 1, 1, 56)), (6, 21, "done", (0, 1, 64, 0, 2, 2, 66))]
+    assert [(record.flags, record.tail_length) for record in results.windows[20]] == [
+        (0xB, 0), (0xA, 0), (0xA, 0), (0x9, 0)]
+    assert results.statistics["0x0119"] == (1, "bypass_windows_sent")
+    assert results.statistics["0x011A"] == (30, "bypass_payload_bytes_sent")
+    assert results.statistics["0x011B"] == (1, "mode_writes_applied")
+    assert results.statistics["0x011C"] == (1, "reserved_modes_found")
 
 
 def test_model_refuses_bad_stimulus(tmp_path):
@@ -85,6 +104,10 @@ def test_model_refuses_empty_stimulus(tmp_path):
     ("RESET clk_core\nLOGGED 1", "LOGGED must follow"),
     ("RESET clk_dsp", "unknown domain"),
     ("FLOW_CMD 5", "takes 2 fields"),
+    ("STATE 5 1", "STATE takes 3 fields"),
+    ("STATE 5 1 1024", "sets bits outside"),
+    ("FLOW_CMD 5 0\nREAD_END 1 aborted", "READ_END aborted must follow"),
+    ("RESET clk_reg\nREAD_END 1 dropped", "READ_END 1: the last read before the reset does not exist"),
     ("PAUSE 5", "unknown keyword"),
 ])
 def test_stimulus_errors(tmp_path, line, message):
@@ -175,6 +198,86 @@ def test_compare_refuses_nothing_to_compare(tmp_path):
     assert compare(expected, expected, "--statistics").returncode == 0
 
 
+def edit_reads(path, target, change):
+    lines = []
+    for line in path.read_text().splitlines():
+        if line.startswith("FLOW_READ"):
+            line = change(line)
+        if line is not None:
+            lines.append(line)
+    target.write_text("\n".join(lines) + "\n")
+    return target
+
+
+def test_compare_reads_passes_on_good_observed(bypass):
+    run = compare(bypass, CASES / "ref_bypass_good.obs", "--all")
+    assert run.returncode == 0, run.stdout
+    assert "reads: 6 expected, 6 observed, 0 mismatched" in run.stdout
+
+
+def test_compare_reads_fails_on_bad_observed(bypass):
+    run = compare(bypass, CASES / "ref_bypass_bad.obs", "--reads")
+    assert run.returncode == 1
+    assert ("reads: read 2 (tag 3, flow 20, expected line 16, observed line 12): bytes differs, "
+            "expected 4294967316, observed 20") in run.stdout
+    assert run.stdout.count("differs") == 1
+
+
+def test_reads_are_compared_only_when_chosen(bypass):
+    run = compare(bypass, CASES / "ref_bypass_bad.obs")
+    assert run.returncode == 0 and "reads: not compared" in run.stdout
+
+
+@pytest.mark.parametrize("change, message", [
+    (lambda line: None if line.startswith("FLOW_READ 6 ") else line, "missing read 5 (tag 6, flow 21"),
+    (lambda line: line + "\nFLOW_READ 7 21 done 0 0 0 0 0 0 0" if line.startswith("FLOW_READ 6 ") else line,
+     "unexpected read 6 (tag 7, flow 21"),
+    (lambda line: line.replace(" dropped ", " aborted "), "read 1 (tag 2, flow 20, expected line 15, observed line "
+                                                          "11): status differs, expected dropped, observed aborted"),
+    (lambda line: line.replace("FLOW_READ 5 21 done 3 1 56", "FLOW_READ 5 21 done 0 1 56"),
+     "mode differs, expected 3, observed 0"),
+])
+def test_compare_finds_each_read_difference(bypass, tmp_path, change, message):
+    observed = edit_reads(CASES / "ref_bypass_good.obs", tmp_path / "obs", change)
+    run = compare(bypass, observed, "--reads")
+    assert run.returncode == 1 and message in run.stdout, run.stdout
+
+
+def test_compare_finds_a_missing_bypass_flag(bypass, tmp_path):
+    def clear_bypass(line):
+        fields = line.split()
+        data = bytearray.fromhex(fields[6])
+        data[0] &= ~0x2
+        data[-4:] = window_crc(bytes(data[:-4]))
+        fields[3], fields[6] = str(data[0]), data.hex()
+        return " ".join(fields)
+    observed = edit_window(CASES / "ref_bypass_good.obs", tmp_path / "obs", 20, 2, clear_bypass)
+    run = compare(bypass, observed)
+    assert run.returncode == 1 and "flow 20: window 2 (WSEQ 2" in run.stdout
+    assert "FLAGS differs, expected 0x0a, observed 0x08" in run.stdout
+
+
+@pytest.mark.parametrize("line, message", [
+    ("FLOW_READ 1 20 done 1 0 0 0 2 2", "FLOW_READ takes 10 fields"),
+    ("FLOW_READ 1 20 lost 1 0 0 0 2 2 144", "unknown read status"),
+    ("FLOW_READ 16 20 done 1 0 0 0 2 2 144", "tag 16 or flow 20 out of range"),
+    ("FLOW_READ 1 20 done 4 0 0 0 2 2 144", "mode 4 outside 0 to 3"),
+    ("FLOW_READ 1 20 done 1 0 0 0 2 2 18446744073709551616", "bytes 18446744073709551616 outside"),
+])
+def test_flow_read_record_errors(tmp_path, line, message):
+    observed = tmp_path / "obs"
+    observed.write_text(line + "\n")
+    run = compare(observed, observed, "--reads")
+    assert run.returncode == 2 and message in run.stderr
+
+
+def test_reads_alone_are_something_to_compare(tmp_path):
+    expected = tmp_path / "exp"
+    expected.write_text("FLOW_READ 1 20 done 1 0 0 0 2 2 144\n")
+    assert compare(expected, expected).returncode == 2
+    assert compare(expected, expected, "--reads").returncode == 0
+
+
 def test_events_cleared_with_the_log_may_be_missing():
     expected, observed = Results(), Results()
     expected.events = [[1, 2, 3], [4]]
@@ -204,7 +307,7 @@ def test_generated_cases_are_reproducible(stimulus, tmp_path):
 
 
 @pytest.mark.parametrize("name", ["ref_gen_clean.stim", "ref_gen_lane.stim", "ref_gen_split.stim",
-                                  "ref_gen_short.stim"])
+                                  "ref_gen_short.stim", "ref_gen_bypass.stim"])
 def test_clean_generated_cases_end_with_every_credit_back(name, tmp_path):
     results = read_results(model(CASES / name, tmp_path / "case.exp").read_text())
     assert results.balances["end"] == (32, 80)
@@ -226,3 +329,36 @@ def test_error_case_returns_the_credit_of_every_framing_error(tmp_path):
     framing_errors = results.statistics["0x0101"][0]
     assert framing_errors > 0
     assert results.balances["end"] == (32, 80)
+
+
+def generated(tmp_path, *options):
+    run = python(MODEL / "gen_cases.py", *options, "-o", tmp_path / "case.stim")
+    assert run.returncode == 0, run.stderr
+    return (tmp_path / "case.stim").read_text().splitlines()
+
+
+def test_generator_sets_a_share_of_flows_to_bypass_and_adds_reads(tmp_path):
+    lines = generated(tmp_path, "--seed", "41", "--packets", "40", "--flows", "6", "--bypass-share", "0.5",
+                      "--mode-rate", "0.02", "--read-rate", "0.02")
+    assert lines[0].endswith("--bypass-share 0.5 --mode-rate 0.02 --read-rate 0.02")
+    first_cell = next(index for index, line in enumerate(lines) if line.startswith("CELL"))
+    assert lines[1:first_cell] == [line for line in lines[1:first_cell] if line.endswith(" 3")]
+    assert len(lines[1:first_cell]) == 3
+    later = [line.split() for line in lines[first_cell:] if line.startswith("FLOW_CMD")]
+    assert {fields[2] for fields in later} == {"0", "2", "3"}
+
+    without = generated(tmp_path, "--seed", "41", "--packets", "40", "--flows", "6")
+    assert [line for line in lines[1:] if line.startswith("CELL")] == [line for line in without[1:]
+                                                                      if line.startswith("CELL")]
+
+
+def test_generator_puts_new_flows_in_bypass_before_their_first_cell(tmp_path):
+    lines = generated(tmp_path, "--seed", "5", "--packets", "20", "--max-bytes", "200", "--bypass-share", "1.0")
+    bypass, first = set(), {}
+    for line in lines[1:]:
+        fields = line.split()
+        if fields[0] == "FLOW_CMD":
+            bypass.add(fields[1])
+        elif fields[0] == "CELL":
+            first.setdefault(fields[1], fields[1] in bypass)
+    assert first and all(first.values())

@@ -3,7 +3,7 @@ import random
 import pytest
 
 from normalizer_ref import Host, run_text
-from normalizer_ref.formats import FLAG_CONT, FLAG_DISC, FLAG_END, lane_of, window_bytes
+from normalizer_ref.formats import FLAG_BYPASS, FLAG_CONT, FLAG_DISC, FLAG_END, lane_of, window_bytes
 
 
 def data(length, seed):
@@ -249,10 +249,12 @@ def test_mode_writes():
     host.packet(12, 0, data(10, 3))
     result = run_text(host.text())
     windows = sent(result, 12)
-    assert [window.flags for window in windows] == [FLAG_END] * 3
-    assert [len(window.tail) for window in windows] == [0, 64, 64]
-    assert result.statistics[0x0115] == 2
+    assert [window.flags for window in windows] == [FLAG_END, FLAG_END, FLAG_DISC | FLAG_BYPASS | FLAG_END]
+    assert [len(window.tail) for window in windows] == [0, 64, 0]
+    assert len(result.reads) == 1
+    assert result.statistics[0x0115] == 0
     assert result.statistics[0x010F] == 0
+    assert result.statistics[0x011B] == 2
 
 
 def test_statistics_of_clean_traffic():
