@@ -927,9 +927,10 @@ device returns all of it) and its ``DISC`` flag after an invalidation.
   flow state, which returns every flow to normal. The host sets the modes
   again after ``rx_ready`` rises.
 * Mode values 2 and 3 are reserved. A window or a mode write that finds one
-  in the flow's state counts it in 0x011C and treats the flow as normal,
-  and its write-back stores the mode it leaves (normal for a window). A
-  read reports the value found.
+  in the flow's state counts it in 0x011C. The window is sent as a normal
+  window and stores mode normal. A mode write of either mode is then a mode
+  change, so it clears the tail and sets ``DISC`` pending. A read reports
+  the value found and changes nothing.
 
 Every flow counts in its state, in both modes, the windows sent (state
 word 2) and the exact number of payload bytes sent as a 64-bit count (state

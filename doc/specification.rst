@@ -1164,8 +1164,10 @@ the four lanes' answers meet in one register without arbitration.
 
 A mode write sets the mode of its result. If the mode changes, the result
 also has no tail and ``DISC`` pending. A window or mode write that starts
-from a context with mode 2 or 3 pulses the reserved-mode statistic and
-treats the mode as normal.
+from a context with mode 2 or 3 pulses the reserved-mode statistic. The
+window is handled as normal and its result stores mode normal. The mode
+write is a mode change whatever mode it writes, so its result has no tail
+and ``DISC`` pending and is written back.
 
 A window of a flow in bypass mode is fetched like any window, because its
 mode is known only from its context. It starts with no tail by the

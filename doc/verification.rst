@@ -67,12 +67,9 @@ as the sum of 0x010B and 0x010C does. Counter 0x011B counts every mode
 write and 0x0115 stays 0, because a ``FLOW_CMD`` line is a write that the
 device accepted.
 
-The specification leaves one case open. A write of normal mode to a flow
-whose state holds mode 2 or 3 finds the flow normal, so the lane takes it
-as a write that changes nothing and writes nothing back, yet the result
-that a younger item of the flow may take from it holds mode 0. Whether the
-next window finds mode 0 or the reserved value, and counts it in 0x011C,
-then depends on timing, so the model refuses such a line.
+A mode write that finds mode 2 or 3 counts it in 0x011C and is a mode
+change whatever mode it writes, so the flow's next window carries ``DISC``
+and the state holds the written mode.
 
 Some results depend on timing or on which link carried a window, and the model
 does not predict them.

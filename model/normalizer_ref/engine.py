@@ -324,14 +324,13 @@ class Normalizer:
     def _mode_write(self, command):
         context = self._context(command.flow)
         wanted = MODE_BYPASS if command.command == COMMAND_MODE_BYPASS else MODE_NORMAL
-        # The lane would take the write of normal as unchanged and leave no
-        # write-back, yet give its result mode 0, so whether a later item
-        # finds mode 0 or the reserved value depends on forwarding.
-        if context.mode in MODES_RESERVED and wanted == MODE_NORMAL:
-            raise ModelError(command.line, f"mode write of normal on flow {command.flow}, which holds reserved "
-                                           f"mode {context.mode}: the mode stored after it is not defined")
         self._count("mode_writes_applied")
-        if self._found_mode(context) != wanted:
+        # A reserved mode is replaced by every mode write, as a change.
+        if context.mode in MODES_RESERVED:
+            self._count("reserved_modes_found")
+            context.mode = wanted
+            context.clear_tail()
+        elif context.mode != wanted:
             context.mode = wanted
             context.clear_tail()
         context.unwritten = False

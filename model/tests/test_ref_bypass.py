@@ -230,12 +230,17 @@ def test_reserved_mode_with_a_stale_tail_length():
     assert answer(result.reads[0]) == (0, 1, 10, 0, 1, 1, 10)
 
 
-def test_write_of_normal_on_a_reserved_mode_is_refused():
+def test_write_of_normal_on_a_reserved_mode_is_a_change():
     host = Host()
-    host.state(23, 1, 2 << 12)
+    host.packet(23, 0, data(30, 3))
+    host.state(23, 1, 2 << 12 | 1 << 8 | 30)
     host.flow_command(23, NORMAL)
-    with pytest.raises(ModelError, match="mode stored after it is not defined"):
-        run_text(host.text())
+    host.flow_read(23)
+    host.packet(23, 0, data(20, 4))
+    result = run_text(host.text())
+    assert answer(result.reads[0]) == (0, 0, 0, 1, 1, 1, 30)
+    assert shape(sent(result, 23))[1] == (1, FLAG_DISC | FLAG_END, 0, 20)
+    assert result.statistics[0x011C] == 1 and result.statistics[0x011B] == 1
 
 
 @pytest.mark.parametrize("setup, value, message", [
