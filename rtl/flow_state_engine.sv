@@ -12,17 +12,18 @@ module flow_state_engine
   input  logic               request_valid  [LANES],
   output logic               request_ready  [LANES],
   input  logic               request_write  [LANES],
+  input  logic               request_state_only [LANES],
   input  logic [FLOW_W-1:0]  request_flow   [LANES],
   input  logic [15:0]        request_stamp  [LANES],
   input  logic [1:0]         request_tag    [LANES],
-  input  logic [127:0]       request_state  [LANES],
+  input  logic [STATE_W-1:0] request_state  [LANES],
   input  logic               wb_data_valid  [LANES],
   input  logic [127:0]       wb_data        [LANES],
   output logic               response_valid [LANES],
   output logic [1:0]         response_tag   [LANES],
   output logic [1:0]         response_beat  [LANES],
   output logic [127:0]       response_data  [LANES],
-  output logic [127:0]       response_state [LANES],
+  output logic [STATE_W-1:0] response_state [LANES],
 
   // EVENTS
   output logic               event_valid,
@@ -66,15 +67,17 @@ module flow_state_engine
   end
 
   // PENDING-WRITE TABLE
-  // An entry is in the table from the write-back until both its block
-  // writes have been handed to the controllers, whose command streams are
-  // in order, so every later read of the flow sees them. It is held longer
-  // while fetch answers still read its data.
+  // An entry is in the table from the write-back until its block writes
+  // (SRAM T alone for a state-only write) have been handed to the
+  // controllers, whose command streams are in order, so every later read of
+  // the flow sees them. It is held longer while fetch answers still read its
+  // data.
   logic              pend_listed [PENDING];
   logic              pend_filled [PENDING];      // tail beats all written
   logic [3:0]        pend_readers[PENDING];
   logic [FLOW_W-1:0] pend_flow   [PENDING];
-  logic [127:0]      pend_state  [PENDING];
+  logic [STATE_W-1:0] pend_state [PENDING];
+  logic              pend_state_only [PENDING];  // SRAM T alone, tail invalid
   logic [PENDING-1:0] pend_free, pend_listed_vector;
 
   always_comb begin
@@ -237,24 +240,39 @@ module flow_state_engine
   end
 
   // Selected request fields, one-hot selects
-  logic [FLOW_W-1:0] wb_flow, fetch_flow;
-  logic [127:0]      wb_state;
-  logic [1:0]        fetch_tag;
+  logic [FLOW_W-1:0]  wb_flow, fetch_flow;
+  logic [STATE_W-1:0] wb_state;
+  logic               wb_state_only, fetch_state_only;
+  logic [1:0]         fetch_tag;
   logic [PENDING-1:0] fetch_match;
 
   always_comb begin
-    wb_flow     = '0;
-    wb_state    = '0;
-    fetch_flow  = '0;
-    fetch_tag   = '0;
-    fetch_match = '0;
+    wb_flow          = '0;
+    wb_state         = '0;
+    wb_state_only    = 1'b0;
+    fetch_flow       = '0;
+    fetch_tag        = '0;
+    fetch_match      = '0;
+    fetch_state_only = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      wb_flow     = wb_flow | (wb_pick[l] ? request_flow[l] : '0);
-      wb_state    = wb_state | (wb_pick[l] ? request_state[l] : '0);
-      fetch_flow  = fetch_flow | (fetch_pick[l] ? request_flow[l] : '0);
-      fetch_tag   = fetch_tag | (fetch_pick[l] ? request_tag[l] : '0);
-      fetch_match = fetch_match | (fetch_pick[l] ? match_q[l] : '0);
+      wb_flow          = wb_flow | (wb_pick[l] ? request_flow[l] : '0);
+      wb_state         = wb_state | (wb_pick[l] ? request_state[l] : '0);
+      wb_state_only    = wb_state_only | (wb_pick[l] && request_state_only[l]);
+      fetch_flow       = fetch_flow | (fetch_pick[l] ? request_flow[l] : '0);
+      fetch_tag        = fetch_tag | (fetch_pick[l] ? request_tag[l] : '0);
+      fetch_match      = fetch_match | (fetch_pick[l] ? match_q[l] : '0);
+      fetch_state_only = fetch_state_only | (fetch_pick[l] && request_state_only[l]);
     end
+  end
+
+  // A state-only write carries no tail beats, and a fetch that meets it
+  // in the table is answered with tail valid 0.
+  state_word1_t wb_word1;
+
+  always_comb begin
+    wb_word1 = wb_state[127:96];
+    if (wb_state_only)
+      wb_word1.tail_valid = 1'b0;
   end
 
   // WRITE PATH
@@ -294,9 +312,9 @@ module flow_state_engine
       case (write_state)
         WRITE_IDLE:
           if (take_wb) begin
-            write_state            <= WRITE_COLLECT;
+            write_state            <= wb_state_only ? WRITE_ISSUE : WRITE_COLLECT;
             pend_listed[free_pick] <= 1'b1;
-            pend_filled[free_pick] <= 1'b0;
+            pend_filled[free_pick] <= wb_state_only;
           end
         WRITE_COLLECT:
           if (wb_data_valid[write_lane] && write_beat == 2'd3) begin
@@ -316,11 +334,12 @@ module flow_state_engine
       write_lane             <= wb_lane;
       write_beat             <= '0;
       t_write_sent           <= 1'b0;
-      b_write_sent           <= 1'b0;
+      b_write_sent           <= wb_state_only;
       t_write_end            <= 1'b0;
-      b_write_end            <= 1'b0;
+      b_write_end            <= wb_state_only;
       pend_flow[free_pick]   <= wb_flow;
-      pend_state[free_pick]  <= wb_state;
+      pend_state[free_pick]  <= {wb_state[159:128], wb_word1, wb_state[95:0]};
+      pend_state_only[free_pick] <= wb_state_only;
     end
     if (write_state == WRITE_COLLECT && wb_data_valid[write_lane]) begin
       write_beat <= write_beat + 2'd1;
@@ -338,13 +357,16 @@ module flow_state_engine
 
   // FETCH PATH
   // A fetch is answered from the table when its flow is listed there, else
-  // it reads both banks. Answers leave in the order the fetches came.
+  // it reads both banks, or SRAM T alone for a state fetch. Answers leave
+  // in the order the fetches came.
   typedef struct packed {
     logic                    hit;
     logic [PENDING_LOG2-1:0] entry;
     logic [LANE_W-1:0]       lane;
     logic [1:0]              tag;
     logic [FLOW_W-1:0]       flow;
+    logic                    state_only;
+    logic                    zero_tail;  // answered with tail beats of zero
   } job_t;
 
   localparam int JOBS_LOG2 = 3;
@@ -353,14 +375,15 @@ module flow_state_engine
   logic [LANE_W-1:0] f1_lane;
   logic [1:0]        f1_tag;
   logic [FLOW_W-1:0] f1_flow;
-  logic              f1_hit;
+  logic              f1_hit, f1_state_only;
   logic [PENDING_LOG2-1:0] f1_entry;
   logic [PENDING-1:0] f1_match, f1_hits;
 
   job_t                 jobs [2**JOBS_LOG2];
   logic [JOBS_LOG2:0]   job_in, job_out;
   logic [FLOW_W-1:0]    ring_flow [RING];
-  logic [RING_LOG2:0]   ring_in, ring_out, t_issue, b_issue, t_done, b_done;
+  logic                 ring_state_only [RING];
+  logic [RING_LOG2:0]   ring_in, ring_out, t_issue, b_issue, t_done, b_done, b_out;
   logic                 hit_release;
   logic [PENDING_LOG2-1:0] release_entry;
 
@@ -411,30 +434,42 @@ module flow_state_engine
       f1_tag   <= fetch_tag;
       f1_flow  <= fetch_flow;
       f1_match <= fetch_match;
+      f1_state_only <= fetch_state_only;
     end
     if (f1_valid) begin
-      jobs[job_in[JOBS_LOG2-1:0]] <= '{hit: f1_hit, entry: f1_entry, lane: f1_lane, tag: f1_tag, flow: f1_flow};
-      if (!f1_hit)
-        ring_flow[ring_in[RING_LOG2-1:0]] <= f1_flow;
+      jobs[job_in[JOBS_LOG2-1:0]] <= '{hit: f1_hit, entry: f1_entry, lane: f1_lane, tag: f1_tag, flow: f1_flow,
+                                       state_only: f1_state_only,
+                                       zero_tail: f1_state_only || (f1_hit && pend_state_only[f1_entry])};
+      if (!f1_hit) begin
+        ring_flow[ring_in[RING_LOG2-1:0]]       <= f1_flow;
+        ring_state_only[ring_in[RING_LOG2-1:0]] <= f1_state_only;
+      end
     end
   end
 
   // BANK PORTS
   // A bank takes its pending write first; reads go out in fetch order, and
   // none while a write of the table is still on its way to the controller.
-  logic t_read, b_read;
+  // SRAM B passes over state fetches.
+  logic t_read, b_read, b_skip;
 
   assign t_read = !t_write_req && !(t_write_sent && !t_write_end) && t_issue != ring_in;
-  assign b_read = !b_write_req && !(b_write_sent && !b_write_end) && b_issue != ring_in;
+  assign b_skip = b_issue != ring_in && ring_state_only[b_issue[RING_LOG2-1:0]];
+  assign b_read = !b_write_req && !(b_write_sent && !b_write_end) && b_issue != ring_in && !b_skip;
 
-  fse_bank #(.WORDS(8)) bank_t (
+  // The state of a write goes to the bank when the write is taken, so the
+  // table's state RAM needs no second read port. The bank is idle then,
+  // because the write path takes a write only after the last one is out.
+  fse_bank #(.WORDS(8), .LOADED(1'b1)) bank_t (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
     .request_valid(t_write_req || t_read),
     .request_ready(t_ready),
     .request_write(t_write_req),
     .request_flow (t_write_req ? pend_flow[write_entry] : ring_flow[t_issue[RING_LOG2-1:0]]),
-    .request_data ({pend_state[write_entry], 128'd0}),
+    .request_data ('0),
+    .load_valid   (take_wb),
+    .load_data    ({wb_state[159:128], wb_word1, wb_state[95:0], 96'd0}),
     .idle         (t_idle),
     .cmd          (t_cmd),
     .cmd_valid    (t_cmd_valid),
@@ -452,6 +487,8 @@ module flow_state_engine
     .request_write(b_write_req),
     .request_flow (b_write_req ? pend_flow[write_entry] : ring_flow[b_issue[RING_LOG2-1:0]]),
     .request_data (write_tail),
+    .load_valid   (1'b0),
+    .load_data    ('0),
     .idle         (b_idle),
     .cmd          (b_cmd),
     .cmd_valid    (b_cmd_valid),
@@ -509,7 +546,7 @@ module flow_state_engine
     end else begin
       if (t_read && t_ready)
         t_issue <= t_issue + 1'b1;
-      if (b_read && b_ready)
+      if ((b_read && b_ready) || b_skip)
         b_issue <= b_issue + 1'b1;
       if (t_rdata_valid) begin
         t_pair <= t_pair + 1'b1;
@@ -527,7 +564,9 @@ module flow_state_engine
   // ANSWERS
   // A table answer sends the four tail beats of the entry. A bank answer
   // reads the four state pairs, then the eight tail pairs, two per beat,
-  // checking byte parity: all state bytes, and the tail bytes in use.
+  // checking byte parity: all state bytes, and the tail bytes in use. A
+  // state fetch, or a fetch that meets a state-only write, is answered with
+  // tail beats of zero in the same steps.
   typedef enum logic [1:0] {
     ANSWER_IDLE  = 2'd0,
     ANSWER_TABLE = 2'd1,
@@ -542,10 +581,11 @@ module flow_state_engine
   // more, because the block RAM output is slow.
   logic          issued, data_due;
   logic [2:0]    step_1, data_step;
-  logic [127:0]  state_words;
+  logic [STATE_W-1:0] state_words;
   logic          state_bad, tail_bad;
   logic [63:0]   tail_even;            // first pair of the beat being built
-  logic [127:0]  out_data, out_state;
+  logic [127:0]  out_data;
+  logic [STATE_W-1:0] out_state;
   logic          out_valid;
   logic [1:0]    out_beat;
   logic          out_event;
@@ -554,7 +594,7 @@ module flow_state_engine
 
   // State of a table answer, read ahead; the job does not change while it
   // is answered, and its entry is held by its reader count.
-  logic [127:0] table_state;
+  logic [STATE_W-1:0] table_state;
 
   always_ff @(posedge clk_core)
     table_state <= pend_state[job.entry];
@@ -569,7 +609,7 @@ module flow_state_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]   tail_use;
 
-  assign answer_word1 = state_words[95:64];
+  assign answer_word1 = state_words[127:96];
 
   always_comb begin
     for (int i = 0; i < 8; i++)
@@ -577,17 +617,20 @@ module flow_state_engine
   end
 
   assign t_read_addr    = {ring_out[RING_LOG2-1:0], step[1:0]};
-  assign b_read_addr    = {ring_out[RING_LOG2-1:0], step[2:0]};
+  assign b_read_addr    = {b_out[RING_LOG2-1:0], step[2:0]};
   assign pend_tail_read = {job.entry, step[1:0]};
 
   assign hit_release = answer_state == ANSWER_TABLE && data_due && data_step[1:0] == 2'd3;
   assign release_entry = job.entry;
 
   state_word1_t fixed_word1;
+  logic         tail_error;              // a tail byte in use has bad parity
+
+  assign tail_error = !job.state_only && data_due && pair_bad(b_read_errors, tail_use);
 
   always_comb begin
-    fixed_word1 = state_words[95:64];
-    if (tail_bad || (data_due && pair_bad(b_read_errors, tail_use))) begin
+    fixed_word1 = state_words[127:96];
+    if (tail_bad || tail_error) begin
       fixed_word1.tail_valid = 1'b0;
       fixed_word1.disc       = 1'b1;
     end
@@ -598,6 +641,7 @@ module flow_state_engine
       answer_state <= ANSWER_IDLE;
       job_out      <= '0;
       ring_out     <= '0;
+      b_out        <= '0;
       issued       <= 1'b0;
       out_valid    <= 1'b0;
       out_event    <= 1'b0;
@@ -611,7 +655,7 @@ module flow_state_engine
           if (job_in != job_out) begin
             if (job.hit && pend_filled[job.entry])
               answer_state <= ANSWER_TABLE;
-            else if (!job.hit && t_done != ring_out && b_done != ring_out)
+            else if (!job.hit && t_done != ring_out && (job.state_only || b_done != b_out))
               answer_state <= ANSWER_STATE;
           end
         end
@@ -623,7 +667,7 @@ module flow_state_engine
           if (data_due) begin
             out_valid <= 1'b1;
             out_beat  <= data_step[1:0];
-            out_data  <= pend_tail_data;
+            out_data  <= job.zero_tail ? 128'd0 : pend_tail_data;
             out_state <= table_state;
             if (data_step[1:0] == 2'd3) begin
               answer_state <= ANSWER_IDLE;
@@ -637,14 +681,16 @@ module flow_state_engine
             issued   <= 1'b1;
           end
           if (data_due) begin
-            // Pairs 0 and 1 hold words 0 to 3; every pair is checked.
+            // Pairs 0 to 2 hold words 0 to 5; every pair is checked.
             if (data_step[1:0] == 2'd0) begin
-              state_words[127:64] <= t_read_data;
+              state_words[159:96] <= t_read_data;
               state_bad           <= pair_bad(t_read_errors, 8'hFF);
               tail_bad            <= 1'b0;
             end else begin
               if (data_step[1:0] == 2'd1)
-                state_words[63:0] <= t_read_data;
+                state_words[95:32] <= t_read_data;
+              if (data_step[1:0] == 2'd2)
+                state_words[31:0] <= t_read_data[63:32];
               if (pair_bad(t_read_errors, 8'hFF))
                 state_bad <= 1'b1;
             end
@@ -660,21 +706,23 @@ module flow_state_engine
             issued   <= 1'b1;
           end
           if (data_due) begin
-            if (pair_bad(b_read_errors, tail_use))
+            if (tail_error)
               tail_bad <= 1'b1;
             if (!data_step[0]) begin
               tail_even <= b_read_data;
             end else begin
               out_valid <= 1'b1;
               out_beat  <= data_step[2:1];
-              out_data  <= {tail_even, b_read_data};
-              out_state <= state_bad ? 128'd0 : {state_words[127:96], fixed_word1, state_words[63:0]};
+              out_data  <= job.zero_tail ? 128'd0 : {tail_even, b_read_data};
+              out_state <= state_bad ? '0 : {state_words[159:128], fixed_word1, state_words[95:0]};
             end
             if (data_step[2:0] == 3'd7) begin
               answer_state <= ANSWER_IDLE;
               job_out      <= job_out + 1'b1;
               ring_out     <= ring_out + 1'b1;
-              out_event    <= state_bad || tail_bad || pair_bad(b_read_errors, tail_use);
+              if (!job.state_only)
+                b_out <= b_out + 1'b1;
+              out_event    <= state_bad || tail_bad || tail_error;
             end
           end
         end

@@ -2,7 +2,8 @@
 module fse_bank
   import normalizer_pkg::*;
 #(
-  parameter int WORDS = 8                 // words per flow block, 8 (state) or 16 (tail)
+  parameter int WORDS  = 8,               // words per flow block, 8 (state) or 16 (tail)
+  parameter bit LOADED = 1'b0             // write data comes from load_data, not with the request
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core,
@@ -13,6 +14,8 @@ module fse_bank
   input  logic                   request_write,
   input  logic [FLOW_W-1:0]      request_flow,
   input  logic [32*WORDS-1:0]    request_data,       // word 0 in the top bits
+  input  logic                   load_valid,         // while no write is in progress
+  input  logic [32*WORDS-1:0]    load_data,
 
   output logic                   idle,               // every pair of the last write has gone
 
@@ -68,8 +71,8 @@ module fse_bank
         end
       end
     end
-    if (request_valid && request_ready)
-      write_data <= request_data;
+    if (LOADED ? load_valid : request_valid && request_ready)
+      write_data <= LOADED ? load_data : request_data;
   end
 
   always_comb begin

@@ -37,22 +37,29 @@ module lane
   output logic [3:0]             beat_bytes_m1,
   input  logic                   beat_ready,
 
+  // FLOW READS AND STATISTICS
+  output read_answer_t           read_answer,        // valid with read_answer_valid only
+  output logic                   read_answer_valid,
+  output logic                   stat_mode_write,
+  output logic                   stat_reserved_mode,
+
   // FLOW-STATE ENGINE
   input  logic [15:0]            stamp_now,          // common free-running cycle count
   output logic                   request_valid,
   input  logic                   request_ready,
   output logic                   request_write,      // write-back, else fetch
+  output logic                   request_state_only, // SRAM T alone
   output logic [FLOW_W-1:0]      request_flow,
   output logic [15:0]            request_stamp,
   output logic [1:0]             request_tag,        // fetch: context slot to answer into
-  output logic [127:0]           request_state,      // write-back: state words 0 to 3
-  output logic                   wb_data_valid,      // four tail beats after a write-back
+  output logic [STATE_W-1:0]     request_state,      // write-back: state words 0 to 4
+  output logic                   wb_data_valid,      // four tail beats after a write-back with a tail
   output logic [127:0]           wb_data,
   input  logic                   response_valid,     // four tail beats, state with the last
   input  logic [1:0]             response_tag,
   input  logic [1:0]             response_beat,
   input  logic [127:0]           response_data,
-  input  logic [127:0]           response_state
+  input  logic [STATE_W-1:0]     response_state
 );
 
   // CONTEXT
@@ -63,26 +70,26 @@ module lane
     logic        disc;
     logic [1:0]  mode;
     logic [31:0] windows;
-    logic [31:0] bytes64;       // payload bytes sent, in units of 64
+    logic [63:0] bytes;         // payload bytes sent
   } context_t;
 
-  function automatic context_t from_words(input logic [127:0] words);
+  function automatic context_t from_words(input logic [STATE_W-1:0] words);
     context_t     c;
     /* verilator lint_off UNUSEDSIGNAL */
     state_word1_t w1;                       // the zero fields are not read
     /* verilator lint_on UNUSEDSIGNAL */
-    w1           = words[95:64];
-    c.wseq       = words[127:96];
+    w1           = words[127:96];
+    c.wseq       = words[159:128];
     c.tail_len   = w1.tail_len;
     c.tail_valid = w1.tail_valid;
     c.disc       = w1.disc;
     c.mode       = w1.mode;
-    c.windows    = words[63:32];
-    c.bytes64    = words[31:0];
+    c.windows    = words[95:64];
+    c.bytes      = {words[31:0], words[63:32]};
     return c;
   endfunction
 
-  // A kept invalidation bit takes the tail off a fetched context.
+  // A kept invalidation bit or a mark takes the tail off a context.
   function automatic context_t invalidated(input context_t c);
     context_t r;
     r            = c;
@@ -92,14 +99,14 @@ module lane
     return r;
   endfunction
 
-  function automatic logic [127:0] to_words(input context_t c);
+  function automatic logic [STATE_W-1:0] to_words(input context_t c);
     state_word1_t w1;
     w1            = '0;
     w1.tail_len   = c.tail_len;
     w1.tail_valid = c.tail_valid;
     w1.disc       = c.disc;
     w1.mode       = c.mode;
-    return {c.wseq, w1, c.windows, c.bytes64};
+    return {c.wseq, w1, c.windows, c.bytes[31:0], c.bytes[63:32]};
   endfunction
 
   typedef enum logic [1:0] {
@@ -226,8 +233,9 @@ module lane
   context_t             c_context, c_result;
   logic [2:0]           c_tail_slot, c_new_slot;
   logic [31:0]          c_stamp;                   // closing cell's arrival of the window in the merger
-  logic                 c_keeps_tail;              // a mode write that changes nothing
   logic                 c_kept;                    // started from a fetch that read a set bit
+  logic                 c_marked;                  // an invalidation of the flow came behind it
+  logic                 c_writes;                  // result differs from the context the engine holds
 
   logic [15:0]          c_entry_stamp, w_stamp;        // lane entry cycle of any entry
   logic                 w_valid, w_request, w_has_tail;
@@ -236,7 +244,8 @@ module lane
   logic [2:0]           w_tail_slot;
 
   // EVENTS OF THE CYCLE
-  logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch, mark;
+  logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch;
+  logic invalidation, mark_c, mark_w, bit_set, leave;
   logic move_q1, move_r, load_r, bit_arrive;
   logic request_room, merge_ready, new_slot_free, fetch_slot_free;
   logic [1:0] new_slot_pick, fetch_slot_pick;
@@ -246,10 +255,14 @@ module lane
   assign send   = w_valid && (!w_request || request_room);
   assign finish = c_valid && c_done && (!w_valid || send);
 
-  assign start_forward = w_valid && q_match[POS_Q0][POS_W];
+  // W forwards only a result whose tail words are in its slot or that has
+  // no tail. A state fetch brings no tail words, so a read or a mode write
+  // that kept a valid tail leaves W silently and the item behind fetches.
+  assign start_forward = w_valid && q_match[POS_Q0][POS_W] && (w_has_tail || !w_context.tail_valid);
   assign start = q_valid[POS_Q0] && !c_valid
                  && (start_forward || q_source[POS_Q0] == SOURCE_FETCHED)
-                 && (q_item[POS_Q0].entry.kind != ENTRY_WINDOW || (merge_ready && new_slot_free));
+                 && (q_item[POS_Q0].entry.kind == ENTRY_MODE || q_item[POS_Q0].entry.kind == ENTRY_READ
+                     || (q_item[POS_Q0].entry.kind == ENTRY_WINDOW && merge_ready && new_slot_free));
 
   // Prefetch of the two oldest queued items with no older item of their
   // flow in the lane; one request enters the request queue per cycle. An
@@ -261,15 +274,22 @@ module lane
                        && q_source[POS_Q1] == SOURCE_NONE
                        && !q_match[POS_Q1][POS_W] && !q_match[POS_Q1][POS_C] && !q_match[POS_Q1][POS_Q0];
 
-  // An invalidation with no older item of its flow in W or C sets the
-  // flow's bit and leaves Q0. Fetches and invalidations share one port of
-  // the bit RAMs, so a fetch waits in that cycle, and an invalidation waits
-  // in the cycle after a fetch, in which the fetched bit is cleared.
-  assign mark = q_valid[POS_Q0] && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE
-                && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C] && !bit_arrive;
+  // INVALIDATIONS
+  // An invalidation marks the newest older item of its flow, C's before
+  // W's. W is marked only in a cycle in which its write-back is not sent,
+  // because a mark made as it leaves would be lost; the invalidation then
+  // takes the bit path in the next cycle. With no older item of its flow in
+  // W or C it sets the flow's bit. Fetches and invalidations share one port
+  // of the bit RAMs, so a fetch waits in that cycle, and an invalidation
+  // waits in the cycle after a fetch, in which the fetched bit is cleared.
+  assign invalidation = q_valid[POS_Q0] && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE;
+  assign mark_c  = invalidation && q_match[POS_Q0][POS_C];
+  assign mark_w  = invalidation && !q_match[POS_Q0][POS_C] && q_match[POS_Q0][POS_W] && !send;
+  assign bit_set = invalidation && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C] && !bit_arrive;
+  assign leave   = mark_c || mark_w || bit_set;
 
   assign push_fetch  = (prefetch_q0 || prefetch_q1) && request_room && fetch_slot_free
-                       && !(send && w_request) && !mark;
+                       && !(send && w_request) && !bit_set;
 
   // Queue moves: an item moves up when the place ahead was free at the
   // start of the cycle. Moving into a place freed in the same cycle would
@@ -290,7 +310,7 @@ module lane
     dest[POS_C][POS_W]    = finish;
     dest[POS_C][POS_C]    = !finish;
     dest[POS_Q0][POS_C]   = start;
-    dest[POS_Q0][POS_Q0]  = !start && !mark;
+    dest[POS_Q0][POS_Q0]  = !start && !leave;
     dest[POS_Q1][POS_Q0]  = move_q1;
     dest[POS_Q1][POS_Q1]  = !move_q1;
     dest[POS_R][POS_Q1]   = move_r;
@@ -352,7 +372,7 @@ module lane
   logic [1:0]              bit_tag, bit_tag_late;
 
   assign fetch_flow = prefetch_q0 ? q_item[POS_Q0].entry.flow : q_item[POS_Q1].entry.flow;
-  assign bit_flow   = mark ? q_item[POS_Q0].entry.flow : fetch_flow;
+  assign bit_flow   = bit_set ? q_item[POS_Q0].entry.flow : fetch_flow;
 
   for (genvar h = 0; h < 2; h++) begin : bit_rams
     // The ports never meet on one address, and port A never reads and
@@ -364,14 +384,14 @@ module lane
     logic [BIT_ADDR_W-1:0] address;
 
     assign read    = push_fetch && fetch_flow[FLOW_W-1] == 1'(h);
-    assign write   = (mark && bit_flow[FLOW_W-1] == 1'(h)) || (bit_arrive && bit_high == 1'(h));
+    assign write   = (bit_set && bit_flow[FLOW_W-1] == 1'(h)) || (bit_arrive && bit_high == 1'(h));
     assign address = bit_arrive ? bit_address : bit_flow[FLOW_W-2:2];
 
     always_ff @(posedge clk_core) begin
       if (read)
         bit_read[h] <= bits[address];
       if (write)
-        bits[address] <= mark;
+        bits[address] <= bit_set;
     end
 
     always_ff @(posedge clk_core)
@@ -424,12 +444,45 @@ module lane
 `ifndef SYNTHESIS
   // CHECKS
   logic [POS_Q1:POS_Q0] bit_owner;
-  logic [FLOW_W-1:0]    mark_flow;
+  logic [FLOW_W-1:0]    bit_set_flow;
+  int                   invalidation_cycles;
+  logic                 c_owes, w_owes;         // a kept bit or a mark not yet written back
+  logic                 c_marked_seen, w_marked_seen;
 
   always_comb begin
-    mark_flow = q_item[POS_Q0].entry.flow;
+    bit_set_flow = q_item[POS_Q0].entry.flow;
     for (int p = POS_Q0; p <= POS_Q1; p++)
       bit_owner[p] = q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == bit_tag_late;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core || !invalidation || leave)
+      invalidation_cycles <= 0;
+    else
+      invalidation_cycles <= invalidation_cycles + 1;
+    if (rst_core) begin
+      c_owes        <= 1'b0;
+      w_owes        <= 1'b0;
+      c_marked_seen <= 1'b0;
+      w_marked_seen <= 1'b0;
+    end else begin
+      if (start)
+        c_owes <= !start_forward && q_kept[POS_Q0];
+      else if (mark_c && !finish)
+        c_owes <= 1'b1;
+      if (finish)
+        w_owes <= c_owes || mark_c;
+      else if (mark_w)
+        w_owes <= 1'b1;
+      if (start)
+        c_marked_seen <= 1'b0;
+      else if (mark_c)
+        c_marked_seen <= 1'b1;
+      if (finish)
+        w_marked_seen <= c_marked_seen || mark_c;
+      else if (mark_w)
+        w_marked_seen <= 1'b1;
+    end
   end
 
   always @(posedge clk_core)
@@ -438,13 +491,13 @@ module lane
         $fatal(1, "lane %0d: an invalidation of flow %0d issued a fetch", LANE, fetch_flow);
       if (push_fetch && q_kept[prefetch_q0 ? POS_Q0 : POS_Q1])
         $fatal(1, "lane %0d: flow %0d fetched for an item that already keeps a bit", LANE, fetch_flow);
-      if (mark && ((w_valid && w_flow == mark_flow) || (c_valid && c_entry.flow == mark_flow)))
-        $fatal(1, "lane %0d: bit of flow %0d set while an item of the flow is in W or C", LANE, mark_flow);
-      if (mark && push_fetch)
+      if (bit_set && ((w_valid && w_flow == bit_set_flow) || (c_valid && c_entry.flow == bit_set_flow)))
+        $fatal(1, "lane %0d: bit of flow %0d set while an item of the flow is in W or C", LANE, bit_set_flow);
+      if (bit_set && push_fetch)
         $fatal(1, "lane %0d: bit set and read in one cycle", LANE);
-      if (bit_arrive && (mark || push_fetch))
+      if (bit_arrive && (bit_set || push_fetch))
         $fatal(1, "lane %0d: bit RAM port used while a fetched bit is cleared", LANE);
-      if (clearing && (mark || push_fetch || q_valid != '0))
+      if (clearing && (bit_set || push_fetch || q_valid != '0))
         $fatal(1, "lane %0d: queue in use while the bits are cleared", LANE);
       if (bit_late && bit_owner != 2'b01 && bit_owner != 2'b10)
         $fatal(1, "lane %0d: bit read for fetch slot %0d found no single fetching item", LANE, bit_tag_late);
@@ -452,6 +505,16 @@ module lane
         $fatal(1, "lane %0d: item with a kept bit started from W", LANE);
       if (start && !start_forward && q_kept[POS_Q0] && q_context[POS_Q0].tail_valid)
         $fatal(1, "lane %0d: item with a kept bit started with a tail", LANE);
+      if (start && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE)
+        $fatal(1, "lane %0d: an invalidation of flow %0d started", LANE, bit_set_flow);
+      if (c_valid && c_context.mode == MODE_BYPASS && c_context.tail_valid)
+        $fatal(1, "lane %0d: flow %0d in bypass mode started with a tail", LANE, c_entry.flow);
+      if (invalidation && invalidation_cycles >= 2 && !leave)
+        $fatal(1, "lane %0d: invalidation of flow %0d holds Q0 for more than three cycles", LANE, bit_set_flow);
+      if (send && w_owes && !w_request)
+        $fatal(1, "lane %0d: flow %0d left W with a kept bit or a mark and no write-back", LANE, w_flow);
+      if (send && w_marked_seen && (w_context.tail_valid || !w_context.disc))
+        $fatal(1, "lane %0d: marked result of flow %0d left W with a tail or without DISC", LANE, w_flow);
     end
 `endif
 
@@ -461,7 +524,7 @@ module lane
       for (int p = POS_Q0; p <= POS_R; p++)
         q_valid[p] <= 1'b0;
     end else begin
-      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start && !mark);
+      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start && !leave);
       q_valid[POS_Q1] <= move_r || (q_valid[POS_Q1] && !move_q1);
       q_valid[POS_R]  <= load_r || (q_valid[POS_R] && !move_r);
     end
@@ -551,45 +614,50 @@ module lane
   assign start_tail_slot = start_forward ? w_tail_slot : {1'b0, q_tag[POS_Q0]};
   assign start_tail_len  = start_context.tail_valid ? start_context.tail_len : 7'd0;
 
-  // New context of the item, ready before it finishes
+  // New context of the item, ready before it finishes. A bypass window
+  // keeps no tail, and a window that finds a reserved mode runs and leaves
+  // the flow normal. A mode write that finds another value, reserved ones
+  // included, changes the mode.
+  logic c_bypass, c_mode_change;
+
+  assign c_bypass      = c_context.mode == MODE_BYPASS;
+  assign c_mode_change = c_entry.kind == ENTRY_MODE && c_entry.mode != c_context.mode;
+
   always_comb begin
     c_result = c_context;
     joined   = 12'(c_context.tail_valid ? c_context.tail_len : 7'd0) + 12'(c_entry.payload_len);
-    case (c_entry.kind)
-      ENTRY_WINDOW: begin
-        c_result.wseq       = c_context.wseq + 32'd1;
-        c_result.tail_len   = joined > 12'd64 ? 7'd64 : 7'(joined);
-        c_result.tail_valid = 1'b1;
-        c_result.disc       = 1'b0;
-        c_result.windows    = c_context.windows + 32'd1;
-        c_result.bytes64    = c_context.bytes64 + 32'(c_entry.payload_len[10:6]);
-      end
-      ENTRY_INVALIDATE: begin
-        c_result.tail_len   = '0;
-        c_result.tail_valid = 1'b0;
-        c_result.disc       = 1'b1;
-      end
-      default: begin
-        if (c_entry.mode != c_context.mode) begin
-          c_result.mode       = c_entry.mode;
-          c_result.tail_len   = '0;
-          c_result.tail_valid = 1'b0;
-          c_result.disc       = 1'b1;
-        end
-      end
-    endcase
+    if (c_entry.kind == ENTRY_WINDOW) begin
+      c_result.wseq       = c_context.wseq + 32'd1;
+      c_result.tail_len   = c_bypass ? 7'd0 : joined > 12'd64 ? 7'd64 : 7'(joined);
+      c_result.tail_valid = !c_bypass;
+      c_result.disc       = 1'b0;
+      c_result.mode       = c_bypass ? MODE_BYPASS : MODE_NORMAL;
+      c_result.windows    = c_context.windows + 32'd1;
+      c_result.bytes      = c_context.bytes + 64'(c_entry.payload_len);
+    end else if (c_mode_change) begin
+      c_result.mode       = c_entry.mode;
+      c_result.tail_len   = '0;
+      c_result.tail_valid = 1'b0;
+      c_result.disc       = 1'b1;
+    end
+    if (c_marked || mark_c) begin
+      c_result.tail_len   = '0;
+      c_result.tail_valid = 1'b0;
+      c_result.disc       = 1'b1;
+    end
   end
 
-  // A mode write with a kept bit is written back, because the engine's
-  // context still has the tail.
-  assign c_keeps_tail = c_entry.kind == ENTRY_MODE && c_entry.mode == c_context.mode && !c_kept;
+  // A read or a mode write that changes nothing leaves its context as the
+  // engine holds it, unless it keeps a bit or a mark.
+  assign c_writes = c_entry.kind == ENTRY_WINDOW || c_mode_change || c_kept || c_marked || mark_c;
 
   logic merge_tail_done;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      c_valid <= 1'b0;
-      c_done  <= 1'b0;
+      c_valid  <= 1'b0;
+      c_done   <= 1'b0;
+      c_marked <= 1'b0;
     end else begin
       if (finish)
         c_valid <= 1'b0;
@@ -599,6 +667,10 @@ module lane
       end else if (merge_tail_done) begin
         c_done <= 1'b1;
       end
+      if (start)
+        c_marked <= 1'b0;
+      else if (mark_c)
+        c_marked <= 1'b1;
     end
     if (start) begin
       c_entry     <= q_item[POS_Q0].entry;
@@ -606,7 +678,7 @@ module lane
       c_context   <= start_context;
       c_tail_slot <= start_tail_slot;
       c_new_slot  <= {1'b1, new_slot_pick};
-      c_has_tail  <= start_context.tail_valid;
+      c_has_tail  <= start_context.tail_valid && (start_forward || q_item[POS_Q0].entry.kind == ENTRY_WINDOW);
       c_kept      <= !start_forward && q_kept[POS_Q0];
     end
     if (start_window)
@@ -614,6 +686,7 @@ module lane
   end
 
   // WRITE-BACK REGISTER
+  // A mark changes W's context in place, so W then writes back.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       w_valid <= 1'b0;
@@ -627,10 +700,46 @@ module lane
       w_flow      <= c_entry.flow;
       w_stamp     <= c_entry_stamp;
       w_context   <= c_result;
-      w_request   <= !c_keeps_tail;
-      w_has_tail  <= c_entry.kind == ENTRY_WINDOW || (c_keeps_tail && c_context.tail_valid);
+      w_request   <= c_writes;
+      w_has_tail  <= c_entry.kind == ENTRY_WINDOW || (c_has_tail && !c_writes);
       w_tail_slot <= c_entry.kind == ENTRY_WINDOW ? c_new_slot : c_tail_slot;
+    end else if (mark_w) begin
+      w_context.tail_len   <= '0;
+      w_context.tail_valid <= 1'b0;
+      w_context.disc       <= 1'b1;
+      w_request            <= 1'b1;
     end
+  end
+
+  // FLOW READS AND STATISTICS
+  // A read's result is the context it started from, with a kept bit
+  // applied, and C holds it until the next start, which comes a cycle
+  // after the read leaves C at the earliest. The answer is read from there
+  // in that cycle, so a mark made since does not reach it.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      read_answer_valid  <= 1'b0;
+      stat_mode_write    <= 1'b0;
+      stat_reserved_mode <= 1'b0;
+    end else begin
+      read_answer_valid  <= finish && c_entry.kind == ENTRY_READ;
+      stat_mode_write    <= finish && c_entry.kind == ENTRY_MODE;
+      stat_reserved_mode <= finish && (c_entry.kind == ENTRY_WINDOW || c_entry.kind == ENTRY_MODE)
+                            && c_context.mode[1];
+    end
+  end
+
+  always_comb begin
+    read_answer            = '0;
+    read_answer.flow       = c_entry.flow;
+    read_answer.tag        = c_entry.tag;
+    read_answer.mode       = c_context.mode;
+    read_answer.tail_valid = c_context.tail_valid;
+    read_answer.tail_len   = c_context.tail_valid ? c_context.tail_len : 7'd0;
+    read_answer.disc       = c_context.disc;
+    read_answer.wseq       = c_context.wseq;
+    read_answer.windows    = c_context.windows;
+    read_answer.bytes      = c_context.bytes;
   end
 
   // REQUEST QUEUE
@@ -641,8 +750,8 @@ module lane
     logic [FLOW_W-1:0] flow;
     logic [15:0]       stamp;
     logic [1:0]        tag;
-    logic [127:0]      state;
-    logic              has_tail;
+    logic [STATE_W-1:0] state;
+    logic              state_only;        // fetch or write of SRAM T alone
     logic [1:0]        tail_slot;         // new-tail slot of a write-back
   } request_t;
 
@@ -652,7 +761,6 @@ module lane
   request_t   request_new;
   logic [2:0] transfer_beat;
   logic [1:0] transfer_slot;
-  logic       transfer_zero;
 
   assign request_room = (request_in - request_out) != 2'd2;
   assign request_push = (send && w_request) || push_fetch;
@@ -663,18 +771,22 @@ module lane
       request_new.write     = 1'b1;
       request_new.flow      = w_flow;
       request_new.stamp     = w_stamp;
-      request_new.state     = to_words(w_context);
-      request_new.has_tail  = w_has_tail && w_context.tail_valid;
-      request_new.tail_slot = w_tail_slot[1:0];
+      request_new.state      = to_words(w_context);
+      request_new.state_only = !w_context.tail_valid;
+      request_new.tail_slot  = w_tail_slot[1:0];
     end else begin
-      request_new.flow  = fetch_flow;
-      request_new.stamp = prefetch_q0 ? q_item[POS_Q0].stamp : q_item[POS_Q1].stamp;
-      request_new.tag   = fetch_slot_pick;
+      request_new.flow       = fetch_flow;
+      request_new.stamp      = prefetch_q0 ? q_item[POS_Q0].stamp : q_item[POS_Q1].stamp;
+      request_new.tag        = fetch_slot_pick;
+      request_new.state_only = (prefetch_q0 ? q_item[POS_Q0].entry.kind : q_item[POS_Q1].entry.kind) != ENTRY_WINDOW;
     end
   end
 
+  // The free entry is written in every cycle with room, pushed or not, so
+  // its enables come from the queue pointers alone and not from the
+  // request decision.
   always_ff @(posedge clk_core) begin
-    if (request_push)
+    if (request_room)
       requests[request_in[0]] <= request_new;
   end
 
@@ -684,6 +796,7 @@ module lane
   assign request_stamp = requests[request_out[0]].stamp;
   assign request_tag   = requests[request_out[0]].tag;
   assign request_state = requests[request_out[0]].state;
+  assign request_state_only = requests[request_out[0]].state_only;
   assign request_pop   = request_valid && request_ready;
 
   always_ff @(posedge clk_core) begin
@@ -697,7 +810,7 @@ module lane
         request_in <= request_in + 1'b1;
       if (request_pop)
         request_out <= request_out + 1'b1;
-      if (request_pop && request_write) begin
+      if (request_pop && request_write && !request_state_only) begin
         transferring  <= 1'b1;
         transfer_beat <= '0;
       end else if (transferring) begin
@@ -706,10 +819,8 @@ module lane
           transferring <= 1'b0;
       end
     end
-    if (request_pop && request_write) begin
+    if (request_pop)
       transfer_slot <= requests[request_out[0]].tail_slot;
-      transfer_zero <= !requests[request_out[0]].has_tail;
-    end
   end
 
   // TAIL RAMS
@@ -745,7 +856,7 @@ module lane
       wb_data_valid <= 1'b0;
     else
       wb_data_valid <= transferring;
-    wb_data <= transfer_zero ? 128'd0 : new_tails_out[{transfer_slot, transfer_beat[1:0]}];
+    wb_data <= new_tails_out[{transfer_slot, transfer_beat[1:0]}];
   end
 
   // SLOT ALLOCATION
@@ -774,9 +885,9 @@ module lane
     end
     for (int i = 0; i < 2; i++)
       if ((request_in - request_out == 2'd2 || (request_in != request_out && request_out[0] == 1'(i)))
-          && requests[i].write && requests[i].has_tail)
+          && requests[i].write && !requests[i].state_only)
         new_used[requests[i].tail_slot] = 1'b1;
-    if (transferring && !transfer_zero)
+    if (transferring)
       new_used[transfer_slot] = 1'b1;
   end
 
@@ -853,6 +964,7 @@ module lane
     .start_cont       (q_item[POS_Q0].entry.cont),
     .start_last       (q_item[POS_Q0].entry.last),
     .start_disc       (start_context.disc),
+    .start_bypass     (start_context.mode == MODE_BYPASS),
     .start_payload_len(q_item[POS_Q0].entry.payload_len),
     .start_charge     (q_item[POS_Q0].entry.charge),
     .start_wseq       (start_context.wseq),

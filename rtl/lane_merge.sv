@@ -15,6 +15,7 @@ module lane_merge
   input  logic                  start_cont,
   input  logic                  start_last,
   input  logic                  start_disc,
+  input  logic                  start_bypass,        // header flag BYPASS
   input  logic [10:0]           start_payload_len,
   input  logic [5:0]            start_charge,
   input  logic [31:0]           start_wseq,
@@ -96,6 +97,7 @@ module lane_merge
   logic [CONTEXT_W-1:0]  win_tail_slot, win_new_slot;
   logic [11:0]           win_bytes;
   logic [5:0]            win_charge;
+  logic                  win_bypass;
 
   // Derived sizes, worked out in the cycle after the start from the
   // registered lengths, so the start decision does not feed the adders.
@@ -182,6 +184,7 @@ module lane_merge
     out_record.flow   = win_flow;
     out_record.bytes  = win_bytes;
     out_record.charge = win_charge;
+    out_record.bypass = win_bypass;
   end
 
   always_ff @(posedge clk_core) begin
@@ -201,7 +204,7 @@ module lane_merge
     if (start_valid && start_ready) begin
       beat            <= 8'd0;
       win_flow        <= start_flow;
-      win_header      <= {4'd0, start_last, start_cont, 1'b0, start_disc,
+      win_header      <= {4'd0, start_last, start_cont, start_bypass, start_disc,
                           2'd0, start_channel,
                           5'd0, start_payload_len,
                           15'd0, start_flow,
@@ -214,6 +217,7 @@ module lane_merge
       win_tail_slot   <= start_tail_slot;
       win_new_slot    <= start_new_slot;
       win_charge      <= start_charge;
+      win_bypass      <= start_bypass;
     end else if (preparing) begin
       data_left       <= 8'(tp[11:4]) + 8'(tp[3:0] != 4'd0);
       win_rotate      <= raw_tail_len[3:0];

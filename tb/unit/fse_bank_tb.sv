@@ -36,7 +36,7 @@ module fse_bank_tb;
   fse_bank #(.WORDS(WORDS)) dut (
     .clk_core(clk), .rst_core(rst),
     .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
-    .request_flow(request_flow), .request_data(request_data),
+    .request_flow(request_flow), .request_data(request_data), .load_valid(1'b0), .load_data('0),
     .idle(idle),
     .cmd(cmd), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .wdata(wdata), .wdata_valid(wdata_valid), .wdata_ready(wdata_ready)

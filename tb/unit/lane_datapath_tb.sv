@@ -12,7 +12,8 @@ module lane_datapath_tb;
 
   int passed = 0;
   int failed = 0;
-  int fault_mode = 0;       // 1: corrupt one golden byte, the check must fail
+  int fault_mode = 0;       // 1: corrupt one golden byte, 2: expect the wrong BYPASS flag once
+  bit bypass_fault_planted = 1'b0;
 
   task automatic check(input bit ok, input string what);
     if (ok) begin
@@ -86,7 +87,7 @@ module lane_datapath_tb;
   logic              start_valid = 1'b0, start_ready;
   logic [FLOW_W-1:0] start_flow;
   logic [5:0]        start_channel;
-  logic              start_cont, start_last, start_disc;
+  logic              start_cont, start_last, start_disc, start_bypass;
   logic [10:0]       start_len;
   logic [5:0]        start_charge;
   logic [31:0]       start_wseq;
@@ -111,7 +112,7 @@ module lane_datapath_tb;
     .clk_core(clk), .rst_core(rst),
     .start_valid(start_valid), .start_ready(start_ready),
     .start_flow(start_flow), .start_channel(start_channel), .start_cont(start_cont),
-    .start_last(start_last), .start_disc(start_disc), .start_payload_len(start_len),
+    .start_last(start_last), .start_disc(start_disc), .start_bypass(start_bypass), .start_payload_len(start_len),
     .start_charge(start_charge), .start_wseq(start_wseq), .start_tail_len(start_tail_len),
     .start_tail_slot(start_tail_slot), .start_new_slot(start_new_slot),
     .payload_data(payload_data), .payload_valid(payload_valid), .payload_ready(payload_ready),
@@ -144,7 +145,7 @@ module lane_datapath_tb;
   typedef struct {
     int              flow;
     int              channel;
-    bit              cont, last, disc;
+    bit              cont, last, disc, bypass;
     int              wseq;
     byte unsigned    tail[$];
     byte unsigned    payload[$];
@@ -274,6 +275,7 @@ module lane_datapath_tb;
       start_cont      = w.cont;
       start_last      = w.last;
       start_disc      = w.disc;
+      start_bypass    = w.bypass;
       start_len       = 11'(w.payload.size());
       start_charge    = charge_of(11'(w.payload.size()));
       start_wseq      = 32'(w.wseq);
@@ -352,7 +354,7 @@ module lane_datapath_tb;
     logic [31:0] crc;
     bit done;
     w = expected.pop_front();
-    want = {8'((w.last ? 8 : 0) | (w.cont ? 4 : 0) | (w.disc ? 1 : 0)), 8'(w.channel),
+    want = {8'((w.last ? 8 : 0) | (w.cont ? 4 : 0) | (w.bypass ? 2 : 0) | (w.disc ? 1 : 0)), 8'(w.channel),
             8'(w.payload.size() >> 8), 8'(w.payload.size()),
             8'(w.flow >> 24), 8'(w.flow >> 16), 8'(w.flow >> 8), 8'(w.flow),
             8'(w.wseq >> 24), 8'(w.wseq >> 16), 8'(w.wseq >> 8), 8'(w.wseq),
@@ -362,6 +364,10 @@ module lane_datapath_tb;
     want = {want, crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
     if (fault_mode == 1 && windows_seen == 3)
       want[20] = want[20] ^ 8'h01;
+    if (fault_mode == 2 && w.bypass && !bypass_fault_planted) begin
+      want[0] = want[0] ^ 8'h02;
+      bypass_fault_planted = 1'b1;
+    end
     done = 1'b0;
     while (!done) begin
       beat_ready = $urandom_range(1, 100) <= sink_ready_percent;
@@ -377,7 +383,8 @@ module lane_datapath_tb;
     beat_ready = 1'b0;
     windows_seen++;
     bytes_out += got.size();
-    check(record.flow == FLOW_W'(w.flow) && int'(record.bytes) == want.size(),
+    check(record.flow == FLOW_W'(w.flow) && int'(record.bytes) == want.size()
+          && record.bypass == w.bypass,
           $sformatf("record of window %0d", windows_seen));
     check(got == want, $sformatf("bytes of window %0d (flow %0d, tail %0d, payload %0d)",
                                  windows_seen, w.flow, w.tail.size(), w.payload.size()));
@@ -421,6 +428,7 @@ module lane_datapath_tb;
     w.cont    = $urandom_range(0, 1);
     w.last    = $urandom_range(0, 1);
     w.disc    = $urandom_range(0, 1);
+    w.bypass  = tail_len == 0 && $urandom_range(0, 1) == 1;
     w.wseq    = wseq_next++;
     w.tail    = {};
     w.payload = {};

@@ -73,6 +73,8 @@ module lane_engine_tb;
   logic              beat_valid, beat_last, beat_ready = 1'b0;
   logic [3:0]        beat_bytes_m1;
   logic [15:0]       stamp_now;
+  read_answer_t      read_answer;
+  logic              read_answer_valid, stat_mode_write, stat_reserved_mode;
 
   logic              request_valid [LANES];
   logic              request_ready [LANES];
@@ -80,14 +82,15 @@ module lane_engine_tb;
   logic [FLOW_W-1:0] request_flow [LANES];
   logic [15:0]       request_stamp [LANES];
   logic [1:0]        request_tag [LANES];
-  logic [127:0]      request_state [LANES];
+  logic [STATE_W-1:0] request_state [LANES];
+  logic              request_state_only [LANES];
   logic              wb_data_valid [LANES];
   logic [127:0]      wb_data [LANES];
   logic              response_valid [LANES];
   logic [1:0]        response_tag [LANES];
   logic [1:0]        response_beat [LANES];
   logic [127:0]      response_data [LANES];
-  logic [127:0]      response_state [LANES];
+  logic [STATE_W-1:0] response_state [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_idle
     if (l != LANE) begin : g_other
@@ -97,6 +100,7 @@ module lane_engine_tb;
       assign request_stamp[l] = '0;
       assign request_tag[l]   = '0;
       assign request_state[l] = '0;
+      assign request_state_only[l] = 1'b0;
       assign wb_data_valid[l] = 1'b0;
       assign wb_data[l]       = '0;
     end
@@ -116,7 +120,10 @@ module lane_engine_tb;
     .request_valid(request_valid[LANE]), .request_ready(request_ready[LANE]),
     .request_write(request_write[LANE]), .request_flow(request_flow[LANE]),
     .request_stamp(request_stamp[LANE]), .request_tag(request_tag[LANE]),
-    .request_state(request_state[LANE]), .wb_data_valid(wb_data_valid[LANE]), .wb_data(wb_data[LANE]),
+    .request_state(request_state[LANE]), .request_state_only(request_state_only[LANE]),
+    .read_answer(read_answer), .read_answer_valid(read_answer_valid),
+    .stat_mode_write(stat_mode_write), .stat_reserved_mode(stat_reserved_mode),
+    .wb_data_valid(wb_data_valid[LANE]), .wb_data(wb_data[LANE]),
     .response_valid(response_valid[LANE]), .response_tag(response_tag[LANE]),
     .response_beat(response_beat[LANE]), .response_data(response_data[LANE]),
     .response_state(response_state[LANE])
@@ -134,6 +141,7 @@ module lane_engine_tb;
   flow_state_engine engine (
     .clk_core(clk), .rst_core(rst), .stamp_now(stamp_now),
     .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
+    .request_state_only(request_state_only),
     .request_flow(request_flow), .request_stamp(request_stamp), .request_tag(request_tag),
     .request_state(request_state), .wb_data_valid(wb_data_valid), .wb_data(wb_data),
     .response_valid(response_valid), .response_tag(response_tag), .response_beat(response_beat),
@@ -162,7 +170,7 @@ module lane_engine_tb;
   // FETCH AGAINST WRITE-BACK CHECK
   // A fetch answer of a flow must carry the state of the last write-back
   // of that flow that the engine took, or the cleared state.
-  logic [127:0] last_written [int];
+  logic [STATE_W-1:0] last_written [int];
   int           fetch_checks = 0;
   int           parity_expected = 0;
 
@@ -178,7 +186,7 @@ module lane_engine_tb;
       fetch_flow_of_tag[request_tag[LANE]] = request_flow[LANE];
     if (!rst && response_valid[LANE] && response_beat[LANE] == 2'd3) begin
       int f;
-      logic [127:0] want;
+      logic [STATE_W-1:0] want;
       f = int'(fetch_flow_of_tag[response_tag[LANE]]);
       want = last_written.exists(f) ? last_written[f] : '0;
       fetch_checks++;

@@ -1,4 +1,4 @@
-// Unit testbench of a lane's invalidations and mode writes, with the flow-state engine.
+// Unit testbench of a lane's invalidations, mode writes, flow reads and bypass windows, with the flow-state engine.
 `timescale 1ns/1ps
 module lane_invalidate_tb;
   import normalizer_pkg::*;
@@ -94,6 +94,8 @@ module lane_invalidate_tb;
   logic              beat_valid, beat_last, beat_ready = 1'b0;
   logic [3:0]        beat_bytes_m1;
   logic [15:0]       stamp_now;
+  read_answer_t      read_answer;
+  logic              read_answer_valid, stat_mode_write, stat_reserved_mode;
 
   logic              request_valid [LANES];
   logic              request_ready [LANES];
@@ -101,14 +103,15 @@ module lane_invalidate_tb;
   logic [FLOW_W-1:0] request_flow [LANES];
   logic [15:0]       request_stamp [LANES];
   logic [1:0]        request_tag [LANES];
-  logic [127:0]      request_state [LANES];
+  logic [STATE_W-1:0] request_state [LANES];
+  logic              request_state_only [LANES];
   logic              wb_data_valid [LANES];
   logic [127:0]      wb_data [LANES];
   logic              response_valid [LANES];
   logic [1:0]        response_tag [LANES];
   logic [1:0]        response_beat [LANES];
   logic [127:0]      response_data [LANES];
-  logic [127:0]      response_state [LANES];
+  logic [STATE_W-1:0] response_state [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_idle
     if (l != LANE) begin : g_other
@@ -118,6 +121,7 @@ module lane_invalidate_tb;
       assign request_stamp[l] = '0;
       assign request_tag[l]   = '0;
       assign request_state[l] = '0;
+      assign request_state_only[l] = 1'b0;
       assign wb_data_valid[l] = 1'b0;
       assign wb_data[l]       = '0;
     end
@@ -137,7 +141,10 @@ module lane_invalidate_tb;
     .request_valid(request_valid[LANE]), .request_ready(request_ready[LANE]),
     .request_write(request_write[LANE]), .request_flow(request_flow[LANE]),
     .request_stamp(request_stamp[LANE]), .request_tag(request_tag[LANE]),
-    .request_state(request_state[LANE]), .wb_data_valid(wb_data_valid[LANE]), .wb_data(wb_data[LANE]),
+    .request_state(request_state[LANE]), .request_state_only(request_state_only[LANE]),
+    .read_answer(read_answer), .read_answer_valid(read_answer_valid),
+    .stat_mode_write(stat_mode_write), .stat_reserved_mode(stat_reserved_mode),
+    .wb_data_valid(wb_data_valid[LANE]), .wb_data(wb_data[LANE]),
     .response_valid(response_valid[LANE]), .response_tag(response_tag[LANE]),
     .response_beat(response_beat[LANE]), .response_data(response_data[LANE]),
     .response_state(response_state[LANE])
@@ -155,6 +162,7 @@ module lane_invalidate_tb;
   flow_state_engine engine (
     .clk_core(clk), .rst_core(rst), .stamp_now(stamp_now),
     .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
+    .request_state_only(request_state_only),
     .request_flow(request_flow), .request_stamp(request_stamp), .request_tag(request_tag),
     .request_state(request_state), .wb_data_valid(wb_data_valid), .wb_data(wb_data),
     .response_valid(response_valid), .response_tag(response_tag), .response_beat(response_beat),
@@ -186,6 +194,8 @@ module lane_invalidate_tb;
     bit           tail_valid;
     bit           disc;
     bit [1:0]     mode;
+    int           windows;
+    longint       bytes;
     byte unsigned tail[$];
   } context_t;
 
@@ -199,6 +209,8 @@ module lane_invalidate_tb;
     c.tail_valid = 1'b0;
     c.disc       = 1'b0;
     c.mode       = 2'd0;
+    c.windows    = 0;
+    c.bytes      = 0;
     c.tail       = {};
     return c;
   endfunction
@@ -214,57 +226,64 @@ module lane_invalidate_tb;
 
   // EXPECTED WRITE-BACKS
   // Every item leaves the result it must write back, in queue order. A
-  // window or a mode change must be written back, and a test may require
-  // it of an invalidation. Other invalidations and mode writes that change
-  // nothing may go without one, so a write-back may skip them.
+  // window or a mode change must be written back. Reads, mode writes that
+  // change nothing and invalidations may go without one, so a write-back
+  // may skip them. An invalidation that marks an older item replaces that
+  // item's result, so a write-back may also match an invalidation's result
+  // past required ones.
   typedef struct {
     int       flow;
     context_t result;
     bit       required;
-    bit       tail_free;            // only WSEQ, DISC and mode are compared
+    bit       absorbs;              // an invalidation's result
     string    item;
   } result_t;
 
   result_t results[$];
 
   task automatic expect_result(input int flow, input context_t c, input bit required, input string item,
-                               input bit tail_free = 1'b0);
+                               input bit absorbs = 1'b0);
     result_t r;
-    r.flow      = flow;
-    r.result    = c;
-    r.required  = required;
-    r.tail_free = tail_free;
-    r.item      = item;
+    r.flow     = flow;
+    r.result   = c;
+    r.required = required;
+    r.absorbs  = absorbs;
+    r.item     = item;
     results.push_back(r);
   endtask
 
-  function automatic bit same_result(input result_t r, input logic [127:0] state, input byte unsigned tail[$]);
+  function automatic bit same_state(input context_t c, input logic [STATE_W-1:0] state);
     state_word1_t w1;
-    w1 = state[95:64];
-    if (state[127:96] != 32'(r.result.wseq) || w1.disc != r.result.disc || w1.mode != r.result.mode)
-      return 1'b0;
-    if (r.tail_free)
-      return 1'b1;
-    if (w1.tail_valid != r.result.tail_valid)
-      return 1'b0;
-    if (!r.result.tail_valid)
-      return w1.tail_len == 7'd0;
-    if (int'(w1.tail_len) != r.result.tail.size())
+    w1 = state[127:96];
+    return state[159:128] == 32'(c.wseq) && w1.disc == c.disc && w1.mode == c.mode
+           && w1.tail_valid == c.tail_valid && int'(w1.tail_len) == (c.tail_valid ? c.tail.size() : 0)
+           && state[95:64] == 32'(c.windows) && {state[31:0], state[63:32]} == 64'(c.bytes);
+  endfunction
+
+  function automatic bit same_result(input result_t r, input logic [STATE_W-1:0] state, input bit state_only,
+                                     input byte unsigned tail[$]);
+    if (!same_state(r.result, state) || state_only == r.result.tail_valid)
       return 1'b0;
     foreach (r.result.tail[i])
-      if (tail[i] != r.result.tail[i])
+      if (r.result.tail_valid && tail[i] != r.result.tail[i])
         return 1'b0;
     return 1'b1;
   endfunction
 
   int writebacks_seen = 0;
+  int writes [int];
 
-  task automatic check_writeback(input int flow, input logic [127:0] state, input byte unsigned tail[$]);
+  function automatic int writes_of(input int flow);
+    return writes.exists(flow) ? writes[flow] : 0;
+  endfunction
+
+  task automatic check_writeback(input int flow, input logic [STATE_W-1:0] state, input bit state_only,
+                                 input byte unsigned tail[$]);
     state_word1_t w1;
-    w1 = state[95:64];
+    w1 = state[127:96];
     writebacks_seen++;
     forever begin
-      int k;
+      int k, later;
       k = -1;
       foreach (results[i])
         if (results[i].flow == flow) begin
@@ -275,16 +294,29 @@ module lane_invalidate_tb;
         check(1'b0, $sformatf("write-back of flow %0d with no item left to write", flow));
         return;
       end
-      if (same_result(results[k], state, tail)) begin
+      if (same_result(results[k], state, state_only, tail)) begin
         check(1'b1, "write-back");
         results.delete(k);
         return;
       end
       if (results[k].required) begin
-        check(1'b0, $sformatf("write-back of flow %0d (WSEQ %0d, tail %0d valid %0d, DISC %0d, mode %0d) is not the result of its %s (WSEQ %0d, tail %0d valid %0d, DISC %0d, mode %0d)",
-                              flow, state[127:96], w1.tail_len, w1.tail_valid, w1.disc, w1.mode, results[k].item,
-                              results[k].result.wseq, results[k].result.tail.size(), results[k].result.tail_valid,
-                              results[k].result.disc, results[k].result.mode));
+        later = -1;
+        for (int i = k + 1; i < results.size(); i++)
+          if (results[i].flow == flow && results[i].absorbs && same_result(results[i], state, state_only, tail)) begin
+            later = i;
+            break;
+          end
+        if (later >= 0) begin
+          check(1'b1, "write-back of a marked item");
+          for (int i = later; i >= k; i--)
+            if (results[i].flow == flow)
+              results.delete(i);
+          return;
+        end
+        check(1'b0, $sformatf("write-back of flow %0d (WSEQ %0d, tail %0d valid %0d, DISC %0d, mode %0d, state only %0d) is not the result of its %s (WSEQ %0d, tail %0d valid %0d, DISC %0d, mode %0d)",
+                              flow, state[159:128], w1.tail_len, w1.tail_valid, w1.disc, w1.mode, state_only,
+                              results[k].item, results[k].result.wseq, results[k].result.tail.size(),
+                              results[k].result.tail_valid, results[k].result.disc, results[k].result.mode));
         results.delete(k);
         return;
       end
@@ -293,12 +325,13 @@ module lane_invalidate_tb;
   endtask
 
   // ENGINE PORT MONITOR
-  // Write-backs are compared once their four tail beats have passed, and
-  // fetch answers against the last write-back of their flow.
+  // Write-backs are compared once their four tail beats have passed, or at
+  // once when they are state only, and fetch answers against the last
+  // write-back of their flow.
   logic [FLOW_W-1:0] writeback_flow;
-  logic [127:0]      writeback_state;
+  logic [STATE_W-1:0] writeback_state;
   byte unsigned      writeback_tail[$];
-  logic [127:0]      last_written [int];
+  logic [STATE_W-1:0] last_written [int];
   logic [FLOW_W-1:0] fetch_flow_of_tag [4];
   int                fetch_checks = 0;
   bit                watched [int];
@@ -315,7 +348,7 @@ module lane_invalidate_tb;
       for (int b = 0; b < 16; b++)
         writeback_tail.push_back(wb_data[LANE][127 - 8*b -: 8]);
       if (writeback_tail.size() == 64)
-        check_writeback(int'(writeback_flow), writeback_state, writeback_tail);
+        check_writeback(int'(writeback_flow), writeback_state, 1'b0, writeback_tail);
     end
 
     if (!rst && request_valid[LANE] && request_ready[LANE]) begin
@@ -327,13 +360,16 @@ module lane_invalidate_tb;
       end
       if (request_write[LANE]) begin
         state_word1_t w1;
-        w1 = request_state[LANE][95:64];
+        w1 = request_state[LANE][127:96];
         if (w1.disc && !w1.tail_valid)
           cleared_writebacks++;
+        writes[int'(request_flow[LANE])] = writes_of(int'(request_flow[LANE])) + 1;
         writeback_flow  = request_flow[LANE];
         writeback_state = request_state[LANE];
         writeback_tail  = {};
         last_written[int'(request_flow[LANE])] = request_state[LANE];
+        if (request_state_only[LANE])
+          check_writeback(int'(request_flow[LANE]), request_state[LANE], 1'b1, writeback_tail);
       end else begin
         fetch_flow_of_tag[request_tag[LANE]] = request_flow[LANE];
       end
@@ -343,7 +379,7 @@ module lane_invalidate_tb;
       int f;
       f = int'(fetch_flow_of_tag[response_tag[LANE]]);
       fetch_checks++;
-      check(response_state[LANE] == (last_written.exists(f) ? last_written[f] : 128'd0),
+      check(response_state[LANE] == (last_written.exists(f) ? last_written[f] : '0),
             $sformatf("fetch of flow %0d returns its last write-back", f));
     end
   end
@@ -450,18 +486,33 @@ module lane_invalidate_tb;
 
   // The expected window and the new context are taken from the golden
   // context when the entry is pushed, which is the flow's queue order.
-  task automatic push_window(input prepared_t p, input bit tail_free = 1'b0);
+  int bypass_windows = 0;
+  int reserved_expected = 0;
+
+  task automatic push_window(input prepared_t p);
     context_t     c;
     byte unsigned header[$];
     byte unsigned joined[$];
     window_t      w;
     int           tail_len, payload_len;
+    bit           bypass;
     logic [31:0]  crc;
     c = context_of(p.flow);
     payload_len = p.payload.size();
+    bypass = c.mode == MODE_BYPASS;
+    if (bypass)
+      bypass_windows++;
+    if (c.mode[1])
+      reserved_expected++;
+
+    // A planted fault sends the first bypass window as a normal one
+    if (fault_mode == 2 && bypass && bypass_windows == 1) begin
+      bypass = 1'b0;
+      c.tail_valid = 1'b1;
+    end
     tail_len = c.tail_valid ? c.tail.size() : 0;
-    header = {8'((p.entry.last ? 8 : 0) | (p.entry.cont ? 4 : 0) | (c.disc ? 1 : 0)), 8'(p.entry.channel),
-              8'(payload_len >> 8), 8'(payload_len),
+    header = {8'((p.entry.last ? 8 : 0) | (p.entry.cont ? 4 : 0) | (bypass ? 2 : 0) | (c.disc ? 1 : 0)),
+              8'(p.entry.channel), 8'(payload_len >> 8), 8'(payload_len),
               8'(p.flow >> 24), 8'(p.flow >> 16), 8'(p.flow >> 8), 8'(p.flow),
               8'(c.wseq >> 24), 8'(c.wseq >> 16), 8'(c.wseq >> 8), 8'(c.wseq),
               8'(tail_len), 8'd0, 8'd0, 8'd0};
@@ -474,15 +525,23 @@ module lane_invalidate_tb;
     w.bytes = {w.bytes, crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
     expected.push_back(w);
 
-    joined = c.tail_valid ? {c.tail, p.payload} : p.payload;
-    while (joined.size() > 64)
-      void'(joined.pop_front());
-    c.tail       = joined;
-    c.tail_valid = 1'b1;
-    c.disc       = 1'b0;
-    c.wseq       = c.wseq + 1;
+    if (bypass) begin
+      c.tail       = {};
+      c.tail_valid = 1'b0;
+    end else begin
+      joined = c.tail_valid ? {c.tail, p.payload} : p.payload;
+      while (joined.size() > 64)
+        void'(joined.pop_front());
+      c.tail       = joined;
+      c.tail_valid = 1'b1;
+      c.mode       = MODE_NORMAL;
+    end
+    c.disc    = 1'b0;
+    c.wseq    = c.wseq + 1;
+    c.windows = c.windows + 1;
+    c.bytes   = c.bytes + payload_len;
     golden[p.flow] = c;
-    expect_result(p.flow, c, 1'b1, $sformatf("window WSEQ %0d", c.wseq - 1), tail_free);
+    expect_result(p.flow, c, 1'b1, $sformatf("window WSEQ %0d", c.wseq - 1));
 
     push_entry(p.entry);
     foreach (p.slots[i])
@@ -495,17 +554,19 @@ module lane_invalidate_tb;
     push_window(p);
   endtask
 
-  task automatic push_invalidate(input int flow, input bit required = 1'b0, input bit forget = 1'b0);
+  task automatic push_invalidate(input int flow, input bit forget = 1'b0);
     lane_entry_t e;
     e      = '0;
     e.kind = ENTRY_INVALIDATE;
     e.flow = FLOW_W'(flow);
     if (!forget) begin
       golden[flow] = invalidated(context_of(flow));
-      expect_result(flow, golden[flow], required, "invalidation");
+      expect_result(flow, golden[flow], 1'b0, "invalidation", 1'b1);
     end
     push_entry(e);
   endtask
+
+  int mode_writes = 0;
 
   task automatic push_mode(input int flow, input bit [1:0] mode);
     lane_entry_t e;
@@ -515,6 +576,9 @@ module lane_invalidate_tb;
     e.flow = FLOW_W'(flow);
     e.mode = mode;
     c = context_of(flow);
+    mode_writes++;
+    if (c.mode[1])
+      reserved_expected++;
     if (mode != c.mode) begin
       c = invalidated(c);
       c.mode = mode;
@@ -526,6 +590,150 @@ module lane_invalidate_tb;
     push_entry(e);
   endtask
 
+  // FLOW READS
+  // The answer is the golden context at the read's place in the order.
+  read_answer_t answers[$];
+  logic [READ_TAG_W-1:0] read_tag = '0;
+  int reads_answered = 0;
+
+  task automatic push_read(input int flow);
+    lane_entry_t  e;
+    context_t     c;
+    read_answer_t a;
+    c = context_of(flow);
+    read_tag++;
+    a            = '0;
+    a.flow       = FLOW_W'(flow);
+    a.tag        = read_tag;
+    a.mode       = c.mode;
+    a.tail_valid = c.tail_valid;
+    a.tail_len   = c.tail_valid ? 7'(c.tail.size()) : 7'd0;
+    a.disc       = c.disc;
+    a.wseq       = 32'(c.wseq);
+    a.windows    = 32'(c.windows);
+    a.bytes      = 64'(c.bytes);
+    if (fault_mode == 3 && reads_answered + answers.size() == 0)
+      a.bytes = a.bytes + 64'd1;
+    answers.push_back(a);
+    expect_result(flow, c, 1'b0, "read");
+    e      = '0;
+    e.kind = ENTRY_READ;
+    e.flow = FLOW_W'(flow);
+    e.tag  = read_tag;
+    push_entry(e);
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && read_answer_valid) begin
+      reads_answered++;
+      if (answers.size() == 0) begin
+        check(1'b0, $sformatf("read answer of flow %0d with no read outstanding", read_answer.flow));
+      end else begin
+        read_answer_t want;
+        want = answers.pop_front();
+        check(read_answer == want, $sformatf("read answer, tag %0d", want.tag));
+        if (read_answer != want)
+          $display("  want %p\n  got  %p", want, read_answer);
+      end
+    end
+  end
+
+  // SRAM B WRITES AND STATISTICS
+  int b_writes [int];
+  int b_reads [int];
+  int mode_write_pulses = 0;
+  int reserved_pulses = 0;
+
+  always @(posedge clk) begin
+    if (!rst && b_cmd_valid && b_cmd_ready && b_cmd.write)
+      b_writes[int'(b_cmd.addr) / 16] = (b_writes.exists(int'(b_cmd.addr) / 16) ? b_writes[int'(b_cmd.addr) / 16] : 0) + 1;
+    if (!rst && b_cmd_valid && b_cmd_ready && !b_cmd.write)
+      b_reads[int'(b_cmd.addr) / 16] = (b_reads.exists(int'(b_cmd.addr) / 16) ? b_reads[int'(b_cmd.addr) / 16] : 0) + 1;
+    if (!rst && stat_mode_write)
+      mode_write_pulses++;
+    if (!rst && stat_reserved_mode)
+      reserved_pulses++;
+  end
+
+  function automatic int b_writes_of(input int flow);
+    return b_writes.exists(flow) ? b_writes[flow] : 0;
+  endfunction
+
+  function automatic int b_reads_of(input int flow);
+    return b_reads.exists(flow) ? b_reads[flow] : 0;
+  endfunction
+
+  // PATHS OF THE INVALIDATIONS AND READS
+  int marks_c = 0, marks_w = 0, marks_of_commands = 0, races = 0, bits_set = 0;
+  int reads_forwarded = 0;
+  int race_flow = -1, race_cycle = 0, races_to_bit = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.mark_c) begin
+        marks_c++;
+        if (dut.c_entry.kind == ENTRY_READ || dut.c_entry.kind == ENTRY_MODE)
+          marks_of_commands++;
+      end
+      if (dut.mark_w)
+        marks_w++;
+      if (dut.invalidation && dut.q_match[2][0] && !dut.q_match[2][1] && dut.send) begin
+        races++;
+        race_flow  = int'(dut.q_item[2].entry.flow);
+        race_cycle = cycle;
+      end
+      if (dut.bit_set) begin
+        bits_set++;
+        if (int'(dut.q_item[2].entry.flow) == race_flow && cycle - race_cycle <= 2)
+          races_to_bit++;
+      end
+      if (dut.start && dut.start_forward && dut.q_item[2].entry.kind == ENTRY_READ)
+        reads_forwarded++;
+    end
+  end
+
+  // A jammed lane: SRAM B is held once a long window of the flow is in C,
+  // so the engine keeps that window's write and takes no other. The next
+  // two short windows fill the request queue with their write-backs, and
+  // the third waits in W. The caller releases model_b.hold.
+  task automatic jam(input int flow);
+    prepared_t first, short_windows[3];
+    int guard;
+    prepare_window(flow, 1500, first);
+    for (int i = 0; i < 3; i++)
+      prepare_window(flow, 7 + 2 * i, short_windows[i]);
+    push_window(first);
+    guard = 0;
+    while (!(dut.c_valid && int'(dut.c_entry.flow) == flow) && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    model_b.hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      push_window(short_windows[i]);
+    guard = 0;
+    while (!(dut.w_valid && int'(dut.w_flow) == flow && !dut.c_valid && !dut.request_room) && guard < 4000) begin
+      @(negedge clk);
+      guard++;
+    end
+    check(guard < 4000, "the last window of the jam waits in W");
+  endtask
+
+  // A reserved mode planted in SRAM T while the flow is idle
+  task automatic plant_mode(input int flow, input bit [1:0] mode);
+    logic [35:0]  word;
+    state_word1_t w1;
+    context_t     c;
+    word = model_t.memory.exists(SRAM_ADDR_W'(8 * flow + 1)) ? model_t.memory[SRAM_ADDR_W'(8 * flow + 1)] : '0;
+    w1 = word[35:4];
+    w1.mode = mode;
+    model_t.memory[SRAM_ADDR_W'(8 * flow + 1)] = {32'(w1), byte_parity(32'(w1))};
+    last_written[flow] = sram_state(flow);
+    c = context_of(flow);
+    c.mode = mode;
+    golden[flow] = c;
+  endtask
+
   // EGRESS SINK
   int windows_seen = 0;
 
@@ -533,15 +741,17 @@ module lane_invalidate_tb;
     forever begin
       @(negedge clk);
       if (!rst && head_valid && $urandom_range(0, 1) == 0) begin
+        bit bypass;
+        bypass = head.bypass;
         grant = 1'b1;
         @(negedge clk);
         grant = 1'b0;
-        receive_window();
+        receive_window(bypass);
       end
     end
   end
 
-  task automatic receive_window();
+  task automatic receive_window(input bit bypass);
     byte unsigned got[$];
     window_t      w;
     bit           done;
@@ -565,6 +775,7 @@ module lane_invalidate_tb;
     end
     w = expected.pop_front();
     check(got == w.bytes, $sformatf("window of flow %0d, WSEQ %0d", w.flow, {w.bytes[8], w.bytes[9], w.bytes[10], w.bytes[11]}));
+    check(bypass == w.bytes[0][1], $sformatf("head record of flow %0d shows BYPASS %0d", w.flow, w.bytes[0][1]));
     if (got != w.bytes && got.size() >= 16)
       $display("  want DISC %0d WSEQ %0d tail %0d, got DISC %0d WSEQ %0d tail %0d",
                w.bytes[0] & 1, {w.bytes[8], w.bytes[9], w.bytes[10], w.bytes[11]}, w.bytes[12],
@@ -573,8 +784,47 @@ module lane_invalidate_tb;
 
   // Waits for every window and for 300 cycles without a queue entry, a
   // request or an answer, then checks that every required write-back was
-  // seen.
-  task automatic drain();
+  // seen and that SRAM T holds every flow's golden context. A flow whose
+  // invalidation bit is set may still hold its tail there.
+  function automatic logic [STATE_W-1:0] sram_state(input int flow);
+    logic [STATE_W-1:0] state;
+    for (int i = 0; i < 5; i++) begin
+      logic [35:0] word;
+      word = model_t.memory.exists(SRAM_ADDR_W'(8 * flow + i)) ? model_t.memory[SRAM_ADDR_W'(8 * flow + i)] : '0;
+      state[STATE_W - 1 - 32*i -: 32] = word[35:4];
+    end
+    return state;
+  endfunction
+
+  function automatic bit lane_bit(input int flow);
+    logic [FLOW_W-1:0] f;
+    f = FLOW_W'(flow);
+    return f[FLOW_W-1] ? dut.bit_rams[1].bits[f[FLOW_W-2:2]] : dut.bit_rams[0].bits[f[FLOW_W-2:2]];
+  endfunction
+
+  task automatic check_sram();
+    foreach (golden[flow]) begin
+      logic [STATE_W-1:0] state;
+      context_t           c;
+      state = sram_state(flow);
+      c = golden[flow];
+      if (lane_bit(flow) && !c.tail_valid && c.disc) begin
+        state_word1_t w1;
+        w1            = state[127:96];
+        w1.tail_valid = 1'b0;
+        w1.tail_len   = '0;
+        w1.disc       = 1'b1;
+        state[127:96] = w1;
+      end
+      check(same_state(c, state), $sformatf("SRAM T holds the context of flow %0d", flow));
+      if (!same_state(c, state))
+        $display("  SRAM WSEQ %0d word 1 %h windows %0d bytes %0d, golden WSEQ %0d tail %0d valid %0d DISC %0d mode %0d windows %0d bytes %0d",
+                 state[159:128], state[127:96], state[95:64], {state[31:0], state[63:32]},
+                 c.wseq, c.tail.size(), c.tail_valid, c.disc, c.mode, c.windows, c.bytes);
+    end
+  endtask
+
+  task automatic wait_quiet();
     int guard;
     guard = 0;
     while ((expected.size() != 0 || slots_in_use != 0 || slot_box.num() != 0
@@ -583,10 +833,21 @@ module lane_invalidate_tb;
       guard++;
     end
     check(guard < 100000, "drain");
+  endtask
+
+  task automatic drain();
+    wait_quiet();
     foreach (results[i])
       if (results[i].required)
         check(1'b0, $sformatf("%s of flow %0d was not written back", results[i].item, results[i].flow));
     results = {};
+    check(answers.size() == 0, $sformatf("every read answered (%0d left)", answers.size()));
+    answers = {};
+    check(mode_write_pulses == mode_writes + (fault_mode == 7 ? 1 : 0),
+          $sformatf("%0d mode writes counted, %0d made", mode_write_pulses, mode_writes));
+    check(reserved_pulses == reserved_expected,
+          $sformatf("%0d reserved modes counted, %0d found", reserved_pulses, reserved_expected));
+    check_sram();
   endtask
 
   task automatic idle(input int cycles);
@@ -654,7 +915,7 @@ module lane_invalidate_tb;
     f = flows[0];
     send_window(f, 90);
     drain();
-    push_invalidate(f, 1'b0, fault_mode == 1);
+    push_invalidate(f, fault_mode == 1);
     idle(40);
     send_window(f, 40);
     send_window(f, 20);
@@ -708,7 +969,7 @@ module lane_invalidate_tb;
       prepare_window(f, 25, second);
       prepare_window(f, 10, third);
       push_window(first);
-      push_invalidate(f, 1'b1);
+      push_invalidate(f);
       push_window(second);
       push_window(third);
       drain();
@@ -773,7 +1034,7 @@ module lane_invalidate_tb;
       push_mode(f, 2'd1);
       drain();
       prepare_window(f, 35, first);
-      push_window(first, 1'b1);
+      push_window(first);
       drain();
       push_mode(f, 2'd0);
       drain();
@@ -790,7 +1051,7 @@ module lane_invalidate_tb;
       prepare_window(f, 12, third);
       push_invalidate(f);
       push_mode(f, 2'd1);
-      push_window(first, 1'b1);
+      push_window(first);
       push_mode(f, 2'd0);
       push_window(second);
       push_window(third);
@@ -804,9 +1065,13 @@ module lane_invalidate_tb;
     // handling it are taken.
     begin_test("5 invalidation during a window of the flow, then a window");
     begin
-      int sent, cleared_before;
+      int sent, cleared_before, marks_c_before, marks_w_before, races_before, bits_before;
       sent = 0;
       cleared_before = cleared_writebacks;
+      marks_c_before = marks_c;
+      marks_w_before = marks_w;
+      races_before   = races;
+      bits_before    = bits_set;
       for (int length = 0; length < 2; length++) begin
         f = flows[11 + length];
         send_window(f, 64);
@@ -825,7 +1090,11 @@ module lane_invalidate_tb;
         send_window(f, 70);
         drain();
       end
-      $display("  %0d of %0d invalidations written back", cleared_writebacks - cleared_before, sent);
+      $display("  %0d of %0d invalidations written back: %0d marks of C, %0d of W, %0d met W's write-back, %0d bits",
+               cleared_writebacks - cleared_before, sent, marks_c - marks_c_before, marks_w - marks_w_before,
+               races - races_before, bits_set - bits_before);
+      check(marks_c > marks_c_before && races > races_before && bits_set > bits_before,
+            "the sweep marks C, meets W's write-back and sets bits");
     end
     end_test();
 
@@ -917,7 +1186,7 @@ module lane_invalidate_tb;
     begin
       sram_copy_t   saved;
       context_t     saved_context;
-      logic [127:0] saved_written;
+      logic [STATE_W-1:0] saved_written;
       f = flows[16];
       send_window(f, 50);
       drain();
@@ -932,12 +1201,283 @@ module lane_invalidate_tb;
       rst = 1'b0;
       repeat (CLEAR_CYCLES + 64) @(negedge clk);
 
+      // Flows whose bits the reset cleared hold their old tails again, and
+      // no later test uses them.
+      begin
+        int others[$];
+        foreach (golden[x])
+          if (x != f)
+            others.push_back(x);
+        foreach (others[i])
+          golden.delete(others[i]);
+      end
       restore_flow(f, saved);
       golden[f]       = saved_context;
       last_written[f] = saved_written;
       send_window(f, 30);
       send_window(f, 6);
       drain();
+    end
+    end_test();
+
+
+    // BYPASS WINDOWS
+    // Windows of 44, 100 and 2,016 bytes back to back in bypass mode carry
+    // no tail and write SRAM T alone; the read after them gives the exact
+    // byte count. The first normal window after them has DISC and no tail.
+    begin_test("9 bypass windows, their counts and no SRAM B write");
+    begin
+      int b_before;
+      f = flows[17];
+      send_window(f, 90);
+      drain();
+      push_mode(f, MODE_BYPASS);
+      drain();
+      b_before = b_writes_of(f);
+      send_window(f, 44);
+      send_window(f, 100);
+      send_window(f, 2016);
+      drain();
+      check(b_writes_of(f) == b_before + (fault_mode == 4 ? 1 : 0),
+            $sformatf("no SRAM B write for bypass windows (%0d seen)", b_writes_of(f) - b_before));
+      push_read(f);
+      drain();
+      push_mode(f, MODE_NORMAL);
+      send_window(f, 30);
+      send_window(f, 20);
+      drain();
+      check(b_writes_of(f) == b_before + 2, "the normal windows after them write SRAM B");
+      push_read(f);
+      drain();
+    end
+    end_test();
+
+    // MODE CHANGES BETWEEN WINDOWS IN THE LANE
+    begin_test("10 mode changes both ways between windows of one flow in the lane");
+    begin
+      prepared_t first, second, third, fourth, fifth;
+      f = flows[18];
+      send_window(f, 70);
+      drain();
+      prepare_window(f, 50, first);
+      prepare_window(f, 60, second);
+      prepare_window(f, 10, third);
+      prepare_window(f, 40, fourth);
+      prepare_window(f, 5, fifth);
+      push_window(first);
+      push_mode(f, MODE_BYPASS);
+      push_window(second);
+      push_window(third);
+      push_read(f);
+      push_mode(f, MODE_NORMAL);
+      push_window(fourth);
+      push_window(fifth);
+      push_read(f);
+      drain();
+    end
+    end_test();
+
+    // EXACT BYTE COUNTS
+    begin_test("11 exact byte counts of 44, 100 and 2,016-byte windows");
+    f = flows[19];
+    send_window(f, 44);
+    drain();
+    push_read(f);
+    send_window(f, 100);
+    push_read(f);
+    send_window(f, 2016);
+    push_read(f);
+    drain();
+    end_test();
+
+    // FLOW READS
+    begin_test("12 flow reads: fetched, forwarded and with a kept bit");
+    begin
+      int forwarded_before, writes_before, b_before;
+      sram_copy_t saved;
+      f = flows[20];
+      push_read(f);
+      drain();
+      send_window(f, 77);
+      drain();
+      b_before = b_reads_of(f);
+      push_read(f);
+      push_mode(f, MODE_NORMAL);
+      drain();
+      check(b_reads_of(f) == b_before, "reads and mode writes do not read SRAM B");
+
+      // Behind a window of the flow the read starts from W
+      forwarded_before = reads_forwarded;
+      for (int i = 0; i < 4; i++) begin
+        send_window(f, 5 + 20 * i);
+        push_read(f);
+      end
+      drain();
+      check(reads_forwarded > forwarded_before, "a read started from W");
+
+      // An invalidation sets the bit, and the read that takes it writes
+      // back, state only, so that the next window finds no tail.
+      f = flows[21];
+      send_window(f, 60);
+      drain();
+      push_invalidate(f);
+      idle(40);
+      saved = save_flow(f);
+      writes_before = writes_of(f);
+      push_read(f);
+      wait_quiet();
+      check(writes_of(f) == writes_before + 1, "a read with a kept bit writes back");
+      if (fault_mode == 5) begin
+        restore_flow(f, saved);
+        last_written[f] = sram_state(f);
+      end
+      drain();
+      send_window(f, 25);
+      drain();
+    end
+    end_test();
+
+    // MARKS
+    // A long window keeps C while the invalidation behind it marks it. For
+    // W, the lane is jammed: the last short window of the flow waits in W.
+    begin_test("13 marks on C and on W");
+    begin
+      prepared_t first, second;
+      int marks_c_before, marks_w_before;
+      f = flows[22];
+      send_window(f, 80);
+      drain();
+      marks_c_before = marks_c;
+      prepare_window(f, 1800, first);
+      prepare_window(f, 12, second);
+      push_window(first);
+      push_invalidate(f);
+      push_window(second);
+      drain();
+      check(marks_c > marks_c_before, "the invalidation marked C");
+
+      f = flows[23];
+      send_window(f, 80);
+      drain();
+      marks_w_before = marks_w;
+      prepare_window(f, 13, second);
+      jam(f);
+      if (fault_mode == 6) begin
+        model_b.hold = 1'b0;
+        idle(200);
+      end
+      push_invalidate(f);
+      idle(20);
+      push_window(second);
+      idle(20);
+      model_b.hold = 1'b0;
+      drain();
+      check(marks_w > marks_w_before, "the invalidation marked W");
+    end
+    end_test();
+
+    // INVALIDATIONS BEHIND COMMANDS
+    // Behind a read or a mode write that changes nothing, the invalidation
+    // marks the command or sets the bit, and either way the next window has
+    // no tail. In a jammed lane the command waits in C for W and is marked
+    // there.
+    begin_test("14 invalidation behind a read and behind an unchanged mode write");
+    begin
+      int commands_before;
+      for (int delay = 0; delay < 12; delay++) begin
+        prepared_t next;
+        f = flows[24 + delay % 2];
+        send_window(f, 60);
+        drain();
+        prepare_window(f, 15, next);
+        if (delay % 2 == 0)
+          push_read(f);
+        else
+          push_mode(f, MODE_NORMAL);
+        idle(delay / 2);
+        push_invalidate(f);
+        push_window(next);
+        drain();
+      end
+
+      for (int kind = 0; kind < 2; kind++) begin
+        prepared_t next;
+        f = flows[26 + kind];
+        send_window(f, 60);
+        drain();
+        prepare_window(f, 15, next);
+        commands_before = marks_of_commands;
+        jam(f);
+        if (kind == 0)
+          push_read(f);
+        else
+          push_mode(f, MODE_NORMAL);
+        idle(20);
+        push_invalidate(f);
+        idle(20);
+        push_window(next);
+        idle(20);
+        model_b.hold = 1'b0;
+        drain();
+        check(marks_of_commands > commands_before,
+              $sformatf("the invalidation marked the %s in C", kind == 0 ? "read" : "mode write"));
+      end
+    end
+    end_test();
+
+    // RESERVED MODES
+    // SRAM T is given mode 2 and 3 directly. A read reports it, a window
+    // runs as normal and leaves mode 0, and a mode write replaces it.
+    begin_test("15 reserved modes");
+    begin
+      f = flows[28];
+      send_window(f, 50);
+      drain();
+      plant_mode(f, 2'd2);
+      push_read(f);
+      send_window(f, 20);
+      push_read(f);
+      drain();
+      plant_mode(f, 2'd3);
+      push_mode(f, MODE_BYPASS);
+      send_window(f, 33);
+      push_read(f);
+      drain();
+    end
+    end_test();
+
+    // LOST-MARK RACE
+    // The invalidation reaches Q0 in the cycle in which W sends the
+    // write-back of the window ahead. It must not mark W then, and sets the
+    // bit in one of the next two cycles instead.
+    begin_test("16 invalidation meeting W's write-back");
+    begin
+      int races_before, followed_before;
+      races_before    = races;
+      followed_before = races_to_bit;
+      f = flows[29];
+      send_window(f, 64);
+      drain();
+      for (int delay = 0; delay < 30; delay++) begin
+        prepared_t first, second;
+        int guard;
+        prepare_window(f, 20, first);
+        prepare_window(f, 3, second);
+        push_window(first);
+        guard = 0;
+        while (!(dut.c_valid && int'(dut.c_entry.flow) == f) && guard < 2000) begin
+          @(negedge clk);
+          guard++;
+        end
+        idle(delay);
+        push_invalidate(f);
+        push_window(second);
+        drain();
+      end
+      $display("  %0d races, %0d of them set the bit within two cycles", races - races_before,
+               races_to_bit - followed_before);
+      check(races > races_before, "an invalidation met W's write-back");
+      check(races_to_bit - followed_before == races - races_before, "every such invalidation took the bit path");
     end
     end_test();
 

@@ -20,6 +20,7 @@ module sram_model
   logic [71:0] read_queue[$];
   int          read_due[$];
   int          now = 0;
+  bit          hold = 1'b0;          // a bench can stop taking commands
   sram_cmd_t   active;
   int          active_left = 0;
   logic [SRAM_ADDR_W-1:0] active_addr;
@@ -58,7 +59,7 @@ module sram_model
     end
     #1;
     now++;
-    cmd_ready   = active_left == 0 && $urandom_range(0, 3) != 0;
+    cmd_ready   = active_left == 0 && !hold && $urandom_range(0, 3) != 0;
     wdata_ready = active_left != 0 && active.write && $urandom_range(0, 2) != 0;
     rdata_valid = 1'b0;
     if (read_queue.size() != 0 && read_due[0] <= now) begin
