@@ -195,6 +195,98 @@ The value 0x0737 is what ``tb_reg_traffic`` read in mid-traffic (run record
 "Pin-level loss, recovery, register and reset cases", section Registers in
 mid-traffic).
 
+First traffic and the block RAM read order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 87 block RAMs that synthesis infers are read in the 36-bit mode, and we
+do not know on which output pins the device returns the two halves of that
+word (Specification, Block RAM layout). Synthesis takes bits 17 to 0 of
+every 36-bit slice from DOA and bits 35 to 18 from DOB. A slice is bits
+36k to 36k + 35 of the RAM word. Simulation cannot show the device's order,
+so the first cells on a new board settle it. The link FIFOs have 18-bit
+ports and do not depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - RAM word
+     - A swapped order shows as
+   * - Register block
+     - event word (32 bits), statistics counter with the last values of
+       its sources
+     - wrong event words, counters that do not count
+   * - Ingress core
+     - channel table entry, 69 bits
+     - a channel's second cell meets a wrong entry and is dropped or
+       counted as an error
+   * - Page pool
+     - 64 payload bits and 8 parity bits
+     - wrong payload bytes
+   * - Lane output buffers
+     - 128-bit beat, byte 0 in bits 127 to 120
+     - wrong header and payload, bad CRC at the engine
+   * - Flow-state engine
+     - SRAM B read pairs
+     - tail parity failures
+
+The event log is the test, because it needs no engine and each event is
+written once and read once. We send the cells after the register checks
+above, with credits as in Credit protocol, and on channels that have taken
+no cell since the last clk_core reset, because their table entries still
+read as zero in either order.
+
+1. Send one cell without ``SOP`` on channel 5 for flow 0x12345, with
+   ``SEQ`` 0, good ``HPAR`` and ``PPAR``. The device drops it as ``NO_SOP``.
+2. Read ``EVENT_COUNT``, which must be 1, then ``EVENT_POP``.
+3. Send one cell with ``SOP`` and ``EOP`` on channel 6 for flow 1, with
+   ``SEQ`` 0 and 56 payload bytes, and capture the window at the engine of
+   link 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Order as synthesized
+     - Order swapped
+   * - ``EVENT_POP`` after step 1
+     - 0xA8B12345 (valid, cause 5, channel 5, flow known, flow 0x12345)
+     - 0x8D142A2C, which reads as cause 1 on channel 40 with bit 18, one
+       of the zero bits, set
+   * - counter 0x0107 after step 1
+     - 1
+     - another value, which can change between two reads without traffic
+   * - window header after step 3
+     - 08 06 00 38 00 00 00 01 00 00 00 00 00 00 00 00
+     - 00 00 00 00 00 0E 00 00 00 00 40 00 00 00 00 00, and the CRC fails
+
+The swapped event word is the written word with bits 13 to 0 moved to 31
+to 18 and bits 31 to 18 moved to 13 to 0. The flow has bit 13 set so that
+the swapped word keeps bit 31 and is not taken for an empty log. In the
+header the halves are exchanged in the slices at bits 35 to 0, 71 to 36
+and 107 to 72. In the top slice (bits 127 to 108, only 20 bits wide) bits
+125 to 110 are lost, so ``FLAGS`` and ``CHANNEL`` do not survive. The
+swapped header assumes that the RAM inputs which nothing drives hold zero.
+Bytes 14 and 15 are ``LSEQ``, which the link writes after the buffer, and
+they read 0 on the first window of a link. The swapped column is worked out
+from the slices that Yosys 0.69 gives these RAMs (register block, page
+pool and lane output buffer, each synthesized alone) and was not
+simulated.
+
+If the order is swapped, no file in ``rtl/`` changes, because the RTL only
+infers the RAMs and the order is decided where synthesis maps them. We
+would first change the 36-bit read of our netlist RAM model
+(``tb/verif/dp16kd_model.sv``, whose 36-bit block loads the word into
+``{dob, doa}``) to return bits 17 to 0 on DOB, so that ``make
+verif-netlist`` fails as the board does. The synthesis commands in
+``mk/flow.mk`` (the image) and ``mk/verif.mk`` (the netlist run) then
+exchange the DOA and DOB connections of every DP16KD whose
+``DATA_WIDTH_B`` is 36 after ``synth_ecp5``, which leaves the link FIFOs
+alone. The netlist run must pass again, and the test above must give
+the first column. Ports of 18 bits, as in the link FIFOs
+(``rtl/link_tx.sv``), would avoid the question but are no way out, since
+the page pool alone would take 128 of the 120 block RAMs.
+
 Credit protocol
 ---------------
 

@@ -1,4 +1,4 @@
-// Unit testbench of credit_port: pulse counts, the grant at rx_ready rise and the reset rules.
+// Unit testbench of credit_port: pulse counts, the grant at rx_ready rise, the 32-credit rule and the reset rules.
 `timescale 1ps/1ps
 module credit_port_tb;
   import normalizer_pkg::*;
@@ -40,21 +40,47 @@ module credit_port_tb;
 
   // HOST
   // Samples on the rising edge of crd_clk and counts only while rx_ready is
-  // high; a pulse seen while rx_ready is low is an error.
+  // high; a pulse seen while rx_ready is low is an error. Its outstanding
+  // count is the credits in hand and the cells on their way, which the
+  // receiver must have free slots for, so it must never exceed HAND_SLOTS.
   int cells_seen = 0, units_seen = 0, pulses_low = 0, clock_edges = 0;
   realtime last_fall = 0, last_rise = 0;
   bit host_fault = 1'b0;
+  bit host_sending = 1'b0;
+  int host_credits = 0, host_most = 0, cells_sent = 0, send_gap = 0;
+  longint cycles = 0;
+  longint cell_arrivals[$];             // clk_core cycle at which each cell reaches the receiver
+
+  localparam int CELL_CYCLES = 33;      // link and receiver pipeline, about 364 ns
 
   always @(posedge crd_clk) begin
     clock_edges++;
     if (last_rise > 0)
       check($realtime - last_rise > 22_000 && $realtime - last_rise < 22_500, "crd_clk at 45 MHz");
     last_rise = $realtime;
+    send_gap++;
     if (rx_ready === 1'b1) begin
       cells_seen += crd_cell;
       units_seen += crd_win;
-    end else if (crd_cell === 1'b1 || crd_win === 1'b1) begin
-      pulses_low++;
+      host_credits += crd_cell;
+      if (host_credits + cell_arrivals.size() > host_most)
+        host_most = host_credits + cell_arrivals.size();
+      if (crd_cell === 1'b1)
+        check(host_credits + cell_arrivals.size() <= HAND_SLOTS,
+              $sformatf("host outstanding %0d cell credits, more than %0d",
+                        host_credits + cell_arrivals.size(), HAND_SLOTS));
+
+      // One cell per three crd_clk cycles at most, about the link's 64 ns
+      if (host_sending && host_credits > 0 && send_gap >= 3 && $urandom % 2 == 0) begin
+        host_credits--;
+        cells_sent++;
+        send_gap = 0;
+        cell_arrivals.push_back(cycles + CELL_CYCLES);
+      end
+    end else begin
+      if (crd_cell === 1'b1 || crd_win === 1'b1)
+        pulses_low++;
+      host_credits = 0;
     end
   end
 
@@ -67,13 +93,66 @@ module credit_port_tb;
       check($realtime == last_fall, "outputs change where crd_clk falls");
   end
 
+  // RECEIVER STAND-IN
+  // Drives free_slots and cell_return_count as the ingress core does. A slot
+  // is handed to clk_rx in a cycle in which it holds fewer than HAND_SLOTS
+  // and the pool has one it does not hold, and each one handed over queues
+  // one credit. The queue returns up to three a cycle, and free_slots is the
+  // slots held less the credits still queued. A cell fills a held slot, and
+  // its descriptor is taken in some cycles later, which frees the hold.
+  localparam int REPORT_CYCLES = 12;
+
+  int hold_limit = HAND_SLOTS;
+  int pool_slots = SLOTS;
+  int held = 0, filled = 0, credit_queue = 0;
+  longint reports[$];
+  bit primed = 1'b0;                    // as the ingress core's, with no cell on its way
+
+  always @(posedge clk_core) begin
+    int returned;
+    cycles++;
+
+    if (rst_core || rst_rx) begin
+      held = 0;
+      filled = 0;
+      reports.delete();
+      cell_arrivals.delete();
+      if (rst_core)
+        credit_queue = 0;
+    end else begin
+      while (cell_arrivals.size() != 0 && cell_arrivals[0] <= cycles) begin
+        void'(cell_arrivals.pop_front());
+        check(filled < held, "cell finds a free slot in the receiver");
+        if (filled < held) begin
+          filled++;
+          reports.push_back(cycles + REPORT_CYCLES);
+        end
+      end
+      while (reports.size() != 0 && reports[0] <= cycles) begin
+        void'(reports.pop_front());
+        filled--;
+        held--;
+      end
+    end
+
+    returned = credit_queue > 3 ? 3 : credit_queue;
+    cell_return_count <= 2'(returned);
+    free_slots        <= held > credit_queue ? 12'(held - credit_queue) : '0;
+    credit_queue -= returned;
+    if (!rst_core && !rst_rx && held < hold_limit && held < pool_slots) begin
+      held++;
+      credit_queue++;
+    end
+    primed = (held == hold_limit || held == pool_slots) && credit_queue == 0 && filled == 0
+          && cell_arrivals.size() == 0;
+  end
+
   // DEVICE SIDE
   int outstanding = 0;                  // charges less unit returns, as the device counts them
 
   task automatic cycle();
     @(posedge clk_core);
     unit_return_count <= '0;
-    cell_return_count <= '0;
     unit_orphan_count <= '0;
     charge_valid      <= 1'b0;
   endtask
@@ -85,29 +164,24 @@ module credit_port_tb;
     cycle();
   endtask
 
-  // Random returns for a number of cycles; the expected pulses are counted
-  // only while the port is ready.
-  int cells_due = 0, units_due = 0;
+  // Random unit returns for a number of cycles, counted as expected pulses
+  // only while the port is ready
+  int units_due = 0;
 
   task automatic returns(input int cycles, input bit units = 1'b1);
     for (int n = 0; n < cycles; n++) begin
-      int c, u, o;
-      c = $urandom % 4;
+      int u, o;
       u = (units && $urandom % 3 == 0) ? int'($urandom % 4) : 0;
       if (u > outstanding)
         u = outstanding;
       o = ($urandom % 50 == 0) ? int'($urandom % 64) : 0;
-      cell_return_count <= 2'(c);
       unit_return_count <= 2'(u);
       unit_orphan_count <= 6'(o);
       outstanding -= u;
-      if (ready) begin
-        cells_due += c;
+      if (ready)
         units_due += u + o;
-      end
       @(posedge clk_core);
     end
-    cell_return_count <= '0;
     unit_return_count <= '0;
     unit_orphan_count <= '0;
   endtask
@@ -116,21 +190,40 @@ module credit_port_tb;
     repeat (cycles) cycle();
   endtask
 
-  // One epoch: rx_ready rises with a grant, returns flow, then drain
-  task automatic epoch(input int slots, input int traffic);
-    int cells_start, units_start;
-    free_slots    <= 12'(slots);
+  // One epoch: rx_ready rises once the receiver holds its slots, the host
+  // holds its cells through the grant, then sends while units return, and
+  // stops for the drain. At the end the host must hold exactly the slots that
+  // the receiver holds.
+  localparam int GRANT_CYCLES = 2 * HAND_SLOTS + 40;
+
+  task automatic epoch(input int traffic);
+    int cells_start, units_start, sent_start, granted, slots_at_rise;
+    wait (primed);
+    @(posedge clk_core);
     rx_ready_core <= 1'b1;
+    slots_at_rise = held;
     cells_start = cells_seen;
     units_start = units_seen;
-    cells_due   = slots;
+    sent_start  = cells_sent;
     units_due   = (outstanding >= E_UNITS) ? 0 : E_UNITS - outstanding;
     wait (ready === 1'b1);
-    @(posedge clk_core);
+    quiet(GRANT_CYCLES);
+    granted = cells_seen - cells_start;
+    check(granted == slots_at_rise && granted <= HAND_SLOTS,
+          $sformatf("cell grant %0d at rx_ready rise, receiver holds %0d, at most %0d",
+                    granted, slots_at_rise, HAND_SLOTS));
+
+    host_sending = 1'b1;
     returns(traffic);
-    quiet(2 * (slots + 3 * traffic + 64 * traffic / 50 + E_UNITS) + 100);
-    check(cells_seen - cells_start == cells_due,
-          $sformatf("cell pulses %0d, expected %0d", cells_seen - cells_start, cells_due));
+    host_sending = 1'b0;
+    quiet(2 * (HAND_SLOTS + 3 * traffic + 64 * traffic / 50 + E_UNITS) + CELL_CYCLES + REPORT_CYCLES + 100);
+    check(primed, "receiver holds its slots after the drain");
+    check(cells_seen - cells_start == cells_sent - sent_start + held,
+          $sformatf("cell pulses %0d, expected %0d (%0d cells sent, %0d slots held)",
+                    cells_seen - cells_start, cells_sent - sent_start + held,
+                    cells_sent - sent_start, held));
+    check(host_credits == held,
+          $sformatf("host holds %0d cell credits at idle, receiver holds %0d slots", host_credits, held));
     check(units_seen - units_start == units_due + (host_fault ? 1 : 0),
           $sformatf("unit pulses %0d, expected %0d", units_seen - units_start, units_due));
   endtask
@@ -143,20 +236,25 @@ module credit_port_tb;
     repeat (40) @(posedge clk_core);
     check(clock_edges >= 18, "crd_clk runs in reset");
     check(rx_ready === 1'b0 && crd_cell === 1'b0 && crd_win === 1'b0, "quiet in reset");
-    rst_core = 1'b0;
     host_fault = $test$plusargs("fault");
+
+    // The planted stand-in holds one slot more than the receiver can.
+    if ($test$plusargs("over_grant")) begin
+      hold_limit = HAND_SLOTS + 1;
+      $display("receiver stand-in holds %0d slots", hold_limit);
+    end
+    rst_core = 1'b0;
 
     // Not ready until the clear is done
     rx_ready_core <= 1'b1;
-    free_slots    <= 12'd2340;
-    quiet(50);
+    quiet(100);
     check(rx_ready === 1'b0, "rx_ready low before the clear is done");
     rx_ready_core <= 1'b0;
     clear_done    <= 1'b1;
     quiet(10);
 
     // Full grant from empty
-    epoch(2340, 400);
+    epoch(2000);
 
     // Windows close, some units return, rx_ready falls with units out
     close_window(25);
@@ -173,23 +271,28 @@ module credit_port_tb;
     quiet(20);
     check(pulses_low == 0, "no pulse while rx_ready is low");
 
-    // The grant counts free slots and E less the units still outstanding
+    // The grant counts the held slots and E less the units still outstanding
     $display("outstanding at the grant: %0d", outstanding);
-    epoch(1500, 300);
+    epoch(1000);
 
-    // A clk_rx reset takes rx_ready down
+    // A clk_rx reset takes rx_ready down and the held slots back. The pool
+    // then has 7 free slots, so the next grant is 7.
     rst_rx = 1'b1;
+    pool_slots = 7;
     quiet(10);
     check(rx_ready === 1'b0, "rx_ready low while clk_rx is in reset");
     rst_rx = 1'b0;
     rx_ready_core <= 1'b0;
     quiet(10);
-    epoch(7, 50);
+    epoch(200);
 
-    // A clk_core reset in mid-pulses: quiet at once, crd_clk keeps running
-    free_slots <= 12'd2000;
+    // A clk_core reset in mid-grant: quiet at once, crd_clk keeps running
     rx_ready_core <= 1'b0;
+    rst_rx = 1'b1;
+    pool_slots = SLOTS;
     quiet(10);
+    rst_rx = 1'b0;
+    wait (primed);
     rx_ready_core <= 1'b1;
     wait (ready === 1'b1);
     quiet(30);
@@ -206,10 +309,11 @@ module credit_port_tb;
     outstanding = 0;
     rst_core = 1'b0;
     quiet(10);
-    epoch(2340, 100);
+    epoch(400);
 
     check(pulses_low == 0, $sformatf("%0d pulses while rx_ready was low", pulses_low));
-    $display("%0d cell and %0d unit pulses counted", cells_seen, units_seen);
+    $display("%0d cell and %0d unit pulses counted, %0d cells sent, host outstanding at most %0d",
+             cells_seen, units_seen, cells_sent, host_most);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $fatal(1, "credit_port_tb failed");
