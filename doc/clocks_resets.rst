@@ -110,6 +110,8 @@ specification, section Resets.
    * - ``rst_reg``
      - ``reset_n`` low, any PLL out of lock, and ``CONTROL`` bit 4 through
        a hold of 128 ``ref_clk`` cycles
+   * - ``rst_reg_board``
+     - ``reset_n`` low and any PLL out of lock, not ``CONTROL`` bit 4
    * - ``rst_core``, ``rst_sram``
      - as ``rst_reg``, and ``CONTROL`` bit 1 (clk_core) or bit 2 (clk_sram)
    * - ``rst_tx``
@@ -129,15 +131,19 @@ reason for the bit. ``rst_rx`` stays asserted while the
 forwarded clock is stopped and is released on its third edge once the clock
 and ``rx_hold`` allow.
 
+``rst_reg_board`` clears only the tag count of the ``FLOW_CMD`` reads,
+which must survive a ``CONTROL`` reset of clk_reg.
+
 Four resets are distributed differently, because their loads lie far
 apart on the die.
 
-* ``rst_core`` reaches about 2,700 registers in every unit. It leaves its
-  synchronizer through a DCCA onto a global line.
-* ``rst_tx`` has one synchronizer for each link, from the same request, so
-  that each sits among its own transmitter's registers. Both links leave
-  reset in the same clk_tx cycle. A shared synchronizer cost 5.2 ns of
-  routing to the far link (run N, seed 1).
+* ``rst_core`` reaches about 2,700 registers in every unit. Each unit takes
+  it from a registered copy of its own (see Reset tree below), so the
+  synchronizer drives only the copies and each copy drives only its unit.
+* ``rst_tx`` has one synchronizer for each link, from the same request, and
+  each drives a registered copy among its own transmitter's registers. The
+  copy resets the transmitter's clk_tx logic and its serializer. A shared
+  synchronizer cost 5.2 ns of routing to the far link (run N, seed 1).
 * ``clk_sram`` has two synchronizers from the same request, one next to each
   SRAM controller, so both controllers leave reset in the same cycle.
   Synthesis keeps every synchronizer apart.
@@ -161,8 +167,72 @@ of the interrupt pulses, and the source side of the statistics in
 ``clk_core``, ``clk_rx`` and ``clk_tx``, follow ``rst_reg`` through their own
 synchronizers. A reset of a data-path domain therefore loses no count and no
 logged event, and a ``clk_reg`` reset clears them all. The clk_core side of
-the ``FLOW_CMD`` handshake follows ``rst_core``, so a command is not offered to
-the ingress while it is in reset.
+the ``FLOW_CMD`` handshake and of the read answers follows ``rst_core``, so a
+command is not offered to the ingress while it is in reset. The tag count of
+the reads follows ``rst_reg_board``.
+
+Reset tree
+~~~~~~~~~~
+
+In release 1.0 the core reset left its synchronizer through a DCCA onto a
+global line, and link 0's clk_tx reset ran from its synchronizer to every
+register of the transmitter. Seed 1 of the release run missed clk_core on
+the core reset into the enable of the scheduler's event count (11.48 ns,
+9.46 ns of it routing) and clk_tx on link 0's reset into a transmitter
+register (7.28 ns, 6.24 ns of routing). The global line reaches clock
+inputs directly but logic inputs only through slow taps, and one
+synchronizer cannot sit next to every register of a transmitter that spans
+two banks.
+
+We therefore give every load group a registered copy of its reset. The
+rule is:
+
+* Every copy is one register stage behind its synchronizer, and no unit of
+  clk_core or clk_tx takes its reset from a synchronizer itself. Every unit
+  of these two domains therefore leaves reset in the same cycle, on the
+  fourth rising edge of its clock after the request falls.
+* A copy is set by the request at once, as its synchronizer is, so a
+  domain enters reset at once even while its clock is stopped.
+* A copy drives one unit only. The path from the synchronizer to a copy is
+  a register-to-register path of one cycle with no logic in it, so it may
+  cross the die.
+* Synthesis keeps every copy apart (``keep``). No placement constraint is
+  needed, because the loads of each copy lie in its own unit.
+
+The synchronizers of clk_rx, clk_sram and clk_reg have no copies and
+release on the third edge, as in release 1.0.
+
+.. list-table:: Registered copies of the core reset
+   :header-rows: 1
+
+   * - Copy
+     - Resets
+   * - 0
+     - ingress core, the near skid buffers of the lane queues and the cycle
+       count
+   * - 1
+     - page pool, reader side
+   * - 2
+     - flow-state engine
+   * - 3, 4
+     - clk_core side of SRAM controllers T and B
+   * - 5
+     - egress scheduler and the statistics queues of the top level
+   * - 6
+     - credit port
+   * - 7
+     - register block, clk_core side (``FLOW_CMD`` handshake, read answers)
+   * - 8, 9
+     - clk_core side of link transmitters 0 and 1, and their link monitors
+   * - 10 to 13
+     - lanes 0 to 3, each with its far skid buffer
+
+Copy 0 also stands for the whole domain where a single ``rst_core`` is
+named, as in the testbench's port checks. The testbench of the clock and
+reset unit checks the edge of every release: the synchronizers of clk_sram
+and clk_reg and ``rst_reg_board`` on the third edge, every copy of
+``rst_core`` and ``rst_tx`` on the fourth, and all copies of a domain
+together.
 
 ``cdc_fifo`` empties itself when either side is reset. The side in reset
 raises a request, set asynchronously so that it is seen even while its own
@@ -319,7 +389,21 @@ within the flag's synchronizer, two destination periods.
      - statistics
      - free-running 7-bit accumulators, snapshot to hold registers, toggle
        handshake
-     - at most 102 pulses between snapshots at 150 MHz, fewer than 128
+     - at most 114 pulses between snapshots at 150 MHz, fewer than 128;
+       bypass payload bytes in an 18-bit accumulator
+   * - ``clk_core``
+     - ``clk_reg``
+     - ``FLOW_CMD`` read answers
+     - register block
+     - one register for the four lanes, ``cdc_pulse``, copied in
+       ``clk_reg``
+     - answer stands still while the pulse crosses
+   * - ``clk_core``
+     - ``clk_reg``
+     - ``rst_core`` of the register block
+     - register block
+     - ``cdc_sync``, rising edge aborts a read
+     - level, at least four clk_core cycles (44 ns)
    * - ``clk_core``
      - ``clk_reg``
      - latency samples
@@ -356,7 +440,7 @@ its largest delay. A gray pointer needs its bits to arrive within one
 destination period of each other, which the largest delay bounds from above.
 The register block, placed alone with every clock a third faster than its
 own, gives these figures for its crossings, each below one destination
-period.
+period. The ``FLOW_CMD`` command and the read answer are among them.
 
 .. list-table::
    :header-rows: 1
@@ -367,23 +451,23 @@ period.
      - One destination period
    * - ``clk_core``
      - ``clk_reg``
-     - 4.5 ns
+     - 4.6 ns
      - 14.9 ns
    * - ``clk_rx``
      - ``clk_reg``
-     - 4.1 ns
+     - 3.7 ns
      - 14.9 ns
    * - ``clk_tx``
      - ``clk_reg``
-     - 4.2 ns
+     - 3.7 ns
      - 14.9 ns
    * - ``clk_reg``
      - ``clk_core``
-     - 1.4 ns
+     - 3.6 ns
      - 8.3 ns
    * - ``clk_reg``
      - ``clk_rx``, ``clk_tx``
-     - 1.0 ns
+     - 0.9 ns
      - 5.0 ns
 
 The figures of the whole image come from its own place and route.

@@ -9,9 +9,9 @@ EGRESS_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 .PHONY: egress-lint egress-test egress-synth egress-timing egress-dp16kd-check-fails \
   egress-fifo-read-clock fifo-read-clock-check-fails \
   egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
-  egress-test-links egress-test-links-fault egress-test-links-ram egress-test-links-ram-fault \
-  egress-test-monitor egress-test-monitor-fault \
-  egress-test-credit egress-test-credit-fault
+  egress-test-links egress-test-links-fault egress-test-links-bypass-plants egress-test-links-ram \
+  egress-test-links-ram-fault egress-test-monitor egress-test-monitor-fault \
+  egress-test-credit egress-test-credit-fault egress-test-credit-over-grant
 
 # LINT
 # The package holds sizes that one unit alone does not use, and the
@@ -118,6 +118,16 @@ egress-test-sram-turnaround-fault: $(EGRESS_BUILD)/sram_ctrl_tb_WRITE_READ_IDLE_
 egress-test-links-fault: $(EGRESS_BUILD)/egress_links_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/egress_links_fault.log)
 
+# A planted count of bypass windows, then of their payload bytes, must fail
+# its own check.
+egress-test-links-bypass-plants: $(EGRESS_BUILD)/egress_links_tb.vvp
+	$(call egress_expect_failure,$<,+bad=bypass,$(EGRESS_BUILD)/egress_links_bypass.log)
+	grep -q '^[0-9]* FAIL [0-9]* bypass window pulses' $(EGRESS_BUILD)/egress_links_bypass.log \
+	  || { echo "egress_links_bypass.log: bypass window count not reported"; exit 1; }
+	$(call egress_expect_failure,$<,+bad=bypass_bytes,$(EGRESS_BUILD)/egress_links_bypass_bytes.log)
+	grep -q '^[0-9]* FAIL bypass payload bytes counted' $(EGRESS_BUILD)/egress_links_bypass_bytes.log \
+	  || { echo "egress_links_bypass_bytes.log: bypass payload bytes not reported"; exit 1; }
+
 egress-test-links-ram-fault: $(EGRESS_BUILD)/egress_links_ram_narrow.vvp
 	$(call egress_expect_failure,$<,,$(EGRESS_BUILD)/egress_links_ram_narrow.log)
 
@@ -127,10 +137,16 @@ egress-test-monitor-fault: $(EGRESS_BUILD)/link_monitor_tb.vvp
 egress-test-credit-fault: $(EGRESS_BUILD)/credit_port_tb.vvp
 	$(call egress_expect_failure,$<,+fault,$(EGRESS_BUILD)/credit_port_fault.log)
 
+# A receiver stand-in that holds 33 slots must break the 32-credit rule.
+egress-test-credit-over-grant: $(EGRESS_BUILD)/credit_port_tb.vvp
+	$(call egress_expect_failure,$<,+over_grant,$(EGRESS_BUILD)/credit_port_over_grant.log)
+	grep -q 'FAIL cell grant 33 at rx_ready rise' $(EGRESS_BUILD)/credit_port_over_grant.log \
+	  || { echo "credit_port_over_grant.log: grant of 33 not reported"; exit 1; }
+
 egress-test: egress-test-sram egress-test-sram-clear egress-test-sram-fault egress-test-sram-turnaround-fault \
   egress-test-links egress-test-links-ram egress-test-links-ram-fault \
-  egress-test-links-fault egress-test-monitor egress-test-monitor-fault egress-test-credit \
-  egress-test-credit-fault
+  egress-test-links-fault egress-test-links-bypass-plants egress-test-monitor egress-test-monitor-fault egress-test-credit \
+  egress-test-credit-fault egress-test-credit-over-grant
 
 # SYNTHESIS COUNTS
 # Each unit alone; the link FIFO must map to exactly eight DP16KD per link

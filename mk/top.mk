@@ -127,12 +127,24 @@ top-run-latency: $(TOP_BUILD)/sim/latency/tb
 	@echo "latency: every check fails under the fault"
 
 # Each planted expected value in the register bench must fail its own check:
-# tag, then words from the name of the check.
+# tag, then words from the name of the check. The reset bench's planted
+# release edge must fail its release check.
 TOP_PLANTS := underrun:link%underruns%0x0117 latency:latency%maximum%of%both clear:latency%maximum%cleared \
   cut:latency%read%cut full:latency%maximum%at%full lost:0x0116%reads%no unlisted:statistics%address%after \
-  last:last%statistics%address first:ID%in%the%first%cycle blank:counter%read%during%the%clear
+  last:last%statistics%address first:ID%in%the%first%cycle blank:counter%read%during%the%clear \
+  version:VERSION%of%release commands:flow%commands%1%to%3 tag:no%read%accepted answer:answer%of%read%1 \
+  stale:answer%with%the%previous%tag pick:answer%registers%kept busy_count:write%while%a%read%waits \
+  held:read%after%a%clk_reg%reset%takes old:old%answer%dropped lane:answer%taken%from%the%lane \
+  kept:clk_reg%reset%keeps%the%tag drop:answer%of%a%read%before%the%clk_reg%reset \
+  abort:clk_core%reset%aborts%the%read aborted:aborted%read wrap:tag%wraps board:first%read%after%reset_n \
+  bypass:bypass%and%mode%counters step:done%shows%as%busy%clears
 
-top-run-plants: $(TOP_BUILD)/sim/reg_qspi/tb
+top-run-plants: $(TOP_BUILD)/sim/reg_qspi/tb $(TOP_BUILD)/sim/reset/tb
+	if $(TOP_BUILD)/sim/reset/tb +bad=cycle > $(TOP_BUILD)/sim/reset/plant_cycle.log 2>&1; then \
+	  echo "reset: planted release edge not caught"; exit 1; fi
+	grep -q '^FAIL every reset released on its edge' $(TOP_BUILD)/sim/reset/plant_cycle.log \
+	  || { echo "reset: planted release edge did not fail its check"; exit 1; }
+	@echo "reset: planted release edge fails 'every reset released on its edge'"
 	for plant in $(TOP_PLANTS); do \
 	  tag=$${plant%%:*}; name=$$(echo $${plant#*:} | tr % ' '); \
 	  if $< +bad=$$tag > $(TOP_BUILD)/sim/reg_qspi/plant_$$tag.log 2>&1; then \

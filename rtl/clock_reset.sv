@@ -1,5 +1,7 @@
 // PLLs, egress edge clock and the reset tree of every clock domain.
-module clock_reset (
+module clock_reset #(
+  parameter int CORE_UNITS = 14          // registered copies of the clk_core reset
+) (
   input  logic       ref_clk,        // 25 MHz
   input  logic       reset_n,        // board reset, asynchronous
   input  logic       clk_rx,         // from the ingress receiver
@@ -15,12 +17,13 @@ module clock_reset (
 
   output logic       rst_rx,
   output logic       rst_rx_credit,  // clk_rx reset for the credit port alone
-  output logic       rst_core,
+  output logic [CORE_UNITS-1:0] rst_core,  // one registered copy per unit
   output logic       rst_sram,       // SRAM T controller
   output logic       rst_sram_b,     // SRAM B controller
   output logic       sram_pin_reset, // asynchronous, SRAM pin registers
-  output logic [1:0] rst_tx,              // one per link
+  output logic [1:0] rst_tx,         // one registered copy per link
   output logic       rst_reg,
+  output logic       rst_reg_board,  // clk_reg, reset_n and the PLL locks alone
   output logic [2:0] pll_lock        // core, sram, egress; asynchronous levels
 );
 
@@ -181,15 +184,68 @@ module clock_reset (
   // when the request releases them.
   assign sram_pin_reset = core_request;
 
+  logic       core_synced;
+  logic [1:0] tx_synced;
+
   reset_sync reg_reset  (.clk(clk_reg),  .arst(reg_request),              .rst(rst_reg));
-  reset_sync core_reset (.clk(clk_core), .arst(core_request),             .rst(rst_core));
+  reset_sync core_reset (.clk(clk_core), .arst(core_request),             .rst(core_synced));
   reset_sync sram_reset (.clk(clk_sram), .arst(core_request),             .rst(rst_sram));
   reset_sync sram_b_reset (.clk(clk_sram), .arst(core_request),           .rst(rst_sram_b));
   // Each link transmitter has its own clk_tx synchronizer among its
   // registers. Shared, it cost 5.2 ns of routing to the far link.
-  reset_sync tx_reset_0 (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx[0]));
-  reset_sync tx_reset_1 (.clk(clk_tx),   .arst(tx_request),               .rst(rst_tx[1]));
+  reset_sync tx_reset_0 (.clk(clk_tx),   .arst(tx_request),               .rst(tx_synced[0]));
+  reset_sync tx_reset_1 (.clk(clk_tx),   .arst(tx_request),               .rst(tx_synced[1]));
   reset_sync rx_reset   (.clk(clk_rx),   .arst(rx_request),               .rst(rst_rx));
+
+  // The FLOW_CMD read tag is cleared by the board reset and the PLL locks
+  // but not by CONTROL bit 4, so it has a clk_reg synchronizer of its own.
+  reset_sync reg_board_reset (.clk(clk_reg), .arst(!reset_n || any_unlocked), .rst(rst_reg_board));
+
+  // REGISTERED COPIES
+  // Every clk_core unit takes its reset from a register of its own, which
+  // the placer puts among the unit's registers, and so does each link's
+  // clk_tx logic. The synchronizer then drives a few copies across the die
+  // in a whole cycle, and no reset net runs across the die into logic. A
+  // copy is set by the request at once, as its synchronizer is, and follows
+  // the synchronizer one edge later, so every unit of a domain leaves reset
+  // on the fourth edge after the request falls. keep stops synthesis from
+  // merging the copies.
+  // The SRAM controllers' crossing FIFOs and the link serializers also take
+  // their copy as an asynchronous set or reset, so a copy is used both ways
+  // on purpose.
+  for (genvar u = 0; u < CORE_UNITS; u++) begin : core_copy
+    /* verilator lint_off PROCASSINIT */
+    /* verilator lint_off SYNCASYNCNET */
+    logic copy = 1'b1;
+    /* verilator lint_on SYNCASYNCNET */
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_core or posedge core_request)
+      if (core_request)
+        copy <= 1'b1;
+      else
+        copy <= core_synced;
+
+    assign rst_core[u] = copy;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : tx_copy
+    /* verilator lint_off PROCASSINIT */
+    /* verilator lint_off SYNCASYNCNET */
+    logic copy = 1'b1;
+    /* verilator lint_on SYNCASYNCNET */
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_tx or posedge tx_request)
+      if (tx_request)
+        copy <= 1'b1;
+      else
+        copy <= tx_synced[k];
+
+    assign rst_tx[k] = copy;
+  end
 
   // The credit port sits by the ingress core, across the die from the
   // receiver, so it takes the clk_rx reset from a synchronizer of its own.

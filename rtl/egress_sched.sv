@@ -9,10 +9,8 @@ module egress_sched
 
   // LANES
   // The scheduler numbers heads itself and takes each window's end from its
-  // beats, so head.bytes is not used.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // beats, so head.bytes serves only the statistics of bypass windows.
   input  ready_window_t        head [LANES],
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 head_valid [LANES],
   output logic                 grant [LANES],
   input  logic [127:0]         beat_data [LANES],
@@ -37,6 +35,8 @@ module egress_sched
   // CREDITS AND STATISTICS
   output logic [1:0]           unit_return_count,
   output logic                 stat_discard [LINKS],   // pulse per window discarded from a link FIFO
+  output logic                 stat_bypass [LINKS],    // pulse per bypass window sent whole
+  output logic [10:0]          stat_bypass_bytes [LINKS],  // its payload bytes, zero without the pulse
   input  logic [31:0]          stamp_now,
   output logic                 latency_valid [LINKS],  // pulse when a window's first entry has left
   output logic [15:0]          latency [LINKS],        // stamp_now less the window's stamp, saturated
@@ -150,9 +150,7 @@ module egress_sched
   // the link; between new heads the lower lane counts as older, as in the
   // numbering. So a head that finds the scheduler idle is granted in the
   // next cycle.
-  /* verilator lint_off UNUSEDSIGNAL */
-  ready_window_t     granted_head;          // flow, charge and stamp are taken from it
-  /* verilator lint_on UNUSEDSIGNAL */
+  ready_window_t     granted_head;
   logic [LANES-1:0]  allowed [LINKS];       // numbered heads
   logic [LANES-1:0]  allowed_new [LINKS];   // heads that appear in this cycle
   logic [LANES-1:0]  oldest [LINKS];        // one bit at most, the oldest allowed head
@@ -332,15 +330,19 @@ module egress_sched
   logic              recorded_valid, recorded_link;
   logic [FLOW_W-1:0] recorded_flow;
   logic [5:0]        recorded_charge;
+  logic              recorded_bypass;
+  logic [10:0]       recorded_payload;       // of a bypass window, which has no tail
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       recorded_valid <= 1'b0;
     else
       recorded_valid <= grant_valid;
-    recorded_link   <= grant_link;
-    recorded_flow   <= granted_head.flow;
-    recorded_charge <= granted_head.charge;
+    recorded_link    <= grant_link;
+    recorded_flow    <= granted_head.flow;
+    recorded_charge  <= granted_head.charge;
+    recorded_bypass  <= granted_head.bypass;
+    recorded_payload <= 11'(granted_head.bytes - 12'(HEADER_BYTES + 4));
   end
 
   // STAMPS
@@ -405,12 +407,15 @@ module egress_sched
     logic [PTR_W-1:0]    rec_start [2**REC_LOG2];
     logic [5:0]          rec_charge [2**REC_LOG2];
     logic [31:0]         rec_stamp [2**REC_LOG2];
+    logic [11:0]         rec_bypass [2**REC_LOG2];  // flag and payload bytes
     logic [7:0]          rec_entries [2**REC_LOG2];
     logic [REC_LOG2-1:0] rec_head, rec_tail, rec_newest;
     logic                head_loaded;
     logic [PTR_W-1:0]    head_start, consumed, written;
     logic [5:0]          head_charge, returned;
     logic [31:0]         head_stamp;
+    logic                head_bypass, sent;
+    logic [10:0]         head_payload;
     logic                head_seen, first_left;
     logic [7:0]          head_entries, chunks, copy_entries;
     logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
@@ -427,6 +432,7 @@ module egress_sched
         rec_start[rec_tail]  <= fifo_wr_ptr[k];
         rec_charge[rec_tail] <= recorded_charge;
         rec_stamp[rec_tail]  <= recorded_stamp;
+        rec_bypass[rec_tail] <= {recorded_bypass, recorded_payload};
       end
       if (copy_end)
         rec_entries[rec_newest] <= copy_entries;
@@ -442,6 +448,7 @@ module egress_sched
         head_start  <= rec_start[rec_head];
         head_charge <= rec_charge[rec_head];
         head_stamp  <= rec_stamp[rec_head];
+        {head_bypass, head_payload} <= rec_bypass[rec_head];
       end
       if (copy_end && rec_head == rec_newest)
         head_entries <= copy_entries;
@@ -492,13 +499,21 @@ module egress_sched
       room[k] <= records_next < (REC_LOG2+2)'(2**REC_LOG2 - 1)
                  && !used[k][PTR_W-1] && used[k] + PTR_W'(staged[k]) <= PTR_W'(GRANT_LIMIT);
 
+    // A window that leaves its record is either sent whole or discarded,
+    // so the bypass counts and 0x010A see the same split.
+    assign sent = pop && !(discard && !head_whole);
+
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
-        pop_q           <= 1'b0;
-        stat_discard[k] <= 1'b0;
+        pop_q                <= 1'b0;
+        stat_discard[k]      <= 1'b0;
+        stat_bypass[k]       <= 1'b0;
+        stat_bypass_bytes[k] <= '0;
       end else begin
-        pop_q           <= pop;
-        stat_discard[k] <= pop && discard && !head_whole;
+        pop_q                <= pop;
+        stat_discard[k]      <= pop && discard && !head_whole;
+        stat_bypass[k]       <= sent && head_bypass;
+        stat_bypass_bytes[k] <= sent && head_bypass ? head_payload : '0;
       end
     end
 

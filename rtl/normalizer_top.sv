@@ -54,27 +54,40 @@ module normalizer_top #(
   import normalizer_pkg::*;
 
   // CLOCKS AND RESETS
-  logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
-  logic       rst_rx, rst_rx_credit, rst_core_sync, rst_sram, rst_sram_b, sram_pin_reset, rst_reg;
-  logic [1:0] rst_tx;                    // one per link
-  logic [2:0] pll_lock;
-  logic [3:0] soft_reset;
-  logic       register_reset, rx_hold;
+  // Every clk_core unit has a registered copy of the core reset, and every
+  // copy leaves reset in the same cycle.
+  localparam int RESET_INGRESS   = 0;    // with the cycle count and the near skid buffers
+  localparam int RESET_POOL      = 1;
+  localparam int RESET_ENGINE    = 2;
+  localparam int RESET_SRAM_T    = 3;
+  localparam int RESET_SRAM_B    = 4;
+  localparam int RESET_SCHEDULER = 5;    // with the statistics queues
+  localparam int RESET_CREDIT    = 6;
+  localparam int RESET_REGISTERS = 7;
+  localparam int RESET_LINK      = 8;    // two, each link's clk_core side and monitor
+  localparam int RESET_LANE      = 10;   // four, each with its far skid buffer
+  localparam int CORE_UNITS      = 14;
 
-  clock_reset clocks (
+  logic                  clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
+  logic                  rst_rx, rst_rx_credit, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
+  logic [CORE_UNITS-1:0] rst_core_unit;
+  logic [1:0]            rst_tx;         // one per link
+  logic [2:0]            pll_lock;
+  logic [3:0]            soft_reset;
+  logic                  register_reset, rx_hold;
+
+  clock_reset #(.CORE_UNITS(CORE_UNITS)) clocks (
     .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset, .register_reset,
     .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
-    .rst_rx, .rst_rx_credit, .rst_core(rst_core_sync), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx, .rst_reg,
-    .pll_lock
+    .rst_rx, .rst_rx_credit, .rst_core(rst_core_unit), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx,
+    .rst_reg, .rst_reg_board, .pll_lock
   );
 
-  // CORE RESET DISTRIBUTION
-  // The clk_core reset reaches about 2,700 registers in every unit, so it
-  // leaves its synchronizer through a DCCA onto a global line instead of
-  // fabric routing across the die.
+  // The ingress copy also serves the cycle count and stands for the whole
+  // domain where a single clk_core reset is named.
   logic rst_core;
 
-  DCCA core_reset_buffer (.CLKI(rst_core_sync), .CE(1'b1), .CLKO(rst_core));
+  assign rst_core = rst_core_unit[RESET_INGRESS];
 
   // CYCLE COUNT
   // Window latency runs from the closing cell's arrival in clk_core, so the
@@ -126,20 +139,21 @@ module normalizer_top #(
   logic              flow_cmd_valid, flow_cmd_ready;
   logic [FLOW_W-1:0] flow_cmd_flow;
   logic [1:0]        flow_cmd_op;
+  logic [READ_TAG_W-1:0] flow_cmd_tag;
   logic              event_valid [2];
   logic [31:0]       event_word  [2];
   logic [31:0]       stat_ingress;
   logic              irq_rx_loss, irq_rx_recovered;
 
   ingress_core ingress (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[RESET_INGRESS]),
     .desc, .desc_arrival, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
     .rx_toggle, .rx_trained, .rx_hold,
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
     .slot_free_valid, .slot_free, .slot_free_ready,
     .cell_return_count, .unit_orphan_count, .charge_valid, .charge, .free_slots, .rx_ready_core,
     .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready,
-    .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
+    .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op, .flow_cmd_tag,
     .event_valid(event_valid[0]), .event_word(event_word[0]), .stat_core(stat_ingress),
     .irq_rx_loss, .irq_rx_recovered
   );
@@ -153,7 +167,7 @@ module normalizer_top #(
 
   page_pool pool (
     .clk_rx, .wr_en(pool_wr_en), .wr_word(pool_wr_word), .wr_data(pool_wr_data),
-    .clk_core, .rst_core, .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
+    .clk_core, .rst_core(rst_core_unit[RESET_POOL]), .phase(pool_phase), .rd_en, .rd_addr, .rd_data, .rd_valid
   );
 
   // LANES
@@ -174,15 +188,20 @@ module normalizer_top #(
   logic [FLOW_W-1:0] request_flow   [LANES];
   logic [15:0]       request_stamp  [LANES];
   logic [1:0]        request_tag    [LANES];
-  logic [127:0]      request_state  [LANES];
+  logic [STATE_W-1:0] request_state [LANES];
+  logic              request_state_only [LANES];
   logic              wb_data_valid  [LANES];
   logic [127:0]      wb_data        [LANES];
   logic              response_valid [LANES];
   logic [1:0]        response_tag   [LANES];
   logic [1:0]        response_beat  [LANES];
   logic [127:0]      response_data  [LANES];
-  logic [127:0]      response_state [LANES];
+  logic [STATE_W-1:0] response_state [LANES];
   logic [LANES-1:0]  bits_cleared;
+  read_answer_t      read_answer       [LANES];
+  logic              read_answer_valid [LANES];
+  logic              stat_mode_write    [LANES];
+  logic              stat_reserved_mode [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
     // Queue entries cross the die through a skid buffer at each end, so
@@ -191,19 +210,19 @@ module normalizer_top #(
     logic        entry_near_valid, entry_near_ready, entry_far_valid, entry_far_ready;
 
     skid_buffer #(.WIDTH($bits(lane_entry_t))) entry_out (
-      .clk(clk_core), .clear(rst_core),
+      .clk(clk_core), .clear(rst_core_unit[RESET_INGRESS]),
       .in_data(entry[l]), .in_valid(entry_valid[l]), .in_ready(entry_ready[l]),
       .out_data(entry_near), .out_valid(entry_near_valid), .out_ready(entry_near_ready)
     );
 
     skid_buffer #(.WIDTH($bits(lane_entry_t))) entry_in (
-      .clk(clk_core), .clear(rst_core),
+      .clk(clk_core), .clear(rst_core_unit[RESET_LANE + l]),
       .in_data(entry_near), .in_valid(entry_near_valid), .in_ready(entry_near_ready),
       .out_data(entry_far), .out_valid(entry_far_valid), .out_ready(entry_far_ready)
     );
 
     lane #(.LANE(l)) merger (
-      .clk_core, .rst_core, .clear_done(bits_cleared[l]),
+      .clk_core, .rst_core(rst_core_unit[RESET_LANE + l]), .clear_done(bits_cleared[l]),
       .entry(entry_far), .entry_valid(entry_far_valid), .entry_ready(entry_far_ready),
       .slot(slot[l]), .slot_valid(slot_valid[l]), .slot_ready(slot_ready[l]),
       .slot_free_valid(slot_free_valid[l]), .slot_free(slot_free[l]), .slot_free_ready(slot_free_ready[l]),
@@ -214,9 +233,12 @@ module normalizer_top #(
       .stamp_now, .request_valid(request_valid[l]), .request_ready(request_ready[l]),
       .request_write(request_write[l]), .request_flow(request_flow[l]), .request_stamp(request_stamp[l]),
       .request_tag(request_tag[l]), .request_state(request_state[l]),
+      .request_state_only(request_state_only[l]),
       .wb_data_valid(wb_data_valid[l]), .wb_data(wb_data[l]),
       .response_valid(response_valid[l]), .response_tag(response_tag[l]), .response_beat(response_beat[l]),
-      .response_data(response_data[l]), .response_state(response_state[l])
+      .response_data(response_data[l]), .response_state(response_state[l]),
+      .read_answer(read_answer[l]), .read_answer_valid(read_answer_valid[l]),
+      .stat_mode_write(stat_mode_write[l]), .stat_reserved_mode(stat_reserved_mode[l])
     );
   end
 
@@ -230,9 +252,9 @@ module normalizer_top #(
   logic        clear_done;
 
   flow_state_engine engine (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[RESET_ENGINE]),
     .stamp_now, .request_valid, .request_ready, .request_write, .request_flow, .request_stamp,
-    .request_tag, .request_state, .wb_data_valid, .wb_data,
+    .request_tag, .request_state, .request_state_only, .wb_data_valid, .wb_data,
     .response_valid, .response_tag, .response_beat, .response_data, .response_state,
     .event_valid(event_valid[1]), .event_word(event_word[1]),
     .t_cmd, .t_cmd_valid, .t_cmd_ready, .t_wdata, .t_wdata_valid, .t_wdata_ready, .t_rdata, .t_rdata_valid,
@@ -240,7 +262,7 @@ module normalizer_top #(
   );
 
   sram_ctrl #(.CLEAR(1'b1), .CLEAR_WORDS_LOG2(CLEAR_WORDS_LOG2)) sram_t (
-    .clk_core, .rst_core, .clk_sram, .rst_sram, .rst_pins(sram_pin_reset),
+    .clk_core, .rst_core(rst_core_unit[RESET_SRAM_T]), .clk_sram, .rst_sram, .rst_pins(sram_pin_reset),
     .cmd(t_cmd), .cmd_valid(t_cmd_valid), .cmd_ready(t_cmd_ready),
     .wdata(t_wdata), .wdata_valid(t_wdata_valid), .wdata_ready(t_wdata_ready),
     .rdata(t_rdata), .rdata_valid(t_rdata_valid), .clear_done,
@@ -266,7 +288,7 @@ module normalizer_top #(
     .DQ_GROUP     ({8'b01010101, 64'd0}),
     .CONTROL_GROUP(2'd2)
   ) sram_b (
-    .clk_core, .rst_core, .clk_sram, .rst_sram(rst_sram_b), .rst_pins(sram_pin_reset),
+    .clk_core, .rst_core(rst_core_unit[RESET_SRAM_B]), .clk_sram, .rst_sram(rst_sram_b), .rst_pins(sram_pin_reset),
     .cmd(b_cmd), .cmd_valid(b_cmd_valid), .cmd_ready(b_cmd_ready),
     .wdata(b_wdata), .wdata_valid(b_wdata_valid), .wdata_ready(b_wdata_ready),
     .rdata(b_rdata), .rdata_valid(b_rdata_valid), .clear_done(),
@@ -291,6 +313,8 @@ module normalizer_top #(
   logic         stat_unit     [LINKS];
   logic         stat_underrun [LINKS];
   logic         stat_discard  [LINKS];
+  logic         stat_bypass   [LINKS];
+  logic [10:0]  stat_bypass_bytes [LINKS];
   logic         latency_valid [LINKS];
   logic [15:0]  latency       [LINKS];
   logic [1:0]   link_enable;
@@ -300,11 +324,12 @@ module normalizer_top #(
   assign link_enable_core[1] = link_enable[1];
 
   egress_sched scheduler (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core_unit[RESET_SCHEDULER]),
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
     .in_service, .link_enable(link_enable_core), .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1,
     .fifo_write, .fifo_ready, .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next,
-    .unit_return_count, .stat_discard, .stamp_now(cycle_count), .latency_valid, .latency,
+    .unit_return_count, .stat_discard, .stat_bypass, .stat_bypass_bytes, .stamp_now(cycle_count),
+    .latency_valid, .latency,
     .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
 
@@ -320,7 +345,7 @@ module normalizer_top #(
     logic tx_ready, tx_restart, held;
 
     link_tx transmitter (
-      .clk_core, .rst_core,
+      .clk_core, .rst_core(rst_core_unit[RESET_LINK + k]),
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
       .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]),
@@ -335,7 +360,7 @@ module normalizer_top #(
     );
 
     link_monitor monitor (
-      .clk_core, .rst_core, .status(eng_status[k]),
+      .clk_core, .rst_core(rst_core_unit[RESET_LINK + k]), .status(eng_status[k]),
       .tx_ready, .tx_restart,
       .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
     );
@@ -360,7 +385,7 @@ module normalizer_top #(
   logic rx_ready_status;
 
   credit_port credits (
-    .clk_core, .rst_core, .rst_rx(rst_rx_credit),
+    .clk_core, .rst_core(rst_core_unit[RESET_CREDIT]), .rst_rx(rst_rx_credit),
     .unit_return_count, .cell_return_count, .unit_orphan_count, .charge_valid, .charge,
     .free_slots, .rx_ready_core, .clear_done(flow_clear_done),
     .crd_clk, .crd_cell, .crd_win, .rx_ready, .ready(rx_ready_status)
@@ -371,26 +396,53 @@ module normalizer_top #(
   // parity errors 0x0111, link losses 0x0113 and 0x0114, windows sent 0x010B
   // and 0x010C, bytes sent 0x010D and 0x010E, link underruns 0x0117 and
   // 0x0118. ingress_core counts 0x010F. Every engine event is a tail or
-  // state parity error.
+  // state parity error. The payload bytes of bypass windows (0x011A) go
+  // beside the vector as a sum.
   logic [31:0] stat_core, stat_tx;
+  logic [11:0] stat_bytes;
 
   // Windows discarded come from ingress_core and from both link FIFOs, up
   // to three in a cycle, so they are queued and counted one per cycle. At
   // most 64 open windows and 2 x 32 FIFO windows are discarded in a burst.
-  logic [7:0] discards_waiting, discards_sum;
+  // Bypass windows sent (two links), mode writes and reserved modes (four
+  // lanes) are queued the same way.
+  localparam int QUEUED = 4;            // discards, bypass windows, mode writes, reserved modes
 
-  assign discards_sum = discards_waiting + 8'(stat_ingress['h0A]) + 8'(stat_discard[0]) + 8'(stat_discard[1]);
+  logic [LANES-1:0] queue_in   [QUEUED];
+  logic [7:0]       queue_wait [QUEUED], queue_sum [QUEUED];
+  logic [QUEUED-1:0] queue_out;
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      discards_waiting <= '0;
-    else
-      discards_waiting <= discards_sum - 8'(discards_sum != '0);
+  always_comb begin
+    queue_in[0] = {1'b0, stat_ingress['h0A], stat_discard[1], stat_discard[0]};
+    queue_in[1] = {2'b00, stat_bypass[1], stat_bypass[0]};
+    for (int l = 0; l < LANES; l++) begin
+      queue_in[2][l] = stat_mode_write[l];
+      queue_in[3][l] = stat_reserved_mode[l];
+    end
   end
 
-  assign stat_core = (stat_ingress & ~(32'd1 << 'h0A)) | (32'(discards_sum != '0) << 'h0A)
+  for (genvar q = 0; q < QUEUED; q++) begin : queue
+    always_comb begin
+      queue_sum[q] = queue_wait[q];
+      for (int l = 0; l < LANES; l++)
+        queue_sum[q] += 8'(queue_in[q][l]);
+    end
+
+    assign queue_out[q] = queue_sum[q] != '0;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core_unit[RESET_SCHEDULER])
+        queue_wait[q] <= '0;
+      else
+        queue_wait[q] <= queue_sum[q] - 8'(queue_out[q]);
+    end
+  end
+
+  assign stat_core = (stat_ingress & ~(32'd1 << 'h0A)) | (32'(queue_out[0]) << 'h0A)
                    | (32'(event_valid[1]) << 'h11)
-                   | (32'(monitor_loss[0]) << 'h13) | (32'(monitor_loss[1]) << 'h14);
+                   | (32'(monitor_loss[0]) << 'h13) | (32'(monitor_loss[1]) << 'h14)
+                   | (32'(queue_out[1]) << 'h19) | (32'(queue_out[2]) << 'h1B) | (32'(queue_out[3]) << 'h1C);
+  assign stat_bytes = 12'(stat_bypass_bytes[0]) + 12'(stat_bypass_bytes[1]);
   assign stat_tx   = (32'(stat_window[0]) << 'h0B) | (32'(stat_window[1]) << 'h0C)
                    | (32'(stat_unit[0]) << 'h0D) | (32'(stat_unit[1]) << 'h0E)
                    | (32'(stat_underrun[0]) << 'h17) | (32'(stat_underrun[1]) << 'h18);
@@ -403,6 +455,7 @@ module normalizer_top #(
   // on its way.
   /* verilator lint_off PROCASSINIT */
   logic [31:0] stat_core_p = '0, stat_core_q = '0;
+  logic [11:0] stat_bytes_p = '0, stat_bytes_q = '0;
   logic [31:0] stat_tx_q = '0;
   logic        event_valid_p [2] = '{1'b0, 1'b0};
   logic        event_valid_q [2] = '{1'b0, 1'b0};
@@ -414,12 +467,14 @@ module normalizer_top #(
 
   always_ff @(posedge clk_core) begin
     stat_core_p     <= stat_core;
+    stat_bytes_p    <= stat_bytes;
     event_valid_p   <= event_valid;
     event_word_p    <= event_word;
     latency_valid_p <= latency_valid;
     latency_p       <= latency;
 
     stat_core_q     <= stat_core_p;
+    stat_bytes_q    <= stat_bytes_p;
     event_valid_q   <= event_valid_p;
     event_word_q    <= event_word_p;
     latency_valid_q <= latency_valid_p;
@@ -434,11 +489,12 @@ module normalizer_top #(
   logic       qspi_io_enable;
 
   reg_block registers (
-    .clk_reg, .rst_reg, .clk_core, .rst_core, .clk_rx, .clk_tx,
+    .clk_reg, .rst_reg, .rst_reg_board, .clk_core, .rst_core(rst_core_unit[RESET_REGISTERS]), .clk_rx, .clk_tx,
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_enable, .irq_n,
-    .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op,
+    .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op, .flow_cmd_tag,
+    .read_answer, .read_answer_valid,
     .event_valid(event_valid_q), .event_word(event_word_q),
-    .stat_core(stat_core_q), .stat_rx, .stat_tx(stat_tx_q),
+    .stat_core(stat_core_q), .stat_rx, .stat_tx(stat_tx_q), .stat_core_bytes(stat_bytes_q),
     .latency_valid(latency_valid_q), .latency(latency_q),
     .soft_reset, .register_reset, .link_enable,
     .rx_trained, .rx_ready(rx_ready_status), .clear_done(flow_clear_done),

@@ -1,7 +1,7 @@
 // Register file behind the QSPI port, with statistics, event log and interrupt.
 module reg_block #(
   parameter int          EVENT_SOURCES = 2,      // ingress_core, flow-state engine
-  parameter logic [31:0] RELEASE       = 32'h0000_0100
+  parameter logic [31:0] RELEASE       = 32'h0000_0101
 ) (
   input  logic        clk_reg,
   // rst_reg also requests the resets of the statistics and event log sides
@@ -9,6 +9,7 @@ module reg_block #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_reg,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        rst_reg_board,      // reset_n or a PLL out of lock, not CONTROL bit 4
   input  logic        clk_core,
   input  logic        rst_core,
   input  logic        clk_rx,
@@ -27,6 +28,11 @@ module reg_block #(
   input  logic        flow_cmd_ready,
   output logic [16:0] flow_cmd_flow,
   output logic [1:0]  flow_cmd_op,
+  output logic [normalizer_pkg::READ_TAG_W-1:0] flow_cmd_tag,
+
+  // FLOW READ ANSWERS, clk_core
+  input  normalizer_pkg::read_answer_t read_answer [normalizer_pkg::LANES],
+  input  logic        read_answer_valid [normalizer_pkg::LANES],
 
   // EVENTS, clk_core
   input  logic        event_valid [EVENT_SOURCES],
@@ -39,6 +45,7 @@ module reg_block #(
   input  logic [31:0] stat_rx,            // clk_rx
   input  logic [31:0] stat_tx,            // clk_tx
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [11:0] stat_core_bytes,    // clk_core, payload bytes of bypass windows sent
   input  logic        latency_valid [2],  // clk_core, one sample per link
   input  logic [15:0] latency [2],
 
@@ -60,6 +67,10 @@ module reg_block #(
 );
 
   import normalizer_pkg::FLOW_W;
+  import normalizer_pkg::LANES;
+  import normalizer_pkg::READ_TAG_W;
+  import normalizer_pkg::CMD_READ;
+  import normalizer_pkg::read_answer_t;
 
   // REGISTER MAP
   localparam logic [15:0] ID              = 16'h0000;
@@ -70,6 +81,12 @@ module reg_block #(
   localparam logic [15:0] IRQ_ENABLE      = 16'h0005;
   localparam logic [15:0] FLOW_CMD        = 16'h0010;
   localparam logic [15:0] FLOW_CMD_STATUS = 16'h0011;
+  localparam logic [15:0] FLOW_READ_FLOW  = 16'h0012;
+  localparam logic [15:0] FLOW_READ_STATE = 16'h0013;
+  localparam logic [15:0] FLOW_READ_WSEQ  = 16'h0014;
+  localparam logic [15:0] FLOW_READ_WINDOWS = 16'h0015;
+  localparam logic [15:0] FLOW_READ_BYTES_LOW  = 16'h0016;
+  localparam logic [15:0] FLOW_READ_BYTES_HIGH = 16'h0017;
   localparam logic [15:0] EVENT_COUNT     = 16'h0020;
   localparam logic [15:0] EVENT_POP       = 16'h0021;
   localparam logic [15:0] EVENT_LOST      = 16'h0022;
@@ -78,8 +95,11 @@ module reg_block #(
 
   localparam logic [31:0] ID_VALUE        = 32'h4E52_4D31;
   localparam int          IGNORED_CMD     = 'h15;       // statistics index
-  localparam int          COUNTERS        = 'h19;       // RAM words for 0x0100 to 0x0118
+  localparam int          COUNTERS        = 'h1D;       // RAM words for 0x0100 to 0x011C
   localparam int          LOST_INDEX      = 'h16;       // hidden word under LATENCY_MAX
+  localparam int          UNDERRUN_INDEX  = 'h17;       // two counters, clk_tx only
+  localparam int          BYPASS_INDEX    = 'h19;       // first of four, clk_core only
+  localparam int          BYPASS_BYTES    = 'h1A;       // adds stat_core_bytes
 
   // QSPI PORT
   logic [15:0] address;
@@ -171,21 +191,26 @@ module reg_block #(
   // Register 0x0116 reads the latency maximum, so its RAM word counts lost
   // events instead. EVENT_LOST reads that word less the count at the last
   // completed read, so a read clears it without a write to the RAM. Vector
-  // bits 0x16 and from 0x19 up have no counter.
+  // bits 0x16, 0x1A and from 0x1D up have no pulse counter. Counter 0x011A
+  // adds the byte counts of clk_core instead.
   logic [COUNTERS-1:0] source_pulse [3];
   logic [COUNTERS-1:0] local_pulse;
   logic                stat_read, ignored;
   logic [4:0]          stat_index;
   logic [31:0]         stat_data;
 
-  assign source_pulse[0] = {2'b00, event_lost, stat_core[LOST_INDEX-1:0]};
-  assign source_pulse[1] = {3'b000, stat_rx[LOST_INDEX-1:0]};
-  assign source_pulse[2] = {stat_tx[COUNTERS-1:LOST_INDEX+1], 1'b0, stat_tx[LOST_INDEX-1:0]};
+  assign source_pulse[0] = {stat_core[COUNTERS-1:BYPASS_BYTES+1], 1'b0, stat_core[BYPASS_INDEX],
+                            2'b00, event_lost, stat_core[LOST_INDEX-1:0]};
+  assign source_pulse[1] = {7'd0, stat_rx[LOST_INDEX-1:0]};
+  assign source_pulse[2] = {4'd0, stat_tx[UNDERRUN_INDEX+1:UNDERRUN_INDEX], 1'b0, stat_tx[LOST_INDEX-1:0]};
   assign local_pulse     = COUNTERS'(ignored) << IGNORED_CMD;
 
-  stat_counters #(.SOURCES(3), .COUNTERS(COUNTERS), .WIDTH(7)) statistics (
+  stat_counters #(
+    .SOURCES(3), .COUNTERS(COUNTERS), .WIDTH(7),
+    .AMOUNT_INDEX(BYPASS_BYTES), .AMOUNT_SOURCE(0), .AMOUNT_W(12), .AMOUNT_SUM_W(18)
+  ) statistics (
     .clk(clk_reg), .rst(rst_reg),
-    .source_clk({clk_tx, clk_rx, clk_core}), .source_pulse, .local_pulse,
+    .source_clk({clk_tx, clk_rx, clk_core}), .source_pulse, .source_amount(stat_core_bytes), .local_pulse,
     .read_enable(stat_read), .read_index(stat_index), .read_data(stat_data)
   );
 
@@ -234,26 +259,62 @@ module reg_block #(
   // FLOW COMMAND CROSSING
   // Four-phase handshake. clk_core copies the command, which stands still
   // while the request is high, and offers it until ingress_core takes it. A
-  // clk_core reset in mid-handshake can offer the command again, which
-  // repeats an idempotent invalidation or mode write.
-  logic              command_request, command_ack, command_ack_seen, command_request_seen, command_busy;
-  logic [FLOW_W-1:0] command_flow;
-  logic [1:0]        command_op;
+  // clk_core reset in mid-handshake can offer an invalidation or a mode
+  // write again, which repeats it without harm. A read is withdrawn by the
+  // abort below instead.
+  logic                  command_request, command_ack, command_ack_seen, command_request_seen, command_busy;
+  logic [FLOW_W-1:0]     command_flow;
+  logic [1:0]            command_op;
+  logic [READ_TAG_W-1:0] read_tag;          // tag of the last read accepted
+  logic                  flow_busy, accept, read_in_flight;
 
-  assign command_busy = command_request || command_ack_seen;
+  assign command_busy   = command_request || command_ack_seen;
+  assign read_in_flight = command_busy && command_op == CMD_READ;
 
   cdc_sync command_ack_sync     (.clk(clk_reg),  .d(command_ack),     .q(command_ack_seen));
   cdc_sync command_request_sync (.clk(clk_core), .d(command_request), .q(command_request_seen));
 
+  // FLOW READS
+  // A read stays busy until its answer is filed. The lanes answer in
+  // clk_core, and the answer crosses with a pulse while its register stands
+  // still. Only the answer that carries the tag of the read in progress is
+  // filed, so an answer on its way across a clk_reg reset is dropped. The
+  // tag count survives the CONTROL resets of clk_reg and clk_core.
+  logic         read_waiting, read_done, read_aborted;
+  logic         core_reset_seen, core_reset_before, core_reset_began;
+  logic         answer_arrived, answer_filed;
+  read_answer_t answer_core, answer;
+
+  assign flow_busy        = command_busy || read_waiting;
+  assign accept           = write_valid && address == FLOW_CMD && !flow_busy;
+  assign core_reset_began = core_reset_seen && !core_reset_before;
+  assign answer_filed     = answer_arrived && read_waiting && answer_core.tag == read_tag;
+
+  cdc_sync core_reset_sync (.clk(clk_reg), .d(rst_core), .q(core_reset_seen));
+
+  always_ff @(posedge clk_reg)
+    if (rst_reg_board)
+      read_tag <= '0;
+    else if (accept && write_data[19:18] == CMD_READ)
+      read_tag <= read_tag + 1'b1;
+
+  // A clk_core reset that begins while a read waits ends it as aborted. A
+  // read accepted while the reset is already seen waits for clk_core instead.
   always_ff @(posedge clk_reg) begin
-    ignored <= 1'b0;
-    if (rst_reg)
-      command_request <= 1'b0;
-    else begin
+    ignored           <= 1'b0;
+    core_reset_before <= core_reset_seen;
+    if (rst_reg) begin
+      command_request   <= 1'b0;
+      read_waiting      <= 1'b0;
+      read_done         <= 1'b0;
+      read_aborted      <= 1'b0;
+      core_reset_before <= 1'b1;
+    end else begin
       if (command_ack_seen)
         command_request <= 1'b0;
+
       if (write_valid && address == FLOW_CMD) begin
-        if (command_busy || (write_data[19:18] != 2'd1 && write_data[19:18] != 2'd2))
+        if (flow_busy)
           ignored <= 1'b1;
         else begin
           command_request <= 1'b1;
@@ -261,8 +322,63 @@ module reg_block #(
           command_op      <= write_data[19:18];
         end
       end
+
+      if (accept && write_data[19:18] == CMD_READ) begin
+        read_waiting <= 1'b1;
+        read_done    <= 1'b0;
+        read_aborted <= 1'b0;
+      end
+
+      if (answer_filed) begin
+        read_waiting <= 1'b0;
+        read_done    <= 1'b1;
+      end else if (read_waiting && core_reset_began) begin
+        read_waiting <= 1'b0;
+        read_done    <= 1'b1;
+        read_aborted <= 1'b1;
+        // The clk_core side is in reset now, so the request can fall
+        // without a handshake. Offered again afterwards, the read would
+        // answer a second time behind a later read.
+        if (command_op == CMD_READ)
+          command_request <= 1'b0;
+      end
     end
   end
+
+  // The answer registers load only when an answer is filed. An abort loads
+  // the flow and tag alone and blanks the other registers until the next
+  // answer, so most of the 160 bits need no input multiplexer.
+  logic answer_blank;
+
+  always_ff @(posedge clk_reg) begin
+    if (rst_reg) begin
+      answer       <= '0;
+      answer_blank <= 1'b0;
+    end else if (answer_filed) begin
+      answer       <= answer_core;
+      answer_blank <= 1'b0;
+    end else if (read_waiting && core_reset_began) begin
+      answer.flow  <= command_flow;
+      answer.tag   <= read_tag;
+      answer_blank <= 1'b1;
+    end
+  end
+
+  // clk_core SIDE
+  // A read is offered only while the answer crossing is idle, and only the
+  // answer with the tag of the last read offered is taken, so the answer
+  // register stands still while it crosses. A read left in a lane by a
+  // clk_reg reset answers with an older tag, so its answer is never taken
+  // while another crosses, and two lanes never answer with the taken tag
+  // in one cycle. The next read does not wait for it and takes its place
+  // in the order at once.
+  logic [READ_TAG_W-1:0] expected_tag;
+  logic [LANES-1:0]      answer_match;
+  logic                  answer_loaded, answer_busy, offer;
+  read_answer_t          answer_selected;
+
+  assign offer = command_request_seen && !flow_cmd_valid && !command_ack
+                 && !(command_op == CMD_READ && (answer_loaded || answer_busy));
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -276,12 +392,52 @@ module reg_block #(
     end else if (command_ack) begin
       if (!command_request_seen)
         command_ack <= 1'b0;
-    end else if (command_request_seen) begin
+    end else if (offer) begin
       flow_cmd_valid <= 1'b1;
       flow_cmd_flow  <= command_flow;
       flow_cmd_op    <= command_op;
+      flow_cmd_tag   <= command_op == CMD_READ ? read_tag : '0;
     end
   end
+
+  always_ff @(posedge clk_core)
+    if (rst_core)
+      expected_tag <= '0;
+    else if (offer && command_op == CMD_READ)
+      expected_tag <= read_tag;
+
+  always_comb begin
+    answer_selected = '0;
+    for (int l = 0; l < LANES; l++) begin
+      read_answer_t candidate;
+      candidate       = read_answer[l];
+      answer_match[l] = read_answer_valid[l] && candidate.tag == expected_tag;
+      if (answer_match[l])
+        answer_selected |= candidate;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      answer_loaded <= 1'b0;
+    else
+      answer_loaded <= answer_match != '0;
+    if (answer_match != '0)
+      answer_core <= answer_selected;
+  end
+
+  cdc_pulse answer_crossing (
+    .src_clk(clk_core), .src_rst(rst_core), .src_pulse(answer_loaded), .src_busy(answer_busy),
+    .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_pulse(answer_arrived)
+  );
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always @(posedge clk_core)
+    if (!rst_core)
+      assert (!(answer_match != '0 && (answer_busy || answer_loaded)) && $countones(answer_match) <= 1)
+        else $fatal(1, "reg_block: flow read answer taken while another crosses");
+`endif
 
   // INTERRUPTS
   // Bits: 0 log not empty, 1 log overflow, 2 ingress loss, 3 and 4 link loss,
@@ -325,7 +481,15 @@ module reg_block #(
                                          clear_done_seen, rx_ready_seen, rx_trained_seen};
       IRQ_STATUS:      register_value = {24'd0, irq_status};
       IRQ_ENABLE:      register_value = {24'd0, irq_enable};
-      FLOW_CMD_STATUS: register_value = {31'd0, command_busy};
+      FLOW_CMD_STATUS: register_value = {24'd0, read_tag, 1'b0, read_aborted && !read_in_flight,
+                                         read_done && !read_in_flight, flow_busy};
+      FLOW_READ_FLOW:  register_value = {8'd0, answer.tag, 3'd0, answer.flow};
+      FLOW_READ_STATE: register_value = answer_blank ? '0 : {18'd0, answer.mode, 2'd0, answer.disc,
+                                                         answer.tail_valid, 1'b0, answer.tail_len};
+      FLOW_READ_WSEQ:  register_value = answer_blank ? '0 : answer.wseq;
+      FLOW_READ_WINDOWS: register_value = answer_blank ? '0 : answer.windows;
+      FLOW_READ_BYTES_LOW:  register_value = answer_blank ? '0 : answer.bytes[31:0];
+      FLOW_READ_BYTES_HIGH: register_value = answer_blank ? '0 : answer.bytes[63:32];
       EVENT_COUNT:     register_value = {22'd0, event_count};
       EVENT_POP:       register_value = event_head;
       LATENCY_MAX:     register_value = {16'd0, latency_max};

@@ -1,9 +1,13 @@
 // Statistics counters in block RAM, fed by pulse vectors from other domains.
 module stat_counters #(
   parameter int SOURCES  = 3,
-  parameter int COUNTERS = 25,
+  parameter int COUNTERS = 29,
   parameter int WIDTH    = 7,          // accumulator bits in a source domain
-  parameter int INDEX_W  = $clog2(COUNTERS)
+  parameter int INDEX_W  = $clog2(COUNTERS),
+  parameter int AMOUNT_INDEX  = 26,     // counter that also adds source_amount
+  parameter int AMOUNT_SOURCE = 0,      // domain of source_amount
+  parameter int AMOUNT_W      = 12,
+  parameter int AMOUNT_SUM_W  = 18      // accumulator bits of the amount
 ) (
   input  logic                clk,     // clk_reg
   // rst also requests the reset of every source domain through its own
@@ -14,6 +18,7 @@ module stat_counters #(
 
   input  logic [SOURCES-1:0]  source_clk,
   input  logic [COUNTERS-1:0] source_pulse [SOURCES],
+  input  logic [AMOUNT_W-1:0] source_amount,  // added to counter AMOUNT_INDEX every cycle
   input  logic [COUNTERS-1:0] local_pulse,    // clk_reg
 
   input  logic                read_enable,
@@ -30,14 +35,15 @@ module stat_counters #(
   // difference to the value it saw last time, which the RAM keeps next to
   // the counter, and toggles the acknowledge once it has visited every
   // counter. A snapshot is therefore taken at most 2 + 1 + COUNTERS + 4
-  // clk_reg cycles and 3 source cycles after the one before, 0.64 us for 25
+  // clk_reg cycles and 3 source cycles after the one before, 0.72 us for 29
   // counters, plus one cycle for each host read in between. Host reads come
-  // at most once per QSPI transaction (1.4 us), so at 150 MHz at most 102
+  // at most once per QSPI transaction (1.4 us), so at 150 MHz at most 114
   // pulses fall between two snapshots, fewer than the 128 that a WIDTH of 7
   // tells apart.
   logic [SOURCES-1:0] request, ack, request_seen;
   logic [WIDTH-1:0]   selected [SLOTS];
   logic [INDEX_W-1:0] read_address, fetched_index;
+  logic [AMOUNT_SUM_W-1:0] amount_hold;
 
   for (genvar d = 0; d < SOURCES; d++) begin : source
     logic             source_rst, ack_seen, snapshot;
@@ -63,6 +69,25 @@ module stat_counters #(
           accumulator[i] <= accumulator[i] + WIDTH'(source_pulse[d][i]);
           if (snapshot)
             hold[i] <= accumulator[i];
+        end
+      end
+    end
+
+    // The amount has an accumulator of its own. Between two snapshots the
+    // links finish at most the 2 x 32 windows in their records and what
+    // they send in 0.76 us, about 130,000 bytes, so 18 bits tell every
+    // step apart.
+    if (d == AMOUNT_SOURCE) begin : amount
+      logic [AMOUNT_SUM_W-1:0] amount_accumulator;
+
+      always_ff @(posedge source_clk[d]) begin
+        if (source_rst) begin
+          amount_accumulator <= '0;
+          amount_hold        <= '0;
+        end else begin
+          amount_accumulator <= amount_accumulator + AMOUNT_SUM_W'(source_amount);
+          if (snapshot)
+            amount_hold <= amount_accumulator;
         end
       end
     end
@@ -152,6 +177,25 @@ module stat_counters #(
     issued_members  <= fetched_members;
   end
 
+  // The amount's step is taken in the middle cycle, against the last value
+  // seen, which is kept in a register because only one counter has it. The
+  // amount's counter takes that step in place of the pulse steps, so its
+  // pulse bits must be zero, and the step only selects the adder's input.
+  logic [AMOUNT_SUM_W-1:0] amount_last, amount_selected, amount_step;
+  logic                    amount_issued;
+
+  always_ff @(posedge clk) begin
+    amount_selected <= amount_hold;
+    amount_step     <= amount_hold - amount_last;
+    amount_issued   <= fetched && !rst && 32'(fetched_index) == AMOUNT_INDEX && fetched_members[AMOUNT_SOURCE];
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      amount_last <= '0;
+    else if (amount_issued)
+      amount_last <= amount_selected;
+
   // The steps of all slots are summed first, so only one adder is 32 bits.
   logic [WIDTH+1:0] delta;
 
@@ -167,7 +211,7 @@ module stat_counters #(
       end else
         write_last[s] = last;
     end
-    write_count = ram_word[31:0] + 32'(delta);
+    write_count = ram_word[31:0] + (amount_issued ? 32'(amount_step) : 32'(delta));
   end
 
   assign write       = clearing || issued;

@@ -32,6 +32,7 @@ module egress_links_tb;
   logic [FLOW_W-1:0] win_flow [WINDOWS];
   int                win_wseq [WINDOWS];
   int                win_charge [WINDOWS];
+  bit                win_bypass [WINDOWS];   // bypass mode: no tail, header flag BYPASS
   int                win_link [WINDOWS];      // -1 until granted
   realtime           win_granted_at [WINDOWS];
   bit                win_idle_grant [WINDOWS];  // granted to a link with an empty FIFO
@@ -67,6 +68,9 @@ module egress_links_tb;
       tail    = 0;
       payload = 1 + id % 4;
     end
+    win_bypass[id] = id % 3 == 1;
+    if (win_bypass[id])
+      tail = 0;
     length  = 16 + tail + payload + 4;
     win_flow[id]   = lane_flow[lane][f];
     win_wseq[id]   = wseq_next[lane][f];
@@ -75,7 +79,7 @@ module egress_links_tb;
     win_charge[id] = int'(charge_of(11'(payload)));
     win_link[id]   = -1;
     win_received[id] = 1'b0;
-    win_byte[id][0]  = 8'($urandom % 16);
+    win_byte[id][0]  = 8'($urandom % 16) & 8'hFD | (win_bypass[id] ? 8'h02 : 8'h00);
     win_byte[id][1]  = 8'($urandom % 64);
     win_byte[id][2]  = 8'(payload >> 8);
     win_byte[id][3]  = 8'(payload);
@@ -129,6 +133,8 @@ module egress_links_tb;
   logic              stat_unit [LINKS];
   logic              stat_underrun [LINKS];
   logic              stat_discard [LINKS];
+  logic              stat_bypass [LINKS];
+  logic [10:0]       stat_bypass_bytes [LINKS];
   logic [1:0]        unit_return_count;
   logic              flush_req;
   logic              log_inval_valid;
@@ -148,6 +154,7 @@ module egress_links_tb;
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
     .fifo_done_ptr(fifo_done_ptr), .fifo_done_next(fifo_done_next),
     .unit_return_count(unit_return_count), .stat_discard(stat_discard),
+    .stat_bypass(stat_bypass), .stat_bypass_bytes(stat_bypass_bytes),
     .flush_req(flush_req), .log_inval_valid(log_inval_valid), .log_inval_flow(log_inval_flow),
     .log_inval_ready(log_inval_ready)
   );
@@ -215,6 +222,7 @@ module egress_links_tb;
     int beat;
     int id;
     int gap;
+    ready_window_t offered;
 
     initial begin
       head_valid[l]   = 1'b0;
@@ -227,7 +235,12 @@ module egress_links_tb;
         @(posedge clk_core);
         if (lane_current[l] < 0 && !head_valid[l] && lane_next[l] < PER_LANE) begin
           id = l * PER_LANE + lane_next[l];
-          head[l]        <= {win_flow[id], 12'(win_len[id]), 6'(win_charge[id]), 32'd0};
+          offered.flow   = win_flow[id];
+          offered.bytes  = 12'(win_len[id]);
+          offered.charge = 6'(win_charge[id]);
+          offered.stamp  = 32'd0;
+          offered.bypass = win_bypass[id];
+          head[l]        <= offered;
           head_valid[l]  <= 1'b1;
         end
         if (grant[l]) begin
@@ -284,6 +297,9 @@ module egress_links_tb;
   int underruns = 0;
   int underrun_pulses = 0;
   int discard_pulses = 0;
+  int bypass_pulses = 0;
+  int bypass_bytes_alone = 0;
+  longint bypass_byte_count = 0;
 
   for (genvar k = 0; k < LINKS; k++) begin : g_underrun
     always @(posedge clk_tx) begin
@@ -293,9 +309,15 @@ module egress_links_tb;
         underrun_pulses++;
     end
 
-    always @(posedge clk_core)
+    always @(posedge clk_core) begin
       if (stat_discard[k] === 1'b1)
         discard_pulses++;
+      if (stat_bypass[k] === 1'b1) begin
+        bypass_pulses++;
+        bypass_byte_count += longint'(stat_bypass_bytes[k]);
+      end else if (!rst_core && stat_bypass_bytes[k] !== 11'd0)
+        bypass_bytes_alone++;
+    end
   end
 
   // UNITS
@@ -323,6 +345,8 @@ module egress_links_tb;
   // Each link's words are deframed and every window is checked against the
   // window its lane offered: bytes, CRC, LSEQ and per-flow order.
   int received [LINKS];
+  int bypass_received = 0;
+  longint bypass_payload = 0;
   int lseq_expected [LINKS];
   int stat_windows [LINKS];
   int stat_units [LINKS];
@@ -450,6 +474,10 @@ module egress_links_tb;
         check(win_link[id] == link, "window arrives on the link it was granted to");
         check(!win_received[id], "window received once");
         win_received[id] = 1'b1;
+        if (win_bypass[id]) begin
+          bypass_received++;
+          bypass_payload += payload;
+        end
         if (win_idle_grant[id] && window_start - win_granted_at[id] > latency_max)
           latency_max = window_start - win_granted_at[id];
       end
@@ -509,9 +537,14 @@ module egress_links_tb;
   endtask
 
   // SEQUENCE
+  string bad = "";
+
   initial begin
-    int discarded;
+    int discarded, discarded_bypass;
     bit found;
+
+    void'($value$plusargs("bad=%s", bad));
+    discarded_bypass = 0;
 
     // Flows: a few per lane, each hashing to its lane
     for (int l = 0; l < LANES; l++)
@@ -560,6 +593,7 @@ module egress_links_tb;
     for (int w = 0; w < WINDOWS; w++) begin
       if (!win_received[w]) begin
         discarded++;
+        discarded_bypass += int'(win_bypass[w]);
         check(win_link[w] == 1, $sformatf("window %0d lost only on the lost link", w));
         found = 0;
         foreach (invalidated[i])
@@ -572,6 +606,18 @@ module egress_links_tb;
     check(underruns == 0, $sformatf("%0d cycles with a window waiting for its FIFO", underruns));
     check(underrun_pulses == 0, $sformatf("%0d underrun pulses", underrun_pulses));
     check(discard_pulses == discarded, $sformatf("%0d discard pulses, %0d windows discarded", discard_pulses, discarded));
+    begin
+      int     expected_windows;
+      longint expected_bytes;
+      expected_windows = bypass_received + (bad == "bypass" ? 1 : 0);
+      expected_bytes   = bypass_payload + (bad == "bypass_bytes" ? 1 : 0);
+      check(bypass_pulses == expected_windows,
+            $sformatf("%0d bypass window pulses, %0d bypass windows received whole", bypass_pulses, expected_windows));
+      check(bypass_byte_count == expected_bytes,
+            $sformatf("bypass payload bytes counted %0d, received %0d", bypass_byte_count, expected_bytes));
+      check(bypass_bytes_alone == 0, $sformatf("%0d cycles with bypass bytes and no pulse", bypass_bytes_alone));
+      check(discarded_bypass > 0, "a bypass window discarded by the link loss, so the split is tested");
+    end
     check(units_returned == charges_granted,
           $sformatf("units returned %0d, charges %0d", units_returned, charges_granted));
     for (int k = 0; k < LINKS; k++) begin
@@ -582,6 +628,8 @@ module egress_links_tb;
 
     $display("windows: %0d offered, %0d on link 0, %0d on link 1, %0d discarded, %0d flows invalidated",
              WINDOWS, received[0], received[1], discarded, invalidated.size());
+    $display("bypass windows: %0d received whole with %0d payload bytes, %0d discarded", bypass_received,
+             bypass_payload, discarded_bypass);
     $display("units: %0d charged, %0d returned", charges_granted, units_returned);
     $display("largest time from a grant to an idle link to its first word at the serializer: %0.1f ns",
              latency_max / 1000.0);

@@ -167,7 +167,7 @@ module reg_latency_tb;
       if (!rst_core && lane_current[l] < 0 && !head_valid[l] && lane_next[l] < PER_LANE && in_service[0]) begin
         id = l * PER_LANE + lane_next[l];
         win_stamp[id] = stamp_now - 32'(win_wait[id]);
-        head[l]       <= {FLOW_W'(id), 12'(win_len[id]), 6'(win_charge[id]), win_stamp[id]};
+        head[l]       <= {FLOW_W'(id), 12'(win_len[id]), 6'(win_charge[id]), win_stamp[id], 1'b0};
         head_valid[l] <= 1'b1;
       end
       if (grant[l]) begin

@@ -1,5 +1,6 @@
 // Testbench of the QSPI port and register block, driven by a QSPI host model.
 module reg_qspi_tb;
+  import normalizer_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -14,13 +15,17 @@ module reg_qspi_tb;
   always #3.3333 clk_tx   = !clk_tx;
 
   // DUT
-  logic        rst_reg = 1, rst_core = 1;
+  logic        rst_reg = 1, rst_reg_board = 1, rst_core = 1;
   logic        qspi_sck = 0, qspi_cs_n = 1;
   logic [3:0]  qspi_io_in, qspi_io_out;
   logic        qspi_io_enable, irq_n;
   logic        flow_cmd_valid, flow_cmd_ready = 0;
   logic [16:0] flow_cmd_flow;
   logic [1:0]  flow_cmd_op;
+  logic [READ_TAG_W-1:0] flow_cmd_tag;
+  read_answer_t read_answer [LANES];
+  logic        read_answer_valid [LANES] = '{0, 0, 0, 0};
+  logic [11:0] stat_core_bytes = 0;
   logic        event_valid [EVENT_SOURCES];
   logic [31:0] event_word [EVENT_SOURCES];
   logic [31:0] stat_core = 0, stat_rx = 0, stat_tx = 0;
@@ -39,7 +44,7 @@ module reg_qspi_tb;
     @(negedge clk_core) irq_cause = 0;
   endtask
 
-  reg_block #(.EVENT_SOURCES(EVENT_SOURCES), .RELEASE(32'h0000_0102)) dut (.*);
+  reg_block #(.EVENT_SOURCES(EVENT_SOURCES)) dut (.*);
 
   // PAD
   // The bus is resolved here, and both ends driving at once is an error.
@@ -160,14 +165,107 @@ module reg_qspi_tb;
   // ingress_core accepts after a random delay and the commands are logged.
   int unsigned accepted_flows [$];
   int unsigned accepted_ops [$];
+  int unsigned accepted_tags [$];
   int          ready_delay = 3;
 
   always @(posedge clk_core) begin
     if (flow_cmd_valid && flow_cmd_ready) begin
       accepted_flows.push_back(32'(flow_cmd_flow));
       accepted_ops.push_back(32'(flow_cmd_op));
+      accepted_tags.push_back(32'(flow_cmd_tag));
     end
   end
+
+  // STATUS STEPS
+  // Where a read's busy clears, done must show in the same clk_reg cycle,
+  // unless a clk_reg reset cleared the read. Each sample holds the values
+  // of the cycle before the edge.
+  int status_steps = 0, status_bad = 0;
+  bit busy_before = 0;
+
+  always @(posedge clk_reg) begin
+    if (busy_before && !dut.flow_busy && dut.command_op == CMD_READ && !rst_reg) begin
+      status_steps++;
+      if (dut.read_done == (bad == "step"))
+        status_bad++;
+    end
+    busy_before = dut.flow_busy && !rst_reg;
+  end
+
+  // LANE STAND-INS
+  // A lane answers a read with a one-cycle pulse. The answer's fields are
+  // made from its flow and tag, so every register shows a different value.
+  initial
+    for (int l = 0; l < LANES; l++)
+      read_answer[l] = '0;
+
+  function automatic read_answer_t answer_of(input int unsigned flow, input int unsigned tag);
+    read_answer_t a;
+    a.flow       = FLOW_W'(flow);
+    a.tag        = READ_TAG_W'(tag);
+    a.mode       = 2'(flow);
+    a.tail_valid = flow[2];
+    a.tail_len   = 7'(flow * 3 + tag);
+    a.disc       = flow[3];
+    a.wseq       = 32'h5100_0000 | 32'(flow);
+    a.windows    = 32'h5200_0000 | 32'(flow << 4) | 32'(tag);
+    a.bytes      = {32'h5300_0000 | 32'(flow), 32'h5400_0000 | 32'(tag)};
+    return a;
+  endfunction
+
+  task automatic answer_read(input int lane, input int unsigned flow, input int unsigned tag);
+    @(negedge clk_core);
+    read_answer[lane]       = answer_of(flow, tag);
+    read_answer_valid[lane] = 1;
+    @(negedge clk_core);
+    read_answer_valid[lane] = 0;
+  endtask
+
+  // Two lanes answer in one cycle.
+  task automatic answer_two(input int lane_a, input int unsigned tag_a, input int lane_b, input int unsigned flow_b,
+                            input int unsigned tag_b);
+    @(negedge clk_core);
+    read_answer[lane_a]       = answer_of(flow_b + 1, tag_a);
+    read_answer[lane_b]       = answer_of(flow_b, tag_b);
+    read_answer_valid[lane_a] = 1;
+    read_answer_valid[lane_b] = 1;
+    @(negedge clk_core);
+    read_answer_valid[lane_a] = 0;
+    read_answer_valid[lane_b] = 0;
+  endtask
+
+  task automatic wait_delivered(input int count);
+    realtime deadline;
+    deadline = $realtime + 20000.0;
+    while (accepted_flows.size() < count && $realtime < deadline)
+      @(posedge clk_core);
+  endtask
+
+  // The answer registers of a filed read, and of an aborted one (flow and
+  // tag only). A tag that +bad names expects wrong values.
+  task automatic expect_answer(input int unsigned flow, input int unsigned tag, input bit aborted,
+                               input string name, input string plant = "");
+    read_answer_t a;
+    logic [31:0]  flipped;
+    a = aborted ? '0 : answer_of(flow, tag);
+    if (aborted) begin
+      a.flow = FLOW_W'(flow);
+      a.tag  = READ_TAG_W'(tag);
+    end
+    flipped = (plant != "" && bad == plant) ? 32'd1 : 32'd0;
+    expect_read(16'h0012, {8'd0, a.tag, 3'd0, a.flow} ^ flipped, {name, ", FLOW_READ_FLOW"});
+    expect_read(16'h0013, {18'd0, a.mode, 2'd0, a.disc, a.tail_valid, 1'b0, a.tail_len},
+                {name, ", FLOW_READ_STATE"});
+    expect_read(16'h0014, a.wseq, {name, ", FLOW_READ_WSEQ"});
+    expect_read(16'h0015, a.windows, {name, ", FLOW_READ_WINDOWS"});
+    expect_read(16'h0016, a.bytes[31:0], {name, ", FLOW_READ_BYTES low"});
+    expect_read(16'h0017, a.bytes[63:32] ^ flipped, {name, ", FLOW_READ_BYTES high"});
+  endtask
+
+  function automatic logic [31:0] status_of(input int unsigned tag, input bit aborted, input bit done,
+                                            input bit busy);
+    return {24'd0, 4'(tag), 1'b0, aborted, done, busy};
+  endfunction
 
   initial forever begin
     @(posedge clk_core);
@@ -182,11 +280,14 @@ module reg_qspi_tb;
   // STATISTICS STIMULUS
   // Each domain pulses every bit at random with a set density; 100 puts a
   // pulse on every bit in every cycle. Only the bits with a counter are
-  // counted here: 0 to 21 from every domain, and the link underruns 0x17
-  // and 0x18 from clk_tx. Word 0x16 holds the lost events and is read
-  // through EVENT_LOST.
-  localparam int COUNTERS = 'h19;
+  // counted here: 0 to 21 from every domain, the link underruns 0x17 and
+  // 0x18 from clk_tx, and 0x19, 0x1B and 0x1C from clk_core. Word 0x16 holds
+  // the lost events and is read through EVENT_LOST. Counter 0x1A adds the
+  // byte counts of clk_core, at most 2,016 in a cycle here, which is more
+  // than both links can send.
+  localparam int COUNTERS = 'h1D;
   localparam logic [31:0] COUNTED_COMMON = 32'h003F_FFFF;
+  localparam logic [31:0] COUNTED_CORE   = 32'h1A3F_FFFF;
   localparam logic [31:0] COUNTED_TX     = 32'h01BF_FFFF;
 
   int unsigned expected_count [COUNTERS];
@@ -207,7 +308,9 @@ module reg_qspi_tb;
 
   always @(posedge clk_core) begin
     stat_core <= random_pulses(density[0]);
-    count_pulses(stat_core, COUNTED_COMMON);
+    count_pulses(stat_core, COUNTED_CORE);
+    stat_core_bytes <= $urandom_range(99) < density[0] ? 12'($urandom_range(0, 2016)) : 12'd0;
+    expected_count['h1A] += 32'(stat_core_bytes);
   end
   always @(posedge clk_rx) begin
     stat_rx <= random_pulses(density[1]);
@@ -225,22 +328,27 @@ module reg_qspi_tb;
     #1400;
   endtask
 
-  // The underrun counters are checked apart, so a planted error in their
-  // expected values fails that check alone.
+  // The underrun counters and the bypass counters are checked apart, so a
+  // planted error in their expected values fails that check alone.
   task automatic check_counters(input string name);
-    int wrong, wrong_underruns;
+    int wrong, wrong_underruns, wrong_bypass;
     wrong = 0;
     wrong_underruns = 0;
+    wrong_bypass = 0;
     for (int i = 0; i < COUNTERS; i++) begin
       logic [31:0] value, expected;
       if (i == 'h16)
         continue;
       expected = expected_count[i];
-      if (i >= 'h17 && bad == "underrun")
+      if (i >= 'h17 && i < 'h19 && bad == "underrun")
+        expected++;
+      if (i >= 'h19 && bad == "bypass")
         expected++;
       qspi_read(16'h0100 + 16'(i), value);
       if (value != expected) begin
-        if (i >= 'h17)
+        if (i >= 'h19)
+          wrong_bypass++;
+        else if (i >= 'h17)
           wrong_underruns++;
         else
           wrong++;
@@ -249,6 +357,7 @@ module reg_qspi_tb;
     end
     check(wrong == 0, name);
     check(wrong_underruns == 0, {name, ", link underruns 0x0117 and 0x0118"});
+    check(wrong_bypass == 0, {name, ", bypass and mode counters 0x0119 to 0x011C"});
   endtask
 
   // EVENTS
@@ -307,7 +416,9 @@ module reg_qspi_tb;
       qspi_write(16'h0005, 32'hFF);
       begin
         #300;
-        @(negedge clk_reg) rst_reg = 0;
+        @(negedge clk_reg);
+        rst_reg = 0;
+        rst_reg_board = 0;
       end
     join
     @(negedge clk_core) rst_core = 0;
@@ -321,10 +432,10 @@ module reg_qspi_tb;
       expect_read(16'h0000, 32'h4E52_4D31, "ID with a stuck data line");
       release dut.qspi_io_out[1];
     end
-    expect_read(16'h0001, 32'h0000_0102, "VERSION");
+    expect_read(16'h0001, 32'h0000_0101, "VERSION of release 1.1", "version");
     expect_read(16'h0002, 32'h0000_0300, "CONTROL after reset");
     expect_read(16'h0007, 32'h0, "unlisted address reads zero");
-    expect_read(16'h0119, 32'h0, "statistics address after the underrun counters reads zero", "unlisted");
+    expect_read(16'h011D, 32'h0, "statistics address after the last counter reads zero", "unlisted");
     expect_read(16'h011F, 32'h0, "last statistics address reads zero", "last");
     qspi_write(16'h0002, 32'h0000_0105);
     expect_read(16'h0002, 32'h0000_0105, "CONTROL written");
@@ -446,15 +557,164 @@ module reg_qspi_tb;
     #6000;
     expect_read(16'h0011, 32'h0, "FLOW_CMD_STATUS idle");
     ready_delay = 1;
-    qspi_write(16'h0010, 32'h000C_0007);      // bypass, reserved: ignored
-    qspi_write(16'h0010, 32'h0000_0007);      // no command: ignored
+    qspi_write(16'h0010, 32'h000C_0007);      // bypass, flow 7
     #500;
-    check(accepted_flows.size() == 3 && accepted_flows[0] == 'h1234 && accepted_ops[0] == 1
-          && accepted_flows[1] == 3 && accepted_ops[1] == 2 && accepted_flows[2] == 'h1FFFF,
-          $sformatf("flow commands delivered in order (%0d)", accepted_flows.size()));
-    expected_count[21] += 3;
-    expect_read(16'h0115, 32'd3, "ignored FLOW_CMD writes counted");
-    expected_count[21] -= 3;
+    qspi_write(16'h0010, 32'hFFFE_0009);      // bypass, flow 9, bits 31:20 and 17 ignored
+    #500;
+    check(accepted_flows.size() == 5 && accepted_flows[0] == 'h1234 && accepted_ops[0] == 1
+          && accepted_flows[1] == 3 && accepted_ops[1] == 2 && accepted_flows[2] == 'h1FFFF
+          && accepted_ops[2] == 1 && accepted_flows[3] == 7 && accepted_ops[3] == 3
+          && accepted_flows[4] == 9 && accepted_ops[4] == (bad == "commands" ? 2 : 3),
+          $sformatf("flow commands 1 to 3 delivered in order (%0d)", accepted_flows.size()));
+    check(accepted_tags[0] == 0 && accepted_tags[1] == 0 && accepted_tags[4] == 0,
+          "commands other than a read carry tag 0");
+    expected_count[21] += 1;
+    expect_read(16'h0115, 32'd1, "only the write while busy is counted in 0x0115");
+    expected_count[21] -= 1;
+
+    // FLOW READS
+    // A read is busy until its answer is filed, takes the next tag, and
+    // sets bit 1 as busy clears.
+    expect_read(16'h0011, status_of(0, 0, 0, 0), "no read accepted since reset_n: tag 0", "tag");
+    qspi_write(16'h0010, 32'h0001_ABCD);      // read flow 0x1ABCD
+    expect_read(16'h0011, status_of(1, 0, 0, 1), "read accepted: busy and tag 1");
+    wait_delivered(6);
+    check(accepted_ops[5] == 0 && accepted_flows[5] == 'h1ABCD && accepted_tags[5] == 1,
+          "read delivered with its flow and tag 1");
+    #3000;
+    expect_read(16'h0011, status_of(1, 0, 0, 1), "read still busy while the lane has not answered");
+    answer_read(2, 'h1ABCD, 1);
+    #500;
+    expect_read(16'h0011, status_of(1, 0, 1, 0), "read answered: done, not busy");
+    expect_answer('h1ABCD, 1, 0, "answer of read 1", "answer");
+
+    // An answer with another tag crosses and is dropped.
+    qspi_write(16'h0010, 32'h0000_0005);      // read flow 5, tag 2
+    expect_read(16'h0011, status_of(2, 0, 0, 1), "second read clears done, tag 2");
+    wait_delivered(7);
+    answer_read(0, 5, 1);
+    #500;
+    expect_read(16'h0011, status_of(2, 0, 0, 1), "answer with the previous tag is dropped", "stale");
+    expect_answer('h1ABCD, 1, 0, "answer registers kept when an answer is dropped", "pick");
+    qspi_write(16'h0010, 32'h0004_0005);      // invalidate while the read waits: ignored
+    answer_read(3, 5, 2);
+    #500;
+    expect_read(16'h0011, status_of(2, 0, 1, 0), "second read answered");
+    expect_answer(5, 2, 0, "answer of read 2");
+
+    // A write while a read waits is ignored and counted.
+    qspi_write(16'h0010, 32'h0000_0006);      // read flow 6, tag 3
+    wait_delivered(8);
+    answer_read(0, 6, 3);
+    #500;
+    expect_read(16'h0011, status_of(3, 0, 1, 0), "read 3 answered");
+    check(accepted_flows.size() == 8, "invalidation written while a read waits is not delivered");
+    expected_count[21] += 2;
+    expect_read(16'h0115, 32'd2, "write while a read waits counted in 0x0115", "busy_count");
+    expected_count[21] -= 2;
+
+    // CLK_REG RESET
+    // The read in progress is cleared and the tag count kept, and the old
+    // answer is dropped when it comes. A read begun at once after the reset
+    // gets the next tag and takes its place in the order at once. An old
+    // answer that crosses before it is offered, or meets its answer in
+    // another lane, is dropped, and the read gets its own answer.
+    qspi_write(16'h0010, 32'h0000_0100);      // read flow 0x100, tag 4
+    wait_delivered(9);
+    reset_register_domain();
+    at_once = 1;
+    expect_read(16'h0011, status_of(4, 0, 0, 0), "clk_reg reset keeps the tag and clears the read", "kept");
+    answer_read(1, 'h100, 4);
+    #500;
+    expect_answer(0, 0, 1, "answer of a read before the clk_reg reset dropped", "drop");
+    qspi_write(16'h0010, 32'h0000_0101);      // read flow 0x101, tag 5
+    wait_delivered(10);
+    reset_register_domain();
+    at_once = 1;
+    // The new read is answered as soon as it is delivered, which must not
+    // be while the old answer still crosses.
+    fork
+      qspi_write(16'h0010, 32'h0000_0102);    // read flow 0x102 at once, tag 6
+      begin
+        realtime accepted_at;
+        @(posedge clk_reg iff dut.accept);
+        accepted_at = $realtime;
+        answer_read(2, 'h101, 5);
+        wait_delivered(11);
+        check(accepted_flows.size() == (bad == "held" ? 12 : 11) && accepted_flows[10] == 'h102
+              && accepted_tags[10] == 6 && $realtime - accepted_at < 1000.0,
+              "read after a clk_reg reset takes its place at once");
+        check(dut.read_waiting == (bad != "old"), "old answer dropped while the new read waits");
+        answer_two(1, 5, 3, 'h102, 6);
+      end
+    join
+    #500;
+    expect_read(16'h0011, status_of(6, 0, 1, 0), "read after the clk_reg reset answered");
+    expect_answer('h102, 6, 0, "answer taken from the lane with the right tag", "lane");
+
+    // CLK_CORE RESET
+    // A reset that begins while a read waits ends it as aborted; a late
+    // answer is dropped. A read accepted during the reset waits and is
+    // answered after it, and a read not yet taken by the ingress is not
+    // offered again.
+    qspi_write(16'h0010, 32'h0001_1F00);      // read flow 0x11F00, tag 7
+    wait_delivered(12);
+    @(negedge clk_core) rst_core = 1;
+    #400;
+    expect_read(16'h0011, status_of(7, 1, 1, 0), "clk_core reset aborts the read", "abort");
+    expect_answer('h11F00, 7, 1, "aborted read: flow and tag, other registers zero", "aborted");
+    qspi_write(16'h0010, 32'h0000_0077);      // read flow 0x77 during the reset, tag 8
+    #2000;
+    expect_read(16'h0011, status_of(8, 0, 0, 1), "read accepted during the clk_core reset waits");
+    check(accepted_flows.size() == 12, "no command delivered while clk_core is in reset");
+    @(negedge clk_core) rst_core = 0;
+    wait_delivered(13);
+    check(accepted_flows.size() == 13 && accepted_flows[12] == 'h77 && accepted_tags[12] == 8,
+          "read accepted during the reset delivered after it");
+    answer_read(0, 'h11F00, 7);
+    #500;
+    expect_read(16'h0011, status_of(8, 0, 0, 1), "late answer of the aborted read dropped");
+    answer_read(0, 'h77, 8);
+    #500;
+    expect_read(16'h0011, status_of(8, 0, 1, 0), "read after the clk_core reset answered");
+    expect_answer('h77, 8, 0, "answer of the read accepted during the reset");
+    ready_delay = 400;
+    qspi_write(16'h0010, 32'h0000_0088);      // read flow 0x88, tag 9, slow accept
+    #300;
+    @(negedge clk_core) rst_core = 1;
+    #400;
+    expect_read(16'h0011, status_of(9, 1, 1, 0), "clk_core reset aborts a read not yet taken");
+    #2000;
+    @(negedge clk_core) rst_core = 0;
+    #8000;
+    check(accepted_flows.size() == 13, "aborted read not offered again after the reset");
+    ready_delay = 1;
+
+    // TAG COUNT
+    // The count wraps after 16 reads, and reset_n clears it.
+    for (int i = 10; i <= 17; i++) begin
+      qspi_write(16'h0010, 32'(i));
+      wait_delivered(4 + i);
+      answer_read(i % LANES, i, i % 16);
+      #300;
+    end
+    expect_read(16'h0011, status_of(1, 0, 1, 0), "tag wraps after 16 reads", "wrap");
+    @(negedge clk_reg);
+    rst_reg = 1;
+    rst_reg_board = 1;
+    rst_core = 1;
+    repeat (5) @(negedge clk_reg);
+    rst_reg = 0;
+    rst_reg_board = 0;
+    clear_counts();
+    @(negedge clk_core) rst_core = 0;
+    #2000;
+    qspi_write(16'h0010, 32'h0000_0042);
+    wait_delivered(22);
+    check(accepted_tags[21] == 1, "first read after reset_n has tag 1");
+    answer_read(1, 'h42, 1);
+    #500;
+    expect_read(16'h0011, status_of(1, 0, 1, 0), "first read after reset_n answered", "board");
 
     // STATISTICS
     reset_register_domain();
@@ -590,6 +850,8 @@ module reg_qspi_tb;
       check(disorder == 0, "events of each source stay in order");
     end
 
+    check(status_steps >= 10 && status_bad == 0,
+          $sformatf("done shows as busy clears, %0d reads, %0d not", status_steps, status_bad));
     check(contention == 0, $sformatf("no bus contention (%0d cycles)", contention));
     check(late_changes == 0, $sformatf("read data valid 10 ns before every sample (%0d late)", late_changes));
     // Three clk_reg periods after the edge at the pin, before any I/O delay.

@@ -9,9 +9,11 @@ module top_reset_tb;
   logic       register_reset = 0;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic [2:0] pll_lock;
-  logic       rst_rx, rst_rx_credit, rst_core, rst_sram, rst_sram_b, sram_pin_reset, rst_reg;
+  logic       rst_rx, rst_rx_credit, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
+  logic [13:0] rst_core;                 // one per clk_core unit
   logic [1:0] rst_tx;                    // one per link
   bit         fault_mode;
+  string      bad = "";
 
   clock_reset dut (.*);
 
@@ -51,11 +53,79 @@ module top_reset_tb;
   always @(posedge clk_tx)   edge_tx   = $realtime;
   always @(posedge clk_rx)   edge_rx   = $realtime;
 
-  always @(negedge rst_core) if ($realtime != edge_core) async_releases++;
+  for (genvar u = 0; u < 14; u++) begin : core_edge
+    always @(negedge rst_core[u]) if ($realtime != edge_core) async_releases++;
+  end
   always @(negedge rst_sram) if ($realtime != edge_sram) async_releases++;
   always @(negedge rst_reg)  if ($realtime != edge_reg)  async_releases++;
+  always @(negedge rst_reg_board) if ($realtime != edge_reg) async_releases++;
   always @(negedge rst_tx[0]) if ($realtime != edge_tx)   async_releases++;
+  always @(negedge rst_tx[1]) if ($realtime != edge_tx)   async_releases++;
   always @(negedge rst_rx)   if ($realtime != edge_rx)   async_releases++;
+
+  // RELEASE CYCLES
+  // Edges of each clock from the fall of the request to the release. The
+  // synchronizers release on the third edge, the registered copies of the
+  // clk_core and clk_tx resets on the fourth, all copies of a domain
+  // together. Where the request falls at an edge of the clock (clk_reg from
+  // ref_clk), that edge may count or not, as in the device.
+  // Domains: clk_core, clk_tx, clk_sram, clk_reg, and clk_reg from the board.
+  wire board_request = !reset_n || dut.any_unlocked;
+  wire [4:0] request = {board_request, dut.reg_request, dut.core_request, dut.tx_request, dut.core_request};
+  wire [4:0] clock   = {clk_reg, clk_reg, clk_sram, clk_tx, clk_core};
+
+  int      edges [5] = '{-1, -1, -1, -1, -1};
+  bit      same_edge [5];
+  realtime fell_at [5], edge_at [5];
+  int      releases = 0, wrong_releases = 0;
+
+  for (genvar d = 0; d < 5; d++) begin : domain
+    always @(negedge request[d]) begin
+      edges[d]     = 0;
+      fell_at[d]   = $realtime;
+      same_edge[d] = edge_at[d] == $realtime;
+    end
+    always @(posedge request[d]) edges[d] = -1;
+    always @(posedge clock[d]) begin
+      if (edges[d] >= 0 && $realtime == fell_at[d])
+        same_edge[d] = 1;
+      else if (edges[d] >= 0)
+        edges[d]++;
+      edge_at[d] = $realtime;
+    end
+  end
+
+  task automatic release_at(input int d, input int expected, input string name);
+    releases++;
+    if (bad == "cycle")
+      expected++;
+    if (!(edges[d] == expected || same_edge[d] && edges[d] + 1 == expected)) begin
+      wrong_releases++;
+      $display("%s released on edge %0d after its request fell (%0s), expected %0d", name, edges[d],
+               same_edge[d] ? "one more at the fall" : "none at the fall", expected);
+    end
+  endtask
+
+  always @(negedge rst_core[0]) begin
+    #0.001;
+    release_at(0, 4, "rst_core");
+    if (rst_core != '0) begin
+      wrong_releases++;
+      $display("rst_core copies %b released apart", rst_core);
+    end
+  end
+  always @(negedge rst_tx[0]) begin
+    #0.001;
+    release_at(1, 4, "rst_tx");
+    if (rst_tx != '0) begin
+      wrong_releases++;
+      $display("rst_tx copies %b released apart", rst_tx);
+    end
+  end
+  always @(negedge rst_sram)      release_at(2, 3, "rst_sram");
+  always @(negedge rst_sram_b)    release_at(2, 3, "rst_sram_b");
+  always @(negedge rst_reg)       release_at(3, 3, "rst_reg");
+  always @(negedge rst_reg_board) release_at(4, 3, "rst_reg_board");
 
   // RESET STATE
   // Expected pattern of {rx, core, sram, tx, reg} in reset.
@@ -65,8 +135,9 @@ module top_reset_tb;
     if (fault_mode && name == "tx alone")
       seen = {rst_rx, rst_core, rst_sram, 1'b0, rst_reg};
     else
-      seen = {rst_rx, rst_core, rst_sram, |rst_tx, rst_reg};
-    check(seen == pattern, $sformatf("%s: resets %b, expected %b", name, seen, pattern));
+      seen = {rst_rx, &rst_core, rst_sram, |rst_tx, rst_reg};
+    check(seen == pattern && (rst_core == '0 || rst_core == '1) && (rst_tx == '0 || rst_tx == '1),
+          $sformatf("%s: resets %b, expected %b", name, seen, pattern));
   endtask
 
   task automatic release_all();
@@ -79,14 +150,16 @@ module top_reset_tb;
     real period;
 
     fault_mode = $test$plusargs("fault");
+    void'($value$plusargs("bad=%s", bad));
 
     // POWER-UP
     #500;
-    check(rst_rx && rst_core && rst_sram && &rst_tx && rst_reg, "every domain in reset while reset_n is low");
+    check(rst_rx && &rst_core && rst_sram && &rst_tx && rst_reg && rst_reg_board,
+          "every domain in reset while reset_n is low");
     reset_n = 1;
     wait (pll_lock == 3'b111);
     #2000;
-    check(rst_rx && !rst_core && !rst_sram && !(|rst_tx) && !rst_reg,
+    check(rst_rx && !rst_core && !rst_sram && !(|rst_tx) && !rst_reg && !rst_reg_board,
           "every domain leaves reset after lock, clk_rx waits for its clock");
     rx_run = 1;
     #200;
@@ -137,7 +210,8 @@ module top_reset_tb;
       check(began - requested < 200.0, $sformatf("CONTROL bit 4 resets clk_reg %0.0f ns after the request",
                                                    began - requested));
       #2000;
-      check({rst_rx, rst_core, rst_sram, |rst_tx, rst_reg} == 5'b00001, "CONTROL bit 4 resets clk_reg alone");
+      check({rst_rx, |rst_core, rst_sram, |rst_tx, rst_reg} == 5'b00001, "CONTROL bit 4 resets clk_reg alone");
+      check(!rst_reg_board, "CONTROL bit 4 leaves the reset of the read tag");
       @(negedge rst_reg);
       $display("CONTROL bit 4: clk_reg reset %0.0f ns after the request, held %0.0f ns", began - requested,
                $realtime - began);
@@ -163,19 +237,23 @@ module top_reset_tb;
     // BOARD RESET AND LOCK LOSS
     reset_n = 0;
     #100;
-    check(rst_rx && rst_core && rst_sram && &rst_tx && rst_reg, "reset_n resets every domain at once");
+    check(rst_rx && &rst_core && rst_sram && &rst_tx && rst_reg && rst_reg_board,
+          "reset_n resets every domain at once");
     reset_n = 1;
     #3000;
     expect_resets(5'b00000, "released after reset_n");
     ref_run = 0;
     #2000;
-    check(pll_lock == 3'b000 && rst_core && rst_sram && rst_reg, "lock loss resets every domain");
+    check(pll_lock == 3'b000 && &rst_core && rst_sram && rst_reg && rst_reg_board, "lock loss resets every domain");
     ref_run = 1;
     wait (pll_lock == 3'b111);
     #3000;
     expect_resets(5'b00000, "released after relock");
 
     check(async_releases == 0, $sformatf("every reset released on its own clock (%0d not)", async_releases));
+    check(releases >= 25 && wrong_releases == 0,
+          $sformatf("every reset released on its edge after the request, %0d releases, %0d not", releases,
+                    wrong_releases));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
