@@ -6,8 +6,10 @@ it and recomputing its budgets. Rows 1 to 11 come from the review of the first
 plan, rows 12 to 17 from a second one, row 18 from a review of the
 register reset (``CONTROL`` bit 4) after it was added, row 19 from a
 review of the lanes' invalidation bits before their RTL was written, and
-rows 20 to 26 from the closure review of the release image, and row 27
-from the review of cell credits as handed slots. Each
+rows 20 to 26 from the closure review of the release image, row 27
+from the review of cell credits as handed slots, and rows B1 to B5 from
+the review of the bypass mode, the flow reads and the fix of row 27
+before their RTL was written. Each
 row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 A row says "not yet covered" until its test or run exists and passes.
@@ -415,3 +417,65 @@ A row says "not yet covered" until its test or run exists and passes.
        the other.
      - pin-level case ``lane_fill`` in ``make tb-open``, failing on
        latency (known issue).
+   * - B1
+     - An error on flow f, which the lane holds nothing of, sets f's
+       invalidation bit. The host then reads f's state. The read fetches,
+       clears the bit and writes nothing back, so SRAM T still holds tail
+       valid, and f's next window carries the old tail without ``DISC``.
+     - critical
+     - Every item that holds a kept bit or a mark writes back, state only,
+       reads and unchanged mode writes included (specification, section
+       Bypass mode and flow reads).
+     - message model variant ``read_clears_bit``, lane cycle model variant
+       ``read_keeps_bit_silent`` and the lane plant ``kept_silent``; lane
+       invalidation testbench tests 12 and 14; pin-level case
+       ``tb_error_reads`` (an error, a read, then a window of the flow).
+   * - B2
+     - With marks, an invalidation marks the older item of its flow in C,
+       which is a read or a mode write that changes nothing and has no
+       write-back. The mark is lost with it, and the next window fetches
+       the old tail.
+     - critical
+     - A marked item always writes back, whatever its kind. Both protocol
+       models have reads and unchanged mode writes as mark targets.
+     - message model variant ``mark_not_written`` and lane cycle model
+       variant ``mark_on_silent``; lane invalidation testbench test 14;
+       pin-level case ``tb_error_reads`` (an error behind a read and behind
+       an unchanged mode write).
+   * - B3
+     - Word 3 counted payload in whole 64-byte units per window, so 1,000
+       bypass windows of 44 bytes counted 0 bytes and a 2,016-byte window
+       1,984.
+     - major
+     - Exact payload bytes, a 64-bit count in state words 3 and 4, in both
+       modes.
+     - reference model tests in ``test_ref_bypass.py``; lane invalidation
+       testbench test 11; pin-level case ``tb_read_counts`` (reads after
+       windows of 44, 100 and 2,016 bytes).
+   * - B4
+     - A clk_core reset drops a read in a lane queue, busy stays set and
+       every later ``FLOW_CMD`` is ignored. After a clk_reg reset an old
+       read's answer lands on a new read, and the host files A's counts
+       under B.
+     - major
+     - The answer carries the flow and a tag, a clk_core reset ends an
+       outstanding read as aborted, the register block files only an
+       answer with the tag of the read in progress, and the tag count
+       survives a clk_reg reset (interface note, section Flow commands).
+     - register block unit testbenches; pin-level cases
+       ``tb_read_reset_core`` and ``tb_read_reset_reg``, each with a read
+       in the first register cycle after the reset ends.
+   * - B5
+     - Mode writes at the register port's full rate (one per 1.22 us) each
+       cost a fetch and a full write-back, 34 cycles of SRAM B that no
+       credit pays for, 30 % of the bank. With 44-byte windows row 2 of the
+       latency bound grows to 11.4 us.
+     - major
+     - SRAM B is written only for a valid tail, and reads and mode writes
+       fetch SRAM T alone. The storm bound counts the bank work of every
+       uncredited entry, and row 2 is derived again with ``FLOW_CMD`` at
+       the full rate (specification, section Error storms and flow
+       commands).
+     - credit-loop model with ``FLOW_CMD`` at the full rate; the
+       full-length kind of 44-byte windows with mode writes at the full
+       rate, every window within 10 us.

@@ -253,8 +253,8 @@ and nextpnr chooses the rest. In run N:
      - through a DCCA to the primary network and from there to the three
        PLLs (Specification, Asynchronous inputs and the reference clock)
    * - global lines
-     - seven through DCCAs: ``ref_clk``, clk_reg, clk_tx, clk_rx, clk_sram,
-       clk_core and ``rst_core``
+     - six through DCCAs: ``ref_clk``, clk_reg, clk_tx, clk_rx, clk_sram
+       and clk_core (``rst_core`` had a seventh until release 1.1)
    * - ingress edge clock
      - ``rx_clk`` on PCLKT6_0 through ECLKSYNCB to ECLK0 of bank 6, and
        CLKDIVF to clk_rx
@@ -278,8 +278,9 @@ are placed by the placer, and the RTL gives the far-flung loads their own
      - Synchronizers
      - In run N
    * - ``rst_core``
-     - one, onto a global line through a DCCA
-     - last stage at (60, 8)
+     - one, and since release 1.1 a registered copy in every clk_core unit
+       (Clocks and resets, Reset tree) in place of the global line
+     - last stage at (60, 8), before the copies
    * - ``rst_sram``
      - one by each controller
      - last stages at (59, 11) for SRAM T and (4, 42) for SRAM B

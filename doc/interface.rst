@@ -792,7 +792,7 @@ Statistics
 
 Addresses 0x011D to 0x011F read as zero. Only a clk_reg reset (``reset_n``
 low, a PLL out of lock or ``CONTROL`` bit 4) clears the counters, and a reset
-of another domain through ``CONTROL`` leaves them. The clear takes 0.5 us
+of another domain through ``CONTROL`` leaves them. The clear takes 0.6 us
 after the reset ends, and a counter read in that time returns zero. A
 counter includes an event at most 2 us after it occurred.
 

@@ -1368,27 +1368,46 @@ not reached.
 
 The message model (``formal/protocol.m``) has two lanes, flows f and g on
 lane 0 and h on lane 1, queues of two and one entries, a two-entry
-pending-write table and both banks with writes completing late. Each lane
-keeps an invalidation bit for every flow. An invalidation at the head of
-its queue with nothing of its flow in the streaming window or the
-write-back register sets the bit and leaves, and otherwise starts from the
-write-back register. Every fetch of a window or a mode write reads and
-clears the bit, and its answer lands with the kept bit applied, whether it
-comes from the pending-write table or from SRAM. A mode write of the mode
-already set leaves the write-back register without a request unless it
-started with a kept bit. The model checks:
+pending-write table and both banks with writes completing late. Only f gets
+invalidations, mode writes and flow reads. Each lane keeps an invalidation
+bit for every flow. A context holds ``WSEQ``, tail valid, the mode, ``DISC``
+and the tail, reduced to the sequence number of the window that wrote it,
+and a lane's copy also says whether the lane holds the tail words that the
+state names. The model follows the lane protocol as specified:
+
+* An invalidation never fetches or starts. At the head of its queue it
+  marks the item of its flow in C, or else the result of its flow in W,
+  and with neither it sets the flow's bit and leaves.
+* Windows fetch both banks, reads and mode writes fetch the state alone.
+  Every fetch reads and clears the bit, and its answer lands with the kept
+  bit applied, whether it comes from the pending-write table or from SRAM.
+* A normal window writes both banks. A bypass window, a mode change, a
+  marked result and a result with a kept bit write SRAM T alone. A read or
+  a mode write of the mode already set leaves W without a request unless it
+  holds a kept bit or a mark.
+* A table hit on a state-only write is answered with that write's state
+  and tail valid 0. A result in W whose tail is valid but whose tail words
+  were not fetched is never forwarded, so the next item of its flow waits
+  for W to leave and then fetches.
+
+The model checks:
 
 * that no fetch returns data older than the flow's last accepted
   write-back,
-* that every window and marker starts from the context of the sequential
-  reference,
-* that SRAM never ends with an older write,
-* that a bit is set only while its flow has no item in the streaming
-  window or the write-back register and no item that has fetched,
+* that every item starts from the context of the sequential reference, and
+  that a read's answer, its result before any mark, is the reference's
+  state at the read's place,
+* that SRAM never ends with an older write, and that no write-back with a
+  valid tail lacks its tail words,
+* that a bit is set only while its flow has no item in C or W and no item
+  that has fetched,
 * that, while no lane holds a flow, the engine's newest context of it with
   the flow's bit applied equals the reference,
+* that a flow in bypass mode never has tail valid, in SRAM T, an SRAM T
+  write in flight, the pending-write table, W, C or a fetched context,
 * that only the owning lane holds a flow's items,
-* deadlock, and that every lane and the engine can drain.
+* deadlock, and in the control runs that every lane and the engine can
+  drain.
 
 In writing the model we had to decide the following.
 
@@ -1399,25 +1418,48 @@ In writing the model we had to decide the following.
   the engine takes the fetch in that step. The request queue, the two
   cycles from the bit read to the item and the stalls on the bit RAM port
   are left to the lane cycle model.
+* A mark is made in a step of its own. The lane makes no mark on W in a
+  cycle in which W's write-back is sent. In the model the mark either comes
+  before the write-back, which then carries it, or after it, when W is
+  empty and the invalidation takes the bit path. Variant 18 adds the cycle
+  in which both happen, by keeping W occupied for one step after its
+  write-back was sent, and marks W in that step.
+* A read's answer is checked where the read leaves C, against the
+  reference's state saved at its start, because a mark can reach the read
+  while it is in C.
+* Every state-only write that the lane makes has tail valid 0, because a
+  bypass window, a mode change, a mark and a kept bit all clear it. The
+  table's rule to answer a state-only hit with tail valid 0 therefore never
+  changes an answer of the design as specified, and the model keeps it as a
+  second guard. Variant 14 shows what it guards against, an engine that
+  completes a state-only entry's tail from SRAM.
 * A mode write is one of two items, a write of the other mode or a write of
   the mode already set, chosen when the host issues it. Which one a host
   write is depends on the mode when it takes effect, and in a correct
   design that is the reference's mode, so the choice at issue covers both.
-  The earlier model treated a write of the mode already set as an
-  invalidation, which no longer holds because such a write fetches and
-  reads the bit.
-* A mode write that leaves without a request still holds the write-back
-  register for a step, as in the lane, so a younger item of its flow can
-  start from it.
-* An item keeps its read bit past its answer only if it is a mode write of
-  the mode already set, the only item whose write-back depends on it.
-  Other items drop it once it is applied, to keep the states down.
+* A read and a mode write of the mode already set are the same item to the
+  protocol, apart from the answer check. The modes run pairs mode changes
+  with the one and the reads run with the other, and both reach the same
+  4,598,718 states.
+* Windows sent advance with ``WSEQ``, so the model keeps one count for
+  both. It has no byte count.
+* A result that leaves without a request still holds W for a step, as in
+  the lane, so a younger item of its flow can start from it when W holds
+  the tail words.
+* An item keeps its read bit past its answer only if it is a read or a
+  mode write of the mode already set, the only items whose write-back
+  depends on it. Other items drop it once it is applied, to keep the
+  states down.
 * The engine's context is compared with the reference only while no lane
   holds the flow, because until then the newest context is in the lane.
+* Without context data the model still keeps tail valid and the mode,
+  because they decide whether a write-back writes SRAM B and whether W can
+  be forwarded. The release 1.0 model froze them too.
 
 The runs are from ``make model-protocol FORMAL_THREADS=3`` at commit
-01c91a8 on a shared machine, the broken variants on one thread. The whole
-target took 9 minutes.
+e9f2449 with the model in the work tree, on a shared machine with a load
+average near 30, the broken variants on one thread. The whole target took
+11 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1425,31 +1467,43 @@ target took 9 minutes.
    * - Run
      - States
      - Result
-   * - invalidations, windows of all three flows
-     - 13,780,224
-     - no error, no deadlock, all covers, 180 s
+   * - windows of all three flows, no other entries
+     - 1,798,605
+     - no error, no deadlock, all covers, 42 s
    * - invalidations and both kinds of mode write on f, no windows of h
-     - 2,640,921
-     - no error, no deadlock, all covers, 30 s
-   * - control only (no context data), queues of three and two,
-       invalidations and mode writes of the mode already set
-     - 3,370,994
-     - drain liveness proved, 133 s
-   * - fourteen cases of twelve broken variants
-     - 5 to 2,367,048
-     - each caught with the violation below, 74 s at most
+     - 4,598,718
+     - no error, no deadlock, all covers, 79 s
+   * - invalidations, reads and mode changes on f, no windows of h
+     - 4,598,718
+     - no error, no deadlock, all covers, 78 s
+   * - f in bypass mode from the start, invalidations, reads and mode
+       writes of the mode already set, no windows of h
+     - 770,652
+     - no error, no deadlock, all covers, 13 s
+   * - control only (no context data), invalidations, windows of all
+       three flows
+     - 1,899,380
+     - drain liveness proved, 103 s
+   * - control only, lane 0 queue of three, invalidations and mode writes
+       of the mode already set, no windows of h
+     - 527,082
+     - drain liveness proved, 30 s
+   * - 21 cases of 18 broken variants
+     - 5 to 827,027
+     - each caught with the violation below, 109 s at most
 
-The marker run leaves out the windows of h, because with them it passes
-five minutes. With h's windows, invalidations and mode writes of the mode
-already set took 38,740,068 states and 573 s on three threads (no error),
-all three marker kinds passed 66 M states in 15 minutes without finishing,
-and mode writes of the other mode alone, the earlier mode write run, took
-23,923,548 states and 315 s (no error, and the covers of the bit not
-reached, since nothing sets one). These runs were made once outside ``make
-model``. The windows of h reach the engine only as table entries and SRAM
-writes of another flow, which g on lane 0 also gives the marker run. The
-control run leaves out mode writes of the other mode, which in control are
-the same as windows. With them it took 6,886,400 states and 310 s.
+The data runs with other entries than windows leave out the windows of h.
+With them, invalidations and windows alone took 17,896,680 states and
+333 s on three threads (no error), and the runs with reads or mode writes
+would be larger still. The windows of h reach the engine only as table
+entries and SRAM writes of another flow, which g on lane 0 also gives, and
+the windows run and the first control run keep them. All four kinds of
+marker together without h took 7,878,354 states and 235 s on two threads
+(no error). The release 1.0 control run (queues of three and two, mode
+writes of the mode already set, windows of h) passed 33.7 M states in
+15 minutes on three threads without finishing, because tail valid and the
+mode now stay in control, so the deeper lane 0 has a run of its own
+without h. These runs were made once outside ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -1488,8 +1542,8 @@ the same as windows. With them it took 6,886,400 states and 310 s.
      - only the owning lane holds a flow's items
      - ``marker_wrong_lane``
    * - 8
-     - SRAM B loses a completion that meets a read
-     - deadlock, and in the control run the drain property
+     - SRAM B loses a completion that meets a read (windows only)
+     - deadlock, and without context data the drain property
      - ``lost_completion``, ``lost_completion_liveness``
    * - 9
      - table answer lands without the kept bit
@@ -1500,8 +1554,8 @@ the same as windows. With them it took 6,886,400 states and 310 s.
      - invalidation bit set while its flow is in the lane or has fetched
      - ``bit_not_cleared``
    * - 11
-     - invalidation takes the bit path while the write-back register holds
-       its flow
+     - invalidation takes the bit path while W holds its flow, instead of
+       marking W
      - invalidation bit set while its flow is in the lane or has fetched
      - ``bit_with_writeback``
    * - 12
@@ -1509,14 +1563,43 @@ the same as windows. With them it took 6,886,400 states and 310 s.
      - engine context with the bit applied differs from the reference while
        no lane holds the flow
      - ``mode_keep_silent``
+   * - 13
+     - bypass window computes a tail as a normal window does
+     - a flow in bypass mode has tail valid
+     - ``bypass_result_tail``
+   * - 14
+     - table hit on a state-only write takes tail valid and the tail from
+       SRAM
+     - fetch returned data older than the last write-back of its flow
+     - ``state_only_answer_tail``
+   * - 15
+     - state fetch never compared with the table
+     - fetch returned data older than the last write-back of its flow
+     - ``read_passes_pending``
+   * - 16
+     - read leaves silently after a kept bit (row B1)
+     - engine context with the bit applied differs from the reference while
+       no lane holds the flow
+     - ``read_clears_bit``
+   * - 17
+     - marked read or mode write of the mode already set leaves silently
+       (row B2)
+     - engine context with the bit applied differs from the reference while
+       no lane holds the flow
+     - ``mark_on_read_silent``, ``mark_on_mode_keep_silent``
+   * - 18
+     - mark on W in the cycle in which W's write-back is sent
+     - engine context with the bit applied differs from the reference while
+       no lane holds the flow
+     - ``mark_after_send``
 
 Each case is kept as ``tests/cases/formal_protocol_<case>.txt`` with its
-counterexample and a directed test. With invalidations, variant 5 stops
-earlier on the bit check, because the invalidation then takes the bit path
-beside the write-back register, so its case sends windows only. With the
-bit check taken out, variants 10 and 11 stop on the engine context and on
-the window context. The counterexamples of the bit variants map to tests as
-follows.
+counterexample and a directed test. Variant 8 runs with windows only,
+because with invalidations its deadlock took 182 s on one thread and its
+drain check did not finish in 300 s. With the first check taken out,
+variants 10 and 11 stop on the engine context and on the window context,
+and variant 14 on the bypass invariant. The counterexamples of the
+invalidation, bypass and read variants map to tests as follows.
 
 * Variant 9 is not yet a test. It needs a window, an invalidation and a
   window of one flow, where the invalidation takes the bit path after the
@@ -1532,11 +1615,23 @@ follows.
 * Variant 12 is covered by test 3 of that testbench (an invalidation, then
   apart a mode write of the same mode, then a window), and by variant 9 of
   the lane cycle model.
+* Variant 13 is covered by the pin-level case ``tb_bypass``, whose bypass
+  windows must carry no tail.
+* Variants 16 and 17 are covered by the pin-level case ``tb_error_reads``:
+  an error, a read and a window of an idle flow, and errors right behind a
+  read and behind a mode write of the mode already set.
+* Variants 14, 15 and 18 are not yet tests. Variant 14 needs a window's
+  fetch while a mode write of its flow is a state-only entry of the table,
+  variant 15 a read while a window of its flow is, and variant 18 an
+  invalidation that reaches Q0 in the cycle in which W's write-back is
+  sent, which the pins cannot aim at.
 
 The message model leaves out fetch timing beyond the SRAM read, the lane's
 single in-order request port, the engine's oldest-first order, window
-bytes, parity, resets and the clear of the bits after a reset, and any
-marker on flows other than f. Its sequence numbers wrap at 2.
+bytes and byte counts, parity, resets and the clear of the bits after a
+reset, the read answer's way to the register block and its tag, the
+reserved mode values, and any marker or read on flows other than f. Its
+sequence numbers wrap at 2.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
 cycle in which R is free), mode changes, mode writes of the flow whose data
@@ -1919,6 +2014,136 @@ windows/s, the figure used for the SRAM budget. Nine-cell windows of 504
 bytes (1.74 M windows/s, 42 % of SRAM B, 44 % with turnarounds) fall just
 outside the requirement and still meet both targets.
 
+Scenarios 7 to 11 add the lane entries of release 1.1 and SRAM T, which
+the scenarios above leave out, so their figures are unchanged. Each lane
+entry takes a place among C, Q0 and Q1 in its lane's order and books its
+work on both banks, each job as its words and one turnaround cycle at 70 %
+efficiency.
+
+.. list-table:: Work per lane entry in the model
+   :header-rows: 1
+
+   * - Entry
+     - SRAM B cycles
+     - SRAM T cycles
+     - Lane
+   * - normal window
+     - 34
+     - 18
+     - as above
+   * - bypass window
+     - 17 (tail words read)
+     - 18
+     - as above, no tail on the link
+   * - invalidation
+     - 0
+     - 0
+     - leaves Q0 44 ns (four cycles) after it reaches it, also while C
+       streams
+   * - ``FLOW_CMD`` read or mode write
+     - 0
+     - 18
+     - one cycle in C
+   * - release 1.0 invalidation, written back
+     - 17
+     - 9
+     - one cycle in C
+   * - release 1.0 mode write, fetch and full write-back
+     - 34
+     - 18
+     - one cycle in C
+
+* In the storm (7, and 8 with the release 1.0 costs) the host sends
+  44-byte packets in random flow order, which keep all of E in use, and an
+  error cell in every cell time in which it holds a cell credit and has no
+  window cell to send. An error cell takes a slot, is dropped when the cell
+  path takes it in, and puts one invalidation into the queue of lane 0. The
+  host also writes ``FLOW_CMD`` every 1.22 us while the previous command is
+  not busy, each a read or mode write of a flow of lane 0.
+* In 9, and 10 with the release 1.0 cost, the host writes ``FLOW_CMD`` mode
+  writes at that rate to random flows beside 44-byte packets. The
+  commands' flows carry no windows in the model, so no window changes mode.
+* In 11 the flows with bit 16 set, half of them, are in bypass mode. The
+  host spends the same charge for their windows, and the device returns
+  all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Window payload Gb/s
+     - All cells Gb/s
+     - Worst latency us
+     - SRAM B busy
+     - SRAM T busy
+     - No cell credit
+   * - 7 storm on lane 0
+     - 1.23 / 1.23
+     - 3.69 / 3.70
+     - 8.18 / 8.12
+     - 99.7 %
+     - 60.1 %
+     - 47.3 %
+   * - 8 storm, release 1.0
+     - 0.56 / 0.56
+     - 1.77 / 1.77
+     - 16.04 / 16.04
+     - 100 %
+     - 52.9 %
+     - 74.7 %
+   * - 9 mode writes, 44-byte packets
+     - 1.23 / 1.23
+     - 1.23 / 1.23
+     - 6.52 / 6.52
+     - 100 %
+     - 68.7 %
+     - 0
+   * - 10 mode writes, release 1.0
+     - 0.86 / 0.86
+     - 0.86 / 0.86
+     - 9.80 / 9.80
+     - 100 %
+     - 52.9 %
+     - 0
+   * - 11 512-byte windows, half of the flows in bypass
+     - 7.00 / 4.76
+     - 7.00 / 4.76
+     - 3.92 / 6.45
+     - 42.6 %
+     - 30.1 %
+     - 0
+
+Each cell gives two links, then one. Payload rates are in cell payload, as
+above, and the all-cells rate counts the error cells too. Bank shares are
+of the bank at 70 % efficiency and with two links. The figures are from
+the run record "Credit-loop model of release 1.1".
+
+* The storm keeps the limit, 8.18 us against 6.52 us for 44-byte packets
+  alone, and the credited windows keep their rate. The lane does not keep
+  pace with the cells all the time, though. A window of lane 0 waits in Q0
+  for its SRAM B fetch behind the older windows of every lane (up to about
+  7 us at the pace of row 2), and the invalidations behind it cannot pass
+  it. Lane 0's queue then reaches its 18 entries, the cell path waits (up
+  to 4.9 us), the 32 slots of clk_rx run out, and the host is held by the
+  cell credits in 47 % of cell times. Nothing is lost, and the wait of a
+  closing cell moves into the host, as in Aligned window ends. Section
+  Error storms and flow commands says that invalidations never queue behind
+  each other, and that holds only while no window of their lane waits for
+  its fetch.
+* With a write-back for every invalidation, as in release 1.0, the storm
+  misses the limit (16.04 us), which matches the miss of the pin-level case
+  ``lane_fill``.
+* Mode writes at the full rate leave 44-byte packets exactly as they were
+  (6.52 us and 1.23 Gb/s), because they cost SRAM B nothing. SRAM T carries
+  68.7 % of its 70 % rate, and still paces nothing. With release 1.0's
+  fetch and full write-back the worst latency is 9.80 us, within the limit
+  but above row 2 of the bound, and SRAM B gives the windows 30 % less.
+* With half of the flows in bypass, 512-byte windows still reach 7.00 Gb/s,
+  and SRAM B carries 42.6 % instead of 56.9 %.
+
+The storm and bypass entries are modelled with the budget's figures only,
+and the model refuses them with split jobs.
+
 The model with the RTL's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2131,7 +2356,7 @@ Statistics clear after a register reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The counters live in one block RAM, which the statistics unit clears word by
-word in the 25 clk_reg cycles (0.5 us) after ``rst_reg`` falls. The QSPI port
+word in the 29 clk_reg cycles (0.58 us) after ``rst_reg`` falls. The QSPI port
 runs during the clear. A counter read whose address phase ends during the
 clear returns 0 without using the RAM, which is the value every counter
 holds once the clear has passed it. No count enters the RAM before the clear
