@@ -2,7 +2,7 @@
 const
   LANES: 2;
   FLOWS: 3;                 -- flows 0 and 1 on lane 0, flow 2 on lane 1
-  MARKER_FLOWS: 1;          -- flows below this also get markers
+  MARKER_FLOWS: 1;          -- flows below this also get markers and reads
   QUEUE_DEPTH: 2;           -- lane 0
   OTHER_QUEUE_DEPTH: 1;     -- lane 1
   PENDING_SIZE: 2;
@@ -10,13 +10,15 @@ const
   SEQ_RANGE: 2;
 
 -- Run selection. The make rules rewrite these lines for each run.
--- Without DATA every context stays at zero. Control never depends on the
--- data, so that run has the same control states and is small enough for
--- the liveness check.
+-- Without DATA the sequence numbers, tails and DISC stay at zero. Tail
+-- valid and the mode are kept, because they decide which bank a write-back
+-- writes and whether W can be forwarded.
 const
   INVALIDATIONS: true;      -- flow f gets invalidations
   MODE_CHANGES: false;      -- flow f gets mode writes of the other mode
   MODE_KEEPS: false;        -- flow f gets mode writes of the mode already set
+  READS: false;             -- flow f gets flow reads
+  START_BYPASS: false;      -- flow f is in bypass mode from the start
   OTHER_LANE_WINDOWS: true; -- flow h on lane 1 sends windows
   DATA: true;
   FAULT: 0;                 -- 0 for the design as specified
@@ -37,16 +39,19 @@ type
   bank_t: enum { BANK_T, BANK_B };
 
   -- The first four fields live in SRAM T. The tail in SRAM B is reduced to
-  -- the sequence number of the window that left it.
+  -- the sequence number of the window that left it. Words is false only in
+  -- a lane's copy of a state fetch whose tail is valid: the state names a
+  -- tail that the lane does not hold.
   context_t: record
     seq: seq_t;
     tail_valid: boolean;
     mode: mode_t;
     discontinuity: boolean;
     tail: seq_t;
+    words: boolean;
   end;
 
-  kind_t: enum { WINDOW, INVALIDATE, MODE_WRITE, MODE_KEEP };
+  kind_t: enum { WINDOW, INVALIDATE, MODE_WRITE, MODE_KEEP, READ };
   source_t: enum { NO_CONTEXT, FETCHING, FETCHED };
 
   item_t: record
@@ -58,6 +63,7 @@ type
 
   pending_t: record
     flow: flow_t;
+    state_only: boolean;
     t_done: boolean;
     b_done: boolean;
   end;
@@ -65,6 +71,7 @@ type
   read_t: record
     valid: boolean;
     lane: lane_t;
+    state_only: boolean;    -- state fetch, SRAM T alone
   end;
 
 -- STATE
@@ -76,10 +83,12 @@ var
   busy: array [lane_t] of boolean;
   current: array [lane_t] of item_t;
   current_context: array [lane_t] of context_t;
+  current_marked: array [lane_t] of boolean;
   writeback_valid: array [lane_t] of boolean;
   writeback_flow: array [lane_t] of flow_t;
   writeback_context: array [lane_t] of context_t;
   writeback_silent: array [lane_t] of boolean;  -- leaves without a request
+  writeback_sent: array [lane_t] of boolean;    -- broken variant 18 only
   bits: array [lane_t] of array [flow_t] of boolean;  -- invalidation bits
 
   -- engine
@@ -97,6 +106,7 @@ var
   -- checking only
   reference: array [flow_t] of context_t;   -- the next item of the flow must start with this
   written: array [flow_t] of context_t;     -- last write-back taken by the engine
+  answer_expected: array [lane_t] of context_t;  -- state at the place of the read in C
 
 -- CONTEXT RULES
 function owner(f: flow_t): lane_t;
@@ -107,41 +117,49 @@ begin
   return 0;
 end;
 
--- MODE_WRITE is a write of the other mode, MODE_KEEP one of the mode
--- already set, which changes nothing.
+function no_tail(c: context_t): context_t;
+var n: context_t;
+begin
+  n := c;
+  n.tail_valid := false;
+  n.tail := 0;
+  n.words := true;
+  return n;
+end;
+
+-- The result of an item as the sequential reference gives it. MODE_WRITE
+-- is a write of the other mode, MODE_KEEP one of the mode already set,
+-- which changes nothing, as a read does.
 function advance(c: context_t; kind: kind_t): context_t;
 var n: context_t;
 begin
   n := c;
-  if !DATA then
-    return n;
-  end;
   switch kind
   case WINDOW:
-    n.seq := (c.seq + 1) % SEQ_RANGE;
-    n.discontinuity := false;
+    if DATA then
+      n.seq := (c.seq + 1) % SEQ_RANGE;
+      n.discontinuity := false;
+    end;
     if c.mode = 0 then
       n.tail_valid := true;
-      n.tail := c.seq;
+      n.words := true;
+      n.tail := DATA ? c.seq : 0;
     else
-      n.tail_valid := false;
-      n.tail := 0;
+      n := no_tail(n);
     end;
   case INVALIDATE:
-    n.tail_valid := false;
-    n.discontinuity := true;
-    n.tail := 0;
+    n := no_tail(c);
+    n.discontinuity := DATA;
   case MODE_WRITE:
+    n := no_tail(c);
     n.mode := 1 - c.mode;
-    n.tail_valid := false;
-    n.discontinuity := true;
-    n.tail := 0;
-  case MODE_KEEP:
+    n.discontinuity := DATA;
+  case MODE_KEEP, READ:
   end;
   return n;
 end;
 
--- A kept invalidation bit applied to a fetched context
+-- A kept invalidation bit or a mark applied to a context
 function invalidated(c: context_t): context_t;
 begin
   return advance(c, INVALIDATE);
@@ -153,17 +171,45 @@ begin
        & a.discontinuity = b.discontinuity;
 end;
 
--- the tail bytes count only while the tail is valid
+-- the tail bytes count only while the tail is valid and held
 function same_context(a: context_t; b: context_t): boolean;
 begin
-  return same_state(a, b) & (!a.tail_valid | a.tail = b.tail);
+  return same_state(a, b) & (!a.tail_valid | !a.words | !b.words | a.tail = b.tail);
+end;
+
+-- The lane's copy of a state fetch holds no tail words.
+function state_fetched(c: context_t): context_t;
+var n: context_t;
+begin
+  n := c;
+  if c.tail_valid then
+    n.words := false;
+    n.tail := 0;
+  end;
+  return n;
+end;
+
+function state_fetch(kind: kind_t): boolean;
+begin
+  return kind = MODE_WRITE | kind = MODE_KEEP | kind = READ;
+end;
+
+-- an item whose write-back depends on its kept bit
+function keeps_bit(kind: kind_t): boolean;
+begin
+  return kind = MODE_KEEP | kind = READ;
+end;
+
+function bypass_clean(c: context_t): boolean;
+begin
+  return c.mode = 0 | !c.tail_valid;
 end;
 
 -- broken: the engine applies a marker at once and the marker only holds
 -- its place in the lane queue
 function bypassed(e: item_t): boolean;
 begin
-  return FAULT = 6 & e.kind != WINDOW;
+  return FAULT = 6 & e.kind != WINDOW & e.kind != READ;
 end;
 
 -- ENGINE
@@ -202,8 +248,9 @@ begin
           else
             fetched[l][i] := c;
           end;
-          -- only a mode write of the mode already set needs the bit later
-          if queue[l][i].kind != MODE_KEEP then
+          -- only a read or a mode write of the mode already set needs the
+          -- bit later
+          if !keeps_bit(queue[l][i].kind) then
             queue[l][i].kept := false;
           end;
           matched := true;
@@ -219,23 +266,45 @@ begin
 end;
 
 -- FETCH: the engine compares the request against its pending writes as it
--- takes it, and reads SRAM only on a miss.
-procedure engine_take_fetch(l: lane_t; f: flow_t);
+-- takes it, and reads SRAM only on a miss. A state fetch reads SRAM T
+-- alone, and the answer to it holds no tail words.
+procedure engine_take_fetch(l: lane_t; f: flow_t; state_only: boolean);
 var hit: 0 .. PENDING_SIZE;
+var c: context_t;
 begin
   if sram_read[f].valid then
     error "fetch of a flow that is already being read";
   end;
   hit := pending_newest(f);
-  if FAULT = 1 then
+  -- broken: no table compare at all, or none for a state fetch
+  if FAULT = 1 | (FAULT = 15 & state_only) then
     hit := PENDING_SIZE;
   end;
   if hit < PENDING_SIZE then
+    c := pending_context[hit];
+    if pending[hit].state_only then
+      -- broken: the tail of a state-only entry is completed from SRAM
+      if FAULT = 14 then
+        c.tail_valid := memory[f].tail_valid;
+        c.tail := memory[f].tail;
+      else
+        c := no_tail(c);
+      end;
+    end;
     cover "a fetch is answered from a pending write" true;
-    answer_fetch(l, f, pending_context[hit], true);
+    cover "a fetch is answered from a state-only pending write"
+      !(INVALIDATIONS | MODE_CHANGES | START_BYPASS) | pending[hit].state_only;
+    cover "a state fetch is answered from a pending write with a tail"
+      !(MODE_KEEPS | READS) | (START_BYPASS & !MODE_CHANGES)
+    | (state_only & !pending[hit].state_only & c.tail_valid);
+    if state_only then
+      c := state_fetched(c);
+    end;
+    answer_fetch(l, f, c, true);
   else
     sram_read[f].valid := true;
     sram_read[f].lane := l;
+    sram_read[f].state_only := state_only;
   end;
 end;
 
@@ -268,6 +337,7 @@ var d: context_t;
 var i: write_count_t;
 begin
   d := c;
+  undefine d.words;
   if b = BANK_T then
     undefine d.tail;
   else
@@ -315,9 +385,24 @@ begin
   queue_count[l] := queue_count[l] - 1;
 end;
 
--- Compare against every window ahead of queue position p: the queue
--- entries before it, the streaming window and the write-back register
--- until the engine has taken it.
+procedure clear_writeback(l: lane_t);
+begin
+  writeback_valid[l] := false;
+  writeback_sent[l] := false;
+  undefine writeback_flow[l];
+  undefine writeback_context[l];
+  undefine writeback_silent[l];
+end;
+
+-- W holds a result of flow f whose write-back has not been sent
+function in_writeback(l: lane_t; f: flow_t): boolean;
+begin
+  return writeback_valid[l] & !writeback_sent[l] & writeback_flow[l] = f;
+end;
+
+-- Compare against every item ahead of queue position p: the queue
+-- entries before it, the item in progress and the write-back register
+-- until its write-back is sent.
 function has_predecessor(l: lane_t; p: queue_index_t): boolean;
 var f: flow_t;
 begin
@@ -336,7 +421,7 @@ begin
       return true;
     end;
   end;
-  if writeback_valid[l] & writeback_flow[l] = f & FAULT != 5 then
+  if in_writeback(l, f) & FAULT != 5 then
     if FAULT != 4 | (p = 0 & !busy[l]) then
       return true;
     end;
@@ -344,15 +429,24 @@ begin
   return false;
 end;
 
--- An invalidation at the head with no older item of its flow in the
--- streaming window or the write-back register sets the flow's bit.
-function takes_bit_path(l: lane_t): boolean;
+-- A result whose tail is valid is forwarded only with its tail words.
+function forwardable(l: lane_t): boolean;
 begin
+  return writeback_context[l].words | !writeback_context[l].tail_valid;
+end;
+
+-- An invalidation at the head with no older item of its flow in C or W
+-- sets the flow's bit. Under variant 18 the invalidation still sees W in
+-- the step after W's write-back was sent, and waits out that step.
+function takes_bit_path(l: lane_t): boolean;
+var f: flow_t;
+begin
+  f := queue[l][0].flow;
   -- broken: the write-back register is left out of this compare
   if FAULT = 11 then
-    return !(busy[l] & current[l].flow = queue[l][0].flow);
+    return !(busy[l] & current[l].flow = f);
   end;
-  return !has_predecessor(l, 0);
+  return !has_predecessor(l, 0) & !(writeback_valid[l] & writeback_flow[l] = f);
 end;
 
 function lane_holds(f: flow_t): boolean;
@@ -385,6 +479,8 @@ begin
     return MODE_CHANGES;
   case MODE_KEEP:
     return MODE_KEEPS;
+  case READ:
+    return READS;
   end;
   return false;
 end;
@@ -414,18 +510,22 @@ begin
   zero.mode := 0;
   zero.discontinuity := false;
   zero.tail := 0;
+  zero.words := true;
 
   undefine queue;
   undefine fetched;
   undefine current;
   undefine current_context;
+  undefine current_marked;
   undefine writeback_flow;
   undefine writeback_context;
   undefine writeback_silent;
+  undefine answer_expected;
   for l: lane_t do
     queue_count[l] := 0;
     busy[l] := false;
     writeback_valid[l] := false;
+    writeback_sent[l] := false;
     for f: flow_t do
       bits[l][f] := false;
     end;
@@ -444,13 +544,17 @@ begin
   for f: flow_t do
     sram_read[f].valid := false;
     memory[f] := zero;
-    reference[f] := zero;
-    written[f] := zero;
+    if START_BYPASS & f = 0 then
+      memory[f].mode := 1;
+    end;
+    reference[f] := memory[f];
+    written[f] := memory[f];
   end;
 end;
 
--- A window, an ingress invalidation or a host mode write for flow f.
--- Each enters the owning lane's queue behind the flow's earlier items.
+-- A window, an ingress invalidation, a host mode write or a host read for
+-- flow f. Each enters the owning lane's queue behind the flow's earlier
+-- items.
 ruleset f: flow_t; kind: kind_t do
   rule "issue"
     (kind = WINDOW & (OTHER_LANE_WINDOWS | owner(f) = 0)
@@ -468,7 +572,7 @@ ruleset f: flow_t; kind: kind_t do
     queue_count[l] := queue_count[l] + 1;
 
     -- broken: the engine applies the marker to SRAM T at once
-    if FAULT = 6 & kind != WINDOW then
+    if bypassed(queue[l][queue_count[l] - 1]) then
       c := advance(memory[f], kind);
       memory[f].seq := c.seq;
       memory[f].tail_valid := c.tail_valid;
@@ -483,8 +587,9 @@ ruleset l: lane_t do
 
   -- PREFETCH
   -- Both queue entries may hold a prefetch, and only an item with no item
-  -- of its flow ahead of it may fetch. An invalidation never fetches. The
-  -- fetch reads the flow's invalidation bit and clears it.
+  -- of its flow ahead of it may fetch. An invalidation never fetches, and
+  -- reads and mode writes fetch the state alone. The fetch reads the
+  -- flow's invalidation bit and clears it.
   ruleset p: queue_index_t do
     rule "prefetch"
       p < queue_count[l]
@@ -496,55 +601,107 @@ ruleset l: lane_t do
     var f: flow_t;
     begin
       f := queue[l][p].flow;
-      cover "a fetch reads a set invalidation bit" bits[l][f];
+      cover "a fetch reads a set invalidation bit" !INVALIDATIONS | bits[l][f];
       cover "a fetch that reads a set bit is answered from a pending write"
-        bits[l][f] & pending_newest(f) < PENDING_SIZE;
+        !INVALIDATIONS | (bits[l][f] & pending_newest(f) < PENDING_SIZE);
       queue[l][p].source := FETCHING;
       queue[l][p].kept := bits[l][f];
       -- broken: the fetch leaves the bit set
       if FAULT != 10 then
         bits[l][f] := false;
       end;
-      engine_take_fetch(l, f);
+      engine_take_fetch(l, f, state_fetch(queue[l][p].kind));
     end;
   end;
 
   -- START
   -- The head takes the result held in the write-back register when that
-  -- holds its flow, and its fetched context otherwise.
+  -- holds its flow, and its fetched context otherwise. A result in W with
+  -- a valid tail but no tail words is never forwarded: the head waits for
+  -- it to leave and then fetches.
   rule "start"
     queue_count[l] > 0
   & !busy[l]
+  & queue[l][0].kind != INVALIDATE
   & !bypassed(queue[l][0])
-  & ((writeback_valid[l] & writeback_flow[l] = queue[l][0].flow & FAULT != 5)
-     | queue[l][0].source = FETCHED)
+  & (has_predecessor(l, 0) ? forwardable(l) : queue[l][0].source = FETCHED)
   ==>
   var c: context_t;
   var f: flow_t;
+  var k: kind_t;
   begin
     f := queue[l][0].flow;
+    k := queue[l][0].kind;
     if has_predecessor(l, 0) then
       c := writeback_context[l];
     else
       c := fetched[l][0];
     end;
+    assert "window starts with a valid tail it does not hold"
+      k != WINDOW | !c.tail_valid | c.words;
     assert "window context differs from the sequential reference"
       same_context(c, reference[f]);
-    reference[f] := advance(reference[f], queue[l][0].kind);
+    if k = READ then
+      answer_expected[l] := state_fetched(reference[f]);
+    end;
+    reference[f] := advance(reference[f], k);
 
-    cover "an invalidation starts from the write-back register"
-      queue[l][0].kind = INVALIDATE;
+    cover "a bypass window starts"
+      !(MODE_CHANGES | START_BYPASS) | (k = WINDOW & c.mode = 1);
     cover "a mode write of the mode already set starts with a kept bit"
-      !MODE_KEEPS | (queue[l][0].kind = MODE_KEEP & queue[l][0].kept);
+      !MODE_KEEPS | (k = MODE_KEEP & queue[l][0].kept);
+    cover "a read starts with a kept bit"
+      !READS | (k = READ & queue[l][0].kept);
+    cover "a read starts from W"
+      !READS | (k = READ & has_predecessor(l, 0));
 
     current[l] := queue[l][0];
     current[l].source := NO_CONTEXT;
     current_context[l] := c;
+    current_marked[l] := false;
     busy[l] := true;
     pop_head(l);
   end;
 
-  -- INVALIDATION BIT
+  -- INVALIDATIONS
+  -- An invalidation never fetches, starts or writes back. It marks the
+  -- newest older item of its flow in C or W, or else sets the flow's bit.
+  rule "invalidation marks C"
+    queue_count[l] > 0
+  & queue[l][0].kind = INVALIDATE
+  & !bypassed(queue[l][0])
+  & busy[l]
+  & current[l].flow = queue[l][0].flow
+  ==>
+  var f: flow_t;
+  begin
+    f := queue[l][0].flow;
+    current_marked[l] := true;
+    reference[f] := advance(reference[f], INVALIDATE);
+    pop_head(l);
+  end;
+
+  -- A mark changes W's result in place, which then writes back state only.
+  rule "invalidation marks W"
+    queue_count[l] > 0
+  & queue[l][0].kind = INVALIDATE
+  & !bypassed(queue[l][0])
+  & !(busy[l] & current[l].flow = queue[l][0].flow)
+  & writeback_valid[l]
+  & writeback_flow[l] = queue[l][0].flow
+  & FAULT != 11
+  -- broken: the mark is made in the step in which the write-back is sent
+  & (!writeback_sent[l] | FAULT = 18)
+  ==>
+  var f: flow_t;
+  begin
+    f := queue[l][0].flow;
+    writeback_context[l] := invalidated(writeback_context[l]);
+    writeback_silent[l] := false;
+    reference[f] := advance(reference[f], INVALIDATE);
+    pop_head(l);
+  end;
+
   rule "set invalidation bit"
     queue_count[l] > 0
   & queue[l][0].kind = INVALIDATE
@@ -554,9 +711,6 @@ ruleset l: lane_t do
   var f: flow_t;
   begin
     f := queue[l][0].flow;
-    cover "an invalidation sets its bit while its lane streams another flow" busy[l];
-    cover "an invalidation sets its bit while its flow has a pending write"
-      pending_newest(f) < PENDING_SIZE;
     bits[l][f] := true;
     reference[f] := advance(reference[f], INVALIDATE);
     pop_head(l);
@@ -572,59 +726,111 @@ ruleset l: lane_t do
   end;
 
   -- FINISH
+  -- A read or a mode write of the mode already set leaves W without a
+  -- request unless it holds a kept bit or a mark.
   rule "finish"
     busy[l]
   & !writeback_valid[l]
   ==>
+  var c: context_t;
+  var k: kind_t;
+  var marked: boolean;
   begin
+    k := current[l].kind;
+    marked := current_marked[l];
+    c := advance(current_context[l], k);
+    -- broken: a bypass window computes a tail as a normal one does
+    if FAULT = 13 & k = WINDOW & current_context[l].mode = 1 then
+      c.tail_valid := true;
+      c.tail := DATA ? current_context[l].seq : 0;
+    end;
+
+    -- the answer is the result before any mark
+    if k = READ then
+      assert "read answer differs from the sequential reference at its place"
+        same_state(current_context[l], answer_expected[l]);
+      undefine answer_expected[l];
+    end;
+
+    if marked then
+      c := invalidated(c);
+    end;
     writeback_valid[l] := true;
     writeback_flow[l] := current[l].flow;
-    writeback_context[l] := advance(current_context[l], current[l].kind);
-    -- broken: a mode write of the mode already set always leaves silently
-    writeback_silent[l] := current[l].kind = MODE_KEEP & (!current[l].kept | FAULT = 12);
+    writeback_context[l] := c;
+    -- broken: 12 and 16 leave silently after a kept bit, 17 after a mark
+    writeback_silent[l] := keeps_bit(k)
+      & (!current[l].kept | (FAULT = 12 & k = MODE_KEEP) | (FAULT = 16 & k = READ))
+      & (!marked | FAULT = 17);
+    cover "a marked item ends" !INVALIDATIONS | marked;
     busy[l] := false;
     undefine current[l];
     undefine current_context[l];
+    undefine current_marked[l];
   end;
 
   -- WRITEBACK
   -- The engine takes the write-back register when the pending table has
-  -- room and holds no write of the same flow.
+  -- room and holds no write of the same flow. SRAM B is written only for a
+  -- result with a valid tail.
   rule "take write-back"
     writeback_valid[l]
   & !writeback_silent[l]
+  & !writeback_sent[l]
   & pending_count < PENDING_SIZE
   & (FAULT = 3 | pending_newest(writeback_flow[l]) = PENDING_SIZE)
   ==>
   var f: flow_t;
+  var c: context_t;
+  var state_only: boolean;
   begin
     f := writeback_flow[l];
+    c := writeback_context[l];
+    assert "write-back with a valid tail but no tail words" !c.tail_valid | c.words;
+    state_only := !c.tail_valid;
+    cover "a state-only write-back is taken"
+      !(INVALIDATIONS | MODE_CHANGES | START_BYPASS) | state_only;
     pending[pending_count].flow := f;
+    pending[pending_count].state_only := state_only;
     pending[pending_count].t_done := false;
-    pending[pending_count].b_done := false;
-    pending_context[pending_count] := writeback_context[l];
+    pending[pending_count].b_done := state_only;
+    pending_context[pending_count] := c;
+    if state_only then
+      pending_context[pending_count].tail := 0;
+    end;
     pending_count := pending_count + 1;
-    written[f] := writeback_context[l];
-    issue_write(BANK_T, f, writeback_context[l]);
-    issue_write(BANK_B, f, writeback_context[l]);
+    issue_write(BANK_T, f, c);
+    if state_only then
+      c.tail := written[f].tail;
+    else
+      issue_write(BANK_B, f, c);
+    end;
+    written[f] := c;
 
-    writeback_valid[l] := false;
-    undefine writeback_flow[l];
-    undefine writeback_context[l];
-    undefine writeback_silent[l];
+    if FAULT = 18 then
+      writeback_sent[l] := true;
+    else
+      clear_writeback(l);
+    end;
   end;
 
-  -- A mode write that changed nothing leaves without a request, because
-  -- the engine already holds or has queued its context.
+  -- variant 18 only: W is free in the step after its write-back was sent
+  rule "write-back register frees"
+    writeback_valid[l]
+  & writeback_sent[l]
+  ==>
+  begin
+    clear_writeback(l);
+  end;
+
+  -- A result that changes nothing leaves without a request, because the
+  -- engine already holds or has queued its context.
   rule "silent write-back leaves"
     writeback_valid[l]
   & writeback_silent[l]
   ==>
   begin
-    writeback_valid[l] := false;
-    undefine writeback_flow[l];
-    undefine writeback_context[l];
-    undefine writeback_silent[l];
+    clear_writeback(l);
   end;
 
 end;
@@ -636,10 +842,15 @@ ruleset f: flow_t do
   rule "SRAM read completes"
     sram_read[f].valid
   ==>
+  var c: context_t;
   begin
-    cover "a read completes while a write is in flight"
+    cover "an SRAM read completes while a write is in flight"
       write_count[BANK_T] + write_count[BANK_B] > 0;
-    answer_fetch(sram_read[f].lane, f, memory[f], false);
+    c := memory[f];
+    if sram_read[f].state_only then
+      c := state_fetched(c);
+    end;
+    answer_fetch(sram_read[f].lane, f, c, false);
     undefine sram_read[f];
     sram_read[f].valid := false;
   end;
@@ -717,14 +928,65 @@ cover "a write-back waits for a free pending entry"
 
 cover "a write-back waits for the pending write of its flow"
   exists l: lane_t do
-    writeback_valid[l] & pending_newest(writeback_flow[l]) < PENDING_SIZE
+    writeback_valid[l] & !writeback_silent[l]
+  & pending_newest(writeback_flow[l]) < PENDING_SIZE
   end
 & pending_count < PENDING_SIZE;
 
-cover "a marker waits for the window ahead of it"
-  busy[0] & queue_count[0] > 0 & queue[0][0].kind != WINDOW & queue[0][0].flow = current[0].flow;
+cover "a marker waits for the item ahead of it"
+  !(INVALIDATIONS | MODE_CHANGES | MODE_KEEPS | READS)
+| (busy[0] & queue_count[0] > 0 & queue[0][0].kind != WINDOW & queue[0][0].flow = current[0].flow);
 
-cover "both queued windows of a lane hold a prefetch"
+-- An invalidation at the head of lane 0 and what it finds there
+function head_invalidation(): boolean;
+begin
+  return queue_count[0] > 0 & queue[0][0].kind = INVALIDATE;
+end;
+
+function head_in_c(): boolean;
+begin
+  return head_invalidation() & busy[0] & current[0].flow = queue[0][0].flow;
+end;
+
+function head_in_w(): boolean;
+begin
+  return head_invalidation() & !(busy[0] & current[0].flow = queue[0][0].flow)
+       & in_writeback(0, queue[0][0].flow);
+end;
+
+cover "an invalidation meets a window of its flow in C"
+  !INVALIDATIONS | (head_in_c() & current[0].kind = WINDOW);
+
+cover "an invalidation meets a read of its flow in C"
+  !(INVALIDATIONS & READS) | (head_in_c() & current[0].kind = READ);
+
+cover "an invalidation meets a mode write of the mode already set in C"
+  !(INVALIDATIONS & MODE_KEEPS) | (head_in_c() & current[0].kind = MODE_KEEP);
+
+cover "an invalidation meets W of its flow"
+  !INVALIDATIONS | head_in_w();
+
+cover "an invalidation meets W that would leave without a request"
+  !(INVALIDATIONS & (READS | MODE_KEEPS)) | (head_in_w() & writeback_silent[0]);
+
+cover "an invalidation meets W without tail words"
+  !(INVALIDATIONS & (READS | MODE_KEEPS)) | (START_BYPASS & !MODE_CHANGES)
+| (head_in_w() & !writeback_context[0].words);
+
+cover "an invalidation takes the bit path while its lane streams another flow"
+  !INVALIDATIONS | (head_invalidation() & takes_bit_path(0) & busy[0]);
+
+cover "an invalidation takes the bit path while its flow has a pending write"
+  !INVALIDATIONS | (head_invalidation() & takes_bit_path(0) & pending_newest(queue[0][0].flow) < PENDING_SIZE);
+
+cover "a younger item of the flow waits for W without tail words to leave"
+  !(READS | MODE_KEEPS) | (START_BYPASS & !MODE_CHANGES)
+| exists l: lane_t do
+    writeback_valid[l] & writeback_silent[l] & !writeback_context[l].words
+  & queue_count[l] > 0 & queue[l][0].flow = writeback_flow[l]
+  end;
+
+cover "both queued items of a lane hold a prefetch"
   queue_count[0] >= 2 & queue[0][0].source != NO_CONTEXT & queue[0][1].source != NO_CONTEXT;
 
 invariant "invalidation bit set while its flow is in the lane or has fetched"
@@ -751,6 +1013,24 @@ invariant "only the owning lane holds a flow's items"
       i < queue_count[l] -> owner(queue[l][i].flow) = l
     end
   end;
+
+-- Every copy of a flow's context: SRAM T, its writes in flight, the
+-- pending-write table, W, C and the fetched contexts of the queue.
+invariant "a flow in bypass mode has tail valid"
+  (forall f: flow_t do bypass_clean(memory[f]) end)
+& (forall i: write_index_t do
+     i < write_count[BANK_T] -> bypass_clean(write_data[BANK_T][i])
+   end)
+& (forall i: pending_index_t do
+     i < pending_count -> bypass_clean(pending_context[i])
+   end)
+& (forall l: lane_t do
+     (!writeback_valid[l] | bypass_clean(writeback_context[l]))
+   & (!busy[l] | bypass_clean(current_context[l]))
+   & forall i: queue_index_t do
+       (i < queue_count[l] & queue[l][i].source = FETCHED) -> bypass_clean(fetched[l][i])
+     end
+   end);
 
 liveness "every lane and the engine can drain"
   DATA

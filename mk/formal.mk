@@ -2,15 +2,21 @@ FORMAL_BUILD = $(BUILD)/formal
 FORMAL_CASES = $(sort $(wildcard tests/cases/formal_protocol_*.txt))
 FORMAL_SUDO = $(if $(filter 0,$(shell id -u)),,sudo)
 
-# The protocol model is checked in three runs. The invalidation run has
-# windows of every flow. The marker run adds both kinds of mode write and
-# drops the windows of lane 1, because with them it passed five minutes.
-# The control run drops the context data, which never steers control, and
-# checks liveness with deeper lane queues.
+# The protocol model is checked in six runs. The windows run has windows
+# of all three flows and no other entries. The data runs with invalidations,
+# reads and mode writes leave out the windows of lane 1, because with them
+# invalidations alone passed five minutes. Reads and mode writes of the mode
+# already set behave alike, so each of the modes and reads runs pairs one of
+# them with mode changes. The bypass run starts flow f in bypass mode. The
+# two control runs drop WSEQ, the tails and DISC, which never steer control,
+# and check liveness, one with lane 1's windows and one with a deeper lane 0.
 FORMAL_PROTOCOL_RUNS = \
-  protocol_invalidate: \
-  protocol_markers:MODE_CHANGES=true,MODE_KEEPS=true,OTHER_LANE_WINDOWS=false \
-  protocol_control:DATA=false,QUEUE_DEPTH=3,OTHER_QUEUE_DEPTH=2,MODE_KEEPS=true
+  protocol_windows:INVALIDATIONS=false \
+  protocol_modes:MODE_CHANGES=true,MODE_KEEPS=true,OTHER_LANE_WINDOWS=false \
+  protocol_reads:READS=true,MODE_CHANGES=true,OTHER_LANE_WINDOWS=false \
+  protocol_bypass:START_BYPASS=true,READS=true,MODE_KEEPS=true,OTHER_LANE_WINDOWS=false \
+  protocol_control:DATA=false \
+  protocol_deep:DATA=false,QUEUE_DEPTH=3,MODE_KEEPS=true,OTHER_LANE_WINDOWS=false
 
 # Threads of the runs of the model as specified, every hardware thread when
 # empty. The broken variants run on one thread.

@@ -35,6 +35,27 @@ SRAM_CYCLES_PER_US = 400.0 / 3.0
 SRAM_EFFICIENCY = 0.7
 LINK_NS_PER_BYTE = 1000.0 / 600.0
 LATENCY_LIMIT_NS = 10000.0
+LINE_GBPS = 7.0
+
+# SRAM CYCLES PER LANE ENTRY
+# A job is booked as its words and one turnaround cycle. SRAM T carries
+# eight state words per fetch and per write-back.
+STATE_WORDS_PER_JOB = 8
+TAIL_JOB_CYCLES = SRAM_WORDS_PER_JOB + SRAM_TURNAROUND_CYCLES
+STATE_JOB_CYCLES = STATE_WORDS_PER_JOB + SRAM_TURNAROUND_CYCLES
+BANK_CYCLES = {                            # (SRAM B, SRAM T) per entry
+    "window": (2 * TAIL_JOB_CYCLES, 2 * STATE_JOB_CYCLES),
+    "bypass": (TAIL_JOB_CYCLES, 2 * STATE_JOB_CYCLES),       # tail words read, state-only write-back
+    "mark": (0, 0),                                          # invalidation in Q0, no fetch, no write-back
+    "command": (0, 2 * STATE_JOB_CYCLES),                    # state fetch, state-only write-back
+    "written": (TAIL_JOB_CYCLES, STATE_JOB_CYCLES),          # release 1.0 invalidation, written back
+    "full command": (2 * TAIL_JOB_CYCLES, 2 * STATE_JOB_CYCLES),  # release 1.0 fetch and write-back
+}
+
+# ERROR STORMS AND FLOW COMMANDS
+INVALIDATE_NS = 4 * CORE_NS                # longest stay of an invalidation in Q0, next item moved up
+COMMAND_NS = 1220.0                        # FLOW_CMD at the register port's full rate
+START_NS = CORE_NS                         # one cycle in C for a command or a written invalidation
 
 # CELL CREDIT LOOP
 DEFAULT_HAND_DEPTH = 32                    # free slots clk_rx holds, one cell credit each
@@ -52,6 +73,14 @@ DEFAULT_TAKE_IN_NS = 300.0                 # receiver pipeline, descriptor cross
 
 class BalanceError(Exception):
     pass
+
+
+def bank_cycles_ns(cycles, efficiency=SRAM_EFFICIENCY):
+    return cycles * sram_cycle_ns(efficiency)
+
+
+def bypass_flow(flow):
+    return bool(flow >> 16 & 1)
 
 
 def charge(payload):
@@ -103,11 +132,22 @@ def percentile(sorted_values, fraction):
 
 # SCENARIOS
 class Scenario:
-    def __init__(self, number, name, sizes, interleave):
+    def __init__(self, number, name, sizes, interleave, bypass_share=False, storm=None, commands=None,
+                 command_lane=None):
         self.number = number
         self.name = name
         self.sizes = sizes                 # list of (payload bytes, weight)
         self.interleave = interleave       # "random" or "aligned"
+        self.bypass_share = bypass_share   # flows with bit 16 set are in bypass mode
+        self.storm = storm                 # lane entry of an error cell in every free cell time
+        self.commands = commands           # lane entry of a FLOW_CMD write every 1.22 us
+        self.command_lane = command_lane   # lane of every command, random flows when None
+
+    # Entries other than windows, and SRAM T, are modelled only where a
+    # scenario has them, so the figures of the other scenarios stay as
+    # they were.
+    def extended(self):
+        return self.bypass_share or self.storm is not None or self.commands is not None
 
     def mean_payload(self):
         total = sum(weight for _, weight in self.sizes)
@@ -120,6 +160,18 @@ class Scenario:
         parts = ["%d B x %d/%d" % (size, weight, total) for size, weight in self.sizes]
         return "%s (mean %.0f B)" % (" + ".join(parts), self.mean_payload())
 
+    def entries(self):
+        parts = []
+        if self.bypass_share:
+            parts.append("half of the flows in bypass")
+        if self.storm is not None:
+            parts.append("an error in every free cell time, its invalidation on lane 0 as %s" % self.storm)
+        if self.commands is not None:
+            parts.append("FLOW_CMD every %.2f us on %s as %s"
+                         % (COMMAND_NS / 1000, "random flows" if self.command_lane is None
+                            else "lane %d" % self.command_lane, self.commands))
+        return ", ".join(parts)
+
 
 SCENARIOS = {
     1: Scenario(1, "512-byte windows", [(512, 1)], "random"),
@@ -128,8 +180,14 @@ SCENARIOS = {
     4: Scenario(4, "64 channels aligned", [(2016, 1)], "aligned"),
     5: Scenario(5, "44-byte packets", [(44, 1)], "random"),
     6: Scenario(6, "504-byte windows", [(504, 1)], "random"),
+    7: Scenario(7, "storm on lane 0", [(44, 1)], "random", storm="mark", commands="command", command_lane=0),
+    8: Scenario(8, "storm, release 1.0", [(44, 1)], "random", storm="written", commands="full command",
+                command_lane=0),
+    9: Scenario(9, "mode writes, 44 B", [(44, 1)], "random", commands="command"),
+    10: Scenario(10, "mode writes, 1.0", [(44, 1)], "random", commands="full command"),
+    11: Scenario(11, "512 B, half bypass", [(512, 1)], "random", bypass_share=True),
 }
-RATE_SCENARIOS = (1, 2, 3, 6)
+RATE_SCENARIOS = (1, 2, 3, 6, 11)
 
 
 class Config:
@@ -228,7 +286,7 @@ class PulseLine:
 
 class Window:
     __slots__ = ("channel", "flow", "payload", "cells", "sent", "charge", "lane", "tail",
-                 "sequence", "ready_ns", "closed_ns", "first_byte_ns", "returned", "fetched")
+                 "sequence", "ready_ns", "closed_ns", "first_byte_ns", "returned", "fetched", "kind", "jobs")
 
     def __init__(self, channel, flow, payload):
         self.channel = channel
@@ -245,9 +303,25 @@ class Window:
         self.first_byte_ns = None
         self.returned = 0
         self.fetched = False
+        self.kind = "window"
+        self.jobs = 0
 
     def link_bytes(self):
         return HEADER_BYTES + self.tail + self.payload + CRC_BYTES
+
+
+# An invalidation or a FLOW_CMD command in a lane queue
+class LaneEntry:
+    __slots__ = ("kind", "lane", "sequence", "closed_ns", "fetched", "jobs", "leave_ns")
+
+    def __init__(self, kind, lane, sequence, closed_ns):
+        self.kind = kind
+        self.lane = lane
+        self.sequence = sequence
+        self.closed_ns = closed_ns
+        self.fetched = False
+        self.jobs = 0
+        self.leave_ns = None
 
 
 class Lane:
@@ -259,6 +333,7 @@ class Lane:
         self.writes = collections.deque()  # write-backs not yet taken by the engine
         self.held = None                   # window whose end waits for room for its write-back
         self.inbound = 0                   # taken in by the cell path, not yet in the queue
+        self.peak = 0                      # most entries queued at once
 
 
 class Link:
@@ -269,13 +344,20 @@ class Link:
 
 # MODEL
 class Model:
-    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE, WRITE_DONE, JOB_DONE, TAKE_IN, HAND_OVER = range(8)
+    LANE_ENTER, FETCH_DONE, LANE_FREE, LINK_FREE, WRITE_DONE, JOB_DONE, TAKE_IN, HAND_OVER, T_DONE, LEAVE = range(10)
 
     def __init__(self, scenario, config):
+        if config.split_jobs and scenario.extended():
+            raise ValueError("scenario %d is modelled with one SRAM job per entry only, not with split jobs"
+                             % scenario.number)
         self.scenario = scenario
         self.config = config
         self.rng = random.Random(config.seed * 1000 + scenario.number)
         self.tails = [TAIL_BYTES if config.warm_tails else 0] * FLOWS
+        if scenario.bypass_share:
+            for flow in range(FLOWS):
+                if bypass_flow(flow):
+                    self.tails[flow] = 0
         weights = [weight for _, weight in scenario.sizes]
         self.size_choices = [size for size, _ in scenario.sizes]
         self.size_weights = [sum(weights[:i + 1]) for i in range(len(weights))]
@@ -325,6 +407,10 @@ class Model:
         self.units_returned = 0
         self.leak_units_left = config.leak_units
         self.leak_cells_left = config.leak_cells
+        self.t_queue = []                  # SRAM T, extended scenarios only
+        self.t_busy = False
+        self.command_busy = False          # FLOW_CMD_STATUS busy
+        self.next_command_ns = 0.0
 
         # statistics
         self.cells_measured = 0
@@ -339,6 +425,12 @@ class Model:
         self.path_waits = 0
         self.path_wait_worst_ns = 0.0
         self.hand_waits = 0
+        self.errors_measured = 0
+        self.errors_sent = 0
+        self.commands_measured = 0
+        self.bank_busy_ns = {"B": 0.0, "T": 0.0}
+        self.queue_peak = 0
+        self.bypass_windows = 0
 
         for channel in range(config.channels):
             self.start_window(channel)
@@ -380,8 +472,14 @@ class Model:
             self.outstanding_samples += 1
             self.slots_measured += 1
 
+        if self.scenario.commands is not None:
+            self.host_command(now_ns, measuring)
         sent = self.host_choose(now_ns)
         if sent is None:
+            if self.scenario.storm is not None and self.host_cells > 0 and not self.draining:
+                self.host_cells -= 1
+                self.error_at_pins(now_ns, measuring)
+                return
             if measuring:
                 self.idle_slots += 1
                 self.credit_idle_slots += self.host_cells <= 0
@@ -397,6 +495,46 @@ class Model:
             self.start_window(window.channel)
         elif self.scenario.interleave == "aligned":
             heapq.heappush(self.ready_heap, (self.cell_available(window.channel, window), window.channel))
+
+    # The host writes FLOW_CMD once per 1.22 us while the previous command
+    # is not busy. Commands go to random flows or to the flows of one lane.
+    # A write ends between cell times, so it keeps its own time, unless busy
+    # held it back.
+    def host_command(self, now_ns, measuring):
+        if self.command_busy or now_ns < self.next_command_ns or self.draining:
+            return
+        issue_ns = self.next_command_ns if self.next_command_ns > now_ns - CELL_NS else now_ns
+        lane = self.scenario.command_lane
+        if lane is None:
+            lane = lane_hash(self.rng.randrange(FLOWS))
+        entry = LaneEntry(self.scenario.commands, lane, self.next_sequence, issue_ns)
+        self.next_sequence += 1
+        self.command_busy = True
+        self.next_command_ns = issue_ns + COMMAND_NS
+        self.commands_measured += measuring
+        due_ns = issue_ns + CELL_NS + self.config.take_in_ns
+        self.descriptors.append((due_ns, entry, False))
+        self.schedule(due_ns, self.TAKE_IN, None)
+
+    # An error cell takes a slot like any cell, and its invalidation goes to
+    # the storm's lane. The cell is dropped when the cell path takes it in.
+    def error_at_pins(self, now_ns, measuring):
+        self.release_slots(now_ns)
+        if self.handed <= 0:
+            raise BalanceError("error cell at %.0f ns finds none of the %d slots handed to clk_rx"
+                               % (now_ns, self.config.hand_depth))
+        if measuring:
+            self.handed_least = min(self.handed_least, self.handed)
+            self.errors_measured += 1
+        self.handed -= 1
+        self.pool_used += 1
+        self.pool_peak = max(self.pool_peak, self.pool_used)
+        self.errors_sent += 1
+        entry = LaneEntry(self.scenario.storm, 0, self.next_sequence, now_ns)
+        self.next_sequence += 1
+        due_ns = now_ns + CELL_NS + self.config.take_in_ns
+        self.descriptors.append((due_ns, entry, False))
+        self.schedule(due_ns, self.TAKE_IN, None)
 
     def host_choose(self, now_ns):
         if self.host_cells <= 0 and not self.config.ignore_cell_credits:
@@ -494,7 +632,11 @@ class Model:
             window.sequence = self.next_sequence
             self.next_sequence += 1
             window.tail = self.tails[window.flow]
-            self.tails[window.flow] = min(TAIL_BYTES, window.tail + window.payload)
+            if self.scenario.bypass_share and bypass_flow(window.flow):
+                window.kind = "bypass"
+                self.bypass_windows += measuring
+            else:
+                self.tails[window.flow] = min(TAIL_BYTES, window.tail + window.payload)
             self.closed.append(window)
 
     # CELL PATH AND HAND-OVER
@@ -526,20 +668,27 @@ class Model:
                 self.note_wait(now_ns)
                 self.schedule(resume_ns, self.TAKE_IN, None)
                 return
-            due_ns, window, closing = self.descriptors[0]
-            if closing:
-                lane = self.lanes[window.lane]
+            due_ns, item, closing = self.descriptors[0]
+            other = isinstance(item, LaneEntry)
+            if closing or other:
+                lane = self.lanes[item.lane]
                 if len(lane.queue) + lane.inbound >= self.config.lane_queue_windows:
                     self.waiting_lane = lane
                     self.note_wait(now_ns)
                     return
                 lane.inbound += 1
                 late_ns = now_ns - due_ns
-                self.schedule(window.closed_ns + self.config.ingress_ns + late_ns, self.LANE_ENTER, window)
+                self.schedule(item.closed_ns + self.config.ingress_ns + late_ns, self.LANE_ENTER, item)
             self.descriptors.popleft()
             if self.wait_start_ns is not None:
                 self.path_wait_worst_ns = max(self.path_wait_worst_ns, now_ns - self.wait_start_ns)
                 self.wait_start_ns = None
+            if other and item.kind in ("command", "full command"):
+                # taken into the lane's order, so FLOW_CMD_STATUS busy clears
+                self.command_busy = False
+                continue
+            if other:
+                heapq.heappush(self.pool_releases, now_ns)
             self.hands_owed += 1
             self.next_hand(now_ns)
 
@@ -589,12 +738,21 @@ class Model:
                 lane.inbound -= 1
                 lane.queue.append(item)
                 lane.unfetched.append(item)
+                lane.peak = max(lane.peak, len(lane.queue))
                 self.issue_fetches(lane, time_ns)
             elif kind == self.FETCH_DONE:
-                item.fetched = True
+                item.jobs -= 1
+                item.fetched = item.jobs <= 0
             elif kind == self.JOB_DONE:
                 self.sram_busy = False
                 self.start_sram(time_ns)
+            elif kind == self.T_DONE:
+                self.t_busy = False
+                self.start_bank_t(time_ns)
+            elif kind == self.LEAVE:
+                self.leave_queue(item, time_ns)
+                item.contexts -= 1
+                self.issue_fetches(item, time_ns)
             elif kind == self.WRITE_DONE:
                 self.sram_busy = False
                 self.table -= 1
@@ -651,8 +809,40 @@ class Model:
         while lane.unfetched and lane.contexts < CONTEXTS_PER_LANE:
             lane.contexts += 1
             window = lane.unfetched.popleft()
-            heapq.heappush(self.sram_queue, (window.sequence, window))
+            if self.scenario.extended():
+                self.book(window)
+            else:
+                heapq.heappush(self.sram_queue, (window.sequence, window))
         self.start_sram(now_ns)
+        if self.scenario.extended():
+            self.start_bank_t(now_ns)
+
+    # An entry takes a place (C, Q0 or Q1) in order and books its work on
+    # each bank. An invalidation in Q0 books none.
+    def book(self, entry):
+        b_cycles, t_cycles = BANK_CYCLES[entry.kind]
+        entry.jobs = 0
+        if b_cycles:
+            heapq.heappush(self.sram_queue, (entry.sequence, entry))
+            entry.jobs += 1
+        if t_cycles:
+            heapq.heappush(self.t_queue, (entry.sequence, entry))
+            entry.jobs += 1
+        entry.fetched = entry.jobs == 0
+
+    def note_busy(self, bank, now_ns, job_ns):
+        if self.config.warmup_ns <= now_ns < self.config.run_ns:
+            self.bank_busy_ns[bank] += job_ns
+
+    def start_bank_t(self, now_ns):
+        if self.t_busy or not self.t_queue:
+            return
+        self.t_busy = True
+        _, entry = heapq.heappop(self.t_queue)
+        job_ns = bank_cycles_ns(BANK_CYCLES[entry.kind][1], self.config.sram_efficiency)
+        self.note_busy("T", now_ns, job_ns)
+        self.schedule(now_ns + job_ns, self.T_DONE, None)
+        self.schedule(now_ns + job_ns + self.config.fetch_ns, self.FETCH_DONE, entry)
 
     # A job that changes the bus direction waits for the turnaround, less
     # the time the bus has already been idle.
@@ -675,11 +865,13 @@ class Model:
                 self.sram_busy = True
                 _, window = heapq.heappop(self.write_queue)
                 job_ns = self.sram_job_ns(True, now_ns)
+                self.note_busy("B", now_ns, job_ns)
                 self.schedule(now_ns + job_ns, self.WRITE_DONE, window)
             elif self.sram_queue:
                 self.sram_busy = True
                 _, window = heapq.heappop(self.sram_queue)
                 job_ns = self.sram_job_ns(False, now_ns)
+                self.note_busy("B", now_ns, job_ns)
                 self.schedule(now_ns + job_ns, self.JOB_DONE, None)
                 self.schedule(now_ns + job_ns + self.config.fetch_ns, self.FETCH_DONE, window)
             return
@@ -687,11 +879,18 @@ class Model:
             return
         self.sram_busy = True
         _, window = heapq.heappop(self.sram_queue)
-        job_ns = sram_service_ns(self.config.sram_efficiency)
+        if self.scenario.extended():
+            job_ns = bank_cycles_ns(BANK_CYCLES[window.kind][0], self.config.sram_efficiency)
+        else:
+            job_ns = sram_service_ns(self.config.sram_efficiency)
+        self.note_busy("B", now_ns, job_ns)
         self.schedule(now_ns + job_ns, self.JOB_DONE, None)
         self.schedule(now_ns + job_ns + self.config.fetch_ns, self.FETCH_DONE, window)
 
     def dispatch(self, now_ns):
+        if self.scenario.extended():
+            for lane in self.lanes:
+                self.advance_lane(lane, now_ns)
         # The emptier free link takes the window first.
         for link in sorted(self.links, key=lambda item: item.end_ns):
             if not link.free:
@@ -700,17 +899,41 @@ class Model:
             for lane in self.lanes:
                 if lane.busy or not lane.queue or not lane.queue[0].fetched:
                     continue
+                if not isinstance(lane.queue[0], Window):
+                    continue
                 if best is None or lane.queue[0].sequence < best.queue[0].sequence:
                     best = lane
             if best is None:
                 return
             self.send(best, link, now_ns)
 
-    def send(self, lane, link, now_ns):
-        window = lane.queue.popleft()
+    # Entries other than windows leave the head without a link. An
+    # invalidation leaves Q0 four cycles after it reached it, also while C
+    # streams. A command or a written invalidation takes one cycle in C.
+    def advance_lane(self, lane, now_ns):
+        if not lane.queue:
+            return
+        head = lane.queue[0]
+        if isinstance(head, Window) or not head.fetched:
+            return
+        if head.kind == "mark":
+            if head.leave_ns is None:
+                head.leave_ns = now_ns + INVALIDATE_NS
+                self.schedule(head.leave_ns, self.LEAVE, lane)
+        elif not lane.busy:
+            self.leave_queue(lane, now_ns)
+            lane.busy = True
+            self.schedule(now_ns + START_NS, self.LANE_FREE, (lane, head))
+
+    def leave_queue(self, lane, now_ns):
+        entry = lane.queue.popleft()
         if self.waiting_lane is lane:
             self.waiting_lane = None
             self.take_in(now_ns)
+        return entry
+
+    def send(self, lane, link, now_ns):
+        window = self.leave_queue(lane, now_ns)
         size = window.link_bytes()
         lane_cycles = -(-(size - CRC_BYTES) // LANE_BYTES_PER_CYCLE)
         lane.busy = True
@@ -816,6 +1039,13 @@ class Model:
             "links": config.links,
             "windows": len(measured),
             "cell_gbps": self.cells_measured * CELL_PAYLOAD * 8 / span,
+            "all_cell_gbps": (self.cells_measured + self.errors_measured) * CELL_PAYLOAD * 8 / span,
+            "errors": self.errors_measured,
+            "commands": self.commands_measured,
+            "bypass_windows": self.bypass_windows,
+            "bank_b_share": self.bank_busy_ns["B"] / span,
+            "bank_t_share": self.bank_busy_ns["T"] / span if self.scenario.extended() else None,
+            "queue_peak": max(lane.peak for lane in self.lanes),
             "payload_gbps": self.bytes_measured * 8 / span,
             "worst_ns": latency[-1] if latency else float("nan"),
             "p999_ns": percentile(latency, 0.999),
@@ -841,7 +1071,7 @@ def simulate(number, **settings):
 # REPORT
 def verdict(result):
     misses = []
-    if result["scenario"] in RATE_SCENARIOS and result["links"] == 2 and result["cell_gbps"] < 7.0 - 1e-6:
+    if result["scenario"] in RATE_SCENARIOS and result["links"] == 2 and result["cell_gbps"] < LINE_GBPS - 1e-6:
         misses.append("rate")
     if not result["worst_ns"] <= LATENCY_LIMIT_NS:
         misses.append("latency")
@@ -849,16 +1079,21 @@ def verdict(result):
 
 
 def table(results):
-    rows = [("#", "traffic", "links", "cell", "payload", "worst", "p99.9", "units", "hold p99.9", "hold worst",
-             "slots", "no cell", "targets"),
-            ("", "", "", "Gb/s", "Gb/s", "us", "us", "mean", "us", "us", "least", "credit %", "")]
+    rows = [("#", "traffic", "links", "cell", "payload", "all cells", "worst", "p99.9", "units", "hold p99.9",
+             "hold worst", "slots", "no cell", "SRAM B", "SRAM T", "queue", "targets"),
+            ("", "", "", "Gb/s", "Gb/s", "Gb/s", "us", "us", "mean", "us", "us", "least", "credit %", "busy %",
+             "busy %", "peak", "")]
     for result in results:
+        share_t = result["bank_t_share"]
         rows.append((str(result["scenario"]), SCENARIOS[result["scenario"]].name, str(result["links"]),
                      "%.2f" % result["cell_gbps"], "%.2f" % result["payload_gbps"],
+                     "%.2f" % result["all_cell_gbps"],
                      "%.2f" % (result["worst_ns"] / 1000), "%.2f" % (result["p999_ns"] / 1000),
                      "%.1f" % result["units_mean"], "%.1f" % (result["hold_p999_ns"] / 1000),
                      "%.1f" % (result["hold_worst_ns"] / 1000), str(result["handed_least"]),
-                     "%.2f" % (100 * result["credit_idle_fraction"]), verdict(result)))
+                     "%.2f" % (100 * result["credit_idle_fraction"]), "%.1f" % (100 * result["bank_b_share"]),
+                     "-" if share_t is None else "%.1f" % (100 * share_t), str(result["queue_peak"]),
+                     verdict(result)))
     widths = [max(len(row[i]) for row in rows) for i in range(len(rows[0]))]
     lines = []
     for row in rows:
@@ -906,6 +1141,9 @@ def preamble(config):
         % (burst_bytes, burst_bytes * LINK_NS_PER_BYTE / 2000, burst_bytes * LINK_NS_PER_BYTE / 1000,
            round_ns / 1000),
         "payload per window: " + ", ".join("%d: %s" % (n, s.describe()) for n, s in SCENARIOS.items()),
+        "other entries: " + "; ".join("%d: %s" % (n, s.entries()) for n, s in SCENARIOS.items() if s.extended()),
+        "SRAM B / T cycles per entry: " + ", ".join("%s %d / %d" % (kind, b, t) for kind, (b, t) in BANK_CYCLES.items())
+        + ", an invalidation in Q0 %.3f us" % (INVALIDATE_NS / 1000),
         "",
     ]
 

@@ -67,7 +67,8 @@ def test_every_credit_returns_at_idle(number, links):
     assert model.host_units == model.config.units
     assert model.host_cells == model.handed == creditloop.DEFAULT_HAND_DEPTH
     assert model.pool_used == 0
-    assert model.cell_line.delivered == model.cell_line.requested == sum(window.cells for window in model.closed)
+    cells = sum(window.cells for window in model.closed) + model.errors_sent
+    assert model.cell_line.delivered == model.cell_line.requested == cells
 
 
 def test_new_flows_return_exactly_the_charge():
@@ -274,3 +275,80 @@ def test_command_line_takes_hand_depth_and_stalls(tmp_path):
     assert "5.0 us from 200.0 us" in text
     with pytest.raises(SystemExit):
         creditloop.main(["--stall", "5"])
+
+
+# ERROR STORMS, FLOW COMMANDS AND BYPASS
+STORM = dict(run_ns=1500000.0, warmup_ns=500000.0)
+
+
+def test_bank_cycles_per_entry():
+    assert creditloop.BANK_CYCLES == {
+        "window": (34, 18), "bypass": (17, 18), "mark": (0, 0), "command": (0, 18),
+        "written": (17, 9), "full command": (34, 18)}
+    assert creditloop.INVALIDATE_NS == pytest.approx(44.4, abs=0.1)
+    assert creditloop.INVALIDATE_NS < creditloop.CELL_NS
+
+
+def test_invalidations_leave_q0_four_cycles_apart():
+    model = short_model(7)
+    lane = model.lanes[0]
+    marks = [creditloop.LaneEntry("mark", 0, sequence, 0.0) for sequence in range(3)]
+    for mark in marks:
+        lane.queue.append(mark)
+        lane.unfetched.append(mark)
+    model.issue_fetches(lane, 0.0)
+    model.dispatch(0.0)
+    assert [mark.leave_ns for mark in marks] == [pytest.approx(creditloop.INVALIDATE_NS), None, None]
+    model.run_events(10 * creditloop.INVALIDATE_NS)
+    assert [mark.leave_ns for mark in marks] == [pytest.approx(n * creditloop.INVALIDATE_NS) for n in (1, 2, 3)]
+    assert not lane.queue and lane.contexts == 0
+    assert model.bank_busy_ns == {"B": 0.0, "T": 0.0}
+
+
+def test_storm_keeps_the_latency_limit():
+    model = creditloop.Model(creditloop.SCENARIOS[7], creditloop.Config(**STORM))
+    result = model.run()
+    assert result["errors"] > result["windows"]
+    assert result["commands"] > 0
+    assert result["all_cell_gbps"] > 2 * result["cell_gbps"]
+    assert result["worst_ns"] <= creditloop.LATENCY_LIMIT_NS
+    assert creditloop.verdict(result) == "met"
+    assert model.host_units == model.config.units
+    assert model.host_cells == model.handed == creditloop.DEFAULT_HAND_DEPTH
+
+
+def test_storm_with_release_10_write_backs_misses_the_limit():
+    result = creditloop.simulate(8, **STORM)
+    assert result["worst_ns"] > creditloop.LATENCY_LIMIT_NS
+    assert creditloop.verdict(result) == "miss latency"
+
+
+def test_mode_writes_cost_sram_b_nothing():
+    plain = creditloop.simulate(5, **STORM)
+    commands = creditloop.simulate(9, **STORM)
+    full = creditloop.simulate(10, **STORM)
+    assert commands["commands"] > 0
+    assert commands["worst_ns"] == pytest.approx(plain["worst_ns"])
+    assert commands["cell_gbps"] == pytest.approx(plain["cell_gbps"])
+    assert commands["bank_t_share"] > 0.6
+    assert full["cell_gbps"] < 0.8 * commands["cell_gbps"]
+    assert full["worst_ns"] > commands["worst_ns"]
+
+
+def test_bypass_windows_carry_no_tail_and_return_their_charge():
+    model = creditloop.Model(creditloop.SCENARIOS[11], creditloop.Config(run_ns=2e6, warmup_ns=0.5e6))
+    result = model.run()
+    bypass = [window for window in model.closed if window.kind == "bypass"]
+    normal = [window for window in model.closed if window.kind == "window"]
+    assert bypass and normal
+    assert all(creditloop.bypass_flow(window.flow) for window in bypass)
+    assert all(window.tail == 0 and window.link_bytes() == 532 for window in bypass)
+    assert all(window.returned == window.charge == 10 for window in bypass)
+    assert 0.45 < result["bypass_windows"] / result["windows"] < 0.55
+    assert result["cell_gbps"] == pytest.approx(7.0, abs=0.005)
+    assert result["worst_ns"] <= creditloop.LATENCY_LIMIT_NS
+
+
+def test_extended_scenarios_refuse_split_jobs():
+    with pytest.raises(ValueError, match="split jobs"):
+        short_model(7, **RTL)
