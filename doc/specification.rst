@@ -1058,16 +1058,17 @@ window's, so a mode write cannot overtake the lane's earlier writes. It
 costs one fetch and one write-back.
 
 An invalidation never fetches, never starts and is never written back. It
-waits for Q0 and leaves it in one of two ways.
+is handled in R, where it has match bits to every older position, and
+leaves R in one of two ways without moving on to Q1.
 
-* While it has a match bit to C or W, an older item of its flow is still in
-  the lane. The invalidation marks the newest of them, C's item if it has a
-  match bit to C and W's otherwise, and leaves Q0. A marked item's result
-  carries no tail and ``DISC`` pending, both where it is written back and
-  where the next item of the flow starts from it (see Marks).
-* In a cycle in which it has no match bit to W or C, the lane sets the
-  flow's invalidation bit and the invalidation leaves Q0. This also happens
-  when W's write-back was sent before the invalidation could mark it.
+* While it has a match bit to Q1, Q0, C or W, an older item of its flow is
+  still in the lane. The invalidation marks the newest of them, in that
+  order, and leaves R. A marked item's result carries no tail and ``DISC``
+  pending, both where it is written back and where the next item of the
+  flow starts from it (see Marks).
+* In a cycle in which it has no match bit at all, the lane sets the flow's
+  invalidation bit and the invalidation leaves R. This also happens when
+  W's write-back was sent before the invalidation could mark it.
 
 Each lane has one invalidation bit for every flow it owns, 32,768 bits in
 two DP16KD of 16,384 x 1, addressed by flow bits 16 to 2 (``hash(flow)`` and
@@ -1104,10 +1105,10 @@ item by its fetch slot. The kept bit is applied to the context where the
 answer is registered, so the start decision and the path from W into C
 gain no logic.
 
-The bit is set only while no older item of the flow is in W, C or Q0. A
-younger item of the flow (Q1, R or the FIFO) has a match bit to the
-invalidation and cannot fetch before the invalidation leaves Q0, so its
-fetch comes at least one cycle after the bit was written and reads it.
+The bit is set only while no older item of the flow is in the lane (W, C,
+Q0 or Q1). A younger item of the flow is still in the FIFO and enters R
+only after the invalidation has left it, so its fetch comes at least two
+cycles after the bit was written and reads it.
 Neither bank is written for such an invalidation, so SRAM keeps a valid
 tail for the flow that no window will take. The bit lasts until the next
 fetch of the flow or a clk_core reset. After a clk_core reset both RAMs are
@@ -1128,28 +1129,41 @@ W's result and was written back like a window, which cost a fetch slot of
 the request queue, a write-back of 16 tail words in SRAM B and the start of
 the next item. No credit pays for an invalidation, so a storm of errors on
 the flows of one lane kept that lane's queue full (design review table, row
-27). A mark costs nothing beyond the invalidation's cycle in Q0.
+27). A mark costs nothing beyond the invalidation's cycle in R.
 
+The first version of the marks handled an invalidation in Q0 and marked
+only C and W. In the pin-level cases ``lane_fill`` and ``storm_lane`` it
+left 10.5 and 12.2 us from closing cell to first header byte, because an
+invalidation in Q0 or Q1 takes a prefetch place. A window behind it then
+fetches only once it reaches Q1, its fetch (about 0.6 us) is no longer
+hidden behind the window ahead, and the lane needed about 0.75 us per
+window against one window per 0.32 us in those cases. Handled in R, the
+invalidations leave both prefetch places to items that fetch, and the same
+cases gave 6.44 and 7.21 us.
+
+* A mark on an item in Q1 or Q0 is a bit of that position, which moves with
+  the item into Q0 and C. A mark made in the cycle in which the item moves
+  or starts goes straight to its new position.
 * A mark on C's item is a bit of C, which moves with the item's result into
   W. If C ends in the cycle in which it is marked, the mark goes straight to
   the result entering W.
 * A mark on W's item changes W's context in place to no tail and ``DISC``
   pending, and W then writes back (state only) whatever its kind.
 * The mark on W is made only in a cycle in which W's write-back is not sent.
-  In a cycle in which it is sent, the invalidation stays in Q0, its match
+  In a cycle in which it is sent, the invalidation stays in R, its match
   bit to W is dropped with the write-back, and in the next cycle it takes
   the bit path. A mark made as the write-back leaves would be lost, and the
   flow's next window would fetch the old tail.
 * A read's answer is taken from its result before any mark, because the
   invalidation comes after the read in the flow's order.
 
-An invalidation therefore spends at most three cycles in Q0: one in which
+An invalidation therefore spends at most three cycles in R: one in which
 it may wait for W's write-back, one in which it may wait for a fetched bit
 to be cleared on the bit RAM port, and the one in which it leaves. The
-next item moves into Q0 one cycle later, so at most four clk_core cycles
+next entry moves into R one cycle later, so at most four clk_core cycles
 (44 ns) pass per invalidation, less than a cell time (64 ns). The lane's
-assertions stop a simulation in which an invalidation holds Q0 for more
-than three cycles.
+assertions stop a simulation in which an invalidation holds R for more
+than three cycles or moves past it.
 
 Bypass mode and flow reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1623,7 +1637,7 @@ invalidation, bypass and read variants map to tests as follows.
 * Variants 14, 15 and 18 are not yet tests. Variant 14 needs a window's
   fetch while a mode write of its flow is a state-only entry of the table,
   variant 15 a read while a window of its flow is, and variant 18 an
-  invalidation that reaches Q0 in the cycle in which W's write-back is
+  invalidation that is decided in the cycle in which W's write-back is
   sent, which the pins cannot aim at.
 
 The message model leaves out fetch timing beyond the SRAM read, the lane's
@@ -1818,14 +1832,15 @@ less than SRAM B's 7.3 us. A bypass window costs SRAM B 17 cycles (its 16
 tail words read and one turnaround) instead of 34, so a mix of modes only
 shortens row 2.
 
-In the lane, an invalidation uses Q0 and nothing else, and Q0 is free of it
-while C streams a window or a fetch of a younger window runs from Q1. At the
-pace that SRAM B sets for the windows of row 2 (one per 364 ns), at most 5.7
-cells arrive per window, and their invalidations take at most 5.7 x 44 ns =
-250 ns of Q0 time, less than the window's own 364 ns. The lane therefore
-keeps pace with the bank, and the bound of row 2 holds behind a storm. This
-overlap is an argument from the lane's structure, not a derivation of every
-cycle, so the storm cases at full length measure it.
+In the lane, an invalidation uses R and nothing else, so the two prefetch
+places hold only items that fetch, and two fetches of windows run at once
+whatever the invalidations between them. At the pace that SRAM B sets for
+the windows of row 2 (one per 364 ns), at most 5.7 cells arrive per window,
+and their invalidations take at most 5.7 x 44 ns = 250 ns of R, less than
+the window's own 364 ns. The lane therefore keeps pace with the bank, and
+the bound of row 2 holds behind a storm. This overlap is an argument from
+the lane's structure, not a derivation of every cycle, so the storm cases
+measure it (section Marks gives the pin-level figures).
 
 The fix was chosen between two candidates.
 

@@ -70,14 +70,14 @@ lane-test: $(addprefix $(LANE_BUILD)/,$(LANE_UNIT_TBS))
 # bench, and must fail there: with its assertion's message where it has
 # one, otherwise on the bench's own checks. A plant whose line is gone
 # fails the target.
-LANE_PLANTS = bypass_tail hold_q0 kept_silent mark_at_send forward_state
+LANE_PLANTS = bypass_tail hold_r kept_silent mark_at_send forward_state
 LANE_PLANT_SED_bypass_tail = s/c_result.tail_valid = !c_bypass;/c_result.tail_valid = c_bypass || !c_bypass;/
 LANE_PLANT_MSG_bypass_tail = in bypass mode started with a tail
-LANE_PLANT_SED_hold_q0 = s/assign leave   = mark_c || mark_w || bit_set;/assign leave   = mark_c || bit_set;/
-LANE_PLANT_MSG_hold_q0 = holds Q0 for more than three cycles
+LANE_PLANT_SED_hold_r = s/assign leave   = mark_q1 || mark_q0 || mark_c || mark_w || bit_set;/assign leave   = mark_q1 || mark_q0 || mark_c || bit_set;/
+LANE_PLANT_MSG_hold_r = holds R for more than three cycles
 LANE_PLANT_SED_kept_silent = s/c_mode_change || c_kept || c_marked/c_mode_change || c_marked/
 LANE_PLANT_MSG_kept_silent = with a kept bit or a mark and no write-back
-LANE_PLANT_SED_mark_at_send = s/q_match\[POS_Q0\]\[POS_W\] && !send;/q_match[POS_Q0][POS_W];/
+LANE_PLANT_SED_mark_at_send = s/older\[POS_W\] \&\& !send;/older[POS_W];/
 LANE_PLANT_MSG_mark_at_send = FAIL
 LANE_PLANT_SED_forward_state = s/ && (w_has_tail || !w_context.tail_valid);/;/
 LANE_PLANT_MSG_forward_state = FAIL

@@ -225,6 +225,7 @@ module lane
   context_t [POS_Q1:POS_Q0]                q_context;
   logic    [POS_R:POS_Q0][POSITIONS-1:0]   q_match;   // same flow as the older item at that position
   logic    [POS_Q1:POS_Q0]                 q_kept;    // invalidation bit read by the item's fetch
+  logic    [POS_Q1:POS_Q0]                 q_marked;  // an invalidation of the flow came behind it
 
   logic                 c_valid, c_done, c_has_tail;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -245,7 +246,7 @@ module lane
 
   // EVENTS OF THE CYCLE
   logic send, finish, start, start_forward, start_window, prefetch_q0, prefetch_q1, push_fetch;
-  logic invalidation, mark_c, mark_w, bit_set, leave;
+  logic invalidation, mark_q1, mark_q0, mark_c, mark_w, bit_set, leave;
   logic move_q1, move_r, load_r, bit_arrive;
   logic request_room, merge_ready, new_slot_free, fetch_slot_free;
   logic [1:0] new_slot_pick, fetch_slot_pick;
@@ -275,18 +276,26 @@ module lane
                        && !q_match[POS_Q1][POS_W] && !q_match[POS_Q1][POS_C] && !q_match[POS_Q1][POS_Q0];
 
   // INVALIDATIONS
-  // An invalidation marks the newest older item of its flow, C's before
-  // W's. W is marked only in a cycle in which its write-back is not sent,
+  // An invalidation is handled in R and never moves on, so the two
+  // prefetch places hold only items that fetch. It marks the newest older
+  // item of its flow, in Q1, Q0, C or W, and the mark follows that item.
+  // W is marked only in a cycle in which its write-back is not sent,
   // because a mark made as it leaves would be lost; the invalidation then
   // takes the bit path in the next cycle. With no older item of its flow in
-  // W or C it sets the flow's bit. Fetches and invalidations share one port
-  // of the bit RAMs, so a fetch waits in that cycle, and an invalidation
-  // waits in the cycle after a fetch, in which the fetched bit is cleared.
-  assign invalidation = q_valid[POS_Q0] && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE;
-  assign mark_c  = invalidation && q_match[POS_Q0][POS_C];
-  assign mark_w  = invalidation && !q_match[POS_Q0][POS_C] && q_match[POS_Q0][POS_W] && !send;
-  assign bit_set = invalidation && !q_match[POS_Q0][POS_W] && !q_match[POS_Q0][POS_C] && !bit_arrive;
-  assign leave   = mark_c || mark_w || bit_set;
+  // the lane it sets the flow's bit. Fetches and invalidations share one
+  // port of the bit RAMs, so a fetch waits in that cycle, and an
+  // invalidation waits in the cycle after a fetch, in which the fetched bit
+  // is cleared.
+  logic [POSITIONS-1:0] older;
+
+  assign invalidation = q_valid[POS_R] && q_item[POS_R].entry.kind == ENTRY_INVALIDATE;
+  assign older   = q_match[POS_R];
+  assign mark_q1 = invalidation && older[POS_Q1];
+  assign mark_q0 = invalidation && !older[POS_Q1] && older[POS_Q0];
+  assign mark_c  = invalidation && !older[POS_Q1] && !older[POS_Q0] && older[POS_C];
+  assign mark_w  = invalidation && !older[POS_Q1] && !older[POS_Q0] && !older[POS_C] && older[POS_W] && !send;
+  assign bit_set = invalidation && older[POS_Q1:POS_W] == '0 && !bit_arrive;
+  assign leave   = mark_q1 || mark_q0 || mark_c || mark_w || bit_set;
 
   assign push_fetch  = (prefetch_q0 || prefetch_q1) && request_room && fetch_slot_free
                        && !(send && w_request) && !bit_set;
@@ -295,7 +304,7 @@ module lane
   // start of the cycle. Moving into a place freed in the same cycle would
   // chain the start decision through every position.
   assign move_q1 = q_valid[POS_Q1] && !q_valid[POS_Q0];
-  assign move_r  = q_valid[POS_R] && !q_valid[POS_Q1];
+  assign move_r  = q_valid[POS_R] && !q_valid[POS_Q1] && !invalidation;
   assign load_r  = !fifo_empty && !q_valid[POS_R];
   assign fifo_pop = load_r;
 
@@ -310,11 +319,11 @@ module lane
     dest[POS_C][POS_W]    = finish;
     dest[POS_C][POS_C]    = !finish;
     dest[POS_Q0][POS_C]   = start;
-    dest[POS_Q0][POS_Q0]  = !start && !leave;
+    dest[POS_Q0][POS_Q0]  = !start;
     dest[POS_Q1][POS_Q0]  = move_q1;
     dest[POS_Q1][POS_Q1]  = !move_q1;
     dest[POS_R][POS_Q1]   = move_r;
-    dest[POS_R][POS_R]    = !move_r;
+    dest[POS_R][POS_R]    = !move_r && !leave;
   end
 
   // Relations follow both items to their new positions.
@@ -372,7 +381,7 @@ module lane
   logic [1:0]              bit_tag, bit_tag_late;
 
   assign fetch_flow = prefetch_q0 ? q_item[POS_Q0].entry.flow : q_item[POS_Q1].entry.flow;
-  assign bit_flow   = bit_set ? q_item[POS_Q0].entry.flow : fetch_flow;
+  assign bit_flow   = bit_set ? q_item[POS_R].entry.flow : fetch_flow;
 
   for (genvar h = 0; h < 2; h++) begin : bit_rams
     // The ports never meet on one address, and port A never reads and
@@ -450,7 +459,7 @@ module lane
   logic                 c_marked_seen, w_marked_seen;
 
   always_comb begin
-    bit_set_flow = q_item[POS_Q0].entry.flow;
+    bit_set_flow = q_item[POS_R].entry.flow;
     for (int p = POS_Q0; p <= POS_Q1; p++)
       bit_owner[p] = q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == bit_tag_late;
   end
@@ -467,7 +476,7 @@ module lane
       w_marked_seen <= 1'b0;
     end else begin
       if (start)
-        c_owes <= !start_forward && q_kept[POS_Q0];
+        c_owes <= !start_forward && q_kept[POS_Q0] || q_marked[POS_Q0] || mark_q0;
       else if (mark_c && !finish)
         c_owes <= 1'b1;
       if (finish)
@@ -475,7 +484,7 @@ module lane
       else if (mark_w)
         w_owes <= 1'b1;
       if (start)
-        c_marked_seen <= 1'b0;
+        c_marked_seen <= q_marked[POS_Q0] || mark_q0;
       else if (mark_c)
         c_marked_seen <= 1'b1;
       if (finish)
@@ -491,8 +500,13 @@ module lane
         $fatal(1, "lane %0d: an invalidation of flow %0d issued a fetch", LANE, fetch_flow);
       if (push_fetch && q_kept[prefetch_q0 ? POS_Q0 : POS_Q1])
         $fatal(1, "lane %0d: flow %0d fetched for an item that already keeps a bit", LANE, fetch_flow);
-      if (bit_set && ((w_valid && w_flow == bit_set_flow) || (c_valid && c_entry.flow == bit_set_flow)))
-        $fatal(1, "lane %0d: bit of flow %0d set while an item of the flow is in W or C", LANE, bit_set_flow);
+      if (bit_set && ((w_valid && w_flow == bit_set_flow) || (c_valid && c_entry.flow == bit_set_flow)
+                      || (q_valid[POS_Q0] && q_item[POS_Q0].entry.flow == bit_set_flow)
+                      || (q_valid[POS_Q1] && q_item[POS_Q1].entry.flow == bit_set_flow)))
+        $fatal(1, "lane %0d: bit of flow %0d set while an older item of the flow is in the lane", LANE, bit_set_flow);
+      if (q_valid[POS_Q0] && q_item[POS_Q0].entry.kind == ENTRY_INVALIDATE
+          || q_valid[POS_Q1] && q_item[POS_Q1].entry.kind == ENTRY_INVALIDATE)
+        $fatal(1, "lane %0d: an invalidation moved past R", LANE);
       if (bit_set && push_fetch)
         $fatal(1, "lane %0d: bit set and read in one cycle", LANE);
       if (bit_arrive && (bit_set || push_fetch))
@@ -510,7 +524,7 @@ module lane
       if (c_valid && c_context.mode == MODE_BYPASS && c_context.tail_valid)
         $fatal(1, "lane %0d: flow %0d in bypass mode started with a tail", LANE, c_entry.flow);
       if (invalidation && invalidation_cycles >= 2 && !leave)
-        $fatal(1, "lane %0d: invalidation of flow %0d holds Q0 for more than three cycles", LANE, bit_set_flow);
+        $fatal(1, "lane %0d: invalidation of flow %0d holds R for more than three cycles", LANE, bit_set_flow);
       if (send && w_owes && !w_request)
         $fatal(1, "lane %0d: flow %0d left W with a kept bit or a mark and no write-back", LANE, w_flow);
       if (send && w_marked_seen && (w_context.tail_valid || !w_context.disc))
@@ -524,9 +538,9 @@ module lane
       for (int p = POS_Q0; p <= POS_R; p++)
         q_valid[p] <= 1'b0;
     end else begin
-      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start && !leave);
+      q_valid[POS_Q0] <= move_q1 || (q_valid[POS_Q0] && !start);
       q_valid[POS_Q1] <= move_r || (q_valid[POS_Q1] && !move_q1);
-      q_valid[POS_R]  <= load_r || (q_valid[POS_R] && !move_r);
+      q_valid[POS_R]  <= load_r || (q_valid[POS_R] && !move_r && !leave);
     end
 
     // Items
@@ -567,6 +581,18 @@ module lane
         q_tag[POS_Q1]    <= fetch_slot_pick;
       end
     end
+
+    // Marks move with their items
+    if (move_q1)
+      q_marked[POS_Q0] <= q_marked[POS_Q1] || mark_q1;
+    else if (start)
+      q_marked[POS_Q0] <= 1'b0;
+    else if (mark_q0)
+      q_marked[POS_Q0] <= 1'b1;
+    if (move_r || move_q1)
+      q_marked[POS_Q1] <= 1'b0;
+    else if (mark_q1)
+      q_marked[POS_Q1] <= 1'b1;
 
     // Kept bits move with their items
     if (move_q1)
@@ -668,7 +694,7 @@ module lane
         c_done <= 1'b1;
       end
       if (start)
-        c_marked <= 1'b0;
+        c_marked <= q_marked[POS_Q0] || mark_q0;
       else if (mark_c)
         c_marked <= 1'b1;
     end

@@ -664,7 +664,7 @@ module lane_invalidate_tb;
   endfunction
 
   // PATHS OF THE INVALIDATIONS AND READS
-  int marks_c = 0, marks_w = 0, marks_of_commands = 0, races = 0, bits_set = 0;
+  int marks_q = 0, marks_c = 0, marks_w = 0, marks_of_commands = 0, races = 0, bits_set = 0;
   int reads_forwarded = 0;
   int race_flow = -1, race_cycle = 0, races_to_bit = 0;
 
@@ -677,14 +677,16 @@ module lane_invalidate_tb;
       end
       if (dut.mark_w)
         marks_w++;
-      if (dut.invalidation && dut.q_match[2][0] && !dut.q_match[2][1] && dut.send) begin
+      if (dut.mark_q0 || dut.mark_q1)
+        marks_q++;
+      if (dut.invalidation && dut.older[0] && dut.older[3:1] == 0 && dut.send) begin
         races++;
-        race_flow  = int'(dut.q_item[2].entry.flow);
+        race_flow  = int'(dut.q_item[4].entry.flow);
         race_cycle = cycle;
       end
       if (dut.bit_set) begin
         bits_set++;
-        if (int'(dut.q_item[2].entry.flow) == race_flow && cycle - race_cycle <= 2)
+        if (int'(dut.q_item[4].entry.flow) == race_flow && cycle - race_cycle <= 2)
           races_to_bit++;
       end
       if (dut.start && dut.start_forward && dut.q_item[2].entry.kind == ENTRY_READ)
@@ -1065,9 +1067,10 @@ module lane_invalidate_tb;
     // handling it are taken.
     begin_test("5 invalidation during a window of the flow, then a window");
     begin
-      int sent, cleared_before, marks_c_before, marks_w_before, races_before, bits_before;
+      int sent, cleared_before, marks_q_before, marks_c_before, marks_w_before, races_before, bits_before;
       sent = 0;
       cleared_before = cleared_writebacks;
+      marks_q_before = marks_q;
       marks_c_before = marks_c;
       marks_w_before = marks_w;
       races_before   = races;
@@ -1090,11 +1093,12 @@ module lane_invalidate_tb;
         send_window(f, 70);
         drain();
       end
-      $display("  %0d of %0d invalidations written back: %0d marks of C, %0d of W, %0d met W's write-back, %0d bits",
-               cleared_writebacks - cleared_before, sent, marks_c - marks_c_before, marks_w - marks_w_before,
-               races - races_before, bits_set - bits_before);
-      check(marks_c > marks_c_before && races > races_before && bits_set > bits_before,
-            "the sweep marks C, meets W's write-back and sets bits");
+      $display("  %0d of %0d invalidations written back: %0d marks of a queued item, %0d of C, %0d of W, %0d met W's write-back, %0d bits",
+               cleared_writebacks - cleared_before, sent, marks_q - marks_q_before, marks_c - marks_c_before,
+               marks_w - marks_w_before, races - races_before, bits_set - bits_before);
+      // The race with W's write-back is test 16's.
+      check(marks_q > marks_q_before && marks_c > marks_c_before && bits_set > bits_before,
+            "the sweep marks a queued window and C, and sets bits");
     end
     end_test();
 
@@ -1343,14 +1347,28 @@ module lane_invalidate_tb;
     begin_test("13 marks on C and on W");
     begin
       prepared_t first, second;
-      int marks_c_before, marks_w_before;
+      int marks_q_before, marks_c_before, marks_w_before, guard;
       f = flows[22];
       send_window(f, 80);
       drain();
+      marks_q_before = marks_q;
+      prepare_window(f, 1800, first);
+      prepare_window(f, 12, second);
+      push_window(first);
+      push_invalidate(f);
+      push_window(second);
+      drain();
+      check(marks_q > marks_q_before, "the invalidation marked the queued window");
+
       marks_c_before = marks_c;
       prepare_window(f, 1800, first);
       prepare_window(f, 12, second);
       push_window(first);
+      guard = 0;
+      while (!(dut.c_valid && int'(dut.c_entry.flow) == f) && guard < 2000) begin
+        @(negedge clk);
+        guard++;
+      end
       push_invalidate(f);
       push_window(second);
       drain();
