@@ -489,6 +489,84 @@ For the bypass mode and the flow reads they check:
   clk_reg,
 * every ``STATE`` and ``READ_END`` line that the model must refuse.
 
+Pin-level cases of the bypass mode, flow reads and marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases of ``make tb-short`` drive the top level at its pins with
+stimuli from ``tb/top/make_cases.py`` and compare windows, reads, events,
+counters and balances with the model (``--all``). Every read that the
+stimulus writes is collected from ``FLOW_CMD_STATUS`` and the answer
+registers 0x0012 to 0x0017 and written as a ``FLOW_READ`` record, a
+``STATE`` line is a backdoor write into the SRAM T model, and a ``FLOW_CMD``
+line right after a ``RESET`` line is written in the first register cycle
+after the reset ends. The testbench note (``tb/top/README.md``) gives the
+mechanics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+   * - ``bypass``
+     - six of twelve flows set to bypass before their first window, packets
+       of 1 byte to three windows on 16 channels, 18 reads
+   * - ``mode_change``
+     - a packet of three windows on one lane with a write of bypass mode
+       after its first window and of normal mode after its second, each
+       written as the window closes behind eleven one-cell windows of its
+       lane, then writes both ways and unchanged between short packets,
+       with a read after each
+   * - ``read_counts``
+     - windows of 44, 100 and 2,016 bytes on two normal and two bypass
+       flows, each flow read after each size among traffic of other flows
+       (design review table, row B3)
+   * - ``reserved_mode``
+     - modes 2 and 3 planted with ``STATE`` on idle flows, one of them with
+       ``WSEQ``, windows and bytes near their wrap, read back raw, then
+       windows and a write of bypass mode that find them (counter 0x011C)
+   * - ``error_reads``
+     - a payload parity error on an idle flow with a tail, a read, then a
+       window (row B1), and a ``SOP_OPEN`` error right behind a read and an
+       abort right behind an unchanged mode write, each written behind
+       eleven windows of the flow's lane (row B2)
+   * - ``read_reset_core``, ``read_reset_reg``
+     - both engine links lost, so that 20 one-cell windows fill their
+       lane's output buffer and hold a read of that lane, then a clk_core
+       or a clk_reg reset and a read in the first register cycle after it,
+       of another lane after clk_core and of the same lane after clk_reg, so
+       that the old answer arrives while the new read is in progress (row
+       B4). The first read must end ``aborted`` or ``dropped``.
+   * - ``bypass_losses``
+     - bypass and normal flows through an ingress clock loss and an engine
+       link loss in mid-traffic, with reads after each
+   * - ``reset_mode_writes``, ``reset_reads``
+     - bypass and normal flows through each domain reset alone in
+       mid-traffic (clk_rx, clk_tx, clk_reg, clk_core, clk_sram, ``reset_n``),
+       each followed by a write of bypass mode or by a read in the first
+       register cycle after it, and the bypass modes written again after
+       every reset that clears the flow state
+   * - ``storm_lanes``, ``storm_lane``
+     - 2,000 cells on eight flows of four lanes or of one lane: a one-cell
+       window in every fifth cell and in the others ``SOP_OPEN``, payload
+       parity and abort errors (1,200 errors), with ``FLOW_CMD`` mode writes
+       at the register port's full rate to 64 idle flows of the same lanes.
+       Every window must be byte-exact and within 10 us, and every latency
+       sample is paired.
+   * - ``flow_cmd_busy``
+     - see Latency samples, lane queues and link enable
+
+Each new check was seen to fail on a planted expectation, and these plant
+cases are in ``make tb-short``: ``plant_read_bytes`` (a byte count one
+higher), ``plant_read_tag`` (the next tag expected), ``plant_read_limit``
+(reads held to 100 ns), ``plant_read_end`` (the ``READ_END`` lines left out
+of the stream as it ran), ``plant_reset_command`` (the first command after a
+reset left out), ``plant_mode_write`` (the first write of bypass mode left
+out), ``plant_state`` (the first ``STATE`` line left out),
+``plant_bypass_statistic`` (counter 0x011A one higher),
+``plant_busy_ignored`` (0x0115 one higher) and ``plant_storm_latency`` (the
+latency limit at 1.5 us on ``storm_lanes``). The engine model's check that a
+window with ``BYPASS`` has ``TAIL_LEN`` 0 has not been seen to fail.
+
 Latency samples, lane queues and link enable
 --------------------------------------------
 
@@ -535,7 +613,7 @@ count the cycles in which a lane queue or job queue is full.
      - CI
    * - ``plant_latency_offset``, ``plant_link_enable``, ``plant_version``
      - the bound moved by 150 ns, link 1 checked as if disabled, and a
-       ``VERSION`` of 0x00000101 expected. Each must fail.
+       ``VERSION`` of 0x00000102 expected. Each must fail.
      - CI
    * - ``tx_loss_then_reset``
      - link 0's status silent in mid-traffic, then a clk_tx reset held
@@ -575,29 +653,62 @@ count the cycles in which a lane queue or job queue is full.
    * - ``lane_fill``
      - ``lane_windows`` with 200 ``SOP_OPEN`` errors of the same flows on
        channel 20, so that the lane queue fills.
-     - open
+     - CI
    * - ``flow_cmd_busy``
-     - windows and errors on one lane, and two ``FLOW_CMD`` writes back to
-       back once a lane queue is full. The second must be ignored and
-       counted in 0x0115, and the first applied.
-     - open
+     - windows and errors on one lane, and a read and an invalidation
+       written back to back once a lane queue is full. The read is busy
+       until its answer, which waits behind the full queue, so the
+       invalidation must be ignored, counted in 0x0115 and never taken by
+       clk_core, and the read must be answered as the model answers it.
+     - CI
 
-``VERSION`` is read at start-up in every case and must be 0x00000100.
+``VERSION`` is read at start-up in every case and must be 0x00000101.
 
-The open cases were run at commit 1790dde (``make tb-open``), whose RTL
-is the release RTL, and both fail.
+Both cases that ``make tb-open`` held, ``lane_fill`` and ``flow_cmd_busy``,
+now pass and are in the CI set, as is ``storm_lane``, so ``make tb-open``
+has no case left. The figures below are from the RTL in the work tree while
+the release 1.1 units were being written (``make tb-short`` with
+``TB_BUILD`` in a folder of its own):
 
-* ``lane_fill`` loses no window. All 604 windows and 199 events match the
-  model and the idle balance is the model's, but 96 windows leave more
-  than 10 us after their closing cell (13,279 ns at most, 6,745 ns on
-  average), so the case stays open for latency (design review, row 27).
-* ``flow_cmd_busy`` loses no window either (404 windows), and its windows
-  reach 13,200 ns. Its second ``FLOW_CMD`` write still never finds the
-  first busy, because busy lasts only until clk_core takes the command in
-  (interface note, section Register map), so the write is applied instead
-  of ignored: one more invalidation than the model (131 against 130) and
-  ``DISC`` on the next window of its flow. The case was not reworked to
-  hold the ingress core before it takes the command.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Windows
+     - Latency max, mean
+     - Lane queue full, cell path waiting (clk_core cycles)
+   * - ``lane_fill``
+     - 604, none above 10 us
+     - 6,443 ns, 5,681 ns
+     - 1,266 and 2,220
+   * - ``flow_cmd_busy``
+     - 404, none above 10 us, the invalidation ignored (0x0115 from 0
+       to 1) and the read answered
+     - 6,461 ns, 5,727 ns
+     - 976 and 1,593
+   * - ``storm_lane``, 144 full-rate writes
+     - 409, none above 10 us
+     - 7,209 ns, 5,276 ns
+     - 6,661 and 12,292
+   * - ``storm_lanes``, 117 full-rate writes
+     - 409, none above 10 us
+     - 2,074 ns, 1,138 ns
+     - none and 25
+
+An earlier state of the same work, before the last change of
+``rtl/lane.sv``, still failed ``lane_fill`` (17 windows above 10 us, 10,523
+ns at most) and ``storm_lane`` (383 windows above 10 us, 12,781 ns at most,
+the lane queue full for 25,456 cycles). That ``storm_lane`` passed without
+its full-rate writes (8,961 ns at most), so the commands on the storm's own
+lane were what exceeded the bound of the specification's section Error
+storms and flow commands. ``flow_cmd_busy`` once failed because the read's
+collection took the register port between its two writes, so that the
+invalidation came after the answer and was taken. The testbench now holds
+the port across both writes.
+
+On the release 1.0 RTL, ``flow_cmd_busy``'s second write never found the
+first busy, because busy then lasted only until clk_core took the command,
+and its windows reached 13,200 ns.
 At commit 97c299f, before cell credits became handed slots, ``lane_fill``
 lost 35 of its 604 windows and ``flow_cmd_busy`` 23 of 404, because
 credited cells arrived with no slot while the lane queue was full.
@@ -779,6 +890,81 @@ the windows carry a tail as in steady state. A simulation-only probe
      - 512-byte windows, 16 channels
      - 20,000, 5
      - yes
+   * - ``make tb-long-bypass``
+     - 512-byte windows, every flow in bypass mode, 16 channels
+     - 20,000, 2
+     - yes
+   * - ``make tb-long-half``
+     - 512-byte windows, half of the flows in bypass mode and 40 mode
+       writes at even spacing, 16 channels
+     - 20,000, 2
+     - yes
+   * - ``make tb-long-mode44``
+     - 44-byte packets with ``FLOW_CMD`` mode writes at the register
+       port's full rate (design review table, row B5), 16 channels
+     - 20,000, 1
+     - no
+   * - ``make tb-long-storm``
+     - 512-byte windows, and between them as many error cells on the flows
+       of lane 0 (``SOP_OPEN``, payload parity and aborts), with
+       ``FLOW_CMD`` mode writes at the full rate to flows of lane 0
+     - 10,000, 2
+     - yes
+
+The bypass modes of a stream are planted with ``STATE`` lines before the
+first cell, because 1,536 mode writes would take 4.4 ms of simulated time.
+The mode writes of ``tb-long-half`` go through the stream, so the host
+stops for about 3 us before each of them, about 1 % of the run. The
+full-rate writes of ``tb-long-mode44`` and ``tb-long-storm`` go to 64 flows
+that carry no windows (``+full_rate_commands``, see the testbench note),
+toggling each between bypass and normal, so every write that is taken is a
+state fetch and a state-only write-back on SRAM T. A storm part writes far
+more events than the log holds, so only the first 512 are compared. Its
+cell payload over the middle 80 % counts the cells of windows only, about
+half of the cells, while the rate check counts every cell that was offered.
+
+Each of these kinds was run once as a smoke of about 2,500 windows on 200
+flows (``TB_LONG_<KIND>_WINDOWS`` and ``TB_LONG_<KIND>_FLOWS``) on the RTL
+in the work tree while the release 1.1 units were being written, and not at
+full length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Windows
+     - Cell payload, middle 80 %
+     - Latency max, mean
+     - Result
+   * - bypass
+     - 2,500
+     - 6.993 Gb/s (6.393 Gb/s of window payload, offered 6.400)
+     - 4,601 ns, 1,479 ns
+     - pass
+   * - half, 5 mode writes
+     - 2,501
+     - 6.923 Gb/s (6.329 Gb/s of window payload)
+     - 4,253 ns, 1,542 ns
+     - pass
+   * - mode44, 513 full-rate writes, none ignored
+     - 2,500
+     - 1.749 Gb/s, throttled by the credits
+     - 7,253 ns, 4,732 ns
+     - pass
+   * - storm, 2,502 full-rate writes, none ignored, 18,540 events
+     - 2,500
+     - 3.526 Gb/s of window cells, 6.993 Gb/s of all cells (3.215 Gb/s
+       of window payload, offered 3.218)
+     - 4,646 ns, 1,325 ns
+     - pass
+
+The first smoke of the half kind kept its 40 mode writes in 2,500 windows
+and failed the rate check (5.951 against 6.400 Gb/s offered), because the
+host stopped for every write. At full length the 40 writes fall in 20,000
+windows. A first storm smoke closed its last window with a storm cell,
+which put the mean payload just under 512 bytes, so its rate was not
+checked. The storm now ends with an abort, and the row above is the run
+after that change.
 
 ``make tb-long-all`` starts every part of every kind, six at a time
 (``TB_LONG_JOBS``), and ends with a summary of each part. A part that failed

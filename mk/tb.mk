@@ -184,6 +184,18 @@ TB_LONG_SHORT44_FLOWS    ?= 1536
 TB_LONG_MIXED_WINDOWS    ?= 20000
 TB_LONG_MIXED_SEEDS      ?= 701
 TB_LONG_MIXED_FLOWS      ?= 1536
+TB_LONG_BYPASS_WINDOWS   ?= 20000
+TB_LONG_BYPASS_SEEDS     ?= 801 802
+TB_LONG_BYPASS_FLOWS     ?= 1536
+TB_LONG_HALF_WINDOWS     ?= 20000
+TB_LONG_HALF_SEEDS       ?= 811 812
+TB_LONG_HALF_FLOWS       ?= 1536
+TB_LONG_MODE44_WINDOWS   ?= 20000
+TB_LONG_MODE44_SEEDS     ?= 821
+TB_LONG_MODE44_FLOWS     ?= 1536
+TB_LONG_STORM_WINDOWS    ?= 10000
+TB_LONG_STORM_SEEDS      ?= 831 832
+TB_LONG_STORM_FLOWS      ?= 768
 
 TB_LONG_512_OPTIONS     = --payload 512
 TB_LONG_2016_OPTIONS    = --payload 2016
@@ -192,8 +204,18 @@ TB_LONG_RR32_OPTIONS    = --kind roundrobin --channels 32 --payload 512
 TB_LONG_ALIGNED_OPTIONS = --kind roundrobin --channels 64 --payload 2016
 TB_LONG_SHORT44_OPTIONS = --payload 44
 TB_LONG_MIXED_OPTIONS   = --kind mixed --sizes 44,2016 --payload 512
+TB_LONG_BYPASS_OPTIONS  = --payload 512 --bypass-share 1.0
+TB_LONG_HALF_OPTIONS    = --payload 512 --bypass-share 0.5 --mode-writes 40
+TB_LONG_MODE44_OPTIONS  = --payload 44
+TB_LONG_STORM_OPTIONS   = --payload 512 --storm 0.5
 
-TB_LONG_KINDS = SHORT44 BIMODAL RR32 MIXED 2016 ALIGNED 512
+# Testbench options of a kind: FLOW_CMD mode writes back to back at the
+# register port's full rate, to flows without windows of any lane (44-byte
+# kind) or of lane 0, the lane of the storm's flows.
+TB_LONG_MODE44_PLUSARGS = +full_rate_commands=4
+TB_LONG_STORM_PLUSARGS  = +full_rate_commands=0
+
+TB_LONG_KINDS = SHORT44 BIMODAL RR32 MIXED 2016 ALIGNED 512 BYPASS HALF MODE44 STORM
 TB_LONG_JOBS ?= 6
 TB_KIND_DIR = $(TB_BUILD)/long
 
@@ -220,6 +242,7 @@ tb-long-part-$(1)-$(2): $(TB_KIND_BINARY) $(TB_KIND_DIR)/stream_$(1)_$(TB_LONG_$
 	@rm -f $(TB_KIND_DIR)/part_$(1)_$(2).status
 	$(TB_PYTHON) $(TB_DIR)/run_cases.py --set long --binary $(TB_KIND_BINARY) \
 	  --long-stimulus $(TB_KIND_DIR)/stream_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2).stim \
+	  $(foreach plusarg,$(TB_LONG_$(1)_PLUSARGS),--plusarg $(plusarg)) \
 	  --build $(TB_KIND_DIR)/run_$(1)_$(TB_LONG_$(1)_WINDOWS)_$(2) > $(TB_KIND_DIR)/part_$(1)_$(2).out 2>&1; \
 	  echo $$$$? > $(TB_KIND_DIR)/part_$(1)_$(2).status
 endef
@@ -250,6 +273,10 @@ tb-long-rr32: tb-long-kind-RR32
 tb-long-aligned: tb-long-kind-ALIGNED
 tb-long-mixed: tb-long-kind-MIXED
 tb-long-512: tb-long-kind-512
+tb-long-bypass: tb-long-kind-BYPASS
+tb-long-half: tb-long-kind-HALF
+tb-long-mode44: tb-long-kind-MODE44
+tb-long-storm: tb-long-kind-STORM
 
 tb-long-all: $(TB_KIND_BINARY)
 	$(MAKE) --no-print-directory -j$(TB_LONG_JOBS) \
@@ -258,6 +285,6 @@ tb-long-all: $(TB_KIND_BINARY)
 	  PARTS="$(foreach kind,$(TB_LONG_KINDS),$(call TB_LONG_PARTS_OF,$(kind)))"
 
 .PHONY: tb-long-short44 tb-long-2016 tb-long-bimodal tb-long-rr32 tb-long-aligned tb-long-mixed tb-long-512 \
-  tb-long-all
+  tb-long-bypass tb-long-half tb-long-mode44 tb-long-storm tb-long-all
 
 CI_TARGETS += tb-selftest tb-short

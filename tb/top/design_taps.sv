@@ -79,6 +79,10 @@ module design_taps;
   assert property (@(posedge clk_core) rst_core && $past(rst_core) |-> !in_service)
     else tb_pkg::fail("engine status: link in service while clk_core is in reset");
 
+  // FLOW_CMD TAKEN BY CLK_CORE
+  always @(posedge clk_core)
+    if (!rst_core && command_take) tb_pkg::command_taken(tb_top.dut.flow_cmd_flow, tb_top.dut.flow_cmd_op);
+
   // LATENCY SAMPLES
   // With +latency_samples each link's samples, taken in order where the
   // scheduler hands them to the register block, are paired with the windows

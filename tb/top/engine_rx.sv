@@ -217,8 +217,10 @@ module engine_rx #(
     for (int i = length; i < bytes.size(); i++)
       if (bytes[i] != 0)
         complain($sformatf("%s: padding byte %0d is %02x", where, i - length, bytes[i]));
-    if (bytes[0][7:4] != 0 || bytes[0][1] != 0 || bytes[13] != 0)
+    if (bytes[0][7:4] != 0 || bytes[13] != 0)
       complain($sformatf("%s: flags %02x, reserved byte %02x", where, bytes[0], bytes[13]));
+    if (bytes[0][1] && bytes[12] != 0)
+      complain($sformatf("%s: BYPASS window with a tail of %0d bytes", where, bytes[12]));
 
     for (int i = 0; i < length - 4; i++)
       crc = crc32_step(crc, bytes[i]);

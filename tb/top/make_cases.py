@@ -24,10 +24,10 @@ def data(rng, length):
     return bytes(rng.getrandbits(8) for _ in range(length))
 
 
-def flows_on_lane(rng, lane, count):
+def flows_on_lane(rng, lane, count, limit=FLOWS):
     flows = []
     while len(flows) < count:
-        flow = rng.randrange(FLOWS)
+        flow = rng.randrange(limit)
         if lane_of(flow) == lane and flow not in flows:
             flows.append(flow)
     return flows
@@ -498,6 +498,290 @@ CONTROL_CASES = {
     "tb_rx_loss_back_to_back": rx_loss_back_to_back,
 }
 
+# BYPASS MODE, FLOW READS AND MARKS
+MODE_BYPASS_WORD = 1 << 12                # state word 1 with mode 1
+READ, INVALIDATE, NORMAL, BYPASS = range(4)
+
+
+def one_cell_windows(host, rng, flows, count, channels=range(16)):
+    """One-cell windows of the given flows, one per channel in turn."""
+    packets = [[] for _ in channels]
+    for index in range(count):
+        packets[index % len(packets)].extend(host.packet_cells(rng.choice(flows), channels[index % len(channels)],
+                                                               data(rng, rng.randint(1, 44))))
+    return packets
+
+
+def bypass_traffic(rng):
+    host = Host()
+    header(host, "six of twelve flows set to bypass before their first window, packets of 1 byte to three "
+                 "windows on 16 channels, and a read of every flow")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    for flow in flows[:6]:
+        host.flow_command(flow, BYPASS)
+    for round_number in range(3):
+        packets = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.choice(
+            [rng.randint(1, 63), rng.randint(64, 600), rng.randint(600, 3 * WINDOW_BYTES)])))
+            for channel in range(16)]
+        host.interleave(*packets)
+        host.flow_read(flows[round_number])
+        host.flow_read(flows[6 + round_number])
+    host.drain()
+    for flow in flows:
+        host.flow_read(flow)
+    return host
+
+
+def mode_change(rng):
+    host = Host()
+    header(host, "a packet of three windows on one lane with a mode write after each of its first two windows, "
+                 "each write behind eleven one-cell windows of the lane, and mode writes between short packets")
+    lane = rng.randrange(4)
+    flow, *others = flows_on_lane(rng, lane, 5)
+    host.packet(flow, 40, data(rng, 300))
+    host.drain()
+
+    # The window of the flow closes behind eleven one-cell windows of its
+    # lane, so the mode write that follows meets it in the lane.
+    cells = host.packet_cells(flow, 40, data(rng, 2 * WINDOW_BYTES + 300))
+    for start, end, command in ((0, WINDOW_CELLS, BYPASS), (WINDOW_CELLS, 2 * WINDOW_CELLS, NORMAL),
+                                (2 * WINDOW_CELLS, len(cells), None)):
+        for cell in cells[start:end - 1]:
+            host.cell(**cell)
+        host.interleave(*one_cell_windows(host, rng, others, 11))
+        host.cell(**cells[end - 1])
+        if command is not None:
+            host.flow_command(flow, command)
+    host.flow_read(flow)
+
+    # Both ways between short packets, an unchanged write, and a read after each
+    for command in (BYPASS, BYPASS, NORMAL, NORMAL, BYPASS):
+        host.interleave(*one_cell_windows(host, rng, others, 8), host.packet_cells(flow, 40, data(rng, 90)))
+        host.flow_command(flow, command)
+        host.flow_read(flow)
+    host.packet(flow, 40, data(rng, 70))
+    host.drain()
+    host.flow_read(flow)
+    return host
+
+
+def read_counts(rng):
+    host = Host()
+    header(host, "windows of 44, 100 and 2,016 bytes on two normal and two bypass flows, read after each size "
+                 "among traffic of other flows")
+    flows = [rng.randrange(FLOWS) for _ in range(4)]
+    others = [rng.randrange(FLOWS) for _ in range(8)]
+    for flow in flows[2:]:
+        host.flow_command(flow, BYPASS)
+    for size, count in ((44, 10), (100, 10), (WINDOW_BYTES, 3)):
+        packets = [host.packet_cells(flow, channel, data(rng, size)) for channel, flow in enumerate(flows)]
+        for _ in range(count - 1):
+            for channel, flow in enumerate(flows):
+                packets[channel].extend(host.packet_cells(flow, channel, data(rng, size)))
+        background = [host.packet_cells(rng.choice(others), channel, data(rng, rng.randint(40, 1200)))
+                      for channel in range(8, 20)]
+        host.interleave(*packets, *background)
+        for flow in flows:
+            host.flow_read(flow)
+    host.drain()
+    return host
+
+
+def reserved_mode(rng):
+    host = Host()
+    header(host, "modes 2 and 3 planted in the state of idle flows, with counts near their wrap, then reads, "
+                 "windows, a mode write and an invalidation that find them")
+    two, three, other = rng.sample(range(1, FLOWS), 3)
+    host.state(two, 1, 2 << 12)
+    host.state(three, 1, 3 << 12)
+    host.state(three, 0, 0xFFFFFFFE)
+    host.state(three, 2, 0xFFFFFFFF)
+    host.state(three, 3, 0xFFFFFF00)
+    host.state(other, 1, 3 << 12)
+    background = [rng.randrange(FLOWS) for _ in range(6)]
+    host.flow_read(two)
+    host.flow_read(three)
+    host.flow_read(other)
+    host.interleave(host.packet_cells(two, 1, data(rng, 300)), host.packet_cells(three, 2, data(rng, 150)),
+                    *[host.packet_cells(rng.choice(background), channel, data(rng, rng.randint(40, 900)))
+                      for channel in range(8, 16)])
+    host.flow_command(other, BYPASS)
+    host.flow_read(two)
+    host.flow_read(three)
+    host.flow_read(other)
+    host.interleave(host.packet_cells(two, 1, data(rng, 40)), host.packet_cells(three, 2, data(rng, 300)),
+                    host.packet_cells(other, 3, data(rng, 80)))
+    host.drain()
+    for flow in (two, three, other):
+        host.flow_read(flow)
+    return host
+
+
+def error_reads(rng):
+    host = Host()
+    header(host, "an error, a read, then a window of an idle flow; an error right behind a read and behind an "
+                 "unchanged mode write of flows whose items wait behind eleven windows of their lane")
+    lane = rng.randrange(4)
+    idle, behind_read, behind_mode, *others = flows_on_lane(rng, lane, 8)
+    for channel, flow in enumerate((idle, behind_read, behind_mode)):
+        host.packet(flow, 10 + channel, data(rng, 200))
+    host.drain()
+
+    # Nothing of the flow is in the lane, so the error sets its bit, and the
+    # read that clears it must write back.
+    host.packet(idle, 10, data(rng, 250), faults={2: "PPAR4"})
+    host.flow_read(idle)
+    host.packet(idle, 10, data(rng, 50))
+    host.flow_read(idle)
+    host.drain()
+
+    # The read or mode write waits behind the windows of its lane, and the
+    # error follows it at once: a SOP on the flow's open channel, an abort.
+    for flow, channel, command in ((behind_read, 11, READ), (behind_mode, 12, NORMAL)):
+        opened = host.packet_cells(flow, channel, data(rng, 250))
+        for cell in opened[:2]:
+            host.cell(**cell)
+        host.interleave(*one_cell_windows(host, rng, others, 11))
+        host.flow_command(flow, command)
+        if command == READ:
+            host.packet(flow, channel, data(rng, 30))
+        else:
+            host.cell(flow, channel, abort=True, valid=CELL_PAYLOAD)
+            host.packet(flow, channel, data(rng, 30))
+        host.flow_read(flow)
+        host.drain()
+    return host
+
+
+def read_across_reset(rng, domain):
+    """Both engine links lost, so 20 one-cell windows fill their lane's
+    output buffer and hold a read of the lane behind them across the reset,
+    and a read in the first register cycle after the reset ends."""
+    host = Host()
+    after = "another lane's flow" if domain == "clk_core" else "a flow of the same lane"
+    header(host, f"a read held behind 20 windows of its lane while both links are lost, across a {domain} reset, "
+                 f"then a read of {after} in the first register cycle after the reset")
+    lane = rng.randrange(4)
+    held, same, *others = flows_on_lane(rng, lane, 7, CLEARED_FLOWS)
+    second = same if domain != "clk_core" else flows_on_lane(rng, (lane + 1) % 4, 1, CLEARED_FLOWS)[0]
+    background_flows = [rng.randrange(CLEARED_FLOWS) for _ in range(12)]
+    host.packet(held, 30, data(rng, 300))
+    host.packet(second, 31, data(rng, 300))
+    background(host, rng, range(0, 16), background_flows)
+    host.drain()
+    host.link_loss(0)
+    host.link_loss(1)
+    host.interleave(*one_cell_windows(host, rng, others, 20))
+    host.flow_read(held)
+    host.reset(domain)
+    host.flow_read(second)
+    host.link_recover(0)
+    host.link_recover(1)
+    background(host, rng, range(0, 24), background_flows)
+    host.packet(held, 30, data(rng, 100))
+    host.packet(second, 31, data(rng, 100))
+    host.drain()
+    host.flow_read(held)
+    host.flow_read(second)
+    return host
+
+
+def bypass_losses(rng):
+    host = Host()
+    header(host, "bypass and normal flows through an ingress clock loss and an engine link loss in mid-traffic")
+    flows = [rng.randrange(FLOWS) for _ in range(12)]
+    for flow in flows[:6]:
+        host.flow_command(flow, BYPASS)
+    for event in (rx_loss, link_loss):
+        background(host, rng, range(0, 24), flows)
+        opened_channels(host, rng, flows)
+        event(host)
+        background(host, rng, range(30, 50), flows)
+        background(host, rng, range(0, 10), flows)
+        host.drain()
+        for flow in flows[:3] + flows[6:9]:
+            host.flow_read(flow)
+    return host
+
+
+def reset_commands(rng, command):
+    """Every domain reset alone in mid-traffic with bypass flows, each
+    followed by a command in the first register cycle after it ends."""
+    host = Host()
+    what = "a mode write" if command == BYPASS else "a read"
+    header(host, f"bypass and normal flows through each domain reset alone, each followed by {what} in the first "
+                 "register cycle after the reset ends")
+    flows = rng.sample(range(1, CLEARED_FLOWS), 12)
+    bypass = flows[:6]
+    for flow in bypass:
+        host.flow_command(flow, BYPASS)
+    for number, domain in enumerate(("clk_rx", "clk_tx", "clk_reg", "clk_core", "clk_sram", "all")):
+        background(host, rng, range(0, 16), flows)
+        opened = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(300, 1500)))
+                  for channel in range(30, 36)]
+        for cells in opened:
+            for cell in cells[:len(cells) // 2]:
+                host.cell(**cell)
+        host.reset(domain)
+        host.flow_command(flows[6 + number] if command == BYPASS else bypass[number], command)
+        if domain in ("clk_core", "clk_sram", "all"):
+            for flow in bypass:
+                host.flow_command(flow, BYPASS)
+        background(host, rng, range(0, 24), flows)
+        host.drain()
+    for flow in flows:
+        host.flow_read(flow)
+    return host
+
+
+def storm(rng, lanes):
+    """A one-cell window of the flows of the given lanes in every fifth cell,
+    and in the others errors on the same flows: SOP cells on a channel with
+    an open window, SOP cells with a payload parity error and aborts of the
+    open window, about 13 errors in every 20 cells."""
+    host = Host()
+    where = "one lane" if len(lanes) == 1 else "four lanes"
+    header(host, f"error storm on eight flows of {where}: every fifth cell a one-cell window, the others "
+                 "mostly SOP_OPEN, payload parity and abort errors")
+    flows = [flow for lane in lanes for flow in flows_on_lane(rng, lane, 8 // len(lanes))]
+    kinds = ("sop", "ppar", "sop", "abort")
+    turn = 0
+    for index in range(2000):
+        if index % 5 == 0:
+            host.packet(rng.choice(flows), (index // 5) % 16, data(rng, rng.randint(1, 44)))
+            continue
+        kind = kinds[turn % len(kinds)]
+        turn += 1
+        flow = rng.choice(flows)
+        if kind == "sop":
+            host.cell(flow, 20, sop=True, data=data(rng, CELL_PAYLOAD))
+        elif kind == "ppar":
+            host.cell(flow, 21, sop=True, data=data(rng, CELL_PAYLOAD), fault="PPAR3")
+        else:
+            host.cell(flow, 20, abort=True, valid=CELL_PAYLOAD)
+    host.cell(rng.choice(flows), 20, sop=True, eop=True, data=data(rng, 30))
+    for channel, flow in enumerate(flows):
+        host.packet(flow, channel, data(rng, 100))
+    host.drain()
+    return host
+
+
+# Seeds from 400 on, in the order of the sorted names
+RELEASE_CASES = {
+    "tb_bypass": bypass_traffic,
+    "tb_mode_change": mode_change,
+    "tb_read_counts": read_counts,
+    "tb_reserved_mode": reserved_mode,
+    "tb_error_reads": error_reads,
+    "tb_read_reset_core": lambda rng: read_across_reset(rng, "clk_core"),
+    "tb_read_reset_reg": lambda rng: read_across_reset(rng, "clk_reg"),
+    "tb_bypass_losses": bypass_losses,
+    "tb_reset_mode_writes": lambda rng: reset_commands(rng, BYPASS),
+    "tb_reset_reads": lambda rng: reset_commands(rng, READ),
+    "tb_storm_lane": lambda rng: storm(rng, [2]),
+    "tb_storm_lanes": lambda rng: storm(rng, [0, 1, 2, 3]),
+}
+
 # Random streams come from the reference model's generator.
 GENERATED = {
     "tb_random": ["--seed", "31", "--packets", "80", "--channels", "64", "--max-bytes", "4200"],
@@ -553,17 +837,33 @@ def window_sizes(rng, kind, windows, payload, sizes):
     return None
 
 
-def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=None, flows=None):
+def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=None, flows=None, bypass_share=0.0,
+                mode_writes=0, storm_share=0.0):
     """Packets start on free channels and their cells interleave at random.
 
     A round robin stream sends one cell of every open channel in channel order,
     so with windows of one size on every channel all windows end together.
+    A share of the flows can start in bypass mode (planted with STATE before
+    the first cell), mode writes can toggle flows at even spacing, and a
+    share of the cells can be errors on the flows of lane 0.
     """
     rng = random.Random(seed)
     host = Host()
     order = window_sizes(rng, kind, windows, payload, sizes)
     population = sorted(rng.sample(range(FLOWS), flows)) if flows else None
     flow_text = f" of {flows} flows" if flows else ""
+
+    # Extras draw from a generator of their own, so the cells of a stream
+    # without them stay as they were.
+    extras = random.Random(f"{seed}/extras")
+    modes = {}
+    if bypass_share:
+        for flow in extras.sample(population, round(bypass_share * len(population))):
+            modes[flow] = 1
+    command_points = {(index + 1) * windows // (mode_writes + 1) for index in range(mode_writes)}
+    storm_flows = [flow for flow in population if lane_of(flow) == 0] if storm_share else []
+    storm_kinds = ("sop", "ppar", "sop", "abort")
+    storm_turn = 0
     if kind == "bimodal":
         mean = sum(order) / windows if windows else 0.0
         header(host, f"{windows} windows of {sizes[0]} and {sizes[1]} bytes ({order.count(sizes[1])} large, "
@@ -577,6 +877,14 @@ def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=N
                      "channels in round robin")
     else:
         header(host, f"{windows} windows of {payload} bytes in random flow order{flow_text} on {channels} channels")
+    if modes:
+        host.lines.append(f"# {len(modes)} flows in bypass mode from the start")
+    if mode_writes:
+        host.lines.append(f"# {mode_writes} mode writes at even spacing")
+    if storm_share:
+        host.lines.append(f"# {100 * storm_share:.0f} % of the cells errors on {len(storm_flows)} flows of lane 0")
+    for flow in sorted(modes):
+        host.state(flow, 1, MODE_BYPASS_WORD)
 
     started = 0
     turn = 0
@@ -585,6 +893,10 @@ def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=N
         while started < windows or active:
             for channel in range(channels):
                 if channel not in active and started < windows:
+                    if started in command_points:
+                        toggled = extras.choice(population)
+                        modes[toggled] = 1 - modes.get(toggled, 0)
+                        host.flow_command(toggled, BYPASS if modes[toggled] else NORMAL)
                     flow = rng.choice(population) if population else rng.randrange(FLOWS)
                     length = order[started] if order else payload
                     active[channel] = host.packet_cells(flow, channel, data(rng, length))
@@ -599,9 +911,27 @@ def long_stream(path, windows, payload, seed, channels=16, kind="fixed", sizes=N
             host.cell(**active[channel].pop(0))
             if not active[channel]:
                 del active[channel]
+            while storm_flows and extras.random() < storm_share:
+                kind_now = storm_kinds[storm_turn % len(storm_kinds)]
+                storm_turn += 1
+                flow = extras.choice(storm_flows)
+                if kind_now == "ppar":
+                    host.cell(flow, 63, sop=True, data=data(extras, CELL_PAYLOAD), fault="PPAR3")
+                elif kind_now == "abort":
+                    host.cell(flow, 62, abort=True, valid=CELL_PAYLOAD)
+                else:
+                    host.cell(flow, 62, sop=True, data=data(extras, CELL_PAYLOAD))
             if len(host.lines) >= 4096:
                 stream.write("\n".join(host.lines) + "\n")
                 host.lines.clear()
+        # The storm ends with an abort, so that channel 62 holds no window.
+        while storm_flows and storm_turn % len(storm_kinds) != 0:
+            kind_now = storm_kinds[storm_turn % len(storm_kinds)]
+            storm_turn += 1
+            if kind_now == "abort":
+                host.cell(extras.choice(storm_flows), 62, abort=True, valid=CELL_PAYLOAD)
+            else:
+                host.cell(extras.choice(storm_flows), 62, sop=True, data=data(extras, CELL_PAYLOAD))
         host.drain()
         stream.write("\n".join(host.lines) + "\n")
 
@@ -618,6 +948,11 @@ def main():
                         help="the two window payloads of a bimodal stream, the bounds of a mixed one")
     parser.add_argument("--flows", type=int, help="draw from this many random flows instead of all")
     parser.add_argument("--seed", type=int, default=41, help="random seed of the full-length stream")
+    parser.add_argument("--bypass-share", type=float, default=0.0,
+                        help="share of the flows in bypass mode from the start (needs --flows)")
+    parser.add_argument("--mode-writes", type=int, default=0, help="mode writes at even spacing (needs --flows)")
+    parser.add_argument("--storm", type=float, default=0.0,
+                        help="share of cells that are errors on the flows of lane 0, below 1 (needs --flows)")
     arguments = parser.parse_args()
 
     if arguments.long:
@@ -637,11 +972,17 @@ def main():
             parser.error(f"--channels must be 1 to {CHANNELS}")
         if arguments.flows is not None and not 1 <= arguments.flows <= FLOWS:
             parser.error(f"--flows must be 1 to {FLOWS}")
+        if (arguments.bypass_share or arguments.mode_writes or arguments.storm) and not arguments.flows:
+            parser.error("--bypass-share, --mode-writes and --storm need --flows")
+        if not 0.0 <= arguments.bypass_share <= 1.0 or not 0.0 <= arguments.storm < 1.0:
+            parser.error("--bypass-share must be 0 to 1 and --storm 0 to below 1")
         long_stream(arguments.long, arguments.windows, arguments.payload, arguments.seed, arguments.channels,
-                    arguments.kind, sizes, arguments.flows)
+                    arguments.kind, sizes, arguments.flows, arguments.bypass_share, arguments.mode_writes,
+                    arguments.storm)
         return 0
 
-    for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES), (300, CONTROL_CASES)):
+    for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES), (300, CONTROL_CASES),
+                              (400, RELEASE_CASES)):
         for seed, (name, build) in enumerate(sorted(group.items()), start=first_seed):
             with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
                 stream.write(build(random.Random(seed)).text())

@@ -23,13 +23,16 @@ DROPPING = re.compile(r"^(LINK_LOSS \d|RESET (clk_tx|clk_core|clk_sram|all))$")
 LOGGING = re.compile(r"^(LINK_LOSS \d|RESET clk_tx)$")
 CONTEXT_CLEARING = re.compile(r"^RESET (clk_core|clk_sram|all)$")
 LINK_LOG = 11
+# Resets that end a read still outstanding, by how it ends
+READ_ENDING = {"aborted": ("clk_core", "clk_sram"), "dropped": ("clk_reg", "all")}
 LOG_SPAN_PS = 2_000_000           # windows this close to an engine's loss must be logged
 FULL_RATE_MEAN = 512              # mean window payload from which the full rate is due
+EVENT_LOG = 512                   # entries of the event log
 
 
 class Case:
     def __init__(self, name, stimulus, binary="top", plusargs=(), expect=None, sections=("--all",),
-                 rate_rule=False, uncounted=(), event_limit=None, need_disc=False):
+                 rate_rule=False, uncounted=(), event_limit=None, need_disc=False, plant=None):
         self.name = name
         self.stimulus = stimulus if os.path.isabs(stimulus) else os.path.join(CASES, stimulus + ".stim")
         self.binary = binary
@@ -40,6 +43,7 @@ class Case:
         self.uncounted = list(uncounted)  # statistics that the model cannot predict for this case
         self.event_limit = event_limit    # the event log keeps only this many of the model's events
         self.need_disc = need_disc        # a window with DISC must follow the first loss
+        self.plant = plant                # as-run change that the compare must catch, see plant_as_run
 
 
 LOOP = ("--balances",)
@@ -47,6 +51,10 @@ LOOP = ("--balances",)
 # Every latency sample paired with its window at the pins, and the register
 # read at the end of the tour and of the run
 LATENCY_CHECKS = ["+latency_register", "+latency_samples"]
+
+# A clk_reg reset in mid-traffic lets windows closed before it be counted
+# as sent after it, bypass windows too.
+RESET_REG_UNCOUNTED = [WINDOWS_SENT_SUM, "0x0119", "0x011A"]
 
 # Link 0 disabled for 60 us in mid-traffic
 LINK_ENABLE = ["+link_off_mask=1", "+link_off_after_cells=1200", "+link_off_us=60"]
@@ -174,6 +182,38 @@ SHORT = [
         ("link", "window word sent while clk_tx is in reset"),
         ("status", "link in service while clk_core is in reset"))],
 
+    # Bypass mode, flow reads and invalidation marks
+    Case("bypass", "tb_bypass"),
+    Case("mode_change", "tb_mode_change"),
+    Case("read_counts", "tb_read_counts"),
+    Case("reserved_mode", "tb_reserved_mode"),
+    Case("error_reads", "tb_error_reads"),
+    Case("read_reset_core", "tb_read_reset_core"),
+    Case("read_reset_reg", "tb_read_reset_reg", uncounted=[WINDOWS_SENT_SUM]),
+    Case("bypass_losses", "tb_bypass_losses", need_disc=True),
+    Case("reset_mode_writes", "tb_reset_mode_writes", uncounted=RESET_REG_UNCOUNTED),
+    Case("reset_reads", "tb_reset_reads", uncounted=RESET_REG_UNCOUNTED),
+    Case("storm_lanes", "tb_storm_lanes", plusargs=LATENCY_CHECKS + ["+full_rate_commands=4"], event_limit=512),
+    Case("storm_lane", "tb_storm_lane", plusargs=LATENCY_CHECKS + ["+full_rate_commands=2"], event_limit=512),
+    # The lane queue fills behind SOP_OPEN errors of the flows in it.
+    Case("lane_fill", "tb_lane_fill", plusargs=LATENCY_CHECKS + ["+latency_poll_us=10", "+expect_lane_full"]),
+    # The read before the ignored write is busy until its answer, which waits
+    # behind the full lane queue.
+    Case("flow_cmd_busy", "tb_flow_cmd_busy", plusargs=["+busy_command_after_cells=200"], uncounted=["0x0115"]),
+    Case("plant_busy_ignored", "tb_flow_cmd_busy", plusargs=["+busy_command_after_cells=200", "+plant_statistic=115"],
+         uncounted=["0x0115"], expect="ignored FLOW_CMD writes"),
+    Case("plant_read_bytes", "tb_read_counts", plusargs=["+plant_read_bytes"], expect="bytes differs"),
+    Case("plant_read_tag", "tb_bypass", plusargs=["+plant_read_tag=1"], expect="gives tag"),
+    Case("plant_read_limit", "tb_read_counts", plusargs=["+plant_read_limit_ns=100"], expect="still busy"),
+    Case("plant_read_end", "tb_read_reset_core", plant="read_end", expect="status differs"),
+    Case("plant_reset_command", "tb_reset_mode_writes", plant="reset_command", uncounted=RESET_REG_UNCOUNTED,
+         expect="FLAGS"),
+    Case("plant_mode_write", "tb_mode_change", plant="mode_write", expect="FLAGS"),
+    Case("plant_state", "tb_reserved_mode", plant="state", expect="mode differs"),
+    Case("plant_bypass_statistic", "tb_bypass", plusargs=["+plant_statistic=11A"], expect="0x011A"),
+    Case("plant_storm_latency", "tb_storm_lanes", plusargs=["+full_rate_commands=4", "+plant_latency_limit_ns=1500"],
+         event_limit=512, expect="from closing cell to first header bit"),
+
     # An engine loss and a clk_tx reset of link 0 in both orders, and the
     # cleanup and return checks seen failing on planted expectations
     OverlapCase("tx_loss_then_reset", "tb_tx_loss_then_reset"),
@@ -187,14 +227,7 @@ SHORT = [
 ]
 
 # Cases that fail on the present design and are kept as listed misses
-OPEN = [
-    # Windows are lost once a lane queue is full, and the latency checks
-    # then match later windows to the lost windows' closing cells.
-    Case("lane_fill", "tb_lane_fill", plusargs=LATENCY_CHECKS + ["+latency_poll_us=10", "+expect_lane_full"]),
-    # The second FLOW_CMD write never finds the first busy, and the lane
-    # loses windows as in lane_fill.
-    Case("flow_cmd_busy", "tb_flow_cmd_busy", plusargs=["+busy_command_after_cells=200"], uncounted=["0x0115"]),
-]
+OPEN = []
 
 # The full SRAM T clear after a clk_core reset, on the full-length build
 RESET_FULL = [
@@ -234,12 +267,20 @@ def read_raw(path):
     return windows, rest, marks
 
 
+def read_answers(rest):
+    """READ records of the raw file in the order of their writes."""
+    reads = [fields for fields in rest if fields[0] == "READ"]
+    reads.sort(key=lambda fields: int(float(fields[11])))
+    return reads
+
+
 def write_observed(path, windows, rest):
     lines = []
     for window in windows:
         data = window["data"]
         lines.append(f"WINDOW {window['flow']} {window['wseq']} {data[0]} {data[12]} "
                      f"{int.from_bytes(data[2:4], 'big')} {data.hex()}")
+    lines.extend("FLOW_READ " + " ".join(fields[1:11]) for fields in read_answers(rest))
     statistics = {}
     for fields in rest:
         if fields[0] == "EVENT":
@@ -316,7 +357,11 @@ def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
                 drops.append((flow, wseq))
         logged = []
         if LOGGING.match(line):
-            following = [point[2] for point in points if point[2] > time_ps and point[0] > number]
+            # A command written right after the reset comes before the event
+            # log is read, so neither its mark nor the cells behind it end
+            # the reset's events.
+            following = [point[2] for point in points if point[2] > time_ps and point[0] > number
+                         and not point[1].startswith(("FLOW_CMD", "CELL"))]
             until = following[0] if following else float("inf")
             log_flows = collections.Counter(word & 0x1FFFF for at, word in events
                                             if time_ps <= at <= until and (word >> 27) & 0xF == LINK_LOG)
@@ -328,10 +373,30 @@ def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
                         and window["start"] <= time_ps + LOG_SPAN_PS and window["flow"] not in logged:
                     notes.append(f"flow {window['flow']} started on link {window['link']} "
                                  f"{(window['start'] - time_ps) / 1000:.0f} ns from '{line}' but was not logged")
-        additions[number] = [f"DROP {flow} {wseq}" for flow, wseq in drops] + [f"LOGGED {flow}" for flow in logged]
+        additions.setdefault(number, []).extend([f"DROP {flow} {wseq}" for flow, wseq in drops]
+                                                + [f"LOGGED {flow}" for flow in logged])
         if drops or logged:
             notes.append(f"'{line}' at {time_ps / 1e6:.1f} us: {len(drops)} windows dropped, "
                          f"{len(logged)} flows logged")
+
+    # A read that a reset ended gets a READ_END line after the first reset
+    # behind it that ends reads that way.
+    read_lines = [number for number, line, _ in points if re.fullmatch(r"FLOW_CMD \d+ 0", line)]
+    answers = read_answers(rest)
+    if len(answers) != len(read_lines):
+        notes.append(f"{len(read_lines)} reads in the stream as it ran, {len(answers)} answers collected, "
+                     "so a read ended with no reset")
+    for read_line, fields in zip(read_lines, answers):
+        tag, status = fields[1], fields[3]
+        if status not in READ_ENDING:
+            continue
+        ending = next((number for number, line, _ in points if number > read_line
+                       and re.fullmatch(r"RESET (%s)" % "|".join(READ_ENDING[status]), line)), None)
+        if ending is None:
+            notes.append(f"read of tag {tag} on line {read_line} {status}, but it ended with no reset behind it")
+        else:
+            additions.setdefault(ending, []).append(f"READ_END {tag} {status}")
+            notes.append(f"read of tag {tag} on line {read_line} {status} by '{lines[ending - 1]}'")
 
     with open(run_path, "w") as stream:
         for number, line in enumerate(lines, start=1):
@@ -340,16 +405,41 @@ def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
                 stream.write(extra + "\n")
 
 
-def adjust_expected(path, case, notes):
+def plant_as_run(path, plant, notes):
+    """Spoils the stream as it ran, so that the compare is seen to catch it:
+    read_end leaves out every READ_END line, mode_write the first write of
+    bypass mode, state the first STATE line and reset_command the first
+    FLOW_CMD line right after a reset."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    pattern = {"read_end": r"READ_END .*", "mode_write": r"FLOW_CMD \d+ 3", "state": r"STATE .*",
+               "reset_command": r"FLOW_CMD \d+ \d"}[plant]
+    kept, removed = [], 0
+    previous = ""
+    for line in lines:
+        after_reset = previous.startswith("RESET") or plant != "reset_command"
+        if line and not line.startswith("#"):
+            previous = line
+        if re.fullmatch(pattern, line) and after_reset and (plant == "read_end" or removed == 0):
+            removed += 1
+            continue
+        kept.append(line)
+    notes.append(f"planted: {removed} lines of the stream as it ran left out ({plant})")
+    with open(path, "w") as stream:
+        stream.write("\n".join(kept) + "\n")
+
+
+def adjust_expected(path, case, notes, uncounted=None):
     """Leaves out what the design cannot show for this case: statistics the
     model cannot time, and events beyond the capacity of the event log."""
-    if not case.uncounted and case.event_limit is None:
+    uncounted = case.uncounted if uncounted is None else uncounted
+    if not uncounted and case.event_limit is None:
         return
     kept, events = [], 0
     with open(path) as stream:
         for line in stream:
             fields = line.split()
-            if fields and fields[0] == "STAT" and fields[1] in case.uncounted:
+            if fields and fields[0] == "STAT" and fields[1] in uncounted:
                 notes.append(f"statistics {fields[1]} not compared: {' '.join(fields[2:])} expected")
                 continue
             if fields and fields[0] == "EVENT" and case.event_limit is not None:
@@ -653,6 +743,14 @@ def run_case(case, arguments):
     # less than FULL_RATE_MEAN may be throttled by credits, so a run of them
     # checks only latency and losses.
     plusargs = list(case.plusargs)
+    uncounted = list(case.uncounted)
+    if any(text.startswith("+full_rate_commands") for text in plusargs + arguments.plusargs):
+        uncounted.append("0x0115")
+    # A full-length storm writes more events than the log holds.
+    if case.rate_rule and case.event_limit is None:
+        with open(path("plan.exp")) as stream:
+            if sum(1 for line in stream if line.startswith("EVENT ")) > EVENT_LOG:
+                case.event_limit = EVENT_LOG
     if case.event_limit is not None:
         with open(path("plan.exp")) as stream:
             events = sum(1 for line in stream if line.startswith("EVENT "))
@@ -712,12 +810,14 @@ def run_case(case, arguments):
                      path("model.log"), MODEL_ENV)
         if status == 0:
             complete_as_run(path("sent.stim"), path("as_run.stim"), path("sent.exp"), windows, rest, notes)
+            if case.plant:
+                plant_as_run(path("as_run.stim"), case.plant, notes)
             status = run([sys.executable, "-m", "normalizer_ref", path("as_run.stim"), "-o",
                           path("expected.exp")], path("model.log"), MODEL_ENV)
         if status != 0:
             compare_status, compare_text = 2, "the model refused the as-run stimulus"
         else:
-            adjust_expected(path("expected.exp"), case, notes)
+            adjust_expected(path("expected.exp"), case, notes, uncounted)
             if case.need_disc:
                 notes.extend(disc_after_loss(windows, read_raw(path("raw.txt"))[2]))
             if isinstance(case, OverlapCase):
@@ -748,13 +848,14 @@ def run_case(case, arguments):
     if case.binary == "loop" and os.path.exists(path("cells.txt")):
         failures += check_cells(path("sent.stim"), path("cells.txt"))
         good = good and not any(line.startswith("loopback: cell") for line in failures)
-    unchecked = [note for note in notes if "was not logged" in note or "no window with DISC" in note]
+    unchecked = [note for note in notes if "was not logged" in note or "no window with DISC" in note
+                 or "with no reset" in note]
     good = good and not unchecked
     problems = failures[:6] + [line for line in compare_text.splitlines()
-                               if line.startswith(("flow", "events:", "statistics:", "balance"))
+                               if line.startswith(("flow", "events:", "statistics:", "balance", "reads:"))
                                and ("expected" in line and "observed" in line and " 0 flows" not in line
                                     or "not observed" in line or "differs" in line or "missing" in line
-                                    or "unexpected" in line)][:8]
+                                    or "unexpected" in line) and " 0 mismatched" not in line][:8]
     detail = f"sim exit {simulation}, compare exit {compare_status}, {elapsed:.0f} s"
 
     if case.expect is None:
@@ -796,6 +897,9 @@ def main():
                           plusargs=["+timeout_us=400000", "+ready_timeout_us=12000"], rate_rule=True))
     if arguments.names:
         cases = [case for case in cases if case.name in arguments.names]
+    if not cases and arguments.set == ["open"] and not OPEN and not arguments.names:
+        print("open: no listed misses")
+        return 0
     if not cases:
         print("no case selected")
         print("0 passed, 1 failed")

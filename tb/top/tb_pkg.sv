@@ -139,6 +139,68 @@ package tb_pkg;
       $fdisplay(sent_file, "%s", text);
   endfunction
 
+  // FLOW_CMD WRITES AND TAKES
+  // Every FLOW_CMD write is listed before it starts, and every command that
+  // clk_core takes is matched in order with the earliest listed write of the
+  // same flow and command. Writes passed over were ignored as busy or, for a
+  // read, ended by a reset before clk_core took it. A write of the full-rate
+  // writer goes into the stream as it ran at the moment it is taken, because
+  // its flows carry no windows.
+  localparam int SOURCE_STREAM    = 0;
+  localparam int SOURCE_FULL_RATE = 1;
+  localparam int SOURCE_BUSY      = 2;
+
+  typedef struct {
+    int unsigned flow;
+    int unsigned command;
+    int          source;
+    bit          taken;
+    bit          passed;
+  } command_write_t;
+
+  command_write_t command_writes [$];
+  int             command_matched = 0;
+  int             commands_passed = 0;     // writes of the full-rate writer and the busy test passed over
+  int             full_rate_taken = 0;
+
+  function automatic int command_listed(int unsigned flow, int unsigned command, int source);
+    command_writes.push_back('{flow, command, source, 1'b0, 1'b0});
+    return command_writes.size() - 1;
+  endfunction
+
+  function automatic void command_taken(int unsigned flow, int unsigned command);
+    int found = -1;
+    for (int i = command_matched; i < command_writes.size() && found < 0; i++)
+      if (command_writes[i].flow == flow && command_writes[i].command == command) found = i;
+    if (found < 0) begin
+      fail($sformatf("FLOW_CMD: command %0d of flow %0d taken by clk_core, never written", command, flow));
+      return;
+    end
+    for (int i = command_matched; i < found; i++) pass_over(i);
+    command_writes[found].taken = 1;
+    if (command_writes[found].source == SOURCE_FULL_RATE) begin
+      full_rate_taken++;
+      sent_line($sformatf("# at %0.0f ps", $realtime * 1000.0));
+      sent_line($sformatf("FLOW_CMD %0d %0d", flow, command));
+    end
+    command_matched = found + 1;
+  endfunction
+
+  // Writes still open at the end of a run were never taken.
+  function automatic void commands_closed();
+    for (int i = command_matched; i < command_writes.size(); i++) pass_over(i);
+    command_matched = command_writes.size();
+  endfunction
+
+  function automatic void pass_over(int index);
+    command_writes[index].passed = 1;
+    if (command_writes[index].source != SOURCE_STREAM) begin
+      commands_passed++;
+      sent_line($sformatf("# FLOW_CMD %0d %0d ignored as busy", command_writes[index].flow,
+                          command_writes[index].command));
+    end
+  endfunction
+
   // STIMULUS LINES
   function automatic string first_word(string line);
     string word = "";

@@ -20,13 +20,14 @@ module tb_top #(
   localparam logic [15:0] REG_IRQ_ENABLE  = 16'h0005;
   localparam logic [15:0] REG_FLOW_CMD    = 16'h0010;
   localparam logic [15:0] REG_FLOW_BUSY   = 16'h0011;
+  localparam logic [15:0] REG_FLOW_READ   = 16'h0012;   // FLOW_READ_FLOW, then 0x0013 to 0x0017
   localparam logic [15:0] REG_EVENT_COUNT = 16'h0020;
   localparam logic [15:0] REG_EVENT_POP   = 16'h0021;
   localparam logic [15:0] REG_EVENT_LOST  = 16'h0022;
   localparam logic [15:0] REG_CELLS       = 16'h0100;
   localparam logic [15:0] REG_LATENCY     = 16'h0116;
   localparam logic [31:0] ID_VALUE        = 32'h4E52_4D31;
-  localparam logic [31:0] VERSION_VALUE   = 32'h0000_0100;   // release 1.0
+  localparam logic [31:0] VERSION_VALUE   = 32'h0000_0101;   // release 1.1
   localparam logic [31:0] LINKS_ENABLED   = 32'h0000_0300;
   localparam logic [31:0] RESET_REGISTERS = 32'h0000_0010;   // CONTROL bit 4
   localparam logic [31:0] STATUS_RUNNING  = 32'h0000_0737;   // trained, ready, clear done, links, PLLs
@@ -213,14 +214,25 @@ module tb_top #(
   // as much at the end unless a clk_reg reset cleared it in between.
   logic [31:0] statistics_mid [int];
 
+  // +plant_statistic=ADDR (hex) takes one more than the counter holds, so
+  // that the compare of that counter, or the check of 0x0115, is seen to
+  // fail.
+  int statistic_plant = -1;
+
+  function automatic bit counted(int address);
+    return address <= 16'h0116 || address >= 16'h0119 && address <= 16'h011C;
+  endfunction
+
   task automatic read_statistics();
     logic [31:0] value;
     realtime     read_time;
     for (int address = 16'h0100; address <= 16'h011F; address++) begin
       read_register_timed(16'(address), value, read_time);
-      if (address <= 16'h0116)
+      if (address == statistic_plant) value++;
+      if (counted(address))
         $fdisplay(raw_file, "STAT %04x %0d", address, value);
-      if (address < 16'h0116 && statistics_mid.exists(address) && value < statistics_mid[address])
+      if (address != 16'h0116 && counted(address) && statistics_mid.exists(address)
+          && value < statistics_mid[address])
         fail($sformatf("statistics %04x reads %0d at the end, %0d in mid-traffic", address, value,
                        statistics_mid[address]));
       if (address == 16'h0116) begin
@@ -228,10 +240,16 @@ module tb_top #(
         if (latency_register) check_latency(value, read_time);
       end
 
-      // 0x0117 to 0x011F are not listed in the interface, so they read zero. A
-      // link underrun counter placed there would read zero as well, because no
-      // window may have a gap at the pins.
-      if (address > 16'h0116 && value != 0)
+      // Ignored writes are the full-rate writer's and the busy test's writes
+      // that clk_core never took, which the model cannot know.
+      if (address == 16'h0115 && value != 32'(commands_passed))
+        fail($sformatf("statistics 0115 reads %0d ignored FLOW_CMD writes, %0d writes were never taken", value,
+                       commands_passed));
+
+      // 0x0117, 0x0118 and 0x011D to 0x011F read zero, the first two because
+      // no window may have a gap at the pins and the rest because they are
+      // not listed.
+      if (!counted(address) && value != 0)
         fail($sformatf("statistics %04x reads %0d, an unlisted address or an underrun count", address, value));
     end
   endtask
@@ -439,29 +457,226 @@ module tb_top #(
     #2000.0;
   endtask
 
-  // CONTROL LINES
-  // A FLOW_CMD write waits until the command before it has been taken, so
-  // that it is never ignored as busy.
+  // FLOW COMMANDS
+  // A write waits until the read before it has been collected and busy is
+  // clear, so that it is never ignored. The stream goes on once clk_core has
+  // taken the command, so that every later cell comes after it in the
+  // order of its flow. Earlier cells have left the pins before the write
+  // begins, which puts them ahead of it.
+  int          reads_accepted = 0;       // the device's tag count, cleared by reset_n
+  int          reads_open = 0;           // reads written and not yet collected
+  int          register_resets = 0;      // clk_reg resets begun, reset_n included
+  bit          read_collected [int];     // by write index
+  bit          commands_quiet = 1;       // no cell sent since the last settle for a STATE line
+
   task automatic send_flow_command(int flow, int command);
     logic [31:0] busy;
+    int          index;
     command_lock.get();
+    while (reads_open != 0) begin
+      command_lock.put();
+      wait (reads_open == 0);
+      command_lock.get();
+    end
     do read_register(REG_FLOW_BUSY, busy); while (busy[0]);
+    index = command_listed(flow, command, SOURCE_STREAM);
     write_register(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
-    mark($sformatf("FLOW_CMD %0d %0d", flow, command));
+    command_written(flow, command, index);
     command_lock.put();
+    wait_taken(index);
+  endtask
+
+  // Marks the command in the stream as it ran and starts the collection of
+  // a read's answer.
+  task automatic command_written(int flow, int command, int index);
+    mark($sformatf("FLOW_CMD %0d %0d", flow, command));
+    commands_quiet = 0;
+    if (command == 0) begin
+      reads_accepted++;
+      reads_open++;
+      fork
+        automatic int      flow_now = flow;
+        automatic int      tag_now = reads_accepted % 16;
+        automatic int      index_now = index;
+        automatic realtime written_now = $realtime;
+        collect_read(flow_now, tag_now, index_now, written_now);
+      join_none
+      #0;
+    end
+  endtask
+
+  task automatic wait_taken(int index);
+    realtime deadline = $realtime + 100000.0;
+    while (!command_writes[index].taken && !read_collected.exists(index) && $realtime < deadline) #10.0;
+    if (!command_writes[index].taken && !read_collected.exists(index))
+      fail($sformatf("FLOW_CMD %0d of flow %0d not taken by clk_core within 100 us of its write",
+                     command_writes[index].command, command_writes[index].flow));
   endtask
 
   task automatic flow_command(int flow, int command);
-    quiet();
+    wait (recovering == 0);
+    wait_host_idle();
     send_flow_command(flow, command);
   endtask
 
+  // READ ANSWERS
+  // Busy clears when the answer registers hold the answer, or when a
+  // clk_core reset ends the read as aborted. A clk_reg reset clears the read
+  // in progress, so a read open when one begins has ended dropped, and its
+  // answer must never be filed. The status read and the answer reads hold
+  // the port together, so no reset or later read falls between them. A read
+  // must be answered within 10 us unless a loss, a reset or stopped links
+  // came between. +plant_read_tag expects the next tag, +plant_read_bytes
+  // reports one byte more and +plant_read_limit_ns=N holds reads to N ns,
+  // so that each check is seen to fail.
+  real READ_LIMIT = 10000.0;
+
+  int  read_answers = 0;
+  real read_latency_max = 0.0;
+  int  read_tag_plant = 0;
+  bit  read_bytes_plant = 0;
+
+  task automatic collect_read(int flow, int tag, int index, realtime written);
+    logic [31:0] status, answer [6];
+    int          resets = register_resets;
+    int unsigned epoch = disturbance_epoch;
+    bit          held = disturbed;
+    string       outcome = "";
+    realtime     seen_busy = written;
+    realtime     seen_clear = 0.0;
+    realtime     deadline = written + 2000000.0;
+    int          tag_wanted = (tag + read_tag_plant) % 16;
+    int unsigned answer_flow, answer_tag;
+    longint unsigned bytes;
+
+    foreach (answer[k]) answer[k] = 32'd0;
+    while (outcome == "") begin
+      if (register_resets != resets) begin
+        outcome = "dropped";
+        break;
+      end
+      if (!register_port_back) begin
+        #100.0;
+        continue;
+      end
+      qspi_lock.get();
+      if (register_resets == resets && register_port_back) begin
+        qspi.read(REG_FLOW_BUSY, status);
+        if (status[0]) seen_busy = qspi.address_end;
+        else begin
+          seen_clear = qspi.address_end;
+          for (int k = 0; k < 6; k++) qspi.read(REG_FLOW_READ + 16'(k), answer[k]);
+          outcome = status[2] ? "aborted" : status[1] ? "done" : "none";
+        end
+      end
+      qspi_lock.put();
+      if (outcome == "" && $realtime > deadline) begin
+        fail($sformatf("read of flow %0d (tag %0d) still busy 2 ms after its write", flow, tag));
+        outcome = "none";
+      end
+      if (outcome == "") #200.0;
+    end
+
+    if (outcome == "none")
+      fail($sformatf("read of flow %0d (tag %0d): FLOW_CMD_STATUS %08x, busy clear with no answer or abort",
+                     flow, tag, status));
+    if (outcome == "done" || outcome == "aborted") begin
+      if (status[7:4] != 4'(tag_wanted))
+        fail($sformatf("read of flow %0d: FLOW_CMD_STATUS %08x gives tag %0d, the read accepted was tag %0d",
+                       flow, status, status[7:4], tag_wanted));
+      answer_flow = answer[0][16:0];
+      answer_tag = answer[0][23:20];
+    end else begin
+      answer_flow = flow;
+      answer_tag = tag;
+    end
+    if (outcome == "done") begin
+      read_answers++;
+      if (seen_clear - written > read_latency_max) read_latency_max = seen_clear - written;
+      if (epoch == disturbance_epoch && !held && !disturbed && seen_busy - written > READ_LIMIT)
+        fail($sformatf("read of flow %0d (tag %0d) still busy %0.2f us after its write", flow, tag,
+                       us(seen_busy - written)));
+    end
+    bytes = {answer[5], answer[4]} + longint'(read_bytes_plant && outcome == "done");
+    if (outcome == "dropped")
+      $display("%0.0f ps read of flow %0d, tag %0d: dropped by a clk_reg reset", $realtime * 1000.0, flow, tag);
+    else
+      $display("%0.0f ps read of flow %0d, tag %0d: %s after %0.2f to %0.2f us, state %08x, WSEQ %0d, windows %0d, bytes %0d",
+               $realtime * 1000.0, flow, tag, outcome, us(seen_busy - written), us(seen_clear - written), answer[1],
+               answer[2], answer[3], bytes);
+    $fdisplay(raw_file, "READ %0d %0d %s %0d %0d %0d %0d %0d %0d %0d %0.0f", answer_tag, answer_flow, outcome,
+              answer[1][13:12], answer[1][8], answer[1][6:0], answer[1][9], answer[2], answer[3], bytes,
+              written * 1000.0);
+    read_collected[index] = 1;
+    reads_open--;
+  endtask
+
+  // STATE BACKDOOR
+  // A STATE line writes one state word of a flow straight into the SRAM T
+  // model, with good byte parity, while the device is idle. A run of STATE
+  // lines settles the device once before the first of them.
+  task automatic plant_state(int flow, int word, logic [31:0] value);
+    logic [3:0] parity;
+    if (!commands_quiet) begin
+      settle();
+      commands_quiet = 1;
+    end
+    for (int k = 0; k < 4; k++) parity[k] = ^value[8 * k +: 8];
+    sramt.device.poke(21'(8 * flow + word), {parity, value});
+    mark($sformatf("STATE %0d %0d %0d", flow, word, value));
+  endtask
+
+  // FLOWS WITHOUT WINDOWS
+  // Flows that no line of the stimulus names, for commands whose place among
+  // the windows must not matter. The flows that the shortened SRAM T clear
+  // covers come first.
+  bit used_flows [int];
+
+  function automatic void free_flows(int count, int lane, ref int unsigned flows [$]);
+    flows.delete();
+    for (int flow = 1; flow < 131072 && flows.size() < count; flow++)
+      if (!used_flows.exists(flow) && (lane > 3 || lane_of(flow) == lane)) flows.push_back(flow);
+  endfunction
+
+  // FULL-RATE FLOW_CMD
+  // +full_rate_commands=L writes mode commands back to back, one per QSPI
+  // write (1.24 us), from the first cell sent to the end of the stream, to 64
+  // flows of lane L (any lane for L = 4) that carry no windows. Each flow
+  // toggles between bypass and normal. A write that finds the one before it
+  // still busy is ignored. clk_core's takes show which, and only the taken
+  // ones enter the stream as it ran, where they are taken.
+  int full_rate_lane = -1;
+  bit full_rate_on = 0;
+  int full_rate_writes = 0;
+
+  task automatic full_rate_commands();
+    int unsigned flows [$];
+    int          index;
+    free_flows(64, full_rate_lane, flows);
+    wait (host.cells_done != 0);
+    $display("%0.0f ps full-rate FLOW_CMD writes start on flows %0d to %0d", $realtime * 1000.0, flows[0],
+             flows[flows.size() - 1]);
+    while (full_rate_on) begin
+      int unsigned flow = flows[full_rate_writes % flows.size()];
+      int          command = (full_rate_writes / flows.size()) % 2 == 0 ? 3 : 2;
+      command_lock.get();
+      if (reads_open == 0) begin
+        index = command_listed(flow, command, SOURCE_FULL_RATE);
+        write_register(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+        full_rate_writes++;
+      end
+      command_lock.put();
+      if (reads_open != 0) wait (reads_open == 0);
+    end
+  endtask
+
   // FLOW_CMD WHILE BUSY
-  // +busy_command_after_cells=N writes an invalidation of the stream's
-  // first flow once N cells are sent and a lane queue is full, and at once
-  // a second one of its second flow. Both flows must be of that lane. The second must find the first busy, be
-  // ignored and be counted in 0x0115, and the first must be applied. The
-  // stream as it ran holds the first only, so the model's windows of both
+  // +busy_command_after_cells=N writes a read of the stream's first flow
+  // once N cells are sent and a lane queue is full, and at once an
+  // invalidation of its second flow. Both flows must be of that lane. The
+  // read is busy until its answer, which waits behind the full queue, so the
+  // second write must be ignored and counted in 0x0115. The stream as it ran
+  // holds the read only, so its answer and the model's windows of both
   // flows show whether each write was applied.
   localparam logic [15:0] REG_IGNORED = 16'h0115;
 
@@ -472,6 +687,7 @@ module tb_top #(
   task automatic busy_command();
     logic [31:0] busy, ignored_before, ignored_after;
     realtime     deadline;
+    int          index, second;
     wait (host.cells_done >= longint'(busy_after));
     recovering++;
     busy_done = 1;
@@ -483,21 +699,29 @@ module tb_top #(
     // goes once a lane queue is seen full, within 100 us.
     deadline = $realtime + 100000.0;
     while (!taps.lane_full_now && $realtime < deadline) #10.0;
-    write_register(REG_FLOW_CMD, {12'd0, 2'd1, 1'b0, 17'(stream_flows[0])});
-    mark($sformatf("FLOW_CMD %0d 1", stream_flows[0]));
-    write_register(REG_FLOW_CMD, {12'd0, 2'd1, 1'b0, 17'(stream_flows[1])});
+    // Both writes hold the port together, so that the read's collection
+    // cannot come between them.
+    qspi_lock.get();
+    index = command_listed(stream_flows[0], 0, SOURCE_STREAM);
+    qspi.write(REG_FLOW_CMD, {12'd0, 2'd0, 1'b0, 17'(stream_flows[0])});
+    second = command_listed(stream_flows[1], 1, SOURCE_BUSY);
+    qspi.write(REG_FLOW_CMD, {12'd0, 2'd1, 1'b0, 17'(stream_flows[1])});
+    qspi_lock.put();
+    command_written(stream_flows[0], 0, index);
     sent_line($sformatf("# FLOW_CMD %0d 1 written while busy", stream_flows[1]));
     read_register(REG_FLOW_BUSY, busy);
     deadline = $realtime + 200000.0;
     while (busy[0] && $realtime < deadline) read_register(REG_FLOW_BUSY, busy);
     if (busy[0]) fail("FLOW_CMD_STATUS still busy 200 us after two writes");
     read_register(REG_IGNORED, ignored_after);
-    $display("%0.0f ps FLOW_CMD written for flows %0d and %0d back to back, 0x0115 went from %0d to %0d",
+    $display("%0.0f ps FLOW_CMD read of flow %0d and invalidation of flow %0d back to back, 0x0115 went from %0d to %0d",
              $realtime * 1000.0, stream_flows[0], stream_flows[1], ignored_before, ignored_after);
     if (ignored_after != ignored_before + 1)
-      fail($sformatf("FLOW_CMD written while busy: 0x0115 went from %0d to %0d, so the first command was not busy or the second was taken",
+      fail($sformatf("FLOW_CMD written while busy: 0x0115 went from %0d to %0d, so the read was not busy or the second write was taken",
                      ignored_before, ignored_after));
     command_lock.put();
+    wait_taken(index);
+    if (command_writes[second].taken) fail("FLOW_CMD written while a read was busy was taken by clk_core");
     recovering--;
   endtask
 
@@ -652,9 +876,12 @@ module tb_top #(
     irq_check_later(5, "the ingress recovery");
   endtask
 
+  int links_out = 0;                   // engine links lost and not yet back in service
+
   task automatic link_loss(int link);
     quiet();
     disturb(1);
+    links_out++;
     if (link == 0) engine0.hold(); else engine1.hold();
     mark($sformatf("LINK_LOSS %0d", link));
     wait_status(4 + link, 1'b0, 10000.0, $sformatf("link %0d loss", link));
@@ -684,6 +911,7 @@ module tb_top #(
     join_none
     wait_status(4 + link, 1'b1, 60000.0, $sformatf("link %0d recovery", link));
     mark($sformatf("LINK_RECOVER %0d", link));
+    links_out--;
     disturb(0);
     irq_check_later(6 + link, $sformatf("the link %0d recovery", link));
   endtask
@@ -693,10 +921,23 @@ module tb_top #(
   // cells after it in the stimulus wait in the host, so the first goes out at
   // the first moment the link allows, and the recovery is followed in the
   // background.
-  task automatic domain_reset(string domain);
+  // A FLOW_CMD line right after a RESET line is written in the first
+  // register cycle after the reset ends: after the write that ends a CONTROL
+  // reset, or as soon as the clk_reg reset of CONTROL bit 4 or reset_n has
+  // ended. A read still open is collected first, while the reset is held.
+  int reset_command_flow [int];            // by the line of the RESET
+  int command_untaken = -1;                // a command after a reset, taken before the next cell
+  int reset_command_code [int];
+  bit reset_command_lines [int];           // FLOW_CMD lines written by their reset
+
+  task automatic domain_reset(string domain, int line = 0);
     logic [31:0] value;
     int          control_bit = -1;
     bit          ingress_path = domain == "clk_rx" || domain == "clk_core" || domain == "clk_sram" || domain == "all";
+    bit          command_due = reset_command_flow.exists(line);
+    int          flow = command_due ? reset_command_flow[line] : 0;
+    int          command = command_due ? reset_command_code[line] : 0;
+    int          index = -1;
     realtime     deadline;
     quiet();
     disturb(1);
@@ -716,7 +957,9 @@ module tb_top #(
       read_events();
       statistics_mid.delete();
       register_port_back = 0;
+      register_resets++;
     end
+    if (domain == "all") reads_accepted = 0;
     recovering++;
     fork
       automatic string domain_now = domain;
@@ -725,22 +968,51 @@ module tb_top #(
     #0;
 
     if (domain == "all") begin
+      qspi_lock.get();
       reset_n = 0;
       #1000.0;
       reset_n = 1;
+      if (command_due) begin
+        wait (taps.rst_reg);
+        wait (!taps.rst_reg);
+        index = command_listed(flow, command, SOURCE_STREAM);
+        qspi.write(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+      end
+      qspi_lock.put();
       mark("RESET all");
       $fdisplay(raw_file, "EVENT_CLEAR");
     end else if (domain == "clk_reg") begin
-      register_reset();
+      register_reset(command_due, flow, command, index);
       mark("RESET clk_reg");
       $fdisplay(raw_file, "EVENT_CLEAR");
     end else begin
       write_register(REG_CONTROL, LINKS_ENABLED | (32'd1 << control_bit));
       #1000.0;
-      write_register(REG_CONTROL, LINKS_ENABLED);
+      if (command_due) begin
+        deadline = $realtime + 10000.0;
+        while (reads_open != 0 && $realtime < deadline) #100.0;
+        if (reads_open != 0) $display("%0.0f ps %s reset: a read still open 10 us into the reset", $realtime * 1000.0, domain);
+      end
+      qspi_lock.get();
+      qspi.write(REG_CONTROL, LINKS_ENABLED);
+      if (command_due && reads_open == 0) begin
+        index = command_listed(flow, command, SOURCE_STREAM);
+        qspi.write(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+      end
+      qspi_lock.put();
       mark($sformatf("RESET %s", domain));
+      if (command_due && index < 0) begin
+        wait (reads_open == 0);
+        index = command_listed(flow, command, SOURCE_STREAM);
+        write_register(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+      end
       read_register(REG_STATUS, value);
       $display("%0.0f ps STATUS %08x after the %s reset", $realtime * 1000.0, value, domain);
+    end
+    if (command_due) begin
+      command_written(flow, command, index);
+      $display("%0.0f ps FLOW_CMD %0d of flow %0d written right after the %s reset", $realtime * 1000.0, command,
+               flow, domain);
     end
 
     if (ingress_path) begin
@@ -755,6 +1027,7 @@ module tb_top #(
       after_reset(domain_now);
     join_none
     #0;
+    if (command_due) command_untaken = index;
   endtask
 
   // CONTROL bit 4 resets clk_reg, and the device holds that reset for
@@ -762,9 +1035,10 @@ module tb_top #(
   // ignored (it would take both links out of service) and the port must
   // leave qspi_io alone. The lock is given back before the reset ends, so
   // that the first transfer after it can start at once.
-  task automatic register_reset();
+  task automatic register_reset(bit command_due, int flow, int command, output int index);
     logic [31:0] value;
     realtime     deadline, began;
+    index = -1;
     qspi_lock.get();
     qspi.write(REG_CONTROL, LINKS_ENABLED | RESET_REGISTERS);
     deadline = $realtime + 1000.0;
@@ -774,10 +1048,15 @@ module tb_top #(
     qspi.write(REG_CONTROL, 32'd0);
     qspi.read(REG_ID, value);
     if (!taps.rst_reg) fail("CONTROL bit 4: the clk_reg reset ended before the transfers offered during it");
-    qspi_lock.put();
+    if (!command_due) qspi_lock.put();
     deadline = $realtime + 10000.0;
     while (taps.rst_reg && $realtime < deadline) #10.0;
     if (taps.rst_reg) fail("CONTROL bit 4: the clk_reg reset still held 10 us after the transfers offered during it");
+    if (command_due) begin
+      index = command_listed(flow, command, SOURCE_STREAM);
+      qspi.write(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+      qspi_lock.put();
+    end
     $display("%0.0f ps CONTROL bit 4: clk_reg reset held %0.3f us", $realtime * 1000.0,
              us(taps.reg_reset_ended - began));
   endtask
@@ -866,8 +1145,12 @@ module tb_top #(
     end
     if (domain == "clk_reg") begin
       wait (register_port_back);
+      // A link lost before the reset stays out of service across it until
+      // the stimulus brings its engine back.
       read_register(REG_STATUS, value);
-      if (value != STATUS_RUNNING) fail($sformatf("STATUS %08x after the clk_reg reset, the data path must run on", value));
+      if (links_out == 0 ? value != STATUS_RUNNING
+          : (value & ~32'h30) != (STATUS_RUNNING & ~32'h30))
+        fail($sformatf("STATUS %08x after the clk_reg reset, the data path must run on", value));
     end
     wait_status(4, 1'b1, 80000.0, $sformatf("link 0 after the %s reset", domain));
     wait_status(5, 1'b1, 80000.0, $sformatf("link 1 after the %s reset", domain));
@@ -883,23 +1166,49 @@ module tb_top #(
   // its LINK_LOG events come before the next line of the as-run file.
   bit held_reset_lines [int];
 
-  task automatic find_held_resets(string stimulus_path);
+  // The stimulus is read once ahead for the held resets, the FLOW_CMD lines
+  // right after a reset, and the flows that it names.
+  task automatic scan_stimulus(string stimulus_path);
     string line, keyword, domain;
     int    file = $fopen(stimulus_path, "r");
     int    number = 0;
     int    last_reset = 0;
+    int    previous_reset = 0;             // line of a RESET right before this line, or 0
+    int    flow, command;
+    int    command_line_of [int];
     while ($fgets(line, file) > 0) begin
       number++;
       keyword = "";
       domain = "";
       void'($sscanf(line, "%s %s", keyword, domain));
+      if (keyword == "" || keyword.substr(0, 0) == "#") continue;
       if (keyword == "RESET" && domain == "clk_tx") last_reset = number;
       if (keyword == "RESET_END" && domain == "clk_tx" && last_reset != 0) begin
         held_reset_lines[last_reset] = 1;
+        previous_reset = 0;
         last_reset = 0;
       end
+      if (keyword == "CELL" || keyword == "FLOW_CMD" || keyword == "STATE") begin
+        void'($sscanf(line, "%s %d %d", keyword, flow, command));
+        used_flows[flow] = 1;
+      end
+      if (keyword == "FLOW_CMD" && previous_reset != 0) begin
+        reset_command_flow[previous_reset] = flow;
+        reset_command_code[previous_reset] = command;
+        reset_command_lines[number] = 1;
+        command_line_of[previous_reset] = number;
+      end
+      previous_reset = keyword == "RESET" ? number : 0;
     end
     $fclose(file);
+
+    // A held clk_tx reset is released by its RESET_END, not by a write right after it.
+    foreach (held_reset_lines[reset_line])
+      if (reset_command_flow.exists(reset_line)) begin
+        reset_command_flow.delete(reset_line);
+        reset_command_code.delete(reset_line);
+        reset_command_lines.delete(command_line_of[reset_line]);
+      end
   endtask
 
   task automatic held_reset_begin();
@@ -934,12 +1243,12 @@ module tb_top #(
   endtask
 
   // REGISTER TOUR
-  logic [15:0] unlisted [] = '{16'h0006, 16'h0012, 16'h0023, 16'h00FF, 16'h0117, 16'h0118, 16'h011F, 16'h0120,
-                               16'h8000, 16'hFFFF};
+  logic [15:0] unlisted [] = '{16'h0006, 16'h0018, 16'h0023, 16'h00FF, 16'h0117, 16'h0118, 16'h011D, 16'h011F,
+                               16'h0120, 16'h8000, 16'hFFFF};
 
   // Every register of the interface, read or written while cells flow. The
-  // mode writes go to the flow of the latest cell, and their place among the
-  // windows does not matter: normal keeps the tail, 3 and 0 are ignored.
+  // mode writes and the read go to a flow without windows, so that their
+  // place among the windows does not matter.
   task automatic register_tour();
     logic [31:0] value, version;
     int unsigned flow;
@@ -948,7 +1257,7 @@ module tb_top #(
 
     expect_register(REG_ID, ID_VALUE, "tour");
     read_register(REG_VERSION, version);
-    if (version != VERSION_VALUE) fail($sformatf("tour: VERSION reads %08x, release 1.0 is %08x", version, VERSION_VALUE));
+    if (version != VERSION_VALUE) fail($sformatf("tour: VERSION reads %08x, release 1.1 is %08x", version, VERSION_VALUE));
     expect_register(REG_VERSION, version, "tour, VERSION read twice");
     $display("tb: VERSION reads %08x", version);
     expect_register(REG_CONTROL, LINKS_ENABLED, "tour");
@@ -967,10 +1276,15 @@ module tb_top #(
     #200.0;
     if (!irq_n) fail("irq_n low with IRQ_ENABLE cleared");
 
-    flow = host.last_flow;
-    send_flow_command(flow, 2);
+    begin
+      int unsigned free [$];
+      free_flows(1, 4, free);
+      flow = free[0];
+    end
     send_flow_command(flow, 3);
+    send_flow_command(flow, 2);
     send_flow_command(flow, 0);
+    wait (reads_open == 0);
     read_register(REG_FLOW_BUSY, value);
     $display("%0.0f ps FLOW_CMD_STATUS %08x after mode writes to flow %0d", $realtime * 1000.0, value, flow);
 
@@ -980,7 +1294,8 @@ module tb_top #(
     if (events_lost < 0) expect_register(REG_EVENT_LOST, 32'd0, "tour");
     read_events();
 
-    for (int address = 16'h0100; address <= 16'h0115; address++) begin
+    for (int address = 16'h0100; address <= 16'h011C; address++) begin
+      if (address >= 16'h0116 && address <= 16'h0118) continue;
       read_register(16'(address), value);
       statistics_mid[address] = value;
     end
@@ -1055,6 +1370,12 @@ module tb_top #(
     void'($value$plusargs("plant_latency_offset=%f", offset_plant));
     void'($value$plusargs("link_off_mask=%d", link_off_mask));
     void'($value$plusargs("busy_command_after_cells=%d", busy_after));
+    void'($value$plusargs("full_rate_commands=%d", full_rate_lane));
+    void'($value$plusargs("plant_statistic=%h", statistic_plant));
+    void'($value$plusargs("plant_read_tag=%d", read_tag_plant));
+    read_bytes_plant = $test$plusargs("plant_read_bytes");
+    void'($value$plusargs("plant_read_limit_ns=%f", READ_LIMIT));
+    void'($value$plusargs("plant_latency_limit_ns=%f", latency_limit));
     void'($value$plusargs("link_off_after_cells=%d", link_off_after));
     if ($value$plusargs("link_off_us=%f", link_off_span)) link_off_span *= 1000.0;
     link_checked_mask = link_off_mask;
@@ -1065,7 +1386,7 @@ module tb_top #(
     if (!$value$plusargs("stim=%s", stimulus_path)) $fatal(1, "tb: no +stim file");
     file = $fopen(stimulus_path, "r");
     if (file == 0) $fatal(1, "tb: cannot open %s", stimulus_path);
-    find_held_resets(stimulus_path);
+    scan_stimulus(stimulus_path);
 
     // START-UP
     #1000.0;
@@ -1083,7 +1404,7 @@ module tb_top #(
     read_register(REG_VERSION, value);
     $display("tb: VERSION reads %08x", value);
     if (value != ($test$plusargs("plant_version") ? VERSION_VALUE + 1 : VERSION_VALUE))
-      fail($sformatf("VERSION reads %08x, release 1.0 is %08x", value, VERSION_VALUE));
+      fail($sformatf("VERSION reads %08x, release 1.1 is %08x", value, VERSION_VALUE));
     if ($test$plusargs("plant_version")) $fatal(1, "tb: planted VERSION value, %0d checks failed", errors);
     wait_status(4, 1'b1, 80000.0, "link 0 at start-up");
     wait_status(5, 1'b1, 80000.0, "link 1 at start-up");
@@ -1095,6 +1416,10 @@ module tb_top #(
     end
     if (link_off_mask != 0)
       fork link_enable_off(); join_none
+    if (full_rate_lane >= 0) begin
+      full_rate_on = 1;
+      fork full_rate_commands(); join_none
+    end
     if ($value$plusargs("latency_poll_us=%f", poll_period)) begin
       latency_polling = 1;
       fork poll_latency(poll_period * 1000.0); join_none
@@ -1114,7 +1439,14 @@ module tb_top #(
             stream_flows.push_back(item.flow);
             if (stream_flows.size() == 2) fork busy_command(); join_none
           end
+          // A command after a reset may wait behind a held lane while the
+          // engines return, so only the next cell waits for its take.
+          if (command_untaken >= 0) begin
+            wait_taken(command_untaken);
+            command_untaken = -1;
+          end
           host.push_cell(item);
+          commands_quiet = 0;
           cells_read++;
           wait (host.planned < READ_AHEAD);
         end
@@ -1134,7 +1466,13 @@ module tb_top #(
         "FLOW_CMD": begin
           int flow, command;
           void'($sscanf(line, "FLOW_CMD %d %d", flow, command));
-          flow_command(flow, command);
+          if (!reset_command_lines.exists(line_number)) flow_command(flow, command);
+        end
+        "STATE": begin
+          int          flow, word;
+          longint      value;
+          void'($sscanf(line, "STATE %d %d %d", flow, word, value));
+          plant_state(flow, word, 32'(value));
         end
         "RX_LOSS":    rx_loss();
         "RX_RECOVER": rx_recover();
@@ -1152,7 +1490,7 @@ module tb_top #(
           string keyword_text, domain;
           void'($sscanf(line, "%s %s", keyword_text, domain));
           if (domain == "clk_tx" && held_reset_lines.exists(line_number)) held_reset_begin();
-          else domain_reset(domain);
+          else domain_reset(domain, line_number);
         end
         "RESET_END": held_reset_end();
         "DROP", "LOGGED": ;
@@ -1165,6 +1503,7 @@ module tb_top #(
     wait (recovering == 0 && tour_done);
     wait_host_idle();
     latency_polling = 0;
+    full_rate_on = 0;
     // A loss or reset can take windows with it, so the wait also ends after
     // 30 us with no window on either link.
     deadline = $realtime + 400000.0;
@@ -1172,7 +1511,15 @@ module tb_top #(
            && $realtime - (last_window_end > host.last_cell_time ? last_window_end : host.last_cell_time) < 30000.0)
       #2000.0;
     settle();
+    wait (reads_open == 0);
     $fdisplay(raw_file, "BALANCE end %0d %0d", host.cell_credits(), host.unit_credits());
+    commands_closed();
+    if (full_rate_lane >= 0)
+      $display("tb: full-rate FLOW_CMD: %0d writes, %0d taken, %0d ignored as busy", full_rate_writes,
+               full_rate_taken, commands_passed);
+    if (read_answers != 0)
+      $display("tb: flow reads: %0d answered, longest %0.2f us from write to busy clear", read_answers,
+               us(read_latency_max));
     if (full_at_end && (end_cells < 0 || end_units < 0))
       fail("idle credit balance not checked, the model gave none (+end_cells, +end_units)");
     else if (full_at_end && (host.cell_credits() != end_cells || host.unit_credits() != end_units))

@@ -99,3 +99,64 @@ def test_expected_file_keeps_what_the_design_can_show(tmp_path):
     assert "STAT 0x0100 5 cells_accepted" in lines
     assert not any("0x010B+0x010C" in line for line in lines)
     assert notes == ["statistics 0x010B+0x010C not compared: 2 windows_sent expected"]
+
+
+def read_record(tag, flow, status, written_ps, wseq=0):
+    return ["READ", str(tag), str(flow), status, "0", "0", "0", "0", str(wseq), "0", "0", str(written_ps)]
+
+
+def stream_with_read_and_reset():
+    host = Host()
+    host.packet(7, 1, bytes(range(100)))
+    host.lines.append("# at 40000000 ps")
+    host.flow_read(7)
+    host.lines.append(f"# at {LOSS_PS} ps")
+    host.reset("clk_core")
+    host.flow_read(9)
+    host.drain()
+    return host.text()
+
+
+def complete_reads(tmp_path, rest):
+    sent = tmp_path / "sent.stim"
+    sent.write_text(stream_with_read_and_reset())
+    expected = tmp_path / "sent.exp"
+    with open(expected, "w") as stream:
+        write_expected(Normalizer().run(parse(sent.read_text())), stream)
+    notes = []
+    run_cases.complete_as_run(str(sent), str(tmp_path / "as_run.stim"), str(expected), [], rest, notes)
+    return (tmp_path / "as_run.stim").read_text().splitlines(), notes
+
+
+def test_aborted_read_gets_read_end_after_its_reset(tmp_path):
+    lines, notes = complete_reads(tmp_path, [read_record(2, 9, "done", LOSS_PS + 1),
+                                             read_record(1, 7, "aborted", 40_000_000)])
+    reset = lines.index("RESET clk_core")
+    assert lines[reset + 1:reset + 3] == ["DROP 7 0", "READ_END 1 aborted"]
+    assert not [note for note in notes if "with no reset" in note]
+    reads = Normalizer().run(parse("\n".join(lines))).reads
+    assert [(read.tag, read.status) for read in reads] == [(1, "aborted"), (2, "done")]
+
+
+def test_read_ended_with_no_reset_behind_it_is_noted(tmp_path):
+    lines, notes = complete_reads(tmp_path, [read_record(1, 7, "done", 40_000_000),
+                                             read_record(2, 9, "aborted", LOSS_PS + 1)])
+    assert not [line for line in lines if line.startswith("READ_END")]
+    assert [note for note in notes if "with no reset" in note]
+
+
+def test_observed_file_carries_the_reads_in_write_order(tmp_path):
+    path = tmp_path / "observed.obs"
+    rest = [read_record(2, 9, "done", 20, wseq=3), read_record(1, 7, "dropped", 10)]
+    run_cases.write_observed(str(path), [observed(7, 0, 0, 10)], rest)
+    results = read_results(path.read_text())
+    assert [(read.tag, read.flow, read.status) for read in results.reads] == [(1, 7, "dropped"), (2, 9, "done")]
+    assert results.reads[1].values[4] == 3
+
+
+def test_planted_as_run_loses_the_command_after_a_reset(tmp_path):
+    path = tmp_path / "as_run.stim"
+    path.write_text("FLOW_CMD 5 3\nRESET clk_rx\n# at 5 ps\nFLOW_CMD 7 3\nFLOW_CMD 8 3\n")
+    notes = []
+    run_cases.plant_as_run(str(path), "reset_command", notes)
+    assert path.read_text().splitlines() == ["FLOW_CMD 5 3", "RESET clk_rx", "# at 5 ps", "FLOW_CMD 8 3"]

@@ -110,7 +110,7 @@ module normalizer_top #(
       if (edges == 10 && request[23:16] == 8'h0B) begin
         case (request[15:0])
           16'h0000: answer = 32'h4E52_4D31;
-          16'h0001: answer = 32'h0000_0100;
+          16'h0001: answer = 32'h0000_0101;
           16'h0003: answer = {26'd0, link1.in_service, link0.in_service, 2'b01, rx_ready, trained};
           default:  answer = 32'd0;
         endcase

@@ -13,7 +13,7 @@ the stream as it ran and the model's compare on the observed file.
 |---|---|
 | `ingress_lvds.sv` | 16 data pairs and the frame pair at 2 ns per UI, a random skew of up to one UI either way per pair, and a forwarded `rx_clk` that drifts by up to 100 ppm (offset plus a slow sine, both drawn from the seed) |
 | `host_model.sv` | counts `crd_cell` and `crd_win` pulses on rising `crd_clk`, spends a cell credit per cell and the window charge with the closing cell, fills `SEQ` and `UNITS`, sends training while `rx_ready` is low and eight idle words after it rises, and voids its credits and counts when it falls |
-| `engine_rx.sv` | samples a link in the middle of the eye found from the data transitions, aligns words on the training pattern, splits windows, checks length, padding, reserved bits, CRC-32 and `LSEQ`, and toggles its status pair at 1 MHz once it has seen 64 training words |
+| `engine_rx.sv` | samples a link in the middle of the eye found from the data transitions, aligns words on the training pattern, splits windows, checks length, padding, reserved bits, CRC-32, `LSEQ` and that a `BYPASS` window has no tail, and toggles its status pair at 1 MHz once it has seen 64 training words |
 | `qspi_host.sv` | register reads and writes at 12.5 MHz, mode 0 |
 | `tb_top.sv` | clocks, `reset_n`, both SRAM devices (`rtl/sim/zbt_sram.sv`) with trace delays, the sequence of the stimulus, and the scoreboard report |
 | `tb_pkg.sv` | cell layout, charge, CRC, and the scoreboard that matches each window to its closing cell for the latency |
@@ -28,9 +28,9 @@ order is an override and goes out as written.
 
 ## Losses and resets
 
-Before a loss, a reset or a `FLOW_CMD` write the host finishes its cells and
-waits 2 us, so every earlier cell has reached clk_core when the event takes
-effect. The egress links are still busy and channels still hold open windows
+Before a loss or a reset the host finishes its cells and waits 2 us, so
+every earlier cell has reached clk_core when the event takes effect. Before
+a `FLOW_CMD` write it only finishes its cells (see Flow commands and reads). The egress links are still busy and channels still hold open windows
 at that point. With `+rx_loss_mid_cell` an ingress loss instead stops the
 clock inside the first cell that follows at least 16 idle words, and that
 cell is left out of the stream as it ran (it appears there as a comment).
@@ -119,13 +119,14 @@ set, and a write of 1 must clear it.
 `+register_tour` reads or writes every register of the interface while the
 cells flow, after `+tour_after_cells` cells: `ID`, `VERSION` twice,
 `CONTROL` read and written back, `STATUS`, `IRQ_ENABLE` with `irq_n` against
-the event-log bit, three `FLOW_CMD` mode writes (normal, bypass and command
-0) to the flow of the latest cell, `FLOW_CMD_STATUS`, `EVENT_COUNT`,
-`EVENT_LOST`, the event log, every counter, and unlisted addresses, which
-must read 0 after a write of all ones. Every counter must read at least as
-much at the end as in mid-traffic. Counters 0x0117 to 0x011F must read 0,
-which also holds for a link underrun counter placed there, because no window
-may have a gap at the pins.
+the event-log bit, a write of bypass mode, one of normal mode and a read
+(`FLOW_CMD` commands 3, 2 and 0) to a flow that the stimulus never names,
+`FLOW_CMD_STATUS` and the answer registers, `EVENT_COUNT`, `EVENT_LOST`, the
+event log, every counter, and unlisted addresses, which must read 0 after a
+write of all ones. Every counter must read at least as much at the end as in
+mid-traffic. Counters 0x0117, 0x0118 and 0x011D to 0x011F must read 0, which
+also holds for a link underrun counter placed there, because no window may
+have a gap at the pins.
 
 `+latency_register` checks register 0x0116 after the tour and at the end,
 and `+latency_poll_us=T` reads it every T us as well. A read may report the
@@ -147,8 +148,12 @@ unchanged and in order, and report the cycles in which the cell path waited
 and a lane queue or job queue was full. `+expect_lane_full` fails a run in
 which no queue was ever full.
 
-`VERSION` is read at start-up and must be 0x00000100. `+plant_version`
+`VERSION` is read at start-up and must be 0x00000101. `+plant_version`
 expects another value and stops the run.
+
+Counters 0x0100 to 0x0115 and 0x0119 to 0x011C go into the observed file
+for the compare. `+plant_statistic=ADDR` (hex) takes one more than the
+counter holds, so that the compare of that counter is seen to fail.
 
 ## Link enable and FLOW_CMD while busy
 
@@ -161,15 +166,62 @@ meanwhile, and every disabled link must take a window after its bit is set
 again. With both bits clear the windows that wait are kept out of the 10 us
 limit. `+plant_link_checked=M` checks the links in M as disabled instead.
 
-`+busy_command_after_cells=N` writes an invalidation of the stream's first
-flow once N cells are sent and a lane queue is full, and at once another of
-its second flow. 0x0115 must then count one ignored write, the stream as it
-ran holds the first command only, and the model's windows of both flows show
-whether each was applied.
+`+busy_command_after_cells=N` writes a read of the stream's first flow once
+N cells are sent and a lane queue is full, and at once an invalidation of
+its second flow. The read is busy until its answer, which waits behind the
+full queue, so 0x0115 must count one ignored write and clk_core must never
+take the second command. The stream as it ran holds the read only, and its
+answer and the model's windows of both flows show whether each write was
+applied.
 
 A case with `event_limit` compares only the first 512 of the model's events
 and passes `+events_lost` to the testbench, which checks `EVENT_COUNT`,
 `IRQ_STATUS` bit 1 and `EVENT_LOST` (read twice, the second read 0).
+
+## Flow commands and reads
+
+A `FLOW_CMD` line waits until the host has sent every cell before it, until
+the read before it has been collected, and until `FLOW_CMD_STATUS` shows busy
+clear. The write then follows, and the stream goes on once clk_core has
+taken the command (`flow_cmd_valid` and `flow_cmd_ready` at the top level),
+so that every later cell comes after it in its flow's order. Every write is
+listed before it starts, and the takes are matched with the listed writes in
+order by flow and command. A command that clk_core takes and nobody wrote
+fails the run, and so does a stream command not taken within 100 us.
+
+A read's answer is collected in the background. The testbench polls
+`FLOW_CMD_STATUS` until busy clears, then reads 0x0012 to 0x0017 in the same
+hold of the port, so that no reset or later read comes between, and writes a
+`FLOW_READ` record: `done` (bit 1), `aborted` (bits 1 and 2), or `dropped`
+when a clk_reg reset or `reset_n` began while the read was open. The tag in
+bits 7:4 must be the testbench's own count of reads since `reset_n`, and a
+read must be answered within 10 us unless a loss, a reset or a held link came
+between. `run_cases.py` writes `READ_END tag status` into the stream as it
+ran after the first reset behind an aborted or dropped read that ends reads
+that way, and a read ended with no such reset fails the case.
+`+plant_read_tag=N`, `+plant_read_bytes` and `+plant_read_limit_ns=T` shift
+the expected tag, add one to a reported byte count and tighten the limit, so
+that each check is seen to fail.
+
+A `FLOW_CMD` line right after a `RESET` line is written in the first register
+cycle after the reset ends: right behind the `CONTROL` write that ends a
+domain reset, or once the clk_reg reset of `CONTROL` bit 4 or `reset_n` has
+ended. A read still open at a clk_core or clk_sram reset is collected first,
+while the reset is held, so that its aborted answer is never read after the
+new command.
+
+A `STATE flow word value` line settles the device (no credit moving for
+10 us) and writes the word into the SRAM T model at word `8 flow + word`,
+with its byte parity on DQ 35 to 32, through `zbt_sram`'s backdoor. A run of
+`STATE` lines settles once.
+
+`+full_rate_commands=L` writes mode commands back to back, one per QSPI write
+(1.24 us), from the first cell to the end of the stream, to 64 flows of lane
+L (of any lane for L = 4) that the stimulus never names. Each flow toggles
+between bypass and normal. A write that finds the one before it still busy
+is ignored, and the takes show which. Only the taken commands enter the
+stream as it ran, each at its take, and 0x0115 must equal the writes never
+taken. The model's figure for 0x0115 is then left out of the compare.
 
 ## Measurements
 
@@ -186,10 +238,10 @@ last window.
 | `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, a cell credit beyond the 32 slots of the receiver, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
-| `make tb-open` | the cases that fail on the present design, kept as listed misses (`lane_fill` and `flow_cmd_busy`, see the verification note) |
+| `make tb-open` | the cases that fail on the present design, kept as listed misses (none at present, see the verification note) |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear at start-up and after the reset |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
-| `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv` |
+| `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv`, the bypass, mode-write and storm kinds included |
 
 `tb/top/make_cases.py` writes the directed stimuli `tests/cases/tb_*.stim`.
 The two random ones come from the reference model's generator.
