@@ -1777,7 +1777,7 @@ A prefetch normally hides the context fetch behind the previous window, so the
 400 ns is paid in full only by a window that reaches an idle lane.
 
 The register stages that carry the SRAM controllers across the die add 4
-clk_core cycles (44 ns) and 8 clk_sram cycles (60 ns) to every fetch, and a
+clk_core cycles (44 ns) and 4 clk_sram cycles (30 ns) to every fetch, and a
 fetch that follows a write-back on its bank waits one turnaround cycle
 (7.5 ns) more. That still fits the 400 ns step but has not been measured
 alone. With them, the full-length run of 44-byte packets in random flow
@@ -2165,7 +2165,7 @@ The model with the RTL's figures
 The pin-level runs measure a pipeline that differs from the budget above in
 its parts, so ``make creditloop-rtl`` runs the same model with the RTL's own
 figures. A closed window reaches its lane 0.18 us after its closing cell, a
-fetch takes 0.48 us beyond its 16 SRAM B words, and the first header bit
+fetch takes 0.46 us beyond its 16 SRAM B words, and the first header bit
 leaves 0.32 us after the merger starts. SRAM B runs at its full word rate,
 as the testbench's devices give it, and serves fetches and write-backs as
 separate jobs, write-backs first, both oldest window first. A job that
@@ -2186,31 +2186,31 @@ ends), as the testbench's host does.
      - p99.9 us
    * - 512-byte windows
      - 7.00
-     - 3.75
-     - 3.25
+     - 4.10
+     - 3.26
    * - 2,016-byte windows
      - 7.00
-     - 2.70
-     - 2.64
+     - 2.68
+     - 2.68
    * - 112 and 2,016 bytes, mean 512
      - 7.00
-     - 5.26
-     - 4.79
+     - 5.44
+     - 4.83
    * - 64 channels, aligned window ends
      - 6.99
-     - 2.70
-     - 2.70
+     - 2.68
+     - 2.68
    * - 44-byte packets
      - 1.85
-     - 6.65
-     - 5.52
+     - 6.62
+     - 5.53
 
-These are from commit b00c6b5, and the model with 32 handed slots gives the
-same figures (run record "Credit-loop model with cell credits as handed
-slots", commit 6124980). The run record "Rate and latency at full length" sets the figures of the model without turnaround cycles (commit
-c28e6cc) against the pin-level runs. The 0.48 us of a fetch was measured
-before the turnaround cycles and the register stages across the die were
-added, and it was not measured again.
+The fetch figure of 0.46 us is measured on the RTL of commit e9f2449,
+with the SRAM turnaround cycles and the register stages across the die (run
+record "Context fetch time at the lane ports"), in place of the 0.48 us
+measured before both existed. The table is ``make creditloop-rtl`` with it
+at commit 2b91c87. A fetch right behind a write-back of its own lane takes
+0.56 us, which the model books as the turnaround of SRAM B and its queue.
 
 Aligned window ends
 ~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ creditloop:
 	$(CREDITLOOP_PYTHON) model/creditloop.py --out $(CREDITLOOP_BUILD)/results.txt
 
 # The same model with the figures the pin-level runs measured: pins to lane
-# 0.18 us, a fetch 0.48 us beyond its 16 SRAM B words, lane start to first
+# 0.18 us, a fetch 0.46 us beyond its 16 SRAM B words (run record "Context fetch time at the lane ports"), lane start to first
 # header bit 0.32 us, SRAM B at its full word rate as the testbench's
 # devices give it, fetch and write-back as jobs of their own, a link taking
 # its next window while it still holds up to 2,048 bytes as the scheduler
@@ -16,7 +16,7 @@ creditloop:
 # and interleaves 16 channels (64 for aligned window ends). The take-in of a
 # cell is not measured, so it is set to the latest that the 0.18 us lane entry
 # allows, 0.116 us after the 64 ns cell.
-CREDITLOOP_RTL = --ingress 0.18 --fetch 0.48 --egress 0.32 --sram-efficiency 1.0 --grant-bytes 2048 \
+CREDITLOOP_RTL = --ingress 0.18 --fetch 0.46 --egress 0.32 --sram-efficiency 1.0 --grant-bytes 2048 \
   --reaction 0 --split-jobs --links 2 --take-in 0.116
 
 creditloop-rtl:
