@@ -7,16 +7,18 @@ The I/O sits on the four edges and the PLLs in the corners. Block RAM fills
 rows 22, 46, 70 and 82, and multipliers, which the design does not use,
 fill rows 10, 34 and 58 (Trellis tile grid of the device).
 
-Three things are fixed before placement:
+Four things are fixed before placement:
 
 * the pins, by the constraints file, which the pin plan froze,
 * the registers that the packer moves into the I/O logic of their own
   pins,
 * nearly a thousand flip-flops of the two SRAM controllers, bound by the
   floorplan script (``scripts/flow/floorplan.py``, run by nextpnr-ecp5
-  through ``--pre-place``).
+  through ``--pre-place``),
+* the 64 block RAMs of the page pool, bound by the same script.
 
-Everything else, every LUT and block RAM included, is left to the placer.
+Everything else, every LUT and the other block RAMs included, is left to
+the placer.
 Positions quoted below as "in run N" come from run N seed 4 (RTL of commit
 5256020), the committed seed of the run record "Full-size routing with the
 registered core stages".
@@ -231,6 +233,53 @@ and binds all three stages at the mean tile of those pins.
 The address registers have no reset, so the address pins belong to no
 group.
 
+Page pool
+---------
+
+The pool reads each of its eight words through a crossbar of its own. Half
+register (h, j) takes RAM pair (h, j) or (h + 1 mod 4, j), and output
+register (l, j) to lane l takes half (l, j) or (l + 2 mod 4, j). Nothing
+in the crossbar crosses from one word to another, so the floorplan binds
+the eight DP16KD of each word side by side in one block RAM row and lets the
+placer pull the 256 half and 256 output registers of the word in beside
+them. Left to the placer, the eight RAMs of a word spread over 58 to 100
+tiles (width plus height of their box, mean over the words), and in the two
+seeds that did not finish routing the wires from the RAMs to the half
+registers were 1.35 to 2.3 times as long as in the four that did (run
+record "Full-size routing with the pool floorplan").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Row
+     - Columns
+   * - 0 to 3
+     - y 46, below the lanes
+     - x 22 to 93, 16 to 18 columns a word
+   * - 4 to 7
+     - y 70, toward the receiver that writes the pool
+     - x 22 to 93
+
+Each row has 52 DP16KD sites in groups of four (x 4 to 120), so the pool
+takes the 32 middle sites of each row and leaves 20 for the rest of the
+design. Within a word the pairs follow in group order 0, 1, 3, 2 along the
+row, and the two DP16KD of a pair sit next to each other (``memory.0.0``
+left of ``memory.0.1``). In that order every half register lies within two
+pairs of both of its sources, where the plain order 0, 1, 2, 3 would leave
+half 3 spanning the whole word. Word 0 takes x 22 to 37, word 1 x 40 to 55,
+and so on.
+
+With rows 46 and 70 every seed from 1 to 6 routes, in 19 to 24 min of
+router1, and seeds 1, 2, 4 and 5 meet every clock. Rows 22 and 46 were
+tried first, with the lanes between them. They routed as well, but drew the
+flow-state engine down from the top edge into the pool and stretched the
+lanes, and clk_core missed on each of the three seeds tried. The RAMs are bound to sites rather than held by a region, for the
+legaliser reason given under SRAM controllers.
+
+``POOL_FLOORPLAN=0`` in the environment of nextpnr leaves the pool RAMs to
+the placer, as in release 1.0.
+
 Clocks and resets
 -----------------
 
@@ -306,16 +355,16 @@ from its link on a poor seed.
 Left to the placer
 ------------------
 
-The placer takes every LUT, block RAM and LUT RAM, every flip-flop of the
-lanes, the page pool, the flow-state engine, the ingress core and the
-receiver's fabric logic, the scheduler, the link transmitters, the register
-block and the clock unit, and the controllers' clk_core stages and clustered
-flip-flops. The specification asks for the lanes in the middle of the die,
-the pool in the block RAM rows next to them, SRAM controller T under the top
-edge, controller B by bank 7, the ingress by bank 6 and the egress by banks
-2 and 3 (Specification, Verification). Only the two controllers are held
-there. The rest is where the static placer puts it, pulled by the pins and
-the bound registers.
+The placer takes every LUT and LUT RAM, the block RAMs outside the page
+pool, every flip-flop of the lanes, the page pool, the flow-state engine,
+the ingress core and the receiver's fabric logic, the scheduler, the link
+transmitters, the register block and the clock unit, and the controllers'
+clk_core stages and clustered flip-flops. The specification asks for the
+lanes in the middle of the die, the pool in the block RAM rows next to them,
+SRAM controller T under the top edge, controller B by bank 7, the ingress by
+bank 6 and the egress by banks 2 and 3 (Specification, Verification). Only
+the two controllers and the pool's block RAMs are held there. The rest is
+where the static placer puts it, pulled by the pins and the bound registers.
 
 The reason is the legaliser. Regions for all four lanes, and later for the
 SRAM, ingress and egress units, kept the static placer in strict
@@ -374,8 +423,10 @@ Checks
 ------
 
 The script stops the place and route when a controller's area is full, when
-no free slice lies within 20 tiles of a stage's spot, when a bound tile is
-left invalid, or when a bank has no stage register bound. It prints the
+a pool row has fewer than 32 block RAM sites in its columns, when the pool
+does not have 32 pairs of two DP16KD, when a pool site is taken or invalid,
+when no free slice lies within 20 tiles of a stage's spot, when a bound tile
+is left invalid, or when a bank has no stage register bound. It prints the
 counts of bound registers, which the figures above come from. Nothing
 checks that the units left to the placer end up where the specification
 asks. The figures of this note were read from the log and the placement of

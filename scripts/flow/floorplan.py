@@ -292,3 +292,56 @@ for prefix, (spot_x, spot_y) in SPOTS.items():
             bind_near(cell, spot_x, spot_y)
             fixed += 1
     print(f"floorplan: {fixed} flip-flops of {prefix.rstrip('.')} fixed around ({spot_x}, {spot_y})")
+
+# POOL RAMS
+# Each word of the page pool is read through a crossbar of its own: half
+# register (h, j) takes pairs (h, j) and (h + 1, j), and output register
+# (l, j) takes halves (l, j) and (l + 2, j). The four pairs of a word are
+# therefore bound side by side, each pair's two DP16KD together, and the
+# placer pulls the crossbar registers in beside them. Left to the placer,
+# the words spread over the whole die and router1 did not finish.
+# Groups go in the order 0, 1, 3, 2 along the row, so that every half
+# register lies within two pairs of both of its sources.
+# Row 46 runs under the lanes and row 70 lies toward the receiver, which
+# writes the pool. Rows 22 and 46 routed too, but drew the flow-state engine
+# down into the pool and missed clk_core on every seed tried.
+POOL_ROWS = (46, 70)                                # words 0 to 3, then 4 to 7
+POOL_COLUMNS = (22, 93)
+POOL_GROUP_ORDER = (0, 1, 3, 2)
+PAIRS_PER_GROUP = 8
+
+if os.environ.get("POOL_FLOORPLAN", "1") == "1":
+    sites = {row: [] for row in POOL_ROWS}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            place = ctx.getBelLocation(bel)
+            if place.y in sites and POOL_COLUMNS[0] <= place.x <= POOL_COLUMNS[1]:
+                sites[place.y].append((place.x, bel))
+    words_per_row = PAIRS_PER_GROUP // len(POOL_ROWS)
+    for row, found in sites.items():
+        found.sort()
+        if len(found) < 2 * len(POOL_GROUP_ORDER) * words_per_row:
+            raise SystemExit(f"floorplan: {len(found)} DP16KD sites in row {row}, x {POOL_COLUMNS[0]} to {POOL_COLUMNS[1]}")
+
+    memories = {}
+    for name, cell in CELLS:
+        if cell.type == "DP16KD" and name.startswith("pool.g_pair["):
+            pair = int(name[len("pool.g_pair["):name.index("]")])
+            memories.setdefault(pair, []).append((name, cell))
+    if len(memories) != len(POOL_GROUP_ORDER) * PAIRS_PER_GROUP \
+            or any(len(cells) != 2 for cells in memories.values()):
+        raise SystemExit("floorplan: the page pool does not have 32 pairs of two DP16KD")
+
+    bound = 0
+    for pair, cells in sorted(memories.items()):
+        group, word = divmod(pair, PAIRS_PER_GROUP)
+        row = POOL_ROWS[word // words_per_row]
+        first = (word % words_per_row * len(POOL_GROUP_ORDER) + POOL_GROUP_ORDER.index(group)) * 2
+        for (name, cell), (_, bel) in zip(sorted(cells), sites[row][first:first + 2]):
+            if cell.bel is not None or not ctx.checkBelAvail(bel):
+                raise SystemExit(f"floorplan: {bel} is not free for {name}")
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            if not ctx.isBelLocationValid(bel, False):
+                raise SystemExit(f"floorplan: {name} is not valid at {bel}")
+            bound += 1
+    print(f"floorplan: {bound} pool DP16KD bound in rows {POOL_ROWS[0]} and {POOL_ROWS[1]}")
