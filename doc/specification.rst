@@ -1258,78 +1258,139 @@ Model results
 ~~~~~~~~~~~~~
 
 The lane cycle model (``formal/lane_cycle.m``) follows the lane's
-positions, match bits, prefetch and start conditions, request queue, fetch
-slots and invalidation bits cycle by cycle, with only the stalls the lane
-has. The engine
-is reduced to SRAM, a pending-write table and the fetches it has taken,
-answered in order. The free choices of a cycle are the FIFO head entering
+positions, match bits, prefetch and start conditions, marks, request
+queue, fetch slots and invalidation bits cycle by cycle, with only the
+stalls the lane has. The engine is reduced to SRAM T and B, a
+pending-write table and the fetches it has taken, answered in order. Reads
+and mode writes fetch SRAM T alone, a state-only write leaves SRAM B as it
+was, and a fetch that hits a state-only entry of the table is answered
+with tail valid 0. The free choices of a cycle are the FIFO head entering
 R, the end of a window's data, a window start held by the merger or the
-new-tail slots, the engine taking the request at the queue head, the engine
-answering its oldest fetch, and a pending write leaving the table. The
-model checks:
+new-tail slots, the engine taking the request at the queue head, the
+engine answering its oldest fetch, and a pending write leaving the table.
+The model checks:
 
 * every match bit against the flows of the two positions it relates,
 * that no item in Q0 or Q1 fetches, or holds a fetched context, while an
   older item of its flow is in the lane,
-* that every window and marker starts with the context of the sequential
-  reference, which also checks the order of a flow's items,
+* that every window, read and mode write starts with the context of the
+  sequential reference (reads and mode writes without the tail words,
+  which they do not fetch), which also checks the order of a flow's items,
+* that a read's answer equals the reference at the read's place,
 * that, when the lane holds nothing of a flow, the newest copy of its
   context (queued write-back, pending write or SRAM), with the flow's
   invalidation bit applied, equals the reference,
+* that no flow in bypass mode has tail valid in SRAM T, a pending write, a
+  queued write-back, a fetch answer, a fetched context, C's start context
+  or W's result,
+* that a marked item writes back, and that an invalidation leaves Q0
+  within three cycles of reaching it,
 * that an invalidation bit is set only while its flow has no item in W or
-  C and no item that has fetched, that an invalidation starts only from W,
-  that no bit is set and read in the same cycle, and that an item's kept
-  bit is clear at each of its fetches,
+  C and no item that has fetched, that no bit is set and read in the same
+  cycle, and that an item's kept bit is clear at each of its fetches,
 * that no fetch slot is picked while in use, that every answer finds its
   item, and that the engine never takes a write-back of a flow while a
   fetch of that flow is unanswered,
 * deadlock, and that the lane can always drain.
 
-Context data is kept for one flow only. The lane compares flows only for
-equality, so the other flow's data would be checked in the same way. With
-data on both flows and a one-entry FIFO ahead of R the model took 11.7 M
-states and more than seven minutes. The drain check does not finish in
-time with data, so it runs without.
+Context data (WSEQ, tail valid, ``DISC``, the mode and the tail, reduced
+to the WSEQ of the window that wrote it) is kept for one flow only. The
+lane compares flows only for equality, so the other flow's data would be
+checked in the same way. WSEQ also stands for the windows and bytes sent,
+which move with it. Two reductions lose no behaviour. Every cycle moves
+all WSEQ values of the flow so that the reference has WSEQ 0, because the
+lane only adds one to them and compares them. The four fetch slots are
+renumbered in order of use, so the model stands for every choice of a
+free slot, not only the lowest one. Without both the data run had
+5,377,737 states.
 
-Mode writes have a run of their own. In it only the observed flow sends
-invalidations and mode writes, and the other flow sends windows only. With
-every kind of entry on both flows the model passed 19.9 M states and did
-not finish in 15 minutes on three threads. The model's mode write leaves
-the mode as it is, because that is the only mode write whose write-back
-depends on the kept bit. A mode change is written back like a window.
+We check the lane as built in four runs. Reads, mode writes and bypass
+mode belong to the flow whose data is kept.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Items
      - States
      - Result
-   * - lane as built, data of one flow
-     - 4,290,643
-     - no error, no deadlock, all 17 cover points reached, 295 s
-   * - lane as built, data of one flow, with mode writes
-     - 3,898,009
-     - no error, no deadlock, all cover points reached, 259 s
-   * - lane as built, no context data
-     - 302,193
+   * - data
+     - windows and invalidations of both flows, normal mode
+     - 2,101,299
+     - no error, no deadlock, all cover points reached, 114 s
+   * - mode writes
+     - windows, invalidations and mode writes of both kinds, one window
+       of the other flow at a time
+     - 3,161,081
+     - no error, no deadlock, all cover points reached, 153 s
+   * - reads
+     - windows, invalidations and reads, normal or bypass mode from the
+       start, one window of the other flow at a time
+     - 1,173,550
+     - no error, no deadlock, all cover points reached, 59 s
+   * - control
+     - no context data, windows of both flows, invalidations, reads and
+       mode writes
+     - 231,097
      - no error, no deadlock, the lane drains, all cover points reached,
        72 s
-   * - eleven broken variants, data of one flow
-     - 93 to 85,268
-     - each caught with the violation below, 9 s at most
+   * - seventeen broken variants
+     - with the items of the data run, or of the mode write or read run
+     - 93 to 158,785
+     - each caught with the violation below, 18 s at most
 
-The cover points include a re-fetch answered from the pending-write table,
-a re-fetch answered from SRAM after its write-back left the table, a start
-from W, a fetch held while a write-back is sent, an answer landing on an
-item moving from Q1 to Q0, an invalidation setting its bit while C holds
-another flow, a fetch after a dropped match bit to W reading a set bit, and
-a mode write starting with a kept bit. The figures are from ``make
-model-lane FORMAL_LANE_THREADS=2`` on a shared machine, which took 12
-minutes (broken variants on one thread). The data run came within 5 s of
-the five-minute limit there, and took 179 s on three threads. Without the
-setting the runs take every hardware thread. At commit d996a97, with
-``FORMAL_LANE_THREADS=3``, the same runs gave the same state counts in
-183 s (data), 162 s (mode writes) and 69 s (control).
+The figures are from ``make model-lane FORMAL_LANE_THREADS=3`` on a shared
+machine (load average 4 to 17 on 15 hardware threads), which took 11
+minutes, the broken variants on one thread. The mode write, read and
+control runs are cut, because with every item on both flows the runs
+passed five minutes:
+
+* In the mode write and read runs at most one read or mode write is in the
+  lane at a time. The host sends one command per 1.22 us (110 clk_core
+  cycles), so two of them are in the five positions only behind an item
+  that holds the lane that long. The runs leave out a command that starts
+  from another command's result. With any number of mode writes (and the
+  re-fetch flag) the mode write run passed 9.6 M states in 10 minutes on
+  three threads without finishing.
+* In those runs the other flow sends windows only, one at a time, and the
+  re-fetch flag that only the covers use is dropped. What one window of
+  the other flow does to the request queue and the fetch slots is still
+  there, and two of them are in the data run. With any number of windows
+  of the other flow the mode write run took 5,246,567 states and 474 s on
+  two threads (no error).
+* Reads and mode writes were checked together once outside ``make
+  model``, with a bypass start and any number of windows of the other
+  flow. They gave no error in 7,011,426 states and 356 s on three threads,
+  all cover points reached.
+* In the control run the other flow has no invalidations. With them it
+  took 796,409 states and 268 s, most of it in the drain proof, once
+  outside ``make model``.
+
+The cover points include a mark on C's item, a mark on the result
+entering W as C ends, a mark on W, an invalidation that waits while W's
+write-back is sent and sets the bit in the next cycle, a fetch held while
+an invalidation sets its bit, a window starting from a marked result, a
+fetch of a window answered from a state-only table entry, a read and an
+unchanged mode write written back because of a mark, a read written back
+because of a kept bit, a result without tail words leaving W silently, a
+read starting from W and a window in bypass mode, besides the release 1.0
+covers (re-fetches answered from the table and from SRAM, a fetch held
+while a write-back is sent, an answer landing on an item moving from Q1 to
+Q0, a mode write starting with a kept bit).
+
+The model also showed two things the specification does not state.
+
+* An invalidation never waits for a fetched bit to be cleared. In its
+  first cycle in Q0 the position behind it, Q1, is empty, because nothing
+  moves into a position freed in the same cycle, and the cycle before
+  issued no fetch either. It leaves Q0 in its first or second cycle. The
+  data, mode write and read runs pass with a bound of two cycles (same
+  state counts, once outside ``make model``). The lane's assertion keeps
+  the bound of three.
+* A read or an unchanged mode write is marked only in C, while W is held
+  by a full request queue. Its one cycle in W is the cycle of its silent
+  exit, in which W is never marked. A directed test of row B2 therefore
+  has to hold the engine's request ready low.
 
 .. list-table::
    :header-rows: 1
@@ -1337,48 +1398,119 @@ setting the runs take every hardware thread. At commit d996a97, with
    * - Variant
      - Change
      - Stops with
+     - Case
    * - 1
      - FIFO head compared only with the nearest item ahead
      - match bit differs from the flows of its two positions
+     - ``fgf_nearest_compare``
    * - 2
      - match bit to W ignored by the prefetch, and a fetch put ahead of W's
        write-back
      - fetched context held while an item of its flow is ahead
+     - ``writeback_not_compared``
    * - 3
      - start in the cycle in which C ends, forwarding from W
      - window context differs from the sequential reference
+     - ``fff_oldest_match``
    * - 4
      - invalidation applied in the engine when it enters the lane
      - window context differs from the sequential reference
+     - ``invalidate_bypass``
    * - 5
-     - marker's write-back leaves W without a request
-     - engine context differs from the reference while the lane holds
-       nothing of the flow
+     - mark leaves a read or an unchanged mode write silent (row B2)
+     - marked item leaves W without a write-back
+     - ``marker_not_written``
    * - 6
      - C ends only when Q0 has its context
      - deadlock
+     - ``end_waits_next``
    * - 7
      - fetch answered from SRAM without the table compare
      - window context differs from the sequential reference
+     - ``refetch_from_sram``
    * - 8
      - engine takes a fetch ahead of an older write-back of the lane
      - write-back accepted while a fetch of its flow is in flight
+     - ``fetch_passes_writeback``
    * - 9
-     - mode write that started with a kept bit leaves W without a request
+     - unchanged mode write that started with a kept bit leaves W without a
+       request
      - engine context differs from the reference while the lane holds
        nothing of the flow
+     - ``mode_kept_silent``
    * - 10
-     - invalidation takes the bit path while it has a match bit to C
+     - invalidation ignores its match bit to C
      - invalidation bit set while its flow has an item in W or C or a fetch
+     - ``bit_with_c``
    * - 11
      - mode write's fetch neither reads nor clears the bit
      - invalidation bit set while its flow has an item in W or C or a fetch
+     - ``mode_no_bit``
+   * - 12
+     - bypass window keeps a new tail
+     - flow in bypass mode with tail valid
+     - ``bypass_keeps_tail``
+   * - 13
+     - read that started with a kept bit leaves W without a request (row
+       B1)
+     - engine context differs from the reference while the lane holds
+       nothing of the flow
+     - ``read_kept_silent``
+   * - 14
+     - W marked in the cycle in which its write-back is sent
+     - engine context differs from the reference while the lane holds
+       nothing of the flow
+     - ``lost_mark``
+   * - 15
+     - state-fetched result with a valid tail used as a forwarding source
+     - window context differs from the sequential reference
+     - ``state_fetch_forwarded``
+   * - 16
+     - read answer taken after the mark
+     - read answer differs from the sequential reference at its place
+     - ``answer_after_mark``
+   * - 17
+     - invalidation waits for W's write-back instead of marking W
+     - invalidation held in Q0 for more than three cycles
+     - ``invalidation_waits_for_w``
+
+Each case is kept as ``tests/cases/formal_lane_<case>.txt``. Variants 12
+to 17 are new with the bypass mode and the marks. Variants 2, 3 and 8 now
+stop on windows alone, because an invalidation no longer starts, and in
+variant 10 the invalidation skips its mark on C. Variant 5 formerly let
+an invalidation's own write-back leave silently.
+With the mark assertion taken out, variant 5 stops on the engine context.
+Variant 15 is not yet a test. It needs a window of a flow, a read of the
+flow that fetches after the window's write-back, and a second window that
+reaches Q0 while the read is in W. The other new variants are covered by
+tests 9, 12, 13, 14 and 16 of the lane invalidation testbench
+(``lane_invalidate_tb``), as each case names.
 
 Each half of variant 2 was also run alone, outside ``make model``, on the
-model as it was before the invalidation bits. With the prefetch ignoring the match bit to W the model found no error (3,477,727
-states). With the fetch ahead of the write-back it found no error in
-5,476,887 states, and only the cover of a fetch held by a write-back was
-not reached.
+model as it was before the invalidation bits. With the prefetch ignoring
+the match bit to W the model found no error (3,477,727 states). With the
+fetch ahead of the write-back it found no error in 5,476,887 states, and
+only the cover of a fetch held by a write-back was not reached.
+
+In writing the lane model we had to decide the following.
+
+* A read or a mode write that changes nothing and starts from W keeps W's
+  tail words with it, so its result can be forwarded like W's. Only the
+  result of a state fetch holds none. A lane that drops the words for
+  every read or mode write only waits more often.
+* An item that started from a state fetch holds no fetch slot in C, since
+  only a window reads its tail from the slot.
+* A mark on C is kept as a flag and applied to the result as C ends, so
+  the read's answer is the result before it.
+* A write-back is state only when its result has no valid tail. After a
+  state-only write the model treats SRAM B as holding no tail words, so
+  that any use of the stale tail fails the data check.
+* Whether a mode write changes the mode is decided at its start, from the
+  mode of its start context.
+* A read enters only while no read is in R, Q1, Q0 or C, since at most one
+  read is outstanding in the device.
+* A flow in bypass mode from the start stands for a host that set the
+  mode before any traffic.
 
 The message model (``formal/protocol.m``) has two lanes, flows f and g on
 lane 0 and h on lane 1, queues of two and one entries, a two-entry
@@ -1648,26 +1780,23 @@ reserved mode values, and any marker or read on flows other than f. Its
 sequence numbers wrap at 2.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
-cycle in which R is free), mode changes, mode writes of the flow whose data
-is not kept, window bytes and tails, the new-tail slots (one free
-choice holds a window's start), the four tail beats that follow a write-back
-request (the engine may take the next request in any later cycle), engine
-latency beyond answer order, the other lanes and resets. It allows a pending
-write of each flow at once, where the engine lists one write at a time,
-which only adds behaviour. It has two flows (every match pattern over the
-four positions ahead of an item can be built with two, which is an argument
-and not a check). The two stalls between fetches and invalidations on the
-bit RAM port (a fetch held while an invalidation sets its bit, and an
-invalidation held while a fetched bit is cleared) need a third flow, an
-item of it free to fetch while the invalidation of another flow waits in
-Q0, so the model has them but never reaches them. The model reads and
-clears a fetch's bit in the fetch cycle, where the lane clears it a cycle
-later and gets it two cycles later, and the lane's assertions check that
-the bit finds its item still waiting for its answer. Its sequence numbers wrap at
+cycle in which R is free), window bytes, byte counts and tail lengths, the
+reserved modes, the read answer's way to the register block and its tag,
+reads, mode writes and bypass mode on the flow whose data is not kept, the
+new-tail slots (one free choice holds a window's start), the four tail
+beats that follow a write-back request (the engine may take the next
+request in any later cycle), engine latency beyond answer order, the other
+lanes and resets. It allows a pending write of each flow at once, where
+the engine lists one write at a time, which only adds behaviour. It has
+two flows (every match pattern over the four positions ahead of an item
+can be built with two, which is an argument and not a check). The cuts of
+each run are listed with the runs above. The model reads and clears a
+fetch's bit in the fetch cycle, where the lane clears it a cycle later and
+gets it two cycles later, and the lane's assertions check that the bit
+finds its item still waiting for its answer. Its sequence numbers wrap at
 3, so a context wrong by exactly three windows of its flow would pass the
-data check. Each
-counterexample of a broken variant is kept as a directed case in
-``tests/cases/formal_lane_*.txt``.
+data check. Each counterexample of a broken variant is kept as a directed
+case in ``tests/cases/formal_lane_*.txt``.
 
 Credits and the latency bound
 -----------------------------

@@ -5,25 +5,46 @@ FORMAL_LANE_CC = cc -O2 -mcx16
 # Threads of the runs of the lane as built, every hardware thread when empty
 FORMAL_LANE_THREADS ?=
 
-# The lane as built is checked three times: with the context data of one
-# flow, again with mode writes of that flow, and without data for the drain
-# check, which does not finish in time with data. Every broken variant must
-# stop on the property named here, not merely on some error.
-FORMAL_LANE_FAULTS = 1 2 3 4 5 6 7 8 9 10 11
+# The lane as built is checked four times. The data run has windows and
+# invalidations of both flows. The mode and read runs add mode writes, or
+# reads and a flow that starts in bypass mode, and keep the other flow to
+# one window at a time. The control run drops the context data and checks
+# that the lane drains. Each run sets the constant lines named here.
+FORMAL_LANE_SET_data =
+FORMAL_LANE_SET_modes = MODES=true REFETCHES=false OTHER_ITEMS=1 OTHER_INVALIDATIONS=false
+FORMAL_LANE_SET_reads = READS=true START_BYPASS=true REFETCHES=false OTHER_ITEMS=1 OTHER_INVALIDATIONS=false
+FORMAL_LANE_SET_control = DATA=false MODES=true READS=true REFETCHES=false OTHER_INVALIDATIONS=false
+
+# Every broken variant must stop on the property named here, not merely on
+# some error. A variant runs with the settings of the run named for it.
+FORMAL_LANE_FAULTS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
 FORMAL_LANE_EXPECT_1 = match bit differs from the flows of its two positions
 FORMAL_LANE_EXPECT_2 = fetched context held while an item of its flow is ahead
 FORMAL_LANE_EXPECT_3 = window context differs from the sequential reference
 FORMAL_LANE_EXPECT_4 = window context differs from the sequential reference
-FORMAL_LANE_EXPECT_5 = engine context differs from the reference while the lane holds nothing of the flow
+FORMAL_LANE_EXPECT_5 = marked item leaves W without a write-back
 FORMAL_LANE_EXPECT_6 = deadlock
 FORMAL_LANE_EXPECT_7 = window context differs from the sequential reference
 FORMAL_LANE_EXPECT_8 = write-back accepted while a fetch of its flow is in flight
 FORMAL_LANE_EXPECT_9 = engine context differs from the reference while the lane holds nothing of the flow
 FORMAL_LANE_EXPECT_10 = invalidation bit set while its flow has an item in W or C or a fetch
 FORMAL_LANE_EXPECT_11 = invalidation bit set while its flow has an item in W or C or a fetch
-# Variants that need mode writes
-FORMAL_LANE_MODE_FAULTS = 9 11
-FORMAL_LANE_RUNS = data modes control $(addprefix fault,$(FORMAL_LANE_FAULTS))
+FORMAL_LANE_EXPECT_12 = flow in bypass mode with tail valid
+FORMAL_LANE_EXPECT_13 = engine context differs from the reference while the lane holds nothing of the flow
+FORMAL_LANE_EXPECT_14 = engine context differs from the reference while the lane holds nothing of the flow
+FORMAL_LANE_EXPECT_15 = window context differs from the sequential reference
+FORMAL_LANE_EXPECT_16 = read answer differs from the sequential reference at its place
+FORMAL_LANE_EXPECT_17 = invalidation held in Q0 for more than three cycles
+FORMAL_LANE_RUN_5 = reads
+FORMAL_LANE_RUN_9 = modes
+FORMAL_LANE_RUN_11 = modes
+FORMAL_LANE_RUN_12 = reads
+FORMAL_LANE_RUN_13 = reads
+FORMAL_LANE_RUN_15 = reads
+FORMAL_LANE_RUN_16 = reads
+FORMAL_LANE_RUNS = data modes reads control $(addprefix fault,$(FORMAL_LANE_FAULTS))
+
+formal_lane_settings = $(if $(filter fault%,$(1)),$(FORMAL_LANE_SET_$(or $(FORMAL_LANE_RUN_$(patsubst fault%,%,$(1))),data)) FAULT=$(patsubst fault%,%,$(1)),$(FORMAL_LANE_SET_$(1)))
 
 .PHONY: model-lane model-lane-tools
 
@@ -32,32 +53,27 @@ model-lane-tools:
 	@command -v cc > /dev/null || { echo "model-lane: cc not found"; exit 1; }
 
 # VARIANTS
-$(FORMAL_LANE_BUILD)/lane_data.m: $(FORMAL_LANE_MODEL)
+# Each setting rewrites one constant line, which must exist exactly once.
+$(FORMAL_LANE_BUILD)/lane_%.m: $(FORMAL_LANE_MODEL) mk/formal_lane.mk
 	@mkdir -p $(FORMAL_LANE_BUILD)
-	cp $< $@
+	cp $< $@.tmp
+	@for setting in $(call formal_lane_settings,$*); do \
+	  key=$${setting%%=*}; value=$${setting#*=}; \
+	  count=$$(grep -c "^  $$key: " $@.tmp || true); \
+	  [ "$$count" -eq 1 ] || { echo "model-lane: constant $$key found $$count times in $<"; rm -f $@.tmp; exit 1; }; \
+	  sed -i "s/^  $$key: [^;]*;/  $$key: $$value;/" $@.tmp; \
+	done
+	mv $@.tmp $@
 
-$(FORMAL_LANE_BUILD)/lane_modes.m: $(FORMAL_LANE_MODEL)
-	@mkdir -p $(FORMAL_LANE_BUILD)
-	sed 's/^  MODES: false;/  MODES: true;/' $< > $@
-	@grep -q '^  MODES: true;' $@ || { echo "model-lane: no MODES line to set in $<"; rm -f $@; exit 1; }
-
-$(FORMAL_LANE_BUILD)/lane_control.m: $(FORMAL_LANE_MODEL)
-	@mkdir -p $(FORMAL_LANE_BUILD)
-	sed 's/^  DATA: true;/  DATA: false;/' $< > $@
-	@grep -q '^  DATA: false;' $@ || { echo "model-lane: no DATA line to set in $<"; rm -f $@; exit 1; }
-
-$(FORMAL_LANE_BUILD)/lane_fault%.m: $(FORMAL_LANE_MODEL)
-	@mkdir -p $(FORMAL_LANE_BUILD)
-	sed -e 's/^  FAULT: 0;$$/  FAULT: $*;/' \
-	  $(if $(filter $*,$(FORMAL_LANE_MODE_FAULTS)),-e 's/^  MODES: false;/  MODES: true;/') $< > $@
-	@grep -q '^  FAULT: $*;$$' $@ || { echo "model-lane: no FAULT line to set in $<"; rm -f $@; exit 1; }
-
+# The broken variants run on one thread, so that each stops on the same
+# counterexample every time.
 $(FORMAL_LANE_BUILD)/lane_%.verifier: $(FORMAL_LANE_BUILD)/lane_%.m | model-lane-tools
-	rumur --quiet $(if $(filter fault%,$*),--threads 1 --counterexample-trace full,$(if $(FORMAL_LANE_THREADS),--threads $(FORMAL_LANE_THREADS))) \
+	rumur --quiet --pack-state off \
+	  $(if $(filter fault%,$*),--threads 1 --counterexample-trace full,$(if $(FORMAL_LANE_THREADS),--threads $(FORMAL_LANE_THREADS))) \
 	  --output $(FORMAL_LANE_BUILD)/lane_$*.c $<
 	$(FORMAL_LANE_CC) -o $@ $(FORMAL_LANE_BUILD)/lane_$*.c -lpthread
 
-.PRECIOUS: $(FORMAL_LANE_BUILD)/lane_fault%.m $(FORMAL_LANE_BUILD)/lane_%.verifier
+.PRECIOUS: $(FORMAL_LANE_BUILD)/lane_%.m $(FORMAL_LANE_BUILD)/lane_%.verifier
 
 # RUNS
 # The runs go one after another, so that each recorded run time has the
@@ -88,19 +104,9 @@ model-lane-run-%: $(FORMAL_LANE_BUILD)/lane_%.verifier
 	cat $(FORMAL_LANE_BUILD)/lane_$*.result; \
 	case "$$result" in pass*) ;; *) echo "model-lane: see $$log"; exit 1 ;; esac
 
-model-lane-run-modes: | model-lane-run-data
-model-lane-run-control: | model-lane-run-modes
-model-lane-run-fault1: | model-lane-run-control
-model-lane-run-fault2: | model-lane-run-fault1
-model-lane-run-fault3: | model-lane-run-fault2
-model-lane-run-fault4: | model-lane-run-fault3
-model-lane-run-fault5: | model-lane-run-fault4
-model-lane-run-fault6: | model-lane-run-fault5
-model-lane-run-fault7: | model-lane-run-fault6
-model-lane-run-fault8: | model-lane-run-fault7
-model-lane-run-fault9: | model-lane-run-fault8
-model-lane-run-fault10: | model-lane-run-fault9
-model-lane-run-fault11: | model-lane-run-fault10
+# One after another, in the order of FORMAL_LANE_RUNS
+formal_lane_chain = $(if $(word 2,$(1)),$(eval model-lane-run-$(word 2,$(1)): | model-lane-run-$(word 1,$(1)))$(call formal_lane_chain,$(wordlist 2,999,$(1))))
+$(call formal_lane_chain,$(FORMAL_LANE_RUNS))
 
 model-lane: $(addprefix model-lane-run-,$(FORMAL_LANE_RUNS))
 	cat $(patsubst %,$(FORMAL_LANE_BUILD)/lane_%.result,$(FORMAL_LANE_RUNS)) > $(FORMAL_LANE_BUILD)/summary.log
