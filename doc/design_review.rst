@@ -410,13 +410,16 @@ A row says "not yet covered" until its test or run exists and passes.
        takes a write-back of its own, and errors, which no credit pays
        for, arrive faster than the lane takes them.
      - major
-     - None yet. The candidate is an invalidation that marks the older
-       item of its flow in W or C instead of taking a write-back of its
-       own, a change of the lane protocol that must be model-checked
-       first. A bound on invalidations per lane enforced by the credits is
-       the other.
-     - pin-level case ``lane_fill`` in ``make tb-open``, failing on
-       latency (known issue).
+     - An invalidation never takes a write-back of its own. It is handled
+       in R and marks the newest older item of its flow in Q1, Q0, C or W,
+       whose result then carries no tail and ``DISC``, or sets the flow's
+       bit (specification, sections Marks and Error storms and flow
+       commands). Handled in Q0 it still held a prefetch place, and
+       ``lane_fill`` reached 10.5 us.
+     - pin-level cases ``lane_fill`` (604 windows, at most 6.44 us),
+       ``storm_lane`` (7.21 us, with ``FLOW_CMD`` at the full rate) and
+       ``storm_lanes`` in CI, with ``plant_storm_latency``, which must
+       fail; the full-length storm kind of ``make tb-long-all``.
    * - B1
      - An error on flow f, which the lane holds nothing of, sets f's
        invalidation bit. The host then reads f's state. The read fetches,
@@ -426,8 +429,8 @@ A row says "not yet covered" until its test or run exists and passes.
      - Every item that holds a kept bit or a mark writes back, state only,
        reads and unchanged mode writes included (specification, section
        Bypass mode and flow reads).
-     - message model variant ``read_clears_bit``, lane cycle model variant
-       ``read_keeps_bit_silent`` and the lane plant ``kept_silent``; lane
+     - message model case ``read_clears_bit``, lane cycle model case
+       ``read_kept_silent`` and the lane plant ``kept_silent``; lane
        invalidation testbench tests 12 and 14; pin-level case
        ``tb_error_reads`` (an error, a read, then a window of the flow).
    * - B2
@@ -438,8 +441,9 @@ A row says "not yet covered" until its test or run exists and passes.
      - critical
      - A marked item always writes back, whatever its kind. Both protocol
        models have reads and unchanged mode writes as mark targets.
-     - message model variant ``mark_not_written`` and lane cycle model
-       variant ``mark_on_silent``; lane invalidation testbench test 14;
+     - message model cases ``mark_on_read_silent`` and
+       ``mark_on_mode_keep_silent``, lane cycle model case
+       ``marker_not_written``; lane invalidation testbench test 14;
        pin-level case ``tb_error_reads`` (an error behind a read and behind
        an unchanged mode write).
    * - B3
@@ -476,6 +480,6 @@ A row says "not yet covered" until its test or run exists and passes.
        uncredited entry, and row 2 is derived again with ``FLOW_CMD`` at
        the full rate (specification, section Error storms and flow
        commands).
-     - credit-loop model with ``FLOW_CMD`` at the full rate; the
-       full-length kind of 44-byte windows with mode writes at the full
-       rate, every window within 10 us.
+     - credit-loop model scenarios 9 and 10 (run record "Credit-loop model
+       of release 1.1"); the full-length kind ``MODE44`` of 44-byte windows
+       with mode writes at the full rate, every window within 10 us.
