@@ -31,9 +31,10 @@ make test
 
 `.ci/run` installs what the checks need and runs this command on a clean
 checkout. It runs every target that the fragments in `mk/` add to
-`CI_TARGETS`, 29 targets in 6 min on a clean clone of commit e85cf8f on
-this machine with a second CI run beside it (12 min beside six place and
-route runs in an earlier session).
+`CI_TARGETS`, 33 targets in 15 min 27 s on a clean clone of commit
+c99d4a4 on this machine beside the full-length kinds and six place and
+route runs (29 targets in 6 min at commit e85cf8f beside a second CI
+run).
 
 The release results come from
 
@@ -73,9 +74,9 @@ Other targets, run outside CI:
 | `make io-budget` | device figures and margins of the specification's interface timing budgets, read from a routed image (`IO_ROUTED`, the committed seed's by default); fails on a negative margin, a missing pin, a pair on the wrong clock or a credit register outside the I/O logic |
 | `make hold-planted` | a design whose capture clock lags its launch clock, which must fail nextpnr's hold check and the timing summary |
 | `make lint-casts`, `make lint-casts-check-fails` | array and bit-select indices in `rtl/` that slang types as signed casts, such as `2'(l - j)` of two `int`s, which synthesis and Verilator read differently (an `unsigned'(...)` or `$unsigned` around the cast or its operand passes), and planted cases that must be reported or must stop the check |
-| `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each) |
+| `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each), and the bypass kinds `BYPASS` (every flow in bypass), `HALF` (half of the flows, with mode writes), `MODE44` (44 B with `FLOW_CMD` at the full rate) and `STORM` (`make tb-long-kind-NAME`) |
 | `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
-| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses: `lane_fill` and `flow_cmd_busy` (see Known issues) |
+| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses; none at present, since `lane_fill`, `flow_cmd_busy` and `storm_lane` pass and run in CI |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear |
 | `make verif-coverage`, `make verif-coverage-toggle` | line coverage of the RTL by the CI cases, per file, failing below 90 %; toggle coverage |
 | `make verif-xstate`, `make verif-xstate-check-fails` | four-state run in Icarus of the RTL as Yosys writes it back, no unknown control output after reset |
@@ -96,9 +97,28 @@ from that run unless a row names another commit. The committed seed 5 and
 seeds 2 and 6 meet every clock with no hold violation, seed 1 misses
 clk_core and clk_tx, and seeds 3 and 4 did not finish routing, so the
 requirements' bar (the committed seed and at least one of three others, all
-reported) is met. Later commits change the testbench, the reference model
-and the documents only, and the figures of the met table are in the
-release notes with the same runs.
+reported) is met. The met table below gives release 1.0 and its figures,
+which are in the release notes with the same runs.
+
+Since release 1.0 the RTL has gained the per-flow bypass mode, flow reads
+(`FLOW_CMD` command 0 and the answer registers), exact 64-bit byte counts
+per flow, and the fix of the error storm: an invalidation never takes a
+write-back of its own but marks the older item of its flow in the lane.
+Each clk_core unit and each transmitter now has a registered copy of its
+reset, and the floorplan binds the page pool's block RAMs. The RTL of
+these figures is that of commit 2b91c87 (unchanged up to the head). This
+is not a release: the image does not yet close at full size (table below).
+
+| Item | Figure | From |
+| --- | --- | --- |
+| CI | `.ci/run` passes on a clean clone, 33 targets in 15 min 27 s beside the full-length runs and six place and route runs | commit c99d4a4 |
+| Reference model | bypass windows, mode writes both ways, reserved modes, reads with tags, aborts and drops, exact counts, counters 0x0119 to 0x011C; 318 tests | `make model-test` |
+| Pin-level cases | 90 of 90 CI cases pass, among them bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, and the error storms: `lane_fill` 6.44 us, `storm_lane` (with `FLOW_CMD` at the full rate) 7.21 us and `storm_lanes` 2.07 us at most, nothing lost; `VERSION` 0x00000101 | `make tb-short`; run record "Invalidation marks in Q0 and in R" |
+| Units alone a third above their clocks | every unit meets: lane 138.14 MHz, flow-state engine 141.64, ingress core 127.47 (was 119.88), register block 140.31, egress scheduler 138.29 | `make units-ooc`, RTL of commit 2b91c87 |
+| Growth against the release 1.0 baseline | flow-state engine +3.1 % TRELLIS_COMB, +4.7 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.5 %, +4.1 %, +0.3 %, unchanged; every column within a tenth | `make growth-check` on seed 5 of run record "Full-size routing of the bypass and storm RTL" |
+| Credit-loop model | the storm with marks 8.18 us at most (release 1.0's write-backs 16.04 us), `FLOW_CMD` at the full rate with 44-byte windows 6.52 us with SRAM B unchanged, 7.00 Gb/s at 512 B with half of the flows in bypass | run record "Credit-loop model of release 1.1" |
+| Fetch time of the present RTL | 0.457 us beyond the 16 SRAM B words, 0.559 us behind a write-back of its lane; `make creditloop-rtl` uses it | run record "Context fetch time at the lane ports" |
+| Routing of seeds 3 and 4 | with the pool RAMs bound, every seed of the release 1.0 netlist and of the present one finishes routing, router1 taking 19 to 48 min | run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
 
 ### Met
 
@@ -128,33 +148,43 @@ release notes with the same runs.
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 55,129 TRELLIS_COMB against 49,200; 115 DP16KD against 120 in all, the lanes 24 against 16 and the link FIFOs 16 against 8 | the image is neither padded nor cut to meet the estimate (release run, seed 5) |
-| Latency under an error storm on one lane | nothing lost, but `lane_fill` has 96 of 604 windows above 10 us (13.3 us at most), `flow_cmd_busy` reaches 13.2 us | design review row 27, known issues (`make tb-open`, commit 1790dde) |
-| Units alone at a clock a third faster | `ingress_core` 119.88 MHz against 120.00 (0.01 ns short, a channel table RAM output into the flush lane selection); every other unit meets | `make units-ooc` in the release run |
+| Full-size closure of the present RTL | no seed meets clk_core: seeds 5, 6, 3 and 1 reach 87.55, 89.07, 82.97 and 89.67 MHz, on paths between a lane's merger and its output buffer, which the pool floorplan pushed away; seeds 5 and 6 also miss clk_rx (122.99, 118.43 MHz) from the clk_rx reset register; clk_tx meets on every seed | run record "Full-size routing of the bypass and storm RTL" (commit f206e1f) |
+| Release 1.1 | not run: no release record, bitstream, I/O budget or `make release-repro` at the present RTL | the image does not close yet |
 | Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
-| Seed robustness | three of six seeds meet every clock; seed 1 misses clk_core (87.15 MHz) and clk_tx (137.38 MHz) on reset nets, and seeds 3 and 4 stay congested (unfinished after 143 min in run R) | release run and run R |
+| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5) and seeds 3 and 6 miss clk_core; on the present RTL none meets (above) | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
 
 ### Known issues
 
-- An error storm on the flows of one lane delays the windows behind it
-  beyond the 10 us bound (design review row 27). In the pin-level case
-  `lane_fill`, one-cell windows of four flows of one lane and `SOP_OPEN`
-  errors of the same flows keep that lane's queue full. The cell path
-  waits and the host waits for cell credits, so nothing is lost (604 of
-  604 windows), but 96 windows leave more than 10 us after their closing
-  cell, at most 13.3 us (`make tb-open` at commit 1790dde). Error
-  invalidations are not paid for by credits, and by our reading most of
-  them take a write-back in the lane because an older item of their flow is
-  in W or C. `flow_cmd_busy` reaches 13.2 us the same way. A host that
-  sends `SOP` on channels with an open window, or abort cells, at a high
-  rate on flows of one lane can trigger it. Before cell credits became the
-  32 slots handed to the receiver (design review row 25), the same case
-  lost 35 of 604 windows.
-- `flow_cmd_busy` also expects its second `FLOW_CMD` write to meet the
-  first one busy. The interface note now says that busy lasts until
-  clk_core takes the command into its lane's order, so the second write is
-  applied (one invalidation more than the model and `DISC` on that flow's
-  next window). The case would need the ingress core held before it takes
-  the command, and it was not reworked.
+- The present RTL does not meet clk_core at full size on any of the four
+  seeds routed so far (run record "Full-size routing of the bypass and
+  storm RTL"). The pool floorplan, which ended the congestion of seeds 3
+  and 4, leaves the lanes' output buffer RAMs far from their mergers. Not
+  yet tried: binding those RAMs beside their lanes, the present RTL without
+  the pool floorplan (`POOL_FLOORPLAN=0`), and a registered copy of the
+  clk_rx reset for the receiver, whose reset register seeds 5 and 6 placed
+  by the pool.
+- The split of the growth between the bypass mode and the marks was not
+  measured; the RTL has no switch that holds the bypass mode off.
+- Three counterexamples of the message model have no directed test: a
+  state-only table entry answered with its tail from SRAM
+  (`state_only_answer_tail`), a read whose state fetch skips the table
+  (`read_passes_pending`) and a mark made as W's write-back is sent
+  (`mark_after_send`, which the pins cannot aim at; the lane invalidation
+  testbench's test 16 and the lane plant `mark_at_send` cover the lane's
+  side). The lane cycle model's state-fetched forwarding source
+  (`state_fetch_forwarded`) is caught by the lane plant `forward_state`
+  but has no directed test of its own.
+- The register unit takes 2,904 TRELLIS_COMB against 2,500 in the unit
+  table since the answer registers and the four-lane answer select were
+  added (about 310 LUT4 for the select).
+- A lane's read answer leaves C combinationally and crosses the die to
+  the answer register; its routed delay has not been looked at.
+- Counters 0x0119 and 0x011A count a bypass window when its record leaves
+  the egress as sent, the split that 0x010A uses, while 0x010B and 0x010C
+  count in the transmitter. For a window that ends just before its link
+  stops the two can differ by that window.
+- With 29 counters the statistics clear after a clk_reg reset takes 29
+  clk_reg cycles (0.58 us); the interface note gives 0.6 us.
 - A cell needs 10 words (80 ns) of forwarded clock behind its last word at
   the pins to be taken before an ingress clock loss, because the receiver's
   pipeline stops with that clock. With 8 or fewer it is lost like a cell
@@ -163,36 +193,19 @@ release notes with the same runs.
   26). This is a rule for the host, not a fix: the RTL is unchanged, and
   the model and the CI cases `rx_loss_back_to_back`, `rx_loss_after_ten`
   and `rx_loss_after_eight` follow it.
-- `ingress_core` alone misses its clock a third above clk_core by
-  0.01 ns (119.88 MHz against 120.00 in `make units-ooc` of the release
-  run), on a path from a channel table DP16KD output into the flush lane
-  selection. The full image meets clk_core on seed 5 at 99.10 MHz. An
-  output register on the table read was not tried.
-- Seed 1 misses clk_core and clk_tx on reset nets (the core reset into the
-  scheduler's event count enable, 9.46 ns of routing, and link 0's clk_tx
-  reset into a transmitter register), and seeds 3 and 4 stay congested.
-  A registered copy of the core reset per unit was not tried.
-- The credit port's unit testbench (`credit_port_tb`) still grants 2,340
-  cell credits and has no check of the 32-credit rule. The rule is checked
-  by the ingress core and path benches and by the pin-level host model.
 - The order of the two half-words of a 36-bit block RAM read on the device
-  is not settled (specification, section Block RAM layout). The link FIFOs
+  is not settled until a board test (the integration and bring-up guide
+  gives the first traffic test that settles it, what a swapped order looks
+  like and what to change) (specification, section Block RAM layout). The link FIFOs
   use 18-bit ports and do not depend on it, but the 87 inferred 36-bit RAMs
   rely on Yosys's order, and the netlist run cannot test it because our
   DP16KD model follows the same order. A board test would settle it.
   Yosys's installed DP16KD simulation model is a black box, so `make
   verif-netlist-yosys-ram` stops with a failure.
-- The message model's counterexample of a fetch answered from the
-  pending-write table without its kept invalidation bit
-  (`formal_protocol_table_answer_ignores_bit`) has no test yet. The lane
-  invalidation testbench gives no table answer to an item with a set bit.
 - The link FIFOs take 16 DP16KD against the 8 of the egress line of the
   unit table, because of their 18-bit ports.
 - The lane queue admits 15 entries of its 16, because its ready is taken
   from the registered counts one entry short of full.
-- `make creditloop-rtl` still uses the 0.48 us fetch figure measured before
-  the SRAM turnaround cycles and the register stages across the die were
-  added, so its fetch can read up to about 0.1 us low.
 - Nothing on this machine records the Trellis database's version, so the
   release record gives a SHA-256 digest of its ECP5 files instead.
 - In the round-robin runs a window waits up to 3.7 us for a link with room
