@@ -131,10 +131,28 @@ Clocks
      - 183.15
      - 78.47
      - 0
+   * - 2
+     - 2,947 s
+     - 89.06 miss
+     - 174.73
+     - 130.80
+     - 163.93
+     - 77.88
+     - 0
+   * - 4
+     - 3,029 s
+     - 96.18
+     - 183.35
+     - 125.36
+     - 184.33
+     - 79.56
+     - 0
 
 Every seed finished routing within the limit, where seeds 3 and 4 of
 release 1.0 did not, and no seed misses clk_tx, where seed 1 of release 1.0
-missed it on a clk_tx reset net (137.38 MHz). But no seed meets clk_core.
+missed it on a clk_tx reset net (137.38 MHz). Seed 4 meets every clock
+with no hold violation, and the other five miss clk_core, so the bar of the
+release (the committed seed and four of six) is far from met.
 The worst clk_core paths of seeds 5, 3 and 6 all run through a lane's
 merger and its output buffer (``merge.beat`` or ``buffer.read_pending``
 through ``buffer.reserve`` or ``read_issue`` into ``merge.active`` or
@@ -150,8 +168,8 @@ write side, which the floorplan moved to the middle.
 Next steps, not tried here: bind each lane's output buffer RAMs next to
 its lane as the pool's are bound, or leave the pool unbound (``POOL_FLOORPLAN=0``)
 on this RTL, which was not run; and give the receiver a registered copy of
-the clk_rx reset as the core units have. ``scripts/flow/crossings.py`` on the four
-finished seeds passes every bounded crossing (40 lines). The link FIFO read
+the clk_rx reset as the core units have. ``scripts/flow/crossings.py`` on the six
+seeds passes every bounded crossing (60 lines). The link FIFO read
 clock check, the bitstream and the I/O budget were not run on these seeds.
 
 .. image:: pnr-bypass-rtl-seed5.png

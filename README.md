@@ -148,16 +148,16 @@ is not a release: the image does not yet close at full size (table below).
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 55,129 TRELLIS_COMB against 49,200; 115 DP16KD against 120 in all, the lanes 24 against 16 and the link FIFOs 16 against 8 | the image is neither padded nor cut to meet the estimate (release run, seed 5) |
-| Full-size closure of the present RTL | no seed meets clk_core: seeds 5, 6, 3 and 1 reach 87.55, 89.07, 82.97 and 89.67 MHz, on paths between a lane's merger and its output buffer, which the pool floorplan pushed away; seeds 5 and 6 also miss clk_rx (122.99, 118.43 MHz) from the clk_rx reset register; clk_tx meets on every seed | run record "Full-size routing of the bypass and storm RTL" (commit f206e1f) |
+| Full-size closure of the present RTL | only seed 4 meets every clock (clk_core 96.18 MHz, hold 0); seeds 5 (committed), 6, 3, 1 and 2 miss clk_core at 87.55, 89.07, 82.97, 89.67 and 89.06 MHz, on paths between a lane's merger and its output buffer, which the pool floorplan pushed away; seeds 5 and 6 also miss clk_rx (122.99, 118.43 MHz) from the clk_rx reset register; clk_tx meets on every seed | run record "Full-size routing of the bypass and storm RTL" (commit f206e1f) |
 | Release 1.1 | not run: no release record, bitstream, I/O budget or `make release-repro` at the present RTL | the image does not close yet |
 | Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
-| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5) and seeds 3 and 6 miss clk_core; on the present RTL none meets (above) | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
+| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5) and seeds 3 and 6 miss clk_core; on the present RTL only seed 4 meets (above) | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
 
 ### Known issues
 
-- The present RTL does not meet clk_core at full size on any of the four
-  seeds routed so far (run record "Full-size routing of the bypass and
-  storm RTL"). The pool floorplan, which ended the congestion of seeds 3
+- The present RTL meets every clock at full size only on seed 4; the
+  committed seed 5 and seeds 1, 2, 3 and 6 miss clk_core (run record
+  "Full-size routing of the bypass and storm RTL"). The pool floorplan, which ended the congestion of seeds 3
   and 4, leaves the lanes' output buffer RAMs far from their mergers. Not
   yet tried: binding those RAMs beside their lanes, the present RTL without
   the pool floorplan (`POOL_FLOORPLAN=0`), and a registered copy of the
