@@ -116,6 +116,7 @@ is not a release: the image does not yet close at full size (table below).
 | Pin-level cases | 90 of 90 CI cases pass, among them bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, and the error storms: `lane_fill` 6.44 us, `storm_lane` (with `FLOW_CMD` at the full rate) 7.21 us and `storm_lanes` 2.07 us at most, nothing lost; `VERSION` 0x00000101 | `make tb-short`; run record "Invalidation marks in Q0 and in R" |
 | Units alone a third above their clocks | every unit meets: lane 138.14 MHz, flow-state engine 141.64, ingress core 127.47 (was 119.88), register block 140.31, egress scheduler 138.29 | `make units-ooc`, RTL of commit 2b91c87 |
 | Growth against the release 1.0 baseline | flow-state engine +3.1 % TRELLIS_COMB, +4.7 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.5 %, +4.1 %, +0.3 %, unchanged; every column within a tenth | `make growth-check` on seed 5 of run record "Full-size routing of the bypass and storm RTL" |
+| Full-length kinds | all 24 parts pass at the RTL of commit 2b91c87, every window byte-exact and within 10 us: the 17 parts of release 1.0 with their figures (512 B 7.00 Gb/s, at most 6.10 us; 44 B throttled, at most 8.19 us); every flow in bypass 7.00 Gb/s, at most 5.04 us; the storm 7.00 Gb/s of all cells, at most 3.46 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.81 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses) | run record "Full-length kinds on the bypass and storm RTL" |
 | Credit-loop model | the storm with marks 8.18 us at most (release 1.0's write-backs 16.04 us), `FLOW_CMD` at the full rate with 44-byte windows 6.52 us with SRAM B unchanged, 7.00 Gb/s at 512 B with half of the flows in bypass | run record "Credit-loop model of release 1.1" |
 | Fetch time of the present RTL | 0.457 us beyond the 16 SRAM B words, 0.559 us behind a write-back of its lane; `make creditloop-rtl` uses it | run record "Context fetch time at the lane ports" |
 | Routing of seeds 3 and 4 | with the pool RAMs bound, every seed of the release 1.0 netlist and of the present one finishes routing, router1 taking 19 to 48 min | run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
@@ -163,6 +164,11 @@ is not a release: the image does not yet close at full size (table below).
   the pool floorplan (`POOL_FLOORPLAN=0`), and a registered copy of the
   clk_rx reset for the receiver, whose reset register seeds 5 and 6 placed
   by the pool.
+- The full-length kind `HALF` (half of the flows in bypass, 40 mode writes
+  per part) reaches 6.94 Gb/s of cell payload over the middle 80 %, not
+  7.00, because the testbench's host stops sending for about 3 us around
+  each `FLOW_CMD` write. The device's rate with mode writes is not yet
+  separated from those pauses.
 - The split of the growth between the bypass mode and the marks was not
   measured; the RTL has no switch that holds the bypass mode off.
 - Three counterexamples of the message model have no directed test: a
