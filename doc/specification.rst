@@ -1747,12 +1747,14 @@ variants 10 and 11 stop on the engine context and on the window context,
 and variant 14 on the bypass invariant. The counterexamples of the
 invalidation, bypass and read variants map to tests as follows.
 
-* Variant 9 is not yet a test. It needs a window, an invalidation and a
-  window of one flow, where the invalidation takes the bit path after the
-  first window's write-back has reached the engine and while its entry is
-  still in the pending-write table. The lane invalidation testbench does
-  not reach it: a probe on a scratch copy counted 11 table answers over all
-  its tests, none of them for an item with a set bit.
+* Variant 9 is covered by the lane and engine testbench
+  ``lane_table_answer_tb``: a window, an invalidation and a window of one
+  flow, where the invalidation takes the bit path after the first window's
+  write-back has reached the engine and while its entry is still in the
+  pending-write table. It fails unless at least one round reaches a table
+  answer for an item with a set bit (14 of 24 rounds did at commit e9f2449),
+  and ``make lane-table-answer`` runs it once more on a lane that drops the
+  kept bit from table answers, which must fail.
 * Variant 10 is covered by test 1 of the lane invalidation testbench
   (``lane_invalidate_tb``), whose last window after the invalidation must
   keep the tail of the window before it.
