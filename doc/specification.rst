@@ -1283,11 +1283,15 @@ The model checks:
 * that no flow in bypass mode has tail valid in SRAM T, a pending write, a
   queued write-back, a fetch answer, a fetched context, C's start context
   or W's result,
-* that a marked item writes back, and that an invalidation leaves Q0
-  within three cycles of reaching it,
+* that no invalidation is in Q1 or Q0, that an invalidation leaves R
+  within three cycles of entering it, that a mark made on an item in Q1,
+  Q0 or C reaches that item's result in W, and that a marked item writes
+  back,
 * that an invalidation bit is set only while its flow has no item in W or
   C and no item that has fetched, that no bit is set and read in the same
-  cycle, and that an item's kept bit is clear at each of its fetches,
+  cycle, that an item's kept bit is clear at each of its fetches, and that
+  no item that lost its match bit to W finds its flow's bit set when it
+  fetches,
 * that no fetch slot is picked while in use, that every answer finds its
   item, and that the engine never takes a write-back of a flow while a
   fetch of that flow is unanswered,
@@ -1297,14 +1301,18 @@ Context data (WSEQ, tail valid, ``DISC``, the mode and the tail, reduced
 to the WSEQ of the window that wrote it) is kept for one flow only. The
 lane compares flows only for equality, so the other flow's data would be
 checked in the same way. WSEQ also stands for the windows and bytes sent,
-which move with it. Two reductions lose no behaviour. Every cycle moves
+which move with it. Four reductions lose no behaviour. Every cycle moves
 all WSEQ values of the flow so that the reference has WSEQ 0, because the
 lane only adds one to them and compares them. The four fetch slots are
 renumbered in order of use, so the model stands for every choice of a
 free slot, not only the lowest one. Without both the data run had
-5,377,737 states.
+5,377,737 states (with the invalidations in Q0). A mark on a window whose
+data is not kept is dropped, because such a window writes back in any
+case and its context does not change. A kept bit is dropped at the start
+unless the item is a read or a mode write that changes nothing, the only
+items whose write-back depends on it.
 
-We check the lane as built in four runs. Reads, mode writes and bypass
+We check the lane as built in five runs. Reads, mode writes and bypass
 mode belong to the flow whose data is kept.
 
 .. list-table::
@@ -1316,81 +1324,93 @@ mode belong to the flow whose data is kept.
      - Result
    * - data
      - windows and invalidations of both flows, normal mode
-     - 2,101,299
-     - no error, no deadlock, all cover points reached, 114 s
-   * - mode writes
-     - windows, invalidations and mode writes of both kinds, one window
-       of the other flow at a time
-     - 3,161,081
-     - no error, no deadlock, all cover points reached, 153 s
+     - 1,719,855
+     - no error, no deadlock, all cover points reached, 91 s
+   * - mode writes to bypass
+     - windows, invalidations and mode writes to bypass, normal mode at
+       the start, one window of the other flow at a time
+     - 2,055,171
+     - no error, no deadlock, all cover points reached, 102 s
+   * - mode writes to normal
+     - windows, invalidations and mode writes to normal, normal or bypass
+       mode at the start, one window of the other flow at a time
+     - 2,046,658
+     - no error, no deadlock, all cover points reached, 101 s
    * - reads
      - windows, invalidations and reads, normal or bypass mode from the
        start, one window of the other flow at a time
-     - 1,173,550
-     - no error, no deadlock, all cover points reached, 59 s
+     - 2,030,002
+     - no error, no deadlock, all cover points reached, 100 s
    * - control
      - no context data, windows of both flows, invalidations, reads and
        mode writes
-     - 231,097
+     - 172,705
      - no error, no deadlock, the lane drains, all cover points reached,
-       72 s
-   * - seventeen broken variants
-     - with the items of the data run, or of the mode write or read run
-     - 93 to 158,785
-     - each caught with the violation below, 18 s at most
+       47 s
+   * - eighteen broken variants
+     - with the items of the data run, or of a mode write or read run
+     - 78 to 189,188
+     - each caught with the violation below, 22 s at most
 
 The figures are from ``make model-lane FORMAL_LANE_THREADS=3`` on a shared
-machine (load average 4 to 17 on 15 hardware threads), which took 11
-minutes, the broken variants on one thread. The mode write, read and
-control runs are cut, because with every item on both flows the runs
-passed five minutes:
+machine (load average between 1 and 22 on 15 hardware threads), which took
+12 minutes, the broken variants on one thread. The mode write,
+read and control runs are cut, because with every item on both flows the
+runs passed five minutes:
 
 * In the mode write and read runs at most one read or mode write is in the
   lane at a time. The host sends one command per 1.22 us (110 clk_core
   cycles), so two of them are in the five positions only behind an item
   that holds the lane that long. The runs leave out a command that starts
-  from another command's result. With any number of mode writes (and the
-  re-fetch flag) the mode write run passed 9.6 M states in 10 minutes on
-  three threads without finishing.
+  from another command's result.
+* Mode writes are checked in two runs, one with writes to bypass on a
+  flow that starts normal and one with writes to normal on a flow that
+  starts in either mode. Together they take every write of either mode
+  on a flow in either mode, and with one command in the lane at a time no
+  state holds two of them. What they leave out is a flow whose mode
+  changes twice in one run. With mode writes of both kinds in one run the
+  lane took 5,574,027 states and 278 s on three threads (no error), too
+  close to the limit for ``make model``.
 * In those runs the other flow sends windows only, one at a time, and the
   re-fetch flag that only the covers use is dropped. What one window of
   the other flow does to the request queue and the fetch slots is still
-  there, and two of them are in the data run. With any number of windows
-  of the other flow the mode write run took 5,246,567 states and 474 s on
-  two threads (no error).
-* Reads and mode writes were checked together once outside ``make
-  model``, with a bypass start and any number of windows of the other
-  flow. They gave no error in 7,011,426 states and 356 s on three threads,
-  all cover points reached.
-* In the control run the other flow has no invalidations. With them it
-  took 796,409 states and 268 s, most of it in the drain proof, once
-  outside ``make model``.
+  there, and two of them are in the data run. With no window of the other
+  flow the run with both kinds of mode write missed seven cover points,
+  among them the fetches held for a write-back or a fetch slot and the
+  answer landing on an item moving up.
+* In the control run the other flow has no invalidations.
 
-The cover points include a mark on C's item, a mark on the result
-entering W as C ends, a mark on W, an invalidation that waits while W's
-write-back is sent and sets the bit in the next cycle, a fetch held while
-an invalidation sets its bit, a window starting from a marked result, a
-fetch of a window answered from a state-only table entry, a read and an
-unchanged mode write written back because of a mark, a read written back
-because of a kept bit, a result without tail words leaving W silently, a
-read starting from W and a window in bypass mode, besides the release 1.0
-covers (re-fetches answered from the table and from SRAM, a fetch held
-while a write-back is sent, an answer landing on an item moving from Q1 to
-Q0, a mode write starting with a kept bit).
+The cover points include a mark on an item in Q1, on an item moving from
+Q1 to Q0, on an item in Q0, on an item starting from Q0, on C's item, on
+the result entering W as C ends and on W, an invalidation that waits while
+W's write-back is sent and sets the bit in the next cycle, one that waits
+for a fetched bit to be cleared, one that leaves R in its second and in
+its third cycle, a fetch held while an invalidation sets its bit, a window
+starting from a marked result, a fetch of a window answered from a
+state-only table entry, a read and an unchanged mode write written back
+because of a mark, a read written back because of a kept bit, a result
+without tail words leaving W silently, a read starting from W and a window
+in bypass mode, besides the release 1.0 covers (re-fetches answered from
+the table and from SRAM, a fetch held while a write-back is sent, an
+answer landing on an item moving from Q1 to Q0, a mode write starting with
+a kept bit).
 
-The model also showed two things the specification does not state.
+The model also showed three things the specification does not state.
 
-* An invalidation never waits for a fetched bit to be cleared. In its
-  first cycle in Q0 the position behind it, Q1, is empty, because nothing
-  moves into a position freed in the same cycle, and the cycle before
-  issued no fetch either. It leaves Q0 in its first or second cycle. The
-  data, mode write and read runs pass with a bound of two cycles (same
-  state counts, once outside ``make model``). The lane's assertion keeps
-  the bound of three.
-* A read or an unchanged mode write is marked only in C, while W is held
-  by a full request queue. Its one cycle in W is the cycle of its silent
-  exit, in which W is never marked. A directed test of row B2 therefore
-  has to hold the engine's request ready low.
+* A re-fetch never finds its flow's bit set. The bit is set only while
+  nothing of the flow is in the lane, so an item that had a match bit to
+  W entered after the bit was set and behind an item that has fetched and
+  cleared it. The OR of a read bit into the kept one is therefore never
+  used. The model checks this as an assertion, where with the
+  invalidations in Q0 it was a cover point.
+* An invalidation takes all three cycles in R only behind a result that
+  leaves W silently. W's silent exit lets a fetch go in that cycle, so the
+  invalidation waits for W and then for the fetched bit to be cleared.
+  Behind a write-back no fetch goes in the cycle of the request.
+* A read or an unchanged mode write is now marked in Q1, in Q0, or in C
+  in the cycle in which it ends. With the invalidations in Q0 it could be
+  marked only while a full request queue held it in C. A directed test of
+  row B2 therefore no longer needs the engine's request ready held low.
 
 .. list-table::
    :header-rows: 1
@@ -1471,20 +1491,31 @@ The model also showed two things the specification does not state.
      - ``answer_after_mark``
    * - 17
      - invalidation waits for W's write-back instead of marking W
-     - invalidation held in Q0 for more than three cycles
+     - invalidation held in R for more than three cycles
      - ``invalidation_waits_for_w``
+   * - 18
+     - mark held in Q1 dropped as its item moves to Q0
+     - mark on an item missing from its result
+     - ``queued_mark_dropped``
 
 Each case is kept as ``tests/cases/formal_lane_<case>.txt``. Variants 12
-to 17 are new with the bypass mode and the marks. Variants 2, 3 and 8 now
-stop on windows alone, because an invalidation no longer starts, and in
-variant 10 the invalidation skips its mark on C. Variant 5 formerly let
-an invalidation's own write-back leave silently.
-With the mark assertion taken out, variant 5 stops on the engine context.
-Variant 15 is not yet a test. It needs a window of a flow, a read of the
-flow that fetches after the window's write-back, and a second window that
-reaches Q0 while the read is in W. The other new variants are covered by
-tests 9, 12, 13, 14 and 16 of the lane invalidation testbench
-(``lane_invalidate_tb``), as each case names.
+to 17 are new with the bypass mode and the marks, and variant 18 with the
+invalidations in R. Every variant that involves an invalidation now makes
+its mark or sets its bit from R, and is still caught on the same property.
+In variant 4 the placeholder of the invalidation leaves R once every older
+item has started. Variants 2, 3 and 8 stop on windows alone, because an
+invalidation never starts, and in variant 10 the invalidation skips its
+mark on C. Variant 5 formerly let an invalidation's own write-back leave
+silently. Its counterexample now needs no full request queue, because the
+invalidation marks the read as it ends. With the mark assertion taken out,
+variant 5 stops on the engine context. Variant 15 is not yet a test. It
+needs a window of a flow, a read of the flow that fetches after the
+window's write-back, and a second window that reaches Q0 while the read is
+in W. Variant 18 is covered by test 13 of the lane invalidation testbench
+(``lane_invalidate_tb``), whose invalidation marks a queued window, though
+the bench does not record whether in Q1 or Q0. The other new variants are
+covered by tests 9, 12, 13, 14 and 16 of that testbench, as each case
+names.
 
 Each half of variant 2 was also run alone, outside ``make model``, on the
 model as it was before the invalidation bits. With the prefetch ignoring
@@ -1502,6 +1533,11 @@ In writing the lane model we had to decide the following.
   only a window reads its tail from the slot.
 * A mark on C is kept as a flag and applied to the result as C ends, so
   the read's answer is the result before it.
+* A mark on an item in Q1 or Q0 is a flag of the item and moves with it.
+  The reference takes that invalidation when the marked item starts, right
+  after the item itself, so that the item is checked against the context
+  before the invalidation. A second flag, set by every mark and never
+  dropped, checks that the mark reaches the item's result.
 * A write-back is state only when its result has no valid tail. After a
   state-only write the model treats SRAM B as holding no tail words, so
   that any use of the stale tail fails the data check.
@@ -1521,9 +1557,12 @@ and the tail, reduced to the sequence number of the window that wrote it,
 and a lane's copy also says whether the lane holds the tail words that the
 state names. The model follows the lane protocol as specified:
 
-* An invalidation never fetches or starts. At the head of its queue it
-  marks the item of its flow in C, or else the result of its flow in W,
-  and with neither it sets the flow's bit and leaves.
+* An invalidation never fetches or starts. It marks the newest older item
+  of its flow, first among the items queued ahead of it that have not
+  started, then in C, then the result in W, and with none of them it sets
+  the flow's bit and leaves. A queued item keeps its mark into C, and its
+  result then carries no tail and ``DISC`` pending and is written back,
+  state only, whatever its kind.
 * Windows fetch both banks, reads and mode writes fetch the state alone.
   Every fetch reads and clears the bit, and its answer lands with the kept
   bit applied, whether it comes from the pending-write table or from SRAM.
@@ -1564,6 +1603,14 @@ In writing the model we had to decide the following.
   the engine takes the fetch in that step. The request queue, the two
   cycles from the bit read to the item and the stalls on the bit RAM port
   are left to the lane cycle model.
+* The lane handles an invalidation in R, before any younger entry can
+  reach a prefetch place. The model therefore handles only the first
+  invalidation of a queue, in any step and at any place in the queue, and
+  every item ahead of it is one that fetches or forwards. Items behind it
+  may fetch earlier than in the lane, which only adds behaviour.
+* A mark on a queued item joins the reference when that item starts, right
+  after the item itself, so that the item is checked against the context
+  before the invalidation.
 * A mark is made in a step of its own. The lane makes no mark on W in a
   cycle in which W's write-back is sent. In the model the mark either comes
   before the write-back, which then carries it, or after it, when W is
@@ -1586,7 +1633,7 @@ In writing the model we had to decide the following.
 * A read and a mode write of the mode already set are the same item to the
   protocol, apart from the answer check. The modes run pairs mode changes
   with the one and the reads run with the other, and both reach the same
-  4,598,718 states.
+  9,560,607 states.
 * Windows sent advance with ``WSEQ``, so the model keeps one count for
   both. It has no byte count.
 * A result that leaves without a request still holds W for a step, as in
@@ -1603,9 +1650,11 @@ In writing the model we had to decide the following.
   be forwarded. The release 1.0 model froze them too.
 
 The runs are from ``make model-protocol FORMAL_THREADS=3`` at commit
-e9f2449 with the model in the work tree, on a shared machine with a load
-average near 30, the broken variants on one thread. The whole target took
-11 minutes.
+3733684 with the model in the work tree, on a shared machine with a load
+average between 1 and 7, the broken variants on one thread. The whole target took
+18 minutes. The marks on queued items about doubled the runs with
+invalidations (the modes and reads runs had 4,598,718 states each with the
+invalidations handled at the queue head).
 
 .. list-table::
    :header-rows: 1
@@ -1615,28 +1664,28 @@ average near 30, the broken variants on one thread. The whole target took
      - Result
    * - windows of all three flows, no other entries
      - 1,798,605
-     - no error, no deadlock, all covers, 42 s
+     - no error, no deadlock, all covers, 32 s
    * - invalidations and both kinds of mode write on f, no windows of h
-     - 4,598,718
-     - no error, no deadlock, all covers, 79 s
+     - 9,560,607
+     - no error, no deadlock, all covers, 184 s
    * - invalidations, reads and mode changes on f, no windows of h
-     - 4,598,718
-     - no error, no deadlock, all covers, 78 s
+     - 9,560,607
+     - no error, no deadlock, all covers, 176 s
    * - f in bypass mode from the start, invalidations, reads and mode
        writes of the mode already set, no windows of h
-     - 770,652
-     - no error, no deadlock, all covers, 13 s
+     - 1,605,204
+     - no error, no deadlock, all covers, 29 s
    * - control only (no context data), invalidations, windows of all
        three flows
-     - 1,899,380
-     - drain liveness proved, 103 s
+     - 3,070,120
+     - drain liveness proved, 183 s
    * - control only, lane 0 queue of three, invalidations and mode writes
        of the mode already set, no windows of h
-     - 527,082
-     - drain liveness proved, 30 s
-   * - 21 cases of 18 broken variants
+     - 1,403,492
+     - drain liveness proved, 119 s
+   * - 22 cases of 19 broken variants
      - 5 to 827,027
-     - each caught with the violation below, 109 s at most
+     - each caught with the violation below, 105 s at most
 
 The data runs with other entries than windows leave out the windows of h.
 With them, invalidations and windows alone took 17,896,680 states and
@@ -1645,7 +1694,8 @@ would be larger still. The windows of h reach the engine only as table
 entries and SRAM writes of another flow, which g on lane 0 also gives, and
 the windows run and the first control run keep them. All four kinds of
 marker together without h took 7,878,354 states and 235 s on two threads
-(no error). The release 1.0 control run (queues of three and two, mode
+(no error). Both figures are from the model with the invalidations handled
+at the queue head, before the marks on queued items. The release 1.0 control run (queues of three and two, mode
 writes of the mode already set, windows of h) passed 33.7 M states in
 15 minutes on three threads without finishing, because tail valid and the
 mode now stay in control, so the deeper lane 0 has a run of its own
@@ -1738,6 +1788,11 @@ without h. These runs were made once outside ``make model``.
      - engine context with the bit applied differs from the reference while
        no lane holds the flow
      - ``mark_after_send``
+   * - 19
+     - mark on a queued item lost when the item starts
+     - engine context with the bit applied differs from the reference while
+       no lane holds the flow
+     - ``queued_mark_lost``
 
 Each case is kept as ``tests/cases/formal_protocol_<case>.txt`` with its
 counterexample and a directed test. Variant 8 runs with windows only,
@@ -1768,6 +1823,9 @@ invalidation, bypass and read variants map to tests as follows.
 * Variants 16 and 17 are covered by the pin-level case ``tb_error_reads``:
   an error, a read and a window of an idle flow, and errors right behind a
   read and behind a mode write of the mode already set.
+* Variant 19 is covered by test 13 of the lane invalidation testbench,
+  whose invalidation marks a queued window of its flow and whose next
+  window must carry no tail.
 * Variants 14, 15 and 18 are not yet tests. Variant 14 needs a window's
   fetch while a mode write of its flow is a state-only entry of the table,
   variant 15 a read while a window of its flow is, and variant 18 an
@@ -1778,8 +1836,12 @@ The message model leaves out fetch timing beyond the SRAM read, the lane's
 single in-order request port, the engine's oldest-first order, window
 bytes and byte counts, parity, resets and the clear of the bits after a
 reset, the read answer's way to the register block and its tag, the
-reserved mode values, and any marker or read on flows other than f. Its
-sequence numbers wrap at 2.
+reserved mode values, the cycles an invalidation spends in R (the lane
+cycle model bounds them), and any marker or read on flows other than f.
+Its queue of two on lane 0 holds at most one item ahead of an
+invalidation, so the choice of the newer of two queued items of the flow
+is checked only without context data, in the run with a queue of three,
+and with data in the lane cycle model. Its sequence numbers wrap at 2.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
 cycle in which R is free), window bytes, byte counts and tail lengths, the

@@ -8,9 +8,11 @@ const
 const
   DATA: true;               -- false drops the context data, for the drain check
   MODES: false;             -- mode writes of the observed flow
+  TO_BYPASS: true;          -- mode writes may set bypass
+  TO_NORMAL: true;          -- mode writes may set normal
   READS: false;             -- reads of the observed flow
   START_BYPASS: false;      -- observed flow may start in bypass mode
-  REFETCHES: true;          -- false drops the re-fetch flag, which only covers use
+  REFETCHES: true;          -- false drops the re-fetch flag, which covers and one check use
   COMMANDS: 1;              -- most reads and mode writes in the lane at once
   OTHER_ITEMS: 5;           -- most items of the other flow in the lane at once
   OTHER_INVALIDATIONS: true; -- false leaves the other flow windows only
@@ -33,7 +35,7 @@ const
   REQUESTS: 2;
   IN_FLIGHT: 2;             -- fetches taken by the engine and not answered yet
   NO_TAIL: SEQ_RANGE;       -- tail words absent (state fetch) or left stale in SRAM B
-  Q0_CYCLES: 3;             -- most cycles an invalidation may spend in Q0
+  R_CYCLES: 3;              -- most cycles an invalidation may spend in R
 
 -- TYPES
 type
@@ -50,7 +52,7 @@ type
   take_t: 0 .. REQUESTS;    -- request queue entry taken by the engine, plus one
   flight_index_t: 0 .. IN_FLIGHT - 1;
   flight_count_t: 0 .. IN_FLIGHT;
-  wait_t: 0 .. Q0_CYCLES - 1;
+  wait_t: 0 .. R_CYCLES - 1;
 
   -- The tail is reduced to the sequence number of the window that wrote
   -- it. WSEQ stands for the window and byte counts as well, which move
@@ -70,9 +72,10 @@ type
     flow: flow_t;
     to_bypass: boolean;     -- mode write only
     bypassed: boolean;      -- invalidation already applied in the engine (broken variant only)
-    refetch: boolean;       -- lost its match with the write-back register, for the covers
+    refetch: boolean;       -- lost its match with the write-back register, for covers and one check
     kept: boolean;          -- invalidation bit read by its fetch
-    marked: boolean;        -- C and W only
+    marked: boolean;        -- an invalidation of the flow came behind it
+    owed: boolean;          -- queue and C only, set by every mark, for the check of its result
     changes: boolean;       -- C and W only, a mode write that changes the mode
     words: boolean;         -- C and W only, tail words held for a valid tail (has_tail)
   end;
@@ -107,7 +110,7 @@ var
   c_done: boolean;
   c_fetch_tail: boolean;                     -- C reads its tail from a fetch slot
   c_tail_tag: tag_t;
-  q0_waits: wait_t;                          -- cycles the invalidation in Q0 has stayed there
+  r_waits: wait_t;                           -- cycles the invalidation in R has stayed there
 
   requests: array [request_index_t] of request_t;
   request_count: request_count_t;
@@ -337,9 +340,9 @@ begin
        & !match[POS_Q1][POS_Q0];
 end;
 
-function invalidation_q0(): boolean;
+function invalidation_r(): boolean;
 begin
-  return compared(POS_Q0) & item[POS_Q0].kind = INVALIDATE;
+  return compared(POS_R) & item[POS_R].kind = INVALIDATE;
 end;
 
 function send(): boolean;
@@ -352,15 +355,26 @@ begin
 end;
 
 -- MARKS AND THE BIT PATH
--- An invalidation in Q0 marks C's item while it has a match bit to C.
+-- An invalidation in R marks the newest older item of its flow, in the
+-- order Q1, Q0, C, W.
+function mark_q1(): boolean;
+begin
+  return invalidation_r() & match[POS_R][POS_Q1];
+end;
+
+function mark_q0(): boolean;
+begin
+  return invalidation_r() & !match[POS_R][POS_Q1] & match[POS_R][POS_Q0];
+end;
+
 function mark_c(): boolean;
 begin
   -- broken: the match bit to C is ignored
-  return invalidation_q0() & match[POS_Q0][POS_C] & FAULT != 10;
+  return invalidation_r() & !match[POS_R][POS_Q1] & !match[POS_R][POS_Q0]
+       & match[POS_R][POS_C] & FAULT != 10;
 end;
 
--- Otherwise it marks W's item, but only in a cycle in which W's
--- write-back is not sent.
+-- W only in a cycle in which W's write-back is not sent
 function mark_w(): boolean;
 begin
   -- broken: the invalidation waits for W's write-back and takes the bit path
@@ -368,14 +382,17 @@ begin
     return false;
   end;
   -- broken: W is marked in the cycle in which its write-back is sent
-  return invalidation_q0() & !mark_c() & match[POS_Q0][POS_W] & (FAULT = 14 | !send());
+  return invalidation_r() & !match[POS_R][POS_Q1] & !match[POS_R][POS_Q0] & !mark_c()
+       & match[POS_R][POS_W] & (FAULT = 14 | !send());
 end;
 
--- With no match bit to W or C it sets the flow's bit. The bit RAM port is
--- taken in the cycle after a fetch, which clears the fetched bit.
+-- With no older item of its flow in the lane it sets the flow's bit. The
+-- bit RAM port is taken in the cycle after a fetch, which clears the
+-- fetched bit.
 function set_bit(): boolean;
 begin
-  return invalidation_q0() & !mark_c() & !match[POS_Q0][POS_W] & !fetched;
+  return invalidation_r() & !match[POS_R][POS_Q1] & !match[POS_R][POS_Q0] & !mark_c()
+       & !match[POS_R][POS_W] & !fetched;
 end;
 
 function start_forward(): boolean;
@@ -522,7 +539,7 @@ end;
 procedure clock(entering: boolean; entry: item_t; done: boolean; hold: boolean;
                 take: take_t; answer: boolean);
 var sending, writing, finishing, forward, starting, dropping: boolean;
-var marking_c, marking_w, setting, leaving, staying: boolean;
+var marking_q1, marking_q0, marking_c, marking_w, setting, leaving, staying: boolean;
 var fetch_q0, fetch_q1, push_fetch, move_q1, move_r: boolean;
 var fetch_flow: flow_t;
 var fetch_place: prefetch_t;
@@ -579,12 +596,15 @@ begin
   finishing := finish();
   forward := start_forward();
   starting := start_ready() & !hold;
-  dropping := valid[POS_Q0] & item[POS_Q0].bypassed & !valid[POS_C];
+  -- A placeholder of variant 4 leaves R once every older item has started.
+  dropping := valid[POS_R] & item[POS_R].bypassed & !valid[POS_Q1] & !valid[POS_Q0] & !valid[POS_C];
+  marking_q1 := mark_q1();
+  marking_q0 := mark_q0();
   marking_c := mark_c();
   marking_w := mark_w();
   setting := set_bit();
-  leaving := marking_c | marking_w | setting;
-  staying := invalidation_q0() & !leaving;
+  leaving := marking_q1 | marking_q0 | marking_c | marking_w | setting;
+  staying := invalidation_r() & !leaving;
   fetch_q0 := prefetch_q0();
   fetch_q1 := prefetch_q1();
   push_fetch := (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & !writing & !setting;
@@ -592,7 +612,7 @@ begin
   -- An item moves up only into a place that was free at the start of the
   -- cycle.
   move_q1 := valid[POS_Q1] & !valid[POS_Q0];
-  move_r := valid[POS_R] & !valid[POS_Q1];
+  move_r := valid[POS_R] & !valid[POS_Q1] & item[POS_R].kind != INVALIDATE;
 
   cover "item end held by a full request queue"
     valid[POS_C] & c_done & valid[POS_W] & !sending;
@@ -604,6 +624,14 @@ begin
     (fetch_q0 | fetch_q1) & request_count < REQUESTS & !fetch_slot_free & !writing;
   cover "match with the write-back register dropped before the start"
     sending & forward & !starting;
+  cover "invalidation marks Q1's item"
+    marking_q1 & !move_q1;
+  cover "invalidation marks Q1's item as it moves to Q0"
+    marking_q1 & move_q1;
+  cover "invalidation marks Q0's item"
+    marking_q0 & !starting;
+  cover "invalidation marks Q0's item as it starts"
+    marking_q0 & starting;
   cover "invalidation marks C's item"
     marking_c & !finishing;
   cover "invalidation marks the result entering W"
@@ -611,13 +639,19 @@ begin
   cover "invalidation marks W's item"
     marking_w;
   cover "invalidation waits while W's write-back is sent"
-    staying & match[POS_Q0][POS_W];
+    staying & match[POS_R][POS_W];
+  cover "invalidation waits for a fetched bit to be cleared"
+    staying & !match[POS_R][POS_W] & fetched;
   cover "invalidation sets its bit while C holds another flow"
     setting & valid[POS_C];
   cover "invalidation sets its bit after its match with W was dropped"
-    !REFETCHES | (setting & item[POS_Q0].refetch);
-  cover "invalidation leaves Q0 in its second cycle"
-    leaving & q0_waits = 1;
+    !REFETCHES | (setting & item[POS_R].refetch);
+  cover "invalidation leaves R in its second cycle"
+    leaving & r_waits = 1;
+  -- Only behind a result that leaves W silently, which lets a fetch go
+  -- in the same cycle
+  cover "invalidation leaves R in its third cycle, in the runs with reads or mode writes"
+    !(READS | MODES) | (leaving & r_waits = 2);
   cover "fetch held while an invalidation sets its bit"
     (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & !writing & setting;
 
@@ -634,9 +668,9 @@ begin
   -- DESTINATIONS
   destination[POS_W] := sending ? GONE : POS_W;
   destination[POS_C] := finishing ? POS_W : POS_C;
-  destination[POS_Q0] := starting ? POS_C : ((dropping | leaving) ? GONE : POS_Q0);
+  destination[POS_Q0] := starting ? POS_C : POS_Q0;
   destination[POS_Q1] := move_q1 ? POS_Q0 : POS_Q1;
-  destination[POS_R] := move_r ? POS_Q1 : POS_R;
+  destination[POS_R] := move_r ? POS_Q1 : ((dropping | leaving) ? GONE : POS_R);
   for x: position_t do
     alive_next[x] := exists p: position_t do valid[p] & destination[p] = x end;
   end;
@@ -671,9 +705,9 @@ begin
       if source[p] != NONE then next_tag[p] := tag[p]; end;
     end;
   end;
-  next_valid[POS_Q0] := move_q1 | (valid[POS_Q0] & !starting & !dropping & !leaving);
+  next_valid[POS_Q0] := move_q1 | (valid[POS_Q0] & !starting);
   next_valid[POS_Q1] := move_r | (valid[POS_Q1] & !move_q1);
-  next_valid[POS_R] := entering | (valid[POS_R] & !move_r);
+  next_valid[POS_R] := entering | (valid[POS_R] & !move_r & !dropping & !leaving);
 
   arriving := match;
   if move_q1 then
@@ -708,18 +742,35 @@ begin
     end;
   end;
 
-  -- INVALIDATION IN Q0
+  -- INVALIDATION IN R
   if staying then
-    assert "invalidation held in Q0 for more than three cycles"
-      q0_waits < Q0_CYCLES - 1;
-    next_waits := q0_waits + 1;
-  elsif move_q1 & item[POS_Q1].kind = INVALIDATE & !item[POS_Q1].bypassed then
+    assert "invalidation held in R for more than three cycles"
+      r_waits < R_CYCLES - 1;
+    next_waits := r_waits + 1;
+  elsif entering & entry.kind = INVALIDATE & !entry.bypassed then
     next_waits := 0;
   else
     undefine next_waits;
   end;
-  if leaving then
-    reference[item[POS_Q0].flow] := advance(reference[item[POS_Q0].flow], item[POS_Q0]);
+  -- A mark on a queued item joins the reference when that item starts.
+  if marking_c | marking_w | setting then
+    reference[item[POS_R].flow] := advance(reference[item[POS_R].flow], item[POS_R]);
+  end;
+
+  -- MARKS ON QUEUED ITEMS
+  -- A mark is a bit of the position and moves with its item. A mark made
+  -- as the item moves or starts goes straight to the new position.
+  if move_q1 & FAULT = 18 then
+    -- broken: the mark held in Q1 is dropped as the item moves to Q0
+    next_item[POS_Q0].marked := false;
+  end;
+  if marking_q1 then
+    next_item[move_q1 ? POS_Q0 : POS_Q1].marked := true;
+    next_item[move_q1 ? POS_Q0 : POS_Q1].owed := true;
+  end;
+  if marking_q0 & !starting then
+    next_item[POS_Q0].marked := true;
+    next_item[POS_Q0].owed := true;
   end;
 
   -- PREFETCH
@@ -748,8 +799,10 @@ begin
   if push_fetch then
     fetch_flow := fetch_q0 ? item[POS_Q0].flow : item[POS_Q1].flow;
     cover "fetch reads a set invalidation bit" bits[fetch_flow];
-    cover "re-fetch reads a set invalidation bit"
-      !REFETCHES | bits[fetch_flow] & item[fetch_q0 ? POS_Q0 : POS_Q1].refetch;
+    -- A bit is set only while nothing of its flow is in the lane, so an
+    -- item that lost its match with W never finds it set.
+    assert "re-fetch reads a set invalidation bit"
+      !(bits[fetch_flow] & item[fetch_q0 ? POS_Q0 : POS_Q1].refetch);
     cover "read fetches a set invalidation bit, in the run with reads"
       !READS | (bits[fetch_flow] & item[fetch_q0 ? POS_Q0 : POS_Q1].kind = READ);
     -- The OR below would matter only for an item that fetches twice.
@@ -763,9 +816,9 @@ begin
   end;
   if setting then
     if push_fetch then
-      assert "invalidation bit set and read in the same cycle" fetch_flow != item[POS_Q0].flow;
+      assert "invalidation bit set and read in the same cycle" fetch_flow != item[POS_R].flow;
     end;
-    next_bits[item[POS_Q0].flow] := true;
+    next_bits[item[POS_R].flow] := true;
   end;
 
   -- FETCH ANSWER
@@ -818,13 +871,23 @@ begin
       read_reference := reference[item[POS_Q0].flow];
     end;
     reference[item[POS_Q0].flow] := advance(reference[item[POS_Q0].flow], item[POS_Q0]);
+    if item[POS_Q0].owed | marking_q0 then
+      reference[item[POS_Q0].flow] := invalidated(reference[item[POS_Q0].flow], item[POS_Q0].flow);
+    end;
 
     next_valid[POS_C] := true;
     next_item[POS_C] := item[POS_Q0];
+    if marking_q0 then
+      next_item[POS_C].marked := true;
+      next_item[POS_C].owed := true;
+    end;
     next_item[POS_C].refetch := false;
-    next_item[POS_C].kept := !forward & item[POS_Q0].kept;
     next_item[POS_C].changes := item[POS_Q0].kind = MODE
                               & item[POS_Q0].to_bypass != start_context.bypass;
+    -- Past the start a kept bit matters only to an item that would
+    -- otherwise leave W silently.
+    next_item[POS_C].kept := !forward & item[POS_Q0].kept
+                           & (item[POS_Q0].kind = READ | (item[POS_Q0].kind = MODE & !next_item[POS_C].changes));
     -- A window's fetch brings the tail words, a state fetch none.
     next_item[POS_C].words := start_context.tail_valid
                             & (forward ? item[POS_W].words : item[POS_Q0].kind = WINDOW);
@@ -847,10 +910,11 @@ begin
     end;
     if marking_c then
       next_item[POS_C].marked := true;
+      next_item[POS_C].owed := true;
     end;
   end;
   if dropping then
-    reference[item[POS_Q0].flow] := advance(reference[item[POS_Q0].flow], item[POS_Q0]);
+    reference[item[POS_R].flow] := advance(reference[item[POS_R].flow], item[POS_R]);
   end;
 
   -- WRITE-BACK REGISTER
@@ -879,6 +943,9 @@ begin
       next_item[POS_W].marked := true;
       next_item[POS_W].words := false;
     end;
+    assert "mark on an item missing from its result"
+      !item[POS_C].owed | (next_item[POS_W].marked & same_context(result, invalidated(result, item[POS_C].flow)));
+    next_item[POS_W].owed := false;
     next_context[POS_W] := result;
   elsif sending then
     next_valid[POS_W] := false;
@@ -895,8 +962,8 @@ begin
       !MODES | (item[POS_W].kind = MODE & !item[POS_W].changes & item[POS_W].marked & writing);
     cover "read with a kept bit written back, in the run with reads"
       !READS | (item[POS_W].kind = READ & item[POS_W].kept & writing);
-    cover "result without tail words leaves W silently, in the runs with reads or mode writes"
-      !DATA | !(READS | MODES) | (!writing & context[POS_W].tail_valid & !item[POS_W].words);
+    cover "result without tail words leaves W silently, in the runs with reads or mode writes to normal"
+      !DATA | !(READS | (MODES & TO_NORMAL)) | (!writing & context[POS_W].tail_valid & !item[POS_W].words);
     assert "marked item leaves W without a write-back"
       !item[POS_W].marked | writing;
   end;
@@ -979,10 +1046,14 @@ begin
   end;
 
   -- REGISTER WRITE
-  -- Fields that mean nothing are undefined, so that they do not split states.
+  -- Fields that mean nothing are undefined, so that they do not split
+  -- states. A mark on a window whose data is not kept changes nothing.
   for p: position_t do
     if !next_valid[p] then
       undefine next_item[p];
+    elsif next_item[p].kind = WINDOW & !(DATA & next_item[p].flow = OBSERVED) then
+      next_item[p].marked := false;
+      next_item[p].owed := false;
     end;
     if !next_valid[p] | p = POS_R then
       undefine next_context[p];
@@ -1018,9 +1089,9 @@ begin
   bits := next_bits;
   fetched := push_fetch;
   if isundefined(next_waits) then
-    undefine q0_waits;
+    undefine r_waits;
   else
-    q0_waits := next_waits;
+    r_waits := next_waits;
   end;
   normalize();
   number_slots();
@@ -1075,7 +1146,7 @@ ruleset start_bypass: boolean do
     undefine c_done;
     undefine c_fetch_tail;
     undefine c_tail_tag;
-    undefine q0_waits;
+    undefine r_waits;
     undefine requests;
     request_count := 0;
     fetch_slot_free := false;
@@ -1113,6 +1184,7 @@ begin
   entry.refetch := false;
   entry.kept := false;
   entry.marked := false;
+  entry.owed := false;
   entry.changes := false;
   entry.words := false;
   return entry;
@@ -1152,6 +1224,7 @@ ruleset done: boolean; hold: boolean; take: take_t; answer: boolean do
     & !valid[POS_R]
     & cycle_allowed(done, hold, take, answer)
     & commands_in_lane() < COMMANDS
+    & (to_bypass ? TO_BYPASS : TO_NORMAL)
     ==>
     begin
       clock(true, new_item(OBSERVED, MODE, to_bypass), done, hold, take, answer);
@@ -1184,6 +1257,11 @@ invariant "match bit differs from the flows of its two positions"
     (valid[p] & !item[p].bypassed) -> forall o: position_t do
       match[p][o] = (o < p & valid[o] & !item[o].bypassed & item[o].flow = item[p].flow)
     end
+  end;
+
+invariant "invalidation in Q1 or Q0"
+  forall p: prefetch_t do
+    valid[p] -> item[p].kind != INVALIDATE
   end;
 
 invariant "fetched context held while an item of its flow is ahead"

@@ -59,6 +59,7 @@ type
     flow: flow_t;
     source: source_t;
     kept: boolean;          -- invalidation bit read by the item's fetch
+    marked: boolean;        -- an invalidation of the flow came behind it
   end;
 
   pending_t: record
@@ -372,10 +373,10 @@ begin
 end;
 
 -- LANE
-procedure pop_head(l: lane_t);
+procedure remove(l: lane_t; p: queue_index_t);
 begin
   for i: queue_index_t do
-    if i < queue_count[l] - 1 then
+    if i >= p & i < queue_count[l] - 1 then
       queue[l][i] := queue[l][i + 1];
       fetched[l][i] := fetched[l][i + 1];
     end;
@@ -383,6 +384,11 @@ begin
   undefine queue[l][queue_count[l] - 1];
   undefine fetched[l][queue_count[l] - 1];
   queue_count[l] := queue_count[l] - 1;
+end;
+
+procedure pop_head(l: lane_t);
+begin
+  remove(l, 0);
 end;
 
 procedure clear_writeback(l: lane_t);
@@ -435,18 +441,44 @@ begin
   return writeback_context[l].words | !writeback_context[l].tail_valid;
 end;
 
--- An invalidation at the head with no older item of its flow in C or W
+-- The lane handles an invalidation before any younger entry reaches the
+-- prefetch places, so only the first invalidation of a queue is handled,
+-- and every item ahead of it is one that fetches or forwards.
+function handled(l: lane_t; p: queue_index_t): boolean;
+begin
+  return p < queue_count[l] & queue[l][p].kind = INVALIDATE & !bypassed(queue[l][p])
+       & !exists i: queue_index_t do i < p & queue[l][i].kind = INVALIDATE end;
+end;
+
+-- Newest queued item of the invalidation's flow ahead of it, QUEUE_DEPTH
+-- for none
+function queued_older(l: lane_t; p: queue_index_t): 0 .. QUEUE_DEPTH;
+var found: 0 .. QUEUE_DEPTH;
+begin
+  found := QUEUE_DEPTH;
+  for i: queue_index_t do
+    if i < p & queue[l][i].flow = queue[l][p].flow & !bypassed(queue[l][i]) then
+      found := i;
+    end;
+  end;
+  return found;
+end;
+
+-- An invalidation with no older item of its flow in the queue, C or W
 -- sets the flow's bit. Under variant 18 the invalidation still sees W in
 -- the step after W's write-back was sent, and waits out that step.
-function takes_bit_path(l: lane_t): boolean;
+function takes_bit_path(l: lane_t; p: queue_index_t): boolean;
 var f: flow_t;
 begin
-  f := queue[l][0].flow;
+  f := queue[l][p].flow;
+  if queued_older(l, p) < QUEUE_DEPTH | (busy[l] & current[l].flow = f) then
+    return false;
+  end;
   -- broken: the write-back register is left out of this compare
   if FAULT = 11 then
-    return !(busy[l] & current[l].flow = f);
+    return true;
   end;
-  return !has_predecessor(l, 0) & !(writeback_valid[l] & writeback_flow[l] = f);
+  return !(writeback_valid[l] & writeback_flow[l] = f);
 end;
 
 function lane_holds(f: flow_t): boolean;
@@ -569,6 +601,7 @@ ruleset f: flow_t; kind: kind_t do
     queue[l][queue_count[l]].flow := f;
     queue[l][queue_count[l]].source := NO_CONTEXT;
     queue[l][queue_count[l]].kept := false;
+    queue[l][queue_count[l]].marked := false;
     queue_count[l] := queue_count[l] + 1;
 
     -- broken: the engine applies the marker to SRAM T at once
@@ -645,7 +678,16 @@ ruleset l: lane_t do
       answer_expected[l] := state_fetched(reference[f]);
     end;
     reference[f] := advance(reference[f], k);
+    if queue[l][0].marked then
+      reference[f] := invalidated(reference[f]);
+    end;
 
+    cover "an item marked in the queue starts"
+      !INVALIDATIONS | queue[l][0].marked;
+    cover "a read marked in the queue starts"
+      !(INVALIDATIONS & READS) | (k = READ & queue[l][0].marked);
+    cover "a mode write of the mode already set marked in the queue starts"
+      !(INVALIDATIONS & MODE_KEEPS) | (k = MODE_KEEP & queue[l][0].marked);
     cover "a bypass window starts"
       !(MODE_CHANGES | START_BYPASS) | (k = WINDOW & c.mode = 1);
     cover "a mode write of the mode already set starts with a kept bit"
@@ -658,62 +700,74 @@ ruleset l: lane_t do
     current[l] := queue[l][0];
     current[l].source := NO_CONTEXT;
     current_context[l] := c;
-    current_marked[l] := false;
+    -- broken: the mark of a queued item is lost as it starts
+    current_marked[l] := queue[l][0].marked & FAULT != 19;
     busy[l] := true;
     pop_head(l);
   end;
 
   -- INVALIDATIONS
   -- An invalidation never fetches, starts or writes back. It marks the
-  -- newest older item of its flow in C or W, or else sets the flow's bit.
-  rule "invalidation marks C"
-    queue_count[l] > 0
-  & queue[l][0].kind = INVALIDATE
-  & !bypassed(queue[l][0])
-  & busy[l]
-  & current[l].flow = queue[l][0].flow
-  ==>
-  var f: flow_t;
-  begin
-    f := queue[l][0].flow;
-    current_marked[l] := true;
-    reference[f] := advance(reference[f], INVALIDATE);
-    pop_head(l);
-  end;
+  -- newest older item of its flow, queued, in C or in W, or else sets the
+  -- flow's bit. A mark on a queued item joins the reference when the item
+  -- starts, so that the item itself is checked against the context before
+  -- the invalidation.
+  ruleset p: queue_index_t do
+    rule "invalidation marks a queued item"
+      handled(l, p)
+    & queued_older(l, p) < QUEUE_DEPTH
+    ==>
+    begin
+      queue[l][queued_older(l, p)].marked := true;
+      remove(l, p);
+    end;
 
-  -- A mark changes W's result in place, which then writes back state only.
-  rule "invalidation marks W"
-    queue_count[l] > 0
-  & queue[l][0].kind = INVALIDATE
-  & !bypassed(queue[l][0])
-  & !(busy[l] & current[l].flow = queue[l][0].flow)
-  & writeback_valid[l]
-  & writeback_flow[l] = queue[l][0].flow
-  & FAULT != 11
-  -- broken: the mark is made in the step in which the write-back is sent
-  & (!writeback_sent[l] | FAULT = 18)
-  ==>
-  var f: flow_t;
-  begin
-    f := queue[l][0].flow;
-    writeback_context[l] := invalidated(writeback_context[l]);
-    writeback_silent[l] := false;
-    reference[f] := advance(reference[f], INVALIDATE);
-    pop_head(l);
-  end;
+    rule "invalidation marks C"
+      handled(l, p)
+    & queued_older(l, p) = QUEUE_DEPTH
+    & busy[l]
+    & current[l].flow = queue[l][p].flow
+    ==>
+    var f: flow_t;
+    begin
+      f := queue[l][p].flow;
+      current_marked[l] := true;
+      reference[f] := advance(reference[f], INVALIDATE);
+      remove(l, p);
+    end;
 
-  rule "set invalidation bit"
-    queue_count[l] > 0
-  & queue[l][0].kind = INVALIDATE
-  & !bypassed(queue[l][0])
-  & takes_bit_path(l)
-  ==>
-  var f: flow_t;
-  begin
-    f := queue[l][0].flow;
-    bits[l][f] := true;
-    reference[f] := advance(reference[f], INVALIDATE);
-    pop_head(l);
+    -- A mark changes W's result in place, which then writes back state
+    -- only.
+    rule "invalidation marks W"
+      handled(l, p)
+    & queued_older(l, p) = QUEUE_DEPTH
+    & !(busy[l] & current[l].flow = queue[l][p].flow)
+    & writeback_valid[l]
+    & writeback_flow[l] = queue[l][p].flow
+    & FAULT != 11
+    -- broken: the mark is made in the step in which the write-back is sent
+    & (!writeback_sent[l] | FAULT = 18)
+    ==>
+    var f: flow_t;
+    begin
+      f := queue[l][p].flow;
+      writeback_context[l] := invalidated(writeback_context[l]);
+      writeback_silent[l] := false;
+      reference[f] := advance(reference[f], INVALIDATE);
+      remove(l, p);
+    end;
+
+    rule "set invalidation bit"
+      handled(l, p)
+    & takes_bit_path(l, p)
+    ==>
+    var f: flow_t;
+    begin
+      f := queue[l][p].flow;
+      bits[l][f] := true;
+      reference[f] := advance(reference[f], INVALIDATE);
+      remove(l, p);
+    end;
   end;
 
   rule "drop bypassed marker"
@@ -937,47 +991,74 @@ cover "a marker waits for the item ahead of it"
   !(INVALIDATIONS | MODE_CHANGES | MODE_KEEPS | READS)
 | (busy[0] & queue_count[0] > 0 & queue[0][0].kind != WINDOW & queue[0][0].flow = current[0].flow);
 
--- An invalidation at the head of lane 0 and what it finds there
-function head_invalidation(): boolean;
+-- The invalidation of lane 0 that the lane handles next and what it
+-- finds there
+function invalidation_at(): 0 .. QUEUE_DEPTH;
+var found: 0 .. QUEUE_DEPTH;
 begin
-  return queue_count[0] > 0 & queue[0][0].kind = INVALIDATE;
+  found := QUEUE_DEPTH;
+  for i: queue_index_t do
+    if found = QUEUE_DEPTH & handled(0, i) then
+      found := i;
+    end;
+  end;
+  return found;
 end;
 
-function head_in_c(): boolean;
+function meets_queued(): boolean;
 begin
-  return head_invalidation() & busy[0] & current[0].flow = queue[0][0].flow;
+  return invalidation_at() < QUEUE_DEPTH & queued_older(0, invalidation_at()) < QUEUE_DEPTH;
 end;
 
-function head_in_w(): boolean;
+function meets_c(): boolean;
 begin
-  return head_invalidation() & !(busy[0] & current[0].flow = queue[0][0].flow)
-       & in_writeback(0, queue[0][0].flow);
+  return invalidation_at() < QUEUE_DEPTH & queued_older(0, invalidation_at()) = QUEUE_DEPTH
+       & busy[0] & current[0].flow = queue[0][invalidation_at()].flow;
 end;
+
+function meets_w(): boolean;
+begin
+  return invalidation_at() < QUEUE_DEPTH & queued_older(0, invalidation_at()) = QUEUE_DEPTH
+       & !(busy[0] & current[0].flow = queue[0][invalidation_at()].flow)
+       & in_writeback(0, queue[0][invalidation_at()].flow);
+end;
+
+function takes_bit(): boolean;
+begin
+  return invalidation_at() < QUEUE_DEPTH & takes_bit_path(0, invalidation_at());
+end;
+
+cover "an invalidation meets a queued window of its flow"
+  !INVALIDATIONS | (meets_queued() & queue[0][queued_older(0, invalidation_at())].kind = WINDOW);
+
+cover "an invalidation meets a queued item of its flow that has fetched"
+  !INVALIDATIONS
+| (meets_queued() & queue[0][queued_older(0, invalidation_at())].source != NO_CONTEXT);
 
 cover "an invalidation meets a window of its flow in C"
-  !INVALIDATIONS | (head_in_c() & current[0].kind = WINDOW);
+  !INVALIDATIONS | (meets_c() & current[0].kind = WINDOW);
 
 cover "an invalidation meets a read of its flow in C"
-  !(INVALIDATIONS & READS) | (head_in_c() & current[0].kind = READ);
+  !(INVALIDATIONS & READS) | (meets_c() & current[0].kind = READ);
 
 cover "an invalidation meets a mode write of the mode already set in C"
-  !(INVALIDATIONS & MODE_KEEPS) | (head_in_c() & current[0].kind = MODE_KEEP);
+  !(INVALIDATIONS & MODE_KEEPS) | (meets_c() & current[0].kind = MODE_KEEP);
 
 cover "an invalidation meets W of its flow"
-  !INVALIDATIONS | head_in_w();
+  !INVALIDATIONS | meets_w();
 
 cover "an invalidation meets W that would leave without a request"
-  !(INVALIDATIONS & (READS | MODE_KEEPS)) | (head_in_w() & writeback_silent[0]);
+  !(INVALIDATIONS & (READS | MODE_KEEPS)) | (meets_w() & writeback_silent[0]);
 
 cover "an invalidation meets W without tail words"
   !(INVALIDATIONS & (READS | MODE_KEEPS)) | (START_BYPASS & !MODE_CHANGES)
-| (head_in_w() & !writeback_context[0].words);
+| (meets_w() & !writeback_context[0].words);
 
 cover "an invalidation takes the bit path while its lane streams another flow"
-  !INVALIDATIONS | (head_invalidation() & takes_bit_path(0) & busy[0]);
+  !INVALIDATIONS | (takes_bit() & busy[0]);
 
 cover "an invalidation takes the bit path while its flow has a pending write"
-  !INVALIDATIONS | (head_invalidation() & takes_bit_path(0) & pending_newest(queue[0][0].flow) < PENDING_SIZE);
+  !INVALIDATIONS | (takes_bit() & pending_newest(queue[0][invalidation_at()].flow) < PENDING_SIZE);
 
 cover "a younger item of the flow waits for W without tail words to leave"
   !(READS | MODE_KEEPS) | (START_BYPASS & !MODE_CHANGES)

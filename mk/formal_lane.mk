@@ -5,19 +5,22 @@ FORMAL_LANE_CC = cc -O2 -mcx16
 # Threads of the runs of the lane as built, every hardware thread when empty
 FORMAL_LANE_THREADS ?=
 
-# The lane as built is checked four times. The data run has windows and
-# invalidations of both flows. The mode and read runs add mode writes, or
-# reads and a flow that starts in bypass mode, and keep the other flow to
-# one window at a time. The control run drops the context data and checks
-# that the lane drains. Each run sets the constant lines named here.
+# The lane as built is checked five times. The data run has windows and
+# invalidations of both flows. The two mode runs add mode writes, those to
+# bypass on a flow that starts normal or those to normal on a flow that may
+# start in bypass mode. The read run adds reads and a flow that may start in
+# bypass mode. These three keep the other flow to one window at a time. The
+# control run drops the context data and checks that the lane drains. Each
+# run sets the constant lines named here.
 FORMAL_LANE_SET_data =
-FORMAL_LANE_SET_modes = MODES=true REFETCHES=false OTHER_ITEMS=1 OTHER_INVALIDATIONS=false
+FORMAL_LANE_SET_modes_bypass = MODES=true TO_NORMAL=false REFETCHES=false OTHER_ITEMS=1 OTHER_INVALIDATIONS=false
+FORMAL_LANE_SET_modes_normal = MODES=true TO_BYPASS=false START_BYPASS=true REFETCHES=false OTHER_ITEMS=1 OTHER_INVALIDATIONS=false
 FORMAL_LANE_SET_reads = READS=true START_BYPASS=true REFETCHES=false OTHER_ITEMS=1 OTHER_INVALIDATIONS=false
 FORMAL_LANE_SET_control = DATA=false MODES=true READS=true REFETCHES=false OTHER_INVALIDATIONS=false
 
 # Every broken variant must stop on the property named here, not merely on
 # some error. A variant runs with the settings of the run named for it.
-FORMAL_LANE_FAULTS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+FORMAL_LANE_FAULTS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
 FORMAL_LANE_EXPECT_1 = match bit differs from the flows of its two positions
 FORMAL_LANE_EXPECT_2 = fetched context held while an item of its flow is ahead
 FORMAL_LANE_EXPECT_3 = window context differs from the sequential reference
@@ -34,15 +37,16 @@ FORMAL_LANE_EXPECT_13 = engine context differs from the reference while the lane
 FORMAL_LANE_EXPECT_14 = engine context differs from the reference while the lane holds nothing of the flow
 FORMAL_LANE_EXPECT_15 = window context differs from the sequential reference
 FORMAL_LANE_EXPECT_16 = read answer differs from the sequential reference at its place
-FORMAL_LANE_EXPECT_17 = invalidation held in Q0 for more than three cycles
+FORMAL_LANE_EXPECT_17 = invalidation held in R for more than three cycles
+FORMAL_LANE_EXPECT_18 = mark on an item missing from its result
 FORMAL_LANE_RUN_5 = reads
-FORMAL_LANE_RUN_9 = modes
-FORMAL_LANE_RUN_11 = modes
+FORMAL_LANE_RUN_9 = modes_normal
+FORMAL_LANE_RUN_11 = modes_normal
 FORMAL_LANE_RUN_12 = reads
 FORMAL_LANE_RUN_13 = reads
 FORMAL_LANE_RUN_15 = reads
 FORMAL_LANE_RUN_16 = reads
-FORMAL_LANE_RUNS = data modes reads control $(addprefix fault,$(FORMAL_LANE_FAULTS))
+FORMAL_LANE_RUNS = data modes_bypass modes_normal reads control $(addprefix fault,$(FORMAL_LANE_FAULTS))
 
 formal_lane_settings = $(if $(filter fault%,$(1)),$(FORMAL_LANE_SET_$(or $(FORMAL_LANE_RUN_$(patsubst fault%,%,$(1))),data)) FAULT=$(patsubst fault%,%,$(1)),$(FORMAL_LANE_SET_$(1)))
 
@@ -100,7 +104,7 @@ model-lane-run-%: $(FORMAL_LANE_BUILD)/lane_%.verifier
 	else \
 	  result="FAIL, the broken variant was not caught"; \
 	fi; \
-	printf '%-8s %-10s %-34s %s\n' "$*" "$$seconds s" "$$states" "$$result" > $(FORMAL_LANE_BUILD)/lane_$*.result; \
+	printf '%-13s %-10s %-34s %s\n' "$*" "$$seconds s" "$$states" "$$result" > $(FORMAL_LANE_BUILD)/lane_$*.result; \
 	cat $(FORMAL_LANE_BUILD)/lane_$*.result; \
 	case "$$result" in pass*) ;; *) echo "model-lane: see $$log"; exit 1 ;; esac
 

@@ -169,11 +169,6 @@ is not a release: the image does not yet close at full size (table below).
   7.00, because the testbench's host stops sending for about 3 us around
   each `FLOW_CMD` write. The device's rate with mode writes is not yet
   separated from those pauses.
-- The lane cycle model and the message model check the marks as first
-  specified, made from Q0 on C and W. The RTL handles an invalidation in R
-  and also marks queued items (run record "Invalidation marks in Q0 and in
-  R"), which neither model covers yet, and the specification's Model
-  results still describe the models of the first rule.
 - The split of the growth between the bypass mode and the marks was not
   measured; the RTL has no switch that holds the bypass mode off.
 - Three counterexamples of the message model have no directed test: a
