@@ -122,8 +122,9 @@ A row says "not yet covered" until its test or run exists and passes.
        2 us before detection keep their tails valid although no engine saw
        them, and open channels are not flushed.
      - critical
-     - Both losses run the flush, and a 128-entry log per link invalidates
-       the flows sent in the last 4 us.
+     - Both losses run the flush, and a log per link invalidates the flows
+       of the last 128 windows it started, which cover at least its last
+       4 us.
      - reference model test ``test_link_loss_with_cells_still_arriving``.
        Pin-level cases ``tb_link_loss`` and ``tb_link_recovery`` (cells keep
        arriving through the loss and the recovery).

@@ -563,9 +563,10 @@ keeps the tail, and bypass (command 3) and command 0 are ignored and
 counted in 0x0115 in this release (Interface, Register map and Further
 rules). The driver reads ``FLOW_CMD_STATUS`` bit 0 before each write,
 because a write while it is busy is ignored and counted. The invalidation
-takes its place in the flow's order at the register write, so the flow's
-next window after it carries no tail and ``DISC`` (Interface, Flow context
-and Requests that meet).
+takes its place in the flow's order at the register write, within the
+margin that Interface, Flow commands gives, so the flow's next window after
+it carries no tail and ``DISC`` (Interface, Flow context and Requests that
+meet).
 
 What was checked
 ----------------

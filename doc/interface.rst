@@ -112,6 +112,9 @@ other seven have frame bits 0000. Between cells the host sends idle words
 number of idle words. A word with frame bits other than 1111 or 0000, or a
 frame 1111 word inside a cell, is a framing error. The cell in progress is
 dropped and counted, and the receiver waits for the next frame 1111 word.
+A frame 1111 word inside a cell starts no cell. The cell it begins is lost
+and its cell credit does not return, a driver fault like a cell sent without
+credit.
 
 Training
 ~~~~~~~~
@@ -253,6 +256,9 @@ The rules below complete the cell outcomes, the losses and the statistics.
 * An abort cell on a channel with no open window writes no event but is
   counted.
 * The window's flow is the flow of its ``SOP`` cell.
+* Every event of a discarded window (``PAYLOAD_PARITY``, ``SEQ_GAP``,
+  ``ABORT``, ``SOP_OPEN``, ``BAD_LENGTH``, ``FLUSH``) carries that window's
+  flow.
 * The ``UNITS`` compare runs on every cell that passes the framing, credit
   and ``HPAR`` checks. A ``UNITS`` event carries the cell's channel and no
   flow. Counter 0x0110 counts units returned.
@@ -266,6 +272,8 @@ The rules below complete the cell outcomes, the losses and the statistics.
   from the link FIFO and every entry of the link's log, with no merging of
   entries of one flow.
   Counter 0x010A counts windows dropped from a FIFO as discarded.
+  The order of one clean-up's ``FLUSH`` and ``LINK_LOG`` events in the event
+  log is free.
 * A ``clk_core``, ``clk_sram`` or ``reset_n`` reset writes no event and
   changes no counter for what it discards, and leaves every channel idle.
 * Counters 0x0112 to 0x0114 count losses found by the monitors, not resets.
@@ -424,10 +432,12 @@ Engine status
 
 Each engine drives its status pair with a square wave of about 1 MHz while its
 receiver is locked, and holds it at either level otherwise. The device takes a
-link out of service when it sees no edge for 2 us. It puts a link in service
-once the status has had an edge at least every 2 us for 20 us in a row. A link
-sends the training pattern after reset and for as long as it is out of service,
-so an engine that restarts can always lock.
+link out of service when it sees no edge for 2 us. A gap of 2.01 us or less
+between status edges keeps a link in service, and one of 2.03 us or more
+takes it out. It puts a link in service once the status has had an edge at
+least every 2 us for 20 us in a row. A link sends the training pattern after
+reset and for as long as it is out of service, so an engine that restarts can
+always lock.
 
 Link enable
 ~~~~~~~~~~~
@@ -490,10 +500,10 @@ Loss and recovery
        and the host sends training, ``rx_ready`` rises within 50 us.
    * - engine status without an edge for 2 us
      - the link goes out of service and sends training. Its queued windows
-       are discarded and their flows invalidated, as are the flows of every
-       window it sent in the last 4 us. All open windows are discarded and
-       their flows invalidated, and each such channel drops cells until its
-       next ``SOP``. ``rx_ready`` stays high.
+       are discarded and their flows invalidated, as are the flows of the
+       last 128 windows it started, which cover at least its last 4 us. All
+       open windows are discarded and their flows invalidated, and each such
+       channel drops cells until its next ``SOP``. ``rx_ready`` stays high.
 
 A cell is taken only if the forwarded clock runs on long enough to carry it
 through the receiver, whose deserializer, aligner and parser stop with
@@ -583,12 +593,13 @@ had disabled is enabled again, so a host that uses those bits writes
 Register map
 ~~~~~~~~~~~~
 
-Addresses are of 32-bit registers. Unlisted addresses read as zero and ignore
-writes. Every RW and RW1C register resets to zero except ``CONTROL`` bits 8
-and 9, which reset to 1. The port answers only while all three PLLs are
-locked, because a PLL out of lock resets clk_reg, so ``STATUS`` bits 11:8
-read 0x7 in every answered read. Interrupt causes close together set their
-bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
+Addresses are of 32-bit registers. Unlisted addresses, and unlisted bits of a
+register, read as zero and ignore writes. Every RW and RW1C register resets to
+zero except ``CONTROL`` bits 8 and 9, which reset to 1. The port answers only
+while all three PLLs are locked, because a PLL out of lock resets clk_reg, so
+``STATUS`` bits 11:8 read 0x7 in every answered read. Interrupt causes close
+together set their bit once, so the statistics, not ``IRQ_STATUS``, give the
+number of losses.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +637,12 @@ bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
      - RW1C
      - bit 0 event log not empty, bit 1 event log overflow, bit 2 ingress
        loss, bit 3 link 0 loss, bit 4 link 1 loss, bit 5 ingress recovered,
-       bit 6 link 0 recovered, bit 7 link 1 recovered
+       bit 6 link 0 recovered, bit 7 link 1 recovered. Bits 3 and 4 are set
+       whenever the link leaves service, a clk_tx reset included, but not by
+       a reset of clk_core or clk_sram. Bits 6 and 7 are set whenever it
+       enters service, after power-up and every reset included. Bits 2 and 5
+       are set only by a loss of the ingress clock while ``rx_ready`` is high
+       and by the rise of ``rx_ready`` after it.
    * - 0x0005
      - ``IRQ_ENABLE``
      - RW
@@ -648,8 +664,8 @@ bit once, so the statistics, not ``IRQ_STATUS``, give the number of losses.
    * - 0x0013
      - ``FLOW_READ_STATE``
      - RO
-     - bits 6:0 tail length, bit 8 tail valid, bit 9 ``DISC`` pending, bits
-       13:12 mode, as in state word 1
+     - bits 6:0 tail length, meaningful only while bit 8 is set, bit 8 tail
+       valid, bit 9 ``DISC`` pending, bits 13:12 mode, as in state word 1
    * - 0x0014
      - ``FLOW_READ_WSEQ``
      - RO
@@ -730,6 +746,8 @@ channel, bit 20 flow known, bits 19:17 zero, bits 16:0 flow.
      - ``LINK_LOG``
      - a flow was invalidated because a lost link may have missed it
 
+``TAIL_PARITY`` and ``STATE_PARITY`` events carry channel 0 and the flow.
+
 Statistics
 ~~~~~~~~~~
 
@@ -739,7 +757,7 @@ Statistics
    * - Address
      - Counter
    * - 0x0100
-     - cells accepted
+     - cells stored and appended to a window
    * - 0x0101
      - framing errors
    * - 0x0102
@@ -763,10 +781,11 @@ Statistics
    * - 0x010B, 0x010C
      - windows sent on link 0, link 1
    * - 0x010D, 0x010E
-     - units returned as bytes left link 0, link 1 (``floor(bytes / 64)``
-       per window)
+     - window bytes sent on link 0, link 1, in units of 64 bytes, counted
+       across windows (a clk_tx reset drops the remainder)
    * - 0x010F
-     - invalidations applied
+     - invalidations from ingress errors, flushes, link logs and ``FLOW_CMD``
+       command 1. A mode change counts only as a mode write, in 0x011B.
    * - 0x0110
      - ``UNITS`` returns
    * - 0x0111
@@ -872,8 +891,11 @@ The host changes or reads one flow with a write to ``FLOW_CMD``. A write
 while ``FLOW_CMD_STATUS`` bit 0 (busy) is set is ignored and counted in
 0x0115. Otherwise the write is accepted, busy is set, and the command takes
 its place in the order of the flow's windows: after every window whose
-closing cell reached the device before the write's last data nibble, and
-before every window whose closing cell arrived 2 us or more after it.
+closing cell's last word ended at the pins 65 ns or more before the rising
+SCK edge of the write's last data nibble, and before every window whose
+closing cell arrived 2 us or more after it. While the device waits to take
+cells in (behind a full lane queue, for example), the command can go ahead of
+closing cells that reached the pins before it.
 
 * An invalidation (command 1) and a mode write (commands 2 and 3) are
   finished for the port once clk_core has taken them into the order of the
@@ -902,12 +924,13 @@ A ``clk_core`` reset that begins while a read is outstanding ends the read:
 bits 1 and 2 are set, busy clears, ``FLOW_READ_FLOW`` holds the read's flow
 and tag and the other answer registers read zero. The reset also clears
 every flow's state (SRAM T clear), so a read accepted during the reset or
-the clear waits, busy, and is answered once clk_core runs, with the cleared
+the clear waits, busy, and is answered after the clear, with the cleared
 state. The tag count is cleared only by ``reset_n`` and a PLL out of lock,
 which reset clk_core as well, and a ``CONTROL`` reset of clk_reg or
-clk_core leaves it. The register block files an answer only if its tag is
-the tag of the read in progress, so an answer that was on its way when a
-clk_reg reset began is dropped and never filed under a later read.
+clk_core leaves it. The first read after that gets tag 1. The register
+block files an answer only if its tag is the tag of the read in progress, so
+an answer that was on its way when a clk_reg reset began is dropped and never
+filed under a later read.
 
 Flow modes
 ~~~~~~~~~~
@@ -951,9 +974,8 @@ Requests that meet
        write-back of a window that came before it cannot undo it, and a
        window after it carries no tail.
    * - mode write and a window of the same flow in flight
-     - The mode write takes effect at its place in the order, after every
-       window whose closing cell arrived before the register write completed.
-       Every mode change also invalidates the tail.
+     - The mode write takes effect at its place in the order (see Flow
+       commands). Every mode change also invalidates the tail.
    * - two lanes reading one pool pair
      - cannot happen. Each cycle every group of eight pairs belongs to exactly
        one lane.
@@ -1041,10 +1063,13 @@ Requests that meet
      - All 32 bits are one snapshot, taken when the address phase ends.
    * - a ``FLOW_CMD`` write while clk_core is held in reset or SRAM T is
        being cleared
-     - ``FLOW_CMD_STATUS`` reads busy and the command is applied once
-       clk_core runs, to the cleared state. An invalidation or a write of
-       bypass mode then gives the flow's next window ``DISC``, and a read
-       answers with the cleared state.
+     - While clk_core is held in reset, and for about 26 us after it (the
+       ingress core builds its slot list), ``FLOW_CMD_STATUS`` reads busy.
+       During the rest of the SRAM T clear an invalidation or a mode write
+       is taken as usual and a read stays busy until its answer. Every such
+       command is applied after the clear, to the cleared state. An
+       invalidation or a write of bypass mode then gives the flow's next
+       window ``DISC``, and a read answers with the cleared state.
    * - a cell and an ingress clock loss
      - The cell is taken if 10 or more words follow its last word at the
        pins before the last edge of ``rx_clk``, and lost as a cell cut by

@@ -300,8 +300,8 @@ between them. The controller's read latency is therefore 4 + 2 + 2 = 8
 clk_sram cycles from its issue stage.
 
 The floorplan puts each controller's issue logic and FIFOs in a small
-region by the pins of its data (SRAM B at the left edge, tiles x 2 to 17,
-y 20 to 39; SRAM T under the top edge, x 58 to 78, y 2 to 12) and fixes
+region by the pins of its data (SRAM B at the left edge, tiles x 2 to 15,
+y 20 to 36; SRAM T under the top edge, x 58 to 79, y 1 to 8) and fixes
 every pin-stage register on the straight line from that region to its own
 pin, at one third and two thirds of the way. The longest chain runs from
 SRAM B's region to its address pins at the bottom right, about 170 tiles
@@ -352,8 +352,11 @@ the board's SRAM part and trace lengths are not in the requirements.
    * - read, one idle cycle, write: SRAM turn-off against FPGA turn-on
      - 7.55 ns at the SRAM, 5.15 ns at the FPGA pads
 
-The read latency is four clk_sram cycles from address to captured data. The
-tap counts of the DQ groups are set once the board's flight times are known.
+Read data is valid at the second SRAM clock edge after its address and is
+captured on the next falling edge of clk_sram, three cycles after the SRAM
+took the address. It reaches the retime register four cycles after the
+address left its pin register. The tap counts of the DQ groups are set once
+the board's flight times are known.
 
 Where DQ changes direction, each driver meets the other's signal one flight
 time after that signal leaves its pin, so both ends of the trace are checked.
@@ -466,10 +469,10 @@ left in its FIFO one every second clk_tx cycle, 512 entries in 6.8 us, and
 enters service again only once they are gone. That is well inside the 20 us
 of status edges that a link needs before it is back in service.
 
-Each link keeps a log of the flows of the last 128 windows it started. At
-600 B/us a link starts at most 4 us x 600 / 21 = 114 windows in 4 us (the
-shortest window is 21 bytes), so 128 entries hold every flow sent in the last
-4 us.
+Each link keeps a log of the flows of the last 128 windows it started since
+it last entered service. At 600 B/us a link starts at most
+4 us x 600 / 21 = 114 windows in 4 us (the shortest window is 21 bytes), so
+128 entries hold every flow sent in the last 4 us.
 
 Block RAM layout
 ~~~~~~~~~~~~~~~~
@@ -831,8 +834,13 @@ image of run N shows each as a plain input without an I/O register.
    * - ``eng_status[1:0]``
      - A square wave of about 1 MHz from each engine, sampled by a
        ``cdc_sync`` in clk_core. A level that lasts longer than one clk_core
-       period (11.1 ns) is always seen, against about 500 ns, and a link goes
-       out of service after 2 us without an edge.
+       period (11.1 ns) is always seen, against about 500 ns. The link
+       monitor's counter of 180 cycles (2 us) takes the link out of service
+       when it sees no edge within 181 cycles of the last one. Edges up to
+       181 cycles (2.011 us) apart at the pin therefore keep the link in
+       service and edges 182 cycles (2.022 us) or more apart take it out,
+       whatever their phase. With the 100 ppm of ``ref_clk`` below, the
+       interface note gives 2.01 and 2.03 us.
    * - ``ref_clk``
      - 25 MHz on LRC_GPLL0T_IN. In run N it reaches the primary network
        through a DCCA (2.345 ns routed) and from there the three PLLs and the
@@ -938,6 +946,53 @@ from it:
 * A ``SEQ`` gap inside a packet is handled like a payload parity error,
   because the lost cell would otherwise leave a silent hole in the window and
   move its boundary away from the host's count.
+
+Flow command order
+~~~~~~~~~~~~~~~~~~
+
+The cell path in clk_core takes one request at a time (a descriptor, a
+``FLOW_CMD`` command, a flush or a link-log invalidation), and the order of
+its takes is the order of the lane queues. When a command and a descriptor
+wait together, the command goes first if the previous take was a
+descriptor. A command is therefore sure to follow a window only if the cell
+path took the closing cell's descriptor before the command reached it. From
+the pins the two paths take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Time
+   * - closing cell, from the end of its last word on the latest pair to
+       the take of its descriptor, at most
+     - Pad and trained delay (0.44 + 0.05 + 3.18 ns). IDDRX2F until it
+       presents the last bit, up to 8 ns with a bit slip of 3. Capture,
+       slip, the frame pair's word delay and the word register, 4 clk_rx
+       cycles. Parser, FIFO write and Gray pointer, 4 cycles. Pointer route
+       and wait for the first clk_core edge, one period each at most.
+       Second synchronizer stage, pointer, not-empty flag, output stage and
+       take, 5 clk_core cycles.
+     - 3.7 + 8 + 32 + 32 + 22.2 + 55.6 = 153.5 ns
+   * - register write, from the rising SCK edge of the last data nibble to
+       the take of the command, at least
+     - SCK synchronizer, whose first stage can take the edge at once, edge
+       detection and write strobe, and the command request, 3 clk_reg
+       cycles. Request synchronizer, offer and take, 3 clk_core cycles after
+       the first edge.
+     - 60 + 33.3 = 93.3 ns
+
+A closing cell whose last word ends at the pins more than
+153.5 - 93.3 = 60.2 ns before that SCK edge is therefore always taken
+first, and the interface note gives 65 ns. The route term is the crossing
+check's bound of one clk_core period. The other way round, a cell path of
+at least 116 ns against a register path of up to 124 ns lets a closing cell
+that ends shortly after the edge go first, so between the two figures the
+order depends on the phases of the three clocks.
+
+The margin holds while the cell path keeps up with the cells. While it waits
+for a full lane queue, descriptors collect in the crossing, and the command
+is taken at the next idle cycle, ahead of every descriptor still waiting.
 
 Lane protocol
 -------------
@@ -2587,7 +2642,8 @@ Ports in reset
    * - credit port
      - no pulses. ``crd_clk`` keeps running.
    * - egress links
-     - training pattern
+     - nothing. Clock, frame and data pairs are held low, and the link sends
+       training from the end of the reset.
    * - engine status
      - ignored
    * - SRAM
