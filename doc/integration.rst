@@ -558,10 +558,9 @@ Host commands
 -------------
 
 ``FLOW_CMD`` takes the flow in bits 16:0 and the command in bits 19:18.
-Command 1 invalidates the flow's tail. A mode write of normal (command 2)
-keeps the tail, and bypass (command 3) and command 0 are ignored and
-counted in 0x0115 in this release (Interface, Register map and Further
-rules). The driver reads ``FLOW_CMD_STATUS`` bit 0 before each write,
+Command 0 reads the flow's state into the answer registers, command 1
+invalidates the flow's tail, and commands 2 and 3 set the flow's mode to
+normal or bypass (Interface, Flow commands). The driver reads ``FLOW_CMD_STATUS`` bit 0 before each write,
 because a write while it is busy is ignored and counted. The invalidation
 takes its place in the flow's order at the register write, within the
 margin that Interface, Flow commands gives, so the flow's next window after
