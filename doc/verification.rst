@@ -92,7 +92,9 @@ does not predict them.
    * - largest latency (0x0116)
      - measured by the testbench.
    * - ``TAIL_PARITY`` and ``STATE_PARITY``
-     - the stream carries no SRAM faults, so counter 0x0111 is always 0.
+     - the stream carries no SRAM faults that a window could meet, so
+       counter 0x0111 is always 0. The bits that ``tail_parity_unused``
+       flips lie in a tail that an invalidation left unused.
    * - event log overflow, ``EVENT_LOST``, ``FLOW_CMD`` busy
      - the testbench keeps the log below 512 entries and waits for
        ``FLOW_CMD_STATUS`` to be clear before each write.
@@ -758,6 +760,66 @@ a7ff4ba seed 1 passes (132,526 checks), and faults 1, 2 and 3 fail on
 their own checks (payload bytes, and 903 and 2,340 cell credits held at
 idle).
 
+Link cleanups and window fates
+------------------------------
+
+These pin-level cases check what a link cleanup invalidates and when, and
+how the windows near a loss or a ``clk_tx`` reset are counted. Each times
+its loss or reset from the engine models, which see every window start and
+the first training word at the pins (testbench note, section Timed losses
+and resets), and compares windows, events, counters and balances with the
+model (``--all``). Where the timing decides, the loss or reset is aimed
+anew at every repetition and the run reports where it landed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Set
+   * - ``loss_logged_flows``
+     - 128 windows of as many flows on link 0 alone, then both links
+       enabled and link 0's status held still. From 0.8 us after the loss is
+       found at the pins, a 20 and a 30-byte packet of 24 logged flows, the
+       newest and oldest log entries first, one flow every 400 ns while the
+       log is worked through. Every window of a logged flow that closes
+       after the loss carries no tail and ``DISC``.
+     - CI
+   * - ``tx_reset_full_logs``
+     - 130 windows on link 0 alone and 130 on link 1 alone, so that both
+       logs are full, then a ``clk_tx`` reset of 1 us with both links
+       enabled, and 1,500-byte packets on 15 channels begun 0 to 14 us
+       after it ends, at the full ingress rate. The open channels are
+       flushed once, at the reset, and every packet begun after it goes
+       out.
+     - CI
+   * - ``tx_reset_cut``
+     - twelve 2,016-byte windows on link 0 alone (link 1 disabled), each cut
+       by a ``clk_tx`` reset that begins 0 to 200 ns before its end at the
+       pins. 0x010A counts every cut window, and 0x010B and 0x010C equal the
+       whole windows that each engine received (``+sent_per_link``).
+     - CI
+   * - ``loss_window_end``
+     - six rounds of six 2,016-byte windows on link 1 alone, each round
+       ended by a loss of link 1 whose first training word comes -1 to 4
+       words after a window's last word at the pins. Every window counts
+       once, in 0x010A or in 0x010C, with the same checks.
+     - CI
+   * - ``tail_parity_unused``
+     - a 200-byte window of a flow, a ``FLOW_CMD`` invalidation of it, 40
+       windows of other flows of its lane, one data bit flipped in each of
+       its 16 SRAM B tail words, then its next window. That window carries
+       no tail and ``DISC``, no ``TAIL_PARITY`` event is written and 0x0111
+       stays 0.
+     - CI
+   * - ``loss_fifo_windows``
+     - 140 windows of 20 to 59 bytes and three of 2,016 bytes on link 0
+       alone, its status held still as a 2,016-byte window starts on the
+       wire. The ``LINK_LOG`` events name the last 128 windows that the link
+       started, the cut one included, and every window dropped from its
+       FIFO.
+     - CI
+
 Cell before an ingress loss
 ---------------------------
 
@@ -815,6 +877,69 @@ word delay and word registers, the parser's two stages and the descriptor
 FIFO's write and gray pointer. We did not count them cycle by cycle. The
 sweep covers 13 seeds at the default phase and two at the other, not every
 skew and delay tap that training can choose.
+
+Work in progress at resets, losses and error bursts
+---------------------------------------------------
+
+These cases put a reset, an ingress loss or a burst of errors where the
+design is busiest with it. The checks of the clock unit look at the
+synthesized image and at the PLL model at either end of the reference
+clock's tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Set
+   * - ``reset_in_work``
+     - packets of 1 to 300 bytes on 32 channels and 64 flows, a clk_core
+       reset, one 20-byte window on each of 16 flows (four per lane), then
+       the same with a clk_sram reset. Each reset follows the last
+       descriptor by 0 to 1.5 us (``+reset_busy_ns``), so it lands while
+       the flow-state engine writes back. Every window after a reset must
+       come out, of a cleared flow, and every credit must come back.
+     - CI
+   * - ``fse_reset_tb``
+     - unit bench of the flow-state engine. A state-only or full
+       write-back, a reset 0 to 2 cycles after SRAM T or SRAM B takes the
+       write's command, then a full fetch, a state fetch and a new
+       write-back, each of which must be served. Fault 1 holds SRAM T after
+       the first reset and must fail.
+     - CI (``lane-test``)
+   * - ``rx_loss_last_word``, ``rx_loss_last_word_phase``
+     - 2,400 cells through the pool, so that every slot holds old payload,
+       then a lone one-cell packet of 52 bytes after 32 idle words, and the
+       forwarded clock stopped 9 words behind it, at either phase of the
+       receiver's divider. The window must be absent or byte-exact
+       (``either_outcome``).
+     - CI
+   * - ``hpar_burst``
+     - one-cell packets of 1 to 56 bytes on 32 channels and random flows,
+       200 good, 188 in a row with a wrong ``HPAR`` (12 us of cells at the
+       full rate) and 200 good. Every unit is spent on dropped closing
+       cells, and traffic must resume and end with every credit back within
+       500 us.
+     - CI
+   * - ``make clock-controls``
+     - ``STOP`` of every ECLKSYNCB and ``RST`` of every CLKDIVF in the
+       synthesized image must be a TRELLIS_FF's ``Q`` or a constant
+       (``scripts/flow/clock_controls.py``). ``make clock-controls-test``
+       runs the script's tests, which must see
+       ``tests/cases/clock_controls_decoded.json`` fail.
+     - CI
+   * - ``make clock-pll-range``
+     - ``clock_reset`` with ``ref_clk`` periods of 40.000, 40.004 and
+       39.996 ns (100 ppm either side). The PLL model must report no range
+       error, and every VCO must lie within 400 to 800 MHz. A 20 MHz
+       reference must fail both.
+     - CI
+   * - ``test_register_pair_over_one_core_period_fails``
+     - a clk_reg to clk_core path of 16.30 ns in the routed log of
+       ``tests/test_crossings.py`` must fail the crossing check, because
+       the pair carries the event log's and the latency FIFO's read
+       pointers.
+     - CI (``timing-summary-test``)
 
 Full-length runs
 ----------------

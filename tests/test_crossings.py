@@ -46,3 +46,13 @@ def test_missing_pair_fails(tmp_path):
     result = run(tmp_path / "missing.log")
     assert result.returncode == 1
     assert "FAIL clk_tx -> clk_core: no path reported" in result.stdout
+
+
+def test_register_pair_over_one_core_period_fails(tmp_path):
+    # The pair carries the event log's and the latency FIFO's read pointers,
+    # so a path between one and two clk_core periods must fail.
+    text = ROUTED.read_text().replace("Info: 0.86 ns logic, 4.44 ns routing", "Info: 0.86 ns logic, 15.44 ns routing")
+    (tmp_path / "register_late.log").write_text(text)
+    result = run(tmp_path / "register_late.log")
+    assert result.returncode == 1
+    assert "clk_reg -> clk_core  16.30 ns  bound  11.11 ns  FAIL" in result.stdout

@@ -40,6 +40,13 @@ module design_taps;
                       || tb_top.dut.links[1].transmitter.tx_frame && tb_top.dut.links[1].transmitter.tx_word != '1;
   wire in_service      = tb_top.dut.links[0].monitor.in_service || tb_top.dut.links[1].monitor.in_service;
 
+  // Descriptors taken by clk_core since the start, for a reset that waits
+  // for every cell sent to reach clk_core
+  longint unsigned descriptors_taken = 0;
+
+  always @(posedge clk_core)
+    if (descriptor_take && !rst_core) descriptors_taken++;
+
   assert property (@(posedge clk_rx) rst_rx && $past(rst_rx) |-> !pool_write)
     else tb_pkg::fail("ingress: pool word written while clk_rx is in reset");
   assert property (@(posedge clk_core) rst_core && $past(rst_core) |-> !descriptor_take)

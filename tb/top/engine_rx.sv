@@ -45,7 +45,18 @@ module engine_rx #(
   realtime     last_window_start = 0.0;
   realtime     window_starts [$];
   realtime     last_training = 0.0;      // end of the latest training word
+  realtime     training_began = -1.0;    // start of the first training word after a window
   realtime     unlock_time = 0.0;
+
+  // WINDOW UNDER WAY
+  // Start and length of the latest window once its first four words are in,
+  // so that the testbench can time a loss or a reset against its end.
+  realtime     begun_at = -1.0;
+  int unsigned begun_words = 0;
+  int unsigned begun_payload = 0;
+  int unsigned begun_flow = 0;
+  int unsigned begun_count = 0;
+  realtime     last_status_edge = 0.0;
 
   // CLOCK EDGES
   localparam int RING = 16;
@@ -129,6 +140,7 @@ module engine_rx #(
     if (frame == 4'b1111) begin
       if (run_words.size() == 0) run_start = start;
       run_words.push_back(data);
+      if (run_words.size() == 4) window_begun();
       if (run_words.size() > 600) begin
         complain($sformatf("link %0d: window longer than 2,100 bytes", LINK));
         run_words.delete();
@@ -145,6 +157,14 @@ module engine_rx #(
     end
   endfunction
 
+  function automatic void window_begun();
+    begun_payload = run_words[0][15:0];
+    begun_flow = run_words[1];
+    begun_words = (HEADER_BYTES + run_words[3][31:24] + begun_payload + 4 + 3) / 4;
+    begun_at = run_start;
+    begun_count++;
+  endfunction
+
   function automatic void lose_alignment();
     aligned = 0;
     training_words = 0;
@@ -153,6 +173,7 @@ module engine_rx #(
 
   function automatic void end_run();
     if (run_words.size() == 1 && run_words[0] == 32'hFFFF_FFFF) begin
+      if (training_words == 0) training_began = run_start;
       training_words++;
       training_seen++;
       last_training = $realtime;
@@ -201,6 +222,7 @@ module engine_rx #(
 
     if (bytes.size() < 24) begin
       complain($sformatf("%s: %0d bytes, shorter than any window", where, bytes.size()));
+      record_cut(bytes);
       return;
     end
     payload = {bytes[2], bytes[3]};
@@ -212,6 +234,7 @@ module engine_rx #(
     end
     if ((length + 3) / 4 != run_words.size()) begin
       complain($sformatf("%s: header gives %0d bytes, link sent %0d words", where, length, run_words.size()));
+      record_cut(bytes);
       return;
     end
     for (int i = length; i < bytes.size(); i++)
@@ -226,8 +249,15 @@ module engine_rx #(
       crc = crc32_step(crc, bytes[i]);
     crc = ~crc;
     sent_crc = {bytes[length - 1], bytes[length - 2], bytes[length - 3], bytes[length - 4]};
-    if (crc != sent_crc)
+    // During a loss or a reset a training word can take the place of the
+    // CRC word, so such a window is cut, not received.
+    if (crc != sent_crc) begin
       complain($sformatf("%s: CRC %08x, computed %08x", where, sent_crc, crc));
+      if (disturbed || tolerate != 0) begin
+        record_cut(bytes);
+        return;
+      end
+    end
 
     lseq = {bytes[14], bytes[15]};
     if (lseq_known && lseq != expected_lseq)
@@ -257,6 +287,14 @@ module engine_rx #(
     last_window_end = $realtime;
   endfunction
 
+  // A window cut short by a loss or a reset started on the link, so its
+  // flow and WSEQ go into the raw file for the link log checks.
+  function automatic void record_cut(bit [7:0] bytes [$]);
+    if (bytes.size() < 12 || raw_file == 0) return;
+    $fdisplay(raw_file, "CUT %0d %0.0f %0d %0d %0d", LINK, run_start * 1000.0,
+              {bytes[4], bytes[5], bytes[6], bytes[7]}, {bytes[8], bytes[9], bytes[10], bytes[11]}, bytes.size());
+  endfunction
+
   function automatic realtime first_start_after(realtime moment);
     foreach (window_starts[i])
       if (window_starts[i] > moment) return window_starts[i];
@@ -268,7 +306,10 @@ module engine_rx #(
     status = 1'b0;
     forever begin
       #500.0;
-      if (engine_locked) status = ~status;
+      if (engine_locked) begin
+        status = ~status;
+        last_status_edge = $realtime;
+      end
     end
   end
 
@@ -279,6 +320,17 @@ module engine_rx #(
     engine_locked = 0;
     restarting = 1;
     unlock_time = $realtime;
+  endfunction
+
+  // One edge at a moment that the testbench picks, then silence, so that
+  // the loss is found at a known time. No edge is added within 30 ns of one
+  // of the square wave, because the receiver could not tell the two apart.
+  function automatic void edge_and_hold();
+    if ($realtime - last_status_edge > 30.0) begin
+      status = ~status;
+      last_status_edge = $realtime;
+    end
+    hold();
   endfunction
 
   function automatic void release_hold();

@@ -790,6 +790,73 @@ GENERATED = {
 }
 
 
+# RESETS AND LOSSES IN THE MIDDLE OF WORK, ERROR BURSTS
+def reset_in_work(rng):
+    """Short packets on 32 channels, then a clk_core reset and later a
+    clk_sram reset, each followed by one 20-byte window on each of 16 flows,
+    four per lane. The testbench lands each reset while the lanes and the
+    flow-state engine still work on the windows before it."""
+    host = Host()
+    header(host, "packets of 1 to 300 bytes on 32 channels, a clk_core reset and then a clk_sram reset landing while "
+                 "the flow-state engine writes back, each followed by a 20-byte window on 16 flows, four per lane")
+    flows = rng.sample(range(CLEARED_FLOWS), 64)
+    for domain in ("clk_core", "clk_sram"):
+        for _ in range(3):
+            packets = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(1, 300)))
+                       for channel in range(32)]
+            host.interleave(*packets)
+        host.reset(domain)
+        cleared = [flow for lane in range(4) for flow in flows_on_lane(rng, lane, 4, CLEARED_FLOWS)]
+        host.interleave(*[host.packet_cells(flow, channel, data(rng, 20)) for channel, flow in enumerate(cleared)])
+        host.drain()
+    return host
+
+
+def rx_loss_last_word(rng):
+    """Traffic through every slot of the pool, so that each slot holds old
+    payload, then a lone one-cell packet of 52 bytes. The testbench stops
+    the forwarded clock a set number of words behind it."""
+    host = Host()
+    header(host, "2,400 cells through the pool, then a lone one-cell packet of 52 bytes with the ingress clock lost "
+                 "behind it, then traffic of other flows")
+    flows = [rng.randrange(FLOWS) for _ in range(24)]
+    while sum(1 for line in host.lines if line.startswith("CELL")) < 2400:
+        packets = [host.packet_cells(rng.choice(flows), channel, data(rng, rng.randint(1, 2016)))
+                   for channel in range(32)]
+        host.interleave(*packets)
+    host.drain()
+    lone = rng.choice([flow for flow in range(FLOWS) if flow not in flows])
+    host.idle(32)
+    host.packet(lone, 60, data(rng, 52))
+    host.rx_loss()
+    host.rx_recover()
+    background(host, rng, range(0, 16), flows)
+    host.drain()
+    return host
+
+
+def hpar_burst(rng):
+    """One-cell packets at the full rate with a burst of header parity
+    errors longer than the window credit pool can cover (80 units, 20
+    one-cell windows), then good packets again."""
+    host = Host()
+    header(host, "one-cell packets of 1 to 56 bytes on 32 channels and random flows: 200 good, 188 in a row with a "
+                 "wrong HPAR (12 us of cells at the full rate), then 200 good")
+    for count, fault in ((200, "-"), (188, "HPAR"), (200, "-")):
+        for index in range(count):
+            host.packet(rng.randrange(FLOWS), index % 32, data(rng, rng.randint(1, CELL_PAYLOAD)), faults={0: fault})
+    host.drain()
+    return host
+
+
+# Seeds from 500 on, in the order of the sorted names
+WORK_CASES = {
+    "tb_hpar_burst": hpar_burst,
+    "tb_reset_in_work": reset_in_work,
+    "tb_rx_loss_last_word": rx_loss_last_word,
+}
+
+
 # LOOPBACK SELF-TEST
 def loopback(rng):
     host = Host()
@@ -982,7 +1049,7 @@ def main():
         return 0
 
     for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES), (300, CONTROL_CASES),
-                              (400, RELEASE_CASES)):
+                              (400, RELEASE_CASES), (500, WORK_CASES), (500, CLEANUP_CASES)):
         for seed, (name, build) in enumerate(sorted(group.items()), start=first_seed):
             with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
                 stream.write(build(random.Random(seed)).text())
@@ -1053,6 +1120,144 @@ PORT_CASES.update({
     "tb_tx_loss_then_reset": loss_then_reset,
     "tb_tx_reset_then_loss": reset_then_loss,
 })
+
+
+# LINK CLEANUPS, WINDOW FATES AND UNUSED TAILS
+def fill_link(host, rng, count, low, high):
+    """One-packet windows of as many new flows, one after another on 16
+    channels, and the flows in closing order."""
+    flows = rng.sample(range(FLOWS), count)
+    for index, flow in enumerate(flows):
+        host.packet(flow, index % 16, data(rng, rng.randint(low, high)))
+    return flows
+
+
+def logged_flows_after_loss(rng):
+    host = Host()
+    header(host, "128 windows of as many flows on link 0 alone, link 0 lost with both links enabled, then a "
+                 "20 and a 30-byte packet of 24 of the logged flows, newest and oldest first, a flow every 400 ns")
+    flows = fill_link(host, rng, 128, 20, 79)
+    host.drain()
+    host.link_loss(0)
+
+    # The testbench lets these go 0.8 us after the loss is found at the pins.
+    # Two one-cell packets take 128 ns, so 34 idle words make up the 400 ns.
+    for index in range(12):
+        for channel, flow in ((16 + 2 * index, flows[-1 - index]), (17 + 2 * index, flows[index])):
+            host.packet(flow, channel, data(rng, 20))
+            host.packet(flow, channel, data(rng, 30))
+            host.idle(34)
+    host.drain()
+    host.link_recover(0)
+    for channel, flow in enumerate(flows[:8] + flows[-8:]):
+        host.packet(flow, channel, data(rng, 40))
+    host.drain()
+    return host
+
+
+def staggered_packets(host, rng, count, length, first_channel):
+    """Packets whose cells share the ingress in turn at its full rate, a new
+    packet joining every 16 cells (about 1 us)."""
+    packets = [host.packet_cells(rng.randrange(FLOWS), first_channel + index, data(rng, length))
+               for index in range(count)]
+    turn = 0
+    sent = 0
+    while any(packets):
+        joined = [cells for cells in packets[:sent // 16 + 1] if cells]
+        if not joined:
+            joined = [next(cells for cells in packets if cells)]
+        cells = joined[turn % len(joined)]
+        host.cell(**cells.pop(0))
+        turn += 1
+        sent += 1
+
+
+def tx_reset_full_logs(rng):
+    host = Host()
+    header(host, "130 windows on link 0 alone, 130 on link 1 alone, a clk_tx reset of 1 us with both links "
+                 "enabled, then 1,500-byte packets on 15 channels begun 0 to 14 us after it")
+    background_flows = fill_link(host, rng, 130, 20, 79)
+    host.drain()
+    background_flows += fill_link(host, rng, 130, 20, 79)
+    host.drain()
+    host.reset("clk_tx")
+    staggered_packets(host, rng, 15, 1500, 40)
+    host.drain()
+    for channel in range(40, 55):
+        host.packet(rng.randrange(FLOWS), channel, data(rng, 100))
+    host.drain()
+    return host
+
+
+def tx_resets_cut(rng):
+    host = Host()
+    header(host, "twelve 2,016-byte windows of new flows on link 0 alone, each cut by a clk_tx reset that the "
+                 "testbench times 0 to 200 ns before its end at the pins")
+    for index in range(12):
+        host.packet(rng.randrange(FLOWS), index % 16, data(rng, WINDOW_BYTES))
+        host.reset("clk_tx")
+    for channel in range(4):
+        host.packet(rng.randrange(FLOWS), channel, data(rng, 300))
+    host.drain()
+    return host
+
+
+def link_losses_at_window_end(rng):
+    host = Host()
+    header(host, "six rounds of six 2,016-byte windows of new flows on link 1 alone, its engine's status held "
+                 "still so that the loss is found within a few words of a window's end")
+    for round_number in range(6):
+        for index in range(6):
+            host.packet(rng.randrange(FLOWS), index, data(rng, WINDOW_BYTES))
+        host.link_loss(1)
+        host.link_recover(1)
+    for channel in range(4):
+        host.packet(rng.randrange(FLOWS), channel, data(rng, 300))
+    host.drain()
+    return host
+
+
+def unused_tail_parity(rng):
+    host = Host()
+    header(host, "a 200-byte window of flow f, an invalidation of f, 40 windows of other flows of its lane, a bit "
+                 "flipped in each SRAM B tail word of f, then a window of f")
+    lane = rng.randrange(4)
+    flow, *others = flows_on_lane(rng, lane, 9)
+    host.packet(flow, 1, data(rng, 200))
+    host.flow_command(flow, INVALIDATE)
+    packets = one_cell_windows(host, rng, others, 40)
+    host.interleave(*packets)
+
+    # The testbench flips the bits at this drain, the first.
+    host.drain()
+    host.packet(flow, 1, data(rng, 100))
+    host.drain()
+    return host
+
+
+def fifo_windows_log(rng):
+    host = Host()
+    header(host, "140 windows of 20 to 59 bytes and three 2,016-byte windows on link 0 alone, its status held "
+                 "still while a 2,016-byte window is on the wire")
+    fill_link(host, rng, 140, 20, 59)
+    for channel in range(3):
+        host.packet(rng.randrange(FLOWS), 20 + channel, data(rng, WINDOW_BYTES))
+    host.link_loss(0)
+    host.link_recover(0)
+    for channel in range(8):
+        host.packet(rng.randrange(FLOWS), channel, data(rng, 300))
+    host.drain()
+    return host
+
+
+CLEANUP_CASES = {
+    "tb_loss_logged_flows": logged_flows_after_loss,
+    "tb_tx_reset_full_logs": tx_reset_full_logs,
+    "tb_tx_reset_cut": tx_resets_cut,
+    "tb_loss_window_end": link_losses_at_window_end,
+    "tb_tail_parity_unused": unused_tail_parity,
+    "tb_loss_fifo_windows": fifo_windows_log,
+}
 
 if __name__ == "__main__":
     sys.exit(main())

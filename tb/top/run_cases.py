@@ -14,7 +14,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 CASES = os.path.join(ROOT, "tests", "cases")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from normalizer_ref.formats import CAUSES, STATISTICS, WINDOWS_SENT_SUM, cell_words  # noqa: E402
+from normalizer_ref.formats import (CAUSES, LOSS_LOST_BELOW, LOSS_TAKEN_WORDS, STATISTICS,  # noqa: E402
+                                    WINDOWS_SENT_SUM, cell_words)
 
 MODEL_ENV = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"), PYTHONDONTWRITEBYTECODE="1")
 
@@ -32,7 +33,8 @@ EVENT_LOG = 512                   # entries of the event log
 
 class Case:
     def __init__(self, name, stimulus, binary="top", plusargs=(), expect=None, sections=("--all",),
-                 rate_rule=False, uncounted=(), event_limit=None, need_disc=False, plant=None):
+                 rate_rule=False, uncounted=(), event_limit=None, need_disc=False, plant=None,
+                 either_outcome=False):
         self.name = name
         self.stimulus = stimulus if os.path.isabs(stimulus) else os.path.join(CASES, stimulus + ".stim")
         self.binary = binary
@@ -44,6 +46,7 @@ class Case:
         self.event_limit = event_limit    # the event log keeps only this many of the model's events
         self.need_disc = need_disc        # a window with DISC must follow the first loss
         self.plant = plant                # as-run change that the compare must catch, see plant_as_run
+        self.either_outcome = either_outcome  # a cell that a loss may take or lose, see settle_outcome
 
 
 LOOP = ("--balances",)
@@ -224,7 +227,32 @@ SHORT = [
                 expect="LINK_LOG events, expected"),
     OverlapCase("plant_tx_qualify", "tb_tx_reset_then_loss", plant_qualify_us=30,
                 expect="back in service"),
+
+    # Link cleanups at the loss, window fates near a loss or a clk_tx reset,
+    # and a tail that an invalidation leaves unused
+    Case("loss_logged_flows", "tb_loss_logged_flows", plusargs=["+link_masks=1,3", "+cells_after_loss_ns=800"],
+         need_disc=True),
+    Case("tx_reset_full_logs", "tb_tx_reset_full_logs", plusargs=["+link_masks=1,2,3", "+cells_at_reset_end"]),
+    Case("tx_reset_cut", "tb_tx_reset_cut", plusargs=["+link_masks=1", "+reset_cut_ns=200", "+sent_per_link"]),
+    Case("loss_window_end", "tb_loss_window_end",
+         plusargs=["+link_masks=2", "+loss_at_window_end=4", "+sent_per_link"]),
+    Case("tail_parity_unused", "tb_tail_parity_unused", plusargs=["+tail_flip_drain=1"]),
+    OverlapCase("loss_fifo_windows", "tb_loss_fifo_windows", plusargs=["+link_masks=1", "+loss_in_window=2000"]),
 ]
+
+# Work in progress at a reset or loss, and an error burst
+WORK = [
+    # The resets land while the flow-state engine writes back.
+    Case("reset_in_work", "tb_reset_in_work", plusargs=["+reset_busy_ns=1500", "+timeout_us=800"]),
+    # 9 words behind the lone cell: its window is either absent or its own bytes.
+    Case("rx_loss_last_word", "tb_rx_loss_last_word", plusargs=["+rx_loss_after_cell=9"], either_outcome=True),
+    Case("rx_loss_last_word_phase", "tb_rx_loss_last_word", plusargs=["+rx_loss_after_cell=9", "+rx_divider_phase"],
+         either_outcome=True),
+    # The burst leaves every unit owed, and traffic must resume with every
+    # credit back.
+    Case("hpar_burst", "tb_hpar_burst", plusargs=["+timeout_us=500"]),
+]
+SHORT += WORK
 
 # Cases that fail on the present design and are kept as listed misses
 OPEN = []
@@ -358,10 +386,10 @@ def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
         logged = []
         if LOGGING.match(line):
             # A command written right after the reset comes before the event
-            # log is read, so neither its mark nor the cells behind it end
-            # the reset's events.
+            # log is read, so neither its mark nor the cells and idle words
+            # behind it end the reset's events.
             following = [point[2] for point in points if point[2] > time_ps and point[0] > number
-                         and not point[1].startswith(("FLOW_CMD", "CELL"))]
+                         and not point[1].startswith(("FLOW_CMD", "CELL", "IDLE"))]
             until = following[0] if following else float("inf")
             log_flows = collections.Counter(word & 0x1FFFF for at, word in events
                                             if time_ps <= at <= until and (word >> 27) & 0xF == LINK_LOG)
@@ -403,6 +431,33 @@ def complete_as_run(sent_path, run_path, expected_path, windows, rest, notes):
             stream.write(line + "\n")
             for extra in additions.get(number, []):
                 stream.write(extra + "\n")
+
+
+def settle_outcome(sent_path, settled_path, windows, notes):
+    """A cell followed by LOSS_LOST_BELOW words before an ingress loss may be
+    taken or lost. Its window at the pins decides, so a window that came out
+    is held to the cell's own bytes: the loss line gets a count that takes
+    the cell if a window of its flow started after the loss, and one that
+    loses it otherwise. The case's cell must be the only one of its flow
+    near the loss."""
+    with open(sent_path) as stream:
+        lines = stream.read().splitlines()
+    time_ps, last_cell = 0, None
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if line.startswith("# at "):
+            time_ps = int(fields[2])
+        elif fields[:1] == ["CELL"]:
+            last_cell = fields
+        elif fields[:1] == ["RX_LOSS"] and len(fields) > 1 and int(fields[1]) == LOSS_LOST_BELOW and last_cell:
+            flow = int(last_cell[1])
+            taken = any(window["flow"] == flow and window["start"] > time_ps for window in windows)
+            fields[1] = str(LOSS_TAKEN_WORDS if taken else LOSS_LOST_BELOW - 1)
+            lines[index] = " ".join(fields)
+            notes.append(f"cell of flow {flow} with {LOSS_LOST_BELOW} words behind it at the loss: "
+                         f"{'taken, its window came out' if taken else 'lost, no window came out'}")
+    with open(settled_path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
 
 
 def plant_as_run(path, plant, notes):
@@ -626,11 +681,13 @@ def long_figures(raw_path, sim_log):
 
 # LOSS AND RESET TOGETHER
 def check_overlap(case, windows, rest, run_path, sim_log):
-    """Every cleanup writes one LINK_LOG event per window dropped and per
-    window that a link leaving service carried since its last cleanup, and a
-    loss or reset that finds a link already out of service writes none for
-    it. A lost engine's link carries no window until its status has toggled
-    for the qualification time."""
+    """Every cleanup writes one LINK_LOG event per window dropped from a link
+    FIFO and per entry of the log of each link leaving service, which holds
+    the last 128 windows that the link started since its last cleanup, and
+    a loss or reset that finds a link already out of service writes none for
+    it. A window that the engine received cut short started on its link and
+    is dropped, so it counts as a log entry. A lost engine's link carries no
+    window until its status has toggled for the qualification time."""
     points, drops = [], collections.defaultdict(list)
     time_ps = 0
     with open(run_path) as stream:
@@ -639,11 +696,13 @@ def check_overlap(case, windows, rest, run_path, sim_log):
             if line.startswith("# at "):
                 time_ps = int(line.split()[2])
             elif line.startswith("DROP ") and points:
-                drops[len(points) - 1].append(int(line.split()[1]))
+                drops[len(points) - 1].append(tuple(int(text) for text in line.split()[1:3]))
             elif line and not line.startswith(("#", "CELL", "LOGGED")):
                 points.append((line, time_ps))
     link_log = [(int(fields[2]), int(fields[1], 16) & 0x1FFFF) for fields in rest
                 if fields[0] == "EVENT" and len(fields) > 2 and (int(fields[1], 16) >> 27) & 0xF == LINK_LOG]
+    cuts = [dict(link=int(fields[1]), start=int(fields[2]), flow=int(fields[3]), wseq=int(fields[4]))
+            for fields in rest if fields[0] == "CUT"]
 
     notes, problems = [], []
     lost, held = [False, False], False
@@ -668,15 +727,21 @@ def check_overlap(case, windows, rest, run_path, sim_log):
             later = [text for text, _ in points[index + 1:] if text in ("RESET clk_tx", "RESET_END clk_tx")]
             held = bool(later) and later[0] == "RESET_END clk_tx"
 
-        expected = collections.Counter(drops[index])
+        expected = collections.Counter()
+        fifo_drops = list(drops[index])
         for link in leaving:
-            carried = [window["flow"] for window in windows
-                       if window["link"] == link and logged_until[link] < window["start"] <= at + QUALIFY_PS]
-            if len(carried) + len(drops[index]) > LOG_WINDOWS:
-                problems.append(f"cleanup of '{line}': link {link} carried {len(carried)} windows, more than its "
-                                f"log holds, so its LINK_LOG events are not checked")
-            expected.update(carried)
+            started = sorted((window["start"], window["flow"]) for window in windows + cuts
+                             if window["link"] == link and logged_until[link] < window["start"] <= at + QUALIFY_PS)
+            for cut in cuts:
+                if cut["link"] == link and logged_until[link] < cut["start"] <= at + QUALIFY_PS \
+                        and (cut["flow"], cut["wseq"]) in fifo_drops:
+                    fifo_drops.remove((cut["flow"], cut["wseq"]))
+            expected.update(flow for _, flow in started[-LOG_WINDOWS:])
+            if len(started) > LOG_WINDOWS:
+                notes.append(f"cleanup of '{line}': link {link} started {len(started)} windows, its log holds the "
+                             f"last {LOG_WINDOWS}")
             logged_until[link] = at + QUALIFY_PS
+        expected.update(flow for flow, _ in fifo_drops)
         observed = collections.Counter(flow for event_at, flow in link_log if at <= event_at <= until)
         if first_set is None:
             first_set = observed
@@ -806,10 +871,14 @@ def run_case(case, arguments):
     elif os.path.exists(path("raw.txt")) and os.path.exists(path("sent.stim")):
         windows, rest, _ = read_raw(path("raw.txt"))
         write_observed(path("observed.obs"), windows, rest)
-        status = run([sys.executable, "-m", "normalizer_ref", path("sent.stim"), "-o", path("sent.exp")],
+        sent = path("sent.stim")
+        if case.either_outcome:
+            sent = path("settled.stim")
+            settle_outcome(path("sent.stim"), sent, windows, notes)
+        status = run([sys.executable, "-m", "normalizer_ref", sent, "-o", path("sent.exp")],
                      path("model.log"), MODEL_ENV)
         if status == 0:
-            complete_as_run(path("sent.stim"), path("as_run.stim"), path("sent.exp"), windows, rest, notes)
+            complete_as_run(sent, path("as_run.stim"), path("sent.exp"), windows, rest, notes)
             if case.plant:
                 plant_as_run(path("as_run.stim"), case.plant, notes)
             status = run([sys.executable, "-m", "normalizer_ref", path("as_run.stim"), "-o",

@@ -145,6 +145,34 @@ module tb_top #(
   semaphore    command_lock = new(1);
   semaphore    event_lock = new(1);
 
+  // +link_masks=A,B,... writes the link enable bits A once both links are
+  // in service and the next mask at every DRAIN line. Every later CONTROL
+  // write of the stream keeps the bits as they stand.
+  logic [31:0] links_enabled = LINKS_ENABLED;
+  int          link_masks [$];
+
+  task automatic next_link_mask();
+    if (link_masks.size() == 0) return;
+    links_enabled = 32'(link_masks.pop_front()) << 8;
+    write_register(REG_CONTROL, links_enabled);
+    sent_line($sformatf("# link enable bits %02b", links_enabled[9:8]));
+    $display("%0.0f ps CONTROL: link enable bits %02b", $realtime * 1000.0, links_enabled[9:8]);
+  endtask
+
+  // Timed losses and resets
+  real         reset_cut_max = -1.0;       // +reset_cut_ns
+  int          loss_end_words = -1;        // +loss_at_window_end
+  int          loss_window_bytes = -1;     // +loss_in_window
+  real         cells_after_loss = -1.0;    // +cells_after_loss_ns
+  bit          cells_at_reset_end = 0;
+  int          loss_reading = 0;           // event reads of a loss still under way
+  realtime     host_idle_at = 0.0;
+  int unsigned draw_state = 1;
+  int          tail_flip_drain = -1;
+  int          first_stream_flow = -1;
+  bit          sent_per_link = 0;
+  int unsigned sent_base [2] = '{0, 0};
+
   function automatic void mark(string text);
     sent_line($sformatf("# at %0.0f ps", $realtime * 1000.0));
     sent_line(text);
@@ -194,10 +222,13 @@ module tb_top #(
       fail($sformatf("%s: register %04x reads %08x, expected %08x", what, address, value, wanted));
   endtask
 
+  int events_read = 0;                 // entries taken by the latest read of the log
+
   task automatic read_events();
     logic [31:0] count, word;
     event_lock.get();
     read_register(REG_EVENT_COUNT, count);
+    events_read = int'(count);
     for (int i = 0; i < int'(count); i++) begin
       read_register(REG_EVENT_POP, word);
       if (!word[31]) begin
@@ -207,6 +238,13 @@ module tb_top #(
       $fdisplay(raw_file, "EVENT %08x %0.0f", word, $realtime * 1000.0);
     end
     event_lock.put();
+  endtask
+
+  // A cleanup may still be writing events when the first read takes the
+  // count, so a read that found events is followed by another.
+  task automatic read_cleanup_events();
+    read_events();
+    if (events_read != 0) read_events();
   endtask
 
   // STATISTICS
@@ -235,6 +273,8 @@ module tb_top #(
           && value < statistics_mid[address])
         fail($sformatf("statistics %04x reads %0d at the end, %0d in mid-traffic", address, value,
                        statistics_mid[address]));
+      if (sent_per_link && (address == 16'h010B || address == 16'h010C))
+        check_sent(address - 16'h010B, value);
       if (address == 16'h0116) begin
         $display("statistics: largest latency %0d clk_core cycles, %0.0f ns", value, real'(value) * CORE_PERIOD);
         if (latency_register) check_latency(value, read_time);
@@ -253,6 +293,18 @@ module tb_top #(
         fail($sformatf("statistics %04x reads %0d, an unlisted address or an underrun count", address, value));
     end
   endtask
+
+  // +sent_per_link holds 0x010B and 0x010C to the whole windows that each
+  // engine received since the counters were last cleared. A window cut at
+  // the pins by a loss or a reset is discarded, not sent.
+  function automatic void check_sent(int link, logic [31:0] value);
+    int unsigned received = (link == 0 ? engine0.windows : engine1.windows) - sent_base[link];
+    $display("statistics: %04x reads %0d windows sent on link %0d, the engine received %0d whole", 16'h010B + link,
+             value, link, received);
+    if (value != received)
+      fail($sformatf("statistics %04x reads %0d windows sent on link %0d, the engine received %0d whole",
+                     16'h010B + link, value, link, received));
+  endfunction
 
   // LATENCY REGISTER
   // A read of 0x0116 reports the windows whose first header bit left the
@@ -455,6 +507,33 @@ module tb_top #(
     wait (recovering == 0);
     wait_host_idle();
     #2000.0;
+  endtask
+
+  // RESET WHILE THE ENGINE WORKS
+  // +reset_busy_ns=T lands a clk_core, clk_sram or reset_n reset while the
+  // lanes and the flow-state engine still work on the windows before it.
+  // Instead of the 2 us of quiet, the reset follows once clk_core has taken
+  // a descriptor of every cell sent, after a delay drawn from the seed
+  // between 0 and T ns. Every cell must give a descriptor, so a case with
+  // this option sends no cell that the receiver drops and has no ingress
+  // loss.
+  real         reset_busy_span = -1.0;
+  int unsigned reset_draw = 1;
+
+  task automatic busy_moment(string domain);
+    realtime deadline;
+    real     delay;
+    wait (recovering == 0);
+    wait_host_idle();
+    deadline = $realtime + 2000.0;
+    while (taps.descriptors_taken != host.cells_done && $realtime < deadline) #4.0;
+    if (taps.descriptors_taken != host.cells_done)
+      fail($sformatf("%0d cells sent and %0d descriptors taken 2 us later, so the %s reset cannot follow the last one",
+                     host.cells_done, taps.descriptors_taken, domain));
+    reset_draw = reset_draw * 32'd1664525 + 32'd1013904223;
+    delay = reset_busy_span * real'(reset_draw >> 8) / 16777216.0;
+    $display("%0.0f ps %s reset begins %0.0f ns after the last descriptor", $realtime * 1000.0, domain, delay);
+    #(delay);
   endtask
 
   // FLOW COMMANDS
@@ -879,23 +958,63 @@ module tb_top #(
   int links_out = 0;                   // engine links lost and not yet back in service
 
   task automatic link_loss(int link);
-    quiet();
+    realtime held_at;
+    realtime window_end = -1.0;
+    if (loss_end_words >= 0 || loss_window_bytes >= 0) host_done();
+    else quiet();
     disturb(1);
     links_out++;
-    if (link == 0) engine0.hold(); else engine1.hold();
+    if (loss_end_words >= 0) hold_at_window_end(link, window_end);
+    else begin
+      if (loss_window_bytes >= 0) wait_window_start(link);
+      if (link == 0) engine0.hold(); else engine1.hold();
+    end
+    held_at = $realtime;
     mark($sformatf("LINK_LOSS %0d", link));
+
+    // The cells behind the loss go out once it is found, while the link's
+    // cleanup runs, and the events are read in the background.
+    if (cells_after_loss >= 0.0) begin
+      realtime found;
+      wait_training_word(link, held_at, found);
+      if (found < 0.0) fail($sformatf("link %0d: no training word within 10 us of the hold", link));
+      #(cells_after_loss);
+      $display("%0.0f ps link %0d loss found at the pins %0.2f us after the hold, cells go on", $realtime * 1000.0,
+               link, us(found - held_at));
+      loss_reading++;
+      recovering++;
+      fork
+        automatic int link_now = link;
+        begin
+          wait_status(4 + link_now, 1'b0, 10000.0, $sformatf("link %0d loss", link_now));
+          #2000.0;
+          read_cleanup_events();
+          irq_check(3 + link_now, $sformatf("the link %0d loss", link_now));
+          loss_reading--;
+          recovering--;
+        end
+      join_none
+      #0;
+      return;
+    end
+
     wait_status(4 + link, 1'b0, 10000.0, $sformatf("link %0d loss", link));
+    if (loss_end_words >= 0) report_loss_landing(link, window_end);
     #2000.0;
-    read_events();
+    read_cleanup_events();
     irq_check(3 + link, $sformatf("the link %0d loss", link));
   endtask
 
   // The engine relocks on the training pattern, a time of the engine model,
   // and the recovery counts from its first status edge after that.
   task automatic link_recover(int link);
-    realtime released = $realtime;
-    realtime deadline = released + 60000.0;
-    logic    level = eng_status[link];
+    realtime released;
+    realtime deadline;
+    logic    level;
+    wait (loss_reading == 0);
+    released = $realtime;
+    deadline = released + 60000.0;
+    level = eng_status[link];
     if (link == 0) engine0.release_hold(); else engine1.release_hold();
     while (eng_status[link] == level && $realtime < deadline) #20.0;
     if (eng_status[link] == level) fail($sformatf("link %0d: engine status still after release", link));
@@ -914,6 +1033,171 @@ module tb_top #(
     links_out--;
     disturb(0);
     irq_check_later(6 + link, $sformatf("the link %0d recovery", link));
+  endtask
+
+  // LOSSES AND RESETS AT A WINDOW'S END
+  // The timed variants draw from a generator of their own, seeded by +seed.
+  function automatic real draw();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return real'(draw_state % 1000) / 1000.0;
+  endfunction
+
+  function automatic realtime begun_at(int link);
+    return link == 0 ? engine0.begun_at : engine1.begun_at;
+  endfunction
+
+  function automatic realtime begun_end(int link);
+    return link == 0 ? engine0.begun_at + real'(engine0.begun_words) * 4.0 * engine0.ui
+                     : engine1.begun_at + real'(engine1.begun_words) * 4.0 * engine1.ui;
+  endfunction
+
+  function automatic real word_time(int link);
+    return 4.0 * (link == 0 ? engine0.ui : engine1.ui);
+  endfunction
+
+  // First training word on the link after a moment, or -1 after 10 us
+  task automatic wait_training_word(int link, realtime after, output realtime found);
+    realtime deadline = $realtime + 10000.0;
+    found = -1.0;
+    while ($realtime < deadline) begin
+      realtime began = link == 0 ? engine0.training_began : engine1.training_began;
+      if (began > after) begin
+        found = began;
+        break;
+      end
+      #5.0;
+    end
+  endtask
+
+  // The host's cells are out, and the time is kept as the point after
+  // which a timed loss or reset looks for its window.
+  task automatic host_done();
+    wait (recovering == 0);
+    wait_host_idle();
+    host_idle_at = $realtime;
+  endtask
+
+  // +loss_in_window=BYTES holds the engine's status still as soon as a
+  // window of at least BYTES payload bytes starts on the link after the
+  // host's last cell, so that the loss is found while it is on the wire.
+  task automatic wait_window_start(int link);
+    realtime deadline = $realtime + 50000.0;
+    while ($realtime < deadline && !(begun_at(link) > host_idle_at
+           && (link == 0 ? engine0.begun_payload : engine1.begun_payload) >= loss_window_bytes))
+      #2.0;
+    if ($realtime >= deadline)
+      fail($sformatf("link %0d loss in a window: no window of %0d bytes or more within 50 us", link,
+                     loss_window_bytes));
+    else
+      $display("%0.0f ps link %0d: status held still in a window of flow %0d, %0d payload bytes, started %0.0f ns before",
+               $realtime * 1000.0, link, link == 0 ? engine0.begun_flow : engine1.begun_flow,
+               link == 0 ? engine0.begun_payload : engine1.begun_payload, $realtime - begun_at(link));
+  endtask
+
+  // +loss_at_window_end=W gives the engine's status one last edge so that
+  // the link is found lost -1 to W words after the last word of the first
+  // window that starts after the host's last cell. That window must last
+  // longer than the loss takes to be found (about 2.1 us). The time from the
+  // last edge to the first training word at the pins is measured at every
+  // loss and taken for the next.
+  real loss_lead = 2100.0;
+
+  task automatic hold_at_window_end(int link, output realtime window_end);
+    realtime deadline = $realtime + 50000.0;
+    real     aim;
+    realtime edge_at;
+    window_end = -1.0;
+    while ($realtime < deadline && !(begun_at(link) > host_idle_at)) #2.0;
+    if ($realtime >= deadline) begin
+      fail($sformatf("link %0d loss at a window's end: no window within 50 us of the host's last cell", link));
+      if (link == 0) engine0.hold(); else engine1.hold();
+      return;
+    end
+    window_end = begun_end(link);
+    aim = (draw() * real'(loss_end_words + 1) - 1.0) * word_time(link);
+    edge_at = window_end + aim - loss_lead;
+    if (edge_at < $realtime) begin
+      $display("%0.0f ps link %0d: window too short to time the loss, held at once", $realtime * 1000.0, link);
+      edge_at = $realtime;
+    end
+    #(edge_at - $realtime);
+    if (link == 0) engine0.edge_and_hold(); else engine1.edge_and_hold();
+    $display("%0.0f ps link %0d: last status edge, loss aimed %0.1f words after the end of the window of flow %0d",
+             $realtime * 1000.0, link, aim / word_time(link), link == 0 ? engine0.begun_flow : engine1.begun_flow);
+  endtask
+
+  task automatic report_loss_landing(int link, realtime window_end);
+    realtime found;
+    realtime edge_at = link == 0 ? engine0.last_status_edge : engine1.last_status_edge;
+    if (window_end < 0.0) return;
+    wait_training_word(link, edge_at, found);
+    if (found < 0.0) begin
+      fail($sformatf("link %0d: no training word within 10 us of the last status edge", link));
+      return;
+    end
+    $display("tb: link %0d loss found %0.1f words after the window's end at the pins, %0.0f ns after the last status edge",
+             link, (found - window_end) / word_time(link), found - edge_at);
+    loss_lead = found - edge_at;
+  endtask
+
+  // +reset_cut_ns=MAX writes CONTROL bit 3 of every clk_tx reset of the
+  // stream so that the reset begins 0 to MAX ns before the end at the pins
+  // of the first window that starts after the host's last cell. The lead
+  // from the start of the write to the reset is measured at every reset and
+  // taken for the next.
+  real     reset_lead = 1200.0;
+  realtime tx_reset_rose = -1.0;
+
+  always @(posedge taps.rst_tx) tx_reset_rose = $realtime;
+
+  task automatic cut_window_reset(logic [31:0] value);
+    realtime deadline = $realtime + 50000.0;
+    realtime window_end, began, write_at;
+    real     before_end;
+    int      link = -1;
+    while (link < 0 && $realtime < deadline) begin
+      if (engine0.begun_at > host_idle_at) link = 0;
+      else if (engine1.begun_at > host_idle_at) link = 1;
+      else #2.0;
+    end
+    if (link < 0) begin
+      fail("clk_tx reset at a window's end: no window within 50 us of the host's last cell");
+      write_register(REG_CONTROL, value);
+      return;
+    end
+    window_end = begun_end(link);
+    before_end = reset_cut_max * draw();
+    write_at = window_end - before_end - reset_lead;
+    qspi_lock.get();
+    if (write_at > $realtime) #(write_at - $realtime);
+    began = $realtime;
+    qspi.write(REG_CONTROL, value);
+    qspi_lock.put();
+    deadline = $realtime + 2000.0;
+    while (tx_reset_rose < began && $realtime < deadline) #1.0;
+    if (tx_reset_rose < began) begin
+      fail("CONTROL bit 3: no clk_tx reset within 2 us of the write");
+      return;
+    end
+    reset_lead = tx_reset_rose - began;
+    $display("tb: clk_tx reset %0.0f ns before the end at the pins of the window of flow %0d on link %0d (%0.0f ns aimed)",
+             window_end - tx_reset_rose, link == 0 ? engine0.begun_flow : engine1.begun_flow, link, before_end);
+  endtask
+
+  // +tail_flip_drain=N flips one data bit in each of the 16 SRAM B tail
+  // words of the stream's first flow at the N-th DRAIN line, once the
+  // device has settled. Parity is left as it was.
+  task automatic flip_tail_bits(int flow);
+    for (int word = 0; word < 16; word++) begin
+      logic [20:0] address = 21'(16 * flow + word);
+      logic [35:0] value = sramb.device.peek(address);
+      value[8 * (word % 4) + word / 4] ^= 1'b1;
+      sramb.device.poke(address, value);
+    end
+    sent_line($sformatf("# one data bit flipped in each SRAM B tail word of flow %0d", flow));
+    $display("%0.0f ps one data bit flipped in each SRAM B tail word of flow %0d", $realtime * 1000.0, flow);
   endtask
 
   // RESETS
@@ -939,7 +1223,12 @@ module tb_top #(
     int          command = command_due ? reset_command_code[line] : 0;
     int          index = -1;
     realtime     deadline;
-    quiet();
+    if (reset_busy_span >= 0.0 && (domain == "clk_core" || domain == "clk_sram" || domain == "all"))
+      busy_moment(domain);
+    else if (domain == "clk_tx" && reset_cut_max >= 0.0)
+      host_done();
+    else
+      quiet();
     disturb(1);
     case (domain)
       "clk_rx":   control_bit = 0;
@@ -956,6 +1245,8 @@ module tb_top #(
     if (domain == "all" || domain == "clk_reg") begin
       read_events();
       statistics_mid.delete();
+      links_enabled = LINKS_ENABLED;
+      sent_base = '{engine0.windows, engine1.windows};
       register_port_back = 0;
       register_resets++;
     end
@@ -986,7 +1277,8 @@ module tb_top #(
       mark("RESET clk_reg");
       $fdisplay(raw_file, "EVENT_CLEAR");
     end else begin
-      write_register(REG_CONTROL, LINKS_ENABLED | (32'd1 << control_bit));
+      if (domain == "clk_tx" && reset_cut_max >= 0.0) cut_window_reset(links_enabled | (32'd1 << control_bit));
+      else write_register(REG_CONTROL, links_enabled | (32'd1 << control_bit));
       #1000.0;
       if (command_due) begin
         deadline = $realtime + 10000.0;
@@ -994,7 +1286,7 @@ module tb_top #(
         if (reads_open != 0) $display("%0.0f ps %s reset: a read still open 10 us into the reset", $realtime * 1000.0, domain);
       end
       qspi_lock.get();
-      qspi.write(REG_CONTROL, LINKS_ENABLED);
+      qspi.write(REG_CONTROL, links_enabled);
       if (command_due && reads_open == 0) begin
         index = command_listed(flow, command, SOURCE_STREAM);
         qspi.write(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
@@ -1006,8 +1298,25 @@ module tb_top #(
         index = command_listed(flow, command, SOURCE_STREAM);
         write_register(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
       end
-      read_register(REG_STATUS, value);
-      $display("%0.0f ps STATUS %08x after the %s reset", $realtime * 1000.0, value, domain);
+
+      // With +cells_at_reset_end the cells behind a clk_tx reset go out as
+      // it ends, and STATUS is read meanwhile.
+      if (domain == "clk_tx" && cells_at_reset_end) begin
+        recovering++;
+        fork
+          automatic string domain_now = domain;
+          begin
+            logic [31:0] status_now;
+            read_register(REG_STATUS, status_now);
+            $display("%0.0f ps STATUS %08x after the %s reset", $realtime * 1000.0, status_now, domain_now);
+            recovering--;
+          end
+        join_none
+        #0;
+      end else begin
+        read_register(REG_STATUS, value);
+        $display("%0.0f ps STATUS %08x after the %s reset", $realtime * 1000.0, value, domain);
+      end
     end
     if (command_due) begin
       command_written(flow, command, index);
@@ -1028,6 +1337,9 @@ module tb_top #(
     join_none
     #0;
     if (command_due) command_untaken = index;
+
+    // A timed reset lets the next window go only once the links are back.
+    if (domain == "clk_tx" && reset_cut_max >= 0.0) wait (recovering == 0);
   endtask
 
   // CONTROL bit 4 resets clk_reg, and the device holds that reset for
@@ -1154,7 +1466,7 @@ module tb_top #(
     end
     wait_status(4, 1'b1, 80000.0, $sformatf("link 0 after the %s reset", domain));
     wait_status(5, 1'b1, 80000.0, $sformatf("link 1 after the %s reset", domain));
-    if (domain == "clk_tx") read_events();
+    if (domain == "clk_tx") read_cleanup_events();
     disturb(0);
     recovering--;
   endtask
@@ -1214,7 +1526,7 @@ module tb_top #(
   task automatic held_reset_begin();
     quiet();
     disturb(1);
-    write_register(REG_CONTROL, LINKS_ENABLED | (32'd1 << 3));
+    write_register(REG_CONTROL, links_enabled | (32'd1 << 3));
     mark("RESET clk_tx");
     wait_status(4, 1'b0, 10000.0, "link 0 in the held clk_tx reset");
     wait_status(5, 1'b0, 10000.0, "link 1 in the held clk_tx reset");
@@ -1230,7 +1542,7 @@ module tb_top #(
       first_transfers(domain_now);
     join_none
     #0;
-    write_register(REG_CONTROL, LINKS_ENABLED);
+    write_register(REG_CONTROL, links_enabled);
     mark("RESET_END clk_tx");
     read_register(REG_STATUS, value);
     $display("%0.0f ps STATUS %08x after the held clk_tx reset", $realtime * 1000.0, value);
@@ -1341,7 +1653,7 @@ module tb_top #(
 
   // SEQUENCE
   initial begin
-    string       stimulus_path, path, line;
+    string       stimulus_path, path, line, masks_text;
     int          file;
     automatic int line_number = 0;
     automatic int cells_read = 0;
@@ -1360,6 +1672,8 @@ module tb_top #(
     mid_cell_loss = $test$plusargs("rx_loss_mid_cell");
     if ($value$plusargs("rx_loss_after_cell=%d", after_cell_words)) mid_cell_loss = 1;
     void'($value$plusargs("plant_loss_words=%d", loss_words_plant));
+    void'($value$plusargs("reset_busy_ns=%f", reset_busy_span));
+    void'($value$plusargs("seed=%d", reset_draw));
     irq_checks = $test$plusargs("irq_checks");
     qspi_first_cycle = $test$plusargs("qspi_first_cycle");
     latency_register = $test$plusargs("latency_register");
@@ -1377,6 +1691,24 @@ module tb_top #(
     void'($value$plusargs("plant_read_limit_ns=%f", READ_LIMIT));
     void'($value$plusargs("plant_latency_limit_ns=%f", latency_limit));
     void'($value$plusargs("link_off_after_cells=%d", link_off_after));
+    if ($value$plusargs("link_masks=%s", masks_text)) begin
+      automatic int mask = 0;
+      for (int i = 0; i <= masks_text.len(); i++)
+        if (i == masks_text.len() || masks_text[i] == ",") begin
+          link_masks.push_back(mask);
+          mask = 0;
+        end else
+          mask = 10 * mask + (masks_text[i] - "0");
+    end
+    void'($value$plusargs("reset_cut_ns=%f", reset_cut_max));
+    void'($value$plusargs("loss_at_window_end=%d", loss_end_words));
+    void'($value$plusargs("loss_in_window=%d", loss_window_bytes));
+    void'($value$plusargs("cells_after_loss_ns=%f", cells_after_loss));
+    void'($value$plusargs("tail_flip_drain=%d", tail_flip_drain));
+    sent_per_link = $test$plusargs("sent_per_link");
+    cells_at_reset_end = $test$plusargs("cells_at_reset_end");
+    void'($value$plusargs("seed=%d", draw_state));
+    draw_state = draw_state * 2891336453 | 1;
     if ($value$plusargs("link_off_us=%f", link_off_span)) link_off_span *= 1000.0;
     link_checked_mask = link_off_mask;
     void'($value$plusargs("plant_link_checked=%d", link_checked_mask));
@@ -1409,6 +1741,7 @@ module tb_top #(
     wait_status(4, 1'b1, 80000.0, "link 0 at start-up");
     wait_status(5, 1'b1, 80000.0, "link 1 at start-up");
     $display("%0.0f ps both links in service", $realtime * 1000.0);
+    next_link_mask();
     if (irq_checks) write_register(REG_IRQ_ENABLE, IRQ_LOSSES);
     if (register_tour_on) begin
       tour_done = 0;
@@ -1435,6 +1768,7 @@ module tb_top #(
       case (keyword)
         "CELL": begin
           if (!parse_cell(line, item)) $fatal(1, "%s line %0d: not a CELL record", stimulus_path, line_number);
+          if (first_stream_flow < 0) first_stream_flow = item.flow;
           if (busy_after >= 0 && stream_flows.size() < 2 && !(item.flow inside {stream_flows})) begin
             stream_flows.push_back(item.flow);
             if (stream_flows.size() == 2) fork busy_command(); join_none
@@ -1462,6 +1796,8 @@ module tb_top #(
           balance_points++;
           mark("DRAIN");
           $fdisplay(raw_file, "BALANCE drain%0d %0d %0d", balance_points, host.cell_credits(), host.unit_credits());
+          if (balance_points == tail_flip_drain) flip_tail_bits(first_stream_flow);
+          next_link_mask();
         end
         "FLOW_CMD": begin
           int flow, command;
@@ -1564,7 +1900,9 @@ module tb_top #(
     automatic real limit_us = 5000.0;
     void'($value$plusargs("timeout_us=%f", limit_us));
     #(limit_us * 1000.0);
-    fail($sformatf("run did not finish in %0.0f us of simulated time", limit_us));
+    fail($sformatf("run did not finish in %0.0f us of simulated time, the host holding %0d cell credits and %0d %s",
+                   limit_us, host.cell_credits(), host.unit_credits(),
+                   $sformatf("units with %0d cells waiting", host.planned)));
     report();
     $fatal(1, "tb: timeout");
   end

@@ -160,3 +160,33 @@ def test_planted_as_run_loses_the_command_after_a_reset(tmp_path):
     notes = []
     run_cases.plant_as_run(str(path), "reset_command", notes)
     assert path.read_text().splitlines() == ["FLOW_CMD 5 3", "RESET clk_rx", "# at 5 ps", "FLOW_CMD 8 3"]
+
+
+def settled_loss_line(tmp_path, windows):
+    host = Host()
+    host.packet(5, 2, bytes(range(200)))
+    host.idle(32)
+    host.packet(3830, 60, bytes(range(52)))
+    host.lines.append(f"# at {LOSS_PS} ps")
+    host.lines.append("RX_LOSS 9 51")
+    host.rx_recover()
+    host.drain()
+    sent = tmp_path / "sent.stim"
+    sent.write_text(host.text())
+    notes = []
+    run_cases.settle_outcome(str(sent), str(tmp_path / "settled.stim"), windows, notes)
+    lines = (tmp_path / "settled.stim").read_text().splitlines()
+    return next(line for line in lines if line.startswith("RX_LOSS")), notes
+
+
+def test_cell_with_nine_words_is_taken_when_its_window_came_out(tmp_path):
+    line, notes = settled_loss_line(tmp_path, [observed(3830, 0, 0, LOSS_PS + 2_000_000)])
+    assert line == "RX_LOSS 10 51"
+    assert notes == ["cell of flow 3830 with 9 words behind it at the loss: taken, its window came out"]
+
+
+def test_cell_with_nine_words_is_lost_without_its_window(tmp_path):
+    # A window of the flow before the loss is not the cell's.
+    line, _ = settled_loss_line(tmp_path, [observed(3830, 0, 0, LOSS_PS - 2_000_000),
+                                           observed(5, 0, 1, LOSS_PS + 2_000_000)])
+    assert line == "RX_LOSS 8 51"

@@ -46,9 +46,11 @@ module design_taps;
     else tb_pkg::fail("SRAM B: command or DQ driven while clk_sram is in reset");
 
   // SAMPLES AND WAITS
-  // The latency samples and the cell path's waits are nets of the RTL
-  // hierarchy, so a case that asks for their checks fails here.
-  bit lane_full_now = 0;
+  // The latency samples, the cell path's waits and the descriptor takes are
+  // nets of the RTL hierarchy, so a case that asks for their checks fails
+  // here. A reset of +reset_busy_ns finds no descriptor taken and fails.
+  bit              lane_full_now = 0;
+  longint unsigned descriptors_taken = 0;
 
   function automatic void report();
     if ($test$plusargs("latency_samples") || $test$plusargs("expect_lane_full"))

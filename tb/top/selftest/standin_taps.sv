@@ -9,7 +9,8 @@ module design_taps;
 
   realtime reg_reset_began = 0, reg_reset_ended = 0;
 
-  bit lane_full_now = 0;
+  bit              lane_full_now = 0;
+  longint unsigned descriptors_taken = 0;   // no descriptors, so +reset_busy_ns fails
 
   function automatic void report();
     if ($test$plusargs("latency_samples") || $test$plusargs("expect_lane_full"))

@@ -13,7 +13,7 @@ the stream as it ran and the model's compare on the observed file.
 |---|---|
 | `ingress_lvds.sv` | 16 data pairs and the frame pair at 2 ns per UI, a random skew of up to one UI either way per pair, and a forwarded `rx_clk` that drifts by up to 100 ppm (offset plus a slow sine, both drawn from the seed) |
 | `host_model.sv` | counts `crd_cell` and `crd_win` pulses on rising `crd_clk`, spends a cell credit per cell and the window charge with the closing cell, fills `SEQ` and `UNITS`, sends training while `rx_ready` is low and eight idle words after it rises, and voids its credits and counts when it falls |
-| `engine_rx.sv` | samples a link in the middle of the eye found from the data transitions, aligns words on the training pattern, splits windows, checks length, padding, reserved bits, CRC-32, `LSEQ` and that a `BYPASS` window has no tail, and toggles its status pair at 1 MHz once it has seen 64 training words |
+| `engine_rx.sv` | samples a link in the middle of the eye found from the data transitions, aligns words on the training pattern, splits windows, checks length, padding, reserved bits, CRC-32, `LSEQ` and that a `BYPASS` window has no tail, and toggles its status pair at 1 MHz once it has seen 64 training words. During a loss or a reset a window whose length or CRC does not match its header was cut short at the pins, and it is written as `CUT` with its flow and `WSEQ` |
 | `qspi_host.sv` | register reads and writes at 12.5 MHz, mode 0 |
 | `tb_top.sv` | clocks, `reset_n`, both SRAM devices (`rtl/sim/zbt_sram.sv`) with trace delays, the sequence of the stimulus, and the scoreboard report |
 | `tb_pkg.sv` | cell layout, charge, CRC, and the scoreboard that matches each window to its closing cell for the latency |
@@ -41,6 +41,20 @@ last two whole cells (`RX_LOSS 2 10`), from which the model decides which of
 them were taken. `+rx_divider_phase` runs one clock period before the first
 word, so the receiver's divider takes its other phase to the words, and
 `+plant_loss_words=W` adds W to both counts of the loss line.
+
+With 9 words behind a cell the interface note leaves it taken or lost, and
+the model refuses such a loss line. A case with `either_outcome` in
+`run_cases.py` lets the pins decide: if a window of the cell's flow started
+after the loss, the loss line gets 10 words and the window must carry the
+cell's own bytes, and otherwise it gets 8. The cell must be the only one of
+its flow near the loss.
+
+With `+reset_busy_ns=T` a clk_core, clk_sram or `reset_n` reset does not
+wait the 2 us. It follows once clk_core has taken a descriptor of every cell
+sent, after a delay between 0 and T ns drawn from the seed, so that it lands
+while the lanes and the flow-state engine still work on the last windows.
+Every cell must then give a descriptor, so a case with this option sends no
+cell that the receiver drops and has no ingress loss before the reset.
 
 A domain reset is a write of its `CONTROL` bit and a write back to 0, and
 `STATUS` is read in the next transaction. `RESET all` pulses `reset_n`.
@@ -72,13 +86,40 @@ ones, are written as `LOGGED`. A window that started on the lost link within
 2 us of the loss and whose flow is not logged fails the case.
 
 The cases of an engine loss and a clk_tx reset together also check each
-cleanup alone. Its `LINK_LOG` events must name exactly the windows dropped
-and the windows that every link leaving service carried since its previous
-cleanup, and a loss or reset that finds a link already out of service writes
-none for that link. The lost engine's link must carry no window until its
-status has toggled for 20 us. `plant_second_log` expects the first cleanup's
-events again at the second, and `plant_qualify_us` a longer qualification,
-so that both checks are seen to fail.
+cleanup alone, and so does `loss_fifo_windows`. Its `LINK_LOG` events must
+name exactly the windows dropped from a link FIFO and the log of every link
+leaving service, which holds the last 128 windows that the link started
+since its previous cleanup. A `CUT` window started on its link, so it counts
+in the log and not as dropped from the FIFO. A loss or reset that finds a
+link already out of service writes none for that link. The lost engine's
+link must carry no window until its status has toggled for 20 us.
+`plant_second_log` expects the first cleanup's events again at the second,
+and `plant_qualify_us` a longer qualification, so that both checks are seen
+to fail.
+
+A cleanup may still be writing `LINK_LOG` events when the testbench takes
+`EVENT_COUNT`, so after an engine loss and after a `clk_tx` reset a read of
+the log that found events is followed by another.
+
+## Timed losses and resets
+
+Some cases need a loss or a reset at a chosen point of the traffic. The
+times are taken from the engine models, which note the start and length of
+every window once its first four words are in and the first training word
+after a window.
+
+| Plusarg | Effect |
+|---|---|
+| `+link_masks=A,B,...` | writes the link enable bits A once both links are in service and the next mask at every `DRAIN` line, so that a case can fill one link's log alone. Every later `CONTROL` write of a reset keeps the bits as they stand. |
+| `+cells_after_loss_ns=T` | the cells behind a `LINK_LOSS` line go T ns after the first training word on the lost link, while its cleanup runs. The event log is read in the background, before the next line that is not a cell or idle words. |
+| `+cells_at_reset_end` | the cells behind a `clk_tx` reset go as the reset ends, and `STATUS` is read meanwhile |
+| `+loss_in_window=BYTES` | a `LINK_LOSS` line waits until the host has sent every cell and holds the engine's status still as soon as a window of at least BYTES payload bytes starts on the link |
+| `+loss_at_window_end=W` | a `LINK_LOSS` line waits until the host has sent every cell and gives the engine's status one last edge, so that the first training word comes -1 to W words (drawn per loss) after the end at the pins of the first window that starts after that. The window must last longer than a loss takes to be found (about 2.1 us). The time from the last edge to the first training word is measured at each loss and taken for the next, and the run reports where each loss landed. |
+| `+reset_cut_ns=MAX` | every `clk_tx` reset of the stream begins 0 to MAX ns (drawn per reset) before the end at the pins of the first window that starts after the host's last cell. The lead from the start of the `CONTROL` write to the reset is measured at each reset and taken for the next, and the stream goes on once both links are back in service. |
+| `+sent_per_link` | 0x010B and 0x010C must equal the whole windows that engine 0 and engine 1 received since the counters were last cleared. A `CUT` window is not sent. |
+| `+tail_flip_drain=N` | at the N-th `DRAIN` line, once the device has settled, one data bit of each of the 16 SRAM B tail words of the stream's first flow is flipped through `zbt_sram`'s backdoor, with the parity bits left as they were |
+
+The drawn values come from a generator of their own, seeded by `+seed`.
 
 ## Ports in reset
 
