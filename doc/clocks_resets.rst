@@ -26,7 +26,7 @@ Clocks
    * - ``clk_sram``
      - 133.33 MHz
      - SRAM PLL, CLKOP
-     - CLKI_DIV 3, CLKFB_DIV 16, CLKOP_DIV 3: 8.33 MHz phase detector, 400 MHz VCO
+     - CLKI_DIV 3, CLKFB_DIV 16, CLKOP_DIV 5: 8.33 MHz phase detector, 666.67 MHz VCO
    * - ``eclk_tx``
      - 300 MHz
      - egress PLL, CLKOP, through ECLKBRIDGECS and ECLKSYNCB
@@ -44,10 +44,13 @@ Clocks
      - ``rx_clk`` (250 MHz, PCLKT6_0) through ECLKSYNCB and CLKDIVF in bank 6
      - DIV 2.0, in the ingress receiver
 
-Every PLL uses CLKOP as its feedback path. The 400 MHz VCO of the SRAM PLL
-sits at the bottom of the device's VCO range (400 to 800 MHz). Should its
-lock prove marginal, a 666.67 MHz VCO with CLKOP_DIV 5 gives the same
-133.33 MHz and changes nothing else in the design.
+Every PLL uses CLKOP as its feedback path, so CLKOP keeps its phase to
+``ref_clk`` whatever the VCO. Every VCO lies inside the device's range of
+400 to 800 MHz with ``ref_clk`` anywhere in the tolerance that the integration
+guide allows. The SRAM PLL runs its VCO at 666.67 MHz rather than at 400 MHz
+with CLKOP_DIV 3, because a reference 100 ppm low would take the lower one
+out of range. The PLL simulation model stops a simulation with an error
+when a VCO or phase detector leaves its range.
 
 ``ref_clk`` also clocks the start sequence of the egress edge clock and the
 hold of the clk_reg reset requested through ``CONTROL`` bit 4. The
@@ -71,7 +74,11 @@ After the egress PLL locks, the start sequence in ``ref_clk`` holds CLKDIVF
 in reset for 4 reference cycles and the edge clock stopped for 8, and lets
 the reset of ``clk_tx`` go 16 cycles after lock. The divider therefore
 leaves reset while the edge clock stands still, and the divided clock starts
-in a fixed phase to it.
+in a fixed phase to it. ECLKSYNCB.STOP and CLKDIVF.RST are driven by
+flip-flops in ``ref_clk`` with no logic after them, because a decode of the
+start counter can pulse while several of its bits change on one edge. Both
+are set at power-up and again one ``ref_clk`` cycle after the synchronized
+lock falls.
 
 Placement
 ~~~~~~~~~
@@ -282,7 +289,10 @@ four-phase handshake that merges source pulses closer than one round trip
 FIFO in LUT RAM with gray-coded pointers, two-flop synchronizers and the
 reset handshake above. A crossing whose data stands still until a
 synchronized flag announces it is bounded by that flag: the data must arrive
-within the flag's synchronizer, two destination periods.
+within the flag's synchronizer, two destination periods. A pair of clocks
+that carries both kinds takes the tighter bound, so ``clk_reg`` to
+``clk_core``, which carries ``FLOW_CMD`` and the read pointers of the event
+log and the latency FIFO, is bounded by one ``clk_core`` period.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +420,18 @@ within the flag's synchronizer, two destination periods.
      - register block
      - ``cdc_fifo``, 4 entries, largest sample kept while it is full
      - gray pointers
+   * - ``clk_reg``
+     - ``clk_core``
+     - read pointer of the event FIFO
+     - event log
+     - gray pointer through ``cdc_sync``
+     - gray pointer
+   * - ``clk_reg``
+     - ``clk_core``
+     - read pointer of the latency FIFO
+     - register block
+     - ``cdc_fifo``
+     - gray pointer
    * - ``clk_core``
      - ``clk_reg``
      - interrupt causes, event loss

@@ -312,6 +312,12 @@ Window units.
   channels, another channel's closing cell that fits included. Waiting
   closing cells go oldest first, but a younger one goes when it fits and
   the oldest does not.
+* When the oldest waiting closing cell lacks units, no other cell may go,
+  and 11 us have passed with no cell sent and no unit back, the driver sends
+  an abort cell on a channel with no packet open, and repeats it after every
+  further 11 us of the same (Interface, Window units). The cell's ``UNITS``
+  compare returns the charge of closing cells that the device dropped on
+  their framing, credit or ``HPAR`` check.
 
 A cell credit stands for a slot that the receiver already holds, so the
 host never holds more than 32. Every cell that found a slot returns its
@@ -320,8 +326,9 @@ handed the receiver a new slot. While the device cannot take cells in (a
 lane queue full behind an error storm, for example) the returns stop, and
 the host waits with nothing lost. The charge of a window that will never be
 sent comes back through the ``UNITS`` compare on the next good cell
-(Interface, Cell outcomes and Window units). The driver does not reconcile
-its counts after an error. When the device is idle and a good cell has
+(Interface, Cell outcomes and Window units), or on the abort cell above when
+the host has no other cell it may send. The driver does not reconcile its
+counts after an error. When the device is idle and a good cell has
 followed the last discarded window, the host holds 32 cell credits and 80
 units (Verification, Expected-output format), which is a useful check for a
 driver.

@@ -294,6 +294,35 @@ device returns that many units at once and adds them to ``D``. A difference of
 32,768 or more is a protocol error. The device then sets ``D`` to ``UNITS``
 and writes an event of cause ``UNITS``.
 
+A closing cell that the device drops on the framing, credit or ``HPAR`` check
+runs no compare, so its charge stays owed until a later cell runs one. A host
+whose every waiting cell is a closing cell short of units would then wait for
+good. The host therefore follows this rule: when it holds fewer units than its
+oldest waiting closing cell needs, may send no other cell, and has neither
+sent a cell nor received a unit for 11 us with ``rx_ready`` high, it sends
+one abort cell on a channel on which it has no packet open. It sends another
+after every further 11 us of the same. The cell has ``ABORT`` set, ``SOP`` and ``EOP`` clear, ``VALID`` 56,
+the channel's next ``SEQ``, the host's ``UNITS`` unchanged (it closes nothing)
+and good parities. ``FLOW`` and the payload are not used.
+
+Such a cell costs one cell credit, which returns as for any cell, and one step
+of the channel's ``SEQ``. The device counts it in 0x0105 and writes no event,
+because the channel has no open window, and the channel drops cells until its
+next ``SOP``, with which its next packet begins anyway. Its compare returns
+``UNITS - D`` units at once, counts them in 0x0110 and adds them to ``D``. That
+difference is the charge of the closing cells that the device dropped before
+the compare, never a unit of a window that it charged, so an abort cell sent
+without need returns nothing. If the chosen channel lost a cell, the abort
+cell finds the ``SEQ`` gap as the channel's next cell would.
+
+The 11 us cover the latency limit of 10 us from a closing cell at the pins to
+its window's first byte, the first 64 bytes on the link (0.11 us) and the
+pulse on ``crd_win``. A window that the device charged therefore returns its
+first unit within 11 us of its closing cell, and one at least every 0.11 us
+from then until its last byte. Outside losses and resets, 11 us with no cell
+sent and no unit back mean that every unit still owed is the charge of a
+dropped closing cell, and the wait keeps abort cells out of normal traffic.
+
 Credit port
 -----------
 
@@ -326,7 +355,8 @@ when it sends the closing cell and must not send a closing cell without it.
 A closing cell that waits for units must not hold back cells of other
 channels, including another channel's closing cell that fits. Waiting closing
 cells go oldest first, but a younger one goes when it fits and the oldest does
-not.
+not. A host that may send nothing but closing cells short of units follows
+the rule on abort cells in Window units.
 
 The host sends a cell only with a cell credit in hand. A cell credit stands
 for a free slot that the receiver already holds, and the receiver holds at
@@ -478,7 +508,8 @@ each invalidation at the point where its cause arrived:
   ingress losses).
 * A tail whose bytes in use fail their SRAM parity check is dropped. The window
   goes out without it and with ``DISC``, and an event of cause
-  ``TAIL_PARITY`` is written.
+  ``TAIL_PARITY`` is written. A tail that an invalidation has made invalid
+  is not in use, even while SRAM B still holds it.
 
 Lane assignment
 ~~~~~~~~~~~~~~~
@@ -516,23 +547,25 @@ carry:
 
    * - Words after the cell's last word
      - Outcome
-   * - 10 or more (80 ns)
+   * - 11 or more (88 ns)
      - the cell is taken
-   * - 9
+   * - 10
      - taken or lost, depending on the phase of the receiver's clock divider
        to the words, which the interface leaves free
-   * - 8 or fewer
+   * - 9 or fewer
      - the cell is lost
 
-A lost cell is handled as a cell cut by the loss. It writes no event and
-changes no counter, and its channel's open window is flushed with the others.
+A taken cell is taken whole, with every payload byte, at whatever edge
+``rx_clk`` stops. A lost cell is handled as a cell cut by the loss. It writes
+no event and changes no counter, and its channel's open window is flushed
+with the others.
 A closing cell that is lost closes nothing, so its flow's next window carries
 ``DISC`` only if another of its windows was flushed. The cell credit and the
 window units that the host spent on it are voided with all other credits when
 ``rx_ready`` falls. The device never charged the window, and it hands the
 receiver's slots back at the loss, so the grant at the next rise of
 ``rx_ready`` counts them again and nothing is owed. A host that must have a
-cell taken sends 10 words after it, idle words included, before it may stop
+cell taken sends 11 words after it, idle words included, before it may stop
 the clock.
 
 The full sequences are in the specification, section Loss and recovery.
@@ -1071,9 +1104,9 @@ Requests that meet
        invalidation or a write of bypass mode then gives the flow's next
        window ``DISC``, and a read answers with the cleared state.
    * - a cell and an ingress clock loss
-     - The cell is taken if 10 or more words follow its last word at the
+     - The cell is taken if 11 or more words follow its last word at the
        pins before the last edge of ``rx_clk``, and lost as a cell cut by
-       the loss with 8 or fewer. With 9 either can happen (see Loss and
+       the loss with 9 or fewer. With 10 either can happen (see Loss and
        recovery).
    * - a cell and a flush of the open channels
      - The cell is handled wholly before or wholly after the flush, in an

@@ -227,7 +227,13 @@ The engine serves fetches and write-backs for the four lanes. Flow state lives
 in SRAM T at word ``8 f``, tails in SRAM B at word ``16 f``. Each SRAM word is
 32 data bits and 4 bits of even byte parity, so a cleared word has good
 parity. A fetch reads the eight state words and all 16 tail words in parallel,
-and parity is checked only on the tail bytes in use.
+and parity is checked only on the tail bytes in use. Those are the bytes
+below the tail length of a valid tail, unless the fetching item keeps an
+invalidation bit (see Invalidations and mode writes). The lane then drops
+the tail anyway, so a parity error in it writes no ``TAIL_PARITY`` event
+and is not counted in 0x0111. The lane registers that flag for the item
+taking each answer beat, and the engine reads it in the cycle in which it
+decides the event, before the last beat lands.
 
 .. list-table:: Flow state words
    :header-rows: 1

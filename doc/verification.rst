@@ -639,17 +639,17 @@ count the cycles in which a lane queue or job queue is full.
        the forwarded clock stopped two words after the window's cell. Both
        cells are lost.
      - CI
-   * - ``rx_loss_after_ten``
-     - the same stream with the clock stopped ten words after the window's
-       cell, which is taken, while the packet's first cell is lost.
+   * - ``rx_loss_after_eleven``
+     - the same stream with the clock stopped eleven words after the
+       window's cell, which is taken, while the packet's first cell is lost.
      - CI
-   * - ``rx_loss_after_eight``
+   * - ``rx_loss_after_nine``
      - the same stream at the other phase of the receiver's divider, the
-       clock stopped eight words after the window's cell. Both cells are
+       clock stopped nine words after the window's cell. Both cells are
        lost.
      - CI
    * - ``plant_rx_loss_words``
-     - ``rx_loss_back_to_back`` with eight words added to the counts of the
+     - ``rx_loss_back_to_back`` with nine words added to the counts of the
        loss line, so the model takes the window's cell. It must fail.
      - CI
    * - ``lane_fill``
@@ -870,8 +870,13 @@ RTL.
      - taken
      - lost
 
-So a cell is taken with 10 words behind it and lost with 8 at both phases,
-and with 9 the phase decides. The stages between the pins and clk_core
+So a cell was taken with 10 words behind it and lost with 8 at both phases,
+and with 9 the phase decided. The receiver now holds each descriptor one
+clk_rx cycle longer ahead of its FIFO, so that no descriptor reaches clk_core
+before the cell's last payload word is in the pool. That moves every count up
+by one word. On seed 1 the window's cell is lost with 8 and 9 words at both
+phases, with 10 it is lost at the default phase and taken at the other, and
+with 11 it is taken at both, so the rule is 11 words taken, 9 or fewer lost. The stages between the pins and clk_core
 agree roughly with this: the deserializer, the aligner's capture, slip,
 word delay and word registers, the parser's two stages and the descriptor
 FIFO's write and gray pointer. We did not count them cycle by cycle. The
@@ -907,11 +912,12 @@ clock's tolerance.
        write-back, each of which must be served. Fault 1 holds SRAM T after
        the first reset and must fail.
      - CI (``lane-test``)
-   * - ``rx_loss_last_word``, ``rx_loss_last_word_phase``
+   * - ``rx_loss_last_word``, ``rx_loss_last_word_phase``,
+       ``rx_loss_last_word_ten``, ``rx_loss_last_word_ten_phase``
      - 2,400 cells through the pool, so that every slot holds old payload,
        then a lone one-cell packet of 52 bytes after 32 idle words, and the
-       forwarded clock stopped 9 words behind it, at either phase of the
-       receiver's divider. The window must be absent or byte-exact
+       forwarded clock stopped 9 or 10 words behind it, at either phase of
+       the receiver's divider. The window must be absent or byte-exact
        (``either_outcome``).
      - CI
    * - ``hpar_burst``

@@ -52,15 +52,17 @@ module clock_reset #(
   );
 
   // SRAM PLL
-  // 25 MHz / 3 x 16 x 3 gives a 400 MHz VCO and 133.33 MHz on CLKOP. The
-  // SRAM controllers capture read data on the falling edge of clk_sram
-  // behind their input delays, so no phase-shifted output is used.
+  // 25 MHz / 3 x 16 x 5 gives a 666.67 MHz VCO and 133.33 MHz on CLKOP. A
+  // divider of 3 would put the VCO at 400 MHz, the bottom of its range,
+  // which a slow reference leaves. The SRAM controllers capture read data on
+  // the falling edge of clk_sram behind their input delays, so no
+  // phase-shifted output is used.
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333333",
      ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV     (3),
     .CLKFB_DIV    (16),
-    .CLKOP_DIV    (3),
+    .CLKOP_DIV    (5),
     .CLKOP_CPHASE (1),
     .CLKOP_FPHASE (0),
     .FEEDBK_PATH  ("CLKOP")
@@ -118,22 +120,37 @@ module clock_reset #(
   // After the egress PLL locks, the divider leaves reset while the edge clock
   // is stopped, and the edge clock starts afterwards, so clk_tx and every
   // gearbox on eclk_tx start in the same phase. This runs on the reference
-  // clock because the clocks it controls are not running yet.
+  // clock because the clocks it controls are not running yet. STOP and the
+  // divider reset come straight from flip-flops, because a decode of the
+  // count can pulse while several of its bits change on one edge.
   logic       egress_lock_ref;
   logic [4:0] start_count;
   logic       tx_clocks_ready;
 
+  /* verilator lint_off PROCASSINIT */
+  logic divider_hold = 1'b1;   // power-up values as the configuration leaves them
+  logic edge_hold    = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
   cdc_sync egress_lock_sync (.clk(ref_clk), .d(egress_lock), .q(egress_lock_ref));
 
   always_ff @(posedge ref_clk) begin
-    if (!egress_lock_ref)
-      start_count <= '0;
-    else if (!start_count[4])
-      start_count <= start_count + 5'd1;
+    if (!egress_lock_ref) begin
+      start_count  <= '0;
+      divider_hold <= 1'b1;
+      edge_hold    <= 1'b1;
+    end else begin
+      if (!start_count[4])
+        start_count <= start_count + 5'd1;
+      if (start_count == 5'd3)
+        divider_hold <= 1'b0;
+      if (start_count == 5'd7)
+        edge_hold <= 1'b0;
+    end
   end
 
-  assign divider_reset   = !egress_lock_ref || start_count < 5'd4;
-  assign edge_stop       = !egress_lock_ref || start_count < 5'd8;
+  assign divider_reset   = divider_hold;
+  assign edge_stop       = edge_hold;
   assign tx_clocks_ready = start_count[4];
 
   // REGISTER RESET

@@ -24,6 +24,7 @@ module flow_state_engine
   output logic [1:0]         response_beat  [LANES],
   output logic [127:0]       response_data  [LANES],
   output logic [STATE_W-1:0] response_state [LANES],
+  input  logic               response_drops_tail [LANES],  // the item taking the answer drops its tail
 
   // EVENTS
   output logic               event_valid,
@@ -301,9 +302,16 @@ module flow_state_engine
   assign b_write_req = write_state == WRITE_ISSUE && !b_write_sent;
   assign write_done  = write_state == WRITE_ISSUE && t_write_end && b_write_end;
 
+  // The hand-over flags are reset with the write state. A reset between a
+  // bank's hand-over and its end would otherwise hold that bank's reads
+  // until the next write-back, which cannot come without a fetch.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      write_state <= WRITE_IDLE;
+      write_state  <= WRITE_IDLE;
+      t_write_sent <= 1'b0;
+      b_write_sent <= 1'b0;
+      t_write_end  <= 1'b1;
+      b_write_end  <= 1'b1;
       for (int h = 0; h < PENDING; h++) begin
         pend_listed[h] <= 1'b0;
         pend_filled[h] <= 1'b0;
@@ -327,16 +335,27 @@ module flow_state_engine
             pend_listed[write_entry] <= 1'b0;
           end
       endcase
+
+      if (write_state == WRITE_IDLE && take_wb) begin
+        t_write_sent <= 1'b0;
+        b_write_sent <= wb_state_only;
+        t_write_end  <= 1'b0;
+        b_write_end  <= wb_state_only;
+      end
+      if (t_write_req && t_ready)
+        t_write_sent <= 1'b1;
+      if (b_write_req && b_ready)
+        b_write_sent <= 1'b1;
+      if (write_state == WRITE_ISSUE && t_write_sent && t_idle)
+        t_write_end <= 1'b1;
+      if (write_state == WRITE_ISSUE && b_write_sent && b_idle)
+        b_write_end <= 1'b1;
     end
 
     if (write_state == WRITE_IDLE && take_wb) begin
       write_entry            <= free_pick;
       write_lane             <= wb_lane;
       write_beat             <= '0;
-      t_write_sent           <= 1'b0;
-      b_write_sent           <= wb_state_only;
-      t_write_end            <= 1'b0;
-      b_write_end            <= wb_state_only;
       pend_flow[free_pick]   <= wb_flow;
       pend_state[free_pick]  <= {wb_state[159:128], wb_word1, wb_state[95:0]};
       pend_state_only[free_pick] <= wb_state_only;
@@ -345,14 +364,6 @@ module flow_state_engine
       write_beat <= write_beat + 2'd1;
       write_tail[511 - 128*int'(write_beat) -: 128] <= wb_data[write_lane];
     end
-    if (t_write_req && t_ready)
-      t_write_sent <= 1'b1;
-    if (b_write_req && b_ready)
-      b_write_sent <= 1'b1;
-    if (write_state == WRITE_ISSUE && t_write_sent && t_idle)
-      t_write_end <= 1'b1;
-    if (write_state == WRITE_ISSUE && b_write_sent && b_idle)
-      b_write_end <= 1'b1;
   end
 
   // FETCH PATH
@@ -567,6 +578,13 @@ module flow_state_engine
   // checking byte parity: all state bytes, and the tail bytes in use. A
   // state fetch, or a fetch that meets a state-only write, is answered with
   // tail beats of zero in the same steps.
+  //
+  // A tail with bad parity writes no TAIL_PARITY event when the lane drops
+  // it anyway because its item keeps an invalidation bit. The lane
+  // registers that flag at every beat it takes. Beat k is registered at
+  // tail pair 2k + 1, so beat 2 is at the lane in the cycle of pair 6, and
+  // its flag is read in the cycle of pair 7, where the event is decided.
+  // out_lane still holds the job's lane then.
   typedef enum logic [1:0] {
     ANSWER_IDLE  = 2'd0,
     ANSWER_TABLE = 2'd1,
@@ -588,6 +606,8 @@ module flow_state_engine
   logic [STATE_W-1:0] out_state;
   logic          out_valid;
   logic [1:0]    out_beat;
+  logic [LANE_W-1:0] out_lane;
+  logic [1:0]    out_tag;
   logic          out_event;
 
   assign job = jobs[job_out[JOBS_LOG2-1:0]];
@@ -722,7 +742,7 @@ module flow_state_engine
               ring_out     <= ring_out + 1'b1;
               if (!job.state_only)
                 b_out <= b_out + 1'b1;
-              out_event    <= state_bad || tail_bad || tail_error;
+              out_event    <= state_bad || ((tail_bad || tail_error) && !response_drops_tail[out_lane]);
             end
           end
         end
@@ -741,9 +761,6 @@ module flow_state_engine
   end
 
   assign event_valid = out_event;
-
-  logic [LANE_W-1:0] out_lane;
-  logic [1:0]        out_tag;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin

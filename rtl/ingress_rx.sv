@@ -90,20 +90,36 @@ module ingress_rx
     .stat_rx      (stat_rx)
   );
 
+  // DESCRIPTOR HOLD
+  // The page pool writes a cell's last word two edges after the parser
+  // gives it, and the FIFO publishes an entry two edges after its write
+  // request. Holding the descriptor here for one edge puts both on the same
+  // edge, so a descriptor never reaches clk_core without its last word,
+  // even when rx_clk stops between two edges.
+  cell_desc_t held_desc;
+  logic       held_desc_valid;
+
+  always_ff @(posedge clk_rx) begin
+    held_desc       <= cell_desc;
+    held_desc_valid <= cell_desc_valid && !rst_rx;
+  end
+
   // CROSSINGS
   // Either side's reset empties both FIFOs, so clk_core resets its side
   // whenever it holds clk_rx in reset. The parser checks for room at a
-  // cell's header word, which can be the cycle in which the previous cell's
-  // descriptor is written, so the descriptor FIFO keeps one spare entry for
-  // that cell. It holds twice the slots handed to clk_rx, so a cell sent
-  // with credit always finds room. Its output stage keeps the LUT RAM read
-  // out of the descriptor decode in clk_core.
+  // cell's header word, while the previous cell's descriptor can still be
+  // in the parser's output or in the hold, so the descriptor FIFO keeps one
+  // spare entry for that cell. Two cells cannot be in flight that way,
+  // because a cell spans at least two words. The FIFO holds twice the slots
+  // handed to clk_rx, so a cell sent with credit always finds room. Its
+  // output stage keeps the LUT RAM read out of the descriptor decode in
+  // clk_core.
   cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2($clog2(HAND_SLOTS) + 1), .SPARE(1), .OUT_STAGE(1'b1),
              .STAMPED(1'b1), .STAMP_W(32)) desc_fifo (
     .wr_clk   (clk_rx),
     .wr_rst   (rst_rx),
-    .wr_data  (cell_desc),
-    .wr_valid (cell_desc_valid),
+    .wr_data  (held_desc),
+    .wr_valid (held_desc_valid),
     .wr_ready (cell_desc_room),
     .rd_clk   (clk_core),
     .rd_rst   (core_fifo_rst),

@@ -59,7 +59,8 @@ module lane
   input  logic [1:0]             response_tag,
   input  logic [1:0]             response_beat,
   input  logic [127:0]           response_data,
-  input  logic [STATE_W-1:0]     response_state
+  input  logic [STATE_W-1:0]     response_state,
+  output logic                   response_drops_tail // the item taking the answer keeps an invalidation bit
 );
 
   // CONTEXT
@@ -364,6 +365,21 @@ module lane
     for (int p = POS_Q0; p <= POS_Q1; p++)
       response_context[p] = q_kept[p] || bit_hit[p] ? invalidated(from_words(response_state))
                                                      : from_words(response_state);
+
+  // A tail that the kept bit takes off is not in use, so the engine writes
+  // no parity event for it. The flag is registered at every beat, and the
+  // engine reads it before the last beat lands. A mark takes the tail off
+  // the marked item's result only, so the item's own tail is in use.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      response_drops_tail <= 1'b0;
+    end else if (response_valid) begin
+      response_drops_tail <= 1'b0;
+      for (int p = POS_Q0; p <= POS_Q1; p++)
+        if (q_valid[p] && q_source[p] == SOURCE_FETCHING && q_tag[p] == response_tag && (q_kept[p] || bit_hit[p]))
+          response_drops_tail <= 1'b1;
+    end
+  end
 
   // INVALIDATION BITS
   // One bit per owned flow in two RAMs of 16,384 x 1, split by flow bit 16

@@ -197,6 +197,7 @@ module normalizer_top #(
   logic [1:0]        response_beat  [LANES];
   logic [127:0]      response_data  [LANES];
   logic [STATE_W-1:0] response_state [LANES];
+  logic              response_drops_tail [LANES];
   logic [LANES-1:0]  bits_cleared;
   read_answer_t      read_answer       [LANES];
   logic              read_answer_valid [LANES];
@@ -237,6 +238,7 @@ module normalizer_top #(
       .wb_data_valid(wb_data_valid[l]), .wb_data(wb_data[l]),
       .response_valid(response_valid[l]), .response_tag(response_tag[l]), .response_beat(response_beat[l]),
       .response_data(response_data[l]), .response_state(response_state[l]),
+      .response_drops_tail(response_drops_tail[l]),
       .read_answer(read_answer[l]), .read_answer_valid(read_answer_valid[l]),
       .stat_mode_write(stat_mode_write[l]), .stat_reserved_mode(stat_reserved_mode[l])
     );
@@ -255,7 +257,7 @@ module normalizer_top #(
     .clk_core, .rst_core(rst_core_unit[RESET_ENGINE]),
     .stamp_now, .request_valid, .request_ready, .request_write, .request_flow, .request_stamp,
     .request_tag, .request_state, .request_state_only, .wb_data_valid, .wb_data,
-    .response_valid, .response_tag, .response_beat, .response_data, .response_state,
+    .response_valid, .response_tag, .response_beat, .response_data, .response_state, .response_drops_tail,
     .event_valid(event_valid[1]), .event_word(event_word[1]),
     .t_cmd, .t_cmd_valid, .t_cmd_ready, .t_wdata, .t_wdata_valid, .t_wdata_ready, .t_rdata, .t_rdata_valid,
     .b_cmd, .b_cmd_valid, .b_cmd_ready, .b_wdata, .b_wdata_valid, .b_wdata_ready, .b_rdata, .b_rdata_valid

@@ -36,8 +36,10 @@ module page_pool
   // has its own copy of the second stage, kept apart, because a single
   // register fanned out to all 64 RAMs across the die and its bits were
   // among the most congested nets when the whole image was first routed.
-  // The descriptor of a cell reaches clk_core through a clock-crossing FIFO
-  // after its last word has been written, so the extra cycle is not seen.
+  // The receiver holds each descriptor for one clk_rx edge ahead of its
+  // crossing FIFO, so that the FIFO publishes it on the edge that writes the
+  // cell's last word here. A cell whose descriptor reaches clk_core has
+  // therefore been written whole, even when rx_clk stops.
   logic                         write_a;
   logic [13:0]                  word_a;
   logic [71:0]                  data_a;

@@ -16,8 +16,8 @@ LINKS = 2
 # Words that follow a cell's last word at the pins before the ingress clock
 # stops: from the first figure on the cell is always taken, below the second
 # it is always lost, and in between the receiver's divider phase decides.
-LOSS_TAKEN_WORDS = 10
-LOSS_LOST_BELOW = 9
+LOSS_TAKEN_WORDS = 11
+LOSS_LOST_BELOW = 10
 
 # WINDOW FLAGS
 FLAG_DISC = 0x1

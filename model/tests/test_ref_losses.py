@@ -110,7 +110,7 @@ def cells_before_loss(*words):
 
 
 def test_cells_far_enough_ahead_of_a_loss_are_taken():
-    result = cells_before_loss(18, 10)
+    result = cells_before_loss(19, 11)
     assert [(window.wseq, window.flags) for window in sent(result, 66)] == [(0, FLAG_END), (1, FLAG_END)]
     assert events(result) == [("FLUSH", 5, 67)]
     assert result.statistics[0x0100] == 4
@@ -119,7 +119,7 @@ def test_cells_far_enough_ahead_of_a_loss_are_taken():
 
 # The old model took every cell whose last word had reached the pins.
 def test_cell_too_close_to_a_loss_is_cut():
-    result = cells_before_loss(16, 8)
+    result = cells_before_loss(17, 9)
     assert [(window.wseq, window.flags) for window in sent(result, 66)] == [(0, FLAG_END), (1, FLAG_END)]
     assert events(result) == []
     assert result.statistics[0x0100] == 3
@@ -137,10 +137,10 @@ def test_both_cells_too_close_to_a_loss_are_cut():
     assert balance(result) == (32, 80)
 
 
-# Nine words behind a cell leave the outcome to the receiver's divider phase
+# Ten words behind a cell leave the outcome to the receiver's divider phase
 def test_cell_inside_the_band_cannot_be_modelled():
-    with pytest.raises(ModelError, match="followed by 9 words"):
-        cells_before_loss(17, 9)
+    with pytest.raises(ModelError, match="followed by 10 words"):
+        cells_before_loss(18, 10)
 
 
 def test_loss_without_words_takes_every_cell():

@@ -162,14 +162,16 @@ module EHXPLLL #(
       drop_lock();
   end
 
+  // A frequency out of range stops the simulation, because a device would
+  // not lock there and every later result of the run would mean nothing.
   function automatic void check_ranges();
     real pfd, vco;
     pfd = 1000.0 / (locked_period * CLKI_DIV);
     vco = 1000.0 / vco_period();
     if (pfd < 3.125 || pfd > 400.0)
-      $error("EHXPLLL %m: phase detector at %0.3f MHz is out of range", pfd);
+      $fatal(1, "EHXPLLL %m: phase detector at %0.3f MHz is out of range", pfd);
     if (vco < 399.99 || vco > 800.01)
-      $error("EHXPLLL %m: VCO at %0.3f MHz is out of range", vco);
+      $fatal(1, "EHXPLLL %m: VCO at %0.3f MHz is out of range", vco);
   endfunction
 
   assign LOCK     = locked;

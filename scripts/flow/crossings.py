@@ -5,8 +5,9 @@ import sys
 # Clock periods (ns) and the bound of each crossing, from the clock-domain
 # crossing table of the clocks and resets document. A pair that carries a
 # gray pointer needs every path within one destination period; data held
-# still behind a synchronized flag needs two. Pairs that carry only levels,
-# pulses through a handshake or reset requests have no bound.
+# still behind a synchronized flag needs two. A pair that carries both is
+# bounded by the gray pointer. Pairs that carry only levels, pulses through a
+# handshake or reset requests have no bound.
 PERIOD = {"clk_core": 11.111, "clk_sram": 7.5, "clk_rx": 8.0, "clk_tx": 6.667, "clk_reg": 20.0}
 BOUND = {
     ("clk_rx", "clk_core"): ("cell descriptors, gray pointers", 1),
@@ -16,7 +17,7 @@ BOUND = {
     ("clk_core", "clk_tx"): ("window FIFO write pointer, gray", 1),
     ("clk_tx", "clk_core"): ("done pointer, gray", 1),
     ("clk_core", "clk_reg"): ("events and latency samples, gray pointers", 1),
-    ("clk_reg", "clk_core"): ("FLOW_CMD behind its request", 2),
+    ("clk_reg", "clk_core"): ("read pointers of the event log and latency FIFO, gray, and FLOW_CMD", 1),
     ("clk_rx", "clk_reg"): ("statistics snapshot behind its toggle", 2),
     ("clk_tx", "clk_reg"): ("statistics snapshot behind its toggle", 2),
 }

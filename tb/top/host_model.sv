@@ -41,6 +41,13 @@ module host_model (
   bit          expect_ready_low = 0;   // set by the sequencer around losses and resets
   bit          cut_expected = 0;       // the sequencer stops the clock inside a cell
 
+  // UNITS OWED FOR DROPPED CLOSING CELLS
+  localparam realtime UNITS_WAIT = 11000.0;  // quiet time before an abort cell
+
+  bit          packet_open [64];       // as sent
+  realtime     units_quiet_from = 0.0; // last cell sent, unit returned or rx_ready low
+  int unsigned units_aborts = 0;
+
   // WORD STATE
   localparam int WORDS_LONG_AGO = 1_000_000;   // counts of words stop here
 
@@ -93,6 +100,7 @@ module host_model (
     stall_state = seed * 747796405 + 2891336453;
     if (stall_state == 0) stall_state = 7;
     foreach (seq_sent[c]) seq_sent[c] = 0;
+    foreach (packet_open[c]) packet_open[c] = 0;
     clear_plan();
     next_frame = 4'b0000;
     next_data  = '0;
@@ -181,7 +189,10 @@ module host_model (
         fail("credit pulse while rx_ready is low");
       else begin
         if ($sampled(crd_cell)) granted_cells++;
-        if ($sampled(crd_win))  granted_units++;
+        if ($sampled(crd_win)) begin
+          granted_units++;
+          units_quiet_from = $realtime;
+        end
         if (cell_credits() > HOST_CELL_CREDITS)
           fail($sformatf("host holds %0d cell credits, more than the %0d slots the receiver holds",
                          cell_credits(), HOST_CELL_CREDITS));
@@ -216,6 +227,50 @@ module host_model (
     return pick;
   endfunction
 
+  // ABORT CELL FOR OWED UNITS
+  // A closing cell that the device dropped before the UNITS compare leaves
+  // its charge owed until a later cell runs the compare. When the host may
+  // send nothing else, it sends an abort cell on a channel with no packet
+  // open, preferring one with nothing queued.
+  function automatic bit units_short();
+    for (int c = 0; c < 64; c++)
+      if (queued[c].size() != 0 && queued[c][0].closes && unit_credits() < int'(queued[c][0].charge))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int abort_channel();
+    for (int c = 0; c < 64; c++)
+      if (!packet_open[c] && queued[c].size() == 0)
+        return c;
+    for (int c = 0; c < 64; c++)
+      if (!packet_open[c] && queued[c][0].item.sop && !queued[c][0].item.abort_cell && queued[c][0].item.seq < 0)
+        return c;
+    return -1;
+  endfunction
+
+  function automatic void start_abort(int channel);
+    planned_t entry;
+    entry.item.flow       = 0;
+    entry.item.channel    = channel;
+    entry.item.sop        = 0;
+    entry.item.eop        = 0;
+    entry.item.abort_cell = 1;
+    entry.item.valid      = CELL_BYTES;
+    entry.item.seq        = -1;
+    entry.item.units      = -1;
+    entry.item.fault      = "-";
+    foreach (entry.item.payload[b]) entry.item.payload[b] = 8'h00;
+    entry.closes       = 0;
+    entry.window_bytes = 0;
+    entry.charge       = 0;
+    entry.order        = 0;
+    units_aborts++;
+    $display("tb: abort cell on channel %0d at %0.0f ps for units owed, host holds %0d units", channel,
+             $realtime * 1000.0, unit_credits());
+    send_entry(entry);
+  endfunction
+
   function automatic string payload_hex(cell_t item);
     string text = "";
     for (int b = 0; b < CELL_BYTES; b++)
@@ -224,11 +279,21 @@ module host_model (
   endfunction
 
   function automatic void start_cell(int channel);
-    planned_t    entry = queued[channel].pop_front();
+    planned_t entry = queued[channel].pop_front();
+    planned--;
+    send_entry(entry);
+  endfunction
+
+  function automatic void send_entry(planned_t entry);
     cell_t       item = entry.item;
     int unsigned seq;
     int unsigned units;
-    planned--;
+
+    units_quiet_from = $realtime;
+    if (item.abort_cell)
+      packet_open[item.channel] = 0;
+    else if (item.sop || item.eop)
+      packet_open[item.channel] = item.sop && !item.eop;
 
     if (item.fault != "NOCREDIT")
       spent_cells++;
@@ -318,6 +383,7 @@ module host_model (
           line_pending = 0;
         end
         cut_expected = 0;
+        foreach (packet_open[c]) packet_open[c] = 0;
         granted_cells = 0;
         granted_units = 0;
         spent_cells = 0;
@@ -328,6 +394,7 @@ module host_model (
       end
       word_index = 8;
       idle_after_ready = 0;
+      units_quiet_from = $realtime;
       training_phase = ~training_phase;
       next_frame = training_phase ? 4'b1111 : 4'b0000;
       next_data  = training_phase ? '1 : '0;
@@ -346,9 +413,12 @@ module host_model (
           stall_words--;
         else if (planned != 0) begin
           automatic int index = choose();
-          if (index < 0)
+          if (index < 0) begin
             credit_waits++;
-          else if (stall_percent != 0 && !stall_done && next_random() % 100 < stall_percent) begin
+            if (cell_credits() > 0 && $realtime - units_quiet_from >= UNITS_WAIT && units_short()
+                && abort_channel() >= 0)
+              start_abort(abort_channel());
+          end else if (stall_percent != 0 && !stall_done && next_random() % 100 < stall_percent) begin
             stall_words = 1 + next_random() % stall_max;
             stall_done = 1;
           end else begin

@@ -137,16 +137,16 @@ SHORT = [
     Case("link_recovery", "tb_link_recovery", plusargs=["+irq_checks"], need_disc=True),
     Case("double_loss", "tb_double_loss", plusargs=["+irq_checks"], need_disc=True),
 
-    # A cell needs 10 words of forwarded clock behind it at the pins to be
-    # taken, and is lost with 8 or fewer at either phase of the receiver's
-    # divider. The plant claims 8 more words at the loss, so that the model
+    # A cell needs 11 words of forwarded clock behind it at the pins to be
+    # taken, and is lost with 9 or fewer at either phase of the receiver's
+    # divider. The plant claims 9 more words at the loss, so that the model
     # takes the cell that the design lost.
     Case("rx_loss_back_to_back", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=2", "+irq_checks"],
          need_disc=True),
-    Case("rx_loss_after_ten", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=10"], need_disc=True),
-    Case("rx_loss_after_eight", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=8", "+rx_divider_phase"],
+    Case("rx_loss_after_eleven", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=11"], need_disc=True),
+    Case("rx_loss_after_nine", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=9", "+rx_divider_phase"],
          need_disc=True),
-    Case("plant_rx_loss_words", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=2", "+plant_loss_words=8"],
+    Case("plant_rx_loss_words", "tb_rx_loss_back_to_back", plusargs=["+rx_loss_after_cell=2", "+plant_loss_words=9"],
          expect="cells_accepted"),
 
     # Registers in mid-traffic
@@ -248,6 +248,10 @@ WORK = [
     Case("rx_loss_last_word", "tb_rx_loss_last_word", plusargs=["+rx_loss_after_cell=9"], either_outcome=True),
     Case("rx_loss_last_word_phase", "tb_rx_loss_last_word", plusargs=["+rx_loss_after_cell=9", "+rx_divider_phase"],
          either_outcome=True),
+    # The same cell at the count where the divider phase decides
+    Case("rx_loss_last_word_ten", "tb_rx_loss_last_word", plusargs=["+rx_loss_after_cell=10"], either_outcome=True),
+    Case("rx_loss_last_word_ten_phase", "tb_rx_loss_last_word",
+         plusargs=["+rx_loss_after_cell=10", "+rx_divider_phase"], either_outcome=True),
     # The burst leaves every unit owed, and traffic must resume with every
     # credit back.
     Case("hpar_burst", "tb_hpar_burst", plusargs=["+timeout_us=500"]),

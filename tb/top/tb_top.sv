@@ -1861,8 +1861,9 @@ module tb_top #(
     else if (full_at_end && (host.cell_credits() != end_cells || host.unit_credits() != end_units))
       fail($sformatf("idle credit balance %0d cells, %0d units, the model gives %0d and %0d",
                      host.cell_credits(), host.unit_credits(), end_cells, end_units));
-    if (host.cells_sent != cells_read)
-      fail($sformatf("%0d cells in the stimulus, %0d sent", cells_read, host.cells_sent));
+    if (host.cells_sent - host.units_aborts != cells_read)
+      fail($sformatf("%0d cells in the stimulus, %0d sent and %0d abort cells of the host's own", cells_read,
+                     host.cells_sent - host.units_aborts, host.units_aborts));
     if (events_lost >= 0) check_overflow();
 
     // Emptying a full log takes 512 transactions (0.8 ms), which a case may

@@ -41,7 +41,7 @@ module fetch_time_tb;
   );
 
   EHXPLLL #(
-    .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(3), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0), .FEEDBK_PATH("CLKOP")
+    .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(5), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0), .FEEDBK_PATH("CLKOP")
   ) sram_pll (
     .CLKI(ref_clk), .CLKFB(clk_sram), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
@@ -79,6 +79,7 @@ module fetch_time_tb;
   logic [1:0]         response_beat  [LANES];
   logic [127:0]       response_data  [LANES];
   logic [STATE_W-1:0] response_state [LANES];
+  logic               response_drops_tail [LANES] = '{default: 1'b0};
   logic               event_valid;
   logic [31:0]        event_word;
 
@@ -93,7 +94,7 @@ module fetch_time_tb;
     .clk_core, .rst_core,
     .stamp_now, .request_valid, .request_ready, .request_write, .request_flow, .request_stamp,
     .request_tag, .request_state, .request_state_only, .wb_data_valid, .wb_data,
-    .response_valid, .response_tag, .response_beat, .response_data, .response_state,
+    .response_valid, .response_tag, .response_beat, .response_data, .response_state, .response_drops_tail,
     .event_valid, .event_word,
     .t_cmd, .t_cmd_valid, .t_cmd_ready, .t_wdata, .t_wdata_valid, .t_wdata_ready, .t_rdata, .t_rdata_valid,
     .b_cmd, .b_cmd_valid, .b_cmd_ready, .b_wdata, .b_wdata_valid, .b_wdata_ready, .b_rdata, .b_rdata_valid

@@ -1,4 +1,4 @@
-// Unit testbench of the flow-state engine's state fetches, state-only writes and their pending-table answers.
+// Unit testbench of the flow-state engine's state fetches, state-only writes, their pending-table answers and a reset in a write.
 `timescale 1ns/1ps
 module fse_engine_tb;
   import normalizer_pkg::*;
@@ -43,6 +43,7 @@ module fse_engine_tb;
   logic [1:0]         response_beat [LANES];
   logic [127:0]       response_data [LANES];
   logic [STATE_W-1:0] response_state [LANES];
+  logic               response_drops_tail [LANES] = '{default: 1'b0};
   logic [15:0]        stamp_now;
   logic               event_valid;
   logic [31:0]        event_word;
@@ -83,6 +84,7 @@ module fse_engine_tb;
     .request_state(request_state), .wb_data_valid(wb_data_valid), .wb_data(wb_data),
     .response_valid(response_valid), .response_tag(response_tag), .response_beat(response_beat),
     .response_data(response_data), .response_state(response_state),
+    .response_drops_tail(response_drops_tail),
     .event_valid(event_valid), .event_word(event_word),
     .t_cmd(t_cmd), .t_cmd_valid(t_cmd_valid), .t_cmd_ready(t_cmd_ready),
     .t_wdata(t_wdata), .t_wdata_valid(t_wdata_valid), .t_wdata_ready(t_wdata_ready),
@@ -288,6 +290,35 @@ module fse_engine_tb;
     model_t.hold = 1'b0;
     idle(200);
     check(table_empty(), "the table is empty at the end");
+
+    // RESET IN THE WRITE ISSUE
+    // A reset lands after a bank has taken the write and before it has
+    // handed over every pair. A full fetch then needs both banks again.
+    for (int bank = 0; bank < 2; bank++) begin
+      bit seen;
+      write_back(3000 + bank, 1'b0, full_state, tail);
+      guard = 0;
+      seen  = 1'b0;
+      while (!seen && guard < 200) begin
+        seen = bank == 0 ? engine.t_write_sent && !engine.t_write_end
+                         : engine.b_write_sent && !engine.b_write_end;
+        if (!seen)
+          @(negedge clk);
+        guard++;
+      end
+      check(seen, $sformatf("reset placed in the hand-over of bank %s", bank == 0 ? "T" : "B"));
+      rst = 1'b1;
+      idle(3);
+      rst = 1'b0;
+      idle(5);
+      fetch(3000 + bank, 1'b0, bank);
+      wait_answer(bank);
+      check(answered[bank], $sformatf("full fetch after a reset in the write of bank %s", bank == 0 ? "T" : "B"));
+      fetch(1000, 1'b0, 2);
+      wait_answer(2);
+      idle(50);
+      check(table_empty(), "the table is empty after the reset");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

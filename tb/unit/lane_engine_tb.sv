@@ -91,9 +91,11 @@ module lane_engine_tb;
   logic [1:0]        response_beat [LANES];
   logic [127:0]      response_data [LANES];
   logic [STATE_W-1:0] response_state [LANES];
+  logic              response_drops_tail [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_idle
     if (l != LANE) begin : g_other
+      assign response_drops_tail[l] = 1'b0;
       assign request_valid[l] = 1'b0;
       assign request_write[l] = 1'b0;
       assign request_flow[l]  = '0;
@@ -126,7 +128,7 @@ module lane_engine_tb;
     .wb_data_valid(wb_data_valid[LANE]), .wb_data(wb_data[LANE]),
     .response_valid(response_valid[LANE]), .response_tag(response_tag[LANE]),
     .response_beat(response_beat[LANE]), .response_data(response_data[LANE]),
-    .response_state(response_state[LANE])
+    .response_state(response_state[LANE]), .response_drops_tail(response_drops_tail[LANE])
   );
 
   // ENGINE AND SRAM CONTROLLER MODELS
@@ -146,6 +148,7 @@ module lane_engine_tb;
     .request_state(request_state), .wb_data_valid(wb_data_valid), .wb_data(wb_data),
     .response_valid(response_valid), .response_tag(response_tag), .response_beat(response_beat),
     .response_data(response_data), .response_state(response_state),
+    .response_drops_tail(response_drops_tail),
     .event_valid(event_valid), .event_word(event_word),
     .t_cmd(t_cmd), .t_cmd_valid(t_cmd_valid), .t_cmd_ready(t_cmd_ready),
     .t_wdata(t_wdata), .t_wdata_valid(t_wdata_valid), .t_wdata_ready(t_wdata_ready),
@@ -427,6 +430,11 @@ module lane_engine_tb;
 
   // EVENTS
   int events_seen[$];
+  int bits_set = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.bit_set)
+      bits_set++;
 
   always @(posedge clk)
     if (!rst && event_valid)
@@ -528,7 +536,7 @@ module lane_engine_tb;
     // event.
     begin
       context_t c;
-      int events_before;
+      int events_before, bits_set_before;
       f = flows[5];
       parity_expected = 1;
       events_before = events_seen.size();
@@ -552,6 +560,22 @@ module lane_engine_tb;
       drain();
       check(events_seen.size() == events_before + 1 && events_seen[events_before] == {1'b1, 4'd9, 6'd0, 1'b1, 3'd0, FLOW_W'(f)},
             "STATE_PARITY event");
+
+      // Tail parity behind a kept bit: the invalidation finds the lane
+      // empty and sets the flow's bit, so SRAM T still marks the tail
+      // valid. The next window drops the bad tail for the bit, with no event.
+      f = flows[2];
+      send_window(f, 100);
+      drain();
+      bits_set_before = bits_set;
+      send_invalidate(f);
+      drain();
+      check(bits_set == bits_set_before + 1, "invalidation took the bit path");
+      events_before = events_seen.size();
+      model_b.memory[SRAM_ADDR_W'(16 * f)] = model_b.memory[SRAM_ADDR_W'(16 * f)] ^ 36'h800000000;
+      send_window(f, 25);
+      drain();
+      check(events_seen.size() == events_before, "no TAIL_PARITY event for a tail dropped for its kept bit");
       parity_expected = 0;
     end
 

@@ -97,9 +97,11 @@ module lane_table_answer_tb;
   logic [1:0]        response_beat [LANES];
   logic [127:0]      response_data [LANES];
   logic [STATE_W-1:0] response_state [LANES];
+  logic              response_drops_tail [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_idle
     if (l != LANE) begin : g_other
+      assign response_drops_tail[l] = 1'b0;
       assign request_valid[l] = 1'b0;
       assign request_write[l] = 1'b0;
       assign request_flow[l]  = '0;
@@ -132,7 +134,7 @@ module lane_table_answer_tb;
     .wb_data_valid(wb_data_valid[LANE]), .wb_data(wb_data[LANE]),
     .response_valid(response_valid[LANE]), .response_tag(response_tag[LANE]),
     .response_beat(response_beat[LANE]), .response_data(response_data[LANE]),
-    .response_state(response_state[LANE])
+    .response_state(response_state[LANE]), .response_drops_tail(response_drops_tail[LANE])
   );
 
   // ENGINE AND SRAM CONTROLLER MODELS
@@ -152,6 +154,7 @@ module lane_table_answer_tb;
     .request_state(request_state), .wb_data_valid(wb_data_valid), .wb_data(wb_data),
     .response_valid(response_valid), .response_tag(response_tag), .response_beat(response_beat),
     .response_data(response_data), .response_state(response_state),
+    .response_drops_tail(response_drops_tail),
     .event_valid(event_valid), .event_word(event_word),
     .t_cmd(t_cmd), .t_cmd_valid(t_cmd_valid), .t_cmd_ready(t_cmd_ready),
     .t_wdata(t_wdata), .t_wdata_valid(t_wdata_valid), .t_wdata_ready(t_wdata_ready),

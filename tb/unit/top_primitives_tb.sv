@@ -35,9 +35,9 @@ module top_primitives_tb;
     .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(core_op), .CLKOS(), .CLKOS2(), .CLKOS3(),
     .LOCK(core_lock), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
-  // CLKOS at 270 degrees: 2.25 VCO periods after CLKOP.
-  EHXPLLL #(.CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(3), .CLKOP_CPHASE(1),
-            .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(3), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2)) sram_pll (
+  // CLKOS at 270 degrees: 3.75 VCO periods after CLKOP.
+  EHXPLLL #(.CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(5), .CLKOP_CPHASE(1),
+            .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(4), .CLKOS_FPHASE(6)) sram_pll (
     .CLKI(ref_clk), .CLKFB(sram_op), .RST(pll_rst), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
     .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0),
     .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(sram_op), .CLKOS(sram_os), .CLKOS2(), .CLKOS3(),

@@ -191,14 +191,14 @@ is not a release: the image does not yet close at full size (table below).
   stops the two can differ by that window.
 - With 29 counters the statistics clear after a clk_reg reset takes 29
   clk_reg cycles (0.58 us); the interface note gives 0.6 us.
-- A cell needs 10 words (80 ns) of forwarded clock behind its last word at
+- A cell needs 11 words (88 ns) of forwarded clock behind its last word at
   the pins to be taken before an ingress clock loss, because the receiver's
-  pipeline stops with that clock. With 8 or fewer it is lost like a cell
-  cut by the loss, and with exactly 9 the divider phase of the receiver
+  pipeline stops with that clock. With 9 or fewer it is lost like a cell
+  cut by the loss, and with exactly 10 the divider phase of the receiver
   decides (interface note, section Loss and recovery; design review row
-  26). This is a rule for the host, not a fix: the RTL is unchanged, and
-  the model and the CI cases `rx_loss_back_to_back`, `rx_loss_after_ten`
-  and `rx_loss_after_eight` follow it.
+  26). This is a rule for the host, and the model and the CI cases
+  `rx_loss_back_to_back`, `rx_loss_after_eleven` and `rx_loss_after_nine`
+  follow it.
 - The order of the two half-words of a 36-bit block RAM read on the device
   is not settled until a board test (the integration and bring-up guide
   gives the first traffic test that settles it, what a swapped order looks

@@ -26,6 +26,13 @@ closing cells. A stimulus
 value of `SEQ` or `UNITS` that differs from the host's own count in stimulus
 order is an override and goes out as written.
 
+When the host may send nothing but closing cells short of units and 11 us
+have passed with no cell sent and no unit back, it sends an abort cell of
+its own on a channel with no packet open, as the interface note (Window
+units) asks. That cell is not in the stimulus. It goes into the stream as it
+ran like any other cell, so the model runs its `UNITS` compare and counts it
+in 0x0105, and the log names it in a `tb: abort cell` line.
+
 ## Losses and resets
 
 Before a loss or a reset the host finishes its cells and waits 2 us, so
