@@ -356,7 +356,16 @@ log and the latency FIFO, is bounded by one ``clk_core`` period.
      - done pointer, ``tx_ready``, restart
      - link transmitter
      - gray pointer through ``cdc_sync``; ``cdc_sync``; ``cdc_pulse``
-     - one restart pulse per reset
+     - gray pointer; level; one restart pulse per reset
+   * - ``clk_tx``
+     - ``clk_core``
+     - counts of windows started and sent, serving flag
+     - link transmitter
+     - 6-bit gray counts through ``cdc_sync``, powered up at zero and
+       not reset by ``rst_tx``; ``cdc_sync``
+     - gray pointers, each steps at most once per six ``clk_tx`` cycles;
+       level, read after 6 ``clk_core`` cycles low (specification, Window
+       fate)
    * - ``clk_core``
      - ``clk_tx``
      - ``in_service``

@@ -268,12 +268,25 @@ The rules below complete the cell outcomes, the losses and the statistics.
   open window, as an engine link loss does, and each flushed channel drops
   cells until its next ``SOP``.
 * A link loss and a ``clk_tx`` reset apply one invalidation, and write one
-  ``LINK_LOG`` event (channel 0, with its flow), for every window dropped
-  from the link FIFO and every entry of the link's log, with no merging of
-  entries of one flow.
-  Counter 0x010A counts windows dropped from a FIFO as discarded.
-  The order of one clean-up's ``FLUSH`` and ``LINK_LOG`` events in the event
-  log is free.
+  ``LINK_LOG`` event (channel 0, with its flow), for every entry of the
+  link's log and every window in the link FIFO that never started, with no
+  merging of entries of one flow. The log holds the last 128 windows that
+  started on the link since its previous loss or ``clk_tx`` reset. A window
+  starts when the link takes its first word for the pins while in service,
+  six ``clk_tx`` cycles (40 ns) before that word enters the pin register.
+  A window cut at the pins has therefore started and is named once, by the
+  log. A window whose first word was taken less than 40 ns before the link
+  stopped sending is in the log although none of its words reached the
+  pins.
+* A window written to a link FIFO is sent if all its words leave the pins
+  before the link stops sending it, and discarded otherwise. A loss stops
+  the link after the word that is entering its pin register, and a
+  ``clk_tx`` reset stops it at once. A reset in the 3.3 ns after the last
+  bit of a window has left the pins still counts the window as discarded.
+  Counters 0x010B and 0x010C count the windows sent, 0x0119 and 0x011A the
+  bypass windows among them, and 0x010A every window discarded, so each
+  window counts once. The order of one clean-up's ``FLUSH`` and
+  ``LINK_LOG`` events in the event log is free.
 * A ``clk_core``, ``clk_sram`` or ``reset_n`` reset writes no event and
   changes no counter for what it discards, and leaves every channel idle.
 * Counters 0x0112 to 0x0114 count losses found by the monitors, not resets.
@@ -532,9 +545,12 @@ Loss and recovery
    * - engine status without an edge for 2 us
      - the link goes out of service and sends training. Its queued windows
        are discarded and their flows invalidated, as are the flows of the
-       last 128 windows it started, which cover at least its last 4 us. All
-       open windows are discarded and their flows invalidated, and each such
-       channel drops cells until its next ``SOP``. ``rx_ready`` stays high.
+       last 128 windows it started, which cover at least its last 4 us. All open windows are discarded and
+       their flows invalidated, and each such channel drops cells until its
+       next ``SOP``. ``rx_ready`` stays high. From the loss until these
+       invalidations are done the device takes no cell, so the cells of that
+       time wait for their credits, up to 10 us for one link and 17 us for
+       both (specification, Engine link loss).
 
 A cell is taken only if the forwarded clock runs on long enough to carry it
 through the receiver, whose deserializer, aligner and parser stop with
@@ -1034,6 +1050,23 @@ Requests that meet
        mode and those after it in the new one, the first of them with
        ``DISC``. A bypass window after a normal one carries no tail, and a
        normal window after a bypass one starts without a tail.
+   * - a cell and an engine loss or a ``clk_tx`` reset
+     - A cell that the device took before the loss is handled before the
+       flush. Every later cell waits until the flush and every invalidation
+       of the loss are done, so a window that it closes finds its flow
+       invalidated.
+   * - two engine losses close together, or an engine loss and a
+       ``clk_tx`` reset of the other link
+     - A loss that comes before the invalidations of the first are done
+       flushes nothing more, because no cell was taken in between. Each
+       link's FIFO and log are cleaned up once, and no cell is taken until
+       both are.
+   * - a link loss or a ``clk_tx`` reset as a window's last word reaches
+       the pins
+     - The window is sent if all its words left the pins before the link
+       stopped sending it, and then counts in 0x010B or 0x010C. Otherwise
+       it counts in 0x010A (see Further rules). It never counts in both or
+       in neither.
    * - a flow read or a mode write and a flush of the open channels or a
        link loss
      - The flush's invalidations and the command take effect in their

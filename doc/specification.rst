@@ -465,20 +465,102 @@ of a lane drops. The choice is made on the state of the grant's cycle: each
 link gives the scheduler the count of entries it will have sent in the next
 cycle, from which a lane's previous window is known to have started, and
 room in a link is judged on the next cycle's records and FIFO fill. The
-rest of a window's charge is returned in the cycle in which the window is
-found sent or discarded, and its record leaves a cycle later.
+rest of a window's charge is returned in the cycle in which the window's
+fate is taken (see Window fate), and its record leaves a cycle later.
 
 The link FIFO's RAM uses its output register as the second of its two read
 stages, because its clock to output without it (4.3 ns) leaves too little
 of a clk_tx cycle for the route. A link out of service drops the entries
 left in its FIFO one every second clk_tx cycle, 512 entries in 6.8 us, and
-enters service again only once they are gone. That is well inside the 20 us
-of status edges that a link needs before it is back in service.
+enters service again only once they are gone. A clk_tx reset clears the
+read side's pointers but not the write pointer in clk_core, so after it the
+link drops from entry 0 up to the write pointer, at most 1,023 entries in
+13.6 us. Both are inside the 20 us of status edges that a link needs before
+it is back in service.
 
-Each link keeps a log of the flows of the last 128 windows it started since
-it last entered service. At 600 B/us a link starts at most
-4 us x 600 / 21 = 114 windows in 4 us (the shortest window is 21 bytes), so
-128 entries hold every flow sent in the last 4 us.
+Each link keeps a log of the flows of the last 128 windows it started. At
+600 B/us a link starts at most 4 us x 600 / 21 = 114 windows in 4 us (the
+shortest window is 21 bytes), so 128 entries hold every flow sent in the last
+4 us. A window starts when its first word is selected from the FIFO while
+the link serves. The transmitter counts the starts, and the scheduler writes
+a window's flow into the log from the window's record when its start arrives
+in clk_core. Windows still waiting in the FIFO therefore take no place in
+the log. A clean-up empties the log, so it holds the windows started since
+the link's last clean-up.
+
+Window fate
+~~~~~~~~~~~
+
+Every window written to a link FIFO is either sent or discarded, and the
+transmitter decides which, in one place. A window is sent when its last word
+has entered the pin register while the link serves and no clk_tx reset has
+come by the third clk_tx edge after that. A loss stops no word that is
+already in the pin register, but a clk_tx reset also clears the
+serializers, which send the word in the second cycle after it entered the
+pin register. The last bit leaves the pins half a cycle before that third
+edge, so a reset in that half cycle (3.3 ns) discards a window that arrived
+whole. Any other window is discarded, whether a loss or a clk_tx reset cut
+it at the pins or it never left the FIFO. Every count of windows follows
+that decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Taken from
+   * - 0x010B, 0x010C
+     - the transmitter's pulse as it counts the window sent, in clk_tx
+   * - 0x0119, 0x011A, the rest of the charge of a sent window
+     - the scheduler's record pop as sent
+   * - 0x010A (the link part), the rest of the charge of a discarded window
+     - the scheduler's record pop as discarded
+
+The transmitter keeps two 6-bit counts, of windows started and of windows
+sent, and sends both to clk_core in Gray code through ``cdc_sync``. A count
+steps at most once per window, and windows are at least six words apart, so
+each crossing changes one bit at a time. A clk_tx reset does not clear the
+counts, because a jump would read as windows sent. They power up at zero,
+as the synchronizer chains do, and the scheduler takes their present values
+as its start after its own reset. The link cannot serve while the scheduler
+is in reset, because every clk_core reset also resets clk_tx and a link
+needs 20 us of status edges before it serves. A copy of the transmitter's
+serving flag crosses to clk_core through ``cdc_sync`` as well.
+
+The scheduler pops its oldest record as sent while a sent count that it has
+not used is available and the record's window has started. It pops the
+record as discarded only once all of these hold:
+
+* The serving flag has read low for 6 clk_core cycles (67 ns). The sent
+  count steps at most three clk_tx cycles (20 ns) after the flag falls. The
+  flag crosses through two flip-flops and the counts through two
+  flip-flops and a register, so the count arrives at most 20 ns and two
+  clk_core cycles (42 ns in all) after the flag. After the 6 cycles every
+  count is final.
+* Every start has been written into the log.
+* The clean-up has noted the link's records of windows that never started
+  (see Engine link loss). It does so once the link is lost, stopped, every
+  start is logged and no grant is on its way. A clk_tx reset stops the
+  transmitter before the monitor sees the loss, so the flag can read low
+  before the loss, and this condition keeps those records back until they
+  are noted.
+
+After its clean-up a link takes no grant until the transmitter serves
+again, because the transmitter drops every entry written before it has
+caught up. The FIFO may still be dropping a discarded window's entries when
+its record leaves. Nothing in the records depends on them, and waiting
+would hold the count in 0x010A for up to 13.6 us after a clk_tx reset. A record leaves at
+most every third cycle, so the 31 records of a lost link leave within about
+1.1 us of the loss, long before the link can serve again. Within one service
+period every sent window therefore comes before every discarded one. The
+scheduler asserts this in simulation, together with no start on a stopped
+link and no sent count for a window that has not started.
+
+The counts in clk_tx and in clk_core reach the statistics a few cycles
+apart, but they split every window the same way. Latency samples are not
+part of this decision. They still come from the done pointer as the first
+entry leaves the FIFO (see the interface note, Latency register), and they
+follow a record pointer of their own, because a record stays until its
+window has been sent.
 
 Block RAM layout
 ~~~~~~~~~~~~~~~~
@@ -917,7 +999,8 @@ and ready is low. Resets are synchronous and active high, one per domain.
        charge of every closed window and the number of free slots
    * - egress
      - ingress_core
-     - the flush request of a link loss and the flows of its log
+     - the flush request and the hold of a link loss, the flows of its log
+       and of the windows dropped from its FIFO
    * - reg_block
      - all
      - ``FLOW_CMD`` into clk_core, events into the event log, statistics
@@ -2520,19 +2603,76 @@ Engine link loss
 ~~~~~~~~~~~~~~~~
 
 1. Two microseconds without a status edge take the link out of service. It
-   sends the training pattern from then on.
-2. The windows in the link's FIFO are discarded, the rest of their charges
-   returned, and their flows invalidated, as are the flows in the link's log
-   of the last 128 windows.
+   sends the training pattern from then on. A clk_tx reset takes both links
+   out of service in the same way.
+2. In the cycle of the loss the scheduler asks ingress_core for a flush and
+   raises its clean-up hold. From that cycle on the cell path takes no
+   descriptor until the last invalidation of every clean-up has been taken.
+   A loss that finds the hold already up asks for no second flush, because
+   no cell has been taken since the first. Losses of both links in one
+   cycle therefore give one flush, and so does a clk_tx reset.
 3. Every open window is discarded with an event of cause ``FLUSH``. Its slots
    are freed and its flow invalidated. Slots
    held by clk_rx are left alone, because ingress keeps running. Each flushed
    channel drops cells until its next ``SOP``, since the host does not know
    of the flush and continues the packet. The host's charge for a dropped
    closing cell is found by the ``UNITS`` compare.
-4. The other link carries all traffic while the credits throttle the host.
-5. The link goes back in service once its status has had an edge at least
+4. Once the link has been seen stopped (see Window fate) and every start
+   has been logged, its clean-up walks the log, at most 128 windows that
+   started since the link's previous clean-up, and then the records of the
+   windows that never started, at most 31. Each entry is one invalidation
+   and one ``LINK_LOG`` event. A window cut at the pins has started, so the
+   log names it once, and the records walk skips it. The windows in the
+   FIFO are discarded and the rest of their charges returned as their
+   records leave.
+5. ingress_core takes the flush, then the invalidations back to back, then
+   a ``FLOW_CMD`` that waits, and only then cells. Each invalidation thus
+   takes its place in its flow's order at the loss.
+6. The other link carries all traffic while the credits throttle the host.
+7. The link goes back in service once its status has had an edge at least
    every 2 us for 20 us in a row.
+
+The cells that arrive during the hold wait in the descriptor FIFO, and the
+host, which holds at most 32 cell credits, waits for their return, so
+nothing is lost. The hold lasts for the flush and the walks. The flush reads
+the 64 channels in about 72 cycles and loads one invalidation per open
+window. ingress_core takes one invalidation of a walk in two cycles when the
+next goes to another lane, and in three when it goes to the same lane. A
+lane holds 16 queue entries and two in its skid buffers, and beyond those it
+takes one invalidation per four cycles (see Invalidations and mode writes).
+The hold therefore lasts at most, with all 64 channels open and full logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Entries
+     - Flows spread over the lanes
+     - Every flow in one lane
+   * - one link lost
+     - 64 + 128 + 31 = 223
+     - 72 + 159 x 2 = 390 cycles, 4.3 us
+     - 223 x 4 + 12 = 904 cycles, 10.0 us
+   * - clk_tx reset, both links
+     - 64 + 2 x 159 = 382
+     - 72 + 318 x 2 = 708 cycles, 7.9 us
+     - 382 x 4 + 14 = 1,542 cycles, 17.1 us
+
+These figures are derived from the RTL and were not measured at the pins.
+They assume that the lane takes its entries. A lane whose queue is
+full of windows that wait for a link holds a flush and a walk alike until
+the link takes a window.
+
+A window whose closing cell arrives during the hold waits for its end and
+then takes the 1 us pipeline of the latency bound. The windows closed before
+the loss drain on the other link meanwhile, so its latency is at most the
+larger of the hold plus 1 us and the 9.1 us of the first row of the latency
+bound. With the flows spread over the lanes that is 9.1 us, and the 10 us
+bound holds. With every logged flow and open window in one lane it is
+10.0 + 1.0 = 11.0 us, and the bound does not hold for a window that closes
+during such a clean-up. After a clk_tx reset no window leaves before a link
+is back in service, at least 20 us after the reset, so no window that waits
+across the reset can meet the bound.
 
 An engine that restarts sees the training pattern at once, because the link
 sends it for as long as it is out of service. With an assumed engine lock time

@@ -22,7 +22,10 @@ module egress_sched
   // LINKS
   input  logic                 in_service [LINKS],
   input  logic                 link_enable [LINKS],    // takes new windows
-  input  logic                 loss [LINKS],
+  input  logic                 leaving [LINKS],        // the link leaves service at the next edge
+  input  logic                 tx_serving [LINKS],     // the link sends windows, seen in clk_core
+  input  logic [5:0]           windows_started [LINKS],
+  input  logic [5:0]           windows_sent [LINKS],
   output logic [127:0]         fifo_data [LINKS],
   output logic                 fifo_last [LINKS],
   output logic [3:0]           fifo_bytes_m1 [LINKS],
@@ -43,6 +46,7 @@ module egress_sched
 
   // INGRESS
   output logic                 flush_req,
+  output logic                 cleanup_hold,           // no descriptor may be taken
   output logic                 log_inval_valid,
   output logic [FLOW_W-1:0]    log_inval_flow,
   input  logic                 log_inval_ready
@@ -55,6 +59,8 @@ module egress_sched
   localparam int GROUPS    = 4;         // copies of the data select
   localparam int GROUP_W   = 128 / GROUPS;
   localparam int IN_FLIGHT = 2;         // beats taken and not yet counted by the FIFO
+  localparam int COUNT_W   = 6;
+  localparam int SETTLE    = 6;         // cycles of a stopped link before its counts are final
 
   // LANE STATE
   // A lane's head is numbered when it first appears; the age matrix keeps
@@ -95,13 +101,14 @@ module egress_sched
   logic [LANES-1:0] active [LINKS];         // source as one bit per lane, while copying
   logic             take [LINKS];           // a beat may be taken this cycle
   logic             staged [LINKS];         // a beat is on its way into the FIFO
-  logic [7:0]       copied [LINKS];         // entries written of the window in copy
   logic [PTR_W-1:0] used [LINKS];
   logic             link_free [LINKS];
   logic [REC_LOG2:0] rec_count [LINKS];
-  logic             inval_pending [LINKS];
+  logic             cleanup_wait [LINKS];   // lost, clean-up not yet begun
+  logic             cleaned [LINKS];        // unstarted records noted since the link last served
   logic             inval_active;
   logic             inval_link;
+  logic             inval_start, inval_start_link;
 
   // Lanes whose latest window has started on its link, or left it, may send
   // their next window on either link; otherwise only behind it on the same
@@ -136,7 +143,7 @@ module egress_sched
     // The grant is registered, so a link may be chosen while the last beat
     // of its window is still staged; it is granted a cycle later, once that
     // beat is written. The link granted this cycle is not free.
-    assign link_free[k] = in_service[k] && link_enable[k] && !copying[k] && !inval_pending[k]
+    assign link_free[k] = in_service[k] && link_enable[k] && !copying[k] && !cleanup_wait[k] && !cleaned[k]
                           && !(inval_active && inval_link == 1'(k)) && room[k]
                           && !(grant_valid && grant_link == 1'(k));
   end
@@ -320,8 +327,16 @@ module egress_sched
   // PER-LINK WINDOW RECORDS, UNITS AND LOG
   logic [6:0]         unit_add [LINKS];
   logic [FLOW_W-1:0]  log_read [LINKS];
+  logic [FLOW_W-1:0]  record_read [LINKS];
   logic [LOG_LOG2:0]  log_count [LINKS];
   logic [LOG_LOG2-1:0] log_next [LINKS];
+  logic [REC_LOG2-1:0] rec_logged [LINKS];   // oldest record not yet started
+  logic [REC_LOG2:0]  unstarted [LINKS];     // records from rec_logged on
+  logic               start_new [LINKS];     // a start not yet logged
+  logic               stopped [LINKS];
+  logic               walk_ready [LINKS];
+  logic [REC_LOG2-1:0] snap_record [LINKS];  // first record not started, when the link stopped
+  logic [REC_LOG2:0]  snap_count [LINKS];     // records from it on
   logic [LOG_LOG2-1:0] inval_index;
   logic               inval_take;
   logic               inval_done [LINKS];
@@ -378,23 +393,18 @@ module egress_sched
         dropping[k] <= 1'b0;
         source[k]   <= '0;
         active[k]   <= '0;
-        copied[k]   <= '0;
       end else begin
         if (granted) begin
           copying[k]  <= 1'b1;
           dropping[k] <= !in_service[k];
           source[k]   <= grant_lane;
           active[k]   <= LANES'(1) << grant_lane;
-          copied[k]   <= '0;
         end else if (copy_end) begin
           copying[k]  <= 1'b0;
           dropping[k] <= 1'b0;
           active[k]   <= '0;
-        end else begin
-          if (copying[k] && drop_now[k])
-            dropping[k] <= 1'b1;
-          if (taken[k] && !drop_now[k])
-            copied[k] <= copied[k] + 1'b1;
+        end else if (copying[k] && drop_now[k]) begin
+          dropping[k] <= 1'b1;
         end
       end
     end
@@ -408,24 +418,17 @@ module egress_sched
     logic [5:0]          rec_charge [2**REC_LOG2];
     logic [31:0]         rec_stamp [2**REC_LOG2];
     logic [11:0]         rec_bypass [2**REC_LOG2];  // flag and payload bytes
-    logic [7:0]          rec_entries [2**REC_LOG2];
-    logic [REC_LOG2-1:0] rec_head, rec_tail, rec_newest;
+    logic [FLOW_W-1:0]   rec_flow [2**REC_LOG2];
+    logic [REC_LOG2-1:0] rec_head, rec_tail;
     logic                head_loaded;
     logic [PTR_W-1:0]    head_start, consumed, written;
     logic [5:0]          head_charge, returned;
-    logic [31:0]         head_stamp;
-    logic                head_bypass, sent;
+    logic                head_bypass, head_logged;
     logic [10:0]         head_payload;
-    logic                head_seen, first_left;
-    logic [7:0]          head_entries, chunks, copy_entries;
-    logic                head_complete, progress_ok, head_end, head_unit, discard, pop;
-    logic                pop_q;
-    logic [PTR_W-1:0]    sent_ptr, head_sent;
-    logic                head_whole;
+    logic [7:0]          chunks;
+    logic                progress_ok, head_unit, pop;
+    logic                pop_sent, pop_discard, pop_q, sent_new;
     logic [PTR_W-1:0]    wr_seen;          // the transmitter's write pointer, a cycle old
-
-    assign rec_newest   = rec_tail - 1'b1;
-    assign copy_entries = copied[k] + 8'(!drop_now[k]);
 
     always_ff @(posedge clk_core) begin
       if (recorded) begin
@@ -433,9 +436,8 @@ module egress_sched
         rec_charge[rec_tail] <= recorded_charge;
         rec_stamp[rec_tail]  <= recorded_stamp;
         rec_bypass[rec_tail] <= {recorded_bypass, recorded_payload};
+        rec_flow[rec_tail]   <= recorded_flow;
       end
-      if (copy_end)
-        rec_entries[rec_newest] <= copy_entries;
     end
 
     always_ff @(posedge clk_core) begin
@@ -447,32 +449,15 @@ module egress_sched
         head_loaded <= 1'b1;
         head_start  <= rec_start[rec_head];
         head_charge <= rec_charge[rec_head];
-        head_stamp  <= rec_stamp[rec_head];
         {head_bypass, head_payload} <= rec_bypass[rec_head];
       end
-      if (copy_end && rec_head == rec_newest)
-        head_entries <= copy_entries;
-      else if (!head_loaded)
-        head_entries <= rec_entries[rec_head];
     end
 
-    assign head_complete = !(copying[k] && rec_head == rec_newest);
     assign consumed      = fifo_done_ptr[k] - head_start;
     assign written       = wr_seen - head_start;
     assign progress_ok   = consumed <= written;
     assign chunks        = consumed[9:2] > 8'd63 ? 8'd63 : consumed[9:2];
-    assign head_end      = head_complete && progress_ok && consumed >= PTR_W'(head_entries);
     assign head_unit     = progress_ok && chunks > 8'(returned) && returned < head_charge;
-    assign discard       = !in_service[k];
-    assign pop           = head_loaded && !pop_q && (discard || head_end);
-
-    // Out of service the link reports every entry done as it drops it, so a
-    // discarded window is judged against the entries done when the link left
-    // service. A window that ends in the few clk_tx cycles before the link
-    // itself stops is counted as discarded although it was sent.
-    always_ff @(posedge clk_core)
-      if (in_service[k])
-        sent_ptr <= fifo_done_ptr[k];
 
     // The write pointer comes from the transmitter across the die and is
     // registered here first. Being a cycle old does not matter, because the
@@ -481,8 +466,64 @@ module egress_sched
     always_ff @(posedge clk_core)
       wr_seen <= fifo_wr_ptr[k];
 
-    assign head_sent  = sent_ptr - head_start;
-    assign head_whole = head_complete && head_sent <= written && head_sent >= PTR_W'(head_entries);
+    // FATE OF EACH WINDOW
+    // The transmitter counts the windows it starts and sends. A window is
+    // sent once its count arrives, and discarded once the link has been seen
+    // stopped for SETTLE cycles, which covers the difference between the
+    // crossings of the counts and of the serving flag, so no count can
+    // still be on its way. A discard also waits until the log holds every
+    // start and the clean-up has noted the records that never started. The
+    // FIFO may still be dropping the window's entries.
+    logic [COUNT_W-1:0] started_taken, sent_taken;
+    logic [2:0]         quiet;
+
+    assign start_new[k] = windows_started[k] != started_taken;
+    assign sent_new    = windows_sent[k] != sent_taken;
+    assign stopped[k]  = quiet == 3'(SETTLE);
+    assign head_logged = rec_logged[k] != rec_head;
+    assign unstarted[k] = {1'b0, REC_LOG2'(rec_tail - rec_logged[k])};
+    assign pop_sent    = head_loaded && !pop_q && sent_new && head_logged;
+    assign pop_discard = head_loaded && !pop_q && !sent_new && !start_new[k] && stopped[k] && cleaned[k];
+    assign pop         = pop_sent || pop_discard;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core || tx_serving[k])
+        quiet <= '0;
+      else if (!stopped[k])
+        quiet <= quiet + 1'b1;
+    end
+
+    // Once the lost link has stopped, every start is logged and every
+    // record is in place (a grant made as the link left service is recorded
+    // two cycles after the loss), the records that never started are noted
+    // for the clean-up walk, and discards may begin. A clk_tx reset can
+    // stop the link before its loss is seen, so discards wait for the note.
+    // The link then takes no grant until the transmitter serves again,
+    // because it drops every entry written before that.
+    always_ff @(posedge clk_core) begin
+      if (rst_core || tx_serving[k]) begin
+        cleaned[k] <= 1'b0;
+      end else if (cleanup_wait[k] && !cleaned[k] && stopped[k] && !start_new[k] && !grant_valid
+                   && !recorded_valid) begin
+        cleaned[k]     <= 1'b1;
+        snap_record[k] <= rec_logged[k];
+        snap_count[k]  <= unstarted[k];
+      end
+    end
+
+    // After its own reset the scheduler starts from the transmitter's
+    // present counts, which a reset does not clear.
+    always_ff @(posedge clk_core) begin
+      if (rst_core) begin
+        started_taken <= windows_started[k];
+        sent_taken    <= windows_sent[k];
+      end else begin
+        if (start_new[k])
+          started_taken <= started_taken + 1'b1;
+        if (pop_sent)
+          sent_taken <= sent_taken + 1'b1;
+      end
+    end
 
     // Room is registered, and the choice comes a cycle ahead of the grant,
     // so room is judged on the counts of the next cycle: the records after
@@ -499,10 +540,6 @@ module egress_sched
       room[k] <= records_next < (REC_LOG2+2)'(2**REC_LOG2 - 1)
                  && !used[k][PTR_W-1] && used[k] + PTR_W'(staged[k]) <= PTR_W'(GRANT_LIMIT);
 
-    // A window that leaves its record is either sent whole or discarded,
-    // so the bypass counts and 0x010A see the same split.
-    assign sent = pop && !(discard && !head_whole);
-
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
         pop_q                <= 1'b0;
@@ -511,22 +548,63 @@ module egress_sched
         stat_bypass_bytes[k] <= '0;
       end else begin
         pop_q                <= pop;
-        stat_discard[k]      <= pop && discard && !head_whole;
-        stat_bypass[k]       <= sent && head_bypass;
-        stat_bypass_bytes[k] <= sent && head_bypass ? head_payload : '0;
+        stat_discard[k]      <= pop_discard;
+        stat_bypass[k]       <= pop_sent && head_bypass;
+        stat_bypass_bytes[k] <= pop_sent && head_bypass ? head_payload : '0;
       end
     end
+
+`ifndef SYNTHESIS
+    // Within one service period every window sent comes before every
+    // window discarded, and no window starts on a stopped link.
+    logic discarded_since;
+
+    always_ff @(posedge clk_core) begin
+      if (rst_core || tx_serving[k])
+        discarded_since <= 1'b0;
+      else if (pop_discard)
+        discarded_since <= 1'b1;
+    end
+
+    always @(posedge clk_core)
+      if (!rst_core) begin
+        assert (!(pop_sent && discarded_since))
+          else $fatal(1, "egress_sched: link %0d window sent after a discarded one", k);
+        assert (!(start_new[k] && (stopped[k] || unstarted[k] == '0)))
+          else $fatal(1, "egress_sched: link %0d start without a record on a stopped link", k);
+        assert (!(sent_new && head_loaded && !head_logged))
+          else $fatal(1, "egress_sched: link %0d window sent before its start", k);
+      end
+`endif
 
     // LATENCY
     // A window's first entry has left once the done pointer passes its
     // start. Windows that the link drops out of service give no sample.
-    assign first_left = head_loaded && !head_seen && consumed != '0 && progress_ok && in_service[k];
+    // The samples follow a record pointer of their own, because a record
+    // now stays until its window has reached the pins, and the next
+    // window's first entry may leave before that.
+    logic [REC_LOG2-1:0] sample_index;
+    logic                sample_loaded, first_left, sample_left, sample_skip;
+    logic [PTR_W-1:0]    sample_start, sample_consumed;
+    logic [31:0]         sample_stamp;
+
+    assign sample_consumed = fifo_done_ptr[k] - sample_start;
+    assign sample_left     = sample_loaded && sample_consumed != '0 && sample_consumed <= wr_seen - sample_start;
+    assign sample_skip     = pop_q && sample_index == rec_head;
+    assign first_left      = sample_left && in_service[k];
 
     always_ff @(posedge clk_core) begin
-      if (rst_core || pop_q || !head_loaded)
-        head_seen <= 1'b0;
-      else if (first_left)
-        head_seen <= 1'b1;
+      if (rst_core) begin
+        sample_index  <= '0;
+        sample_loaded <= 1'b0;
+      end else if (sample_left || sample_skip) begin
+        sample_index  <= sample_index + 1'b1;
+        sample_loaded <= 1'b0;
+      end else if (!sample_loaded && sample_index != rec_tail) begin
+        sample_loaded <= 1'b1;
+        sample_start  <= rec_start[sample_index];
+        sample_stamp  <= rec_stamp[sample_index];
+      end
     end
 
     // The age is registered before it saturates at 16 bits.
@@ -541,7 +619,7 @@ module egress_sched
         age_valid        <= first_left;
         latency_valid[k] <= age_valid;
       end
-      age        <= stamp_local - head_stamp;
+      age        <= stamp_local - sample_stamp;
       latency[k] <= age[31:16] != '0 ? 16'hFFFF : age[15:0];
     end
 
@@ -557,15 +635,19 @@ module egress_sched
         unit_add[k] <= '0;
     end
 
+    // A record that leaves unstarted moves the log's place on with it.
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
-        rec_head     <= '0;
-        rec_tail     <= '0;
-        rec_count[k] <= '0;
-        returned     <= '0;
+        rec_head      <= '0;
+        rec_tail      <= '0;
+        rec_logged[k] <= '0;
+        rec_count[k]  <= '0;
+        returned      <= '0;
       end else begin
         rec_tail     <= rec_tail + REC_LOG2'(recorded);
         rec_head     <= rec_head + REC_LOG2'(pop_q);
+        if (start_new[k] || (pop_q && !head_logged))
+          rec_logged[k] <= rec_logged[k] + 1'b1;
         // pop_q only selects the step, which keeps it off the carry chain
         if (recorded && !pop_q)
           rec_count[k] <= rec_count[k] + 1'b1;
@@ -578,36 +660,39 @@ module egress_sched
       end
     end
 
-    // Flows of the last 128 windows granted to the link
+    // Flows of the last 128 windows started on the link
     (* ram_style = "distributed" *)
     logic [FLOW_W-1:0] log_flow [2**LOG_LOG2];
 
     always_ff @(posedge clk_core) begin
-      if (recorded)
-        log_flow[log_next[k]] <= recorded_flow;
+      if (start_new[k])
+        log_flow[log_next[k]] <= rec_flow[rec_logged[k]];
     end
 
-    assign log_read[k] = log_flow[inval_index];
+    assign log_read[k]    = log_flow[inval_index];
+    assign record_read[k] = rec_flow[inval_index[REC_LOG2-1:0]];
 
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
-        log_next[k]      <= '0;
-        log_count[k]     <= '0;
-        inval_pending[k] <= 1'b0;
+        log_next[k]     <= '0;
+        log_count[k]    <= '0;
+        cleanup_wait[k] <= 1'b0;
       end else begin
-        if (recorded) begin
+        if (start_new[k]) begin
           log_next[k] <= log_next[k] + 1'b1;
           if (!log_count[k][LOG_LOG2])
             log_count[k] <= log_count[k] + 1'b1;
         end
-        if (loss[k])
-          inval_pending[k] <= 1'b1;
-        if (inval_done[k]) begin
-          inval_pending[k] <= 1'b0;
-          log_count[k]     <= '0;
-        end
+        if (leaving[k])
+          cleanup_wait[k] <= 1'b1;
+        else if (inval_start && inval_start_link == 1'(k))
+          cleanup_wait[k] <= 1'b0;
+        if (inval_done[k])
+          log_count[k] <= '0;
       end
     end
+
+    assign walk_ready[k] = cleanup_wait[k] && cleaned[k];
   end
 
   // UNIT RETURNS
@@ -626,45 +711,64 @@ module egress_sched
   end
 
   // LOSS CLEANUP
-  // A loss raises a flush request, then sends every logged flow of the link
-  // for invalidation; the windows in its FIFO were granted last, so they
-  // are among them.
+  // A loss asks ingress_core for a flush in its own cycle, and the hold
+  // keeps the cell path from taking a descriptor from that cycle until the
+  // last invalidation of every clean-up has been taken. A loss that finds
+  // the hold already up asks for no second flush, because no cell has been
+  // taken since the first. Each link's clean-up walks its log and then the
+  // records of the windows that never started, one flow per entry.
+  logic              inval_records;          // walking the records
+  logic [REC_LOG2-1:0] walk_record;
+  logic [REC_LOG2:0] walk_records;
   logic [LOG_LOG2:0] inval_left;
+  logic              inval_end, hold_next;
 
-  assign inval_take = !log_inval_valid || log_inval_ready;
+  assign inval_take       = !log_inval_valid || log_inval_ready;
+  assign inval_start      = !inval_active && (walk_ready[0] || walk_ready[1]);
+  assign inval_start_link = !walk_ready[0];
+  assign inval_end        = inval_active && inval_take && inval_left == '0 && inval_records;
 
   always_comb begin
     for (int k = 0; k < LINKS; k++)
-      inval_done[k] = inval_active && inval_link == 1'(k) && inval_left == '0 && inval_take;
+      inval_done[k] = inval_end && inval_link == 1'(k);
+    hold_next = leaving[0] || leaving[1] || inval_start || (inval_active && !inval_end);
+    for (int k = 0; k < LINKS; k++)
+      if (cleanup_wait[k] && !(inval_start && inval_start_link == 1'(k)))
+        hold_next = 1'b1;
   end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       inval_active    <= 1'b0;
       inval_link      <= 1'b0;
+      inval_records   <= 1'b0;
       inval_index     <= '0;
       inval_left      <= '0;
       flush_req       <= 1'b0;
+      cleanup_hold    <= 1'b0;
       log_inval_valid <= 1'b0;
     end else begin
-      flush_req <= 1'b0;
-      // A grant made as its link left service is logged a cycle after the
-      // loss is seen, so the log is read only once no record is pending.
-      if (!inval_active) begin
-        if ((inval_pending[0] || inval_pending[1]) && !recorded_valid) begin
-          inval_active <= 1'b1;
-          inval_link   <= !inval_pending[0];
-          inval_index  <= inval_pending[0] ? log_next[0] - LOG_LOG2'(log_count[0])
-                                           : log_next[1] - LOG_LOG2'(log_count[1]);
-          inval_left   <= inval_pending[0] ? log_count[0] : log_count[1];
-          flush_req    <= 1'b1;
-        end
-      end else if (inval_take) begin
+      flush_req    <= (leaving[0] || leaving[1]) && !cleanup_hold;
+      cleanup_hold <= hold_next;
+      if (inval_start) begin
+        inval_active  <= 1'b1;
+        inval_link    <= inval_start_link;
+        inval_records <= 1'b0;
+        inval_index   <= log_next[inval_start_link] - LOG_LOG2'(log_count[inval_start_link]);
+        inval_left    <= log_count[inval_start_link];
+        walk_record   <= snap_record[inval_start_link];
+        walk_records  <= snap_count[inval_start_link];
+      end else if (inval_active && inval_take) begin
         if (inval_left != '0) begin
           log_inval_valid <= 1'b1;
-          log_inval_flow  <= log_read[inval_link];
+          log_inval_flow  <= inval_records ? record_read[inval_link] : log_read[inval_link];
           inval_index     <= inval_index + 1'b1;
           inval_left      <= inval_left - 1'b1;
+        end else if (!inval_records) begin
+          log_inval_valid <= 1'b0;
+          inval_records   <= 1'b1;
+          inval_index     <= LOG_LOG2'(walk_record);
+          inval_left      <= (LOG_LOG2+1)'(walk_records);
         end else begin
           log_inval_valid <= 1'b0;
           inval_active    <= 1'b0;

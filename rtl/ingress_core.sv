@@ -45,6 +45,7 @@ module ingress_core
 
   // EGRESS
   input  logic              flush_req,
+  input  logic              cleanup_hold,     // a link clean-up: take no descriptor
   input  logic              log_inval_valid,
   input  logic [FLOW_W-1:0] log_inval_flow,
   output logic              log_inval_ready,
@@ -386,6 +387,11 @@ module ingress_core
   assign flush_pick  = state == S_FLUSH_RUN && flush_picking && !flush_stall;
 
   // ARBITRATION
+  // A link clean-up holds the cell path from the cycle of the loss, whose
+  // flush request arrives in that cycle, until its last invalidation has
+  // been taken. The flush goes first, then the invalidations back to back,
+  // then a waiting FLOW_CMD, and only then cells. Invalidations come only
+  // while the hold is up.
   logic take_desc, take_command, take_log, take_flush, command_turn;
 
   always_comb begin
@@ -396,11 +402,11 @@ module ingress_core
     if (state == S_IDLE && init_done) begin
       if (rx_flush_request && !rx_flush_done || flush_pending)
         take_flush = 1'b1;
-      else if (log_inval_valid && (command_turn || !desc_valid))
+      else if (log_inval_valid)
         take_log = 1'b1;
-      else if (flow_cmd_valid && (command_turn || !desc_valid))
+      else if (flow_cmd_valid && (command_turn || !desc_valid) && !cleanup_hold)
         take_command = 1'b1;
-      else if (desc_valid)
+      else if (desc_valid && !cleanup_hold)
         take_desc = 1'b1;
     end
   end
@@ -669,7 +675,7 @@ module ingress_core
             target_lane    <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
             command_op     <= take_log ? CMD_INVALIDATE : flow_cmd_op;
             command_tag    <= take_log ? '0 : flow_cmd_tag;
-            command_turn   <= 1'b0;
+            command_turn   <= take_log;
             state          <= S_COMMAND;
           end else if (take_desc) begin
             cell_q       <= desc;

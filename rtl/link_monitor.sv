@@ -10,6 +10,7 @@ module link_monitor #(
   input  logic tx_restart,       // pulse: clk_tx has just left a reset
   output logic in_service,
   output logic loss,             // pulse as the link leaves service
+  output logic leaving,          // loss of the next cycle
   output logic recovery          // pulse as the link enters service
 );
 
@@ -68,13 +69,15 @@ module link_monitor #(
   end
 
   // SERVICE
+  assign leaving = in_service && drop && !rst_core;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       in_service <= 1'b0;
       loss       <= 1'b0;
       recovery   <= 1'b0;
     end else begin
-      loss     <= in_service && drop;
+      loss     <= leaving;
       recovery <= !in_service && !drop && run_live && qualified;
       if (drop)
         in_service <= 1'b0;

@@ -16,6 +16,9 @@ module link_tx #(
   input  logic         in_service,
   output logic         tx_ready,        // clk_tx out of reset, seen in clk_core
   output logic         tx_restart,      // pulse: clk_tx has just left a reset
+  output logic         tx_serving,      // the link sends windows, seen in clk_core
+  output logic [5:0]   windows_started, // windows begun while serving, seen in clk_core
+  output logic [5:0]   windows_sent,    // windows whose last word reached the pins
 
   // LINK SIDE
   input  logic         clk_tx,
@@ -30,6 +33,7 @@ module link_tx #(
   localparam int DEPTH_LOG2 = 9;
   localparam int PTR_W      = DEPTH_LOG2 + 1;
   localparam int DELAY      = 6;        // words between selection and the CRC patch
+  localparam int COUNT_W    = 6;
 
   function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
     return value ^ (value >> 1);
@@ -603,8 +607,10 @@ module link_tx #(
   stage_t      out_stage;
   logic [31:0] patched;
   logic        training;
+  logic        window_out;            // last word of a window into the pin register
 
-  assign out_stage = stage[DELAY-1];
+  assign out_stage   = stage[DELAY-1];
+  assign window_out  = serving && out_stage.window && out_stage.last;
 
   always_comb begin
     patched = out_stage.word;
@@ -625,7 +631,6 @@ module link_tx #(
       training    <= 1'b0;
       tx_word     <= 32'd0;
       tx_frame    <= 1'b0;
-      stat_window <= 1'b0;
       stat_unit   <= 1'b0;
       byte_count  <= '0;
     end else if (!serving) begin
@@ -633,14 +638,76 @@ module link_tx #(
       training    <= !training;
       tx_word     <= {32{!training}};
       tx_frame    <= !training;
-      stat_window <= 1'b0;
       stat_unit   <= 1'b0;
     end else begin
       tx_word     <= patched;
       tx_frame    <= out_stage.frame;
-      stat_window <= out_stage.window && out_stage.last;
       stat_unit   <= byte_sum[6];
       byte_count  <= byte_sum[5:0];
+    end
+  end
+
+  // A clk_tx reset also clears the serializers, which send a word during
+  // the second cycle after it enters the pin register. A window therefore
+  // counts as sent on the third edge after its last word entered the pin
+  // register, and only if no reset came in between. A loss alone stops no
+  // word that is already in the pin register.
+  logic [2:0] out_delay;
+  logic       window_sent;
+
+  assign window_sent = out_delay[2];
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      out_delay   <= '0;
+      stat_window <= 1'b0;
+    end else begin
+      out_delay   <= {out_delay[1:0], window_out};
+      stat_window <= window_sent;
+    end
+  end
+
+  // WINDOW COUNTS
+  // Each window's fate is decided here once: it is sent if its last word
+  // enters the pin register while the link serves, and discarded otherwise.
+  // The scheduler takes its record pops, unit returns and counts from these
+  // counts and from the serving flag. A clk_tx reset leaves the counts
+  // alone, because a jump would read as windows sent; they power up at zero,
+  // and the scheduler starts from their present value after its own reset.
+  // A count steps at most once per six words, so its Gray code crosses one
+  // bit at a time.
+  /* verilator lint_off PROCASSINIT */
+  logic [COUNT_W-1:0] started_count = '0, started_gray = '0;
+  logic [COUNT_W-1:0] sent_count = '0, sent_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [COUNT_W-1:0] started_next, sent_next;
+  logic               window_started;
+
+  assign window_started = sel_window && at_first;
+  assign started_next   = started_count + 1'b1;
+  assign sent_next      = sent_count + 1'b1;
+
+  always_ff @(posedge clk_tx) begin
+    if (!rst_tx && window_started) begin
+      started_count <= started_next;
+      started_gray  <= started_next ^ (started_next >> 1);
+    end
+    if (!rst_tx && window_sent) begin
+      sent_count <= sent_next;
+      sent_gray  <= sent_next ^ (sent_next >> 1);
+    end
+  end
+
+  logic [COUNT_W-1:0] started_seen, sent_seen;
+
+  cdc_sync #(.WIDTH(COUNT_W)) started_sync (.clk(clk_core), .d(started_gray), .q(started_seen));
+  cdc_sync #(.WIDTH(COUNT_W)) sent_sync (.clk(clk_core), .d(sent_gray), .q(sent_seen));
+  cdc_sync serving_sync (.clk(clk_core), .d(serving), .q(tx_serving));
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < COUNT_W; i++) begin
+      windows_started[i] <= ^(started_seen >> i);
+      windows_sent[i]    <= ^(sent_seen >> i);
     end
   end
 

@@ -134,7 +134,7 @@ module normalizer_top #(
   logic [5:0]        unit_orphan_count, charge;
   logic              charge_valid, rx_ready_core;
   logic [11:0]       free_slots;
-  logic              flush_req, log_inval_valid, log_inval_ready;
+  logic              flush_req, cleanup_hold, log_inval_valid, log_inval_ready;
   logic [FLOW_W-1:0] log_inval_flow;
   logic              flow_cmd_valid, flow_cmd_ready;
   logic [FLOW_W-1:0] flow_cmd_flow;
@@ -152,7 +152,7 @@ module normalizer_top #(
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
     .slot_free_valid, .slot_free, .slot_free_ready,
     .cell_return_count, .unit_orphan_count, .charge_valid, .charge, .free_slots, .rx_ready_core,
-    .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready,
+    .flush_req, .cleanup_hold, .log_inval_valid, .log_inval_flow, .log_inval_ready,
     .flow_cmd_valid, .flow_cmd_ready, .flow_cmd_flow, .flow_cmd_op, .flow_cmd_tag,
     .event_valid(event_valid[0]), .event_word(event_word[0]), .stat_core(stat_ingress),
     .irq_rx_loss, .irq_rx_recovered
@@ -303,6 +303,10 @@ module normalizer_top #(
   logic         in_service    [LINKS];
   logic         link_loss     [LINKS];
   logic         link_recovery [LINKS];
+  logic         link_leaving  [LINKS];
+  logic         tx_serving    [LINKS];
+  logic [5:0]   windows_started [LINKS];
+  logic [5:0]   windows_sent  [LINKS];
   logic [127:0] fifo_data     [LINKS];
   logic         fifo_last     [LINKS];
   logic [3:0]   fifo_bytes_m1 [LINKS];
@@ -328,11 +332,12 @@ module normalizer_top #(
   egress_sched scheduler (
     .clk_core, .rst_core(rst_core_unit[RESET_SCHEDULER]),
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
-    .in_service, .link_enable(link_enable_core), .loss(link_loss), .fifo_data, .fifo_last, .fifo_bytes_m1,
+    .in_service, .link_enable(link_enable_core), .leaving(link_leaving), .tx_serving, .windows_started,
+    .windows_sent, .fifo_data, .fifo_last, .fifo_bytes_m1,
     .fifo_write, .fifo_ready, .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next,
     .unit_return_count, .stat_discard, .stat_bypass, .stat_bypass_bytes, .stamp_now(cycle_count),
     .latency_valid, .latency,
-    .flush_req, .log_inval_valid, .log_inval_flow, .log_inval_ready
+    .flush_req, .cleanup_hold, .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
 
   logic [31:0] tx_word  [LINKS];
@@ -351,7 +356,8 @@ module normalizer_top #(
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]),
       .fifo_wr_ptr(fifo_wr_ptr[k]), .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]),
-      .in_service(in_service[k]), .tx_ready, .tx_restart,
+      .in_service(in_service[k]), .tx_ready, .tx_restart, .tx_serving(tx_serving[k]),
+      .windows_started(windows_started[k]), .windows_sent(windows_sent[k]),
       .clk_tx, .rst_tx(rst_tx[k]), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])
     );
@@ -364,7 +370,8 @@ module normalizer_top #(
     link_monitor monitor (
       .clk_core, .rst_core(rst_core_unit[RESET_LINK + k]), .status(eng_status[k]),
       .tx_ready, .tx_restart,
-      .in_service(in_service[k]), .loss(link_loss[k]), .recovery(link_recovery[k])
+      .in_service(in_service[k]), .loss(link_loss[k]), .leaving(link_leaving[k]),
+      .recovery(link_recovery[k])
     );
 
     // The monitor also takes the link out of service for a clk_tx reset.

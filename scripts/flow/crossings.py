@@ -15,7 +15,7 @@ BOUND = {
     ("clk_core", "clk_sram"): ("commands and write data, gray pointers", 1),
     ("clk_sram", "clk_core"): ("read data, gray pointers", 1),
     ("clk_core", "clk_tx"): ("window FIFO write pointer, gray", 1),
-    ("clk_tx", "clk_core"): ("done pointer, gray", 1),
+    ("clk_tx", "clk_core"): ("done pointer and window counts, gray", 1),
     ("clk_core", "clk_reg"): ("events and latency samples, gray pointers", 1),
     ("clk_reg", "clk_core"): ("read pointers of the event log and latency FIFO, gray, and FLOW_CMD", 1),
     ("clk_rx", "clk_reg"): ("statistics snapshot behind its toggle", 2),

@@ -116,6 +116,11 @@ module egress_links_tb;
   logic              beat_ready [LANES];
   logic              in_service [LINKS];
   logic              loss [LINKS];
+  logic              leaving [LINKS];
+  logic              tx_serving [LINKS];
+  logic [5:0]        windows_started [LINKS];
+  logic [5:0]        windows_sent [LINKS];
+  logic              cleanup_hold;
   logic              recovery [LINKS];
   logic [127:0]      fifo_data [LINKS];
   logic              fifo_last [LINKS];
@@ -149,14 +154,15 @@ module egress_links_tb;
     .head(head), .head_valid(head_valid), .grant(grant),
     .beat_data(beat_data), .beat_valid(beat_valid), .beat_last(beat_last),
     .beat_bytes_m1(beat_bytes_m1), .beat_ready(beat_ready),
-    .in_service(in_service), .link_enable('{1'b1, 1'b1}), .loss(loss),
+    .in_service(in_service), .link_enable('{1'b1, 1'b1}), .leaving(leaving), .tx_serving(tx_serving),
+    .windows_started(windows_started), .windows_sent(windows_sent),
     .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
     .fifo_done_ptr(fifo_done_ptr), .fifo_done_next(fifo_done_next),
     .unit_return_count(unit_return_count), .stat_discard(stat_discard),
     .stat_bypass(stat_bypass), .stat_bypass_bytes(stat_bypass_bytes),
-    .flush_req(flush_req), .log_inval_valid(log_inval_valid), .log_inval_flow(log_inval_flow),
-    .log_inval_ready(log_inval_ready)
+    .flush_req(flush_req), .cleanup_hold(cleanup_hold), .log_inval_valid(log_inval_valid),
+    .log_inval_flow(log_inval_flow), .log_inval_ready(log_inval_ready)
   );
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
@@ -165,7 +171,8 @@ module egress_links_tb;
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]), .fifo_wr_ptr(fifo_wr_ptr[k]),
       .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]), .in_service(in_service[k]),
-      .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
+      .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]), .tx_serving(tx_serving[k]),
+      .windows_started(windows_started[k]), .windows_sent(windows_sent[k]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])
     );
@@ -173,7 +180,7 @@ module egress_links_tb;
     link_monitor monitor (
       .clk_core(clk_core), .rst_core(rst_core), .status(status[k]),
       .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
-      .in_service(in_service[k]), .loss(loss[k]), .recovery(recovery[k])
+      .in_service(in_service[k]), .loss(loss[k]), .leaving(leaving[k]), .recovery(recovery[k])
     );
   end
 
@@ -330,16 +337,79 @@ module egress_links_tb;
   end
 
   // FLUSH AND INVALIDATIONS
+  // Each clean-up must invalidate exactly the flows of the windows that
+  // its link started since its previous clean-up, the latest 128 of them,
+  // and of the windows granted to it that never started. The hold must be
+  // up in the cycle of every loss and while any invalidation is offered.
   int flushes = 0;
-  logic [FLOW_W-1:0] invalidated [$];
+  int invalidated = 0;
+  int cleanups = 0;
+  int hold_misses = 0;
+  int inval_count [LINKS][2 ** FLOW_W];   // flows invalidated by the running clean-up
+  int started_ids [LINKS][WINDOWS];       // windows started since the link's last clean-up
+  int started_n [LINKS] = '{0, 0};
+  int expected [2 ** FLOW_W];
+  bit win_started [WINDOWS];
+  bit win_covered [WINDOWS];              // named by a clean-up
+  bit hold_last = 1'b0;
 
   always @(posedge clk_core) begin
     if (flush_req)
       flushes++;
-    if (log_inval_valid && log_inval_ready)
-      invalidated.push_back(log_inval_flow);
+    if ((loss[0] || loss[1] || log_inval_valid) && !cleanup_hold)
+      hold_misses++;
+    if (log_inval_valid && log_inval_ready) begin
+      invalidated++;
+      inval_count[dut.inval_link][log_inval_flow]++;
+    end
     log_inval_ready <= ($urandom % 3 != 0);
+    if (dut.inval_start)
+      $display("%0t walk of link %0d: %0d logged, %0d records not started (%0d records)", $time,
+               dut.inval_start_link, dut.log_count[dut.inval_start_link], dut.unstarted[dut.inval_start_link],
+               dut.rec_count[dut.inval_start_link]);
+    if (hold_last && !cleanup_hold)
+      for (int k = 0; k < LINKS; k++)
+        if (!in_service[k] && (started_n[k] != 0 || link_granted_unstarted(k)))
+          close_cleanup(k);
+    hold_last = cleanup_hold;
   end
+
+  function automatic bit link_granted_unstarted(input int k);
+    for (int w = 0; w < WINDOWS; w++)
+      if (win_link[w] == k && !win_started[w] && !win_covered[w])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic close_cleanup(input int k);
+    int first, wrong;
+    foreach (expected[f])
+      expected[f] = 0;
+    first = started_n[k] > 128 ? started_n[k] - 128 : 0;
+    for (int i = first; i < started_n[k]; i++) begin
+      expected[win_flow[started_ids[k][i]]]++;
+      win_covered[started_ids[k][i]] = 1'b1;
+    end
+    for (int w = 0; w < WINDOWS; w++)
+      if (win_link[w] == k && !win_started[w] && !win_covered[w]) begin
+        expected[win_flow[w]]++;
+        win_covered[w] = 1'b1;
+      end
+    wrong = 0;
+    foreach (expected[f]) begin
+      if (expected[f] != inval_count[k][f]) begin
+        wrong++;
+        if (wrong < 6)
+          $display("  flow %0d: expected %0d, invalidated %0d", f, expected[f], inval_count[k][f]);
+      end
+      inval_count[k][f] = 0;
+    end
+    check(wrong == 0, $sformatf("link %0d clean-up: %0d flows invalidated a wrong number of times", k, wrong));
+    $display("%0t link %0d clean-up: %0d started windows logged, %0d started since the last", $time, k,
+             started_n[k] - first, started_n[k]);
+    started_n[k] = 0;
+    cleanups++;
+  endtask
 
   // LINK RECEIVERS
   // Each link's words are deframed and every window is checked against the
@@ -350,6 +420,7 @@ module egress_links_tb;
   int lseq_expected [LINKS];
   int stat_windows [LINKS];
   int stat_units [LINKS];
+  int units_base [LINKS] = '{0, 0};       // units of the bytes sent before a clk_tx reset
   longint bytes_sent [LINKS];
   int flow_last_started [2 ** FLOW_W];  // -1 before a flow's first start
 
@@ -381,12 +452,31 @@ module egress_links_tb;
     end
 
     // The word on tx_word left the link's logic one cycle earlier, so it is
-    // read against the service state of that cycle.
+    // read against the service state of that cycle. A clk_tx reset clears
+    // the word, so a window on the wire arrives cut.
     bit serving_word = 1'b0;
+    bit reset_word = 1'b0;
+    bit reset_last = 1'b0;
+    int done_id = -1;                  // window ended on tx_word in the last two edges
+    int done_age = 0;
+    int done_payload = 0;
 
     always @(posedge clk_tx) begin
       bit serving;
-      serving      = serving_word;
+      // A clk_tx reset also clears the serializer, which still sends the
+      // last word in the two cycles after it, so such a window arrives cut.
+      done_age++;
+      if (rst_tx && done_id >= 0 && done_age <= 1) begin
+        win_received[done_id] = 1'b0;
+        received[k]--;
+        if (win_bypass[done_id]) begin
+          bypass_received--;
+          bypass_payload -= done_payload;
+        end
+        $display("%0t link %0d window %0d cut in the serializer", $time, k, done_id);
+        done_id = -1;
+      end
+      serving      = serving_word && !reset_word;
       serving_word = g_link[k].link.serving;
       if (serving && !serving_last)
         lseq_expected[k] = 0;
@@ -396,14 +486,16 @@ module egress_links_tb;
 
       if (!serving) begin
         // Training pattern: all ones and all zeros in turn, frame with them
-        if (!rst_tx && $time > 1_000_000) begin
+        if (!rst_tx && !reset_word && $time > 1_000_000) begin
           check(tx_word[k] === {32{tx_frame[k]}}, "training word matches its frame");
           check(tx_frame[k] !== training_phase, "training words alternate");
         end
         training_phase = tx_frame[k];
-        collecting = 1'b0;
+        reset_word     = rst_tx;
+        collecting     = 1'b0;
         bytes.delete();
       end else if (tx_frame[k] === 1'b1) begin
+        reset_word = rst_tx;
         if (!collecting) begin
           collecting   = 1'b1;
           window_start = $realtime;
@@ -413,11 +505,21 @@ module egress_links_tb;
           bytes.push_back(tx_word[k][31 - 8 * i -: 8]);
         bytes_sent[k] += 4;
       end else if (collecting) begin
+        reset_word = rst_tx;
         collecting = 1'b0;
         check_window(k);
       end else begin
+        reset_word = rst_tx;
         check(tx_word[k] === 32'd0, "idle word is zero");
       end
+
+      // The first reset edge clears the link's byte count after the word
+      // read above, so the units of the bytes so far are closed there.
+      if (rst_tx && !reset_last) begin
+        units_base[k] += int'(bytes_sent[k] / 64);
+        bytes_sent[k] = 0;
+      end
+      reset_last = rst_tx;
     end
 
     // Windows of one flow start in order. A start is the header word
@@ -432,6 +534,13 @@ module egress_links_tb;
           check(wseq > flow_last_started[flow],
                 $sformatf("flow %0d starts wseq %0d after %0d", flow, wseq, flow_last_started[flow]));
         flow_last_started[flow] = wseq;
+        if (!rst_tx)
+          for (int w = 0; w < WINDOWS; w++)
+            if (win_flow[w] == flow && win_wseq[w] == wseq) begin
+              win_started[w] = 1'b1;
+              started_ids[k][started_n[k]] = w;
+              started_n[k]++;
+            end
       end
     end
 
@@ -474,6 +583,9 @@ module egress_links_tb;
         check(win_link[id] == link, "window arrives on the link it was granted to");
         check(!win_received[id], "window received once");
         win_received[id] = 1'b1;
+        done_id      = id;
+        done_age     = 0;
+        done_payload = payload;
         if (win_bypass[id]) begin
           bypass_received++;
           bypass_payload += payload;
@@ -538,12 +650,13 @@ module egress_links_tb;
 
   // SEQUENCE
   string bad = "";
+  int reset_edges = $urandom % 5;
 
   initial begin
     int discarded, discarded_bypass;
-    bit found;
 
     void'($value$plusargs("bad=%s", bad));
+    void'($value$plusargs("reset_edges=%d", reset_edges));
     discarded_bypass = 0;
 
     // Flows: a few per lane, each hashing to its lane
@@ -584,6 +697,28 @@ module egress_links_tb;
     wait (in_service[1] === 1'b1);
     $display("%0t link 1 back", $time);
 
+    // A clk_tx reset in mid-traffic takes both links out of service at once
+    // and cuts the windows on the wire: one flush, one clean-up per link.
+    // The reset lands +reset_edges clk_tx edges after a window's last word
+    // entered link 0's pin register, where sent and cut lie close together.
+    wait (windows_granted > 2 * WINDOWS / 3);
+    wait (g_link[0].link.in_window && g_link[1].link.in_window);
+    do
+      @(posedge clk_tx);
+    while (g_link[0].link.window_out !== 1'b1);
+    repeat (reset_edges) @(posedge clk_tx);
+    #(100);
+    phy_capture = 1'b0;
+    rst_tx = 1'b1;
+    $display("%0t clk_tx reset after %0d windows", $time, windows_granted);
+    #(1_000_000);
+    rst_tx = 1'b0;
+    wait (in_service[0] === 1'b0 && in_service[1] === 1'b0);
+    repeat (2000) @(posedge clk_core);
+    check(flushes == 2, $sformatf("one flush request for the clk_tx reset, %0d in all", flushes));
+    wait (in_service[0] === 1'b1 && in_service[1] === 1'b1);
+    $display("%0t both links back", $time);
+
     // Everything offered leaves or is discarded; units settle
     wait (windows_granted == WINDOWS);
     #(40_000_000);
@@ -594,15 +729,11 @@ module egress_links_tb;
       if (!win_received[w]) begin
         discarded++;
         discarded_bypass += int'(win_bypass[w]);
-        check(win_link[w] == 1, $sformatf("window %0d lost only on the lost link", w));
-        found = 0;
-        foreach (invalidated[i])
-          if (invalidated[i] == win_flow[w])
-            found = 1;
-        check(found, $sformatf("flow %0d of discarded window %0d invalidated", win_flow[w], w));
+        check(win_covered[w], $sformatf("discarded window %0d of flow %0d named by a clean-up", w, win_flow[w]));
       end
     end
-    check(invalidated.size() <= 128, "at most 128 flows invalidated");
+    check(cleanups == 3, $sformatf("%0d link clean-ups, 3 expected", cleanups));
+    check(hold_misses == 0, $sformatf("%0d cycles of a loss or an invalidation without the hold", hold_misses));
     check(underruns == 0, $sformatf("%0d cycles with a window waiting for its FIFO", underruns));
     check(underrun_pulses == 0, $sformatf("%0d underrun pulses", underrun_pulses));
     check(discard_pulses == discarded, $sformatf("%0d discard pulses, %0d windows discarded", discard_pulses, discarded));
@@ -622,12 +753,13 @@ module egress_links_tb;
           $sformatf("units returned %0d, charges %0d", units_returned, charges_granted));
     for (int k = 0; k < LINKS; k++) begin
       check(stat_windows[k] == received[k], $sformatf("link %0d window count %0d", k, stat_windows[k]));
-      check(stat_units[k] == int'(bytes_sent[k] / 64),
-            $sformatf("link %0d byte count %0d, expected %0d", k, stat_units[k], bytes_sent[k] / 64));
+      check(stat_units[k] == units_base[k] + int'(bytes_sent[k] / 64),
+            $sformatf("link %0d byte count %0d, expected %0d", k, stat_units[k],
+                      units_base[k] + int'(bytes_sent[k] / 64)));
     end
 
     $display("windows: %0d offered, %0d on link 0, %0d on link 1, %0d discarded, %0d flows invalidated",
-             WINDOWS, received[0], received[1], discarded, invalidated.size());
+             WINDOWS, received[0], received[1], discarded, invalidated);
     $display("bypass windows: %0d received whole with %0d payload bytes, %0d discarded", bypass_received,
              bypass_payload, discarded_bypass);
     $display("units: %0d charged, %0d returned", charges_granted, units_returned);

@@ -41,6 +41,7 @@ module ingress_core_tb;
   logic              charge_valid, rx_ready_core;
   logic [11:0]       free_slots;
   logic              flush_req = 1'b0;
+  logic              cleanup_hold = 1'b0;
   logic              log_inval_valid = 1'b0, log_inval_ready;
   logic [FLOW_W-1:0] log_inval_flow = '0;
   logic              flow_cmd_valid = 1'b0, flow_cmd_ready;
@@ -923,6 +924,81 @@ module ingress_core_tb;
     order_flow = -1;
   endtask
 
+  // LINK CLEAN-UP HOLD
+  // The flush request and the hold arrive in the cycle of the loss, with
+  // cells and a FLOW_CMD waiting. The flush goes first, then every
+  // invalidation, then the command, and no cell is taken until the hold
+  // has fallen.
+  int hold_takes = 0, hold_logs = 0, hold_order_bad = 0;
+  bit hold_flushed = 1'b0, hold_commanded = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core && cleanup_hold) begin
+      if (desc_valid && desc_ready)
+        hold_takes++;
+      if (dut.take_flush)
+        hold_flushed = 1'b1;
+      if (log_inval_valid && log_inval_ready) begin
+        hold_logs++;
+        if (!hold_flushed)
+          hold_order_bad++;
+      end
+    end
+    if (!rst_core && flow_cmd_valid && flow_cmd_ready)
+      hold_commanded = 1'b1;
+    if (!rst_core && desc_valid && desc_ready && hold_flushed && !hold_commanded)
+      hold_order_bad++;
+  end
+
+  task automatic test_cleanup_hold();
+    for (int c = 20; c < 24; c++)
+      send(c, 1200 + c, 1, 0);
+    wait_quiet();
+    hold_flushed   = 1'b0;
+    hold_commanded = 1'b0;
+    fork
+      begin
+        @(negedge clk_core);
+        flush_req    = 1'b1;
+        cleanup_hold = 1'b1;
+        @(negedge clk_core);
+        flush_req    = 1'b0;
+        repeat (30) @(negedge clk_core);
+        for (int i = 0; i < 6; i++) begin
+          log_inval_valid = 1'b1;
+          log_inval_flow  = FLOW_W'(1500 + i * 733);
+          while (!log_inval_ready)
+            @(negedge clk_core);
+          @(negedge clk_core);
+        end
+        log_inval_valid = 1'b0;
+        cleanup_hold    = 1'b0;
+      end
+      begin
+        @(negedge clk_core);
+        @(negedge clk_core);
+        flow_cmd_valid = 1'b1;
+        flow_cmd_flow  = FLOW_W'(1999);
+        flow_cmd_op    = 2'd1;
+        flow_cmd_tag   = '0;
+        while (!flow_cmd_ready)
+          @(negedge clk_core);
+        @(negedge clk_core);
+        flow_cmd_valid = 1'b0;
+      end
+      begin
+        @(negedge clk_core);
+        for (int i = 0; i < 4; i++)
+          send(20 + i, 1220 + i, 1, 1, 40);
+      end
+    join
+    wait_idle("cleanup hold");
+    check(hold_flushed, "cleanup hold: the flush was taken while held");
+    check(hold_logs == 6, $sformatf("cleanup hold: %0d of 6 invalidations taken while held", hold_logs));
+    check(hold_takes == 0, $sformatf("cleanup hold: %0d descriptors taken while held", hold_takes));
+    check(hold_order_bad == 0, $sformatf("cleanup hold: %0d takes out of order", hold_order_bad));
+  endtask
+
   task automatic test_engine_flush();
     // Open windows on many channels, one empty after a split
     for (int c = 30; c < 62; c++)
@@ -1451,6 +1527,7 @@ module ingress_core_tb;
     test_commands();
     test_flow_commands();
     test_engine_flush();
+    test_cleanup_hold();
     test_ingress_loss(1'b0);
     test_ingress_loss(1'b1);
     test_clock_rate();

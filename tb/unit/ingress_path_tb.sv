@@ -145,7 +145,7 @@ module ingress_path_tb;
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
     .slot_free_valid, .slot_free, .slot_free_ready,
     .cell_return_count, .unit_orphan_count, .charge_valid, .charge, .free_slots, .rx_ready_core,
-    .flush_req(1'b0), .log_inval_valid(1'b0), .log_inval_flow('0), .log_inval_ready(),
+    .flush_req(1'b0), .cleanup_hold(1'b0), .log_inval_valid(1'b0), .log_inval_flow('0), .log_inval_ready(),
     .flow_cmd_valid(1'b0), .flow_cmd_ready(), .flow_cmd_flow('0), .flow_cmd_op('0), .flow_cmd_tag('0),
     .event_valid, .event_word, .stat_core, .irq_rx_loss, .irq_rx_recovered
   );

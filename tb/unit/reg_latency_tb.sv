@@ -74,7 +74,10 @@ module reg_latency_tb;
   logic [3:0]        beat_bytes_m1 [LANES];
   logic              beat_ready [LANES];
   logic              in_service [LINKS];
-  logic              loss [LINKS];
+  logic              leaving [LINKS];
+  logic              tx_serving [LINKS];
+  logic [5:0]        windows_started [LINKS];
+  logic [5:0]        windows_sent [LINKS];
   logic [127:0]      fifo_data [LINKS];
   logic              fifo_last [LINKS];
   logic [3:0]        fifo_bytes_m1 [LINKS];
@@ -103,7 +106,8 @@ module reg_latency_tb;
     .head(head), .head_valid(head_valid), .grant(grant),
     .beat_data(beat_data), .beat_valid(beat_valid), .beat_last(beat_last),
     .beat_bytes_m1(beat_bytes_m1), .beat_ready(beat_ready),
-    .in_service(in_service), .link_enable('{1'b1, 1'b1}), .loss(loss),
+    .in_service(in_service), .link_enable('{1'b1, 1'b1}), .leaving(leaving), .tx_serving(tx_serving),
+    .windows_started(windows_started), .windows_sent(windows_sent),
     .fifo_data(fifo_data), .fifo_last(fifo_last), .fifo_bytes_m1(fifo_bytes_m1),
     .fifo_write(fifo_write), .fifo_ready(fifo_ready), .fifo_wr_ptr(fifo_wr_ptr),
     .fifo_done_ptr(fifo_done_ptr), .fifo_done_next(fifo_done_next),
@@ -119,7 +123,8 @@ module reg_latency_tb;
       .fifo_data(fifo_data[k]), .fifo_last(fifo_last[k]), .fifo_bytes_m1(fifo_bytes_m1[k]),
       .fifo_write(fifo_write[k]), .fifo_ready(fifo_ready[k]), .fifo_wr_ptr(fifo_wr_ptr[k]),
       .fifo_done_ptr(fifo_done_ptr[k]), .fifo_done_next(fifo_done_next[k]), .in_service(in_service[k]),
-      .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]),
+      .tx_ready(tx_ready[k]), .tx_restart(tx_restart[k]), .tx_serving(tx_serving[k]),
+      .windows_started(windows_started[k]), .windows_sent(windows_sent[k]),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_word(tx_word[k]), .tx_frame(tx_frame[k]),
       .stat_window(stat_window[k]), .stat_unit(stat_unit[k]), .stat_underrun(stat_underrun[k])
     );
@@ -352,7 +357,7 @@ module reg_latency_tb;
     end
     for (int k = 0; k < LINKS; k++) begin
       in_service[k] = 1'b0;
-      loss[k]       = 1'b0;
+      leaving[k]    = 1'b0;
     end
 
     repeat (20) @(posedge clk_core);
@@ -367,11 +372,11 @@ module reg_latency_tb;
     wait (windows_granted > WINDOWS / 2);
     wait (dut.rec_count[1] >= 3);
     @(posedge clk_core);
-    in_service[1] <= 1'b0;
-    loss[1]       <= 1'b1;
-    service_fell[1] = $realtime;
+    leaving[1] <= 1'b1;
     @(posedge clk_core);
-    loss[1] <= 1'b0;
+    in_service[1] <= 1'b0;
+    leaving[1]    <= 1'b0;
+    service_fell[1] = $realtime;
     repeat (300) @(posedge clk_core);
     in_service[1] <= 1'b1;
 

@@ -18,7 +18,10 @@ module egress_grant_path
   // LINKS
   input  logic          in_service [LINKS],
   input  logic          link_enable [LINKS],
-  input  logic          loss [LINKS],
+  input  logic          leaving [LINKS],
+  input  logic          tx_serving [LINKS],
+  input  logic [5:0]    windows_started [LINKS],
+  input  logic [5:0]    windows_sent [LINKS],
   output logic [127:0]  fifo_data [LINKS],
   output logic          fifo_last [LINKS],
   output logic [3:0]    fifo_bytes_m1 [LINKS],
@@ -35,6 +38,7 @@ module egress_grant_path
   output logic          latency_valid [LINKS],
   output logic [15:0]   latency [LINKS],
   output logic          flush_req,
+  output logic          cleanup_hold,
   output logic          log_inval_valid,
   output logic [FLOW_W-1:0] log_inval_flow,
   input  logic          log_inval_ready
@@ -64,9 +68,9 @@ module egress_grant_path
   egress_sched scheduler (
     .clk_core, .rst_core,
     .head, .head_valid, .grant, .beat_data, .beat_valid, .beat_last, .beat_bytes_m1, .beat_ready,
-    .in_service, .link_enable, .loss, .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
+    .in_service, .link_enable, .leaving, .tx_serving, .windows_started, .windows_sent, .fifo_data, .fifo_last, .fifo_bytes_m1, .fifo_write, .fifo_ready,
     .fifo_wr_ptr, .fifo_done_ptr, .fifo_done_next, .unit_return_count, .stat_discard, .stamp_now, .latency_valid,
-    .latency, .flush_req,
+    .latency, .flush_req, .cleanup_hold,
     .log_inval_valid, .log_inval_flow, .log_inval_ready
   );
 

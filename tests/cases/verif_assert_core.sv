@@ -31,6 +31,7 @@ module verif_assert_core;
   logic              charge_valid, rx_ready_core;
   logic [11:0]       free_slots;
   logic              flush_req = 1'b0;
+  logic              cleanup_hold = 1'b0;
   logic              log_inval_valid = 1'b0, log_inval_ready;
   logic [FLOW_W-1:0] log_inval_flow = '0;
   logic              flow_cmd_valid = 1'b0, flow_cmd_ready;

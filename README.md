@@ -185,10 +185,11 @@ is not a release: the image does not yet close at full size (table below).
   added (about 310 LUT4 for the select).
 - A lane's read answer leaves C combinationally and crosses the die to
   the answer register; its routed delay has not been looked at.
-- Counters 0x0119 and 0x011A count a bypass window when its record leaves
-  the egress as sent, the split that 0x010A uses, while 0x010B and 0x010C
-  count in the transmitter. For a window that ends just before its link
-  stops the two can differ by that window.
+- A window whose closing cell arrives between an engine loss and the end
+  of its clean-up waits for the clean-up. With every logged flow and open
+  window in one lane that takes up to 10.0 us for one link, and the window's
+  latency can reach 11.0 us against the 10 us limit (specification, Engine
+  link loss). With the flows spread over the lanes it stays at 9.1 us.
 - With 29 counters the statistics clear after a clk_reg reset takes 29
   clk_reg cycles (0.58 us); the interface note gives 0.6 us.
 - A cell needs 11 words (88 ns) of forwarded clock behind its last word at
