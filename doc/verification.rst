@@ -1188,13 +1188,38 @@ condition gives an unknown result where the branches differ, which is
 more pessimistic than the source. The target also tries the RTL as it is
 in Icarus and says whether it parses.
 
-The wrapper (``tb/verif/xstate_top.sv``) holds ``reset_n`` low for 1 us,
-runs the reference clock, the forwarded ingress clock with every pair low,
-both engines' status pairs and both SRAM models, pulls the QSPI lines up,
-and reads ``ID`` and ``STATUS``. From 5 us after the release of
-``reset_n`` to 60 us after it, the outputs below are looked at 1 ps after
-each change and on every reference clock edge, and any unknown bit fails
-the run.
+The pin-level testbench's host and engine models do not run in Icarus
+(unpacked structs, variables declared automatic in static blocks), so the
+wrapper (``tb/verif/xstate_top.sv``) has a host of its own. It drives the
+ingress link at 2 ns per UI with a fixed delay of 0.75 to 1.25 UI per pair,
+sends training while ``rx_ready`` is low and eight idle words after it
+rises, and sends cells within the cell credits and window units of the
+credit port. Both engines toggle their status pairs from power-up. Both
+SRAM devices start unknown and sit behind the board delays of the pin-level
+testbench (3.75 ns pin, 0.8 ns and 1.2 ns flight, assumed), because the
+controllers capture read data at the board's round trip.
+
+The run goes through these steps:
+
+1. ``reset_n`` is held low for 1 us. The SRAM T clear of 4,096 words runs
+   and the ingress trains.
+2. The first plan is sent: 32 packets of 20 to 1,500 bytes on 8 channels,
+   over 12 flows of all four lanes below flow 512, so that flows return and
+   fetch the state and tail of their previous window.
+3. Once 12 of its windows have left and SRAM B has taken a write-back,
+   ``CONTROL`` bit 1 is written 1 for 1 us and then 0, with the rest of the
+   plan still queued. The host drops that rest when ``rx_ready`` falls.
+4. After the clear and the training, a second plan of 32 packets over 12
+   other flows is sent, and all 32 windows must leave.
+
+Before and after the clk_core reset the run must show the SRAM T clear,
+fetches from both banks, write-backs to both banks and windows on both
+links, counted at the pins. From 5 us after the release of ``reset_n`` to
+the end, the control outputs below are looked at 1 ps after each change and
+on every reference clock edge, and any unknown bit fails the run. The log
+gives the first unknown sample after ``reset_n`` and after the clk_core
+reset with every output unknown in it, and the count and first time of
+each output.
 
 .. list-table::
    :header-rows: 1
@@ -1213,15 +1238,36 @@ the run.
      - ``irq_n``, ``qspi_io`` (an unknown output enable shows as an unknown
        line against the pull-up)
 
-At commit be5e39c the run fails on the SRAM address pins: ``sramt_addr`` is unknown
-from the end of the clear and ``sramb_addr`` from power-up until the first
-access, because the SRAM controller's access address register has no reset.
-Every other group is known in every sample. The run record "Release
-verification checks: assertions, coverage, four-state run, netlist" gives
-the cause and the one-line fix that made the run pass in a scratch copy.
+We class only ``sramt_dq`` and ``sramb_dq`` as data. On a read they carry
+the SRAM device's word, which is unknown wherever neither the clear nor a
+write-back has written it, so their unknown samples are counted and
+reported but do not fail the run. The link data pairs are checked, because
+between windows they carry the training and idle words that the engine
+aligns on, and every byte of a window comes from known cells or from state
+and tails that the image wrote.
+
+On the RTL of commit 3514dc6 the run fails. From the first fetch, 44.45 us
+into the run, ``sramt_ce_n``, ``sramt_we_n``, ``sramt_addr`` and the same
+SRAM B pins are unknown, and ``tx0_frame`` and ``tx0_data`` from 45.05 us
+and ``crd_cell`` from 47.00 us. A control output is unknown in 33,839 of
+66,908 samples after ``reset_n`` and 37,826 of 74,768 after the clk_core
+reset. Neither SRAM device takes a fetch and no window leaves. The cause
+is the flow-state engine's write-back flags (``t_write_sent``,
+``t_write_end``, ``b_write_sent``, ``b_write_end``), which have no reset.
+
+A copy of the RTL with the four flags reset together with ``write_state``
+(sent 0, end 1) keeps every SRAM pin known. After the clk_core reset it
+carries all 32 windows with every control output known in 52,921 samples.
+It still fails, because ``tx0_data`` and ``tx1_data`` are unknown in 29
+samples each in the first windows after ``reset_n`` (from 45.23 us and
+46.27 us). On link 0 the window's header is unknown from its first byte.
+We followed it back through the link FIFO to lane 0's output buffer and,
+before it, to lane 0's job queue read data and pool read plan, which are
+unknown from 44.25 us, but not yet to a register.
+
 ``make verif-xstate-check-fails`` forces ``irq_n`` unknown and must fail
-naming it. Building takes about 9 min and a run 4 min or more, so both run
-outside CI.
+naming it. Each target takes about 3 min in all (Yosys, the Icarus build
+and a run of 110 to 170 us of simulated time), and both run outside CI.
 
 Netlist smoke test
 ------------------
