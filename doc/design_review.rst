@@ -9,7 +9,8 @@ review of the lanes' invalidation bits before their RTL was written, and
 rows 20 to 26 from the closure review of the release image, row 27
 from the review of cell credits as handed slots, and rows B1 to B5 from
 the review of the bypass mode, the flow reads and the fix of row 27
-before their RTL was written. Each
+before their RTL was written. Rows D1 to D11 are faults found at the pins
+of the bypass RTL and mended after it. Each
 row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 A row says "not yet covered" until its test or run exists and passes.
@@ -54,7 +55,9 @@ A row says "not yet covered" until its test or run exists and passes.
        Before them, each invalidation cost a fetch and a write-back
        (255 ns), the cell path fell behind and the receiver dropped
        credited cells, so 317 cell credits were missing at idle (run record
-       "Pin-level loss, recovery, register and reset cases").
+       "Pin-level loss, recovery, register and reset cases"). A burst of
+       header errors on one-cell packets needs the host rule of row D5
+       (``hpar_burst``).
    * - 3
      - 44-byte packets cost 2 units each, so E admits 40 windows, and SRAM B
        needs 13.7 us to serve them.
@@ -484,3 +487,92 @@ A row says "not yet covered" until its test or run exists and passes.
      - credit-loop model scenarios 9 and 10 (run record "Credit-loop model
        of release 1.1"); the full-length kind ``MODE44`` of 44-byte windows
        with mode writes at the full rate, every window within 10 us.
+   * - D1
+     - A clk_core or clk_sram reset lands while the engine hands a write to
+       bank T. The write flags keep their values, bank T waits for a write
+       end that never comes, and no fetch is served again, whatever reset
+       follows.
+     - critical
+     - The four write flags reset with the write state (sent 0, end 1).
+     - unit testbench ``fse_reset_tb`` and the resets in
+       ``fse_engine_tb``; pin-level case ``reset_in_work`` (resets while
+       write-backs are in flight); four-state run with traffic
+       (``make verif-xstate``).
+   * - D2
+     - The ingress clock stops 9 words behind a lone cell. The descriptor
+       crosses to clk_core one edge before the pool RAM takes the cell's
+       last word, so the window goes out with four stale payload bytes.
+     - critical
+     - The descriptor waits one more clk_rx edge, so its entry is visible
+       only after the last word is written. The loss rule of row 26 moves
+       by one word.
+     - pin-level cases ``rx_loss_last_word`` and ``rx_loss_last_word_ten``
+       with their phase variants (window absent or byte-exact).
+   * - D3
+     - After an engine loss the log's invalidations go through the command
+       path between cells, about 80 ns each, so a window of a logged flow
+       that closes in the 10 us after the loss takes a tail that the engine
+       may not have.
+     - critical
+     - The cell path takes no descriptor from the loss until every
+       invalidation of the clean-up has been taken (specification, section
+       Engine link loss).
+     - pin-level case ``loss_logged_flows``; ``ingress_core_tb`` hold test.
+   * - D4
+     - A clk_tx reset loses both links. Each clean-up raised its own flush
+       when it started, so link 1's flush came after link 0's 128 log
+       entries and discarded packets begun after the reset.
+     - critical
+     - The flush is raised at the loss, once for losses in one cycle or
+       during a hold.
+     - pin-level case ``tx_reset_full_logs``; ``egress_links_tb``.
+   * - D5
+     - One-cell packets with a burst of header parity errors. Units spent on
+       dropped closing cells return only with a later good cell, and a host
+       whose every cell is a closing cell has none it may send.
+     - critical
+     - Host rule: after 11 us with no cell sendable and no unit back, the
+       host sends an abort cell on an idle channel, whose ``UNITS`` compare
+       returns what is owed (interface note, section Window units).
+     - pin-level case ``hpar_burst``.
+   * - D6
+     - Windows near a loss or a clk_tx reset counted both sent and
+       discarded, or neither, because the scheduler and the transmitter
+       judged from different points.
+     - major
+     - The transmitter decides each window's fate once, and every counter
+       and unit return follows it (specification, section Window fate).
+     - pin-level cases ``tx_reset_cut`` and ``loss_window_end``;
+       ``egress_links_tb`` with resets 0 to 5 edges after a window's end.
+   * - D7
+     - A tail with a parity error that the lane drops for a kept
+       invalidation bit still wrote ``TAIL_PARITY`` and counted in 0x0111.
+     - minor
+     - The lane reports a dropped tail with the answer, and the engine
+       writes no event for it.
+     - pin-level case ``tail_parity_unused``; ``lane_engine_tb``.
+   * - D8
+     - The log was written at the grant, so windows waiting in the FIFO
+       took places in it and the 128th started window was not invalidated.
+     - major
+     - The log takes a window at its start on the link, and a clean-up also
+       invalidates every window that never started, once each.
+     - pin-level case ``loss_fifo_windows``; ``egress_links_tb``.
+   * - D9
+     - ``ECLKSYNCB.STOP`` and ``CLKDIVF.RST`` came from LUT decodes of a
+       counter and could glitch as the clk_tx resets were released.
+     - major
+     - Both come from ``ref_clk`` flip-flops.
+     - ``make clock-controls`` on the synthesized image.
+   * - D10
+     - The SRAM PLL's VCO sat at 400 MHz, the bottom of its range, and fell
+       below it with ``ref_clk`` 100 ppm slow.
+     - major
+     - VCO 666.67 MHz with ``CLKOP_DIV`` 5.
+     - ``make clock-pll-range`` (nominal and 100 ppm either way).
+   * - D11
+     - The crossing check allowed clk_reg to clk_core two clk_core periods,
+       although the pair carries two Gray pointers.
+     - minor
+     - One clk_core period.
+     - ``tests/test_crossings.py``.
