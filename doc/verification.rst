@@ -1246,28 +1246,15 @@ between windows they carry the training and idle words that the engine
 aligns on, and every byte of a window comes from known cells or from state
 and tails that the image wrote.
 
-On the RTL of commit 3514dc6 the run fails. From the first fetch, 44.45 us
-into the run, ``sramt_ce_n``, ``sramt_we_n``, ``sramt_addr`` and the same
-SRAM B pins are unknown, and ``tx0_frame`` and ``tx0_data`` from 45.05 us
-and ``crd_cell`` from 47.00 us. A control output is unknown in 33,839 of
-66,908 samples after ``reset_n`` and 37,826 of 74,768 after the clk_core
-reset. Neither SRAM device takes a fetch and no window leaves. The cause
-is the flow-state engine's write-back flags (``t_write_sent``,
-``t_write_end``, ``b_write_sent``, ``b_write_end``), which have no reset.
-
-A copy of the RTL with the four flags reset together with ``write_state``
-(sent 0, end 1) keeps every SRAM pin known. After the clk_core reset it
-carries all 32 windows with every control output known in 52,921 samples.
-It still fails, because ``tx0_data`` and ``tx1_data`` are unknown in 29
-samples each in the first windows after ``reset_n`` (from 45.23 us and
-46.27 us). On link 0 the window's header is unknown from its first byte.
-We followed it back through the link FIFO to lane 0's output buffer and,
-before it, to lane 0's job queue read data and pool read plan, which are
-unknown from 44.25 us, but not yet to a register.
+On the RTL of commit 0955d69 the run passes: 36,550 samples after
+``reset_n`` and 52,921 after the clk_core reset, every control output known
+in each, 12 windows before the reset and 32 after it. Its failures on
+earlier RTL are in the run record "Four-state run with traffic".
 
 ``make verif-xstate-check-fails`` forces ``irq_n`` unknown and must fail
-naming it. Each target takes about 3 min in all (Yosys, the Icarus build
-and a run of 110 to 170 us of simulated time), and both run outside CI.
+naming it. The two targets took 4 min 55 s together on a loaded machine (Yosys,
+the Icarus build and a run of 111 us of simulated time), and both run
+outside CI.
 
 Netlist smoke test
 ------------------
