@@ -93,6 +93,12 @@ Measured figures
    * - 90 % of the RTL's lines covered by the testbench
      - 96.5 % (3,327 of 3,448 lines)
      - ``make verif-coverage``, commit a7ff4ba
+   * - no unknown control output after reset
+     - not shown for release 1.0, whose four-state run carried no traffic;
+       the run with traffic and a clk_core reset in it passes on commit
+       0955d69 and failed on the RTL before it (run record "Four-state run
+       with traffic")
+     - ``make verif-xstate``
    * - smoke test on the synthesized netlist
      - ``smoke`` and ``interleave`` pass
      - ``make verif-netlist``, commit a7ff4ba
@@ -118,16 +124,6 @@ What is open
   on reset nets, and seeds 3 and 4 did not finish routing.
 * The ingress core alone misses its clock a third above clk_core by
   0.01 ns. The full image meets clk_core.
-* The requirement of no unknown control output after reset is not met. The
-  four-state run (``make verif-xstate``) trains the ingress and carries
-  windows on both links through a clk_core reset. On the RTL of commit
-  3514dc6 the SRAM T and SRAM B control and address pins are unknown from
-  the first fetch on, and link 0's frame and data and ``crd_cell`` soon
-  after, in about half of the samples after ``reset_n`` and after the
-  clk_core reset, and no window leaves. The cause is the flow-state engine's
-  write-back flags, which have no reset. With them reset, ``tx0_data`` and
-  ``tx1_data`` are still unknown in the first windows after ``reset_n``
-  (verification note, section Four-state run).
 
 Known issues
 ------------

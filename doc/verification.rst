@@ -795,15 +795,17 @@ anew at every repetition and the run reports where it landed.
      - CI
    * - ``tx_reset_cut``
      - twelve 2,016-byte windows on link 0 alone (link 1 disabled), each cut
-       by a ``clk_tx`` reset that begins 0 to 200 ns before its end at the
-       pins. 0x010A counts every cut window, and 0x010B and 0x010C equal the
+       by a ``clk_tx`` reset that begins 25 to 200 ns before its end at the
+       pins (the write's lead varies by a clk_reg period). 0x010A counts every cut window, and 0x010B and 0x010C equal the
        whole windows that each engine received (``+sent_per_link``).
      - CI
    * - ``loss_window_end``
      - six rounds of six 2,016-byte windows on link 1 alone, each round
        ended by a loss of link 1 whose first training word comes -1 to 4
        words after a window's last word at the pins. Every window counts
-       once, in 0x010A or in 0x010C, with the same checks.
+       once, in 0x010A or in 0x010C, with the same checks. The engine model
+       ends a window where its header says when training follows its last
+       word with no idle word between.
      - CI
    * - ``tail_parity_unused``
      - a 200-byte window of a flow, a ``FLOW_CMD`` invalidation of it, 40

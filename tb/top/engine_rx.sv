@@ -232,7 +232,14 @@ module engine_rx #(
       complain($sformatf("%s: payload length %0d, tail length %0d", where, payload, tail));
       return;
     end
-    if ((length + 3) / 4 != run_words.size()) begin
+    // A loss lets the training pattern follow a window's last word with no
+    // idle word between, and its first word has frame bits 1111 too, so the
+    // window then ends where its header says.
+    if ((length + 3) / 4 < run_words.size() && (disturbed || tolerate != 0)) begin
+      complain($sformatf("%s: header gives %0d bytes, link sent %0d words, the rest taken as training",
+                         where, length, run_words.size()));
+      bytes = bytes[0 : 4 * ((length + 3) / 4) - 1];
+    end else if ((length + 3) / 4 != run_words.size()) begin
       complain($sformatf("%s: header gives %0d bytes, link sent %0d words", where, length, run_words.size()));
       record_cut(bytes);
       return;

@@ -1143,10 +1143,12 @@ module tb_top #(
   endtask
 
   // +reset_cut_ns=MAX writes CONTROL bit 3 of every clk_tx reset of the
-  // stream so that the reset begins 0 to MAX ns before the end at the pins
+  // stream so that the reset begins 25 to MAX ns before the end at the pins
   // of the first window that starts after the host's last cell. The lead
   // from the start of the write to the reset is measured at every reset and
-  // taken for the next.
+  // taken for the next. It varies by up to a clk_reg period, and a reset in
+  // the 3.3 ns after a window's end counts that window as discarded
+  // (interface note, Further rules), so the aim keeps 25 ns before the end.
   real     reset_lead = 1200.0;
   realtime tx_reset_rose = -1.0;
 
@@ -1168,7 +1170,7 @@ module tb_top #(
       return;
     end
     window_end = begun_end(link);
-    before_end = reset_cut_max * draw();
+    before_end = 25.0 + (reset_cut_max - 25.0) * draw();
     write_at = window_end - before_end - reset_lead;
     qspi_lock.get();
     if (write_at > $realtime) #(write_at - $realtime);

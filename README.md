@@ -138,6 +138,7 @@ is not a release: the image does not yet close at full size (table below).
 | Largest-latency register | measured from the closing cell's arrival, within 60 to 190 ns of the pin latency (83.6 to 103.6 ns measured), 0xFFFF after 728 us | `make top-run-latency tb-short`, commit 343fa11 |
 | SRAM DQ turnaround, SRAM pin reset release | unchanged from commits 6afa2e4 and 8c587d6 | run record "SRAM bus turnaround"; `make egress-test-sram` |
 | Line coverage of the RTL by the CI cases | 96.5 % (3,327 of 3,448 lines) | `make verif-coverage` in the release run |
+| Four-state run with traffic | every output but the SRAM data pins known in every sample: 36,550 after `reset_n` and 52,921 after a clk_core reset in traffic, with the SRAM T clear, fetches and write-backs on both banks and 12 and 32 windows on both links | `make verif-xstate`, commit 0955d69; run record "Four-state run with traffic" |
 | Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, with the link FIFOs in DP16KD of 18-bit ports | `make verif-netlist` in the release run |
 | Interface timing budgets | every margin positive: ingress 0.384 ns each side of the trained sample point, egress 0.283 ns each side at the engine (engine figures assumed), credit port 8.13 ns setup and 9.13 ns hold at the host, its four registers in the I/O logic | `make io-budget` on the release run's seed 5; specification section Interface timing budgets |
 | Per-unit baseline for the bypass mode | TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW and DP16KD of every unit and lane from the routed committed seed, and the clocks of every seed | `make unit-utilization` on the release run's seed 5, run record "Release 1.0", `runs/unit-utilization-release.csv` |
@@ -152,7 +153,6 @@ is not a release: the image does not yet close at full size (table below).
 | Release 1.1 | not run: no release record, bitstream, I/O budget or `make release-repro` at the present RTL | the image does not close yet |
 | Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
 | Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5) and seeds 3 and 6 miss clk_core; on the present RTL only seed 4 meets (above) | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
-| Four-state run after reset | fails on the RTL of commit 3514dc6: `sramt_ce_n`, `sramt_we_n`, `sramt_addr` and the same SRAM B pins unknown from the first fetch on, `tx0_frame`, `tx0_data` and `crd_cell` soon after, in 33,839 of 66,908 samples after `reset_n` and 37,826 of 74,768 after the clk_core reset, with no fetch and no window | the flow-state engine's write-back flags (`t_write_sent`, `t_write_end`, `b_write_sent`, `b_write_end`) have no reset; with them reset, `tx0_data` and `tx1_data` are still unknown in the first windows after `reset_n` (verification note, section Four-state run) |
 
 ### Known issues
 

@@ -122,7 +122,7 @@ after a window.
 | `+cells_at_reset_end` | the cells behind a `clk_tx` reset go as the reset ends, and `STATUS` is read meanwhile |
 | `+loss_in_window=BYTES` | a `LINK_LOSS` line waits until the host has sent every cell and holds the engine's status still as soon as a window of at least BYTES payload bytes starts on the link |
 | `+loss_at_window_end=W` | a `LINK_LOSS` line waits until the host has sent every cell and gives the engine's status one last edge, so that the first training word comes -1 to W words (drawn per loss) after the end at the pins of the first window that starts after that. The window must last longer than a loss takes to be found (about 2.1 us). The time from the last edge to the first training word is measured at each loss and taken for the next, and the run reports where each loss landed. |
-| `+reset_cut_ns=MAX` | every `clk_tx` reset of the stream begins 0 to MAX ns (drawn per reset) before the end at the pins of the first window that starts after the host's last cell. The lead from the start of the `CONTROL` write to the reset is measured at each reset and taken for the next, and the stream goes on once both links are back in service. |
+| `+reset_cut_ns=MAX` | every `clk_tx` reset of the stream begins 25 to MAX ns (drawn per reset; a reset in the 3.3 ns after a window's end counts it as discarded, and the write's lead varies by a clk_reg period) before the end at the pins of the first window that starts after the host's last cell. The lead from the start of the `CONTROL` write to the reset is measured at each reset and taken for the next, and the stream goes on once both links are back in service. |
 | `+sent_per_link` | 0x010B and 0x010C must equal the whole windows that engine 0 and engine 1 received since the counters were last cleared. A `CUT` window is not sent. |
 | `+tail_flip_drain=N` | at the N-th `DRAIN` line, once the device has settled, one data bit of each of the 16 SRAM B tail words of the stream's first flow is flipped through `zbt_sram`'s backdoor, with the parity bits left as they were |
 
