@@ -507,11 +507,12 @@ module link_tx #(
       load_delta <= 1'b0;
       load_state <= 1'b0;
       running    <= 1'b0;
-      // The first window's words 0 to 3 are marked against these before its
-      // own CRC position is loaded, so the patch they meet must be zero.
+      // The first window's words 0 to 3 pass the marking before its own CRC
+      // position is loaded. Positions past any window leave them unmarked,
+      // as the old position does after a later reset.
       patch      <= '0;
-      crc_at     <= '0;
-      crc_after  <= 12'd1;
+      crc_at     <= 12'hFFC;
+      crc_after  <= 12'hFFF;
     end else begin
       load_delta <= serving && sel_window && at_fourth;
       load_state <= load_delta;
