@@ -17,6 +17,7 @@ module clock_reset #(
 
   output logic       rst_rx,
   output logic       rst_rx_credit,  // clk_rx reset for the credit port alone
+  output logic       rst_rx_fifo,    // clk_rx reset for the parser and the crossing FIFOs
   output logic [CORE_UNITS-1:0] rst_core,  // one registered copy per unit
   output logic       rst_sram,       // SRAM T controller
   output logic       rst_sram_b,     // SRAM B controller
@@ -269,5 +270,11 @@ module clock_reset #(
   // Shared, the synchronizer was placed by the credit port and rst_rx took
   // 4.1 ns of routing into the receiver.
   reset_sync rx_credit_reset (.clk(clk_rx), .arst(rx_request), .rst(rst_rx_credit));
+
+  // The receiver's parser and crossing FIFOs sit away from its pins, and a
+  // shared rst_rx took 5.8 to 6.6 ns of routing into the descriptor FIFO,
+  // so they have a synchronizer of their own. It asserts without a clock,
+  // as the FIFOs need at a loss of rx_clk.
+  reset_sync rx_fifo_reset (.clk(clk_rx), .arst(rx_request), .rst(rst_rx_fifo));
 
 endmodule

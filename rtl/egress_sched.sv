@@ -602,8 +602,15 @@ module egress_sched
         sample_loaded <= 1'b0;
       end else if (!sample_loaded && sample_index != rec_tail) begin
         sample_loaded <= 1'b1;
-        sample_start  <= rec_start[sample_index];
-        sample_stamp  <= rec_stamp[sample_index];
+      end
+    end
+
+    // The record is copied in every cycle that none is loaded, so the
+    // pointer compare behind sample_left stays off these enables.
+    always_ff @(posedge clk_core) begin
+      if (!sample_loaded) begin
+        sample_start <= rec_start[sample_index];
+        sample_stamp <= rec_stamp[sample_index];
       end
     end
 

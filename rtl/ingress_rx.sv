@@ -12,7 +12,8 @@ module ingress_rx
   // clk_rx DOMAIN
   output logic              clk_rx,
   /* verilator lint_off SYNCASYNCNET */
-  input  logic              rst_rx,   // the crossing FIFOs take it asynchronously by design
+  input  logic              rst_rx,
+  input  logic              rst_rx_fifo,  // parser and FIFOs; the FIFOs take it asynchronously by design
   /* verilator lint_on SYNCASYNCNET */
   output logic              rx_trained,
   output logic              rx_toggle,
@@ -74,7 +75,7 @@ module ingress_rx
 
   ingress_parser parser (
     .clk          (clk_rx),
-    .rst          (rst_rx),
+    .rst          (rst_rx_fifo),
     .trained      (rx_trained),
     .word         (word),
     .frame        (frame),
@@ -101,7 +102,7 @@ module ingress_rx
 
   always_ff @(posedge clk_rx) begin
     held_desc       <= cell_desc;
-    held_desc_valid <= cell_desc_valid && !rst_rx;
+    held_desc_valid <= cell_desc_valid && !rst_rx_fifo;
   end
 
   // CROSSINGS
@@ -117,7 +118,7 @@ module ingress_rx
   cdc_fifo #(.WIDTH($bits(cell_desc_t)), .DEPTH_LOG2($clog2(HAND_SLOTS) + 1), .SPARE(1), .OUT_STAGE(1'b1),
              .STAMPED(1'b1), .STAMP_W(32)) desc_fifo (
     .wr_clk   (clk_rx),
-    .wr_rst   (rst_rx),
+    .wr_rst   (rst_rx_fifo),
     .wr_data  (held_desc),
     .wr_valid (held_desc_valid),
     .wr_ready (cell_desc_room),
@@ -138,7 +139,7 @@ module ingress_rx
     .wr_valid (hand_valid),
     .wr_ready (hand_ready),
     .rd_clk   (clk_rx),
-    .rd_rst   (rst_rx),
+    .rd_rst   (rst_rx_fifo),
     .rd_data  (free_slot),
     .rd_valid (free_valid),
     .rd_ready (free_take),

@@ -69,7 +69,7 @@ module normalizer_top #(
   localparam int CORE_UNITS      = 14;
 
   logic                  clk_core, clk_sram, clk_reg, clk_tx, eclk_tx, clk_rx;
-  logic                  rst_rx, rst_rx_credit, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
+  logic                  rst_rx, rst_rx_credit, rst_rx_fifo, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
   logic [CORE_UNITS-1:0] rst_core_unit;
   logic [1:0]            rst_tx;         // one per link
   logic [2:0]            pll_lock;
@@ -79,7 +79,7 @@ module normalizer_top #(
   clock_reset #(.CORE_UNITS(CORE_UNITS)) clocks (
     .ref_clk, .reset_n, .clk_rx, .rx_hold, .soft_reset, .register_reset,
     .clk_core, .clk_sram, .clk_reg, .clk_tx, .eclk_tx,
-    .rst_rx, .rst_rx_credit, .rst_core(rst_core_unit), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx,
+    .rst_rx, .rst_rx_credit, .rst_rx_fifo, .rst_core(rst_core_unit), .rst_sram, .rst_sram_b, .sram_pin_reset, .rst_tx,
     .rst_reg, .rst_reg_board, .pll_lock
   );
 
@@ -115,7 +115,7 @@ module normalizer_top #(
 
   ingress_rx receiver (
     .rx_clk, .rx_frame, .rx_data,
-    .clk_rx, .rst_rx, .rx_trained, .rx_toggle, .stat_rx, .pool_wr_en, .pool_wr_word, .pool_wr_data,
+    .clk_rx, .rst_rx, .rst_rx_fifo, .rx_trained, .rx_toggle, .stat_rx, .pool_wr_en, .pool_wr_word, .pool_wr_data,
     .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count, .desc, .desc_arrival, .desc_valid, .desc_ready,
     .hand_slot, .hand_valid, .hand_ready
   );

@@ -133,7 +133,7 @@ module ingress_path_tb;
   logic [31:0]       desc_arrival;
 
   ingress_rx receiver (
-    .rx_clk, .rx_frame, .rx_data, .clk_rx, .rst_rx, .rx_trained, .rx_toggle, .stat_rx,
+    .rx_clk, .rx_frame, .rx_data, .clk_rx, .rst_rx, .rst_rx_fifo(rst_rx), .rx_trained, .rx_toggle, .stat_rx,
     .pool_wr_en, .pool_wr_word, .pool_wr_data,
     .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count(32'd0), .desc, .desc_arrival, .desc_valid, .desc_ready,
     .hand_slot, .hand_valid, .hand_ready

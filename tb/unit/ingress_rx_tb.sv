@@ -105,6 +105,9 @@ module ingress_rx_tb;
 
   // DUT
   logic              clk_rx, rst_rx = 1'b1, rx_trained, rx_toggle;
+  logic              rst_rx_fifo;
+
+  assign rst_rx_fifo = rst_rx;
   logic [31:0]       stat_rx;
   logic              pool_wr_en;
   logic [13:0]       pool_wr_word;

@@ -9,7 +9,7 @@ module reg_xcheck_tb;
   logic [3:0] soft_reset;
   logic       register_reset;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
-  logic       rst_rx, rst_rx_credit, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
+  logic       rst_rx, rst_rx_credit, rst_rx_fifo, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
   logic [13:0] rst_core;                 // one per clk_core unit
   logic [1:0] rst_tx;                    // one per link
   logic [2:0] pll_lock;

@@ -9,7 +9,7 @@ module top_pll_range_tb;
   logic       register_reset = 0;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic [2:0] pll_lock;
-  logic       rst_rx, rst_rx_credit, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
+  logic       rst_rx, rst_rx_credit, rst_rx_fifo, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
   logic [13:0] rst_core;
   logic [1:0] rst_tx;
   logic       rx_hold = 0;

@@ -9,7 +9,7 @@ module top_reset_tb;
   logic       register_reset = 0;
   logic       clk_core, clk_sram, clk_reg, clk_tx, eclk_tx;
   logic [2:0] pll_lock;
-  logic       rst_rx, rst_rx_credit, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
+  logic       rst_rx, rst_rx_credit, rst_rx_fifo, rst_sram, rst_sram_b, sram_pin_reset, rst_reg, rst_reg_board;
   logic [13:0] rst_core;                 // one per clk_core unit
   logic [1:0] rst_tx;                    // one per link
   bit         fault_mode;
@@ -233,6 +233,7 @@ module top_reset_tb;
     rx_run = 1;
     #200;
     check(!rst_rx, "clk_rx released when its clock returns");
+    check(rst_rx_fifo === rst_rx, "the parser and FIFO reset follows rst_rx");
 
     // BOARD RESET AND LOCK LOSS
     reset_n = 0;
