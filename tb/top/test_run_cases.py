@@ -168,7 +168,7 @@ def settled_loss_line(tmp_path, windows):
     host.idle(32)
     host.packet(3830, 60, bytes(range(52)))
     host.lines.append(f"# at {LOSS_PS} ps")
-    host.lines.append("RX_LOSS 9 51")
+    host.lines.append("RX_LOSS 10 51")
     host.rx_recover()
     host.drain()
     sent = tmp_path / "sent.stim"
@@ -179,14 +179,14 @@ def settled_loss_line(tmp_path, windows):
     return next(line for line in lines if line.startswith("RX_LOSS")), notes
 
 
-def test_cell_with_nine_words_is_taken_when_its_window_came_out(tmp_path):
+def test_cell_with_ten_words_is_taken_when_its_window_came_out(tmp_path):
     line, notes = settled_loss_line(tmp_path, [observed(3830, 0, 0, LOSS_PS + 2_000_000)])
-    assert line == "RX_LOSS 10 51"
-    assert notes == ["cell of flow 3830 with 9 words behind it at the loss: taken, its window came out"]
+    assert line == "RX_LOSS 11 51"
+    assert notes == ["cell of flow 3830 with 10 words behind it at the loss: taken, its window came out"]
 
 
-def test_cell_with_nine_words_is_lost_without_its_window(tmp_path):
+def test_cell_with_ten_words_is_lost_without_its_window(tmp_path):
     # A window of the flow before the loss is not the cell's.
     line, _ = settled_loss_line(tmp_path, [observed(3830, 0, 0, LOSS_PS - 2_000_000),
                                            observed(5, 0, 1, LOSS_PS + 2_000_000)])
-    assert line == "RX_LOSS 8 51"
+    assert line == "RX_LOSS 9 51"
