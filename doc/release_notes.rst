@@ -95,8 +95,8 @@ Measured figures
      - ``make verif-coverage``, commit a7ff4ba
    * - no unknown control output after reset
      - not shown for release 1.0, whose four-state run carried no traffic;
-       the run with traffic and a clk_core reset in it passes on commit
-       0955d69 and failed on the RTL before it (run record "Four-state run
+       the run with traffic and a clk_core reset in it passes on commits
+       0955d69 and e19c872 and failed on the RTL before it (run record "Four-state run
        with traffic")
      - ``make verif-xstate``
    * - smoke test on the synthesized netlist

@@ -1248,7 +1248,7 @@ between windows they carry the training and idle words that the engine
 aligns on, and every byte of a window comes from known cells or from state
 and tails that the image wrote.
 
-On the RTL of commit 0955d69 the run passes: 36,550 samples after
+On the RTL of commits 0955d69 and e19c872 the run passes: 36,550 samples after
 ``reset_n`` and 52,921 after the clk_core reset, every control output known
 in each, 12 windows before the reset and 32 after it. Its failures on
 earlier RTL are in the run record "Four-state run with traffic".

@@ -35,8 +35,8 @@ pins is checked in every sample after ``reset_n`` and after the reset
      - fail
      - ``tx0_data``, ``tx1_data``
      - 23 on each link
-   * - commit 0955d69 (flags, ``patch``, ``crc_at`` and ``crc_after``
-       reset)
+   * - commits 0955d69 and e19c872 (flags, ``patch``, ``crc_at`` and
+       ``crc_after`` reset)
      - pass, 12 windows before the reset and 32 after it
      - none
      - 0 of 36,550 after ``reset_n``, 0 of 52,921 after the reset
@@ -51,9 +51,10 @@ in the device, but nothing in the RTL said so. Resetting ``patch`` alone
 left 23 unknown samples per link. Yosys writes the ``if`` and ``else if``
 of the patch select back as multiplexers with an all-unknown constant for
 the branch that cannot be taken, and Icarus selects that constant while the
-compare is unknown. Resetting the position (``crc_at`` to 0 and
-``crc_after`` to 1) makes the compare known, and the words then meet a
-zero patch. We kept the check as it was (no ``opt_expr -mux_undef``), so
+compare is unknown. Resetting the positions makes the compare known. Commit 0955d69 reset them
+to words 0 and 1, which let a short first window meet its own patch on
+word 1; commit e19c872 resets them past any window, so words 0 to 3 stay
+unmarked, as after any later reset. We kept the check as it was (no ``opt_expr -mux_undef``), so
 that it stays as pessimistic as the write-back.
 
 The lane's job queue and pool read plan also read unknown from 44.25 us.
@@ -62,6 +63,9 @@ bit is low, and none reached a valid beat.
 
 ``make verif-xstate verif-xstate-check-fails`` took 4 min 55 s on commit
 0955d69 beside six place and route runs, and the forced unknown on
-``irq_n`` was caught. No run reset clk_sram, clk_rx or clk_tx alone in
+``irq_n`` was caught. The same targets passed again on commit e19c872, whose
+transmitter resets its CRC positions past any window (0xFFC and 0xFFF)
+instead of to 0 and 1, which had spoiled a short first window's CRC in
+``egress_links_tb``, with the same sample counts. No run reset clk_sram, clk_rx or clk_tx alone in
 this check; the pin-level cases cover those resets in two-state
 simulation.
