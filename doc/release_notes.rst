@@ -162,6 +162,17 @@ Known issues
   latency at the pins and 0xFFFF from 728 us.
 * **Round-robin latency.** With 32 channels in round robin, a window can
   wait up to 8.06 us, 1.94 us inside the 10 us limit.
+* **Faults found at the pins later.** Eleven faults were found at the pins
+  of the RTL of commit 3514dc6 and mended after it (design review rows D1
+  to D11): among them a reset during a write-back that stops the flow-state
+  engine, a cell taken at an ingress clock loss with its last payload word
+  unwritten, link-log invalidations that reach the lanes late, a second
+  flush after a clk_tx reset, and windows counted twice near a loss. Their
+  cases were not run on this release's RTL, but the units concerned are
+  largely those of this release, so a user of it should assume that they
+  apply. The host rule for units owed after a burst of header errors
+  (interface note, section Window units) rests on the ``UNITS`` compare of
+  an abort cell, which this release has too, but it was not run on it.
 
 Hand-off documents
 ------------------

@@ -104,22 +104,30 @@ Since release 1.0 the RTL has gained the per-flow bypass mode, flow reads
 (`FLOW_CMD` command 0 and the answer registers), exact 64-bit byte counts
 per flow, and the fix of the error storm: an invalidation never takes a
 write-back of its own but marks the older item of its flow in the lane.
-Each clk_core unit and each transmitter now has a registered copy of its
-reset, and the floorplan binds the page pool's block RAMs. The RTL of
-these figures is that of commit 2b91c87 (unchanged up to the head). This
-is not a release: the image does not yet close at full size (table below).
+Each clk_core unit and each transmitter has a registered copy of its
+reset, and the floorplan binds the page pool's block RAMs. Eleven faults
+found at the pins were then mended (design review rows D1 to D11, run
+record "Defects found at the pins of the bypass RTL"): the engine's write
+flags and the transmitter's CRC patch reset, the descriptor waits for the
+pool write, a link loss flushes once and holds the cell path until its
+invalidations are taken, the link log takes windows as they start, one
+decision per window feeds every window counter, the clock controls come
+from registers and the SRAM PLL's VCO is inside its range. The RTL of the
+figures below is that of commit 0955d69 unless a row names another
+commit. This is not a release: the image does not yet close at full size
+(table below).
 
 | Item | Figure | From |
 | --- | --- | --- |
 | CI | `.ci/run` passes on a clean clone, 33 targets in 15 min 27 s beside the full-length runs and six place and route runs | commit c99d4a4 |
 | Reference model | bypass windows, mode writes both ways, reserved modes, reads with tags, aborts and drops, exact counts, counters 0x0119 to 0x011C; 318 tests | `make model-test` |
-| Pin-level cases | 90 of 90 CI cases pass, among them bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, and the error storms: `lane_fill` 6.44 us, `storm_lane` (with `FLOW_CMD` at the full rate) 7.21 us and `storm_lanes` 2.07 us at most, nothing lost; `VERSION` 0x00000101 | `make tb-short`; run record "Invalidation marks in Q0 and in R" |
-| Units alone a third above their clocks | every unit meets: lane 138.14 MHz, flow-state engine 141.64, ingress core 127.47 (was 119.88), register block 140.31, egress scheduler 138.29 | `make units-ooc`, RTL of commit 2b91c87 |
-| Growth against the release 1.0 baseline | flow-state engine +3.1 % TRELLIS_COMB, +4.7 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.5 %, +4.1 %, +0.3 %, unchanged; every column within a tenth | `make growth-check` on seed 5 of run record "Full-size routing of the bypass and storm RTL" |
-| Full-length kinds | all 24 parts pass at the RTL of commit 2b91c87, every window byte-exact and within 10 us: the 17 parts of release 1.0 with their figures (512 B 7.00 Gb/s, at most 6.10 us; 44 B throttled, at most 8.19 us); every flow in bypass 7.00 Gb/s, at most 5.04 us; the storm 7.00 Gb/s of all cells, at most 3.46 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.81 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses) | run record "Full-length kinds on the bypass and storm RTL" |
+| Pin-level cases | 102 of 102 CI cases pass, among them bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, the error storms (`lane_fill` 6.44 us, `storm_lane` 7.21 us and `storm_lanes` 2.07 us at most, nothing lost), and the twelve cases of the faults found at the pins, each failing on commit 3514dc6 and passing at seeds 1 to 5; `VERSION` 0x00000101 | `make tb-short` at commits 5dfb597 and 0955d69; run records "Invalidation marks in Q0 and in R" and "Defects found at the pins of the bypass RTL" |
+| Units alone a third above their clocks | every unit meets: lane 139.78 MHz, flow-state engine 135.45, ingress core 130.40, page pool 126.34, register block 140.31, egress scheduler 127.36, transmitter 209.82 in clk_tx, ingress receiver 173.16 in clk_rx | `make units-ooc`, commit 0955d69 |
+| Growth against the release 1.0 baseline | flow-state engine +3.37 % TRELLIS_COMB, +4.68 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.56 %, +4.08 %, +0.32 %, unchanged; every column within a tenth | `make growth-check` on seed 5, commit e19c872, run record "Full-size routing of the defect mends" |
+| Full-length kinds | all 24 parts pass at the RTL of commit 0955d69 (the mends before the timing changes of e19c872), every window byte-exact and within 10 us: 512 B 7.00 Gb/s of cell payload, at most 6.11 us; 2,016 B, aligned, bimodal, mixed and round robin 6.99 to 7.00 Gb/s, at most 8.01 us; 44 B throttled, at most 8.15 us; every flow in bypass 7.00 Gb/s, at most 4.99 us; the storm 7.00 Gb/s of all cells, at most 3.47 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.83 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses); one part of each kind again at e19c872 (run record) | run record "Full-length kinds on the defect mends" |
 | Credit-loop model | the storm with marks 8.18 us at most (release 1.0's write-backs 16.04 us), `FLOW_CMD` at the full rate with 44-byte windows 6.52 us with SRAM B unchanged, 7.00 Gb/s at 512 B with half of the flows in bypass | run record "Credit-loop model of release 1.1" |
 | Fetch time of the present RTL | 0.457 us beyond the 16 SRAM B words, 0.559 us behind a write-back of its lane; `make creditloop-rtl` uses it | run record "Context fetch time at the lane ports" |
-| Routing of seeds 3 and 4 | with the pool RAMs bound, every seed of the release 1.0 netlist and of the present one finishes routing, router1 taking 19 to 48 min | run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
+| Clock crossings and I/O budget of the present RTL | every bounded crossing passes on the four finished seeds (40 lines), clk_reg to clk_core within one clk_core period (at most 6.47 ns); every I/O budget margin positive on seed 5 | `scripts/flow/crossings.py`, `make io-budget`, commit e19c872 |
 
 ### Met
 
@@ -138,7 +146,7 @@ is not a release: the image does not yet close at full size (table below).
 | Largest-latency register | measured from the closing cell's arrival, within 60 to 190 ns of the pin latency (83.6 to 103.6 ns measured), 0xFFFF after 728 us | `make top-run-latency tb-short`, commit 343fa11 |
 | SRAM DQ turnaround, SRAM pin reset release | unchanged from commits 6afa2e4 and 8c587d6 | run record "SRAM bus turnaround"; `make egress-test-sram` |
 | Line coverage of the RTL by the CI cases | 96.5 % (3,327 of 3,448 lines) | `make verif-coverage` in the release run |
-| Four-state run with traffic | every output but the SRAM data pins known in every sample: 36,550 after `reset_n` and 52,921 after a clk_core reset in traffic, with the SRAM T clear, fetches and write-backs on both banks and 12 and 32 windows on both links | `make verif-xstate`, commit 0955d69; run record "Four-state run with traffic" |
+| Four-state run with traffic | every output but the SRAM data pins known in every sample: 36,550 after `reset_n` and 52,921 after a clk_core reset in traffic, with the SRAM T clear, fetches and write-backs on both banks and 12 and 32 windows on both links | `make verif-xstate`, commits 0955d69 and e19c872; run record "Four-state run with traffic" |
 | Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, with the link FIFOs in DP16KD of 18-bit ports | `make verif-netlist` in the release run |
 | Interface timing budgets | every margin positive: ingress 0.384 ns each side of the trained sample point, egress 0.283 ns each side at the engine (engine figures assumed), credit port 8.13 ns setup and 9.13 ns hold at the host, its four registers in the I/O logic | `make io-budget` on the release run's seed 5; specification section Interface timing budgets |
 | Per-unit baseline for the bypass mode | TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW and DP16KD of every unit and lane from the routed committed seed, and the clocks of every seed | `make unit-utilization` on the release run's seed 5, run record "Release 1.0", `runs/unit-utilization-release.csv` |
@@ -149,21 +157,20 @@ is not a release: the image does not yet close at full size (table below).
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 55,129 TRELLIS_COMB against 49,200; 115 DP16KD against 120 in all, the lanes 24 against 16 and the link FIFOs 16 against 8 | the image is neither padded nor cut to meet the estimate (release run, seed 5) |
-| Full-size closure of the present RTL | only seed 4 meets every clock (clk_core 96.18 MHz, hold 0); seeds 5 (committed), 6, 3, 1 and 2 miss clk_core at 87.55, 89.07, 82.97, 89.67 and 89.06 MHz, on paths between a lane's merger and its output buffer, which the pool floorplan pushed away; seeds 5 and 6 also miss clk_rx (122.99, 118.43 MHz) from the clk_rx reset register; clk_tx meets on every seed | run record "Full-size routing of the bypass and storm RTL" (commit f206e1f) |
-| Release 1.1 | not run: no release record, bitstream, I/O budget or `make release-repro` at the present RTL | the image does not close yet |
+| Full-size closure of the present RTL | seeds 1 and 2 meet every clock with no hold violation (clk_core 91.79 and 90.42 MHz); the committed seed 5 misses clk_core at 89.04 MHz on a path from lane 2's merger into its output buffer, and seed 6 at 88.50 MHz from the engine's state words to its answer register; seeds 3 and 4 stayed congested and were stopped after 38 min of routing; clk_rx, clk_sram, clk_tx and clk_reg meet on every finished seed | run record "Full-size routing of the defect mends" (commit e19c872) |
+| Release 1.1 | not run: no release record, bitstream or `make release-repro` at the present RTL | the committed seed does not close yet |
 | Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
-| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5) and seeds 3 and 6 miss clk_core; on the present RTL only seed 4 meets (above) | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the bypass and storm RTL" |
+| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5); on the present RTL two of six (1 and 2), not the committed seed, so the requirements' bar is not met | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the defect mends" |
 
 ### Known issues
 
-- The present RTL meets every clock at full size only on seed 4; the
-  committed seed 5 and seeds 1, 2, 3 and 6 miss clk_core (run record
-  "Full-size routing of the bypass and storm RTL"). The pool floorplan, which ended the congestion of seeds 3
-  and 4, leaves the lanes' output buffer RAMs far from their mergers. Not
-  yet tried: binding those RAMs beside their lanes, the present RTL without
-  the pool floorplan (`POOL_FLOORPLAN=0`), and a registered copy of the
-  clk_rx reset for the receiver, whose reset register seeds 5 and 6 placed
-  by the pool.
+- The present RTL meets every clock at full size on seeds 1 and 2 only;
+  the committed seed 5 misses clk_core by 0.96 MHz on a lane's path from
+  its merger into its output buffer, whose RAMs the pool floorplan leaves
+  far from the merger, and seeds 3 and 4 stay congested (run record
+  "Full-size routing of the defect mends"). Not yet tried: binding each
+  lane's output buffer RAMs beside its merger, and the present RTL without
+  the pool floorplan (`POOL_FLOORPLAN=0`).
 - The full-length kind `HALF` (half of the flows in bypass, 40 mode writes
   per part) reaches 6.94 Gb/s of cell payload over the middle 80 %, not
   7.00, because the testbench's host stops sending for about 3 us around
@@ -190,6 +197,15 @@ is not a release: the image does not yet close at full size (table below).
   window in one lane that takes up to 10.0 us for one link, and the window's
   latency can reach 11.0 us against the 10 us limit (specification, Engine
   link loss). With the flows spread over the lanes it stays at 9.1 us.
+- The testbench's scoreboard pairs each window with its closing cell by
+  flow, channel and length. In a burst of header errors on one-cell packets
+  (`hpar_burst` at another stimulus seed) it paired a dropped closing cell
+  with a later good one and reported 17.6 us for that window, whose bytes
+  were right. The pairing was not changed.
+- The clk_tx reset case `tx_reset_cut` aims its resets 25 to 200 ns before a
+  window's end, because the register write's lead varies by a clk_reg
+  period. A reset in the 3.3 ns after a window's last bit counts the window
+  as discarded although it arrived whole (interface note, Further rules).
 - With 29 counters the statistics clear after a clk_reg reset takes 29
   clk_reg cycles (0.58 us); the interface note gives 0.6 us.
 - A cell needs 11 words (88 ns) of forwarded clock behind its last word at
