@@ -13,7 +13,7 @@ table says otherwise.
    * - Row
      - Case
      - Commit 3514dc6
-     - Commit 0955d69
+     - Commits 0955d69 and e19c872
    * - D1
      - ``reset_in_work``; ``fse_reset_tb``
      - 8 of 8 seeds fail: seven stop with the host holding 32 cell
@@ -90,26 +90,32 @@ Mends, in short:
   one-period bound.
 
 What the mends cost, units alone (``units-ooc`` rules, a third above the
-clock):
+clock; e19c872 is the timing change of the run record "Full-size routing
+of the defect mends", and every unit meets there):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Before
-     - After
+     - 3514dc6
+     - 0955d69
+     - e19c872
    * - ``egress_sched``
      - 138.29 MHz
      - 127.36 MHz
+     - 146.69 MHz
    * - ``flow_state_engine``
      - 141.64 MHz
+     - 135.45 MHz
      - 135.45 MHz
    * - ``ingress_core``
      - 127.47 MHz
      - 130.40 MHz
+     - 130.40 MHz
    * - ``ingress_rx`` (clk_rx)
      - 178.70 MHz
      - 173.16 MHz
+     - 177.30 MHz
 
 Ten of the new cases also ran at seeds 2 to 5 on commit 0955d69. Two
 failed there first, both on the testbench's side, and were mended in the
@@ -138,6 +144,7 @@ Not met, or not checked:
   closing cell with a later good cell of the same flow, channel and length
   and reported a latency of 17.6 us for it. The window itself was right.
   The scoreboard's pairing was not changed.
-- The full short set ran in two pieces: 89 results on commit 5dfb597,
-  and the 13 cases that had not run, on commit 0955d69, which differs only
-  in the transmitter's reset of its CRC registers.
+- On the mends the full short set first ran in two pieces, 89 results on
+  commit 5dfb597 and the 13 cases that had not run on commit 0955d69, and
+  then whole at seed 1 in CI on a clean clone of commit af524fc (RTL of
+  e19c872), 102 of 102. Seeds 2 to 5 ran on 0955d69 only.
