@@ -87,3 +87,54 @@ writes.
 No full-length kind contains a link loss, a clk_tx reset or a header error
 burst, so the clean-up hold and the host's units rule of the mends are not
 exercised at full length; the pin-level cases cover them.
+
+One part of each kind on commit e19c872
+---------------------------------------
+
+The first part of each kind ran again from a clean clone of commit af524fc
+(RTL of e19c872) as eleven make targets side by side (``make -j11
+tb-long-part-512-101 ...``), in 45 min. Every part passed, and its cell
+payload over the middle 80 % and its worst latency equal those of the same
+part on 0955d69 to the nanosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell payload, middle 80 %
+     - Worst latency
+   * - 512 B, 101
+     - 7.000 Gb/s
+     - 5,307 ns
+   * - 2,016 B, 201
+     - 6.998 Gb/s
+     - 2,735 ns
+   * - aligned, 501
+     - 6.987 Gb/s
+     - 2,772 ns
+   * - bimodal, 301
+     - 6.999 Gb/s
+     - 6,538 ns
+   * - mixed, 701
+     - 7.000 Gb/s
+     - 7,833 ns
+   * - round robin, 401
+     - 6.999 Gb/s
+     - 8,011 ns
+   * - 44 B, 601
+     - 1.760 Gb/s
+     - 8,153 ns
+   * - ``BYPASS``, 801
+     - 7.000 Gb/s
+     - 4,533 ns
+   * - ``HALF``, 811
+     - 6.938 Gb/s
+     - 5,650 ns
+   * - ``MODE44``, 821
+     - 1.730 Gb/s
+     - 7,828 ns
+   * - ``STORM``, 831
+     - 3.510 Gb/s of window cells, 7.00 Gb/s of all cells
+     - 3,470 ns
+
+The other 13 parts were not run again on e19c872.

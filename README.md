@@ -31,10 +31,9 @@ make test
 
 `.ci/run` installs what the checks need and runs this command on a clean
 checkout. It runs every target that the fragments in `mk/` add to
-`CI_TARGETS`, 33 targets in 15 min 27 s on a clean clone of commit
-c99d4a4 on this machine beside the full-length kinds and six place and
-route runs (29 targets in 6 min at commit e85cf8f beside a second CI
-run).
+`CI_TARGETS`, 36 targets in 14 min 7 s on a clean clone of commit
+c6befee on this machine beside eleven full-length parts (15 min 21 s for 33
+targets at commit 3514dc6 beside other builds).
 
 The release results come from
 
@@ -54,7 +53,9 @@ testbench with its planted-fault run, an RTL assertion shown firing on a bad
 input, the coverage report's failing case, the pin-level testbench's
 loopback self-test and its short cases against the reference model (with a
 planted transfer at every port in reset), synthesis and packing of the whole
-image, the planted hold case, the tests of the timing summary, of the
+image, the check that the egress clock's STOP and divider reset come from
+flip-flops in the synthesized image, the PLL range bench at a reference
+100 ppm either way, the planted hold case, the tests of the timing summary, of the
 I/O budget script and of the unit utilization script, and the planted-bug
 table.
 
@@ -119,12 +120,12 @@ commit. This is not a release: the image does not yet close at full size
 
 | Item | Figure | From |
 | --- | --- | --- |
-| CI | `.ci/run` passes on a clean clone, 33 targets in 15 min 27 s beside the full-length runs and six place and route runs | commit c99d4a4 |
+| CI | `.ci/run` passes on a clean clone, 36 targets in 14 min 7 s beside full-length runs | commit c6befee |
 | Reference model | bypass windows, mode writes both ways, reserved modes, reads with tags, aborts and drops, exact counts, counters 0x0119 to 0x011C; 318 tests | `make model-test` |
 | Pin-level cases | 102 of 102 CI cases pass, among them bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, the error storms (`lane_fill` 6.44 us, `storm_lane` 7.21 us and `storm_lanes` 2.07 us at most, nothing lost), and the twelve cases of the faults found at the pins, each failing on commit 3514dc6 and passing at seeds 1 to 5; `VERSION` 0x00000101 | `make tb-short` at commits 5dfb597 and 0955d69; run records "Invalidation marks in Q0 and in R" and "Defects found at the pins of the bypass RTL" |
 | Units alone a third above their clocks | every unit meets: lane 139.78 MHz, flow-state engine 135.45, ingress core 130.40, page pool 126.34, register block 140.31, egress scheduler 146.69, scheduler grant path 126.89, transmitter 230.20 in clk_tx, ingress receiver 177.30 in clk_rx | `make units-ooc`, RTL of commit e19c872 |
 | Growth against the release 1.0 baseline | flow-state engine +3.37 % TRELLIS_COMB, +4.68 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.56 %, +4.08 %, +0.32 %, unchanged; every column within a tenth | `make growth-check` on seed 5, commit e19c872, run record "Full-size routing of the defect mends" |
-| Full-length kinds | all 24 parts pass at the RTL of commit 0955d69 (the mends before the timing changes of e19c872), every window byte-exact and within 10 us: 512 B 7.00 Gb/s of cell payload, at most 6.11 us; 2,016 B, aligned, bimodal, mixed and round robin 6.99 to 7.00 Gb/s, at most 8.01 us; 44 B throttled, at most 8.15 us; every flow in bypass 7.00 Gb/s, at most 4.99 us; the storm 7.00 Gb/s of all cells, at most 3.47 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.83 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses); one part of each kind again at e19c872 (run record) | run record "Full-length kinds on the defect mends" |
+| Full-length kinds | all 24 parts pass at the RTL of commit 0955d69 (the mends before the timing changes of e19c872), every window byte-exact and within 10 us: 512 B 7.00 Gb/s of cell payload, at most 6.11 us; 2,016 B, aligned, bimodal, mixed and round robin 6.99 to 7.00 Gb/s, at most 8.01 us; 44 B throttled, at most 8.15 us; every flow in bypass 7.00 Gb/s, at most 4.99 us; the storm 7.00 Gb/s of all cells, at most 3.47 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.83 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses); the first part of each of the 11 kinds again at e19c872, all passing with the same figures | run record "Full-length kinds on the defect mends" |
 | Credit-loop model | the storm with marks 8.18 us at most (release 1.0's write-backs 16.04 us), `FLOW_CMD` at the full rate with 44-byte windows 6.52 us with SRAM B unchanged, 7.00 Gb/s at 512 B with half of the flows in bypass | run record "Credit-loop model of release 1.1" |
 | Fetch time of the present RTL | 0.457 us beyond the 16 SRAM B words, 0.559 us behind a write-back of its lane; `make creditloop-rtl` uses it | run record "Context fetch time at the lane ports" |
 | Clock crossings and I/O budget of the present RTL | every bounded crossing passes on the four finished seeds (40 lines), clk_reg to clk_core within one clk_core period (at most 6.47 ns); every I/O budget margin positive on seed 5 | `scripts/flow/crossings.py`, `make io-budget`, commit e19c872 |
