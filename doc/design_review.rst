@@ -394,10 +394,11 @@ A row says "not yet covered" until its test or run exists and passes.
      - minor
      - No RTL change. The interface note (section Loss and recovery) makes
        it a rule for the host: a cell with 11 or more words of forwarded
-       clock behind its last word at the pins is taken, with 9 or fewer it
-       is lost as a cut cell, and with 10 the receiver's divider phase
-       decides. Its credits are voided with the others when ``rx_ready``
-       falls. The model cuts such cells and rejects a count of 10.
+       clock behind its last word at the pins is taken, with 8 or fewer it
+       is lost as a cut cell, and with 9 or 10 the receiver's divider phase
+       and the pairs' skews decide. Its credits are voided with the others
+       when ``rx_ready`` falls. The model cuts such cells and rejects a
+       count of 10.
      - pin-level cases ``rx_loss_back_to_back`` (two words, both cells
        lost), ``rx_loss_after_eleven`` (taken) and ``rx_loss_after_nine``
        (lost at the other divider phase) in CI, with

@@ -565,10 +565,10 @@ carry:
      - Outcome
    * - 11 or more (88 ns)
      - the cell is taken
-   * - 10
+   * - 9 or 10
      - taken or lost, depending on the phase of the receiver's clock divider
-       to the words, which the interface leaves free
-   * - 9 or fewer
+       to the words and on the pairs' skews, which the interface leaves free
+   * - 8 or fewer
      - the cell is lost
 
 A taken cell is taken whole, with every payload byte, at whatever edge
@@ -1139,8 +1139,8 @@ Requests that meet
    * - a cell and an ingress clock loss
      - The cell is taken if 11 or more words follow its last word at the
        pins before the last edge of ``rx_clk``, and lost as a cell cut by
-       the loss with 9 or fewer. With 10 either can happen (see Loss and
-       recovery).
+       the loss with 8 or fewer. With 9 or 10 either can happen (see Loss
+       and recovery).
    * - a cell and a flush of the open channels
      - The cell is handled wholly before or wholly after the flush, in an
        order that is free.

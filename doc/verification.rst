@@ -878,7 +878,10 @@ clk_rx cycle longer ahead of its FIFO, so that no descriptor reaches clk_core
 before the cell's last payload word is in the pool. That moves every count up
 by one word. On seed 1 the window's cell is lost with 8 and 9 words at both
 phases, with 10 it is lost at the default phase and taken at the other, and
-with 11 it is taken at both, so the rule is 11 words taken, 9 or fewer lost. The stages between the pins and clk_core
+with 11 it is taken at both. These runs used the testbench's own pair
+skews. Other skews within the one UI that the interface allows can move a
+count by a word, so the interface note gives 11 words taken, 9 or 10
+either, and 8 or fewer lost. The stages between the pins and clk_core
 agree roughly with this: the deserializer, the aligner's capture, slip,
 word delay and word registers, the parser's two stages and the descriptor
 FIFO's write and gray pointer. We did not count them cycle by cycle. The

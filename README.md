@@ -211,12 +211,14 @@ commit. This is not a release: the image does not yet close at full size
   clk_reg cycles (0.58 us); the interface note gives 0.6 us.
 - A cell needs 11 words (88 ns) of forwarded clock behind its last word at
   the pins to be taken before an ingress clock loss, because the receiver's
-  pipeline stops with that clock. With 9 or fewer it is lost like a cell
-  cut by the loss, and with exactly 10 the divider phase of the receiver
-  decides (interface note, section Loss and recovery; design review row
-  26). This is a rule for the host, and the model and the CI cases
-  `rx_loss_back_to_back`, `rx_loss_after_eleven` and `rx_loss_after_nine`
-  follow it.
+  pipeline stops with that clock. With 8 or fewer it is lost like a cell
+  cut by the loss, and with 9 or 10 the divider phase of the receiver and
+  the pairs' skews decide (interface note, section Loss and recovery;
+  design review row 26). This is a rule for the host. The model still
+  takes a loss line of 9 words as lost and refuses only 10, which holds for
+  the testbench's pair skews but not for every skew that the interface
+  allows; the CI cases `rx_loss_back_to_back`, `rx_loss_after_eleven` and
+  `rx_loss_after_nine` run at those skews.
 - The order of the two half-words of a 36-bit block RAM read on the device
   is not settled until a board test (the integration and bring-up guide
   gives the first traffic test that settles it, what a swapped order looks

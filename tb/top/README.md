@@ -49,8 +49,9 @@ them were taken. `+rx_divider_phase` runs one clock period before the first
 word, so the receiver's divider takes its other phase to the words, and
 `+plant_loss_words=W` adds W to both counts of the loss line.
 
-With 10 words behind a cell the interface note leaves it taken or lost, and
-the model refuses such a loss line. A case with `either_outcome` in
+With 9 or 10 words behind a cell the interface note leaves it taken or lost.
+The model refuses a loss line of 10 and takes 9 as lost, as the testbench's
+own pair skews give. A case with `either_outcome` in
 `run_cases.py` lets the pins decide: if a window of the cell's flow started
 after the loss, the loss line gets 11 words and the window must carry the
 cell's own bytes, and otherwise it gets 9. The cell must be the only one of
