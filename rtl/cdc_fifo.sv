@@ -26,7 +26,11 @@ module cdc_fifo #(
 
   // ARRIVAL STAMPS, rd_clk
   input  logic [STAMP_W-1:0] rd_stamp_now,
-  output logic [STAMP_W-1:0] rd_stamp     // rd_stamp_now when the entry became visible
+  output logic [STAMP_W-1:0] rd_stamp,    // rd_stamp_now when the entry became visible
+
+  // ENTRY COUNTS, rd_clk, from zero at each reset
+  output logic [DEPTH_LOG2+1:0] rd_visible,  // entries the read side has seen
+  output logic [DEPTH_LOG2+1:0] rd_index     // entries before the one in rd_data
 );
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
@@ -195,16 +199,31 @@ module cdc_fifo #(
 
   assign fifo_stamp = stamp_memory[rd_binary[DEPTH_LOG2-1:0]];
 
+  // The counts run one bit wider than the pointers, so that an entry held
+  // in the output stage still compares in order with every visible one.
+  logic [PW:0] read_count;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_closed) begin
+      rd_visible <= '0;
+      read_count <= '0;
+    end else begin
+      rd_visible <= rd_visible + (PW+1)'(wr_seen_next - wr_seen);
+      if (read)
+        read_count <= read_count + 1'b1;
+    end
+  end
+
   if (OUT_STAGE) begin : g_out_stage
     logic stage_valid;
 
-    skid_buffer #(.WIDTH(WIDTH + STAMP_W)) stage (
+    skid_buffer #(.WIDTH(WIDTH + STAMP_W + PW + 1)) stage (
       .clk       (rd_clk),
       .clear     (rd_closed || rd_rst),
-      .in_data   ({fifo_stamp, fifo_data}),
+      .in_data   ({read_count, fifo_stamp, fifo_data}),
       .in_valid  (fifo_valid),
       .in_ready  (fifo_ready),
-      .out_data  ({rd_stamp, rd_data}),
+      .out_data  ({rd_index, rd_stamp, rd_data}),
       .out_valid (stage_valid),
       .out_ready (rd_ready)
     );
@@ -214,6 +233,7 @@ module cdc_fifo #(
     assign rd_valid   = fifo_valid;
     assign rd_data    = fifo_data;
     assign rd_stamp   = fifo_stamp;
+    assign rd_index   = read_count;
     assign fifo_ready = rd_ready;
   end
 

@@ -12,6 +12,8 @@ module ingress_core
   // RECEIVER, clk_core SIDE OF THE CROSSING FIFOS
   input  cell_desc_t        desc,
   input  logic [31:0]       desc_arrival,
+  input  logic [DESC_COUNT_W-1:0] desc_visible,
+  input  logic [DESC_COUNT_W-1:0] desc_index,
   input  logic              desc_valid,
   output logic              desc_ready,
   output logic [SLOT_W-1:0] hand_slot,
@@ -299,7 +301,7 @@ module ingress_core
   end
 
   // REQUEST LATCHES
-  logic flush_pending, command_is_log;
+  logic flush_pending;
   logic [FLOW_W-1:0]     command_flow;
   logic [1:0]            command_op;
   logic [READ_TAG_W-1:0] command_tag;
@@ -321,9 +323,20 @@ module ingress_core
   logic [1:0] load_lane;
   logic       entry_valid_next[LANES];
 
+  // Invalidations of a flush or a link clean-up skip the staging register
+  // and load the lane's register in the cycle they are taken, one every
+  // other cycle per lane, which is the rate at which a lane takes them in.
+  // A clean-up can bring about 200 of them into one lane, and the cell path
+  // waits for the last.
+  logic                 direct_load;
+  logic [1:0]           direct_lane;
+  logic [FLOW_W-1:0]    direct_flow;
+  logic [CHANNEL_W-1:0] direct_channel;
+
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      entry_valid_next[l] = (entry_load && entry_lane == 2'(l)) || (entry_valid[l] && !entry_ready[l]);
+      entry_valid_next[l] = (entry_load && entry_lane == 2'(l)) || (direct_load && direct_lane == 2'(l))
+                            || (entry_valid[l] && !entry_ready[l]);
   end
 
   always_ff @(posedge clk_core) begin
@@ -343,6 +356,9 @@ module ingress_core
       end else if (entry_load && entry_lane == 2'(l)) begin
         entry_valid[l] <= 1'b1;
         entry[l]       <= entry_data;
+      end else if (direct_load && direct_lane == 2'(l)) begin
+        entry_valid[l] <= 1'b1;
+        entry[l]       <= invalidation_of(direct_flow, direct_channel);
       end else if (entry_ready[l]) begin
         entry_valid[l] <= 1'b0;
       end
@@ -386,13 +402,52 @@ module ingress_core
   assign flush_stall = flush_act_valid && !flush_act;
   assign flush_pick  = state == S_FLUSH_RUN && flush_picking && !flush_stall;
 
+  // LINK-LOG INVALIDATIONS
+  // Taken through registers on both sides, with the lane worked out here.
+  // An invalidation still in this buffer keeps the cell path held after
+  // the scheduler has dropped its hold.
+  logic              log_valid, take_log;
+  logic [FLOW_W-1:0] log_flow;
+  logic [1:0]        log_lane;
+
+  skid_buffer #(.WIDTH(FLOW_W + 2)) log_stage (
+    .clk       (clk_core),
+    .clear     (rst_core),
+    .in_data   ({lane_of(log_inval_flow), log_inval_flow}),
+    .in_valid  (log_inval_valid),
+    .in_ready  (log_inval_ready),
+    .out_data  ({log_lane, log_flow}),
+    .out_valid (log_valid),
+    .out_ready (take_log)
+  );
+
+  // COMMAND PLACE
+  // A FLOW_CMD goes behind every descriptor that had reached clk_core when
+  // the command was offered, and ahead of every later one, whatever the
+  // cell path is waiting on. The limit follows the FIFO's count until the
+  // command is offered and then holds. The count restarts at zero when the
+  // FIFO is reset, which the limit sees as a count behind it and follows.
+  logic [DESC_COUNT_W-1:0] command_limit, limit_lead, head_lead;
+  logic                    desc_first;
+
+  assign limit_lead = desc_visible - command_limit;
+  assign head_lead  = desc_index - command_limit;
+  assign desc_first = desc_valid && head_lead[DESC_COUNT_W-1];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || !flow_cmd_valid || limit_lead[DESC_COUNT_W-1])
+      command_limit <= desc_visible;
+  end
+
   // ARBITRATION
   // A link clean-up holds the cell path from the cycle of the loss, whose
   // flush request arrives in that cycle, until its last invalidation has
-  // been taken. The flush goes first, then the invalidations back to back,
-  // then a waiting FLOW_CMD, and only then cells. Invalidations come only
-  // while the hold is up.
-  logic take_desc, take_command, take_log, take_flush, command_turn;
+  // been taken. The flush goes first, then the invalidations, one per cycle
+  // when their lanes are free, and then commands and cells in the order in
+  // which they reached clk_core. Invalidations come only while the hold is
+  // up. A staged entry load of the cycle keeps the invalidation back, so
+  // that the two never count in one cycle.
+  logic take_desc, take_command, take_flush;
 
   always_comb begin
     take_flush   = 1'b0;
@@ -402,18 +457,19 @@ module ingress_core
     if (state == S_IDLE && init_done) begin
       if (rx_flush_request && !rx_flush_done || flush_pending)
         take_flush = 1'b1;
-      else if (log_inval_valid)
-        take_log = 1'b1;
-      else if (flow_cmd_valid && (command_turn || !desc_valid) && !cleanup_hold)
-        take_command = 1'b1;
-      else if (desc_valid && !cleanup_hold)
-        take_desc = 1'b1;
+      else if (log_valid)
+        take_log = lane_free[log_lane] && !units_event_now && !entry_load;
+      else if (!cleanup_hold) begin
+        if (flow_cmd_valid && !desc_first)
+          take_command = 1'b1;
+        else if (desc_valid)
+          take_desc = 1'b1;
+      end
     end
   end
 
   assign desc_ready      = take_desc;
   assign flow_cmd_ready  = take_command;
-  assign log_inval_ready = take_log;
   assign has_slot        = desc.kind != CELL_NOSLOT && desc.slot != NO_SLOT;
   assign report          = take_desc && has_slot;
 
@@ -508,6 +564,11 @@ module ingress_core
     table_write_fire = 1'b0;
 
     case (state)
+      S_IDLE: begin
+        event_load = take_log;
+        event_next = event_of(EV_LINK_LOG, '0, 1'b1, log_flow);
+      end
+
       S_EVAL: begin
         stat_next[ST_SEQ_GAP] = cell_q.seq != expected_seq;
       end
@@ -555,9 +616,7 @@ module ingress_core
       end
 
       S_COMMAND: begin
-        fire       = target_free && !units_event_now;
-        event_load = fire && command_is_log;
-        event_next = event_of(EV_LINK_LOG, '0, 1'b1, command_flow);
+        fire = target_free && !units_event_now;
       end
 
       S_FLUSH_RUN: begin
@@ -571,20 +630,26 @@ module ingress_core
 
     stat_next[ST_UNITS]      = orphan_pending != '0;
     stat_next[ST_RX_LOSS]    = rx_loss_event;
-    stat_next[ST_INVALIDATE] = entry_load && entry_data.kind == ENTRY_INVALIDATE;
+    stat_next[ST_INVALIDATE] = (entry_load && entry_data.kind == ENTRY_INVALIDATE) || direct_load;
   end
 
-  // Entry load of this cycle, as the sequencer below stages it. Outside a
-  // flush every state loads into its target lane.
+  always_comb begin
+    direct_load    = take_log || (state == S_FLUSH_RUN && flush_act && flush_entry.open);
+    direct_lane    = take_log ? log_lane : flush_lane;
+    direct_flow    = take_log ? log_flow : flush_entry.flow;
+    direct_channel = take_log ? '0 : flush_act_channel;
+  end
+
+  // Entry load of this cycle, as the sequencer below stages it. Every
+  // state loads into its target lane.
   always_comb begin
     load_next = 1'b0;
-    load_lane = state == S_FLUSH_RUN ? flush_lane : target_lane;
+    load_lane = target_lane;
     case (state)
-      S_OLD:       load_next = fire && old_discard;
-      S_CELL:      load_next = fire && (action == CELL_ERROR ? !joining : action != CELL_DROP && closes);
-      S_DISCARD:   load_next = fire;
-      S_COMMAND:   load_next = fire;
-      S_FLUSH_RUN: load_next = flush_act && flush_entry.open;
+      S_OLD:     load_next = fire && old_discard;
+      S_CELL:    load_next = fire && (action == CELL_ERROR ? !joining : action != CELL_DROP && closes);
+      S_DISCARD: load_next = fire;
+      S_COMMAND: load_next = fire;
       default: ;
     endcase
   end
@@ -638,7 +703,6 @@ module ingress_core
       state            <= S_CLEAR;
       clear_channel    <= '0;
       flush_pending    <= 1'b0;
-      command_turn     <= 1'b0;
       device_units     <= '0;
       rx_flush_done    <= 1'b0;
       flush_is_rx      <= 1'b0;
@@ -668,19 +732,16 @@ module ingress_core
               flush_pending <= 1'b0;
             flush_wait <= 2'd2;
             state      <= S_FLUSH_WAIT;
-          end else if (take_log || take_command) begin
-            command_is_log <= take_log;
-            command_flow   <= take_log ? log_inval_flow : flow_cmd_flow;
-            command_lane   <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
-            target_lane    <= lane_of(take_log ? log_inval_flow : flow_cmd_flow);
-            command_op     <= take_log ? CMD_INVALIDATE : flow_cmd_op;
-            command_tag    <= take_log ? '0 : flow_cmd_tag;
-            command_turn   <= take_log;
-            state          <= S_COMMAND;
+          end else if (take_command) begin
+            command_flow <= flow_cmd_flow;
+            command_lane <= lane_of(flow_cmd_flow);
+            target_lane  <= lane_of(flow_cmd_flow);
+            command_op   <= flow_cmd_op;
+            command_tag  <= flow_cmd_tag;
+            state        <= S_COMMAND;
           end else if (take_desc) begin
             cell_q       <= desc;
             cell_arrival <= desc_arrival;
-            command_turn <= 1'b1;
             if (desc.kind == CELL_GOOD) begin
               state <= S_LOAD;
             end else if (has_slot) begin
@@ -819,7 +880,7 @@ module ingress_core
           end
         end
 
-        // HOST COMMANDS AND LINK-LOG INVALIDATIONS
+        // HOST COMMANDS
         S_COMMAND: begin
           entry_lane <= command_lane;
           entry_data <= command_entry;
@@ -864,12 +925,8 @@ module ingress_core
           op_first   <= flush_entry.head;
           op_last    <= flush_entry.tail;
           op_count   <= flush_entry.cells;
-          entry_lane <= flush_lane;
-          entry_data <= invalidation_of(flush_entry.flow, flush_act_channel);
-          if (flush_act && flush_entry.open) begin
-            op_valid   <= flush_entry.cells != '0;
-            entry_load <= 1'b1;
-          end
+          if (flush_act && flush_entry.open)
+            op_valid <= flush_entry.cells != '0;
           if (!flush_picking && !flush_read_valid && !flush_copy_valid && !flush_stall)
             state <= S_FLUSH_END;
         end
@@ -959,6 +1016,12 @@ module ingress_core
         else $error("ingress_core: entry loaded into lane %0d, staged for lane %0d", entry_lane, load_lane_last);
       assert (entry_load == load_next_last)
         else $error("ingress_core: entry load not staged");
+      assert (!(entry_load && direct_load))
+        else $error("ingress_core: staged and direct entry loads in one cycle");
+      assert (!(direct_load && !lane_free[direct_lane]))
+        else $error("ingress_core: direct entry load into busy lane %0d", direct_lane);
+      assert (!(take_desc && flow_cmd_valid && !cleanup_hold && !desc_first))
+        else $error("ingress_core: descriptor taken ahead of an older command");
     end
   end
 `endif

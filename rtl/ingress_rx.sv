@@ -28,6 +28,8 @@ module ingress_rx
   input  logic [31:0]       cycle_count,
   output cell_desc_t        desc,
   output logic [31:0]       desc_arrival,  // cycle_count when the descriptor reached clk_core
+  output logic [DESC_COUNT_W-1:0] desc_visible, // descriptors seen in clk_core since the FIFO's reset
+  output logic [DESC_COUNT_W-1:0] desc_index,   // descriptors before desc in that count
   output logic              desc_valid,
   input  logic              desc_ready,
   input  logic [SLOT_W-1:0] hand_slot,
@@ -128,7 +130,9 @@ module ingress_rx
     .rd_valid (desc_valid),
     .rd_ready (desc_ready),
     .rd_stamp_now (cycle_count),
-    .rd_stamp     (desc_arrival)
+    .rd_stamp     (desc_arrival),
+    .rd_visible   (desc_visible),
+    .rd_index     (desc_index)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -144,7 +148,9 @@ module ingress_rx
     .rd_valid (free_valid),
     .rd_ready (free_take),
     .rd_stamp_now (1'b0),
-    .rd_stamp     ()
+    .rd_stamp     (),
+    .rd_visible   (),
+    .rd_index     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

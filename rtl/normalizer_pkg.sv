@@ -10,6 +10,7 @@ package normalizer_pkg;
   localparam int SLOTS        = 2340;
   localparam int SLOT_W       = 12;
   localparam int HAND_SLOTS   = 32;             // slots the receiver holds, one cell credit each
+  localparam int DESC_COUNT_W = $clog2(HAND_SLOTS) + 3;   // descriptor FIFO's entry counts
   localparam int WORDS_PER_SLOT = 7;
   localparam int POOL_PAIRS   = 32;
   localparam int POOL_GROUPS  = 4;

@@ -104,6 +104,7 @@ module normalizer_top #(
   // INGRESS RECEIVER
   cell_desc_t        desc;
   logic [31:0]       desc_arrival;
+  logic [DESC_COUNT_W-1:0] desc_visible, desc_index;
   logic              desc_valid, desc_ready;
   logic [SLOT_W-1:0] hand_slot;
   logic              hand_valid, hand_ready, rx_fifo_rst;
@@ -116,8 +117,8 @@ module normalizer_top #(
   ingress_rx receiver (
     .rx_clk, .rx_frame, .rx_data,
     .clk_rx, .rst_rx, .rst_rx_fifo, .rx_trained, .rx_toggle, .stat_rx, .pool_wr_en, .pool_wr_word, .pool_wr_data,
-    .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count, .desc, .desc_arrival, .desc_valid, .desc_ready,
-    .hand_slot, .hand_valid, .hand_ready
+    .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count, .desc, .desc_arrival, .desc_visible, .desc_index,
+    .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready
   );
 
   // INGRESS CORE
@@ -147,7 +148,7 @@ module normalizer_top #(
 
   ingress_core ingress (
     .clk_core, .rst_core(rst_core_unit[RESET_INGRESS]),
-    .desc, .desc_arrival, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
+    .desc, .desc_arrival, .desc_visible, .desc_index, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready, .rx_fifo_rst,
     .rx_toggle, .rx_trained, .rx_hold,
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
     .slot_free_valid, .slot_free, .slot_free_ready,

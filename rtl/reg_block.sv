@@ -252,7 +252,7 @@ module reg_block #(
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) latency_fifo (
     .wr_clk(clk_core), .wr_rst(rst_reg_core), .wr_data(pending_max), .wr_valid(push), .wr_ready(latency_ready),
     .rd_clk(clk_reg), .rd_rst(rst_reg), .rd_data(crossed), .rd_valid(crossed_valid), .rd_ready(1'b1),
-    .rd_stamp_now(1'b0), .rd_stamp()
+    .rd_stamp_now(1'b0), .rd_stamp(), .rd_visible(), .rd_index()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

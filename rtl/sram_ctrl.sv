@@ -138,7 +138,7 @@ module sram_ctrl
   cdc_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(4), .SPARE(CORE_STAGES == 0 ? 0 : SPARE)) cmd_fifo (
     .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(cmd_f), .wr_valid(cmd_f_valid), .wr_ready(cmd_f_room),
     .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_data(cmd_s), .rd_valid(cmd_s_valid), .rd_ready(cmd_s_ready),
-    .rd_stamp_now(1'b0), .rd_stamp()
+    .rd_stamp_now(1'b0), .rd_stamp(), .rd_visible(), .rd_index()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -146,7 +146,7 @@ module sram_ctrl
   cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4), .SPARE(CORE_STAGES == 0 ? 0 : SPARE)) wdata_fifo (
     .wr_clk(clk_core), .wr_rst(rst_core), .wr_data(wdata_f), .wr_valid(wdata_f_valid), .wr_ready(wdata_f_room),
     .rd_clk(clk_sram), .rd_rst(rst_sram), .rd_data(wdata_s), .rd_valid(wdata_s_valid), .rd_ready(wdata_s_ready),
-    .rd_stamp_now(1'b0), .rd_stamp()
+    .rd_stamp_now(1'b0), .rd_stamp(), .rd_visible(), .rd_index()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -156,7 +156,7 @@ module sram_ctrl
   cdc_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) rdata_fifo (
     .wr_clk(clk_sram), .wr_rst(rst_sram), .wr_data(rdata_s), .wr_valid(rdata_s_valid), .wr_ready(rdata_s_ready),
     .rd_clk(clk_core), .rd_rst(rst_core), .rd_data(rdata_f), .rd_valid(rdata_f_valid), .rd_ready(1'b1),
-    .rd_stamp_now(1'b0), .rd_stamp()
+    .rd_stamp_now(1'b0), .rd_stamp(), .rd_visible(), .rd_index()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

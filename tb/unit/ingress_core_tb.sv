@@ -52,6 +52,7 @@ module ingress_core_tb;
   logic [31:0]       event_word, stat_core;
   logic              irq_rx_loss, irq_rx_recovered;
   logic [31:0]       desc_arrival = '0;
+  logic [DESC_COUNT_W-1:0] desc_visible = '0, desc_index = '0;
 
   ingress_core #(.HAND_DEPTH(HAND_DEPTH)) dut (.*);
 
@@ -128,10 +129,19 @@ module ingress_core_tb;
     return held;
   endfunction
 
+  // A queued descriptor counts as seen by clk_core, as in the FIFO's counts
+  int unsigned desc_taken = 0;
+
   always @(posedge clk_core) begin
-    if (desc_valid && desc_ready)
+    if (desc_valid && desc_ready) begin
       void'(desc_q.pop_front());
-    desc_valid <= desc_q.size() != 0 && !rx_fifo_rst;
+      desc_taken++;
+    end
+    if (rx_fifo_rst)
+      desc_taken = 0;
+    desc_valid   <= desc_q.size() != 0 && !rx_fifo_rst;
+    desc_index   <= DESC_COUNT_W'(desc_taken);
+    desc_visible <= DESC_COUNT_W'(desc_taken + (rx_fifo_rst ? 0 : desc_q.size()));
     if (desc_q.size() != 0)
       desc <= desc_q[0];
   end

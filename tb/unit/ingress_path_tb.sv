@@ -131,16 +131,18 @@ module ingress_path_tb;
   logic [POOL_ADDR_W-1:0] rd_addr[LANES][PAIRS_PER_GROUP];
   logic [71:0]       rd_data[LANES][PAIRS_PER_GROUP];
   logic [31:0]       desc_arrival;
+  logic [DESC_COUNT_W-1:0] desc_visible, desc_index;
 
   ingress_rx receiver (
     .rx_clk, .rx_frame, .rx_data, .clk_rx, .rst_rx, .rst_rx_fifo(rst_rx), .rx_trained, .rx_toggle, .stat_rx,
     .pool_wr_en, .pool_wr_word, .pool_wr_data,
-    .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count(32'd0), .desc, .desc_arrival, .desc_valid, .desc_ready,
-    .hand_slot, .hand_valid, .hand_ready
+    .clk_core, .core_fifo_rst(rx_fifo_rst), .cycle_count(32'd0), .desc, .desc_arrival, .desc_visible, .desc_index,
+    .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready
   );
 
   ingress_core core (
-    .clk_core, .rst_core, .desc, .desc_arrival, .desc_valid, .desc_ready, .hand_slot, .hand_valid, .hand_ready,
+    .clk_core, .rst_core, .desc, .desc_arrival, .desc_visible, .desc_index, .desc_valid, .desc_ready,
+    .hand_slot, .hand_valid, .hand_ready,
     .rx_fifo_rst, .rx_toggle, .rx_trained, .rx_hold,
     .entry, .entry_valid, .entry_ready, .slot, .slot_valid, .slot_ready,
     .slot_free_valid, .slot_free, .slot_free_ready,

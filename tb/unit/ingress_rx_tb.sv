@@ -118,6 +118,7 @@ module ingress_rx_tb;
   logic [SLOT_W-1:0] hand_slot = '0;
   logic              hand_valid = 1'b0, hand_ready;
   logic [31:0]       cycle_count = '0, desc_arrival;
+  logic [DESC_COUNT_W-1:0] desc_visible, desc_index;
 
   always #5.555 clk_core = !clk_core;
 

@@ -42,6 +42,7 @@ module verif_assert_core;
   logic [31:0]       event_word, stat_core;
   logic              irq_rx_loss, irq_rx_recovered;
   logic [31:0]       desc_arrival = '0;
+  logic [DESC_COUNT_W-1:0] desc_visible = '0, desc_index = '0;
 
   ingress_core dut (.*);
 
