@@ -395,6 +395,14 @@ begin
        & !match[POS_R][POS_W] & !fetched;
 end;
 
+-- An invalidation that marks Q1, Q0 or C or sets its bit leaves R whatever
+-- else happens in the cycle, so the FIFO head can enter R in that cycle.
+-- A mark of W depends on W's send and is left out.
+function r_leaves_surely(): boolean;
+begin
+  return mark_q1() | mark_q0() | mark_c() | set_bit();
+end;
+
 function start_forward(): boolean;
 begin
   -- broken: a result with a valid tail and no tail words is forwarded
@@ -652,6 +660,8 @@ begin
   -- in the same cycle
   cover "invalidation leaves R in its third cycle, in the runs with reads or mode writes"
     !(READS | MODES) | (leaving & r_waits = 2);
+  cover "entry enters R as an invalidation leaves it"
+    entering & valid[POS_R] & leaving;
   cover "fetch held while an invalidation sets its bit"
     (fetch_q0 | fetch_q1) & request_count < REQUESTS & fetch_slot_free & !writing & setting;
 
@@ -1208,7 +1218,7 @@ ruleset done: boolean; hold: boolean; take: take_t; answer: boolean do
 
   ruleset f: flow_t; kind: kind_t do
     rule "cycle with the entry FIFO head"
-      !valid[POS_R]
+      (!valid[POS_R] | r_leaves_surely())
     & kind != MODE
     & cycle_allowed(done, hold, take, answer)
     & entry_allowed(f, kind)
@@ -1221,7 +1231,7 @@ ruleset done: boolean; hold: boolean; take: take_t; answer: boolean do
   ruleset to_bypass: boolean do
     rule "cycle with a mode write at the entry FIFO head"
       MODES
-    & !valid[POS_R]
+    & (!valid[POS_R] | r_leaves_surely())
     & cycle_allowed(done, hold, take, answer)
     & commands_in_lane() < COMMANDS
     & (to_bypass ? TO_BYPASS : TO_NORMAL)

@@ -100,6 +100,7 @@ ingress-test-faults: $(INGRESS_BUILD)/core_tb/ingress_core_tb $(INGRESS_BUILD)/r
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=9,$(INGRESS_BUILD)/core_fault9.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=10,$(INGRESS_BUILD)/core_fault10.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=11,$(INGRESS_BUILD)/core_fault11.log)
+	$(call ingress_expect_failure,$(INGRESS_BUILD)/core_tb/ingress_core_tb,+fault=12,$(INGRESS_BUILD)/core_fault12.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/rx_tb/ingress_rx_tb,+fault=1,$(INGRESS_BUILD)/rx_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/pool_tb/page_pool_tb,+fault=1,$(INGRESS_BUILD)/pool_fault1.log)
 	$(call ingress_expect_failure,$(INGRESS_BUILD)/path_tb/ingress_path_tb,+fault=1,$(INGRESS_BUILD)/path_fault1.log)

@@ -324,11 +324,18 @@ module ingress_core
   logic       entry_valid_next[LANES];
 
   // Invalidations of a flush or a link clean-up skip the staging register
-  // and load the lane's register in the cycle they are taken, one every
-  // other cycle per lane, which is the rate at which a lane takes them in.
-  // A clean-up can bring about 200 of them into one lane, and the cell path
-  // waits for the last.
+  // and load the lane's register in the cycle they are taken. A clean-up
+  // can bring about 200 of them into one lane, and the cell path waits for
+  // the last, so a walk's invalidation also loads a register that the
+  // lane's skid buffer takes in the same cycle, which gives one per cycle
+  // into a lane. The flush keeps to lane_free, one every other cycle.
   logic                 direct_load;
+  logic                 lane_room[LANES];
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      lane_room[l] = !entry_valid[l] || entry_ready[l];
+
   logic [1:0]           direct_lane;
   logic [FLOW_W-1:0]    direct_flow;
   logic [CHANNEL_W-1:0] direct_channel;
@@ -446,7 +453,7 @@ module ingress_core
   // when their lanes are free, and then commands and cells in the order in
   // which they reached clk_core. Invalidations come only while the hold is
   // up. A staged entry load of the cycle keeps the invalidation back, so
-  // that the two never count in one cycle.
+  // that the two never meet in one cycle.
   logic take_desc, take_command, take_flush;
 
   always_comb begin
@@ -458,7 +465,7 @@ module ingress_core
       if (rx_flush_request && !rx_flush_done || flush_pending)
         take_flush = 1'b1;
       else if (log_valid)
-        take_log = lane_free[log_lane] && !units_event_now && !entry_load;
+        take_log = lane_room[log_lane] && !units_event_now && !entry_load;
       else if (!cleanup_hold) begin
         if (flow_cmd_valid && !desc_first)
           take_command = 1'b1;
@@ -1018,8 +1025,10 @@ module ingress_core
         else $error("ingress_core: entry load not staged");
       assert (!(entry_load && direct_load))
         else $error("ingress_core: staged and direct entry loads in one cycle");
-      assert (!(direct_load && !lane_free[direct_lane]))
+      assert (!(direct_load && !lane_room[direct_lane]))
         else $error("ingress_core: direct entry load into busy lane %0d", direct_lane);
+      assert (!(state == S_FLUSH_RUN && direct_load && !lane_free[direct_lane]))
+        else $error("ingress_core: flush load into lane %0d before it was free", direct_lane);
       assert (!(take_desc && flow_cmd_valid && !cleanup_hold && !desc_first))
         else $error("ingress_core: descriptor taken ahead of an older command");
     end

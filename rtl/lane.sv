@@ -303,10 +303,17 @@ module lane
 
   // Queue moves: an item moves up when the place ahead was free at the
   // start of the cycle. Moving into a place freed in the same cycle would
-  // chain the start decision through every position.
+  // chain the start decision through every position. R is the exception:
+  // it also loads as an invalidation leaves it by a mark of Q1, Q0 or C or
+  // by its bit, which depend on registers alone, so that a clean-up's
+  // invalidations pass at one per cycle. A mark of W waits on W's send and
+  // is left out.
+  logic leave_early;
+
+  assign leave_early = mark_q1 || mark_q0 || mark_c || bit_set;
   assign move_q1 = q_valid[POS_Q1] && !q_valid[POS_Q0];
   assign move_r  = q_valid[POS_R] && !q_valid[POS_Q1] && !invalidation;
-  assign load_r  = !fifo_empty && !q_valid[POS_R];
+  assign load_r  = !fifo_empty && (!q_valid[POS_R] || leave_early);
   assign fifo_pop = load_r;
 
   // Destination of the item at each position after this cycle

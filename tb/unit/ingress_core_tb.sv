@@ -66,8 +66,9 @@ module ingress_core_tb;
   // waits, 7 opens the lane queues for 300 cycles of that wait, 8
   // expects one slot more than the receiver holds at the rise of
   // rx_ready_core, 9 takes the grant as every free slot of the pool, 10
-  // expects commands 0 and 3 to be dropped as in release 1.0, and 11
-  // expects each read one tag further on.
+  // expects commands 0 and 3 to be dropped as in release 1.0, 11 expects
+  // each read one tag further on, and 12 leaves the queued descriptors out
+  // of desc_visible, so that a command goes ahead of the cells that wait.
   int fault = 0;
   int seed  = 1;
   bit debug = 1'b0;
@@ -141,7 +142,7 @@ module ingress_core_tb;
       desc_taken = 0;
     desc_valid   <= desc_q.size() != 0 && !rx_fifo_rst;
     desc_index   <= DESC_COUNT_W'(desc_taken);
-    desc_visible <= DESC_COUNT_W'(desc_taken + (rx_fifo_rst ? 0 : desc_q.size()));
+    desc_visible <= DESC_COUNT_W'(desc_taken + (rx_fifo_rst || fault == 12 ? 0 : desc_q.size()));
     if (desc_q.size() != 0)
       desc <= desc_q[0];
   end
@@ -165,12 +166,13 @@ module ingress_core_tb;
   int lane_ready_percent = 90;
   int free_q[LANES][$];
   bit slot_hold[LANES] = '{default: 1'b0};
+  bit entry_hold[LANES] = '{default: 1'b0};
   bit free_hold = 1'b0;                     // lanes keep the slots they have read
   int lane_frees = 0;
 
   always @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
-      entry_ready[l] <= $urandom_range(0, 99) < lane_ready_percent;
+      entry_ready[l] <= !entry_hold[l] && $urandom_range(0, 99) < lane_ready_percent;
       slot_ready[l]  <= !slot_hold[l] && $urandom_range(0, 99) < lane_ready_percent;
     end
   end
@@ -477,6 +479,34 @@ module ingress_core_tb;
     end
   end
 
+  // COMMAND PLACE
+  // The limit is the count of the cycle before a command is offered. While
+  // the command waits it holds, unless a FIFO reset leaves the count behind
+  // it, and then it follows the count.
+  logic [DESC_COUNT_W-1:0] place_limit = '0, limit_lead;
+  int place_errors = 0;
+
+  function automatic bit below_limit(input logic [DESC_COUNT_W-1:0] place);
+    logic [DESC_COUNT_W-1:0] lead = place - place_limit;
+    return lead[DESC_COUNT_W-1];
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core && flow_cmd_valid) begin
+      if (desc_valid && desc_ready && !below_limit(desc_index)) begin
+        place_errors++;
+        $display("FAIL %0t: descriptor %0d taken ahead of a command, limit %0d", $time, desc_index, place_limit);
+      end
+      if (flow_cmd_ready && desc_valid && below_limit(desc_index)) begin
+        place_errors++;
+        $display("FAIL %0t: command taken ahead of descriptor %0d, limit %0d", $time, desc_index, place_limit);
+      end
+    end
+    limit_lead = desc_visible - place_limit;
+    if (rst_core || !flow_cmd_valid || limit_lead[DESC_COUNT_W-1])
+      place_limit = desc_visible;
+  end
+
   // HOST CREDITS
   // The grant is free_slots in the cycle that rx_ready_core rises, and the
   // returns from that cycle on add to it, as the credit port counts them.
@@ -626,6 +656,7 @@ module ingress_core_tb;
     check(entry_errors == 0 && slot_errors == 0 && event_errors == 0 && integrity_errors == 0,
           $sformatf("%s: %0d entry, %0d slot, %0d event, %0d integrity errors", point,
                     entry_errors, slot_errors, event_errors, integrity_errors));
+    check(place_errors == 0, $sformatf("%s: %0d takes out of place around a command", point, place_errors));
     foreach (expect_stat[i])
       check(seen_stat[i] == expect_stat[i], $sformatf("%s: statistic %0d is %0d, expected %0d",
                                                        point, i, seen_stat[i], expect_stat[i]));
@@ -633,6 +664,7 @@ module ingress_core_tb;
     slot_errors = 0;
     event_errors = 0;
     integrity_errors = 0;
+    place_errors = 0;
   endtask
 
   task automatic wait_ready(input string point);
@@ -934,13 +966,132 @@ module ingress_core_tb;
     order_flow = -1;
   endtask
 
+  // ORDER OF TAKES AND ENTRIES
+  // Each flow of an order test has a rank. Descriptors and commands are
+  // logged in the order that the cell path takes them, entries in the order
+  // that each lane takes them, and every log must keep its ranks in order.
+  int rank_of[int];
+  int take_ranks[$];
+  int entry_ranks[LANES][$];
+
+  always @(posedge clk_core) begin
+    if (!rst_core && rank_of.size() != 0) begin
+      if (desc_valid && desc_ready && desc.kind == CELL_GOOD && rank_of.exists(int'(desc.flow)))
+        take_ranks.push_back(rank_of[int'(desc.flow)]);
+      if (flow_cmd_valid && flow_cmd_ready && rank_of.exists(int'(flow_cmd_flow)))
+        take_ranks.push_back(rank_of[int'(flow_cmd_flow)]);
+      for (int l = 0; l < LANES; l++)
+        if (entry_valid[l] && entry_ready[l] && rank_of.exists(int'(entry[l].flow)))
+          entry_ranks[l].push_back(rank_of[int'(entry[l].flow)]);
+    end
+  end
+
+  function automatic void ranks_clear();
+    rank_of.delete();
+    take_ranks.delete();
+    for (int l = 0; l < LANES; l++)
+      entry_ranks[l].delete();
+  endfunction
+
+  function automatic bit ranks_in_order(input int ranks[$]);
+    for (int i = 1; i < ranks.size(); i++)
+      if (ranks[i] < ranks[i-1])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string ranks_text(input int ranks[$]);
+    string text = "";
+    foreach (ranks[i])
+      text = {text, $sformatf(" %0d", ranks[i])};
+    return text;
+  endfunction
+
+  task automatic check_ranks(input string point, input int takes, input int entries);
+    int seen = 0;
+    check(take_ranks.size() == takes && ranks_in_order(take_ranks),
+          $sformatf("%s: ranks taken in the order%s, %0d expected in rising order", point, ranks_text(take_ranks),
+                    takes));
+    for (int l = 0; l < LANES; l++) begin
+      seen += entry_ranks[l].size();
+      check(ranks_in_order(entry_ranks[l]),
+            $sformatf("%s: lane %0d took ranks in the order%s", point, l, ranks_text(entry_ranks[l])));
+    end
+    check(seen == entries, $sformatf("%s: %0d ranked entries, expected %0d", point, seen, entries));
+    ranks_clear();
+  endtask
+
+  // COMMAND ORDER BEHIND A CLOSED LANE
+  // Lane 3 is closed with one window in its entry register and a second
+  // one in the cell path. Cells queued before the command is offered must
+  // go ahead of it and later ones behind it. The command goes to the closed
+  // lane first and then to an open one, which must not let it go earlier.
+  task automatic command_order_case(input int command_lane, input int base);
+    int    busy = 3;
+    int    ahead_lanes[3]  = '{busy, 1, busy};
+    int    behind_lanes[3] = '{busy, 2, busy};
+    string point = $sformatf("command order, lane %0d closed, command to lane %0d", busy, command_lane);
+    int    command_flow = flow_on_lane(command_lane, base);
+    int    stuck[2], ahead[3], behind[3];
+    int    taken_before;
+    wait_idle({point, " start"});
+
+    // Flows and ranks
+    ranks_clear();
+    foreach (stuck[i]) begin
+      stuck[i] = flow_on_lane(busy, base + 100 + 16 * i);
+      rank_of[stuck[i]] = i;
+    end
+    foreach (ahead[i]) begin
+      ahead[i] = flow_on_lane(ahead_lanes[i], base + 200 + 16 * i);
+      rank_of[ahead[i]] = 10 + i;
+    end
+    rank_of[command_flow] = 20;
+    foreach (behind[i]) begin
+      behind[i] = flow_on_lane(behind_lanes[i], base + 300 + 16 * i);
+      rank_of[behind[i]] = 30 + i;
+    end
+
+    // Cells, command, cells
+    entry_hold[busy] = 1'b1;
+    foreach (stuck[i])
+      send(34 + i, stuck[i], 1, 1, 56);
+    foreach (ahead[i])
+      send(36 + i, ahead[i], 1, 1, 48);
+    repeat (4) @(posedge clk_core);
+    taken_before = commands_taken;
+    fork
+      flow_command(command_flow, CMD_BYPASS, 0);
+      begin
+        repeat (6) @(posedge clk_core);
+        foreach (behind[i])
+          send(39 + i, behind[i], 1, 1, 48);
+        repeat (40) @(posedge clk_core);
+        check(commands_taken == taken_before && desc_q.size() >= 6,
+              $sformatf("%s: %0d commands taken and %0d cells queued while the lane is closed", point,
+                        commands_taken - taken_before, desc_q.size()));
+        @(negedge clk_core);
+        entry_hold[busy] = 1'b0;
+      end
+    join
+    wait_idle(point);
+    check_ranks(point, 9, 9);
+  endtask
+
+  task automatic test_command_order();
+    command_order_case(3, 14000);
+    command_order_case(0, 15000);
+  endtask
+
   // LINK CLEAN-UP HOLD
   // The flush request and the hold arrive in the cycle of the loss, with
-  // cells and a FLOW_CMD waiting. The flush goes first, then every
-  // invalidation, then the command, and no cell is taken until the hold
-  // has fallen.
-  int hold_takes = 0, hold_logs = 0, hold_order_bad = 0;
-  bit hold_flushed = 1'b0, hold_commanded = 1'b0;
+  // four windows open. During the hold come two cells, a FLOW_CMD, two more
+  // cells and then six link-log invalidations. The flush goes first, then
+  // the invalidations, then cells and command in the order in which they
+  // reached clk_core. Every flow is on lane 1, so its queue shows the whole
+  // order, and no cell may be taken while the hold is up.
+  int hold_takes = 0, hold_logs = 0;
+  bit hold_flushed = 1'b0, hold_cells_ahead = 1'b0, hold_cells_queued = 1'b0;
 
   always @(posedge clk_core) begin
     if (!rst_core && cleanup_hold) begin
@@ -948,35 +1099,58 @@ module ingress_core_tb;
         hold_takes++;
       if (dut.take_flush)
         hold_flushed = 1'b1;
-      if (log_inval_valid && log_inval_ready) begin
+      if (log_inval_valid && log_inval_ready)
         hold_logs++;
-        if (!hold_flushed)
-          hold_order_bad++;
-      end
     end
-    if (!rst_core && flow_cmd_valid && flow_cmd_ready)
-      hold_commanded = 1'b1;
-    if (!rst_core && desc_valid && desc_ready && hold_flushed && !hold_commanded)
-      hold_order_bad++;
   end
 
   task automatic test_cleanup_hold();
-    for (int c = 20; c < 24; c++)
-      send(c, 1200 + c, 1, 0);
+    int lane = 1;
+    int command_flow = flow_on_lane(lane, 16000);
+    int open[4], logged[6], ahead[2], behind[2];
+    foreach (open[i])
+      open[i] = flow_on_lane(lane, 16100 + 16 * i);
+    foreach (logged[i])
+      logged[i] = flow_on_lane(lane, 16200 + 16 * i);
+    foreach (ahead[i])
+      ahead[i] = flow_on_lane(lane, 16300 + 16 * i);
+    foreach (behind[i])
+      behind[i] = flow_on_lane(lane, 16400 + 16 * i);
+
+    foreach (open[i])
+      send(20 + i, open[i], 1, 0);
     wait_quiet();
-    hold_flushed   = 1'b0;
-    hold_commanded = 1'b0;
+
+    // Ranks
+    ranks_clear();
+    foreach (open[i])
+      rank_of[open[i]] = 0;
+    foreach (logged[i])
+      rank_of[logged[i]] = 1 + i;
+    foreach (ahead[i])
+      rank_of[ahead[i]] = 10 + i;
+    rank_of[command_flow] = 20;
+    foreach (behind[i])
+      rank_of[behind[i]] = 30 + i;
+    hold_flushed      = 1'b0;
+    hold_cells_ahead  = 1'b0;
+    hold_cells_queued = 1'b0;
+    hold_takes        = 0;
+    hold_logs         = 0;
+
     fork
+      // Loss, flush and walk
       begin
         @(negedge clk_core);
         flush_req    = 1'b1;
         cleanup_hold = 1'b1;
         @(negedge clk_core);
         flush_req    = 1'b0;
-        repeat (30) @(negedge clk_core);
-        for (int i = 0; i < 6; i++) begin
+        wait (hold_cells_queued);
+        repeat (10) @(negedge clk_core);
+        foreach (logged[i]) begin
           log_inval_valid = 1'b1;
-          log_inval_flow  = FLOW_W'(1500 + i * 733);
+          log_inval_flow  = FLOW_W'(logged[i]);
           while (!log_inval_ready)
             @(negedge clk_core);
           @(negedge clk_core);
@@ -984,29 +1158,103 @@ module ingress_core_tb;
         log_inval_valid = 1'b0;
         cleanup_hold    = 1'b0;
       end
+
+      // Cells, command, cells
       begin
-        @(negedge clk_core);
-        @(negedge clk_core);
-        flow_cmd_valid = 1'b1;
-        flow_cmd_flow  = FLOW_W'(1999);
-        flow_cmd_op    = 2'd1;
-        flow_cmd_tag   = '0;
-        while (!flow_cmd_ready)
-          @(negedge clk_core);
-        @(negedge clk_core);
-        flow_cmd_valid = 1'b0;
+        repeat (2) @(negedge clk_core);
+        foreach (ahead[i])
+          send(20 + i, ahead[i], 1, 1, 40);
+        hold_cells_ahead = 1'b1;
       end
       begin
-        @(negedge clk_core);
-        for (int i = 0; i < 4; i++)
-          send(20 + i, 1220 + i, 1, 1, 40);
+        wait (hold_cells_ahead);
+        repeat (4) @(posedge clk_core);
+        flow_command(command_flow, CMD_INVALIDATE, 0);
+      end
+      begin
+        wait (hold_cells_ahead);
+        repeat (10) @(posedge clk_core);
+        foreach (behind[i])
+          send(22 + i, behind[i], 1, 1, 40);
+        hold_cells_queued = 1'b1;
       end
     join
     wait_idle("cleanup hold");
     check(hold_flushed, "cleanup hold: the flush was taken while held");
     check(hold_logs == 6, $sformatf("cleanup hold: %0d of 6 invalidations taken while held", hold_logs));
     check(hold_takes == 0, $sformatf("cleanup hold: %0d descriptors taken while held", hold_takes));
-    check(hold_order_bad == 0, $sformatf("cleanup hold: %0d takes out of order", hold_order_bad));
+    check_ranks("cleanup hold", 5, 15);
+  endtask
+
+  // COMMAND ORDER ACROSS A FIFO RESET
+  // A command waits behind a clean-up hold with four cells queued ahead of
+  // it. An ingress loss then resets the descriptor FIFO, which drops those
+  // cells and restarts the count at zero, below the command's limit. Cells
+  // sent after the recovery must still go behind the command. Their places
+  // are below the old limit only while it is small, so this test must
+  // follow a receiver reset closely.
+  task automatic test_command_order_reset();
+    string point = "command order, FIFO reset";
+    int    lane = 2;
+    int    command_flow = flow_on_lane(lane, 17000);
+    int    ahead[4], behind[3];
+    int    taken_before, waiting, limit;
+    wait_idle({point, " start"});
+
+    // Flows and ranks
+    ranks_clear();
+    foreach (ahead[i]) begin
+      ahead[i] = flow_on_lane(lane, 17100 + 16 * i);
+      rank_of[ahead[i]] = 10 + i;
+    end
+    rank_of[command_flow] = 20;
+    foreach (behind[i]) begin
+      behind[i] = flow_on_lane(lane, 17200 + 16 * i);
+      rank_of[behind[i]] = 30 + i;
+    end
+    hold_takes = 0;
+
+    @(negedge clk_core);
+    flush_req    = 1'b1;
+    cleanup_hold = 1'b1;
+    @(negedge clk_core);
+    flush_req    = 1'b0;
+    foreach (ahead[i])
+      send(40 + i, ahead[i], 1, 1, 56);
+    repeat (4) @(posedge clk_core);
+    taken_before = commands_taken;
+    fork
+      flow_command(command_flow, CMD_READ, 6);
+      begin
+        repeat (10) @(posedge clk_core);
+        waiting = desc_q.size();
+        limit   = int'(place_limit);
+
+        // Ingress loss
+        rx_clock_running = 1'b0;
+        expect_stat[18]++;
+        repeat (300) @(posedge clk_core);
+        check(rx_fifo_rst && waiting == 4 && desc_q.size() == 0,
+              $sformatf("%s: %0d of 4 cells waited, %0d left after the reset", point, waiting, desc_q.size()));
+        rx_clock_running = 1'b1;
+        wait_ready(point);
+        host_restart();
+
+        // Cells after the recovery
+        foreach (behind[i])
+          send(40 + i, behind[i], 1, 1, 56);
+        repeat (20) @(posedge clk_core);
+        $display("%s: limit %0d at the offer, count %0d after the recovery", point, limit, desc_visible);
+        check(limit > 3 && limit < 64, $sformatf("%s: limit %0d at the offer, above places 0 to 2", point, limit));
+        check(commands_taken == taken_before && hold_takes == 0,
+              $sformatf("%s: %0d commands and %0d cells taken during the hold", point, commands_taken - taken_before,
+                        hold_takes));
+        @(negedge clk_core);
+        cleanup_hold = 1'b0;
+      end
+    join
+    wait_idle(point);
+    check_ranks(point, 4, 4);
   endtask
 
   task automatic test_engine_flush();
@@ -1121,6 +1369,86 @@ module ingress_core_tb;
           $sformatf("rate: %0d cycles for 199 cells, at most 5 each", last - first));
     lane_ready_percent = 90;
     wait_idle("rate");
+  endtask
+
+  // CLEAN-UP INVALIDATION RATE
+  // Walk invalidations load the lane's entry register in the cycle they are
+  // taken, so with the lanes ready one lane takes one every two cycles and
+  // the four lanes together one per cycle. A walk of 48 thus spans at most
+  // 94 cycles from its first entry to its last on one lane, and 47 over the
+  // four lanes. Four cycles more are allowed for the start.
+  int walk_flows[int];
+  int walk_seen = 0, walk_first = 0, walk_last = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core)
+      for (int l = 0; l < LANES; l++)
+        if (entry_valid[l] && entry_ready[l] && entry[l].kind == ENTRY_INVALIDATE
+            && walk_flows.exists(int'(entry[l].flow))) begin
+          if (walk_seen == 0)
+            walk_first = core_cycle;
+          walk_last = core_cycle;
+          walk_seen++;
+        end
+  end
+
+  // The next flow is offered in the cycle after each handshake
+  task automatic log_walk(input int flows[$]);
+    int next = 0;
+    @(negedge clk_core);
+    while (next < flows.size()) begin
+      log_inval_valid = 1'b1;
+      log_inval_flow  = FLOW_W'(flows[next]);
+      #1;
+      if (log_inval_ready)
+        next++;
+      @(negedge clk_core);
+    end
+    log_inval_valid = 1'b0;
+  endtask
+
+  task automatic cleanup_walk(input string point, input bit spread, input int cycles_each);
+    int flows[$];
+    int flow = spread ? 25000 : 21000;
+    int span, bound, waited = 0;
+    for (int i = 0; i < 48; i++) begin
+      flow = flow_on_lane(spread ? i % LANES : 2, flow + 1);
+      flows.push_back(flow);
+    end
+    lane_ready_percent = 100;
+    wait_idle({point, " start"});
+    foreach (flows[i])
+      walk_flows[flows[i]] = 1;
+    walk_seen = 0;
+
+    // The flush reads the 64 channels in about 72 cycles before the walk
+    @(negedge clk_core);
+    flush_req    = 1'b1;
+    cleanup_hold = 1'b1;
+    @(negedge clk_core);
+    flush_req    = 1'b0;
+    repeat (100) @(negedge clk_core);
+    log_walk(flows);
+    while (walk_seen < flows.size() && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    cleanup_hold = 1'b0;
+    walk_flows.delete();
+
+    span  = walk_last - walk_first;
+    bound = cycles_each * (flows.size() - 1) + 4;
+    $display("%s: %0d invalidations in %0d cycles", point, walk_seen, span);
+    check(walk_seen == flows.size() && span <= bound,
+          $sformatf("%s: %0d of %0d invalidations in %0d cycles, at most %0d", point, walk_seen, flows.size(),
+                    span, bound));
+    lane_ready_percent = 90;
+    wait_idle(point);
+  endtask
+
+  task automatic test_cleanup_rate();
+    cleanup_walk("clean-up rate, one lane", 1'b0, 1);
+    cleanup_walk("clean-up rate, four lanes", 1'b1, 1);
   endtask
 
   // ERROR STORMS
@@ -1536,11 +1864,14 @@ module ingress_core_tb;
     test_units();
     test_commands();
     test_flow_commands();
+    test_command_order();
     test_engine_flush();
     test_cleanup_hold();
     test_ingress_loss(1'b0);
     test_ingress_loss(1'b1);
     test_clock_rate();
+    test_command_order_reset();
+    test_cleanup_rate();
     test_rate();
     test_error_storm();
     test_slot_starvation();
