@@ -577,3 +577,32 @@ A row says "not yet covered" until its test or run exists and passes.
      - minor
      - One clk_core period.
      - ``tests/test_crossings.py``.
+   * - D12
+     - A window of flow f closes 0.3 us after an engine loss is found, and
+       an invalidation of f is written 1.2 us later. The cell path is held
+       by the clean-up, and after it a waiting command went ahead of every
+       descriptor still in the crossing, so the window lost its tail and
+       carried ``DISC``. A cell path waiting for a full lane queue did the
+       same.
+     - critical
+     - A command's place is the descriptor FIFO's count of seen
+       descriptors when the command is offered. Older descriptors go
+       first whatever the cell path waits on (specification, Flow command
+       order).
+     - pin-level cases ``command_after_loss``, ``command_lane_full`` and
+       ``read_lane_full``; the ingress_core bench's command order checks
+       and its planted fault 12.
+   * - D13
+     - One link lost with 128 logged flows and 63 open windows in one lane.
+       The clean-up's 191 invalidations went one per three or four cycles
+       into that lane while the cell path was held, so windows that closed
+       as the clean-up began took up to 11.7 us.
+     - serious
+     - The flush's and the walks' invalidations load a lane's entry
+       register directly, one per cycle, and the lane's R takes the next
+       entry in the cycle an invalidation leaves. The invalidations still
+       wait behind windows queued in their lane, which leaves a derived
+       case above 10 us (specification, Engine link loss).
+     - pin-level cases ``cleanup_latency`` and ``cleanup_latency_lane``;
+       the ingress_core bench's clean-up rate checks; the lane cycle model
+       with the head entering R as an invalidation leaves it.

@@ -549,8 +549,10 @@ Loss and recovery
        their flows invalidated, and each such channel drops cells until its
        next ``SOP``. ``rx_ready`` stays high. From the loss until these
        invalidations are done the device takes no cell, so the cells of that
-       time wait for their credits, up to 10 us for one link and 17 us for
-       both (specification, Engine link loss).
+       time wait for their credits, up to 2.7 us for one link and 4.5 us
+       for both while the lanes hold no windows, and longer while a lane
+       holds windows that wait for their fetches or for a link
+       (specification, Engine link loss).
 
 A cell is taken only if the forwarded clock runs on long enough to carry it
 through the receiver, whose deserializer, aligner and parser stop with
@@ -942,17 +944,18 @@ while ``FLOW_CMD_STATUS`` bit 0 (busy) is set is ignored and counted in
 its place in the order of the flow's windows: after every window whose
 closing cell's last word ended at the pins 65 ns or more before the rising
 SCK edge of the write's last data nibble, and before every window whose
-closing cell arrived 2 us or more after it. While the device waits to take
-cells in (behind a full lane queue, for example), the command can go ahead of
-closing cells that reached the pins before it.
+closing cell arrived 2 us or more after it. This holds whatever the device
+is waiting on when the command arrives.
 
 * An invalidation (command 1) and a mode write (commands 2 and 3) are
   finished for the port once clk_core has taken them into the order of the
   flow's lane, and busy then clears. The lane applies them later, in that
-  order. The command is taken only between cells and flushes, so busy lasts
-  at most a few microseconds while cells arrive at the full rate. A taken
-  command then waits for room in its lane queue like any entry, and the
-  next command is taken behind it.
+  order. The command is taken once the cells placed ahead of it have been
+  taken in, so busy lasts at most a few microseconds while cells arrive at
+  the full rate, and longer while the device waits to take cells in (behind
+  a full lane queue or a link clean-up, for example). A taken command then
+  waits for room in its lane queue like any entry, and the next command is
+  taken behind it.
 * A read (command 0) is finished once the answer registers 0x0012 to 0x0017
   hold its answer, and busy lasts until then. The answer is the flow's
   state at the read's place in the order: every window, invalidation and

@@ -1041,11 +1041,22 @@ Flow command order
 
 The cell path in clk_core takes one request at a time (a descriptor, a
 ``FLOW_CMD`` command, a flush or a link-log invalidation), and the order of
-its takes is the order of the lane queues. When a command and a descriptor
-wait together, the command goes first if the previous take was a
-descriptor. A command is therefore sure to follow a window only if the cell
-path took the closing cell's descriptor before the command reached it. From
-the pins the two paths take:
+its takes is the order of the lane queues. A command's place among the
+descriptors is fixed when reg_block offers it to clk_core. The descriptor
+FIFO counts, in clk_core, every descriptor that its read side has seen
+since its last reset, and carries each descriptor's place in that count to
+its output. ingress_core keeps the count of the cycle before the offer as
+the command's limit. While the command waits, a descriptor whose place is
+below the limit is taken first and any later one waits behind the
+command. The counts are one bit wider than the FIFO's pointers, so a
+place compares correctly with any count that the FIFO and its output
+stage can hold at once. A FIFO reset restarts the count at zero, and the
+limit, which then finds itself ahead of the count, follows it, so no
+descriptor from after the reset is placed ahead of the command.
+
+The order therefore depends on when a closing cell reaches clk_core, and
+not on what the cell path waits for (a full lane queue or the hold of a
+link clean-up). From the pins the two paths take:
 
 .. list-table::
    :header-rows: 1
@@ -1054,34 +1065,33 @@ the pins the two paths take:
      - Stages
      - Time
    * - closing cell, from the end of its last word on the latest pair to
-       the take of its descriptor, at most
+       the edge at which the descriptor FIFO's count includes it, at most
      - Pad and trained delay (0.44 + 0.05 + 3.18 ns). IDDRX2F until it
        presents the last bit, up to 8 ns with a bit slip of 3. Capture,
        slip, the frame pair's word delay and the word register, 4 clk_rx
-       cycles. Parser, FIFO write and Gray pointer, 4 cycles. Pointer route
-       and wait for the first clk_core edge, one period each at most.
-       Second synchronizer stage, pointer, not-empty flag, output stage and
-       take, 5 clk_core cycles.
-     - 3.7 + 8 + 32 + 32 + 22.2 + 55.6 = 153.5 ns
+       cycles. Parser (two stages), descriptor hold, FIFO write and Gray
+       pointer, 5 cycles. Pointer route and wait for the first clk_core
+       edge, one period each at most. Second synchronizer stage and the
+       count, 2 clk_core cycles.
+     - 3.7 + 8 + 32 + 40 + 22.2 + 22.2 = 128.1 ns
    * - register write, from the rising SCK edge of the last data nibble to
-       the take of the command, at least
+       the edge whose count becomes the command's limit, at least
      - SCK synchronizer, whose first stage can take the edge at once, edge
        detection and write strobe, and the command request, 3 clk_reg
-       cycles. Request synchronizer, offer and take, 3 clk_core cycles after
-       the first edge.
-     - 60 + 33.3 = 93.3 ns
+       cycles. Request synchronizer, 2 clk_core edges, the first of which
+       can come at once. The offer follows the second edge, and the limit
+       is the count registered at that edge.
+     - 60 + 11.1 = 71.1 ns
 
 A closing cell whose last word ends at the pins more than
-153.5 - 93.3 = 60.2 ns before that SCK edge is therefore always taken
-first, and the interface note gives 65 ns. The route term is the crossing
-check's bound of one clk_core period. The other way round, a cell path of
-at least 116 ns against a register path of up to 124 ns lets a closing cell
-that ends shortly after the edge go first, so between the two figures the
-order depends on the phases of the three clocks.
-
-The margin holds while the cell path keeps up with the cells. While it waits
-for a full lane queue, descriptors collect in the crossing, and the command
-is taken at the next idle cycle, ahead of every descriptor still waiting.
+128.1 - 71.1 = 57.0 ns before that SCK edge is therefore always placed
+ahead of the command, and the interface note gives 65 ns. The route term
+is the crossing check's bound of one clk_core period. A cell that ends
+shortly after the edge can still be placed ahead, because both paths wait
+for edges of three clocks. A cell that arrives later than the offer always
+goes behind the command. A read is offered only once the previous answer
+has crossed, and while it waits the limit follows the count, so the read
+goes behind the cells of that wait as well.
 
 Lane protocol
 -------------
@@ -1127,7 +1137,10 @@ item leaves, which for W means that W's write-back was sent.
 An item moves up (FIFO to R, R to Q1, Q1 to Q0) only into a position that
 was free at the start of the cycle, so Q0 stays empty for one cycle after a
 start. Moving into a position freed in the same cycle would chain the start
-decision through every position.
+decision through every position. The one exception is R: the FIFO head also
+enters R in the cycle in which an invalidation leaves it by a mark of Q1,
+Q0 or C or by its bit, because those depend on registers alone. A mark of W
+depends on W's send, so the head waits a cycle after it.
 
 The request queue to the engine has two entries and is shared by fetches
 and write-backs. One request enters per cycle, and requests leave in the
@@ -1250,9 +1263,9 @@ answer is registered, so the start decision and the path from W into C
 gain no logic.
 
 The bit is set only while no older item of the flow is in the lane (W, C,
-Q0 or Q1). A younger item of the flow is still in the FIFO and enters R
-only after the invalidation has left it, so its fetch comes at least two
-cycles after the bit was written and reads it.
+Q0 or Q1). A younger item of the flow is still in the FIFO. It enters R at
+the earliest as the invalidation leaves and reaches Q1 a cycle later, so
+its fetch comes at least two cycles after the bit was written and reads it.
 Neither bank is written for such an invalidation, so SRAM keeps a valid
 tail for the flow that no window will take. The bit lasts until the next
 fetch of the flow or a clk_core reset. After a clk_core reset both RAMs are
@@ -1304,8 +1317,11 @@ cases gave 6.44 and 7.21 us.
 An invalidation therefore spends at most three cycles in R: one in which
 it may wait for W's write-back, one in which it may wait for a fetched bit
 to be cleared on the bit RAM port, and the one in which it leaves. The
-next entry moves into R one cycle later, so at most four clk_core cycles
-(44 ns) pass per invalidation, less than a cell time (64 ns). The lane's
+next entry moves into R in the cycle in which the invalidation leaves, or
+one cycle later after a mark of W, so at most three clk_core cycles (33 ns)
+pass per invalidation, less than a cell time (64 ns). Invalidations that
+find nothing to wait for pass at one per cycle, which is what a link
+clean-up needs (see Engine link loss). The lane's
 assertions stop a simulation in which an invalidation holds R for more
 than three cycles or moves past it.
 
@@ -1529,7 +1545,8 @@ Q1 to Q0, on an item in Q0, on an item starting from Q0, on C's item, on
 the result entering W as C ends and on W, an invalidation that waits while
 W's write-back is sent and sets the bit in the next cycle, one that waits
 for a fetched bit to be cleared, one that leaves R in its second and in
-its third cycle, a fetch held while an invalidation sets its bit, a window
+its third cycle, an entry entering R as an invalidation leaves it, a fetch
+held while an invalidation sets its bit, a window
 starting from a marked result, a fetch of a window answered from a
 state-only table entry, a read and an unchanged mode write written back
 because of a mark, a read written back because of a kept bit, a result
@@ -1988,7 +2005,8 @@ is checked only without context data, in the run with a queue of three,
 and with data in the lane cycle model. Its sequence numbers wrap at 2.
 
 The lane cycle model leaves out the FIFO depth (its head may enter R in any
-cycle in which R is free), window bytes, byte counts and tail lengths, the
+cycle in which R is free or its invalidation leaves by a mark of Q1, Q0 or
+C or by its bit), window bytes, byte counts and tail lengths, the
 reserved modes, the read answer's way to the register block and its tag,
 reads, mode writes and bypass mode on the flow whose data is not kept, the
 new-tail slots (one free choice holds a window's start), the four tail
@@ -2625,22 +2643,23 @@ Engine link loss
    log names it once, and the records walk skips it. The windows in the
    FIFO are discarded and the rest of their charges returned as their
    records leave.
-5. ingress_core takes the flush, then the invalidations back to back, then
-   a ``FLOW_CMD`` that waits, and only then cells. Each invalidation thus
-   takes its place in its flow's order at the loss.
+5. ingress_core takes the flush, then the invalidations, and then commands
+   and cells in the order in which they reached clk_core (see Flow command
+   order). Each invalidation thus takes its place in its flow's order at
+   the loss.
 6. The other link carries all traffic while the credits throttle the host.
 7. The link goes back in service once its status has had an edge at least
    every 2 us for 20 us in a row.
 
 The cells that arrive during the hold wait in the descriptor FIFO, and the
 host, which holds at most 32 cell credits, waits for their return, so
-nothing is lost. The hold lasts for the flush and the walks. The flush reads
-the 64 channels in about 72 cycles and loads one invalidation per open
-window. ingress_core takes one invalidation of a walk in two cycles when the
-next goes to another lane, and in three when it goes to the same lane. A
-lane holds 16 queue entries and two in its skid buffers, and beyond those it
-takes one invalidation per four cycles (see Invalidations and mode writes).
-The hold therefore lasts at most, with all 64 channels open and full logs:
+nothing is lost. The hold lasts for the flush and the walks. Their
+invalidations skip ingress_core's staging register and load the lane's
+entry register in the cycle in which the lane's skid buffer takes the
+previous one, and the lane's R takes one per cycle (see Invalidations and
+mode writes), so they go at one per cycle into one lane as into several.
+The flush reads the 64 channels in about 72 cycles. With all 64 channels
+open, full logs and lanes that take their entries, the hold lasts at most:
 
 .. list-table::
    :header-rows: 1
@@ -2651,28 +2670,45 @@ The hold therefore lasts at most, with all 64 channels open and full logs:
      - Every flow in one lane
    * - one link lost
      - 64 + 128 + 31 = 223
-     - 72 + 159 x 2 = 390 cycles, 4.3 us
-     - 223 x 4 + 12 = 904 cycles, 10.0 us
+     - 72 + 159 = 231 cycles, 2.6 us
+     - 72 + 159 + 12 = 243 cycles, 2.7 us
    * - clk_tx reset, both links
      - 64 + 2 x 159 = 382
-     - 72 + 318 x 2 = 708 cycles, 7.9 us
-     - 382 x 4 + 14 = 1,542 cycles, 17.1 us
+     - 72 + 318 = 390 cycles, 4.3 us
+     - 72 + 318 + 14 = 404 cycles, 4.5 us
 
-These figures are derived from the RTL and were not measured at the pins.
-They assume that the lane takes its entries. A lane whose queue is
-full of windows that wait for a link holds a flush and a walk alike until
-the link takes a window.
+A lane's queue can also hold windows that closed before the loss. The
+invalidations wait behind them in the lane's FIFO and reach R only as those
+windows move on to Q1, which they do at the lane's pace of starting
+windows. The hold then lasts until all but the last two or three of those
+windows have started, plus the time in the table. These figures are
+derived from the RTL.
 
 A window whose closing cell arrives during the hold waits for its end and
-then takes the 1 us pipeline of the latency bound. The windows closed before
-the loss drain on the other link meanwhile, so its latency is at most the
-larger of the hold plus 1 us and the 9.1 us of the first row of the latency
-bound. With the flows spread over the lanes that is 9.1 us, and the 10 us
-bound holds. With every logged flow and open window in one lane it is
-10.0 + 1.0 = 11.0 us, and the bound does not hold for a window that closes
-during such a clean-up. After a clk_tx reset no window leaves before a link
-is back in service, at least 20 us after the reset, so no window that waits
-across the reset can meet the bound.
+then for the cell path and the lane. The first cell after the hold is taken
+at once, and a later one waits for the cells queued ahead of it but arrived
+later by the same margin, so the window that closes first after the loss
+waits longest. The windows closed before the loss drain on the other link
+meanwhile. Two cases bound its latency:
+
+* With no windows queued in the lanes at the loss, it is the hold plus the
+  1 us pipeline, at most 2.7 + 1.0 = 3.7 us, and the 9.1 us of the first row
+  of the latency bound governs.
+* With windows queued in the clean-up's lane, a window of that lane waits
+  for them as in the second row of the latency bound (20 short windows,
+  6.9 us at SRAM B's assumed 70 % efficiency) and also for the lane to take
+  the clean-up's invalidations, 223 cycles or 2.5 us, so it can reach
+  6.9 + 2.5 + 1.0 = 10.4 us. A window of another lane that closes behind
+  it in the cell path waits as long. At the RTL's SRAM B context of 34
+  cycles the same case gives 19 x 0.255 + 2.5 + 1.0 = 8.3 us, but a lane
+  alone also waits for its own fetches, so we do not take that figure as
+  a bound. The measured cases are in the verification note (section
+  FLOW_CMD order and latency around a link cleanup), and the derived case
+  is a known issue.
+
+After a clk_tx reset no window leaves before a link is back in service, at
+least 20 us after the reset, so no window that waits across the reset can
+meet the bound.
 
 An engine that restarts sees the training pattern at once, because the link
 sends it for as long as it is out of service. With an assumed engine lock time

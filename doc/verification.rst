@@ -727,6 +727,21 @@ and must fail. The latency unit testbench starts its 32-bit count 5,000
 cycles before the wrap, and two windows per lane wait 64,000 to 250,000
 cycles. The seven older than 65,535 cycles must read 0xFFFF.
 
+The ingress core bench presents the descriptor FIFO's counts from its own
+descriptor queue, in which a queued descriptor counts as seen, and a
+monitor applies the rule of the specification's section Flow command order
+to every take: a descriptor taken ahead of a waiting command must be placed
+below the command's limit, and a command must not be taken while the head
+descriptor is. Directed tests queue cells, a command and more cells behind
+a lane whose entry register is held full (with the command to that lane
+and to another), behind a clean-up hold (flush, invalidations, then cells
+and the command in their order), and across a FIFO reset while the command
+waits, after which every new cell must go behind it. Walks of 48 link-log
+invalidations into one lane and spread over four must each take at most
+47 + 4 cycles from the first to the last (47 measured for both). Fault 12
+leaves the queued descriptors out of the count and is caught by the order
+checks.
+
 The ingress benches check cell credits as slots handed to the receiver.
 
 * The core bench counts one credit for every slot handed over and none for
@@ -821,6 +836,126 @@ anew at every repetition and the run reports where it landed.
        started, the cut one included, and every window dropped from its
        FIFO.
      - CI
+
+FLOW_CMD order and latency around a link cleanup
+-------------------------------------------------
+
+These cases time a ``FLOW_CMD`` write or a run of closing cells against an
+engine loss or a full lane queue, from the engine models and the host model
+(testbench note, sections Timed losses and resets and Timed FLOW_CMD). A
+command is written so that the SCK edge of its last data nibble comes a set
+time after the closing cell of its flow's window, and the case checks that
+the cell path still held that cell at the edge. Each compares with the
+model (``--all``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and checks
+     - Set
+   * - ``command_after_loss``
+     - 128 windows of one lane on link 0 alone, a 150 to 249-byte window of
+       flow f of another lane on link 1 alone, then link 0's status held
+       still with both links enabled. The closing cell of f's next window
+       (one cell of 20 to 49 bytes) ends at the pins 0.3 us after the loss
+       is found, and an invalidation of f follows with its last data nibble
+       1.22 us after that cell, while the link log is worked through. The
+       window must carry f's 64-byte tail without ``DISC``, and f's window
+       after the recovery ``DISC`` and no tail.
+     - CI
+   * - ``command_lane_full``
+     - a window of f that leaves a 64-byte tail, both link enable bits
+       cleared, then 17 one-cell windows and four bypass mode writes on
+       another lane and 26 ``SOP`` cells of that lane on one channel. The
+       windows stay in the lane, the mode writes cost no window units and
+       wait behind them, and the invalidations then fill the lane queue, so
+       that the cell path waits (``+expect_lane_full``). The closing
+       cell of f's next window follows, then an invalidation of f with its
+       last data nibble 1.5 us later. Both links are enabled 20 us after
+       the write, and f sends one more window. Expected as for
+       ``command_after_loss``.
+     - CI
+   * - ``read_lane_full``
+     - the same stream with a read of f instead. Its answer must count f's
+       second window: ``WSEQ`` 2, two windows and the payload of both.
+     - CI
+   * - ``cleanup_latency``
+     - 128 windows of lane L on link 0 alone, 3,000-byte packets of other
+       lane L flows begun on 63 channels (two cells each), then one last
+       edge of link 0's status and silence. From 0.4 us after that edge
+       16 one-cell packets of lane L and ten of another lane follow on
+       channel 63, the ten one every 152 ns around the loss, and link 1 is
+       enabled about 0.15 us before the loss is found. The cleanup then
+       holds the cell path for 191 invalidations of lane L. Every window,
+       also one that closes during the cleanup, is held to the 10 us limit
+       (``+latency_through_loss``).
+     - CI
+   * - ``cleanup_latency_lane``
+     - the same with the ten late packets on lane L itself.
+     - CI
+   * - ``plant_command_order``
+     - ``command_after_loss`` with the invalidation 12 us after the cell,
+       once the cleanup is over. The window keeps its tail and the compare
+       passes, but the check that the cell path still held the cell at the
+       write must fail.
+     - CI
+
+The first three cases hold a command to the 65 ns rule of the interface
+note (section Flow commands) also while the cell path waits. The last two
+hold every window to 10 us through a cleanup of one lane.
+
+On the RTL of commit 08b1d7a every case failed at ``run_cases.py`` seeds
+1 to 4, each with the same outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result at seeds 1 to 4
+   * - ``command_after_loss``
+     - f's window ``WSEQ`` 1 with ``FLAGS`` 0x09 and no tail, against 0x08
+       and 64 bytes. The write's edge came 1.55 us after the loss was found,
+       and clk_core took the command while f's cell was still the one
+       without a descriptor.
+   * - ``command_lane_full``
+     - the same, with 6 of 48 cells without a descriptor at the edge and
+       lane 1's queue full
+   * - ``read_lane_full``
+     - the answer gave ``WSEQ`` 1, one window and 173 bytes, against 2, 2
+       and 207
+   * - ``cleanup_latency``
+     - 7 windows above 10 us, with closing cells from 0.10 us before to
+       1.27 us after the loss, 10.69 to 11.29 us. Worst 11,288, 11,287,
+       11,288 and 11,290 ns.
+   * - ``cleanup_latency_lane``
+     - 7 windows above 10 us, closing from 0.11 us before to 1.44 us after
+       the loss, 11.29 to 11.70 us. Worst 11,692, 11,693, 11,693 and
+       11,698 ns.
+
+With the stimulus written for each of the four lanes (seed 1), the worst
+latencies were 11.25 to 11.30 us with the late packets on another lane and
+11.69 to 11.71 us on lane L. No window was in link 0's FIFO at the loss in
+these runs, so each cleanup took 63 flushes and 128 log entries. Each case
+took 18 to 64 s with the five side by side.
+
+On the mended RTL (commands placed by the descriptor FIFO's count, the
+cleanup's invalidations at one per cycle into a lane) all five pass at
+seeds 1 to 4, each run taking 91 to 161 s with five side by side. The
+three command cases keep f's tail on the window before the command and
+put ``DISC`` on the one after it, and the read counts both windows. The
+worst latencies were 7,521 ns in ``cleanup_latency`` and 7,999 to 8,000 ns
+in ``cleanup_latency_lane`` at seeds 2 and 3. Ten or so one-cell windows
+of lane L were still queued in the lane at the loss, and the cleanup's
+invalidations waited behind them, which is why the hold lasted about 5 us
+rather than the 2.7 us of the specification's table (section Engine link
+loss). The first run of the mended RTL failed ``command_after_loss`` at
+every seed: the descriptor FIFO's count of seen entries took the step of
+its 7-bit pointers at 8 bits, so it gained 128 at every pointer wrap and
+placed the command ahead of the cell. The step is now taken at the
+pointers' width, and an assertion in the FIFO, that the entries seen and
+the entries read are never more than the depth apart, fails on the old
+step (in the SRAM B read-data FIFO, the first to wrap).
 
 Cell before an ingress loss
 ---------------------------

@@ -201,14 +201,18 @@ module cdc_fifo #(
 
   // The counts run one bit wider than the pointers, so that an entry held
   // in the output stage still compares in order with every visible one.
-  logic [PW:0] read_count;
+  // The step is taken at the pointers' width, where it wraps with them.
+  logic [PW:0]   read_count;
+  logic [PW-1:0] seen_step;
+
+  assign seen_step = wr_seen_next - wr_seen;
 
   always_ff @(posedge rd_clk) begin
     if (rd_closed) begin
       rd_visible <= '0;
       read_count <= '0;
     end else begin
-      rd_visible <= rd_visible + (PW+1)'(wr_seen_next - wr_seen);
+      rd_visible <= rd_visible + (PW+1)'(seen_step);
       if (read)
         read_count <= read_count + 1'b1;
     end
@@ -264,6 +268,10 @@ module cdc_fifo #(
       assert (PW'(wr_seen_next - wr_seen) <= PW'(1))
         else $error("cdc_fifo: %0d entries seen in one read cycle, one stamp written",
                     PW'(wr_seen_next - wr_seen));
+    if (!rd_closed)
+      assert ((PW+1)'(rd_visible - read_count) <= (PW+1)'(DEPTH))
+        else $error("cdc_fifo: %0d entries seen and %0d read, more than the depth apart",
+                    rd_visible, read_count);
   end
 `endif
 

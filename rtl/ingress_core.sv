@@ -326,9 +326,8 @@ module ingress_core
   // Invalidations of a flush or a link clean-up skip the staging register
   // and load the lane's register in the cycle they are taken. A clean-up
   // can bring about 200 of them into one lane, and the cell path waits for
-  // the last, so a walk's invalidation also loads a register that the
-  // lane's skid buffer takes in the same cycle, which gives one per cycle
-  // into a lane. The flush keeps to lane_free, one every other cycle.
+  // the last, so they also load a register that the lane's skid buffer
+  // takes in the same cycle, which gives one per cycle into a lane.
   logic                 direct_load;
   logic                 lane_room[LANES];
 
@@ -405,7 +404,7 @@ module ingress_core
   channel_t             flush_entry;
   logic [1:0]           flush_lane;
 
-  assign flush_act   = flush_act_valid && (!flush_entry.open || (lane_free[flush_lane] && !units_event_now));
+  assign flush_act   = flush_act_valid && (!flush_entry.open || (lane_room[flush_lane] && !units_event_now));
   assign flush_stall = flush_act_valid && !flush_act;
   assign flush_pick  = state == S_FLUSH_RUN && flush_picking && !flush_stall;
 
@@ -1027,8 +1026,6 @@ module ingress_core
         else $error("ingress_core: staged and direct entry loads in one cycle");
       assert (!(direct_load && !lane_room[direct_lane]))
         else $error("ingress_core: direct entry load into busy lane %0d", direct_lane);
-      assert (!(state == S_FLUSH_RUN && direct_load && !lane_free[direct_lane]))
-        else $error("ingress_core: flush load into lane %0d before it was free", direct_lane);
       assert (!(take_desc && flow_cmd_valid && !cleanup_hold && !desc_first))
         else $error("ingress_core: descriptor taken ahead of an older command");
     end

@@ -87,8 +87,14 @@ module design_taps;
     else tb_pkg::fail("engine status: link in service while clk_core is in reset");
 
   // FLOW_CMD TAKEN BY CLK_CORE
+  // The cell path takes a descriptor and a command never in one cycle, so
+  // the count of descriptors stands still at a take.
+  longint unsigned descriptors_at_command = 0;
   always @(posedge clk_core)
-    if (!rst_core && command_take) tb_pkg::command_taken(tb_top.dut.flow_cmd_flow, tb_top.dut.flow_cmd_op);
+    if (!rst_core && command_take) begin
+      descriptors_at_command = descriptors_taken;
+      tb_pkg::command_taken(tb_top.dut.flow_cmd_flow, tb_top.dut.flow_cmd_op);
+    end
 
   // LATENCY SAMPLES
   // With +latency_samples each link's samples, taken in order where the

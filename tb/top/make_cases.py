@@ -1049,7 +1049,7 @@ def main():
         return 0
 
     for first_seed, group in ((100, {**CASES, **SELFTEST}), (200, PORT_CASES), (300, CONTROL_CASES),
-                              (400, RELEASE_CASES), (500, WORK_CASES), (500, CLEANUP_CASES)):
+                              (400, RELEASE_CASES), (500, WORK_CASES), (500, CLEANUP_CASES), (600, ORDER_CASES)):
         for seed, (name, build) in enumerate(sorted(group.items()), start=first_seed):
             with open(os.path.join(arguments.out, name + ".stim"), "w") as stream:
                 stream.write(build(random.Random(seed)).text())
@@ -1257,6 +1257,114 @@ CLEANUP_CASES = {
     "tb_loss_window_end": link_losses_at_window_end,
     "tb_tail_parity_unused": unused_tail_parity,
     "tb_loss_fifo_windows": fifo_windows_log,
+}
+
+# FLOW_CMD ORDER AND LATENCY AROUND A LINK CLEANUP
+def lane_windows_on_link(host, rng, flows, low, high):
+    """One window of each flow, one after another on 16 channels."""
+    for index, flow in enumerate(flows):
+        host.packet(flow, index % 16, data(rng, rng.randint(low, high)))
+
+
+def other_lane(rng, lane):
+    return (lane + rng.randint(1, 3)) % 4
+
+
+def command_after_loss(rng):
+    host = Host()
+    header(host, "128 windows of one lane on link 0 alone, a window of flow f of another lane on link 1 alone, link 0 "
+                 "lost with both links enabled, then the closing cell of f's next window and an invalidation of f "
+                 "while the link log is worked through, and traffic with one more window of f after the recovery")
+    lane = rng.randrange(4)
+    lane_windows_on_link(host, rng, flows_on_lane(rng, lane, 128), 20, 59)
+    host.drain()
+    flow = flows_on_lane(rng, other_lane(rng, lane), 1)[0]
+    host.packet(flow, 20, data(rng, rng.randint(150, 249)))
+    host.drain()
+
+    # The testbench sends the cell 0.3 us after the loss is found at the pins
+    # and times the write from the cell's end.
+    host.link_loss(0)
+    host.packet(flow, 20, data(rng, rng.randint(20, 49)))
+    host.flow_command(flow, INVALIDATE)
+    host.drain()
+    host.link_recover(0)
+    for channel in range(8):
+        host.packet(rng.randrange(FLOWS), channel, data(rng, rng.randint(100, 300)))
+    host.packet(flow, 20, data(rng, rng.randint(20, 49)))
+    host.drain()
+    return host
+
+
+def command_behind_full_lane(rng, command):
+    host = Host()
+    header(host, f"a window of flow f, both links disabled, 17 one-cell windows and 4 bypass mode writes on another "
+                 f"lane, then SOP_OPEN errors of that lane until its queue is full, the closing cell of f's next "
+                 f"window and a {'read' if command == READ else 'invalidation'} of f, the links enabled again, and "
+                 f"one more window of f")
+    lane = rng.randrange(4)
+    flow = flows_on_lane(rng, other_lane(rng, lane), 1)[0]
+    others = flows_on_lane(rng, lane, 29)
+    windows, modes, errors = others[:17], others[17:21], others[21:]
+
+    # Four cells, so that f's window holds a 64-byte tail
+    host.packet(flow, 1, data(rng, rng.randint(169, 224)))
+    host.drain()
+
+    # With both links disabled the lane's output buffer keeps 16 windows and
+    # the 17th stops the merger. The mode writes take the prefetch places and
+    # R, because they cost no window units, and the invalidations then fill
+    # the lane queue and hold up the cell path.
+    for index, other in enumerate(windows):
+        host.packet(other, 16 + index % 16, data(rng, rng.randint(1, 20)))
+    for other in modes:
+        host.flow_command(other, BYPASS)
+    for index in range(26):
+        host.cell(errors[index % len(errors)], 40, sop=True, data=data(rng, CELL_PAYLOAD))
+    host.packet(flow, 1, data(rng, rng.randint(20, 49)))
+    host.flow_command(flow, command)
+    host.packet(flow, 1, data(rng, rng.randint(20, 49)))
+    host.drain()
+    return host
+
+
+def cleanup_latency(rng, same_lane):
+    host = Host()
+    late_text = "of the same lane" if same_lane else "of another lane"
+    header(host, f"128 windows of one lane on link 0 alone, 63 packets of 3,000 bytes of that lane begun on as many "
+                 f"channels, link 0's status held still, 16 one-cell packets of the lane behind it, then one-cell "
+                 f"packets {late_text} every 150 ns around the loss, and traffic after the recovery")
+    lane = rng.randrange(4)
+    flows = flows_on_lane(rng, lane, 207 + (10 if same_lane else 0))
+    logged, opened, queued = flows[:128], flows[128:191], flows[191:207]
+    late = flows[207:] if same_lane else flows_on_lane(rng, other_lane(rng, lane), 10)
+    lane_windows_on_link(host, rng, logged, 20, 59)
+    host.drain()
+    host.interleave(*[host.packet_cells(flow, channel, data(rng, 3000))[:2] for channel, flow in enumerate(opened)])
+
+    # The testbench sends these from 0.4 us after the status's last edge, so
+    # the late packets span the loss, which is found 2.02 us after that edge.
+    host.link_loss(0)
+    for flow in queued:
+        host.packet(flow, 63, data(rng, rng.randint(1, 20)))
+    for flow in late:
+        host.packet(flow, 63, data(rng, rng.randint(1, 20)))
+        host.idle(11)
+    host.drain()
+    host.link_recover(0)
+    for channel in range(8):
+        host.packet(rng.randrange(FLOWS), channel, data(rng, rng.randint(100, 300)))
+    host.drain()
+    return host
+
+
+# Seeds from 600 on, in the order of the sorted names
+ORDER_CASES = {
+    "tb_command_after_loss": command_after_loss,
+    "tb_command_lane_full": lambda rng: command_behind_full_lane(rng, INVALIDATE),
+    "tb_read_lane_full": lambda rng: command_behind_full_lane(rng, READ),
+    "tb_cleanup_latency": lambda rng: cleanup_latency(rng, False),
+    "tb_cleanup_latency_lane": lambda rng: cleanup_latency(rng, True),
 }
 
 if __name__ == "__main__":

@@ -11,6 +11,7 @@ module qspi_host (
   logic [3:0] drive;
   logic       drive_enable;
   realtime    address_end = 0.0;      // rising SCK edge that carried the last address nibble
+  realtime    data_end = 0.0;         // rising SCK edge that carried the last data nibble of a write
 
   assign qspi_io = drive_enable ? drive : 4'bzzzz;
 
@@ -50,8 +51,10 @@ module qspi_host (
 
   task automatic write(logic [15:0] address, logic [31:0] value);
     start(8'h02, address);
-    for (int n = 7; n >= 0; n--)
+    for (int n = 7; n >= 0; n--) begin
+      if (n == 0) data_end = $realtime + HALF;
       put_nibble(value[4 * n +: 4]);
+    end
     finish();
   endtask
 

@@ -62,6 +62,20 @@ RESET_REG_UNCOUNTED = [WINDOWS_SENT_SUM, "0x0119", "0x011A"]
 # Link 0 disabled for 60 us in mid-traffic
 LINK_ENABLE = ["+link_off_mask=1", "+link_off_after_cells=1200", "+link_off_us=60"]
 
+# A FLOW_CMD written 1.22 us after the closing cell of its flow's window
+# while link 0's log is worked through, and 1.5 us after it while a lane
+# queue holds up the cell path, must come after that window.
+COMMAND_AFTER_LOSS = ["+link_masks=1,2,3", "+cells_after_loss_ns=240", "+command_after_cell_ns=1220",
+                      "+command_behind_cells"]
+COMMAND_LANE_FULL = ["+link_masks=3,0,3", "+command_after_cell_ns=1500", "+mask_after_command_us=20",
+                     "+command_behind_cells", "+expect_lane_full"]
+
+# Windows that close while link 0's cleanup invalidates 191 flows of one
+# lane, with link 1 enabled about 0.15 us before the loss is found, must
+# meet the 10 us limit.
+CLEANUP_LATENCY = ["+link_masks=1,3", "+mask_before_loss_ns=150", "+cells_after_hold_ns=400",
+                   "+latency_through_loss"]
+
 # An engine loss and a clk_tx reset of the same link in either order
 QUALIFY_PS = 20_000_000           # status edges needed before a link is back in service
 LOG_WINDOWS = 128                 # a link's log of windows granted since its last cleanup
@@ -238,6 +252,13 @@ SHORT = [
          plusargs=["+link_masks=2", "+loss_at_window_end=4", "+sent_per_link"]),
     Case("tail_parity_unused", "tb_tail_parity_unused", plusargs=["+tail_flip_drain=1"]),
     OverlapCase("loss_fifo_windows", "tb_loss_fifo_windows", plusargs=["+link_masks=1", "+loss_in_window=2000"]),
+
+    # The invalidation written once link 0's cleanup is over finds the
+    # closing cell taken, so the check that the case holds up the cell
+    # path is seen to fail.
+    Case("plant_command_order", "tb_command_after_loss",
+         plusargs=COMMAND_AFTER_LOSS[:2] + ["+command_after_cell_ns=12000", "+command_behind_cells"],
+         expect="had given a descriptor"),
 ]
 
 # Work in progress at a reset or loss, and an error burst
@@ -257,6 +278,16 @@ WORK = [
     Case("hpar_burst", "tb_hpar_burst", plusargs=["+timeout_us=500"]),
 ]
 SHORT += WORK
+
+# A FLOW_CMD's place behind cells that wait for the cell path, and the
+# latency of windows that close during a link clean-up
+SHORT += [
+    Case("command_after_loss", "tb_command_after_loss", plusargs=COMMAND_AFTER_LOSS),
+    Case("command_lane_full", "tb_command_lane_full", plusargs=COMMAND_LANE_FULL),
+    Case("read_lane_full", "tb_read_lane_full", plusargs=COMMAND_LANE_FULL),
+    Case("cleanup_latency", "tb_cleanup_latency", plusargs=CLEANUP_LATENCY),
+    Case("cleanup_latency_lane", "tb_cleanup_latency_lane", plusargs=CLEANUP_LATENCY),
+]
 
 # Cases that fail on the present design and are kept as listed misses
 OPEN = []
@@ -519,6 +550,24 @@ def disc_after_loss(windows, marks):
     if not flagged:
         return ["no window with DISC after the first loss"]
     return [f"{len(flagged)} windows with DISC after the first loss"]
+
+
+def late_windows(windows, marks, limit_ps=10_000_000):
+    """Where the windows above the latency limit closed, against the engine
+    loss before each of them."""
+    losses = sorted(time_ps for time_ps, text in marks if text.startswith("LINK_LOSS"))
+    offsets, latencies = [], []
+    for window in windows:
+        close = window["start"] - window["latency"]
+        before = [loss for loss in losses if loss <= window["start"]]
+        if window["latency"] > limit_ps and before:
+            offsets.append((close - before[-1]) / 1e6)
+            latencies.append(window["latency"] / 1e6)
+    if not offsets:
+        return []
+    return [f"{len(offsets)} windows above {limit_ps / 1e6:.0f} us after an engine loss, closing cells from "
+            f"{min(offsets):+.2f} to {max(offsets):+.2f} us of the loss, {min(latencies):.2f} to "
+            f"{max(latencies):.2f} us"]
 
 
 # LOOPBACK CELLS
@@ -893,6 +942,8 @@ def run_case(case, arguments):
             adjust_expected(path("expected.exp"), case, notes, uncounted)
             if case.need_disc:
                 notes.extend(disc_after_loss(windows, read_raw(path("raw.txt"))[2]))
+            if "+latency_through_loss" in plusargs:
+                notes.extend(late_windows(windows, read_raw(path("raw.txt"))[2]))
             if isinstance(case, OverlapCase):
                 overlap_notes, overlap_problems = check_overlap(case, windows, rest, path("as_run.stim"),
                                                                 path("sim.log"))

@@ -47,8 +47,11 @@ package tb_pkg;
   } close_stamp_t;
 
   // Loss and reset epochs, so a window held up by one is kept out of the latency limit.
+  // +latency_through_loss holds every window to the limit across the loss
+  // of one engine link while the other link stays in service.
   int unsigned disturbance_epoch = 0;
   bit          disturbed = 0;
+  bit          latency_through_loss = 0;
 
   close_stamp_t closes [int unsigned][$];
 
@@ -105,7 +108,7 @@ package tb_pkg;
         closes[record.flow].delete(i);
         found = 1;
         latency = record.start - stamp.at;
-        if (stamp.epoch != disturbance_epoch || disturbed)
+        if ((stamp.epoch != disturbance_epoch || disturbed) && !latency_through_loss)
           latency_exempt++;
         else begin
           latency_count++;

@@ -147,13 +147,17 @@ module tb_top #(
 
   // +link_masks=A,B,... writes the link enable bits A once both links are
   // in service and the next mask at every DRAIN line. Every later CONTROL
-  // write of the stream keeps the bits as they stand.
+  // write of the stream keeps the bits as they stand. While both bits are
+  // clear the windows wait, so they are kept out of the latency limit.
   logic [31:0] links_enabled = LINKS_ENABLED;
   int          link_masks [$];
 
   task automatic next_link_mask();
+    bit stopped = links_enabled[9:8] == 2'b00;
     if (link_masks.size() == 0) return;
     links_enabled = 32'(link_masks.pop_front()) << 8;
+    if (!stopped && links_enabled[9:8] == 2'b00) disturb(1);
+    if (stopped && links_enabled[9:8] != 2'b00) disturb(0);
     write_register(REG_CONTROL, links_enabled);
     sent_line($sformatf("# link enable bits %02b", links_enabled[9:8]));
     $display("%0.0f ps CONTROL: link enable bits %02b", $realtime * 1000.0, links_enabled[9:8]);
@@ -164,6 +168,8 @@ module tb_top #(
   int          loss_end_words = -1;        // +loss_at_window_end
   int          loss_window_bytes = -1;     // +loss_in_window
   real         cells_after_loss = -1.0;    // +cells_after_loss_ns
+  real         cells_after_hold = -1.0;    // +cells_after_hold_ns
+  real         mask_before_loss = -1.0;    // +mask_before_loss_ns
   bit          cells_at_reset_end = 0;
   int          loss_reading = 0;           // event reads of a loss still under way
   realtime     host_idle_at = 0.0;
@@ -195,22 +201,31 @@ module tb_top #(
 
   // REGISTER ACCESS
   // Background checks share the port, so every transaction takes the lock.
-  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+  // A timed FLOW_CMD claims the port ahead of its write, and no other
+  // transaction starts until the write is done.
+  bit port_claimed = 0;
+
+  task automatic take_port();
+    wait (!port_claimed);
     qspi_lock.get();
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    take_port();
     qspi.read(address, value);
     qspi_lock.put();
   endtask
 
   // The same, with the time at which the address phase ended
   task automatic read_register_timed(logic [15:0] address, output logic [31:0] value, output realtime address_end);
-    qspi_lock.get();
+    take_port();
     qspi.read(address, value);
     address_end = qspi.address_end;
     qspi_lock.put();
   endtask
 
   task automatic write_register(logic [15:0] address, logic [31:0] value);
-    qspi_lock.get();
+    take_port();
     qspi.write(address, value);
     qspi_lock.put();
   endtask
@@ -598,6 +613,90 @@ module tb_top #(
     send_flow_command(flow, command);
   endtask
 
+  // TIMED FLOW_CMD
+  // +command_after_cell_ns=T times every FLOW_CMD line that directly follows
+  // a cell of its own flow, so that the rising SCK edge of the write's last
+  // data nibble comes T ns after the end of that cell's last word at the
+  // pins. Such a write waits neither for the background checks nor for a
+  // read of busy, so one that finds busy set fails as never taken. It claims
+  // the port once the cell is out, or already at a LINK_LOSS line whose
+  // cells lead up to it, so that the loss's event reads start after the
+  // write.
+  // +command_behind_cells fails a run in which every cell sent before such
+  // a write had given a descriptor by that SCK edge, because the order is
+  // then settled before the command arrives. The stream must then hold no
+  // cell that the receiver drops. +mask_after_command_us=T writes the next
+  // mask of +link_masks T us after each timed write, without waiting for
+  // the take.
+  localparam real WRITE_EDGE = 1080.0;      // start of a write to the SCK edge of its last data nibble
+
+  real     command_after_cell = -1.0;
+  real     mask_after_command = -1.0;
+  bit      command_behind_cells = 0;
+  bit      timed_command_lines [int];
+  bit      claiming_losses [int];           // LINK_LOSS lines followed by cells up to a timed command
+  realtime loss_found_at = -1.0;
+
+  task automatic timed_flow_command(int flow, int command);
+    realtime         cell_end, write_at;
+    longint unsigned cells_before, waiting = 0, descriptors_at_edge = 0;
+    bit              lane_full_at_edge = 0;
+    int              index;
+    string           text;
+    wait (reads_open == 0);
+    wait_host_idle();
+    port_claimed = 1;
+    qspi_lock.get();
+
+    // The cell's last word ends one UI after its last bit starts on the latest pair.
+    cell_end = host.cell_done_time + 2.0;
+    cells_before = host.cells_done;
+    write_at = cell_end + command_after_cell - WRITE_EDGE;
+    if (write_at > $realtime) #(write_at - $realtime);
+    index = command_listed(flow, command, SOURCE_STREAM);
+    fork
+      begin
+        #(WRITE_EDGE);
+        descriptors_at_edge = taps.descriptors_taken;
+        lane_full_at_edge = taps.lane_full_now;
+      end
+      qspi.write(REG_FLOW_CMD, {12'd0, 2'(command), 1'b0, 17'(flow)});
+    join
+    qspi_lock.put();
+    port_claimed = 0;
+    command_written(flow, command, index);
+
+    text = $sformatf("tb: timed FLOW_CMD %0d of flow %0d: last data nibble %0.0f ns after the cell's last word",
+                     command, flow, qspi.data_end - cell_end);
+    if (loss_found_at >= 0.0)
+      text = {text, $sformatf(" (%0.2f us after the loss was found)", us(qspi.data_end - loss_found_at))};
+    if (cells_before > descriptors_at_edge) waiting = cells_before - descriptors_at_edge;
+    text = {text, $sformatf(", %0d of %0d cells without a descriptor then", waiting, cells_before)};
+    if (lane_full_at_edge) text = {text, ", a lane queue full"};
+    $display("%s", text);
+    if (command_behind_cells && waiting == 0)
+      fail($sformatf("timed FLOW_CMD of flow %0d: every cell sent before it had given a descriptor by its last data nibble",
+                     flow));
+
+    // The links may have to take windows before clk_core can take the command.
+    if (mask_after_command >= 0.0 && link_masks.size() != 0) begin
+      recovering++;
+      fork
+        begin
+          #(mask_after_command);
+          next_link_mask();
+          recovering--;
+        end
+      join_none
+      #0;
+    end
+    wait_taken(index);
+    if (command_writes[index].taken)
+      $display("tb: timed FLOW_CMD %0d of flow %0d taken by clk_core with %0d of the %0d cells before it without a descriptor",
+               command, flow, cells_before > taps.descriptors_at_command ? cells_before - taps.descriptors_at_command : 0,
+               cells_before);
+  endtask
+
   // READ ANSWERS
   // Busy clears when the answer registers hold the answer, or when a
   // clk_core reset ends the read as aborted. A clk_reg reset clears the read
@@ -638,7 +737,7 @@ module tb_top #(
         #100.0;
         continue;
       end
-      qspi_lock.get();
+      take_port();
       if (register_resets == resets && register_port_back) begin
         qspi.read(REG_FLOW_BUSY, status);
         if (status[0]) seen_busy = qspi.address_end;
@@ -780,7 +879,7 @@ module tb_top #(
     while (!taps.lane_full_now && $realtime < deadline) #10.0;
     // Both writes hold the port together, so that the read's collection
     // cannot come between them.
-    qspi_lock.get();
+    take_port();
     index = command_listed(stream_flows[0], 0, SOURCE_STREAM);
     qspi.write(REG_FLOW_CMD, {12'd0, 2'd0, 1'b0, 17'(stream_flows[0])});
     second = command_listed(stream_flows[1], 1, SOURCE_BUSY);
@@ -957,19 +1056,28 @@ module tb_top #(
 
   int links_out = 0;                   // engine links lost and not yet back in service
 
-  task automatic link_loss(int link);
+  task automatic link_loss(int link, int line = 0);
     realtime held_at;
     realtime window_end = -1.0;
     if (loss_end_words >= 0 || loss_window_bytes >= 0) host_done();
     else quiet();
+    if (latency_through_loss && (outages != 0 || links_out != 0))
+      fail($sformatf("link %0d loss with another loss or reset under way, +latency_through_loss needs one link in service",
+                     link));
     disturb(1);
     links_out++;
     if (loss_end_words >= 0) hold_at_window_end(link, window_end);
-    else begin
+    else if (cells_after_hold >= 0.0) begin
+      if (link == 0) engine0.edge_and_hold(); else engine1.edge_and_hold();
+    end else begin
       if (loss_window_bytes >= 0) wait_window_start(link);
       if (link == 0) engine0.hold(); else engine1.hold();
     end
     held_at = $realtime;
+    if (cells_after_hold >= 0.0) begin
+      loss_behind_cells(link, held_at);
+      return;
+    end
     mark($sformatf("LINK_LOSS %0d", link));
 
     // The cells behind the loss go out once it is found, while the link's
@@ -981,6 +1089,8 @@ module tb_top #(
       #(cells_after_loss);
       $display("%0.0f ps link %0d loss found at the pins %0.2f us after the hold, cells go on", $realtime * 1000.0,
                link, us(found - held_at));
+      loss_found_at = found;
+      if (claiming_losses.exists(line)) port_claimed = 1;
       loss_reading++;
       recovering++;
       fork
@@ -1003,6 +1113,62 @@ module tb_top #(
     #2000.0;
     read_cleanup_events();
     irq_check(3 + link, $sformatf("the link %0d loss", link));
+  endtask
+
+  // +cells_after_hold_ns=T gives the engine's status one last edge, holds
+  // it still, and lets the cells behind the LINK_LOSS line go T ns later, so
+  // that they reach the device while it has yet to find the loss. The line
+  // goes into the stream as it ran at the first training word, which puts
+  // those cells ahead of the loss where they reached the pins before it.
+  // With +mask_before_loss_ns=M the next mask of +link_masks is written at
+  // the loss instead of at a DRAIN line, so that the SCK edge of its last
+  // data nibble comes M ns before the monitor finds the loss.
+  localparam real LOSS_FOUND = 2020.0;      // last status edge to the loss, the monitor's 2.01 to 2.03 us
+
+  realtime mask_written_at = -1.0;         // SCK edge of the last data nibble
+  bit      mask_pending = 0;
+
+  task automatic loss_behind_cells(int link, realtime held_at);
+    loss_reading++;
+    recovering++;
+    fork
+      automatic int      link_now = link;
+      automatic realtime held_now = held_at;
+      begin
+        realtime found;
+        wait_training_word(link_now, held_now, found);
+        if (found < 0.0) fail($sformatf("link %0d: no training word within 10 us of the last status edge", link_now));
+        mark($sformatf("LINK_LOSS %0d", link_now));
+        loss_found_at = found;
+        $display("%0.0f ps link %0d loss found at the pins %0.2f us after its last status edge", $realtime * 1000.0,
+                 link_now, us(found - held_now));
+        wait (!mask_pending);
+        if (mask_written_at >= held_now)
+          $display("tb: link enable bits written %0.0f ns before the first training word of the link %0d loss",
+                   found - mask_written_at, link_now);
+        wait_status(4 + link_now, 1'b0, 10000.0, $sformatf("link %0d loss", link_now));
+        #2000.0;
+        read_cleanup_events();
+        irq_check(3 + link_now, $sformatf("the link %0d loss", link_now));
+        loss_reading--;
+        recovering--;
+      end
+    join_none
+    if (mask_before_loss >= 0.0 && link_masks.size() != 0) begin
+      recovering++;
+      mask_pending = 1;
+      fork
+        begin
+          #(LOSS_FOUND - mask_before_loss - WRITE_EDGE);
+          next_link_mask();
+          mask_written_at = qspi.data_end;
+          mask_pending = 0;
+          recovering--;
+        end
+      join_none
+    end
+    #0;
+    #(cells_after_hold);
   endtask
 
   // The engine relocks on the training pattern, a time of the engine model,
@@ -1172,7 +1338,7 @@ module tb_top #(
     window_end = begun_end(link);
     before_end = 25.0 + (reset_cut_max - 25.0) * draw();
     write_at = window_end - before_end - reset_lead;
-    qspi_lock.get();
+    take_port();
     if (write_at > $realtime) #(write_at - $realtime);
     began = $realtime;
     qspi.write(REG_CONTROL, value);
@@ -1261,7 +1427,7 @@ module tb_top #(
     #0;
 
     if (domain == "all") begin
-      qspi_lock.get();
+      take_port();
       reset_n = 0;
       #1000.0;
       reset_n = 1;
@@ -1287,7 +1453,7 @@ module tb_top #(
         while (reads_open != 0 && $realtime < deadline) #100.0;
         if (reads_open != 0) $display("%0.0f ps %s reset: a read still open 10 us into the reset", $realtime * 1000.0, domain);
       end
-      qspi_lock.get();
+      take_port();
       qspi.write(REG_CONTROL, links_enabled);
       if (command_due && reads_open == 0) begin
         index = command_listed(flow, command, SOURCE_STREAM);
@@ -1353,7 +1519,7 @@ module tb_top #(
     logic [31:0] value;
     realtime     deadline, began;
     index = -1;
-    qspi_lock.get();
+    take_port();
     qspi.write(REG_CONTROL, LINKS_ENABLED | RESET_REGISTERS);
     deadline = $realtime + 1000.0;
     while (!taps.rst_reg && $realtime < deadline) #10.0;
@@ -1490,21 +1656,36 @@ module tb_top #(
     int    previous_reset = 0;             // line of a RESET right before this line, or 0
     int    flow, command;
     int    command_line_of [int];
+    string previous_keyword = "";
+    int    previous_flow = -1;
+    string event_keyword = "";             // last line that is not a cell or idle words
+    int    event_line = 0;
     while ($fgets(line, file) > 0) begin
       number++;
       keyword = "";
       domain = "";
       void'($sscanf(line, "%s %s", keyword, domain));
       if (keyword == "" || keyword.substr(0, 0) == "#") continue;
+      flow = -1;
+      if (keyword == "CELL" || keyword == "FLOW_CMD" || keyword == "STATE") begin
+        void'($sscanf(line, "%s %d %d", keyword, flow, command));
+        used_flows[flow] = 1;
+      end
+      if (command_after_cell >= 0.0 && keyword == "FLOW_CMD" && previous_keyword == "CELL" && flow == previous_flow) begin
+        timed_command_lines[number] = 1;
+        if (event_keyword == "LINK_LOSS") claiming_losses[event_line] = 1;
+      end
+      previous_keyword = keyword;
+      previous_flow = flow;
+      if (keyword != "CELL" && keyword != "IDLE") begin
+        event_keyword = keyword;
+        event_line = number;
+      end
       if (keyword == "RESET" && domain == "clk_tx") last_reset = number;
       if (keyword == "RESET_END" && domain == "clk_tx" && last_reset != 0) begin
         held_reset_lines[last_reset] = 1;
         previous_reset = 0;
         last_reset = 0;
-      end
-      if (keyword == "CELL" || keyword == "FLOW_CMD" || keyword == "STATE") begin
-        void'($sscanf(line, "%s %d %d", keyword, flow, command));
-        used_flows[flow] = 1;
       end
       if (keyword == "FLOW_CMD" && previous_reset != 0) begin
         reset_command_flow[previous_reset] = flow;
@@ -1706,6 +1887,12 @@ module tb_top #(
     void'($value$plusargs("loss_at_window_end=%d", loss_end_words));
     void'($value$plusargs("loss_in_window=%d", loss_window_bytes));
     void'($value$plusargs("cells_after_loss_ns=%f", cells_after_loss));
+    void'($value$plusargs("cells_after_hold_ns=%f", cells_after_hold));
+    void'($value$plusargs("mask_before_loss_ns=%f", mask_before_loss));
+    void'($value$plusargs("command_after_cell_ns=%f", command_after_cell));
+    if ($value$plusargs("mask_after_command_us=%f", mask_after_command)) mask_after_command *= 1000.0;
+    command_behind_cells = $test$plusargs("command_behind_cells");
+    latency_through_loss = $test$plusargs("latency_through_loss");
     void'($value$plusargs("tail_flip_drain=%d", tail_flip_drain));
     sent_per_link = $test$plusargs("sent_per_link");
     cells_at_reset_end = $test$plusargs("cells_at_reset_end");
@@ -1799,12 +1986,13 @@ module tb_top #(
           mark("DRAIN");
           $fdisplay(raw_file, "BALANCE drain%0d %0d %0d", balance_points, host.cell_credits(), host.unit_credits());
           if (balance_points == tail_flip_drain) flip_tail_bits(first_stream_flow);
-          next_link_mask();
+          if (mask_before_loss < 0.0) next_link_mask();
         end
         "FLOW_CMD": begin
           int flow, command;
           void'($sscanf(line, "FLOW_CMD %d %d", flow, command));
-          if (!reset_command_lines.exists(line_number)) flow_command(flow, command);
+          if (timed_command_lines.exists(line_number)) timed_flow_command(flow, command);
+          else if (!reset_command_lines.exists(line_number)) flow_command(flow, command);
         end
         "STATE": begin
           int          flow, word;
@@ -1817,7 +2005,7 @@ module tb_top #(
         "LINK_LOSS": begin
           int link;
           void'($sscanf(line, "LINK_LOSS %d", link));
-          link_loss(link);
+          link_loss(link, line_number);
         end
         "LINK_RECOVER": begin
           int link;

@@ -1,3 +1,4 @@
+import io
 import os
 import sys
 
@@ -190,3 +191,38 @@ def test_cell_with_ten_words_is_lost_without_its_window(tmp_path):
     line, _ = settled_loss_line(tmp_path, [observed(3830, 0, 0, LOSS_PS - 2_000_000),
                                            observed(5, 0, 1, LOSS_PS + 2_000_000)])
     assert line == "RX_LOSS 9 51"
+
+
+def timed_command(name):
+    """Flow of the command that follows a cell of its own flow, and the model's results."""
+    lines = open(os.path.join(run_cases.CASES, f"{name}.stim")).read().splitlines()
+    fields = [line.split() for line in lines if line and not line.startswith("#")]
+    flow = next(int(line[1]) for previous, line in zip(fields, fields[1:])
+                if line[0] == "FLOW_CMD" and previous[0] == "CELL" and previous[1] == line[1])
+    stream = io.StringIO()
+    write_expected(Normalizer().run(parse("\n".join(lines))), stream)
+    return flow, read_results(stream.getvalue())
+
+
+def test_invalidation_follows_the_window_whose_cell_came_first():
+    for name in ("tb_command_after_loss", "tb_command_lane_full"):
+        flow, results = timed_command(name)
+        windows = [(window.flags, window.tail_length) for window in results.windows[flow]]
+        assert windows == [(0x8, 0), (0x8, 64), (0x9, 0)], name
+
+
+def test_read_counts_the_window_whose_cell_came_first():
+    flow, results = timed_command("tb_read_lane_full")
+    payload = sum(window.payload_length for window in results.windows[flow][:2])
+    (read,) = results.reads
+    assert (read.flow, read.status) == (flow, "done")
+    assert read.values[4:] == (2, 2, payload)
+
+
+def test_windows_above_the_limit_are_placed_against_the_loss():
+    late = dict(observed(7, 0, 1, LOSS_PS + 11_000_000), latency=11_200_000)
+    early = dict(observed(9, 0, 1, LOSS_PS + 4_000_000), latency=5_000_000)
+    notes = run_cases.late_windows([late, early], [(LOSS_PS, "LINK_LOSS 0")])
+    assert notes == ["1 windows above 10 us after an engine loss, closing cells from -0.20 to -0.20 us of the "
+                     "loss, 11.20 to 11.20 us"]
+    assert run_cases.late_windows([early], [(LOSS_PS, "LINK_LOSS 0")]) == []

@@ -11,6 +11,7 @@ module design_taps;
 
   bit              lane_full_now = 0;
   longint unsigned descriptors_taken = 0;   // no descriptors, so +reset_busy_ns fails
+  longint unsigned descriptors_at_command = 0;
 
   function automatic void report();
     if ($test$plusargs("latency_samples") || $test$plusargs("expect_lane_full"))

@@ -77,7 +77,7 @@ Other targets, run outside CI:
 | `make lint-casts`, `make lint-casts-check-fails` | array and bit-select indices in `rtl/` that slang types as signed casts, such as `2'(l - j)` of two `int`s, which synthesis and Verilator read differently (an `unsigned'(...)` or `$unsigned` around the cast or its operand passes), and planted cases that must be reported or must stop the check |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with a per-window latency breakdown (`tb-long-short44`, `-2016`, `-bimodal`, `-rr32`, `-aligned`, `-mixed`, `-512` one kind each), and the bypass kinds `BYPASS` (every flow in bypass), `HALF` (half of the flows, with mode writes), `MODE44` (44 B with `FLOW_CMD` at the full rate) and `STORM` (`make tb-long-kind-NAME`) |
 | `make tb-long`, `make tb-long-parts` | 100,000 windows of 512 bytes with the full SRAM T clear, in one piece or four parts |
-| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses; none at present, since `lane_fill`, `flow_cmd_busy` and `storm_lane` pass and run in CI |
+| `make tb-open` | pin-level cases that fail on the present design, kept as listed misses; none at present, since `command_after_loss`, `command_lane_full`, `read_lane_full`, `cleanup_latency` and `cleanup_latency_lane` pass and run in CI |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear |
 | `make verif-coverage`, `make verif-coverage-toggle` | line coverage of the RTL by the CI cases, per file, failing below 90 %; toggle coverage |
 | `make verif-xstate`, `make verif-xstate-check-fails` | four-state run in Icarus of the RTL as Yosys writes it back, with ingress training, windows on both links and a clk_core reset in the traffic; no unknown control output after `reset_n` or the reset |
@@ -194,10 +194,16 @@ commit. This is not a release: the image does not yet close at full size
 - A lane's read answer leaves C combinationally and crosses the die to
   the answer register; its routed delay has not been looked at.
 - A window whose closing cell arrives between an engine loss and the end
-  of its clean-up waits for the clean-up. With every logged flow and open
-  window in one lane that takes up to 10.0 us for one link, and the window's
-  latency can reach 11.0 us against the 10 us limit (specification, Engine
-  link loss). With the flows spread over the lanes it stays at 9.1 us.
+  of its clean-up waits for the clean-up, whose invalidations wait in
+  their lane's FIFO behind any windows queued there. The CI cases
+  `cleanup_latency` and `cleanup_latency_lane` (191 invalidations of one
+  lane, about ten windows queued in it) measure 8.00 us at most. Derived
+  for 20 short windows queued in the clean-up's lane, as in the latency
+  bound's second row, a window of that lane can take 6.9 + 2.5 + 1.0 =
+  10.4 us against the 10 us limit (specification, Engine link loss). The
+  candidate fix is a lane change: a clean-up invalidation compared with the
+  lane's whole queue and applied at once when no item of its flow is
+  queued, which the lane cycle model must check first.
 - The testbench's scoreboard pairs each window with its closing cell by
   flow, channel and length. In a burst of header errors on one-cell packets
   (`hpar_burst` at another stimulus seed) it paired a dropped closing cell

@@ -118,8 +118,11 @@ after a window.
 
 | Plusarg | Effect |
 |---|---|
-| `+link_masks=A,B,...` | writes the link enable bits A once both links are in service and the next mask at every `DRAIN` line, so that a case can fill one link's log alone. Every later `CONTROL` write of a reset keeps the bits as they stand. |
+| `+link_masks=A,B,...` | writes the link enable bits A once both links are in service and the next mask at every `DRAIN` line, so that a case can fill one link's log alone. Every later `CONTROL` write of a reset keeps the bits as they stand. While a mask of 0 stands, the windows that wait are kept out of the 10 us limit. |
 | `+cells_after_loss_ns=T` | the cells behind a `LINK_LOSS` line go T ns after the first training word on the lost link, while its cleanup runs. The event log is read in the background, before the next line that is not a cell or idle words. |
+| `+cells_after_hold_ns=T` | a `LINK_LOSS` line gives the engine's status one last edge and holds it still, and the cells behind the line go T ns after that edge, so that they reach the device before it finds the loss (2.02 us after the edge). The line enters the stream as it ran at the first training word, behind the cells that ended at the pins before it. The event log is read as with `+cells_after_loss_ns`. |
+| `+mask_before_loss_ns=T` | the next mask of `+link_masks` is written at the next `LINK_LOSS` line instead of a `DRAIN` line, with the SCK edge of its last data nibble T ns before the loss is found (2.02 us after the last status edge). The run reports how long before the first training word it was written. |
+| `+latency_through_loss` | every window is held to the 10 us limit across an engine loss, which must then find the other link in service with no other loss or reset under way |
 | `+cells_at_reset_end` | the cells behind a `clk_tx` reset go as the reset ends, and `STATUS` is read meanwhile |
 | `+loss_in_window=BYTES` | a `LINK_LOSS` line waits until the host has sent every cell and holds the engine's status still as soon as a window of at least BYTES payload bytes starts on the link |
 | `+loss_at_window_end=W` | a `LINK_LOSS` line waits until the host has sent every cell and gives the engine's status one last edge, so that the first training word comes -1 to W words (drawn per loss) after the end at the pins of the first window that starts after that. The window must last longer than a loss takes to be found (about 2.1 us). The time from the last edge to the first training word is measured at each loss and taken for the next, and the run reports where each loss landed. |
@@ -272,11 +275,38 @@ is ignored, and the takes show which. Only the taken commands enter the
 stream as it ran, each at its take, and 0x0115 must equal the writes never
 taken. The model's figure for 0x0115 is then left out of the compare.
 
+## Timed FLOW_CMD
+
+With `+command_after_cell_ns=T` a `FLOW_CMD` line that directly follows a
+cell of its own flow is timed from that cell: the rising SCK edge of the
+write's last data nibble comes T ns after the end of the cell's last word at
+the pins, which the interface note's 65 ns rule refers to. The write starts
+once the cell is out and reaches that edge 1.08 us later, so a smaller T
+comes late by the difference. Such a write neither reads busy first nor
+waits for the background checks, and a write that finds busy set fails as
+never taken.
+
+The write claims the register port, and no other transaction starts until it
+is done. The claim is made once the cell is out, or already at a `LINK_LOSS`
+line whose cells lead up to the command, so that a loss read in the
+background with `+cells_after_loss_ns` starts its reads after the write. The
+run reports the edge against the cell and the loss, how many of the cells
+sent before it had not yet given a descriptor at the edge and when clk_core
+took the command, and whether a lane queue was full at the edge.
+
+With `+command_behind_cells` a run fails when every cell sent before such a
+write had given a descriptor by that edge, because the order is then
+settled before the command arrives. The stream must hold no cell that the
+receiver drops. `+mask_after_command_us=T` writes the next mask of
+`+link_masks` T us after every timed write, without waiting for clk_core to
+take the command, so that a case can hold both links disabled around it.
+
 ## Measurements
 
 Latency runs from the start of the closing cell's last bit on the latest pair
 to the first header bit at the link pins. Windows held up by a loss or reset
-are counted apart and are not held to the 10 us limit. The payload rate is
+are counted apart and are not held to the 10 us limit, except across the
+loss of one engine link with `+latency_through_loss`. The payload rate is
 the payload received over the time from the first cell sent to the end of the
 last window.
 
@@ -287,7 +317,7 @@ last window.
 | `make tb-selftest` | loopback of the link and host models without the design, each check once on a bad input (CRC, payload byte, credit return, a cell credit beyond the 32 slots of the receiver, header parity, pair order), and two cases of `tb_top` on a behavioural stand-in for the design (`selftest/standin_top.sv`) |
 | `make tb-partial` | the ingress receiver (`rtl/ingress_rx.sv`) and one link transmitter (`rtl/link_tx.sv`, `rtl/link_phy.sv`) alone, at their pins, with a bad input each |
 | `make tb-short` | the self-test and every CI case, with the SRAM T clear shortened for simulation |
-| `make tb-open` | the cases that fail on the present design, kept as listed misses (none at present, see the verification note) |
+| `make tb-open` | the cases that fail on the present design, kept as listed misses (see the verification note) |
 | `make tb-reset-full` | a clk_core reset in mid-traffic with the full SRAM T clear at start-up and after the reset |
 | `make tb-long` | 100,000 windows of 512 bytes in random flow order, with the full SRAM T clear |
 | `make tb-long-all` | every full-length kind of the design review table as parts side by side, with the per-window latency breakdown of `lane_probe.sv`, the bypass, mode-write and storm kinds included |
