@@ -25,6 +25,7 @@ module top_cdc_fifo_tb #(
   logic             wr_valid = 0, wr_ready, rd_valid, rd_ready = 0;
   logic             fault_mode;
   logic             rd_stamp_now = 1'b0, rd_stamp;
+  logic [DEPTH_LOG2+1:0] rd_visible, rd_index;
 
   cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
 
@@ -60,9 +61,18 @@ module top_cdc_fifo_tb #(
   end
 
   // READER
+  // Each entry read carries its place among the entries seen since the
+  // read side's last reset: one more than the entry before, or zero after
+  // a reset, and never more than the depth and the output stage behind
+  // the count of entries seen.
   int unsigned read_count = 0, last_sequence = 0, read_load = 100;
   int unsigned epoch_seen = 0;
-  bit          first_read = 1;
+  bit          first_read = 1, closed_since_read = 0;
+  logic [DEPTH_LOG2+1:0] last_index;
+
+  always @(posedge rd_clk)
+    if (dut.rd_closed)
+      closed_since_read = 1;
 
   always @(posedge rd_clk) begin
     rd_ready <= ($urandom_range(99) < read_load);
@@ -86,8 +96,19 @@ module top_cdc_fifo_tb #(
         errors++;
         $display("ERROR word %0d read after reset of epoch %0d", number, epoch_seen);
       end
+      if (!first_read && rd_index != last_index + 1'b1 && !(closed_since_read && rd_index == '0)) begin
+        errors++;
+        $display("ERROR place %0d read after place %0d at %t", rd_index, last_index, $realtime);
+      end
+      if ((DEPTH_LOG2+2)'(rd_visible - rd_index) == '0
+          || (DEPTH_LOG2+2)'(rd_visible - rd_index) > (DEPTH_LOG2+2)'(2**DEPTH_LOG2 + 2)) begin
+        errors++;
+        $display("ERROR place %0d with %0d entries seen at %t", rd_index, rd_visible, $realtime);
+      end
       last_sequence <= 32'(number);
-      first_read    <= 0;
+      last_index        <= rd_index;
+      closed_since_read  = 0;
+      first_read        <= 0;
     end
   end
 
