@@ -173,6 +173,14 @@ Known issues
   apply. The host rule for units owed after a burst of header errors
   (interface note, section Window units) rests on the ``UNITS`` compare of
   an abort cell, which this release has too, but it was not run on it.
+* **FLOW_CMD behind waiting cells.** This release takes a waiting
+  ``FLOW_CMD`` after at most one descriptor, so while the cell path waits
+  (behind a full lane queue, for example) a command can go ahead of
+  closing cells that reached the pins before it, and their windows then
+  find the command's invalidation or mode write, or miss a read's answer
+  (design review row D12). The mended RTL places a command by the
+  descriptors that had reached clk_core when it was offered. The case
+  ``command_lane_full`` was not run on this release.
 
 Hand-off documents
 ------------------

@@ -956,6 +956,12 @@ placed the command ahead of the cell. The step is now taken at the
 pointers' width, and an assertion in the FIFO, that the entries seen and
 the entries read are never more than the depth apart, fails on the old
 step (in the SRAM B read-data FIFO, the first to wrap).
+The FIFO's own bench (``top_cdc_fifo_tb``, depths 4, 8 and 32) now checks
+that every entry read carries one more place than the entry before it, or
+zero after its read side was closed, and that it trails the count of
+entries seen by at least one and at most the depth and the output stage.
+With the old step and the assertion switched off, it reports place 14 read
+with no entry seen.
 
 Cell before an ingress loss
 ---------------------------

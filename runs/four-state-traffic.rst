@@ -69,3 +69,10 @@ instead of to 0 and 1, which had spoiled a short first window's CRC in
 ``egress_links_tb``, with the same sample counts. No run reset clk_sram, clk_rx or clk_tx alone in
 this check; the pin-level cases cover those resets in two-state
 simulation.
+
+On commit 98e09b3, which places a ``FLOW_CMD`` by the descriptor FIFO's
+counts and takes a clean-up's invalidations at one per cycle into a lane,
+``make verif-xstate verif-xstate-check-fails`` passed again in 6 min 17 s
+beside six place and route runs and six full-length parts, with the same
+sample counts (36,550 and 52,921, none unknown), and the forced unknown on
+``irq_n`` was caught.

@@ -31,9 +31,10 @@ make test
 
 `.ci/run` installs what the checks need and runs this command on a clean
 checkout. It runs every target that the fragments in `mk/` add to
-`CI_TARGETS`, 36 targets in 14 min 7 s on a clean clone of commit
-c6befee on this machine beside eleven full-length parts (15 min 21 s for 33
-targets at commit 3514dc6 beside other builds).
+`CI_TARGETS`, 36 targets in 16 min 26 s on a clean clone of commit
+2310ea9 on this machine beside six place and route runs and six
+full-length parts (14 min 7 s at commit c6befee beside eleven full-length
+parts).
 
 The release results come from
 
@@ -113,22 +114,28 @@ flags and the transmitter's CRC patch reset, the descriptor waits for the
 pool write, a link loss flushes once and holds the cell path until its
 invalidations are taken, the link log takes windows as they start, one
 decision per window feeds every window counter, the clock controls come
-from registers and the SRAM PLL's VCO is inside its range. The RTL of the
-figures below is that of commit 0955d69 unless a row names another
-commit. This is not a release: the image does not yet close at full size
-(table below).
+from registers and the SRAM PLL's VCO is inside its range. Two more were
+mended after them (design review rows D12 and D13, run record "Command
+order and clean-up latency"): a `FLOW_CMD` now takes its place behind
+every cell that reached clk_core before it was offered, whatever the cell
+path waits on, and a link clean-up's invalidations go into a lane at one
+per cycle. The RTL of the figures below is that of commit 98e09b3 unless a
+row names another commit. This is not a release: the committed seed meets
+every clock at full size, but release 1.1's bar of four seeds of six is not
+yet met (table below).
 
 | Item | Figure | From |
 | --- | --- | --- |
-| CI | `.ci/run` passes on a clean clone, 36 targets in 14 min 7 s beside full-length runs | commit c6befee |
+| CI | `.ci/run` passes on a clean clone, 36 targets in 16 min 26 s beside place and route and full-length runs | commit 2310ea9 |
 | Reference model | bypass windows, mode writes both ways, reserved modes, reads with tags, aborts and drops, exact counts, counters 0x0119 to 0x011C; 318 tests | `make model-test` |
-| Pin-level cases | 102 of 102 CI cases pass, among them bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, the error storms (`lane_fill` 6.44 us, `storm_lane` 7.21 us and `storm_lanes` 2.07 us at most, nothing lost), and the twelve cases of the faults found at the pins, each failing on commit 3514dc6 and passing at seeds 1 to 5; `VERSION` 0x00000101 | `make tb-short` at commits 5dfb597 and 0955d69; run records "Invalidation marks in Q0 and in R" and "Defects found at the pins of the bypass RTL" |
-| Units alone a third above their clocks | every unit meets: lane 139.78 MHz, flow-state engine 135.45, ingress core 130.40, page pool 126.34, register block 140.31, egress scheduler 146.69, scheduler grant path 126.89, transmitter 230.20 in clk_tx, ingress receiver 177.30 in clk_rx | `make units-ooc`, RTL of commit e19c872 |
-| Growth against the release 1.0 baseline | flow-state engine +3.37 % TRELLIS_COMB, +4.68 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.56 %, +4.08 %, +0.32 %, unchanged; every column within a tenth | `make growth-check` on seed 5, commit e19c872, run record "Full-size routing of the defect mends" |
-| Full-length kinds | all 24 parts pass at the RTL of commit 0955d69 (the mends before the timing changes of e19c872), every window byte-exact and within 10 us: 512 B 7.00 Gb/s of cell payload, at most 6.11 us; 2,016 B, aligned, bimodal, mixed and round robin 6.99 to 7.00 Gb/s, at most 8.01 us; 44 B throttled, at most 8.15 us; every flow in bypass 7.00 Gb/s, at most 4.99 us; the storm 7.00 Gb/s of all cells, at most 3.47 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.83 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses); the first part of each of the 11 kinds again at e19c872, all passing with the same figures | run record "Full-length kinds on the defect mends" |
+| Pin-level cases | 108 of 108 CI cases pass, among them the `FLOW_CMD` order behind a clean-up and behind a full lane queue (`command_after_loss`, `command_lane_full`, `read_lane_full`) and windows closing during a clean-up of one lane (`cleanup_latency` 7.52 us, `cleanup_latency_lane` 8.00 us at most), each failing on commit 08b1d7a and passing at seeds 1 to 4, bypass traffic, mode changes in mid-traffic, reads after 44, 100 and 2,016-byte windows, reads across clk_core and clk_reg resets, commands in the first register cycle after each reset, the error storms (`lane_fill` 6.44 us, `storm_lane` 7.21 us and `storm_lanes` 2.07 us at most, nothing lost), and the twelve cases of the faults found at the pins, each failing on commit 3514dc6 and passing at seeds 1 to 5; `VERSION` 0x00000101 | `make tb-short` at commit 98e09b3; run records "Invalidation marks in Q0 and in R", "Defects found at the pins of the bypass RTL" and "Command order and clean-up latency" |
+| Units alone a third above their clocks | every unit meets: lane 139.86 MHz, flow-state engine 135.45, ingress core 127.86, page pool 126.34, register block 137.23, egress scheduler 146.69, scheduler grant path 126.89, transmitter 230.20 in clk_tx, ingress receiver 183.28 in clk_rx | `make units-ooc`, commit 98e09b3 |
+| Lane cycle model | the FIFO head entering R as an invalidation leaves it: data, both mode and read runs and the control run pass with every cover hit (1.72 M to 2.06 M states, 107 to 181 s each), all 18 broken variants caught | `make model-lane`, model of commit 39ed56b (unchanged since) |
+| Growth against the release 1.0 baseline | flow-state engine +3.86 % TRELLIS_COMB, +4.68 % TRELLIS_FF, -16 % RAMW, DP16KD unchanged; four lanes +2.83 %, +4.08 %, +0.32 %, unchanged; every column within a tenth | `make growth-check` on seed 5, commit 98e09b3, run record "Full-size routing of the command order mends" |
+| Full-length kinds | all 24 parts pass at commit 98e09b3, every window byte-exact and within 10 us: 512 B 7.00 Gb/s of cell payload, at most 6.11 us; 2,016 B, aligned, bimodal, mixed and round robin 6.99 to 7.00 Gb/s, at most 8.01 us; 44 B throttled, at most 8.15 us; every flow in bypass 7.00 Gb/s, at most 4.99 us; the storm 7.00 Gb/s of all cells, at most 3.47 us; 44 B with `FLOW_CMD` at the full rate throttled, at most 7.80 us; half in bypass with mode writes 6.94 Gb/s (below 7.00, the testbench host's pauses) | run record "Full-length kinds on the command order mends" |
 | Credit-loop model | the storm with marks 8.18 us at most (release 1.0's write-backs 16.04 us), `FLOW_CMD` at the full rate with 44-byte windows 6.52 us with SRAM B unchanged, 7.00 Gb/s at 512 B with half of the flows in bypass | run record "Credit-loop model of release 1.1" |
 | Fetch time of the present RTL | 0.457 us beyond the 16 SRAM B words, 0.559 us behind a write-back of its lane; `make creditloop-rtl` uses it | run record "Context fetch time at the lane ports" |
-| Clock crossings and I/O budget of the present RTL | every bounded crossing passes on the four finished seeds (40 lines), clk_reg to clk_core within one clk_core period (at most 6.47 ns); every I/O budget margin positive on seed 5 | `scripts/flow/crossings.py`, `make io-budget`, commit e19c872 |
+| Clock crossings and I/O budget of the present RTL | every bounded crossing passes on all six seeds (60 lines), clk_reg to clk_core within one clk_core period (at most 6.51 ns); every I/O budget margin positive on seeds 5 and 1; the committed seed packs into 1,548,099 bytes (not committed) | `scripts/flow/crossings.py`, `make io-budget`, `make bitstream`, commit 98e09b3 |
 
 ### Met
 
@@ -147,7 +154,7 @@ commit. This is not a release: the image does not yet close at full size
 | Largest-latency register | measured from the closing cell's arrival, within 60 to 190 ns of the pin latency (83.6 to 103.6 ns measured), 0xFFFF after 728 us | `make top-run-latency tb-short`, commit 343fa11 |
 | SRAM DQ turnaround, SRAM pin reset release | unchanged from commits 6afa2e4 and 8c587d6 | run record "SRAM bus turnaround"; `make egress-test-sram` |
 | Line coverage of the RTL by the CI cases | 96.5 % (3,327 of 3,448 lines) | `make verif-coverage` in the release run |
-| Four-state run with traffic | every output but the SRAM data pins known in every sample: 36,550 after `reset_n` and 52,921 after a clk_core reset in traffic, with the SRAM T clear, fetches and write-backs on both banks and 12 and 32 windows on both links | `make verif-xstate`, commits 0955d69 and e19c872; run record "Four-state run with traffic" |
+| Four-state run with traffic | every output but the SRAM data pins known in every sample: 36,550 after `reset_n` and 52,921 after a clk_core reset in traffic, with the SRAM T clear, fetches and write-backs on both banks and 12 and 32 windows on both links | `make verif-xstate`, commits 0955d69, e19c872 and 98e09b3; run record "Four-state run with traffic" |
 | Synthesized netlist against the RTL | `smoke` and `interleave` pass on the netlist, with the link FIFOs in DP16KD of 18-bit ports | `make verif-netlist` in the release run |
 | Interface timing budgets | every margin positive: ingress 0.384 ns each side of the trained sample point, egress 0.283 ns each side at the engine (engine figures assumed), credit port 8.13 ns setup and 9.13 ns hold at the host, its four registers in the I/O logic | `make io-budget` on the release run's seed 5; specification section Interface timing budgets |
 | Per-unit baseline for the bypass mode | TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW and DP16KD of every unit and lane from the routed committed seed, and the clocks of every seed | `make unit-utilization` on the release run's seed 5, run record "Release 1.0", `runs/unit-utilization-release.csv` |
@@ -158,20 +165,25 @@ commit. This is not a release: the image does not yet close at full size
 | Item | Figure | Reason |
 | --- | --- | --- |
 | LUT budget | 55,129 TRELLIS_COMB against 49,200; 115 DP16KD against 120 in all, the lanes 24 against 16 and the link FIFOs 16 against 8 | the image is neither padded nor cut to meet the estimate (release run, seed 5) |
-| Full-size closure of the present RTL | seeds 1 and 2 meet every clock with no hold violation (clk_core 91.79 and 90.42 MHz); the committed seed 5 misses clk_core at 89.04 MHz on a path from lane 2's merger into its output buffer, and seed 6 at 88.50 MHz from the engine's state words to its answer register; seeds 3 and 4 stayed congested and were stopped after 38 min of routing; clk_rx, clk_sram, clk_tx and clk_reg meet on every finished seed | run record "Full-size routing of the defect mends" (commit e19c872) |
-| Release 1.1 | not run: no release record, bitstream or `make release-repro` at the present RTL | the committed seed does not close yet |
+| Full-size closure of the present RTL | the committed seed 5 and seed 1 meet every clock with no hold violation (clk_core 95.73 and 92.99 MHz), which is release 1.0's bar but not release 1.1's four of six; seeds 2, 3, 4 and 6 miss clk_core at 89.58, 89.68, 88.68 and 80.39 MHz, seed 2 on a lane's path from its merger into its output buffer and the others on the flow-state engine's state words and pending-write enables; clk_rx, clk_sram, clk_tx and clk_reg meet on every finished seed, and no seed has a hold violation | run record "Full-size routing of the command order mends" (commit 98e09b3) |
+| Release 1.1 | not run: no release record or `make release-repro` at the present RTL | four of six seeds do not meet every clock yet |
 | Interface timing budgets | every board, host and engine figure is assumed; nextpnr models the edge clocks and primary clocks as ideal, so their skews are assumed too, and the hand-over from clk_tx to `eclk_tx` inside the ODDRX2F of bank 3 is unchecked | specification section Interface timing budgets |
-| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5); on the present RTL two of six (1 and 2), not the committed seed, so the requirements' bar is not met | release run, run R, run records "Full-size routing with the pool floorplan" and "Full-size routing of the defect mends" |
+| Seed robustness | release 1.0: three of six seeds meet every clock; with the pool floorplan on the release 1.0 netlist four of six meet (1, 2, 4, 5); on commit e19c872 two of six (1 and 2); on the present RTL two of six (5 and 1), so release 1.1's bar of the committed seed and four of six is not met | release run, run R, run records "Full-size routing with the pool floorplan", "Full-size routing of the defect mends" and "Full-size routing of the command order mends" |
 
 ### Known issues
 
-- The present RTL meets every clock at full size on seeds 1 and 2 only;
-  the committed seed 5 misses clk_core by 0.96 MHz on a lane's path from
-  its merger into its output buffer, whose RAMs the pool floorplan leaves
-  far from the merger, and seeds 3 and 4 stay congested (run record
-  "Full-size routing of the defect mends"). Not yet tried: binding each
-  lane's output buffer RAMs beside its merger, and the present RTL without
-  the pool floorplan (`POOL_FLOORPLAN=0`).
+- The present RTL meets every clock at full size on the committed seed 5
+  and on seed 1 only (run record "Full-size routing of the command order
+  mends"), short of release 1.1's four of six. Seed 5 spent 107 min in
+  router1, close to the 150 min limit. Seeds 3, 4 and 6 miss clk_core on the flow-state engine's state words
+  and pending-write enables, routed across the top rows, and seed 2 on a
+  lane's path from its merger into its output buffer's `held` count,
+  placed by the buffer's RAMs far from the merger. None of these paths runs
+  through the units that the last mends changed. Not yet tried: a
+  registered copy of the engine's state words per use, the `held` count
+  kept beside the merger with the taken beats sent back through a
+  register, binding each lane's output buffer RAMs beside its merger, and
+  the present RTL without the pool floorplan (`POOL_FLOORPLAN=0`).
 - The full-length kind `HALF` (half of the flows in bypass, 40 mode writes
   per part) reaches 6.94 Gb/s of cell payload over the middle 80 %, not
   7.00, because the testbench's host stops sending for about 3 us around
